@@ -1,6 +1,7 @@
 CORPUS_DIR := $(BUILD)/corpus
 CORPUS_CI_DIR := $(CORPUS_DIR)/ci
 CORPUS_PYTHON ?= python3
+CORPUS_GEN_JOBS ?= 2
 CORPUS_WORDS := tests/cases/wordlist.txt
 CORPUS_TRANSFORMS := tests/cases/transforms.txt
 CORPUS_IMAGE := $(CORPUS_DIR)/test_image.bin
@@ -12,8 +13,10 @@ CORPUS_IMAGE_TOOL := $(BUILD)/model/bin/mbr-image
 corpus-gen: $(CORPUS_DIR)/manifest.tsv
 
 $(CORPUS_DIR)/manifest.tsv: tests/cases/gen_corpus.py $(CORPUS_WORDS) $(CORPUS_TRANSFORMS)
-	rm -rf $(CORPUS_DIR)/train $(CORPUS_DIR)/eval $(CORPUS_DIR)/incompressible $(CORPUS_DIR)/adversarial $@
-	$(CORPUS_PYTHON) tests/cases/gen_corpus.py $(CORPUS_DIR) --wordlist $(CORPUS_WORDS) --transforms $(CORPUS_TRANSFORMS)
+	rm -rf $(CORPUS_DIR)/train $(CORPUS_DIR)/eval $(CORPUS_DIR)/holdout $(CORPUS_DIR)/incompressible \
+		$(CORPUS_DIR)/adversarial $@
+	$(CORPUS_PYTHON) tests/cases/gen_corpus.py $(CORPUS_DIR) --jobs $(CORPUS_GEN_JOBS) \
+		--wordlist $(CORPUS_WORDS) --transforms $(CORPUS_TRANSFORMS)
 
 # the word list and table are regenerated beside the committed ones and must match them byte for byte
 corpus-wordlist: $(CORPUS_DIR)/manifest.tsv
@@ -37,23 +40,27 @@ corpus-runs: $(CORPUS_IMAGE) $(CORPUS_DIR)/manifest.tsv model-lib
 	$(CORPUS_PYTHON) tests/cases/corpus_runs.py --corpus $(CORPUS_DIR) --image $(CORPUS_IMAGE) \
 		--stats $(CORPUS_STATS) --summary $(CORPUS_DIR)/summary.txt
 
-# every fifth evaluation response and all other inputs, then an image of 40 words that
-# must miss the 10% bar, so the bar check is seen to fail on every run
+# every fifth evaluation and holdout response and all other inputs, then an image of 40 words
+# that must miss the 10% bar on both parts, so the bar check is seen to fail on every run.
+# The holdout part misses the bar with the committed list too, so its miss is printed here
+# and fails only corpus-runs.
 corpus-ci: $(CORPUS_IMAGE) model-lib
 	rm -rf $(CORPUS_CI_DIR)
-	$(CORPUS_PYTHON) tests/cases/gen_corpus.py $(CORPUS_CI_DIR) --parts eval,incompressible,adversarial --every 5 \
-		--wordlist $(CORPUS_WORDS) --transforms $(CORPUS_TRANSFORMS)
+	$(CORPUS_PYTHON) tests/cases/gen_corpus.py $(CORPUS_CI_DIR) --parts eval,holdout,incompressible,adversarial --every 5 \
+		--jobs $(CORPUS_GEN_JOBS) --wordlist $(CORPUS_WORDS) --transforms $(CORPUS_TRANSFORMS)
 	$(CORPUS_PYTHON) tests/cases/corpus_runs.py --corpus $(CORPUS_CI_DIR) --image $(CORPUS_IMAGE) \
-		--stats $(CORPUS_STATS) --summary $(CORPUS_CI_DIR)/summary.txt
+		--stats $(CORPUS_STATS) --summary $(CORPUS_CI_DIR)/summary.txt --allow-miss holdout
 	head -41 $(CORPUS_WORDS) >$(CORPUS_CI_DIR)/weak_words.txt
 	$(CORPUS_IMAGE_TOOL) build --words $(CORPUS_CI_DIR)/weak_words.txt --transforms $(CORPUS_TRANSFORMS) \
 		-o $(CORPUS_CI_DIR)/weak_image.bin
 	@if $(CORPUS_PYTHON) tests/cases/corpus_runs.py --corpus $(CORPUS_CI_DIR) --image $(CORPUS_CI_DIR)/weak_image.bin \
-		--stats $(CORPUS_STATS) --summary $(CORPUS_CI_DIR)/weak_summary.txt >/dev/null; then \
+		--stats $(CORPUS_STATS) --summary $(CORPUS_CI_DIR)/weak_summary.txt --gain-only >/dev/null; then \
 		echo "corpus-ci: FAIL, the 10% check passed a 40-word image"; exit 1; fi
-	@grep -q "under 4 KB is .* below" $(CORPUS_CI_DIR)/weak_summary.txt || \
-		{ echo "corpus-ci: FAIL, the 40-word image failed for another reason"; cat $(CORPUS_CI_DIR)/weak_summary.txt; exit 1; }
-	@echo "corpus-ci: PASS (the 40-word image missed the bar as it must)"
+	@for part in eval holdout; do \
+		grep -q "^  $$part: saving on responses under 4 KB is .* below" $(CORPUS_CI_DIR)/weak_summary.txt || \
+		{ echo "corpus-ci: FAIL, the 40-word image did not miss the bar on the $$part part"; \
+		cat $(CORPUS_CI_DIR)/weak_summary.txt; exit 1; }; done
+	@echo "corpus-ci: PASS (the 40-word image missed the bar on both parts as it must)"
 
 corpus-clean:
 	rm -rf $(CORPUS_DIR)

@@ -70,10 +70,21 @@ def parse_stats(text, files):
     return rows
 
 
-def run_stats(binary, image, files, lazy, loose, jobs):
-    chunks = [files[i::jobs] for i in range(jobs) if files[i::jobs]]
+def run_stats(binary, image, requests, jobs):
+    # every request is split into chunks of about equal bytes, and the chunks of all requests share one pool
+    tasks = []
+    for key, files, lazy, loose in requests:
+        chunks = [[] for _ in range(jobs)]
+        loads = [0] * jobs
+        for name in sorted(files, key=lambda n: -os.path.getsize(n)):
+            k = loads.index(min(loads))
+            chunks[k].append(name)
+            loads[k] += os.path.getsize(name) + 4096
+        tasks += [(loads[k], key, chunks[k], lazy, loose) for k in range(jobs) if chunks[k]]
+    tasks.sort(key=lambda task: -task[0])
 
-    def one(chunk):
+    def one(task):
+        _, key, chunk, lazy, loose = task
         command = [binary, "--image", image, "--lazy", str(lazy)] + (["--loose-copy-rule"] if loose else []) + chunk
         try:
             done = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.PIPE, timeout=3600)
@@ -85,12 +96,12 @@ def run_stats(binary, image, files, lazy, loose, jobs):
         failed = sum(r["bound_fail"] + r["decode_fail"] for r in rows.values())
         if (done.returncode == 1) != (failed > 0):
             raise RunError("mbr-stats exit status %d disagrees with its failure counts" % done.returncode)
-        return rows
+        return key, rows
 
-    merged = {}
+    merged = {key: {} for key, _, _, _ in requests}
     with ThreadPoolExecutor(max_workers=jobs) as pool:
-        for rows in pool.map(one, chunks):
-            merged.update(rows)
+        for key, rows in pool.map(one, tasks):
+            merged[key].update(rows)
     return merged
 
 
@@ -129,6 +140,129 @@ def worst_ratio(rows, names, column):
     return worst, worst_name
 
 
+GAIN_PARTS = ("eval", "holdout")
+
+
+class MissList(list):
+    def __init__(self, allowed):
+        super().__init__()
+        self.allowed = allowed
+BOUND_PARTS = ("eval", "holdout", "incompressible", "adversarial")
+
+
+def gain_report(say, failures, part, manifest_rows, rows, rows2, bar, misses):
+    kind_of = {row["path"]: row["kind"] for row in manifest_rows}
+    responses = [row["path"] for row in manifest_rows]
+    small = [row["path"] for row in manifest_rows if row["bytes"] < SMALL_LIMIT]
+    if not small:
+        raise RunError("the %s part has no response under 4 KB" % part)
+
+    # dictionary gain on small responses
+    t1, t2 = add(rows, small), add(rows2, small)
+    say("Responses under 4 KB, %s part (%d responses, %d bytes)" % (part, len(small), t1["bytes"]))
+    say("%-8s %12s %12s %9s" % ("lazy", "cmd_dict", "cmd_off", "saving"))
+    say("%-8d %12d %12d %8.2f%%" % (1, t1["cmd_dict"], t1["cmd_off"], saving(t1)))
+    say("%-8d %12d %12d %8.2f%%" % (2, t2["cmd_dict"], t2["cmd_off"], saving(t2)))
+    if saving(t1) < bar:
+        miss = "%s: saving on responses under 4 KB is %.2f%%, below %.1f%%" % (part, saving(t1), bar)
+        (misses if part in misses.allowed else failures).append(miss)
+    say()
+
+    per = [saving(rows[name]) for name in small]
+    say("Per-response saving under 4 KB, %s part, lazy 1" % part)
+    say("min %.1f  p10 %.1f  p25 %.1f  median %.1f  p75 %.1f  p90 %.1f  max %.1f" % (
+        min(per), percentile(per, 0.1), percentile(per, 0.25), percentile(per, 0.5), percentile(per, 0.75),
+        percentile(per, 0.9), max(per)))
+    buckets = [("<= 0", lambda v: v <= 0.0), ("0 to 5", lambda v: 0.0 < v < 5.0),
+               ("5 to 10", lambda v: 5.0 <= v < 10.0), ("10 to 15", lambda v: 10.0 <= v < 15.0),
+               ("15 to 20", lambda v: 15.0 <= v < 20.0), ("20 to 30", lambda v: 20.0 <= v < 30.0),
+               (">= 30", lambda v: v >= 30.0)]
+    say("%-12s %9s" % ("saving %", "responses"))
+    for label, test in buckets:
+        say("%-12s %9d" % (label, sum(1 for v in per if test(v))))
+    say()
+
+    say("By kind and size, %s part, saving at lazy 1 and lazy 2" % part)
+    say("%-7s %-7s %6s %10s %11s %11s %8s %8s" % ("kind", "size", "jobs", "bytes", "cmd_dict", "cmd_off",
+                                                    "saving", "lazy 2"))
+    for klass in ("small", "medium", "large", "all"):
+        for kind in ("html", "js", "css", "json", "all"):
+            names = [n for n in responses if (kind == "all" or kind_of[n] == kind) and
+                     (klass == "all" or size_class(rows[n]["bytes"]) == klass)]
+            if not names:
+                continue
+            a, b = add(rows, names), add(rows2, names)
+            say("%-7s %-7s %6d %10d %11d %11d %7.2f%% %7.2f%%" % (kind, klass, len(names), a["bytes"], a["cmd_dict"],
+                                                                  a["cmd_off"], saving(a), saving(b)))
+    say()
+
+    say("Verify requests per position, %s part, lazy 1" % part)
+    say("%-18s %10s %9s %9s %9s %9s" % ("set", "positions", "requests", "true", "false", "dict copies"))
+    for label, names in (("under 4 KB", small), ("all", responses)):
+        a = add(rows, names)
+        requests = a["true_pass"] + a["false_pass"]
+        say("%-18s %10d %9.4f %9.4f %9.4f %9d" % (label, a["bytes"], requests / a["bytes"], a["true_pass"] / a["bytes"],
+                                                 a["false_pass"] / a["bytes"], a["dict"]))
+    say()
+    return saving(t1)
+
+
+def gain_only_runs(say, failures, misses, args, by_part):
+    say("Gain only: lazy 1 on the responses under 4 KB, no expansion runs")
+    say("%-10s %6s %12s %12s %9s" % ("part", "jobs", "cmd_dict", "cmd_off", "saving"))
+    for part in GAIN_PARTS:
+        small = [row["path"] for row in by_part[part] if row["bytes"] < SMALL_LIMIT]
+        if not small:
+            raise RunError("the %s part has no response under 4 KB" % part)
+        total = add(run_stats(args.stats, args.image, [(part, small, 1, False)], args.jobs)[part], small)
+        say("%-10s %6d %12d %12d %8.2f%%" % (part, len(small), total["cmd_dict"], total["cmd_off"], saving(total)))
+        if saving(total) < args.bar:
+            failures.append("%s: saving on responses under 4 KB is %.2f%%, below %.1f%%" % (
+                part, saving(total), args.bar))
+
+
+def full_runs(say, failures, misses, args, by_part):
+    requests = [((part, lazy), [row["path"] for row in by_part[part]], lazy, False)
+                for part in BOUND_PARTS for lazy in (1, 2)]
+    requests.append(("loose", [row["path"] for row in by_part["adversarial"]], 1, True))
+    runs = run_stats(args.stats, args.image, requests, args.jobs)
+    loose = runs["loose"]
+
+    gains = {}
+    for part in GAIN_PARTS:
+        gains[part] = gain_report(say, failures, part, by_part[part], runs[(part, 1)], runs[(part, 2)], args.bar, misses)
+    say("Dictionary gain under 4 KB, lazy 1: %s" % ", ".join("%s %.2f%%" % (p, gains[p]) for p in GAIN_PARTS))
+    say()
+
+    # expansion bound
+    say("Expansion bound: output wire bytes never above input wire bytes, dictionary on and off")
+    say("%-16s %4s %6s %10s %10s %11s  %s" % ("corpus", "lazy", "jobs", "bound_fail", "decode_fail", "worst ratio", "worst job"))
+    for part in BOUND_PARTS:
+        for lazy in (1, 2):
+            rows_part = runs[(part, lazy)]
+            names = sorted(rows_part)
+            a = add(rows_part, names)
+            ratio, worst = max(worst_ratio(rows_part, names, "wire_dict"), worst_ratio(rows_part, names, "wire_off"))
+            say("%-16s %4d %6d %10d %11d %11.4f  %s" % (part, lazy, len(names), a["bound_fail"], a["decode_fail"],
+                                                       ratio, os.path.basename(worst)))
+            if a["bound_fail"] or a["decode_fail"]:
+                failures.append("%s at lazy %d: %d bound failures, %d decode failures" % (
+                    part, lazy, a["bound_fail"], a["decode_fail"]))
+    say()
+
+    names = sorted(loose)
+    a = add(loose, names)
+    failed = [os.path.basename(n) for n in names if loose[n]["bound_fail"]]
+    ratio, worst = max(worst_ratio(loose, names, "wire_dict"), worst_ratio(loose, names, "wire_off"))
+    say("Loosened copy rule (copy when its bytes are at most the bytes it covers), adversarial, lazy 1")
+    say("bound_fail %d of %d runs, worst ratio %.4f (%s)" % (a["bound_fail"], 2 * len(names), ratio, os.path.basename(worst)))
+    say("failing jobs: %s" % (", ".join(failed) if failed else "none"))
+    if a["decode_fail"]:
+        failures.append("the loosened rule broke %d decodes" % a["decode_fail"])
+    if not a["bound_fail"]:
+        failures.append("the loosened copy rule passed the expansion check, so the check cannot see a bad rule")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Compression and expansion runs of the model on the corpora.")
     parser.add_argument("--corpus", required=True)
@@ -136,11 +270,18 @@ def main():
     parser.add_argument("--stats", required=True, help="mbr-stats binary")
     parser.add_argument("--summary", required=True)
     parser.add_argument("--bar", type=float, default=10.0, help="least saving on responses under 4 KB, percent")
+    parser.add_argument("--gain-only", action="store_true",
+                        help="only the lazy 1 gain on responses under 4 KB, no expansion runs")
+    parser.add_argument("--allow-miss", default="", metavar="PART",
+                        help="report a miss of the bar on this part without failing (--gain-only ignores it)")
     parser.add_argument("--jobs", type=int, default=3)
     args = parser.parse_args()
+    if args.allow_miss not in ("",) + GAIN_PARTS:
+        parser.error("--allow-miss takes one of %s" % ", ".join(GAIN_PARTS))
 
     out = []
     failures = []
+    misses = MissList([args.allow_miss] if args.allow_miss else [])
 
     def say(line=""):
         out.append(line)
@@ -154,102 +295,16 @@ def main():
         by_part = {}
         for row in manifest:
             by_part.setdefault(row["part"], []).append(row)
-        for part in ("eval", "incompressible", "adversarial"):
+        parts = GAIN_PARTS if args.gain_only else BOUND_PARTS
+        for part in parts:
             if not by_part.get(part):
                 raise RunError("the corpus has no %s part" % part)
-        kind_of = {row["path"]: row["kind"] for row in manifest}
-        evaluation = [row["path"] for row in by_part["eval"]]
-        small = [row["path"] for row in by_part["eval"] if row["bytes"] < SMALL_LIMIT]
-        if not small:
-            raise RunError("the eval part has no response under 4 KB")
-
-        runs = {}
-        for part in ("eval", "incompressible", "adversarial"):
-            files = [row["path"] for row in by_part[part]]
-            for lazy in (1, 2):
-                runs[(part, lazy)] = run_stats(args.stats, args.image, files, lazy, False, args.jobs)
-        loose = run_stats(args.stats, args.image, [row["path"] for row in by_part["adversarial"]], 1, True, args.jobs)
 
         say("Model compression runs")
         say("image %s, corpus %s" % (args.image, args.corpus))
         say()
 
-        # dictionary gain on small responses
-        rows = runs[("eval", 1)]
-        rows2 = runs[("eval", 2)]
-        t1, t2 = add(rows, small), add(rows2, small)
-        say("Responses under 4 KB (%d responses, %d bytes)" % (len(small), t1["bytes"]))
-        say("%-8s %12s %12s %9s" % ("lazy", "cmd_dict", "cmd_off", "saving"))
-        say("%-8d %12d %12d %8.2f%%" % (1, t1["cmd_dict"], t1["cmd_off"], saving(t1)))
-        say("%-8d %12d %12d %8.2f%%" % (2, t2["cmd_dict"], t2["cmd_off"], saving(t2)))
-        if saving(t1) < args.bar:
-            failures.append("saving on responses under 4 KB is %.2f%%, below %.1f%%" % (saving(t1), args.bar))
-        say()
-
-        per = [saving(rows[name]) for name in small]
-        say("Per-response saving under 4 KB, lazy 1")
-        say("min %.1f  p10 %.1f  p25 %.1f  median %.1f  p75 %.1f  p90 %.1f  max %.1f" % (
-            min(per), percentile(per, 0.1), percentile(per, 0.25), percentile(per, 0.5), percentile(per, 0.75),
-            percentile(per, 0.9), max(per)))
-        buckets = [("<= 0", lambda v: v <= 0.0), ("0 to 5", lambda v: 0.0 < v < 5.0),
-                   ("5 to 10", lambda v: 5.0 <= v < 10.0), ("10 to 15", lambda v: 10.0 <= v < 15.0),
-                   ("15 to 20", lambda v: 15.0 <= v < 20.0), ("20 to 30", lambda v: 20.0 <= v < 30.0),
-                   (">= 30", lambda v: v >= 30.0)]
-        say("%-12s %9s" % ("saving %", "responses"))
-        for label, test in buckets:
-            say("%-12s %9d" % (label, sum(1 for v in per if test(v))))
-        say()
-
-        say("By kind and size, saving at lazy 1 and lazy 2")
-        say("%-7s %-7s %6s %10s %11s %11s %8s %8s" % ("kind", "size", "jobs", "bytes", "cmd_dict", "cmd_off",
-                                                        "saving", "lazy 2"))
-        for klass in ("small", "medium", "large", "all"):
-            for kind in ("html", "js", "css", "json", "all"):
-                names = [n for n in evaluation if (kind == "all" or kind_of[n] == kind) and
-                         (klass == "all" or size_class(rows[n]["bytes"]) == klass)]
-                if not names:
-                    continue
-                a, b = add(rows, names), add(rows2, names)
-                say("%-7s %-7s %6d %10d %11d %11d %7.2f%% %7.2f%%" % (kind, klass, len(names), a["bytes"], a["cmd_dict"],
-                                                                      a["cmd_off"], saving(a), saving(b)))
-        say()
-
-        say("Verify requests per position, lazy 1")
-        say("%-18s %10s %9s %9s %9s %9s" % ("set", "positions", "requests", "true", "false", "dict copies"))
-        for label, names in (("under 4 KB", small), ("all eval", evaluation)):
-            a = add(rows, names)
-            requests = a["true_pass"] + a["false_pass"]
-            say("%-18s %10d %9.4f %9.4f %9.4f %9d" % (label, a["bytes"], requests / a["bytes"], a["true_pass"] / a["bytes"],
-                                                     a["false_pass"] / a["bytes"], a["dict"]))
-        say()
-
-        # expansion bound
-        say("Expansion bound: output wire bytes never above input wire bytes, dictionary on and off")
-        say("%-16s %4s %6s %10s %10s %11s  %s" % ("corpus", "lazy", "jobs", "bound_fail", "decode_fail", "worst ratio", "worst job"))
-        for part in ("eval", "incompressible", "adversarial"):
-            for lazy in (1, 2):
-                rows_part = runs[(part, lazy)]
-                names = sorted(rows_part)
-                a = add(rows_part, names)
-                ratio, worst = max(worst_ratio(rows_part, names, "wire_dict"), worst_ratio(rows_part, names, "wire_off"))
-                say("%-16s %4d %6d %10d %11d %11.4f  %s" % (part, lazy, len(names), a["bound_fail"], a["decode_fail"],
-                                                           ratio, os.path.basename(worst)))
-                if a["bound_fail"] or a["decode_fail"]:
-                    failures.append("%s at lazy %d: %d bound failures, %d decode failures" % (
-                        part, lazy, a["bound_fail"], a["decode_fail"]))
-        say()
-
-        names = sorted(loose)
-        a = add(loose, names)
-        failed = [os.path.basename(n) for n in names if loose[n]["bound_fail"]]
-        ratio, worst = max(worst_ratio(loose, names, "wire_dict"), worst_ratio(loose, names, "wire_off"))
-        say("Loosened copy rule (copy when its bytes are at most the bytes it covers), adversarial, lazy 1")
-        say("bound_fail %d of %d runs, worst ratio %.4f (%s)" % (a["bound_fail"], 2 * len(names), ratio, os.path.basename(worst)))
-        say("failing jobs: %s" % (", ".join(failed) if failed else "none"))
-        if a["decode_fail"]:
-            failures.append("the loosened rule broke %d decodes" % a["decode_fail"])
-        if not a["bound_fail"]:
-            failures.append("the loosened copy rule passed the expansion check, so the check cannot see a bad rule")
+        (gain_only_runs if args.gain_only else full_runs)(say, failures, misses, args, by_part)
     except RunError as error:
         failures.append(str(error))
 
@@ -257,6 +312,8 @@ def main():
     say("RESULT: %s" % ("FAIL" if failures else "PASS"))
     for failure in failures:
         say("  " + failure)
+    for miss in misses:
+        say("  MISS, not counted by --allow-miss: " + miss)
     text = "\n".join(out) + "\n"
     os.makedirs(os.path.dirname(os.path.abspath(args.summary)), exist_ok=True)
     with open(args.summary, "w") as f:

@@ -5,11 +5,14 @@ import bisect
 import gzip
 import hashlib
 import json
+import multiprocessing
 import os
 import random
+import re
 import struct
 import sys
 import zlib
+from concurrent.futures import ProcessPoolExecutor
 
 LANGUAGE_SEED = 7
 
@@ -1503,6 +1506,1109 @@ def json_text(site, rng, target):
 GENERATORS = {"html": html_text, "json": json_text, "js": js_text, "css": css_text}
 
 
+# holdout part
+#
+# The holdout sites are written by their own templates and vocabulary, so that the word list, which
+# is built from the training part, is measured on markup, scripts, style sheets and API replies it
+# has never seen. Running text still draws on the shared language, and standard names (elements,
+# attributes, properties, DOM calls) are those of the web platform. holdout_vocabulary_check()
+# stops the generator when an identifier list of the holdout meets the training vocabulary.
+
+HOLDOUT_ONSETS = ["", "", "j", "v", "z", "x", "q", "kr", "zv", "ts", "dj", "kh", "gv", "mb", "nd", "ny",
+                  "ph", "rh", "vr", "zl", "tl", "hy", "k", "m", "n", "r", "t", "l", "s", "d"]
+HOLDOUT_NUCLEI = ["aa", "ae", "oe", "uy", "aw", "ow", "ii", "uu", "ya", "yo", "a", "o", "u", "e", "i"]
+HOLDOUT_CODAS = ["", "", "", "q", "kh", "x", "z", "zz", "v", "tz", "rr", "ll", "nn", "j", "sk", "dh"]
+
+
+def holdout_word(rng, syllables):
+    parts = []
+    for i in range(syllables):
+        parts.append(pick(rng, HOLDOUT_ONSETS))
+        parts.append(pick(rng, HOLDOUT_NUCLEI))
+        if i == syllables - 1 or chance(rng, 0.3):
+            parts.append(pick(rng, HOLDOUT_CODAS))
+    word = "".join(parts)
+    if len(word) < 3:
+        word += pick(rng, HOLDOUT_CODAS[3:])
+    return word
+
+
+class Lexicon:
+    def __init__(self, seed, taken):
+        rng = random.Random(seed)
+        words = []
+        seen = set(taken)
+        while len(words) < 1500:
+            word = holdout_word(rng, pick_weighted(rng, [(1, 0.3), (2, 0.5), (3, 0.2)]))
+            if word not in seen and len(word) <= 13:
+                seen.add(word)
+                words.append(word)
+        self.words = words
+        names = []
+        while len(names) < 400:
+            name = holdout_word(rng, pick_weighted(rng, [(1, 0.4), (2, 0.5), (3, 0.1)]))
+            if name not in seen:
+                seen.add(name)
+                names.append(name.capitalize())
+        self.names = Zipf(names, 6.0)
+
+
+HOLDOUT_LEXICON_SEED = 11
+HOLDOUT = {"site_seed": 5000, "sites": 14, "response_seed": 500000, "small": 700, "medium": 300, "large": 8}
+
+# identifier vocabulary, kept apart from the training lists
+HOLDOUT_STEMS = ["shell", "bezel", "region", "stack", "cluster", "tile", "rail", "strip", "pane", "drawer",
+                 "folio", "nub", "pill", "toast", "crumb", "masthead", "gutter", "well", "slab", "deck",
+                 "tray", "dock", "ribbon", "lozenge", "marquee", "spotlight", "teaser", "kicker", "byline",
+                 "dateline", "lede", "blurb", "glyph", "swatch", "stepper", "gauge", "ticker", "chart",
+                 "legend", "axis", "timeline", "leaf", "branch", "thread", "reply", "callout", "tease",
+                 "module", "surface", "canvas", "viewport", "lockup", "emblem", "tagline", "strapline",
+                 "promo", "offer", "plan", "tier", "perk", "spec", "gallery-strip", "lightbox", "reel",
+                 "story", "feed", "digest", "bulletin", "roster", "agenda", "slot", "venue", "seat"]
+HOLDOUT_PARTS = ["root", "headline", "copy", "visual", "actions", "aside", "trail", "lead", "figure-wrap",
+                 "grip", "groove", "thumbwheel", "knob", "face", "edge", "corner", "fore", "aft", "inset",
+                 "backdrop", "scrim", "sash", "plate", "caret"]
+HOLDOUT_STATES = ["is-current", "is-busy", "is-pinned", "is-stale", "is-expanded", "is-collapsed",
+                  "is-muted", "has-error", "has-focus", "is-sticky", "is-ready", "is-loading"]
+HOLDOUT_VERBS = ["mount", "unmount", "hydrate", "observe", "emit", "dispatchAction", "subscribe", "resolve",
+                 "reject", "compose", "memoize", "debounce", "throttle", "schedule", "enqueue", "flush",
+                 "measure", "patch", "diff", "serialize", "restore", "persist", "prefetch", "paginate",
+                 "hydrateInto", "attach", "detach", "register", "announce", "reveal", "collapse", "expand"]
+HOLDOUT_NOUNS = ["Gizmo", "Surface", "Drawer", "Folio", "Toast", "Ticker", "Timeline", "Roster", "Agenda",
+                 "Digest", "Bulletin", "Feed", "Reel", "Lightbox", "Stepper", "Gauge", "Legend", "Slot",
+                 "Venue", "Seat", "Plan", "Tier", "Perk", "Offer", "Store", "Reducer", "Effect", "Signal",
+                 "Channel", "Observer", "Queue", "Cache", "Ledger", "Bookmark", "Snapshot", "Dialect"]
+HOLDOUT_LOCALS = ["c", "g", "l", "m", "o", "q", "r", "u", "v",
+                  "ctx", "payload", "wip", "nextState", "prev", "rec", "recs", "observer", "signal",
+                  "slotEl", "host", "root", "pos", "piece", "batch", "ledger", "snap", "tick", "rafId",
+                  "abort", "controller", "deferred", "queue", "cache", "hit", "miss", "delta", "frameNo"]
+HOLDOUT_DIRS = ["/_app/immutable/", "/cdn-cgi/", "/bundles/", "/uploads/", "/r2/", "/_hx/", "/files/"]
+HOLDOUT_KEYS = ["uid", "handleName", "headline", "kicker", "lede", "permalink", "coverArt", "portrait", "heroShot",
+                "posted", "edited", "epoch_ms", "tz", "locale_tag", "tier", "perks", "seats_left", "venue",
+                "begins", "ends", "room", "speakers", "lane", "level", "svc", "msg", "trace", "spanref",
+                "metric", "unit", "points", "range", "from_ts", "to_ts", "flags", "on", "cohort", "rollout",
+                "revision", "posToken", "edges", "vertex", "pageInfo", "hasMore", "endCursor", "__typename",
+                "subject", "reactions", "poster", "when", "body_md", "thread", "participants", "posts", "labels",
+                "geo", "lat_deg", "lon_deg", "precision", "checksum", "etag", "ttl", "stale", "hits",
+                "misses", "ledger", "debit", "credit", "balance", "memo", "payee", "iban_tail", "cleared",
+                "plan", "price_minor", "minor_units", "cadence", "trial_days", "seat_count", "owner_uid",
+                "outcome", "took_ms", "shard", "replica", "score_raw", "highlight", "snippet", "facets",
+                "bucket", "doc_count", "aggregations", "ok", "slots"]
+HOLDOUT_ENUMS = ["queued", "running", "paused", "finished", "failed_soft", "failed_hard", "warm", "cold",
+                 "stale", "fresh", "debug", "info", "caution", "fatal", "trace", "bronze", "silver", "gold",
+                 "platinum", "monthly", "yearly", "weekly"]
+HOLDOUT_TLDS = [".dev", ".xyz", ".site", ".studio", ".wiki", ".news", ".tech", ".fm"]
+
+# standard names of the web platform that the holdout templates use
+HOLDOUT_CSS_PROPS = ["inset", "inset-inline-start", "inset-block-end", "margin-inline", "margin-block",
+                     "padding-inline", "padding-block", "aspect-ratio", "grid-template-areas", "grid-area",
+                     "place-items", "place-content", "column-gap", "row-gap", "block-size", "inline-size",
+                     "max-inline-size", "min-block-size", "scroll-snap-type", "scroll-snap-align",
+                     "scroll-margin-top", "accent-color", "caret-color", "text-wrap", "hyphens",
+                     "font-variant-numeric", "font-feature-settings", "backdrop-filter", "mask-image",
+                     "clip-path", "isolation", "mix-blend-mode", "contain", "container-type",
+                     "content-visibility", "will-change", "touch-action", "overscroll-behavior",
+                     "border-start-start-radius", "outline-offset", "text-underline-offset",
+                     "text-decoration-thickness", "translate", "rotate", "scale", "color", "display", "gap"]
+HOLDOUT_CSS_DISPLAY = ["grid", "contents", "flow-root", "inline-grid", "flex"]
+HOLDOUT_PSEUDO = [":is(:hover, :focus-within)", ":where(.%s)", ":has(> img)", ":focus-within",
+                  ":nth-of-type(odd)", ":placeholder-shown", ":checked + label", "::marker", "::selection",
+                  "::placeholder", ":empty", ":target", ":only-child", ":not([hidden])"]
+HOLDOUT_AT_RULES = ["@supports (display: grid)", "@supports not (aspect-ratio: 1)", "@container (min-width: 28em)",
+                    "@container card (inline-size > 40rem)", "@media (hover: hover) and (pointer: fine)",
+                    "@media (orientation: landscape)", "@media (min-resolution: 2dppx)", "@media (width >= 60em)"]
+HOLDOUT_EVENTS = ["pointerdown", "pointerup", "visibilitychange", "popstate", "hashchange", "transitionend",
+                  "animationend", "beforeunload", "pageshow", "wheel", "focusin", "focusout", "toggle",
+                  "message", "storage", "online", "offline"]
+HOLDOUT_DOM = ["customElements.define", "structuredClone", "queueMicrotask", "performance.now",
+               "new IntersectionObserver", "new ResizeObserver", "new MutationObserver", "new AbortController",
+               "new URLSearchParams", "new Intl.NumberFormat", "new Intl.DateTimeFormat", "Object.freeze",
+               "Object.entries", "Object.fromEntries", "Array.from", "Reflect.ownKeys", "Symbol.for",
+               "crypto.randomUUID", "navigator.sendBeacon", "matchMedia", "requestIdleCallback",
+               "document.startViewTransition", "import.meta.url", "globalThis", "new Map", "new WeakMap",
+               "new Set", "Number.isFinite", "String.raw", "Promise.allSettled", "Promise.race"]
+HOLDOUT_MEMBERS = ["observe", "disconnect", "unobserve", "attachShadow", "shadowRoot", "adoptedStyleSheets",
+                   "replaceChildren", "toggleAttribute", "matches", "animate", "isIntersecting",
+                   "contentRect", "signal", "aborted", "entries", "format", "formatToParts", "has", "delete",
+                   "clear", "size", "at", "flatMap", "some", "every", "padStart", "localeCompare", "append",
+                   "prepend", "after", "before", "cloneNode", "content", "assignedElements", "showModal",
+                   "requestSubmit", "reportValidity", "dataset", "ariaExpanded", "inert", "hidden"]
+HOLDOUT_ELEMENTS = ["details", "summary", "dialog", "template", "slot", "picture", "source", "meter", "progress",
+                    "output", "dl", "dt", "dd", "address", "blockquote", "cite", "kbd", "samp", "var", "pre",
+                    "svg", "path", "symbol", "use", "iframe", "noscript", "search", "hgroup", "data", "ins",
+                    "del", "sup", "sub", "time", "aside", "section", "header", "footer", "nav", "main", "div",
+                    "span", "a", "p", "img", "button", "h2", "h3", "ul", "ol", "li", "code", "em", "strong",
+                    "figure", "figcaption", "label", "input", "select", "option", "form", "table", "tr", "td",
+                    "th", "article", "small", "b", "i", "mark", "abbr", "link", "meta", "script", "style",
+                    "title", "head", "body", "html", "base", "h1", "h4", "thead", "tbody"]
+HOLDOUT_ATTRIBUTES = ["itemscope", "itemtype", "itemprop", "hx-get", "hx-target", "hx-swap", "hx-trigger",
+                      "data-state", "data-part", "data-scope", "data-track", "data-variant", "popover",
+                      "popovertarget", "inert", "open", "srcset", "sizes", "media", "decoding", "fetchpriority",
+                      "crossorigin", "integrity", "referrerpolicy", "nonce", "slot", "part", "is", "dir",
+                      "translate", "enterkeyhint", "inputmode", "aria-labelledby", "aria-describedby",
+                      "aria-controls", "aria-expanded", "aria-current", "aria-live", "aria-hidden",
+                      "aria-label", "role", "tabindex", "hreflang", "as", "rel", "href", "src", "alt", "id",
+                      "class", "type", "name", "value", "content", "lang", "charset", "width", "height",
+                      "datetime", "loading", "title", "for", "method", "action", "viewBox", "d", "fill",
+                      "xmlns", "min", "max", "low", "high", "optimum", "cite", "allow", "sandbox"]
+
+
+def split_identifier(entry):
+    return [t.lower() for t in re.findall("[A-Z]+(?![a-z])|[A-Z\u00c0-\u00de]?[a-z\u00df-\u00ff]+|[0-9]+", entry)]
+
+
+def training_vocabulary(lang):
+    entries = (CLASS_STEMS + CLASS_MODIFIERS + CLASS_ELEMENTS + UTILITY_CLASSES + JS_VERBS + JS_NOUNS +
+               JS_LOCALS + JS_METHODS + JS_PROPS + JS_EVENTS + JS_DOM + list(JSON_FIELDS) + JSON_STATUSES +
+               JSON_ROLES + JSON_PERMISSIONS + JSON_CURRENCIES + JSON_LOCALES + JSON_ZONES + ASSET_DIRS + TLDS +
+               HTML_TEXT_TAGS + INPUT_TYPES + CSS_LENGTH_PROPS + CSS_COLOR_PROPS + CSS_PSEUDO + CSS_PROP_ZIPF.items +
+               list(CSS_KEYWORDS) + sum(CSS_KEYWORDS.values(), []) + lang.words + lang.names.items)
+    vocabulary = set()
+    for entry in entries:
+        vocabulary.add(entry.lower())
+        vocabulary.update(split_identifier(entry))
+    return vocabulary
+
+
+def holdout_vocabulary_check(lang, lexicon):
+    vocabulary = training_vocabulary(lang)
+    lists = {"stems": HOLDOUT_STEMS, "parts": HOLDOUT_PARTS, "states": HOLDOUT_STATES, "verbs": HOLDOUT_VERBS,
+             "nouns": HOLDOUT_NOUNS, "locals": HOLDOUT_LOCALS, "dirs": HOLDOUT_DIRS, "keys": HOLDOUT_KEYS,
+             "enums": HOLDOUT_ENUMS, "tlds": HOLDOUT_TLDS, "lexicon": lexicon.words,
+             "names": lexicon.names.items}
+    clashes = []
+    for label, entries in sorted(lists.items()):
+        for entry in entries:
+            whole = entry.lower()
+            if whole in vocabulary or whole.strip("/.") in vocabulary:
+                clashes.append("%s %s" % (label, entry))
+    return clashes
+
+
+class HoldoutSite:
+    def __init__(self, lang, lexicon, seed):
+        rng = random.Random(seed)
+        self.lang = lang
+        self.lexicon = lexicon
+        self.brand = holdout_word(rng, between(rng, 2, 3)).capitalize()
+        self.domain = self.brand.lower() + pick(rng, HOLDOUT_TLDS)
+        self.indent = pick(rng, ["   ", "\t", "", "  "])
+        self.quote = pick(rng, ["'", "unquoted", "unquoted", '"'])
+        self.void_end = pick(rng, ["/>", " />", ">"])
+        self.naming = pick(rng, ["modules", "cssinjs", "suit", "attributes"])
+        self.asset_dir = pick(rng, HOLDOUT_DIRS)
+
+        self.topic = [pick(rng, lexicon.words) for _ in range(120)]
+        self.topic_zipf = Zipf(self.topic, 3.0)
+        self.topic_share = 0.10 + 0.15 * rng.random()
+
+        self.components = [camel([pick(rng, HOLDOUT_STEMS).replace("-", ""), pick(rng, self.topic)]).capitalize()
+                           if chance(rng, 0.4) else pick(rng, HOLDOUT_NOUNS) + pick(rng, ["", "Panel", "Row", "Card"])
+                           for _ in range(between(rng, 12, 24))]
+        self.classes = [self.make_class(rng) for _ in range(between(rng, 40, 90))]
+        self.class_zipf = Zipf(self.classes, 4.0)
+        self.anchors = [pick(rng, self.topic) + "-" + pick(rng, HOLDOUT_STEMS) for _ in range(16)]
+        self.sections = pick_some(rng, self.topic, 10)
+
+        self.js_style = pick(rng, ["transpiled", "components", "amd", "modern"])
+        self.js_packed = 0.15 + 0.5 * rng.random()
+        self.js_quote = pick(rng, ['"', "'", "`"])
+        self.functions = [pick(rng, HOLDOUT_VERBS) + (pick(rng, HOLDOUT_NOUNS) if chance(rng, 0.6) else
+                                                       pick(rng, self.topic).capitalize())
+                          for _ in range(between(rng, 25, 55))]
+        self.chunks = [holdout_word(rng, 2) for _ in range(10)]
+
+        self.css_packed = 0.1 + 0.5 * rng.random()
+        self.tokens = ["--%s-%s-%d" % (self.brand[:3].lower(), pick(rng, HOLDOUT_STEMS), between(rng, 1, 9) * 100)
+                       for _ in range(between(rng, 8, 16))]
+        self.hues = [between(rng, 0, 359) for _ in range(between(rng, 3, 7))]
+
+        self.key_case = pick(rng, ["pascal", "kebab", "asis", "asis"])
+        self.json_layout = pick(rng, ["tab", "three", "lines", "compact_sorted"])
+        self.schemas = pick_some(rng, ["graph", "series", "flags", "suggest", "ledger", "agenda", "search", "thread"],
+                                 between(rng, 2, 4))
+
+    def make_class(self, rng):
+        stem = pick(rng, HOLDOUT_STEMS)
+        part = pick(rng, HOLDOUT_PARTS)
+        if self.naming == "modules":
+            return "%s_%s__%s" % (pick(rng, self.components), part, holdout_hash(rng, 5))
+        if self.naming == "cssinjs":
+            return pick(rng, ["css-", "sc-", "jsx-", "emotion-"]) + holdout_hash(rng, between(rng, 5, 8))
+        if self.naming == "suit":
+            name = pick(rng, self.components)
+            if chance(rng, 0.6):
+                name += "-" + part
+            if chance(rng, 0.3):
+                name += "--" + pick(rng, self.topic)
+            return name
+        return stem
+
+    def word(self, rng):
+        if rng.random() < self.topic_share:
+            return self.topic_zipf.draw(rng)
+        return self.lang.word(rng)
+
+    def class_attr(self, rng):
+        names = [self.class_zipf.draw(rng) for _ in range(pick_weighted(rng, [(1, 0.5), (2, 0.35), (3, 0.15)]))]
+        if self.naming == "suit" and chance(rng, 0.2):
+            names.append(pick(rng, HOLDOUT_STATES))
+        out = []
+        for name in names:
+            if name not in out:
+                out.append(name)
+        return " ".join(out)
+
+
+HASH_LETTERS = "abcdefghijklmnopqrstuvwxyzABCDEFGHIJKLMNOPQRSTUVWXYZ0123456789"
+
+
+def holdout_hash(rng, n):
+    return "".join(pick(rng, HASH_LETTERS) for _ in range(n))
+
+
+class HoldoutText:
+    def __init__(self, site, rng):
+        self.site = site
+        self.rng = rng
+
+    def words(self, count):
+        return " ".join(self.site.word(self.rng) for _ in range(count))
+
+    def name(self):
+        return self.site.lexicon.names.draw(self.rng)
+
+    def sentence(self, low=6, high=20):
+        rng = self.rng
+        parts = []
+        for i in range(between(rng, low, high)):
+            word = self.site.word(rng)
+            if chance(rng, 0.04):
+                word = self.name()
+            elif chance(rng, 0.03):
+                word = "%d.%d" % (between(rng, 1, 99), between(rng, 0, 9))
+            parts.append(word)
+            if i > 2 and chance(rng, 0.06):
+                parts[-1] += pick(rng, [";", " \u2014", ","])
+        if chance(rng, 0.1):
+            k = between(rng, 0, len(parts) - 1)
+            parts[k] = "\u201c" + parts[k] + "\u201d"
+        text = " ".join(parts)
+        return text[:1].upper() + text[1:] + pick(rng, [".", ".", ".", "\u2026", "?"])
+
+    def heading(self):
+        words = [self.site.word(self.rng) for _ in range(between(self.rng, 2, 6))]
+        text = " ".join(words)
+        return text[:1].upper() + text[1:]
+
+    def slug(self, count=None):
+        count = count or between(self.rng, 1, 4)
+        return "_".join(self.site.word(self.rng) for _ in range(count))
+
+    def path(self):
+        rng = self.rng
+        if chance(rng, 0.5):
+            return "/%s/%s-%d" % (pick(rng, self.site.sections), self.slug(), between(rng, 10000, 999999))
+        return "/%s?%s=%s" % (pick(rng, self.site.sections), pick(rng, ["ref", "p", "sort", "q"]), self.slug(1))
+
+    def asset(self, kind):
+        rng = self.rng
+        digest = holdout_hash(rng, 8)
+        if kind == "img":
+            return "%s%s_%dw.%s" % (self.site.asset_dir, self.slug(2), pick(rng, [320, 640, 960, 1440]),
+                                    pick(rng, ["avif", "webp", "jpeg"]))
+        return "%s%s-%s.%s" % (self.site.asset_dir, pick(rng, self.site.chunks), digest,
+                               {"js": "mjs", "css": "css"}[kind])
+
+    def epoch(self):
+        return 1640000000000 + between(self.rng, 0, 150000000) * 1000 + between(self.rng, 0, 999)
+
+    def stamp(self):
+        rng = self.rng
+        return "%d/%02d/%02d %02d.%02d" % (between(rng, 2021, 2027), between(rng, 1, 12), between(rng, 1, 28),
+                                           between(rng, 0, 23), between(rng, 0, 59))
+
+
+# holdout markup
+
+class HoldoutMarkup:
+    def __init__(self, site, rng):
+        self.site = site
+        self.rng = rng
+        self.text = HoldoutText(site, rng)
+        self.parts = []
+        self.size = 0
+        self.depth = 0
+
+    def line(self, content):
+        content = self.site.indent * self.depth + content + ("\n" if self.site.indent else "")
+        self.parts.append(content)
+        self.size += len(content)
+
+    def value(self, value):
+        q = self.site.quote
+        if q == "unquoted":
+            if value and not any(c in value for c in " \"'=<>`"):
+                return value
+            q = '"'
+        return q + value + q
+
+    def attrs(self, pairs):
+        out = []
+        for name, value in pairs:
+            out.append(" " + name if value is None else " %s=%s" % (name, self.value(value)))
+        return "".join(out)
+
+    def styling(self):
+        if self.site.naming == "attributes":
+            return ("data-part", self.site.class_attr(self.rng))
+        return ("class", self.site.class_attr(self.rng))
+
+    def open(self, tag, pairs=()):
+        self.line("<%s%s>" % (tag, self.attrs(pairs)))
+        self.depth += 1
+
+    def close(self, tag):
+        self.depth -= 1
+        self.line("</%s>" % tag)
+
+    def leaf(self, tag, content, pairs=()):
+        self.line("<%s%s>%s</%s>" % (tag, self.attrs(pairs), content, tag))
+
+    def void(self, tag, pairs):
+        self.line("<%s%s%s" % (tag, self.attrs(pairs), self.site.void_end))
+
+    def raw(self, content):
+        if self.site.indent:
+            content = content.rstrip("\n") + "\n"
+        self.parts.append(content)
+        self.size += len(content)
+
+    def result(self):
+        return "".join(self.parts)
+
+    def rich(self, sentences):
+        rng, text = self.rng, self.text
+        out = []
+        for _ in range(sentences):
+            s = text.sentence()
+            if chance(rng, 0.3):
+                words = s.split(" ")
+                k = between(rng, 0, len(words) - 1)
+                tag = pick(rng, ["kbd", "var", "cite", "sup", "ins", "data", "a"])
+                if tag == "a":
+                    words[k] = "<a href=%s rel=%s>%s</a>" % (self.value(text.path()), self.value("noopener"), words[k])
+                elif tag == "data":
+                    words[k] = "<data value=%s>%s</data>" % (self.value(str(between(rng, 1, 99999))), words[k])
+                else:
+                    words[k] = "<%s>%s</%s>" % (tag, words[k], tag)
+                s = " ".join(words)
+            out.append(s)
+        return " ".join(out)
+
+    def icon_path(self):
+        rng = self.rng
+        points = " ".join("%d %d" % (between(rng, 0, 24), between(rng, 0, 24)) for _ in range(between(rng, 3, 7)))
+        return '<path d="M%sz"/>' % points
+
+    def icon(self):
+        size = pick(self.rng, [16, 20, 24])
+        return '<svg viewBox="0 0 24 24" width="%d" height="%d" aria-hidden="true">%s</svg>' % (size, size, self.icon_path())
+
+    # head
+
+    def head(self):
+        rng, site, text = self.rng, self.site, self.text
+        self.line("<!DOCTYPE html>")
+        self.open("html", [("lang", pick(rng, ["en-GB", "en-AU", "en-CA"])), ("dir", "ltr"),
+                           ("data-theme", pick(rng, ["auto", "night", "paper"]))])
+        self.open("head")
+        self.void("meta", [("charset", "utf-8")])
+        self.void("meta", [("name", "viewport"), ("content", "width=device-width,initial-scale=1,viewport-fit=cover")])
+        self.void("meta", [("name", "theme-color"), ("content", "hsl(%d 40%% 20%%)" % pick(rng, site.hues))])
+        self.leaf("title", "%s \u00b7 %s" % (text.heading(), site.brand))
+        self.void("base", [("href", "https://%s/" % site.domain)])
+        for code in pick_some(rng, ["en-GB", "en-AU", "en-CA", "en-IE", "en-NZ"], between(rng, 0, 3)):
+            self.void("link", [("rel", "alternate"), ("hreflang", code), ("href", "https://%s/%s%s" % (
+                site.domain, code.lower(), text.path()))])
+        self.void("link", [("rel", "preload"), ("as", "font"), ("crossorigin", None),
+                           ("href", "%s%s.woff2" % (site.asset_dir, holdout_hash(rng, 10)))])
+        for _ in range(between(rng, 1, 3)):
+            self.void("link", [("rel", "modulepreload"), ("href", text.asset("js"))])
+        self.void("link", [("rel", "stylesheet"), ("href", text.asset("css")), ("integrity", "sha384-" +
+                           base64.b64encode(random_bytes(rng, 48)).decode()), ("crossorigin", "anonymous")])
+        if chance(rng, 0.4):
+            imports = {"imports": {chunk: text.asset("js") for chunk in pick_some(rng, site.chunks, 4)}}
+            self.line('<script type="importmap">%s</script>' % json.dumps(imports))
+        if chance(rng, 0.4):
+            self.open("style")
+            self.raw(holdout_css(site, rng, between(rng, 300, 2200), packed=False))
+            self.close("style")
+        self.line("<script type=%s src=%s%s></script>" % (self.value("module"), self.value(text.asset("js")),
+                                                          "" if chance(rng, 0.5) else " nonce=" + self.value(holdout_hash(rng, 16))))
+        self.close("head")
+
+    # body blocks
+
+    def masthead(self):
+        rng, site, text = self.rng, self.site, self.text
+        self.leaf("a", pick(rng, ["Skip to content", "Jump to main"]), [("href", "#start"), self.styling()])
+        self.open("header", [self.styling(), ("role", "banner")])
+        self.line("<a href=%s aria-label=%s>%s</a>" % (self.value("/"), self.value(site.brand), self.icon()))
+        self.open("details", [self.styling()])
+        self.leaf("summary", text.words(1).capitalize())
+        self.open("ul", [("role", "list")])
+        for _ in range(between(rng, 3, 8)):
+            self.leaf("li", "<a href=%s%s>%s</a>" % (self.value("/" + pick(rng, site.sections)),
+                                                     " aria-current=" + self.value("page") if chance(rng, 0.15) else "",
+                                                     text.words(between(rng, 1, 2)).capitalize()))
+        self.close("ul")
+        self.close("details")
+        if chance(rng, 0.5):
+            self.open("search")
+            self.void("input", [("type", "search"), ("name", "find"), ("enterkeyhint", "search"),
+                                ("aria-label", text.words(2))])
+            self.close("search")
+        self.close("header")
+
+    def doc_section(self):
+        rng, text = self.rng, self.text
+        anchor = pick(rng, self.site.anchors)
+        self.open("section", [("aria-labelledby", anchor), self.styling()])
+        self.leaf("h2", '%s <a href="#%s" aria-hidden="true">#</a>' % (text.heading(), anchor), [("id", anchor)])
+        for _ in range(between(rng, 1, 4)):
+            self.leaf("p", self.rich(between(rng, 1, 4)))
+        if chance(rng, 0.5):
+            self.leaf("pre", "<code>%s</code>" % "\n".join(
+                "%s %s(%s)" % (pick(rng, ["let", "await", "yield"]), pick(rng, self.site.functions),
+                               pick(rng, HOLDOUT_LOCALS)) for _ in range(between(rng, 1, 5))), [("data-lang", "js")])
+        if chance(rng, 0.5):
+            self.open("dl", [self.styling()])
+            for _ in range(between(rng, 2, 6)):
+                self.leaf("dt", text.words(between(rng, 1, 3)))
+                self.leaf("dd", text.sentence(3, 12))
+            self.close("dl")
+        self.close("section")
+
+    def faq(self):
+        rng, text = self.rng, self.text
+        self.open("div", [self.styling(), ("itemscope", None), ("itemtype", "https://schema.org/FAQPage")])
+        for _ in range(between(rng, 2, 7)):
+            self.open("details", [("itemprop", "mainEntity"), ("itemscope", None),
+                                  ("itemtype", "https://schema.org/Question")] + ([("open", None)] if chance(rng, 0.2) else []))
+            self.leaf("summary", text.sentence(4, 10).rstrip(".\u2026") + "?", [("itemprop", "name")])
+            self.leaf("div", "<p>%s</p>" % self.rich(between(rng, 1, 3)), [("itemprop", "acceptedAnswer"),
+                                                                           ("itemscope", None)])
+            self.close("details")
+        self.close("div")
+
+    def timeline(self):
+        rng, text = self.rng, self.text
+        self.open("ol", [self.styling(), ("reversed", None)])
+        for _ in range(between(rng, 3, 10)):
+            self.open("li", [("data-state", pick(rng, HOLDOUT_ENUMS[:6]))])
+            self.leaf("time", text.stamp(), [("datetime", str(text.epoch()))])
+            self.leaf("p", text.sentence(4, 14))
+            self.close("li")
+        self.close("ol")
+
+    def gallery(self):
+        rng, text = self.rng, self.text
+        self.open("div", [self.styling(), ("role", "region"), ("aria-label", text.words(2))])
+        for _ in range(between(rng, 2, 8)):
+            self.open("figure", [self.styling()])
+            self.open("picture")
+            base = text.slug(2)
+            for form in pick_some(rng, ["avif", "webp"], between(rng, 1, 2)):
+                self.void("source", [("type", "image/" + form), ("srcset", ", ".join(
+                    "%s%s_%dw.%s %dw" % (self.site.asset_dir, base, w, form, w) for w in (480, 960, 1440)))])
+            self.void("img", [("src", "%s%s_960w.jpeg" % (self.site.asset_dir, base)), ("alt", text.words(3)),
+                              ("decoding", "async"), ("sizes", "(min-width: 60em) 33vw, 100vw"),
+                              ("fetchpriority", pick(rng, ["low", "auto"]))])
+            self.close("picture")
+            self.leaf("figcaption", text.sentence(3, 9))
+            self.close("figure")
+        self.close("div")
+
+    def grid(self):
+        rng, text = self.rng, self.text
+        columns = between(rng, 2, 5)
+        self.open("div", [("role", "grid"), ("aria-rowcount", str(between(rng, 10, 900))), self.styling()])
+        for r in range(between(rng, 2, 12)):
+            self.open("div", [("role", "row"), ("aria-rowindex", str(r + 1))])
+            for c in range(columns):
+                cell = text.words(between(rng, 1, 2)) if c == 0 else "<output>%s</output>" % pick(rng, [
+                    "%d\u2009%%" % between(rng, 0, 100), "\u00a3%d.%02d" % (between(rng, 0, 999), between(rng, 0, 99)),
+                    str(between(rng, -5000, 5000))])
+                self.leaf("div", cell, [("role", "gridcell")])
+            self.close("div")
+        self.close("div")
+
+    def review(self):
+        rng, text = self.rng, self.text
+        self.open("article", [("itemscope", None), ("itemtype", "https://schema.org/Review"), self.styling()])
+        self.leaf("h3", text.heading(), [("itemprop", "name")])
+        self.open("blockquote", [("itemprop", "reviewBody"), ("cite", "https://%s%s" % (self.site.domain, text.path()))])
+        self.leaf("p", self.rich(between(rng, 1, 4)))
+        self.close("blockquote")
+        self.line('<p>\u2014 <cite itemprop="author">%s %s</cite>, <meter min="0" max="5" value="%d.%d">%d of 5</meter></p>' % (
+            text.name(), text.name(), between(rng, 1, 4), between(rng, 0, 9), between(rng, 1, 5)))
+        self.close("article")
+
+    def component(self):
+        rng, site, text = self.rng, self.site, self.text
+        tag = "%s-%s" % (site.brand[:4].lower(), pick(rng, HOLDOUT_STEMS).replace("-", ""))
+        self.open(tag, [("data-scope", pick(rng, site.sections))] + ([("hx-get", text.path()), ("hx-trigger", "revealed"),
+                                                                       ("hx-swap", "outerHTML")] if chance(rng, 0.4) else []))
+        self.open("template", [("shadowrootmode", "open")])
+        self.leaf("slot", "", [("name", "lead")])
+        self.leaf("slot", "")
+        self.close("template")
+        self.leaf("span", text.heading(), [("slot", "lead")])
+        self.leaf("p", text.sentence())
+        if chance(rng, 0.5):
+            self.leaf("progress", "", [("max", "100"), ("value", str(between(rng, 0, 100)))])
+        self.close(tag)
+
+    def dialog(self):
+        rng, text = self.rng, self.text
+        self.open("dialog", [("id", pick(rng, self.site.anchors)), self.styling()])
+        self.open("form", [("method", "dialog")])
+        self.leaf("h3", text.heading())
+        self.leaf("p", text.sentence())
+        self.leaf("button", text.words(1).capitalize(), [("value", "cancel"), ("formnovalidate", None)])
+        self.leaf("button", text.words(1).capitalize(), [("value", "confirm")])
+        self.close("form")
+        self.close("dialog")
+
+    def video(self):
+        rng, text = self.rng, self.text
+        self.void("iframe", [("src", "https://player.%s/embed/%s" % (self.site.domain, holdout_hash(rng, 11))),
+                             ("title", text.heading()), ("allow", "autoplay; picture-in-picture"),
+                             ("loading", "lazy"), ("referrerpolicy", "strict-origin")])
+
+    def state(self):
+        rng = self.rng
+        body = holdout_json(self.site, rng, between(rng, 200, 1800)).replace("</", "<\\/")
+        self.line('<script id="__STATE__" type="application/json">%s</script>' % body.strip())
+
+    def block(self):
+        pick_weighted(self.rng, [(self.doc_section, 0.3), (self.faq, 0.1), (self.timeline, 0.1),
+                                 (self.gallery, 0.1), (self.grid, 0.1), (self.review, 0.12),
+                                 (self.component, 0.1), (self.dialog, 0.04), (self.video, 0.02),
+                                 (self.state, 0.02)])()
+
+    def colophon(self):
+        rng, site, text = self.rng, self.site, self.text
+        self.open("footer", [self.styling(), ("role", "contentinfo")])
+        self.leaf("address", "%s<br>%d %s, %s" % (site.brand, between(rng, 1, 300), text.name(), text.name()))
+        self.open("nav", [("aria-label", text.words(1))])
+        for _ in range(between(rng, 2, 6)):
+            self.line("<a href=%s>%s</a>" % (self.value(text.path()), text.words(between(rng, 1, 2)).capitalize()))
+        self.close("nav")
+        self.leaf("small", "\u00a9 %s %d\u2013%d" % (site.brand, between(rng, 2001, 2015), between(rng, 2023, 2027)))
+        self.close("footer")
+
+
+def holdout_html(site, rng, target):
+    page = HoldoutMarkup(site, rng)
+    text = page.text
+    if target < 1500 or (target < 4096 and chance(rng, 0.5)):
+        kind = pick(rng, ["partial", "partial", "rows", "sprite", "paused"])
+        if kind == "paused":
+            page.line("<!doctype html><meta charset=utf-8><title>%s</title>" % site.brand)
+            page.line("<style>body{font:1.1rem/1.5 system-ui;margin:12vh auto;max-inline-size:34em}</style>")
+            page.line("<h1>%s</h1>" % text.heading())
+            page.line("<p>%s</p>" % text.sentence())
+            page.line("<p><code>ref %s</code></p>" % holdout_hash(rng, 12))
+            while page.size < target:
+                page.line("<p>%s</p>" % text.sentence())
+            return page.result()
+        if kind == "sprite":
+            page.open("svg", [("xmlns", "http://www.w3.org/2000/svg"), ("hidden", None)])
+            while page.size < target:
+                page.line('<symbol id="%s" viewBox="0 0 24 24">%s</symbol>' % (
+                    pick(rng, site.anchors) + "-" + str(between(rng, 1, 99)), page.icon_path()))
+            page.close("svg")
+            return page.result()
+        if kind == "rows":
+            while page.size < target:
+                page.open("tr", [("id", "r-%d" % between(rng, 1, 999999)), ("data-state", pick(rng, HOLDOUT_ENUMS[:6]))])
+                page.leaf("td", text.words(between(rng, 1, 3)))
+                page.leaf("td", "<time>%s</time>" % text.stamp())
+                page.leaf("td", '<button hx-get=%s hx-target="closest tr">%s</button>' % (
+                    page.value(text.path()), text.words(1)))
+                page.close("tr")
+            return page.result()
+        page.open("div", [("id", pick(rng, site.anchors)), ("hx-swap-oob", "true")])
+        while page.size < target:
+            pick_weighted(rng, [(page.review, 0.3), (page.timeline, 0.3), (page.doc_section, 0.2),
+                                (page.component, 0.2)])()
+        page.close("div")
+        return page.result()
+
+    page.head()
+    page.open("body", [page.styling()])
+    page.masthead()
+    page.open("main", [("id", "start"), ("tabindex", "-1")])
+    while page.size < target - 600:
+        page.block()
+    page.close("main")
+    page.colophon()
+    if chance(rng, 0.5):
+        page.line("<noscript><img src=%s alt=%s width=1 height=1></noscript>" % (
+            page.value("https://%s/px?%s" % (site.domain, holdout_hash(rng, 10))), page.value("")))
+    page.close("body")
+    page.close("html")
+    return page.result()
+
+
+# holdout scripts
+
+class HoldoutScript:
+    def __init__(self, site, rng):
+        self.site = site
+        self.rng = rng
+        self.text = HoldoutText(site, rng)
+        self.lines = []
+        self.size = 0
+        self.depth = 0
+        self.q = site.js_quote
+
+    def line(self, content):
+        content = "  " * self.depth + content + "\n"
+        self.lines.append(content)
+        self.size += len(content)
+
+    def s(self, value):
+        return self.q + value + self.q
+
+    def local(self):
+        return pick(self.rng, HOLDOUT_LOCALS)
+
+    def expression(self):
+        rng, site = self.rng, self.site
+        form = between(rng, 0, 9)
+        if form == 0:
+            return "%s(%s)" % (pick(rng, HOLDOUT_DOM), self.local())
+        if form == 1:
+            return "%s?.%s ?? %s" % (self.local(), pick(rng, HOLDOUT_MEMBERS), pick(rng, ["null", "0", "[]", self.s("")]))
+        if form == 2:
+            return "%s(%s)" % (pick(rng, site.functions), ", ".join(self.local() for _ in range(between(rng, 0, 3))))
+        if form == 3:
+            return "`%s ${%s}`" % (self.text.words(between(rng, 1, 3)), self.local())
+        if form == 4:
+            return "%s.%s((%s) => %s.%s)" % (self.local(), pick(rng, ["flatMap", "some", "every", "at"]),
+                                             self.local(), self.local(), pick(rng, HOLDOUT_MEMBERS))
+        if form == 5:
+            return "{ ...%s, %s: %s }" % (self.local(), pick(rng, HOLDOUT_KEYS), self.local())
+        if form == 6:
+            return "%s %s %s" % (self.local(), pick(rng, ["??", "**", ">>>", "instanceof", "in"]), self.local())
+        if form == 7:
+            return "void 0"
+        if form == 8:
+            return "[%s]" % ", ".join(self.s(pick(rng, site.topic)) for _ in range(between(rng, 1, 4)))
+        return "%s[%d]" % (self.local(), between(rng, 0, 31))
+
+    def statement(self, budget):
+        rng, site = self.rng, self.site
+        form = between(rng, 0, 10)
+        if form <= 2:
+            self.line("let %s = %s;" % (self.local(), self.expression()))
+        elif form == 3:
+            self.line("switch (%s.%s) {" % (self.local(), pick(rng, HOLDOUT_KEYS)))
+            self.depth += 1
+            for value in pick_some(rng, HOLDOUT_ENUMS, between(rng, 2, 4)):
+                self.line("case %s:" % self.s(value))
+                self.depth += 1
+                self.line("return %s;" % self.expression())
+                self.depth -= 1
+            self.line("default:")
+            self.line("  throw new TypeError(%s);" % self.s(self.text.sentence(2, 6)))
+            self.depth -= 1
+            self.line("}")
+        elif form == 4:
+            self.line("try {")
+            self.depth += 1
+            self.line("await %s(%s, { signal: %s.signal });" % (pick(rng, site.functions), self.local(), self.local()))
+            if budget > 0:
+                self.statement(budget - 1)
+            self.depth -= 1
+            self.line("} catch (%s) {" % pick(rng, ["err$", "reason", "failure"]))
+            self.depth += 1
+            self.line("if (%s.name === 'AbortError') return;" % pick(rng, ["err$", "reason", "failure"]))
+            self.depth -= 1
+            self.line("}")
+        elif form == 5:
+            self.line("for await (const %s of %s) {" % (self.local(), self.local()))
+            self.depth += 1
+            self.statement(budget - 1) if budget > 0 else self.line("yield %s;" % self.local())
+            self.depth -= 1
+            self.line("}")
+        elif form == 6:
+            self.line("%s.addEventListener(%s, %s, { passive: true, once: %s });" % (
+                self.local(), self.s(pick(rng, HOLDOUT_EVENTS)), pick(rng, site.functions), pick(rng, ["true", "false"])))
+        elif form == 7:
+            self.line("/** %s */" % self.text.sentence(3, 9))
+        elif form == 8:
+            self.line("const { %s } = %s;" % (", ".join(pick_some(rng, HOLDOUT_KEYS, between(rng, 1, 4))), self.local()))
+        elif form == 9:
+            self.line("%s.%s(%s);" % (self.local(), pick(rng, HOLDOUT_MEMBERS), self.expression()))
+        else:
+            self.line("return %s;" % self.expression())
+
+    def body(self, count):
+        self.depth += 1
+        for _ in range(count):
+            self.statement(2)
+        self.depth -= 1
+
+    def transpiled(self):
+        rng, site = self.rng, self.site
+        name = pick(rng, site.functions)
+        self.line("var %s = /** @class */ (function (_super) {" % pick(rng, HOLDOUT_NOUNS))
+        self.depth += 1
+        self.line("__extends(%s, _super);" % name)
+        self.line("function %s(%s) {" % (name, ", ".join(pick_some(rng, HOLDOUT_LOCALS, between(rng, 1, 3)))))
+        self.line("  var _this = _super.call(this) || this;")
+        self.body(between(rng, 1, 4))
+        self.line("  return _this;")
+        self.line("}")
+        for _ in range(between(rng, 1, 4)):
+            self.line("%s.prototype.%s = function () {" % (name, pick(rng, site.functions)))
+            self.line("  return __awaiter(this, void 0, void 0, function () {")
+            self.line("    return __generator(this, function (_a) {")
+            self.depth += 2
+            self.body(between(rng, 1, 4))
+            self.depth -= 2
+            self.line("    });")
+            self.line("  });")
+            self.line("};")
+        self.line("return %s;" % name)
+        self.depth -= 1
+        self.line("}(%s));" % pick(rng, ["HTMLElement", "Base", "Emitter"]))
+
+    def component(self):
+        rng, site = self.rng, self.site
+        name = pick(rng, site.components)
+        self.line("export default function %s({ %s }) {" % (name, ", ".join(pick_some(rng, HOLDOUT_KEYS, between(rng, 1, 4)))))
+        self.depth += 1
+        self.line("const [%s, set%s] = useState(%s);" % (pick(rng, HOLDOUT_LOCALS[9:]), pick(rng, HOLDOUT_NOUNS),
+                                                       self.expression()))
+        self.line("useEffect(() => {")
+        self.body(between(rng, 1, 3))
+        self.line("}, [%s]);" % self.local())
+        self.line("return jsx(%s, { className: %s, children: [" % (self.s(pick(rng, ["section", "aside", "li"])),
+                                                                   self.s(site.class_attr(rng))))
+        for _ in range(between(rng, 1, 4)):
+            self.line("  jsx(%s, { %s: %s }, %s)," % (self.s(pick(rng, ["span", "h3", "p", "time"])),
+                                                      pick(rng, ["id", "title", "role"]),
+                                                      self.s(self.text.words(2)), self.s(pick(rng, HOLDOUT_LOCALS))))
+        self.line("] });")
+        self.depth -= 1
+        self.line("}")
+
+    def amd(self):
+        rng, site = self.rng, self.site
+        deps = pick_some(rng, site.chunks, between(rng, 1, 4))
+        self.line("define(%s, [%s], function (%s) {" % (self.s(pick(rng, site.chunks)), ", ".join(self.s("./" + d) for d in deps),
+                                                        ", ".join(d[:1].upper() + d[1:] for d in deps)))
+        self.depth += 1
+        self.line("var exports = {};")
+        for _ in range(between(rng, 1, 4)):
+            self.line("exports.%s = function (%s) {" % (pick(rng, site.functions), self.local()))
+            self.body(between(rng, 1, 5))
+            self.line("};")
+        self.line("return exports;")
+        self.depth -= 1
+        self.line("});")
+
+    def modern(self):
+        rng, site = self.rng, self.site
+        element = "%s-%s" % (site.brand[:4].lower(), pick(rng, HOLDOUT_STEMS).replace("-", ""))
+        self.line("class %s extends HTMLElement {" % pick(rng, site.components))
+        self.depth += 1
+        self.line("static observedAttributes = [%s];" % ", ".join(self.s(a) for a in pick_some(rng, HOLDOUT_ATTRIBUTES[:20], 3)))
+        self.line("#%s = new AbortController();" % pick(rng, ["ac", "abort", "controller"]))
+        self.line("connectedCallback() {")
+        self.body(between(rng, 1, 4))
+        self.line("}")
+        for _ in range(between(rng, 1, 4)):
+            self.line("async *%s(%s) {" % (pick(rng, site.functions), self.local()))
+            self.body(between(rng, 1, 5))
+            self.line("}")
+        self.depth -= 1
+        self.line("}")
+        self.line("customElements.define(%s, %s);" % (self.s(element), pick(rng, site.components)))
+
+    def module(self, target):
+        rng, site = self.rng, self.site
+        if site.js_style == "transpiled":
+            self.line('"use strict";')
+            self.line('Object.defineProperty(exports, "__esModule", { value: true });')
+        elif site.js_style in ("components", "modern"):
+            for chunk in pick_some(rng, site.chunks, between(rng, 1, 4)):
+                self.line("import { %s } from %s;" % (pick(rng, site.functions), self.s("./" + chunk + ".mjs")))
+        shapes = {"transpiled": self.transpiled, "components": self.component, "amd": self.amd,
+                  "modern": self.modern}
+        while self.size < target:
+            if chance(rng, 0.75):
+                shapes[site.js_style]()
+            else:
+                pick(rng, list(shapes.values()))()
+            self.line("")
+
+
+def pack_js(source):
+    # a minifier of the holdout's own: line comments go, runs of blanks shrink to one, newlines become semicolons
+    out = []
+    for line in source.split("\n"):
+        line = line.strip()
+        if not line or line.startswith("/**"):
+            continue
+        out.append(" ".join(line.split()))
+    text = ";".join(out)
+    for joint, fixed in ((";;", ";"), (":;", ":"), ("{;", "{"), (";}", "}"), (",;", ","), ("[;", "[")):
+        text = text.replace(joint, fixed)
+    return text
+
+
+def holdout_js(site, rng, target):
+    packed = chance(rng, site.js_packed)
+    script = HoldoutScript(site, rng)
+    script.module(target * 4 // 3 if packed else target)
+    text = "".join(script.lines)
+    if packed:
+        return "/*! %s %s */\n%s\n" % (site.brand.lower(), holdout_hash(rng, 7), pack_js(text))
+    return text
+
+
+# holdout style sheets
+
+def holdout_css_value(site, rng, prop):
+    token = "var(%s)" % pick(rng, site.tokens)
+    if prop == "display":
+        return pick(rng, HOLDOUT_CSS_DISPLAY)
+    if prop == "color" or prop.endswith("-color"):
+        return pick(rng, [token, "hsl(%d %d%% %d%%)" % (pick(rng, site.hues), between(rng, 10, 90), between(rng, 10, 95)),
+                          "hsl(%d %d%% %d%% / %d%%)" % (pick(rng, site.hues), between(rng, 10, 90), between(rng, 10, 90),
+                                                        between(rng, 5, 95)), "CanvasText"])
+    if prop == "grid-template-areas":
+        names = pick_some(rng, HOLDOUT_PARTS, 3)
+        return '"%s %s" "%s %s"' % (names[0], names[0], names[1], names[2])
+    if prop == "grid-area":
+        return pick(rng, HOLDOUT_PARTS)
+    if prop == "aspect-ratio":
+        return pick(rng, ["16 / 9", "4 / 3", "1", "3 / 2", "21 / 9"])
+    if prop in ("translate", "rotate", "scale"):
+        return pick(rng, ["0 -%dpx" % between(rng, 1, 40), "%ddeg" % between(rng, -45, 45), "1.0%d" % between(rng, 1, 9)])
+    if prop in ("backdrop-filter", "mask-image", "clip-path"):
+        return pick(rng, ["saturate(180%) blur(12px)", "linear-gradient(to bottom, #000 60%, transparent)",
+                          "inset(0 round %dpx)" % between(rng, 2, 24), "circle(50%)"])
+    if prop in ("contain", "content-visibility", "container-type", "isolation", "will-change", "touch-action",
+                "overscroll-behavior", "text-wrap", "hyphens", "mix-blend-mode", "scroll-snap-type",
+                "scroll-snap-align", "font-variant-numeric", "font-feature-settings"):
+        return pick(rng, {"contain": ["layout paint", "content", "strict"],
+                          "content-visibility": ["auto"], "container-type": ["inline-size", "size"],
+                          "isolation": ["isolate"], "will-change": ["transform", "opacity, translate"],
+                          "touch-action": ["manipulation", "pan-y"], "overscroll-behavior": ["contain", "none"],
+                          "text-wrap": ["balance", "pretty"], "hyphens": ["auto", "manual"],
+                          "mix-blend-mode": ["multiply", "screen"], "scroll-snap-type": ["x mandatory", "y proximity"],
+                          "scroll-snap-align": ["start", "center"], "font-variant-numeric": ["tabular-nums", "oldstyle-nums"],
+                          "font-feature-settings": ['"ss01"', '"tnum" 1, "kern" 1']}[prop])
+    if prop in ("place-items", "place-content"):
+        return pick(rng, ["center", "start end", "stretch", "safe center"])
+    return pick(rng, [token, "clamp(%drem, %dvw, %drem)" % (between(rng, 1, 2), between(rng, 2, 6), between(rng, 3, 5)),
+                      "min(100%%, %dch)" % between(rng, 40, 80), "max(%dpx, %d%%)" % (between(rng, 8, 40), between(rng, 1, 10)),
+                      "calc(%s * %d)" % (token, between(rng, 2, 4)), "%dlh" % between(rng, 1, 3), "%dsvh" % between(rng, 20, 100),
+                      "0.%drem" % between(rng, 1, 9)])
+
+
+class HoldoutStyle:
+    def __init__(self, site, rng, packed):
+        self.site = site
+        self.rng = rng
+        self.packed = packed
+        self.parts = []
+        self.size = 0
+
+    def add(self, text):
+        self.parts.append(text)
+        self.size += len(text)
+
+    def selector(self):
+        rng, site = self.rng, self.site
+        if site.naming == "attributes" or chance(rng, 0.2):
+            base = '[data-part~="%s"]' % site.class_zipf.draw(rng)
+        else:
+            base = "." + site.class_zipf.draw(rng).replace(":", "\\:")
+        if chance(rng, 0.2):
+            base += '[data-state="%s"]' % pick(rng, HOLDOUT_ENUMS)
+        if chance(rng, 0.3):
+            pseudo = pick(rng, HOLDOUT_PSEUDO)
+            base += pseudo % site.class_zipf.draw(rng) if "%s" in pseudo else pseudo
+        if chance(rng, 0.2):
+            base += " > " + pick(rng, ["*", "svg", "dd", "summary", "slot", "picture img"])
+        return base
+
+    def declarations(self, depth):
+        rng = self.rng
+        pairs = []
+        for _ in range(between(rng, 1, 7)):
+            prop = pick(rng, HOLDOUT_CSS_PROPS)
+            pairs.append((prop, holdout_css_value(self.site, rng, prop)))
+        if self.packed:
+            return ";".join("%s:%s" % (p, v) for p, v in pairs)
+        pad = "\t" * depth
+        return "".join("%s%s: %s;\n" % (pad, p, v) for p, v in pairs)
+
+    def rule(self, depth=0):
+        pad = "\t" * depth
+        if self.packed:
+            self.add("%s{%s}" % (self.selector(), self.declarations(0)))
+        else:
+            self.add("%s%s {\n%s%s}\n" % (pad, self.selector(), self.declarations(depth + 1), pad))
+
+    def nested(self):
+        rng = self.rng
+        rule = self.rule if self.packed else (lambda: self.rule(1))
+        head = pick(rng, HOLDOUT_AT_RULES)
+        if chance(rng, 0.3):
+            head = "@layer %s" % pick(rng, ["reset", "tokens", "components", "overrides"])
+        self.add(head + ("{" if self.packed else " {\n"))
+        for _ in range(between(rng, 1, 4)):
+            rule()
+        self.add("}" if self.packed else "}\n")
+
+    def tokens(self):
+        rng, site = self.rng, self.site
+        pairs = [(t, holdout_css_value(site, rng, "color" if chance(rng, 0.5) else "gap")) for t in site.tokens]
+        if self.packed:
+            self.add(":where(html){%s}" % ";".join("%s:%s" % p for p in pairs))
+        else:
+            self.add(":where(html) {\n%s}\n" % "".join("\t%s: %s;\n" % p for p in pairs))
+
+
+def holdout_css(site, rng, target, packed=None):
+    if packed is None:
+        packed = chance(rng, site.css_packed)
+    style = HoldoutStyle(site, rng, packed)
+    if chance(rng, 0.5):
+        style.add("@layer reset, tokens, components, overrides;" + ("" if packed else "\n"))
+    if chance(rng, 0.5):
+        style.tokens()
+    while style.size < target:
+        pick_weighted(rng, [(style.rule, 0.8), (style.nested, 0.17), (style.tokens, 0.03)])()
+    return "".join(style.parts)
+
+
+# holdout api replies
+
+def holdout_key(site, name):
+    if name not in HOLDOUT_KEYS:
+        raise KeyError("holdout key %s is not in HOLDOUT_KEYS" % name)
+    if site.key_case == "pascal":
+        return "".join(w[:1].upper() + w[1:] for w in split_identifier(name))
+    if site.key_case == "kebab":
+        return "-".join(split_identifier(name))
+    return name
+
+
+def holdout_dump(site, obj):
+    if site.json_layout == "tab":
+        return json.dumps(obj, indent="\t", ensure_ascii=False)
+    if site.json_layout == "three":
+        return json.dumps(obj, indent=3)
+    if site.json_layout == "lines" and isinstance(obj, list):
+        return "".join(json.dumps(item, separators=(",", ":"), ensure_ascii=False) + "\n" for item in obj)
+    return json.dumps(obj, separators=(",", ":"), sort_keys=True, ensure_ascii=False)
+
+
+def holdout_record(site, rng, text, schema):
+    k = lambda name: holdout_key(site, name)
+    if schema == "graph":
+        return {k("posToken"): base64.b64encode(("c:%d" % between(rng, 1, 99999)).encode()).decode(),
+                k("vertex"): {k("__typename"): pick(rng, site.components), k("uid"): "u_" + holdout_hash(rng, 10),
+                            k("headline"): text.heading(), k("permalink"): "https://%s%s" % (site.domain, text.path()),
+                            k("posted"): text.epoch(), k("labels"): [pick(rng, site.topic) for _ in range(between(rng, 0, 3))]}}
+    if schema == "series":
+        start = text.epoch()
+        step = pick(rng, [1000, 5000, 60000])
+        return {k("metric"): "%s.%s" % (pick(rng, site.chunks), pick(rng, site.topic)), k("unit"): pick(rng, ["ms", "B", "1/s"]),
+                k("points"): [[start + i * step, between(rng, 0, 5000) if chance(rng, 0.7) else None] for i in range(between(rng, 4, 24))]}
+    if schema == "flags":
+        return {k("cohort"): pick(rng, ["a", "b", "control"]), k("on"): chance(rng, 0.5),
+                k("rollout"): between(rng, 0, 100), k("revision"): between(rng, 1, 9999), k("etag"): 'W/"%s"' % holdout_hash(rng, 12)}
+    if schema == "suggest":
+        return text.words(between(rng, 1, 3))
+    if schema == "ledger":
+        return {k("memo"): text.sentence(2, 6), k("payee"): text.name() + " " + text.name(),
+                k("debit" if chance(rng, 0.5) else "credit"): "%d.%02d" % (between(rng, 0, 9999), between(rng, 0, 99)),
+                k("minor_units"): 2, k("iban_tail"): "%04d" % between(rng, 0, 9999), k("cleared"): chance(rng, 0.7),
+                k("when"): text.stamp()}
+    if schema == "agenda":
+        return {k("begins"): text.epoch(), k("ends"): text.epoch(), k("room"): "%s %d" % (text.name(), between(rng, 1, 40)),
+                k("lane"): pick(rng, site.topic), k("speakers"): [text.name() + " " + text.name() for _ in range(between(rng, 1, 3))],
+                k("seats_left"): between(rng, 0, 300), k("tier"): pick(rng, HOLDOUT_ENUMS[16:20])}
+    if schema == "search":
+        return {k("uid"): holdout_hash(rng, 20), k("score_raw"): between(rng, 1, 9999) / 100, k("shard"): between(rng, 0, 15),
+                k("snippet"): text.sentence(5, 14), k("highlight"): ["<em>%s</em>" % pick(rng, site.topic)]}
+    return {k("poster"): text.name(), k("when"): text.epoch(), k("body_md"): "%s **%s**" % (text.sentence(), text.words(1)),
+            k("reactions"): {pick(rng, ["\U0001f44d", "\U0001f389", "\u2764\ufe0f", "\U0001f440"]): between(rng, 1, 40)
+                             for _ in range(between(rng, 0, 3))}}
+
+
+def holdout_json(site, rng, target):
+    text = HoldoutText(site, rng)
+    schema = pick(rng, site.schemas)
+    k = lambda name: holdout_key(site, name)
+    if target < 260:
+        return holdout_dump(site, {k("ok"): chance(rng, 0.8), k("took_ms"): between(rng, 0, 900),
+                                   k("trace"): holdout_hash(rng, 16), k("ttl"): between(rng, 0, 86400)})
+    if site.json_layout == "lines" and schema not in ("suggest",):
+        items = []
+        size = 0
+        while size < target:
+            record = {k("level"): pick(rng, HOLDOUT_ENUMS[10:15]), k("svc"): pick(rng, site.chunks),
+                      k("epoch_ms"): text.epoch(), k("msg"): text.sentence(3, 12)}
+            record.update(holdout_record(site, rng, text, schema) if schema != "suggest" else {})
+            items.append(record)
+            size += len(json.dumps(record)) + 1
+        return holdout_dump(site, items)
+
+    items = []
+    size = 0
+    while size < target:
+        record = holdout_record(site, rng, text, schema)
+        items.append(record)
+        size += len(json.dumps(record, ensure_ascii=False)) + 4
+    if schema == "graph":
+        obj = {k("subject"): {k("edges"): items, k("pageInfo"): {k("hasMore"): chance(rng, 0.6),
+                                                                 k("endCursor"): items[-1][k("posToken")]}}}
+    elif schema == "series":
+        obj = {k("range"): {k("from_ts"): text.epoch(), k("to_ts"): text.epoch()}, k("outcome"): items}
+    elif schema == "flags":
+        obj = {k("flags"): {camel([pick(rng, HOLDOUT_VERBS), pick(rng, site.topic).capitalize(), str(i)]): item
+                            for i, item in enumerate(items)}, k("revision"): between(rng, 1, 99999)}
+    elif schema == "suggest":
+        return json.dumps([text.words(1), items, [text.sentence(2, 5) for _ in items],
+                           ["https://%s%s" % (site.domain, text.path()) for _ in items]], ensure_ascii=False)
+    elif schema == "ledger":
+        obj = {k("ledger"): {k("balance"): "%d.%02d" % (between(rng, 0, 99999), between(rng, 0, 99)), k("posts"): items}}
+    elif schema == "agenda":
+        obj = {k("venue"): text.name(), k("tz"): pick(rng, ["+01:00", "-05:00", "+09:30", "Z"]), k("slots"): items}
+    elif schema == "search":
+        obj = {k("took_ms"): between(rng, 1, 900), k("hits"): items,
+               k("aggregations"): {pick(rng, site.topic): [{k("bucket"): pick(rng, site.topic), k("doc_count"): between(rng, 1, 9999)}
+                                                           for _ in range(between(rng, 1, 5))]}}
+    else:
+        obj = {k("thread"): {k("participants"): [text.name() for _ in range(between(rng, 2, 6))], k("posts"): items}}
+    return holdout_dump(site, obj)
+
+
+HOLDOUT_GENERATORS = {"html": holdout_html, "json": holdout_json, "js": holdout_js, "css": holdout_css}
+
+
 # parts
 
 def size_schedule(config, part_seed):
@@ -1514,7 +2620,7 @@ def size_schedule(config, part_seed):
     return schedule
 
 
-def make_response(sites, index, size_class, config):
+def make_response(sites, index, size_class, config, generators):
     seed = config["response_seed"] + index
     rng = random.Random(seed)
     site = sites[int(rng.random() * len(sites))]
@@ -1522,22 +2628,21 @@ def make_response(sites, index, size_class, config):
     target = log_uniform(rng, low, high)
     kind = pick_weighted(rng, KIND_WEIGHTS[size_class])
     for _ in range(12):
-        body = GENERATORS[kind](site, rng, target).encode("utf-8")
+        body = generators[kind](site, rng, target).encode("utf-8")
         if len(body) <= high:
             break
         target = max(low, target * 4 // 5)
     return body[:high], kind, seed, site
 
 
-def write_part(out_dir, lang, part, config, every, manifest, digests):
-    sites = [Site(lang, config["site_seed"] + i) for i in range(config["sites"])]
+def write_part(out_dir, part, sites, config, generators, every, manifest, digests):
     folder = os.path.join(out_dir, part)
     os.makedirs(folder, exist_ok=True)
     schedule = size_schedule(config, config["response_seed"])
     for index, size_class in enumerate(schedule):
         if index % every:
             continue
-        body, kind, seed, site = make_response(sites, index, size_class, config)
+        body, kind, seed, site = make_response(sites, index, size_class, config, generators)
         name = "%04d.%s" % (index, EXTENSIONS[kind])
         with open(os.path.join(folder, name), "wb") as f:
             f.write(body)
@@ -1751,41 +2856,107 @@ def adversarial(out_dir, manifest, wordlist, transforms):
         manifest.append(("adversarial", "adversarial/" + name, "binary", "-", len(data), ADVERSARIAL_SEED, "-"))
 
 
+ALL_PARTS = ("train", "eval", "holdout", "incompressible", "adversarial")
+
+
+def token_counts(out_dir, manifest, part):
+    counts = {}
+    for row in manifest:
+        if row[0] == part:
+            with open(os.path.join(out_dir, row[1]), encoding="utf-8", errors="replace") as f:
+                for token in re.findall("[A-Za-z][A-Za-z0-9]+", f.read()):
+                    token = token.lower()
+                    counts[token] = counts.get(token, 0) + 1
+    return counts
+
+
+def shared_tokens(out_dir, manifest, lang, train, part):
+    # tokens of two or more letters and digits, folded to lower case, so class and key names split at - and _
+    counts = token_counts(out_dir, manifest, part)
+    language = set(w.lower() for w in lang.words)
+    total = sum(counts.values())
+    prose = sum(n for t, n in counts.items() if t in language)
+    shared = sorted(((n, t) for t, n in counts.items() if t in train and t not in language), reverse=True)
+    if part == "holdout":
+        with open(os.path.join(out_dir, "holdout_shared.tsv"), "w") as f:
+            f.write("token\tholdout\ttrain\n")
+            for n, t in shared:
+                f.write("%s\t%d\t%d\n" % (t, n, train[t]))
+    other = sum(n for n, _ in shared)
+    return ("%s tokens %d: words of the language %.1f%%, other tokens found in train %.1f%% (%d kinds), "
+            "not in train %.1f%%" % (part, total, 100.0 * prose / total, 100.0 * other / total, len(shared),
+                                     100.0 * (total - prose - other) / total))
+
+
+def generate_part(part, args, lang):
+    manifest = []
+    digests = {}
+    brands = None
+    if part in PARTS:
+        config = PARTS[part]
+        sites = [Site(lang, config["site_seed"] + i) for i in range(config["sites"])]
+        brands = write_part(args.out, part, sites, config, GENERATORS, args.every, manifest, digests)
+    elif part == "holdout":
+        lexicon = Lexicon(HOLDOUT_LEXICON_SEED, training_vocabulary(lang))
+        clashes = holdout_vocabulary_check(lang, lexicon)
+        if clashes:
+            raise ValueError("holdout vocabulary found in the training vocabulary: %s" % ", ".join(clashes))
+        sites = [HoldoutSite(lang, lexicon, HOLDOUT["site_seed"] + i) for i in range(HOLDOUT["sites"])]
+        brands = write_part(args.out, part, sites, HOLDOUT, HOLDOUT_GENERATORS, args.every, manifest, digests)
+    elif part == "incompressible":
+        incompressible(args.out, lang, manifest)
+    else:
+        adversarial(args.out, manifest, args.wordlist, args.transforms)
+    return manifest, digests, brands
+
+
 def main():
     parser = argparse.ArgumentParser(description="Generate the web-like test corpora.")
     parser.add_argument("out", help="output folder")
-    parser.add_argument("--parts", default="train,eval,incompressible,adversarial")
-    parser.add_argument("--every", type=int, default=1, help="keep every Nth response of train and eval")
+    parser.add_argument("--parts", default=",".join(ALL_PARTS))
+    parser.add_argument("--every", type=int, default=1, help="keep every Nth response of train, eval and holdout")
     parser.add_argument("--wordlist", help="word list for the dictionary-aimed adversarial inputs")
     parser.add_argument("--transforms", help="transform table for the dictionary-aimed adversarial inputs")
+    parser.add_argument("--jobs", type=int, default=1, help="parts generated side by side")
     args = parser.parse_args()
 
-    parts = args.parts.split(",")
-    unknown = [p for p in parts if p not in ("train", "eval", "incompressible", "adversarial")]
-    if unknown or args.every < 1:
-        parser.error("bad --parts or --every")
+    parts = [p for p in ALL_PARTS if p in args.parts.split(",")]
+    if len(parts) != len(args.parts.split(",")) or args.every < 1 or args.jobs < 1:
+        parser.error("bad --parts, --every or --jobs")
     if bool(args.wordlist) != bool(args.transforms):
         parser.error("--wordlist and --transforms go together")
 
+    # every part seeds its own generators, so the bytes do not depend on --jobs
     lang = Language(LANGUAGE_SEED)
+    try:
+        if args.jobs > 1:
+            with ProcessPoolExecutor(max_workers=args.jobs, mp_context=multiprocessing.get_context("fork")) as pool:
+                results = list(pool.map(generate_part, parts, [args] * len(parts), [lang] * len(parts)))
+        else:
+            results = [generate_part(part, args, lang) for part in parts]
+    except ValueError as error:
+        sys.exit("gen_corpus: %s" % error)
+
     manifest = []
     digests = {}
     brands = {}
-    for part in ("train", "eval"):
-        if part in parts:
-            brands[part] = write_part(args.out, lang, part, PARTS[part], args.every, manifest, digests)
-    if "incompressible" in parts:
-        incompressible(args.out, lang, manifest)
-    if "adversarial" in parts:
-        adversarial(args.out, manifest, args.wordlist, args.transforms)
+    for part, (rows, found, names) in zip(parts, results):
+        manifest += rows
+        for digest, owners in found.items():
+            digests.setdefault(digest, []).extend(owners)
+        if names is not None:
+            brands[part] = names
 
-    shared = [d for d, owners in sorted(digests.items()) if "train" in owners and "eval" in owners]
-    if shared:
-        sys.exit("gen_corpus: %d responses occur in both train and eval" % len(shared))
-    if "train" in brands and "eval" in brands:
-        common = sorted(set(brands["train"]) & set(brands["eval"]))
-        if common:
-            sys.exit("gen_corpus: sites %s occur in both train and eval" % ", ".join(common))
+    for other in ("eval", "holdout"):
+        shared = [d for d, owners in sorted(digests.items()) if "train" in owners and other in owners]
+        if shared:
+            sys.exit("gen_corpus: %d responses occur in both train and %s" % (len(shared), other))
+    names = {part: set(brand.lower() for brand in found) for part, found in brands.items()}
+    for first, second in (("train", "eval"), ("train", "holdout"), ("eval", "holdout")):
+        if first in names and second in names:
+            common = sorted(names[first] & names[second])
+            if common:
+                sys.exit("gen_corpus: sites %s occur in both %s and %s" % (", ".join(common), first, second))
 
     with open(os.path.join(args.out, "manifest.tsv"), "w") as f:
         f.write("part\tfile\tkind\tclass\tbytes\tseed\tsite\n")
@@ -1793,7 +2964,11 @@ def main():
             f.write("\t".join(str(x) for x in row) + "\n")
     total = sum(row[4] for row in manifest)
     print("gen_corpus: %d files, %d bytes in %s" % (len(manifest), total, args.out))
-
+    if "train" in parts:
+        train = token_counts(args.out, manifest, "train")
+        for part in ("eval", "holdout"):
+            if part in parts:
+                print("gen_corpus: %s" % shared_tokens(args.out, manifest, lang, train, part))
 
 if __name__ == "__main__":
     main()

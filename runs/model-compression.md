@@ -2,77 +2,153 @@
 
 The dictionary gain and the expansion bound were measured with the C++ model
 (`mbr-stats`) on the generated corpora of `tests/cases/`, with the image
-built from the committed word list and transform table. The run was made on
-commit 0017f4f with the corpus files (`tests/cases/`, `mk/corpus.mk`) in the
-working tree, Python 3.11.7 and g++ 12.
+built from the committed word list and transform table. The word list is
+built from the training part. It is measured on two parts: the evaluation
+part, written by the training part's templates for other sites, and the
+holdout part, written by templates and identifier vocabulary that the
+training part never used. The runs used Python 3.11.7 and g++ 12.
 
 ```
 make corpus-clean
-make corpus-runs
+make corpus-gen
 make corpus-wordlist
+make corpus-runs
 make corpus-ci
 ```
 
-`corpus-runs` took 30 s, `corpus-wordlist` 86 s and `corpus-ci` 14 s. All
-four passed.
+`corpus-gen` took 22 s, `corpus-wordlist` 94 s, `corpus-runs` 17 s and
+`corpus-ci` 12 s. `corpus-wordlist` and `corpus-ci` passed. `corpus-runs`
+failed on the 10% bar of the holdout part, and on nothing else.
 
 ```
-build/corpus/test_image.bin.new: 3488 words, 3488 of 4096 index entries, 121 transforms, 16 verified, crc 1f5a06d3
-gen_corpus: 2517 files, 29355957 bytes in build/corpus
+gen_corpus: 3525 files, 39282514 bytes in build/corpus
+gen_corpus: eval tokens 1241238: words of the language 29.9%, other tokens found in train 63.9% (2895 kinds), not in train 6.2%
+gen_corpus: holdout tokens 1080377: words of the language 21.7%, other tokens found in train 31.7% (263 kinds), not in train 46.6%
 corpus-wordlist: committed word list and transform table are current
-RESULT: PASS
+RESULT: FAIL
+  holdout: saving on responses under 4 KB is 3.98%, below 10.0%
 ```
+
+The training, evaluation, incompressible and adversarial files are byte
+for byte those of the generator before the holdout part was added (SHA-256
+of all 2,517 files compared), so the word list and every evaluation figure
+below are unchanged.
+
+## Holdout part
+
+| Part | Sites (seeds) | Responses (seeds) | Under 4 KB | 4 to 64 KB | 64 KB and more | Bytes |
+|---|---|---|---|---|---|---|
+| eval | 14 (2000 to 2013) | 1,008 (200000 + *n*) | 700 | 300 | 8 | 10,821,946 |
+| holdout | 14 (5000 to 5013) | 1,008 (500000 + *n*) | 700 | 300 | 8 | 9,926,557 |
+
+The holdout sites have their own templates for every kind of response.
+
+| Kind | Holdout templates |
+|---|---|
+| HTML | pages with hreflang links, font preloads, module preloads, import maps and subresource integrity, a masthead of inline SVG and a `details` menu, documentation sections with `dl` and `pre`, FAQ microdata, timelines, `picture` galleries with `srcset`, ARIA grids, reviews with `blockquote` and `meter`, custom elements with declarative shadow roots and htmx attributes, dialogs, embedded players and inline state JSON; fragments of htmx partials, table rows and SVG sprites; a maintenance page |
+| JavaScript | TypeScript-compiled classes (`__extends`, `__awaiter`), function components calling `jsx` and hooks, AMD modules, custom elements with private fields and async generators, `switch`, `try` with abort signals, optional chaining, spread and destructuring; packed by a joiner of its own instead of the training minifier |
+| CSS | logical properties, `clamp()`, `min()`, `hsl()` colours, design tokens in `:where(html)`, `@layer`, `@supports` and `@container`, `:is()`, `:has()` and `[data-state]` selectors; class names in CSS-module, CSS-in-JS hash, SUIT or data-attribute style |
+| JSON | graph edges with page info, metric series, feature flags, search suggestion arrays, ledgers, agendas, search hits with aggregations, threads with reactions, and newline-delimited log records; keys in PascalCase, kebab case or as written; tab, 3-space, one record per line or compact sorted layout |
+
+What the holdout part shares with the training part is exactly this:
+
+* The language of running text (seed 7, its 6,000 words and their Zipf
+  weights), for the words of sentences, headings, labels and text values.
+  A holdout site draws 10 to 25% of its text words from its own topic
+  words, which come from a separate lexicon (seed 11) of another syllable
+  inventory, as do its brand, person and place names.
+* The size classes, the size schedule rule and the weights of the kinds.
+* The names of the web platform that both sets of templates use: HTML
+  element and attribute names, three CSS properties (`color`, `display`,
+  `gap`) and two display values (`flex`, `grid`), JavaScript keywords and
+  a few DOM names (`addEventListener`, `className`, `HTMLElement`), the
+  `https` scheme and the syntax of each format.
+
+Everything else (class names, identifiers, function names, module and asset
+names, JSON keys and values, domain endings, CSS custom properties) is new.
+The generator stops when an entry of a holdout identifier list is an entry
+of a training list, a word of the language, or a part of a training
+identifier split at case changes, hyphens and underscores. A holdout stem
+`card` was added once to show that the check stops the generator, and it
+did (`holdout vocabulary found in the training vocabulary: stems card`).
+
+The token counts of `corpus-gen` show the result. Of the holdout tokens
+(runs of two or more letters and digits, folded to lower case), 21.7% are
+words of the language and 31.7% are 263 other tokens that occur in the
+training part, most of them HTML element and attribute names, JavaScript
+keywords, CSS units and parts of property names (`margin` in
+`margin-inline`). They are listed in `build/corpus/holdout_shared.tsv`.
+Of the evaluation tokens, 6.2% are absent from the training part, against
+46.6% of the holdout tokens.
 
 ## Dictionary gain
 
-Command bytes summed over the evaluation part, with the dictionary and with
-the same engine and the dictionary off. The bar is a saving of at least 10%
-on the responses under 4 KB at lazy depth 1.
+Command bytes summed over a part, with the dictionary and with the same
+engine and the dictionary off. The bar is a saving of at least 10% on the
+responses under 4 KB at lazy depth 1, and `corpus-runs` checks it on both
+parts.
 
-| Responses | Jobs | Bytes | Commands, dictionary on | Commands, off | Saving, lazy 1 | Saving, lazy 2 |
+| Responses | Jobs, eval | Saving, eval, lazy 1 | Lazy 2 | Jobs, holdout | Saving, holdout, lazy 1 | Lazy 2 |
 |---|---|---|---|---|---|---|
-| under 4 KB | 700 | 1,025,789 | 583,867 | 682,145 | 14.41% | 14.49% |
-| 4 KB to 64 KB | 300 | 7,408,274 | 3,676,226 | 4,044,490 | 9.11% | 9.05% |
-| over 64 KB | 8 | 2,387,883 | 1,008,540 | 1,068,362 | 5.60% | 5.51% |
-| all | 1,008 | 10,821,946 | 5,268,633 | 5,794,997 | 9.08% | 9.04% |
+| under 4 KB | 700 | 14.41% | 14.49% | 700 | 3.98% (miss) | 3.97% |
+| 4 KB to 64 KB | 300 | 9.11% | 9.05% | 300 | 3.37% | 3.34% |
+| 64 KB and more | 8 | 5.60% | 5.51% | 8 | 2.07% | 2.03% |
+| all | 1,008 | 9.08% | 9.04% | 1,008 | 3.21% | 3.18% |
 
-| Kind, under 4 KB | Jobs | Saving, lazy 1 | Kind, all sizes | Saving, lazy 1 |
+| Kind | Under 4 KB, eval | Under 4 KB, holdout | All sizes, eval | All sizes, holdout |
 |---|---|---|---|---|
-| HTML | 194 | 13.15% | HTML | 9.89% |
-| JavaScript | 133 | 17.63% | JavaScript | 10.50% |
-| CSS | 117 | 21.96% | CSS | 14.17% |
-| JSON | 256 | 10.27% | JSON | 4.05% |
+| HTML | 13.15% (194) | 5.20% (201) | 9.89% | 4.91% |
+| JavaScript | 17.63% (133) | 3.89% (137) | 10.50% | 2.35% |
+| CSS | 21.96% (117) | 5.18% (105) | 14.17% | 2.50% |
+| JSON | 10.27% (256) | 2.32% (257) | 4.05% | 2.05% |
 
-The saving of each response under 4 KB, lazy 1, runs from 3.5% to 43.5%
-with a median of 15.4% (10th percentile 8.3%, 90th 24.5%). No response
-grows with the dictionary.
+Command bytes under 4 KB were 583,867 against 682,145 on the evaluation part
+and 646,407 against 673,212 on the holdout part.
 
-| Saving | Responses |
-|---|---|
-| 0 to 5% | 9 |
-| 5 to 10% | 127 |
-| 10 to 15% | 203 |
-| 15 to 20% | 170 |
-| 20 to 30% | 174 |
-| 30% and more | 17 |
+| Saving per response under 4 KB, lazy 1 | Eval | Holdout |
+|---|---|---|
+| none | 0 | 33 |
+| above 0 to 5% | 9 | 482 |
+| 5 to 10% | 127 | 172 |
+| 10 to 15% | 203 | 13 |
+| 15 to 20% | 170 | 0 |
+| 20 to 30% | 174 | 0 |
+| 30% and more | 17 | 0 |
+| median (10th to 90th percentile) | 15.4% (8.3 to 24.5) | 3.7% (0.9 to 6.9) |
 
-JSON gains least, because its first record is most of a small response
-and its values (identifiers, names, addresses, times) are not words of the
-list. Lazy depth 2 changes the saving by at most 0.57 points in any row of the
-summary (CSS over 64 KB, 10.67% against 10.10%).
+No response grows with the dictionary in either part. The 33 holdout
+responses without gain are 31 JSON replies (13 status replies of 75 to 77
+bytes, metric series and agendas of numbers, hashes and lexicon names) and
+2 style sheets.
+
+The holdout part misses the bar by a wide margin. The evaluation figure
+rests largely on the site vocabulary that the evaluation sites share with
+the training sites (class stems, script names, JSON field names, CSS
+property and value lists), and the committed list holds little that a site
+built with other tools reuses. The gain that is left comes from the words of
+the shared language and from the platform names. Real traffic will share
+more of the platform vocabulary than this holdout part does (the common box
+model properties, JSON keys such as `id`, `name` and `url`), so its gain
+likely lies between the two figures, but no run here measures where.
+JSON still gains least on the evaluation part, and on the holdout part
+every kind is below 6% at every size.
 
 ## Verify requests
 
-| Responses | Requests per position | True passes | False passes |
-|---|---|---|---|
-| under 4 KB | 0.341 | 0.147 | 0.194 |
-| all | 0.331 | 0.141 | 0.190 |
+| Part | Responses | Requests per position | True passes | False passes |
+|---|---|---|---|---|
+| eval | under 4 KB | 0.341 | 0.147 | 0.194 |
+| eval | all | 0.331 | 0.141 | 0.190 |
+| holdout | under 4 KB | 0.281 | 0.071 | 0.210 |
+| holdout | all | 0.288 | 0.075 | 0.213 |
 
 The verify capacity was sized for about two fifths of positions, half of
-them false passes. Here false passes are 57% of the requests. Their rate of
-0.19 per position is close to what two check bits give on 3,488 filled
-entries of 4,096 at a position that starts no word (3,488 / 4,096 / 4 =
-0.21).
+them false passes. On the evaluation part false passes are 57% of the
+requests. Their rate of 0.19 per position is close to what two check bits
+give on 3,488 filled entries of 4,096 at a position that starts no word
+(3,488 / 4,096 / 4 = 0.21), and the holdout part, where fewer positions
+start a word of the list, comes closer to that figure. True passes halve on
+the holdout part, and the request rate stays below the sized capacity.
 
 ## Expansion bound
 
@@ -82,6 +158,7 @@ and every output was decoded back to its input.
 | Corpus | Jobs | Runs | Bound failures | Decode failures | Highest output to input wire ratio |
 |---|---|---|---|---|---|
 | evaluation | 1,008 | 4,032 | 0 | 0 | 0.9888 |
+| holdout | 1,008 | 4,032 | 0 | 0 | 0.9927 (`0345.json`) |
 | incompressible | 33 | 132 | 0 | 0 | 1.0000 (the empty job, 84 bytes each way) |
 | adversarial | 46 | 184 | 0 | 0 | 0.9987 (`near-splits-g3-l4-d2049`) |
 
@@ -124,7 +201,18 @@ also gained 0.11 points.
 ## Not run
 
 The figures hold only for this generated corpus. No real web traffic was
-measured, and the language is made of pseudo-words. The RTL was not run on
+measured, and the language is made of pseudo-words. The holdout part is one
+further set of templates from the same generator, so it bounds the gain on
+unfamiliar sites from one side only. No word list was built from a broader
+training part to see how much of the holdout gain it recovers.
+
+`corpus-ci` checks the bar on every fifth response of both parts (14.50% on
+the evaluation sample, 3.97% on the holdout sample) but runs with
+`--allow-miss holdout`, which prints the holdout miss under the result
+instead of failing, because CI would otherwise fail on every run until the
+word list changes. `corpus-runs` fails on it. The 40-word image of
+`corpus-ci` must miss the bar on both parts (1.96% and 0.54%), so the bar
+check is seen to fail on each part in every CI run. The RTL was not run on
 these corpora, and no line-rate run used the adversarial input. The word
 list was regenerated on one machine and one Python version only. The
 builder's literal bytes come from its own approximate parse, and its

@@ -1,15 +1,17 @@
 # Test corpora, word list and transform table
 
 The compression figures of the model come from generated web responses. The
-dictionary is built from a training part and measured on a separate
-evaluation part, and every job of those parts and of an incompressible and an
-adversarial corpus is checked against the expansion bound. Only the programs,
-the word list and the transform table are committed. The corpora are written
-by `make corpus-gen` into `build/corpus/`.
+dictionary is built from a training part and measured on two others: an
+evaluation part written by the same templates for other sites, and a holdout
+part written by templates and identifiers that the training part never used.
+Every job of those parts and of an incompressible and an adversarial corpus
+is checked against the expansion bound. Only the programs, the word list and
+the transform table are committed. The corpora are written by `make
+corpus-gen` into `build/corpus/`.
 
 | File | Contents |
 |---|---|
-| `gen_corpus.py` | generator of the four corpora and their `manifest.tsv` |
+| `gen_corpus.py` | generator of the corpora and their `manifest.tsv` |
 | `build_wordlist.py` | builder of `wordlist.txt` and `transforms.txt` from the training part |
 | `wordlist.txt` | test word list, generated, in the word list format of `mbr-image` |
 | `transforms.txt` | full transform table with the verify list marked, generated, in the transform format of `mbr-image` |
@@ -44,10 +46,35 @@ seed, and the response itself from seed *response seed* + *n*, so a subset
 |---|---|---|---|---|---|---|
 | train | 28 (1000 to 1027) | 1,430 (100000 + *n*) | 1,000 | 420 | 10 | 13,111,521 |
 | eval | 14 (2000 to 2013) | 1,008 (200000 + *n*) | 700 | 300 | 8 | 10,821,946 |
+| holdout | 14 (5000 to 5013) | 1,008 (500000 + *n*) | 700 | 300 | 8 | 9,923,769 |
 
-The language seed is 7 and serves both parts. The parts share no site and no
-seed, and the generator stops with an error if a response or a site name
-occurs in both. The generator uses Python's `random` module and no
+The language seed is 7 and serves every part. The parts share no site and no
+seed, and the generator stops with an error if a response occurs in the
+training part and another part, or a site name in two parts.
+
+## Holdout part
+
+The holdout sites have templates of their own: pages with import maps,
+inline SVG, `details` menus, microdata, `picture` galleries, ARIA grids,
+custom elements and htmx attributes; TypeScript-compiled, component, AMD and
+custom-element scripts; style sheets with logical properties, `clamp()`,
+`hsl()`, design tokens, `@layer` and `@container`; and API replies as graph
+edges, metric series, feature flags, suggestions, ledgers, agendas, search
+hits, threads and newline-delimited logs. Their class names, identifiers,
+JSON keys and values, asset folders and domain endings come from lists of
+their own, and their topic words and names from a lexicon of another syllable
+inventory (seed 11).
+
+They share with the training part the language of running text (seed 7, for
+75 to 90% of text words), the size classes and kind weights, the names of the
+web platform (HTML elements and attributes, the CSS properties `color`,
+`display` and `gap`, JavaScript keywords and a few DOM names) and a few fixed
+English words. The generator stops when a holdout identifier is an entry of
+a training list, a word of the language or a part of a training identifier,
+and, when it also writes the training part, when a one-word holdout
+identifier occurs in the training files. It then prints the share of holdout
+tokens that are words of the language, that occur in the training part, and
+that do not, and lists the second kind in `holdout_shared.tsv`. The generator uses Python's `random` module and no
 floating-point library function, so the corpora, and with them the word
 list, are the same on every machine with Python 3.
 
@@ -115,12 +142,14 @@ corpus-wordlist-update` rewrites the committed files.
 ## Runs
 
 `corpus_runs.py` runs `mbr-stats` at lazy depth 1 and 2 on every job of the
-evaluation, incompressible and adversarial corpora, with the dictionary on
+evaluation, holdout, incompressible and adversarial corpora, with the dictionary on
 and off, and once more on the adversarial corpus with the loosened copy rule
 (`--loose-copy-rule`). It fails when:
 
-* the command bytes of the evaluation responses under 4 KB, summed, are not
-  at least 10% fewer with the dictionary than without it at lazy depth 1,
+* the command bytes of the evaluation or of the holdout responses under 4 KB,
+  summed, are not at least 10% fewer with the dictionary than without it at
+  lazy depth 1 (`--allow-miss holdout` prints a holdout miss without
+  failing),
 * any job's output wire bytes exceed its input wire bytes, or any job fails
   to decode, dictionary on or off, at either depth,
 * the loosened rule shows no bound failure,
@@ -130,17 +159,21 @@ and off, and once more on the adversarial corpus with the loosened copy rule
 
 | Target | Work | Time |
 |---|---|---|
-| `corpus-gen` | writes the four corpora into `build/corpus/` | 12 s |
+| `corpus-gen` | writes the corpora into `build/corpus/` | 22 s |
 | `corpus-wordlist` | regenerates and compares the word list and table | 2 min |
 | `corpus-image` | builds and checks `build/corpus/test_image.bin` | 1 s |
-| `corpus-runs` | full runs, `build/corpus/summary.txt` | 30 s |
-| `corpus-ci` | every fifth evaluation response and both other corpora, then the same runs with a 40-word image, which must miss the 10% bar | 15 s |
+| `corpus-runs` | full runs, `build/corpus/summary.txt` | 18 s |
+| `corpus-ci` | every fifth evaluation and holdout response and both other corpora, with the holdout miss allowed, then the gain on the responses under 4 KB with a 40-word image, which must miss the 10% bar on both parts | 14 s |
 
 ## Limitations
 
 The language is generated, so the text words are pseudo-words, and the gain
-on prose cannot be compared with real English text. Both parts come from the
-same templates with different sites, so the word list suits the evaluation
-part better than it would suit sites built with other tools. The builder's
+on prose cannot be compared with real English text. The evaluation part
+comes from the training templates with different sites, so the word list
+suits it better than it would suit sites built with other tools. The holdout
+part shares almost none of the site vocabulary and misses the 10% bar
+(3.97% under 4 KB, `runs/model-compression.md`), so `make corpus-runs`
+fails. Real sites are likely to share more of the platform vocabulary than
+the holdout part, but no run places them between the two figures. The builder's
 literal bytes come from an approximate parse (exact 4-byte matches, no head
 table collisions, no lazy evaluation), not from the model itself.
