@@ -40,7 +40,8 @@ $(CTL_DIR)/obj_random/ctl_tb: $(CTL_RTL) $(CTL_TB_SV) $(CTL_TB_CPP) $(CTL_MODEL_
 	  $(abspath $(CTL_TB_CPP)) > $(CTL_DIR)/build_random.log
 
 # flash images from the model's tools
-CTL_FLASHES := good corrupt_update blank_update bad_count full_count both_bad
+CTL_FLASHES := good corrupt_update blank_update bad_count full_count both_bad \
+               verify_type verify_omit verify_prefix verify_suffix verify_edge verify_both
 
 ctl-images: $(foreach f,$(CTL_FLASHES),$(CTL_IMAGES)/flash_$(f).bin)
 
@@ -90,6 +91,33 @@ $(CTL_IMAGES)/flash_full_count.bin: $(CTL_IMAGES)/update_full.bin $(CTL_IMAGES)/
 
 $(CTL_IMAGES)/flash_both_bad.bin: $(CTL_IMAGES)/update_crc.bin $(CTL_MODEL_BIN)/mbr-flash
 	$(CTL_MODEL_BIN)/mbr-flash -o $@ --golden $(CTL_IMAGES)/golden_version.bin --update $(CTL_IMAGES)/update_crc.bin
+
+# verify lists outside the format behind a good CRC: type 3, omit 10, prefix and suffix of 5 bytes;
+# the edge image keeps omit 9, a parameter on an identity entry and a bad entry past the count, all accepted
+CTL_PATCH_vtype   := 2:0=3
+CTL_PATCH_vomit   := 5:1=10
+CTL_PATCH_vprefix := 7:2=5
+CTL_PATCH_vsuffix := 1:3=5
+CTL_PATCH_vedge   := 5:1=9 0:1=12 12:0=7 12:2=9
+
+.PRECIOUS: $(CTL_IMAGES)/update_v%.bin $(CTL_IMAGES)/golden_v%.bin
+
+$(CTL_IMAGES)/update_v%.bin: sim/unit/ctl/update_words.txt sim/unit/ctl/transforms.txt $(CTL_MODEL_BIN)/mbr-image
+	@mkdir -p $(CTL_IMAGES)
+	$(CTL_MODEL_BIN)/mbr-image build --words $< --transforms sim/unit/ctl/transforms.txt \
+	  $(foreach p,$(CTL_PATCH_v$*),--verify-byte $(p)) -o $@
+
+$(CTL_IMAGES)/golden_v%.bin: sim/unit/ctl/golden_words.txt sim/unit/ctl/transforms.txt $(CTL_MODEL_BIN)/mbr-image
+	@mkdir -p $(CTL_IMAGES)
+	$(CTL_MODEL_BIN)/mbr-image build --words $< --transforms sim/unit/ctl/transforms.txt \
+	  $(foreach p,$(CTL_PATCH_v$*),--verify-byte $(p)) -o $@
+
+$(CTL_IMAGES)/flash_verify_%.bin: $(CTL_IMAGES)/update_v%.bin $(CTL_IMAGES)/golden.bin $(CTL_MODEL_BIN)/mbr-flash
+	$(CTL_MODEL_BIN)/mbr-flash -o $@ --golden $(CTL_IMAGES)/golden.bin --update $<
+
+$(CTL_IMAGES)/flash_verify_both.bin: $(CTL_IMAGES)/update_vtype.bin $(CTL_IMAGES)/golden_vprefix.bin \
+    $(CTL_MODEL_BIN)/mbr-flash
+	$(CTL_MODEL_BIN)/mbr-flash -o $@ --golden $(CTL_IMAGES)/golden_vprefix.bin --update $(CTL_IMAGES)/update_vtype.bin
 
 # tests
 ctl-test: ctl-build ctl-images

@@ -5,7 +5,7 @@
 namespace {
 
 const char* kUsage =
-    "usage: mbr-image build --words FILE --transforms FILE -o IMAGE\n"
+    "usage: mbr-image build --words FILE --transforms FILE [--verify-byte E:B=V]... -o IMAGE\n"
     "       mbr-image check IMAGE\n"
     "       mbr-image dump IMAGE\n"
     "\n"
@@ -20,10 +20,30 @@ const char* kUsage =
     "first, 3 upper-case all, 4 omit first, param the omitted bytes (1 to 9) or 0,\n"
     "prefix and suffix as hex strings or '-' for none, verify 1 to put the entry\n"
     "in the verify list (file order, at most 16). Lines that start with '#' are\n"
-    "skipped.\n";
+    "skipped.\n"
+    "\n"
+    "--verify-byte E:B=V writes V (0 to 255) into byte B (0 to 15) of verify list\n"
+    "entry E (0 to 15) after the image is built and recomputes the CRC, so the\n"
+    "image passes its CRC but may hold an entry outside the format (a test image\n"
+    "for the loader's verify list check). It may be given more than once.\n";
+
+struct VerifyPatch {
+  int entry, byte, value;
+};
+
+VerifyPatch parse_verify_patch(const std::string& text) {
+  unsigned entry = 0, byte = 0, value = 0;
+  char tail = 0;
+  if (std::sscanf(text.c_str(), "%u:%u=%u%c", &entry, &byte, &value, &tail) != 3 || entry > 15 || byte > 15 ||
+      value > 255)
+    throw std::runtime_error("--verify-byte needs ENTRY:BYTE=VALUE with entry and byte 0 to 15, value 0 to 255, "
+                             "not " + text);
+  return VerifyPatch{int(entry), int(byte), int(value)};
+}
 
 int build(int argc, char** argv) {
   std::string words_path, transforms_path, out_path;
+  std::vector<VerifyPatch> patches;
   for (int i = 2; i < argc; i++) {
     std::string a = argv[i];
     if (a == "--words" && i + 1 < argc) {
@@ -32,6 +52,8 @@ int build(int argc, char** argv) {
       transforms_path = argv[++i];
     } else if (a == "-o" && i + 1 < argc) {
       out_path = argv[++i];
+    } else if (a == "--verify-byte" && i + 1 < argc) {
+      patches.push_back(parse_verify_patch(argv[++i]));
     } else {
       throw std::runtime_error("unexpected argument " + a);
     }
@@ -43,6 +65,12 @@ int build(int argc, char** argv) {
   tool::TransformFile transforms = tool::read_transforms(transforms_path);
   mbr::Image image = mbr::build_image(words, transforms.table, transforms.verify);
   std::vector<uint8_t> bytes = mbr::serialize_image(image);
+  for (const VerifyPatch& p : patches)
+    bytes[mbr::kImageVerifyOffset + 16 * size_t(p.entry) + size_t(p.byte)] = uint8_t(p.value);
+  if (!patches.empty()) {
+    uint32_t crc = mbr::crc32(bytes.data(), mbr::kImageCrcOffset);
+    for (int k = 0; k < 4; k++) bytes[mbr::kImageCrcOffset + size_t(k)] = uint8_t(crc >> (24 - 8 * k));
+  }
   tool::write_file(out_path, bytes);
 
   int used = 0;

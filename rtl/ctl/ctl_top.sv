@@ -39,9 +39,11 @@ module ctl_top
   input  logic [1:0]                   dict_state,
   input  logic                         load_done,
   input  logic                         load_failed,
+  input  logic [7:0]                   load_status,
   output logic                         reload_request,
 
   output logic                         eng_reset_request,
+  output logic                         tx_reset_request,
   output logic [PORTS-1:0]             port_enable,
   output logic [PORTS-1:0]             port_enable_tx,
   output logic [PORTS-1:0][47:0]       port_mac_rx,
@@ -56,6 +58,13 @@ module ctl_top
   input  logic [PORTS-1:0][31:0]       tx_credit_frames,
   input  logic [PORTS-1:0][31:0]       clock_losses,
   input  logic [PORTS-1:0][31:0]       lane_state,
+  input  logic [PORTS-1:0][31:0]       rx_lane_resets,
+  input  logic [PORTS-1:0][31:0]       stat_binds,
+  input  logic [PORTS-1:0][31:0]       stat_gap_reports,
+  input  logic [31:0]                  stat_gap_ends,
+  input  logic [31:0]                  stat_reset_ends,
+  input  logic [31:0]                  stat_timeout_ends,
+  input  logic [31:0]                  stat_clock_ends,
   input  logic [ENGINES-1:0][31:0]     eng_jobs,
   input  logic [ENGINES-1:0][31:0]     eng_bytes,
   input  logic [ENGINES-1:0][31:0]     eng_stall_verify,
@@ -100,7 +109,7 @@ module ctl_top
   logic [SNAPSHOTS-1:0] snap_req, snap_ack;
   logic [SNAPSHOTS-1:0][31:0] snap_value;
   logic [5:0] snap_select;
-  logic eng_reset;
+  logic eng_reset, tx_reset;
   logic [31:0] job_timeout_value;
   logic job_timeout_update;
   logic [PORTS-1:0][47:0] port_mac;
@@ -117,12 +126,12 @@ module ctl_top
     .clk(ctl_clk), .rst(ctl_rst),
     .access_start, .access_write, .access_addr, .access_wdata, .access_commit,
     .access_status, .access_rdata,
-    .eng_in_reset(eng_rst_seen || eng_reset), .tx_in_reset(tx_rst_seen), .rx_in_reset(rx_rst_seen),
+    .eng_in_reset(eng_rst_seen || eng_reset), .tx_in_reset(tx_rst_seen || tx_reset), .rx_in_reset(rx_rst_seen),
     .pll0_locked(pll0_seen), .pll1_locked(pll1_seen), .rx_clock_present(present_seen),
     .bind_hold(bind_hold_seen), .phy_interrupt(~interrupt_seen),
-    .dict_state, .load_done, .load_failed,
+    .dict_state, .load_done, .load_failed, .load_status,
     .snap_req, .snap_ack, .snap_value, .snap_select,
-    .eng_reset, .port_enable, .reload_request,
+    .eng_reset, .tx_reset, .port_enable, .reload_request,
     .job_timeout(job_timeout_value), .job_timeout_update,
     .port_mac, .port_mac_update, .phy_reset, .irq,
     .mdio_start, .mdio_read, .mdio_phy, .mdio_register, .mdio_write_data,
@@ -130,6 +139,7 @@ module ctl_top
   );
 
   assign eng_reset_request = eng_reset;
+  assign tx_reset_request = tx_reset;
   assign phy_rst_n = ~phy_reset;
   assign bc_int_n = ~irq;
 
@@ -158,6 +168,7 @@ module ctl_top
   logic [7:0][31:0] eng_kind;
   logic [3:0][31:0] tx_kind;
 
+  // engine domain: select bits 5:3 the kind, 2:0 the engine, port or cause
   logic [5:0][(1 << UNIT_BITS)-1:0][31:0] by_kind;
 
   for (genvar e = 0; e < (1 << UNIT_BITS); e++) begin : g_unit
@@ -185,8 +196,13 @@ module ctl_top
     end
   end
 
-  ctl_mux #(.WIDTH(32), .SELECT_BITS(2)) lane_mux (.in(lane_state), .select(snap_select[1:0]), .out(eng_kind[6]));
-  assign eng_kind[7] = '0;
+  ctl_mux #(.WIDTH(32), .SELECT_BITS(3)) port_mux (
+    .in({stat_binds, lane_state}), .select(snap_select[2:0]), .out(eng_kind[6])
+  );
+  ctl_mux #(.WIDTH(32), .SELECT_BITS(3)) cause_mux (
+    .in({stat_clock_ends, stat_timeout_ends, stat_reset_ends, stat_gap_ends, stat_gap_reports}),
+    .select(snap_select[2:0]), .out(eng_kind[7])
+  );
   ctl_mux #(.WIDTH(32), .SELECT_BITS(3)) eng_mux (.in(eng_kind), .select(snap_select[5:3]), .out(eng_value));
 
   ctl_mux #(.WIDTH(32), .SELECT_BITS(2)) tx_frames_mux (.in(tx_frames), .select(snap_select[1:0]), .out(tx_kind[0]));
@@ -210,9 +226,14 @@ module ctl_top
   );
 
   for (genvar n = 0; n < PORTS; n++) begin : g_rx
+    logic [31:0] rx_kind;
+
     ctl_mux #(.WIDTH(32), .SELECT_BITS(2)) rx_mux (
       .in({rx_gaps[n], rx_dropped[n], rx_fcs_errors[n], rx_frames[n]}), .select(snap_select[1:0]),
-      .out(rx_value[n])
+      .out(rx_kind)
+    );
+    ctl_mux #(.WIDTH(32), .SELECT_BITS(1)) rx_reset_mux (
+      .in({rx_lane_resets[n], rx_kind}), .select(snap_select[2]), .out(rx_value[n])
     );
 
     stat_snapshot rx_snapshot (

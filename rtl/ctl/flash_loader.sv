@@ -18,6 +18,7 @@ module flash_loader
   output logic [1:0] dict_state,
   output logic       load_done,
   output logic       load_failed,
+  output logic [7:0] load_status,
 
   output logic       image_valid,
   output logic [8:0] image_data,
@@ -37,6 +38,13 @@ module flash_loader
   localparam logic [8:0] MARK_START = 9'h100;
   localparam logic [8:0] MARK_ACCEPT = 9'h101;
   localparam logic [8:0] MARK_OFF = 9'h102;
+
+  localparam logic [7:0] AFFIX_MAX = 8'd4;
+
+  localparam logic [3:0] RESULT_ACCEPTED = 4'd1;
+  localparam logic [3:0] RESULT_HEADER = 4'd2;
+  localparam logic [3:0] RESULT_CRC = 4'd3;
+  localparam logic [3:0] RESULT_VERIFY = 4'd4;
 
   // image stream to eng_clk
   logic fifo_valid, fifo_ready, fifo_clearing;
@@ -80,6 +88,19 @@ module flash_loader
     return 1'b1;
   endfunction
 
+  // verify list entries below the count: type, omit, prefix and suffix lengths
+  function automatic logic verify_good(logic [17:0] offset, logic [7:0] value, logic [7:0] previous,
+                                       logic [4:0] count);
+    if (offset[17:8] != 10'd1 || 5'(offset[7:4]) >= count)
+      return 1'b1;
+    case (offset[3:0])
+      4'd0: return value <= 8'd2;
+      4'd1: return previous != 8'd1 || value <= 8'd9;
+      4'd2, 4'd3: return value <= AFFIX_MAX;
+      default: return 1'b1;
+    endcase
+  endfunction
+
   typedef enum logic [2:0] {
     IDLE,
     START,
@@ -106,7 +127,9 @@ module flash_loader
   logic miso_sample;
   logic sample_pending;
   logic byte_ready;
-  logic header_bad, crc_bad;
+  logic header_bad, verify_bad, crc_bad;
+  logic [4:0] verify_count;
+  logic [3:0] update_result, golden_result;
   logic [31:0] crc;
   logic [7:0] crc_byte;
   logic [3:0] crc_steps;
@@ -122,6 +145,11 @@ module flash_loader
   wire push_free = !fifo_valid && fifo_ready;
   wire [31:0] crc_final = ~crc;
   wire [31:0] command = {FLASH_READ, golden ? FLASH_GOLDEN_DICT : FLASH_UPDATE_DICT};
+
+  // a header or verify list failure ends the read at the failing byte
+  wire stop = header_bad || verify_bad;
+  wire [3:0] result = header_bad ? RESULT_HEADER : verify_bad ? RESULT_VERIFY : crc_bad ? RESULT_CRC :
+                      RESULT_ACCEPTED;
 
   always_comb
     case (offset[1:0])
@@ -148,7 +176,11 @@ module flash_loader
       sample_pending <= 1'b0;
       byte_ready <= 1'b0;
       header_bad <= 1'b0;
+      verify_bad <= 1'b0;
+      verify_count <= '0;
       crc_bad <= 1'b0;
+      update_result <= '0;
+      golden_result <= '0;
       crc <= '1;
       crc_byte <= '0;
       crc_steps <= '0;
@@ -186,6 +218,10 @@ module flash_loader
         offset <= offset + 18'd1;
         if (!header_good(offset, byte_out, previous_byte))
           header_bad <= 1'b1;
+        if (!verify_good(offset, byte_out, previous_byte, verify_count))
+          verify_bad <= 1'b1;
+        if (offset == 18'd15)
+          verify_count <= byte_out[4:0];
         // offset never passes the image length, so the crc field is reached once CRC_FIRST's one bits are set
         if ((offset & CRC_FIRST) != CRC_FIRST) begin
           crc_byte <= byte_out;
@@ -202,6 +238,8 @@ module flash_loader
             need_load <= 1'b0;
             golden <= 1'b0;
             dict_state <= DICT_LOADING;
+            update_result <= '0;
+            golden_result <= '0;
             state <= START;
           end
         end
@@ -225,6 +263,7 @@ module flash_loader
           offset <= '0;
           sample_pending <= 1'b0;
           header_bad <= 1'b0;
+          verify_bad <= 1'b0;
           crc_bad <= 1'b0;
           crc <= '1;
           state <= SHIFT;
@@ -233,11 +272,11 @@ module flash_loader
         SHIFT:
           if (!phase) begin
             // the clock is held low while the stream has no room, which the flash allows
-            if (room && slots_left != '0 && !header_bad) begin
+            if (room && slots_left != '0 && !stop) begin
               flash_clk <= 1'b1;
               phase <= 1'b1;
               slots_left <= slots_left - 21'd1;
-            end else if (!sample_pending && !byte_ready && (slots_left == '0 || header_bad)) begin
+            end else if (!sample_pending && !byte_ready && (slots_left == '0 || stop)) begin
               flash_cs_n <= 1'b1;
               state <= DECIDE;
             end
@@ -263,7 +302,11 @@ module flash_loader
 
         DECIDE: begin
           gap_count <= '1;
-          if (!header_bad && !crc_bad) begin
+          if (golden)
+            golden_result <= result;
+          else
+            update_result <= result;
+          if (result == RESULT_ACCEPTED) begin
             dict_state <= golden ? DICT_GOLDEN : DICT_UPDATE;
             load_done <= 1'b1;
             marker <= MARK_ACCEPT;
@@ -311,6 +354,7 @@ module flash_loader
       end
     end
 
+  assign load_status = {golden_result, update_result};
   assign flash_wp_n = 1'b0;
   assign flash_hold_n = 1'b1;
 

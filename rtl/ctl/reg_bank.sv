@@ -26,6 +26,7 @@ module reg_bank
   input  logic [1:0]                 dict_state,
   input  logic                       load_done,
   input  logic                       load_failed,
+  input  logic [7:0]                 load_status,
 
   output logic [SNAPSHOTS-1:0]       snap_req,
   input  logic [SNAPSHOTS-1:0]       snap_ack,
@@ -33,6 +34,7 @@ module reg_bank
   output logic [5:0]                 snap_select,
 
   output logic                       eng_reset,
+  output logic                       tx_reset,
   output logic [PORTS-1:0]           port_enable,
   output logic                       reload_request,
   output logic [31:0]                job_timeout,
@@ -65,6 +67,7 @@ module reg_bank
     REG_JOB_TIMEOUT,
     REG_IRQ_STATUS,
     REG_IRQ_ENABLE,
+    REG_LOAD_STATUS,
     REG_MDIO_CMD,
     REG_MDIO_DATA,
     REG_PHY_CONTROL,
@@ -98,6 +101,13 @@ module reg_bank
         end
         6'h04: kind = REG_IRQ_STATUS;
         6'h05: kind = REG_IRQ_ENABLE;
+        6'h06: kind = REG_LOAD_STATUS;
+        6'h0C, 6'h0D, 6'h0E, 6'h0F: begin
+          kind = REG_COUNTER;
+          snap_domain = 3'(SNAP_ENG);
+          select = {3'd7, 1'b1, access_addr[3:2]};
+          in_reset = eng_in_reset;
+        end
         6'h08: kind = REG_MDIO_CMD;
         6'h09: kind = REG_MDIO_DATA;
         6'h0A: kind = REG_PHY_CONTROL;
@@ -109,10 +119,10 @@ module reg_bank
       case (access_addr[5:2])
         4'd0: kind = REG_MAC_HI;
         4'd1: kind = REG_MAC_LO;
-        4'd2, 4'd3, 4'd4, 4'd5: begin
+        4'd2, 4'd3, 4'd4, 4'd5, 4'd12: begin
           kind = REG_COUNTER;
           snap_domain = 3'(SNAP_RX) + 3'(port);
-          select = {4'd0, 2'(access_addr[5:2] - 4'd2)};
+          select = access_addr[5:2] == 4'd12 ? 6'd4 : {4'd0, 2'(access_addr[5:2] - 4'd2)};
           in_reset = rx_in_reset[port];
         end
         4'd6, 4'd7, 4'd8: begin
@@ -121,10 +131,10 @@ module reg_bank
           select = {2'd0, 2'(access_addr[5:2] - 4'd6), port};
           in_reset = tx_in_reset;
         end
-        4'd9: begin
+        4'd9, 4'd10, 4'd11: begin
           kind = REG_COUNTER;
           snap_domain = 3'(SNAP_ENG);
-          select = {3'd6, 1'b0, port};
+          select = {access_addr[5:2] == 4'd11 ? 3'd7 : 3'd6, access_addr[5:2] == 4'd10, port};
           in_reset = eng_in_reset;
         end
         default: ;
@@ -156,6 +166,7 @@ module reg_bank
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       eng_reset <= 1'b0;
+      tx_reset <= 1'b0;
       port_enable <= '1;
       reload_request <= 1'b0;
       job_timeout <= JOB_TIMEOUT_RESET;
@@ -189,6 +200,7 @@ module reg_bank
         case (kind)
           REG_CONTROL: begin
             eng_reset <= access_wdata[0];
+            tx_reset <= access_wdata[1];
             port_enable <= access_wdata[7:4];
             reload_request <= access_wdata[8];
           end
@@ -295,11 +307,12 @@ module reg_bank
       access_status <= kind == REG_NONE ? 2'd2 : in_reset ? 2'd1 : 2'd0;
       case (kind)
         REG_ID: access_rdata <= ID_VALUE;
-        REG_CONTROL: access_rdata <= {24'd0, port_enable, 3'd0, eng_reset};
+        REG_CONTROL: access_rdata <= {24'd0, port_enable, 2'd0, tx_reset, eng_reset};
         REG_STATUS: access_rdata <= status_value;
         REG_JOB_TIMEOUT: access_rdata <= job_timeout;
         REG_IRQ_STATUS: access_rdata <= {26'd0, irq_status};
         REG_IRQ_ENABLE: access_rdata <= {26'd0, irq_enable};
+        REG_LOAD_STATUS: access_rdata <= {24'd0, load_status};
         REG_MDIO_CMD: access_rdata <= {mdio_busy, mdio_read, 1'b0, mdio_bus, 2'd0, mdio_phy, mdio_register,
                                        mdio_write_data};
         REG_MDIO_DATA: access_rdata <= {16'd0, mdio_data};

@@ -107,7 +107,11 @@ void drive_counters(int domain) {
     if (c.domain != domain) continue;
     uint32_t v = counter_value(c);
     uint16_t a = c.address;
-    if (a >= 0x400) {
+    if (a < 0x100) {
+      uint32_t* target[] = {&top->stat_gap_ends, &top->stat_reset_ends, &top->stat_timeout_ends,
+                            &top->stat_clock_ends};
+      *target[(a - 0x30) / 4] = v;
+    } else if (a >= 0x400) {
       int e = (a - 0x400) / 0x20, k = (a & 0x1F) / 4;
       uint32_t* target[] = {top->eng_jobs.data(), top->eng_bytes.data(), top->eng_stall_verify.data(),
                             top->eng_stall_input.data(), top->eng_stall_output.data(), top->eng_stall_job.data()};
@@ -116,7 +120,8 @@ void drive_counters(int domain) {
       int n = (a - 0x100) / 0x40, k = (a & 0x3F) / 4;
       uint32_t* target[] = {nullptr, nullptr, top->rx_frames.data(), top->rx_fcs_errors.data(), top->rx_dropped.data(),
                             top->rx_gaps.data(), top->tx_frames.data(), top->tx_credit_frames.data(),
-                            top->clock_losses.data(), top->lane_state.data()};
+                            top->clock_losses.data(), top->lane_state.data(), top->stat_binds.data(),
+                            top->stat_gap_reports.data(), top->rx_lane_resets.data()};
       put_word(target[k], n, v);
     }
   }
@@ -131,8 +136,10 @@ void make_counters() {
   for (int n = 0; n < kPorts; n++) {
     for (int k = 2; k <= 5; k++) add(kDomainRx0 + n, uint16_t(0x100 + 0x40 * n + 4 * k));
     for (int k = 6; k <= 8; k++) add(kDomainTx, uint16_t(0x100 + 0x40 * n + 4 * k));
-    add(kDomainEng, uint16_t(0x124 + 0x40 * n));
+    for (int k = 9; k <= 11; k++) add(kDomainEng, uint16_t(0x100 + 0x40 * n + 4 * k));
+    add(kDomainRx0 + n, uint16_t(0x130 + 0x40 * n));
   }
+  for (int k = 0; k < 4; k++) add(kDomainEng, uint16_t(0x30 + 4 * k));
   for (int e = 0; e < kEngines; e++)
     for (int k = 0; k < 6; k++) add(kDomainEng, uint16_t(0x400 + 0x20 * e + 4 * k));
 }
@@ -222,7 +229,7 @@ void set_reset(int domain, bool on) {
   domain_reset[domain] = on;
   if (on) domain_cycles[domain] = 0;
   if (domain == kDomainEng) top->eng_rst_in = on;
-  if (domain == kDomainTx) top->tx_rst = on;
+  if (domain == kDomainTx) top->tx_rst_in = on;
   if (domain >= kDomainRx0) {
     int n = domain - kDomainRx0;
     top->rx_rst = uint8_t((top->rx_rst & ~(1u << n)) | (uint32_t(on) << n));
@@ -234,6 +241,10 @@ void release_reset(int domain) {
   int clock = domain == kDomainEng ? kEng : domain == kDomainTx ? kTx : kRx0 + (domain - kDomainRx0);
   after_edge(clock);
   set_reset(domain, false);
+
+  // the engine and transmit resets leave through the synchronizer of ctl_tb_top, two edges later
+  if (domain == kDomainEng) run_until_true([] { return !top->eng_rst; }, 1 * kUs);
+  if (domain == kDomainTx) run_until_true([] { return !top->tx_rst; }, 1 * kUs);
 }
 
 // board-controller SPI master, mode 0
@@ -675,12 +686,15 @@ void test_spi_registers() {
   CHECK(reg_read_ok(0x0004) == 0x50, "CONTROL read back");
 
   uint32_t data = 0;
-  CHECK(reg_read(0x0030, data) == 2 && data == 0, "hole in the map");
+  CHECK(reg_read(0x0040, data) == 2 && data == 0, "hole in the map");
+  CHECK(reg_read(0x001C, data) == 2, "hole after LOAD_STATUS");
   CHECK(reg_read(0x0002, data) == 2, "unaligned address");
-  CHECK(reg_read(0x0128, data) == 2, "hole in a port block");
+  CHECK(reg_read(0x0134, data) == 2, "hole in a port block");
+  CHECK(reg_read(0x01FC, data) == 2, "end of the last port block");
+  CHECK(reg_write(0x0018, 0xFF) == 0 && (reg_read_ok(0x0018) >> 8) == 0, "write to LOAD_STATUS");
   CHECK(reg_read(0x0418, data) == 2, "hole in an engine block");
   CHECK(reg_read(0x0500, data) == 2, "engine past the last");
-  CHECK(reg_write(0x0030, 1) == 2, "write to a hole");
+  CHECK(reg_write(0x0040, 1) == 2, "write to a hole");
   CHECK(reg_write(0x0000, 0) == 0 && reg_read_ok(0x0000) == 0x4D420001, "write to ID");
 
   // status and interrupts
@@ -711,6 +725,11 @@ void test_spi_in_reset() {
   run_for(200 * kNs);
   CHECK(reg_read(0x0400, data) == 1 && data == 0, "ENG_JOBS during an engine reset");
   CHECK(reg_read(0x0124, data) == 1, "LANE_STATE during an engine reset");
+  CHECK(reg_read(0x0168, data) == 1 && data == 0, "JOB_BINDS during an engine reset");
+  CHECK(reg_read(0x01EC, data) == 1, "GAP_REPORTS during an engine reset");
+  CHECK(reg_read(0x0030, data) == 1, "ABORT_GAP during an engine reset");
+  CHECK(reg_read(0x003C, data) == 1, "ABORT_CLOCK during an engine reset");
+  check_counter_read(0x0130);
   CHECK(reg_write(0x000C, 777) == 1, "JOB_TIMEOUT write during an engine reset");
   CHECK(reg_read(0x000C, data) == 1, "JOB_TIMEOUT read during an engine reset");
   CHECK(reg_read_ok(0x0000) == 0x4D420001, "ID during an engine reset");
@@ -726,8 +745,11 @@ void test_spi_in_reset() {
   CHECK(reg_read(0x0118, data) == 1, "TX_FRAMES during a transmit reset");
   CHECK(reg_read(0x0160, data) == 1, "CLOCK_LOSSES during a transmit reset");
   CHECK(reg_read(0x0188, data) == 1, "RX_FRAMES of port 2 during its reset");
+  CHECK(reg_read(0x01B0, data) == 1, "RX_LANE_RESETS of port 2 during its reset");
   check_counter_read(0x0148);
+  check_counter_read(0x01F0);
   check_counter_read(0x0400);
+  check_counter_read(0x0034);
   CHECK(reg_read_ok(0x0180) == 0x0200, "PORT_MAC_HI of a port in reset");
   uint32_t status = reg_read_ok(0x0008);
   CHECK(((status >> 12) & 0xF) == 0x5, "STATUS reset bits 0x%x", (status >> 12) & 0xF);
@@ -743,6 +765,22 @@ void test_spi_in_reset() {
   run_for(300 * kNs);
   CHECK(!top->eng_rst, "engine reset not released");
   check_counter_read(0x0404);
+
+  // the transmit reset bit
+  reg_write_ok(0x0004, 0xF2);
+  run_for(200 * kNs);
+  CHECK(top->tx_reset_request && top->tx_rst, "CONTROL bit 1 does not hold the transmit domain in reset");
+  CHECK(!top->eng_rst && top->port_enable == 0xF, "CONTROL bit 1 reached another domain");
+  CHECK(reg_read_ok(0x0004) == 0xF2, "CONTROL read back with bit 1");
+  CHECK(reg_read(0x011C, data) == 1 && data == 0, "TX_CREDIT_FRAMES while CONTROL holds the transmit reset");
+  CHECK(reg_read(0x01E0, data) == 1, "CLOCK_LOSSES of port 3 while CONTROL holds the transmit reset");
+  CHECK(((reg_read_ok(0x0008) >> 12) & 0xF) == 0x4, "STATUS reset bits with CONTROL bit 1");
+  check_counter_read(0x0108);
+  check_counter_read(0x0128);
+  reg_write_ok(0x0004, 0xF0);
+  run_for(300 * kNs);
+  CHECK(!top->tx_rst && !top->tx_reset_request, "transmit reset not released");
+  check_counter_read(0x011C);
 }
 
 // an access whose CS_N falls in the first ctl_clk cycle after each reset ends
@@ -758,6 +796,29 @@ void test_spi_first_cycle() {
     uint16_t address = d == kDomainEng ? 0x0408 : d == kDomainTx ? 0x011C : uint16_t(0x110 + 0x40 * (d - kDomainRx0));
     check_counter_read(address);
   }
+
+  // Resets held by CONTROL bits 0 and 1 end at the commit of the write that clears them, so the next
+  // transaction, at the least spacing the interface allows, is the earliest access.
+  for (int bit = 0; bit < 2; bit++) {
+    reg_write_ok(0x0004, 0xF0 | (1u << bit));
+    run_for(500 * kNs);
+    uint16_t address = bit == 0 ? 0x003C : 0x0160;
+    CHECK(reg_read(address, data) == 1, "counter 0x%04x read while CONTROL bit %d is set", address, bit);
+    reg_write_ok(0x0004, 0xF0);
+    CHECK(!top->eng_rst && !top->tx_rst, "reset of CONTROL bit %d not released by the end of the write", bit);
+    check_counter_read(address);
+  }
+
+  // the transmit reset from its own input while CONTROL bit 1 is cleared under it
+  set_reset(kDomainTx, true);
+  reg_write_ok(0x0004, 0xF2);
+  run_for(300 * kNs);
+  reg_write_ok(0x0004, 0xF0);
+  CHECK(top->tx_rst, "transmit reset released while its input is held");
+  run_for(300 * kNs);
+  release_reset(kDomainTx);
+  after_edge(kCtl);
+  check_counter_read(0x01DC);
 
   // the address completes right as the engine reset ends, so either answer is allowed but must be whole
   set_reset(kDomainEng, true);
@@ -895,11 +956,6 @@ std::vector<uint8_t> flash_image(uint32_t offset) {
   return std::vector<uint8_t>(flash.memory.begin() + offset, flash.memory.begin() + offset + kImageBytes);
 }
 
-bool image_good(const std::vector<uint8_t>& image) {
-  mbr::Image model;
-  return mbr::parse_image(image, model, nullptr);
-}
-
 // last byte of the first header field that fails, or -1
 int header_fails_at(const std::vector<uint8_t>& b) {
   auto get16 = [&](int at) { return (uint32_t(b[size_t(at)]) << 8) | b[size_t(at + 1)]; };
@@ -912,6 +968,34 @@ int header_fails_at(const std::vector<uint8_t>& b) {
   for (int at = 16; at < 58; at += 2)
     if (get16(at) > 2048) return at + 1;
   return -1;
+}
+
+// first byte of a used verify list entry outside the format (type above 2, omit over 9, affix over 4), or -1
+int verify_fails_at(const std::vector<uint8_t>& b) {
+  int count = b[15];
+  for (int e = 0; e < count && e < 16; e++) {
+    int at = int(mbr::kImageVerifyOffset) + 16 * e;
+    if (b[size_t(at)] > 2) return at;
+    if (b[size_t(at)] == 1 && b[size_t(at + 1)] > 9) return at + 1;
+    if (b[size_t(at + 2)] > 4) return at + 2;
+    if (b[size_t(at + 3)] > 4) return at + 3;
+  }
+  return -1;
+}
+
+// LOAD_STATUS code of one image: 1 accepted, 2 bad header, 3 bad CRC, 4 verify list outside the format
+uint32_t image_result(const std::vector<uint8_t>& image) {
+  mbr::Image model;
+  if (header_fails_at(image) >= 0) return 2;
+  if (verify_fails_at(image) >= 0) return 4;
+  return mbr::parse_image(image, model, nullptr) ? 1 : 3;
+}
+
+bool image_good(const std::vector<uint8_t>& image) { return image_result(image) == 1; }
+
+int read_fails_at(const std::vector<uint8_t>& image) {
+  int header = header_fails_at(image);
+  return header >= 0 ? header : verify_fails_at(image);
 }
 
 bool wait_loaded(uint64_t timeout) {
@@ -929,6 +1013,10 @@ void check_load_result(const char* label) {
   CHECK((status & 7) == uint32_t(expect), "%s: STATUS 0x%08x", label, status);
   uint32_t irq = reg_read_ok(0x0010);
   CHECK(((irq >> 4) & 3) == (expect == 3 ? 3u : 1u), "%s: IRQ_STATUS 0x%02x", label, irq);
+  uint32_t update_result = image_result(update);
+  uint32_t load_status = update_result | (update_result == 1 ? 0u : image_result(golden) << 4);
+  CHECK(reg_read_ok(0x0018) == load_status, "%s: LOAD_STATUS 0x%02x, expected 0x%02x", label,
+        reg_read_ok(0x0018), load_status);
   reg_write_ok(0x0010, 0x30);
 }
 
@@ -957,9 +1045,9 @@ void test_loader() {
   } else {
     CHECK(flash.reads.size() == 2 && flash.reads[1].first == mbr::kFlashGoldenDict, "golden image not read after a "
           "failed update");
-    int bad = header_fails_at(flash_image(mbr::kFlashUpdateDict));
+    int bad = read_fails_at(flash_image(mbr::kFlashUpdateDict));
     if (bad >= 0)
-      CHECK(flash.reads[0].second / 8 <= uint64_t(bad) + 2, "update read went on for %llu bytes after a bad header "
+      CHECK(flash.reads[0].second / 8 <= uint64_t(bad) + 2, "update read went on for %llu bytes after a bad "
             "field ending at %d", (unsigned long long)(flash.reads[0].second / 8), bad);
   }
   for (auto& read : flash.reads)
@@ -985,6 +1073,7 @@ void test_loader_reload_held() {
   CHECK(top->dict_valid, "dict_valid dropped before the first write");
   uint32_t status = reg_read_ok(0x0008);
   CHECK((status & 7) == 4, "STATUS during a held reload 0x%08x", status);
+  CHECK(reg_read_ok(0x0018) == 0, "LOAD_STATUS during a reload is 0x%02x", reg_read_ok(0x0018));
   CHECK(now - flash.last_rise >= 250 * kUs, "flash clock did not pause while the installer waited");
 
   top->bound_idle = 1;

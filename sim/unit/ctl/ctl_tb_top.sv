@@ -8,7 +8,7 @@ module ctl_tb_top
   input  logic                     eng_clk,
   input  logic                     eng_rst_in,
   input  logic                     tx_clk,
-  input  logic                     tx_rst,
+  input  logic                     tx_rst_in,
   input  logic [PORTS-1:0]         rx_clk,
   input  logic [PORTS-1:0]         rx_rst,
 
@@ -36,6 +36,8 @@ module ctl_tb_top
 
   output logic                     eng_reset_request,
   output logic                     eng_rst,
+  output logic                     tx_reset_request,
+  output logic                     tx_rst,
   output logic [PORTS-1:0]         port_enable,
   output logic [PORTS-1:0]         port_enable_tx,
   output logic [PORTS-1:0][47:0]   port_mac_rx,
@@ -50,6 +52,13 @@ module ctl_tb_top
   input  logic [PORTS-1:0][31:0]   tx_credit_frames,
   input  logic [PORTS-1:0][31:0]   clock_losses,
   input  logic [PORTS-1:0][31:0]   lane_state,
+  input  logic [PORTS-1:0][31:0]   rx_lane_resets,
+  input  logic [PORTS-1:0][31:0]   stat_binds,
+  input  logic [PORTS-1:0][31:0]   stat_gap_reports,
+  input  logic [31:0]              stat_gap_ends,
+  input  logic [31:0]              stat_reset_ends,
+  input  logic [31:0]              stat_timeout_ends,
+  input  logic [31:0]              stat_clock_ends,
   input  logic [ENGINES-1:0][31:0] eng_jobs,
   input  logic [ENGINES-1:0][31:0] eng_bytes,
   input  logic [ENGINES-1:0][31:0] eng_stall_verify,
@@ -76,12 +85,14 @@ module ctl_tb_top
 );
 
   logic load_done, load_failed, reload_request;
+  logic [7:0] load_status;
   logic image_valid, image_ready;
   logic [8:0] image_data;
-  logic eng_rst_meta;
+  logic eng_rst_meta, tx_rst_meta;
 
-  // engine reset as the top level makes it: asserted at once, released after two eng_clk edges
+  // engine and transmit resets as the top level makes them: asserted at once, released after two edges
   wire eng_rst_source = eng_rst_in || eng_reset_request;
+  wire tx_rst_source = tx_rst_in || tx_reset_request;
 
   always_ff @(posedge eng_clk or posedge eng_rst_source)
     if (eng_rst_source) begin
@@ -92,6 +103,15 @@ module ctl_tb_top
       eng_rst <= eng_rst_meta;
     end
 
+  always_ff @(posedge tx_clk or posedge tx_rst_source)
+    if (tx_rst_source) begin
+      tx_rst_meta <= 1'b1;
+      tx_rst <= 1'b1;
+    end else begin
+      tx_rst_meta <= 1'b0;
+      tx_rst <= tx_rst_meta;
+    end
+
   ctl_top #(.ENGINES(ENGINES)) control (
     .ctl_clk, .ctl_rst, .eng_clk, .eng_rst, .tx_clk, .tx_rst, .rx_clk, .rx_rst,
     .bc_sck, .bc_cs_n, .bc_mosi, .bc_miso, .bc_miso_oe, .bc_int_n,
@@ -99,17 +119,18 @@ module ctl_tb_top
     .mdc_right, .mdio_right_out, .mdio_right_oe, .mdio_right_in,
     .phy_rst_n, .phy_int_n,
     .pll0_locked, .pll1_locked, .rx_clock_present, .bind_hold,
-    .dict_state, .load_done, .load_failed, .reload_request,
-    .eng_reset_request, .port_enable, .port_enable_tx, .port_mac_rx, .port_mac_tx, .job_timeout,
+    .dict_state, .load_done, .load_failed, .load_status, .reload_request,
+    .eng_reset_request, .tx_reset_request, .port_enable, .port_enable_tx, .port_mac_rx, .port_mac_tx, .job_timeout,
     .rx_frames, .rx_fcs_errors, .rx_dropped, .rx_gaps, .tx_frames, .tx_credit_frames, .clock_losses,
-    .lane_state, .eng_jobs, .eng_bytes, .eng_stall_verify, .eng_stall_input, .eng_stall_output,
-    .eng_stall_job
+    .lane_state, .rx_lane_resets, .stat_binds, .stat_gap_reports, .stat_gap_ends, .stat_reset_ends,
+    .stat_timeout_ends, .stat_clock_ends,
+    .eng_jobs, .eng_bytes, .eng_stall_verify, .eng_stall_input, .eng_stall_output, .eng_stall_job
   );
 
   flash_loader loader (
     .ctl_clk, .ctl_rst, .eng_clk, .eng_rst,
     .flash_cs_n, .flash_clk, .flash_clk_ts, .flash_mosi, .flash_wp_n, .flash_hold_n, .flash_miso,
-    .reload_request, .dict_state, .load_done, .load_failed,
+    .reload_request, .dict_state, .load_done, .load_failed, .load_status,
     .image_valid, .image_data, .image_ready
   );
 

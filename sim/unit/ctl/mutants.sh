@@ -1,12 +1,14 @@
 #!/bin/sh
-# mutants.sh OUT_DIR plants faults in copies of the design and checks that a test catches each one
+# mutants.sh OUT_DIR [NAME] plants faults in copies of the design and checks that a test catches each one
 set -u
 out=$1
 root=$(pwd)
-images=$root/build/ctl/images
-lib=$root/build/model/libmbrmodel.a
 rm -rf "$out"
 mkdir -p "$out"
+ctl_dir=$(cd "$out/.." && pwd)
+images=$ctl_dir/images
+lib=$(cd "$ctl_dir/.." && pwd)/model/libmbrmodel.a
+only=${2:-}
 caught=0
 missed=0
 
@@ -22,9 +24,16 @@ hold_update|ctl_hold_crossing.sv|s/dirty <= 1'b1;/dirty <= 1'b0;/|--test spi_reg
 failed_interrupt|reg_bank.sv|s/load_done \&\& load_failed, load_done/load_done, load_done/|--test loader --flash IMAGES/flash_good.bin
 mux_cell|ctl_mux.sv|s/16'hCACA)) low_lut/16'hCAAC)) low_lut/|mux
 phy_reset_value|reg_bank.sv|/phy_reset <= '1;/d|xcheck
+verify_check|flash_loader.sv|s/          verify_bad <= 1'b1;/          verify_bad <= 1'b0;/|--test loader --flash IMAGES/flash_verify_type.bin
+verify_omit_type|flash_loader.sv|s/return previous != 8'd1/return previous != 8'd0/|--test loader --flash IMAGES/flash_verify_edge.bin
+abort_select|reg_bank.sv|s/select = {3'd7, 1'b1, access_addr\[3:2\]};/select = {3'd7, 1'b0, access_addr[3:2]};/|--test snapshot
+tx_reset_bit|reg_bank.sv|s/tx_reset <= access_wdata\[1\];/tx_reset <= access_wdata[2];/|--test spi_in_reset
 LIST
 
 while IFS='|' read -r name file expression check; do
+    if [ -n "$only" ] && [ "$only" != "$name" ]; then
+        continue
+    fi
     dir=$out/$name
     mkdir -p "$dir/rtl/ctl"
     cp "$root/rtl/montero_pkg.sv" "$dir/rtl/"
@@ -74,7 +83,7 @@ else
     echo "lint: caught, $(grep -m1 Warning "$out/lint/lint.log")"
     caught=$((caught + 1))
 fi
-python3 "$root/sim/unit/ctl/lut_budget.py" --budget "loader=400:$root/build/ctl/synth/flash_loader.json" \
+python3 "$root/sim/unit/ctl/lut_budget.py" --budget "loader=400:$ctl_dir/synth/flash_loader.json" \
     > "$out/budget.log" 2>&1
 case $? in
     1) echo "budget: caught a figure over its budget"; caught=$((caught + 1)) ;;

@@ -19,7 +19,7 @@ logs=$dir/logs
 rm -rf "$logs"
 mkdir -p "$logs"
 
-for file in "$plain" "$random" "$images/flash_good.bin"; do
+for file in "$plain" "$random" "$images/flash_good.bin" "$images/flash_verify_both.bin"; do
     if [ ! -e "$file" ]; then
         echo "run_tests: $file is missing"
         exit 1
@@ -40,6 +40,12 @@ loader_blank_update $plain --test loader --flash $images/flash_blank_update.bin
 loader_bad_count $plain --test loader --flash $images/flash_bad_count.bin
 loader_full_count $plain --test loader --flash $images/flash_full_count.bin
 loader_both_bad $plain --test loader --flash $images/flash_both_bad.bin
+loader_verify_type $plain --test loader --flash $images/flash_verify_type.bin
+loader_verify_omit $plain --test loader --flash $images/flash_verify_omit.bin
+loader_verify_prefix $plain --test loader --flash $images/flash_verify_prefix.bin
+loader_verify_suffix $plain --test loader --flash $images/flash_verify_suffix.bin
+loader_verify_edge $plain --test loader --flash $images/flash_verify_edge.bin
+loader_verify_both $plain --test loader --flash $images/flash_verify_both.bin
 loader_reload_held $plain --test loader_reload_held --flash $images/flash_good.bin
 loader_engine_reset $plain --test loader_engine_reset --flash $images/flash_good.bin
 random_spi_in_reset $random --test spi_in_reset +verilator+seed+4
@@ -48,6 +54,7 @@ random_spi_cut_short $random --test spi_cut_short +verilator+seed+8
 random_mdio $random --test mdio +verilator+seed+5
 random_snapshot $random --test snapshot +verilator+seed+7
 random_loader_corrupt_update $random --test loader --flash $images/flash_corrupt_update.bin +verilator+seed+12
+random_loader_verify_omit $random --test loader --flash $images/flash_verify_omit.bin +verilator+seed+14
 random_loader_reload_held $random --test loader_reload_held --flash $images/flash_good.bin +verilator+seed+13
 random_loader_engine_reset $random --test loader_engine_reset --flash $images/flash_good.bin +verilator+seed+11
 LIST
