@@ -28,7 +28,7 @@ $(DICT_DIR)/test_e%/Vdict_top: $(DICT_SOURCES) sim/unit/dict/dict_test.cpp $(BUI
 	verilator --cc --exe --build -O2 -j 3 -Wno-fatal -GENGINES=$* --top-module dict_top \
 	  -Mdir $(dir $@) -o Vdict_top \
 	  -CFLAGS "-std=c++17 -O2 -DENGINES=$* -I$(CURDIR)/model" \
-	  -LDFLAGS "$(CURDIR)/$(BUILD)/model/libmbrmodel.a" \
+	  -LDFLAGS "$(abspath $(BUILD)/model/libmbrmodel.a)" \
 	  $(DICT_SOURCES) $(CURDIR)/sim/unit/dict/dict_test.cpp > $(dir $@)build.log
 
 dict-test: $(DICT_TESTS)

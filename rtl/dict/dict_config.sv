@@ -20,6 +20,15 @@ module dict_config
   output logic [3:0]        table_data
 );
 
+  // local reset register
+  logic reset;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      reset <= 1'b1;
+    else
+      reset <= 1'b0;
+
   // verify list bytes as installed (entry x 16 + byte) and the entry count
   (* ram_style = "distributed" *) logic [7:0] list_bytes [0:255];
   logic [4:0] count;
@@ -47,8 +56,8 @@ module dict_config
   logic [4:0] position;
   logic [5:0] step;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
+  always_ff @(posedge clk or posedge reset)
+    if (reset) begin
       group <= '0;
       header <= 1'b1;
       position <= '0;
@@ -129,8 +138,8 @@ module dict_config
   logic [7:0] read_address;
   logic [7:0] fetched;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
+  always_ff @(posedge clk or posedge reset)
+    if (reset) begin
       read_valid <= 1'b0;
       fetched_valid <= 1'b0;
     end else begin
@@ -170,8 +179,8 @@ module dict_config
     end
 
   // transform fields, sent while the first position is fetched
-  always_ff @(posedge clk or posedge rst)
-    if (rst)
+  always_ff @(posedge clk or posedge reset)
+    if (reset)
       entry_write <= 1'b0;
     else
       entry_write <= !header && position == '0 && step < 6'd4;
@@ -199,8 +208,8 @@ module dict_config
   assign half = word[4];
   assign value = word[3:0];
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst)
+  always_ff @(posedge clk or posedge reset)
+    if (reset)
       table_select <= '0;
     else begin
       table_select <= '0;

@@ -24,6 +24,15 @@ module dict_crossbar
   output logic [VERIFIERS-1:0][3:0]   word_rotate
 );
 
+  // local reset register
+  logic reset;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      reset <= 1'b1;
+    else
+      reset <= 1'b0;
+
   // slice read latency from the port registers to read_data
   localparam int READ_DELAY = 6;
 
@@ -44,8 +53,8 @@ module dict_crossbar
   logic          [VERIFIERS-1:0] taken;
   logic          [VERIFIERS-1:0] long_word;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst)
+  always_ff @(posedge clk or posedge reset)
+    if (reset)
       arrived_valid <= '0;
     else
       arrived_valid <= request_valid;
@@ -63,7 +72,7 @@ module dict_crossbar
       .DEPTH (QUEUE_DEPTH)
     ) queue (
       .clk        (clk),
-      .rst        (rst),
+      .rst        (reset),
       .push       (arrived_valid[k]),
       .push_data  (arrived[k]),
       .pop        (taken[k]),
@@ -91,7 +100,7 @@ module dict_crossbar
       .VERIFIERS (VERIFIERS)
     ) arbiter (
       .clk           (clk),
-      .rst           (rst),
+      .rst           (reset),
       .request       (wants),
       .long_word     (long_word),
       .grant         (grant[s]),
@@ -129,8 +138,8 @@ module dict_crossbar
   logic [READ_DELAY-1:0][VERIFIERS-1:0]      served;
   logic [READ_DELAY-1:0][VERIFIERS-1:0][1:0] served_by;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst)
+  always_ff @(posedge clk or posedge reset)
+    if (reset)
       served <= '0;
     else
       served <= {served[READ_DELAY-2:0], taken};
@@ -158,8 +167,8 @@ module dict_crossbar
           slice_rotate[s][k] <= '0;
         end
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst)
+  always_ff @(posedge clk or posedge reset)
+    if (reset)
       word_valid <= '0;
     else
       word_valid <= served[READ_DELAY-1];

@@ -45,6 +45,16 @@ module verifier
 
   localparam int TAG_BITS = $clog2(DEPTH);
 
+  // The engine reset reaches every corner of the device, so it only sets a
+  // local register here, which then resets the verifier.
+  logic reset;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      reset <= 1'b1;
+    else
+      reset <= 1'b0;
+
   // local copy of the transform fields and the match table writes
   logic              list_write;
   logic [3:0]        list_number;
@@ -54,8 +64,8 @@ module verifier
   logic [3:0]        table_write_address;
   logic [3:0]        table_write_data;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
+  always_ff @(posedge clk or posedge reset)
+    if (reset) begin
       list_write <= 1'b0;
       table_write <= '0;
     end else begin
@@ -72,17 +82,67 @@ module verifier
       list[list_number] <= list_entry;
   end
 
-  // accept one candidate per cycle, alternating when both engines offer
+  // request registers, one per engine
+  typedef struct packed {
+    logic [31:0][7:0] bytes;
+    logic [15:0]      pos;
+    logic [4:0]       len;
+    logic [10:0]      num;
+    logic [2:0]       present_before;
+    logic [5:0]       present_after;
+  } request_t;
+
+  request_t [1:0] held;
+
+  // A request register is loaded in every cycle in which its vq_ready is
+  // high, because vq_ready is only high while the register is empty or is
+  // taken in that cycle.
+  always_ff @(posedge clk)
+    for (int e = 0; e < 2; e++)
+      if (vq_ready[e])
+        held[e] <= '{bytes: vq_bytes[e], pos: vq_pos[e], len: vq_len[e], num: vq_num[e],
+                     present_before: vq_before[e], present_after: vq_after[e]};
+
+  // The taking of a held request is decided a cycle ahead, so vq_ready is a
+  // register that no engine output reaches in the same cycle. The pair
+  // alternates when both hold a request.
+  logic [1:0]        held_full, take;
+  logic              turn;
   logic [TAG_BITS:0] outstanding;
-  logic space, turn;
-  logic back_valid;
-  logic [1:0] accept;
+  logic              back_valid;
+  logic              in_valid;
 
-  assign vq_ready[0] = !rst && space && !(vq_valid[1] && turn);
-  assign vq_ready[1] = !rst && space && !(vq_valid[0] && !turn);
-  assign accept = vq_valid & vq_ready;
+  logic [1:0]        full, next_take;
+  logic [TAG_BITS:0] open;
+  logic              pick;
 
-  logic             in_valid;
+  always_comb begin
+    full = (vq_valid & vq_ready) | (held_full & ~take);
+    open = outstanding + (TAG_BITS+1)'(in_valid) - (TAG_BITS+1)'(back_valid);
+    pick = &full ? turn : full[1];
+    next_take = '0;
+    if (open < (TAG_BITS+1)'(DEPTH))
+      next_take[pick] = full[pick];
+  end
+
+  always_ff @(posedge clk or posedge reset)
+    if (reset) begin
+      vq_ready <= '0;
+      held_full <= '0;
+      take <= '0;
+      turn <= 1'b0;
+      in_valid <= 1'b0;
+      outstanding <= '0;
+    end else begin
+      held_full <= full;
+      take <= next_take;
+      in_valid <= |next_take;
+      vq_ready <= ~full | next_take;
+      outstanding <= open;
+      if (next_take[0]) turn <= 1'b1;
+      if (next_take[1]) turn <= 1'b0;
+    end
+
   logic             in_engine;
   logic [31:0][7:0] in_bytes;
   logic [15:0]      in_pos;
@@ -91,33 +151,8 @@ module verifier
   logic [2:0]       in_before;
   logic [5:0]       in_after;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      turn <= 1'b0;
-      in_valid <= 1'b0;
-      outstanding <= '0;
-      space <= 1'b1;
-    end else begin
-      logic [TAG_BITS:0] next;
-      if (accept[0]) turn <= 1'b1;
-      if (accept[1]) turn <= 1'b0;
-      in_valid <= |accept;
-      next = outstanding + (TAG_BITS+1)'(|accept) - (TAG_BITS+1)'(back_valid);
-      outstanding <= next;
-      space <= next < (TAG_BITS+1)'(DEPTH);
-    end
-
-  always_ff @(posedge clk) begin
-    logic e;
-    e = accept[1];
-    in_engine <= e;
-    in_bytes <= vq_bytes[e];
-    in_pos <= vq_pos[e];
-    in_len <= vq_len[e];
-    in_num <= vq_num[e];
-    in_before <= vq_before[e];
-    in_after <= vq_after[e];
-  end
+  assign in_engine = take[1];
+  assign {in_bytes, in_pos, in_len, in_num, in_before, in_after} = held[in_engine];
 
   // word request, offset (number div 4) x length by shift and add in two steps
   logic        product_valid;
@@ -125,8 +160,8 @@ module verifier
   logic [1:0]  product_slice;
   logic [4:0]  product_length;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
+  always_ff @(posedge clk or posedge reset)
+    if (reset) begin
       product_valid <= 1'b0;
       request_valid <= 1'b0;
     end else begin
@@ -171,8 +206,8 @@ module verifier
   logic [LIST-1:0]     affix [DEPTH];
   logic [TAG_BITS-1:0] tail, head;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
+  always_ff @(posedge clk or posedge reset)
+    if (reset) begin
       tail <= '0;
       head <= '0;
     end else begin
@@ -218,8 +253,8 @@ module verifier
   logic [6:0]           shift_room;
   logic [LIST-1:0]      shift_pass;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst)
+  always_ff @(posedge clk or posedge reset)
+    if (reset)
       shift_valid <= 1'b0;
     else
       shift_valid <= in_valid;
@@ -257,15 +292,21 @@ module verifier
   logic [SUFFIX_SPAN-1:0][7:0] window;
   logic [LIST-1:0]             window_pass;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst)
+  always_ff @(posedge clk or posedge reset)
+    if (reset)
       window_valid <= 1'b0;
     else
       window_valid <= shift_valid;
 
+  // The fine shift is built as three 2:1 stages over the whole window, which
+  // every window byte shares, rather than one 8:1 multiplexer per byte.
   always_ff @(posedge clk) begin
-    for (int j = 0; j < SUFFIX_SPAN; j++)
-      window[j] <= shift_bytes[j + int'(shift_fine)];
+    logic [19:0][7:0] shifted;
+    shifted = shift_bytes;
+    for (int b = 2; b >= 0; b--)
+      if (shift_fine[b])
+        shifted = shifted >> (8 << b);
+    window <= shifted[SUFFIX_SPAN-1:0];
     window_tag <= shift_tag;
     for (int t = 0; t < LIST; t++)
       window_pass[t] <= shift_pass[t] &&
@@ -288,8 +329,8 @@ module verifier
   logic [127:0] back_low, back_high;
   logic [3:0]   back_rotate;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst)
+  always_ff @(posedge clk or posedge reset)
+    if (reset)
       back_valid <= 1'b0;
     else
       back_valid <= word_valid;
@@ -305,20 +346,24 @@ module verifier
   pending_t         aligned_pending;
   logic [LIST-1:0]  aligned_affix;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst)
+  always_ff @(posedge clk or posedge reset)
+    if (reset)
       aligned_valid <= 1'b0;
     else
       aligned_valid <= back_valid;
 
+  // rotation by 2:1 stages, the largest first so that the upper half, of
+  // which only 8 bytes are used, narrows at every stage
+  function automatic logic [127:0] rotate(input logic [127:0] lanes, input logic [3:0] amount);
+    for (int b = 3; b >= 0; b--)
+      if (amount[b])
+        lanes = 128'({lanes, lanes} >> (8 << b));
+    rotate = lanes;
+  endfunction
+
   always_ff @(posedge clk) begin
-    logic [31:0][7:0] doubled_low, doubled_high;
-    doubled_low = {back_low, back_low};
-    doubled_high = {back_high, back_high};
-    for (int j = 0; j < 16; j++)
-      aligned[j] <= doubled_low[j + int'(back_rotate)];
-    for (int j = 0; j < 8; j++)
-      aligned[16 + j] <= doubled_high[j + int'(back_rotate)];
+    aligned[15:0] <= rotate(back_low, back_rotate);
+    aligned[23:16] <= 64'(rotate(back_high, back_rotate));
     aligned_pending <= pending[head];
     aligned_affix <= affix[head];
   end
@@ -330,8 +375,8 @@ module verifier
   candidate_t      equal_candidate;
   logic [LIST-1:0] equal_affix;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst)
+  always_ff @(posedge clk or posedge reset)
+    if (reset)
       equal_valid <= 1'b0;
     else
       equal_valid <= aligned_valid;
@@ -348,28 +393,47 @@ module verifier
     equal_affix <= aligned_affix;
   end
 
-  // bytes the word misses before its end: length - first mismatch from byte 1
+  // first mismatch from byte 1, in a cycle of its own because the count
+  // below is a long path when the verifiers are spread over the device
+  logic            mismatch_valid;
+  logic [4:0]      mismatch;
+  logic [LIST-1:0] mismatch_affix;
+  candidate_t      mismatch_candidate;
+
+  always_ff @(posedge clk or posedge reset)
+    if (reset)
+      mismatch_valid <= 1'b0;
+    else
+      mismatch_valid <= equal_valid;
+
+  always_ff @(posedge clk) begin
+    logic [4:0] first;
+    first = 5'd24;
+    for (int j = 23; j >= 1; j--)
+      if (!equal[j])
+        first = 5'(j);
+    mismatch <= first;
+    for (int t = 0; t < LIST; t++)
+      mismatch_affix[t] <= equal_affix[t] && (list[t].upper ? equal_upper : equal[0]);
+    mismatch_candidate <= equal_candidate;
+  end
+
+  // bytes the word misses before its end
   logic            shortfall_valid;
   logic [4:0]      shortfall;
   logic [LIST-1:0] shortfall_affix;
   candidate_t      shortfall_candidate;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst)
+  always_ff @(posedge clk or posedge reset)
+    if (reset)
       shortfall_valid <= 1'b0;
     else
-      shortfall_valid <= equal_valid;
+      shortfall_valid <= mismatch_valid;
 
   always_ff @(posedge clk) begin
-    logic [4:0] mismatch;
-    mismatch = 5'd24;
-    for (int j = 23; j >= 1; j--)
-      if (!equal[j])
-        mismatch = 5'(j);
-    shortfall <= equal_candidate.len > mismatch ? equal_candidate.len - mismatch : 5'd0;
-    for (int t = 0; t < LIST; t++)
-      shortfall_affix[t] <= equal_affix[t] && (list[t].upper ? equal_upper : equal[0]);
-    shortfall_candidate <= equal_candidate;
+    shortfall <= mismatch_candidate.len > mismatch ? mismatch_candidate.len - mismatch : 5'd0;
+    shortfall_affix <= mismatch_affix;
+    shortfall_candidate <= mismatch_candidate;
   end
 
   // best transform: most covered bytes, then the lowest list index
@@ -394,8 +458,8 @@ module verifier
   choice_t [1:0]    pick_two;
   candidate_t [2:0] pick_candidate;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst)
+  always_ff @(posedge clk or posedge reset)
+    if (reset)
       pick_valid <= '0;
     else
       pick_valid <= {pick_valid[1:0], shortfall_valid};
@@ -421,8 +485,8 @@ module verifier
   candidate_t final_candidate;
   assign final_candidate = pick_candidate[2];
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst)
+  always_ff @(posedge clk or posedge reset)
+    if (reset)
       vr_valid <= '0;
     else begin
       vr_valid[0] <= pick_valid[2] && !final_candidate.engine;

@@ -152,6 +152,8 @@ class Bench {
   // requests go out with the given chance per cycle and engine
   struct Summary {
     uint64_t requests = 0, passes = 0, cycles = 0, min_latency = ~uint64_t(0), max_latency = 0;
+    // cycles in which both engines of a pair offer and one or neither is taken
+    uint64_t one_held = 0, both_held = 0;
   };
 
   Summary run(std::vector<std::deque<Request>> queues, double offer, int engines_used,
@@ -191,9 +193,16 @@ class Bench {
       if (!busy) break;
 
       top_.eval();
+      check_ready_registered();
       bool taken[ENGINES] = {};
       for (int e = 0; e < ENGINES; e++)
         taken[e] = get(top_.vq_valid, e, 1) && get(top_.vq_ready, e, 1);
+      for (int k = 0; 2 * k + 1 < engines_used; k++)
+        if (get(top_.vq_valid, 2 * k, 2) == 3) {
+          uint64_t ready = get(top_.vq_ready, 2 * k, 2);
+          summary.both_held += ready == 0;
+          summary.one_held += ready == 1 || ready == 2;
+        }
       tick();
       for (int e = 0; e < ENGINES; e++) {
         if (!taken[e]) continue;
@@ -238,6 +247,35 @@ class Bench {
   }
 
  private:
+  // vq_ready must not follow any engine output in the same cycle, so it may
+  // not change when every request input is inverted
+  void check_ready_registered() {
+    uint64_t ready = get(top_.vq_ready, 0, ENGINES);
+    uint64_t valid = get(top_.vq_valid, 0, ENGINES);
+    auto flip_all = [&]() {
+      put(top_.vq_valid, 0, ENGINES, ~get(top_.vq_valid, 0, ENGINES));
+      for (int e = 0; e < ENGINES; e++) {
+        put(top_.vq_pos, 16 * e, 16, ~get(top_.vq_pos, 16 * e, 16));
+        put(top_.vq_len, 5 * e, 5, ~get(top_.vq_len, 5 * e, 5));
+        put(top_.vq_num, 11 * e, 11, ~get(top_.vq_num, 11 * e, 11));
+        for (int k = 0; k < 8; k++)
+          put(top_.vq_bytes, 256 * e + 32 * k, 32, ~get(top_.vq_bytes, 256 * e + 32 * k, 32));
+        put(top_.vq_before, 3 * e, 3, ~get(top_.vq_before, 3 * e, 3));
+        put(top_.vq_after, 6 * e, 6, ~get(top_.vq_after, 6 * e, 6));
+      }
+    };
+    flip_all();
+    top_.eval();
+    uint64_t seen = get(top_.vq_ready, 0, ENGINES);
+    flip_all();
+    top_.eval();
+    if (seen != ready)
+      fail("vq_ready " + std::to_string(ready) + " turns " + std::to_string(seen) +
+           " when the request inputs change in the same cycle (vq_valid " + std::to_string(valid) + ")");
+    if (get(top_.vq_ready, 0, ENGINES) != ready || get(top_.vq_valid, 0, ENGINES) != valid)
+      fail("request inputs not restored after the vq_ready check");
+  }
+
   size_t outstanding() const {
     size_t n = 0;
     for (auto& q : expected_) n += q.size();
@@ -412,10 +450,11 @@ std::vector<std::deque<Request>> split(const std::vector<Request>& all, int engi
 }
 
 void report(const char* name, const Bench::Summary& s) {
-  std::printf("%-28s %6llu requests %6llu passes %7llu cycles, latency %llu to %llu\n", name,
-              (unsigned long long)s.requests, (unsigned long long)s.passes,
+  std::printf("%-24s %5llu requests %5llu passes %5llu cycles, latency %llu to %llu, pair held %llu/%llu\n",
+              name, (unsigned long long)s.requests, (unsigned long long)s.passes,
               (unsigned long long)s.cycles, (unsigned long long)s.min_latency,
-              (unsigned long long)s.max_latency);
+              (unsigned long long)s.max_latency, (unsigned long long)s.one_held,
+              (unsigned long long)s.both_held);
 }
 
 void exercise(Bench& bench, const mbr::Image& image, const std::vector<std::string>& words,
@@ -506,7 +545,15 @@ void exercise(Bench& bench, const mbr::Image& image, const std::vector<std::stri
                              int(random() % 512) * 4 + 2, random);
     crowd.push_back(c);
   }
-  report("one slice, long words", bench.run(split(crowd, engines), 1.0, engines));
+  Bench::Summary crowded = bench.run(split(crowd, engines), 1.0, engines);
+  report("one slice, long words", crowded);
+
+  // Both engines of a pair must have been held back at once. A single
+  // verifier is served every cycle, so with two engines only one of them is.
+  if (engines >= 2 && crowded.one_held == 0)
+    fail("no cycle held back one engine of a pair while the other was taken");
+  if (engines >= 4 && crowded.both_held == 0)
+    fail("no cycle held back both engines of a pair");
 }
 
 }  // namespace
