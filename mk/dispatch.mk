@@ -33,7 +33,7 @@ dispatch-test: dispatch-build
 	set -e; for engines in 1 2; do for seed in $(DISPATCH_SEEDS); do \
 	  log=$(DISPATCH_DIR)/logs/engines$${engines}_seed$${seed}.log; \
 	  $(DISPATCH_DIR)/engines$$engines/dispatch_tb --seed $$seed > $$log || { cat $$log; exit 1; }; \
-	  tail -2 $$log | head -1; \
+	  tail -3 $$log | head -2; \
 	  grep -qx PASS $$log || { cat $$log; exit 1; }; \
 	done; done
 	@echo "dispatch-test: PASS"

@@ -32,4 +32,6 @@ model:
 	$(MURPHI_CHECK) $(MURPHI_JOB) $(MURPHI_DIR) tb_lane_end_mid_job "frame with no job open" $(MURPHI_CLOCK) HOST_SENDS_AFTER_END=1
 	$(MURPHI_CHECK) $(MURPHI_JOB) $(MURPHI_DIR) tb_engine_reset_rxc_stopped "engine domain leaves reset" $(MURPHI_RESET) RESET_WAITS_FOR_CLOCK=1
 	$(MURPHI_CHECK) $(MURPHI_JOB) $(MURPHI_DIR) tb_reload_ending_job "dictionary changed inside a job" $(MURPHI_RELOAD) RELOAD_IGNORES_ENDING=1
-	$(MURPHI_CHECK) $(MURPHI_PIPELINE) $(MURPHI_DIR) tb_dispatch_table_bypass "frame tagged from a free entry" NO_BYPASS=1
+	$(MURPHI_CHECK) $(MURPHI_PIPELINE) $(MURPHI_DIR) dispatch_pipeline_early_frame "frame tagged from an unwritten entry" EARLY_OUTPUT=1
+	$(MURPHI_CHECK) $(MURPHI_PIPELINE) $(MURPHI_DIR) dispatch_pipeline_bind_after_bind "job_start to an engine that cannot take it" NO_BUBBLE=1
+	$(MURPHI_CHECK) $(MURPHI_PIPELINE) $(MURPHI_DIR) dispatch_pipeline_idle_input_only "bound_idle while a job is open" IDLE_INPUT_ONLY=1

@@ -1,48 +1,81 @@
 const
   ENGINES : 2;
-  JOBS_PER_ENGINE : 2;
+  JOBS : 4;
   FRAMES : 3;
 
-  -- 0 is the proposed pipeline, 1 drops the write-to-read bypass
-  NO_BYPASS : 0;
+  -- each is 0 in the proposed pipeline, 1 loosens one rule
+  EARLY_OUTPUT : 0;
+  NO_BUBBLE : 0;
+  IDLE_INPUT_ONLY : 0;
 
 type
   engine_t : 0..ENGINES-1;
-  job_t : 0..ENGINES*JOBS_PER_ENGINE-1;
+  slot_t : 0..1;
+  job_t : 0..JOBS-1;
+  tag_t : 0..JOBS;
   seq_t : 0..FRAMES;
+  count_t : 0..FRAMES;
   op_t : enum { OP_NONE, OP_BIND, OP_FRAME };
+  phase_t : enum { E_IDLE, E_RUNNING, E_CLOSING };
 
+  -- the entry RAM holds no valid bit, the held registers do; tag JOBS marks an unwritten entry
   entry_t : record
-    valid : boolean;
-    tag : job_t;
+    tag : tag_t;
     seq : seq_t;
   end;
 
   stage_t : record
     op : op_t;
     engine : engine_t;
+    slot : slot_t;
     job : job_t;
     last : boolean;
     header : entry_t;
-    write : entry_t;
+  end;
+
+  output_job_t : record
+    job : job_t;
+    made : count_t;
+    taken : count_t;
+    closed : boolean;
   end;
 
   engine_rec_t : record
-    busy : boolean;
-    job : job_t;
-    made : 0..FRAMES;
-    ready : boolean;
-    last : boolean;
-    started : 0..JOBS_PER_ENGINE;
+    phase : phase_t;
+    input_job : job_t;
+    queue : array [0..1] of output_job_t;
+    held_jobs : 0..2;
+    end_now : boolean;
+    claimed : boolean;
+    claim_age : 0..2;
+    claim_last : boolean;
   end;
 
 var
-  table : array [engine_t] of entry_t;
+  -- dispatcher
+  ram : array [engine_t] of array [slot_t] of entry_t;
+  held : array [engine_t] of array [slot_t] of boolean;
+  slot_job : array [engine_t] of array [slot_t] of job_t;
+  output_slot : array [engine_t] of slot_t;
+  input_busy : array [engine_t] of boolean;
+  input_ended : array [engine_t] of boolean;
+  choice_valid : boolean;
+  choice : engine_t;
+  bound_before : boolean;
+  job_start : array [engine_t] of boolean;
+  start_job : array [engine_t] of job_t;
   read_stage : stage_t;
   write_stage : stage_t;
+  next_job : 0..JOBS;
+
+  -- engines
   engine : array [engine_t] of engine_rec_t;
+
+  -- reference
+  bound : array [job_t] of boolean;
   next_seq : array [job_t] of seq_t;
-  ended : array [job_t] of boolean;
+  last_read : array [job_t] of boolean;
+  copied : array [job_t] of boolean;
 
 procedure clear_stage(var s : stage_t);
 begin
@@ -50,138 +83,278 @@ begin
   s.op := OP_NONE;
 end;
 
-procedure free_entry(var t : entry_t);
+function job_idle(e : engine_t) : boolean;
+var closed : 0..2;
 begin
-  undefine t;
-  t.valid := false;
+  closed := 0;
+  for q : 0..1 do
+    if q < engine[e].held_jobs & engine[e].queue[q].closed then
+      closed := closed + 1;
+    end;
+  endfor;
+  return engine[e].phase = E_IDLE & closed != 2;
+end;
+
+function output_held(e : engine_t) : boolean;
+begin
+  return held[e][output_slot[e]];
+end;
+
+function bound_idle() : boolean;
+begin
+  return forall e : engine_t do
+           (IDLE_INPUT_ONLY = 1 | (!held[e][0] & !held[e][1])) & !input_busy[e]
+         endforall;
+end;
+
+-- the engine's frame at the head of its queue, offered to the framers
+function offered(e : engine_t) : boolean;
+begin
+  return engine[e].held_jobs > 0 & engine[e].queue[0].made > engine[e].queue[0].taken & !engine[e].claimed;
+end;
+
+procedure take_job(e : engine_t; j : job_t);
+begin
+  assert job_idle(e) "job_start to an engine that cannot take it";
+  assert engine[e].held_jobs < 2 "engine holds three jobs";
+  engine[e].phase := E_RUNNING;
+  engine[e].input_job := j;
+  engine[e].queue[engine[e].held_jobs].job := j;
+  engine[e].queue[engine[e].held_jobs].made := 0;
+  engine[e].queue[engine[e].held_jobs].taken := 0;
+  engine[e].queue[engine[e].held_jobs].closed := false;
+  engine[e].held_jobs := engine[e].held_jobs + 1;
 end;
 
 startstate
 begin
   for e : engine_t do
-    free_entry(table[e]);
+    for s : slot_t do
+      ram[e][s].tag := JOBS;
+      ram[e][s].seq := 0;
+      held[e][s] := false;
+      undefine slot_job[e][s];
+    endfor;
+    output_slot[e] := 0;
+    input_busy[e] := false;
+    input_ended[e] := false;
+    job_start[e] := false;
+    undefine start_job[e];
     undefine engine[e];
-    engine[e].busy := false;
-    engine[e].ready := false;
-    engine[e].started := 0;
-  end;
+    engine[e].phase := E_IDLE;
+    engine[e].held_jobs := 0;
+    engine[e].end_now := false;
+    engine[e].claimed := false;
+  endfor;
+  choice_valid := false;
+  undefine choice;
+  bound_before := false;
   clear_stage(read_stage);
   clear_stage(write_stage);
+  next_job := 0;
   for j : job_t do
+    bound[j] := false;
     next_seq[j] := 0;
-    ended[j] := false;
-  end;
+    last_read[j] := false;
+    copied[j] := false;
+  endfor;
 end;
 
--- engines finish frames at any time
-ruleset e : engine_t; last : boolean do
-  rule "engine offers a frame"
-    engine[e].busy & !engine[e].ready & engine[e].made < FRAMES
-    & (last | engine[e].made + 1 < FRAMES)
+-- engine events between two clock edges
+
+ruleset e : engine_t do
+  rule "engine makes a frame"
+    engine[e].phase != E_IDLE & engine[e].queue[engine[e].held_jobs - 1].made + 1 < FRAMES
   ==>
   begin
-    engine[e].ready := true;
-    engine[e].last := last;
-    engine[e].made := engine[e].made + 1;
+    alias q : engine[e].queue[engine[e].held_jobs - 1] do
+      q.made := q.made + 1;
+    endalias;
+  end;
+
+  rule "engine takes the end token"
+    engine[e].phase = E_RUNNING & !engine[e].end_now
+  ==>
+  begin
+    engine[e].phase := E_CLOSING;
+    engine[e].end_now := true;
+  end;
+
+  -- the end command is the job's last frame
+  rule "engine writes the end command"
+    engine[e].phase = E_CLOSING & !engine[e].end_now
+  ==>
+  begin
+    alias q : engine[e].queue[engine[e].held_jobs - 1] do
+      q.made := q.made + 1;
+      q.closed := true;
+    endalias;
+    engine[e].phase := E_IDLE;
+    undefine engine[e].input_job;
+  end;
+
+  -- the framer copies the frame after its header, so no sooner than the write stage
+  rule "framer takes the frame"
+    engine[e].claimed & engine[e].claim_age = 2
+  ==>
+  begin
+    engine[e].claimed := false;
+    undefine engine[e].claim_age;
+    engine[e].queue[0].taken := engine[e].queue[0].taken + 1;
+    if engine[e].claim_last then
+      copied[engine[e].queue[0].job] := true;
+      engine[e].queue[0] := engine[e].queue[1];
+      undefine engine[e].queue[1];
+      engine[e].held_jobs := engine[e].held_jobs - 1;
+    end;
+    undefine engine[e].claim_last;
   end;
 end;
 
--- one clock edge: write stage retires, read stage reads, one request is granted
-ruleset grant : 0..2*ENGINES do
+-- one clock edge: write stage, read stage, one grant (0 none, 1 a bind, 2 + e a frame of engine e)
+
+ruleset grant : 0..ENGINES+1 do
   rule "clock"
     grant = 0
-    | (grant <= ENGINES & !engine[grant-1].busy
-       & engine[grant-1].started < JOBS_PER_ENGINE)
-    | (grant > ENGINES & engine[grant-ENGINES-1].busy & engine[grant-ENGINES-1].ready)
+    | (grant = 1 & next_job < JOBS & choice_valid & (NO_BUBBLE = 1 | !bound_before))
+    | (grant >= 2 & offered(grant - 2) & output_held(grant - 2))
   ==>
-  var current : entry_t; next : stage_t; e : engine_t;
+  var next : stage_t; idle : array [engine_t] of boolean; e : engine_t; s : slot_t;
+      next_valid : boolean; next_choice : engine_t;
   begin
-    -- read stage
+    for f : engine_t do
+      idle[f] := job_idle(f);
+    endfor;
+
+    -- the free engine for the next cycle, from the registers before this edge, so it does not see
+    -- the bind of this edge, which is why a bind blocks the next one
+    next_valid := false;
+    undefine next_choice;
+    for f : engine_t do
+      if !next_valid & idle[f] & !input_busy[f] & !(held[f][0] & held[f][1]) then
+        next_choice := f;
+        next_valid := true;
+      end;
+    endfor;
+
+    -- read stage, from the RAM as it was before this edge
     clear_stage(next);
     if read_stage.op != OP_NONE then
       next := read_stage;
-      current := table[read_stage.engine];
-      if NO_BYPASS = 0 & write_stage.op != OP_NONE
-         & write_stage.engine = read_stage.engine then
-        current := write_stage.write;
-      end;
-      if read_stage.op = OP_BIND then
-        next.write.valid := true;
-        next.write.tag := read_stage.job;
-        next.write.seq := 0;
-      else
-        next.header := current;
+      if read_stage.op = OP_FRAME then
+        next.header := ram[read_stage.engine][read_stage.slot];
         if read_stage.last then
-          free_entry(next.write);
-        else
-          next.write := current;
-          if current.valid then
-            next.write.seq := current.seq + 1;
-          end;
+          held[read_stage.engine][read_stage.slot] := false;
+          output_slot[read_stage.engine] := 1 - read_stage.slot;
+          last_read[read_stage.job] := true;
         end;
       end;
     end;
 
     -- write stage
     if write_stage.op = OP_BIND then
-      assert !table[write_stage.engine].valid "bind over an open entry";
-    end;
-    if write_stage.op = OP_FRAME then
+      ram[write_stage.engine][write_stage.slot].tag := write_stage.job;
+      ram[write_stage.engine][write_stage.slot].seq := 0;
+    elsif write_stage.op = OP_FRAME then
       alias h : write_stage.header do
-        assert h.valid "frame tagged from a free entry";
+        assert h.tag != JOBS "frame tagged from an unwritten entry";
         assert h.tag = write_stage.job "frame tagged with another job";
-        assert !ended[h.tag] "frame after the last frame";
-        assert h.seq = next_seq[h.tag] "frame out of sequence";
-        next_seq[h.tag] := next_seq[h.tag] + 1;
-        if write_stage.last then
-          ended[h.tag] := true;
+        assert h.seq = next_seq[write_stage.job] "frame out of sequence";
+        next_seq[write_stage.job] := next_seq[write_stage.job] + 1;
+        if h.seq < FRAMES then
+          ram[write_stage.engine][write_stage.slot].seq := h.seq + 1;
         end;
       endalias;
     end;
-    if write_stage.op != OP_NONE then
-      table[write_stage.engine] := write_stage.write;
-    end;
     write_stage := next;
+
+    -- engines take job_start and the framers' claims age
+    for f : engine_t do
+      if job_start[f] then
+        take_job(f, start_job[f]);
+      end;
+      job_start[f] := false;
+      if engine[f].claimed & engine[f].claim_age < 2 then
+        engine[f].claim_age := engine[f].claim_age + 1;
+      end;
+    endfor;
+
+    -- input owners
+    for f : engine_t do
+      if input_ended[f] & idle[f] then
+        input_busy[f] := false;
+        input_ended[f] := false;
+      end;
+      if engine[f].end_now then
+        input_ended[f] := true;
+        engine[f].end_now := false;
+      end;
+    endfor;
 
     -- grant
     clear_stage(read_stage);
-    if grant > 0 & grant <= ENGINES then
-      e := grant - 1;
+    if grant = 1 then
+      e := choice;
+      s := output_slot[e];
+      if held[e][s] then
+        s := 1 - s;
+      end;
+      assert !held[e][s] "bind over a held entry";
+      held[e][s] := true;
+      slot_job[e][s] := next_job;
+      input_busy[e] := true;
+      bound[next_job] := true;
       read_stage.op := OP_BIND;
       read_stage.engine := e;
-      read_stage.job := e * JOBS_PER_ENGINE + engine[e].started;
-      engine[e].busy := true;
-      engine[e].job := read_stage.job;
-      engine[e].made := 0;
-      engine[e].started := engine[e].started + 1;
-    elsif grant > ENGINES then
-      e := grant - ENGINES - 1;
+      read_stage.slot := s;
+      read_stage.job := next_job;
+      if EARLY_OUTPUT = 1 then
+        take_job(e, next_job);
+      else
+        job_start[e] := true;
+        start_job[e] := next_job;
+      end;
+      next_job := next_job + 1;
+    elsif grant >= 2 then
+      e := grant - 2;
       read_stage.op := OP_FRAME;
       read_stage.engine := e;
-      read_stage.job := engine[e].job;
-      read_stage.last := engine[e].last;
-      engine[e].ready := false;
-      undefine engine[e].last;
-      if read_stage.last then
-        engine[e].busy := false;
-        undefine engine[e].job;
-        undefine engine[e].made;
-      end;
+      read_stage.slot := output_slot[e];
+      read_stage.job := engine[e].queue[0].job;
+      read_stage.last := engine[e].queue[0].closed
+                         & engine[e].queue[0].taken + 1 = engine[e].queue[0].made;
+      engine[e].claimed := true;
+      engine[e].claim_age := 0;
+      engine[e].claim_last := read_stage.last;
+    end;
+    bound_before := grant = 1;
+
+    choice_valid := next_valid;
+    if next_valid then
+      choice := next_choice;
+    else
+      undefine choice;
     end;
   end;
 end;
 
 rule "quiescent"
-  forall e : engine_t do !engine[e].busy & engine[e].started = JOBS_PER_ENGINE endforall
-  & read_stage.op = OP_NONE & write_stage.op = OP_NONE
+  next_job = JOBS & bound_idle() & read_stage.op = OP_NONE & write_stage.op = OP_NONE
+  & forall f : engine_t do engine[f].held_jobs = 0 endforall
 ==>
 begin
 end;
 
-invariant "one job per table entry"
-  forall e : engine_t do forall f : engine_t do
-    (e != f & table[e].valid & table[f].valid) -> table[e].tag != table[f].tag
-  endforall endforall;
+invariant "bound_idle while a job is open"
+  bound_idle() ->
+    forall f : engine_t do !job_start[f] & engine[f].phase = E_IDLE endforall
+    & forall j : job_t do bound[j] -> last_read[j] endforall;
+
+invariant "a job with frames to come holds no entry"
+  forall j : job_t do
+    (bound[j] & !last_read[j]) ->
+      exists f : engine_t do exists s : slot_t do held[f][s] & slot_job[f][s] = j endexists endexists
+  endforall;
 
 liveness "every job sends its last frame"
-  forall j : job_t do ended[j] endforall;
+  forall j : job_t do copied[j] endforall;

@@ -23,7 +23,8 @@ module dispatcher
   // transmit queues
   output logic [PORTS-1:0]                       txq_valid,
   input  logic [PORTS-1:0]                       txq_ready,
-  output logic [PORTS-1:0][7:0]                  txq_data,
+  output logic [PORTS-1:0][15:0]                 txq_data,
+  output logic [PORTS-1:0]                       txq_two,
   output logic [PORTS-1:0]                       txq_last,
   input  logic [PORTS-1:0]                       txq_drained,
 
@@ -38,7 +39,8 @@ module dispatcher
   output logic [ENGINES-1:0][7:0]                in_status,
   input  logic [ENGINES-1:0]                     out_valid,
   output logic [ENGINES-1:0]                     out_ready,
-  input  logic [ENGINES-1:0][7:0]                out_data,
+  input  logic [ENGINES-1:0][15:0]               out_data,
+  input  logic [ENGINES-1:0]                     out_two,
   input  logic [ENGINES-1:0]                     out_first,
   input  logic [ENGINES-1:0]                     out_last,
   input  logic [ENGINES-1:0][10:0]               out_len,
@@ -95,6 +97,7 @@ module dispatcher
   logic [LANE_COUNT-1:0][31:0]            bind_tag;
   logic [LANE_COUNT-1:0]                  bind_dict_off;
   logic [LANE_COUNT-1:0]                  bind_grant;
+  logic [ENGINES-1:0]                     bind_target;
   logic [ENGINE_BITS-1:0]                 bind_engine;
   logic [LANE_COUNT-1:0][ENGINE_BITS-1:0] reader_engine;
   logic [LANE_COUNT-1:0]                  item_valid;
@@ -155,17 +158,24 @@ module dispatcher
   logic [7:0]                             header_number;
   logic [10:0]                            header_length;
   logic                                   header_job_last;
-  logic [ENGINES-1:0]                     engine_busy;
-  logic [ENGINES-1:0][LANE_BITS-1:0]      engine_lane;
+  logic [ENGINES-1:0]                     output_held;
+  logic [ENGINES-1:0][LANE_BITS-1:0]      output_lane;
+  logic [ENGINES-1:0][1:0]                entry_held;
+  logic [ENGINES-1:0][1:0][LANE_BITS-1:0] entry_lane;
+  logic [ENGINES-1:0]                     input_end;
+
+  assign input_end = in_valid & in_ready & in_end;
 
   job_table #(.PORTS(PORTS), .ENGINES(ENGINES)) jobs (
     .clk             (eng_clk),
     .rst             (eng_rst),
     .bind_hold       (bind_hold),
     .job_idle        (job_idle),
+    .input_end       (input_end),
     .bind_request    (bind_request),
     .bind_tag        (bind_tag),
     .bind_grant      (bind_grant),
+    .bind_target     (bind_target),
     .bind_engine     (bind_engine),
     .frame_request   (frame_request),
     .frame_engine    (frame_engine),
@@ -177,11 +187,12 @@ module dispatcher
     .header_number   (header_number),
     .header_length   (header_length),
     .header_job_last (header_job_last),
-    .engine_busy     (engine_busy),
-    .engine_lane     (engine_lane)
+    .output_held     (output_held),
+    .output_lane     (output_lane),
+    .entry_held      (entry_held),
+    .entry_lane      (entry_lane),
+    .bound_idle      (bound_idle)
   );
-
-  assign bound_idle = engine_busy == 0;
 
   // job start, one cycle after the grant
   always_ff @(posedge eng_clk or posedge eng_rst) begin
@@ -189,11 +200,9 @@ module dispatcher
       job_start    <= '0;
       job_dict_off <= '0;
     end else begin
-      for (int e = 0; e < ENGINES; e++) begin
-        job_start[e] <= bind_grant != 0 && bind_engine == ENGINE_BITS'(e);
-        if (bind_grant != 0 && bind_engine == ENGINE_BITS'(e))
-          job_dict_off[e] <= (bind_grant & bind_dict_off) != 0 || !dict_valid;
-      end
+      job_start <= bind_target;
+      for (int e = 0; e < ENGINES; e++)
+        if (bind_target[e]) job_dict_off[e] <= (bind_grant & bind_dict_off) != 0 || !dict_valid;
     end
   end
 
@@ -205,8 +214,8 @@ module dispatcher
       source <= '0;
     end else begin
       for (int e = 0; e < ENGINES; e++) begin
-        if (bind_grant != 0 && bind_engine == ENGINE_BITS'(e)) source[e] <= bind_grant;
-        else if (in_valid[e] && in_ready[e] && in_end[e])      source[e] <= '0;
+        if (bind_target[e])    source[e] <= bind_grant;
+        else if (input_end[e]) source[e] <= '0;
       end
     end
   end
@@ -237,12 +246,21 @@ module dispatcher
   logic [PORTS-1:0][ENGINES-1:0] framer_out_ready;
   logic [PORTS-1:0]              framer_hold;
   logic [PORTS-1:0]              framer_idle;
+  logic [PORTS-1:0][ENGINES-1:0] framer_claim;
+  logic [ENGINES-1:0]            claimed;
   logic [PORTS-1:0]              gap_start;
+
+  // an engine whose frame a framer is copying is offered to no other framer, because the output
+  // entry moves on to the engine's next job as soon as the last frame has read it
+  always_comb begin
+    claimed = '0;
+    for (int p = 0; p < PORTS; p++) claimed |= framer_claim[p];
+  end
 
   for (genvar p = 0; p < PORTS; p++) begin : framers
     for (genvar e = 0; e < ENGINES; e++) begin : owned
-      assign frame_ready[p][e] = out_valid[e] && out_first[e] && engine_busy[e]
-                                 && int'(engine_lane[e]) / LANES == p;
+      assign frame_ready[p][e] = out_valid[e] && out_first[e] && output_held[e] && !claimed[e]
+                                 && int'(output_lane[e]) / LANES == p;
     end
 
     output_framer #(.ENGINES(ENGINES), .ENGINE_BITS(ENGINE_BITS)) framer (
@@ -251,6 +269,7 @@ module dispatcher
       .frame_ready     (frame_ready[p]),
       .out_valid       (out_valid),
       .out_data        (out_data),
+      .out_two         (out_two),
       .out_last        (out_last),
       .out_ready       (framer_out_ready[p]),
       .frame_request   (frame_request[p]),
@@ -269,9 +288,11 @@ module dispatcher
       .gap_taken       (gap_taken[p * LANES +: LANES]),
       .hold            (framer_hold[p]),
       .idle            (framer_idle[p]),
+      .claim           (framer_claim[p]),
       .txq_valid       (txq_valid[p]),
       .txq_ready       (txq_ready[p]),
       .txq_data        (txq_data[p]),
+      .txq_two         (txq_two[p]),
       .txq_last        (txq_last[p])
     );
 
@@ -283,9 +304,9 @@ module dispatcher
     for (int p = 0; p < PORTS; p++) out_ready |= framer_out_ready[p];
   end
 
-  // a reset or cut token is taken only when no engine holds a job of the lane and the transmit
-  // queue has started every frame, because the port reports the new generation as soon as it has
-  // the token, and the transmit MAC stamps that report into every frame it starts.
+  // a reset or cut token is taken only when no entry of any engine holds a job of the lane and the
+  // transmit queue has started every frame, because the port reports the new generation as soon as
+  // it has the token, and the transmit MAC stamps that report into every frame it starts.
   logic [LANE_COUNT-1:0] lane_engaged;
   logic [LANE_COUNT-1:0] hold_request;
 
@@ -293,7 +314,8 @@ module dispatcher
     lane_engaged = '0;
     for (int l = 0; l < LANE_COUNT; l++)
       for (int e = 0; e < ENGINES; e++)
-        if (engine_busy[e] && engine_lane[e] == LANE_BITS'(l)) lane_engaged[l] = 1'b1;
+        for (int s = 0; s < 2; s++)
+          if (entry_held[e][s] && entry_lane[e][s] == LANE_BITS'(l)) lane_engaged[l] = 1'b1;
   end
 
   assign hold_request = event_waiting & ~lane_engaged;

@@ -14,9 +14,11 @@ module job_table
   // binding
   input  logic                                 bind_hold,
   input  logic [ENGINES-1:0]                   job_idle,
+  input  logic [ENGINES-1:0]                   input_end,
   input  logic [LANE_COUNT-1:0]                bind_request,
   input  logic [LANE_COUNT-1:0][31:0]          bind_tag,
   output logic [LANE_COUNT-1:0]                bind_grant,
+  output logic [ENGINES-1:0]                   bind_target,
   output logic [ENGINE_BITS-1:0]               bind_engine,
 
   // output frames
@@ -32,43 +34,104 @@ module job_table
   output logic                                 header_job_last,
 
   // owners
-  output logic [ENGINES-1:0]                   engine_busy,
-  output logic [ENGINES-1:0][LANE_BITS-1:0]    engine_lane
+  output logic [ENGINES-1:0]                   output_held,
+  output logic [ENGINES-1:0][LANE_BITS-1:0]    output_lane,
+  output logic [ENGINES-1:0][1:0]              entry_held,
+  output logic [ENGINES-1:0][1:0][LANE_BITS-1:0] entry_lane,
+  output logic                                 bound_idle
 );
 
-  localparam int REQUESTS = LANE_COUNT + PORTS;
+  function automatic logic [LANE_COUNT-1:0] first_lane(input logic [LANE_COUNT-1:0] lanes);
+    first_lane = '0;
+    for (int l = LANE_COUNT - 1; l >= 0; l--)
+      if (lanes[l]) first_lane = LANE_COUNT'(1) << l;
+  endfunction
 
-  // grant stage: one bind or one frame start per cycle, by rotating priority
-  logic [ENGINES-1:0]  available;
-  logic [ENGINES-1:0]  lowest;
-  logic                bind_open;
-  logic [REQUESTS-1:0] request;
-  logic [REQUESTS-1:0] masked;
-  logic [REQUESTS-1:0] grant;
-  logic [REQUESTS-1:0] priority_mask;
+  function automatic logic [PORTS-1:0] first_port(input logic [PORTS-1:0] ports);
+    first_port = '0;
+    for (int p = PORTS - 1; p >= 0; p--)
+      if (ports[p]) first_port = PORTS'(1) << p;
+  endfunction
 
-  // job_idle is registered to shorten the grant path, which is safe because only a bind lowers it
-  logic [ENGINES-1:0] idle;
+  function automatic logic [ENGINES-1:0] first_engine(input logic [ENGINES-1:0] engines);
+    first_engine = '0;
+    for (int e = ENGINES - 1; e >= 0; e--)
+      if (engines[e]) first_engine = ENGINES'(1) << e;
+  endfunction
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) idle <= '0;
-    else     idle <= job_idle;
+  // per engine: two entries, the output pointer to the older job, and the input owner
+  logic [ENGINES-1:0] input_busy;
+  logic [ENGINES-1:0] input_ended;
+  logic [ENGINES-1:0] output_slot;
+
+  for (genvar e = 0; e < ENGINES; e++) begin : outputs
+    assign output_held[e] = entry_held[e][output_slot[e]];
+    assign output_lane[e] = entry_lane[e][output_slot[e]];
   end
 
-  assign available = idle & ~engine_busy;
-  assign lowest    = available & (~available + 1'b1);
-  assign bind_open = !bind_hold && available != 0;
+  assign bound_idle = entry_held == '0 && input_busy == '0;
 
-  assign request = {frame_request, bind_request & {LANE_COUNT{bind_open}}};
-  assign masked  = request & priority_mask;
-  assign grant   = masked != 0 ? masked & (~masked + 1'b1) : request & (~request + 1'b1);
+  // the free engine is chosen a cycle ahead, so the grant sees registers alone; a bind blocks the
+  // next cycle's bind, because that choice was made before the bind took its engine
+  logic [ENGINES-1:0] free;
+  logic [ENGINES-1:0] choice;
+  logic               choice_valid;
+  logic               bound_before;
+  logic               bind_open;
 
-  assign bind_grant  = grant[LANE_COUNT-1:0];
-  assign frame_grant = grant[REQUESTS-1:LANE_COUNT];
+  always_comb begin
+    for (int e = 0; e < ENGINES; e++)
+      free[e] = job_idle[e] && !input_busy[e] && !(entry_held[e][0] && entry_held[e][1]);
+  end
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst)               priority_mask <= '1;
-    else if (request != 0) priority_mask <= ~((grant << 1) - 1'b1);
+    if (rst) begin
+      choice       <= '0;
+      choice_valid <= 1'b0;
+    end else begin
+      choice       <= first_engine(free);
+      choice_valid <= free != '0;
+    end
+  end
+
+  assign bind_open = !bind_hold && choice_valid && !bound_before;
+
+  // binds round robin from the lane after the last one bound, frames round robin over the ports
+  logic [LANE_COUNT-1:0] bind_after;
+  logic [LANE_COUNT-1:0] bind_pick;
+  logic [PORTS-1:0]      frame_after;
+  logic [PORTS-1:0]      frame_pick;
+  logic                  bind_any;
+
+  assign bind_pick = (bind_request & bind_after) != '0 ? first_lane(bind_request & bind_after)
+                                                      : first_lane(bind_request);
+  assign frame_pick = (frame_request & frame_after) != '0 ? first_port(frame_request & frame_after)
+                                                         : first_port(frame_request);
+
+  // a bind wins over a frame start, and the cycle after a bind is left to the frames
+  assign bind_any    = bind_open && bind_request != '0;
+  assign bind_grant  = bind_any ? bind_pick : '0;
+  assign frame_grant = bind_any ? '0 : frame_pick;
+  assign bind_target = bind_any ? choice : '0;
+
+  always_comb begin
+    bind_engine = '0;
+    for (int e = 0; e < ENGINES; e++)
+      if (choice[e]) bind_engine = ENGINE_BITS'(e);
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      bind_after   <= '1;
+      frame_after  <= '1;
+      bound_before <= 1'b0;
+    end else begin
+      bound_before <= bind_any;
+      for (int l = 0; l < LANE_COUNT; l++)
+        if (bind_grant[l]) bind_after <= ~((LANE_COUNT'(2) << l) - 1'b1);
+      for (int p = 0; p < PORTS; p++)
+        if (frame_grant[p]) frame_after <= ~((PORTS'(2) << p) - 1'b1);
+    end
   end
 
   logic [LANE_BITS-1:0]   granted_lane;
@@ -77,34 +140,32 @@ module job_table
   logic [ENGINE_BITS-1:0] granted_engine;
 
   always_comb begin
-    bind_engine    = '0;
     granted_lane   = '0;
     granted_tag    = '0;
     granted_port   = '0;
     granted_engine = '0;
-    for (int e = 0; e < ENGINES; e++)
-      if (lowest[e]) bind_engine = ENGINE_BITS'(e);
     for (int l = 0; l < LANE_COUNT; l++) begin
-      if (bind_grant[l]) granted_lane = LANE_BITS'(l);
-      granted_tag |= bind_grant[l] ? bind_tag[l] : 32'd0;
+      if (bind_pick[l]) granted_lane = LANE_BITS'(l);
+      granted_tag |= bind_pick[l] ? bind_tag[l] : 32'd0;
     end
     for (int p = 0; p < PORTS; p++) begin
-      if (frame_grant[p]) granted_port = PORT_BITS'(p);
-      granted_engine |= frame_grant[p] ? frame_engine[p] : '0;
+      if (frame_pick[p]) granted_port = PORT_BITS'(p);
+      granted_engine |= frame_pick[p] ? frame_engine[p] : '0;
     end
   end
 
-  // entries, one read and one write per cycle
-  typedef struct packed {
-    logic [31:0] tag;
-    logic [7:0]  number;
-  } entry_t;
+  // a bind takes the entry after the output job's, or the output entry itself when that is free
+  logic [ENGINES-1:0] bind_slot;
 
-  entry_t entries [ENGINES];
+  for (genvar e = 0; e < ENGINES; e++) begin : slots
+    assign bind_slot[e] = output_slot[e] ^ output_held[e];
+  end
 
+  // pipeline registers
   logic                   read_valid;
   logic                   read_binding;
   logic [ENGINE_BITS-1:0] read_engine;
+  logic                   read_slot;
   logic [PORT_BITS-1:0]   read_port;
   logic [31:0]            read_tag;
   logic [10:0]            read_length;
@@ -113,11 +174,10 @@ module job_table
   logic                   write_valid;
   logic                   write_binding;
   logic [ENGINE_BITS-1:0] write_engine;
+  logic                   write_slot;
   logic [PORT_BITS-1:0]   write_port;
-  entry_t                 write_header;
-  entry_t                 write_entry;
 
-  // the engine holds its frame's length and last flag until the first byte is taken
+  // the engine holds its frame's length and last flag until the first transfer is taken
   always_comb begin
     read_length   = '0;
     read_job_last = 1'b0;
@@ -129,38 +189,66 @@ module job_table
     end
   end
 
-  // owners, taken at the bind grant so that the framers and bound_idle see them at once, and
-  // released when the job's last frame reads the table
+  // owners: an entry is taken at the bind grant and freed when the job's last frame reads it, the
+  // input owner is freed when job_idle rises after the engine has taken the end token
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      engine_busy <= '0;
-      engine_lane <= '0;
+      entry_held  <= '0;
+      entry_lane  <= '0;
+      output_slot <= '0;
+      input_busy  <= '0;
+      input_ended <= '0;
     end else begin
       for (int e = 0; e < ENGINES; e++) begin
-        if (bind_grant != 0 && bind_engine == ENGINE_BITS'(e)) begin
-          engine_busy[e] <= 1'b1;
-          engine_lane[e] <= granted_lane;
-        end else if (read_valid && !read_binding && read_engine == ENGINE_BITS'(e) && read_job_last) begin
-          engine_busy[e] <= 1'b0;
+        if (bind_target[e]) begin
+          entry_held[e][bind_slot[e]] <= 1'b1;
+          entry_lane[e][bind_slot[e]] <= granted_lane;
+          input_busy[e]               <= 1'b1;
+        end else if (input_ended[e] && job_idle[e]) begin
+          input_busy[e] <= 1'b0;
+        end
+
+        if (input_end[e])
+          input_ended[e] <= 1'b1;
+        else if (input_ended[e] && job_idle[e])
+          input_ended[e] <= 1'b0;
+
+        if (read_valid && !read_binding && read_engine == ENGINE_BITS'(e) && read_job_last) begin
+          entry_held[e][read_slot] <= 1'b0;
+          output_slot[e]           <= !read_slot;
         end
       end
     end
   end
 
+  // entries, one write port and one asynchronous read port
+  typedef struct packed {
+    logic [31:0] tag;
+    logic [7:0]  number;
+  } entry_t;
+
+  localparam int ENTRIES = 2 * ENGINES;
+  localparam int ENTRY_BITS = $clog2(ENTRIES);
+
+  entry_t entries [ENTRIES];
+  entry_t current;
+  entry_t write_header;
+  entry_t write_entry;
+
+  // a frame of an engine is granted no sooner than the engine's first frame after job_start, and
+  // frames of one engine are a header apart, so the read stage never meets the write stage on one
+  // entry and the table needs no bypass
+  logic [ENTRY_BITS-1:0] read_address;
+
+  assign read_address = ENTRY_BITS'({read_engine, read_slot});
+  assign current      = entries[read_address];
+
   // a bind stores its tag with number 0, a frame stores the number after its own
   assign write_entry = write_binding ? write_header
                                      : '{tag: write_header.tag, number: write_header.number + 1'b1};
 
-  // the read stage takes the value being written when both address one engine
-  entry_t current;
-
-  always_comb begin
-    current = entries[read_engine];
-    if (write_valid && write_engine == read_engine) current = write_entry;
-  end
-
   always_ff @(posedge clk) begin
-    if (write_valid) entries[write_engine] <= write_entry;
+    if (write_valid) entries[ENTRY_BITS'({write_engine, write_slot})] <= write_entry;
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -168,19 +256,23 @@ module job_table
       read_valid    <= 1'b0;
       read_binding  <= 1'b0;
       read_engine   <= '0;
+      read_slot     <= 1'b0;
       read_port     <= '0;
       write_valid   <= 1'b0;
       write_binding <= 1'b0;
       write_engine  <= '0;
+      write_slot    <= 1'b0;
       write_port    <= '0;
     end else begin
-      read_valid    <= grant != 0;
-      read_binding  <= bind_grant != 0;
-      read_engine   <= bind_grant != 0 ? bind_engine : granted_engine;
+      read_valid    <= bind_any || frame_request != '0;
+      read_binding  <= bind_any;
+      read_engine   <= bind_any ? bind_engine : granted_engine;
+      read_slot     <= bind_any ? bind_slot[bind_engine] : output_slot[granted_engine];
       read_port     <= granted_port;
       write_valid   <= read_valid;
       write_binding <= read_binding;
       write_engine  <= read_engine;
+      write_slot    <= read_slot;
       write_port    <= read_port;
     end
   end

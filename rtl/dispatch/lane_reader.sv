@@ -65,15 +65,58 @@ module lane_reader
   logic [2:0]  end_status;
   logic [4:0]  silent_ticks;
 
-  // head token
-  logic head_entry, head_marker, head_start, head_data, head_skip, head_event;
+  // input stage: entries and skips are registered, so that no port route reaches the reader's
+  // logic. A reset or cut token never enters the stage, because the port starts the lane's next
+  // generation when the token is taken. It is seen through a registered copy of the port's head
+  // and taken straight from the port by lane_quiet.
+  logic        tok_event;
+  logic        stage_push;
+  logic        stage_space;
+  logic        stage_valid;
+  logic        stage_pop;
+  logic        stage_skip;
+  logic        stage_eof;
+  logic [31:0] stage_payload;
+  logic        event_seen;
+  logic        event_cut;
 
-  assign head_entry  = tok_valid && tok_kind == TOK_ENTRY;
-  assign head_marker = head_entry && tok_entry[8];
-  assign head_start  = head_marker && tok_entry[FLAG_FIRST];
-  assign head_data   = head_entry && !tok_entry[8];
-  assign head_skip   = tok_valid && tok_kind == TOK_SKIP;
-  assign head_event  = tok_valid && (tok_kind == TOK_RESET || tok_kind == TOK_CUT);
+  assign tok_event  = tok_kind == TOK_RESET || tok_kind == TOK_CUT;
+  assign tok_ready  = !rst && (tok_event ? lane_quiet : stage_space);
+  assign stage_push = tok_valid && !tok_event && stage_space;
+
+  dispatch_queue #(.WIDTH(34)) stage (
+    .clk       (clk),
+    .rst       (rst),
+    .push      (stage_push),
+    .push_data ({tok_kind == TOK_SKIP, tok_eof, tok_kind == TOK_SKIP ? {tok_from, tok_to} : {23'd0, tok_entry}}),
+    .space     (stage_space),
+    .valid     (stage_valid),
+    .data      ({stage_skip, stage_eof, stage_payload}),
+    .pop       (stage_pop)
+  );
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      event_seen <= 1'b0;
+      event_cut  <= 1'b0;
+    end else begin
+      event_seen <= tok_valid && tok_event && !lane_quiet;
+      event_cut  <= tok_kind == TOK_CUT;
+    end
+  end
+
+  // head token
+  logic       head_valid, head_entry, head_marker, head_start, head_data, head_skip, head_event;
+  logic [8:0] head_item;
+
+  assign head_item   = stage_payload[8:0];
+  assign head_valid  = stage_valid || event_seen;
+  assign head_entry  = stage_valid && !stage_skip;
+  assign head_marker = head_entry && head_item[8];
+  assign head_start  = head_marker && head_item[FLAG_FIRST];
+  assign head_data   = head_entry && !head_item[8];
+  assign head_skip   = stage_valid && stage_skip;
+  assign head_event  = !stage_valid && event_seen;
 
   // items to the engine
   logic       push;
@@ -93,36 +136,34 @@ module lane_reader
 
   // ticks are over a sixteenth of JOB_TIMEOUT apart, so the seventeenth without a token is past it
   logic expired;
-  assign expired = state == BOUND && !tok_valid && timeout_tick && timeout_enable && silent_ticks == 5'd16;
+  assign expired = state == BOUND && !head_valid && timeout_tick && timeout_enable && silent_ticks == 5'd16;
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst)                              silent_ticks <= '0;
-    else if (state != BOUND || tok_valid) silent_ticks <= '0;
+    if (rst)                               silent_ticks <= '0;
+    else if (state != BOUND || head_valid) silent_ticks <= '0;
     else if (timeout_tick && !expired)    silent_ticks <= silent_ticks + 1'b1;
   end
 
   // token decisions
   assign push      = (state == BOUND && head_data) || state == CLOSE;
-  assign push_item = state == CLOSE ? {1'b1, 5'd0, end_status} : {1'b0, tok_entry[7:0]};
+  assign push_item = state == CLOSE ? {1'b1, 5'd0, end_status} : {1'b0, head_item[7:0]};
 
   assign bind_request  = state == BIND && !item_valid && !head_event;
   assign gap_valid     = state == DISCARD && head_skip;
-  assign gap_from      = tok_from;
-  assign gap_to        = tok_to;
+  assign gap_from      = stage_payload[31:16];
+  assign gap_to        = stage_payload[15:0];
   assign event_waiting = state == DISCARD && head_event && !item_valid;
 
-  // nothing is taken while in reset
   always_comb begin
-    tok_ready = 1'b0;
-    if (!rst) case (state)
+    stage_pop = 1'b0;
+    case (state)
       DISCARD:
-        if (head_entry)      tok_ready = 1'b1;
-        else if (head_skip)  tok_ready = gap_taken;
-        else if (head_event) tok_ready = lane_quiet;
+        if (head_entry)     stage_pop = 1'b1;
+        else if (head_skip) stage_pop = gap_taken;
       DESCRIPTOR:
-        tok_ready = head_entry;
+        stage_pop = head_entry;
       BOUND:
-        tok_ready = (head_data && space) || (head_marker && !head_start);
+        stage_pop = (head_data && space) || (head_marker && !head_start);
       default: ;
     endcase
   end
@@ -130,8 +171,8 @@ module lane_reader
   // descriptor: tag in bytes 0 to 3, options in byte 4
   always_ff @(posedge clk) begin
     if (state == DESCRIPTOR && head_data) begin
-      if (descriptor_count < 3'd4)  bind_tag      <= {bind_tag[23:0], tok_entry[7:0]};
-      if (descriptor_count == 3'd4) bind_dict_off <= tok_entry[0];
+      if (descriptor_count < 3'd4)  bind_tag      <= {bind_tag[23:0], head_item[7:0]};
+      if (descriptor_count == 3'd4) bind_dict_off <= head_item[0];
     end
   end
 
@@ -153,11 +194,11 @@ module lane_reader
 
       case (state)
         DISCARD: begin
-          if (tok_valid && tok_ready) gap_back <= '0;
+          if (stage_pop || (head_event && lane_quiet)) gap_back <= '0;
           if (head_start) begin
             state            <= DESCRIPTOR;
             descriptor_count <= '0;
-            frame_last       <= tok_entry[FLAG_LAST];
+            frame_last       <= head_item[FLAG_LAST];
             start_distance   <= 5'd1;
           end
         end
@@ -165,7 +206,7 @@ module lane_reader
         // the descriptor is the first eight data entries of the job, markers skipped
         DESCRIPTOR: begin
           if (head_marker) begin
-            frame_last     <= tok_entry[FLAG_LAST];
+            frame_last     <= head_item[FLAG_LAST];
             start_distance <= head_start ? 5'd1 : start_distance + 1'b1;
             if (head_start) descriptor_count <= '0;
           end else if (head_data) begin
@@ -173,8 +214,8 @@ module lane_reader
             descriptor_count <= descriptor_count + 1'b1;
             if (descriptor_count == 3'd7) begin
               state     <= BIND;
-              data_done <= tok_eof && frame_last;
-            end else if (tok_eof && frame_last) begin
+              data_done <= stage_eof && frame_last;
+            end else if (stage_eof && frame_last) begin
               state <= DISCARD;
             end
           end else if (head_skip) begin
@@ -196,18 +237,18 @@ module lane_reader
           end
 
         BOUND: begin
-          if (head_marker && !head_start) frame_last <= tok_entry[FLAG_LAST];
+          if (head_marker && !head_start) frame_last <= head_item[FLAG_LAST];
 
-          if (head_data && space && tok_eof && frame_last) begin
+          if (head_data && space && stage_eof && frame_last) begin
             state      <= CLOSE;
             end_status <= STATUS_COMPLETE[2:0];
           end else if (head_start || head_skip) begin
             state      <= CLOSE;
             end_status <= STATUS_GAP[2:0];
-          end else if (tok_valid && tok_kind == TOK_RESET) begin
+          end else if (head_event && !event_cut) begin
             state      <= CLOSE;
             end_status <= STATUS_LANE_RESET[2:0];
-          end else if (tok_valid && tok_kind == TOK_CUT) begin
+          end else if (head_event && event_cut) begin
             state      <= CLOSE;
             end_status <= STATUS_CLOCK_LOST[2:0];
           end else if (expired) begin

@@ -10,7 +10,8 @@ module output_framer
   // finished frames of the engines that hold jobs of this port
   input  logic [ENGINES-1:0]           frame_ready,
   input  logic [ENGINES-1:0]           out_valid,
-  input  logic [ENGINES-1:0][7:0]      out_data,
+  input  logic [ENGINES-1:0][15:0]     out_data,
+  input  logic [ENGINES-1:0]           out_two,
   input  logic [ENGINES-1:0]           out_last,
   output logic [ENGINES-1:0]           out_ready,
 
@@ -35,11 +36,13 @@ module output_framer
   // drain for a new lane generation
   input  logic                         hold,
   output logic                         idle,
+  output logic [ENGINES-1:0]           claim,
 
   // transmit queue
   output logic                         txq_valid,
   input  logic                         txq_ready,
-  output logic [7:0]                   txq_data,
+  output logic [15:0]                  txq_data,
+  output logic                         txq_two,
   output logic                         txq_last
 );
 
@@ -47,8 +50,8 @@ module output_framer
   localparam logic [1:0] KIND_DATA = 2'd0;
   localparam logic [1:0] KIND_GAP = 2'd2;
   localparam logic [10:0] GAP_BYTES = 11'd6;
-  localparam logic [4:0] HEADER_END = 5'(OUT_HEADER_BYTES - 1);
-  localparam logic [4:0] GAP_END = 5'(OUT_HEADER_BYTES) + 5'(GAP_BYTES) - 5'd1;
+  localparam logic [3:0] HEADER_END = 4'(OUT_HEADER_BYTES / 2 - 1);
+  localparam logic [3:0] GAP_END = 4'(OUT_HEADER_BYTES / 2) + 4'(GAP_BYTES / 2) - 4'd1;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -61,7 +64,7 @@ module output_framer
   state_t             state;
   logic               gap_frame;
   logic               gap_lane;
-  logic [4:0]         index;
+  logic [3:0]         index;
   logic [ENGINES-1:0] engine_select;
 
   // rotating priority over the engines and the gap reports of both lanes
@@ -90,17 +93,20 @@ module output_framer
   end
 
   // payload of the engine being read
-  logic       engine_valid;
-  logic [7:0] engine_data;
-  logic       engine_last;
+  logic        engine_valid;
+  logic [15:0] engine_data;
+  logic        engine_two;
+  logic        engine_last;
 
   always_comb begin
     engine_valid = 1'b0;
     engine_data  = '0;
+    engine_two   = 1'b0;
     engine_last  = 1'b0;
     for (int e = 0; e < ENGINES; e++) begin
       engine_valid |= engine_select[e] && out_valid[e];
-      engine_data  |= engine_select[e] ? out_data[e] : 8'd0;
+      engine_data  |= engine_select[e] ? out_data[e] : 16'd0;
+      engine_two   |= engine_select[e] && out_two[e];
       engine_last  |= engine_select[e] && out_last[e];
     end
   end
@@ -125,18 +131,16 @@ module output_framer
     end
   end
 
-  logic [7:0] header_byte;
+  // header and report transfers carry the earlier byte in bits 7:0
+  logic [15:0] header_pair;
 
   always_comb begin
-    case (index[3:0])
-      4'd0:    header_byte = tag[31:24];
-      4'd1:    header_byte = tag[23:16];
-      4'd2:    header_byte = tag[15:8];
-      4'd3:    header_byte = tag[7:0];
-      4'd4:    header_byte = {job_last, gap_frame ? KIND_GAP : KIND_DATA, 2'b00, length[10:8]};
-      4'd5:    header_byte = length[7:0];
-      4'd6:    header_byte = number;
-      default: header_byte = 8'h00;
+    case (index[2:0])
+      3'd0:    header_pair = {tag[23:16], tag[31:24]};
+      3'd1:    header_pair = {tag[7:0], tag[15:8]};
+      3'd2:    header_pair = {length[7:0], job_last, gap_frame ? KIND_GAP : KIND_DATA, 2'b00, length[10:8]};
+      3'd3:    header_pair = {8'h00, number};
+      default: header_pair = 16'h0000;
     endcase
   end
 
@@ -144,38 +148,35 @@ module output_framer
   logic [15:0] report_from;
   logic [15:0] report_to;
   logic [3:0]  report_generation;
-  logic [7:0]  gap_byte;
+  logic [15:0] gap_pair;
 
   assign report_from       = gap_lane ? gap_from[1] - 16'(gap_back[1]) : gap_from[0] - 16'(gap_back[0]);
   assign report_to         = gap_lane ? gap_to[1] : gap_to[0];
   assign report_generation = gap_lane ? gap_generation[1] : gap_generation[0];
 
   always_comb begin
-    case (index[2:0])
-      3'd0:    gap_byte = {7'd0, gap_lane};
-      3'd1:    gap_byte = {4'd0, report_generation};
-      3'd2:    gap_byte = report_from[15:8];
-      3'd3:    gap_byte = report_from[7:0];
-      3'd4:    gap_byte = report_to[15:8];
-      default: gap_byte = report_to[7:0];
+    case (index[1:0])
+      2'd0:    gap_pair = {4'd0, report_generation, 7'd0, gap_lane};
+      2'd1:    gap_pair = {report_from[7:0], report_from[15:8]};
+      default: gap_pair = {report_to[7:0], report_to[15:8]};
     endcase
   end
 
   // output bytes
-  logic       push;
-  logic [8:0] push_byte;
-  logic       space;
-  logic       payload_take;
-  logic       gap_end;
+  logic        push;
+  logic [17:0] push_pair;
+  logic        space;
+  logic        payload_take;
+  logic        gap_end;
 
-  dispatch_queue #(.WIDTH(9)) bytes (
+  dispatch_queue #(.WIDTH(18)) pairs (
     .clk       (clk),
     .rst       (rst),
     .push      (push),
-    .push_data (push_byte),
+    .push_data (push_pair),
     .space     (space),
     .valid     (txq_valid),
-    .data      ({txq_last, txq_data}),
+    .data      ({txq_last, txq_two, txq_data}),
     .pop       (txq_ready)
   );
 
@@ -184,22 +185,23 @@ module output_framer
 
   always_comb begin
     push      = 1'b0;
-    push_byte = '0;
+    push_pair = '0;
     if (state == HEADER) begin
       push      = 1'b1;
-      push_byte = {1'b0, header_byte};
+      push_pair = {2'b01, header_pair};
     end else if (state == PAYLOAD && gap_frame) begin
       push      = 1'b1;
-      push_byte = {index == GAP_END, gap_byte};
+      push_pair = {index == GAP_END, 1'b1, gap_pair};
     end else if (payload_take) begin
       push      = 1'b1;
-      push_byte = {engine_last, engine_data};
+      push_pair = {engine_last, engine_two, engine_data};
     end
   end
 
   assign out_ready     = payload_take ? engine_select : '0;
   assign gap_taken     = gap_end ? {gap_lane, !gap_lane} : '0;
   assign frame_request = state == REQUEST;
+  assign claim         = state != IDLE && !gap_frame ? engine_select : '0;
 
   // the port sees a write as pending for up to two cycles after it
   logic [1:0] since_write;

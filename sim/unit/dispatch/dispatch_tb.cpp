@@ -152,23 +152,36 @@ class Bench {
 
   struct OutFrame {
     std::vector<uint8_t> bytes;
+    int job = -1;
     bool job_last = false;
   };
 
+  // the engine takes a new job once the input side of the last one has ended, holds at most two
+  // jobs, and keeps job_idle low while the older one still has frames and a second one is open
   struct Engine {
-    int job = -1;
-    bool open = false, running = false, idle = false;
-    int idle_delay = 600;
+    int job = -1;  // the input job, from its bind
+    bool open = false, idle = false;
+    int idle_delay = 600, started = 0;
     std::vector<uint8_t> pending;
     size_t consumed = 0;
     int chunk = 1, frames = 0;
     std::deque<OutFrame> out;
     size_t out_position = 0;
     bool offering = false;
+    int jobs_with_output() const {
+      int count = 0, last = -1;
+      for (const OutFrame& frame : out)
+        if (frame.job != last) {
+          count++;
+          last = frame.job;
+        }
+      return count;
+    }
   };
 
   struct Sink {
     std::deque<std::vector<uint8_t>> fifo;
+    int transfers = 0;
     int fifo_bytes = 0;
     int busy = 0;
     std::deque<bool> drained;
@@ -216,6 +229,11 @@ class Bench {
   int phase_ = 0;
   uint64_t last_progress_ = 0;
   int completed_ = 0, gaps_seen_ = 0, timeouts_seen_ = 0;
+  int overlaps_ = 0, idle_reloads_ = 0;
+
+  // binding order: binds of other lanes and open cycles while each lane waits
+  int binds_ahead_[kLanes] = {}, open_waited_[kLanes] = {};
+  int most_ahead_ = 0, most_waited_ = 0;
 };
 
 void Bench::script_job(int lane_index, int phase) {
@@ -403,13 +421,16 @@ void Bench::drive() {
   for (int e = 0; e < kEngines; e++) {
     Engine& engine = engines_[e];
     put(d.job_idle, e, 1, engine.idle);
-    put(d.in_ready, e, 1, engine.open && engine.out.size() < 3 && chance(75));
+    put(d.in_ready, e, 1, engine.open && engine.out.size() < 4 && chance(75));
     if (!engine.offering && !engine.out.empty() && chance(70)) engine.offering = true;
     const OutFrame* frame = engine.out.empty() ? nullptr : &engine.out.front();
+    size_t at = engine.out_position;
+    bool two = frame && at + 1 < frame->bytes.size();
     put(d.out_valid, e, 1, engine.offering);
-    put(d.out_data, 8 * e, 8, frame ? frame->bytes[engine.out_position] : 0);
-    put(d.out_first, e, 1, frame && engine.out_position == 0);
-    put(d.out_last, e, 1, frame && engine.out_position + 1 == frame->bytes.size());
+    put(d.out_data, 16 * e, 16, frame ? frame->bytes[at] | (two ? frame->bytes[at + 1] << 8 : 0) : 0);
+    put(d.out_two, e, 1, two);
+    put(d.out_first, e, 1, frame && at == 0);
+    put(d.out_last, e, 1, frame && at + 2 >= frame->bytes.size());
     put(d.out_len, 11 * e, 11, frame ? frame->bytes.size() : 0);
     put(d.out_job_last, e, 1, frame && frame->job_last);
   }
@@ -417,7 +438,7 @@ void Bench::drive() {
   // transmit queues
   for (int p = 0; p < kPorts; p++) {
     Sink& sink = sinks_[p];
-    put(d.txq_ready, p, 1, sink.fifo_bytes + int(sink.writing.size()) < kFifoBytes && chance(85));
+    put(d.txq_ready, p, 1, sink.fifo_bytes + int(sink.writing.size()) + 2 <= kFifoBytes && chance(85));
     put(d.txq_drained, p, 1, sink.drained.front());
   }
 
@@ -437,6 +458,7 @@ void Bench::engine_input(int e, bool end, uint8_t value) {
   if (end) {
     job.end_taken = g_cycle;
     OutFrame frame;
+    frame.job = engine.job;
     frame.job_last = true;
     frame.bytes = {uint8_t(e), uint8_t(engine.frames++)};
     frame.bytes.insert(frame.bytes.end(), engine.pending.begin(), engine.pending.end());
@@ -446,6 +468,9 @@ void Bench::engine_input(int e, bool end, uint8_t value) {
     frame.bytes.insert(frame.bytes.end(), record, record + 8);
     engine.out.push_back(frame);
     engine.open = false;
+    engine.job = -1;
+    // the end command takes a few cycles to write, and every 31st job clears the head table
+    engine.idle_delay = uniform(0, 12) + (engine.started % 31 == 0 ? 512 : 0);
     return;
   }
   if (engine.consumed >= job.data.size() || job.data[engine.consumed] != value)
@@ -454,6 +479,7 @@ void Bench::engine_input(int e, bool end, uint8_t value) {
   engine.consumed++;
   if (int(engine.pending.size()) >= engine.chunk) {
     OutFrame frame;
+    frame.job = engine.job;
     frame.bytes = {uint8_t(e), uint8_t(engine.frames++)};
     frame.bytes.insert(frame.bytes.end(), engine.pending.begin(), engine.pending.end());
     engine.out.push_back(frame);
@@ -481,17 +507,38 @@ void Bench::clock() {
     in_value[e] = uint8_t(get(in_end[e] ? d.in_status : d.in_data, 8 * e, 8));
     output[e] = get(d.out_valid, e, 1) && get(d.out_ready, e, 1);
     if (get(d.in_valid, e, 1) && !engines_[e].open) fail("engine %d offered input with no job open", e);
-    if (get(d.out_ready, e, 1) && !engines_[e].running) fail("engine %d read with no job", e);
+    if (get(d.out_ready, e, 1) && !engines_[e].offering) fail("engine %d read with no frame offered", e);
   }
-  bool pushed[kPorts], pushed_last[kPorts];
-  uint8_t pushed_byte[kPorts];
+  bool pushed[kPorts], pushed_last[kPorts], pushed_two[kPorts];
+  uint16_t pushed_pair[kPorts];
   for (int p = 0; p < kPorts; p++) {
     pushed[p] = get(d.txq_valid, p, 1) && get(d.txq_ready, p, 1);
-    pushed_byte[p] = uint8_t(get(d.txq_data, 8 * p, 8));
+    pushed_pair[p] = uint16_t(get(d.txq_data, 16 * p, 16));
+    pushed_two[p] = get(d.txq_two, p, 1);
     pushed_last[p] = get(d.txq_last, p, 1);
+    if (pushed[p] && !pushed_two[p] && !pushed_last[p]) fail("port %d single-byte transfer before the last", p);
   }
   uint32_t grant = d.rootp->dispatcher__DOT__bind_grant;
   int grant_engine = int(d.rootp->dispatcher__DOT__bind_engine);
+
+  // a lane that requests a bind waits for at most seven binds of other lanes, and for at most 16
+  // cycles in which an engine is free and binding is open
+  uint32_t requests = d.rootp->dispatcher__DOT__bind_request;
+  bool bind_possible = d.rootp->dispatcher__DOT__jobs__DOT__choice_valid && !bind_hold_;
+  for (int l = 0; l < kLanes; l++) {
+    if (!(requests >> l & 1)) {
+      binds_ahead_[l] = open_waited_[l] = 0;
+      continue;
+    }
+    if (bind_possible) open_waited_[l]++;
+    if (grant & ~(1u << l)) binds_ahead_[l]++;
+    most_ahead_ = std::max(most_ahead_, binds_ahead_[l]);
+    most_waited_ = std::max(most_waited_, open_waited_[l]);
+    if (binds_ahead_[l] > kLanes - 1 && grant & ~(1u << l))
+      fail("lane %d waits behind %d binds of other lanes", l, binds_ahead_[l]);
+    if (open_waited_[l] == 17) fail("lane %d waits for more than 16 cycles with an engine free", l);
+    if (grant >> l & 1) binds_ahead_[l] = open_waited_[l] = 0;
+  }
 
   // binding rules
   bool any_start = false;
@@ -506,6 +553,12 @@ void Bench::clock() {
   g_cycle++;
 
   if (d.credit_enable != (credit_expected_ || !bind_hold_)) fail("credit_enable %d", d.credit_enable);
+  for (int p = 0; p < kPorts; p++) {
+    uint32_t binds = uint32_t(get(d.stat_binds, 32 * p, 32));
+    uint32_t expected = binds_[p];
+    for (int l = 2 * p; l < 2 * p + 2; l++) expected += grant >> l & 1;
+    if (binds != expected) fail("port %d stat_binds %u after the edge, expected %u", p, binds, expected);
+  }
   credit_expected_ = credit_expected_ || !bind_hold_;
 
   // a bind takes the oldest described job of its lane
@@ -523,7 +576,8 @@ void Bench::clock() {
     job.engine = grant_engine;
     job.dict_off = job.dict_off_option || !dict_valid_;
     binds_[job.port]++;
-    if (grant_engine >= kEngines || (engines_[grant_engine].job >= 0 && engines_[grant_engine].running))
+    if (grant_engine >= kEngines || engines_[grant_engine].job >= 0 || engines_[grant_engine].open ||
+        !engines_[grant_engine].idle)
       fail("lane %d bound to busy engine %d", l, grant_engine);
     else
       engines_[grant_engine].job = int(&job - &jobs_[0]);
@@ -554,7 +608,8 @@ void Bench::clock() {
   // has drained, which takes a frame or so beyond the bytes queued when the wait began.
   for (int l = 0; l < kLanes; l++) {
     Lane& lane = lanes_[l];
-    bool waiting = lane.presenting && (lane.head.kind == kReset || lane.head.kind == kCut);
+    // a job still waiting for its engine holds the token behind it
+    bool waiting = lane.presenting && (lane.head.kind == kReset || lane.head.kind == kCut) && lane.described.empty();
     for (const Job& job : jobs_)
       if (waiting && job.lane == l && job.bound && !job.voided && !job.ended) waiting = false;
     if (!waiting) {
@@ -573,15 +628,16 @@ void Bench::clock() {
   for (int e = 0; e < kEngines; e++) {
     Engine& engine = engines_[e];
     if (start[e]) {
-      if (!engine.idle || engine.running) fail("job_start to busy engine %d", e);
+      if (!engine.idle) fail("job_start to busy engine %d", e);
+      if (!engine.out.empty()) overlaps_++;
       if (engine.job < 0) {
         fail("job_start to engine %d without a bind", e);
       } else if (start_off[e] != jobs_[size_t(engine.job)].dict_off) {
         fail("job %08X job_dict_off %d", jobs_[size_t(engine.job)].tag, start_off[e]);
       }
-      engine.running = true;
       engine.open = true;
       engine.idle = false;
+      engine.started++;
       engine.pending.clear();
       engine.consumed = 0;
       engine.frames = 0;
@@ -593,30 +649,24 @@ void Bench::clock() {
     }
     if (output[e]) {
       OutFrame& frame = engine.out.front();
-      engine.out_position++;
-      if (engine.out_position == frame.bytes.size()) {
-        bool job_last = frame.job_last;
+      engine.out_position += 2;
+      if (engine.out_position >= frame.bytes.size()) {
         engine.out.pop_front();
         engine.out_position = 0;
         engine.offering = false;
-        if (job_last) {
-          engine.running = false;
-          engine.job = -1;
-          engine.idle_delay = uniform(0, 12);
-        }
       }
     }
-    if (!engine.running && !engine.idle) {
-      if (engine.idle_delay > 0) engine.idle_delay--;
-      else engine.idle = true;
-    }
+    if (!engine.open && engine.idle_delay > 0) engine.idle_delay--;
+    engine.idle = !engine.open && engine.idle_delay == 0 && engine.jobs_with_output() <= 1;
   }
 
   // transmit queues, and the transmit MAC starting whole frames
   for (int p = 0; p < kPorts; p++) {
     Sink& sink = sinks_[p];
     if (pushed[p]) {
-      sink.writing.push_back(pushed_byte[p]);
+      sink.writing.push_back(uint8_t(pushed_pair[p]));
+      if (pushed_two[p]) sink.writing.push_back(uint8_t(pushed_pair[p] >> 8));
+      sink.transfers++;
       if (pushed_last[p]) {
         sink.fifo.push_back(sink.writing);
         sink.fifo_bytes += int(sink.writing.size());
@@ -654,8 +704,16 @@ void Bench::clock() {
     if (reload_wait_ > 0) {
       reload_wait_--;
     } else if (d.bound_idle) {
-      for (int e = 0; e < kEngines; e++)
-        if (engines_[e].open) fail("bound_idle while engine %d still reads its job", e);
+      // both entries count: no engine reads a job, and none has a frame left that the table has
+      // not read, which leaves at most the job's last frame being copied
+      for (int e = 0; e < kEngines; e++) {
+        const Engine& engine = engines_[e];
+        if (engine.open || engine.job >= 0) fail("bound_idle while engine %d still reads its job", e);
+        if (engine.out.size() > 1 || (engine.out.size() == 1 && !engine.out.front().job_last))
+          fail("bound_idle while engine %d holds %zu frames of %d jobs", e, engine.out.size(),
+               engine.jobs_with_output());
+        if (!engine.out.empty()) idle_reloads_++;
+      }
       reload_state_ = 2;
       reload_wait_ = uniform(20, 600);
       if (chance(50)) dict_valid_ = chance(60);
@@ -807,6 +865,7 @@ void Bench::reset(int cycles) {
     drive();
     dut_->eng_clk = 0;
     dut_->eval();
+    if (dut_->tok_ready) fail("tok_ready %02X during eng_rst", unsigned(dut_->tok_ready));
     dut_->eng_clk = 1;
     dut_->eval();
     g_cycle++;
@@ -861,6 +920,7 @@ void Bench::final_checks() {
   for (int c = 0; c < 4; c++)
     if (ends[c] != aborts_[c]) fail("stat_%s_ends %u, expected %u", names[c], ends[c], aborts_[c]);
   if (!dut_->bound_idle) fail("bound_idle low at the end");
+  if (overlaps_ == 0) fail("no job started while its engine still held frames of the previous one");
   for (int p = 0; p < kPorts; p++)
     if (get(dut_->txq_valid, p, 1)) fail("port %d transmit queue still offered at the end", p);
 }
@@ -914,6 +974,8 @@ int Bench::run() {
          "%d gap reports, %d timeouts, %d reloads, %llu cycles\n",
          kEngines, jobs_.size(), bound, completed_, cancelled, voided, gaps_seen_, timeouts_seen_, reloads_,
          (unsigned long long)g_cycle);
+  printf("%d job starts while the engine held frames, %d reloads with a last frame in copy, longest bind wait "
+         "%d binds ahead and %d open cycles\n", overlaps_, idle_reloads_, most_ahead_, most_waited_);
   printf("%s\n", g_failures ? "FAIL" : "PASS");
   return g_failures ? 1 : 0;
 }

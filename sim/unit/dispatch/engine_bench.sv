@@ -18,7 +18,8 @@ module engine_bench
 
   output logic [PORTS-1:0]                       txq_valid,
   input  logic [PORTS-1:0]                       txq_ready,
-  output logic [PORTS-1:0][7:0]                  txq_data,
+  output logic [PORTS-1:0][15:0]                 txq_data,
+  output logic [PORTS-1:0]                       txq_two,
   output logic [PORTS-1:0]                       txq_last,
   input  logic [PORTS-1:0]                       txq_drained,
 
@@ -31,18 +32,18 @@ module engine_bench
   logic [ENGINES-1:0]       job_start, job_dict_off, job_idle;
   logic [ENGINES-1:0]       in_valid, in_ready, in_end;
   logic [ENGINES-1:0][7:0]  in_data, in_status;
-  logic [ENGINES-1:0]       out_valid, out_ready, out_first, out_last, out_job_last;
-  logic [ENGINES-1:0][7:0]  out_data;
+  logic [ENGINES-1:0]       out_valid, out_ready, out_two, out_first, out_last, out_job_last;
+  logic [ENGINES-1:0][15:0] out_data;
   logic [ENGINES-1:0][10:0] out_len;
 
   dispatcher #(.PORTS(PORTS), .ENGINES(ENGINES)) dispatch (
     .eng_clk, .eng_rst,
     .tok_valid, .tok_kind, .tok_entry, .tok_eof, .tok_from, .tok_to, .tok_ready, .lane_generation,
     .credit_enable,
-    .txq_valid, .txq_ready, .txq_data, .txq_last, .txq_drained,
+    .txq_valid, .txq_ready, .txq_data, .txq_two, .txq_last, .txq_drained,
     .job_start, .job_dict_off, .job_idle,
     .in_valid, .in_ready, .in_end, .in_data, .in_status,
-    .out_valid, .out_ready, .out_data, .out_first, .out_last, .out_len, .out_job_last,
+    .out_valid, .out_ready, .out_data, .out_two, .out_first, .out_last, .out_len, .out_job_last,
     .bind_hold, .dict_valid(1'b0), .bound_idle,
     .job_timeout,
     .stat_binds(), .stat_gap_reports(), .stat_gap_ends(), .stat_reset_ends(), .stat_timeout_ends(),
@@ -64,6 +65,7 @@ module engine_bench
       .out_valid         (out_valid[e]),
       .out_ready         (out_ready[e]),
       .out_data          (out_data[e]),
+      .out_two           (out_two[e]),
       .out_first         (out_first[e]),
       .out_last          (out_last[e]),
       .out_len           (out_len[e]),

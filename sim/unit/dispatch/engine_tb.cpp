@@ -223,11 +223,13 @@ int main(int argc, char** argv) {
     bool taken[kLanes], pushed[kPorts];
     for (int l = 0; l < kLanes; l++) taken[l] = presenting[l] && get(dut->tok_ready, l, 1);
     for (int p = 0; p < kPorts; p++) pushed[p] = get(dut->txq_valid, p, 1) && get(dut->txq_ready, p, 1);
-    uint8_t pushed_byte[kPorts];
-    bool pushed_last[kPorts];
+    uint16_t pushed_pair[kPorts];
+    bool pushed_two[kPorts], pushed_last[kPorts];
     for (int p = 0; p < kPorts; p++) {
-      pushed_byte[p] = uint8_t(get(dut->txq_data, 8 * p, 8));
+      pushed_pair[p] = uint16_t(get(dut->txq_data, 16 * p, 16));
+      pushed_two[p] = get(dut->txq_two, p, 1);
       pushed_last[p] = get(dut->txq_last, p, 1);
+      if (pushed[p] && !pushed_two[p] && !pushed_last[p]) fail("port %d single-byte transfer before the last", p);
     }
 
     dut->eng_clk = 1;
@@ -243,7 +245,8 @@ int main(int argc, char** argv) {
     }
     for (int p = 0; p < kPorts; p++) {
       if (!pushed[p]) continue;
-      writing[p].push_back(pushed_byte[p]);
+      writing[p].push_back(uint8_t(pushed_pair[p]));
+      if (pushed_two[p]) writing[p].push_back(uint8_t(pushed_pair[p] >> 8));
       if (!pushed_last[p]) continue;
       std::vector<uint8_t> frame = writing[p];
       writing[p].clear();
