@@ -24,7 +24,7 @@ $(ENGINE_DIR)/lazy%/engine_tb: $(ENGINE_SOURCES) $(ENGINE_LINT) $(ENGINE_TB) mod
 	@mkdir -p $(ENGINE_DIR)
 	verilator --cc --exe --build -j 3 -O2 --x-assign unique --x-initial unique -GLAZY_DEPTH=$* \
 	  -CFLAGS "-std=c++17 -O2 -I$(CURDIR)/model -I$(CURDIR)/model/tests -DLAZY_DEPTH=$*" \
-	  -LDFLAGS "$(CURDIR)/$(ENGINE_MODEL)" --Mdir $(ENGINE_DIR)/lazy$* -o engine_tb \
+	  -LDFLAGS "$(abspath $(ENGINE_MODEL))" --Mdir $(ENGINE_DIR)/lazy$* -o engine_tb \
 	  $(ENGINE_LINT) $(ENGINE_SOURCES) --top-module match_engine $(ENGINE_TB) > $(ENGINE_DIR)/lazy$*.build.log
 
 engine-test: $(ENGINE_DIR)/lazy1/engine_tb $(ENGINE_DIR)/lazy2/engine_tb

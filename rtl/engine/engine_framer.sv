@@ -3,7 +3,7 @@ module engine_framer
   import engine_pkg::*;
 (
   input  logic        eng_clk,
-  input  logic        eng_rst,
+  input  logic        reset,
 
   input  logic        token_valid,
   input  token_t      token,
@@ -14,18 +14,19 @@ module engine_framer
 
   output logic        out_valid,
   input  logic        out_ready,
-  output logic [7:0]  out_data,
+  output logic [15:0] out_data,
+  output logic        out_two,
   output logic        out_first,
   output logic        out_last,
   output logic [10:0] out_len,
   output logic        out_job_last,
-  output logic        drained
+  output logic        job_taken
 );
 
-  // frame buffer
+  // frame buffer, 1024 words of two bytes written a byte at a time
   logic        out_pop;
   logic        reading;
-  logic [10:0] read_address;
+  logic [9:0]  read_address;
   logic        a_write;
   logic [10:0] a_address;
   logic [7:0]  a_data;
@@ -33,17 +34,18 @@ module engine_framer
   logic [10:0] write_address;
   logic [7:0]  write_data;
   logic        b_read;
-  logic [7:0]  b_read_data;
+  logic [15:0] b_read_data;
 
   (* no_rw_check *)
-  logic [7:0]  frame_memory [2048];
+  logic [15:0] frame_memory [1024];
 
   // writes are registered on their way in; a frame is read two cycles after it closes at the earliest
   always_ff @(posedge eng_clk) begin
-    write_held    <= !eng_rst && a_write;
+    write_held    <= !reset && a_write;
     write_address <= a_address;
     write_data    <= a_data;
-    if (write_held) frame_memory[write_address] <= write_data;
+    if (write_held && !write_address[0]) frame_memory[write_address[10:1]][7:0] <= write_data;
+    if (write_held && write_address[0]) frame_memory[write_address[10:1]][15:8] <= write_data;
   end
 
   always_ff @(posedge eng_clk)
@@ -56,33 +58,20 @@ module engine_framer
     logic        last;
   } frame_t;
 
-  // a job has at most a full frame and its last one closed and unread, so two entries do
-  logic         frame_push;
-  frame_t       frame_new;
-  logic         frame_pop;
-  frame_t       frame_head;
-  frame_t       frame_next;
-  logic   [1:0] frame_held;
-  logic         frame_empty;
-  logic         frame_full;
+  // Two jobs share the buffer and at most one full frame fits beside the last frames of both,
+  // so four entries never fill in practice; the writer still waits on a full queue.
+  logic   frame_push;
+  frame_t frame_new;
+  logic   frame_pop;
+  frame_t frame_head;
+  logic   frame_empty;
+  logic   frame_full;
+  logic   [2:0] frame_count;
 
-  assign frame_empty = !frame_held[0];
-  assign frame_full  = frame_held[1];
-
-  always_ff @(posedge eng_clk)
-    if (eng_rst) frame_held <= '0;
-    else begin
-      if (frame_pop) begin
-        frame_head    <= frame_push && !frame_held[1] ? frame_new : frame_next;
-        frame_held[0] <= frame_held[1] || frame_push;
-        frame_held[1] <= frame_held[1] && frame_push;
-        if (frame_push && frame_held[1]) frame_next <= frame_new;
-      end else if (frame_push) begin
-        if (!frame_held[0]) frame_head <= frame_new;
-        else frame_next <= frame_new;
-        frame_held <= {frame_held[0], 1'b1};
-      end
-    end
+  engine_fifo #(.WIDTH($bits(frame_t)), .DEPTH(4)) frame_queue (
+    .eng_clk, .clear(reset), .push(frame_push), .push_data(frame_new), .pop(frame_pop),
+    .head(frame_head), .empty(frame_empty), .full(frame_full), .count(frame_count)
+  );
 
   // writer
   logic [11:0] write_pointer;
@@ -147,9 +136,22 @@ module engine_framer
 
   assign token_take = action && (literal || final_byte);
 
+  // frames start on a word, so the reader moves two bytes a cycle from the first
+  logic [11:0] aligned;
+  logic [11:0] base;
+  logic [11:0] write_next;
+  assign aligned = write_pointer + 12'(write_pointer[0]);
+  assign base    = close_first ? aligned : write_pointer;
+
+  always_comb
+    if (closing) write_next = frame_full ? write_pointer : aligned;
+    else if (run_close) write_next = patch_due && patch_second ? aligned : write_pointer;
+    else if (action) write_next = base + (literal && !run_open ? 12'd3 : 12'd1);
+    else write_next = write_pointer;
+
   always_comb begin
     a_write    = 1'b0;
-    a_address  = write_pointer[10:0];
+    a_address  = base[10:0];
     a_data     = command_byte;
     frame_push = 1'b0;
     frame_new  = '{start: frame_start, length: used, last: 1'b0};
@@ -166,7 +168,7 @@ module engine_framer
       frame_push = close_first;
       if (literal) begin
         a_data = token.bytes[23:16];
-        if (!run_open) a_address = write_pointer[10:0] + 11'd2;
+        if (!run_open) a_address = base[10:0] + 11'd2;
       end
     end
   end
@@ -192,7 +194,7 @@ module engine_framer
     else used_next = used;
 
   always_ff @(posedge eng_clk)
-    if (eng_rst) begin
+    if (reset) begin
       write_pointer  <= '0;
       used           <= '0;
       full_for       <= '0;
@@ -209,29 +211,29 @@ module engine_framer
       job_closed     <= 1'b0;
     end else begin
       job_closed <= 1'b0;
-      // registered with room for the three bytes one cycle can take
-      space_ok   <= occupied <= 12'd2042;
-      occupied   <= occupied + (action ? (literal && !run_open ? 12'd3 : 12'd1) : 12'd0) - 12'(out_pop);
+      // registered with room for the four bytes one cycle can take, a word leaves on every transfer
+      space_ok      <= occupied <= 12'd2040;
+      occupied      <= occupied + (write_next - write_pointer) - {10'd0, out_pop, 1'b0};
+      write_pointer <= write_next;
       used       <= used_next;
       full_for   <= full_next;
       if (closing) begin
         if (!frame_full) begin
           closing     <= 1'b0;
           job_closed  <= 1'b1;
-          frame_start <= write_pointer[10:0];
+          frame_start <= aligned[10:0];
         end
       end else if (run_close) begin
         patch_second <= !patch_second;
         if (patch_second) begin
           run_open  <= 1'b0;
           patch_due <= 1'b0;
-          if (patch_due) frame_start <= write_pointer[10:0];
+          if (patch_due) frame_start <= aligned[10:0];
         end
       end else if (action) begin
-        if (close_first) frame_start <= write_pointer[10:0];
-        write_pointer <= write_pointer + (literal && !run_open ? 12'd3 : 12'd1);
+        if (close_first) frame_start <= base[10:0];
         if (literal) begin
-          if (!run_open) header_address <= write_pointer[10:0];
+          if (!run_open) header_address <= base[10:0];
           run_length <= run_open ? run_length + 11'd1 : 11'd1;
           run_open   <= 1'b1;
           patch_due <= literal && (run_open ? used == 11'(MAX_FRAME_CMD - 1) : used == 11'(MAX_FRAME_CMD - 3));
@@ -243,22 +245,23 @@ module engine_framer
       end
     end
 
-  // reader, with a small queue in front of the output
+  // reader, a word a cycle into a small queue in front of the output
   typedef struct packed {
-    logic [7:0]  data;
+    logic [15:0] data;
+    logic        two;
     logic        first;
     logic        last;
     logic [10:0] length;
     logic        job_last;
-  } out_byte_t;
+  } out_word_t;
 
   logic        read_first;
   logic [10:0] read_left;
   logic        pending;
-  out_byte_t   pending_byte;
+  out_word_t   pending_word;
   logic        out_push;
-  out_byte_t   out_new;
-  out_byte_t   out_head;
+  out_word_t   out_new;
+  out_word_t   out_head;
   logic        out_empty;
   logic        out_full;
   logic [2:0]  out_count;
@@ -268,26 +271,28 @@ module engine_framer
   assign b_read    = reading && (out_count <= 3'd1 || (out_count == 3'd2 && !pending));
   assign frame_pop = !reading && !frame_empty;
 
-  engine_fifo #(.WIDTH($bits(out_byte_t)), .DEPTH(4)) out_queue (
-    .eng_clk, .clear(eng_rst), .push(out_push), .push_data(out_new), .pop(out_pop),
+  engine_fifo #(.WIDTH($bits(out_word_t)), .DEPTH(4)) out_queue (
+    .eng_clk, .clear(reset), .push(out_push), .push_data(out_new), .pop(out_pop),
     .head(out_head), .empty(out_empty), .full(out_full), .count(out_count)
   );
 
   assign out_push = pending;
   always_comb begin
-    out_new      = pending_byte;
+    out_new      = pending_word;
     out_new.data = b_read_data;
   end
   assign out_pop      = out_valid && out_ready;
   assign out_valid    = !out_empty;
   assign out_data     = out_head.data;
+  assign out_two      = out_head.two;
   assign out_first    = out_head.first;
   assign out_last     = out_head.last;
   assign out_len      = out_head.length;
   assign out_job_last = out_head.job_last;
+  assign job_taken    = out_pop && out_head.last && out_head.job_last;
 
   always_ff @(posedge eng_clk)
-    if (eng_rst) begin
+    if (reset) begin
       reading      <= 1'b0;
       pending      <= 1'b0;
       read_address <= '0;
@@ -297,24 +302,22 @@ module engine_framer
       pending <= b_read;
       if (frame_pop) begin
         reading        <= 1'b1;
-        read_address   <= frame_head.start;
+        read_address   <= frame_head.start[10:1];
         read_left      <= frame_head.length;
         read_first     <= 1'b1;
         current_length <= frame_head.length;
         current_last   <= frame_head.last;
       end else if (b_read) begin
-        pending_byte <= '{data: 8'h00, first: read_first, last: read_left == 11'd1,
+        pending_word <= '{data: 16'h0000, two: read_left != 11'd1, first: read_first, last: read_left <= 11'd2,
                           length: current_length, job_last: current_last};
-        read_address <= read_address + 11'd1;
-        read_left    <= read_left - 11'd1;
+        read_address <= read_address + 10'd1;
+        read_left    <= read_left - 11'd2;
         read_first   <= 1'b0;
-        if (read_left == 11'd1) reading <= 1'b0;
+        if (read_left <= 11'd2) reading <= 1'b0;
       end
     end
 
-  assign drained = frame_empty && !reading && !pending && out_empty;
-
   logic unused;
-  assign unused = &{1'b0, out_full};
+  assign unused = &{1'b0, out_full, frame_count, frame_head.start[0]};
 
 endmodule

@@ -18,7 +18,8 @@ module match_engine
   input  logic [7:0]   in_status,
   output logic         out_valid,
   input  logic         out_ready,
-  output logic [7:0]   out_data,
+  output logic [15:0]  out_data,
+  output logic         out_two,
   output logic         out_first,
   output logic         out_last,
   output logic [10:0]  out_len,
@@ -78,17 +79,42 @@ module match_engine
   logic        closed_seen;
   logic        finished;
   logic        job_closed;
-  logic        drained;
+  logic        job_taken;
   logic        running;
   logic        settled;
+  logic        starting;
+  logic [1:0]  unread_jobs;
 
-  assign job_init = state == IDLE && job_start;
-  assign clear    = eng_rst || job_init;
-  assign running  = state == RUNNING;
-  assign job_idle = state == IDLE && drained;
+  // Local reset registers keep eng_rst off the long routes into the engine. The job clear is
+  // registered as well, so job_start reaches only the control registers.
+  (* keep *) logic reset_control;
+  (* keep *) logic reset_framer;
+  (* keep *) logic reset_counters;
+  (* keep *) logic clear_front;
+  (* keep *) logic clear_back;
+
+  always_ff @(posedge eng_clk) begin
+    reset_control  <= eng_rst;
+    reset_framer   <= eng_rst;
+    reset_counters <= eng_rst;
+    clear_front    <= eng_rst || job_init;
+    clear_back     <= eng_rst || job_init;
+    starting       <= !eng_rst && job_init;
+  end
+
+  assign job_init = state == IDLE && job_start && !reset_control && unread_jobs != 2'd2;
+  assign clear    = clear_front;
+  assign running  = state == RUNNING && !clear;
+
+  // two jobs at most, the older one only draining its frames
+  assign job_idle = state == IDLE && unread_jobs != 2'd2;
 
   always_ff @(posedge eng_clk)
-    if (eng_rst) begin
+    if (reset_framer) unread_jobs <= '0;
+    else unread_jobs <= unread_jobs + 2'(job_closed) - 2'(job_taken);
+
+  always_ff @(posedge eng_clk)
+    if (reset_control) begin
       state       <= CLEARING;
       epoch       <= '0;
       dict_off    <= 1'b0;
@@ -109,7 +135,7 @@ module match_engine
             closed_seen <= 1'b0;
           end
         RUNNING:
-          if (finished) state <= CLOSING;
+          if (finished && !clear) state <= CLOSING;
         default:
           if ((closed_seen || job_closed) && settled) state <= epoch == 5'd31 ? CLEARING : IDLE;
       endcase
@@ -144,7 +170,7 @@ module match_engine
     end
 
   always_ff @(posedge eng_clk)
-    if (clear) input_open <= job_init;
+    if (clear) input_open <= starting;
     else if (input_push && in_end) input_open <= 1'b0;
 
   // lookahead and step
@@ -551,7 +577,7 @@ module match_engine
   end
 
   engine_fifo #(.WIDTH($bits(position_t)), .DEPTH(32), .REGISTERED_HEAD(1'b1)) position_queue (
-    .eng_clk, .clear, .push(s8_fire), .push_data(position_new), .pop(position_take),
+    .eng_clk, .clear(clear_back), .push(s8_fire), .push_data(position_new), .pop(position_take),
     .head(position_head), .empty(position_empty), .full(position_full), .count(queued_positions)
   );
 
@@ -565,7 +591,7 @@ module match_engine
                         word_length: vr_len, word_number: vr_num};
 
   engine_fifo #(.WIDTH($bits(result_t)), .DEPTH(32), .REGISTERED_HEAD(1'b1)) result_queue (
-    .eng_clk, .clear, .push(vr_valid), .push_data(result_new), .pop(result_take),
+    .eng_clk, .clear(clear_back), .push(vr_valid), .push_data(result_new), .pop(result_take),
     .head(result_head), .empty(result_empty), .full(result_full), .count(result_count)
   );
 
@@ -575,7 +601,7 @@ module match_engine
   logic    blocked_result;
 
   engine_resolver #(.SPARE(LAZY_DEPTH > 1)) resolver (
-    .eng_clk, .clear,
+    .eng_clk, .clear(clear_back),
     .position_valid(!position_empty), .position(position_head), .position_take,
     .result_valid(!result_empty), .result(result_head), .result_take,
     .record_valid, .record, .record_take,
@@ -622,7 +648,7 @@ module match_engine
   end
 
   engine_decision #(.LAZY_DEPTH(LAZY_DEPTH)) decision (
-    .eng_clk, .clear,
+    .eng_clk, .clear(clear_back),
     .flushed, .bytes_in,
     .record_valid, .record, .record_take,
     .window_own, .current_start, .candidate_start,
@@ -632,17 +658,17 @@ module match_engine
   );
 
   engine_fifo #(.WIDTH($bits(token_t)), .DEPTH(8), .REGISTERED_HEAD(1'b1)) token_queue (
-    .eng_clk, .clear(eng_rst), .push(token_push), .push_data(token_new), .pop(token_take),
+    .eng_clk, .clear(reset_framer), .push(token_push), .push_data(token_new), .pop(token_take),
     .head(token_head), .empty(token_empty), .full(token_full), .count(token_count)
   );
 
   engine_framer framer (
-    .eng_clk, .eng_rst,
+    .eng_clk, .reset(reset_framer),
     .token_valid(!token_empty), .token(token_head), .token_take,
     .end_status({dict_off, end_status}), .end_count({job_wraps, job_length}),
     .job_closed,
-    .out_valid, .out_ready, .out_data, .out_first, .out_last, .out_len, .out_job_last,
-    .drained
+    .out_valid, .out_ready, .out_data, .out_two, .out_first, .out_last, .out_len, .out_job_last,
+    .job_taken
   );
 
   // front step
@@ -680,7 +706,7 @@ module match_engine
   assign input_starved = front_live && !ended && input_empty;
 
   always_ff @(posedge eng_clk)
-    if (eng_rst) begin
+    if (reset_counters) begin
       stat_jobs         <= '0;
       stat_bytes        <= '0;
       stat_stall_verify <= '0;

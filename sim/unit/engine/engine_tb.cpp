@@ -66,6 +66,17 @@ struct Expected {
   std::vector<uint16_t> requests;
 };
 
+struct Timing {
+  uint64_t start = 0;        // cycle of job_start
+  uint64_t input_done = 0;   // first cycle after the end with job_idle high
+  uint64_t output_done = 0;  // cycle the last frame was taken
+};
+
+struct StreamOptions {
+  bool overlap = true;        // start a job while the one before drains its frames
+  bool hold_output = false;   // out_ready low until two jobs are in and the second has ended
+};
+
 class Bench {
  public:
   Bench(uint32_t seed, bool trace_requests) : rng_(seed), check_requests_(trace_requests) {
@@ -79,107 +90,215 @@ class Bench {
 
   ~Bench() { dut_->final(); }
 
-  // runs one job, returns the cycles from job_start to the last output byte
   uint64_t run(const Job& job, const Profile& profile) {
-    Expected expected = expect(job);
-    std::vector<std::vector<uint8_t>> frames;
+    std::vector<Timing> t = stream({job}, {profile}, StreamOptions());
+    return t[0].output_done - t[0].start;
+  }
+
+  // runs the jobs in order, each started as soon as the engine takes it
+  std::vector<Timing> stream(const std::vector<Job>& jobs, const std::vector<Profile>& profiles,
+                             const StreamOptions& options) {
+    struct Output {
+      size_t index;
+      Expected expected;
+      size_t frames = 0;
+    };
+    std::vector<Timing> timing(jobs.size());
+    std::deque<Output> outputs;
     std::vector<uint8_t> frame;
     size_t frame_length = 0;
     bool frame_job_last = false;
-    bool job_done = false;
-    size_t request_index = 0;
+    bool in_frame_stalled = false;
+    bool held_transfer = false;
+    uint32_t held_data = 0;
 
-    uint64_t limit = cycle_ + 200000 + 200 * uint64_t(job.data.size());
-    while (!dut_->job_idle) {
-      step_inputs_idle();
-      tick();
-      if (cycle_ > limit) fail(job, "engine never became idle");
-    }
-
-    uint64_t start = cycle_;
-    last_request_ = 0;
-    dut_->job_start = 1;
-    dut_->job_dict_off = job.dict_off;
+    size_t next = 0;          // next job to start
+    long in_job = -1;         // job on the input side
     size_t fed = 0;
-    bool end_sent = false;
+    bool end_sent = true;
     bool offering = false;
+    size_t request_index = 0;
+    Expected in_expected;
+    uint64_t second_ended = 0;
 
-    while (!job_done) {
-      if (cycle_ > limit) fail(job, "time-out, fed " + std::to_string(fed) + " of " +
-                                        std::to_string(job.data.size()) + ", frames " +
-                                        std::to_string(frames.size()));
+    uint64_t total_bytes = 0;
+    for (const Job& j : jobs) total_bytes += j.data.size();
+    uint64_t limit = cycle_ + 300000;
+
+    while (next < jobs.size() || !outputs.empty()) {
+      if (cycle_ > limit) {
+        const Job& j = jobs[outputs.empty() ? next - 1 : outputs.front().index];
+        fail(j, "time-out, fed " + std::to_string(fed) + (end_sent ? " and the end" : "") + ", jobs started " +
+                    std::to_string(next) + ", waiting for output " + std::to_string(outputs.size()) +
+                    ", job_idle " + std::to_string(dut_->job_idle) + ", in_ready " + std::to_string(dut_->in_ready) +
+                    ", out_valid " + std::to_string(dut_->out_valid));
+      }
+      const Profile& in_profile = profiles[in_job < 0 ? 0 : size_t(in_job)];
+      const Profile& out_profile = profiles[outputs.empty() ? 0 : outputs.front().index];
 
       // input, held until taken
-      if (!offering && !end_sent && cycle_ > start && percent() >= profile.in_stall) offering = true;
+      if (in_job >= 0 && !offering && !end_sent && cycle_ > timing[size_t(in_job)].start &&
+          percent() >= in_profile.in_stall)
+        offering = true;
+      const Job* ij = in_job >= 0 ? &jobs[size_t(in_job)] : nullptr;
       dut_->in_valid = offering;
-      dut_->in_end = fed == job.data.size();
-      dut_->in_data = fed < job.data.size() ? job.data[fed] : uint8_t(rng_());
-      dut_->in_status = job.status;
+      dut_->in_end = ij && fed == ij->data.size();
+      dut_->in_data = ij && fed < ij->data.size() ? ij->data[fed] : uint8_t(rng_());
+      dut_->in_status = ij ? ij->status : 0;
 
-      dut_->out_ready = percent() >= profile.out_stall;
-      dut_->vq_ready = percent() >= profile.request_stall;
+      bool hold = options.hold_output && timing.size() >= 2 &&
+                  (next < 2 || second_ended == 0 || cycle_ < second_ended + 300) && outputs.size() <= 2 &&
+                  !outputs.empty() && outputs.front().index == 0;
+      dut_->out_ready = !hold && percent() >= out_profile.out_stall;
+      dut_->vq_ready = percent() >= in_profile.request_stall;
+      dut_->job_start = 0;
       drive_dictionary();
       dut_->eval();
 
+      // two jobs at most, and the engine is idle only once the input job has ended
+      if (dut_->job_idle && in_job >= 0 && !end_sent) fail(*ij, "job_idle before the job's end");
+      if (dut_->job_idle && outputs.size() >= 2) fail(jobs[outputs.front().index], "job_idle with two jobs in the engine");
+
+      if (in_job >= 0 && end_sent && dut_->job_idle && timing[size_t(in_job)].input_done == 0)
+        timing[size_t(in_job)].input_done = cycle_;
+
+      bool may_start = options.overlap ? true : outputs.empty();
+      if (next < jobs.size() && dut_->job_idle && end_sent && may_start) {
+        const Job& job = jobs[next];
+        if (check_requests_ && in_job >= 0 && request_index != in_expected.requests.size())
+          fail(*ij, "missing verify requests");
+        dut_->job_start = 1;
+        dut_->job_dict_off = job.dict_off;
+        dut_->eval();
+        if (!outputs.empty()) overlaps_++;
+        limit = cycle_ + 300000 + 400 * job.data.size();
+        in_job = long(next);
+        timing[next].start = cycle_;
+        in_expected = expect(job);
+        outputs.push_back(Output{next, in_expected});
+        fed = 0;
+        end_sent = false;
+        offering = false;
+        request_index = 0;
+        last_request_ = 0;
+        next++;
+        ij = &jobs[size_t(in_job)];
+      }
+
       if (dut_->in_valid && dut_->in_ready) {
-        if (fed == job.data.size()) end_sent = true;
-        else fed++;
+        if (fed == ij->data.size()) {
+          end_sent = true;
+          if (in_job == 1) second_ended = cycle_;
+        } else {
+          fed++;
+        }
         offering = false;
       }
 
       index_next_ = dut_->idx_rd ? image_.index[dut_->idx_addr] : (rng_() & 0x3FFFF);
-      if (dut_->idx_rd && job.dict_off) fail(job, "index read with the dictionary off");
+      if (dut_->idx_rd && ij && ij->dict_off) fail(*ij, "index read with the dictionary off");
 
       if (dut_->vq_valid && dut_->vq_ready) {
-        if (job.dict_off) fail(job, "verify request with the dictionary off");
+        if (!ij) {
+          std::printf("FAIL: verify request with no job\n");
+          std::exit(1);
+        }
+        if (ij->dict_off) fail(*ij, "verify request with the dictionary off");
         uint16_t pos = dut_->vq_pos;
         if (check_requests_) {
-          if (request_index >= expected.requests.size() || expected.requests[request_index] != pos)
-            fail(job, "unexpected verify request at " + std::to_string(pos));
+          if (request_index >= in_expected.requests.size() || in_expected.requests[request_index] != pos)
+            fail(*ij, "unexpected verify request at " + std::to_string(pos));
           request_index++;
         }
         Request r;
         r.pos = pos;
-        r.result = answer(job, pos);
-        uint64_t delay = uint64_t(profile.delay_min) +
-                         (profile.delay_max > profile.delay_min ? rng_() % uint32_t(profile.delay_max - profile.delay_min + 1) : 0);
+        r.result = answer(*ij, pos);
+        uint64_t delay = uint64_t(in_profile.delay_min) +
+                         (in_profile.delay_max > in_profile.delay_min
+                              ? rng_() % uint32_t(in_profile.delay_max - in_profile.delay_min + 1)
+                              : 0);
         r.due = cycle_ + delay;
         if (!pending_.empty() && r.due <= pending_.back().due) r.due = pending_.back().due + 1;
         pending_.push_back(r);
       }
 
-      if (dut_->out_valid && dut_->out_ready) {
-        if (dut_->out_first) {
-          if (!frame.empty()) fail(job, "first byte inside a frame");
-          frame_length = dut_->out_len;
-          frame_job_last = dut_->out_job_last;
-        } else if (frame.empty()) {
-          fail(job, "frame without a first byte");
+      // an offered transfer stays unchanged until it is taken
+      uint32_t shown = uint32_t(dut_->out_data) | uint32_t(dut_->out_two) << 16 | uint32_t(dut_->out_first) << 17 |
+                       uint32_t(dut_->out_last) << 18 | uint32_t(dut_->out_len) << 19 |
+                       uint32_t(dut_->out_job_last) << 30;
+      if (held_transfer && (!dut_->out_valid || shown != held_data))
+        fail(jobs[outputs.front().index], "output changed while not taken");
+      held_transfer = dut_->out_valid && !dut_->out_ready;
+      held_data = shown;
+
+      if (dut_->out_valid && !outputs.empty()) {
+        Output& o = outputs.front();
+        const Job& job = jobs[o.index];
+        if (!dut_->out_ready && !frame.empty()) in_frame_stalled = true;
+        if (dut_->out_ready) {
+          if (dut_->out_first) {
+            if (!frame.empty()) fail(job, "first transfer inside a frame");
+            frame_length = dut_->out_len;
+            frame_job_last = dut_->out_job_last;
+            in_frame_stalled = false;
+            frame_cycle_ = cycle_;
+          } else if (frame.empty()) {
+            fail(job, "frame without a first transfer");
+          }
+          if (!dut_->out_two && !dut_->out_last) fail(job, "one byte on a transfer before the last");
+          frame.push_back(uint8_t(dut_->out_data));
+          if (dut_->out_two) frame.push_back(uint8_t(dut_->out_data >> 8));
+          transfers_++;
+          if (dut_->out_last) {
+            if (frame.size() != frame_length) fail(job, "out_len disagrees with the frame");
+            // with out_ready high all through, a frame leaves at two bytes a cycle
+            if (!in_frame_stalled && out_profile.out_stall == 0 && !options.hold_output &&
+                cycle_ - frame_cycle_ + 1 != (frame.size() + 1) / 2)
+              fail(job, "frame of " + std::to_string(frame.size()) + " bytes took " +
+                            std::to_string(cycle_ - frame_cycle_ + 1) + " cycles");
+            size_t k = o.frames++;
+            if (k >= o.expected.frames.size()) fail(job, "more frames than the model");
+            if (frame != o.expected.frames[k]) fail(job, describe(k, frame, o.expected.frames[k]));
+            bool last = k + 1 == o.expected.frames.size();
+            if (frame_job_last != last) fail(job, "out_job_last wrong on frame " + std::to_string(k));
+            frame_bytes_ += frame.size();
+            limit = cycle_ + 300000;
+            frame.clear();
+            if (last) {
+              timing[o.index].output_done = cycle_;
+              bytes_ += job.data.size();
+              jobs_++;
+              outputs.pop_front();
+            }
+          }
+        } else {
+          in_frame_stalled = in_frame_stalled || !frame.empty();
         }
-        frame.push_back(dut_->out_data);
-        if (dut_->out_last) {
-          if (frame.size() != frame_length) fail(job, "out_len disagrees with the frame");
-          frames.push_back(frame);
-          size_t k = frames.size() - 1;
-          if (k >= expected.frames.size()) fail(job, "more frames than the model");
-          if (frame != expected.frames[k]) fail(job, describe(frames.size() - 1, frame, expected.frames[k]));
-          bool last = k + 1 == expected.frames.size();
-          if (frame_job_last != last) fail(job, "out_job_last wrong on frame " + std::to_string(k));
-          if (last) job_done = true;
-          frame.clear();
-        }
+      } else if (dut_->out_valid) {
+        std::printf("FAIL: output with no job\n");
+        std::exit(1);
+      } else if (!frame.empty()) {
+        in_frame_stalled = true;
       }
 
       tick();
       dut_->job_start = 0;
     }
 
-    if (check_requests_ && request_index != expected.requests.size())
-      fail(job, "missing verify requests");
-    bytes_ += job.data.size();
-    jobs_++;
-    return cycle_ - start;
+    if (check_requests_ && request_index != in_expected.requests.size())
+      fail(jobs.back(), "missing verify requests");
+    // the last job's input side, for the cost of a job in a full stream
+    while (timing.back().input_done == 0) {
+      step_inputs_idle();
+      if (dut_->job_idle) timing.back().input_done = cycle_;
+      tick();
+    }
+    return timing;
   }
+
+  uint64_t overlaps() const { return overlaps_; }
+  uint64_t transfers() const { return transfers_; }
+  uint64_t frame_bytes() const { return frame_bytes_; }
 
   // opens a job, feeds part of it, then resets the engine and drops the dictionary's answers
   void reset_during(const Job& job, size_t bytes_before_reset) {
@@ -212,8 +331,19 @@ class Bench {
     }
     dut_->in_valid = 0;
     dut_->eng_rst = 1;
-    for (int i = 0; i < 3; i++) tick();
-    dut_->eng_rst = 0;
+    // eng_rst is registered once inside, so the ports close from the second cycle of the reset on
+    tick();
+    for (int i = 1; i < 5; i++) {
+      if (i == 4) dut_->eng_rst = 0;
+      tick();
+      dut_->in_valid = 1;
+      dut_->eval();
+      if (dut_->in_ready || dut_->out_valid || dut_->job_idle || dut_->vq_valid) {
+        std::printf("FAIL: a port is open during the engine reset (cycle %d)\n", i);
+        std::exit(1);
+      }
+    }
+    dut_->in_valid = 0;
     pending_.clear();
     jobs_ = 0;
     bytes_ = 0;
@@ -366,6 +496,10 @@ class Bench {
   size_t last_request_ = 0;
   uint64_t jobs_ = 0;
   uint64_t bytes_ = 0;
+  uint64_t overlaps_ = 0;
+  uint64_t transfers_ = 0;
+  uint64_t frame_bytes_ = 0;
+  uint64_t frame_cycle_ = 0;
 };
 
 // a block repeated at exactly the given distance, over zeros
@@ -454,6 +588,7 @@ int check(uint32_t seed) {
   for (const Job& job : jobs)
     if (job.name == "distance 8096") require_distance(job, 8096, bench.image());
   size_t bytes = 0;
+  std::vector<Profile> profiles;
   for (size_t i = 0; i < jobs.size(); i++) {
     Profile p = random_profile(rng);
     // the longest distances run with the results held back
@@ -462,14 +597,52 @@ int check(uint32_t seed) {
       p.delay_max = 400;
       p.request_stall = 50;
     }
-    bench.run(jobs[i], p);
+    profiles.push_back(p);
     bytes += jobs[i].data.size();
   }
+  bench.stream(jobs, profiles, StreamOptions());
   bench.check_counters();
+
+  // the second job runs and ends while every frame of the first waits
+  StreamOptions held;
+  held.hold_output = true;
+  uint64_t before = bench.overlaps();
+  std::vector<Timing> t = bench.stream({jobs[jobs.size() - 4], jobs[jobs.size() - 3]}, {Profile(), Profile()}, held);
+  if (bench.overlaps() != before + 1 || t[1].start >= t[0].output_done) {
+    std::printf("FAIL: the second job did not start while the first one's frames waited\n");
+    return 1;
+  }
+
+  // output at two bytes a cycle, without and with stalls
+  Job wide;
+  wide.name = "random 9000";
+  wide.data = test::random_bytes(9000, seed + 20);
+  Profile open_output;
+  Profile stalled_output;
+  stalled_output.out_stall = 50;
+  uint64_t transfers = bench.transfers();
+  uint64_t frame_bytes = bench.frame_bytes();
+  bench.stream({wide, wide, wide}, {open_output, stalled_output, open_output}, StreamOptions());
+  transfers = bench.transfers() - transfers;
+  frame_bytes = bench.frame_bytes() - frame_bytes;
+  if (frame_bytes > 2 * transfers || frame_bytes < 2 * transfers - 30) {
+    std::printf("FAIL: %llu bytes in %llu transfers\n", (unsigned long long)frame_bytes,
+                (unsigned long long)transfers);
+    return 1;
+  }
+  bench.check_counters();
+  if (bench.overlaps() == 0) {
+    std::printf("FAIL: no job started while the one before drained\n");
+    return 1;
+  }
+  std::printf("check: %llu jobs started while the one before drained\n", (unsigned long long)bench.overlaps());
 
   // a reset in the middle of a job, then jobs that must come out right
   bench.reset_during(jobs[30], jobs[30].data.size() / 2);
-  for (size_t i = 30; i < 36; i++) bench.run(jobs[i], random_profile(rng));
+  std::vector<Job> after(jobs.begin() + 30, jobs.begin() + 36);
+  std::vector<Profile> after_profiles;
+  for (size_t i = 0; i < after.size(); i++) after_profiles.push_back(random_profile(rng));
+  bench.stream(after, after_profiles, StreamOptions());
   bench.check_counters();
   std::printf("check: %zu jobs and 6 after a reset, %zu bytes, lazy depth %d, every frame equal to the model\n",
               jobs.size(), bytes, LAZY_DEPTH);
@@ -477,7 +650,8 @@ int check(uint32_t seed) {
   return 0;
 }
 
-// cycles per byte with no stalls and a fixed verify latency
+// cycles per byte with no stalls and a fixed verify latency; a job's cost runs from its start to the
+// cycle the engine can take the next one, with jobs back to back
 int rate(uint32_t seed) {
   Bench bench(seed, false);
   Profile p;
@@ -488,19 +662,25 @@ int rate(uint32_t seed) {
   } cases[] = {{"markup", test::markup},       {"repetitive", test::repetitive}, {"random", test::random_bytes},
                {"hex pairs", test::hex_pairs}, {"far tokens", test::far_tokens}};
   uint64_t total_cycles = 0, total_bytes = 0;
-  std::printf("%-12s %8s %10s %8s\n", "input", "bytes", "cycles", "per byte");
+  std::printf("%-12s %8s %6s %10s %8s %10s\n", "input", "bytes", "jobs", "cycles", "per byte", "drained");
   for (const Case& c : cases) {
     for (size_t n : {size_t(1024), size_t(16384)}) {
-      Job job;
-      job.name = c.name;
-      job.data = c.make(n, seed);
-      uint64_t cycles = bench.run(job, p);
+      size_t count = n < 4096 ? 8 : 2;
+      std::vector<Job> jobs(count);
+      for (size_t k = 0; k < count; k++) {
+        jobs[k].name = c.name;
+        jobs[k].data = c.make(n, seed + uint32_t(k));
+      }
+      std::vector<Timing> t = bench.stream(jobs, std::vector<Profile>(count, p), StreamOptions());
+      uint64_t cycles = t.back().input_done - t.front().start;
+      uint64_t drained = t.back().output_done - t.front().start;
       total_cycles += cycles;
-      total_bytes += n;
-      std::printf("%-12s %8zu %10llu %8.3f\n", c.name, n, (unsigned long long)cycles, double(cycles) / double(n));
+      total_bytes += n * count;
+      std::printf("%-12s %8zu %6zu %10llu %8.3f %10.3f\n", c.name, n, count, (unsigned long long)cycles,
+                  double(cycles) / double(n * count), double(drained) / double(n * count));
     }
   }
-  std::printf("%-12s %8llu %10llu %8.3f\n", "total", (unsigned long long)total_bytes,
+  std::printf("%-12s %8llu %6s %10llu %8.3f\n", "total", (unsigned long long)total_bytes, "",
               (unsigned long long)total_cycles, double(total_cycles) / double(total_bytes));
   bench.print_stalls("rate");
   return 0;
