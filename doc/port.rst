@@ -14,6 +14,9 @@ headers. The card has four ports, and each is independent of the others.
    * - Module
      - Clock
      - Contents
+   * - ``gig_port``
+     - all
+     - the I/O cells and ``port_core``, which holds the rest of the port
    * - ``rgmii_rx``
      - rx
      - IDDRX1F capture of RXD and RX_CTL on RXC
@@ -24,16 +27,20 @@ headers. The card has four ports, and each is independent of the others.
    * - ``lane_buffer``
      - rx, eng
      - one lane: ``lane_writer``, the 8,192 × 9 entry memory, the record
-       FIFO, ``lane_feed`` and the crossings between them
+       FIFO, ``lane_feed``, ``token_stage`` and the crossings between them
    * - ``lane_writer``
      - rx
      - generation, duplicate, credit and gap checks, entry writes, records
    * - ``lane_feed``
      - eng
      - token stream, flush and generation sequence, consumed offset
+   * - ``token_stage``
+     - eng
+     - output and skid register of the token stream
    * - ``tx_fifo``
      - eng, tx
-     - 4 KB of whole frames with a flush point for engine resets
+     - 4 KB in two byte banks, written two bytes per cycle, with a flush
+       point for engine resets
    * - ``tx_mac``
      - tx
      - Ethernet header, stamp, padding, FCS, gap, credit-only frames
@@ -118,14 +125,17 @@ Widths of arrays are given per lane. Lane 0 is at index 0.
      - in, 1 per lane
      - eng
      - the dispatcher takes the token
-   * - ``txq_valid``, ``txq_data``, ``txq_last``
-     - in, 1, 8, 1
+   * - ``txq_valid``, ``txq_data``, ``txq_two``, ``txq_last``
+     - in, 1, 16, 1, 1
      - eng
-     - transmit queue
+     - transmit queue. Bits 7 to 0 hold the earlier byte and bits 15 to 8
+       the next one, which is present when ``txq_two`` is high.
+       ``txq_two`` is low only with ``txq_last`` on a frame of odd length.
    * - ``txq_ready``
      - out
      - eng
-     - the queue takes the byte, low while either side is in reset
+     - the queue takes the transfer. It is a flop, low while either side
+       of the FIFO is in reset and while fewer than two bytes are free.
    * - ``txq_drained``
      - out
      - eng
@@ -143,10 +153,12 @@ Widths of arrays are given per lane. Lane 0 is at index 0.
      - out, 16 per lane
      - eng
      - consumed offset of each lane, for ``LANE_STATE``
-   * - ``rx_frames``, ``rx_fcs_errors``, ``rx_dropped``, ``rx_gaps``
+   * - ``rx_frames``, ``rx_fcs_errors``, ``rx_dropped``, ``rx_gaps``,
+       ``rx_lane_resets``
      - out, 32 each
      - rx
-     - ``RX_FRAMES``, ``RX_FCS_ERRORS``, ``RX_DROPPED``, ``RX_GAPS``
+     - ``RX_FRAMES``, ``RX_FCS_ERRORS``, ``RX_DROPPED``, ``RX_GAPS``,
+       ``RX_LANE_RESETS`` (lane reset frames accepted on either lane)
    * - ``tx_frames``, ``tx_credit_frames``, ``clock_losses``
      - out, 32 each
      - tx
@@ -194,8 +206,11 @@ the frame it reports whether the FCS is good and whether the frame is
 whole, which means 64 to 1,522 bytes long and long enough for the header,
 *n* data bytes and the FCS. A frame with a bad FCS or RX_ER set counts in
 ``RX_FCS_ERRORS``. A good job frame also sets the host address that the
-transmit side answers to. After ``rx_rst`` the MAC waits for RX_DV low
-before it takes a frame.
+transmit side answers to. After ``rx_rst`` the MAC takes a frame only if
+RX_DV was low in the cycle before it starts, so a frame already under way
+when the reset ends is dropped whole. A flop outside the reset keeps the
+last RX_DV for this, and a frame whose first byte reaches the MAC in its
+first cycle after the reset is taken.
 
 Lane writer
 ~~~~~~~~~~~
@@ -231,17 +246,40 @@ The credit limit is (consumed word × 4) + 8,192, or the word × 4 alone
 while ``credit_enable`` is low, where the consumed word is the lane's
 consumed offset in 4-entry words as it crosses from ``eng_clk``. A frame
 ending one entry below the limit is therefore committed even when the
-consumed offset is not a multiple of 4.
+consumed offset is not a multiple of 4. The decoded word, the limit and the
+comparison with the frame's last entry are each registered, and the
+receive MAC computes the last entry (offset + *n*) at byte 22 of the frame,
+so the credit decision at the header uses values at least one cycle old.
+The limit only grows, so an older value can refuse a frame early but never
+accept one that is over its credit, and the host sends against a report
+that is many microseconds older still.
 
 Records cross to the engine side in a 16-entry FIFO, and each is a kind
 (commit, skip, reset) and an offset (commit end, skip end, or the expected
-offset for a reset). Commits are queued in a pending register that takes
-the next commit in its place while the FIFO is full, so consecutive commits
-merge and no frame is lost for want of records. A frame that needs a skip
-is taken only when nothing is pending and two records are free, and is
-dropped otherwise. Its loss then shows as a gap at the next frame. The
-committed offset in the reports is the offset of the newest record, so it
-includes skipped ranges.
+offset for a reset). Records wait in registers while the FIFO is full and
+are pushed in this order: an older commit, a skip, a commit, a reset. A new
+commit in order takes the place of a waiting commit, so consecutive commits
+merge and no frame is lost for want of records. A first frame that shows a
+gap is taken while at most a commit is waiting. That commit then moves to
+the older slot, followed by the frame's skip and its own commit. A second
+such frame that arrives while the first one's skip is still waiting is
+dropped, and its loss shows as a gap at a later frame. A discarded frame
+needs an empty queue and a free record, and is dropped otherwise, which
+loses no committed data. The committed offset in the reports is the offset
+of the newest record, so it includes skipped ranges.
+
+A clock loss freezes the waiting records. The writer never pushes them
+afterwards, and the feed reads them directly (held values, still since the
+last RXC edge) two cycles after it has seen the loss, then delivers them
+after the FIFO's records and before the cut token. The writer drops them
+when it takes the next *new generation*. A lane reset record still waiting
+at a clock loss is dropped, and the cut and the new generation that follow
+take its place.
+
+The frame in progress is forgotten when the receive MAC is reset, because
+the MAC never ends that frame. The action of a frame cut by a clock loss or
+a port disable can therefore never be applied at the end of a later frame
+of the other lane.
 
 Lane feed
 ~~~~~~~~~
@@ -254,6 +292,15 @@ once every entry before it has been taken. Taking an entry advances the
 consumed offset by one, and taking a skip sets it to ``tok_to``. A token,
 once offered, stays until it is taken or ``eng_rst`` is asserted.
 
+``token_stage`` holds an output register and a skid register between the
+feed and the dispatcher, so every ``tok_*`` output and the feed's view of
+``tok_ready`` leave a flop, and one token per cycle still passes. The
+consumed offset counts tokens as the dispatcher takes them at the stage's
+output, so the credit is the same as without the stage. When a lane reset
+record arrives, the skid token and the feed's own token, which the
+dispatcher has not seen, are withdrawn, so that only the offered token
+precedes the reset token.
+
 .. list-table:: Feed states
    :header-rows: 1
 
@@ -263,13 +310,12 @@ once offered, stays until it is taken or ``eng_rst`` is asserted.
    * - ``FLUSH_START``
      - send *isolate* to the writer (after every reset)
      - ``FLUSH_WAIT``
-   * - ``FLUSH_WAIT``, ``FLUSH_SETTLE``
-     - wait for the acknowledge, then 16 cycles so that the last records'
-       count has crossed
+   * - ``FLUSH_WAIT``
+     - wait for the writer's final record count
      - ``FLUSH_DRAIN``
    * - ``FLUSH_DRAIN``
-     - pop every record, then set the consumed offset to the last record's
-       offset
+     - pop records up to the final count, then set the consumed offset to
+       the end of the last record, or of the records read at a clock loss
      - ``NEWGEN_START``
    * - ``NEWGEN_START``, ``NEWGEN_WAIT``
      - send *new generation* (generation + 1, start at the consumed
@@ -285,11 +331,15 @@ once offered, stays until it is taken or ``eng_rst`` is asserted.
        its offset, offer a reset token
      - ``OFFER``
    * - ``OFFER``
-     - wait until the reset or cut token is taken
+     - wait until the reset or cut token has left the stage
      - ``NEWGEN_START``
 
-The writer answers *isolate* once it has pushed every pending record, and
-drops every frame until *new generation* arrives. It takes *new
+The writer answers *isolate* once it has pushed every waiting record (or at
+once when they were frozen by a clock loss), and drops every frame until
+*new generation* arrives. Its answer is a handshake of its own that carries
+the writer's record count at that moment. Nothing is pushed after it, so
+the feed drains exactly up to that count and waits for no fixed number of
+cycles, whatever the crossing delays are. It takes *new
 generation* only while RXC is present, so after a clock loss the new
 generation starts when the lane is drained and RXC has been steady for
 10 µs. Because the dispatcher takes a reset or cut token only when no
@@ -299,16 +349,27 @@ old-generation job can carry the new generation.
 Transmit path
 -------------
 
-``tx_fifo`` holds 4,096 entries of a byte and a last flag. The transmit side
-fetches only bytes of whole frames, so the transmit MAC starts a frame only
-when all of it is in the FIFO, and it reads one byte per cycle from then
-on. ``tx_mac`` sends 7 bytes of 0x55, 0xD5, the destination (the source
+``tx_fifo`` holds 4,096 entries of a byte and a last flag in two 2,048 × 9
+banks, one block RAM each, the even byte addresses in one and the odd in
+the other. A transfer of two bytes writes both banks in the same cycle,
+the first byte into the bank of the write pointer, and frames are packed
+byte by byte at any alignment. ``txq_ready`` is a flop computed from the
+pointers of the next cycle, and it needs two free bytes.
+
+The write side crosses the end of its last whole frame (the committed
+pointer) to the read side as a held value. The read side fetches one byte
+per cycle from both banks at the same half address, below that pointer
+only, so the block RAM's read enable depends on registers alone and never
+on its own output. The bank of the fetched byte is selected into an output
+register, and a 4-entry queue takes up the fetch, block RAM and register
+latency. The transmit MAC starts a frame only when all of it is in the
+FIFO, and reads one byte per cycle from then on. ``tx_mac`` sends 7 bytes of 0x55, 0xD5, the destination (the source
 address of the last good job frame, or broadcast before one has arrived),
 ``port_mac_tx``, 0x88B5, the queued frame, zero padding to 46 payload bytes
 and the FCS, then leaves 12 idle cycles. Bytes 7 to 15 of the output header
 are replaced by the reports latched as the frame starts. When the FIFO holds
 no frame and the port is enabled, a credit-only frame (kind 1, length 0) is
-sent if a report differs from the one last stamped, or when
+sent if a new report has arrived since the last frame started, or when
 ``CREDIT_PERIOD`` cycles have passed since the last frame started. Frames
 in the FIFO are sent while the port is disabled, so a disabled port never
 holds back the engines.
@@ -360,6 +421,15 @@ Clock crossings
      - eng
      - rx
      - ``hold_sync``: held value with toggle request and acknowledge
+   * - final record count, 5 bits
+     - rx
+     - eng
+     - ``hold_sync``, sent as the writer takes an isolate
+   * - records waiting at a clock loss, 51 bits
+     - rx
+     - eng
+     - held value, frozen by the clock loss and read two ``eng_clk``
+       cycles after the loss is seen there
    * - lane reports, 72 bits
      - eng
      - tx
@@ -369,22 +439,28 @@ Clock crossings
      - rx
      - tx
      - ``hold_sync``, sent after each good job frame
-   * - transmit frames written, read pointer, frames started, 13 bits each
-     - eng, tx, tx
-     - tx, eng, eng
+   * - transmit committed pointer, 13 bits
+     - eng
+     - tx
+     - ``hold_sync``, sent whenever it differs from the value last sent
+   * - transmit read pointer, frames started, 13 bits each
+     - tx
+     - eng
      - Gray code, each steps by one per cycle
    * - transmit flush point, 13 bits
      - eng
      - tx
      - ``hold_sync``
-   * - transmit bytes, 9 bits
+   * - transmit bytes, 9 bits per bank
      - eng
      - tx
-     - dual-clock block RAM, read only after the frame count has crossed
-   * - ``tx_rst``
-     - tx
-     - eng
-     - reset synchronizer, clears the write side of the FIFO
+     - dual-clock block RAM, read only below the committed pointer
+   * - ``tx_rst``, and the write side's clear back
+     - tx, eng
+     - eng, tx
+     - reset synchronizers in both directions: ``tx_rst`` clears the write
+       side, and the read side leaves its reset only after the write side
+       has left its clear
    * - RXC toggle
      - rx
      - tx
@@ -427,30 +503,67 @@ Resets
      - everything, and every lane back to offset 0 and generation 0. The
        feeds then flush and start generation 1.
    * - ``rx_rst`` by a port disable
-     - the receive MAC drops the frame in flight and every frame until the
-       port is enabled and the line is idle. The lanes keep their state,
-       and the gap rule covers the dropped frames.
+     - the receive MAC drops the frame in flight and forgets its action, and
+       drops every frame until the port is enabled and the line has been
+       idle for a cycle. The lanes keep their state, and the gap rule covers
+       the dropped frames.
    * - RXC lost
-     - ``rx_rst`` as above, and the writers isolate both lanes and drop
-       their pending records. The feeds deliver every committed entry, then
-       a cut token, and the new generation starts at the committed offset
-       once RXC has been steady for 10 µs.
+     - ``rx_rst`` as above, and the writers isolate both lanes and freeze
+       their waiting records. The feeds deliver every committed entry,
+       including the frozen records, then a cut token, and the new
+       generation starts at the committed offset once RXC has been steady
+       for 10 µs.
    * - ``eng_rst``
      - no tokens and no transmit writes during the reset. The feeds then
-       flush both lanes without tokens and start a new generation. A lane
-       whose RXC is stopped stays isolated and finishes its flush when RXC
-       returns, and nothing else waits for it. The frame being written to
-       the transmit FIFO and every frame not yet started are dropped, and a
-       frame already started is sent whole.
+       flush both lanes without tokens and start a new generation at the
+       end of every committed frame. A lane whose RXC is stopped stays
+       isolated and finishes its flush when RXC returns, and nothing else
+       waits for it. The frame being written to the transmit FIFO and every
+       frame not yet started are dropped, and a frame already started is
+       sent whole.
    * - ``tx_rst``
-     - the transmit MAC stops, and both sides of the transmit FIFO are
-       cleared, the write side until it has seen the reset end.
-       ``TX_FRAMES``, ``TX_CREDIT_FRAMES`` and ``CLOCK_LOSSES`` are
-       cleared. The monitor and the reports keep their state.
+     - the transmit MAC stops at once and restarts idle. Both sides of the
+       transmit FIFO are cleared, so every queued frame is dropped, and
+       ``txq_ready`` stays low until the write side has seen the reset end.
+       The rest of a frame that was being written when the reset came is
+       accepted and dropped. The read side leaves its reset after the write
+       side, and the MAC sends a credit-only frame with the current reports
+       in its first cycle after the reset. ``TX_FRAMES``,
+       ``TX_CREDIT_FRAMES`` and ``CLOCK_LOSSES`` are cleared. The monitor
+       and the reports keep their state.
 
 Generations, offsets, records, the consumed word and the report crossing
 are outside ``eng_rst``, ``tx_rst`` and ``rx_rst``. Each side of a crossing
 that carries them holds its value across the other side's reset.
+
+``eng_rst`` comes from one synchronizer for the whole card, so each lane
+and the transmit FIFO first copy it into a local flop, and only that flop
+fans out. The local copy is asserted and released one ``eng_clk`` cycle
+after ``eng_rst``. No ready output has a reset in its path. ``txq_ready`` is
+a flop whose next value is low while ``eng_rst`` is asserted, so it falls
+on the same edge as the local reset, and the token stage's valid flops are
+cleared by the local reset.
+A transmit write offered in the first cycle after ``eng_rst`` ends is
+therefore refused for that cycle and taken in the next.
+
+.. list-table:: First-cycle accesses after each reset
+   :header-rows: 1
+
+   * - Reset
+     - Access
+     - Test
+   * - ``rx_rst`` (port disable)
+     - a frame whose first byte reaches the receive MAC in its first cycle
+       after the reset is taken
+     - ``rx_reset_first_cycle``
+   * - ``eng_rst``
+     - a transmit-queue write offered from the first ``eng_clk`` cycle
+       after the reset, sent whole
+     - ``engine_reset``
+   * - ``tx_rst``
+     - a frame started by the transmit MAC in the first ``tx_clk`` cycle
+       after the reset
+     - ``tx_reset_traffic``
 
 Verification
 ------------
@@ -462,11 +575,17 @@ random-edge synchronizers, and runs every test in each. The RXC of the host
 model drifts by +95 ppm against ``tx_clk``, and ``eng_clk`` runs at 90 MHz.
 It then runs the plain build with ``+tamper``, which corrupts the first
 expectation of every test, and requires every test to fail.
+The transmit queue is written two bytes per transfer, and the ``random``
+test leaves random idle cycles between transfers and queues frames of odd
+and even length.
 ``make port-mutants`` builds copies of the port with one planted fault each
 and requires each to be caught: a credit check that takes a frame ending at
 the limit, a crossing in binary instead of Gray code (random-edge build),
-``tok_eof`` without the marker lookahead, no discard mode, and the lane
-generations swapped in the stamp. ``make port-xcheck`` runs the port under
+``tok_eof`` without the marker lookahead, no discard mode, the lane
+generations swapped in the stamp, a writer action kept through the receive
+reset, no records read at a clock loss, a frame with a gap refused while a
+commit waits, a receive MAC that waits for an idle line after its reset,
+and the rest of a frame cut by a transmit reset kept. ``make port-xcheck`` runs the port under
 Icarus in four states and fails if any control output is unknown after the
 card reset.
 
@@ -513,6 +632,27 @@ card reset.
        ``tok_ready`` and credit taken from the received reports, checked
        against a model of the gap rule, and 40 queued frames checked at the
        wire
+   * - ``engine_reset_cut_frame``
+     - an engine reset while RXC is stopped in the middle of a lane 0 frame.
+       When RXC returns and a lane 1 frame ends first, lane 0 still starts
+       its new generation and reports its committed offset at the end of
+       its last committed frame, and takes its next frame there.
+   * - ``tx_reset_traffic``
+     - a transmit reset alone while one frame is on the wire and the next is
+       half written: ``txq_ready`` low in the reset, both frames lost, the
+       first frame after the reset started in its first ``tx_clk`` cycle
+       with the current reports, the next queued frame sent intact
+   * - ``rx_reset_first_cycle``
+     - a frame whose first byte reaches the receive MAC in its first cycle
+       after a port disable is taken
+   * - ``clock_loss_full``
+     - RXC stopped with the record FIFO full and merged commits waiting:
+       every committed frame is delivered before the cut, and the new
+       generation starts after the last of them
+   * - ``gap_full``
+     - a first frame with a gap arriving with the record FIFO full and a
+       merged commit waiting is taken, with its skip, and the frames after
+       it merge
 
 Resources
 ---------
@@ -567,20 +707,20 @@ Limitations
 * A token already offered when a lane reset frame arrives is still
   delivered before the reset token, because a valid token must stay until
   it is taken.
-* Commits that merged while the record FIFO was full and had not yet been
-  pushed are dropped when RXC is lost. ``RX_FRAMES`` counts them, the cut
-  comes before them and the host fails their jobs at the new generation.
-* A frame that shows a gap is dropped while fewer than two records are free
-  or a commit is pending. A later frame's skip or the lane timeout reports
-  it.
+* A second first frame with a gap that arrives while the skip of the first
+  one still waits behind a full record FIFO is dropped. A later frame's
+  skip or the lane timeout reports it. A discarded frame is dropped while
+  any record waits.
+* A lane reset record still waiting when RXC is lost is dropped, and the
+  bound job ends with the clock-loss status instead of the reset status.
+* The records read at a clock loss are still because RXC has stopped. The
+  writer freezes them with the receive clock-loss reset, which is asserted
+  asynchronously, so an RXC that keeps running slower than the monitor's
+  threshold could change a record as the loss is declared.
 * The reported credit limit follows the consumed word, which moves one word
   per cycle, so after a skip or a flush of *k* entries the limit trails by
   up to *k* / 4 cycles (23 µs for a whole lane).
-* The flush waits 16 ``eng_clk`` cycles after the writer's acknowledge for
-  the last record count to cross. This relies on the crossing delays that
-  the routed skew check bounds.
 * The monitor checks that RXC toggles, not its frequency.
-* Lane reset frames are counted in no counter, and ``TX_ER`` is never
-  driven.
+* ``TX_ER`` is never driven.
 * A queued frame longer than the 4 KB FIFO would never start. The
   dispatcher's frames are at most 1,500 bytes.

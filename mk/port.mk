@@ -1,5 +1,5 @@
 PORT_DIR := $(BUILD)/port
-PORT_JOBS := 3
+PORT_JOBS := 2
 
 PORT_RTL := \
   rtl/montero_pkg.sv \
@@ -13,10 +13,12 @@ PORT_RTL := \
   rtl/port/rx_mac.sv \
   rtl/port/lane_writer.sv \
   rtl/port/lane_feed.sv \
+  rtl/port/token_stage.sv \
   rtl/port/lane_buffer.sv \
   rtl/port/tx_fifo.sv \
   rtl/port/tx_mac.sv \
   rtl/port/clock_monitor.sv \
+  rtl/port/port_core.sv \
   rtl/port/gig_port.sv
 
 PORT_CELLS := sim/ecp5/IDDRX1F.v sim/ecp5/ODDRX1F.v sim/ecp5/DELAYG.v
@@ -56,9 +58,9 @@ port-synth: $(FLOW_CELLS)
 	  synth_ecp5 -top gig_port -json $(PORT_DIR)/gig_port.json; tee -o $(PORT_DIR)/stat.txt stat"
 	python3 sim/unit/port/check_synth.py $(PORT_DIR)/stat.txt
 
-# planted faults, each of which the unit testbench must catch (about a minute and a half each)
+# planted faults, each of which the unit testbench must catch (a few minutes each)
 port-mutants:
-	python3 sim/unit/port/mutants.py
+	python3 sim/unit/port/mutants.py $(PORT_DIR)/mutants
 
 # four-state run: no control output of the port may be unknown after the card reset
 port-xcheck:
@@ -67,3 +69,29 @@ port-xcheck:
 	  2> $(PORT_DIR)/iverilog.log || (cat $(PORT_DIR)/iverilog.log; false)
 	vvp -n $(PORT_DIR)/port_x_tb > $(PORT_DIR)/xcheck.log
 	grep -q "^RESULT four_state PASS" $(PORT_DIR)/xcheck.log || (cat $(PORT_DIR)/xcheck.log; false)
+
+# the port without its I/O cells, which only place at pins, out of context on four seeds
+PORT_OOC_SEEDS := 1 2 3 4
+PORT_OOC := $(PORT_DIR)/ooc
+
+.PHONY: port-ooc
+.PRECIOUS: $(PORT_OOC)/port_core.json $(PORT_OOC)/seed%/status
+
+$(PORT_OOC)/port_core.json: $(PORT_RTL) $(FLOW_CELLS)
+	@mkdir -p $(dir $@)
+	TMPDIR=/tmp yosys -q -l $(PORT_OOC)/synth.log -p "read_slang -v $(FLOW_CELLS) $(PORT_RTL) --top port_core; \
+	  synth_ecp5 -top port_core -nowidelut -cmp2softlogic -json $@.tmp; tee -q -o $(PORT_OOC)/stat.txt stat"
+	mv $@.tmp $@
+
+# the figures are kept when timing fails, and the check below decides
+$(PORT_OOC)/seed%/status: $(PORT_OOC)/port_core.json sim/unit/port/ooc_clocks.py
+	@mkdir -p $(dir $@)
+	rm -f $(dir $@)report.json
+	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --json $< \
+	  --pre-pack sim/unit/port/ooc_clocks.py --seed $* --report $(dir $@)report.json \
+	  -l $(dir $@)pnr.log -q; echo $$? > $@.tmp
+	mv $@.tmp $@
+
+port-ooc: $(foreach seed,$(PORT_OOC_SEEDS),$(PORT_OOC)/seed$(seed)/status)
+	python3 sim/unit/port/ooc_check.py $(PORT_OOC) $(PORT_OOC_SEEDS) > $(PORT_OOC)/figures.txt; \
+	  status=$$?; cat $(PORT_OOC)/figures.txt; exit $$status

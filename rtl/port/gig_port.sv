@@ -44,7 +44,8 @@ module gig_port
   // transmit queue
   input  logic                    txq_valid,
   output logic                    txq_ready,
-  input  logic [7:0]              txq_data,
+  input  logic [15:0]             txq_data,
+  input  logic                    txq_two,
   input  logic                    txq_last,
   output logic                    txq_drained,
 
@@ -56,6 +57,7 @@ module gig_port
   output logic [31:0]             rx_fcs_errors,
   output logic [31:0]             rx_dropped,
   output logic [31:0]             rx_gaps,
+  output logic [31:0]             rx_lane_resets,
   output logic [31:0]             tx_frames,
   output logic [31:0]             tx_credit_frames,
   output logic [31:0]             clock_losses,
@@ -63,10 +65,12 @@ module gig_port
   output logic                    led_act
 );
 
-  // receive pins
   logic [7:0] rx_data;
   logic       rx_dv;
   logic       rx_er;
+  logic [7:0] tx_data;
+  logic       tx_en;
+  logic       tx_er;
 
   rgmii_rx rgmii_in (
     .rxc     (rxc),
@@ -78,253 +82,12 @@ module gig_port
     .rx_er   (rx_er)
   );
 
-  // resets
-  logic tx_card_rst;
-  logic eng_card_rst;
-  logic rx_card_rst;
-  logic rx_lost_rst;
-
-  reset_sync tx_card_reset_sync  (.clk(tx_clk),  .rst_in(card_rst), .rst_out(tx_card_rst));
-  reset_sync eng_card_reset_sync (.clk(eng_clk), .rst_in(card_rst), .rst_out(eng_card_rst));
-  reset_sync rx_card_reset_sync  (.clk(rx_clk),  .rst_in(card_rst), .rst_out(rx_card_rst));
-  reset_sync rx_lost_reset_sync  (.clk(rx_clk),  .rst_in(!rx_clock_present), .rst_out(rx_lost_rst));
-  reset_sync rx_reset_sync (
-    .clk     (rx_clk),
-    .rst_in  (card_rst || !port_enable || !rx_clock_present),
-    .rst_out (rx_rst)
-  );
-
-  // an eighth of RXC gives the monitor edges it can sample cleanly
-  logic [2:0] rx_divider;
-
-  always_ff @(posedge rx_clk or posedge rx_card_rst) begin
-    if (rx_card_rst) rx_divider <= '0;
-    else             rx_divider <= rx_divider + 1'b1;
-  end
-
-  clock_monitor #(
+  port_core #(
     .LOST_CYCLES   (LOST_CYCLES),
-    .STEADY_CYCLES (STEADY_CYCLES)
-  ) monitor (
-    .clk       (tx_clk),
-    .state_rst (tx_card_rst),
-    .count_rst (tx_rst),
-    .rx_toggle (rx_divider[2]),
-    .present   (rx_clock_present),
-    .losses    (clock_losses)
-  );
-
-  // enables
-  logic rx_credit_enable;
-  logic eng_clock_present;
-
-  sync_bit credit_sync (.clk(rx_clk), .rst(rx_card_rst), .d(credit_enable), .q(rx_credit_enable));
-  sync_bit present_sync (.clk(eng_clk), .rst(eng_card_rst), .d(rx_clock_present), .q(eng_clock_present));
-
-  // receive MAC
-  logic        header_valid;
-  logic [7:0]  header_kind;
-  logic [7:0]  header_flags;
-  logic [3:0]  header_generation;
-  logic [15:0] header_offset;
-  logic [15:0] header_length;
-  logic        data_valid;
-  logic [7:0]  data_byte;
-  logic        frame_end;
-  logic        frame_good;
-  logic        frame_whole;
-  logic [47:0] host_mac;
-  logic        host_mac_update;
-  logic        fcs_error;
-
-  rx_mac receive (
-    .clk               (rx_clk),
-    .rst               (rx_rst),
-    .rx_data           (rx_data),
-    .rx_dv             (rx_dv),
-    .rx_er             (rx_er),
-    .port_mac          (port_mac_rx),
-    .header_valid      (header_valid),
-    .header_kind       (header_kind),
-    .header_flags      (header_flags),
-    .header_generation (header_generation),
-    .header_offset     (header_offset),
-    .header_length     (header_length),
-    .data_valid        (data_valid),
-    .data_byte         (data_byte),
-    .frame_end         (frame_end),
-    .frame_good        (frame_good),
-    .frame_whole       (frame_whole),
-    .host_mac          (host_mac),
-    .host_mac_update   (host_mac_update),
-    .fcs_error         (fcs_error)
-  );
-
-  // lanes
-  lane_report_t [LANES-1:0] report;
-  logic [LANES-1:0]         committed_frame;
-  logic [LANES-1:0]         dropped_frame;
-  logic [LANES-1:0]         skipped;
-
-  for (genvar lane = 0; lane < LANES; lane++) begin : lanes
-    lane_buffer #(.LANE(lane)) buffer (
-      .rx_clk            (rx_clk),
-      .rx_card_rst       (rx_card_rst),
-      .rx_lost_rst       (rx_lost_rst),
-      .rx_credit_enable  (rx_credit_enable),
-      .header_valid      (header_valid),
-      .header_kind       (header_kind),
-      .header_flags      (header_flags),
-      .header_generation (header_generation),
-      .header_offset     (header_offset),
-      .header_length     (header_length),
-      .data_valid        (data_valid),
-      .data_byte         (data_byte),
-      .frame_end         (frame_end),
-      .frame_good        (frame_good),
-      .frame_whole       (frame_whole),
-      .committed_frame   (committed_frame[lane]),
-      .dropped_frame     (dropped_frame[lane]),
-      .skipped           (skipped[lane]),
-      .eng_clk           (eng_clk),
-      .eng_card_rst      (eng_card_rst),
-      .eng_rst           (eng_rst),
-      .eng_clock_present (eng_clock_present),
-      .credit_enable     (credit_enable),
-      .tok_valid         (tok_valid[lane]),
-      .tok_kind          (tok_kind[lane]),
-      .tok_entry         (tok_entry[lane]),
-      .tok_eof           (tok_eof[lane]),
-      .tok_from          (tok_from[lane]),
-      .tok_to            (tok_to[lane]),
-      .tok_ready         (tok_ready[lane]),
-      .report            (report[lane]),
-      .consumed          (lane_consumed[lane])
-    );
-    assign lane_generation[lane] = report[lane].generation;
-  end
-
-  // receive counters
-  function automatic logic [1:0] both(logic [LANES-1:0] events);
-    return {events[0] && events[1], events[0] ^ events[1]};
-  endfunction
-
-  always_ff @(posedge rx_clk or posedge rx_card_rst) begin
-    if (rx_card_rst) begin
-      rx_frames     <= '0;
-      rx_fcs_errors <= '0;
-      rx_dropped    <= '0;
-      rx_gaps       <= '0;
-    end else begin
-      rx_frames     <= rx_frames + 32'(both(committed_frame));
-      rx_fcs_errors <= rx_fcs_errors + 32'(fcs_error);
-      rx_dropped    <= rx_dropped + 32'(both(dropped_frame));
-      rx_gaps       <= rx_gaps + 32'(both(skipped));
-    end
-  end
-
-  // reports to the transmit side
-  lane_report_t [LANES-1:0] report_held;
-  lane_report_t [LANES-1:0] tx_report;
-
-  hold_sync #(.WIDTH($bits(report))) report_sync (
-    .src_clk   (eng_clk),
-    .src_rst   (eng_card_rst),
-    .src_send  (report != report_held),
-    .src_data  (report),
-    .src_busy  (),
-    .src_done  (),
-    .src_held  (report_held),
-    .dst_clk   (tx_clk),
-    .dst_rst   (tx_card_rst),
-    .dst_valid (),
-    .dst_data  (tx_report),
-    .dst_take  (1'b1)
-  );
-
-  // host address to the transmit side
-  logic        host_dirty;
-  logic        host_busy;
-  logic        host_arrived;
-  logic [47:0] tx_host_mac;
-  logic        tx_host_known;
-
-  always_ff @(posedge rx_clk or posedge rx_card_rst) begin
-    if (rx_card_rst)          host_dirty <= 1'b0;
-    else if (host_mac_update) host_dirty <= 1'b1;
-    else if (!host_busy)      host_dirty <= 1'b0;
-  end
-
-  hold_sync #(.WIDTH(48)) host_sync (
-    .src_clk   (rx_clk),
-    .src_rst   (rx_card_rst),
-    .src_send  (host_dirty && !host_mac_update),
-    .src_data  (host_mac),
-    .src_busy  (host_busy),
-    .src_done  (),
-    .src_held  (),
-    .dst_clk   (tx_clk),
-    .dst_rst   (tx_card_rst),
-    .dst_valid (host_arrived),
-    .dst_data  (tx_host_mac),
-    .dst_take  (1'b1)
-  );
-
-  always_ff @(posedge tx_clk or posedge tx_card_rst) begin
-    if (tx_card_rst)       tx_host_known <= 1'b0;
-    else if (host_arrived) tx_host_known <= 1'b1;
-  end
-
-  // transmit path
-  logic       fifo_valid;
-  logic [7:0] fifo_data;
-  logic       fifo_last;
-  logic       fifo_take;
-
-  logic       fifo_start;
-
-  tx_fifo queue (
-    .wr_clk     (eng_clk),
-    .wr_flush   (eng_rst),
-    .wr_valid   (txq_valid),
-    .wr_ready   (txq_ready),
-    .wr_data    (txq_data),
-    .wr_last    (txq_last),
-    .wr_drained (txq_drained),
-    .rd_clk     (tx_clk),
-    .rd_rst     (tx_rst),
-    .rd_valid   (fifo_valid),
-    .rd_data    (fifo_data),
-    .rd_last    (fifo_last),
-    .rd_take    (fifo_take),
-    .rd_start   (fifo_start)
-  );
-
-  logic [7:0] tx_data;
-  logic       tx_en;
-  logic       tx_er;
-  logic       frame_sent;
-  logic       credit_sent;
-
-  tx_mac #(.CREDIT_PERIOD(CREDIT_PERIOD)) transmit (
-    .clk         (tx_clk),
-    .rst         (tx_rst),
-    .port_enable (port_enable_tx),
-    .port_mac    (port_mac_tx),
-    .host_mac    (tx_host_mac),
-    .host_known  (tx_host_known),
-    .report      (tx_report),
-    .rd_valid    (fifo_valid),
-    .rd_data     (fifo_data),
-    .rd_last     (fifo_last),
-    .rd_take     (fifo_take),
-    .rd_start    (fifo_start),
-    .tx_data     (tx_data),
-    .tx_en       (tx_en),
-    .tx_er       (tx_er),
-    .frame_sent  (frame_sent),
-    .credit_sent (credit_sent)
-  );
+    .STEADY_CYCLES (STEADY_CYCLES),
+    .CREDIT_PERIOD (CREDIT_PERIOD),
+    .ACTIVITY_BITS (ACTIVITY_BITS)
+  ) core (.*);
 
   rgmii_tx rgmii_out (
     .tx_clk    (tx_clk),
@@ -336,38 +99,5 @@ module gig_port
     .txd       (txd),
     .tx_ctl    (tx_ctl)
   );
-
-  // transmit counters
-  always_ff @(posedge tx_clk or posedge tx_rst) begin
-    if (tx_rst) begin
-      tx_frames        <= '0;
-      tx_credit_frames <= '0;
-    end else begin
-      tx_frames        <= tx_frames + 32'(frame_sent);
-      tx_credit_frames <= tx_credit_frames + 32'(credit_sent);
-    end
-  end
-
-  // LEDs
-  logic                     rx_activity;
-  logic                     rx_activity_last;
-  logic [ACTIVITY_BITS-1:0] activity;
-
-  sync_bit activity_sync (.clk(tx_clk), .rst(tx_card_rst), .d(rx_frames[0]), .q(rx_activity));
-
-  always_ff @(posedge tx_clk or posedge tx_card_rst) begin
-    if (tx_card_rst) begin
-      rx_activity_last <= 1'b0;
-      activity         <= '0;
-      led_link         <= 1'b0;
-      led_act          <= 1'b0;
-    end else begin
-      rx_activity_last <= rx_activity;
-      if (frame_sent || rx_activity != rx_activity_last) activity <= '1;
-      else if (activity != 0)                            activity <= activity - 1'b1;
-      led_link <= rx_clock_present && port_enable_tx;
-      led_act  <= activity != 0;
-    end
-  end
 
 endmodule

@@ -8,14 +8,16 @@ module lane_buffer
   // receive side
   input  logic         rx_clk,
   input  logic         rx_card_rst,
+  input  logic         rx_mac_rst,
   input  logic         rx_lost_rst,
   input  logic         rx_credit_enable,
   input  logic         header_valid,
-  input  logic [7:0]   header_kind,
+  input  logic         header_data,
+  input  logic         header_reset,
   input  logic [7:0]   header_flags,
   input  logic [3:0]   header_generation,
   input  logic [15:0]  header_offset,
-  input  logic [15:0]  header_length,
+  input  logic [15:0]  header_last,
   input  logic         data_valid,
   input  logic [7:0]   data_byte,
   input  logic         frame_end,
@@ -24,6 +26,7 @@ module lane_buffer
   output logic         committed_frame,
   output logic         dropped_frame,
   output logic         skipped,
+  output logic         reset_accepted,
 
   // engine side
   input  logic         eng_clk,
@@ -119,6 +122,14 @@ module lane_buffer
   lane_command_t rx_command;
   logic          rx_command_take;
 
+  // records frozen in the writer by a clock loss, static when the feed reads them
+  logic          held_older;
+  logic [15:0]   held_older_to;
+  logic          held_skip;
+  logic [15:0]   held_skip_to;
+  logic          held_commit;
+  logic [15:0]   held_commit_to;
+
   hold_sync #(.WIDTH($bits(lane_command_t))) command_sync (
     .src_clk   (eng_clk),
     .src_rst   (eng_card_rst),
@@ -134,21 +145,43 @@ module lane_buffer
     .dst_take  (rx_command_take)
   );
 
+  // the final record count answers an isolate, so the feed knows when it has every record
+  logic                 count_busy;
+  logic                 final_valid;
+  logic [RECORD_BITS:0] final_count;
+
+  hold_sync #(.WIDTH(RECORD_BITS + 1)) final_count_sync (
+    .src_clk   (rx_clk),
+    .src_rst   (rx_card_rst),
+    .src_send  (rx_command_take && !rx_command.new_generation),
+    .src_data  (rx_record_count),
+    .src_busy  (count_busy),
+    .src_done  (),
+    .src_held  (),
+    .dst_clk   (eng_clk),
+    .dst_rst   (eng_card_rst),
+    .dst_valid (final_valid),
+    .dst_data  (final_count),
+    .dst_take  (1'b1)
+  );
+
   lane_writer #(
     .LANE        (LANE),
     .RECORD_BITS (RECORD_BITS)
   ) writer (
     .clk               (rx_clk),
     .card_rst          (rx_card_rst),
+    .mac_rst           (rx_mac_rst),
     .lost_rst          (rx_lost_rst),
     .credit_enable     (rx_credit_enable),
     .consumed_word     (rx_consumed_word),
     .header_valid      (header_valid),
-    .header_kind       (header_kind),
+    .header_data       (header_data),
+    .header_reset      (header_reset),
     .header_flags      (header_flags),
     .header_generation (header_generation),
     .header_offset     (header_offset),
-    .header_length     (header_length),
+    .header_last       (header_last),
     .data_valid        (data_valid),
     .data_byte         (data_byte),
     .frame_end         (frame_end),
@@ -157,6 +190,7 @@ module lane_buffer
     .command_valid     (rx_command_valid),
     .command           (rx_command),
     .command_take      (rx_command_take),
+    .count_busy        (count_busy),
     .entry_write       (entry_write),
     .entry_address     (entry_write_address),
     .entry_data        (entry_write_data),
@@ -167,25 +201,80 @@ module lane_buffer
     .record_taken      (rx_record_taken),
     .committed         (committed_frame),
     .dropped           (dropped_frame),
-    .skipped           (skipped)
+    .skipped           (skipped),
+    .reset_accepted    (reset_accepted),
+    .held_older        (held_older),
+    .held_older_to     (held_older_to),
+    .held_skip         (held_skip),
+    .held_skip_to      (held_skip_to),
+    .held_commit       (held_commit),
+    .held_commit_to    (held_commit_to)
   );
 
   logic [3:0]  generation;
   logic [15:0] committed;
+
+  // local copy of the engine reset, so that the long reset route ends in one flop
+  logic eng_local_rst;
+
+  always_ff @(posedge eng_clk or posedge eng_card_rst) begin
+    if (eng_card_rst) eng_local_rst <= 1'b1;
+    else              eng_local_rst <= eng_rst;
+  end
+
+  // token register stage toward the dispatcher
+  logic      feed_valid;
+  logic      feed_ready;
+  tok_kind_t feed_kind;
+  logic [8:0]  feed_entry;
+  logic        feed_eof;
+  logic [15:0] feed_from;
+  logic [15:0] feed_to;
+  logic        stage_empty;
+  logic        withdraw;
+
+  token_stage stage (
+    .clk       (eng_clk),
+    .rst       (eng_local_rst),
+    .drop      (withdraw),
+    .in_valid  (feed_valid),
+    .in_ready  (feed_ready),
+    .in_kind   (feed_kind),
+    .in_entry  (feed_entry),
+    .in_eof    (feed_eof),
+    .in_from   (feed_from),
+    .in_to     (feed_to),
+    .out_valid (tok_valid),
+    .out_ready (tok_ready),
+    .out_kind  (tok_kind),
+    .out_entry (tok_entry),
+    .out_eof   (tok_eof),
+    .out_from  (tok_from),
+    .out_to    (tok_to),
+    .empty     (stage_empty)
+  );
 
   lane_feed #(
     .RECORD_BITS (RECORD_BITS)
   ) feed (
     .clk            (eng_clk),
     .card_rst       (eng_card_rst),
-    .rst            (eng_rst || eng_card_rst),
+    .rst            (eng_local_rst),
     .clock_present  (eng_clock_present),
     .record_count   (eng_record_count),
+    .final_valid    (final_valid),
+    .final_count    (final_count),
     .record_taken   (eng_record_taken),
     .head_address   (head_address),
     .newest_address (newest_address),
     .head_record    (head_record),
     .newest_record  (newest_record),
+    .held_older     (held_older),
+    .held_older_to  (held_older_to),
+    .held_skip      (held_skip),
+    .held_skip_to   (held_skip_to),
+    .held_commit    (held_commit),
+    .held_commit_to (held_commit_to),
     .entry_read     (entry_read),
     .entry_address  (entry_read_address),
     .entry_data     (entry_read_data),
@@ -194,13 +283,18 @@ module lane_buffer
     .command_busy   (command_busy),
     .command_done   (command_done),
     .command_held   (command_held),
-    .tok_valid      (tok_valid),
-    .tok_kind       (tok_kind),
-    .tok_entry      (tok_entry),
-    .tok_eof        (tok_eof),
-    .tok_from       (tok_from),
-    .tok_to         (tok_to),
-    .tok_ready      (tok_ready),
+    .tok_valid      (feed_valid),
+    .tok_kind       (feed_kind),
+    .tok_entry      (feed_entry),
+    .tok_eof        (feed_eof),
+    .tok_from       (feed_from),
+    .tok_to         (feed_to),
+    .tok_ready      (feed_ready),
+    .delivered      (stage_empty),
+    .withdraw       (withdraw),
+    .port_taken     (tok_valid && tok_ready),
+    .port_kind      (tok_kind),
+    .port_to        (tok_to),
     .generation     (generation),
     .consumed       (consumed),
     .committed      (committed),
@@ -209,7 +303,7 @@ module lane_buffer
 
   // reports
   assign report.generation   = generation;
-  assign report.credit_limit = {eng_consumed_word, 2'b00} + (credit_enable ? 16'(LANE_ENTRIES) : 16'd0);
+  assign report.credit_limit = credit_limit(eng_consumed_word, credit_enable);
   assign report.committed    = committed;
 
 endmodule

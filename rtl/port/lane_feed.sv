@@ -10,11 +10,20 @@ module lane_feed
   input  logic                   clock_present,
 
   input  logic [RECORD_BITS:0]   record_count,
+  input  logic                   final_valid,
+  input  logic [RECORD_BITS:0]   final_count,
   output logic [RECORD_BITS:0]   record_taken,
   output logic [RECORD_BITS-1:0] head_address,
   output logic [RECORD_BITS-1:0] newest_address,
   input  record_t                head_record,
   input  record_t                newest_record,
+
+  input  logic                   held_older,
+  input  logic [15:0]            held_older_to,
+  input  logic                   held_skip,
+  input  logic [15:0]            held_skip_to,
+  input  logic                   held_commit,
+  input  logic [15:0]            held_commit_to,
 
   output logic                   entry_read,
   output logic [12:0]            entry_address,
@@ -33,6 +42,11 @@ module lane_feed
   output logic [15:0]            tok_from,
   output logic [15:0]            tok_to,
   input  logic                   tok_ready,
+  input  logic                   delivered,
+  output logic                   withdraw,
+  input  logic                   port_taken,
+  input  tok_kind_t              port_kind,
+  input  logic [15:0]            port_to,
 
   output logic [3:0]             generation,
   output logic [15:0]            consumed,
@@ -43,7 +57,6 @@ module lane_feed
   typedef enum logic [3:0] {
     FLUSH_START,
     FLUSH_WAIT,
-    FLUSH_SETTLE,
     FLUSH_DRAIN,
     NEWGEN_START,
     NEWGEN_WAIT,
@@ -67,7 +80,37 @@ module lane_feed
   assign reset_waiting  = have_record && newest_record.kind == REC_RESET;
   assign head_address   = record_taken[RECORD_BITS-1:0];
   assign newest_address = record_count[RECORD_BITS-1:0] - 1'b1;
-  assign taken          = tok_valid && tok_ready;
+  assign taken          = tok_valid && tok_ready && !withdraw;
+
+  // records the writer still held when RXC stopped, read once the clock is seen lost; they
+  // follow the FIFO and come before the cut
+  logic        handover_older;
+  logic [15:0] handover_older_to;
+  logic        handover_skip;
+  logic [15:0] handover_skip_to;
+  logic        handover_commit;
+  logic [15:0] handover_commit_to;
+  logic        from_handover;
+  logic        head_valid;
+  record_t     head;
+  logic [15:0] handover_end;
+  logic [2:0]  present_seen;
+  logic        lost_now;
+
+  assign lost_now      = present_seen[2] && !present_seen[1];
+
+  assign from_handover = !have_record && (handover_older || handover_skip || handover_commit);
+  assign head_valid    = have_record || from_handover;
+  assign handover_end  = handover_commit ? handover_commit_to : handover_skip ? handover_skip_to : known_end;
+
+  always_comb begin
+    head = head_record;
+    if (!have_record) begin
+      if (handover_older)     head = {REC_COMMIT, handover_older_to};
+      else if (handover_skip) head = {REC_SKIP, handover_skip_to};
+      else                    head = {REC_COMMIT, handover_commit_to};
+    end
+  end
 
   // prefetch queue, so that the entry after the head shows whether the head ends its frame
   localparam int DEPTH = 4;
@@ -85,11 +128,11 @@ module lane_feed
   logic        load_skip;
   logic        load_cut;
   logic        cut_due;
-  logic        present_last;
-  logic [3:0]  settle;
+  logic [RECORD_BITS:0] flush_count;
 
   assign out_free    = !tok_valid || tok_ready;
   assign entry_ready = occupancy != 0 && (queue_end[0] || occupancy >= 2);
+  assign withdraw    = state == LIVE && reset_waiting && !in_flight;
 
   always_comb begin
     entry_read    = 1'b0;
@@ -101,22 +144,22 @@ module lane_feed
 
     case (state)
       LIVE: if (!reset_waiting) begin
-        if (have_record && head_record.kind == REC_COMMIT) begin
-          if (fetch_offset == head_record.offset)
+        if (head_valid && head.kind == REC_COMMIT) begin
+          if (fetch_offset == head.offset)
             pop = 1'b1;
           else if (3'(occupancy - 3'(out_free && entry_ready)) + 3'(in_flight) < 3'(DEPTH))
             entry_read = 1'b1;
-          if (entry_read && fetch_offset + 1'b1 == head_record.offset)
+          if (entry_read && fetch_offset + 1'b1 == head.offset)
             pop = 1'b1;
         end
 
         if (out_free) begin
           if (entry_ready)
             load_entry = 1'b1;
-          else if (occupancy == 0 && !in_flight && have_record && head_record.kind == REC_SKIP) begin
+          else if (occupancy == 0 && !in_flight && head_valid && head.kind == REC_SKIP) begin
             load_skip = 1'b1;
             pop       = 1'b1;
-          end else if (occupancy == 0 && !in_flight && !have_record && cut_due)
+          end else if (occupancy == 0 && !in_flight && !head_valid && cut_due)
             load_cut = 1'b1;
         end
       end
@@ -145,7 +188,7 @@ module lane_feed
       in_flight <= 1'b0;
     end else begin
       in_flight     <= entry_read;
-      in_flight_end <= entry_read && fetch_offset + 1'b1 == head_record.offset;
+      in_flight_end <= entry_read && fetch_offset + 1'b1 == head.offset;
 
       for (int i = 0; i < DEPTH - 1; i++) begin
         if (dequeue) begin
@@ -169,8 +212,7 @@ module lane_feed
       command_send <= 1'b0;
       command      <= '0;
       cut_due      <= 1'b0;
-      present_last <= 1'b0;
-      settle       <= '0;
+      flush_count  <= '0;
       tok_valid    <= 1'b0;
       tok_kind     <= TOK_ENTRY;
       tok_entry    <= '0;
@@ -179,11 +221,10 @@ module lane_feed
       tok_to       <= '0;
     end else begin
       command_send <= 1'b0;
-      present_last <= clock_present;
 
       if (taken) tok_valid <= 1'b0;
 
-      if (present_last && !clock_present && (state == LIVE || state == NEWGEN_WAIT))
+      if (lost_now && (state == LIVE || state == NEWGEN_WAIT))
         cut_due <= 1'b1;
 
       case (state)
@@ -196,20 +237,15 @@ module lane_feed
           end
         end
 
+        // the writer answers the isolate with its final record count
         FLUSH_WAIT:
-          if (command_done) begin
-            settle <= '1;
-            state  <= FLUSH_SETTLE;
+          if (final_valid) begin
+            flush_count <= final_count;
+            state       <= FLUSH_DRAIN;
           end
 
-        // the last records cross beside the acknowledge, so wait for their count to arrive
-        FLUSH_SETTLE: begin
-          settle <= settle - 1'b1;
-          if (settle == 0) state <= FLUSH_DRAIN;
-        end
-
         FLUSH_DRAIN:
-          if (!have_record) state <= NEWGEN_START;
+          if (record_taken == flush_count) state <= NEWGEN_START;
 
         NEWGEN_START: begin
           cut_due <= 1'b0;
@@ -226,9 +262,12 @@ module lane_feed
             state        <= LIVE;
           end
 
+        // tokens the dispatcher has not seen are withdrawn, so only the offered one precedes the reset
         LIVE: begin
-          if (reset_waiting && out_free && !in_flight)
-            state <= RESET_DRAIN;
+          if (reset_waiting && !in_flight) begin
+            tok_valid <= 1'b0;
+            state     <= RESET_DRAIN;
+          end
 
           if (load_entry) begin
             tok_valid <= 1'b1;
@@ -239,8 +278,8 @@ module lane_feed
             tok_valid    <= 1'b1;
             tok_kind     <= TOK_SKIP;
             tok_from     <= fetch_offset;
-            tok_to       <= head_record.offset;
-            fetch_offset <= head_record.offset;
+            tok_to       <= head.offset;
+            fetch_offset <= head.offset;
           end else if (load_cut) begin
             tok_valid <= 1'b1;
             tok_kind  <= TOK_CUT;
@@ -252,14 +291,15 @@ module lane_feed
         end
 
         RESET_DRAIN:
-          if (!have_record) begin
+          if (!have_record && delivered) begin
             tok_valid <= 1'b1;
             tok_kind  <= TOK_RESET;
             state     <= OFFER;
           end
 
+        // the stage behind the feed holds the token until the dispatcher takes it
         OFFER:
-          if (taken) state <= NEWGEN_START;
+          if (!tok_valid && delivered) state <= NEWGEN_START;
 
         default:
           state <= FLUSH_START;
@@ -274,26 +314,57 @@ module lane_feed
       consumed      <= '0;
       committed     <= '0;
       known_end     <= '0;
+      present_seen  <= '0;
       record_taken  <= '0;
+      handover_older     <= 1'b0;
+      handover_older_to  <= '0;
+      handover_skip      <= 1'b0;
+      handover_skip_to   <= '0;
+      handover_commit    <= 1'b0;
+      handover_commit_to <= '0;
       count_seen    <= '0;
       consumed_word <= '0;
     end else begin
-      if (pop) begin
-        record_taken <= record_taken + 1'b1;
-        known_end    <= head_record.offset;
-      end
-
-      if (taken && tok_kind == TOK_ENTRY)     consumed <= consumed + 1'b1;
-      else if (taken && tok_kind == TOK_SKIP) consumed <= tok_to;
-      else if ((state == FLUSH_DRAIN || state == RESET_DRAIN) && !have_record)
-        consumed <= known_end;
-
-      if (command_done && command_held.new_generation) generation <= command_held.generation;
+      if (pop && have_record) record_taken <= record_taken + 1'b1;
+      if (pop) known_end <= head.offset;
 
       if (record_count != count_seen) begin
         count_seen <= record_count;
         committed  <= newest_record.offset;
       end
+
+      // the writer's records freeze as the clock is lost, and are read two cycles after the loss
+      // is seen here, once the last record count has crossed too
+      present_seen <= {present_seen[1:0], clock_present};
+
+      if (lost_now) begin
+        handover_older     <= held_older;
+        handover_older_to  <= held_older_to;
+        handover_skip      <= held_skip;
+        handover_skip_to   <= held_skip_to;
+        handover_commit    <= held_commit;
+        handover_commit_to <= held_commit_to;
+        if (held_commit)    committed <= held_commit_to;
+        else if (held_skip) committed <= held_skip_to;
+      end else if (pop && !have_record) begin
+        if (handover_older)     handover_older <= 1'b0;
+        else if (handover_skip) handover_skip <= 1'b0;
+        else                    handover_commit <= 1'b0;
+      end else if (command_done && command_held.new_generation) begin
+        handover_older  <= 1'b0;
+        handover_skip   <= 1'b0;
+        handover_commit <= 1'b0;
+      end
+
+      // the consumed offset follows the tokens the dispatcher takes at the port
+      if (port_taken && port_kind == TOK_ENTRY)     consumed <= consumed + 1'b1;
+      else if (port_taken && port_kind == TOK_SKIP) consumed <= port_to;
+      else if (state == FLUSH_DRAIN && record_taken == flush_count)
+        consumed <= handover_end;
+      else if (state == RESET_DRAIN && !have_record && delivered)
+        consumed <= known_end;
+
+      if (command_done && command_held.new_generation) generation <= command_held.generation;
 
       // the word pointer crosses as a Gray code, so it may only step by one
       if (consumed_word != consumed[15:2]) consumed_word <= consumed_word + 1'b1;

@@ -7,16 +7,18 @@ module lane_writer
 ) (
   input  logic                 clk,
   input  logic                 card_rst,
+  input  logic                 mac_rst,
   input  logic                 lost_rst,
   input  logic                 credit_enable,
   input  logic [13:0]          consumed_word,
 
   input  logic                 header_valid,
-  input  logic [7:0]           header_kind,
+  input  logic                 header_data,
+  input  logic                 header_reset,
   input  logic [7:0]           header_flags,
   input  logic [3:0]           header_generation,
   input  logic [15:0]          header_offset,
-  input  logic [15:0]          header_length,
+  input  logic [15:0]          header_last,
   input  logic                 data_valid,
   input  logic [7:0]           data_byte,
   input  logic                 frame_end,
@@ -26,6 +28,7 @@ module lane_writer
   input  logic                 command_valid,
   input  lane_command_t        command,
   output logic                 command_take,
+  input  logic                 count_busy,
 
   output logic                 entry_write,
   output logic [12:0]          entry_address,
@@ -38,7 +41,15 @@ module lane_writer
 
   output logic                 committed,
   output logic                 dropped,
-  output logic                 skipped
+  output logic                 skipped,
+  output logic                 reset_accepted,
+
+  output logic                 held_older,
+  output logic [15:0]          held_older_to,
+  output logic                 held_skip,
+  output logic [15:0]          held_skip_to,
+  output logic                 held_commit,
+  output logic [15:0]          held_commit_to
 );
 
   localparam int RECORDS = 1 << RECORD_BITS;
@@ -57,7 +68,10 @@ module lane_writer
   logic        discard;
   logic        isolated;
 
-  // records waiting for space, pushed in this order
+  // records waiting for space, pushed in this order, the first being a commit that a frame with a
+  // gap found waiting
+  logic        older_pending;
+  logic [15:0] older_to;
   logic        gap_pending;
   logic [15:0] gap_to;
   logic        skip_pending;
@@ -65,6 +79,7 @@ module lane_writer
   logic        commit_pending;
   logic [15:0] commit_to;
   logic        reset_pending;
+  logic        handed_over;
 
   // frame in progress
   action_t     action;
@@ -76,8 +91,9 @@ module lane_writer
   // header checks
   logic [RECORD_BITS:0] space;
   logic        queue_clear;
+  logic        gap_room;
+  logic [13:0] word_seen;
   logic [15:0] limit;
-  logic [15:0] last_entry;
   logic        mine;
   logic        in_order;
   logic        ahead;
@@ -87,30 +103,43 @@ module lane_writer
   logic        decision_gap;
 
   assign space       = (RECORD_BITS + 1)'(RECORDS) - (record_count - record_taken);
-  assign queue_clear = !gap_pending && !skip_pending && !commit_pending && !reset_pending;
-  assign limit       = {consumed_word, 2'b00} + (credit_enable ? 16'(LANE_ENTRIES) : 16'd0);
-  assign last_entry  = header_offset + header_length;
+  assign queue_clear = !older_pending && !gap_pending && !skip_pending && !commit_pending && !reset_pending;
+  assign gap_room    = !older_pending && !gap_pending && !skip_pending && !reset_pending;
   assign mine        = header_valid && header_flags[FLAG_LANE] == 1'(LANE);
-  assign in_order    = header_offset == expected;
-  assign ahead       = offset_ahead(header_offset, expected);
-  assign within_credit = offset_ahead(limit, last_entry);
-  assign well_formed = header_kind == KIND_JOB_DATA && header_length != 16'd0
-                       && header_length <= 16'(MAX_LANE_DATA)
-                       && header_generation == generation;
+  // one difference gives both the in-order and the ahead checks
+  logic [15:0] distance;
+
+  assign distance    = header_offset - expected;
+  assign in_order    = distance == 16'd0;
+  assign ahead       = distance != 16'd0 && !distance[15];
+  assign well_formed = header_data && header_generation == generation;
+
+  // the credit of a frame is decided at its header from the registered pointer and limit
+  always_ff @(posedge clk or posedge card_rst) begin
+    if (card_rst) begin
+      word_seen     <= '0;
+      limit         <= '0;
+      within_credit <= 1'b0;
+    end else begin
+      word_seen     <= consumed_word;
+      limit         <= credit_limit(word_seen, credit_enable);
+      within_credit <= offset_ahead(limit, header_last);
+    end
+  end
 
   always_comb begin
     decision     = ACT_DROP;
     decision_gap = ahead;
     if (isolated)
       decision = ACT_DROP;
-    else if (header_kind == KIND_LANE_RESET)
+    else if (header_reset)
       decision = ACT_RESET;
     else if (!well_formed || !(in_order || ahead))
       decision = ACT_DROP;
     else if (header_flags[FLAG_FIRST] || (in_order && !discard)) begin
-      // only a frame to be committed is held to the credit limit, and one that shows a gap
-      // needs room for the skip and its own commit
-      if (within_credit && (!ahead || (queue_clear && space >= 2))) decision = ACT_WRITE;
+      // only a frame to be committed is held to the credit limit, and one that shows a gap is
+      // taken unless an earlier gap is still waiting for its records
+      if (within_credit && (!ahead || gap_room)) decision = ACT_WRITE;
     end else begin
       // a discarded frame leaves one skip, from the expected offset to the end of its entries
       if (queue_clear && space >= 1) decision = ACT_DISCARD;
@@ -133,19 +162,24 @@ module lane_writer
 
   // record pushes
   logic push;
+  logic push_older;
   logic push_gap;
   logic push_skip;
   logic push_commit;
   logic push_reset;
 
   always_comb begin
+    push_older  = 1'b0;
     push_gap    = 1'b0;
     push_skip   = 1'b0;
     push_commit = 1'b0;
     push_reset  = 1'b0;
     record_data = {REC_COMMIT, commit_to};
-    if (space != 0) begin
-      if (gap_pending) begin
+    if (space != 0 && !handed_over) begin
+      if (older_pending) begin
+        push_older  = 1'b1;
+        record_data = {REC_COMMIT, older_to};
+      end else if (gap_pending) begin
         push_gap    = 1'b1;
         record_data = {REC_SKIP, gap_to};
       end else if (skip_pending) begin
@@ -160,15 +194,16 @@ module lane_writer
     end
   end
 
-  assign push           = push_gap || push_skip || push_commit || push_reset;
+  assign push           = push_older || push_gap || push_skip || push_commit || push_reset;
   assign record_write   = push;
   assign record_address = record_count[RECORD_BITS-1:0];
 
-  // an isolate is taken once no frame can add a record, so the feed sees every record before the acknowledge
+  // an isolate is taken once no frame can add a record, so the feed sees every record before the
+  // acknowledge. Records still waiting at a clock loss were handed to the feed and are never pushed.
   always_comb begin
     command_take = 1'b0;
     if (command_valid) begin
-      if (!command.new_generation) command_take = isolated && queue_clear;
+      if (!command.new_generation) command_take = isolated && (queue_clear || handed_over) && !count_busy;
       else                         command_take = !lost_rst;
     end
   end
@@ -176,38 +211,46 @@ module lane_writer
   logic ending;
   assign ending = frame_end && action != ACT_NONE && frame_good;
 
-  always_ff @(posedge clk or posedge card_rst) begin
-    if (card_rst) begin
-      record_count <= '0;
-      action       <= ACT_NONE;
-      action_gap   <= 1'b0;
+  // the frame in progress ends with the receive MAC reset, which never ends it
+  always_ff @(posedge clk or posedge mac_rst) begin
+    if (mac_rst) begin
+      action        <= ACT_NONE;
+      action_gap    <= 1'b0;
       action_offset <= '0;
-      action_end   <= '0;
+      action_end    <= '0;
       write_pointer <= '0;
-      generation   <= '0;
-      expected     <= '0;
-      discard      <= 1'b0;
-      committed    <= 1'b0;
-      dropped      <= 1'b0;
-      skipped      <= 1'b0;
     end else begin
-      committed <= 1'b0;
-      dropped   <= 1'b0;
-      skipped   <= 1'b0;
-
-      if (push) record_count <= record_count + 1'b1;
-
       if (mine) begin
         action        <= decision;
         action_gap    <= decision_gap;
         action_offset <= header_offset;
-        action_end    <= last_entry + 1'b1;
+        action_end    <= header_last + 1'b1;
         write_pointer <= header_offset[12:0] + 1'b1;
       end else if (entry_write) begin
         write_pointer <= write_pointer + 1'b1;
       end
 
       if (frame_end) action <= ACT_NONE;
+    end
+  end
+
+  always_ff @(posedge clk or posedge card_rst) begin
+    if (card_rst) begin
+      record_count   <= '0;
+      generation     <= '0;
+      expected       <= '0;
+      discard        <= 1'b0;
+      committed      <= 1'b0;
+      dropped        <= 1'b0;
+      skipped        <= 1'b0;
+      reset_accepted <= 1'b0;
+    end else begin
+      committed      <= 1'b0;
+      dropped        <= 1'b0;
+      skipped        <= 1'b0;
+      reset_accepted <= 1'b0;
+
+      if (push) record_count <= record_count + 1'b1;
 
       if (ending) begin
         if (isolated || !frame_whole) begin
@@ -225,6 +268,7 @@ module lane_writer
               discard  <= 1'b1;
               skipped  <= 1'b1;
             end
+            ACT_RESET: reset_accepted <= 1'b1;
             ACT_DROP: dropped <= 1'b1;
             default: ;
           endcase
@@ -239,13 +283,26 @@ module lane_writer
     end
   end
 
-  // isolation and pending records are also cleared by a clock loss
+  // a clock loss isolates the lane and freezes the waiting records, which the feed then reads
   logic clear;
   assign clear = card_rst || lost_rst;
 
   always_ff @(posedge clk or posedge clear) begin
     if (clear) begin
-      isolated       <= 1'b1;
+      isolated    <= 1'b1;
+      handed_over <= 1'b1;
+    end else begin
+      if (ending && !isolated && frame_whole && action == ACT_RESET) isolated <= 1'b1;
+      if (command_take) isolated <= command.new_generation ? 1'b0 : 1'b1;
+      else if (command_valid && !command.new_generation) isolated <= 1'b1;
+      if (command_take && command.new_generation) handed_over <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk or posedge card_rst) begin
+    if (card_rst) begin
+      older_pending  <= 1'b0;
+      older_to       <= '0;
       gap_pending    <= 1'b0;
       gap_to         <= '0;
       skip_pending   <= 1'b0;
@@ -253,7 +310,14 @@ module lane_writer
       commit_pending <= 1'b0;
       commit_to      <= '0;
       reset_pending  <= 1'b0;
-    end else begin
+    end else if (command_take && command.new_generation) begin
+      older_pending  <= 1'b0;
+      gap_pending    <= 1'b0;
+      skip_pending   <= 1'b0;
+      commit_pending <= 1'b0;
+      reset_pending  <= 1'b0;
+    end else if (!handed_over) begin
+      if (push_older)  older_pending  <= 1'b0;
       if (push_gap)    gap_pending    <= 1'b0;
       if (push_skip)   skip_pending   <= 1'b0;
       if (push_commit) commit_pending <= 1'b0;
@@ -265,6 +329,10 @@ module lane_writer
             if (action_gap) begin
               gap_pending <= 1'b1;
               gap_to      <= action_offset;
+              if (commit_pending && !push_commit) begin
+                older_pending <= 1'b1;
+                older_to      <= commit_to;
+              end
             end
             commit_pending <= 1'b1;
             commit_to      <= action_end;
@@ -273,17 +341,19 @@ module lane_writer
             skip_pending <= 1'b1;
             skip_to      <= action_end;
           end
-          ACT_RESET: begin
-            isolated      <= 1'b1;
-            reset_pending <= 1'b1;
-          end
+          ACT_RESET: reset_pending <= 1'b1;
           default: ;
         endcase
       end
-
-      if (command_take) isolated <= command.new_generation ? 1'b0 : 1'b1;
-      else if (command_valid && !command.new_generation) isolated <= 1'b1;
     end
   end
+
+  // waiting records as the feed reads them after a clock loss, when they no longer change
+  assign held_older     = older_pending;
+  assign held_older_to  = older_to;
+  assign held_skip      = gap_pending || skip_pending;
+  assign held_skip_to   = gap_pending ? gap_to : skip_to;
+  assign held_commit    = commit_pending;
+  assign held_commit_to = commit_to;
 
 endmodule

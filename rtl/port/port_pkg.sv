@@ -49,4 +49,14 @@ package port_pkg;
     return d != 16'd0 && !d[15];
   endfunction
 
+  // consumed word x 4, plus the lane size while credit is granted; the lane size is a power of two
+  // above the word's low bits, so only the top bits add
+  localparam int LANE_BITS = $clog2(montero_pkg::LANE_ENTRIES);
+
+  function automatic logic [15:0] credit_limit(logic [13:0] word, logic enable);
+    logic [15:0] base;
+    base = {word, 2'b00};
+    return {base[15:LANE_BITS] + (15 - LANE_BITS + 1)'(enable), base[LANE_BITS-1:0]};
+  endfunction
+
 endpackage

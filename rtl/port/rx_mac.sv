@@ -10,11 +10,12 @@ module rx_mac
   input  logic [47:0] port_mac,
 
   output logic        header_valid,
-  output logic [7:0]  header_kind,
+  output logic        header_data,
+  output logic        header_reset,
   output logic [7:0]  header_flags,
   output logic [3:0]  header_generation,
   output logic [15:0] header_offset,
-  output logic [15:0] header_length,
+  output logic [15:0] header_last,
   output logic        data_valid,
   output logic [7:0]  data_byte,
   output logic        frame_end,
@@ -45,8 +46,16 @@ module rx_mac
   logic [15:0] ethertype;
   logic [47:0] source;
   logic [15:0] data_left;
+  logic [7:0]  header_kind;
+  logic [15:0] header_length;
 
   wire [7:0] byte_in = rx_data;
+
+  // the line as it was in the last cycle, kept through the reset, so that a frame starting in
+  // the first cycle after the reset is taken
+  logic line_idle;
+
+  always_ff @(posedge clk) line_idle <= !rx_dv;
 
   // a whole frame holds its header, all of its lane data and the FCS
   logic good;
@@ -68,10 +77,13 @@ module rx_mac
       data_left         <= '0;
       header_valid      <= 1'b0;
       header_kind       <= '0;
+      header_data       <= 1'b0;
+      header_reset      <= 1'b0;
       header_flags      <= '0;
       header_generation <= '0;
       header_offset     <= '0;
       header_length     <= '0;
+      header_last       <= '0;
       data_valid        <= 1'b0;
       data_byte         <= '0;
       frame_end         <= 1'b0;
@@ -88,11 +100,10 @@ module rx_mac
       fcs_error       <= 1'b0;
 
       case (state)
-        WAIT_IDLE:
-          if (!rx_dv) state <= IDLE;
-
-        IDLE:
-          if (rx_dv) begin
+        WAIT_IDLE, IDLE:
+          if (!rx_dv) begin
+            state <= IDLE;
+          end else if (state == IDLE || line_idle) begin
             count   <= '0;
             crc     <= '1;
             errored <= rx_er;
@@ -130,6 +141,14 @@ module rx_mac
               11'd21: header_length[7:0] <= byte_in;
               default: ;
             endcase
+
+            // header checks both lanes share, ready long before the header ends
+            if (count == 11'd22) begin
+              header_last  <= header_offset + header_length;
+              header_data  <= header_kind == KIND_JOB_DATA && header_length != 16'd0
+                              && header_length <= 16'(MAX_LANE_DATA);
+              header_reset <= header_kind == KIND_LANE_RESET;
+            end
 
             if (count == 11'(HEADER_END - 1)) begin
               job          <= for_us && ethertype == ETHERTYPE;

@@ -1,47 +1,124 @@
 module tx_fifo #(
   parameter int ADDRESS_BITS = 12
 ) (
-  input  logic       wr_clk,
-  input  logic       wr_flush,
-  input  logic       wr_valid,
-  output logic       wr_ready,
-  input  logic [7:0] wr_data,
-  input  logic       wr_last,
-  output logic       wr_drained,
+  input  logic        wr_clk,
+  input  logic        wr_flush,
+  input  logic        wr_valid,
+  output logic        wr_ready,
+  input  logic [15:0] wr_data,
+  input  logic        wr_two,
+  input  logic        wr_last,
+  output logic        wr_drained,
 
-  input  logic       rd_clk,
-  input  logic       rd_rst,
-  output logic       rd_valid,
-  output logic [7:0] rd_data,
-  output logic       rd_last,
-  input  logic       rd_take,
-  input  logic       rd_start
+  input  logic        rd_clk,
+  input  logic        rd_rst,
+  output logic        rd_valid,
+  output logic [7:0]  rd_data,
+  output logic        rd_last,
+  input  logic        rd_take,
+  input  logic        rd_start
 );
 
   localparam int BYTES = 1 << ADDRESS_BITS;
   localparam int PW = ADDRESS_BITS + 1;
+  localparam int HALF = ADDRESS_BITS - 1;
+  localparam int DEPTH = 4;
 
-  // a read-side reset clears both sides, and the write side holds off until it has seen the release
+  // clear handshake: the write side is cleared while the read side is in reset, and the read side
+  // leaves reset only after the write side has seen the release
   logic wr_clear;
-  reset_sync read_reset_sync (.clk(wr_clk), .rst_in(rd_rst), .rst_out(wr_clear));
+  logic rd_clear;
 
-  logic [8:0] bytes [BYTES];
+  reset_sync read_reset_sync  (.clk(wr_clk), .rst_in(rd_rst),   .rst_out(wr_clear));
+  reset_sync write_clear_sync (.clk(rd_clk), .rst_in(wr_clear), .rst_out(rd_clear));
+
+  // even and odd byte banks, 2048 x 9 each
+  logic [8:0] even_bank [BYTES/2];
+  logic [8:0] odd_bank [BYTES/2];
+
+  // local copy of the engine reset, so that the long reset route ends in one flop
+  logic flush;
+
+  always_ff @(posedge wr_clk) flush <= wr_flush;
 
   // write side
   logic [PW-1:0] wr_pointer;
   logic [PW-1:0] wr_committed;
   logic [PW-1:0] wr_frames;
   logic [PW-1:0] wr_read_pointer;
+  logic [PW-1:0] read_pointer;
   logic [PW-1:0] wr_started;
   logic          discard_pending;
   logic [PW-1:0] discard_frames;
   logic          discard_busy;
+  logic          writing;
+  logic          dropping;
+  logic          accept;
+  logic          store;
+  logic [PW-1:0] pointer_next;
+  logic [PW-1:0] committed_next;
+  logic [PW-1:0] frames_next;
+  logic [PW-1:0] pointer_after;
+  logic [PW-1:0] committed_held;
+  logic          writing_next;
 
-  assign wr_ready   = !wr_clear && !wr_flush && PW'(wr_pointer - wr_read_pointer) < PW'(BYTES);
-  assign wr_drained = wr_started == wr_frames && wr_pointer == wr_committed;
+  assign accept = wr_valid && wr_ready;
+  assign store  = accept && !dropping;
+  assign pointer_after = wr_pointer + (wr_two ? PW'(2) : PW'(1));
+  assign writing_next  = !flush && (accept ? !wr_last : writing);
+
+  always_comb begin
+    pointer_next   = wr_pointer;
+    committed_next = wr_committed;
+    frames_next    = wr_frames;
+    if (flush) begin
+      pointer_next = wr_committed;
+    end else if (store) begin
+      pointer_next = pointer_after;
+      if (wr_last) begin
+        committed_next = pointer_after;
+        frames_next    = wr_frames + 1'b1;
+      end
+    end
+  end
+
+  // byte 0 goes to the bank of the pointer, byte 1 to the other one
+  logic              even_write;
+  logic              odd_write;
+  logic [HALF-1:0]   even_address;
+  logic [HALF-1:0]   odd_address;
+  logic [8:0]        even_data;
+  logic [8:0]        odd_data;
+  logic [8:0]        first_byte;
+  logic [8:0]        second_byte;
+
+  assign first_byte   = {wr_last && !wr_two, wr_data[7:0]};
+  assign second_byte  = {wr_last, wr_data[15:8]};
+  assign even_write   = store && (!wr_pointer[0] || wr_two);
+  assign odd_write    = store && (wr_pointer[0] || wr_two);
+  assign even_address = wr_pointer[0] ? pointer_after[ADDRESS_BITS-1:1] : wr_pointer[ADDRESS_BITS-1:1];
+  assign odd_address  = wr_pointer[ADDRESS_BITS-1:1];
+  assign even_data    = wr_pointer[0] ? second_byte : first_byte;
+  assign odd_data     = wr_pointer[0] ? first_byte : second_byte;
 
   always_ff @(posedge wr_clk) begin
-    if (wr_valid && wr_ready) bytes[wr_pointer[ADDRESS_BITS-1:0]] <= {wr_last, wr_data};
+    if (even_write) even_bank[even_address] <= even_data;
+    if (odd_write)  odd_bank[odd_address]   <= odd_data;
+  end
+
+  // a transmit reset in the middle of a frame drops the rest of that frame
+  logic cleared;
+
+  assign dropping = cleared && writing;
+
+  always_ff @(posedge wr_clk) begin
+    if (flush)       writing <= 1'b0;
+    else if (accept) writing <= !wr_last;
+  end
+
+  always_ff @(posedge wr_clk or posedge wr_clear) begin
+    if (wr_clear)                          cleared <= 1'b1;
+    else if (!writing || accept && wr_last) cleared <= 1'b0;
   end
 
   // an engine reset drops the frame being written and every whole frame not yet started
@@ -50,28 +127,32 @@ module tx_fifo #(
       wr_pointer      <= '0;
       wr_committed    <= '0;
       wr_frames       <= '0;
+      read_pointer    <= '0;
       discard_pending <= 1'b0;
       discard_frames  <= '0;
-    end else if (wr_flush) begin
-      wr_pointer      <= wr_committed;
-      discard_pending <= 1'b1;
-      discard_frames  <= wr_frames;
+      wr_ready        <= 1'b0;
+      wr_drained      <= 1'b1;
     end else begin
-      if (discard_pending && !discard_busy) discard_pending <= 1'b0;
-      if (wr_valid && wr_ready) begin
-        wr_pointer <= wr_pointer + 1'b1;
-        if (wr_last) begin
-          wr_frames    <= wr_frames + 1'b1;
-          wr_committed <= wr_pointer + 1'b1;
-        end
+      wr_pointer   <= pointer_next;
+      wr_committed <= committed_next;
+      wr_frames    <= frames_next;
+      read_pointer <= wr_read_pointer;
+      if (flush) begin
+        discard_pending <= 1'b1;
+        discard_frames  <= wr_frames;
+      end else if (discard_pending && !discard_busy) begin
+        discard_pending <= 1'b0;
       end
+
+      // ready and drained from the next state, so that neither has a reset or a decode in its path
+      wr_ready   <= !wr_flush && PW'(pointer_next - read_pointer) <= PW'(BYTES - 2);
+      wr_drained <= wr_started == frames_next && !writing_next;
     end
   end
 
   // read side
   logic [PW-1:0] rd_pointer;
-  logic [PW-1:0] rd_frames;
-  logic [PW-1:0] rd_write_frames;
+  logic [PW-1:0] rd_limit;
   logic [PW-1:0] taken_frames;
   logic [PW-1:0] started;
   logic [PW-1:0] discard_until;
@@ -81,23 +162,33 @@ module tx_fifo #(
   logic          discarding;
   logic          fetch;
   logic          in_flight;
-  logic [8:0]    fetched;
-  logic [8:0]    waiting [2];
-  logic [1:0]    occupancy;
+  logic          odd_fetched;
+  logic [8:0]    even_out;
+  logic [8:0]    odd_out;
+  logic          staged_valid;
+  logic [8:0]    staged;
+  logic [8:0]    waiting [DEPTH];
+  logic [2:0]    occupancy;
   logic          take;
 
-  gray_sync #(.WIDTH(PW)) frames_sync (
+  hold_sync #(.WIDTH(PW)) committed_sync (
     .src_clk   (wr_clk),
     .src_rst   (wr_clear),
-    .src_count (wr_frames),
+    .src_send  (wr_committed != committed_held),
+    .src_data  (wr_committed),
+    .src_busy  (),
+    .src_done  (),
+    .src_held  (committed_held),
     .dst_clk   (rd_clk),
-    .dst_rst   (rd_rst),
-    .dst_count (rd_write_frames)
+    .dst_rst   (rd_clear),
+    .dst_valid (),
+    .dst_data  (rd_limit),
+    .dst_take  (1'b1)
   );
 
   gray_sync #(.WIDTH(PW)) pointer_sync (
     .src_clk   (rd_clk),
-    .src_rst   (rd_rst),
+    .src_rst   (rd_clear),
     .src_count (rd_pointer),
     .dst_clk   (wr_clk),
     .dst_rst   (wr_clear),
@@ -106,7 +197,7 @@ module tx_fifo #(
 
   gray_sync #(.WIDTH(PW)) started_sync (
     .src_clk   (rd_clk),
-    .src_rst   (rd_rst),
+    .src_rst   (rd_clear),
     .src_count (started),
     .dst_clk   (wr_clk),
     .dst_rst   (wr_clear),
@@ -116,13 +207,13 @@ module tx_fifo #(
   hold_sync #(.WIDTH(PW)) discard_sync (
     .src_clk   (wr_clk),
     .src_rst   (wr_clear),
-    .src_send  (discard_pending && !wr_flush),
+    .src_send  (discard_pending && !flush),
     .src_data  (discard_frames),
     .src_busy  (discard_busy),
     .src_done  (),
     .src_held  (),
     .dst_clk   (rd_clk),
-    .dst_rst   (rd_rst),
+    .dst_rst   (rd_clear),
     .dst_valid (discard_arrived),
     .dst_data  (discard_arriving),
     .dst_take  (1'b1)
@@ -132,37 +223,48 @@ module tx_fifo #(
   logic [PW-1:0] discard_left;
   assign discard_left = discard_until - taken_frames;
   assign discarding   = discard_left != 0 && !discard_left[PW-1] && !in_frame;
-  assign rd_valid   = occupancy != 0 && !discarding;
-  assign take       = occupancy != 0 && (discarding || rd_take);
+  assign rd_valid     = occupancy != 0 && !discarding;
+  assign take         = occupancy != 0 && (discarding || rd_take);
 
-  // the byte arriving now may close the last whole frame, so it counts before the next fetch
-  assign fetch = rd_frames + PW'(in_flight && fetched[8]) != rd_write_frames
-                 && 2'(occupancy - 2'(take)) + 2'(in_flight) < 2'd2;
+  // fetch only bytes of committed frames, and never from the block RAM output, so the read
+  // enable depends on registers alone
+  assign fetch = rd_pointer != rd_limit && 3'(occupancy + 3'(in_flight) + 3'(staged_valid)) < 3'(DEPTH);
 
   always_ff @(posedge rd_clk) begin
-    if (fetch) fetched <= bytes[rd_pointer[ADDRESS_BITS-1:0]];
+    if (fetch) begin
+      even_out <= even_bank[rd_pointer[ADDRESS_BITS-1:1]];
+      odd_out  <= odd_bank[rd_pointer[ADDRESS_BITS-1:1]];
+    end
   end
 
-  always_ff @(posedge rd_clk or posedge rd_rst) begin
-    if (rd_rst) begin
+  // output stage behind the block RAM
+  always_ff @(posedge rd_clk) begin
+    if (in_flight) staged <= odd_fetched ? odd_out : even_out;
+  end
+
+  always_ff @(posedge rd_clk or posedge rd_clear) begin
+    if (rd_clear) begin
       rd_pointer    <= '0;
-      rd_frames     <= '0;
       in_flight     <= 1'b0;
+      odd_fetched   <= 1'b0;
+      staged_valid  <= 1'b0;
       occupancy     <= '0;
-      waiting[0]    <= '0;
-      waiting[1]    <= '0;
+      for (int i = 0; i < DEPTH; i++) waiting[i] <= '0;
       taken_frames  <= '0;
       started       <= '0;
       discard_until <= '0;
       in_frame      <= 1'b0;
     end else begin
-      in_flight <= fetch;
-      if (fetch) rd_pointer <= rd_pointer + 1'b1;
-      if (in_flight && fetched[8]) rd_frames <= rd_frames + 1'b1;
+      in_flight    <= fetch;
+      staged_valid <= in_flight;
+      if (fetch) begin
+        rd_pointer  <= rd_pointer + 1'b1;
+        odd_fetched <= rd_pointer[0];
+      end
 
-      if (take) waiting[0] <= waiting[1];
-      if (in_flight) waiting[1'(occupancy - 2'(take))] <= fetched;
-      occupancy <= occupancy - 2'(take) + 2'(in_flight);
+      for (int i = 0; i < DEPTH - 1; i++) if (take) waiting[i] <= waiting[i+1];
+      if (staged_valid) waiting[2'(occupancy - 3'(take))] <= staged;
+      occupancy <= occupancy - 3'(take) + 3'(staged_valid);
 
       // the flush point follows the frames taken, so it never falls a half turn behind
       if (discard_arrived)                             discard_until <= discard_arriving;

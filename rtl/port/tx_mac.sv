@@ -11,6 +11,7 @@ module tx_mac
   input  logic [47:0]              host_mac,
   input  logic                     host_known,
   input  lane_report_t [LANES-1:0] report,
+  input  logic                     report_new,
 
   input  logic                     rd_valid,
   input  logic [7:0]               rd_data,
@@ -44,6 +45,7 @@ module tx_mac
   logic                     credit_frame;
   lane_report_t [LANES-1:0] stamp;
   logic [$clog2(CREDIT_PERIOD+1)-1:0] timer;
+  logic                     report_changed;
 
   logic [47:0] destination;
   assign destination = host_known ? host_mac : '1;
@@ -96,7 +98,7 @@ module tx_mac
   assign start_data   = state == IDLE && gap_left == 0 && rd_valid;
   assign rd_start     = start_data;
   assign start_credit = state == IDLE && gap_left == 0 && !rd_valid && port_enable
-                        && (report != stamp || timer == 0);
+                        && (report_changed || timer == 0);
 
   // FCS
   logic [7:0]  frame_byte;
@@ -120,6 +122,7 @@ module tx_mac
       gap_left     <= '0;
       credit_frame <= 1'b0;
       stamp        <= '0;
+      report_changed <= 1'b0;
       timer        <= '0;
       tx_data      <= '0;
       tx_en        <= 1'b0;
@@ -131,6 +134,10 @@ module tx_mac
       credit_sent <= 1'b0;
       tx_er       <= 1'b0;
       if (timer != 0) timer <= timer - 1'b1;
+
+      // the report crossing delivers only values that differ from the last one sent
+      if (start_data || start_credit) report_changed <= 1'b0;
+      else if (report_new)            report_changed <= 1'b1;
 
       case (state)
         IDLE: begin

@@ -8,8 +8,8 @@ from pathlib import Path
 
 MUTANTS = [
     ("credit_off_by_one", "rtl/port/lane_writer.sv",
-     "assign within_credit = offset_ahead(limit, last_entry);",
-     "assign within_credit = offset_ahead(limit + 1'b1, last_entry);", []),
+     "within_credit <= offset_ahead(limit, header_last);",
+     "within_credit <= offset_ahead(limit + 1'b1, header_last);", []),
     ("binary_crossing", "rtl/port/gray_sync.sv",
      "else         src_gray <= src_count ^ (src_count >> 1);",
      "else         src_gray <= src_count;", ["-DSIM_RANDOM_SYNC"]),
@@ -22,24 +22,41 @@ MUTANTS = [
     ("stamp_lane_swap", "rtl/port/tx_mac.sv",
      "stamp_bytes[7]  = {stamp[0].generation, stamp[1].generation};",
      "stamp_bytes[7]  = {stamp[1].generation, stamp[0].generation};", []),
+    ("stale_action", "rtl/port/lane_writer.sv",
+     "  always_ff @(posedge clk or posedge mac_rst) begin\n    if (mac_rst) begin",
+     "  always_ff @(posedge clk or posedge card_rst) begin\n    if (card_rst) begin", []),
+    ("no_handover", "rtl/port/lane_feed.sv",
+     "handover_commit    <= held_commit;",
+     "handover_commit    <= 1'b0;", []),
+    ("no_older_slot", "rtl/port/lane_writer.sv",
+     "if (within_credit && (!ahead || gap_room)) decision = ACT_WRITE;",
+     "if (within_credit && (!ahead || (queue_clear && space >= 2))) decision = ACT_WRITE;", []),
+    ("wait_for_idle", "rtl/port/rx_mac.sv",
+     "end else if (state == IDLE || line_idle) begin",
+     "end else if (state == IDLE) begin", []),
+    ("keep_cut_tail", "rtl/port/tx_fifo.sv",
+     "assign dropping = cleared && writing;",
+     "assign dropping = 1'b0;", []),
 ]
 
 
 def main():
     root = Path(__file__).resolve().parents[3]
-    build = root / "build" / "port" / "mutants"
+    if len(sys.argv) < 2:
+        sys.exit("usage: mutants.py BUILD_FOLDER [MUTANT ...]")
+    build = Path(sys.argv[1]).resolve()
     sources = re.search(r"PORT_RTL := \\\n((?:  \S+(?: \\)?\n)+)", (root / "mk" / "port.mk").read_text())
     if not sources:
         sys.exit("cannot find PORT_RTL in mk/port.mk")
     rtl = [line.strip().rstrip("\\").strip() for line in sources.group(1).splitlines()]
-    only = sys.argv[1:]
+    only = sys.argv[2:]
     escaped = 0
     for name, path, old, new, defines in MUTANTS:
         if only and name not in only:
             continue
         work = build / name
         shutil.rmtree(work, ignore_errors=True)
-        for file in rtl + ["sim/ecp5/IDDRX1F.v", "sim/ecp5/ODDRX1F.v", "sim/unit/port/port_tb.sv",
+        for file in rtl + ["sim/ecp5/IDDRX1F.v", "sim/ecp5/ODDRX1F.v", "sim/ecp5/DELAYG.v", "sim/unit/port/port_tb.sv",
                            "sim/unit/port/port_tests.svh", "sim/unit/port/lint.vlt"]:
             (work / file).parent.mkdir(parents=True, exist_ok=True)
             shutil.copy(root / file, work / file)
@@ -47,10 +64,10 @@ def main():
         if text.count(old) != 1:
             sys.exit(f"{name}: the line to change is not in {path} exactly once")
         (work / path).write_text(text.replace(old, new))
-        command = ["verilator", "--binary", "--timing", "-j", "3", "-Wno-WIDTH", "-Wno-INITIALDLY",
+        command = ["verilator", "--binary", "--timing", "-j", "1", "-Wno-WIDTH", "-Wno-INITIALDLY",
                    "-Wno-ZERODLY", "--timescale", "1ns/1ps", "--top-module", "port_tb",
                    "-Isim/unit/port", "sim/unit/port/lint.vlt", "-Mdir", "obj", *defines, *rtl,
-                   "sim/ecp5/IDDRX1F.v", "sim/ecp5/ODDRX1F.v", "sim/unit/port/port_tb.sv"]
+                   "sim/ecp5/IDDRX1F.v", "sim/ecp5/ODDRX1F.v", "sim/ecp5/DELAYG.v", "sim/unit/port/port_tb.sv"]
         built = subprocess.run(command, cwd=work, capture_output=True, text=True)
         if built.returncode != 0:
             sys.exit(f"{name}: does not build\n{built.stderr[-2000:]}")

@@ -98,7 +98,8 @@ module port_tb;
   logic [1:0]        tok_ready = '0;
   logic              txq_valid = 1'b0;
   logic              txq_ready;
-  logic [7:0]        txq_data = '0;
+  logic [15:0]       txq_data = '0;
+  logic              txq_two = 1'b0;
   logic              txq_last = 1'b0;
   logic              txq_drained;
   logic              txc;
@@ -113,6 +114,7 @@ module port_tb;
   logic [31:0]       rx_fcs_errors;
   logic [31:0]       rx_dropped;
   logic [31:0]       rx_gaps;
+  logic [31:0]       rx_lane_resets;
   logic [31:0]       tx_frames;
   logic [31:0]       tx_credit_frames;
   logic [31:0]       clock_losses;
@@ -348,19 +350,21 @@ module port_tb;
     end
   end
 
-  // push one frame into the transmit queue, driving and sampling on the falling edge
-  task automatic queue_frame(bytes_t frame);
+  // push one frame into the transmit queue two bytes at a time, driving and sampling on the falling edge
+  task automatic queue_frame(bytes_t frame, int gaps = 0);
     int i;
     i = 0;
     @(negedge eng_clk);
     while (i < frame.size()) begin
-      txq_valid = 1'b1;
-      txq_data  = frame[i];
-      txq_last  = i == frame.size() - 1;
-      if (txq_ready) i++;
+      txq_valid = gaps == 0 || $urandom_range(99) >= gaps;
+      txq_two   = i + 1 < frame.size();
+      txq_data  = {txq_two ? frame[i+1] : 8'h00, frame[i]};
+      txq_last  = i + 2 >= frame.size();
+      if (txq_valid && txq_ready) i += 2;
       @(negedge eng_clk);
     end
     txq_valid = 1'b0;
+    txq_two   = 1'b0;
     txq_last  = 1'b0;
   endtask
 
@@ -453,7 +457,8 @@ module port_tb;
 
     names = '{"frames", "fcs_gap", "generation", "lane_reset", "credit_limit", "tx_frame",
               "clock_loss", "engine_reset", "engine_reset_stopped", "tx_reset", "port_disable",
-              "random"};
+              "random", "engine_reset_cut_frame", "tx_reset_traffic", "rx_reset_first_cycle",
+              "clock_loss_full", "gap_full"};
     foreach (names[i]) begin
       if (only != "" && only != names[i]) continue;
       test_name = names[i];

@@ -599,7 +599,7 @@
           bytes_t frame;
           frame = output_frame(sent_tx + 100, $urandom_range(2) == 0 ? 2 : 0, random_bytes($urandom_range(400)));
           queued.push_back(frame);
-          queue_frame(frame);
+          queue_frame(frame, 30);
           eng_cycles($urandom_range(2000));
         end
       end
@@ -631,6 +631,216 @@
     expect_equal(lane_generation[0], 1, "generation after the random run");
   endtask
 
+
+  // an engine reset while RXC is stopped in the middle of a lane 0 frame, and the first frame
+  // after the new generation is on lane 1: lane 0 must restart at its committed offset
+  task automatic test_engine_reset_cut_frame();
+    bytes_t a, b, c, d;
+    a = random_bytes(60);
+    b = random_bytes(900);
+    c = random_bytes(20);
+    d = random_bytes(30);
+    send(job_frame(0, FIRST, 1, 0, a));
+    want_entries(0, FIRST, a);
+    settle();
+    wait_tokens();
+    compare_tokens();
+    send(job_frame(0, LAST, 1, 61, b));
+    wait (rx_symbols.size() < 500);
+    ready_mode[0] = 0;
+    ready_mode[1] = 0;
+    stop_rx();
+    wait_present(1'b0);
+    @(negedge eng_clk) eng_rst <= 1'b1;
+    eng_cycles(5);
+    @(negedge eng_clk) eng_rst <= 1'b0;
+    ready_mode[0] = 1;
+    ready_mode[1] = 1;
+    #20us;
+    rx_running = 1'b1;
+    wait_present(1'b1);
+    wait_generation(0, 2);
+    wait_generation(1, 2);
+    expect_equal(lane_consumed[0], 61, "lane 0 consumed offset at the new generation");
+    wait_report(0, 60 + LANE_ENTRIES);
+    expect_equal(host_committed[0], 61, "lane 0 reported committed offset at the new generation");
+
+    // a lane 1 frame ends first, then lane 0 continues from its committed offset
+    send(job_frame(1, FIRST | LAST, 2, 0, c));
+    want_entries(1, FIRST | LAST | 1, c);
+    settle();
+    send(job_frame(0, FIRST | LAST, 2, 61, d));
+    want_entries(0, FIRST | LAST, d);
+    settle();
+    wait_tokens();
+    compare_tokens();
+    expect_equal(host_committed[0], 92, "lane 0 reported committed offset after its frame");
+    expect_equal(lane_consumed[0], 92, "lane 0 consumed offset after its frame");
+  endtask
+
+  // a transmit reset alone in mid-traffic, and a frame sent in the first cycle after it
+  int first_start_cycle;
+  int tx_cycle;
+  always @(posedge tx_clk) begin
+    tx_cycle++;
+    if (!tx_rst && dut.core.transmit.state == 3'd0
+        && (dut.core.transmit.start_data || dut.core.transmit.start_credit)
+        && first_start_cycle < 0)
+      first_start_cycle = tx_cycle;
+  end
+
+  task automatic test_tx_reset_traffic();
+    bytes_t slow, sending, after;
+    int start, release_cycle, resets_start, seen;
+    tx_frame_t f;
+    start = tx_seen.size();
+    slow    = random_bytes(600);
+    sending = random_bytes(1200);
+    after   = random_bytes(41);
+
+    // one frame on the wire and the next one half written when the reset comes
+    queue_frame(output_frame(32'h0000_0004, 0, sending));
+    fork
+      queue_frame(output_frame(32'h0000_0005, 0, slow), 60);
+      begin
+        wait (tx_en_seen);
+        #1us;
+        @(negedge tx_clk) tx_rst <= 1'b1;
+        repeat (20) begin
+          @(posedge eng_clk);
+          if (txq_ready) fail("transmit queue ready while the transmit side is in reset");
+        end
+        first_start_cycle = -1;
+        @(negedge tx_clk) tx_rst <= 1'b0;
+        release_cycle = tx_cycle;
+        resets_start  = tx_seen.size();
+      end
+    join
+    queue_frame(output_frame(32'h0000_0006, 0, after));
+    #40us;
+    expect_equal(first_start_cycle - release_cycle, 1, "tx_clk cycle of the first frame after the reset");
+    expect_equal(good_tags(start), 32'h6, "good data frames around the transmit reset");
+    seen = 0;
+    for (int i = resets_start; i < tx_seen.size(); i++) if (header_kind(tx_seen[i]) != 1) seen++;
+    expect_equal(seen, 1, "frames other than credit-only frames after the transmit reset");
+    seen = 0;
+    for (int i = start; i < tx_seen.size(); i++)
+      if (header_kind(tx_seen[i]) == 1 && seen == 0 && tx_seen[i].fcs_ok) begin
+        f = tx_seen[i];
+        seen = 1;
+      end
+    expect_equal(seen, 1, "credit-only frame after the transmit reset");
+    if (seen) begin
+      expect_equal(stamp_field(f, 8), LANE_ENTRIES, "lane 0 credit limit in the first frame after the reset");
+      expect_equal(f.payload[7], 8'h11, "generations in the first frame after the reset");
+    end
+    for (int i = start; i < tx_seen.size(); i++)
+      if (header_kind(tx_seen[i]) == 0 && tx_seen[i].fcs_ok && tx_seen[i].payload[3] == 8'h06) begin
+        f = tx_seen[i];
+        for (int j = 0; j < after.size(); j++)
+          if (f.payload[16 + j] != after[j]) begin
+            fail($sformatf("frame after the transmit reset, byte %0d", j));
+            break;
+          end
+      end
+    expect_equal(txq_drained, 1, "transmit queue drained after the reset");
+  endtask
+
+  // a frame whose first byte reaches the receive MAC in its first cycle after the receive reset
+  task automatic test_rx_reset_first_cycle();
+    bytes_t a, b;
+    a = random_bytes(40);
+    b = random_bytes(25);
+    send(job_frame(0, FIRST, 1, 0, a));
+    want_entries(0, FIRST, a);
+    settle();
+    port_enable <= 1'b0;
+    #1us;
+    @(negedge rxc);
+    port_enable <= 1'b1;
+    send(job_frame(0, LAST, 1, 41, b));
+    want_entries(0, LAST, b);
+    settle();
+    wait_tokens();
+    compare_tokens();
+    expect_equal(rx_frames, 2, "RX_FRAMES with the frame at the end of the receive reset");
+    expect_equal(rx_dropped, 0, "RX_DROPPED");
+  endtask
+
+
+  // frames enough to fill the record FIFO of lane 0 while its tokens wait, so that the last commits merge
+  task automatic fill_records(int count, ref int offset);
+    for (int i = 0; i < count; i++) begin
+      bytes_t data;
+      data = random_bytes(5);
+      send(job_frame(0, i == 0 ? FIRST : 0, 1, offset, data));
+      want_entries(0, i == 0 ? FIRST : 0, data);
+      offset += data.size() + 1;
+    end
+    settle();
+  endtask
+
+  // a clock loss with the record FIFO full and merged commits waiting loses no committed frame
+  task automatic test_clock_loss_full();
+    bytes_t d;
+    int offset;
+    offset = 0;
+    ready_mode[0] = 0;
+    fill_records(24, offset);
+    expect_equal(dut.core.lanes[0].buffer.writer.commit_pending, 1, "merged commit waiting");
+    stop_rx();
+    wait_present(1'b0);
+    ready_mode[0] = 1;
+    want_event(0, TOK_CUT);
+    want_event(1, TOK_CUT);
+    wait_tokens();
+    compare_tokens();
+    expect_equal(rx_frames, 24, "RX_FRAMES");
+    rx_running = 1'b1;
+    wait_present(1'b1);
+    wait_generation(0, 2);
+    expect_equal(lane_consumed[0], offset, "lane 0 consumed offset at the new generation");
+    wait_report(0, (offset & ~3) + LANE_ENTRIES);
+    expect_equal(host_committed[0], offset, "lane 0 reported committed offset at the new generation");
+    d = random_bytes(9);
+    send(job_frame(0, FIRST | LAST, 2, offset, d));
+    want_entries(0, FIRST | LAST, d);
+    settle();
+    wait_tokens();
+    compare_tokens();
+  endtask
+
+  // a frame with a gap arriving with the record FIFO full and a merged commit waiting is taken
+  task automatic test_gap_full();
+    bytes_t lost, after, more;
+    int offset, gap_from;
+    offset = 0;
+    ready_mode[0] = 0;
+    fill_records(24, offset);
+    expect_equal(dut.core.lanes[0].buffer.writer.commit_pending, 1, "merged commit waiting");
+    lost = random_bytes(7);
+    send(job_frame(0, 0, 1, offset, lost), 1'b1);
+    gap_from = offset;
+    offset += lost.size() + 1;
+    after = random_bytes(11);
+    send(job_frame(0, FIRST, 1, offset, after));
+    want_skip(0, gap_from, offset);
+    want_entries(0, FIRST, after);
+    offset += after.size() + 1;
+    more = random_bytes(13);
+    send(job_frame(0, LAST, 1, offset, more));
+    want_entries(0, LAST, more);
+    offset += more.size() + 1;
+    settle();
+    ready_mode[0] = 1;
+    wait_tokens();
+    compare_tokens();
+    expect_equal(rx_frames, 26, "RX_FRAMES");
+    expect_equal(rx_dropped, 0, "RX_DROPPED");
+    expect_equal(rx_gaps, 1, "RX_GAPS");
+    expect_equal(lane_consumed[0], offset, "lane 0 consumed offset");
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "frames":               test_frames();
@@ -645,6 +855,11 @@
       "tx_reset":             test_tx_reset();
       "port_disable":         test_port_disable();
       "random":               test_random();
+      "engine_reset_cut_frame": test_engine_reset_cut_frame();
+      "tx_reset_traffic":     test_tx_reset_traffic();
+      "rx_reset_first_cycle": test_rx_reset_first_cycle();
+      "clock_loss_full":      test_clock_loss_full();
+      "gap_full":             test_gap_full();
       default:                fail("no such test");
     endcase
   endtask

@@ -33,7 +33,7 @@ module port_x_tb;
   logic              rx_clock_present;
   logic [1:0][3:0]   lane_generation;
   logic [1:0][15:0]  lane_consumed;
-  logic [31:0]       rx_frames, rx_fcs_errors, rx_dropped, rx_gaps;
+  logic [31:0]       rx_frames, rx_fcs_errors, rx_dropped, rx_gaps, rx_lane_resets;
   logic [31:0]       tx_frames, tx_credit_frames, clock_losses;
   logic              led_link;
   logic              led_act;
@@ -46,11 +46,12 @@ module port_x_tb;
     .port_mac_rx (48'h02_4D_42_00_00_01), .port_mac_tx (48'h02_4D_42_00_00_01),
     .credit_enable (1'b1), .tok_valid (tok_valid), .tok_kind (tok_kind), .tok_entry (tok_entry),
     .tok_eof (tok_eof), .tok_from (tok_from), .tok_to (tok_to), .tok_ready (2'b11),
-    .txq_valid (1'b0), .txq_ready (txq_ready), .txq_data (8'd0), .txq_last (1'b0),
+    .txq_valid (1'b0), .txq_ready (txq_ready), .txq_data (16'd0), .txq_two (1'b0),
+    .txq_last (1'b0),
     .txq_drained (txq_drained), .rx_clock_present (rx_clock_present),
     .lane_generation (lane_generation), .lane_consumed (lane_consumed),
     .rx_frames (rx_frames), .rx_fcs_errors (rx_fcs_errors), .rx_dropped (rx_dropped),
-    .rx_gaps (rx_gaps), .tx_frames (tx_frames), .tx_credit_frames (tx_credit_frames),
+    .rx_gaps (rx_gaps), .rx_lane_resets (rx_lane_resets), .tx_frames (tx_frames), .tx_credit_frames (tx_credit_frames),
     .clock_losses (clock_losses), .led_link (led_link), .led_act (led_act)
   );
 
@@ -78,6 +79,7 @@ module port_x_tb;
       check("lane_generation", lane_generation);
       check("leds", {led_link, led_act});
       check("counters", {tx_frames, tx_credit_frames});
+      check("receive counters", {rx_frames, rx_lane_resets});
       if (tx_clk_90) check("txc", txc);
     end
     if (lane_generation != {4'd1, 4'd1}) begin
