@@ -158,6 +158,15 @@ The engine reset bit is a register in ``ctl_clk``, so it is glitch-free as an
 asynchronous source. ``card_rst`` also reaches each port, which synchronizes
 it to its own receive clock for the lane writers.
 
+Inside each port, ``eng_rst`` ends in one local flop per lane, one for the
+transmit FIFO's write side and the ``txq_ready`` flop, and only the local
+flops fan out, so the card-wide net reaches four flops per port. The local copy follows ``eng_rst`` by one
+``eng_clk`` cycle in both directions. A transmit reset clears the write side
+of each transmit FIFO through a synchronizer in ``eng_clk``, and the read
+side is held in reset until the write side's clear has ended and crossed
+back, so neither side leaves reset while the other still holds old
+pointers.
+
 Clock crossings
 ---------------
 
@@ -168,70 +177,114 @@ Clock crossings
      - To
      - Signals
      - Method
+     - Gray-coded source registers
    * - ``rx_clk[n]``
      - ``eng_clk``
      - committed frames of each lane
      - Gray-coded frame count that steps by one, with the frame end offsets in
        a small descriptor FIFO
+     - ``ports[0-3].port.core.lanes[0-1].buffer.record_count_sync.src_gray``
    * - ``eng_clk``
      - ``rx_clk[n]``
-     - consumed pointer of each lane
-     - Gray code in 4-entry words, which steps by at most one per cycle
+     - consumed pointer and records taken of each lane
+     - Gray code, the pointer in 4-entry words, each stepping by at most one
+       per cycle
+     - ``ports[0-3].port.core.lanes[0-1].buffer.consumed_word_sync.src_gray``,
+       ``ports[0-3].port.core.lanes[0-1].buffer.record_taken_sync.src_gray``
    * - ``rx_clk[n]``, ``eng_clk``
      - each other
-     - lane flush and generation change
+     - lane flush and generation change, and the writer's final record
+       count in answer to a flush
      - held value with request and acknowledge
+     -
+   * - ``rx_clk[n]``
+     - ``eng_clk``
+     - lane records still waiting when RXC stops
+     - held value, frozen by the clock loss and read after the loss has
+       crossed
+     -
    * - ``eng_clk``
      - ``tx_clk``
-     - committed frames of the transmit FIFO
-     - Gray-coded frame count with a descriptor FIFO of frame lengths
+     - end of the last whole frame in the transmit FIFO
+     - held value with request and acknowledge
+     -
    * - ``tx_clk``
      - ``eng_clk``
-     - transmit FIFO read pointer
+     - transmit FIFO read pointer and frames started
      - Gray code, one step per cycle
+     - ``ports[0-3].port.core.queue.pointer_sync.src_gray``,
+       ``ports[0-3].port.core.queue.started_sync.src_gray``
+   * - ``tx_clk``, ``eng_clk``
+     - each other
+     - transmit FIFO clear
+     - ``tx_rst`` through a reset synchronizer to the write side, and the
+       write side's clear through another one back to the read side
+     -
    * - ``eng_clk``
      - ``tx_clk``
      - lane generation, credit limit and committed offset for the header
        stamp
      - held value with request and acknowledge
+     -
    * - ``rx_clk[n]``
      - ``tx_clk``
      - RXC toggle for the clock-loss monitor
      - 2-flop synchronizer
+     -
    * - ``tx_clk``
      - ``rx_clk[n]``
      - clock lost, which holds the receive reset
      - asynchronous assertion into the receive reset synchronizer
+     -
    * - ``rx_clk[n]``, ``tx_clk``, ``eng_clk``
      - ``ctl_clk``
      - counters and status
      - snapshot with request and acknowledge
+     -
    * - ``ctl_clk``
      - ``eng_clk``, ``rx_clk[n]``, ``tx_clk``
      - MAC addresses, ``JOB_TIMEOUT``
      - held value with request and acknowledge
+     -
    * - ``ctl_clk``
      - ``eng_clk``, ``rx_clk[n]``, ``tx_clk``
      - port enables
      - 2-flop synchronizer
+     -
    * - ``ctl_clk``
      - ``eng_clk``
      - flash image bytes
-     - asynchronous FIFO
+     - asynchronous FIFO, write pointer in Gray code
+     - ``loader.fifo.wr_gray``
+   * - ``eng_clk``
+     - ``ctl_clk``
+     - flash image FIFO read pointer
+     - Gray code, one step per cycle
+     - ``loader.fifo.rd_gray``
    * - ``ctl_clk``
      - ``eng_clk``
      - engine reset bit
      - asynchronous assertion into ``eng_reset_sync``
+     -
    * - any
      - any
      - reset release
      - per-domain ``reset_sync``
+     -
 
 A Gray-coded bus may cross only where its value steps by at most one per
 source cycle. A value that moves further in one step, such as a frame commit
 or a flush, crosses as a held value. The bits of every Gray-coded bus must
 arrive within one period of the faster of its two clocks. nextpnr treats
-every pair of clocks as unrelated and reports only the longest path of each
-pair, and ``make flow-timing`` prints those delays beside the faster period
-and marks any that exceed it. The units' own documents list the modules
-that implement each crossing.
+every pair of clocks as unrelated and does not constrain these paths, so
+the routed skew is checked after routing instead. ``make flow-skew`` (and
+``make release-skew`` on the committed seed) expands the source registers of
+the last column, reads for each bit the routed delay from the source
+register to its first synchronizer register in the other domain from
+nextpnr's detailed net timing, and fails when the latest arrival minus the
+earliest of a bus exceeds the faster period, or when a bus, a bit or the
+report section is missing. Every source register is a flip-flop on a
+primary clock net, so the clock-to-output delay is the same for every bit
+and clock skew between the registers is left out. ``make flow-timing``
+also prints the worst path of each clock pair beside the faster period. The
+units' own documents list the modules that implement each crossing.

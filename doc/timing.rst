@@ -244,3 +244,33 @@ a rising MDC edge.
 
 The MDIO lines need a board pull-up for the turnaround, because the
 internal pull-up is too weak at 2.5 MHz.
+
+Sign-off of the routed design
+-----------------------------
+
+Internal paths are timed by nextpnr against the FREQUENCY constraints of
+``constraints/montero.lpf``. ``flow/timing_report.py`` reads the achieved
+frequency of every clock from the ``--report`` JSON and gives the setup
+slack as the constrained period minus the achieved one. A run counts only
+when its log shows a finished run with a post-route timing section and when
+the ``ERROR`` lines of the log agree with nextpnr's closing error tally, so a
+truncated or crashed run fails the report.
+
+nextpnr 0.11.1 computes hold (min-delay) checks on the routed design but
+prints no hold slack, neither in the log nor in the ``--report`` JSON, whose
+sections are ``fmax``, ``critical_paths``, ``utilization`` and, with
+``--detailed-timing-report``, ``detailed_net_timings``. It lists each hold
+violation as an error with its path, at most ten, behind a line giving their
+number, and prints neither when there is none. The report therefore gives,
+for each clock, the number of hold violations listed in the log and the total
+of the worst listed path, and it counts a clock as meeting hold only when no
+violation is listed and the error tally shows that none was left out. No
+hold margin is known beyond that. The detailed net timing gives the least
+and the greatest routed delay of every arc, which ``flow/check_skew.py``
+uses for the Gray-coded buses (:doc:`clocks`).
+
+The release rule is read over four placement seeds (``make release-pnr``).
+The committed seed (``FLOW_SEED``) and at least one of the other three must
+meet every clock, setup and hold. Every seed is reported. The target fails
+when the committed seed misses, when no other seed meets every clock, or
+when a report or log is missing or cannot be parsed.

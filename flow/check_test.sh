@@ -13,7 +13,7 @@ reject() {
     echo "FAIL $name: the check passed a broken input"
     failed=1
   else
-    echo "ok   $name: $(grep -m1 -E '^(FAIL|timing_report|check_pins|check_pll)' "$work/$name.log")"
+    echo "ok   $name: $(grep -m1 -E '^(FAIL|timing_report|check_pins|check_pll|check_skew|check_flash|release_pnr)' "$work/$name.log")"
   fi
 }
 
@@ -86,8 +86,104 @@ python3 -c "import json,sys; r=json.load(open(sys.argv[1])); r['fmax']['eng_clk'
 reject timing_missed $timing "$work/slow_clock.json" --log "$proof/pnr.log" --require-met
 { cat "$proof/pnr.log"; echo "Error: Hold/min time violation for clock 'eng_clk':"; echo "Info: 1 Hold/min time violations (showing 10 worst paths):"; } > "$work/hold.log"
 reject timing_hold $timing "$proof/report.json" --log "$work/hold.log" --require-met
-grep -v "Routing globals" "$proof/pnr.log" > "$work/unrouted.log"
+grep -v "Routing complete" "$proof/pnr.log" > "$work/unrouted.log"
 reject timing_unrouted $timing "$proof/report.json" --log "$work/unrouted.log"
+grep -v "Program finished normally" "$proof/pnr.log" > "$work/unfinished.log"
+reject timing_unfinished $timing "$proof/report.json" --log "$work/unfinished.log"
+{ cat "$proof/pnr.log"; echo "ERROR: Max frequency for clock 'eng_clk': 80.00 MHz (FAIL at 90.00 MHz)"; } > "$work/tally.log"
+reject timing_tally $timing "$proof/report.json" --log "$work/tally.log"
+
+# a hold violation in the form nextpnr prints it, before the final figures
+python3 - "$proof/pnr.log" "$work/hold_path.log" <<'PY'
+import sys
+lines = open(sys.argv[1]).read().splitlines()
+last = max(index for index, line in enumerate(lines) if line.startswith("Info: Critical path report"))
+end = next(index for index in range(last + 1, len(lines)) if not lines[index].startswith("Info:"))
+block = ["", "Info: 1 Hold/min time violations (showing 10 worst paths):", "",
+         "ERROR: Hold/min time violation for clock 'eng_clk':",
+         "Info:       type curr  total name",
+         "Info:   clk-to-q  0.40  0.40 Source count_q.Q",
+         "Info:    routing  0.10  0.50 Net count_d (1,1) -> (1,1)",
+         "Info:       hold -0.60 -0.10 Source count_q.DI",
+         "Info: 0.50 ns logic, 0.10 ns routing"]
+finish = next(index for index, line in enumerate(lines) if line.startswith("Info: Program finished normally."))
+lines = lines[:end] + block + lines[end:finish] + ["0 warnings, 1 error"] + lines[finish:]
+open(sys.argv[2], "w").write("\n".join(lines) + "\n")
+PY
+reject timing_hold_path $timing "$proof/report.json" --log "$work/hold_path.log" --require-met
+grep -q "eng_clk .* 1 .*worst hold path -0.10 ns" "$work/timing_hold_path.log" || \
+  { echo "FAIL timing_hold_path: the hold violation is not reported on eng_clk"; failed=1; }
+
+# release rule over four seeds
+seeds="$work/seeds"
+release="python3 flow/release_pnr.py --seeds 1,2,3,4 --committed 1 --lpf $lpf --no-paths osc_clk,tx_clk_90"
+for seed in 1 2 3 4; do
+  mkdir -p "$seeds/seed$seed"
+  cp "$proof/report.json" "$proof/pnr.log" "$seeds/seed$seed/"
+done
+accept release_clean $release "$seeds"
+cp "$work/slow_clock.json" "$seeds/seed1/report.json"
+reject release_committed_slow $release "$seeds"
+cp "$proof/report.json" "$seeds/seed1/report.json"
+for seed in 2 3 4; do cp "$work/slow_clock.json" "$seeds/seed$seed/report.json"; done
+reject release_others_slow $release "$seeds"
+cp "$proof/report.json" "$seeds/seed3/report.json"
+accept release_one_other $release "$seeds"
+cp "$work/hold_path.log" "$seeds/seed3/pnr.log"
+reject release_other_hold $release "$seeds"
+cp "$proof/pnr.log" "$seeds/seed3/pnr.log"
+rm "$seeds/seed4/report.json"
+reject release_missing_seed $release "$seeds"
+cp "$proof/report.json" "$seeds/seed4/report.json"
+cp "$work/unfinished.log" "$seeds/seed2/pnr.log"
+reject release_unparsed_seed $release "$seeds"
+
+# routed skew of the Gray-coded count in the proof design
+table() {
+  printf 'Clock crossings\n---------------\n\n.. list-table::\n   :header-rows: 1\n\n'
+  printf '   * - From\n     - To\n     - Signals\n     - Method\n     - Gray-coded source registers\n'
+  printf '   * - ``eng_clk``\n     - ``tx_clk``\n     - count\n     - Gray code\n     -%s\n' "$1"
+}
+table ' ``count_sync.src_gray``' > "$work/clocks.rst"
+skew="python3 flow/check_skew.py --routed $proof/routed.json --lpf $lpf"
+accept skew_clean $skew "$proof/report.json" --doc "$work/clocks.rst"
+table ' ``count_sync.src_gray``, ``other_sync.src_gray``' > "$work/clocks_missing.rst"
+reject skew_missing_bus $skew "$proof/report.json" --doc "$work/clocks_missing.rst"
+table '' > "$work/clocks_empty.rst"
+reject skew_gray_without_bus $skew "$proof/report.json" --doc "$work/clocks_empty.rst"
+python3 -c "import json,sys; r=json.load(open(sys.argv[1])); del r['detailed_net_timings']; json.dump(r, open(sys.argv[2],'w'))" \
+  "$proof/report.json" "$work/no_net_timings.json"
+reject skew_no_section $skew "$work/no_net_timings.json" --doc "$work/clocks.rst"
+python3 - "$proof/report.json" "$work/skewed.json" <<'PY'
+import json, sys
+report = json.load(open(sys.argv[1]))
+net = next(net for net in report["detailed_net_timings"]
+           if any("count_sync.gray_sync_bits.meta" in endpoint["cell"] for endpoint in net["endpoints"]))
+for endpoint in net["endpoints"]:
+    endpoint["delay"] = [value + 20.0 for value in endpoint["delay"]] if isinstance(endpoint["delay"], list) \
+        else endpoint["delay"] + 20.0
+json.dump(report, open(sys.argv[2], "w"))
+PY
+reject skew_over $skew "$work/skewed.json" --doc "$work/clocks.rst"
+
+# flash image of the proof bitstream in both slots
+ecppack --compress --input "$proof/montero.config" --bit "$work/proof.bit" && \
+  ecpmulti --flashsize 128 --input "$work/proof.bit" --golden "$work/proof.bit" --goldenaddr 0x400000 \
+    --input "$work/proof.bit" --address 0xC00000 --output "$work/flash.bin" > "$work/ecpmulti.log" 2>&1 || \
+  { echo "FAIL flash: ecppack or ecpmulti failed"; failed=1; }
+accept flash_clean python3 flow/check_flash.py "$work/flash.bin"
+python3 - "$work/flash.bin" "$work/flash_jump.bin" "$work/flash_golden.bin" <<'PY'
+import sys
+image = bytearray(open(sys.argv[1], "rb").read())
+jump = image.rfind(bytes([0x7E, 0, 0, 0, 0x03, 0x40, 0, 0]))
+image[jump + 5] = 0x80
+open(sys.argv[2], "wb").write(image)
+image[jump + 5] = 0x40
+image[0x400000:0x400400] = b"\xff" * 0x400
+open(sys.argv[3], "wb").write(image)
+PY
+reject flash_jump python3 flow/check_flash.py "$work/flash_jump.bin"
+reject flash_golden python3 flow/check_flash.py "$work/flash_golden.bin"
 
 # RGMII I/O cells
 cells="python3 flow/check_io_cells.py --top io_proof"

@@ -159,10 +159,21 @@ module io_proof (
 
   USRMCLK flash_clock (.USRMCLKI(ctl_count[0]), .USRMCLKTS(ctl_rst));
 
-  // one register in each remaining domain
-  logic eng_toggle, tx_toggle;
-  always_ff @(posedge eng_clk) eng_toggle <= eng_rst ? 1'b0 : !eng_toggle;
-  always_ff @(posedge tx_clk)  tx_toggle  <= tx_rst  ? 1'b0 : !tx_toggle;
-  assign led_act = {eng_toggle, tx_toggle, ctl_count[7], pll0_locked && pll1_locked};
+  // a Gray-coded count from eng_clk to tx_clk for the skew check
+  logic [3:0] eng_count, tx_count;
+  logic       tx_toggle;
+  always_ff @(posedge eng_clk) eng_count <= eng_rst ? 4'd0 : eng_count + 1'b1;
+  always_ff @(posedge tx_clk)  tx_toggle <= tx_rst  ? 1'b0 : ^tx_count;
+
+  gray_sync #(.WIDTH(4)) count_sync (
+    .src_clk   (eng_clk),
+    .src_rst   (eng_rst),
+    .src_count (eng_count),
+    .dst_clk   (tx_clk),
+    .dst_rst   (tx_rst),
+    .dst_count (tx_count)
+  );
+
+  assign led_act = {eng_count[3], tx_toggle, ctl_count[7], pll0_locked && pll1_locked};
 
 endmodule

@@ -13,7 +13,8 @@ MARGIN = 10
 
 PALETTE = [(230, 25, 75), (60, 180, 75), (255, 225, 25), (0, 130, 200), (245, 130, 48), (145, 30, 180),
            (70, 240, 240), (240, 50, 230), (210, 245, 60), (250, 190, 212), (0, 128, 128), (220, 190, 255),
-           (170, 110, 40), (255, 250, 200), (128, 0, 0), (170, 255, 195)]
+           (170, 110, 40), (255, 250, 200), (128, 0, 0), (170, 255, 195), (128, 128, 0), (255, 215, 180),
+           (0, 0, 128), (128, 128, 128), (255, 255, 255), (100, 160, 255), (255, 100, 100), (120, 200, 120)]
 BACKGROUND = {"PLC2": (48, 48, 48), "EBR": (30, 55, 120), "DSP": (100, 40, 100), "PIC": (70, 70, 45)}
 
 # 3 x 5 glyphs, one row of three bits per entry
@@ -26,11 +27,11 @@ FONT = {
     "z": (7, 1, 2, 4, 7), "0": (7, 5, 5, 5, 7), "1": (2, 6, 2, 2, 7), "2": (6, 1, 2, 4, 7), "3": (6, 1, 2, 1, 6),
     "4": (5, 5, 7, 1, 1), "5": (7, 4, 6, 1, 6), "6": (3, 4, 7, 5, 7), "7": (7, 1, 2, 2, 2), "8": (7, 5, 7, 5, 7),
     "9": (7, 5, 7, 1, 6), "_": (0, 0, 0, 0, 7), "-": (0, 0, 7, 0, 0), ".": (0, 0, 0, 0, 2), " ": (0, 0, 0, 0, 0),
-    "(": (1, 2, 2, 2, 1), ")": (4, 2, 2, 2, 4),
+    "(": (1, 2, 2, 2, 1), ")": (4, 2, 2, 2, 4), "[": (3, 2, 2, 2, 3), "]": (6, 2, 2, 2, 6),
 }
 
 
-def group_of(name, cell_type, depth):
+def group_of(name, cell_type, depth, indexed):
     if cell_type in ("TRELLIS_IO", "IOLOGIC", "SIOLOGIC"):
         return "io"
     if cell_type in ("DCCA", "EHXPLLL", "USRMCLK"):
@@ -39,6 +40,8 @@ def group_of(name, cell_type, depth):
     if len(parts) == 1:
         return "top"
     scope = ".".join(parts[:depth])
+    if indexed:
+        return re.sub(r"_(LUT4|TRELLIS|CCU2C|PFUMX|L6MUX|DP16KD|MULT18X18D).*$", "", scope) or "top"
     return re.sub(r"(\[\d+\]|\d+)+$", "", scope) or "top"
 
 
@@ -60,6 +63,7 @@ def main():
     parser.add_argument("routed", help="nextpnr --write JSON")
     parser.add_argument("png")
     parser.add_argument("--depth", type=int, default=1, help="hierarchy levels that name a unit")
+    parser.add_argument("--indexed", action="store_true", help="keep instance indices, one colour per instance")
     args = parser.parse_args()
 
     try:
@@ -90,7 +94,7 @@ def main():
             unplaced += 1
             continue
         x, y, site = int(match.group(1)), int(match.group(2)), match.group(3)
-        group = group_of(name, cell["type"], args.depth)
+        group = group_of(name, cell["type"], args.depth, args.indexed)
         totals[group] += 1
         if site.startswith("SLICE"):
             slices[(x, y, "ABCD".index(site[5]))][group] += 1

@@ -46,8 +46,10 @@ rtl/port/hold_sync.sv
 rtl/port/lane_buffer.sv
 rtl/port/lane_feed.sv
 rtl/port/lane_writer.sv
+rtl/port/port_core.sv
 rtl/port/rx_mac.sv
 rtl/port/sync_bit.sv
+rtl/port/token_stage.sv
 rtl/port/tx_fifo.sv
 rtl/port/tx_mac.sv
 rtl/reset_sync.sv

@@ -5,6 +5,9 @@ FLOW_LPF      ?= constraints/montero.lpf
 FLOW_SEED     ?= 1
 # the static placer did not converge on the full design (runs/pnr-full.md)
 FLOW_PLACER   ?= heap
+FLOW_GENERICS ?=
+FLOW_FLOORPLAN ?=
+FLOW_PRE_PLACE = $(if $(FLOW_FLOORPLAN),--pre-place $(FLOW_FLOORPLAN))
 FLOW_OUT      := $(FLOW_DIR)/$(FLOW_TOP)
 FLOW_YOSYS    := $(shell yosys-config --datdir 2>/dev/null)
 FLOW_CELLS    := $(FLOW_DIR)/ecp5_cells.v
@@ -13,7 +16,7 @@ FLOW_VCCIO    := 0=3.3,1=3.3,8=3.3,2=2.5,3=2.5,6=2.5,7=2.5
 FLOW_DQS      := 'phy(\d)_(rxd\[\d\]|rx_ctl|txc|txd\[\d\]|tx_ctl)=phy\1_rxc'
 FLOW_NO_PATHS := osc_clk,tx_clk_90
 
-.PHONY: flow-synth flow-pnr flow-pack flow-pack-check flow-timing flow-png flow-pins flow-pll flow-io-cells \
+.PHONY: flow-synth flow-pnr flow-pack flow-pack-check flow-timing flow-skew flow-png flow-pins flow-pll flow-io-cells \
         flow-check-test flow-sim-test flow-io-proof flow-test flow-clean
 
 # read_slang needs every primitive with its parameters, and Yosys keeps DP16KD apart from the others
@@ -31,7 +34,7 @@ flow-synth: $(FLOW_OUT)/synth.json
 $(FLOW_OUT)/synth.json: $(shell cat $(FLOW_SOURCES)) $(FLOW_SOURCES) $(FLOW_CELLS)
 	@mkdir -p $(FLOW_OUT)
 	yosys -q -l $(FLOW_OUT)/synth.log -p "\
-	  read_slang -v $(FLOW_CELLS) -f $(FLOW_SOURCES) --top $(FLOW_TOP) --best-effort-hierarchy; \
+	  read_slang -v $(FLOW_CELLS) -f $(FLOW_SOURCES) --top $(FLOW_TOP) $(FLOW_GENERICS) --best-effort-hierarchy; \
 	  hierarchy -top $(FLOW_TOP); \
 	  synth_ecp5 -top $(FLOW_TOP) -noflatten -nowidelut -cmp2softlogic; \
 	  tee -q -o $(FLOW_OUT)/stat.txt stat -top $(FLOW_TOP); \
@@ -46,10 +49,10 @@ $(FLOW_OUT)/synth.json: $(shell cat $(FLOW_SOURCES)) $(FLOW_SOURCES) $(FLOW_CELL
 # place and route
 flow-pnr: $(FLOW_OUT)/report.json
 
-$(FLOW_OUT)/report.json: $(FLOW_OUT)/synth.json $(FLOW_LPF)
-	nextpnr-ecp5 $(FLOW_DEVICE) --lpf $(FLOW_LPF) --json $< --placer $(FLOW_PLACER) --seed $(FLOW_SEED) \
+$(FLOW_OUT)/report.json: $(FLOW_OUT)/synth.json $(FLOW_LPF) $(FLOW_FLOORPLAN)
+	nextpnr-ecp5 $(FLOW_DEVICE) --lpf $(FLOW_LPF) --json $< --placer $(FLOW_PLACER) --seed $(FLOW_SEED) $(FLOW_PRE_PLACE) \
 	  --textcfg $(FLOW_OUT)/montero.config --write $(FLOW_OUT)/routed.json \
-	  --report $@.tmp -l $(FLOW_OUT)/pnr.log -q
+	  --report $@.tmp --detailed-timing-report -l $(FLOW_OUT)/pnr.log -q
 	mv $@.tmp $@
 
 flow-timing: $(FLOW_OUT)/report.json
@@ -57,6 +60,10 @@ flow-timing: $(FLOW_OUT)/report.json
 	  --no-paths $(FLOW_NO_PATHS) $(FLOW_TIMING_ARGS) > $(FLOW_OUT)/timing.txt 2>&1 || \
 	  { cat $(FLOW_OUT)/timing.txt; exit 1; }
 	cat $(FLOW_OUT)/timing.txt
+
+# routed skew of every Gray-coded bus of the crossing table
+flow-skew: $(FLOW_OUT)/report.json
+	python3 flow/check_skew.py $< --routed $(FLOW_OUT)/routed.json --doc doc/clocks.rst --lpf $(FLOW_LPF)
 
 flow-io-cells: $(FLOW_OUT)/synth.json
 	python3 flow/check_io_cells.py $< --top $(FLOW_TOP)
@@ -87,7 +94,7 @@ flow-pll:
 
 # every check must reject a broken input
 flow-check-test: $(FLOW_DIR)/ports.json
-	$(MAKE) --no-print-directory flow-pnr FLOW_TOP=io_proof FLOW_SOURCES=flow/io_proof.f FLOW_PLACER=static
+	$(MAKE) --no-print-directory flow-pnr FLOW_TOP=io_proof FLOW_SOURCES=flow/io_proof.f FLOW_PLACER=static FLOW_FLOORPLAN=
 	FLOW_DIR=$(FLOW_DIR) sh flow/check_test.sh
 
 # primitive models, each test under Icarus and Verilator
@@ -117,7 +124,7 @@ flow-verilator-%:
 
 # the pin plan on the device with every RGMII cell in place
 flow-io-proof:
-	$(MAKE) flow-synth flow-io-cells flow-pnr flow-timing flow-pack flow-png FLOW_TOP=io_proof FLOW_SOURCES=flow/io_proof.f FLOW_PLACER=static \
+	$(MAKE) flow-synth flow-io-cells flow-pnr flow-timing flow-pack flow-png FLOW_TOP=io_proof FLOW_SOURCES=flow/io_proof.f FLOW_PLACER=static FLOW_FLOORPLAN= \
 	  FLOW_TIMING_ARGS=--require-met
 
 flow-test: flow-pins flow-pll flow-check-test flow-sim-test flow-pack-check

@@ -1,0 +1,73 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import sys
+
+# keep the source folder free of bytecode
+sys.dont_write_bytecode = True
+from timing_report import read_run
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("folder", help="folder holding seed<n>/report.json and seed<n>/pnr.log")
+    parser.add_argument("--seeds", required=True, help="comma-separated seeds that were routed")
+    parser.add_argument("--committed", required=True, help="the seed the release is built from")
+    parser.add_argument("--lpf", required=True)
+    parser.add_argument("--no-paths", default="")
+    args = parser.parse_args()
+
+    seeds = [seed for seed in args.seeds.split(",") if seed]
+    no_paths = {name for name in args.no_paths.split(",") if name}
+    if args.committed not in seeds or len(seeds) < 2:
+        print(f"release_pnr: committed seed {args.committed} must be one of at least two seeds {seeds}")
+        return 2
+
+    runs, failures = {}, []
+    for seed in seeds:
+        folder = os.path.join(args.folder, f"seed{seed}")
+        try:
+            run = read_run(os.path.join(folder, "report.json"), os.path.join(folder, "pnr.log"), args.lpf, no_paths)
+        except (OSError, ValueError, KeyError, TypeError) as error:
+            failures.append(f"seed {seed}: cannot read the run: {error}")
+            continue
+        failures += [f"seed {seed}: {failure}" for failure in run["failures"]]
+        runs[seed] = run
+
+    clocks = [row["clock"] for row in next(iter(runs.values()))["clocks"]] if runs else []
+    print("achieved MHz by seed, hold violations in brackets")
+    print(f"{'clock':<12} {'target':>7} " + " ".join(f"{'seed ' + seed:>13}" for seed in seeds))
+    for index, name in enumerate(clocks):
+        target = next(iter(runs.values()))["clocks"][index]["target"]
+        cells = []
+        for seed in seeds:
+            if seed not in runs:
+                cells.append(f"{'unread':>13}")
+                continue
+            row = runs[seed]["clocks"][index]
+            value = f"{row['achieved']:.2f}" if row["achieved"] is not None else "-"
+            mark = "" if row["met"] else "*"
+            cells.append(f"{value + mark + ' (' + str(row['hold']) + ')':>13}")
+        print(f"{name:<12} {target:7.2f} " + " ".join(cells))
+    print("* missed")
+
+    met = {seed: seed in runs and not runs[seed]["failures"] and all(row["met"] for row in runs[seed]["clocks"])
+           for seed in seeds}
+    print()
+    for seed in seeds:
+        role = "committed" if seed == args.committed else "other"
+        print(f"seed {seed} ({role}): {'meets every clock' if met[seed] else 'misses'}")
+    if not met[args.committed]:
+        failures.append(f"committed seed {args.committed} misses timing")
+    if not any(met[seed] for seed in seeds if seed != args.committed):
+        failures.append("no other seed meets every clock")
+    for failure in failures:
+        print(f"FAIL {failure}")
+    if not failures:
+        print(f"release-pnr: seed {args.committed} and "
+              f"{sum(met[seed] for seed in seeds if seed != args.committed)} of the other seeds meet every clock")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
