@@ -223,9 +223,10 @@ Resets
      - receive MAC idle until an idle line is seen. The lane writers'
        pointers, generations and committed frames are outside this reset.
    * - ``tx_clk``
-     - PLL0 lock loss
-     - transmit MACs idle, transmit FIFO read side cleared with its write
-       side
+     - PLL0 lock loss, transmit reset bit
+     - transmit MACs idle, every frame in the transmit FIFOs dropped (both
+       sides cleared by handshake), transmit queues not ready while the
+       reset lasts
    * - ``eng_clk``
      - PLL1 lock loss, engine reset bit
      - engines and dispatcher idle, open jobs lost, transmit FIFO frames
@@ -238,6 +239,15 @@ it accept nothing: a receive port drops every frame, and a register access
 to a domain in reset returns status *in reset*. Note that an engine reset
 does not wait for a port whose receive clock is stopped. That port's lanes
 stay isolated, and their flush completes when RXC returns.
+
+A transmit reset (``CONTROL`` bit 1, held while set) leaves the receive
+side, the lanes and the engines running. Engines that meet a full transmit
+queue stall until the reset ends, and the frames that were in a transmit
+FIFO are lost. The host sees those jobs with a gap in their frame numbers
+or without an end command, and submits them again once its own wait for
+the job's output has run out. Credit reports resume with the first frame after
+the reset, and a credit-only frame follows within ``CREDIT_PERIOD`` (100 µs)
+when the queue is empty.
 
 A monitor on ``tx_clk`` counts edges of each RXC through a synchronized
 toggle and declares the clock lost after 1 µs without an edge. When a

@@ -1,7 +1,7 @@
 module montero_top
   import montero_pkg::*;
 #(
-  parameter int ENGINES = 1
+  parameter int ENGINES = 8
 ) (
   input  logic       osc_clk,
   input  logic       board_rst_n,
@@ -79,13 +79,13 @@ module montero_top
 
   // resets
   // card_rst reaches the ports unsynchronized, because each port synchronizes it to its own receive clock
-  logic card_rst, eng_reset_request;
+  logic card_rst, eng_reset_request, tx_reset_request;
   logic ctl_rst, tx_rst, eng_rst;
 
   assign card_rst = !board_rst_n || !pll0_locked || !pll1_locked;
 
   reset_sync ctl_reset_sync (.clk(ctl_clk), .rst_in(card_rst), .rst_out(ctl_rst));
-  reset_sync tx_reset_sync  (.clk(tx_clk),  .rst_in(card_rst), .rst_out(tx_rst));
+  reset_sync tx_reset_sync  (.clk(tx_clk),  .rst_in(card_rst || tx_reset_request), .rst_out(tx_rst));
   reset_sync eng_reset_sync (.clk(eng_clk), .rst_in(card_rst || eng_reset_request), .rst_out(eng_rst));
 
   // pad drivers of the control unit
@@ -130,6 +130,9 @@ module montero_top
   logic [PORTS-1:0][31:0]    tx_frames, tx_credit_frames, clock_losses, lane_state;
   logic [ENGINES-1:0][31:0]  eng_jobs, eng_bytes, eng_stall_verify, eng_stall_input;
   logic [ENGINES-1:0][31:0]  eng_stall_output, eng_stall_job;
+  logic [PORTS-1:0][31:0]    stat_binds, stat_gap_reports, rx_lane_resets;
+  logic [31:0]               stat_gap_ends, stat_reset_ends, stat_timeout_ends, stat_clock_ends;
+  logic [7:0]                load_status;
 
   ctl_top #(.ENGINES(ENGINES)) control (
     .ctl_clk, .ctl_rst, .eng_clk, .eng_rst, .tx_clk, .tx_rst, .rx_clk, .rx_rst,
@@ -139,10 +142,12 @@ module montero_top
     .phy_rst_n, .phy_int_n,
     .pll0_locked, .pll1_locked, .rx_clock_present, .bind_hold,
     .dict_state, .load_done, .load_failed, .reload_request,
-    .eng_reset_request, .port_enable, .port_enable_tx, .port_mac_rx, .port_mac_tx, .job_timeout,
+    .eng_reset_request, .tx_reset_request, .port_enable, .port_enable_tx, .port_mac_rx, .port_mac_tx, .job_timeout,
     .rx_frames, .rx_fcs_errors, .rx_dropped, .rx_gaps, .tx_frames, .tx_credit_frames,
     .clock_losses, .lane_state,
-    .eng_jobs, .eng_bytes, .eng_stall_verify, .eng_stall_input, .eng_stall_output, .eng_stall_job
+    .eng_jobs, .eng_bytes, .eng_stall_verify, .eng_stall_input, .eng_stall_output, .eng_stall_job,
+    .stat_binds, .stat_gap_reports, .stat_gap_ends, .stat_reset_ends, .stat_timeout_ends, .stat_clock_ends,
+    .rx_lane_resets, .load_status
   );
 
   // flash loader and installer
@@ -156,7 +161,7 @@ module montero_top
   flash_loader loader (
     .ctl_clk, .ctl_rst, .eng_clk, .eng_rst,
     .flash_cs_n, .flash_clk, .flash_clk_ts, .flash_mosi, .flash_wp_n, .flash_hold_n, .flash_miso,
-    .reload_request, .dict_state, .load_done, .load_failed,
+    .reload_request, .dict_state, .load_done, .load_failed, .load_status,
     .image_valid, .image_data, .image_ready
   );
 
@@ -175,8 +180,8 @@ module montero_top
   logic      [PORTS-1:0][LANES-1:0][15:0] tok_from, tok_to;
   logic      [PORTS-1:0][LANES-1:0][3:0]  lane_generation;
   logic      [PORTS-1:0][LANES-1:0][15:0] lane_consumed;
-  logic      [PORTS-1:0]                  txq_valid, txq_ready, txq_last, txq_drained;
-  logic      [PORTS-1:0][7:0]             txq_data;
+  logic      [PORTS-1:0]                  txq_valid, txq_ready, txq_two, txq_last, txq_drained;
+  logic      [PORTS-1:0][15:0]            txq_data;
 
   for (genvar n = 0; n < PORTS; n++) begin : ports
     gig_port port (
@@ -189,13 +194,13 @@ module montero_top
       .credit_enable,
       .tok_valid(tok_valid[n]), .tok_kind(tok_kind[n]), .tok_entry(tok_entry[n]), .tok_eof(tok_eof[n]),
       .tok_from(tok_from[n]), .tok_to(tok_to[n]), .tok_ready(tok_ready[n]),
-      .txq_valid(txq_valid[n]), .txq_ready(txq_ready[n]), .txq_data(txq_data[n]), .txq_last(txq_last[n]),
+      .txq_valid(txq_valid[n]), .txq_ready(txq_ready[n]), .txq_data(txq_data[n]), .txq_two(txq_two[n]), .txq_last(txq_last[n]),
       .txq_drained(txq_drained[n]),
       .rx_clock_present(rx_clock_present[n]),
       .lane_generation(lane_generation[n]), .lane_consumed(lane_consumed[n]),
       .rx_frames(rx_frames[n]), .rx_fcs_errors(rx_fcs_errors[n]), .rx_dropped(rx_dropped[n]),
       .rx_gaps(rx_gaps[n]), .tx_frames(tx_frames[n]), .tx_credit_frames(tx_credit_frames[n]),
-      .clock_losses(clock_losses[n]),
+      .clock_losses(clock_losses[n]), .rx_lane_resets(rx_lane_resets[n]),
       .led_link(led_link[n]), .led_act(led_act[n])
     );
 
@@ -206,21 +211,20 @@ module montero_top
   logic [ENGINES-1:0]        job_start, job_dict_off, job_idle;
   logic [ENGINES-1:0]        in_valid, in_ready, in_end;
   logic [ENGINES-1:0][7:0]   in_data, in_status;
-  logic [ENGINES-1:0]        out_valid, out_ready, out_first, out_last, out_job_last;
-  logic [ENGINES-1:0][7:0]   out_data;
+  logic [ENGINES-1:0]        out_valid, out_ready, out_two, out_first, out_last, out_job_last;
+  logic [ENGINES-1:0][15:0]  out_data;
   logic [ENGINES-1:0][10:0]  out_len;
 
   dispatcher #(.PORTS(PORTS), .ENGINES(ENGINES)) dispatch (
     .eng_clk, .eng_rst,
     .tok_valid, .tok_kind, .tok_entry, .tok_eof, .tok_from, .tok_to, .tok_ready,
     .lane_generation, .credit_enable,
-    .txq_valid, .txq_ready, .txq_data, .txq_last, .txq_drained,
+    .txq_valid, .txq_ready, .txq_data, .txq_two, .txq_last, .txq_drained,
     .job_start, .job_dict_off, .job_idle, .in_valid, .in_ready, .in_end, .in_data, .in_status,
-    .out_valid, .out_ready, .out_data, .out_first, .out_last, .out_len, .out_job_last,
+    .out_valid, .out_ready, .out_data, .out_two, .out_first, .out_last, .out_len, .out_job_last,
     .bind_hold, .dict_valid, .bound_idle,
     .job_timeout,
-    .stat_binds(), .stat_gap_reports(), .stat_gap_ends(), .stat_reset_ends(), .stat_timeout_ends(),
-    .stat_clock_ends()
+    .stat_binds, .stat_gap_reports, .stat_gap_ends, .stat_reset_ends, .stat_timeout_ends, .stat_clock_ends
   );
 
   // match engines and dictionary
@@ -241,7 +245,7 @@ module montero_top
       .job_start(job_start[e]), .job_dict_off(job_dict_off[e]), .job_idle(job_idle[e]),
       .in_valid(in_valid[e]), .in_ready(in_ready[e]), .in_end(in_end[e]), .in_data(in_data[e]),
       .in_status(in_status[e]),
-      .out_valid(out_valid[e]), .out_ready(out_ready[e]), .out_data(out_data[e]),
+      .out_valid(out_valid[e]), .out_ready(out_ready[e]), .out_data(out_data[e]), .out_two(out_two[e]),
       .out_first(out_first[e]), .out_last(out_last[e]), .out_len(out_len[e]),
       .out_job_last(out_job_last[e]),
       .idx_rd(idx_rd[e]), .idx_addr(idx_addr[e]), .idx_entry(idx_entry[e]),
