@@ -4,11 +4,13 @@ Dispatcher
 The dispatcher (``rtl/dispatch/``) runs in ``eng_clk`` between the ports and
 the match engines. A lane reader per lane parses the lane token stream,
 reads each job's descriptor, binds the job to an engine and feeds the
-engine the job's bytes and its end token. A job table records which job
-each engine holds. An output framer per port takes finished frames from the
-engines that hold the port's jobs, puts the output header in front of them
-and writes them into the port's transmit queue, together with the port's
-gap reports. The rules it follows are those of :doc:`specification` (Job
+engine the job's bytes and its end token. A job table records, for every
+engine, the job it reads and the job whose frames it returns, which differ
+while the engine drains the previous job's frames. An output framer per port
+takes finished frames from the engines whose output job belongs to the
+port, puts the output header in front of them and writes them into the
+port's transmit queue two bytes per cycle, together with the port's gap
+reports. The rules it follows are those of :doc:`specification` (Job
 protocol), and the job table is the pipeline of :doc:`protocol_model`.
 
 .. list-table:: Parameters
@@ -64,12 +66,16 @@ are those of :doc:`microarchitecture`.
    * - ``credit_enable``
      - out
      - high from the end of the first dictionary load after a reset
-   * - ``txq_valid``, ``txq_ready``, ``txq_last``
-     - out, in, out, ``PORTS`` each
-     - transmit queue handshake and last byte of a frame
+   * - ``txq_valid``, ``txq_ready``
+     - out, in, ``PORTS`` each
+     - transmit queue handshake
    * - ``txq_data``
-     - out, ``PORTS`` × 8
-     - frame byte
+     - out, ``PORTS`` × 16
+     - bits 7:0 the earlier frame byte, bits 15:8 the next
+   * - ``txq_two``, ``txq_last``
+     - out, ``PORTS`` each
+     - bits 15:8 hold a byte (low only with ``txq_last`` on a frame of odd
+       length), the transfer holds the frame's last byte
    * - ``txq_drained``
      - in, ``PORTS``
      - every frame in the transmit queue has started
@@ -78,7 +84,7 @@ are those of :doc:`microarchitecture`.
      - one-cycle pulse that opens a job, and its dictionary-off flag
    * - ``job_idle``
      - in, ``ENGINES``
-     - engine has no job and no output frame
+     - the engine can take ``job_start`` in this cycle
    * - ``in_valid``, ``in_ready``, ``in_end``
      - out, in, out, ``ENGINES`` each
      - engine input handshake and end token
@@ -89,11 +95,14 @@ are those of :doc:`microarchitecture`.
      - in, out, ``ENGINES`` each
      - engine output handshake
    * - ``out_data``
-     - in, ``ENGINES`` × 8
-     - command byte
+     - in, ``ENGINES`` × 16
+     - bits 7:0 the earlier command byte, bits 15:8 the next
+   * - ``out_two``
+     - in, ``ENGINES``
+     - bits 15:8 hold a byte, low only with ``out_last`` on an odd frame
    * - ``out_first``, ``out_last``, ``out_job_last``
      - in, ``ENGINES`` each
-     - first and last byte of a frame, frame is the job's last
+     - first and last transfer of a frame, frame is the job's last
    * - ``out_len``
      - in, ``ENGINES`` × 11
      - command bytes in the frame
@@ -102,23 +111,28 @@ are those of :doc:`microarchitecture`.
      - from ``dict_installer``: no new bindings, image installed
    * - ``bound_idle``
      - out
-     - no engine holds a job
+     - no table entry holds a job and no engine reads one
    * - ``job_timeout``
      - in, 32
      - ``JOB_TIMEOUT`` in microseconds, 0 disables
    * - ``stat_binds``, ``stat_gap_reports``
      - out, ``PORTS`` × 32 each
-     - jobs bound and gap reports sent, per port
+     - jobs bound and gap report frames written, per port
    * - ``stat_gap_ends``, ``stat_reset_ends``, ``stat_timeout_ends``,
        ``stat_clock_ends``
      - out, 32 each
      - jobs ended with status 0x01, 0x02, 0x03 and 0x04
 
-The counters wrap at 2\ :sup:`32` and clear with ``eng_rst``. No register of
-:doc:`interface` reads them yet.
-
 Lane reader
 -----------
+
+Entry and skip tokens pass through a one-entry register at the reader's
+input, so that the routes from the ports end in flip-flops. A reset or cut
+token never enters that register, because the port starts the lane's next
+generation as soon as the token is taken. The reader sees such a token
+through a registered copy of the port's head, and ``tok_ready`` takes it
+straight from the port when ``lane_quiet`` is pulsed (below). ``tok_ready``
+depends on the token's kind and on the reader's registers.
 
 .. list-table::
    :header-rows: 1
@@ -128,8 +142,8 @@ Lane reader
    * - ``DISCARD``
      - No job is open. Entries up to the marker of a first frame are
        dropped. A skip is passed to the framer as a gap report and taken
-       when the report's last byte is written. A reset or cut token waits
-       for the lane to be quiet (below).
+       when the report's last transfer is written. A reset or cut token
+       waits for the lane to be quiet.
    * - ``DESCRIPTOR``
      - Takes the first eight data entries after the first marker, markers
        skipped. Bytes 0 to 3 are the tag and bit 0 of byte 4 the
@@ -145,11 +159,10 @@ Lane reader
        and returns to ``DISCARD``. The token that ended the job stays at the
        head.
 
-Bytes and the end token go through a two-entry queue, so that
-``tok_ready`` depends on the reader's own registers and the engine's
+Bytes and the end token go through a two-entry queue, so that the engine's
 ``in_ready`` reaches no port. Each engine takes its input from the reader
-named by a one-hot source register, which is set by the bind and cleared
-when the engine takes the end token.
+named by its source register (a lane number and a valid flag), which is set
+by the bind and cleared when the engine takes the end token.
 
 A skip that reaches ``DESCRIPTOR`` ends it with the job unbound. The reader
 counts the entries it has taken since the job's first marker, and the
@@ -158,59 +171,199 @@ the job's first entry.
 
 The job timeout counts ticks of ``job_timeout`` div 16 + 1 microseconds
 from a prescaler shared by all readers. A bound reader counts the ticks in
-which its lane offers no token, clears the count when a token is offered,
-and ends the job at the seventeenth tick.
+which it holds no token, clears the count when it holds one, and ends the
+job at the seventeenth tick.
 
 Job table
 ---------
 
-The table has the three stages of the model. The grant stage grants one
-request per cycle by rotating priority over the binds of the eight lanes
-and the frame starts of the four framers. A bind takes the lowest engine
-whose registered ``job_idle`` is high and that holds no job, and is not
-granted while ``bind_hold`` is high. The read stage reads the engine's
-entry, and the write stage writes it back and gives the framer the header
-fields. The entries (tag and frame number) sit in a 16 × 4 LUT RAM with one
-write and one asynchronous read port. The write-to-read bypass of the model
-is in place, although a framer requests a frame no sooner than two cycles
-after a bind or a frame grant of its engine, so the bypass never selects.
+An engine holds at most two jobs: the input job, whose bytes it reads, and
+the output job, the oldest job whose frames have not all been read. They
+are one job until the engine takes a new job while the previous one still
+has frames. The table gives every engine two entries and an output pointer.
 
-Each engine also has an owner register (busy flag and lane), which plays the
-part of the model's valid bit. It is set at the bind grant and cleared when
-the job's last frame is in the read stage, a cycle later than the model
-frees the engine, which only delays the next bind. ``job_start`` follows the
-grant by one cycle, and ``bound_idle`` is low from the same cycle, which is
-within the installer's three cycles. ``bound_idle`` stays low until the
-table reads the job's last frame, which holds the end command, so a reload
-never installs while an engine can still use the dictionary.
-``job_dict_off`` is the descriptor option or ``dict_valid`` low at the
-grant.
+.. list-table:: Per engine
+   :header-rows: 1
+
+   * - State
+     - Set
+     - Cleared
+   * - entry held flag and lane (one-hot), two entries
+     - at the bind grant, in the entry after the output entry, or in the
+       output entry when that is free
+     - when the job's last frame is in the read stage, which also moves the
+       output pointer to the other entry
+   * - tag and next frame number, two entries
+     - written by the bind's write stage (number 0) and by every frame's
+       write stage (number plus one)
+     - never
+   * - input owner
+     - at the bind grant
+     - when ``job_idle`` is high after the engine has taken the end token
+   * - output pointer
+     - moved by the read of a last frame
+     - ``eng_rst``
+
+The tags and numbers sit in a 16 × 40 LUT RAM with one write port and one
+asynchronous read port, addressed by engine and entry. The held flags,
+lanes and owners are flip-flops, so that the framers, the new-generation
+rule and ``bound_idle`` see them at once.
+
+The table has three stages. The grant stage grants one request per cycle,
+a bind or the start of an output frame. The read stage reads the entry of a
+frame, and the write stage writes it back and gives the framer the header
+fields. A bind writes the tag that the grant stage took from the reader.
+
+Binding
+~~~~~~~
+
+An engine is free when its ``job_idle`` is high, its input owner is clear
+and one of its entries is free. The lowest free engine that holds no job is
+registered every cycle, or the lowest free engine when every free engine
+still drains a job, so that the grant sees flip-flops alone. A new job
+therefore waits behind another job's output only when no engine is empty,
+and its port's rate does not depend on another port's transmit queue. Because that choice was made
+before the bind of the same cycle took its engine, a bind is never granted
+in the cycle after a bind. ``bind_hold`` blocks every bind.
+
+Binds rotate over the eight lanes, starting from the lane after the last
+one bound. The lane is picked from the bind requests of the cycle before and
+bound if it still requests, which keeps the routes from the readers short.
+A bind wins over a frame start, and the cycle after a bind is left to the
+frames, so a framer's frame request waits for at most one bind.
+
+A lane that requests a bind is bound after at most seven binds of other
+lanes, one of each, because the rotation reaches it before any lane comes
+round again. In cycles in which an engine is free and ``bind_hold`` is low,
+each bind ahead takes two cycles (the bind and the cycle after it) and the
+lane's own pick one more, so the lane is bound by the 16th such cycle,
+counting its first request and its bind. While no engine is free the wait
+is set by the engines, and it is still at most seven binds.
+
+``job_start`` follows the grant by one cycle, and ``bound_idle`` is low from
+the same cycle, within the installer's three cycles. ``job_dict_off`` is the
+descriptor option or ``dict_valid`` low at the grant.
+
+Frame starts
+~~~~~~~~~~~~
+
+A frame start reads the engine's output entry. The frame's length and last
+flag are taken from ``out_len`` and ``out_job_last`` in the read stage,
+because the engine holds them until its first transfer is taken. When the
+frame is the job's last, the read stage frees the entry and moves the
+output pointer, so the engine's next job becomes its output job.
+
+A read never meets the write stage on the same entry, so the table has no
+write-to-read bypass. The engine takes ``job_start`` in the cycle after the
+bind grant and offers no frame of the job before the cycle after that. The
+framer registers its choice and requests the frame start a cycle later
+still, so the frame's read stage comes at least five cycles after the bind
+grant and three after the bind's write stage. Two frames of one engine are
+a header apart, at least nine cycles, because the framer holds the engine
+from its frame start to the last transfer. The protocol
+model shows that an engine that offered a frame in the cycle after its bind
+would read an entry that is not written yet
+(``dispatch_pipeline_early_frame``).
 
 Output framer
 -------------
 
-A framer chooses by rotating priority among the engines whose owner is a
-lane of its port and that offer the first byte of a frame, and the gap
-reports of its two lanes. It requests a frame start from the job table, and
-writes the header when the write stage returns the tag and number. The
-frame's length and last flag are taken from ``out_len`` and
-``out_job_last`` in the read stage, because the engine holds them until its
-first byte is taken. The framer then copies the engine's bytes to the
-transmit queue until ``out_last``. A gap report has tag 0, kind 2, number
-0, length 6, and the lane, generation and range of the reader's skip token.
-The framer writes through a two-entry queue, one byte per cycle.
+A framer chooses by rotating priority among the engines that offer the
+first transfer of a frame, whose output entry is held for a lane of its
+port and that no other framer holds, and the gap reports of its two lanes.
+The choice is registered and a frame starts only if its source still
+requests. For an engine it requests a frame start from the job table and
+writes the header when the write stage returns the tag and number. It then
+copies the engine's transfers to the transmit queue until ``out_last``,
+passing ``out_two`` through. The framer holds the engine from the start to
+the last transfer, because the output pointer can move on to another
+port's job once the last frame has read the table.
+
+.. list-table:: Transfers of a frame
+   :header-rows: 1
+
+   * - Transfer
+     - Bits 7:0
+     - Bits 15:8
+   * - 0
+     - tag bits 31:24
+     - tag bits 23:16
+   * - 1
+     - tag bits 15:8
+     - tag bits 7:0
+   * - 2
+     - last flag, kind (0 data, 2 gap report), length bits 10:8
+     - length bits 7:0
+   * - 3
+     - frame number
+     - 0
+   * - 4 to 7
+     - 0
+     - 0
+   * - gap report 8
+     - lane
+     - generation
+   * - gap report 9
+     - first offset bits 15:8
+     - first offset bits 7:0
+   * - gap report 10
+     - end offset bits 15:8
+     - end offset bits 7:0
+
+A gap report has tag 0, kind 2, number 0, length 6, and the lane,
+generation and range of the reader's skip token. The header is 8 transfers
+and a gap report 11 in all. The framer writes through a two-entry queue, so
+that ``txq_ready`` reaches only the queue's flip-flops.
 
 A new generation
 ----------------
 
 The port starts a lane's next generation as soon as the dispatcher takes a
 reset or cut token. The reader therefore waits until its own end token has
-left, and the dispatcher takes the token only when no engine owner names
-the lane, the port's framer has been idle for three cycles and
-``txq_drained`` is high. While a lane waits this way with no engine holding
-its jobs, its port's framer starts no frame, so the transmit queue drains
-even when other jobs of the port have output. The other ports' framers and
-every reader carry on.
+left, and the dispatcher pulses ``lane_quiet`` only when no entry of any
+engine holds a job of the lane, the port's framer has been idle for three
+cycles and ``txq_drained`` is high. Both entries count, so a job whose
+frames wait behind another job in its engine holds the token too. While a
+lane waits this way with no entry holding its jobs, its port's framer starts
+no frame, so the transmit queue drains even when other jobs of the port
+have output. The other ports' framers and every reader carry on.
+
+Which lanes an entry holds is registered, one cycle behind the entries.
+That is exact for this rule, because a lane whose token waits was bound at
+least three cycles before it can wait, and it waits again for its end token
+after any later bind.
+
+Statistics
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Register of :doc:`interface`
+     - Counts
+   * - ``stat_binds[n]``
+     - ``JOB_BINDS`` of port n
+     - bind grants to the two lanes of port n
+   * - ``stat_gap_reports[n]``
+     - ``GAP_REPORTS`` of port n
+     - gap report frames whose last transfer the framer has written
+   * - ``stat_gap_ends``
+     - ``ABORT_GAP``
+     - end tokens with status 0x01 (gap, or the next job's first frame)
+   * - ``stat_reset_ends``
+     - ``ABORT_RESET``
+     - end tokens with status 0x02
+   * - ``stat_timeout_ends``
+     - ``ABORT_TIMEOUT``
+     - end tokens with status 0x03
+   * - ``stat_clock_ends``
+     - ``ABORT_CLOCK``
+     - end tokens with status 0x04
+
+An end token is counted when its reader queues it, and the end tokens of
+several lanes in one cycle are added. The counters wrap at 2\ :sup:`32` and
+clear with ``eng_rst``.
 
 Verification
 ------------
@@ -223,44 +376,66 @@ Verification
    * - ``make dispatch-lint``
      - Verilator ``-Wall`` at 1, 2 and 8 engines, and ``read_slang``
    * - ``make dispatch-test``
-     - ``sim/unit/dispatch/dispatch_tb.cpp`` with 1 and 2 engines, seeds 1
-       to 4
+     - ``sim/unit/dispatch/dispatch_tb.cpp`` with 1, 2 and 8 engines,
+       seeds 1 to 4
    * - ``make dispatch-engine-test``
      - ``engine_tb.cpp`` with real ``match_engine`` instances, 1 and 2
        engines
    * - ``make dispatch-mutants``
-     - ``mutants.py``: 13 planted bugs that the unit testbench must catch,
-       and the table without its bypass, which must survive
+     - ``mutants.py``: 24 planted bugs that the unit testbench must catch,
+       on seeds 1 to 3 (1 to 16 for ``bind_after_bind``)
    * - ``make dispatch-synth``
-     - ``synth_ecp5`` at 8 engines and the LUT figure, which fails while
-       over the budget
+     - ``synth_ecp5`` at 8 engines with the hierarchy kept, and the LUT
+       figure, which fails while over the budget
+   * - ``make dispatch-ooc``
+     - synthesis at 8 engines and nextpnr-ecp5 out of context at 120 MHz on
+       seeds 1 to 4, which fails unless every seed meets the clock
 
 The unit testbench drives eight lane token sources and four transmit queues
 from C++ and replaces the engines with stand-ins that return every byte
-they read in frames of 1 to 30 bytes, followed by an end record with the
-status and count. Each lane carries 40 jobs of 0 to 300 bytes in frames of
-1 to 80 entries, so that descriptors often span frames. Jobs complete, lose
-a frame (skips, with the gap reports of the specification), meet a lane
-reset or a cut at any entry, time out, or are abandoned by the next first
-frame. The installer model stops binding at random and changes
-``dict_valid`` meanwhile, and an engine reset in mid-traffic is followed by
-a token on every lane in the first cycle after it. The testbench checks:
+they read in frames of 1 to 30 bytes, two bytes per transfer, followed by an
+end record with the status and count. A stand-in raises ``job_idle`` a few
+cycles after it takes the end token, or 512 cycles later every 31st job,
+whether or not its frames have been taken. It keeps ``job_idle`` low while
+it holds frames of two jobs. Port 0 drains three times slower than its
+queue fills, so engines often take a job while they drain the previous
+one. Each lane carries 40 jobs of 0 to 300 bytes in frames of 1 to 80
+entries, so that descriptors often span frames. Jobs complete, lose a frame
+(skips, with the gap reports of the specification), meet a lane reset or a
+cut at any entry, time out, or are abandoned by the next first frame. The
+installer model stops binding at random and changes ``dict_valid``
+meanwhile, and an engine reset in mid-traffic is followed by a token on
+every lane in the first cycle after it. The testbench checks:
 
 * the bytes, status, count, tag, frame numbers, last flag and header of
-  every job, and that all frames of a job come from the engine it was bound
-  to, which it learns from the table's grant;
-* that no engine is offered input with no job open and no job is bound
-  twice or to a busy engine;
+  every job, that all frames of a job come from the engine it was bound to,
+  which it learns from the table's grant, and that only a frame's last
+  transfer holds one byte;
+* that no engine is offered input with no job open, no job is bound twice
+  or to an engine that cannot take it, and at least one job starts while its
+  engine holds frames of the previous one;
 * every gap report's lane, generation and range;
 * that a frame of a job starts only while its lane is in the job's
   generation, which the port model advances as the reset or cut token is
   taken, and that such a token waits no longer than the queue needs to
-  drain;
-* the timeout between 32 and 34 µs at ``JOB_TIMEOUT`` 16;
+  drain once no job of the lane waits for an engine;
+* that at a reload, when ``bound_idle`` has been trusted, no engine reads a
+  job and none holds a frame other than a job's last;
+* that a lane waits for at most seven binds of other lanes, and for at most
+  16 cycles in which an engine is free and ``bind_hold`` is low;
+* the timeout between 32 and 34 µs at ``JOB_TIMEOUT`` 16, and a prescaler
+  tick exactly every 90 cycles;
+* that a bind goes to an engine that still holds a job only when no free
+  engine held none in the two cycles before;
 * no ``job_start`` in the cycle after ``bind_hold`` was high,
-  ``bound_idle`` low whenever an engine reads a job, ``credit_enable`` and
-  ``job_dict_off``;
-* every statistics output at the end.
+  ``bound_idle`` low whenever an engine reads a job, no ``tok_ready`` during
+  ``eng_rst``, ``credit_enable`` and ``job_dict_off``;
+* ``stat_binds`` after every edge, and every statistics output at the end.
+
+A bind in the cycle after a bind, which the registered choice of engine
+forbids, can happen only when a lane's request rises in the cycle of another
+lane's bind and ahead of it in the rotation. The random traffic gives that
+rarely, so the planted bug that allows it is tried on 16 seeds.
 
 The bench with real engines runs every job with the dictionary off and
 compares every output frame with ``mbr::compress_job`` on the bytes the job
@@ -272,22 +447,30 @@ consumed, with the status of its end command.
    * - Run
      - Result
    * - ``dispatch-test``, 1 engine, seeds 1 to 4
-     - pass, 282 to 320 jobs bound per run
+     - pass, 285 to 322 jobs bound per run, 263 to 299 of them started
+       while the engine held frames of the previous job
    * - ``dispatch-test``, 2 engines, seeds 1 to 4
-     - pass, 289 to 319 jobs bound per run
-   * - ``dispatch-engine-test``, 1 and 2 engines
-     - pass, 96 jobs each, every frame equal to the model
+     - pass, 286 to 320 jobs bound per run
+   * - ``dispatch-test``, 8 engines, seeds 1 to 4
+     - pass, 290 to 331 jobs bound per run
+   * - Longest bind wait, every run above
+     - 7 binds of other lanes, 15 cycles with an engine free
    * - ``dispatch-mutants``
-     - 13 of 13 caught, and the table without its bypass survives as
-       expected
+     - 24 of 24 caught, 23 on seed 1 and ``bind_after_bind`` on seed 15
+   * - ``dispatch-engine-test``, 1 and 2 engines, with a ``match_engine``
+       that has the two-byte output
+     - pass, 96 jobs each, every frame equal to the model
+   * - ``dispatch-engine-test`` with the engine of this checkout
+     - does not build (no ``out_two`` port)
 
 Synthesis
 ---------
 
 ``make dispatch-synth`` counts LUT4, two per CCU2C and four per 16 × 4 RAM,
-with the hierarchy kept.
+with the hierarchy kept. ``make dispatch-ooc`` synthesizes the same sources
+flattened, as they are placed.
 
-.. list-table:: 8 engines
+.. list-table:: 8 engines, ``make dispatch-synth``
    :header-rows: 1
 
    * - Module
@@ -296,56 +479,110 @@ with the hierarchy kept.
      - Flip-flops
    * - ``output_framer``
      - 4
-     - 1,396
-     - 348
+     - 2,016
+     - 376
    * - ``dispatcher`` (crossbar, counters, drain logic)
      - 1
-     - 1,295
-     - 510
+     - 1,311
+     - 486
    * - ``lane_reader``
      - 8
-     - 1,144
-     - 544
+     - 856
+     - 912
    * - ``job_table``
      - 1
-     - 551
-     - 150
+     - 656
+     - 297
    * - ``dispatch_queue``
      - 12
-     - 228
      - 264
+     - 336
    * - Total
      -
-     - 4,614
-     - 1,816
+     - 5,103
+     - 2,407
 
-The budget is 2,500 LUTs, and it is not met. The first version took 6,051.
-The first attempt replaced indexed selects of packed arrays, which Yosys
-maps to shifters, with one-hot selects, took the frame's length from the
-table instead of a mux in every framer, and counted the timeout in ticks
-instead of a 32-bit microsecond counter per reader (4,720). The second
-rebuilt the queues as two registers with an output mux, gave every engine a
-one-hot source register and moved the length mux out of the grant path
-(4,614). The third fed the engines straight from the readers without the
-queues (4,454), which cost 6 MHz on the path below and was not kept. Of
-what remains, the twelve 32-bit counters take about 450 LUTs, the
-lane-to-engine crossbar about 460, each framer about 100 for gap reports
-and 55 for the engine payload mux, and each reader about 110 of control.
+Flattened, the dispatcher takes 3,886 LUT4, 328 CCU2C and 10 16 × 4 RAMs,
+4,582 LUT4 in all, and nextpnr packs it into 4,764 logic cells. The budget
+is 2,500 LUTs, and it is not met. The one-byte dispatcher with one entry per
+engine took 4,614 with the hierarchy kept.
 
-Placed and routed alone (nextpnr-ecp5, seed 1) the dispatcher reaches
-106.9 MHz, above the 90 MHz of ``eng_clk`` but short of the 120 MHz that a
-third of margin asks. The critical path runs from the registered
-``job_idle`` through the grant's carry chains to the clock enables of the
-owner and source registers.
+Most of the logic is the selection that the function needs at eight engines
+and eight lanes. Every engine can read any lane and every port can take any
+engine's frames. An 8-to-1 select takes five LUT4 per bit when synthesized
+alone, so the lane-to-engine crossbar (8 engines × 10 bits) needs about 400
+LUTs and the framers' payload selection (4 ports × 19 bits) about 380. The
+twelve 32-bit counters take 192 CCU2C, 384 LUT4. The job table's selection
+of the bound lane's tag (32 bits from 8 lanes) takes 179, measured as the
+difference of the table synthesized alone with and without it. The second
+byte of the output path widens every framer's payload selection, header and
+gap report, and the four framers take 2,016 LUTs against 1,396 for the
+one-byte framers.
+
+The reductions taken are these. The input stage is a single register with a
+clock enable, which needs no LUTs, where a two-entry queue per lane took 352
+(``dispatch_queue`` fell from 616 LUTs in 20 instances to 264 in 12). An
+entry's lane is one-hot, so the new-generation rule is an OR of the held
+entries instead of a comparison of a lane number in each of 16 entries for
+each of 8 lanes. The framers subtract the reader's entry count once, after
+selecting the lane. Priority loops replace the carry chains of the
+arbiters. An idle framer clears its header registers, so a gap report needs
+no selection on the header bytes (70 LUTs fewer, flattened). The
+lane-to-engine crossbar uses a binary lane number (21 fewer than a one-hot
+select, flattened). A binary select of the framers' payload and a framer
+whose idle queue input follows the engine's data both took more LUTs and
+were not kept.
+
+Timing
+------
+
+``make dispatch-ooc`` places and routes the dispatcher alone at 8 engines
+with ``--out-of-context --freq 120``, a third above the 90 MHz of
+``eng_clk``.
+
+.. list-table:: ``make dispatch-ooc``
+   :header-rows: 1
+
+   * - Seed
+     - ``eng_clk``
+   * - 1
+     - 125.66 MHz
+   * - 2
+     - 123.56 MHz
+   * - 3
+     - 121.58 MHz
+   * - 4
+     - 133.89 MHz
+
+The one-byte dispatcher reached 106.9 MHz on seed 1. Its critical path ran
+from the registered ``job_idle`` through the grant's carry chains into the
+clock enables of the owner and source registers. The lowest free engine is
+now registered a cycle ahead, the bind lane is picked from the requests of
+the cycle before, and a framer's choice is registered and confirmed by the
+current requests, so each grant is one gate behind flip-flops. The lane
+feeds end in the readers' input registers. Which lanes the entries hold is
+registered for the new-generation rule, which is exact as stated above.
+The worst paths of the four seeds (7.5 to 8.2 ns) run from a reader's
+registers through its decision to take the next token into the clock enable
+of its input register, or through a request into the table's read stage.
+The unit testbench, its planted bugs and the real-engine bench pass
+unchanged on these changes, and the bind order is checked by its own
+bound.
+
+Out of context, the paths into ``tok_ready`` are not timed. ``tok_ready``
+depends on the token's kind through one LUT, and on the reader's state
+through about three.
 
 Known issues
 ------------
 
-* The LUT budget and the out-of-context timing margin are missed, as
-  above.
-* A port's output is written one byte per ``eng_clk`` cycle, 90 MB/s,
-  while incompressible input at line rate returns about 120 MB/s of
-  commands. The transmit queue and the engine output would need two bytes
-  per cycle to keep such a port at line rate.
+* The LUT budget is missed, as above.
+* ``dispatch-engine-test`` needs a ``match_engine`` with the two-byte output
+  and the new ``job_idle``. With the engine of this checkout it does not
+  build (``out_two`` is not a port of the engine).
 * The testbench stand-ins offer a frame only when whole, and no check
   covers an engine that offers ``out_first`` before its frame is complete.
+* The bind wait in cycles holds only while an engine is free. When every
+  engine is busy, a lane's wait is bounded in binds alone.
+* A framer's choice and the bind lane are registered, which adds one cycle
+  to every frame start and to every bind.

@@ -7,7 +7,7 @@ DISPATCH_JOBS ?= 3
 DISPATCH_SEEDS ?= 1 2 3 4
 DISPATCH_LUT_BUDGET := 2500
 
-.PHONY: dispatch-lint dispatch-build dispatch-test dispatch-synth dispatch-mutants dispatch-engine-test
+.PHONY: dispatch-lint dispatch-build dispatch-test dispatch-synth dispatch-ooc dispatch-mutants dispatch-engine-test
 
 # lint at one, two and eight engines
 dispatch-lint:
@@ -26,11 +26,11 @@ $(DISPATCH_DIR)/engines%/dispatch_tb: $(DISPATCH_RTL) $(DISPATCH_TB) $(DISPATCH_
 	verilator $(DISPATCH_VFLAGS) -GENGINES=$* -CFLAGS -DENGINES=$* -Mdir $(dir $@) -o dispatch_tb \
 	  $(DISPATCH_RTL) $(abspath $(DISPATCH_TB)) > $(dir $@)build.log 2>&1
 
-dispatch-build: $(DISPATCH_DIR)/engines1/dispatch_tb $(DISPATCH_DIR)/engines2/dispatch_tb
+dispatch-build: $(DISPATCH_DIR)/engines1/dispatch_tb $(DISPATCH_DIR)/engines2/dispatch_tb $(DISPATCH_DIR)/engines8/dispatch_tb
 
 dispatch-test: dispatch-build
 	@mkdir -p $(DISPATCH_DIR)/logs
-	set -e; for engines in 1 2; do for seed in $(DISPATCH_SEEDS); do \
+	set -e; for engines in 1 2 8; do for seed in $(DISPATCH_SEEDS); do \
 	  log=$(DISPATCH_DIR)/logs/engines$${engines}_seed$${seed}.log; \
 	  $(DISPATCH_DIR)/engines$$engines/dispatch_tb --seed $$seed > $$log || { cat $$log; exit 1; }; \
 	  tail -3 $$log | head -2; \
@@ -44,6 +44,25 @@ dispatch-synth:
 	yosys -q -l $(DISPATCH_DIR)/synth.log -p "read_slang $(DISPATCH_RTL) --top dispatcher --best-effort-hierarchy; \
 	  synth_ecp5 -top dispatcher -noflatten; tee -q -o $(DISPATCH_DIR)/stat.json stat -json"
 	python3 sim/unit/dispatch/lut_figure.py $(DISPATCH_DIR)/stat.json --top dispatcher --budget $(DISPATCH_LUT_BUDGET)
+
+# alone out of context at 8 engines, every seed must meet the clock with a third of margin
+DISPATCH_OOC_DIR := $(DISPATCH_DIR)/ooc
+DISPATCH_OOC_MHZ := 120
+
+$(DISPATCH_OOC_DIR)/dispatcher.json: $(DISPATCH_RTL)
+	@mkdir -p $(dir $@)
+	yosys -q -l $(dir $@)synth.log -p "read_slang $(DISPATCH_RTL) --top dispatcher -G ENGINES=8; \
+	  synth_ecp5 -top dispatcher -json $@.tmp; tee -q -o $(dir $@)stat.txt stat"
+	mv $@.tmp $@
+
+# the status is kept so that every seed runs and the check below sees a failed one
+$(DISPATCH_OOC_DIR)/seed%.status: $(DISPATCH_OOC_DIR)/dispatcher.json
+	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --freq $(DISPATCH_OOC_MHZ) \
+	  --json $< --seed $* -l $(dir $@)seed$*.log -q; echo $$? > $@.tmp
+	mv $@.tmp $@
+
+dispatch-ooc: $(foreach seed,$(DISPATCH_SEEDS),$(DISPATCH_OOC_DIR)/seed$(seed).status) sim/unit/dispatch/ooc_figure.py
+	python3 sim/unit/dispatch/ooc_figure.py $(DISPATCH_OOC_DIR) --seeds $(DISPATCH_SEEDS) --mhz $(DISPATCH_OOC_MHZ)
 
 # planted bugs, each of which the testbench must catch
 dispatch-mutants:

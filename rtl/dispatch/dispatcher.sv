@@ -64,7 +64,6 @@ module dispatcher
 );
 
   localparam int LANE_COUNT = PORTS * LANES;
-  localparam int LANE_BITS = $clog2(LANE_COUNT);
 
   // timeout ticks, JOB_TIMEOUT div 16 + 1 microseconds apart
   logic [$clog2(CYCLES_PER_US)-1:0] prescaler;
@@ -80,7 +79,7 @@ module dispatcher
       timeout_tick <= 1'b0;
     end else begin
       microsecond  <= prescaler == $bits(prescaler)'(CYCLES_PER_US - 1);
-      prescaler    <= microsecond ? '0 : prescaler + 1'b1;
+      prescaler    <= prescaler == $bits(prescaler)'(CYCLES_PER_US - 1) ? '0 : prescaler + 1'b1;
       timeout_tick <= microsecond && tick_time >= job_timeout[31:4];
       if (microsecond) tick_time <= tick_time >= job_timeout[31:4] ? '0 : tick_time + 1'b1;
     end
@@ -97,6 +96,7 @@ module dispatcher
   logic [LANE_COUNT-1:0][31:0]            bind_tag;
   logic [LANE_COUNT-1:0]                  bind_dict_off;
   logic [LANE_COUNT-1:0]                  bind_grant;
+  logic [LANE_COUNT-1:0]                  bind_lane;
   logic [ENGINES-1:0]                     bind_target;
   logic [ENGINE_BITS-1:0]                 bind_engine;
   logic [LANE_COUNT-1:0][ENGINE_BITS-1:0] reader_engine;
@@ -159,9 +159,9 @@ module dispatcher
   logic [10:0]                            header_length;
   logic                                   header_job_last;
   logic [ENGINES-1:0]                     output_held;
-  logic [ENGINES-1:0][LANE_BITS-1:0]      output_lane;
+  logic [ENGINES-1:0][LANE_COUNT-1:0]     output_lane;
   logic [ENGINES-1:0][1:0]                entry_held;
-  logic [ENGINES-1:0][1:0][LANE_BITS-1:0] entry_lane;
+  logic [ENGINES-1:0][1:0][LANE_COUNT-1:0] entry_lane;
   logic [ENGINES-1:0]                     input_end;
 
   assign input_end = in_valid & in_ready & in_end;
@@ -175,6 +175,7 @@ module dispatcher
     .bind_request    (bind_request),
     .bind_tag        (bind_tag),
     .bind_grant      (bind_grant),
+    .bind_lane       (bind_lane),
     .bind_target     (bind_target),
     .bind_engine     (bind_engine),
     .frame_request   (frame_request),
@@ -202,35 +203,44 @@ module dispatcher
     end else begin
       job_start <= bind_target;
       for (int e = 0; e < ENGINES; e++)
-        if (bind_target[e]) job_dict_off[e] <= (bind_grant & bind_dict_off) != 0 || !dict_valid;
+        if (bind_target[e]) job_dict_off[e] <= (bind_lane & bind_dict_off) != 0 || !dict_valid;
     end
   end
 
-  // engine inputs from the reader of the bound lane, one-hot, until the engine takes the end token
-  logic [ENGINES-1:0][LANE_COUNT-1:0] source;
+  // engine inputs from the reader of the bound lane until the engine takes the end token, through
+  // an indexed mux, which packs into fewer LUTs than a one-hot select
+  localparam int LANE_BITS = $clog2(LANE_COUNT);
+
+  logic [ENGINES-1:0]                source_valid;
+  logic [ENGINES-1:0][LANE_BITS-1:0] source_lane;
+  logic [LANE_BITS-1:0]              bind_lane_number;
+
+  always_comb begin
+    bind_lane_number = '0;
+    for (int l = 0; l < LANE_COUNT; l++)
+      if (bind_lane[l]) bind_lane_number = LANE_BITS'(l);
+  end
 
   always_ff @(posedge eng_clk or posedge eng_rst) begin
     if (eng_rst) begin
-      source <= '0;
+      source_valid <= '0;
+      source_lane  <= '0;
     end else begin
       for (int e = 0; e < ENGINES; e++) begin
-        if (bind_target[e])    source[e] <= bind_grant;
-        else if (input_end[e]) source[e] <= '0;
+        if (bind_target[e]) begin
+          source_valid[e] <= 1'b1;
+          source_lane[e]  <= bind_lane_number;
+        end else if (input_end[e]) begin
+          source_valid[e] <= 1'b0;
+        end
       end
     end
   end
 
-  always_comb begin
-    in_valid = '0;
-    in_end   = '0;
-    in_data  = '0;
-    for (int e = 0; e < ENGINES; e++) begin
-      for (int l = 0; l < LANE_COUNT; l++) begin
-        in_valid[e] |= source[e][l] && item_valid[l];
-        in_end[e]   |= source[e][l] && item_end[l];
-        in_data[e]  |= source[e][l] ? item_byte[l] : 8'd0;
-      end
-    end
+  for (genvar e = 0; e < ENGINES; e++) begin : inputs
+    assign in_valid[e] = source_valid[e] && item_valid[source_lane[e]];
+    assign in_end[e]   = item_end[source_lane[e]];
+    assign in_data[e]  = item_byte[source_lane[e]];
   end
 
   for (genvar e = 0; e < ENGINES; e++) begin : statuses
@@ -260,7 +270,7 @@ module dispatcher
   for (genvar p = 0; p < PORTS; p++) begin : framers
     for (genvar e = 0; e < ENGINES; e++) begin : owned
       assign frame_ready[p][e] = out_valid[e] && out_first[e] && output_held[e] && !claimed[e]
-                                 && int'(output_lane[e]) / LANES == p;
+                                 && output_lane[e][p * LANES +: LANES] != '0;
     end
 
     output_framer #(.ENGINES(ENGINES), .ENGINE_BITS(ENGINE_BITS)) framer (
@@ -310,12 +320,18 @@ module dispatcher
   logic [LANE_COUNT-1:0] lane_engaged;
   logic [LANE_COUNT-1:0] hold_request;
 
-  always_comb begin
-    lane_engaged = '0;
-    for (int l = 0; l < LANE_COUNT; l++)
-      for (int e = 0; e < ENGINES; e++)
-        for (int s = 0; s < 2; s++)
-          if (entry_held[e][s] && entry_lane[e][s] == LANE_BITS'(l)) lane_engaged[l] = 1'b1;
+  // registered, which costs nothing here: a lane's bind comes at least three cycles before its
+  // reader can wait for a token, and a late release only delays the token by a cycle
+  always_ff @(posedge eng_clk or posedge eng_rst) begin
+    if (eng_rst) begin
+      lane_engaged <= '0;
+    end else begin
+      lane_engaged <= '0;
+      for (int l = 0; l < LANE_COUNT; l++)
+        for (int e = 0; e < ENGINES; e++)
+          for (int s = 0; s < 2; s++)
+            if (entry_held[e][s] && entry_lane[e][s][l]) lane_engaged[l] <= 1'b1;
+    end
   end
 
   assign hold_request = event_waiting & ~lane_engaged;

@@ -4,7 +4,6 @@ module job_table
   parameter  int PORTS = 4,
   parameter  int ENGINES = 8,
   localparam int LANE_COUNT = PORTS * LANES,
-  localparam int LANE_BITS = $clog2(LANE_COUNT),
   localparam int PORT_BITS = PORTS > 1 ? $clog2(PORTS) : 1,
   localparam int ENGINE_BITS = ENGINES > 1 ? $clog2(ENGINES) : 1
 ) (
@@ -18,6 +17,7 @@ module job_table
   input  logic [LANE_COUNT-1:0]                bind_request,
   input  logic [LANE_COUNT-1:0][31:0]          bind_tag,
   output logic [LANE_COUNT-1:0]                bind_grant,
+  output logic [LANE_COUNT-1:0]                bind_lane,
   output logic [ENGINES-1:0]                   bind_target,
   output logic [ENGINE_BITS-1:0]               bind_engine,
 
@@ -35,9 +35,9 @@ module job_table
 
   // owners
   output logic [ENGINES-1:0]                   output_held,
-  output logic [ENGINES-1:0][LANE_BITS-1:0]    output_lane,
+  output logic [ENGINES-1:0][LANE_COUNT-1:0]   output_lane,
   output logic [ENGINES-1:0][1:0]              entry_held,
-  output logic [ENGINES-1:0][1:0][LANE_BITS-1:0] entry_lane,
+  output logic [ENGINES-1:0][1:0][LANE_COUNT-1:0] entry_lane,
   output logic                                 bound_idle
 );
 
@@ -71,9 +71,11 @@ module job_table
 
   assign bound_idle = entry_held == '0 && input_busy == '0;
 
-  // the free engine is chosen a cycle ahead, so the grant sees registers alone; a bind blocks the
-  // next cycle's bind, because that choice was made before the bind took its engine
+  // the free engine is chosen a cycle ahead, so that the grant sees registers alone. A bind blocks
+  // the next cycle's bind, because that choice was made before the bind took its engine. An engine
+  // that holds no job goes first, so that a new job never waits behind another port's output.
   logic [ENGINES-1:0] free;
+  logic [ENGINES-1:0] empty;
   logic [ENGINES-1:0] choice;
   logic               choice_valid;
   logic               bound_before;
@@ -82,6 +84,8 @@ module job_table
   always_comb begin
     for (int e = 0; e < ENGINES; e++)
       free[e] = job_idle[e] && !input_busy[e] && !(entry_held[e][0] && entry_held[e][1]);
+    for (int e = 0; e < ENGINES; e++)
+      empty[e] = free[e] && entry_held[e] == 2'b00;
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -89,28 +93,33 @@ module job_table
       choice       <= '0;
       choice_valid <= 1'b0;
     end else begin
-      choice       <= first_engine(free);
+      choice       <= first_engine(empty != '0 ? empty : free);
       choice_valid <= free != '0;
     end
   end
 
   assign bind_open = !bind_hold && choice_valid && !bound_before;
 
-  // binds round robin from the lane after the last one bound, frames round robin over the ports
+  // binds round robin from the lane after the last one bound, frames round robin over the ports.
+  // The lane is picked from the requests of the cycle before and bound if it still requests, so
+  // that the long routes from the readers end in one gate ahead of the clock enables.
   logic [LANE_COUNT-1:0] bind_after;
-  logic [LANE_COUNT-1:0] bind_pick;
   logic [PORTS-1:0]      frame_after;
   logic [PORTS-1:0]      frame_pick;
   logic                  bind_any;
 
-  assign bind_pick = (bind_request & bind_after) != '0 ? first_lane(bind_request & bind_after)
-                                                      : first_lane(bind_request);
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) bind_lane <= '0;
+    else     bind_lane <= (bind_request & bind_after) != '0 ? first_lane(bind_request & bind_after)
+                                                            : first_lane(bind_request);
+  end
+
   assign frame_pick = (frame_request & frame_after) != '0 ? first_port(frame_request & frame_after)
                                                          : first_port(frame_request);
 
   // a bind wins over a frame start, and the cycle after a bind is left to the frames
-  assign bind_any    = bind_open && bind_request != '0;
-  assign bind_grant  = bind_any ? bind_pick : '0;
+  assign bind_any    = bind_open && (bind_lane & bind_request) != '0;
+  assign bind_grant  = bind_any ? bind_lane : '0;
   assign frame_grant = bind_any ? '0 : frame_pick;
   assign bind_target = bind_any ? choice : '0;
 
@@ -134,19 +143,16 @@ module job_table
     end
   end
 
-  logic [LANE_BITS-1:0]   granted_lane;
   logic [31:0]            granted_tag;
   logic [PORT_BITS-1:0]   granted_port;
   logic [ENGINE_BITS-1:0] granted_engine;
 
   always_comb begin
-    granted_lane   = '0;
     granted_tag    = '0;
     granted_port   = '0;
     granted_engine = '0;
     for (int l = 0; l < LANE_COUNT; l++) begin
-      if (bind_pick[l]) granted_lane = LANE_BITS'(l);
-      granted_tag |= bind_pick[l] ? bind_tag[l] : 32'd0;
+      granted_tag |= bind_lane[l] ? bind_tag[l] : 32'd0;
     end
     for (int p = 0; p < PORTS; p++) begin
       if (frame_pick[p]) granted_port = PORT_BITS'(p);
@@ -202,7 +208,7 @@ module job_table
       for (int e = 0; e < ENGINES; e++) begin
         if (bind_target[e]) begin
           entry_held[e][bind_slot[e]] <= 1'b1;
-          entry_lane[e][bind_slot[e]] <= granted_lane;
+          entry_lane[e][bind_slot[e]] <= bind_lane;
           input_busy[e]               <= 1'b1;
         end else if (input_ended[e] && job_idle[e]) begin
           input_busy[e] <= 1'b0;

@@ -65,41 +65,44 @@ module lane_reader
   logic [2:0]  end_status;
   logic [4:0]  silent_ticks;
 
-  // input stage: entries and skips are registered, so that no port route reaches the reader's
-  // logic. A reset or cut token never enters the stage, because the port starts the lane's next
-  // generation when the token is taken. It is seen through a registered copy of the port's head
-  // and taken straight from the port by lane_quiet.
+  // entries and skips pass through a register, so that no route from the port reaches the
+  // reader's logic. A reset or cut token never enters it, because the port starts the lane's next
+  // generation when the token is taken. Such a token is seen through a registered copy of the
+  // port's head and taken straight from the port by lane_quiet.
   logic        tok_event;
-  logic        stage_push;
-  logic        stage_space;
+  logic        stage_load;
   logic        stage_valid;
   logic        stage_pop;
   logic        stage_skip;
   logic        stage_eof;
-  logic [31:0] stage_payload;
+  logic [8:0]  stage_entry;
+  logic [15:0] stage_from;
+  logic [15:0] stage_to;
   logic        event_seen;
   logic        event_cut;
 
   assign tok_event  = tok_kind == TOK_RESET || tok_kind == TOK_CUT;
-  assign tok_ready  = !rst && (tok_event ? lane_quiet : stage_space);
-  assign stage_push = tok_valid && !tok_event && stage_space;
+  assign tok_ready  = !rst && (tok_event ? lane_quiet : !stage_valid || stage_pop);
+  assign stage_load = tok_valid && !tok_event && (!stage_valid || stage_pop);
 
-  dispatch_queue #(.WIDTH(34)) stage (
-    .clk       (clk),
-    .rst       (rst),
-    .push      (stage_push),
-    .push_data ({tok_kind == TOK_SKIP, tok_eof, tok_kind == TOK_SKIP ? {tok_from, tok_to} : {23'd0, tok_entry}}),
-    .space     (stage_space),
-    .valid     (stage_valid),
-    .data      ({stage_skip, stage_eof, stage_payload}),
-    .pop       (stage_pop)
-  );
+  always_ff @(posedge clk) begin
+    if (stage_load) begin
+      stage_skip  <= tok_kind == TOK_SKIP;
+      stage_eof   <= tok_eof;
+      stage_entry <= tok_entry;
+      stage_from  <= tok_from;
+      stage_to    <= tok_to;
+    end
+  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      event_seen <= 1'b0;
-      event_cut  <= 1'b0;
+      stage_valid <= 1'b0;
+      event_seen  <= 1'b0;
+      event_cut   <= 1'b0;
     end else begin
+      if (stage_load)     stage_valid <= 1'b1;
+      else if (stage_pop) stage_valid <= 1'b0;
       event_seen <= tok_valid && tok_event && !lane_quiet;
       event_cut  <= tok_kind == TOK_CUT;
     end
@@ -109,7 +112,7 @@ module lane_reader
   logic       head_valid, head_entry, head_marker, head_start, head_data, head_skip, head_event;
   logic [8:0] head_item;
 
-  assign head_item   = stage_payload[8:0];
+  assign head_item   = stage_entry;
   assign head_valid  = stage_valid || event_seen;
   assign head_entry  = stage_valid && !stage_skip;
   assign head_marker = head_entry && head_item[8];
@@ -150,8 +153,8 @@ module lane_reader
 
   assign bind_request  = state == BIND && !item_valid && !head_event;
   assign gap_valid     = state == DISCARD && head_skip;
-  assign gap_from      = stage_payload[31:16];
-  assign gap_to        = stage_payload[15:0];
+  assign gap_from      = stage_from;
+  assign gap_to        = stage_to;
   assign event_waiting = state == DISCARD && head_event && !item_valid;
 
   always_comb begin

@@ -67,7 +67,15 @@ module output_framer
   logic [3:0]         index;
   logic [ENGINES-1:0] engine_select;
 
-  // rotating priority over the engines and the gap reports of both lanes
+  function automatic logic [SOURCES-1:0] first_source(input logic [SOURCES-1:0] sources);
+    first_source = '0;
+    for (int i = SOURCES - 1; i >= 0; i--)
+      if (sources[i]) first_source = SOURCES'(1) << i;
+  endfunction
+
+  // rotating priority over the engines and the gap reports of both lanes. The choice is registered
+  // and a frame starts only if its source still requests, so that no arbitration lies between the
+  // job table's owners and the framer's clock enables.
   logic [SOURCES-1:0] request;
   logic [SOURCES-1:0] masked;
   logic [SOURCES-1:0] choice;
@@ -76,12 +84,16 @@ module output_framer
 
   assign request = {gap_valid, frame_ready};
   assign masked  = request & priority_mask;
-  assign choice  = masked != 0 ? masked & (~masked + 1'b1) : request & (~request + 1'b1);
-  assign start   = state == IDLE && !hold && request != 0;
+  assign start   = state == IDLE && !hold && (choice & request) != '0;
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst)        priority_mask <= '1;
-    else if (start) priority_mask <= ~((choice << 1) - 1'b1);
+    if (rst) begin
+      choice        <= '0;
+      priority_mask <= '1;
+    end else begin
+      choice <= masked != '0 ? first_source(masked) : first_source(request);
+      if (start) priority_mask <= ~((choice << 1) - 1'b1);
+    end
   end
 
   logic [ENGINE_BITS-1:0] chosen_engine;
@@ -111,14 +123,14 @@ module output_framer
     end
   end
 
-  // header fields, cleared for a gap report
+  // header fields, those of a gap report while idle and the job table's for a frame
   logic [31:0] tag;
   logic [7:0]  number;
   logic [10:0] length;
   logic        job_last;
 
   always_ff @(posedge clk) begin
-    if (start && choice[SOURCES-1:ENGINES] != 0) begin
+    if (state == IDLE) begin
       tag      <= '0;
       number   <= '0;
       length   <= GAP_BYTES;
@@ -150,7 +162,7 @@ module output_framer
   logic [3:0]  report_generation;
   logic [15:0] gap_pair;
 
-  assign report_from       = gap_lane ? gap_from[1] - 16'(gap_back[1]) : gap_from[0] - 16'(gap_back[0]);
+  assign report_from       = (gap_lane ? gap_from[1] : gap_from[0]) - 16'(gap_lane ? gap_back[1] : gap_back[0]);
   assign report_to         = gap_lane ? gap_to[1] : gap_to[0];
   assign report_generation = gap_lane ? gap_generation[1] : gap_generation[0];
 

@@ -234,6 +234,8 @@ class Bench {
   // binding order: binds of other lanes and open cycles while each lane waits
   int binds_ahead_[kLanes] = {}, open_waited_[kLanes] = {};
   int most_ahead_ = 0, most_waited_ = 0;
+  uint32_t free_before_ = 0, held_before_ = 0, free_earlier_ = 0, held_earlier_ = 0;
+  uint64_t last_tick_ = 0;
 };
 
 void Bench::script_job(int lane_index, int phase) {
@@ -539,6 +541,30 @@ void Bench::clock() {
     if (open_waited_[l] == 17) fail("lane %d waits for more than 16 cycles with an engine free", l);
     if (grant >> l & 1) binds_ahead_[l] = open_waited_[l] = 0;
   }
+
+  // a bind goes to an engine that holds a job only when no free engine held none in the two
+  // cycles before, because the engine is chosen a cycle ahead of its grant
+  uint32_t free_now = d.rootp->dispatcher__DOT__jobs__DOT__free;
+  uint32_t held_now = 0;
+  for (int e = 0; e < kEngines; e++)
+    if (get(d.rootp->dispatcher__DOT__jobs__DOT__entry_held, 2 * e, 2)) held_now |= 1u << e;
+  if (grant && (held_before_ >> grant_engine & 1)) {
+    uint32_t empty_both = free_before_ & ~held_before_ & free_earlier_ & ~held_earlier_ & ~(1u << grant_engine);
+    if (empty_both)
+      fail("bind to engine %d, which holds a job, while engine %d held none", grant_engine,
+           __builtin_ctz(empty_both));
+  }
+  // the timeout prescaler ticks exactly every kCyclesPerUs cycles
+  if (d.rootp->dispatcher__DOT__microsecond) {
+    if (last_tick_ && g_cycle - last_tick_ != uint64_t(kCyclesPerUs))
+      fail("microsecond tick %llu cycles after the last one", (unsigned long long)(g_cycle - last_tick_));
+    last_tick_ = g_cycle;
+  }
+
+  free_earlier_ = free_before_;
+  held_earlier_ = held_before_;
+  free_before_ = free_now;
+  held_before_ = held_now;
 
   // binding rules
   bool any_start = false;
@@ -873,6 +899,7 @@ void Bench::reset(int cycles) {
   dut_->eng_clk = 0;
   dut_->eng_rst = 0;
   dut_->eval();
+  last_tick_ = 0;
   bind_hold_ = true;
   hold_before_ = true;
   booting_ = true;

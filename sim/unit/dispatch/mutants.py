@@ -6,19 +6,20 @@ import shutil
 import subprocess
 import sys
 
-# name, file, original text, planted text, message the testbench must print (None: equivalent, must survive)
+# name, file, original text, planted text, message the testbench must print (None: equivalent, must
+# survive), and optionally the number of seeds to try (3 unless given)
 MUTANTS = [
     ("framer_ignores_hold", "output_framer.sv",
-     "assign start   = state == IDLE && !hold && request != 0;",
-     "assign start   = state == IDLE && request != 0;", "token waiting"),
+     "assign start   = state == IDLE && !hold && (choice & request) != '0;",
+     "assign start   = state == IDLE && (choice & request) != '0;", "token waiting"),
     ("quiet_ignores_drain", "dispatcher.sv",
      "framer_idle[l / LANES] && txq_drained[l / LANES]", "framer_idle[l / LANES]", "output not yet started"),
     ("quiet_ignores_engines", "dispatcher.sv",
      "assign hold_request = event_waiting & ~lane_engaged;", "assign hold_request = event_waiting;",
      "output not yet started"),
     ("quiet_counts_output_entry_only", "dispatcher.sv",
-     "if (entry_held[e][s] && entry_lane[e][s] == LANE_BITS'(l)) lane_engaged[l] = 1'b1;",
-     "if (output_held[e] && output_lane[e] == LANE_BITS'(l)) lane_engaged[l] = 1'b1;", "output not yet started"),
+     "if (entry_held[e][s] && entry_lane[e][s][l]) lane_engaged[l] <= 1'b1;",
+     "if (output_held[e] && output_lane[e][l]) lane_engaged[l] <= 1'b1;", "output not yet started"),
     ("reset_status_swapped", "lane_reader.sv",
      "end_status <= STATUS_LANE_RESET[2:0];", "end_status <= STATUS_CLOCK_LOST[2:0];", "ended with status"),
     ("descriptor_gap_not_extended", "lane_reader.sv",
@@ -28,15 +29,17 @@ MUTANTS = [
     ("bind_hold_ignored", "job_table.sv",
      "assign bind_open = !bind_hold && choice_valid && !bound_before;",
      "assign bind_open = choice_valid && !bound_before;", "bind_hold"),
+    # needs a lane whose request rises in the cycle of another lane's bind, ahead of it in the
+    # rotation, which the random traffic gives in about one run of sixteen
     ("bind_after_bind", "job_table.sv",
      "assign bind_open = !bind_hold && choice_valid && !bound_before;",
-     "assign bind_open = !bind_hold && choice_valid;", "busy engine"),
+     "assign bind_open = !bind_hold && choice_valid;", "busy engine", 16),
     ("bound_idle_input_only", "job_table.sv",
      "assign bound_idle = entry_held == '0 && input_busy == '0;", "assign bound_idle = input_busy == '0;",
      "bound_idle while engine"),
     ("bind_fixed_priority", "job_table.sv",
-     "assign bind_pick = (bind_request & bind_after) != '0 ? first_lane(bind_request & bind_after)",
-     "assign bind_pick = 1'b0 ? first_lane(bind_request & bind_after)", "binds of other lanes"),
+     "else     bind_lane <= (bind_request & bind_after) != '0 ? first_lane(bind_request & bind_after)",
+     "else     bind_lane <= 1'b0 ? first_lane(bind_request & bind_after)", "binds of other lanes"),
     ("framer_ignores_claim", "dispatcher.sv",
      "out_first[e] && output_held[e] && !claimed[e]", "out_first[e] && output_held[e]", "length field"),
     ("timeout_late", "lane_reader.sv",
@@ -50,17 +53,18 @@ MUTANTS = [
      "push_pair = {engine_last, engine_two, engine_data};", "push_pair = {engine_last, 1'b1, engine_data};",
      "length field"),
     ("dict_valid_ignored", "dispatcher.sv",
-     "(bind_grant & bind_dict_off) != 0 || !dict_valid;", "(bind_grant & bind_dict_off) != 0;", "job_dict_off"),
+     "(bind_lane & bind_dict_off) != 0 || !dict_valid;", "(bind_lane & bind_dict_off) != 0;", "job_dict_off"),
     ("input_not_gated", "dispatcher.sv",
-     "in_valid[e] |= source[e][l] && item_valid[l];", "in_valid[e] |= item_valid[l];", "no job open"),
+     "assign in_valid[e] = source_valid[e] && item_valid[source_lane[e]];",
+     "assign in_valid[e] = item_valid[source_lane[e]];", "no job open"),
     ("gap_lane_swapped", "output_framer.sv",
      "gap_end ? {gap_lane, !gap_lane} : '0;", "gap_end ? {!gap_lane, gap_lane} : '0;", "gap report"),
     ("event_taken_on_space", "lane_reader.sv",
-     "assign tok_ready  = !rst && (tok_event ? lane_quiet : stage_space);",
-     "assign tok_ready  = !rst && stage_space;", "token while job"),
+     "assign tok_ready  = !rst && (tok_event ? lane_quiet : !stage_valid || stage_pop);",
+     "assign tok_ready  = !rst && (!stage_valid || stage_pop);", "token while job"),
     ("ready_in_reset", "lane_reader.sv",
-     "assign tok_ready  = !rst && (tok_event ? lane_quiet : stage_space);",
-     "assign tok_ready  = tok_event ? lane_quiet : stage_space;", "during eng_rst"),
+     "assign tok_ready  = !rst && (tok_event ? lane_quiet : !stage_valid || stage_pop);",
+     "assign tok_ready  = tok_event ? lane_quiet : !stage_valid || stage_pop;", "during eng_rst"),
     ("binds_of_one_lane", "dispatcher.sv",
      "if (bind_grant[p * LANES +: LANES] != 0) stat_binds[p]", "if (bind_grant[p * LANES]) stat_binds[p]",
      "stat_binds"),
@@ -77,7 +81,8 @@ SOURCES = ["montero_pkg.sv", "dispatch_queue.sv", "lane_reader.sv", "output_fram
 
 
 def run(mutant, work, jobs):
-    name, file, before, after, expect = mutant
+    name, file, before, after, expect = mutant[:5]
+    seeds = mutant[5] if len(mutant) > 5 else 3
     directory = work / name
     shutil.rmtree(directory, ignore_errors=True)
     (directory / "rtl").mkdir(parents=True)
@@ -101,7 +106,7 @@ def run(mutant, work, jobs):
         (directory / "build.log").write_text(build.stdout + build.stderr)
         return f"FAIL, does not build (see {directory}/build.log)"
 
-    for seed in (1, 2, 3):
+    for seed in range(1, seeds + 1):
         result = subprocess.run([str(directory / "obj" / "dispatch_tb"), "--seed", str(seed)],
                                 capture_output=True, text=True, timeout=600)
         log = result.stdout
@@ -117,8 +122,8 @@ def run(mutant, work, jobs):
                 return f"FAIL, caught without \"{expect}\": {first}"
             return f"caught with seed {seed}: {first[:100]}"
     if expect is None:
-        return "survives three seeds, as expected"
-    return "FAIL, survived three seeds"
+        return f"survives {seeds} seeds, as expected"
+    return f"FAIL, survived {seeds} seeds"
 
 
 def main():

@@ -3,3 +3,6 @@ public_flat_rw -module "dispatcher" -var "bind_grant"
 public_flat_rw -module "dispatcher" -var "bind_engine"
 public_flat_rw -module "dispatcher" -var "bind_request"
 public_flat_rw -module "job_table" -var "choice_valid"
+public_flat_rw -module "job_table" -var "free"
+public_flat_rw -module "job_table" -var "entry_held"
+public_flat_rw -module "dispatcher" -var "microsecond"
