@@ -220,8 +220,10 @@ its severity, the fix, and the test or run that covers it. A cover marked
      - A frame granted in the cycle after its engine's bind reads a free
        job-table entry.
      - medium
-     - The job table writes through to a read of the same entry in the
-       same cycle.
-     - ``make model`` (dispatcher pipeline, seen to fail without the
-       bypass). The RTL never grants in that cycle, so
-       ``tb_dispatch_table_bypass`` passes without reaching the case.
+     - The table has no bypass. A frame of a job is granted no sooner than
+       the engine's first frame after ``job_start``, two cycles after the
+       bind, and frames of one engine are a header apart.
+     - ``make model`` (dispatcher pipeline, and
+       ``dispatch_pipeline_early_frame``, which shows that an engine
+       offering a frame in the cycle after its bind would read an unwritten
+       entry)

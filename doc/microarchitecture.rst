@@ -162,11 +162,15 @@ Transmit queue
      - 1 each
      - handshake
    * - ``txq_data``
-     - 8
-     - frame byte
+     - 16
+     - two frame bytes, bits 7 to 0 the earlier one
+   * - ``txq_two``
+     - 1
+     - bits 15 to 8 hold a byte too. Low only with ``txq_last`` on a frame
+       of odd length.
    * - ``txq_last``
      - 1
-     - last byte of the frame
+     - the transfer holds the last byte of the frame
    * - ``txq_drained``
      - 1
      - from the port: every frame written has started, and no frame is
@@ -198,7 +202,9 @@ Engine ports
    * - ``job_idle``
      - from engine
      - 1
-     - no job open and the last output frame taken
+     - the engine can take ``job_start`` in this cycle. It rises once the
+       job's end command is in the frame buffer, and stays low while the
+       engine holds two jobs.
    * - ``in_valid``, ``in_ready``
      - both
      - 1 each
@@ -221,12 +227,17 @@ Engine ports
      - output handshake
    * - ``out_data``
      - from engine
-     - 8
-     - command byte
+     - 16
+     - two command bytes, bits 7 to 0 the earlier one
+   * - ``out_two``
+     - from engine
+     - 1
+     - bits 15 to 8 hold a byte too. Low only with ``out_last`` on a frame
+       of odd length.
    * - ``out_first``, ``out_last``
      - from engine
      - 1 each
-     - first and last byte of an output frame
+     - first and last transfer of an output frame
    * - ``out_len``
      - from engine
      - 11

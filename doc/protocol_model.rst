@@ -277,12 +277,6 @@ error. Each counterexample is a top-level test.
      - dictionary changed inside a job
      - A reload requested while an engine is handing over its end command
        must wait for it.
-   * - ``tb_dispatch_table_bypass``
-     - job table without the bypass
-     - frame tagged from a free entry
-     - A frame that follows a bind or another frame of the same engine by
-       one cycle must carry the right tag and sequence number.
-
 The rules behind ``tb_gap_report_before_end``, ``tb_rxc_loss_unsent_jobs``,
 ``tb_lane_reset_end_order``, ``tb_generation_after_fifo`` and
 ``tb_lane_end_mid_job`` were changed in :doc:`specification` as a result.
@@ -291,10 +285,16 @@ The others show that a rule of the specification is needed.
 Dispatcher job table
 --------------------
 
-The job table holds one entry per engine: a valid bit, the job tag, the
-port and lane, and the sequence number of the job's next output frame. The
-binder and the output framers share it through one read port and one write
-port, in a three-stage pipeline.
+The job table holds two entries per engine, because an engine takes its
+next job while the previous job's last frames drain. Each entry has a held
+flag and a lane in flip-flops, and a tag and the sequence number of the
+job's next frame in a LUT RAM. An output pointer names the entry of the
+older job, and an input owner per engine is set at the bind and cleared when
+``job_idle`` is high after the engine has taken the end token. A bind takes
+the entry after the output entry, or the output entry when it is free, and
+needs an engine whose ``job_idle`` is high, whose input owner is clear and
+which has a free entry. The chosen engine is registered a cycle ahead, so a
+bind is never granted in the cycle after a bind.
 
 .. list-table::
    :header-rows: 1
@@ -302,27 +302,50 @@ port, in a three-stage pipeline.
    * - Stage
      - Work
    * - Grant
-     - One request per cycle is granted, a bind or the start of an output
-       frame, by rotating priority. A granted frame that is its job's last
-       makes the engine's ``job_idle`` true.
+     - A bind or the start of an output frame is granted.
    * - Read
-     - The entry of the granted engine is read. A bind reads nothing.
+     - The output entry of a frame's engine is read, and freed with the
+       pointer moved when the frame is its job's last.
    * - Write
-     - A bind writes the new entry with sequence number 0. A frame takes its
-       tag and sequence number from the entry read, and writes the entry
-       back with the sequence number plus one, or invalid after the last
-       frame.
+     - A bind writes its tag with number 0, a frame writes the number plus
+       one, and the frame's tag and number are checked.
 
-When the read stage and the write stage address the same entry in one
-cycle, the read stage takes the value being written. This bypass is the
-only one, and the pipeline has no stall. The model
-``dispatch_pipeline.m`` has two engines, two jobs per engine and up to three
-frames per job, lets each engine offer a frame at any time, and checks that
-every frame carries its own job's tag and the next sequence number, that no
-frame follows a job's last, that a bind never overwrites a valid entry, and
-that every job can send its last frame. It explores 17,507 states in under a
-second. Without the bypass, a frame granted one cycle after the bind of its
-engine reads a free entry (``tb_dispatch_table_bypass``).
+The table has no bypass. The model ``dispatch_pipeline.m`` has two engines,
+four jobs that any engine can take and up to three frames per job. An
+engine takes ``job_start`` a cycle after the grant, takes its end token and
+writes its end command (the job's last frame) at any time, keeps
+``job_idle`` low while it holds two jobs whose end commands are written, and
+offers its frames in order. A framer copies a frame no sooner than the
+write stage of its start. The model checks every frame's tag and sequence
+number, that no bind takes a held entry, that no engine is sent
+``job_start`` when it cannot take it, that ``bound_idle`` is never high
+while a job can still send a frame, that every job with frames to come
+holds an entry, and that every job can send its last frame. It explores
+2,139,699 states in about 70 s.
 
-Only the ordering of table accesses is modelled. The gap reports, which do
-not use the table, and the byte transfer of a frame are left out.
+.. list-table:: Loosened rules of the job-table model
+   :header-rows: 1
+
+   * - Run
+     - Loosened rule
+     - Result
+     - Meaning
+   * - ``dispatch_pipeline_early_frame``
+     - engine offers a frame in the cycle after its bind
+     - frame tagged from an unwritten entry
+     - An engine offers no frame of a job before it has taken
+       ``job_start``, which is why the table needs no bypass.
+   * - ``dispatch_pipeline_bind_after_bind``
+     - bind in the cycle after a bind
+     - ``job_start`` to an engine that cannot take it
+     - The registered choice of engine does not see the bind of its own
+       cycle.
+   * - ``dispatch_pipeline_idle_input_only``
+     - ``bound_idle`` counts the input owners only
+     - ``bound_idle`` while a job is open
+     - A reload must wait for the frames of a job whose input has ended.
+
+Lanes, ports, lane events, the fairness of binding, gap reports and the
+bytes of a frame are left out. The new-generation rule and the per-port
+choice of the framers are checked in the unit testbench only
+(``make dispatch-test``).
