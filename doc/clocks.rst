@@ -136,7 +136,7 @@ Resets
      - ``ctl_reset_sync`` in ``montero_top``
    * - ``tx_rst``
      - ``tx_clk``
-     - ``card_rst``
+     - ``card_rst``, ``CONTROL`` bit 1 (transmit reset)
      - ``tx_reset_sync`` in ``montero_top``
    * - ``eng_rst``
      - ``eng_clk``
@@ -154,8 +154,8 @@ sees a release aligned to its clock. What each reset clears is given in
 :doc:`specification`. Because assertion needs no clock edge, a domain
 whose PLL has lost lock is held in reset whatever its clock does.
 
-The engine reset bit is a register in ``ctl_clk``, so it is glitch-free as an
-asynchronous source. ``card_rst`` also reaches each port, which synchronizes
+The engine and transmit reset bits are registers in ``ctl_clk``, so they are
+glitch-free as asynchronous sources. ``card_rst`` also reaches each port, which synchronizes
 it to its own receive clock for the lane writers.
 
 Inside each port, ``eng_rst`` ends in one local flop per lane, one for the

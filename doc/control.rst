@@ -2,11 +2,11 @@ Control and flash loader
 ========================
 
 The control unit runs on ``ctl_clk`` (50 MHz). ``ctl_top`` holds the
-board-controller SPI slave, the register bank, two MDIO masters and the
-crossings that carry counters in and configuration out. The flash loader
-(``flash_loader``, ``ctl_clk``) reads the dictionary image from the
-configuration flash and checks it, and the installer (``dict_installer``,
-``eng_clk``) writes it into the dictionary. An asynchronous FIFO of 16
+board-controller SPI slave, the register bank, the MDIO master of both PHY
+buses and the crossings that carry counters in and configuration out. The
+flash loader (``flash_loader``, ``ctl_clk``) reads the dictionary image from
+the configuration flash and checks it, and the installer
+(``dict_installer``, ``eng_clk``) writes it into the dictionary. An asynchronous FIFO of 16
 entries of 9 bits (``image_fifo``) carries the image from one to the other.
 The register map and the access protocol are given in :doc:`interface`.
 
@@ -55,9 +55,12 @@ Register bank
 ``reg_bank`` decodes the address into a register and the domain that must
 be out of reset, and answers 0x01 for a domain in reset and 0x02 for a hole.
 The domain states come from 2-flop synchronizers on ``eng_rst``, ``tx_rst``
-and each ``rx_rst``, which reset to "in reset", and the engine counts as in
-reset while ``CONTROL`` bit 0 is set. A domain therefore counts as in reset
-for three ``ctl_clk`` cycles after its reset ends.
+and each ``rx_rst``, which reset to "in reset". The engine domain also
+counts as in reset while ``CONTROL`` bit 0 is set and the transmit domain
+while bit 1 is set. A domain therefore counts as in reset for three
+``ctl_clk`` cycles after its reset ends, whichever source held it. Bits 0
+and 1 leave ``ctl_top`` as ``eng_reset_request`` and ``tx_reset_request``,
+which ``montero_top`` ORs into the engine and transmit reset synchronizers.
 
 A ``ctl_clk`` reset returns every register to its reset value, empties
 ``IRQ_STATUS``, stops MDIO and restarts the loader. A reset of another domain
@@ -68,35 +71,92 @@ set when the synchronized receive clock present flag of port *n* falls, bit
 4 at the end of every load and bit 5 with it when the load ends with the
 dictionary off. ``bc_int_n`` is low while any enabled bit is set.
 
+Read data is gathered, not multiplexed. Every readable register has a copy
+that follows it one ``ctl_clk`` cycle late while the register is addressed
+and is held at zero otherwise by the flip-flops' synchronous clear. With at
+most one copy nonzero, a LUT4 ORs four copies, and the slice muxes above
+pick the leaf that holds the addressed one. The 18 copies fill five leaves.
+Only the seven copies of the first two leaves (``JOB_TIMEOUT``,
+``MDIO_CMD``, ``ID`` and the four ``PORT_MAC_LO``) have bits above 15, so
+those bits take two LUT4 each and the lower bits six. The result is the last
+input of the counter gather tree below, whose output the SPI slave loads at
+the 31st rising edge.
+
 Counter snapshots
 -----------------
 
-A counter read starts a snapshot when the address is complete. One
+Every counter has a 32-bit shadow register in its own domain, and one
 ``stat_snapshot`` serves each source domain (engine, transmit, and each
-receive port). The register bank holds the counter select in ``ctl_clk``,
-raises the request of the counter's domain, and copies the held value when
-the synchronized acknowledge arrives. The source side captures the selected
-counter on the first edge that sees the request and raises the acknowledge.
-The handshake has four phases, so a reset on either side returns it to idle.
-A new request to a domain waits until that domain's acknowledge has fallen.
-The round trip takes at most four ``ctl_clk`` and four source cycles, about
+receive port). A counter read starts a snapshot when the address is
+complete. The register bank holds the counter's domain (one-hot) and its
+number within the domain in ``ctl_clk`` from the start of the access, and
+raises the request of the domain once that domain's previous handshake has
+returned to idle. The source side captures the counter into its shadow on
+the first edge that sees the request and raises the acknowledge. The
+handshake has four phases, so a reset on either side returns it to idle. The
+round trip takes at most four ``ctl_clk`` and four source cycles, about
 130 ns, well inside the 700 ns between the address and the data.
 
-The select muxes sit in the source domains. The engine mux picks one of six
-counters of eight engines or one of four lane states (52 inputs), the
-transmit mux one of twelve counters, and each receive mux one of four.
-``ctl_mux`` builds them from LUT4, PFUMX and L6MUX21 cells in synthesis,
-because the mapper builds a 4:1 mux as a LUT6 of four LUT4 where one slice
-will do. Simulation uses a plain index, and ``mux_check.sh`` compares the
-two on random inputs.
+Every shadow except the selected counter's is held at zero, in every
+domain. The clear is asynchronous because a receive domain can lose its
+clock with a value captured, and a synchronous clear would leave that value
+in the tree. Above eight counters a domain decodes the select into two
+one-hot ``ctl_clk`` registers, so a shadow's clear is the NAND of two
+flip-flops, and with fewer counters the clear compares the select directly.
+The select and domain change only at the start of an access and are steady
+from the request to the acknowledge, so a clear releases at least two source
+cycles before the capture, while the shadow's enable is low. Because the
+clear comes from a LUT, it can glitch when the select changes at the start
+of an access. Such a glitch clears only shadows whose values are no longer
+wanted, since the selected shadow is captured after the select has settled.
+
+Because at most one shadow is nonzero, ``ctl_gather`` ORs four shadows of
+any domains in one LUT4 (a leaf) and joins eight leaves through a PFUMX and
+two levels of L6MUX21, which cost no LUT. A group mux of two LUT4 per bit
+then picks one of the three trees or the register read data. Until the
+snapshot is done the register bank points the group mux at the register read
+data, which is zero for a counter, so a snapshot that has not completed by
+the 31st rising edge reads as zero. The 96 counters of the eight-engine
+build fill 24 leaves.
+
+.. list-table:: Leaves, eight engines
+   :header-rows: 1
+
+   * - Leaves
+     - Counters, four to a leaf
+   * - 0 to 11
+     - ``ENG_*`` kind *k* (0 jobs to 5 stall job) of engine *e* as engine
+       counter 8\ *k* + *e*
+   * - 12 to 15
+     - ``LANE_STATE``, ``JOB_BINDS`` and ``GAP_REPORTS`` of ports 0 to 3,
+       then ``ABORT_GAP``, ``ABORT_RESET``, ``ABORT_TIMEOUT`` and
+       ``ABORT_CLOCK``
+   * - 16 to 19
+     - ``RX_FRAMES``, ``RX_FCS_ERRORS``, ``RX_DROPPED`` and ``RX_GAPS``, one
+       leaf each, of ports 0 to 3
+   * - 20 to 22
+     - ``TX_FRAMES``, ``TX_CREDIT_FRAMES`` and ``CLOCK_LOSSES`` of ports 0
+       to 3
+   * - 23
+     - ``RX_LANE_RESETS`` of ports 0 to 3
+
+With fewer engines the engine counters are numbered *k* × ``ENGINES`` + *e*
+and packed the same way (six leaves at one engine). ``ctl_mux`` builds the
+group mux from LUT4, PFUMX and L6MUX21 cells in synthesis, and
+``ctl_gather`` its leaves and trees. Simulation uses plain descriptions, and
+``mux_check.sh`` compares the two on random inputs.
 
 MDIO
 ----
 
-Each ``mdio_master`` sends a clause 22 frame of 64 bit periods: 32 preamble
+``mdio_master`` sends a clause 22 frame of 64 bit periods: 32 preamble
 ones, start, opcode, PHY address, register, turnaround and 16 data bits. MDC
 is ``ctl_clk`` divided by 20 and runs only during a frame, so a command takes
-25.6 µs.
+25.6 µs. Commands run one at a time, so one master serves both buses. The
+bus bit of ``MDIO_CMD`` routes MDC, MDIO and its enable to one bus, and the
+other bus sees MDC low and MDIO released, as from an idle master. The
+register bank holds the command fields while a command runs, and the master
+picks each frame bit from them by its bit count.
 
 .. list-table:: MDIO timing
    :header-rows: 1
@@ -161,7 +221,10 @@ A load runs as follows.
 2. The loader reads the update image at 0x840000 and passes every byte on.
    Each header field is checked as its last byte arrives: the magic, the
    version, the image length, transform counts of 1 to 128 and 1 to 16, and
-   word counts of at most 2,048. A failure ends the read at that byte.
+   word counts of at most 2,048. Each verify list entry below the count is
+   checked in the same way: a type of at most 2, an omit of at most 9 bytes
+   when the type is 1 (omit last), and prefix and suffix lengths of at most
+   4. A failure ends the read at that byte.
 3. The CRC-32 of bytes 0 to 146,943 is computed bit by bit, eight
    ``ctl_clk`` cycles per byte, and compared with bytes 146,944 to 146,947,
    most significant first.
@@ -172,6 +235,14 @@ A load runs as follows.
    0x800000 the same way, and starts it with another start marker.
 6. When the golden image fails too, the loader sends the off marker, the
    installer drops ``dict_valid`` and ``bind_hold``, and ``STATUS`` shows 3.
+
+``load_status`` (``LOAD_STATUS``) gives the result of each image in the
+last load, the update image in bits 3 to 0 and the golden image in bits 7 to
+4: 0 not read, 1 accepted, 2 bad header, 3 bad CRC, 4 verify list outside
+the format. Both fields return to 0 when a load starts. The verify list
+check leaves alone the entries past the count and the parameter of a type
+other than 1, because the verifier uses only the entries below the count
+and reads the parameter only for omit last. Such an image is accepted.
 
 The installer writes as the bytes arrive, one write per cycle at most.
 
@@ -223,15 +294,20 @@ Clock crossings
      - eng
      - ctl
      - 2-flop synchronizer
-   * - SCK, CS_N, MOSI, both MDIO inputs
+   * - SCK, CS_N, MOSI, the MDIO input of the bus in use
      - pins
      - ctl
      - 2-flop synchronizer
-   * - counters, 32 bits, with their select
+   * - counter select and domain, as shadow clears
+     - ctl
+     - eng, tx, rx *n*
+     - asynchronous clear of every shadow not selected, steady from before
+       the request until after the acknowledge
+   * - counters, 32 bits each, through their shadows
      - eng, tx, rx *n*
      - ctl
-     - ``stat_snapshot``, four-phase request and acknowledge, select held in
-       ``ctl_clk`` until the acknowledge
+     - ``stat_snapshot``, four-phase request and acknowledge, the shadow read
+       through ``ctl_gather`` only after the acknowledge
    * - ``port_mac_rx``, ``port_mac_tx`` (48 bits each)
      - ctl
      - rx *n*, tx
@@ -244,9 +320,9 @@ Clock crossings
      - ctl
      - tx
      - 2-flop synchronizer
-   * - ``port_enable[3:0]``, ``eng_reset_request``
+   * - ``port_enable[3:0]``, ``eng_reset_request``, ``tx_reset_request``
      - ctl
-     - rx *n*, eng
+     - rx *n*, eng, tx
      - asynchronous assertion of the destination's reset synchronizer
    * - image stream, 9 bits
      - ctl
@@ -325,8 +401,8 @@ Ports
      - in
      - eng
      - from the installer, for ``STATUS`` bit 2
-   * - ``dict_state``, ``load_done``, ``load_failed``
-     - in, 2, 1, 1
+   * - ``dict_state``, ``load_done``, ``load_failed``, ``load_status``
+     - in, 2, 1, 1, 8
      - ctl
      - from the loader
    * - ``reload_request``
@@ -337,6 +413,10 @@ Ports
      - out
      - ctl
      - ``CONTROL`` bit 0, an asynchronous source of the engine reset
+   * - ``tx_reset_request``
+     - out
+     - ctl
+     - ``CONTROL`` bit 1, an asynchronous source of the transmit reset
    * - ``port_enable``
      - out, 4
      - ctl
@@ -353,7 +433,8 @@ Ports
      - out, 32
      - eng
      - ``JOB_TIMEOUT`` in microseconds
-   * - ``rx_frames``, ``rx_fcs_errors``, ``rx_dropped``, ``rx_gaps``
+   * - ``rx_frames``, ``rx_fcs_errors``, ``rx_dropped``, ``rx_gaps``,
+       ``rx_lane_resets``
      - in, 4 × 32
      - rx *n*
      - receive counters
@@ -365,6 +446,15 @@ Ports
      - in, 4 × 32
      - eng
      - ``LANE_STATE`` of each port
+   * - ``stat_binds``, ``stat_gap_reports``
+     - in, 4 × 32
+     - eng
+     - dispatcher counters of each port (``JOB_BINDS``, ``GAP_REPORTS``)
+   * - ``stat_gap_ends``, ``stat_reset_ends``, ``stat_timeout_ends``,
+       ``stat_clock_ends``
+     - in, 32 each
+     - eng
+     - dispatcher counters of jobs ended by cause (``ABORT_*``)
    * - ``eng_jobs``, ``eng_bytes``, ``eng_stall_verify``,
        ``eng_stall_input``, ``eng_stall_output``, ``eng_stall_job``
      - in, ``ENGINES`` × 32
@@ -406,6 +496,10 @@ Ports
      - out
      - ctl
      - one-cycle pulses at the end of a load
+   * - ``load_status``
+     - out, 8
+     - ctl
+     - result of each image in the last load, for ``LOAD_STATUS``
    * - ``image_valid``, ``image_data``, ``image_ready``
      - out, out 9, in
      - eng
@@ -442,8 +536,10 @@ Ports
 Synthesis figures
 -----------------
 
-``make ctl-synth`` synthesizes each module alone with ``synth_ecp5`` and
-counts LUT4, two per CCU2C and four per 16 × 4 RAM.
+``make ctl-synth`` synthesizes each module alone with the options of the
+whole-design synthesis (hierarchy kept, ``-nowidelut -cmp2softlogic``),
+counts LUT4, two per CCU2C and four per 16 × 4 RAM, and fails when a unit
+is over its budget.
 
 .. list-table::
    :header-rows: 1
@@ -452,40 +548,149 @@ counts LUT4, two per CCU2C and four per 16 × 4 RAM.
      - LUT4
      - Flip-flops
      - Budget
-   * - ``ctl_top``
-     - 2,389
-     - 1,815
-     - 1,500, missed
+   * - ``ctl_top``, eight engines
+     - 1,493
+     - 4,899
+     - 1,500
+   * - ``ctl_top``, one engine
+     - 1,162
+     - 3,547
+     - 1,500
    * - ``flash_loader`` with ``image_fifo``
-     - 458
-     - 205
+     - 416
+     - 217
      -
    * - ``dict_installer``
-     - 247
+     - 170
      - 73
      -
    * - loader and installer
-     - 705
-     - 278
+     - 586
+     - 290
      - 800
 
-The control figure misses its budget because of the counter muxes. The 80
-counters bring 2,560 bits into ``ctl_top``, and a slice selects four inputs
-with two LUT4, so the muxes need at least 1,280 LUT4. As built they take
-about 1,470, which leaves the SPI slave (about 100), the two MDIO masters
-(about 140) and the register bank (about 630) over the budget. A smaller
-figure needs fewer or narrower counters, or a block RAM, which the budget
-does not give this unit.
+The counters set the size of ``ctl_top``. The 96 counters of the
+eight-engine build bring 3,072 bits into the unit. A multiplexer takes at
+most two data bits per LUT4 (a slice selects four inputs with two LUT4 and
+its PFUMX), so reading the counters through multiplexers needs at least
+1,536 LUT4, more than the budget on its own. No logic that combines the
+bits can take fewer than 3,072 / 4 = 768 LUT4, and the gather tree reaches
+that figure by holding every unselected counter at zero, which lets a LUT4
+take four data bits while the slice muxes above the leaves cost nothing.
+The register read path is built the same way. The cost is a shadow
+flip-flop for every counter bit and a copy of every readable register, for
+which the budget has no row.
+
+.. list-table:: ``ctl_top`` by part, eight engines
+   :header-rows: 1
+
+   * - Part
+     - LUT4
+     - Flip-flops
+   * - counter leaves, 24 × 32
+     - 768
+     -
+   * - group mux
+     - 64
+     -
+   * - shadows and their clears (engine 82, transmit 21, receive 28)
+     - 131
+     - 3,101
+   * - register bank, with the register copies
+     - 186
+     - 662
+   * - register read tree
+     - 128
+     -
+   * - SPI slave
+     - 96
+     - 133
+   * - MDIO master
+     - 75
+     - 34
+   * - crossings of the MAC addresses and ``JOB_TIMEOUT``
+     - 27
+     - 859
+   * - synchronizers and glue
+     - 18
+     - 110
+
+The leaves are at the floor and the group mux joins the three trees and the
+register read data. What remains is the register bank and the interfaces,
+and the unit is 7 LUT4 inside its budget.
+
+Out-of-context timing
+---------------------
+
+``make ctl-ooc`` places and routes ``ctl_ooc`` alone out of context on
+seeds 1 to 4, which run side by side under ``make -j``. ``ctl_ooc`` holds
+``ctl_top`` (eight engines), ``flash_loader`` and ``dict_installer`` and
+registers every input from another unit and every output on its own
+domain's clock, so the paths through the unit start and end at flip-flops.
+``ctl_clk`` is constrained to 67 MHz, a third above 50 MHz, ``eng_clk`` to
+120 MHz and ``tx_clk`` and the receive clocks to 167 MHz, the targets of the
+units that own those domains. The target fails unless every seed meets every
+clock.
+
+.. list-table:: Maximum frequency in MHz (``make ctl-ooc``)
+   :header-rows: 1
+
+   * - Seed
+     - ``ctl_clk``
+     - ``eng_clk``
+     - ``tx_clk``
+     - ``rx_clk`` 0 to 3
+   * - target
+     - 67
+     - 120
+     - 167
+     - 167
+   * - 1
+     - 117.4
+     - 157.1
+     - 249.4
+     - 245.8, 244.7, 227.6, 240.3
+   * - 2
+     - 117.8
+     - 151.6
+     - 292.8
+     - 291.3, 275.5, 278.2, 290.5
+   * - 3
+     - 107.2
+     - 155.4
+     - 244.1
+     - 262.8, 257.3, 247.5, 256.7
+   * - 4
+     - 120.9
+     - 161.1
+     - 259.8
+     - 288.3, 298.2, 283.9, 267.7
+
+The worst ``ctl_clk`` path on seed 1 runs from a synchronized read pointer of
+``image_fifo`` through the FIFO's clear logic to the loader's result
+registers (8.52 ns), and the worst ``eng_clk`` path from the FIFO's read
+pointer to ``dict_valid`` (6.36 ns). In the source domains the worst path is
+the capture enable of the shadows, 4.4 ns at most.
+
+nextpnr reports but does not constrain the paths between domains. On seed 1
+the shadow clears take at most 4.8 ns from ``ctl_clk`` and the gather tree at
+most 5.4 ns from a shadow to the SPI slave, both far inside the cycles that
+the handshake leaves them.
 
 Tests
 -----
 
-``make ctl-test`` checks the cell-built muxes, runs the units in four-state
-logic (Icarus) to find unknown control outputs after reset, and runs the
-Verilator testbench below, the SPI, MDIO, snapshot and loader tests also in
-the build with random synchronizers. The flash images come from
-``mbr-image`` and ``mbr-flash`` on the word lists in ``sim/unit/ctl``.
-``make ctl-mutants`` plants a fault in a copy of each of ten places in the
+``make ctl-test`` checks the cell-built muxes and gather trees, runs the
+units in four-state logic (Icarus) to find unknown control outputs after
+reset, and runs the Verilator testbench below, the SPI, MDIO, snapshot and
+loader tests also in the build with random synchronizers (29 runs). The
+flash images come from ``mbr-image`` and ``mbr-flash`` on the word lists in
+``sim/unit/ctl``. The images with a verify list outside the format are built
+with ``mbr-image build --verify-byte``, which sets bytes of the serialized
+list and recomputes the CRC, so only the loader's verify list check can
+reject them. The testbench derives the expected state, ``LOAD_STATUS`` and
+the last byte read from the image bytes by the rules of :doc:`interface`.
+``make ctl-mutants`` plants a fault in a copy of each of 16 places in the
 design and checks that a test fails on each, and tries the lint and the
 budget check on bad input.
 
@@ -496,12 +701,16 @@ budget check on bad input.
      - Shows
    * - ``spi_registers``
      - reset values, reads and writes, holes, MAC and timeout delivery,
-       status and interrupts
+       status and interrupts, ``LOAD_STATUS`` read-only
    * - ``spi_in_reset``
-     - status 0x01 in every domain and for ``CONTROL`` bit 0, nothing written
+     - status 0x01 in every domain and for ``CONTROL`` bits 0 and 1, the
+       new counters of a domain in reset, nothing written, other domains
+       unaffected
    * - ``spi_first_cycle``
      - an access whose CS_N falls in the first ``ctl_clk`` cycle after each
-       reset ends, and one whose address completes as a reset ends
+       domain's reset ends, one whose address completes as a reset ends, the
+       first access after ``CONTROL`` bit 0 or 1 is cleared, and a
+       transmit reset held by its input while bit 1 is cleared under it
    * - ``spi_cut_short``
      - cut writes and reads, an unknown command, a long transaction, a
        ``ctl_clk`` reset in mid-transaction
@@ -510,11 +719,23 @@ budget check on bad input.
        290 ns after the rising edge, MDC and setup timing, no contention
    * - ``snapshot``
      - every counter three times, each within the 24th to 32nd edge window,
-       and reads while the source domain resets
-   * - ``loader`` with five flash images
+       reads of the other ports while one receive clock is stopped with a
+       value captured, and reads while the source domain resets
+   * - ``loader`` with eleven flash images
      - good update; corrupt update CRC (golden used); blank update and a
-       word count over 2,048 (read stops at the failing byte); both bad (off)
+       word count over 2,048 (read stops at the failing byte); both bad
+       (off); a verify entry of type 3, omit 10, a 5-byte prefix and a
+       5-byte suffix (golden used, read stops at the failing byte); omit 9,
+       a parameter on an identity entry and a bad entry past the count
+       (accepted); bad verify lists in both images (off)
    * - ``loader_reload_held``
-     - a reload while ``bound_idle`` is low, with no write until it rises
+     - a reload while ``bound_idle`` is low, with no write until it rises,
+       and ``LOAD_STATUS`` 0 while it waits
    * - ``loader_engine_reset``
      - an engine reset in mid-load and the restart from the update image
+
+Because the write that clears ``CONTROL`` bit 0 or 1 ends its own
+transaction, the earliest access after such a reset is the next
+transaction, about 150 ns after the reset ends, and ``spi_first_cycle``
+makes it at that spacing. The first-cycle access after the transmit reset
+itself is made by releasing ``tx_rst``.

@@ -246,6 +246,14 @@ the full table in byte 12. Its type is 0, 1 or 2, and its prefix and suffix
 are at most 4 bytes each. Unused verify list entries are zero and follow
 the used ones.
 
+The loader accepts an image only when its header fields are as above, its
+CRC matches, and every verify list entry below the count has a type of at
+most 2, a parameter of at most 9 when the type is 1, and prefix and suffix
+lengths of at most 4. Entries past the count, and the parameter of types 0
+and 2, are not checked, because the verifier does not use them. A bad update
+image is replaced by the golden image, and when both are bad the card runs
+with the dictionary off (``STATUS`` bits 1 to 0, ``LOAD_STATUS``).
+
 Board-controller SPI
 --------------------
 
@@ -319,8 +327,9 @@ to complete.
      - ``CONTROL``
      - RW
      - ctl
-     - bit 0 engine reset (held while set), bits 7 to 4 port enable 3 to 0
-       (reset value 0xF0), bit 8 reload dictionary (write 1, reads 0)
+     - bit 0 engine reset (held while set), bit 1 transmit domain reset
+       (held while set), bits 7 to 4 port enable 3 to 0 (reset value 0xF0),
+       bit 8 reload dictionary (write 1, reads 0)
    * - 0x0008
      - ``STATUS``
      - RO
@@ -347,6 +356,14 @@ to complete.
      - RW
      - ctl
      - enables for ``IRQ_STATUS``, reset value 0
+   * - 0x0018
+     - ``LOAD_STATUS``
+     - RO
+     - ctl
+     - result of the last load, bits 3 to 0 for the update image and bits 7
+       to 4 for the golden image: 0 not read, 1 accepted, 2 bad header, 3
+       bad CRC, 4 verify list outside the format. Both fields are 0 while a
+       load runs until its image is decided.
    * - 0x0020
      - ``MDIO_CMD``
      - RW
@@ -366,6 +383,26 @@ to complete.
      - bits 3 to 0 PHY reset asserted for PHY 3 to 0 (reset value 0xF),
        bits 11 to 8 interrupt inputs, 1 while a PHY's interrupt is asserted
        (RO)
+   * - 0x0030
+     - ``ABORT_GAP``
+     - RO
+     - eng
+     - jobs ended with status 0x01 (gap)
+   * - 0x0034
+     - ``ABORT_RESET``
+     - RO
+     - eng
+     - jobs ended by a lane reset (status 0x02)
+   * - 0x0038
+     - ``ABORT_TIMEOUT``
+     - RO
+     - eng
+     - jobs ended by the job timeout (status 0x03)
+   * - 0x003C
+     - ``ABORT_CLOCK``
+     - RO
+     - eng
+     - jobs ended by a receive clock loss (status 0x04)
    * - 0x0100 + 0x40 *n*
      - ``PORT_MAC_HI``
      - RW
@@ -419,6 +456,21 @@ to complete.
      - eng
      - bits 3 to 0 lane 0 generation, bits 7 to 4 lane 1 generation,
        bits 31 to 16 lane 0 consumed offset
+   * - 0x0128 + 0x40 *n*
+     - ``JOB_BINDS``
+     - RO
+     - eng
+     - jobs of port *n* bound to an engine
+   * - 0x012C + 0x40 *n*
+     - ``GAP_REPORTS``
+     - RO
+     - eng
+     - gap report frames of port *n*
+   * - 0x0130 + 0x40 *n*
+     - ``RX_LANE_RESETS``
+     - RO
+     - rx *n*
+     - lane reset frames accepted
    * - 0x0400 + 0x20 *e*
      - ``ENG_JOBS``
      - RO
@@ -452,7 +504,8 @@ to complete.
 
 Counters wrap at 2\ :sup:`32`. A read of a counter returns a snapshot
 taken in the counter's own domain. A read of a register whose domain is in
-reset returns status 0x01 and no data.
+reset returns status 0x01 and no data. While ``CONTROL`` bit 0 or bit 1 is
+set, the engine or transmit domain counts as in reset.
 
 A write to a read-only register is ignored and returns 0x00. A write to
 ``MDIO_CMD`` while bit 31 reads 1 is ignored. ``MDIO_DATA`` holds the read

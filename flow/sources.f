@@ -4,6 +4,9 @@ rtl/engine/engine_pkg.sv
 rtl/port/port_pkg.sv
 rtl/clock_gen.sv
 rtl/ctl/ctl_cells.sv
+rtl/ctl/ctl_gather.sv
+rtl/ctl/ctl_gather_part.sv
+rtl/ctl/ctl_gather_tree.sv
 rtl/ctl/ctl_hold_crossing.sv
 rtl/ctl/ctl_mux.sv
 rtl/ctl/ctl_sync.sv

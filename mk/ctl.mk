@@ -10,7 +10,7 @@ CTL_TOPS      := ctl_top flash_loader dict_installer
 CTL_IMAGES    := $(CTL_DIR)/images
 CTL_JOBS      ?= 3
 
-.PHONY: ctl-lint ctl-build ctl-images ctl-test ctl-synth ctl-mutants ctl-clean
+.PHONY: ctl-lint ctl-build ctl-images ctl-test ctl-synth ctl-mutants ctl-ooc ctl-clean
 
 # lint
 ctl-lint:
@@ -18,9 +18,13 @@ ctl-lint:
 	set -e; for top in $(CTL_TOPS) ctl_tb_top; do \
 	  verilator --lint-only -Wall $(CTL_LINT_CFG) $(CTL_RTL) $(CTL_TB_SV) --top-module $$top; \
 	done
+	verilator --lint-only -Wall $(CTL_LINT_CFG) $(CTL_RTL) --top-module ctl_top -GENGINES=1
+	verilator --lint-only -Wall $(CTL_LINT_CFG) $(CTL_RTL) sim/unit/ctl/ctl_ooc.sv --top-module ctl_ooc
 	set -e; for top in $(CTL_TOPS); do \
 	  yosys -q -l $(CTL_DIR)/lint_$$top.log -p "read_slang -v $(CTL_CELLS) $(CTL_RTL) --top $$top; hierarchy -check -top $$top"; \
 	done
+	yosys -q -l $(CTL_DIR)/lint_ctl_top_e1.log -p "read_slang -v $(CTL_CELLS) $(CTL_RTL) --top ctl_top -G ENGINES=1; \
+	  hierarchy -check -top ctl_top"
 	@echo "ctl-lint: clean"
 
 # testbench, plain and with synchronizers that resolve on a random edge
@@ -125,14 +129,21 @@ ctl-test: ctl-build ctl-images
 	sh sim/unit/ctl/xcheck.sh rtl $(CTL_DIR)/xcheck
 	sh sim/unit/ctl/run_tests.sh $(CTL_DIR) $(CTL_JOBS)
 
-# synthesis figures against the budgets
+# synthesis figures against the budgets, with the whole-design flow's options and hierarchy kept
+CTL_SYNTH := -noflatten -nowidelut -cmp2softlogic
+
 ctl-synth:
 	@mkdir -p $(CTL_DIR)/synth
-	set -e; for top in $(CTL_TOPS); do \
-	  yosys -q -l $(CTL_DIR)/synth/$$top.log -p "read_slang -v $(CTL_CELLS) $(CTL_RTL) --top $$top; \
-	    synth_ecp5 -top $$top; tee -q -o $(CTL_DIR)/synth/$$top.json stat -json"; \
+	set -e; for run in ctl_top:8 ctl_top:1 flash_loader:0 dict_installer:0; do \
+	  top=$${run%:*}; engines=$${run#*:}; name=$$top; params=; \
+	  if [ $$engines != 0 ]; then name=$${top}_e$$engines; params="-G ENGINES=$$engines"; fi; \
+	  yosys -q -l $(CTL_DIR)/synth/$$name.log -p "read_slang -v $(CTL_CELLS) $(CTL_RTL) --top $$top $$params \
+	    --best-effort-hierarchy; hierarchy -top $$top; synth_ecp5 -top $$top $(CTL_SYNTH); \
+	    tee -q -o $(CTL_DIR)/synth/$$name.txt stat -top $$top; tee -q -o $(CTL_DIR)/synth/$$name.json stat -json -top $$top"; \
 	done
-	python3 sim/unit/ctl/lut_budget.py --budget "registers, SPI, MDIO, statistics=1500:$(CTL_DIR)/synth/ctl_top.json" \
+	python3 sim/unit/ctl/lut_budget.py \
+	  --budget "registers, SPI, MDIO, statistics=1500:$(CTL_DIR)/synth/ctl_top_e8.json" \
+	  --budget "the same, one engine=1500:$(CTL_DIR)/synth/ctl_top_e1.json" \
 	  --budget "flash loader and image check=800:$(CTL_DIR)/synth/flash_loader.json,$(CTL_DIR)/synth/dict_installer.json" \
 	  > $(CTL_DIR)/synth/budget.txt; status=$$?; cat $(CTL_DIR)/synth/budget.txt; exit $$status
 
@@ -141,6 +152,35 @@ ctl-synth:
 ctl-mutants: ctl-images $(CTL_MODEL_LIB)
 	-$(MAKE) --no-print-directory ctl-synth > /dev/null
 	sh sim/unit/ctl/mutants.sh $(CTL_DIR)/mutants
+
+# out of context: ctl_clk at 67 MHz, eng_clk at 120, tx_clk and rx_clk at 167, seeds side by side under -j
+CTL_OOC_DIR   := $(CTL_DIR)/ooc
+CTL_OOC_SEEDS := 1 2 3 4
+CTL_OOC_RUNS  := $(foreach s,$(CTL_OOC_SEEDS),$(CTL_OOC_DIR)/seed$(s))
+
+$(CTL_OOC_DIR)/ctl_ooc.json: $(CTL_RTL) sim/unit/ctl/ctl_ooc.sv
+	@mkdir -p $(CTL_OOC_DIR)
+	yosys -q -l $(CTL_OOC_DIR)/synth.log -p "\
+	  read_slang -v $(CTL_CELLS) $(CTL_RTL) sim/unit/ctl/ctl_ooc.sv --top ctl_ooc --best-effort-hierarchy; \
+	  hierarchy -top ctl_ooc; \
+	  synth_ecp5 -top ctl_ooc $(CTL_SYNTH); \
+	  tee -q -o $(CTL_OOC_DIR)/stat.txt stat -top ctl_ooc; \
+	  flatten; \
+	  opt_clean; \
+	  write_json $@.tmp"
+	mv $@.tmp $@
+
+# the figures are kept when timing fails, and the check below decides
+$(CTL_OOC_DIR)/seed%/status: $(CTL_OOC_DIR)/ctl_ooc.json sim/unit/ctl/ooc_clocks.py
+	@mkdir -p $(dir $@)
+	rm -f $(dir $@)report.json
+	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --pre-pack sim/unit/ctl/ooc_clocks.py \
+	  --json $< --seed $* --report $(dir $@)report.json -l $(dir $@)pnr.log -q; echo $$? > $@.tmp
+	mv $@.tmp $@
+
+ctl-ooc: $(foreach r,$(CTL_OOC_RUNS),$(r)/status) sim/unit/ctl/ooc_check.py
+	python3 sim/unit/ctl/ooc_check.py $(CTL_OOC_RUNS) > $(CTL_OOC_DIR)/figures.txt; status=$$?; \
+	  cat $(CTL_OOC_DIR)/figures.txt; exit $$status
 
 ctl-clean:
 	rm -rf $(CTL_DIR)

@@ -266,6 +266,11 @@ bool parse_image(const std::vector<uint8_t>& bytes, Image& out, std::string* err
     if (count > uint32_t(kMaxWordsPerLength))
       return fail("word count " + std::to_string(count) + " for length " + std::to_string(l + 4) + " is over 2048");
   }
+  for (uint32_t i = 0; i < verify_count; i++) {
+    const uint8_t* e = b + kImageVerifyOffset + 16 * i;
+    if (e[0] > kUpperFirst || (e[0] == kOmitLast && e[1] > 9) || e[2] > kMaxVerifyAffix || e[3] > kMaxVerifyAffix)
+      return fail("verify list entry " + std::to_string(i) + " is outside the format");
+  }
   uint32_t stored = get32(b + kImageCrcOffset);
   uint32_t computed = crc32(b, kImageCrcOffset);
   if (stored != computed) return fail("CRC mismatch");
@@ -280,11 +285,8 @@ bool parse_image(const std::vector<uint8_t>& bytes, Image& out, std::string* err
     VerifyEntry v;
     v.t.type = e[0];
     v.t.param = e[1];
-    v.t.prefix.assign(reinterpret_cast<const char*>(e + 4), e[2] < 4 ? e[2] : 4);
-    v.t.suffix.assign(reinterpret_cast<const char*>(e + 8), e[3] < 4 ? e[3] : 4);
-    // A length field over 4 cannot be held by the verifier, so keep the
-    // entry unmatchable rather than shortening it.
-    if (e[2] > 4 || e[3] > 4) v.t.type = 0xFF;
+    v.t.prefix.assign(reinterpret_cast<const char*>(e + 4), e[2]);
+    v.t.suffix.assign(reinterpret_cast<const char*>(e + 8), e[3]);
     v.table_index = e[12];
     image.verify.push_back(v);
   }

@@ -179,6 +179,25 @@ void test_rejection() {
   with(14, 17, "verify list");
   with(16 + 2 * 3, 2049, "word count");
 
+  // verify entries outside the format, as the loader rejects them
+  auto entry = [&](int index, int field, uint8_t v, bool accepted) {
+    std::vector<uint8_t> h = good;
+    h[kImageVerifyOffset + 16 * index + field] = v;
+    if (field == 0 && v == kOmitLast) h[kImageVerifyOffset + 16 * index + 1] = 9;
+    if (field == 1) h[kImageVerifyOffset + 16 * index] = kOmitLast;
+    fix_crc(h);
+    bool parsed = parse_image(h, out, &error);
+    CHECK_MSG(parsed == accepted && (accepted || error.find("outside the format") != std::string::npos),
+              "verify entry " + std::to_string(index) + " byte " + std::to_string(field) + " = " + std::to_string(v));
+  };
+  entry(0, 0, 3, false);
+  entry(0, 0, kOmitLast, true);
+  entry(0, 2, 5, false);
+  entry(0, 3, 5, false);
+  entry(0, 2, 4, true);
+  entry(1, 1, 10, false);
+  entry(1, 1, 9, true);
+
   std::vector<uint8_t> short_image(good.begin(), good.end() - 1);
   CHECK(!parse_image(short_image, out, &error));
 

@@ -74,6 +74,10 @@ module ctl_top
 );
 
   localparam int SNAPSHOTS = 2 + PORTS;
+  localparam int ENG_COUNTERS = 6 * ENGINES + 16;
+  localparam int ENG_LEAVES = (ENG_COUNTERS + 3) / 4;
+  localparam int LEAVES = ENG_LEAVES + 8;
+  localparam int LEAF_BITS = 3 + $clog2((LEAVES + 7) / 8 + 1);
 
   // status into ctl_clk
   logic eng_rst_seen, tx_rst_seen, pll0_seen, pll1_seen, bind_hold_seen;
@@ -95,7 +99,7 @@ module ctl_top
   // board-controller access
   logic access_start, access_write, access_commit;
   logic [15:0] access_addr;
-  logic [31:0] access_wdata, access_rdata;
+  logic [31:0] access_wdata, access_rdata, register_rdata;
   logic [1:0] access_status;
 
   spi_slave spi (
@@ -107,8 +111,9 @@ module ctl_top
 
   // register bank
   logic [SNAPSHOTS-1:0] snap_req, snap_ack;
-  logic [SNAPSHOTS-1:0][31:0] snap_value;
+  logic [SNAPSHOTS-1:0] snap_target;
   logic [5:0] snap_select;
+  logic [LEAF_BITS-1:0] snap_leaf;
   logic eng_reset, tx_reset;
   logic [31:0] job_timeout_value;
   logic job_timeout_update;
@@ -116,25 +121,23 @@ module ctl_top
   logic [PORTS-1:0] port_mac_update;
   logic [PORTS-1:0] phy_reset;
   logic irq;
-  logic [1:0] mdio_start, mdio_done;
-  logic mdio_read;
+  logic mdio_start, mdio_done, mdio_bus, mdio_read;
   logic [4:0] mdio_phy, mdio_register;
-  logic [15:0] mdio_write_data;
-  logic [1:0][15:0] mdio_read_data;
+  logic [15:0] mdio_write_data, mdio_read_data;
 
   reg_bank #(.ENGINES(ENGINES)) registers (
     .clk(ctl_clk), .rst(ctl_rst),
     .access_start, .access_write, .access_addr, .access_wdata, .access_commit,
-    .access_status, .access_rdata,
+    .access_status, .access_rdata(register_rdata),
     .eng_in_reset(eng_rst_seen || eng_reset), .tx_in_reset(tx_rst_seen || tx_reset), .rx_in_reset(rx_rst_seen),
     .pll0_locked(pll0_seen), .pll1_locked(pll1_seen), .rx_clock_present(present_seen),
     .bind_hold(bind_hold_seen), .phy_interrupt(~interrupt_seen),
     .dict_state, .load_done, .load_failed, .load_status,
-    .snap_req, .snap_ack, .snap_value, .snap_select,
+    .snap_req, .snap_ack, .snap_target, .snap_select, .snap_leaf,
     .eng_reset, .tx_reset, .port_enable, .reload_request,
     .job_timeout(job_timeout_value), .job_timeout_update,
     .port_mac, .port_mac_update, .phy_reset, .irq,
-    .mdio_start, .mdio_read, .mdio_phy, .mdio_register, .mdio_write_data,
+    .mdio_start, .mdio_bus, .mdio_read, .mdio_phy, .mdio_register, .mdio_write_data,
     .mdio_done, .mdio_read_data
   );
 
@@ -144,102 +147,92 @@ module ctl_top
   assign bc_int_n = ~irq;
 
   // mdio buses
-  mdio_master left (
+  // Commands run one at a time, so one master serves both buses and the idle bus sees MDC low and MDIO
+  // released, as from an idle master of its own.
+  logic mdc, mdio_out, mdio_oe;
+
+  mdio_master mdio (
     .clk(ctl_clk), .rst(ctl_rst),
-    .start(mdio_start[0]), .read(mdio_read), .phy(mdio_phy), .register(mdio_register),
-    .write_data(mdio_write_data), .done(mdio_done[0]), .read_data(mdio_read_data[0]),
-    .mdc(mdc_left), .mdio_out(mdio_left_out), .mdio_oe(mdio_left_oe), .mdio_in(mdio_left_in)
+    .start(mdio_start), .read(mdio_read), .phy(mdio_phy), .register(mdio_register),
+    .write_data(mdio_write_data), .done(mdio_done), .read_data(mdio_read_data),
+    .mdc, .mdio_out, .mdio_oe, .mdio_in(mdio_bus ? mdio_right_in : mdio_left_in)
   );
 
-  mdio_master right (
-    .clk(ctl_clk), .rst(ctl_rst),
-    .start(mdio_start[1]), .read(mdio_read), .phy(mdio_phy), .register(mdio_register),
-    .write_data(mdio_write_data), .done(mdio_done[1]), .read_data(mdio_read_data[1]),
-    .mdc(mdc_right), .mdio_out(mdio_right_out), .mdio_oe(mdio_right_oe), .mdio_in(mdio_right_in)
-  );
+  assign mdc_left = mdc && !mdio_bus;
+  assign mdio_left_out = mdio_out && !mdio_bus;
+  assign mdio_left_oe = mdio_oe && !mdio_bus;
+  assign mdc_right = mdc && mdio_bus;
+  assign mdio_right_out = mdio_out && mdio_bus;
+  assign mdio_right_oe = mdio_oe && mdio_bus;
 
   // counter snapshots
-  // The select is held in ctl_clk from before a request until its acknowledge, so the muxes below
-  // settle long before the source domain captures.
-  localparam int UNIT_BITS = ENGINES > 1 ? $clog2(ENGINES) : 1;
+  // Every counter has a shadow in its own domain, held at zero unless it is the one selected, and one
+  // gather tree brings the selected shadow to the SPI slave.
+  logic [ENG_COUNTERS-1:0][31:0] eng_counters, eng_shadows;
+  logic [11:0][31:0] tx_counters, tx_shadows;
+  logic [PORTS-1:0][4:0][31:0] rx_shadows;
+  logic [LEAVES-1:0][3:0][31:0] leaves;
 
-  logic [31:0] eng_value, tx_value;
-  logic [PORTS-1:0][31:0] rx_value;
-  logic [7:0][31:0] eng_kind;
-  logic [3:0][31:0] tx_kind;
+  // engine counters by kind and engine, then the port and cause counters
+  for (genvar e = 0; e < ENGINES; e++) begin : g_engine
+    assign eng_counters[0 * ENGINES + e] = eng_jobs[e];
+    assign eng_counters[1 * ENGINES + e] = eng_bytes[e];
+    assign eng_counters[2 * ENGINES + e] = eng_stall_verify[e];
+    assign eng_counters[3 * ENGINES + e] = eng_stall_input[e];
+    assign eng_counters[4 * ENGINES + e] = eng_stall_output[e];
+    assign eng_counters[5 * ENGINES + e] = eng_stall_job[e];
+  end
 
-  // engine domain: select bits 5:3 the kind, 2:0 the engine, port or cause
-  logic [5:0][(1 << UNIT_BITS)-1:0][31:0] by_kind;
+  assign eng_counters[ENG_COUNTERS-1:6 * ENGINES] = {
+    stat_clock_ends, stat_timeout_ends, stat_reset_ends, stat_gap_ends, stat_gap_reports, stat_binds, lane_state
+  };
+  assign tx_counters = {clock_losses, tx_credit_frames, tx_frames};
 
-  for (genvar e = 0; e < (1 << UNIT_BITS); e++) begin : g_unit
-    if (e < ENGINES) begin : g_used
-      assign by_kind[0][e] = eng_jobs[e];
-      assign by_kind[1][e] = eng_bytes[e];
-      assign by_kind[2][e] = eng_stall_verify[e];
-      assign by_kind[3][e] = eng_stall_input[e];
-      assign by_kind[4][e] = eng_stall_output[e];
-      assign by_kind[5][e] = eng_stall_job[e];
-    end else begin : g_unused
-      for (genvar k = 0; k < 6; k++) begin : g_zero
-        assign by_kind[k][e] = '0;
+  stat_snapshot #(.COUNT(ENG_COUNTERS)) eng_snapshot (
+    .src_clk(eng_clk), .src_rst(eng_rst), .src_value(eng_counters),
+    .dst_clk(ctl_clk), .dst_rst(ctl_rst), .dst_target(snap_target[0]),
+    .dst_select(snap_select[$clog2(ENG_COUNTERS)-1:0]),
+    .dst_req(snap_req[0]), .dst_ack(snap_ack[0]), .dst_shadow(eng_shadows)
+  );
+
+  stat_snapshot #(.COUNT(12)) tx_snapshot (
+    .src_clk(tx_clk), .src_rst(tx_rst), .src_value(tx_counters),
+    .dst_clk(ctl_clk), .dst_rst(ctl_rst), .dst_target(snap_target[1]), .dst_select(snap_select[3:0]),
+    .dst_req(snap_req[1]), .dst_ack(snap_ack[1]), .dst_shadow(tx_shadows)
+  );
+
+  // leaves: engine counters, four receive counters of the four ports, transmit counters, lane resets
+  for (genvar j = 0; j < ENG_LEAVES; j++) begin : g_eng_leaf
+    for (genvar m = 0; m < 4; m++) begin : g_member
+      if (4 * j + m < ENG_COUNTERS) begin : g_used
+        assign leaves[j][m] = eng_shadows[4 * j + m];
+      end else begin : g_unused
+        assign leaves[j][m] = '0;
       end
     end
   end
 
-  for (genvar k = 0; k < 6; k++) begin : g_eng_kind
-    if (ENGINES == 1) begin : g_single
-      assign eng_kind[k] = by_kind[k][0];
-    end else begin : g_select
-      ctl_mux #(.WIDTH(32), .SELECT_BITS(UNIT_BITS)) unit_mux (
-        .in(by_kind[k]), .select(snap_select[UNIT_BITS-1:0]), .out(eng_kind[k])
-      );
+  for (genvar k = 0; k < 5; k++) begin : g_rx_leaf
+    for (genvar n = 0; n < PORTS; n++) begin : g_port
+      assign leaves[ENG_LEAVES + (k < 4 ? k : 7)][n] = rx_shadows[n][k];
     end
   end
 
-  ctl_mux #(.WIDTH(32), .SELECT_BITS(3)) port_mux (
-    .in({stat_binds, lane_state}), .select(snap_select[2:0]), .out(eng_kind[6])
-  );
-  ctl_mux #(.WIDTH(32), .SELECT_BITS(3)) cause_mux (
-    .in({stat_clock_ends, stat_timeout_ends, stat_reset_ends, stat_gap_ends, stat_gap_reports}),
-    .select(snap_select[2:0]), .out(eng_kind[7])
-  );
-  ctl_mux #(.WIDTH(32), .SELECT_BITS(3)) eng_mux (.in(eng_kind), .select(snap_select[5:3]), .out(eng_value));
+  for (genvar j = 0; j < 3; j++) begin : g_tx_leaf
+    assign leaves[ENG_LEAVES + 4 + j] = tx_shadows[4 * j +: 4];
+  end
 
-  ctl_mux #(.WIDTH(32), .SELECT_BITS(2)) tx_frames_mux (.in(tx_frames), .select(snap_select[1:0]), .out(tx_kind[0]));
-  ctl_mux #(.WIDTH(32), .SELECT_BITS(2)) tx_credit_mux (.in(tx_credit_frames), .select(snap_select[1:0]),
-                                                        .out(tx_kind[1]));
-  ctl_mux #(.WIDTH(32), .SELECT_BITS(2)) tx_losses_mux (.in(clock_losses), .select(snap_select[1:0]),
-                                                        .out(tx_kind[2]));
-  assign tx_kind[3] = '0;
-  ctl_mux #(.WIDTH(32), .SELECT_BITS(2)) tx_mux (.in(tx_kind), .select(snap_select[3:2]), .out(tx_value));
-
-  stat_snapshot eng_snapshot (
-    .src_clk(eng_clk), .src_rst(eng_rst), .src_value(eng_value),
-    .dst_clk(ctl_clk), .dst_rst(ctl_rst), .dst_req(snap_req[0]), .dst_ack(snap_ack[0]),
-    .dst_value(snap_value[0])
-  );
-
-  stat_snapshot tx_snapshot (
-    .src_clk(tx_clk), .src_rst(tx_rst), .src_value(tx_value),
-    .dst_clk(ctl_clk), .dst_rst(ctl_rst), .dst_req(snap_req[1]), .dst_ack(snap_ack[1]),
-    .dst_value(snap_value[1])
+  // the plain registers join as the last input of the tree, so the SPI slave reads everything from it
+  ctl_gather #(.WIDTH(32), .LEAVES(LEAVES)) gather (
+    .in(leaves), .extra(register_rdata), .select(snap_leaf), .out(access_rdata)
   );
 
   for (genvar n = 0; n < PORTS; n++) begin : g_rx
-    logic [31:0] rx_kind;
-
-    ctl_mux #(.WIDTH(32), .SELECT_BITS(2)) rx_mux (
-      .in({rx_gaps[n], rx_dropped[n], rx_fcs_errors[n], rx_frames[n]}), .select(snap_select[1:0]),
-      .out(rx_kind)
-    );
-    ctl_mux #(.WIDTH(32), .SELECT_BITS(1)) rx_reset_mux (
-      .in({rx_lane_resets[n], rx_kind}), .select(snap_select[2]), .out(rx_value[n])
-    );
-
-    stat_snapshot rx_snapshot (
-      .src_clk(rx_clk[n]), .src_rst(rx_rst[n]), .src_value(rx_value[n]),
-      .dst_clk(ctl_clk), .dst_rst(ctl_rst), .dst_req(snap_req[2 + n]), .dst_ack(snap_ack[2 + n]),
-      .dst_value(snap_value[2 + n])
+    stat_snapshot #(.COUNT(5)) rx_snapshot (
+      .src_clk(rx_clk[n]), .src_rst(rx_rst[n]),
+      .src_value({rx_lane_resets[n], rx_gaps[n], rx_dropped[n], rx_fcs_errors[n], rx_frames[n]}),
+      .dst_clk(ctl_clk), .dst_rst(ctl_rst), .dst_target(snap_target[2 + n]), .dst_select(snap_select[2:0]),
+      .dst_req(snap_req[2 + n]), .dst_ack(snap_ack[2 + n]), .dst_shadow(rx_shadows[n])
     );
 
     // configuration out

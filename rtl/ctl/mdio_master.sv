@@ -28,9 +28,13 @@ module mdio_master #(
 
   logic [$clog2(DIVIDER)-1:0] phase;
   logic [6:0] bit_index;
-  logic [31:0] frame;
   logic reading;
   logic busy;
+
+  // The register bank holds the fields while a command runs, so each frame bit is picked from them
+  // by the bit index instead of being shifted out of a copy.
+  wire [31:0] frame = {2'b01, reading ? 2'b10 : 2'b01, phy, register, reading ? 2'b11 : 2'b10,
+                       reading ? 16'hFFFF : write_data};
 
   // a bit period starts with the falling MDC edge, the rising edge is at HALF
   always_ff @(posedge clk or posedge rst)
@@ -43,7 +47,6 @@ module mdio_master #(
       mdio_oe <= 1'b0;
       phase <= '0;
       bit_index <= '0;
-      frame <= '0;
       reading <= 1'b0;
     end else begin
       done <= 1'b0;
@@ -52,7 +55,6 @@ module mdio_master #(
         if (start) begin
           busy <= 1'b1;
           reading <= read;
-          frame <= {2'b01, read ? 2'b10 : 2'b01, phy, register, read ? 2'b11 : 2'b10, read ? 16'hFFFF : write_data};
           phase <= '0;
           bit_index <= '0;
         end
@@ -71,8 +73,7 @@ module mdio_master #(
             if (bit_index < 7'd32) begin
               mdio_out <= 1'b1;
             end else begin
-              mdio_out <= frame[31];
-              frame <= {frame[30:0], 1'b0};
+              mdio_out <= frame[~bit_index[4:0]];
             end
           end
         end

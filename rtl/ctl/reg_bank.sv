@@ -2,7 +2,11 @@ module reg_bank
   import montero_pkg::*;
 #(
   parameter int ENGINES = 8,
-  localparam int SNAPSHOTS = 2 + PORTS
+  localparam int SNAPSHOTS = 2 + PORTS,
+  localparam int ENG_COUNTERS = 6 * ENGINES + 16,
+  localparam int ENG_LEAVES = (ENG_COUNTERS + 3) / 4,
+  localparam int GROUPS = (ENG_LEAVES + 15) / 8,
+  localparam int LEAF_BITS = 3 + $clog2(GROUPS + 1)
 ) (
   input  logic                       clk,
   input  logic                       rst,
@@ -30,8 +34,9 @@ module reg_bank
 
   output logic [SNAPSHOTS-1:0]       snap_req,
   input  logic [SNAPSHOTS-1:0]       snap_ack,
-  input  logic [SNAPSHOTS-1:0][31:0] snap_value,
+  output logic [SNAPSHOTS-1:0]       snap_target,
   output logic [5:0]                 snap_select,
+  output logic [LEAF_BITS-1:0]       snap_leaf,
 
   output logic                       eng_reset,
   output logic                       tx_reset,
@@ -44,13 +49,14 @@ module reg_bank
   output logic [PORTS-1:0]           phy_reset,
   output logic                       irq,
 
-  output logic [1:0]                 mdio_start,
+  output logic                       mdio_start,
+  output logic                       mdio_bus,
   output logic                       mdio_read,
   output logic [4:0]                 mdio_phy,
   output logic [4:0]                 mdio_register,
   output logic [15:0]                mdio_write_data,
-  input  logic [1:0]                 mdio_done,
-  input  logic [1:0][15:0]           mdio_read_data
+  input  logic                       mdio_done,
+  input  logic [15:0]                mdio_read_data
 );
 
   localparam logic [31:0] ID_VALUE = 32'h4D42_0001;
@@ -58,6 +64,7 @@ module reg_bank
   localparam int SNAP_ENG = 0;
   localparam int SNAP_TX = 1;
   localparam int SNAP_RX = 2;
+  localparam int ENG_BASE = 6 * ENGINES;
 
   typedef enum logic [3:0] {
     REG_NONE,
@@ -105,7 +112,7 @@ module reg_bank
         6'h0C, 6'h0D, 6'h0E, 6'h0F: begin
           kind = REG_COUNTER;
           snap_domain = 3'(SNAP_ENG);
-          select = {3'd7, 1'b1, access_addr[3:2]};
+          select = 6'(ENG_BASE + 12) + 6'(access_addr[3:2]);
           in_reset = eng_in_reset;
         end
         6'h08: kind = REG_MDIO_CMD;
@@ -134,7 +141,7 @@ module reg_bank
         4'd9, 4'd10, 4'd11: begin
           kind = REG_COUNTER;
           snap_domain = 3'(SNAP_ENG);
-          select = {access_addr[5:2] == 4'd11 ? 3'd7 : 3'd6, access_addr[5:2] == 4'd10, port};
+          select = 6'(ENG_BASE) + {2'd0, 2'(access_addr[5:2] - 4'd9), port};
           in_reset = eng_in_reset;
         end
         default: ;
@@ -145,10 +152,22 @@ module reg_bank
         32'(access_addr[7:5]) < ENGINES) begin
       kind = REG_COUNTER;
       snap_domain = 3'(SNAP_ENG);
-      select = {access_addr[4:2], access_addr[7:5]};
+      select = 6'(32'(access_addr[4:2]) * ENGINES) + 6'(access_addr[7:5]);
       in_reset = eng_in_reset;
     end
   end
+
+  // leaf of the gather tree: engine counters, four receive counters of the four ports, transmit counters,
+  // then the receive lane resets
+  logic [LEAF_BITS-1:0] leaf;
+
+  always_comb
+    if (snap_domain == 3'(SNAP_ENG))
+      leaf = LEAF_BITS'(select[5:2]);
+    else if (snap_domain == 3'(SNAP_TX))
+      leaf = LEAF_BITS'(ENG_LEAVES + 4) + LEAF_BITS'(select[3:2]);
+    else
+      leaf = LEAF_BITS'(ENG_LEAVES) + (select[2] ? LEAF_BITS'(7) : LEAF_BITS'(select[1:0]));
 
   // registers
   logic [PORTS-1:0][15:0] mac_hi;
@@ -156,7 +175,6 @@ module reg_bank
   logic [5:0] irq_status, irq_enable;
   logic [PORTS-1:0] present_last;
   logic mdio_busy;
-  logic mdio_bus;
   logic [15:0] mdio_data;
 
   wire write = access_commit && access_write;
@@ -181,7 +199,7 @@ module reg_bank
       irq_enable <= '0;
       present_last <= '0;
       irq <= 1'b0;
-      mdio_start <= '0;
+      mdio_start <= 1'b0;
       mdio_read <= 1'b0;
       mdio_bus <= 1'b0;
       mdio_phy <= '0;
@@ -193,7 +211,7 @@ module reg_bank
       reload_request <= 1'b0;
       job_timeout_update <= 1'b0;
       port_mac_update <= '0;
-      mdio_start <= '0;
+      mdio_start <= 1'b0;
       present_last <= rx_clock_present;
 
       if (write) begin
@@ -218,7 +236,7 @@ module reg_bank
               mdio_write_data <= access_wdata[15:0];
               if (access_wdata[31]) begin
                 mdio_busy <= 1'b1;
-                mdio_start <= access_wdata[28] ? 2'b10 : 2'b01;
+                mdio_start <= 1'b1;
               end
             end
           REG_PHY_CONTROL: phy_reset <= access_wdata[3:0];
@@ -239,89 +257,171 @@ module reg_bank
                     irq_set;
       irq <= |(irq_status & irq_enable);
 
-      if (mdio_busy && mdio_done[mdio_bus]) begin
+      if (mdio_busy && mdio_done) begin
         mdio_busy <= 1'b0;
         if (mdio_read)
-          mdio_data <= mdio_read_data[mdio_bus];
+          mdio_data <= mdio_read_data;
       end
     end
-
-  logic [47:0] mac_selected;
 
   for (genvar n = 0; n < PORTS; n++) begin : g_mac
     assign port_mac[n] = {mac_hi[n], mac_lo[n]};
   end
 
-  ctl_mux #(.WIDTH(48), .SELECT_BITS(2)) mac_mux (.in(port_mac), .select(port), .out(mac_selected));
-
   // counter snapshots
-  logic [2:0] snap_target;
-  logic [7:0][31:0] snap_inputs;
-  logic [31:0] snap_selected;
-
-  assign snap_inputs = 256'(snap_value);
-  ctl_mux #(.WIDTH(32), .SELECT_BITS(3)) snap_mux (.in(snap_inputs), .select(snap_target), .out(snap_selected));
-
   // A request waits until the previous handshake to its domain has returned to idle.
   logic snap_pending, snap_active, snap_done;
-  logic [31:0] snap_result;
+  logic [LEAF_BITS-1:0] counter_leaf;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       snap_target <= '0;
       snap_select <= '0;
+      counter_leaf <= '0;
       snap_pending <= 1'b0;
       snap_active <= 1'b0;
       snap_done <= 1'b0;
-      snap_result <= '0;
     end else if (access_start) begin
-      snap_target <= snap_domain;
+      snap_target <= SNAPSHOTS'(1) << snap_domain;
       snap_select <= select;
+      counter_leaf <= leaf;
       snap_pending <= kind == REG_COUNTER && !access_write;
       snap_active <= 1'b0;
       snap_done <= 1'b0;
     end else if (snap_pending) begin
-      if (!snap_ack[snap_target]) begin
+      if (!(|(snap_ack & snap_target))) begin
         snap_pending <= 1'b0;
         snap_active <= 1'b1;
       end
-    end else if (snap_active && snap_ack[snap_target]) begin
+    end else if (snap_active && |(snap_ack & snap_target)) begin
       snap_active <= 1'b0;
       snap_done <= 1'b1;
-      snap_result <= snap_selected;
     end
 
+  // The gather tree shows the plain registers (access_rdata, zero for a counter) until the snapshot is
+  // done, and the counter's shadow after that.
+  assign snap_leaf = snap_done ? counter_leaf : LEAF_BITS'(8 * GROUPS);
+
   for (genvar d = 0; d < SNAPSHOTS; d++) begin : g_req
-    assign snap_req[d] = snap_active && snap_target == 3'(d);
+    assign snap_req[d] = snap_active && snap_target[d];
   end
 
-  // read data and status
-  wire [31:0] status_value = {16'd0, eng_in_reset, tx_in_reset, 1'b0, |rx_in_reset, 2'd0, pll1_locked,
-                              pll0_locked, rx_clock_present, 1'b0, bind_hold, dict_state};
+  // read data
+  // Each readable register has a copy that is held at zero unless the register is addressed, so a
+  // LUT4 ORs four copies and the slice muxes above pick the leaf. Registers with bits above 15 come
+  // first, so those bits need two leaves, not five.
+  localparam int COPY_TIMEOUT = 0;
+  localparam int COPY_MDIO_CMD = 1;
+  localparam int COPY_ID = 2;
+  localparam int COPY_MAC_LO = 3;
+  localparam int COPY_CONTROL = 7;
+  localparam int COPY_STATUS = 8;
+  localparam int COPY_IRQ_STATUS = 9;
+  localparam int COPY_IRQ_ENABLE = 10;
+  localparam int COPY_LOAD_STATUS = 11;
+  localparam int COPY_MDIO_DATA = 12;
+  localparam int COPY_PHY_CONTROL = 13;
+  localparam int COPY_MAC_HI = 14;
+  localparam int COPIES = 18;
+
+  logic [COPIES-1:0] next_keep, keep;
+  logic [2:0] next_leaf, register_leaf;
+  logic [COPIES-1:0][31:0] value, copy;
+  logic [4:0][3:0][31:0] members;
+
+  always_comb begin
+    next_keep = '0;
+    case (kind)
+      REG_ID: next_keep[COPY_ID] = 1'b1;
+      REG_CONTROL: next_keep[COPY_CONTROL] = 1'b1;
+      REG_STATUS: next_keep[COPY_STATUS] = 1'b1;
+      REG_JOB_TIMEOUT: next_keep[COPY_TIMEOUT] = 1'b1;
+      REG_IRQ_STATUS: next_keep[COPY_IRQ_STATUS] = 1'b1;
+      REG_IRQ_ENABLE: next_keep[COPY_IRQ_ENABLE] = 1'b1;
+      REG_LOAD_STATUS: next_keep[COPY_LOAD_STATUS] = 1'b1;
+      REG_MDIO_CMD: next_keep[COPY_MDIO_CMD] = 1'b1;
+      REG_MDIO_DATA: next_keep[COPY_MDIO_DATA] = 1'b1;
+      REG_PHY_CONTROL: next_keep[COPY_PHY_CONTROL] = 1'b1;
+      REG_MAC_HI: next_keep[COPY_MAC_HI + 32'(port)] = 1'b1;
+      REG_MAC_LO: next_keep[COPY_MAC_LO + 32'(port)] = 1'b1;
+      default: ;
+    endcase
+  end
+
+  always_comb begin
+    next_leaf = '0;
+    for (int m = 0; m < COPIES; m++)
+      if (next_keep[m])
+        next_leaf = 3'(m / 4);
+  end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      access_status <= 2'd0;
-      access_rdata <= '0;
+      keep <= '0;
+      register_leaf <= '0;
     end else begin
-      access_status <= kind == REG_NONE ? 2'd2 : in_reset ? 2'd1 : 2'd0;
-      case (kind)
-        REG_ID: access_rdata <= ID_VALUE;
-        REG_CONTROL: access_rdata <= {24'd0, port_enable, 2'd0, tx_reset, eng_reset};
-        REG_STATUS: access_rdata <= status_value;
-        REG_JOB_TIMEOUT: access_rdata <= job_timeout;
-        REG_IRQ_STATUS: access_rdata <= {26'd0, irq_status};
-        REG_IRQ_ENABLE: access_rdata <= {26'd0, irq_enable};
-        REG_LOAD_STATUS: access_rdata <= {24'd0, load_status};
-        REG_MDIO_CMD: access_rdata <= {mdio_busy, mdio_read, 1'b0, mdio_bus, 2'd0, mdio_phy, mdio_register,
-                                       mdio_write_data};
-        REG_MDIO_DATA: access_rdata <= {16'd0, mdio_data};
-        REG_PHY_CONTROL: access_rdata <= {20'd0, phy_interrupt, 4'd0, phy_reset};
-        REG_MAC_HI: access_rdata <= {16'd0, mac_selected[47:32]};
-        REG_MAC_LO: access_rdata <= mac_selected[31:0];
-        REG_COUNTER: access_rdata <= snap_done ? snap_result : 32'd0;
-        default: access_rdata <= '0;
-      endcase
+      keep <= next_keep;
+      register_leaf <= next_leaf;
     end
+
+  wire [31:0] status_value = {16'd0, eng_in_reset, tx_in_reset, 1'b0, |rx_in_reset, 2'd0, pll1_locked,
+                              pll0_locked, rx_clock_present, 1'b0, bind_hold, dict_state};
+
+  always_comb begin
+    value = '0;
+    value[COPY_TIMEOUT] = job_timeout;
+    value[COPY_MDIO_CMD] = {mdio_busy, mdio_read, 1'b0, mdio_bus, 2'd0, mdio_phy, mdio_register, mdio_write_data};
+    value[COPY_ID] = ID_VALUE;
+    value[COPY_CONTROL] = {24'd0, port_enable, 2'd0, tx_reset, eng_reset};
+    value[COPY_STATUS] = status_value;
+    value[COPY_IRQ_STATUS] = {26'd0, irq_status};
+    value[COPY_IRQ_ENABLE] = {26'd0, irq_enable};
+    value[COPY_LOAD_STATUS] = {24'd0, load_status};
+    value[COPY_MDIO_DATA] = {16'd0, mdio_data};
+    value[COPY_PHY_CONTROL] = {20'd0, phy_interrupt, 4'd0, phy_reset};
+    for (int n = 0; n < PORTS; n++) begin
+      value[COPY_MAC_LO + n] = mac_lo[n];
+      value[COPY_MAC_HI + n] = {16'd0, mac_hi[n]};
+    end
+  end
+
+  // the copy follows its register one cycle late while addressed, and the clear is the slice's LSR
+  always_ff @(posedge clk)
+    for (int m = 0; m < COPIES; m++)
+      if (!keep[m])
+        copy[m] <= '0;
+      else
+        copy[m] <= value[m];
+
+  for (genvar m = 0; m < 20; m++) begin : g_member
+    if (m < COPIES) begin : g_copy
+      assign members[m / 4][m % 4] = copy[m];
+    end else begin : g_none
+      assign members[m / 4][m % 4] = '0;
+    end
+  end
+
+  for (genvar b = 0; b < 32; b++) begin : g_read_bit
+    localparam int BIT_LEAVES = b < 16 ? 5 : 2;
+    localparam int BIT_SELECT = $clog2(BIT_LEAVES);
+    logic [BIT_LEAVES-1:0][3:0] bit_members;
+
+    for (genvar l = 0; l < BIT_LEAVES; l++) begin : g_leaf
+      for (genvar m = 0; m < 4; m++) begin : g_member
+        assign bit_members[l][m] = members[l][m][b];
+      end
+    end
+
+    ctl_gather_part #(.WIDTH(1), .LEAVES(BIT_LEAVES)) read_bit (
+      .in(bit_members), .select(register_leaf[BIT_SELECT-1:0]), .out(access_rdata[b])
+    );
+  end
+
+  // status
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      access_status <= 2'd0;
+    else
+      access_status <= kind == REG_NONE ? 2'd2 : in_reset ? 2'd1 : 2'd0;
 
 endmodule

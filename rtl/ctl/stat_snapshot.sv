@@ -1,37 +1,81 @@
 module stat_snapshot #(
-  parameter int WIDTH = 32
+  parameter int COUNT = 4,
+  parameter int WIDTH = 32,
+  localparam int SELECT_BITS = COUNT > 1 ? $clog2(COUNT) : 1
 ) (
-  input  logic             src_clk,
-  input  logic             src_rst,
-  input  logic [WIDTH-1:0] src_value,
+  input  logic                        src_clk,
+  input  logic                        src_rst,
+  input  logic [COUNT-1:0][WIDTH-1:0] src_value,
 
-  input  logic             dst_clk,
-  input  logic             dst_rst,
-  input  logic             dst_req,
-  output logic             dst_ack,
-  output logic [WIDTH-1:0] dst_value
+  input  logic                        dst_clk,
+  input  logic                        dst_rst,
+  input  logic                        dst_target,
+  input  logic [SELECT_BITS-1:0]      dst_select,
+  input  logic                        dst_req,
+  output logic                        dst_ack,
+  output logic [COUNT-1:0][WIDTH-1:0] dst_shadow
 );
 
   logic req_seen;
   logic ack;
-  logic [WIDTH-1:0] held;
 
   ctl_sync req_sync (.clk(src_clk), .rst(src_rst), .d(dst_req), .q(req_seen));
 
   // four-phase handshake, so a reset on either side returns it to idle
   always_ff @(posedge src_clk or posedge src_rst)
-    if (src_rst) begin
+    if (src_rst)
       ack <= 1'b0;
-      held <= '0;
-    end else if (req_seen && !ack) begin
+    else if (req_seen && !ack)
       ack <= 1'b1;
-      held <= src_value;
-    end else if (!req_seen) begin
+    else if (!req_seen)
       ack <= 1'b0;
-    end
 
   ctl_sync ack_sync (.clk(dst_clk), .rst(dst_rst), .d(ack), .q(dst_ack));
 
-  assign dst_value = held;
+  // From eight counters up the select is decoded into two one-hot ctl_clk registers, so each shadow's
+  // clear is the NAND of two of them.
+  localparam int LOW_BITS = SELECT_BITS / 2;
+  logic [COUNT-1:0] keep;
+
+  if (SELECT_BITS > 3) begin : g_split
+    logic [(1 << (SELECT_BITS - LOW_BITS))-1:0] high_hot;
+    logic [(1 << LOW_BITS)-1:0] low_hot;
+
+    always_ff @(posedge dst_clk or posedge dst_rst)
+      if (dst_rst) begin
+        high_hot <= '0;
+        low_hot <= '0;
+      end else begin
+        high_hot <= '0;
+        high_hot[dst_select[SELECT_BITS-1:LOW_BITS]] <= dst_target;
+        low_hot <= '0;
+        low_hot[dst_select[LOW_BITS-1:0]] <= 1'b1;
+      end
+
+    for (genvar i = 0; i < COUNT; i++) begin : g_keep
+      assign keep[i] = high_hot[i >> LOW_BITS] && low_hot[i % (1 << LOW_BITS)];
+    end
+  end else begin : g_direct
+    for (genvar i = 0; i < COUNT; i++) begin : g_keep
+      assign keep[i] = dst_target && dst_select == SELECT_BITS'(i);
+    end
+  end
+
+  // Every shadow but the selected counter's is held at zero, in every domain, so the gather tree can
+  // OR four shadows of any domains in one LUT4. The clear is asynchronous because a receive domain can
+  // lose its clock with a value captured. The select and target change only at the start of an
+  // access and are steady from the request to the acknowledge, so a clear releases at least two
+  // source cycles before the capture, while the shadow's enable is low.
+  for (genvar i = 0; i < COUNT; i++) begin : g_shadow
+    logic [WIDTH-1:0] shadow;
+
+    always_ff @(posedge src_clk or negedge keep[i])
+      if (!keep[i])
+        shadow <= '0;
+      else if (req_seen && !ack)
+        shadow <= src_value[i];
+
+    assign dst_shadow[i] = shadow;
+  end
 
 endmodule

@@ -931,6 +931,19 @@ void test_snapshot() {
   for (int round = 0; round < 3; round++)
     for (const Counter& c : counters) check_counter_read(c.address);
 
+  // A receive clock that stops with a value captured must not disturb reads of the other ports, whose
+  // counters share its leaves in the gather tree.
+  check_counter_read(0x0148);
+  check_counter_read(0x0170);
+  clocks[kRx0 + 1].running = false;
+  for (int n : {0, 2, 3}) {
+    check_counter_read(uint16_t(0x108 + 0x40 * n));
+    check_counter_read(uint16_t(0x130 + 0x40 * n));
+  }
+  clocks[kRx0 + 1].running = true;
+  clocks[kRx0 + 1].next = now + clocks[kRx0 + 1].half;
+  check_counter_read(0x0148);
+
   // reads while the source domain resets under them
   for (int d = 0; d < 2 + kPorts; d++) {
     uint16_t address = d == kDomainEng ? 0x0414 : d == kDomainTx ? 0x0160 : uint16_t(0x114 + 0x40 * (d - kDomainRx0));

@@ -7,12 +7,18 @@ import sys
 WEIGHTS = {"LUT4": 1, "CCU2C": 2, "TRELLIS_DPR16X4": 4}
 
 
+# a report of a kept hierarchy (stat -top) has the totals in its design section
 def luts(path):
     with open(path) as stat_file:
-        modules = json.load(stat_file)["modules"]
-    if len(modules) != 1:
-        raise ValueError(f"{path}: expected one flattened module, found {len(modules)}")
-    cells = next(iter(modules.values()))["num_cells_by_type"]
+        report = json.load(stat_file)
+    if "design" in report:
+        cells = report["design"]["num_cells_by_type"]
+        modules = set(report["modules"]) | {name.lstrip("\\") for name in report["modules"]}
+        cells = {name: count for name, count in cells.items() if name not in modules}
+    elif len(report["modules"]) == 1:
+        cells = next(iter(report["modules"].values()))["num_cells_by_type"]
+    else:
+        raise ValueError(f"{path}: several modules and no design totals")
     if not cells:
         raise ValueError(f"{path}: no cells")
     unknown = [name for name in cells if name.startswith("$")]

@@ -18,7 +18,7 @@ status_bit|spi_slave.sv|s/7'd29: miso <= is_read \&\& status\[1\];/7'd29: miso <
 crc_polynomial|flash_loader.sv|s/32'hEDB8_8320/32'hEDB8_8321/|--test loader --flash IMAGES/flash_good.bin
 verify_count_offset|dict_installer.sv|s/if (at == 17'd15) begin/if (at == 17'd14) begin/|--test loader --flash IMAGES/flash_good.bin
 mdio_turnaround|mdio_master.sv|s/TURNAROUND = 46/TURNAROUND = 47/|--test mdio
-tx_counter_select|ctl_top.sv|s/\.in(tx_kind), \.select(snap_select\[3:2\])/.in(tx_kind), .select(snap_select[1:0])/|--test snapshot
+tx_counter_select|reg_bank.sv|s/LEAF_BITS'(ENG_LEAVES + 4) + LEAF_BITS'(select\[3:2\])/LEAF_BITS'(ENG_LEAVES + 4) + LEAF_BITS'(select[1:0])/|--test snapshot
 fifo_clear_ack|image_fifo.sv|s/wr_ack <= rd_clear_at_wr \&\& wr_hold_last;/wr_ack <= 1'b0;/|--test loader --flash IMAGES/flash_good.bin
 hold_update|ctl_hold_crossing.sv|s/dirty <= 1'b1;/dirty <= 1'b0;/|--test spi_registers
 failed_interrupt|reg_bank.sv|s/load_done \&\& load_failed, load_done/load_done, load_done/|--test loader --flash IMAGES/flash_good.bin
@@ -26,8 +26,10 @@ mux_cell|ctl_mux.sv|s/16'hCACA)) low_lut/16'hCAAC)) low_lut/|mux
 phy_reset_value|reg_bank.sv|/phy_reset <= '1;/d|xcheck
 verify_check|flash_loader.sv|s/          verify_bad <= 1'b1;/          verify_bad <= 1'b0;/|--test loader --flash IMAGES/flash_verify_type.bin
 verify_omit_type|flash_loader.sv|s/return previous != 8'd1/return previous != 8'd0/|--test loader --flash IMAGES/flash_verify_edge.bin
-abort_select|reg_bank.sv|s/select = {3'd7, 1'b1, access_addr\[3:2\]};/select = {3'd7, 1'b0, access_addr[3:2]};/|--test snapshot
+abort_select|reg_bank.sv|s/select = 6'(ENG_BASE + 12) + 6'(access_addr\[3:2\]);/select = 6'(ENG_BASE + 8) + 6'(access_addr[3:2]);/|--test snapshot
 tx_reset_bit|reg_bank.sv|s/tx_reset <= access_wdata\[1\];/tx_reset <= access_wdata[2];/|--test spi_in_reset
+shadow_async_clear|stat_snapshot.sv|s/always_ff @(posedge src_clk or negedge keep\[i\])/always_ff @(posedge src_clk)/|--test snapshot
+gather_leaf|ctl_gather_tree.sv|s/16'hFFFE)) leaf/16'hFFFC)) leaf/|mux
 LIST
 
 while IFS='|' read -r name file expression check; do
@@ -51,7 +53,7 @@ while IFS='|' read -r name file expression check; do
         sh "$root/sim/unit/ctl/xcheck.sh" "$dir/rtl" "$dir/xcheck" > "$dir/run.log" 2>&1
         status=$?
     else
-        if ! verilator --cc --exe --build -j 3 -Wno-fatal --top-module ctl_tb_top \
+        if ! verilator --cc --exe --build -j 2 -Wno-fatal --top-module ctl_tb_top \
               -CFLAGS "-std=c++17 -O2 -I$root/model" -LDFLAGS "$lib" -Mdir "$dir/obj" -o ctl_tb \
               "$dir/rtl/montero_pkg.sv" "$dir"/rtl/ctl/*.sv "$root/sim/unit/ctl/ctl_tb_top.sv" \
               "$root/sim/unit/ctl/ctl_tb.cpp" > "$dir/build.log" 2>&1; then
