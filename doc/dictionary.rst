@@ -52,13 +52,24 @@ element (``vq_bytes`` is ``[ENGINES-1:0][255:0]``).
      - 1, 2, 17, 18
      - installation writes
 
-``vq_ready`` of one engine depends on the ``vq_valid`` of the other engine
-of its pair, because the verifier takes one candidate per cycle and
-alternates when both offer. It never depends on the engine's own
-``vq_valid``. A verifier holds at most 16 candidates whose words have not
-come back, and ``vq_ready`` is low while it holds 16 and throughout a
-reset. Without ``vr_pass`` the fields ``vr_prefix``, ``vr_cover`` and
-``vr_xform`` are 0, and ``vr_len`` and ``vr_num`` repeat the request.
+``vq_ready`` is a register output and depends on no engine output in the
+same cycle. Each verifier keeps one request register per engine, and
+``vq_ready`` is high while that register is empty or is taken in that
+cycle. The verifier takes one candidate per cycle from the two registers
+and alternates when both hold one, deciding a cycle ahead which register it
+takes. A verifier holds at most 16 candidates whose words have not come
+back, and a request register waits while it holds 16. ``vq_ready`` is low
+throughout a reset and in the two cycles after it, because the reset passes
+through a local register in each unit, so a request offered in the first
+cycle after a reset is taken in the third. Without ``vr_pass`` the fields
+``vr_prefix``, ``vr_cover`` and ``vr_xform`` are 0, and ``vr_len`` and
+``vr_num`` repeat the request.
+
+The engine reset reaches the dictionary on one net that spans the device.
+Besides the installation register of ``dict_top`` it only sets a local
+reset register in every verifier, in the crossbar and in the verify list
+builder, which is asserted with it and released one cycle later and resets
+the rest of its unit. No reset reaches ``vq_ready`` through logic.
 
 Store slices
 ------------
@@ -102,7 +113,9 @@ without end, so the order in which the installer writes the bytes does not
 matter. Each verifier holds 136 tables of 16 × 4 bits in distributed RAM,
 one for every byte position, nibble and group of four transforms. The word
 of table (position, nibble, group) at address *v* has bit *b* set when
-transform 4 × group + *b* accepts nibble value *v* at that position.
+transform 4 × group + *b* accepts nibble value *v* at that position. Table
+2 × (17 × group + position) + nibble is written in number order, so a
+one-hot token that steps after every 16 words selects it.
 
 .. list-table:: Match positions, relative to the request position *q*
    :header-rows: 1
@@ -137,69 +150,81 @@ in a pending RAM of 16 entries, and the affix result of every transform in a
 second RAM at the same entry. Words come back in the order they were
 requested, so the oldest pending entry always belongs to the returning word.
 
-.. list-table:: Pipeline, in cycles after the handshake
+.. list-table:: Pipeline, in cycles after the handshake, when the request register is taken at once
    :header-rows: 1
 
    * - Cycle
      - Verifier
      - Crossbar and slice
    * - 1
-     - candidate registered from the engine that was taken
+     - candidate in the engine's request register
      -
    * - 2
-     - partial products of the word offset, prefix tables, length, start and
-       omit bounds, suffix window shifted in steps of 8 bytes, pending entry
-       written
+     - candidate registered from the request register that was taken
      -
    * - 3
-     - word request registered, suffix window shifted by the remaining bytes,
-       end bound
+     - partial products of the word offset, prefix tables, length, start
+       and omit bounds, suffix window shifted in steps of 8 bytes, pending
+       entry written
      -
    * - 4
+     - word request registered, suffix window shifted by the remaining
+       bytes, end bound
+     -
+   * - 5
      - suffix tables, affix result written
      - request registered beside the slices
-   * - 5
-     -
-     - queue head, granted in the same cycle
    * - 6
      -
-     - port registers
+     - queue head, granted in the same cycle
    * - 7
      -
-     - word address and the next row
+     - port registers
    * - 8
      -
-     - lane rows
+     - word address and the next row
    * - 9
      -
-     - memory read
+     - lane rows
    * - 10
      -
-     - lanes registered beside the memories
+     - memory read
    * - 11
      -
-     - copy per verifier
+     - lanes registered beside the memories
    * - 12
      -
-     - return register
+     - copy per verifier
    * - 13
+     -
+     - return register
+   * - 14
      - word registered in the verifier
      -
-   * - 14
-     - word rotated into place, pending entry read
-     -
    * - 15
-     - byte compares, and the upper-cased first byte
+     - word rotated by the even part of its start lane, pending entry read
      -
    * - 16
-     - bytes missing before the word end, first-byte rule of each transform
+     - last rotation step with the byte compares, and the upper-cased first
+       byte
      -
-   * - 17 to 19
+   * - 17
+     - first mismatch from byte 1, first-byte rule of each transform
+     -
+   * - 18
+     - bytes missing before the word end
+     -
+   * - 19 to 21
      - three levels of the choice by covered bytes, then list index
      -
-   * - 20
+   * - 22
      - fourth level, result registered
      -
+
+The taken request is registered before use, because the selection between
+the two request registers drives every request bit and its loads spread
+over the verifier. The first mismatch and the count of missing bytes take a
+cycle each, because together they were the longest path of the verifier.
 
 The choice compares *p* + *s* − *k* of the passing transforms, because the
 covered length is that sum plus the word length, which all transforms of a
@@ -216,7 +241,9 @@ four slice arbiters see the oldest entry not yet granted of every queue. A
 grant is registered in the queue and applied one cycle later, and meanwhile
 the queue offers its second entry, so the grant never reaches the queue
 pointers in the cycle it is made and the arbitration stays off the critical
-path.
+path. Each entry carries its slice in one-hot form, which the queue keeps at
+zero in an empty register, so a slice arbiter takes the bit of its slice as
+the request without a valid flag.
 
 Verifier *k* starts its words on port *k* mod 2 of a slice, and a long word
 takes the other port for its second half. Each slice arbiter grants, in the
@@ -227,9 +254,10 @@ take turns. A verifier can be served every cycle, by any slice. A request
 that waits for its slice holds back the later requests of its verifier.
 
 The slice reads in fixed time, so a verifier receives its words in request
-order and at most one per cycle. Each slice loads its two ports into a copy
-per verifier, cleared unless it serves that verifier, and the return to a
-verifier is the OR of those copies. The return crosses the device in a
+order and at most one per cycle. The grants are delayed to the read data,
+and each slice loads its two ports into a copy per verifier, cleared unless
+its delayed grant for that verifier is set. The return to a verifier is the
+OR of those copies. The return crosses the device in a
 register as well.
 
 .. list-table:: Result latency
@@ -237,16 +265,18 @@ register as well.
 
    * - Case
      - Cycles from the handshake to ``vr_valid``
-   * - no other request at the slice
-     - 20
-   * - waiting at the slice
-     - 20 plus one for every cycle the queue head waits for a grant
+   * - no other request in the verifier or at the slice
+     - 22
+   * - waiting
+     - 22 plus one for every cycle the request register waits for the other
+       engine of the pair or for a free pending entry, and for every cycle the
+       queue head waits for a grant
 
 A verifier takes a candidate every cycle while its words come back in
 time. With eight engines offering a request every cycle, the testbench
 measured 2.9 to 3.2 requests per cycle over the four verifiers and latencies
-up to 39 cycles on real requests, and up to 70 cycles with every engine on
-one slice with long words.
+up to 42 cycles on real requests, and up to 79 cycles with every engine on
+one slice with long words (``make dict-test``, seed 1).
 
 Unit test
 ---------
@@ -262,18 +292,33 @@ jobs whose index entry passes its check bits, random words at random
 positions including both job edges, every word under every transform of the
 list, index entries with lengths no image holds, and every engine on one
 slice with long words, each with and without random gaps between requests.
-A reset in mid-traffic must drop every open request, hold ``vq_ready`` low,
-and take a request in its first cycle after. The test fails when a result is
-wrong, missing, out of order or unrequested, or when no result arrives for
-2,000 cycles. Each build runs in about two seconds.
+
+In every cycle the testbench inverts every request input of every engine,
+evaluates the model again and fails if any ``vq_ready`` changes, so a path
+from an engine output to ``vq_ready`` in the same cycle is caught (the
+check fails on a ``vq_ready`` formed from the other engine's ``vq_valid``).
+It counts the cycles in which both engines of a pair offer and one or both
+are held back. The run with every engine on one slice must hold back both
+engines of a pair at once with 8 engines, and one of them with 2, since a
+single verifier is served every cycle. A request that is lost, answered
+twice or out of order fails the test.
+
+A reset in mid-traffic must drop every open request and hold ``vq_ready``
+low while it lasts. The requests offered from the first cycle after it must
+be answered, and ``vq_ready`` must rise in exactly the third cycle. The test
+also fails when a result is wrong, missing or unrequested, or when no
+result arrives for 2,000 cycles. Each build runs in a few seconds.
 
 Measured figures
 ----------------
 
-The figures below come from ``make dict-ooc``: Yosys ``synth_ecp5`` with the
-hierarchy kept, then nextpnr-ecp5 out of context at 120 MHz with seed 1.
-LUTs count logic sites as nextpnr does, so a LUT4 is one, a CCU2C two and a
-16 × 4 distributed RAM four (its write port takes a further RAMW cell).
+The figures below come from ``make dict-ooc``. Yosys runs ``synth_ecp5
+-noflatten -nowidelut -cmp2softlogic``, as the full flow does, and
+nextpnr-ecp5 places and routes the design out of context at 120 MHz with the
+static placer, the eight-engine build on seeds 1 to 4 and the one-engine
+build on seed 1. LUTs count logic sites as nextpnr does, so a LUT4 is one, a
+CCU2C two and a 16 × 4 distributed RAM four (its write port takes a further
+RAMW cell).
 
 .. list-table:: Resources against the budgets
    :header-rows: 1
@@ -281,59 +326,115 @@ LUTs count logic sites as nextpnr does, so a LUT4 is one, a CCU2C two and a
    * - Unit
      - LUTs, 8 engines
      - LUTs, 1 engine
-     - LUT budget
+     - LUT budget, 8 engines
      - EBR, 8 engines
      - EBR budget
-   * - Store slices and index copies
-     - 2,660
-     - 2,504
+   * - Store slices (4)
+     - 2,218
+     - 2,218
+     -
+     - 64
+     -
+   * - Index copies (4 at 8 engines, 1 at 1 engine)
+     - 208
+     - 52
+     -
+     - 16
+     -
+   * - Store and index copies
+     - 2,426
+     - 2,270
      - 1,500
      - 80
      - 80
    * - Verifier, each
-     - 4,234
-     - 4,233
+     - 3,619
+     - 3,650
      - 1,500
      - 0
      - 0
    * - Verify list tables
-     - 877
-     - 875
+     - 755
+     - 755
      - (verifiers)
      - 0
      - 0
    * - Arbiter and crossbar
-     - 3,260
-     - 540
+     - 2,280
+     - 552
      - 2,000
      - 0
      - 0
    * - Total
-     - 23,734
-     - 8,152
+     - 19,941
+     - 7,228
      - 9,500
      - 80
      - 80
 
-.. list-table:: Timing out of context
+.. list-table:: Timing out of context at 120 MHz
    :header-rows: 1
 
    * - Build
+     - Seed
      - Achieved
      - Worst path
    * - 8 engines
-     - 121.0 MHz
-     - verifier, byte compares to the missing-byte count
+     - 1
+     - 130.5 MHz
+     - word length at the crossbar port to the slice's row register, through
+       the base table and the address adder
+   * - 8 engines
+     - 2
+     - 131.0 MHz
+     - the same
+   * - 8 engines
+     - 3
+     - 126.9 MHz
+     - the same, to the next row
+   * - 8 engines
+     - 4
+     - 133.8 MHz
+     - the same
    * - 1 engine
-     - 135.3 MHz
-     - verifier, byte compares to the missing-byte count
+     - 1
+     - 139.7 MHz
+     - verify list builder, an entry header byte to the transform fields
 
-The store, the verifiers and the crossbar miss their LUT budgets. In a
-verifier the word rotation and the suffix window shift take about 1,000
-LUTs each, the match tables and the pending RAM about 800, the choice of
-transform with its bounds about 700, and the selection between the two
-engines about 300. The multiplexers are mapped as 6-input functions of four
-LUT4 each, which doubles the cost of a rotator over its 2-input stages. In
-the store, the row of every lane costs 11 LUTs a port, 352 a slice. Of the
-2,316 LUTs of the crossbar's own logic, the return OR takes 1,024, and each
-queue with its two registered entries takes another 183.
+Synthesis without wide LUTs maps a multiplexer of more than two inputs to
+several LUT4 (three for a 4:1), and the outputs of separate multiplexers
+share nothing. The word rotation and the fine step of the suffix window are
+therefore built as 2:1 stages over the whole vector, the largest step first
+where only part of the output is used, and the last rotation step shares its
+LUT with the bit compare. Yosys puts every comparison of two signals on a
+carry chain, so the comparisons of request fields with transform fields are
+written as logic, and the window steps and the lanes below the start lane
+are decoded without a subtractor.
+
+The store, the verifiers and the crossbar still miss their LUT budgets, and
+no function was removed to meet them. The remaining excess has these causes.
+
+.. list-table:: Causes of the remaining excess, 8 engines
+   :header-rows: 1
+
+   * - Unit
+     - Excess
+     - Cause
+   * - Verifier
+     - 2,119 each
+     - the 136 match tables, the pending RAM and the affix RAM take 788 in
+       197 distributed RAMs. The word rotation with the byte compares, the
+       suffix window shift and the selection between the two request
+       registers take about 830, 720 and 280 (copies of the verifier
+       synthesized alone without each, outside the make targets), so these
+       parts exceed the budget before the transform checks and the choice
+   * - Store and index copies
+     - 926
+     - the row of every lane but the last, chosen between the start row and
+       the next one, costs 11 LUTs a lane and port, 1,320 over the four
+       slices, and each slice keeps a copy of its base table for each port
+       (256 in all)
+   * - Arbiter and crossbar
+     - 280
+     - the return to each verifier is the OR of the four slices' copies, one
+       LUT for each of its 260 bits, 1,040 in all

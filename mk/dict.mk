@@ -37,33 +37,46 @@ dict-test: $(DICT_TESTS)
 	  tail -1 $(DICT_DIR)/test_e$$n/result.txt | grep -q '^PASS' || { echo "dict-test: ENGINES=$$n failed"; exit 1; }; \
 	done
 
-# out-of-context synthesis and place and route, the clock constrained to 120 MHz
-DICT_OOC := $(foreach n,8 1,$(DICT_DIR)/ooc_e$(n)/figures.txt)
+# out-of-context synthesis with the options of the full flow, then place and
+# route at 120 MHz on every seed, eight engines side by side and one engine
+DICT_OOC_SEEDS := 1 2 3 4
+DICT_OOC_RUNS  := $(foreach s,$(DICT_OOC_SEEDS),e8_s$(s)) e1_s1
 
 $(DICT_DIR)/ooc_e%/synth.json: $(DICT_SOURCES)
 	@mkdir -p $(dir $@)
 	yosys -q -l $(dir $@)synth.log -p "\
 	  read_slang $(DICT_SOURCES) --top dict_top -G ENGINES=$* --best-effort-hierarchy; \
 	  hierarchy -top dict_top; \
-	  synth_ecp5 -top dict_top -noflatten; \
+	  synth_ecp5 -top dict_top -noflatten -nowidelut -cmp2softlogic; \
 	  tee -q -o $(dir $@)stat.txt stat; \
 	  flatten; \
 	  opt_clean; \
-	  write_json $@"
+	  write_json $@.tmp"
+	mv $@.tmp $@
 
-# the figures are kept even when timing fails, but only a met clock makes the target
-$(DICT_DIR)/ooc_e%/figures.txt: $(DICT_DIR)/ooc_e%/synth.json sim/unit/dict/ooc_figures.py
-	rm -f $@ $(dir $@)report.json
-	nextpnr-ecp5 $(DICT_DEVICE) --out-of-context --json $< --freq $(DICT_FREQ) --seed $(DICT_SEED) \
-	  --placer static --report $(dir $@)report.json -l $(dir $@)pnr.log -q; \
-	  echo $$? > $(dir $@)pnr_status
-	python3 sim/unit/dict/ooc_figures.py --stat $(dir $@)stat.txt --report $(dir $@)report.json \
-	  --log $(dir $@)pnr.log --engines $* --freq $(DICT_FREQ) > $(dir $@)figures_run.txt
-	cat $(dir $@)figures_run.txt
-	@test "$$(cat $(dir $@)pnr_status)" = 0 || { echo "dict-ooc: ENGINES=$* does not meet $(DICT_FREQ) MHz"; exit 1; }
-	mv $(dir $@)figures_run.txt $@
+# A seed that misses the clock still writes its figures, so every seed is
+# recorded, and dict-ooc fails on it afterwards.
+define DICT_OOC_RUN
+$(DICT_DIR)/ooc_e$(1)_s$(2)/figures.txt: $(DICT_DIR)/ooc_e$(1)/synth.json sim/unit/dict/ooc_figures.py
+	@mkdir -p $$(dir $$@)
+	rm -f $$@ $$(dir $$@)report.json $$(dir $$@)pnr_status
+	nextpnr-ecp5 $(DICT_DEVICE) --out-of-context --json $$< --freq $(DICT_FREQ) --seed $(2) \
+	  --placer static --report $$(dir $$@)report.json -l $$(dir $$@)pnr.log -q; \
+	  echo $$$$? > $$(dir $$@)pnr_status
+	python3 sim/unit/dict/ooc_figures.py --stat $(DICT_DIR)/ooc_e$(1)/stat.txt --report $$(dir $$@)report.json \
+	  --log $$(dir $$@)pnr.log --engines $(1) --seed $(2) --freq $(DICT_FREQ) > $$@.tmp
+	mv $$@.tmp $$@
+endef
 
-dict-ooc: $(DICT_OOC)
+$(foreach r,$(DICT_OOC_RUNS),$(eval $(call DICT_OOC_RUN,$(patsubst e%,%,$(word 1,$(subst _s, ,$(r)))),$(word 2,$(subst _s, ,$(r))))))
+
+dict-ooc: $(foreach r,$(DICT_OOC_RUNS),$(DICT_DIR)/ooc_$(r)/figures.txt)
+	@missed=0; for r in $(DICT_OOC_RUNS); do \
+	  cat $(DICT_DIR)/ooc_$$r/figures.txt; \
+	  if test "$$(cat $(DICT_DIR)/ooc_$$r/pnr_status)" != 0 || grep -q MISSED $(DICT_DIR)/ooc_$$r/figures.txt; then \
+	    echo "dict-ooc: $$r does not meet $(DICT_FREQ) MHz"; missed=1; \
+	  fi; \
+	done; test $$missed = 0
 
 dict-clean:
 	rm -rf $(DICT_DIR)

@@ -208,13 +208,18 @@ module dict_config
   assign half = word[4];
   assign value = word[3:0];
 
+  // The tables are written in the order of their numbers, so a one-hot token
+  // that steps after every 16 words selects the table instead of a decoder.
+  logic [TABLES-1:0] token;
+
   always_ff @(posedge clk or posedge reset)
-    if (reset)
+    if (reset) begin
+      token <= TABLES'(1);
       table_select <= '0;
-    else begin
-      table_select <= '0;
-      if (writing)
-        table_select[(2 * int'(position) + int'(half)) * GROUPS + int'(group)] <= 1'b1;
+    end else begin
+      if (writing && value == 4'd15)
+        token <= {token[TABLES-2:0], token[TABLES-1]};
+      table_select <= writing ? token : '0;
     end
 
   always_ff @(posedge clk) begin

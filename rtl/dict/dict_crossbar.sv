@@ -36,22 +36,21 @@ module dict_crossbar
   // slice read latency from the port registers to read_data
   localparam int READ_DELAY = 6;
 
-  // request route register and queue for each verifier, with the slice
-  // decoded and the long flag formed before the queue to keep them off the
-  // grant path
+  // Request route register and queue for each verifier. The slice is decoded
+  // and the long flag formed before the queue to keep them off the grant
+  // path, and the decoded slice of an empty head is zero.
   typedef struct packed {
     logic [SLICES-1:0] at_slice;
     logic              long_word;
-    word_request_t     request;
+    logic [13:0]       offset;
+    logic [4:0]        length;
   } queued_t;
 
-  logic          [VERIFIERS-1:0] arrived_valid;
-  queued_t       [VERIFIERS-1:0] arrived;
-  logic          [VERIFIERS-1:0] head_valid;
-  queued_t       [VERIFIERS-1:0] head_entry;
-  word_request_t [VERIFIERS-1:0] head;
-  logic          [VERIFIERS-1:0] taken;
-  logic          [VERIFIERS-1:0] long_word;
+  logic    [VERIFIERS-1:0] arrived_valid;
+  queued_t [VERIFIERS-1:0] arrived;
+  queued_t [VERIFIERS-1:0] head;
+  logic    [VERIFIERS-1:0] taken;
+  logic    [VERIFIERS-1:0] long_word;
 
   always_ff @(posedge clk or posedge reset)
     if (reset)
@@ -63,12 +62,14 @@ module dict_crossbar
     for (int k = 0; k < VERIFIERS; k++) begin
       arrived[k].at_slice <= SLICES'(1) << request[k].slice;
       arrived[k].long_word <= request[k].length > 5'd16;
-      arrived[k].request <= request[k];
+      arrived[k].offset <= request[k].offset;
+      arrived[k].length <= request[k].length;
     end
 
   for (genvar k = 0; k < VERIFIERS; k++) begin : g_queue
     dict_queue #(
       .WIDTH ($bits(queued_t)),
+      .FLAGS (SLICES),
       .DEPTH (QUEUE_DEPTH)
     ) queue (
       .clk        (clk),
@@ -76,12 +77,10 @@ module dict_crossbar
       .push       (arrived_valid[k]),
       .push_data  (arrived[k]),
       .pop        (taken[k]),
-      .head_valid (head_valid[k]),
-      .head       (head_entry[k])
+      .head       (head[k])
     );
 
-    assign head[k] = head_entry[k].request;
-    assign long_word[k] = head_entry[k].long_word;
+    assign long_word[k] = head[k].long_word;
   end
 
   // one arbiter per slice
@@ -93,7 +92,7 @@ module dict_crossbar
     logic [VERIFIERS-1:0] wants;
 
     for (genvar k = 0; k < VERIFIERS; k++) begin : g_wants
-      assign wants[k] = head_valid[k] && head_entry[k].at_slice[s];
+      assign wants[k] = head[k].at_slice[s];
     end
 
     dict_arbiter #(
@@ -134,21 +133,18 @@ module dict_crossbar
       end
     end
 
-  // the slice that serves each verifier, delayed to its read data
-  logic [READ_DELAY-1:0][VERIFIERS-1:0]      served;
-  logic [READ_DELAY-1:0][VERIFIERS-1:0][1:0] served_by;
+  // grants delayed to the read data
+  logic [READ_DELAY-1:0][VERIFIERS-1:0]             served;
+  logic [READ_DELAY-2:0][SLICES-1:0][VERIFIERS-1:0] served_by;
 
   always_ff @(posedge clk or posedge reset)
-    if (reset)
+    if (reset) begin
       served <= '0;
-    else
+      served_by <= '0;
+    end else begin
       served <= {served[READ_DELAY-2:0], taken};
-
-  always_ff @(posedge clk) begin
-    served_by[READ_DELAY-1:1] <= served_by[READ_DELAY-2:0];
-    for (int k = 0; k < VERIFIERS; k++)
-      served_by[0][k] <= head[k].slice;
-  end
+      served_by <= {served_by[READ_DELAY-3:0], grant};
+    end
 
   // Each slice loads a copy of its read per verifier, cleared unless it
   // serves that verifier, so the return is an OR of the slices rather than a
@@ -159,7 +155,7 @@ module dict_crossbar
   always_ff @(posedge clk)
     for (int s = 0; s < SLICES; s++)
       for (int k = 0; k < VERIFIERS; k++)
-        if (served[READ_DELAY-2][k] && served_by[READ_DELAY-2][k] == 2'(s)) begin
+        if (served_by[READ_DELAY-2][s][k]) begin
           slice_word[s][k] <= {read_data[s][1 - k % 2], read_data[s][k % 2]};
           slice_rotate[s][k] <= read_rotate[s][k % 2];
         end else begin

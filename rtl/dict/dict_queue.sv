@@ -1,5 +1,6 @@
 module dict_queue #(
   parameter int WIDTH = 21,
+  parameter int FLAGS = 4,
   parameter int DEPTH = 16
 ) (
   input  logic clk,
@@ -10,7 +11,6 @@ module dict_queue #(
 
   // pop takes the entry offered in the same cycle
   input  logic             pop,
-  output logic             head_valid,
   output logic [WIDTH-1:0] head
 );
 
@@ -23,8 +23,13 @@ module dict_queue #(
   logic             first_valid, second_valid;
   logic             popped;
 
-  assign head_valid = popped ? second_valid : first_valid;
   assign head = popped ? second : first;
+
+  // The top FLAGS bits of an entry register that holds no entry are zero, so
+  // they show by themselves whether the head is valid.
+  logic [WIDTH-1:0] incoming;
+
+  assign incoming = push ? push_data : {{FLAGS{1'b0}}, push_data[WIDTH-FLAGS-1:0]};
 
   logic [WIDTH-1:0] entries [0:DEPTH-1];
   logic [POINTER_BITS:0] write_pointer, read_pointer;
@@ -59,13 +64,18 @@ module dict_queue #(
         second_valid <= push;
     end
 
-  always_ff @(posedge clk)
-    if (popped) begin
-      first <= second_valid ? second : push_data;
-      second <= stored ? entries[read_pointer[POINTER_BITS-1:0]] : push_data;
+  // an entry is stored only while both registers hold one, so a register
+  // left empty is always loaded from incoming
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      first <= '0;
+      second <= '0;
+    end else if (popped) begin
+      first <= second_valid ? second : incoming;
+      second <= stored ? entries[read_pointer[POINTER_BITS-1:0]] : incoming;
     end else if (!first_valid)
-      first <= push_data;
+      first <= incoming;
     else if (!second_valid)
-      second <= push_data;
+      second <= incoming;
 
 endmodule

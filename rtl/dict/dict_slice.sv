@@ -69,7 +69,8 @@ module dict_slice
 
   always_comb
     for (int p = 0; p < 2; p++)
-      wrapped[p] = (LANES'(1) << start_lane[p]) - 1'b1;
+      for (int lane = 0; lane < LANES; lane++)
+        wrapped[p][lane] = 4'(lane) < start_lane[p];
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < 2; p++)

@@ -116,12 +116,14 @@ module verifier
   logic [TAG_BITS:0] open;
   logic              pick;
 
+  // A request taken in this cycle is counted against the pending entries
+  // before it reaches them.
   always_comb begin
     full = (vq_valid & vq_ready) | (held_full & ~take);
     open = outstanding + (TAG_BITS+1)'(in_valid) - (TAG_BITS+1)'(back_valid);
     pick = &full ? turn : full[1];
     next_take = '0;
-    if (open < (TAG_BITS+1)'(DEPTH))
+    if (open + (TAG_BITS+1)'(|take) < (TAG_BITS+1)'(DEPTH))
       next_take[pick] = full[pick];
   end
 
@@ -136,13 +138,15 @@ module verifier
     end else begin
       held_full <= full;
       take <= next_take;
-      in_valid <= |next_take;
+      in_valid <= |take;
       vq_ready <= ~full | next_take;
       outstanding <= open;
       if (next_take[0]) turn <= 1'b1;
       if (next_take[1]) turn <= 1'b0;
     end
 
+  // The taken request is registered before use, because the selection
+  // drives every bit of both request registers and they spread wide.
   logic             in_engine;
   logic [31:0][7:0] in_bytes;
   logic [15:0]      in_pos;
@@ -151,12 +155,14 @@ module verifier
   logic [2:0]       in_before;
   logic [5:0]       in_after;
 
-  assign in_engine = take[1];
-  assign {in_bytes, in_pos, in_len, in_num, in_before, in_after} = held[in_engine];
+  always_ff @(posedge clk) begin
+    in_engine <= take[1];
+    {in_bytes, in_pos, in_len, in_num, in_before, in_after} <= held[take[1]];
+  end
 
-  // word request, offset (number div 4) x length by shift and add in two steps
+  // word request, offset (number div 4) x length from shifted copies
   logic        product_valid;
-  logic [13:0] product_low, product_high;
+  logic [13:0] product_low, product_middle, product_high;
   logic [1:0]  product_slice;
   logic [4:0]  product_length;
 
@@ -170,22 +176,17 @@ module verifier
     end
 
   always_ff @(posedge clk) begin
-    logic [13:0] low, high;
-    low = '0;
-    high = '0;
-    for (int b = 0; b < 3; b++)
-      if (in_len[b])
-        low = low + (14'(in_num[10:2]) << b);
-    for (int b = 3; b < 5; b++)
-      if (in_len[b])
-        high = high + (14'(in_num[10:2]) << b);
-    product_low <= low;
-    product_high <= high;
+    logic [4:0][13:0] term;
+    for (int b = 0; b < 5; b++)
+      term[b] = in_len[b] ? 14'(in_num[10:2]) << b : 14'd0;
+    product_low <= term[0] + term[1];
+    product_middle <= term[2] + term[3];
+    product_high <= term[4];
     product_slice <= in_num[1:0];
     product_length <= in_len;
 
     request.slice <= product_slice;
-    request.offset <= product_low + product_high;
+    request.offset <= product_low + product_middle + product_high;
     request.length <= product_length;
   end
 
@@ -220,14 +221,14 @@ module verifier
       pending[tail] <= '{bytes: in_bytes[27:4],
                          info: '{pos: in_pos, len: in_len, num: in_num, engine: in_engine}};
 
-  // Match tables: table (2 x position + nibble) x 4 + group answers, for the
+  // Match tables: table 2 x (MATCH_SPAN x group + position) + nibble answers, for the
   // nibble at its position, whether each transform of the group may have it.
   logic [MATCH_SPAN-1:0][7:0] match_bytes;
   logic [TABLES-1:0][3:0]     match;
 
   for (genvar r = 0; r < TABLES; r++) begin : g_table
-    localparam int POSITION = r / (2 * GROUPS);
-    localparam int HALF = (r / GROUPS) % 2;
+    localparam int POSITION = r % (2 * MATCH_SPAN) / 2;
+    localparam int HALF = r % 2;
     logic [3:0] words [0:15];
 
     always_ff @(posedge clk)
@@ -242,7 +243,21 @@ module verifier
     all_match = 1'b1;
     for (int p = first; p <= last; p++)
       for (int h = 0; h < 2; h++)
-        all_match &= found[(2 * p + h) * GROUPS + t / 4][t % 4];
+        all_match &= found[t / 4 * 2 * MATCH_SPAN + 2 * p + h][t % 4];
+  endfunction
+
+  // Comparisons against the transform fields are written out as logic,
+  // because Yosys puts every comparison of two signals on a carry chain,
+  // which takes twice the logic of a LUT comparator at these widths.
+  function automatic logic at_most(input logic [7:0] low, input logic [7:0] high);
+    logic less, same;
+    less = 1'b0;
+    same = 1'b1;
+    for (int i = 7; i >= 0; i--) begin
+      less |= same & !low[i] & high[i];
+      same &= low[i] == high[i];
+    end
+    at_most = less | same;
   endfunction
 
   // prefix match and bounds while the word is fetched
@@ -261,19 +276,20 @@ module verifier
 
   always_ff @(posedge clk) begin
     logic [32:0][7:0] from_before;
-    logic [4:0] amount;
+    logic [1:0] coarse;
     logic length_ok;
 
-    // byte i of from_before is job byte q - 5 + i, so the suffix window of a
-    // word of length l starts at byte l - 4
+    // Byte i of from_before is job byte q - 5 + i, so the suffix window of a
+    // word of length l starts at byte l - 4. The shift l - 4 is split into
+    // steps of 8 and a rest, both decoded from l without a subtractor.
     from_before = {in_bytes, 8'd0};
-    amount = in_len - 5'd4;
+    coarse = in_len >= 5'd20 ? 2'd2 : in_len >= 5'd12 ? 2'd1 : 2'd0;
     for (int j = 0; j < 20; j++) begin
       int i;
-      i = j + 8 * int'(amount[4:3]);
+      i = j + 8 * int'(coarse);
       shift_bytes[j] <= i < 33 ? from_before[i] : 8'd0;
     end
-    shift_fine <= amount[2:0];
+    shift_fine <= {!in_len[2], in_len[1:0]};
     shift_room <= 7'(in_after) - 7'(in_len);
     shift_tag <= tail;
 
@@ -281,7 +297,8 @@ module verifier
     length_ok = in_len >= 5'd4 && in_len <= 5'd24;
     for (int t = 0; t < LIST; t++)
       shift_pass[t] <= length_ok && all_match(match, t, 0, PREFIX_SPAN - 1) &&
-                       list[t].prefix_length <= in_before && 5'(list[t].omit) < in_len;
+                       at_most(8'(list[t].prefix_length), 8'(in_before)) &&
+                       !at_most(8'(in_len), 8'(list[t].omit));
   end
 
   assign match_bytes[PREFIX_SPAN-1:0] = in_bytes[PREFIX_SPAN-1:0];
@@ -310,8 +327,8 @@ module verifier
     window_tag <= shift_tag;
     for (int t = 0; t < LIST; t++)
       window_pass[t] <= shift_pass[t] &&
-                        $signed({{2{list[t].span_adjust[4]}}, list[t].span_adjust}) <=
-                        $signed(shift_room);
+                        at_most({!list[t].span_adjust[4], {3{list[t].span_adjust[4]}}, list[t].span_adjust[3:0]},
+                                {!shift_room[6], shift_room});
   end
 
   assign match_bytes[MATCH_SPAN-1:PREFIX_SPAN] = window;
@@ -342,7 +359,9 @@ module verifier
   end
 
   logic             aligned_valid;
-  logic [23:0][7:0] aligned;
+  logic [15:0][7:0] aligned_low;
+  logic [8:0][7:0]  aligned_high;
+  logic             aligned_odd;
   pending_t         aligned_pending;
   logic [LIST-1:0]  aligned_affix;
 
@@ -352,8 +371,9 @@ module verifier
     else
       aligned_valid <= back_valid;
 
-  // rotation by 2:1 stages, the largest first so that the upper half, of
-  // which only 8 bytes are used, narrows at every stage
+  // Rotation by 2:1 stages, the largest first so that the upper half, of
+  // which only 8 bytes are used, narrows at every stage. The last stage is
+  // left to the byte compare, where it shares a LUT with the bit compare.
   function automatic logic [127:0] rotate(input logic [127:0] lanes, input logic [3:0] amount);
     for (int b = 3; b >= 0; b--)
       if (amount[b])
@@ -362,8 +382,9 @@ module verifier
   endfunction
 
   always_ff @(posedge clk) begin
-    aligned[15:0] <= rotate(back_low, back_rotate);
-    aligned[23:16] <= 64'(rotate(back_high, back_rotate));
+    aligned_low <= rotate(back_low, {back_rotate[3:1], 1'b0});
+    aligned_high <= 72'(rotate(back_high, {back_rotate[3:1], 1'b0}));
+    aligned_odd <= back_rotate[0];
     aligned_pending <= pending[head];
     aligned_affix <= affix[head];
   end
@@ -382,12 +403,15 @@ module verifier
       equal_valid <= aligned_valid;
 
   always_ff @(posedge clk) begin
+    logic [23:0][7:0] word;
     logic [7:0] first;
-    first = aligned[0];
+    word[15:0] = aligned_odd ? {aligned_low[0], aligned_low[15:1]} : aligned_low;
+    word[23:16] = aligned_odd ? aligned_high[8:1] : aligned_high[7:0];
+    first = word[0];
     if (first >= 8'h61 && first <= 8'h7A)
       first = first - 8'h20;
     for (int j = 0; j < 24; j++)
-      equal[j] <= aligned[j] == aligned_pending.bytes[j];
+      equal[j] <= word[j] == aligned_pending.bytes[j];
     equal_upper <= first == aligned_pending.bytes[0];
     equal_candidate <= aligned_pending.info;
     equal_affix <= aligned_affix;
@@ -445,7 +469,8 @@ module verifier
   } choice_t;
 
   function automatic choice_t better(input choice_t low, input choice_t high);
-    if (low.valid && (!high.valid || $signed(low.cover_adjust) >= $signed(high.cover_adjust)))
+    if (low.valid && (!high.valid || at_most({!high.cover_adjust[4], high.cover_adjust[3:0], 3'd0},
+                                             {!low.cover_adjust[4], low.cover_adjust[3:0], 3'd0})))
       better = low;
     else
       better = high;
@@ -467,7 +492,7 @@ module verifier
   always_ff @(posedge clk) begin
     choice_t [15:0] leaf;
     for (int t = 0; t < LIST; t++) begin
-      leaf[t].valid = shortfall_affix[t] && shortfall <= 5'(list[t].omit);
+      leaf[t].valid = shortfall_affix[t] && at_most(8'(shortfall), 8'(list[t].omit));
       leaf[t].cover_adjust = list[t].cover_adjust;
       leaf[t].prefix_length = list[t].prefix_length;
       leaf[t].number = 4'(t);

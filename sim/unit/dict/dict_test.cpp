@@ -154,6 +154,7 @@ class Bench {
     uint64_t requests = 0, passes = 0, cycles = 0, min_latency = ~uint64_t(0), max_latency = 0;
     // cycles in which both engines of a pair offer and one or neither is taken
     uint64_t one_held = 0, both_held = 0;
+    int ready_after_reset = 0;  // first cycle after a reset with vq_ready high, counting from 1
   };
 
   Summary run(std::vector<std::deque<Request>> queues, double offer, int engines_used,
@@ -169,6 +170,7 @@ class Bench {
     max_latency_ = 0;
     uint64_t start = cycle_;
     uint64_t idle = 0;
+    int since_reset = -1;
     std::uniform_real_distribution<double> chance(0.0, 1.0);
 
     while (true) {
@@ -194,6 +196,14 @@ class Bench {
 
       top_.eval();
       check_ready_registered();
+      if (since_reset >= 0) {
+        if (get(top_.vq_ready, 0, ENGINES) != 0) {
+          summary.ready_after_reset = since_reset + 1;
+          since_reset = -1;
+        } else {
+          since_reset++;
+        }
+      }
       bool taken[ENGINES] = {};
       for (int e = 0; e < ENGINES; e++)
         taken[e] = get(top_.vq_valid, e, 1) && get(top_.vq_ready, e, 1);
@@ -223,6 +233,7 @@ class Bench {
           tick();
         }
         top_.rst = 0;
+        since_reset = 0;
         for (int e = 0; e < ENGINES; e++) {
           dropped_ += expected_[size_t(e)].size();
           expected_[size_t(e)].clear();
@@ -530,7 +541,11 @@ void exercise(Bench& bench, const mbr::Image& image, const std::vector<std::stri
   // a reset in mid-traffic, then requests from the first cycle after it
   bench.dropped_ = 0;
   Bench::Summary after = bench.run(split(shaped, engines), 1.0, engines, 200);
-  std::printf("reset at cycle 200 dropped %llu open requests\n", (unsigned long long)bench.dropped_);
+  std::printf("reset at cycle 200 dropped %llu open requests, vq_ready high from cycle %d after it\n",
+              (unsigned long long)bench.dropped_, after.ready_after_reset);
+  // the local reset register delays the release by a cycle, and vq_ready is a register
+  if (after.ready_after_reset != 3)
+    fail("vq_ready rises in cycle " + std::to_string(after.ready_after_reset) + " after the reset, not 3");
   report("after the reset", after);
 
   // every engine on one slice with long words

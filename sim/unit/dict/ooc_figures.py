@@ -8,6 +8,8 @@ import sys
 
 # unit name, module prefixes, LUT budget per instance, EBR budget for the unit
 BUDGETS = [
+    ("store slices", ("dict_slice",), "dict_slice", None, 64),
+    ("index copies", ("dict_index",), "dict_index", None, 16),
     ("store and index copies", ("dict_slice", "dict_index"), None, 1500, 80),
     ("transform verifier", ("verifier",), "verifier", 1500, 0),
     ("verify list tables", ("dict_config",), None, None, 0),
@@ -58,13 +60,14 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--log", required=True)
     parser.add_argument("--engines", type=int, required=True)
+    parser.add_argument("--seed", type=int, required=True)
     parser.add_argument("--freq", type=float, required=True)
     args = parser.parse_args()
 
     modules = read_stat(args.stat)
     instances = {name: cells for name, cells in modules.items() if name != "dict_top"}
 
-    print(f"dict_top ENGINES={args.engines}, out of context at {args.freq:g} MHz")
+    print(f"dict_top ENGINES={args.engines}, out of context at {args.freq:g} MHz, seed {args.seed}")
     print(f"{'unit':24} {'count':>5} {'LUT each':>9} {'LUT total':>10} {'budget':>8} "
           f"{'EBR':>4} {'EBR budget':>10} {'DPR16X4':>8} {'FF':>7}")
     for unit, prefixes, per, lut_budget, ebr_budget in BUDGETS:
