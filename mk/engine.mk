@@ -7,8 +7,9 @@ ENGINE_LINT    := sim/unit/engine/lint.vlt
 ENGINE_TB      := sim/unit/engine/engine_tb.cpp
 ENGINE_MODEL   := $(BUILD)/model/libmbrmodel.a
 ENGINE_DEPTHS  := 1 2
+ENGINE_JOBS    ?= 3
 
-.PHONY: engine-lint engine-test engine-ooc
+.PHONY: engine-lint engine-test engine-ooc engine-rate
 .PRECIOUS: $(ENGINE_DIR)/ooc_lazy%/match_engine.json
 
 # lint, both lazy depths
@@ -22,7 +23,7 @@ engine-lint: $(ENGINE_SOURCES) $(ENGINE_LINT)
 $(ENGINE_DIR)/lazy%/engine_tb: $(ENGINE_SOURCES) $(ENGINE_LINT) $(ENGINE_TB) model/mbr_model.hpp \
                                model/tests/test_common.hpp $(ENGINE_MODEL)
 	@mkdir -p $(ENGINE_DIR)
-	verilator --cc --exe --build -j 3 -O2 --x-assign unique --x-initial unique -GLAZY_DEPTH=$* \
+	verilator --cc --exe --build -j $(ENGINE_JOBS) -O2 --x-assign unique --x-initial unique -GLAZY_DEPTH=$* \
 	  -CFLAGS "-std=c++17 -O2 -I$(CURDIR)/model -I$(CURDIR)/model/tests -DLAZY_DEPTH=$*" \
 	  -LDFLAGS "$(abspath $(ENGINE_MODEL))" --Mdir $(ENGINE_DIR)/lazy$* -o engine_tb \
 	  $(ENGINE_LINT) $(ENGINE_SOURCES) --top-module match_engine $(ENGINE_TB) > $(ENGINE_DIR)/lazy$*.build.log
@@ -38,9 +39,11 @@ engine-test: $(ENGINE_DIR)/lazy1/engine_tb $(ENGINE_DIR)/lazy2/engine_tb
 	$(ENGINE_DIR)/lazy1/engine_tb --rate > $(ENGINE_DIR)/rate_lazy1.txt; status=$$?; cat $(ENGINE_DIR)/rate_lazy1.txt; exit $$status
 	$(ENGINE_DIR)/lazy2/engine_tb --rate > $(ENGINE_DIR)/rate_lazy2.txt; status=$$?; cat $(ENGINE_DIR)/rate_lazy2.txt; exit $$status
 
-# out of context at 120 MHz; depth 2 may take a tenth more logic
+# out of context at 120 MHz, four seeds per depth; depth 2 may take a tenth more logic
 ENGINE_SYNTH := -nowidelut -cmp2softlogic
 ENGINE_MHZ   := 120
+ENGINE_SEEDS := 1 2 3 4
+ENGINE_RUNS  := $(foreach depth,$(ENGINE_DEPTHS),$(foreach seed,$(ENGINE_SEEDS),$(ENGINE_DIR)/ooc_lazy$(depth)/seed$(seed)/report.json))
 
 $(ENGINE_DIR)/ooc_lazy%/match_engine.json: $(ENGINE_SOURCES)
 	@mkdir -p $(dir $@)
@@ -50,17 +53,56 @@ $(ENGINE_DIR)/ooc_lazy%/match_engine.json: $(ENGINE_SOURCES)
 	  tee -q -o $(dir $@)stat.txt stat"
 	mv $@.tmp $@
 
-$(ENGINE_DIR)/ooc_lazy%/report.json: $(ENGINE_DIR)/ooc_lazy%/match_engine.json
-	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --freq $(ENGINE_MHZ) \
-	  --json $< --report $@.tmp -l $(dir $@)pnr.log --seed 1 -q
-	mv $@.tmp $@
+# a seed that misses the clock still leaves its report, and the summary fails on it
+define ENGINE_SEED_RULE
+$(ENGINE_DIR)/ooc_lazy$(1)/seed$(2)/report.json: $(ENGINE_DIR)/ooc_lazy$(1)/match_engine.json
+	@mkdir -p $$(dir $$@)
+	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --freq $(ENGINE_MHZ) --timing-allow-fail \
+	  --json $$< --report $$@.tmp -l $$(dir $$@)pnr.log --seed $(2) -q
+	mv $$@.tmp $$@
+endef
+$(foreach depth,$(ENGINE_DEPTHS),$(foreach seed,$(ENGINE_SEEDS),$(eval $(call ENGINE_SEED_RULE,$(depth),$(seed)))))
 
-engine-ooc: $(ENGINE_DIR)/ooc_lazy1/report.json $(ENGINE_DIR)/ooc_lazy2/report.json
-	python3 sim/unit/engine/ooc_report.py $(ENGINE_DIR)/ooc_lazy1/report.json $(ENGINE_DIR)/ooc_lazy1/pnr.log \
-	  --netlist $(ENGINE_DIR)/ooc_lazy1/match_engine.json \
-	  --label "match_engine, lazy depth 1" --mhz $(ENGINE_MHZ) --luts 3000 --ebr 7 --multipliers 10 \
-	  > $(ENGINE_DIR)/ooc_lazy1/summary.txt; status=$$?; cat $(ENGINE_DIR)/ooc_lazy1/summary.txt; exit $$status
-	python3 sim/unit/engine/ooc_report.py $(ENGINE_DIR)/ooc_lazy2/report.json $(ENGINE_DIR)/ooc_lazy2/pnr.log \
-	  --netlist $(ENGINE_DIR)/ooc_lazy2/match_engine.json \
-	  --label "match_engine, lazy depth 2" --mhz $(ENGINE_MHZ) --luts 3300 --ebr 7 --multipliers 10 \
-	  > $(ENGINE_DIR)/ooc_lazy2/summary.txt; status=$$?; cat $(ENGINE_DIR)/ooc_lazy2/summary.txt; exit $$status
+ENGINE_LUTS_1 := 3000
+ENGINE_LUTS_2 := 3300
+
+engine-ooc: $(ENGINE_RUNS)
+	@status=0; for depth in $(ENGINE_DEPTHS); do for seed in $(ENGINE_SEEDS); do \
+	  run=$(ENGINE_DIR)/ooc_lazy$$depth/seed$$seed; \
+	  luts=$$(test $$depth = 1 && echo $(ENGINE_LUTS_1) || echo $(ENGINE_LUTS_2)); \
+	  python3 sim/unit/engine/ooc_report.py $$run/report.json $$run/pnr.log \
+	    --netlist $(ENGINE_DIR)/ooc_lazy$$depth/match_engine.json \
+	    --label "match_engine, lazy depth $$depth, seed $$seed" --mhz $(ENGINE_MHZ) --luts $$luts --ebr 7 --multipliers 10 \
+	    > $$run/summary.txt || status=1; \
+	  cat $$run/summary.txt; \
+	done; done; \
+	python3 sim/unit/engine/ooc_report.py --table --mhz $(ENGINE_MHZ) $(ENGINE_RUNS) > $(ENGINE_DIR)/ooc_seeds.txt || status=1; \
+	cat $(ENGINE_DIR)/ooc_seeds.txt; \
+	test $$status = 0 || { echo "engine-ooc: a seed misses $(ENGINE_MHZ) MHz or the budget"; exit 1; }
+
+# eight engines sharing the dictionary on the corpus; every group must stay within the bound
+ENGINE_RATE_EVERY ?= 4
+ENGINE_RATE_BOUND := 1.25
+
+$(ENGINE_DIR)/array_lazy%/engine_rate: $(ENGINE_SOURCES) $(DICT_SOURCES) sim/unit/engine/engine_array.sv \
+                                       sim/unit/engine/engine_rate.cpp model/mbr_model.hpp $(ENGINE_MODEL)
+	@mkdir -p $(dir $@)
+	verilator --cc --exe --build -j $(ENGINE_JOBS) -O2 -Wno-fatal -GLAZY_DEPTH=$* -GENGINES=8 \
+	  -CFLAGS "-std=c++17 -O2 -I$(CURDIR)/model -DLAZY_DEPTH=$* -DENGINES=8" \
+	  -LDFLAGS "$(abspath $(ENGINE_MODEL))" --Mdir $(dir $@) -o engine_rate \
+	  $(ENGINE_LINT) $(ENGINE_SOURCES) rtl/dict/dict_pkg.sv $(DICT_MODULES) sim/unit/engine/engine_array.sv \
+	  --top-module engine_array sim/unit/engine/engine_rate.cpp > $(dir $@)build.log
+
+engine-rate: $(ENGINE_DIR)/array_lazy1/engine_rate $(ENGINE_DIR)/array_lazy2/engine_rate $(CORPUS_DIR)/manifest.tsv $(CORPUS_IMAGE)
+	@status=0; for depth in $(ENGINE_DEPTHS); do \
+	  $(ENGINE_DIR)/array_lazy$$depth/engine_rate --corpus $(CORPUS_DIR) --image $(CORPUS_IMAGE) \
+	    --every $(ENGINE_RATE_EVERY) --bound $(ENGINE_RATE_BOUND) > $(ENGINE_DIR)/rate8_lazy$$depth.txt || status=1; \
+	  cat $(ENGINE_DIR)/rate8_lazy$$depth.txt; \
+	done; \
+	if $(ENGINE_DIR)/array_lazy1/engine_rate --corpus $(CORPUS_DIR) --image $(CORPUS_IMAGE) --every 50 \
+	    --model-lazy 2 > $(ENGINE_DIR)/rate8_negative.txt; then \
+	  echo "engine-rate: lazy depth 1 passed against the depth 2 model"; status=1; \
+	elif grep -q "differs from the model" $(ENGINE_DIR)/rate8_negative.txt; then \
+	  echo "engine-rate: lazy depth 1 against the depth 2 model fails, as it must"; \
+	else echo "engine-rate: the negative run failed for another reason"; cat $(ENGINE_DIR)/rate8_negative.txt; status=1; fi; \
+	test $$status = 0

@@ -16,21 +16,21 @@ module engine_decision
   output logic        window_own,
   output logic [12:0] current_start,
   output logic [12:0] candidate_start,
-  input  logic [7:0]  current_lane   [4],
-  input  logic [7:0]  candidate_read [4],
+  input  logic [15:0] current_lane   [4],
+  input  logic [15:0] candidate_read [4],
 
   output logic        token_push,
   output token_t      token,
   input  logic        token_full,
 
   output logic [12:0] cursor,
-  output logic        starved,
   output logic        finished,
   output logic        waiting_record,
   output logic        waiting_output
 );
 
   localparam int SLOTS     = LAZY_DEPTH + 1;
+  localparam int AHEAD     = 2;
   localparam int SLOT_BITS = $clog2(SLOTS);
 
   // score is covered bytes less command bytes, kept plus three so that it needs one adder
@@ -44,6 +44,7 @@ module engine_decision
   } best_t;
 
   typedef struct packed {
+    logic       present;
     record_t    record;
     logic       length_known;
     logic [6:0] length;
@@ -69,23 +70,25 @@ module engine_decision
     return b;
   endfunction
 
-  // slot j holds position cursor + j once no pulls are pending
+  // Slot j holds position cursor + j once slot 0 holds the cursor. Passed records in the staging
+  // register and the slots are pulled one a cycle; the queues in front drop theirs at once.
   slot_t [SLOTS-1:0] slots;
-  logic  [6:0]       pending;
   logic              end_sent;
 
-  // a record waits in a staging register with its best option already scored
-  slot_t arriving;
-  slot_t incoming;
-  logic  staged;
+  // A record waits in a staging register and is scored on its way into the slots. The register
+  // loads whenever it is free, so that the record queue's head reaches only the valid flag.
+  record_t incoming;
+  slot_t   arriving;
+  logic    staged;
   always_comb begin
     arriving              = '0;
-    arriving.record       = record;
-    arriving.length_known = !record.match || record.known;
-    arriving.length       = 7'(record.length);
+    arriving.present      = 1'b1;
+    arriving.record       = incoming;
+    arriving.length_known = !incoming.match || incoming.known;
+    arriving.length       = 7'(incoming.length);
     if (arriving.length_known)
-      arriving.best = best_of(record.match, record.distance_code, arriving.length, record.dict.valid,
-                              record.dict.covered);
+      arriving.best = best_of(incoming.match, incoming.distance_code, arriving.length, incoming.dict.valid,
+                              incoming.dict.covered);
   end
 
   // decision
@@ -102,7 +105,6 @@ module engine_decision
   logic       emit_literal;
   logic [6:0] advance;
 
-  assign filled = pending == '0;
   assign at_end = filled && slots[0].record.beyond;
   assign ready  = filled && !ext_busy && !slots[0].record.beyond;
 
@@ -127,6 +129,16 @@ module engine_decision
   logic shift;
   assign shift       = staged && (!filled || decide);
   assign record_take = record_valid && (!staged || shift);
+
+  // slot 0 at the cursor, registered: a literal moves slot 1 down, a copy always leaves a gap
+  logic filled_next;
+  always_comb
+    if (decide) filled_next = emit_literal && shift && slots[1].present;
+    else if (shift) filled_next = slots[1].present && slots[1].record.tag == cursor[7:0];
+    else filled_next = filled;
+
+  always_ff @(posedge eng_clk)
+    if (!staged || shift) incoming <= record;
 
   // commands
   logic [5:0] length_code;
@@ -195,16 +207,16 @@ module engine_decision
   assign first_offset  = same_distance ? 7'd60 : slots[target].length;
   assign launch        = ready && !decide && found && !completed;
 
-  // extension reads, three cycles from address to length
+  // extension reads of seven bytes, three cycles from address to length
   typedef struct packed {
     logic       valid;
     logic [6:0] offset;
-    logic [1:0] skew;
-    logic [3:0] mask;
+    logic [2:0] skew;
+    logic [6:0] mask;
   } read_t;
 
   logic [6:0]           ext_offset;
-  logic [1:0]           ext_rotate;
+  logic [2:0]           ext_rotate;
   logic [SLOT_BITS-1:0] ext_slot;
   logic                 ext_prepare;
   logic [12:0]          ext_position;
@@ -215,7 +227,7 @@ module engine_decision
   read_t                arrived;
   logic                 judged;
   logic [6:0]           judged_offset;
-  logic [3:0]           judged_good;
+  logic [6:0]           judged_good;
   logic [12:0]          prepared_start;
   logic [7:0]           prepared_remaining;
 
@@ -233,52 +245,55 @@ module engine_decision
 
   assign remaining  = bytes_in - current_start[7:0];
   assign step_ready = flushed || (!remaining[7] &&
-                      (ext_offset <= 7'd60 ? remaining >= 8'd4 : remaining >= 8'(7'd64 - ext_offset)));
-  assign next_ready = ext_offset < 7'd60 && (flushed || (!remaining[7] && remaining >= 8'd12));
+                      (ext_offset <= 7'd57 ? remaining >= 8'd7 : remaining >= 8'(7'd64 - ext_offset)));
+  assign next_ready = ext_offset < 7'd57 && (flushed || (!remaining[7] && remaining >= 8'd14));
 
   always_comb begin
     issue.valid  = window_own;
     issue.offset = ext_offset;
-    issue.skew   = current_start[1:0];
-    for (int m = 0; m < 4; m++)
+    issue.skew   = current_start[2:0];
+    for (int m = 0; m < 7; m++)
       issue.mask[m] = ext_offset <= 7'(63 - m) && !remaining[7] && remaining > 8'(m);
   end
 
-  // compare four bytes, lane order folded back to byte order
-  logic [3:0] equal_lane;
-  logic [3:0] good;
-  logic [2:0] lead;
-  logic       compare_done;
-  logic [6:0] found_length;
+  // compare eight bytes in address order, folded back to the order of the stream
+  logic [63:0] current_bytes;
+  logic [7:0]  equal_index;
+  logic [7:0]  good;
+  logic [2:0]  lead;
+  logic        compare_done;
+  logic [6:0]  found_length;
 
-  // the candidate lanes are turned to the current lanes as they come out of the memory
-  logic [31:0] candidate_turned;
+  // the candidate bytes are turned to the addresses of the current bytes as they leave the memory
+  logic [63:0] candidate_turned;
   always_ff @(posedge eng_clk)
     candidate_turned <= rotate_bytes({candidate_read[3], candidate_read[2], candidate_read[1], candidate_read[0]},
                                      ext_rotate);
 
+  assign current_bytes = {current_lane[3], current_lane[2], current_lane[1], current_lane[0]};
   always_comb
-    for (int m = 0; m < 4; m++) equal_lane[m] = current_lane[m] == candidate_turned[8 * m +: 8];
-  assign good = rotate_bits(equal_lane, arrived.skew) & arrived.mask;
+    for (int m = 0; m < 8; m++) equal_index[m] = current_bytes[8 * m +: 8] == candidate_turned[8 * m +: 8];
+  assign good = rotate_bits(equal_index, arrived.skew) & {1'b0, arrived.mask};
 
   // the comparison is registered before its length is counted
   always_ff @(posedge eng_clk) begin
     judged        <= !clear && ext_busy && !ext_prepare && arrived.valid && !compare_done;
     judged_offset <= arrived.offset;
-    judged_good   <= good;
+    judged_good   <= good[6:0];
   end
 
-  assign lead         = !judged_good[0] ? 3'd0 : !judged_good[1] ? 3'd1 : !judged_good[2] ? 3'd2 :
-                        !judged_good[3] ? 3'd3 : 3'd4;
-  assign compare_done = judged && (lead != 3'd4 || judged_offset >= 7'd60);
-  assign starved      = ext_busy && !ext_prepare && !window_own && !issued.valid && !arrived.valid && !judged;
+  always_comb begin
+    lead = 3'd7;
+    for (int m = 6; m >= 0; m--) if (!judged_good[m]) lead = 3'(m);
+  end
+  assign compare_done = judged && (lead != 3'd7 || judged_offset >= 7'd57);
   assign found_length = judged_offset + 7'(lead);
 
   always_ff @(posedge eng_clk)
     if (clear) begin
-      pending     <= 7'(SLOTS);
       cursor      <= '0;
       end_sent    <= 1'b0;
+      filled      <= 1'b0;
       ext_busy    <= 1'b0;
       ext_prepare <= 1'b0;
       window_own  <= 1'b0;
@@ -289,16 +304,14 @@ module engine_decision
       completed   <= 1'b0;
     end else begin
       if (decide) cursor <= cursor + 13'(advance);
-      pending <= (decide ? advance : pending) - 7'(shift);
+      filled <= filled_next;
       if (at_end && !end_sent && !token_full) end_sent <= 1'b1;
 
-      if (record_take) incoming <= arriving;
-      if (record_take) staged <= 1'b1;
-      else if (shift) staged <= 1'b0;
+      if (!staged || shift) staged <= record_valid;
 
       if (shift) begin
         for (int j = 0; j < SLOTS - 1; j++) slots[j] <= slots[j + 1];
-        slots[SLOTS - 1] <= incoming;
+        slots[SLOTS - 1] <= arriving;
       end else begin
         if (completed) begin
           slots[completed_slot].length       <= completed_length;
@@ -307,8 +320,10 @@ module engine_decision
         end
       end
 
+      // The extension's fields load whenever it is idle and are used only once it runs, so the
+      // launch reaches its busy flags alone. An idle extension completes only by the shortcut.
       completed <= (launch && shortcut) || compare_done;
-      if (launch && shortcut) begin
+      if (!ext_busy) begin
         completed_slot          <= target;
         completed_length        <= slots[before_target].length - 7'd1;
         completed_distance_code <= slots[target].record.distance_code;
@@ -322,25 +337,27 @@ module engine_decision
         completed_covered       <= ext_covered;
       end
 
-      if (launch && !shortcut) begin
-        ext_busy          <= 1'b1;
-        ext_prepare       <= 1'b1;
+      if (!ext_busy) begin
         ext_slot          <= target;
         ext_offset        <= first_offset;
         ext_position      <= cursor + 13'(target);
         ext_distance_code <= slots[target].record.distance_code;
         ext_dict          <= slots[target].record.dict.valid;
         ext_covered       <= slots[target].record.dict.covered;
-        ext_rotate        <= 2'(~slots[target].record.distance_code[1:0]);
-        window_own        <= 1'b0;
-        issued            <= '0;
-        arrived           <= '0;
-      end else if (ext_prepare) begin
+        ext_rotate        <= ~slots[target].record.distance_code[2:0];
+      end
+
+      if (launch && !shortcut) begin
+        ext_busy    <= 1'b1;
+        ext_prepare <= 1'b1;
+      end
+
+      if (ext_prepare) begin
         ext_prepare     <= 1'b0;
         current_start   <= prepared_start;
         candidate_start <= prepared_start + ~ext_distance_code;
         window_own      <= flushed || (!prepared_remaining[7] &&
-                           (ext_offset <= 7'd60 ? prepared_remaining >= 8'd4
+                           (ext_offset <= 7'd57 ? prepared_remaining >= 8'd7
                                                 : prepared_remaining >= 8'(7'd64 - ext_offset)));
       end else if (ext_busy) begin
         if (compare_done) begin
@@ -352,13 +369,17 @@ module engine_decision
           issued  <= issue;
           arrived <= issued;
           if (window_own) begin
-            ext_offset      <= ext_offset + 7'd4;
-            current_start   <= current_start + 13'd4;
-            candidate_start <= candidate_start + 13'd4;
+            ext_offset      <= ext_offset + 7'd7;
+            current_start   <= current_start + 13'd7;
+            candidate_start <= candidate_start + 13'd7;
           end
-          window_own <= window_own ? next_ready : step_ready && ext_offset < 7'd64;
+          window_own <= 2'(window_own) + 2'(issued.valid) + 2'(arrived.valid) < 2'(AHEAD) &&
+                        (window_own ? next_ready : step_ready && ext_offset < 7'd64);
         end
       end
     end
+
+  logic unused;
+  assign unused = good[7];
 
 endmodule

@@ -59,19 +59,25 @@ module engine_framer
   } frame_t;
 
   // Two jobs share the buffer and at most one full frame fits beside the last frames of both,
-  // so four entries never fill in practice; the writer still waits on a full queue.
+  // so three entries never fill in practice. The writer still waits on a full queue, taken from a
+  // register that counts a push of this cycle as done.
   logic   frame_push;
   frame_t frame_new;
   logic   frame_pop;
   frame_t frame_head;
   logic   frame_empty;
   logic   frame_full;
+  logic   frame_limit;
   logic   [2:0] frame_count;
 
   engine_fifo #(.WIDTH($bits(frame_t)), .DEPTH(4)) frame_queue (
-    .eng_clk, .clear(reset), .push(frame_push), .push_data(frame_new), .pop(frame_pop),
-    .head(frame_head), .empty(frame_empty), .full(frame_full), .count(frame_count)
+    .eng_clk, .clear(reset), .push(frame_push), .push_data(frame_new), .pop(frame_pop), .drop('0),
+    .head(frame_head), .empty(frame_empty), .full(frame_limit), .count(frame_count)
   );
+
+  always_ff @(posedge eng_clk)
+    if (reset) frame_full <= 1'b0;
+    else frame_full <= frame_count + 3'(frame_push) >= 3'd3;
 
   // writer
   logic [11:0] write_pointer;
@@ -136,18 +142,23 @@ module engine_framer
 
   assign token_take = action && (literal || final_byte);
 
-  // frames start on a word, so the reader moves two bytes a cycle from the first
+  // Frames start on a word, so the reader moves two bytes a cycle from the first. The rounded-up
+  // pointer is kept in a register beside the pointer to keep an adder off the writer's path.
   logic [11:0] aligned;
   logic [11:0] base;
-  logic [11:0] write_next;
-  assign aligned = write_pointer + 12'(write_pointer[0]);
-  assign base    = close_first ? aligned : write_pointer;
+  logic [2:0]  advance;
+  logic [2:0]  advance_aligned;
+  assign base = action && close_first ? aligned : write_pointer;
 
   always_comb
-    if (closing) write_next = frame_full ? write_pointer : aligned;
-    else if (run_close) write_next = patch_due && patch_second ? aligned : write_pointer;
-    else if (action) write_next = base + (literal && !run_open ? 12'd3 : 12'd1);
-    else write_next = write_pointer;
+    if (closing) advance = frame_full ? 3'd0 : {2'b00, write_pointer[0]};
+    else if (run_close) advance = patch_due && patch_second ? {2'b00, write_pointer[0]} : 3'd0;
+    else if (action) advance = (close_first ? {2'b00, write_pointer[0]} : 3'd0) + (literal && !run_open ? 3'd3 : 3'd1);
+    else advance = 3'd0;
+  assign advance_aligned = advance + {2'b00, write_pointer[0] ^ advance[0]};
+
+  logic [3:0] occupancy_step;
+  assign occupancy_step = {1'b0, advance} - {2'b00, out_pop, 1'b0};
 
   always_comb begin
     a_write    = 1'b0;
@@ -196,6 +207,7 @@ module engine_framer
   always_ff @(posedge eng_clk)
     if (reset) begin
       write_pointer  <= '0;
+      aligned        <= '0;
       used           <= '0;
       full_for       <= '0;
       space_ok       <= 1'b0;
@@ -213,8 +225,9 @@ module engine_framer
       job_closed <= 1'b0;
       // registered with room for the four bytes one cycle can take, a word leaves on every transfer
       space_ok      <= occupied <= 12'd2040;
-      occupied      <= occupied + (write_next - write_pointer) - {10'd0, out_pop, 1'b0};
-      write_pointer <= write_next;
+      occupied      <= occupied + {{8{occupancy_step[3]}}, occupancy_step};
+      write_pointer <= write_pointer + 12'(advance);
+      aligned       <= write_pointer + 12'(advance_aligned);
       used       <= used_next;
       full_for   <= full_next;
       if (closing) begin
@@ -272,7 +285,7 @@ module engine_framer
   assign frame_pop = !reading && !frame_empty;
 
   engine_fifo #(.WIDTH($bits(out_word_t)), .DEPTH(4)) out_queue (
-    .eng_clk, .clear(reset), .push(out_push), .push_data(out_new), .pop(out_pop),
+    .eng_clk, .clear(reset), .push(out_push), .push_data(out_new), .pop(out_pop), .drop('0),
     .head(out_head), .empty(out_empty), .full(out_full), .count(out_count)
   );
 
@@ -318,6 +331,6 @@ module engine_framer
     end
 
   logic unused;
-  assign unused = &{1'b0, out_full, frame_count, frame_head.start[0]};
+  assign unused = &{1'b0, out_full, frame_limit, frame_head.start[0], base[11]};
 
 endmodule

@@ -2,6 +2,7 @@ package engine_pkg;
 
   // one hashed position, from the front to the resolver; distance_code is the distance less one
   typedef struct packed {
+    logic [7:0]  tag;
     logic [7:0]  value;
     logic        beyond;
     logic        match;
@@ -13,6 +14,7 @@ package engine_pkg;
 
   // verify result as it returns from the dictionary
   typedef struct packed {
+    logic [7:0]  tag;
     logic        pass;
     logic [2:0]  prefix;
     logic [5:0]  covered;
@@ -32,6 +34,7 @@ package engine_pkg;
 
   // a position ready for the decision stage
   typedef struct packed {
+    logic [7:0]   tag;
     logic [7:0]   value;
     logic         beyond;
     logic         match;
@@ -53,13 +56,13 @@ package engine_pkg;
     logic [23:0] bytes;
   } token_t;
 
-  // four lanes rotated so that element i takes element (i + amount) mod 4
-  function automatic logic [31:0] rotate_bytes(logic [31:0] lanes, logic [1:0] amount);
-    return 32'({lanes, lanes} >> (8 * amount));
+  // eight bytes or flags rotated so that element i takes element (i + amount) mod 8
+  function automatic logic [63:0] rotate_bytes(logic [63:0] bytes, logic [2:0] amount);
+    return 64'({bytes, bytes} >> (8 * amount));
   endfunction
 
-  function automatic logic [3:0] rotate_bits(logic [3:0] lanes, logic [1:0] amount);
-    return 4'({lanes, lanes} >> amount);
+  function automatic logic [7:0] rotate_bits(logic [7:0] flags, logic [2:0] amount);
+    return 8'({flags, flags} >> amount);
   endfunction
 
 endpackage

@@ -1,22 +1,24 @@
 module engine_resolver
   import engine_pkg::*;
-#(
-  parameter bit SPARE = 1'b0
-) (
-  input  logic      eng_clk,
-  input  logic      clear,
+(
+  input  logic       eng_clk,
+  input  logic       clear,
+  input  logic [7:0] cursor,
 
-  input  logic      position_valid,
-  input  position_t position,
-  output logic      position_take,
+  input  logic       position_valid,
+  input  position_t  position,
+  input  logic [5:0] position_count,
+  input  logic       positions_passed,
+  output logic       position_take,
+  output logic [5:0] position_drop,
 
   input  logic      result_valid,
   input  result_t   result,
   output logic      result_take,
 
-  output logic      record_valid,
+  output logic      record_push,
   output record_t   record,
-  input  logic      record_take,
+  input  logic      record_room,
 
   output logic      blocked_result
 );
@@ -26,44 +28,58 @@ module engine_resolver
   dict_option_t [4:0] starts;
   logic         [2:0] primed;
 
-  // With a spare output register the resolver steps on its own registered room, which keeps the
-  // decision's take out of its step; the deeper lazy decision needs that.
   logic    step;
   logic    room;
   logic    producing;
   record_t produced;
-  logic    spare_valid;
-  record_t spare;
 
-  assign room = SPARE ? !spare_valid : !record_valid || record_take;
-  assign step = position_valid && (!position.request || result_valid) && room;
+  // Positions the cursor has passed leave the queue at once, as many as are queued, and the results
+  // of those that asked for one are thrown away as they reach the head. A result is matched to its
+  // position by the low bits of the position.
+  logic [7:0] passed;
+  logic [7:0] result_lag;
+  logic       stale;
+  logic       result_stale;
+  logic       result_ready;
+
+  assign passed       = cursor - position.tag;
+  assign stale        = position_valid && !passed[7] && passed != '0;
+  assign position_drop = !stale ? 6'd0 : positions_passed ? position_count : passed[5:0];
+  assign result_lag   = result.tag - cursor;
+  assign result_stale = result_valid && result_lag[7];
+  assign result_ready = result_valid && result.tag == position.tag;
+
+  logic unused;
+  assign unused = &{1'b0, result_lag[6:0]};
+
+  assign room = record_room;
+  assign step = position_valid && !stale && (!position.request || result_ready) && room;
 
   assign position_take  = step;
-  assign result_take    = step && position.request;
-  assign blocked_result = position_valid && position.request && !result_valid;
+  assign result_take    = (step && position.request) || result_stale;
+  assign blocked_result = position_valid && !stale && position.request && !result_ready;
 
-  // a result at r + 4 with prefix k starts at r + 4 - k; of equal covers the earlier position stays
+  // A result at r + 4 with prefix k starts at r + 4 - k; of equal covers the earlier position stays.
+  // Each start compares with its own held cover, which keeps a multiplexer off the merge.
   logic               usable;
   logic         [2:0] target;
-  logic               held_valid;
-  logic         [5:0] held_covered;
-  logic               better;
+  logic         [4:0] better;
   dict_option_t       offered;
   dict_option_t [4:0] merged;
 
   assign usable  = position.request && result.pass && result.covered >= 6'd5 && result.prefix <= 3'd4;
   assign target  = 3'd4 - result.prefix;
-  assign held_valid   = starts[target].valid;
-  assign held_covered = starts[target].covered;
-  assign better       = usable && (!held_valid || result.covered > held_covered);
   assign offered = '{valid: 1'b1, covered: result.covered,
                      xform: result.xform, word_length: result.word_length, word_number: result.word_number};
 
   always_comb
-    for (int j = 0; j < 5; j++) merged[j] = better && target == 3'(j) ? offered : starts[j];
+    for (int j = 0; j < 5; j++) begin
+      better[j] = usable && target == 3'(j) && (!starts[j].valid || result.covered > starts[j].covered);
+      merged[j] = better[j] ? offered : starts[j];
+    end
 
   assign producing = step && primed == 3'd4;
-  assign produced  = '{value: recent[0].value, beyond: recent[0].beyond, match: recent[0].match,
+  assign produced  = '{tag: recent[0].tag, value: recent[0].value, beyond: recent[0].beyond, match: recent[0].match,
                        known: recent[0].known, length: recent[0].length,
                        distance_code: recent[0].distance_code, dict: merged[0]};
 
@@ -78,23 +94,7 @@ module engine_resolver
       if (primed != 3'd4) primed <= primed + 1'b1;
     end
 
-  always_ff @(posedge eng_clk)
-    if (clear) begin
-      record_valid <= 1'b0;
-      spare_valid  <= 1'b0;
-    end else if (!SPARE) begin
-      if (producing) record <= produced;
-      record_valid <= producing || (record_valid && !record_take);
-    end else if (record_take) begin
-      record       <= spare_valid ? spare : produced;
-      record_valid <= spare_valid || producing;
-      spare        <= produced;
-      spare_valid  <= spare_valid && producing;
-    end else if (producing) begin
-      if (record_valid) spare <= produced;
-      else record <= produced;
-      record_valid <= 1'b1;
-      spare_valid  <= record_valid;
-    end
+  assign record_push = producing;
+  assign record      = produced;
 
 endmodule

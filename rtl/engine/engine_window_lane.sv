@@ -1,25 +1,22 @@
 module engine_window_lane (
   input  logic        eng_clk,
   input  logic        a_enable,
-  input  logic        a_write,
-  input  logic [10:0] a_address,
+  input  logic [1:0]  a_write,
+  input  logic [9:0]  a_address,
   input  logic [7:0]  a_data,
-  output logic [7:0]  a_read,
+  output logic [15:0] a_read,
   input  logic        b_enable,
-  input  logic [10:0] b_address,
-  output logic [7:0]  b_read
+  input  logic [9:0]  b_address,
+  output logic [15:0] b_read
 );
-
   (* no_rw_check *)
-  logic [7:0] memory [2048];
-
+  logic [15:0] memory [1024];
   always_ff @(posedge eng_clk)
     if (a_enable) begin
-      if (a_write) memory[a_address] <= a_data;
-      else a_read <= memory[a_address];
+      if (a_write[0]) memory[a_address][7:0] <= a_data;
+      if (a_write[1]) memory[a_address][15:8] <= a_data;
+      if (a_write == 2'b00) a_read <= memory[a_address];
     end
-
   always_ff @(posedge eng_clk)
     if (b_enable) b_read <= memory[b_address];
-
 endmodule

@@ -83,24 +83,26 @@ module match_engine
   logic        running;
   logic        settled;
   logic        starting;
+  logic [12:0] cursor;
+  logic [7:0]  cursor_late;
   logic [1:0]  unread_jobs;
 
   // Local reset registers keep eng_rst off the long routes into the engine. The job clear is
-  // registered as well, so job_start reaches only the control registers.
-  (* keep *) logic reset_control;
-  (* keep *) logic reset_framer;
-  (* keep *) logic reset_counters;
-  (* keep *) logic clear_front;
-  (* keep *) logic clear_back;
+  // registered as well, so job_start reaches only the control registers. The copies are kept
+  // apart in synthesis to split their fan-out.
+  logic reset_control;
+  logic reset_framer;
+  logic reset_counters;
+  logic clear_front;
+  logic clear_back;
 
-  always_ff @(posedge eng_clk) begin
-    reset_control  <= eng_rst;
-    reset_framer   <= eng_rst;
-    reset_counters <= eng_rst;
-    clear_front    <= eng_rst || job_init;
-    clear_back     <= eng_rst || job_init;
-    starting       <= !eng_rst && job_init;
-  end
+  (* keep *) always_ff @(posedge eng_clk) reset_control <= eng_rst;
+  (* keep *) always_ff @(posedge eng_clk) reset_framer <= eng_rst;
+  (* keep *) always_ff @(posedge eng_clk) reset_counters <= eng_rst;
+  (* keep *) always_ff @(posedge eng_clk) clear_front <= eng_rst || job_init;
+  (* keep *) always_ff @(posedge eng_clk) clear_back <= eng_rst || job_init;
+
+  always_ff @(posedge eng_clk) starting <= !eng_rst && job_init;
 
   assign job_init = state == IDLE && job_start && !reset_control && unread_jobs != 2'd2;
   assign clear    = clear_front;
@@ -247,16 +249,15 @@ module match_engine
   } late_t;
 
   typedef struct packed {
+    logic [7:0]  tag;
     logic [7:0]  value;
     logic        beyond;
     logic        candidate;
     logic [12:0] distance_code;
     logic        request;
     logic [3:0]  room;
-    logic [1:0]  skew;
-    logic [1:0]  free_lane;
-    logic [31:0] low_bytes;
-    logic [31:0] high_bytes;
+    logic [2:0]  skew;
+    logic [63:0] current;
   } check_t;
 
   early_t s1, s2, s3, s4;
@@ -336,8 +337,17 @@ module match_engine
   logic [17:0] index_now;
   logic        request;
 
+  // A position the cursor has passed needs no verify request, because a copy covers it. Positions
+  // near the cursor differ by less than 128. The cursor is taken a cycle late for timing, which
+  // only finds a passed position a cycle later.
+  logic [7:0]  behind;
+  logic        dropped;
+  always_ff @(posedge eng_clk) cursor_late <= cursor[7:0];
+  assign behind  = s4.position[7:0] - cursor_late;
+  assign dropped = behind[7];
+
   assign index_now = s4_fresh ? idx_entry : index_held;
-  assign request   = s4.hashed && !dict_off && index_now[15:11] != '0 && index_now[17:16] == s4_check;
+  assign request   = s4.hashed && !dict_off && index_now[15:11] != '0 && index_now[17:16] == s4_check && !dropped;
 
   always_ff @(posedge eng_clk)
     if (clear) begin
@@ -420,90 +430,46 @@ module match_engine
   // a job closes only when no request is offered and every result is back
   assign settled = outstanding == '0 && !(s5.valid && s5.request && !s5_sent);
 
-  // window, four byte lanes with their read data registered
+  // Window, four lanes of 1024 two-byte words, word w in lane w mod 4. Port a writes the next byte
+  // while the front runs and reads the current bytes of an extension, port b reads the candidate,
+  // so a read of four words brings any seven bytes in a row.
   logic        window_own;
   logic [12:0] current_start;
   logic [12:0] candidate_start;
-  logic [7:0]  lane_a_read [4];
-  logic [7:0]  lane_b_read [4];
-  logic [7:0]  lane_a_data [4];
-  logic [7:0]  lane_b_data [4];
+  logic [15:0] lane_a_read [4];
+  logic [15:0] lane_b_read [4];
+  logic [15:0] lane_a_data [4];
+  logic [15:0] lane_b_data [4];
+  logic        window_write;
 
-  // Bytes 0 to 3 of the candidate are read on port b. Input bytes wait in one buffer per lane and are written when port a of the lane is free. A step
-  // reads bytes 4 to 7 of the candidate less one lane, normally the lane of byte 7. When the lane of
-  // the incoming byte still holds one, the front waits a cycle while it has positions queued to
-  // spare, and otherwise leaves that lane free and does not check its byte. The free lane writes
-  // whether or not the front steps; every lane writes in a cycle that cannot step for a registered
-  // reason, and a starved extension asks for such a cycle.
-  logic [3:0]       held_valid;
-  logic [3:0][7:0]  held_data;
-  logic [3:0][10:0] held_address;
-  logic             urgent;
-  logic [1:0]       free_lane;
-  logic [3:0]       free_lanes;
-  logic             buffer_ok;
-  logic             starved;
-  logic             slack;
-  logic             flushing;
-  logic             idle_front;
+  // the byte is written before its step, because its address holds a byte no read needs
+  assign window_write = running && !window_own && !ended && !input_empty && !input_head[8];
 
-  assign free_lane  = urgent ? steps[1:0] : {s5.head[1] ^ ~s5.head[0], ~s5.head[0]};
-  assign free_lanes = window_own ? 4'h0 : idle_front ? 4'hF : 4'(1) << free_lane;
-  assign buffer_ok  = !(urgent && slack) && !flushing;
-
-  always_ff @(posedge eng_clk)
-    flushing <= !clear && !flushing && starved && held_valid != '0;
-
-  // urgent is registered from the next buffer state and the next lane
-  logic [3:0] held_next;
-  logic [1:0] lane_next;
-  always_comb begin
-    for (int m = 0; m < 4; m++)
-      held_next[m] = step && step_real && steps[1:0] == 2'(m) ? 1'b1 : held_valid[m] && !free_lanes[m];
-    lane_next = step ? {steps[1] ^ steps[0], ~steps[0]} : steps[1:0];
-  end
-
-  always_ff @(posedge eng_clk)
-    if (clear) begin
-      held_valid <= '0;
-      urgent     <= 1'b0;
-    end else begin
-      held_valid <= held_next;
-      urgent     <= held_next[lane_next];
-      for (int m = 0; m < 4; m++)
-        if (step && step_real && steps[1:0] == 2'(m)) begin
-          held_data[m]    <= step_byte;
-          held_address[m] <= steps[12:2];
-        end
-    end
-
-  // lanes below the start's lane read the next word
   logic [12:0] a_start;
   logic [12:0] b_start;
-  logic [10:0] a_next;
-  logic [10:0] b_next;
+  logic [9:0]  a_next;
+  logic [9:0]  b_next;
   logic [3:0]  a_below;
   logic [3:0]  b_below;
-  assign a_start = window_own ? current_start : s5.head[12:0] + 13'd4;
+  assign a_start = current_start;
   assign b_start = window_own ? candidate_start : s5.head[12:0];
-  assign a_next  = a_start[12:2] + 11'd1;
-  assign b_next  = b_start[12:2] + 11'd1;
-  assign a_below = 4'b0111 >> (2'd3 - a_start[1:0]);
-  assign b_below = 4'b0111 >> (2'd3 - b_start[1:0]);
+  assign a_next  = a_start[12:3] + 10'd1;
+  assign b_next  = b_start[12:3] + 10'd1;
+  assign a_below = 4'b0111 >> (2'd3 - a_start[2:1]);
+  assign b_below = 4'b0111 >> (2'd3 - b_start[2:1]);
 
   for (genvar m = 0; m < 4; m++) begin : lane
-    logic write;
-    assign write = held_valid[m] && free_lanes[m];
+    logic [1:0] write;
+    assign write = window_write && steps[2:1] == 2'(m) ? {steps[0], !steps[0]} : 2'b00;
     engine_window_lane ram (
       .eng_clk,
       .a_enable (1'b1),
       .a_write  (write),
-      .a_address(!window_own && held_valid[m] && (idle_front || free_lane == 2'(m)) ? held_address[m] :
-                 a_below[m] ? a_next : a_start[12:2]),
-      .a_data   (held_data[m]),
+      .a_address(!window_own ? steps[12:3] : a_below[m] ? a_next : a_start[12:3]),
+      .a_data   (input_head[7:0]),
       .a_read   (lane_a_read[m]),
       .b_enable (1'b1),
-      .b_address(b_below[m] ? b_next : b_start[12:2]),
+      .b_address(b_below[m] ? b_next : b_start[12:3]),
       .b_read   (lane_b_read[m])
     );
   end
@@ -513,7 +479,8 @@ module match_engine
     lane_b_data <= lane_b_read;
   end
 
-  // first eight bytes against the candidate, two cycles after the read
+  // first eight bytes against the candidate, two cycles after the read; byte k of a read is the
+  // byte whose address is k mod 8
   always_ff @(posedge eng_clk)
     if (clear) begin
       s6_fire <= 1'b0;
@@ -523,35 +490,31 @@ module match_engine
       s7_fire <= s6_fire;
       if (s6_fire) s7 <= s6;
       if (step) begin
+        s6.tag           <= s5.position[7:0];
         s6.value         <= s5.current[7:0];
         s6.beyond        <= s5.beyond;
         s6.candidate     <= candidate;
         s6.distance_code <= distance_code;
         s6.request       <= s5.request;
         s6.room          <= room;
-        s6.skew          <= s5.head[1:0];
-        s6.free_lane     <= free_lane;
-        s6.low_bytes     <= rotate_bytes(s5.current[31:0], {s5.head[1] ^ s5.head[0], s5.head[0]});
-        s6.high_bytes    <= rotate_bytes(s5.current[63:32], {s5.head[1] ^ s5.head[0], s5.head[0]});
+        s6.skew          <= s5.head[2:0];
+        s6.current       <= rotate_bytes(s5.current, 3'd0 - s5.head[2:0]);
       end
     end
 
-  logic [3:0] low_equal;
-  logic [3:0] high_equal;
-  logic [7:0] equal;
-  logic [7:0] known;
-  logic [3:0] verified;
-  logic       exact;
+  logic [63:0] candidate_bytes;
+  logic [7:0]  equal_index;
+  logic [7:0]  equal;
+  logic [7:0]  known;
+  logic [3:0]  verified;
+  logic        exact;
+
+  assign candidate_bytes = {lane_b_data[3], lane_b_data[2], lane_b_data[1], lane_b_data[0]};
 
   always_comb begin
-    for (int m = 0; m < 4; m++) begin
-      low_equal[m]  = lane_b_data[m] == s7.low_bytes[8 * m +: 8];
-      high_equal[m] = lane_a_data[m] == s7.high_bytes[8 * m +: 8];
-    end
-    equal[3:0] = rotate_bits(low_equal, s7.skew);
-    equal[7:4] = rotate_bits(high_equal, s7.skew);
-    known[3:0] = 4'hF;
-    known[7:4] = ~rotate_bits(4'(1) << s7.free_lane, s7.skew);
+    for (int m = 0; m < 8; m++) equal_index[m] = candidate_bytes[8 * m +: 8] == s7.current[8 * m +: 8];
+    equal    = rotate_bits(equal_index, s7.skew);
+    known    = {!s7.skew[0], 7'h7F};
     verified = 4'd8;
     exact    = s7.room <= 4'd8;
     for (int m = 7; m >= 0; m--)
@@ -572,12 +535,14 @@ module match_engine
   always_ff @(posedge eng_clk) begin
     s8_fire <= !clear && s7_fire;
     if (s7_fire)
-      position_new <= '{value: s7.value, beyond: s7.beyond, match: s7.candidate && verified >= 4'd4,
+      position_new <= '{tag: s7.tag, value: s7.value, beyond: s7.beyond, match: s7.candidate && verified >= 4'd4,
                         known: exact, length: verified, distance_code: s7.distance_code, request: s7.request};
   end
 
+  logic [5:0] position_drop;
+
   engine_fifo #(.WIDTH($bits(position_t)), .DEPTH(32), .REGISTERED_HEAD(1'b1)) position_queue (
-    .eng_clk, .clear(clear_back), .push(s8_fire), .push_data(position_new), .pop(position_take),
+    .eng_clk, .clear(clear_back), .push(s8_fire), .push_data(position_new), .pop(position_take), .drop(position_drop),
     .head(position_head), .empty(position_empty), .full(position_full), .count(queued_positions)
   );
 
@@ -587,25 +552,77 @@ module match_engine
   logic       result_full;
   logic [5:0] result_count;
 
-  assign result_new = '{pass: vr_pass, prefix: vr_prefix, covered: vr_cover, xform: vr_xform,
+  assign result_new = '{tag: vr_pos[7:0], pass: vr_pass, prefix: vr_prefix, covered: vr_cover, xform: vr_xform,
                         word_length: vr_len, word_number: vr_num};
 
   engine_fifo #(.WIDTH($bits(result_t)), .DEPTH(32), .REGISTERED_HEAD(1'b1)) result_queue (
-    .eng_clk, .clear(clear_back), .push(vr_valid), .push_data(result_new), .pop(result_take),
+    .eng_clk, .clear(clear_back), .push(vr_valid), .push_data(result_new), .pop(result_take), .drop(6'd0),
     .head(result_head), .empty(result_empty), .full(result_full), .count(result_count)
   );
 
+  logic    record_push;
+  record_t record_new;
   logic    record_valid;
   record_t record;
   logic    record_take;
+  logic    record_empty;
+  logic    record_full;
+  logic [3:0] record_count;
+  logic [3:0] record_drop;
   logic    blocked_result;
 
-  engine_resolver #(.SPARE(LAZY_DEPTH > 1)) resolver (
+  // Passed positions leave the queue at once. The queued positions follow each other, so they are
+  // all passed once the newest one is, which is registered beside the late cursor.
+  logic [7:0] position_last;
+  logic [7:0] position_last_next;
+  logic [7:0] position_last_lag;
+  logic       positions_passed;
+  assign position_last_next = s8_fire ? position_new.tag : position_last;
+  assign position_last_lag  = position_last_next - cursor[7:0];
+
+  always_ff @(posedge eng_clk) begin
+    position_last    <= position_last_next;
+    positions_passed <= position_last_lag[7];
+  end
+
+  engine_resolver resolver (
     .eng_clk, .clear(clear_back),
-    .position_valid(!position_empty), .position(position_head), .position_take,
+    .cursor(cursor_late),
+    .position_valid(!position_empty), .position(position_head), .position_count(queued_positions),
+    .positions_passed,
+    .position_take, .position_drop,
     .result_valid(!result_empty), .result(result_head), .result_take,
-    .record_valid, .record, .record_take,
+    .record_push, .record(record_new), .record_room(!record_full),
     .blocked_result
+  );
+
+  // Resolved records wait in a queue, so the resolver runs ahead of the decision. A passed record
+  // at the head leaves alone, or with every record queued once the newest one is passed too, which
+  // is registered beside the late cursor. The resolver skips positions, so queued records need not
+  // follow each other.
+  logic [7:0] record_passed;
+  logic [7:0] record_last;
+  logic [7:0] record_last_next;
+  logic [7:0] record_last_lag;
+  logic       record_stale;
+  logic       records_passed;
+  assign record_passed    = cursor_late - record.tag;
+  assign record_stale     = !record_empty && !record_passed[7] && record_passed != '0;
+  assign record_drop      = !record_stale ? 4'd0 : records_passed ? record_count : 4'd1;
+  assign record_last_next = record_push ? record_new.tag : record_last;
+  assign record_last_lag  = record_last_next - cursor[7:0];
+
+  always_ff @(posedge eng_clk) begin
+    record_last    <= record_last_next;
+    records_passed <= record_last_lag[7];
+  end
+
+
+  assign record_valid  = !record_empty && !record_stale;
+
+  engine_fifo #(.WIDTH($bits(record_t)), .DEPTH(8), .REGISTERED_HEAD(1'b0), .WRITE_AHEAD(1'b1)) record_queue (
+    .eng_clk, .clear(clear_back), .push(record_push), .push_data(record_new), .pop(record_take), .drop(record_drop),
+    .head(record), .empty(record_empty), .full(record_full), .count(record_count)
   );
 
   // decision
@@ -616,35 +633,15 @@ module match_engine
   logic        token_empty;
   logic        token_full;
   logic [3:0]  token_count;
-  logic [12:0] cursor;
   logic [7:0]  bytes_in;
   logic        waiting_record;
   logic        waiting_output;
 
-  // Bytes below the oldest one still in a lane buffer are in the window. A lane holds only a byte of
-  // the last four, so the byte k back from the step count is buffered when its lane is. The count
-  // never falls, so registering it only makes it late.
-  logic       flushed;
-  logic [2:0] oldest;
-  logic [3:0] back;
-
-  // back[k - 1] is the lane of the byte k before the step count
-  always_comb
-    case (steps[1:0])
-      2'd0:    back = {held_valid[0], held_valid[1], held_valid[2], held_valid[3]};
-      2'd1:    back = {held_valid[1], held_valid[2], held_valid[3], held_valid[0]};
-      2'd2:    back = {held_valid[2], held_valid[3], held_valid[0], held_valid[1]};
-      default: back = {held_valid[3], held_valid[0], held_valid[1], held_valid[2]};
-    endcase
-
-  always_comb begin
-    oldest = 3'd0;
-    for (int k = 1; k <= 4; k++) if (back[k - 1]) oldest = 3'(k);
-  end
-
+  // every byte below the step count is in the window; registering the count only makes it late
+  logic flushed;
   always_ff @(posedge eng_clk) begin
-    flushed  <= !clear && ended && held_valid == '0;
-    bytes_in <= (ended ? job_length[7:0] : steps[7:0]) - 8'(oldest);
+    flushed  <= !clear && ended;
+    bytes_in <= ended ? job_length[7:0] : steps[7:0];
   end
 
   engine_decision #(.LAZY_DEPTH(LAZY_DEPTH)) decision (
@@ -654,11 +651,11 @@ module match_engine
     .window_own, .current_start, .candidate_start,
     .current_lane(lane_a_data), .candidate_read(lane_b_read),
     .token_push, .token(token_new), .token_full,
-    .cursor, .starved, .finished, .waiting_record, .waiting_output
+    .cursor, .finished, .waiting_record, .waiting_output
   );
 
   engine_fifo #(.WIDTH($bits(token_t)), .DEPTH(8), .REGISTERED_HEAD(1'b1)) token_queue (
-    .eng_clk, .clear(reset_framer), .push(token_push), .push_data(token_new), .pop(token_take),
+    .eng_clk, .clear(reset_framer), .push(token_push), .push_data(token_new), .pop(token_take), .drop('0),
     .head(token_head), .empty(token_empty), .full(token_full), .count(token_count)
   );
 
@@ -677,10 +674,11 @@ module match_engine
   logic        lead_ok;
   logic        room_ok;
   logic        byte_ready;
+  logic        idle_front;
 
   assign lead        = steps[7:0] - cursor[7:0];
   assign byte_ready  = ended || !input_empty;
-  assign idle_front  = !(front_live && byte_ready && lead_ok && room_ok && buffer_ok);
+  assign idle_front  = !(front_live && byte_ready && lead_ok && room_ok);
   assign step        = !idle_front && !window_own && !request_block;
 
   // registered a cycle early with a step of margin; the cursor can run a copy ahead of the
@@ -691,12 +689,10 @@ module match_engine
       front_live <= 1'b0;
       lead_ok    <= 1'b0;
       room_ok    <= 1'b0;
-      slack      <= 1'b0;
     end else begin
       front_live <= running && !(ended && !drain_steps[7] && drain_steps >= 8'(DRAIN_STEPS));
       lead_ok    <= lead < 8'(LEAD_STEPS);
       room_ok    <= queued_positions <= 6'd27;
-      slack      <= queued_positions >= 6'd12;
     end
 
   // statistics
@@ -729,6 +725,7 @@ module match_engine
     end
 
   logic unused;
-  assign unused = &{1'b0, vr_pos, position_full, result_full, result_count, token_count};
+  assign unused = &{1'b0, vr_pos[15:8], position_full, record_last_lag[6:0], position_last_lag[6:0], result_full, result_count, token_count, a_start[0], b_start[0],
+                    behind[6:0]};
 
 endmodule

@@ -61,9 +61,12 @@ struct Request {
   mbr::VerifyResult result;
 };
 
+// The engine sends a verify request at every index hit but those it drops because a copy covers
+// them. A hit within D + 4 of a position the decision visits must be sent.
 struct Expected {
   std::vector<std::vector<uint8_t>> frames;
-  std::vector<uint16_t> requests;
+  std::vector<uint32_t> hits;
+  std::vector<uint8_t> required;
 };
 
 struct Timing {
@@ -121,8 +124,6 @@ class Bench {
     Expected in_expected;
     uint64_t second_ended = 0;
 
-    uint64_t total_bytes = 0;
-    for (const Job& j : jobs) total_bytes += j.data.size();
     uint64_t limit = cycle_ + 300000;
 
     while (next < jobs.size() || !outputs.empty()) {
@@ -165,8 +166,7 @@ class Bench {
       bool may_start = options.overlap ? true : outputs.empty();
       if (next < jobs.size() && dut_->job_idle && end_sent && may_start) {
         const Job& job = jobs[next];
-        if (check_requests_ && in_job >= 0 && request_index != in_expected.requests.size())
-          fail(*ij, "missing verify requests");
+        if (check_requests_ && in_job >= 0) missing_requests(*ij, in_expected, request_index);
         dut_->job_start = 1;
         dut_->job_dict_off = job.dict_off;
         dut_->eval();
@@ -206,7 +206,12 @@ class Bench {
         if (ij->dict_off) fail(*ij, "verify request with the dictionary off");
         uint16_t pos = dut_->vq_pos;
         if (check_requests_) {
-          if (request_index >= in_expected.requests.size() || in_expected.requests[request_index] != pos)
+          while (request_index < in_expected.hits.size() && uint16_t(in_expected.hits[request_index]) != pos) {
+            if (in_expected.required[request_index])
+              fail(*ij, "no verify request at " + std::to_string(in_expected.hits[request_index]));
+            request_index++;
+          }
+          if (request_index == in_expected.hits.size())
             fail(*ij, "unexpected verify request at " + std::to_string(pos));
           request_index++;
         }
@@ -285,8 +290,7 @@ class Bench {
       dut_->job_start = 0;
     }
 
-    if (check_requests_ && request_index != in_expected.requests.size())
-      fail(jobs.back(), "missing verify requests");
+    if (check_requests_) missing_requests(jobs.back(), in_expected, request_index);
     // the last job's input side, for the cost of a job in a full stream
     while (timing.back().input_done == 0) {
       step_inputs_idle();
@@ -420,6 +424,11 @@ class Bench {
     cycle_++;
   }
 
+  void missing_requests(const Job& job, const Expected& e, size_t from) {
+    for (size_t k = from; k < e.hits.size(); k++)
+      if (e.required[k]) fail(job, "no verify request at " + std::to_string(e.hits[k]));
+  }
+
   Expected expect(const Job& job) {
     Expected e;
     mbr::EngineOptions options;
@@ -428,10 +437,19 @@ class Bench {
     e.frames = mbr::compress_job(job.data.data(), job.data.size(), &image_, options, job.status);
     size_t n = job.data.size();
     if (!job.dict_off && n >= 4) {
+      std::vector<uint8_t> visited(n + 8, 0);
+      size_t c = 0;
+      for (const mbr::Decision& d : mbr::run_engine(job.data.data(), n, &image_, options)) {
+        for (size_t q = c; q <= c + size_t(model_lazy_depth) + 4 && q < n; q++) visited[q] = 1;
+        c += size_t(d.covered);
+      }
       for (size_t q = 0; q + 4 <= n; q++) {
         uint32_t h = mbr::dict_hash(job.data.data() + q);
         uint32_t entry = image_.index[h >> 2];
-        if (mbr::entry_length(entry) != 0 && mbr::entry_check(entry) == int(h & 3)) e.requests.push_back(uint16_t(q));
+        if (mbr::entry_length(entry) != 0 && mbr::entry_check(entry) == int(h & 3)) {
+          e.hits.push_back(uint32_t(q));
+          e.required.push_back(visited[q]);
+        }
       }
     }
     return e;
@@ -679,6 +697,15 @@ int rate(uint32_t seed) {
       std::printf("%-12s %8zu %6zu %10llu %8.3f %10.3f\n", c.name, n, count, (unsigned long long)cycles,
                   double(cycles) / double(n * count), double(drained) / double(n * count));
     }
+  }
+  // jobs of no bytes give the cost of a job beyond its bytes, head-table clears included
+  {
+    std::vector<Job> empty(62);
+    for (Job& j : empty) j.name = "empty";
+    std::vector<Timing> t = bench.stream(empty, std::vector<Profile>(empty.size(), p), StreamOptions());
+    std::printf("%-12s %8d %6zu %10llu %8s %10s  (%.1f cycles a job)\n", "empty", 0, empty.size(),
+                (unsigned long long)(t.back().input_done - t.front().start), "-", "-",
+                double(t.back().input_done - t.front().start) / double(empty.size()));
   }
   std::printf("%-12s %8llu %6s %10llu %8.3f\n", "total", (unsigned long long)total_bytes, "",
               (unsigned long long)total_cycles, double(total_cycles) / double(total_bytes));

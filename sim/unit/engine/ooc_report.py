@@ -12,7 +12,39 @@ def fail(message):
     sys.exit(1)
 
 
+def table(reports, clock, mhz):
+    """One line per seed run, failing unless every run meets the clock."""
+    print(f"  {'run':34s} {'logic cells':>12s} {clock + ' (MHz)':>14s}")
+    missed = []
+    for path in reports:
+        run = "/".join(path.split("/")[-3:-1])
+        try:
+            with open(path) as f:
+                report = json.load(f)
+            achieved = report["fmax"][clock]["achieved"]
+            cells = report["utilization"]["TRELLIS_COMB"]["used"]
+        except (OSError, json.JSONDecodeError, KeyError, TypeError) as e:
+            fail(f"cannot read {path}: {e}")
+        print(f"  {run:34s} {cells:12d} {achieved:14.2f}")
+        if achieved < mhz:
+            missed.append(run)
+    if not reports:
+        fail("no runs given")
+    if missed:
+        fail(f"below {mhz} MHz: " + ", ".join(missed))
+
+
 def main():
+    if "--table" in sys.argv:
+        parser = argparse.ArgumentParser(description=table.__doc__)
+        parser.add_argument("--table", action="store_true")
+        parser.add_argument("--clock", default="eng_clk")
+        parser.add_argument("--mhz", type=float, required=True)
+        parser.add_argument("reports", nargs="*")
+        args = parser.parse_args()
+        table(args.reports, args.clock, args.mhz)
+        return
+
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("report", help="nextpnr --report JSON")
     parser.add_argument("log", help="nextpnr log")
