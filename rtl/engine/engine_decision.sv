@@ -54,12 +54,12 @@ module engine_decision
   // a window copy is short up to 11 bytes and 2,048 back, and needs its command bytes plus 2. The
   // dictionary copy wins on covered - 3 > length - 2 for a short copy and covered > length for a long
   // one, which compares the covers without the scores.
-  function automatic best_t best_of(logic match, logic [12:0] distance_code, logic [6:0] length,
+  function automatic best_t best_of(logic match, logic [12:0] back, logic [6:0] length,
                                     logic dict, logic [5:0] covered);
     best_t      b;
     logic       window_ok;
     logic [6:0] window_score;
-    b.short_copy = length <= 7'd11 && distance_code < 13'd2048;
+    b.short_copy = length <= 7'd11 && back < 13'd2048;
     window_ok    = match && length >= 7'd4 && (b.short_copy || length >= 7'd5);
     window_score = b.short_copy ? length + 7'd1 : length;
     b.known      = 1'b1;
