@@ -284,8 +284,9 @@ of the other lane.
 Lane feed
 ~~~~~~~~~
 
-The feed reads records at the head of the FIFO. Entries of a commit record
-are fetched into a 4-entry queue, and an entry becomes a token once the
+The feed reads records at the head of the FIFO into a register. Entries of
+a commit record are fetched through the block RAM and its output register
+into a 5-entry queue, and an entry becomes a token once the
 next entry is known, because ``tok_eof`` is set when the next entry is a
 marker or the entry closes its record. A skip record becomes a skip token
 once every entry before it has been taken. Taking an entry advances the
@@ -360,9 +361,11 @@ The write side crosses the end of its last whole frame (the committed
 pointer) to the read side as a held value. The read side fetches one byte
 per cycle from both banks at the same half address, below that pointer
 only, so the block RAM's read enable depends on registers alone and never
-on its own output. The bank of the fetched byte is selected into an output
-register, and a 4-entry queue takes up the fetch, block RAM and register
-latency. The transmit MAC starts a frame only when all of it is in the
+on its own output. Both banks' bytes are registered behind the block RAM,
+and a ring of four entries takes up the fetch, block RAM and register
+latency. A flush from the write side carries the number of frames written,
+and the read side discards every frame that has not started up to that
+number. The transmit MAC starts a frame only when all of it is in the
 FIFO, and reads one byte per cycle from then on. ``tx_mac`` sends 7 bytes of 0x55, 0xD5, the destination (the source
 address of the last good job frame, or broadcast before one has arrived),
 ``port_mac_tx``, 0x88B5, the queued frame, zero padding to 46 payload bytes
@@ -483,6 +486,10 @@ Clock crossings
      - tx
      - 2-flop synchronizer
 
+``gray_sync`` decodes the synchronized Gray code in two registered steps,
+so a count reaches its destination four destination cycles after the source
+register changes. Every count crossed this way only delays a decision that
+is safe when late (space, credit, records available, frames started).
 The held value of a ``hold_sync`` changes only while no request is
 outstanding, and the source side of every crossing that carries lane state
 is reset by the card reset alone, so a domain reset never changes a value in
@@ -654,52 +661,172 @@ card reset.
        merged commit waiting is taken, with its skip, and the frames after
        it merge
 
+Timing
+------
+
+The port is closed out of context at a third above its nominal clocks:
+167 MHz on ``rx_clk`` and ``tx_clk`` and 120 MHz on ``eng_clk``. ``make
+port-ooc`` synthesizes ``port_core`` (the port without its I/O cells, which
+can only be placed at pins and are timed by the pin proof) with the options
+of the full-design synthesis, places and routes it with nextpnr on seeds 1
+to 4 side by side, and fails unless every seed meets every clock.
+
+The paths that set the clocks were cut as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Path
+     - Cut
+   * - rx
+     - credit limit behind the consumed-word Gray decode
+     - the decode, the limit and the credit comparison are registered, and
+       the decision is made at the header
+   * - rx
+     - header checks into the entry write address
+     - the in-order and ahead checks and the whole decision are registered
+       a cycle before the header ends
+   * - rx
+     - frame end into the waiting records and their offsets
+     - the end of a frame takes effect a cycle later, which no header can
+       follow that closely
+   * - rx
+     - record space subtraction into the record push
+     - the free record count and its room flag are registers, and the
+       push only selects between two precomputed sums
+   * - rx, eng, tx
+     - Gray decode of 13- and 14-bit pointers
+     - decoded in two registered steps, the parity within each group of
+       four bits and then that of the groups above
+   * - eng
+     - record RAM read into the fetch compare
+     - the head record is registered, at the cost of one idle cycle after
+       each record
+   * - eng
+     - lane block RAM output into the prefetch queue
+     - an output register, with a 5-entry queue
+   * - eng
+     - ``tok_*`` routes into the dispatcher and ``tok_ready`` back
+     - ``token_stage``
+   * - eng
+     - ``eng_rst`` across the die
+     - a local reset flop per lane and per transmit FIFO
+   * - tx
+     - transmit FIFO block RAM output driving its own read enable
+     - fetch against the committed pointer, and an output register per
+       bank
+   * - tx
+     - flush-point subtraction into ``rd_valid``, and the byte taken into
+       the queue and frame counters
+     - a down-counter of frames to discard, formed from the frames started,
+       and a ring instead of a shifting queue
+   * - tx
+     - header byte selection and FCS in one cycle
+     - header and stamp bytes are selected a cycle ahead, and each byte
+       is folded into the FCS in the cycle after it is sent
+   * - tx
+     - frame start fanning out to the stamp and the counters
+     - the stamp, kind and index load in every idle cycle, the end of the
+       gap and the payload cycles are flops, and the credit period restarts
+       in the preamble
+
+The figures of ``make port-ooc`` on the final netlist (post-route, nextpnr
+0.11.1) are below. Every seed meets every clock. The I/O cells are outside
+this run, and the crossings between the clocks are not timed by it.
+
+.. list-table:: ``port_core`` out of context, MHz
+   :header-rows: 1
+
+   * - Seed
+     - ``rx_clk`` (167)
+     - ``tx_clk`` (167)
+     - ``eng_clk`` (120)
+   * - 1
+     - 169.98
+     - 183.89
+     - 134.72
+   * - 2
+     - 177.87
+     - 187.51
+     - 137.53
+   * - 3
+     - 192.60
+     - 181.95
+     - 137.95
+   * - 4
+     - 184.64
+     - 183.76
+     - 145.71
+
 Resources
 ---------
 
-``make port-synth`` synthesizes ``gig_port`` alone with ``synth_ecp5`` and
-sets the figures against the requirements' budget for four ports. A carry
-cell counts as two LUT4 and a 16 × 4 RAM as the four LUT4 of its two slices.
+``make port-units`` synthesizes ``gig_port`` with the options of the
+full-design synthesis (``-noflatten -nowidelut -cmp2softlogic``) and lists
+LUT4 equivalents per module, a carry cell counting as two LUT4 and a 16 × 4
+RAM as four. ``make port-synth`` gives the flattened totals against the
+budget for four ports.
 
-.. list-table:: ``gig_port``, Yosys 0.69
+.. list-table:: LUT4 equivalents per port, ``make port-units``
    :header-rows: 1
 
-   * - Cell
-     - One port
-     - Four ports
-     - Budget
-   * - LUT4
-     - 2,096
-     - 8,384
-     -
-   * - CCU2C
-     - 416
-     - 1,664
-     -
-   * - TRELLIS_DPR16X4
-     - 20
-     - 80
-     -
-   * - LUT4 equivalents
-     - 3,008
-     - 12,032
-     - 10,000
-   * - TRELLIS_FF
-     - 2,179
-     - 8,716
-     -
-   * - DP16KD
-     - 10
-     - 40
-     - 16
+   * - Module
+     - Before the changes of this chapter
+     - Now
+   * - two lane buffers (writer, feed, token stage, crossings)
+     - 1,562
+     - 2,058
+   * - of which two lane feeds
+     - 670
+     - 1,014
+   * - of which two lane writers
+     - 644
+     - 648
+   * - of which two token stages
+     - 0
+     - 102
+   * - ``tx_mac``
+     - 442
+     - 412
+   * - ``tx_fifo``
+     - 349
+     - 398
+   * - ``rx_mac``
+     - 258
+     - 302
+   * - ``clock_monitor``
+     - 86
+     - 86
+   * - counters, LEDs and the other crossings
+     - 338
+     - 377
+   * - ``gig_port``
+     - 3,035
+     - 3,633
+   * - four ports (budget 10,000)
+     - 12,140
+     - 14,532
 
-Both budgets are missed. The EBR figure cannot be met with 8 KB lanes. Two
+The LUT budget is missed by 45%. The structure sets most of it. Each port
+carries two complete lane pipelines (57% of the port), because each lane has
+its own writer, record FIFO, feed and crossings, and the eight 32-bit event
+counters take 256 LUT4 equivalents of carry logic per port. The growth
+since the earlier figure is in the feeds (344 for two), which now hold the
+registered head record, the block RAM output register, the 5-entry queue
+and the records read at a clock loss, and in the token stages (102).
+
+The reductions taken without cutting function are the transmit FIFO's
+written-frame crossing (replaced by the committed pointer), the 72-bit
+report comparison in ``tx_mac`` (replaced by the crossing's arrival flag),
+the credit limit formed by a 3-bit add above the consumed word, one
+subtraction for both the in-order and ahead checks, the kind and length
+checks made once in ``rx_mac`` for both lanes, and the flush's wait counter.
+The EBR figure is unchanged at 10 a port, 40 for four ports against 16. Two
 lanes of 8,192 × 9 bits are 147,456 bits, exactly 8 blocks of 18,432 bits,
 and the transmit FIFO of 4,096 × 9 bits takes 2 more, so four ports need at
 least 40. The 16 of the budget would hold the lanes of two ports, and the
-credit loop needs 8 KB per lane. The LUT figure is 20% over. About a
-quarter of it is carry logic, of which the seven 32-bit counters take 112
-cells, and the two lane buffers take about 800 LUT4 equivalents each.
+credit loop needs 8 KB per lane.
 
 Limitations
 -----------

@@ -26,7 +26,7 @@ PORT_TB := sim/unit/port/port_tb.sv sim/unit/port/port_tests.svh
 PORT_VERILATE := verilator --binary --timing -j $(PORT_JOBS) -Wno-WIDTH -Wno-INITIALDLY -Wno-ZERODLY \
   --timescale 1ns/1ps --top-module port_tb -Isim/unit/port sim/unit/port/lint.vlt
 
-.PHONY: port-lint port-test port-synth port-mutants port-xcheck
+.PHONY: port-lint port-test port-synth port-units port-mutants port-xcheck
 
 port-lint: $(FLOW_CELLS)
 	verilator --lint-only -Wall --timing --timescale-override 1ps/1ps --top-module gig_port \
@@ -57,6 +57,15 @@ port-synth: $(FLOW_CELLS)
 	yosys -l $(PORT_DIR)/synth.log -p "read_slang -v $(FLOW_CELLS) $(PORT_RTL) --top gig_port; \
 	  synth_ecp5 -top gig_port -json $(PORT_DIR)/gig_port.json; tee -o $(PORT_DIR)/stat.txt stat"
 	python3 sim/unit/port/check_synth.py $(PORT_DIR)/stat.txt
+
+# the port's LUT figures per module, with the options of the full-design synthesis
+port-units: $(FLOW_CELLS)
+	@mkdir -p $(PORT_DIR)/units
+	TMPDIR=/tmp yosys -q -l $(PORT_DIR)/units/synth.log -p "read_slang -v $(FLOW_CELLS) $(PORT_RTL) --top gig_port \
+	  --best-effort-hierarchy; hierarchy -top gig_port; synth_ecp5 -top gig_port -noflatten -nowidelut -cmp2softlogic; \
+	  tee -q -o $(PORT_DIR)/units/stat.json stat -json -top gig_port"
+	python3 flow/synth_stats.py $(PORT_DIR)/units/stat.json --top gig_port > $(PORT_DIR)/units/units.txt
+	cat $(PORT_DIR)/units/units.txt
 
 # planted faults, each of which the unit testbench must catch (a few minutes each)
 port-mutants:

@@ -10,6 +10,14 @@ module gray_sync #(
 );
 
   // src_count must step by at most one per src_clk cycle
+
+  // bits from i to the top of its group of four
+  function automatic logic [WIDTH-1:0] group_mask(int i);
+    logic [WIDTH-1:0] mask;
+    mask = '0;
+    for (int b = i; b < WIDTH && b < 4 * (i / 4) + 4; b++) mask[b] = 1'b1;
+    return mask;
+  endfunction
   logic [WIDTH-1:0] src_gray;
   logic [WIDTH-1:0] dst_gray;
 
@@ -25,10 +33,23 @@ module gray_sync #(
     .q   (dst_gray)
   );
 
-  always_comb begin
-    dst_count[WIDTH-1] = dst_gray[WIDTH-1];
-    for (int i = WIDTH - 2; i >= 0; i--)
-      dst_count[i] = dst_count[i+1] ^ dst_gray[i];
+  // each binary bit is the parity of the Gray bits from it upward, decoded in two registered
+  // steps: the parity within its group of four, then the parities of the groups above
+  localparam int GROUPS = (WIDTH + 3) / 4;
+
+  logic [WIDTH-1:0]  within_group;
+  logic [GROUPS-1:0] group_parity;
+
+  always_ff @(posedge dst_clk or posedge dst_rst) begin
+    if (dst_rst) begin
+      within_group <= '0;
+      group_parity <= '0;
+      dst_count    <= '0;
+    end else begin
+      for (int i = 0; i < WIDTH; i++) within_group[i] <= ^(dst_gray & group_mask(i));
+      for (int g = 0; g < GROUPS; g++) group_parity[g] <= ^(dst_gray & group_mask(4 * g));
+      for (int i = 0; i < WIDTH; i++) dst_count[i] <= within_group[i] ^ ^(group_parity >> (i / 4 + 1));
+    end
   end
 
 endmodule

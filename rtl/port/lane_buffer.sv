@@ -12,6 +12,7 @@ module lane_buffer
   input  logic         rx_lost_rst,
   input  logic         rx_credit_enable,
   input  logic         header_valid,
+  input  logic         header_near,
   input  logic         header_data,
   input  logic         header_reset,
   input  logic [7:0]   header_flags,
@@ -63,8 +64,20 @@ module lane_buffer
   logic [RECORD_BITS-1:0] head_address;
   logic [RECORD_BITS-1:0] newest_address;
 
+  // entry writes pass a register on their way to the block RAM; the commit that makes an entry
+  // readable comes several cycles after its write
+  logic        entry_write_held;
+  logic [12:0] entry_address_held;
+  logic [8:0]  entry_data_held;
+
   always_ff @(posedge rx_clk) begin
-    if (entry_write) entries[entry_write_address] <= entry_write_data;
+    entry_write_held   <= entry_write;
+    entry_address_held <= entry_write_address;
+    entry_data_held    <= entry_write_data;
+  end
+
+  always_ff @(posedge rx_clk) begin
+    if (entry_write_held) entries[entry_address_held] <= entry_data_held;
     if (record_write) records[record_write_address] <= record_write_data;
   end
 
@@ -176,6 +189,7 @@ module lane_buffer
     .credit_enable     (rx_credit_enable),
     .consumed_word     (rx_consumed_word),
     .header_valid      (header_valid),
+    .header_near       (header_near),
     .header_data       (header_data),
     .header_reset      (header_reset),
     .header_flags      (header_flags),

@@ -77,7 +77,7 @@ module lane_feed
   logic taken;
 
   assign have_record    = record_count != record_taken;
-  assign reset_waiting  = have_record && newest_record.kind == REC_RESET;
+
   assign head_address   = record_taken[RECORD_BITS-1:0];
   assign newest_address = record_count[RECORD_BITS-1:0] - 1'b1;
   assign taken          = tok_valid && tok_ready && !withdraw;
@@ -99,9 +99,29 @@ module lane_feed
 
   assign lost_now      = present_seen[2] && !present_seen[1];
 
+  // a reset record is seen a cycle after it arrives, as if it had crossed a cycle later
+  always_ff @(posedge clk or posedge card_rst) begin
+    if (card_rst) reset_waiting <= 1'b0;
+    else          reset_waiting <= have_record && newest_record.kind == REC_RESET;
+  end
+
   assign from_handover = !have_record && (handover_older || handover_skip || handover_commit);
   assign head_valid    = have_record || from_handover;
   assign handover_end  = handover_commit ? handover_commit_to : handover_skip ? handover_skip_to : known_end;
+
+  // the head record is registered for the token loop, so the cycle after a pop has no head
+  logic    live_valid;
+  record_t live;
+
+  always_ff @(posedge clk or posedge card_rst) begin
+    if (card_rst) begin
+      live_valid <= 1'b0;
+      live       <= '0;
+    end else begin
+      live_valid <= head_valid && !pop;
+      live       <= head;
+    end
+  end
 
   always_comb begin
     head = head_record;
@@ -112,14 +132,18 @@ module lane_feed
     end
   end
 
-  // prefetch queue, so that the entry after the head shows whether the head ends its frame
-  localparam int DEPTH = 4;
+  // prefetch queue, so that the entry after the head shows whether the head ends its frame. The
+  // block RAM output is registered before the queue, so two reads are in flight.
+  localparam int DEPTH = 5;
 
   logic [8:0]  queue_entry [DEPTH];
   logic        queue_end [DEPTH];
   logic [2:0]  occupancy;
   logic        in_flight;
   logic        in_flight_end;
+  logic        arriving;
+  logic        arriving_end;
+  logic [8:0]  arriving_entry;
   logic [15:0] fetch_offset;
   logic        dequeue;
   logic        out_free;
@@ -132,7 +156,7 @@ module lane_feed
 
   assign out_free    = !tok_valid || tok_ready;
   assign entry_ready = occupancy != 0 && (queue_end[0] || occupancy >= 2);
-  assign withdraw    = state == LIVE && reset_waiting && !in_flight;
+  assign withdraw    = state == LIVE && reset_waiting && !in_flight && !arriving;
 
   always_comb begin
     entry_read    = 1'b0;
@@ -144,22 +168,22 @@ module lane_feed
 
     case (state)
       LIVE: if (!reset_waiting) begin
-        if (head_valid && head.kind == REC_COMMIT) begin
-          if (fetch_offset == head.offset)
+        if (live_valid && live.kind == REC_COMMIT) begin
+          if (fetch_offset == live.offset)
             pop = 1'b1;
-          else if (3'(occupancy - 3'(out_free && entry_ready)) + 3'(in_flight) < 3'(DEPTH))
+          else if (3'(occupancy - 3'(out_free && entry_ready)) + 3'(in_flight) + 3'(arriving) < 3'(DEPTH))
             entry_read = 1'b1;
-          if (entry_read && fetch_offset + 1'b1 == head.offset)
+          if (entry_read && fetch_offset + 1'b1 == live.offset)
             pop = 1'b1;
         end
 
         if (out_free) begin
           if (entry_ready)
             load_entry = 1'b1;
-          else if (occupancy == 0 && !in_flight && head_valid && head.kind == REC_SKIP) begin
+          else if (occupancy == 0 && !in_flight && !arriving && live_valid && live.kind == REC_SKIP) begin
             load_skip = 1'b1;
             pop       = 1'b1;
-          end else if (occupancy == 0 && !in_flight && !head_valid && cut_due)
+          end else if (occupancy == 0 && !in_flight && !arriving && !head_valid && !live_valid && cut_due)
             load_cut = 1'b1;
         end
       end
@@ -176,9 +200,12 @@ module lane_feed
   // queue
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      occupancy     <= '0;
-      in_flight     <= 1'b0;
-      in_flight_end <= 1'b0;
+      occupancy      <= '0;
+      in_flight      <= 1'b0;
+      in_flight_end  <= 1'b0;
+      arriving       <= 1'b0;
+      arriving_end   <= 1'b0;
+      arriving_entry <= '0;
       for (int i = 0; i < DEPTH; i++) begin
         queue_entry[i] <= '0;
         queue_end[i]   <= 1'b0;
@@ -186,9 +213,13 @@ module lane_feed
     end else if (state != LIVE) begin
       occupancy <= '0;
       in_flight <= 1'b0;
+      arriving  <= 1'b0;
     end else begin
-      in_flight     <= entry_read;
-      in_flight_end <= entry_read && fetch_offset + 1'b1 == head.offset;
+      in_flight      <= entry_read;
+      in_flight_end  <= entry_read && fetch_offset + 1'b1 == live.offset;
+      arriving       <= in_flight;
+      arriving_end   <= in_flight_end;
+      arriving_entry <= entry_data;
 
       for (int i = 0; i < DEPTH - 1; i++) begin
         if (dequeue) begin
@@ -196,11 +227,11 @@ module lane_feed
           queue_end[i]   <= queue_end[i+1];
         end
       end
-      if (in_flight) begin
-        queue_entry[2'(occupancy - 3'(dequeue))] <= entry_data;
-        queue_end[2'(occupancy - 3'(dequeue))]   <= in_flight_end;
+      if (arriving) begin
+        queue_entry[3'(occupancy - 3'(dequeue))] <= arriving_entry;
+        queue_end[3'(occupancy - 3'(dequeue))]   <= arriving_end;
       end
-      occupancy <= occupancy - 3'(dequeue) + 3'(in_flight);
+      occupancy <= occupancy - 3'(dequeue) + 3'(arriving);
     end
   end
 
@@ -264,7 +295,7 @@ module lane_feed
 
         // tokens the dispatcher has not seen are withdrawn, so only the offered one precedes the reset
         LIVE: begin
-          if (reset_waiting && !in_flight) begin
+          if (withdraw) begin
             tok_valid <= 1'b0;
             state     <= RESET_DRAIN;
           end
@@ -278,8 +309,8 @@ module lane_feed
             tok_valid    <= 1'b1;
             tok_kind     <= TOK_SKIP;
             tok_from     <= fetch_offset;
-            tok_to       <= head.offset;
-            fetch_offset <= head.offset;
+            tok_to       <= live.offset;
+            fetch_offset <= live.offset;
           end else if (load_cut) begin
             tok_valid <= 1'b1;
             tok_kind  <= TOK_CUT;
@@ -326,7 +357,7 @@ module lane_feed
       consumed_word <= '0;
     end else begin
       if (pop && have_record) record_taken <= record_taken + 1'b1;
-      if (pop) known_end <= head.offset;
+      if (pop) known_end <= state == LIVE ? live.offset : head.offset;
 
       if (record_count != count_seen) begin
         count_seen <= record_count;

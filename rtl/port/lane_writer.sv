@@ -13,6 +13,7 @@ module lane_writer
   input  logic [13:0]          consumed_word,
 
   input  logic                 header_valid,
+  input  logic                 header_near,
   input  logic                 header_data,
   input  logic                 header_reset,
   input  logic [7:0]           header_flags,
@@ -90,7 +91,12 @@ module lane_writer
 
   // header checks
   logic [RECORD_BITS:0] space;
+  logic [RECORD_BITS:0] free;
+  logic [RECORD_BITS:0] free_next;
+  logic [RECORD_BITS:0] taken_seen;
+  logic                 room;
   logic        queue_clear;
+  logic        isolate_ready;
   logic        gap_room;
   logic [13:0] word_seen;
   logic [15:0] limit;
@@ -101,17 +107,32 @@ module lane_writer
   logic        well_formed;
   action_t     decision;
   logic        decision_gap;
+  action_t     decision_held;
+  logic        decision_gap_held;
 
-  assign space       = (RECORD_BITS + 1)'(RECORDS) - (record_count - record_taken);
+  assign space       = free;
   assign queue_clear = !older_pending && !gap_pending && !skip_pending && !commit_pending && !reset_pending;
   assign gap_room    = !older_pending && !gap_pending && !skip_pending && !reset_pending;
   assign mine        = header_valid && header_flags[FLAG_LANE] == 1'(LANE);
-  // one difference gives both the in-order and the ahead checks
-  logic [15:0] distance;
+  // the in-order and ahead checks, a cycle before the decision
+  logic        behind;
 
-  assign distance    = header_offset - expected;
-  assign in_order    = distance == 16'd0;
-  assign ahead       = distance != 16'd0 && !distance[15];
+  // a local copy of the offset, because the receive MAC feeds both lanes from afar
+  logic [15:0] offset_seen;
+
+  assign behind      = 1'((offset_seen - expected) >> 15);
+
+  always_ff @(posedge clk or posedge card_rst) begin
+    if (card_rst) begin
+      offset_seen <= '0;
+      in_order <= 1'b0;
+      ahead    <= 1'b0;
+    end else begin
+      offset_seen <= header_offset;
+      in_order <= offset_seen == expected;
+      ahead    <= offset_seen != expected && !behind;
+    end
+  end
   assign well_formed = header_data && header_generation == generation;
 
   // the credit of a frame is decided at its header from the registered pointer and limit
@@ -146,12 +167,33 @@ module lane_writer
     end
   end
 
+  // the fields the decision needs are complete a dozen bytes before the header ends, so it is
+  // taken a cycle early from the lane state of that cycle, which keeps the carry chains out of the
+  // entry write path
+  always_ff @(posedge clk or posedge card_rst) begin
+    if (card_rst) begin
+      decision_held     <= ACT_DROP;
+      decision_gap_held <= 1'b0;
+    end else begin
+      decision_held     <= decision;
+      decision_gap_held <= decision_gap;
+    end
+  end
+
+  // the marker write of a frame to be committed is decided a cycle ahead, from the header notice
+  logic marker_write;
+
+  always_ff @(posedge clk or posedge card_rst) begin
+    if (card_rst) marker_write <= 1'b0;
+    else          marker_write <= header_near && header_flags[FLAG_LANE] == 1'(LANE) && decision == ACT_WRITE;
+  end
+
   // entry writes
   always_comb begin
     entry_write   = 1'b0;
     entry_address = write_pointer;
     entry_data    = {1'b0, data_byte};
-    if (mine && decision == ACT_WRITE) begin
+    if (marker_write) begin
       entry_write   = 1'b1;
       entry_address = header_offset[12:0];
       entry_data    = {1'b1, header_flags};
@@ -175,7 +217,7 @@ module lane_writer
     push_commit = 1'b0;
     push_reset  = 1'b0;
     record_data = {REC_COMMIT, commit_to};
-    if (space != 0 && !handed_over) begin
+    if (room && !handed_over) begin
       if (older_pending) begin
         push_older  = 1'b1;
         record_data = {REC_COMMIT, older_to};
@@ -198,39 +240,80 @@ module lane_writer
   assign record_write   = push;
   assign record_address = record_count[RECORD_BITS-1:0];
 
+  // free records are counted in a register, and room (a free count above zero next cycle) is
+  // formed without the sum, so that a push depends on no arithmetic
+  logic                 taken_step;
+  logic [RECORD_BITS:0] free_kept;
+
+  assign taken_step = record_taken != taken_seen;
+  assign free_kept  = free + record_taken - taken_seen;
+  assign free_next  = push ? free_kept - 1'b1 : free_kept;
+
+  always_ff @(posedge clk or posedge card_rst) begin
+    if (card_rst) begin
+      free       <= (RECORD_BITS + 1)'(RECORDS);
+      room       <= 1'b1;
+      taken_seen <= '0;
+    end else begin
+      taken_seen <= record_taken;
+      free       <= free_next;
+      room       <= free > (RECORD_BITS + 1)'(1) || free == (RECORD_BITS + 1)'(1) && (!push || taken_step)
+                    || free == 0 && taken_step;
+    end
+  end
+
   // an isolate is taken once no frame can add a record, so the feed sees every record before the
   // acknowledge. Records still waiting at a clock loss were handed to the feed and are never pushed.
   always_comb begin
     command_take = 1'b0;
     if (command_valid) begin
-      if (!command.new_generation) command_take = isolated && (queue_clear || handed_over) && !count_busy;
+      if (!command.new_generation) command_take = isolate_ready;
       else                         command_take = !lost_rst;
     end
   end
 
-  logic ending;
-  assign ending = frame_end && action != ACT_NONE && frame_good;
+  // a frame's end takes effect a cycle later, as if the frame had ended then
+  logic    ending;
+  action_t ended_action;
 
-  // the frame in progress ends with the receive MAC reset, which never ends it
+  always_ff @(posedge clk or posedge card_rst) begin
+    if (card_rst) begin
+      ending       <= 1'b0;
+      ended_action <= ACT_NONE;
+    end else begin
+      ending       <= frame_end && action != ACT_NONE && frame_good;
+      ended_action <= action;
+    end
+  end
+
+  // an isolate is answered a cycle after the writer is ready for it; no record can be added
+  // meanwhile, because the lane is already isolated
+
+  always_ff @(posedge clk or posedge card_rst) begin
+    if (card_rst) isolate_ready <= 1'b0;
+    else          isolate_ready <= isolated && (queue_clear || handed_over) && !count_busy && !command_take;
+  end
+
+  // the action of the frame in progress ends with the receive MAC reset, which never ends it
   always_ff @(posedge clk or posedge mac_rst) begin
-    if (mac_rst) begin
-      action        <= ACT_NONE;
+    if (mac_rst)        action <= ACT_NONE;
+    else if (mine)      action <= decision_held;
+    else if (frame_end) action <= ACT_NONE;
+  end
+
+  always_ff @(posedge clk or posedge card_rst) begin
+    if (card_rst) begin
       action_gap    <= 1'b0;
       action_offset <= '0;
       action_end    <= '0;
       write_pointer <= '0;
-    end else begin
-      if (mine) begin
-        action        <= decision;
-        action_gap    <= decision_gap;
-        action_offset <= header_offset;
-        action_end    <= header_last + 1'b1;
-        write_pointer <= header_offset[12:0] + 1'b1;
-      end else if (entry_write) begin
-        write_pointer <= write_pointer + 1'b1;
-      end
-
-      if (frame_end) action <= ACT_NONE;
+    end else if (mine) begin
+      action_gap    <= decision_gap_held;
+      action_offset <= header_offset;
+      action_end    <= header_last + 1'b1;
+      write_pointer <= header_offset[12:0] + 1'b1;
+    end else if (entry_write) begin
+      write_pointer <= write_pointer + 1'b1;
     end
   end
 
@@ -256,7 +339,7 @@ module lane_writer
         if (isolated || !frame_whole) begin
           dropped <= 1'b1;
         end else begin
-          case (action)
+          case (ended_action)
             ACT_WRITE: begin
               expected  <= action_end;
               discard   <= 1'b0;
@@ -292,25 +375,25 @@ module lane_writer
       isolated    <= 1'b1;
       handed_over <= 1'b1;
     end else begin
-      if (ending && !isolated && frame_whole && action == ACT_RESET) isolated <= 1'b1;
+      if (ending && !isolated && frame_whole && ended_action == ACT_RESET) isolated <= 1'b1;
       if (command_take) isolated <= command.new_generation ? 1'b0 : 1'b1;
       else if (command_valid && !command.new_generation) isolated <= 1'b1;
       if (command_take && command.new_generation) handed_over <= 1'b0;
     end
   end
 
+  // the flags of the waiting records, cleared when a new generation is taken
+  logic keeps;
+  assign keeps = ending && !isolated && frame_whole && !handed_over;
+
   always_ff @(posedge clk or posedge card_rst) begin
     if (card_rst) begin
       older_pending  <= 1'b0;
-      older_to       <= '0;
       gap_pending    <= 1'b0;
-      gap_to         <= '0;
       skip_pending   <= 1'b0;
-      skip_to        <= '0;
       commit_pending <= 1'b0;
-      commit_to      <= '0;
       reset_pending  <= 1'b0;
-    end else if (command_take && command.new_generation) begin
+    end else if (command_valid && command.new_generation && !lost_rst) begin
       older_pending  <= 1'b0;
       gap_pending    <= 1'b0;
       skip_pending   <= 1'b0;
@@ -323,28 +406,38 @@ module lane_writer
       if (push_commit) commit_pending <= 1'b0;
       if (push_reset)  reset_pending  <= 1'b0;
 
-      if (ending && !isolated && frame_whole) begin
-        case (action)
+      if (keeps) begin
+        case (ended_action)
           ACT_WRITE: begin
             if (action_gap) begin
               gap_pending <= 1'b1;
-              gap_to      <= action_offset;
-              if (commit_pending && !push_commit) begin
-                older_pending <= 1'b1;
-                older_to      <= commit_to;
-              end
+              if (commit_pending && !push_commit) older_pending <= 1'b1;
             end
             commit_pending <= 1'b1;
-            commit_to      <= action_end;
           end
-          ACT_DISCARD: begin
-            skip_pending <= 1'b1;
-            skip_to      <= action_end;
-          end
-          ACT_RESET: reset_pending <= 1'b1;
+          ACT_DISCARD: skip_pending <= 1'b1;
+          ACT_RESET:   reset_pending <= 1'b1;
           default: ;
         endcase
       end
+    end
+  end
+
+  // their offsets, which matter only while the flag is set
+  always_ff @(posedge clk or posedge card_rst) begin
+    if (card_rst) begin
+      older_to  <= '0;
+      gap_to    <= '0;
+      skip_to   <= '0;
+      commit_to <= '0;
+    end else if (keeps && ended_action == ACT_WRITE) begin
+      if (action_gap) begin
+        gap_to   <= action_offset;
+        older_to <= commit_to;
+      end
+      commit_to <= action_end;
+    end else if (keeps && ended_action == ACT_DISCARD) begin
+      skip_to <= action_end;
     end
   end
 

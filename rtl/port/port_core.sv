@@ -109,6 +109,7 @@ module port_core
 
   // receive MAC
   logic        header_valid;
+  logic        header_near;
   logic        header_data;
   logic        header_reset;
   logic [7:0]  header_flags;
@@ -132,6 +133,7 @@ module port_core
     .rx_er             (rx_er),
     .port_mac          (port_mac_rx),
     .header_valid      (header_valid),
+    .header_near       (header_near),
     .header_data       (header_data),
     .header_reset      (header_reset),
     .header_flags      (header_flags),
@@ -163,6 +165,7 @@ module port_core
       .rx_lost_rst       (rx_lost_rst),
       .rx_credit_enable  (rx_credit_enable),
       .header_valid      (header_valid),
+      .header_near       (header_near),
       .header_data       (header_data),
       .header_reset      (header_reset),
       .header_flags      (header_flags),

@@ -10,6 +10,7 @@ module rx_mac
   input  logic [47:0] port_mac,
 
   output logic        header_valid,
+  output logic        header_near,
   output logic        header_data,
   output logic        header_reset,
   output logic [7:0]  header_flags,
@@ -46,6 +47,7 @@ module rx_mac
   logic [15:0] ethertype;
   logic [47:0] source;
   logic [15:0] data_left;
+  logic        early;
   logic [7:0]  header_kind;
   logic [15:0] header_length;
 
@@ -58,11 +60,11 @@ module rx_mac
   always_ff @(posedge clk) line_idle <= !rx_dv;
 
   // a whole frame holds its header, all of its lane data and the FCS
-  logic good;
-  logic whole;
+  logic        good;
+  logic        whole;
+  logic [15:0] frame_needed;
   assign good  = crc == CRC_RESIDUE && !errored;
-  assign whole = count >= 11'(MIN_FRAME) && count <= 11'(MAX_FRAME)
-                 && 16'(count) >= 16'(HEADER_END + 4) + header_length;
+  assign whole = count >= 11'(MIN_FRAME) && count <= 11'(MAX_FRAME) && 16'(count) >= frame_needed;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -75,7 +77,9 @@ module rx_mac
       ethertype         <= '0;
       source            <= '0;
       data_left         <= '0;
+      early             <= 1'b1;
       header_valid      <= 1'b0;
+      header_near       <= 1'b0;
       header_kind       <= '0;
       header_data       <= 1'b0;
       header_reset      <= 1'b0;
@@ -84,6 +88,7 @@ module rx_mac
       header_offset     <= '0;
       header_length     <= '0;
       header_last       <= '0;
+      frame_needed      <= '0;
       data_valid        <= 1'b0;
       data_byte         <= '0;
       frame_end         <= 1'b0;
@@ -94,16 +99,24 @@ module rx_mac
       fcs_error         <= 1'b0;
     end else begin
       header_valid    <= 1'b0;
+      header_near     <= 1'b0;
       data_valid      <= 1'b0;
       frame_end       <= 1'b0;
       host_mac_update <= 1'b0;
       fcs_error       <= 1'b0;
+
+      // the host address follows a good job frame a cycle after its end
+      if (frame_end && frame_good && frame_whole) begin
+        host_mac        <= source;
+        host_mac_update <= 1'b1;
+      end
 
       case (state)
         WAIT_IDLE, IDLE:
           if (!rx_dv) begin
             state <= IDLE;
           end else if (state == IDLE || line_idle) begin
+            early   <= 1'b1;
             count   <= '0;
             crc     <= '1;
             errored <= rx_er;
@@ -127,7 +140,8 @@ module rx_mac
 
             // destination, source and type
             if (count < 11'd6 && byte_in != port_mac[47 - 8 * count[2:0] -: 8]) for_us <= 1'b0;
-            if (count >= 11'd6 && count < 11'd12) source <= {source[39:0], byte_in};
+            if (early) source <= {source[39:0], byte_in};
+            if (count == 11'd11) early <= 1'b0;
             if (count == 11'd12 || count == 11'd13) ethertype <= {ethertype[7:0], byte_in};
 
             // job header
@@ -145,10 +159,14 @@ module rx_mac
             // header checks both lanes share, ready long before the header ends
             if (count == 11'd22) begin
               header_last  <= header_offset + header_length;
+              frame_needed <= 16'(HEADER_END + 4) + header_length;
               header_data  <= header_kind == KIND_JOB_DATA && header_length != 16'd0
                               && header_length <= 16'(MAX_LANE_DATA);
               header_reset <= header_kind == KIND_LANE_RESET;
             end
+
+            // a cycle's notice of the header, for the lane writers' marker write
+            if (count == 11'(HEADER_END - 2)) header_near <= for_us && ethertype == ETHERTYPE;
 
             if (count == 11'(HEADER_END - 1)) begin
               job          <= for_us && ethertype == ETHERTYPE;
@@ -167,10 +185,6 @@ module rx_mac
             frame_good <= good;
             frame_whole <= whole;
             fcs_error  <= crc != CRC_RESIDUE || errored;
-            if (job && good && whole) begin
-              host_mac        <= source;
-              host_mac_update <= 1'b1;
-            end
             state <= IDLE;
           end
 

@@ -153,9 +153,10 @@ module tx_fifo #(
   // read side
   logic [PW-1:0] rd_pointer;
   logic [PW-1:0] rd_limit;
-  logic [PW-1:0] taken_frames;
   logic [PW-1:0] started;
-  logic [PW-1:0] discard_until;
+  logic [PW-1:0] started_after;
+  logic [PW-1:0] discard_count;
+  logic          discard_any;
   logic          discard_arrived;
   logic [PW-1:0] discard_arriving;
   logic          in_frame;
@@ -166,9 +167,14 @@ module tx_fifo #(
   logic [8:0]    even_out;
   logic [8:0]    odd_out;
   logic          staged_valid;
+  logic          staged_odd;
+  logic [8:0]    staged_even_byte;
+  logic [8:0]    staged_odd_byte;
   logic [8:0]    staged;
   logic [8:0]    waiting [DEPTH];
   logic [2:0]    occupancy;
+  logic [1:0]    waiting_read;
+  logic [1:0]    waiting_write;
   logic          take;
 
   hold_sync #(.WIDTH(PW)) committed_sync (
@@ -219,12 +225,28 @@ module tx_fifo #(
     .dst_take  (1'b1)
   );
 
-  // a frame already started is sent whole, later ones up to the flush point are read out unsent
+  // a frame already started is sent whole, and later ones up to the flush point are read out
+  // unsent. Frames started or discarded are counted (a cycle late), so the frames to discard are
+  // the flush point less that count. A flush waits until no frame is being counted or discarded
+  // and holds off new frames meanwhile, then loads a down-counter, so rd_valid has no carry chain.
+  logic          frame_taken;
+  logic          counted;
+  logic          counted_last;
+  logic          flush_waiting;
+  logic          flush_now;
   logic [PW-1:0] discard_left;
-  assign discard_left = discard_until - taken_frames;
-  assign discarding   = discard_left != 0 && !discard_left[PW-1] && !in_frame;
-  assign rd_valid     = occupancy != 0 && !discarding;
-  assign take         = occupancy != 0 && (discarding || rd_take);
+  logic          discard_due;
+
+  assign frame_taken  = take && rd_last;
+  assign counted      = rd_start || frame_taken && discarding;
+  assign flush_now    = flush_waiting && !discard_any && !counted_last;
+  assign discard_left = discard_arriving - started;
+  assign discard_due  = discard_arriving != started && !discard_left[PW-1];
+  assign discarding   = discard_any && !in_frame;
+  assign rd_valid     = occupancy != 0 && !discarding && !flush_waiting;
+
+  // the MAC takes only bytes of a frame it has started, which are all in the FIFO
+  assign take         = rd_take || discarding && occupancy != 0;
 
   // fetch only bytes of committed frames, and never from the block RAM output, so the read
   // enable depends on registers alone
@@ -237,10 +259,16 @@ module tx_fifo #(
     end
   end
 
-  // output stage behind the block RAM
+  // output stage behind the block RAM, one register per bank so the bank select comes after it
   always_ff @(posedge rd_clk) begin
-    if (in_flight) staged <= odd_fetched ? odd_out : even_out;
+    if (in_flight) begin
+      staged_even_byte <= even_out;
+      staged_odd_byte  <= odd_out;
+      staged_odd       <= odd_fetched;
+    end
   end
+
+  assign staged = staged_odd ? staged_odd_byte : staged_even_byte;
 
   always_ff @(posedge rd_clk or posedge rd_clear) begin
     if (rd_clear) begin
@@ -250,9 +278,14 @@ module tx_fifo #(
       staged_valid  <= 1'b0;
       occupancy     <= '0;
       for (int i = 0; i < DEPTH; i++) waiting[i] <= '0;
-      taken_frames  <= '0;
+      waiting_read  <= '0;
+      waiting_write <= '0;
       started       <= '0;
-      discard_until <= '0;
+      started_after <= PW'(1);
+      counted_last  <= 1'b0;
+      flush_waiting <= 1'b0;
+      discard_count <= '0;
+      discard_any   <= 1'b0;
       in_frame      <= 1'b0;
     end else begin
       in_flight    <= fetch;
@@ -262,27 +295,37 @@ module tx_fifo #(
         odd_fetched <= rd_pointer[0];
       end
 
-      for (int i = 0; i < DEPTH - 1; i++) if (take) waiting[i] <= waiting[i+1];
-      if (staged_valid) waiting[2'(occupancy - 3'(take))] <= staged;
+      // a ring of four, so that taking a byte moves no data
+      if (staged_valid) begin
+        waiting[waiting_write] <= staged;
+        waiting_write          <= waiting_write + 1'b1;
+      end
+      if (take) waiting_read <= waiting_read + 1'b1;
       occupancy <= occupancy - 3'(take) + 3'(staged_valid);
 
-      // the flush point follows the frames taken, so it never falls a half turn behind
-      if (discard_arrived)                             discard_until <= discard_arriving;
-      else if (discard_left == 0 || discard_left[PW-1]) discard_until <= taken_frames;
+      // a flush point at or behind the frames counted leaves nothing to discard
+      if (discard_arrived)  flush_waiting <= 1'b1;
+      else if (flush_now)   flush_waiting <= 1'b0;
 
-      if (rd_start) begin
-        in_frame <= 1'b1;
-        started  <= started + 1'b1;
+      if (flush_now) begin
+        discard_count <= discard_due ? discard_left : '0;
+        discard_any   <= discard_due;
+      end else if (frame_taken && discarding) begin
+        discard_count <= discard_count - 1'b1;
+        discard_any   <= discard_count != PW'(1);
       end
-      if (take && waiting[0][8]) begin
-        taken_frames <= taken_frames + 1'b1;
-        in_frame     <= 1'b0;
-        if (discarding) started <= started + 1'b1;
+
+      counted_last <= counted;
+      if (counted_last) begin
+        started       <= started_after;
+        started_after <= started_after + 1'b1;
       end
+      if (rd_start)    in_frame <= 1'b1;
+      if (frame_taken) in_frame <= 1'b0;
     end
   end
 
-  assign rd_data = waiting[0][7:0];
-  assign rd_last = waiting[0][8];
+  assign rd_data = waiting[waiting_read][7:0];
+  assign rd_last = waiting[waiting_read][8];
 
 endmodule

@@ -46,9 +46,11 @@ module tx_mac
   lane_report_t [LANES-1:0] stamp;
   logic [$clog2(CREDIT_PERIOD+1)-1:0] timer;
   logic                     report_changed;
+  logic                     timer_zero;
 
   logic [47:0] destination;
-  assign destination = host_known ? host_mac : '1;
+
+  always_ff @(posedge clk) destination <= host_known ? host_mac : '1;
 
   // stamp, at bytes 7 to 15 of the output header
   logic [15:0][7:0] stamp_bytes;
@@ -76,33 +78,59 @@ module tx_mac
     ethernet_bytes[12] = ETHERTYPE[15:8];
     ethernet_bytes[13] = ETHERTYPE[7:0];
   end
-  assign ethernet_byte  = ethernet_bytes[index[3:0]];
 
+  // header and stamp bytes are selected a cycle ahead, so the FCS starts from registers
+  logic [7:0] stamp_byte;
   logic       stamped;
+  logic       credit_kind;
+  logic [3:0] ethernet_next;
+  logic [3:0] payload_next;
+
+  // index_ahead is the low bits of index + 1, kept as a register of its own
+  logic [3:0] index_ahead;
+
+  assign ethernet_next = state == ETHERNET ? index_ahead : 4'd0;
+  assign payload_next  = state == PAYLOAD ? index_ahead : 4'd0;
+
+  always_ff @(posedge clk) begin
+    if (state == ETHERNET && index != 11'(ETH_HEADER - 1) || state == PAYLOAD) index_ahead <= index_ahead + 1'b1;
+    else                                                                          index_ahead <= 4'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    ethernet_byte <= ethernet_bytes[ethernet_next];
+    stamp_byte    <= stamp_bytes[payload_next];
+    stamped       <= state == PAYLOAD && index >= 11'd6 && index <= 11'd14;
+    credit_kind   <= state == PAYLOAD && index == 11'd3;
+  end
+
   logic [7:0] payload_byte;
-  assign stamped = index >= 11'd7 && index <= 11'd15;
 
   always_comb begin
-    if (stamped)           payload_byte = stamp_bytes[index[3:0]];
+    if (stamped)            payload_byte = stamp_byte;
     else if (!credit_frame) payload_byte = rd_data;
-    else if (index == 11'd4) payload_byte = KIND_CREDIT;
-    else                   payload_byte = 8'h00;
+    else if (credit_kind)   payload_byte = KIND_CREDIT;
+    else                    payload_byte = 8'h00;
   end
 
   logic payload_done;
+  logic taking;
   assign payload_done = credit_frame ? index == 11'(OUT_HEADER_BYTES - 1) : rd_last;
-  assign rd_take = state == PAYLOAD && !credit_frame;
+  assign rd_take = taking;
 
   logic start_data;
   logic start_credit;
-  assign start_data   = state == IDLE && gap_left == 0 && rd_valid;
+  logic can_start;
+  assign start_data   = can_start && rd_valid;
   assign rd_start     = start_data;
-  assign start_credit = state == IDLE && gap_left == 0 && !rd_valid && port_enable
-                        && (report_changed || timer == 0);
+  assign start_credit = can_start && !rd_valid && port_enable
+                        && (report_changed || timer_zero);
 
-  // FCS
+  // FCS, folded a cycle after each byte leaves, so the byte selection and the CRC are apart
   logic [7:0]  frame_byte;
-  logic [31:0] crc_next;
+  logic [7:0]  folded_byte;
+  logic        fold;
+  logic [31:0] crc_now;
 
   always_comb begin
     case (state)
@@ -112,18 +140,23 @@ module tx_mac
     endcase
   end
 
-  assign crc_next = crc32_byte(crc, frame_byte);
+  assign crc_now = fold ? crc32_byte(crc, folded_byte) : crc;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       state        <= IDLE;
       index        <= '0;
       crc          <= '1;
+      folded_byte  <= '0;
+      fold         <= 1'b0;
+      taking       <= 1'b0;
+      can_start    <= 1'b1;
       gap_left     <= '0;
       credit_frame <= 1'b0;
       stamp        <= '0;
       report_changed <= 1'b0;
       timer        <= '0;
+      timer_zero   <= 1'b1;
       tx_data      <= '0;
       tx_en        <= 1'b0;
       tx_er        <= 1'b0;
@@ -133,29 +166,41 @@ module tx_mac
       frame_sent  <= 1'b0;
       credit_sent <= 1'b0;
       tx_er       <= 1'b0;
+      fold        <= 1'b0;
+      folded_byte <= frame_byte;
+
+      // idle with the gap over, as a flop
+      can_start <= state == IDLE && !(start_data || start_credit) && gap_left <= 4'd1;
+
+      // a flop that is high exactly in the payload cycles of a data frame
+      taking <= !credit_frame && (state == ETHERNET && index == 11'(ETH_HEADER - 1) || state == PAYLOAD && !rd_last);
       if (timer != 0) timer <= timer - 1'b1;
+      timer_zero <= state != PREAMBLE && timer <= $bits(timer)'(1);
 
       // the report crossing delivers only values that differ from the last one sent
       if (start_data || start_credit) report_changed <= 1'b0;
       else if (report_new)            report_changed <= 1'b1;
 
       case (state)
+        // the stamp, the kind and the index follow every idle cycle and stop as the frame starts,
+        // so the start decision drives only a few flops
         IDLE: begin
-          tx_en   <= 1'b0;
-          tx_data <= '0;
+          tx_en        <= 1'b0;
+          tx_data      <= '0;
+          index        <= '0;
+          credit_frame <= start_credit;
+          stamp        <= report;
           if (gap_left != 0) gap_left <= gap_left - 1'b1;
           if (start_data || start_credit) begin
             state        <= PREAMBLE;
-            index        <= '0;
-            credit_frame <= start_credit;
-            stamp        <= report;
-            timer        <= $bits(timer)'(CREDIT_PERIOD);
             frame_sent   <= 1'b1;
             credit_sent  <= start_credit;
           end
         end
 
+        // the credit period restarts as the frame starts
         PREAMBLE: begin
+          timer   <= $bits(timer)'(CREDIT_PERIOD);
           tx_en   <= 1'b1;
           tx_data <= index == 11'd7 ? 8'hD5 : 8'h55;
           crc     <= '1;
@@ -168,7 +213,8 @@ module tx_mac
 
         ETHERNET: begin
           tx_data <= frame_byte;
-          crc     <= crc_next;
+          crc     <= crc_now;
+          fold    <= 1'b1;
           index   <= index + 1'b1;
           if (index == 11'(ETH_HEADER - 1)) begin
             state <= PAYLOAD;
@@ -178,7 +224,8 @@ module tx_mac
 
         PAYLOAD: begin
           tx_data <= frame_byte;
-          crc     <= crc_next;
+          crc     <= crc_now;
+          fold    <= 1'b1;
           index   <= index + 1'b1;
           if (payload_done && index < 11'(MIN_PAYLOAD - 1)) state <= PAD;
           else if (payload_done)                           state <= FCS;
@@ -186,14 +233,15 @@ module tx_mac
 
         PAD: begin
           tx_data <= frame_byte;
-          crc     <= crc_next;
+          crc     <= crc_now;
+          fold    <= 1'b1;
           index   <= index + 1'b1;
           if (index == 11'(MIN_PAYLOAD - 1)) state <= FCS;
         end
 
         FCS: begin
-          tx_data <= ~crc[7:0];
-          crc     <= {8'hFF, crc[31:8]};
+          tx_data <= ~crc_now[7:0];
+          crc     <= {8'hFF, crc_now[31:8]};
           index   <= index + 1'b1;
           if (index[1:0] == 2'd3) begin
             state    <= IDLE;

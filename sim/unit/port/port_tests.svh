@@ -756,9 +756,13 @@
     settle();
     port_enable <= 1'b0;
     #1us;
+
+    // the receive path has two registers before the MAC and the reset synchronizer two flops, so a
+    // frame begun one RXC cycle before the enable returns reaches the MAC in its first cycle
+    @(negedge rxc);
+    send(job_frame(0, LAST, 1, 41, b));
     @(negedge rxc);
     port_enable <= 1'b1;
-    send(job_frame(0, LAST, 1, 41, b));
     want_entries(0, LAST, b);
     settle();
     wait_tokens();
