@@ -10,7 +10,7 @@ edge (bank 8), and the oscillator and the board controller on the top edge
 (bank 0). PLL0 and PLL1 are fixed at the upper-left and lower-left corners
 next to the oscillator pin.
 
-The eight-engine image uses 176 of the 208 block RAMs (85%): 10 in each
+The eight-engine image uses 176 of the 208 block RAMs (84.6%): 10 in each
 port, 64 in the dictionary store, 16 in the four index copies and 7 in each
 engine (``make flow-synth``). Block RAM placement is therefore nearly fixed
 by the count alone, and the floorplan leaves the engines and their RAMs to
@@ -33,7 +33,7 @@ Plan
      - right edge, beside banks 2 and 3
      - the same on the right
    * - Dictionary store (4 slices of 16 block RAMs)
-     - the middle columns of the block RAM rows
+     - the middle columns of the block RAM rows, left to the placer
      - the slices are shared by every engine
    * - Engine pairs with their verifier and index copy
      - around the store, left to the placer
@@ -53,7 +53,8 @@ It creates rectangular regions and constrains every logic, flip-flop,
 distributed RAM, block RAM and multiplier cell of a unit to its region.
 The I/O, clock and PLL cells keep the sites that the LPF and their BEL
 attributes give them. ``make flow-pnr`` and ``make release-pnr`` apply it
-when ``FLOW_FLOORPLAN`` names it.
+when ``FLOW_FLOORPLAN`` names it. ``FLOW_FLOORPLAN`` is empty by default,
+because the scheme has not yet been routed (see the end of this chapter).
 
 .. list-table::
    :header-rows: 1
@@ -63,26 +64,75 @@ when ``FLOW_FLOORPLAN`` names it.
      - Cells
      - Block RAM sites
    * - ``port0``
-     - (1, 20) to (34, 47)
+     - (1, 16) to (44, 50)
      - ``ports[0].*``
-     - 28 (rows 22 and 46)
+     - 38 (rows 22 and 46)
    * - ``port1``
-     - (1, 45) to (34, 72)
+     - (1, 44) to (44, 78)
      - ``ports[1].*``
-     - 28 (rows 46 and 70)
+     - 38 (rows 46 and 70)
    * - ``port2``
-     - (92, 20) to (125, 47)
+     - (82, 16) to (125, 50)
      - ``ports[2].*``
-     - 26 (rows 22 and 46)
+     - 36 (rows 22 and 46)
    * - ``port3``
-     - (92, 45) to (125, 72)
+     - (82, 44) to (125, 78)
      - ``ports[3].*``
-     - 26 (rows 46 and 70)
-   * - ``store``
-     - (36, 20) to (90, 84)
-     - ``dictionary.g_slice[*].*``
-     - 92 (all four rows)
+     - 36 (rows 46 and 70)
 
-Regions of one side overlap in block RAM row 46, which lets each port take
-its 10 block RAMs from the 42 (left) or 39 (right) sites of its side. Each
-port region holds about 8,000 LUT sites for a port of about 3,000 LUT4.
+Regions of one side overlap in block RAM row 46, and each port takes its 10
+block RAMs from the 57 (left) or 54 (right) sites of its side. Each port
+region holds about 11,000 LUT sites outside the block RAM and multiplier
+rows, for a port of about 3,000 LUT4 (3,450 on the second eight-engine
+netlist). The dictionary store is left to the placer, because a store
+region made the placer fail (below).
+
+Placement of the eight-engine image
+-----------------------------------
+
+On the first eight-engine netlist the placer alone (seed 4, replayed to
+draw its placement) spreads the design over the whole die. The dictionary's
+43,000 cells (store, index copies, verifiers and crossbar) fill the lower
+middle. The engines lie in the upper half and along the right edge, away
+from the store rather than around it, with the dispatcher between them.
+Port 0 sits in the upper-left corner and port 1 in the lower-left corner,
+on either side of their pins, port 2 along the upper part of the right edge
+and port 3 in the lower-right corner, below its pins. The placer therefore
+keeps each port on its own side but not beside its bank, and it does not
+put the engines around the store. The placement picture is
+``runs/placement.png``, drawn by ``flow/place_png.py --indexed`` with one
+colour per port and engine, and the run is described in
+``runs/pnr-full.md``.
+
+A first scheme with narrower port regions (x 1 to 34 and 92 to 125, y 20
+to 72) and a store region over the middle columns was applied to the same
+netlist and seed. nextpnr's HeAP placer stopped in its first iteration with
+"Unable to find legal placement for all cells, design is probably at
+utilisation limit". The port regions above, without the store region,
+placed in 1,775 s of HeAP and 783 s of refinement. Each port then sits in
+its region beside its pins. The post-placement estimates against the same
+seed without regions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Without regions (MHz)
+     - With the port regions (MHz)
+   * - ``tx_clk``
+     - 59.74
+     - 67.11
+   * - ``eng_clk``
+     - 43.39
+     - 42.47
+   * - ``ctl_clk``
+     - 85.76
+     - 72.72
+   * - ``phy0_rxc`` to ``phy3_rxc``
+     - 69.72, 74.57, 64.55, 80.10
+     - 67.05, 82.56, 75.85, 74.55
+
+The slowest receive clock rises from 64.55 to 67.05 MHz and ``tx_clk`` from
+59.74 to 67.11 MHz, while ``eng_clk`` stays at 42 to 43 MHz. These are
+estimates from one seed before routing, and the run was not routed, so
+``FLOW_FLOORPLAN`` stays empty until a routed comparison exists.

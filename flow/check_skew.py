@@ -71,7 +71,8 @@ def main():
             timings = json.load(report_file)["detailed_net_timings"]
         with open(args.routed) as routed_file:
             modules = json.load(routed_file)["modules"]
-        design = next(iter(modules.values()))
+        design = next((module for module in modules.values() if str(module.get("attributes", {}).get("top", "0")).strip("0")),
+                      next(iter(modules.values())))
         netnames, cells = design["netnames"], design["cells"]
     except (OSError, ValueError, KeyError, TypeError, StopIteration) as error:
         print(f"check_skew: {error}", file=sys.stderr)

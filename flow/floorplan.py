@@ -3,11 +3,10 @@ import re
 # tile coordinates (x0, y0, x1, y1), corners included; the die is 127 x 96 tiles with block RAM rows at
 # y = 22, 46, 70 and 82, and the PHY pins sit at x = 0 and x = 126 between y = 38 and y = 56
 regions = {
-    "port0": (1, 20, 34, 47),
-    "port1": (1, 45, 34, 72),
-    "port2": (92, 20, 125, 47),
-    "port3": (92, 45, 125, 72),
-    "store": (36, 20, 90, 84),
+    "port0": (1, 16, 44, 50),
+    "port1": (1, 44, 44, 78),
+    "port2": (82, 16, 125, 50),
+    "port3": (82, 44, 125, 78),
 }
 
 units = [
@@ -15,7 +14,6 @@ units = [
     (r"ports\[1\]\.", "port1"),
     (r"ports\[2\]\.", "port2"),
     (r"ports\[3\]\.", "port3"),
-    (r"dictionary\.g_slice\[\d+\]\.", "store"),
 ]
 
 # fixed I/O, clock and PLL cells keep the sites the LPF and the BEL attributes give them

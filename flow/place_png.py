@@ -64,6 +64,7 @@ def main():
     parser.add_argument("png")
     parser.add_argument("--depth", type=int, default=1, help="hierarchy levels that name a unit")
     parser.add_argument("--indexed", action="store_true", help="keep instance indices, one colour per instance")
+    parser.add_argument("--regions", help="flow/floorplan.py, whose regions are outlined")
     args = parser.parse_args()
 
     try:
@@ -129,6 +130,24 @@ def main():
         left = MARGIN + x * TILE + (index % 2) * 3
         top = MARGIN + y * TILE + (index // 2) * 3
         fill(left, top, 2, 2, colours[groups.most_common(1)[0][0]])
+
+    if args.regions:
+        try:
+            with open(args.regions) as floorplan:
+                boxes = re.findall(r'"(\w+)": \((\d+), (\d+), (\d+), (\d+)\)', floorplan.read())
+        except OSError as error:
+            print(f"place_png: {error}", file=sys.stderr)
+            return 2
+        if not boxes:
+            print(f"place_png: no region in {args.regions}", file=sys.stderr)
+            return 2
+        for _, x0, y0, x1, y1 in boxes:
+            left, top = MARGIN + int(x0) * TILE - 1, MARGIN + int(y0) * TILE - 1
+            right, bottom = MARGIN + (int(x1) + 1) * TILE - 1, MARGIN + (int(y1) + 1) * TILE - 1
+            fill(left, top, right - left + 1, 1, (255, 255, 255))
+            fill(left, bottom, right - left + 1, 1, (255, 255, 255))
+            fill(left, top, 1, bottom - top + 1, (255, 255, 255))
+            fill(right, top, 1, bottom - top + 1, (255, 255, 255))
 
     def text(left, top, string, colour):
         for character in string.lower():

@@ -5,7 +5,7 @@ import sys
 
 # keep the source folder free of bytecode
 sys.dont_write_bytecode = True
-from timing_report import read_run
+from timing_report import lpf_clocks, read_run
 
 
 def main():
@@ -34,17 +34,20 @@ def main():
         failures += [f"seed {seed}: {failure}" for failure in run["failures"]]
         runs[seed] = run
 
-    clocks = [row["clock"] for row in next(iter(runs.values()))["clocks"]] if runs else []
+    try:
+        targets = lpf_clocks(args.lpf)
+    except (OSError, ValueError) as error:
+        print(f"release_pnr: {error}")
+        return 2
     print("achieved MHz by seed, hold violations in brackets")
     print(f"{'clock':<12} {'target':>7} " + " ".join(f"{'seed ' + seed:>13}" for seed in seeds))
-    for index, name in enumerate(clocks):
-        target = next(iter(runs.values()))["clocks"][index]["target"]
+    for name, target in targets.items():
         cells = []
         for seed in seeds:
-            if seed not in runs:
+            row = next((row for row in runs[seed]["clocks"] if row["clock"] == name), None) if seed in runs else None
+            if row is None:
                 cells.append(f"{'unread':>13}")
                 continue
-            row = runs[seed]["clocks"][index]
             value = f"{row['achieved']:.2f}" if row["achieved"] is not None else "-"
             mark = "" if row["met"] else "*"
             cells.append(f"{value + mark + ' (' + str(row['hold']) + ')':>13}")

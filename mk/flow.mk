@@ -8,6 +8,10 @@ FLOW_PLACER   ?= heap
 FLOW_GENERICS ?=
 FLOW_FLOORPLAN ?=
 FLOW_PRE_PLACE = $(if $(FLOW_FLOORPLAN),--pre-place $(FLOW_FLOORPLAN))
+# nextpnr 0.11.1 limits the legaliser to max(10000, cells^2 / 8) attempts per cell in 32-bit
+# arithmetic, which wraps above about 46,000 cells; the eight-engine netlist then gets either an
+# arbitrary limit or 10,000, at which it fails, so the limit is lifted
+FLOW_PNR_FLAGS ?= --placer-heap-cell-placement-timeout 0
 FLOW_OUT      := $(FLOW_DIR)/$(FLOW_TOP)
 FLOW_YOSYS    := $(shell yosys-config --datdir 2>/dev/null)
 FLOW_CELLS    := $(FLOW_DIR)/ecp5_cells.v
@@ -50,7 +54,7 @@ $(FLOW_OUT)/synth.json: $(shell cat $(FLOW_SOURCES)) $(FLOW_SOURCES) $(FLOW_CELL
 flow-pnr: $(FLOW_OUT)/report.json
 
 $(FLOW_OUT)/report.json: $(FLOW_OUT)/synth.json $(FLOW_LPF) $(FLOW_FLOORPLAN)
-	nextpnr-ecp5 $(FLOW_DEVICE) --lpf $(FLOW_LPF) --json $< --placer $(FLOW_PLACER) --seed $(FLOW_SEED) $(FLOW_PRE_PLACE) \
+	nextpnr-ecp5 $(FLOW_DEVICE) --lpf $(FLOW_LPF) --json $< --placer $(FLOW_PLACER) --seed $(FLOW_SEED) $(FLOW_PNR_FLAGS) $(FLOW_PRE_PLACE) \
 	  --textcfg $(FLOW_OUT)/montero.config --write $(FLOW_OUT)/routed.json \
 	  --report $@.tmp --detailed-timing-report -l $(FLOW_OUT)/pnr.log -q
 	mv $@.tmp $@

@@ -21,7 +21,7 @@ release-pnr: $(foreach seed,$(RELEASE_SEEDS),$(FLOW_DIR)/seed$(seed)/report.json
 $(FLOW_DIR)/seed%/report.json: $(FLOW_OUT)/synth.json $(FLOW_LPF) $(FLOW_FLOORPLAN)
 	@mkdir -p $(@D)
 	rm -f $@ $(@D)/report.tmp.json
-	nextpnr-ecp5 $(FLOW_DEVICE) --lpf $(FLOW_LPF) --json $< --placer $(FLOW_PLACER) --seed $* $(FLOW_PRE_PLACE) \
+	nextpnr-ecp5 $(FLOW_DEVICE) --lpf $(FLOW_LPF) --json $< --placer $(FLOW_PLACER) --seed $* $(FLOW_PNR_FLAGS) $(FLOW_PRE_PLACE) \
 	  --textcfg $(@D)/montero.config --write $(@D)/routed.json --report $(@D)/report.tmp.json --detailed-timing-report \
 	  -l $(@D)/pnr.log -q; echo $$? > $(@D)/pnr.status
 	if [ -f $(@D)/report.tmp.json ]; then mv $(@D)/report.tmp.json $@; fi

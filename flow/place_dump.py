@@ -1,0 +1,19 @@
+import json
+import os
+
+# nextpnr --pre-route hook: writes each cell's site in the form place_png.py reads, and with
+# PLACE_STOP set ends the run before routing
+cells = {}
+for name, cell in ctx.cells:
+    entry = {"type": str(cell.type), "attributes": {}}
+    if cell.bel is not None:
+        entry["attributes"]["NEXTPNR_BEL"] = str(cell.bel)
+    cells[str(name)] = entry
+
+path = os.environ.get("PLACE_DUMP", "placed.json")
+with open(path, "w") as dump:
+    json.dump({"modules": {"top": {"cells": cells}}}, dump)
+print(f"place_dump: {len(cells)} cells to {path}")
+
+if os.environ.get("PLACE_STOP"):
+    os._exit(0)

@@ -1,6 +1,168 @@
 # Full-size place and route on the real pins
 
-## Run on the landed netlist
+## Eight-engine netlist
+
+Netlist: the sources of commit ad56184 with the commands of
+`make flow-synth FLOW_GENERICS="-G ENGINES=8"` (`read_slang -G ENGINES=8`,
+`synth_ecp5 -noflatten -nowidelut -cmp2softlogic`, then flatten), 63,347
+LUT4 equivalents, 49,194 flip-flops, 176 EBR and 48
+multipliers. Synthesis took 7 min 46 s (1.2 GB) on a loaded machine.
+
+Place and route: nextpnr-ecp5 0.11.1, `--85k --package CABGA381 --speed 8
+--lpf constraints/montero.lpf --placer heap --seed N --detailed-timing-report`,
+seeds 1 to 4 side by side, the commands of `make release-pnr` without
+`FLOW_PNR_FLAGS` (added after these runs) and without an allow-fail or
+allow-unconstrained option.
+
+| Resource | Used | Of |
+|---|---|---|
+| TRELLIS_COMB | 69,738 | 83,640 (83%) |
+| TRELLIS_FF | 48,190 | 83,640 (57%) |
+| DP16KD | 176 | 208 (84%) |
+| MULT18X18D | 48 | 156 (30%) |
+| TRELLIS_RAMW | 1,353 | 10,455 |
+| TRELLIS_IO | 80 | 365 |
+
+No seed was routed in time to give a routed figure. Placement is the long
+step. The HeAP placer spends almost all its time in strict legalisation,
+and some of its iterations ran for 10 to over 50 minutes:
+
+| Seed | HeAP placement | SA refinement | Routing | Outcome |
+|---|---|---|---|---|
+| 1 | iteration 2 still legalising after 53 min | - | - | stopped after 67 min |
+| 2 | 2,555 s (legalisation 2,286 s) | 1,471 s | router1 stalled at 294,392 of 320,060 arcs left after 56,000 iterations | stopped in routing after 84 min |
+| 3 | iterations 4 to 6 took 750 to 770 s each | - | - | stopped at iteration 7 after 55 min |
+| 4 | 1,730 s (legalisation 1,369 s) | 1,235 s | router1 at 210,383 of 320,060 arcs left after 326,000 iterations and 84 min, down to about 700 arcs a minute | stopped in routing after 106 min |
+
+The post-placement estimates that nextpnr prints before routing (seeds 2
+and 4) show how far the clocks are from their targets. They are estimates
+from the placer's delay model, not routed figures:
+
+| Clock | Target MHz | Seed 2 estimate MHz | Seed 4 estimate MHz |
+|---|---|---|---|
+| `tx_clk` | 125 | 49.35 | 59.74 |
+| `ctl_clk` | 50 | 78.65 | 85.76 |
+| `eng_clk` | 90 | 43.40 | 43.39 |
+| `phy0_rxc` | 125 | 61.01 | 69.72 |
+| `phy1_rxc` | 125 | 84.50 | 74.57 |
+| `phy2_rxc` | 125 | 72.73 | 64.55 |
+| `phy3_rxc` | 125 | 79.30 | 80.10 |
+
+nextpnr prints its critical path reports only after routing, so no worst
+path of the eight-engine image is known. The worst paths on record are
+those of the one-engine run below.
+
+### Static placer
+
+The static placer was run once on this netlist (seed 1) and stopped after
+12 minutes at iteration 586, with overlaps of COMB 12.7%, FF 3.0%, RAM
+25.0% and MUL 0.0%. RAM had stayed between 25.0% and 25.3% since about
+iteration 540, the same plateau as on the one-engine netlist (22.6% to
+27.0%). Its log gives the cause. Before it inserts spacers it reports the
+utilisation of each group against its 70% target density: COMB 83.38%, FF
+57.62%, RAM 84.62% and MUL 30.77%. COMB and RAM are above the target, so no
+spacers go into them, and the 176 block RAMs, which have only four rows of
+sites, cannot be spread onto legal sites while their logic pulls them
+together. The RAM overlap therefore never falls to the point where the
+placer legalises. `FLOW_PLACER` stays `heap`.
+
+## Second eight-engine netlist
+
+Netlist: `make flow-synth` at commit f8f1bc9 (eight engines by default,
+the first unit timing changes), 66,390 LUT4, 53,088 flip-flops, 176 EBR, 48 multipliers.
+
+Seeds 2 and 4 failed within five minutes:
+
+    ERROR: Unable to find legal placement for cell
+    'dictionary.crossbar.slice_word_TRELLIS_FF_Q_198' of type 'TRELLIS_FF'
+    after 10001 attempts, check constraints and utilisation.
+
+nextpnr 0.11.1 limits the legaliser to max(10,000, cells² / 8) attempts
+per cell and computes it in 32-bit arithmetic, so the limit wraps. The
+first netlist (about 75,600 cells) got 178,603,464 attempts, which is why
+its legalisation could run for an hour, and the second (78,733 placed
+cells) wrapped to a negative value and got 10,000. The cells that failed are
+registers of the dictionary crossbar, whose slice word registers take
+synchronous resets from several nets on their LSR inputs. `FLOW_PNR_FLAGS`
+now lifts the limit (`--placer-heap-cell-placement-timeout 0`).
+
+Seed 1 was then run without the limit, plain and with that first region
+scheme (see below). The plain run took 1,021 s for its first HeAP
+iteration and had not finished the second after 17 more minutes, and the
+floorplanned run had not finished its first after 38 minutes, so both were
+stopped. No placement of this netlist exists.
+
+## Causes and what follows
+
+1. The eight-engine image fills 83% of the logic cells and 84% of the block
+   RAMs. At that density the placer's legalisation takes most of an hour or
+   fails, and router1 did not converge on either placed seed. The LUT
+   budgets of `runs/synth-full.md` are the first step to closure, because
+   every other fix needs a placement that routes.
+2. `eng_clk` is estimated at 43.4 MHz (23 ns) on both placed seeds, against
+   65.9 MHz estimated after placement (84.3 MHz routed) for the one-engine
+   build. The paths behind it are not known until a seed routes.
+3. The dictionary crossbar's registers are the cells the legaliser cannot
+   place on the second netlist. The two flip-flops of a slice share their
+   reset and clock enable, and these registers take synchronous resets from
+   several nets (59 reset and enable sets among 5,809 flip-flops), which
+   narrows where they can go at this density. That is the likely reason,
+   not a proven one. Dropping the reset of these data registers would
+   remove it.
+
+## What was not checked
+
+No routed figure, hold result or Gray-bus skew of the eight-engine image
+exists yet. `make release-pnr` fails on it because no seed has a report,
+and `make release-skew` and `make release-flash` have not been run on it.
+The skew check, the release rule and the flash image check have run only on
+the pin proof design (`make flow-check-test`, `make flow-io-proof`), where
+the Gray-coded count from `eng_clk` to `tx_clk` has a routed skew of
+0.239 ns against 8 ns. Run with an empty delay report on the second
+netlist, `flow/check_skew.py` finds all 306 bits of the 34 buses of the
+crossing table, each driven by a register and read by exactly one register
+in the other domain, and fails only for the missing routed delays.
+
+## Placement and floorplan
+
+The placement picture `runs/placement.png` is that of seed 4 of the first
+eight-engine netlist. Because the routed design was never written, the run
+was repeated with the same seed and options and the `--pre-route` hook
+`flow/place_dump.py` (`PLACE_DUMP=placed.json PLACE_STOP=1`), which writes
+each cell's site and stops, and the picture is `python3 flow/place_png.py
+placed.json runs/placement.png --indexed`. Its post-placement estimates match
+the first run to the last digit, so it is the same placement.
+`doc/floorplan.rst` describes it.
+
+A first region scheme, with narrower port regions (x 1 to 34 and 92 to
+125, y 20 to 72) and a store region over the middle columns, was applied to
+the same netlist and seed. HeAP stopped in its first iteration after 14
+minutes:
+
+    ERROR: Unable to find legal placement for all cells, design is probably
+    at utilisation limit.
+
+The port regions now in `flow/floorplan.py` (x 1 to 44 and 82 to 125,
+y 16 to 78, no store region) placed the same netlist and seed in 1,775 s
+of HeAP (legalisation 1,525 s) and 783 s of refinement, with each port
+beside its pins. Its post-placement estimates against seed 4 without
+regions:
+
+| Clock | Without regions MHz | With port regions MHz |
+|---|---|---|
+| `tx_clk` | 59.74 | 67.11 |
+| `ctl_clk` | 85.76 | 72.72 |
+| `eng_clk` | 43.39 | 42.47 |
+| `phy0_rxc` | 69.72 | 67.05 |
+| `phy1_rxc` | 74.57 | 82.56 |
+| `phy2_rxc` | 64.55 | 75.85 |
+| `phy3_rxc` | 80.10 | 74.55 |
+
+These are estimates from one seed before routing, and the run was not
+routed, so `FLOW_FLOORPLAN` stays empty by default.
+
+
+## One-engine netlist
 
 Netlist: `make flow-synth` on commit 9915fa5 (`synth_ecp5 -noflatten
 -nowidelut -cmp2softlogic`), 27,884 LUT4 equivalents, 115 EBR, 6
@@ -9,10 +171,9 @@ multipliers (`runs/synth-full.md`).
 The static placer did not finish on this netlist. On seeds 1, 2, 3 and 4
 its RAM group stayed at 22.6% to 27.0% overlap for thousands of iterations
 (seed 1 ran 20 minutes to iteration 4,780), so the runs were stopped. The
-cause was not found. The run below uses nextpnr's default placer instead:
+run below uses nextpnr's default placer instead:
 `nextpnr-ecp5 --85k --package CABGA381 --speed 8 --lpf
-constraints/montero.lpf --placer heap --seed 1`, about 16 minutes. It is
-what `make flow-pnr` runs now (`FLOW_PLACER` defaults to heap).
+constraints/montero.lpf --placer heap --seed 1`, about 16 minutes.
 
 | Resource | Used | Of |
 |---|---|---|
@@ -22,17 +183,19 @@ what `make flow-pnr` runs now (`FLOW_PLACER` defaults to heap).
 | MULT18X18D | 6 | 156 |
 | TRELLIS_IO | 80 | 365 |
 
-| Clock | Target MHz | Achieved MHz | Setup slack ns | Hold |
+| Clock | Target MHz | Achieved MHz | Setup slack ns | Hold violations |
 |---|---|---|---|---|
-| `tx_clk` | 125 | 64.28 | −7.556 | no violation |
-| `ctl_clk` | 50 | 133.67 | 12.519 | no violation |
-| `eng_clk` | 90 | 84.27 | −0.756 | no violation |
-| `phy0_rxc` | 125 | 81.37 | −4.290 | no violation |
-| `phy1_rxc` | 125 | 74.15 | −5.486 | no violation |
-| `phy2_rxc` | 125 | 82.18 | −4.169 | no violation |
-| `phy3_rxc` | 125 | 80.50 | −4.422 | no violation |
+| `tx_clk` | 125 | 64.28 | −7.556 | 0 |
+| `ctl_clk` | 50 | 133.67 | 12.519 | 0 |
+| `eng_clk` | 90 | 84.27 | −0.756 | 0 |
+| `phy0_rxc` | 125 | 81.37 | −4.290 | 0 |
+| `phy1_rxc` | 125 | 74.15 | −5.486 | 0 |
+| `phy2_rxc` | 125 | 82.18 | −4.169 | 0 |
+| `phy3_rxc` | 125 | 80.50 | −4.422 | 0 |
 
-The worst paths have the causes found in the first run:
+Hold is the number of hold violations that nextpnr lists, which it does
+only when there is one; it prints no hold slack (`doc/timing.rst`). The
+worst paths:
 
     tx_clk (15.56 ns, 6.27 ns logic, 9.29 ns routing)
       ports[0].port.queue.bytes.0.1.DOB8 (4.26 ns) -> 3.45 ns of routing
@@ -44,13 +207,9 @@ The worst paths have the causes found in the first run:
       ports[0].port.lanes[1].buffer.feed.tok_valid -> dispatcher
       -> dispatch in_end register clock enable
 
-The transmit FIFO's RAM was placed far from its read logic in this run,
-which makes the first cause worse than in the first run. The worst path of
-every clock pair was under the faster clock's period (largest 5.39 ns,
-`tx_clk` to `eng_clk`, against 8 ns); the skew of each Gray bus was not
-checked separately. The placement is `runs/placement.png`.
-
-
+The worst path of every clock pair was under the faster clock's period
+(largest 5.39 ns, `tx_clk` to `eng_clk`, against 8 ns). The placement is
+`runs/placement.png`.
 ## First run
 
 Netlist: `make flow-synth` (plain `synth_ecp5 -noflatten`, then flatten) on
@@ -74,15 +233,15 @@ allow-unconstrained option. 13 min 57 s.
 
 `flow/timing_report.py` on its report:
 
-| Clock | Target MHz | Achieved MHz | Setup slack ns | Hold |
+| Clock | Target MHz | Achieved MHz | Setup slack ns | Hold violations |
 |---|---|---|---|---|
-| `tx_clk` | 125 | 85.40 | −3.710 | no violation |
-| `ctl_clk` | 50 | 120.45 | 11.698 | no violation |
-| `eng_clk` | 90 | 83.98 | −0.796 | no violation |
-| `phy0_rxc` | 125 | 85.40 | −3.709 | no violation |
-| `phy1_rxc` | 125 | 97.35 | −2.272 | no violation |
-| `phy2_rxc` | 125 | 92.76 | −2.780 | no violation |
-| `phy3_rxc` | 125 | 83.06 | −4.039 | no violation |
+| `tx_clk` | 125 | 85.40 | −3.710 | 0 |
+| `ctl_clk` | 50 | 120.45 | 11.698 | 0 |
+| `eng_clk` | 90 | 83.98 | −0.796 | 0 |
+| `phy0_rxc` | 125 | 85.40 | −3.709 | 0 |
+| `phy1_rxc` | 125 | 97.35 | −2.272 | 0 |
+| `phy2_rxc` | 125 | 92.76 | −2.780 | 0 |
+| `phy3_rxc` | 125 | 83.06 | −4.039 | 0 |
 
 Every clock but `ctl_clk` fails. The worst paths:
 
