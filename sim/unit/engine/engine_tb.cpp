@@ -369,6 +369,8 @@ class Bench {
     }
   }
 
+  uint32_t stall_input() const { return dut_->stat_stall_input; }
+
   void print_stalls(const char* label) {
     std::printf("%s stalls: verify %u, input %u, output %u, job %u cycles\n", label, dut_->stat_stall_verify,
                 dut_->stat_stall_input, dut_->stat_stall_output, dut_->stat_stall_job);
@@ -710,6 +712,11 @@ int rate(uint32_t seed) {
   std::printf("%-12s %8llu %6s %10llu %8.3f\n", "total", (unsigned long long)total_bytes, "",
               (unsigned long long)total_cycles, double(total_cycles) / double(total_bytes));
   bench.print_stalls("rate");
+  // the input is never held back here, so no cycle may count as waiting for lane data
+  if (bench.stall_input() != 0) {
+    std::printf("FAIL: %u cycles counted as waiting for input with the input always offered\n", bench.stall_input());
+    return 1;
+  }
   return 0;
 }
 
