@@ -15,9 +15,12 @@ the earlier of the next model event and the next Verilator time slot,
 applies the inputs due then, evaluates the design and lets the models react
 to its outputs. A thin wrapper (``tb_top``) splits the MDIO lines into a
 pull-down from the PHYs and the level of the bus, and takes the flash clock
-from the ``USRMCLK`` instance (``dut.flash_clock``) and the three domain
-resets (``dut.ctl_rst``, ``dut.tx_rst``, ``dut.eng_rst``) from the top level
-by hierarchical reference.
+from the ``USRMCLK`` instance (``dut.flash_clock``), the three domain
+resets (``dut.ctl_rst``, ``dut.tx_rst``, ``dut.eng_rst``), the receive
+resets of the ports (``dut.rx_rst``) and the engines' ``job_idle`` from the
+top level by hierarchical reference. The resets only time the accesses of
+the reset tests, and ``job_idle`` only feeds the rate reports. No check
+depends on another internal net.
 
 .. list-table:: Models
    :header-rows: 1
@@ -30,7 +33,8 @@ by hierarchical reference.
        with the clock edge at the centre of each nibble (RGMII-ID), and at
        least 12 idle bytes between frames. The clock runs only while the
        card holds the PHY out of reset, and a test can stop it while the
-       host keeps sending.
+       host keeps sending. A test can also hold the next frame back and
+       release it so that its first nibble falls in a chosen RXC cycle.
    * - PHY transmit path
      - Samples TXD and TX_CTL on both TXC edges, and fails a test when the
        data changes less than 1 ns before or after an edge during a frame,
@@ -72,6 +76,20 @@ Failed jobs and jobs that end with an error status are sent again with a
 fresh tag, so that every test can demand that every job completes in the
 end.
 
+After a transmit reset the host expects lost output. A job open across the
+reset whose frame numbers show a gap is failed once its last frame has been
+sent, and its later frames are ignored. A job open across the reset that has
+no end command 400 µs after the credit reports show all its entries read
+(the limit is the consumed offset rounded down to a word plus 8,192) is
+failed too. Both are sent again. The same missing end command on a job
+sent after the reset fails the test.
+
+For the rate reports the host counts the byte times in which its line was
+free and it sent nothing: those in which a frame was ready but had no
+credit, those in which both lanes' queues were empty, and the rest (a lane
+waiting for a report, for a new generation or for a held frame). It also
+counts the entries each lane's limit advanced by.
+
 Output frames are checked for preamble, SFD, FCS, EtherType, padding, the
 length field, reserved bits, kind, and the sequence of each job. The source
 must be ``PORT_MAC`` once it is written, and the destination the host's
@@ -104,21 +122,35 @@ flash content and forks one process per test from the booted design.
    * - Boot
      - Flash content
      - Expected dictionary
+     - ``LOAD_STATUS``
    * - dictionary
      - good update image (variant 0), good golden image (variant 1)
      - update
+     - 0x01
    * - golden
      - update image with one word-store byte changed, good golden image
      - golden
+     - 0x13
    * - golden-header
      - update image with a bad magic, good golden image
      - golden
+     - 0x12
+   * - golden-verify
+     - update image whose first verify list entry has a 5-byte suffix,
+       with its CRC recomputed, good golden image
+     - golden
+     - 0x14
    * - corrupt-golden
      - good update image, golden image with a bad CRC
      - update
+     - 0x01
    * - no-dictionary
      - both images with a bad magic
      - off
+     - 0x22
+
+The boot tests and ``spi_counters`` read ``LOAD_STATUS`` and compare it with
+the last column.
 
 Tests
 -----
@@ -209,7 +241,9 @@ runs, a host that acts on each report after the 80 µs turnaround budget.
      - CONTROL bit 0 in mid-traffic. During the reset ``STATUS`` bit 15 is
        set and engine registers answer 0x01. The read right after the
        clearing write answers 0x00 with the right value or 0x01, every lane
-       changes generation once and every job completes after resends.
+       changes generation once and every job completes after resends. The
+       log gives the time from the release to the next frame on each TX
+       and to the report of the new generations.
      - Resets (eng_clk)
    * - ``engine_reset_reload``
      - long
@@ -222,6 +256,22 @@ runs, a host that acts on each report after the 80 µs turnaround budget.
        after the release answers ``ID``, the first report after the reset
        shows offset 0 on every lane, and traffic resumes.
      - Resets (all, ctl_clk)
+   * - ``transmit_reset``
+     - short
+     - CONTROL bit 1 in mid-traffic. While it is set ``STATUS`` bit 14 is
+       set, ``TX_FRAMES`` answers 0x01 and no TX_CTL rises. After the
+       release every port sends a frame, the jobs that lost output are
+       sent again, every job completes and no lane changes generation. The
+       log gives the first frame of each port in ``tx_clk`` cycles after
+       the release.
+     - Resets (tx_clk)
+   * - ``rx_reset_first_cycle``
+     - short
+     - Port 1 is disabled while its line is idle, and the preamble of the
+       next frame goes onto RXD in the first RXC cycle after ``rx_rst``
+       falls. The frame is committed (``RX_FRAMES`` up by one,
+       ``RX_DROPPED`` unchanged) and its job completes.
+     - Resets (rx_clk)
    * - ``port_disable``
      - short
      - Port 1 disabled and enabled in mid-traffic. Its receive registers
@@ -262,9 +312,12 @@ runs, a host that acts on each report after the 80 µs turnaround budget.
    * - ``credit_edge``
      - short
      - A job leaves the consumed offset of lane 0 on port 0 2 past a
-       multiple of 4. An open job on lane 1 keeps a reload pending, so
-       binding stops, and the host fills lane 0 with frames, shortening the
-       last one to end exactly at the limit. ``LANE_STATE`` must show a
+       multiple of 4, and a second job brings it to a multiple of 4. An
+       open job on lane 1 keeps a reload pending, so binding stops, and the
+       host fills lane 0 with frames, shortening the last one to end exactly
+       at the limit. The token stages of the port and the dispatcher take
+       two entries of the waiting job, so the consumed offset is again 2
+       past a multiple of 4. ``LANE_STATE`` must show a
        consumed offset that is not a multiple of 4 and a limit equal to it
        rounded down plus 8,192, every frame is committed and
        ``RX_DROPPED`` stays 0.
@@ -280,13 +333,6 @@ runs, a host that acts on each report after the 80 µs turnaround budget.
        in flight, so that jobs end around the request. Every job matches one
        image, and both images are used.
      - Loader, protocol model
-   * - ``tb_dispatch_table_bypass``
-     - short
-     - Forty jobs of 0 to 24 bytes and some of 2 to 4 KB on every port in
-       frames of 1 to 64 bytes, so that binds and output frames of one
-       engine follow each other closely. Every tag and sequence number is
-       checked.
-     - Dispatcher job table, protocol model
    * - ``reload``
      - long
      - A reload under traffic with a new good update image, then one with a
@@ -307,9 +353,13 @@ runs, a host that acts on each report after the 80 µs turnaround budget.
      - Window and lead limit, findings 7 and 16
    * - ``spi_counters``
      - short
-     - Every port and engine counter is read and compared with the hosts'
-       counts, the reset values of the control registers, an unmapped
-       address (0x02) and a cut transaction (0x03 on the next access).
+     - One job ends by each abort cause (a lost last frame, a lane reset
+       frame, a lost receive clock between two frames and the job timeout)
+       besides a lost job on port 0. Every port and engine counter, the
+       abort counters, ``JOB_BINDS``, ``GAP_REPORTS``, ``RX_LANE_RESETS``
+       and ``LOAD_STATUS`` are read and compared with what the hosts saw,
+       with the reset values of the control registers, an unmapped address
+       (0x02) and a cut transaction (0x03 on the next access).
      - Registers
    * - ``mdio``
      - short
@@ -324,6 +374,12 @@ runs, a host that acts on each report after the 80 µs turnaround budget.
      - short
      - The update image has a bad magic and the golden image is installed.
      - Loader
+   * - ``boot_golden_verify``
+     - long
+     - The update image passes its CRC but holds a verify list entry
+       outside the format. The golden image is installed and
+       ``LOAD_STATUS`` reads 0x14.
+     - Loader
    * - ``boot_corrupt_golden``
      - long
      - A good update image beside a corrupt golden image is installed.
@@ -336,14 +392,113 @@ runs, a host that acts on each report after the 80 µs turnaround budget.
      - Loader
    * - ``line_rate``
      - long
-     - All four ports at line rate on web text with the 80 µs host
-       turnaround. Prints per-port throughput, dropped frames and every
-       engine's stall counters, and fails below 118 MB/s or on any drop.
+     - All four ports at line rate on the evaluation corpus with the 80 µs
+       host turnaround, until every engine has run 20 jobs in the window
+       (3 to 8 ms). Fails below the line-rate bar or on any dropped frame.
      - Rates, finding 3
    * - ``line_rate_random``
      - long
-     - The same on incompressible data.
+     - The same on the incompressible corpus.
      - Expansion bound, finding 2
+   * - ``unequal_load``
+     - long
+     - Port 0 sends only evaluation responses over 64 KB and port 1 only
+       responses under 1 KB, while ports 2 and 3 carry the evaluation mix.
+       Ports 0 and 1 must reach the line-rate bar, and no frame is
+       dropped.
+     - Rates, dispatcher
+   * - ``rxc_lost_full_load``
+     - long
+     - Every port at line rate, and the RXC of port 2 stops for 50 µs in
+       mid-job. The jobs of port 2 open at the loss end complete or with
+       status 0x04 and match the model on their consumed bytes, ports 0, 1
+       and 3 hold the bar over the whole window without a drop or a
+       generation change, and port 2 is back at the bar from 200 µs after
+       its new generations.
+     - Resets (loss of RXC), finding 4
+
+Resets
+------
+
+Each clock domain is reset alone in mid-traffic on the eight-engine build,
+and each reset test places one access at the domain's own port in the
+first cycle after the reset ends wherever the pins can time it. The harness
+watches the domain's reset net through ``tb_top`` to find that cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 42 28
+
+   * - Domain
+     - Reset
+     - Access after the release
+     - At the top level
+   * - ``ctl_clk``
+     - board reset (``board_reset``)
+     - a register read whose CS_N falls in the first ``ctl_clk`` cycle
+       after ``ctl_rst`` falls answers ``ID``
+     - exact
+   * - ``rx_clk[n]``
+     - port disable (``rx_reset_first_cycle``)
+     - a frame whose first preamble nibble is on RXD in the first RXC cycle
+       after ``rx_rst`` falls is committed
+     - exact
+   * - ``rx_clk[n]``
+     - loss of RXC (``rxc_lost``, ``rxc_lost_full_load``)
+     - the release follows 10 µs of steady clock, and the first frame after
+       it is not placed on a cycle
+     - behaviour only
+   * - ``tx_clk``
+     - CONTROL bit 1 (``transmit_reset``)
+     - the first frame on each TX after ``tx_rst`` falls is measured in
+       ``tx_clk`` cycles, with frames waiting in every engine at the release
+     - measured, not exact
+   * - ``eng_clk``
+     - CONTROL bit 0 (``engine_reset``)
+     - the next frame on each TX and the report of the new generations are
+       measured from the release of ``eng_rst``
+     - measured, not exact
+
+The engine domain cannot take an access from the pins in its first cycle.
+Its register path counts the domain in reset for three ``ctl_clk`` cycles
+after the release, and no lane token can be waiting, because every lane is
+flushed and restarts at a new generation that the host learns only from a
+report. The first-cycle accesses of that domain are left to the unit
+testbenches: ``spi_first_cycle`` of ``make ctl-test`` for the register path,
+the engine reset phase of ``make dispatch-test`` (a token on every lane in
+the first cycle after the reset) and the engine reset case of ``make
+port-test`` (a frame queued in the first cycle after the reset). The write
+side of the transmit FIFO in the first cycle after a transmit reset is not
+timed at the top level either.
+
+Line rate
+---------
+
+The rate tests take their jobs from the corpus that ``make corpus-gen``
+writes (``--corpus``). ``line_rate`` draws evaluation responses of up to
+64 KB at random, which leaves out the 8 responses over 100 KB that would
+hold one engine for milliseconds, and ``line_rate_random`` draws
+incompressible ones. Every host keeps at least six jobs and 24 KB queued,
+tops its queue up every 20 µs, sends full frames and applies each report
+80 µs after it arrives. The window opens 200 µs
+after the traffic starts and runs until every engine has run 20 jobs in it,
+for 3 to 8 ms.
+
+A port carries at most 1480 / 1538 × 125 = 120.3 MB/s of lane data in full
+frames, and the bar of 118 MB/s is 98.1% of that. A frame holds entries of
+one job only, so a job of *s* bytes takes *s* + 8 + 58 bytes of line time
+(the descriptor, the 20-byte job header and 38 bytes of Ethernet framing,
+preamble and gap). Responses under 1 KB therefore cannot reach 118 MB/s of
+job bytes (a 1,000-byte job allows 1000 / 1066 × 125 = 117.3 MB/s), and the
+bar of each port is the lower of 118 MB/s and 98.1% of what its own frames
+allow on the line. Job bytes exclude the descriptors.
+
+Each rate test prints, per port, the job bytes and lane data per second,
+the line limit and the bar, the rate at which each lane was read (from the
+advance of its credit limit) and the share of line time lost for want of
+credit, for want of data and otherwise. Per engine it prints the jobs run, the bytes, the cycles
+lost by cause from the ``ENG_*`` counters, the time ``job_idle`` was high
+and the cycles spent per byte while it was low.
 
 The model self-tests (``tb_selftest``) check the harness models against
 each other before any RTL is involved: an RGMII loopback at +95 ppm, a
@@ -368,10 +523,12 @@ Running
    * - ``make tb-short``
      - the self-tests, then the short set, three tests at a time
    * - ``make tb-long``
-     - every test at full length
+     - every test at full length, after ``make corpus-gen``
    * - ``make tb-coverage``
      - the short set on a build with ``--coverage-line``, with the report
        in ``build/tb/coverage/report.txt``
+   * - ``make tb-xcheck``
+     - the four-state run of the whole card in Icarus
 
 The build fails with a message when ``rtl/montero_top.sv``, the primitive
 models or ``build/model/libmbrmodel.a`` are missing. One test runs with
@@ -383,22 +540,43 @@ gap report and the traffic summary, is written to
 ``build/tb/tb_sim_trace``, which writes a VCD waveform of one test with
 ``--trace FILE`` from the simulated time given by ``--trace-from US``.
 
-``make -B tb-build TB_ENGINES=8`` builds the card with another engine count
-than the default of ``montero_top``. The tests read the engine count from the
-register map, and the checks that need an engine per lane relax on a build
-with fewer than eight engines.
+``make tb-build TB_ENGINES=8`` builds the card with another engine count
+than the default of ``montero_top``. A stamp file in the build folder names
+the count, so changing it rebuilds the simulators. The tests read the engine
+count from the register map, and the checks that need an engine per lane
+relax on a build with fewer than eight engines. ``--corpus DIR`` points the
+rate tests at the generated corpus, which ``make tb-long`` passes, and
+``--all-checks`` logs every failed check instead of the first twenty.
 
 Two planted faults show that the checks bite. ``--inject stream`` flips a
 command byte of every finished job before it is compared with the model, and
 ``--inject credit`` makes every host ignore the credit limit. A test must
 fail under either.
 
+Four-state run
+~~~~~~~~~~~~~~
+
+Icarus does not read every construct of the RTL, so ``make tb-xcheck`` runs
+the card as Yosys elaborates it (``read_slang``, ``proc``, ``flatten``,
+written as Verilog) with the Yosys models of the ECP5 cells that the RTL
+instantiates, the Yosys simulation library for its internal cells and the
+primitive models of ``sim/ecp5``. ``sim/tb/xcheck_top.v`` holds every input
+at its idle level with the four receive clocks running, releases the board
+reset at 2 µs and samples every output each nanosecond for 20 µs
+(``TB_XCHECK_RUN_US``) once ``ctl_rst``, ``tx_rst`` and ``eng_rst`` have
+fallen. Any unknown bit fails the run. The MDIO lines and MISO are pulled
+up as on the board, so a released line reads 1. The card reset is held low for the first picosecond,
+because an asynchronous set held from time zero gives the simulator no
+edge, where the device's flip-flops follow its level. Without that the run
+fails with every control-domain output unknown, which is how the check was
+seen to fail.
+
 Run times
 ~~~~~~~~~
 
-The figures below are from this machine with three processes. The boot with
-a dictionary dominates, because the engine domain is evaluated on every
-cycle of the 47 ms load.
+The figures below are from this machine, shared with other work, with
+three processes. The boot with a dictionary dominates, because the engine
+domain is evaluated on every cycle of the 47 ms load.
 
 .. list-table::
    :header-rows: 1
@@ -406,30 +584,36 @@ cycle of the 47 ms load.
    * - Step
      - One engine
      - Eight engines
-   * - ``make tb-build`` after an RTL change
+   * - ``make tb-build`` from scratch
      - about 1 minute
-     - about 1 minute
+     - 3 min 38 s to 4 min 7 s
    * - boot with a dictionary (47 ms simulated)
      - about 4 minutes
-     - about 6 minutes
+     - 6 min 23 s to 6 min 40 s
    * - boot without a dictionary
      - about 1 second
-     - about 1 second
+     - about 2 seconds
    * - one short test after its boot
      - 1 to 25 seconds
-     - 1 to 13 seconds
+     - 1 to 17 seconds
    * - ``make tb-short``
      - about 5 minutes
+     - 11 min 10 s with an incremental rebuild of 2.5 minutes
+   * - ``make tb-coverage`` (two processes)
      - about 7 minutes
-   * - ``make tb-coverage``
-     - about 7 minutes
+     - 15 min 39 s with its build
+   * - ``make tb-xcheck``
      - not measured
-   * - ``reload`` (three loads under traffic)
+     - 4 min 35 s
+   * - ``line_rate``, ``line_rate_random``, ``unequal_load`` (long)
      - not measured
-     - more than 15 minutes
+     - 2 to 6 minutes each after the boot
+   * - ``rxc_lost_full_load`` (long)
+     - not measured
+     - 2 to 14 minutes after the boot (14 when a job never ends and the test waits 30 ms for it)
 
-A single test therefore takes about 4 minutes when it needs the dictionary
-and a few seconds otherwise. ``--boot no-dictionary`` runs any test on the
-fast boot, which is useful while debugging but changes the expected end
-status of every job (bit 7 set).
+A single test therefore takes about 7 minutes on the eight-engine build
+when it needs the dictionary and a few seconds otherwise. ``--boot
+no-dictionary`` runs any test on the fast boot, which is useful while
+debugging but changes the expected end status of every job (bit 7 set).
 

@@ -11,13 +11,20 @@ TB_TOP_SOURCE := rtl/montero_top.sv
 TB_JOBS ?= 3
 
 TB_ENGINES ?=
+# the engine count is a define of tb_top, so a change of it must rebuild the simulators
+TB_ENGINES_STAMP := $(TB_DIR)/engines-$(or $(TB_ENGINES),default).stamp
 TB_VERILATOR_FLAGS := --cc --exe --build --timing --timescale 1ps/1ps --top-module tb_top \
 	$(if $(TB_ENGINES),+define+TB_ENGINES=$(TB_ENGINES)) \
 	-Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -j $(TB_JOBS) -O3 --x-assign fast --x-initial fast \
 	-CFLAGS "-std=c++17 -O2 -I$(CURDIR)/model -I$(CURDIR)/sim/tb" \
-	-LDFLAGS "$(CURDIR)/$(TB_MODEL_LIB)"
+	-LDFLAGS "$(abspath $(TB_MODEL_LIB))"
 
 .PHONY: tb-build tb-build-trace tb-selftest tb-short tb-long tb-coverage tb-list tb-check-inputs
+
+$(TB_ENGINES_STAMP):
+	@mkdir -p $(dir $@)
+	rm -f $(TB_DIR)/engines-*.stamp
+	touch $@
 
 tb-check-inputs:
 	@test -f $(TB_TOP_SOURCE) || { echo "tb: $(TB_TOP_SOURCE) is missing, nothing to test"; exit 1; }
@@ -30,26 +37,26 @@ $(TB_DIR)/tb_selftest: $(TB_MODELS) sim/tb/selftest.cpp $(TB_HEADERS) $(TB_MODEL
 tb-selftest: $(TB_DIR)/tb_selftest
 	$(TB_DIR)/tb_selftest 2> $(TB_DIR)/selftest.log
 
-$(TB_DIR)/tb_sim: $(TB_RTL) $(TB_PRIMITIVES) sim/tb/tb_top.sv $(TB_HARNESS) $(TB_HEADERS) $(TB_MODEL_LIB) | tb-check-inputs
+$(TB_DIR)/tb_sim: $(TB_RTL) $(TB_PRIMITIVES) sim/tb/tb_top.sv $(TB_HARNESS) $(TB_HEADERS) $(TB_MODEL_LIB) $(TB_ENGINES_STAMP) | tb-check-inputs
 	@mkdir -p $(TB_DIR)/obj
 	verilator $(TB_VERILATOR_FLAGS) -Mdir $(TB_DIR)/obj -o tb_sim \
 		$(TB_PRIMITIVES) $(TB_RTL) sim/tb/tb_top.sv $(abspath $(TB_HARNESS)) > $(TB_DIR)/build.log 2>&1 \
 		|| { tail -40 $(TB_DIR)/build.log; echo "tb: verilator build failed, see $(TB_DIR)/build.log"; exit 1; }
-	cp $(TB_DIR)/obj/tb_sim $@
+	cp $(TB_DIR)/obj/tb_sim $@.new && mv $@.new $@
 
-$(TB_DIR)/tb_sim_cov: $(TB_RTL) $(TB_PRIMITIVES) sim/tb/tb_top.sv $(TB_HARNESS) $(TB_HEADERS) $(TB_MODEL_LIB) | tb-check-inputs
+$(TB_DIR)/tb_sim_cov: $(TB_RTL) $(TB_PRIMITIVES) sim/tb/tb_top.sv $(TB_HARNESS) $(TB_HEADERS) $(TB_MODEL_LIB) $(TB_ENGINES_STAMP) | tb-check-inputs
 	@mkdir -p $(TB_DIR)/obj_cov
 	verilator $(TB_VERILATOR_FLAGS) --coverage-line -Mdir $(TB_DIR)/obj_cov -o tb_sim_cov \
 		$(TB_PRIMITIVES) $(TB_RTL) sim/tb/tb_top.sv $(abspath $(TB_HARNESS)) > $(TB_DIR)/build_cov.log 2>&1 \
 		|| { tail -40 $(TB_DIR)/build_cov.log; echo "tb: verilator coverage build failed"; exit 1; }
-	cp $(TB_DIR)/obj_cov/tb_sim_cov $@
+	cp $(TB_DIR)/obj_cov/tb_sim_cov $@.new && mv $@.new $@
 
-$(TB_DIR)/tb_sim_trace: $(TB_RTL) $(TB_PRIMITIVES) sim/tb/tb_top.sv $(TB_HARNESS) $(TB_HEADERS) $(TB_MODEL_LIB) | tb-check-inputs
+$(TB_DIR)/tb_sim_trace: $(TB_RTL) $(TB_PRIMITIVES) sim/tb/tb_top.sv $(TB_HARNESS) $(TB_HEADERS) $(TB_MODEL_LIB) $(TB_ENGINES_STAMP) | tb-check-inputs
 	@mkdir -p $(TB_DIR)/obj_trace
 	verilator $(TB_VERILATOR_FLAGS) --trace -Mdir $(TB_DIR)/obj_trace -o tb_sim_trace \
 		$(TB_PRIMITIVES) $(TB_RTL) sim/tb/tb_top.sv $(abspath $(TB_HARNESS)) > $(TB_DIR)/build_trace.log 2>&1 \
 		|| { tail -40 $(TB_DIR)/build_trace.log; echo "tb: verilator trace build failed"; exit 1; }
-	cp $(TB_DIR)/obj_trace/tb_sim_trace $@
+	cp $(TB_DIR)/obj_trace/tb_sim_trace $@.new && mv $@.new $@
 
 tb-build-trace: $(TB_DIR)/tb_sim_trace
 
@@ -64,8 +71,10 @@ tb-short: tb-selftest $(TB_DIR)/tb_sim
 	  status=$$?; cat $(TB_DIR)/short.txt; echo "tb_sim exit status $$status"
 	python3 sim/tb/check_run.py $(TB_DIR)/short.txt sim/tb/known_misses.txt
 
-tb-long: $(TB_DIR)/tb_sim
-	$(TB_DIR)/tb_sim --long --jobs $(TB_JOBS) --timeout 3600 --logs $(TB_DIR)/logs-long all
+# the line-rate tests draw their jobs from the generated corpus
+tb-long: $(TB_DIR)/tb_sim corpus-gen
+	$(TB_DIR)/tb_sim --long --jobs $(TB_JOBS) --timeout 7200 --logs $(TB_DIR)/logs-long --corpus $(BUILD)/corpus all \
+	  > $(TB_DIR)/long.txt 2>&1; status=$$?; cat $(TB_DIR)/long.txt; exit $$status
 
 tb-coverage: $(TB_DIR)/tb_sim_cov
 	rm -rf $(TB_DIR)/coverage && mkdir -p $(TB_DIR)/coverage
@@ -75,3 +84,30 @@ tb-coverage: $(TB_DIR)/tb_sim_cov
 		| tee $(TB_DIR)/coverage/summary.txt
 	python3 sim/tb/coverage_report.py $(TB_DIR)/coverage/rtl.info > $(TB_DIR)/coverage/report.txt; \
 		status=$$?; cat $(TB_DIR)/coverage/report.txt; exit $$status
+
+# four-state run of the whole card in Icarus, on the design as Yosys elaborates it, because Icarus
+# does not read every construct of the RTL; the cells the RTL instantiates take the Yosys models
+TB_XCHECK_DIR := $(TB_DIR)/xcheck
+TB_XCHECK_RUN_US ?= 20
+
+$(TB_XCHECK_DIR)/montero_top.v: $(TB_RTL) flow/sources.f $(FLOW_CELLS) $(TB_ENGINES_STAMP)
+	@mkdir -p $(dir $@)
+	yosys -q -l $(TB_XCHECK_DIR)/yosys.log -p "\
+	  read_slang -v $(FLOW_CELLS) -f flow/sources.f --top montero_top $(if $(TB_ENGINES),-G ENGINES=$(TB_ENGINES)); \
+	  hierarchy -top montero_top; \
+	  proc; \
+	  flatten; \
+	  opt_clean; \
+	  write_verilog -noattr $@.tmp"
+	mv $@.tmp $@
+
+$(TB_XCHECK_DIR)/xcheck_top.vvp: $(TB_XCHECK_DIR)/montero_top.v sim/tb/xcheck_top.v $(TB_PRIMITIVES)
+	iverilog -g2012 -o $@ -s xcheck_top -DXCHECK_RUN_PS=$(TB_XCHECK_RUN_US)000000 -DXCHECK_LIMIT_PS=200000000 \
+	  -DNO_INCLUDES -I$(FLOW_YOSYS)/ecp5 $(filter-out sim/ecp5/DP16KD.v,$(TB_PRIMITIVES)) $(FLOW_YOSYS)/ecp5/cells_sim.v \
+	  $(FLOW_YOSYS)/simlib.v $< sim/tb/xcheck_top.v > $(TB_XCHECK_DIR)/iverilog.log 2>&1 \
+	  || { cat $(TB_XCHECK_DIR)/iverilog.log; exit 1; }
+
+.PHONY: tb-xcheck
+tb-xcheck: $(TB_XCHECK_DIR)/xcheck_top.vvp
+	vvp -n $< > $(TB_XCHECK_DIR)/run.log 2>&1; status=$$?; cat $(TB_XCHECK_DIR)/run.log; \
+	  test $$status -eq 0 && grep -q '^xcheck_top: PASS' $(TB_XCHECK_DIR)/run.log

@@ -19,6 +19,7 @@ const char* boot_name(Boot boot) {
     case Boot::Dictionary: return "dictionary";
     case Boot::Golden: return "golden";
     case Boot::GoldenHeader: return "golden-header";
+    case Boot::GoldenVerify: return "golden-verify";
     case Boot::CorruptGolden: return "corrupt-golden";
     default: return "no-dictionary";
   }
@@ -31,6 +32,14 @@ std::vector<uint8_t> corrupt_crc(std::vector<uint8_t> image) {
 
 std::vector<uint8_t> corrupt_magic(std::vector<uint8_t> image) {
   image[0] = 'X';
+  return image;
+}
+
+std::vector<uint8_t> verify_outside_format(std::vector<uint8_t> image) {
+  uint8_t* entry = &image[mbr::kImageVerifyOffset];
+  entry[3] = 5;
+  uint32_t crc = mbr::crc32(image.data(), mbr::kImageCrcOffset);
+  for (int i = 0; i < 4; i++) image[mbr::kImageCrcOffset + size_t(i)] = uint8_t(crc >> (24 - 8 * i));
   return image;
 }
 
@@ -128,6 +137,14 @@ Bench::Bench(const BenchOptions& bench_options)
         sources[n]->power(on);
       }
     }
+  });
+
+  sim.add_watcher([this] {
+    Time now = sim.now();
+    for (int e = 0; e < 8; e++)
+      if ((idle_previous_ >> e) & 1) engine_idle_time[e] += now - idle_sampled_;
+    idle_sampled_ = now;
+    idle_previous_ = top->engine_idle;
   });
 
   ticker = std::make_unique<Ticker>();
@@ -305,36 +322,48 @@ bool Bench::boot(Boot kind) {
       flash->write(mbr::kFlashGoldenDict, golden);
       set_dictionary({&images[0]});
       expected_dictionary_state = 1;
+      expected_load_status = 0x01;
       break;
     case Boot::Golden:
       flash->write(mbr::kFlashUpdateDict, corrupt_crc(update));
       flash->write(mbr::kFlashGoldenDict, golden);
       set_dictionary({&images[1]});
       expected_dictionary_state = 2;
+      expected_load_status = 0x13;
       break;
     case Boot::GoldenHeader:
       flash->write(mbr::kFlashUpdateDict, corrupt_magic(update));
       flash->write(mbr::kFlashGoldenDict, golden);
       set_dictionary({&images[1]});
       expected_dictionary_state = 2;
+      expected_load_status = 0x12;
+      break;
+    case Boot::GoldenVerify:
+      flash->write(mbr::kFlashUpdateDict, verify_outside_format(update));
+      flash->write(mbr::kFlashGoldenDict, golden);
+      set_dictionary({&images[1]});
+      expected_dictionary_state = 2;
+      expected_load_status = 0x14;
       break;
     case Boot::CorruptGolden:
       flash->write(mbr::kFlashUpdateDict, update);
       flash->write(mbr::kFlashGoldenDict, corrupt_crc(golden));
       set_dictionary({&images[0]});
       expected_dictionary_state = 1;
+      expected_load_status = 0x01;
       break;
     case Boot::NoDictionary:
       flash->write(mbr::kFlashUpdateDict, corrupt_magic(update));
       flash->write(mbr::kFlashGoldenDict, corrupt_magic(golden));
       set_dictionary({nullptr});
       expected_dictionary_state = 3;
+      expected_load_status = 0x22;
       break;
   }
   top->board_rst_n = 0;
   sim.run_for(1 * US);
   top->board_rst_n = 1;
-  return bring_up(kind == Boot::Golden ? 200 * MS : 120 * MS);
+  return bring_up(kind == Boot::Golden || kind == Boot::GoldenVerify ? 200 * MS : 120 * MS);
 }
 
 bool Bench::wait_quiet(Time timeout) {
@@ -351,9 +380,11 @@ bool Bench::wait_quiet(Time timeout) {
       for (auto& entry : hosts[n]->jobs) {
         const Job& job = *entry.second;
         if (job.state == JobState::Ended || job.state == JobState::Failed) continue;
-        open += format(" p%d.l%d:%08X(%s,%zu/%zu sent,%d frames back)", n, job.lane, job.tag,
+        open += format(" p%d.l%d:%08X(%s,%zu/%zu sent,%d frames back,generation %d,%04X..%04X,first frame at %.3f us)",
+                       n, job.lane, job.tag,
                        job.state == JobState::Queued ? "queued" : job.state == JobState::Sending ? "sending" : "sent",
-                       job.sent, job.lane_bytes.size(), job.next_sequence);
+                       job.sent, job.lane_bytes.size(), job.next_sequence, job.generation, job.first_offset,
+                       job.end_offset, job.first_sent_at / 1e6);
         if (open.size() > 600) break;
       }
     }

@@ -24,7 +24,12 @@ enum Register : uint16_t {
   REG_IRQ_ENABLE = 0x0014,
   REG_MDIO_CMD = 0x0020,
   REG_MDIO_DATA = 0x0024,
+  REG_LOAD_STATUS = 0x0018,
   REG_PHY_CONTROL = 0x0028,
+  REG_ABORT_GAP = 0x0030,
+  REG_ABORT_RESET = 0x0034,
+  REG_ABORT_TIMEOUT = 0x0038,
+  REG_ABORT_CLOCK = 0x003C,
 };
 
 inline uint16_t port_register(int port, int offset) { return uint16_t(0x0100 + 0x40 * port + offset); }
@@ -41,6 +46,9 @@ enum PortRegister : int {
   TX_CREDIT_FRAMES = 0x1C,
   CLOCK_LOSSES = 0x20,
   LANE_STATE = 0x24,
+  JOB_BINDS = 0x28,
+  GAP_REPORTS = 0x2C,
+  RX_LANE_RESETS = 0x30,
 };
 
 enum EngineRegister : int {
@@ -53,7 +61,7 @@ enum EngineRegister : int {
 };
 
 // how the flash is filled before the card boots
-enum class Boot { Dictionary, Golden, GoldenHeader, CorruptGolden, NoDictionary };
+enum class Boot { Dictionary, Golden, GoldenHeader, GoldenVerify, CorruptGolden, NoDictionary };
 const char* boot_name(Boot boot);
 
 class VerilatedDut : public Dut {
@@ -109,6 +117,7 @@ class Bench {
   // the dictionaries a job may have used, one entry per reload; null means off
   void set_dictionary(std::vector<const mbr::Image*> candidates);
   uint8_t expected_dictionary_state = 1;
+  uint8_t expected_load_status = 0x01;  // LOAD_STATUS after the boot
 
   bool wait_quiet(Time timeout);
   void check_wire();  // inter-frame gap and TXC period of the card's output
@@ -142,6 +151,7 @@ class Bench {
   int engines = 0;  // engines that answer at their ENG_JOBS address
   bool phy_powered[4] = {};
   Time load_time = 0;
+  Time engine_idle_time[8] = {};  // how long each engine's job_idle was high
   BenchOptions options;
 
  private:
@@ -155,9 +165,13 @@ class Bench {
 
   void check(Job& job);
   std::unique_ptr<Ticker> ticker;
+  Time idle_sampled_ = 0;
+  uint8_t idle_previous_ = 0;
 };
 
 std::vector<uint8_t> corrupt_crc(std::vector<uint8_t> image);
 std::vector<uint8_t> corrupt_magic(std::vector<uint8_t> image);
+// a verify list entry with a 5-byte suffix, under a correct CRC
+std::vector<uint8_t> verify_outside_format(std::vector<uint8_t> image);
 
 }  // namespace tb

@@ -213,4 +213,70 @@ std::vector<uint8_t> far_match_content(Rng& rng, size_t size) {
   return bytes;
 }
 
+bool Corpus::open(const std::string& folder, std::string* error) {
+  folder_ = folder;
+  entries_.clear();
+  std::string path = folder + "/manifest.tsv";
+  FILE* file = fopen(path.c_str(), "r");
+  if (!file) {
+    *error = "cannot open " + path + " (make corpus-gen writes it)";
+    return false;
+  }
+  char line[1024];
+  bool header = true;
+  while (fgets(line, sizeof line, file)) {
+    if (header) {
+      header = false;
+      continue;
+    }
+    std::vector<std::string> fields;
+    std::string field;
+    for (char* c = line; *c && *c != '\n'; c++) {
+      if (*c == '\t') fields.push_back(field), field.clear();
+      else field += *c;
+    }
+    fields.push_back(field);
+    if (fields.size() < 5) {
+      fclose(file);
+      *error = format("%s: a line with %zu fields", path.c_str(), fields.size());
+      return false;
+    }
+    Entry entry;
+    entry.part = fields[0];
+    entry.file = fields[1];
+    entry.kind = fields[2];
+    entry.size_class = fields[3];
+    entry.size = size_t(std::stoull(fields[4]));
+    entries_.push_back(entry);
+  }
+  fclose(file);
+  if (entries_.empty()) *error = path + " lists no response";
+  return !entries_.empty();
+}
+
+std::vector<const Corpus::Entry*> Corpus::select(const std::string& part, size_t low, size_t high) const {
+  std::vector<const Entry*> chosen;
+  for (auto& entry : entries_)
+    if (entry.part == part && entry.size >= low && entry.size <= high) chosen.push_back(&entry);
+  return chosen;
+}
+
+const std::vector<uint8_t>& Corpus::read(const Entry& entry) {
+  auto found = loaded_.find(entry.file);
+  if (found != loaded_.end()) return found->second;
+  std::vector<uint8_t>& bytes = loaded_[entry.file];
+  std::string path = folder_ + "/" + entry.file;
+  if (FILE* file = fopen(path.c_str(), "rb")) {
+    uint8_t buffer[65536];
+    size_t got;
+    while ((got = fread(buffer, 1, sizeof buffer, file)) > 0) bytes.insert(bytes.end(), buffer, buffer + got);
+    fclose(file);
+  }
+  if (bytes.size() != entry.size) {
+    fprintf(stderr, "tb: %s holds %zu bytes, the manifest lists %zu\n", path.c_str(), bytes.size(), entry.size);
+    exit(2);
+  }
+  return bytes;
+}
+
 }  // namespace tb

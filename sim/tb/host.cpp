@@ -73,6 +73,7 @@ std::optional<std::vector<uint8_t>> Host::pull() {
     return ethernet_frame(config.card_mac, config.host_mac, 0x88B5, header);
   }
 
+  bool credit_blocked = false;
   for (int attempt = 0; attempt < 2; attempt++) {
     int l = (next_lane_ + attempt) % 2;
     Lane& lane = lanes_[l];
@@ -91,7 +92,10 @@ std::optional<std::vector<uint8_t>> Host::pull() {
     uint16_t offset = lane.next_offset;
     if (!config.ignore_credit && !offset_below(uint16_t(offset + size), lane.limit)) {
       int room = int(uint16_t(lane.limit - offset)) - 1;
-      if (!config.shrink_to_credit || room < 1 || room > 32767) continue;
+      if (!config.shrink_to_credit || room < 1 || room > 32767) {
+        credit_blocked = true;
+        continue;
+      }
       size = room;
     }
 
@@ -126,11 +130,15 @@ std::optional<std::vector<uint8_t>> Host::pull() {
       job->state = JobState::Sent;
       job->end_offset = lane.next_offset;
       lane.queue.pop_front();
+      if (job->transmit_lost) fail(*job, "output lost in a transmit reset");
     }
     frames_sent++;
     if (bad) frames_corrupted++;
     else good_frames_sent_++;
     data_bytes_sent += size_t(size);
+    size_t descriptor_part = job->sent - size_t(size) < 8 ? std::min<size_t>(8 - (job->sent - size_t(size)), size_t(size)) : 0;
+    job_bytes_sent += size_t(size) - descriptor_part;
+    wire_bytes_sent += std::max(20 + size, 46) + 38;
     if (first_frame_time == 0) first_frame_time = now;
     next_lane_ = (l + 1) % 2;
 
@@ -138,7 +146,19 @@ std::optional<std::vector<uint8_t>> Host::pull() {
       paused_until_ = now + Time(rng_.range(int64_t(config.pause_min), int64_t(config.pause_max)));
     return ethernet_frame(config.card_mac, config.host_mac, 0x88B5, payload, bad);
   }
+  if (credit_blocked) idle_for_credit++;
+  else if (lanes_[0].queue.empty() && lanes_[1].queue.empty()) idle_for_data++;
+  else idle_other++;
   return std::nullopt;
+}
+
+void Host::transmit_reset(Time released) { transmit_released_ = released; }
+
+// a job still being sent is sent to its end first, because the host must not cut a job it has not failed
+void Host::lose(Job& job) {
+  if (!job.transmit_lost) transmit_lost_jobs++;
+  job.transmit_lost = true;
+  if (job.state == JobState::Sent) fail(job, "output lost in a transmit reset");
 }
 
 void Host::fail(Job& job, const std::string& reason) {
@@ -275,8 +295,20 @@ void Host::apply_report(int l, int generation, uint16_t limit, uint16_t committe
   if (uint16_t(limit - committed) > 8192 && !offset_ahead(committed, limit))
     checker_.fail(format("port %d lane %d: credit limit %04X more than a lane ahead of committed %04X", port_, l, limit, committed));
   if (committed != lane.committed || committed == lane.next_offset) lane.progress_time = sim_.now();
+  if (offset_ahead(limit, lane.limit)) lane.consumed += uint16_t(limit - lane.limit);
   lane.limit = limit;
   lane.committed = committed;
+
+  // the limit is the consumed offset rounded down to a word, plus one lane
+  if (transmit_released_ != 0) {
+    uint16_t consumed = uint16_t(limit - 8192 + 3);
+    for (auto& entry : jobs) {
+      Job& job = *entry.second;
+      if (job.lane == l && job.state == JobState::Sent && job.consumed_at == 0 && job.generation == generation &&
+          !offset_ahead(job.end_offset, consumed))
+        job.consumed_at = sim_.now();
+    }
+  }
 }
 
 void Host::tick() {
@@ -299,10 +331,22 @@ void Host::tick() {
       lane.reset_wanted = true;
     }
   }
-  std::vector<Job*> overdue;
+  std::vector<Job*> overdue, drained;
   for (auto& entry : jobs) {
     Job& job = *entry.second;
     if (job.expect_end && job.state == JobState::Sent && now > job.expect_by) overdue.push_back(&job);
+    if (job.consumed_at != 0 && job.state == JobState::Sent && now - job.consumed_at > config.drain_limit)
+      drained.push_back(&job);
+  }
+  // a job that was open across a transmit reset may have lost its last frames without a gap to show it
+  for (Job* job : drained) {
+    if (job->first_sent_at > transmit_released_) {
+      checker_.fail(format("port %d lane %d job %08X: read by the card %.0f us ago and no end command", port_,
+                           job->lane, job->tag, (now - job->consumed_at) / 1e6));
+      fail(*job, "no end command after its entries were read");
+      continue;
+    }
+    lose(*job);
   }
   for (Job* job : overdue) {
     checker_.fail(format("port %d lane %d job %08X: no end command %.0f us after a gap report behind its start", port_,
@@ -411,14 +455,25 @@ void Host::on_card_frame(const std::vector<uint8_t>& bytes, Time, Time) {
   if (found == jobs.end()) return reject(format("data frame for unknown tag %08X", tag));
   Job& job = *found->second;
   if (job.state == JobState::Queued) return reject(format("data frame for job %08X before it was sent", tag));
+  if (job.transmit_lost) {
+    transmit_lost_frames++;
+    return;
+  }
   if (job.state == JobState::Failed && !job.ended)
     return reject(format("data frame for job %08X, which is not in flight (%s)", tag, job.fail_reason.c_str()));
   if (generation[job.lane] != job.generation)
     return reject(format("data frame for job %08X carries lane %d generation %d, the job's is %d", tag, job.lane,
                          generation[job.lane], job.generation));
   if (job.ended) return reject(format("data frame for job %08X after its last frame", tag));
-  if (header[6] != uint8_t(job.next_sequence))
+  if (header[6] != uint8_t(job.next_sequence)) {
+    uint8_t skipped = uint8_t(header[6] - job.next_sequence);
+    if (transmit_released_ != 0 && job.first_sent_at <= transmit_released_ && skipped < 128) {
+      transmit_lost_frames += skipped;
+      lose(job);
+      return;
+    }
     return reject(format("job %08X: sequence %d, expected %d", tag, header[6], job.next_sequence & 255));
+  }
   if (length > 1484) return reject(format("job %08X: frame of %d command bytes", tag, length));
   if (length == 0) return reject(format("job %08X: empty data frame", tag));
   job.next_sequence++;
@@ -432,6 +487,13 @@ bool Host::quiet() const {
     if (state != JobState::Ended && state != JobState::Failed) return false;
   }
   return true;
+}
+
+size_t Host::queued_bytes() const {
+  size_t bytes = 0;
+  for (const Lane& lane : lanes_)
+    for (const Job* job : lane.queue) bytes += job->lane_bytes.size() - job->sent;
+  return bytes;
 }
 
 size_t Host::open_jobs() const {

@@ -45,6 +45,9 @@ struct Job {
   bool failed_by_generation = false;
   Time expect_by = 0;
 
+  bool transmit_lost = false;  // frames of it were dropped by a transmit reset
+  Time consumed_at = 0;  // when the card's credit showed every entry of it read
+
   Time queued_at = 0, first_sent_at = 0, last_sent_at = 0, ended_at = 0;
   int dictionary_epoch = 0;  // the test's dictionary epoch when the first frame left
   std::vector<uint8_t> stream() const;
@@ -65,6 +68,7 @@ struct HostConfig {
   Time pause_min = 0, pause_max = 0;
   int max_open_per_lane = 1000;
   bool ignore_credit = false;  // planted fault: frames go out beyond the limit
+  Time drain_limit = 400 * US;  // from the last entry read to the end command, after a transmit reset
 };
 
 struct GapReport {
@@ -95,12 +99,15 @@ class Host {
   void reset_lane(int lane) { lanes_[lane].reset_wanted = true; }
   void pause_until(Time t) { paused_until_ = t; }
   void forget_lanes();
+  // a transmit reset ended: frame gaps and missing ends of the jobs open across it are expected
+  void transmit_reset(Time released);
   void reseed(uint64_t seed) { rng_ = Rng(seed); }  // after a board reset, wait for fresh reports
 
   // true when every submitted job has ended or failed without a resend pending
   bool quiet() const;
   size_t open_jobs() const;
   size_t queued_jobs(int lane) const { return lanes_[lane].queue.size(); }
+  size_t queued_bytes() const;  // lane bytes not yet sent
 
   HostConfig config;
   std::function<bool(const Job&, int frame_index, bool first, bool last)> corrupt;
@@ -132,16 +139,22 @@ class Host {
     int adopted_generation = -1;  // the first report after bring-up
     Time withdrawn_at = 0;  // credit went back, which only a new generation may follow
     uint16_t adopted_committed = 0;
+    uint64_t consumed = 0;  // entries read by the card, from the advance of the limit
   };
   const Lane& lane(int l) const { return lanes_[l]; }
 
   // statistics
   uint64_t frames_sent = 0, frames_corrupted = 0, lane_reset_frames = 0;
   uint64_t data_bytes_sent = 0;
+  uint64_t job_bytes_sent = 0;  // lane data without the descriptors
+  uint64_t wire_bytes_sent = 0;  // with headers, padding, preamble, FCS and gap
   uint64_t card_frames = 0, credit_frames = 0, data_frames = 0, bad_frames = 0;
   uint64_t jobs_ended = 0, jobs_failed = 0, jobs_complete = 0, jobs_submitted = 0;
   uint64_t job_bytes_done = 0;
   uint64_t report_count = 0;
+  uint64_t transmit_lost_jobs = 0, transmit_lost_frames = 0;
+  // byte times in which the line was free and the host sent nothing, for want of credit or of data
+  uint64_t idle_for_credit = 0, idle_for_data = 0, idle_other = 0;
   Time first_frame_time = 0, last_end_time = 0;
 
  private:
@@ -149,6 +162,7 @@ class Host {
   void generation_change(int lane, int generation, uint16_t start);
   void gap_report(int lane, int generation, uint16_t from, uint16_t to);
   void fail(Job& job, const std::string& reason);
+  void lose(Job& job);
   void finish(Job& job);
   void resend(Job& job);
   int frame_size();
@@ -162,6 +176,7 @@ class Host {
   uint64_t next_id_ = 1;
   uint32_t next_tag_;
   Time paused_until_ = 0;
+  Time transmit_released_ = 0;
   uint64_t good_frames_sent_ = 0;
 };
 

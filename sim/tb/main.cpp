@@ -26,9 +26,11 @@ const char* kUsage =
     "  --timeout S     wall-clock limit per test in seconds (default 900)\n"
     "  --logs DIR      per-test logs (default build/tb/logs)\n"
     "  --coverage DIR  per-test coverage files\n"
+    "  --corpus DIR    generated corpus (make corpus-gen) for the line-rate tests\n"
     "  --trace FILE    VCD waveform of a single test (tb_sim_trace only)\n"
     "  --trace-from US simulated time at which the waveform starts\n"
     "  --boot KIND     boot every selected test with this flash content instead of its own\n"
+    "  --all-checks    log every failed check, not only the first twenty\n"
     "  --inject FAULT  plant a fault that the checks must catch: stream (flips a\n"
     "                  command byte of every job) or credit (hosts ignore credit)\n";
 
@@ -40,6 +42,7 @@ uint64_t name_seed(const std::string& name) {
 
 struct Options {
   bool long_run = false;
+  bool all_checks = false;
   bool seed_given = false;
   uint64_t seed = 0;
   int jobs = 3;
@@ -49,8 +52,11 @@ struct Options {
   std::string trace;
   std::string inject;
   std::string boot;
+  std::string corpus;
   Time trace_from = 0;
 };
+
+Corpus corpus;
 
 double wall() {
   using namespace std::chrono;
@@ -61,13 +67,14 @@ double wall() {
 int run_test(Bench& bench, const TestCase& test, const Options& options, double booted_in) {
   uint64_t seed = options.seed_given ? options.seed : name_seed(test.name);
   bench.reseed(seed);
-  TestContext context{bench, Rng(seed), options.long_run, seed};
+  TestContext context{bench, Rng(seed), options.long_run, seed, options.corpus.empty() ? nullptr : &corpus};
   double start = wall();
   Time sim_start = bench.sim.now();
   fprintf(stderr, "test %s seed %llu, boot %s took %.1f s\n", test.name.c_str(), (unsigned long long)seed,
           boot_name(test.boot), booted_in);
   if (options.inject == "credit")
     for (auto& host_model : bench.hosts) host_model->config.ignore_credit = true;
+  bench.checker.verbose = options.all_checks;
   uint64_t failures_at_boot = bench.checker.failures();
   if (failures_at_boot == 0) {
     test.run(context);
@@ -108,11 +115,13 @@ int main(int argc, char** argv) {
     };
     if (arg == "--list") list = true;
     else if (arg == "--long") options.long_run = true;
+    else if (arg == "--all-checks") options.all_checks = true;
     else if (arg == "--seed") options.seed = std::stoull(value()), options.seed_given = true;
     else if (arg == "--jobs") options.jobs = std::max(1, std::stoi(value()));
     else if (arg == "--timeout") options.timeout = std::stoi(value());
     else if (arg == "--logs") options.logs = value();
     else if (arg == "--coverage") options.coverage = value();
+    else if (arg == "--corpus") options.corpus = value();
     else if (arg == "--trace") options.trace = value();
     else if (arg == "--inject") options.inject = value();
     else if (arg == "--boot") options.boot = value();
@@ -160,6 +169,13 @@ int main(int argc, char** argv) {
     fprintf(stderr, "unknown fault %s\n", options.inject.c_str());
     return 2;
   }
+  if (!options.corpus.empty()) {
+    std::string error;
+    if (!corpus.open(options.corpus, &error)) {
+      fprintf(stderr, "%s\n", error.c_str());
+      return 2;
+    }
+  }
   if (!options.trace.empty() && selected.size() != 1) {
     fprintf(stderr, "--trace needs exactly one test\n");
     return 2;
@@ -174,7 +190,8 @@ int main(int argc, char** argv) {
   std::map<Boot, std::vector<const TestCase*>> by_boot;
   bool boot_found = options.boot.empty();
   Boot forced = Boot::Dictionary;
-  for (Boot kind : {Boot::Dictionary, Boot::Golden, Boot::GoldenHeader, Boot::CorruptGolden, Boot::NoDictionary})
+  for (Boot kind : {Boot::Dictionary, Boot::Golden, Boot::GoldenHeader, Boot::GoldenVerify, Boot::CorruptGolden,
+                    Boot::NoDictionary})
     if (options.boot == boot_name(kind)) forced = kind, boot_found = true;
   if (!boot_found) {
     fprintf(stderr, "unknown boot %s\n", options.boot.c_str());

@@ -48,9 +48,10 @@ void RgmiiSource::start(Time t) {
 }
 
 void RgmiiSource::load_next() {
-  if (!pull) return;
+  if (!pull || hold_frames) return;
   auto frame = pull();
   if (!frame) return;
+  frame_started_at = sim_.now();
   for (int i = 0; i < 7; i++) symbols_.push_back({0x55, true});
   symbols_.push_back({0xD5, true});
   for (uint8_t byte : *frame) symbols_.push_back({byte, true});

@@ -41,6 +41,9 @@ class RgmiiSource : public Agent {
   double period_ps() const { return half_ * 2; }
   // where the clock edge falls in the bit time, 0.5 being the eye centre
   double clock_fraction = 0.5;
+  // no new frame starts while set, so that a test can place the next one on a chosen cycle
+  bool hold_frames = false;
+  Time frame_started_at = 0;  // when the first preamble nibble of the latest frame went onto RXD
 
   void fire(Time now) override;
 

@@ -46,6 +46,14 @@ class CardStub {
   uint64_t fcs_errors = 0, dropped = 0, committed_frames = 0, gaps = 0;
   bool reports_on = true;
 
+  size_t waiting() const { return out_.size(); }
+  // drops the frames waiting to leave, as a transmit reset drops the FIFO's
+  size_t transmit_reset(size_t frames) {
+    size_t count = std::min(frames, out_.size());
+    out_.erase(out_.begin(), out_.begin() + long(count));
+    return count;
+  }
+
  private:
   struct Lane {
     int generation = 0;
@@ -453,6 +461,18 @@ void test_host_loopback(int mode) {
   if (mode == 2) {
     host.corrupt = [&](const Job& job, int, bool, bool last) { return last && job.id == 40 && job.attempt == 0; };
   }
+  // up to three transmit resets, each while several frames wait, so that some jobs lose frames in the middle
+  size_t transmit_dropped = 0;
+  int transmit_resets = 0;
+  std::function<void()> transmit_check = [&] {
+    if (card.waiting() >= 4) {
+      transmit_dropped += card.transmit_reset(2);
+      host.transmit_reset(sim.now());
+      transmit_resets++;
+    }
+    if (transmit_resets < 3) sim.after(7 * US, transmit_check);
+  };
+  if (mode == 3) sim.after(50 * US, transmit_check);
   for (int i = 0; i < 40; i++) {
     auto data = make_content(rng, Content(rng.range(0, 5)), size_t(rng.range(1, 6000)));
     host.submit(data, rng.chance(0.2));
@@ -467,7 +487,15 @@ void test_host_loopback(int mode) {
                            mismatched, first_bad.c_str(), checker.first().c_str(), host.gap_reports.size(),
                            (unsigned long long)host.lane(0).resets + host.lane(1).resets);
   if (mode == 2) ok = ok && host.lane(0).resets + host.lane(1).resets == 1 && host.generation_changes.size() == 1;
-  report(mode == 0 ? "host_loopback" : mode == 1 ? "host_loopback_errors" : "host_loopback_lane_timeout", ok, why);
+  if (mode == 3) {
+    why += format(", %d transmit resets dropped %zu frames, %llu jobs lost output, %llu later frames ignored",
+                  transmit_resets, transmit_dropped, (unsigned long long)host.transmit_lost_jobs,
+                  (unsigned long long)host.transmit_lost_frames);
+    ok = ok && transmit_resets >= 1 && host.transmit_lost_jobs > 0 && host.transmit_lost_frames > 0;
+  }
+  const char* names[] = {"host_loopback", "host_loopback_errors", "host_loopback_lane_timeout",
+                         "host_loopback_transmit_reset"};
+  report(names[mode], ok, why);
   if (ok) printf("  %s\n", why.c_str());
   if (!ok)
     for (auto& entry : host.jobs) {
@@ -550,6 +578,7 @@ int main() {
   test_host_loopback(0);
   test_host_loopback(1);
   test_host_loopback(2);
+  test_host_loopback(3);
   printf("%d passed, %d failed\n", passed, failed);
   return failed ? 1 : 0;
 }

@@ -31,7 +31,9 @@ module tb_top (
 
   output logic       ctl_rst,
   output logic       tx_rst,
-  output logic       eng_rst
+  output logic       eng_rst,
+  output logic       rx_rst [4],
+  output logic [7:0] engine_idle
 );
 
   // the PHYs pull the MDIO lines low, the board holds them high
@@ -112,5 +114,11 @@ module tb_top (
   assign ctl_rst = dut.ctl_rst;
   assign tx_rst = dut.tx_rst;
   assign eng_rst = dut.eng_rst;
+  // engines that could take a job, for the rate reports only
+  assign engine_idle = 8'(dut.job_idle);
+
+  for (genvar n = 0; n < 4; n++) begin : rx_reset
+    assign rx_rst[n] = dut.rx_rst[n];
+  end
 
 endmodule

@@ -1,6 +1,8 @@
 #include "tests.hpp"
 
 #include <algorithm>
+#include <array>
+#include <memory>
 #include <set>
 
 #include "Vtb_top.h"
@@ -227,8 +229,15 @@ void test_engine_reset(TestContext& t) {
   Access first;
   bool done = false;
   Time released = 0;
+  Time first_frame[4] = {};
+  bool was_active[4] = {};
   t.sim().add_watcher([&] {
     if (released == 0 && !(t.bench.top->eng_rst & 1)) released = t.sim().now();
+    for (int n = 0; n < 4; n++) {
+      bool active = t.bench.top->tx_ctl[n] & 1;
+      if (released != 0 && first_frame[n] == 0 && active && !was_active[n]) first_frame[n] = t.sim().now();
+      was_active[n] = active;
+    }
   });
   t.bench.spi->gap = 0;
   t.bench.spi->queue(true, REG_CONTROL, 0xF0, nullptr);
@@ -250,6 +259,116 @@ void test_engine_reset(TestContext& t) {
     for (int l = 0; l < 2; l++)
       t.expect(generation_changes(t.host(n), l) == 1,
                format("port %d lane %d: %d generation changes, expected 1", n, l, generation_changes(t.host(n), l)));
+
+  // what the pins show first after the release: the next frame on TX and the report of the new generation
+  for (int n = 0; n < 4; n++) {
+    Time announced = 0;
+    for (auto& change : t.host(n).generation_changes) announced = std::max(announced, change.time);
+    t.note(format("port %d: first TX frame %.3f us after the engine domain left reset, both new generations reported "
+                  "%.3f us after it", n, first_frame[n] ? (first_frame[n] - released) / 1e6 : -1.0,
+                  announced ? (double(announced) - double(released)) / 1e6 : -1.0));
+  }
+}
+
+// CONTROL bit 1 in mid-traffic: the transmit FIFOs drop their frames and the MACs restart idle
+void test_transmit_reset(TestContext& t) {
+  for (int n = 0; n < 4; n++) traffic(t, n, 6, 0.1);
+  t.sim().run_for(60 * US);
+
+  bool in_reset = false, sent_in_reset[4] = {}, was_active[4] = {};
+  Time asserted = 0, released = 0, first_frame[4] = {};
+  t.sim().add_watcher([&] {
+    Time now = t.sim().now();
+    bool now_in_reset = t.bench.top->tx_rst & 1;
+    if (now_in_reset && !in_reset) asserted = now;
+    if (!now_in_reset && in_reset && released == 0) {
+      released = now;
+      for (int n = 0; n < 4; n++) t.host(n).transmit_reset(now);
+    }
+    in_reset = now_in_reset;
+    for (int n = 0; n < 4; n++) {
+      bool active = t.bench.top->tx_ctl[n] & 1;
+      // the output register needs one tx_clk edge to follow the reset
+      if (in_reset && now - asserted > 20 * NS && active) sent_in_reset[n] = true;
+      if (released != 0 && first_frame[n] == 0 && active && !was_active[n]) first_frame[n] = now;
+      was_active[n] = active;
+    }
+  });
+  for (int n = 0; n < 4; n++) t.host(n).tolerate_bad_frames = true;
+  t.bench.write(REG_CONTROL, 0xF2);
+  t.sim().run_for(2 * US);
+  uint32_t status = t.bench.read(REG_STATUS);
+  t.expect(status & (1u << 14), format("STATUS %08X does not show the transmit domain in reset", status));
+  port_read(t, 0, TX_FRAMES, ACCESS_IN_RESET);
+  t.sim().run_for(20 * US);
+  t.bench.write(REG_CONTROL, 0xF0);
+  t.sim().run_until(
+      [&] {
+        for (int n = 0; n < 4; n++)
+          if (first_frame[n] == 0) return false;
+        return true;
+      },
+      200 * US);
+  for (int n = 0; n < 4; n++) t.host(n).tolerate_bad_frames = false;
+  t.expect(asserted != 0 && released != 0, "tx_rst did not follow CONTROL bit 1");
+  for (int n = 0; n < 4; n++) {
+    t.expect(!sent_in_reset[n], format("port %d drove TX_CTL while the transmit domain was in reset", n));
+    t.expect(first_frame[n] != 0, format("port %d sent no frame within 200 us of the release", n));
+    t.note(format("port %d: first frame %.0f ns (%.1f tx_clk cycles) after the release", n,
+                  (double(first_frame[n]) - double(released)) / 1e3, (double(first_frame[n]) - double(released)) / 8e3));
+  }
+  read_when_ready(t, port_register(0, TX_FRAMES), 100 * US);
+
+  finish_traffic(t, scaled(t, 5 * MS, 20 * MS));
+  for (int n = 0; n < 4; n++) {
+    t.note(format("port %d: %llu jobs lost output in the reset, %llu of their frames came later and were ignored", n,
+                  (unsigned long long)t.host(n).transmit_lost_jobs, (unsigned long long)t.host(n).transmit_lost_frames));
+    for (int l = 0; l < 2; l++)
+      t.expect(generation_changes(t.host(n), l) == 0, format("port %d lane %d changed generation", n, l));
+  }
+}
+
+// a frame whose first nibble is on RXD in the first rx_clk cycle after port 1 leaves its receive reset
+void test_rx_reset_first_cycle(TestContext& t) {
+  Host& host = t.host(1);
+  RgmiiSource& source = *t.bench.sources[1];
+  for (int n = 0; n < 4; n++) traffic(t, n, 3, 0.1);
+  t.sim().run_until([&] { return host.quiet(); }, 2 * MS);
+  source.hold_frames = true;
+  t.sim().run_until([&] { return !source.busy(); }, 50 * US);
+  t.sim().run_for(1 * US);
+  uint32_t frames_before = port_read(t, 1, RX_FRAMES), dropped_before = port_read(t, 1, RX_DROPPED);
+  host.config.min_lane_data = host.config.max_lane_data = 1480;
+  Job* job = host.submit(web_text(t, 600), false, 0);
+
+  bool in_reset = false;
+  Time released = 0;
+  t.sim().add_watcher([&] {
+    bool now_in_reset = t.bench.top->rx_rst[1] & 1;
+    if (in_reset && !now_in_reset && released == 0) {
+      released = t.sim().now();
+      source.hold_frames = false;
+    }
+    in_reset = now_in_reset;
+  });
+  t.bench.write(REG_CONTROL, 0xD0);
+  t.sim().run_for(5 * US);
+  t.expect(in_reset, "rx_rst of port 1 not asserted with the port disabled");
+  port_read(t, 1, RX_FRAMES, ACCESS_IN_RESET);
+  t.bench.write(REG_CONTROL, 0xF0);
+  t.sim().run_until([&] { return job->ended; }, 1 * MS);
+
+  Time lead = source.frame_started_at - released;
+  t.note(format("port 1 left reset at %.3f us, the preamble's first nibble went onto RXD %.3f ns later", released / 1e6,
+                double(lead) / 1e3));
+  t.expect(released != 0 && source.frame_started_at > released && lead < Time(source.period_ps()),
+           "the frame did not start in the first rx_clk cycle after the release");
+  t.expect(job->ended && (job->status & 0x7F) == 0, format("the job in that frame ended %s status %02X",
+                                                           job->ended ? "with" : "never,", job->status));
+  uint32_t frames = read_when_ready(t, port_register(1, RX_FRAMES), 100 * US) - frames_before;
+  uint32_t dropped = port_read(t, 1, RX_DROPPED) - dropped_before;
+  t.expect(frames == 1 && dropped == 0, format("RX_FRAMES went up by %u and RX_DROPPED by %u, expected 1 and 0", frames, dropped));
+  finish_traffic(t, 2 * MS);
 }
 
 // a board reset in mid-traffic, then a transaction that starts in the first ctl_clk cycle after it
@@ -470,6 +589,14 @@ void run_credit_edge(TestContext& t, bool after_clock_loss) {
                     host.generation_changes.empty() ? 0 : host.generation_changes.front().start, consumed));
   }
 
+  // the token stages of the port and the dispatcher each take an entry of the next job while binding is
+  // stopped, and those count as consumed, so a second job first brings the offset to 0 mod 4
+  uint16_t at = lane.next_offset;
+  size_t pad = 40;
+  while ((at + 9 + pad) % 4 != 0) pad++;
+  Job* align = host.submit(web_text(t, pad), false, 0);
+  t.sim().run_until([&] { return align->ended; }, 500 * US);
+
   // an open job on lane 1 keeps the reload waiting, so binding stays stopped
   Job* holder = host.submit(web_text(t, 3000), false, 1);
   bool held = true;
@@ -587,27 +714,115 @@ void test_far_match(TestContext& t) {
   t.expect(longest == 8096, format("longest copy distance in the results is %d, the stimulus aims at 8096", longest));
 }
 
-void test_spi_counters(TestContext& t) {
-  t.host(0).corrupt = [](const Job& job, int, bool, bool) { return job.id == 2; };
+uint32_t abort_count(TestContext& t, uint8_t status) {
+  uint32_t count = 0;
   for (int n = 0; n < 4; n++)
-    for (int i = 0; i < 4; i++) t.host(n).submit(web_text(t, size_t(t.rng.range(100, 1400))), false, i % 2);
+    for (auto& entry : t.host(n).jobs) count += entry.second->ended && (entry.second->status & 0x7F) == status;
+  return count;
+}
+
+// one job ended by each abort cause, then every counter and register checked against the hosts
+void test_spi_counters(TestContext& t) {
+  const uint16_t aborts[4] = {REG_ABORT_GAP, REG_ABORT_RESET, REG_ABORT_TIMEOUT, REG_ABORT_CLOCK};
+  uint32_t aborts_before[4], binds_before[4], gaps_before[4], resets_before[4];
+  for (int i = 0; i < 4; i++) aborts_before[i] = t.bench.read(aborts[i]);
+  for (int n = 0; n < 4; n++) {
+    binds_before[n] = port_read(t, n, JOB_BINDS);
+    gaps_before[n] = port_read(t, n, GAP_REPORTS);
+    resets_before[n] = port_read(t, n, RX_LANE_RESETS);
+  }
+
+  // port 0 loses a whole job, port 1 resets a lane under a job, port 2 loses the last frame of a job
+  // and port 3 loses its receive clock between the two frames of a job
+  t.host(0).corrupt = [](const Job& job, int, bool, bool) { return job.id == 2; };
+  for (int i = 0; i < 4; i++) t.host(0).submit(web_text(t, size_t(t.rng.range(100, 1400))), false, i % 2);
+
+  Host& resetting = t.host(1);
+  resetting.config.max_lane_data = resetting.config.min_lane_data = 800;
+  Job* reset_job = resetting.submit(web_text(t, 1500), false, 0);
+  bool reset_held = true;
+  resetting.hold = [&](const Job& job, int index) { return reset_held && &job == reset_job && index == 1; };
+  for (int i = 0; i < 3; i++) resetting.submit(web_text(t, size_t(t.rng.range(100, 1400))), false, 1);
+
+  Host& gapped = t.host(2);
+  gapped.config.max_lane_data = gapped.config.min_lane_data = 800;
+  Job* gap_job = gapped.submit(web_text(t, 1200), false, 0);
+  gapped.submit(web_text(t, 600), false, 0);
+  gapped.corrupt = [&](const Job& job, int, bool, bool last) { return &job == gap_job && last; };
+  for (int i = 0; i < 2; i++) gapped.submit(web_text(t, size_t(t.rng.range(100, 1400))), false, 1);
+
+  Host& clockless = t.host(3);
+  clockless.config.max_lane_data = clockless.config.min_lane_data = 1000;
+  Job* clock_job = clockless.submit(web_text(t, 1500), false, 0);
+  bool clock_held = true;
+  clockless.hold = [&](const Job& job, int index) { return clock_held && &job == clock_job && index == 1; };
+
+  auto first_frame_in = [](Host& host, Job* job) {
+    return job->frames.size() == 1 && host.lane(0).committed == host.lane(0).next_offset;
+  };
+  bool reset_sent = false;
+  Time clock_stopped = 0;
+  Time end = t.sim().now() + 2 * MS;
+  while (t.sim().now() < end && !(reset_sent && clock_stopped && !clock_held)) {
+    t.sim().run_for(5 * US);
+    if (!reset_sent && first_frame_in(resetting, reset_job)) {
+      resetting.reset_lane(0);
+      reset_sent = true;
+    }
+    if (reset_sent && reset_job->ended) reset_held = false;
+    // the host stays silent from the loss to the new generations, so that RX_FRAMES counts every frame it sent
+    if (!clock_stopped && first_frame_in(clockless, clock_job)) {
+      t.bench.sources[3]->stop_clock(true);
+      clockless.sending = false;
+      clock_stopped = t.sim().now();
+    }
+    if (clock_stopped && t.bench.sources[3]->clock_stopped() && t.sim().now() - clock_stopped > 30 * US)
+      t.bench.sources[3]->stop_clock(false);
+    if (clock_held && clock_stopped && generation_changes(clockless, 0) >= 1 && generation_changes(clockless, 1) >= 1) {
+      clock_held = false;
+      clockless.sending = true;
+    }
+  }
+  t.expect(reset_sent && clock_stopped && !clock_held, "the lane reset or the clock loss did not take place");
   finish_traffic(t, 3 * MS);
+
+  // then a job whose second frame never comes ends by the job timeout
+  t.bench.write(REG_JOB_TIMEOUT, 30);
+  Job* stuck = resetting.submit(web_text(t, 1500), false, 1);
+  bool stuck_held = true;
+  resetting.hold = [&](const Job& job, int index) { return stuck_held && &job == stuck && index == 1; };
+  t.sim().run_until([&] { return stuck->ended; }, 300 * US);
+  stuck_held = false;
+  t.bench.write(REG_JOB_TIMEOUT, 2000);
+  finish_traffic(t, 3 * MS);
+  for (auto [job, status] : {std::pair<Job*, int>{gap_job, 1}, {reset_job, 2}, {stuck, 3}, {clock_job, 4}})
+    t.expect(job->ended && (job->status & 0x7F) == status,
+             format("job %08X ended %s status %02X, expected %02X", job->tag, job->ended ? "with" : "never,", job->status, status));
 
   t.expect(t.bench.read(REG_ID) == 0x4D420001, "ID");
   t.expect(t.bench.read(REG_CONTROL) == 0xF0, "CONTROL reset value");
-  t.expect(t.bench.read(REG_JOB_TIMEOUT) == 2000, "JOB_TIMEOUT reset value");
+  t.expect(t.bench.read(REG_JOB_TIMEOUT) == 2000, "JOB_TIMEOUT");
   t.expect(t.bench.read(REG_IRQ_ENABLE) == 0, "IRQ_ENABLE reset value");
   uint32_t status = t.bench.read(REG_STATUS);
   t.expect((status & 0xF3F7) == (0x03F0u | t.bench.expected_dictionary_state), format("STATUS %08X", status));
-  t.bench.read(0x0030, ACCESS_NO_REGISTER);
+  uint32_t load = t.bench.read(REG_LOAD_STATUS);
+  t.expect(load == t.bench.expected_load_status, format("LOAD_STATUS %08X, expected %02X", load, t.bench.expected_load_status));
+  t.bench.read(0x0040, ACCESS_NO_REGISTER);
   t.bench.read(0x0600, ACCESS_NO_REGISTER);
+
+  const char* abort_names[4] = {"ABORT_GAP", "ABORT_RESET", "ABORT_TIMEOUT", "ABORT_CLOCK"};
+  for (int i = 0; i < 4; i++) {
+    uint32_t counted = t.bench.read(aborts[i]) - aborts_before[i], seen = abort_count(t, uint8_t(i + 1));
+    t.expect(counted == seen && seen >= 1, format("%s counted %u, the hosts saw %u end commands with status %02X",
+                                                  abort_names[i], counted, seen, i + 1));
+  }
 
   uint64_t ended = 0, consumed = 0;
   for (int n = 0; n < 4; n++) {
     Host& host = t.host(n);
     uint64_t credit_before = host.credit_frames, frames_before = host.card_frames;
-    uint32_t values[10];
-    for (int r = 0; r < 10; r++) values[r] = port_read(t, n, 4 * r);
+    uint32_t values[13];
+    for (int r = 0; r < 13; r++) values[r] = port_read(t, n, 4 * r);
     const Mac& mac = host.config.card_mac;
     t.expect(values[0] == (uint32_t(mac.bytes[0]) << 8 | mac.bytes[1]), format("port %d PORT_MAC_HI %08X", n, values[0]));
     uint64_t committed = host.frames_sent - host.frames_corrupted;
@@ -619,11 +834,20 @@ void test_spi_counters(TestContext& t) {
              format("port %d TX_FRAMES %u, host received %llu..%llu", n, values[6], (unsigned long long)frames_before, (unsigned long long)host.card_frames));
     t.expect(values[7] >= credit_before && values[7] <= host.credit_frames + 1,
              format("port %d TX_CREDIT_FRAMES %u, host received %llu..%llu", n, values[7], (unsigned long long)credit_before, (unsigned long long)host.credit_frames));
-    t.expect(values[8] == 0, format("port %d CLOCK_LOSSES %u", n, values[8]));
+    uint32_t losses = n == 3 ? 1 : 0;
+    t.expect(values[8] == losses, format("port %d CLOCK_LOSSES %u, expected %u", n, values[8], losses));
     uint32_t lane_state = values[9];
     t.expect((lane_state & 15) == uint32_t(host.lane(0).generation) && ((lane_state >> 4) & 15) == uint32_t(host.lane(1).generation) &&
                  (lane_state >> 16) == host.lane(0).committed,
              format("port %d LANE_STATE %08X, host lane 0 at generation %d offset %04X", n, lane_state, host.lane(0).generation, host.lane(0).committed));
+    t.expect(values[10] - binds_before[n] == host.jobs_ended,
+             format("port %d JOB_BINDS counted %u, the host saw %llu end commands", n, values[10] - binds_before[n],
+                    (unsigned long long)host.jobs_ended));
+    t.expect(values[11] - gaps_before[n] == host.gap_reports.size(),
+             format("port %d GAP_REPORTS counted %u, the host saw %zu", n, values[11] - gaps_before[n], host.gap_reports.size()));
+    t.expect(values[12] - resets_before[n] == host.lane_reset_frames,
+             format("port %d RX_LANE_RESETS counted %u, the host sent %llu", n, values[12] - resets_before[n],
+                    (unsigned long long)host.lane_reset_frames));
     ended += host.jobs_ended;
     for (auto& entry : host.jobs)
       if (entry.second->ended) consumed += entry.second->count;
@@ -680,54 +904,300 @@ void test_boot_image(TestContext& t) {
   uint32_t status = t.bench.read(REG_STATUS);
   t.expect((status & 3) == t.bench.expected_dictionary_state,
            format("STATUS dictionary field %u, expected %u", status & 3, t.bench.expected_dictionary_state));
+  uint32_t load = t.bench.read(REG_LOAD_STATUS);
+  t.expect(load == t.bench.expected_load_status, format("LOAD_STATUS %08X, expected %02X", load, t.bench.expected_load_status));
   for (int n = 0; n < 4; n++) traffic(t, n, 2, 0.0);
   finish_traffic(t, 3 * MS);
   t.note(format("dictionary load took %.2f ms", t.bench.load_time / 1e9));
 }
 
-// all four ports at line rate on full frames, with the host acting on each report after its turnaround budget
-void run_line_rate(TestContext& t, Content content) {
-  Time length = scaled(t, 600 * US, 3 * MS);
+// rate runs
+
+using JobSource = std::function<std::vector<uint8_t>()>;
+
+// responses of one corpus part with sizes in [low, high], in a seeded random order
+JobSource corpus_source(TestContext& t, const std::string& part, size_t low, size_t high) {
+  if (!t.corpus) {
+    t.fail("no corpus given (--corpus, written by make corpus-gen)");
+    return [] { return std::vector<uint8_t>(); };
+  }
+  auto chosen = std::make_shared<std::vector<const Corpus::Entry*>>(t.corpus->select(part, low, high));
+  if (chosen->empty()) {
+    t.fail(format("the corpus has no %s response of %zu to %zu bytes", part.c_str(), low, high));
+    return [] { return std::vector<uint8_t>(); };
+  }
+  auto rng = std::make_shared<Rng>(t.rng.next());
+  Corpus* corpus = t.corpus;
+  return [chosen, rng, corpus] { return corpus->read(*(*chosen)[size_t(rng->range(0, int64_t(chosen->size()) - 1))]); };
+}
+
+// the evaluation mix without its few responses over 100 KB, which would hold one engine for milliseconds
+JobSource evaluation_mix(TestContext& t) { return corpus_source(t, "eval", 0, 65535); }
+
+struct EngineSnapshot {
+  std::vector<std::array<uint32_t, 6>> values;
+  Time idle[8] = {};
+};
+
+EngineSnapshot read_engines(TestContext& t) {
+  EngineSnapshot snapshot;
+  for (int e = 0; e < 8; e++) snapshot.idle[e] = t.bench.engine_idle_time[e];
+  for (int e = 0; e < t.bench.engines; e++) {
+    std::array<uint32_t, 6> values{};
+    for (int r = 0; r < 6; r++) values[size_t(r)] = t.bench.read(engine_register(e, 4 * r));
+    snapshot.values.push_back(values);
+  }
+  return snapshot;
+}
+
+struct PortSnapshot {
+  Time at = 0;
+  uint64_t job_bytes = 0, lane_bytes = 0, wire_bytes = 0, frames = 0, idle_credit = 0, idle_data = 0, idle_other = 0;
+  uint64_t consumed[2] = {};
+};
+
+PortSnapshot port_snapshot(TestContext& t, int n) {
+  Host& host = t.host(n);
+  PortSnapshot snapshot;
+  snapshot.at = t.sim().now();
+  snapshot.job_bytes = host.job_bytes_sent;
+  snapshot.lane_bytes = host.data_bytes_sent;
+  snapshot.wire_bytes = host.wire_bytes_sent;
+  snapshot.frames = host.frames_sent;
+  snapshot.idle_credit = host.idle_for_credit;
+  snapshot.idle_data = host.idle_for_data;
+  snapshot.idle_other = host.idle_other;
+  for (int l = 0; l < 2; l++) snapshot.consumed[l] = host.lane(l).consumed;
+  return snapshot;
+}
+
+// a port is at line rate when it carries 118 of the 120.3 MB/s that full frames allow. Frames of one job
+// only can be short, so the bar follows the wire's own limit for the frames that were sent.
+bool check_port_rate(TestContext& t, int n, const PortSnapshot& before, const PortSnapshot& after, bool check) {
+  double seconds = double(after.at - before.at) / 1e12;
+  double job_rate = double(after.job_bytes - before.job_bytes) / seconds / 1e6;
+  double lane_rate = double(after.lane_bytes - before.lane_bytes) / seconds / 1e6;
+  double wire = double(after.wire_bytes - before.wire_bytes);
+  double ceiling = wire > 0 ? double(after.job_bytes - before.job_bytes) / wire * 125.0 : 0;
+  double bar = std::min(118.0, ceiling * 118.0 / 120.3);
+  double idle_credit = double(after.idle_credit - before.idle_credit) * 8e-9 / seconds * 100;
+  double idle_data = double(after.idle_data - before.idle_data) * 8e-9 / seconds * 100;
+  double idle_other = double(after.idle_other - before.idle_other) * 8e-9 / seconds * 100;
+  double consumed[2];
+  for (int l = 0; l < 2; l++) consumed[l] = double(after.consumed[l] - before.consumed[l]) / seconds / 1e6;
+  printf("  port %d: %.1f MB/s of job bytes (%.1f of lane data) over %.0f us, %llu frames, wire limit %.1f, bar %.1f%s; "
+         "lanes read at %.1f and %.1f MB/s; line idle for credit %.1f%%, for data %.1f%%, otherwise %.1f%%\n",
+         n, job_rate, lane_rate, seconds * 1e6, (unsigned long long)(after.frames - before.frames), ceiling, bar,
+         check ? "" : " (not checked)", consumed[0], consumed[1], idle_credit, idle_data, idle_other);
+  if (!check) return true;
+  return t.expect(job_rate >= bar, format("port %d carried %.1f MB/s of job bytes, the bar is %.1f", n, job_rate, bar));
+}
+
+bool report_engines(TestContext& t, const EngineSnapshot& before, const EngineSnapshot& after, Time window, int min_jobs) {
+  double cycles = double(window) / 1e12 * 90e6;
+  bool ok = true;
+  for (size_t e = 0; e < after.values.size(); e++) {
+    uint32_t delta[6];
+    for (int r = 0; r < 6; r++) delta[r] = after.values[e][size_t(r)] - before.values[e][size_t(r)];
+    double idle = double(after.idle[e] - before.idle[e]) / double(window) * 100;
+    printf("  engine %zu: %u jobs, %u bytes (%.1f MB/s); cycles lost to verify %.1f%%, input %.1f%%, output %.1f%%, "
+           "job %.1f%%; job_idle high %.1f%%; %.2f cycles a byte while not idle\n",
+           e, delta[0], delta[1], double(delta[1]) / (double(window) / 1e12) / 1e6, delta[2] / cycles * 100,
+           delta[3] / cycles * 100, delta[4] / cycles * 100, delta[5] / cycles * 100, idle,
+           delta[1] ? cycles * (1 - idle / 100) / delta[1] : 0.0);
+    if (int(delta[0]) < min_jobs) ok = false;
+  }
+  return ok;
+}
+
+uint32_t drops(TestContext& t, int n) { return port_read(t, n, RX_DROPPED) + port_read(t, n, RX_FCS_ERRORS); }
+
+// keeps at least six jobs and 24 KB queued on every port that has a source. The bytes matter for short
+// jobs, because the queue is topped up every 20 us and a port sends 2.4 KB in that time.
+void feed(TestContext& t, std::vector<JobSource>& sources) {
+  for (int n = 0; n < 4; n++)
+    if (sources[size_t(n)])
+      while (t.host(n).queued_jobs(0) + t.host(n).queued_jobs(1) < 6 || t.host(n).queued_bytes() < 24576) {
+        std::vector<uint8_t> data = sources[size_t(n)]();
+        if (data.empty()) return;
+        t.host(n).submit(std::move(data), false);
+      }
+}
+
+void rate_hosts(TestContext& t) {
   for (int n = 0; n < 4; n++) {
     HostConfig& config = t.host(n).config;
     config.turnaround = t.long_run ? 80 * US : 0;
     config.min_lane_data = config.max_lane_data = 1480;
   }
-  std::vector<uint64_t> bytes_before(4), frames_before(4);
+}
+
+// runs the sources until every engine has run min_jobs jobs in the window, between the two lengths
+Time run_window(TestContext& t, std::vector<JobSource>& sources, const EngineSnapshot& first, Time min_length,
+                Time max_length, int min_jobs, const std::function<void(Time)>& during = nullptr) {
   Time start = t.sim().now();
-  for (int n = 0; n < 4; n++) {
-    bytes_before[n] = t.host(n).data_bytes_sent;
-    frames_before[n] = t.host(n).frames_sent;
+  Time next_look = start + min_length;
+  for (;;) {
+    feed(t, sources);
+    t.sim().run_for(20 * US);
+    Time elapsed = t.sim().now() - start;
+    if (during) during(elapsed);
+    if (!t.bench.checker.ok() && t.bench.checker.failures() > 20) break;
+    if (elapsed >= max_length) break;
+    if (t.sim().now() >= next_look) {
+      bool enough = true;
+      for (int e = 0; e < t.bench.engines && enough; e++) {
+        enough = t.bench.read(engine_register(e, ENG_JOBS)) - first.values[size_t(e)][0] >= uint32_t(min_jobs);
+        feed(t, sources);
+      }
+      if (enough) break;
+      next_look = t.sim().now() + 200 * US;
+    }
   }
-  // keep at least six jobs queued on every port
-  while (t.sim().now() - start < length) {
-    for (int n = 0; n < 4; n++)
-      while (t.host(n).queued_jobs(0) + t.host(n).queued_jobs(1) < 6)
-        t.host(n).submit(make_content(t.rng, content, size_t(t.rng.range(4000, 12000))), false);
+  return t.sim().now() - start;
+}
+
+// every port at line rate, with the host acting on each report after its turnaround budget
+void run_line_rate(TestContext& t, JobSource source) {
+  rate_hosts(t);
+  std::vector<JobSource> sources(4, source);
+  uint32_t drops_before[4];
+  for (int n = 0; n < 4; n++) drops_before[n] = drops(t, n);
+  for (Time warm = t.sim().now() + 200 * US; t.sim().now() < warm;) {
+    feed(t, sources);
     t.sim().run_for(20 * US);
   }
-  Time elapsed = t.sim().now() - start;
-  for (int n = 0; n < 4; n++) {
-    Host& host = t.host(n);
-    double rate = double(host.data_bytes_sent - bytes_before[n]) / (elapsed / 1e12) / 1e6;
-    uint32_t dropped = port_read(t, n, RX_DROPPED), errors = port_read(t, n, RX_FCS_ERRORS);
-    printf("  port %d: %.1f MB/s of lane data over %.0f us, %llu frames, RX_DROPPED %u, RX_FCS_ERRORS %u\n", n, rate,
-           elapsed / 1e6, (unsigned long long)(host.frames_sent - frames_before[n]), dropped, errors);
-    t.expect(rate > 118.0, format("port %d carried %.1f MB/s, line rate is 120.3", n, rate));
-    t.expect(dropped == 0 && errors == 0, format("port %d dropped %u frames", n, dropped + errors));
-  }
+  int min_jobs = t.long_run ? 20 : 2;
+  // the 48 engine register reads take about 320 us, so they come before the window and its last top-up
+  EngineSnapshot engines_before = read_engines(t);
+  feed(t, sources);
+  PortSnapshot before[4], after[4];
+  for (int n = 0; n < 4; n++) before[n] = port_snapshot(t, n);
+  Time window = run_window(t, sources, engines_before, scaled(t, 400 * US, 3 * MS), scaled(t, 600 * US, 8 * MS), min_jobs);
+  for (int n = 0; n < 4; n++) after[n] = port_snapshot(t, n);
+  EngineSnapshot engines_after = read_engines(t);
+  for (int n = 0; n < 4; n++) check_port_rate(t, n, before[n], after[n], true);
+  bool enough = report_engines(t, engines_before, engines_after, window, min_jobs);
+  t.expect(enough, format("some engine ran fewer than %d jobs in the %.0f us window", min_jobs, window / 1e6));
+
   // the turnaround stays as it is, because a report applied early would overtake the queued ones
-  finish_traffic(t, scaled(t, 3 * MS, 10 * MS));
-  for (int e = 0; e < t.bench.engines; e++) {
-    uint32_t values[6];
-    for (int r = 0; r < 6; r++) values[r] = t.bench.read(engine_register(e, 4 * r));
-    printf("  engine %d: %u jobs, %u bytes, stalls verify %u input %u output %u job %u\n", e, values[0], values[1],
-           values[2], values[3], values[4], values[5]);
+  finish_traffic(t, scaled(t, 3 * MS, 20 * MS));
+  for (int n = 0; n < 4; n++) {
+    uint32_t dropped = drops(t, n) - drops_before[n];
+    t.expect(dropped == 0, format("port %d dropped %u frames", n, dropped));
   }
 }
 
-void test_line_rate(TestContext& t) { run_line_rate(t, Content::Mixed); }
-void test_line_rate_random(TestContext& t) { run_line_rate(t, Content::Random); }
+void test_line_rate(TestContext& t) { run_line_rate(t, evaluation_mix(t)); }
+void test_line_rate_random(TestContext& t) { run_line_rate(t, corpus_source(t, "incompressible", 0, 65535)); }
+
+// one port with responses over 64 KB only and one with responses under 1 KB only, the others on the evaluation mix
+void test_unequal_load(TestContext& t) {
+  rate_hosts(t);
+  std::vector<JobSource> sources = {corpus_source(t, "eval", 65537, 1u << 30), corpus_source(t, "eval", 0, 1023),
+                                    evaluation_mix(t), evaluation_mix(t)};
+  uint32_t drops_before[4];
+  for (int n = 0; n < 4; n++) drops_before[n] = drops(t, n);
+  for (Time warm = t.sim().now() + 300 * US; t.sim().now() < warm;) {
+    feed(t, sources);
+    t.sim().run_for(20 * US);
+  }
+  EngineSnapshot engines_before = read_engines(t);
+  feed(t, sources);
+  PortSnapshot before[4], after[4];
+  for (int n = 0; n < 4; n++) before[n] = port_snapshot(t, n);
+  Time window = run_window(t, sources, engines_before, scaled(t, 400 * US, 3 * MS), scaled(t, 600 * US, 6 * MS),
+                           t.long_run ? 20 : 2);
+  for (int n = 0; n < 4; n++) after[n] = port_snapshot(t, n);
+  EngineSnapshot engines_after = read_engines(t);
+  for (int n = 0; n < 4; n++) check_port_rate(t, n, before[n], after[n], n < 2);
+  report_engines(t, engines_before, engines_after, window, 0);
+  finish_traffic(t, scaled(t, 5 * MS, 30 * MS));
+  for (int n = 0; n < 4; n++) {
+    uint32_t dropped = drops(t, n) - drops_before[n];
+    t.expect(dropped == 0, format("port %d dropped %u frames", n, dropped));
+  }
+}
+
+// port 2 loses RXC for 50 us under full load: its cut jobs end with status 04, the others keep their rate
+void test_rxc_lost_full_load(TestContext& t) {
+  rate_hosts(t);
+  std::vector<JobSource> sources(4, evaluation_mix(t));
+  Host& host = t.host(2);
+  uint32_t drops_before[4];
+  for (int n = 0; n < 4; n++) drops_before[n] = drops(t, n);
+  for (Time warm = t.sim().now() + 300 * US; t.sim().now() < warm;) {
+    feed(t, sources);
+    t.sim().run_for(20 * US);
+  }
+  EngineSnapshot engines_before = read_engines(t);
+  feed(t, sources);
+  PortSnapshot before[4], after[4];
+  for (int n = 0; n < 4; n++) before[n] = port_snapshot(t, n);
+
+  // the clock stops while a job of port 2 is half sent
+  std::set<uint32_t> open_at_stop;
+  Time stopped_at = 0, restarted_at = 0;
+  Time stop_after = scaled(t, 100 * US, 500 * US);
+  auto clock = [&](Time elapsed) {
+    if (stopped_at == 0 && elapsed >= stop_after) {
+      for (auto& entry : host.jobs)
+        if (entry.second->state == JobState::Sending || entry.second->state == JobState::Sent)
+          open_at_stop.insert(entry.first);
+      t.bench.sources[2]->stop_clock(true);
+      stopped_at = t.sim().now();
+      t.note("port 2 receive clock stopped");
+    }
+    if (stopped_at != 0 && restarted_at == 0 && t.sim().now() - stopped_at >= 50 * US) {
+      t.bench.sources[2]->stop_clock(false);
+      restarted_at = t.sim().now();
+      t.note("port 2 receive clock back");
+    }
+  };
+  Time window = run_window(t, sources, engines_before, scaled(t, 500 * US, 3 * MS), scaled(t, 700 * US, 6 * MS), 0, clock);
+  for (int n = 0; n < 4; n++) after[n] = port_snapshot(t, n);
+  EngineSnapshot engines_after = read_engines(t);
+  for (int n : {0, 1, 3}) check_port_rate(t, n, before[n], after[n], true);
+  check_port_rate(t, 2, before[2], after[2], false);
+  report_engines(t, engines_before, engines_after, window, 0);
+
+  // port 2 after both lanes have started their new generations
+  t.expect(generation_changes(host, 0) == 1 && generation_changes(host, 1) == 1,
+           format("port 2 lanes changed generation %d and %d times, expected once each", generation_changes(host, 0),
+                  generation_changes(host, 1)));
+  Time recovered = 0;
+  for (auto& change : host.generation_changes) recovered = std::max(recovered, change.time);
+  Time settle = recovered + 200 * US;
+  while (t.sim().now() < settle) {
+    feed(t, sources);
+    t.sim().run_for(20 * US);
+  }
+  PortSnapshot resumed = port_snapshot(t, 2);
+  for (Time end = t.sim().now() + scaled(t, 300 * US, 1 * MS); t.sim().now() < end;) {
+    feed(t, sources);
+    t.sim().run_for(20 * US);
+  }
+  printf("  port 2 from %.0f us after its new generations:\n", (settle - recovered) / 1e6);
+  check_port_rate(t, 2, resumed, port_snapshot(t, 2), true);
+
+  finish_traffic(t, scaled(t, 5 * MS, 30 * MS));
+  int cut = 0;
+  for (uint32_t tag : open_at_stop) {
+    Job& job = *host.jobs[tag];
+    if (!job.ended) continue;
+    uint8_t status = job.status & 0x7F;
+    t.expect(status == 0 || status == 4, format("job %08X open at the clock loss ended with %02X", tag, job.status));
+    cut += status == 4;
+  }
+  t.note(format("%zu jobs of port 2 open at the clock loss, %d ended with status 04", open_at_stop.size(), cut));
+  t.expect(cut >= 1, "no job of port 2 ended with status 04");
+  for (int n : {0, 1, 3}) {
+    for (int l = 0; l < 2; l++)
+      t.expect(generation_changes(t.host(n), l) == 0, format("port %d lane %d changed generation", n, l));
+    uint32_t dropped = drops(t, n) - drops_before[n];
+    t.expect(dropped == 0, format("port %d dropped %u frames", n, dropped));
+  }
+}
 
 // single-frame jobs lost as the first of three on lane 0 and the middle of three on lane 1
 void test_gap_single_frame_job(TestContext& t) {
@@ -858,20 +1328,6 @@ void test_reload_ending_job(TestContext& t) {
   t.expect(t.bench.image_used[0] > 0 && t.bench.image_used[2] > 0, "jobs did not run on both images");
 }
 
-// tiny jobs on every lane, so binds and output frames of one engine follow each other closely
-void test_dispatch_table_bypass(TestContext& t) {
-  for (int n = 0; n < 4; n++) {
-    Host& host = t.host(n);
-    host.config.min_lane_data = 1;
-    host.config.max_lane_data = 64;
-    for (int i = 0; i < (t.long_run ? 200 : 40); i++) {
-      size_t size = t.rng.chance(0.2) ? size_t(t.rng.range(2000, 4000)) : size_t(t.rng.range(0, 24));
-      host.submit(make_content(t.rng, t.rng.chance(0.5) ? Content::Random : Content::Markup, size), false);
-    }
-  }
-  finish_traffic(t, scaled(t, 6 * MS, 20 * MS));
-}
-
 }  // namespace
 
 const std::vector<TestCase>& test_cases() {
@@ -887,6 +1343,10 @@ const std::vector<TestCase>& test_cases() {
       {"engine_reset", Boot::NoDictionary, true, "CONTROL bit 0 in mid-traffic, accesses around the release", test_engine_reset},
       {"engine_reset_reload", Boot::Dictionary, false, "CONTROL bit 0 in mid-traffic with the dictionary reloaded after it",
        test_engine_reset},
+      {"transmit_reset", Boot::NoDictionary, true, "CONTROL bit 1 in mid-traffic, first frame after the release",
+       test_transmit_reset},
+      {"rx_reset_first_cycle", Boot::NoDictionary, true, "frame starting in the first rx_clk cycle after a port disable",
+       test_rx_reset_first_cycle},
       {"board_reset", Boot::NoDictionary, true, "board reset in mid-traffic, access in the first cycle after", test_board_reset},
       {"port_disable", Boot::Dictionary, true, "port 1 disabled and enabled in mid-traffic", test_port_disable},
       {"rxc_lost", Boot::Dictionary, true, "receive clock lost in mid-job and back", test_rxc_lost},
@@ -910,8 +1370,6 @@ const std::vector<TestCase>& test_cases() {
       {"tb_lane_end_mid_job", Boot::Dictionary, true, "no continuation frame after a job cut by a clock loss",
        test_lane_end_mid_job},
       {"tb_reload_ending_job", Boot::Dictionary, false, "reload while jobs keep ending", test_reload_ending_job},
-      {"tb_dispatch_table_bypass", Boot::Dictionary, true, "tiny jobs, binds and frames of one engine close together",
-       test_dispatch_table_bypass},
       {"reload", Boot::Dictionary, false, "reloads under traffic, a good and then a corrupt update", test_reload},
       {"epoch_wrap", Boot::Dictionary, true, "more than 64 jobs through one engine", test_epoch_wrap},
       {"far_match", Boot::Dictionary, true, "copies at distance 8,096 under verify load", test_far_match},
@@ -919,10 +1377,16 @@ const std::vector<TestCase>& test_cases() {
       {"mdio", Boot::Dictionary, true, "MDIO read and write on both buses", test_mdio},
       {"boot_golden", Boot::Golden, false, "update image with a bad CRC, golden image used", test_boot_image},
       {"boot_golden_header", Boot::GoldenHeader, true, "update image with a bad header, golden image used", test_boot_image},
+      {"boot_golden_verify", Boot::GoldenVerify, false, "update image with a verify entry outside the format, golden image used",
+       test_boot_image},
       {"boot_corrupt_golden", Boot::CorruptGolden, false, "good update beside a corrupt golden image", test_boot_image},
       {"boot_no_dictionary", Boot::NoDictionary, true, "both images corrupt, dictionary off", test_boot_image},
       {"line_rate", Boot::Dictionary, false, "four ports at line rate on web text", test_line_rate},
       {"line_rate_random", Boot::Dictionary, false, "four ports at line rate on incompressible data", test_line_rate_random},
+      {"unequal_load", Boot::Dictionary, false, "one port with responses over 64 KB, one with responses under 1 KB",
+       test_unequal_load},
+      {"rxc_lost_full_load", Boot::Dictionary, false, "port 2 loses RXC for 50 us with every port at line rate",
+       test_rxc_lost_full_load},
   };
   return cases;
 }

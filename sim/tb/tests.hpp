@@ -9,6 +9,7 @@ struct TestContext {
   Rng rng;
   bool long_run;
   uint64_t seed;
+  Corpus* corpus;
 
   Host& host(int port) { return bench.host(port); }
   Sim& sim() { return bench.sim; }
