@@ -5,7 +5,9 @@ The plan was reviewed before design work by reading it against the
 requirements and working concrete cases through it. A second reading of the
 plan added findings 13 to 17. Findings 18 to 24 came from the unit work and
 from the Murphi models of the protocol, whose counterexamples are listed in
-:doc:`protocol_model`. Each finding below names its failing case,
+:doc:`protocol_model`. Findings 25 to 31 came from a reading of the
+job-overlap and two-byte output change against the requirements before it
+was integrated, and from the line-rate runs. Each finding below names its failing case,
 its severity, the fix, and the test or run that covers it. A cover marked
 *open* does not exist yet.
 
@@ -113,16 +115,17 @@ its severity, the fix, and the test or run that covers it. A cover marked
      - medium
      - Up to 16 transforms with affixes of up to 4 bytes, picked by the
        image builder.
-     - missed: a verifier takes 4,234 LUTs in ``make dict-ooc``, against
-       1,500 (the plan expected about 2,200). The 10% gain holds with the
-       16-entry list (``make corpus-runs``).
+     - missed: a verifier takes 3,619 LUTs at 8 engines in ``make
+       dict-ooc``, against 1,500 (the plan expected about 2,200). The 10%
+       gain holds with the 16-entry list on the evaluation part
+       (``make corpus-runs``), not on the holdout part.
    * - 12
      - Requests that carry their input bytes make a crossbar of over 5,000
        LUTs.
      - medium
      - Verifiers sit beside their engine pair and send only word
        addresses.
-     - missed: the arbiter and crossbar take 3,260 LUTs at 8 engines in
+     - missed: the arbiter and crossbar take 2,280 LUTs at 8 engines in
        ``make dict-ooc``, against 2,000 (the plan expected about 2,300).
    * - 13
      - A single-frame job lost between two intact jobs leaves no open job
@@ -227,3 +230,61 @@ its severity, the fix, and the test or run that covers it. A cover marked
        ``dispatch_pipeline_early_frame``, which shows that an engine
        offering a frame in the cycle after its bind would read an unwritten
        entry)
+   * - 25
+     - Four ports at line rate need 60.1 MB/s from each of eight engines,
+       but an engine cost 1.43 to 2.0 cycles per byte (45 to 63 MB/s), and
+       it waited for its last output frame to leave before it took the next
+       job.
+     - high
+     - The next job starts while the last frames drain, copied positions
+       leave the queues at once, and the window is read in two-byte words
+       so the front and the extension do not share a port.
+     - ``make engine-rate`` (1.240 cycles per byte on the evaluation mix at
+       lazy depth 1; style sheets, JSON and depth 2 still miss 1.25),
+       ``line_rate`` in ``make tb-long``
+   * - 26
+     - With two jobs per engine, a new job was bound to the lowest free
+       engine even when that engine still drained a job and another engine
+       was empty. Behind a full transmit FIFO of port 0 the new job of port
+       1 could write only 556 bytes of output and then stall for about
+       25 µs.
+     - medium
+     - An engine that holds no job is chosen first.
+     - ``make dispatch-test`` (a bind to an engine that holds a job while
+       another held none fails; seen to fail without the fix)
+   * - 27
+     - The job timeout prescaler was cleared one cycle late, so a
+       microsecond lasted 91 cycles and the timeout ran 1.1% long.
+     - low
+     - The prescaler wraps on its own count.
+     - ``make dispatch-test`` (a tick every 90 cycles, seen to fail without
+       the fix)
+   * - 28
+     - The token input stage of the dispatcher added about 1,000 LUTs at
+       eight engines.
+     - medium
+     - Reset and cut tokens bypass the stage, which holds the entry only.
+       The dispatcher stays over its budget.
+     - open. ``make dispatch-synth`` (5,103 LUT4 against 2,500)
+   * - 29
+     - The dispatcher missed 120 MHz out of context (102.9 MHz) on a path
+       from the job table through the framers' frame-ready logic.
+     - medium
+     - The framers' choice and the entry lanes are registered.
+     - ``make dispatch-ooc`` (121.6 to 133.9 MHz on seeds 1 to 4)
+   * - 30
+     - ``tok_ready`` to the port still depends combinationally on the
+       token kind and the reader's state, so a port-to-dispatcher-to-port
+       path remains in one cycle.
+     - low
+     - None yet. The path is one LUT on the kind and about three on the
+       reader's state.
+     - open. The full-chip place and route shows this path on the one-engine
+       build (``runs/pnr-full.md``).
+   * - 31
+     - The Murphi model of the job table has no lanes, ports or lane
+       events, so the new-generation rule and the per-port framer choice
+       with two entries per engine are not model-checked.
+     - low
+     - None. The omission is stated in :doc:`protocol_model`.
+     - ``make dispatch-test`` only

@@ -51,6 +51,35 @@ load an engine can lose up to a third of its cycles.
 One engine (90 MB/s) is slower than a port, so a host must keep at least
 two jobs in flight on a port to reach line rate, one per lane.
 
+Rate bounds
+~~~~~~~~~~~
+
+An engine costs *F* + *s* · *N* cycles for a job of *N* bytes, with about
+77 cycles of *F* for the job's start, end and the head-table clear, and *s*
+at least one cycle per byte (:doc:`engine`). The next job starts while the
+previous job's frames leave, so the output drain is not part of *F*. An
+engine must cost at most 1.25 cycles per byte over a whole job, which is 72
+MB/s at 90 MHz, 1.2 times the 60.1 MB/s that each of eight engines carries
+when four ports run at line rate.
+
+A lane feeds one job at a time, and the job stays on one engine, so a lane
+carries at most one engine's rate, 72 MB/s at 1.25 cycles per byte, and
+never more than the one entry per cycle (90 MB/s) of its reader. A port has
+two lanes, so it carries at most 144 MB/s, 1.2 times its line rate of 120.3
+MB/s, when the host keeps both lanes busy and splits its bytes about evenly
+between them. A lane that carries more than 60 % of a port's bytes limits
+the port below line rate at 1.25 cycles per byte.
+
+The output framer of a port moves two bytes per ``eng_clk`` cycle, 180
+MB/s, against at most 125 MB/s that the port can send, so the output path
+never limits a port, even on incompressible input, whose command stream
+needs no more wire time than its input (expansion bound below).
+
+Eight engines take at most 576 MB/s at 1.25 cycles per byte against the
+481 MB/s of four ports. Binding rotates over the eight lanes and prefers an
+engine that holds no job (:doc:`dispatcher`), so a lane whose job start is
+at its head waits for at most seven binds of other lanes.
+
 Job protocol
 ------------
 
