@@ -16,8 +16,8 @@ all).
 | 2 | `rtl/ctl/ctl_top.sv` | bit-flip | `make ctl-test` | equivalent |
 | 3 | `rtl/dispatch/job_table.sv` | const-plus-one | `make dispatch-test` | caught in 44 s |
 | 4 | `rtl/ctl/flash_loader.sv` | const-plus-one | `make ctl-test` | equivalent |
-| 5 | `rtl/ctl/reg_bank.sv` | const-plus-one | `make ctl-test` | equivalent |
-| 6 | `rtl/ctl/reg_bank.sv` | const-plus-one | `make ctl-test` | equivalent (not run) |
+| 5 | `rtl/ctl/reg_bank.sv` | const-plus-one | `make ctl-test` | equivalent; left the table in this landing with its line |
+| 6 | `rtl/ctl/reg_bank.sv` | const-plus-one | `make ctl-test` | equivalent (run in this landing, see below) |
 | 7 | `rtl/ctl/flash_loader.sv` | bit-flip | `make ctl-test` | caught in 49 s |
 | 8 | `rtl/ctl/flash_loader.sv` | eq-to-ne | `make ctl-test` | caught in 71 s |
 | 9 | `rtl/ctl/mdio_master.sv` | drop-not | `make ctl-test` | caught in 47 s |
@@ -43,3 +43,40 @@ run on the unchanged tree before the rows.
 
 The const-plus-one operator on a part-select bound tends to give equivalent
 faults. Later draws keep the same operator list.
+
+## Draws of this landing
+
+The table was committed before each run of its new rows. Row 5 left the
+table, because the MAC read multiplexer whose line it mutated was deleted
+when the control unit's register reads moved to a gather tree. Row 6 was
+run this time: `make ctl-test` passed with the fault (29 of 29 in 2 min
+47 s), and it is equivalent for the reason row 5 was, the 17-bit slice
+being truncated to the 16-bit `mac_hi` entry.
+
+Rows 10 to 13 were drawn in the new engine and output-path code
+(`mutate.py draw --seed 20261221` over `engine_framer.sv`,
+`match_engine.sv`, `output_framer.sv` and `tx_fifo.sv`), and row 14 over
+`rtl/` to replace row 6. Runs with `mutate.py run` on commit 6feaa19 and
+its parents:
+
+| Row | File | Operator | Check | Outcome |
+|---|---|---|---|---|
+| 10 | `rtl/dispatch/output_framer.sv` | const-plus-one | `make dispatch-test` | survived; equivalent, because the selector is read only in the gap payload, where the index runs from 8 to 10 and bit 2 is 0 |
+| 11 | `rtl/port/tx_fifo.sv` | ne-to-eq | `make port-test` | caught in 468 s |
+| 12 | `rtl/engine/match_engine.sv` | and-to-or | `make engine-test` | survived its first run, caught after `engine-test` gained its check that no cycle counts as waiting for input when the input is always offered (42 s) |
+| 13 | `rtl/engine/engine_framer.sv` | const-plus-one | `make engine-test` | does not build (Verilator width error), left the table |
+| 14 | `rtl/ctl/flash_loader.sv` | const-plus-one | `make ctl-test` | survived; equivalent, because the caller passes an 18-bit offset and the body reads bits 17 to 0 |
+
+Rows 15 to 17 replaced rows 10, 13 and 14 (`--seed 20261222` over the
+same four files for two, `--seed 1222` over `rtl/` for one), and row 18
+replaced row 15 (`--seed 20261223`):
+
+| Row | File | Operator | Check | Outcome |
+|---|---|---|---|---|
+| 15 | `rtl/engine/match_engine.sv` | const-plus-one | `make engine-test` | does not build (Verilator width error), left the table |
+| 16 | `rtl/dispatch/output_framer.sv` | const-plus-one | `make dispatch-test` | caught in 50 s |
+| 17 | `rtl/engine/match_engine.sv` | eq-to-ne | `make engine-test` | caught in 38 s, by a segmentation fault of the testbench rather than a failed check |
+| 18 | `rtl/port/tx_fifo.sv` | bit-flip | `make port-test` | caught in 532 s |
+
+The CI run of this landing runs every drawn row; its outcome is in the
+README.
