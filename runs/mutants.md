@@ -29,7 +29,8 @@ and no access decides its status before the 29th SCK edge.
 
 Rows 4, 5 and 6 raise the upper bound of a part-select by one, and the
 extra bit is truncated by the narrower destination. Rows 4 and 5 survived
-their runs. Row 6 is the same case and was marked without a run.
+their runs. Row 6 is the same case and was first marked without a run; it
+was run in this landing (below).
 
 Row 8 survived its first run: it turns the word-count check for exactly
 2,048 words into a rejection, and no test loaded an image with a count at
