@@ -153,9 +153,10 @@ its severity, the fix, and the test or run that covers it. A cover marked
      - high
      - The engine domain leaves reset without the stopped port, whose lanes
        finish their flush when RXC returns.
-     - ``make model`` (reset configuration).
-       ``tb_engine_reset_rxc_stopped`` in ``make tb-short`` fails, so
-       this finding is still open.
+     - ``make model`` (reset configuration),
+       ``tb_engine_reset_rxc_stopped`` in ``make tb-short`` (passes since
+       the lane writer drops the action of a frame cut by the receive
+       reset), ``engine_reset_cut_frame`` in ``make port-test``
    * - 16
      - The window holds bytes 95 past the decision, so distances from
        8,097 to 8,128 read overwritten bytes.
@@ -180,8 +181,8 @@ its severity, the fix, and the test or run that covers it. A cover marked
      - high
      - Widen the transmit queue and the engine output to two bytes per
        cycle.
-     - open. Not fixed in this release. ``line_rate_random`` in
-       ``make tb-long`` would show it.
+     - ``make engine-test``, ``make dispatch-test`` and ``make port-test``
+       (two bytes a cycle), ``line_rate_random`` in ``make tb-long``
    * - 19
      - A host that fails a job on its gap report later receives that job's
        own end command for a job no longer in flight.
