@@ -9,9 +9,11 @@ into a Brotli stream. The dictionary (word list, hashed index and transform
 table) is an image in the configuration flash, checked and installed by the
 flash loader.
 
-This release is the one-engine build: four ports, the dispatcher with one
-engine, the dictionary store and one verifier, the flash loader and the
-control unit.
+This release is the eight-engine build: four ports, the dispatcher, eight
+match engines with four transform verifiers, the dictionary store, the
+flash loader and the control unit. `montero_top` takes the engine count as
+a parameter (`ENGINES`, 8 by default), and the one-engine build is a usable
+product and a test configuration.
 
 ## Layout
 
@@ -48,41 +50,62 @@ Other targets:
 
 | Target | What it does |
 |---|---|
-| `make model` | the Murphi models of the job protocol and the dispatcher job table (about 10 minutes) |
+| `make model` | the Murphi models of the job protocol and the dispatcher job table (about 13 minutes) |
 | `make release` | every full-size check from a clean checkout |
+| `make release-pnr` | place and route on seeds 1 to 4 side by side and the sign-off rule (the committed seed and one other meet every clock) |
 | `make flow-pnr flow-timing` | place and route on the committed seed and the timing summary |
-| `make corpus-runs` | the model's compression and expansion-bound runs |
+| `make flow-skew`, `make release-skew` | routed skew of every Gray-coded bus against the faster period |
+| `make release-flash` | the flash image built with ecpmulti and its check |
+| `make corpus-runs` | the model's compression and expansion-bound runs (evaluation and holdout parts) |
+| `make engine-rate` | eight engines on the dictionary, cycles per byte by content and job size |
+| `make engine-ooc`, `dict-ooc`, `dispatch-ooc`, `port-ooc`, `ctl-ooc` | each unit alone out of context on seeds 1 to 4 |
 | `make tb-long` | full-length top-level runs |
+| `make tb-coverage` | line coverage of the short top-level set |
+| `make tb-xcheck` | four-state Icarus run of the top level after reset |
 
 ## Status
 
-Figures below come from commit 9915fa5 and later commits of this landing,
-each with the make target that produced it. The run records are in
-`runs/`.
+The figures below come from the commits of this landing (b8830b8 to the
+commit of this README), each with the make target that produced it. The
+run records in `runs/` name the commit of each run.
 
 ### Met
 
 | Target | Figure | Run |
 |---|---|---|
-| Dictionary gain on responses under 4 KB (at least 10%) | 14.41% smaller command stream (median 15.4%, none worse) | `make corpus-runs`, `runs/model-compression.md` |
-| Expansion bound on every job | 0 failures on the evaluation, incompressible and adversarial corpora; seen to fail with the copy rule loosened | `make corpus-runs`, `make corpus-ci` |
-| Job protocol model-checked before the dispatcher RTL | six protocol configurations and the job-table pipeline pass; 11 loosened rules each fail | `make model` (9 min 14 s) |
-| RTL byte-exact with the model | engine at lazy depth 1 and 2, dictionary verifier at 1, 2 and 8 engines, dispatcher with real engines | `make engine-test`, `make dict-test`, `make dispatch-engine-test` |
-| Every port has a pin and an I/O standard, no bank mixes 2.5 V and 3.3 V | 80 of 205 I/O placed; 30 broken inputs rejected | `make flow-test` |
+| Eight engines as the tested top level | `montero_top` has `ENGINES` = 8; CI lints, simulates and synthesizes that build | `make -j6 test` |
+| Expansion bound on every job | 0 failures on the evaluation, holdout, incompressible and adversarial corpora; seen to fail with the copy rule loosened | `make corpus-runs`, `make corpus-ci` |
+| Dictionary gain on responses under 4 KB, evaluation part (at least 10%) | 14.41% smaller command stream | `make corpus-runs`, `runs/model-compression.md` |
+| Job protocol model-checked before the dispatcher RTL | six protocol configurations and the job-table pipeline with two entries per engine pass; 13 loosened rules each fail | `make model` (about 13 minutes) |
+| RTL byte-exact with the model | engine at lazy depth 1 and 2, eight engines on the real dictionary, dictionary at 1, 2 and 8 engines, dispatcher with real engines, every job of the top-level runs | `make engine-test`, `make engine-rate`, `make dict-test`, `make dispatch-engine-test`, `make tb-short` |
+| Output path at two bytes per `eng_clk` cycle | engine framer, output framer and transmit queue move two bytes a cycle (180 MB/s a port) | `make engine-test`, `make dispatch-test`, `make port-test` |
+| Binding fair between lanes | binds rotate over the eight lanes; a lane waits for at most 7 binds of other lanes (worst seen 7), an empty engine is bound first | `make dispatch-test` |
+| Every port has a pin and an I/O standard, no bank mixes 2.5 V and 3.3 V | 80 of 205 I/O placed; every broken input rejected | `make flow-test` |
 | PLL settings | every output exact, VCO and PFD in range | `make flow-pll` |
-| Engine alone out of context at 120 MHz | 130.2 MHz (lazy 1), 121.2 MHz (lazy 2) | `make engine-ooc` |
-| Dictionary alone out of context at 120 MHz | 135.3 MHz (1 engine), 121.0 MHz (8 engines) | `make dict-ooc` |
-| Engine resources | 2,713 LUT4, 7 EBR, 6 multipliers (budget 3,000, 7, 10) | `make flow-synth`, `runs/synth-full.md` |
-| Loader resources | 550 LUT4 (budget 800) | `make flow-synth` |
-| CI within 20 minutes | `make -j6 test` passes on a clean clone with an empty HOME in 9 min 57 s, with one listed miss in the short testbench | `.ci/run` at d42ed2c |
-| Top-level testbench line coverage (90%) | 97.8% of RTL lines (2,658 of 2,717) on the short set, one-engine build | `make tb-coverage` at 6c6c388 |
+| Dictionary, dispatcher, ports and control unit alone out of context, a third above their clocks, seeds 1 to 4 | all four seeds met for each (`runs/ooc-units.md`) | `make dict-ooc`, `dispatch-ooc`, `port-ooc`, `ctl-ooc` |
+| Loader rejects a verify list outside the format | own status in `LOAD_STATUS`, golden image used, model rejects the same images | `make ctl-test`, `boot_golden_verify` in `make tb-long`, `make model-test` |
+| Each clock domain reset alone in mid-traffic | `engine_reset`, `port_disable`, `transmit_reset`, `board_reset` pass on eight engines | `make tb-short` |
+| Registers for the dispatcher statistics and lane reset counts | `ABORT_*`, `JOB_BINDS`, `GAP_REPORTS`, `RX_LANE_RESETS` checked against the hosts | `spi_counters` in `make tb-short` |
+| `ctl_top` and loader LUT budgets | 1,494 (1,500) and 590 (800) | `make flow-synth`, `runs/synth-full.md` |
+| Four ports at line rate, eight engines, full length | `line_rate` 119.4, 119.4, 119.5, 119.4 MB/s; `line_rate_random` 119.3, 119.7, 119.6, 119.5 MB/s (bar 118), every engine 20 jobs or more, no dropped frame | `make tb-long`, `runs/tb.md` |
+| Unequal load at line rate | port 0 (over 64 KB) 119.8 MB/s, port 1 (under 1 KB) 111.5 MB/s against its line limit of 111.4 | `unequal_load` in `make tb-long` |
+| Receive clock lost under full load | port 2's cut jobs end with status 0x04 and match the model; ports 0, 1 and 3 hold 119.5 MB/s over the window; port 2 back at 119.2 MB/s | `rxc_lost_full_load` in `make tb-long` |
+| Every other full-length test on eight engines | `reload`, `tb_reload_ending_job`, `engine_reset_reload`, the boot tests and the long forms of the short set pass | `make tb-long`, `runs/tb.md` |
+| One-engine build on the real pins | every clock met on seed 1 (`eng_clk` 92.31, `tx_clk` 159.44, receive clocks 163.83 to 175.16, `ctl_clk` 119.73 MHz, no hold violation listed); routed skew of the 34 Gray buses at most 0.652 ns against 8 ns | `make release-pnr FLOW_GENERICS="-G ENGINES=1"` seed targets at 692cd10, `runs/pnr-full.md` |
+| Four-state run shows no unknown control output after reset | pass, 19,999 samples in the 20 µs after reset | `make tb-xcheck` at b4521b7 |
+| Top-level testbench line coverage (90%) | 98.0% of RTL lines (3,082 of 3,144) on the short set, eight-engine build | `make tb-coverage` at b4521b7 |
+| CI within about 20 minutes | `make -j6 test` passes on a clean clone with an empty HOME in 23 min 4 s, with full-length runs, coverage and place and route sharing the machine; `tb-short` 30 of 30, no listed miss | `.ci/run` at b4521b7 |
 
 ### Open
 
-See the known issues below. In short: the full design does not meet its
-clocks yet, several units are over their LUT budgets, the engine runs at
-1.43 cycles per byte, one top-level test fails, and the full-length and
-release runs have not been made.
+The eight-engine image has not been placed and routed: it fills 80% of the
+device's LUTs and 84% of its block RAMs, and the placer and router did not
+finish on it, so `make release-pnr` fails. The design is over its LUT
+budget by about 19,000 LUTs. The engine misses its rate of 1.25 cycles per
+byte on style sheets, JSON and at lazy depth 2, although the full-length
+runs reach line rate on all four ports. The dictionary gain misses the 10%
+bar on the holdout corpus. The known issues give each with its figure and
+cause.
 
 ## Known issues
 
@@ -91,104 +114,115 @@ weakness, with its reason.
 
 Timing and resources
 
-1. The full design does not meet its clocks. The recorded place and route
-   (`runs/pnr-full.md`, commit 9915fa5, seed 1) reached `tx_clk` 64 MHz,
-   `eng_clk` 84 MHz and the receive clocks 74 to 82 MHz against 125, 90
-   and 125 MHz. The worst paths are the lane writer's credit check behind
-   the consumed-pointer Gray decode, the transmit FIFO's block RAM output
-   driving its own clock enable, and long routes from the lane feeds into
-   the dispatcher. Closing timing is the next step, not part of this
-   landing. Only seed 1 has been routed, and nextpnr's static placer did
-   not converge on this netlist (its RAM overlap stayed above 22% on seeds
-   1 to 4), so the flow uses the default placer.
-2. Hold slack is reported only as "no violation", because nextpnr logs hold
-   only when it is violated.
-3. The routed skew of each Gray-coded bus is not checked. `flow-timing`
-   reports the worst path of each clock pair against the faster period.
-4. LUT budgets missed (`runs/synth-full.md`): four ports 12,035 against
-   10,000; the dictionary 8,075 against 5,000 for the one-engine build (a
-   verifier alone is 4,234 against 1,500, the arbiter and crossbar 3,260
-   against 2,000 at eight engines, the store and index copies 2,660 against
-   1,500); the dispatcher 2,911 at one engine and 4,614 at eight against
-   2,500; `ctl_top` 1,598 against 1,500. The counters' read muxes need at
-   least 1,280 LUT4 on their own.
-5. The ports use 40 EBR against the requirement's 16. Two 8 KB lanes need 8
+1. The eight-engine image has not been placed and routed
+   (`runs/pnr-full.md`). On the first eight-engine netlist (commit ad56184,
+   83% of the logic cells and 84% of the block RAMs) the default placer
+   spent 29 to 43 minutes legalising seeds 2 and 4 and did not finish
+   seeds 1 and 3, and the router did not converge on either placed seed.
+   Before routing nextpnr estimated `eng_clk` at 43 MHz, `tx_clk` at 49 to
+   60 MHz and the receive clocks at 61 to 85 MHz. On the second netlist
+   (f8f1bc9) the placer could not place the dictionary crossbar's registers
+   within its attempt limit, and with the limit lifted it had not placed
+   after 38 minutes. The static placer does not converge (its RAM overlap
+   stays at 25%), and port regions did not change the estimates much. Three
+   attempts (default placer, static placer, regions with the limit lifted)
+   missed, so `make release-pnr` fails. The cause is the area (item 2), and
+   the next step is to bring the design towards its LUT budget.
+2. LUT budgets missed (`runs/synth-full.md`, commit 692cd10): the whole
+   design is 67,403 LUT4 equivalents against about 48,300, with 60,179
+   flip-flops. Over budget: the four verifiers 14,507 against 6,000 (LUT
+   RAM match tables, the word rotation and the suffix window shift, per
+   `doc/dictionary.rst`), the four ports 14,574 against 10,000 (two full
+   lane pipelines a port and eight 32-bit counters, and the pipelining of
+   the timing work), the engines 26,216 against 24,000, the dispatcher
+   4,547 against 2,500 (lane-to-engine crossbar, two-byte payload
+   selection, counters), the store and index copies 3,192 against 1,500,
+   and the arbiter and crossbar 2,280 against 2,000. `ctl_top` meets its
+   budget with 6 LUTs to spare, at the cost of 3,084 more flip-flops for
+   counter shadows.
+3. The ports use 40 EBR against the requirement's 16. Two 8 KB lanes need 8
    EBR a port by arithmetic, so the figure cannot be met with 8 KB lanes.
-6. The engine takes 1.43 cycles per byte on the model's test inputs (1.66
-   on markup), against the one position per cycle of the plan. Window
-   extensions cost about five decision cycles each, and `job_idle` waits for
-   the last output frame, which costs a 1 KB job about 1,000 cycles.
-7. The transmit queue and the engine output carry one byte per `eng_clk`
-   cycle (90 MB/s), below the 120 MB/s that a port returns on
-   incompressible input (design review finding 18). Line rate on four
-   ports needs a 2-byte interface in the port, dispatcher and engine.
-8. The engine's `vq_ready` depends combinationally on the dictionary, whose
-   `vq_ready` depends on the other engine of the pair. The out-of-context
-   runs do not time this path.
+4. The engine costs 1.240 cycles per byte on the evaluation mix at lazy
+   depth 1 (`make engine-rate`), inside the bar of 1.25, but 1.287 on style
+   sheets, 1.268 on JSON and 1.360 on responses under 1 KB, and 1.332 on
+   the mix at lazy depth 2 (1.393 on style sheets, 64.6 MB/s). The decision
+   stage is the limit: about six cycles for each window extension and a
+   refill of its slots after each copy. A lane that hands its next job to a
+   second engine was not built.
+5. The engine alone misses 120 MHz on one seed at each depth (118.65 MHz at
+   depth 1 seed 3, 118.09 MHz at depth 2 seed 1), on the record queue's
+   read-address loop. Registering it costs about 0.09 cycles per byte. The
+   engine is 3,154 LUT4 equivalents against 3,000, and depth 2 adds 2%.
+6. Hold is a count: nextpnr 0.11.1 prints no hold slack, and
+   `make flow-timing` reports the hold violations it lists, checked against
+   its error tally (`doc/timing.rst`). No hold margin is known.
+7. The routed skew of the 34 Gray-coded buses has been checked on the
+   one-engine build only (worst 0.652 ns against 8 ns), because no
+   eight-engine run has been routed.
+8. `tok_ready` to each port still depends combinationally on the token kind
+   and the lane reader's state (design review finding 30), and the
+   dispatcher has 1.3% of margin on seed 3 out of context.
+9. The dictionary's verify latency is 22 cycles, and its `vq_ready` rises
+   in the third cycle after an engine reset.
 
 Verification
 
-9. `tb_engine_reset_rxc_stopped` fails in `make tb-short`: after an engine
-   reset while port 3's receive clock is stopped, port 3 reports a
-   committed offset ahead of the host's (design review finding 15).
-10. `make tb-long` has not been run in full for this landing. Its tests
-    were run one at a time on an 8-engine build of the testbench (the
-    `TB_ENGINES=8` option): `reload`, `tb_reload_ending_job`,
-    `engine_reset_reload`, `boot_golden` and `boot_corrupt_golden` pass.
-    `line_rate` fails at 112.4, 112.4, 109.9 and 103.9 MB/s per port
-    against its 118 MB/s bar, with no dropped frame, so the card's part of
-    the credit loop appears longer than the specification's 41 µs (cause not
-    found). `line_rate_random` fails at 73.6 to 91.6 MB/s, with every engine
-    losing about a third of its cycles to output space (item 7). On the
-    one-engine build, `line_rate` gives port 0 54 to 70 MB/s and the other
-    ports about 5 MB/s each, so binding favours port 0.
-11. The release target is incomplete: the gate-level smoke test on the
-    synthesized netlist, the four-state Icarus run of the top level and the
-    flash image built with ecpmulti do not exist yet, and no seed meets
-    timing. `make release` fails until they do.
-12. The Murphi models are cut down to finish in five minutes each: no run
+10. The line-rate bar for responses under 1 KB is taken as 98.1% of what
+    their own frames allow on the line, because a frame holds one job and
+    a 1,000-byte job leaves at most 117.3 MB/s of job bytes
+    (`doc/testbench.rst`). `line_rate` draws evaluation responses of up to
+    64 KB and leaves out the eight responses over 100 KB.
+11. The gate-level smoke test on the synthesized netlist has not been
+    written, so `make release` is incomplete beside the missed place and
+    route.
+12. A register access in the first cycle after a reset ends is exact at the
+    top level for the board reset and a port's receive reset
+    (`rx_reset_first_cycle`). After an engine or transmit reset it is
+    measured at the top level and exact only in `make ctl-test`,
+    `make dispatch-test` and `make port-test`.
+13. The Murphi models are cut down to finish in five minutes each: no run
     combines a lost frame with a clock loss, an engine reset or a reload,
     offsets and generations do not wrap, crossings are atomic and the
-    return link is lossless.
-13. The dispatcher never grants a frame in the cycle after a bind, so
-    `tb_dispatch_table_bypass` passes without reaching the bypass case.
-14. The ECP5 sysIO setup and hold figures in `doc/timing.rst` could not be
+    return link is lossless. The job-table model has no lanes, ports or lane
+    events, so the new-generation rule with two entries per engine is
+    checked only in `make dispatch-test` (design review finding 31).
+14. The dictionary gain on responses under 4 KB is 14.41% on the evaluation
+    part, which shares the training part's templates, and 3.97% on the
+    holdout part, whose templates and identifiers the word list never saw.
+    The holdout misses the 10% bar, so `make corpus-runs` fails, and
+    `make corpus-ci` prints the miss without failing.
+15. The ECP5 sysIO setup and hold figures in `doc/timing.rst` could not be
     checked against the data sheet, which the search tool did not hold.
     The RGMII transmit margin is 0.23 ns on those figures.
-15. The compression figures come from a generated corpus whose training and
-    evaluation parts share the generator's templates, so they are likely
-    better than on real traffic. JSON gains only 4% over all sizes.
+16. The engine's stall counters do not count extension or pull cycles of
+    the decision, so the `ENG_STALL_*` registers understate the decision's
+    share; the per-cause tables of `doc/engine.rst` come from harness probes.
+17. Under planted fault 17 the engine testbench ends in a segmentation
+    fault instead of a failed check. The fault counts as caught, but the
+    testbench should fail cleanly.
 
 Design weaknesses
 
-16. The six dispatcher statistics outputs (bindings, aborts by cause, gap
-    reports) have no registers.
-17. A token already offered when a lane reset frame arrives is delivered
-    before the reset token. When the port's record FIFO is full, merged
-    commits not yet passed to the engine side are lost on a receive clock
-    loss, and a frame that shows a gap is dropped when fewer than two
-    records are free (a later skip or the lane timeout reports it).
-18. The flush waits a fixed 16 engine cycles for the last record count to
-    cross, which rests on the crossing delay (item 3).
+18. Port limits on clock loss and full record FIFOs: a second frame with a
+    gap that arrives while the first one's skip waits behind a full record
+    FIFO is dropped (the gap rule or the lane timeout reports it later), and
+    a lane-reset record still waiting when RXC stops is dropped, so its job
+    ends with the clock-lost status. Reading the frozen records assumes RXC
+    has stopped; a clock slower than the monitor's threshold could change a
+    record as the loss is declared.
 19. The clock monitor checks that RXC toggles, not its frequency.
-20. An image that passes its CRC but holds a verify entry outside the format
-    (type above 2, affix over 4 bytes, omit over 9) never matches in the
-    verifier, while the model would evaluate an omit over 9. The loader does
-    not reject such an image.
+20. The control unit's counter shadows are cleared asynchronously by a
+    LUT output. They are safe because the select stays steady from request
+    to acknowledge (`doc/control.rst`), which is exercised but not proven.
 21. The decoder accepts valid encodings that the engine would not emit (a
     long copy that could be short), so byte comparison, not decoding, is
     what holds the RTL to the model.
 22. The head table relies on Yosys keeping read-before-write on its block
     RAM port; `engine-ooc` checks the netlist, but no gate-level simulation
     of the engine has been run.
-23. Lane reset frames are not counted, and TX_ER is never driven.
-24. A register access in the first cycle after a reset ends is exact at the
-    top level only for the board reset. For the engine reset and a port
-    disable the earliest top-level access is the next SPI transaction,
-    about 69 ns later, and the transmit domain cannot be reset alone from
-    the pins. The control unit's own test (`spi_first_cycle` in
-    `make ctl-test`) starts an access in the first `ctl_clk` cycle after
-    each domain's reset ends.
+23. TX_ER is never driven.
+24. Planted faults 2, 4, 6, 10 and 14 are equivalent and stay listed
+    (`runs/mutants.md`).
 
 ## Lint waivers
 

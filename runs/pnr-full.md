@@ -162,7 +162,60 @@ These are estimates from one seed before routing, and the run was not
 routed, so `FLOW_FLOORPLAN` stays empty by default.
 
 
-## One-engine netlist
+## One-engine netlist, commit 692cd10
+
+Netlist: `make flow-synth FLOW_GENERICS="-G ENGINES=1"` on commit 692cd10
+(every unit of this landing), then the seed targets of `make release-pnr`
+with the same generics: `nextpnr-ecp5 --85k --package CABGA381 --speed 8
+--lpf constraints/montero.lpf --placer heap --seed N
+--placer-heap-cell-placement-timeout 0 --detailed-timing-report`, no
+allow-fail or allow-unconstrained option.
+
+| Resource | Used | Of |
+|---|---|---|
+| TRELLIS_COMB | 32,001 | 83,640 (38%) |
+| TRELLIS_FF | 28,775 | 83,640 (34%) |
+| DP16KD | 115 | 208 (55%) |
+| MULT18X18D | 6 | 156 |
+| TRELLIS_IO | 80 | 365 |
+
+Seed 1 meets every clock (`flow/timing_report.py` on its report):
+
+| Clock | Target MHz | Achieved MHz | Setup slack ns | Hold violations listed |
+|---|---|---|---|---|
+| `tx_clk` | 125 | 159.44 | 1.728 | 0 |
+| `ctl_clk` | 50 | 119.73 | 11.648 | 0 |
+| `eng_clk` | 90 | 92.31 | 0.278 | 0 |
+| `phy0_rxc` | 125 | 164.88 | 1.935 | 0 |
+| `phy1_rxc` | 125 | 166.56 | 1.996 | 0 |
+| `phy2_rxc` | 125 | 175.16 | 2.291 | 0 |
+| `phy3_rxc` | 125 | 163.83 | 1.896 | 0 |
+
+@@SEED2@@
+
+The worst paths of seed 1:
+
+    eng_clk  10.83 ns  dispatch.framers[1].framer.pairs (queue pop)
+                       -> ports[1].port.core.lanes[1].buffer.feed.consumed
+    ctl_clk   8.35 ns  loader.fifo read-pointer synchronizer -> loader.load_status
+    tx_clk    6.27 ns  ports[3].port.core.transmit.stamped -> ethernet_byte
+    phy3_rxc  6.10 ns  ports[3].port.core.receive.whole -> header_generation
+
+The `eng_clk` path runs from a framer's queue through the dispatcher into a
+lane feed of the port, one of the paths behind design review finding 30.
+`flow/check_skew.py` on the routed design of seed 1 checked all 34
+Gray-coded buses of the crossing table: the worst skew is 0.652 ns
+(`ports[0].port.core.lanes[0].buffer.consumed_word_sync`) against 8 ns. The
+worst path of every clock pair is at most 5.78 ns against the faster period.
+
+Against the run of commit 9915fa5 below, `tx_clk` went from 64.28 to 159.44
+MHz, the receive clocks from 74 to 82 MHz to 164 to 175 MHz, and `eng_clk`
+from 84.27 to 92.31 MHz. A run of the tree at commit fd7e9e8, before the
+ports' out-of-context fixes and the engine's throughput work, had reached
+rx 89 to 99, `tx_clk` 98.5 and `eng_clk` 83.9 MHz on seed 1.
+
+## One-engine netlist, commit 9915fa5
+
 
 Netlist: `make flow-synth` on commit 9915fa5 (`synth_ecp5 -noflatten
 -nowidelut -cmp2softlogic`), 27,884 LUT4 equivalents, 115 EBR, 6

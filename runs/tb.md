@@ -1,128 +1,101 @@
 # Top-level testbench
 
-Runs on the eight-engine build of the testbench (`TB_ENGINES=8`), Verilator
-5.046 with `--timing`, on the RTL of this landing before the two-byte output
-path, the overlapping engine jobs, the new registers and the transmit reset
-were merged into it. The tests written for those changes fail on that RTL,
-as they must, and are listed below. Times are wall-clock on a machine shared
-with other work.
+Runs on the eight-engine build (`montero_top` with `ENGINES` = 8), Verilator
+5.046 with `--timing`, on commit 2cb6a3d (every unit of this landing
+merged). Times are wall-clock on a machine shared with other work.
 
-## Short set and coverage
+## Short set
 
-`make tb-short TB_ENGINES=8` took 11 min 10 s, of which 2.5 minutes were an
-incremental rebuild and 6 min 23 s to 6 min 40 s the boot with a
-dictionary (47 ms simulated). A full build of the simulator takes 3 min
-38 s to 4 min 7 s. The testbench is then about 12.5 minutes of the critical
-path of `make -j6 test`, which was not run here, so the short set keeps its
-lengths.
+`make tb-short` on the merged tree first gave 27 of 30 passing. Three
+failures were faults of the tests, not of the design, and were fixed in
+2cb6a3d:
 
-26 of 31 tests passed.
-
-| Test | Result | Reason |
+| Test | Failure | Fix |
 |---|---|---|
-| `tb_engine_reset_rxc_stopped` | fail, listed miss | committed offset ahead of the host's after an engine reset with RXC stopped |
-| `transmit_reset` | fail | `STATUS` bit 13 never set, CONTROL bit 1 has no effect yet |
-| `spi_counters` | fail | `ABORT_*`, `JOB_BINDS`, `GAP_REPORTS`, `RX_LANE_RESETS` and `LOAD_STATUS` answer 0x02. Every other check passes, and each abort cause took place once |
-| `boot_golden_header`, `boot_no_dictionary` | fail | `LOAD_STATUS` answers 0x02 |
+| `transmit_reset` | `STATUS` 0x43F3 "does not show the transmit domain in reset" | the test read bit 13 (ctl in reset); the transmit domain is bit 14 |
+| `credit_edge`, `tb_credit_word_rounding` | "consumed offset 003C is a multiple of 4" | the token stages of the port and the dispatcher take two entries of the job that waits while binding is stopped, and they count as consumed; the test now brings the offset to a multiple of 4 first, so that it is again 2 past one when the lane is filled |
 
-`make tb-coverage TB_ENGINES=8 TB_JOBS=2` (15 min 39 s with its build)
-covered 98.1% of the RTL lines (2,665 of 2,717), against 97.8% on the
-one-engine build. The least covered files are `engine_resolver.sv` (19 of
-29 lines), `lane_reader.sv` (83 of 91) and `rx_mac.sv` (79 of 86).
+After the fix all three pass (`tb_sim transmit_reset credit_edge
+tb_credit_word_rounding`), and `tb_engine_reset_rxc_stopped`, the listed
+miss of the last landing, passes and left `sim/tb/known_misses.txt`. The
+short set in CI is in the README.
+
+## Coverage
+
+`make tb-coverage TB_JOBS=2` at b4521b7 (22 min 38 s with its build, on a
+loaded machine) covered 98.0% of the RTL lines (3,082 of 3,144) on the
+short set of the eight-engine build.
 
 ## Long set
 
-`make tb-long TB_ENGINES=8` took 46 min 44 s: 30 of 41 tests passed.
+`make tb-long TB_JOBS=5` on the build before the three test fixes:
 
 | Test | Result |
 |---|---|
-| `reload` (31 min), `engine_reset_reload`, `tb_reload_ending_job` (11 min each) | pass |
-| every short test in its long form, `rx_reset_first_cycle`, `engine_reset` | pass, `tb_engine_reset_rxc_stopped` included |
-| `boot_golden`, `boot_golden_header`, `boot_corrupt_golden`, `boot_no_dictionary` | fail on `LOAD_STATUS` only |
-| `boot_golden_verify` | fail: the update image with a 5-byte verify suffix is installed (`STATUS` dictionary field 1) |
-| `transmit_reset`, `spi_counters` | fail as in the short set |
-| `line_rate`, `line_rate_random`, `unequal_load`, `rxc_lost_full_load` | fail, see below |
+| every short test in its long form | pass, but for the three test faults above, which were rerun in short form after the fix |
+| `boot_golden`, `boot_golden_header`, `boot_corrupt_golden`, `boot_no_dictionary`, `boot_golden_verify` | pass, with `LOAD_STATUS` checked for both images |
+| `line_rate`, `line_rate_random`, `unequal_load`, `rxc_lost_full_load` | pass, figures below |
+| `reload`, `tb_reload_ending_job`, `engine_reset_reload` | @@RELOAD@@ |
 
 ## Line rate
 
-The rate tests draw jobs from the evaluation corpus, run until every engine
-has run 20 jobs in the window, and report per lane how fast the card read it
-and per engine how long `job_idle` was high. The first runs let some hosts
-run dry inside the window (up to 14% of the line time): the queue was topped
-up to six jobs every 20 µs, and the 48 `ENG_*` reads (about 320 µs of SPI)
-were taken inside the window. The figures below come from the rerun with
-both fixed (`tb_sim --long --corpus ... unequal_load rxc_lost_full_load
-line_rate line_rate_random` on the same build), in which no host ran out of
-data.
+MB/s of job bytes per port. The bar of a port in full frames is 118 MB/s
+(98.1% of 120.3); for responses under 1 KB it is 98.1% of what the port's
+own frames allow on the line (`doc/testbench.rst`, Line rate). Every host
+returns credit 80 µs after a report, the specification's turnaround.
 
-| Test | Before (recorded) | Now, ports 0 to 3 | Bar |
-|---|---|---|---|
-| `line_rate` | 112.4, 112.4, 109.9, 103.9 | 116.0, 114.8, 110.5, 114.8 | 117.4 to 117.7 |
-| `line_rate_random` | 91.6, 90.0, 89.9, 73.6 | 88.2, 88.5, 88.1, 81.4 | 117.4 to 117.8 |
-| `unequal_load`, ports 0 and 1 | not run | 119.0 (responses over 64 KB), 79.4 (under 1 KB) | 118.0, 109.4 |
-| `rxc_lost_full_load`, ports 0, 1, 3 | not run | 115.0, 116.4, 104.5; port 2 from 200 µs after its new generations 117.3 (bar 117.7) | 117.1 to 117.5 |
+| Test | Port 0 | Port 1 | Port 2 | Port 3 | Before this landing |
+|---|---|---|---|---|---|
+| `line_rate` (evaluation responses up to 64 KB) | 119.4 | 119.4 | 119.5 | 119.4 | 112.4, 112.4, 109.9, 103.9 |
+| `line_rate_random` (incompressible) | 119.3 | 119.7 | 119.6 | 119.5 | 91.6, 90.0, 89.9, 73.6 |
+| `unequal_load` (port 0 over 64 KB, port 1 under 1 KB) | 119.8 | 111.5 (line limit 111.4, bar 109.3) | 119.1 | 119.2 | not run |
+| `rxc_lost_full_load` (port 2's RXC stopped for 50 µs) | 119.5 | 119.5 | 119.2 from 200 µs after its new generations | 119.6 | not run |
 
-MB/s of job bytes. "Before" is the recorded `line_rate` on the test's own
-generated text of 4 to 12 KB.
+Every run went on until every engine had run at least 20 jobs in the
+window (5.3 to 6.0 ms). No frame was dropped and no host waited for data.
+Hosts waited for credit 0.2 to 0.6% of the line time (1.6% on port 2 in
+`rxc_lost_full_load`, over the whole window including the loss).
 
 From `line_rate`:
 
-    port 0: 116.0 MB/s of job bytes ... lanes read at 58.8 and 57.1 MB/s; line idle for credit 3.4%, for data 0.0%, otherwise 0.0%
-    port 2: 110.5 MB/s of job bytes ... lanes read at 54.2 and 54.6 MB/s; line idle for credit 7.7%, for data 0.0%, otherwise 0.0%
-    engine 4: 20 jobs, 259877 bytes (63.4 MB/s); cycles lost to verify 1.0%, input 3.0%, output 0.3%, job 0.4%; job_idle high 0.0%; 1.42 cycles a byte while not idle
-    engine 5: 39 jobs, 235172 bytes (57.4 MB/s); cycles lost to verify 0.9%, input 1.9%, output 0.1%, job 0.7%; job_idle high 1.7%; 1.54 cycles a byte while not idle
+    port 0: 119.4 MB/s of job bytes (119.5 of lane data) over 5324 us, 474 frames, wire limit 119.7, bar 117.4; lanes read at 59.9 and 59.8 MB/s; line idle for credit 0.2%, for data 0.0%, otherwise 0.0%
+    engine 0: 45 jobs, 337627 bytes (63.4 MB/s); cycles lost to verify 3.2%, input 15.2%, output 0.0%, job 3.2%; job_idle high 4.8%; 1.35 cycles a byte while not idle
 
-The suspected cause is confirmed. A lane feeds one job at a time, so no lane
-was read faster than one engine runs (at most 60.4 MB/s in every run) and a
-port is served by at most two engines. An engine spends 1.42 to 1.54 cycles
-on a byte of this text (57 to 63 MB/s), so two engines give a port 114 to
-127 MB/s with no stall at all. Every engine was busy for 98 to 100% of the
-window, so no idle engine could have taken more of a lane's work, and each
-lost 0.9 to 3.5% of its cycles waiting for lane data while its host waited
-for credit for 3.4 to 7.7% of the line time (the credit loop at the 80 µs
-turnaround). Line rate needs fewer cycles per byte (below about 1.45 with
-today's stalls) or a lane that passes its next job to a second engine before
-the first has read its own to the end.
+Each lane was read at 58.5 to 60.3 MB/s, half a port, and every engine lost
+13 to 17% of its cycles waiting for lane data, so the engines had room to
+spare. On incompressible input the engines lost 28 to 30% to lane data and
+none to output space, where the one-byte transmit queue had cost them a
+third before. The cause of the earlier miss, that a lane feeds one job at a
+time so a port is served by at most two engines, holds: what changed is the
+engine's cost (job overlap and faster decisions, 1.32 to 1.41 cycles a byte
+while busy in these runs, including its stalls) and the two-byte output
+path.
 
-On incompressible data every engine lost about a third of its cycles to
-output space, the one-byte transmit queue of 90 MB/s per port, and the hosts
-waited for credit 26 to 32% of the line time.
-
-In `unequal_load` the port with responses over 64 KB reached 119.0 MB/s.
-The port with responses under 1 KB reached 79.4 MB/s: its lanes were read at
-45.5 and 34.7 MB/s, because every job costs its engine the bind, the end
-and, in this RTL, the wait for its last output frame before `job_idle`
-rises. Its bar is 109.4 MB/s and not 118 MB/s, because a frame holds one job
-and costs 58 bytes of framing, so a 1,000-byte job allows at most 117.3 MB/s
-on the line (`doc/testbench.rst`, Line rate).
+In `unequal_load` the port with responses under 1 KB reached its line limit
+with no credit wait: its lanes were read at 54.5 and 57.0 MB/s, and its
+engines (up to 424 jobs each) lost 5 to 6% of their cycles to job starts
+and ends.
 
 ## Receive clock lost under full load
 
-`rxc_lost_full_load` stops the RXC of port 2 for 50 µs with every port at
-line rate. In every run the jobs of port 2 open at the loss ended complete
-or with status 0x04 and matched the model on their consumed bytes, and no
-other lane changed generation or dropped a frame. In the first long run and
-in the final rerun one job vanished in the card: the first job of port 2
-lane 1 in its new generation, sent whole right after the report and read by
-the card (its credit came back), never returned a frame or an end command.
-In both runs lane 1 had been cut at a job boundary, while lane 0, cut inside
-a job, recovered. A run with other host timing did not show it. The cause
-is not found.
-
-    port 2 lane 1 generation 1 to 2 at offset 01FE (host had sent to 1D14)
-    check: 82260.020 us: jobs still open after 30000 us: p2.l1:031CB70E(sent,6929/6929 sent,0 frames back,generation 2,01FE..1D14,first frame at 48538.547 us)
+`rxc_lost_full_load` stops port 2's RXC for 50 µs with every port at line
+rate. Its cut jobs ended with status 0x04 and matched the model on their
+consumed bytes, the other ports kept 119.5 MB/s over the whole window, and
+port 2 was back at 119.2 MB/s 200 µs after its new generations. The job
+that vanished after the loss on the RTL before this landing (port 2 lane 1,
+cut at a job boundary) did not recur; the port's fix to the lane writer's
+action after a receive reset is the likely reason, but the earlier trace was
+not replayed.
 
 ## Four-state run
 
-`make tb-xcheck TB_ENGINES=8` (4 min 35 s) passed: 19,999 samples of every
-output in the 20 µs after the card domains left reset at 5.08 µs, none
-unknown. Before the card reset was held low for the first picosecond, every
-control-domain output stayed unknown (19,999 of 19,999 samples), because
-the reset synchronizers never saw an edge on their asynchronous set.
+`make tb-xcheck` at b4521b7 (5 min 39 s) passed: 19,999 samples of every
+output in the 20 µs after the card domains left reset, none unknown. Before the card reset was held low for the first
+picosecond, every control-domain output stayed unknown, because the reset
+synchronizers never saw an edge on their asynchronous set.
 
 ## Not run
 
-The gate-level smoke test on the synthesized netlist was not built. `make
--j6 test` was not run, because it needs more processes than this run had.
+The gate-level smoke test on the synthesized netlist was not built.
 `rx_reset_first_cycle` passes, and its timing check was not seen to fail on
 a late frame.
