@@ -29,8 +29,9 @@ its severity, the fix, and the test or run that covers it. A cover marked
        descriptor FIFO of frame ends. Flushes and the credit stamp cross as
        held values with a handshake.
      - ``make port-test`` (crossings with synchronizers that resolve each
-       bit on a random edge). The routed skew of each Gray bus is open:
-       ``flow-timing`` reports only the worst path of each clock pair.
+       bit on a random edge), ``make flow-skew`` (routed skew of all 34
+       Gray-coded buses at most 0.652 ns against 8 ns on the one-engine
+       build; no eight-engine run has been routed)
    * - 2
      - A 3-byte copy of 4 bytes inside a literal run costs one byte more
        than the literals, so 4-byte matches more than 2,048 bytes back
@@ -49,9 +50,9 @@ its severity, the fix, and the test or run that covers it. A cover marked
      - high
      - The transmit MAC stamps credits as each frame starts, and lanes are
        8 KB, which leaves the host 80 µs.
-     - open. The full-length run at line rate (``line_rate`` in ``make
-       tb-long``) has not been run, and the one-engine build cannot reach
-       line rate.
+     - ``line_rate`` and ``line_rate_random`` in ``make tb-long`` on eight
+       engines with the host's 80 µs turnaround (119.3 to 119.7 MB/s a
+       port, hosts waiting for credit 0.2 to 0.6% of the line time)
    * - 4
      - A lane restarted at offset 0 after a clock loss announces a limit
        that the host's numbering has long passed, so the port never
@@ -91,9 +92,10 @@ its severity, the fix, and the test or run that covers it. A cover marked
      - high
      - Update bitstream at 0, golden at 0x400000, jump table in the last
        256 bytes.
-     - open. The release run that builds the flash image with ecpmulti
-       does not exist yet. The fallback itself cannot be shown without a
-       board.
+     - ``make release-flash`` builds the flash image with ecpmulti and
+       checks the jump table and the region addresses; it has run on the
+       pin proof bitstream only. The fallback itself cannot be shown
+       without a board.
    * - 9
      - Head-table entries cleared to an epoch that a later job uses look
        valid to that job.
@@ -108,7 +110,8 @@ its severity, the fix, and the test or run that covers it. A cover marked
      - A slice grants two requests per cycle when both words fit one port.
      - ``make dict-test`` (8 engines, every engine on one slice) and the
        verify rate of ``make corpus-runs`` (0.341 requests per position).
-       Lost cycles by cause at full load are open.
+       The full-length runs report lost cycles by cause per engine (0.7 to
+       3.6% waiting for verify results in ``make tb-long``).
    * - 11
      - 32 transforms with 8-byte affixes need over 13,000 LUTs in four
        verifiers.
