@@ -540,7 +540,7 @@ gap report and the traffic summary, is written to
 ``build/tb/tb_sim_trace``, which writes a VCD waveform of one test with
 ``--trace FILE`` from the simulated time given by ``--trace-from US``.
 
-``make tb-build TB_ENGINES=8`` builds the card with another engine count
+``make tb-build TB_ENGINES=1`` builds the card with another engine count
 than the default of ``montero_top``. A stamp file in the build folder names
 the count, so changing it rebuilds the simulators. The tests read the engine
 count from the register map, and the checks that need an engine per lane
