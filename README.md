@@ -91,7 +91,7 @@ run records in `runs/` name the commit of each run.
 | Unequal load at line rate | port 0 (over 64 KB) 119.8 MB/s, port 1 (under 1 KB) 111.5 MB/s against its line limit of 111.4 | `unequal_load` in `make tb-long` |
 | Receive clock lost under full load | port 2's cut jobs end with status 0x04 and match the model; ports 0, 1 and 3 hold 119.5 MB/s over the window; port 2 back at 119.2 MB/s | `rxc_lost_full_load` in `make tb-long` |
 | Every other full-length test on eight engines | `reload`, `tb_reload_ending_job`, `engine_reset_reload`, the boot tests and the long forms of the short set pass | `make tb-long`, `runs/tb.md` |
-| One-engine build on the real pins | every clock met on seed 1 (`eng_clk` 92.31, `tx_clk` 159.44, receive clocks 163.83 to 175.16, `ctl_clk` 119.73 MHz, no hold violation listed); routed skew of the 34 Gray buses at most 0.652 ns against 8 ns | `make release-pnr FLOW_GENERICS="-G ENGINES=1"` seed targets at 692cd10, `runs/pnr-full.md` |
+| One-engine build on the real pins | every clock met on seed 1 (`eng_clk` 92.31, `tx_clk` 159.44, receive clocks 163.83 to 175.16, `ctl_clk` 119.73 MHz, no hold violation listed); routed skew of the 34 Gray buses at most 0.652 ns against 8 ns | seed targets of `make release-pnr` with `FLOW_GENERICS="-G ENGINES=1"` at 692cd10, `runs/pnr-full.md` |
 | Four-state run shows no unknown control output after reset | pass, 19,999 samples in the 20 µs after reset | `make tb-xcheck` at b4521b7 |
 | Top-level testbench line coverage (90%) | 98.0% of RTL lines (3,082 of 3,144) on the short set, eight-engine build | `make tb-coverage` at b4521b7 |
 | CI within about 20 minutes | `make -j6 test` passes on a clean clone with an empty HOME in 23 min 4 s, with full-length runs, coverage and place and route sharing the machine; `tb-short` 30 of 30, no listed miss | `.ci/run` at b4521b7 |
@@ -127,7 +127,10 @@ Timing and resources
    stays at 25%), and port regions did not change the estimates much. Three
    attempts (default placer, static placer, regions with the limit lifted)
    missed, so `make release-pnr` fails. The cause is the area (item 2), and
-   the next step is to bring the design towards its LUT budget.
+   the next step is to bring the design towards its LUT budget. The
+   one-engine build meets every clock on seed 1, but its seed 2 had not
+   finished routing when the record was written, so the release rule is
+   not shown for that build either.
 2. LUT budgets missed (`runs/synth-full.md`, commit 692cd10): the whole
    design is 67,403 LUT4 equivalents against about 48,300, with 60,179
    flip-flops. Over budget: the four verifiers 14,507 against 6,000 (LUT

@@ -168,8 +168,12 @@ Netlist: `make flow-synth FLOW_GENERICS="-G ENGINES=1"` on commit 692cd10
 (every unit of this landing), then the seed targets of `make release-pnr`
 with the same generics: `nextpnr-ecp5 --85k --package CABGA381 --speed 8
 --lpf constraints/montero.lpf --placer heap --seed N
---placer-heap-cell-placement-timeout 0 --detailed-timing-report`, no
-allow-fail or allow-unconstrained option.
+--detailed-timing-report`, no allow-fail or allow-unconstrained option.
+Seed 1 ran before `FLOW_PNR_FLAGS` was added, with nextpnr's default
+attempt limit, which it did not reach. Seed 2 first failed on that limit
+("Unable to find legal placement for cell
+'engines[0].engine.s1_folded_TRELLIS_FF_Q'") and was run again with
+`--placer-heap-cell-placement-timeout 0`.
 
 | Resource | Used | Of |
 |---|---|---|
@@ -191,7 +195,10 @@ Seed 1 meets every clock (`flow/timing_report.py` on its report):
 | `phy2_rxc` | 125 | 175.16 | 2.291 | 0 |
 | `phy3_rxc` | 125 | 163.83 | 1.896 | 0 |
 
-@@SEED2@@
+Seed 2, with the limit lifted, placed and was still routing (87,695 arcs
+left after 122,000 router iterations, 80 minutes into the run) when this
+record was written, so no second seed of the one-engine build is on record
+and the release rule is not shown for it.
 
 The worst paths of seed 1:
 
