@@ -150,8 +150,9 @@ Timing and resources
    sheets, 1.268 on JSON and 1.360 on responses under 1 KB, and 1.332 on
    the mix at lazy depth 2 (1.393 on style sheets, 64.6 MB/s). The decision
    stage is the limit: about six cycles for each window extension and a
-   refill of its slots after each copy. A lane that hands its next job to a
-   second engine was not built.
+   refill of its slots after each copy. `engine-rate` keeps the input
+   always available and the output never held back. A lane that hands its
+   next job to a second engine was not built.
 5. The engine alone misses 120 MHz on one seed at each depth (118.65 MHz at
    depth 1 seed 3, 118.09 MHz at depth 2 seed 1), on the record queue's
    read-address loop. Registering it costs about 0.09 cycles per byte. The
@@ -223,7 +224,7 @@ Design weaknesses
 22. The head table relies on Yosys keeping read-before-write on its block
     RAM port; `engine-ooc` checks the netlist, but no gate-level simulation
     of the engine has been run.
-23. TX_ER is never driven.
+23. TX_ER is held low and never asserted.
 24. Planted faults 2, 4, 6, 10 and 14 are equivalent and stay listed
     (`runs/mutants.md`).
 
