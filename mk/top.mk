@@ -23,4 +23,4 @@ top-lint: $(FLOW_CELLS)
 MUTANT_CHECKS := $(sort $(shell cut -f6 tests/mutation/mutants.tsv | tail -n +2 | sed 's/^make //'))
 
 mutants: $(MUTANT_CHECKS)
-	python3 tests/mutation/mutate.py run --workdir $(BUILD)/mutation
+	python3 tests/mutation/mutate.py run --workdir $(BUILD)/mutation --jobs 6
