@@ -94,7 +94,7 @@ run records in `runs/` name the commit of each run.
 | One-engine build on the real pins | every clock met on seed 1 (`eng_clk` 92.31, `tx_clk` 159.44, receive clocks 163.83 to 175.16, `ctl_clk` 119.73 MHz, no hold violation listed); routed skew of the 34 Gray buses at most 0.652 ns against 8 ns | seed targets of `make release-pnr` with `FLOW_GENERICS="-G ENGINES=1"` at 692cd10, `runs/pnr-full.md` |
 | Four-state run shows no unknown control output after reset | pass, 19,999 samples in the 20 µs after reset | `make tb-xcheck` at b4521b7 |
 | Top-level testbench line coverage (90%) | 98.0% of RTL lines (3,082 of 3,144) on the short set, eight-engine build | `make tb-coverage` at b4521b7 |
-| CI within about 20 minutes | `make -j6 test` passes on a clean clone with an empty HOME in 23 min 34 s (one place and route sharing the machine), 3 min over the aim; `tb-short` 30 of 30, no listed miss, every drawn planted fault caught | `.ci/run` at 1f24b0e |
+| CI within about 20 minutes | `make -j6 test` passes on a clean clone with an empty HOME in 21 min 49 s (one place and route sharing the machine); `tb-short` 30 of 30, no listed miss, every drawn planted fault caught | `.ci/run` at 335e631 |
 
 ### Open
 
