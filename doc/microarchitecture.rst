@@ -253,6 +253,13 @@ output frame buffer. It also drives the counters of its ``ENG_*`` registers
 as 32-bit outputs: ``stat_jobs``, ``stat_bytes``, ``stat_stall_verify``,
 ``stat_stall_input``, ``stat_stall_output`` and ``stat_stall_job``.
 
+The output handshake passes a two-entry register slice at the top level
+(``skid_stage``) on its way from each engine to the dispatcher, so the
+output frames reach the framers two cycles later than the engine offers
+them and the engine's ``out_ready`` is a flip-flop. The frames keep their
+order, and ``job_idle`` is not delayed, because the dispatcher releases an
+engine's output entry only when the job's last frame has passed.
+
 Dictionary ports
 ----------------
 

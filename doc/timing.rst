@@ -274,3 +274,23 @@ The committed seed (``FLOW_SEED``) and at least one of the other three must
 meet every clock, setup and hold. Every seed is reported. The target fails
 when the committed seed misses, when no other seed meets every clock, or
 when a report or log is missing or cannot be parsed.
+
+Unit boundaries
+---------------
+
+At eight engines the units sit far apart on the die, so a path that leaves
+a register in one unit, passes through the logic of a second and ends in a
+register of a third (or of the first again) has to cross the die twice in
+one cycle. ``make flow-boundaries`` runs ``flow/check_boundaries.py`` on the
+flattened netlist and lists every such class of paths, where a unit is a
+top-level instance (``ports[2]``, ``engines[5]``, ``dispatch``,
+``dictionary``). The check fails on any class that ``flow/boundaries.txt``
+does not list, and on a listed class that no longer occurs. The classes
+allowed there are the reset requests and PLL lock signals on their way into
+the reset synchronizers, which assert asynchronously, and the MDIO pad,
+whose output and input meet in a tristate buffer of the netlist.
+
+The engines' output handshake to the dispatcher passes a register slice of
+its own at the top level (``rtl/skid_stage.sv``), whose valid, data and
+ready all leave flip-flops, because the framer's ``out_ready`` depended on
+the engine's ``out_valid`` in the same cycle.

@@ -56,3 +56,4 @@ rtl/port/token_stage.sv
 rtl/port/tx_fifo.sv
 rtl/port/tx_mac.sv
 rtl/reset_sync.sv
+rtl/skid_stage.sv

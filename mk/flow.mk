@@ -20,7 +20,7 @@ FLOW_VCCIO    := 0=3.3,1=3.3,8=3.3,2=2.5,3=2.5,6=2.5,7=2.5
 FLOW_DQS      := 'phy(\d)_(rxd\[\d\]|rx_ctl|txc|txd\[\d\]|tx_ctl)=phy\1_rxc'
 FLOW_NO_PATHS := osc_clk,tx_clk_90
 
-.PHONY: flow-synth flow-pnr flow-pack flow-pack-check flow-timing flow-skew flow-png flow-pins flow-pll flow-io-cells \
+.PHONY: flow-synth flow-boundaries flow-pnr flow-pack flow-pack-check flow-timing flow-skew flow-png flow-pins flow-pll flow-io-cells \
         flow-check-test flow-sim-test flow-io-proof flow-test flow-clean
 
 # read_slang needs every primitive with its parameters, and Yosys keeps DP16KD apart from the others
@@ -68,6 +68,12 @@ flow-timing: $(FLOW_OUT)/report.json
 # routed skew of every Gray-coded bus of the crossing table
 flow-skew: $(FLOW_OUT)/report.json
 	python3 flow/check_skew.py $< --routed $(FLOW_OUT)/routed.json --doc doc/clocks.rst --lpf $(FLOW_LPF)
+
+# no register-to-register path crosses two unit boundaries in one cycle, except the listed classes
+flow-boundaries: $(FLOW_OUT)/synth.json flow/boundaries.txt
+	python3 flow/check_boundaries.py $< --allow flow/boundaries.txt > $(FLOW_OUT)/boundaries.txt 2>&1 || \
+	  { cat $(FLOW_OUT)/boundaries.txt; exit 1; }
+	grep -E '^(allowed|listed miss|[0-9]+ path classes)' $(FLOW_OUT)/boundaries.txt
 
 flow-io-cells: $(FLOW_OUT)/synth.json
 	python3 flow/check_io_cells.py $< --top $(FLOW_TOP)

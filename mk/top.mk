@@ -8,7 +8,7 @@ TOP_SIM   := $(wildcard sim/ecp5/*.v)
 test: ci
 
 ci: lint model-test corpus-ci flow-test ctl-test port-test engine-test dict-test dispatch-test \
-    tb-short flow-synth flow-pack-check mutants
+    tb-short flow-synth flow-boundaries flow-pack-check mutants
 	@echo "ci: every check passed"
 
 lint: top-lint port-lint engine-lint dict-lint ctl-lint dispatch-lint

@@ -227,6 +227,23 @@ module montero_top
     .stat_binds, .stat_gap_reports, .stat_gap_ends, .stat_reset_ends, .stat_timeout_ends, .stat_clock_ends
   );
 
+  // output register slices, one per engine, between the engines and the dispatcher
+  logic [ENGINES-1:0]        eng_out_valid, eng_out_ready, eng_out_two, eng_out_first, eng_out_last;
+  logic [ENGINES-1:0]        eng_out_job_last;
+  logic [ENGINES-1:0][15:0]  eng_out_data;
+  logic [ENGINES-1:0][10:0]  eng_out_len;
+
+  for (genvar e = 0; e < ENGINES; e++) begin : out_stages
+    skid_stage #(.WIDTH(31)) stage (
+      .clk(eng_clk), .rst(eng_rst),
+      .in_valid(eng_out_valid[e]), .in_ready(eng_out_ready[e]),
+      .in_data({eng_out_data[e], eng_out_two[e], eng_out_first[e], eng_out_last[e], eng_out_len[e],
+                eng_out_job_last[e]}),
+      .out_valid(out_valid[e]), .out_ready(out_ready[e]),
+      .out_data({out_data[e], out_two[e], out_first[e], out_last[e], out_len[e], out_job_last[e]})
+    );
+  end
+
   // match engines and dictionary
   logic [ENGINES-1:0]        idx_rd, vq_valid, vq_ready, vr_valid, vr_pass;
   logic [ENGINES-1:0][11:0]  idx_addr;
@@ -245,9 +262,9 @@ module montero_top
       .job_start(job_start[e]), .job_dict_off(job_dict_off[e]), .job_idle(job_idle[e]),
       .in_valid(in_valid[e]), .in_ready(in_ready[e]), .in_end(in_end[e]), .in_data(in_data[e]),
       .in_status(in_status[e]),
-      .out_valid(out_valid[e]), .out_ready(out_ready[e]), .out_data(out_data[e]), .out_two(out_two[e]),
-      .out_first(out_first[e]), .out_last(out_last[e]), .out_len(out_len[e]),
-      .out_job_last(out_job_last[e]),
+      .out_valid(eng_out_valid[e]), .out_ready(eng_out_ready[e]), .out_data(eng_out_data[e]),
+      .out_two(eng_out_two[e]), .out_first(eng_out_first[e]), .out_last(eng_out_last[e]),
+      .out_len(eng_out_len[e]), .out_job_last(eng_out_job_last[e]),
       .idx_rd(idx_rd[e]), .idx_addr(idx_addr[e]), .idx_entry(idx_entry[e]),
       .vq_valid(vq_valid[e]), .vq_ready(vq_ready[e]), .vq_pos(vq_pos[e]), .vq_len(vq_len[e]),
       .vq_num(vq_num[e]), .vq_bytes(vq_bytes[e]), .vq_before(vq_before[e]), .vq_after(vq_after[e]),
