@@ -25,7 +25,7 @@ DICT_TESTS := $(foreach n,$(DICT_ENGINES),$(DICT_DIR)/test_e$(n)/Vdict_top)
 
 $(DICT_DIR)/test_e%/Vdict_top: $(DICT_SOURCES) sim/unit/dict/dict_test.cpp $(BUILD)/model/libmbrmodel.a
 	@mkdir -p $(dir $@)
-	verilator --cc --exe --build -O2 -j 3 -Wno-fatal -GENGINES=$* --top-module dict_top \
+	verilator --cc --exe --build -O2 -j 2 -Wno-fatal -GENGINES=$* --top-module dict_top \
 	  -Mdir $(dir $@) -o Vdict_top \
 	  -CFLAGS "-std=c++17 -O2 -DENGINES=$* -I$(CURDIR)/model" \
 	  -LDFLAGS "$(abspath $(BUILD)/model/libmbrmodel.a)" \

@@ -29,8 +29,10 @@ module dict_config
     else
       reset <= 1'b0;
 
-  // verify list bytes as installed (entry x 16 + byte) and the entry count
-  (* ram_style = "distributed" *) logic [7:0] list_bytes [0:255];
+  // Verify list bytes as installed (entry x 16 + byte), and the entry count.
+  // The list sits in a block RAM, because as LUT RAM it takes 32 cells and a
+  // read multiplexer, and the list read is registered anyway.
+  (* ram_style = "block" *) logic [7:0] list_bytes [0:255];
   logic [4:0] count;
 
   always_ff @(posedge clk)
@@ -213,14 +215,15 @@ module dict_config
   logic [TABLES-1:0] token;
 
   always_ff @(posedge clk or posedge reset)
-    if (reset) begin
+    if (reset)
       token <= TABLES'(1);
-      table_select <= '0;
-    end else begin
-      if (writing && value == 4'd15)
-        token <= {token[TABLES-2:0], token[TABLES-1]};
-      table_select <= writing ? token : '0;
-    end
+    else if (writing && value == 4'd15)
+      token <= {token[TABLES-2:0], token[TABLES-1]};
+
+  // The select is cleared synchronously, so the clear is the registers' own
+  // reset rather than a gate per table. A reset holds writing low.
+  always_ff @(posedge clk)
+    table_select <= writing ? token : '0;
 
   always_ff @(posedge clk) begin
     table_address <= value;

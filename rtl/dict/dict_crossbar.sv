@@ -17,11 +17,11 @@ module dict_crossbar
   input  logic [SLICES-1:0][1:0][3:0]   read_rotate,
   input  logic [SLICES-1:0][1:0][127:0] read_data,
 
-  // words back to the verifiers, in request order for each verifier
-  output logic [VERIFIERS-1:0]        word_valid,
-  output logic [VERIFIERS-1:0][127:0] word_low,
-  output logic [VERIFIERS-1:0][127:0] word_high,
-  output logic [VERIFIERS-1:0][3:0]   word_rotate
+  // words back to the verifiers, in request order for each verifier, one
+  // copy per slice that is zero unless the slice serves the verifier
+  output logic [VERIFIERS-1:0]                        word_valid,
+  output logic [VERIFIERS-1:0][SLICES-1:0][1:0][127:0] word,
+  output logic [VERIFIERS-1:0][SLICES-1:0][3:0]        word_rotate
 );
 
   // local reset register
@@ -147,41 +147,20 @@ module dict_crossbar
     end
 
   // Each slice loads a copy of its read per verifier, cleared unless it
-  // serves that verifier, so the return is an OR of the slices rather than a
-  // multiplexer.
-  logic [SLICES-1:0][VERIFIERS-1:0][1:0][127:0] slice_word;
-  logic [SLICES-1:0][VERIFIERS-1:0][3:0]        slice_rotate;
-
+  // serves that verifier, so the verifier takes an OR of the slices rather
+  // than a multiplexer. The clear is the register's synchronous reset, which
+  // costs no logic.
   always_ff @(posedge clk)
     for (int s = 0; s < SLICES; s++)
       for (int k = 0; k < VERIFIERS; k++)
         if (served_by[READ_DELAY-2][s][k]) begin
-          slice_word[s][k] <= {read_data[s][1 - k % 2], read_data[s][k % 2]};
-          slice_rotate[s][k] <= read_rotate[s][k % 2];
+          word[k][s] <= {read_data[s][1 - k % 2], read_data[s][k % 2]};
+          word_rotate[k][s] <= read_rotate[s][k % 2];
         end else begin
-          slice_word[s][k] <= '0;
-          slice_rotate[s][k] <= '0;
+          word[k][s] <= '0;
+          word_rotate[k][s] <= '0;
         end
 
-  always_ff @(posedge clk or posedge reset)
-    if (reset)
-      word_valid <= '0;
-    else
-      word_valid <= served[READ_DELAY-1];
-
-  always_ff @(posedge clk)
-    for (int k = 0; k < VERIFIERS; k++) begin
-      logic [1:0][127:0] both;
-      logic [3:0] rotate;
-      both = '0;
-      rotate = '0;
-      for (int s = 0; s < SLICES; s++) begin
-        both |= slice_word[s][k];
-        rotate |= slice_rotate[s][k];
-      end
-      word_low[k] <= both[0];
-      word_high[k] <= both[1];
-      word_rotate[k] <= rotate;
-    end
+  assign word_valid = served[READ_DELAY-1];
 
 endmodule

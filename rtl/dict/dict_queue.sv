@@ -20,9 +20,13 @@ module dict_queue #(
   // while it waits to be applied the second entry is offered, so the grant
   // never reaches the queue pointers in the cycle it is made.
   logic [WIDTH-1:0] first, second;
+  logic [FLAGS-1:0] first_flags, second_flags;
+  logic [WIDTH-FLAGS-1:0] first_data, second_data;
   logic             first_valid, second_valid;
   logic             popped;
 
+  assign first = {first_flags, first_data};
+  assign second = {second_flags, second_data};
   assign head = popped ? second : first;
 
   // The top FLAGS bits of an entry register that holds no entry are zero, so
@@ -64,18 +68,28 @@ module dict_queue #(
         second_valid <= push;
     end
 
-  // an entry is stored only while both registers hold one, so a register
-  // left empty is always loaded from incoming
+  // An entry is stored only while both registers hold one, so a register
+  // left empty is always loaded from incoming. Only the flag bits are reset.
+  logic             load_first, load_second;
+  logic [WIDTH-1:0] first_next, second_next;
+
+  assign load_first = popped || !first_valid;
+  assign load_second = popped || (first_valid && !second_valid);
+  assign first_next = popped && second_valid ? second : incoming;
+  assign second_next = popped && stored ? entries[read_pointer[POINTER_BITS-1:0]] : incoming;
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      first <= '0;
-      second <= '0;
-    end else if (popped) begin
-      first <= second_valid ? second : incoming;
-      second <= stored ? entries[read_pointer[POINTER_BITS-1:0]] : incoming;
-    end else if (!first_valid)
-      first <= incoming;
-    else if (!second_valid)
-      second <= incoming;
+      first_flags <= '0;
+      second_flags <= '0;
+    end else begin
+      if (load_first) first_flags <= first_next[WIDTH-1 -: FLAGS];
+      if (load_second) second_flags <= second_next[WIDTH-1 -: FLAGS];
+    end
+
+  always_ff @(posedge clk) begin
+    if (load_first) first_data <= first_next[WIDTH-FLAGS-1:0];
+    if (load_second) second_data <= second_next[WIDTH-FLAGS-1:0];
+  end
 
 endmodule

@@ -124,9 +124,9 @@ module dict_top
   // index copies and verifiers, one of each per engine pair
   logic          [PAIRS-1:0]        request_valid;
   word_request_t [PAIRS-1:0]        request;
-  logic          [PAIRS-1:0]        word_valid;
-  logic          [PAIRS-1:0][127:0] word_low, word_high;
-  logic          [PAIRS-1:0][3:0]   word_rotate;
+  logic          [PAIRS-1:0]                        word_valid;
+  logic          [PAIRS-1:0][SLICES-1:0][1:0][127:0] word;
+  logic          [PAIRS-1:0][SLICES-1:0][3:0]        word_rotate;
 
   logic [PAIRS-1:0][15:0] result_pos;
   logic [PAIRS-1:0]       result_pass;
@@ -175,9 +175,8 @@ module dict_top
       .request_valid (request_valid[k]),
       .request       (request[k]),
       .word_valid    (word_valid[k]),
-      .word_low      (word_low[k]),
-      .word_high     (word_high[k]),
-      .word_rotate   (word_rotate[k])
+      .slice_word    (word[k]),
+      .slice_rotate  (word_rotate[k])
     );
   end
 
@@ -215,8 +214,7 @@ module dict_top
     .read_rotate   (read_rotate),
     .read_data     (read_data),
     .word_valid    (word_valid),
-    .word_low      (word_low),
-    .word_high     (word_high),
+    .word          (word),
     .word_rotate   (word_rotate)
   );
 

@@ -37,10 +37,9 @@ module verifier
   // word request and return
   output logic          request_valid,
   output word_request_t request,
-  input  logic          word_valid,
-  input  logic [127:0]  word_low,
-  input  logic [127:0]  word_high,
-  input  logic [3:0]    word_rotate
+  input  logic                          word_valid,
+  input  logic [SLICES-1:0][1:0][127:0] slice_word,
+  input  logic [SLICES-1:0][3:0]        slice_rotate
 );
 
   localparam int TAG_BITS = $clog2(DEPTH);
@@ -342,7 +341,7 @@ module verifier
       affix[window_tag] <= pass;
     end
 
-  // word return: rotate the two halves into word order
+  // word return: the slice copies are zero unless they serve this verifier
   logic [127:0] back_low, back_high;
   logic [3:0]   back_rotate;
 
@@ -353,9 +352,17 @@ module verifier
       back_valid <= word_valid;
 
   always_ff @(posedge clk) begin
-    back_low <= word_low;
-    back_high <= word_high;
-    back_rotate <= word_rotate;
+    logic [1:0][127:0] both;
+    logic [3:0] rotate;
+    both = '0;
+    rotate = '0;
+    for (int s = 0; s < SLICES; s++) begin
+      both |= slice_word[s];
+      rotate |= slice_rotate[s];
+    end
+    back_low <= both[0];
+    back_high <= both[1];
+    back_rotate <= rotate;
   end
 
   logic             aligned_valid;
