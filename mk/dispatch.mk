@@ -7,7 +7,8 @@ DISPATCH_JOBS ?= 3
 DISPATCH_SEEDS ?= 1 2 3 4
 DISPATCH_LUT_BUDGET := 2500
 
-.PHONY: dispatch-lint dispatch-build dispatch-test dispatch-synth dispatch-ooc dispatch-mutants dispatch-engine-test
+.PHONY: dispatch-lint dispatch-build dispatch-test dispatch-outputs dispatch-synth dispatch-ooc dispatch-mutants \
+        dispatch-engine-test
 
 # lint at one, two and eight engines
 dispatch-lint:
@@ -28,12 +29,12 @@ $(DISPATCH_DIR)/engines%/dispatch_tb: $(DISPATCH_RTL) $(DISPATCH_TB) $(DISPATCH_
 
 dispatch-build: $(DISPATCH_DIR)/engines1/dispatch_tb $(DISPATCH_DIR)/engines2/dispatch_tb $(DISPATCH_DIR)/engines8/dispatch_tb
 
-dispatch-test: dispatch-build
+dispatch-test: dispatch-build dispatch-outputs
 	@mkdir -p $(DISPATCH_DIR)/logs
 	set -e; for engines in 1 2 8; do for seed in $(DISPATCH_SEEDS); do \
 	  log=$(DISPATCH_DIR)/logs/engines$${engines}_seed$${seed}.log; \
 	  $(DISPATCH_DIR)/engines$$engines/dispatch_tb --seed $$seed > $$log || { cat $$log; exit 1; }; \
-	  tail -3 $$log | head -2; \
+	  tail -4 $$log | head -3; \
 	  grep -qx PASS $$log || { cat $$log; exit 1; }; \
 	done; done
 	@echo "dispatch-test: PASS"
@@ -63,6 +64,10 @@ $(DISPATCH_OOC_DIR)/seed%.status: $(DISPATCH_OOC_DIR)/dispatcher.json
 
 dispatch-ooc: $(foreach seed,$(DISPATCH_SEEDS),$(DISPATCH_OOC_DIR)/seed$(seed).status) sim/unit/dispatch/ooc_figure.py
 	python3 sim/unit/dispatch/ooc_figure.py $(DISPATCH_OOC_DIR) --seeds $(DISPATCH_SEEDS) --mhz $(DISPATCH_OOC_MHZ)
+
+# every output, each to another unit, is driven by a flop in the netlist that is placed
+dispatch-outputs: $(DISPATCH_OOC_DIR)/dispatcher.json sim/unit/dispatch/flop_outputs.py
+	python3 sim/unit/dispatch/flop_outputs.py $< --top dispatcher
 
 # planted bugs, each of which the testbench must catch
 dispatch-mutants:

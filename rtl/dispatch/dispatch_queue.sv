@@ -11,31 +11,27 @@ module dispatch_queue #(
   input  logic             pop
 );
 
-  // two entries, so that space depends on registers alone and a push per cycle still flows
-  logic [WIDTH-1:0] held_0;
-  logic [WIDTH-1:0] held_1;
-  logic             write_side;
-  logic             read_side;
-  logic [1:0]       count;
+  // output register and one spare behind it, so that valid, data and space are flops and a push per
+  // cycle still flows
+  logic [WIDTH-1:0] spare;
+  logic             spare_valid;
+  logic             output_free;
 
-  assign space = count != 2'd2;
-  assign valid = count != 2'd0;
-  assign data  = read_side ? held_1 : held_0;
+  assign output_free = !valid || pop;
+  assign space       = !spare_valid;
 
   always_ff @(posedge clk) begin
-    if (push && space && !write_side) held_0 <= push_data;
-    if (push && space && write_side)  held_1 <= push_data;
+    if (output_free) data <= spare_valid ? spare : push_data;
+    if (!spare_valid) spare <= push_data;
   end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      write_side <= 1'b0;
-      read_side  <= 1'b0;
-      count      <= '0;
+      valid       <= 1'b0;
+      spare_valid <= 1'b0;
     end else begin
-      if (push && space) write_side <= !write_side;
-      if (pop && valid)  read_side  <= !read_side;
-      count <= count + 2'(push && space) - 2'(pop && valid);
+      if (output_free) valid <= spare_valid || push;
+      spare_valid <= !output_free && (spare_valid || push);
     end
   end
 

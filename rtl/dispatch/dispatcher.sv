@@ -207,13 +207,16 @@ module dispatcher
     end
   end
 
-  // engine inputs from the reader of the bound lane until the engine takes the end token, through
-  // an indexed mux, which packs into fewer LUTs than a one-hot select
+  // engine inputs from the queue of the bound lane's reader, through an indexed mux, which packs
+  // into fewer LUTs than a one-hot select, into a register per engine. The source is released as
+  // the end token enters that register, because the lane can be bound again once its queue is empty.
   localparam int LANE_BITS = $clog2(LANE_COUNT);
 
   logic [ENGINES-1:0]                source_valid;
   logic [ENGINES-1:0][LANE_BITS-1:0] source_lane;
   logic [LANE_BITS-1:0]              bind_lane_number;
+  logic [ENGINES-1:0]                input_free;
+  logic [ENGINES-1:0]                input_load;
 
   always_comb begin
     bind_lane_number = '0;
@@ -221,39 +224,43 @@ module dispatcher
       if (bind_lane[l]) bind_lane_number = LANE_BITS'(l);
   end
 
-  always_ff @(posedge eng_clk or posedge eng_rst) begin
-    if (eng_rst) begin
-      source_valid <= '0;
-      source_lane  <= '0;
-    end else begin
-      for (int e = 0; e < ENGINES; e++) begin
+  for (genvar e = 0; e < ENGINES; e++) begin : inputs
+    assign input_free[e] = !in_valid[e] || in_ready[e];
+    assign input_load[e] = input_free[e] && source_valid[e] && item_valid[source_lane[e]];
+
+    always_ff @(posedge eng_clk or posedge eng_rst) begin
+      if (eng_rst) begin
+        source_valid[e] <= 1'b0;
+        source_lane[e]  <= '0;
+        in_valid[e]     <= 1'b0;
+      end else begin
         if (bind_target[e]) begin
           source_valid[e] <= 1'b1;
           source_lane[e]  <= bind_lane_number;
-        end else if (input_end[e]) begin
+        end else if (input_load[e] && item_end[source_lane[e]]) begin
           source_valid[e] <= 1'b0;
         end
+        if (input_free[e]) in_valid[e] <= input_load[e];
       end
     end
-  end
 
-  for (genvar e = 0; e < ENGINES; e++) begin : inputs
-    assign in_valid[e] = source_valid[e] && item_valid[source_lane[e]];
-    assign in_end[e]   = item_end[source_lane[e]];
-    assign in_data[e]  = item_byte[source_lane[e]];
-  end
+    always_ff @(posedge eng_clk) begin
+      if (input_free[e]) begin
+        in_end[e]  <= item_end[source_lane[e]];
+        in_data[e] <= item_byte[source_lane[e]];
+      end
+    end
 
-  for (genvar e = 0; e < ENGINES; e++) begin : statuses
     assign in_status[e] = {1'b0, in_data[e][6:0]};
   end
 
   for (genvar l = 0; l < LANE_COUNT; l++) begin : input_ready
-    assign item_ready[l] = in_ready[reader_engine[l]];
+    assign item_ready[l] = input_free[reader_engine[l]];
   end
 
   // output framers
   logic [PORTS-1:0][ENGINES-1:0] frame_ready;
-  logic [PORTS-1:0][ENGINES-1:0] framer_out_ready;
+  logic [PORTS-1:0][ENGINES-1:0] framer_ready_next;
   logic [PORTS-1:0]              framer_hold;
   logic [PORTS-1:0]              framer_idle;
   logic [PORTS-1:0][ENGINES-1:0] framer_claim;
@@ -281,7 +288,7 @@ module dispatcher
       .out_data        (out_data),
       .out_two         (out_two),
       .out_last        (out_last),
-      .out_ready       (framer_out_ready[p]),
+      .out_ready_next  (framer_ready_next[p]),
       .frame_request   (frame_request[p]),
       .frame_engine    (frame_engine[p]),
       .frame_grant     (frame_grant[p]),
@@ -309,9 +316,17 @@ module dispatcher
     assign gap_start[p] = gap_taken[p * LANES +: LANES] != 0;
   end
 
+  // registered after the OR over the framers, so that out_ready leaves a flop
+  logic [ENGINES-1:0] ready_next;
+
   always_comb begin
-    out_ready = '0;
-    for (int p = 0; p < PORTS; p++) out_ready |= framer_out_ready[p];
+    ready_next = '0;
+    for (int p = 0; p < PORTS; p++) ready_next |= framer_ready_next[p];
+  end
+
+  always_ff @(posedge eng_clk or posedge eng_rst) begin
+    if (eng_rst) out_ready <= '0;
+    else         out_ready <= ready_next;
   end
 
   // a reset or cut token is taken only when no entry of any engine holds a job of the lane and the
@@ -340,14 +355,9 @@ module dispatcher
     assign framer_hold[p] = hold_request[p * LANES +: LANES] != 0;
   end
 
-  always_ff @(posedge eng_clk or posedge eng_rst) begin
-    if (eng_rst) begin
-      lane_quiet <= '0;
-    end else begin
-      for (int l = 0; l < LANE_COUNT; l++)
-        lane_quiet[l] <= hold_request[l] && framer_idle[l / LANES] && txq_drained[l / LANES]
-                         && !lane_quiet[l];
-    end
+  // the reader registers this into tok_ready, so the token is taken in the next cycle
+  for (genvar l = 0; l < LANE_COUNT; l++) begin : quiet
+    assign lane_quiet[l] = hold_request[l] && framer_idle[l / LANES] && txq_drained[l / LANES];
   end
 
   // statistics

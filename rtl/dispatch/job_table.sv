@@ -69,8 +69,6 @@ module job_table
     assign output_lane[e] = entry_lane[e][output_slot[e]];
   end
 
-  assign bound_idle = entry_held == '0 && input_busy == '0;
-
   // the free engine is chosen a cycle ahead, so that the grant sees registers alone. A bind blocks
   // the next cycle's bind, because that choice was made before the bind took its engine. An engine
   // that holds no job goes first, so that a new job never waits behind another port's output.
@@ -122,6 +120,12 @@ module job_table
   assign bind_grant  = bind_any ? bind_lane : '0;
   assign frame_grant = bind_any ? '0 : frame_pick;
   assign bind_target = bind_any ? choice : '0;
+
+  // a flop, low from the cycle after a grant, when job_start is high and entry_held is already set
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) bound_idle <= 1'b0;
+    else     bound_idle <= entry_held == '0 && input_busy == '0 && !bind_any;
+  end
 
   always_comb begin
     bind_engine = '0;

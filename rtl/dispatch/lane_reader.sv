@@ -22,7 +22,7 @@ module lane_reader
   input  logic                   bind_grant,
   input  logic [ENGINE_BITS-1:0] bind_engine,
 
-  // bytes and the end token to the bound engine
+  // bytes and the end token to the bound engine's queue
   output logic [ENGINE_BITS-1:0] engine,
   output logic                   item_valid,
   output logic                   item_end,
@@ -65,45 +65,70 @@ module lane_reader
   logic [2:0]  end_status;
   logic [4:0]  silent_ticks;
 
-  // entries and skips pass through a register, so that no route from the port reaches the
-  // reader's logic. A reset or cut token never enters it, because the port starts the lane's next
-  // generation when the token is taken. Such a token is seen through a registered copy of the
-  // port's head and taken straight from the port by lane_quiet.
+  // tok_ready is a flop, decided a cycle ahead from the port's head and the input stage. After an
+  // entry whose tok_eof is low the port offers no reset, cut or skip in the next cycle, so tok_ready
+  // can stay high there. Any other token is looked at for a cycle before it is taken: a skip only
+  // into an empty stage, so the spare slot holds entries alone, and a reset or cut token only when
+  // lane_quiet is high, in the cycle after. Such a token never enters the stage, because the port
+  // starts the lane's next generation when it is taken.
   logic        tok_event;
-  logic        stage_load;
+  logic        token_taken;
+  logic        stage_push;
+  logic        stage_free;
   logic        stage_valid;
+  logic        stage_valid_next;
   logic        stage_pop;
   logic        stage_skip;
   logic        stage_eof;
   logic [8:0]  stage_entry;
   logic [15:0] stage_from;
   logic [15:0] stage_to;
+  logic        spare_valid;
+  logic        spare_valid_next;
+  logic        spare_eof;
+  logic [8:0]  spare_entry;
   logic        event_seen;
   logic        event_cut;
 
-  assign tok_event  = tok_kind == TOK_RESET || tok_kind == TOK_CUT;
-  assign tok_ready  = !rst && (tok_event ? lane_quiet : !stage_valid || stage_pop);
-  assign stage_load = tok_valid && !tok_event && (!stage_valid || stage_pop);
+  assign tok_event   = tok_kind == TOK_RESET || tok_kind == TOK_CUT;
+  assign token_taken = tok_valid && tok_ready;
+  assign stage_push  = token_taken && !tok_event;
+  assign stage_free  = !stage_valid || stage_pop;
+
+  assign stage_valid_next = stage_free ? spare_valid || stage_push : 1'b1;
+  assign spare_valid_next = stage_free ? spare_valid && stage_push : spare_valid || stage_push;
 
   always_ff @(posedge clk) begin
-    if (stage_load) begin
-      stage_skip  <= tok_kind == TOK_SKIP;
-      stage_eof   <= tok_eof;
-      stage_entry <= tok_entry;
+    if (stage_free) begin
+      stage_skip  <= !spare_valid && tok_kind == TOK_SKIP;
+      stage_eof   <= spare_valid ? spare_eof : tok_eof;
+      stage_entry <= spare_valid ? spare_entry : tok_entry;
       stage_from  <= tok_from;
       stage_to    <= tok_to;
+    end
+    if (!spare_valid || stage_free) begin
+      spare_eof   <= tok_eof;
+      spare_entry <= tok_entry;
     end
   end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       stage_valid <= 1'b0;
+      spare_valid <= 1'b0;
+      tok_ready   <= 1'b0;
       event_seen  <= 1'b0;
       event_cut   <= 1'b0;
     end else begin
-      if (stage_load)     stage_valid <= 1'b1;
-      else if (stage_pop) stage_valid <= 1'b0;
-      event_seen <= tok_valid && tok_event && !lane_quiet;
+      stage_valid <= stage_valid_next;
+      spare_valid <= spare_valid_next;
+      if (token_taken)
+        tok_ready <= tok_kind == TOK_ENTRY && !tok_eof && !spare_valid_next;
+      else if (tok_valid)
+        tok_ready <= tok_event ? lane_quiet : tok_kind == TOK_SKIP ? !stage_valid_next : !spare_valid_next;
+      else
+        tok_ready <= 1'b0;
+      event_seen <= tok_valid && tok_event && !tok_ready;
       event_cut  <= tok_kind == TOK_CUT;
     end
   end
@@ -197,7 +222,7 @@ module lane_reader
 
       case (state)
         DISCARD: begin
-          if (stage_pop || (head_event && lane_quiet)) gap_back <= '0;
+          if (stage_pop || (head_event && token_taken)) gap_back <= '0;
           if (head_start) begin
             state            <= DESCRIPTOR;
             descriptor_count <= '0;

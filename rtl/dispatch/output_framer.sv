@@ -13,7 +13,7 @@ module output_framer
   input  logic [ENGINES-1:0][15:0]     out_data,
   input  logic [ENGINES-1:0]           out_two,
   input  logic [ENGINES-1:0]           out_last,
-  output logic [ENGINES-1:0]           out_ready,
+  output logic [ENGINES-1:0]           out_ready_next,
 
   // job table
   output logic                         frame_request,
@@ -178,6 +178,9 @@ module output_framer
   logic        push;
   logic [17:0] push_pair;
   logic        space;
+  logic        space_next;
+  logic        payload_open;
+  logic        payload_open_next;
   logic        payload_take;
   logic        gap_end;
 
@@ -192,7 +195,19 @@ module output_framer
     .pop       (txq_ready)
   );
 
-  assign payload_take = state == PAYLOAD && !gap_frame && engine_valid && space;
+  assign space_next = !txq_valid || txq_ready || (space && !push);
+
+  // the engine's out_ready is a flop, so the payload cycle with space is decided a cycle ahead
+  assign payload_open_next = space_next && !gap_frame
+                             && ((state == HEADER && space && index == HEADER_END)
+                                 || (state == PAYLOAD && !(payload_take && engine_last)));
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) payload_open <= 1'b0;
+    else     payload_open <= payload_open_next;
+  end
+
+  assign payload_take = payload_open && engine_valid;
   assign gap_end      = state == PAYLOAD && gap_frame && index == GAP_END && space;
 
   always_comb begin
@@ -210,7 +225,7 @@ module output_framer
     end
   end
 
-  assign out_ready     = payload_take ? engine_select : '0;
+  assign out_ready_next = payload_open_next ? engine_select : '0;
   assign gap_taken     = gap_end ? {gap_lane, !gap_lane} : '0;
   assign frame_request = state == REQUEST;
   assign claim         = state != IDLE && !gap_frame ? engine_select : '0;

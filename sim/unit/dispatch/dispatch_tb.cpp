@@ -33,6 +33,8 @@ constexpr uint64_t kTimeoutLatest = 34 * kCyclesPerUs + 40;
 constexpr int kTimeoutPause = 45 * kCyclesPerUs;
 
 constexpr int kFifoBytes = 4096;
+// a reset or cut token on a quiet lane is taken within this many cycles of being offered
+constexpr int kQuietTake = 4;
 // cycles per byte for the transmit MAC of each port, port 0 slower than its queue fills
 constexpr int kByteCost[kPorts] = {3, 1, 1, 1};
 constexpr int kDrainLatency = 2;
@@ -86,7 +88,7 @@ struct Token {
   bool eof = false;
   uint16_t from = 0, to = 0;
   int pause = 0;               // cycles the lane stays silent before this token
-  int wait_bound = -1;         // and the silence starts once this job is bound
+  int wait_bound = -1;         // and the silence starts once this job's engine has every byte before it
   int job = -1;
   bool descriptor_end = false; // the eighth descriptor byte
 };
@@ -103,12 +105,13 @@ struct Job {
   bool dict_off_option = false;
   std::vector<uint8_t> data;
   bool described = false;  // the whole descriptor reaches the reader
+  int lane_frames = 0;
   uint8_t status = 0;      // end status once bound
   size_t consumed = 0;     // job bytes consumed once bound
   // observed
   bool bound = false, cancelled = false, dict_off = false;
   int frames = 0, engine = -1;
-  uint64_t bound_at = 0, quiet_from = 0, end_taken = 0;
+  uint64_t bound_at = 0, quiet_from = 0, end_taken = 0, last_byte_at = 0;
   std::vector<uint8_t> payload;
   bool ended = false, voided = false, last_started = false;
 };
@@ -148,6 +151,8 @@ class Bench {
     std::deque<int> described;  // jobs whose descriptor the reader has, not yet bound
     std::deque<GapReport> gap_expected;
     uint64_t event_since = 0, event_budget = 0;
+    uint64_t open_taken_at = ~0ull;  // the cycle after the take of an entry with tok_eof low
+    uint64_t presented_at = 0;
   };
 
   struct OutFrame {
@@ -168,6 +173,8 @@ class Bench {
     std::deque<OutFrame> out;
     size_t out_position = 0;
     bool offering = false;
+    // cycles with in_ready high and no byte offered, after the job's first byte and after its latest
+    int starved = 0, starved_tail = 0;
     int jobs_with_output() const {
       int count = 0, last = -1;
       for (const OutFrame& frame : out)
@@ -231,6 +238,10 @@ class Bench {
   int completed_ = 0, gaps_seen_ = 0, timeouts_seen_ = 0;
   int overlaps_ = 0, idle_reloads_ = 0;
 
+  // rate phase: every token offered as soon as the last one is taken, long frames, jobs complete
+  bool rate_phase_ = false, quiet_phase_ = false;
+  int rate_jobs_ = 0, most_lost_ = 0, busy_events_ = 0, quiet_events_ = 0, slowest_quiet_ = 0;
+
   // binding order: binds of other lanes and open cycles while each lane waits
   int binds_ahead_[kLanes] = {}, open_waited_[kLanes] = {};
   int most_ahead_ = 0, most_waited_ = 0;
@@ -248,14 +259,14 @@ void Bench::script_job(int lane_index, int phase) {
   job.phase = phase;
   job.generation = lane.script_generation;
   job.dict_off_option = chance(20);
-  int length = chance(60) ? uniform(0, 40) : uniform(41, 300);
+  int length = rate_phase_ ? uniform(200, 600) : chance(60) ? uniform(0, 40) : uniform(41, 300);
   for (int i = 0; i < length; i++) job.data.push_back(uint8_t(random_()));
 
   // lane data: descriptor, then the job, in frames of 1 to 80 entries so that descriptors split
   std::vector<uint8_t> lane_bytes = {uint8_t(job.tag >> 24), uint8_t(job.tag >> 16), uint8_t(job.tag >> 8),
                                      uint8_t(job.tag), uint8_t(job.dict_off_option ? 1 : 0), 0, 0, 0};
   lane_bytes.insert(lane_bytes.end(), job.data.begin(), job.data.end());
-  int most = chance(50) ? uniform(1, 12) : uniform(13, 80);
+  int most = rate_phase_ ? uniform(20, 200) : chance(50) ? uniform(1, 12) : uniform(13, 80);
   std::vector<int> sizes;
   for (size_t at = 0; at < lane_bytes.size();) {
     int n = std::min<int>(uniform(1, most), int(lane_bytes.size() - at));
@@ -278,7 +289,7 @@ void Bench::script_job(int lane_index, int phase) {
             : roll < 94 ? kTimeout : kAbandoned;
   if ((fate == kTimeout || fate == kAbandoned) && described_frames >= frames) fate = kComplete;
   // a job after an abandoned one begins with its first frame, which is what ends the abandoned job
-  if (lane.abandoned) fate = kComplete;
+  if (lane.abandoned || rate_phase_) fate = kComplete;
   lane.abandoned = fate == kAbandoned;
 
   // frames delivered whole before the event, and entries of the next one before a lane reset
@@ -365,6 +376,7 @@ void Bench::script_job(int lane_index, int phase) {
       break;
   }
   job.fate = fate;
+  job.lane_frames = frames;
   job.described = delivered >= 8;
   job.consumed = job.described ? delivered - 8 : 0;
   lane.offset = offset;
@@ -372,7 +384,7 @@ void Bench::script_job(int lane_index, int phase) {
   by_tag_[job.tag] = job_index;
 
   // now and then a frame with no job open, which the reader drops
-  if (fate != kAbandoned && chance(3)) {
+  if (fate != kAbandoned && !rate_phase_ && chance(3)) {
     Token marker;
     marker.entry = uint16_t(0x100 | (lane_index & 1));
     lane.script.push_back(marker);
@@ -400,14 +412,29 @@ void Bench::drive() {
     Lane& lane = lanes_[l];
     if (!lane.presenting && !lane.script.empty()) {
       Token& next = lane.script.front();
-      bool waiting = next.wait_bound >= 0 && !jobs_[size_t(next.wait_bound)].bound;
+      // a reader whose engine is slow to take the bytes holds a token, and is not silent
+      bool waiting = false;
+      if (next.wait_bound >= 0) {
+        const Job& held = jobs_[size_t(next.wait_bound)];
+        waiting = !held.bound || (held.end_taken == 0 && engines_[held.engine].job == next.wait_bound &&
+                                  engines_[held.engine].consumed < held.consumed);
+      }
       if (waiting) {
       } else if (next.pause > 0) {
         next.pause--;
-      } else if (chance(85)) {
+      } else if (next.kind != kEntry && g_cycle == lane.open_taken_at) {
+        // the port offers no reset, cut or skip in the cycle after it gave an entry with tok_eof low
+      } else if (rate_phase_ || quiet_phase_ || chance(85)) {
         lane.head = next;
         lane.script.pop_front();
         lane.presenting = true;
+        lane.presented_at = g_cycle;
+        if (next.kind == kReset || next.kind == kCut)
+          for (const Job& job : jobs_)
+            if (job.lane == l && job.bound && !job.voided && !job.last_started) {
+              busy_events_++;
+              break;
+            }
       }
     }
     put(d.tok_valid, l, 1, lane.presenting);
@@ -459,6 +486,16 @@ void Bench::engine_input(int e, bool end, uint8_t value) {
   Job& job = jobs_[size_t(engine.job)];
   if (end) {
     job.end_taken = g_cycle;
+    // at full rate the reader loses at most two cycles at each frame boundary, the marker and the
+    // look at the token after the frame's last entry
+    if (rate_phase_ && job.fate == kComplete && engine.consumed > 0) {
+      int lost = engine.starved - engine.starved_tail;
+      most_lost_ = std::max(most_lost_, lost);
+      rate_jobs_++;
+      if (lost > 2 * job.lane_frames + 2)
+        fail("job %08X of %zu bytes in %d frames starved its engine for %d cycles", job.tag, job.data.size(),
+             job.lane_frames, lost);
+    }
     OutFrame frame;
     frame.job = engine.job;
     frame.job_last = true;
@@ -479,6 +516,8 @@ void Bench::engine_input(int e, bool end, uint8_t value) {
     fail("engine %d byte %zu of job %08X is %02X", e, engine.consumed, job.tag, value);
   engine.pending.push_back(value);
   engine.consumed++;
+  job.last_byte_at = g_cycle;
+  engine.starved_tail = 0;
   if (int(engine.pending.size()) >= engine.chunk) {
     OutFrame frame;
     frame.job = engine.job;
@@ -500,11 +539,13 @@ void Bench::clock() {
   bool taken[kLanes];
   for (int l = 0; l < kLanes; l++) taken[l] = lanes_[l].presenting && get(d.tok_ready, l, 1);
   bool start[kEngines], start_off[kEngines], input[kEngines], in_end[kEngines], output[kEngines];
+  bool starved[kEngines];
   uint8_t in_value[kEngines];
   for (int e = 0; e < kEngines; e++) {
     start[e] = get(d.job_start, e, 1);
     start_off[e] = get(d.job_dict_off, e, 1);
     input[e] = get(d.in_valid, e, 1) && get(d.in_ready, e, 1);
+    starved[e] = !get(d.in_valid, e, 1) && get(d.in_ready, e, 1);
     in_end[e] = get(d.in_end, e, 1);
     in_value[e] = uint8_t(get(in_end[e] ? d.in_status : d.in_data, 8 * e, 8));
     output[e] = get(d.out_valid, e, 1) && get(d.out_ready, e, 1);
@@ -617,6 +658,14 @@ void Bench::clock() {
     const Token& token = lane.head;
     if (token.job >= 0 && jobs_[size_t(token.job)].end_taken == 0) jobs_[size_t(token.job)].quiet_from = g_cycle;
     if (token.descriptor_end) lane.described.push_back(token.job);
+    if (token.kind == kEntry && !token.eof) lane.open_taken_at = g_cycle;
+    if (quiet_phase_ && (token.kind == kReset || token.kind == kCut)) {
+      int waited = int(g_cycle - 1 - lane.presented_at);
+      slowest_quiet_ = std::max(slowest_quiet_, waited);
+      quiet_events_++;
+      if (waited > kQuietTake) fail("lane %d quiet, %s token taken %d cycles after it was offered", l,
+                                    token.kind == kReset ? "reset" : "cut", waited);
+    }
     if (token.kind == kReset || token.kind == kCut) {
       // jobs still waiting for an engine are dropped with the lane
       for (int j : lane.described) jobs_[size_t(j)].cancelled = true;
@@ -663,11 +712,16 @@ void Bench::clock() {
       }
       engine.open = true;
       engine.idle = false;
+      engine.starved = engine.starved_tail = 0;
       engine.started++;
       engine.pending.clear();
       engine.consumed = 0;
       engine.frames = 0;
       engine.chunk = uniform(1, 30);
+    }
+    if (engine.open && engine.consumed > 0 && starved[e]) {
+      engine.starved++;
+      engine.starved_tail++;
     }
     if (input[e]) {
       engine_input(e, in_end[e], in_value[e]);
@@ -853,9 +907,12 @@ void Bench::finish_job(Job& job) {
   if (status >= 1 && status <= 4) aborts_[status - 1]++;
   if (job.fate == kTimeout) {
     // the silence counts from the bind or the last token, whichever is later
+    // the silence starts once the reader holds no token, after the last token was taken and no
+    // later than the engine took the last byte
     uint64_t from = std::max(job.bound_at, job.quiet_from);
     uint64_t waited = job.end_taken - from;
-    if (waited < kTimeoutEarliest || waited > kTimeoutLatest)
+    uint64_t waited_since_byte = job.end_taken - std::max(from, job.last_byte_at);
+    if (waited < kTimeoutEarliest || waited_since_byte > kTimeoutLatest)
       fail("job %08X timed out %llu cycles after its lane fell silent", job.tag, (unsigned long long)waited);
     timeouts_seen_++;
   }
@@ -948,6 +1005,9 @@ void Bench::final_checks() {
     if (ends[c] != aborts_[c]) fail("stat_%s_ends %u, expected %u", names[c], ends[c], aborts_[c]);
   if (!dut_->bound_idle) fail("bound_idle low at the end");
   if (overlaps_ == 0) fail("no job started while its engine still held frames of the previous one");
+  if (rate_jobs_ == 0) fail("no job ran at full rate");
+  if (busy_events_ == 0) fail("no reset or cut token was offered while its lane was busy");
+  if (quiet_events_ != 2 * kLanes) fail("%d reset or cut tokens taken on quiet lanes, expected %d", quiet_events_, 2 * kLanes);
   for (int p = 0; p < kPorts; p++)
     if (get(dut_->txq_valid, p, 1)) fail("port %d transmit queue still offered at the end", p);
 }
@@ -961,7 +1021,12 @@ int Bench::run() {
   int described = 0;
   for (const Job& job : jobs_) described += job.described;
   int reset_after = described * uniform(40, 70) / 100;
-  for (phase_ = 0; phase_ < 2 && g_failures == 0; phase_++) {
+  for (phase_ = 0; phase_ < 3 && g_failures == 0; phase_++) {
+    if (phase_ == 2) {
+      rate_phase_ = true;
+      jobs_per_lane_ = 3;
+      build_scripts(2);
+    }
     if (phase_ == 1) {
       // engine reset in mid-traffic, then a token on every lane in the first cycle after it
       engine_reset();
@@ -971,6 +1036,7 @@ int Bench::run() {
         lane.head = lane.script.front();
         lane.script.pop_front();
         lane.presenting = true;
+        lane.presented_at = g_cycle;
       }
     }
     last_progress_ = g_cycle;
@@ -988,7 +1054,31 @@ int Bench::run() {
       if (g_failures > 20) break;
     }
   }
+  rate_phase_ = false;
   for (int i = 0; i < 3000 && g_failures == 0; i++) clock();
+
+  // a reset and then a cut token on every quiet lane, once every transmit queue has drained
+  auto drained = [this] {
+    for (const Sink& sink : sinks_)
+      if (!sink.fifo.empty() || !sink.writing.empty()) return false;
+    return true;
+  };
+  for (int i = 0; i < 200000 && g_failures == 0 && !drained(); i++) clock();
+  if (g_failures == 0) {
+    quiet_phase_ = true;
+    for (Lane& lane : lanes_) {
+      Token reset_token, cut_token;
+      reset_token.kind = kReset;
+      cut_token.kind = kCut;
+      lane.script.push_back(reset_token);
+      lane.script.push_back(cut_token);
+      lane.script_generation += 2;
+    }
+    for (int i = 0; i < 200 && !settled(); i++) clock();
+    quiet_phase_ = false;
+    if (!settled()) fail("reset and cut tokens on quiet lanes not taken in 200 cycles");
+    for (int i = 0; i < 3000 && g_failures == 0; i++) clock();
+  }
   if (g_failures == 0) final_checks();
 
   int bound = 0, voided = 0, cancelled = 0;
@@ -1003,6 +1093,9 @@ int Bench::run() {
          (unsigned long long)g_cycle);
   printf("%d job starts while the engine held frames, %d reloads with a last frame in copy, longest bind wait "
          "%d binds ahead and %d open cycles\n", overlaps_, idle_reloads_, most_ahead_, most_waited_);
+  printf("%d jobs at full rate, at most %d cycles lost, %d reset or cut tokens offered while the lane was busy, "
+         "%d on quiet lanes taken within %d cycles\n", rate_jobs_, most_lost_, busy_events_, quiet_events_,
+         slowest_quiet_);
   printf("%s\n", g_failures ? "FAIL" : "PASS");
   return g_failures ? 1 : 0;
 }
