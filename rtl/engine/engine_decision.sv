@@ -17,7 +17,8 @@ module engine_decision
   output logic [12:0] current_start,
   output logic [12:0] candidate_start,
   input  logic [15:0] current_lane   [4],
-  input  logic [15:0] candidate_read [4],
+  input  logic [63:0] candidate_turned,
+  output logic [2:0]  candidate_rotate,
 
   output logic        token_push,
   output token_t      token,
@@ -144,25 +145,32 @@ module engine_decision
   logic [5:0] length_code;
   assign length_code = 6'(slots[0].length - 7'd4);
 
+  // the lazy compare settles last, so it selects between two tokens formed from the slots alone
+  token_t literal_token;
+  token_t copy_token;
+
   always_comb begin
-    token = '0;
+    literal_token              = '0;
+    literal_token.kind         = TOKEN_LITERAL;
+    literal_token.bytes[23:16] = slots[0].record.value;
+
+    copy_token = '0;
     if (at_end) begin
-      token.kind = TOKEN_END;
-    end else if (emit_literal) begin
-      token.kind         = TOKEN_LITERAL;
-      token.bytes[23:16] = slots[0].record.value;
+      copy_token.kind = TOKEN_END;
     end else if (slots[0].best.window && slots[0].best.short_copy) begin
-      token.kind        = TOKEN_COPY2;
-      token.bytes[23:8] = {2'b01, length_code[2:0], slots[0].record.distance_code[10:0]};
+      copy_token.kind        = TOKEN_COPY2;
+      copy_token.bytes[23:8] = {2'b01, length_code[2:0], slots[0].record.distance_code[10:0]};
     end else if (slots[0].best.window) begin
-      token.kind  = TOKEN_COPY3;
-      token.bytes = {2'b10, length_code, 3'b000, slots[0].record.distance_code};
+      copy_token.kind  = TOKEN_COPY3;
+      copy_token.bytes = {2'b10, length_code, 3'b000, slots[0].record.distance_code};
     end else begin
-      token.kind  = TOKEN_COPY3;
-      token.bytes = {2'b11, slots[0].record.dict.word_length, slots[0].record.dict.xform,
-                     slots[0].record.dict.word_number, 2'b00};
+      copy_token.kind  = TOKEN_COPY3;
+      copy_token.bytes = {2'b11, slots[0].record.dict.word_length, slots[0].record.dict.xform,
+                          slots[0].record.dict.word_number, 2'b00};
     end
   end
+
+  assign token = !at_end && emit_literal ? literal_token : copy_token;
 
   assign token_push     = decide || (at_end && !end_sent && !token_full);
   assign finished       = end_sent;
@@ -265,10 +273,7 @@ module engine_decision
   logic [6:0]  found_length;
 
   // the candidate bytes are turned to the addresses of the current bytes as they leave the memory
-  logic [63:0] candidate_turned;
-  always_ff @(posedge eng_clk)
-    candidate_turned <= rotate_bytes({candidate_read[3], candidate_read[2], candidate_read[1], candidate_read[0]},
-                                     ext_rotate);
+  assign candidate_rotate = ext_rotate;
 
   assign current_bytes = {current_lane[3], current_lane[2], current_lane[1], current_lane[0]};
   always_comb

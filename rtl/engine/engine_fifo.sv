@@ -2,7 +2,9 @@ module engine_fifo #(
   parameter int WIDTH           = 8,
   parameter int DEPTH           = 16,
   parameter bit REGISTERED_HEAD = 1'b0,
-  parameter bit WRITE_AHEAD     = 1'b0
+  parameter bit WRITE_AHEAD     = 1'b0,
+  parameter int BLOCK_WIDTH     = 0,
+  parameter int KEY_WIDTH       = 0
 ) (
   input  logic                     eng_clk,
   input  logic                     clear,
@@ -10,25 +12,31 @@ module engine_fifo #(
   input  logic [WIDTH-1:0]         push_data,
   input  logic                     pop,
   input  logic [$clog2(DEPTH):0]   drop,
+  input  logic                     flush,
   output logic [WIDTH-1:0]         head,
+  output logic [(KEY_WIDTH > 0 ? KEY_WIDTH : 1)-1:0] head_key,
   output logic                     empty,
   output logic                     full,
   output logic [$clog2(DEPTH):0]   count
 );
 
   localparam int ADDRESS_BITS = $clog2(DEPTH);
+  localparam int LUT_WIDTH    = WIDTH - BLOCK_WIDTH;
 
   (* ram_style = "distributed" *)
-  logic [WIDTH-1:0]      memory [DEPTH];
+  logic [LUT_WIDTH-1:0]  memory [DEPTH];
   logic [ADDRESS_BITS:0] write_address;
   logic [ADDRESS_BITS:0] read_address;
   logic                  stored_empty;
   logic                  take;
+  logic                  write;
 
   // Written ahead, the memory takes the data in every cycle with room, so the write enable does not
   // wait for the push; an entry counts only once pushed.
+  assign write = WRITE_AHEAD ? !full : push;
+
   always_ff @(posedge eng_clk)
-    if (WRITE_AHEAD ? !full : push) memory[write_address[ADDRESS_BITS-1:0]] <= push_data;
+    if (write) memory[write_address[ADDRESS_BITS-1:0]] <= push_data[WIDTH-1 -: LUT_WIDTH];
 
   // the extra address bit tells a full queue from an empty one
   assign stored_empty = write_address == read_address;
@@ -37,15 +45,18 @@ module engine_fifo #(
   // the count is kept in a register of its own, so that it is not a difference of the pointers
   always_ff @(posedge eng_clk)
     if (clear) count <= '0;
+    else if (flush) count <= ($clog2(DEPTH) + 1)'(push);
     else count <= count + ($clog2(DEPTH) + 1)'(push) - ($clog2(DEPTH) + 1)'(pop) - drop;
 
+  // a flush empties the queue but keeps the entry pushed in the same cycle
   always_ff @(posedge eng_clk)
     if (clear) begin
       write_address <= '0;
       read_address  <= '0;
     end else begin
       if (push) write_address <= write_address + 1'b1;
-      if (take) read_address <= read_address + 1'b1;
+      if (flush) read_address <= write_address;
+      else if (take) read_address <= read_address + 1'b1;
       else if (drop != '0) read_address <= read_address + drop - ($clog2(DEPTH) + 1)'(REGISTERED_HEAD);
     end
 
@@ -61,18 +72,71 @@ module engine_fifo #(
       else if (take) head_valid <= 1'b1;
       else if (pop || drop != '0) head_valid <= 1'b0;
 
+    logic [LUT_WIDTH-1:0] lut_head;
     always_ff @(posedge eng_clk)
-      if (take) head <= memory[read_address[ADDRESS_BITS-1:0]];
+      if (take) lut_head <= memory[read_address[ADDRESS_BITS-1:0]];
+
+    // The low bits sit in a block RAM whose read register is the head, so they reach only the
+    // stages behind the queue. A read never meets the write of its own entry.
+    if (BLOCK_WIDTH > 0) begin : block
+      (* ram_style = "block", no_rw_check *)
+      logic [BLOCK_WIDTH-1:0] block_memory [DEPTH];
+      logic [BLOCK_WIDTH-1:0] block_head;
+
+      always_ff @(posedge eng_clk)
+        if (write) block_memory[write_address[ADDRESS_BITS-1:0]] <= push_data[BLOCK_WIDTH-1:0];
+
+      always_ff @(posedge eng_clk)
+        if (take) block_head <= block_memory[read_address[ADDRESS_BITS-1:0]];
+
+      assign head = {lut_head, block_head};
+    end else begin : lut_only
+      assign head = lut_head;
+    end
   end else begin : direct
     assign take  = pop;
     assign empty = stored_empty;
     assign head  = memory[read_address[ADDRESS_BITS-1:0]];
   end
 
+  // The key, the top bits of the head, is kept in a register so that a check on it does not reach
+  // back through the memory to the read address. A second copy of the key bits is read one entry
+  // ahead, and the entry pushed in the same cycle takes over when the queue runs dry.
+  if (KEY_WIDTH > 0) begin : key
+    (* ram_style = "distributed" *)
+    logic [KEY_WIDTH-1:0]    key_memory [DEPTH];
+    logic [ADDRESS_BITS-1:0] key_address;
+    logic [KEY_WIDTH-1:0]    push_key;
+
+    assign push_key = push_data[WIDTH-1 -: KEY_WIDTH];
+
+    always_ff @(posedge eng_clk)
+      if (write) key_memory[write_address[ADDRESS_BITS-1:0]] <= push_key;
+
+    always_ff @(posedge eng_clk)
+      if (clear) key_address <= ADDRESS_BITS'(1);
+      else if (flush) key_address <= write_address[ADDRESS_BITS-1:0] + 1'b1;
+      else if (pop) key_address <= key_address + 1'b1;
+
+    always_ff @(posedge eng_clk)
+      if (flush || (pop ? count == ($clog2(DEPTH) + 1)'(1) : count == '0)) head_key <= push_key;
+      else if (pop) head_key <= key_memory[key_address];
+
+    // synthesis translate_off
+    always_ff @(posedge eng_clk)
+      if (!clear && !stored_empty && head_key != head[WIDTH-1 -: KEY_WIDTH])
+        $fatal(1, "%m: key register differs from the head");
+    // synthesis translate_on
+  end else begin : no_key
+    assign head_key = '0;
+  end
+
   // synthesis translate_off
   always_ff @(posedge eng_clk) begin
-    if (!clear && push && full && !take) $fatal(1, "%m: push into a full queue");
+    if (!clear && push && full && !take && !flush) $fatal(1, "%m: push into a full queue");
     if (!clear && drop != '0 && (pop || drop > count)) $fatal(1, "%m: drop beyond the queue");
+    if (!clear && flush && (pop || drop != '0)) $fatal(1, "%m: flush with a pop or a drop");
+    if (!clear && KEY_WIDTH > 0 && (REGISTERED_HEAD || drop != '0)) $fatal(1, "%m: key with a registered head or a drop");
   end
   // synthesis translate_on
 

@@ -51,9 +51,9 @@ module engine_framer
   always_ff @(posedge eng_clk)
     if (b_read) b_read_data <= frame_memory[read_address];
 
-  // frame descriptors
+  // Frame descriptors. A frame starts on the word after the one that ends the frame before, which
+  // is where the reader stops, so a descriptor needs no start address.
   typedef struct packed {
-    logic [10:0] start;
     logic [10:0] length;
     logic        last;
   } frame_t;
@@ -65,6 +65,7 @@ module engine_framer
   frame_t frame_new;
   logic   frame_pop;
   frame_t frame_head;
+  logic   frame_key;
   logic   frame_empty;
   logic   frame_full;
   logic   frame_limit;
@@ -72,7 +73,8 @@ module engine_framer
 
   engine_fifo #(.WIDTH($bits(frame_t)), .DEPTH(4)) frame_queue (
     .eng_clk, .clear(reset), .push(frame_push), .push_data(frame_new), .pop(frame_pop), .drop('0),
-    .head(frame_head), .empty(frame_empty), .full(frame_limit), .count(frame_count)
+    .flush(1'b0), .head(frame_head), .head_key(frame_key), .empty(frame_empty), .full(frame_limit),
+    .count(frame_count)
   );
 
   always_ff @(posedge eng_clk)
@@ -165,7 +167,7 @@ module engine_framer
     a_address  = base[10:0];
     a_data     = command_byte;
     frame_push = 1'b0;
-    frame_new  = '{start: frame_start, length: used, last: 1'b0};
+    frame_new  = '{length: used, last: 1'b0};
     if (closing) begin
       frame_push     = !frame_full;
       frame_new.last = 1'b1;
@@ -258,7 +260,8 @@ module engine_framer
       end
     end
 
-  // reader, a word a cycle into a small queue in front of the output
+  // Reader, a word a cycle into the output register. The buffer's read port holds its word while
+  // the output register is full, so the two make a two-entry queue.
   typedef struct packed {
     logic [15:0] data;
     logic        two;
@@ -270,52 +273,46 @@ module engine_framer
 
   logic        read_first;
   logic [10:0] read_left;
-  logic        pending;
+  logic        held;
+  logic        load;
   out_word_t   pending_word;
-  logic        out_push;
-  out_word_t   out_new;
-  out_word_t   out_head;
-  logic        out_empty;
-  logic        out_full;
-  logic [2:0]  out_count;
+  out_word_t   out_word;
   logic [10:0] current_length;
   logic        current_last;
 
-  assign b_read    = reading && (out_count <= 3'd1 || (out_count == 3'd2 && !pending));
+  assign out_pop   = out_valid && out_ready;
+  assign load      = held && (!out_valid || out_ready);
+  assign b_read    = reading && (!held || load);
   assign frame_pop = !reading && !frame_empty;
 
-  engine_fifo #(.WIDTH($bits(out_word_t)), .DEPTH(4)) out_queue (
-    .eng_clk, .clear(reset), .push(out_push), .push_data(out_new), .pop(out_pop), .drop('0),
-    .head(out_head), .empty(out_empty), .full(out_full), .count(out_count)
-  );
+  assign out_data     = out_word.data;
+  assign out_two      = out_word.two;
+  assign out_first    = out_word.first;
+  assign out_last     = out_word.last;
+  assign out_len      = out_word.length;
+  assign out_job_last = out_word.job_last;
+  assign job_taken    = out_pop && out_word.last && out_word.job_last;
 
-  assign out_push = pending;
-  always_comb begin
-    out_new      = pending_word;
-    out_new.data = b_read_data;
-  end
-  assign out_pop      = out_valid && out_ready;
-  assign out_valid    = !out_empty;
-  assign out_data     = out_head.data;
-  assign out_two      = out_head.two;
-  assign out_first    = out_head.first;
-  assign out_last     = out_head.last;
-  assign out_len      = out_head.length;
-  assign out_job_last = out_head.job_last;
-  assign job_taken    = out_pop && out_head.last && out_head.job_last;
+  always_ff @(posedge eng_clk)
+    if (load) begin
+      out_word      <= pending_word;
+      out_word.data <= b_read_data;
+    end
 
   always_ff @(posedge eng_clk)
     if (reset) begin
       reading      <= 1'b0;
-      pending      <= 1'b0;
+      held         <= 1'b0;
+      out_valid    <= 1'b0;
       read_address <= '0;
       read_left    <= '0;
       read_first   <= 1'b0;
     end else begin
-      pending <= b_read;
+      held <= b_read || (held && !load);
+      if (load) out_valid <= 1'b1;
+      else if (out_pop) out_valid <= 1'b0;
       if (frame_pop) begin
         reading        <= 1'b1;
-        read_address   <= frame_head.start[10:1];
         read_left      <= frame_head.length;
         read_first     <= 1'b1;
         current_length <= frame_head.length;
@@ -330,7 +327,17 @@ module engine_framer
       end
     end
 
+  // synthesis translate_off
+  logic [10:0] reader_start;
+  always_ff @(posedge eng_clk)
+    if (reset) reader_start <= '0;
+    else if (frame_push) begin
+      if (frame_start != reader_start || used == '0) $fatal(1, "%m: frame does not follow the one before");
+      reader_start <= reader_start + used + 11'(used[0]);
+    end
+  // synthesis translate_on
+
   logic unused;
-  assign unused = &{1'b0, out_full, frame_limit, frame_head.start[0], base[11]};
+  assign unused = &{1'b0, frame_limit, frame_key, base[11], pending_word.data};
 
 endmodule

@@ -1,16 +1,19 @@
 package engine_pkg;
 
-  // one hashed position, from the front to the resolver; distance_code is the distance less one
+  // One hashed position, from the front to the resolver; distance_code is the distance less one.
+  // The resolver checks only the tag and the request flag, which come first.
   typedef struct packed {
     logic [7:0]  tag;
+    logic        request;
     logic [7:0]  value;
     logic        beyond;
     logic        match;
     logic        known;
     logic [3:0]  length;
     logic [12:0] distance_code;
-    logic        request;
   } position_t;
+
+  localparam int POSITION_CHECKED = 9;
 
   // verify result as it returns from the dictionary
   typedef struct packed {

@@ -104,43 +104,47 @@ module match_engine
 
   always_ff @(posedge eng_clk) starting <= !eng_rst && job_init;
 
-  assign job_init = state == IDLE && job_start && !reset_control && unread_jobs != 2'd2;
+  assign job_init = job_idle && job_start && !reset_control;
   assign clear    = clear_front;
   assign running  = state == RUNNING && !clear;
 
   // two jobs at most, the older one only draining its frames
-  assign job_idle = state == IDLE && unread_jobs != 2'd2;
+  state_t     state_next;
+  logic [1:0] unread_next;
+
+  assign unread_next = unread_jobs + 2'(job_closed) - 2'(job_taken);
+
+  always_comb begin
+    state_next = state;
+    case (state)
+      CLEARING: if (steps[8:0] == 9'd511) state_next = IDLE;
+      IDLE:     if (job_start) state_next = RUNNING;
+      RUNNING:  if (finished && !clear) state_next = CLOSING;
+      default:  if ((closed_seen || job_closed) && settled) state_next = epoch == 5'd31 ? CLEARING : IDLE;
+    endcase
+  end
 
   always_ff @(posedge eng_clk)
     if (reset_framer) unread_jobs <= '0;
-    else unread_jobs <= unread_jobs + 2'(job_closed) - 2'(job_taken);
+    else unread_jobs <= unread_next;
 
   always_ff @(posedge eng_clk)
     if (reset_control) begin
       state       <= CLEARING;
+      job_idle    <= 1'b0;
       epoch       <= '0;
       dict_off    <= 1'b0;
       closed_seen <= 1'b0;
     end else begin
+      state    <= state_next;
+      job_idle <= state_next == IDLE && (reset_framer ? 2'd0 : unread_next) != 2'd2;
       if (job_closed) closed_seen <= 1'b1;
-      case (state)
-        CLEARING:
-          if (steps[8:0] == 9'd511) begin
-            state <= IDLE;
-            epoch <= '0;
-          end
-        IDLE:
-          if (job_start) begin
-            state       <= RUNNING;
-            epoch       <= epoch + 1'b1;
-            dict_off    <= job_dict_off;
-            closed_seen <= 1'b0;
-          end
-        RUNNING:
-          if (finished && !clear) state <= CLOSING;
-        default:
-          if ((closed_seen || job_closed) && settled) state <= epoch == 5'd31 ? CLEARING : IDLE;
-      endcase
+      if (state == CLEARING && state_next == IDLE) epoch <= '0;
+      if (state == IDLE && job_start) begin
+        epoch       <= epoch + 1'b1;
+        dict_off    <= job_dict_off;
+        closed_seen <= 1'b0;
+      end
     end
 
   // input queue, two entries keep in_ready a register and the input at one byte a cycle
@@ -151,12 +155,24 @@ module match_engine
   logic [8:0] input_next;
   logic [1:0] input_held;
   logic       input_empty;
-  logic       input_full;
+
+  logic       input_full_next;
+  logic       input_open_next;
 
   assign input_empty = !input_held[0];
-  assign input_full  = input_held[1];
-  assign in_ready    = input_open && !input_full;
   assign input_push  = in_valid && in_ready;
+
+  // in_ready is registered from the next fill of the queue
+  always_comb
+    if (clear) begin
+      input_full_next = 1'b0;
+      input_open_next = starting;
+    end else begin
+      input_full_next = input_pop ? input_held[1] && input_push : input_push ? input_held[0] : input_held[1];
+      input_open_next = input_open && !(input_push && in_end);
+    end
+
+  always_ff @(posedge eng_clk) in_ready <= input_open_next && !input_full_next;
 
   always_ff @(posedge eng_clk)
     if (clear) input_held <= '0;
@@ -250,13 +266,12 @@ module match_engine
 
   typedef struct packed {
     logic [7:0]  tag;
-    logic [7:0]  value;
     logic        beyond;
     logic        candidate;
     logic [12:0] distance_code;
     logic        request;
     logic [3:0]  room;
-    logic [2:0]  skew;
+    logic        odd;
     logic [63:0] current;
   } check_t;
 
@@ -397,38 +412,66 @@ module match_engine
 
   // verify requests
   logic       s5_sent;
+  logic       s5_waiting;
   logic [5:0] inflight;
   logic [6:0] outstanding;
-  logic       inflight_ok;
+  logic       accept;
+  logic       offer_ok;
   logic       request_block;
   logic       result_take;
 
-  assign inflight_ok   = !inflight[5];
-  assign vq_valid      = s5.valid && s5.request && !s5_sent && inflight_ok;
-  assign request_block = s5.valid && s5.request && !s5_sent && !(vq_ready && inflight_ok);
+  assign s5_waiting    = s5.valid && s5.request && !s5_sent;
+  assign accept        = vq_valid && vq_ready;
+  assign request_block = s5_waiting && !accept;
   assign vq_pos        = s5.position;
   assign vq_len        = s5.word_length;
   assign vq_num        = s5.word_number;
   assign vq_before     = s5.lookback;
-  assign vq_after      = ended && remaining < 8'd28 ? remaining[5:0] : 6'd28;
 
   always_comb
     for (int m = 0; m < 32; m++) vq_bytes[8 * m +: 8] = lookahead[SPAN - 1 - m];
 
+  // vq_valid is registered from the next state of S5 and of the in-flight count
+  assign offer_ok = result_take ? !accept || !inflight[5] : accept ? inflight < 6'd31 : !inflight[5];
+
+  logic [7:0] after_next;
+  assign after_next = (step_end ? steps[7:0] : job_length[7:0]) - s4.position[7:0];
+
   always_ff @(posedge eng_clk)
     if (clear) begin
       s5_sent     <= 1'b0;
+      vq_valid    <= 1'b0;
+      vq_after    <= 6'd28;
       inflight    <= '0;
       outstanding <= '0;
     end else begin
-      if (step) s5_sent <= 1'b0;
-      else if (vq_valid && vq_ready) s5_sent <= 1'b1;
-      inflight    <= inflight + 6'(vq_valid && vq_ready) - 6'(result_take);
-      outstanding <= outstanding + 7'(vq_valid && vq_ready) - 7'(vr_valid);
+      if (step) begin
+        s5_sent  <= 1'b0;
+        vq_valid <= s4.valid && request && offer_ok;
+        vq_after <= ended_next && after_next < 8'd28 ? after_next[5:0] : 6'd28;
+      end else begin
+        if (accept) s5_sent <= 1'b1;
+        vq_valid <= s5_waiting && !accept && offer_ok;
+      end
+      inflight    <= inflight + 6'(accept) - 6'(result_take);
+      outstanding <= outstanding + 7'(accept) - 7'(vr_valid);
     end
 
+  // synthesis translate_off
+  logic offer_checked;
+  initial offer_checked = 1'b0;
+  always_ff @(posedge eng_clk) begin
+    if (clear) offer_checked <= 1'b1;
+    if (offer_checked && !clear && vq_valid != (s5_waiting && !inflight[5]))
+      $fatal(1, "%m: registered vq_valid differs from the request state");
+    if (offer_checked && !clear && vq_valid &&
+        vq_after != (ended && remaining < 8'd28 ? remaining[5:0] : 6'd28))
+      $fatal(1, "%m: registered vq_after differs from the job length");
+  end
+  // synthesis translate_on
+
   // a job closes only when no request is offered and every result is back
-  assign settled = outstanding == '0 && !(s5.valid && s5.request && !s5_sent);
+  assign settled = outstanding == '0 && !s5_waiting;
 
   // Window, four lanes of 1024 two-byte words, word w in lane w mod 4. Port a writes the next byte
   // while the front runs and reads the current bytes of an extension, port b reads the candidate,
@@ -439,7 +482,6 @@ module match_engine
   logic [15:0] lane_a_read [4];
   logic [15:0] lane_b_read [4];
   logic [15:0] lane_a_data [4];
-  logic [15:0] lane_b_data [4];
   logic        window_write;
 
   // the byte is written before its step, because its address holds a byte no read needs
@@ -474,13 +516,20 @@ module match_engine
     );
   end
 
+  // One byte rotator serves both readers of port b. The front turns the candidate's bytes to the
+  // order of the stream, an extension to the addresses of its current bytes.
+  logic [2:0]  turn;
+  logic [2:0]  extension_turn;
+  logic [63:0] candidate_turned;
+
   always_ff @(posedge eng_clk) begin
-    lane_a_data <= lane_a_read;
-    lane_b_data <= lane_b_read;
+    lane_a_data      <= lane_a_read;
+    turn             <= window_own ? extension_turn : s5.head[2:0];
+    candidate_turned <= rotate_bytes({lane_b_read[3], lane_b_read[2], lane_b_read[1], lane_b_read[0]}, turn);
   end
 
-  // first eight bytes against the candidate, two cycles after the read; byte k of a read is the
-  // byte whose address is k mod 8
+  // first eight bytes against the candidate, two cycles after the read; a candidate on an odd
+  // address brings only seven
   always_ff @(posedge eng_clk)
     if (clear) begin
       s6_fire <= 1'b0;
@@ -491,30 +540,24 @@ module match_engine
       if (s6_fire) s7 <= s6;
       if (step) begin
         s6.tag           <= s5.position[7:0];
-        s6.value         <= s5.current[7:0];
         s6.beyond        <= s5.beyond;
         s6.candidate     <= candidate;
         s6.distance_code <= distance_code;
         s6.request       <= s5.request;
         s6.room          <= room;
-        s6.skew          <= s5.head[2:0];
-        s6.current       <= rotate_bytes(s5.current, 3'd0 - s5.head[2:0]);
+        s6.odd           <= s5.head[0];
+        s6.current       <= s5.current;
       end
     end
 
-  logic [63:0] candidate_bytes;
-  logic [7:0]  equal_index;
   logic [7:0]  equal;
   logic [7:0]  known;
   logic [3:0]  verified;
   logic        exact;
 
-  assign candidate_bytes = {lane_b_data[3], lane_b_data[2], lane_b_data[1], lane_b_data[0]};
-
   always_comb begin
-    for (int m = 0; m < 8; m++) equal_index[m] = candidate_bytes[8 * m +: 8] == s7.current[8 * m +: 8];
-    equal    = rotate_bits(equal_index, s7.skew);
-    known    = {!s7.skew[0], 7'h7F};
+    for (int m = 0; m < 8; m++) equal[m] = candidate_turned[8 * m +: 8] == s7.current[8 * m +: 8];
+    known    = {!s7.odd, 7'h7F};
     verified = 4'd8;
     exact    = s7.room <= 4'd8;
     for (int m = 7; m >= 0; m--)
@@ -535,15 +578,19 @@ module match_engine
   always_ff @(posedge eng_clk) begin
     s8_fire <= !clear && s7_fire;
     if (s7_fire)
-      position_new <= '{tag: s7.tag, value: s7.value, beyond: s7.beyond, match: s7.candidate && verified >= 4'd4,
+      position_new <= '{tag: s7.tag, value: s7.current[7:0], beyond: s7.beyond, match: s7.candidate && verified >= 4'd4,
                         known: exact, length: verified, distance_code: s7.distance_code, request: s7.request};
   end
 
   logic [5:0] position_drop;
 
-  engine_fifo #(.WIDTH($bits(position_t)), .DEPTH(32), .REGISTERED_HEAD(1'b1)) position_queue (
+  logic position_key;
+
+  engine_fifo #(.WIDTH($bits(position_t)), .DEPTH(32), .REGISTERED_HEAD(1'b1),
+                .BLOCK_WIDTH($bits(position_t) - POSITION_CHECKED)) position_queue (
     .eng_clk, .clear(clear_back), .push(s8_fire), .push_data(position_new), .pop(position_take), .drop(position_drop),
-    .head(position_head), .empty(position_empty), .full(position_full), .count(queued_positions)
+    .flush(1'b0), .head(position_head), .head_key(position_key), .empty(position_empty), .full(position_full),
+    .count(queued_positions)
   );
 
   result_t    result_new;
@@ -555,9 +602,12 @@ module match_engine
   assign result_new = '{tag: vr_pos[7:0], pass: vr_pass, prefix: vr_prefix, covered: vr_cover, xform: vr_xform,
                         word_length: vr_len, word_number: vr_num};
 
+  logic result_key;
+
   engine_fifo #(.WIDTH($bits(result_t)), .DEPTH(32), .REGISTERED_HEAD(1'b1)) result_queue (
     .eng_clk, .clear(clear_back), .push(vr_valid), .push_data(result_new), .pop(result_take), .drop(6'd0),
-    .head(result_head), .empty(result_empty), .full(result_full), .count(result_count)
+    .flush(1'b0), .head(result_head), .head_key(result_key), .empty(result_empty), .full(result_full),
+    .count(result_count)
   );
 
   logic    record_push;
@@ -568,7 +618,9 @@ module match_engine
   logic    record_empty;
   logic    record_full;
   logic [3:0] record_count;
-  logic [3:0] record_drop;
+  logic [7:0] record_tag;
+  logic    record_pop;
+  logic    record_flush;
   logic    blocked_result;
 
   // Passed positions leave the queue at once. The queued positions follow each other, so they are
@@ -599,16 +651,18 @@ module match_engine
   // Resolved records wait in a queue, so the resolver runs ahead of the decision. A passed record
   // at the head leaves alone, or with every record queued once the newest one is passed too, which
   // is registered beside the late cursor. The resolver skips positions, so queued records need not
-  // follow each other.
+  // follow each other. The check reads the head's tag from a register of the queue, because a check
+  // on the memory output formed a loop back to the read address.
   logic [7:0] record_passed;
   logic [7:0] record_last;
   logic [7:0] record_last_next;
   logic [7:0] record_last_lag;
   logic       record_stale;
   logic       records_passed;
-  assign record_passed    = cursor_late - record.tag;
+  assign record_passed    = cursor_late - record_tag;
   assign record_stale     = !record_empty && !record_passed[7] && record_passed != '0;
-  assign record_drop      = !record_stale ? 4'd0 : records_passed ? record_count : 4'd1;
+  assign record_flush     = record_stale && records_passed;
+  assign record_pop       = record_take || (record_stale && !records_passed);
   assign record_last_next = record_push ? record_new.tag : record_last;
   assign record_last_lag  = record_last_next - cursor[7:0];
 
@@ -620,9 +674,10 @@ module match_engine
 
   assign record_valid  = !record_empty && !record_stale;
 
-  engine_fifo #(.WIDTH($bits(record_t)), .DEPTH(8), .REGISTERED_HEAD(1'b0), .WRITE_AHEAD(1'b1)) record_queue (
-    .eng_clk, .clear(clear_back), .push(record_push), .push_data(record_new), .pop(record_take), .drop(record_drop),
-    .head(record), .empty(record_empty), .full(record_full), .count(record_count)
+  engine_fifo #(.WIDTH($bits(record_t)), .DEPTH(8), .REGISTERED_HEAD(1'b0), .WRITE_AHEAD(1'b1), .KEY_WIDTH(8)) record_queue (
+    .eng_clk, .clear(clear_back), .push(record_push), .push_data(record_new), .pop(record_pop), .drop('0),
+    .flush(record_flush), .head(record), .head_key(record_tag), .empty(record_empty), .full(record_full),
+    .count(record_count)
   );
 
   // decision
@@ -649,14 +704,16 @@ module match_engine
     .flushed, .bytes_in,
     .record_valid, .record, .record_take,
     .window_own, .current_start, .candidate_start,
-    .current_lane(lane_a_data), .candidate_read(lane_b_read),
+    .current_lane(lane_a_data), .candidate_turned, .candidate_rotate(extension_turn),
     .token_push, .token(token_new), .token_full,
     .cursor, .finished, .waiting_record, .waiting_output
   );
 
-  engine_fifo #(.WIDTH($bits(token_t)), .DEPTH(8), .REGISTERED_HEAD(1'b1)) token_queue (
+  logic token_key;
+
+  engine_fifo #(.WIDTH($bits(token_t)), .DEPTH(8), .REGISTERED_HEAD(1'b1), .WRITE_AHEAD(1'b1)) token_queue (
     .eng_clk, .clear(reset_framer), .push(token_push), .push_data(token_new), .pop(token_take), .drop('0),
-    .head(token_head), .empty(token_empty), .full(token_full), .count(token_count)
+    .flush(1'b0), .head(token_head), .head_key(token_key), .empty(token_empty), .full(token_full), .count(token_count)
   );
 
   engine_framer framer (
@@ -726,6 +783,6 @@ module match_engine
 
   logic unused;
   assign unused = &{1'b0, vr_pos[15:8], position_full, record_last_lag[6:0], position_last_lag[6:0], result_full, result_count, token_count, a_start[0], b_start[0],
-                    behind[6:0]};
+                    behind[6:0], record_count, position_key, result_key, token_key};
 
 endmodule
