@@ -1,5 +1,6 @@
 module hold_sync #(
-  parameter int WIDTH = 8
+  parameter int WIDTH = 8,
+  parameter logic [WIDTH-1:0] DST_RESET = '0
 ) (
   input  logic             src_clk,
   input  logic             src_rst,
@@ -13,7 +14,8 @@ module hold_sync #(
   input  logic             dst_rst,
   output logic             dst_valid,
   output logic [WIDTH-1:0] dst_data,
-  input  logic             dst_take
+  input  logic             dst_take,
+  input  logic             dst_open
 );
 
   // source: the held value stays still from the request toggle until the acknowledge returns
@@ -60,13 +62,13 @@ module hold_sync #(
     if (dst_rst) begin
       acknowledge <= 1'b0;
       dst_valid   <= 1'b0;
-      dst_data    <= '0;
+      dst_data    <= DST_RESET;
     end else if (dst_valid) begin
       if (dst_take) begin
         dst_valid   <= 1'b0;
         acknowledge <= request_seen;
       end
-    end else if (request_seen != acknowledge) begin
+    end else if (request_seen != acknowledge && dst_open) begin
       dst_valid <= 1'b1;
       dst_data  <= src_held;
     end

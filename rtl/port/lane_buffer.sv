@@ -18,9 +18,10 @@ module lane_buffer
   input  logic [7:0]   header_flags,
   input  logic [3:0]   header_generation,
   input  logic [15:0]  header_offset,
-  input  logic [15:0]  header_last,
+  input  logic [15:0]  header_end,
   input  logic         data_valid,
-  input  logic [7:0]   data_byte,
+  input  logic [12:0]  entry_address,
+  input  logic [8:0]   entry_data,
   input  logic         frame_end,
   input  logic         frame_good,
   input  logic         frame_whole,
@@ -53,8 +54,6 @@ module lane_buffer
   record_t    records [RECORDS];
 
   logic                   entry_write;
-  logic [12:0]            entry_write_address;
-  logic [8:0]             entry_write_data;
   logic                   entry_read;
   logic [12:0]            entry_read_address;
   logic [8:0]             entry_read_data;
@@ -72,8 +71,8 @@ module lane_buffer
 
   always_ff @(posedge rx_clk) begin
     entry_write_held   <= entry_write;
-    entry_address_held <= entry_write_address;
-    entry_data_held    <= entry_write_data;
+    entry_address_held <= entry_address;
+    entry_data_held    <= entry_data;
   end
 
   always_ff @(posedge rx_clk) begin
@@ -155,7 +154,8 @@ module lane_buffer
     .dst_rst   (rx_card_rst),
     .dst_valid (rx_command_valid),
     .dst_data  (rx_command),
-    .dst_take  (rx_command_take)
+    .dst_take  (rx_command_take),
+    .dst_open  (1'b1)
   );
 
   // the final record count answers an isolate, so the feed knows when it has every record
@@ -175,7 +175,8 @@ module lane_buffer
     .dst_rst   (eng_card_rst),
     .dst_valid (final_valid),
     .dst_data  (final_count),
-    .dst_take  (1'b1)
+    .dst_take  (1'b1),
+    .dst_open  (1'b1)
   );
 
   lane_writer #(
@@ -195,9 +196,8 @@ module lane_buffer
     .header_flags      (header_flags),
     .header_generation (header_generation),
     .header_offset     (header_offset),
-    .header_last       (header_last),
+    .header_end        (header_end),
     .data_valid        (data_valid),
-    .data_byte         (data_byte),
     .frame_end         (frame_end),
     .frame_good        (frame_good),
     .frame_whole       (frame_whole),
@@ -206,8 +206,6 @@ module lane_buffer
     .command_take      (rx_command_take),
     .count_busy        (count_busy),
     .entry_write       (entry_write),
-    .entry_address     (entry_write_address),
-    .entry_data        (entry_write_data),
     .record_write      (record_write),
     .record_address    (record_write_address),
     .record_data       (record_write_data),
@@ -246,26 +244,32 @@ module lane_buffer
   logic [15:0] feed_to;
   logic        stage_empty;
   logic        withdraw;
+  logic        taken_entry;
+  logic        taken_skip;
+  logic [15:0] taken_to;
 
   token_stage stage (
-    .clk       (eng_clk),
-    .rst       (eng_local_rst),
-    .drop      (withdraw),
-    .in_valid  (feed_valid),
-    .in_ready  (feed_ready),
-    .in_kind   (feed_kind),
-    .in_entry  (feed_entry),
-    .in_eof    (feed_eof),
-    .in_from   (feed_from),
-    .in_to     (feed_to),
-    .out_valid (tok_valid),
-    .out_ready (tok_ready),
-    .out_kind  (tok_kind),
-    .out_entry (tok_entry),
-    .out_eof   (tok_eof),
-    .out_from  (tok_from),
-    .out_to    (tok_to),
-    .empty     (stage_empty)
+    .clk         (eng_clk),
+    .rst         (eng_local_rst),
+    .drop        (withdraw),
+    .in_valid    (feed_valid),
+    .in_ready    (feed_ready),
+    .in_kind     (feed_kind),
+    .in_entry    (feed_entry),
+    .in_eof      (feed_eof),
+    .in_from     (feed_from),
+    .in_to       (feed_to),
+    .out_valid   (tok_valid),
+    .out_ready   (tok_ready),
+    .out_kind    (tok_kind),
+    .out_entry   (tok_entry),
+    .out_eof     (tok_eof),
+    .out_from    (tok_from),
+    .out_to      (tok_to),
+    .empty       (stage_empty),
+    .taken_entry (taken_entry),
+    .taken_skip  (taken_skip),
+    .taken_to    (taken_to)
   );
 
   lane_feed #(
@@ -306,9 +310,9 @@ module lane_buffer
     .tok_ready      (feed_ready),
     .delivered      (stage_empty),
     .withdraw       (withdraw),
-    .port_taken     (tok_valid && tok_ready),
-    .port_kind      (tok_kind),
-    .port_to        (tok_to),
+    .taken_entry    (taken_entry),
+    .taken_skip     (taken_skip),
+    .taken_to       (taken_to),
     .generation     (generation),
     .consumed       (consumed),
     .committed      (committed),

@@ -44,9 +44,9 @@ module lane_feed
   input  logic                   tok_ready,
   input  logic                   delivered,
   output logic                   withdraw,
-  input  logic                   port_taken,
-  input  tok_kind_t              port_kind,
-  input  logic [15:0]            port_to,
+  input  logic                   taken_entry,
+  input  logic                   taken_skip,
+  input  logic [15:0]            taken_to,
 
   output logic [3:0]             generation,
   output logic [15:0]            consumed,
@@ -83,17 +83,14 @@ module lane_feed
   assign taken          = tok_valid && tok_ready && !withdraw;
 
   // records the writer still held when RXC stopped, read once the clock is seen lost; they
-  // follow the FIFO and come before the cut
+  // follow the FIFO and come before the cut. Their offsets are read from the writer, where they
+  // stay still until the writer takes the next new generation.
   logic        handover_older;
-  logic [15:0] handover_older_to;
   logic        handover_skip;
-  logic [15:0] handover_skip_to;
   logic        handover_commit;
-  logic [15:0] handover_commit_to;
   logic        from_handover;
   logic        head_valid;
   record_t     head;
-  logic [15:0] handover_end;
   logic [2:0]  present_seen;
   logic        lost_now;
 
@@ -107,7 +104,6 @@ module lane_feed
 
   assign from_handover = !have_record && (handover_older || handover_skip || handover_commit);
   assign head_valid    = have_record || from_handover;
-  assign handover_end  = handover_commit ? handover_commit_to : handover_skip ? handover_skip_to : known_end;
 
   // the head record is registered for the token loop, so the cycle after a pop has no head
   logic    live_valid;
@@ -126,18 +122,25 @@ module lane_feed
   always_comb begin
     head = head_record;
     if (!have_record) begin
-      if (handover_older)     head = {REC_COMMIT, handover_older_to};
-      else if (handover_skip) head = {REC_SKIP, handover_skip_to};
-      else                    head = {REC_COMMIT, handover_commit_to};
+      if (handover_older)     head = {REC_COMMIT, held_older_to};
+      else if (handover_skip) head = {REC_SKIP, held_skip_to};
+      else                    head = {REC_COMMIT, held_commit_to};
     end
   end
 
   // prefetch queue, so that the entry after the head shows whether the head ends its frame. The
-  // block RAM output is registered before the queue, so two reads are in flight.
+  // block RAM output is registered before the queue, so two reads are in flight. The queue is a
+  // ring with one-hot slot pointers, so no entry moves and a read is an AND-OR.
   localparam int DEPTH = 5;
 
-  logic [8:0]  queue_entry [DEPTH];
-  logic        queue_end [DEPTH];
+  logic [8:0]       queue_entry [DEPTH];
+  logic             queue_end [DEPTH];
+  logic [DEPTH-1:0] queue_head;
+  logic [DEPTH-1:0] queue_tail;
+  logic [DEPTH-1:0] queue_next;
+  logic [8:0]       head_entry;
+  logic             head_end;
+  logic             next_marker;
   logic [2:0]  occupancy;
   logic        in_flight;
   logic        in_flight_end;
@@ -155,8 +158,27 @@ module lane_feed
   logic [RECORD_BITS:0] flush_count;
 
   assign out_free    = !tok_valid || tok_ready;
-  assign entry_ready = occupancy != 0 && (queue_end[0] || occupancy >= 2);
+  assign queue_next  = {queue_head[DEPTH-2:0], queue_head[DEPTH-1]};
+  assign entry_ready = occupancy != 0 && (head_end || occupancy >= 2);
+
+  always_comb begin
+    head_entry  = '0;
+    head_end    = 1'b0;
+    next_marker = 1'b0;
+    for (int i = 0; i < DEPTH; i++) begin
+      head_entry  = head_entry | (queue_entry[i] & {9{queue_head[i]}});
+      head_end    = head_end | (queue_end[i] && queue_head[i]);
+      next_marker = next_marker | (queue_entry[i][8] && queue_next[i]);
+    end
+  end
   assign withdraw    = state == LIVE && reset_waiting && !in_flight && !arriving;
+
+  // the drains end with the consumed offset at the end of the last record popped
+  logic flush_done;
+  logic reset_done;
+
+  assign flush_done = state == FLUSH_DRAIN && record_taken == flush_count && !from_handover;
+  assign reset_done = state == RESET_DRAIN && !have_record && delivered;
 
   always_comb begin
     entry_read    = 1'b0;
@@ -188,7 +210,11 @@ module lane_feed
         end
       end
 
-      FLUSH_DRAIN, RESET_DRAIN:
+      // a flush also drops the records read at a clock loss, once the FIFO is drained
+      FLUSH_DRAIN:
+        pop = have_record || record_taken == flush_count && from_handover;
+
+      RESET_DRAIN:
         pop = have_record;
 
       default: ;
@@ -200,48 +226,47 @@ module lane_feed
   // queue
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      occupancy      <= '0;
-      in_flight      <= 1'b0;
-      in_flight_end  <= 1'b0;
-      arriving       <= 1'b0;
-      arriving_end   <= 1'b0;
-      arriving_entry <= '0;
-      for (int i = 0; i < DEPTH; i++) begin
-        queue_entry[i] <= '0;
-        queue_end[i]   <= 1'b0;
-      end
+      occupancy  <= '0;
+      in_flight  <= 1'b0;
+      arriving   <= 1'b0;
+      queue_head <= DEPTH'(1);
+      queue_tail <= DEPTH'(1);
     end else if (state != LIVE) begin
-      occupancy <= '0;
-      in_flight <= 1'b0;
-      arriving  <= 1'b0;
+      occupancy  <= '0;
+      in_flight  <= 1'b0;
+      arriving   <= 1'b0;
+      queue_head <= DEPTH'(1);
+      queue_tail <= DEPTH'(1);
     end else begin
-      in_flight      <= entry_read;
-      in_flight_end  <= entry_read && fetch_offset + 1'b1 == live.offset;
-      arriving       <= in_flight;
-      arriving_end   <= in_flight_end;
-      arriving_entry <= entry_data;
-
-      for (int i = 0; i < DEPTH - 1; i++) begin
-        if (dequeue) begin
-          queue_entry[i] <= queue_entry[i+1];
-          queue_end[i]   <= queue_end[i+1];
-        end
-      end
-      if (arriving) begin
-        queue_entry[3'(occupancy - 3'(dequeue))] <= arriving_entry;
-        queue_end[3'(occupancy - 3'(dequeue))]   <= arriving_end;
-      end
+      in_flight <= entry_read;
+      arriving  <= in_flight;
+      if (dequeue)  queue_head <= queue_next;
+      if (arriving) queue_tail <= {queue_tail[DEPTH-2:0], queue_tail[DEPTH-1]};
       occupancy <= occupancy - 3'(dequeue) + 3'(arriving);
     end
   end
+
+  always_ff @(posedge clk) begin
+    in_flight_end  <= entry_read && fetch_offset + 1'b1 == live.offset;
+    arriving_end   <= in_flight_end;
+    arriving_entry <= entry_data;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (arriving && queue_tail[i]) begin
+        queue_entry[i] <= arriving_entry;
+        queue_end[i]   <= arriving_end;
+      end
+    end
+  end
+
+  // commands to the writer, held by the crossing from the send on
+  assign command_send = (state == FLUSH_START || state == NEWGEN_START) && !command_busy;
+  assign command      = state == NEWGEN_START ? {1'b1, 4'(generation + 1'b1), consumed} : {1'b0, generation, consumed};
 
   // sequence
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       state        <= FLUSH_START;
       fetch_offset <= '0;
-      command_send <= 1'b0;
-      command      <= '0;
       cut_due      <= 1'b0;
       flush_count  <= '0;
       tok_valid    <= 1'b0;
@@ -251,8 +276,6 @@ module lane_feed
       tok_from     <= '0;
       tok_to       <= '0;
     end else begin
-      command_send <= 1'b0;
-
       if (taken) tok_valid <= 1'b0;
 
       if (lost_now && (state == LIVE || state == NEWGEN_WAIT))
@@ -261,11 +284,7 @@ module lane_feed
       case (state)
         FLUSH_START: begin
           cut_due <= 1'b0;
-          if (!command_busy && !command_send) begin
-            command_send <= 1'b1;
-            command      <= {1'b0, generation, consumed};
-            state        <= FLUSH_WAIT;
-          end
+          if (command_send) state <= FLUSH_WAIT;
         end
 
         // the writer answers the isolate with its final record count
@@ -276,15 +295,11 @@ module lane_feed
           end
 
         FLUSH_DRAIN:
-          if (record_taken == flush_count) state <= NEWGEN_START;
+          if (flush_done) state <= NEWGEN_START;
 
         NEWGEN_START: begin
           cut_due <= 1'b0;
-          if (!command_busy && !command_send) begin
-            command_send <= 1'b1;
-            command      <= {1'b1, 4'(generation + 1'b1), consumed};
-            state        <= NEWGEN_WAIT;
-          end
+          if (command_send) state <= NEWGEN_WAIT;
         end
 
         NEWGEN_WAIT:
@@ -303,8 +318,8 @@ module lane_feed
           if (load_entry) begin
             tok_valid <= 1'b1;
             tok_kind  <= TOK_ENTRY;
-            tok_entry <= queue_entry[0];
-            tok_eof   <= queue_end[0] || queue_entry[1][8];
+            tok_entry <= head_entry;
+            tok_eof   <= head_end || next_marker;
           end else if (load_skip) begin
             tok_valid    <= 1'b1;
             tok_kind     <= TOK_SKIP;
@@ -322,7 +337,7 @@ module lane_feed
         end
 
         RESET_DRAIN:
-          if (!have_record && delivered) begin
+          if (reset_done) begin
             tok_valid <= 1'b1;
             tok_kind  <= TOK_RESET;
             state     <= OFFER;
@@ -347,36 +362,28 @@ module lane_feed
       known_end     <= '0;
       present_seen  <= '0;
       record_taken  <= '0;
-      handover_older     <= 1'b0;
-      handover_older_to  <= '0;
-      handover_skip      <= 1'b0;
-      handover_skip_to   <= '0;
-      handover_commit    <= 1'b0;
-      handover_commit_to <= '0;
+      handover_older  <= 1'b0;
+      handover_skip   <= 1'b0;
+      handover_commit <= 1'b0;
       count_seen    <= '0;
       consumed_word <= '0;
     end else begin
       if (pop && have_record) record_taken <= record_taken + 1'b1;
       if (pop) known_end <= state == LIVE ? live.offset : head.offset;
 
-      if (record_count != count_seen) begin
-        count_seen <= record_count;
-        committed  <= newest_record.offset;
-      end
+      if (record_count != count_seen) count_seen <= record_count;
+
+      if (lost_now && (held_commit || held_skip)) committed <= held_commit ? held_commit_to : held_skip_to;
+      else if (record_count != count_seen)        committed <= newest_record.offset;
 
       // the writer's records freeze as the clock is lost, and are read two cycles after the loss
       // is seen here, once the last record count has crossed too
       present_seen <= {present_seen[1:0], clock_present};
 
       if (lost_now) begin
-        handover_older     <= held_older;
-        handover_older_to  <= held_older_to;
-        handover_skip      <= held_skip;
-        handover_skip_to   <= held_skip_to;
-        handover_commit    <= held_commit;
-        handover_commit_to <= held_commit_to;
-        if (held_commit)    committed <= held_commit_to;
-        else if (held_skip) committed <= held_skip_to;
+        handover_older  <= held_older;
+        handover_skip   <= held_skip;
+        handover_commit <= held_commit;
       end else if (pop && !have_record) begin
         if (handover_older)     handover_older <= 1'b0;
         else if (handover_skip) handover_skip <= 1'b0;
@@ -387,13 +394,11 @@ module lane_feed
         handover_commit <= 1'b0;
       end
 
-      // the consumed offset follows the tokens the dispatcher takes at the port
-      if (port_taken && port_kind == TOK_ENTRY)     consumed <= consumed + 1'b1;
-      else if (port_taken && port_kind == TOK_SKIP) consumed <= port_to;
-      else if (state == FLUSH_DRAIN && record_taken == flush_count)
-        consumed <= handover_end;
-      else if (state == RESET_DRAIN && !have_record && delivered)
-        consumed <= known_end;
+      // the consumed offset follows the tokens the dispatcher takes at the port, a cycle later. A
+      // flush or reset drain, which can land in that cycle, comes after the take and wins.
+      if (flush_done || reset_done) consumed <= known_end;
+      else if (taken_entry)         consumed <= consumed + 1'b1;
+      else if (taken_skip)  consumed <= taken_to;
 
       if (command_done && command_held.new_generation) generation <= command_held.generation;
 

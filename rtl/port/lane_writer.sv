@@ -19,9 +19,8 @@ module lane_writer
   input  logic [7:0]           header_flags,
   input  logic [3:0]           header_generation,
   input  logic [15:0]          header_offset,
-  input  logic [15:0]          header_last,
+  input  logic [15:0]          header_end,
   input  logic                 data_valid,
-  input  logic [7:0]           data_byte,
   input  logic                 frame_end,
   input  logic                 frame_good,
   input  logic                 frame_whole,
@@ -32,8 +31,6 @@ module lane_writer
   input  logic                 count_busy,
 
   output logic                 entry_write,
-  output logic [12:0]          entry_address,
-  output logic [8:0]           entry_data,
   output logic                 record_write,
   output logic [RECORD_BITS-1:0] record_address,
   output record_t              record_data,
@@ -82,12 +79,10 @@ module lane_writer
   logic        reset_pending;
   logic        handed_over;
 
-  // frame in progress
+  // frame in progress; its offset and end are read from the receive MAC, which keeps them until
+  // the next frame's header, long after the frame has taken effect
   action_t     action;
   logic        action_gap;
-  logic [15:0] action_offset;
-  logic [15:0] action_end;
-  logic [12:0] write_pointer;
 
   // header checks
   logic [RECORD_BITS:0] space;
@@ -98,7 +93,7 @@ module lane_writer
   logic        queue_clear;
   logic        isolate_ready;
   logic        gap_room;
-  logic [13:0] word_seen;
+  logic [2:0]  limit_top;
   logic [15:0] limit;
   logic        mine;
   logic        in_order;
@@ -135,17 +130,14 @@ module lane_writer
   end
   assign well_formed = header_data && header_generation == generation;
 
-  // the credit of a frame is decided at its header from the registered pointer and limit
-  always_ff @(posedge clk or posedge card_rst) begin
-    if (card_rst) begin
-      word_seen     <= '0;
-      limit         <= '0;
-      within_credit <= 1'b0;
-    end else begin
-      word_seen     <= consumed_word;
-      limit         <= credit_limit(word_seen, credit_enable);
-      within_credit <= offset_ahead(limit, header_last);
-    end
+  // the credit of a frame is decided at its header from the registered pointer and limit. Only
+  // the top bits of the limit add, and while they lag the word by a cycle the limit can only
+  // look lower than it is.
+  assign limit = {limit_top, consumed_word[LANE_BITS-3:0], 2'b00};
+
+  always_ff @(posedge clk) begin
+    limit_top     <= 3'(credit_limit(consumed_word, credit_enable) >> LANE_BITS);
+    within_credit <= end_within(limit, header_end);
   end
 
   always_comb begin
@@ -188,19 +180,8 @@ module lane_writer
     else          marker_write <= header_near && header_flags[FLAG_LANE] == 1'(LANE) && decision == ACT_WRITE;
   end
 
-  // entry writes
-  always_comb begin
-    entry_write   = 1'b0;
-    entry_address = write_pointer;
-    entry_data    = {1'b0, data_byte};
-    if (marker_write) begin
-      entry_write   = 1'b1;
-      entry_address = header_offset[12:0];
-      entry_data    = {1'b1, header_flags};
-    end else if (data_valid && action == ACT_WRITE) begin
-      entry_write = 1'b1;
-    end
-  end
+  // entry writes, at the address and with the data the receive MAC gives both lanes
+  assign entry_write = marker_write || data_valid && action == ACT_WRITE;
 
   // record pushes
   logic push;
@@ -301,20 +282,8 @@ module lane_writer
     else if (frame_end) action <= ACT_NONE;
   end
 
-  always_ff @(posedge clk or posedge card_rst) begin
-    if (card_rst) begin
-      action_gap    <= 1'b0;
-      action_offset <= '0;
-      action_end    <= '0;
-      write_pointer <= '0;
-    end else if (mine) begin
-      action_gap    <= decision_gap_held;
-      action_offset <= header_offset;
-      action_end    <= header_last + 1'b1;
-      write_pointer <= header_offset[12:0] + 1'b1;
-    end else if (entry_write) begin
-      write_pointer <= write_pointer + 1'b1;
-    end
+  always_ff @(posedge clk) begin
+    if (mine) action_gap <= decision_gap_held;
   end
 
   always_ff @(posedge clk or posedge card_rst) begin
@@ -341,13 +310,13 @@ module lane_writer
         end else begin
           case (ended_action)
             ACT_WRITE: begin
-              expected  <= action_end;
+              expected  <= header_end;
               discard   <= 1'b0;
               committed <= 1'b1;
               skipped   <= action_gap;
             end
             ACT_DISCARD: begin
-              expected <= action_end;
+              expected <= header_end;
               discard  <= 1'b1;
               skipped  <= 1'b1;
             end
@@ -432,12 +401,12 @@ module lane_writer
       commit_to <= '0;
     end else if (keeps && ended_action == ACT_WRITE) begin
       if (action_gap) begin
-        gap_to   <= action_offset;
+        gap_to   <= header_offset;
         older_to <= commit_to;
       end
-      commit_to <= action_end;
+      commit_to <= header_end;
     end else if (keeps && ended_action == ACT_DISCARD) begin
-      skip_to <= action_end;
+      skip_to <= header_end;
     end
   end
 

@@ -115,9 +115,10 @@ module port_core
   logic [7:0]  header_flags;
   logic [3:0]  header_generation;
   logic [15:0] header_offset;
-  logic [15:0] header_last;
+  logic [15:0] header_end;
   logic        data_valid;
-  logic [7:0]  data_byte;
+  logic [12:0] entry_address;
+  logic [8:0]  entry_data;
   logic        frame_end;
   logic        frame_good;
   logic        frame_whole;
@@ -139,9 +140,10 @@ module port_core
     .header_flags      (header_flags),
     .header_generation (header_generation),
     .header_offset     (header_offset),
-    .header_last       (header_last),
+    .header_end        (header_end),
     .data_valid        (data_valid),
-    .data_byte         (data_byte),
+    .entry_address     (entry_address),
+    .entry_data        (entry_data),
     .frame_end         (frame_end),
     .frame_good        (frame_good),
     .frame_whole       (frame_whole),
@@ -171,9 +173,10 @@ module port_core
       .header_flags      (header_flags),
       .header_generation (header_generation),
       .header_offset     (header_offset),
-      .header_last       (header_last),
+      .header_end        (header_end),
       .data_valid        (data_valid),
-      .data_byte         (data_byte),
+      .entry_address     (entry_address),
+      .entry_data        (entry_data),
       .frame_end         (frame_end),
       .frame_good        (frame_good),
       .frame_whole       (frame_whole),
@@ -225,6 +228,8 @@ module port_core
   lane_report_t [LANES-1:0] tx_report;
   logic                     report_new;
 
+  logic                     report_open;
+
   hold_sync #(.WIDTH($bits(report))) report_sync (
     .src_clk   (eng_clk),
     .src_rst   (eng_card_rst),
@@ -237,15 +242,14 @@ module port_core
     .dst_rst   (tx_card_rst),
     .dst_valid (report_new),
     .dst_data  (tx_report),
-    .dst_take  (1'b1)
+    .dst_take  (1'b1),
+    .dst_open  (report_open)
   );
 
-  // host address to the transmit side
+  // host address to the transmit side, broadcast until a host is known
   logic        host_dirty;
   logic        host_busy;
-  logic        host_arrived;
   logic [47:0] tx_host_mac;
-  logic        tx_host_known;
 
   always_ff @(posedge rx_clk or posedge rx_card_rst) begin
     if (rx_card_rst)          host_dirty <= 1'b0;
@@ -253,7 +257,7 @@ module port_core
     else if (!host_busy)      host_dirty <= 1'b0;
   end
 
-  hold_sync #(.WIDTH(48)) host_sync (
+  hold_sync #(.WIDTH(48), .DST_RESET('1)) host_sync (
     .src_clk   (rx_clk),
     .src_rst   (rx_card_rst),
     .src_send  (host_dirty && !host_mac_update),
@@ -263,15 +267,11 @@ module port_core
     .src_held  (),
     .dst_clk   (tx_clk),
     .dst_rst   (tx_card_rst),
-    .dst_valid (host_arrived),
+    .dst_valid (),
     .dst_data  (tx_host_mac),
-    .dst_take  (1'b1)
+    .dst_take  (1'b1),
+    .dst_open  (1'b1)
   );
-
-  always_ff @(posedge tx_clk or posedge tx_card_rst) begin
-    if (tx_card_rst)       tx_host_known <= 1'b0;
-    else if (host_arrived) tx_host_known <= 1'b1;
-  end
 
   // transmit path
   logic       fifo_valid;
@@ -308,9 +308,9 @@ module port_core
     .port_enable (port_enable_tx),
     .port_mac    (port_mac_tx),
     .host_mac    (tx_host_mac),
-    .host_known  (tx_host_known),
     .report      (tx_report),
     .report_new  (report_new),
+    .report_open (report_open),
     .rd_valid    (fifo_valid),
     .rd_data     (fifo_data),
     .rd_last     (fifo_last),

@@ -16,9 +16,10 @@ module rx_mac
   output logic [7:0]  header_flags,
   output logic [3:0]  header_generation,
   output logic [15:0] header_offset,
-  output logic [15:0] header_last,
+  output logic [15:0] header_end,
   output logic        data_valid,
-  output logic [7:0]  data_byte,
+  output logic [12:0] entry_address,
+  output logic [8:0]  entry_data,
   output logic        frame_end,
   output logic        frame_good,
   output logic        frame_whole,
@@ -59,6 +60,9 @@ module rx_mac
 
   always_ff @(posedge clk) line_idle <= !rx_dv;
 
+  logic frame_start;
+  assign frame_start = (state == WAIT_IDLE || state == IDLE) && rx_dv && (state == IDLE || line_idle);
+
   // a whole frame holds its header, all of its lane data and the FCS
   logic        good;
   logic        whole;
@@ -66,62 +70,34 @@ module rx_mac
   assign good  = crc == CRC_RESIDUE && !errored;
   assign whole = count >= 11'(MIN_FRAME) && count <= 11'(MAX_FRAME) && 16'(count) >= frame_needed;
 
+  // control state
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      state             <= WAIT_IDLE;
-      count             <= '0;
-      crc               <= '1;
-      errored           <= 1'b0;
-      for_us            <= 1'b0;
-      job               <= 1'b0;
-      ethertype         <= '0;
-      source            <= '0;
-      data_left         <= '0;
-      early             <= 1'b1;
-      header_valid      <= 1'b0;
-      header_near       <= 1'b0;
-      header_kind       <= '0;
-      header_data       <= 1'b0;
-      header_reset      <= 1'b0;
-      header_flags      <= '0;
-      header_generation <= '0;
-      header_offset     <= '0;
-      header_length     <= '0;
-      header_last       <= '0;
-      frame_needed      <= '0;
-      data_valid        <= 1'b0;
-      data_byte         <= '0;
-      frame_end         <= 1'b0;
-      frame_good        <= 1'b0;
-      frame_whole       <= 1'b0;
-      host_mac          <= '0;
-      host_mac_update   <= 1'b0;
-      fcs_error         <= 1'b0;
-    end else begin
+      state           <= WAIT_IDLE;
+      job             <= 1'b0;
       header_valid    <= 1'b0;
       header_near     <= 1'b0;
       data_valid      <= 1'b0;
       frame_end       <= 1'b0;
       host_mac_update <= 1'b0;
       fcs_error       <= 1'b0;
+    end else begin
+      header_valid    <= 1'b0;
+      header_near     <= 1'b0;
+      data_valid      <= 1'b0;
+      frame_end       <= 1'b0;
+      fcs_error       <= 1'b0;
 
-      // the host address follows a good job frame a cycle after its end
-      if (frame_end && frame_good && frame_whole) begin
-        host_mac        <= source;
-        host_mac_update <= 1'b1;
-      end
+      // the host address follows a good job frame a cycle after its end, and the source field
+      // stays still until the next frame has passed its destination
+      host_mac_update <= frame_end && frame_good && frame_whole;
 
       case (state)
         WAIT_IDLE, IDLE:
           if (!rx_dv) begin
             state <= IDLE;
-          end else if (state == IDLE || line_idle) begin
-            early   <= 1'b1;
-            count   <= '0;
-            crc     <= '1;
-            errored <= rx_er;
-            for_us  <= 1'b1;
-            job     <= 1'b0;
+          end else if (frame_start) begin
+            job <= 1'b0;
             if (byte_in == 8'h55)      state <= PREAMBLE;
             else if (byte_in == 8'hD5) state <= FRAME;
             else                       state <= DROP;
@@ -134,58 +110,19 @@ module rx_mac
 
         FRAME:
           if (rx_dv) begin
-            crc <= crc32_byte(crc, byte_in);
-            if (rx_er) errored <= 1'b1;
-            if (count != 11'h7FF) count <= count + 1'b1;
-
-            // destination, source and type
-            if (count < 11'd6 && byte_in != port_mac[47 - 8 * count[2:0] -: 8]) for_us <= 1'b0;
-            if (early) source <= {source[39:0], byte_in};
-            if (count == 11'd11) early <= 1'b0;
-            if (count == 11'd12 || count == 11'd13) ethertype <= {ethertype[7:0], byte_in};
-
-            // job header
-            case (count)
-              11'd14: header_kind <= byte_in;
-              11'd15: header_flags <= byte_in;
-              11'd16: header_generation <= byte_in[3:0];
-              11'd18: header_offset[15:8] <= byte_in;
-              11'd19: header_offset[7:0] <= byte_in;
-              11'd20: header_length[15:8] <= byte_in;
-              11'd21: header_length[7:0] <= byte_in;
-              default: ;
-            endcase
-
-            // header checks both lanes share, ready long before the header ends
-            if (count == 11'd22) begin
-              header_last  <= header_offset + header_length;
-              frame_needed <= 16'(HEADER_END + 4) + header_length;
-              header_data  <= header_kind == KIND_JOB_DATA && header_length != 16'd0
-                              && header_length <= 16'(MAX_LANE_DATA);
-              header_reset <= header_kind == KIND_LANE_RESET;
-            end
-
             // a cycle's notice of the header, for the lane writers' marker write
             if (count == 11'(HEADER_END - 2)) header_near <= for_us && ethertype == ETHERTYPE;
 
             if (count == 11'(HEADER_END - 1)) begin
               job          <= for_us && ethertype == ETHERTYPE;
               header_valid <= for_us && ethertype == ETHERTYPE;
-              data_left    <= header_length;
             end
 
-            // lane data, without the padding
-            if (job && count >= 11'(HEADER_END) && data_left != 16'd0) begin
-              data_valid <= 1'b1;
-              data_byte  <= byte_in;
-              data_left  <= data_left - 1'b1;
-            end
+            if (job && count >= 11'(HEADER_END) && data_left != 16'd0) data_valid <= 1'b1;
           end else begin
-            frame_end  <= job;
-            frame_good <= good;
-            frame_whole <= whole;
-            fcs_error  <= crc != CRC_RESIDUE || errored;
-            state <= IDLE;
+            frame_end <= job;
+            fcs_error <= crc != CRC_RESIDUE || errored;
+            state     <= IDLE;
           end
 
         DROP:
@@ -194,6 +131,72 @@ module rx_mac
         default:
           state <= WAIT_IDLE;
       endcase
+    end
+  end
+
+  assign host_mac = source;
+
+  // frame fields and checks
+  always_ff @(posedge clk) begin
+    if (frame_start) begin
+      early   <= 1'b1;
+      count   <= '0;
+      crc     <= '1;
+      errored <= rx_er;
+      for_us  <= 1'b1;
+    end
+
+    if (state == FRAME && rx_dv) begin
+      crc <= crc32_byte(crc, byte_in);
+      if (rx_er) errored <= 1'b1;
+      if (count != 11'h7FF) count <= count + 1'b1;
+
+      // destination, source and type
+      if (count < 11'd6 && byte_in != port_mac[47 - 8 * count[2:0] -: 8]) for_us <= 1'b0;
+      if (early) source <= {source[39:0], byte_in};
+      if (count == 11'd11) early <= 1'b0;
+      if (count == 11'd12 || count == 11'd13) ethertype <= {ethertype[7:0], byte_in};
+
+      // job header
+      case (count)
+        11'd14: header_kind <= byte_in;
+        11'd15: header_flags <= byte_in;
+        11'd16: header_generation <= byte_in[3:0];
+        11'd18: header_offset[15:8] <= byte_in;
+        11'd19: header_offset[7:0] <= byte_in;
+        11'd20: header_length[15:8] <= byte_in;
+        11'd21: header_length[7:0] <= byte_in;
+        default: ;
+      endcase
+
+      // header checks both lanes share, ready long before the header ends. The end is
+      // offset + n + 1, formed in one adder from the carry-in bits.
+      if (count == 11'd22) begin
+        header_end   <= 16'(({header_offset, 1'b1} + {header_length, 1'b1}) >> 1);
+        frame_needed <= 16'(HEADER_END + 4) + header_length;
+        header_data  <= header_kind == KIND_JOB_DATA && header_length != 16'd0
+                        && header_length <= 16'(MAX_LANE_DATA);
+        header_reset <= header_kind == KIND_LANE_RESET;
+      end
+
+      // entries of both lanes: the marker at the frame's offset, then the lane data without the
+      // padding at the offsets after it
+      if (count == 11'(HEADER_END - 1)) begin
+        data_left     <= header_length;
+        entry_address <= header_offset[12:0];
+        entry_data    <= {1'b1, header_flags};
+      end
+
+      if (job && count >= 11'(HEADER_END) && data_left != 16'd0) begin
+        data_left     <= data_left - 1'b1;
+        entry_address <= entry_address + 1'b1;
+        entry_data    <= {1'b0, byte_in};
+      end
+    end
+
+    if (state == FRAME && !rx_dv) begin
+      frame_good  <= good;
+      frame_whole <= whole;
     end
   end
 

@@ -20,7 +20,11 @@ module token_stage
   output logic        out_eof,
   output logic [15:0] out_from,
   output logic [15:0] out_to,
-  output logic        empty
+  output logic        empty,
+
+  output logic        taken_entry,
+  output logic        taken_skip,
+  output logic [15:0] taken_to
 );
 
   typedef struct packed {
@@ -37,6 +41,7 @@ module token_stage
   token_t held;
   token_t skid;
   logic   skid_valid;
+  logic   advance;
 
   assign incoming  = {in_kind, in_entry, in_eof, in_from, in_to};
   assign in_ready  = !skid_valid;
@@ -47,24 +52,39 @@ module token_stage
   assign out_from  = held.from;
   assign out_to    = held.to;
 
+  // out_ready passes one LUT into each flop it reaches: the enable of the output register and
+  // the last gate of the skid flag
+  assign advance = !out_valid || out_ready;
+
+  (* keep *) logic skid_kept;
+  assign skid_kept = out_valid && !drop && (skid_valid || in_valid);
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       out_valid  <= 1'b0;
       skid_valid <= 1'b0;
-    end else if (drop) begin
-      if (out_ready) out_valid <= 1'b0;
-      skid_valid <= 1'b0;
-    end else if (!out_valid || out_ready) begin
-      out_valid  <= skid_valid || in_valid;
-      skid_valid <= 1'b0;
-    end else if (in_valid && in_ready) begin
-      skid_valid <= 1'b1;
+    end else begin
+      if (advance) out_valid <= !drop && (skid_valid || in_valid);
+      skid_valid <= skid_kept && !out_ready;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!out_valid || out_ready) held <= skid_valid ? skid : incoming;
+    if (advance) held <= skid_valid ? skid : incoming;
     if (in_ready) skid <= incoming;
   end
+
+  // tokens taken at the output, registered for the consumed offset
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      taken_entry <= 1'b0;
+      taken_skip  <= 1'b0;
+    end else begin
+      taken_entry <= out_valid && out_ready && held.kind == TOK_ENTRY;
+      taken_skip  <= out_valid && out_ready && held.kind == TOK_SKIP;
+    end
+  end
+
+  always_ff @(posedge clk) taken_to <= held.to;
 
 endmodule

@@ -189,7 +189,8 @@ module tx_fifo #(
     .dst_rst   (rd_clear),
     .dst_valid (),
     .dst_data  (rd_limit),
-    .dst_take  (1'b1)
+    .dst_take  (1'b1),
+    .dst_open  (1'b1)
   );
 
   gray_sync #(.WIDTH(PW)) pointer_sync (
@@ -222,7 +223,8 @@ module tx_fifo #(
     .dst_rst   (rd_clear),
     .dst_valid (discard_arrived),
     .dst_data  (discard_arriving),
-    .dst_take  (1'b1)
+    .dst_take  (1'b1),
+    .dst_open  (1'b1)
   );
 
   // a frame already started is sent whole, and later ones up to the flush point are read out

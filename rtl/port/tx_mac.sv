@@ -9,9 +9,9 @@ module tx_mac
   input  logic                     port_enable,
   input  logic [47:0]              port_mac,
   input  logic [47:0]              host_mac,
-  input  logic                     host_known,
   input  lane_report_t [LANES-1:0] report,
   input  logic                     report_new,
+  output logic                     report_open,
 
   input  logic                     rd_valid,
   input  logic [7:0]               rd_data,
@@ -43,28 +43,24 @@ module tx_mac
   logic [31:0]              crc;
   logic [3:0]               gap_left;
   logic                     credit_frame;
-  lane_report_t [LANES-1:0] stamp;
   logic [$clog2(CREDIT_PERIOD+1)-1:0] timer;
   logic                     report_changed;
   logic                     timer_zero;
 
-  logic [47:0] destination;
-
-  always_ff @(posedge clk) destination <= host_known ? host_mac : '1;
-
-  // stamp, at bytes 7 to 15 of the output header
+  // stamp, at bytes 7 to 15 of the output header. The report crossing loads only while the MAC
+  // is idle and not starting, so the report stays still for the whole frame.
   logic [15:0][7:0] stamp_bytes;
   always_comb begin
     stamp_bytes     = '0;
-    stamp_bytes[7]  = {stamp[0].generation, stamp[1].generation};
-    stamp_bytes[8]  = stamp[0].credit_limit[15:8];
-    stamp_bytes[9]  = stamp[0].credit_limit[7:0];
-    stamp_bytes[10] = stamp[0].committed[15:8];
-    stamp_bytes[11] = stamp[0].committed[7:0];
-    stamp_bytes[12] = stamp[1].credit_limit[15:8];
-    stamp_bytes[13] = stamp[1].credit_limit[7:0];
-    stamp_bytes[14] = stamp[1].committed[15:8];
-    stamp_bytes[15] = stamp[1].committed[7:0];
+    stamp_bytes[7]  = {report[0].generation, report[1].generation};
+    stamp_bytes[8]  = report[0].credit_limit[15:8];
+    stamp_bytes[9]  = report[0].credit_limit[7:0];
+    stamp_bytes[10] = report[0].committed[15:8];
+    stamp_bytes[11] = report[0].committed[7:0];
+    stamp_bytes[12] = report[1].credit_limit[15:8];
+    stamp_bytes[13] = report[1].credit_limit[7:0];
+    stamp_bytes[14] = report[1].committed[15:8];
+    stamp_bytes[15] = report[1].committed[7:0];
   end
 
   // Ethernet header, byte k at index k
@@ -72,7 +68,7 @@ module tx_mac
   logic [7:0]       ethernet_byte;
   always_comb begin
     for (int k = 0; k < 6; k++) begin
-      ethernet_bytes[k]     = destination[47 - 8 * k -: 8];
+      ethernet_bytes[k]     = host_mac[47 - 8 * k -: 8];
       ethernet_bytes[6 + k] = port_mac[47 - 8 * k -: 8];
     end
     ethernet_bytes[12] = ETHERTYPE[15:8];
@@ -125,6 +121,7 @@ module tx_mac
   assign rd_start     = start_data;
   assign start_credit = can_start && !rd_valid && port_enable
                         && (report_changed || timer_zero);
+  assign report_open  = state == IDLE && !(start_data || start_credit);
 
   // FCS, folded a cycle after each byte leaves, so the byte selection and the CRC are apart
   logic [7:0]  frame_byte;
@@ -153,7 +150,6 @@ module tx_mac
       can_start    <= 1'b1;
       gap_left     <= '0;
       credit_frame <= 1'b0;
-      stamp        <= '0;
       report_changed <= 1'b0;
       timer        <= '0;
       timer_zero   <= 1'b1;
@@ -189,7 +185,6 @@ module tx_mac
           tx_data      <= '0;
           index        <= '0;
           credit_frame <= start_credit;
-          stamp        <= report;
           if (gap_left != 0) gap_left <= gap_left - 1'b1;
           if (start_data || start_credit) begin
             state        <= PREAMBLE;
