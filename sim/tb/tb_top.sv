@@ -121,4 +121,20 @@ module tb_top (
     assign rx_rst[n] = dut.rx_rst[n];
   end
 
+  // The lane readers take the token after an open entry (one with tok_eof low) without looking at
+  // its kind, so the port must offer no skip, reset or cut token in the cycle after it.
+  for (genvar n = 0; n < 4; n++) begin : token_rule
+    for (genvar l = 0; l < 2; l++) begin : lane
+      logic open_entry;
+
+      always_ff @(posedge dut.eng_clk) begin
+        open_entry <= !dut.eng_rst && dut.tok_valid[n][l] && dut.tok_ready[n][l] &&
+                      dut.tok_kind[n][l] == montero_pkg::TOK_ENTRY && !dut.tok_eof[n][l];
+        if (open_entry && !dut.eng_rst && dut.tok_valid[n][l] && dut.tok_kind[n][l] != montero_pkg::TOK_ENTRY)
+          $fatal(1, "port %0d lane %0d offers a token of kind %0d right after an open entry", n, l,
+                 dut.tok_kind[n][l]);
+      end
+    end
+  end
+
 endmodule
