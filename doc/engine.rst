@@ -12,10 +12,10 @@ commands to a framer that builds the output frames. The engine runs on
 only on the job's bytes, the image and the job options.
 
 The engine contains the window (four lanes of 1024 two-byte words), the
-head table (two 1024 × 18 banks) and the output frame buffer (1024 two-byte
-words written a byte at a time), seven block RAMs in all, and six
-MULT18X18D for the two hashes. The queues between the stages are LUT RAM or
-registers.
+head table (two 1024 × 18 banks), the output frame buffer (1024 two-byte
+words written a byte at a time) and most of the position queue, eight block
+RAMs in all, and six MULT18X18D for the two hashes. The other queues
+between the stages are LUT RAM or registers.
 
 Ports
 -----
@@ -79,7 +79,7 @@ job order, and the frame with ``out_job_last`` is the last of its job.
 
 The frame buffer holds the frames of both jobs. Every frame starts on a
 word, so the writer skips a byte after a frame of odd length, and the
-reader moves one word a cycle into a four-entry output queue. With
+reader moves one word a cycle into the output register. With
 ``out_ready`` held high a frame of *n* bytes leaves in ⌈*n* / 2⌉ cycles.
 The writer takes one command byte a cycle and waits while the buffer holds
 more than 2,040 bytes or three frames are closed and unread.
@@ -109,22 +109,23 @@ Pipeline
        *p* + 27 from the lookahead, window read of the four words from the
        candidate's first byte on port b.
    * - S6 to S8
-     - Read data registered, the candidate's bytes 0 to 6 compared (byte 7
-       as well when the candidate starts on a word), the position record
-       (byte, candidate distance, verified length, request flag) queued.
+     - Read data turned to the order of the stream and registered, the
+       candidate's bytes 0 to 6 compared (byte 7 as well when the
+       candidate starts on a word), the position record (byte, candidate
+       distance, verified length, request flag) queued.
    * - Resolver
      - Takes position *r* + 4 and its verify result, keeps the best
        dictionary option for starts *r* to *r* + 4, hands out position *r*
-       into an eight-entry record queue.
+       into the record queue.
    * - Decision
      - A staging register and *D* + 1 slots for positions *c* to *c* + *D*,
        a record scored as it enters the slots. Extends open window lengths
        seven bytes a read, compares the options, decides and pushes a
        command token.
    * - Framer
-     - Eight-entry token queue, frame buffer written a byte per cycle, run
-       headers patched when a run closes, a four-entry descriptor queue, reader
-       with a four-entry output queue.
+     - Token queue, frame buffer written a byte per cycle, run headers
+       patched when a run closes, descriptor queue, reader into the output
+       register.
 
 A position costs one step of the front. A window length the front left open
 costs the decision a launch, a cycle to set up the addresses, one read per
@@ -177,6 +178,12 @@ on port a and the candidate's on port b, and the front waits while it reads.
 Every byte below the step count is in the window. That count is registered
 and gates the extension's reads.
 
+One byte rotator turns the data of port b as it is registered. For the
+front it turns the candidate's bytes to the order of the stream, and for an
+extension to the addresses of the current bytes. Its turn is registered
+with the read address, from the extension's distance while the extension
+owns the window and from the candidate's address otherwise.
+
 A verify request is held until the dictionary takes it. At most 32 results
 are outstanding or queued, which the 33-entry result queue can take without
 holding one back. A job closes only when every result has returned and no
@@ -189,8 +196,97 @@ is in. With the decision waiting on slot *D* at cursor *c*, the resolver
 has taken positions up to *c* + *D* + 6 at least, and the position queue
 holds up to 31 more, so the front reaches byte *c* + *D* + 69. An extension
 of slot *D* needs byte *c* + *D* + 63, so it never waits on a full queue.
-The limit cannot be lowered for this reason, and the queue also covers the
-verify latency of the shared dictionary.
+The limit cannot be lowered for this reason.
+
+Queues
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Queue
+     - Entries
+     - Bits
+     - Storage
+   * - position
+     - 33
+     - 37
+     - tag and request flag in LUT RAM, the other 28 bits in a block RAM
+       (512 × 36), head register
+   * - result
+     - 33
+     - 38
+     - LUT RAM, head register
+   * - record
+     - 8
+     - 63
+     - LUT RAM read directly, the head's tag in a register
+   * - token
+     - 9
+     - 26
+     - LUT RAM written ahead, head register
+   * - frame descriptor
+     - 4
+     - 12
+     - LUT RAM read directly
+   * - output
+     - 2
+     - 31
+     - the frame buffer's read port and the output register
+
+The position and result queues are sized by the dictionary's round trip. A
+verify result returns at least 22 cycles after its request, and up to 42
+cycles were measured with eight engines (:doc:`dictionary`). The front asks
+for at most one verify a step, so 32 results outstanding or queued keep it
+at one position a cycle through a round trip of 32 cycles, while 16 would
+stop it on every run of index hits longer than 16. A position is queued 3
+cycles after its request and waits at least 19 cycles at the head for its
+result, so the position queue must hold at least that many positions to
+keep the resolver busy. The limit of 27 set by the extension above covers
+this too.
+
+The resolver checks only the tag and the request flag at the head of the
+position queue. The other 28 bits go only into its registers, so they are
+kept in a block RAM whose read port is the head. This saves 14 of the 20
+LUT RAM cells and most of the multiplexer that joins the two 16-entry banks
+of a 32-entry LUT RAM. The image has room for one more block RAM an engine.
+The result queue would save fewer cells, because its checks and merge use
+18 of its 38 bits at the head, so it stays in LUT RAM. The resolver's
+checks (passed position, passed result, equal tags) are registered from
+the tags the two heads will hold in the next cycle and from the cursor that
+becomes the late cursor, so no subtraction lies between a head register and
+a take.
+
+The record queue is read directly, so a record reaches the decision's
+staging register in the cycle after it is pushed. The check for a passed
+record uses the head's tag from a register. A second copy of the tags in
+LUT RAM is read one entry ahead and loads the register when the head
+leaves, and the tag pushed in the same cycle loads it when no other record
+is queued. The check therefore does not reach back through the LUT RAM to
+the read address. The drop of every queued record moves the read address to
+the write address.
+
+Each frame starts on the word after the frame before it, which is where the
+reader stops, so a descriptor holds only the length and the last-frame
+flag. The reader moves a word a cycle into the output register, and while
+that register is full the buffer's read port holds the next word. Reads
+depend on ``out_ready`` in the same cycle. A simulation assertion checks
+that every frame starts where the one before ended.
+
+Outputs
+-------
+
+Every output of the engine is driven by a flip-flop. ``job_idle``,
+``in_ready``, ``idx_rd``, ``vq_valid`` and ``vq_after`` are registered
+from the next state of the logic that forms them, so they have the cycle
+behaviour of the expressions they stand for, and a simulation assertion
+compares each with its expression in every cycle of ``engine-test``. The
+other ``vq_*`` outputs come from the S5 register and the lookahead,
+``idx_addr`` from the hash register, ``out_*`` from the output register and
+the counters from their own registers. ``engine-ooc`` fails unless every
+output bit of the synthesized netlist is driven by a flip-flop. The inputs
+``vq_ready`` and ``out_ready`` reach registers and block RAM enables
+through a few LUTs.
 
 Front stalls
 ------------
@@ -290,7 +386,8 @@ cycle ``job_idle`` rises again. The stall columns give the cycles per byte
 in which the front did not step, by cause: ``start`` the job's start and
 close and the head-table clear, ``drain`` the front's fill and its steps
 past the end, ``window`` an extension reading the window, ``queue`` a full
-position queue, ``verify`` a request held by the dictionary.
+position queue, ``verify`` a request held by the dictionary. The program's
+``lead`` and ``input`` columns are zero in every row and are left out.
 
 .. list-table:: Cycles per byte, *D* = 1
    :header-rows: 1
@@ -307,66 +404,66 @@ position queue, ``verify`` a request held by the dictionary.
    * - evaluation mix
      - under 1 KB
      - 45,044
-     - 1.360
-     - 0.097
-     - 0.055
+     - 1.351
+     - 0.098
+     - 0.059
      - 0.052
-     - 0.037
      - 0.053
+     - 0.022
    * - evaluation mix
      - 1 to 4 KB
      - 229,823
-     - 1.229
+     - 1.224
      - 0.015
-     - 0.016
+     - 0.017
      - 0.080
-     - 0.053
-     - 0.047
+     - 0.074
+     - 0.020
    * - evaluation mix
      - 4 to 64 KB
      - 1,574,321
-     - 1.223
+     - 1.221
      - 0.001
      - 0.001
      - 0.102
-     - 0.074
-     - 0.042
+     - 0.098
+     - 0.017
    * - evaluation mix
      - over 64 KB
      - 861,842
-     - 1.267
+     - 1.270
      - 0.000
      - 0.000
      - 0.128
-     - 0.114
-     - 0.025
+     - 0.133
+     - 0.009
    * - evaluation mix
      - all
      - 2,711,030
-     - 1.240
+     - 1.239
      - 0.003
      - 0.003
      - 0.108
-     - 0.085
-     - 0.037
+     - 0.107
+     - 0.015
    * - markup
      - all
      - 897,678
-     - 1.211
+     - 1.206
      - 0.002
      - 0.003
      - 0.090
-     - 0.054
-     - 0.059
+     - 0.083
+     - 0.024
    * - scripts
      - all
      - 540,645
-     - 1.214
+     - 1.213
      - 0.003
      - 0.004
      - 0.091
-     - 0.081
-     - 0.032
+     - 0.099
+     - 0.011
    * - style sheets
      - all
      - 221,743
@@ -374,26 +471,26 @@ position queue, ``verify`` a request held by the dictionary.
      - 0.003
      - 0.007
      - 0.106
-     - 0.141
-     - 0.024
+     - 0.155
+     - 0.009
    * - JSON
      - all
      - 1,050,964
-     - 1.268
+     - 1.271
      - 0.005
      - 0.002
      - 0.131
-     - 0.103
-     - 0.024
+     - 0.120
+     - 0.009
    * - incompressible
      - all
      - 349,061
-     - 1.009
+     - 1.006
      - 0.002
      - 0.001
      - 0.000
      - 0.001
-     - 0.005
+     - 0.001
 
 .. list-table:: Cycles per byte, *D* = 2
    :header-rows: 1
@@ -410,102 +507,102 @@ position queue, ``verify`` a request held by the dictionary.
    * - evaluation mix
      - under 1 KB
      - 45,044
-     - 1.397
-     - 0.095
-     - 0.060
+     - 1.391
+     - 0.096
+     - 0.062
      - 0.057
-     - 0.069
-     - 0.048
+     - 0.089
+     - 0.019
    * - evaluation mix
      - 1 to 4 KB
      - 229,823
-     - 1.293
+     - 1.292
      - 0.015
-     - 0.017
+     - 0.018
      - 0.091
-     - 0.107
-     - 0.044
+     - 0.132
+     - 0.018
    * - evaluation mix
      - 4 to 64 KB
      - 1,574,321
-     - 1.306
+     - 1.308
      - 0.001
      - 0.002
      - 0.118
-     - 0.146
-     - 0.038
+     - 0.171
+     - 0.015
    * - evaluation mix
      - over 64 KB
      - 861,842
-     - 1.386
+     - 1.391
      - 0.000
      - 0.000
      - 0.152
-     - 0.211
-     - 0.022
+     - 0.231
+     - 0.008
    * - evaluation mix
      - all
      - 2,711,030
-     - 1.332
+     - 1.335
      - 0.003
-     - 0.003
+     - 0.004
      - 0.125
-     - 0.162
-     - 0.034
+     - 0.186
+     - 0.013
    * - markup
      - all
      - 897,678
-     - 1.284
+     - 1.283
      - 0.002
-     - 0.003
+     - 0.004
      - 0.102
-     - 0.118
-     - 0.055
+     - 0.151
+     - 0.022
    * - scripts
      - all
      - 540,645
-     - 1.298
+     - 1.299
      - 0.003
      - 0.004
      - 0.108
-     - 0.150
-     - 0.029
+     - 0.170
+     - 0.011
    * - style sheets
      - all
      - 221,743
-     - 1.393
+     - 1.394
      - 0.003
      - 0.007
      - 0.125
-     - 0.229
-     - 0.022
+     - 0.243
+     - 0.009
    * - JSON
      - all
      - 1,050,964
-     - 1.380
+     - 1.386
      - 0.005
-     - 0.002
+     - 0.003
      - 0.154
-     - 0.194
-     - 0.022
+     - 0.212
+     - 0.008
    * - incompressible
      - all
      - 349,061
-     - 1.009
+     - 1.006
      - 0.002
      - 0.001
      - 0.000
      - 0.001
-     - 0.005
+     - 0.001
 
 The incompressible corpus holds two files under 1 KB of 5 bytes together,
 left out of the tables. At *D* = 1 the evaluation mix, markup, scripts and
 incompressible input meet 1.25 cycles per byte, and style sheets (1.287)
-and JSON (1.268) miss it. At *D* = 2 only incompressible input meets it.
+and JSON (1.271) miss it. At *D* = 2 only incompressible input meets it.
 Where it is missed the decision is the limit, which the ``queue`` column
 shows: style sheets and JSON have the most window lengths to extend, and
 the deeper lazy decision extends up to three slots for each decision. At
-the worst figure, 1.393 cycles per byte, an engine takes 64.6 MB/s, 1.07
+the worst figure, 1.394 cycles per byte, an engine takes 64.6 MB/s, 1.07
 times its share of the load.
 
 The same engines before the window, the record queue and the drops above
@@ -519,7 +616,7 @@ works would overlap *F* with the other engine's work, at most 77 cycles a
 job or 0.075 cycles per byte on a 1 KB job and 0.02 on a 4 KB job, and it
 would let the engines share out content that costs more than the mean.
 Over the whole evaluation mix that brings the demand to the mean engine
-cost, 1.240 and 1.332 cycles per byte, rather than the cost of the worst
+cost, 1.239 and 1.335 cycles per byte, rather than the cost of the worst
 content.
 
 With the dictionary results 8 cycles after each request, never held back,
@@ -569,8 +666,10 @@ Implementation
 --------------
 
 Out of context, placed and routed at 120 MHz (``engine-ooc``), synthesis
-with ``-nowidelut -cmp2softlogic``. LUT4 equivalents count a CCU2C as two
-and a TRELLIS_DPR16X4 as four.
+with ``-nowidelut -cmp2softlogic``. ``engine-area`` synthesizes with the
+hierarchy kept, as the whole-design synthesis does, and ``engine-ooc``
+flattens the engine first. LUT4 equivalents count a CCU2C as two and a
+TRELLIS_DPR16X4 as four.
 
 .. list-table::
    :header-rows: 1
@@ -579,45 +678,111 @@ and a TRELLIS_DPR16X4 as four.
      - *D* = 1
      - *D* = 2
      - Budget
-   * - LUT4 equivalents (synthesis)
-     - 3,154
-     - 3,218
+   * - LUT4 equivalents, hierarchy kept (``engine-area``)
+     - 2,894
+     - 2,963
      - 3,000, and a tenth more for *D* = 2
+   * - LUT4 equivalents, flattened (``engine-ooc``)
+     - 2,834
+     - 2,915
+     -
    * - logic cells (TRELLIS_COMB, placed)
-     - 3,574
-     - 3,642
+     - 3,212
+     - 3,297
+     - 3,000 and 3,300
+   * - flip-flops (``engine-area``)
+     - 2,274
+     - 2,361
+     -
+   * - LUT RAM cells (TRELLIS_DPR16X4)
+     - 54
+     - 54
      -
    * - block RAMs
-     - 7
-     - 7
+     - 8
+     - 8
      - 7
    * - multipliers
      - 6
      - 6
      - 10
    * - ``eng_clk``, seed 1
-     - 124.77 MHz
-     - 118.09 MHz
+     - 130.67 MHz
+     - 127.93 MHz
      - 120 MHz
    * - ``eng_clk``, seed 2
-     - 126.14 MHz
-     - 124.32 MHz
+     - 128.27 MHz
+     - 133.19 MHz
      - 120 MHz
    * - ``eng_clk``, seed 3
-     - 118.65 MHz
-     - 127.34 MHz
+     - 131.15 MHz
+     - 134.81 MHz
      - 120 MHz
    * - ``eng_clk``, seed 4
-     - 121.58 MHz
-     - 124.53 MHz
+     - 131.94 MHz
+     - 130.02 MHz
      - 120 MHz
 
-Six of the eight runs meet 120 MHz, and ``engine-ooc`` fails on seed 3 at
-*D* = 1 and seed 1 at *D* = 2. In both the worst path runs from the record
-queue's read address through its LUT RAM and the passed-record check back
-to the read address. The LUT figure is 5% over its budget, mostly for the
-record queue, the tags and the eight-byte compares. Registering the
-resolver's output and the head of the record queue shortens the record
-queue's paths but costs 1.303 cycles per byte on every eighth evaluation
-response at *D* = 1 against 1.215 without (same program), so it is not
-used.
+.. list-table:: Blocks at *D* = 1 (``engine-area``)
+   :header-rows: 1
+
+   * - Block
+     - LUT4 equivalents
+     - Flip-flops
+     - Block RAMs
+   * - front, verify requests, job control and counters (``match_engine``)
+     - 1,102
+     - 1,173
+     - 0
+   * - window lanes and head-table banks
+     - 14
+     - 0
+     - 6
+   * - hashes (six multipliers)
+     - 64
+     - 120
+     - 0
+   * - position queue
+     - 107
+     - 33
+     - 1
+   * - result queue
+     - 151
+     - 56
+     - 0
+   * - resolver
+     - 248
+     - 264
+     - 0
+   * - record queue
+     - 113
+     - 25
+     - 0
+   * - decision
+     - 656
+     - 370
+     - 0
+   * - token queue
+     - 48
+     - 38
+     - 0
+   * - framer with its descriptor queue
+     - 391
+     - 195
+     - 1
+
+The decision grows by 82 LUT4 equivalents at *D* = 2, which makes the
+engine 2.4% larger. The first row holds the six 32-bit counters, the
+eight-byte compare, the byte rotator of port b and the adders of the
+position, step and lead counts. The result queue is the largest queue,
+because its 32 entries of 38 bits take two banks of LUT RAM and a
+multiplexer on every bit.
+
+Every run meets 120 MHz, and all 537 output bits are driven by flip-flops.
+``engine-ooc`` still fails on its budget checks, because nextpnr places
+3,212 logic cells against 3,000 at *D* = 1, and the position queue takes an
+eighth block RAM against a budget of seven at both depths. The worst paths
+run from a window lane through the rotator into its register (7.80 ns,
+*D* = 1 seed 2), from the decision's slots through the lazy compare into
+the token queue (7.82 ns, *D* = 2 seed 1) and from the extension's offset
+to its window flag.

@@ -9,7 +9,7 @@ ENGINE_MODEL   := $(BUILD)/model/libmbrmodel.a
 ENGINE_DEPTHS  := 1 2
 ENGINE_JOBS    ?= 3
 
-.PHONY: engine-lint engine-test engine-ooc engine-rate
+.PHONY: engine-lint engine-test engine-ooc engine-rate engine-area
 .PRECIOUS: $(ENGINE_DIR)/ooc_lazy%/match_engine.json
 
 # lint, both lazy depths
@@ -79,6 +79,20 @@ engine-ooc: $(ENGINE_RUNS)
 	python3 sim/unit/engine/ooc_report.py --table --mhz $(ENGINE_MHZ) $(ENGINE_RUNS) > $(ENGINE_DIR)/ooc_seeds.txt || status=1; \
 	cat $(ENGINE_DIR)/ooc_seeds.txt; \
 	test $$status = 0 || { echo "engine-ooc: a seed misses $(ENGINE_MHZ) MHz or the budget"; exit 1; }
+
+# per-block figures with the hierarchy kept, as the whole-design synthesis counts them
+engine-area: $(ENGINE_SOURCES) flow/synth_stats.py
+	@mkdir -p $(ENGINE_DIR)
+	for depth in $(ENGINE_DEPTHS); do \
+	  yosys -q -l $(ENGINE_DIR)/area_lazy$$depth.log -p "\
+	    read_slang $(ENGINE_SOURCES) --top match_engine -G LAZY_DEPTH=$$depth --best-effort-hierarchy; \
+	    hierarchy -top match_engine; \
+	    synth_ecp5 -top match_engine -noflatten $(ENGINE_SYNTH); \
+	    tee -q -o $(ENGINE_DIR)/area_lazy$$depth.json stat -json -top match_engine" || exit 1; \
+	  python3 flow/synth_stats.py $(ENGINE_DIR)/area_lazy$$depth.json --top match_engine \
+	    > $(ENGINE_DIR)/area_lazy$$depth.txt || exit 1; \
+	  echo "lazy depth $$depth"; cat $(ENGINE_DIR)/area_lazy$$depth.txt; \
+	done
 
 # eight engines sharing the dictionary on the corpus; every group must stay within the bound
 ENGINE_RATE_EVERY ?= 4

@@ -272,7 +272,7 @@ module engine_decision
   logic        compare_done;
   logic [6:0]  found_length;
 
-  // the candidate bytes are turned to the addresses of the current bytes as they leave the memory
+  // the rotator of port b turns the candidate bytes to the addresses of the current bytes
   assign candidate_rotate = ext_rotate;
 
   assign current_bytes = {current_lane[3], current_lane[2], current_lane[1], current_lane[0]};

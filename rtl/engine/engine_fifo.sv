@@ -4,7 +4,11 @@ module engine_fifo #(
   parameter bit REGISTERED_HEAD = 1'b0,
   parameter bit WRITE_AHEAD     = 1'b0,
   parameter int BLOCK_WIDTH     = 0,
-  parameter int KEY_WIDTH       = 0
+  parameter int KEY_WIDTH       = 0,
+  parameter bit DROPS           = 1'b0,
+  parameter bit FLUSHES         = 1'b0,
+  parameter bit COUNTS          = 1'b0,
+  localparam int LUT_WIDTH      = WIDTH - BLOCK_WIDTH
 ) (
   input  logic                     eng_clk,
   input  logic                     clear,
@@ -14,6 +18,8 @@ module engine_fifo #(
   input  logic [$clog2(DEPTH):0]   drop,
   input  logic                     flush,
   output logic [WIDTH-1:0]         head,
+  output logic                     loading,
+  output logic [LUT_WIDTH-1:0]     next_head,
   output logic [(KEY_WIDTH > 0 ? KEY_WIDTH : 1)-1:0] head_key,
   output logic                     empty,
   output logic                     full,
@@ -21,7 +27,13 @@ module engine_fifo #(
 );
 
   localparam int ADDRESS_BITS = $clog2(DEPTH);
-  localparam int LUT_WIDTH    = WIDTH - BLOCK_WIDTH;
+
+  // Drops, flushes and the count are built only where they are used, because a port tied off in
+  // the instance still leaves its logic in a module that keeps its hierarchy.
+  logic [ADDRESS_BITS:0] dropped;
+  logic                  flushed;
+  assign dropped = DROPS ? drop : '0;
+  assign flushed = FLUSHES && flush;
 
   (* ram_style = "distributed" *)
   logic [LUT_WIDTH-1:0]  memory [DEPTH];
@@ -43,10 +55,14 @@ module engine_fifo #(
   assign full         = write_address == {~read_address[ADDRESS_BITS], read_address[ADDRESS_BITS-1:0]};
 
   // the count is kept in a register of its own, so that it is not a difference of the pointers
-  always_ff @(posedge eng_clk)
-    if (clear) count <= '0;
-    else if (flush) count <= ($clog2(DEPTH) + 1)'(push);
-    else count <= count + ($clog2(DEPTH) + 1)'(push) - ($clog2(DEPTH) + 1)'(pop) - drop;
+  if (COUNTS) begin : counter
+    always_ff @(posedge eng_clk)
+      if (clear) count <= '0;
+      else if (flushed) count <= ($clog2(DEPTH) + 1)'(push);
+      else count <= count + ($clog2(DEPTH) + 1)'(push) - ($clog2(DEPTH) + 1)'(pop) - dropped;
+  end else begin : no_counter
+    assign count = '0;
+  end
 
   // a flush empties the queue but keeps the entry pushed in the same cycle
   always_ff @(posedge eng_clk)
@@ -55,26 +71,28 @@ module engine_fifo #(
       read_address  <= '0;
     end else begin
       if (push) write_address <= write_address + 1'b1;
-      if (flush) read_address <= write_address;
+      if (flushed) read_address <= write_address;
       else if (take) read_address <= read_address + 1'b1;
-      else if (drop != '0) read_address <= read_address + drop - ($clog2(DEPTH) + 1)'(REGISTERED_HEAD);
+      else if (dropped != '0) read_address <= read_address + dropped - ($clog2(DEPTH) + 1)'(REGISTERED_HEAD);
     end
 
   if (REGISTERED_HEAD) begin : registered
     // the head sits in a register in front of the memory, so the queue holds one more
     logic head_valid;
-    assign take  = !stored_empty && (!head_valid || pop);
-    assign empty = !head_valid;
+    assign take      = !stored_empty && (!head_valid || pop);
+    assign empty     = !head_valid;
+    assign loading   = take;
+    assign next_head = memory[read_address[ADDRESS_BITS-1:0]];
 
     // a drop takes the head and the entries behind it; the head is loaded again a cycle later
     always_ff @(posedge eng_clk)
       if (clear) head_valid <= 1'b0;
       else if (take) head_valid <= 1'b1;
-      else if (pop || drop != '0) head_valid <= 1'b0;
+      else if (pop || dropped != '0 || flushed) head_valid <= 1'b0;
 
     logic [LUT_WIDTH-1:0] lut_head;
     always_ff @(posedge eng_clk)
-      if (take) lut_head <= memory[read_address[ADDRESS_BITS-1:0]];
+      if (take) lut_head <= next_head;
 
     // The low bits sit in a block RAM whose read register is the head, so they reach only the
     // stages behind the queue. A read never meets the write of its own entry.
@@ -94,14 +112,17 @@ module engine_fifo #(
       assign head = lut_head;
     end
   end else begin : direct
-    assign take  = pop;
-    assign empty = stored_empty;
-    assign head  = memory[read_address[ADDRESS_BITS-1:0]];
+    assign take      = pop;
+    assign empty     = stored_empty;
+    assign head      = memory[read_address[ADDRESS_BITS-1:0]];
+    assign loading   = 1'b0;
+    assign next_head = '0;
   end
 
   // The key, the top bits of the head, is kept in a register so that a check on it does not reach
   // back through the memory to the read address. A second copy of the key bits is read one entry
-  // ahead, and the entry pushed in the same cycle takes over when the queue runs dry.
+  // ahead, and the entry pushed in the same cycle takes over when the queue runs dry, which the
+  // write address meeting the address one ahead shows.
   if (KEY_WIDTH > 0) begin : key
     (* ram_style = "distributed" *)
     logic [KEY_WIDTH-1:0]    key_memory [DEPTH];
@@ -115,11 +136,11 @@ module engine_fifo #(
 
     always_ff @(posedge eng_clk)
       if (clear) key_address <= ADDRESS_BITS'(1);
-      else if (flush) key_address <= write_address[ADDRESS_BITS-1:0] + 1'b1;
+      else if (flushed) key_address <= write_address[ADDRESS_BITS-1:0] + 1'b1;
       else if (pop) key_address <= key_address + 1'b1;
 
     always_ff @(posedge eng_clk)
-      if (flush || (pop ? count == ($clog2(DEPTH) + 1)'(1) : count == '0)) head_key <= push_key;
+      if (flushed || (pop ? write_address[ADDRESS_BITS-1:0] == key_address : stored_empty)) head_key <= push_key;
       else if (pop) head_key <= key_memory[key_address];
 
     // synthesis translate_off
@@ -133,10 +154,11 @@ module engine_fifo #(
 
   // synthesis translate_off
   always_ff @(posedge eng_clk) begin
-    if (!clear && push && full && !take && !flush) $fatal(1, "%m: push into a full queue");
-    if (!clear && drop != '0 && (pop || drop > count)) $fatal(1, "%m: drop beyond the queue");
-    if (!clear && flush && (pop || drop != '0)) $fatal(1, "%m: flush with a pop or a drop");
-    if (!clear && KEY_WIDTH > 0 && (REGISTERED_HEAD || drop != '0)) $fatal(1, "%m: key with a registered head or a drop");
+    if (!clear && push && full && !take && !flushed) $fatal(1, "%m: push into a full queue");
+    if (!clear && ((!DROPS && drop != '0) || (!FLUSHES && flush))) $fatal(1, "%m: drop or flush on a queue built without");
+    if (!clear && dropped != '0 && (pop || (COUNTS && dropped > count))) $fatal(1, "%m: drop beyond the queue");
+    if (!clear && flushed && (pop || take || dropped != '0)) $fatal(1, "%m: flush with a pop, a load or a drop");
+    if (!clear && KEY_WIDTH > 0 && (REGISTERED_HEAD || DROPS)) $fatal(1, "%m: key with a registered head or drops");
   end
   // synthesis translate_on
 

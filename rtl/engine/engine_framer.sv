@@ -65,15 +65,14 @@ module engine_framer
   frame_t frame_new;
   logic   frame_pop;
   frame_t frame_head;
-  logic   frame_key;
   logic   frame_empty;
   logic   frame_full;
   logic   frame_limit;
   logic   [2:0] frame_count;
 
-  engine_fifo #(.WIDTH($bits(frame_t)), .DEPTH(4)) frame_queue (
+  engine_fifo #(.WIDTH($bits(frame_t)), .DEPTH(4), .COUNTS(1'b1)) frame_queue (
     .eng_clk, .clear(reset), .push(frame_push), .push_data(frame_new), .pop(frame_pop), .drop('0),
-    .flush(1'b0), .head(frame_head), .head_key(frame_key), .empty(frame_empty), .full(frame_limit),
+    .flush(1'b0), .head(frame_head), .loading(), .next_head(), .head_key(), .empty(frame_empty), .full(frame_limit),
     .count(frame_count)
   );
 
@@ -338,6 +337,6 @@ module engine_framer
   // synthesis translate_on
 
   logic unused;
-  assign unused = &{1'b0, frame_limit, frame_key, base[11], pending_word.data};
+  assign unused = &{1'b0, frame_limit, base[11], pending_word.data};
 
 endmodule

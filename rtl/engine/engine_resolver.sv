@@ -4,9 +4,12 @@ module engine_resolver
   input  logic       eng_clk,
   input  logic       clear,
   input  logic [7:0] cursor,
+  input  logic [7:0] cursor_next,
 
   input  logic       position_valid,
   input  position_t  position,
+  input  logic       position_loading,
+  input  logic [7:0] position_next_tag,
   input  logic [5:0] position_count,
   input  logic       positions_passed,
   output logic       position_take,
@@ -14,6 +17,8 @@ module engine_resolver
 
   input  logic      result_valid,
   input  result_t   result,
+  input  logic      result_loading,
+  input  logic [7:0] result_next_tag,
   output logic      result_take,
 
   output logic      record_push,
@@ -37,20 +42,47 @@ module engine_resolver
   // of those that asked for one are thrown away as they reach the head. A result is matched to its
   // position by the low bits of the position.
   logic [7:0] passed;
-  logic [7:0] result_lag;
+  logic       passed_ahead;
+  logic       result_behind;
+  logic       tags_equal;
   logic       stale;
   logic       result_stale;
   logic       result_ready;
 
-  assign passed       = cursor - position.tag;
-  assign stale        = position_valid && !passed[7] && passed != '0;
+  // The checks are registered from the tags the heads will hold and from the next late cursor, so
+  // the subtractions stay off the path from the heads to the takes.
+  logic [7:0] position_tag_next;
+  logic [7:0] result_tag_next;
+  logic [7:0] passed_next;
+  logic [7:0] result_lag_next;
+
+  assign position_tag_next = position_loading ? position_next_tag : position.tag;
+  assign result_tag_next   = result_loading ? result_next_tag : result.tag;
+  assign passed_next       = cursor_next - position_tag_next;
+  assign result_lag_next   = result_tag_next - cursor_next;
+
+  always_ff @(posedge eng_clk) begin
+    passed        <= passed_next;
+    passed_ahead  <= !passed_next[7] && passed_next != '0;
+    result_behind <= result_lag_next[7];
+    tags_equal    <= result_tag_next == position_tag_next;
+  end
+
+  assign stale         = position_valid && passed_ahead;
   assign position_drop = !stale ? 6'd0 : positions_passed ? position_count : passed[5:0];
-  assign result_lag   = result.tag - cursor;
-  assign result_stale = result_valid && result_lag[7];
-  assign result_ready = result_valid && result.tag == position.tag;
+  assign result_stale  = result_valid && result_behind;
+  assign result_ready  = result_valid && tags_equal;
+
+  // synthesis translate_off
+  always_ff @(posedge eng_clk)
+    if (!clear && ((position_valid && passed != cursor - position.tag) ||
+                   (result_valid && result_behind != (8'(result.tag - cursor) > 8'd127)) ||
+                   (position_valid && result_valid && tags_equal != (result.tag == position.tag))))
+      $fatal(1, "%m: registered head checks differ from the heads");
+  // synthesis translate_on
 
   logic unused;
-  assign unused = &{1'b0, result_lag[6:0]};
+  assign unused = &{1'b0, passed[7:6], cursor, result_lag_next[6:0]};
 
   assign room = record_room;
   assign step = position_valid && !stale && (!position.request || result_ready) && room;

@@ -394,21 +394,26 @@ module match_engine
       end
     end
 
-  assign idx_rd   = running && s3.hashed && !dict_off;
   assign idx_addr = dict_hash[13:2];
+
+  // idx_rd is registered from the next state of the job and of S3
+  logic dict_off_next;
+  assign dict_off_next = state == IDLE && job_start ? job_dict_off : dict_off;
+
+  always_ff @(posedge eng_clk)
+    idx_rd <= !eng_rst && !reset_control && !job_init && !clear && state_next == RUNNING && !dict_off_next &&
+              (step ? s2.hashed : s3.hashed);
 
   // candidate and dictionary request
   logic [12:0] distance_code;
   logic        candidate;
-  logic [7:0]  remaining;
   logic [3:0]  room;
 
   // distance_code is the distance less one, so 1 <= d <= min(p, 8096) becomes code < min(p, 8096)
   assign distance_code = s5.position[12:0] + ~s5.head[12:0];
   assign candidate     = s5.hashed && s5.head[17:13] == epoch && distance_code != '1 &&
                          (s5.distant ? distance_code < 13'(MAX_DISTANCE) : distance_code < s5.position[12:0]);
-  assign remaining = job_length[7:0] - s5.position[7:0];
-  assign room      = ended && remaining < 8'd9 ? remaining[3:0] : 4'd9;
+  assign room          = vq_after < 6'd9 ? vq_after[3:0] : 4'd9;
 
   // verify requests
   logic       s5_sent;
@@ -458,15 +463,22 @@ module match_engine
     end
 
   // synthesis translate_off
-  logic offer_checked;
-  initial offer_checked = 1'b0;
+  logic [7:0] remaining;
+  logic       checked;
+  assign remaining = job_length[7:0] - s5.position[7:0];
+  initial checked = 1'b0;
   always_ff @(posedge eng_clk) begin
-    if (clear) offer_checked <= 1'b1;
-    if (offer_checked && !clear && vq_valid != (s5_waiting && !inflight[5]))
+    if (clear) checked <= 1'b1;
+    if (checked && !clear && vq_valid != (s5_waiting && !inflight[5]))
       $fatal(1, "%m: registered vq_valid differs from the request state");
-    if (offer_checked && !clear && vq_valid &&
-        vq_after != (ended && remaining < 8'd28 ? remaining[5:0] : 6'd28))
+    if (checked && !clear && vq_after != (ended && remaining < 8'd28 ? remaining[5:0] : 6'd28))
       $fatal(1, "%m: registered vq_after differs from the job length");
+    if (checked && idx_rd != (running && s3.hashed && !dict_off))
+      $fatal(1, "%m: registered idx_rd differs from the job and S3 state");
+    if (checked && !reset_control && job_idle != (state == IDLE && unread_jobs != 2'd2))
+      $fatal(1, "%m: registered job_idle differs from the job state");
+    if (checked && in_ready != (input_open && !input_held[1]))
+      $fatal(1, "%m: registered in_ready differs from the input queue");
   end
   // synthesis translate_on
 
@@ -584,30 +596,31 @@ module match_engine
 
   logic [5:0] position_drop;
 
-  logic position_key;
+  logic                        position_loading;
+  logic [POSITION_CHECKED-1:0] position_next;
 
   engine_fifo #(.WIDTH($bits(position_t)), .DEPTH(32), .REGISTERED_HEAD(1'b1),
-                .BLOCK_WIDTH($bits(position_t) - POSITION_CHECKED)) position_queue (
+                .BLOCK_WIDTH($bits(position_t) - POSITION_CHECKED), .DROPS(1'b1), .COUNTS(1'b1)) position_queue (
     .eng_clk, .clear(clear_back), .push(s8_fire), .push_data(position_new), .pop(position_take), .drop(position_drop),
-    .flush(1'b0), .head(position_head), .head_key(position_key), .empty(position_empty), .full(position_full),
-    .count(queued_positions)
+    .flush(1'b0), .head(position_head), .loading(position_loading), .next_head(position_next),
+    .head_key(), .empty(position_empty), .full(position_full), .count(queued_positions)
   );
 
   result_t    result_new;
   result_t    result_head;
   logic       result_empty;
   logic       result_full;
-  logic [5:0] result_count;
 
   assign result_new = '{tag: vr_pos[7:0], pass: vr_pass, prefix: vr_prefix, covered: vr_cover, xform: vr_xform,
                         word_length: vr_len, word_number: vr_num};
 
-  logic result_key;
+  logic    result_loading;
+  result_t result_next;
 
   engine_fifo #(.WIDTH($bits(result_t)), .DEPTH(32), .REGISTERED_HEAD(1'b1)) result_queue (
     .eng_clk, .clear(clear_back), .push(vr_valid), .push_data(result_new), .pop(result_take), .drop(6'd0),
-    .flush(1'b0), .head(result_head), .head_key(result_key), .empty(result_empty), .full(result_full),
-    .count(result_count)
+    .flush(1'b0), .head(result_head), .loading(result_loading), .next_head(result_next),
+    .head_key(), .empty(result_empty), .full(result_full), .count()
   );
 
   logic    record_push;
@@ -617,7 +630,6 @@ module match_engine
   logic    record_take;
   logic    record_empty;
   logic    record_full;
-  logic [3:0] record_count;
   logic [7:0] record_tag;
   logic    record_pop;
   logic    record_flush;
@@ -639,11 +651,13 @@ module match_engine
 
   engine_resolver resolver (
     .eng_clk, .clear(clear_back),
-    .cursor(cursor_late),
-    .position_valid(!position_empty), .position(position_head), .position_count(queued_positions),
+    .cursor(cursor_late), .cursor_next(cursor[7:0]),
+    .position_valid(!position_empty), .position(position_head), .position_loading,
+    .position_next_tag(position_next[POSITION_CHECKED-1 -: 8]), .position_count(queued_positions),
     .positions_passed,
     .position_take, .position_drop,
-    .result_valid(!result_empty), .result(result_head), .result_take,
+    .result_valid(!result_empty), .result(result_head), .result_loading, .result_next_tag(result_next.tag),
+    .result_take,
     .record_push, .record(record_new), .record_room(!record_full),
     .blocked_result
   );
@@ -651,11 +665,11 @@ module match_engine
   // Resolved records wait in a queue, so the resolver runs ahead of the decision. A passed record
   // at the head leaves alone, or with every record queued once the newest one is passed too, which
   // is registered beside the late cursor. The resolver skips positions, so queued records need not
-  // follow each other. The check reads the head's tag from a register of the queue, because a check
-  // on the memory output formed a loop back to the read address.
+  // follow each other. The check takes the head's tag from a register of the queue, so that it does
+  // not reach back through the LUT RAM to the read address.
   logic [7:0] record_passed;
   logic [7:0] record_last;
-  logic [7:0] record_last_next;
+  logic [7:0] record_new_lag;
   logic [7:0] record_last_lag;
   logic       record_stale;
   logic       records_passed;
@@ -663,21 +677,21 @@ module match_engine
   assign record_stale     = !record_empty && !record_passed[7] && record_passed != '0;
   assign record_flush     = record_stale && records_passed;
   assign record_pop       = record_take || (record_stale && !records_passed);
-  assign record_last_next = record_push ? record_new.tag : record_last;
-  assign record_last_lag  = record_last_next - cursor[7:0];
+  assign record_new_lag   = record_new.tag - cursor[7:0];
+  assign record_last_lag  = record_last - cursor[7:0];
 
   always_ff @(posedge eng_clk) begin
-    record_last    <= record_last_next;
-    records_passed <= record_last_lag[7];
+    record_last    <= record_push ? record_new.tag : record_last;
+    records_passed <= record_push ? record_new_lag[7] : record_last_lag[7];
   end
-
 
   assign record_valid  = !record_empty && !record_stale;
 
-  engine_fifo #(.WIDTH($bits(record_t)), .DEPTH(8), .REGISTERED_HEAD(1'b0), .WRITE_AHEAD(1'b1), .KEY_WIDTH(8)) record_queue (
+  engine_fifo #(.WIDTH($bits(record_t)), .DEPTH(8), .REGISTERED_HEAD(1'b0), .WRITE_AHEAD(1'b1), .KEY_WIDTH(8),
+                .FLUSHES(1'b1)) record_queue (
     .eng_clk, .clear(clear_back), .push(record_push), .push_data(record_new), .pop(record_pop), .drop('0),
-    .flush(record_flush), .head(record), .head_key(record_tag), .empty(record_empty), .full(record_full),
-    .count(record_count)
+    .flush(record_flush), .head(record), .loading(), .next_head(), .head_key(record_tag), .empty(record_empty), .full(record_full),
+    .count()
   );
 
   // decision
@@ -687,7 +701,6 @@ module match_engine
   logic        token_take;
   logic        token_empty;
   logic        token_full;
-  logic [3:0]  token_count;
   logic [7:0]  bytes_in;
   logic        waiting_record;
   logic        waiting_output;
@@ -709,11 +722,9 @@ module match_engine
     .cursor, .finished, .waiting_record, .waiting_output
   );
 
-  logic token_key;
-
   engine_fifo #(.WIDTH($bits(token_t)), .DEPTH(8), .REGISTERED_HEAD(1'b1), .WRITE_AHEAD(1'b1)) token_queue (
     .eng_clk, .clear(reset_framer), .push(token_push), .push_data(token_new), .pop(token_take), .drop('0),
-    .flush(1'b0), .head(token_head), .head_key(token_key), .empty(token_empty), .full(token_full), .count(token_count)
+    .flush(1'b0), .head(token_head), .loading(), .next_head(), .head_key(), .empty(token_empty), .full(token_full), .count()
   );
 
   engine_framer framer (
@@ -782,7 +793,7 @@ module match_engine
     end
 
   logic unused;
-  assign unused = &{1'b0, vr_pos[15:8], position_full, record_last_lag[6:0], position_last_lag[6:0], result_full, result_count, token_count, a_start[0], b_start[0],
-                    behind[6:0], record_count, position_key, result_key, token_key};
+  assign unused = &{1'b0, vr_pos[15:8], position_full, record_new_lag[6:0], record_last_lag[6:0], position_last_lag[6:0], result_full, a_start[0], b_start[0],
+                    behind[6:0], position_next[0], result_next};
 
 endmodule

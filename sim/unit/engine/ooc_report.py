@@ -100,6 +100,29 @@ def main():
         if bank["parameters"].get("WRITEMODE_A") != "READBEFOREWRITE":
             fail(f"head-table port a is {bank['parameters'].get('WRITEMODE_A')}, not READBEFOREWRITE")
 
+    # every output leaves a flip-flop, so no path runs on through the next unit
+    drivers = {}
+    for name, cell in cells.items():
+        for port, bits in cell["connections"].items():
+            if cell.get("port_directions", {}).get(port) == "output":
+                for bit in bits:
+                    drivers[bit] = cell["type"]
+    unregistered = []
+    registered = 0
+    for name, port in top[0]["ports"].items():
+        if port["direction"] != "output":
+            continue
+        for index, bit in enumerate(port["bits"]):
+            if bit in ("0", "1", "x"):
+                continue
+            if drivers.get(bit) != "TRELLIS_FF":
+                unregistered.append(f"{name}[{index}] ({drivers.get(bit, 'no driver')})")
+            else:
+                registered += 1
+    if unregistered:
+        fail("outputs not driven by a flip-flop: " + ", ".join(unregistered[:8]) +
+             (f" and {len(unregistered) - 8} more" if len(unregistered) > 8 else ""))
+
     # the router's own line is the final word on the frequency
     routed = re.findall(rf"Max frequency for clock '{args.clock}': ([0-9.]+) MHz", log)
     if not routed:
@@ -120,6 +143,7 @@ def main():
         print(f"  {name:30s} {value:8d} {budget if budget is not None else '':>8}")
     print(f"  {'eng_clk achieved (MHz)':30s} {achieved:8.2f} {args.mhz:8.1f}")
     print(f"  worst path {total:.2f} ns ({logic:.2f} ns logic) from {start} to {end}")
+    print(f"  output bits driven by a flip-flop: {registered} of {registered + len(unregistered)}")
 
     missed = [name for name, value, budget in rows if budget is not None and value > budget]
     if achieved < args.mhz:
