@@ -277,14 +277,20 @@ its severity, the fix, and the test or run that covers it. A cover marked
      - The framers' choice and the entry lanes are registered.
      - ``make dispatch-ooc`` (121.6 to 133.9 MHz on seeds 1 to 4)
    * - 30
-     - ``tok_ready`` to the port still depends combinationally on the
-       token kind and the reader's state, so a port-to-dispatcher-to-port
-       path remains in one cycle.
+     - ``tok_ready`` to the port depended combinationally on the token kind
+       and the reader's state, so a port-to-dispatcher-to-port path remained
+       in one cycle.
      - low
-     - None yet. The path is one LUT on the kind and about three on the
-       reader's state.
-     - open. The full-chip place and route shows this path on the one-engine
-       build (``runs/pnr-full.md``).
+     - ``tok_ready`` is a flip-flop, set a cycle ahead from the port's token
+       and a two-entry input stage. It relies on the port offering no
+       reset, cut or skip token in the cycle after an entry with
+       ``tok_eof`` low, and a lane loses one cycle after each frame and
+       each skip. Every other output of the dispatcher leaves a flip-flop
+       too.
+     - ``make dispatch-outputs`` (20 of 20 outputs from flip-flops, 9 of 20
+       before), ``make dispatch-test`` (full rate, reset and cut tokens on
+       busy and quiet lanes), the port rule asserted in ``tb_top`` during
+       ``make tb-short``, and ``make flow-boundaries``
    * - 31
      - The Murphi model of the job table has no lanes, ports or lane
        events, so the new-generation rule and the per-port framer choice

@@ -59,7 +59,7 @@ are those of :doc:`microarchitecture`.
      - skipped range
    * - ``tok_ready``
      - out, ``PORTS`` × 2
-     - token taken, never while ``eng_rst`` is high
+     - token taken, a flop, low while ``eng_rst`` is high
    * - ``lane_generation``
      - in, ``PORTS`` × 2 × 4
      - the port's reported generation of each lane, for gap reports
@@ -111,7 +111,8 @@ are those of :doc:`microarchitecture`.
      - from ``dict_installer``: no new bindings, image installed
    * - ``bound_idle``
      - out
-     - no table entry holds a job and no engine reads one
+     - no table entry holds a job and no engine reads one (one cycle late
+       when it rises)
    * - ``job_timeout``
      - in, 32
      - ``JOB_TIMEOUT`` in microseconds, 0 disables
@@ -123,16 +124,51 @@ are those of :doc:`microarchitecture`.
      - out, 32 each
      - jobs ended with status 0x01, 0x02, 0x03 and 0x04
 
+Every output is driven by a flip-flop, so a path from another unit ends in
+the dispatcher's flops and no path runs through the dispatcher within a
+cycle. ``in_status`` bit 7 is the constant 0.
+
 Lane reader
 -----------
 
-Entry and skip tokens pass through a one-entry register at the reader's
-input, so that the routes from the ports end in flip-flops. A reset or cut
-token never enters that register, because the port starts the lane's next
-generation as soon as the token is taken. The reader sees such a token
-through a registered copy of the port's head, and ``tok_ready`` takes it
-straight from the port when ``lane_quiet`` is pulsed (below). ``tok_ready``
-depends on the token's kind and on the reader's registers.
+Tokens enter a two-entry input stage: a head register, which the reader
+decodes, and a spare behind it. ``tok_ready`` is a flop that the reader sets
+a cycle ahead from the port's token and the state of the stage. No route
+from the port reaches the reader's state, and no path runs from the port
+through the reader back into the port within a cycle.
+
+The port never offers a reset, cut or skip token in the cycle after the
+dispatcher takes an entry whose ``tok_eof`` is low. A frame is committed
+whole before its first entry is offered, a cut follows the last committed
+entry, and a reset token is offered only once the port's token stage is
+empty. After such an entry ``tok_ready`` stays high while the spare is free,
+so the entries of a frame pass at one a cycle. Any other token is looked at
+for a cycle before it is taken.
+
+.. list-table:: ``tok_ready`` in the next cycle
+   :header-rows: 1
+
+   * - In this cycle
+     - ``tok_ready`` next
+   * - entry taken, ``tok_eof`` low
+     - the spare is free
+   * - entry with ``tok_eof`` high, skip, reset or cut taken
+     - low
+   * - entry offered, not taken
+     - the spare is free
+   * - skip offered, not taken
+     - the stage is empty
+   * - reset or cut offered, not taken
+     - ``lane_quiet`` (below)
+   * - nothing offered
+     - low
+
+A skip therefore never enters the spare, which holds an entry and its
+``tok_eof`` alone. A lane loses one cycle after the last entry of each frame
+and after each skip, besides the cycle of the frame's marker. A reset or cut
+token never enters the stage, because the port starts the lane's next
+generation when it is taken. The reader sees such a token through a
+registered copy of the port's head.
 
 .. list-table::
    :header-rows: 1
@@ -149,8 +185,8 @@ depends on the token's kind and on the reader's registers.
        skipped. Bytes 0 to 3 are the tag and bit 0 of byte 4 the
        dictionary-off option.
    * - ``BIND``
-     - Requests a bind once the previous job's end token has reached its
-       engine. A reset or cut token at the head drops the job.
+     - Requests a bind once the previous job's end token has left the
+       reader's queue. A reset or cut token at the head drops the job.
    * - ``BOUND``
      - Passes data entries to the engine and drops markers. The job's data
        ends at the last entry of the frame with the last flag.
@@ -159,10 +195,14 @@ depends on the token's kind and on the reader's registers.
        and returns to ``DISCARD``. The token that ended the job stays at the
        head.
 
-Bytes and the end token go through a two-entry queue, so that the engine's
-``in_ready`` reaches no port. Each engine takes its input from the reader
-named by its source register (a lane number and a valid flag), which is set
-by the bind and cleared when the engine takes the end token.
+Bytes and the end token go through a two-entry queue in the reader and a
+register in front of each engine, so that the engine's ``in_ready`` reaches
+no port and ``in_valid``, ``in_end`` and ``in_data`` leave flops. The queue
+has an output register and a spare, so its ``valid``, data and space are
+flops too. Each engine register loads from the queue of the reader named by
+its source register (a lane number and a valid flag), which is set by the
+bind and cleared as the end token enters the engine register. The lane can
+then be bound again, and its next job's bytes never reach the old engine.
 
 A skip that reaches ``DESCRIPTOR`` ends it with the job unbound. The reader
 counts the entries it has taken since the job's first marker, and the
@@ -240,9 +280,12 @@ lane's own pick one more, so the lane is bound by the 16th such cycle,
 counting its first request and its bind. While no engine is free the wait
 is set by the engines, and it is still at most seven binds.
 
-``job_start`` follows the grant by one cycle, and ``bound_idle`` is low from
-the same cycle, within the installer's three cycles. ``job_dict_off`` is the
-descriptor option or ``dict_valid`` low at the grant.
+``job_start`` follows the grant by one cycle. ``bound_idle`` is a flop,
+loaded with the idle state of the held flags and owners and cleared by a
+grant, so it is low from the cycle of ``job_start``, within the installer's
+three cycles, and rises one cycle after the last entry is freed.
+``job_dict_off`` is the descriptor option or ``dict_valid`` low at the
+grant.
 
 Frame starts
 ~~~~~~~~~~~~
@@ -312,17 +355,27 @@ port's job once the last frame has read the table.
 
 A gap report has tag 0, kind 2, number 0, length 6, and the lane,
 generation and range of the reader's skip token. The header is 8 transfers
-and a gap report 11 in all. The framer writes through a two-entry queue, so
-that ``txq_ready`` reaches only the queue's flip-flops.
+and a gap report 11 in all. The framer writes through a two-entry queue of
+the reader's kind, whose output register drives ``txq_valid``,
+``txq_data``, ``txq_two`` and ``txq_last``, so that ``txq_ready`` reaches
+only the queue's flops.
+
+The engine's ``out_ready`` is a flop. A framer decides a cycle ahead that it
+copies a payload transfer in the next cycle (a data frame in the payload
+state with room in its queue), and the dispatcher registers the OR of the
+four framers' decisions for each engine. ``out_ready`` can therefore be high
+while ``out_valid`` is low, and a transfer is taken when both are high.
 
 A new generation
 ----------------
 
 The port starts a lane's next generation as soon as the dispatcher takes a
 reset or cut token. The reader therefore waits until its own end token has
-left, and the dispatcher pulses ``lane_quiet`` only when no entry of any
-engine holds a job of the lane, the port's framer has been idle for three
-cycles and ``txq_drained`` is high. Both entries count, so a job whose
+left its queue, and ``lane_quiet`` is high only while no entry of any engine
+holds a job of the lane, the port's framer has been idle for three cycles
+and ``txq_drained`` is high. The reader registers it into ``tok_ready``, so
+the token is taken in the next cycle, which on a quiet lane is the second
+cycle after the token is first offered. Both entries count, so a job whose
 frames wait behind another job in its engine holds the token too. While a
 lane waits this way with no entry holding its jobs, its port's framer starts
 no frame, so the transmit queue drains even when other jobs of the port
@@ -376,13 +429,17 @@ Verification
    * - ``make dispatch-lint``
      - Verilator ``-Wall`` at 1, 2 and 8 engines, and ``read_slang``
    * - ``make dispatch-test``
-     - ``sim/unit/dispatch/dispatch_tb.cpp`` with 1, 2 and 8 engines,
-       seeds 1 to 4
+     - ``make dispatch-outputs``, then ``sim/unit/dispatch/dispatch_tb.cpp``
+       with 1, 2 and 8 engines, seeds 1 to 4
+   * - ``make dispatch-outputs``
+     - ``flop_outputs.py`` on the flattened netlist of ``make dispatch-ooc``
+       (8 engines): every bit of every output must be driven by the Q of a
+       ``TRELLIS_FF`` or be a constant
    * - ``make dispatch-engine-test``
      - ``engine_tb.cpp`` with real ``match_engine`` instances, 1 and 2
        engines
    * - ``make dispatch-mutants``
-     - ``mutants.py``: 24 planted bugs that the unit testbench must catch,
+     - ``mutants.py``: 27 planted bugs that the unit testbench must catch,
        on seeds 1 to 3 (1 to 16 for ``bind_after_bind``)
    * - ``make dispatch-synth``
      - ``synth_ecp5`` at 8 engines with the hierarchy kept, and the LUT
@@ -405,7 +462,13 @@ entries, so that descriptors often span frames. Jobs complete, lose a frame
 cut at any entry, time out, or are abandoned by the next first frame. The
 installer model stops binding at random and changes ``dict_valid``
 meanwhile, and an engine reset in mid-traffic is followed by a token on
-every lane in the first cycle after it. The testbench checks:
+every lane in the first cycle after it. A third phase offers every token as
+soon as the one before is taken, with three jobs per lane of 200 to 600
+bytes in frames of 20 to 200 entries, all complete, while the stand-ins
+hold ``in_ready`` low at random. Once every transmit queue has drained,
+each lane is offered a reset token and then a cut token. Like the port, the
+lane sources offer no reset, cut or skip token in the cycle after an entry
+with ``tok_eof`` low. The testbench checks:
 
 * the bytes, status, count, tag, frame numbers, last flag and header of
   every job, that all frames of a job come from the engine it was bound to,
@@ -419,17 +482,27 @@ every lane in the first cycle after it. The testbench checks:
   generation, which the port model advances as the reset or cut token is
   taken, and that such a token waits no longer than the queue needs to
   drain once no job of the lane waits for an engine;
+* that such tokens are offered while a job of the lane is in an engine, and
+  that each token on a quiet lane is taken within 4 cycles of being
+  offered;
+* in the third phase, that an engine waits for a byte (``in_ready`` high,
+  ``in_valid`` low) in at most two cycles per frame of the job plus two,
+  between the job's first and last byte;
 * that at a reload, when ``bound_idle`` has been trusted, no engine reads a
   job and none holds a frame other than a job's last;
 * that a lane waits for at most seven binds of other lanes, and for at most
   16 cycles in which an engine is free and ``bind_hold`` is low;
-* the timeout between 32 and 34 µs at ``JOB_TIMEOUT`` 16, and a prescaler
-  tick exactly every 90 cycles;
+* the timeout at ``JOB_TIMEOUT`` 16 no sooner than 32 µs after the later of
+  the bind and the last token taken, and no later than 34 µs after the
+  later of those and the engine's last byte, because a reader whose engine
+  is slow to take the bytes still holds a token; and a prescaler tick
+  exactly every 90 cycles;
 * that a bind goes to an engine that still holds a job only when no free
   engine held none in the two cycles before;
 * no ``job_start`` in the cycle after ``bind_hold`` was high,
   ``bound_idle`` low whenever an engine reads a job, no ``tok_ready`` during
-  ``eng_rst``, ``credit_enable`` and ``job_dict_off``;
+  ``eng_rst``, ``out_ready`` only to an engine that offers a frame,
+  ``credit_enable`` and ``job_dict_off``;
 * ``stat_binds`` after every edge, and every statistics output at the end.
 
 A bind in the cycle after a bind, which the registered choice of engine
@@ -447,21 +520,31 @@ consumed, with the status of its end command.
    * - Run
      - Result
    * - ``dispatch-test``, 1 engine, seeds 1 to 4
-     - pass, 285 to 322 jobs bound per run, 263 to 299 of them started
+     - pass, 301 to 346 jobs bound per run, 275 to 318 of them started
        while the engine held frames of the previous job
    * - ``dispatch-test``, 2 engines, seeds 1 to 4
-     - pass, 286 to 320 jobs bound per run
+     - pass, 308 to 344 jobs bound per run
    * - ``dispatch-test``, 8 engines, seeds 1 to 4
-     - pass, 290 to 331 jobs bound per run
+     - pass, 315 to 353 jobs bound per run
    * - Longest bind wait, every run above
-     - 7 binds of other lanes, 15 cycles with an engine free
+     - 7 binds of other lanes, 16 cycles with an engine free
+   * - Full-rate phase, every run above
+     - 24 jobs, at most 36 cycles in a job in which the engine waited for a
+       byte, within the bound of each job
+   * - Reset and cut tokens, every run above
+     - 28 to 45 offered while a job of the lane was in an engine, 16 on
+       quiet lanes, each taken 2 cycles after it was offered
+   * - ``dispatch-outputs``
+     - 20 of 20 outputs from flops (9 of 20 on the sources with a
+       combinational ``tok_ready``)
    * - ``dispatch-mutants``
-     - 24 of 24 caught, 23 on seed 1 and ``bind_after_bind`` on seed 15
-   * - ``dispatch-engine-test``, 1 and 2 engines, with a ``match_engine``
-       that has the two-byte output
+     - 27 of 27 caught, every one on seed 1
+   * - The testbench above on the sources with a combinational
+       ``tok_ready``, 8 engines, seeds 1 to 4
+     - pass, at most 13 cycles in a job in which the engine waited for a
+       byte
+   * - ``dispatch-engine-test``, 1 and 2 engines
      - pass, 96 jobs each, every frame equal to the model
-   * - ``dispatch-engine-test`` with the engine of this checkout
-     - does not build (no ``out_two`` port)
 
 Synthesis
 ---------
@@ -479,59 +562,114 @@ flattened, as they are placed.
      - Flip-flops
    * - ``output_framer``
      - 4
-     - 2,016
-     - 376
-   * - ``dispatcher`` (crossbar, counters, drain logic)
+     - 1,784
+     - 380
+   * - ``dispatcher`` (crossbar, engine input registers, counters, drain
+       logic)
      - 1
-     - 1,311
-     - 486
+     - 1,336
+     - 566
    * - ``lane_reader``
      - 8
-     - 856
-     - 912
+     - 1,056
+     - 1,008
    * - ``job_table``
      - 1
-     - 656
-     - 297
+     - 710
+     - 298
    * - ``dispatch_queue``
      - 12
-     - 264
-     - 336
+     - 192
+     - 312
    * - Total
      -
-     - 5,103
-     - 2,407
+     - 5,078
+     - 2,564
 
-Flattened, the dispatcher takes 3,886 LUT4, 328 CCU2C and 10 16 × 4 RAMs,
-4,582 LUT4 in all, and nextpnr packs it into 4,764 logic cells. The budget
-is 2,500 LUTs, and it is not met. The one-byte dispatcher with one entry per
-engine took 4,614 with the hierarchy kept.
+Flattened, the dispatcher takes 3,984 LUT4, 328 CCU2C and 10 16 × 4 RAMs,
+4,680 LUT4 in all, and nextpnr packs it into 4,862 logic cells with 2,564
+flip-flops. The budget is 2,500 LUTs, and it is not met.
+
+The flattened count moves by up to 120 LUT4 with changes that add no
+logic. Three copies of the sources, each with an unused signal declared in
+one module, gave 4,766, 4,775 and 4,797. A difference of less than about
+100 LUT4 between two versions is therefore not a measurement, and the
+module counts above, synthesized with the hierarchy kept, do not add up to
+the flattened figure.
 
 Most of the logic is the selection that the function needs at eight engines
-and eight lanes. Every engine can read any lane and every port can take any
-engine's frames. An 8-to-1 select takes five LUT4 per bit when synthesized
-alone, so the lane-to-engine crossbar (8 engines × 10 bits) needs about 400
-LUTs and the framers' payload selection (4 ports × 19 bits) about 380. The
-twelve 32-bit counters take 192 CCU2C, 384 LUT4. The job table's selection
-of the bound lane's tag (32 bits from 8 lanes) takes 179, measured as the
-difference of the table synthesized alone with and without it. The second
-byte of the output path widens every framer's payload selection, header and
-gap report, and the four framers take 2,016 LUTs against 1,396 for the
-one-byte framers.
+and eight lanes: every engine can read any lane and every port can take any
+engine's frames. The cost of each large block is the flattened count minus
+the count with that block removed (one run each, so each figure carries the
+uncertainty above).
 
-The reductions taken are these. The input stage is a single register with a
-clock enable, which needs no LUTs, where a two-entry queue per lane took 352
-(``dispatch_queue`` fell from 616 LUTs in 20 instances to 264 in 12). An
-entry's lane is one-hot, so the new-generation rule is an OR of the held
-entries instead of a comparison of a lane number in each of 16 entries for
-each of 8 lanes. The framers subtract the reader's entry count once, after
-selecting the lane. Priority loops replace the carry chains of the
-arbiters. An idle framer clears its header registers, so a gap report needs
-no selection on the header bytes (70 LUTs fewer, flattened). The
-lane-to-engine crossbar uses a binary lane number (21 fewer than a one-hot
-select, flattened). A binary select of the framers' payload and a framer
-whose idle queue input follows the engine's data both took more LUTs and
-were not kept.
+.. list-table:: Flattened cost by block, 8 engines
+   :header-rows: 1
+
+   * - Block
+     - LUT4
+     - Cause
+   * - lane-to-engine select, engine input registers and lane pops
+     - 541
+     - 8 engines × 10 bits, each an 8-to-1 select
+   * - gap reports: lane select, subtraction of the entry count and the
+       report transfers in the framers, entry counters in the readers
+     - 542
+     - two 16-bit ranges and a generation per lane, at any time
+   * - framers' payload select
+     - 382
+     - 4 ports × 19 bits, each from 8 engines
+   * - statistics counters and the sum of end tokens per cause
+     - 343
+     - twelve 32-bit counters, 192 CCU2C
+   * - framers' rotating priority
+     - 318
+     - 10 sources per port, registered choice
+   * - job table's tag select
+     - 99
+     - 32 bits from 8 lanes
+   * - lanes held by the entries
+     - 58
+     - 8 lanes × 16 entries, for the new-generation rule
+
+The two-entry queue keeps its output in a register with a spare behind it,
+which is loaded from the spare or the input, where it used to select one of
+two entries on its output. Its outputs are then flops, and the design takes
+181 LUT4 fewer than with the select (flattened). The engine inputs are a
+register per engine behind the readers' queues. A queue per engine, fed from
+the readers, took 4,785 LUT4, because every engine's select then repeats
+the reader's choice between a byte and the end token.
+
+Tried and not kept, because the flattened count did not fall: a binary
+select of the framers' payload (4,824), one priority encoder after the
+choice between the masked and the whole request (4,767 on average over
+four copies against 4,754, although 88 LUT4 fewer per framer synthesized
+alone), one select for header and gap report transfers (4,786), the
+subtraction of the entry count done in each reader as a skip enters its
+stage (4,679 on average over four copies, within the spread of the
+copies), and a case statement for the lane-to-engine select (4,725).
+
+.. list-table:: Before and after, 8 engines
+   :header-rows: 1
+
+   * - Figure
+     - Combinational ``tok_ready``
+     - Every output a flop
+   * - ``make dispatch-synth``, LUT4 and flip-flops
+     - 5,302, 2,407
+     - 5,078, 2,564
+   * - flattened LUT4 (LUT4, CCU2C, 16 × 4 RAM)
+     - 4,629 (3,933, 328, 10)
+     - 4,680 (3,984, 328, 10)
+   * - nextpnr logic cells
+     - 4,811
+     - 4,862
+
+The registered outputs add 157 flip-flops, most of them the engine input
+registers (80) and the readers' spare slots (80), and 51 LUT4, which the
+change of the queues nearly pays for. The dispatcher stays
+over the budget by about 2,200 LUT4, for the selections, counters and gap
+report logic above, none of which can go without cutting function.
 
 Timing
 ------
@@ -544,45 +682,42 @@ with ``--out-of-context --freq 120``, a third above the 90 MHz of
    :header-rows: 1
 
    * - Seed
-     - ``eng_clk``
+     - Combinational ``tok_ready``
+     - Every output a flop
    * - 1
-     - 125.66 MHz
+     - 125.80 MHz
+     - 127.80 MHz
    * - 2
-     - 123.56 MHz
+     - 126.68 MHz
+     - 125.20 MHz
    * - 3
-     - 121.58 MHz
+     - 121.70 MHz
+     - 130.16 MHz
    * - 4
-     - 133.89 MHz
+     - 124.94 MHz
+     - 135.46 MHz
 
-The one-byte dispatcher reached 106.9 MHz on seed 1. Its critical path ran
-from the registered ``job_idle`` through the grant's carry chains into the
-clock enables of the owner and source registers. The lowest free engine is
-now registered a cycle ahead, the bind lane is picked from the requests of
-the cycle before, and a framer's choice is registered and confirmed by the
-current requests, so each grant is one gate behind flip-flops. The lane
-feeds end in the readers' input registers. Which lanes the entries hold is
-registered for the new-generation rule, which is exact as stated above.
-The worst paths of the four seeds (7.5 to 8.2 ns) run from a reader's
-registers through its decision to take the next token into the clock enable
-of its input register, or through a request into the table's read stage.
-The unit testbench, its planted bugs and the real-engine bench pass
-unchanged on these changes, and the bind order is checked by its own
-bound.
-
-Out of context, the paths into ``tok_ready`` are not timed. ``tok_ready``
-depends on the token's kind through one LUT, and on the reader's state
-through about three.
+The worst paths (7.4 to 8.0 ns) run from a reader's input stage through its
+bind request and the job table's grant into the input stage of a reader,
+whose next state sets ``tok_ready``. Every path from an input of the
+dispatcher ends in a flop of the dispatcher, and every output leaves one,
+as ``make dispatch-outputs`` checks, so in the full chip a path that enters
+the dispatcher ends there. Out of context, the paths from the inputs and to
+the outputs are not timed.
 
 Known issues
 ------------
 
 * The LUT budget is missed, as above.
-* ``dispatch-engine-test`` needs a ``match_engine`` with the two-byte output
-  and the new ``job_idle``. With the engine of this checkout it does not
-  build (``out_two`` is not a port of the engine).
+* A lane loses one cycle after the last entry of every frame and after
+  every skip, because ``tok_ready`` is decided before the next token is
+  seen. This rests on the port's rule that no reset, cut or skip token
+  follows an entry with ``tok_eof`` low in the next cycle.
+* ``bound_idle`` rises one cycle after the last entry is freed.
 * The testbench stand-ins offer a frame only when whole, and no check
   covers an engine that offers ``out_first`` before its frame is complete.
 * The bind wait in cycles holds only while an engine is free. When every
   engine is busy, a lane's wait is bounded in binds alone.
 * A framer's choice and the bind lane are registered, which adds one cycle
-  to every frame start and to every bind.
+  to every frame start and to every bind. The engine input register adds
+  one cycle between a reader and its engine.

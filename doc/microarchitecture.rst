@@ -142,7 +142,10 @@ entry advances the consumed offset by one, and taking a skip advances it to
 has discarded every unconsumed entry, and a cut token after a receive clock
 loss, once every committed entry has been taken. Taking either lets the
 port start the lane's next generation, so the dispatcher takes it only when
-no engine holds a job of the lane and ``txq_drained`` is high.
+no engine holds a job of the lane and ``txq_drained`` is high. The port
+offers no reset, cut or skip token in the cycle after the dispatcher takes
+an entry whose ``tok_eof`` is low, so that ``tok_ready`` can be a
+flip-flop. ``tb_top`` fails on a token that breaks this rule.
 
 The dispatcher drives ``credit_enable`` to every port. While it is low the
 reported credit limit equals the consumed offset rounded down to 4. The

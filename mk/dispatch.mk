@@ -65,7 +65,7 @@ $(DISPATCH_OOC_DIR)/seed%.status: $(DISPATCH_OOC_DIR)/dispatcher.json
 dispatch-ooc: $(foreach seed,$(DISPATCH_SEEDS),$(DISPATCH_OOC_DIR)/seed$(seed).status) sim/unit/dispatch/ooc_figure.py
 	python3 sim/unit/dispatch/ooc_figure.py $(DISPATCH_OOC_DIR) --seeds $(DISPATCH_SEEDS) --mhz $(DISPATCH_OOC_MHZ)
 
-# every output, each to another unit, is driven by a flop in the netlist that is placed
+# every output bit straight from a flop of the netlist that is placed
 dispatch-outputs: $(DISPATCH_OOC_DIR)/dispatcher.json sim/unit/dispatch/flop_outputs.py
 	python3 sim/unit/dispatch/flop_outputs.py $< --top dispatcher
 

@@ -22,7 +22,7 @@ module lane_reader
   input  logic                   bind_grant,
   input  logic [ENGINE_BITS-1:0] bind_engine,
 
-  // bytes and the end token to the bound engine's queue
+  // bytes and the end token to the bound engine
   output logic [ENGINE_BITS-1:0] engine,
   output logic                   item_valid,
   output logic                   item_end,
@@ -65,12 +65,12 @@ module lane_reader
   logic [2:0]  end_status;
   logic [4:0]  silent_ticks;
 
-  // tok_ready is a flop, decided a cycle ahead from the port's head and the input stage. After an
-  // entry whose tok_eof is low the port offers no reset, cut or skip in the next cycle, so tok_ready
-  // can stay high there. Any other token is looked at for a cycle before it is taken: a skip only
-  // into an empty stage, so the spare slot holds entries alone, and a reset or cut token only when
-  // lane_quiet is high, in the cycle after. Such a token never enters the stage, because the port
-  // starts the lane's next generation when it is taken.
+  // tok_ready is a flop, set a cycle ahead from the port's head and the input stage. The port offers
+  // no reset, cut or skip in the cycle after an entry with tok_eof low, so tok_ready stays high after
+  // one. Any other token is seen for a cycle before it is taken: a skip only into an empty stage, so
+  // the spare holds entries alone, and a reset or cut token in the cycle after lane_quiet. Such a
+  // token never enters the stage, because the port starts the lane's next generation when it is
+  // taken.
   logic        tok_event;
   logic        token_taken;
   logic        stage_push;

@@ -226,9 +226,9 @@ module output_framer
   end
 
   assign out_ready_next = payload_open_next ? engine_select : '0;
-  assign gap_taken     = gap_end ? {gap_lane, !gap_lane} : '0;
-  assign frame_request = state == REQUEST;
-  assign claim         = state != IDLE && !gap_frame ? engine_select : '0;
+  assign gap_taken      = gap_end ? {gap_lane, !gap_lane} : '0;
+  assign frame_request  = state == REQUEST;
+  assign claim          = state != IDLE && !gap_frame ? engine_select : '0;
 
   // the port sees a write as pending for up to two cycles after it
   logic [1:0] since_write;

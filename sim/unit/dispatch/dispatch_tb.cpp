@@ -1007,7 +1007,8 @@ void Bench::final_checks() {
   if (overlaps_ == 0) fail("no job started while its engine still held frames of the previous one");
   if (rate_jobs_ == 0) fail("no job ran at full rate");
   if (busy_events_ == 0) fail("no reset or cut token was offered while its lane was busy");
-  if (quiet_events_ != 2 * kLanes) fail("%d reset or cut tokens taken on quiet lanes, expected %d", quiet_events_, 2 * kLanes);
+  if (quiet_events_ != 2 * kLanes)
+    fail("%d reset or cut tokens taken on quiet lanes, expected %d", quiet_events_, 2 * kLanes);
   for (int p = 0; p < kPorts; p++)
     if (get(dut_->txq_valid, p, 1)) fail("port %d transmit queue still offered at the end", p);
 }
@@ -1042,7 +1043,8 @@ int Bench::run() {
     last_progress_ = g_cycle;
     while (true) {
       clock();
-      if (phase_ == 0 && completed_ >= reset_after) break;
+      // the engine reset comes while some lane's tok_ready is high
+      if (phase_ == 0 && completed_ >= reset_after && dut_->tok_ready != 0) break;
       if (settled()) break;
       if (g_cycle - last_progress_ > kStallLimit) {
         fail("no progress for %llu cycles", (unsigned long long)kStallLimit);
