@@ -201,7 +201,11 @@ tools insert.
 FCS over the whole frame and checks the residue 0xDEBB20E3. A frame counts
 as a job frame when its destination is ``port_mac_rx`` and its EtherType is
 0x88B5, and the MAC hands its 20-byte header to both lane writers after the
-last header byte, followed by exactly *n* bytes of lane data. At the end of
+last header byte, followed by exactly *n* bytes of lane data. It also
+forms the entry address and data that both lanes write: the marker (the
+flags with bit 8 set) at the frame's offset in the header cycle, then each
+data byte at the next offset. Only the writer that takes the frame writes
+them. At the end of
 the frame it reports whether the FCS is good and whether the frame is
 whole, which means 64 to 1,522 bytes long and long enough for the header,
 *n* data bytes and the FCS. A frame with a bad FCS or RX_ER set counts in
@@ -246,13 +250,17 @@ The credit limit is (consumed word × 4) + 8,192, or the word × 4 alone
 while ``credit_enable`` is low, where the consumed word is the lane's
 consumed offset in 4-entry words as it crosses from ``eng_clk``. A frame
 ending one entry below the limit is therefore committed even when the
-consumed offset is not a multiple of 4. The decoded word, the limit and the
-comparison with the frame's last entry are each registered, and the
-receive MAC computes the last entry (offset + *n*) at byte 22 of the frame,
-so the credit decision at the header uses values at least one cycle old.
-The limit only grows, so an older value can refuse a frame early but never
-accept one that is over its credit, and the host sends against a report
-that is many microseconds older still.
+consumed offset is not a multiple of 4. The decoded word, the margin (the
+limit less the frame's end) and the credit comparison are registered. The
+low bits of the limit are the decoded word
+itself, and only its top three bits, which add the lane size, have a
+register of their own, so they lag the word by a cycle. The receive MAC
+computes the frame's end (offset + *n* + 1) in one adder at byte 22 of the
+frame, so the credit decision at the header uses values at least one cycle
+old. The limit only grows, and a carry into the lagging top bits makes the
+limit look lower for that cycle, so an older or mixed value can refuse a
+frame early but never accept one that is over its credit. The host sends
+against a report that is many microseconds older still.
 
 Records cross to the engine side in a 16-entry FIFO, and each is a kind
 (commit, skip, reset) and an offset (commit end, skip end, or the expected
@@ -266,12 +274,17 @@ such frame that arrives while the first one's skip is still waiting is
 dropped, and its loss shows as a gap at a later frame. A discarded frame
 needs an empty queue and a free record, and is dropped otherwise, which
 loses no committed data. The committed offset in the reports is the offset
-of the newest record, so it includes skipped ranges.
+of the newest record, so it includes skipped ranges. The writer keeps no
+copy of the frame's offset and end, and reads them from the receive MAC a
+cycle after the frame ends, which no header of the next frame can follow
+so closely.
 
 A clock loss freezes the waiting records. The writer never pushes them
-afterwards, and the feed reads them directly (held values, still since the
-last RXC edge) two cycles after it has seen the loss, then delivers them
-after the FIFO's records and before the cut token. The writer drops them
+afterwards, and the feed copies their flags two cycles after it has seen
+the loss, then delivers them after the FIFO's records and before the cut
+token. Their offsets are read in place, because they stay still from the
+loss until the writer takes the next *new generation*, which comes after
+the feed is done with them. The writer drops them
 when it takes the next *new generation*. A lane reset record still waiting
 at a clock loss is dropped, and the cut and the new generation that follow
 take its place.
@@ -286,21 +299,27 @@ Lane feed
 
 The feed reads records at the head of the FIFO into a register. Entries of
 a commit record are fetched through the block RAM and its output register
-into a 5-entry queue, and an entry becomes a token once the
-next entry is known, because ``tok_eof`` is set when the next entry is a
-marker or the entry closes its record. A skip record becomes a skip token
-once every entry before it has been taken. Taking an entry advances the
-consumed offset by one, and taking a skip sets it to ``tok_to``. A token,
-once offered, stays until it is taken or ``eng_rst`` is asserted.
+into a 5-entry ring with one-hot read and write slots, and an entry becomes
+a token once the next entry is known, because ``tok_eof`` is set when the
+next entry is a marker or the entry closes its record. A skip record
+becomes a skip token once every entry before it has been taken. Taking an
+entry advances the consumed offset by one, and taking a skip sets it to
+``tok_to``. A token, once offered, stays until it is taken or ``eng_rst``
+is asserted.
 
 ``token_stage`` holds an output register and a skid register between the
-feed and the dispatcher, so every ``tok_*`` output and the feed's view of
-``tok_ready`` leave a flop, and one token per cycle still passes. The
-consumed offset counts tokens as the dispatcher takes them at the stage's
-output, so the credit is the same as without the stage. When a lane reset
-record arrives, the skid token and the feed's own token, which the
-dispatcher has not seen, are withdrawn, so that only the offered token
-precedes the reset token.
+feed and the dispatcher. The feed has no output register of its own and
+places each token straight into the stage, which is ready whenever its
+skid register is free, so one token per cycle passes. Every ``tok_*``
+output leaves a flop, and ``tok_ready`` passes one LUT before it reaches a
+register: the enable of the output register and the last gate of the skid
+flag. The stage registers each token taken at its output (entry or skip,
+and ``tok_to``), and the consumed offset follows that copy a cycle later,
+so it still counts only the tokens the dispatcher has taken. A drain that
+sets the consumed offset in that cycle comes after the take and wins. When
+a lane reset record arrives, the skid token, which the dispatcher has not
+seen, is withdrawn, so that only the offered token precedes the reset
+token.
 
 .. list-table:: Feed states
    :header-rows: 1
@@ -315,8 +334,8 @@ precedes the reset token.
      - wait for the writer's final record count
      - ``FLUSH_DRAIN``
    * - ``FLUSH_DRAIN``
-     - pop records up to the final count, then set the consumed offset to
-       the end of the last record, or of the records read at a clock loss
+     - pop records up to the final count, then the records read at a clock
+       loss, and set the consumed offset to the end of the last one
      - ``NEWGEN_START``
    * - ``NEWGEN_START``, ``NEWGEN_WAIT``
      - send *new generation* (generation + 1, start at the consumed
@@ -361,16 +380,21 @@ The write side crosses the end of its last whole frame (the committed
 pointer) to the read side as a held value. The read side fetches one byte
 per cycle from both banks at the same half address, below that pointer
 only, so the block RAM's read enable depends on registers alone and never
-on its own output. Both banks' bytes are registered behind the block RAM,
-and a ring of four entries takes up the fetch, block RAM and register
-latency. A flush from the write side carries the number of frames written,
+on its own output. Both banks' bytes pass two registers behind the block
+RAM, the first of which takes only the block RAM output, so that it can be
+placed beside the block RAM. A ring of four entries takes up the fetch,
+block RAM and register latency, and the fetch counts the byte that leaves
+the ring in the same cycle, so one byte per cycle still passes. A flush from the write side carries the number of frames written,
 and the read side discards every frame that has not started up to that
 number. The transmit MAC starts a frame only when all of it is in the
 FIFO, and reads one byte per cycle from then on. ``tx_mac`` sends 7 bytes of 0x55, 0xD5, the destination (the source
 address of the last good job frame, or broadcast before one has arrived),
 ``port_mac_tx``, 0x88B5, the queued frame, zero padding to 46 payload bytes
 and the FCS, then leaves 12 idle cycles. Bytes 7 to 15 of the output header
-are replaced by the reports latched as the frame starts. When the FIFO holds
+are replaced by the reports. The report crossing loads its destination
+register only while the MAC is idle and not starting a frame, so the
+reports stay still for the whole frame and need no copy in the MAC. The
+host address crossing resets its destination register to broadcast. When the FIFO holds
 no frame and the port is enabled, a credit-only frame (kind 1, length 0) is
 sent if a new report has arrived since the last frame started, or when
 ``CREDIT_PERIOD`` cycles have passed since the last frame started. Frames
@@ -428,16 +452,18 @@ Clock crossings
      - rx
      - eng
      - ``hold_sync``, sent as the writer takes an isolate
-   * - records waiting at a clock loss, 51 bits
+   * - records waiting at a clock loss, 3 flags and 48 bits of offsets
      - rx
      - eng
-     - held value, frozen by the clock loss and read two ``eng_clk``
-       cycles after the loss is seen there
+     - held value, frozen by the clock loss. The flags are copied two
+       ``eng_clk`` cycles after the loss is seen there, and the offsets are
+       read in place until the writer takes the next new generation.
    * - lane reports, 72 bits
      - eng
      - tx
      - ``hold_sync``, sent whenever the reports differ from the value last
-       sent
+       sent, and loaded on the transmit side only while the MAC is idle and
+       not starting a frame
    * - host address, 48 bits
      - rx
      - tx
@@ -449,7 +475,8 @@ Clock crossings
    * - transmit read pointer, frames started, 13 bits each
      - tx
      - eng
-     - Gray code, each steps by one per cycle
+     - Gray code, each steps by one per cycle. The frames started are
+       compared in Gray code with the frames written.
    * - transmit flush point, 13 bits
      - eng
      - tx
@@ -488,7 +515,8 @@ Clock crossings
 
 ``gray_sync`` decodes the synchronized Gray code in two registered steps,
 so a count reaches its destination four destination cycles after the source
-register changes. Every count crossed this way only delays a decision that
+register changes. The frames started of the transmit FIFO are only
+compared for equality and are not decoded. Every count crossed this way only delays a decision that
 is safe when late (space, credit, records available, frames started).
 The held value of a ``hold_sync`` changes only while no request is
 outstanding, and the source side of every crossing that carries lane state
@@ -548,10 +576,11 @@ and the transmit FIFO first copy it into a local flop, and only that flop
 fans out. The local copy is asserted and released one ``eng_clk`` cycle
 after ``eng_rst``. No ready output has a reset in its path. ``txq_ready`` is
 a flop whose next value is low while ``eng_rst`` is asserted, so it falls
-on the same edge as the local reset, and the token stage's valid flops are
-cleared by the local reset.
-A transmit write offered in the first cycle after ``eng_rst`` ends is
-therefore refused for that cycle and taken in the next.
+on the same edge as the local reset. A transmit write offered in the first
+cycle after ``eng_rst`` ends is therefore refused for that cycle and taken
+in the next. The token stage's output valid flop is cleared by the local
+reset, and its skid flag, which has no reset, clears a cycle later because
+it follows the output valid flop.
 
 .. list-table:: First-cycle accesses after each reset
    :header-rows: 1
@@ -595,6 +624,15 @@ commit waits, a receive MAC that waits for an idle line after its reset,
 and the rest of a frame cut by a transmit reset kept. ``make port-xcheck`` runs the port under
 Icarus in four states and fails if any control output is unknown after the
 card reset.
+
+``make port-boundary`` reads the mapped, flattened ``port_core`` netlist of
+``make port-ooc``. It fails when an output bit is not driven by a flop, or
+when ``tok_ready`` reaches a register input, block RAM or output through
+more than one LUT or through a carry chain, and it counts the distinct flop
+control sets (clock, clock enable, set or reset). It failed on the netlist
+before the token stage was rebuilt, where ``tok_ready`` passed up to five
+LUTs into the consumed offset and the prefetch queue, and on a netlist
+edited to drive ``txq_ready`` from a LUT.
 
 .. list-table:: Unit tests
    :header-rows: 1
@@ -681,8 +719,9 @@ The paths that set the clocks were cut as follows.
      - Cut
    * - rx
      - credit limit behind the consumed-word Gray decode
-     - the decode, the limit and the credit comparison are registered, and
-       the decision is made at the header
+     - the decode, the top bits of the limit, the margin to the frame's end
+       and the credit comparison are registered, and the decision is made at
+       the header
    * - rx
      - header checks into the entry write address
      - the in-order and ahead checks and the whole decision are registered
@@ -690,11 +729,18 @@ The paths that set the clocks were cut as follows.
    * - rx
      - frame end into the waiting records and their offsets
      - the end of a frame takes effect a cycle later, which no header can
-       follow that closely
+       follow that closely, and whether it was whole is kept in a flop of
+       the writer
+   * - rx
+     - byte count and lane data count into the enable of the entry address
+       and data
+     - the marker loads on the header notice, and a flop marks the data
+       bytes
    * - rx
      - record space subtraction into the record push
-     - the free record count and its room flag are registers, and the
-       push only selects between two precomputed sums
+     - the free record count and its room flag are registers, a flop shows
+       that a record waits, and the push only selects between two
+       precomputed sums
    * - rx, eng, tx
      - Gray decode of 13- and 14-bit pointers
      - decoded in two registered steps, the parity within each group of
@@ -705,10 +751,12 @@ The paths that set the clocks were cut as follows.
        each record
    * - eng
      - lane block RAM output into the prefetch queue
-     - an output register, with a 5-entry queue
+     - an output register, with a 5-entry ring
    * - eng
      - ``tok_*`` routes into the dispatcher and ``tok_ready`` back
-     - ``token_stage``
+     - ``token_stage``, which takes ``tok_ready`` into one LUT before its
+       registers, and the consumed offset from a registered copy of each
+       take
    * - eng
      - ``eng_rst`` across the die
      - a local reset flop per lane and per transmit FIFO
@@ -716,6 +764,11 @@ The paths that set the clocks were cut as follows.
      - transmit FIFO block RAM output driving its own read enable
      - fetch against the committed pointer, and an output register per
        bank
+   * - tx
+     - transmit FIFO block RAM output, 4.26 ns from clock to output in
+       the ``make port-ooc`` reports, routed to a register near the MAC
+     - a second register per bank, so the first takes only the block RAM
+       output
    * - tx
      - flush-point subtraction into ``rd_valid``, and the byte taken into
        the queue and frame counters
@@ -727,9 +780,9 @@ The paths that set the clocks were cut as follows.
        is folded into the FCS in the cycle after it is sent
    * - tx
      - frame start fanning out to the stamp and the counters
-     - the stamp, kind and index load in every idle cycle, the end of the
-       gap and the payload cycles are flops, and the credit period restarts
-       in the preamble
+     - the kind and index load in every idle cycle, the report crossing
+       holds the stamp still, the end of the gap and the payload cycles are
+       flops, and the credit period restarts in the preamble
 
 The figures of ``make port-ooc`` on the final netlist (post-route, nextpnr
 0.11.1) are below. Every seed meets every clock. The I/O cells are outside
@@ -743,21 +796,26 @@ this run, and the crossings between the clocks are not timed by it.
      - ``tx_clk`` (167)
      - ``eng_clk`` (120)
    * - 1
-     - 169.98
-     - 183.89
-     - 134.72
+     - 189.93
+     - 183.62
+     - 140.31
    * - 2
-     - 177.87
-     - 187.51
-     - 137.53
+     - 174.58
+     - 182.68
+     - 136.72
    * - 3
-     - 192.60
-     - 181.95
-     - 137.95
+     - 174.58
+     - 178.73
+     - 140.15
    * - 4
-     - 184.64
-     - 183.76
-     - 145.71
+     - 168.58
+     - 189.29
+     - 147.12
+
+The worst ``rx_clk`` margin (seed 4, 0.9%) is thin. Netlists made on the
+way to this one missed ``rx_clk`` or ``tx_clk`` on single seeds by up to 6%,
+each time on a path that is cut in the table above, so the receive and
+transmit paths have little slack left.
 
 Resources
 ---------
@@ -766,62 +824,117 @@ Resources
 full-design synthesis (``-noflatten -nowidelut -cmp2softlogic``) and lists
 LUT4 equivalents per module, a carry cell counting as two LUT4 and a 16 × 4
 RAM as four. ``make port-synth`` gives the flattened totals against the
-budget for four ports.
+budget for four ports. The first column below is the port before the area
+work described here, the second the port now.
 
-.. list-table:: LUT4 equivalents per port, ``make port-units``
+.. list-table:: Per port, ``make port-units``
    :header-rows: 1
 
    * - Module
-     - Before the changes of this chapter
-     - Now
-   * - two lane buffers (writer, feed, token stage, crossings)
-     - 1,562
-     - 2,058
-   * - of which two lane feeds
-     - 670
+     - LUT4 before
+     - LUT4 now
+     - FF before
+     - FF now
+   * - two lane feeds
      - 1,014
-   * - of which two lane writers
-     - 644
+     - 790
+     - 626
+     - 416
+   * - two lane writers
      - 648
-   * - of which two token stages
-     - 0
+     - 476
+     - 436
+     - 298
+   * - two token stages
      - 102
-   * - ``tx_mac``
-     - 442
-     - 412
-   * - ``tx_fifo``
-     - 349
-     - 398
+     - 102
+     - 180
+     - 216
+   * - lane crossings and record RAMs
+     - 294
+     - 296
+     - 428
+     - 428
    * - ``rx_mac``
-     - 258
      - 302
+     - 322
+     - 283
+     - 245
+   * - ``tx_fifo``
+     - 398
+     - 374
+     - 394
+     - 355
+   * - ``tx_mac``
+     - 412
+     - 392
+     - 234
+     - 114
    * - ``clock_monitor``
      - 86
      - 86
-   * - counters, LEDs and the other crossings
-     - 338
-     - 377
-   * - ``gig_port``
-     - 3,035
+     - 55
+     - 55
+   * - counters, LEDs, report and host crossings
+     - 375
+     - 378
+     - 525
+     - 524
+   * - ``gig_port``, with the I/O cells' 2 LUT4 and 10 flops
      - 3,633
-   * - four ports (budget 10,000)
-     - 12,140
+     - 3,218
+     - 3,171
+     - 2,661
+   * - four ports (budget 10,000 LUT4)
      - 14,532
+     - 12,872
+     - 12,684
+     - 10,644
 
-The LUT budget is missed by 45%. The structure sets most of it. Each port
-carries two complete lane pipelines (57% of the port), because each lane has
-its own writer, record FIFO, feed and crossings, and the eight 32-bit event
-counters take 256 LUT4 equivalents of carry logic per port. The growth
-since the earlier figure is in the feeds (344 for two), which now hold the
-registered head record, the block RAM output register, the 5-entry queue
-and the records read at a clock loss, and in the token stages (102).
+The reductions take out registers that only copied others, logic that both
+lanes built for the same values, and wide multiplexers, and none changes
+what the port does:
 
-The reductions taken without cutting function are the transmit FIFO's
-written-frame crossing (replaced by the committed pointer), the 72-bit
-report comparison in ``tx_mac`` (replaced by the crossing's arrival flag),
-the credit limit formed by a 3-bit add above the consumed word, one
-subtraction for both the in-order and ahead checks, the kind and length
-checks made once in ``rx_mac`` for both lanes, and the flush's wait counter.
+* Each writer read the consumed word into a copy, registered a 16-bit limit
+  whose low 13 bits were that copy, and kept its own copies of the frame's
+  offset, end and write pointer. The limit now keeps only its three top
+  bits, and the offset and end are read from the receive MAC, which also
+  forms the entry address and data once for both lanes and the frame's end
+  in one adder. The skip of a frame with a gap and that of a discarded
+  frame share one waiting slot, because each is taken only while no skip
+  waits.
+* The receive MAC kept a copy of the source address for the host address
+  crossing, and the transmit MAC kept copies of the destination and of the
+  72-bit reports for the stamp. The crossings now hold those values: the
+  host address resets to broadcast, and the report crossing loads only
+  while the MAC is idle.
+* The feed kept a command register beside the command crossing, copies of
+  the records waiting at a clock loss, and a token register in front of the
+  token stage. The command is formed as it is sent, the waiting offsets are
+  read in place, and tokens go straight into the stage. The flush pops the
+  records read at a clock loss like any other, so the consumed offset has
+  one source fewer, the committed offset loads with one enable, and the
+  prefetch queue is a ring with one-hot slots.
+* The transmit MAC's byte index restarts from one condition, and the frames
+  started of the transmit FIFO are compared in Gray code without a decode.
+* Data registers of the receive MAC, the writer, the feed and the transmit
+  FIFO lose their resets, which leaves 153 distinct flop control sets in the
+  flattened ``port_core`` against 160 before (``make port-boundary``).
+
+The token stages grow by 36 flops for the registered copy of each take, the
+writer by a 16-bit margin register and the transmit FIFO by a second
+register behind each bank, all for timing.
+
+The LUT budget is still missed by 29%, and the cause is the structure. Each
+port carries two complete lane pipelines (writer, record FIFO, feed, token
+stage and crossings, 1,664 LUT4 equivalents or 52% of the port), because
+each lane has its own credit loop. The eight 32-bit event counters take 256
+LUT4 equivalents of carry logic per port. The two CRC-32 units and the
+Ethernet header and stamp byte selection take most of the MAC logic, and the
+72-bit report comparison, which sends the reports only when they change, is
+most of the rest. None of these can go without cutting a register, a check
+or a frame of the specification.
+
 The EBR figure is unchanged at 10 a port, 40 for four ports against 16. Two
 lanes of 8,192 × 9 bits are 147,456 bits, exactly 8 blocks of 18,432 bits,
 and the transmit FIFO of 4,096 × 9 bits takes 2 more, so four ports need at

@@ -101,6 +101,12 @@ $(PORT_OOC)/seed%/status: $(PORT_OOC)/port_core.json sim/unit/port/ooc_clocks.py
 	  -l $(dir $@)pnr.log -q; echo $$? > $@.tmp
 	mv $@.tmp $@
 
-port-ooc: $(foreach seed,$(PORT_OOC_SEEDS),$(PORT_OOC)/seed$(seed)/status)
+port-ooc: port-boundary $(foreach seed,$(PORT_OOC_SEEDS),$(PORT_OOC)/seed$(seed)/status)
 	python3 sim/unit/port/ooc_check.py $(PORT_OOC) $(PORT_OOC_SEEDS) > $(PORT_OOC)/figures.txt; \
 	  status=$$?; cat $(PORT_OOC)/figures.txt; exit $$status
+
+# every output of the mapped port leaves a flop, and tok_ready passes at most one LUT
+.PHONY: port-boundary
+port-boundary: $(PORT_OOC)/port_core.json
+	python3 sim/unit/port/check_boundary.py $< > $(PORT_OOC)/boundary.txt; \
+	  status=$$?; cat $(PORT_OOC)/boundary.txt; exit $$status

@@ -1,5 +1,6 @@
 module gray_sync #(
-  parameter int WIDTH = 4
+  parameter int WIDTH = 4,
+  parameter bit DECODE = 1'b1
 ) (
   input  logic             src_clk,
   input  logic             src_rst,
@@ -9,7 +10,8 @@ module gray_sync #(
   output logic [WIDTH-1:0] dst_count
 );
 
-  // src_count must step by at most one per src_clk cycle
+  // src_count must step by at most one per src_clk cycle. Without DECODE, dst_count is the
+  // synchronized Gray code itself, for a destination that only compares it for equality.
 
   // bits from i to the top of its group of four
   function automatic logic [WIDTH-1:0] group_mask(int i);
@@ -33,23 +35,27 @@ module gray_sync #(
     .q   (dst_gray)
   );
 
-  // each binary bit is the parity of the Gray bits from it upward, decoded in two registered
-  // steps: the parity within its group of four, then the parities of the groups above
-  localparam int GROUPS = (WIDTH + 3) / 4;
+  if (DECODE) begin : decode
+    // each binary bit is the parity of the Gray bits from it upward, decoded in two registered
+    // steps: the parity within its group of four, then the parities of the groups above
+    localparam int GROUPS = (WIDTH + 3) / 4;
 
-  logic [WIDTH-1:0]  within_group;
-  logic [GROUPS-1:0] group_parity;
+    logic [WIDTH-1:0]  within_group;
+    logic [GROUPS-1:0] group_parity;
 
-  always_ff @(posedge dst_clk or posedge dst_rst) begin
-    if (dst_rst) begin
-      within_group <= '0;
-      group_parity <= '0;
-      dst_count    <= '0;
-    end else begin
-      for (int i = 0; i < WIDTH; i++) within_group[i] <= ^(dst_gray & group_mask(i));
-      for (int g = 0; g < GROUPS; g++) group_parity[g] <= ^(dst_gray & group_mask(4 * g));
-      for (int i = 0; i < WIDTH; i++) dst_count[i] <= within_group[i] ^ ^(group_parity >> (i / 4 + 1));
+    always_ff @(posedge dst_clk or posedge dst_rst) begin
+      if (dst_rst) begin
+        within_group <= '0;
+        group_parity <= '0;
+        dst_count    <= '0;
+      end else begin
+        for (int i = 0; i < WIDTH; i++) within_group[i] <= ^(dst_gray & group_mask(i));
+        for (int g = 0; g < GROUPS; g++) group_parity[g] <= ^(dst_gray & group_mask(4 * g));
+        for (int i = 0; i < WIDTH; i++) dst_count[i] <= within_group[i] ^ ^(group_parity >> (i / 4 + 1));
+      end
     end
+  end else begin : raw
+    assign dst_count = dst_gray;
   end
 
 endmodule

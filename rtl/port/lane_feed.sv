@@ -74,13 +74,11 @@ module lane_feed
   logic have_record;
   logic reset_waiting;
   logic pop;
-  logic taken;
 
   assign have_record    = record_count != record_taken;
 
   assign head_address   = record_taken[RECORD_BITS-1:0];
   assign newest_address = record_count[RECORD_BITS-1:0] - 1'b1;
-  assign taken          = tok_valid && tok_ready && !withdraw;
 
   // records the writer still held when RXC stopped, read once the clock is seen lost; they
   // follow the FIFO and come before the cut. Their offsets are read from the writer, where they
@@ -110,14 +108,11 @@ module lane_feed
   record_t live;
 
   always_ff @(posedge clk or posedge card_rst) begin
-    if (card_rst) begin
-      live_valid <= 1'b0;
-      live       <= '0;
-    end else begin
-      live_valid <= head_valid && !pop;
-      live       <= head;
-    end
+    if (card_rst) live_valid <= 1'b0;
+    else          live_valid <= head_valid && !pop;
   end
+
+  always_ff @(posedge clk) live <= head;
 
   always_comb begin
     head = head_record;
@@ -130,7 +125,9 @@ module lane_feed
 
   // prefetch queue, so that the entry after the head shows whether the head ends its frame. The
   // block RAM output is registered before the queue, so two reads are in flight. The queue is a
-  // ring with one-hot slot pointers, so no entry moves and a read is an AND-OR.
+  // ring with one-hot slot pointers, so no entry moves and a read is an AND-OR. A fetch counts
+  // the entries held and in flight but not the one leaving, which keeps it off the token path,
+  // and five slots still pass one token per cycle.
   localparam int DEPTH = 5;
 
   logic [8:0]       queue_entry [DEPTH];
@@ -151,14 +148,16 @@ module lane_feed
   logic        dequeue;
   logic        out_free;
   logic        entry_ready;
+  logic        queue_idle;
   logic        load_entry;
   logic        load_skip;
   logic        load_cut;
   logic        cut_due;
   logic [RECORD_BITS:0] flush_count;
 
-  assign out_free    = !tok_valid || tok_ready;
+  assign out_free    = tok_ready;
   assign queue_next  = {queue_head[DEPTH-2:0], queue_head[DEPTH-1]};
+  assign queue_idle  = occupancy == 0 && !in_flight && !arriving;
   assign entry_ready = occupancy != 0 && (head_end || occupancy >= 2);
 
   always_comb begin
@@ -193,7 +192,7 @@ module lane_feed
         if (live_valid && live.kind == REC_COMMIT) begin
           if (fetch_offset == live.offset)
             pop = 1'b1;
-          else if (3'(occupancy - 3'(out_free && entry_ready)) + 3'(in_flight) + 3'(arriving) < 3'(DEPTH))
+          else if (occupancy + 3'(in_flight) + 3'(arriving) < 3'(DEPTH))
             entry_read = 1'b1;
           if (entry_read && fetch_offset + 1'b1 == live.offset)
             pop = 1'b1;
@@ -202,10 +201,11 @@ module lane_feed
         if (out_free) begin
           if (entry_ready)
             load_entry = 1'b1;
-          else if (occupancy == 0 && !in_flight && !arriving && live_valid && live.kind == REC_SKIP) begin
+          if (queue_idle && live_valid && live.kind == REC_SKIP) begin
             load_skip = 1'b1;
             pop       = 1'b1;
-          end else if (occupancy == 0 && !in_flight && !arriving && !head_valid && !live_valid && cut_due)
+          end
+          if (queue_idle && !head_valid && !live_valid && cut_due)
             load_cut = 1'b1;
         end
       end
@@ -222,6 +222,21 @@ module lane_feed
   end
 
   assign dequeue = load_entry;
+
+  // tokens go straight into the stage, which is ready whenever its skid register is free; a
+  // reset token is offered only into an empty stage
+  assign tok_valid = load_entry || load_skip || load_cut || reset_done;
+  assign tok_entry = head_entry;
+  assign tok_eof   = head_end || next_marker;
+  assign tok_from  = fetch_offset;
+  assign tok_to    = live.offset;
+
+  always_comb begin
+    if (load_entry)     tok_kind = TOK_ENTRY;
+    else if (load_skip) tok_kind = TOK_SKIP;
+    else if (load_cut)  tok_kind = TOK_CUT;
+    else                tok_kind = TOK_RESET;
+  end
 
   // queue
   always_ff @(posedge clk or posedge rst) begin
@@ -269,15 +284,7 @@ module lane_feed
       fetch_offset <= '0;
       cut_due      <= 1'b0;
       flush_count  <= '0;
-      tok_valid    <= 1'b0;
-      tok_kind     <= TOK_ENTRY;
-      tok_entry    <= '0;
-      tok_eof      <= 1'b0;
-      tok_from     <= '0;
-      tok_to       <= '0;
     end else begin
-      if (taken) tok_valid <= 1'b0;
-
       if (lost_now && (state == LIVE || state == NEWGEN_WAIT))
         cut_due <= 1'b1;
 
@@ -308,44 +315,27 @@ module lane_feed
             state        <= LIVE;
           end
 
-        // tokens the dispatcher has not seen are withdrawn, so only the offered one precedes the reset
+        // the skid token, which the dispatcher has not seen, is withdrawn, so only the offered one
+        // precedes the reset
         LIVE: begin
-          if (withdraw) begin
-            tok_valid <= 1'b0;
-            state     <= RESET_DRAIN;
-          end
+          if (withdraw) state <= RESET_DRAIN;
 
-          if (load_entry) begin
-            tok_valid <= 1'b1;
-            tok_kind  <= TOK_ENTRY;
-            tok_entry <= head_entry;
-            tok_eof   <= head_end || next_marker;
-          end else if (load_skip) begin
-            tok_valid    <= 1'b1;
-            tok_kind     <= TOK_SKIP;
-            tok_from     <= fetch_offset;
-            tok_to       <= live.offset;
+          if (load_skip) begin
             fetch_offset <= live.offset;
           end else if (load_cut) begin
-            tok_valid <= 1'b1;
-            tok_kind  <= TOK_CUT;
-            cut_due   <= 1'b0;
-            state     <= OFFER;
+            cut_due <= 1'b0;
+            state   <= OFFER;
           end
 
           if (entry_read) fetch_offset <= fetch_offset + 1'b1;
         end
 
         RESET_DRAIN:
-          if (reset_done) begin
-            tok_valid <= 1'b1;
-            tok_kind  <= TOK_RESET;
-            state     <= OFFER;
-          end
+          if (reset_done) state <= OFFER;
 
-        // the stage behind the feed holds the token until the dispatcher takes it
+        // the stage holds the reset or cut token until the dispatcher takes it
         OFFER:
-          if (!tok_valid && delivered) state <= NEWGEN_START;
+          if (delivered) state <= NEWGEN_START;
 
         default:
           state <= FLUSH_START;

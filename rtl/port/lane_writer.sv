@@ -67,11 +67,10 @@ module lane_writer
   logic        isolated;
 
   // records waiting for space, pushed in this order, the first being a commit that a frame with a
-  // gap found waiting
+  // gap found waiting. The skip of a frame with a gap and that of a discarded frame share a slot,
+  // because each is taken only while no skip waits.
   logic        older_pending;
   logic [15:0] older_to;
-  logic        gap_pending;
-  logic [15:0] gap_to;
   logic        skip_pending;
   logic [15:0] skip_to;
   logic        commit_pending;
@@ -95,6 +94,7 @@ module lane_writer
   logic        gap_room;
   logic [2:0]  limit_top;
   logic [15:0] limit;
+  logic [15:0] credit_margin;
   logic        mine;
   logic        in_order;
   logic        ahead;
@@ -106,8 +106,8 @@ module lane_writer
   logic        decision_gap_held;
 
   assign space       = free;
-  assign queue_clear = !older_pending && !gap_pending && !skip_pending && !commit_pending && !reset_pending;
-  assign gap_room    = !older_pending && !gap_pending && !skip_pending && !reset_pending;
+  assign queue_clear = !older_pending && !skip_pending && !commit_pending && !reset_pending;
+  assign gap_room    = !older_pending && !skip_pending && !reset_pending;
   assign mine        = header_valid && header_flags[FLAG_LANE] == 1'(LANE);
   // the in-order and ahead checks, a cycle before the decision
   logic        behind;
@@ -130,14 +130,15 @@ module lane_writer
   end
   assign well_formed = header_data && header_generation == generation;
 
-  // the credit of a frame is decided at its header from the registered pointer and limit. Only
+  // the credit of a frame is decided at its header from the registered word and margin. Only
   // the top bits of the limit add, and while they lag the word by a cycle the limit can only
   // look lower than it is.
   assign limit = {limit_top, consumed_word[LANE_BITS-3:0], 2'b00};
 
   always_ff @(posedge clk) begin
     limit_top     <= 3'(credit_limit(consumed_word, credit_enable) >> LANE_BITS);
-    within_credit <= end_within(limit, header_end);
+    credit_margin <= limit - header_end;
+    within_credit <= margin_within(credit_margin);
   end
 
   always_comb begin
@@ -185,39 +186,31 @@ module lane_writer
 
   // record pushes
   logic push;
+  logic waiting;
   logic push_older;
-  logic push_gap;
   logic push_skip;
   logic push_commit;
   logic push_reset;
 
   always_comb begin
     push_older  = 1'b0;
-    push_gap    = 1'b0;
     push_skip   = 1'b0;
     push_commit = 1'b0;
     push_reset  = 1'b0;
-    record_data = {REC_COMMIT, commit_to};
     if (room && !handed_over) begin
-      if (older_pending) begin
-        push_older  = 1'b1;
-        record_data = {REC_COMMIT, older_to};
-      end else if (gap_pending) begin
-        push_gap    = 1'b1;
-        record_data = {REC_SKIP, gap_to};
-      end else if (skip_pending) begin
-        push_skip   = 1'b1;
-        record_data = {REC_SKIP, skip_to};
-      end else if (commit_pending) begin
-        push_commit = 1'b1;
-      end else if (reset_pending) begin
-        push_reset  = 1'b1;
-        record_data = {REC_RESET, expected};
-      end
+      if (older_pending)       push_older  = 1'b1;
+      else if (skip_pending)   push_skip   = 1'b1;
+      else if (commit_pending) push_commit = 1'b1;
+      else if (reset_pending)  push_reset  = 1'b1;
     end
+
+    if (older_pending)       record_data = {REC_COMMIT, older_to};
+    else if (skip_pending)   record_data = {REC_SKIP, skip_to};
+    else if (commit_pending) record_data = {REC_COMMIT, commit_to};
+    else                     record_data = {REC_RESET, expected};
   end
 
-  assign push           = push_older || push_gap || push_skip || push_commit || push_reset;
+  assign push           = room && !handed_over && waiting;
   assign record_write   = push;
   assign record_address = record_count[RECORD_BITS-1:0];
 
@@ -253,16 +246,20 @@ module lane_writer
     end
   end
 
-  // a frame's end takes effect a cycle later, as if the frame had ended then
+  // a frame's end takes effect a cycle later, as if the frame had ended then. Whether the frame
+  // was whole is kept here too, so the record logic starts from local flops.
   logic    ending;
+  logic    ending_whole;
   action_t ended_action;
 
   always_ff @(posedge clk or posedge card_rst) begin
     if (card_rst) begin
       ending       <= 1'b0;
+      ending_whole <= 1'b0;
       ended_action <= ACT_NONE;
     end else begin
       ending       <= frame_end && action != ACT_NONE && frame_good;
+      ending_whole <= frame_end && action != ACT_NONE && frame_good && frame_whole;
       ended_action <= action;
     end
   end
@@ -305,7 +302,7 @@ module lane_writer
       if (push) record_count <= record_count + 1'b1;
 
       if (ending) begin
-        if (isolated || !frame_whole) begin
+        if (isolated || !ending_whole) begin
           dropped <= 1'b1;
         end else begin
           case (ended_action)
@@ -344,7 +341,7 @@ module lane_writer
       isolated    <= 1'b1;
       handed_over <= 1'b1;
     end else begin
-      if (ending && !isolated && frame_whole && ended_action == ACT_RESET) isolated <= 1'b1;
+      if (ending_whole && !isolated && ended_action == ACT_RESET) isolated <= 1'b1;
       if (command_take) isolated <= command.new_generation ? 1'b0 : 1'b1;
       else if (command_valid && !command.new_generation) isolated <= 1'b1;
       if (command_take && command.new_generation) handed_over <= 1'b0;
@@ -353,55 +350,68 @@ module lane_writer
 
   // the flags of the waiting records, cleared when a new generation is taken
   logic keeps;
-  assign keeps = ending && !isolated && frame_whole && !handed_over;
+  assign keeps = ending_whole && !isolated && !handed_over;
 
-  always_ff @(posedge clk or posedge card_rst) begin
-    if (card_rst) begin
-      older_pending  <= 1'b0;
-      gap_pending    <= 1'b0;
-      skip_pending   <= 1'b0;
-      commit_pending <= 1'b0;
-      reset_pending  <= 1'b0;
-    end else if (command_valid && command.new_generation && !lost_rst) begin
-      older_pending  <= 1'b0;
-      gap_pending    <= 1'b0;
-      skip_pending   <= 1'b0;
-      commit_pending <= 1'b0;
-      reset_pending  <= 1'b0;
+  // any record waiting, as a flop of its own, so that a push is one gate behind registers
+  logic older_next;
+  logic skip_next;
+  logic commit_next;
+  logic reset_next;
+
+  always_comb begin
+    older_next  = older_pending;
+    skip_next   = skip_pending;
+    commit_next = commit_pending;
+    reset_next  = reset_pending;
+    if (command_valid && command.new_generation && !lost_rst) begin
+      older_next  = 1'b0;
+      skip_next   = 1'b0;
+      commit_next = 1'b0;
+      reset_next  = 1'b0;
     end else if (!handed_over) begin
-      if (push_older)  older_pending  <= 1'b0;
-      if (push_gap)    gap_pending    <= 1'b0;
-      if (push_skip)   skip_pending   <= 1'b0;
-      if (push_commit) commit_pending <= 1'b0;
-      if (push_reset)  reset_pending  <= 1'b0;
+      if (push_older)  older_next  = 1'b0;
+      if (push_skip)   skip_next   = 1'b0;
+      if (push_commit) commit_next = 1'b0;
+      if (push_reset)  reset_next  = 1'b0;
 
       if (keeps) begin
         case (ended_action)
           ACT_WRITE: begin
             if (action_gap) begin
-              gap_pending <= 1'b1;
-              if (commit_pending && !push_commit) older_pending <= 1'b1;
+              skip_next = 1'b1;
+              if (commit_pending && !push_commit) older_next = 1'b1;
             end
-            commit_pending <= 1'b1;
+            commit_next = 1'b1;
           end
-          ACT_DISCARD: skip_pending <= 1'b1;
-          ACT_RESET:   reset_pending <= 1'b1;
+          ACT_DISCARD: skip_next = 1'b1;
+          ACT_RESET:   reset_next = 1'b1;
           default: ;
         endcase
       end
     end
   end
 
-  // their offsets, which matter only while the flag is set
   always_ff @(posedge clk or posedge card_rst) begin
     if (card_rst) begin
-      older_to  <= '0;
-      gap_to    <= '0;
-      skip_to   <= '0;
-      commit_to <= '0;
-    end else if (keeps && ended_action == ACT_WRITE) begin
+      older_pending  <= 1'b0;
+      skip_pending   <= 1'b0;
+      commit_pending <= 1'b0;
+      reset_pending  <= 1'b0;
+      waiting        <= 1'b0;
+    end else begin
+      older_pending  <= older_next;
+      skip_pending   <= skip_next;
+      commit_pending <= commit_next;
+      reset_pending  <= reset_next;
+      waiting        <= older_next || skip_next || commit_next || reset_next;
+    end
+  end
+
+  // their offsets, which matter only while the flag is set
+  always_ff @(posedge clk) begin
+    if (keeps && ended_action == ACT_WRITE) begin
       if (action_gap) begin
-        gap_to   <= header_offset;
+        skip_to  <= header_offset;
         older_to <= commit_to;
       end
       commit_to <= header_end;
@@ -413,8 +423,8 @@ module lane_writer
   // waiting records as the feed reads them after a clock loss, when they no longer change
   assign held_older     = older_pending;
   assign held_older_to  = older_to;
-  assign held_skip      = gap_pending || skip_pending;
-  assign held_skip_to   = gap_pending ? gap_to : skip_to;
+  assign held_skip      = skip_pending;
+  assign held_skip_to   = skip_to;
   assign held_commit    = commit_pending;
   assign held_commit_to = commit_to;
 

@@ -227,7 +227,6 @@ module port_core
   lane_report_t [LANES-1:0] report_held;
   lane_report_t [LANES-1:0] tx_report;
   logic                     report_new;
-
   logic                     report_open;
 
   hold_sync #(.WIDTH($bits(report))) report_sync (

@@ -50,11 +50,9 @@ package port_pkg;
   endfunction
 
   // a frame is within the limit when the limit is ahead of its last entry by 1 to 32,767, so
-  // the limit less the frame's end (one past the last entry) runs from 0 to 32,766
-  function automatic logic end_within(logic [15:0] limit, logic [15:0] end_offset);
-    logic [15:0] d;
-    d = limit - end_offset;
-    return !d[15] && d != 16'h7FFF;
+  // the margin, the limit less the frame's end (one past the last entry), runs from 0 to 32,766
+  function automatic logic margin_within(logic [15:0] margin);
+    return !margin[15] && margin != 16'h7FFF;
   endfunction
 
   // consumed word x 4, plus the lane size while credit is granted; the lane size is a power of two

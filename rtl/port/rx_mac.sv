@@ -45,9 +45,10 @@ module rx_mac
   logic        errored;
   logic        for_us;
   logic        job;
+  logic        data_on;
   logic [15:0] ethertype;
   logic [47:0] source;
-  logic [15:0] data_left;
+  logic [10:0] data_left;
   logic        early;
   logic [7:0]  header_kind;
   logic [15:0] header_length;
@@ -77,6 +78,7 @@ module rx_mac
       job             <= 1'b0;
       header_valid    <= 1'b0;
       header_near     <= 1'b0;
+      data_on         <= 1'b0;
       data_valid      <= 1'b0;
       frame_end       <= 1'b0;
       host_mac_update <= 1'b0;
@@ -118,8 +120,14 @@ module rx_mac
               header_valid <= for_us && ethertype == ETHERTYPE;
             end
 
-            if (job && count >= 11'(HEADER_END) && data_left != 16'd0) data_valid <= 1'b1;
+            // lane data follows the header of a job frame, without the padding
+            if (count == 11'(HEADER_END - 1))
+              data_on <= for_us && ethertype == ETHERTYPE && header_length != 16'd0;
+            else if (data_left == 11'd1)
+              data_on <= 1'b0;
+            data_valid <= data_on;
           end else begin
+            data_on   <= 1'b0;
             frame_end <= job;
             fcs_error <= crc != CRC_RESIDUE || errored;
             state     <= IDLE;
@@ -178,20 +186,19 @@ module rx_mac
                         && header_length <= 16'(MAX_LANE_DATA);
         header_reset <= header_kind == KIND_LANE_RESET;
       end
+    end
 
-      // entries of both lanes: the marker at the frame's offset, then the lane data without the
-      // padding at the offsets after it
-      if (count == 11'(HEADER_END - 1)) begin
-        data_left     <= header_length;
-        entry_address <= header_offset[12:0];
-        entry_data    <= {1'b1, header_flags};
-      end
-
-      if (job && count >= 11'(HEADER_END) && data_left != 16'd0) begin
-        data_left     <= data_left - 1'b1;
-        entry_address <= entry_address + 1'b1;
-        entry_data    <= {1'b0, byte_in};
-      end
+    // entries of both lanes: the marker at the frame's offset in the header cycle, then each
+    // data byte at the next offset. The data count needs 11 bits, because a frame with more than
+    // 1,480 bytes of lane data writes nothing.
+    if (header_near) begin
+      data_left     <= 11'(header_length);
+      entry_address <= header_offset[12:0];
+      entry_data    <= {1'b1, header_flags};
+    end else if (data_on && rx_dv) begin
+      data_left     <= data_left - 1'b1;
+      entry_address <= entry_address + 1'b1;
+      entry_data    <= {1'b0, byte_in};
     end
 
     if (state == FRAME && !rx_dv) begin

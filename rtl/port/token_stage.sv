@@ -52,21 +52,20 @@ module token_stage
   assign out_from  = held.from;
   assign out_to    = held.to;
 
-  // out_ready passes one LUT into each flop it reaches: the enable of the output register and
-  // the last gate of the skid flag
+  // out_ready passes at most one LUT into each flop it reaches. It enables the output register,
+  // and it clears the skid flag through the flop's synchronous reset, because the flag's data
+  // input would otherwise merge it into the feed's logic. The skid flag needs no reset of its
+  // own, because it clears a cycle after out_valid.
   assign advance = !out_valid || out_ready;
 
-  (* keep *) logic skid_kept;
-  assign skid_kept = out_valid && !drop && (skid_valid || in_valid);
-
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      out_valid  <= 1'b0;
-      skid_valid <= 1'b0;
-    end else begin
-      if (advance) out_valid <= !drop && (skid_valid || in_valid);
-      skid_valid <= skid_kept && !out_ready;
-    end
+    if (rst)          out_valid <= 1'b0;
+    else if (advance) out_valid <= !drop && (skid_valid || in_valid);
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_ready) skid_valid <= 1'b0;
+    else           skid_valid <= out_valid && !drop && (skid_valid || in_valid);
   end
 
   always_ff @(posedge clk) begin

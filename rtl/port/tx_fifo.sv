@@ -47,7 +47,7 @@ module tx_fifo #(
   logic [PW-1:0] wr_frames;
   logic [PW-1:0] wr_read_pointer;
   logic [PW-1:0] read_pointer;
-  logic [PW-1:0] wr_started;
+  logic [PW-1:0] wr_started_gray;
   logic          discard_pending;
   logic [PW-1:0] discard_frames;
   logic          discard_busy;
@@ -146,7 +146,7 @@ module tx_fifo #(
 
       // ready and drained from the next state, so that neither has a reset or a decode in its path
       wr_ready   <= !wr_flush && PW'(pointer_next - read_pointer) <= PW'(BYTES - 2);
-      wr_drained <= wr_started == frames_next && !writing_next;
+      wr_drained <= wr_started_gray == (frames_next ^ (frames_next >> 1)) && !writing_next;
     end
   end
 
@@ -164,6 +164,10 @@ module tx_fifo #(
   logic          fetch;
   logic          in_flight;
   logic          odd_fetched;
+  logic          caught_valid;
+  logic          caught_odd;
+  logic [8:0]    caught_even_byte;
+  logic [8:0]    caught_odd_byte;
   logic [8:0]    even_out;
   logic [8:0]    odd_out;
   logic          staged_valid;
@@ -202,13 +206,13 @@ module tx_fifo #(
     .dst_count (wr_read_pointer)
   );
 
-  gray_sync #(.WIDTH(PW)) started_sync (
+  gray_sync #(.WIDTH(PW), .DECODE(1'b0)) started_sync (
     .src_clk   (rd_clk),
     .src_rst   (rd_clear),
     .src_count (started),
     .dst_clk   (wr_clk),
     .dst_rst   (wr_clear),
-    .dst_count (wr_started)
+    .dst_count (wr_started_gray)
   );
 
   hold_sync #(.WIDTH(PW)) discard_sync (
@@ -251,8 +255,12 @@ module tx_fifo #(
   assign take         = rd_take || discarding && occupancy != 0;
 
   // fetch only bytes of committed frames, and never from the block RAM output, so the read
-  // enable depends on registers alone
-  assign fetch = rd_pointer != rd_limit && 3'(occupancy + 3'(in_flight) + 3'(staged_valid)) < 3'(DEPTH);
+  // enable depends on registers alone. The bytes in the ring and in flight are counted in a
+  // register, and a byte leaving the ring in the same cycle, which a flop of the MAC takes,
+  // makes room, so that three bytes in flight still leave one per cycle.
+  logic [2:0] reserved;
+
+  assign fetch = rd_pointer != rd_limit && (take || reserved != 3'(DEPTH));
 
   always_ff @(posedge rd_clk) begin
     if (fetch) begin
@@ -261,25 +269,35 @@ module tx_fifo #(
     end
   end
 
-  // output stage behind the block RAM, one register per bank so the bank select comes after it
+  // two registers behind the block RAM, one per bank so the bank select comes after them. The
+  // first takes only the block RAM output, so it can be placed beside the block RAM, whose
+  // output delay is most of the cycle.
   always_ff @(posedge rd_clk) begin
-    if (in_flight) begin
-      staged_even_byte <= even_out;
-      staged_odd_byte  <= odd_out;
-      staged_odd       <= odd_fetched;
+    caught_even_byte <= even_out;
+    caught_odd_byte  <= odd_out;
+    if (in_flight) caught_odd <= odd_fetched;
+    if (caught_valid) begin
+      staged_even_byte <= caught_even_byte;
+      staged_odd_byte  <= caught_odd_byte;
+      staged_odd       <= caught_odd;
     end
   end
 
   assign staged = staged_odd ? staged_odd_byte : staged_even_byte;
+
+  always_ff @(posedge rd_clk) begin
+    if (staged_valid) waiting[waiting_write] <= staged;
+  end
 
   always_ff @(posedge rd_clk or posedge rd_clear) begin
     if (rd_clear) begin
       rd_pointer    <= '0;
       in_flight     <= 1'b0;
       odd_fetched   <= 1'b0;
+      reserved      <= '0;
+      caught_valid  <= 1'b0;
       staged_valid  <= 1'b0;
       occupancy     <= '0;
-      for (int i = 0; i < DEPTH; i++) waiting[i] <= '0;
       waiting_read  <= '0;
       waiting_write <= '0;
       started       <= '0;
@@ -291,17 +309,16 @@ module tx_fifo #(
       in_frame      <= 1'b0;
     end else begin
       in_flight    <= fetch;
-      staged_valid <= in_flight;
+      reserved     <= reserved + 3'(fetch) - 3'(take);
+      caught_valid <= in_flight;
+      staged_valid <= caught_valid;
       if (fetch) begin
         rd_pointer  <= rd_pointer + 1'b1;
         odd_fetched <= rd_pointer[0];
       end
 
       // a ring of four, so that taking a byte moves no data
-      if (staged_valid) begin
-        waiting[waiting_write] <= staged;
-        waiting_write          <= waiting_write + 1'b1;
-      end
+      if (staged_valid) waiting_write <= waiting_write + 1'b1;
       if (take) waiting_read <= waiting_read + 1'b1;
       occupancy <= occupancy - 3'(take) + 3'(staged_valid);
 

@@ -139,6 +139,13 @@ module tx_mac
 
   assign crc_now = fold ? crc32_byte(crc, folded_byte) : crc;
 
+  logic index_restart;
+  assign index_restart = state == IDLE
+                         || state == PREAMBLE && index == 11'd7
+                         || state == ETHERNET && index == 11'(ETH_HEADER - 1)
+                         || state == PAYLOAD && payload_done && index >= 11'(MIN_PAYLOAD - 1)
+                         || state == PAD && index == 11'(MIN_PAYLOAD - 1);
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       state        <= IDLE;
@@ -183,7 +190,6 @@ module tx_mac
         IDLE: begin
           tx_en        <= 1'b0;
           tx_data      <= '0;
-          index        <= '0;
           credit_frame <= start_credit;
           if (gap_left != 0) gap_left <= gap_left - 1'b1;
           if (start_data || start_credit) begin
@@ -199,29 +205,20 @@ module tx_mac
           tx_en   <= 1'b1;
           tx_data <= index == 11'd7 ? 8'hD5 : 8'h55;
           crc     <= '1;
-          index   <= index + 1'b1;
-          if (index == 11'd7) begin
-            state <= ETHERNET;
-            index <= '0;
-          end
+          if (index == 11'd7) state <= ETHERNET;
         end
 
         ETHERNET: begin
           tx_data <= frame_byte;
           crc     <= crc_now;
           fold    <= 1'b1;
-          index   <= index + 1'b1;
-          if (index == 11'(ETH_HEADER - 1)) begin
-            state <= PAYLOAD;
-            index <= '0;
-          end
+          if (index == 11'(ETH_HEADER - 1)) state <= PAYLOAD;
         end
 
         PAYLOAD: begin
           tx_data <= frame_byte;
           crc     <= crc_now;
           fold    <= 1'b1;
-          index   <= index + 1'b1;
           if (payload_done && index < 11'(MIN_PAYLOAD - 1)) state <= PAD;
           else if (payload_done)                           state <= FCS;
         end
@@ -230,14 +227,12 @@ module tx_mac
           tx_data <= frame_byte;
           crc     <= crc_now;
           fold    <= 1'b1;
-          index   <= index + 1'b1;
           if (index == 11'(MIN_PAYLOAD - 1)) state <= FCS;
         end
 
         FCS: begin
           tx_data <= ~crc_now[7:0];
           crc     <= {8'hFF, crc_now[31:8]};
-          index   <= index + 1'b1;
           if (index[1:0] == 2'd3) begin
             state    <= IDLE;
             gap_left <= 4'(GAP - 1);
@@ -247,8 +242,9 @@ module tx_mac
         default: state <= IDLE;
       endcase
 
-      if (state == PAD && index == 11'(MIN_PAYLOAD - 1)) index <= '0;
-      if (state == PAYLOAD && payload_done && index >= 11'(MIN_PAYLOAD - 1)) index <= '0;
+      // the index counts the bytes of each part of the frame
+      if (index_restart) index <= '0;
+      else               index <= index + 1'b1;
     end
   end
 

@@ -1,9 +1,5 @@
 #!/usr/bin/env python3
-"""Check the unit boundary of the mapped, flattened port_core netlist.
-
-Every output bit must be driven by a flip-flop, and tok_ready may pass at most one LUT before
-it reaches a register input. The distinct flip-flop control sets are counted as well.
-"""
+"""Check that every output of the mapped port_core leaves a flop and tok_ready passes at most one LUT."""
 import argparse
 import json
 import sys
@@ -71,8 +67,7 @@ def main():
     ready_bits = module["ports"].get("tok_ready", {}).get("bits", [])
     if not ready_bits:
         problems.append("no tok_ready port")
-    deepest = 0
-    endpoints = 0
+    depths = {}
     for lane, start in enumerate(ready_bits):
         frontier = {start: 0}
         seen = {}
@@ -84,12 +79,8 @@ def main():
             for name, cell_type, pin in loads[bit]:
                 cell = module["cells"][name]
                 if cell_type in STORAGE:
-                    endpoints += 1
-                    deepest = max(deepest, depth)
-                    if pin == "CLK":
-                        problems.append(f"tok_ready[{lane}] reaches the clock of {name}")
-                    elif depth > READY_LEVELS:
-                        problems.append(f"tok_ready[{lane}] reaches {cell_type} {name} pin {pin} after {depth} LUTs")
+                    key = (lane, cell_type, name, pin)
+                    depths[key] = max(depths.get(key, 0), depth)
                     continue
                 if cell_type == "CCU2C":
                     problems.append(f"tok_ready[{lane}] enters the carry chain of {name}")
@@ -101,8 +92,15 @@ def main():
         for port, entry in module["ports"].items():
             if entry["direction"] == "output" and set(entry["bits"]) & set(seen):
                 problems.append(f"tok_ready[{lane}] reaches output {port} without a register")
-    if ready_bits and not endpoints:
+    if ready_bits and not depths:
         problems.append("tok_ready reaches no register")
+    for (lane, cell_type, name, pin), depth in sorted(depths.items()):
+        if pin == "CLK":
+            problems.append(f"tok_ready[{lane}] reaches the clock of {name}")
+        elif depth > READY_LEVELS:
+            problems.append(f"tok_ready[{lane}] reaches {cell_type} {name} pin {pin} after {depth} LUTs")
+    deepest = max(depths.values(), default=0)
+    endpoints = len(depths)
 
     # control sets
     control_sets = set()
@@ -120,9 +118,10 @@ def main():
     print(f"tok_ready endpoints    {endpoints}, at most {deepest} LUT levels (limit {READY_LEVELS})")
     print(f"flip-flops             {flops}")
     print(f"control sets           {len(control_sets)}")
-    for problem in problems:
+    for problem in problems[:40]:
         print(problem)
     if problems:
+        print(f"{len(problems)} problems")
         return 1
     print("every output leaves a flip-flop and tok_ready is within its limit")
     return 0

@@ -8,14 +8,14 @@ from pathlib import Path
 
 MUTANTS = [
     ("credit_off_by_one", "rtl/port/lane_writer.sv",
-     "within_credit <= end_within(limit, header_end);",
-     "within_credit <= end_within(limit + 1'b1, header_end);", []),
+     "credit_margin <= limit - header_end;",
+     "credit_margin <= limit + 1'b1 - header_end;", []),
     ("binary_crossing", "rtl/port/gray_sync.sv",
      "else         src_gray <= src_count ^ (src_count >> 1);",
      "else         src_gray <= src_count;", ["-DSIM_RANDOM_SYNC"]),
     ("eof_from_head", "rtl/port/lane_feed.sv",
-     "tok_eof   <= head_end || next_marker;",
-     "tok_eof   <= head_end;", []),
+     "assign tok_eof   = head_end || next_marker;",
+     "assign tok_eof   = head_end;", []),
     ("no_discard_mode", "rtl/port/lane_writer.sv",
      "else if (header_flags[FLAG_FIRST] || (in_order && !discard)) begin",
      "else if (header_flags[FLAG_FIRST] || in_order) begin", []),
