@@ -118,7 +118,7 @@ its severity, the fix, and the test or run that covers it. A cover marked
      - medium
      - Up to 16 transforms with affixes of up to 4 bytes, picked by the
        image builder.
-     - missed: a verifier takes 3,619 LUTs at 8 engines in ``make
+     - missed: a verifier takes 3,883 LUTs at 8 engines in ``make
        dict-ooc``, against 1,500 (the plan expected about 2,200). The 10%
        gain holds with the 16-entry list on the evaluation part
        (``make corpus-runs``), not on the holdout part.
@@ -128,8 +128,8 @@ its severity, the fix, and the test or run that covers it. A cover marked
      - medium
      - Verifiers sit beside their engine pair and send only word
        addresses.
-     - missed: the arbiter and crossbar take 2,280 LUTs at 8 engines in
-       ``make dict-ooc``, against 2,000 (the plan expected about 2,300).
+     - met: the arbiter and crossbar take 940 LUTs at 8 engines in ``make
+       dict-ooc``, against 2,000 (the plan expected about 2,300).
    * - 13
      - A single-frame job lost between two intact jobs leaves no open job
        to end with an error, and the host waits for it forever.

@@ -54,16 +54,20 @@ element (``vq_bytes`` is ``[ENGINES-1:0][255:0]``).
 
 ``vq_ready`` is a register output and depends on no engine output in the
 same cycle. Each verifier keeps one request register per engine, and
-``vq_ready`` is high while that register is empty or is taken in that
-cycle. The verifier takes one candidate per cycle from the two registers
-and alternates when both hold one, deciding a cycle ahead which register it
-takes. A verifier holds at most 16 candidates whose words have not come
-back, and a request register waits while it holds 16. ``vq_ready`` is low
-throughout a reset and in the two cycles after it, because the reset passes
-through a local register in each unit, so a request offered in the first
-cycle after a reset is taken in the third. Without ``vr_pass`` the fields
-``vr_prefix``, ``vr_cover`` and ``vr_xform`` are 0, and ``vr_len`` and
-``vr_num`` repeat the request.
+``vq_ready`` is high while that register is empty or is taken in that cycle.
+The verifier takes one candidate per cycle from the two registers and
+alternates when both hold one, deciding a cycle ahead which register it
+takes. An engine holds a refused request unchanged, so one of the two
+registers could be left out, with that engine taken straight from its ports.
+That engine is then refused in every cycle in which the other register is
+taken, which costs up to 1.8% of engine rate in a group of ``make
+engine-rate``, so both registers are kept. A verifier holds at most 16
+candidates whose words have not come back, and a request register waits
+while it holds 16. ``vq_ready`` is low throughout a reset and in the two
+cycles after it, because the reset passes through a local register in each
+unit, so a request offered in the first cycle after a reset is taken in the
+third. Without ``vr_pass`` the fields ``vr_prefix``, ``vr_cover`` and
+``vr_xform`` are 0, and ``vr_len`` and ``vr_num`` repeat the request.
 
 The engine reset reaches the dictionary on one net that spans the device.
 Besides the installation register of ``dict_top`` it only sets a local
@@ -107,15 +111,15 @@ port A.
 Verify list tables
 ------------------
 
-``dict_config`` keeps the 256 verify list bytes as installed and the entry
-count written at verify list address 256. It turns them into match tables
-without end, so the order in which the installer writes the bytes does not
-matter. Each verifier holds 136 tables of 16 × 4 bits in distributed RAM,
-one for every byte position, nibble and group of four transforms. The word
-of table (position, nibble, group) at address *v* has bit *b* set when
-transform 4 × group + *b* accepts nibble value *v* at that position. Table
-2 × (17 × group + position) + nibble is written in number order, so a
-one-hot token that steps after every 16 words selects it.
+``dict_config`` keeps the 256 verify list bytes as installed in one EBR, and
+the entry count written at verify list address 256 in a register. It turns
+them into match tables without end, so the order in which the installer
+writes the bytes does not matter. Each verifier holds 136 tables of 16 × 4
+bits in distributed RAM, one for every byte position, nibble and group of
+four transforms. The word of table (position, nibble, group) at address *v*
+has bit *b* set when transform 4 × group + *b* accepts nibble value *v* at
+that position. Table 2 × (17 × group + position) + nibble is written in
+number order, so a one-hot token that steps after every 16 words selects it.
 
 .. list-table:: Match positions, relative to the request position *q*
    :header-rows: 1
@@ -196,28 +200,25 @@ requested, so the oldest pending entry always belongs to the returning word.
      -
      - copy per verifier
    * - 13
+     - OR of the four slice copies registered in the verifier
      -
-     - return register
    * - 14
-     - word registered in the verifier
-     -
-   * - 15
      - word rotated by the even part of its start lane, pending entry read
      -
-   * - 16
+   * - 15
      - last rotation step with the byte compares, and the upper-cased first
        byte
      -
-   * - 17
+   * - 16
      - first mismatch from byte 1, first-byte rule of each transform
      -
-   * - 18
+   * - 17
      - bytes missing before the word end
      -
-   * - 19 to 21
+   * - 18 to 20
      - three levels of the choice by covered bytes, then list index
      -
-   * - 22
+   * - 21
      - fourth level, result registered
      -
 
@@ -243,7 +244,7 @@ the queue offers its second entry, so the grant never reaches the queue
 pointers in the cycle it is made and the arbitration stays off the critical
 path. Each entry carries its slice in one-hot form, which the queue keeps at
 zero in an empty register, so a slice arbiter takes the bit of its slice as
-the request without a valid flag.
+the request without a valid flag. Only those flag bits are reset.
 
 Verifier *k* starts its words on port *k* mod 2 of a slice, and a long word
 takes the other port for its second half. Each slice arbiter grants, in the
@@ -256,9 +257,11 @@ that waits for its slice holds back the later requests of its verifier.
 The slice reads in fixed time, so a verifier receives its words in request
 order and at most one per cycle. The grants are delayed to the read data,
 and each slice loads its two ports into a copy per verifier, cleared unless
-its delayed grant for that verifier is set. The return to a verifier is the
-OR of those copies. The return crosses the device in a
-register as well.
+its delayed grant for that verifier is set. The clear is the synchronous
+reset of the copy registers, which costs no logic, so each of the 16 copies
+(260 registers) has its own reset net. The verifier registers the OR of its
+four copies, so the copies are the only registers on the way from the slices
+to the verifier.
 
 .. list-table:: Result latency
    :header-rows: 1
@@ -266,9 +269,9 @@ register as well.
    * - Case
      - Cycles from the handshake to ``vr_valid``
    * - no other request in the verifier or at the slice
-     - 22
+     - 21
    * - waiting
-     - 22 plus one for every cycle the request register waits for the other
+     - 21 plus one for every cycle the request register waits for the other
        engine of the pair or for a free pending entry, and for every cycle the
        queue head waits for a grant
 
@@ -309,6 +312,12 @@ be answered, and ``vq_ready`` must rise in exactly the third cycle. The test
 also fails when a result is wrong, missing or unrequested, or when no
 result arrives for 2,000 cycles. Each build runs in a few seconds.
 
+Registers and inputs start at random values (``--x-initial unique`` and
+``+verilator+rand+reset+2``), so a register that needs a reset and relies on
+an initial zero instead fails the test. With the reset of the crossbar's
+delayed grants removed, the two-engine build gives no result for 2,000
+cycles, and it passes when the registers start at zero.
+
 Measured figures
 ----------------
 
@@ -318,7 +327,7 @@ nextpnr-ecp5 places and routes the design out of context at 120 MHz with the
 static placer, the eight-engine build on seeds 1 to 4 and the one-engine
 build on seed 1. LUTs count logic sites as nextpnr does, so a LUT4 is one, a
 CCU2C two and a 16 × 4 distributed RAM four (its write port takes a further
-RAMW cell).
+RAMW cell, which blocks the two remaining sites of its slice).
 
 .. list-table:: Resources against the budgets
    :header-rows: 1
@@ -348,29 +357,34 @@ RAMW cell).
      - 80
      - 80
    * - Verifier, each
-     - 3,619
-     - 3,650
+     - 3,883
+     - 3,871
      - 1,500
      - 0
      - 0
    * - Verify list tables
-     - 755
-     - 755
+     - 388
+     - 388
      - (verifiers)
-     - 0
+     - 1
      - 0
    * - Arbiter and crossbar
-     - 2,280
-     - 552
+     - 940
+     - 217
      - 2,000
      - 0
      - 0
    * - Total
-     - 19,941
-     - 7,228
+     - 19,287
+     - 6,747
      - 9,500
+     - 81
      - 80
-     - 80
+
+At eight engines the placed design takes 21,353 logic cells, 20,099
+flip-flops, 876 RAMW cells and 81 EBR. The OR of the four slice copies (260
+LUTs for each verifier) is counted in the verifier, because the verifier
+registers it.
 
 .. list-table:: Timing out of context at 120 MHz
    :header-rows: 1
@@ -381,25 +395,25 @@ RAMW cell).
      - Worst path
    * - 8 engines
      - 1
-     - 130.5 MHz
+     - 131.3 MHz
      - word length at the crossbar port to the slice's row register, through
        the base table and the address adder
    * - 8 engines
      - 2
-     - 131.0 MHz
-     - the same
+     - 132.8 MHz
+     - the same, to the next row
    * - 8 engines
      - 3
-     - 126.9 MHz
+     - 132.3 MHz
      - the same, to the next row
    * - 8 engines
      - 4
-     - 133.8 MHz
+     - 127.4 MHz
      - the same
    * - 1 engine
      - 1
-     - 139.7 MHz
-     - verify list builder, an entry header byte to the transform fields
+     - 145.3 MHz
+     - the same
 
 Synthesis without wide LUTs maps a multiplexer of more than two inputs to
 several LUT4 (three for a 4:1), and the outputs of separate multiplexers
@@ -409,10 +423,22 @@ where only part of the output is used, and the last rotation step shares its
 LUT with the bit compare. Yosys puts every comparison of two signals on a
 carry chain, so the comparisons of request fields with transform fields are
 written as logic, and the window steps and the lanes below the start lane
-are decoded without a subtractor.
+are decoded without a subtractor. A register that is cleared while a
+condition holds (the slice copies, the table selects) uses the flip-flop's
+synchronous reset for the clear, which costs no LUT, and is given no
+asynchronous reset, because a flip-flop cannot have both.
 
-The store, the verifiers and the crossbar still miss their LUT budgets, and
-no function was removed to meet them. The remaining excess has these causes.
+A verifier looks up 34 nibbles in its match tables in every cycle. An EBR
+port looks up one byte, so one EBR would replace 16 of the 136 tables, and
+its writes from the builder would take a port away from the lookups. The
+tables therefore stay in distributed RAM. A pending entry is written in
+cycle 3 and read in cycle 14, so 12 entries are in use at one request per
+cycle, and the other four absorb waits at the slices. A distributed RAM is
+16 deep in any case, and registers would cost 225 flip-flops and a read
+multiplexer per entry, so the depth stays at 16.
+
+The store and the verifiers still miss their LUT budgets, and no function
+was removed to meet them. The remaining excess has these causes.
 
 .. list-table:: Causes of the remaining excess, 8 engines
    :header-rows: 1
@@ -421,20 +447,21 @@ no function was removed to meet them. The remaining excess has these causes.
      - Excess
      - Cause
    * - Verifier
-     - 2,119 each
+     - 2,383 each
      - the 136 match tables, the pending RAM and the affix RAM take 788 in
-       197 distributed RAMs. The word rotation with the byte compares, the
-       suffix window shift and the selection between the two request
-       registers take about 830, 720 and 280 (copies of the verifier
-       synthesized alone without each, outside the make targets), so these
-       parts exceed the budget before the transform checks and the choice
+       197 distributed RAMs. The word rotation with the byte compares takes
+       about 940, the suffix window shift about 770, the selection between
+       the two request registers about 300, the choice about 300 and the OR
+       of the slice copies 260 (the verifier synthesized alone, each LUT
+       counted by the registers it feeds, outside the make targets), so
+       these parts exceed the budget before the transform checks
    * - Store and index copies
      - 926
      - the row of every lane but the last, chosen between the start row and
        the next one, costs 11 LUTs a lane and port, 1,320 over the four
        slices, and each slice keeps a copy of its base table for each port
        (256 in all)
-   * - Arbiter and crossbar
-     - 280
-     - the return to each verifier is the OR of the four slices' copies, one
-       LUT for each of its 260 bits, 1,040 in all
+   * - Verify list tables
+     - 1 EBR
+     - the 256 list bytes, which as LUT RAM took 32 distributed RAMs (192
+       logic sites once packed) and a read multiplexer

@@ -20,12 +20,13 @@ dict-lint: $(DICT_SOURCES) sim/unit/dict/lint.vlt
 	@mkdir -p $(DICT_DIR)
 	yosys -q -l $(DICT_DIR)/lint_yosys.log -p "read_slang $(DICT_SOURCES) --top dict_top; hierarchy -check -top dict_top"
 
-# unit test against mbr::verify, one build per engine count
+# unit test against mbr::verify, one build per engine count, with registers
+# that have no reset starting at random values
 DICT_TESTS := $(foreach n,$(DICT_ENGINES),$(DICT_DIR)/test_e$(n)/Vdict_top)
 
-$(DICT_DIR)/test_e%/Vdict_top: $(DICT_SOURCES) sim/unit/dict/dict_test.cpp $(BUILD)/model/libmbrmodel.a
+$(DICT_DIR)/test_e%/Vdict_top: $(DICT_SOURCES) sim/unit/dict/dict_test.cpp mk/dict.mk $(BUILD)/model/libmbrmodel.a
 	@mkdir -p $(dir $@)
-	verilator --cc --exe --build -O2 -j 2 -Wno-fatal -GENGINES=$* --top-module dict_top \
+	verilator --cc --exe --build -O2 -j 2 -Wno-fatal --x-assign unique --x-initial unique -GENGINES=$* --top-module dict_top \
 	  -Mdir $(dir $@) -o Vdict_top \
 	  -CFLAGS "-std=c++17 -O2 -DENGINES=$* -I$(CURDIR)/model" \
 	  -LDFLAGS "$(abspath $(BUILD)/model/libmbrmodel.a)" \
@@ -33,7 +34,8 @@ $(DICT_DIR)/test_e%/Vdict_top: $(DICT_SOURCES) sim/unit/dict/dict_test.cpp $(BUI
 
 dict-test: $(DICT_TESTS)
 	@set -e; for n in $(DICT_ENGINES); do \
-	  $(DICT_DIR)/test_e$$n/Vdict_top $(DICT_SEED) | tee $(DICT_DIR)/test_e$$n/result.txt; \
+	  $(DICT_DIR)/test_e$$n/Vdict_top $(DICT_SEED) +verilator+rand+reset+2 +verilator+seed+$(DICT_SEED) \
+	    | tee $(DICT_DIR)/test_e$$n/result.txt; \
 	  tail -1 $(DICT_DIR)/test_e$$n/result.txt | grep -q '^PASS' || { echo "dict-test: ENGINES=$$n failed"; exit 1; }; \
 	done
 

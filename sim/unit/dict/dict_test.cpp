@@ -71,8 +71,12 @@ void fail(const std::string& message) {
 class Bench {
  public:
   explicit Bench(uint32_t seed) : random_(seed) {
+    // inputs start at random values like the registers
     top_.clk = 0;
     top_.rst = 1;
+    top_.inst_valid = 0;
+    put(top_.idx_rd, 0, ENGINES, 0);
+    put(top_.vq_valid, 0, ENGINES, 0);
     top_.eval();
     for (int i = 0; i < 4; i++) tick();
     top_.rst = 0;

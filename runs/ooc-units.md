@@ -6,19 +6,22 @@ each seed in its own process, with every clock a third above its use:
 `eng_clk` 120 MHz, `rx_clk` and `tx_clk` 167 MHz, `ctl_clk` 67 MHz. Every
 unit is synthesized with the whole-design options
 (`synth_ecp5 -nowidelut -cmp2softlogic`). Each make target fails unless
-every seed meets every clock. The sources are those of commit 692cd10 and
-its parents (the unit commits of this landing).
+every seed meets every clock. The figures below are those of the unit
+commits 2709944 to 4ba63c5 (engine c80d527, dispatcher ec90ac2, port
+4ba63c5, dictionary 63a9709) and, for the control unit, of commit 692cd10,
+whose control unit is unchanged. The figures of commit 692cd10 are kept in
+the last section.
 
 | Unit | Build | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Met |
 |---|---|---|---|---|---|---|---|
-| Match engine, `eng_clk` | lazy depth 1 | `make engine-ooc` | 124.77 | 126.14 | 118.65 | 121.58 | 3 of 4 |
-| Match engine, `eng_clk` | lazy depth 2 | `make engine-ooc` | 118.09 | 124.32 | 127.34 | 124.53 | 3 of 4 |
-| Dictionary, `eng_clk` | 8 engines | `make dict-ooc` | 130.5 | 131.0 | 126.9 | 133.8 | 4 of 4 |
-| Dictionary, `eng_clk` | 1 engine | `make dict-ooc` | 139.7 | not run | not run | not run | seed 1 |
-| Dispatcher, `eng_clk` | 8 engines | `make dispatch-ooc` | 125.66 | 123.56 | 121.58 | 133.89 | 4 of 4 |
-| Port (`port_core`), `rx_clk` | one port | `make port-ooc` | 169.98 | 177.87 | 192.60 | 184.64 | 4 of 4 |
-| Port (`port_core`), `tx_clk` | one port | `make port-ooc` | 183.89 | 187.51 | 181.95 | 183.76 | 4 of 4 |
-| Port (`port_core`), `eng_clk` | one port | `make port-ooc` | 134.72 | 137.53 | 137.95 | 145.71 | 4 of 4 |
+| Match engine, `eng_clk` | lazy depth 1 | `make engine-ooc` | 130.67 | 128.27 | 131.15 | 131.94 | 4 of 4 |
+| Match engine, `eng_clk` | lazy depth 2 | `make engine-ooc` | 127.93 | 133.19 | 134.81 | 130.02 | 4 of 4 |
+| Dictionary, `eng_clk` | 8 engines | `make dict-ooc` | 131.3 | 132.8 | 132.3 | 127.4 | 4 of 4 |
+| Dictionary, `eng_clk` | 1 engine | `make dict-ooc` | 145.3 | not run | not run | not run | seed 1 |
+| Dispatcher, `eng_clk` | 8 engines | `make dispatch-ooc` | 127.80 | 125.20 | 130.16 | 135.46 | 4 of 4 |
+| Port (`port_core`), `rx_clk` | one port | `make port-ooc` | 189.93 | 174.58 | 174.58 | 168.58 | 4 of 4 |
+| Port (`port_core`), `tx_clk` | one port | `make port-ooc` | 183.62 | 182.68 | 178.73 | 189.29 | 4 of 4 |
+| Port (`port_core`), `eng_clk` | one port | `make port-ooc` | 140.31 | 136.72 | 140.15 | 147.12 | 4 of 4 |
 | Control, `ctl_clk` | 8 engines | `make ctl-ooc` | 117.4 | 117.8 | 107.2 | 120.9 | 4 of 4 |
 | Control, `eng_clk` | 8 engines | `make ctl-ooc` | 157.1 | 151.6 | 155.4 | 161.1 | 4 of 4 |
 | Control, `tx_clk` | 8 engines | `make ctl-ooc` | 249.4 | 292.8 | 244.1 | 259.8 | 4 of 4 |
@@ -26,27 +29,28 @@ its parents (the unit commits of this landing).
 
 Figures are in MHz.
 
-The engine misses on one seed at each depth, both times on the same loop:
-the record queue's read address through its LUT RAM and the check for a
-passed record back to the read address (8.43 and 8.47 ns). Registering it
-costs about 0.09 cycles per byte (1.303 against 1.215 on every eighth
-evaluation response), which was not taken. Before this landing the engine
-reached 130.2 MHz (depth 1) and 121.2 MHz (depth 2) on seed 1 at 1.43
-cycles per byte.
+The engine met 120 MHz on every seed at both depths once the record
+queue's passed-record check read a tag register, kept from a second LUT RAM
+copy of the keys read one entry ahead, and the drop of every record became a
+one-cycle flush. Before, the loop from the record queue's read address
+through its LUT RAM and the passed-record check back to the read address
+(8.43 and 8.47 ns) missed on one seed at each depth (118.65 and 118.09
+MHz). The rate is unchanged (`make engine-test`, `make engine-rate`).
+`make engine-ooc` still fails, on its budget checks alone: 3,212 placed
+logic cells against 3,000 at depth 1, and 8 EBR against 7.
 
 The dictionary's worst path on every seed runs from the crossbar's word
 length through the slice's base table and address adder to the row
-register (7.5 to 7.9 ns). The earlier figure of 121.0 MHz came from plain
-`synth_ecp5`; the same sources with the whole-design options gave 102.1
-MHz on seed 1.
+register (7.5 to 7.9 ns).
 
-The dispatcher reached 106.9 MHz before its framers' choice, the engine
-choice and the bind lane were registered. Seed 3 has 1.3% of margin.
+The dispatcher's outputs all leave flip-flops (`make dispatch-outputs`),
+which moved its worst seed from 121.58 to 125.20 MHz.
 
-The port is timed without its I/O cells, which nextpnr cannot place out
-of context. Its first run reached only 105 to 108 MHz on `rx_clk`, 112 to
-123 on `tx_clk` and 114 to 121 on `eng_clk`. Fourteen rounds of fixes, each
-tested by `make port-test`, took it to the figures above (`doc/port.rst`).
+The port is timed without its I/O cells, which nextpnr cannot place out of
+context. The receive clock has 0.9% of margin on seed 4. `make port-ooc`
+first runs `make port-boundary`, which checks that every output bit of
+`port_core` leaves a flip-flop and that `tok_ready` passes at most one LUT
+before a register.
 
 The control unit's wrapper registers its inputs beside the unit, so the
 routes from the engines and ports are not represented.
@@ -57,13 +61,34 @@ LUT4 equivalents count a CCU2C as two LUT4 and a 16 x 4 LUT RAM as four.
 
 | Unit | LUT4 equivalents | Budget | Run |
 |---|---|---|---|
-| Match engine, lazy depth 1 | 3,154 | 3,000 | `make engine-ooc` |
-| Match engine, lazy depth 2 | 3,218 (2% over depth 1) | 3,300 | `make engine-ooc` |
-| Dictionary at 8 engines | 19,941 | 9,500 | `make dict-ooc` |
-| of which each verifier | 3,619 | 1,500 | `make dict-ooc` |
-| of which arbiter and crossbar | 2,280 | 2,000 | `make dict-ooc` |
+| Match engine, lazy depth 1 | 2,894 | 3,000 | `make engine-area` |
+| Match engine, lazy depth 2 | 2,963 (2.4% over depth 1) | 3,300 | `make engine-area` |
+| Dictionary at 8 engines | 19,287 | 9,500 | `make dict-ooc` |
+| of which each verifier | 3,883 | 1,500 | `make dict-ooc` |
+| of which arbiter and crossbar | 940 | 2,000 | `make dict-ooc` |
 | of which store and index copies | 2,426 | 1,500 | `make dict-ooc` |
-| Dispatcher at 8 engines | 5,103 (hierarchy kept) | 2,500 | `make dispatch-synth` |
-| Port, each | 3,633 | 2,500 | `make port-units` |
+| Dispatcher at 8 engines | 5,078 (hierarchy kept) | 2,500 | `make dispatch-synth` |
+| Port, each | 3,218 | 2,500 | `make port-units` |
 | `ctl_top` at 8 engines | 1,493 | 1,500 | `make ctl-synth` |
 | Flash loader and installer | 586 | 800 | `make ctl-synth` |
+
+The verifier grew by the 260 LUT4 of the OR of the four slice copies of a
+returned word, which moved in from the crossbar when the crossbar's word
+register was removed. `make engine-area` keeps the hierarchy, as
+`make flow-synth` does, and `make engine-ooc` counts the placed cells.
+
+## Figures of commit 692cd10
+
+| Unit | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| Match engine, lazy depth 1 | 124.77 | 126.14 | 118.65 | 121.58 |
+| Match engine, lazy depth 2 | 118.09 | 124.32 | 127.34 | 124.53 |
+| Dictionary, 8 engines | 130.5 | 131.0 | 126.9 | 133.8 |
+| Dispatcher, 8 engines | 125.66 | 123.56 | 121.58 | 133.89 |
+| Port, `rx_clk` | 169.98 | 177.87 | 192.60 | 184.64 |
+| Port, `tx_clk` | 183.89 | 187.51 | 181.95 | 183.76 |
+| Port, `eng_clk` | 134.72 | 137.53 | 137.95 | 145.71 |
+
+LUT4 equivalents at that commit: engine 3,154 (depth 1) and 3,218 (depth
+2), dictionary 19,941 (verifier 3,619, arbiter and crossbar 2,280), port
+3,633, dispatcher 5,103.
