@@ -17,11 +17,12 @@ module dict_crossbar
   input  logic [SLICES-1:0][1:0][3:0]   read_rotate,
   input  logic [SLICES-1:0][1:0][127:0] read_data,
 
-  // words back to the verifiers, in request order for each verifier, one
-  // copy per slice that is zero unless the slice serves the verifier
-  output logic [VERIFIERS-1:0]                        word_valid,
-  output logic [VERIFIERS-1:0][SLICES-1:0][1:0][127:0] word,
-  output logic [VERIFIERS-1:0][SLICES-1:0][3:0]        word_rotate
+  // words back to the verifiers, in request order for each verifier: every
+  // slice's read, shared, and the slice that serves each verifier
+  output logic [VERIFIERS-1:0]              word_valid,
+  output logic [VERIFIERS-1:0][SLICES-1:0]  word_select,
+  output logic [SLICES-1:0][1:0][127:0]     word,
+  output logic [SLICES-1:0][1:0][3:0]       word_rotate
 );
 
   // local reset register
@@ -146,20 +147,17 @@ module dict_crossbar
       served_by <= {served_by[READ_DELAY-3:0], grant};
     end
 
-  // Each slice loads a copy of its read per verifier, cleared unless it
-  // serves that verifier, so the verifier takes an OR of the slices rather
-  // than a multiplexer. The clear is the register's synchronous reset, which
-  // costs no logic.
-  always_ff @(posedge clk)
-    for (int s = 0; s < SLICES; s++)
-      for (int k = 0; k < VERIFIERS; k++)
-        if (served_by[READ_DELAY-2][s][k]) begin
-          word[k][s] <= {read_data[s][1 - k % 2], read_data[s][k % 2]};
-          word_rotate[k][s] <= read_rotate[s][k % 2];
-        end else begin
-          word[k][s] <= '0;
-          word_rotate[k][s] <= '0;
-        end
+  // One register per slice read, without reset or enable, and a one-hot
+  // choice per verifier. Copies cleared per verifier by a synchronous reset
+  // gave 16 reset nets on 260 flip-flops each, which the placer could not
+  // legalise at the eight-engine density.
+  always_ff @(posedge clk) begin
+    word <= read_data;
+    word_rotate <= read_rotate;
+    for (int k = 0; k < VERIFIERS; k++)
+      for (int s = 0; s < SLICES; s++)
+        word_select[k][s] <= served_by[READ_DELAY-2][s][k];
+  end
 
   assign word_valid = served[READ_DELAY-1];
 

@@ -125,8 +125,19 @@ module dict_top
   logic          [PAIRS-1:0]        request_valid;
   word_request_t [PAIRS-1:0]        request;
   logic          [PAIRS-1:0]                        word_valid;
-  logic          [PAIRS-1:0][SLICES-1:0][1:0][127:0] word;
-  logic          [PAIRS-1:0][SLICES-1:0][3:0]        word_rotate;
+  logic          [PAIRS-1:0][SLICES-1:0]             word_select;
+  logic          [SLICES-1:0][1:0][127:0]            word;
+  logic          [SLICES-1:0][1:0][3:0]              word_rotate;
+  logic          [PAIRS-1:0][SLICES-1:0][1:0][127:0] pair_word;
+  logic          [PAIRS-1:0][SLICES-1:0][3:0]        pair_rotate;
+
+  // a verifier of parity p starts its word on port p of the slice
+  always_comb
+    for (int k = 0; k < PAIRS; k++)
+      for (int s = 0; s < SLICES; s++) begin
+        pair_word[k][s] = {word[s][1 - k % 2], word[s][k % 2]};
+        pair_rotate[k][s] = word_rotate[s][k % 2];
+      end
 
   logic [PAIRS-1:0][15:0] result_pos;
   logic [PAIRS-1:0]       result_pass;
@@ -175,8 +186,9 @@ module dict_top
       .request_valid (request_valid[k]),
       .request       (request[k]),
       .word_valid    (word_valid[k]),
-      .slice_word    (word[k]),
-      .slice_rotate  (word_rotate[k])
+      .word_select   (word_select[k]),
+      .slice_word    (pair_word[k]),
+      .slice_rotate  (pair_rotate[k])
     );
   end
 
@@ -214,6 +226,7 @@ module dict_top
     .read_rotate   (read_rotate),
     .read_data     (read_data),
     .word_valid    (word_valid),
+    .word_select   (word_select),
     .word          (word),
     .word_rotate   (word_rotate)
   );

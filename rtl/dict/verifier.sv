@@ -38,6 +38,7 @@ module verifier
   output logic          request_valid,
   output word_request_t request,
   input  logic                          word_valid,
+  input  logic [SLICES-1:0]             word_select,
   input  logic [SLICES-1:0][1:0][127:0] slice_word,
   input  logic [SLICES-1:0][3:0]        slice_rotate
 );
@@ -341,7 +342,7 @@ module verifier
       affix[window_tag] <= pass;
     end
 
-  // word return: the slice copies are zero unless they serve this verifier
+  // word return from the slice that serves this verifier
   logic [127:0] back_low, back_high;
   logic [3:0]   back_rotate;
 
@@ -356,10 +357,11 @@ module verifier
     logic [3:0] rotate;
     both = '0;
     rotate = '0;
-    for (int s = 0; s < SLICES; s++) begin
-      both |= slice_word[s];
-      rotate |= slice_rotate[s];
-    end
+    for (int s = 0; s < SLICES; s++)
+      if (word_select[s]) begin
+        both |= slice_word[s];
+        rotate |= slice_rotate[s];
+      end
     back_low <= both[0];
     back_high <= both[1];
     back_rotate <= rotate;
