@@ -19,8 +19,16 @@ from the ``USRMCLK`` instance (``dut.flash_clock``), the three domain
 resets (``dut.ctl_rst``, ``dut.tx_rst``, ``dut.eng_rst``), the receive
 resets of the ports (``dut.rx_rst``) and the engines' ``job_idle`` from the
 top level by hierarchical reference. The resets only time the accesses of
-the reset tests, and ``job_idle`` only feeds the rate reports. No check
-depends on another internal net.
+the reset tests, and ``job_idle`` only feeds the rate reports.
+
+One assertion reads the lane token buses between the ports and the
+dispatcher (``dut.tok_*``). The lane readers take the token that follows an
+open entry (``tok_eof`` low) without looking at its kind, so ``tb_top``
+stops the run when a port offers a skip, reset or cut token in the cycle
+after one. With ``tok_eof`` forced low on every entry of the lane feed, a
+fault planted by hand on commit ec90ac2, the short set stopped on
+``port 3 lane 0 offers a token of kind 3 right after an open entry``. No
+other check depends on an internal net.
 
 .. list-table:: Models
    :header-rows: 1
