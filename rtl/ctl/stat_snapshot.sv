@@ -18,8 +18,25 @@ module stat_snapshot #(
 
   logic req_seen;
   logic ack;
+  logic [SELECT_BITS:0] last_access;
+  logic open, req_late;
 
-  ctl_sync req_sync (.clk(src_clk), .rst(src_rst), .d(dst_req), .q(req_seen));
+  // Every shadow of the domain is cleared in the cycle after the target or the select changes, by
+  // one asynchronous clear for the whole domain. The request is passed on a cycle late, so the clear
+  // releases in the same ctl_clk cycle as the request and at least two source cycles before the
+  // capture. One clear net per domain, rather than one per shadow, lets the placer pack the shadows.
+  always_ff @(posedge dst_clk or posedge dst_rst)
+    if (dst_rst) begin
+      last_access <= '0;
+      open <= 1'b0;
+      req_late <= 1'b0;
+    end else begin
+      last_access <= {dst_target, dst_select};
+      open <= dst_target && {dst_target, dst_select} == last_access;
+      req_late <= dst_req;
+    end
+
+  ctl_sync req_sync (.clk(src_clk), .rst(src_rst), .d(req_late), .q(req_seen));
 
   // four-phase handshake, so a reset on either side returns it to idle
   always_ff @(posedge src_clk or posedge src_rst)
@@ -64,15 +81,15 @@ module stat_snapshot #(
   // Every shadow but the selected counter's is held at zero, in every domain, so the gather tree can
   // OR four shadows of any domains in one LUT4. The clear is asynchronous because a receive domain can
   // lose its clock with a value captured. The select and target change only at the start of an
-  // access and are steady from the request to the acknowledge, so a clear releases at least two
-  // source cycles before the capture, while the shadow's enable is low.
+  // access and are steady from the request to the acknowledge, and only the selected shadow is
+  // loaded.
   for (genvar i = 0; i < COUNT; i++) begin : g_shadow
     logic [WIDTH-1:0] shadow;
 
-    always_ff @(posedge src_clk or negedge keep[i])
-      if (!keep[i])
+    always_ff @(posedge src_clk or negedge open)
+      if (!open)
         shadow <= '0;
-      else if (req_seen && !ack)
+      else if (req_seen && !ack && keep[i])
         shadow <= src_value[i];
 
     assign dst_shadow[i] = shadow;
