@@ -385,12 +385,22 @@ module reg_bank
     end
   end
 
-  // the copy follows its register one cycle late while addressed, and the clear is the slice's LSR
+  // The copy follows its register one cycle late while addressed. Every copy is cleared in the
+  // cycle after the addressed register changes, by one LSR net for all of them, because a clear per
+  // copy gave the placer 18 reset nets it could not legalise beside the counter shadows.
+  logic copies_clear;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      copies_clear <= 1'b1;
+    else
+      copies_clear <= next_keep != keep;
+
   always_ff @(posedge clk)
     for (int m = 0; m < COPIES; m++)
-      if (!keep[m])
+      if (copies_clear)
         copy[m] <= '0;
-      else
+      else if (keep[m])
         copy[m] <= value[m];
 
   for (genvar m = 0; m < 20; m++) begin : g_member
