@@ -537,9 +537,9 @@ Synthesis figures
 -----------------
 
 ``make ctl-synth`` synthesizes each module alone with the options of the
-whole-design synthesis (hierarchy kept, ``-nowidelut -cmp2softlogic``),
+whole-design synthesis (hierarchy kept, ``-nowidelut``),
 counts LUT4, two per CCU2C and four per 16 × 4 RAM, and fails when a unit
-is over its budget.
+is over its budget. The figures of this chapter were taken with ``-cmp2softlogic`` as well, before that option was dropped from the flow because Yosys 0.69 maps it wrongly (:doc:`testbench`), and have not been taken again without it.
 
 .. list-table::
    :header-rows: 1

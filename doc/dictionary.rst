@@ -322,12 +322,12 @@ Measured figures
 ----------------
 
 The figures below come from ``make dict-ooc``. Yosys runs ``synth_ecp5
--noflatten -nowidelut -cmp2softlogic``, as the full flow does, and
+-noflatten -nowidelut``, as the full flow does, and
 nextpnr-ecp5 places and routes the design out of context at 120 MHz with the
 static placer, the eight-engine build on seeds 1 to 4 and the one-engine
 build on seed 1. LUTs count logic sites as nextpnr does, so a LUT4 is one, a
 CCU2C two and a 16 × 4 distributed RAM four (its write port takes a further
-RAMW cell, which blocks the two remaining sites of its slice).
+RAMW cell, which blocks the two remaining sites of its slice). The figures of this chapter were taken with ``-cmp2softlogic`` as well, before that option was dropped from the flow because Yosys 0.69 maps it wrongly (:doc:`testbench`), and have not been taken again without it.
 
 .. list-table:: Resources against the budgets
    :header-rows: 1

@@ -666,10 +666,10 @@ Implementation
 --------------
 
 Out of context, placed and routed at 120 MHz (``engine-ooc``), synthesis
-with ``-nowidelut -cmp2softlogic``. ``engine-area`` synthesizes with the
+with ``-nowidelut``. ``engine-area`` synthesizes with the
 hierarchy kept, as the whole-design synthesis does, and ``engine-ooc``
 flattens the engine first. LUT4 equivalents count a CCU2C as two and a
-TRELLIS_DPR16X4 as four.
+TRELLIS_DPR16X4 as four. The figures of this chapter were taken with ``-cmp2softlogic`` as well, before that option was dropped from the flow because Yosys 0.69 maps it wrongly (:doc:`testbench`), and have not been taken again without it.
 
 .. list-table::
    :header-rows: 1

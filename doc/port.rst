@@ -821,11 +821,11 @@ Resources
 ---------
 
 ``make port-units`` synthesizes ``gig_port`` with the options of the
-full-design synthesis (``-noflatten -nowidelut -cmp2softlogic``) and lists
+full-design synthesis (``-noflatten -nowidelut``) and lists
 LUT4 equivalents per module, a carry cell counting as two LUT4 and a 16 × 4
 RAM as four. ``make port-synth`` gives the flattened totals against the
 budget for four ports. The first column below is the port before the area
-work described here, the second the port now.
+work described here, the second the port now. The figures of this chapter were taken with ``-cmp2softlogic`` as well, before that option was dropped from the flow because Yosys 0.69 maps it wrongly (:doc:`testbench`), and have not been taken again without it.
 
 .. list-table:: Per port, ``make port-units``
    :header-rows: 1

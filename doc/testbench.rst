@@ -579,6 +579,153 @@ edge, where the device's flip-flops follow its level. Without that the run
 fails with every control-domain output unknown, which is how the check was
 seen to fail.
 
+Gate-level smoke test
+~~~~~~~~~~~~~~~~~~~~~
+
+``make gate-smoke`` runs ``smoke`` on the synthesized netlist of the
+eight-engine image, the same ``synth.json`` that ``make flow-synth`` hands to
+nextpnr. ``make gate-smoke GATE_ENGINES=1`` runs it on a one-engine netlist,
+which the flow's own synthesis target writes into ``build/gate/e1`` with
+``FLOW_GENERICS="-G ENGINES=1"``. The test boots with a dictionary, so the
+netlist loads both images from the flash model, answers the register reads
+and writes of the bring-up over the board-controller SPI and brings up
+every port. One job of 1,500 to 2,500 bytes of markup is then sent on each
+port, and each job is checked against the model exactly as on the RTL.
+
+The netlist is read back from ``synth.json`` and written with
+``write_verilog -noattr``, so it holds the cells after ``synth_ecp5
+-noflatten -nowidelut`` and ``flatten``. Verilator simulates
+it with the models below, which are copied from ``yosys-config --datdir``
+into the build folder when the simulator is built.
+
+.. list-table:: Cell models of the netlist
+   :header-rows: 1
+
+   * - Cells
+     - Model
+   * - LUT4, PFUMX, L6MUX21, CCU2C, TRELLIS_FF, TRELLIS_DPR16X4
+     - Yosys ``ecp5/cells_sim.v`` and the files it includes, read with
+       ``NO_INCLUDES``, without its DP16KD black box
+   * - ``$_TBUF_`` (the tristate drivers of MISO and both MDIO lines)
+     - Yosys ``simcells.v``
+   * - DP16KD, MULT18X18D, EHXPLLL, DCCA, IDDRX1F, ODDRX1F, DELAYG, USRMCLK
+     - ``sim/ecp5``, the models of the RTL testbench
+
+The wrapper ``tb_top`` and the C++ harness are those of the RTL build,
+unchanged. Synthesis keeps the hierarchy until the unit figures are
+written, so the nets at the top level of ``montero_top`` keep their names
+through ``flatten`` and every hierarchical reference of the wrapper
+resolves in the netlist: the ``MCLK`` net of the ``flash_clock`` cell,
+``ctl_rst``, ``tx_rst``, ``eng_rst``, ``rx_rst`` and ``job_idle``. In
+``smoke`` only ``ctl_rst`` (the start of the first register read) and
+``job_idle`` (which only feeds the rate reports) are read, and no check
+depends on either, so no define is needed to leave them out. A net that a
+later synthesis loses or renames stops the Verilator build with an error.
+
+The target fails unless the simulator exits with status 0 and prints
+``PASS smoke`` and ``1 passed, 0 failed``, and the boot log counts as many
+engines at the ``ENG_JOBS`` addresses as ``GATE_ENGINES`` names. The engine
+count catches a ``synth.json`` left in the build folder by a synthesis with
+another engine count. A netlist that does not build fails the target too.
+
+The generated model is 151 MB of C++ for one engine and 304 MB for eight,
+so the code that runs once at start-up is compiled without optimization
+(``OPT_SLOW=-O0``) and the rest at ``-O1``, where the RTL build uses
+``-O2``.
+
+The run leaves out the following.
+
+- Delays. The cells are simulated without delays, because Verilator
+  ignores the specify blocks of the models and no delay file is written.
+  Setup and hold rest on the timing report of nextpnr, and the placed and
+  routed netlist is not simulated.
+- Unknown values. Verilator is a two-state simulator, every TRELLIS_FF
+  starts at its reset value, as after the device's global set/reset, and
+  the LUT RAMs start at their INITVAL. The four-state run (``make
+  tb-xcheck``) uses the elaborated design, not the netlist.
+- The black-box primitives. They use the same ``sim/ecp5`` models as the
+  RTL testbench, so an error in one of those models is common to both runs.
+- Every other test. The boot with a dictionary takes 41 minutes on the
+  one-engine netlist against about 4 minutes on the RTL, and an estimated
+  2 h 50 min on the eight-engine netlist.
+
+``make gate-check-test`` shows that the target fails on a bad netlist. It
+writes the one-engine netlist with one LUT held at 1 (the INIT of
+``engines[0].engine.framer.a_data_LUT4_Z``, a LUT of the write data of
+engine 0's frame buffer, set to 0xFFFF by ``setparam``) into
+``build/gate/e1-fault``, builds it and requires ``make gate-smoke`` to fail
+on it with a ``FAIL smoke`` line. The selection must match exactly one LUT4,
+so a synthesis that renames that cell stops the target instead of leaving
+the netlist intact.
+
+.. list-table:: Gate-level run times on this machine, shared with other work
+   :header-rows: 1
+
+   * - Step
+     - One engine
+     - Eight engines
+   * - synthesis (``make flow-synth``)
+     - 5 min 57 s
+     - 12 min 9 s
+   * - ``make gate-build``, netlist, Verilator and C++
+     - 8 min 49 s (three jobs)
+     - 21 min 33 s (two jobs)
+   * - boot with a dictionary (47 ms simulated)
+     - 41 min 20 s
+     - not completed: 4.24 ms simulated in 15 min, about 2 h 50 min in all
+   * - ``smoke`` after the boot
+     - about 13 s
+     - not reached
+   * - ``make gate-check-test`` (faulty netlist, built with one job)
+     - about 15 min build, 42 min 18 s run
+     -
+
+Results
+^^^^^^^
+
+The first runs were made on the RTL of commit a848971 with the flow's
+synthesis of that commit, which passed ``-cmp2softlogic`` to
+``synth_ecp5``. ``make gate-smoke GATE_ENGINES=1`` failed. The boot passed
+(the ID register, the load from the flash and the credit reports of every
+lane), all four jobs completed, and all four mismatched the model from
+their second byte, with streams 9 to 18% longer than the model's and no
+test image that matched them (port 1: 1,245 bytes against 1,088).
+
+The cause is the ``-cmp2softlogic`` option. The Yosys 0.69 mapping that it
+applies gets the equal case wrong whenever the constant is the left operand
+of ``<``, ``<=``, ``>`` or ``>=``: ``4'd5 < b`` gives 1 and ``4'd5 >= b``
+gives 0 at ``b`` = 5, as ``yosys eval`` and a ``sat`` miter of the cell
+before and after the mapping show, while the constant on the right is
+mapped correctly. Elaboration and the coarse passes leave 128 such
+comparisons in the one-engine design, 116 of them from ``4'(lane) <
+start_lane[p]`` in ``rtl/dict/dict_slice.sv``, six from ``4'(m) >=
+s7.room`` in ``rtl/engine/match_engine.sv`` and a few that Yosys derives in
+``match_engine.sv`` and ``clock_monitor.sv``. The engine's unit testbench
+(``sim/unit/engine/engine_tb.cpp``, seed 1) shows the fault alone: on a
+``match_engine`` netlist from the flow's synthesis commands it stopped with
+no output on the 5,000-byte job of zeros, with the same commands without
+``-cmp2softlogic`` it passed with every frame equal to the model, and the
+generic passes of ``synth_ecp5`` failed exactly when the ``cmp2softlogic``
+mapping was added to them. The one-engine card of that commit synthesized
+without ``-cmp2softlogic`` passed ``make gate-smoke GATE_ENGINES=1`` (boot
+37 min 58 s, ``smoke`` 9.5 s). The flow has left the option out since, at
+a cost of about 2,400 LUT4 at eight engines (``runs/synth-full.md``).
+
+On the netlist with the faulty LUT of that commit (its INIT complemented)
+the smoke test failed with 155 failed checks, because every byte that
+engine 0's framer wrote had one bit set, where the unchanged netlist failed
+with the four mismatches above, so the fault itself was seen at the ports.
+``make gate-check-test`` has not been run on the netlist without
+``-cmp2softlogic``.
+
+A run of the ``(* no_rw_check *)`` memories as Yosys treats them (a read at
+the address written in the same cycle gives an unknown value) fails job
+``short33`` of the engine's unit testbench, so some engine memory is read
+at the address that is written in the same cycle and its data is used. The
+DP16KD model of ``sim/ecp5`` returns one definite value for such a read,
+where the device leaves it undefined, so neither the RTL nor the gate-level
+run would show the fault. Which memory does it has not been found.
+
 Run times
 ~~~~~~~~~
 

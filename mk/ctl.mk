@@ -130,7 +130,7 @@ ctl-test: ctl-build ctl-images
 	sh sim/unit/ctl/run_tests.sh $(CTL_DIR) $(CTL_JOBS)
 
 # synthesis figures against the budgets, with the whole-design flow's options and hierarchy kept
-CTL_SYNTH := -noflatten -nowidelut -cmp2softlogic
+CTL_SYNTH := -noflatten -nowidelut
 
 ctl-synth:
 	@mkdir -p $(CTL_DIR)/synth

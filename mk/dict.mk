@@ -49,7 +49,7 @@ $(DICT_DIR)/ooc_e%/synth.json: $(DICT_SOURCES)
 	yosys -q -l $(dir $@)synth.log -p "\
 	  read_slang $(DICT_SOURCES) --top dict_top -G ENGINES=$* --best-effort-hierarchy; \
 	  hierarchy -top dict_top; \
-	  synth_ecp5 -top dict_top -noflatten -nowidelut -cmp2softlogic; \
+	  synth_ecp5 -top dict_top -noflatten -nowidelut; \
 	  tee -q -o $(dir $@)stat.txt stat; \
 	  flatten; \
 	  opt_clean; \

@@ -40,7 +40,7 @@ engine-test: $(ENGINE_DIR)/lazy1/engine_tb $(ENGINE_DIR)/lazy2/engine_tb
 	$(ENGINE_DIR)/lazy2/engine_tb --rate > $(ENGINE_DIR)/rate_lazy2.txt; status=$$?; cat $(ENGINE_DIR)/rate_lazy2.txt; exit $$status
 
 # out of context at 120 MHz, four seeds per depth; depth 2 may take a tenth more logic
-ENGINE_SYNTH := -nowidelut -cmp2softlogic
+ENGINE_SYNTH := -nowidelut
 ENGINE_MHZ   := 120
 ENGINE_SEEDS := 1 2 3 4
 ENGINE_RUNS  := $(foreach depth,$(ENGINE_DEPTHS),$(foreach seed,$(ENGINE_SEEDS),$(ENGINE_DIR)/ooc_lazy$(depth)/seed$(seed)/report.json))

@@ -32,7 +32,9 @@ $(FLOW_CELLS): $(FLOW_YOSYS)/ecp5/cells_bb.v $(FLOW_YOSYS)/ecp5/cells_sim.v
 	grep -q '^module DP16KD(' $@.tmp
 	mv $@.tmp $@
 
-# synthesis, hierarchy kept for the per-module figures and flattened for nextpnr
+# synthesis, hierarchy kept for the per-module figures and flattened for nextpnr; -cmp2softlogic is
+# left out because Yosys 0.69 maps a comparison whose constant is the left operand with the equal case
+# inverted (5 < b gives 1 at b = 5), which the gate-level smoke test found
 flow-synth: $(FLOW_OUT)/synth.json
 
 $(FLOW_OUT)/synth.json: $(shell cat $(FLOW_SOURCES)) $(FLOW_SOURCES) $(FLOW_CELLS)
@@ -40,7 +42,7 @@ $(FLOW_OUT)/synth.json: $(shell cat $(FLOW_SOURCES)) $(FLOW_SOURCES) $(FLOW_CELL
 	yosys -q -l $(FLOW_OUT)/synth.log -p "\
 	  read_slang -v $(FLOW_CELLS) -f $(FLOW_SOURCES) --top $(FLOW_TOP) $(FLOW_GENERICS) --best-effort-hierarchy; \
 	  hierarchy -top $(FLOW_TOP); \
-	  synth_ecp5 -top $(FLOW_TOP) -noflatten -nowidelut -cmp2softlogic; \
+	  synth_ecp5 -top $(FLOW_TOP) -noflatten -nowidelut; \
 	  tee -q -o $(FLOW_OUT)/stat.txt stat -top $(FLOW_TOP); \
 	  tee -q -o $(FLOW_OUT)/stat.json stat -json -top $(FLOW_TOP); \
 	  flatten; \

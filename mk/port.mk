@@ -62,7 +62,7 @@ port-synth: $(FLOW_CELLS)
 port-units: $(FLOW_CELLS)
 	@mkdir -p $(PORT_DIR)/units
 	TMPDIR=/tmp yosys -q -l $(PORT_DIR)/units/synth.log -p "read_slang -v $(FLOW_CELLS) $(PORT_RTL) --top gig_port \
-	  --best-effort-hierarchy; hierarchy -top gig_port; synth_ecp5 -top gig_port -noflatten -nowidelut -cmp2softlogic; \
+	  --best-effort-hierarchy; hierarchy -top gig_port; synth_ecp5 -top gig_port -noflatten -nowidelut; \
 	  tee -q -o $(PORT_DIR)/units/stat.json stat -json -top gig_port"
 	python3 flow/synth_stats.py $(PORT_DIR)/units/stat.json --top gig_port > $(PORT_DIR)/units/units.txt
 	cat $(PORT_DIR)/units/units.txt
@@ -89,7 +89,7 @@ PORT_OOC := $(PORT_DIR)/ooc
 $(PORT_OOC)/port_core.json: $(PORT_RTL) $(FLOW_CELLS)
 	@mkdir -p $(dir $@)
 	TMPDIR=/tmp yosys -q -l $(PORT_OOC)/synth.log -p "read_slang -v $(FLOW_CELLS) $(PORT_RTL) --top port_core; \
-	  synth_ecp5 -top port_core -nowidelut -cmp2softlogic -json $@.tmp; tee -q -o $(PORT_OOC)/stat.txt stat"
+	  synth_ecp5 -top port_core -nowidelut -json $@.tmp; tee -q -o $(PORT_OOC)/stat.txt stat"
 	mv $@.tmp $@
 
 # the figures are kept when timing fails, and the check below decides
