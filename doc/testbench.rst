@@ -619,8 +619,10 @@ resolves in the netlist: the ``MCLK`` net of the ``flash_clock`` cell,
 ``ctl_rst``, ``tx_rst``, ``eng_rst``, ``rx_rst`` and ``job_idle``. In
 ``smoke`` only ``ctl_rst`` (the start of the first register read) and
 ``job_idle`` (which only feeds the rate reports) are read, and no check
-depends on either, so no define is needed to leave them out. A net that a
-later synthesis loses or renames stops the Verilator build with an error.
+depends on either. The token rule assertion reads buses inside
+``montero_top`` that the netlist does not keep, so the netlist build
+defines ``TB_NETLIST``, which leaves it out. A net that a later synthesis
+loses or renames stops the Verilator build with an error.
 
 The target fails unless the simulator exits with status 0 and prints
 ``PASS smoke`` and ``1 passed, 0 failed``, and the boot log counts as many

@@ -122,7 +122,9 @@ module tb_top (
   end
 
   // The lane readers take the token after an open entry (one with tok_eof low) without looking at
-  // its kind, so the port must offer no skip, reset or cut token in the cycle after it.
+  // its kind, so the port must offer no skip, reset or cut token in the cycle after it. The netlist
+  // of the gate-level run has no token buses to look at.
+`ifndef TB_NETLIST
   for (genvar n = 0; n < 4; n++) begin : token_rule
     for (genvar l = 0; l < 2; l++) begin : lane
       logic open_entry;
@@ -136,5 +138,6 @@ module tb_top (
       end
     end
   end
+`endif
 
 endmodule
