@@ -1,6 +1,80 @@
 # Full-size place and route on the real pins
 
-## Eight-engine netlist
+## Eight-engine image, commits c02be25 to 5f3e5b3
+
+No seed of the eight-engine image has been placed. Each netlist below was
+run on the real pins with nextpnr-ecp5 0.11.1, `--85k --package CABGA381
+--speed 8 --lpf constraints/montero.lpf --placer heap --seed N`, router2
+(`--router router2 --threads 2`) unless the table says otherwise, with the
+`--pre-route` hook `flow/place_dump.py`, and without an allow-fail or
+allow-unconstrained option. The placer stops in its first analytical
+iteration, in strict legalisation. With nextpnr's attempt limit (10,000
+attempts per cell, because the product of the cell count with itself
+overflows, see below) a run stops with an error that names the cell it
+could not place, which gives the cause within 8 to 12 minutes. With the
+limit lifted (`--placer-heap-cell-placement-timeout 0`, the flow's
+`FLOW_PNR_FLAGS`) the same cell is searched for without end.
+
+| Netlist | LUT4 / FF / EBR | Logic cells after packing | Seeds and limit | Outcome |
+|---|---|---|---|---|
+| 692cd10 | 67,403 / 60,179 / 176 | 73,766 (88%) | 1, 2, limit lifted | first iteration unfinished after 65 min, stopped |
+| 2384bbe | 63,764 / 57,666 / 185 | 69,631 (83%) | 1 to 4, limit lifted | first iteration unfinished after 60 min, stopped |
+| 2384bbe | as above | as above | 1, default limit | `dictionary.crossbar.word` flip-flop not placed, 11 min |
+| 2384bbe | as above | as above | 1, limit lifted, `--placer-heap-no-ctrl-set` | first iteration unfinished after 14 min, stopped |
+| 2384bbe | as above | as above | 1, `--placer sa` | initial placement stalled at 103,500 of 128,440 cells, stopped |
+| 52056cf | 64,370 / 54,126 / 185 | 70,485 (84%) | 1 to 4, default limit (router1 on 3 and 4) | `control.registers.copy`, `control.registers.job_timeout`, `control.tx_snapshot.dst_shadow` flip-flops not placed, 10 to 12 min |
+| 93c097c | 64,392 / 54,166 / 185 | not recorded | 1, 2, default limit | `control.registers.copy` flip-flops not placed, 8 min |
+| 5f3e5b3 | 66,771 / 54,167 / 185 | 74,222 (88%) | 1, 2, default limit | `control.g_rx[3].rx_snapshot.dst_shadow`, `control.registers.copy` flip-flops not placed, 16 min |
+| 5f3e5b3 | as above | as above | 3, 4, limit lifted | see the README for the state at the landing |
+
+The netlists of 93c097c and 5f3e5b3 were written by the commands of `make
+flow-synth`; 5f3e5b3 is the first without `-cmp2softlogic`
+(`doc/testbench.rst`), which costs 2,379 LUT4.
+
+Every failing cell is a flip-flop of a group with many reset or clock nets
+of its own, which the legaliser must place near its logic in slices whose
+clock, clock enable and LSR it can share:
+
+1. The crossbar kept a copy of every slice read per verifier, cleared by a
+   synchronous reset unless the slice served that verifier: 16 LSR nets on
+   260 flip-flops each. Commit 52056cf registers each slice read once,
+   without reset, and lets each verifier choose by a registered one-hot
+   select. The crossbar went from 4,781 to 1,693 flip-flops and the
+   verifiers grew by 2,063 LUT4, and no later run failed on the crossbar.
+2. The control unit holds 4,899 flip-flops on four clocks (`ctl_clk`,
+   `eng_clk`, `tx_clk` and the receive clock of each port) beside 1,494
+   LUT4. Every counter shadow had its own asynchronous clear from a LUT and
+   every register copy its own synchronous clear: 118 LSR nets. Commits
+   93c097c and ada1f21 give the shadows one clear per domain and the
+   copies one clear, but the runs of 5f3e5b3 still fail on the control
+   unit's flip-flops. The likely cause is the number of those flip-flops on
+   seven clocks, which the placer keeps beside the gather tree that reads
+   them, but it is not proven. The next step is
+   to capture each domain's counters into one shadow through a multiplexer
+   in the source domain (about 2,500 flip-flops fewer), which has not been
+   done.
+
+nextpnr 0.11.1 computes the attempt limit as max(10,000, cells × cells / 8)
+in 32-bit arithmetic, so from 46,341 cells on the product overflows and the
+limit is 10,000. Ten thousand attempts let the search radius grow to about
+44 tiles around the solver's position (the radius grows by one after every
+10 × (radius + 1) attempts), less than the 126 columns of the die. Lifting
+the limit removes the bound altogether, and on the crossbar flip-flops of
+2384bbe that ran for over an hour without a result.
+
+### Router2 on the one-engine build
+
+Seed 2 of the one-engine netlist of commit 692cd10, which router1 had not
+finished in over two hours (1,939 arcs left after 286,000 iterations), was
+placed again with the same options (the same placement, HeAP 2,523 s and
+refinement 351 s) and routed with router2. Its overuse fell from 53,404
+wires in the first iteration to 2,193 in the tenth and 995 in the
+thirtieth, and then stayed between 896 and 995 up to the forty-first, after
+about 115 minutes, when the run was stopped. That placement has a
+congested region that neither router resolves. Where it lies was not
+looked at (router2 can write heat maps with `--router2-heatmap`).
+
+## Eight-engine netlist, commit ad56184
 
 Netlist: the sources of commit ad56184 with the commands of
 `make flow-synth FLOW_GENERICS="-G ENGINES=8"` (`read_slang -G ENGINES=8`,
@@ -163,6 +237,11 @@ routed, so `FLOW_FLOORPLAN` stays empty by default.
 
 
 ## One-engine netlist, commit 692cd10
+
+This netlist was synthesized with `-cmp2softlogic`, whose Yosys 0.69
+mapping inverts the equal case of comparisons with a constant left operand
+(`doc/testbench.rst`), so the routed image computes some comparisons
+wrongly. Its timing figures stand for that netlist only.
 
 Netlist: `make flow-synth FLOW_GENERICS="-G ENGINES=1"` on commit 692cd10
 (every unit of this landing), then the seed targets of `make release-pnr`
