@@ -7,7 +7,9 @@ plan added findings 13 to 17. Findings 18 to 24 came from the unit work and
 from the Murphi models of the protocol, whose counterexamples are listed in
 :doc:`protocol_model`. Findings 25 to 31 came from a reading of the
 job-overlap and two-byte output change against the requirements before it
-was integrated, and from the line-rate runs. Each finding below names its failing case,
+was integrated, and from the line-rate runs. Findings 32 to 36 came from
+the netlist checks, the place-and-route attempts of the eight-engine image
+and the gate-level smoke test. Each finding below names its failing case,
 its severity, the fix, and the test or run that covers it. A cover marked
 *open* does not exist yet.
 
@@ -298,3 +300,46 @@ its severity, the fix, and the test or run that covers it. A cover marked
      - low
      - None. The omission is stated in :doc:`protocol_model`.
      - ``make dispatch-test`` only
+   * - 32
+     - Each engine's ``out_valid`` passed through the output framers into
+       ``out_ready`` of every engine in one cycle (up to ten logic cells,
+       across the die at eight engines).
+     - high
+     - A two-entry register slice per engine at the top level, and the
+       dispatcher's ``out_ready`` from a flip-flop.
+     - ``make flow-boundaries`` (72 failing classes before, none after),
+       ``make tb-short``
+   * - 33
+     - The crossbar's copies of every slice read per verifier, cleared by
+       16 synchronous resets on 260 flip-flops each, could not be placed by
+       nextpnr at the eight-engine density.
+     - high
+     - One register per slice read without reset, and a registered one-hot
+       choice of the slice in each verifier (2,063 LUT4 more, 3,088
+       flip-flops fewer).
+     - ``make dict-test``; no later placement run failed on the crossbar
+       (``runs/pnr-full.md``)
+   * - 34
+     - The control unit's 4,900 flip-flops on seven clocks, with a clear
+       per counter shadow and per register copy, could not be placed by
+       nextpnr at the eight-engine density.
+     - high
+     - One clear per snapshot domain and one for the register copies.
+       Still not placeable, so one shadow per domain behind a multiplexer
+       in the source domain is the next step.
+     - open. ``runs/pnr-full.md``
+   * - 35
+     - Yosys 0.69's ``-cmp2softlogic`` inverts the equal case of a
+       comparison with a constant left operand, so the synthesized card
+       returned wrong command streams.
+     - high
+     - The flow and the unit syntheses leave the option out.
+     - ``make gate-smoke GATE_ENGINES=1`` (:doc:`testbench`)
+   * - 36
+     - An engine memory marked ``(* no_rw_check *)`` is read at the address
+       written in the same cycle and its data is used, where the block RAM
+       leaves that read undefined.
+     - high
+     - None yet. The memory has not been identified.
+     - open. A generic synthesis with collisions as unknown fails job
+       ``short33`` of the engine's unit testbench
