@@ -73,7 +73,10 @@ dictionary off. ``bc_int_n`` is low while any enabled bit is set.
 
 Read data is gathered, not multiplexed. Every readable register has a copy
 that follows it one ``ctl_clk`` cycle late while the register is addressed
-and is held at zero otherwise by the flip-flops' synchronous clear. With at
+and is zero otherwise. Every copy is cleared in the cycle after the
+addressed register changes, by one synchronous clear shared by all copies,
+and only the addressed copy loads, so a copy follows its register two
+cycles after the address changes. With at
 most one copy nonzero, a LUT4 ORs four copies, and the slice muxes above
 pick the leaf that holds the addressed one. The 18 copies fill five leaves.
 Only the seven copies of the first two leaves (``JOB_TIMEOUT``,
@@ -100,15 +103,17 @@ round trip takes at most four ``ctl_clk`` and four source cycles, about
 Every shadow except the selected counter's is held at zero, in every
 domain. The clear is asynchronous because a receive domain can lose its
 clock with a value captured, and a synchronous clear would leave that value
-in the tree. Above eight counters a domain decodes the select into two
-one-hot ``ctl_clk`` registers, so a shadow's clear is the NAND of two
-flip-flops, and with fewer counters the clear compares the select directly.
-The select and domain change only at the start of an access and are steady
-from the request to the acknowledge, so a clear releases at least two source
-cycles before the capture, while the shadow's enable is low. Because the
-clear comes from a LUT, it can glitch when the select changes at the start
-of an access. Such a glitch clears only shadows whose values are no longer
-wanted, since the selected shadow is captured after the select has settled.
+in the tree. Each domain has one clear for all its shadows, from a
+``ctl_clk`` flip-flop that is low while the domain is not the target and in
+the cycle after the target or the select changes. Only the selected shadow
+loads. Above eight counters a domain decodes the select into two one-hot
+``ctl_clk`` registers for the load enables, and with fewer counters it
+compares the select directly. The request is passed on a ``ctl_clk`` cycle
+late, so the clear releases in the same cycle as the request and at least
+two source cycles before the capture. The select and domain change only at
+the start of an access and are steady from the request to the acknowledge.
+A clear per shadow, as before, gave about 85 reset nets that nextpnr could
+not place (:doc:`design_review` finding 34).
 
 Because at most one shadow is nonzero, ``ctl_gather`` ORs four shadows of
 any domains in one LUT4 (a leaf) and joins eight leaves through a PFUMX and
@@ -298,11 +303,11 @@ Clock crossings
      - pins
      - ctl
      - 2-flop synchronizer
-   * - counter select and domain, as shadow clears
+   * - counter select and domain, as shadow clears and load enables
      - ctl
      - eng, tx, rx *n*
-     - asynchronous clear of every shadow not selected, steady from before
-       the request until after the acknowledge
+     - asynchronous clear of the domain's shadows from a flip-flop, and load
+       enables steady from before the request until after the acknowledge
    * - counters, 32 bits each, through their shadows
      - eng, tx, rx *n*
      - ctl
