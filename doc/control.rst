@@ -97,8 +97,8 @@ raises the request of the domain once that domain's previous handshake has
 returned to idle. The source side captures the counter into its shadow on
 the first edge that sees the request and raises the acknowledge. The
 handshake has four phases, so a reset on either side returns it to idle. The
-round trip takes at most four ``ctl_clk`` and four source cycles, about
-130 ns, well inside the 700 ns between the address and the data.
+round trip takes at most five ``ctl_clk`` and four source cycles, about
+150 ns, well inside the 700 ns between the address and the data.
 
 Every shadow except the selected counter's is held at zero, in every
 domain. The clear is asynchronous because a receive domain can lose its
