@@ -90,7 +90,7 @@ control unit changed.
 | Binding fair between lanes | a lane waits for at most 7 binds of other lanes, an empty engine is bound first | `make dispatch-test` |
 | Every port has a pin and an I/O standard, no bank mixes 2.5 V and 3.3 V | 80 of 205 I/O placed; every broken input rejected | `make flow-test` |
 | PLL settings | every output exact, VCO and PFD in range | `make flow-pll` |
-| Every unit alone out of context, a third above its clocks, seeds 1 to 4 | every seed met for the engine at both lazy depths (worst 128.27 and 127.93 MHz), the dictionary, the dispatcher, the port and the control unit (`runs/ooc-units.md`) | `make engine-ooc`, `dict-ooc`, `dispatch-ooc`, `port-ooc`, `ctl-ooc`; see item 5 of the known issues for the synthesis options |
+| Every unit alone out of context, a third above its clocks, seeds 1 to 4 | every seed met for the engine at lazy depth 1 (worst 130.26 MHz), the dispatcher, the port and the control unit, without `-cmp2softlogic` (`runs/ooc-units.md`); the engine at depth 2 misses on one seed (item 5) | `make engine-ooc`, `dispatch-ooc`, `port-ooc`, `ctl-ooc` at 74076dc and 5f3e5b3 |
 | Loader rejects a verify list outside the format | own status in `LOAD_STATUS`, golden image used | `make ctl-test`, `make model-test` |
 | Each clock domain reset alone in mid-traffic | `engine_reset`, `port_disable`, `transmit_reset`, `board_reset` pass on eight engines | `make tb-short` |
 | Arbiter and crossbar, loader LUT budgets | 944 (2,000) and 628 (800) | `make flow-synth`, `runs/synth-full.md` |
@@ -155,11 +155,12 @@ Timing and resources
    the mix at lazy depth 2 (1.394 on style sheets). The decision stage is
    the limit. A lane that hands its next job to a second engine was not
    built.
-5. `make engine-ooc` fails on its budget checks: 3,212 placed logic cells
-   against 3,000 at lazy depth 1, and 8 EBR against 7. The engine meets
-   120 MHz on every seed. `make engine-ooc`, `dict-ooc`, `dispatch-ooc`
-   and `ctl-ooc` figures were taken with `-cmp2softlogic` and not again
-   without it.
+5. Without `-cmp2softlogic` the engine alone misses 120 MHz at lazy depth 2
+   on seed 3 (118.05 MHz, a path of 8.47 ns, 6.45 ns of it routing, from
+   the decision's slots to the output stall counter), and `make engine-ooc`
+   fails on its budget checks too: 3,538 placed logic cells against 3,000
+   at depth 1 and 3,628 against 3,300 at depth 2, and 8 EBR against 7. With
+   the option every seed met at both depths.
 6. Hold is a count: nextpnr 0.11.1 prints no hold slack, and
    `make flow-timing` reports the hold violations it lists
    (`doc/timing.rst`). No hold margin is known.

@@ -4,13 +4,43 @@ Each unit was placed and routed alone with nextpnr-ecp5
 `--85k --package CABGA381 --speed 8 --out-of-context` on seeds 1 to 4,
 each seed in its own process, with every clock a third above its use:
 `eng_clk` 120 MHz, `rx_clk` and `tx_clk` 167 MHz, `ctl_clk` 67 MHz. Every
-unit is synthesized with the whole-design options
-(`synth_ecp5 -nowidelut -cmp2softlogic`). Each make target fails unless
-every seed meets every clock. The figures below are those of the unit
-commits 2709944 to 4ba63c5 (engine c80d527, dispatcher ec90ac2, port
-4ba63c5, dictionary 63a9709) and, for the control unit, of commit 692cd10,
-whose control unit is unchanged. The figures of commit 692cd10 are kept in
-the last section.
+unit but the dispatcher is synthesized with the whole-design options, now
+`synth_ecp5 -nowidelut`; the dispatcher's target runs plain `synth_ecp5`.
+Each make target fails unless every seed meets every clock.
+
+The first table is of the flow without `-cmp2softlogic` (commit 5f3e5b3
+for the port, 74076dc for the engine, the control unit and the
+dictionary, and the dispatcher, whose synthesis never used the option, at
+ec90ac2). The second is of the unit commits 2709944 to 4ba63c5 with
+`-cmp2softlogic` (engine c80d527, dispatcher ec90ac2, port 4ba63c5,
+dictionary 63a9709, control unit 692cd10). The figures of commit 692cd10
+are kept in the last section.
+
+## Without `-cmp2softlogic`
+
+| Unit | Build | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Met |
+|---|---|---|---|---|---|---|---|
+| Match engine, `eng_clk` | lazy depth 1 | `make engine-ooc` | 132.59 | 130.91 | 130.26 | 130.28 | 4 of 4 |
+| Match engine, `eng_clk` | lazy depth 2 | `make engine-ooc` | 127.73 | 129.42 | 118.05 | 127.32 | 3 of 4 |
+| Dictionary, `eng_clk` | 8 engines | `make dict-ooc` | DICT1 | DICT2 | DICT3 | DICT4 | DICTMET |
+| Dispatcher, `eng_clk` | 8 engines | `make dispatch-ooc` | 127.80 | 125.20 | 130.16 | 135.46 | 4 of 4 |
+| Port (`port_core`), `rx_clk` | one port | `make port-ooc` | 194.02 | 181.03 | 168.24 | 176.46 | 4 of 4 |
+| Port (`port_core`), `tx_clk` | one port | `make port-ooc` | 171.38 | 186.88 | 188.22 | 169.38 | 4 of 4 |
+| Port (`port_core`), `eng_clk` | one port | `make port-ooc` | 124.39 | 126.86 | 134.99 | 126.45 | 4 of 4 |
+| Control, `ctl_clk` | 8 engines | `make ctl-ooc` | 107.7 | 113.3 | 107.5 | 109.5 | 4 of 4 |
+| Control, `eng_clk` | 8 engines | `make ctl-ooc` | 140.4 | 176.3 | 144.1 | 152.1 | 4 of 4 |
+| Control, `tx_clk` | 8 engines | `make ctl-ooc` | 214.3 | 248.8 | 215.9 | 276.6 | 4 of 4 |
+| Control, `rx_clk` (worst port) | 8 engines | `make ctl-ooc` | 204.8 | 237.4 | 209.4 | 219.4 | 4 of 4 |
+
+The engine at lazy depth 2 misses on seed 3 (118.05 MHz) on a path of
+8.47 ns, 6.45 ns of it routing, from the decision's slots to the output
+stall counter. Without `-cmp2softlogic` the engine places 3,538 logic cells
+at depth 1 and 3,628 at depth 2 against 3,000 and 3,300, so `make
+engine-ooc` also fails on its budget checks. The port places 3,470 logic
+cells and 2,595 flip-flops, the control unit 2,264 and 8,791 with its
+input registers.
+
+## With `-cmp2softlogic`
 
 | Unit | Build | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Met |
 |---|---|---|---|---|---|---|---|
@@ -56,6 +86,9 @@ The control unit's wrapper registers its inputs beside the unit, so the
 routes from the engines and ports are not represented.
 
 ## Resources of the units
+
+The LUT4 figures of this section were taken with `-cmp2softlogic`. The
+whole design without it is in `runs/synth-full.md`.
 
 LUT4 equivalents count a CCU2C as two LUT4 and a 16 x 4 LUT RAM as four.
 

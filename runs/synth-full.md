@@ -1,5 +1,33 @@
 # Whole-design synthesis
 
+## Commit 5f3e5b3, without `-cmp2softlogic`
+
+Run: the commands of `make flow-synth` at commit 5f3e5b3 (`synth_ecp5
+-noflatten -nowidelut`, eight engines), Yosys 0.69, about 12 minutes. The
+flow left out `-cmp2softlogic` from this commit on, because Yosys 0.69 maps
+it wrongly (`doc/testbench.rst`). After packing the netlist takes 74,222 of
+83,640 logic cells (88%), 53,759 flip-flops (64%), 1,409 LUT RAM write
+ports and 185 of 208 EBR.
+
+| Unit | Count | LUT4 | FF | EBR | DSP | Budget | Result |
+|---|---|---|---|---|---|---|---|
+| Gigabit port (`gig_port`) | 4 | 13,247 | 10,644 | 40 | 0 | 10,000 LUTs, 16 EBR | both missed |
+| Match engine | 8 | 24,776 | 18,192 | 64 | 48 | 24,000 LUTs, 56 EBR, 80 DSP | LUTs and EBR missed |
+| Dictionary store and index copies (`dict_slice`, `dict_index`, `dict_config`) | 1 | 3,004 | 3,564 | 81 | 0 | 1,500 LUTs, 80 EBR | both missed |
+| Transform verifiers | 4 | 17,669 | 11,716 | 0 | 0 | 6,000 | missed |
+| Dictionary arbiter and crossbar | 1 | 944 | 1,693 | 0 | 0 | 2,000 | met |
+| Job dispatcher | 1 | 4,644 | 2,564 | 0 | 0 | 2,500 | missed |
+| Flash loader and installer | 1 | 628 | 290 | 0 | 0 | 800 | met |
+| Registers, SPI, MDIO, statistics (`ctl_top`) | 1 | 1,559 | 4,940 | 0 | 0 | 1,500 | missed |
+| Engine output register slices (`skid_stage`) | 8 | 296 | 520 | 0 | 0 | none | |
+| Whole design | | 66,771 | 54,167 | 185 | 48 | 48,300 LUTs, 152 EBR, 80 DSP | LUTs and EBR missed |
+
+Leaving the option out costs 2,379 LUT4 against the same sources with it
+(64,392 at 93c097c, one commit before the last control change), mostly in
+the engines (1,679), because comparisons go onto carry chains again.
+
+## Commit 52056cf, with `-cmp2softlogic`
+
 Run: `make flow-synth` on commit 52056cf, Yosys 0.69,
 `synth_ecp5 -noflatten -nowidelut -cmp2softlogic`, eight engines (the
 default of `montero_top`). LUT4 counts are LUT4 equivalents: a CCU2C counts
@@ -54,6 +82,8 @@ The requirement's figures are kept as the targets and are listed as missed.
 | 692cd10 | 8 | 67,403 | 60,179 | 176 | 48 |
 | 2384bbe | 8 | 63,764 | 57,666 | 185 | 48 |
 | 52056cf | 8 | 64,370 | 54,126 | 185 | 48 |
+| 93c097c | 8 | 64,392 | 54,166 | 185 | 48 |
+| 5f3e5b3 (without `-cmp2softlogic`) | 8 | 66,771 | 54,167 | 185 | 48 |
 
 The same flow without `-nowidelut` on f8f1bc9 gave 61,044 LUT4 cells plus
 12,653 PFUMX and 5,675 L6MUX21 against 48,704 LUT4 cells with it, so wide
