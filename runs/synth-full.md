@@ -22,9 +22,9 @@ ports and 185 of 208 EBR.
 | Engine output register slices (`skid_stage`) | 8 | 296 | 520 | 0 | 0 | none | |
 | Whole design | | 66,771 | 54,167 | 185 | 48 | 48,300 LUTs, 152 EBR, 80 DSP | LUTs and EBR missed |
 
-Leaving the option out costs 2,379 LUT4 against the same sources with it
-(64,392 at 93c097c, one commit before the last control change), mostly in
-the engines (1,679), because comparisons go onto carry chains again.
+Against commit 93c097c with the option (64,392 LUT4) the design grew by
+2,379 LUT4, with the register copy change of ada1f21 between them. Most of
+it is in the engines (1,679), whose comparisons go onto carry chains again.
 
 ## Commit 52056cf, with `-cmp2softlogic`
 
