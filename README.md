@@ -90,14 +90,14 @@ control unit changed.
 | Binding fair between lanes | a lane waits for at most 7 binds of other lanes, an empty engine is bound first | `make dispatch-test` |
 | Every port has a pin and an I/O standard, no bank mixes 2.5 V and 3.3 V | 80 of 205 I/O placed; every broken input rejected | `make flow-test` |
 | PLL settings | every output exact, VCO and PFD in range | `make flow-pll` |
-| Every unit alone out of context, a third above its clocks, seeds 1 to 4 | every seed met for the engine at lazy depth 1 (worst 130.26 MHz), the dispatcher, the port and the control unit, without `-cmp2softlogic` (`runs/ooc-units.md`); the engine at depth 2 misses on one seed (item 5) | `make engine-ooc`, `dispatch-ooc`, `port-ooc`, `ctl-ooc` at 74076dc and 5f3e5b3 |
+| Every unit alone out of context, a third above its clocks, seeds 1 to 4 | every seed met for the engine at lazy depth 1 (worst 130.26 MHz), the dictionary, the dispatcher, the port and the control unit, without `-cmp2softlogic` (`runs/ooc-units.md`); the engine at depth 2 misses on one seed (item 5) | `make engine-ooc`, `dict-ooc`, `dispatch-ooc`, `port-ooc`, `ctl-ooc` at 74076dc and 5f3e5b3 |
 | Loader rejects a verify list outside the format | own status in `LOAD_STATUS`, golden image used | `make ctl-test`, `make model-test` |
 | Each clock domain reset alone in mid-traffic | `engine_reset`, `port_disable`, `transmit_reset`, `board_reset` pass on eight engines | `make tb-short` |
 | Arbiter and crossbar, loader LUT budgets | 944 (2,000) and 628 (800) | `make flow-synth`, `runs/synth-full.md` |
 | Four ports at line rate, eight engines, full length | `line_rate` 119.4, 119.4, 119.5, 119.4 MB/s; `line_rate_random` 119.3 to 119.7 MB/s (bar 118); `unequal_load` and `rxc_lost_full_load` pass | `make tb-long` at 2cb6a3d (previous landing), `runs/tb.md` |
 | Four-state run shows no unknown control output after reset | pass, 19,999 samples | `make tb-xcheck` at b4521b7 (previous landing) |
 | Top-level testbench line coverage (90%) | 98.0% of RTL lines on the short set | `make tb-coverage` at b4521b7 (previous landing) |
-| CI passes on a clean clone with an empty HOME | `make -j6 test` passes; `tb-short` 30 of 30, every drawn planted fault caught | `.ci/run`, figure in the last commit of this landing |
+| CI passes on a clean clone with an empty HOME | `make -j6 test` passes in 22 min 30 s on a machine shared with two place-and-route runs and the unit runs; `tb-short` 30 of 30, `flow-boundaries` clean, every drawn planted fault caught | `.ci/run` at 74076dc |
 
 ### Open
 
@@ -221,8 +221,8 @@ Verification
     share.
 19. Under planted fault 17 the engine testbench ends in a segmentation
     fault instead of a failed check. The fault counts as caught.
-20. CI took 26 min 50 s on a machine shared with four place-and-route runs,
-    over the aim of 20 minutes.
+20. CI took 22 min 30 s at 74076dc on a shared machine, over the aim of 20
+    minutes.
 
 Design weaknesses
 

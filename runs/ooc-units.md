@@ -22,7 +22,8 @@ are kept in the last section.
 |---|---|---|---|---|---|---|---|
 | Match engine, `eng_clk` | lazy depth 1 | `make engine-ooc` | 132.59 | 130.91 | 130.26 | 130.28 | 4 of 4 |
 | Match engine, `eng_clk` | lazy depth 2 | `make engine-ooc` | 127.73 | 129.42 | 118.05 | 127.32 | 3 of 4 |
-| Dictionary, `eng_clk` | 8 engines | `make dict-ooc` | DICT1 | DICT2 | DICT3 | DICT4 | DICTMET |
+| Dictionary, `eng_clk` | 8 engines | `make dict-ooc` | 136.6 | 141.0 | 135.7 | 139.9 | 4 of 4 |
+| Dictionary, `eng_clk` | 1 engine | `make dict-ooc` | 139.1 | not run | not run | not run | seed 1 |
 | Dispatcher, `eng_clk` | 8 engines | `make dispatch-ooc` | 127.80 | 125.20 | 130.16 | 135.46 | 4 of 4 |
 | Port (`port_core`), `rx_clk` | one port | `make port-ooc` | 194.02 | 181.03 | 168.24 | 176.46 | 4 of 4 |
 | Port (`port_core`), `tx_clk` | one port | `make port-ooc` | 171.38 | 186.88 | 188.22 | 169.38 | 4 of 4 |
