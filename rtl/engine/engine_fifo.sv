@@ -94,10 +94,11 @@ module engine_fifo #(
     always_ff @(posedge eng_clk)
       if (take) lut_head <= next_head;
 
-    // The low bits sit in a block RAM whose read register is the head, so they reach only the
-    // stages behind the queue. A read never meets the write of its own entry.
+    // The low bits sit in a memory of their own whose read register is the head, so they reach
+    // only the stages behind the queue. It is kept in LUT RAM: as a block RAM with no_rw_check the
+    // synthesized engine failed its unit testbench at gate level, where this form passes.
     if (BLOCK_WIDTH > 0) begin : block
-      (* ram_style = "block", no_rw_check *)
+      (* ram_style = "distributed" *)
       logic [BLOCK_WIDTH-1:0] block_memory [DEPTH];
       logic [BLOCK_WIDTH-1:0] block_head;
 
