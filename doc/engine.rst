@@ -211,8 +211,8 @@ Queues
    * - position
      - 33
      - 37
-     - tag and request flag in LUT RAM, the other 28 bits in a block RAM
-       (512 × 36), head register
+     - tag and request flag in LUT RAM, the other 28 bits in a LUT RAM of
+       their own, head register
    * - result
      - 33
      - 38
@@ -247,9 +247,13 @@ this too.
 
 The resolver checks only the tag and the request flag at the head of the
 position queue. The other 28 bits go only into its registers, so they are
-kept in a block RAM whose read port is the head. This saves 14 of the 20
-LUT RAM cells and most of the multiplexer that joins the two 16-entry banks
-of a 32-entry LUT RAM. The image has room for one more block RAM an engine.
+kept in a memory of their own whose read register is the head. That memory
+was a block RAM (512 × 36) marked ``no_rw_check``, which saved 14 of the 20
+LUT RAM cells, but the engine's netlist then failed its unit testbench at
+gate level (wrong frames from cycle 677 of seed 1), while the same netlist
+with that memory in LUT RAM passed with every frame equal to the model. It
+is LUT RAM since commit b1aec05, and the figures of this chapter, taken
+with the block RAM, have not been taken again.
 The result queue would save fewer cells, because its checks and merge use
 18 of its 38 bits at the head, so it stays in LUT RAM. The resolver's
 checks (passed position, passed result, equal tags) are registered from
