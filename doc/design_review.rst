@@ -336,10 +336,13 @@ its severity, the fix, and the test or run that covers it. A cover marked
      - The flow and the unit syntheses leave the option out.
      - ``make gate-smoke GATE_ENGINES=1`` (:doc:`testbench`)
    * - 36
-     - An engine memory marked ``(* no_rw_check *)`` is read at the address
-       written in the same cycle and its data is used, where the block RAM
-       leaves that read undefined.
+     - The engine's netlist with the position queue's low bits in a block
+       RAM marked ``(* no_rw_check *)`` failed the engine's unit testbench
+       at gate level, and a generic synthesis with every ``no_rw_check``
+       collision unknown failed job ``short33`` before that block RAM
+       existed.
      - high
-     - None yet. The memory has not been identified.
-     - open. A generic synthesis with collisions as unknown fails job
-       ``short33`` of the engine's unit testbench
+     - The position queue's memory is LUT RAM. The other memory behind
+       ``short33`` has not been identified.
+     - the engine's unit testbench on its netlist (run by hand) and ``make
+       gate-smoke GATE_ENGINES=1``; open for ``short33``

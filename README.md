@@ -189,17 +189,22 @@ Verification
     out since 5f3e5b3, at about 2,400 LUT4.
 12. The gate-level smoke test of the eight-engine netlist (`make
     gate-smoke`, part of `make release`) has never finished: its boot
-    alone takes an estimated 2 h 50 min. The one-engine run
-    (`make gate-smoke GATE_ENGINES=1`) is reported in the last commit of
-    this landing. `make gate-check-test` was run only on the netlist of
+    alone takes an estimated 2 h 50 min. On the one-engine netlist without
+    `-cmp2softlogic` it failed at 652a458 (jobs ended with nothing
+    consumed) because of item 13; the run at b1aec05 is in the last lines
+    of this list. `make gate-check-test` was run only on the netlist of
     a848971. The run has no delays and two states, and shares the
     `sim/ecp5` models with the RTL testbench.
-13. Some engine memory marked `(* no_rw_check *)` is read at the address
-    that is written in the same cycle and its data is used: a run that
-    treats such collisions as unknown fails job `short33` of the engine's
-    unit testbench. The block RAM leaves such a read undefined, while the
-    `sim/ecp5` model returns one value, so neither simulation shows it.
-    Which memory does it has not been found.
+13. The engine's position queue kept its low bits in a block RAM marked
+    `(* no_rw_check *)`, and its synthesized netlist failed the engine's
+    unit testbench at gate level (cycle 677 of seed 1). With that memory in
+    LUT RAM the same test passes with every frame equal to the model, so it
+    is LUT RAM since b1aec05. A run that treats every collision of the
+    `no_rw_check` memories as unknown still failed job `short33` of that
+    testbench at a848971, before the block RAM existed, so another memory
+    may read an address written in the same cycle; which one has not been
+    found. The block RAM model of `sim/ecp5` returns one value for such a
+    read, where the device leaves it undefined.
 14. A register access in the first cycle after a reset ends is exact at
     the top level for the board reset and a port's receive reset. After an
     engine or transmit reset it is exact only in `make ctl-test`,

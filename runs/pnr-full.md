@@ -25,7 +25,7 @@ limit lifted (`--placer-heap-cell-placement-timeout 0`, the flow's
 | 52056cf | 64,370 / 54,126 / 185 | 70,485 (84%) | 1 to 4, default limit (router1 on 3 and 4) | `control.registers.copy`, `control.registers.job_timeout`, `control.tx_snapshot.dst_shadow` flip-flops not placed, 10 to 12 min |
 | 93c097c | 64,392 / 54,166 / 185 | not recorded | 1, 2, default limit | `control.registers.copy` flip-flops not placed, 8 min |
 | 5f3e5b3 | 66,771 / 54,167 / 185 | 74,222 (88%) | 1, 2, default limit | `control.g_rx[3].rx_snapshot.dst_shadow`, `control.registers.copy` flip-flops not placed, 16 min |
-| 5f3e5b3 | as above | as above | 3, 4, limit lifted | see the README for the state at the landing |
+| 5f3e5b3 | as above | as above | 3, 4, limit lifted | seed 3 finished its first iteration in 1,217 s and not its second in 53 more minutes; seed 4 not its first in 73 minutes; both stopped |
 
 The netlists of 93c097c and 5f3e5b3 were written by the commands of `make
 flow-synth`; 5f3e5b3 is the first without `-cmp2softlogic`
