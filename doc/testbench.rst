@@ -721,12 +721,21 @@ with the four mismatches above, so the fault itself was seen at the ports.
 ``-cmp2softlogic``.
 
 A run of the ``(* no_rw_check *)`` memories as Yosys treats them (a read at
-the address written in the same cycle gives an unknown value) fails job
-``short33`` of the engine's unit testbench, so some engine memory is read
-at the address that is written in the same cycle and its data is used. The
-DP16KD model of ``sim/ecp5`` returns one definite value for such a read,
-where the device leaves it undefined, so neither the RTL nor the gate-level
-run would show the fault. Which memory does it has not been found.
+the address written in the same cycle gives an unknown value) failed job
+``short33`` of the engine's unit testbench at a848971, so some engine memory
+is read at the address that is written in the same cycle and its data is
+used. The DP16KD model of ``sim/ecp5`` returns one definite value for such a
+read, where the device leaves it undefined. Which memory does it has not
+been found.
+
+At commit 652a458, without ``-cmp2softlogic``, ``make gate-smoke
+GATE_ENGINES=1`` failed again: the boot passed (2,011 s), one job ended
+with nothing consumed and the other three never ended. The engine's unit
+testbench on the netlist of ``match_engine`` alone (synthesized by hand with
+the flow's options) failed at cycle 677 of seed 1, and passed with every
+frame of its 72 jobs equal to the model when the low bits of the position
+queue, a block RAM marked ``no_rw_check`` since c80d527, were put in LUT
+RAM. Commit b1aec05 does that.
 
 Run times
 ~~~~~~~~~
