@@ -109,7 +109,7 @@ copies, which were removed, and now the control unit's flip-flops on seven
 clocks (`runs/pnr-full.md`). The synthesis option `-cmp2softlogic`, used
 by every earlier netlist, maps some comparisons wrongly in Yosys 0.69, so
 earlier images were not functional; the flow no longer uses it. The design
-is 66,771 LUT4 against about 48,300 and fills 88% of the logic cells. The
+is 67,443 LUT4 against about 48,300 and fills 89% of the logic cells. The
 engine misses its rate of 1.25 cycles per byte on style sheets, JSON and
 at lazy depth 2, and the dictionary gain misses the 10% bar on the holdout
 corpus. The known issues give each with its figure and cause.
@@ -132,19 +132,19 @@ Timing and resources
    per clock domain with a multiplexer in the source domain, about 2,500
    flip-flops fewer. The placement picture `runs/placement.png` is still
    that of commit ad56184.
-2. Synthesis figures (`runs/synth-full.md`): the whole design at 5f3e5b3 is
-   66,771 LUT4, 54,167 flip-flops and 185 EBR against about 48,300 LUTs and
-   152 EBR, 88% of the logic cells after packing. Over budget: the four
+2. Synthesis figures (`runs/synth-full.md`): the whole design at b1aec05 is
+   67,443 LUT4, 54,391 flip-flops and 177 EBR against about 48,300 LUTs and
+   152 EBR, 89% of the logic cells after packing. Over budget: the four
    verifiers 17,669 against 6,000 (LUT RAM match tables, the rotation and
    compare, the suffix window shift and the choice of the returning slice,
    per `doc/dictionary.rst`), the four ports 13,247 against 10,000 (two
    lane pipelines a port, eight 32-bit counters, two CRC-32 units), the
-   engines 24,776 against 24,000, the dispatcher 4,644 against 2,500
+   engines 25,448 against 24,000, the dispatcher 4,644 against 2,500
    (lane-to-engine selection, gap reports, payload selection, counters),
    the store and index copies 3,004 against 1,500 (per-lane row
-   multiplexers), and `ctl_top` 1,559 against 1,500. The engines use 64
-   EBR against 56 (the position queue), the dictionary 81 against 80 and
-   the ports 40 against 16, which 8 KB lanes cannot meet.
+   multiplexers), and `ctl_top` 1,559 against 1,500. The dictionary uses
+   81 EBR against 80 and the ports 40 against 16, which 8 KB lanes cannot
+   meet.
 3. The one-engine image of commit 692cd10 met every clock on seed 1, but
    its netlist had the `-cmp2softlogic` fault (item 11), and its seed 2
    placement did not route with router1 (1,939 arcs left after 286,000

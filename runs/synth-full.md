@@ -1,18 +1,19 @@
 # Whole-design synthesis
 
-## Commit 5f3e5b3, without `-cmp2softlogic`
+## Commit b1aec05, without `-cmp2softlogic`
 
-Run: the commands of `make flow-synth` at commit 5f3e5b3 (`synth_ecp5
--noflatten -nowidelut`, eight engines), Yosys 0.69, about 12 minutes. The
-flow left out `-cmp2softlogic` from this commit on, because Yosys 0.69 maps
-it wrongly (`doc/testbench.rst`). After packing the netlist takes 74,222 of
-83,640 logic cells (88%), 53,759 flip-flops (64%), 1,409 LUT RAM write
-ports and 185 of 208 EBR.
+Run: `make flow-synth` in the CI run of commit b1aec05 (`synth_ecp5
+-noflatten -nowidelut`, eight engines), Yosys 0.69. The flow left out
+`-cmp2softlogic` from commit 5f3e5b3 on, because Yosys 0.69 maps it wrongly
+(`doc/testbench.rst`), and b1aec05 puts the engines' position queues back
+in LUT RAM. After packing the netlist takes 75,118 of 83,640 logic cells
+(89%), 53,983 flip-flops (64%), 1,521 LUT RAM write ports and 177 of 208
+EBR (85%).
 
 | Unit | Count | LUT4 | FF | EBR | DSP | Budget | Result |
 |---|---|---|---|---|---|---|---|
 | Gigabit port (`gig_port`) | 4 | 13,247 | 10,644 | 40 | 0 | 10,000 LUTs, 16 EBR | both missed |
-| Match engine | 8 | 24,776 | 18,192 | 64 | 48 | 24,000 LUTs, 56 EBR, 80 DSP | LUTs and EBR missed |
+| Match engine | 8 | 25,448 | 18,416 | 56 | 48 | 24,000 LUTs, 56 EBR, 80 DSP | LUTs missed |
 | Dictionary store and index copies (`dict_slice`, `dict_index`, `dict_config`) | 1 | 3,004 | 3,564 | 81 | 0 | 1,500 LUTs, 80 EBR | both missed |
 | Transform verifiers | 4 | 17,669 | 11,716 | 0 | 0 | 6,000 | missed |
 | Dictionary arbiter and crossbar | 1 | 944 | 1,693 | 0 | 0 | 2,000 | met |
@@ -20,7 +21,10 @@ ports and 185 of 208 EBR.
 | Flash loader and installer | 1 | 628 | 290 | 0 | 0 | 800 | met |
 | Registers, SPI, MDIO, statistics (`ctl_top`) | 1 | 1,559 | 4,940 | 0 | 0 | 1,500 | missed |
 | Engine output register slices (`skid_stage`) | 8 | 296 | 520 | 0 | 0 | none | |
-| Whole design | | 66,771 | 54,167 | 185 | 48 | 48,300 LUTs, 152 EBR, 80 DSP | LUTs and EBR missed |
+| Whole design | | 67,443 | 54,391 | 177 | 48 | 48,300 LUTs, 152 EBR, 80 DSP | LUTs and EBR missed |
+
+At 5f3e5b3, with the position queues in block RAM, the design was 66,771
+LUT4, 54,167 flip-flops and 185 EBR, 74,222 logic cells after packing.
 
 Against commit 93c097c with the option (64,392 LUT4) the design grew by
 2,379 LUT4, with the register copy change of ada1f21 between them. Most of
@@ -84,6 +88,7 @@ The requirement's figures are kept as the targets and are listed as missed.
 | 52056cf | 8 | 64,370 | 54,126 | 185 | 48 |
 | 93c097c | 8 | 64,392 | 54,166 | 185 | 48 |
 | 5f3e5b3 (without `-cmp2softlogic`) | 8 | 66,771 | 54,167 | 185 | 48 |
+| b1aec05 (without `-cmp2softlogic`) | 8 | 67,443 | 54,391 | 177 | 48 |
 
 The same flow without `-nowidelut` on f8f1bc9 gave 61,044 LUT4 cells plus
 12,653 PFUMX and 5,675 L6MUX21 against 48,704 LUT4 cells with it, so wide
