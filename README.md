@@ -155,12 +155,14 @@ Timing and resources
    the mix at lazy depth 2 (1.394 on style sheets). The decision stage is
    the limit. A lane that hands its next job to a second engine was not
    built.
-5. Without `-cmp2softlogic` the engine alone misses 120 MHz at lazy depth 2
+5. Without `-cmp2softlogic` (at 74076dc, with the position queue still in
+   block RAM) the engine alone misses 120 MHz at lazy depth 2
    on seed 3 (118.05 MHz, a path of 8.47 ns, 6.45 ns of it routing, from
    the decision's slots to the output stall counter), and `make engine-ooc`
    fails on its budget checks too: 3,538 placed logic cells against 3,000
    at depth 1 and 3,628 against 3,300 at depth 2, and 8 EBR against 7. With
-   the option every seed met at both depths.
+   the option every seed met at both depths. The engine of b1aec05 has not
+   been run out of context.
 6. Hold is a count: nextpnr 0.11.1 prints no hold slack, and
    `make flow-timing` reports the hold violations it lists
    (`doc/timing.rst`). No hold margin is known.
