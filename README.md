@@ -90,14 +90,14 @@ control unit changed.
 | Binding fair between lanes | a lane waits for at most 7 binds of other lanes, an empty engine is bound first | `make dispatch-test` |
 | Every port has a pin and an I/O standard, no bank mixes 2.5 V and 3.3 V | 80 of 205 I/O placed; every broken input rejected | `make flow-test` |
 | PLL settings | every output exact, VCO and PFD in range | `make flow-pll` |
-| Every unit alone out of context, a third above its clocks, seeds 1 to 4 | every seed met for the engine at lazy depth 1 (worst 130.26 MHz), the dictionary, the dispatcher, the port and the control unit, without `-cmp2softlogic` (`runs/ooc-units.md`); the engine at depth 2 misses on one seed (item 5) | `make engine-ooc`, `dict-ooc`, `dispatch-ooc`, `port-ooc`, `ctl-ooc` at 74076dc and 5f3e5b3 |
+| Every unit alone out of context, a third above its clocks, seeds 1 to 4 | every seed met for the engine at lazy depth 1 and 2 (worst 129.99 and 125.77 MHz), the dictionary, the dispatcher, the port and the control unit, without `-cmp2softlogic` (`runs/ooc-units.md`) | `make engine-ooc` at b1aec05, `dict-ooc`, `dispatch-ooc`, `port-ooc`, `ctl-ooc` at 74076dc and 5f3e5b3 |
 | Loader rejects a verify list outside the format | own status in `LOAD_STATUS`, golden image used | `make ctl-test`, `make model-test` |
 | Each clock domain reset alone in mid-traffic | `engine_reset`, `port_disable`, `transmit_reset`, `board_reset` pass on eight engines | `make tb-short` |
 | Arbiter and crossbar, loader LUT budgets | 944 (2,000) and 628 (800) | `make flow-synth`, `runs/synth-full.md` |
 | Four ports at line rate, eight engines, full length | `line_rate` 119.4, 119.4, 119.5, 119.4 MB/s; `line_rate_random` 119.3 to 119.7 MB/s (bar 118); `unequal_load` and `rxc_lost_full_load` pass | `make tb-long` at 2cb6a3d (previous landing), `runs/tb.md` |
 | Four-state run shows no unknown control output after reset | pass, 19,999 samples | `make tb-xcheck` at b4521b7 (previous landing) |
 | Top-level testbench line coverage (90%) | 98.0% of RTL lines on the short set | `make tb-coverage` at b4521b7 (previous landing) |
-| CI passes on a clean clone with an empty HOME | `make -j6 test` passes in 22 min 30 s on a machine shared with two place-and-route runs and the unit runs; `tb-short` 30 of 30, `flow-boundaries` clean, every drawn planted fault caught | `.ci/run` at 74076dc |
+| CI within about 20 minutes on a clean clone with an empty HOME | `make -j6 test` passes in 18 min 50 s; `tb-short` 30 of 30, `flow-boundaries` clean, every drawn planted fault caught | `.ci/run` at b1aec05 |
 
 ### Open
 
@@ -155,14 +155,12 @@ Timing and resources
    the mix at lazy depth 2 (1.394 on style sheets). The decision stage is
    the limit. A lane that hands its next job to a second engine was not
    built.
-5. Without `-cmp2softlogic` (at 74076dc, with the position queue still in
-   block RAM) the engine alone misses 120 MHz at lazy depth 2
-   on seed 3 (118.05 MHz, a path of 8.47 ns, 6.45 ns of it routing, from
-   the decision's slots to the output stall counter), and `make engine-ooc`
-   fails on its budget checks too: 3,538 placed logic cells against 3,000
-   at depth 1 and 3,628 against 3,300 at depth 2, and 8 EBR against 7. With
-   the option every seed met at both depths. The engine of b1aec05 has not
-   been run out of context.
+5. `make engine-ooc` fails on its budget check alone: at b1aec05, without
+   `-cmp2softlogic`, the engine places 3,671 logic cells against 3,000 at
+   lazy depth 1 and 3,804 against 3,300 at depth 2 (7 EBR, within budget),
+   while every seed meets 120 MHz at both depths (worst 129.99 and 125.77
+   MHz). At 74076dc, with the position queue in block RAM, depth 2 missed
+   on seed 3 (118.05 MHz).
 6. Hold is a count: nextpnr 0.11.1 prints no hold slack, and
    `make flow-timing` reports the hold violations it lists
    (`doc/timing.rst`). No hold margin is known.
@@ -228,8 +226,8 @@ Verification
     share.
 19. Under planted fault 17 the engine testbench ends in a segmentation
     fault instead of a failed check. The fault counts as caught.
-20. CI took 22 min 30 s at 74076dc on a shared machine, over the aim of 20
-    minutes.
+20. CI takes close to its aim of 20 minutes (18 min 50 s at b1aec05, 22
+    min 30 s at 74076dc on a more loaded machine).
 
 Design weaknesses
 

@@ -9,8 +9,8 @@ unit but the dispatcher is synthesized with the whole-design options, now
 Each make target fails unless every seed meets every clock.
 
 The first table is of the flow without `-cmp2softlogic` (commit 5f3e5b3
-for the port, 74076dc for the engine, the control unit and the
-dictionary, and the dispatcher, whose synthesis never used the option, at
+for the port, b1aec05 and 74076dc for the engine, 74076dc for the control
+unit and the dictionary, and the dispatcher, whose synthesis never used the option, at
 ec90ac2). The second is of the unit commits 2709944 to 4ba63c5 with
 `-cmp2softlogic` (engine c80d527, dispatcher ec90ac2, port 4ba63c5,
 dictionary 63a9709, control unit 692cd10). The figures of commit 692cd10
@@ -20,8 +20,10 @@ are kept in the last section.
 
 | Unit | Build | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Met |
 |---|---|---|---|---|---|---|---|
-| Match engine, `eng_clk` | lazy depth 1 | `make engine-ooc` | 132.59 | 130.91 | 130.26 | 130.28 | 4 of 4 |
-| Match engine, `eng_clk` | lazy depth 2 | `make engine-ooc` | 127.73 | 129.42 | 118.05 | 127.32 | 3 of 4 |
+| Match engine, `eng_clk` | lazy depth 1, b1aec05 | `make engine-ooc` | 134.95 | 131.56 | 129.99 | 130.63 | 4 of 4 |
+| Match engine, `eng_clk` | lazy depth 2, b1aec05 | `make engine-ooc` | 125.77 | 128.65 | 129.97 | 127.55 | 4 of 4 |
+| Match engine, `eng_clk` | lazy depth 1, 74076dc | `make engine-ooc` | 132.59 | 130.91 | 130.26 | 130.28 | 4 of 4 |
+| Match engine, `eng_clk` | lazy depth 2, 74076dc | `make engine-ooc` | 127.73 | 129.42 | 118.05 | 127.32 | 3 of 4 |
 | Dictionary, `eng_clk` | 8 engines | `make dict-ooc` | 136.6 | 141.0 | 135.7 | 139.9 | 4 of 4 |
 | Dictionary, `eng_clk` | 1 engine | `make dict-ooc` | 139.1 | not run | not run | not run | seed 1 |
 | Dispatcher, `eng_clk` | 8 engines | `make dispatch-ooc` | 127.80 | 125.20 | 130.16 | 135.46 | 4 of 4 |
@@ -33,11 +35,13 @@ are kept in the last section.
 | Control, `tx_clk` | 8 engines | `make ctl-ooc` | 214.3 | 248.8 | 215.9 | 276.6 | 4 of 4 |
 | Control, `rx_clk` (worst port) | 8 engines | `make ctl-ooc` | 204.8 | 237.4 | 209.4 | 219.4 | 4 of 4 |
 
-The engine at lazy depth 2 misses on seed 3 (118.05 MHz) on a path of
-8.47 ns, 6.45 ns of it routing, from the decision's slots to the output
-stall counter. Without `-cmp2softlogic` the engine places 3,538 logic cells
-at depth 1 and 3,628 at depth 2 against 3,000 and 3,300, so `make
-engine-ooc` also fails on its budget checks. The port places 3,470 logic
+At 74076dc, with the position queue's low bits in block RAM, the engine at
+lazy depth 2 missed on seed 3 (118.05 MHz) on a path of 8.47 ns, 6.45 ns of
+it routing, from the decision's slots to the output stall counter. At
+b1aec05 that memory is LUT RAM, every seed meets 120 MHz, and the engine
+places 3,671 logic cells at depth 1 and 3,804 at depth 2 against 3,000 and
+3,300 (68 LUT RAM write cells, 7 EBR), so `make engine-ooc` fails on its
+budget check alone. The port places 3,470 logic
 cells and 2,595 flip-flops, the control unit 2,264 and 8,791 with its
 input registers.
 
