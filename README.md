@@ -94,9 +94,9 @@ control unit changed.
 | Loader rejects a verify list outside the format | own status in `LOAD_STATUS`, golden image used | `make ctl-test`, `make model-test` |
 | Each clock domain reset alone in mid-traffic | `engine_reset`, `port_disable`, `transmit_reset`, `board_reset` pass on eight engines | `make tb-short` |
 | Arbiter and crossbar, loader LUT budgets | 944 (2,000) and 628 (800) | `make flow-synth`, `runs/synth-full.md` |
-| Four ports at line rate, eight engines, full length | `line_rate` 119.4, 119.4, 119.5, 119.4 MB/s; `line_rate_random` 119.3 to 119.7 MB/s (bar 118); `unequal_load` and `rxc_lost_full_load` pass | `make tb-long` at 2cb6a3d (previous landing), `runs/tb.md` |
-| Four-state run shows no unknown control output after reset | pass, 19,999 samples | `make tb-xcheck` at b4521b7 (previous landing) |
-| Top-level testbench line coverage (90%) | 98.0% of RTL lines on the short set | `make tb-coverage` at b4521b7 (previous landing) |
+| Four ports at line rate, eight engines, full length | `line_rate` 119.4, 119.4, 119.5, 119.4 MB/s; `line_rate_random` 119.3 to 119.7 MB/s (bar 118); `unequal_load` and `rxc_lost_full_load` pass | `make tb-long` at 2cb6a3d (previous landing, not rerun), `runs/tb.md` |
+| Four-state run shows no unknown control output after reset | pass, 19,999 samples | `make tb-xcheck` at b4521b7 (previous landing, not rerun) |
+| Top-level testbench line coverage (90%) | 98.0% of RTL lines on the short set | `make tb-coverage` at b4521b7 (previous landing, not rerun) |
 | CI within about 20 minutes on a clean clone with an empty HOME | `make -j6 test` passes in 18 min 50 s; `tb-short` 30 of 30, `flow-boundaries` clean, every drawn planted fault caught | `.ci/run` at b1aec05 |
 
 ### Open
