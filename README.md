@@ -72,9 +72,8 @@ The figures below come from the commits of this landing (c02be25 to the
 commit of this README) and, where a row says so, from the commits of the
 previous landing (b8830b8 to a848971), each with the make target that
 produced it. The run records in `runs/` name the commit of each run. The
-full-length runs, the coverage and the four-state run were not repeated on
-the RTL of this landing, whose dispatcher, ports, engines, dictionary and
-control unit changed.
+full-length runs were not repeated on the RTL of this landing, whose
+dispatcher, ports, engines, dictionary and control unit changed.
 
 ### Met
 
@@ -95,8 +94,8 @@ control unit changed.
 | Each clock domain reset alone in mid-traffic | `engine_reset`, `port_disable`, `transmit_reset`, `board_reset` pass on eight engines | `make tb-short` |
 | Arbiter and crossbar, loader LUT budgets | 944 (2,000) and 628 (800) | `make flow-synth`, `runs/synth-full.md` |
 | Four ports at line rate, eight engines, full length | `line_rate` 119.4, 119.4, 119.5, 119.4 MB/s; `line_rate_random` 119.3 to 119.7 MB/s (bar 118); `unequal_load` and `rxc_lost_full_load` pass | `make tb-long` at 2cb6a3d (previous landing, not rerun), `runs/tb.md` |
-| Four-state run shows no unknown control output after reset | pass, 19,999 samples | `make tb-xcheck` at b4521b7 (previous landing, not rerun) |
-| Top-level testbench line coverage (90%) | 98.0% of RTL lines on the short set | `make tb-coverage` at b4521b7 (previous landing, not rerun) |
+| Four-state run shows no unknown control output after reset | pass, 19,999 samples in the 20 µs after reset | `make tb-xcheck` at e83c2b9 (the RTL of b1aec05) |
+| Top-level testbench line coverage (90%) | 98.1% of RTL lines (3,102 of 3,162) on the short set, eight-engine build | `make tb-coverage` at e83c2b9 (the RTL of b1aec05) |
 | CI within about 20 minutes on a clean clone with an empty HOME | `make -j6 test` passes in 18 min 50 s; `tb-short` 30 of 30, `flow-boundaries` clean, every drawn planted fault caught | `.ci/run` at b1aec05 |
 
 ### Open
@@ -179,9 +178,8 @@ Verification
 
 10. The line-rate bar for responses under 1 KB is taken as 98.1% of what
     their own frames allow on the line (`doc/testbench.rst`). `line_rate`
-    leaves out the eight responses over 100 KB. `make tb-long`,
-    `make tb-coverage` and `make tb-xcheck` were not repeated on the RTL of
-    this landing.
+    leaves out the eight responses over 100 KB. `make tb-long` was not
+    repeated on the RTL of this landing.
 11. Yosys 0.69's `-cmp2softlogic` maps a comparison whose constant is the
     left operand with the equal case inverted (`doc/testbench.rst`). The
     gate-level smoke test found it on the one-engine netlist of a848971,
