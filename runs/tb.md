@@ -99,3 +99,11 @@ synchronizers never saw an edge on their asynchronous set.
 The gate-level smoke test on the synthesized netlist was not built.
 `rx_reset_first_cycle` passes, and its timing check was not seen to fail on
 a late frame.
+
+## Coverage and four-state run at e83c2b9
+
+On the RTL of commit b1aec05 (run at e83c2b9, which changes documents
+only), `make tb-coverage TB_JOBS=3` passed all 30 tests of the short set
+and covered 98.1% of the RTL lines (3,102 of 3,162), and `make tb-xcheck`
+passed with 19,999 samples and no unknown output in the 20 µs after the
+card domains leave reset. The full-length runs were not repeated.
