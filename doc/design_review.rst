@@ -334,7 +334,8 @@ its severity, the fix, and the test or run that covers it. A cover marked
        returned wrong command streams.
      - high
      - The flow and the unit syntheses leave the option out.
-     - ``make gate-smoke GATE_ENGINES=1`` (:doc:`testbench`)
+     - ``make gate-smoke GATE_ENGINES=1`` (:doc:`testbench`), which passes
+       at b1aec05
    * - 36
      - The engine's netlist with the position queue's low bits in a block
        RAM marked ``(* no_rw_check *)`` failed the engine's unit testbench

@@ -735,7 +735,9 @@ testbench on the netlist of ``match_engine`` alone (synthesized by hand with
 the flow's options) failed at cycle 677 of seed 1, and passed with every
 frame of its 72 jobs equal to the model when the low bits of the position
 queue, a block RAM marked ``no_rw_check`` since c80d527, were put in LUT
-RAM. Commit b1aec05 does that.
+RAM. Commit b1aec05 does that, and on it ``make gate-smoke GATE_ENGINES=1``
+passes: the boot with a dictionary took 1,797 s, and ``smoke`` passed with
+every job equal to the model (119 µs simulated in 8.2 s).
 
 Run times
 ~~~~~~~~~

@@ -94,6 +94,7 @@ dispatcher, ports, engines, dictionary and control unit changed.
 | Each clock domain reset alone in mid-traffic | `engine_reset`, `port_disable`, `transmit_reset`, `board_reset` pass on eight engines | `make tb-short` |
 | Arbiter and crossbar, loader LUT budgets | 944 (2,000) and 628 (800) | `make flow-synth`, `runs/synth-full.md` |
 | Four ports at line rate, eight engines, full length | `line_rate` 119.4, 119.4, 119.5, 119.4 MB/s; `line_rate_random` 119.3 to 119.7 MB/s (bar 118); `unequal_load` and `rxc_lost_full_load` pass | `make tb-long` at 2cb6a3d (previous landing, not rerun), `runs/tb.md` |
+| Gate-level smoke test on the synthesized one-engine netlist | `smoke` passes: boot with a dictionary, register path, one job a port equal to the model (the eight-engine run has not finished, item 12) | `make gate-smoke GATE_ENGINES=1` at b1aec05 |
 | Four-state run shows no unknown control output after reset | pass, 19,999 samples in the 20 µs after reset | `make tb-xcheck` at e83c2b9 (the RTL of b1aec05) |
 | Top-level testbench line coverage (90%) | 98.1% of RTL lines (3,102 of 3,162) on the short set, eight-engine build | `make tb-coverage` at e83c2b9 (the RTL of b1aec05) |
 | CI within about 20 minutes on a clean clone with an empty HOME | `make -j6 test` passes in 18 min 50 s; `tb-short` 30 of 30, `flow-boundaries` clean, every drawn planted fault caught | `.ci/run` at b1aec05 |
@@ -189,8 +190,8 @@ Verification
     gate-smoke`, part of `make release`) has never finished: its boot
     alone takes an estimated 2 h 50 min. On the one-engine netlist without
     `-cmp2softlogic` it failed at 652a458 (jobs ended with nothing
-    consumed) because of item 13; the run at b1aec05 is in the last lines
-    of this list. `make gate-check-test` was run only on the netlist of
+    consumed) because of item 13, and passes at b1aec05. `make
+    gate-check-test` was run only on the netlist of
     a848971. The run has no delays and two states, and shares the
     `sim/ecp5` models with the RTL testbench.
 13. The engine's position queue kept its low bits in a block RAM marked
