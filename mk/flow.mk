@@ -32,22 +32,15 @@ $(FLOW_CELLS): $(FLOW_YOSYS)/ecp5/cells_bb.v $(FLOW_YOSYS)/ecp5/cells_sim.v
 	grep -q '^module DP16KD(' $@.tmp
 	mv $@.tmp $@
 
-# synthesis, hierarchy kept for the per-module figures and flattened for nextpnr; -cmp2softlogic is
-# left out because Yosys 0.69 maps a comparison whose constant is the left operand with the equal case
-# inverted (5 < b gives 1 at b = 5), which the gate-level smoke test found
+# synthesis, hierarchy kept for the per-module figures and flattened for nextpnr (flow/synth.py)
 flow-synth: $(FLOW_OUT)/synth.json
 
-$(FLOW_OUT)/synth.json: $(shell cat $(FLOW_SOURCES)) $(FLOW_SOURCES) $(FLOW_CELLS)
+$(FLOW_OUT)/synth.json: $(shell cat $(FLOW_SOURCES)) $(FLOW_SOURCES) $(FLOW_CELLS) flow/synth.py
 	@mkdir -p $(FLOW_OUT)
-	yosys -q -l $(FLOW_OUT)/synth.log -p "\
-	  read_slang -v $(FLOW_CELLS) -f $(FLOW_SOURCES) --top $(FLOW_TOP) $(FLOW_GENERICS) --best-effort-hierarchy; \
-	  hierarchy -top $(FLOW_TOP); \
-	  synth_ecp5 -top $(FLOW_TOP) -noflatten -nowidelut; \
-	  tee -q -o $(FLOW_OUT)/stat.txt stat -top $(FLOW_TOP); \
-	  tee -q -o $(FLOW_OUT)/stat.json stat -json -top $(FLOW_TOP); \
-	  flatten; \
-	  opt_clean; \
-	  write_json $@.tmp"
+	FLOW_CELLS=$(FLOW_CELLS) FLOW_SOURCES=$(FLOW_SOURCES) FLOW_TOP=$(FLOW_TOP) FLOW_GENERICS="$(FLOW_GENERICS)" \
+	  FLOW_OUT=$(FLOW_OUT) yosys -q -l $(FLOW_OUT)/synth.log -y flow/synth.py
+	grep -q '^small_resets: ' $(FLOW_OUT)/synth.log
+	grep -q '^synth: done' $(FLOW_OUT)/synth.log
 	python3 flow/synth_stats.py $(FLOW_OUT)/stat.json --top $(FLOW_TOP) > $(FLOW_OUT)/units.txt
 	cat $(FLOW_OUT)/units.txt
 	mv $@.tmp $@
