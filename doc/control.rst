@@ -115,38 +115,41 @@ the start of an access and are steady from the request to the acknowledge.
 A clear per shadow, as before, gave about 85 reset nets that nextpnr could
 not place (:doc:`design_review` finding 34).
 
-Because at most one shadow is nonzero, ``ctl_gather`` ORs four shadows of
-any domains in one LUT4 (a leaf) and joins eight leaves through a PFUMX and
-two levels of L6MUX21, which cost no LUT. A group mux of two LUT4 per bit
-then picks one of the three trees or the register read data. Until the
-snapshot is done the register bank points the group mux at the register read
-data, which is zero for a counter, so a snapshot that has not completed by
-the 31st rising edge reads as zero. The 96 counters of the eight-engine
-build fill 24 leaves.
+Because at most one shadow is nonzero, the shadows of one source are ORed
+beside it into one word: the six of each engine, the nine of each port (its
+five receive counters, its three transmit counters and ``LANE_STATE``, from
+three domains) and the twelve dispatcher counters. The placer then keeps
+each shadow near its counter, and only one word per source crosses the
+device. ``ctl_gather`` ORs four such words in one LUT4 (a leaf) and joins
+up to eight leaves through a PFUMX and two levels of L6MUX21, which cost no
+LUT. A group mux of two LUT4 per bit then picks the tree or the register
+read data. Until the snapshot is done the register bank points the group
+mux at the register read data, which is zero for a counter, so a snapshot
+that has not completed by the 31st rising edge reads as zero. When the
+shadows of 24 leaves met in one gather tree, each with four shadows of
+different sources, the tree pulled about 3,000 flip-flops of six clocks into
+one place, and nextpnr could not legalise them (``runs/pnr-full.md``).
 
 .. list-table:: Leaves, eight engines
    :header-rows: 1
 
-   * - Leaves
-     - Counters, four to a leaf
-   * - 0 to 11
-     - ``ENG_*`` kind *k* (0 jobs to 5 stall job) of engine *e* as engine
-       counter 8\ *k* + *e*
-   * - 12 to 15
-     - ``LANE_STATE``, ``JOB_BINDS`` and ``GAP_REPORTS`` of ports 0 to 3,
-       then ``ABORT_GAP``, ``ABORT_RESET``, ``ABORT_TIMEOUT`` and
-       ``ABORT_CLOCK``
-   * - 16 to 19
-     - ``RX_FRAMES``, ``RX_FCS_ERRORS``, ``RX_DROPPED`` and ``RX_GAPS``, one
-       leaf each, of ports 0 to 3
-   * - 20 to 22
-     - ``TX_FRAMES``, ``TX_CREDIT_FRAMES`` and ``CLOCK_LOSSES`` of ports 0
-       to 3
-   * - 23
-     - ``RX_LANE_RESETS`` of ports 0 to 3
+   * - Leaf
+     - Members
+   * - 0
+     - Engines 0 to 3, each the OR of its ``ENG_*`` shadows (engine counter
+       *k* × ``ENGINES`` + *e* for kind *k*, 0 jobs to 5 stall job)
+   * - 1
+     - Engines 4 to 7
+   * - 2
+     - Ports 0 to 3, each the OR of ``RX_FRAMES``, ``RX_FCS_ERRORS``,
+       ``RX_DROPPED``, ``RX_GAPS``, ``RX_LANE_RESETS``, ``TX_FRAMES``,
+       ``TX_CREDIT_FRAMES``, ``CLOCK_LOSSES`` and ``LANE_STATE`` of the port
+   * - 3
+     - The dispatcher: ``JOB_BINDS`` and ``GAP_REPORTS`` of ports 0 to 3,
+       ``ABORT_GAP``, ``ABORT_RESET``, ``ABORT_TIMEOUT`` and ``ABORT_CLOCK``
 
-With fewer engines the engine counters are numbered *k* × ``ENGINES`` + *e*
-and packed the same way (six leaves at one engine). ``ctl_mux`` builds the
+With one engine, leaf 0 holds engine 0 alone, then the ports and the
+dispatcher follow as leaves 1 and 2. ``ctl_mux`` builds the
 group mux from LUT4, PFUMX and L6MUX21 cells in synthesis, and
 ``ctl_gather`` its leaves and trees. Simulation uses plain descriptions, and
 ``mux_check.sh`` compares the two on random inputs.

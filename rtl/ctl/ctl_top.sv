@@ -75,8 +75,9 @@ module ctl_top
 
   localparam int SNAPSHOTS = 2 + PORTS;
   localparam int ENG_COUNTERS = 6 * ENGINES + 16;
-  localparam int ENG_LEAVES = (ENG_COUNTERS + 3) / 4;
-  localparam int LEAVES = ENG_LEAVES + 8;
+  localparam int ENG_BASE = 6 * ENGINES;
+  localparam int ENGINE_LEAVES = (ENGINES + 3) / 4;
+  localparam int LEAVES = ENGINE_LEAVES + 2;
   localparam int LEAF_BITS = 3 + $clog2((LEAVES + 7) / 8 + 1);
 
   // status into ctl_clk
@@ -166,8 +167,9 @@ module ctl_top
   assign mdio_right_oe = mdio_oe && mdio_bus;
 
   // counter snapshots
-  // Every counter has a shadow in its own domain, held at zero unless it is the one selected, and one
-  // gather tree brings the selected shadow to the SPI slave.
+  // Every counter has a shadow in its own domain, held at zero unless it is the one selected. The
+  // shadows of one engine, one port or the dispatcher are ORed beside it, so the shadows stay near
+  // their counters and only one word from each source reaches the gather tree.
   logic [ENG_COUNTERS-1:0][31:0] eng_counters, eng_shadows;
   logic [11:0][31:0] tx_counters, tx_shadows;
   logic [PORTS-1:0][4:0][31:0] rx_shadows;
@@ -183,7 +185,7 @@ module ctl_top
     assign eng_counters[5 * ENGINES + e] = eng_stall_job[e];
   end
 
-  assign eng_counters[ENG_COUNTERS-1:6 * ENGINES] = {
+  assign eng_counters[ENG_COUNTERS-1:ENG_BASE] = {
     stat_clock_ends, stat_timeout_ends, stat_reset_ends, stat_gap_ends, stat_gap_reports, stat_binds, lane_state
   };
   assign tx_counters = {clock_losses, tx_credit_frames, tx_frames};
@@ -201,25 +203,41 @@ module ctl_top
     .dst_req(snap_req[1]), .dst_ack(snap_ack[1]), .dst_shadow(tx_shadows)
   );
 
-  // leaves: engine counters, four receive counters of the four ports, transmit counters, lane resets
-  for (genvar j = 0; j < ENG_LEAVES; j++) begin : g_eng_leaf
+  // leaves: four engines each, the four ports, the dispatcher
+  logic [31:0] engine_word [ENGINES];
+  logic [31:0] port_word [PORTS];
+  logic [31:0] dispatch_word;
+
+  for (genvar e = 0; e < ENGINES; e++) begin : g_engine_word
+    assign engine_word[e] = eng_shadows[e] | eng_shadows[ENGINES + e] | eng_shadows[2 * ENGINES + e] |
+                            eng_shadows[3 * ENGINES + e] | eng_shadows[4 * ENGINES + e] |
+                            eng_shadows[5 * ENGINES + e];
+  end
+
+  for (genvar n = 0; n < PORTS; n++) begin : g_port_word
+    assign port_word[n] = rx_shadows[n][0] | rx_shadows[n][1] | rx_shadows[n][2] | rx_shadows[n][3] |
+                          rx_shadows[n][4] | tx_shadows[n] | tx_shadows[4 + n] | tx_shadows[8 + n] |
+                          eng_shadows[ENG_BASE + n];
+  end
+
+  always_comb begin
+    dispatch_word = '0;
+    for (int k = 4; k < 16; k++)
+      dispatch_word |= eng_shadows[ENG_BASE + k];
+  end
+
+  for (genvar l = 0; l < LEAVES; l++) begin : g_leaf
     for (genvar m = 0; m < 4; m++) begin : g_member
-      if (4 * j + m < ENG_COUNTERS) begin : g_used
-        assign leaves[j][m] = eng_shadows[4 * j + m];
+      if (l < ENGINE_LEAVES && 4 * l + m < ENGINES) begin : g_engine
+        assign leaves[l][m] = engine_word[4 * l + m];
+      end else if (l == ENGINE_LEAVES) begin : g_port
+        assign leaves[l][m] = port_word[m];
+      end else if (l == ENGINE_LEAVES + 1 && m == 0) begin : g_dispatch
+        assign leaves[l][m] = dispatch_word;
       end else begin : g_unused
-        assign leaves[j][m] = '0;
+        assign leaves[l][m] = '0;
       end
     end
-  end
-
-  for (genvar k = 0; k < 5; k++) begin : g_rx_leaf
-    for (genvar n = 0; n < PORTS; n++) begin : g_port
-      assign leaves[ENG_LEAVES + (k < 4 ? k : 7)][n] = rx_shadows[n][k];
-    end
-  end
-
-  for (genvar j = 0; j < 3; j++) begin : g_tx_leaf
-    assign leaves[ENG_LEAVES + 4 + j] = tx_shadows[4 * j +: 4];
   end
 
   // the plain registers join as the last input of the tree, so the SPI slave reads everything from it

@@ -3,9 +3,9 @@ module reg_bank
 #(
   parameter int ENGINES = 8,
   localparam int SNAPSHOTS = 2 + PORTS,
-  localparam int ENG_COUNTERS = 6 * ENGINES + 16,
-  localparam int ENG_LEAVES = (ENG_COUNTERS + 3) / 4,
-  localparam int GROUPS = (ENG_LEAVES + 15) / 8,
+  localparam int ENGINE_LEAVES = (ENGINES + 3) / 4,
+  localparam int LEAVES = ENGINE_LEAVES + 2,
+  localparam int GROUPS = (LEAVES + 7) / 8,
   localparam int LEAF_BITS = 3 + $clog2(GROUPS + 1)
 ) (
   input  logic                       clk,
@@ -88,13 +88,20 @@ module reg_bank
   logic [1:0] port;
   logic [2:0] snap_domain;
   logic [5:0] select;
+  logic [LEAF_BITS-1:0] leaf;
   logic in_reset;
+
+  // Leaves of the gather tree: four engines each, then the ports, then the dispatcher. Each member
+  // is the OR of the shadows kept beside one engine, one port or the dispatcher.
+  localparam logic [LEAF_BITS-1:0] PORT_LEAF = LEAF_BITS'(ENGINE_LEAVES);
+  localparam logic [LEAF_BITS-1:0] DISPATCH_LEAF = LEAF_BITS'(ENGINE_LEAVES + 1);
 
   always_comb begin
     kind = REG_NONE;
     port = access_addr[7:6];
     snap_domain = 3'(SNAP_ENG);
     select = '0;
+    leaf = DISPATCH_LEAF;
     in_reset = 1'b0;
 
     if (access_addr[15:8] == 8'h00 && access_addr[1:0] == 2'b00) begin
@@ -113,6 +120,7 @@ module reg_bank
           kind = REG_COUNTER;
           snap_domain = 3'(SNAP_ENG);
           select = 6'(ENG_BASE + 12) + 6'(access_addr[3:2]);
+          leaf = DISPATCH_LEAF;
           in_reset = eng_in_reset;
         end
         6'h08: kind = REG_MDIO_CMD;
@@ -130,18 +138,21 @@ module reg_bank
           kind = REG_COUNTER;
           snap_domain = 3'(SNAP_RX) + 3'(port);
           select = access_addr[5:2] == 4'd12 ? 6'd4 : {4'd0, 2'(access_addr[5:2] - 4'd2)};
+          leaf = PORT_LEAF;
           in_reset = rx_in_reset[port];
         end
         4'd6, 4'd7, 4'd8: begin
           kind = REG_COUNTER;
           snap_domain = 3'(SNAP_TX);
           select = {2'd0, 2'(access_addr[5:2] - 4'd6), port};
+          leaf = PORT_LEAF;
           in_reset = tx_in_reset;
         end
         4'd9, 4'd10, 4'd11: begin
           kind = REG_COUNTER;
           snap_domain = 3'(SNAP_ENG);
           select = 6'(ENG_BASE) + {2'd0, 2'(access_addr[5:2] - 4'd9), port};
+          leaf = access_addr[5:2] == 4'd9 ? PORT_LEAF : DISPATCH_LEAF;
           in_reset = eng_in_reset;
         end
         default: ;
@@ -153,21 +164,10 @@ module reg_bank
       kind = REG_COUNTER;
       snap_domain = 3'(SNAP_ENG);
       select = 6'(32'(access_addr[4:2]) * ENGINES) + 6'(access_addr[7:5]);
+      leaf = LEAF_BITS'(access_addr[7:7]);
       in_reset = eng_in_reset;
     end
   end
-
-  // leaf of the gather tree: engine counters, four receive counters of the four ports, transmit counters,
-  // then the receive lane resets
-  logic [LEAF_BITS-1:0] leaf;
-
-  always_comb
-    if (snap_domain == 3'(SNAP_ENG))
-      leaf = LEAF_BITS'(select[5:2]);
-    else if (snap_domain == 3'(SNAP_TX))
-      leaf = LEAF_BITS'(ENG_LEAVES + 4) + LEAF_BITS'(select[3:2]);
-    else
-      leaf = LEAF_BITS'(ENG_LEAVES) + (select[2] ? LEAF_BITS'(7) : LEAF_BITS'(select[1:0]));
 
   // registers
   logic [PORTS-1:0][15:0] mac_hi;

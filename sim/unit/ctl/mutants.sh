@@ -18,7 +18,7 @@ status_bit|spi_slave.sv|s/7'd29: miso <= is_read \&\& status\[1\];/7'd29: miso <
 crc_polynomial|flash_loader.sv|s/32'hEDB8_8320/32'hEDB8_8321/|--test loader --flash IMAGES/flash_good.bin
 verify_count_offset|dict_installer.sv|s/if (at == 17'd15) begin/if (at == 17'd14) begin/|--test loader --flash IMAGES/flash_good.bin
 mdio_turnaround|mdio_master.sv|s/TURNAROUND = 46/TURNAROUND = 47/|--test mdio
-tx_counter_select|reg_bank.sv|s/LEAF_BITS'(ENG_LEAVES + 4) + LEAF_BITS'(select\[3:2\])/LEAF_BITS'(ENG_LEAVES + 4) + LEAF_BITS'(select[1:0])/|--test snapshot
+tx_counter_select|reg_bank.sv|/4'd6, 4'd7, 4'd8: begin/,/in_reset = tx_in_reset/s/leaf = PORT_LEAF;/leaf = DISPATCH_LEAF;/|--test snapshot
 fifo_clear_ack|image_fifo.sv|s/wr_ack <= rd_clear_at_wr \&\& wr_hold_last;/wr_ack <= 1'b0;/|--test loader --flash IMAGES/flash_good.bin
 hold_update|ctl_hold_crossing.sv|s/dirty <= 1'b1;/dirty <= 1'b0;/|--test spi_registers
 failed_interrupt|reg_bank.sv|s/load_done \&\& load_failed, load_done/load_done, load_done/|--test loader --flash IMAGES/flash_good.bin
@@ -28,7 +28,7 @@ verify_check|flash_loader.sv|s/          verify_bad <= 1'b1;/          verify_ba
 verify_omit_type|flash_loader.sv|s/return previous != 8'd1/return previous != 8'd0/|--test loader --flash IMAGES/flash_verify_edge.bin
 abort_select|reg_bank.sv|s/select = 6'(ENG_BASE + 12) + 6'(access_addr\[3:2\]);/select = 6'(ENG_BASE + 8) + 6'(access_addr[3:2]);/|--test snapshot
 tx_reset_bit|reg_bank.sv|s/tx_reset <= access_wdata\[1\];/tx_reset <= access_wdata[2];/|--test spi_in_reset
-shadow_async_clear|stat_snapshot.sv|s/always_ff @(posedge src_clk or negedge keep\[i\])/always_ff @(posedge src_clk)/|--test snapshot
+shadow_async_clear|stat_snapshot.sv|s/always_ff @(posedge src_clk or negedge open)/always_ff @(posedge src_clk)/|--test snapshot
 gather_leaf|ctl_gather_tree.sv|s/16'hFFFE)) leaf/16'hFFFC)) leaf/|mux
 LIST
 
