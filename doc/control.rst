@@ -100,35 +100,34 @@ handshake has four phases, so a reset on either side returns it to idle. The
 round trip takes at most five ``ctl_clk`` and four source cycles, about
 150 ns, well inside the 700 ns between the address and the data.
 
-Every shadow except the selected counter's is held at zero, in every
-domain. The clear is asynchronous because a receive domain can lose its
-clock with a value captured, and a synchronous clear would leave that value
-in the tree. Each domain has one clear for all its shadows, from a
-``ctl_clk`` flip-flop that is low while the domain is not the target and in
-the cycle after the target or the select changes. Only the selected shadow
-loads. Above eight counters a domain decodes the select into two one-hot
-``ctl_clk`` registers for the load enables, and with fewer counters it
-compares the select directly. The request is passed on a ``ctl_clk`` cycle
-late, so the clear releases in the same cycle as the request and at least
-two source cycles before the capture. The select and domain change only at
-the start of an access and are steady from the request to the acknowledge.
-A clear per shadow, as before, gave about 85 reset nets that nextpnr could
-not place (:doc:`design_review` finding 34).
+Only the selected shadow loads. Above eight counters a domain decodes the
+select into two one-hot ``ctl_clk`` registers for the load enables, and with
+fewer counters it compares the select directly. The request is passed on a
+``ctl_clk`` cycle late, so the load enables have settled when it reaches
+the source. The select and domain change only at the start of an access and
+are steady from the request to the acknowledge. The shadows have no reset
+and keep their last capture, so a shadow of a receive domain that has lost
+its clock still holds a value.
 
-Because at most one shadow is nonzero, the shadows of one source are ORed
-beside it into one word: the six of each engine, the nine of each port (its
-five receive counters, its three transmit counters and ``LANE_STATE``, from
-three domains) and the twelve dispatcher counters. The placer then keeps
-each shadow near its counter, and only one word per source crosses the
-device. ``ctl_gather`` ORs four such words in one LUT4 (a leaf) and joins
+The load enables also gate the shadows into the gather tree, so every
+gated shadow but the selected one is zero. The gated shadows of one source
+are ORed beside it into one word: the six of each engine, the nine of each
+port (its five receive counters, its three transmit counters and
+``LANE_STATE``, from three domains) and the twelve dispatcher counters. The
+placer then keeps each shadow near its counter, in the tiles of that
+counter's clock, and only one word per source crosses the device. Earlier
+versions held every unselected shadow at zero by an asynchronous clear per
+domain and ORed four shadows of different sources in each leaf. That pulled
+about 3,000 flip-flops of six clocks and their own clear nets into one
+place, and nextpnr could not legalise them (``runs/pnr-full.md``,
+:doc:`design_review` finding 34).
+
+``ctl_gather`` ORs four such words in one LUT4 (a leaf) and joins
 up to eight leaves through a PFUMX and two levels of L6MUX21, which cost no
 LUT. A group mux of two LUT4 per bit then picks the tree or the register
 read data. Until the snapshot is done the register bank points the group
 mux at the register read data, which is zero for a counter, so a snapshot
-that has not completed by the 31st rising edge reads as zero. When the
-shadows of 24 leaves met in one gather tree, each with four shadows of
-different sources, the tree pulled about 3,000 flip-flops of six clocks into
-one place, and nextpnr could not legalise them (``runs/pnr-full.md``).
+that has not completed by the 31st rising edge reads as zero.
 
 .. list-table:: Leaves, eight engines
    :header-rows: 1

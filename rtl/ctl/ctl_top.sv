@@ -167,13 +167,20 @@ module ctl_top
   assign mdio_right_oe = mdio_oe && mdio_bus;
 
   // counter snapshots
-  // Every counter has a shadow in its own domain, held at zero unless it is the one selected. The
-  // shadows of one engine, one port or the dispatcher are ORed beside it, so the shadows stay near
-  // their counters and only one word from each source reaches the gather tree.
+  // Every counter has a shadow in its own domain. The shadows of one engine, one port or the
+  // dispatcher are gated by their load enables and ORed beside it, so they stay near their counters
+  // and only one word from each source reaches the gather tree.
   logic [ENG_COUNTERS-1:0][31:0] eng_counters, eng_shadows;
   logic [11:0][31:0] tx_counters, tx_shadows;
   logic [PORTS-1:0][4:0][31:0] rx_shadows;
+  logic [ENG_COUNTERS-1:0] eng_keep;
+  logic [11:0] tx_keep;
+  logic [PORTS-1:0][4:0] rx_keep;
   logic [LEAVES-1:0][3:0][31:0] leaves;
+
+  function automatic logic [31:0] kept(input logic [31:0] shadow, input logic keep);
+    kept = keep ? shadow : '0;
+  endfunction
 
   // engine counters by kind and engine, then the port and cause counters
   for (genvar e = 0; e < ENGINES; e++) begin : g_engine
@@ -194,13 +201,13 @@ module ctl_top
     .src_clk(eng_clk), .src_rst(eng_rst), .src_value(eng_counters),
     .dst_clk(ctl_clk), .dst_rst(ctl_rst), .dst_target(snap_target[0]),
     .dst_select(snap_select[$clog2(ENG_COUNTERS)-1:0]),
-    .dst_req(snap_req[0]), .dst_ack(snap_ack[0]), .dst_shadow(eng_shadows)
+    .dst_req(snap_req[0]), .dst_ack(snap_ack[0]), .dst_keep(eng_keep), .dst_shadow(eng_shadows)
   );
 
   stat_snapshot #(.COUNT(12)) tx_snapshot (
     .src_clk(tx_clk), .src_rst(tx_rst), .src_value(tx_counters),
     .dst_clk(ctl_clk), .dst_rst(ctl_rst), .dst_target(snap_target[1]), .dst_select(snap_select[3:0]),
-    .dst_req(snap_req[1]), .dst_ack(snap_ack[1]), .dst_shadow(tx_shadows)
+    .dst_req(snap_req[1]), .dst_ack(snap_ack[1]), .dst_keep(tx_keep), .dst_shadow(tx_shadows)
   );
 
   // leaves: four engines each, the four ports, the dispatcher
@@ -209,21 +216,27 @@ module ctl_top
   logic [31:0] dispatch_word;
 
   for (genvar e = 0; e < ENGINES; e++) begin : g_engine_word
-    assign engine_word[e] = eng_shadows[e] | eng_shadows[ENGINES + e] | eng_shadows[2 * ENGINES + e] |
-                            eng_shadows[3 * ENGINES + e] | eng_shadows[4 * ENGINES + e] |
-                            eng_shadows[5 * ENGINES + e];
+    always_comb begin
+      engine_word[e] = '0;
+      for (int k = 0; k < 6; k++)
+        engine_word[e] |= kept(eng_shadows[k * ENGINES + e], eng_keep[k * ENGINES + e]);
+    end
   end
 
   for (genvar n = 0; n < PORTS; n++) begin : g_port_word
-    assign port_word[n] = rx_shadows[n][0] | rx_shadows[n][1] | rx_shadows[n][2] | rx_shadows[n][3] |
-                          rx_shadows[n][4] | tx_shadows[n] | tx_shadows[4 + n] | tx_shadows[8 + n] |
-                          eng_shadows[ENG_BASE + n];
+    always_comb begin
+      port_word[n] = kept(eng_shadows[ENG_BASE + n], eng_keep[ENG_BASE + n]);
+      for (int k = 0; k < 5; k++)
+        port_word[n] |= kept(rx_shadows[n][k], rx_keep[n][k]);
+      for (int k = 0; k < 3; k++)
+        port_word[n] |= kept(tx_shadows[4 * k + n], tx_keep[4 * k + n]);
+    end
   end
 
   always_comb begin
     dispatch_word = '0;
     for (int k = 4; k < 16; k++)
-      dispatch_word |= eng_shadows[ENG_BASE + k];
+      dispatch_word |= kept(eng_shadows[ENG_BASE + k], eng_keep[ENG_BASE + k]);
   end
 
   for (genvar l = 0; l < LEAVES; l++) begin : g_leaf
@@ -250,7 +263,8 @@ module ctl_top
       .src_clk(rx_clk[n]), .src_rst(rx_rst[n]),
       .src_value({rx_lane_resets[n], rx_gaps[n], rx_dropped[n], rx_fcs_errors[n], rx_frames[n]}),
       .dst_clk(ctl_clk), .dst_rst(ctl_rst), .dst_target(snap_target[2 + n]), .dst_select(snap_select[2:0]),
-      .dst_req(snap_req[2 + n]), .dst_ack(snap_ack[2 + n]), .dst_shadow(rx_shadows[n])
+      .dst_req(snap_req[2 + n]), .dst_ack(snap_ack[2 + n]), .dst_keep(rx_keep[n]),
+      .dst_shadow(rx_shadows[n])
     );
 
     // configuration out

@@ -13,44 +13,40 @@ module stat_snapshot #(
   input  logic [SELECT_BITS-1:0]      dst_select,
   input  logic                        dst_req,
   output logic                        dst_ack,
+  output logic [COUNT-1:0]            dst_keep,
   output logic [COUNT-1:0][WIDTH-1:0] dst_shadow
 );
 
   logic req_seen;
   logic ack;
-  logic [SELECT_BITS:0] last_access;
-  logic open, req_late;
+  logic req_late;
 
-  // Every shadow of the domain is cleared in the cycle after the target or the select changes, by
-  // one asynchronous clear for the whole domain. The request is passed on a cycle late, so the clear
-  // releases in the same ctl_clk cycle as the request and at least two source cycles before the
-  // capture. One clear net per domain, rather than one per shadow, lets the placer pack the shadows.
+  // the request is passed on a cycle late, so the load enables below are settled when it arrives
   always_ff @(posedge dst_clk or posedge dst_rst)
-    if (dst_rst) begin
-      last_access <= '0;
-      open <= 1'b0;
+    if (dst_rst)
       req_late <= 1'b0;
-    end else begin
-      last_access <= {dst_target, dst_select};
-      open <= dst_target && {dst_target, dst_select} == last_access;
+    else
       req_late <= dst_req;
-    end
 
   ctl_sync req_sync (.clk(src_clk), .rst(src_rst), .d(req_late), .q(req_seen));
 
-  // four-phase handshake, so a reset on either side returns it to idle
+  // Four-phase handshake, so a reset on either side returns it to idle. The capture takes one source
+  // cycle after the request is seen, and the acknowledge follows it.
+  logic capture;
+
   always_ff @(posedge src_clk or posedge src_rst)
-    if (src_rst)
+    if (src_rst) begin
+      capture <= 1'b0;
       ack <= 1'b0;
-    else if (req_seen && !ack)
-      ack <= 1'b1;
-    else if (!req_seen)
-      ack <= 1'b0;
+    end else begin
+      capture <= req_seen && !ack && !capture;
+      ack <= req_seen && (ack || capture);
+    end
 
   ctl_sync ack_sync (.clk(dst_clk), .rst(dst_rst), .d(ack), .q(dst_ack));
 
   // From eight counters up the select is decoded into two one-hot ctl_clk registers, so each shadow's
-  // clear is the NAND of two of them.
+  // load enable is the AND of two of them.
   localparam int LOW_BITS = SELECT_BITS / 2;
   logic [COUNT-1:0] keep;
 
@@ -78,21 +74,25 @@ module stat_snapshot #(
     end
   end
 
-  // Every shadow but the selected counter's is held at zero, in every domain, so the gather tree can
-  // OR four shadows of any domains in one LUT4. The clear is asynchronous because a receive domain can
-  // lose its clock with a value captured. The select and target change only at the start of an
-  // access and are steady from the request to the acknowledge, and only the selected shadow is
-  // loaded.
+  // Shadows have no reset, so they share the tiles of the counters beside them. Only the selected
+  // shadow loads, and dst_keep gates the others out of the gather tree. Each shadow has its own copy
+  // of the capture, because the shadows of one domain lie beside counters all over the device and one
+  // enable net to all of them would be a long path in the source domain.
   for (genvar i = 0; i < COUNT; i++) begin : g_shadow
+    logic load;
     logic [WIDTH-1:0] shadow;
 
-    always_ff @(posedge src_clk or negedge open)
-      if (!open)
-        shadow <= '0;
-      else if (req_seen && !ack && keep[i])
+    // no reset, so the copy shares tiles with the shadow; it is low from the first edge in reset
+    always_ff @(posedge src_clk)
+      load <= req_seen && !ack && !capture && keep[i];
+
+    always_ff @(posedge src_clk)
+      if (load)
         shadow <= src_value[i];
 
     assign dst_shadow[i] = shadow;
   end
+
+  assign dst_keep = keep;
 
 endmodule
