@@ -137,11 +137,15 @@ Resets
    * - ``tx_rst``
      - ``tx_clk``
      - ``card_rst``, ``CONTROL`` bit 1 (transmit reset)
-     - ``tx_reset_sync`` in ``montero_top``
+     - ``tx_reset_sync`` in ``montero_top`` for the control unit, and one
+       ``port_resets[n].tx_sync`` per port
    * - ``eng_rst``
      - ``eng_clk``
      - ``card_rst``, ``CONTROL`` bit 0 (engine reset)
-     - ``eng_reset_sync`` in ``montero_top``
+     - ``eng_reset_sync`` in ``montero_top`` for the control unit, the flash
+       loader and the installer, and one synchronizer each for every port
+       (``port_resets[n].eng_sync``), every engine with its output stage
+       (``engine_resets[e].sync``), the dispatcher and the dictionary
    * - ``rx_rst[n]``
      - ``rx_clk[n]``
      - ``card_rst``, port disable, loss of RXC
@@ -155,12 +159,20 @@ sees a release aligned to its clock. What each reset clears is given in
 whose PLL has lost lock is held in reset whatever its clock does.
 
 The engine and transmit reset bits are registers in ``ctl_clk``, so they are
-glitch-free as asynchronous sources. ``card_rst`` also reaches each port, which synchronizes
+glitch-free as asynchronous sources. Each unit has its own synchronizer
+because nextpnr times an LSR input like a data input: one synchronizer
+whose output reached flip-flops on both sides of the device gave a path
+that no placement could fit in one ``eng_clk`` or ``tx_clk`` period, and it
+is also the release that has to reach every flip-flop in one period. The
+synchronizers of one domain see the same release, so units leave reset on
+the same edge or, when the release meets a clock edge, one cycle apart. The
+testbench releases them on the same edge, so the one-cycle case has not been
+simulated (README, known issues). ``card_rst`` also reaches each port, which synchronizes
 it to its own receive clock for the lane writers.
 
-Inside each port, ``eng_rst`` ends in one local flop per lane, one for the
+Inside each port, its ``eng_rst`` ends in one local flop per lane, one for the
 transmit FIFO's write side and the ``txq_ready`` flop, and only the local
-flops fan out, so the card-wide net reaches four flops per port. The local copy follows ``eng_rst`` by one
+flops fan out. The local copy follows ``eng_rst`` by one
 ``eng_clk`` cycle in both directions. A transmit reset clears the write side
 of each transmit FIFO through a synchronizer in ``eng_clk``, and the read
 side is held in reset until the write side's clear has ended and crossed

@@ -17,13 +17,15 @@ release-pnr: $(foreach seed,$(RELEASE_SEEDS),$(FLOW_DIR)/seed$(seed)/report.json
 	  --lpf $(FLOW_LPF) --no-paths $(FLOW_NO_PATHS)
 
 # nextpnr exits non-zero on a missed clock but still writes its files, so its status is kept
-# beside the reports and a seed without a report is judged by release_pnr.py, not by make
+# beside the reports and a seed without a report is judged by release_pnr.py, not by make; the
+# placement is written before routing, so a seed that does not route still has its picture
 $(FLOW_DIR)/seed%/report.json: $(FLOW_OUT)/synth.json $(FLOW_LPF) $(FLOW_FLOORPLAN)
 	@mkdir -p $(@D)
 	rm -f $@ $(@D)/report.tmp.json
-	nextpnr-ecp5 $(FLOW_DEVICE) --lpf $(FLOW_LPF) --json $< --placer $(FLOW_PLACER) --seed $* $(FLOW_PNR_FLAGS) $(FLOW_PRE_PLACE) \
-	  --textcfg $(@D)/montero.config --write $(@D)/routed.json --report $(@D)/report.tmp.json --detailed-timing-report \
-	  -l $(@D)/pnr.log -q; echo $$? > $(@D)/pnr.status
+	PLACE_DUMP=$(@D)/placed.json nextpnr-ecp5 $(FLOW_DEVICE) --lpf $(FLOW_LPF) --json $< --placer $(FLOW_PLACER) --seed $* \
+	  $(FLOW_PNR_FLAGS) $(FLOW_PRE_PLACE) --pre-route flow/place_dump.py --textcfg $(@D)/montero.config \
+	  --write $(@D)/routed.json --report $(@D)/report.tmp.json --detailed-timing-report -l $(@D)/pnr.log -q; \
+	  echo $$? > $(@D)/pnr.status
 	if [ -f $(@D)/report.tmp.json ]; then mv $(@D)/report.tmp.json $@; fi
 
 release-skew: $(RELEASE_RUN)/report.json

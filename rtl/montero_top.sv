@@ -88,6 +88,25 @@ module montero_top
   reset_sync tx_reset_sync  (.clk(tx_clk),  .rst_in(card_rst || tx_reset_request), .rst_out(tx_rst));
   reset_sync eng_reset_sync (.clk(eng_clk), .rst_in(card_rst || eng_reset_request), .rst_out(eng_rst));
 
+  // Every port, engine and the dispatcher and dictionary synchronize the engine and transmit resets
+  // themselves. nextpnr times an LSR input like a data input, and one synchronizer's output spread
+  // over the device could not release every flip-flop within a clock period.
+  logic [PORTS-1:0]   port_eng_rst, port_tx_rst;
+  logic [ENGINES-1:0] engine_rst;
+  logic               dispatch_rst, dict_rst;
+
+  for (genvar n = 0; n < PORTS; n++) begin : port_resets
+    reset_sync eng_sync (.clk(eng_clk), .rst_in(card_rst || eng_reset_request), .rst_out(port_eng_rst[n]));
+    reset_sync tx_sync (.clk(tx_clk), .rst_in(card_rst || tx_reset_request), .rst_out(port_tx_rst[n]));
+  end
+
+  for (genvar e = 0; e < ENGINES; e++) begin : engine_resets
+    reset_sync sync (.clk(eng_clk), .rst_in(card_rst || eng_reset_request), .rst_out(engine_rst[e]));
+  end
+
+  reset_sync dispatch_reset_sync (.clk(eng_clk), .rst_in(card_rst || eng_reset_request), .rst_out(dispatch_rst));
+  reset_sync dict_reset_sync (.clk(eng_clk), .rst_in(card_rst || eng_reset_request), .rst_out(dict_rst));
+
   // pad drivers of the control unit
   logic mdio_left_out, mdio_left_oe, mdio_right_out, mdio_right_oe;
   logic mdio_left_in, mdio_right_in;
@@ -187,7 +206,7 @@ module montero_top
     gig_port port (
       .rxc(phy_rxc[n]), .rxd(phy_rxd[n]), .rx_ctl(phy_rx_ctl[n]),
       .txc(phy_txc[n]), .txd(phy_txd[n]), .tx_ctl(phy_tx_ctl[n]),
-      .tx_clk, .tx_clk_90, .eng_clk, .card_rst, .tx_rst, .eng_rst,
+      .tx_clk, .tx_clk_90, .eng_clk, .card_rst, .tx_rst(port_tx_rst[n]), .eng_rst(port_eng_rst[n]),
       .rx_clk(rx_clk[n]), .rx_rst(rx_rst[n]),
       .port_enable(port_enable[n]), .port_enable_tx(port_enable_tx[n]),
       .port_mac_rx(port_mac_rx[n]), .port_mac_tx(port_mac_tx[n]),
@@ -216,7 +235,7 @@ module montero_top
   logic [ENGINES-1:0][10:0]  out_len;
 
   dispatcher #(.PORTS(PORTS), .ENGINES(ENGINES)) dispatch (
-    .eng_clk, .eng_rst,
+    .eng_clk, .eng_rst(dispatch_rst),
     .tok_valid, .tok_kind, .tok_entry, .tok_eof, .tok_from, .tok_to, .tok_ready,
     .lane_generation, .credit_enable,
     .txq_valid, .txq_ready, .txq_data, .txq_two, .txq_last, .txq_drained,
@@ -235,7 +254,7 @@ module montero_top
 
   for (genvar e = 0; e < ENGINES; e++) begin : out_stages
     skid_stage #(.WIDTH(31)) stage (
-      .clk(eng_clk), .rst(eng_rst),
+      .clk(eng_clk), .rst(engine_rst[e]),
       .in_valid(eng_out_valid[e]), .in_ready(eng_out_ready[e]),
       .in_data({eng_out_data[e], eng_out_two[e], eng_out_first[e], eng_out_last[e], eng_out_len[e],
                 eng_out_job_last[e]}),
@@ -258,7 +277,7 @@ module montero_top
 
   for (genvar e = 0; e < ENGINES; e++) begin : engines
     match_engine engine (
-      .eng_clk, .eng_rst,
+      .eng_clk, .eng_rst(engine_rst[e]),
       .job_start(job_start[e]), .job_dict_off(job_dict_off[e]), .job_idle(job_idle[e]),
       .in_valid(in_valid[e]), .in_ready(in_ready[e]), .in_end(in_end[e]), .in_data(in_data[e]),
       .in_status(in_status[e]),
@@ -277,7 +296,7 @@ module montero_top
   end
 
   dict_top #(.ENGINES(ENGINES)) dictionary (
-    .clk(eng_clk), .rst(eng_rst),
+    .clk(eng_clk), .rst(dict_rst),
     .idx_rd, .idx_addr, .idx_entry,
     .vq_valid, .vq_ready, .vq_pos, .vq_len, .vq_num, .vq_bytes, .vq_before, .vq_after,
     .vr_valid, .vr_pos, .vr_pass, .vr_prefix, .vr_cover, .vr_xform, .vr_len, .vr_num,
