@@ -7,7 +7,7 @@ plan added findings 13 to 17. Findings 18 to 24 came from the unit work and
 from the Murphi models of the protocol, whose counterexamples are listed in
 :doc:`protocol_model`. Findings 25 to 31 came from a reading of the
 job-overlap and two-byte output change against the requirements before it
-was integrated, and from the line-rate runs. Findings 32 to 36 came from
+was integrated, and from the line-rate runs. Findings 32 to 38 came from
 the netlist checks, the place-and-route attempts of the eight-engine image
 and the gate-level smoke test. Each finding below names its failing case,
 its severity, the fix, and the test or run that covers it. A cover marked
@@ -322,12 +322,15 @@ its severity, the fix, and the test or run that covers it. A cover marked
    * - 34
      - The control unit's 4,900 flip-flops on seven clocks, with a clear
        per counter shadow and per register copy, could not be placed by
-       nextpnr at the eight-engine density.
+       nextpnr at the eight-engine density. A logic tile takes flip-flops
+       of one clock and one LSR net only, and the shadows of every domain
+       met in one gather tree.
      - high
-     - One clear per snapshot domain and one for the register copies.
-       Still not placeable, so one shadow per domain behind a multiplexer
-       in the source domain is the next step.
-     - open. ``runs/pnr-full.md``
+     - Synchronous resets shared by fewer than 16 flip-flops are built in
+       LUTs, each engine, port and the dispatcher ORs its own shadows, and
+       the shadows have no reset: their load enables gate them instead.
+     - ``runs/pnr-full.md`` (seeds 1 to 4 of ad4139c place), ``make
+       ctl-test`` and ``make tb-short``
    * - 35
      - Yosys 0.69's ``-cmp2softlogic`` inverts the equal case of a
        comparison with a constant left operand, so the synthesized card
@@ -347,3 +350,27 @@ its severity, the fix, and the test or run that covers it. A cover marked
        ``short33`` has not been identified.
      - the engine's unit testbench on its netlist (run by hand) and ``make
        gate-smoke GATE_ENGINES=1``; open for ``short33``
+   * - 37
+     - ``eng_rst`` and ``tx_rst`` each left one synchronizer and reached
+       flip-flops on both sides of the device (212 and 213 tiles of
+       half-perimeter). nextpnr times an LSR input like a data input, and
+       the release has to reach every flip-flop in one period. The
+       placement estimates were 46.9 MHz for ``eng_clk`` and 87.7 MHz for
+       ``tx_clk``.
+     - high
+     - Every port, engine, the dispatcher and the dictionary has its own
+       reset synchronizers. Units of one domain may leave reset one cycle
+       apart.
+     - ``runs/pnr-full.md``; the one-cycle case is not simulated (README,
+       known issues)
+   * - 38
+     - At 91% of the logic cells the units do not stay compact: an engine's
+       clear and idx_rd enable (531 and 566 users) and a verifier's request
+       enables span 130 to 165 tiles, and router2 stops improving at about
+       65,000 overused wires, most of them in the middle of the die and on
+       the verifiers' word selects and enables. The ports' regions of
+       ``flow/floorplan.py`` make the legaliser give up.
+     - high
+     - None yet. The design needs fewer logic cells, regions that keep each
+       engine pair with its verifier, and copies of the widest enables.
+     - open. ``runs/pnr-full.md``

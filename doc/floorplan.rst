@@ -136,3 +136,14 @@ The slowest receive clock rises from 64.55 to 67.05 MHz and ``tx_clk`` from
 59.74 to 67.11 MHz, while ``eng_clk`` stays at 42 to 43 MHz. These are
 estimates from one seed before routing, and the run was not routed, so
 ``FLOW_FLOORPLAN`` stays empty until a routed comparison exists.
+
+On the netlist of ad4139c (91% of the logic cells) the same port regions
+made HeAP stop on seeds 1 and 2 with the same message, while the same
+seeds without regions placed (``runs/pnr-full.md``). The placement picture
+is now that of seed 1 of ad4139c without regions, drawn by
+``flow/place_png.py`` with one colour per unit. The ports lie along the
+whole left, top and right edges and in the bottom corners, the dictionary
+fills the lower left, and the engines the upper middle and the right. Nets
+of one port span up to 188 tiles of half-perimeter and nets of one engine
+up to 167, so at this density the units do not stay compact, and the
+engines are not around the store.

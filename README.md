@@ -63,24 +63,24 @@ Other targets:
 | `make tb-coverage` | line coverage of the short top-level set |
 | `make tb-xcheck` | four-state Icarus run of the top level after reset |
 | `make flow-boundaries` | register-to-register paths that cross two unit boundaries, against `flow/boundaries.txt` |
+| `python3 flow/long_nets.py PLACED` | the longest nets and the wire demand of a placement that `make release-pnr` writes before routing (`seedN/placed.json`) |
 | `make gate-smoke`, `make gate-smoke GATE_ENGINES=1` | the smoke test on the synthesized netlist; `make gate-check-test` shows it failing on a faulty one |
 | `make engine-area` | the engine's LUT4, FF, EBR and DSP per block, hierarchy kept |
 
 ## Status
 
-The figures below come from the commits of this landing (c02be25 to the
-commit of this README) and, where a row says so, from the commits of the
-previous landing (b8830b8 to a848971), each with the make target that
-produced it. The run records in `runs/` name the commit of each run. The
-full-length runs were not repeated on the RTL of this landing, whose
-dispatcher, ports, engines, dictionary and control unit changed.
+The figures below come from the commits of this landing (9df433c to the
+commit of this README) and, where a row says so, from earlier landings,
+each with the make target that produced it. The run records in `runs/`
+name the commit of each run. The full-length runs were not repeated on the
+RTL of this landing, whose control unit and top-level resets changed.
 
 ### Met
 
 | Target | Figure | Run |
 |---|---|---|
 | Eight engines as the tested top level | `montero_top` has `ENGINES` = 8; CI lints, simulates and synthesizes that build | `make -j6 test` |
-| No register-to-register path across two unit boundaries | none on the eight-engine netlist but the listed reset and MDIO pad classes; 72 classes (engine to dispatcher to engine, port to dispatcher to port) before this landing | `make flow-boundaries`, `doc/timing.rst` |
+| No register-to-register path across two unit boundaries | none on the eight-engine netlist but the 38 listed classes into reset synchronizers and the MDIO pad | `make flow-boundaries` at ad4139c, `doc/timing.rst` |
 | Unit outputs leave flip-flops | every output of the dispatcher (20 of 20, 9 before), of `port_core` (401 bits) and of the engine (537 bits); `tok_ready` from a flip-flop (design review finding 30) | `make dispatch-outputs`, `make port-boundary`, `make engine-ooc` |
 | Expansion bound on every job | 0 failures on the evaluation, holdout, incompressible and adversarial corpora; seen to fail with the copy rule loosened | `make corpus-runs`, `make corpus-ci` (previous landing) |
 | Dictionary gain on responses under 4 KB, evaluation part (at least 10%) | 14.41% smaller command stream | `make corpus-runs`, `runs/model-compression.md` (previous landing) |
@@ -89,29 +89,28 @@ dispatcher, ports, engines, dictionary and control unit changed.
 | Binding fair between lanes | a lane waits for at most 7 binds of other lanes, an empty engine is bound first | `make dispatch-test` |
 | Every port has a pin and an I/O standard, no bank mixes 2.5 V and 3.3 V | 80 of 205 I/O placed; every broken input rejected | `make flow-test` |
 | PLL settings | every output exact, VCO and PFD in range | `make flow-pll` |
-| Every unit alone out of context, a third above its clocks, seeds 1 to 4 | every seed met for the engine at lazy depth 1 and 2 (worst 129.99 and 125.77 MHz), the dictionary, the dispatcher, the port and the control unit, without `-cmp2softlogic` (`runs/ooc-units.md`) | `make engine-ooc` at b1aec05, `dict-ooc`, `dispatch-ooc`, `port-ooc`, `ctl-ooc` at 74076dc and 5f3e5b3 |
+| Every unit alone out of context, a third above its clocks, seeds 1 to 4 | every seed met for the engine at lazy depth 1 and 2 (worst 129.99 and 125.77 MHz), the dictionary, the dispatcher, the port and the control unit, without `-cmp2softlogic` (`runs/ooc-units.md`) | `make engine-ooc` at b1aec05, `dict-ooc`, `dispatch-ooc`, `port-ooc` at 74076dc and 5f3e5b3, `ctl-ooc` at ad4139c |
 | Loader rejects a verify list outside the format | own status in `LOAD_STATUS`, golden image used | `make ctl-test`, `make model-test` |
-| Each clock domain reset alone in mid-traffic | `engine_reset`, `port_disable`, `transmit_reset`, `board_reset` pass on eight engines | `make tb-short` |
+| Each clock domain reset alone in mid-traffic | `engine_reset`, `port_disable`, `transmit_reset`, `board_reset` pass on eight engines | `make tb-short` at ad4139c |
 | Arbiter and crossbar, loader LUT budgets | 944 (2,000) and 628 (800) | `make flow-synth`, `runs/synth-full.md` |
 | Four ports at line rate, eight engines, full length | `line_rate` 119.4, 119.4, 119.5, 119.4 MB/s; `line_rate_random` 119.3 to 119.7 MB/s (bar 118); `unequal_load` and `rxc_lost_full_load` pass | `make tb-long` at 2cb6a3d (previous landing, not rerun), `runs/tb.md` |
-| Gate-level smoke test on the synthesized one-engine netlist | `smoke` passes: boot with a dictionary, register path, one job a port equal to the model (the eight-engine run has not finished, item 12) | `make gate-smoke GATE_ENGINES=1` at b1aec05 |
-| Four-state run shows no unknown control output after reset | pass, 19,999 samples in the 20 µs after reset | `make tb-xcheck` at e83c2b9 (the RTL of b1aec05) |
+| Gate-level smoke test on the synthesized one-engine netlist | `smoke` passes: boot with a dictionary (2,223.5 s), register path, one job a port equal to the model (the eight-engine run has not finished, item 12) | `make gate-smoke GATE_ENGINES=1` at ad4139c (with `flow/synth.py`) |
+| Four-state run shows no unknown control output after reset | pass, 19,999 samples in the 20 µs after reset | `make tb-xcheck` at ad4139c |
 | Top-level testbench line coverage (90%) | 98.1% of RTL lines (3,102 of 3,162) on the short set, eight-engine build | `make tb-coverage` at e83c2b9 (the RTL of b1aec05) |
 | CI within about 20 minutes on a clean clone with an empty HOME | `make -j6 test` passes in 18 min 50 s; `tb-short` 30 of 30, `flow-boundaries` clean, every drawn planted fault caught | `.ci/run` at b1aec05 |
 
 ### Open
 
-The eight-engine image has not been placed, so `make release-pnr` fails
-and no routed timing, hold or skew figure of it exists. In every run of
-this landing nextpnr's legaliser could not place a group of flip-flops
-with many reset or clock nets of their own: first the crossbar's cleared
-copies, which were removed, and now the control unit's flip-flops on seven
-clocks (`runs/pnr-full.md`). The synthesis option `-cmp2softlogic`, used
-by every earlier netlist, maps some comparisons wrongly in Yosys 0.69, so
-earlier images were not functional; the flow no longer uses it. The design
-is 67,443 LUT4 against about 48,300 and fills 89% of the logic cells. The
-engine misses its rate of 1.25 cycles per byte on style sheets, JSON and
-at lazy depth 2, and the dictionary gain misses the 10% bar on the holdout
+The eight-engine image now places on every seed, but it has not been
+routed, so `make release-pnr` fails and no routed timing, hold or skew
+figure of it exists. nextpnr's estimates after placement are 46 to 54 MHz
+for `eng_clk` and 84 to 92 MHz for `tx_clk`, against 90 and 125, and
+router2 stops improving at about 65,000 overused wires. The design is
+69,167 LUT4 against about 48,300 and fills 91% of the logic cells, and at
+that density (and still at 75% with six engines) each engine, port and the
+dispatcher spreads over more than half the die (`runs/pnr-full.md`). The
+engine misses its rate of 1.25 cycles per byte on style sheets, JSON and at
+lazy depth 2, and the dictionary gain misses the 10% bar on the holdout
 corpus. The known issues give each with its figure and cause.
 
 ## Known issues
@@ -121,30 +120,42 @@ weakness, with its reason.
 
 Timing and resources
 
-1. The eight-engine image has not been placed (`runs/pnr-full.md`). With
-   nextpnr's attempt limit each run stops in its first legalisation on a
-   flip-flop it cannot place: on 2384bbe the crossbar's copies cleared by
-   16 synchronous resets (fixed in 52056cf), on 52056cf, 93c097c and
-   5f3e5b3 flip-flops of the control unit (register copies, counter
-   shadows, the job timeout register). Fewer clear nets in the control unit
-   (93c097c, ada1f21) did not make them placeable. With the limit lifted
-   (`FLOW_PNR_FLAGS`) the search does not end. The next step is one shadow
-   per clock domain with a multiplexer in the source domain, about 2,500
-   flip-flops fewer. The placement picture `runs/placement.png` is still
-   that of commit ad56184.
-2. Synthesis figures (`runs/synth-full.md`): the whole design at b1aec05 is
-   67,443 LUT4, 54,391 flip-flops and 177 EBR against about 48,300 LUTs and
-   152 EBR, 89% of the logic cells after packing. Over budget: the four
-   verifiers 17,669 against 6,000 (LUT RAM match tables, the rotation and
+1. The eight-engine image places but has not been routed
+   (`runs/pnr-full.md`). The legaliser's failures of earlier landings came
+   from flip-flop groups with their own clock and LSR nets, which a logic
+   tile cannot mix; the small synchronous resets are now built in LUTs
+   (`flow/synth.py`) and the counter shadows have no reset and sit beside
+   their counters, and seeds 1 to 4 of ad4139c place in 40 to 50 minutes.
+   router2 then stops improving at about 65,000 overused wires (seeds 3 and
+   5 of e89c346, seeds 1 to 4 of ad4139c). The estimates after placement
+   are `eng_clk` 46.38 to 53.64 MHz and `tx_clk` 83.57 to 92.17 MHz. The
+   longest nets are whole-unit resets, clears and enables (an engine's clear
+   spans 167 tiles, a port's receive reset 186) and the dispatcher's
+   broadcasts to the ports and framers (150 to 201 tiles). The fixes not yet
+   made are fewer logic cells, copies of the widest enables per block,
+   register stages on the dispatcher's broadcasts, and a floorplan that
+   keeps each engine pair with its verifier; the port regions of
+   `flow/floorplan.py` make the legaliser give up at this density. Six
+   engines (75% of the logic cells) place in about 25 minutes with
+   estimates of 60 to 61 MHz for `eng_clk`. The placement picture
+   `runs/placement.png` is seed 1 of ad4139c.
+2. Synthesis figures (`make flow-synth` at ad4139c): the whole design is
+   69,167 LUT4, 54,452 flip-flops and 177 EBR against about 48,300 LUTs and
+   152 EBR, 91% of the logic cells after packing. Over budget: the four
+   verifiers 17,774 against 6,000 (LUT RAM match tables, the rotation and
    compare, the suffix window shift and the choice of the returning slice,
-   per `doc/dictionary.rst`), the four ports 13,247 against 10,000 (two
+   per `doc/dictionary.rst`), the four ports 13,344 against 10,000 (two
    lane pipelines a port, eight 32-bit counters, two CRC-32 units), the
-   engines 25,448 against 24,000, the dispatcher 4,644 against 2,500
+   engines 25,510 against 24,000, the dispatcher 4,665 against 2,500
    (lane-to-engine selection, gap reports, payload selection, counters),
-   the store and index copies 3,004 against 1,500 (per-lane row
-   multiplexers), and `ctl_top` 1,559 against 1,500. The dictionary uses
-   81 EBR against 80 and the ports 40 against 16, which 8 KB lanes cannot
-   meet.
+   the store and index copies 3,024 against 1,500 (per-lane row
+   multiplexers), and `ctl_top` 2,978 against 1,500, because each counter
+   shadow is gated into the gather tree instead of cleared (1,559 at
+   b1aec05). The small synchronous resets built in LUTs cost 465 LUT4 over
+   the design. The crossbar (952 against 2,000) and the loader and
+   installer (618 against 800) are within budget. The dictionary uses 81
+   EBR against 80 and the ports 40 against 16, which 8 KB lanes cannot
+   meet. `runs/synth-full.md` has the per-unit table of b1aec05.
 3. The one-engine image of commit 692cd10 met every clock on seed 1, but
    its netlist had the `-cmp2softlogic` fault (item 11), and its seed 2
    placement did not route with router1 (1,939 arcs left after 286,000
@@ -163,7 +174,8 @@ Timing and resources
    on seed 3 (118.05 MHz).
 6. Hold is a count: nextpnr 0.11.1 prints no hold slack, and
    `make flow-timing` reports the hold violations it lists
-   (`doc/timing.rst`). No hold margin is known.
+   (`doc/timing.rst`). No hold margin is known, and no hold figure of the
+   eight-engine image exists, because it has not been routed.
 7. The routed skew of the Gray-coded buses has been checked on the
    one-engine build of 692cd10 only (worst 0.652 ns against 8 ns).
 8. The dispatcher's `tok_ready` is a flip-flop that relies on the port
@@ -190,9 +202,9 @@ Verification
     gate-smoke`, part of `make release`) has never finished: its boot
     alone takes an estimated 2 h 50 min. On the one-engine netlist without
     `-cmp2softlogic` it failed at 652a458 (jobs ended with nothing
-    consumed) because of item 13, and passes at b1aec05. `make
-    gate-check-test` was run only on the netlist of
-    a848971. The run has no delays and two states, and shares the
+    consumed) because of item 13, and passes at b1aec05 and at ad4139c,
+    the first netlist with the small synchronous resets built in LUTs.
+    `make gate-check-test` was run only on the netlist of a848971. The run has no delays and two states, and shares the
     `sim/ecp5` models with the RTL testbench.
 13. The engine's position queue kept its low bits in a block RAM marked
     `(* no_rw_check *)`, and its synthesized netlist failed the engine's
@@ -237,11 +249,11 @@ Design weaknesses
     clock loss the feed reads the writer's waiting-record offsets across
     the clock boundary, which are still by protocol.
 22. The clock monitor checks that RXC toggles, not its frequency.
-23. The control unit's counter shadows are cleared asynchronously, one
-    clear per clock domain, and released in the ctl_clk cycle of the
-    request. This is safe because the request reaches the source domain
-    through two synchronizer stages (`rtl/ctl/stat_snapshot.sv`), which is
-    exercised but not proven.
+23. The counter shadows have no reset and keep their last capture; the
+    load enables gate them out of the gather tree. The units of one clock
+    domain each synchronize their own reset, so two units may leave reset
+    one cycle apart; the testbench releases them on the same edge, so that
+    case has not been simulated (`doc/clocks.rst`).
 24. The decoder accepts valid encodings that the engine would not emit, so
     byte comparison, not decoding, is what holds the RTL to the model.
 25. TX_ER is held low and never asserted.

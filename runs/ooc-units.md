@@ -30,10 +30,18 @@ are kept in the last section.
 | Port (`port_core`), `rx_clk` | one port | `make port-ooc` | 194.02 | 181.03 | 168.24 | 176.46 | 4 of 4 |
 | Port (`port_core`), `tx_clk` | one port | `make port-ooc` | 171.38 | 186.88 | 188.22 | 169.38 | 4 of 4 |
 | Port (`port_core`), `eng_clk` | one port | `make port-ooc` | 124.39 | 126.86 | 134.99 | 126.45 | 4 of 4 |
-| Control, `ctl_clk` | 8 engines | `make ctl-ooc` | 107.7 | 113.3 | 107.5 | 109.5 | 4 of 4 |
-| Control, `eng_clk` | 8 engines | `make ctl-ooc` | 140.4 | 176.3 | 144.1 | 152.1 | 4 of 4 |
-| Control, `tx_clk` | 8 engines | `make ctl-ooc` | 214.3 | 248.8 | 215.9 | 276.6 | 4 of 4 |
-| Control, `rx_clk` (worst port) | 8 engines | `make ctl-ooc` | 204.8 | 237.4 | 209.4 | 219.4 | 4 of 4 |
+| Control, `ctl_clk` | 8 engines, ad4139c | `make ctl-ooc` | 108.8 | 104.0 | 105.4 | 107.6 | 4 of 4 |
+| Control, `eng_clk` | 8 engines, ad4139c | `make ctl-ooc` | 173.1 | 178.3 | 178.8 | 169.4 | 4 of 4 |
+| Control, `tx_clk` | 8 engines, ad4139c | `make ctl-ooc` | 320.2 | 242.5 | 302.9 | 294.4 | 4 of 4 |
+| Control, `rx_clk` (worst port) | 8 engines, ad4139c | `make ctl-ooc` | 261.4 | 240.7 | 310.6 | 288.7 | 4 of 4 |
+| Control, `ctl_clk` | 8 engines, 74076dc | `make ctl-ooc` | 107.7 | 113.3 | 107.5 | 109.5 | 4 of 4 |
+| Control, `eng_clk` | 8 engines, 74076dc | `make ctl-ooc` | 140.4 | 176.3 | 144.1 | 152.1 | 4 of 4 |
+| Control, `tx_clk` | 8 engines, 74076dc | `make ctl-ooc` | 214.3 | 248.8 | 215.9 | 276.6 | 4 of 4 |
+| Control, `rx_clk` (worst port) | 8 engines, 74076dc | `make ctl-ooc` | 204.8 | 237.4 | 209.4 | 219.4 | 4 of 4 |
+
+At ad4139c the control unit's counter shadows have no reset and each has
+its own copy of the capture strobe, so the unit alone has 3,698 logic cells
+and 8,856 flip-flops (the out-of-context wrapper registers every port).
 
 At 74076dc, with the position queue's low bits in block RAM, the engine at
 lazy depth 2 missed on seed 3 (118.05 MHz) on a path of 8.47 ns, 6.45 ns of

@@ -1,5 +1,164 @@
 # Full-size place and route on the real pins
 
+## Eight-engine image, commits 9df433c to ad4139c
+
+### Why the legaliser failed
+
+nextpnr-ecp5 0.11.1 accepts flip-flops in a logic tile only when all eight
+share one clock net, one LSR net and one LSR mode, and each slice one clock
+enable (`Arch::slices_compatible` in its source). The HeAP legaliser places
+cells one at a time near their solver positions and, when it rips up a
+cell, never frees a whole tile, so a flip-flop of a small clock and LSR
+group that comes late finds no tile it may share. Diagnostic runs on the
+netlist of e85a14c (`make flow-synth`, seed 1 or 2, nextpnr's default
+attempt limit), with cells deleted or their LSR disconnected in the JSON
+netlist for the diagnosis only:
+
+| Netlist | Outcome |
+|---|---|
+| as synthesized | `control.g_rx[3].rx_snapshot.dst_shadow` flip-flop not placed, about 10 min |
+| cells reordered in the JSON, two orders | the same flip-flop not placed |
+| receive and transmit snapshots deleted (1,176 cells) | `dictionary.g_pair[0].check.mismatch` flip-flop (a synchronous reset shared by 2) not placed |
+| every snapshot deleted (3,346 cells) | placed (HeAP 1,139 s, SA 911 s); router2 overuse 65,241 at iteration 3 and 62,555 at iteration 8, stopped |
+| the whole control unit deleted (7,592 cells) | placed (HeAP 784 s, SA 888 s); router2 overuse 121,855, then 34,276 at iteration 6 and 40,811 at iteration 10, stopped |
+| small synchronous resets disconnected | the receive shadow of port 3 not placed |
+| small resets and every shadow's clear disconnected | `control.registers.copy` not placed |
+
+The netlist had 314 clock and LSR groups, 198 of them with at most eight
+flip-flops, and the counter shadows (3,072 flip-flops on six clocks, each
+domain with its own clear) met in one gather tree. Three changes followed:
+
+1. 9df433c: synchronous resets shared by fewer than 16 flip-flops in a
+   module are built into the LUTs (`flow/synth.py`, 643 flip-flops, +465
+   LUT4). The groups fall to 148.
+2. 06dcaef: each engine, port and the dispatcher ORs its own shadows, so
+   the shadows stay beside their counters. Seeds 2 to 4 then finished the
+   first HeAP iteration in 208 to 391 s but ran the second for over 30
+   minutes; with the default limit seed 2 failed on the receive shadows of
+   port 3 again, and with the shadows' LSR disconnected it ran every
+   iteration in under a minute.
+3. e89c346: the shadows have no reset, and their load enables gate them
+   into the ORs (+1,050 LUT4). That netlist (8 engines, 69,178 LUT4, 54,314
+   flip-flops) finished HeAP on seeds 1 to 5 in 988 to 1,230 s, and SA
+   refinement on seeds 3 and 5 in 834 and 1,208 s (seeds 1, 2 and 4 were
+   stopped for the next netlist). router2 on seeds 3 and 5 went from about
+   147,000 overused wires in its first iteration to 68,565 and 66,880 in
+   its fifth, and seed 3 to 71,045 in its sixth; both were stopped.
+
+### Long nets of the first placement
+
+Post-placement estimates of seed 3 of e89c346 (nextpnr's delay model
+before routing, not routed figures): `eng_clk` 46.94 MHz, `tx_clk` 87.66,
+`ctl_clk` 91.27, receive clocks 93.23 to 176.55 MHz. `flow/long_nets.py` on
+its placement lists the longest nets by half-perimeter:
+
+| Net | Tiles | Users |
+|---|---|---|
+| `tx_rst` | 213 | 976 |
+| `eng_rst` | 212 | 1,449 |
+| `ctl_rst` | 203 | 1,228 |
+| `credit_enable` (dispatcher to ports) | 197 | 28 |
+| `dispatch.timeout_tick` | 176 | 16 |
+| `engines[6].engine.clear` | 165 | 531 |
+| `dispatch.header_tag` bits (job table to framers) | 154 to 162 | 5 |
+| `engines[6].engine.idx_rd` enable | 145 | 566 |
+| `dictionary.g_pair[1].check.full` | 143 | 297 |
+| `vq_ready` of verifier 2 | 137 | 295 |
+
+nextpnr-ecp5 times an LSR input like a data input, so each reset
+synchronizer whose output spans the die is a path of about the die's
+width in one period. ad4139c gives every port, engine, the dispatcher and
+the dictionary its own synchronizers. The other nets show that at 91% of
+the logic cells the units do not stay compact: an engine's own clear and a
+verifier's enables span more than half the die.
+
+### Seeds 1 to 4 of ad4139c
+
+Netlist: `make flow-synth` at ad4139c, 69,167 LUT4, 54,452 flip-flops, 177
+EBR, 48 multipliers; after packing TRELLIS_COMB 76,838 of 83,640 (91%),
+TRELLIS_FF 54,044 (64%), DP16KD 177 of 208 (85%). Place and route: `make
+release-pnr` (`--placer heap --placer-heap-cell-placement-timeout 0 --router
+router2 --threads 2`, seeds 1 to 4 side by side, no allow-fail or
+allow-unconstrained option), the placement of each seed written before
+routing. Every seed placed. The post-placement estimates:
+
+| Seed | HeAP s | SA s | `eng_clk` | `tx_clk` | `ctl_clk` | Receive clocks |
+|---|---|---|---|---|---|---|
+| 1 | 1,405 | 983 | 46.38 | 84.77 | 78.27 | 90.11 to 159.69 |
+| 2 | 1,804 | 1,074 | 53.64 | 92.17 | 77.89 | 132.21 to 176.55 |
+| 3 | 1,851 | 1,138 | 48.05 | 83.57 | 56.01 | 105.42 to 150.49 |
+| 4 | 1,682 | 1,058 | 47.52 | 85.67 | 73.42 | 104.06 to 162.31 |
+
+The targets are 90 MHz (`eng_clk`), 125 MHz (`tx_clk` and the receive
+clocks) and 50 MHz (`ctl_clk`). The reset synchronizers per unit did not
+raise the estimates (seed 1: 46.38 MHz against 46.94 on seed 3 of
+e89c346). On seed 1 the longest nets are still those of whole units:
+`dispatch_rst` 173 tiles (1,224 users), `ports[1].port.core.rx_card_rst`
+186 tiles (597 users), `port_tx_rst[1]` 152 tiles, `engines[2].engine.clear`
+167 tiles (531 users), and the dispatcher's `credit_enable`, `timeout_tick`
+and job-table header fields to the framers, 150 to 201 tiles. A port, an
+engine and the dispatcher each spread over more than half the die
+(`runs/placement.png`, seed 1).
+
+ROUTING_PLACEHOLDER
+
+### Port regions
+
+`FLOW_FLOORPLAN=flow/floorplan.py` (the four port regions of
+`doc/floorplan.rst`) on the same netlist, seeds 1 and 2: HeAP stopped in
+its first iteration on both with "Unable to find legal placement for all
+cells, design is probably at utilisation limit".
+
+### Six engines for comparison
+
+`make flow-synth FLOW_GENERICS="-G ENGINES=6"` at ad4139c: 57,313 LUT4,
+46,143 flip-flops, 159 EBR; TRELLIS_COMB 63,480 (75%). Seeds 1 and 2 with
+the seed targets of `make release-pnr`:
+
+| Seed | HeAP s | SA s | `eng_clk` | `tx_clk` | `ctl_clk` | Receive clocks |
+|---|---|---|---|---|---|---|
+| 1 | 634 | 808 | 61.21 | 89.23 | 83.54 | 136.69 to 209.51 |
+| 2 | 534 | 908 | 59.81 | 88.14 | 85.76 | 121.27 to 199.40 |
+
+E6_ROUTING_PLACEHOLDER
+
+At 75% an engine's clear still spans 152 to 162 tiles and a verifier's
+`vq_ready` 150, so density alone does not keep the units compact. Every
+engine reaches the store and its index copy in the middle, its verifier,
+the dispatcher and its output stage, and the placer pulls its parts toward
+each, so one engine's enables and clears cross half the die.
+
+### Causes and next steps
+
+1. Density: 91% of the logic cells. router2 stops improving at about
+   65,000 overused wires on every eight-engine placement, spread over the
+   middle of the die (`--router2-heatmap` on seed 5 of e89c346); the worst
+   nets are the crossbar's `word_select` bits (256 users each in a
+   verifier), the verifiers' `vq_ready` and `full` enables, and each
+   engine's `idx_rd` enable and clear. The design is 69,167 LUT4 against a
+   budget of about 48,300.
+2. Spread units: single nets of one unit that reach hundreds of
+   flip-flops across more than half the die. These need copies of the
+   register per block that it serves (each engine's clear and `idx_rd`
+   enable, each verifier's request enables, the dispatcher's reset and
+   broadcast signals), which has not been done.
+3. Die-wide paths of the dispatcher: `credit_enable`, `timeout_tick`, the
+   readers' timeout enables and the job table's header fields to the four
+   framers cross from the centre to ports on both edges in one cycle. They
+   need a register stage near each port or framer.
+4. A floorplan that keeps each engine pair with its verifier and index
+   copy. The port regions alone make the legaliser give up at this
+   density.
+
+### What was not checked
+
+No seed was routed, so there is no routed timing, hold or skew figure of
+the eight-engine image, no worst path from nextpnr's report and no
+bitstream. The figures above are nextpnr's estimates before routing.
+The diagnostic runs with cells deleted or LSR nets disconnected changed the
+netlist only for the diagnosis; none of their figures describes a working
+design.
+
 ## Eight-engine image, commits c02be25 to 5f3e5b3
 
 No seed of the eight-engine image has been placed. Each netlist below was
