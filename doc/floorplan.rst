@@ -141,9 +141,10 @@ On the netlist of ad4139c (91% of the logic cells) the same port regions
 made HeAP stop on seeds 1 and 2 with the same message, while the same
 seeds without regions placed (``runs/pnr-full.md``). The placement picture
 is now that of seed 1 of ad4139c without regions, drawn by
-``flow/place_png.py`` with one colour per unit. The ports lie along the
-whole left, top and right edges and in the bottom corners, the dictionary
-fills the lower left, and the engines the upper middle and the right. Nets
-of one port span up to 188 tiles of half-perimeter and nets of one engine
-up to 167, so at this density the units do not stay compact, and the
-engines are not around the store.
+``flow/place_png.py --indexed`` with one colour per port and engine. The
+dictionary fills the lower half of the die, the eight engines, the
+dispatcher and the control unit share the upper half with the engines
+mixed into each other, and the ports sit in the four corners, away from
+the middle rows that hold their pins. Nets of one port span up to 188 tiles
+of half-perimeter and nets of one engine up to 167, so at this density the
+units do not stay compact, and the engines are not around the store.

@@ -594,7 +594,9 @@ port, and each job is checked against the model exactly as on the RTL.
 
 The netlist is read back from ``synth.json`` and written with
 ``write_verilog -noattr``, so it holds the cells after ``synth_ecp5
--noflatten -nowidelut`` and ``flatten``. Verilator simulates
+-noflatten -nowidelut`` and ``flatten``, with the small synchronous resets
+that ``flow/synth.py`` builds into LUTs between the two halves of
+``synth_ecp5`` (from 9df433c). Verilator simulates
 it with the models below, which are copied from ``yosys-config --datdir``
 into the build folder when the simulator is built.
 
@@ -737,7 +739,10 @@ frame of its 72 jobs equal to the model when the low bits of the position
 queue, a block RAM marked ``no_rw_check`` since c80d527, were put in LUT
 RAM. Commit b1aec05 does that, and on it ``make gate-smoke GATE_ENGINES=1``
 passes: the boot with a dictionary took 1,797 s, and ``smoke`` passed with
-every job equal to the model (119 µs simulated in 8.2 s).
+every job equal to the model (119 µs simulated in 8.2 s). It passes again
+at ad4139c, the first netlist of ``flow/synth.py`` with the small
+synchronous resets in LUTs: boot 2,223.5 s on a machine shared with six
+place-and-route runs, ``smoke`` 119 µs simulated in 9.1 s.
 
 Run times
 ~~~~~~~~~

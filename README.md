@@ -96,8 +96,8 @@ RTL of this landing, whose control unit and top-level resets changed.
 | Four ports at line rate, eight engines, full length | `line_rate` 119.4, 119.4, 119.5, 119.4 MB/s; `line_rate_random` 119.3 to 119.7 MB/s (bar 118); `unequal_load` and `rxc_lost_full_load` pass | `make tb-long` at 2cb6a3d (previous landing, not rerun), `runs/tb.md` |
 | Gate-level smoke test on the synthesized one-engine netlist | `smoke` passes: boot with a dictionary (2,223.5 s), register path, one job a port equal to the model (the eight-engine run has not finished, item 12) | `make gate-smoke GATE_ENGINES=1` at ad4139c (with `flow/synth.py`) |
 | Four-state run shows no unknown control output after reset | pass, 19,999 samples in the 20 µs after reset | `make tb-xcheck` at ad4139c |
-| Top-level testbench line coverage (90%) | 98.1% of RTL lines (3,102 of 3,162) on the short set, eight-engine build | `make tb-coverage` at e83c2b9 (the RTL of b1aec05) |
-| CI within about 20 minutes on a clean clone with an empty HOME | `make -j6 test` passes in 18 min 50 s; `tb-short` 30 of 30, `flow-boundaries` clean, every drawn planted fault caught | `.ci/run` at b1aec05 |
+| Top-level testbench line coverage (90%) | 98.1% of RTL lines (3,115 of 3,175) on the short set, eight-engine build | `make tb-coverage` at ad4139c |
+| CI within about 20 minutes on a clean clone with an empty HOME | `make -j6 test` passes in 22 min 43 s with six place-and-route runs sharing the machine (18 min 50 s at b1aec05 on a quieter machine); `tb-short` 30 of 30, `flow-boundaries` clean, every drawn planted fault caught | `.ci/run` at 567d4db |
 
 ### Open
 
@@ -148,7 +148,7 @@ Timing and resources
    lane pipelines a port, eight 32-bit counters, two CRC-32 units), the
    engines 25,510 against 24,000, the dispatcher 4,665 against 2,500
    (lane-to-engine selection, gap reports, payload selection, counters),
-   the store and index copies 3,024 against 1,500 (per-lane row
+   the store and index copies 3,026 against 1,500 (per-lane row
    multiplexers), and `ctl_top` 2,978 against 1,500, because each counter
    shadow is gated into the gather tree instead of cleared (1,559 at
    b1aec05). The small synchronous resets built in LUTs cost 465 LUT4 over
@@ -237,8 +237,11 @@ Verification
     share.
 19. Under planted fault 17 the engine testbench ends in a segmentation
     fault instead of a failed check. The fault counts as caught.
-20. CI takes close to its aim of 20 minutes (18 min 50 s at b1aec05, 22
-    min 30 s at 74076dc on a more loaded machine).
+20. CI takes close to its aim of 20 minutes or more: 22 min 43 s at
+    567d4db with six place-and-route runs on the same machine, 18 min 50 s
+    at b1aec05. `flow/synth.py` runs the whole-design synthesis in one Yosys
+    process that leaves by `os._exit`, because Yosys 0.69 crashes on exit
+    after a Python script; a failing pass still exits non-zero first.
 
 Design weaknesses
 

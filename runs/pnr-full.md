@@ -100,7 +100,22 @@ and job-table header fields to the framers, 150 to 201 tiles. A port, an
 engine and the dispatcher each spread over more than half the die
 (`runs/placement.png`, seed 1).
 
-ROUTING_PLACEHOLDER
+router2 (two threads a seed) reduced the overused wires from about 155,000
+in its first iteration to 86,000 to 91,000 in its fourth, and then they
+rose again on three seeds, so the runs were stopped after about 35 minutes
+of routing (four or five iterations of 6 to 8 minutes each, with six runs
+sharing the machine):
+
+| Seed | Overuse, iterations 1 to 5 |
+|---|---|
+| 1 | 154,746; 107,727; 92,315; 88,586; 90,548 |
+| 2 | 155,220; 106,989; 89,896; 86,327; 88,524 |
+| 3 | 160,434; 109,174; 93,837; 91,200 |
+| 4 | 155,885; 108,768; 91,675; 88,502; 90,996 |
+
+`flow/release_pnr.py` on the four seeds then fails as it should: no seed
+has a report, so every clock is unread and the committed seed and the
+others miss.
 
 ### Port regions
 

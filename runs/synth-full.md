@@ -1,5 +1,34 @@
 # Whole-design synthesis
 
+## Commit ad4139c, with the small synchronous resets built in LUTs
+
+Run: `make flow-synth` at ad4139c (`flow/synth.py`: `synth_ecp5 -noflatten
+-nowidelut` in two halves, with the synchronous resets shared by fewer than
+16 flip-flops of a module unmapped between them, 643 flip-flops), eight
+engines, Yosys 0.69, 7 to 10 minutes. After packing the netlist takes
+76,838 of 83,640 logic cells (91%), 54,044 flip-flops (64%) and 177 of 208
+EBR (85%), in 159 clock and LSR groups of flip-flops (314 at e85a14c).
+
+| Unit | Count | LUT4 | FF | EBR | DSP | Budget | Result |
+|---|---|---|---|---|---|---|---|
+| Gigabit port (`gig_port`) | 4 | 13,344 | 10,644 | 40 | 0 | 10,000 LUTs, 16 EBR | both missed |
+| Match engine | 8 | 25,510 | 18,376 | 56 | 48 | 24,000 LUTs, 56 EBR, 80 DSP | LUTs missed |
+| Dictionary store and index copies (`dict_slice`, `dict_index`, `dict_config`) | 1 | 3,026 | 3,564 | 81 | 0 | 1,500 LUTs, 80 EBR | both missed |
+| Transform verifiers | 4 | 17,774 | 11,716 | 0 | 0 | 6,000 | missed |
+| Dictionary arbiter and crossbar | 1 | 952 | 1,693 | 0 | 0 | 2,000 | met |
+| Job dispatcher | 1 | 4,665 | 2,564 | 0 | 0 | 2,500 | missed |
+| Flash loader and installer | 1 | 618 | 290 | 0 | 0 | 800 | met |
+| Registers, SPI, MDIO, statistics (`ctl_top`) | 1 | 2,978 | 5,005 | 0 | 0 | 1,500 | missed |
+| Engine output register slices (`skid_stage`) | 8 | 296 | 520 | 0 | 0 | none | |
+| Reset synchronizers (`reset_sync`) | 49 | 0 | 98 | 0 | 0 | none | |
+| Whole design | | 69,167 | 54,452 | 177 | 48 | 48,300 LUTs, 152 EBR, 80 DSP | LUTs and EBR missed |
+
+Against b1aec05 the design grew by 1,724 LUT4: 1,419 in `ctl_top`, whose
+counter shadows are now gated into the gather tree by their load enables
+instead of cleared, and the rest mostly where small synchronous resets
+went into LUTs (465 over the design at 9df433c). The multipliers stay at
+48 of 80 and the EBR count leaves 31 sites for the lazy-depth-2 change.
+
 ## Commit b1aec05, without `-cmp2softlogic`
 
 Run: `make flow-synth` in the CI run of commit b1aec05 (`synth_ecp5
