@@ -99,10 +99,9 @@ Port 0 sits in the upper-left corner and port 1 in the lower-left corner,
 on either side of their pins, port 2 along the upper part of the right edge
 and port 3 in the lower-right corner, below its pins. The placer therefore
 keeps each port on its own side but not beside its bank, and it does not
-put the engines around the store. The placement picture is
-``runs/placement.png``, drawn by ``flow/place_png.py --indexed`` with one
-colour per port and engine, and the run is described in
-``runs/pnr-full.md``.
+put the engines around the store. That placement was drawn by
+``flow/place_png.py --indexed`` with one colour per port and engine, and
+the run is described in ``runs/pnr-full.md``.
 
 A first scheme with narrower port regions (x 1 to 34 and 92 to 125, y 20
 to 72) and a store region over the middle columns was applied to the same

@@ -137,7 +137,8 @@ Timing and resources
    keeps each engine pair with its verifier; the port regions of
    `flow/floorplan.py` make the legaliser give up at this density. Six
    engines (75% of the logic cells) place in about 25 minutes with
-   estimates of 60 to 61 MHz for `eng_clk`. The placement picture
+   estimates of 60 to 61 MHz for `eng_clk`, and router2 gets them down to
+   about 19,000 overused wires before it climbs again. The placement picture
    `runs/placement.png` is seed 1 of ad4139c.
 2. Synthesis figures (`make flow-synth` at ad4139c): the whole design is
    69,167 LUT4, 54,452 flip-flops and 177 EBR against about 48,300 LUTs and

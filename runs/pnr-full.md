@@ -135,7 +135,10 @@ the seed targets of `make release-pnr`:
 | 1 | 634 | 808 | 61.21 | 89.23 | 83.54 | 136.69 to 209.51 |
 | 2 | 534 | 908 | 59.81 | 88.14 | 85.76 | 121.27 to 199.40 |
 
-E6_ROUTING_PLACEHOLDER
+router2 went further on six engines but did not converge either: seed 1
+from 109,376 overused wires to 19,388 at iteration 10 and back up to 24,616
+at iteration 14, seed 2 to 21,406 at iteration 8 and 23,546 at iteration
+11. Both were stopped after about 35 minutes of routing.
 
 At 75% an engine's clear still spans 152 to 162 tiles and a verifier's
 `vq_ready` 150, so density alone does not keep the units compact. Every
@@ -373,8 +376,9 @@ in the other domain, and fails only for the missing routed delays.
 
 ## Placement and floorplan
 
-The placement picture `runs/placement.png` is that of seed 4 of the first
-eight-engine netlist. Because the routed design was never written, the run
+This section is of the first eight-engine netlist (ad56184). The placement
+picture `runs/placement.png` was then that of its seed 4; it is now that of
+seed 1 of ad4139c (above). Because the routed design was never written, the run
 was repeated with the same seed and options and the `--pre-route` hook
 `flow/place_dump.py` (`PLACE_DUMP=placed.json PLACE_STOP=1`), which writes
 each cell's site and stops, and the picture is `python3 flow/place_png.py
