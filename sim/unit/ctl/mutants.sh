@@ -28,7 +28,7 @@ verify_check|flash_loader.sv|s/          verify_bad <= 1'b1;/          verify_ba
 verify_omit_type|flash_loader.sv|s/return previous != 8'd1/return previous != 8'd0/|--test loader --flash IMAGES/flash_verify_edge.bin
 abort_select|reg_bank.sv|s/select = 6'(ENG_BASE + 12) + 6'(access_addr\[3:2\]);/select = 6'(ENG_BASE + 8) + 6'(access_addr[3:2]);/|--test snapshot
 tx_reset_bit|reg_bank.sv|s/tx_reset <= access_wdata\[1\];/tx_reset <= access_wdata[2];/|--test spi_in_reset
-shadow_async_clear|stat_snapshot.sv|s/always_ff @(posedge src_clk or negedge open)/always_ff @(posedge src_clk)/|--test snapshot
+shadow_gate|ctl_top.sv|s/kept = keep ? shadow : '0;/kept = shadow;/|--test snapshot
 gather_leaf|ctl_gather_tree.sv|s/16'hFFFE)) leaf/16'hFFFC)) leaf/|mux
 LIST
 
