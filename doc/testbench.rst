@@ -719,8 +719,10 @@ On the netlist with the faulty LUT of that commit (its INIT complemented)
 the smoke test failed with 155 failed checks, because every byte that
 engine 0's framer wrote had one bit set, where the unchanged netlist failed
 with the four mismatches above, so the fault itself was seen at the ports.
-``make gate-check-test`` has not been run on the netlist without
-``-cmp2softlogic``.
+At ad4139c, without ``-cmp2softlogic``, ``make gate-check-test`` passes:
+on the one-engine netlist with that LUT held at ``16'hFFFF`` the boot ends
+(2,217.6 s) and ``smoke`` fails with 161 failed checks, the first "port 1
+job 02D0D400: last 8 bytes are not an end command".
 
 A run of the ``(* no_rw_check *)`` memories as Yosys treats them (a read at
 the address written in the same cycle gives an unknown value) failed job

@@ -72,8 +72,8 @@ Other targets:
 The figures below come from the commits of this landing (9df433c to the
 commit of this README) and, where a row says so, from earlier landings,
 each with the make target that produced it. The run records in `runs/`
-name the commit of each run. The full-length runs were not repeated on the
-RTL of this landing, whose control unit and top-level resets changed.
+name the commit of each run. `make tb-long` ran on the RTL of ad4139c
+(items 10 and 27).
 
 ### Met
 
@@ -93,7 +93,7 @@ RTL of this landing, whose control unit and top-level resets changed.
 | Loader rejects a verify list outside the format | own status in `LOAD_STATUS`, golden image used | `make ctl-test`, `make model-test` |
 | Each clock domain reset alone in mid-traffic | `engine_reset`, `port_disable`, `transmit_reset`, `board_reset` pass on eight engines | `make tb-short` at ad4139c |
 | Arbiter and crossbar, loader LUT budgets | 944 (2,000) and 628 (800) | `make flow-synth`, `runs/synth-full.md` |
-| Four ports at line rate, eight engines, full length | `line_rate` 119.4, 119.4, 119.5, 119.4 MB/s; `line_rate_random` 119.3 to 119.7 MB/s (bar 118); `unequal_load` and `rxc_lost_full_load` pass | `make tb-long` at 2cb6a3d (previous landing, not rerun), `runs/tb.md` |
+| Four ports at line rate, eight engines, full length | `line_rate` 119.2, 119.4, 119.6, 119.4 MB/s (bar 117.5); `unequal_load`, `rxc_lost_full_load` and 35 more pass; `line_rate_random` fails (item 27) | `make tb-long` at ad4139c, `runs/tb.md` |
 | Gate-level smoke test on the synthesized one-engine netlist | `smoke` passes: boot with a dictionary (2,223.5 s), register path, one job a port equal to the model (the eight-engine run has not finished, item 12) | `make gate-smoke GATE_ENGINES=1` at ad4139c (with `flow/synth.py`) |
 | Four-state run shows no unknown control output after reset | pass, 19,999 samples in the 20 µs after reset | `make tb-xcheck` at ad4139c |
 | Top-level testbench line coverage (90%) | 98.1% of RTL lines (3,115 of 3,175) on the short set, eight-engine build | `make tb-coverage` at ad4139c |
@@ -192,8 +192,9 @@ Verification
 
 10. The line-rate bar for responses under 1 KB is taken as 98.1% of what
     their own frames allow on the line (`doc/testbench.rst`). `line_rate`
-    leaves out the eight responses over 100 KB. `make tb-long` was not
-    repeated on the RTL of this landing.
+    leaves out the eight responses over 100 KB. `make tb-long` at ad4139c
+    ran with six jobs; its `reload` test had not ended when this record was
+    written.
 11. Yosys 0.69's `-cmp2softlogic` maps a comparison whose constant is the
     left operand with the equal case inverted (`doc/testbench.rst`). The
     gate-level smoke test found it on the one-engine netlist of a848971,
@@ -205,7 +206,8 @@ Verification
     `-cmp2softlogic` it failed at 652a458 (jobs ended with nothing
     consumed) because of item 13, and passes at b1aec05 and at ad4139c,
     the first netlist with the small synchronous resets built in LUTs.
-    `make gate-check-test` was run only on the netlist of a848971. The run has no delays and two states, and shares the
+    `make gate-check-test` passes at a848971 and at ad4139c (161 failed
+    checks on the faulty one-engine netlist). The run has no delays and two states, and shares the
     `sim/ecp5` models with the RTL testbench.
 13. The engine's position queue kept its low bits in a block RAM marked
     `(* no_rw_check *)`, and its synthesized netlist failed the engine's
@@ -263,6 +265,12 @@ Design weaknesses
 25. TX_ER is held low and never asserted.
 26. Planted faults 2, 4, 6, 10 and 14 are equivalent and stay listed
     (`runs/mutants.md`).
+27. `line_rate_random` of `make tb-long` fails: port 3 drops one frame
+    (lane 0 reports a gap at 48.7 ms and one job ends short), after all
+    four ports ran at 119.2 to 119.7 MB/s. The same test fails the same way
+    on the RTL of e85a14c, so the fault came with the port, dispatcher or
+    engine changes of the previous landing (it passed at 2cb6a3d). Its
+    cause has not been found; the test stays in the set.
 
 ## Lint waivers
 
