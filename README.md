@@ -93,7 +93,7 @@ name the commit of each run. `make tb-long` ran on the RTL of ad4139c
 | Loader rejects a verify list outside the format | own status in `LOAD_STATUS`, golden image used | `make ctl-test`, `make model-test` |
 | Each clock domain reset alone in mid-traffic | `engine_reset`, `port_disable`, `transmit_reset`, `board_reset` pass on eight engines | `make tb-short` at ad4139c |
 | Arbiter and crossbar, loader LUT budgets | 944 (2,000) and 628 (800) | `make flow-synth`, `runs/synth-full.md` |
-| Four ports at line rate, eight engines, full length | `line_rate` 119.2, 119.4, 119.6, 119.4 MB/s (bar 117.5); `unequal_load`, `rxc_lost_full_load` and 35 more pass; `line_rate_random` fails (item 27) | `make tb-long` at ad4139c, `runs/tb.md` |
+| Four ports at line rate, eight engines, full length | `line_rate` 119.2, 119.4, 119.6, 119.4 MB/s (bar 117.5); `unequal_load`, `rxc_lost_full_load` and 36 more pass; `line_rate_random` fails (item 27) | `make tb-long` at ad4139c, `runs/tb.md` |
 | Gate-level smoke test on the synthesized one-engine netlist | `smoke` passes: boot with a dictionary (2,223.5 s), register path, one job a port equal to the model (the eight-engine run has not finished, item 12) | `make gate-smoke GATE_ENGINES=1` at ad4139c (with `flow/synth.py`) |
 | Four-state run shows no unknown control output after reset | pass, 19,999 samples in the 20 µs after reset | `make tb-xcheck` at ad4139c |
 | Top-level testbench line coverage (90%) | 98.1% of RTL lines (3,115 of 3,175) on the short set, eight-engine build | `make tb-coverage` at ad4139c |
@@ -193,8 +193,7 @@ Verification
 10. The line-rate bar for responses under 1 KB is taken as 98.1% of what
     their own frames allow on the line (`doc/testbench.rst`). `line_rate`
     leaves out the eight responses over 100 KB. `make tb-long` at ad4139c
-    ran with six jobs; its `reload` test had not ended when this record was
-    written.
+    passes 39 of its 40 tests (item 27).
 11. Yosys 0.69's `-cmp2softlogic` maps a comparison whose constant is the
     left operand with the equal case inverted (`doc/testbench.rst`). The
     gate-level smoke test found it on the one-engine netlist of a848971,

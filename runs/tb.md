@@ -2,8 +2,7 @@
 
 ## Commit ad4139c
 
-`make tb-long TB_JOBS=6` at ad4139c: 38 of the 40 tests had ended when
-this record was written, 37 passing. `line_rate` ran every port at 119.2 to
+`make tb-long TB_JOBS=6` at ad4139c (56 min 39 s): 39 of 40 pass. `line_rate` ran every port at 119.2 to
 119.6 MB/s against a bar of 117.5, and `unequal_load` and
 `rxc_lost_full_load` pass. `line_rate_random` ran every port at 119.2 to
 119.7 MB/s over 8,027 µs, but port 3's lane 0 reported a gap at 48,726 µs,
@@ -12,7 +11,7 @@ at 57,012.850 µs on "port 3 dropped 1 frames". The test on its own on the
 RTL of e85a14c (`tb_sim --long --corpus ... line_rate_random`, seed from
 the test name, so the same stimulus) failed at the same time with the same
 message, so the fault predates this landing's changes; it passed at
-2cb6a3d. `reload` was still running (52 minutes at 2cb6a3d).
+2cb6a3d. `reload` passes (142 ms simulated in 39 minutes).
 
 `make tb-short` passes 30 of 30 and `make tb-coverage` covers 98.1% of the
 RTL lines (3,115 of 3,175, 18 min 8 s) at ad4139c.
