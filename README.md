@@ -97,7 +97,7 @@ name the commit of each run. `make tb-long` ran on the RTL of ad4139c
 | Gate-level smoke test on the synthesized one-engine netlist | `smoke` passes: boot with a dictionary (2,223.5 s), register path, one job a port equal to the model (the eight-engine run has not finished, item 12) | `make gate-smoke GATE_ENGINES=1` at ad4139c (with `flow/synth.py`) |
 | Four-state run shows no unknown control output after reset | pass, 19,999 samples in the 20 µs after reset | `make tb-xcheck` at ad4139c |
 | Top-level testbench line coverage (90%) | 98.1% of RTL lines (3,115 of 3,175) on the short set, eight-engine build | `make tb-coverage` at ad4139c |
-| CI within about 20 minutes on a clean clone with an empty HOME | `make -j6 test` passes in 22 min 43 s with six place-and-route runs sharing the machine (18 min 50 s at b1aec05 on a quieter machine); `tb-short` 30 of 30, `flow-boundaries` clean, every drawn planted fault caught | `.ci/run` at 567d4db |
+| CI within about 20 minutes on a clean clone with an empty HOME | `make -j6 test` passes in 25 min 35 s at 13d9d01 and in 22 min 43 s at 567d4db (18 min 50 s at b1aec05); `tb-short` 30 of 30, `flow-boundaries` clean, every drawn planted fault caught | `.ci/run` at 13d9d01 |
 
 ### Open
 
@@ -239,11 +239,12 @@ Verification
     share.
 19. Under planted fault 17 the engine testbench ends in a segmentation
     fault instead of a failed check. The fault counts as caught.
-20. CI takes close to its aim of 20 minutes or more: 22 min 43 s at
-    567d4db with six place-and-route runs on the same machine, 18 min 50 s
-    at b1aec05. `flow/synth.py` runs the whole-design synthesis in one Yosys
-    process that leaves by `os._exit`, because Yosys 0.69 crashes on exit
-    after a Python script; a failing pass still exits non-zero first.
+20. CI misses its aim of 20 minutes: 25 min 35 s at 13d9d01 and 22 min
+    43 s at 567d4db (with six place-and-route runs on the same machine),
+    against 18 min 50 s at b1aec05. Which step grew has not been measured.
+    `flow/synth.py` runs the whole-design synthesis in one Yosys process
+    that leaves by `os._exit`, because Yosys 0.69 crashes on exit after a
+    Python script; a failing pass still exits non-zero first.
 
 Design weaknesses
 
