@@ -92,7 +92,6 @@ module lane_writer
   logic        queue_clear;
   logic        isolate_ready;
   logic        gap_room;
-  logic [2:0]  limit_top;
   logic [15:0] limit;
   logic [15:0] credit_margin;
   logic        mine;
@@ -130,13 +129,11 @@ module lane_writer
   end
   assign well_formed = header_data && header_generation == generation;
 
-  // the credit of a frame is decided at its header from the registered word and margin. Only
-  // the top bits of the limit add, and while they lag the word by a cycle the limit can only
-  // look lower than it is.
-  assign limit = {limit_top, consumed_word[LANE_BITS-3:0], 2'b00};
-
+  // the credit of a frame is decided at its header from the registered limit and margin. The
+  // limit is registered whole, because top bits that lag the word read a lane size too low in
+  // the cycle in which the word's low bits wrap, and refuse a frame within its credit.
   always_ff @(posedge clk) begin
-    limit_top     <= 3'(credit_limit(consumed_word, credit_enable) >> LANE_BITS);
+    limit         <= credit_limit(consumed_word, credit_enable);
     credit_margin <= limit - header_end;
     within_credit <= margin_within(credit_margin);
   end

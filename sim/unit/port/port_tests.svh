@@ -845,6 +845,60 @@
     expect_equal(lane_consumed[0], offset, "lane 0 consumed offset");
   endtask
 
+  // the consumed offset reaches a multiple of the lane size while a short frame within its credit
+  // arrives. The last four entries before that multiple are taken one receive cycle later in the
+  // frame every second trial, from the 20th of its 84 symbols on, which moves the step of the
+  // consumed word across the frame's credit decision. Each point is tried twice, because the step
+  // reaches the receive clock on an engine clock edge, at a phase that differs between trials.
+  localparam int WRAP_TRIALS = 48;
+  localparam int WRAP_SYMBOLS = 64;
+
+  task automatic test_credit_wrap();
+    int offset;
+    offset = 0;
+    for (int trial = 0; trial < WRAP_TRIALS; trial++) begin
+      int boundary, left;
+      bytes_t closing, probe;
+      boundary = (trial + 1) * LANE_ENTRIES;
+
+      // single-frame jobs up to four entries short of the boundary, all of them taken
+      left = boundary - 4 - offset;
+      while (left > 0) begin
+        int n;
+        bytes_t data;
+        n = left > 1481 ? (left - 1481 >= 2 ? 1480 : 999) : left - 1;
+        data = random_bytes(n);
+        while (!offset_ahead(16'(host_limit[0]), 16'(offset + n))) @(posedge tx_clk);
+        send(job_frame(0, FIRST | LAST, 1, offset, data));
+        want_entries(0, FIRST | LAST, data);
+        offset += n + 1;
+        left -= n + 1;
+      end
+      rx_drain();
+      for (int t = 0; t < 1000 && lane_consumed[0] != 16'(boundary - 4); t++) #100ns;
+      expect_equal(lane_consumed[0], (boundary - 4) & 16'hFFFF, $sformatf("consumed offset before trial %0d", trial));
+
+      // a frame of four entries that ends at the boundary, then the probe, while the four wait
+      closing = random_bytes(3);
+      probe = random_bytes(26);
+      while (!offset_ahead(16'(host_limit[0]), 16'(boundary + probe.size()))) @(posedge tx_clk);
+      ready_mode[0] = 0;
+      send(job_frame(0, FIRST | LAST, 1, boundary - 4, closing));
+      send(job_frame(0, FIRST | LAST, 1, boundary, probe));
+      want_entries(0, FIRST | LAST, closing);
+      want_entries(0, FIRST | LAST, probe);
+      wait (rx_symbols.size() <= WRAP_SYMBOLS - trial / 2);
+      ready_mode[0] = 1;
+      offset = boundary + probe.size() + 1;
+    end
+    settle();
+    wait_tokens();
+    compare_tokens();
+    expect_equal(rx_dropped, 0, "RX_DROPPED");
+    expect_equal(rx_gaps, 0, "RX_GAPS");
+    expect_equal(lane_consumed[0], offset & 16'hFFFF, "lane 0 consumed offset");
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "frames":               test_frames();
@@ -864,6 +918,7 @@
       "rx_reset_first_cycle": test_rx_reset_first_cycle();
       "clock_loss_full":      test_clock_loss_full();
       "gap_full":             test_gap_full();
+      "credit_wrap":          test_credit_wrap();
       default:                fail("no such test");
     endcase
   endtask
