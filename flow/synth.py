@@ -9,6 +9,10 @@ top = os.environ["FLOW_TOP"]
 generics = os.environ.get("FLOW_GENERICS", "")
 out = os.environ["FLOW_OUT"]
 
+# FLOW_FLATTEN=1 flattens before mapping, for the image only, because the per-unit figures need the
+# hierarchy
+flatten_option = "" if os.environ.get("FLOW_FLATTEN") == "1" else "-noflatten"
+
 # nextpnr-ecp5 gives every logic tile one clock and one LSR net, so a synchronous reset that only a
 # few flip-flops share claims whole tiles and leaves the legaliser no room for the rest of its clock;
 # below this count the reset is built into the LUT in front of each flip-flop instead
@@ -26,7 +30,7 @@ run(f"hierarchy -top {top}")
 
 # -cmp2softlogic is left out because Yosys 0.69 maps a comparison whose constant is the left operand
 # with the equal case inverted (5 < b gives 1 at b = 5), which the gate-level smoke test found
-run(f"synth_ecp5 -top {top} -noflatten -nowidelut -run begin:map_ffs")
+run(f"synth_ecp5 -top {top} {flatten_option} -nowidelut -run begin:map_ffs")
 
 # small synchronous resets, per module and clock
 C, R = ys.IdString("\\C"), ys.IdString("\\R")
@@ -47,7 +51,7 @@ run("dffunmap -srst-only a:small_reset")
 run("setattr -unset small_reset a:small_reset")
 ys.log(f"small_resets: {moved} flip-flops had a synchronous reset shared by fewer than {SMALL_RESET}\n")
 
-run(f"synth_ecp5 -top {top} -noflatten -nowidelut -run map_ffs:")
+run(f"synth_ecp5 -top {top} {flatten_option} -nowidelut -run map_ffs:")
 run(f"tee -q -o {out}/stat.txt stat -top {top}")
 run(f"tee -q -o {out}/stat.json stat -json -top {top}")
 run("flatten")

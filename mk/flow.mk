@@ -21,7 +21,7 @@ FLOW_VCCIO    := 0=3.3,1=3.3,8=3.3,2=2.5,3=2.5,6=2.5,7=2.5
 FLOW_DQS      := 'phy(\d)_(rxd\[\d\]|rx_ctl|txc|txd\[\d\]|tx_ctl)=phy\1_rxc'
 FLOW_NO_PATHS := osc_clk,tx_clk_90
 
-.PHONY: flow-synth flow-boundaries flow-pnr flow-pack flow-pack-check flow-timing flow-skew flow-png flow-pins flow-pll flow-io-cells \
+.PHONY: flow-synth flow-image flow-boundaries flow-pnr flow-pack flow-pack-check flow-timing flow-skew flow-png flow-pins flow-pll flow-io-cells \
         flow-check-test flow-sim-test flow-io-proof flow-test flow-clean
 
 # read_slang needs every primitive with its parameters, and Yosys keeps DP16KD apart from the others
@@ -33,7 +33,7 @@ $(FLOW_CELLS): $(FLOW_YOSYS)/ecp5/cells_bb.v $(FLOW_YOSYS)/ecp5/cells_sim.v
 	grep -q '^module DP16KD(' $@.tmp
 	mv $@.tmp $@
 
-# synthesis, hierarchy kept for the per-module figures and flattened for nextpnr (flow/synth.py)
+# synthesis, hierarchy kept for the per-module figures and flattened afterwards (flow/synth.py)
 flow-synth: $(FLOW_OUT)/synth.json
 
 $(FLOW_OUT)/synth.json: $(shell cat $(FLOW_SOURCES)) $(FLOW_SOURCES) $(FLOW_CELLS) flow/synth.py
@@ -46,10 +46,27 @@ $(FLOW_OUT)/synth.json: $(shell cat $(FLOW_SOURCES)) $(FLOW_SOURCES) $(FLOW_CELL
 	cat $(FLOW_OUT)/units.txt
 	mv $@.tmp $@
 
+# The image for place and route is synthesized flat, because that packs into fewer logic cells
+# (runs/synth-full.md); the hierarchical netlist above gives the per-unit figures.
+FLOW_IMAGE_DIR := $(FLOW_DIR)/$(FLOW_TOP)-flat
+FLOW_IMAGE     := $(FLOW_IMAGE_DIR)/synth.json
+
+flow-image: $(FLOW_IMAGE)
+
+$(FLOW_IMAGE): $(shell cat $(FLOW_SOURCES)) $(FLOW_SOURCES) $(FLOW_CELLS) flow/synth.py
+	@mkdir -p $(FLOW_IMAGE_DIR)
+	FLOW_FLATTEN=1 FLOW_CELLS=$(FLOW_CELLS) FLOW_SOURCES=$(FLOW_SOURCES) FLOW_TOP=$(FLOW_TOP) \
+	  FLOW_GENERICS="$(FLOW_GENERICS)" FLOW_OUT=$(FLOW_IMAGE_DIR) yosys -q -l $(FLOW_IMAGE_DIR)/synth.log -y flow/synth.py
+	grep -q '^small_resets: ' $(FLOW_IMAGE_DIR)/synth.log
+	grep -q '^synth: done' $(FLOW_IMAGE_DIR)/synth.log
+	python3 flow/synth_stats.py $(FLOW_IMAGE_DIR)/stat.json --top $(FLOW_TOP) > $(FLOW_IMAGE_DIR)/units.txt
+	cat $(FLOW_IMAGE_DIR)/units.txt
+	mv $@.tmp $@
+
 # place and route
 flow-pnr: $(FLOW_OUT)/report.json
 
-$(FLOW_OUT)/report.json: $(FLOW_OUT)/synth.json $(FLOW_LPF) $(FLOW_FLOORPLAN)
+$(FLOW_OUT)/report.json: $(FLOW_IMAGE) $(FLOW_LPF) $(FLOW_FLOORPLAN)
 	nextpnr-ecp5 $(FLOW_DEVICE) --lpf $(FLOW_LPF) --json $< --placer $(FLOW_PLACER) --seed $(FLOW_SEED) $(FLOW_PNR_FLAGS) $(FLOW_PRE_PLACE) \
 	  --textcfg $(FLOW_OUT)/montero.config --write $(FLOW_OUT)/routed.json \
 	  --report $@.tmp --detailed-timing-report -l $(FLOW_OUT)/pnr.log -q

@@ -6,9 +6,9 @@ GATE_TEST := smoke
 GATE_TIMEOUT ?= 7200
 GATE_CELLS := $(GATE_DIR)/cells/cells_sim.v
 
-# the eight-engine netlist is the one that the flow places; other counts get a synthesis of their own
+# the eight-engine netlist is the flat one that the flow places; other counts get a synthesis of their own
 ifeq ($(GATE_ENGINES),8)
-GATE_SYNTH := $(FLOW_OUT)/synth.json
+GATE_SYNTH := $(FLOW_IMAGE)
 else
 GATE_SYNTH := $(GATE_SYNTH_DIR)/flow/$(FLOW_TOP)/synth.json
 

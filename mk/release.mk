@@ -19,7 +19,7 @@ release-pnr: $(foreach seed,$(RELEASE_SEEDS),$(FLOW_DIR)/seed$(seed)/report.json
 # nextpnr exits non-zero on a missed clock but still writes its files, so its status is kept
 # beside the reports and a seed without a report is judged by release_pnr.py, not by make; the
 # placement is written before routing, so a seed that does not route still has its picture
-$(FLOW_DIR)/seed%/report.json: $(FLOW_OUT)/synth.json $(FLOW_LPF) $(FLOW_FLOORPLAN)
+$(FLOW_DIR)/seed%/report.json: $(FLOW_IMAGE) $(FLOW_LPF) $(FLOW_FLOORPLAN)
 	@mkdir -p $(@D)
 	rm -f $@ $(@D)/report.tmp.json
 	PLACE_DUMP=$(@D)/placed.json nextpnr-ecp5 $(FLOW_DEVICE) --lpf $(FLOW_LPF) --json $< --placer $(FLOW_PLACER) --seed $* \

@@ -1,5 +1,31 @@
 # Whole-design synthesis
 
+## The image flattened before mapping, commit 8b2ae18
+
+Run: `make flow-image` on the sources of 8b2ae18 (`flow/synth.py` with
+`FLOW_FLATTEN=1`, so `synth_ecp5 -nowidelut` without `-noflatten`, and the
+same small-reset step), eight engines, Yosys 0.69, 11 min 55 s and 1.8 GB
+on an idle machine (27 min 24 s on a loaded one). The hierarchical netlist
+of `make flow-synth` keeps every module apart, so Yosys optimizes no logic
+across a port of a module. Flattened first, the same sources map to fewer
+cells (the hierarchical figures are those of ad4139c below, whose RTL and
+flow scripts 8b2ae18 leaves unchanged; the flat image is 48,496 LUT4 and
+6,392 CCU2C):
+
+| Figure | `make flow-synth` | `make flow-image` |
+|---|---|---|
+| TRELLIS_DPR16X4 | 1,521 | 1,521 |
+| LUT4 equivalents | 69,167 | 67,364 |
+| Flip-flops | 54,452 | 52,157 |
+| Logic cells after packing (TRELLIS_COMB) | 76,838 (91%) | 75,079 (89%) |
+| EBR | 177 | 177 |
+
+The flat image has no per-unit figures, so `make flow-synth` stays for
+those and for the boundary check, and place and route (`make flow-pnr`,
+`make release-pnr`) and the eight-engine gate-level netlist now take the
+image of `make flow-image`. The packing figures are from nextpnr's log of
+the first seed placed from it (`runs/pnr-full.md`).
+
 ## Commit ad4139c, with the small synchronous resets built in LUTs
 
 Run: `make flow-synth` at ad4139c (`flow/synth.py`: `synth_ecp5 -noflatten
