@@ -265,12 +265,10 @@ Design weaknesses
 25. TX_ER is held low and never asserted.
 26. Planted faults 2, 4, 6, 10 and 14 are equivalent and stay listed
     (`runs/mutants.md`).
-27. `line_rate_random` of `make tb-long` fails: port 3 drops one frame
-    (lane 0 reports a gap at 48.7 ms and one job ends short), after all
-    four ports ran at 119.2 to 119.7 MB/s. The same test fails the same way
-    on the RTL of e85a14c, so the fault came with the port, dispatcher or
-    engine changes of the previous landing (it passed at 2cb6a3d). Its
-    cause has not been found; the test stays in the set.
+27. `make tb-long` as a whole has not been rerun since ad4139c, where
+    `line_rate_random` failed on a frame that the lane writer refused within
+    its credit. 8e01ee2 fixes that cause, and the test alone now passes
+    (`runs/tb.md`).
 
 ## Lint waivers
 

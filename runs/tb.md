@@ -1,5 +1,23 @@
 # Top-level testbench
 
+## Commit 8e01ee2, `line_rate_random` alone
+
+The drop of `line_rate_random` came from the lane writer's credit limit,
+whose top bits were registered apart from the consumed word's low bits: in
+the cycle in which the low bits wrapped past a lane-size multiple, the limit
+read 0x4000 where 0x4164 was granted, and a frame within its credit was
+refused. 8e01ee2 registers the limit whole. The port test `credit_wrap`
+(`make port-test`) steps the consumed offset across such a multiple while a
+short frame's credit is decided; on the writer of 8b2ae18 it fails with
+RX_DROPPED 3 and RX_GAPS 3, and at 8e01ee2 it passes with the 17 others.
+
+`tb_sim --long --jobs 1 --corpus build/corpus line_rate_random` (the test's
+own seed, 1154640426, so the stimulus of the failing run) then passes:
+every port at 119.3 to 119.7 MB/s over 5,624 µs against bars of 117.5 to
+117.7, no gap report, no dropped frame, 279 jobs equal to the model, 7,442
+µs simulated after a boot of 374 s. The rest of `make tb-long` was not
+rerun at 8e01ee2.
+
 ## Commit ad4139c
 
 `make tb-long TB_JOBS=6` at ad4139c (56 min 39 s): 39 of 40 pass. `line_rate` ran every port at 119.2 to
