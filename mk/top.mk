@@ -7,8 +7,9 @@ TOP_SIM   := $(wildcard sim/ecp5/*.v)
 # the README's test command
 test: ci
 
-ci: lint model-test corpus-ci flow-test ctl-test port-test engine-test dict-test dispatch-test \
-    tb-short flow-synth flow-boundaries flow-pack-check mutants
+# the top-level testbench and the synthesis take longest, so they are started first
+ci: tb-short flow-synth lint model-test corpus-ci flow-test ctl-test port-test engine-test dict-test \
+    dispatch-test flow-boundaries flow-pack-check mutants
 	@echo "ci: every check passed"
 
 lint: top-lint port-lint engine-lint dict-lint ctl-lint dispatch-lint
