@@ -39,7 +39,7 @@ protocol models. `build/` holds every output.
 
 The test command, run by CI (`.ci/run`):
 
-    make -j6 test
+    make -j8 test
 
 It lints the RTL with Verilator and slang, runs the model's unit tests and
 the reduced corpus check, the unit testbenches, the short top-level
