@@ -2,6 +2,7 @@
 set -u
 work=$FLOW_DIR/check_test
 proof=$FLOW_DIR/io_proof
+proof_image=$FLOW_DIR/io_proof-flat/synth.json
 rm -rf "$work"
 mkdir -p "$work"
 failed=0
@@ -187,8 +188,8 @@ reject flash_golden python3 flow/check_flash.py "$work/flash_golden.bin"
 
 # RGMII I/O cells
 cells="python3 flow/check_io_cells.py --top io_proof"
-accept io_cells_clean $cells "$proof/synth.json"
-sed 's/"DEL_MODE": "SCLK_CENTERED"/"DEL_MODE": "USER_DEFINED"/' "$proof/synth.json" > "$work/delay_mode.json"
+accept io_cells_clean $cells "$proof_image"
+sed 's/"DEL_MODE": "SCLK_CENTERED"/"DEL_MODE": "USER_DEFINED"/' "$proof_image" > "$work/delay_mode.json"
 reject io_cells_delay $cells "$work/delay_mode.json"
 python3 -c "
 import json, sys
@@ -197,7 +198,7 @@ cells = netlist['modules']['io_proof']['cells']
 capture = next(cell for cell in cells.values() if cell['type'] == 'IDDRX1F')
 capture['connections']['SCLK'] = ['0']
 json.dump(netlist, open(sys.argv[2], 'w'))
-" "$proof/synth.json" "$work/capture_clock.json"
+" "$proof_image" "$work/capture_clock.json"
 reject io_cells_clock $cells "$work/capture_clock.json"
 
 # primitive models against their tests

@@ -3,8 +3,9 @@ FLOW_TOP      ?= montero_top
 FLOW_SOURCES  ?= flow/sources.f
 FLOW_LPF      ?= constraints/montero.lpf
 FLOW_SEED     ?= 1
-# the static placer did not converge on the full design (runs/pnr-full.md)
-FLOW_PLACER   ?= heap
+# on the flat image the static placer leaves fewer overused wires to router2 than HeAP
+# (runs/pnr-full.md)
+FLOW_PLACER   ?= static
 FLOW_GENERICS ?=
 FLOW_FLOORPLAN ?=
 FLOW_PRE_PLACE = $(if $(FLOW_FLOORPLAN),--pre-place $(FLOW_FLOORPLAN))
@@ -67,6 +68,7 @@ $(FLOW_IMAGE): $(shell cat $(FLOW_SOURCES)) $(FLOW_SOURCES) $(FLOW_CELLS) flow/s
 flow-pnr: $(FLOW_OUT)/report.json
 
 $(FLOW_OUT)/report.json: $(FLOW_IMAGE) $(FLOW_LPF) $(FLOW_FLOORPLAN)
+	@mkdir -p $(FLOW_OUT)
 	nextpnr-ecp5 $(FLOW_DEVICE) --lpf $(FLOW_LPF) --json $< --placer $(FLOW_PLACER) --seed $(FLOW_SEED) $(FLOW_PNR_FLAGS) $(FLOW_PRE_PLACE) \
 	  --textcfg $(FLOW_OUT)/montero.config --write $(FLOW_OUT)/routed.json \
 	  --report $@.tmp --detailed-timing-report -l $(FLOW_OUT)/pnr.log -q
@@ -88,7 +90,7 @@ flow-boundaries: $(FLOW_OUT)/synth.json flow/boundaries.txt
 	  { cat $(FLOW_OUT)/boundaries.txt; exit 1; }
 	grep -E '^(allowed|listed miss|[0-9]+ path classes)' $(FLOW_OUT)/boundaries.txt
 
-flow-io-cells: $(FLOW_OUT)/synth.json
+flow-io-cells: $(FLOW_IMAGE)
 	python3 flow/check_io_cells.py $< --top $(FLOW_TOP)
 
 flow-png: $(FLOW_OUT)/report.json
@@ -147,7 +149,7 @@ flow-verilator-%:
 
 # the pin plan on the device with every RGMII cell in place
 flow-io-proof:
-	$(MAKE) flow-synth flow-io-cells flow-pnr flow-timing flow-pack flow-png FLOW_TOP=io_proof FLOW_SOURCES=flow/io_proof.f FLOW_PLACER=static FLOW_FLOORPLAN= \
+	$(MAKE) flow-io-cells flow-pnr flow-timing flow-pack flow-png FLOW_TOP=io_proof FLOW_SOURCES=flow/io_proof.f FLOW_PLACER=static FLOW_FLOORPLAN= \
 	  FLOW_TIMING_ARGS=--require-met
 
 flow-test: flow-pins flow-pll flow-check-test flow-sim-test flow-pack-check

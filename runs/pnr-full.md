@@ -1,5 +1,56 @@
 # Full-size place and route on the real pins
 
+## The flat image of 8b2ae18: HeAP, static placer and port regions
+
+Netlist: `make flow-image` on the sources of 8b2ae18 (`runs/synth-full.md`),
+75,079 logic cells after packing (89%), 52,157 flip-flops, 177 EBR. Each
+run is the command of `make release-pnr` (router2 on two threads, no
+allow-fail or allow-unconstrained option) with the placer or the
+floorplan that the table gives, three or four runs side by side:
+
+| Run | Placement | Post-placement `eng_clk` / `tx_clk` / receive clocks (MHz) | Total half-perimeter (tiles) | Overused wires, router2 iterations 1, 4, 8, best, last |
+|---|---|---|---|---|
+| HeAP, seed 1 | 14.8 min (HeAP 414 s, SA 452 s) | 49.21 / 80.24 / 125.03 to 185.84 | 796,568 | 118,292; 63,592; best 63,592 (4); 66,281 (6) |
+| static, seed 1 | 12.3 min (SA 440 s) | 56.22 / 57.00 / 90.95 to 105.85 | 612,926 | 103,789; 36,030; 27,655; best 27,655 (8); 38,946 (14) |
+| static, seed 2 | 12.8 min (SA 463 s) | 58.48 / 56.20 / 83.42 to 129.99 | 589,110 | 101,494; 31,092; 17,938; best 17,212 (10); 21,660 (15) |
+| HeAP, seed 1, port regions of `flow/floorplan.py` | failed after about 11 min | | | "Unable to find legal placement for all cells, design is probably at utilisation limit" |
+
+The static placer now converges on the full image, in less time than HeAP,
+with about a quarter less wire, and router2 gets its placements to a
+quarter or less of the overuse that it leaves on HeAP's; the flow takes it
+as its placer from this commit on (`FLOW_PLACER`). Its timing estimates
+after placement are lower for `tx_clk` (56 to 57 MHz against 80). No run
+routed: router2 goes down for eight to ten iterations and then up again,
+and every run was stopped after 9 to 14 minutes of routing. The port
+regions (about 5,900 cells each in a box of 44 x 35 tiles) still make the
+legaliser give up.
+
+Seed 2 wrote router2's heat maps (`--router2-heatmap`). `flow/heat_units.py`
+shares the overused wires of iteration 10 out to the units whose cells sit
+in each tile:
+
+| Unit | Share of the overuse | Logic cells | Overuse per 1,000 cells |
+|---|---|---|---|
+| Verifiers | 37.4% | 29,966 | 433 |
+| Engines | 14.1% | 45,289 | 108 |
+| Dictionary store and index | 12.6% | 5,478 | 797 |
+| Control unit | 9.2% | 7,811 | 406 |
+| Dispatcher | 8.6% | 6,968 | 427 |
+| Ports | 6.1% | 23,543 | 90 |
+| Dictionary crossbar | 4.8% | 2,506 | 660 |
+
+(The cell counts are placed cells, flip-flops included.) The nets with the
+most overused wires are the 16 bits of `dictionary.word_select` (83 to 127
+each, 256 users a bit), the verifiers' match-table write data and address
+(46 to 82; in the flat image Yosys merged the four verifiers' copies into
+one, which now drives all four), their `aligned_odd`, `back_rotate` and
+`aligned_high` bits (36 to 62) and `dict_rst` (114). The congestion is the
+dictionary: the verifiers, the store and the crossbar hold 37,950 of the
+129,117 placed cells (29%) and 55% of the overuse, while the engines and
+ports hold 53% of the cells and 20% of the overuse. The next netlist therefore takes
+copies of the word select per group of users, narrower word returns and
+fewer verifier cells (`doc/dictionary.rst`).
+
 ## Eight-engine image, commits 9df433c to ad4139c
 
 ### Why the legaliser failed
