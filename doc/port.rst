@@ -167,7 +167,7 @@ Widths of arrays are given per lane. Lane 0 is at index 0.
      - out
      - tx
      - RXC present and port enabled, and frame activity stretched to
-       2\ :sup:`ACTIVITY_BITS` cycles
+       2\ :sup:`ACTIVITY_BITS` − 1 cycles
 
 .. list-table:: Parameters
    :header-rows: 1
@@ -208,7 +208,9 @@ data byte at the next offset. Only the writer that takes the frame writes
 them. At the end of
 the frame it reports whether the FCS is good and whether the frame is
 whole, which means 64 to 1,522 bytes long and long enough for the header,
-*n* data bytes and the FCS. A frame with a bad FCS or RX_ER set counts in
+*n* data bytes and the FCS. The MAC checks the last condition by counting up
+to four bytes after the last data byte, and a length above 2,047 never makes
+a frame whole. A frame with a bad FCS or RX_ER set counts in
 ``RX_FCS_ERRORS``. A good job frame also sets the host address that the
 transmit side answers to. After ``rx_rst`` the MAC takes a frame only if
 RX_DV was low in the cycle before it starts, so a frame already under way
@@ -250,17 +252,16 @@ The credit limit is (consumed word × 4) + 8,192, or the word × 4 alone
 while ``credit_enable`` is low, where the consumed word is the lane's
 consumed offset in 4-entry words as it crosses from ``eng_clk``. A frame
 ending one entry below the limit is therefore committed even when the
-consumed offset is not a multiple of 4. The decoded word, the margin (the
-limit less the frame's end) and the credit comparison are registered. The
-low bits of the limit are the decoded word
-itself, and only its top three bits, which add the lane size, have a
-register of their own, so they lag the word by a cycle. The receive MAC
-computes the frame's end (offset + *n* + 1) in one adder at byte 22 of the
-frame, so the credit decision at the header uses values at least one cycle
-old. The limit only grows, and a carry into the lagging top bits makes the
-limit look lower for that cycle, so an older or mixed value can refuse a
-frame early but never accept one that is over its credit. The host sends
-against a report that is many microseconds older still.
+consumed offset is not a multiple of 4. The decoded word, the limit, the
+margin (the limit less the frame's end) and the credit comparison are
+registered, and the limit is registered whole. A limit whose top bits lagged
+its low bits by a cycle would read a lane size too low in the cycle in which
+the word's low bits wrap, and refuse a frame within its credit. The receive
+MAC computes the frame's end (offset + *n* + 1) in one adder at byte 22 of
+the frame, so the credit decision at the header uses values at least one
+cycle old. The limit only grows, so an older value can refuse a frame early
+but never accept one that is over its credit. The host sends against a
+report that is many microseconds older still.
 
 Records cross to the engine side in a 16-entry FIFO, and each is a kind
 (commit, skip, reset) and an offset (commit end, skip end, or the expected
@@ -282,9 +283,12 @@ so closely.
 A clock loss freezes the waiting records. The writer never pushes them
 afterwards, and the feed copies their flags two cycles after it has seen
 the loss, then delivers them after the FIFO's records and before the cut
-token. Their offsets are read in place, because they stay still from the
-loss until the writer takes the next *new generation*, which comes after
-the feed is done with them. The writer drops them
+token. They are read in place, because they stay still from the loss until
+the writer takes the next *new generation*, which comes after the feed is
+done with them. Once the lane is handed over, the writer's record
+multiplexer, which otherwise picks the record to push, picks among them by
+the feed's copies of the flags, so the feed reads each in turn without a
+multiplexer of its own. The writer drops them
 when it takes the next *new generation*. A lane reset record still waiting
 at a clock loss is dropped, and the cut and the new generation that follow
 take its place.
@@ -299,13 +303,14 @@ Lane feed
 
 The feed reads records at the head of the FIFO into a register. Entries of
 a commit record are fetched through the block RAM and its output register
-into a 5-entry ring with one-hot read and write slots, and an entry becomes
+into a prefetch queue of five entries, and an entry becomes
 a token once the next entry is known, because ``tok_eof`` is set when the
 next entry is a marker or the entry closes its record. A skip record
 becomes a skip token once every entry before it has been taken. Taking an
 entry advances the consumed offset by one, and taking a skip sets it to
 ``tok_to``. A token, once offered, stays until it is taken or ``eng_rst``
-is asserted.
+is asserted. The queue is a LUT RAM of eight slots, written at its tail and
+read at its head and at the slot after the head, so no entry moves.
 
 ``token_stage`` holds an output register and a skid register between the
 feed and the dispatcher. The feed has no output register of its own and
@@ -380,17 +385,23 @@ The write side crosses the end of its last whole frame (the committed
 pointer) to the read side as a held value. The read side fetches one byte
 per cycle from both banks at the same half address, below that pointer
 only, so the block RAM's read enable depends on registers alone and never
-on its own output. Both banks' bytes pass two registers behind the block
+on its own output (``make port-boundary`` checks this for every block RAM
+of the port). Both banks' bytes pass two registers behind the block
 RAM, the first of which takes only the block RAM output, so that it can be
 placed beside the block RAM. A ring of four entries takes up the fetch,
 block RAM and register latency, and the fetch counts the byte that leaves
-the ring in the same cycle, so one byte per cycle still passes. A flush from the write side carries the number of frames written,
-and the read side discards every frame that has not started up to that
-number. The transmit MAC starts a frame only when all of it is in the
+the ring in the same cycle, so one byte per cycle still passes. A flush
+from the write side carries the number of frames written, and the read side
+discards every frame that has not started up to that number. Frames are
+counted modulo 1,024. Every queued frame holds at least the 16-byte output
+header, so the FIFO holds at most 256 frames and the difference of two
+counts never reaches 512. The transmit MAC starts a frame only when all of it is in the
 FIFO, and reads one byte per cycle from then on. ``tx_mac`` sends 7 bytes of 0x55, 0xD5, the destination (the source
 address of the last good job frame, or broadcast before one has arrived),
 ``port_mac_tx``, 0x88B5, the queued frame, zero padding to 46 payload bytes
-and the FCS, then leaves 12 idle cycles. Bytes 7 to 15 of the output header
+and the FCS, then leaves 12 idle cycles. The FCS bytes leave through the
+same CRC logic as the frame, because folding the register's own low byte
+shifts it right by eight bits. Bytes 7 to 15 of the output header
 are replaced by the reports. The report crossing loads its destination
 register only while the MAC is idle and not starting a frame, so the
 reports stay still for the whole frame and need no copy in the MAC. The
@@ -452,12 +463,13 @@ Clock crossings
      - rx
      - eng
      - ``hold_sync``, sent as the writer takes an isolate
-   * - records waiting at a clock loss, 3 flags and 48 bits of offsets
+   * - records waiting at a clock loss, 3 flags and 18-bit records
      - rx
      - eng
      - held value, frozen by the clock loss. The flags are copied two
-       ``eng_clk`` cycles after the loss is seen there, and the offsets are
-       read in place until the writer takes the next new generation.
+       ``eng_clk`` cycles after the loss is seen there, and the records are
+       read in place, through the writer's record multiplexer, until the
+       writer takes the next new generation.
    * - lane reports, 72 bits
      - eng
      - tx
@@ -472,12 +484,12 @@ Clock crossings
      - eng
      - tx
      - ``hold_sync``, sent whenever it differs from the value last sent
-   * - transmit read pointer, frames started, 13 bits each
+   * - transmit read pointer, 13 bits, and frames started, 10 bits
      - tx
      - eng
      - Gray code, each steps by one per cycle. The frames started are
        compared in Gray code with the frames written.
-   * - transmit flush point, 13 bits
+   * - transmit flush point, 10 bits
      - eng
      - tx
      - ``hold_sync``
@@ -582,6 +594,13 @@ in the next. The token stage's output valid flop is cleared by the local
 reset, and its skid flag, which has no reset, clears a cycle later because
 it follows the output valid flop.
 
+``card_rst`` is synchronized separately for each lane in ``rx_clk`` and
+``eng_clk`` and for the receive counters, so that no card reset net spans
+the whole port. The transmit counters are cleared by a local copy of
+``tx_rst``, which is released one cycle after it. No count is lost, because
+the MAC's first ``frame_sent`` pulse comes a cycle after its own release.
+Units of one domain can therefore leave the card reset one cycle apart.
+
 .. list-table:: First-cycle accesses after each reset
    :header-rows: 1
 
@@ -621,18 +640,23 @@ the limit, a crossing in binary instead of Gray code (random-edge build),
 generations swapped in the stamp, a writer action kept through the receive
 reset, no records read at a clock loss, a frame with a gap refused while a
 commit waits, a receive MAC that waits for an idle line after its reset,
-and the rest of a frame cut by a transmit reset kept. ``make port-xcheck`` runs the port under
+the rest of a frame cut by a transmit reset kept, a frame taken as whole
+without its FCS, an activity LED one cycle long, and transmit frame counts
+of 8 bits. ``make port-xcheck`` runs the port under
 Icarus in four states and fails if any control output is unknown after the
 card reset.
 
 ``make port-boundary`` reads the mapped, flattened ``port_core`` netlist of
 ``make port-ooc``. It fails when an output bit is not driven by a flop, or
 when ``tok_ready`` reaches a register input, block RAM or output through
-more than one LUT or through a carry chain, and it counts the distinct flop
+more than one LUT or through a carry chain, or when a block RAM output
+reaches the read enable of a block RAM (``CEB``, ``OCEB``) through LUTs,
+carry cells or the read address of a LUT RAM. It counts the distinct flop
 control sets (clock, clock enable, set or reset). It failed on the netlist
 before the token stage was rebuilt, where ``tok_ready`` passed up to five
-LUTs into the consumed offset and the prefetch queue, and on a netlist
-edited to drive ``txq_ready`` from a LUT.
+LUTs into the consumed offset and the prefetch queue, on a netlist edited
+to drive ``txq_ready`` from a LUT, and on a netlist whose transmit FIFO
+fetch was made to depend on both banks' last-byte flags.
 
 .. list-table:: Unit tests
    :header-rows: 1
@@ -698,6 +722,20 @@ edited to drive ``txq_ready`` from a LUT.
      - a first frame with a gap arriving with the record FIFO full and a
        merged commit waiting is taken, with its skip, and the frames after
        it merge
+   * - ``credit_wrap``
+     - a short frame within its credit is taken while the consumed offset
+       steps across a multiple of the lane size, at 24 points of its
+       credit decision, each tried twice
+   * - ``short_frame``
+     - a frame whose FCS ends one byte short of its header, *n* data bytes
+       and the FCS is dropped, with and without padding
+   * - ``activity_led``
+     - the activity LED stays on for 2\ :sup:`ACTIVITY_BITS` − 1 cycles
+       after a frame
+   * - ``engine_reset_many``
+     - an engine reset with about 220 queued 16-byte frames not yet
+       started drops all of them, and a frame queued after the reset is
+       the last one sent
 
 Timing
 ------
@@ -722,6 +760,9 @@ The paths that set the clocks were cut as follows.
      - the decode, the top bits of the limit, the margin to the frame's end
        and the credit comparison are registered, and the decision is made at
        the header
+   * - rx
+     - count compare into the destination address check
+     - a flop marks the six destination bytes
    * - rx
      - header checks into the entry write address
      - the in-order and ahead checks and the whole decision are registered
@@ -751,7 +792,7 @@ The paths that set the clocks were cut as follows.
        each record
    * - eng
      - lane block RAM output into the prefetch queue
-     - an output register, with a 5-entry ring
+     - an output register, with a prefetch queue of five entries
    * - eng
      - ``tok_*`` routes into the dispatcher and ``tok_ready`` back
      - ``token_stage``, which takes ``tok_ready`` into one LUT before its
@@ -779,6 +820,10 @@ The paths that set the clocks were cut as follows.
      - header and stamp bytes are selected a cycle ahead, and each byte
        is folded into the FCS in the cycle after it is sent
    * - tx
+     - last byte flag of the FIFO into the enable of the byte index
+     - the index counts in 11 bits and has no enable, so it never needs to
+       stop before it wraps
+   * - tx
      - frame start fanning out to the stamp and the counters
      - the kind and index load in every idle cycle, the report crossing
        holds the stamp still, the end of the gap and the payload cycles are
@@ -796,26 +841,28 @@ this run, and the crossings between the clocks are not timed by it.
      - ``tx_clk`` (167)
      - ``eng_clk`` (120)
    * - 1
-     - 189.93
-     - 183.62
-     - 140.31
+     - 186.53
+     - 180.21
+     - 128.62
    * - 2
-     - 174.58
-     - 182.68
-     - 136.72
+     - 184.95
+     - 180.54
+     - 131.86
    * - 3
-     - 174.58
-     - 178.73
-     - 140.15
+     - 180.08
+     - 176.65
+     - 129.00
    * - 4
-     - 168.58
-     - 189.29
-     - 147.12
+     - 177.81
+     - 177.97
+     - 133.07
 
-The worst ``rx_clk`` margin (seed 4, 0.9%) is thin. Netlists made on the
-way to this one missed ``rx_clk`` or ``tx_clk`` on single seeds by up to 6%,
-each time on a path that is cut in the table above, so the receive and
-transmit paths have little slack left.
+The worst margin is on ``tx_clk`` (seed 3, 5.8%). A netlist made on the way
+to this one missed ``rx_clk`` and ``tx_clk`` on seed 3 (159.31 and
+160.51 MHz): the receive path ran from the byte count's comparison through
+the destination check, and the transmit path from the last-byte flag of the
+FIFO into the enable of a saturating 6-bit byte index. Both are cut as the
+table above gives.
 
 Resources
 ---------
@@ -824,8 +871,8 @@ Resources
 full-design synthesis (``-noflatten -nowidelut``) and lists
 LUT4 equivalents per module, a carry cell counting as two LUT4 and a 16 × 4
 RAM as four. ``make port-synth`` gives the flattened totals against the
-budget for four ports. The first column below is the port before the area
-work described here, the second the port now. The figures of this chapter were taken with ``-cmp2softlogic`` as well, before that option was dropped from the flow because Yosys 0.69 maps it wrongly (:doc:`testbench`), and have not been taken again without it.
+budget for four ports. The first column below is the port of the previous
+release, the second the port now, both without ``-cmp2softlogic``.
 
 .. list-table:: Per port, ``make port-units``
    :header-rows: 1
@@ -836,98 +883,102 @@ work described here, the second the port now. The figures of this chapter were t
      - FF before
      - FF now
    * - two lane feeds
-     - 1,014
-     - 790
-     - 626
+     - 798
+     - 674
      - 416
+     - 308
    * - two lane writers
-     - 648
-     - 476
-     - 436
+     - 486
+     - 492
      - 298
+     - 320
    * - two token stages
      - 102
      - 102
-     - 180
+     - 216
      - 216
    * - lane crossings and record RAMs
-     - 294
+     - 296
      - 296
      - 428
      - 428
    * - ``rx_mac``
-     - 302
+     - 358
      - 322
-     - 283
      - 245
+     - 235
    * - ``tx_fifo``
-     - 398
-     - 374
-     - 394
+     - 381
+     - 345
      - 355
+     - 325
    * - ``tx_mac``
-     - 412
+     - 440
      - 392
-     - 234
      - 114
+     - 105
    * - ``clock_monitor``
-     - 86
-     - 86
+     - 85
+     - 85
      - 55
      - 55
-   * - counters, LEDs, report and host crossings
-     - 375
+   * - counters, LEDs, report and host crossings, reset synchronizers
      - 378
-     - 525
+     - 347
      - 524
+     - 536
    * - ``gig_port``, with the I/O cells' 2 LUT4 and 10 flops
-     - 3,633
-     - 3,218
-     - 3,171
+     - 3,326
+     - 3,057
      - 2,661
+     - 2,538
    * - four ports (budget 10,000 LUT4)
-     - 14,532
-     - 12,872
-     - 12,684
+     - 13,304
+     - 12,228
      - 10,644
+     - 10,152
 
-The reductions take out registers that only copied others, logic that both
-lanes built for the same values, and wide multiplexers, and none changes
-what the port does:
+None of the reductions changes what the port does:
 
-* Each writer read the consumed word into a copy, registered a 16-bit limit
-  whose low 13 bits were that copy, and kept its own copies of the frame's
-  offset, end and write pointer. The limit now keeps only its three top
-  bits, and the offset and end are read from the receive MAC, which also
-  forms the entry address and data once for both lanes and the frame's end
-  in one adder. The skip of a frame with a gap and that of a discarded
-  frame share one waiting slot, because each is taken only while no skip
-  waits.
-* The receive MAC kept a copy of the source address for the host address
-  crossing, and the transmit MAC kept copies of the destination and of the
-  72-bit reports for the stamp. The crossings now hold those values: the
-  host address resets to broadcast, and the report crossing loads only
-  while the MAC is idle.
-* The feed kept a command register beside the command crossing, copies of
-  the records waiting at a clock loss, and a token register in front of the
-  token stage. The command is formed as it is sent, the waiting offsets are
-  read in place, and tokens go straight into the stage. The flush pops the
-  records read at a clock loss like any other, so the consumed offset has
-  one source fewer, the committed offset loads with one enable, and the
-  prefetch queue is a ring with one-hot slots.
-* The transmit MAC's byte index restarts from one condition, and the frames
-  started of the transmit FIFO are compared in Gray code without a decode.
-* Data registers of the receive MAC, the writer, the feed and the transmit
-  FIFO lose their resets, which leaves 153 distinct flop control sets in the
-  flattened ``port_core`` against 160 before (``make port-boundary``).
+* The feed's prefetch queue is a LUT RAM with two read ports instead of
+  five one-hot slots of flops, which also removes the AND-OR read of each
+  slot.
+* The feed reads the records frozen at a clock loss through the writer's
+  record multiplexer, and the end of the last record popped comes from the
+  head record alone.
+* The receive MAC decides that a frame is whole by counting the bytes after
+  its lane data, in place of a 16-bit sum of the length and a comparison
+  with the byte count.
+* The transmit MAC selects the Ethernet header and the stamp into one
+  register, and sends the FCS bytes through its CRC logic instead of a
+  separate shift. The preamble loads the CRC register with the value that
+  one fold of a zero byte turns into all ones (0xF0958FD9), so the first
+  destination byte meets the usual start value and the fold needs no
+  bypass.
+* The transmit FIFO counts frames in 10 bits, which the 16-byte output
+  header allows, instead of 13.
+* The activity LED stretch counts up from each event to its carry, so it
+  needs no comparison with zero and no reset.
 
-The token stages grow by 36 flops for the registered copy of each take, the
-writer by a 16-bit margin register and the transmit FIFO by a second
-register behind each bank, all for timing.
+The two writers grow by 22 flops, because the credit limit is registered
+whole (lane writer above), and the reset synchronizers and the local
+transmit counter reset by 11 flops. The
+flattened ``port_core`` has 142 distinct flop control sets
+(``make port-boundary``).
 
-The LUT budget is still missed by 29%, and the cause is the structure. Each
+Three more reductions were considered and not made. The two CRC-32 units
+cannot be shared, because the receive one runs on RXC and the transmit one
+on ``tx_clk``, both at line rate at once. The eight event counters are
+32 bits wide because the registers wrap at 2\ :sup:`32`, and moving them
+into block RAM would change the snapshot interface of ``ctl_top`` and take
+an EBR a port that the budget does not have. The newest-record read port
+of each record RAM (20 LUT4 equivalents) gives the committed offset and the
+lane reset in one cycle, and sharing the head port would cost a cycle of
+the token loop per record.
+
+The LUT budget is still missed by 22%, and the cause is the structure. Each
 port carries two complete lane pipelines (writer, record FIFO, feed, token
-stage and crossings, 1,664 LUT4 equivalents or 52% of the port), because
+stage and crossings, 1,564 LUT4 equivalents or 51% of the port), because
 each lane has its own credit loop. The eight 32-bit event counters take 256
 LUT4 equivalents of carry logic per port. The two CRC-32 units and the
 Ethernet header and stamp byte selection take most of the MAC logic, and the

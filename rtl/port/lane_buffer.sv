@@ -136,11 +136,13 @@ module lane_buffer
 
   // records frozen in the writer by a clock loss, static when the feed reads them
   logic          held_older;
-  logic [15:0]   held_older_to;
   logic          held_skip;
   logic [15:0]   held_skip_to;
   logic          held_commit;
   logic [15:0]   held_commit_to;
+  record_t       held_record;
+  logic          handover_older;
+  logic          handover_skip;
 
   hold_sync #(.WIDTH($bits(lane_command_t))) command_sync (
     .src_clk   (eng_clk),
@@ -216,11 +218,13 @@ module lane_buffer
     .skipped           (skipped),
     .reset_accepted    (reset_accepted),
     .held_older        (held_older),
-    .held_older_to     (held_older_to),
     .held_skip         (held_skip),
     .held_skip_to      (held_skip_to),
     .held_commit       (held_commit),
-    .held_commit_to    (held_commit_to)
+    .held_commit_to    (held_commit_to),
+    .handover_older    (handover_older),
+    .handover_skip     (handover_skip),
+    .held_record       (held_record)
   );
 
   logic [3:0]  generation;
@@ -288,11 +292,13 @@ module lane_buffer
     .head_record    (head_record),
     .newest_record  (newest_record),
     .held_older     (held_older),
-    .held_older_to  (held_older_to),
     .held_skip      (held_skip),
     .held_skip_to   (held_skip_to),
     .held_commit    (held_commit),
     .held_commit_to (held_commit_to),
+    .held_record    (held_record),
+    .handover_older (handover_older),
+    .handover_skip  (handover_skip),
     .entry_read     (entry_read),
     .entry_address  (entry_read_address),
     .entry_data     (entry_read_data),

@@ -19,11 +19,13 @@ module lane_feed
   input  record_t                newest_record,
 
   input  logic                   held_older,
-  input  logic [15:0]            held_older_to,
   input  logic                   held_skip,
   input  logic [15:0]            held_skip_to,
   input  logic                   held_commit,
   input  logic [15:0]            held_commit_to,
+  input  record_t                held_record,
+  output logic                   handover_older,
+  output logic                   handover_skip,
 
   output logic                   entry_read,
   output logic [12:0]            entry_address,
@@ -81,10 +83,8 @@ module lane_feed
   assign newest_address = record_count[RECORD_BITS-1:0] - 1'b1;
 
   // records the writer still held when RXC stopped, read once the clock is seen lost; they
-  // follow the FIFO and come before the cut. Their offsets are read from the writer, where they
-  // stay still until the writer takes the next new generation.
-  logic        handover_older;
-  logic        handover_skip;
+  // follow the FIFO and come before the cut. They are read from the writer, where they stay still
+  // until the writer takes the next new generation, and the flags here pick the one it shows.
   logic        handover_commit;
   logic        from_handover;
   logic        head_valid;
@@ -114,28 +114,19 @@ module lane_feed
 
   always_ff @(posedge clk) live <= head;
 
-  always_comb begin
-    head = head_record;
-    if (!have_record) begin
-      if (handover_older)     head = {REC_COMMIT, held_older_to};
-      else if (handover_skip) head = {REC_SKIP, held_skip_to};
-      else                    head = {REC_COMMIT, held_commit_to};
-    end
-  end
+  assign head = have_record ? head_record : held_record;
 
   // prefetch queue, so that the entry after the head shows whether the head ends its frame. The
   // block RAM output is registered before the queue, so two reads are in flight. The queue is a
-  // ring with one-hot slot pointers, so no entry moves and a read is an AND-OR. A fetch counts
-  // the entries held and in flight but not the one leaving, which keeps it off the token path,
-  // and five slots still pass one token per cycle.
+  // LUT RAM of eight slots with two read ports, the head and the entry after it, so no entry
+  // moves. A fetch counts the entries held and in flight but not the one leaving, which keeps it
+  // off the token path, and five entries still pass one token per cycle.
   localparam int DEPTH = 5;
 
-  logic [8:0]       queue_entry [DEPTH];
-  logic             queue_end [DEPTH];
-  logic [DEPTH-1:0] queue_head;
-  logic [DEPTH-1:0] queue_tail;
-  logic [DEPTH-1:0] queue_next;
-  logic [8:0]       head_entry;
+  logic [9:0]  queue [8];
+  logic [2:0]  queue_head;
+  logic [2:0]  queue_tail;
+  logic [8:0]  head_entry;
   logic             head_end;
   logic             next_marker;
   logic [2:0]  occupancy;
@@ -156,20 +147,11 @@ module lane_feed
   logic [RECORD_BITS:0] flush_count;
 
   assign out_free    = tok_ready;
-  assign queue_next  = {queue_head[DEPTH-2:0], queue_head[DEPTH-1]};
   assign queue_idle  = occupancy == 0 && !in_flight && !arriving;
   assign entry_ready = occupancy != 0 && (head_end || occupancy >= 2);
 
-  always_comb begin
-    head_entry  = '0;
-    head_end    = 1'b0;
-    next_marker = 1'b0;
-    for (int i = 0; i < DEPTH; i++) begin
-      head_entry  = head_entry | (queue_entry[i] & {9{queue_head[i]}});
-      head_end    = head_end | (queue_end[i] && queue_head[i]);
-      next_marker = next_marker | (queue_entry[i][8] && queue_next[i]);
-    end
-  end
+  assign {head_end, head_entry} = queue[queue_head];
+  assign next_marker = queue[3'(queue_head + 1'b1)][8];
   assign withdraw    = state == LIVE && reset_waiting && !in_flight && !arriving;
 
   // the drains end with the consumed offset at the end of the last record popped
@@ -244,19 +226,19 @@ module lane_feed
       occupancy  <= '0;
       in_flight  <= 1'b0;
       arriving   <= 1'b0;
-      queue_head <= DEPTH'(1);
-      queue_tail <= DEPTH'(1);
+      queue_head <= '0;
+      queue_tail <= '0;
     end else if (state != LIVE) begin
       occupancy  <= '0;
       in_flight  <= 1'b0;
       arriving   <= 1'b0;
-      queue_head <= DEPTH'(1);
-      queue_tail <= DEPTH'(1);
+      queue_head <= '0;
+      queue_tail <= '0;
     end else begin
       in_flight <= entry_read;
       arriving  <= in_flight;
-      if (dequeue)  queue_head <= queue_next;
-      if (arriving) queue_tail <= {queue_tail[DEPTH-2:0], queue_tail[DEPTH-1]};
+      if (dequeue)  queue_head <= queue_head + 1'b1;
+      if (arriving) queue_tail <= queue_tail + 1'b1;
       occupancy <= occupancy - 3'(dequeue) + 3'(arriving);
     end
   end
@@ -265,12 +247,7 @@ module lane_feed
     in_flight_end  <= entry_read && fetch_offset + 1'b1 == live.offset;
     arriving_end   <= in_flight_end;
     arriving_entry <= entry_data;
-    for (int i = 0; i < DEPTH; i++) begin
-      if (arriving && queue_tail[i]) begin
-        queue_entry[i] <= arriving_entry;
-        queue_end[i]   <= arriving_end;
-      end
-    end
+    if (arriving) queue[queue_tail] <= {arriving_end, arriving_entry};
   end
 
   // commands to the writer, held by the crossing from the send on
@@ -359,7 +336,8 @@ module lane_feed
       consumed_word <= '0;
     end else begin
       if (pop && have_record) record_taken <= record_taken + 1'b1;
-      if (pop) known_end <= state == LIVE ? live.offset : head.offset;
+      // a record popped in LIVE is still the head, so live equals head then
+      if (pop) known_end <= head.offset;
 
       if (record_count != count_seen) count_seen <= record_count;
 

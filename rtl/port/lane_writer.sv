@@ -43,11 +43,13 @@ module lane_writer
   output logic                 reset_accepted,
 
   output logic                 held_older,
-  output logic [15:0]          held_older_to,
   output logic                 held_skip,
   output logic [15:0]          held_skip_to,
   output logic                 held_commit,
-  output logic [15:0]          held_commit_to
+  output logic [15:0]          held_commit_to,
+  input  logic                 handover_older,
+  input  logic                 handover_skip,
+  output record_t              held_record
 );
 
   localparam int RECORDS = 1 << RECORD_BITS;
@@ -189,6 +191,17 @@ module lane_writer
   logic push_commit;
   logic push_reset;
 
+  // After a clock loss nothing is pushed, and the feed's copies of the flags pick the record it
+  // reads next. The feed then needs no multiplexer of its own for the frozen records.
+  logic pick_older;
+  logic pick_skip;
+  logic pick_commit;
+
+  assign pick_older  = handed_over ? handover_older : older_pending;
+  assign pick_skip   = handed_over ? handover_skip : skip_pending;
+  assign pick_commit = handed_over || commit_pending;
+  assign held_record = record_data;
+
   always_comb begin
     push_older  = 1'b0;
     push_skip   = 1'b0;
@@ -201,10 +214,10 @@ module lane_writer
       else if (reset_pending)  push_reset  = 1'b1;
     end
 
-    if (older_pending)       record_data = {REC_COMMIT, older_to};
-    else if (skip_pending)   record_data = {REC_SKIP, skip_to};
-    else if (commit_pending) record_data = {REC_COMMIT, commit_to};
-    else                     record_data = {REC_RESET, expected};
+    if (pick_older)       record_data = {REC_COMMIT, older_to};
+    else if (pick_skip)   record_data = {REC_SKIP, skip_to};
+    else if (pick_commit) record_data = {REC_COMMIT, commit_to};
+    else                  record_data = {REC_RESET, expected};
   end
 
   assign push           = room && !handed_over && waiting;
@@ -419,7 +432,6 @@ module lane_writer
 
   // waiting records as the feed reads them after a clock loss, when they no longer change
   assign held_older     = older_pending;
-  assign held_older_to  = older_to;
   assign held_skip      = skip_pending;
   assign held_skip_to   = skip_to;
   assign held_commit    = commit_pending;

@@ -160,9 +160,16 @@ module port_core
   logic [LANES-1:0]         reset_accepted;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : lanes
+    // each lane synchronizes the card reset on its own, so that no reset net spans the port
+    logic rx_lane_rst;
+    logic eng_lane_rst;
+
+    reset_sync rx_lane_reset_sync  (.clk(rx_clk),  .rst_in(card_rst), .rst_out(rx_lane_rst));
+    reset_sync eng_lane_reset_sync (.clk(eng_clk), .rst_in(card_rst), .rst_out(eng_lane_rst));
+
     lane_buffer #(.LANE(lane)) buffer (
       .rx_clk            (rx_clk),
-      .rx_card_rst       (rx_card_rst),
+      .rx_card_rst       (rx_lane_rst),
       .rx_mac_rst        (rx_rst),
       .rx_lost_rst       (rx_lost_rst),
       .rx_credit_enable  (rx_credit_enable),
@@ -185,7 +192,7 @@ module port_core
       .skipped           (skipped[lane]),
       .reset_accepted    (reset_accepted[lane]),
       .eng_clk           (eng_clk),
-      .eng_card_rst      (eng_card_rst),
+      .eng_card_rst      (eng_lane_rst),
       .eng_rst           (eng_rst),
       .eng_clock_present (eng_clock_present),
       .credit_enable     (credit_enable),
@@ -207,8 +214,12 @@ module port_core
     return {events[0] && events[1], events[0] ^ events[1]};
   endfunction
 
-  always_ff @(posedge rx_clk or posedge rx_card_rst) begin
-    if (rx_card_rst) begin
+  logic rx_count_rst;
+
+  reset_sync rx_count_reset_sync (.clk(rx_clk), .rst_in(card_rst), .rst_out(rx_count_rst));
+
+  always_ff @(posedge rx_clk or posedge rx_count_rst) begin
+    if (rx_count_rst) begin
       rx_frames     <= '0;
       rx_fcs_errors <= '0;
       rx_dropped    <= '0;
@@ -322,9 +333,18 @@ module port_core
     .credit_sent (credit_sent)
   );
 
-  // transmit counters
+  // transmit counters, behind a local copy of tx_rst. The copy is released a cycle after tx_rst,
+  // which loses no count, because the MAC's first frame_sent pulse comes a cycle after its own
+  // release.
+  logic tx_count_rst;
+
   always_ff @(posedge tx_clk or posedge tx_rst) begin
-    if (tx_rst) begin
+    if (tx_rst) tx_count_rst <= 1'b1;
+    else        tx_count_rst <= 1'b0;
+  end
+
+  always_ff @(posedge tx_clk or posedge tx_count_rst) begin
+    if (tx_count_rst) begin
       tx_frames        <= '0;
       tx_credit_frames <= '0;
     end else begin
@@ -336,22 +356,35 @@ module port_core
   // LEDs
   logic                     rx_activity;
   logic                     rx_activity_last;
+  logic                     activity_event;
+  logic                     activity_on;
+  logic                     activity_end;
   logic [ACTIVITY_BITS-1:0] activity;
+  logic [ACTIVITY_BITS-1:0] activity_next;
 
   sync_bit activity_sync (.clk(tx_clk), .rst(tx_card_rst), .d(rx_frames[0]), .q(rx_activity));
+
+  assign activity_event = frame_sent || rx_activity != rx_activity_last;
+  assign {activity_end, activity_next} = (ACTIVITY_BITS + 1)'(activity) + 1'b1;
+
+  // the stretch counts up from zero after each event and ends on its carry. It needs no reset,
+  // because it only matters while activity_on is set, and its restart is a synchronous reset.
+  always_ff @(posedge tx_clk) begin
+    if (activity_event) activity <= '0;
+    else                activity <= activity_next;
+  end
 
   always_ff @(posedge tx_clk or posedge tx_card_rst) begin
     if (tx_card_rst) begin
       rx_activity_last <= 1'b0;
-      activity         <= '0;
+      activity_on      <= 1'b0;
       led_link         <= 1'b0;
       led_act          <= 1'b0;
     end else begin
       rx_activity_last <= rx_activity;
-      if (frame_sent || rx_activity != rx_activity_last) activity <= '1;
-      else if (activity != 0)                            activity <= activity - 1'b1;
-      led_link <= rx_clock_present && port_enable_tx;
-      led_act  <= activity != 0;
+      activity_on      <= activity_event || activity_on && !activity_end;
+      led_link         <= rx_clock_present && port_enable_tx;
+      led_act          <= activity_on && !activity_end;
     end
   end
 

@@ -50,6 +50,7 @@ module rx_mac
   logic [47:0] source;
   logic [10:0] data_left;
   logic        early;
+  logic        destination;
   logic [7:0]  header_kind;
   logic [15:0] header_length;
 
@@ -64,12 +65,16 @@ module rx_mac
   logic frame_start;
   assign frame_start = (state == WAIT_IDLE || state == IDLE) && rx_dv && (state == IDLE || line_idle);
 
-  // a whole frame holds its header, all of its lane data and the FCS
+  // a whole frame holds its header, all of its lane data and the FCS, which is at least four
+  // bytes after the last data byte. A length above 2,047 never fits a frame.
   logic        good;
   logic        whole;
-  logic [15:0] frame_needed;
+  logic        data_seen;
+  logic [2:0]  tail;
+  logic        length_over;
   assign good  = crc == CRC_RESIDUE && !errored;
-  assign whole = count >= 11'(MIN_FRAME) && count <= 11'(MAX_FRAME) && 16'(count) >= frame_needed;
+  assign whole = count >= 11'(MIN_FRAME) && count <= 11'(MAX_FRAME) && !length_over
+                 && (header_length == 16'd0 || tail[2]);
 
   // control state
   always_ff @(posedge clk or posedge rst) begin
@@ -147,11 +152,14 @@ module rx_mac
   // frame fields and checks
   always_ff @(posedge clk) begin
     if (frame_start) begin
-      early   <= 1'b1;
-      count   <= '0;
-      crc     <= '1;
-      errored <= rx_er;
-      for_us  <= 1'b1;
+      early       <= 1'b1;
+      destination <= 1'b1;
+      data_seen   <= 1'b0;
+      tail        <= '0;
+      count       <= '0;
+      crc         <= '1;
+      errored     <= rx_er;
+      for_us      <= 1'b1;
     end
 
     if (state == FRAME && rx_dv) begin
@@ -159,11 +167,17 @@ module rx_mac
       if (rx_er) errored <= 1'b1;
       if (count != 11'h7FF) count <= count + 1'b1;
 
-      // destination, source and type
-      if (count < 11'd6 && byte_in != port_mac[47 - 8 * count[2:0] -: 8]) for_us <= 1'b0;
+      // destination, source and type. A flop marks the six destination bytes, so that the address
+      // check waits on no compare of the count.
+      if (destination && byte_in != port_mac[47 - 8 * count[2:0] -: 8]) for_us <= 1'b0;
+      if (count[2:0] == 3'd5) destination <= 1'b0;
       if (early) source <= {source[39:0], byte_in};
       if (count == 11'd11) early <= 1'b0;
       if (count == 11'd12 || count == 11'd13) ethertype <= {ethertype[7:0], byte_in};
+
+      // bytes after the lane data, up to four
+      if (data_on && data_left == 11'd1) data_seen <= 1'b1;
+      if (data_seen && !tail[2])         tail <= tail + 1'b1;
 
       // job header
       case (count)
@@ -181,7 +195,7 @@ module rx_mac
       // offset + n + 1, formed in one adder from the carry-in bits.
       if (count == 11'd22) begin
         header_end   <= 16'(({header_offset, 1'b1} + {header_length, 1'b1}) >> 1);
-        frame_needed <= 16'(HEADER_END + 4) + header_length;
+        length_over  <= header_length[15:11] != 5'd0;
         header_data  <= header_kind == KIND_JOB_DATA && header_length != 16'd0
                         && header_length <= 16'(MAX_LANE_DATA);
         header_reset <= header_kind == KIND_LANE_RESET;

@@ -21,6 +21,10 @@ module tx_fifo #(
 
   localparam int BYTES = 1 << ADDRESS_BITS;
   localparam int PW = ADDRESS_BITS + 1;
+
+  // frames are counted modulo 1,024. A queued frame holds at least the 16-byte output header, so
+  // at most 256 frames are in the FIFO and every difference of two counts stays below 512.
+  localparam int FRAME_BITS = 10;
   localparam int HALF = ADDRESS_BITS - 1;
   localparam int DEPTH = 4;
 
@@ -44,12 +48,12 @@ module tx_fifo #(
   // write side
   logic [PW-1:0] wr_pointer;
   logic [PW-1:0] wr_committed;
-  logic [PW-1:0] wr_frames;
+  logic [FRAME_BITS-1:0] wr_frames;
   logic [PW-1:0] wr_read_pointer;
   logic [PW-1:0] read_pointer;
-  logic [PW-1:0] wr_started_gray;
+  logic [FRAME_BITS-1:0] wr_started_gray;
   logic          discard_pending;
-  logic [PW-1:0] discard_frames;
+  logic [FRAME_BITS-1:0] discard_frames;
   logic          discard_busy;
   logic          writing;
   logic          dropping;
@@ -57,7 +61,7 @@ module tx_fifo #(
   logic          store;
   logic [PW-1:0] pointer_next;
   logic [PW-1:0] committed_next;
-  logic [PW-1:0] frames_next;
+  logic [FRAME_BITS-1:0] frames_next;
   logic [PW-1:0] pointer_after;
   logic [PW-1:0] committed_held;
   logic          writing_next;
@@ -153,12 +157,12 @@ module tx_fifo #(
   // read side
   logic [PW-1:0] rd_pointer;
   logic [PW-1:0] rd_limit;
-  logic [PW-1:0] started;
-  logic [PW-1:0] started_after;
-  logic [PW-1:0] discard_count;
+  logic [FRAME_BITS-1:0] started;
+  logic [FRAME_BITS-1:0] started_after;
+  logic [FRAME_BITS-1:0] discard_count;
   logic          discard_any;
   logic          discard_arrived;
-  logic [PW-1:0] discard_arriving;
+  logic [FRAME_BITS-1:0] discard_arriving;
   logic          in_frame;
   logic          discarding;
   logic          fetch;
@@ -206,7 +210,7 @@ module tx_fifo #(
     .dst_count (wr_read_pointer)
   );
 
-  gray_sync #(.WIDTH(PW), .DECODE(1'b0)) started_sync (
+  gray_sync #(.WIDTH(FRAME_BITS), .DECODE(1'b0)) started_sync (
     .src_clk   (rd_clk),
     .src_rst   (rd_clear),
     .src_count (started),
@@ -215,7 +219,7 @@ module tx_fifo #(
     .dst_count (wr_started_gray)
   );
 
-  hold_sync #(.WIDTH(PW)) discard_sync (
+  hold_sync #(.WIDTH(FRAME_BITS)) discard_sync (
     .src_clk   (wr_clk),
     .src_rst   (wr_clear),
     .src_send  (discard_pending && !flush),
@@ -240,14 +244,14 @@ module tx_fifo #(
   logic          counted_last;
   logic          flush_waiting;
   logic          flush_now;
-  logic [PW-1:0] discard_left;
+  logic [FRAME_BITS-1:0] discard_left;
   logic          discard_due;
 
   assign frame_taken  = take && rd_last;
   assign counted      = rd_start || frame_taken && discarding;
   assign flush_now    = flush_waiting && !discard_any && !counted_last;
   assign discard_left = discard_arriving - started;
-  assign discard_due  = discard_arriving != started && !discard_left[PW-1];
+  assign discard_due  = discard_arriving != started && !discard_left[FRAME_BITS-1];
   assign discarding   = discard_any && !in_frame;
   assign rd_valid     = occupancy != 0 && !discarding && !flush_waiting;
 
@@ -301,7 +305,7 @@ module tx_fifo #(
       waiting_read  <= '0;
       waiting_write <= '0;
       started       <= '0;
-      started_after <= PW'(1);
+      started_after <= FRAME_BITS'(1);
       counted_last  <= 1'b0;
       flush_waiting <= 1'b0;
       discard_count <= '0;
@@ -331,7 +335,7 @@ module tx_fifo #(
         discard_any   <= discard_due;
       end else if (frame_taken && discarding) begin
         discard_count <= discard_count - 1'b1;
-        discard_any   <= discard_count != PW'(1);
+        discard_any   <= discard_count != FRAME_BITS'(1);
       end
 
       counted_last <= counted;

@@ -65,7 +65,6 @@ module tx_mac
 
   // Ethernet header, byte k at index k
   logic [13:0][7:0] ethernet_bytes;
-  logic [7:0]       ethernet_byte;
   always_comb begin
     for (int k = 0; k < 6; k++) begin
       ethernet_bytes[k]     = host_mac[47 - 8 * k -: 8];
@@ -76,17 +75,15 @@ module tx_mac
   end
 
   // header and stamp bytes are selected a cycle ahead, so the FCS starts from registers
-  logic [7:0] stamp_byte;
+  logic [7:0] header_byte;
   logic       stamped;
   logic       credit_kind;
   logic [3:0] ethernet_next;
-  logic [3:0] payload_next;
 
   // index_ahead is the low bits of index + 1, kept as a register of its own
   logic [3:0] index_ahead;
 
   assign ethernet_next = state == ETHERNET ? index_ahead : 4'd0;
-  assign payload_next  = state == PAYLOAD ? index_ahead : 4'd0;
 
   always_ff @(posedge clk) begin
     if (state == ETHERNET && index != 11'(ETH_HEADER - 1) || state == PAYLOAD) index_ahead <= index_ahead + 1'b1;
@@ -94,8 +91,7 @@ module tx_mac
   end
 
   always_ff @(posedge clk) begin
-    ethernet_byte <= ethernet_bytes[ethernet_next];
-    stamp_byte    <= stamp_bytes[payload_next];
+    header_byte   <= state == PAYLOAD ? stamp_bytes[index_ahead] : ethernet_bytes[ethernet_next];
     stamped       <= state == PAYLOAD && index >= 11'd6 && index <= 11'd14;
     credit_kind   <= state == PAYLOAD && index == 11'd3;
   end
@@ -103,7 +99,7 @@ module tx_mac
   logic [7:0] payload_byte;
 
   always_comb begin
-    if (stamped)            payload_byte = stamp_byte;
+    if (stamped)            payload_byte = header_byte;
     else if (!credit_frame) payload_byte = rd_data;
     else if (credit_kind)   payload_byte = KIND_CREDIT;
     else                    payload_byte = 8'h00;
@@ -126,18 +122,21 @@ module tx_mac
   // FCS, folded a cycle after each byte leaves, so the byte selection and the CRC are apart
   logic [7:0]  frame_byte;
   logic [7:0]  folded_byte;
-  logic        fold;
   logic [31:0] crc_now;
+
+  // the preamble leaves the register at the value that a fold of a zero byte turns into all ones,
+  // so the first destination byte meets the usual start value and the fold needs no bypass
+  localparam logic [31:0] CRC_BEFORE = 32'hF0958FD9;
 
   always_comb begin
     case (state)
-      ETHERNET: frame_byte = ethernet_byte;
+      ETHERNET: frame_byte = header_byte;
       PAYLOAD:  frame_byte = payload_byte;
       default:  frame_byte = 8'h00;
     endcase
   end
 
-  assign crc_now = fold ? crc32_byte(crc, folded_byte) : crc;
+  assign crc_now = crc32_byte(crc, folded_byte);
 
   logic index_restart;
   assign index_restart = state == IDLE
@@ -152,7 +151,6 @@ module tx_mac
       index        <= '0;
       crc          <= '1;
       folded_byte  <= '0;
-      fold         <= 1'b0;
       taking       <= 1'b0;
       can_start    <= 1'b1;
       gap_left     <= '0;
@@ -169,7 +167,6 @@ module tx_mac
       frame_sent  <= 1'b0;
       credit_sent <= 1'b0;
       tx_er       <= 1'b0;
-      fold        <= 1'b0;
       folded_byte <= frame_byte;
 
       // idle with the gap over, as a flop
@@ -204,21 +201,19 @@ module tx_mac
           timer   <= $bits(timer)'(CREDIT_PERIOD);
           tx_en   <= 1'b1;
           tx_data <= index == 11'd7 ? 8'hD5 : 8'h55;
-          crc     <= '1;
+          crc     <= CRC_BEFORE;
           if (index == 11'd7) state <= ETHERNET;
         end
 
         ETHERNET: begin
           tx_data <= frame_byte;
           crc     <= crc_now;
-          fold    <= 1'b1;
           if (index == 11'(ETH_HEADER - 1)) state <= PAYLOAD;
         end
 
         PAYLOAD: begin
           tx_data <= frame_byte;
           crc     <= crc_now;
-          fold    <= 1'b1;
           if (payload_done && index < 11'(MIN_PAYLOAD - 1)) state <= PAD;
           else if (payload_done)                           state <= FCS;
         end
@@ -226,13 +221,15 @@ module tx_mac
         PAD: begin
           tx_data <= frame_byte;
           crc     <= crc_now;
-          fold    <= 1'b1;
           if (index == 11'(MIN_PAYLOAD - 1)) state <= FCS;
         end
 
+        // folding the register's own low byte shifts it right by eight, so the FCS bytes leave
+        // through the same CRC logic as the frame
         FCS: begin
-          tx_data <= ~crc_now[7:0];
-          crc     <= {8'hFF, crc_now[31:8]};
+          tx_data     <= ~crc_now[7:0];
+          crc         <= crc_now;
+          folded_byte <= crc_now[7:0];
           if (index[1:0] == 2'd3) begin
             state    <= IDLE;
             gap_left <= 4'(GAP - 1);

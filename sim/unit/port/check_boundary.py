@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Check that every output of the mapped port_core leaves a flop and tok_ready passes at most one LUT."""
+"""Check that every output of the mapped port_core leaves a flop, tok_ready passes at most one LUT, and no
+block RAM output reaches a block RAM read enable in the same cycle."""
 import argparse
 import json
 import sys
@@ -9,6 +10,9 @@ LOGIC = {"LUT4": ("A", "B", "C", "D"), "CCU2C": ("A0", "B0", "C0", "D0", "A1", "
 STORAGE = {"TRELLIS_FF", "DP16KD", "TRELLIS_DPR16X4", "ODDRX1F"}
 IGNORED = {"$scopeinfo", "$specify2", "$specify3"}
 READY_LEVELS = 1
+READ_ENABLES = ("CEB", "OCEB")
+# the read data of a LUT RAM follows its read address alone
+LUT_RAM_READ = ("RAD0", "RAD1", "RAD2", "RAD3")
 
 
 def load(path, top):
@@ -102,6 +106,34 @@ def main():
     deepest = max(depths.values(), default=0)
     endpoints = len(depths)
 
+    # block RAM read enables: the logic in front of each enable, back to registers, holds no block RAM output
+    enables = 0
+    for name, cell in module["cells"].items():
+        if cell["type"] != "DP16KD":
+            continue
+        for pin in READ_ENABLES:
+            enables += 1
+            stack = [bit for bit in cell["connections"].get(pin, []) if isinstance(bit, int)]
+            seen = set()
+            while stack:
+                bit = stack.pop()
+                if bit in seen or bit not in drivers:
+                    continue
+                seen.add(bit)
+                source, source_type, source_pin = drivers[bit]
+                if source_type == "DP16KD":
+                    problems.append(f"{name} pin {pin} follows the output {source_pin} of {source} in the same cycle")
+                    continue
+                source_cell = module["cells"][source]
+                if source_type in LOGIC:
+                    inputs = LOGIC[source_type]
+                elif source_type == "TRELLIS_DPR16X4":
+                    inputs = LUT_RAM_READ
+                else:
+                    continue
+                for input_pin in inputs:
+                    stack += [b for b in source_cell["connections"].get(input_pin, []) if isinstance(b, int)]
+
     # control sets
     control_sets = set()
     flops = 0
@@ -116,6 +148,7 @@ def main():
 
     print(f"outputs checked        {outputs}")
     print(f"tok_ready endpoints    {endpoints}, at most {deepest} LUT levels (limit {READY_LEVELS})")
+    print(f"block RAM read enables {enables}")
     print(f"flip-flops             {flops}")
     print(f"control sets           {len(control_sets)}")
     for problem in problems[:40]:
@@ -123,7 +156,7 @@ def main():
     if problems:
         print(f"{len(problems)} problems")
         return 1
-    print("every output leaves a flip-flop and tok_ready is within its limit")
+    print("every output leaves a flip-flop, tok_ready is within its limit, and no block RAM output reaches a read enable")
     return 0
 
 

@@ -37,6 +37,15 @@ MUTANTS = [
     ("keep_cut_tail", "rtl/port/tx_fifo.sv",
      "assign dropping = cleared && writing;",
      "assign dropping = 1'b0;", []),
+    ("whole_without_fcs", "rtl/port/rx_mac.sv",
+     "&& (header_length == 16'd0 || tail[2]);",
+     "&& (header_length == 16'd0 || data_seen);", []),
+    ("activity_one_long", "rtl/port/port_core.sv",
+     "led_act          <= activity_on && !activity_end;",
+     "led_act          <= activity_on;", []),
+    ("narrow_frame_count", "rtl/port/tx_fifo.sv",
+     "localparam int FRAME_BITS = 10;",
+     "localparam int FRAME_BITS = 8;", []),
 ]
 
 

@@ -899,6 +899,88 @@
     expect_equal(lane_consumed[0], offset & 16'hFFFF, "lane 0 consumed offset");
   endtask
 
+  // a job frame is taken only when its header, its n data bytes and the FCS all arrived
+  task automatic test_short_frame();
+    bytes_t a, b, b_padded, c;
+    a = random_bytes(26);
+    b = random_bytes(25);
+    c = random_bytes(40);
+    b_padded = b;
+    b_padded.push_back(8'h00);
+
+    // 34 header bytes, 26 data bytes and the FCS fill a minimum frame exactly
+    send(job_frame(0, FIRST, 1, 0, a));
+    want_entries(0, FIRST, a);
+
+    // 25 data bytes and a pad byte: a length of 27 leaves the FCS a byte short, 26 takes the pad
+    send(job_frame(0, 0, 1, 27, b, 1, 27));
+    send(job_frame(0, 0, 1, 27, b, 1, 26));
+    want_entries(0, 0, b_padded);
+
+    // without padding, one byte more than the frame carries
+    send(job_frame(0, LAST, 1, 54, c, 1, 41));
+    send(job_frame(0, LAST, 1, 54, c));
+    want_entries(0, LAST, c);
+    settle();
+    wait_tokens();
+    compare_tokens();
+    expect_equal(rx_dropped, 2, "RX_DROPPED");
+    expect_equal(rx_frames, 3, "RX_FRAMES");
+    expect_equal(lane_consumed[0], 95, "lane 0 consumed offset");
+  endtask
+
+  // the activity LED stays on for 2^ACTIVITY_BITS - 1 cycles after a frame starts
+  task automatic test_activity_led();
+    int high;
+    #20us;
+    wait (!led_act);
+    repeat (10) @(posedge tx_clk);
+    fork
+      queue_frame(output_frame(32'h0000_0007, 0, random_bytes(100)));
+      begin
+        wait (led_act);
+        high = 0;
+        do begin
+          @(negedge tx_clk);
+          high += int'(led_act);
+        end while (led_act);
+      end
+    join
+    expect_equal(high, 255, "tx_clk cycles with the activity LED on");
+  endtask
+
+  // an engine reset with over two hundred short frames waiting drops every one not yet started
+  function automatic int tagged_frames(int start, int tag);
+    int count;
+    count = 0;
+    for (int i = start; i < tx_seen.size(); i++)
+      if (tx_seen[i].fcs_ok && header_kind(tx_seen[i]) == 0 && tx_seen[i].payload[3] == 8'(tag)) count++;
+    return count;
+  endfunction
+
+  task automatic test_engine_reset_many();
+    bytes_t empty;
+    int start, sent, later, last;
+    start = tx_seen.size();
+    queue_frame(output_frame(32'h0000_0021, 0, random_bytes(1000)));
+    for (int i = 0; i < 240; i++) queue_frame(output_frame(32'h0000_0022, 0, empty));
+    @(negedge eng_clk) eng_rst <= 1'b1;
+    eng_cycles(3);
+    @(negedge eng_clk) eng_rst <= 1'b0;
+    sent = tagged_frames(start, 8'h22);
+    queue_frame(output_frame(32'h0000_0023, 0, random_bytes(20)));
+    #30us;
+    later = tagged_frames(start, 8'h22);
+    last = -1;
+    for (int i = start; i < tx_seen.size(); i++) if (header_kind(tx_seen[i]) == 0) last = i;
+    expect_equal(tagged_frames(start, 8'h21), 1, "long frame in front of the short ones");
+    expect_equal(sent > 0 && later - sent <= 1, 1, "short frames sent after the reset");
+    expect_equal(240 - later > 128, 1, "more than 128 short frames dropped");
+    expect_equal(last >= 0 ? int'(tx_seen[last].payload[3]) : -1, 8'h23, "frame queued after the reset is the last one sent");
+    expect_equal(tagged_frames(start, 8'h23), 1, "frame queued after the reset");
+    expect_equal(txq_drained, 1, "transmit queue drained");
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "frames":               test_frames();
@@ -919,6 +1001,9 @@
       "clock_loss_full":      test_clock_loss_full();
       "gap_full":             test_gap_full();
       "credit_wrap":          test_credit_wrap();
+      "short_frame":          test_short_frame();
+      "activity_led":         test_activity_led();
+      "engine_reset_many":    test_engine_reset_many();
       default:                fail("no such test");
     endcase
   endtask

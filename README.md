@@ -183,8 +183,8 @@ Timing and resources
    offering no reset, cut or skip token in the cycle after an entry with
    `tok_eof` low; `tb_top` asserts it (seen to fire on a planted fault).
    A lane loses one cycle after each frame and each skip. At the port,
-   `tok_ready` passes one LUT before a register. The port's receive clock
-   has 0.7% of margin on seed 3 out of context.
+   `tok_ready` passes one LUT before a register. The port's transmit clock
+   has 5.8% of margin on seed 3 out of context (`doc/port.rst`).
 9. The dictionary's verify latency is 21 cycles, and its `vq_ready` rises
    in the third cycle after an engine reset.
 
