@@ -44,7 +44,8 @@ are those of :doc:`microarchitecture`.
      - Function
    * - ``eng_clk``, ``eng_rst``
      - in
-     - clock and reset, asserted asynchronously, released on ``eng_clk``
+     - clock and reset, asserted asynchronously, released on ``eng_clk``.
+       The dispatcher leaves reset one cycle after ``eng_rst`` falls
    * - ``tok_valid``, ``tok_eof``
      - in, ``PORTS`` × 2
      - lane token stream
@@ -64,8 +65,9 @@ are those of :doc:`microarchitecture`.
      - in, ``PORTS`` × 2 × 4
      - the port's reported generation of each lane, for gap reports
    * - ``credit_enable``
-     - out
-     - high from the end of the first dictionary load after a reset
+     - out, ``PORTS``
+     - high from the cycle after the end of the first dictionary load after
+       a reset, a register per port
    * - ``txq_valid``, ``txq_ready``
      - out, in, ``PORTS`` each
      - transmit queue handshake
@@ -200,8 +202,10 @@ register in front of each engine, so that the engine's ``in_ready`` reaches
 no port and ``in_valid``, ``in_end`` and ``in_data`` leave flops. The queue
 has an output register and a spare, so its ``valid``, data and space are
 flops too. Each engine register loads from the queue of the reader named by
-its source register (a lane number and a valid flag), which is set by the
-bind and cleared as the end token enters the engine register. The lane can
+its source register (the one-hot bind lane and a valid flag), which is set
+by the bind and cleared as the end token enters the engine register. The
+select is an AND-OR over the eight lanes, which takes fewer LUT4 than a
+multiplexer indexed by a lane number. The lane can
 then be bound again, and its next job's bytes never reach the old engine.
 
 A skip that reaches ``DESCRIPTOR`` ends it with the job unbound. The reader
@@ -212,7 +216,10 @@ the job's first entry.
 The job timeout counts ticks of ``job_timeout`` div 16 + 1 microseconds
 from a prescaler shared by all readers. A bound reader counts the ticks in
 which it holds no token, clears the count when it holds one, and ends the
-job at the seventeenth tick.
+job at the seventeenth tick. The count is a 5-bit LFSR, which takes fewer
+LUT4 than a binary counter and reaches 23 at the sixteenth tick. Each reader
+registers the tick and the enable (``job_timeout`` not zero) itself, as
+described under Broadcasts.
 
 Job table
 ---------
@@ -257,8 +264,11 @@ fields. A bind writes the tag that the grant stage took from the reader.
 Binding
 ~~~~~~~
 
-An engine is free when its ``job_idle`` is high, its input owner is clear
-and one of its entries is free. The lowest free engine that holds no job is
+``job_idle`` is registered where it enters the table, because the engines
+sit all around the die and the choice of engine below would otherwise start
+with a route from the far side. Every rule reads the copy. An engine is free
+when the copy of its ``job_idle`` is high, its input owner is clear and one
+of its entries is free. The lowest free engine that holds no job is
 registered every cycle, or the lowest free engine when every free engine
 still drains a job, so that the grant sees flip-flops alone. A new job
 therefore waits behind another job's output only when no engine is empty,
@@ -280,6 +290,17 @@ lane's own pick one more, so the lane is bound by the 16th such cycle,
 counting its first request and its bind. While no engine is free the wait
 is set by the engines, and it is still at most seven binds.
 
+The copy is one cycle old. ``job_idle`` falls only when the engine takes
+``job_start`` or is reset (:doc:`microarchitecture`), and the input owner is
+set in the cycle after the grant, so an engine whose copy is still high after
+its ``job_start`` is not free. The end token reaches the engine at the
+earliest three cycles after the grant, when ``job_idle`` has been low for
+two cycles, so the owner is never released on the copy from before the job.
+An engine that becomes idle is free and released one cycle later than with
+``job_idle`` read directly. The job-table model of :doc:`protocol_model`
+has the copy and shows the failure without the owner
+(``dispatch_pipeline_idle_copy_only``).
+
 ``job_start`` follows the grant by one cycle. ``bound_idle`` is a flop,
 loaded with the idle state of the held flags and owners and cleared by a
 grant, so it is low from the cycle of ``job_start``, within the installer's
@@ -299,9 +320,9 @@ output pointer, so the engine's next job becomes its output job.
 A read never meets the write stage on the same entry, so the table has no
 write-to-read bypass. The engine takes ``job_start`` in the cycle after the
 bind grant and offers no frame of the job before the cycle after that. The
-framer registers its choice and requests the frame start a cycle later
-still, so the frame's read stage comes at least five cycles after the bind
-grant and three after the bind's write stage. Two frames of one engine are
+framer can start the frame in the first cycle of the offer and requests
+the frame start in the next, so the frame's read stage comes at least four
+cycles after the bind grant and two after the bind's write stage. Two frames of one engine are
 a header apart, at least nine cycles, because the framer holds the engine
 from its frame start to the last transfer. The protocol
 model shows that an engine that offered a frame in the cycle after its bind
@@ -311,16 +332,24 @@ would read an entry that is not written yet
 Output framer
 -------------
 
-A framer chooses by rotating priority among the engines that offer the
-first transfer of a frame, whose output entry is held for a lane of its
-port and that no other framer holds, and the gap reports of its two lanes.
-The choice is registered and a frame starts only if its source still
-requests. For an engine it requests a frame start from the job table and
-writes the header when the write stage returns the tag and number. It then
-copies the engine's transfers to the transmit queue until ``out_last``,
-passing ``out_two`` through. The framer holds the engine from the start to
-the last transfer, because the output pointer can move on to another
-port's job once the last frame has read the table.
+A framer has ten sources: the eight engines and the gap reports of its two
+lanes. An engine requests when it offers the first transfer of a frame,
+its output entry is held for a lane of the port and no other framer holds
+it. While idle, the framer looks at one source per cycle in turn and starts
+a frame when that source requests, then goes on from the next source. Every
+source is therefore served in turn, and a request waits at most nine cycles
+before an idle framer looks at it. The scan replaces a registered rotating
+priority over the ten requests, which took 318 LUT4 over the four framers
+(flattened).
+
+For an engine the framer requests a frame start from the job table. The
+table's write stage returns the tag, number, length and last flag, which
+the framer registers in the cycle after ``header_valid`` (see Broadcasts),
+and the header is written from those registers. The framer then copies the
+engine's transfers to the transmit queue until ``out_last``, passing
+``out_two`` through. The framer holds the engine from the start to the last
+transfer, because the output pointer can move on to another port's job once
+the last frame has read the table.
 
 .. list-table:: Transfers of a frame
    :header-rows: 1
@@ -355,7 +384,9 @@ port's job once the last frame has read the table.
 
 A gap report has tag 0, kind 2, number 0, length 6, and the lane,
 generation and range of the reader's skip token. The header is 8 transfers
-and a gap report 11 in all. The framer writes through a two-entry queue of
+and a gap report 11 in all. The header and report transfers are selected by
+the transfer number alone, and the header registers hold the gap report's
+fields while the framer is idle. The framer writes through a two-entry queue of
 the reader's kind, whose output register drives ``txq_valid``,
 ``txq_data``, ``txq_two`` and ``txq_last``, so that ``txq_ready`` reaches
 only the queue's flops.
@@ -365,6 +396,105 @@ copies a payload transfer in the next cycle (a data frame in the payload
 state with room in its queue), and the dispatcher registers the OR of the
 four framers' decisions for each engine. ``out_ready`` can therefore be high
 while ``out_valid`` is low, and a transfer is taken when both are high.
+
+Broadcasts
+----------
+
+Four groups of signals fan out from the middle of the die to blocks on both
+of its sides: the reset to every flip-flop of the dispatcher,
+``credit_enable`` to the four ports, the timeout tick and enable to the eight
+readers, and the job table's header fields to the four framers. Each
+consumer has a register of its own, so that a route from the middle to a
+port, reader or framer ends in a flip-flop with no logic in front of it and
+the placer can put the copy between the two.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Source
+     - Copies
+     - At the dispatcher's ports
+   * - reset
+     - ``eng_rst``
+     - one per reader, one per framer, one for the job table and one for the
+       rest of the dispatcher, 14 in all
+     - released one cycle later
+   * - ``credit_enable``
+     - ``credit_open``
+     - one per port, the output ``credit_enable[n]``, reset by the copy of
+       that port's framer
+     - rises one cycle later
+   * - timeout tick
+     - ``timeout_tick``, set a cycle early
+     - ``tick`` in each reader
+     - unchanged
+   * - timeout enable
+     - ``timeout_on`` (``job_timeout`` not zero)
+     - ``tick_enable`` in each reader
+     - a new ``JOB_TIMEOUT`` applies two cycles later
+   * - tag, number, length, last flag
+     - the job table's write stage
+     - the header registers of each framer
+     - a data frame's header starts one cycle later
+   * - ``header_valid``
+     - decoded from the write stage per port
+     - ``staged_valid`` in each framer
+     -
+
+Each reset copy is set by ``eng_rst`` asynchronously and cleared on the
+next edge after it falls. ``eng_rst`` then reaches 14 flip-flops in place of
+1,224, and every block leaves reset in the same cycle, one after
+``eng_rst``. ``tok_ready`` and every other output stay at their reset values
+for that cycle, so no port transfer is accepted while any part of the
+dispatcher is in reset.
+
+The dispatcher registers the tick when the prescaler reaches its last
+count, a cycle before the microsecond, and the reader's copy delays it by
+that cycle. ``tick_time`` changes only in the cycle after a microsecond, so
+the early compare gives the same ticks and every reader ends a job in the
+same cycle as with a shared tick. The testbench checks in every cycle that
+``timeout_tick`` is high exactly in the microsecond cycles that are due.
+``JOB_TIMEOUT`` reaches ``eng_clk`` through the held-value handshake of
+``ctl_top``, so the cycle in which a new value arrives is not defined at the
+interface, and two more cycles are not observable.
+
+``credit_enable`` only opens the credit, once, after the first load has
+ended, so a port that sees it a cycle later reports no credit early. The
+framer's header registers load the table's fields while the framer waits
+for its header and hold them from the cycle after ``header_valid``. A data
+frame thus takes one cycle more in the framer, against at least 60
+``eng_clk`` cycles for the shortest Ethernet frame (84 byte times including
+preamble and gap) on the wire. Frames and their order are unchanged.
+
+The job table's stages are unchanged. The job-table model lets a framer
+copy a frame at any time from the second edge after the frame's grant, and
+grants an engine's frame at any time after the engine offers it. The framer
+writes a header one cycle later than before, still after the frame's write
+stage, so the design stays within the behaviours that the model checks.
+
+Yosys merges flip-flops with the same inputs (``opt_merge``), which would
+leave one register and the die-wide route, so the ``always_ff`` of each
+copy of the reset, ``credit_open``, the tick and the enable carries a
+``keep`` attribute. ``make dispatch-copies`` checks in the netlist of ``make
+dispatch-ooc`` that every bit of each source register drives the D input of
+exactly as many flip-flops as there are copies, that ``eng_rst`` reaches the
+LSR input of 14 flip-flops and nothing else, and that each bit of
+``job_idle`` reaches the D input of one flip-flop and nothing else. With the
+attributes removed, the copies of the reset, ``credit_open``, the tick and
+the enable each merge into one flip-flop and the check fails for them. The
+header registers load under their own framer's state and stay apart
+without it. On the netlist of the previous design ``eng_rst`` reached 1,224
+LSR inputs and ``job_idle`` went into LUTs.
+
+The token streams from the ports end in the readers' input stage, where the
+entry, ``tok_from`` and ``tok_to`` enter flip-flops through at most one LUT.
+``tok_valid`` and ``tok_kind`` pass up to four LUTs into ``tok_ready`` and
+``tok_eof`` three (flow synthesis). A plain register at this end would decide ``tok_ready``
+from a token seen two cycles earlier, and the port's rule covers only the
+one cycle after an entry with ``tok_eof`` low, so entries could not pass at
+one a cycle. Shortening this end needs a port whose token stage keeps that
+rule for two cycles.
 
 A new generation
 ----------------
@@ -429,21 +559,29 @@ Verification
    * - ``make dispatch-lint``
      - Verilator ``-Wall`` at 1, 2 and 8 engines, and ``read_slang``
    * - ``make dispatch-test``
-     - ``make dispatch-outputs``, then ``sim/unit/dispatch/dispatch_tb.cpp``
-       with 1, 2 and 8 engines, seeds 1 to 4
+     - ``make dispatch-outputs`` and ``make dispatch-copies``, then
+       ``sim/unit/dispatch/dispatch_tb.cpp`` with 1, 2 and 8 engines, seeds 1
+       to 4
    * - ``make dispatch-outputs``
      - ``flop_outputs.py`` on the flattened netlist of ``make dispatch-ooc``
        (8 engines): every bit of every output must be driven by the Q of a
        ``TRELLIS_FF`` or be a constant
+   * - ``make dispatch-copies``
+     - ``register_copies.py`` on the same netlist: every bit of
+       ``credit_open``, ``timeout_tick``, ``timeout_on`` and the job table's
+       header fields must drive the D input of 4, 8, 8 and 4 flip-flops,
+       ``eng_rst`` only the LSR of 14 and each bit of ``job_idle`` only the
+       D input of one
    * - ``make dispatch-engine-test``
      - ``engine_tb.cpp`` with real ``match_engine`` instances, 1 and 2
        engines
    * - ``make dispatch-mutants``
-     - ``mutants.py``: 27 planted bugs that the unit testbench must catch,
+     - ``mutants.py``: 31 planted bugs that the unit testbench must catch,
        on seeds 1 to 3 (1 to 16 for ``bind_after_bind``)
    * - ``make dispatch-synth``
-     - ``synth_ecp5`` at 8 engines with the hierarchy kept, and the LUT
-       figure, which fails while over the budget
+     - the flow's synthesis commands (``flow/synth.py``) on the dispatcher
+       alone at 8 engines, the copy check on that netlist, and the LUT
+       figure with the hierarchy kept, which fails while over the budget
    * - ``make dispatch-ooc``
      - synthesis at 8 engines and nextpnr-ecp5 out of context at 120 MHz on
        seeds 1 to 4, which fails unless every seed meets the clock
@@ -495,14 +633,18 @@ with ``tok_eof`` low. The testbench checks:
 * the timeout at ``JOB_TIMEOUT`` 16 no sooner than 32 µs after the later of
   the bind and the last token taken, and no later than 34 µs after the
   later of those and the engine's last byte, because a reader whose engine
-  is slow to take the bytes still holds a token; and a prescaler tick
-  exactly every 90 cycles;
+  is slow to take the bytes still holds a token; a prescaler tick exactly
+  every 90 cycles; and ``timeout_tick`` high exactly in the microsecond
+  cycles that are due, so that each reader's copy follows them;
+* that a framer that is idle and not held starts an offered frame within
+  one round of its sources (``ENGINES`` + 2 cycles);
 * that a bind goes to an engine that still holds a job only when no free
   engine held none in the two cycles before;
 * no ``job_start`` in the cycle after ``bind_hold`` was high,
   ``bound_idle`` low whenever an engine reads a job, no ``tok_ready`` during
   ``eng_rst``, ``out_ready`` only to an engine that offers a frame,
-  ``credit_enable`` and ``job_dict_off``;
+  ``credit_enable`` of every port in every cycle, a cycle after the
+  dispatcher's own register, and ``job_dict_off``;
 * ``stat_binds`` after every edge, and every statistics output at the end.
 
 A bind in the cycle after a bind, which the registered choice of engine
@@ -520,38 +662,42 @@ consumed, with the status of its end command.
    * - Run
      - Result
    * - ``dispatch-test``, 1 engine, seeds 1 to 4
-     - pass, 301 to 346 jobs bound per run, 275 to 318 of them started
+     - pass, 307 to 340 jobs bound per run, 277 to 313 of them started
        while the engine held frames of the previous job
    * - ``dispatch-test``, 2 engines, seeds 1 to 4
-     - pass, 308 to 344 jobs bound per run
+     - pass, 311 to 339 jobs bound per run
    * - ``dispatch-test``, 8 engines, seeds 1 to 4
-     - pass, 315 to 353 jobs bound per run
+     - pass, 318 to 353 jobs bound per run
    * - Longest bind wait, every run above
      - 7 binds of other lanes, 16 cycles with an engine free
+   * - Longest wait of an idle framer with a frame offered
+     - 3, 4 and 10 cycles at 1, 2 and 8 engines, one round of the sources
    * - Full-rate phase, every run above
-     - 24 jobs, at most 36 cycles in a job in which the engine waited for a
+     - 24 jobs, at most 37 cycles in a job in which the engine waited for a
        byte, within the bound of each job
    * - Reset and cut tokens, every run above
-     - 28 to 45 offered while a job of the lane was in an engine, 16 on
+     - 23 to 46 offered while a job of the lane was in an engine, 16 on
        quiet lanes, each taken 2 cycles after it was offered
    * - ``dispatch-outputs``
-     - 20 of 20 outputs from flops (9 of 20 on the sources with a
-       combinational ``tok_ready``)
+     - 20 of 20 outputs from flops
+   * - ``dispatch-copies``
+     - every group passes (4 port copies of ``credit_open``, 8 reader copies
+       of the tick and the enable, 4 framer copies of 52 header bits, 14
+       reset copies, 8 ``job_idle`` registers)
    * - ``dispatch-mutants``
-     - 27 of 27 caught, every one on seed 1
-   * - The testbench above on the sources with a combinational
-       ``tok_ready``, 8 engines, seeds 1 to 4
-     - pass, at most 13 cycles in a job in which the engine waited for a
-       byte
+     - 31 of 31 caught, 28 on seed 1, ``dict_valid_ignored`` on seed 2,
+       ``input_not_gated`` on seed 3 and ``bind_after_bind`` on seed 4
    * - ``dispatch-engine-test``, 1 and 2 engines
      - pass, 96 jobs each, every frame equal to the model
 
 Synthesis
 ---------
 
-``make dispatch-synth`` counts LUT4, two per CCU2C and four per 16 × 4 RAM,
-with the hierarchy kept. ``make dispatch-ooc`` synthesizes the same sources
-flattened, as they are placed.
+``make dispatch-synth`` runs the flow's synthesis commands
+(``flow/synth.py``, no wide LUTs) on the dispatcher alone and counts LUT4,
+two per CCU2C and four per 16 × 4 RAM, with the hierarchy kept. ``make
+dispatch-ooc`` synthesizes the same sources flattened with the default
+``synth_ecp5``, as they are placed. The dispatcher uses no block RAM.
 
 .. list-table:: 8 engines, ``make dispatch-synth``
    :header-rows: 1
@@ -562,46 +708,48 @@ flattened, as they are placed.
      - Flip-flops
    * - ``output_framer``
      - 4
-     - 1,784
-     - 380
+     - 1,284
+     - 320
    * - ``dispatcher`` (crossbar, engine input registers, counters, drain
-       logic)
+       logic, reset copies)
      - 1
-     - 1,336
-     - 566
+     - 1,243
+     - 625
    * - ``lane_reader``
      - 8
-     - 1,056
-     - 1,008
+     - 904
+     - 1,024
    * - ``job_table``
      - 1
-     - 710
-     - 298
+     - 640
+     - 306
    * - ``dispatch_queue``
      - 12
      - 192
      - 312
    * - Total
      -
-     - 5,078
-     - 2,564
+     - 4,263
+     - 2,587
 
-Flattened, the dispatcher takes 3,984 LUT4, 328 CCU2C and 10 16 × 4 RAMs,
-4,680 LUT4 in all, and nextpnr packs it into 4,862 logic cells with 2,564
-flip-flops. The budget is 2,500 LUTs, and it is not met.
+Flattened, the dispatcher takes 3,509 LUT4, 284 CCU2C and 10 16 × 4 RAMs,
+4,117 LUT4 in all, and nextpnr packs it into 4,251 logic cells with 2,587
+flip-flops. In the whole design (``make flow-synth``) it takes 4,272 LUT4
+and 2,587 flip-flops. The budget is 2,500 LUTs, and it is not met.
 
 The flattened count moves by up to 120 LUT4 with changes that add no
 logic. Three copies of the sources, each with an unused signal declared in
-one module, gave 4,766, 4,775 and 4,797. A difference of less than about
-100 LUT4 between two versions is therefore not a measurement, and the
-module counts above, synthesized with the hierarchy kept, do not add up to
-the flattened figure.
+one module, gave 4,766, 4,775 and 4,797 on the design before the framers'
+scan. A difference of less than about 100 LUT4 between two versions is
+therefore not a measurement, and the module counts above, synthesized with
+the hierarchy kept, do not add up to the flattened figure.
 
 Most of the logic is the selection that the function needs at eight engines
 and eight lanes: every engine can read any lane and every port can take any
 engine's frames. The cost of each large block is the flattened count minus
 the count with that block removed (one run each, so each figure carries the
-uncertainty above).
+uncertainty above). The table was measured before the framers' scan and
+the broadcast registers.
 
 .. list-table:: Flattened cost by block, 8 engines
    :header-rows: 1
@@ -647,28 +795,42 @@ four copies against 4,754, although 88 LUT4 fewer per framer synthesized
 alone), one select for header and gap report transfers (4,786), the
 subtraction of the entry count done in each reader as a skip enters its
 stage (4,679 on average over four copies, within the spread of the
-copies), and a case statement for the lane-to-engine select (4,725).
+copies), and a case statement for the lane-to-engine select (4,725). The
+one select for header and gap report transfers is now kept, because with
+the flow's synthesis commands it takes 56 LUT4 fewer than two selects
+(4,263 against 4,331), although that difference is within the spread of
+the flattened count.
 
-.. list-table:: Before and after, 8 engines
+.. list-table:: Before and after the framers' scan and the broadcast registers, 8 engines
    :header-rows: 1
 
    * - Figure
-     - Combinational ``tok_ready``
-     - Every output a flop
+     - Before
+     - After
    * - ``make dispatch-synth``, LUT4 and flip-flops
-     - 5,302, 2,407
-     - 5,078, 2,564
+     - 4,670, 2,564
+     - 4,263, 2,587
+   * - framers, dispatcher, readers, job table (LUT4)
+     - 1,548, 1,324, 968, 638
+     - 1,284, 1,243, 904, 640
    * - flattened LUT4 (LUT4, CCU2C, 16 × 4 RAM)
-     - 4,629 (3,933, 328, 10)
      - 4,680 (3,984, 328, 10)
+     - 4,117 (3,509, 284, 10)
    * - nextpnr logic cells
-     - 4,811
      - 4,862
+     - 4,251
+   * - ``make flow-synth``, dispatcher LUT4 and flip-flops
+     - 4,665, 2,564
+     - 4,272, 2,587
 
-The registered outputs add 157 flip-flops, most of them the engine input
-registers (80) and the readers' spare slots (80), and 51 LUT4, which the
-change of the queues nearly pays for. The dispatcher stays
-over the budget by about 2,200 LUT4, for the selections, counters and gap
+Most of the fall is the framers' scan (264 LUT4 over the four framers with
+the hierarchy kept), the one-hot lane select of the engine inputs and the
+readers' LFSR. The flip-flops grow by 23: the copies and registers of the
+broadcasts add 47 (14 reset copies, 8 ``job_idle`` registers, 4 credit
+copies, 16 tick and enable copies, ``timeout_on`` and 4 ``staged_valid``),
+the one-hot source lanes 40 and the scan counters 16, and the framers'
+registered choices and priority masks (80) are gone. The dispatcher stays
+over the budget by about 1,800 LUT4, for the selections, counters and gap
 report logic above, none of which can go without cutting function.
 
 Timing
@@ -684,22 +846,30 @@ with ``--out-of-context --freq 120``, a third above the 90 MHz of
    * - Seed
      - Combinational ``tok_ready``
      - Every output a flop
+     - Scan and broadcast registers
    * - 1
      - 125.80 MHz
      - 127.80 MHz
+     - 125.00 MHz
    * - 2
      - 126.68 MHz
      - 125.20 MHz
+     - 125.13 MHz
    * - 3
      - 121.70 MHz
      - 130.16 MHz
+     - 128.50 MHz
    * - 4
      - 124.94 MHz
      - 135.46 MHz
+     - 123.09 MHz
 
-The worst paths (7.4 to 8.0 ns) run from a reader's input stage through its
-bind request and the job table's grant into the input stage of a reader,
-whose next state sets ``tok_ready``. Every path from an input of the
+The worst paths (7.8 to 8.1 ns) run from a reader's input stage through its
+bind request and the job table's grant into the table's read stage or the
+input stage of a reader, whose next state sets ``tok_ready``. Out of
+context nothing else competes for the logic cells, so the dispatcher is
+placed close together, and these figures do not show the routes across the
+die that the broadcast registers shorten. Every path from an input of the
 dispatcher ends in a flop of the dispatcher, and every output leaves one,
 as ``make dispatch-outputs`` checks, so in the full chip a path that enters
 the dispatcher ends there. Out of context, the paths from the inputs and to
@@ -718,6 +888,15 @@ Known issues
   covers an engine that offers ``out_first`` before its frame is complete.
 * The bind wait in cycles holds only while an engine is free. When every
   engine is busy, a lane's wait is bounded in binds alone.
-* A framer's choice and the bind lane are registered, which adds one cycle
-  to every frame start and to every bind. The engine input register adds
-  one cycle between a reader and its engine.
+* The bind lane is registered, which adds one cycle to every bind, and the
+  copy of ``job_idle`` adds one cycle before an idle engine can be bound.
+  The engine input register adds one cycle between a reader and its
+  engine. An idle framer looks at each source once in ten cycles, so a
+  frame start waits up to nine cycles, and a data frame's header starts one
+  cycle after ``header_valid``.
+* The token streams from the ports reach ``tok_ready`` through up to four
+  LUTs at the dispatcher's end (Broadcasts).
+* Three planted bugs (``input_not_gated``, ``dict_valid_ignored`` and
+  ``bind_after_bind``) are caught only on seeds 2 to 4 of the unit
+  testbench, where the design before the framers' scan failed them on seed
+  1. The changed timing moves the random traffic that meets them.

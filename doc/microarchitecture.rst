@@ -147,7 +147,8 @@ offers no reset, cut or skip token in the cycle after the dispatcher takes
 an entry whose ``tok_eof`` is low, so that ``tok_ready`` can be a
 flip-flop. ``tb_top`` fails on a token that breaks this rule.
 
-The dispatcher drives ``credit_enable`` to every port. While it is low the
+The dispatcher drives a register of its own (``credit_enable[n]``) to each
+port. While it is low the
 reported credit limit equals the consumed offset rounded down to 4. The
 port also drives ``lane_generation[l]`` (4 bits), the generation it reports
 for the lane, which the dispatcher writes into gap reports.
@@ -207,7 +208,9 @@ Engine ports
      - 1
      - the engine can take ``job_start`` in this cycle. It rises once the
        job's end command is in the frame buffer, and stays low while the
-       engine holds two jobs.
+       engine holds two jobs. Once high it falls only when the engine takes
+       ``job_start`` or is reset, because the dispatcher reads it a cycle
+       late.
    * - ``in_valid``, ``in_ready``
      - both
      - 1 each

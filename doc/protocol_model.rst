@@ -277,6 +277,7 @@ error. Each counterexample is a top-level test.
      - dictionary changed inside a job
      - A reload requested while an engine is handing over its end command
        must wait for it.
+
 The rules behind ``tb_gap_report_before_end``, ``tb_rxc_loss_unsent_jobs``,
 ``tb_lane_reset_end_order``, ``tb_generation_after_fifo`` and
 ``tb_lane_end_mid_job`` were changed in :doc:`specification` as a result.
@@ -290,11 +291,12 @@ next job while the previous job's last frames drain. Each entry has a held
 flag and a lane in flip-flops, and a tag and the sequence number of the
 job's next frame in a LUT RAM. An output pointer names the entry of the
 older job, and an input owner per engine is set at the bind and cleared when
-``job_idle`` is high after the engine has taken the end token. A bind takes
-the entry after the output entry, or the output entry when it is free, and
-needs an engine whose ``job_idle`` is high, whose input owner is clear and
-which has a free entry. The chosen engine is registered a cycle ahead, so a
-bind is never granted in the cycle after a bind.
+``job_idle`` is high after the engine has taken the end token. ``job_idle``
+is registered as it enters the table, and both rules read that copy. A bind
+takes the entry after the output entry, or the output entry when it is free,
+and needs an engine whose ``job_idle`` copy is high, whose input owner is
+clear and which has a free entry. The chosen engine is registered a cycle
+ahead, so a bind is never granted in the cycle after a bind.
 
 .. list-table::
    :header-rows: 1
@@ -321,7 +323,8 @@ number, that no bind takes a held entry, that no engine is sent
 ``job_start`` when it cannot take it, that ``bound_idle`` is never high
 while a job can still send a frame, that every job with frames to come
 holds an entry, and that every job can send its last frame. It explores
-2,139,699 states in about 70 s.
+2,657,773 states in about 55 s (2,139,699 before ``job_idle`` was
+registered).
 
 .. list-table:: Loosened rules of the job-table model
    :header-rows: 1
@@ -344,6 +347,11 @@ holds an entry, and that every job can send its last frame. It explores
      - ``bound_idle`` counts the input owners only
      - ``bound_idle`` while a job is open
      - A reload must wait for the frames of a job whose input has ended.
+   * - ``dispatch_pipeline_idle_copy_only``
+     - an engine is free on its ``job_idle`` copy alone
+     - ``job_start`` to an engine that cannot take it
+     - The copy is still high in the cycle after ``job_start``, and the
+       input owner covers that cycle.
 
 Lanes, ports, lane events, the fairness of binding, gap reports and the
 bytes of a frame are left out. The new-generation rule and the per-port

@@ -7,8 +7,8 @@ DISPATCH_JOBS ?= 3
 DISPATCH_SEEDS ?= 1 2 3 4
 DISPATCH_LUT_BUDGET := 2500
 
-.PHONY: dispatch-lint dispatch-build dispatch-test dispatch-outputs dispatch-synth dispatch-ooc dispatch-mutants \
-        dispatch-engine-test
+.PHONY: dispatch-lint dispatch-build dispatch-test dispatch-outputs dispatch-copies dispatch-synth dispatch-ooc \
+        dispatch-mutants dispatch-engine-test
 
 # lint at one, two and eight engines
 dispatch-lint:
@@ -29,7 +29,7 @@ $(DISPATCH_DIR)/engines%/dispatch_tb: $(DISPATCH_RTL) $(DISPATCH_TB) $(DISPATCH_
 
 dispatch-build: $(DISPATCH_DIR)/engines1/dispatch_tb $(DISPATCH_DIR)/engines2/dispatch_tb $(DISPATCH_DIR)/engines8/dispatch_tb
 
-dispatch-test: dispatch-build dispatch-outputs
+dispatch-test: dispatch-build dispatch-outputs dispatch-copies
 	@mkdir -p $(DISPATCH_DIR)/logs
 	set -e; for engines in 1 2 8; do for seed in $(DISPATCH_SEEDS); do \
 	  log=$(DISPATCH_DIR)/logs/engines$${engines}_seed$${seed}.log; \
@@ -39,12 +39,20 @@ dispatch-test: dispatch-build dispatch-outputs
 	done; done
 	@echo "dispatch-test: PASS"
 
-# synthesis at eight engines against the budget
-dispatch-synth:
-	@mkdir -p $(DISPATCH_DIR)
-	yosys -q -l $(DISPATCH_DIR)/synth.log -p "read_slang $(DISPATCH_RTL) --top dispatcher --best-effort-hierarchy; \
-	  synth_ecp5 -top dispatcher -noflatten; tee -q -o $(DISPATCH_DIR)/stat.json stat -json"
-	python3 sim/unit/dispatch/lut_figure.py $(DISPATCH_DIR)/stat.json --top dispatcher --budget $(DISPATCH_LUT_BUDGET)
+# synthesis at eight engines with the flow's own commands, the copies of the broadcast registers, and
+# the LUT figure against the budget
+DISPATCH_SYNTH_DIR := $(DISPATCH_DIR)/synth
+
+# FLOW_CELLS is set in flow.mk, which is read after this file, so it is made from the recipe
+dispatch-synth: $(DISPATCH_RTL) flow/synth.py sim/unit/dispatch/register_copies.py
+	$(MAKE) --no-print-directory $(FLOW_CELLS)
+	@mkdir -p $(DISPATCH_SYNTH_DIR)
+	printf '%s\n' $(DISPATCH_RTL) > $(DISPATCH_SYNTH_DIR)/sources.f
+	FLOW_CELLS=$(FLOW_CELLS) FLOW_SOURCES=$(DISPATCH_SYNTH_DIR)/sources.f FLOW_TOP=dispatcher \
+	  FLOW_GENERICS="-G ENGINES=8" FLOW_OUT=$(DISPATCH_SYNTH_DIR) yosys -q -l $(DISPATCH_SYNTH_DIR)/synth.log -y flow/synth.py
+	grep -q '^synth: done' $(DISPATCH_SYNTH_DIR)/synth.log
+	python3 sim/unit/dispatch/register_copies.py $(DISPATCH_SYNTH_DIR)/synth.json.tmp --top dispatcher $(DISPATCH_COPIES)
+	python3 sim/unit/dispatch/lut_figure.py $(DISPATCH_SYNTH_DIR)/stat.json --top dispatcher --budget $(DISPATCH_LUT_BUDGET)
 
 # alone out of context at 8 engines, every seed must meet the clock with a third of margin
 DISPATCH_OOC_DIR := $(DISPATCH_DIR)/ooc
@@ -68,6 +76,14 @@ dispatch-ooc: $(foreach seed,$(DISPATCH_SEEDS),$(DISPATCH_OOC_DIR)/seed$(seed).s
 # every output bit straight from a flop of the netlist that is placed
 dispatch-outputs: $(DISPATCH_OOC_DIR)/dispatcher.json sim/unit/dispatch/flop_outputs.py
 	python3 sim/unit/dispatch/flop_outputs.py $< --top dispatcher
+
+# the broadcast registers keep one copy per port, reader and framer in the netlist that is placed
+DISPATCH_COPIES := --copies credit_open 4 --copies timeout_tick 8 --copies timeout_on 8 --copies header_tag 4 \
+                   --copies header_number 4 --copies header_length 4 --copies header_job_last 4 \
+                   --ends eng_rst LSR 14 --ends job_idle DI 1
+
+dispatch-copies: $(DISPATCH_OOC_DIR)/dispatcher.json sim/unit/dispatch/register_copies.py
+	python3 sim/unit/dispatch/register_copies.py $< --top dispatcher $(DISPATCH_COPIES)
 
 # planted bugs, each of which the testbench must catch
 dispatch-mutants:

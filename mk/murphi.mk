@@ -35,3 +35,4 @@ model:
 	$(MURPHI_CHECK) $(MURPHI_PIPELINE) $(MURPHI_DIR) dispatch_pipeline_early_frame "frame tagged from an unwritten entry" EARLY_OUTPUT=1
 	$(MURPHI_CHECK) $(MURPHI_PIPELINE) $(MURPHI_DIR) dispatch_pipeline_bind_after_bind "job_start to an engine that cannot take it" NO_BUBBLE=1
 	$(MURPHI_CHECK) $(MURPHI_PIPELINE) $(MURPHI_DIR) dispatch_pipeline_idle_input_only "bound_idle while a job is open" IDLE_INPUT_ONLY=1
+	$(MURPHI_CHECK) $(MURPHI_PIPELINE) $(MURPHI_DIR) dispatch_pipeline_idle_copy_only "job_start to an engine that cannot take it" IDLE_COPY_ONLY=1

@@ -192,7 +192,7 @@ module montero_top
   );
 
   // gigabit ports
-  logic                               credit_enable;
+  logic      [PORTS-1:0]                  credit_enable;
   logic      [PORTS-1:0][LANES-1:0]       tok_valid, tok_eof, tok_ready;
   tok_kind_t [PORTS-1:0][LANES-1:0]       tok_kind;
   logic      [PORTS-1:0][LANES-1:0][8:0]  tok_entry;
@@ -210,7 +210,7 @@ module montero_top
       .rx_clk(rx_clk[n]), .rx_rst(rx_rst[n]),
       .port_enable(port_enable[n]), .port_enable_tx(port_enable_tx[n]),
       .port_mac_rx(port_mac_rx[n]), .port_mac_tx(port_mac_tx[n]),
-      .credit_enable,
+      .credit_enable(credit_enable[n]),
       .tok_valid(tok_valid[n]), .tok_kind(tok_kind[n]), .tok_entry(tok_entry[n]), .tok_eof(tok_eof[n]),
       .tok_from(tok_from[n]), .tok_to(tok_to[n]), .tok_ready(tok_ready[n]),
       .txq_valid(txq_valid[n]), .txq_ready(txq_ready[n]), .txq_data(txq_data[n]), .txq_two(txq_two[n]), .txq_last(txq_last[n]),

@@ -7,6 +7,7 @@ const
   EARLY_OUTPUT : 0;
   NO_BUBBLE : 0;
   IDLE_INPUT_ONLY : 0;
+  IDLE_COPY_ONLY : 0;
 
 type
   engine_t : 0..ENGINES-1;
@@ -59,6 +60,7 @@ var
   output_slot : array [engine_t] of slot_t;
   input_busy : array [engine_t] of boolean;
   input_ended : array [engine_t] of boolean;
+  idle_seen : array [engine_t] of boolean;
   choice_valid : boolean;
   choice : engine_t;
   bound_before : boolean;
@@ -138,6 +140,7 @@ begin
     output_slot[e] := 0;
     input_busy[e] := false;
     input_ended[e] := false;
+    idle_seen[e] := false;
     job_start[e] := false;
     undefine start_job[e];
     undefine engine[e];
@@ -222,8 +225,10 @@ ruleset grant : 0..ENGINES+1 do
   var next : stage_t; idle : array [engine_t] of boolean; e : engine_t; s : slot_t;
       next_valid : boolean; next_choice : engine_t;
   begin
+    -- job_idle as the engine drives it before this edge, and the dispatcher's copy of the edge before
     for f : engine_t do
-      idle[f] := job_idle(f);
+      idle[f] := idle_seen[f];
+      idle_seen[f] := job_idle(f);
     endfor;
 
     -- the free engine for the next cycle, from the registers before this edge, so it does not see
@@ -231,7 +236,7 @@ ruleset grant : 0..ENGINES+1 do
     next_valid := false;
     undefine next_choice;
     for f : engine_t do
-      if !next_valid & idle[f] & !input_busy[f] & !(held[f][0] & held[f][1]) then
+      if !next_valid & idle[f] & (IDLE_COPY_ONLY = 1 | !input_busy[f]) & !(held[f][0] & held[f][1]) then
         next_choice := f;
         next_valid := true;
       end;

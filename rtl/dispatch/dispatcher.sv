@@ -18,7 +18,7 @@ module dispatcher
   input  logic      [PORTS-1:0][LANES-1:0][15:0] tok_to,
   output logic      [PORTS-1:0][LANES-1:0]       tok_ready,
   input  logic      [PORTS-1:0][LANES-1:0][3:0]  lane_generation,
-  output logic                                   credit_enable,
+  output logic      [PORTS-1:0]                  credit_enable,
 
   // transmit queues
   output logic [PORTS-1:0]                       txq_valid,
@@ -65,30 +65,84 @@ module dispatcher
 
   localparam int LANE_COUNT = PORTS * LANES;
 
+  // reset copies, one per block, so that eng_rst reaches 14 flip-flops and not every one of the
+  // dispatcher. They are all released in the cycle after eng_rst.
+  logic [LANE_COUNT-1:0] reader_rst;
+  logic [PORTS-1:0]      framer_rst;
+  logic                  table_rst;
+  logic                  rst;
+
+  for (genvar l = 0; l < LANE_COUNT; l++) begin : reader_resets
+    (* keep *) always_ff @(posedge eng_clk or posedge eng_rst) begin
+      if (eng_rst) reader_rst[l] <= 1'b1;
+      else         reader_rst[l] <= 1'b0;
+    end
+  end
+
+  for (genvar p = 0; p < PORTS; p++) begin : framer_resets
+    (* keep *) always_ff @(posedge eng_clk or posedge eng_rst) begin
+      if (eng_rst) framer_rst[p] <= 1'b1;
+      else         framer_rst[p] <= 1'b0;
+    end
+  end
+
+  (* keep *) always_ff @(posedge eng_clk or posedge eng_rst) begin
+    if (eng_rst) table_rst <= 1'b1;
+    else         table_rst <= 1'b0;
+  end
+
+  (* keep *) always_ff @(posedge eng_clk or posedge eng_rst) begin
+    if (eng_rst) rst <= 1'b1;
+    else         rst <= 1'b0;
+  end
+
   // timeout ticks, JOB_TIMEOUT div 16 + 1 microseconds apart
   logic [$clog2(CYCLES_PER_US)-1:0] prescaler;
+  logic                             prescaler_end;
   logic                             microsecond;
   logic [27:0]                      tick_time;
+  logic                             tick_due;
   logic                             timeout_tick;
+  logic                             timeout_on;
 
-  always_ff @(posedge eng_clk or posedge eng_rst) begin
-    if (eng_rst) begin
+  assign prescaler_end = prescaler == $bits(prescaler)'(CYCLES_PER_US - 1);
+  assign tick_due      = tick_time >= job_timeout[31:4];
+
+  // the tick is set a cycle ahead of its microsecond, because every reader registers its own copy.
+  // tick_time holds between two microseconds, so the early compare gives the same ticks.
+  always_ff @(posedge eng_clk or posedge rst) begin
+    if (rst) begin
       prescaler    <= '0;
       microsecond  <= 1'b0;
       tick_time    <= '0;
       timeout_tick <= 1'b0;
+      timeout_on   <= 1'b0;
     end else begin
-      microsecond  <= prescaler == $bits(prescaler)'(CYCLES_PER_US - 1);
-      prescaler    <= prescaler == $bits(prescaler)'(CYCLES_PER_US - 1) ? '0 : prescaler + 1'b1;
-      timeout_tick <= microsecond && tick_time >= job_timeout[31:4];
-      if (microsecond) tick_time <= tick_time >= job_timeout[31:4] ? '0 : tick_time + 1'b1;
+      microsecond  <= prescaler_end;
+      prescaler    <= prescaler_end ? '0 : prescaler + 1'b1;
+      timeout_tick <= prescaler_end && tick_due;
+      timeout_on   <= job_timeout != 0;
+      if (microsecond) tick_time <= tick_due ? '0 : tick_time + 1'b1;
     end
   end
 
-  // credit opens once the first load after a reset has ended
-  always_ff @(posedge eng_clk or posedge eng_rst) begin
-    if (eng_rst)         credit_enable <= 1'b0;
-    else if (!bind_hold) credit_enable <= 1'b1;
+  // credit opens once the first load after a reset has ended, one copy per port
+  logic credit_open;
+
+  always_ff @(posedge eng_clk or posedge rst) begin
+    if (rst)             credit_open <= 1'b0;
+    else if (!bind_hold) credit_open <= 1'b1;
+  end
+
+  for (genvar p = 0; p < PORTS; p++) begin : credits
+    logic credit;
+
+    (* keep *) always_ff @(posedge eng_clk or posedge framer_rst[p]) begin
+      if (framer_rst[p]) credit <= 1'b0;
+      else               credit <= credit_open;
+    end
+
+    assign credit_enable[p] = credit;
   end
 
   // lane readers
@@ -117,7 +171,7 @@ module dispatcher
   for (genvar l = 0; l < LANE_COUNT; l++) begin : readers
     lane_reader #(.ENGINE_BITS(ENGINE_BITS)) reader (
       .clk            (eng_clk),
-      .rst            (eng_rst),
+      .rst            (reader_rst[l]),
       .tok_valid      (tok_valid[l / LANES][l % LANES]),
       .tok_kind       (tok_kind[l / LANES][l % LANES]),
       .tok_entry      (tok_entry[l / LANES][l % LANES]),
@@ -143,7 +197,7 @@ module dispatcher
       .event_waiting  (event_waiting[l]),
       .lane_quiet     (lane_quiet[l]),
       .timeout_tick   (timeout_tick),
-      .timeout_enable (job_timeout != 0),
+      .timeout_enable (timeout_on),
       .abort_valid    (abort_valid[l]),
       .abort_status   (abort_status[l])
     );
@@ -168,7 +222,7 @@ module dispatcher
 
   job_table #(.PORTS(PORTS), .ENGINES(ENGINES)) jobs (
     .clk             (eng_clk),
-    .rst             (eng_rst),
+    .rst             (table_rst),
     .bind_hold       (bind_hold),
     .job_idle        (job_idle),
     .input_end       (input_end),
@@ -196,8 +250,8 @@ module dispatcher
   );
 
   // job start, one cycle after the grant
-  always_ff @(posedge eng_clk or posedge eng_rst) begin
-    if (eng_rst) begin
+  always_ff @(posedge eng_clk or posedge rst) begin
+    if (rst) begin
       job_start    <= '0;
       job_dict_off <= '0;
     end else begin
@@ -207,37 +261,42 @@ module dispatcher
     end
   end
 
-  // engine inputs from the queue of the bound lane's reader, through an indexed mux, which packs
-  // into fewer LUTs than a one-hot select, into a register per engine. The source is released as
-  // the end token enters that register, because the lane can be bound again once its queue is empty.
-  localparam int LANE_BITS = $clog2(LANE_COUNT);
-
-  logic [ENGINES-1:0]                source_valid;
-  logic [ENGINES-1:0][LANE_BITS-1:0] source_lane;
-  logic [LANE_BITS-1:0]              bind_lane_number;
-  logic [ENGINES-1:0]                input_free;
-  logic [ENGINES-1:0]                input_load;
-
-  always_comb begin
-    bind_lane_number = '0;
-    for (int l = 0; l < LANE_COUNT; l++)
-      if (bind_lane[l]) bind_lane_number = LANE_BITS'(l);
-  end
+  // engine inputs from the queue of the bound lane's reader, through a one-hot select by the
+  // registered bind lane, into a register per engine. The source is released as the end token
+  // enters that register, because the lane can be bound again once its queue is empty.
+  logic [ENGINES-1:0]                 source_valid;
+  logic [ENGINES-1:0][LANE_COUNT-1:0] source_lane;
+  logic [ENGINES-1:0]                 source_item_valid;
+  logic [ENGINES-1:0]                 source_item_end;
+  logic [ENGINES-1:0][7:0]            source_item_byte;
+  logic [ENGINES-1:0]                 input_free;
+  logic [ENGINES-1:0]                 input_load;
 
   for (genvar e = 0; e < ENGINES; e++) begin : inputs
-    assign input_free[e] = !in_valid[e] || in_ready[e];
-    assign input_load[e] = input_free[e] && source_valid[e] && item_valid[source_lane[e]];
+    always_comb begin
+      source_item_valid[e] = 1'b0;
+      source_item_end[e]   = 1'b0;
+      source_item_byte[e]  = '0;
+      for (int l = 0; l < LANE_COUNT; l++) begin
+        source_item_valid[e] |= source_lane[e][l] && item_valid[l];
+        source_item_end[e]   |= source_lane[e][l] && item_end[l];
+        source_item_byte[e]  |= source_lane[e][l] ? item_byte[l] : 8'd0;
+      end
+    end
 
-    always_ff @(posedge eng_clk or posedge eng_rst) begin
-      if (eng_rst) begin
+    assign input_free[e] = !in_valid[e] || in_ready[e];
+    assign input_load[e] = input_free[e] && source_valid[e] && source_item_valid[e];
+
+    always_ff @(posedge eng_clk or posedge rst) begin
+      if (rst) begin
         source_valid[e] <= 1'b0;
         source_lane[e]  <= '0;
         in_valid[e]     <= 1'b0;
       end else begin
         if (bind_target[e]) begin
           source_valid[e] <= 1'b1;
-          source_lane[e]  <= bind_lane_number;
-        end else if (input_load[e] && item_end[source_lane[e]]) begin
+          source_lane[e]  <= bind_lane;
+        end else if (input_load[e] && source_item_end[e]) begin
           source_valid[e] <= 1'b0;
         end
         if (input_free[e]) in_valid[e] <= input_load[e];
@@ -246,8 +305,8 @@ module dispatcher
 
     always_ff @(posedge eng_clk) begin
       if (input_free[e]) begin
-        in_end[e]  <= item_end[source_lane[e]];
-        in_data[e] <= item_byte[source_lane[e]];
+        in_end[e]  <= source_item_end[e];
+        in_data[e] <= source_item_byte[e];
       end
     end
 
@@ -282,7 +341,7 @@ module dispatcher
 
     output_framer #(.ENGINES(ENGINES), .ENGINE_BITS(ENGINE_BITS)) framer (
       .clk             (eng_clk),
-      .rst             (eng_rst),
+      .rst             (framer_rst[p]),
       .frame_ready     (frame_ready[p]),
       .out_valid       (out_valid),
       .out_data        (out_data),
@@ -324,9 +383,9 @@ module dispatcher
     for (int p = 0; p < PORTS; p++) ready_next |= framer_ready_next[p];
   end
 
-  always_ff @(posedge eng_clk or posedge eng_rst) begin
-    if (eng_rst) out_ready <= '0;
-    else         out_ready <= ready_next;
+  always_ff @(posedge eng_clk or posedge rst) begin
+    if (rst) out_ready <= '0;
+    else     out_ready <= ready_next;
   end
 
   // a reset or cut token is taken only when no entry of any engine holds a job of the lane and the
@@ -337,8 +396,8 @@ module dispatcher
 
   // registered, which costs nothing here: a lane's bind comes at least three cycles before its
   // reader can wait for a token, and a late release only delays the token by a cycle
-  always_ff @(posedge eng_clk or posedge eng_rst) begin
-    if (eng_rst) begin
+  always_ff @(posedge eng_clk or posedge rst) begin
+    if (rst) begin
       lane_engaged <= '0;
     end else begin
       lane_engaged <= '0;
@@ -370,8 +429,8 @@ module dispatcher
         if (abort_valid[l] && abort_status[l] == 3'(cause + 1)) aborts[cause] += 1'b1;
   end
 
-  always_ff @(posedge eng_clk or posedge eng_rst) begin
-    if (eng_rst) begin
+  always_ff @(posedge eng_clk or posedge rst) begin
+    if (rst) begin
       stat_binds        <= '0;
       stat_gap_reports  <= '0;
       stat_gap_ends     <= '0;

@@ -69,6 +69,15 @@ module job_table
     assign output_lane[e] = entry_lane[e][output_slot[e]];
   end
 
+  // job_idle is registered as it arrives, because the engines sit all around the die. It falls only
+  // at a job_start, and input_busy covers the cycle in which the copy is still high.
+  logic [ENGINES-1:0] engine_idle;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) engine_idle <= '0;
+    else     engine_idle <= job_idle;
+  end
+
   // the free engine is chosen a cycle ahead, so that the grant sees registers alone. A bind blocks
   // the next cycle's bind, because that choice was made before the bind took its engine. An engine
   // that holds no job goes first, so that a new job never waits behind another port's output.
@@ -81,7 +90,7 @@ module job_table
 
   always_comb begin
     for (int e = 0; e < ENGINES; e++)
-      free[e] = job_idle[e] && !input_busy[e] && !(entry_held[e][0] && entry_held[e][1]);
+      free[e] = engine_idle[e] && !input_busy[e] && !(entry_held[e][0] && entry_held[e][1]);
     for (int e = 0; e < ENGINES; e++)
       empty[e] = free[e] && entry_held[e] == 2'b00;
   end
@@ -214,13 +223,13 @@ module job_table
           entry_held[e][bind_slot[e]] <= 1'b1;
           entry_lane[e][bind_slot[e]] <= bind_lane;
           input_busy[e]               <= 1'b1;
-        end else if (input_ended[e] && job_idle[e]) begin
+        end else if (input_ended[e] && engine_idle[e]) begin
           input_busy[e] <= 1'b0;
         end
 
         if (input_end[e])
           input_ended[e] <= 1'b1;
-        else if (input_ended[e] && job_idle[e])
+        else if (input_ended[e] && engine_idle[e])
           input_ended[e] <= 1'b0;
 
         if (read_valid && !read_binding && read_engine == ENGINE_BITS'(e) && read_job_last) begin

@@ -162,14 +162,32 @@ module lane_reader
     .pop       (item_ready)
   );
 
-  // ticks are over a sixteenth of JOB_TIMEOUT apart, so the seventeenth without a token is past it
+  // own copies of the tick and enable, so that each sits by its reader. The dispatcher sets the tick
+  // a cycle early.
+  logic tick;
+  logic tick_enable;
+
+  (* keep *) always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      tick        <= 1'b0;
+      tick_enable <= 1'b0;
+    end else begin
+      tick        <= timeout_tick;
+      tick_enable <= timeout_enable;
+    end
+  end
+
+  // ticks are over a sixteenth of JOB_TIMEOUT apart, so the seventeenth without a token is past it.
+  // A 5-bit XNOR LFSR counts them in fewer LUTs than a binary count, and it is at 23 after sixteen.
+  localparam logic [4:0] SILENT_END = 5'd23;
+
   logic expired;
-  assign expired = state == BOUND && !head_valid && timeout_tick && timeout_enable && silent_ticks == 5'd16;
+  assign expired = state == BOUND && !head_valid && tick && tick_enable && silent_ticks == SILENT_END;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst)                               silent_ticks <= '0;
     else if (state != BOUND || head_valid) silent_ticks <= '0;
-    else if (timeout_tick && !expired)    silent_ticks <= silent_ticks + 1'b1;
+    else if (tick && !expired)             silent_ticks <= {silent_ticks[3:0], silent_ticks[4] ~^ silent_ticks[2]};
   end
 
   // token decisions

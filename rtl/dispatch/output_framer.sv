@@ -67,41 +67,20 @@ module output_framer
   logic [3:0]         index;
   logic [ENGINES-1:0] engine_select;
 
-  function automatic logic [SOURCES-1:0] first_source(input logic [SOURCES-1:0] sources);
-    first_source = '0;
-    for (int i = SOURCES - 1; i >= 0; i--)
-      if (sources[i]) first_source = SOURCES'(1) << i;
-  endfunction
+  // the sources are looked at one a cycle, from the one after the last frame started. That takes far
+  // fewer LUTs than a priority encoder over ten requests and adds at most nine cycles to a start.
+  localparam int SOURCE_BITS = $clog2(SOURCES);
 
-  // rotating priority over the engines and the gap reports of both lanes. The choice is registered
-  // and a frame starts only if its source still requests, so that no arbitration lies between the
-  // job table's owners and the framer's clock enables.
-  logic [SOURCES-1:0] request;
-  logic [SOURCES-1:0] masked;
-  logic [SOURCES-1:0] choice;
-  logic [SOURCES-1:0] priority_mask;
-  logic               start;
+  logic [SOURCES-1:0]     request;
+  logic [SOURCE_BITS-1:0] scan;
+  logic                   start;
 
   assign request = {gap_valid, frame_ready};
-  assign masked  = request & priority_mask;
-  assign start   = state == IDLE && !hold && (choice & request) != '0;
+  assign start   = state == IDLE && !hold && request[scan];
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      choice        <= '0;
-      priority_mask <= '1;
-    end else begin
-      choice <= masked != '0 ? first_source(masked) : first_source(request);
-      if (start) priority_mask <= ~((choice << 1) - 1'b1);
-    end
-  end
-
-  logic [ENGINE_BITS-1:0] chosen_engine;
-
-  always_comb begin
-    chosen_engine = '0;
-    for (int e = 0; e < ENGINES; e++)
-      if (choice[e]) chosen_engine = ENGINE_BITS'(e);
+    if (rst)                scan <= '0;
+    else if (state == IDLE) scan <= scan == SOURCE_BITS'(SOURCES - 1) ? '0 : scan + 1'b1;
   end
 
   // payload of the engine being read
@@ -123,7 +102,10 @@ module output_framer
     end
   end
 
-  // header fields, those of a gap report while idle and the job table's for a frame
+  // the job table's header fields are registered here, because the table sits in the middle of the
+  // die and the framer by its port. The registers follow the table until the header arrives and
+  // then hold it for the frame.
+  logic        staged_valid;
   logic [31:0] tag;
   logic [7:0]  number;
   logic [10:0] length;
@@ -135,7 +117,7 @@ module output_framer
       number   <= '0;
       length   <= GAP_BYTES;
       job_last <= 1'b0;
-    end else if (state == LOOKUP && header_valid) begin
+    end else if (state == LOOKUP && !staged_valid) begin
       tag      <= header_tag;
       number   <= header_number;
       length   <= header_length;
@@ -143,34 +125,33 @@ module output_framer
     end
   end
 
-  // header and report transfers carry the earlier byte in bits 7:0
-  logic [15:0] header_pair;
-
-  always_comb begin
-    case (index[2:0])
-      3'd0:    header_pair = {tag[23:16], tag[31:24]};
-      3'd1:    header_pair = {tag[7:0], tag[15:8]};
-      3'd2:    header_pair = {length[7:0], job_last, gap_frame ? KIND_GAP : KIND_DATA, 2'b00, length[10:8]};
-      3'd3:    header_pair = {8'h00, number};
-      default: header_pair = 16'h0000;
-    endcase
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) staged_valid <= 1'b0;
+    else     staged_valid <= header_valid;
   end
 
   // gap report bytes, read from the reader's skip token
   logic [15:0] report_from;
   logic [15:0] report_to;
   logic [3:0]  report_generation;
-  logic [15:0] gap_pair;
 
   assign report_from       = (gap_lane ? gap_from[1] : gap_from[0]) - 16'(gap_lane ? gap_back[1] : gap_back[0]);
   assign report_to         = gap_lane ? gap_to[1] : gap_to[0];
   assign report_generation = gap_lane ? gap_generation[1] : gap_generation[0];
 
+  // header and report transfers, by index alone, carry the earlier byte in bits 7:0
+  logic [15:0] frame_pair;
+
   always_comb begin
-    case (index[1:0])
-      2'd0:    gap_pair = {4'd0, report_generation, 7'd0, gap_lane};
-      2'd1:    gap_pair = {report_from[7:0], report_from[15:8]};
-      default: gap_pair = {report_to[7:0], report_to[15:8]};
+    case (index)
+      4'd0:    frame_pair = {tag[23:16], tag[31:24]};
+      4'd1:    frame_pair = {tag[7:0], tag[15:8]};
+      4'd2:    frame_pair = {length[7:0], job_last, gap_frame ? KIND_GAP : KIND_DATA, 2'b00, length[10:8]};
+      4'd3:    frame_pair = {8'h00, number};
+      4'd8:    frame_pair = {4'd0, report_generation, 7'd0, gap_lane};
+      4'd9:    frame_pair = {report_from[7:0], report_from[15:8]};
+      4'd10:   frame_pair = {report_to[7:0], report_to[15:8]};
+      default: frame_pair = 16'h0000;
     endcase
   end
 
@@ -213,12 +194,9 @@ module output_framer
   always_comb begin
     push      = 1'b0;
     push_pair = '0;
-    if (state == HEADER) begin
+    if (state == HEADER || (state == PAYLOAD && gap_frame)) begin
       push      = 1'b1;
-      push_pair = {2'b01, header_pair};
-    end else if (state == PAYLOAD && gap_frame) begin
-      push      = 1'b1;
-      push_pair = {index == GAP_END, 1'b1, gap_pair};
+      push_pair = {index == GAP_END, 1'b1, frame_pair};
     end else if (payload_take) begin
       push      = 1'b1;
       push_pair = {engine_last, engine_two, engine_data};
@@ -254,13 +232,13 @@ module output_framer
         IDLE:
           if (start) begin
             index     <= '0;
-            gap_frame <= choice[SOURCES-1:ENGINES] != 0;
-            gap_lane  <= choice[SOURCES-1];
-            if (choice[SOURCES-1:ENGINES] != 0) begin
+            gap_frame <= scan >= SOURCE_BITS'(ENGINES);
+            gap_lane  <= scan == SOURCE_BITS'(SOURCES - 1);
+            if (scan >= SOURCE_BITS'(ENGINES)) begin
               state <= HEADER;
             end else begin
-              engine_select <= choice[ENGINES-1:0];
-              frame_engine  <= chosen_engine;
+              engine_select <= ENGINES'(1) << scan;
+              frame_engine  <= ENGINE_BITS'(scan);
               state         <= REQUEST;
             end
           end
@@ -269,7 +247,7 @@ module output_framer
           if (frame_grant) state <= LOOKUP;
 
         LOOKUP:
-          if (header_valid) state <= HEADER;
+          if (staged_valid) state <= HEADER;
 
         HEADER:
           if (space) begin

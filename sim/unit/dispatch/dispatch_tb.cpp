@@ -227,7 +227,7 @@ class Bench {
 
   // dictionary installer
   bool bind_hold_ = true, dict_valid_ = false, hold_before_ = true;
-  bool credit_expected_ = false;
+  bool credit_open_ = false;
   bool booting_ = true;
   int reload_state_ = 0, reload_wait_ = 0, reloads_ = 0;
   uint64_t next_reload_ = 0, boot_end_ = 0;
@@ -245,6 +245,9 @@ class Bench {
   // binding order: binds of other lanes and open cycles while each lane waits
   int binds_ahead_[kLanes] = {}, open_waited_[kLanes] = {};
   int most_ahead_ = 0, most_waited_ = 0;
+  // cycles in which each port's framer has been idle, not held, with a frame offered
+  int framer_waited_[kPorts] = {};
+  int most_framer_wait_ = 0;
   uint32_t free_before_ = 0, held_before_ = 0, free_earlier_ = 0, held_earlier_ = 0;
   uint64_t last_tick_ = 0;
 };
@@ -601,6 +604,20 @@ void Bench::clock() {
       fail("microsecond tick %llu cycles after the last one", (unsigned long long)(g_cycle - last_tick_));
     last_tick_ = g_cycle;
   }
+  // every reader registers the tick, so the dispatcher sets it in the microsecond cycle itself
+  bool tick_due = d.rootp->dispatcher__DOT__microsecond && d.rootp->dispatcher__DOT__tick_due;
+  if (d.rootp->dispatcher__DOT__timeout_tick != tick_due)
+    fail("timeout_tick %d in a cycle with microsecond %d", d.rootp->dispatcher__DOT__timeout_tick,
+         d.rootp->dispatcher__DOT__microsecond);
+  // an idle framer looks at one source a cycle, so an offered frame starts within one round of them
+  for (int p = 0; p < kPorts; p++) {
+    bool offered = get(d.rootp->dispatcher__DOT__frame_ready, p * kEngines, kEngines) != 0;
+    bool open = get(d.rootp->dispatcher__DOT__framer_idle, p, 1) && !get(d.rootp->dispatcher__DOT__framer_hold, p, 1);
+    framer_waited_[p] = offered && open ? framer_waited_[p] + 1 : 0;
+    most_framer_wait_ = std::max(most_framer_wait_, framer_waited_[p]);
+    if (framer_waited_[p] == kEngines + 3)
+      fail("port %d framer idle for %d cycles with a frame offered", p, framer_waited_[p]);
+  }
 
   free_earlier_ = free_before_;
   held_earlier_ = held_before_;
@@ -619,14 +636,15 @@ void Bench::clock() {
   d.eval();
   g_cycle++;
 
-  if (d.credit_enable != (credit_expected_ || !bind_hold_)) fail("credit_enable %d", d.credit_enable);
+  // each port's copy follows the dispatcher's credit register by a cycle
+  if (d.credit_enable != (credit_open_ ? (1u << kPorts) - 1 : 0u)) fail("credit_enable %X", unsigned(d.credit_enable));
   for (int p = 0; p < kPorts; p++) {
     uint32_t binds = uint32_t(get(d.stat_binds, 32 * p, 32));
     uint32_t expected = binds_[p];
     for (int l = 2 * p; l < 2 * p + 2; l++) expected += grant >> l & 1;
     if (binds != expected) fail("port %d stat_binds %u after the edge, expected %u", p, binds, expected);
   }
-  credit_expected_ = credit_expected_ || !bind_hold_;
+  credit_open_ = credit_open_ || !bind_hold_;
 
   // a bind takes the oldest described job of its lane
   for (int l = 0; l < kLanes; l++) {
@@ -960,7 +978,7 @@ void Bench::reset(int cycles) {
   bind_hold_ = true;
   hold_before_ = true;
   booting_ = true;
-  credit_expected_ = false;
+  credit_open_ = false;
   boot_end_ = g_cycle + 60;
   reload_state_ = 0;
 }
@@ -1094,7 +1112,8 @@ int Bench::run() {
          kEngines, jobs_.size(), bound, completed_, cancelled, voided, gaps_seen_, timeouts_seen_, reloads_,
          (unsigned long long)g_cycle);
   printf("%d job starts while the engine held frames, %d reloads with a last frame in copy, longest bind wait "
-         "%d binds ahead and %d open cycles\n", overlaps_, idle_reloads_, most_ahead_, most_waited_);
+         "%d binds ahead and %d open cycles, longest idle framer wait %d cycles\n", overlaps_, idle_reloads_,
+         most_ahead_, most_waited_, most_framer_wait_);
   printf("%d jobs at full rate, at most %d cycles lost, %d reset or cut tokens offered while the lane was busy, "
          "%d on quiet lanes taken within %d cycles\n", rate_jobs_, most_lost_, busy_events_, quiet_events_,
          slowest_quiet_);

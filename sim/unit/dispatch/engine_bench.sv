@@ -14,7 +14,7 @@ module engine_bench
   input  logic      [PORTS-1:0][LANES-1:0][15:0] tok_to,
   output logic      [PORTS-1:0][LANES-1:0]       tok_ready,
   input  logic      [PORTS-1:0][LANES-1:0][3:0]  lane_generation,
-  output logic                                   credit_enable,
+  output logic      [PORTS-1:0]                  credit_enable,
 
   output logic [PORTS-1:0]                       txq_valid,
   input  logic [PORTS-1:0]                       txq_ready,
