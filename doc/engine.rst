@@ -12,10 +12,10 @@ commands to a framer that builds the output frames. The engine runs on
 only on the job's bytes, the image and the job options.
 
 The engine contains the window (four lanes of 1024 two-byte words), the
-head table (two 1024 × 18 banks), the output frame buffer (1024 two-byte
-words written a byte at a time) and most of the position queue, eight block
-RAMs in all, and six MULT18X18D for the two hashes. The other queues
-between the stages are LUT RAM or registers.
+head table (two 1024 × 18 banks) and the output frame buffer (1024
+two-byte words written a byte at a time), seven block RAMs in all, and six
+MULT18X18D for the two hashes. The queues between the stages are LUT RAM
+or registers.
 
 Ports
 -----
@@ -111,11 +111,13 @@ Pipeline
    * - S6 to S8
      - Read data turned to the order of the stream and registered, the
        candidate's bytes 0 to 6 compared (byte 7 as well when the
-       candidate starts on a word), the position record (byte, candidate
-       distance, verified length, request flag) queued.
+       candidate starts on a word) with the current bytes, which S7 takes
+       from the lookahead, the position record (byte, candidate distance,
+       verified length, request flag) queued.
    * - Resolver
      - Takes position *r* + 4 and its verify result, keeps the best
-       dictionary option for starts *r* to *r* + 4, hands out position *r*
+       dictionary option for starts *r* to *r* + 4 (the cover in registers,
+       the word in a ring of eight LUT RAM entries), hands out position *r*
        into the record queue.
    * - Decision
      - A staging register and *D* + 1 slots for positions *c* to *c* + *D*,
@@ -220,7 +222,8 @@ Queues
    * - record
      - 8
      - 63
-     - LUT RAM read directly, the head's tag in a register
+     - LUT RAM read directly, the tags in a LUT RAM of their own and the
+       head's tag in a register
    * - token
      - 9
      - 26
@@ -252,8 +255,7 @@ was a block RAM (512 × 36) marked ``no_rw_check``, which saved 14 of the 20
 LUT RAM cells, but the engine's netlist then failed its unit testbench at
 gate level (wrong frames from cycle 677 of seed 1), while the same netlist
 with that memory in LUT RAM passed with every frame equal to the model. It
-is LUT RAM since commit b1aec05, and the figures of this chapter, taken
-with the block RAM, have not been taken again.
+is LUT RAM since commit b1aec05.
 The result queue would save fewer cells, because its checks and merge use
 18 of its 38 bits at the head, so it stays in LUT RAM. The resolver's
 checks (passed position, passed result, equal tags) are registered from
@@ -263,9 +265,9 @@ a take.
 
 The record queue is read directly, so a record reaches the decision's
 staging register in the cycle after it is pushed. The check for a passed
-record uses the head's tag from a register. A second copy of the tags in
-LUT RAM is read one entry ahead and loads the register when the head
-leaves, and the tag pushed in the same cycle loads it when no other record
+record uses the head's tag from a register. The tags are kept only in a
+LUT RAM of their own, which is read one entry ahead and loads the register
+when the head leaves, and the tag pushed in the same cycle loads it when no other record
 is queued. The check therefore does not reach back through the LUT RAM to
 the read address. The drop of every queued record moves the read address to
 the write address.
@@ -311,13 +313,58 @@ same cycle.
 Reset
 -----
 
-``eng_rst`` is registered once inside the engine, in separate registers for
-the job control, the framer, the counters and the two halves of the job
-clear, kept apart in synthesis. The job clear is registered as well, so
-``job_start`` reaches only the control registers, and no reset term enters
-a ready path. The ports close from the second cycle of ``eng_rst`` and stay
-closed in the cycle after it falls (``engine-test`` checks ``in_ready``,
-``out_valid``, ``job_idle`` and ``vq_valid`` in those cycles).
+``eng_rst`` is registered inside the engine, and so is the job clear
+(``eng_rst`` or a job start), so ``job_start`` reaches only the control
+registers and no reset term enters a ready path. The ports close from the
+second cycle of ``eng_rst`` and stay closed in the cycle after it falls
+(``engine-test`` checks ``in_ready``, ``out_valid``, ``job_idle`` and
+``vq_valid`` in those cycles).
+
+Every group of flip-flops takes its reset or clear from a register copy of
+its own, kept apart in synthesis, so that the placer can put each copy
+beside its group and no single net spans the engine. The step enable of the
+front is split the same way. Each group has its own register of the
+registered step conditions and one gate that adds the late terms (a byte in
+the input queue, no extension, no verify request waiting).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copies
+     - Flip-flops served by each, *D* = 1
+   * - ``reset_control``
+     - job control
+   * - ``reset_framer``, ``reset_reader``
+     - the framer's writer and descriptor queue (90), its reader (25)
+   * - ``reset_tokens``
+     - token queue
+   * - ``reset_counters``, three
+     - two counters (64)
+   * - ``clear_front``
+     - input queue, step count, S6 to S8 and the front's flags (66)
+   * - ``front_open``
+     - step count, input queue, S6 and the head-table access
+   * - ``clear_lookahead`` and ``open_lookahead``, six each
+     - six bytes of the lookahead (48)
+   * - ``clear_stages`` and ``open_stages``, four each
+     - S1, S2 with S3, S4, S5 (24 to 58)
+   * - ``open_window_hash``, ``open_dict_hash``
+     - the registers of one hash (59 and 61)
+   * - ``clear_positions``, ``clear_results``, ``clear_records``,
+       ``clear_resolver``
+     - one queue or the resolver (14 to 37)
+   * - ``clear_decision``
+     - the decision's control (55)
+   * - ``clear_slots``, one per slot
+     - one slot of the decision (75 to 84)
+
+The resolver's four recent positions have no clear, because four steps fill
+them before it hands out a record. ``engine-fanout`` checks the synthesized
+netlist at both depths: no net but ``eng_clk`` may drive more than 192
+clock enables and resets, and no flip-flop more than 96. The widest nets
+left are two enables formed in logic, the resolver's take (175 flip-flops,
+its recent positions and starts) and the decision's shift of the slots (109
+at *D* = 1, 168 at *D* = 2).
 
 Head-table clear
 ----------------
@@ -670,10 +717,10 @@ Implementation
 --------------
 
 Out of context, placed and routed at 120 MHz (``engine-ooc``), synthesis
-with ``-nowidelut``. ``engine-area`` synthesizes with the
-hierarchy kept, as the whole-design synthesis does, and ``engine-ooc``
-flattens the engine first. LUT4 equivalents count a CCU2C as two and a
-TRELLIS_DPR16X4 as four. The figures of this chapter were taken with ``-cmp2softlogic`` as well, before that option was dropped from the flow because Yosys 0.69 maps it wrongly (:doc:`testbench`), and have not been taken again without it.
+with ``-nowidelut`` and without ``-cmp2softlogic`` (:doc:`testbench`).
+``engine-area`` synthesizes with the hierarchy kept, as the whole-design
+synthesis does, and ``engine-ooc`` flattens the engine first. LUT4
+equivalents count a CCU2C as two and a TRELLIS_DPR16X4 as four.
 
 .. list-table::
    :header-rows: 1
@@ -683,48 +730,36 @@ TRELLIS_DPR16X4 as four. The figures of this chapter were taken with ``-cmp2soft
      - *D* = 2
      - Budget
    * - LUT4 equivalents, hierarchy kept (``engine-area``)
-     - 2,894
+     - 2,891
      - 2,963
      - 3,000, and a tenth more for *D* = 2
    * - LUT4 equivalents, flattened (``engine-ooc``)
-     - 2,834
-     - 2,915
+     - 2,819
+     - 2,923
      -
    * - logic cells (TRELLIS_COMB, placed)
-     - 3,212
-     - 3,297
+     - 3,179
+     - 3,283
      - 3,000 and 3,300
-   * - flip-flops (``engine-area``)
-     - 2,274
-     - 2,361
+   * - flip-flops (placed)
+     - 2,227
+     - 2,315
      -
    * - LUT RAM cells (TRELLIS_DPR16X4)
-     - 54
-     - 54
+     - 71
+     - 71
      -
    * - block RAMs
-     - 8
-     - 8
+     - 7
+     - 7
      - 7
    * - multipliers
      - 6
      - 6
      - 10
-   * - ``eng_clk``, seed 1
-     - 130.67 MHz
-     - 127.93 MHz
-     - 120 MHz
-   * - ``eng_clk``, seed 2
-     - 128.27 MHz
-     - 133.19 MHz
-     - 120 MHz
-   * - ``eng_clk``, seed 3
-     - 131.15 MHz
-     - 134.81 MHz
-     - 120 MHz
-   * - ``eng_clk``, seed 4
-     - 131.94 MHz
-     - 130.02 MHz
+   * - ``eng_clk``, seeds 1 to 4
+     - 130.50, 128.87, 131.20, 129.23 MHz
+     - 127.42, 125.38, 126.61, 129.65 MHz
      - 120 MHz
 
 .. list-table:: Blocks at *D* = 1 (``engine-area``)
@@ -735,8 +770,8 @@ TRELLIS_DPR16X4 as four. The figures of this chapter were taken with ``-cmp2soft
      - Flip-flops
      - Block RAMs
    * - front, verify requests, job control and counters (``match_engine``)
-     - 1,102
-     - 1,173
+     - 1,130
+     - 1,179
      - 0
    * - window lanes and head-table banks
      - 14
@@ -747,23 +782,23 @@ TRELLIS_DPR16X4 as four. The figures of this chapter were taken with ``-cmp2soft
      - 120
      - 0
    * - position queue
-     - 107
-     - 33
-     - 1
+     - 191
+     - 61
+     - 0
    * - result queue
      - 151
      - 56
      - 0
    * - resolver
-     - 248
-     - 264
+     - 190
+     - 190
      - 0
    * - record queue
-     - 113
+     - 105
      - 25
      - 0
    * - decision
-     - 656
+     - 618
      - 370
      - 0
    * - token queue
@@ -771,22 +806,28 @@ TRELLIS_DPR16X4 as four. The figures of this chapter were taken with ``-cmp2soft
      - 38
      - 0
    * - framer with its descriptor queue
-     - 391
+     - 380
      - 195
      - 1
 
-The decision grows by 82 LUT4 equivalents at *D* = 2, which makes the
-engine 2.4% larger. The first row holds the six 32-bit counters, the
-eight-byte compare, the byte rotator of port b and the adders of the
-position, step and lead counts. The result queue is the largest queue,
-because its 32 entries of 38 bits take two banks of LUT RAM and a
-multiplexer on every bit.
+The decision grows by 77 LUT4 equivalents at *D* = 2. The first row holds
+the six 32-bit counters, the eight-byte compare, the byte rotator of port b
+and the adders of the position, step and lead counts. The result and
+position queues are the largest, because their 32 entries take two banks
+of LUT RAM and a multiplexer on every bit.
+
+nextpnr places a carry chain with about four logic cells more than its
+CCU2C cells, so a short chain costs more than the LUTs of the same
+function. Comparisons with a constant, the covers and scores compared in
+the resolver and the decision, and the five tests of whether a tag lies
+behind the cursor are therefore written bit by bit (``at_most`` and
+``trails`` in ``engine_pkg``), which ABC maps to LUTs. Adders and counters
+keep their carry chains. The S2 to S6 copies of the current bytes are gone,
+because S7 reads them from the lookahead, which holds them one byte further
+on in the cycle after the step that loads S6.
 
 Every run meets 120 MHz, and all 537 output bits are driven by flip-flops.
-``engine-ooc`` still fails on its budget checks, because nextpnr places
-3,212 logic cells against 3,000 at *D* = 1, and the position queue takes an
-eighth block RAM against a budget of seven at both depths. The worst paths
-run from a window lane through the rotator into its register (7.80 ns,
-*D* = 1 seed 2), from the decision's slots through the lazy compare into
-the token queue (7.82 ns, *D* = 2 seed 1) and from the extension's offset
-to its window flag.
+``engine-ooc`` still fails at *D* = 1, because nextpnr places 3,179 logic
+cells against 3,000. The six counters alone take about 220 of them. The
+worst paths run from a window lane through the rotator into its register
+(7.98 ns, *D* = 2 seed 2).

@@ -9,7 +9,7 @@ ENGINE_MODEL   := $(BUILD)/model/libmbrmodel.a
 ENGINE_DEPTHS  := 1 2
 ENGINE_JOBS    ?= 3
 
-.PHONY: engine-lint engine-test engine-ooc engine-rate engine-area
+.PHONY: engine-lint engine-test engine-ooc engine-rate engine-area engine-fanout
 .PRECIOUS: $(ENGINE_DIR)/ooc_lazy%/match_engine.json
 
 # lint, both lazy depths
@@ -79,6 +79,18 @@ engine-ooc: $(ENGINE_RUNS)
 	python3 sim/unit/engine/ooc_report.py --table --mhz $(ENGINE_MHZ) $(ENGINE_RUNS) > $(ENGINE_DIR)/ooc_seeds.txt || status=1; \
 	cat $(ENGINE_DIR)/ooc_seeds.txt; \
 	test $$status = 0 || { echo "engine-ooc: a seed misses $(ENGINE_MHZ) MHz or the budget"; exit 1; }
+
+# Each register copy of a clear or an enable serves one group of flip-flops, and no net reaches
+# more than a few such groups.
+ENGINE_FANOUT            := 192
+ENGINE_FANOUT_REGISTERED := 96
+
+engine-fanout: $(foreach depth,$(ENGINE_DEPTHS),$(ENGINE_DIR)/ooc_lazy$(depth)/match_engine.json) sim/unit/engine/fanout_report.py
+	@status=0; for depth in $(ENGINE_DEPTHS); do \
+	  echo "lazy depth $$depth"; \
+	  python3 sim/unit/engine/fanout_report.py $(ENGINE_DIR)/ooc_lazy$$depth/match_engine.json \
+	    --most $(ENGINE_FANOUT) --most-registered $(ENGINE_FANOUT_REGISTERED) || status=1; \
+	done; test $$status = 0
 
 # per-block figures with the hierarchy kept, as the whole-design synthesis counts them
 engine-area: $(ENGINE_SOURCES) flow/synth_stats.py

@@ -5,6 +5,7 @@ module engine_decision
 ) (
   input  logic        eng_clk,
   input  logic        clear,
+  input  logic [LAZY_DEPTH:0] clear_slots,
 
   input  logic        flushed,
   input  logic [7:0]  bytes_in,
@@ -60,12 +61,12 @@ module engine_decision
     best_t      b;
     logic       window_ok;
     logic [6:0] window_score;
-    b.short_copy = length <= 7'd11 && back < 13'd2048;
-    window_ok    = match && length >= 7'd4 && (b.short_copy || length >= 7'd5);
+    b.short_copy = at_most(16'(length), 16'd11) && back < 13'd2048;
+    window_ok    = match && at_most(16'd4, 16'(length)) && (b.short_copy || at_most(16'd5, 16'(length)));
     window_score = b.short_copy ? length + 7'd1 : length;
     b.known      = 1'b1;
     b.exists     = window_ok || dict;
-    b.window     = window_ok && !(dict && 7'(covered) > window_score);
+    b.window     = window_ok && !(dict && !at_most(16'(covered), 16'(window_score)));
     b.score      = b.window ? window_score : 7'(covered);
     b.covered    = b.window ? length : 7'(covered);
     return b;
@@ -113,7 +114,8 @@ module engine_decision
     lazy_hit   = 1'b0;
     rest_known = 1'b1;
     for (int j = 1; j < SLOTS; j++) begin
-      if (slots[j].best.known && slots[j].best.exists && slots[j].best.score > slots[0].best.score)
+      if (slots[j].best.known && slots[j].best.exists &&
+          !at_most(16'(slots[j].best.score), 16'(slots[0].best.score)))
         lazy_hit = 1'b1;
       if (!slots[j].best.known) rest_known = 1'b0;
     end
@@ -243,6 +245,10 @@ module engine_decision
   assign prepared_start     = ext_position + 13'(ext_offset);
   assign prepared_remaining = bytes_in - prepared_start[7:0];
 
+  // the candidate's start follows the current one at the fixed distance, so it takes the same sum
+  logic [12:0] current_next;
+  assign current_next = ext_prepare ? prepared_start : current_start + 13'd7;
+
   // Positions near the cursor differ by less than 128, so eight bits compare them. A read waits until
   // its bytes are in the window. The written count never falls and stops at the job length, so it
   // also masks the bytes past the end.
@@ -253,15 +259,16 @@ module engine_decision
 
   assign remaining  = bytes_in - current_start[7:0];
   assign step_ready = flushed || (!remaining[7] &&
-                      (ext_offset <= 7'd57 ? remaining >= 8'd7 : remaining >= 8'(7'd64 - ext_offset)));
-  assign next_ready = ext_offset < 7'd57 && (flushed || (!remaining[7] && remaining >= 8'd14));
+                      (at_most(16'(ext_offset), 16'd57) ? at_most(16'd7, 16'(remaining))
+                                                        : remaining >= 8'(7'd64 - ext_offset)));
+  assign next_ready = at_most(16'(ext_offset), 16'd56) && (flushed || (!remaining[7] && at_most(16'd14, 16'(remaining))));
 
   always_comb begin
     issue.valid  = window_own;
     issue.offset = ext_offset;
     issue.skew   = current_start[2:0];
     for (int m = 0; m < 7; m++)
-      issue.mask[m] = ext_offset <= 7'(63 - m) && !remaining[7] && remaining > 8'(m);
+      issue.mask[m] = at_most(16'(ext_offset), 16'(63 - m)) && !remaining[7] && !at_most(16'(remaining), 16'(m));
   end
 
   // compare eight bytes in address order, folded back to the order of the stream
@@ -291,7 +298,7 @@ module engine_decision
     lead = 3'd7;
     for (int m = 6; m >= 0; m--) if (!judged_good[m]) lead = 3'(m);
   end
-  assign compare_done = judged && (lead != 3'd7 || judged_offset >= 7'd57);
+  assign compare_done = judged && (lead != 3'd7 || at_most(16'd57, 16'(judged_offset)));
   assign found_length = judged_offset + 7'(lead);
 
   always_ff @(posedge eng_clk)
@@ -304,7 +311,6 @@ module engine_decision
       window_own  <= 1'b0;
       issued      <= '0;
       arrived     <= '0;
-      slots       <= '0;
       staged      <= 1'b0;
       completed   <= 1'b0;
     end else begin
@@ -313,17 +319,6 @@ module engine_decision
       if (at_end && !end_sent && !token_full) end_sent <= 1'b1;
 
       if (!staged || shift) staged <= record_valid;
-
-      if (shift) begin
-        for (int j = 0; j < SLOTS - 1; j++) slots[j] <= slots[j + 1];
-        slots[SLOTS - 1] <= arriving;
-      end else begin
-        if (completed) begin
-          slots[completed_slot].length       <= completed_length;
-          slots[completed_slot].length_known <= 1'b1;
-          slots[completed_slot].best         <= scored;
-        end
-      end
 
       // The extension's fields load whenever it is idle and are used only once it runs, so the
       // launch reaches its busy flags alone. An idle extension completes only by the shortcut.
@@ -359,11 +354,11 @@ module engine_decision
 
       if (ext_prepare) begin
         ext_prepare     <= 1'b0;
-        current_start   <= prepared_start;
-        candidate_start <= prepared_start + ~ext_distance_code;
+        current_start   <= current_next;
+        candidate_start <= current_next + ~ext_distance_code;
         window_own      <= flushed || (!prepared_remaining[7] &&
-                           (ext_offset <= 7'd57 ? prepared_remaining >= 8'd7
-                                                : prepared_remaining >= 8'(7'd64 - ext_offset)));
+                           (at_most(16'(ext_offset), 16'd57) ? at_most(16'd7, 16'(prepared_remaining))
+                                                             : prepared_remaining >= 8'(7'd64 - ext_offset)));
       end else if (ext_busy) begin
         if (compare_done) begin
           ext_busy   <= 1'b0;
@@ -375,14 +370,39 @@ module engine_decision
           arrived <= issued;
           if (window_own) begin
             ext_offset      <= ext_offset + 7'd7;
-            current_start   <= current_start + 13'd7;
-            candidate_start <= candidate_start + 13'd7;
+            current_start   <= current_next;
+            candidate_start <= current_next + ~ext_distance_code;
           end
           window_own <= 2'(window_own) + 2'(issued.valid) + 2'(arrived.valid) < 2'(AHEAD) &&
                         (window_own ? next_ready : step_ready && ext_offset < 7'd64);
         end
       end
     end
+
+  // each slot takes its clear from a copy of its own
+  for (genvar j = 0; j < SLOTS; j++) begin : slot
+    slot_t moved;
+    if (j == SLOTS - 1) begin : last
+      assign moved = arriving;
+    end else begin : inner
+      assign moved = slots[j + 1];
+    end
+
+    always_ff @(posedge eng_clk)
+      if (clear_slots[j]) slots[j] <= '0;
+      else if (shift) slots[j] <= moved;
+      else if (completed && completed_slot == SLOT_BITS'(j)) begin
+        slots[j].length       <= completed_length;
+        slots[j].length_known <= 1'b1;
+        slots[j].best         <= scored;
+      end
+  end
+
+  // synthesis translate_off
+  always_ff @(posedge eng_clk)
+    if (!clear && ext_busy && !ext_prepare && candidate_start != current_start + ~ext_distance_code)
+      $fatal(1, "%m: candidate start off the distance of the current start");
+  // synthesis translate_on
 
   logic unused;
   assign unused = good[7];

@@ -8,7 +8,8 @@ module engine_fifo #(
   parameter bit DROPS           = 1'b0,
   parameter bit FLUSHES         = 1'b0,
   parameter bit COUNTS          = 1'b0,
-  localparam int LUT_WIDTH      = WIDTH - BLOCK_WIDTH
+  localparam int LUT_WIDTH      = WIDTH - BLOCK_WIDTH,
+  localparam int STORED_WIDTH   = LUT_WIDTH - KEY_WIDTH
 ) (
   input  logic                     eng_clk,
   input  logic                     clear,
@@ -35,8 +36,9 @@ module engine_fifo #(
   assign dropped = DROPS ? drop : '0;
   assign flushed = FLUSHES && flush;
 
+  // a queue with a key keeps the key bits only in the key register and its own memory
   (* ram_style = "distributed" *)
-  logic [LUT_WIDTH-1:0]  memory [DEPTH];
+  logic [STORED_WIDTH-1:0] memory [DEPTH];
   logic [ADDRESS_BITS:0] write_address;
   logic [ADDRESS_BITS:0] read_address;
   logic                  stored_empty;
@@ -48,7 +50,7 @@ module engine_fifo #(
   assign write = WRITE_AHEAD ? !full : push;
 
   always_ff @(posedge eng_clk)
-    if (write) memory[write_address[ADDRESS_BITS-1:0]] <= push_data[WIDTH-1 -: LUT_WIDTH];
+    if (write) memory[write_address[ADDRESS_BITS-1:0]] <= push_data[WIDTH-KEY_WIDTH-1 -: STORED_WIDTH];
 
   // the extra address bit tells a full queue from an empty one
   assign stored_empty = write_address == read_address;
@@ -115,15 +117,19 @@ module engine_fifo #(
   end else begin : direct
     assign take      = pop;
     assign empty     = stored_empty;
-    assign head      = memory[read_address[ADDRESS_BITS-1:0]];
     assign loading   = 1'b0;
     assign next_head = '0;
+    if (KEY_WIDTH > 0) begin : keyed
+      assign head = {head_key, memory[read_address[ADDRESS_BITS-1:0]]};
+    end else begin : plain
+      assign head = memory[read_address[ADDRESS_BITS-1:0]];
+    end
   end
 
   // The key, the top bits of the head, is kept in a register so that a check on it does not reach
-  // back through the memory to the read address. A second copy of the key bits is read one entry
-  // ahead, and the entry pushed in the same cycle takes over when the queue runs dry, which the
-  // write address meeting the address one ahead shows.
+  // back through the memory to the read address. The key bits have a memory of their own, read one
+  // entry ahead, and the entry pushed in the same cycle takes over when the queue runs dry, which
+  // the write address meeting the address one ahead shows.
   if (KEY_WIDTH > 0) begin : key
     (* ram_style = "distributed" *)
     logic [KEY_WIDTH-1:0]    key_memory [DEPTH];
@@ -145,9 +151,12 @@ module engine_fifo #(
       else if (pop) head_key <= key_memory[key_address];
 
     // synthesis translate_off
-    always_ff @(posedge eng_clk)
-      if (!clear && !stored_empty && head_key != head[WIDTH-1 -: KEY_WIDTH])
-        $fatal(1, "%m: key register differs from the head");
+    logic [KEY_WIDTH-1:0] pushed_keys [DEPTH];
+    always_ff @(posedge eng_clk) begin
+      if (push) pushed_keys[write_address[ADDRESS_BITS-1:0]] <= push_key;
+      if (!clear && !stored_empty && head_key != pushed_keys[read_address[ADDRESS_BITS-1:0]])
+        $fatal(1, "%m: key register differs from the key pushed with the head");
+    end
     // synthesis translate_on
   end else begin : no_key
     assign head_key = '0;

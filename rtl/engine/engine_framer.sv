@@ -4,6 +4,7 @@ module engine_framer
 (
   input  logic        eng_clk,
   input  logic        reset,
+  input  logic        reset_reader,
 
   input  logic        token_valid,
   input  token_t      token,
@@ -187,8 +188,8 @@ module engine_framer
 
   // the flags of the next fill come from the present one against thresholds moved by the step
   function automatic logic [3:0] full_after(logic [10:0] fill, int added);
-    return {fill > 11'(MAX_FRAME_CMD - 8 - added), fill > 11'(MAX_FRAME_CMD - 3 - added),
-            fill > 11'(MAX_FRAME_CMD - 2 - added), fill > 11'(MAX_FRAME_CMD - 3 - added)};
+    return {!at_most(16'(fill), 16'(MAX_FRAME_CMD - 8 - added)), !at_most(16'(fill), 16'(MAX_FRAME_CMD - 3 - added)),
+            !at_most(16'(fill), 16'(MAX_FRAME_CMD - 2 - added)), !at_most(16'(fill), 16'(MAX_FRAME_CMD - 3 - added))};
   endfunction
 
   logic [3:0] full_next;
@@ -225,7 +226,7 @@ module engine_framer
     end else begin
       job_closed <= 1'b0;
       // registered with room for the four bytes one cycle can take, a word leaves on every transfer
-      space_ok      <= occupied <= 12'd2040;
+      space_ok      <= at_most(16'(occupied), 16'd2040);
       occupied      <= occupied + {{8{occupancy_step[3]}}, occupancy_step};
       write_pointer <= write_pointer + 12'(advance);
       aligned       <= write_pointer + 12'(advance_aligned);
@@ -299,7 +300,7 @@ module engine_framer
     end
 
   always_ff @(posedge eng_clk)
-    if (reset) begin
+    if (reset_reader) begin
       reading      <= 1'b0;
       held         <= 1'b0;
       out_valid    <= 1'b0;
@@ -317,12 +318,12 @@ module engine_framer
         current_length <= frame_head.length;
         current_last   <= frame_head.last;
       end else if (b_read) begin
-        pending_word <= '{data: 16'h0000, two: read_left != 11'd1, first: read_first, last: read_left <= 11'd2,
+        pending_word <= '{data: 16'h0000, two: read_left != 11'd1, first: read_first, last: at_most(16'(read_left), 16'd2),
                           length: current_length, job_last: current_last};
         read_address <= read_address + 10'd1;
         read_left    <= read_left - 11'd2;
         read_first   <= 1'b0;
-        if (read_left <= 11'd2) reading <= 1'b0;
+        if (at_most(16'(read_left), 16'd2)) reading <= 1'b0;
       end
     end
 

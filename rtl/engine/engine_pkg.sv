@@ -59,6 +59,26 @@ package engine_pkg;
     logic [23:0] bytes;
   } token_t;
 
+  // Compared bit by bit, value <= limit maps to LUTs, and a constant limit folds into a few. The
+  // relational operators build a carry chain, which nextpnr places with some four cells more than
+  // its CCU2C cells, so a short one costs more than the LUTs.
+  function automatic logic at_most(logic [15:0] value, logic [15:0] limit);
+    logic result;
+    result = 1'b1;
+    for (int i = 0; i < 16; i++)
+      if (value[i] != limit[i]) result = limit[i];
+    return result;
+  endfunction
+
+  // the sign of value - base in eight bits, from a compare of the low seven bits as in at_most
+  function automatic logic trails(logic [7:0] value, logic [7:0] base);
+    logic below;
+    below = 1'b0;
+    for (int i = 0; i < 7; i++)
+      if (value[i] != base[i]) below = base[i];
+    return value[7] ^ base[7] ^ below;
+  endfunction
+
   // eight bytes or flags rotated so that element i takes element (i + amount) mod 8
   function automatic logic [63:0] rotate_bytes(logic [63:0] bytes, logic [2:0] amount);
     return 64'({bytes, bytes} >> (8 * amount));

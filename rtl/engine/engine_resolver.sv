@@ -29,9 +29,8 @@ module engine_resolver
 );
 
   // the resolver takes position r + 4 and hands out position r
-  position_t    [3:0] recent;
-  dict_option_t [4:0] starts;
-  logic         [2:0] primed;
+  position_t [3:0] recent;
+  logic      [2:0] primed;
 
   logic    step;
   logic    room;
@@ -54,17 +53,15 @@ module engine_resolver
   logic [7:0] position_tag_next;
   logic [7:0] result_tag_next;
   logic [7:0] passed_next;
-  logic [7:0] result_lag_next;
 
   assign position_tag_next = position_loading ? position_next_tag : position.tag;
   assign result_tag_next   = result_loading ? result_next_tag : result.tag;
   assign passed_next       = cursor_next - position_tag_next;
-  assign result_lag_next   = result_tag_next - cursor_next;
 
   always_ff @(posedge eng_clk) begin
     passed        <= passed_next;
     passed_ahead  <= !passed_next[7] && passed_next != '0;
-    result_behind <= result_lag_next[7];
+    result_behind <= trails(result_tag_next, cursor_next);
     tags_equal    <= result_tag_next == position_tag_next;
   end
 
@@ -82,7 +79,7 @@ module engine_resolver
   // synthesis translate_on
 
   logic unused;
-  assign unused = &{1'b0, passed[7:6], cursor, result_lag_next[6:0]};
+  assign unused = &{1'b0, passed[7:6], cursor};
 
   assign room = record_room;
   assign step = position_valid && !stale && (!position.request || result_ready) && room;
@@ -93,38 +90,63 @@ module engine_resolver
 
   // A result at r + 4 with prefix k starts at r + 4 - k; of equal covers the earlier position stays.
   // Each start compares with its own held cover, which keeps a multiplexer off the merge.
-  logic               usable;
-  logic         [2:0] target;
-  logic         [4:0] better;
-  dict_option_t       offered;
-  dict_option_t [4:0] merged;
+  typedef struct packed {
+    logic       valid;
+    logic [5:0] covered;
+  } cover_t;
 
-  assign usable  = position.request && result.pass && result.covered >= 6'd5 && result.prefix <= 3'd4;
-  assign target  = 3'd4 - result.prefix;
-  assign offered = '{valid: 1'b1, covered: result.covered,
-                     xform: result.xform, word_length: result.word_length, word_number: result.word_number};
+  localparam int WORD_BITS = $bits(dict_option_t) - $bits(cover_t);
+
+  cover_t [4:0] starts;
+  cover_t [4:0] merged;
+  logic         usable;
+  logic   [2:0] target;
+  logic   [4:0] better;
+
+  assign usable = position.request && result.pass && at_most(16'd5, 16'(result.covered)) &&
+                  at_most(16'(result.prefix), 16'd4);
+  assign target = 3'd4 - result.prefix;
 
   always_comb
     for (int j = 0; j < 5; j++) begin
-      better[j] = usable && target == 3'(j) && (!starts[j].valid || result.covered > starts[j].covered);
-      merged[j] = better[j] ? offered : starts[j];
+      better[j] = usable && target == 3'(j) && (!starts[j].valid || !at_most(16'(result.covered), 16'(starts[j].covered)));
+      merged[j] = better[j] ? '{valid: 1'b1, covered: result.covered} : starts[j];
     end
+
+  // The word of each start waits in a ring of LUT RAM at its position mod 8, written when a result
+  // improves the start and read when the start leaves. The valid flag stays in the cover registers,
+  // so a start without an option hands out a stale word, which the decision never uses.
+  (* ram_style = "distributed" *)
+  logic [WORD_BITS-1:0] words [8];
+  logic [2:0]           ring_base;
+  logic [WORD_BITS-1:0] offered_word;
+  logic [WORD_BITS-1:0] start_word;
+
+  assign offered_word = {result.xform, result.word_length, result.word_number};
+  assign start_word   = better[0] ? offered_word : words[ring_base];
+
+  always_ff @(posedge eng_clk)
+    if (step && better != '0) words[ring_base + target] <= offered_word;
 
   assign producing = step && primed == 3'd4;
   assign produced  = '{tag: recent[0].tag, value: recent[0].value, beyond: recent[0].beyond, match: recent[0].match,
-                       known: recent[0].known, length: recent[0].length,
-                       distance_code: recent[0].distance_code, dict: merged[0]};
+                       known: recent[0].known, length: recent[0].length, distance_code: recent[0].distance_code,
+                       dict: dict_option_t'({merged[0], start_word})};
 
   always_ff @(posedge eng_clk)
     if (clear) begin
-      primed <= '0;
-      recent <= '0;
-      starts <= '0;
+      primed    <= '0;
+      starts    <= '0;
+      ring_base <= '0;
     end else if (step) begin
-      recent <= {position, recent[3:1]};
-      starts <= {dict_option_t'('0), merged[4:1]};
+      starts    <= {cover_t'('0), merged[4:1]};
+      ring_base <= ring_base + 1'b1;
       if (primed != 3'd4) primed <= primed + 1'b1;
     end
+
+  // The recent positions need no clear, because four steps fill them before primed lets one out.
+  always_ff @(posedge eng_clk)
+    if (step) recent <= {position, recent[3:1]};
 
   assign record_push = producing;
   assign record      = produced;

@@ -88,19 +88,58 @@ module match_engine
   logic [1:0]  unread_jobs;
 
   // Local reset registers keep eng_rst off the long routes into the engine. The job clear is
-  // registered as well, so job_start reaches only the control registers. The copies are kept
-  // apart in synthesis to split their fan-out.
-  logic reset_control;
-  logic reset_framer;
-  logic reset_counters;
-  logic clear_front;
-  logic clear_back;
+  // registered as well, so job_start reaches only the control registers. Every group of some 32 to
+  // 96 flip-flops takes its reset or clear from a copy of its own, kept apart in synthesis, which the
+  // placer can put beside the group.
+  localparam int BYTE_GROUPS = 6;
+  localparam int GROUP_BYTES = SPAN / BYTE_GROUPS;
+  localparam int STAGES      = 4;
+
+  logic                   reset_control;
+  logic                   reset_framer;
+  logic                   reset_tokens;
+  logic                   reset_reader;
+  logic [2:0]             reset_counters;
+  logic                   clear_front;
+  logic [BYTE_GROUPS-1:0] clear_lookahead;
+  logic [STAGES-1:0]      clear_stages;
+  logic                   clear_positions;
+  logic                   clear_results;
+  logic                   clear_resolver;
+  logic                   clear_records;
+  logic                   clear_decision;
+  logic [LAZY_DEPTH:0]    clear_slots;
+  logic                   clear_next;
+
+  assign clear_next = eng_rst || job_init;
 
   (* keep *) always_ff @(posedge eng_clk) reset_control <= eng_rst;
   (* keep *) always_ff @(posedge eng_clk) reset_framer <= eng_rst;
-  (* keep *) always_ff @(posedge eng_clk) reset_counters <= eng_rst;
-  (* keep *) always_ff @(posedge eng_clk) clear_front <= eng_rst || job_init;
-  (* keep *) always_ff @(posedge eng_clk) clear_back <= eng_rst || job_init;
+  (* keep *) always_ff @(posedge eng_clk) reset_tokens <= eng_rst;
+  (* keep *) always_ff @(posedge eng_clk) reset_reader <= eng_rst;
+  (* keep *) always_ff @(posedge eng_clk) clear_front <= clear_next;
+  (* keep *) always_ff @(posedge eng_clk) clear_positions <= clear_next;
+  (* keep *) always_ff @(posedge eng_clk) clear_results <= clear_next;
+  (* keep *) always_ff @(posedge eng_clk) clear_resolver <= clear_next;
+  (* keep *) always_ff @(posedge eng_clk) clear_records <= clear_next;
+  (* keep *) always_ff @(posedge eng_clk) clear_decision <= clear_next;
+
+  // a vector of copies would be merged into one register, so each copy has a process of its own
+  for (genvar k = 0; k < 3; k++) begin : counter_copy
+    (* keep *) always_ff @(posedge eng_clk) reset_counters[k] <= eng_rst;
+  end
+
+  for (genvar k = 0; k < BYTE_GROUPS; k++) begin : lookahead_copy
+    (* keep *) always_ff @(posedge eng_clk) clear_lookahead[k] <= clear_next;
+  end
+
+  for (genvar k = 0; k < STAGES; k++) begin : stage_copy
+    (* keep *) always_ff @(posedge eng_clk) clear_stages[k] <= clear_next;
+  end
+
+  for (genvar k = 0; k <= LAZY_DEPTH; k++) begin : slot_copy
+    (* keep *) always_ff @(posedge eng_clk) clear_slots[k] <= clear_next;
+  end
 
   always_ff @(posedge eng_clk) starting <= !eng_rst && job_init;
 
@@ -201,7 +240,11 @@ module match_engine
   logic        past_four;
   logic [15:0] job_wraps;
 
-  logic        step;
+  logic                   step;
+  logic [BYTE_GROUPS-1:0] step_lookahead;
+  logic [STAGES-1:0]      step_stages;
+  logic                   step_window_hash;
+  logic                   step_dict_hash;
   logic        step_end;
   logic        step_real;
   logic [7:0]  step_byte;
@@ -223,12 +266,10 @@ module match_engine
       end_status <= '0;
       primed     <= 1'b0;
       job_wraps  <= '0;
-      lookahead  <= '0;
     end else begin
       if (clear_start) steps <= '0;
       else if (step || state == CLEARING) steps <= steps + 1'b1;
       if (step) begin
-        lookahead <= {lookahead[SPAN-2:0], step_byte};
         if (steps == 16'(ENTRY_STEP)) primed <= 1'b1;
         if (step_real && steps == 16'hFFFF) job_wraps <= job_wraps + 1'b1;
         if (step_end) begin
@@ -238,6 +279,15 @@ module match_engine
         end
       end
     end
+
+  logic [SPAN-1:0][7:0] lookahead_shifted;
+  assign lookahead_shifted = {lookahead[SPAN-2:0], step_byte};
+
+  for (genvar g = 0; g < BYTE_GROUPS; g++) begin : lookahead_group
+    always_ff @(posedge eng_clk)
+      if (clear_lookahead[g]) lookahead[g * GROUP_BYTES +: GROUP_BYTES] <= '0;
+      else if (step_lookahead[g]) lookahead[g * GROUP_BYTES +: GROUP_BYTES] <= lookahead_shifted[g * GROUP_BYTES +: GROUP_BYTES];
+  end
 
   // front stages
   typedef struct packed {
@@ -272,12 +322,12 @@ module match_engine
     logic        request;
     logic [3:0]  room;
     logic        odd;
-    logic [63:0] current;
   } check_t;
 
   early_t s1, s2, s3, s4;
   late_t  s5;
-  check_t s6, s7;
+  check_t      s6, s7;
+  logic [63:0] s7_current;
   logic   s6_fire;
   logic   s7_fire;
   logic   s8_fire;
@@ -296,12 +346,12 @@ module match_engine
   assign ended_next     = ended || step_end;
   assign drain_next     = step_end ? 8'd0 : drain_steps;
   assign enter_valid    = (primed || steps == 16'(ENTRY_STEP)) &&
-                          (!ended_next || drain_next <= 8'(ENTRY_STEP + LAST_EXTRA));
+                          (!ended_next || at_most(16'(drain_next), 16'(ENTRY_STEP + LAST_EXTRA)));
 
   always_comb begin
     entering.valid    = enter_valid;
-    entering.hashed   = enter_valid && (!ended_next || drain_next <= 8'(ENTRY_STEP - 4));
-    entering.beyond   = ended_next && drain_next >= 8'(ENTRY_STEP);
+    entering.hashed   = enter_valid && (!ended_next || at_most(16'(drain_next), 16'(ENTRY_STEP - 4)));
+    entering.beyond   = ended_next && at_most(16'(ENTRY_STEP), 16'(drain_next));
     entering.distant  = distant;
     entering.lookback = past_four ? 3'd4 : {1'b0, enter_position[1:0]};
     entering.position = enter_position;
@@ -311,18 +361,18 @@ module match_engine
   // the dictionary hash folds the first byte to lower case
   logic [7:0] entering_folded;
   logic [7:0] s1_folded;
-  assign entering_folded = entering.current[7:0] >= 8'h41 && entering.current[7:0] <= 8'h5A ?
+  assign entering_folded = at_most(16'h41, 16'(entering.current[7:0])) && at_most(16'(entering.current[7:0]), 16'h5A) ?
                            entering.current[7:0] | 8'h20 : entering.current[7:0];
 
   logic [10:0] window_hash;
   logic [13:0] dict_hash;
 
   engine_hash #(.MULTIPLIER(WINDOW_HASH_MUL), .BITS(11)) window_hasher (
-    .eng_clk, .enable(step), .word(s1.current[31:0]), .hash(window_hash)
+    .eng_clk, .enable(step_window_hash), .word(s1.current[31:0]), .hash(window_hash)
   );
 
   engine_hash #(.MULTIPLIER(DICT_HASH_MUL), .BITS(14)) dict_hasher (
-    .eng_clk, .enable(step), .word({s1.current[31:8], s1_folded}), .hash(dict_hash)
+    .eng_clk, .enable(step_dict_hash), .word({s1.current[31:8], s1_folded}), .hash(dict_hash)
   );
 
   // head table, two banks cleared through both ports
@@ -355,44 +405,59 @@ module match_engine
   // A position the cursor has passed needs no verify request, because a copy covers it. Positions
   // near the cursor differ by less than 128. The cursor is taken a cycle late for timing, which
   // only finds a passed position a cycle later.
-  logic [7:0]  behind;
   logic        dropped;
   always_ff @(posedge eng_clk) cursor_late <= cursor[7:0];
-  assign behind  = s4.position[7:0] - cursor_late;
-  assign dropped = behind[7];
+  assign dropped = trails(s4.position[7:0], cursor_late);
 
   assign index_now = s4_fresh ? idx_entry : index_held;
   assign request   = s4.hashed && !dict_off && index_now[15:11] != '0 && index_now[17:16] == s4_check && !dropped;
 
+  // S1 with the flags of the entering position
   always_ff @(posedge eng_clk)
-    if (clear) begin
-      s1             <= '0;
-      s2             <= '0;
-      s3             <= '0;
-      s4             <= '0;
-      s5             <= '0;
-      s4_fresh       <= 1'b0;
-      distant        <= 1'b0;
-      past_four      <= 1'b0;
+    if (clear_stages[0]) begin
+      s1        <= '0;
+      distant   <= 1'b0;
+      past_four <= 1'b0;
+    end else if (step_stages[0]) begin
+      s1        <= entering;
+      s1_folded <= entering_folded;
+      if (enter_valid && enter_position[12:0] == 13'(MAX_DISTANCE - 1)) distant <= 1'b1;
+      if (enter_valid && enter_position[1:0] == 2'd3) past_four <= 1'b1;
+    end
+
+  // S2 and S3
+  always_ff @(posedge eng_clk)
+    if (clear_stages[1]) begin
+      s2 <= '0;
+      s3 <= '0;
+    end else if (step_stages[1]) begin
+      s2 <= s1;
+      s3 <= s2;
+    end
+
+  // S4 with the index entry
+  always_ff @(posedge eng_clk)
+    if (clear_stages[2]) begin
+      s4       <= '0;
+      s4_fresh <= 1'b0;
     end else begin
-      s4_fresh <= step;
+      s4_fresh <= step_stages[2];
       if (s4_fresh) index_held <= idx_entry;
-      if (step) begin
-        s1 <= entering;
-        s1_folded <= entering_folded;
-        s2 <= s1;
-        s3 <= s2;
-        s4 <= s3;
+      if (step_stages[2]) begin
+        s4       <= s3;
         s4_bank  <= window_hash[0];
         s4_check <= dict_hash[1:0];
-        s5 <= '{valid: s4.valid, hashed: s4.hashed, beyond: s4.beyond, distant: s4.distant,
-                lookback: s4.lookback, position: s4.position, current: s4.current,
-                head: s4_bank ? head_read[1] : head_read[0], request: request,
-                word_length: index_now[15:11], word_number: index_now[10:0]};
-        if (enter_valid && enter_position[12:0] == 13'(MAX_DISTANCE - 1)) distant <= 1'b1;
-        if (enter_valid && enter_position[1:0] == 2'd3) past_four <= 1'b1;
       end
     end
+
+  // S5
+  always_ff @(posedge eng_clk)
+    if (clear_stages[3]) s5 <= '0;
+    else if (step_stages[3])
+      s5 <= '{valid: s4.valid, hashed: s4.hashed, beyond: s4.beyond, distant: s4.distant,
+              lookback: s4.lookback, position: s4.position, current: s4.current,
+              head: s4_bank ? head_read[1] : head_read[0], request: request,
+              word_length: index_now[15:11], word_number: index_now[10:0]};
 
   assign idx_addr = dict_hash[13:2];
 
@@ -412,8 +477,8 @@ module match_engine
   // distance_code is the distance less one, so 1 <= d <= min(p, 8096) becomes code < min(p, 8096)
   assign distance_code = s5.position[12:0] + ~s5.head[12:0];
   assign candidate     = s5.hashed && s5.head[17:13] == epoch && distance_code != '1 &&
-                         (s5.distant ? distance_code < 13'(MAX_DISTANCE) : distance_code < s5.position[12:0]);
-  assign room          = vq_after < 6'd9 ? vq_after[3:0] : 4'd9;
+                         (s5.distant ? !at_most(16'(MAX_DISTANCE), 16'(distance_code)) : distance_code < s5.position[12:0]);
+  assign room          = at_most(16'(vq_after), 16'd8) ? vq_after[3:0] : 4'd9;
 
   // verify requests
   logic       s5_sent;
@@ -437,7 +502,7 @@ module match_engine
     for (int m = 0; m < 32; m++) vq_bytes[8 * m +: 8] = lookahead[SPAN - 1 - m];
 
   // vq_valid is registered from the next state of S5 and of the in-flight count
-  assign offer_ok = result_take ? !accept || !inflight[5] : accept ? inflight < 6'd31 : !inflight[5];
+  assign offer_ok = result_take ? !accept || !inflight[5] : accept ? at_most(16'(inflight), 16'd30) : !inflight[5];
 
   logic [7:0] after_next;
   assign after_next = (step_end ? steps[7:0] : job_length[7:0]) - s4.position[7:0];
@@ -453,7 +518,7 @@ module match_engine
       if (step) begin
         s5_sent  <= 1'b0;
         vq_valid <= s4.valid && request && offer_ok;
-        vq_after <= ended_next && after_next < 8'd28 ? after_next[5:0] : 6'd28;
+        vq_after <= ended_next && at_most(16'(after_next), 16'd27) ? after_next[5:0] : 6'd28;
       end else begin
         if (accept) s5_sent <= 1'b1;
         vq_valid <= s5_waiting && !accept && offer_ok;
@@ -479,6 +544,20 @@ module match_engine
       $fatal(1, "%m: registered job_idle differs from the job state");
     if (checked && in_ready != (input_open && !input_held[1]))
       $fatal(1, "%m: registered in_ready differs from the input queue");
+    if (checked && ({clear_lookahead, clear_stages, clear_positions, clear_results, clear_resolver, clear_records,
+                     clear_decision, clear_slots} != {(BYTE_GROUPS + STAGES + LAZY_DEPTH + 6){clear}} ||
+                    {reset_framer, reset_tokens, reset_reader, reset_counters} != {6{reset_control}} ||
+                    {step_lookahead, step_stages, step_window_hash, step_dict_hash} != {(BYTE_GROUPS + STAGES + 2){step}}))
+      $fatal(1, "%m: a clear or step copy differs from its original");
+  end
+
+  logic [63:0] s6_current;
+  always_ff @(posedge eng_clk) begin
+    if (step) s6_current <= s5.current;
+    if (checked && s6_fire && s6_current != {lookahead[SPAN - 11], lookahead[SPAN - 10], lookahead[SPAN - 9],
+                                             lookahead[SPAN - 8], lookahead[SPAN - 7], lookahead[SPAN - 6],
+                                             lookahead[SPAN - 5], lookahead[SPAN - 4]})
+      $fatal(1, "%m: the lookahead does not hold the current bytes of S6");
   end
   // synthesis translate_on
 
@@ -540,8 +619,9 @@ module match_engine
     candidate_turned <= rotate_bytes({lane_b_read[3], lane_b_read[2], lane_b_read[1], lane_b_read[0]}, turn);
   end
 
-  // first eight bytes against the candidate, two cycles after the read; a candidate on an odd
-  // address brings only seven
+  // First eight bytes against the candidate, two cycles after the read; a candidate on an odd
+  // address brings only seven. S6 takes no copy of the current bytes, because in the cycle after
+  // the step that loads it the lookahead holds them one byte further on.
   always_ff @(posedge eng_clk)
     if (clear) begin
       s6_fire <= 1'b0;
@@ -549,7 +629,10 @@ module match_engine
     end else begin
       s6_fire <= step && s5.valid;
       s7_fire <= s6_fire;
-      if (s6_fire) s7 <= s6;
+      if (s6_fire) begin
+        s7 <= s6;
+        for (int m = 0; m < 8; m++) s7_current[8 * m +: 8] <= lookahead[SPAN - 4 - m];
+      end
       if (step) begin
         s6.tag           <= s5.position[7:0];
         s6.beyond        <= s5.beyond;
@@ -558,7 +641,6 @@ module match_engine
         s6.request       <= s5.request;
         s6.room          <= room;
         s6.odd           <= s5.head[0];
-        s6.current       <= s5.current;
       end
     end
 
@@ -568,14 +650,14 @@ module match_engine
   logic        exact;
 
   always_comb begin
-    for (int m = 0; m < 8; m++) equal[m] = candidate_turned[8 * m +: 8] == s7.current[8 * m +: 8];
+    for (int m = 0; m < 8; m++) equal[m] = candidate_turned[8 * m +: 8] == s7_current[8 * m +: 8];
     known    = {!s7.odd, 7'h7F};
     verified = 4'd8;
-    exact    = s7.room <= 4'd8;
+    exact    = at_most(16'(s7.room), 16'd8);
     for (int m = 7; m >= 0; m--)
-      if (4'(m) >= s7.room || !equal[m] || !known[m]) begin
+      if (at_most(16'(s7.room), 16'(m)) || !equal[m] || !known[m]) begin
         verified = 4'(m);
-        exact    = 4'(m) >= s7.room || (known[m] && !equal[m]);
+        exact    = at_most(16'(s7.room), 16'(m)) || (known[m] && !equal[m]);
       end
   end
 
@@ -590,7 +672,7 @@ module match_engine
   always_ff @(posedge eng_clk) begin
     s8_fire <= !clear && s7_fire;
     if (s7_fire)
-      position_new <= '{tag: s7.tag, value: s7.current[7:0], beyond: s7.beyond, match: s7.candidate && verified >= 4'd4,
+      position_new <= '{tag: s7.tag, value: s7_current[7:0], beyond: s7.beyond, match: s7.candidate && verified >= 4'd4,
                         known: exact, length: verified, distance_code: s7.distance_code, request: s7.request};
   end
 
@@ -601,7 +683,7 @@ module match_engine
 
   engine_fifo #(.WIDTH($bits(position_t)), .DEPTH(32), .REGISTERED_HEAD(1'b1),
                 .BLOCK_WIDTH($bits(position_t) - POSITION_CHECKED), .DROPS(1'b1), .COUNTS(1'b1)) position_queue (
-    .eng_clk, .clear(clear_back), .push(s8_fire), .push_data(position_new), .pop(position_take), .drop(position_drop),
+    .eng_clk, .clear(clear_positions), .push(s8_fire), .push_data(position_new), .pop(position_take), .drop(position_drop),
     .flush(1'b0), .head(position_head), .loading(position_loading), .next_head(position_next),
     .head_key(), .empty(position_empty), .full(position_full), .count(queued_positions)
   );
@@ -618,7 +700,7 @@ module match_engine
   result_t result_next;
 
   engine_fifo #(.WIDTH($bits(result_t)), .DEPTH(32), .REGISTERED_HEAD(1'b1)) result_queue (
-    .eng_clk, .clear(clear_back), .push(vr_valid), .push_data(result_new), .pop(result_take), .drop(6'd0),
+    .eng_clk, .clear(clear_results), .push(vr_valid), .push_data(result_new), .pop(result_take), .drop(6'd0),
     .flush(1'b0), .head(result_head), .loading(result_loading), .next_head(result_next),
     .head_key(), .empty(result_empty), .full(result_full), .count()
   );
@@ -639,18 +721,16 @@ module match_engine
   // all passed once the newest one is, which is registered beside the late cursor.
   logic [7:0] position_last;
   logic [7:0] position_last_next;
-  logic [7:0] position_last_lag;
   logic       positions_passed;
   assign position_last_next = s8_fire ? position_new.tag : position_last;
-  assign position_last_lag  = position_last_next - cursor[7:0];
 
   always_ff @(posedge eng_clk) begin
     position_last    <= position_last_next;
-    positions_passed <= position_last_lag[7];
+    positions_passed <= trails(position_last_next, cursor[7:0]);
   end
 
   engine_resolver resolver (
-    .eng_clk, .clear(clear_back),
+    .eng_clk, .clear(clear_resolver),
     .cursor(cursor_late), .cursor_next(cursor[7:0]),
     .position_valid(!position_empty), .position(position_head), .position_loading,
     .position_next_tag(position_next[POSITION_CHECKED-1 -: 8]), .position_count(queued_positions),
@@ -669,27 +749,23 @@ module match_engine
   // not reach back through the LUT RAM to the read address.
   logic [7:0] record_passed;
   logic [7:0] record_last;
-  logic [7:0] record_new_lag;
-  logic [7:0] record_last_lag;
   logic       record_stale;
   logic       records_passed;
   assign record_passed    = cursor_late - record_tag;
   assign record_stale     = !record_empty && !record_passed[7] && record_passed != '0;
   assign record_flush     = record_stale && records_passed;
   assign record_pop       = record_take || (record_stale && !records_passed);
-  assign record_new_lag   = record_new.tag - cursor[7:0];
-  assign record_last_lag  = record_last - cursor[7:0];
 
   always_ff @(posedge eng_clk) begin
     record_last    <= record_push ? record_new.tag : record_last;
-    records_passed <= record_push ? record_new_lag[7] : record_last_lag[7];
+    records_passed <= trails(record_push ? record_new.tag : record_last, cursor[7:0]);
   end
 
   assign record_valid  = !record_empty && !record_stale;
 
   engine_fifo #(.WIDTH($bits(record_t)), .DEPTH(8), .REGISTERED_HEAD(1'b0), .WRITE_AHEAD(1'b1), .KEY_WIDTH(8),
                 .FLUSHES(1'b1)) record_queue (
-    .eng_clk, .clear(clear_back), .push(record_push), .push_data(record_new), .pop(record_pop), .drop('0),
+    .eng_clk, .clear(clear_records), .push(record_push), .push_data(record_new), .pop(record_pop), .drop('0),
     .flush(record_flush), .head(record), .loading(), .next_head(), .head_key(record_tag), .empty(record_empty), .full(record_full),
     .count()
   );
@@ -713,7 +789,7 @@ module match_engine
   end
 
   engine_decision #(.LAZY_DEPTH(LAZY_DEPTH)) decision (
-    .eng_clk, .clear(clear_back),
+    .eng_clk, .clear(clear_decision), .clear_slots,
     .flushed, .bytes_in,
     .record_valid, .record, .record_take,
     .window_own, .current_start, .candidate_start,
@@ -723,12 +799,12 @@ module match_engine
   );
 
   engine_fifo #(.WIDTH($bits(token_t)), .DEPTH(8), .REGISTERED_HEAD(1'b1), .WRITE_AHEAD(1'b1)) token_queue (
-    .eng_clk, .clear(reset_framer), .push(token_push), .push_data(token_new), .pop(token_take), .drop('0),
+    .eng_clk, .clear(reset_tokens), .push(token_push), .push_data(token_new), .pop(token_take), .drop('0),
     .flush(1'b0), .head(token_head), .loading(), .next_head(), .head_key(), .empty(token_empty), .full(token_full), .count()
   );
 
   engine_framer framer (
-    .eng_clk, .reset(reset_framer),
+    .eng_clk, .reset(reset_framer), .reset_reader,
     .token_valid(!token_empty), .token(token_head), .token_take,
     .end_status({dict_off, end_status}), .end_count({job_wraps, job_length}),
     .job_closed,
@@ -737,31 +813,52 @@ module match_engine
   );
 
   // front step
-  logic [7:0]  lead;
-  logic        front_live;
-  logic        lead_ok;
-  logic        room_ok;
-  logic        byte_ready;
-  logic        idle_front;
+  logic [7:0] lead;
+  logic       front_live;
+  logic       front_live_next;
+  logic       front_open_next;
+  logic       front_go;
 
-  assign lead        = steps[7:0] - cursor[7:0];
-  assign byte_ready  = ended || !input_empty;
-  assign idle_front  = !(front_live && byte_ready && lead_ok && room_ok);
-  assign step        = !idle_front && !window_own && !request_block;
+  assign lead            = steps[7:0] - cursor[7:0];
+  assign front_live_next = running && !(ended && !drain_steps[7] && at_most(16'(DRAIN_STEPS), 16'(drain_steps)));
 
-  // registered a cycle early with a step of margin; the cursor can run a copy ahead of the
-  // records still queued, so the queue needs its own limit. At 27 the queue peaks at 31 and the
-  // front still reaches 64 bytes past the slots, which a window extension needs.
+  // The lead and the queue fill are registered a cycle early with a step of margin. The cursor can
+  // run a copy ahead of the records still queued, so the queue needs its own limit. At 27 the queue
+  // peaks at 31 and the front still reaches 64 bytes past the slots, which a window extension needs.
+  assign front_open_next = front_live_next && !at_most(16'(LEAD_STEPS), 16'(lead)) &&
+                           at_most(16'(queued_positions), 16'd27);
+  assign front_go        = (ended || !input_empty) && !window_own && !request_block;
+
   always_ff @(posedge eng_clk)
-    if (clear) begin
-      front_live <= 1'b0;
-      lead_ok    <= 1'b0;
-      room_ok    <= 1'b0;
-    end else begin
-      front_live <= running && !(ended && !drain_steps[7] && drain_steps >= 8'(DRAIN_STEPS));
-      lead_ok    <= lead < 8'(LEAD_STEPS);
-      room_ok    <= queued_positions <= 6'd27;
-    end
+    if (clear) front_live <= 1'b0;
+    else front_live <= front_live_next;
+
+  // The step enables some 570 flip-flops, so each group takes its enable from a register copy of its
+  // own and one gate, and the gates alone share the late terms.
+  logic                   front_open;
+  logic [BYTE_GROUPS-1:0] open_lookahead;
+  logic [STAGES-1:0]      open_stages;
+  logic                   open_window_hash;
+  logic                   open_dict_hash;
+
+  (* keep *) always_ff @(posedge eng_clk) front_open <= !clear && front_open_next;
+
+  for (genvar k = 0; k < BYTE_GROUPS; k++) begin : lookahead_open
+    (* keep *) always_ff @(posedge eng_clk) open_lookahead[k] <= !clear && front_open_next;
+  end
+
+  for (genvar k = 0; k < STAGES; k++) begin : stage_open
+    (* keep *) always_ff @(posedge eng_clk) open_stages[k] <= !clear && front_open_next;
+  end
+
+  (* keep *) always_ff @(posedge eng_clk) open_window_hash <= !clear && front_open_next;
+  (* keep *) always_ff @(posedge eng_clk) open_dict_hash <= !clear && front_open_next;
+
+  assign step             = front_open && front_go;
+  assign step_lookahead   = open_lookahead & {BYTE_GROUPS{front_go}};
+  assign step_stages      = open_stages & {STAGES{front_go}};
+  assign step_window_hash = open_window_hash && front_go;
+  assign step_dict_hash   = open_dict_hash && front_go;
 
   // statistics
   logic at_end;
@@ -769,31 +866,56 @@ module match_engine
   assign at_end        = ended && cursor == job_length[12:0];
   assign input_starved = front_live && !ended && input_empty;
 
+  // each cycle counts towards one stall counter at most
+  logic count_job;
+  logic count_output;
+  logic count_verify;
+  logic count_input;
+
+  always_comb begin
+    count_job    = clearing || state == CLOSING || (running && at_end);
+    count_output = !count_job && running && waiting_output;
+    count_verify = 1'b0;
+    count_input  = 1'b0;
+    if (!count_job && running && !waiting_output && waiting_record) begin
+      if (blocked_result || (position_empty && request_block))
+        count_verify = 1'b1;
+      else if (position_empty && input_starved)
+        count_input = 1'b1;
+      else if (position_empty)
+        count_job = 1'b1;
+    end
+  end
+
   always_ff @(posedge eng_clk)
-    if (reset_counters) begin
-      stat_jobs         <= '0;
-      stat_bytes        <= '0;
-      stat_stall_verify <= '0;
-      stat_stall_input  <= '0;
-      stat_stall_output <= '0;
-      stat_stall_job    <= '0;
+    if (reset_counters[0]) begin
+      stat_jobs  <= '0;
+      stat_bytes <= '0;
     end else begin
       if (state == CLOSING && (closed_seen || job_closed) && settled) stat_jobs <= stat_jobs + 1'b1;
       if (step && step_real) stat_bytes <= stat_bytes + 1'b1;
-      if (clearing || state == CLOSING || (running && at_end)) stat_stall_job <= stat_stall_job + 1'b1;
-      else if (running && waiting_output) stat_stall_output <= stat_stall_output + 1'b1;
-      else if (running && waiting_record) begin
-        if (blocked_result || (position_empty && request_block))
-          stat_stall_verify <= stat_stall_verify + 1'b1;
-        else if (position_empty && input_starved)
-          stat_stall_input <= stat_stall_input + 1'b1;
-        else if (position_empty)
-          stat_stall_job <= stat_stall_job + 1'b1;
-      end
+    end
+
+  always_ff @(posedge eng_clk)
+    if (reset_counters[1]) begin
+      stat_stall_verify <= '0;
+      stat_stall_input  <= '0;
+    end else begin
+      if (count_verify) stat_stall_verify <= stat_stall_verify + 1'b1;
+      if (count_input) stat_stall_input <= stat_stall_input + 1'b1;
+    end
+
+  always_ff @(posedge eng_clk)
+    if (reset_counters[2]) begin
+      stat_stall_output <= '0;
+      stat_stall_job    <= '0;
+    end else begin
+      if (count_output) stat_stall_output <= stat_stall_output + 1'b1;
+      if (count_job) stat_stall_job <= stat_stall_job + 1'b1;
     end
 
   logic unused;
-  assign unused = &{1'b0, vr_pos[15:8], position_full, record_new_lag[6:0], record_last_lag[6:0], position_last_lag[6:0], result_full, a_start[0], b_start[0],
-                    behind[6:0], position_next[0], result_next};
+  assign unused = &{1'b0, vr_pos[15:8], position_full, result_full, a_start[0], b_start[0],
+                    position_next[0], result_next};
 
 endmodule

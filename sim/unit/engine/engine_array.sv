@@ -82,9 +82,18 @@ module engine_array
       .stat_stall_output(stat_stall_output[e]), .stat_stall_job(stat_stall_job[e])
     );
 
+    // The engine registers the lead and queue limits only inside its step enables, so the cycle
+    // accounting registers them again from the same terms.
+    logic lead_ok;
+    logic room_ok;
+    always_ff @(posedge eng_clk) begin
+      lead_ok <= !core.clear && core.lead < 8'(MAX_LEAD + 27);
+      room_ok <= !core.clear && core.queued_positions <= 6'd27;
+    end
+
     // front state for the cycle accounting of the rate run
     assign probe[e] = {core.running, core.front_live, core.step, core.window_own, core.request_block,
-                       core.lead_ok, core.room_ok, core.byte_ready, core.ended,
+                       lead_ok, room_ok, core.ended || !core.input_empty, core.ended,
                        core.decision.ext_busy, core.job_idle};
     assign decision_probe[e] = {core.decision.decide, core.decision.ext_busy || core.decision.completed,
                                 core.decision.filled, core.decision.staged, core.decision.shift,

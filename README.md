@@ -66,6 +66,7 @@ Other targets:
 | `python3 flow/long_nets.py PLACED` | the longest nets and the wire demand of a placement that `make release-pnr` writes before routing (`seedN/placed.json`) |
 | `make gate-smoke`, `make gate-smoke GATE_ENGINES=1` | the smoke test on the synthesized netlist; `make gate-check-test` shows it failing on a faulty one |
 | `make engine-area` | the engine's LUT4, FF, EBR and DSP per block, hierarchy kept |
+| `make engine-fanout` | the engine's widest clock enables and resets, against their limits |
 
 ## Status
 
@@ -132,8 +133,10 @@ Timing and resources
    longest nets are whole-unit resets, clears and enables (an engine's clear
    spans 167 tiles, a port's receive reset 186) and the dispatcher's
    broadcasts to the ports and framers (150 to 201 tiles). The fixes not yet
-   made are fewer logic cells, copies of the widest enables per block,
-   register stages on the dispatcher's broadcasts, and a floorplan that
+   made are fewer logic cells, copies of the widest enables per block in
+   the ports, the dispatcher and the verifiers (the engine has a register
+   copy of its clears and step enable per group of flip-flops since this
+   was measured), register stages on the dispatcher's broadcasts, and a floorplan that
    keeps each engine pair with its verifier; the port regions of
    `flow/floorplan.py` make the legaliser give up at this density. Six
    engines (75% of the logic cells) place in about 25 minutes with
@@ -167,12 +170,12 @@ Timing and resources
    the mix at lazy depth 2 (1.394 on style sheets). The decision stage is
    the limit. A lane that hands its next job to a second engine was not
    built.
-5. `make engine-ooc` fails on its budget check alone: at b1aec05, without
-   `-cmp2softlogic`, the engine places 3,671 logic cells against 3,000 at
-   lazy depth 1 and 3,804 against 3,300 at depth 2 (7 EBR, within budget),
-   while every seed meets 120 MHz at both depths (worst 129.99 and 125.77
-   MHz). At 74076dc, with the position queue in block RAM, depth 2 missed
-   on seed 3 (118.05 MHz).
+5. `make engine-ooc` fails on its budget check alone: the engine places
+   3,179 logic cells against 3,000 at lazy depth 1 (3,671 at b1aec05),
+   while depth 2 places 3,283 against 3,300 and every seed meets 120 MHz
+   at both depths (worst 128.87 and 125.38 MHz, 7 EBR). The six 32-bit
+   counters take about 220 of the cells. At 74076dc, with the position
+   queue in block RAM, depth 2 missed on seed 3 (118.05 MHz).
 6. Hold is a count: nextpnr 0.11.1 prints no hold slack, and
    `make flow-timing` reports the hold violations it lists
    (`doc/timing.rst`). No hold margin is known, and no hold figure of the
