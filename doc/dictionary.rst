@@ -53,17 +53,26 @@ element (``vq_bytes`` is ``[ENGINES-1:0][255:0]``).
      - installation writes
 
 ``vq_ready`` is a register output and depends on no engine output in the
-same cycle. Each verifier keeps one request register per engine, and
-``vq_ready`` is high while that register is empty or is taken in that cycle.
-The verifier takes one candidate per cycle from the two registers and
-alternates when both hold one, deciding a cycle ahead which register it
-takes. An engine holds a refused request unchanged, so one of the two
-registers could be left out, with that engine taken straight from its ports.
-That engine is then refused in every cycle in which the other register is
-taken, which costs up to 1.8% of engine rate in a group of ``make
-engine-rate``, so both registers are kept. A verifier holds at most 16
-candidates whose words have not come back, and a request register waits
-while it holds 16. ``vq_ready`` is low throughout a reset and in the two
+same cycle. Its next state depends on no input of the other engine of the
+pair either, so no path runs from one engine through the verifier to the
+other. Each verifier keeps one request register per engine and takes one
+candidate per cycle from the two, deciding a cycle ahead which register it
+takes. When both hold one, the engine that has the turn is taken and the
+turn passes to the other, and an engine that runs alone keeps the turn.
+``vq_ready`` is high while the register is empty, or while it will be taken
+whatever the other engine offers, which is the case when its engine has
+the turn or the other engine can hold no request in that cycle. A register
+that is taken without that certainty refuses its engine for one cycle. This
+happens only when an engine without the turn offers while the other engine
+of its pair is idle but ready. On the evaluation mix it raises the cost
+from 1.235 to 1.240 cycles per byte (``make engine-rate``, lazy depth 1),
+and by at most 0.016 in any group. An engine holds a refused request
+unchanged, so one of the two registers could be left out, with that engine
+taken straight from its ports. That engine is then refused in every cycle
+in which the other register is taken, which costs up to 1.8% of engine rate
+in a group of ``make engine-rate``, so both registers are kept. A verifier
+holds at most 16 candidates whose words have not come back, and a request
+register waits while it holds 16. ``vq_ready`` is low throughout a reset and in the two
 cycles after it, because the reset passes through a local register in each
 unit, so a request offered in the first cycle after a reset is taken in the
 third. Without ``vr_pass`` the fields ``vr_prefix``, ``vr_cover`` and
@@ -197,10 +206,10 @@ requested, so the oldest pending entry always belongs to the returning word.
      -
      - lanes registered beside the memories
    * - 12
-     -
-     - copy per verifier
+     - serving slice registered
+     - lanes registered in the crossbar, a second half folded to 8 lanes
    * - 13
-     - OR of the four slice copies registered in the verifier
+     - word of the serving slice registered
      -
    * - 14
      - word rotated by the even part of its start lane, pending entry read
@@ -255,13 +264,23 @@ take turns. A verifier can be served every cycle, by any slice. A request
 that waits for its slice holds back the later requests of its verifier.
 
 The slice reads in fixed time, so a verifier receives its words in request
-order and at most one per cycle. The grants are delayed to the read data,
-and each slice loads its two ports into a copy per verifier, cleared unless
-its delayed grant for that verifier is set. The clear is the synchronous
-reset of the copy registers, which costs no logic, so each of the 16 copies
-(260 registers) has its own reset net. The verifier registers the OR of its
-four copies, so the copies are the only registers on the way from the slices
-to the verifier.
+order and at most one per cycle. The crossbar registers the two reads of
+every slice once, and every verifier selects the slice that serves it. The
+grants are delayed to the read data, and the crossbar passes each
+verifier's one-hot slice choice a cycle ahead of the word, so the verifier
+registers it beside its selects, once for each group of 8 lanes (64
+selects). Copies of the reads cleared per verifier by a synchronous reset
+took no selects, but gave 16 reset nets of 260 registers each, which the
+placer could not legalise at the eight-engine density.
+
+A second half needs only word bytes 16 to 23, which lie in lanes *s* to
+*s* + 7 modulo 16 for start lane *s*. For each lane *m* below 8 the slice
+flags whether the byte of lane *m* + 8 is the one needed, and the crossbar
+moves it into lane *m* when it registers the read. The second half then
+holds byte 16 + *j* in lane (*j* + *s*) mod 8 and crosses to the verifier
+in 64 bits, and the verifier rotates it within 8 lanes. The fold costs 64
+LUTs for each slice port that reads second halves (port 0 does so only for
+verifiers of parity 1) and saves about 340 in each verifier.
 
 .. list-table:: Result latency
    :header-rows: 1
@@ -300,6 +319,13 @@ In every cycle the testbench inverts every request input of every engine,
 evaluates the model again and fails if any ``vq_ready`` changes, so a path
 from an engine output to ``vq_ready`` in the same cycle is caught (the
 check fails on a ``vq_ready`` formed from the other engine's ``vq_valid``).
+``make dict-test`` also runs ``make dict-ready``, which elaborates a
+two-engine ``dict_top`` in Yosys behind the wrapper
+``sim/unit/dict/ready_pair.sv`` and follows the logic cone of each
+``vq_ready`` register back to the flip-flops. It fails when an input of the
+other engine lies in that cone (it does on a verifier whose choice between
+the engines sets ``vq_ready``), and also when the own engine's ``vq_valid``
+does not, which would show that the search stopped short.
 It counts the cycles in which both engines of a pair offer and one or both
 are held back. The run with every engine on one slice must hold back both
 engines of a pair at once with 8 engines, and one of them with 2, since a
@@ -327,7 +353,7 @@ nextpnr-ecp5 places and routes the design out of context at 120 MHz with the
 static placer, the eight-engine build on seeds 1 to 4 and the one-engine
 build on seed 1. LUTs count logic sites as nextpnr does, so a LUT4 is one, a
 CCU2C two and a 16 × 4 distributed RAM four (its write port takes a further
-RAMW cell, which blocks the two remaining sites of its slice). The figures of this chapter were taken with ``-cmp2softlogic`` as well, before that option was dropped from the flow because Yosys 0.69 maps it wrongly (:doc:`testbench`), and have not been taken again without it.
+RAMW cell, which blocks the two remaining sites of its slice).
 
 .. list-table:: Resources against the budgets
    :header-rows: 1
@@ -339,8 +365,8 @@ RAMW cell, which blocks the two remaining sites of its slice). The figures of th
      - EBR, 8 engines
      - EBR budget
    * - Store slices (4)
-     - 2,218
-     - 2,218
+     - 2,404
+     - 2,403
      -
      - 64
      -
@@ -351,40 +377,41 @@ RAMW cell, which blocks the two remaining sites of its slice). The figures of th
      - 16
      -
    * - Store and index copies
-     - 2,426
-     - 2,270
+     - 2,612
+     - 2,455
      - 1,500
      - 80
      - 80
    * - Verifier, each
-     - 3,883
-     - 3,871
+     - 4,052
+     - 4,053
      - 1,500
      - 0
      - 0
    * - Verify list tables
-     - 388
-     - 388
+     - 466
+     - 466
      - (verifiers)
      - 1
      - 0
    * - Arbiter and crossbar
-     - 940
-     - 217
+     - 1,436
+     - 469
      - 2,000
      - 0
      - 0
    * - Total
-     - 19,287
-     - 6,747
+     - 20,724
+     - 7,444
      - 9,500
      - 81
      - 80
 
-At eight engines the placed design takes 21,353 logic cells, 20,099
-flip-flops, 876 RAMW cells and 81 EBR. The OR of the four slice copies (260
-LUTs for each verifier) is counted in the verifier, because the verifier
-registers it.
+At eight engines the placed design takes 22,882 logic cells, 16,879
+flip-flops, 880 RAMW cells and 81 EBR. The selection of the returned word
+from the four slices (about 610 LUTs for each verifier) is counted in the
+verifier, and the fold of the second halves (512 at eight engines, 256 at
+one) in the crossbar.
 
 .. list-table:: Timing out of context at 120 MHz
    :header-rows: 1
@@ -395,25 +422,28 @@ registers it.
      - Worst path
    * - 8 engines
      - 1
-     - 131.3 MHz
-     - word length at the crossbar port to the slice's row register, through
-       the base table and the address adder
+     - 138.4 MHz
+     - a queue head in the crossbar through its slice arbiter to the
+       registered pop
    * - 8 engines
      - 2
-     - 132.8 MHz
-     - the same, to the next row
+     - 144.5 MHz
+     - word length at the crossbar port to the slice's next row register,
+       through the base table and the address adder
    * - 8 engines
      - 3
-     - 132.3 MHz
-     - the same, to the next row
+     - 138.2 MHz
+     - the transform type in the list builder to its transform entry
+       register, through an adder
    * - 8 engines
      - 4
-     - 127.4 MHz
-     - the same
+     - 136.3 MHz
+     - word length at the crossbar port to the slice's next row register
    * - 1 engine
      - 1
-     - 145.3 MHz
-     - the same
+     - 137.1 MHz
+     - the read state of the list builder through its word counter to the
+       table token enable
 
 Synthesis without wide LUTs maps a multiplexer of more than two inputs to
 several LUT4 (three for a 4:1), and the outputs of separate multiplexers
@@ -424,9 +454,40 @@ LUT with the bit compare. Yosys puts every comparison of two signals on a
 carry chain, so the comparisons of request fields with transform fields are
 written as logic, and the window steps and the lanes below the start lane
 are decoded without a subtractor. A register that is cleared while a
-condition holds (the slice copies, the table selects) uses the flip-flop's
-synchronous reset for the clear, which costs no LUT, and is given no
-asynchronous reset, because a flip-flop cannot have both.
+condition holds (the table selects) uses the flip-flop's synchronous reset
+for the clear, which costs no LUT, and is given no asynchronous reset,
+because a flip-flop cannot have both.
+
+A control register that would drive more than about 64 loads is built as
+several copies, each driving a group of nearby loads, and the copies are
+marked ``keep`` so that synthesis does not merge them. ``vq_ready`` itself
+drives only the engine and the choice logic, so that it can be placed
+towards the engine.
+
+.. list-table:: Control copies in each verifier
+   :header-rows: 1
+
+   * - Register
+     - Copies
+     - Loads of each copy
+   * - load enable of each request register, equal to ``vq_ready``
+     - 5 per engine
+     - 64 request bits
+   * - choice between the request registers
+     - 5
+     - 64 request bits
+   * - slice of the returned word
+     - 3
+     - 64 word bits and the start lane
+   * - start lane of the returned word
+     - 3
+     - 8 lanes of the rotation and compare
+   * - steps of 8 of the suffix window
+     - 5
+     - 4 window bytes
+   * - fine step of the suffix window
+     - 2
+     - 10 window bytes
 
 A verifier looks up 34 nibbles in its match tables in every cycle. An EBR
 port looks up one byte, so one EBR would replace 16 of the 136 tables, and
@@ -447,16 +508,17 @@ was removed to meet them. The remaining excess has these causes.
      - Excess
      - Cause
    * - Verifier
-     - 2,383 each
-     - the 136 match tables, the pending RAM and the affix RAM take 788 in
-       197 distributed RAMs. The word rotation with the byte compares takes
-       about 940, the suffix window shift about 770, the selection between
-       the two request registers about 300, the choice about 300 and the OR
-       of the slice copies 260 (the verifier synthesized alone, each LUT
-       counted by the registers it feeds, outside the make targets), so
-       these parts exceed the budget before the transform checks
+     - 2,552 each
+     - the 136 match tables, the pending RAM, the affix RAM and the prefix
+       lengths take 792 in 198 distributed RAMs. The word rotation with the
+       byte compares takes about 800, the suffix window shift about 660, the
+       selection of the returned word about 610, the selection between the
+       two request registers about 300 and the choice about 260 (the
+       verifier synthesized alone, each LUT counted by the registers it
+       feeds, outside the make targets), so these parts exceed the budget
+       before the transform checks
    * - Store and index copies
-     - 926
+     - 1,112
      - the row of every lane but the last, chosen between the start row and
        the next one, costs 11 LUTs a lane and port, 1,320 over the four
        slices, and each slice keeps a copy of its base table for each port

@@ -32,12 +32,30 @@ $(DICT_DIR)/test_e%/Vdict_top: $(DICT_SOURCES) sim/unit/dict/dict_test.cpp mk/di
 	  -LDFLAGS "$(abspath $(BUILD)/model/libmbrmodel.a)" \
 	  $(DICT_SOURCES) $(CURDIR)/sim/unit/dict/dict_test.cpp > $(dir $@)build.log
 
-dict-test: $(DICT_TESTS)
+dict-test: $(DICT_TESTS) dict-ready
 	@set -e; for n in $(DICT_ENGINES); do \
 	  $(DICT_DIR)/test_e$$n/Vdict_top $(DICT_SEED) +verilator+rand+reset+2 +verilator+seed+$(DICT_SEED) \
 	    | tee $(DICT_DIR)/test_e$$n/result.txt; \
 	  tail -1 $(DICT_DIR)/test_e$$n/result.txt | grep -q '^PASS' || { echo "dict-test: ENGINES=$$n failed"; exit 1; }; \
 	done
+
+# The next state of each engine's vq_ready may depend on no input of the
+# other engine of its pair. The own engine's vq_valid must be found in its
+# cone, which shows that the search reaches past the register.
+DICT_READY_CONE = w:$(1)_ready %ci3 %cie* w:$(2) %i
+
+.PHONY: dict-ready
+dict-ready: $(DICT_SOURCES) sim/unit/dict/ready_pair.sv
+	@mkdir -p $(DICT_DIR)
+	yosys -q -l $(DICT_DIR)/ready_cone.log -p "\
+	  read_slang $(DICT_SOURCES) sim/unit/dict/ready_pair.sv --top ready_pair; \
+	  hierarchy -top ready_pair; \
+	  proc; flatten; memory -nomap; opt -fast; techmap; opt -fast; splitnets; \
+	  select -assert-none $(call DICT_READY_CONE,even,odd_*); \
+	  select -assert-none $(call DICT_READY_CONE,odd,even_*); \
+	  select -assert-min 1 $(call DICT_READY_CONE,even,even_valid); \
+	  select -assert-min 1 $(call DICT_READY_CONE,odd,odd_valid)"
+	@echo "dict-ready: no path from one engine's request to the other engine's vq_ready"
 
 # out-of-context synthesis with the options of the full flow, then place and
 # route at 120 MHz on every seed, eight engines side by side and one engine

@@ -15,12 +15,14 @@ module dict_crossbar
   output logic [SLICES-1:0][1:0][13:0] port_offset,
   output logic [SLICES-1:0][1:0][4:0]  port_length,
   input  logic [SLICES-1:0][1:0][3:0]   read_rotate,
+  input  logic [SLICES-1:0][1:0][7:0]   read_fold,
   input  logic [SLICES-1:0][1:0][127:0] read_data,
 
   // words back to the verifiers, in request order for each verifier: every
-  // slice's read, shared, and the slice that serves each verifier
+  // slice's read, shared, with a second half folded into lanes 0 to 7, and
+  // the slice that serves each verifier, a cycle ahead of the word
   output logic [VERIFIERS-1:0]              word_valid,
-  output logic [VERIFIERS-1:0][SLICES-1:0]  word_select,
+  output logic [VERIFIERS-1:0][SLICES-1:0]  word_source,
   output logic [SLICES-1:0][1:0][127:0]     word,
   output logic [SLICES-1:0][1:0][3:0]       word_rotate
 );
@@ -147,17 +149,26 @@ module dict_crossbar
       served_by <= {served_by[READ_DELAY-3:0], grant};
     end
 
-  // One register per slice read, without reset or enable, and a one-hot
-  // choice per verifier. Copies cleared per verifier by a synchronous reset
+  // One register per slice read, without reset or enable, which every
+  // verifier selects from. Copies cleared per verifier by a synchronous reset
   // gave 16 reset nets on 260 flip-flops each, which the placer could not
-  // legalise at the eight-engine density.
+  // legalise at the eight-engine density. Port 0 reads second halves only
+  // for verifiers of parity 1, so a single verifier needs no fold there.
   always_ff @(posedge clk) begin
-    word <= read_data;
+    for (int s = 0; s < SLICES; s++)
+      for (int p = 0; p < 2; p++) begin
+        word[s][p] <= read_data[s][p];
+        for (int m = 0; m < 8; m++)
+          if (read_fold[s][p][m] && (p == 1 || VERIFIERS > 1))
+            word[s][p][8*m +: 8] <= read_data[s][p][8*(m+8) +: 8];
+      end
     word_rotate <= read_rotate;
+  end
+
+  always_comb
     for (int k = 0; k < VERIFIERS; k++)
       for (int s = 0; s < SLICES; s++)
-        word_select[k][s] <= served_by[READ_DELAY-2][s][k];
-  end
+        word_source[k][s] = served_by[READ_DELAY-2][s][k];
 
   assign word_valid = served[READ_DELAY-1];
 

@@ -6,6 +6,10 @@ package dict_pkg;
   localparam int GROUPS = LIST / 4;
   localparam int QUEUE_DEPTH = 16;
 
+  // a returned word is 16 lanes and a second half folded to 8, selected in
+  // groups of 8 lanes
+  localparam int WORD_GROUPS = 3;
+
   // The affix bytes are matched at 17 byte positions: the four bytes before
   // the request position and a window of 13 bytes from l - 9 to l + 3.
   localparam int PREFIX_SPAN = 4;

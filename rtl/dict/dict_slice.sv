@@ -17,6 +17,7 @@ module dict_slice
   input  logic [1:0][4:0]  port_length,
 
   output logic [1:0][3:0]   read_rotate,
+  output logic [1:0][7:0]   read_fold,
   output logic [1:0][127:0] read_data
 );
 
@@ -31,6 +32,7 @@ module dict_slice
   logic             store_write;
   logic [1:0][10:0] row, next_row;
   logic [1:0][3:0]  start_lane;
+  logic [1:0]       start_high;
   logic             address_write;
   logic [3:0]       address_lane;
   logic [7:0]       address_data;
@@ -45,6 +47,7 @@ module dict_slice
       row[p] <= address[14:4];
       next_row[p] <= following[14:4];
       start_lane[p] <= address[3:0];
+      start_high[p] <= port_high[p];
     end
 
     // a store write takes port A and keeps all its lanes on one row
@@ -63,6 +66,7 @@ module dict_slice
   logic [1:0][LANES-1:0]       wrapped;
   logic [1:0][LANES-1:0][10:0] lane_row;
   logic [1:0][3:0]             lane_start;
+  logic [1:0]                  lane_high;
   logic                        write_enable;
   logic [3:0]                  write_lane;
   logic [7:0]                  write_data;
@@ -77,6 +81,7 @@ module dict_slice
       for (int lane = 0; lane < LANES; lane++)
         lane_row[p][lane] <= wrapped[p][lane] ? next_row[p] : row[p];
     lane_start <= start_lane;
+    lane_high <= start_high;
     write_enable <= address_write;
     write_lane <= address_lane;
     write_data <= address_data;
@@ -99,13 +104,23 @@ module dict_slice
       lane_data[1][lane] <= lane_ram[lane_row[1][lane]];
   end
 
+  // A second half uses bytes 16 to 23 of the word only, which lie in lane m
+  // or lane m + 8 for each m below 8. The fold flags name the lanes m whose
+  // byte is in lane m + 8, so that the crossbar can fold the half to 8 lanes.
+  logic [1:0][3:0] read_start;
+  logic [1:0][7:0] start_fold;
+
+  always_ff @(posedge clk)
+    for (int p = 0; p < 2; p++)
+      for (int m = 0; m < 8; m++)
+        start_fold[p][m] <= lane_high[p] && 4'(m - int'(lane_start[p])) >= 4'd8;
+
   // The lanes are registered beside the memories before they cross to the
   // crossbar, because the memory output alone takes half the cycle.
-  logic [1:0][3:0] read_start;
-
   always_ff @(posedge clk) begin
     read_start <= lane_start;
     read_rotate <= read_start;
+    read_fold <= start_fold;
     read_data <= lane_data;
   end
 

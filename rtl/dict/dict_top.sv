@@ -125,17 +125,20 @@ module dict_top
   logic          [PAIRS-1:0]        request_valid;
   word_request_t [PAIRS-1:0]        request;
   logic          [PAIRS-1:0]                        word_valid;
-  logic          [PAIRS-1:0][SLICES-1:0]             word_select;
+  logic          [PAIRS-1:0][SLICES-1:0]             word_source;
   logic          [SLICES-1:0][1:0][127:0]            word;
   logic          [SLICES-1:0][1:0][3:0]              word_rotate;
-  logic          [PAIRS-1:0][SLICES-1:0][1:0][127:0] pair_word;
+  logic          [PAIRS-1:0][SLICES-1:0][127:0]      pair_low;
+  logic          [PAIRS-1:0][SLICES-1:0][63:0]       pair_high;
   logic          [PAIRS-1:0][SLICES-1:0][3:0]        pair_rotate;
 
-  // a verifier of parity p starts its word on port p of the slice
+  // A verifier of parity p starts its word on port p of the slice and takes
+  // the folded second half from the other port.
   always_comb
     for (int k = 0; k < PAIRS; k++)
       for (int s = 0; s < SLICES; s++) begin
-        pair_word[k][s] = {word[s][1 - k % 2], word[s][k % 2]};
+        pair_low[k][s] = word[s][k % 2];
+        pair_high[k][s] = word[s][1 - k % 2][63:0];
         pair_rotate[k][s] = word_rotate[s][k % 2];
       end
 
@@ -186,8 +189,9 @@ module dict_top
       .request_valid (request_valid[k]),
       .request       (request[k]),
       .word_valid    (word_valid[k]),
-      .word_select   (word_select[k]),
-      .slice_word    (pair_word[k]),
+      .word_source   (word_source[k]),
+      .slice_low     (pair_low[k]),
+      .slice_high    (pair_high[k]),
       .slice_rotate  (pair_rotate[k])
     );
   end
@@ -211,6 +215,7 @@ module dict_top
   logic [SLICES-1:0][1:0][13:0] port_offset;
   logic [SLICES-1:0][1:0][4:0]  port_length;
   logic [SLICES-1:0][1:0][3:0]   read_rotate;
+  logic [SLICES-1:0][1:0][7:0]   read_fold;
   logic [SLICES-1:0][1:0][127:0] read_data;
 
   dict_crossbar #(
@@ -224,9 +229,10 @@ module dict_top
     .port_offset   (port_offset),
     .port_length   (port_length),
     .read_rotate   (read_rotate),
+    .read_fold     (read_fold),
     .read_data     (read_data),
     .word_valid    (word_valid),
-    .word_select   (word_select),
+    .word_source   (word_source),
     .word          (word),
     .word_rotate   (word_rotate)
   );
@@ -244,6 +250,7 @@ module dict_top
       .port_offset (port_offset[s]),
       .port_length (port_length[s]),
       .read_rotate (read_rotate[s]),
+      .read_fold   (read_fold[s]),
       .read_data   (read_data[s])
     );
   end

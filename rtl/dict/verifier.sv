@@ -38,8 +38,9 @@ module verifier
   output logic          request_valid,
   output word_request_t request,
   input  logic                          word_valid,
-  input  logic [SLICES-1:0]             word_select,
-  input  logic [SLICES-1:0][1:0][127:0] slice_word,
+  input  logic [SLICES-1:0]             word_source,
+  input  logic [SLICES-1:0][127:0]      slice_low,
+  input  logic [SLICES-1:0][63:0]       slice_high,
   input  logic [SLICES-1:0][3:0]        slice_rotate
 );
 
@@ -82,6 +83,13 @@ module verifier
       list[list_number] <= list_entry;
   end
 
+  // prefix length by list index, read once a transform has been chosen
+  logic [2:0] prefix_of [LIST];
+
+  always_ff @(posedge clk)
+    if (list_write)
+      prefix_of[list_number] <= list_entry.prefix_length;
+
   // request registers, one per engine
   typedef struct packed {
     logic [31:0][7:0] bytes;
@@ -94,42 +102,60 @@ module verifier
 
   request_t [1:0] held;
 
+  // vq_ready and the taking of a held request are registered once more for
+  // every 64 bits of the request registers, to split their fan-out
+  localparam int HELD_GROUPS = ($bits(request_t) + 63) / 64;
+
+  logic [HELD_GROUPS-1:0][1:0] load;
+  logic [HELD_GROUPS-1:0]      choose;
+  request_t [1:0]              incoming;
+
+  always_comb
+    for (int e = 0; e < 2; e++)
+      incoming[e] = '{bytes: vq_bytes[e], pos: vq_pos[e], len: vq_len[e], num: vq_num[e],
+                      present_before: vq_before[e], present_after: vq_after[e]};
+
   // A request register is loaded in every cycle in which its vq_ready is
   // high, because vq_ready is only high while the register is empty or is
   // taken in that cycle.
   always_ff @(posedge clk)
     for (int e = 0; e < 2; e++)
-      if (vq_ready[e])
-        held[e] <= '{bytes: vq_bytes[e], pos: vq_pos[e], len: vq_len[e], num: vq_num[e],
-                     present_before: vq_before[e], present_after: vq_after[e]};
+      for (int i = 0; i < $bits(request_t); i++)
+        if (load[i / 64][e])
+          held[e][i] <= incoming[e][i];
 
-  // The taking of a held request is decided a cycle ahead, so vq_ready is a
-  // register that no engine output reaches in the same cycle. The pair
-  // alternates when both hold a request.
+  // The taking of a held request is decided a cycle ahead, and vq_ready is
+  // high only for a register that is empty or sure to be taken whatever the
+  // other engine offers, so no engine output reaches the other engine's
+  // vq_ready in the same cycle. The pair alternates when both hold a request.
   logic [1:0]        held_full, take;
   logic              turn;
   logic [TAG_BITS:0] outstanding;
-  logic              back_valid;
+  logic              back_valid, returned;
   logic              in_valid;
 
-  logic [1:0]        full, next_take;
+  logic [1:0]        full, next_take, sure, next_ready;
   logic [TAG_BITS:0] open;
-  logic              pick;
+  logic              room, pick;
 
   // A request taken in this cycle is counted against the pending entries
   // before it reaches them.
   always_comb begin
     full = (vq_valid & vq_ready) | (held_full & ~take);
-    open = outstanding + (TAG_BITS+1)'(in_valid) - (TAG_BITS+1)'(back_valid);
+    open = outstanding + (TAG_BITS+1)'(in_valid) - (TAG_BITS+1)'(returned);
+    room = open + (TAG_BITS+1)'(|take) < (TAG_BITS+1)'(DEPTH);
     pick = &full ? turn : full[1];
     next_take = '0;
-    if (open + (TAG_BITS+1)'(|take) < (TAG_BITS+1)'(DEPTH))
+    if (room)
       next_take[pick] = full[pick];
+    for (int e = 0; e < 2; e++)
+      sure[e] = room && (turn == 1'(e) || !(vq_ready[1 - e] || (held_full[1 - e] && !take[1 - e])));
+    next_ready = ~full | sure;
   end
 
+  // the turn passes to an engine left waiting and stays with an engine that runs alone
   always_ff @(posedge clk or posedge reset)
     if (reset) begin
-      vq_ready <= '0;
       held_full <= '0;
       take <= '0;
       turn <= 1'b0;
@@ -139,11 +165,40 @@ module verifier
       held_full <= full;
       take <= next_take;
       in_valid <= |take;
-      vq_ready <= ~full | next_take;
       outstanding <= open;
-      if (next_take[0]) turn <= 1'b1;
-      if (next_take[1]) turn <= 1'b0;
+      if (next_take[0]) turn <= full[1];
+      if (next_take[1]) turn <= !full[0];
     end
+
+  // vq_ready is kept apart from the load enables, which it equals, so that
+  // it can be placed towards the engines.
+  (* keep *) always_ff @(posedge clk or posedge reset)
+    if (reset)
+      vq_ready <= '0;
+    else
+      vq_ready <= next_ready;
+
+  // The count takes its own copy of the word return, because back_valid
+  // sits with the word and is a long way from here.
+  (* keep *) always_ff @(posedge clk or posedge reset)
+    if (reset)
+      returned <= 1'b0;
+    else
+      returned <= word_valid;
+
+  for (genvar g = 0; g < HELD_GROUPS; g++) begin : g_held_copy
+    (* keep *) always_ff @(posedge clk or posedge reset)
+      if (reset)
+        load[g] <= '0;
+      else
+        load[g] <= next_ready;
+
+    (* keep *) always_ff @(posedge clk or posedge reset)
+      if (reset)
+        choose[g] <= 1'b0;
+      else
+        choose[g] <= next_take[1];
+  end
 
   // The taken request is registered before use, because the selection
   // drives every bit of both request registers and they spread wide.
@@ -155,9 +210,25 @@ module verifier
   logic [2:0]       in_before;
   logic [5:0]       in_after;
 
+  request_t taken;
+
+  always_comb
+    for (int i = 0; i < $bits(request_t); i++)
+      taken[i] = held[choose[i / 64]][i];
+
   always_ff @(posedge clk) begin
     in_engine <= take[1];
-    {in_bytes, in_pos, in_len, in_num, in_before, in_after} <= held[take[1]];
+    {in_bytes, in_pos, in_len, in_num, in_before, in_after} <= taken;
+  end
+
+  // The suffix window of a word of length l starts at byte l - 4 of the
+  // request, and its steps of 8 bytes are decoded here, once for every four
+  // window bytes, to split their fan-out.
+  logic [4:0][1:0] in_coarse;
+
+  for (genvar g = 0; g < 5; g++) begin : g_coarse_copy
+    (* keep *) always_ff @(posedge clk)
+      in_coarse[g] <= taken.len >= 5'd20 ? 2'd2 : taken.len >= 5'd12 ? 2'd1 : 2'd0;
   end
 
   // word request, offset (number div 4) x length from shifted copies
@@ -264,7 +335,7 @@ module verifier
   logic                 shift_valid;
   logic [TAG_BITS-1:0]  shift_tag;
   logic [19:0][7:0]     shift_bytes;
-  logic [2:0]           shift_fine;
+  logic [1:0][2:0]      shift_fine;
   logic [6:0]           shift_room;
   logic [LIST-1:0]      shift_pass;
 
@@ -274,22 +345,25 @@ module verifier
     else
       shift_valid <= in_valid;
 
+  // The fine step is registered twice, once for each half of the window.
+  for (genvar g = 0; g < 2; g++) begin : g_fine_copy
+    (* keep *) always_ff @(posedge clk)
+      shift_fine[g] <= {!in_len[2], in_len[1:0]};
+  end
+
   always_ff @(posedge clk) begin
     logic [32:0][7:0] from_before;
-    logic [1:0] coarse;
     logic length_ok;
 
     // Byte i of from_before is job byte q - 5 + i, so the suffix window of a
     // word of length l starts at byte l - 4. The shift l - 4 is split into
     // steps of 8 and a rest, both decoded from l without a subtractor.
     from_before = {in_bytes, 8'd0};
-    coarse = in_len >= 5'd20 ? 2'd2 : in_len >= 5'd12 ? 2'd1 : 2'd0;
     for (int j = 0; j < 20; j++) begin
       int i;
-      i = j + 8 * int'(coarse);
+      i = j + (in_coarse[j / 4][1] ? 16 : in_coarse[j / 4][0] ? 8 : 0);
       shift_bytes[j] <= i < 33 ? from_before[i] : 8'd0;
     end
-    shift_fine <= {!in_len[2], in_len[1:0]};
     shift_room <= 7'(in_after) - 7'(in_len);
     shift_tag <= tail;
 
@@ -318,11 +392,14 @@ module verifier
   // The fine shift is built as three 2:1 stages over the whole window, which
   // every window byte shares, rather than one 8:1 multiplexer per byte.
   always_ff @(posedge clk) begin
-    logic [19:0][7:0] shifted;
+    logic [19:0][7:0] shifted, unshifted;
     shifted = shift_bytes;
-    for (int b = 2; b >= 0; b--)
-      if (shift_fine[b])
-        shifted = shifted >> (8 << b);
+    for (int b = 2; b >= 0; b--) begin
+      unshifted = shifted;
+      for (int i = 0; i < 20; i++)
+        if (shift_fine[i / 10][b])
+          shifted[i] = i + (1 << b) < 20 ? unshifted[i + (1 << b)] : 8'd0;
+    end
     window <= shifted[SUFFIX_SPAN-1:0];
     window_tag <= shift_tag;
     for (int t = 0; t < LIST; t++)
@@ -342,37 +419,54 @@ module verifier
       affix[window_tag] <= pass;
     end
 
-  // word return from the slice that serves this verifier
-  logic [127:0] back_low, back_high;
-  logic [3:0]   back_rotate;
+  // Word return from the slice that serves this verifier. The slice is
+  // registered here a cycle ahead of the word, once for each 64 bits of the
+  // word, so that every copy drives a group of nearby selects.
+  logic [WORD_GROUPS-1:0][SLICES-1:0] source;
+  logic [127:0]                       back_low;
+  logic [63:0]                        back_high;
+  logic [WORD_GROUPS-1:0][3:0]        back_rotate;
 
-  always_ff @(posedge clk or posedge reset)
+  for (genvar g = 0; g < WORD_GROUPS; g++) begin : g_source_copy
+    (* keep *) always_ff @(posedge clk)
+      source[g] <= word_source;
+  end
+
+  (* keep *) always_ff @(posedge clk or posedge reset)
     if (reset)
       back_valid <= 1'b0;
     else
       back_valid <= word_valid;
 
   always_ff @(posedge clk) begin
-    logic [1:0][127:0] both;
-    logic [3:0] rotate;
-    both = '0;
+    logic [127:0] low;
+    logic [63:0] high;
+    logic [WORD_GROUPS-1:0][3:0] rotate;
+    low = '0;
+    high = '0;
     rotate = '0;
-    for (int s = 0; s < SLICES; s++)
-      if (word_select[s]) begin
-        both |= slice_word[s];
-        rotate |= slice_rotate[s];
-      end
-    back_low <= both[0];
-    back_high <= both[1];
+    for (int s = 0; s < SLICES; s++) begin
+      for (int i = 0; i < 128; i++)
+        if (source[i / 64][s])
+          low[i] |= slice_low[s][i];
+      for (int i = 0; i < 64; i++)
+        if (source[2][s])
+          high[i] |= slice_high[s][i];
+      for (int g = 0; g < WORD_GROUPS; g++)
+        if (source[g][s])
+          rotate[g] |= slice_rotate[s];
+    end
+    back_low <= low;
+    back_high <= high;
     back_rotate <= rotate;
   end
 
-  logic             aligned_valid;
-  logic [15:0][7:0] aligned_low;
-  logic [8:0][7:0]  aligned_high;
-  logic             aligned_odd;
-  pending_t         aligned_pending;
-  logic [LIST-1:0]  aligned_affix;
+  logic                   aligned_valid;
+  logic [15:0][7:0]       aligned_low;
+  logic [7:0][7:0]        aligned_high;
+  logic [WORD_GROUPS-1:0] aligned_odd;
+  pending_t               aligned_pending;
+  logic [LIST-1:0]        aligned_affix;
 
   always_ff @(posedge clk or posedge reset)
     if (reset)
@@ -380,20 +474,33 @@ module verifier
     else
       aligned_valid <= back_valid;
 
-  // Rotation by 2:1 stages, the largest first so that the upper half, of
-  // which only 8 bytes are used, narrows at every stage. The last stage is
-  // left to the byte compare, where it shares a LUT with the bit compare.
-  function automatic logic [127:0] rotate(input logic [127:0] lanes, input logic [3:0] amount);
-    for (int b = 3; b >= 0; b--)
-      if (amount[b])
-        lanes = 128'({lanes, lanes} >> (8 << b));
-    rotate = lanes;
-  endfunction
-
+  // Rotation by 2:1 stages, each lane group under its own copy of the
+  // amount. The folded second half holds word byte 16 + j in lane
+  // (j + start) mod 8, so it rotates within 8 lanes. The last stage is left
+  // to the byte compare, where it shares a LUT with the bit compare.
   always_ff @(posedge clk) begin
-    aligned_low <= rotate(back_low, {back_rotate[3:1], 1'b0});
-    aligned_high <= 72'(rotate(back_high, {back_rotate[3:1], 1'b0}));
-    aligned_odd <= back_rotate[0];
+    logic [15:0][7:0] low;
+    logic [7:0][7:0] high;
+    logic [31:0][7:0] low_twice;
+    logic [15:0][7:0] high_twice;
+    low = back_low;
+    high = back_high;
+    for (int b = 3; b >= 1; b--) begin
+      low_twice = {low, low};
+      for (int i = 0; i < 16; i++)
+        if (back_rotate[i / 8][b])
+          low[i] = low_twice[i + (1 << b)];
+    end
+    for (int b = 2; b >= 1; b--) begin
+      high_twice = {high, high};
+      for (int i = 0; i < 8; i++)
+        if (back_rotate[2][b])
+          high[i] = high_twice[i + (1 << b)];
+    end
+    aligned_low <= low;
+    aligned_high <= high;
+    for (int g = 0; g < WORD_GROUPS; g++)
+      aligned_odd[g] <= back_rotate[g][0];
     aligned_pending <= pending[head];
     aligned_affix <= affix[head];
   end
@@ -414,8 +521,10 @@ module verifier
   always_ff @(posedge clk) begin
     logic [23:0][7:0] word;
     logic [7:0] first;
-    word[15:0] = aligned_odd ? {aligned_low[0], aligned_low[15:1]} : aligned_low;
-    word[23:16] = aligned_odd ? aligned_high[8:1] : aligned_high[7:0];
+    for (int j = 0; j < 16; j++)
+      word[j] = aligned_odd[j / 8] ? aligned_low[(j + 1) % 16] : aligned_low[j];
+    for (int j = 0; j < 8; j++)
+      word[16 + j] = aligned_odd[2] ? aligned_high[(j + 1) % 8] : aligned_high[j];
     first = word[0];
     if (first >= 8'h61 && first <= 8'h7A)
       first = first - 8'h20;
@@ -473,7 +582,6 @@ module verifier
   typedef struct packed {
     logic       valid;
     logic [4:0] cover_adjust;
-    logic [2:0] prefix_length;
     logic [3:0] number;
   } choice_t;
 
@@ -503,7 +611,6 @@ module verifier
     for (int t = 0; t < LIST; t++) begin
       leaf[t].valid = shortfall_affix[t] && at_most(8'(shortfall), 8'(list[t].omit));
       leaf[t].cover_adjust = list[t].cover_adjust;
-      leaf[t].prefix_length = list[t].prefix_length;
       leaf[t].number = 4'(t);
     end
     for (int i = 0; i < 8; i++)
@@ -534,7 +641,7 @@ module verifier
     vr_len <= final_candidate.len;
     vr_num <= final_candidate.num;
     vr_pass <= best.valid;
-    vr_prefix <= best.valid ? best.prefix_length : 3'd0;
+    vr_prefix <= best.valid ? prefix_of[best.number] : 3'd0;
     vr_cover <= best.valid ? 6'(final_candidate.len) + {best.cover_adjust[4], best.cover_adjust} : 6'd0;
     vr_xform <= best.valid ? best.number : 4'd0;
   end

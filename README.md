@@ -189,7 +189,11 @@ Timing and resources
    `tok_ready` passes one LUT before a register. The port's transmit clock
    has 5.8% of margin on seed 3 out of context (`doc/port.rst`).
 9. The dictionary's verify latency is 21 cycles, and its `vq_ready` rises
-   in the third cycle after an engine reset.
+   in the third cycle after an engine reset. Because `vq_ready` depends on
+   no input of the other engine of a pair, an engine without the turn is
+   refused for a cycle after a request taken while the other engine was
+   ready but idle, which raises the evaluation mix from 1.235 to 1.240
+   cycles per byte in `make engine-rate`.
 
 Verification
 
