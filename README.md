@@ -80,7 +80,7 @@ name the commit of each run. `make tb-long` ran on the RTL of ad4139c
 
 | Target | Figure | Run |
 |---|---|---|
-| Eight engines as the tested top level | `montero_top` has `ENGINES` = 8; CI lints, simulates and synthesizes that build | `make -j6 test` |
+| Eight engines as the tested top level | `montero_top` has `ENGINES` = 8; CI lints, simulates and synthesizes that build | `make -j8 test` |
 | No register-to-register path across two unit boundaries | none on the eight-engine netlist but the 38 listed classes into reset synchronizers and the MDIO pad | `make flow-boundaries` at ad4139c, `doc/timing.rst` |
 | Unit outputs leave flip-flops | every output of the dispatcher (20 of 20, 9 before), of `port_core` (401 bits) and of the engine (537 bits); `tok_ready` from a flip-flop (design review finding 30) | `make dispatch-outputs`, `make port-boundary`, `make engine-ooc` |
 | Expansion bound on every job | 0 failures on the evaluation, holdout, incompressible and adversarial corpora; seen to fail with the copy rule loosened | `make corpus-runs`, `make corpus-ci` (previous landing) |
@@ -98,7 +98,7 @@ name the commit of each run. `make tb-long` ran on the RTL of ad4139c
 | Gate-level smoke test on the synthesized one-engine netlist | `smoke` passes: boot with a dictionary (2,223.5 s), register path, one job a port equal to the model (the eight-engine run has not finished, item 12) | `make gate-smoke GATE_ENGINES=1` at ad4139c (with `flow/synth.py`) |
 | Four-state run shows no unknown control output after reset | pass, 19,999 samples in the 20 µs after reset | `make tb-xcheck` at ad4139c |
 | Top-level testbench line coverage (90%) | 98.1% of RTL lines (3,115 of 3,175) on the short set, eight-engine build | `make tb-coverage` at ad4139c |
-| CI within about 20 minutes on a clean clone with an empty HOME | `make -j6 test` passes in 25 min 35 s at 13d9d01 and in 22 min 43 s at 567d4db (18 min 50 s at b1aec05); `tb-short` 30 of 30, `flow-boundaries` clean, every drawn planted fault caught | `.ci/run` at 13d9d01 |
+| CI within about 20 minutes on a clean clone with an empty HOME | `make -j8 test` passes in 11 min 53 s at 0bd2972 (25 min 35 s at 13d9d01 with `make -j6`), with other runs on the machine; `tb-short` 30 of 30, `flow-boundaries` clean, every drawn planted fault caught | `.ci/run` at 0bd2972 |
 
 ### Open
 
