@@ -1,5 +1,46 @@
 # Whole-design synthesis
 
+## Commit 9953a52, the units with fewer cells and copies of their wide nets
+
+Runs: `make flow-synth` in the CI run of 78d4a7f (the RTL of 9953a52,
+hierarchy kept, for the units) and `make flow-image` at 9953a52 (flat, 14
+min 51 s, for place and route). The port, dispatcher, engine and dictionary
+commits between 0bd2972 and 9953a52 took out 4,486 LUT4 equivalents of the
+flat image while adding register copies of their widest enables and
+resets. After packing (nextpnr `--pack-only` in `make flow-pack-check` for
+the hierarchical netlist, the first release seed for the flat one):
+
+| Figure | `make flow-synth` | `make flow-image` | `make flow-image` at 8b2ae18 |
+|---|---|---|---|
+| LUT4 equivalents | 64,454 | 62,878 | 67,364 |
+| Flip-flops | 53,307 | 50,936 | 52,157 |
+| Logic cells after packing (TRELLIS_COMB) | 70,677 (84%) | 69,165 (82%) | 75,079 (89%) |
+| LUT RAM write ports | 1,581 | 1,581 | 1,521 |
+| Synchronous resets built in LUTs | 899 flip-flops | 835 flip-flops | 455 flip-flops |
+| EBR / multipliers | 177 / 48 | 177 / 48 | 177 / 48 |
+
+Per unit (hierarchical netlist):
+
+| Unit | Count | LUT4 | FF | EBR | DSP | Budget | Result |
+|---|---|---|---|---|---|---|---|
+| Gigabit port (`gig_port`) | 4 | 12,152 | 10,152 | 40 | 0 | 10,000 LUTs, 16 EBR | both missed |
+| Match engine | 8 | 23,344 | 17,832 | 56 | 48 | 24,000 LUTs, 56 EBR, 80 DSP | met |
+| Dictionary store and index copies (`dict_slice`, `dict_index`, `dict_config`) | 1 | 3,087 | 3,708 | 81 | 0 | 1,500 LUTs, 80 EBR | both missed |
+| Transform verifiers | 4 | 16,239 | 11,456 | 0 | 0 | 6,000 | missed |
+| Dictionary arbiter and crossbar | 1 | 1,464 | 1,677 | 0 | 0 | 2,000 | met |
+| Job dispatcher | 1 | 4,272 | 2,587 | 0 | 0 | 2,500 | missed |
+| Flash loader and installer | 1 | 618 | 290 | 0 | 0 | 800 | met |
+| Registers, SPI, MDIO, statistics (`ctl_top`) | 1 | 2,978 | 5,005 | 0 | 0 | 1,500 | missed |
+| Engine output register slices (`skid_stage`) | 8 | 296 | 520 | 0 | 0 | none | |
+| Reset synchronizers (`reset_sync`) | 69 | 0 | 138 | 0 | 0 | none | |
+| Whole design | | 64,454 | 53,307 | 177 | 48 | 48,300 LUTs, 152 EBR, 80 DSP | LUTs and EBR missed |
+
+Against ad4139c the engines lost 2,166 LUT4 and are now within their
+budget, the ports 1,192, the verifiers 1,535 and the dispatcher 393, while
+the crossbar grew by 512 with the fold of a word's second half. The
+control unit is unchanged. EBR stays at 177, which leaves 31 sites for the
+lazy-depth-2 change.
+
 ## The image flattened before mapping, commit 8b2ae18
 
 Run: `make flow-image` on the sources of 8b2ae18 (`flow/synth.py` with
