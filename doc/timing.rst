@@ -294,3 +294,57 @@ The engines' output handshake to the dispatcher passes a register slice of
 its own at the top level (``rtl/skid_stage.sv``), whose valid, data and
 ready all leave flip-flops, because the framer's ``out_ready`` depended on
 the engine's ``out_valid`` in the same cycle.
+
+Long paths of the eight-engine image
+------------------------------------
+
+The placements of the eight-engine image and the units placed alone showed
+the paths below. Each is either built out of the design, with the check
+that keeps it out, or still open with its cause.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Path
+     - Change
+     - Check
+   * - Lane writer's credit compare behind the Gray decode of the consumed
+       pointer
+     - The decoded word and the whole credit limit are registered, and a
+       frame's credit is decided at its header from them.
+     - Port test ``credit_wrap`` (fails on a limit whose top bits lag)
+   * - Transmit FIFO block RAM output into its own clock enable
+     - The fetch reads from registers only (pointers, limit and reserved
+       count), so no RAM output reaches a RAM read enable.
+     - ``make port-boundary`` (fails on a planted fetch that reads the RAM
+       output)
+   * - ``eng_rst`` across the die into handshake logic
+     - A reset synchronizer per port, engine, the dispatcher and the
+       dictionary, and register copies of the reset per block inside the
+       dispatcher (14) and the engine. No reset term enters a ready path.
+     - ``make dispatch-test`` (``register_copies.py``), ``make
+       engine-fanout``
+   * - ``vq_ready`` from one engine through the dictionary to the other
+       engine of its pair
+     - ``vq_ready`` is registered from "register empty, or sure to be taken
+       whatever the other engine offers".
+     - ``make dict-ready`` (in ``make dict-test``)
+   * - Dispatcher's grant behind the registered ``job_idle``
+     - ``job_idle`` is registered where it enters the job table, so the
+       grant starts at a flip-flop.
+     - ``register_copies.py`` (``job_idle`` must reach one flip-flop D
+       input), the job-table Murphi model
+   * - Verifier's count of missing bytes
+     - The count has its own stage and its own copy of the word-return
+       flag.
+     - ``make dict-ooc`` (no verifier path is the worst on any seed)
+   * - Lane feeds into the dispatcher
+     - Open. Every output of ``port_core`` leaves a flip-flop, but the
+       dispatcher's ``tok_ready`` depends on ``tok_valid``, ``tok_kind``
+       and ``tok_eof`` through three or four LUTs. A register at the
+       dispatcher end would decide ``tok_ready`` from a token seen two
+       cycles before, while the port promises only one cycle without a
+       reset, cut or skip token after an entry, so a lane could no longer
+       take an entry every cycle.
+     - ``make port-boundary``, ``make dispatch-outputs``

@@ -143,33 +143,33 @@ Timing and resources
    estimates of 60 to 61 MHz for `eng_clk`, and router2 gets them down to
    about 19,000 overused wires before it climbs again. The placement picture
    `runs/placement.png` is seed 1 of ad4139c.
-2. Synthesis figures (`make flow-synth` at ad4139c): the whole design is
-   69,167 LUT4, 54,452 flip-flops and 177 EBR against about 48,300 LUTs and
-   152 EBR, 91% of the logic cells after packing. Over budget: the four
-   verifiers 17,774 against 6,000 (LUT RAM match tables, the rotation and
-   compare, the suffix window shift and the choice of the returning slice,
-   per `doc/dictionary.rst`), the four ports 13,344 against 10,000 (two
-   lane pipelines a port, eight 32-bit counters, two CRC-32 units), the
-   engines 25,510 against 24,000, the dispatcher 4,665 against 2,500
+2. Synthesis figures (`make flow-synth` on the RTL of 9953a52, in the CI
+   run of 78d4a7f): the whole design is 64,454 LUT4, 53,307 flip-flops and
+   177 EBR against about 48,300 LUTs and 152 EBR; the flat image that is
+   placed is 62,878 LUT4 and fills 82% of the logic cells after packing.
+   Over budget: the four verifiers 16,239 against 6,000 (LUT RAM match
+   tables, the rotation and compare, the suffix window shift and the
+   choice of the returning slice, per `doc/dictionary.rst`), the four ports
+   12,152 against 10,000 (two lane pipelines a port, eight 32-bit counters,
+   two CRC-32 units, `doc/port.rst`), the dispatcher 4,272 against 2,500
    (lane-to-engine selection, gap reports, payload selection, counters),
-   the store and index copies 3,026 against 1,500 (per-lane row
+   the store and index copies 3,087 against 1,500 (per-lane row
    multiplexers), and `ctl_top` 2,978 against 1,500, because each counter
-   shadow is gated into the gather tree instead of cleared (1,559 at
-   b1aec05). The small synchronous resets built in LUTs cost 465 LUT4 over
-   the design. The crossbar (952 against 2,000) and the loader and
-   installer (618 against 800) are within budget. The dictionary uses 81
-   EBR against 80 and the ports 40 against 16, which 8 KB lanes cannot
-   meet. `runs/synth-full.md` has the per-unit table of b1aec05.
+   shadow is gated into the gather tree instead of cleared. The engines
+   (23,344 against 24,000), the crossbar (1,464 against 2,000) and the
+   loader and installer (618 against 800) are within budget. The dictionary
+   uses 81 EBR against 80 and the ports 40 against 16, which 8 KB lanes
+   cannot meet. `runs/synth-full.md` has the per-unit table.
 3. The one-engine image of commit 692cd10 met every clock on seed 1, but
    its netlist had the `-cmp2softlogic` fault (item 11), and its seed 2
    placement did not route with router1 (1,939 arcs left after 286,000
    iterations) or router2 (about 900 overused wires after 41 iterations).
-4. The engine costs 1.239 cycles per byte on the evaluation mix at lazy
-   depth 1 (`make engine-rate`), inside the bar of 1.25, but 1.287 on style
-   sheets, 1.271 on JSON and 1.351 on responses under 1 KB, and 1.335 on
-   the mix at lazy depth 2 (1.394 on style sheets). The decision stage is
-   the limit. A lane that hands its next job to a second engine was not
-   built.
+4. The engine costs 1.240 cycles per byte on the evaluation mix at lazy
+   depth 1 (`make engine-rate` at 9953a52), inside the bar of 1.25, but
+   1.287 on style sheets, 1.270 on JSON and 1.356 on responses under 1 KB,
+   and 1.334 on the mix at lazy depth 2 (1.394 on style sheets). The
+   decision stage is the limit. A lane that hands its next job to a second
+   engine was not built.
 5. `make engine-ooc` fails on its budget check alone: the engine places
    3,179 logic cells against 3,000 at lazy depth 1 (3,671 at b1aec05),
    while depth 2 places 3,283 against 3,300 and every seed meets 120 MHz
