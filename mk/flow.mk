@@ -22,7 +22,7 @@ FLOW_VCCIO    := 0=3.3,1=3.3,8=3.3,2=2.5,3=2.5,6=2.5,7=2.5
 FLOW_DQS      := 'phy(\d)_(rxd\[\d\]|rx_ctl|txc|txd\[\d\]|tx_ctl)=phy\1_rxc'
 FLOW_NO_PATHS := osc_clk,tx_clk_90
 
-.PHONY: flow-synth flow-image flow-boundaries flow-pnr flow-pack flow-pack-check flow-timing flow-skew flow-png flow-pins flow-pll flow-io-cells \
+.PHONY: flow-synth flow-image flow-image-check flow-boundaries flow-pnr flow-pack flow-pack-check flow-timing flow-skew flow-png flow-pins flow-pll flow-io-cells \
         flow-check-test flow-sim-test flow-io-proof flow-test flow-clean
 
 # read_slang needs every primitive with its parameters, and Yosys keeps DP16KD apart from the others
@@ -63,6 +63,12 @@ $(FLOW_IMAGE): $(shell cat $(FLOW_SOURCES)) $(FLOW_SOURCES) $(FLOW_CELLS) flow/s
 	python3 flow/synth_stats.py $(FLOW_IMAGE_DIR)/stat.json --top $(FLOW_TOP) > $(FLOW_IMAGE_DIR)/units.txt
 	cat $(FLOW_IMAGE_DIR)/units.txt
 	mv $@.tmp $@
+
+# every synchronizer of the hierarchical netlist is still there in the flat image
+FLOW_KEPT := rtl/reset_sync.sv rtl/ctl/ctl_sync.sv rtl/port/sync_bit.sv
+
+flow-image-check: $(FLOW_OUT)/synth.json $(FLOW_IMAGE) flow/check_image.py
+	python3 flow/check_image.py $(FLOW_OUT)/synth.json $(FLOW_IMAGE) --top $(FLOW_TOP) --files $(FLOW_KEPT)
 
 # place and route
 flow-pnr: $(FLOW_OUT)/report.json

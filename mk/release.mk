@@ -8,7 +8,7 @@ RELEASE_RUN   := $(FLOW_DIR)/seed$(FLOW_SEED)
 
 # every full-size check; a miss fails the target
 release: model corpus-runs corpus-wordlist engine-ooc engine-rate dict-ooc dispatch-ooc port-ooc ctl-ooc tb-long \
-         tb-coverage tb-xcheck gate-smoke flow-io-cells release-pnr release-skew release-flash
+         tb-coverage tb-xcheck gate-smoke flow-io-cells flow-image-check release-pnr release-skew release-flash
 	@echo "release: every check passed"
 
 # the committed seed and at least one other must meet every clock, and every seed is reported

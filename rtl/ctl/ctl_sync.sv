@@ -16,7 +16,8 @@ module ctl_sync #(
   always_ff @(posedge clk) waited <= d != meta && late && !waited;
 `endif
 
-  always_ff @(posedge clk or posedge rst)
+  // kept, so that each crossing keeps its own synchronizer in the flat image
+  (* keep *) always_ff @(posedge clk or posedge rst)
     if (rst) begin
       meta <= RESET_VALUE;
       q <= RESET_VALUE;

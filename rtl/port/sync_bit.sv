@@ -29,7 +29,8 @@ module sync_bit #(
     end
   end
 `else
-  always_ff @(posedge clk or posedge rst) begin
+  // kept, so that each crossing keeps its own synchronizer in the flat image
+  (* keep *) always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       meta <= RESET_VALUE;
       q    <= RESET_VALUE;
