@@ -98,7 +98,7 @@ name the commit of each run. `make tb-long` ran on the RTL of ad4139c
 | Gate-level smoke test on the synthesized one-engine netlist | `smoke` passes: boot with a dictionary (2,223.5 s), register path, one job a port equal to the model (the eight-engine run has not finished, item 12) | `make gate-smoke GATE_ENGINES=1` at ad4139c (with `flow/synth.py`) |
 | Four-state run shows no unknown control output after reset | pass, 19,999 samples in the 20 µs after reset | `make tb-xcheck` at ad4139c |
 | Top-level testbench line coverage (90%) | 98.1% of RTL lines (3,115 of 3,175) on the short set, eight-engine build | `make tb-coverage` at ad4139c |
-| CI within about 20 minutes on a clean clone with an empty HOME | `make -j8 test` passes in 11 min 53 s at 0bd2972 (25 min 35 s at 13d9d01 with `make -j6`), with other runs on the machine; `tb-short` 30 of 30, `flow-boundaries` clean, every drawn planted fault caught | `.ci/run` at 0bd2972 |
+| CI within about 20 minutes on a clean clone with an empty HOME | `make -j8 test` passes in 18 min 41 s at 42b05e7 with four place-and-route runs on the machine, and in 11 min 53 s at 0bd2972 (25 min 35 s at 13d9d01 with `make -j6`); `tb-short` 30 of 30, `flow-boundaries` clean, every drawn planted fault caught | `.ci/run` at 42b05e7 and 0bd2972 |
 
 ### Open
 
