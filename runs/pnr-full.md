@@ -1,5 +1,55 @@
 # Full-size place and route on the real pins
 
+## The flat image of 9953a52 on seeds 1 to 4
+
+Netlist: `make flow-image` at 9953a52 (`runs/synth-full.md`), 62,878 LUT4
+equivalents, 69,165 logic cells after packing (82%), 50,936 flip-flops, 177
+EBR. Run: `make release-pnr` (static placer, router2 on two threads a seed,
+seeds 1 to 4 side by side, no allow-fail or allow-unconstrained option).
+Every seed placed, and router2 went down for 10 to 12 iterations and then
+up again on every seed, so the runs were stopped after 17 iterations (about
+13 minutes of routing), and `flow/release_pnr.py` fails as it should, with
+every clock unread.
+
+| Seed | SA s | `eng_clk` | `tx_clk` | Receive clocks | Overused wires, iterations 1, 4, 8, best, last |
+|---|---|---|---|---|---|
+| 1 | 374 | 65.33 | 77.92 | 84.90 to 150.90 | 100,885; 33,044; 22,098; 21,593 (9); 27,689 (14) |
+| 2 | 508 | 61.85 | 96.70 | 94.89 to 137.97 | 100,764; 31,597; 17,229; 15,894 (10); 26,483 (18) |
+| 3 | 563 | 65.86 | 105.50 | 103.94 to 110.22 | 96,910; 27,583; 13,444; 11,465 (12); 14,596 (17) |
+| 4 | 473 | 59.81 | 84.01 | 99.57 to 127.00 | 97,592; 28,925; 16,033; 14,696 (11); 20,846 (17) |
+
+The clock figures are nextpnr's estimates after placement, in MHz, against
+90 MHz for `eng_clk` and 125 MHz for the others; `ctl_clk` passes its 50
+MHz on every seed (84.21 to 95.70). Against the image of 8b2ae18 the best
+overuse fell from 17,212 (seed 2) to 11,465 (seed 3) and the `eng_clk`
+estimate rose from 56 to 58 MHz to 60 to 66 MHz. Seed 3 was placed again
+with `--router2-heatmap`; it gave the same overuse in every iteration, and
+`flow/heat_units.py` on its iteration 12:
+
+| Unit | Share of the overuse | Placed cells | Overuse per 1,000 cells | At 8b2ae18 |
+|---|---|---|---|---|
+| Verifiers | 28.1% | 28,244 | 229 | 433 |
+| Control unit | 16.1% | 7,740 | 480 | 406 |
+| Dispatcher | 13.3% | 6,373 | 482 | 427 |
+| Engines | 11.3% | 42,555 | 61 | 108 |
+| Dictionary store and index | 10.8% | 5,695 | 438 | 797 |
+| Ports | 7.3% | 22,550 | 75 | 90 |
+| Dictionary crossbar | 5.9% | 3,019 | 452 | 660 |
+
+The verifiers' own congestion halved with the folded word return and the
+copies of their wide enables, and the engines and ports route almost
+clear. The worst nets are now the verifiers' `source` registers (the
+returning slice, a cycle ahead; 25 to 48 overused wires each), which the
+placer spreads across the verifiers' region. The control unit and the
+dispatcher, which gather from and feed every unit, now have the most
+overuse per cell. `flow/long_nets.py` on seed 3 also showed that the flat
+image had merged the per-unit reset synchronizers: `dispatch_rst` was driven
+by the control unit's engine reset synchronizer, and a dispatcher reader's
+reset copy also reset the dictionary's configuration builder (726 users over
+188 tiles). The synchronizers carry `keep` from the next commit on, and
+`make flow-image-check` shows it (38 of 138 reset synchronizer flip-flops
+were left in the image of 9953a52).
+
 ## The flat image of 8b2ae18: HeAP, static placer and port regions
 
 Netlist: `make flow-image` on the sources of 8b2ae18 (`runs/synth-full.md`),
