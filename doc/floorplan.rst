@@ -138,12 +138,16 @@ estimates from one seed before routing, and the run was not routed, so
 
 On the netlist of ad4139c (91% of the logic cells) the same port regions
 made HeAP stop on seeds 1 and 2 with the same message, while the same
-seeds without regions placed (``runs/pnr-full.md``). The placement picture
-is now that of seed 1 of ad4139c without regions, drawn by
+seeds without regions placed (``runs/pnr-full.md``). The flat image of
+8b2ae18 (89%) with the port regions failed the same way.
+
+The placement picture is that of seed 3 of the flat image of 9953a52 (82%
+of the logic cells, static placer, no regions), drawn by
 ``flow/place_png.py --indexed`` with one colour per port and engine. The
-dictionary fills the lower half of the die, the eight engines, the
-dispatcher and the control unit share the upper half with the engines
-mixed into each other, and the ports sit in the four corners, away from
-the middle rows that hold their pins. Nets of one port span up to 188 tiles
-of half-perimeter and nets of one engine up to 167, so at this density the
-units do not stay compact, and the engines are not around the store.
+dictionary, 38,043 of the placed cells, fills the lower half of the die.
+The eight engines, the dispatcher and the control unit share the upper
+half, and the ports sit in the top corners, away from the middle rows that
+hold their pins. The verifiers, the control unit and the dispatcher carry
+most of the router's overuse (``runs/pnr-full.md``), so the next floorplan
+step is to keep each verifier under its engine pair rather than to move
+the ports.

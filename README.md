@@ -142,7 +142,7 @@ Timing and resources
    engines (75% of the logic cells) place in about 25 minutes with
    estimates of 60 to 61 MHz for `eng_clk`, and router2 gets them down to
    about 19,000 overused wires before it climbs again. The placement picture
-   `runs/placement.png` is seed 1 of ad4139c.
+   `runs/placement.png` is seed 3 of the flat image of 9953a52.
 2. Synthesis figures (`make flow-synth` on the RTL of 9953a52, in the CI
    run of 78d4a7f): the whole design is 64,454 LUT4, 53,307 flip-flops and
    177 EBR against about 48,300 LUTs and 152 EBR; the flat image that is

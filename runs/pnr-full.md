@@ -199,7 +199,7 @@ e89c346). On seed 1 the longest nets are still those of whole units:
 167 tiles (531 users), and the dispatcher's `credit_enable`, `timeout_tick`
 and job-table header fields to the framers, 150 to 201 tiles. A port, an
 engine and the dispatcher each spread over more than half the die
-(`runs/placement.png`, seed 1).
+(the placement picture of that landing was of this seed).
 
 router2 (two threads a seed) reduced the overused wires from about 155,000
 in its first iteration to 86,000 to 91,000 in its fourth, and then they
@@ -479,7 +479,7 @@ in the other domain, and fails only for the missing routed delays.
 
 This section is of the first eight-engine netlist (ad56184). The placement
 picture `runs/placement.png` was then that of its seed 4; it is now that of
-seed 1 of ad4139c (above). Because the routed design was never written, the run
+seed 3 of the flat image of 9953a52 (above). Because the routed design was never written, the run
 was repeated with the same seed and options and the `--pre-route` hook
 `flow/place_dump.py` (`PLACE_DUMP=placed.json PLACE_STOP=1`), which writes
 each cell's site and stops, and the picture is `python3 flow/place_png.py
@@ -626,8 +626,8 @@ worst paths:
       -> dispatch in_end register clock enable
 
 The worst path of every clock pair was under the faster clock's period
-(largest 5.39 ns, `tx_clk` to `eng_clk`, against 8 ns). The placement is
-`runs/placement.png`.
+(largest 5.39 ns, `tx_clk` to `eng_clk`, against 8 ns). Its placement was
+the picture of that landing.
 ## First run
 
 Netlist: `make flow-synth` (plain `synth_ecp5 -noflatten`, then flatten) on
@@ -687,7 +687,7 @@ Causes and the fixes that follow from them:
    in the verifier. Keep reset out of handshake logic and give each unit a
    local reset register.
 4. The ports' logic spreads over the upper half of the die, far from its
-   own pins (`runs/placement.png`). Region constraints beside each bank
+   own pins (the placement picture of that landing). Region constraints beside each bank
    follow once the paths above are registered.
 
 The pin plan itself routes: the I/O proof design (`make flow-io-proof`,
