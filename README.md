@@ -70,31 +70,32 @@ Other targets:
 
 ## Status
 
-The figures below come from the commits of this landing (9df433c to the
-commit of this README) and, where a row says so, from earlier landings,
-each with the make target that produced it. The run records in `runs/`
-name the commit of each run. `make tb-long` ran on the RTL of ad4139c
-(items 10 and 27).
+Each figure below names the commit and the make target that produced it.
+The run records in `runs/` name the commit of each run. The unit figures out of context were taken on
+each unit's sources as committed in 8e8b821 (port), 8e5110b (dispatcher),
+6f7b37e (engine) and 9953a52 (dictionary). `make tb-long`,
+`make tb-coverage`, `make tb-xcheck` and the gate-level runs were last
+run on the RTL of ad4139c and not repeated since (items 10 and 27).
 
 ### Met
 
 | Target | Figure | Run |
 |---|---|---|
 | Eight engines as the tested top level | `montero_top` has `ENGINES` = 8; CI lints, simulates and synthesizes that build | `make -j8 test` |
-| No register-to-register path across two unit boundaries | none on the eight-engine netlist but the 38 listed classes into reset synchronizers and the MDIO pad | `make flow-boundaries` at ad4139c, `doc/timing.rst` |
+| No register-to-register path across two unit boundaries | none on the eight-engine netlist but the 38 listed classes into reset synchronizers and the MDIO pad | `make flow-boundaries` in the CI run of 42b05e7, `doc/timing.rst` |
 | Unit outputs leave flip-flops | every output of the dispatcher (20 of 20, 9 before), of `port_core` (401 bits) and of the engine (537 bits); `tok_ready` from a flip-flop (design review finding 30) | `make dispatch-outputs`, `make port-boundary`, `make engine-ooc` |
 | Expansion bound on every job | 0 failures on the evaluation, holdout, incompressible and adversarial corpora; seen to fail with the copy rule loosened | `make corpus-runs`, `make corpus-ci` (previous landing) |
 | Dictionary gain on responses under 4 KB, evaluation part (at least 10%) | 14.41% smaller command stream | `make corpus-runs`, `runs/model-compression.md` (previous landing) |
-| Job protocol model-checked before the dispatcher RTL | six protocol configurations and the job-table pipeline with two entries per engine pass; 13 loosened rules each fail | `make model` (previous landing; the job table's rules did not change) |
+| Job protocol model-checked before the dispatcher RTL | six protocol configurations and the job-table pipeline with two entries per engine and the registered `job_idle` pass (2,657,773 states); the 13 loosened rules and the new `IDLE_COPY_ONLY` each fail | `make model` on the models of 8e5110b |
 | RTL byte-exact with the model | engine at lazy depth 1 and 2, dictionary at 1, 2 and 8 engines, dispatcher with real engines, every job of the short top-level set | `make engine-test`, `make dict-test`, `make dispatch-engine-test`, `make tb-short` |
 | Binding fair between lanes | a lane waits for at most 7 binds of other lanes, an empty engine is bound first | `make dispatch-test` |
 | Every port has a pin and an I/O standard, no bank mixes 2.5 V and 3.3 V | 80 of 205 I/O placed; every broken input rejected | `make flow-test` |
 | PLL settings | every output exact, VCO and PFD in range | `make flow-pll` |
-| Every unit alone out of context, a third above its clocks, seeds 1 to 4 | every seed met for the engine at lazy depth 1 and 2 (worst 129.99 and 125.77 MHz), the dictionary, the dispatcher, the port and the control unit, without `-cmp2softlogic` (`runs/ooc-units.md`) | `make engine-ooc` at b1aec05, `dict-ooc`, `dispatch-ooc`, `port-ooc` at 74076dc and 5f3e5b3, `ctl-ooc` at ad4139c |
+| Every unit alone out of context, a third above its clocks, seeds 1 to 4 | every seed met for the engine at lazy depth 1 and 2 (worst 128.87 and 125.38 MHz), the dictionary (worst 136.3), the dispatcher (123.09), the port (`rx_clk` 177.81, `tx_clk` 176.65, `eng_clk` 128.62) and the control unit (`runs/ooc-units.md`) | `make engine-ooc`, `dict-ooc`, `dispatch-ooc`, `port-ooc` at the unit commits above, `ctl-ooc` at ad4139c |
 | Loader rejects a verify list outside the format | own status in `LOAD_STATUS`, golden image used | `make ctl-test`, `make model-test` |
 | Each clock domain reset alone in mid-traffic | `engine_reset`, `port_disable`, `transmit_reset`, `board_reset` pass on eight engines | `make tb-short` at ad4139c |
-| Arbiter and crossbar, loader LUT budgets | 944 (2,000) and 628 (800) | `make flow-synth`, `runs/synth-full.md` |
-| Four ports at line rate, eight engines, full length | `line_rate` 119.2, 119.4, 119.6, 119.4 MB/s (bar 117.5); `unequal_load`, `rxc_lost_full_load` and 36 more pass; `line_rate_random` fails (item 27) | `make tb-long` at ad4139c, `runs/tb.md` |
+| Engine, arbiter and crossbar, loader LUT budgets | 23,344 (24,000), 1,464 (2,000) and 618 (800) | `make flow-synth` in the CI run of 78d4a7f, `runs/synth-full.md` |
+| Four ports at line rate, eight engines, full length | `line_rate` 119.2, 119.4, 119.6, 119.4 MB/s (bar 117.5); `unequal_load`, `rxc_lost_full_load` and 36 more pass at ad4139c; `line_rate_random` 119.3 to 119.7 MB/s alone at 8e01ee2 (item 27) | `make tb-long` at ad4139c, `tb_sim --long line_rate_random` at 8e01ee2, `runs/tb.md` |
 | Gate-level smoke test on the synthesized one-engine netlist | `smoke` passes: boot with a dictionary (2,223.5 s), register path, one job a port equal to the model (the eight-engine run has not finished, item 12) | `make gate-smoke GATE_ENGINES=1` at ad4139c (with `flow/synth.py`) |
 | Four-state run shows no unknown control output after reset | pass, 19,999 samples in the 20 µs after reset | `make tb-xcheck` at ad4139c |
 | Top-level testbench line coverage (90%) | 98.1% of RTL lines (3,115 of 3,175) on the short set, eight-engine build | `make tb-coverage` at ad4139c |
@@ -102,17 +103,17 @@ name the commit of each run. `make tb-long` ran on the RTL of ad4139c
 
 ### Open
 
-The eight-engine image now places on every seed, but it has not been
-routed, so `make release-pnr` fails and no routed timing, hold or skew
-figure of it exists. nextpnr's estimates after placement are 46 to 54 MHz
-for `eng_clk` and 84 to 92 MHz for `tx_clk`, against 90 and 125, and
-router2 stops improving at about 65,000 overused wires. The design is
-69,167 LUT4 against about 48,300 and fills 91% of the logic cells, and at
-that density (and still at 75% with six engines) each engine, port and the
-dispatcher spreads over more than half the die (`runs/pnr-full.md`). The
-engine misses its rate of 1.25 cycles per byte on style sheets, JSON and at
-lazy depth 2, and the dictionary gain misses the 10% bar on the holdout
-corpus. The known issues give each with its figure and cause.
+The eight-engine image places on every seed, but it has not been routed,
+so `make release-pnr` fails and no routed timing, hold or skew figure of it
+exists. At 9953a52 the flat image is 62,878 LUT4 against about 48,300 and
+fills 82% of the logic cells; router2 gets its placements down to 11,465
+overused wires at best and then climbs, and nextpnr's estimates after
+placement are 60 to 66 MHz for `eng_clk` and 78 to 106 MHz for `tx_clk`,
+against 90 and 125 (`runs/pnr-full.md`). The verifiers, the control unit
+and the dispatcher carry most of the congestion. The engine misses its rate
+of 1.25 cycles per byte on style sheets, JSON and at lazy depth 2, and the
+dictionary gain misses the 10% bar on the holdout corpus. The known issues
+give each with its figure and cause.
 
 ## Known issues
 
@@ -122,26 +123,22 @@ weakness, with its reason.
 Timing and resources
 
 1. The eight-engine image places but has not been routed
-   (`runs/pnr-full.md`). The legaliser's failures of earlier landings came
-   from flip-flop groups with their own clock and LSR nets, which a logic
-   tile cannot mix; the small synchronous resets are now built in LUTs
-   (`flow/synth.py`) and the counter shadows have no reset and sit beside
-   their counters, and seeds 1 to 4 of ad4139c place in 40 to 50 minutes.
-   router2 then stops improving at about 65,000 overused wires (seeds 3 and
-   5 of e89c346, seeds 1 to 4 of ad4139c). The estimates after placement
-   are `eng_clk` 46.38 to 53.64 MHz and `tx_clk` 83.57 to 92.17 MHz. The
-   longest nets are whole-unit resets, clears and enables (an engine's clear
-   spans 167 tiles, a port's receive reset 186) and the dispatcher's
-   broadcasts to the ports and framers (150 to 201 tiles). The fixes not yet
-   made are fewer logic cells, copies of the widest enables per block in
-   the ports, the dispatcher and the verifiers (the engine has a register
-   copy of its clears and step enable per group of flip-flops since this
-   was measured), register stages on the dispatcher's broadcasts, and a floorplan that
-   keeps each engine pair with its verifier; the port regions of
-   `flow/floorplan.py` make the legaliser give up at this density. Six
-   engines (75% of the logic cells) place in about 25 minutes with
-   estimates of 60 to 61 MHz for `eng_clk`, and router2 gets them down to
-   about 19,000 overused wires before it climbs again. The placement picture
+   (`runs/pnr-full.md`). Place and route now takes a flat image
+   (`make flow-image`, 82% of the logic cells at 9953a52 against 91% for
+   the hierarchical netlist of ad4139c) and the static placer, which places
+   it in 11 to 14 minutes with about a quarter less wire than HeAP. router2
+   then goes down for 10 to 12 iterations to 11,465 to 21,593 overused
+   wires (seeds 1 to 4 of 9953a52; 63,592 with HeAP on the image of
+   8b2ae18) and climbs again. The estimates after placement are `eng_clk`
+   59.81 to 65.86 MHz and `tx_clk` 77.92 to 105.50 MHz against 90 and 125.
+   router2's heat map puts 28% of the overuse in the verifiers, 16% in the
+   control unit and 13% in the dispatcher, which together hold a third of
+   the placed cells, while the engines and ports route almost clear. The
+   fixes not yet made are fewer verifier, control and dispatcher cells,
+   copies of the verifiers' `source` registers nearer their users, and a
+   floorplan that keeps each verifier under its engine pair; the port
+   regions of `flow/floorplan.py` make the legaliser give up at this
+   density. The placement picture
    `runs/placement.png` is seed 3 of the flat image of 9953a52.
 2. Synthesis figures (`make flow-synth` on the RTL of 9953a52, in the CI
    run of 78d4a7f): the whole design is 64,454 LUT4, 53,307 flip-flops and
@@ -246,12 +243,11 @@ Verification
     share.
 19. Under planted fault 17 the engine testbench ends in a segmentation
     fault instead of a failed check. The fault counts as caught.
-20. CI misses its aim of 20 minutes: 25 min 35 s at 13d9d01 and 22 min
-    43 s at 567d4db (with six place-and-route runs on the same machine),
-    against 18 min 50 s at b1aec05. Which step grew has not been measured.
-    `flow/synth.py` runs the whole-design synthesis in one Yosys process
+20. `flow/synth.py` runs the whole-design synthesis in one Yosys process
     that leaves by `os._exit`, because Yosys 0.69 crashes on exit after a
-    Python script; a failing pass still exits non-zero first.
+    Python script; a failing pass still exits non-zero first. CI meets its
+    aim of 20 minutes since 0417bbb, which starts the testbench build and
+    the synthesis first and builds the testbench on eight jobs.
 
 Design weaknesses
 
@@ -276,6 +272,25 @@ Design weaknesses
     `line_rate_random` failed on a frame that the lane writer refused within
     its credit. 8e01ee2 fixes that cause, and the test alone now passes
     (`runs/tb.md`).
+
+28. The flat image lets Yosys merge equal registers of different units.
+    The synchronizers carry `keep` and `make flow-image-check` guards
+    them, but other equal registers may still merge across units: at
+    9953a52 the four verifiers' match-table write address and data were
+    one set of registers driving all four (544 users). The eight-engine
+    gate-level smoke test has not been run on the flat image.
+29. The lane feeds' tokens reach the dispatcher's `tok_ready` through three
+    or four LUTs. A register at the dispatcher end would need the port to
+    promise two cycles without a reset, cut or skip token after an entry,
+    which it does not (`doc/timing.rst`).
+30. The transmit FIFO counts frames in 10 bits, which holds because every
+    frame that the dispatcher queues carries the 16-byte output header.
+31. Planted faults `input_not_gated`, `dict_valid_ignored` and
+    `bind_after_bind` of `make dispatch-mutants` are now caught on their
+    third, second and fourth seed, where they were caught on the first.
+32. The engine's resolver take (175 flip-flops) and the decision's slot
+    shift (109, 168 at lazy depth 2) are enables built in logic, without
+    register copies (`make engine-fanout`).
 
 ## Lint waivers
 
