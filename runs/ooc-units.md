@@ -16,6 +16,37 @@ ec90ac2). The second is of the unit commits 2709944 to 4ba63c5 with
 dictionary 63a9709, control unit 692cd10). The figures of commit 692cd10
 are kept in the last section.
 
+## Units with register copies of their wide nets
+
+Each unit's own target on its sources as committed: the port at 8e8b821,
+the dispatcher at 8e5110b, the engine at 6f7b37e and the dictionary at
+9953a52, each run in a working copy of its own while the other units were
+changed elsewhere. Figures in MHz.
+
+| Unit | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Met |
+|---|---|---|---|---|---|---|
+| Match engine, `eng_clk`, lazy depth 1 | `make engine-ooc` | 130.50 | 128.87 | 131.20 | 129.23 | 4 of 4 |
+| Match engine, `eng_clk`, lazy depth 2 | `make engine-ooc` | 127.42 | 125.38 | 126.61 | 129.65 | 4 of 4 |
+| Dictionary, `eng_clk`, 8 engines | `make dict-ooc` | 138.4 | 144.5 | 138.2 | 136.3 | 4 of 4 |
+| Dictionary, `eng_clk`, 1 engine | `make dict-ooc` | 137.1 | not run | not run | not run | seed 1 |
+| Dispatcher, `eng_clk`, 8 engines | `make dispatch-ooc` | 125.00 | 125.13 | 128.50 | 123.09 | 4 of 4 |
+| Port (`port_core`), `rx_clk` | `make port-ooc` | 186.53 | 184.95 | 180.08 | 177.81 | 4 of 4 |
+| Port (`port_core`), `tx_clk` | `make port-ooc` | 180.21 | 180.54 | 176.65 | 177.97 | 4 of 4 |
+| Port (`port_core`), `eng_clk` | `make port-ooc` | 128.62 | 131.86 | 129.00 | 133.07 | 4 of 4 |
+
+The engine places 3,179 logic cells at lazy depth 1 against 3,000 and
+3,283 at depth 2 against 3,300, so `make engine-ooc` fails on the depth-1
+budget alone (3,671 and 3,804 at b1aec05). The dictionary places 22,882
+logic cells (23,728 at 8b2ae18), and its worst paths are in the crossbar
+(the port length into a slice's row address, a queue head through its
+arbiter) and the verify-list builder; no verifier path is the worst on
+any seed. The dispatcher places 4,251 logic cells (4,862). A first port
+netlist with a 6-bit transmit byte index missed on seed 3 (`tx_clk` 160.51
+MHz, `rx_clk` 159.31 MHz on a path from the byte count into the destination
+check); the committed port keeps the 11-bit index and registers the
+destination flag. The control unit was not rerun; its figures are those of
+ad4139c below.
+
 ## Without `-cmp2softlogic`
 
 | Unit | Build | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Met |
