@@ -347,7 +347,8 @@ cycles, and it passes when the registers start at zero.
 Measured figures
 ----------------
 
-The figures below come from ``make dict-ooc``. Yosys runs ``synth_ecp5
+The figures below come from ``make dict-ooc`` at 9953a52, against 8b2ae18 where a
+table gives both. Yosys runs ``synth_ecp5
 -noflatten -nowidelut``, as the full flow does, and
 nextpnr-ecp5 places and routes the design out of context at 120 MHz with the
 static placer, the eight-engine build on seeds 1 to 4 and the one-engine

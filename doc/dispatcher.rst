@@ -801,7 +801,7 @@ the flow's synthesis commands it takes 56 LUT4 fewer than two selects
 (4,263 against 4,331), although that difference is within the spread of
 the flattened count.
 
-.. list-table:: Before and after the framers' scan and the broadcast registers, 8 engines
+.. list-table:: Before (8b2ae18) and after (8e5110b) the framers' scan and the broadcast registers, 8 engines
    :header-rows: 1
 
    * - Figure

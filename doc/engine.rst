@@ -716,8 +716,8 @@ eight 1 KB jobs or two 16 KB jobs back to back):
 Implementation
 --------------
 
-Out of context, placed and routed at 120 MHz (``engine-ooc``), synthesis
-with ``-nowidelut`` and without ``-cmp2softlogic`` (:doc:`testbench`).
+Out of context at 6f7b37e, placed and routed at 120 MHz (``engine-ooc``),
+synthesis with ``-nowidelut`` and without ``-cmp2softlogic`` (:doc:`testbench`).
 ``engine-area`` synthesizes with the hierarchy kept, as the whole-design
 synthesis does, and ``engine-ooc`` flattens the engine first. LUT4
 equivalents count a CCU2C as two and a TRELLIS_DPR16X4 as four.

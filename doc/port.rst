@@ -829,8 +829,8 @@ The paths that set the clocks were cut as follows.
        holds the stamp still, the end of the gap and the payload cycles are
        flops, and the credit period restarts in the preamble
 
-The figures of ``make port-ooc`` on the final netlist (post-route, nextpnr
-0.11.1) are below. Every seed meets every clock. The I/O cells are outside
+The figures of ``make port-ooc`` at 8e8b821 (post-route, nextpnr 0.11.1)
+are below. Every seed meets every clock. The I/O cells are outside
 this run, and the crossings between the clocks are not timed by it.
 
 .. list-table:: ``port_core`` out of context, MHz
