@@ -99,7 +99,7 @@ run on the RTL of ad4139c and not repeated since (items 10 and 27).
 | Gate-level smoke test on the synthesized one-engine netlist | `smoke` passes: boot with a dictionary (2,223.5 s), register path, one job a port equal to the model (the eight-engine run has not finished, item 12) | `make gate-smoke GATE_ENGINES=1` at ad4139c (with `flow/synth.py`) |
 | Four-state run shows no unknown control output after reset | pass, 19,999 samples in the 20 µs after reset | `make tb-xcheck` at ad4139c |
 | Top-level testbench line coverage (90%) | 98.1% of RTL lines (3,115 of 3,175) on the short set, eight-engine build | `make tb-coverage` at ad4139c |
-| CI within about 20 minutes on a clean clone with an empty HOME | `make -j8 test` passes in 18 min 41 s at 42b05e7 with four place-and-route runs on the machine, and in 11 min 53 s at 0bd2972 (25 min 35 s at 13d9d01 with `make -j6`); `tb-short` 30 of 30, `flow-boundaries` clean, every drawn planted fault caught | `.ci/run` at 42b05e7 and 0bd2972 |
+| CI within about 20 minutes on a clean clone with an empty HOME | `make -j8 test` passes in 19 min 47 s at 028d1f5 and 18 min 41 s at 42b05e7, each with four place-and-route runs on the machine, and in 11 min 53 s at 0bd2972 (25 min 35 s at 13d9d01 with `make -j6`); `tb-short` 30 of 30, `flow-boundaries` clean, every drawn planted fault caught | `.ci/run` at 028d1f5, 42b05e7 and 0bd2972 |
 
 ### Open
 
@@ -127,9 +127,10 @@ Timing and resources
    (`make flow-image`, 82% of the logic cells at 9953a52 against 91% for
    the hierarchical netlist of ad4139c) and the static placer, which places
    it in 11 to 14 minutes with about a quarter less wire than HeAP. router2
-   then goes down for 10 to 12 iterations to 11,465 to 21,593 overused
-   wires (seeds 1 to 4 of 9953a52; 63,592 with HeAP on the image of
-   8b2ae18) and climbs again. The estimates after placement are `eng_clk`
+   then goes down for 7 to 12 iterations to 11,465 to 21,593 overused
+   wires (seeds 1 to 4 of 9953a52, 14,383 to 27,227 at 6402e98 with the
+   synchronizers kept; 63,592 with HeAP on the image of 8b2ae18) and
+   climbs again. The estimates after placement are `eng_clk`
    59.81 to 65.86 MHz and `tx_clk` 77.92 to 105.50 MHz against 90 and 125.
    router2's heat map puts 28% of the overuse in the verifiers, 16% in the
    control unit and 13% in the dispatcher, which together hold a third of

@@ -50,6 +50,29 @@ reset copy also reset the dictionary's configuration builder (726 users over
 `make flow-image-check` shows it (38 of 138 reset synchronizer flip-flops
 were left in the image of 9953a52).
 
+### With the synchronizers kept, commit 6402e98
+
+`make flow-image` at 6402e98 (15 min 38 s): 62,880 LUT4 equivalents and 51,127
+flip-flops, 191 more than at 9953a52, and `make flow-image-check` passes
+(138 reset synchronizer flip-flops in both netlists). `make release-pnr`
+on seeds 1 to 4, stopped after 11 to 19 router2 iterations:
+
+| Seed | SA s | `eng_clk` | `tx_clk` | Receive clocks | Overused wires, iterations 1, 4, 8, best, last |
+|---|---|---|---|---|---|
+| 1 | 547 | 57.00 | 76.78 | 93.00 to 130.09 | 103,112; 35,744; 27,474; 27,227 (7); 33,404 (12) |
+| 2 | 584 | 65.11 | 99.69 | 90.39 to 125.05 | 98,809; 29,364; 15,975; 14,383 (11); 22,092 (19) |
+| 3 | 515 | 63.03 | 100.25 | 96.96 to 126.66 | 98,833; 30,830; 18,310; 17,809 (9); 18,838 (12) |
+| 4 | 531 | 70.07 | 82.72 | 83.42 to 133.99 | 101,478; 33,784; 20,290; 20,290 (8); 20,914 (11) |
+
+The reset nets left the list of longest nets (`flow/long_nets.py` on seed
+2), whose head is now the store's write data to the four slices and the
+configuration builder's byte to the verifiers' match tables, both written
+only while the dictionary is installed. The overuse is within the spread of
+the seeds of 9953a52 (best 14,383 here against 11,465 there), so keeping
+the synchronizers neither cured nor caused the congestion. No seed routed.
+`make release-pnr` was stopped with the seeds, and `flow/release_pnr.py`
+fails on the missing reports as it does for every run above.
+
 ## The flat image of 8b2ae18: HeAP, static placer and port regions
 
 Netlist: `make flow-image` on the sources of 8b2ae18 (`runs/synth-full.md`),
