@@ -62,6 +62,9 @@ Other targets:
 | `make tb-long` | full-length top-level runs |
 | `make tb-coverage` | line coverage of the short top-level set |
 | `make tb-xcheck` | four-state Icarus run of the top level after reset |
+| `make flow-image` | the flat eight-engine image that place and route takes |
+| `make flow-image-check` | every synchronizer of the hierarchical netlist still in the flat image |
+| `python3 flow/heat_units.py PLACED HEATMAP` | a router2 heat map (`--router2-heatmap`) shared out to the units by their cells |
 | `make flow-boundaries` | register-to-register paths that cross two unit boundaries, against `flow/boundaries.txt` |
 | `python3 flow/long_nets.py PLACED` | the longest nets and the wire demand of a placement that `make release-pnr` writes before routing (`seedN/placed.json`) |
 | `make gate-smoke`, `make gate-smoke GATE_ENGINES=1` | the smoke test on the synthesized netlist; `make gate-check-test` shows it failing on a faulty one |
