@@ -142,7 +142,9 @@ Timing and resources
    copies of the verifiers' `source` registers nearer their users, and a
    floorplan that keeps each verifier under its engine pair; the port
    regions of `flow/floorplan.py` make the legaliser give up at this
-   density. The placement picture
+   density. Six engines (68% of the logic cells) come within 353
+   overused wires on seed 2 before router2 climbs again, with `eng_clk`
+   estimated at 64 to 68 MHz. The placement picture
    `runs/placement.png` is seed 3 of the flat image of 9953a52.
 2. Synthesis figures (`make flow-synth` on the RTL of 9953a52, in the CI
    run of 78d4a7f): the whole design is 64,454 LUT4, 53,307 flip-flops and

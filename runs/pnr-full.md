@@ -73,6 +73,26 @@ the synchronizers neither cured nor caused the congestion. No seed routed.
 `make release-pnr` was stopped with the seeds, and `flow/release_pnr.py`
 fails on the missing reports as it does for every run above.
 
+### Six engines for comparison, commit bfa7a4d
+
+`make flow-image FLOW_GENERICS="-G ENGINES=6"` (in a build folder of its
+own, 11 min 32 s): 52,298 LUT4 equivalents, 43,617 flip-flops, 159 EBR, and
+57,425 logic cells after packing (68%). Seeds 1 and 2 with the commands of
+`make release-pnr`:
+
+| Seed | SA s | `eng_clk` | `tx_clk` | Receive clocks | Overused wires, iterations 1, 4, 8, best, last |
+|---|---|---|---|---|---|
+| 1 | 259 | 68.20 | 99.57 | 87.24 to 135.67 | 74,328; 17,109; 6,603; 5,085 (12); 6,411 (19) |
+| 2 | 404 | 64.08 | 95.45 | 95.81 to 136.71 | 76,309; 18,236; 5,916; 353 (38); 1,633 (63) |
+
+Seed 2 came within 353 overused wires of a routed design and then climbed
+again, so at 68% of the logic cells this flow nearly routes, and the
+eight-engine image (82%) needs roughly another sixth of its cells out
+before it can be expected to. Even then the estimates after placement,
+`eng_clk` 64 to 68 MHz against 90, show that the long paths between the
+engines, the dictionary and the dispatcher would still miss once routed.
+Both runs were stopped.
+
 ## The flat image of 8b2ae18: HeAP, static placer and port regions
 
 Netlist: `make flow-image` on the sources of 8b2ae18 (`runs/synth-full.md`),
