@@ -359,8 +359,9 @@ its severity, the fix, and the test or run that covers it. A cover marked
        ``tx_clk``.
      - high
      - Every port, engine, the dispatcher and the dictionary has its own
-       reset synchronizers. Units of one domain may leave reset one cycle
-       apart.
+       reset synchronizers, kept apart in the flat image, and the engine
+       and the dispatcher copy their reset per block. Units of one domain
+       may leave reset one cycle apart.
      - ``runs/pnr-full.md``; the one-cycle case is not simulated (README,
        known issues)
    * - 38
@@ -371,6 +372,11 @@ its severity, the fix, and the test or run that covers it. A cover marked
        the verifiers' word selects and enables. The ports' regions of
        ``flow/floorplan.py`` make the legaliser give up.
      - high
-     - None yet. The design needs fewer logic cells, regions that keep each
-       engine pair with its verifier, and copies of the widest enables.
-     - open. ``runs/pnr-full.md``
+     - The image is synthesized flat and placed by the static placer (82%
+       of the logic cells at 9953a52), the engine, dispatcher and verifiers
+       have register copies of their widest enables and resets, and the
+       synchronizers are kept apart in the flat image. router2 now comes
+       down to 11,465 overused wires at best; the verifiers, the control
+       unit and the dispatcher carry most of it.
+     - open. ``runs/pnr-full.md``, ``make engine-fanout``, ``make
+       dispatch-test``, ``make flow-image-check``
