@@ -651,7 +651,8 @@ card reset.
 when ``tok_ready`` reaches a register input, block RAM or output through
 more than one LUT or through a carry chain, or when a block RAM output
 reaches the read enable of a block RAM (``CEB``, ``OCEB``) through LUTs,
-carry cells or the read address of a LUT RAM. It counts the distinct flop
+carry cells or the read address of a LUT RAM. A PFUMX or L6MUX21 counts as
+a logic level like a LUT. It counts the distinct flop
 control sets (clock, clock enable, set or reset). It failed on the netlist
 before the token stage was rebuilt, where ``tok_ready`` passed up to five
 LUTs into the consumed offset and the prefetch queue, on a netlist edited
@@ -829,7 +830,7 @@ The paths that set the clocks were cut as follows.
        holds the stamp still, the end of the gap and the payload cycles are
        flops, and the credit period restarts in the preamble
 
-The figures of ``make port-ooc`` at 8e8b821 (post-route, nextpnr 0.11.1)
+The figures of ``make port-ooc`` on the working tree on e8330d3 (post-route, nextpnr 0.11.1)
 are below. Every seed meets every clock. The I/O cells are outside
 this run, and the crossings between the clocks are not timed by it.
 
@@ -841,25 +842,26 @@ this run, and the crossings between the clocks are not timed by it.
      - ``tx_clk`` (167)
      - ``eng_clk`` (120)
    * - 1
-     - 186.53
-     - 180.21
-     - 128.62
+     - 189.07
+     - 180.60
+     - 146.65
    * - 2
-     - 184.95
-     - 180.54
-     - 131.86
+     - 193.84
+     - 179.73
+     - 134.70
    * - 3
-     - 180.08
-     - 176.65
-     - 129.00
+     - 183.69
+     - 190.99
+     - 138.39
    * - 4
-     - 177.81
-     - 177.97
-     - 133.07
+     - 174.25
+     - 188.08
+     - 144.72
 
-The worst margin is on ``tx_clk`` (seed 3, 5.8%). A netlist made on the way
-to this one missed ``rx_clk`` and ``tx_clk`` on seed 3 (159.31 and
-160.51 MHz): the receive path ran from the byte count's comparison through
+The worst margin is on ``rx_clk`` (seed 4, 4.3%). The port of e8330d3 missed
+``tx_clk`` on seed 1 (163.11 MHz) with the same tools. An earlier netlist
+missed ``rx_clk`` and ``tx_clk`` on seed 3 (159.31 and 160.51 MHz): the
+receive path ran from the byte count's comparison through
 the destination check, and the transmit path from the last-byte flag of the
 FIFO into the enable of a saturating 6-bit byte index. Both are cut as the
 table above gives.
@@ -871,8 +873,8 @@ Resources
 full-design synthesis (``-noflatten -nowidelut``) and lists
 LUT4 equivalents per module, a carry cell counting as two LUT4 and a 16 × 4
 RAM as four. ``make port-synth`` gives the flattened totals against the
-budget for four ports. The first column below is the port of the previous
-release, the second the port now, both without ``-cmp2softlogic``.
+budget for four ports. The first column below is the port of e8330d3, the
+second the working tree on e8330d3, both without ``-cmp2softlogic``.
 
 .. list-table:: Per port, ``make port-units``
    :header-rows: 1
@@ -883,14 +885,14 @@ release, the second the port now, both without ``-cmp2softlogic``.
      - FF before
      - FF now
    * - two lane feeds
-     - 798
      - 674
-     - 416
+     - 660
+     - 308
      - 308
    * - two lane writers
-     - 486
      - 492
-     - 298
+     - 447
+     - 320
      - 320
    * - two token stages
      - 102
@@ -903,19 +905,19 @@ release, the second the port now, both without ``-cmp2softlogic``.
      - 428
      - 428
    * - ``rx_mac``
-     - 358
      - 322
-     - 245
+     - 297
+     - 235
      - 235
    * - ``tx_fifo``
-     - 381
      - 345
-     - 355
+     - 337
+     - 325
      - 325
    * - ``tx_mac``
-     - 440
      - 392
-     - 114
+     - 315
+     - 105
      - 105
    * - ``clock_monitor``
      - 85
@@ -923,48 +925,46 @@ release, the second the port now, both without ``-cmp2softlogic``.
      - 55
      - 55
    * - counters, LEDs, report and host crossings, reset synchronizers
-     - 378
      - 347
-     - 524
+     - 347
+     - 536
      - 536
    * - ``gig_port``, with the I/O cells' 2 LUT4 and 10 flops
-     - 3,326
      - 3,057
-     - 2,661
+     - 2,888
+     - 2,538
      - 2,538
    * - four ports (budget 10,000 LUT4)
-     - 13,304
      - 12,228
-     - 10,644
+     - 11,552
+     - 10,152
      - 10,152
 
 None of the reductions changes what the port does:
 
-* The feed's prefetch queue is a LUT RAM with two read ports instead of
-  five one-hot slots of flops, which also removes the AND-OR read of each
-  slot.
-* The feed reads the records frozen at a clock loss through the writer's
-  record multiplexer, and the end of the last record popped comes from the
-  head record alone.
-* The receive MAC decides that a frame is whole by counting the bytes after
-  its lane data, in place of a 16-bit sum of the length and a comparison
-  with the byte count.
-* The transmit MAC selects the Ethernet header and the stamp into one
-  register, and sends the FCS bytes through its CRC logic instead of a
-  separate shift. The preamble loads the CRC register with the value that
-  one fold of a zero byte turns into all ones (0xF0958FD9), so the first
-  destination byte meets the usual start value and the fold needs no
-  bypass.
-* The transmit FIFO counts frames in 10 bits, which the 16-byte output
-  header allows, instead of 13.
-* The activity LED stretch counts up from each event to its carry, so it
-  needs no comparison with zero and no reset.
+* Every comparison with a constant is built from gates (``less`` in
+  ``port_pkg``) instead of a carry chain: the frame length limits and the
+  lane data limit of the receive MAC, the stamp window, payload end, gap
+  and credit timer of the transmit MAC, the free space of the transmit
+  FIFO, and the record space of the writer. Yosys maps such a comparison to
+  a subtraction on carry cells when ``-cmp2softlogic`` is off.
+* The transmit MAC selects its 14 header bytes and 9 stamp bytes through
+  the slice multiplexers of ``ctl_mux`` (two LUT4 and a PFUMX for a 4:1
+  multiplexer, two of those and an L6MUX21 for 8:1). Without wide LUTs
+  the mapped selection took about 13 LUT4 a bit. Stamp bytes 0 to 6 are
+  never sent, so the generations byte is selected for all of them.
+* The writer's choice among the older commit, the skip, the commit and the
+  reset record is one ``ctl_mux`` of the four offsets, and the record kind
+  follows from its select.
 
-The two writers grow by 22 flops, because the credit limit is registered
-whole (lane writer above), and the reset synchronizers and the local
-transmit counter reset by 11 flops. The
-flattened ``port_core`` has 142 distinct flop control sets
-(``make port-boundary``).
+Each reduced module was compared with its version at e8330d3 by Yosys
+(``equiv_make``, ``equiv_simple`` and ``equiv_induct``), with ``ctl_mux``
+in its behavioural form. The header byte register of the transmit MAC
+differs in cycles in which it is not sent, so that module was compared at
+its outputs instead, over 70 cycles from reset with free inputs
+(``miter``, ``sat``), which covers the header and stamp of the first frame.
+The flop count is unchanged. The flattened ``port_core`` has 148 distinct
+flop control sets (``make port-boundary``), as at e8330d3.
 
 Three more reductions were considered and not made. The two CRC-32 units
 cannot be shared, because the receive one runs on RXC and the transmit one
@@ -976,12 +976,12 @@ of each record RAM (20 LUT4 equivalents) gives the committed offset and the
 lane reset in one cycle, and sharing the head port would cost a cycle of
 the token loop per record.
 
-The LUT budget is still missed by 22%, and the cause is the structure. Each
+The LUT budget is still missed by 16%, and the cause is the structure. Each
 port carries two complete lane pipelines (writer, record FIFO, feed, token
-stage and crossings, 1,564 LUT4 equivalents or 51% of the port), because
+stage and crossings, 1,505 LUT4 equivalents or 52% of the port), because
 each lane has its own credit loop. The eight 32-bit event counters take 256
 LUT4 equivalents of carry logic per port. The two CRC-32 units and the
-Ethernet header and stamp byte selection take most of the MAC logic, and the
+Ethernet header and stamp byte selection (104 LUT4) take most of the MAC logic, and the
 72-bit report comparison, which sends the reports only when they change, is
 most of the rest. None of these can go without cutting a register, a check
 or a frame of the specification.

@@ -4,12 +4,14 @@ PORT_JOBS := 2
 PORT_RTL := \
   rtl/montero_pkg.sv \
   rtl/port/port_pkg.sv \
+  rtl/ctl/ctl_cells.sv \
   rtl/reset_sync.sv \
   rtl/port/sync_bit.sv \
   rtl/port/gray_sync.sv \
   rtl/port/hold_sync.sv \
   rtl/io/rgmii_rx.sv \
   rtl/io/rgmii_tx.sv \
+  rtl/ctl/ctl_mux.sv \
   rtl/port/rx_mac.sv \
   rtl/port/lane_writer.sv \
   rtl/port/lane_feed.sv \

@@ -148,7 +148,7 @@ module lane_feed
 
   assign out_free    = tok_ready;
   assign queue_idle  = occupancy == 0 && !in_flight && !arriving;
-  assign entry_ready = occupancy != 0 && (head_end || occupancy >= 2);
+  assign entry_ready = occupancy != 0 && (head_end || occupancy[2:1] != 0);
 
   assign {head_end, head_entry} = queue[queue_head];
   assign next_marker = queue[3'(queue_head + 1'b1)][8];

@@ -155,7 +155,7 @@ module lane_writer
       if (within_credit && (!ahead || gap_room)) decision = ACT_WRITE;
     end else begin
       // a discarded frame leaves one skip, from the expected offset to the end of its entries
-      if (queue_clear && space >= 1) decision = ACT_DISCARD;
+      if (queue_clear && space != 0) decision = ACT_DISCARD;
     end
   end
 
@@ -213,11 +213,26 @@ module lane_writer
       else if (commit_pending) push_commit = 1'b1;
       else if (reset_pending)  push_reset  = 1'b1;
     end
+  end
 
-    if (pick_older)       record_data = {REC_COMMIT, older_to};
-    else if (pick_skip)   record_data = {REC_SKIP, skip_to};
-    else if (pick_commit) record_data = {REC_COMMIT, commit_to};
-    else                  record_data = {REC_RESET, expected};
+  // the record to push or show, older, skip, commit or reset in that order, through slice multiplexers
+  logic [1:0]  pick;
+  logic [15:0] pick_offset;
+
+  assign pick = {!pick_older && !pick_skip, !pick_older && (pick_skip || !pick_commit)};
+
+  ctl_mux #(.WIDTH(16), .SELECT_BITS(2)) record_mux (
+    .in     ({expected, commit_to, skip_to, older_to}),
+    .select (pick),
+    .out    (pick_offset)
+  );
+
+  always_comb begin
+    case (pick)
+      2'd1:    record_data = {REC_SKIP, pick_offset};
+      2'd3:    record_data = {REC_RESET, pick_offset};
+      default: record_data = {REC_COMMIT, pick_offset};
+    endcase
   end
 
   assign push           = room && !handed_over && waiting;
@@ -241,7 +256,7 @@ module lane_writer
     end else begin
       taken_seen <= record_taken;
       free       <= free_next;
-      room       <= free > (RECORD_BITS + 1)'(1) || free == (RECORD_BITS + 1)'(1) && (!push || taken_step)
+      room       <= less(16'd1, 16'(free)) || free == (RECORD_BITS + 1)'(1) && (!push || taken_step)
                     || free == 0 && taken_step;
     end
   end

@@ -42,6 +42,14 @@ package port_pkg;
     logic [15:0] committed;
   } lane_report_t;
 
+  // a < b in gates instead of a carry chain, so that a compare with a constant takes a few LUTs
+  function automatic logic less(logic [15:0] a, logic [15:0] b);
+    logic result;
+    result = 1'b0;
+    for (int i = 0; i < 16; i++) result = !a[i] && b[i] || a[i] == b[i] && result;
+    return result;
+  endfunction
+
   // "ahead of" in the 16-bit lane numbering is a difference from 1 to 32,767
   function automatic logic offset_ahead(logic [15:0] a, logic [15:0] b);
     logic [15:0] d;

@@ -73,7 +73,7 @@ module rx_mac
   logic [2:0]  tail;
   logic        length_over;
   assign good  = crc == CRC_RESIDUE && !errored;
-  assign whole = count >= 11'(MIN_FRAME) && count <= 11'(MAX_FRAME) && !length_over
+  assign whole = !less(16'(count), 16'(MIN_FRAME)) && less(16'(count), 16'(MAX_FRAME + 1)) && !length_over
                  && (header_length == 16'd0 || tail[2]);
 
   // control state
@@ -197,7 +197,7 @@ module rx_mac
         header_end   <= 16'(({header_offset, 1'b1} + {header_length, 1'b1}) >> 1);
         length_over  <= header_length[15:11] != 5'd0;
         header_data  <= header_kind == KIND_JOB_DATA && header_length != 16'd0
-                        && header_length <= 16'(MAX_LANE_DATA);
+                        && less(header_length, 16'(MAX_LANE_DATA + 1));
         header_reset <= header_kind == KIND_LANE_RESET;
       end
     end

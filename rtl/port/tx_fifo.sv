@@ -149,7 +149,7 @@ module tx_fifo #(
       end
 
       // ready and drained from the next state, so that neither has a reset or a decode in its path
-      wr_ready   <= !wr_flush && PW'(pointer_next - read_pointer) <= PW'(BYTES - 2);
+      wr_ready   <= !wr_flush && port_pkg::less(16'(PW'(pointer_next - read_pointer)), 16'(BYTES - 1));
       wr_drained <= wr_started_gray == (frames_next ^ (frames_next >> 1)) && !writing_next;
     end
   end

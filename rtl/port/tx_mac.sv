@@ -49,9 +49,8 @@ module tx_mac
 
   // stamp, at bytes 7 to 15 of the output header. The report crossing loads only while the MAC
   // is idle and not starting, so the report stays still for the whole frame.
-  logic [15:0][7:0] stamp_bytes;
+  logic [15:7][7:0] stamp_bytes;
   always_comb begin
-    stamp_bytes     = '0;
     stamp_bytes[7]  = {report[0].generation, report[1].generation};
     stamp_bytes[8]  = report[0].credit_limit[15:8];
     stamp_bytes[9]  = report[0].credit_limit[7:0];
@@ -90,9 +89,43 @@ module tx_mac
     else                                                                          index_ahead <= 4'd1;
   end
 
+  // header and stamp bytes through the hand-placed slice multiplexers of ctl_mux. Stamp bytes 0 to
+  // 6 are never sent, so the generations byte stands in for all of them.
+  logic [7:0] ethernet_low;
+  logic [7:0] ethernet_middle;
+  logic [7:0] ethernet_high;
+  logic [7:0] stamp_high;
+  logic [7:0] header_next;
+
+  ctl_mux #(.WIDTH(8), .SELECT_BITS(3)) ethernet_low_mux (
+    .in     (ethernet_bytes[7:0]),
+    .select (ethernet_next[2:0]),
+    .out    (ethernet_low)
+  );
+
+  ctl_mux #(.WIDTH(8), .SELECT_BITS(2)) ethernet_middle_mux (
+    .in     (ethernet_bytes[11:8]),
+    .select (ethernet_next[1:0]),
+    .out    (ethernet_middle)
+  );
+
+  assign ethernet_high = ethernet_next[2] ? ethernet_bytes[12 + ethernet_next[0]] : ethernet_middle;
+
+  ctl_mux #(.WIDTH(8), .SELECT_BITS(3)) stamp_mux (
+    .in     (stamp_bytes[15:8]),
+    .select (index_ahead[2:0]),
+    .out    (stamp_high)
+  );
+
+  ctl_mux #(.WIDTH(8), .SELECT_BITS(2)) header_mux (
+    .in     ({stamp_high, stamp_bytes[7], ethernet_high, ethernet_low}),
+    .select ({state == PAYLOAD, state == PAYLOAD ? index_ahead[3] : ethernet_next[3]}),
+    .out    (header_next)
+  );
+
   always_ff @(posedge clk) begin
-    header_byte   <= state == PAYLOAD ? stamp_bytes[index_ahead] : ethernet_bytes[ethernet_next];
-    stamped       <= state == PAYLOAD && index >= 11'd6 && index <= 11'd14;
+    header_byte   <= header_next;
+    stamped       <= state == PAYLOAD && !less(16'(index), 16'd6) && less(16'(index), 16'd15);
     credit_kind   <= state == PAYLOAD && index == 11'd3;
   end
 
@@ -142,7 +175,7 @@ module tx_mac
   assign index_restart = state == IDLE
                          || state == PREAMBLE && index == 11'd7
                          || state == ETHERNET && index == 11'(ETH_HEADER - 1)
-                         || state == PAYLOAD && payload_done && index >= 11'(MIN_PAYLOAD - 1)
+                         || state == PAYLOAD && payload_done && !less(16'(index), 16'(MIN_PAYLOAD - 1))
                          || state == PAD && index == 11'(MIN_PAYLOAD - 1);
 
   always_ff @(posedge clk or posedge rst) begin
@@ -170,12 +203,12 @@ module tx_mac
       folded_byte <= frame_byte;
 
       // idle with the gap over, as a flop
-      can_start <= state == IDLE && !(start_data || start_credit) && gap_left <= 4'd1;
+      can_start <= state == IDLE && !(start_data || start_credit) && less(16'(gap_left), 16'd2);
 
       // a flop that is high exactly in the payload cycles of a data frame
       taking <= !credit_frame && (state == ETHERNET && index == 11'(ETH_HEADER - 1) || state == PAYLOAD && !rd_last);
       if (timer != 0) timer <= timer - 1'b1;
-      timer_zero <= state != PREAMBLE && timer <= $bits(timer)'(1);
+      timer_zero <= state != PREAMBLE && less(16'(timer), 16'd2);
 
       // the report crossing delivers only values that differ from the last one sent
       if (start_data || start_credit) report_changed <= 1'b0;
@@ -214,7 +247,7 @@ module tx_mac
         PAYLOAD: begin
           tx_data <= frame_byte;
           crc     <= crc_now;
-          if (payload_done && index < 11'(MIN_PAYLOAD - 1)) state <= PAD;
+          if (payload_done && less(16'(index), 16'(MIN_PAYLOAD - 1))) state <= PAD;
           else if (payload_done)                           state <= FCS;
         end
 

@@ -6,7 +6,9 @@ import json
 import sys
 from collections import defaultdict
 
-LOGIC = {"LUT4": ("A", "B", "C", "D"), "CCU2C": ("A0", "B0", "C0", "D0", "A1", "B1", "C1", "D1", "CIN")}
+# the slice multiplexers count as a logic level each, like a LUT
+LOGIC = {"LUT4": ("A", "B", "C", "D"), "CCU2C": ("A0", "B0", "C0", "D0", "A1", "B1", "C1", "D1", "CIN"),
+         "PFUMX": ("ALUT", "BLUT", "C0"), "L6MUX21": ("D0", "D1", "SD")}
 STORAGE = {"TRELLIS_FF", "DP16KD", "TRELLIS_DPR16X4", "ODDRX1F"}
 IGNORED = {"$scopeinfo", "$specify2", "$specify3"}
 READY_LEVELS = 1
