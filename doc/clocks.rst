@@ -250,8 +250,16 @@ Clock crossings
      -
    * - ``rx_clk[n]``, ``tx_clk``, ``eng_clk``
      - ``ctl_clk``
-     - counters and status
-     - snapshot with request and acknowledge
+     - counters, as one shadow per domain, and status
+     - snapshot with request and acknowledge, the shadow read only after the
+       acknowledge
+     -
+   * - ``ctl_clk``
+     - ``eng_clk``, ``rx_clk[n]``, ``tx_clk``
+     - counter select of each domain
+     - quasi-static, loaded only while the domain's handshake is idle and
+       held from a cycle before the request until the acknowledge has
+       fallen, sampled without a synchronizer (checked in simulation)
      -
    * - ``ctl_clk``
      - ``eng_clk``, ``rx_clk[n]``, ``tx_clk``

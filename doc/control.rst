@@ -3,7 +3,9 @@ Control and flash loader
 
 The control unit runs on ``ctl_clk`` (50 MHz). ``ctl_top`` holds the
 board-controller SPI slave, the register bank, the MDIO master of both PHY
-buses and the crossings that carry counters in and configuration out. The
+buses and the crossings that carry counters in and configuration out.
+``ctl_stats``, beside it in ``montero_top``, picks the counter of a read in
+the counter's own domain. The
 flash loader (``flash_loader``, ``ctl_clk``) reads the dictionary image from
 the configuration flash and checks it, and the installer
 (``dict_installer``, ``eng_clk``) writes it into the dictionary. An asynchronous FIFO of 16
@@ -81,77 +83,96 @@ most one copy nonzero, a LUT4 ORs four copies, and the slice muxes above
 pick the leaf that holds the addressed one. The 18 copies fill five leaves.
 Only the seven copies of the first two leaves (``JOB_TIMEOUT``,
 ``MDIO_CMD``, ``ID`` and the four ``PORT_MAC_LO``) have bits above 15, so
-those bits take two LUT4 each and the lower bits six. The result is the last
-input of the counter gather tree below, whose output the SPI slave loads at
-the 31st rising edge.
+those bits take two LUT4 each and the lower bits six. The result is an
+input of the read mux below, whose output the SPI slave loads at the 31st
+rising edge.
 
 Counter snapshots
 -----------------
 
-Every counter has a 32-bit shadow register in its own domain, and one
-``stat_snapshot`` serves each source domain (engine, transmit, and each
-receive port). A counter read starts a snapshot when the address is
-complete. The register bank holds the counter's domain (one-hot) and its
-number within the domain in ``ctl_clk`` from the start of the access, and
-raises the request of the domain once that domain's previous handshake has
-returned to idle. The source side captures the counter into its shadow on
-the first edge that sees the request and raises the acknowledge. The
-handshake has four phases, so a reset on either side returns it to idle. The
-round trip takes at most five ``ctl_clk`` and four source cycles, about
-150 ns, well inside the 700 ns between the address and the data.
+Each source domain (engine, transmit, and each receive port) has one 32-bit
+shadow register, and the counter of a read is picked in its own domain
+before it is captured, so only the six shadows reach ``ctl_top``.
+``ctl_stats`` holds the source side: a ``stat_group`` per unit picks one
+counter of that unit, and a ``stat_snapshot`` per domain ORs its groups into
+the shadow and answers the request. ``ctl_top`` holds the other side, a
+``stat_request`` per domain.
 
-Only the selected shadow loads. Above eight counters a domain decodes the
-select into two one-hot ``ctl_clk`` registers for the load enables, and with
-fewer counters it compares the select directly. The request is passed on a
-``ctl_clk`` cycle late, so the load enables have settled when it reaches
-the source. The select and domain change only at the start of an access and
-are steady from the request to the acknowledge. The shadows have no reset
-and keep their last capture, so a shadow of a receive domain that has lost
-its clock still holds a value.
-
-The load enables also gate the shadows into the gather tree, so every
-gated shadow but the selected one is zero. The gated shadows of one source
-are ORed beside it into one word: the six of each engine, the nine of each
-port (its five receive counters, its three transmit counters and
-``LANE_STATE``, from three domains) and the twelve dispatcher counters. The
-placer then keeps each shadow near its counter, in the tiles of that
-counter's clock, and only one word per source crosses the device. Earlier
-versions held every unselected shadow at zero by an asynchronous clear per
-domain and ORed four shadows of different sources in each leaf. That pulled
-about 3,000 flip-flops of six clocks and their own clear nets into one
-place, and nextpnr could not legalise them (``runs/pnr-full.md``,
-:doc:`design_review` finding 34).
-
-``ctl_gather`` ORs four such words in one LUT4 (a leaf) and joins
-up to eight leaves through a PFUMX and two levels of L6MUX21, which cost no
-LUT. A group mux of two LUT4 per bit then picks the tree or the register
-read data. Until the snapshot is done the register bank points the group
-mux at the register read data, which is zero for a counter, so a snapshot
-that has not completed by the 31st rising edge reads as zero.
-
-.. list-table:: Leaves, eight engines
+.. list-table:: Groups and members
    :header-rows: 1
 
-   * - Leaf
-     - Members
-   * - 0
-     - Engines 0 to 3, each the OR of its ``ENG_*`` shadows (engine counter
-       *k* × ``ENGINES`` + *e* for kind *k*, 0 jobs to 5 stall job)
-   * - 1
-     - Engines 4 to 7
-   * - 2
-     - Ports 0 to 3, each the OR of ``RX_FRAMES``, ``RX_FCS_ERRORS``,
-       ``RX_DROPPED``, ``RX_GAPS``, ``RX_LANE_RESETS``, ``TX_FRAMES``,
-       ``TX_CREDIT_FRAMES``, ``CLOCK_LOSSES`` and ``LANE_STATE`` of the port
-   * - 3
-     - The dispatcher: ``JOB_BINDS`` and ``GAP_REPORTS`` of ports 0 to 3,
-       ``ABORT_GAP``, ``ABORT_RESET``, ``ABORT_TIMEOUT`` and ``ABORT_CLOCK``
+   * - Domain
+     - Group
+     - Members, in select order
+   * - eng
+     - 0 to ``ENGINES`` − 1, one per engine
+     - ``ENG_JOBS``, ``ENG_BYTES``, ``ENG_STALL_VERIFY``,
+       ``ENG_STALL_INPUT``, ``ENG_STALL_OUTPUT``, ``ENG_STALL_JOB``
+   * - eng
+     - ``ENGINES``, dispatcher ports
+     - ``JOB_BINDS`` of ports 0 to 3, ``GAP_REPORTS`` of ports 0 to 3
+   * - eng
+     - ``ENGINES`` + 1, dispatcher causes
+     - ``ABORT_GAP``, ``ABORT_RESET``, ``ABORT_TIMEOUT``, ``ABORT_CLOCK``
+   * - eng
+     - ``ENGINES`` + 2, lanes
+     - ``LANE_STATE`` of ports 0 to 3
+   * - tx
+     - 0 to 3, one per port
+     - ``TX_FRAMES``, ``TX_CREDIT_FRAMES``, ``CLOCK_LOSSES``
+   * - rx *n*
+     - 0
+     - ``RX_FRAMES``, ``RX_FCS_ERRORS``, ``RX_DROPPED``, ``RX_GAPS``,
+       ``RX_LANE_RESETS``
 
-With one engine, leaf 0 holds engine 0 alone, then the ports and the
-dispatcher follow as leaves 1 and 2. ``ctl_mux`` builds the
-group mux from LUT4, PFUMX and L6MUX21 cells in synthesis, and
-``ctl_gather`` its leaves and trees. Simulation uses plain descriptions, and
-``mux_check.sh`` compares the two on random inputs.
+The register bank decodes a counter's address into its domain, group and
+member when the address is complete, and keeps them. Once the domain's
+handshake is idle (request, registered request and synchronized acknowledge
+all low), ``stat_request`` loads the group, one-hot, and the member into the
+domain's own select registers, and the request rises in the same cycle. The
+request leaves for the source one ``ctl_clk`` cycle later from a flip-flop,
+so the select has settled before the source can see the request, and the
+select does not change again until the handshake is idle. The select
+therefore crosses without a synchronizer. Each group samples it into its
+own copy on every source edge, and the copy has settled by the time the
+request has passed its 2-flop synchronizer. In simulation ``stat_request``
+stops the run when a domain's select changes in the cycle after one in
+which its request, registered request or acknowledge was high.
+
+A group registers the picked counter on every source edge and is cleared
+(a synchronous reset of its flip-flops) while it is not selected, so the OR
+of a domain's groups is the selected counter. A receive domain has a single
+group, which feeds its shadow without a register or a clear. The source
+captures the OR into the shadow in the cycle after it sees the request and
+raises the acknowledge on the same edge. The handshake has four phases, so
+a reset on either side returns it to idle. The round trip takes at most five
+``ctl_clk`` and four source cycles, about 150 ns, well inside the 700 ns
+between the address and the data, and the value captured is one that the
+counter held at most two source cycles before the acknowledge. The shadows
+have no reset and keep their last capture. The group copies of the select
+carry ``keep``, because the flat netlist would otherwise merge the equal
+copies of different groups into one register driving every group.
+
+``ctl_top`` picks the read data with an 8:1 mux built from LUT4, PFUMX and
+L6MUX21 cells (``ctl_mux``). Its inputs 0 to 5 are the shadows of the
+engine domain, the transmit domain and receive domains 0 to 3, and inputs 6
+and 7 the register read data. Until the snapshot is done the register bank
+points the mux at the register read data, which is zero for a counter, so a
+snapshot that has not completed by the 31st rising edge reads as zero. A
+request to a domain whose clock has stopped therefore reads as zero, and
+the next read of that domain waits until the source has answered and
+dropped its acknowledge.
+
+The counter bits of a group meet only that group's member mux, which the
+placer can keep beside the unit, and only one word per group crosses to its
+domain's shadow. ``ctl_top`` receives 192 shadow bits and six acknowledges
+and sends 32 select bits and six requests, where it used to receive the
+3,072 counter bits and hold a shadow for each of them. The member muxes are
+split at the largest power of two (a 6:1 mux is a 4:1 slice and a 2:1 LUT4
+joined by one more LUT4), so a group of five costs three LUT4 a bit rather
+than four. ``ctl_mux`` builds its muxes from cells in synthesis, simulation uses
+the plain description, and ``mux_check.sh`` compares the two on random
+inputs.
 
 MDIO
 ----
@@ -305,20 +326,28 @@ Clock crossings
      - pins
      - ctl
      - 2-flop synchronizer
-   * - counter select and domain, as shadow clears and load enables
+   * - counter select of each domain (group one-hot and member)
      - ctl
      - eng, tx, rx *n*
-     - asynchronous clear of the domain's shadows from a flip-flop, and load
-       enables steady from before the request until after the acknowledge
-   * - counters, 32 bits each, through their shadows
+     - quasi-static: ``stat_request`` loads it only while the handshake is
+       idle, one cycle before the request leaves, and holds it until the
+       acknowledge has fallen; each ``stat_group`` samples it into its own
+       copy without a synchronizer (checked in simulation by
+       ``stat_request``)
+   * - counter request and acknowledge of each domain
+     - ctl, and eng, tx, rx *n*
+     - each other
+     - ``stat_snapshot`` and ``stat_request``, four-phase, a 2-flop
+       synchronizer each way
+   * - counter shadow of each domain (32 bits)
      - eng, tx, rx *n*
      - ctl
-     - ``stat_snapshot``, four-phase request and acknowledge, the shadow read
-       through ``ctl_gather`` only after the acknowledge
+     - held value, read through the read mux only after the acknowledge
    * - ``port_mac_rx``, ``port_mac_tx`` (48 bits each)
      - ctl
      - rx *n*, tx
-     - ``ctl_hold_crossing``, held value with a stable flag and acknowledge
+     - ``ctl_hold_crossing``, one held value per port for both domains, with
+       a stable flag to each and an acknowledge from each
    * - ``job_timeout`` (32 bits)
      - ctl
      - eng
@@ -337,12 +366,18 @@ Clock crossings
      - ``image_fifo``, Gray-coded pointers stepping by one, cleared on both
        sides by a handshake before either side moves
 
-``ctl_hold_crossing`` changes its held value only after the destination has
-acknowledged that it stopped sampling, and the destination samples while it
-sees the stable flag. A destination reset therefore ends with the held value
-sampled again. In ``image_fifo`` a reset on either side raises that side's
-clear flag, and the flag falls only after the other side has held its
-pointer at zero and acknowledged. The testbench builds every synchronizer a
+``ctl_hold_crossing`` changes its held value only after every destination
+has acknowledged that it stopped sampling, and a destination samples while
+it sees the stable flag. A destination reset therefore ends with the held
+value sampled again. A destination in reset holds its acknowledge low, so it
+never holds up the other one. The receive and transmit domains of a port
+share one held copy of its MAC address, and a receive domain whose RXC has
+stopped is held in reset by the port, so a lost clock does not hold up the
+transmit side either.
+
+In ``image_fifo`` a reset on either side raises that side's clear flag, and
+the flag falls only after the other side has held its pointer at zero and
+acknowledged. The testbench builds every synchronizer a
 second time with ``SIM_RANDOM_SYNC``, which resolves a changed input on the
 first or the second edge at random.
 
@@ -440,6 +475,52 @@ Ports
      - out, 32
      - eng
      - ``JOB_TIMEOUT`` in microseconds
+   * - ``stat_eng_groups``, ``stat_eng_member``
+     - out, ``ENGINES`` + 3, 3
+     - ctl
+     - select of the engine domain, group one-hot
+   * - ``stat_tx_groups``, ``stat_tx_member``
+     - out, 4, 2
+     - ctl
+     - select of the transmit domain, group one-hot
+   * - ``stat_rx_groups``, ``stat_rx_member``
+     - out, 4, 4 × 3
+     - ctl
+     - select of each receive domain (its one group bit is not used)
+   * - ``stat_req``
+     - out, 6
+     - ctl
+     - snapshot request of the engine, transmit and receive domains 0 to 3
+   * - ``stat_ack``
+     - in, 6
+     - eng, tx, rx *n*
+     - snapshot acknowledge of each domain
+   * - ``stat_shadow``
+     - in, 6 × 32
+     - eng, tx, rx *n*
+     - shadow of each domain, read after its acknowledge
+
+.. list-table:: ``ctl_stats`` (parameter ``ENGINES``, 8)
+   :header-rows: 1
+
+   * - Port
+     - Direction, width
+     - Domain
+     - Function
+   * - ``eng_clk``, ``eng_rst``, ``tx_clk``, ``tx_rst``, ``rx_clk``,
+       ``rx_rst``
+     - in
+     - eng, tx, rx *n*
+     - clocks and resets of the source domains
+   * - ``eng_groups``, ``eng_member``, ``tx_groups``, ``tx_member``,
+       ``rx_groups``, ``rx_member``
+     - in
+     - ctl
+     - the selects of ``ctl_top``
+   * - ``stat_req``, ``stat_ack``, ``stat_shadow``
+     - in, out, out
+     - ctl, source
+     - the handshakes and shadows of ``ctl_top``
    * - ``rx_frames``, ``rx_fcs_errors``, ``rx_dropped``, ``rx_gaps``,
        ``rx_lane_resets``
      - in, 4 × 32
@@ -544,9 +625,9 @@ Synthesis figures
 -----------------
 
 ``make ctl-synth`` synthesizes each module alone with the options of the
-whole-design synthesis (hierarchy kept, ``-nowidelut``),
-counts LUT4, two per CCU2C and four per 16 × 4 RAM, and fails when a unit
-is over its budget. The figures of this chapter were taken with ``-cmp2softlogic`` as well, before that option was dropped from the flow because Yosys 0.69 maps it wrongly (:doc:`testbench`), and have not been taken again without it.
+whole-design synthesis (hierarchy kept, ``-nowidelut``), counts LUT4, two
+per CCU2C and four per 16 × 4 RAM, and fails when a unit is over its
+budget. The figures below were taken on the working tree on e8330d3.
 
 .. list-table::
    :header-rows: 1
@@ -555,16 +636,16 @@ is over its budget. The figures of this chapter were taken with ``-cmp2softlogic
      - LUT4
      - Flip-flops
      - Budget
-   * - ``ctl_top``, eight engines
-     - 1,493
-     - 4,899
+   * - ``ctl_top`` and ``ctl_stats``, eight engines
+     - 691 + 2,107 = 2,798
+     - 1,628 + 762 = 2,390
      - 1,500
-   * - ``ctl_top``, one engine
-     - 1,162
-     - 3,547
+   * - ``ctl_top`` and ``ctl_stats``, one engine
+     - 692 + 1,108 = 1,800
+     - 1,620 + 510 = 2,130
      - 1,500
    * - ``flash_loader`` with ``image_fifo``
-     - 416
+     - 446
      - 217
      -
    * - ``dict_installer``
@@ -572,72 +653,82 @@ is over its budget. The figures of this chapter were taken with ``-cmp2softlogic
      - 73
      -
    * - loader and installer
-     - 586
+     - 616
      - 290
      - 800
 
-The counters set the size of ``ctl_top``. The 96 counters of the
-eight-engine build bring 3,072 bits into the unit. A multiplexer takes at
-most two data bits per LUT4 (a slice selects four inputs with two LUT4 and
-its PFUMX), so reading the counters through multiplexers needs at least
-1,536 LUT4, more than the budget on its own. No logic that combines the
-bits can take fewer than 3,072 / 4 = 768 LUT4, and the gather tree reaches
-that figure by holding every unselected counter at zero, which lets a LUT4
-take four data bits while the slice muxes above the leaves cost nothing.
-The register read path is built the same way. The cost is a shadow
-flip-flop for every counter bit and a copy of every readable register, for
-which the budget has no row.
+The counters set the size of the unit. The 96 counters of the eight-engine
+build are 3,072 bits, and a mux takes at most two data bits per LUT4 (a
+slice selects four inputs with two LUT4 and its PFUMX), so picking one of
+them needs at least 1,536 LUT4, more than the budget on its own. The member
+groups come to 1,935 LUT4, because a group of six, five or three members
+costs as much as one of eight or four, and the ORs of the groups add 160.
+Holding every unselected counter at zero would let a LUT4 take four data
+bits, but that needs a shadow flip-flop for every counter bit in the
+counter's domain, which is what the unit had before (2,980 LUT4 and 5,005
+flip-flops on e8330d3, its gating built in LUTs, with 3,072 counter nets
+into ``ctl_top``).
 
-.. list-table:: ``ctl_top`` by part, eight engines
+.. list-table:: By part, eight engines
    :header-rows: 1
 
    * - Part
      - LUT4
      - Flip-flops
-   * - counter leaves, 24 × 32
-     - 768
+   * - engine domain groups (eight engines, dispatcher ports and causes,
+       lanes), with their select copies
+     - 1,291
+     - 394
+   * - transmit groups
+     - 260
+     - 140
+   * - receive member muxes
+     - 384
+     - 12
+   * - domain ORs, shadows, capture and request synchronizers
+     - 172
+     - 216
+   * - select registers, requests and acknowledge synchronizers
+     - 25
+     - 42
+   * - read mux
+     - 128
      -
-   * - group mux
-     - 64
-     -
-   * - shadows and their clears (engine 82, transmit 21, receive 28)
-     - 131
-     - 3,101
    * - register bank, with the register copies
-     - 186
+     - 187
      - 662
    * - register read tree
      - 128
      -
    * - SPI slave
-     - 96
+     - 107
      - 133
    * - MDIO master
-     - 75
+     - 79
      - 34
    * - crossings of the MAC addresses and ``JOB_TIMEOUT``
-     - 27
-     - 859
+     - 19
+     - 659
    * - synchronizers and glue
      - 18
-     - 110
+     - 98
 
-The leaves are at the floor and the group mux joins the three trees and the
-register read data. What remains is the register bank and the interfaces,
-and the unit is 7 LUT4 inside its budget.
+The first four rows are ``ctl_stats`` and the rest ``ctl_top``. Without the
+counters the unit is 691 LUT4, inside its budget.
 
 Out-of-context timing
 ---------------------
 
 ``make ctl-ooc`` places and routes ``ctl_ooc`` alone out of context on
 seeds 1 to 4, which run side by side under ``make -j``. ``ctl_ooc`` holds
-``ctl_top`` (eight engines), ``flash_loader`` and ``dict_installer`` and
-registers every input from another unit and every output on its own
-domain's clock, so the paths through the unit start and end at flip-flops.
-``ctl_clk`` is constrained to 67 MHz, a third above 50 MHz, ``eng_clk`` to
-120 MHz and ``tx_clk`` and the receive clocks to 167 MHz, the targets of the
-units that own those domains. The target fails unless every seed meets every
-clock.
+``ctl_top`` (eight engines), ``ctl_stats``, ``flash_loader`` and
+``dict_installer`` and registers every input from another unit and every
+output on its own domain's clock, so the paths through the unit start and
+end at flip-flops. ``ctl_clk`` is constrained to 67 MHz, a third above
+50 MHz, ``eng_clk`` to 120 MHz and ``tx_clk`` and the receive clocks to
+167 MHz, the targets of the units that own those domains. The target fails
+unless every seed meets every clock. The figures below were taken on the
+working tree on e8330d3.
 
 .. list-table:: Maximum frequency in MHz (``make ctl-ooc``)
    :header-rows: 1
@@ -653,36 +744,38 @@ clock.
      - 167
      - 167
    * - 1
-     - 117.4
-     - 157.1
-     - 249.4
-     - 245.8, 244.7, 227.6, 240.3
+     - 107.8
+     - 160.3
+     - 314.0
+     - 297.1, 295.3, 329.8, 293.3
    * - 2
-     - 117.8
-     - 151.6
-     - 292.8
-     - 291.3, 275.5, 278.2, 290.5
+     - 106.1
+     - 166.8
+     - 315.3
+     - 316.3, 290.2, 284.3, 309.6
    * - 3
-     - 107.2
-     - 155.4
-     - 244.1
-     - 262.8, 257.3, 247.5, 256.7
+     - 114.4
+     - 161.3
+     - 306.7
+     - 332.9, 302.4, 312.8, 327.7
    * - 4
-     - 120.9
-     - 161.1
-     - 259.8
-     - 288.3, 298.2, 283.9, 267.7
+     - 110.4
+     - 154.5
+     - 296.6
+     - 298.2, 326.1, 304.2, 301.1
 
 The worst ``ctl_clk`` path on seed 1 runs from a synchronized read pointer of
-``image_fifo`` through the FIFO's clear logic to the loader's result
-registers (8.52 ns), and the worst ``eng_clk`` path from the FIFO's read
-pointer to ``dict_valid`` (6.36 ns). In the source domains the worst path is
-the capture enable of the shadows, 4.4 ns at most.
+``image_fifo`` through the FIFO's level to the loader's flash clock enable
+(9.28 ns), and the worst ``eng_clk`` path from the synchronized write
+pointer to ``dict_valid`` (6.24 ns). In the transmit and receive domains the worst path
+on seed 1 runs from a group's member copy through its mux to the group
+register or the shadow (3.41 ns).
 
 nextpnr reports but does not constrain the paths between domains. On seed 1
-the shadow clears take at most 4.8 ns from ``ctl_clk`` and the gather tree at
-most 5.4 ns from a shadow to the SPI slave, both far inside the cycles that
-the handshake leaves them.
+the select and the held values take at most 1.4 ns from ``ctl_clk`` to the
+first register of their destination, and the read mux at most 2.9 ns from a
+shadow to the SPI slave, both far inside the cycles that the handshakes
+leave them.
 
 Tests
 -----
@@ -697,9 +790,12 @@ with ``mbr-image build --verify-byte``, which sets bytes of the serialized
 list and recomputes the CRC, so only the loader's verify list check can
 reject them. The testbench derives the expected state, ``LOAD_STATUS`` and
 the last byte read from the image bytes by the rules of :doc:`interface`.
-``make ctl-mutants`` plants a fault in a copy of each of 16 places in the
-design and checks that a test fails on each, and tries the lint and the
-budget check on bad input.
+The check of the counter select in ``stat_request`` runs in every test,
+and in the top-level testbench. ``make ctl-mutants`` plants a fault in a
+copy of each of 18 places in the design and checks that a test fails on
+each, and tries the lint and the budget check on bad input. One of them
+loads the select without waiting for the domain to be idle, which the check
+of the select stops in ``spi_in_reset``.
 
 .. list-table::
    :header-rows: 1
@@ -712,7 +808,8 @@ budget check on bad input.
    * - ``spi_in_reset``
      - status 0x01 in every domain and for ``CONTROL`` bits 0 and 1, the
        new counters of a domain in reset, nothing written, other domains
-       unaffected
+       unaffected, a MAC address written while one domain of its port is in
+       reset reaching the other at once and that one when its reset ends
    * - ``spi_first_cycle``
      - an access whose CS_N falls in the first ``ctl_clk`` cycle after each
        domain's reset ends, one whose address completes as a reset ends, the

@@ -39,7 +39,7 @@ until the transfer.
      - ``rtl/ctl/``
    * - SPI slave, register bank, MDIO, statistics
      - ``ctl_top`` (``spi_slave``, ``reg_bank``, ``mdio_master``,
-       ``stat_snapshot``)
+       ``stat_request``), ``ctl_stats`` (``stat_group``, ``stat_snapshot``)
      - ``rtl/ctl/``
    * - Shared types and sizes
      - ``montero_pkg``

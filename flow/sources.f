@@ -4,11 +4,11 @@ rtl/engine/engine_pkg.sv
 rtl/port/port_pkg.sv
 rtl/clock_gen.sv
 rtl/ctl/ctl_cells.sv
-rtl/ctl/ctl_gather.sv
 rtl/ctl/ctl_gather_part.sv
 rtl/ctl/ctl_gather_tree.sv
 rtl/ctl/ctl_hold_crossing.sv
 rtl/ctl/ctl_mux.sv
+rtl/ctl/ctl_stats.sv
 rtl/ctl/ctl_sync.sv
 rtl/ctl/ctl_top.sv
 rtl/ctl/dict_installer.sv
@@ -17,6 +17,8 @@ rtl/ctl/image_fifo.sv
 rtl/ctl/mdio_master.sv
 rtl/ctl/reg_bank.sv
 rtl/ctl/spi_slave.sv
+rtl/ctl/stat_group.sv
+rtl/ctl/stat_request.sv
 rtl/ctl/stat_snapshot.sv
 rtl/dict/dict_arbiter.sv
 rtl/dict/dict_config.sv

@@ -6,7 +6,7 @@ CTL_LINT_CFG  := sim/unit/ctl/lint.vlt
 CTL_MODEL_LIB := $(BUILD)/model/libmbrmodel.a
 CTL_MODEL_BIN := $(BUILD)/model/bin
 CTL_CELLS     := $(shell yosys-config --datdir 2>/dev/null)/ecp5/cells_bb.v
-CTL_TOPS      := ctl_top flash_loader dict_installer
+CTL_TOPS      := ctl_top ctl_stats flash_loader dict_installer
 CTL_IMAGES    := $(CTL_DIR)/images
 CTL_JOBS      ?= 3
 
@@ -134,7 +134,7 @@ CTL_SYNTH := -noflatten -nowidelut
 
 ctl-synth:
 	@mkdir -p $(CTL_DIR)/synth
-	set -e; for run in ctl_top:8 ctl_top:1 flash_loader:0 dict_installer:0; do \
+	set -e; for run in ctl_top:8 ctl_top:1 ctl_stats:8 ctl_stats:1 flash_loader:0 dict_installer:0; do \
 	  top=$${run%:*}; engines=$${run#*:}; name=$$top; params=; \
 	  if [ $$engines != 0 ]; then name=$${top}_e$$engines; params="-G ENGINES=$$engines"; fi; \
 	  yosys -q -l $(CTL_DIR)/synth/$$name.log -p "read_slang -v $(CTL_CELLS) $(CTL_RTL) --top $$top $$params \
@@ -142,8 +142,8 @@ ctl-synth:
 	    tee -q -o $(CTL_DIR)/synth/$$name.txt stat -top $$top; tee -q -o $(CTL_DIR)/synth/$$name.json stat -json -top $$top"; \
 	done
 	python3 sim/unit/ctl/lut_budget.py \
-	  --budget "registers, SPI, MDIO, statistics=1500:$(CTL_DIR)/synth/ctl_top_e8.json" \
-	  --budget "the same, one engine=1500:$(CTL_DIR)/synth/ctl_top_e1.json" \
+	  --budget "registers, SPI, MDIO, statistics=1500:$(CTL_DIR)/synth/ctl_top_e8.json,$(CTL_DIR)/synth/ctl_stats_e8.json" \
+	  --budget "the same, one engine=1500:$(CTL_DIR)/synth/ctl_top_e1.json,$(CTL_DIR)/synth/ctl_stats_e1.json" \
 	  --budget "flash loader and image check=800:$(CTL_DIR)/synth/flash_loader.json,$(CTL_DIR)/synth/dict_installer.json" \
 	  > $(CTL_DIR)/synth/budget.txt; status=$$?; cat $(CTL_DIR)/synth/budget.txt; exit $$status
 

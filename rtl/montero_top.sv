@@ -153,6 +153,14 @@ module montero_top
   logic [31:0]               stat_gap_ends, stat_reset_ends, stat_timeout_ends, stat_clock_ends;
   logic [7:0]                load_status;
 
+  logic [ENGINES+2:0]        stat_eng_groups;
+  logic [2:0]                stat_eng_member;
+  logic [PORTS-1:0]          stat_tx_groups, stat_rx_groups;
+  logic [1:0]                stat_tx_member;
+  logic [PORTS-1:0][2:0]     stat_rx_member;
+  logic [2+PORTS-1:0]        stat_req, stat_ack;
+  logic [2+PORTS-1:0][31:0]  stat_shadow;
+
   ctl_top #(.ENGINES(ENGINES)) control (
     .ctl_clk, .ctl_rst, .eng_clk, .eng_rst, .tx_clk, .tx_rst, .rx_clk, .rx_rst,
     .bc_sck, .bc_cs_n, .bc_mosi, .bc_miso(bc_miso_out), .bc_miso_oe, .bc_int_n,
@@ -162,11 +170,22 @@ module montero_top
     .pll0_locked, .pll1_locked, .rx_clock_present, .bind_hold,
     .dict_state, .load_done, .load_failed, .reload_request,
     .eng_reset_request, .tx_reset_request, .port_enable, .port_enable_tx, .port_mac_rx, .port_mac_tx, .job_timeout,
+    .stat_eng_groups, .stat_eng_member, .stat_tx_groups, .stat_tx_member, .stat_rx_groups, .stat_rx_member,
+    .stat_req, .stat_ack, .stat_shadow,
+    .load_status
+  );
+
+  // counter selection in the counters' own domains, beside the units that hold them
+  ctl_stats #(.ENGINES(ENGINES)) statistics (
+    .eng_clk, .eng_rst, .tx_clk, .tx_rst, .rx_clk, .rx_rst,
+    .eng_groups(stat_eng_groups), .eng_member(stat_eng_member), .tx_groups(stat_tx_groups),
+    .tx_member(stat_tx_member), .rx_groups(stat_rx_groups), .rx_member(stat_rx_member),
+    .stat_req, .stat_ack, .stat_shadow,
     .rx_frames, .rx_fcs_errors, .rx_dropped, .rx_gaps, .tx_frames, .tx_credit_frames,
     .clock_losses, .lane_state,
     .eng_jobs, .eng_bytes, .eng_stall_verify, .eng_stall_input, .eng_stall_output, .eng_stall_job,
     .stat_binds, .stat_gap_reports, .stat_gap_ends, .stat_reset_ends, .stat_timeout_ends, .stat_clock_ends,
-    .rx_lane_resets, .load_status
+    .rx_lane_resets
   );
 
   // flash loader and installer

@@ -1,25 +1,24 @@
 module ctl_hold_crossing #(
   parameter int WIDTH = 32,
-  parameter logic [WIDTH-1:0] RESET_VALUE = '0
+  parameter logic [WIDTH-1:0] RESET_VALUE = '0,
+  parameter int DESTINATIONS = 1
 ) (
-  input  logic             src_clk,
-  input  logic             src_rst,
-  input  logic [WIDTH-1:0] src_value,
-  input  logic             src_update,
+  input  logic                                    src_clk,
+  input  logic                                    src_rst,
+  input  logic [WIDTH-1:0]                        src_value,
+  input  logic                                    src_update,
 
-  input  logic             dst_clk,
-  input  logic             dst_rst,
-  output logic [WIDTH-1:0] dst_value
+  input  logic [DESTINATIONS-1:0]                 dst_clk,
+  input  logic [DESTINATIONS-1:0]                 dst_rst,
+  output logic [DESTINATIONS-1:0][WIDTH-1:0]      dst_value
 );
 
   logic [WIDTH-1:0] held;
   logic dirty;
   logic stable;
-  logic ack_seen;
-  logic stable_seen;
-  logic ack;
+  logic [DESTINATIONS-1:0] ack_seen;
 
-  // source: held changes only after the destination has stopped sampling it
+  // source: held changes only after every destination has stopped sampling it
   always_ff @(posedge src_clk or posedge src_rst)
     if (src_rst) begin
       held <= RESET_VALUE;
@@ -31,7 +30,7 @@ module ctl_hold_crossing #(
       if (stable) begin
         if (dirty || src_update)
           stable <= 1'b0;
-      end else if (!ack_seen) begin
+      end else if (!(|ack_seen)) begin
         if (dirty) begin
           held <= src_value;
           if (!src_update)
@@ -42,19 +41,26 @@ module ctl_hold_crossing #(
       end
     end
 
-  ctl_sync ack_sync (.clk(src_clk), .rst(src_rst), .d(ack), .q(ack_seen));
+  // destinations: sample while stable is seen, so a destination reset reloads the value
+  for (genvar d = 0; d < DESTINATIONS; d++) begin : g_destination
+    logic stable_seen;
+    logic sampled;
+    logic [WIDTH-1:0] value;
 
-  // destination: sample while stable is seen, so a destination reset reloads the value
-  ctl_sync stable_sync (.clk(dst_clk), .rst(dst_rst), .d(stable), .q(stable_seen));
+    ctl_sync ack_sync (.clk(src_clk), .rst(src_rst), .d(sampled), .q(ack_seen[d]));
+    ctl_sync stable_sync (.clk(dst_clk[d]), .rst(dst_rst[d]), .d(stable), .q(stable_seen));
 
-  always_ff @(posedge dst_clk or posedge dst_rst)
-    if (dst_rst) begin
-      dst_value <= RESET_VALUE;
-      ack <= 1'b0;
-    end else begin
-      ack <= stable_seen;
-      if (stable_seen)
-        dst_value <= held;
-    end
+    always_ff @(posedge dst_clk[d] or posedge dst_rst[d])
+      if (dst_rst[d]) begin
+        value <= RESET_VALUE;
+        sampled <= 1'b0;
+      end else begin
+        sampled <= stable_seen;
+        if (stable_seen)
+          value <= held;
+      end
+
+    assign dst_value[d] = value;
+  end
 
 endmodule

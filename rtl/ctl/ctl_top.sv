@@ -50,35 +50,19 @@ module ctl_top
   output logic [PORTS-1:0][47:0]       port_mac_tx,
   output logic [31:0]                  job_timeout,
 
-  input  logic [PORTS-1:0][31:0]       rx_frames,
-  input  logic [PORTS-1:0][31:0]       rx_fcs_errors,
-  input  logic [PORTS-1:0][31:0]       rx_dropped,
-  input  logic [PORTS-1:0][31:0]       rx_gaps,
-  input  logic [PORTS-1:0][31:0]       tx_frames,
-  input  logic [PORTS-1:0][31:0]       tx_credit_frames,
-  input  logic [PORTS-1:0][31:0]       clock_losses,
-  input  logic [PORTS-1:0][31:0]       lane_state,
-  input  logic [PORTS-1:0][31:0]       rx_lane_resets,
-  input  logic [PORTS-1:0][31:0]       stat_binds,
-  input  logic [PORTS-1:0][31:0]       stat_gap_reports,
-  input  logic [31:0]                  stat_gap_ends,
-  input  logic [31:0]                  stat_reset_ends,
-  input  logic [31:0]                  stat_timeout_ends,
-  input  logic [31:0]                  stat_clock_ends,
-  input  logic [ENGINES-1:0][31:0]     eng_jobs,
-  input  logic [ENGINES-1:0][31:0]     eng_bytes,
-  input  logic [ENGINES-1:0][31:0]     eng_stall_verify,
-  input  logic [ENGINES-1:0][31:0]     eng_stall_input,
-  input  logic [ENGINES-1:0][31:0]     eng_stall_output,
-  input  logic [ENGINES-1:0][31:0]     eng_stall_job
+  output logic [ENGINES+2:0]           stat_eng_groups,
+  output logic [2:0]                   stat_eng_member,
+  output logic [PORTS-1:0]             stat_tx_groups,
+  output logic [1:0]                   stat_tx_member,
+  output logic [PORTS-1:0]             stat_rx_groups,
+  output logic [PORTS-1:0][2:0]        stat_rx_member,
+  output logic [2+PORTS-1:0]           stat_req,
+  input  logic [2+PORTS-1:0]           stat_ack,
+  input  logic [2+PORTS-1:0][31:0]     stat_shadow
 );
 
   localparam int SNAPSHOTS = 2 + PORTS;
-  localparam int ENG_COUNTERS = 6 * ENGINES + 16;
-  localparam int ENG_BASE = 6 * ENGINES;
-  localparam int ENGINE_LEAVES = (ENGINES + 3) / 4;
-  localparam int LEAVES = ENGINE_LEAVES + 2;
-  localparam int LEAF_BITS = 3 + $clog2((LEAVES + 7) / 8 + 1);
+  localparam int ENG_GROUPS = ENGINES + 3;
 
   // status into ctl_clk
   logic eng_rst_seen, tx_rst_seen, pll0_seen, pll1_seen, bind_hold_seen;
@@ -111,10 +95,10 @@ module ctl_top
   );
 
   // register bank
-  logic [SNAPSHOTS-1:0] snap_req, snap_ack;
-  logic [SNAPSHOTS-1:0] snap_target;
-  logic [5:0] snap_select;
-  logic [LEAF_BITS-1:0] snap_leaf;
+  logic [SNAPSHOTS-1:0] snap_load, snap_req, snap_idle, snap_ack;
+  logic [3:0] snap_group;
+  logic [2:0] snap_member;
+  logic [2:0] read_source;
   logic eng_reset, tx_reset;
   logic [31:0] job_timeout_value;
   logic job_timeout_update;
@@ -134,7 +118,7 @@ module ctl_top
     .pll0_locked(pll0_seen), .pll1_locked(pll1_seen), .rx_clock_present(present_seen),
     .bind_hold(bind_hold_seen), .phy_interrupt(~interrupt_seen),
     .dict_state, .load_done, .load_failed, .load_status,
-    .snap_req, .snap_ack, .snap_target, .snap_select, .snap_leaf,
+    .snap_load, .snap_group, .snap_member, .snap_req, .snap_idle, .snap_ack, .read_source,
     .eng_reset, .tx_reset, .port_enable, .reload_request,
     .job_timeout(job_timeout_value), .job_timeout_update,
     .port_mac, .port_mac_update, .phy_reset, .irq,
@@ -167,115 +151,45 @@ module ctl_top
   assign mdio_right_oe = mdio_oe && mdio_bus;
 
   // counter snapshots
-  // Every counter has a shadow in its own domain. The shadows of one engine, one port or the
-  // dispatcher are gated by their load enables and ORed beside it, so they stay near their counters
-  // and only one word from each source reaches the gather tree.
-  logic [ENG_COUNTERS-1:0][31:0] eng_counters, eng_shadows;
-  logic [11:0][31:0] tx_counters, tx_shadows;
-  logic [PORTS-1:0][4:0][31:0] rx_shadows;
-  logic [ENG_COUNTERS-1:0] eng_keep;
-  logic [11:0] tx_keep;
-  logic [PORTS-1:0][4:0] rx_keep;
-  logic [LEAVES-1:0][3:0][31:0] leaves;
+  // The source half of each snapshot (ctl_stats) lies beside the counters. This half holds each
+  // domain's select and request, and the read mux picks the domain's shadow once it is acknowledged.
+  localparam int ENG_GROUP_BITS = $clog2(ENG_GROUPS);
 
-  function automatic logic [31:0] kept(input logic [31:0] shadow, input logic keep);
-    kept = keep ? shadow : '0;
-  endfunction
-
-  // engine counters by kind and engine, then the port and cause counters
-  for (genvar e = 0; e < ENGINES; e++) begin : g_engine
-    assign eng_counters[0 * ENGINES + e] = eng_jobs[e];
-    assign eng_counters[1 * ENGINES + e] = eng_bytes[e];
-    assign eng_counters[2 * ENGINES + e] = eng_stall_verify[e];
-    assign eng_counters[3 * ENGINES + e] = eng_stall_input[e];
-    assign eng_counters[4 * ENGINES + e] = eng_stall_output[e];
-    assign eng_counters[5 * ENGINES + e] = eng_stall_job[e];
-  end
-
-  assign eng_counters[ENG_COUNTERS-1:ENG_BASE] = {
-    stat_clock_ends, stat_timeout_ends, stat_reset_ends, stat_gap_ends, stat_gap_reports, stat_binds, lane_state
-  };
-  assign tx_counters = {clock_losses, tx_credit_frames, tx_frames};
-
-  stat_snapshot #(.COUNT(ENG_COUNTERS)) eng_snapshot (
-    .src_clk(eng_clk), .src_rst(eng_rst), .src_value(eng_counters),
-    .dst_clk(ctl_clk), .dst_rst(ctl_rst), .dst_target(snap_target[0]),
-    .dst_select(snap_select[$clog2(ENG_COUNTERS)-1:0]),
-    .dst_req(snap_req[0]), .dst_ack(snap_ack[0]), .dst_keep(eng_keep), .dst_shadow(eng_shadows)
+  stat_request #(.GROUPS(ENG_GROUPS), .MEMBER_BITS(3)) eng_request (
+    .clk(ctl_clk), .rst(ctl_rst), .load(snap_load[0]), .load_group(snap_group[ENG_GROUP_BITS-1:0]),
+    .load_member(snap_member), .req(snap_req[0]), .idle(snap_idle[0]), .ack(snap_ack[0]),
+    .groups(stat_eng_groups), .member(stat_eng_member), .dst_req(stat_req[0]), .src_ack(stat_ack[0])
   );
 
-  stat_snapshot #(.COUNT(12)) tx_snapshot (
-    .src_clk(tx_clk), .src_rst(tx_rst), .src_value(tx_counters),
-    .dst_clk(ctl_clk), .dst_rst(ctl_rst), .dst_target(snap_target[1]), .dst_select(snap_select[3:0]),
-    .dst_req(snap_req[1]), .dst_ack(snap_ack[1]), .dst_keep(tx_keep), .dst_shadow(tx_shadows)
+  stat_request #(.GROUPS(PORTS), .MEMBER_BITS(2)) tx_request (
+    .clk(ctl_clk), .rst(ctl_rst), .load(snap_load[1]), .load_group(snap_group[1:0]),
+    .load_member(snap_member[1:0]), .req(snap_req[1]), .idle(snap_idle[1]), .ack(snap_ack[1]),
+    .groups(stat_tx_groups), .member(stat_tx_member), .dst_req(stat_req[1]), .src_ack(stat_ack[1])
   );
 
-  // leaves: four engines each, the four ports, the dispatcher
-  logic [31:0] engine_word [ENGINES];
-  logic [31:0] port_word [PORTS];
-  logic [31:0] dispatch_word;
-
-  for (genvar e = 0; e < ENGINES; e++) begin : g_engine_word
-    always_comb begin
-      engine_word[e] = '0;
-      for (int k = 0; k < 6; k++)
-        engine_word[e] |= kept(eng_shadows[k * ENGINES + e], eng_keep[k * ENGINES + e]);
-    end
+  for (genvar n = 0; n < PORTS; n++) begin : g_rx_request
+    stat_request #(.GROUPS(1), .MEMBER_BITS(3)) rx_request (
+      .clk(ctl_clk), .rst(ctl_rst), .load(snap_load[2 + n]), .load_group(1'b0),
+      .load_member(snap_member), .req(snap_req[2 + n]), .idle(snap_idle[2 + n]), .ack(snap_ack[2 + n]),
+      .groups(stat_rx_groups[n]), .member(stat_rx_member[n]), .dst_req(stat_req[2 + n]),
+      .src_ack(stat_ack[2 + n])
+    );
   end
 
-  for (genvar n = 0; n < PORTS; n++) begin : g_port_word
-    always_comb begin
-      port_word[n] = kept(eng_shadows[ENG_BASE + n], eng_keep[ENG_BASE + n]);
-      for (int k = 0; k < 5; k++)
-        port_word[n] |= kept(rx_shadows[n][k], rx_keep[n][k]);
-      for (int k = 0; k < 3; k++)
-        port_word[n] |= kept(tx_shadows[4 * k + n], tx_keep[4 * k + n]);
-    end
-  end
+  // read mux: the six shadows, then the plain registers
+  logic [7:0][31:0] read_words;
 
-  always_comb begin
-    dispatch_word = '0;
-    for (int k = 4; k < 16; k++)
-      dispatch_word |= kept(eng_shadows[ENG_BASE + k], eng_keep[ENG_BASE + k]);
-  end
+  assign read_words = {register_rdata, register_rdata, stat_shadow};
 
-  for (genvar l = 0; l < LEAVES; l++) begin : g_leaf
-    for (genvar m = 0; m < 4; m++) begin : g_member
-      if (l < ENGINE_LEAVES && 4 * l + m < ENGINES) begin : g_engine
-        assign leaves[l][m] = engine_word[4 * l + m];
-      end else if (l == ENGINE_LEAVES) begin : g_port
-        assign leaves[l][m] = port_word[m];
-      end else if (l == ENGINE_LEAVES + 1 && m == 0) begin : g_dispatch
-        assign leaves[l][m] = dispatch_word;
-      end else begin : g_unused
-        assign leaves[l][m] = '0;
-      end
-    end
-  end
-
-  // the plain registers join as the last input of the tree, so the SPI slave reads everything from it
-  ctl_gather #(.WIDTH(32), .LEAVES(LEAVES)) gather (
-    .in(leaves), .extra(register_rdata), .select(snap_leaf), .out(access_rdata)
-  );
+  ctl_mux #(.WIDTH(32), .SELECT_BITS(3)) read_mux (.in(read_words), .select(read_source), .out(access_rdata));
 
   for (genvar n = 0; n < PORTS; n++) begin : g_rx
-    stat_snapshot #(.COUNT(5)) rx_snapshot (
-      .src_clk(rx_clk[n]), .src_rst(rx_rst[n]),
-      .src_value({rx_lane_resets[n], rx_gaps[n], rx_dropped[n], rx_fcs_errors[n], rx_frames[n]}),
-      .dst_clk(ctl_clk), .dst_rst(ctl_rst), .dst_target(snap_target[2 + n]), .dst_select(snap_select[2:0]),
-      .dst_req(snap_req[2 + n]), .dst_ack(snap_ack[2 + n]), .dst_keep(rx_keep[n]),
-      .dst_shadow(rx_shadows[n])
-    );
-
     // configuration out
-    ctl_hold_crossing #(.WIDTH(48), .RESET_VALUE({16'h0200, 32'(n)})) mac_rx_crossing (
+    // One held copy of a port's MAC address serves its receive and transmit domains, so a change
+    // waits until both have stopped sampling.
+    ctl_hold_crossing #(.WIDTH(48), .RESET_VALUE({16'h0200, 32'(n)}), .DESTINATIONS(2)) mac_crossing (
       .src_clk(ctl_clk), .src_rst(ctl_rst), .src_value(port_mac[n]), .src_update(port_mac_update[n]),
-      .dst_clk(rx_clk[n]), .dst_rst(rx_rst[n]), .dst_value(port_mac_rx[n])
-    );
-
-    ctl_hold_crossing #(.WIDTH(48), .RESET_VALUE({16'h0200, 32'(n)})) mac_tx_crossing (
-      .src_clk(ctl_clk), .src_rst(ctl_rst), .src_value(port_mac[n]), .src_update(port_mac_update[n]),
-      .dst_clk(tx_clk), .dst_rst(tx_rst), .dst_value(port_mac_tx[n])
+      .dst_clk({tx_clk, rx_clk[n]}), .dst_rst({tx_rst, rx_rst[n]}), .dst_value({port_mac_tx[n], port_mac_rx[n]})
     );
 
     ctl_sync enable_sync (.clk(tx_clk), .rst(tx_rst), .d(port_enable[n]), .q(port_enable_tx[n]));

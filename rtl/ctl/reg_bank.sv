@@ -2,11 +2,7 @@ module reg_bank
   import montero_pkg::*;
 #(
   parameter int ENGINES = 8,
-  localparam int SNAPSHOTS = 2 + PORTS,
-  localparam int ENGINE_LEAVES = (ENGINES + 3) / 4,
-  localparam int LEAVES = ENGINE_LEAVES + 2,
-  localparam int GROUPS = (LEAVES + 7) / 8,
-  localparam int LEAF_BITS = 3 + $clog2(GROUPS + 1)
+  localparam int SNAPSHOTS = 2 + PORTS
 ) (
   input  logic                       clk,
   input  logic                       rst,
@@ -32,11 +28,13 @@ module reg_bank
   input  logic                       load_failed,
   input  logic [7:0]                 load_status,
 
+  output logic [SNAPSHOTS-1:0]       snap_load,
+  output logic [3:0]                 snap_group,
+  output logic [2:0]                 snap_member,
   output logic [SNAPSHOTS-1:0]       snap_req,
+  input  logic [SNAPSHOTS-1:0]       snap_idle,
   input  logic [SNAPSHOTS-1:0]       snap_ack,
-  output logic [SNAPSHOTS-1:0]       snap_target,
-  output logic [5:0]                 snap_select,
-  output logic [LEAF_BITS-1:0]       snap_leaf,
+  output logic [2:0]                 read_source,
 
   output logic                       eng_reset,
   output logic                       tx_reset,
@@ -64,7 +62,10 @@ module reg_bank
   localparam int SNAP_ENG = 0;
   localparam int SNAP_TX = 1;
   localparam int SNAP_RX = 2;
-  localparam int ENG_BASE = 6 * ENGINES;
+  localparam logic [3:0] DISPATCH_GROUP = 4'(ENGINES);
+  localparam logic [3:0] CAUSE_GROUP = 4'(ENGINES + 1);
+  localparam logic [3:0] LANE_GROUP = 4'(ENGINES + 2);
+  localparam logic [2:0] REGISTER_SOURCE = 3'(SNAPSHOTS);
 
   typedef enum logic [3:0] {
     REG_NONE,
@@ -84,24 +85,21 @@ module reg_bank
   } reg_t;
 
   // address decode
+  // A counter is named by its domain, its group in that domain (an engine, the dispatcher's port or
+  // cause counters, the lane states, a port's transmit counters) and its member in the group.
   reg_t kind;
   logic [1:0] port;
   logic [2:0] snap_domain;
-  logic [5:0] select;
-  logic [LEAF_BITS-1:0] leaf;
+  logic [3:0] group;
+  logic [2:0] member;
   logic in_reset;
-
-  // Leaves of the gather tree: four engines each, then the ports, then the dispatcher. Each member
-  // is the OR of the shadows kept beside one engine, one port or the dispatcher.
-  localparam logic [LEAF_BITS-1:0] PORT_LEAF = LEAF_BITS'(ENGINE_LEAVES);
-  localparam logic [LEAF_BITS-1:0] DISPATCH_LEAF = LEAF_BITS'(ENGINE_LEAVES + 1);
 
   always_comb begin
     kind = REG_NONE;
     port = access_addr[7:6];
     snap_domain = 3'(SNAP_ENG);
-    select = '0;
-    leaf = DISPATCH_LEAF;
+    group = '0;
+    member = '0;
     in_reset = 1'b0;
 
     if (access_addr[15:8] == 8'h00 && access_addr[1:0] == 2'b00) begin
@@ -119,8 +117,8 @@ module reg_bank
         6'h0C, 6'h0D, 6'h0E, 6'h0F: begin
           kind = REG_COUNTER;
           snap_domain = 3'(SNAP_ENG);
-          select = 6'(ENG_BASE + 12) + 6'(access_addr[3:2]);
-          leaf = DISPATCH_LEAF;
+          group = CAUSE_GROUP;
+          member = 3'(access_addr[3:2]);
           in_reset = eng_in_reset;
         end
         6'h08: kind = REG_MDIO_CMD;
@@ -137,22 +135,28 @@ module reg_bank
         4'd2, 4'd3, 4'd4, 4'd5, 4'd12: begin
           kind = REG_COUNTER;
           snap_domain = 3'(SNAP_RX) + 3'(port);
-          select = access_addr[5:2] == 4'd12 ? 6'd4 : {4'd0, 2'(access_addr[5:2] - 4'd2)};
-          leaf = PORT_LEAF;
+          member = access_addr[5:2] == 4'd12 ? 3'd4 : 3'(access_addr[5:2] - 4'd2);
           in_reset = rx_in_reset[port];
         end
         4'd6, 4'd7, 4'd8: begin
           kind = REG_COUNTER;
           snap_domain = 3'(SNAP_TX);
-          select = {2'd0, 2'(access_addr[5:2] - 4'd6), port};
-          leaf = PORT_LEAF;
+          group = 4'(port);
+          member = 3'(access_addr[5:2] - 4'd6);
           in_reset = tx_in_reset;
         end
-        4'd9, 4'd10, 4'd11: begin
+        4'd9: begin
           kind = REG_COUNTER;
           snap_domain = 3'(SNAP_ENG);
-          select = 6'(ENG_BASE) + {2'd0, 2'(access_addr[5:2] - 4'd9), port};
-          leaf = access_addr[5:2] == 4'd9 ? PORT_LEAF : DISPATCH_LEAF;
+          group = LANE_GROUP;
+          member = 3'(port);
+          in_reset = eng_in_reset;
+        end
+        4'd10, 4'd11: begin
+          kind = REG_COUNTER;
+          snap_domain = 3'(SNAP_ENG);
+          group = DISPATCH_GROUP;
+          member = {access_addr[5:2] == 4'd11, port};
           in_reset = eng_in_reset;
         end
         default: ;
@@ -163,8 +167,8 @@ module reg_bank
         32'(access_addr[7:5]) < ENGINES) begin
       kind = REG_COUNTER;
       snap_domain = 3'(SNAP_ENG);
-      select = 6'(32'(access_addr[4:2]) * ENGINES) + 6'(access_addr[7:5]);
-      leaf = LEAF_BITS'(access_addr[7:7]);
+      group = 4'(access_addr[7:5]);
+      member = access_addr[4:2];
       in_reset = eng_in_reset;
     end
   end
@@ -269,27 +273,31 @@ module reg_bank
   end
 
   // counter snapshots
-  // A request waits until the previous handshake to its domain has returned to idle.
+  // A request waits until the handshake of its domain is idle. The domain's select loads in that
+  // cycle and the request rises with it, so the select is steady before the request leaves.
+  logic [SNAPSHOTS-1:0] snap_target;
+  logic [2:0] counter_source;
   logic snap_pending, snap_active, snap_done;
-  logic [LEAF_BITS-1:0] counter_leaf;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       snap_target <= '0;
-      snap_select <= '0;
-      counter_leaf <= '0;
+      snap_group <= '0;
+      snap_member <= '0;
+      counter_source <= '0;
       snap_pending <= 1'b0;
       snap_active <= 1'b0;
       snap_done <= 1'b0;
     end else if (access_start) begin
       snap_target <= SNAPSHOTS'(1) << snap_domain;
-      snap_select <= select;
-      counter_leaf <= leaf;
+      snap_group <= group;
+      snap_member <= member;
+      counter_source <= snap_domain;
       snap_pending <= kind == REG_COUNTER && !access_write;
       snap_active <= 1'b0;
       snap_done <= 1'b0;
     end else if (snap_pending) begin
-      if (!(|(snap_ack & snap_target))) begin
+      if (|(snap_idle & snap_target)) begin
         snap_pending <= 1'b0;
         snap_active <= 1'b1;
       end
@@ -298,11 +306,12 @@ module reg_bank
       snap_done <= 1'b1;
     end
 
-  // The gather tree shows the plain registers (access_rdata, zero for a counter) until the snapshot is
-  // done, and the counter's shadow after that.
-  assign snap_leaf = snap_done ? counter_leaf : LEAF_BITS'(8 * GROUPS);
+  // The read mux shows the plain registers (access_rdata, zero for a counter) until the snapshot is
+  // done, and the domain's shadow after that.
+  assign read_source = snap_done ? counter_source : REGISTER_SOURCE;
 
   for (genvar d = 0; d < SNAPSHOTS; d++) begin : g_req
+    assign snap_load[d] = snap_pending && snap_idle[d] && snap_target[d];
     assign snap_req[d] = snap_active && snap_target[d];
   end
 

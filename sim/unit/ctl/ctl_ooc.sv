@@ -141,6 +141,13 @@ module ctl_ooc
   logic [PORTS-1:0][47:0] port_mac_rx_d, port_mac_tx_d;
   logic [31:0] job_timeout_d;
   logic flash_cs_n_d, flash_clk_d, flash_clk_ts_d, flash_mosi_d, flash_wp_n_d, flash_hold_n_d;
+  logic [ENGINES+2:0] stat_eng_groups;
+  logic [2:0] stat_eng_member;
+  logic [PORTS-1:0] stat_tx_groups, stat_rx_groups;
+  logic [1:0] stat_tx_member;
+  logic [PORTS-1:0][2:0] stat_rx_member;
+  logic [2+PORTS-1:0] stat_req, stat_ack;
+  logic [2+PORTS-1:0][31:0] stat_shadow;
 
   ctl_top #(.ENGINES(ENGINES)) control (
     .ctl_clk, .ctl_rst, .eng_clk, .eng_rst, .tx_clk, .tx_rst, .rx_clk, .rx_rst,
@@ -153,6 +160,15 @@ module ctl_ooc
     .eng_reset_request(eng_reset_request_d), .tx_reset_request(tx_reset_request_d), .port_enable(port_enable_d),
     .port_enable_tx(port_enable_tx_d), .port_mac_rx(port_mac_rx_d), .port_mac_tx(port_mac_tx_d),
     .job_timeout(job_timeout_d),
+    .stat_eng_groups, .stat_eng_member, .stat_tx_groups, .stat_tx_member, .stat_rx_groups, .stat_rx_member,
+    .stat_req, .stat_ack, .stat_shadow
+  );
+
+  ctl_stats #(.ENGINES(ENGINES)) statistics (
+    .eng_clk, .eng_rst, .tx_clk, .tx_rst, .rx_clk, .rx_rst,
+    .eng_groups(stat_eng_groups), .eng_member(stat_eng_member), .tx_groups(stat_tx_groups),
+    .tx_member(stat_tx_member), .rx_groups(stat_rx_groups), .rx_member(stat_rx_member),
+    .stat_req, .stat_ack, .stat_shadow,
     .rx_frames(rx_frames_q), .rx_fcs_errors(rx_fcs_errors_q), .rx_dropped(rx_dropped_q), .rx_gaps(rx_gaps_q),
     .tx_frames(tx_frames_q), .tx_credit_frames(tx_credit_frames_q), .clock_losses(clock_losses_q),
     .lane_state(lane_state_q), .rx_lane_resets(rx_lane_resets_q), .stat_binds(stat_binds_q),

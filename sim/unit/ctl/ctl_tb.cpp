@@ -756,6 +756,28 @@ void test_spi_in_reset() {
   release_reset(kDomainTx);
   release_reset(kDomainRx0 + 2);
 
+  // a MAC address reaches the domain out of reset while the other one of its port is held in reset
+  auto mac_of = [](const VlWide<6>& bus, int n) {
+    uint64_t value = 0;
+    for (int b = 0; b < 48; b++) value |= uint64_t((bus[(48 * n + b) / 32] >> ((48 * n + b) % 32)) & 1) << b;
+    return value;
+  };
+  set_reset(kDomainRx0 + 1, true);
+  reg_write_ok(0x0144, 0x13572468);
+  run_for(1 * kUs);
+  CHECK(mac_of(top->port_mac_tx, 1) == 0x020013572468ull, "port 1 MAC in tx_clk with its receive domain in reset");
+  CHECK(mac_of(top->port_mac_rx, 1) == 0x020000000001ull, "port 1 MAC in rx_clk changed during its reset");
+  release_reset(kDomainRx0 + 1);
+  run_for(1 * kUs);
+  CHECK(mac_of(top->port_mac_rx, 1) == 0x020013572468ull, "port 1 MAC in rx_clk after its reset");
+  set_reset(kDomainTx, true);
+  reg_write_ok(0x01C4, 0x24681357);
+  run_for(1 * kUs);
+  CHECK(mac_of(top->port_mac_rx, 3) == 0x020024681357ull, "port 3 MAC in rx_clk with the transmit domain in reset");
+  release_reset(kDomainTx);
+  run_for(1 * kUs);
+  CHECK(mac_of(top->port_mac_tx, 3) == 0x020024681357ull, "port 3 MAC in tx_clk after its reset");
+
   // the engine reset bit
   reg_write_ok(0x0004, 0xF1);
   run_for(200 * kNs);

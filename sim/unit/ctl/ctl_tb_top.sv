@@ -112,6 +112,14 @@ module ctl_tb_top
       tx_rst <= tx_rst_meta;
     end
 
+  logic [ENGINES+2:0] stat_eng_groups;
+  logic [2:0] stat_eng_member;
+  logic [PORTS-1:0] stat_tx_groups, stat_rx_groups;
+  logic [1:0] stat_tx_member;
+  logic [PORTS-1:0][2:0] stat_rx_member;
+  logic [2+PORTS-1:0] stat_req, stat_ack;
+  logic [2+PORTS-1:0][31:0] stat_shadow;
+
   ctl_top #(.ENGINES(ENGINES)) control (
     .ctl_clk, .ctl_rst, .eng_clk, .eng_rst, .tx_clk, .tx_rst, .rx_clk, .rx_rst,
     .bc_sck, .bc_cs_n, .bc_mosi, .bc_miso, .bc_miso_oe, .bc_int_n,
@@ -121,6 +129,15 @@ module ctl_tb_top
     .pll0_locked, .pll1_locked, .rx_clock_present, .bind_hold,
     .dict_state, .load_done, .load_failed, .load_status, .reload_request,
     .eng_reset_request, .tx_reset_request, .port_enable, .port_enable_tx, .port_mac_rx, .port_mac_tx, .job_timeout,
+    .stat_eng_groups, .stat_eng_member, .stat_tx_groups, .stat_tx_member, .stat_rx_groups, .stat_rx_member,
+    .stat_req, .stat_ack, .stat_shadow
+  );
+
+  ctl_stats #(.ENGINES(ENGINES)) statistics (
+    .eng_clk, .eng_rst, .tx_clk, .tx_rst, .rx_clk, .rx_rst,
+    .eng_groups(stat_eng_groups), .eng_member(stat_eng_member), .tx_groups(stat_tx_groups),
+    .tx_member(stat_tx_member), .rx_groups(stat_rx_groups), .rx_member(stat_rx_member),
+    .stat_req, .stat_ack, .stat_shadow,
     .rx_frames, .rx_fcs_errors, .rx_dropped, .rx_gaps, .tx_frames, .tx_credit_frames, .clock_losses,
     .lane_state, .rx_lane_resets, .stat_binds, .stat_gap_reports, .stat_gap_ends, .stat_reset_ends,
     .stat_timeout_ends, .stat_clock_ends,

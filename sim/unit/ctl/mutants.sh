@@ -18,17 +18,19 @@ status_bit|spi_slave.sv|s/7'd29: miso <= is_read \&\& status\[1\];/7'd29: miso <
 crc_polynomial|flash_loader.sv|s/32'hEDB8_8320/32'hEDB8_8321/|--test loader --flash IMAGES/flash_good.bin
 verify_count_offset|dict_installer.sv|s/if (at == 17'd15) begin/if (at == 17'd14) begin/|--test loader --flash IMAGES/flash_good.bin
 mdio_turnaround|mdio_master.sv|s/TURNAROUND = 46/TURNAROUND = 47/|--test mdio
-tx_counter_select|reg_bank.sv|/4'd6, 4'd7, 4'd8: begin/,/in_reset = tx_in_reset/s/leaf = PORT_LEAF;/leaf = DISPATCH_LEAF;/|--test snapshot
+tx_counter_select|reg_bank.sv|/4'd6, 4'd7, 4'd8: begin/,/in_reset = tx_in_reset/s/group = 4'(port);/group = 4'(~port);/|--test snapshot
 fifo_clear_ack|image_fifo.sv|s/wr_ack <= rd_clear_at_wr \&\& wr_hold_last;/wr_ack <= 1'b0;/|--test loader --flash IMAGES/flash_good.bin
 hold_update|ctl_hold_crossing.sv|s/dirty <= 1'b1;/dirty <= 1'b0;/|--test spi_registers
+hold_reset_ack|ctl_hold_crossing.sv|s/        sampled <= 1'b0;/        sampled <= 1'b1;/|--test spi_in_reset
 failed_interrupt|reg_bank.sv|s/load_done \&\& load_failed, load_done/load_done, load_done/|--test loader --flash IMAGES/flash_good.bin
 mux_cell|ctl_mux.sv|s/16'hCACA)) low_lut/16'hCAAC)) low_lut/|mux
 phy_reset_value|reg_bank.sv|/phy_reset <= '1;/d|xcheck
 verify_check|flash_loader.sv|s/          verify_bad <= 1'b1;/          verify_bad <= 1'b0;/|--test loader --flash IMAGES/flash_verify_type.bin
 verify_omit_type|flash_loader.sv|s/return previous != 8'd1/return previous != 8'd0/|--test loader --flash IMAGES/flash_verify_edge.bin
-abort_select|reg_bank.sv|s/select = 6'(ENG_BASE + 12) + 6'(access_addr\[3:2\]);/select = 6'(ENG_BASE + 8) + 6'(access_addr[3:2]);/|--test snapshot
+abort_select|reg_bank.sv|s/group = CAUSE_GROUP;/group = DISPATCH_GROUP;/|--test snapshot
 tx_reset_bit|reg_bank.sv|s/tx_reset <= access_wdata\[1\];/tx_reset <= access_wdata[2];/|--test spi_in_reset
-shadow_gate|ctl_top.sv|s/kept = keep ? shadow : '0;/kept = shadow;/|--test snapshot
+group_clear|stat_group.sv|s/if (!selected_copy)/if (1'b0)/|--test snapshot
+select_held|reg_bank.sv|s/assign snap_load\[d\] = snap_pending \&\& snap_idle\[d\] \&\& snap_target\[d\];/assign snap_load[d] = snap_pending \&\& snap_target[d];/|--test spi_in_reset
 gather_leaf|ctl_gather_tree.sv|s/16'hFFFE)) leaf/16'hFFFC)) leaf/|mux
 LIST
 

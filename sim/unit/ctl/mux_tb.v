@@ -3,10 +3,10 @@ module mux_tb;
   localparam int WIDTH = 3;
 
   reg [(WIDTH << 6)-1:0] in;
-  reg [(WIDTH * 96)-1:0] members;
+  reg [(WIDTH * 24)-1:0] members;
   reg [5:0] select;
   wire [WIDTH-1:0] model_2, model_3, model_6, gate_2, gate_3, gate_6;
-  wire [WIDTH-1:0] model_g3, model_g6, model_g14, model_g24, gate_g3, gate_g6, gate_g14, gate_g24;
+  wire [WIDTH-1:0] model_g2, model_g3, model_g5, model_g6, gate_g2, gate_g3, gate_g5, gate_g6;
   integer round, errors;
 
   ctl_mux #(.WIDTH(WIDTH), .SELECT_BITS(2)) model_four (.in(in[4*WIDTH-1:0]), .select(select[1:0]), .out(model_2));
@@ -17,48 +17,37 @@ module mux_tb;
   ctl_mux_gate_6 gate_tree (.in(in), .select(select), .out(gate_6));
 
   // leaves of four members, every member random, so each leaf's OR is checked as well as the tree
-  reg [WIDTH-1:0] extra;
+  ctl_gather_part #(.WIDTH(WIDTH), .LEAVES(2)) model_gather_2 (.in(members[8*WIDTH-1:0]), .select(select[0]),
+                                                               .out(model_g2));
+  ctl_gather_part #(.WIDTH(WIDTH), .LEAVES(3)) model_gather_3 (.in(members[12*WIDTH-1:0]), .select(select[1:0]),
+                                                               .out(model_g3));
+  ctl_gather_part #(.WIDTH(WIDTH), .LEAVES(5)) model_gather_5 (.in(members[20*WIDTH-1:0]), .select(select[2:0]),
+                                                               .out(model_g5));
+  ctl_gather_part #(.WIDTH(WIDTH), .LEAVES(6)) model_gather_6 (.in(members), .select(select[2:0]), .out(model_g6));
+  ctl_gather_gate_2 gate_gather_2 (.in(members[8*WIDTH-1:0]), .select(select[0]), .out(gate_g2));
+  ctl_gather_gate_3 gate_gather_3 (.in(members[12*WIDTH-1:0]), .select(select[1:0]), .out(gate_g3));
+  ctl_gather_gate_5 gate_gather_5 (.in(members[20*WIDTH-1:0]), .select(select[2:0]), .out(gate_g5));
+  ctl_gather_gate_6 gate_gather_6 (.in(members), .select(select[2:0]), .out(gate_g6));
 
-  ctl_gather #(.WIDTH(WIDTH), .LEAVES(3)) model_gather_3 (.in(members[12*WIDTH-1:0]), .extra(extra),
-                                                          .select(select[3:0]), .out(model_g3));
-  ctl_gather #(.WIDTH(WIDTH), .LEAVES(6)) model_gather_6 (.in(members[24*WIDTH-1:0]), .extra(extra),
-                                                          .select(select[3:0]), .out(model_g6));
-  ctl_gather #(.WIDTH(WIDTH), .LEAVES(14)) model_gather_14 (.in(members[56*WIDTH-1:0]), .extra(extra),
-                                                            .select(select[4:0]), .out(model_g14));
-  ctl_gather #(.WIDTH(WIDTH), .LEAVES(24)) model_gather_24 (.in(members), .extra(extra), .select(select[4:0]),
-                                                            .out(model_g24));
-  ctl_gather_gate_3 gate_gather_3 (.in(members[12*WIDTH-1:0]), .extra(extra), .select(select[3:0]),
-                                   .out(gate_g3));
-  ctl_gather_gate_6 gate_gather_6 (.in(members[24*WIDTH-1:0]), .extra(extra), .select(select[3:0]),
-                                   .out(gate_g6));
-  ctl_gather_gate_14 gate_gather_14 (.in(members[56*WIDTH-1:0]), .extra(extra), .select(select[4:0]),
-                                     .out(gate_g14));
-  ctl_gather_gate_24 gate_gather_24 (.in(members), .extra(extra), .select(select[4:0]), .out(gate_g24));
-
-  // selects between the last leaf and the extra input are not used, so they are not compared
-  function automatic used(input integer value, input integer leaves);
-    used = value < leaves || value >= 8 * ((leaves + 7) / 8);
-  endfunction
-
-  wire gather_ok = (!used(select[3:0], 3) || model_g3 === gate_g3) &&
-                   (!used(select[3:0], 6) || model_g6 === gate_g6) &&
-                   (!used(select[4:0], 14) || model_g14 === gate_g14) &&
-                   (!used(select[4:0], 24) || model_g24 === gate_g24);
+  // selects past the last leaf are not used, so they are not compared
+  wire gather_ok = model_g2 === gate_g2 &&
+                   (select[1:0] >= 3 || model_g3 === gate_g3) &&
+                   (select[2:0] >= 5 || model_g5 === gate_g5) &&
+                   (select[2:0] >= 6 || model_g6 === gate_g6);
 
   initial begin
     errors = 0;
     for (round = 0; round < 4000; round = round + 1) begin
       in = {$random, $random, $random, $random, $random, $random};
-      members = {$random, $random, $random, $random, $random, $random, $random, $random, $random};
-      extra = $random;
+      members = {$random, $random, $random};
       select = $random;
       #1;
       if (model_2 !== gate_2 || model_3 !== gate_3 || model_6 !== gate_6 || !gather_ok) begin
         errors = errors + 1;
         if (errors < 5)
           $display("mux_tb: select %0d gives %h %h %h %h %h %h %h, cells give %h %h %h %h %h %h %h", select,
-                   model_2, model_3, model_6, model_g3, model_g6, model_g14, model_g24,
-                   gate_2, gate_3, gate_6, gate_g3, gate_g6, gate_g14, gate_g24);
+                   model_2, model_3, model_6, model_g2, model_g3, model_g5, model_g6,
+                   gate_2, gate_3, gate_6, gate_g2, gate_g3, gate_g5, gate_g6);
       end
     end
     if (errors == 0)
