@@ -782,8 +782,9 @@ Tests
 
 ``make ctl-test`` checks the cell-built muxes and gather trees, runs the
 units in four-state logic (Icarus) to find unknown control outputs after
-reset, and runs the Verilator testbench below, the SPI, MDIO, snapshot and
-loader tests also in the build with random synchronizers (29 runs). The
+reset, and runs the Verilator testbench below, the SPI, MDIO, snapshot,
+counter and loader tests also in the build with random synchronizers (35
+runs). The
 flash images come from ``mbr-image`` and ``mbr-flash`` on the word lists in
 ``sim/unit/ctl``. The images with a verify list outside the format are built
 with ``mbr-image build --verify-byte``, which sets bytes of the serialized
@@ -825,6 +826,22 @@ of the select stops in ``spi_in_reset``.
      - every counter three times, each within the 24th to 32nd edge window,
        reads of the other ports while one receive clock is stopped with a
        value captured, and reads while the source domain resets
+   * - ``counter_values``
+     - every counter at four sets of distinct static values, which set each
+       bit of each counter once to 0 and once to 1, read exactly in random
+       order, then every counter counting through a wrap, a carry into bit
+       31 and a carry into a random bit inside the window of its read
+   * - ``counter_clocks``
+     - 600 reads in random order while the source clocks drift over ±8 %
+       of their period with ±1 % jitter, SCK high and low times of 40 to
+       400 ns, and 100 ns to 3 µs between transactions, each value within
+       its window and none older than the previous read of the counter
+   * - ``counter_resets``
+     - every counter read while each of eight reset sources is held (the
+       engine, transmit and four receive resets and ``CONTROL`` bits 0 and
+       1), with status 0x01 and zero data for exactly the counters of that
+       domain, the first reads after the release, and a reset of each
+       domain placed against the SCK edges of one read
    * - ``loader`` with eleven flash images
      - good update; corrupt update CRC (golden used); blank update and a
        word count over 2,048 (read stops at the failing byte); both bad
@@ -843,3 +860,22 @@ transaction, the earliest access after such a reset is the next
 transaction, about 150 ns after the reset ends, and ``spi_first_cycle``
 makes it at that spacing. The first-cycle access after the transmit reset
 itself is made by releasing ``tx_rst``.
+
+The counter tests use only the register map and the access rules of
+:doc:`interface`. The testbench drives each counter as a base value plus a
+step per cycle of its own clock, so a value read gives the cycle at which
+it was held, and the read passes when that cycle lies between the 24th and
+the 32nd rising SCK edge. A reset placed against one read is checked as
+follows (times from CS_N falling at 10 MHz, edge 29 at 2,850 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset held
+     - Result required
+   * - 950 to 5,000 ns, or 2,450 to 5,000 ns
+     - status 0x01, zero data
+   * - 1,000 to 1,300 ns, or 2,200 to 2,450 ns
+     - status 0x00, a value held in the window
+   * - 3,000 to 5,000 ns, or 3,300 to 5,000 ns
+     - status 0x00, a value held in the window or zero

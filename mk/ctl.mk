@@ -38,6 +38,8 @@ $(CTL_DIR)/obj/ctl_tb: $(CTL_RTL) $(CTL_TB_SV) $(CTL_TB_CPP) $(CTL_MODEL_LIB) mo
 	verilator $(CTL_VFLAGS) -Mdir $(CTL_DIR)/obj -o ctl_tb $(CTL_RTL) $(CTL_TB_SV) $(abspath $(CTL_TB_CPP)) \
 	  > $(CTL_DIR)/build.log
 
+$(CTL_DIR)/obj/ctl_tb $(CTL_DIR)/obj_random/ctl_tb: sim/unit/ctl/ctl_tb_counters.inc
+
 $(CTL_DIR)/obj_random/ctl_tb: $(CTL_RTL) $(CTL_TB_SV) $(CTL_TB_CPP) $(CTL_MODEL_LIB) model/mbr_model.hpp
 	@mkdir -p $(CTL_DIR)
 	verilator $(CTL_VFLAGS) -DSIM_RANDOM_SYNC -Mdir $(CTL_DIR)/obj_random -o ctl_tb $(CTL_RTL) $(CTL_TB_SV) \

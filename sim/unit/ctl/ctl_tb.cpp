@@ -1138,6 +1138,8 @@ void test_loader_engine_reset() {
   check_load_result("load after an engine reset");
 }
 
+#include "ctl_tb_counters.inc"
+
 struct Test {
   const char* name;
   void (*run)();
@@ -1154,6 +1156,9 @@ const Test tests[] = {
     {"loader", test_loader, "power-up load of the flash image given with --flash"},
     {"loader_reload_held", test_loader_reload_held, "reload while jobs are bound"},
     {"loader_engine_reset", test_loader_engine_reset, "engine reset in mid-load"},
+    {"counter_values", test_counter_values, "exact value of every counter, and counting through carries"},
+    {"counter_clocks", test_counter_clocks, "counter reads on drifting clocks with varied SCK timing"},
+    {"counter_resets", test_counter_resets, "the domain of every counter, and resets at each stage of a read"},
 };
 
 }  // namespace

@@ -57,6 +57,12 @@ random_loader_corrupt_update $random --test loader --flash $images/flash_corrupt
 random_loader_verify_omit $random --test loader --flash $images/flash_verify_omit.bin +verilator+seed+14
 random_loader_reload_held $random --test loader_reload_held --flash $images/flash_good.bin +verilator+seed+13
 random_loader_engine_reset $random --test loader_engine_reset --flash $images/flash_good.bin +verilator+seed+11
+counter_values $plain --test counter_values
+counter_clocks $plain --test counter_clocks
+counter_resets $plain --test counter_resets
+random_counter_values $random --test counter_values +verilator+seed+21
+random_counter_clocks $random --test counter_clocks +verilator+seed+22
+random_counter_resets $random --test counter_resets +verilator+seed+23
 LIST
 
 while read -r name command; do
