@@ -206,17 +206,17 @@ requested, so the oldest pending entry always belongs to the returning word.
      -
      - lanes registered beside the memories
    * - 12
-     - serving slice registered
+     - number of the serving slice registered
      - lanes registered in the crossbar, a second half folded to 8 lanes
    * - 13
      - word of the serving slice registered
      -
    * - 14
-     - word rotated by the even part of its start lane, pending entry read
+     - word rotated by the even part of its start lane
      -
    * - 15
-     - last rotation step with the byte compares, and the upper-cased first
-       byte
+     - pending entry read, byte compares against both lanes of the last
+       rotation step, and the upper-cased first byte
      -
    * - 16
      - first mismatch from byte 1, first-byte rule of each transform
@@ -235,6 +235,12 @@ The taken request is registered before use, because the selection between
 the two request registers drives every request bit and its loads spread
 over the verifier. The first mismatch and the count of missing bytes take a
 cycle each, because together they were the longest path of the verifier.
+
+The pending entry has no output register. The compare reads it through the
+address of the word it compares, which is the oldest entry as it was when the
+word arrived. A returning word frees its entry in cycle 13, and a request that
+takes the place writes the entry in cycle 16 at the earliest, after the
+compare has read it.
 
 The choice compares *p* + *s* − *k* of the passing transforms, because the
 covered length is that sum plus the word length, which all transforms of a
@@ -267,11 +273,11 @@ The slice reads in fixed time, so a verifier receives its words in request
 order and at most one per cycle. The crossbar registers the two reads of
 every slice once, and every verifier selects the slice that serves it. The
 grants are delayed to the read data, and the crossbar passes each
-verifier's one-hot slice choice a cycle ahead of the word, so the verifier
-registers it beside its selects, once for each group of 8 lanes (64
-selects). Copies of the reads cleared per verifier by a synchronous reset
-took no selects, but gave 16 reset nets of 260 registers each, which the
-placer could not legalise at the eight-engine density.
+verifier's one-hot slice choice a cycle ahead of the word. The verifier
+encodes it as a slice number and registers it beside its selects, once for
+every 32 bits of the word. Copies of the reads cleared per verifier by a
+synchronous reset took no selects, but gave 16 reset nets of 260 registers
+each, which the placer could not legalise at the eight-engine density.
 
 A second half needs only word bytes 16 to 23, which lie in lanes *s* to
 *s* + 7 modulo 16 for start lane *s*. For each lane *m* below 8 the slice
@@ -347,8 +353,8 @@ cycles, and it passes when the registers start at zero.
 Measured figures
 ----------------
 
-The figures below come from ``make dict-ooc`` at 9953a52, against 8b2ae18 where a
-table gives both. Yosys runs ``synth_ecp5
+The figures below come from ``make dict-ooc`` on the working tree on
+e8330d3. Yosys runs ``synth_ecp5
 -noflatten -nowidelut``, as the full flow does, and
 nextpnr-ecp5 places and routes the design out of context at 120 MHz with the
 static placer, the eight-engine build on seeds 1 to 4 and the one-engine
@@ -384,8 +390,8 @@ RAMW cell, which blocks the two remaining sites of its slice).
      - 80
      - 80
    * - Verifier, each
-     - 4,052
-     - 4,053
+     - 3,836
+     - 3,824
      - 1,500
      - 0
      - 0
@@ -402,17 +408,18 @@ RAMW cell, which blocks the two remaining sites of its slice).
      - 0
      - 0
    * - Total
-     - 20,724
-     - 7,444
+     - 19,859
+     - 7,215
      - 9,500
      - 81
      - 80
 
-At eight engines the placed design takes 22,882 logic cells, 16,879
-flip-flops, 880 RAMW cells and 81 EBR. The selection of the returned word
-from the four slices (about 610 LUTs for each verifier) is counted in the
-verifier, and the fold of the second halves (512 at eight engines, 256 at
-one) in the crossbar.
+At eight engines the placed design takes 21,985 logic cells, 15,911
+flip-flops, 880 RAMW cells and 81 EBR (seed 1). A verifier took 4,052 LUTs
+and 2,864 flip-flops at 9953a52. The selection of the returned word from the
+four slices (about 410 LUTs for each verifier) is counted in the verifier,
+and the fold of the second halves (512 at eight engines, 256 at one) in the
+crossbar.
 
 .. list-table:: Timing out of context at 120 MHz
    :header-rows: 1
@@ -423,37 +430,42 @@ one) in the crossbar.
      - Worst path
    * - 8 engines
      - 1
-     - 138.4 MHz
-     - a queue head in the crossbar through its slice arbiter to the
-       registered pop
-   * - 8 engines
-     - 2
-     - 144.5 MHz
+     - 137.5 MHz
      - word length at the crossbar port to the slice's next row register,
        through the base table and the address adder
    * - 8 engines
+     - 2
+     - 139.9 MHz
+     - the same path in another slice
+   * - 8 engines
      - 3
-     - 138.2 MHz
-     - the transform type in the list builder to its transform entry
-       register, through an adder
+     - 136.9 MHz
+     - the same path in another slice
    * - 8 engines
      - 4
-     - 136.3 MHz
-     - word length at the crossbar port to the slice's next row register
+     - 135.6 MHz
+     - the same path in another slice
    * - 1 engine
      - 1
-     - 137.1 MHz
-     - the read state of the list builder through its word counter to the
-       table token enable
+     - 143.9 MHz
+     - word length at the crossbar port to a lane row register of the slice
 
 Synthesis without wide LUTs maps a multiplexer of more than two inputs to
 several LUT4 (three for a 4:1), and the outputs of separate multiplexers
 share nothing. The word rotation and the fine step of the suffix window are
 therefore built as 2:1 stages over the whole vector, the largest step first
-where only part of the output is used, and the last rotation step shares its
-LUT with the bit compare. Yosys puts every comparison of two signals on a
-carry chain, so the comparisons of request fields with transform fields are
-written as logic, and the window steps and the lanes below the start lane
+where only part of the output is used. The last rotation step is left to the
+byte compare, which compares each byte with both lanes that the step can
+give it and lets the PFUMX of the slice pick the result, ten LUTs a byte
+against eleven for a bit compare of the rotated lanes. Each bit of the
+returned word is chosen from the four slices by two LUT4 and their PFUMX,
+two LUT sites where synthesis uses three. These cells are placed by hand
+under ``SYNTHESIS``, and simulation uses the behavioural description beside
+them. The upper-case rule clears bit 5 of a lower-case letter, found by a
+decode of the byte, where two range compares and a subtraction took seven
+carry cells. Yosys puts every comparison of two signals on a carry chain,
+so the comparisons of request fields with transform fields are written as
+logic, and the window steps and the lanes below the start lane
 are decoded without a subtractor. A register that is cleared while a
 condition holds (the table selects) uses the flip-flop's synchronous reset
 for the clear, which costs no LUT, and is given no asynchronous reset,
@@ -477,9 +489,10 @@ towards the engine.
    * - choice between the request registers
      - 5
      - 64 request bits
-   * - slice of the returned word
-     - 3
-     - 64 word bits and the start lane
+   * - number of the slice of the returned word
+     - 6
+     - 32 word bits (64 LUTs and 32 PFUMX), and the start lane at every
+       second copy
    * - start lane of the returned word
      - 3
      - 8 lanes of the rotation and compare
@@ -494,8 +507,8 @@ A verifier looks up 34 nibbles in its match tables in every cycle. An EBR
 port looks up one byte, so one EBR would replace 16 of the 136 tables, and
 its writes from the builder would take a port away from the lookups. The
 tables therefore stay in distributed RAM. A pending entry is written in
-cycle 3 and read in cycle 14, so 12 entries are in use at one request per
-cycle, and the other four absorb waits at the slices. A distributed RAM is
+cycle 3 and read in cycle 15, so 13 entries are in use at one request per
+cycle, and the other three absorb waits at the slices. A distributed RAM is
 16 deep in any case, and registers would cost 225 flip-flops and a read
 multiplexer per entry, so the depth stays at 16.
 
@@ -509,11 +522,11 @@ was removed to meet them. The remaining excess has these causes.
      - Excess
      - Cause
    * - Verifier
-     - 2,552 each
+     - 2,336 each
      - the 136 match tables, the pending RAM, the affix RAM and the prefix
        lengths take 792 in 198 distributed RAMs. The word rotation with the
-       byte compares takes about 800, the suffix window shift about 660, the
-       selection of the returned word about 610, the selection between the
+       byte compares takes about 770, the suffix window shift about 660, the
+       selection of the returned word about 410, the selection between the
        two request registers about 300 and the choice about 260 (the
        verifier synthesized alone, each LUT counted by the registers it
        feeds, outside the make targets), so these parts exceed the budget

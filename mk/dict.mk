@@ -3,7 +3,9 @@ DICT_PACKAGES := rtl/montero_pkg.sv rtl/dict/dict_pkg.sv
 DICT_MODULES  := rtl/dict/dict_index.sv rtl/dict/dict_slice.sv rtl/dict/dict_arbiter.sv \
                  rtl/dict/dict_queue.sv rtl/dict/dict_crossbar.sv rtl/dict/dict_config.sv \
                  rtl/dict/verifier.sv rtl/dict/dict_top.sv
-DICT_SOURCES  := $(DICT_PACKAGES) $(DICT_MODULES)
+# the verifier places some LUT4 and PFUMX cells by hand, which Yosys needs declared
+DICT_CELLS    := rtl/ctl/ctl_cells.sv
+DICT_SOURCES  := $(DICT_PACKAGES) $(DICT_CELLS) $(DICT_MODULES)
 DICT_ENGINES  := 1 2 8
 DICT_SEED     ?= 1
 DICT_DEVICE   := --85k --package CABGA381 --speed 8

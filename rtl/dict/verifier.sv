@@ -419,17 +419,28 @@ module verifier
       affix[window_tag] <= pass;
     end
 
-  // Word return from the slice that serves this verifier. The slice is
-  // registered here a cycle ahead of the word, once for each 64 bits of the
-  // word, so that every copy drives a group of nearby selects.
-  logic [WORD_GROUPS-1:0][SLICES-1:0] source;
-  logic [127:0]                       back_low;
-  logic [63:0]                        back_high;
-  logic [WORD_GROUPS-1:0][3:0]        back_rotate;
+  // Word return from the slice that serves this verifier. The slice number
+  // is registered here a cycle ahead of the word, once for every 32 bits of
+  // the word, so that each copy drives a group of nearby selects.
+  localparam int SOURCE_BITS = $clog2(SLICES);
+  localparam int SOURCE_GROUPS = 6;
 
-  for (genvar g = 0; g < WORD_GROUPS; g++) begin : g_source_copy
+  logic [SOURCE_BITS-1:0]                   source_number;
+  logic [SOURCE_GROUPS-1:0][SOURCE_BITS-1:0] source;
+  logic [127:0]                             back_low;
+  logic [63:0]                              back_high;
+  logic [WORD_GROUPS-1:0][3:0]              back_rotate;
+
+  always_comb begin
+    source_number = '0;
+    for (int s = 0; s < SLICES; s++)
+      if (word_source[s])
+        source_number |= SOURCE_BITS'(s);
+  end
+
+  for (genvar g = 0; g < SOURCE_GROUPS; g++) begin : g_source_copy
     (* keep *) always_ff @(posedge clk)
-      source[g] <= word_source;
+      source[g] <= source_number;
   end
 
   (* keep *) always_ff @(posedge clk or posedge reset)
@@ -438,35 +449,58 @@ module verifier
     else
       back_valid <= word_valid;
 
-  always_ff @(posedge clk) begin
-    logic [127:0] low;
-    logic [63:0] high;
-    logic [WORD_GROUPS-1:0][3:0] rotate;
-    low = '0;
-    high = '0;
-    rotate = '0;
+  // Each bit is chosen from the four slices by two LUT4 and the PFUMX of
+  // their slice, which takes two LUT sites where synthesis would use three.
+  // A cycle without a word returns the word of slice 0.
+  if (SLICES != 4) begin : g_slice_count
+    $error("the word select is built for four slices");
+  end
+
+  localparam int RETURN_BITS = 192 + 4 * WORD_GROUPS;
+
+  logic [SLICES-1:0][RETURN_BITS-1:0] offered;
+  logic [RETURN_BITS-1:0]             chosen;
+
+  always_comb
     for (int s = 0; s < SLICES; s++) begin
-      for (int i = 0; i < 128; i++)
-        if (source[i / 64][s])
-          low[i] |= slice_low[s][i];
-      for (int i = 0; i < 64; i++)
-        if (source[2][s])
-          high[i] |= slice_high[s][i];
+      offered[s][191:0] = {slice_high[s], slice_low[s]};
       for (int g = 0; g < WORD_GROUPS; g++)
-        if (source[g][s])
-          rotate[g] |= slice_rotate[s];
+        offered[s][192 + 4*g +: 4] = slice_rotate[s];
     end
-    back_low <= low;
-    back_high <= high;
-    back_rotate <= rotate;
+
+  for (genvar i = 0; i < RETURN_BITS; i++) begin : g_return
+    localparam int GROUP = i < 192 ? i / 32 : 2 * ((i - 192) / 4);
+    logic [SLICES-1:0] candidate;
+
+    for (genvar s = 0; s < SLICES; s++) begin : g_candidate
+      assign candidate[s] = offered[s][i];
+    end
+
+`ifdef SYNTHESIS
+    logic low, high;
+
+    LUT4 #(.INIT(16'hCACA)) low_lut (.A(candidate[0]), .B(candidate[1]), .C(source[GROUP][0]), .D(1'b0),
+                                     .Z(low));
+    LUT4 #(.INIT(16'hCACA)) high_lut (.A(candidate[2]), .B(candidate[3]), .C(source[GROUP][0]), .D(1'b0),
+                                      .Z(high));
+    PFUMX slice_mux (.ALUT(high), .BLUT(low), .C0(source[GROUP][1]), .Z(chosen[i]));
+`else
+    assign chosen[i] = candidate[source[GROUP]];
+`endif
+  end
+
+  always_ff @(posedge clk) begin
+    back_low <= chosen[127:0];
+    back_high <= chosen[191:128];
+    for (int g = 0; g < WORD_GROUPS; g++)
+      back_rotate[g] <= chosen[192 + 4*g +: 4];
   end
 
   logic                   aligned_valid;
   logic [15:0][7:0]       aligned_low;
   logic [7:0][7:0]        aligned_high;
   logic [WORD_GROUPS-1:0] aligned_odd;
-  pending_t               aligned_pending;
-  logic [LIST-1:0]        aligned_affix;
+  logic [TAG_BITS-1:0]    aligned_tag;
 
   always_ff @(posedge clk or posedge reset)
     if (reset)
@@ -501,8 +535,7 @@ module verifier
     aligned_high <= high;
     for (int g = 0; g < WORD_GROUPS; g++)
       aligned_odd[g] <= back_rotate[g][0];
-    aligned_pending <= pending[head];
-    aligned_affix <= affix[head];
+    aligned_tag <= head;
   end
 
   // byte compare
@@ -518,21 +551,64 @@ module verifier
     else
       equal_valid <= aligned_valid;
 
+  // The pending entry is read by the compare itself, without a register of
+  // its own. A request that takes the place of this word writes the slot a
+  // cycle after the compare at the earliest.
+  pending_t        expected;
+  logic [LIST-1:0] expected_affix;
+
+  assign expected = pending[aligned_tag];
+  assign expected_affix = affix[aligned_tag];
+
+  // Each byte is compared with both lanes that the last rotation step can
+  // give it, and the PFUMX of the slice picks one, which takes ten LUT sites
+  // a byte where the compare of the rotated bits takes eleven.
+  logic [23:0][1:0][7:0] lane_pair;
+  logic [23:0]           pair_odd;
+  logic [23:0]           byte_equal;
+
+  always_comb
+    for (int j = 0; j < 24; j++) begin
+      lane_pair[j] = j < 16 ? {aligned_low[(j + 1) % 16], aligned_low[j]}
+                            : {aligned_high[(j - 15) % 8], aligned_high[j - 16]};
+      pair_odd[j] = aligned_odd[j < 16 ? j / 8 : 2];
+    end
+
+  for (genvar j = 0; j < 24; j++) begin : g_compare
+`ifdef SYNTHESIS
+    logic [1:0]      same;
+    logic [1:0][3:0] pair_same;
+
+    for (genvar k = 0; k < 2; k++) begin : g_lane
+      for (genvar b = 0; b < 4; b++) begin : g_bits
+        LUT4 #(.INIT(16'h9009)) bits_lut (.A(lane_pair[j][k][2*b]), .B(expected.bytes[j][2*b]),
+                                          .C(lane_pair[j][k][2*b+1]), .D(expected.bytes[j][2*b+1]),
+                                          .Z(pair_same[k][b]));
+      end
+
+      LUT4 #(.INIT(16'h8000)) byte_lut (.A(pair_same[k][0]), .B(pair_same[k][1]), .C(pair_same[k][2]),
+                                        .D(pair_same[k][3]), .Z(same[k]));
+    end
+
+    PFUMX slice_mux (.ALUT(same[1]), .BLUT(same[0]), .C0(pair_odd[j]), .Z(byte_equal[j]));
+`else
+    assign byte_equal[j] = lane_pair[j][pair_odd[j]] == expected.bytes[j];
+`endif
+  end
+
+  // A lower-case letter has bit 5 set, which the upper-case rule clears.
   always_ff @(posedge clk) begin
-    logic [23:0][7:0] word;
     logic [7:0] first;
-    for (int j = 0; j < 16; j++)
-      word[j] = aligned_odd[j / 8] ? aligned_low[(j + 1) % 16] : aligned_low[j];
-    for (int j = 0; j < 8; j++)
-      word[16 + j] = aligned_odd[2] ? aligned_high[(j + 1) % 8] : aligned_high[j];
-    first = word[0];
-    if (first >= 8'h61 && first <= 8'h7A)
-      first = first - 8'h20;
-    for (int j = 0; j < 24; j++)
-      equal[j] <= word[j] == aligned_pending.bytes[j];
-    equal_upper <= first == aligned_pending.bytes[0];
-    equal_candidate <= aligned_pending.info;
-    equal_affix <= aligned_affix;
+    logic lower;
+    first = lane_pair[0][pair_odd[0]];
+    lower = first[7:5] == 3'b011 && |first[4:0] &&
+            !(first[4] && first[3] && (first[2] || (first[1] && first[0])));
+    if (lower)
+      first[5] = 1'b0;
+    equal <= byte_equal;
+    equal_upper <= first == expected.bytes[0];
+    equal_candidate <= expected.info;
+    equal_affix <= expected_affix;
   end
 
   // first mismatch from byte 1, in a cycle of its own because the count
