@@ -274,7 +274,10 @@ module verifier
     candidate_t       info;
   } pending_t;
 
-  pending_t            pending [DEPTH];
+  // The pending bytes sit in block RAM, which the device has to spare and the
+  // logic does not. A slot is read at the start of its compare cycle and
+  // written again two cycles later at the earliest, so no write meets a read.
+  (* ram_style = "block", no_rw_check *) pending_t pending [DEPTH];
   logic [LIST-1:0]     affix [DEPTH];
   logic [TAG_BITS-1:0] tail, head;
 
@@ -286,6 +289,13 @@ module verifier
       if (in_valid) tail <= tail + 1'b1;
       if (back_valid) head <= head + 1'b1;
     end
+
+  // the block RAM gives no defined word when a slot is written in its read
+  // synthesis translate_off
+  always_ff @(posedge clk or posedge reset)
+    if (!reset && in_valid && back_valid && tail == head)
+      $fatal(1, "%m: pending slot %0d written in the cycle of its read", head);
+  // synthesis translate_on
 
   always_ff @(posedge clk)
     if (in_valid)
@@ -551,13 +561,15 @@ module verifier
     else
       equal_valid <= aligned_valid;
 
-  // The pending entry is read by the compare itself, without a register of
-  // its own. A request that takes the place of this word writes the slot a
-  // cycle after the compare at the earliest.
+  // The pending entry leaves the block RAM's own output register in the
+  // compare cycle. A request that takes the place of this word writes the
+  // slot a cycle after the compare at the earliest.
   pending_t        expected;
   logic [LIST-1:0] expected_affix;
 
-  assign expected = pending[aligned_tag];
+  always_ff @(posedge clk)
+    expected <= pending[head];
+
   assign expected_affix = affix[aligned_tag];
 
   // Each byte is compared with both lanes that the last rotation step can
