@@ -92,10 +92,6 @@ byte at slice offset *o* is in lane *o* mod 16 at row *o* div 16. A read of
 16 bytes from offset *a* takes row *a* div 16 in the lanes at and above *a*
 mod 16 and the next row in the lanes below, so lane *i* returns the byte at
 *a* + ((*i* − *a*) mod 16) and the verifier rotates the lanes by *a* mod 16.
-Each lane has its own row register for each port, placed beside its EBR,
-because a single address bus to 16 EBRs spread over the device does not
-meet timing. The lanes are registered beside the EBRs as well, because the
-EBR output alone takes 4.1 ns.
 
 Word (*l*, *m*) starts at *a* = base[*m* mod 4][*l*] + (*m* div 4) × *l*
 modulo 32,768 in slice *m* mod 4. The product is formed in the verifier in
@@ -106,8 +102,36 @@ to 16 bytes takes one port. A longer word takes both, the second port
 reading from *a* + 16, so a slice returns two short words or one long word
 per cycle.
 
+.. list-table:: Slice read pipeline, in cycles after the crossbar's port registers
+   :header-rows: 1
+
+   * - Cycle
+     - Registered
+   * - 1
+     - base of the word length, offset and high flag
+   * - 2
+     - row, next row and start lane of each port
+   * - 3
+     - memory output, each lane read at its own row
+   * - 4
+     - lanes, rotation and fold flags beside the memories
+
+Each lane chooses between the row and the next row in a LUT that feeds the
+address register of its EBR, so the EBR's own register holds the lane row
+beside the memory. The flags of the lanes below the start lane are
+registered with the row, so that a lane row is a single LUT between a
+register and the memory. A row register for every lane and port (352
+flip-flops a slice) did the same one cycle earlier, with the base lookup
+and the address adder in a single cycle. The base table keeps one copy for
+each port, because a distributed RAM has one read port. The lanes are
+registered beside the EBRs, because the EBR output alone takes 4.1 ns.
+
 Installation writes a store byte through port A of its lane. The installer
-writes the store only while no job is bound, so no read is disturbed.
+writes the store only while no job is bound, so no read is disturbed. Every
+slice registers the installation writes once and marks the registers
+``keep``, because a flat netlist otherwise merges the equal registers of
+the four slices and drives all 64 EBRs from one of them (133 tiles on a
+placed image).
 
 Index copies
 ------------
@@ -115,7 +139,8 @@ Index copies
 An index copy is 4,096 × 18 bits in four EBR. Port A serves engine 2\ *k*
 and port B engine 2\ *k* + 1, and each returns the entry in the cycle after
 ``idx_rd``. An index write from the installer goes to every copy through
-port A.
+port A. Each copy registers the write in registers marked ``keep``, for the
+reason given for the slices.
 
 Verify list tables
 ------------------
@@ -153,6 +178,23 @@ tables are complete one pass after the last write to the list. The list
 bytes come at the start of an image, so the tables are complete long before
 the image has been checked. The list bytes and the count are not cleared by
 a reset.
+
+The builder works on four entries at a time. The four header bytes of an
+entry are read in consecutive cycles, and the entry's transform fields and
+match bounds are formed once, as each byte arrives, from the bytes of the
+same entry held just before. The entry is then pushed into a ring of four
+records. The ring rotates by one record in each of the four cycles that
+fetch the bytes of a match position, so the entry being fetched is always
+the first record and no record is selected by a multiplexer, and it is back
+in entry order when the table words of the position are written.
+
+``dict_top`` registers the table address, the table data and the transform
+fields once more beside each verifier, in registers marked ``keep``, and the
+builder sends the table select one cycle later to match. Without the copies
+a flat netlist drives the match tables of every verifier from one register
+(544 users across the verifiers). The table selects themselves are not
+copied, because 136 flip-flops a verifier would be needed for nets that are
+used only while an image is installed.
 
 Verifier pipeline
 -----------------
@@ -195,13 +237,13 @@ requested, so the oldest pending entry always belongs to the returning word.
      - port registers
    * - 8
      -
-     - word address and the next row
+     - base of the word length
    * - 9
      -
-     - lane rows
+     - word address and the next row
    * - 10
      -
-     - memory read
+     - memory read at the lane rows
    * - 11
      -
      - lanes registered beside the memories
@@ -344,6 +386,14 @@ be answered, and ``vq_ready`` must rise in exactly the third cycle. The test
 also fails when a result is wrong, missing or unrequested, or when no
 result arrives for 2,000 cycles. Each build runs in a few seconds.
 
+``make dict-test`` also runs ``make dict-copies``, which flattens an
+eight-engine ``dict_top`` in Yosys (``proc``, ``flatten``, ``opt -full``) and
+runs ``sim/unit/dict/install_copies.py`` on the netlist. It fails when a
+register of the installation writes in a slice, an index copy or the copies
+beside a verifier carries the same bit as the register of another unit,
+which is how a merge shows. It fails on the sources without ``keep``, where
+the four slices share 12 register bits and the index copies 31.
+
 Registers and inputs start at random values (``--x-initial unique`` and
 ``+verilator+rand+reset+2``), so a register that needs a reset and relies on
 an initial zero instead fails the test. With the reset of the crossbar's
@@ -372,8 +422,8 @@ RAMW cell, which blocks the two remaining sites of its slice).
      - EBR, 8 engines
      - EBR budget
    * - Store slices (4)
-     - 2,404
-     - 2,403
+     - 2,340
+     - 2,340
      -
      - 64
      -
@@ -384,8 +434,8 @@ RAMW cell, which blocks the two remaining sites of its slice).
      - 16
      -
    * - Store and index copies
-     - 2,612
-     - 2,455
+     - 2,548
+     - 2,392
      - 1,500
      - 80
      - 80
@@ -396,8 +446,8 @@ RAMW cell, which blocks the two remaining sites of its slice).
      - 0
      - 0
    * - Verify list tables
-     - 466
-     - 466
+     - 248
+     - 246
      - (verifiers)
      - 1
      - 0
@@ -408,18 +458,18 @@ RAMW cell, which blocks the two remaining sites of its slice).
      - 0
      - 0
    * - Total
-     - 19,859
-     - 7,215
+     - 20,448
+     - 7,161
      - 9,500
      - 81
      - 80
 
-At eight engines the placed design takes 21,985 logic cells, 15,911
-flip-flops, 880 RAMW cells and 81 EBR (seed 1). A verifier took 4,052 LUTs
-and 2,864 flip-flops at 9953a52. The selection of the returned word from the
-four slices (about 410 LUTs for each verifier) is counted in the verifier,
-and the fold of the second halves (512 at eight engines, 256 at one) in the
-crossbar.
+At eight engines the placed design takes 22,558 logic cells, 15,965
+flip-flops, 880 RAMW cells and 81 EBR. The store slices hold 1,964
+flip-flops, the list builder 574 and the copies beside the verifiers 124. The selection of the returned word
+from the four slices (about 610 LUTs for each verifier) is counted in the
+verifier, and the fold of the second halves (512 at eight engines, 256 at
+one) in the crossbar.
 
 .. list-table:: Timing out of context at 120 MHz
    :header-rows: 1
@@ -430,25 +480,32 @@ crossbar.
      - Worst path
    * - 8 engines
      - 1
-     - 137.5 MHz
-     - word length at the crossbar port to the slice's next row register,
-       through the base table and the address adder
+     - 153.8 MHz
+     - the byte compares of a verifier to its first mismatch
    * - 8 engines
      - 2
-     - 139.9 MHz
-     - the same path in another slice
+     - 141.7 MHz
+     - the row of a slice port through a lane row to the address of its
+       EBR, 6.3 ns of it routing
    * - 8 engines
      - 3
-     - 136.9 MHz
-     - the same path in another slice
+     - 150.1 MHz
+     - a queue head in the crossbar through its slice arbiter to the
+       registered pop
    * - 8 engines
      - 4
-     - 135.6 MHz
-     - the same path in another slice
+     - 140.5 MHz
+     - the row of a slice port through a lane row to the address of its
+       EBR
    * - 1 engine
      - 1
-     - 143.9 MHz
-     - word length at the crossbar port to a lane row register of the slice
+     - 161.1 MHz
+     - the count of missing bytes of the verifier to its choice
+
+Before the lane rows went into the EBR address registers, the longest path
+ran from the word length at the crossbar port through the base table and
+the address adder to the next row register (136.3 MHz on seed 4), and the
+list builder's transform type through an adder to its entry register.
 
 Synthesis without wide LUTs maps a multiplexer of more than two inputs to
 several LUT4 (three for a 4:1), and the outputs of separate multiplexers
@@ -532,11 +589,13 @@ was removed to meet them. The remaining excess has these causes.
        feeds, outside the make targets), so these parts exceed the budget
        before the transform checks
    * - Store and index copies
-     - 1,112
+     - 1,048
      - the row of every lane but the last, chosen between the start row and
        the next one, costs 11 LUTs a lane and port, 1,320 over the four
-       slices, and each slice keeps a copy of its base table for each port
-       (256 in all)
+       slices. The row and the next row take 40 CCU2C a slice (320 LUTs in
+       all), each slice keeps a copy of its base table for each port (256 in
+       all, and 30 LUTs of multiplexer a slice), and each index copy
+       selects its entry between two EBR by 36 LUTs
    * - Verify list tables
      - 1 EBR
      - the 256 list bytes, which as LUT RAM took 32 distributed RAMs (192

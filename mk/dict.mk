@@ -34,7 +34,7 @@ $(DICT_DIR)/test_e%/Vdict_top: $(DICT_SOURCES) sim/unit/dict/dict_test.cpp mk/di
 	  -LDFLAGS "$(abspath $(BUILD)/model/libmbrmodel.a)" \
 	  $(DICT_SOURCES) $(CURDIR)/sim/unit/dict/dict_test.cpp > $(dir $@)build.log
 
-dict-test: $(DICT_TESTS) dict-ready
+dict-test: $(DICT_TESTS) dict-ready dict-copies
 	@set -e; for n in $(DICT_ENGINES); do \
 	  $(DICT_DIR)/test_e$$n/Vdict_top $(DICT_SEED) +verilator+rand+reset+2 +verilator+seed+$(DICT_SEED) \
 	    | tee $(DICT_DIR)/test_e$$n/result.txt; \
@@ -58,6 +58,19 @@ dict-ready: $(DICT_SOURCES) sim/unit/dict/ready_pair.sv
 	  select -assert-min 1 $(call DICT_READY_CONE,even,even_valid); \
 	  select -assert-min 1 $(call DICT_READY_CONE,odd,odd_valid)"
 	@echo "dict-ready: no path from one engine's request to the other engine's vq_ready"
+
+# A flat netlist merges equal registers of different units. Every slice,
+# index copy and verifier must keep its own installation registers, so that
+# no register drives the memories of two units across the device.
+.PHONY: dict-copies
+dict-copies: $(DICT_SOURCES) sim/unit/dict/install_copies.py
+	@mkdir -p $(DICT_DIR)
+	yosys -q -l $(DICT_DIR)/copies.log -p "\
+	  read_slang $(DICT_SOURCES) --top dict_top -G ENGINES=8; \
+	  hierarchy -top dict_top; \
+	  proc; flatten; opt -full; \
+	  write_json $(DICT_DIR)/copies.json"
+	python3 sim/unit/dict/install_copies.py $(DICT_DIR)/copies.json --slices 4 --pairs 4
 
 # out-of-context synthesis with the options of the full flow, then place and
 # route at 120 MHz on every seed, eight engines side by side and one engine

@@ -83,30 +83,29 @@ module dict_config
       end
     end
 
-  // entry header bytes of the group
-  logic [3:0][7:0] kind, parameter_byte, prefix_length, suffix_length;
-  logic [3:0]      allowed;
-  logic [3:0][3:0] omit;
+  // Entry fields and match bounds of the group, entry 0 first. They rotate
+  // by one entry in each of the four cycles that fetch a match position, so
+  // the entry being fetched is always the first, and they are back in order
+  // when the table words are written.
+  typedef struct packed {
+    logic       fits;
+    logic       upper;
+    logic [3:0] omit;
+    logic [2:0] prefix_length;
+    logic [2:0] prefix_first;
+    logic [4:0] suffix_first;
+    logic [4:0] suffix_end;
+    logic [3:0] suffix_offset;
+    logic [4:0] cover_adjust;
+    logic [4:0] span_adjust;
+  } bounds_t;
+
+  bounds_t [3:0] bounds;
+  logic    [3:0] allowed;
 
   always_comb
-    for (int e = 0; e < 4; e++) begin
-      omit[e] = kind[e] == 8'd1 ? parameter_byte[e][3:0] : 4'd0;
-      allowed[e] = kind[e] <= 8'd2 && prefix_length[e] <= 8'd4 && suffix_length[e] <= 8'd4 &&
-                   (kind[e] != 8'd1 || parameter_byte[e] <= 8'd9) && 5'({group, 2'(e)}) < count;
-    end
-
-  // where each entry's affix bytes sit among the match positions
-  logic [3:0][2:0] prefix_first;
-  logic [3:0][4:0] suffix_first, suffix_end;
-  logic [3:0][3:0] suffix_offset;
-
-  always_ff @(posedge clk)
-    for (int e = 0; e < 4; e++) begin
-      prefix_first[e] <= 3'(PREFIX_SPAN) - prefix_length[e][2:0];
-      suffix_first[e] <= 5'(PREFIX_SPAN + SUFFIX_START) - 5'(omit[e]);
-      suffix_end[e] <= 5'(PREFIX_SPAN + SUFFIX_START) - 5'(omit[e]) + 5'(suffix_length[e][2:0]);
-      suffix_offset[e] <= omit[e] - 4'(PREFIX_SPAN + SUFFIX_START - 8);
-    end
+    for (int e = 0; e < 4; e++)
+      allowed[e] = bounds[e].fits && 5'({group, 2'(e)}) < count;
 
   // byte of each entry at the current match position
   logic [1:0] slot;
@@ -122,11 +121,11 @@ module dict_config
     care = 1'b0;
     if (!header) begin
       if (position < 5'(PREFIX_SPAN)) begin
-        byte_index = 4'(position) + 4'(prefix_length[slot][2:0]);
-        care = 3'(position) >= prefix_first[slot];
+        byte_index = 4'(position) + 4'(bounds[0].prefix_length);
+        care = 3'(position) >= bounds[0].prefix_first;
       end else begin
-        byte_index = 4'(position) + suffix_offset[slot];
-        care = position >= suffix_first[slot] && position < suffix_end[slot];
+        byte_index = 4'(position) + bounds[0].suffix_offset;
+        care = position >= bounds[0].suffix_first && position < bounds[0].suffix_end;
       end
     end
   end
@@ -166,19 +165,82 @@ module dict_config
   logic [3:0]      pattern_care;
 
   always_ff @(posedge clk)
-    if (fetched_valid) begin
-      if (fetched_header)
-        case (fetched_byte)
-          2'd0: kind[fetched_slot] <= fetched;
-          2'd1: parameter_byte[fetched_slot] <= fetched;
-          2'd2: prefix_length[fetched_slot] <= fetched;
-          default: suffix_length[fetched_slot] <= fetched;
-        endcase
-      else begin
-        pattern[fetched_slot] <= fetched;
-        pattern_care[fetched_slot] <= fetched_care;
-      end
+    if (fetched_valid && !fetched_header) begin
+      pattern[fetched_slot] <= fetched;
+      pattern_care[fetched_slot] <= fetched_care;
     end
+
+  // Header bytes: type, parameter, prefix length, suffix length. The four
+  // bytes of an entry arrive in consecutive cycles, so each field is formed
+  // once, and the entry is pushed in behind the others with its last byte.
+  // A header byte is registered before use, because the block RAM output
+  // alone takes half the cycle.
+  logic       header_valid;
+  logic [1:0] header_index;
+  logic [7:0] header_byte;
+
+  always_ff @(posedge clk or posedge reset)
+    if (reset)
+      header_valid <= 1'b0;
+    else
+      header_valid <= fetched_valid && fetched_header;
+
+  always_ff @(posedge clk) begin
+    header_index <= fetched_byte;
+    header_byte <= fetched;
+  end
+
+  logic       omits, legal, entry_upper;
+  logic [3:0] entry_omit, entry_offset;
+  logic [2:0] entry_prefix;
+  logic [4:0] entry_first;
+  logic       push, rotate;
+  bounds_t    pushed;
+
+  always_ff @(posedge clk)
+    if (header_valid)
+      case (header_index)
+        2'd0: begin
+          omits <= header_byte == 8'd1;
+          legal <= header_byte <= 8'd2;
+          entry_upper <= header_byte == 8'd2;
+        end
+        2'd1: begin
+          logic [3:0] k;
+          k = omits ? header_byte[3:0] : 4'd0;
+          legal <= legal && (!omits || header_byte <= 8'd9);
+          entry_omit <= k;
+          entry_first <= 5'(PREFIX_SPAN + SUFFIX_START) - 5'(k);
+          entry_offset <= k - 4'(PREFIX_SPAN + SUFFIX_START - 8);
+        end
+        2'd2: begin
+          legal <= legal && header_byte <= 8'd4;
+          entry_prefix <= header_byte[2:0];
+        end
+        default: ;
+      endcase
+
+  always_comb begin
+    logic [2:0] s;
+    s = header_byte[2:0];
+    pushed.fits = legal && header_byte <= 8'd4;
+    pushed.upper = entry_upper;
+    pushed.omit = entry_omit;
+    pushed.prefix_length = entry_prefix;
+    pushed.prefix_first = 3'(PREFIX_SPAN) - entry_prefix;
+    pushed.suffix_first = entry_first;
+    pushed.suffix_end = entry_first + 5'(s);
+    pushed.suffix_offset = entry_offset;
+    pushed.cover_adjust = 5'(entry_prefix) + 5'(s) - 5'(entry_omit);
+    pushed.span_adjust = 5'(s) - 5'(entry_omit);
+  end
+
+  assign push = header_valid && header_index == 2'd3;
+  assign rotate = !header && step < 6'd4;
+
+  always_ff @(posedge clk)
+    if (push || rotate)
+      bounds <= {push ? pushed : bounds[0], bounds[3:1]};
 
   // transform fields, sent while the first position is fetched
   always_ff @(posedge clk or posedge reset)
@@ -188,15 +250,12 @@ module dict_config
       entry_write <= !header && position == '0 && step < 6'd4;
 
   always_ff @(posedge clk) begin
-    logic [2:0] p, s;
-    p = prefix_length[slot][2:0];
-    s = suffix_length[slot][2:0];
     entry_number <= {group, slot};
-    entry.upper <= kind[slot] == 8'd2;
-    entry.omit <= omit[slot];
-    entry.prefix_length <= p;
-    entry.cover_adjust <= 5'(p) + 5'(s) - 5'(omit[slot]);
-    entry.span_adjust <= 5'(s) - 5'(omit[slot]);
+    entry.upper <= bounds[0].upper;
+    entry.omit <= bounds[0].omit;
+    entry.prefix_length <= bounds[0].prefix_length;
+    entry.cover_adjust <= bounds[0].cover_adjust;
+    entry.span_adjust <= bounds[0].span_adjust;
   end
 
   // table words: a position without a pattern byte matches any input
@@ -212,18 +271,27 @@ module dict_config
 
   // The tables are written in the order of their numbers, so a one-hot token
   // that steps after every 16 words selects the table instead of a decoder.
+  // The token runs a cycle behind the words, because dict_top registers the
+  // table address and data once more beside each verifier.
   logic [TABLES-1:0] token;
+  logic              written, table_done;
 
   always_ff @(posedge clk or posedge reset)
-    if (reset)
+    if (reset) begin
       token <= TABLES'(1);
-    else if (writing && value == 4'd15)
-      token <= {token[TABLES-2:0], token[TABLES-1]};
+      written <= 1'b0;
+      table_done <= 1'b0;
+    end else begin
+      written <= writing;
+      table_done <= writing && value == 4'd15;
+      if (table_done)
+        token <= {token[TABLES-2:0], token[TABLES-1]};
+    end
 
   // The select is cleared synchronously, so the clear is the registers' own
-  // reset rather than a gate per table. A reset holds writing low.
+  // reset rather than a gate per table.
   always_ff @(posedge clk)
-    table_select <= writing ? token : '0;
+    table_select <= written ? token : '0;
 
   always_ff @(posedge clk) begin
     table_address <= value;

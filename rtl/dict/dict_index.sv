@@ -16,7 +16,9 @@ module dict_index (
   logic [11:0] write_addr_q;
   logic [17:0] write_data_q;
 
-  always_ff @(posedge clk) begin
+  // each copy keeps its own write registers, which a flat netlist would
+  // otherwise share between the copies across the device
+  (* keep *) always_ff @(posedge clk) begin
     write_q <= write;
     write_addr_q <= write_addr;
     write_data_q <= write_data;

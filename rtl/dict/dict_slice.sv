@@ -21,71 +21,82 @@ module dict_slice
   output logic [1:0][127:0] read_data
 );
 
+  // Installation writes are registered once in every slice and marked keep,
+  // because a flat netlist otherwise merges the equal registers of the four
+  // slices and drives all 64 memories from one of them.
+  logic        base_write, store_write;
+  logic [14:0] write_address, install_value;
+
+  (* keep *) always_ff @(posedge clk) begin
+    base_write <= inst_valid && inst_sel == SEL_BASE && inst_addr[6:5] == 2'(SLICE);
+    store_write <= inst_valid && inst_sel == SEL_STORE && inst_addr[16:15] == 2'(SLICE);
+    write_address <= inst_addr[14:0];
+    install_value <= inst_data;
+  end
+
   // slice bases by word length
   logic [14:0] base [0:31];
 
   always_ff @(posedge clk)
-    if (inst_valid && inst_sel == SEL_BASE && inst_addr[6:5] == 2'(SLICE))
-      base[inst_addr[4:0]] <= inst_data;
+    if (base_write)
+      base[write_address[4:0]] <= install_value;
 
-  // word address, and the row after it for the lanes below the start lane
-  logic             store_write;
-  logic [1:0][10:0] row, next_row;
-  logic [1:0][3:0]  start_lane;
-  logic [1:0]       start_high;
-  logic             address_write;
-  logic [3:0]       address_lane;
-  logic [7:0]       address_data;
+  // base lookup
+  logic [1:0][14:0] word_base;
+  logic [1:0][13:0] word_offset;
+  logic [1:0]       word_high;
 
-  assign store_write = inst_valid && inst_sel == SEL_STORE && inst_addr[16:15] == 2'(SLICE);
+  always_ff @(posedge clk)
+    for (int p = 0; p < 2; p++) begin
+      word_base[p] <= base[port_length[p]];
+      word_offset[p] <= port_offset[p];
+      word_high[p] <= port_high[p];
+    end
+
+  // Word address, the row after it, and the lanes below the start lane,
+  // which read that next row. The lane flags are registered, so that a lane
+  // row is one LUT from its memory.
+  logic [1:0][10:0]      row, next_row;
+  logic [1:0][LANES-1:0] wrapped;
+  logic [1:0][3:0]       start_lane;
+  logic [1:0]            start_high;
+  logic                  write_enable;
+  logic [3:0]            write_lane;
+  logic [7:0]            write_data;
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin
       logic [14:0] address, following;
-      address = base[port_length[p]] + 15'(port_offset[p]) + {10'd0, port_high[p], 4'd0};
-      following = base[port_length[p]] + 15'(port_offset[p]) + {9'd0, port_high[p], !port_high[p], 4'd0};
+      address = word_base[p] + 15'(word_offset[p]) + {10'd0, word_high[p], 4'd0};
+      following = word_base[p] + 15'(word_offset[p]) + {9'd0, word_high[p], !word_high[p], 4'd0};
       row[p] <= address[14:4];
       next_row[p] <= following[14:4];
       start_lane[p] <= address[3:0];
-      start_high[p] <= port_high[p];
+      start_high[p] <= word_high[p];
+      for (int lane = 0; lane < LANES; lane++)
+        wrapped[p][lane] <= 4'(lane) < address[3:0];
     end
 
     // a store write takes port A and keeps all its lanes on one row
     if (store_write) begin
-      row[0] <= inst_addr[14:4];
-      next_row[0] <= inst_addr[14:4];
+      row[0] <= write_address[14:4];
       start_lane[0] <= 4'd0;
+      wrapped[0] <= '0;
     end
-    address_write <= store_write;
-    address_lane <= inst_addr[3:0];
-    address_data <= inst_data[7:0];
+    write_enable <= store_write;
+    write_lane <= write_address[3:0];
+    write_data <= install_value[7:0];
   end
 
-  // Every lane has its own row register beside its memory, because one
-  // address bus to sixteen memories spread over the device does not time.
-  logic [1:0][LANES-1:0]       wrapped;
+  // The row of each lane goes straight to the address register of its
+  // memory, which holds it beside the memory. The lanes below the start lane
+  // read the next row.
   logic [1:0][LANES-1:0][10:0] lane_row;
-  logic [1:0][3:0]             lane_start;
-  logic [1:0]                  lane_high;
-  logic                        write_enable;
-  logic [3:0]                  write_lane;
-  logic [7:0]                  write_data;
 
   always_comb
     for (int p = 0; p < 2; p++)
       for (int lane = 0; lane < LANES; lane++)
-        wrapped[p][lane] = 4'(lane) < start_lane[p];
-
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < 2; p++)
-      for (int lane = 0; lane < LANES; lane++)
-        lane_row[p][lane] <= wrapped[p][lane] ? next_row[p] : row[p];
-    lane_start <= start_lane;
-    lane_high <= start_high;
-    write_enable <= address_write;
-    write_lane <= address_lane;
-    write_data <= address_data;
-  end
+        lane_row[p][lane] = wrapped[p][lane] ? next_row[p] : row[p];
 
   // byte lanes
   logic [1:0][LANES-1:0][7:0] lane_data;
@@ -113,12 +124,12 @@ module dict_slice
   always_ff @(posedge clk)
     for (int p = 0; p < 2; p++)
       for (int m = 0; m < 8; m++)
-        start_fold[p][m] <= lane_high[p] && 4'(m - int'(lane_start[p])) >= 4'd8;
+        start_fold[p][m] <= start_high[p] && 4'(m - int'(start_lane[p])) >= 4'd8;
 
   // The lanes are registered beside the memories before they cross to the
   // crossbar, because the memory output alone takes half the cycle.
   always_ff @(posedge clk) begin
-    read_start <= lane_start;
+    read_start <= start_lane;
     read_rotate <= read_start;
     read_fold <= start_fold;
     read_data <= lane_data;

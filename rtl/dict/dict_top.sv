@@ -151,6 +151,25 @@ module dict_top
   logic [PAIRS-1:0][10:0] result_num;
 
   for (genvar k = 0; k < PAIRS; k++) begin : g_pair
+    // The verify list words are registered once more beside each verifier and
+    // kept apart, because a flat netlist otherwise drives the match tables of
+    // every verifier from one register. The builder sends the table select a
+    // cycle late to match.
+    logic       list_write;
+    logic [3:0] list_number;
+    transform_t list_entry;
+    logic [3:0] word_address, word_data;
+
+    // the builder holds entry_write low from the first cycle of a reset, so
+    // the copy needs no reset of its own
+    (* keep *) always_ff @(posedge clk) begin
+      list_write <= entry_write;
+      list_number <= entry_number;
+      list_entry <= entry;
+      word_address <= table_address;
+      word_data <= table_data;
+    end
+
     dict_index index (
       .clk        (clk),
       .rd         (pair_rd[2*k +: 2]),
@@ -180,12 +199,12 @@ module dict_top
       .vr_xform      (result_xform[k]),
       .vr_len        (result_len[k]),
       .vr_num        (result_num[k]),
-      .entry_write   (entry_write),
-      .entry_number  (entry_number),
-      .entry         (entry),
+      .entry_write   (list_write),
+      .entry_number  (list_number),
+      .entry         (list_entry),
       .table_select  (table_select),
-      .table_address (table_address),
-      .table_data    (table_data),
+      .table_address (word_address),
+      .table_data    (word_data),
       .request_valid (request_valid[k]),
       .request       (request[k]),
       .word_valid    (word_valid[k]),
