@@ -202,11 +202,12 @@ register in front of each engine, so that the engine's ``in_ready`` reaches
 no port and ``in_valid``, ``in_end`` and ``in_data`` leave flops. The queue
 has an output register and a spare, so its ``valid``, data and space are
 flops too. Each engine register loads from the queue of the reader named by
-its source register (the one-hot bind lane and a valid flag), which is set
+its source register (the bind lane's number and a valid flag), which is set
 by the bind and cleared as the end token enters the engine register. The
-select is an AND-OR over the eight lanes, which takes fewer LUT4 than a
-multiplexer indexed by a lane number. The lane can
-then be bound again, and its next job's bytes never reach the old engine.
+lane can then be bound again, and its next job's bytes never reach the old
+engine. The select is built from slice multiplexers (see Selects). While
+``in_valid`` is low, ``in_end`` and ``in_data`` follow the queue of the
+source lane and carry no meaning.
 
 A skip that reaches ``DESCRIPTOR`` ends it with the job unbound. The reader
 counts the entries it has taken since the job's first marker, and the
@@ -397,6 +398,51 @@ state with room in its queue), and the dispatcher registers the OR of the
 four framers' decisions for each engine. ``out_ready`` can therefore be high
 while ``out_valid`` is low, and a transfer is taken when both are high.
 
+Selects
+-------
+
+The wide selects of the dispatcher each pick one of eight sources by a
+binary number, and they are built from ``ctl_mux`` (:doc:`control`). The
+flow synthesizes without wide LUTs, so an 8-to-1 multiplexer written in
+SystemVerilog takes seven LUT4 and an AND-OR over a one-hot select five.
+In ``ctl_mux`` two LUT4 and the slice's PFUMX make a 4-to-1 multiplexer,
+and two such slices and an L6MUX21 make an 8-to-1 multiplexer of four LUT4.
+Each bit then takes 15 input pins of the slices (eight data bits and seven
+select pins) in place of the 20 of the AND-OR, and its select is three
+wires in place of eight.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Select
+     - Sources
+     - Bits
+     - Selected by
+   * - engine input register, one per engine
+     - the eight readers' queues
+     - 10 (valid, end token, byte)
+     - the source lane's number
+   * - queue pop of each reader
+     - the eight engine input registers
+     - 1 (the register is free)
+     - the reader's engine
+   * - framer payload, one per framer
+     - the eight engines
+     - 19 (``out_valid``, ``out_last``, ``out_two``, ``out_data``)
+     - ``frame_engine``
+   * - bind tag, job table
+     - the eight readers
+     - 32
+     - ``bind_number``
+   * - frame length and last flag, job table
+     - the eight engines
+     - 12 (``out_len``, ``out_job_last``)
+     - the read stage's engine
+
+The registered bind lane stays one-hot for the grant and the table entries,
+and ``bind_number`` is decoded from it by three OR gates. With fewer than
+eight sources the missing inputs are tied to zero.
+
 Broadcasts
 ----------
 
@@ -575,6 +621,10 @@ Verification
    * - ``make dispatch-engine-test``
      - ``engine_tb.cpp`` with real ``match_engine`` instances, 1 and 2
        engines
+   * - ``make dispatch-same-ports``
+     - the unit testbench on the sources of ``rtl/`` at ``DISPATCH_BASE``
+       (``HEAD`` unless given) and on the working tree, at 1, 2 and 8
+       engines and seeds 1 to 4, whose port digests must be equal
    * - ``make dispatch-mutants``
      - ``mutants.py``: 31 planted bugs that the unit testbench must catch,
        on seeds 1 to 3 (1 to 16 for ``bind_after_bind``)
@@ -647,6 +697,16 @@ with ``tok_eof`` low. The testbench checks:
   dispatcher's own register, and ``job_dict_off``;
 * ``stat_binds`` after every edge, and every statistics output at the end.
 
+The testbench also folds every output in every cycle into a 64-bit FNV-1a
+digest, which it prints at the end. ``txq_data``, ``txq_two`` and
+``txq_last`` enter it only while ``txq_valid`` is high, and ``in_end``,
+``in_data`` and ``in_status`` only while ``in_valid`` is high. Two versions
+of the dispatcher with equal digests on every run behave alike at every
+port in every cycle of the runs, so ``make dispatch-same-ports`` is the
+check for a change that must keep the behaviour, such as a smaller
+select. It fails when engine 0 is made busy while it holds a job, a
+change that the unit checks accept.
+
 A bind in the cycle after a bind, which the registered choice of engine
 forbids, can happen only when a lane's request rises in the cycle of another
 lane's bind and ahead of it in the rotation. The random traffic gives that
@@ -685,8 +745,10 @@ consumed, with the status of its end command.
        of the tick and the enable, 4 framer copies of 52 header bits, 14
        reset copies, 8 ``job_idle`` registers)
    * - ``dispatch-mutants``
-     - 31 of 31 caught, 28 on seed 1, ``dict_valid_ignored`` on seed 2,
-       ``input_not_gated`` on seed 3 and ``bind_after_bind`` on seed 4
+     - 31 of 31 caught, 29 on seed 1, ``dict_valid_ignored`` on seed 2 and
+       ``bind_after_bind`` on seed 4
+   * - ``dispatch-same-ports`` against e8330d3
+     - 12 of 12 digests equal
    * - ``dispatch-engine-test``, 1 and 2 engines
      - pass, 96 jobs each, every frame equal to the model
 
@@ -699,29 +761,34 @@ two per CCU2C and four per 16 × 4 RAM, with the hierarchy kept. ``make
 dispatch-ooc`` synthesizes the same sources flattened with the default
 ``synth_ecp5``, as they are placed. The dispatcher uses no block RAM.
 
-.. list-table:: 8 engines, ``make dispatch-synth``
+.. list-table:: 8 engines, ``make dispatch-synth``, working tree on e8330d3
    :header-rows: 1
 
    * - Module
      - Count
      - LUT4
      - Flip-flops
-   * - ``output_framer``
-     - 4
-     - 1,284
-     - 320
-   * - ``dispatcher`` (crossbar, engine input registers, counters, drain
-       logic, reset copies)
-     - 1
-     - 1,243
-     - 625
    * - ``lane_reader``
      - 8
-     - 904
+     - 912
      - 1,024
+   * - ``output_framer``
+     - 4
+     - 864
+     - 320
+   * - ``ctl_mux`` (the selects, 304 in the framers, 320 at the engine
+       inputs, 32 for the queue pops, 176 in the job table)
+     - 66
+     - 832
+     - 0
+   * - ``dispatcher`` (engine input registers, counters, drain logic, reset
+       copies)
+     - 1
+     - 790
+     - 585
    * - ``job_table``
      - 1
-     - 640
+     - 403
      - 306
    * - ``dispatch_queue``
      - 12
@@ -729,13 +796,13 @@ dispatch-ooc`` synthesizes the same sources flattened with the default
      - 312
    * - Total
      -
-     - 4,263
-     - 2,587
+     - 3,993
+     - 2,547
 
-Flattened, the dispatcher takes 3,509 LUT4, 284 CCU2C and 10 16 × 4 RAMs,
-4,117 LUT4 in all, and nextpnr packs it into 4,251 logic cells with 2,587
-flip-flops. In the whole design (``make flow-synth``) it takes 4,272 LUT4
-and 2,587 flip-flops. The budget is 2,500 LUTs, and it is not met.
+Flattened, the dispatcher takes 3,304 LUT4, 284 CCU2C and 10 16 × 4 RAMs,
+3,912 LUT4 in all, and nextpnr packs it into 4,046 logic cells with 2,547
+flip-flops. In the whole design (``make flow-synth``) it takes 4,003 LUT4
+and 2,547 flip-flops. The budget is 2,500 LUTs, and it is not met.
 
 The flattened count moves by up to 120 LUT4 with changes that add no
 logic. Three copies of the sources, each with an unused signal declared in
@@ -833,6 +900,85 @@ registered choices and priority masks (80) are gone. The dispatcher stays
 over the budget by about 1,800 LUT4, for the selections, counters and gap
 report logic above, none of which can go without cutting function.
 
+The selects listed under Selects were then built from ``ctl_mux``. The
+binary select of the framers' payload tried above did not pay, because the
+flow maps an 8-to-1 multiplexer written in SystemVerilog to seven LUT4,
+where the slice multiplexers need four and the AND-OR five. The behaviour
+at the ports is unchanged (``make dispatch-same-ports``).
+
+.. list-table:: Before (e8330d3) and after (working tree on e8330d3) the slice multiplexers, 8 engines
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - ``make dispatch-synth``, LUT4 and flip-flops
+     - 4,263, 2,587
+     - 3,993, 2,547
+   * - framers, dispatcher, job table, each with its selects (LUT4)
+     - 1,284, 1,243, 640
+     - 1,168, 1,142, 579
+   * - flattened LUT4 (LUT4, CCU2C, 16 × 4 RAM)
+     - 4,117 (3,509, 284, 10)
+     - 3,912 (3,304, 284, 10)
+   * - nextpnr logic cells
+     - 4,251
+     - 4,046
+   * - ``make flow-synth``, dispatcher LUT4 and flip-flops
+     - 4,272, 2,587
+     - 4,003, 2,547
+   * - ``make flow-image``, whole design LUT4 and flip-flops
+     - 62,880, 51,127
+     - 62,601, 51,087
+   * - ``make dispatch-ooc``, slowest of seeds 1 to 4
+     - 123.09 MHz
+     - 130.07 MHz
+
+The readers are unchanged, and their count moves by 8 LUT4 with the
+synthesis of the rest. The flip-flops fall by 40, because the source lane
+of each engine input is a number of three bits where it was one-hot.
+
+What remains over the budget is the function at eight lanes, eight engines
+and four ports. The table gives the cost of each block of the present
+design as the flattened count (``synth_ecp5 -nowidelut``) minus the count
+with the block removed, or as its cells where it is a select.
+
+.. list-table:: Cost by block, working tree on e8330d3, 8 engines
+   :header-rows: 1
+
+   * - Block
+     - LUT4
+     - Cause
+   * - statistics counters and the sums of end tokens
+     - 461
+     - twelve 32-bit counters on 192 CCU2C, and 77 LUT4 that add the end
+       tokens of eight lanes per cause
+   * - header and gap report transfers in the framers
+     - 520
+     - 130 per framer, 73 of them for the report's lane select, range and
+       generation
+   * - engine input selects and queue pops
+     - 352
+     - 8 engines × 10 bits and 8 lanes × 1 bit, four LUT4 each
+   * - framers' payload selects
+     - 304
+     - 4 ports × 19 bits, four LUT4 each
+   * - job table's tag and length selects
+     - 176
+     - 32 bits from 8 lanes and 12 bits from 8 engines
+   * - entry distance of a skip in the readers
+     - 176
+     - 22 per reader for the count since the job's first marker
+   * - job timeouts in the readers
+     - 112
+     - 14 per reader for the LFSR, its clear and the tick copies
+   * - frame requests' port match
+     - 76
+     - 4 ports × 8 engines, from the output entry's lane
+   * - lanes held by the entries
+     - 71
+     - 8 lanes × 16 entries, for the new-generation rule
+
 Timing
 ------
 
@@ -847,25 +993,31 @@ with ``--out-of-context --freq 120``, a third above the 90 MHz of
      - Combinational ``tok_ready``
      - Every output a flop
      - Scan and broadcast registers
+     - Slice multiplexers
    * - 1
      - 125.80 MHz
      - 127.80 MHz
      - 125.00 MHz
+     - 133.62 MHz
    * - 2
      - 126.68 MHz
      - 125.20 MHz
      - 125.13 MHz
+     - 135.83 MHz
    * - 3
      - 121.70 MHz
      - 130.16 MHz
      - 128.50 MHz
+     - 130.07 MHz
    * - 4
      - 124.94 MHz
      - 135.46 MHz
      - 123.09 MHz
+     - 132.47 MHz
 
-The worst paths (7.8 to 8.1 ns) run from a reader's input stage through its
-bind request and the job table's grant into the table's read stage or the
+The last column is the working tree on e8330d3, the one before it 8e5110b.
+The worst paths (7.4 to 7.7 ns in the last column) run from a reader's
+input stage through its bind request and the job table's grant into the table's read stage or the
 input stage of a reader, whose next state sets ``tok_ready``. Out of
 context nothing else competes for the logic cells, so the dispatcher is
 placed close together, and these figures do not show the routes across the
@@ -896,7 +1048,8 @@ Known issues
   cycle after ``header_valid``.
 * The token streams from the ports reach ``tok_ready`` through up to four
   LUTs at the dispatcher's end (Broadcasts).
-* Three planted bugs (``input_not_gated``, ``dict_valid_ignored`` and
-  ``bind_after_bind``) are caught only on seeds 2 to 4 of the unit
-  testbench, where the design before the framers' scan failed them on seed
-  1. The changed timing moves the random traffic that meets them.
+* Two planted bugs (``dict_valid_ignored`` and ``bind_after_bind``) are
+  caught only on seeds 2 and 4 of the unit testbench, where the design
+  before the framers' scan failed them on seed 1. The changed timing moves
+  the random traffic that meets them. ``input_not_gated`` is caught on seed
+  1 again, because an engine that was never bound now selects lane 0.

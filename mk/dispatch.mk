@@ -1,6 +1,7 @@
 DISPATCH_DIR  := $(BUILD)/dispatch
-DISPATCH_RTL  := rtl/montero_pkg.sv rtl/dispatch/dispatch_queue.sv rtl/dispatch/lane_reader.sv \
-                 rtl/dispatch/output_framer.sv rtl/dispatch/job_table.sv rtl/dispatch/dispatcher.sv
+DISPATCH_RTL  := rtl/montero_pkg.sv rtl/ctl/ctl_cells.sv rtl/ctl/ctl_mux.sv rtl/dispatch/dispatch_queue.sv \
+                 rtl/dispatch/lane_reader.sv rtl/dispatch/output_framer.sv rtl/dispatch/job_table.sv \
+                 rtl/dispatch/dispatcher.sv
 DISPATCH_TB   := sim/unit/dispatch/dispatch_tb.cpp
 DISPATCH_LINT := sim/unit/dispatch/lint.vlt
 DISPATCH_JOBS ?= 3
@@ -8,7 +9,7 @@ DISPATCH_SEEDS ?= 1 2 3 4
 DISPATCH_LUT_BUDGET := 2500
 
 .PHONY: dispatch-lint dispatch-build dispatch-test dispatch-outputs dispatch-copies dispatch-synth dispatch-ooc \
-        dispatch-mutants dispatch-engine-test
+        dispatch-mutants dispatch-engine-test dispatch-same-ports
 
 # lint at one, two and eight engines
 dispatch-lint:
@@ -34,10 +35,33 @@ dispatch-test: dispatch-build dispatch-outputs dispatch-copies
 	set -e; for engines in 1 2 8; do for seed in $(DISPATCH_SEEDS); do \
 	  log=$(DISPATCH_DIR)/logs/engines$${engines}_seed$${seed}.log; \
 	  $(DISPATCH_DIR)/engines$$engines/dispatch_tb --seed $$seed > $$log || { cat $$log; exit 1; }; \
-	  tail -4 $$log | head -3; \
+	  tail -5 $$log | head -4; \
 	  grep -qx PASS $$log || { cat $$log; exit 1; }; \
 	done; done
 	@echo "dispatch-test: PASS"
+
+# the same testbench on the dispatcher of DISPATCH_BASE, whose port digest must be equal on every run,
+# for a change that must leave every output unchanged in every cycle
+DISPATCH_BASE ?= HEAD
+DISPATCH_BASE_DIR := $(DISPATCH_DIR)/base
+
+dispatch-same-ports: dispatch-build
+	rm -rf $(DISPATCH_BASE_DIR)
+	mkdir -p $(DISPATCH_BASE_DIR)/src
+	git archive $(DISPATCH_BASE) rtl | tar -x -C $(DISPATCH_BASE_DIR)/src
+	set -e; for engines in 1 2 8; do \
+	  verilator $(DISPATCH_VFLAGS) -GENGINES=$$engines -CFLAGS -DENGINES=$$engines \
+	    -Mdir $(DISPATCH_BASE_DIR)/engines$$engines -o dispatch_tb \
+	    $(addprefix $(DISPATCH_BASE_DIR)/src/,$(filter rtl/%,$(DISPATCH_RTL))) $(abspath $(DISPATCH_TB)) \
+	    > $(DISPATCH_BASE_DIR)/build$$engines.log 2>&1; \
+	  for seed in $(DISPATCH_SEEDS); do \
+	    base=$$($(DISPATCH_BASE_DIR)/engines$$engines/dispatch_tb --seed $$seed | grep '^port digest'); \
+	    now=$$($(DISPATCH_DIR)/engines$$engines/dispatch_tb --seed $$seed | grep '^port digest'); \
+	    echo "engines $$engines seed $$seed: $$now"; \
+	    test -n "$$now" && test "$$base" = "$$now" || { echo "differs from $(DISPATCH_BASE): $$base"; exit 1; }; \
+	  done; \
+	done
+	@echo "dispatch-same-ports: PASS"
 
 # synthesis at eight engines with the flow's own commands, the copies of the broadcast registers, and
 # the LUT figure against the budget

@@ -64,6 +64,7 @@ module dispatcher
 );
 
   localparam int LANE_COUNT = PORTS * LANES;
+  localparam int LANE_BITS = LANE_COUNT > 1 ? $clog2(LANE_COUNT) : 1;
 
   // reset copies, one per block, so that eng_rst reaches 14 flip-flops and not every one of the
   // dispatcher. They are all released in the cycle after eng_rst.
@@ -151,6 +152,7 @@ module dispatcher
   logic [LANE_COUNT-1:0]                  bind_dict_off;
   logic [LANE_COUNT-1:0]                  bind_grant;
   logic [LANE_COUNT-1:0]                  bind_lane;
+  logic [LANE_BITS-1:0]                   bind_number;
   logic [ENGINES-1:0]                     bind_target;
   logic [ENGINE_BITS-1:0]                 bind_engine;
   logic [LANE_COUNT-1:0][ENGINE_BITS-1:0] reader_engine;
@@ -230,6 +232,7 @@ module dispatcher
     .bind_tag        (bind_tag),
     .bind_grant      (bind_grant),
     .bind_lane       (bind_lane),
+    .bind_number     (bind_number),
     .bind_target     (bind_target),
     .bind_engine     (bind_engine),
     .frame_request   (frame_request),
@@ -261,28 +264,29 @@ module dispatcher
     end
   end
 
-  // engine inputs from the queue of the bound lane's reader, through a one-hot select by the
-  // registered bind lane, into a register per engine. The source is released as the end token
-  // enters that register, because the lane can be bound again once its queue is empty.
-  logic [ENGINES-1:0]                 source_valid;
-  logic [ENGINES-1:0][LANE_COUNT-1:0] source_lane;
-  logic [ENGINES-1:0]                 source_item_valid;
-  logic [ENGINES-1:0]                 source_item_end;
-  logic [ENGINES-1:0][7:0]            source_item_byte;
-  logic [ENGINES-1:0]                 input_free;
-  logic [ENGINES-1:0]                 input_load;
+  // engine inputs from the queue of the bound lane's reader, selected by the registered bind lane,
+  // into a register per engine. The source is released as the end token enters that register,
+  // because the lane can be bound again once its queue is empty.
+  logic [(1 << LANE_BITS)-1:0][9:0]     lane_items;
+  logic [ENGINES-1:0]                   source_valid;
+  logic [ENGINES-1:0][LANE_BITS-1:0]    source_lane;
+  logic [ENGINES-1:0]                   source_item_valid;
+  logic [ENGINES-1:0]                   source_item_end;
+  logic [ENGINES-1:0][7:0]              source_item_byte;
+  logic [ENGINES-1:0]                   input_free;
+  logic [ENGINES-1:0]                   input_load;
+
+  always_comb begin
+    lane_items = '0;
+    for (int l = 0; l < LANE_COUNT; l++) lane_items[l] = {item_valid[l], item_end[l], item_byte[l]};
+  end
 
   for (genvar e = 0; e < ENGINES; e++) begin : inputs
-    always_comb begin
-      source_item_valid[e] = 1'b0;
-      source_item_end[e]   = 1'b0;
-      source_item_byte[e]  = '0;
-      for (int l = 0; l < LANE_COUNT; l++) begin
-        source_item_valid[e] |= source_lane[e][l] && item_valid[l];
-        source_item_end[e]   |= source_lane[e][l] && item_end[l];
-        source_item_byte[e]  |= source_lane[e][l] ? item_byte[l] : 8'd0;
-      end
-    end
+    ctl_mux #(.WIDTH(10), .SELECT_BITS(LANE_BITS)) item_mux (
+      .in     (lane_items),
+      .select (source_lane[e]),
+      .out    ({source_item_valid[e], source_item_end[e], source_item_byte[e]})
+    );
 
     assign input_free[e] = !in_valid[e] || in_ready[e];
     assign input_load[e] = input_free[e] && source_valid[e] && source_item_valid[e];
@@ -295,7 +299,7 @@ module dispatcher
       end else begin
         if (bind_target[e]) begin
           source_valid[e] <= 1'b1;
-          source_lane[e]  <= bind_lane;
+          source_lane[e]  <= bind_number;
         end else if (input_load[e] && source_item_end[e]) begin
           source_valid[e] <= 1'b0;
         end
@@ -313,8 +317,19 @@ module dispatcher
     assign in_status[e] = {1'b0, in_data[e][6:0]};
   end
 
+  logic [(1 << ENGINE_BITS)-1:0] engine_free;
+
+  always_comb begin
+    engine_free = '0;
+    for (int e = 0; e < ENGINES; e++) engine_free[e] = input_free[e];
+  end
+
   for (genvar l = 0; l < LANE_COUNT; l++) begin : input_ready
-    assign item_ready[l] = input_free[reader_engine[l]];
+    ctl_mux #(.WIDTH(1), .SELECT_BITS(ENGINE_BITS)) ready_mux (
+      .in     (engine_free),
+      .select (reader_engine[l]),
+      .out    (item_ready[l])
+    );
   end
 
   // output framers

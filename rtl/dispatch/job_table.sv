@@ -4,6 +4,7 @@ module job_table
   parameter  int PORTS = 4,
   parameter  int ENGINES = 8,
   localparam int LANE_COUNT = PORTS * LANES,
+  localparam int LANE_BITS = LANE_COUNT > 1 ? $clog2(LANE_COUNT) : 1,
   localparam int PORT_BITS = PORTS > 1 ? $clog2(PORTS) : 1,
   localparam int ENGINE_BITS = ENGINES > 1 ? $clog2(ENGINES) : 1
 ) (
@@ -18,6 +19,7 @@ module job_table
   input  logic [LANE_COUNT-1:0][31:0]          bind_tag,
   output logic [LANE_COUNT-1:0]                bind_grant,
   output logic [LANE_COUNT-1:0]                bind_lane,
+  output logic [LANE_BITS-1:0]                 bind_number,
   output logic [ENGINES-1:0]                   bind_target,
   output logic [ENGINE_BITS-1:0]               bind_engine,
 
@@ -160,13 +162,27 @@ module job_table
   logic [PORT_BITS-1:0]   granted_port;
   logic [ENGINE_BITS-1:0] granted_engine;
 
+  // the tag is selected by the lane's number, through LUT4 pairs and the slice muxes
+  logic [(1 << LANE_BITS)-1:0][31:0] lane_tags;
+
   always_comb begin
-    granted_tag    = '0;
+    bind_number = '0;
+    lane_tags   = '0;
+    for (int l = 0; l < LANE_COUNT; l++) begin
+      if (bind_lane[l]) bind_number |= LANE_BITS'(l);
+      lane_tags[l] = bind_tag[l];
+    end
+  end
+
+  ctl_mux #(.WIDTH(32), .SELECT_BITS(LANE_BITS)) tag_mux (
+    .in     (lane_tags),
+    .select (bind_number),
+    .out    (granted_tag)
+  );
+
+  always_comb begin
     granted_port   = '0;
     granted_engine = '0;
-    for (int l = 0; l < LANE_COUNT; l++) begin
-      granted_tag |= bind_lane[l] ? bind_tag[l] : 32'd0;
-    end
     for (int p = 0; p < PORTS; p++) begin
       if (frame_pick[p]) granted_port = PORT_BITS'(p);
       granted_engine |= frame_pick[p] ? frame_engine[p] : '0;
@@ -197,16 +213,18 @@ module job_table
   logic [PORT_BITS-1:0]   write_port;
 
   // the engine holds its frame's length and last flag until the first transfer is taken
+  logic [(1 << ENGINE_BITS)-1:0][11:0] engine_lengths;
+
   always_comb begin
-    read_length   = '0;
-    read_job_last = 1'b0;
-    for (int e = 0; e < ENGINES; e++) begin
-      if (read_engine == ENGINE_BITS'(e)) begin
-        read_length   = out_len[e];
-        read_job_last = out_job_last[e];
-      end
-    end
+    engine_lengths = '0;
+    for (int e = 0; e < ENGINES; e++) engine_lengths[e] = {out_job_last[e], out_len[e]};
   end
+
+  ctl_mux #(.WIDTH(12), .SELECT_BITS(ENGINE_BITS)) length_mux (
+    .in     (engine_lengths),
+    .select (read_engine),
+    .out    ({read_job_last, read_length})
+  );
 
   // owners: an entry is taken at the bind grant and freed when the job's last frame reads it, the
   // input owner is freed when job_idle rises after the engine has taken the end token

@@ -83,24 +83,24 @@ module output_framer
     else if (state == IDLE) scan <= scan == SOURCE_BITS'(SOURCES - 1) ? '0 : scan + 1'b1;
   end
 
-  // payload of the engine being read
-  logic        engine_valid;
-  logic [15:0] engine_data;
-  logic        engine_two;
-  logic        engine_last;
+  // payload of the engine being read, selected by its number through LUT4 pairs and the slice
+  // muxes, which takes fewer LUTs than an AND-OR over the one-hot select
+  logic                               engine_valid;
+  logic [15:0]                        engine_data;
+  logic                               engine_two;
+  logic                               engine_last;
+  logic [(1 << ENGINE_BITS)-1:0][18:0] engine_words;
 
   always_comb begin
-    engine_valid = 1'b0;
-    engine_data  = '0;
-    engine_two   = 1'b0;
-    engine_last  = 1'b0;
-    for (int e = 0; e < ENGINES; e++) begin
-      engine_valid |= engine_select[e] && out_valid[e];
-      engine_data  |= engine_select[e] ? out_data[e] : 16'd0;
-      engine_two   |= engine_select[e] && out_two[e];
-      engine_last  |= engine_select[e] && out_last[e];
-    end
+    engine_words = '0;
+    for (int e = 0; e < ENGINES; e++) engine_words[e] = {out_valid[e], out_last[e], out_two[e], out_data[e]};
   end
+
+  ctl_mux #(.WIDTH(19), .SELECT_BITS(ENGINE_BITS)) payload_mux (
+    .in     (engine_words),
+    .select (frame_engine),
+    .out    ({engine_valid, engine_last, engine_two, engine_data})
+  );
 
   // the job table's header fields are registered here, because the table sits in the middle of the
   // die and the framer by its port. The registers follow the table until the header arrives and

@@ -233,6 +233,16 @@ class Bench {
   uint64_t next_reload_ = 0, boot_end_ = 0;
 
   uint32_t binds_[kPorts] = {}, gap_reports_[kPorts] = {}, aborts_[4] = {};
+
+  // FNV-1a over every output in every cycle, data only with its valid, to compare two versions
+  uint64_t digest_ = 0xcbf29ce484222325ull;
+  void digest(uint64_t value, int width) {
+    for (int b = 0; b < width; b += 8) {
+      digest_ ^= (value >> b) & 0xff;
+      digest_ *= 0x100000001b3ull;
+    }
+  }
+  void digest_outputs();
   int phase_ = 0;
   uint64_t last_progress_ = 0;
   int completed_ = 0, gaps_seen_ = 0, timeouts_seen_ = 0;
@@ -532,11 +542,34 @@ void Bench::engine_input(int e, bool end, uint8_t value) {
   }
 }
 
+void Bench::digest_outputs() {
+  const Vdispatcher& d = *dut_;
+  digest(get(d.tok_ready, 0, kLanes), kLanes);
+  digest(get(d.credit_enable, 0, kPorts), kPorts);
+  for (int p = 0; p < kPorts; p++) {
+    bool valid = get(d.txq_valid, p, 1);
+    digest(valid, 1);
+    if (valid)
+      digest(get(d.txq_data, 16 * p, 16) | get(d.txq_two, p, 1) << 16 | get(d.txq_last, p, 1) << 17, 18);
+  }
+  for (int e = 0; e < kEngines; e++) {
+    bool valid = get(d.in_valid, e, 1);
+    digest(get(d.job_start, e, 1) | get(d.job_dict_off, e, 1) << 1 | uint64_t(valid) << 2
+           | get(d.out_ready, e, 1) << 3, 4);
+    if (valid) digest(get(d.in_end, e, 1) << 16 | get(d.in_data, 8 * e, 8) << 8 | get(d.in_status, 8 * e, 8), 24);
+  }
+  digest(d.bound_idle, 1);
+  for (int p = 0; p < kPorts; p++) digest(get(d.stat_binds, 32 * p, 32) | get(d.stat_gap_reports, 32 * p, 32) << 32, 64);
+  digest(uint64_t(d.stat_gap_ends) | uint64_t(d.stat_reset_ends) << 32, 64);
+  digest(uint64_t(d.stat_timeout_ends) | uint64_t(d.stat_clock_ends) << 32, 64);
+}
+
 void Bench::clock() {
   Vdispatcher& d = *dut_;
   drive();
   d.eng_clk = 0;
   d.eval();
+  digest_outputs();
 
   // transfers at the coming edge
   bool taken[kLanes];
@@ -1117,6 +1150,7 @@ int Bench::run() {
   printf("%d jobs at full rate, at most %d cycles lost, %d reset or cut tokens offered while the lane was busy, "
          "%d on quiet lanes taken within %d cycles\n", rate_jobs_, most_lost_, busy_events_, quiet_events_,
          slowest_quiet_);
+  printf("port digest %016llx over %llu cycles\n", (unsigned long long)digest_, (unsigned long long)g_cycle);
   printf("%s\n", g_failures ? "FAIL" : "PASS");
   return g_failures ? 1 : 0;
 }

@@ -92,8 +92,8 @@ MUTANTS = [
      "timeout_tick <= prescaler_end && tick_due;", "timeout_tick <= microsecond && tick_due;", "timeout_tick"),
 ]
 
-SOURCES = ["montero_pkg.sv", "dispatch_queue.sv", "lane_reader.sv", "output_framer.sv", "job_table.sv",
-           "dispatcher.sv"]
+SOURCES = ["montero_pkg.sv", "ctl_cells.sv", "ctl_mux.sv", "dispatch_queue.sv", "lane_reader.sv",
+           "output_framer.sv", "job_table.sv", "dispatcher.sv"]
 
 
 def run(mutant, work, jobs):
@@ -102,7 +102,8 @@ def run(mutant, work, jobs):
     directory = work / name
     shutil.rmtree(directory, ignore_errors=True)
     (directory / "rtl").mkdir(parents=True)
-    shutil.copy("rtl/montero_pkg.sv", directory / "rtl")
+    for path in ["rtl/montero_pkg.sv", "rtl/ctl/ctl_cells.sv", "rtl/ctl/ctl_mux.sv"]:
+        shutil.copy(path, directory / "rtl")
     for path in pathlib.Path("rtl/dispatch").glob("*.sv"):
         shutil.copy(path, directory / "rtl")
     target = directory / "rtl" / file
