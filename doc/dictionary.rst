@@ -201,7 +201,7 @@ Verifier pipeline
 
 The verifier checks the affixes while the word is fetched. It stores the
 candidate's bytes *q* to *q* + 23, its position, length, number and engine
-in a pending RAM of 16 entries, and the affix result of every transform in a
+in a pending block RAM of 16 entries, and the affix result of every transform in a
 second RAM at the same entry. Words come back in the order they were
 requested, so the oldest pending entry always belongs to the returning word.
 
@@ -251,14 +251,16 @@ requested, so the oldest pending entry always belongs to the returning word.
      - number of the serving slice registered
      - lanes registered in the crossbar, a second half folded to 8 lanes
    * - 13
-     - word of the serving slice registered
+     - word of the serving slice registered, pending entry read from the
+       block RAM
      -
    * - 14
-     - word rotated by the even part of its start lane
+     - word rotated by the even part of its start lane, pending entry
+       registered beside the block RAM
      -
    * - 15
-     - pending entry read, byte compares against both lanes of the last
-       rotation step, and the upper-cased first byte
+     - pending entry registered again, byte compares against both lanes of
+       the last rotation step, and the upper-cased first byte
      -
    * - 16
      - first mismatch from byte 1, first-byte rule of each transform
@@ -278,11 +280,17 @@ the two request registers drives every request bit and its loads spread
 over the verifier. The first mismatch and the count of missing bytes take a
 cycle each, because together they were the longest path of the verifier.
 
-The pending entry has no output register. The compare reads it through the
-address of the word it compares, which is the oldest entry as it was when the
-word arrived. A returning word frees its entry in cycle 13, and a request that
-takes the place writes the entry in cycle 16 at the earliest, after the
-compare has read it.
+The pending entries sit in seven EBR per verifier (225 bits as 36-bit
+words), which the device had to spare. The block RAM is read two cycles
+before the compare, at the head that follows the arriving word, and its
+output passes two registers, the first beside the memory, because the
+memory's clock-to-output delay and a route across the verifier did not fit
+in one cycle (107.2 MHz out of context on seed 4 with one register). A
+returning word frees its entry in cycle 13, and a request that takes the
+place writes the entry in cycle 16 at the earliest, after the read. The
+memory gives no defined word when a slot is written in the cycle of its
+read, so the simulation stops if that happens; it does with the queue
+bound raised to 17 entries.
 
 The choice compares *p* + *s* − *k* of the passing transforms, because the
 covered length is that sum plus the word length, which all transforms of a
@@ -564,10 +572,9 @@ A verifier looks up 34 nibbles in its match tables in every cycle. An EBR
 port looks up one byte, so one EBR would replace 16 of the 136 tables, and
 its writes from the builder would take a port away from the lookups. The
 tables therefore stay in distributed RAM. A pending entry is written in
-cycle 3 and read in cycle 15, so 13 entries are in use at one request per
-cycle, and the other three absorb waits at the slices. A distributed RAM is
-16 deep in any case, and registers would cost 225 flip-flops and a read
-multiplexer per entry, so the depth stays at 16.
+cycle 3 and read in cycle 13, so 11 entries are in use at one request per
+cycle, and the others absorb waits at the slices. The depth stays at 16,
+which the block RAM holds many times over.
 
 The store and the verifiers still miss their LUT budgets, and no function
 was removed to meet them. The remaining excess has these causes.
@@ -580,8 +587,8 @@ was removed to meet them. The remaining excess has these causes.
      - Cause
    * - Verifier
      - 2,336 each
-     - the 136 match tables, the pending RAM, the affix RAM and the prefix
-       lengths take 792 in 198 distributed RAMs. The word rotation with the
+     - the 136 match tables, the affix RAM and the prefix lengths take 564
+       in 141 distributed RAMs (the pending entries are in block RAM). The word rotation with the
        byte compares takes about 770, the suffix window shift about 660, the
        selection of the returned word about 410, the selection between the
        two request registers about 300 and the choice about 260 (the

@@ -275,8 +275,8 @@ module verifier
   } pending_t;
 
   // The pending bytes sit in block RAM, which the device has to spare and the
-  // logic does not. A slot is read at the start of its compare cycle and
-  // written again two cycles later at the earliest, so no write meets a read.
+  // logic does not. A slot is read a cycle before its compare cycle and
+  // written again three cycles later at the earliest, so no write meets a read.
   (* ram_style = "block", no_rw_check *) pending_t pending [DEPTH];
   logic [LIST-1:0]     affix [DEPTH];
   logic [TAG_BITS-1:0] tail, head;
@@ -290,11 +290,18 @@ module verifier
       if (back_valid) head <= head + 1'b1;
     end
 
+  // The slot of the next compare is read two cycles ahead, at the head that
+  // follows this cycle's word, so the block RAM's output has a register of
+  // its own beside it.
+  logic [TAG_BITS-1:0] read_slot;
+
+  assign read_slot = back_valid ? head + 1'b1 : head;
+
   // the block RAM gives no defined word when a slot is written in its read
   // synthesis translate_off
   always_ff @(posedge clk or posedge reset)
-    if (!reset && in_valid && back_valid && tail == head)
-      $fatal(1, "%m: pending slot %0d written in the cycle of its read", head);
+    if (!reset && in_valid && word_valid && tail == read_slot)
+      $fatal(1, "%m: pending slot %0d written in the cycle of its read", read_slot);
   // synthesis translate_on
 
   always_ff @(posedge clk)
@@ -561,14 +568,16 @@ module verifier
     else
       equal_valid <= aligned_valid;
 
-  // The pending entry leaves the block RAM's own output register in the
-  // compare cycle. A request that takes the place of this word writes the
-  // slot a cycle after the compare at the earliest.
-  pending_t        expected;
+  // The pending entry is read from the block RAM and registered beside it
+  // before the compare. A request that takes the place of this word writes
+  // the slot a cycle after the compare at the earliest.
+  pending_t        pending_read, expected;
   logic [LIST-1:0] expected_affix;
 
-  always_ff @(posedge clk)
-    expected <= pending[head];
+  always_ff @(posedge clk) begin
+    pending_read <= pending[read_slot];
+    expected <= pending_read;
+  end
 
   assign expected_affix = affix[aligned_tag];
 
