@@ -62,8 +62,14 @@ module verifier
   transform_t        list_entry;
   transform_t        list [LIST];
   logic [TABLES-1:0] table_write;
-  logic [3:0]        table_write_address;
-  logic [3:0]        table_write_data;
+
+  // The table write address and data are registered once for every 17
+  // tables, because one register for all 136 spread over the verifier.
+  localparam int TABLE_COPIES = 8;
+  localparam int TABLES_PER_COPY = (TABLES + TABLE_COPIES - 1) / TABLE_COPIES;
+
+  logic [TABLE_COPIES-1:0][3:0] table_write_address;
+  logic [TABLE_COPIES-1:0][3:0] table_write_data;
 
   always_ff @(posedge clk or posedge reset)
     if (reset) begin
@@ -77,10 +83,15 @@ module verifier
   always_ff @(posedge clk) begin
     list_number <= entry_number;
     list_entry <= entry;
-    table_write_address <= table_address;
-    table_write_data <= table_data;
     if (list_write)
       list[list_number] <= list_entry;
+  end
+
+  for (genvar c = 0; c < TABLE_COPIES; c++) begin : g_table_copy
+    (* keep *) always_ff @(posedge clk) begin
+      table_write_address[c] <= table_address;
+      table_write_data[c] <= table_data;
+    end
   end
 
   // prefix length by list index, read once a transform has been chosen
@@ -321,7 +332,7 @@ module verifier
 
     always_ff @(posedge clk)
       if (table_write[r])
-        words[table_write_address] <= table_write_data;
+        words[table_write_address[r / TABLES_PER_COPY]] <= table_write_data[r / TABLES_PER_COPY];
 
     assign match[r] = words[match_bytes[POSITION][4*HALF +: 4]];
   end
