@@ -327,10 +327,14 @@ its severity, the fix, and the test or run that covers it. A cover marked
        met in one gather tree.
      - high
      - Synchronous resets shared by fewer than 16 flip-flops are built in
-       LUTs, each engine, port and the dispatcher ORs its own shadows, and
-       the shadows have no reset: their load enables gate them instead.
-     - ``runs/pnr-full.md`` (seeds 1 to 4 of ad4139c place), ``make
-       ctl-test`` and ``make tb-short``
+       LUTs. Since 403a01b each domain selects the requested counter beside
+       the counters and keeps one shadow, so the control unit reads six
+       shadows instead of gathering 96 (5,005 to 1,628 flip-flops, 3,135 to
+       283 nets into the unit).
+     - ``runs/pnr-full.md`` (seeds 1 to 4 of ad4139c and 04806a6 place, and
+       the control unit leaves the heat map), ``make ctl-test`` (with
+       ``counter_values``, ``counter_clocks`` and ``counter_resets``) and
+       ``make tb-short``
    * - 35
      - Yosys 0.69's ``-cmp2softlogic`` inverts the equal case of a
        comparison with a constant left operand, so the synthesized card

@@ -411,8 +411,7 @@ cycles, and it passes when the registers start at zero.
 Measured figures
 ----------------
 
-The figures below come from ``make dict-ooc`` on the working tree on
-e8330d3. Yosys runs ``synth_ecp5
+The figures below come from ``make dict-ooc`` at d28025b. Yosys runs ``synth_ecp5
 -noflatten -nowidelut``, as the full flow does, and
 nextpnr-ecp5 places and routes the design out of context at 120 MHz with the
 static placer, the eight-engine build on seeds 1 to 4 and the one-engine
@@ -448,10 +447,10 @@ RAMW cell, which blocks the two remaining sites of its slice).
      - 80
      - 80
    * - Verifier, each
-     - 3,836
-     - 3,824
+     - 3,597
+     - 3,603
      - 1,500
-     - 0
+     - 7
      - 0
    * - Verify list tables
      - 248
@@ -466,17 +465,17 @@ RAMW cell, which blocks the two remaining sites of its slice).
      - 0
      - 0
    * - Total
-     - 20,448
-     - 7,161
+     - 18,624
+     - 6,711
      - 9,500
-     - 81
+     - 109
      - 80
 
-At eight engines the placed design takes 22,558 logic cells, 15,965
-flip-flops, 880 RAMW cells and 81 EBR. The store slices hold 1,964
-flip-flops, the list builder 574 and the copies beside the verifiers 124. The selection of the returned word
-from the four slices (about 610 LUTs for each verifier) is counted in the
-verifier, and the fold of the second halves (512 at eight engines, 256 at
+At eight engines the placed design takes 20,246 logic cells, 15,897
+flip-flops, 652 RAMW cells and 109 EBR. The store slices hold 1,964
+flip-flops, the list builder 574, the copies beside the verifiers 124 and
+the verifiers 2,852 each. The selection of the returned word from the four
+slices (about 610 LUTs for each verifier) is counted in the verifier, and the fold of the second halves (512 at eight engines, 256 at
 one) in the crossbar.
 
 .. list-table:: Timing out of context at 120 MHz
@@ -488,27 +487,24 @@ one) in the crossbar.
      - Worst path
    * - 8 engines
      - 1
-     - 153.8 MHz
-     - the byte compares of a verifier to its first mismatch
+     - 145.7 MHz
+     - a slice lane memory to the crossbar's word register
    * - 8 engines
      - 2
-     - 141.7 MHz
-     - the row of a slice port through a lane row to the address of its
-       EBR, 6.3 ns of it routing
+     - 158.0 MHz
+     - a verifier's ``in_valid`` into its ``full`` enables
    * - 8 engines
      - 3
-     - 150.1 MHz
-     - a queue head in the crossbar through its slice arbiter to the
-       registered pop
+     - 146.9 MHz
+     - a queue head in the crossbar to the registered pop
    * - 8 engines
      - 4
-     - 140.5 MHz
-     - the row of a slice port through a lane row to the address of its
-       EBR
+     - 153.8 MHz
+     - a queue head in the crossbar to the port length register
    * - 1 engine
      - 1
-     - 161.1 MHz
-     - the count of missing bytes of the verifier to its choice
+     - 153.1 MHz
+     - a slice lane memory to the crossbar's word register
 
 Before the lane rows went into the EBR address registers, the longest path
 ran from the word length at the crossbar port through the base table and
@@ -586,7 +582,7 @@ was removed to meet them. The remaining excess has these causes.
      - Excess
      - Cause
    * - Verifier
-     - 2,336 each
+     - 2,097 each
      - the 136 match tables, the affix RAM and the prefix lengths take 564
        in 141 distributed RAMs (the pending entries are in block RAM). The word rotation with the
        byte compares takes about 770, the suffix window shift about 660, the

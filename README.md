@@ -75,8 +75,9 @@ Other targets:
 
 Each figure below names the commit and the make target that produced it.
 The run records in `runs/` name the commit of each run. The unit figures out of context were taken on
-each unit's sources as committed in 8e8b821 (port), 8e5110b (dispatcher),
-6f7b37e (engine) and 9953a52 (dictionary). `make tb-long`,
+each unit's sources as committed in 5d32fed (port), 403a01b (control unit
+and statistics), 04806a6 (dispatcher), 6f7b37e (engine) and d28025b
+(dictionary). `make tb-long`,
 `make tb-coverage`, `make tb-xcheck` and the gate-level runs were last
 run on the RTL of ad4139c and not repeated since (items 10 and 27).
 
@@ -94,10 +95,10 @@ run on the RTL of ad4139c and not repeated since (items 10 and 27).
 | Binding fair between lanes | a lane waits for at most 7 binds of other lanes, an empty engine is bound first | `make dispatch-test` |
 | Every port has a pin and an I/O standard, no bank mixes 2.5 V and 3.3 V | 80 of 205 I/O placed; every broken input rejected | `make flow-test` |
 | PLL settings | every output exact, VCO and PFD in range | `make flow-pll` |
-| Every unit alone out of context, a third above its clocks, seeds 1 to 4 | every seed met for the engine at lazy depth 1 and 2 (worst 128.87 and 125.38 MHz), the dictionary (worst 136.3), the dispatcher (123.09), the port (`rx_clk` 177.81, `tx_clk` 176.65, `eng_clk` 128.62) and the control unit (`runs/ooc-units.md`) | `make engine-ooc`, `dict-ooc`, `dispatch-ooc`, `port-ooc` at the unit commits above, `ctl-ooc` at ad4139c |
+| Every unit alone out of context, a third above its clocks, seeds 1 to 4 | every seed met for the engine at lazy depth 1 and 2 (worst 128.87 and 125.38 MHz), the dictionary (worst 145.7), the dispatcher (130.07), the port (`rx_clk` 174.25, `tx_clk` 179.73, `eng_clk` 134.70) and the control unit with the statistics (`ctl_clk` 106.1, `eng_clk` 154.5) (`runs/ooc-units.md`) | `make engine-ooc`, `dict-ooc`, `dispatch-ooc`, `port-ooc`, `ctl-ooc` at the unit commits above |
 | Loader rejects a verify list outside the format | own status in `LOAD_STATUS`, golden image used | `make ctl-test`, `make model-test` |
 | Each clock domain reset alone in mid-traffic | `engine_reset`, `port_disable`, `transmit_reset`, `board_reset` pass on eight engines | `make tb-short` at ad4139c |
-| Engine, arbiter and crossbar, loader LUT budgets | 23,344 (24,000), 1,464 (2,000) and 618 (800) | `make flow-synth` in the CI run of 78d4a7f, `runs/synth-full.md` |
+| Engine, arbiter and crossbar, loader LUT budgets | 23,304 (24,000), 1,464 (2,000) and 623 (800) | `make flow-synth` at 04806a6, `runs/synth-full.md` |
 | Four ports at line rate, eight engines, full length | `line_rate` 119.2, 119.4, 119.6, 119.4 MB/s (bar 117.5); `unequal_load`, `rxc_lost_full_load` and 36 more pass at ad4139c; `line_rate_random` 119.3 to 119.7 MB/s alone at 8e01ee2 (item 27) | `make tb-long` at ad4139c, `tb_sim --long line_rate_random` at 8e01ee2, `runs/tb.md` |
 | Gate-level smoke test on the synthesized one-engine netlist | `smoke` passes: boot with a dictionary (2,223.5 s), register path, one job a port equal to the model (the eight-engine run has not finished, item 12) | `make gate-smoke GATE_ENGINES=1` at ad4139c (with `flow/synth.py`) |
 | Four-state run shows no unknown control output after reset | pass, 19,999 samples in the 20 µs after reset | `make tb-xcheck` at ad4139c |
@@ -108,12 +109,12 @@ run on the RTL of ad4139c and not repeated since (items 10 and 27).
 
 The eight-engine image places on every seed, but it has not been routed,
 so `make release-pnr` fails and no routed timing, hold or skew figure of it
-exists. At 9953a52 the flat image is 62,878 LUT4 against about 48,300 and
-fills 82% of the logic cells; router2 gets its placements down to 11,465
+exists. At 04806a6 the flat image is 59,960 LUT4 against about 48,300 and
+fills 78% of the logic cells; router2 gets its placements down to 14,315
 overused wires at best and then climbs, and nextpnr's estimates after
-placement are 60 to 66 MHz for `eng_clk` and 78 to 106 MHz for `tx_clk`,
-against 90 and 125 (`runs/pnr-full.md`). The verifiers, the control unit
-and the dispatcher carry most of the congestion. The engine misses its rate
+placement are 59 to 68 MHz for `eng_clk` and 68 to 93 MHz for `tx_clk`,
+against 90 and 125 (`runs/pnr-full.md`). The dictionary (verifiers, store
+and crossbar) now carries two thirds of the congestion. The engine misses its rate
 of 1.25 cycles per byte on style sheets, JSON and at lazy depth 2, and the
 dictionary gain misses the 10% bar on the holdout corpus. The known issues
 give each with its figure and cause.
@@ -126,43 +127,48 @@ weakness, with its reason.
 Timing and resources
 
 1. The eight-engine image places but has not been routed
-   (`runs/pnr-full.md`). Place and route now takes a flat image
-   (`make flow-image`, 82% of the logic cells at 9953a52 against 91% for
-   the hierarchical netlist of ad4139c) and the static placer, which places
-   it in 11 to 14 minutes with about a quarter less wire than HeAP. router2
-   then goes down for 7 to 12 iterations to 11,465 to 21,593 overused
-   wires (seeds 1 to 4 of 9953a52, 14,383 to 27,227 at 6402e98 with the
-   synchronizers kept; 63,592 with HeAP on the image of 8b2ae18) and
-   climbs again. The estimates after placement are `eng_clk`
-   59.81 to 65.86 MHz and `tx_clk` 77.92 to 105.50 MHz against 90 and 125.
-   router2's heat map puts 28% of the overuse in the verifiers, 16% in the
-   control unit and 13% in the dispatcher, which together hold a third of
-   the placed cells, while the engines and ports route almost clear. The
-   fixes not yet made are fewer verifier, control and dispatcher cells,
-   copies of the verifiers' `source` registers nearer their users, and a
-   floorplan that keeps each verifier under its engine pair; the port
-   regions of `flow/floorplan.py` make the legaliser give up at this
-   density. Six engines (68% of the logic cells) come within 353
-   overused wires on seed 2 before router2 climbs again, with `eng_clk`
-   estimated at 64 to 68 MHz. The placement picture
-   `runs/placement.png` is seed 3 of the flat image of 9953a52.
-2. Synthesis figures (`make flow-synth` on the RTL of 9953a52, in the CI
-   run of 78d4a7f): the whole design is 64,454 LUT4, 53,307 flip-flops and
-   177 EBR against about 48,300 LUTs and 152 EBR; the flat image that is
-   placed is 62,878 LUT4 and fills 82% of the logic cells after packing.
-   Over budget: the four verifiers 16,239 against 6,000 (LUT RAM match
-   tables, the rotation and compare, the suffix window shift and the
-   choice of the returning slice, per `doc/dictionary.rst`), the four ports
-   12,152 against 10,000 (two lane pipelines a port, eight 32-bit counters,
-   two CRC-32 units, `doc/port.rst`), the dispatcher 4,272 against 2,500
-   (lane-to-engine selection, gap reports, payload selection, counters),
-   the store and index copies 3,087 against 1,500 (per-lane row
-   multiplexers), and `ctl_top` 2,978 against 1,500, because each counter
-   shadow is gated into the gather tree instead of cleared. The engines
-   (23,344 against 24,000), the crossbar (1,464 against 2,000) and the
-   loader and installer (618 against 800) are within budget. The dictionary
-   uses 81 EBR against 80 and the ports 40 against 16, which 8 KB lanes
-   cannot meet. `runs/synth-full.md` has the per-unit table.
+   (`runs/pnr-full.md`). Place and route takes a flat image
+   (`make flow-image`) and the static placer. At 04806a6 the image fills
+   78% of the logic cells (82% at 9953a52, 91% for the hierarchical
+   netlist of ad4139c), and router2 goes down for 7 to 12 iterations to
+   14,315 to 30,406 overused wires on seeds 1 to 4 (11,465 to 21,593 at
+   9953a52) and climbs again. The estimates after placement are `eng_clk`
+   58.72 to 65.33 MHz and `tx_clk` 68.35 to 93.24 MHz against 90 and 125.
+   The work of this release took the control unit and the dispatcher out
+   of the congestion (each now under 2% of the overuse, from 16% and 13%),
+   and router2's heat map now puts 50% of the overuse in the verifiers and
+   16% in the store, index and crossbar, which hold 26% of the cells. The
+   verifiers' pending queues moved into block RAM, which draws them to the
+   EBR rows beside the store; whether that raised their density was not
+   tested apart. Three placer and router approaches have now missed this
+   target (HeAP on the hierarchical netlist, the static placer on the flat
+   one, and the static placer after the area work), so it stays listed
+   with these figures. What has not been tried is a floorplan that keeps
+   each verifier beside its engine pair (the static placer takes no
+   regions, and HeAP's legaliser gives up with the port regions), a
+   verifier built with fewer cells than about 3,600 LUT sites, and moving
+   work out of the verifiers. Six engines (68% of the logic cells) came
+   within 353 overused wires at bfa7a4d. The placement picture
+   `runs/placement.png` is seed 3 of the flat image of 04806a6.
+2. Synthesis figures (`make flow-synth` at 04806a6): the whole design is
+   61,332 LUT4, 48,790 flip-flops and 205 EBR against about 48,300 LUTs and
+   152 EBR; the flat image that is placed is 59,960 LUT4 and fills 78% of
+   the logic cells after packing. Over budget: the four verifiers 14,421
+   against 6,000 and 28 EBR against none (LUT RAM match tables, the
+   rotation and compare, the suffix window shift and the choice of the
+   returning slice, per `doc/dictionary.rst`), the four ports 11,549
+   against 10,000 (two lane pipelines a port, eight 32-bit counters, two
+   CRC-32 units, `doc/port.rst`), the dispatcher 4,022 against 2,500
+   (framers' header and gap reports, counters, lane and engine selects,
+   `doc/dispatcher.rst`), the store and index copies 2,844 against 1,500
+   (lane row selection, row adders, base tables), and the control unit
+   with its statistics 2,805 against 1,500, because picking one of 96
+   counters of 32 bits takes at least 1,536 LUT4. The engines (23,304
+   against 24,000), the crossbar (1,464 against 2,000) and the loader and
+   installer (623 against 800) are within budget. The dictionary uses 109
+   EBR against 80 and the ports 40 against 16, which 8 KB lanes cannot
+   meet; the device has 3 EBR left. `runs/synth-full.md` has the per-unit
+   table.
 3. The one-engine image of commit 692cd10 met every clock on seed 1, but
    its netlist had the `-cmp2softlogic` fault (item 11), and its seed 2
    placement did not route with router1 (1,939 arcs left after 286,000
@@ -189,8 +195,8 @@ Timing and resources
    offering no reset, cut or skip token in the cycle after an entry with
    `tok_eof` low; `tb_top` asserts it (seen to fire on a planted fault).
    A lane loses one cycle after each frame and each skip. At the port,
-   `tok_ready` passes one LUT before a register. The port's transmit clock
-   has 5.8% of margin on seed 3 out of context (`doc/port.rst`).
+   `tok_ready` passes one LUT before a register. The port's receive clock
+   has 4.3% of margin on seed 4 out of context at 5d32fed (`doc/port.rst`).
 9. The dictionary's verify latency is 21 cycles, and its `vq_ready` rises
    in the third cycle after an engine reset. Because `vq_ready` depends on
    no input of the other engine of a pair, an engine without the turn is
@@ -264,8 +270,14 @@ Design weaknesses
     clock loss the feed reads the writer's waiting-record offsets across
     the clock boundary, which are still by protocol.
 22. The clock monitor checks that RXC toggles, not its frequency.
-23. The counter shadows have no reset and keep their last capture; the
-    load enables gate them out of the gather tree. The units of one clock
+23. Each domain's counter shadow has no reset and keeps its last capture.
+    The engine domain's shadow ORs eleven registered group words from
+    units across the die in one `eng_clk` cycle, which has not been timed
+    in a routed image. The counter select is quasi-static between clocks
+    (held from before a request to its acknowledge), shown by a simulation
+    check only. If a source clock stops between the capture and the
+    shadow's load and returns during a later read of the same domain, that
+    read can return the earlier counter; this is not simulated. The units of one clock
     domain each synchronize their own reset, so two units may leave reset
     one cycle apart; the testbench releases them on the same edge, so that
     case has not been simulated (`doc/clocks.rst`).
@@ -281,22 +293,39 @@ Design weaknesses
 
 28. The flat image lets Yosys merge equal registers of different units.
     The synchronizers carry `keep` and `make flow-image-check` guards
-    them, but other equal registers may still merge across units: at
-    9953a52 the four verifiers' match-table write address and data were
-    one set of registers driving all four (544 users). The eight-engine
-    gate-level smoke test has not been run on the flat image.
+    them, and the install writes of the slices, index copies and verifiers
+    now have kept copies (`make dict-copies`), but other equal registers
+    may still merge across units; the four verifiers still share their
+    match-table selects and their local reset. The eight-engine gate-level
+    smoke test has not been run on the flat image, and the hand-placed
+    slice multiplexers (LUT4 pairs with PFUMX and L6MUX21) of the port,
+    dispatcher and verifier have been run at gate level only in the
+    verifier's own netlist comparison and `sim/unit/ctl/mux_check.sh`.
 29. The lane feeds' tokens reach the dispatcher's `tok_ready` through three
     or four LUTs. A register at the dispatcher end would need the port to
     promise two cycles without a reset, cut or skip token after an entry,
     which it does not (`doc/timing.rst`).
 30. The transmit FIFO counts frames in 10 bits, which holds because every
     frame that the dispatcher queues carries the 16-byte output header.
-31. Planted faults `input_not_gated`, `dict_valid_ignored` and
-    `bind_after_bind` of `make dispatch-mutants` are now caught on their
-    third, second and fourth seed, where they were caught on the first.
+31. Planted faults `dict_valid_ignored` and `bind_after_bind` of
+    `make dispatch-mutants` are caught on their second and fourth seed,
+    where they were caught on the first; `input_not_gated` is caught on the
+    first again since 04806a6.
 32. The engine's resolver take (175 flip-flops) and the decision's slot
     shift (109, 168 at lazy depth 2) are enables built in logic, without
     register copies (`make engine-fanout`).
+33. Signals that carry no meaning outside their valid now hold other
+    values there: the dispatcher's `in_data` and `in_end` follow the source
+    lane's queue while `in_valid` is low, and the verifier's result fields
+    other than `vr_valid` hold the word of slice 0 in a cycle without a
+    result. `make tb-xcheck` has not been run since.
+34. The transmit MAC's header multiplexer was shown equal to the old one
+    by a bounded check of 70 cycles at its outputs, not a full proof, and
+    the port's other changed modules by Yosys equivalence passes; the
+    scripts of those checks are not in the repository.
+35. The verifiers' pending block RAM gives no defined word when a slot is
+    written in the cycle of its read; the queue bound keeps three cycles
+    between them, and a simulation check stops the run otherwise.
 
 ## Lint waivers
 

@@ -16,6 +16,34 @@ ec90ac2). The second is of the unit commits 2709944 to 4ba63c5 with
 dictionary 63a9709, control unit 692cd10). The figures of commit 692cd10
 are kept in the last section.
 
+## Units after the area work
+
+Each unit's own target, on the sources of the commit given, in a working
+copy of its own while the other units were changed elsewhere, except the
+dictionary, which was run in the integrated tree. Figures in MHz.
+
+| Unit | Commit | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Met |
+|---|---|---|---|---|---|---|---|
+| Port (`port_core`), `rx_clk` | 5d32fed | `make port-ooc` | 189.07 | 193.84 | 183.69 | 174.25 | 4 of 4 |
+| Port (`port_core`), `tx_clk` | 5d32fed | `make port-ooc` | 180.60 | 179.73 | 190.99 | 188.08 | 4 of 4 |
+| Port (`port_core`), `eng_clk` | 5d32fed | `make port-ooc` | 146.65 | 134.70 | 138.39 | 144.72 | 4 of 4 |
+| Control unit and statistics, `ctl_clk` | 403a01b | `make ctl-ooc` | 107.8 | 106.1 | 114.4 | 110.4 | 4 of 4 |
+| Control unit and statistics, `eng_clk` | 403a01b | `make ctl-ooc` | 160.3 | 166.8 | 161.3 | 154.5 | 4 of 4 |
+| Dispatcher, `eng_clk`, 8 engines | 04806a6 | `make dispatch-ooc` | 133.62 | 135.83 | 130.07 | 132.47 | 4 of 4 |
+| Dictionary, `eng_clk`, 8 engines | d28025b | `make dict-ooc` | 145.7 | 158.0 | 146.9 | 153.8 | 4 of 4 |
+| Dictionary, `eng_clk`, 1 engine | d28025b | `make dict-ooc` | 153.1 | not run | not run | not run | seed 1 |
+
+The control unit's transmit and receive clocks pass with over 280 MHz on
+every seed. The dictionary places 20,246 logic cells (22,882 at 9953a52),
+each verifier 3,597 LUT sites against 4,052, with 7 EBR for its pending
+queue. Its worst paths are a slice lane memory to the crossbar's word
+register, a verifier's `in_valid` into its `full` enables, and a crossbar
+queue head into its pop or the port length. The dictionary of b23e5f0,
+which read the pending block RAM straight into the byte compare, missed on
+seed 4 (107.2 MHz, 4.26 ns clock-to-output of the memory and 3.42 ns of
+route to the compare); d28025b registers that read beside the memory. The
+engine was not changed and not rerun.
+
 ## Units with register copies of their wide nets
 
 Each unit's own target on its sources as committed: the port at 8e8b821,

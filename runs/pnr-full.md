@@ -1,5 +1,81 @@
 # Full-size place and route on the real pins
 
+## The flat image of 04806a6 on seeds 1 to 4
+
+Netlist: `make flow-image` at 04806a6 (`runs/synth-full.md`), 59,960 LUT4
+equivalents, 65,591 logic cells after packing (78%, against 82% at
+9953a52), 47,919 flip-flops, 205 EBR. Run: `make release-pnr` (static
+placer, router2 on two threads a seed, seeds 1 to 4 side by side, no
+allow-fail or allow-unconstrained option), and seed 5 with the same
+command and `--router2-heatmap` beside them. Every seed placed. router2
+went down for 8 to 12 iterations and then up again on every seed, and the
+runs were stopped after 8 to 16 iterations; `flow/release_pnr.py` then
+fails as it should, with every clock unread.
+
+| Seed | SA s | `eng_clk` | `tx_clk` | Receive clocks | Overused wires, iterations 1, 4, 8, best, last |
+|---|---|---|---|---|---|
+| 1 | 489 | 60.56 | 76.05 | 112.32 to 125.03 | 96,654; 36,115; 31,245; 30,406 (7); 32,726 (9) |
+| 2 | 550 | 65.33 | 93.24 | 104.81 to 135.67 | 94,940; 30,077; 22,463; 22,444 (7); 23,808 (10) |
+| 3 | 591 | 62.11 | 80.65 | 104.81 to 124.18 | 93,867; 26,996; 15,350; 14,315 (12); 17,297 (16) |
+| 4 | 677 | 58.72 | 68.35 | 121.20 to 134.86 | 95,455; 30,510; 20,178; 19,892 (9); 20,299 (10) |
+| 5 | 615 | 67.80 | 79.85 | 115.22 to 145.33 | 94,082; 29,340; 20,875; 20,875 (8); 20,992 (9) |
+
+The clock figures are nextpnr's estimates after placement, in MHz, against
+90 MHz for `eng_clk` and 125 MHz for the others; `ctl_clk` passes its 50
+MHz on every seed (59.58 to 89.02). Against 9953a52 (best 11,465 to 21,593)
+the four seeds land in the same range, so taking out 4% of the logic cells
+did not change whether the image routes. `flow/heat_units.py` on iteration
+8 of seed 5:
+
+| Unit | Share of the overuse | Placed cells | Overuse per 1,000 cells | At 9953a52 |
+|---|---|---|---|---|
+| Verifiers | 50.2% | 26,287 | 808 | 229 |
+| Engines | 21.1% | 42,609 | 210 | 61 |
+| Dictionary store and index | 10.3% | 4,604 | 946 | 438 |
+| Dictionary crossbar | 5.7% | 3,123 | 773 | 452 |
+| Ports | 3.8% | 20,879 | 77 | 75 |
+| Dictionary list builder | 1.7% | 807 | 892 | |
+| Dispatcher | 1.6% | 6,272 | 106 | 482 |
+| Control unit, statistics | each under 0.5% (below the script's listing) | 2,272 and 3,664 | | 480 |
+
+The control unit and the dispatcher, which had the most overuse per cell
+at 9953a52, now route almost clear: the statistics take 283 nets into the
+control unit instead of 3,135, and the dispatcher's selects are built from
+slice multiplexers. The congestion has gathered in the dictionary, which
+holds 26% of the placed cells and 68% of the overuse. The verifiers'
+pending queues now sit in block RAM, so each verifier is drawn to the EBR
+rows that the store also fills, which is the likely cause of their higher
+density; this was not separated from the other changes by a run of its
+own. The nets with the most overused wires are the verifiers' match-table
+write address and data (one register per verifier driving its 136 tables,
+43 to 80 overused wires each; used only while a dictionary is installed),
+the store's write data, and the verifiers' `load`, `source` and
+`next_take` copies. `flow/long_nets.py` on seed 3 lists the crossings from
+the control unit (`snap_load`, `snap_member`, the held MAC addresses, all
+quasi-static between clocks) and the index copies' install data among the
+longest nets, and no run-time net of the engine domain. The placement
+picture `runs/placement.png` is now seed 3 of this image.
+
+The verifier at this commit read its pending block RAM straight into the
+compare; the next commit, d28025b, registers the read beside the memory
+(225 flip-flops per verifier) because the dictionary missed 120 MHz out of
+context on one seed. That image was not placed.
+
+### Runs that failed or decided nothing
+
+- The static placer with `--no-tmdriv` (seeds 2 and 3, image of 6402e98)
+  did not converge: after 9,548 iterations, against 607 with timing-driven
+  placement, its overlap still stood at 6.3% of the logic cells and 15.8%
+  of the RAM, and both runs were stopped.
+- Routing a placement written before routing (`--no-pack --no-place` on
+  `placed.json`) stops nextpnr 0.11.1 with `std::out_of_range` in
+  "Routing globals", with or without the LPF, so every router experiment
+  needs a placement of its own.
+- The image of db7f223 (ports and statistics changed, 62,514 LUT4
+  equivalents) on seeds 2 and 3: best 11,445 (iteration 10) and 16,864
+  (10) overused wires, then climbing; `eng_clk` estimated at 68.12 and
+  63.76 MHz. Both were stopped for the image above.
+
 ## The flat image of 9953a52 on seeds 1 to 4
 
 Netlist: `make flow-image` at 9953a52 (`runs/synth-full.md`), 62,878 LUT4

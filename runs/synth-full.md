@@ -1,5 +1,55 @@
 # Whole-design synthesis
 
+## Commit 04806a6, area taken out of five units
+
+Runs at 04806a6: `make flow-image` (flat, 17 min on a loaded machine) and
+`make flow-synth` (hierarchy kept, run by `make flow-image-check`, which
+passes with 138 reset and control synchronizer flip-flops in both
+netlists). The commits 5d32fed to 04806a6 build the wide selects of the
+port, dispatcher and verifier from LUT4 pairs and PFUMX (two LUT sites for
+a 4:1 select where `-nowidelut` takes three), give each statistics domain
+one shadow and a counter select beside the counters, drop the slices'
+per-lane row registers, and move the verifiers' pending queues into block
+RAM. Logic cells after packing come from the first seed of `make
+release-pnr`.
+
+| Figure | `make flow-synth` | `make flow-image` | `make flow-image` at 9953a52 |
+|---|---|---|---|
+| LUT4 equivalents | 61,332 | 59,960 | 62,878 |
+| Flip-flops | 48,790 | 47,919 | 50,936 |
+| Logic cells after packing (TRELLIS_COMB) | not run | 65,591 (78%) | 69,165 (82%) |
+| LUT RAM write ports | 1,357 | 1,357 | 1,581 |
+| Synchronous resets built in LUTs | 1,011 flip-flops | 1,011 flip-flops | 835 flip-flops |
+| EBR / multipliers | 205 / 48 | 205 / 48 | 177 / 48 |
+
+The flat image is 45,016 LUT4, 4,758 CCU2C, 1,357 TRELLIS_DPR16X4, 2,268
+PFUMX and 352 L6MUX21. Per unit (hierarchical netlist):
+
+| Unit | Count | LUT4 | FF | EBR | DSP | Budget | Result | At 9953a52 |
+|---|---|---|---|---|---|---|---|---|
+| Gigabit port (`gig_port`) | 4 | 11,549 | 10,152 | 40 | 0 | 10,000 LUTs, 16 EBR | both missed | 12,152 |
+| Match engine | 8 | 23,304 | 17,832 | 56 | 48 | 24,000 LUTs, 56 EBR, 80 DSP | met | 23,344 |
+| Dictionary store and index copies (`dict_slice`, `dict_index`, `dict_config`) | 1 | 2,844 | 2,670 | 81 | 0 | 1,500 LUTs, 80 EBR | both missed | 3,087 |
+| Transform verifiers | 4 | 14,421 | 10,508 | 28 | 0 | 6,000 LUTs, 0 EBR | both missed | 16,239 |
+| Dictionary arbiter and crossbar | 1 | 1,464 | 1,677 | 0 | 0 | 2,000 | met | 1,464 |
+| Job dispatcher | 1 | 4,022 | 2,547 | 0 | 0 | 2,500 | missed | 4,272 |
+| Flash loader and installer | 1 | 623 | 290 | 0 | 0 | 800 | met | 618 |
+| Registers, SPI, MDIO (`ctl_top`) and statistics (`ctl_stats`) | 1 | 2,805 | 2,390 | 0 | 0 | 1,500 | missed | 2,978 |
+| Whole design | | 61,332 | 48,790 | 205 | 48 | 48,300 LUTs, 152 EBR, 80 DSP | LUTs and EBR missed | 64,454 |
+
+The statistics selects moved from the control unit into `ctl_stats`, which
+sits beside it in the hierarchy and belongs to its budget row. Picking one
+of 96 counters of 32 bits takes at least 1,536 LUT4 however it is built,
+so that row stays over its budget; the gain is in flip-flops (5,005 to
+2,390) and in the nets into the control unit (3,135 to 283 in the flat
+image). The verifiers' pending queues take 28 EBR and give back 228 LUT RAM
+cells, and the device has 3 EBR left. The engine at lazy depth 2 uses the
+same 7 EBR as at depth 1.
+
+The same `-abc9` in the second half of `flow/synth.py`, run once by hand
+on the flat image of e8330d3, gave a netlist with the same cell counts
+(46,642 LUT4, 4,957 CCU2C), so the flow keeps ABC.
+
 ## Commit 9953a52, the units with fewer cells and copies of their wide nets
 
 Runs: `make flow-synth` in the CI run of 78d4a7f (the RTL of 9953a52,
