@@ -103,7 +103,7 @@ run on the RTL of ad4139c and not repeated since (items 10 and 27).
 | Gate-level smoke test on the synthesized one-engine netlist | `smoke` passes: boot with a dictionary (2,223.5 s), register path, one job a port equal to the model (the eight-engine run has not finished, item 12) | `make gate-smoke GATE_ENGINES=1` at ad4139c (with `flow/synth.py`) |
 | Four-state run shows no unknown control output after reset | pass, 19,999 samples in the 20 µs after reset | `make tb-xcheck` at ad4139c |
 | Top-level testbench line coverage (90%) | 98.1% of RTL lines (3,115 of 3,175) on the short set, eight-engine build | `make tb-coverage` at ad4139c |
-| CI within about 20 minutes on a clean clone with an empty HOME | `make -j8 test` passes in 19 min 47 s at 028d1f5 and 18 min 41 s at 42b05e7, each with four place-and-route runs on the machine, and in 11 min 53 s at 0bd2972 (25 min 35 s at 13d9d01 with `make -j6`); `tb-short` 30 of 30, `flow-boundaries` clean, every drawn planted fault caught | `.ci/run` at 028d1f5, 42b05e7 and 0bd2972 |
+| CI within about 20 minutes on a clean clone with an empty HOME | `make -j8 test` passes in 20 min 26 s at c806060 and 21 min 17 s at d28025b, each with four place-and-route runs on the machine, and in 11 min 53 s at 0bd2972 on a quieter one; `tb-short` 30 of 30, `flow-boundaries` clean, every drawn planted fault caught | `.ci/run` at c806060, d28025b and 0bd2972 |
 
 ### Open
 
@@ -131,8 +131,8 @@ Timing and resources
    (`make flow-image`) and the static placer. At 04806a6 the image fills
    78% of the logic cells (82% at 9953a52, 91% for the hierarchical
    netlist of ad4139c), and router2 goes down for 7 to 12 iterations to
-   14,315 to 30,406 overused wires on seeds 1 to 4 (11,465 to 21,593 at
-   9953a52) and climbs again. The estimates after placement are `eng_clk`
+   14,315 to 30,406 overused wires on seeds 1 to 4 (13,583 to 22,776 at
+   384442f, 11,465 to 21,593 at 9953a52) and climbs again. The estimates after placement are `eng_clk`
    58.72 to 65.33 MHz and `tx_clk` 68.35 to 93.24 MHz against 90 and 125.
    The work of this release took the control unit and the dispatcher out
    of the congestion (each now under 2% of the overuse, from 16% and 13%),

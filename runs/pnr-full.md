@@ -61,6 +61,24 @@ compare; the next commit, d28025b, registers the read beside the memory
 (225 flip-flops per verifier) because the dictionary missed 120 MHz out of
 context on one seed. That image was not placed.
 
+### With the pending read registered and the table writes copied, commit 384442f
+
+`make flow-image` at 384442f: 59,949 LUT4 equivalents, 49,011 flip-flops
+(1,092 more, for the registered pending read and the table write copies),
+205 EBR. `make release-pnr` on seeds 1 to 4, beside a CI run on the same
+machine, stopped after 8 to 15 router2 iterations:
+
+| Seed | SA s | `eng_clk` | `tx_clk` | Receive clocks | Overused wires, iterations 1, 4, 8, best, last |
+|---|---|---|---|---|---|
+| 1 | 424 | 51.70 | 87.15 | 105.50 to 129.35 | 94,413; 29,505; 21,618; 21,618 (8); 24,334 (11) |
+| 2 | 511 | 68.93 | 95.96 | 104.81 to 133.64 | 94,186; 30,172; 22,776; 22,776 (8); 22,776 (8) |
+| 3 | 443 | 68.99 | 94.89 | 95.50 to 140.27 | 93,598; 26,003; 14,229; 13,583 (10); 17,041 (15) |
+| 4 | 525 | 62.08 | 84.01 | 103.47 to 156.76 | 94,410; 28,746; 21,219; 20,938 (7); 21,219 (8) |
+
+No seed routed, and `flow/release_pnr.py` fails with every clock unread.
+The best overuse (13,583 on seed 3) is within the spread of the image of
+04806a6, so the table write copies did not change the outcome.
+
 ### Runs that failed or decided nothing
 
 - The static placer with `--no-tmdriv` (seeds 2 and 3, image of 6402e98)

@@ -23,7 +23,9 @@ release-pnr`.
 | EBR / multipliers | 205 / 48 | 205 / 48 | 177 / 48 |
 
 The flat image is 45,016 LUT4, 4,758 CCU2C, 1,357 TRELLIS_DPR16X4, 2,268
-PFUMX and 352 L6MUX21. Per unit (hierarchical netlist):
+PFUMX and 352 L6MUX21. The flat image of 384442f, which registers the
+verifiers' pending read beside the block RAM and copies their table writes,
+is 59,949 LUT4 equivalents and 49,011 flip-flops (`make flow-image`). Per unit (hierarchical netlist):
 
 | Unit | Count | LUT4 | FF | EBR | DSP | Budget | Result | At 9953a52 |
 |---|---|---|---|---|---|---|---|---|
