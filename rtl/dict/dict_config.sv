@@ -14,16 +14,17 @@ module dict_config
   output logic [3:0]  entry_number,
   output transform_t  entry,
 
-  // match table writes, one table and address at a time
-  output logic [TABLES-1:0] table_select,
-  output logic [3:0]        table_address,
-  output logic [3:0]        table_data
+  // match table writes in table order, one address at a time
+  output logic       table_write,
+  output logic       table_next,
+  output logic [3:0] table_address,
+  output logic [3:0] table_data
 );
 
-  // local reset register
+  // local reset register, kept apart from those of the verifiers
   logic reset;
 
-  always_ff @(posedge clk or posedge rst)
+  (* keep *) always_ff @(posedge clk or posedge rst)
     if (rst)
       reset <= 1'b1;
     else
@@ -269,29 +270,17 @@ module dict_config
   assign half = word[4];
   assign value = word[3:0];
 
-  // The tables are written in the order of their numbers, so a one-hot token
-  // that steps after every 16 words selects the table instead of a decoder.
-  // The token runs a cycle behind the words, because dict_top registers the
-  // table address and data once more beside each verifier.
-  logic [TABLES-1:0] token;
-  logic              written, table_done;
-
+  // The tables are written in the order of their numbers, 16 words each, so
+  // every verifier selects the table with a token of its own that steps
+  // with table_next, and no table select crosses the dictionary.
   always_ff @(posedge clk or posedge reset)
     if (reset) begin
-      token <= TABLES'(1);
-      written <= 1'b0;
-      table_done <= 1'b0;
+      table_write <= 1'b0;
+      table_next <= 1'b0;
     end else begin
-      written <= writing;
-      table_done <= writing && value == 4'd15;
-      if (table_done)
-        token <= {token[TABLES-2:0], token[TABLES-1]};
+      table_write <= writing;
+      table_next <= writing && value == 4'd15;
     end
-
-  // The select is cleared synchronously, so the clear is the registers' own
-  // reset rather than a gate per table.
-  always_ff @(posedge clk)
-    table_select <= written ? token : '0;
 
   always_ff @(posedge clk) begin
     table_address <= value;

@@ -27,10 +27,10 @@ module dict_crossbar
   output logic [SLICES-1:0][1:0][3:0]       word_rotate
 );
 
-  // local reset register
+  // local reset register, kept apart from those of the verifiers
   logic reset;
 
-  always_ff @(posedge clk or posedge rst)
+  (* keep *) always_ff @(posedge clk or posedge rst)
     if (rst)
       reset <= 1'b1;
     else

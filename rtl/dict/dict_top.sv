@@ -102,7 +102,8 @@ module dict_top
   logic              entry_write;
   logic [3:0]        entry_number;
   transform_t        entry;
-  logic [TABLES-1:0] table_select;
+  logic              table_write;
+  logic              table_next;
   logic [3:0]        table_address;
   logic [3:0]        table_data;
 
@@ -116,7 +117,8 @@ module dict_top
     .entry_write   (entry_write),
     .entry_number  (entry_number),
     .entry         (entry),
-    .table_select  (table_select),
+    .table_write   (table_write),
+    .table_next    (table_next),
     .table_address (table_address),
     .table_data    (table_data)
   );
@@ -153,8 +155,7 @@ module dict_top
   for (genvar k = 0; k < PAIRS; k++) begin : g_pair
     // The verify list words are registered once more beside each verifier and
     // kept apart, because a flat netlist otherwise drives the match tables of
-    // every verifier from one register. The builder sends the table select a
-    // cycle late to match.
+    // every verifier from one register.
     logic       list_write;
     logic [3:0] list_number;
     transform_t list_entry;
@@ -202,7 +203,8 @@ module dict_top
       .entry_write   (list_write),
       .entry_number  (list_number),
       .entry         (list_entry),
-      .table_select  (table_select),
+      .table_write   (table_write),
+      .table_next    (table_next),
       .table_address (word_address),
       .table_data    (word_data),
       .request_valid (request_valid[k]),

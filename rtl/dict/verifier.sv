@@ -30,7 +30,8 @@ module verifier
   input  logic              entry_write,
   input  logic [3:0]        entry_number,
   input  transform_t        entry,
-  input  logic [TABLES-1:0] table_select,
+  input  logic              table_write,
+  input  logic              table_next,
   input  logic [3:0]        table_address,
   input  logic [3:0]        table_data,
 
@@ -47,10 +48,11 @@ module verifier
   localparam int TAG_BITS = $clog2(DEPTH);
 
   // The engine reset reaches every corner of the device, so it only sets a
-  // local register here, which then resets the verifier.
+  // local register here, which then resets the verifier. A flat netlist
+  // would merge the equal registers of the verifiers into one.
   logic reset;
 
-  always_ff @(posedge clk or posedge rst)
+  (* keep *) always_ff @(posedge clk or posedge rst)
     if (rst)
       reset <= 1'b1;
     else
@@ -61,7 +63,7 @@ module verifier
   logic [3:0]        list_number;
   transform_t        list_entry;
   transform_t        list [LIST];
-  logic [TABLES-1:0] table_write;
+  logic [TABLES-1:0] table_token, table_enable;
 
   // The table write address and data are registered once for every 17
   // tables, because one register for all 136 spread over the verifier.
@@ -72,13 +74,32 @@ module verifier
   logic [TABLE_COPIES-1:0][3:0] table_write_data;
 
   always_ff @(posedge clk or posedge reset)
-    if (reset) begin
+    if (reset)
       list_write <= 1'b0;
-      table_write <= '0;
-    end else begin
+    else
       list_write <= entry_write;
-      table_write <= table_select;
+
+  // The tables are written in number order, so a one-hot token that steps
+  // after every 16 words selects the table. The builder's write and step
+  // come a cycle ahead of the table words, because the words pass the copy
+  // registers of dict_top. The enables are cleared synchronously, which
+  // leaves the clear to the registers' own reset input.
+  logic table_writing, table_stepping;
+
+  (* keep *) always_ff @(posedge clk or posedge reset)
+    if (reset) begin
+      table_writing <= 1'b0;
+      table_stepping <= 1'b0;
+      table_token <= TABLES'(1);
+    end else begin
+      table_writing <= table_write;
+      table_stepping <= table_next;
+      if (table_stepping)
+        table_token <= {table_token[TABLES-2:0], table_token[TABLES-1]};
     end
+
+  (* keep *) always_ff @(posedge clk)
+    table_enable <= table_writing ? table_token : '0;
 
   always_ff @(posedge clk) begin
     list_number <= entry_number;
@@ -331,7 +352,7 @@ module verifier
     logic [3:0] words [0:15];
 
     always_ff @(posedge clk)
-      if (table_write[r])
+      if (table_enable[r])
         words[table_write_address[r / TABLES_PER_COPY]] <= table_write_data[r / TABLES_PER_COPY];
 
     assign match[r] = words[match_bytes[POSITION][4*HALF +: 4]];

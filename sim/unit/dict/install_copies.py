@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Fail when a flat netlist of dict_top shares an installation register between units."""
+"""Fail when a flat netlist of dict_top shares an installation or local reset register between units."""
 
 import argparse
 import json
@@ -10,7 +10,9 @@ import sys
 REGISTERS = [
     ("slice", r"g_slice\[(\d+)\]\.slice\.(store_write|write_address|install_value|write_data|write_lane)"),
     ("index copy", r"g_pair\[(\d+)\]\.index\.(write_q|write_addr_q|write_data_q)"),
-    ("verifier", r"g_pair\[(\d+)\]\.(list_write|list_number|list_entry|word_address|word_data)"),
+    ("verifier", r"g_pair\[(\d+)\]\.(list_write|list_number|list_entry|word_address|word_data"
+                 r"|check\.table_writing|check\.table_stepping|check\.table_token|check\.table_enable)"),
+    ("local reset", r"(g_pair\[\d+\]\.check|crossbar|config_builder)\.(reset)"),
 ]
 
 
@@ -28,14 +30,14 @@ def main():
 
     failed = False
     for unit, pattern in REGISTERS:
-        expected = args.slices if unit == "slice" else args.pairs
+        expected = {"slice": args.slices, "local reset": args.pairs + 2}.get(unit, args.pairs)
         owners = {}
         seen = {}
         for name, net in module["netnames"].items():
             match = re.fullmatch(pattern, name)
             if not match:
                 continue
-            copy, register = int(match.group(1)), match.group(2)
+            copy, register = match.group(1), match.group(2)
             seen.setdefault(register, set()).add(copy)
             for index, bit in enumerate(net["bits"]):
                 if isinstance(bit, str):
