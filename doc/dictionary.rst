@@ -189,12 +189,18 @@ the first record and no record is selected by a multiplexer, and it is back
 in entry order when the table words of the position are written.
 
 ``dict_top`` registers the table address, the table data and the transform
-fields once more beside each verifier, in registers marked ``keep``, and the
-builder sends the table select one cycle later to match. Without the copies
-a flat netlist drives the match tables of every verifier from one register
-(544 users across the verifiers). The table selects themselves are not
-copied, because 136 flip-flops a verifier would be needed for nets that are
-used only while an image is installed.
+fields once more beside each verifier, in registers marked ``keep``.
+Without the copies a flat netlist drives the match tables of every verifier
+from one register (544 users across the verifiers). The builder sends only
+a write flag and a step flag a cycle ahead of the words, and each verifier
+keeps its own token of 136 flip-flops, which steps with the step flag and
+selects the table. A single token in the builder drove 136 select nets
+across all four verifiers (9,907 tiles of half-perimeter on seed 3 of the
+image of 384442f, the largest group of long nets in the dictionary).
+
+The local reset registers of the verifiers, the crossbar and the builder
+are marked ``keep`` too. A flat netlist otherwise merges them into one
+register whose net reaches 668 loads in all six units.
 
 Verifier pipeline
 -----------------
@@ -398,9 +404,13 @@ result arrives for 2,000 cycles. Each build runs in a few seconds.
 eight-engine ``dict_top`` in Yosys (``proc``, ``flatten``, ``opt -full``) and
 runs ``sim/unit/dict/install_copies.py`` on the netlist. It fails when a
 register of the installation writes in a slice, an index copy or the copies
-beside a verifier carries the same bit as the register of another unit,
-which is how a merge shows. It fails on the sources without ``keep``, where
-the four slices share 12 register bits and the index copies 31.
+beside a verifier, a verifier's table token or enables, or a local reset
+register carries the same bit as the register of another unit, which is how
+a merge shows. It fails on the sources without ``keep``, where the four
+slices share 12 register bits and the index copies 31, on the sources of
+384442f, where the six local resets are one register, and with ``keep``
+taken off the verifier's table registers and local resets, where the four
+verifiers share their write and step flags.
 
 Registers and inputs start at random values (``--x-initial unique`` and
 ``+verilator+rand+reset+2``), so a register that needs a reset and relies on
@@ -528,7 +538,7 @@ carry cells. Yosys puts every comparison of two signals on a carry chain,
 so the comparisons of request fields with transform fields are written as
 logic, and the window steps and the lanes below the start lane
 are decoded without a subtractor. A register that is cleared while a
-condition holds (the table selects) uses the flip-flop's synchronous reset
+condition holds (the table enables) uses the flip-flop's synchronous reset
 for the clear, which costs no LUT, and is given no asynchronous reset,
 because a flip-flop cannot have both.
 
