@@ -207,7 +207,7 @@ Verifier pipeline
 
 The verifier checks the affixes while the word is fetched. It stores the
 candidate's bytes *q* to *q* + 23, its position, length, number and engine
-in a pending block RAM of 16 entries, and the affix result of every transform in a
+in a pending RAM of 16 entries, and the affix result of every transform in a
 second RAM at the same entry. Words come back in the order they were
 requested, so the oldest pending entry always belongs to the returning word.
 
@@ -286,17 +286,22 @@ the two request registers drives every request bit and its loads spread
 over the verifier. The first mismatch and the count of missing bytes take a
 cycle each, because together they were the longest path of the verifier.
 
-The pending entries sit in seven EBR per verifier (225 bits as 36-bit
-words), which the device had to spare. The block RAM is read two cycles
-before the compare, at the head that follows the arriving word, and its
-output passes two registers, the first beside the memory, because the
-memory's clock-to-output delay and a route across the verifier did not fit
-in one cycle (107.2 MHz out of context on seed 4 with one register). A
+The pending entries sit in 57 distributed RAMs per verifier (225 bits of
+16 entries). The RAM is read two cycles before the compare, at the head
+that follows the arriving word, and the read passes two registers. A
 returning word frees its entry in cycle 13, and a request that takes the
-place writes the entry in cycle 16 at the earliest, after the read. The
-memory gives no defined word when a slot is written in the cycle of its
-read, so the simulation stops if that happens; it does with the queue
-bound raised to 17 entries.
+place writes the entry in cycle 16 at the earliest, after the read. A slot
+written in the cycle of its read would be a slot still pending, so the
+simulation stops if that happens; it does with the queue bound raised to
+17 entries.
+
+The entries sat in seven EBR per verifier from b23e5f0 to d50355c. The
+flat image then used 205 of the 208 block RAMs, and the placer spread each
+verifier's seven block RAMs over up to three rows and 100 columns, so the
+225 bits of a request crossed the dictionary twice, into the memory and
+back. On four seeds each, router2's best overuse was 11,191 to 18,403
+wires with the block RAM (d50355c) and 2,023 to 7,411 with distributed RAM
+(``runs/pnr-full.md``).
 
 The choice compares *p* + *s* − *k* of the passing transforms, because the
 covered length is that sum plus the word length, which all transforms of a
@@ -580,7 +585,7 @@ its writes from the builder would take a port away from the lookups. The
 tables therefore stay in distributed RAM. A pending entry is written in
 cycle 3 and read in cycle 13, so 11 entries are in use at one request per
 cycle, and the others absorb waits at the slices. The depth stays at 16,
-which the block RAM holds many times over.
+the depth of one distributed RAM.
 
 The store and the verifiers still miss their LUT budgets, and no function
 was removed to meet them. The remaining excess has these causes.
@@ -594,7 +599,7 @@ was removed to meet them. The remaining excess has these causes.
    * - Verifier
      - 2,097 each
      - the 136 match tables, the affix RAM and the prefix lengths take 564
-       in 141 distributed RAMs (the pending entries are in block RAM). The word rotation with the
+       in 141 distributed RAMs, and the pending entries 228 in 57 more. The word rotation with the
        byte compares takes about 770, the suffix window shift about 660, the
        selection of the returned word about 410, the selection between the
        two request registers about 300 and the choice about 260 (the

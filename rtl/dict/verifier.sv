@@ -306,10 +306,10 @@ module verifier
     candidate_t       info;
   } pending_t;
 
-  // The pending bytes sit in block RAM, which the device has to spare and the
-  // logic does not. A slot is read a cycle before its compare cycle and
-  // written again three cycles later at the earliest, so no write meets a read.
-  (* ram_style = "block", no_rw_check *) pending_t pending [DEPTH];
+  // The pending bytes sit in distributed RAM beside the verifier's logic.
+  // A slot is read a cycle before its compare cycle and written again three
+  // cycles later at the earliest, so no write meets a read.
+  (* ram_style = "distributed" *) pending_t pending [DEPTH];
   logic [LIST-1:0]     affix [DEPTH];
   logic [TAG_BITS-1:0] tail, head;
 
@@ -323,13 +323,13 @@ module verifier
     end
 
   // The slot of the next compare is read two cycles ahead, at the head that
-  // follows this cycle's word, so the block RAM's output has a register of
-  // its own beside it.
+  // follows this cycle's word, and the read passes two registers before the
+  // compare.
   logic [TAG_BITS-1:0] read_slot;
 
   assign read_slot = back_valid ? head + 1'b1 : head;
 
-  // the block RAM gives no defined word when a slot is written in its read
+  // a slot written in the cycle of its read would be a slot still pending
   // synthesis translate_off
   always_ff @(posedge clk or posedge reset)
     if (!reset && in_valid && word_valid && tail == read_slot)
@@ -600,9 +600,9 @@ module verifier
     else
       equal_valid <= aligned_valid;
 
-  // The pending entry is read from the block RAM and registered beside it
-  // before the compare. A request that takes the place of this word writes
-  // the slot a cycle after the compare at the earliest.
+  // The pending entry is registered twice before the compare. A request that
+  // takes the place of this word writes the slot a cycle after the compare at
+  // the earliest.
   pending_t        pending_read, expected;
   logic [LIST-1:0] expected_affix;
 
