@@ -285,6 +285,14 @@ module DP16KD #(
     endcase
   endfunction
 
+  // The 36-bit pseudo-dual-port mode, which spans both ports, is not modelled,
+  // so a netlist that uses it stops here instead of reading wrong words.
+  initial begin : widths
+    if (!(DATA_WIDTH_A == 1 || DATA_WIDTH_A == 2 || DATA_WIDTH_A == 4 || DATA_WIDTH_A == 9 || DATA_WIDTH_A == 18) ||
+        !(DATA_WIDTH_B == 1 || DATA_WIDTH_B == 2 || DATA_WIDTH_B == 4 || DATA_WIDTH_B == 9 || DATA_WIDTH_B == 18))
+      $fatal(1, "DP16KD: data widths %0d and %0d are not modelled", DATA_WIDTH_A, DATA_WIDTH_B);
+  end
+
   initial begin : load
     integer slice, word;
     reg [319:0] value;
