@@ -11,9 +11,9 @@ FLOW_FLOORPLAN ?=
 FLOW_PRE_PLACE = $(if $(FLOW_FLOORPLAN),--pre-place $(FLOW_FLOORPLAN))
 # nextpnr 0.11.1 limits the legaliser to max(10000, cells^2 / 8) attempts per cell in 32-bit
 # arithmetic, which wraps above about 46,000 cells; the eight-engine netlist then gets either an
-# arbitrary limit or 10,000, at which it fails, so the limit is lifted; router1 stalled on every
-# eight-engine placement (runs/pnr-full.md), so router2 routes, on two threads
-FLOW_PNR_FLAGS ?= --placer-heap-cell-placement-timeout 0 --router router2 --threads 2
+# arbitrary limit or 10,000, at which it fails, so the limit is lifted; router1 routes the image
+# of 1780e56 in minutes, where router2 climbs again after its best iteration (runs/pnr-full.md)
+FLOW_PNR_FLAGS ?= --placer-heap-cell-placement-timeout 0 --router router1 --threads 2
 FLOW_OUT      := $(FLOW_DIR)/$(FLOW_TOP)
 FLOW_YOSYS    := $(shell yosys-config --datdir 2>/dev/null)
 FLOW_CELLS    := $(FLOW_DIR)/ecp5_cells.v

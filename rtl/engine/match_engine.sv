@@ -398,8 +398,8 @@ module match_engine
   logic        s4_bank;
   logic [1:0]  s4_check;
   logic        s4_fresh;
-  logic [17:0] index_held;
-  logic [17:0] index_now;
+  logic [15:0] index_held;
+  logic [15:0] index_now;
   logic        request;
 
   // A position the cursor has passed needs no verify request, because a copy covers it. Positions
@@ -409,8 +409,13 @@ module match_engine
   always_ff @(posedge eng_clk) cursor_late <= cursor[7:0];
   assign dropped = trails(s4.position[7:0], cursor_late);
 
-  assign index_now = s4_fresh ? idx_entry : index_held;
-  assign request   = s4.hashed && !dict_off && index_now[15:11] != '0 && index_now[17:16] == s4_check && !dropped;
+  // The entry's check is formed straight from the index output and kept in a register of its own,
+  // because the index block RAM's output is late in the cycle.
+  logic entry_fresh_ok, entry_held_ok;
+
+  assign index_now      = s4_fresh ? idx_entry[15:0] : index_held;
+  assign entry_fresh_ok = idx_entry[15:11] != '0 && idx_entry[17:16] == s4_check;
+  assign request        = s4.hashed && !dict_off && !dropped && (s4_fresh ? entry_fresh_ok : entry_held_ok);
 
   // S1 with the flags of the entering position
   always_ff @(posedge eng_clk)
@@ -442,7 +447,10 @@ module match_engine
       s4_fresh <= 1'b0;
     end else begin
       s4_fresh <= step_stages[2];
-      if (s4_fresh) index_held <= idx_entry;
+      if (s4_fresh) begin
+        index_held    <= idx_entry[15:0];
+        entry_held_ok <= entry_fresh_ok;
+      end
       if (step_stages[2]) begin
         s4       <= s3;
         s4_bank  <= window_hash[0];

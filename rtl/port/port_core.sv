@@ -312,10 +312,18 @@ module port_core
   logic       frame_sent;
   logic       credit_sent;
 
+  // The synchronized port enable comes from the control unit across the die, so it is registered
+  // once more beside the transmit MAC. The copy has no reset, because the enable outlasts a
+  // transmit reset of the port.
+  logic port_enable_local;
+
+  always_ff @(posedge tx_clk)
+    port_enable_local <= port_enable_tx;
+
   tx_mac #(.CREDIT_PERIOD(CREDIT_PERIOD)) transmit (
     .clk         (tx_clk),
     .rst         (tx_rst),
-    .port_enable (port_enable_tx),
+    .port_enable (port_enable_local),
     .port_mac    (port_mac_tx),
     .host_mac    (tx_host_mac),
     .report      (tx_report),
