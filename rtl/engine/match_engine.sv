@@ -904,22 +904,37 @@ module match_engine
       if (step && step_real) stat_bytes <= stat_bytes + 1'b1;
     end
 
+  // The stall counters sit towards the statistics unit, so each cycle's choice is registered
+  // here first and counted a cycle later. A counter reset clears the registered choice too.
+  logic counted_job;
+  logic counted_output;
+  logic counted_verify;
+  logic counted_input;
+
   always_ff @(posedge eng_clk)
     if (reset_counters[1]) begin
       stat_stall_verify <= '0;
       stat_stall_input  <= '0;
+      counted_verify    <= 1'b0;
+      counted_input     <= 1'b0;
     end else begin
-      if (count_verify) stat_stall_verify <= stat_stall_verify + 1'b1;
-      if (count_input) stat_stall_input <= stat_stall_input + 1'b1;
+      if (counted_verify) stat_stall_verify <= stat_stall_verify + 1'b1;
+      if (counted_input) stat_stall_input <= stat_stall_input + 1'b1;
+      counted_verify <= count_verify;
+      counted_input  <= count_input;
     end
 
   always_ff @(posedge eng_clk)
     if (reset_counters[2]) begin
       stat_stall_output <= '0;
       stat_stall_job    <= '0;
+      counted_output    <= 1'b0;
+      counted_job       <= 1'b0;
     end else begin
-      if (count_output) stat_stall_output <= stat_stall_output + 1'b1;
-      if (count_job) stat_stall_job <= stat_stall_job + 1'b1;
+      if (counted_output) stat_stall_output <= stat_stall_output + 1'b1;
+      if (counted_job) stat_stall_job <= stat_stall_job + 1'b1;
+      counted_output <= count_output;
+      counted_job    <= count_job;
     end
 
   logic unused;
