@@ -295,12 +295,12 @@ written in the cycle of its read would be a slot still pending, so the
 simulation stops if that happens; it does with the queue bound raised to
 17 entries.
 
-The entries sat in seven EBR per verifier from b23e5f0 to d50355c. The
+The entries sat in seven EBR per verifier from b23e5f0 to 8300e4f. The
 flat image then used 205 of the 208 block RAMs, and the placer spread each
 verifier's seven block RAMs over up to three rows and 100 columns, so the
 225 bits of a request crossed the dictionary twice, into the memory and
 back. On four seeds each, router2's best overuse was 11,191 to 18,403
-wires with the block RAM (d50355c) and 2,023 to 7,411 with distributed RAM
+wires with the block RAM (8300e4f) and 2,023 to 7,411 with distributed RAM
 (``runs/pnr-full.md``).
 
 The choice compares *p* + *s* − *k* of the passing transforms, because the
@@ -426,7 +426,7 @@ cycles, and it passes when the registers start at zero.
 Measured figures
 ----------------
 
-The figures below come from ``make dict-ooc`` at d28025b. Yosys runs ``synth_ecp5
+The figures below come from ``make dict-ooc`` at 87620a0. Yosys runs ``synth_ecp5
 -noflatten -nowidelut``, as the full flow does, and
 nextpnr-ecp5 places and routes the design out of context at 120 MHz with the
 static placer, the eight-engine build on seeds 1 to 4 and the one-engine
@@ -462,13 +462,13 @@ RAMW cell, which blocks the two remaining sites of its slice).
      - 80
      - 80
    * - Verifier, each
-     - 3,597
-     - 3,603
+     - 3,833
+     - 3,840
      - 1,500
-     - 7
+     - 0
      - 0
    * - Verify list tables
-     - 248
+     - 249
      - 246
      - (verifiers)
      - 1
@@ -480,18 +480,18 @@ RAMW cell, which blocks the two remaining sites of its slice).
      - 0
      - 0
    * - Total
-     - 18,624
-     - 6,711
+     - 19,566
+     - 6,947
      - 9,500
-     - 109
+     - 81
      - 80
 
-At eight engines the placed design takes 20,246 logic cells, 15,897
-flip-flops, 652 RAMW cells and 109 EBR. The store slices hold 1,964
-flip-flops, the list builder 574, the copies beside the verifiers 124 and
-the verifiers 2,852 each. The selection of the returned word from the four
-slices (about 610 LUTs for each verifier) is counted in the verifier, and the fold of the second halves (512 at eight engines, 256 at
-one) in the crossbar.
+At eight engines the placed design takes 21,645 logic cells, 17,301
+flip-flops, 880 RAMW cells and 81 EBR. The store slices hold 1,964
+flip-flops, the list builder 302 and the verifiers 3,271 each. The
+selection of the returned word from the four slices (about 610 LUTs for
+each verifier) is counted in the verifier, and the fold of the second
+halves (512 at eight engines, 256 at one) in the crossbar.
 
 .. list-table:: Timing out of context at 120 MHz
    :header-rows: 1
@@ -502,24 +502,26 @@ one) in the crossbar.
      - Worst path
    * - 8 engines
      - 1
-     - 145.7 MHz
-     - a slice lane memory to the crossbar's word register
+     - 154.8 MHz
+     - a slice lane memory to its read register
    * - 8 engines
      - 2
-     - 158.0 MHz
-     - a verifier's ``in_valid`` into its ``full`` enables
+     - 144.9 MHz
+     - a queue's second entry in the crossbar through the grant to another
+       queue's pop
    * - 8 engines
      - 3
-     - 146.9 MHz
-     - a queue head in the crossbar to the registered pop
+     - 150.3 MHz
+     - a verifier's count of open entries into its request load enables
    * - 8 engines
      - 4
-     - 153.8 MHz
-     - a queue head in the crossbar to the port length register
+     - 135.4 MHz
+     - a verifier's ``in_valid`` through the count of open entries into its
+       ``full`` enables
    * - 1 engine
      - 1
-     - 153.1 MHz
-     - a slice lane memory to the crossbar's word register
+     - 165.3 MHz
+     - the list builder's block RAM to its header byte register
 
 Before the lane rows went into the EBR address registers, the longest path
 ran from the word length at the crossbar port through the base table and

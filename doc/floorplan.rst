@@ -141,13 +141,12 @@ made HeAP stop on seeds 1 and 2 with the same message, while the same
 seeds without regions placed (``runs/pnr-full.md``). The flat image of
 8b2ae18 (89%) with the port regions failed the same way.
 
-The placement picture is that of seed 3 of the flat image of 9953a52 (82%
-of the logic cells, static placer, no regions), drawn by
-``flow/place_png.py --indexed`` with one colour per port and engine. The
-dictionary, 38,043 of the placed cells, fills the lower half of the die.
-The eight engines, the dispatcher and the control unit share the upper
-half, and the ports sit in the top corners, away from the middle rows that
-hold their pins. The verifiers, the control unit and the dispatcher carry
-most of the router's overuse (``runs/pnr-full.md``), so the next floorplan
-step is to keep each verifier under its engine pair rather than to move
-the ports.
+The placement picture is that of seed 2 of the flat image of a941cdd
+(``make release-pnr``, static placer, no regions), the seed that meets
+every clock after routing, drawn by ``flow/place_png.py --indexed`` with
+one colour per port and engine. The ports sit along the top edge beside
+block RAM row 22, away from the middle rows that hold their pins, the
+engines around the middle, and the dictionary across the lower half. The
+static placer takes no region constraint, and binding the store's block
+RAMs to chosen sites in a pre-place script kept it from converging, so the
+floorplan is the placer's own (``runs/pnr-full.md``).

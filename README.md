@@ -75,11 +75,12 @@ Other targets:
 
 Each figure below names the commit and the make target that produced it.
 The run records in `runs/` name the commit of each run. The unit figures out of context were taken on
-each unit's sources as committed in 5d32fed (port), 403a01b (control unit
-and statistics), 04806a6 (dispatcher), 6f7b37e (engine) and d28025b
+each unit's sources as committed in a941cdd (port and engine), 403a01b
+(control unit and statistics), 04806a6 (dispatcher) and 87620a0
 (dictionary). `make tb-long`,
-`make tb-coverage`, `make tb-xcheck` and the gate-level runs were last
-run on the RTL of ad4139c and not repeated since (items 10 and 27).
+`make tb-coverage` and `make tb-xcheck` were last run on the RTL of
+384442f (ca69866), before the dictionary changes of 8300e4f and 1780e56,
+and the one-engine gate-level smoke test on the RTL of 1780e56 (item 12).
 
 ### Met
 
@@ -95,26 +96,24 @@ run on the RTL of ad4139c and not repeated since (items 10 and 27).
 | Binding fair between lanes | a lane waits for at most 7 binds of other lanes, an empty engine is bound first | `make dispatch-test` |
 | Every port has a pin and an I/O standard, no bank mixes 2.5 V and 3.3 V | 80 of 205 I/O placed; every broken input rejected | `make flow-test` |
 | PLL settings | every output exact, VCO and PFD in range | `make flow-pll` |
-| Every unit alone out of context, a third above its clocks, seeds 1 to 4 | every seed met for the engine at lazy depth 1 and 2 (worst 128.87 and 125.38 MHz), the dictionary (worst 145.7), the dispatcher (130.07), the port (`rx_clk` 174.25, `tx_clk` 179.73, `eng_clk` 134.70) and the control unit with the statistics (`ctl_clk` 106.1, `eng_clk` 154.5) (`runs/ooc-units.md`) | `make engine-ooc`, `dict-ooc`, `dispatch-ooc`, `port-ooc`, `ctl-ooc` at the unit commits above |
+| Every unit alone out of context, a third above its clocks, seeds 1 to 4 | every seed met for the engine at lazy depth 1 and 2 (worst 132.49 and 125.02 MHz), the dictionary (worst 135.4), the dispatcher (130.07), the port (`rx_clk` 179.99, `tx_clk` 167.79, `eng_clk` 131.65) and the control unit with the statistics (`ctl_clk` 106.1, `eng_clk` 154.5) (`runs/ooc-units.md`) | `make engine-ooc`, `dict-ooc`, `dispatch-ooc`, `port-ooc`, `ctl-ooc` at the unit commits above |
 | Loader rejects a verify list outside the format | own status in `LOAD_STATUS`, golden image used | `make ctl-test`, `make model-test` |
 | Each clock domain reset alone in mid-traffic | `engine_reset`, `port_disable`, `transmit_reset`, `board_reset` pass on eight engines | `make tb-short` at ad4139c |
-| Engine, arbiter and crossbar, loader LUT budgets | 23,304 (24,000), 1,464 (2,000) and 623 (800) | `make flow-synth` at 04806a6, `runs/synth-full.md` |
-| Four ports at line rate, eight engines, full length | `line_rate` 119.2, 119.4, 119.6, 119.4 MB/s (bar 117.5); `unequal_load`, `rxc_lost_full_load` and 36 more pass at ad4139c; `line_rate_random` 119.3 to 119.7 MB/s alone at 8e01ee2 (item 27) | `make tb-long` at ad4139c, `tb_sim --long line_rate_random` at 8e01ee2, `runs/tb.md` |
-| Gate-level smoke test on the synthesized one-engine netlist | `smoke` passes: boot with a dictionary (2,223.5 s), register path, one job a port equal to the model (the eight-engine run has not finished, item 12) | `make gate-smoke GATE_ENGINES=1` at ad4139c (with `flow/synth.py`) |
-| Four-state run shows no unknown control output after reset | pass, 19,999 samples in the 20 µs after reset | `make tb-xcheck` at ad4139c |
-| Top-level testbench line coverage (90%) | 98.1% of RTL lines (3,115 of 3,175) on the short set, eight-engine build | `make tb-coverage` at ad4139c |
-| CI within about 20 minutes on a clean clone with an empty HOME | `make -j8 test` passes in 20 min 26 s at c806060 and 21 min 17 s at d28025b, each with four place-and-route runs on the machine, and in 11 min 53 s at 0bd2972 on a quieter one; `tb-short` 30 of 30, `flow-boundaries` clean, every drawn planted fault caught | `.ci/run` at c806060, d28025b and 0bd2972 |
+| Engine, arbiter and crossbar, loader LUT budgets | 23,304 (24,000), 1,464 (2,000) and 623 (800) | `make flow-synth` at 87620a0, `runs/synth-full.md` |
+| Four ports at line rate, eight engines, full length | `line_rate` 119.4, 119.8, 119.2, 119.6 MB/s (bars 117.4 to 117.6); `line_rate_random`, `unequal_load`, `rxc_lost_full_load`, `reload` and the other 36 pass, 40 of 40 | `make tb-long TB_JOBS=4` at ca69866 (RTL of 384442f), `runs/tb.md` |
+| Gate-level smoke test on the synthesized one-engine netlist | `smoke` passes: boot with a dictionary (1,686.1 s), register path, one job a port equal to the model (it failed at ca69866, and the eight-engine run has not finished, item 12) | `make gate-smoke GATE_ENGINES=1` on the RTL of 1780e56, `runs/tb.md` |
+| Four-state run shows no unknown control output after reset | pass, 19,999 samples in the 20 µs after reset | `make tb-xcheck` at ca69866 (RTL of 384442f) |
+| Top-level testbench line coverage (90%) | 98.3% of RTL lines (3,290 of 3,347) on the short set, eight-engine build | `make tb-coverage` at ca69866 (RTL of 384442f) |
+| CI within about 20 minutes on a clean clone with an empty HOME | `make -j8 test` passes in 19 min 51 s at 87620a0 and 20 min 26 s at c806060, each beside place-and-route runs on the machine, and in 11 min 53 s at 0bd2972 on a quieter one; `tb-short` 30 of 30, `flow-boundaries` clean, every drawn planted fault caught | `.ci/run` at 87620a0, c806060 and 0bd2972 |
 
 ### Open
 
-The eight-engine image places on every seed, but it has not been routed,
-so `make release-pnr` fails and no routed timing, hold or skew figure of it
-exists. At 04806a6 the flat image is 59,960 LUT4 against about 48,300 and
-fills 78% of the logic cells; router2 gets its placements down to 14,315
-overused wires at best and then climbs, and nextpnr's estimates after
-placement are 59 to 68 MHz for `eng_clk` and 68 to 93 MHz for `tx_clk`,
-against 90 and 125 (`runs/pnr-full.md`). The dictionary (verifiers, store
-and crossbar) now carries two thirds of the congestion. The engine misses its rate
+The eight-engine image now routes on every seed (router1, flat image of
+a941cdd, 60,723 LUT4 equivalents, 80% of the logic cells), and seed 2
+meets every clock with no hold violation listed, but the committed seed 1
+misses `eng_clk` (83.76 MHz against 90) and `phy1_rxc` (123.87 against
+125), and seeds 3 and 4 miss `eng_clk` (78.81 and 75.06), so `make
+release-pnr` still fails (`runs/pnr-full.md`, item 1). The engine misses its rate
 of 1.25 cycles per byte on style sheets, JSON and at lazy depth 2, and the
 dictionary gain misses the 10% bar on the holdout corpus. The known issues
 give each with its figure and cause.
@@ -126,35 +125,32 @@ weakness, with its reason.
 
 Timing and resources
 
-1. The eight-engine image places but has not been routed
-   (`runs/pnr-full.md`). Place and route takes a flat image
-   (`make flow-image`) and the static placer. At 04806a6 the image fills
-   78% of the logic cells (82% at 9953a52, 91% for the hierarchical
-   netlist of ad4139c), and router2 goes down for 7 to 12 iterations to
-   14,315 to 30,406 overused wires on seeds 1 to 4 (13,583 to 22,776 at
-   384442f, 11,465 to 21,593 at 9953a52) and climbs again. The estimates after placement are `eng_clk`
-   58.72 to 65.33 MHz and `tx_clk` 68.35 to 93.24 MHz against 90 and 125.
-   The work of this release took the control unit and the dispatcher out
-   of the congestion (each now under 2% of the overuse, from 16% and 13%),
-   and router2's heat map now puts 50% of the overuse in the verifiers and
-   16% in the store, index and crossbar, which hold 26% of the cells. The
-   verifiers' pending queues moved into block RAM, which draws them to the
-   EBR rows beside the store; whether that raised their density was not
-   tested apart. Three placer and router approaches have now missed this
-   target (HeAP on the hierarchical netlist, the static placer on the flat
-   one, and the static placer after the area work), so it stays listed
-   with these figures. What has not been tried is a floorplan that keeps
-   each verifier beside its engine pair (the static placer takes no
-   regions, and HeAP's legaliser gives up with the port regions), a
-   verifier built with fewer cells than about 3,600 LUT sites, and moving
-   work out of the verifiers. Six engines (68% of the logic cells) came
-   within 353 overused wires at bfa7a4d. The placement picture
-   `runs/placement.png` is seed 3 of the flat image of 04806a6.
-2. Synthesis figures (`make flow-synth` at 04806a6): the whole design is
-   61,332 LUT4, 48,790 flip-flops and 205 EBR against about 48,300 LUTs and
-   152 EBR; the flat image that is placed is 59,960 LUT4 and fills 78% of
-   the logic cells after packing. Over budget: the four verifiers 14,421
-   against 6,000 and 28 EBR against none (LUT RAM match tables, the
+1. `make release-pnr` at a941cdd routes all four seeds but fails the
+   sign-off rule: only seed 2 meets every clock (`eng_clk` 91.89 MHz,
+   `tx_clk` 132.47, receive clocks 134.41 to 169.06). Seed 1, the
+   committed one, misses `eng_clk` at 83.76 MHz (an index copy's block RAM,
+   4.2 ns to its output, into the engine's `vq_valid`) and `phy1_rxc` at
+   123.87 (port 1's byte count into its destination match); seeds 3 and 4
+   miss `eng_clk` at 78.81 and 75.06 MHz on the engine's step and verify
+   handshake, whose cells spread far enough that the route alone takes
+   11 ns. The image routes since 1780e56, which took the verifiers'
+   pending queues out of block RAM: with 205 of 208 EBR used the placer
+   had spread each verifier's memories over the die, and router2's best
+   overuse fell from 11,191 to 18,403 wires to 2,023 to 7,411. router2
+   still climbed after its best on every seed, and router1, which had
+   stalled on every earlier eight-engine placement, routes each seed in
+   12 to 16 minutes, so the flow uses router1. 8300e4f also gave each
+   verifier its own match-table token, because the flat image had merged
+   the four verifiers' select registers. The placement picture
+   `runs/placement.png` is seed 2 of a941cdd. Not tried: a floorplan of the
+   engines' step logic, or a pipeline stage between the engine's step and
+   its verify handshake; binding the store lanes to block RAM sites made
+   the static placer fail to converge.
+2. Synthesis figures (`make flow-synth` at 87620a0): the whole design is
+   62,237 LUT4, 51,094 flip-flops and 177 EBR against about 48,300 LUTs and
+   152 EBR; the flat image of a941cdd that is placed is 60,723 LUT4 and
+   fills 80% of the logic cells after packing. Over budget: the four
+   verifiers 15,324 against 6,000 (LUT RAM match tables and pending queues, the
    rotation and compare, the suffix window shift and the choice of the
    returning slice, per `doc/dictionary.rst`), the four ports 11,549
    against 10,000 (two lane pipelines a port, eight 32-bit counters, two
@@ -165,9 +161,10 @@ Timing and resources
    with its statistics 2,805 against 1,500, because picking one of 96
    counters of 32 bits takes at least 1,536 LUT4. The engines (23,304
    against 24,000), the crossbar (1,464 against 2,000) and the loader and
-   installer (623 against 800) are within budget. The dictionary uses 109
-   EBR against 80 and the ports 40 against 16, which 8 KB lanes cannot
-   meet; the device has 3 EBR left. `runs/synth-full.md` has the per-unit
+   installer (623 against 800) are within budget (figures of the engine
+   at 04806a6, before the small changes of e189d45 and a941cdd). The
+   dictionary uses 81 EBR against 80 and the ports 40 against 16, which
+   8 KB lanes cannot meet; the device has 31 EBR left. `runs/synth-full.md` has the per-unit
    table.
 3. The one-engine image of commit 692cd10 met every clock on seed 1, but
    its netlist had the `-cmp2softlogic` fault (item 11), and its seed 2
@@ -179,18 +176,19 @@ Timing and resources
    and 1.334 on the mix at lazy depth 2 (1.394 on style sheets). The
    decision stage is the limit. A lane that hands its next job to a second
    engine was not built.
-5. `make engine-ooc` fails on its budget check alone: the engine places
-   3,179 logic cells against 3,000 at lazy depth 1 (3,671 at b1aec05),
-   while depth 2 places 3,283 against 3,300 and every seed meets 120 MHz
-   at both depths (worst 128.87 and 125.38 MHz, 7 EBR). The six 32-bit
+5. `make engine-ooc` fails on its budget check alone: at a941cdd the
+   engine places 3,206 logic cells against 3,000 at lazy depth 1 (3,671 at
+   b1aec05), while depth 2 places 3,266 against 3,300 and every seed meets
+   120 MHz at both depths (worst 132.49 and 125.02 MHz, 7 EBR). The six 32-bit
    counters take about 220 of the cells. At 74076dc, with the position
    queue in block RAM, depth 2 missed on seed 3 (118.05 MHz).
 6. Hold is a count: nextpnr 0.11.1 prints no hold slack, and
-   `make flow-timing` reports the hold violations it lists
-   (`doc/timing.rst`). No hold margin is known, and no hold figure of the
-   eight-engine image exists, because it has not been routed.
-7. The routed skew of the Gray-coded buses has been checked on the
-   one-engine build of 692cd10 only (worst 0.652 ns against 8 ns).
+   `make flow-timing` and `flow/release_pnr.py` report the hold violations
+   it lists. On all four seeds of a941cdd it lists none; no hold margin is
+   known.
+7. The routed skew of the Gray-coded buses (`make release-skew`) is
+   within bounds on seed 1 of a941cdd: 34 buses, worst 0.965 ns against
+   8 ns (port 2's `record_taken_sync`). The other seeds were not checked.
 8. The dispatcher's `tok_ready` is a flip-flop that relies on the port
    offering no reset, cut or skip token in the cycle after an entry with
    `tok_eof` low; `tb_top` asserts it (seen to fire on a planted fault).
@@ -208,8 +206,8 @@ Verification
 
 10. The line-rate bar for responses under 1 KB is taken as 98.1% of what
     their own frames allow on the line (`doc/testbench.rst`). `line_rate`
-    leaves out the eight responses over 100 KB. `make tb-long` at ad4139c
-    passes 39 of its 40 tests (item 27).
+    leaves out the eight responses over 100 KB. `make tb-long` passes 40
+    of 40 at ca69866 and has not been run on the dictionary of 1780e56.
 11. Yosys 0.69's `-cmp2softlogic` maps a comparison whose constant is the
     left operand with the equal case inverted (`doc/testbench.rst`). The
     gate-level smoke test found it on the one-engine netlist of a848971,
@@ -221,9 +219,14 @@ Verification
     `-cmp2softlogic` it failed at 652a458 (jobs ended with nothing
     consumed) because of item 13, and passes at b1aec05 and at ad4139c,
     the first netlist with the small synchronous resets built in LUTs.
-    `make gate-check-test` passes at a848971 and at ad4139c (161 failed
-    checks on the faulty one-engine netlist). The run has no delays and two states, and shares the
-    `sim/ecp5` models with the RTL testbench.
+    At ca69866 it failed again (no frame back on any port), because the
+    verifiers' pending block RAM of b23e5f0 used the 36-bit mode of
+    DP16KD, which `sim/ecp5/DP16KD.v` does not model; on the RTL of
+    1780e56, which has no such block RAM, it passes. The model stops on
+    that mode since 87620a0 (`runs/tb.md`). `make gate-check-test` passes
+    at a848971 and at ad4139c (161 failed checks on the faulty one-engine
+    netlist) and was not run since. The run has no delays and two states,
+    and shares the `sim/ecp5` models with the RTL testbench.
 13. The engine's position queue kept its low bits in a block RAM marked
     `(* no_rw_check *)`, and its synthesized netlist failed the engine's
     unit testbench at gate level (cycle 677 of seed 1). With that memory in
@@ -286,17 +289,19 @@ Design weaknesses
 25. TX_ER is held low and never asserted.
 26. Planted faults 2, 4, 6, 10 and 14 are equivalent and stay listed
     (`runs/mutants.md`).
-27. `make tb-long` as a whole has not been rerun since ad4139c, where
-    `line_rate_random` failed on a frame that the lane writer refused within
-    its credit. 8e01ee2 fixes that cause, and the test alone now passes
-    (`runs/tb.md`).
+27. `make tb-long`, `make tb-coverage` and `make tb-xcheck` pass on the
+    RTL of 384442f (ca69866) and were not repeated on the dictionary of
+    8300e4f and 1780e56, which `make dict-test` and `make tb-short` cover.
 
 28. The flat image lets Yosys merge equal registers of different units.
     The synchronizers carry `keep` and `make flow-image-check` guards
     them, and the install writes of the slices, index copies and verifiers
-    now have kept copies (`make dict-copies`), but other equal registers
-    may still merge across units; the four verifiers still share their
-    match-table selects and their local reset. The eight-engine gate-level
+    now have kept copies (`make dict-copies`), as have the verifiers'
+    match-table tokens and the dictionary's local resets since 8300e4f.
+    Other equal registers may still merge across units: on seed 1 of
+    1780e56 `flow/long_nets.py` lists 32 nets of the engines' `job_idle`
+    copies that reach another engine (331 tiles) and a few install-write
+    nets of the store and index copies. The eight-engine gate-level
     smoke test has not been run on the flat image, and the hand-placed
     slice multiplexers (LUT4 pairs with PFUMX and L6MUX21) of the port,
     dispatcher and verifier have been run at gate level only in the
@@ -318,14 +323,15 @@ Design weaknesses
     values there: the dispatcher's `in_data` and `in_end` follow the source
     lane's queue while `in_valid` is low, and the verifier's result fields
     other than `vr_valid` hold the word of slice 0 in a cycle without a
-    result. `make tb-xcheck` has not been run since.
+    result. `make tb-xcheck` passes on them at ca69866.
 34. The transmit MAC's header multiplexer was shown equal to the old one
     by a bounded check of 70 cycles at its outputs, not a full proof, and
     the port's other changed modules by Yosys equivalence passes; the
     scripts of those checks are not in the repository.
-35. The verifiers' pending block RAM gives no defined word when a slot is
-    written in the cycle of its read; the queue bound keeps three cycles
-    between them, and a simulation check stops the run otherwise.
+35. A verifier's pending slot is written three cycles after its read at
+    the earliest, which the queue bound of 16 keeps; a simulation check
+    stops the run if a slot is written in the cycle of its read (seen with
+    the bound raised to 17).
 
 ## Lint waivers
 

@@ -16,6 +16,29 @@ ec90ac2). The second is of the unit commits 2709944 to 4ba63c5 with
 dictionary 63a9709, control unit 692cd10). The figures of commit 692cd10
 are kept in the last section.
 
+## Units changed for the routed image
+
+The dictionary (8300e4f and 1780e56), the engine (e189d45 and a941cdd)
+and the port (e189d45) changed after the area work, and their targets
+were run again on the integrated tree. Figures in MHz.
+
+| Unit | Commit | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Met |
+|---|---|---|---|---|---|---|---|
+| Dictionary, `eng_clk`, 8 engines | 87620a0 | `make dict-ooc` | 154.8 | 144.9 | 150.3 | 135.4 | 4 of 4 |
+| Dictionary, `eng_clk`, 1 engine | 87620a0 | `make dict-ooc` | 165.3 | not run | not run | not run | seed 1 |
+| Engine, lazy depth 1 | a941cdd | `make engine-ooc` | 134.52 | 132.71 | 132.49 | 132.98 | 4 of 4 |
+| Engine, lazy depth 2 | a941cdd | `make engine-ooc` | 133.19 | 125.02 | 132.17 | 128.30 | 4 of 4 |
+| Port (`port_core`), `rx_clk` | a941cdd | `make port-ooc` | 185.53 | 189.90 | 179.99 | 186.85 | 4 of 4 |
+| Port (`port_core`), `tx_clk` | a941cdd | `make port-ooc` | 167.79 | 174.58 | 174.03 | 173.16 | 4 of 4 |
+| Port (`port_core`), `eng_clk` | a941cdd | `make port-ooc` | 138.73 | 133.39 | 131.65 | 144.61 | 4 of 4 |
+
+The dictionary places 21,645 logic cells and 81 EBR, each verifier 3,833
+LUT sites with its pending queue in 57 distributed RAMs. `make
+engine-ooc` still fails on its budget check alone: the engine places 3,206
+logic cells against 3,000 at lazy depth 1 and 3,266 against 3,300 at depth
+2. The port places 3,051 logic cells and 2,493 flip-flops; its `tx_clk`
+margin on seed 1 is 0.5%.
+
 ## Units after the area work
 
 Each unit's own target, on the sources of the commit given, in a working

@@ -1,5 +1,179 @@
 # Full-size place and route on the real pins
 
+## The eight-engine image routed: commits 8300e4f to a941cdd
+
+Every run below is the command of `make release-pnr` (static placer, no
+allow-fail or allow-unconstrained option) on the flat image that `make
+flow-image` writes, with several seeds side by side on one machine.
+nextpnr's placement and routing are deterministic for a netlist and seed:
+the image of 384442f placed and routed again gave the same overuse in every
+iteration that the last runs had reached. The clock figures after placement
+are nextpnr's estimates, in MHz, against 90 MHz for `eng_clk` and 125 MHz
+for the others.
+
+### Longer router2 runs on the image of 384442f
+
+The runs of 384442f were left to route further, to see whether router2
+comes down again after it climbs, as it did on six engines. It did not:
+
+| Seed | Best (iteration) | Last (iteration) |
+|---|---|---|
+| 1 | 21,618 (8) | 30,058 (14) |
+| 2 | 22,776 (8) | 31,415 (14) |
+| 3 | 13,583 (10) | 30,215 (26) |
+| 4 | 20,938 (7) | 23,971 (11) |
+
+The wire in use grew from 1.40 to 1.47 million over the same iterations.
+
+### Long nets of the placement of 384442f
+
+`flow/long_nets.py` on seed 3 of 384442f (581,687 tiles of half-perimeter
+in all) lists the nets that one copy of a unit drives into another. The
+four verifiers' match-table selects were one register per table in the
+flat image, because Yosys had merged the four verifiers' equal select
+registers, so each of the 136 select nets reached 16 loads in all four
+verifiers: 9,907 tiles, the largest group of long nets in the dictionary.
+The local reset registers of the four verifiers, the crossbar and the
+list builder were likewise one register with 668 loads. Among the nets of
+40 tiles or more the next groups in the dictionary were the store slices'
+lane rows (7,280 and 4,632 tiles), whose 16 lanes the placer spread over
+the width of the die, and the verifiers' request bytes into their pending
+block RAMs, which lay up to 40 columns and 34 rows from their verifiers.
+
+### Verifier table selects and local resets, commit 8300e4f
+
+8300e4f gives each verifier a token of its own and keeps the local resets
+apart (`doc/dictionary.rst`). Flat image: 44,993 LUT4 (12 fewer), 49,704
+flip-flops (693 more), 205 EBR. Router2 on one thread a seed:
+
+| Seed | SA s | `eng_clk` | `tx_clk` | Receive clocks | Overused wires, iterations 1, 4, 8, best, last |
+|---|---|---|---|---|---|
+| 1 | 566 | 60.25 | 84.01 | 110.56 to 131.25 | 93,914; 27,303; 16,660; 16,299 (9); 32,396 (19) |
+| 2 | 447 | 65.12 | 90.62 | 113.68 to 144.28 | 95,257; 28,505; 18,414; 18,403 (9); 21,865 (13) |
+| 3 | 430 | 71.06 | 90.11 | 109.95 to 152.04 | 94,801; 26,533; 14,209; 13,701 (10); 31,358 (22) |
+| 4 | 402 | 60.93 | 93.78 | 110.34 to 130.19 | 93,914; 25,115; 12,468; 11,191 (11); 30,598 (23) |
+
+The best overuse fell from 13,583 to 22,776 to 11,191 to 18,403, and every
+seed still climbed after its best.
+
+### Pending queue in distributed RAM, commit 1780e56
+
+1780e56 moves the verifiers' pending queues from 28 EBR back into 228
+distributed RAMs. Flat image: 44,974 LUT4, 1,581 DPR16X4, 50,444
+flip-flops, 177 EBR, 66,899 logic cells after packing (80%, against 78%).
+Router2 on one thread a seed:
+
+| Seed | SA s | `eng_clk` | `tx_clk` | Receive clocks | Overused wires, iterations 1, 4, 8, best, last |
+|---|---|---|---|---|---|
+| 1 | 439 | 63.83 | 98.36 | 124.07 to 141.86 | 89,618; 20,136; 6,627; 2,023 (19); 13,711 (38) |
+| 2 | 388 | 78.34 | 83.15 | 112.10 to 152.18 | 91,504; 21,229; 7,389; 2,261 (20); 8,300 (35) |
+| 3 | 357 | 64.15 | 89.12 | 107.47 to 141.62 | 91,387; 21,450; 7,999; 4,335 (15); 12,456 (28) |
+| 4 | 440 | 63.08 | 80.25 | 112.88 to 134.54 | 91,492; 23,424; 10,701; 7,411 (15); 10,200 (20) |
+
+With more logic cells the image reached a fifth of the overuse, and the
+total half-perimeter on seed 1 fell to 532,460 tiles. With 31 block RAM
+sites free, each unit's block RAMs sit in one or two rows: a store slice
+in one row and up to 60 columns, an engine in one row on most seeds.
+`flow/heat_units.py` on iteration 19 of seed 1 (placed again with
+`--router2-heatmap`, the same overuse in every iteration):
+
+| Unit | Share of the overuse | Placed cells | Overuse per 1,000 cells |
+|---|---|---|---|
+| Verifiers | 47.7% | 30,676 | 63 |
+| Dictionary store and index | 13.9% | 4,602 | 123 |
+| Dispatcher | 10.2% | 6,423 | 64 |
+| Engines | 8.2% | 42,582 | 8 |
+| Dictionary crossbar | 8.0% | 3,117 | 104 |
+| Ports | 3.5% | 20,749 | 7 |
+| Control unit | 2.3% | 2,225 | 42 |
+
+The overuse lay in the lower left of the die, where three of the four
+verifiers, the crossbar and the store slices meet, and around the
+dispatcher in the upper middle.
+
+### Router1 routes the image of 1780e56
+
+router1 had stalled on every earlier eight-engine placement. On the image
+of 1780e56 it routed all four seeds (`--router router1`, otherwise the
+same command), in 787 to 970 s of routing after 417 to 501 s of
+placement, from 318,201 arcs:
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| `eng_clk` | 90 | 82.65 | 88.97 | 86.02 | 83.08 |
+| `tx_clk` | 125 | 132.87 | 118.43 | 130.04 | 117.01 |
+| `ctl_clk` | 50 | 105.98 | 95.46 | 98.14 | 98.26 |
+| `phy0_rxc` | 125 | 160.03 | 166.25 | 154.20 | 148.06 |
+| `phy1_rxc` | 125 | 150.72 | 136.02 | 154.27 | 134.84 |
+| `phy2_rxc` | 125 | 146.65 | 146.65 | 144.57 | 144.28 |
+| `phy3_rxc` | 125 | 152.58 | 153.92 | 137.80 | 143.51 |
+
+Achieved MHz after routing (`flow/release_pnr.py` on the four runs); no
+seed lists a hold violation. Every receive clock and `ctl_clk` meet on
+every seed, `tx_clk` meets on seeds 1 and 3, and `eng_clk` misses on all
+four. The worst paths:
+
+| Clock, seeds | Path | Cause |
+|---|---|---|
+| `eng_clk`, 1, 2, 4 | an index copy's block RAM (4.10 to 4.26 ns clock to output) through the engine's entry multiplexer, the entry check and the request into `vq_valid`, six to seven LUTs | the held entry's bits and the fresh entry passed one multiplexer before the check |
+| `eng_clk`, 3 | the engine's decision cursor through the choice of stall counter, nine LUTs, then 5.3 ns of route to the stall counter placed beside the statistics unit | the choice was used in the cycle it was formed, at the far end of the die |
+| `tx_clk`, 2, 4 | the control unit's port-enable synchronizer, 3.2 to 4.1 ns of route to the port, then four LUTs of the transmit MAC | the quasi-static enable entered the MAC's logic straight from across the die |
+
+e189d45 forms the entry's check straight from the block RAM output and
+keeps a registered copy for the held entry, and registers the port enable
+beside the transmit MAC. a941cdd registers the stall counter choice in the
+engine.
+
+The store lanes were also bound to 32 block RAM sites of rows 70 and 82 by
+a pre-place script, to shorten the lane rows; the static placer did not
+converge with them bound (2,441 iterations with a rising penalty, against
+about 600 without), so the floorplan was dropped. router2 with
+`--router2-alt-weights` came down steadily where the default weights
+climbed, but slowly: on seed 1 of 1780e56 to 1,586 overused wires after
+338 iterations (about 25 minutes), and on the placement of 384442f's seed
+3 to 10,098 after 51; those runs were stopped once router1 had routed.
+
+### Release run of a941cdd
+
+`make release-pnr` at a941cdd (router1 now in `FLOW_PNR_FLAGS`), seeds 1
+to 4 side by side, 1,675 s in all (placement 363 to 420 s, routing 712 to
+934 s). Flat image: 60,723 LUT4 equivalents, 50,472 flip-flops, 177 EBR.
+Every seed routed; `flow/release_pnr.py`:
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| `eng_clk` | 90 | 83.76 (missed) | 91.89 | 78.81 (missed) | 75.06 (missed) |
+| `tx_clk` | 125 | 140.85 | 132.47 | 139.76 | 141.62 |
+| `ctl_clk` | 50 | 101.03 | 104.78 | 99.95 | 106.19 |
+| `phy0_rxc` | 125 | 141.40 | 160.80 | 164.69 | 142.21 |
+| `phy1_rxc` | 125 | 123.87 (missed) | 134.41 | 153.16 | 130.58 |
+| `phy2_rxc` | 125 | 132.29 | 169.06 | 139.22 | 129.18 |
+| `phy3_rxc` | 125 | 146.13 | 159.08 | 151.72 | 150.08 |
+
+No seed lists a hold violation. Seed 2 meets every clock. The committed
+seed 1 misses, and so do seeds 3 and 4, so the target fails as it should
+("FAIL committed seed 1 misses timing"). `tx_clk` now meets on every seed
+(117.01 to 132.87 MHz at 1780e56). The remaining worst paths:
+
+| Clock, seed | Path | Delay |
+|---|---|---|
+| `eng_clk`, 1 | index copy 0's block RAM through the entry check and `entry_held_ok` into engine 1's `vq_valid` | 11.94 ns, 6.42 of route |
+| `eng_clk`, 3 | engine 6's `vq_valid` through `s5_sent`, the head valid, the step and the input ready into `job_wraps` | 12.69 ns, 11.03 of route |
+| `eng_clk`, 4 | verifier 3's `in_valid` through engine 7's `vq_valid`, the request and the step into `job_wraps` | 13.32 ns, 11.67 of route |
+| `phy1_rxc`, 1 | port 1's receive byte count into its destination match `for_us` | 8.07 ns, 6.42 of route |
+
+The engine's step and its verify handshake form one cycle that spreads
+over the engine and across to its verifier (`vq_ready` reaches the step),
+and on seeds 3 and 4 the engine's cells lie far enough apart that the
+route alone takes 11 ns. The index path of seed 1 kept its block RAM
+output at 4.2 ns and lost the engine-side LUTs that e189d45 took out to
+longer routes. The placement picture `runs/placement.png` is now seed 2 of
+this image (`flow/place_png.py --indexed`).
+
+`make release-skew` on seed 1 of this run checks the routed skew of 34
+Gray-coded buses: worst 0.965 ns against 8 ns (port 2's
+`record_taken_sync`), within bounds.
+
 ## The flat image of 04806a6 on seeds 1 to 4
 
 Netlist: `make flow-image` at 04806a6 (`runs/synth-full.md`), 59,960 LUT4

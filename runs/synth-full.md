@@ -1,5 +1,34 @@
 # Whole-design synthesis
 
+## Commits 8300e4f and 1780e56, the dictionary's block RAM back to LUT RAM
+
+Runs: `make flow-image` on the RTL of 8300e4f and of 1780e56 (18 min each
+on a loaded machine), and `make flow-synth` in the CI run of 87620a0 (the
+RTL of 1780e56). 8300e4f gives each verifier its own match-table token and
+keeps the dictionary's local resets apart; 1780e56 moves the verifiers'
+pending queues from 28 EBR into 228 distributed RAMs. Logic cells after
+packing come from seed 1 of the runs in `runs/pnr-full.md`.
+
+| Figure | flat, 384442f | flat, 8300e4f | flat, 1780e56 | `make flow-synth`, 87620a0 |
+|---|---|---|---|---|
+| LUT4 equivalents | 59,949 | 59,937 | 60,816 | 62,237 |
+| Flip-flops | 49,011 | 49,704 | 50,444 | 51,094 |
+| Logic cells after packing (TRELLIS_COMB) | 65,580 (78%) | 65,568 (78%) | 66,899 (80%) | not run |
+| LUT RAM write ports | 1,357 | 1,357 | 1,581 | 1,585 |
+| EBR / multipliers | 205 / 48 | 205 / 48 | 177 / 48 | 177 / 48 |
+
+The flat image of 1780e56 is 44,974 LUT4, 4,759 CCU2C, 1,581
+TRELLIS_DPR16X4, 2,268 PFUMX and 352 L6MUX21. Per unit, the hierarchical
+netlist of 87620a0 differs from that of 04806a6 below only in the
+dictionary: the four verifiers take 15,324 LUT4 (14,421 before), 13,084
+flip-flops and no EBR, the store, index copies and list builder 2,846
+LUT4 and 81 EBR, and the whole design 62,237 LUT4,
+51,094 flip-flops and 177 EBR against about 48,300 LUTs and 152 EBR. The
+device has 31 EBR left, and the engine at lazy depth 2 uses the same 7 EBR
+as at depth 1. The verifiers' extra 903 LUT4 are the 57 distributed RAMs
+of each pending queue; the image has more logic cells (80% against 78%)
+and routes with a fifth of the overuse (`runs/pnr-full.md`).
+
 ## Commit 04806a6, area taken out of five units
 
 Runs at 04806a6: `make flow-image` (flat, 17 min on a loaded machine) and

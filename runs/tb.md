@@ -1,5 +1,33 @@
 # Top-level testbench
 
+## Commit ca69866, the release checks again
+
+Runs on the RTL of 384442f (ca69866 changes only documents), Verilator
+5.046, on a machine shared with place-and-route runs:
+
+| Run | Result | Time |
+|---|---|---|
+| `make tb-xcheck` | pass: 19,999 samples in the 20 µs after reset, no unknown control output | 193 s |
+| `make tb-coverage TB_JOBS=2` | 98.3% of the RTL lines (3,290 of 3,347) | 1,418 s |
+| `make tb-long TB_JOBS=4` | 40 of 40 pass; `line_rate` 119.2 to 119.8 MB/s against bars of 117.4 to 117.6, `line_rate_random` and `reload` (142 ms simulated) pass | 4,965 s |
+| `make gate-smoke GATE_ENGINES=1` | fail: the dictionary booted (1,777.8 s), every port sent and committed its job, and no frame came back in 2,000 µs | 2,254 s |
+
+`line_rate_random`, the listed miss of ad4139c, passes in the full set.
+
+The model cannot simulate that netlist. The verifiers' pending queue of
+b23e5f0 sits in DP16KD cells with 36-bit ports, a mode that spans both
+ports, and `sim/ecp5/DP16KD.v` reads and writes 18-bit words only, so the
+pending entries do not come back as written at gate level (found by
+reading the model; ca69866 was not run again with a 36-bit model). The RTL
+testbench does not use that model. With the
+pending queue in distributed RAM (1780e56, which leaves no 36-bit block
+RAM in the design), `make gate-smoke GATE_ENGINES=1` passes: boot in
+1,686.1 s, one job a port equal to the model, 2,047 s in all. The model
+now stops at time 0 on a width it does not model (87620a0), which was seen
+on a DP16KD with 36-bit ports under Icarus. `tb-xcheck`, `tb-coverage`
+and `tb-long` were not repeated on the RTL of 1780e56; `make tb-short`
+passes on it in CI.
+
 ## Commit 8e01ee2, `line_rate_random` alone
 
 The drop of `line_rate_random` came from the lane writer's credit limit,
