@@ -104,7 +104,7 @@ and the one-engine gate-level smoke test on the RTL of 1780e56 (item 12).
 | Gate-level smoke test on the synthesized one-engine netlist | `smoke` passes: boot with a dictionary (1,686.1 s), register path, one job a port equal to the model (it failed at ca69866, and the eight-engine run has not finished, item 12) | `make gate-smoke GATE_ENGINES=1` on the RTL of 1780e56, `runs/tb.md` |
 | Four-state run shows no unknown control output after reset | pass, 19,999 samples in the 20 µs after reset | `make tb-xcheck` at ca69866 (RTL of 384442f) |
 | Top-level testbench line coverage (90%) | 98.3% of RTL lines (3,290 of 3,347) on the short set, eight-engine build | `make tb-coverage` at ca69866 (RTL of 384442f) |
-| CI within about 20 minutes on a clean clone with an empty HOME | `make -j8 test` passes in 19 min 51 s at 87620a0 and 20 min 26 s at c806060, each beside place-and-route runs on the machine, and in 11 min 53 s at 0bd2972 on a quieter one; `tb-short` 30 of 30, `flow-boundaries` clean, every drawn planted fault caught | `.ci/run` at 87620a0, c806060 and 0bd2972 |
+| CI within about 20 minutes on a clean clone with an empty HOME | `make -j8 test` passes in 19 min 49 s at 1c77763, 19 min 51 s at 87620a0 and 20 min 26 s at c806060, each beside place-and-route runs on the machine, and in 11 min 53 s at 0bd2972 on a quieter one; `tb-short` 30 of 30, `flow-boundaries` clean, every drawn planted fault caught | `.ci/run` at 1c77763, 87620a0, c806060 and 0bd2972 |
 
 ### Open
 
