@@ -1,11 +1,12 @@
 Dictionary
 ==========
 
-``dict_top`` holds the word store, one copy of the hashed index and one
-verifier for each pair of engines, and the crossbar that connects the
-verifiers to the four store slices. It runs on ``eng_clk``. The parameter
-``ENGINES`` is 1 or an even number up to 8. Verifier *k* and index copy *k*
-serve engines 2\ *k* and 2\ *k* + 1, and a one-engine build has one of each.
+``dict_top`` holds the word store, one copy of the hashed index for each
+engine, one verifier for each pair of engines, and the crossbar that
+connects the verifiers to the four store slices. It runs on ``eng_clk``.
+The parameter ``ENGINES`` is 1 or an even number up to 8. Index copy *e*
+serves engine *e*, verifier *k* serves engines 2\ *k* and 2\ *k* + 1, and a
+one-engine build has one of each.
 A verifier takes a candidate from either engine, sends only the word
 address towards the slice that holds the word, keeps the job bytes itself,
 and checks the word under every transform of the verify list when it comes
@@ -136,11 +137,18 @@ placed image).
 Index copies
 ------------
 
-An index copy is 4,096 × 18 bits in four EBR. Port A serves engine 2\ *k*
-and port B engine 2\ *k* + 1, and each returns the entry in the cycle after
-``idx_rd``. An index write from the installer goes to every copy through
-port A. Each copy registers the write in registers marked ``keep``, for the
-reason given for the slices.
+An index copy is 4,096 × 18 bits in four EBR, and each engine has its own
+(``dict_index`` with ``READS`` = 1). Port A serves the engine and returns
+the entry in the cycle after ``idx_rd``. An index write from the installer
+goes to every copy through port A. Each copy registers the write in
+registers marked ``keep``, for the reason given for the slices.
+
+Up to a941cdd one copy served the two engines of a pair through its two
+ports. The placer put it beside one of them, and on seed 1 of the routed
+image of a941cdd the worst ``eng_clk`` path ran from that copy's block RAM
+output (4.26 ns clock to output) across 70 columns into the other engine's
+request check, 11.94 ns against 11.11 ns (``runs/pnr-full.md``). A copy
+per engine costs 16 EBR more (32 in all).
 
 Verify list tables
 ------------------

@@ -400,6 +400,16 @@ Each cycle counts towards at most one stall counter, in this order.
 Cycles in which the decision extends a window length or pulls a passed
 record are not counted.
 
+Every counter sits towards the statistics unit, so its enable is a
+register: the stall choice, the byte step (``stat_bytes``) and the job
+close (``stat_jobs``) are registered in the engine and counted a cycle
+later, and a counter reset clears the registered enable too. Before
+this, on seeds 3 and 4 of the routed image of a941cdd, the gate that
+formed the byte step's enable was shared with the engine's own step logic
+and placed beside the 32 counter bits, so the worst ``eng_clk`` path went
+from the verify handshake out to the counters and back into the engine
+(12.7 and 13.3 ns against 11.11 ns, ``runs/pnr-full.md``).
+
 Rate
 ----
 

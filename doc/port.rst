@@ -200,7 +200,11 @@ tools insert.
 ``rx_mac`` accepts any number of 0x55 bytes and then 0xD5. It computes the
 FCS over the whole frame and checks the residue 0xDEBB20E3. A frame counts
 as a job frame when its destination is ``port_mac_rx`` and its EtherType is
-0x88B5, and the MAC hands its 20-byte header to both lane writers after the
+0x88B5. The address is copied at the frame start into a shift register
+beside the check, which compares each destination byte with its top byte;
+on seed 1 of the routed image of a941cdd, the choice of the
+byte from the 48 bits of ``port_mac_rx`` by the byte count was the worst
+``phy1_rxc`` path (8.07 ns against 8 ns). The MAC hands its 20-byte header to both lane writers after the
 last header byte, followed by exactly *n* bytes of lane data. It also
 forms the entry address and data that both lanes write: the marker (the
 flags with bit 8 set) at the frame's offset in the header cycle, then each

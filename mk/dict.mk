@@ -70,7 +70,7 @@ dict-copies: $(DICT_SOURCES) sim/unit/dict/install_copies.py
 	  hierarchy -top dict_top; \
 	  proc; flatten; opt -full; \
 	  write_json $(DICT_DIR)/copies.json"
-	python3 sim/unit/dict/install_copies.py $(DICT_DIR)/copies.json --slices 4 --pairs 4
+	python3 sim/unit/dict/install_copies.py $(DICT_DIR)/copies.json --slices 4 --pairs 4 --engines 8
 
 # out-of-context synthesis with the options of the full flow, then place and
 # route at 120 MHz on every seed, eight engines side by side and one engine

@@ -1,9 +1,13 @@
-module dict_index (
+// One copy of the index with READS read ports (1 or 2). Port A is shared with the
+// installation writes; port B, where READS is 2, reads alone.
+module dict_index #(
+  parameter int READS = 2
+) (
   input  logic        clk,
 
-  input  logic [1:0]       rd,
-  input  logic [1:0][11:0] addr,
-  output logic [1:0][17:0] entry,
+  input  logic [READS-1:0]       rd,
+  input  logic [READS-1:0][11:0] addr,
+  output logic [READS-1:0][17:0] entry,
 
   input  logic        write,
   input  logic [11:0] write_addr,
@@ -35,8 +39,10 @@ module dict_index (
       entry[0] <= table_ram[addr_a];
   end
 
-  always_ff @(posedge clk)
-    if (rd[1])
-      entry[1] <= table_ram[addr[1]];
+  if (READS == 2) begin : g_port_b
+    always_ff @(posedge clk)
+      if (rd[READS-1])
+        entry[READS-1] <= table_ram[addr[READS-1]];
+  end
 
 endmodule

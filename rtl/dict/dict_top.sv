@@ -64,9 +64,6 @@ module dict_top
   end
 
   // engine ports padded to whole pairs
-  logic [PORTS-1:0]        pair_rd;
-  logic [PORTS-1:0][11:0]  pair_addr;
-  logic [PORTS-1:0][17:0]  pair_entry;
   logic [PORTS-1:0]        pair_vq_valid, pair_vq_ready, pair_vr_valid;
   logic [PORTS-1:0][15:0]  pair_vq_pos;
   logic [PORTS-1:0][4:0]   pair_vq_len;
@@ -76,8 +73,6 @@ module dict_top
   logic [PORTS-1:0][5:0]   pair_vq_after;
 
   always_comb begin
-    pair_rd = '0;
-    pair_addr = '0;
     pair_vq_valid = '0;
     pair_vq_pos = '0;
     pair_vq_len = '0;
@@ -86,8 +81,6 @@ module dict_top
     pair_vq_before = '0;
     pair_vq_after = '0;
     for (int e = 0; e < ENGINES; e++) begin
-      pair_rd[e] = idx_rd[e];
-      pair_addr[e] = idx_addr[e];
       pair_vq_valid[e] = vq_valid[e];
       pair_vq_pos[e] = vq_pos[e];
       pair_vq_len[e] = vq_len[e];
@@ -123,7 +116,21 @@ module dict_top
     .table_data    (table_data)
   );
 
-  // index copies and verifiers, one of each per engine pair
+  // An index copy per engine, placed beside its engine: a copy shared by the two engines of a
+  // pair sat beside one of them, and its block RAM output then crossed the die to the other.
+  for (genvar e = 0; e < ENGINES; e++) begin : g_index
+    dict_index #(.READS(1)) index (
+      .clk        (clk),
+      .rd         (idx_rd[e]),
+      .addr       (idx_addr[e]),
+      .entry      (idx_entry[e]),
+      .write      (install_valid && install_sel == SEL_INDEX),
+      .write_addr (install_addr[11:0]),
+      .write_data (install_data)
+    );
+  end
+
+  // verifiers, one per engine pair
   logic          [PAIRS-1:0]        request_valid;
   word_request_t [PAIRS-1:0]        request;
   logic          [PAIRS-1:0]                        word_valid;
@@ -171,16 +178,6 @@ module dict_top
       word_data <= table_data;
     end
 
-    dict_index index (
-      .clk        (clk),
-      .rd         (pair_rd[2*k +: 2]),
-      .addr       (pair_addr[2*k +: 2]),
-      .entry      (pair_entry[2*k +: 2]),
-      .write      (install_valid && install_sel == SEL_INDEX),
-      .write_addr (install_addr[11:0]),
-      .write_data (install_data)
-    );
-
     verifier check (
       .clk           (clk),
       .rst           (rst),
@@ -219,7 +216,6 @@ module dict_top
 
   always_comb
     for (int e = 0; e < ENGINES; e++) begin
-      idx_entry[e] = pair_entry[e];
       vq_ready[e] = pair_vq_ready[e];
       vr_valid[e] = pair_vr_valid[e];
       vr_pos[e] = result_pos[e / 2];

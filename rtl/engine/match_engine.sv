@@ -895,13 +895,23 @@ module match_engine
     end
   end
 
+  // The job and byte counters sit towards the statistics unit too, so their enables are
+  // registered here and counted a cycle later. The step's byte enable had shared a gate with the
+  // engine's own step logic, which the placer then put beside the counters.
+  logic counted_closed;
+  logic counted_byte;
+
   always_ff @(posedge eng_clk)
     if (reset_counters[0]) begin
-      stat_jobs  <= '0;
-      stat_bytes <= '0;
+      stat_jobs      <= '0;
+      stat_bytes     <= '0;
+      counted_closed <= 1'b0;
+      counted_byte   <= 1'b0;
     end else begin
-      if (state == CLOSING && (closed_seen || job_closed) && settled) stat_jobs <= stat_jobs + 1'b1;
-      if (step && step_real) stat_bytes <= stat_bytes + 1'b1;
+      if (counted_closed) stat_jobs <= stat_jobs + 1'b1;
+      if (counted_byte) stat_bytes <= stat_bytes + 1'b1;
+      counted_closed <= state == CLOSING && (closed_seen || job_closed) && settled;
+      counted_byte   <= step && step_real;
     end
 
   // The stall counters sit towards the statistics unit, so each cycle's choice is registered

@@ -51,6 +51,7 @@ module rx_mac
   logic [10:0] data_left;
   logic        early;
   logic        destination;
+  logic [47:0] mac_expect;
   logic [7:0]  header_kind;
   logic [15:0] header_length;
 
@@ -160,6 +161,7 @@ module rx_mac
       crc         <= '1;
       errored     <= rx_er;
       for_us      <= 1'b1;
+      mac_expect  <= port_mac;
     end
 
     if (state == FRAME && rx_dv) begin
@@ -168,8 +170,12 @@ module rx_mac
       if (count != 11'h7FF) count <= count + 1'b1;
 
       // destination, source and type. A flop marks the six destination bytes, so that the address
-      // check waits on no compare of the count.
-      if (destination && byte_in != port_mac[47 - 8 * count[2:0] -: 8]) for_us <= 1'b0;
+      // check waits on no compare of the count. The address is copied at the frame start into a
+      // shift register beside the check, which then compares with its top byte alone.
+      if (destination) begin
+        if (byte_in != mac_expect[47:40]) for_us <= 1'b0;
+        mac_expect <= {mac_expect[39:0], 8'h00};
+      end
       if (count[2:0] == 3'd5) destination <= 1'b0;
       if (early) source <= {source[39:0], byte_in};
       if (count == 11'd11) early <= 1'b0;

@@ -6,10 +6,10 @@ import json
 import re
 import sys
 
-# registers of which every slice, index copy or verifier keeps its own
+# registers of which every slice, index copy (one per engine) or verifier keeps its own
 REGISTERS = [
     ("slice", r"g_slice\[(\d+)\]\.slice\.(store_write|write_address|install_value|write_data|write_lane)"),
-    ("index copy", r"g_pair\[(\d+)\]\.index\.(write_q|write_addr_q|write_data_q)"),
+    ("index copy", r"g_index\[(\d+)\]\.index\.(write_q|write_addr_q|write_data_q)"),
     ("verifier", r"g_pair\[(\d+)\]\.(list_write|list_number|list_entry|word_address|word_data"
                  r"|check\.table_writing|check\.table_stepping|check\.table_token|check\.table_enable)"),
     ("local reset", r"(g_pair\[\d+\]\.check|crossbar|config_builder)\.(reset)"),
@@ -21,6 +21,7 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--slices", type=int, required=True)
     parser.add_argument("--pairs", type=int, required=True)
+    parser.add_argument("--engines", type=int, required=True)
     args = parser.parse_args()
 
     try:
@@ -30,7 +31,8 @@ def main():
 
     failed = False
     for unit, pattern in REGISTERS:
-        expected = {"slice": args.slices, "local reset": args.pairs + 2}.get(unit, args.pairs)
+        expected = {"slice": args.slices, "index copy": args.engines,
+                    "local reset": args.pairs + 2}.get(unit, args.pairs)
         owners = {}
         seen = {}
         for name, net in module["netnames"].items():

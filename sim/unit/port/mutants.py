@@ -46,6 +46,9 @@ MUTANTS = [
     ("narrow_frame_count", "rtl/port/tx_fifo.sv",
      "localparam int FRAME_BITS = 10;",
      "localparam int FRAME_BITS = 8;", []),
+    ("destination_five_bytes", "rtl/port/rx_mac.sv",
+     "if (byte_in != mac_expect[47:40]) for_us <= 1'b0;",
+     "if (byte_in != mac_expect[47:40] && count[2:0] != 3'd5) for_us <= 1'b0;", []),
 ]
 
 

@@ -458,7 +458,8 @@ module port_tb;
     names = '{"frames", "fcs_gap", "generation", "lane_reset", "credit_limit", "tx_frame",
               "clock_loss", "engine_reset", "engine_reset_stopped", "tx_reset", "port_disable",
               "random", "engine_reset_cut_frame", "tx_reset_traffic", "rx_reset_first_cycle",
-              "clock_loss_full", "gap_full", "credit_wrap", "short_frame", "activity_led", "engine_reset_many"};
+              "clock_loss_full", "gap_full", "credit_wrap", "short_frame", "activity_led", "engine_reset_many",
+              "destination"};
     foreach (names[i]) begin
       if (only != "" && only != names[i]) continue;
       test_name = names[i];

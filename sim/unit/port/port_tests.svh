@@ -981,6 +981,25 @@
     expect_equal(txq_drained, 1, "transmit queue drained");
   endtask
 
+  // a frame whose destination differs from PORT_MAC in any one byte is not taken
+  task automatic test_destination();
+    bytes_t a, frame;
+    a = random_bytes(40);
+    for (int i = 0; i < 6; i++) begin
+      frame = job_frame(0, FIRST, 1, 0, random_bytes(40));
+      frame[i] = frame[i] ^ 8'(1 << i);
+      send(frame);
+    end
+    send(job_frame(0, FIRST | LAST, 1, 0, a));
+    want_entries(0, FIRST | LAST, a);
+    settle();
+    wait_tokens();
+    compare_tokens();
+    expect_equal(rx_frames, 1, "RX_FRAMES");
+    expect_equal(rx_fcs_errors, 0, "RX_FCS_ERRORS");
+    expect_equal(lane_consumed[0], 41, "lane 0 consumed offset");
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "frames":               test_frames();
@@ -1004,6 +1023,7 @@
       "short_frame":          test_short_frame();
       "activity_led":         test_activity_led();
       "engine_reset_many":    test_engine_reset_many();
+      "destination":          test_destination();
       default:                fail("no such test");
     endcase
   endtask
