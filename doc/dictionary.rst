@@ -434,8 +434,10 @@ cycles, and it passes when the registers start at zero.
 Measured figures
 ----------------
 
-The figures below come from ``make dict-ooc`` at 87620a0. Yosys runs ``synth_ecp5
--noflatten -nowidelut``, as the full flow does, and
+The resource figures below come from ``make dict-ooc`` at 9f394da (the
+placed eight-engine build of seed 2 and the one-engine build); the timing
+table is of 87620a0, before the index copy per engine. Yosys runs
+``synth_ecp5 -noflatten -nowidelut``, as the full flow does, and
 nextpnr-ecp5 places and routes the design out of context at 120 MHz with the
 static placer, the eight-engine build on seeds 1 to 4 and the one-engine
 build on seed 1. LUTs count logic sites as nextpnr does, so a LUT4 is one, a
@@ -457,17 +459,17 @@ RAMW cell, which blocks the two remaining sites of its slice).
      -
      - 64
      -
-   * - Index copies (4 at 8 engines, 1 at 1 engine)
-     - 208
-     - 52
+   * - Index copies (8 at 8 engines, 1 at 1 engine)
+     - 272
+     - 34
      -
-     - 16
+     - 32
      -
    * - Store and index copies
-     - 2,548
-     - 2,392
+     - 2,612
+     - 2,374
      - 1,500
-     - 80
+     - 96
      - 80
    * - Verifier, each
      - 3,833
@@ -482,24 +484,30 @@ RAMW cell, which blocks the two remaining sites of its slice).
      - 1
      - 0
    * - Arbiter and crossbar
-     - 1,436
+     - 1,456
      - 469
      - 2,000
      - 0
      - 0
    * - Total
-     - 19,566
-     - 6,947
+     - 19,651
+     - 6,930
      - 9,500
-     - 81
+     - 97
      - 80
 
-At eight engines the placed design takes 21,645 logic cells, 17,301
-flip-flops, 880 RAMW cells and 81 EBR. The store slices hold 1,964
+At eight engines the placed design takes 21,729 logic cells, 17,425
+flip-flops, 880 RAMW cells and 97 EBR. The store slices hold 1,964
 flip-flops, the list builder 302 and the verifiers 3,271 each. The
 selection of the returned word from the four slices (about 610 LUTs for
 each verifier) is counted in the verifier, and the fold of the second
 halves (512 at eight engines, 256 at one) in the crossbar.
+
+At 9f394da seed 2 of the eight-engine build meets 120 MHz at 152.2 MHz and
+the one-engine build at 164.9 MHz. The static placer did not converge on
+seeds 1, 3 and 4 of the eight-engine build (block RAM overlap held at
+16.5% for over 18,000 iterations), so ``make dict-ooc`` fails
+(``runs/ooc-units.md``).
 
 .. list-table:: Timing out of context at 120 MHz
    :header-rows: 1

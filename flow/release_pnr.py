@@ -67,8 +67,9 @@ def main():
     for failure in failures:
         print(f"FAIL {failure}")
     if not failures:
-        print(f"release-pnr: seed {args.committed} and "
-              f"{sum(met[seed] for seed in seeds if seed != args.committed)} of the other seeds meet every clock")
+        others = [seed for seed in seeds if seed != args.committed]
+        print(f"release-pnr: PASS, the committed seed {args.committed} and "
+              f"{sum(met[seed] for seed in others)} of the {len(others)} other seeds meet every clock")
     return 1 if failures else 0
 
 

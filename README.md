@@ -75,12 +75,11 @@ Other targets:
 
 Each figure below names the commit and the make target that produced it.
 The run records in `runs/` name the commit of each run. The unit figures out of context were taken on
-each unit's sources as committed in a941cdd (port and engine), 403a01b
-(control unit and statistics), 04806a6 (dispatcher) and 87620a0
-(dictionary). `make tb-long`,
-`make tb-coverage` and `make tb-xcheck` were last run on the RTL of
-384442f (ca69866), before the dictionary changes of 8300e4f and 1780e56,
-and the one-engine gate-level smoke test on the RTL of 1780e56 (item 12).
+each unit's sources as committed in 9f394da (port, engine and
+dictionary), 403a01b (control unit and statistics) and 04806a6
+(dispatcher). `make release-pnr`, `make tb-long`, `make tb-coverage`,
+`make tb-xcheck`, the one-engine gate-level smoke test and `make
+gate-check-test` were run on the RTL of 9f394da.
 
 ### Met
 
@@ -96,25 +95,27 @@ and the one-engine gate-level smoke test on the RTL of 1780e56 (item 12).
 | Binding fair between lanes | a lane waits for at most 7 binds of other lanes, an empty engine is bound first | `make dispatch-test` |
 | Every port has a pin and an I/O standard, no bank mixes 2.5 V and 3.3 V | 80 of 205 I/O placed; every broken input rejected | `make flow-test` |
 | PLL settings | every output exact, VCO and PFD in range | `make flow-pll` |
-| Every unit alone out of context, a third above its clocks, seeds 1 to 4 | every seed met for the engine at lazy depth 1 and 2 (worst 132.49 and 125.02 MHz), the dictionary (worst 135.4), the dispatcher (130.07), the port (`rx_clk` 179.99, `tx_clk` 167.79, `eng_clk` 131.65) and the control unit with the statistics (`ctl_clk` 106.1, `eng_clk` 154.5) (`runs/ooc-units.md`) | `make engine-ooc`, `dict-ooc`, `dispatch-ooc`, `port-ooc`, `ctl-ooc` at the unit commits above |
+| Full-size place and route on the real pins, sign-off rule | the committed seed 1 and seeds 3 and 4 meet every clock with no hold violation listed (`eng_clk` 97.38, 97.24 and 93.69 MHz against 90, `tx_clk` 132.59 to 151.45 against 125, receive clocks 136.46 to 167.50); seed 2 misses `eng_clk` (89.81) and `tx_clk` (122.80) (item 1) | `make release-pnr` at 9f394da, `runs/pnr-full.md` |
+| Routed skew of the Gray-coded buses | 34 buses, worst 0.974 ns against 8 ns, on the committed seed | `make release-skew` at 9f394da |
+| Every unit alone out of context, a third above its clocks, seeds 1 to 4 | every seed met for the engine at lazy depth 1 and 2 (worst 127.23 and 123.79 MHz), the dispatcher (130.07) and the control unit with the statistics (`ctl_clk` 106.1, `eng_clk` 154.5); the port and the dictionary each miss on some seeds (item 5, `runs/ooc-units.md`) | `make engine-ooc`, `dispatch-ooc`, `ctl-ooc` at the unit commits above |
 | Loader rejects a verify list outside the format | own status in `LOAD_STATUS`, golden image used | `make ctl-test`, `make model-test` |
 | Each clock domain reset alone in mid-traffic | `engine_reset`, `port_disable`, `transmit_reset`, `board_reset` pass on eight engines | `make tb-short` at ad4139c |
-| Engine, arbiter and crossbar, loader LUT budgets | 23,304 (24,000), 1,464 (2,000) and 623 (800) | `make flow-synth` at 87620a0, `runs/synth-full.md` |
-| Four ports at line rate, eight engines, full length | `line_rate` 119.4, 119.8, 119.2, 119.6 MB/s (bars 117.4 to 117.6); `line_rate_random`, `unequal_load`, `rxc_lost_full_load`, `reload` and the other 36 pass, 40 of 40 | `make tb-long TB_JOBS=4` at ca69866 (RTL of 384442f), `runs/tb.md` |
-| Gate-level smoke test on the synthesized one-engine netlist | `smoke` passes: boot with a dictionary (1,686.1 s), register path, one job a port equal to the model (it failed at ca69866, and the eight-engine run has not finished, item 12) | `make gate-smoke GATE_ENGINES=1` on the RTL of 1780e56, `runs/tb.md` |
-| Four-state run shows no unknown control output after reset | pass, 19,999 samples in the 20 µs after reset | `make tb-xcheck` at ca69866 (RTL of 384442f) |
-| Top-level testbench line coverage (90%) | 98.3% of RTL lines (3,290 of 3,347) on the short set, eight-engine build | `make tb-coverage` at ca69866 (RTL of 384442f) |
+| Engine, arbiter and crossbar, loader LUT budgets | 23,232 (24,000), 1,464 (2,000) and 629 (800) | `make flow-synth` at 9f394da, `runs/synth-full.md` |
+| Four ports at line rate, eight engines, full length | `line_rate` 119.4, 119.8, 119.2, 119.6 MB/s (bars 117.4 to 117.6); `line_rate_random`, `unequal_load`, `rxc_lost_full_load`, `reload` and the other 36 pass, 40 of 40 | `make tb-long TB_JOBS=4` at 9f394da, `runs/tb.md` |
+| Gate-level smoke test on the synthesized one-engine netlist | `smoke` passes: boot with a dictionary (1,717.0 s), register path, one job a port equal to the model; `make gate-check-test` sees it fail on the faulty netlist (the eight-engine run has not been made, item 12) | `make gate-smoke GATE_ENGINES=1` and `make gate-check-test` at 9f394da, `runs/tb.md` |
+| Four-state run shows no unknown control output after reset | pass, 19,999 samples in the 20 µs after reset | `make tb-xcheck` at 9f394da |
+| Top-level testbench line coverage (90%) | 98.3% of RTL lines (3,305 of 3,362) on the short set, eight-engine build | `make tb-coverage` at 9f394da |
 | CI within about 20 minutes on a clean clone with an empty HOME | `make -j8 test` passes in 19 min 49 s at 1c77763, 19 min 51 s at 87620a0 and 20 min 26 s at c806060, each beside place-and-route runs on the machine, and in 11 min 53 s at 0bd2972 on a quieter one; `tb-short` 30 of 30, `flow-boundaries` clean, every drawn planted fault caught | `.ci/run` at 1c77763, 87620a0, c806060 and 0bd2972 |
 
 ### Open
 
-The eight-engine image now routes on every seed (router1, flat image of
-a941cdd, 60,723 LUT4 equivalents, 80% of the logic cells), and seed 2
-meets every clock with no hold violation listed, but the committed seed 1
-misses `eng_clk` (83.76 MHz against 90) and `phy1_rxc` (123.87 against
-125), and seeds 3 and 4 miss `eng_clk` (78.81 and 75.06), so `make
-release-pnr` still fails (`runs/pnr-full.md`, item 1). The engine misses its rate
-of 1.25 cycles per byte on style sheets, JSON and at lazy depth 2, and the
+The eight-engine image meets the sign-off rule at 9f394da: `make
+release-pnr` passes, with the committed seed 1 and seeds 3 and 4 meeting
+every clock and seed 2 missing `eng_clk` by 0.02 ns and `tx_clk` by
+0.14 ns (item 1). Out of context, `make port-ooc` misses `tx_clk` on seed
+1, and `make dict-ooc` fails because the static placer does not converge
+on three of its four seeds (item 5). The engine misses its rate of
+1.25 cycles per byte on style sheets, JSON and at lazy depth 2, and the
 dictionary gain misses the 10% bar on the holdout corpus. The known issues
 give each with its figure and cause.
 
@@ -125,47 +126,49 @@ weakness, with its reason.
 
 Timing and resources
 
-1. `make release-pnr` at a941cdd routes all four seeds but fails the
-   sign-off rule: only seed 2 meets every clock (`eng_clk` 91.89 MHz,
-   `tx_clk` 132.47, receive clocks 134.41 to 169.06). Seed 1, the
-   committed one, misses `eng_clk` at 83.76 MHz (an index copy's block RAM,
-   4.2 ns to its output, into the engine's `vq_valid`) and `phy1_rxc` at
-   123.87 (port 1's byte count into its destination match); seeds 3 and 4
-   miss `eng_clk` at 78.81 and 75.06 MHz on the engine's step and verify
-   handshake, whose cells spread far enough that the route alone takes
-   11 ns. The image routes since 1780e56, which took the verifiers'
-   pending queues out of block RAM: with 205 of 208 EBR used the placer
-   had spread each verifier's memories over the die, and router2's best
-   overuse fell from 11,191 to 18,403 wires to 2,023 to 7,411. router2
-   still climbed after its best on every seed, and router1, which had
-   stalled on every earlier eight-engine placement, routes each seed in
-   12 to 16 minutes, so the flow uses router1. 8300e4f also gave each
-   verifier its own match-table token, because the flat image had merged
-   the four verifiers' select registers. The placement picture
-   `runs/placement.png` is seed 2 of a941cdd. Not tried: a floorplan of the
-   engines' step logic, or a pipeline stage between the engine's step and
-   its verify handshake; binding the store lanes to block RAM sites made
-   the static placer fail to converge.
-2. Synthesis figures (`make flow-synth` at 87620a0): the whole design is
-   62,237 LUT4, 51,094 flip-flops and 177 EBR against about 48,300 LUTs and
-   152 EBR; the flat image of a941cdd that is placed is 60,723 LUT4 and
-   fills 80% of the logic cells after packing. Over budget: the four
-   verifiers 15,324 against 6,000 (LUT RAM match tables and pending queues, the
-   rotation and compare, the suffix window shift and the choice of the
-   returning slice, per `doc/dictionary.rst`), the four ports 11,549
-   against 10,000 (two lane pipelines a port, eight 32-bit counters, two
-   CRC-32 units, `doc/port.rst`), the dispatcher 4,022 against 2,500
-   (framers' header and gap reports, counters, lane and engine selects,
-   `doc/dispatcher.rst`), the store and index copies 2,844 against 1,500
-   (lane row selection, row adders, base tables), and the control unit
-   with its statistics 2,805 against 1,500, because picking one of 96
-   counters of 32 bits takes at least 1,536 LUT4. The engines (23,304
-   against 24,000), the crossbar (1,464 against 2,000) and the loader and
-   installer (623 against 800) are within budget (figures of the engine
-   at 04806a6, before the small changes of e189d45 and a941cdd). The
-   dictionary uses 81 EBR against 80 and the ports 40 against 16, which
-   8 KB lanes cannot meet; the device has 31 EBR left. `runs/synth-full.md` has the per-unit
-   table.
+1. `make release-pnr` at 9f394da passes the sign-off rule: the committed
+   seed 1 and seeds 3 and 4 meet every clock, and seed 2 misses `eng_clk`
+   at 89.81 MHz (0.02 ns over) and `tx_clk` at 122.80 MHz (0.14 ns over).
+   9f394da took out the three worst-path causes of a941cdd, where only
+   seed 2 met: the gate of the engine's byte-counter enable, which the
+   placer had put beside the statistics unit (seeds 3 and 4, 12.69 and
+   13.32 ns), the index copy shared by two engines (seed 1, 11.94 ns), and
+   the receive MAC's choice of an address byte (seed 1, `phy1_rxc`). The
+   commonest worst `eng_clk` path is now an engine's own index copy: its
+   block RAM output (4.1 to 4.3 ns) passes the copy's output selection,
+   the entry check, the request and `vq_valid`'s next state, seven LUTs,
+   10.28 to 11.13 ns against 11.11 (on seed 2 the copy's block RAM sat 30
+   rows from its engine). On seed 1 the worst is the engine's record queue
+   into the resolver, 11 LUTs, 10.27 ns. The worst `tx_clk` path on seeds
+   2 and 3 is port 3's transmit start decision, whose gate also forms the
+   `frame_sent` pulse that the transmit counter and the activity LED take
+   beside the statistics unit (8.14 and 7.41 ns against 8). The floorplan
+   is the placer's own: the static placer takes no region constraint, and
+   binding the store lanes to block RAM sites kept it from converging. The
+   placement picture `runs/placement.png` is seed 1 of 9f394da. Routing
+   uses router1, because router2 climbs after its best iteration on this
+   image (`runs/pnr-full.md`).
+2. Synthesis figures (`make flow-synth` at 9f394da): the whole design is
+   62,429 LUT4, 51,454 flip-flops and 193 EBR against about 48,300 LUTs and
+   152 EBR; the flat image of 9f394da that is placed is 61,087 LUT4 and
+   fills 80% of the logic cells after packing (67,166 of 83,640). Over
+   budget: the four verifiers 15,311 against 6,000 (LUT RAM match tables
+   and pending queues, the rotation and compare, the suffix window shift
+   and the choice of the returning slice, per `doc/dictionary.rst`), the
+   four ports 11,756 against 10,000 (two lane pipelines a port, eight
+   32-bit counters, two CRC-32 units, `doc/port.rst`), the dispatcher 4,022
+   against 2,500 (framers' header and gap reports, counters, lane and
+   engine selects, `doc/dispatcher.rst`), the store and index copies 2,910
+   against 1,500 (lane row selection, row adders, base tables, each index
+   copy's entry selection), and the control unit with its statistics 2,805
+   against 1,500, because picking one of 96 counters of 32 bits takes at
+   least 1,536 LUT4. The engines (23,232 against 24,000), the crossbar
+   (1,464 against 2,000) and the loader and installer (629 against 800) are
+   within budget. The dictionary uses 97 EBR against 80, because each
+   engine has its own index copy since 9f394da (16 EBR more), and the
+   ports 40 against 16, which 8 KB lanes cannot meet; the device has 15
+   EBR left, and the engine at lazy depth 2 needs no more than at depth 1.
+   `runs/synth-full.md` has the per-unit table.
 3. The one-engine image of commit 692cd10 met every clock on seed 1, but
    its netlist had the `-cmp2softlogic` fault (item 11), and its seed 2
    placement did not route with router1 (1,939 arcs left after 286,000
@@ -176,19 +179,33 @@ Timing and resources
    and 1.334 on the mix at lazy depth 2 (1.394 on style sheets). The
    decision stage is the limit. A lane that hands its next job to a second
    engine was not built.
-5. `make engine-ooc` fails on its budget check alone: at a941cdd the
-   engine places 3,206 logic cells against 3,000 at lazy depth 1 (3,671 at
-   b1aec05), while depth 2 places 3,266 against 3,300 and every seed meets
-   120 MHz at both depths (worst 132.49 and 125.02 MHz, 7 EBR). The six 32-bit
+5. `make engine-ooc` fails on its budget check alone: at 9f394da the
+   engine places 3,218 logic cells against 3,000 at lazy depth 1 (3,671 at
+   b1aec05), while depth 2 places 3,261 against 3,300 and every seed meets
+   120 MHz at both depths (worst 127.23 and 123.79 MHz, 7 EBR). The six 32-bit
    counters take about 220 of the cells. At 74076dc, with the position
    queue in block RAM, depth 2 missed on seed 3 (118.05 MHz).
+   `make port-ooc` at 9f394da misses `tx_clk` on seed 1 (164.26 MHz
+   against 167; seeds 2 to 4 reach 172.27 to 182.95): the transmit FIFO's
+   block RAM output, 4.26 ns from the clock, runs 1.83 ns of route into
+   the register that catches its odd byte. At a941cdd the same seed had
+   0.5% of margin. An output register in the block RAM would shorten its
+   clock-to-output delay at the cost of a cycle of read latency; it was
+   not tried. `make dict-ooc` at 9f394da fails: with the static placer of
+   the target, seeds 1, 3 and 4 of the eight-engine dictionary did not
+   converge (block RAM overlap held at 16.5%, 16 of the 97 block RAMs,
+   for over 18,000 iterations) and were stopped after 80 minutes; seed 2
+   met 120 MHz at 152.2 MHz and the one-engine build at 164.9 MHz. Out of
+   context the eight index copies differ only in their free top-level
+   read ports, a likely cause that was not checked in the placer; in the
+   full image the static placer converged on every seed.
 6. Hold is a count: nextpnr 0.11.1 prints no hold slack, and
    `make flow-timing` and `flow/release_pnr.py` report the hold violations
-   it lists. On all four seeds of a941cdd it lists none; no hold margin is
+   it lists. On all four seeds of 9f394da it lists none; no hold margin is
    known.
 7. The routed skew of the Gray-coded buses (`make release-skew`) is
-   within bounds on seed 1 of a941cdd: 34 buses, worst 0.965 ns against
-   8 ns (port 2's `record_taken_sync`). The other seeds were not checked.
+   within bounds on seed 1 of 9f394da: 34 buses, worst 0.974 ns against
+   8 ns (port 3's `consumed_word_sync`). The other seeds were not checked.
 8. The dispatcher's `tok_ready` is a flip-flop that relies on the port
    offering no reset, cut or skip token in the cycle after an entry with
    `tok_eof` low; `tb_top` asserts it (seen to fire on a planted fault).
@@ -207,7 +224,7 @@ Verification
 10. The line-rate bar for responses under 1 KB is taken as 98.1% of what
     their own frames allow on the line (`doc/testbench.rst`). `line_rate`
     leaves out the eight responses over 100 KB. `make tb-long` passes 40
-    of 40 at ca69866 and has not been run on the dictionary of 1780e56.
+    of 40 at 9f394da.
 11. Yosys 0.69's `-cmp2softlogic` maps a comparison whose constant is the
     left operand with the equal case inverted (`doc/testbench.rst`). The
     gate-level smoke test found it on the one-engine netlist of a848971,
@@ -222,11 +239,12 @@ Verification
     At ca69866 it failed again (no frame back on any port), because the
     verifiers' pending block RAM of b23e5f0 used the 36-bit mode of
     DP16KD, which `sim/ecp5/DP16KD.v` does not model; on the RTL of
-    1780e56, which has no such block RAM, it passes. The model stops on
-    that mode since 87620a0 (`runs/tb.md`). `make gate-check-test` passes
-    at a848971 and at ad4139c (161 failed checks on the faulty one-engine
-    netlist) and was not run since. The run has no delays and two states,
-    and shares the `sim/ecp5` models with the RTL testbench.
+    1780e56, which has no such block RAM, it passes, and so it does at
+    9f394da. The model stops on that mode since 87620a0 (`runs/tb.md`).
+    `make gate-check-test` passes at a848971, at ad4139c and at 9f394da
+    (161 failed checks on the faulty one-engine netlist). The run has no
+    delays and two states, and shares the `sim/ecp5` models with the RTL
+    testbench.
 13. The engine's position queue kept its low bits in a block RAM marked
     `(* no_rw_check *)`, and its synthesized netlist failed the engine's
     unit testbench at gate level (cycle 677 of seed 1). With that memory in
@@ -289,9 +307,11 @@ Design weaknesses
 25. TX_ER is held low and never asserted.
 26. Planted faults 2, 4, 6, 10 and 14 are equivalent and stay listed
     (`runs/mutants.md`).
-27. `make tb-long`, `make tb-coverage` and `make tb-xcheck` pass on the
-    RTL of 384442f (ca69866) and were not repeated on the dictionary of
-    8300e4f and 1780e56, which `make dict-test` and `make tb-short` cover.
+27. The receive MAC compares the destination with a copy of `PORT_MAC`
+    taken at the frame start (9f394da), so a write of `PORT_MAC_HI` or
+    `PORT_MAC_LO` takes effect from the next frame. Until 9f394da no test
+    sent a frame to another address; the port test `destination` does
+    now, and catches the planted fault that skips the last byte.
 
 28. The flat image lets Yosys merge equal registers of different units.
     The synchronizers carry `keep` and `make flow-image-check` guards
@@ -299,9 +319,11 @@ Design weaknesses
     now have kept copies (`make dict-copies`), as have the verifiers'
     match-table tokens and the dictionary's local resets since 8300e4f.
     Other equal registers may still merge across units: on seed 1 of
-    1780e56 `flow/long_nets.py` lists 32 nets of the engines' `job_idle`
+    1780e56 `flow/long_nets.py` listed 32 nets of the engines' `job_idle`
     copies that reach another engine (331 tiles) and a few install-write
-    nets of the store and index copies. The eight-engine gate-level
+    nets of the store and index copies; on seed 1 of 9f394da it lists 8
+    such nets, 61 tiles in all (the store slices' base and store write
+    flags, 4 push nets of the engines' result queues). The eight-engine gate-level
     smoke test has not been run on the flat image, and the hand-placed
     slice multiplexers (LUT4 pairs with PFUMX and L6MUX21) of the port,
     dispatcher and verifier have been run at gate level only in the
@@ -323,7 +345,7 @@ Design weaknesses
     values there: the dispatcher's `in_data` and `in_end` follow the source
     lane's queue while `in_valid` is low, and the verifier's result fields
     other than `vr_valid` hold the word of slice 0 in a cycle without a
-    result. `make tb-xcheck` passes on them at ca69866.
+    result. `make tb-xcheck` passes on them at 9f394da.
 34. The transmit MAC's header multiplexer was shown equal to the old one
     by a bounded check of 70 cycles at its outputs, not a full proof, and
     the port's other changed modules by Yosys equivalence passes; the

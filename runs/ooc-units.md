@@ -16,6 +16,48 @@ ec90ac2). The second is of the unit commits 2709944 to 4ba63c5 with
 dictionary 63a9709, control unit 692cd10). The figures of commit 692cd10
 are kept in the last section.
 
+## Commit 9f394da
+
+The dictionary (a copy of the index per engine), the engine (registered
+counter enables) and the port (the receive MAC's address copy) changed in
+9f394da, and their targets were run again on it, side by side with `make
+release-pnr` and the top-level runs on one machine. Figures in MHz.
+
+| Unit | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Met |
+|---|---|---|---|---|---|---|
+| Engine, lazy depth 1 | `make engine-ooc` | 130.06 | 132.57 | 127.23 | 133.35 | 4 of 4 |
+| Engine, lazy depth 2 | `make engine-ooc` | 123.79 | 126.86 | 132.64 | 125.96 | 4 of 4 |
+| Port (`port_core`), `rx_clk` | `make port-ooc` | 181.88 | 188.15 | 186.95 | 188.43 | 4 of 4 |
+| Port (`port_core`), `tx_clk` | `make port-ooc` | 164.26 (missed) | 182.95 | 181.72 | 172.27 | 3 of 4 |
+| Port (`port_core`), `eng_clk` | `make port-ooc` | 144.89 | 141.78 | 140.15 | 145.56 | 4 of 4 |
+| Dictionary, `eng_clk`, 8 engines | `make dict-ooc` | not placed | 152.2 | not placed | not placed | 1 of 4 |
+| Dictionary, `eng_clk`, 1 engine | `make dict-ooc` | 164.9 | not run | not run | not run | seed 1 |
+
+`make engine-ooc` fails on its budget check alone, as before: 3,218 logic
+cells against 3,000 at lazy depth 1 and 3,261 against 3,300 at depth 2.
+The engine's worst path on seed 1 at depth 1 runs from the position
+queue's read address into the resolver's `passed_ahead`, 7.69 ns (2.30 of
+logic).
+
+`make port-ooc` fails on seed 1: `tx_clk` reaches 164.26 MHz against 167.
+Its worst path is the transmit FIFO's block RAM output (4.26 ns from the
+clock) with 1.83 ns of route into `caught_odd_byte`, no logic. The port
+places 3,105 logic cells, 2,541 flip-flops and 10 EBR.
+
+`make dict-ooc` fails. With the static placer, which the target uses,
+seeds 1, 3 and 4 of the eight-engine dictionary did not converge: after
+about 20,300 iterations each (80 minutes) their block RAM overlap stood at
+16.5%, where it had settled before iteration 2,000, with the density
+penalty still rising, and the runs were stopped. 16.5% of the 97 block
+RAMs is 16, as many as four of the eight index copies hold. A likely
+cause, not checked in the placer: out of context the index copies' read
+ports are free top-level ports, so the eight copies differ only in nets
+that no placed cell holds, and copies with the same forces can stay on
+one spot. Seed 2 converged (547 iterations) and met 120 MHz at 152.2 MHz. In
+the full image each copy is tied to its engine, and the static placer
+converged on all four seeds. The one-engine dictionary has one copy and
+met at 164.9 MHz.
+
 ## Units changed for the routed image
 
 The dictionary (8300e4f and 1780e56), the engine (e189d45 and a941cdd)

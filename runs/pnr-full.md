@@ -1,5 +1,67 @@
 # Full-size place and route on the real pins
 
+## Sign-off met: commit 9f394da
+
+`make -j4 release-pnr` at 9f394da, on one machine beside `make tb-long`,
+`make tb-coverage` and the gate-level smoke test, 64 min in all: `make
+flow-image` 16.4 min, then seeds 1 to 4 side by side (placement 335 to
+594 s, router1 1,185 to 1,942 s, 319,235 arcs). Flat image: 61,087 LUT4
+equivalents, 50,804 flip-flops, 193 EBR, 48 multipliers.
+
+The routed image of a941cdd (below) had three worst-path causes, each
+fixed at its source in 9f394da:
+
+| Worst path at a941cdd | Cause | Fix in 9f394da |
+|---|---|---|
+| `eng_clk`, seeds 3 and 4: the engine's verify handshake and step out to a gate at the statistics unit (y 35 and 29) and back into `job_wraps` (12.69 and 13.32 ns) | the gate forming `step && step_real` drove both the 32 clock enables of `stat_bytes`, placed beside the statistics unit, and the engine's own logic, and the placer put it beside the counters | `stat_bytes` and `stat_jobs` count from registered enables, as the stall counters do since a941cdd (`doc/engine.rst`) |
+| `eng_clk`, seed 1: index copy 0's block RAM at x 82 into engine 1's request at x 12 to 39 (11.94 ns) | one index copy served both engines of a pair and sat beside one of them | one index copy per engine, 16 EBR more (`doc/dictionary.rst`) |
+| `phy1_rxc`, seed 1: port 1's byte count choosing a byte of `port_mac_rx` into `for_us` (8.07 ns) | a 6:1 byte choice from the 48 held address bits, placed towards the address crossing | the address is copied into a shift register at the frame start and the check compares the top byte (`doc/port.rst`) |
+
+`flow/release_pnr.py` on the four runs (achieved MHz, hold violations
+listed in brackets):
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| `eng_clk` | 90 | 97.38 (0) | 89.81 (0), missed | 97.24 (0) | 93.69 (0) |
+| `tx_clk` | 125 | 132.59 (0) | 122.80 (0), missed | 134.90 (0) | 151.45 (0) |
+| `ctl_clk` | 50 | 82.07 (0) | 100.08 (0) | 90.79 (0) | 105.06 (0) |
+| `phy0_rxc` | 125 | 138.64 (0) | 147.12 (0) | 136.46 (0) | 154.23 (0) |
+| `phy1_rxc` | 125 | 167.17 (0) | 178.03 (0) | 138.22 (0) | 141.86 (0) |
+| `phy2_rxc` | 125 | 139.96 (0) | 153.96 (0) | 137.70 (0) | 151.49 (0) |
+| `phy3_rxc` | 125 | 154.44 (0) | 151.84 (0) | 167.50 (0) | 152.11 (0) |
+
+    seed 1 (committed): meets every clock
+    seed 2 (other): misses
+    seed 3 (other): meets every clock
+    seed 4 (other): meets every clock
+    release-pnr: PASS, the committed seed 1 and 2 of the 3 other seeds meet every clock
+
+The sign-off rule is met: the committed seed 1 and seeds 3 and 4 meet
+every clock, setup and hold, and `make release-pnr` passes. nextpnr prints
+no hold slack; no seed lists a hold violation, and the error tally of each
+log agrees (`doc/timing.rst`). Seed 2 misses `eng_clk` by 0.02 ns and
+`tx_clk` by 0.14 ns. The worst paths after routing:
+
+| Clock, seed | Path | Delay |
+|---|---|---|
+| `eng_clk`, 1 | engine 3's record queue read address through the resolver into `passed_ahead`, 11 LUTs | 10.27 ns, 7.61 of route |
+| `eng_clk`, 2, 3, 4 | the engine's own index copy (4.10 to 4.26 ns clock to output) through the entry selection and check, the request and `vq_valid`'s next state, seven LUTs | 11.13, 10.28 and 10.67 ns; on seed 2 the copy sat in block RAM row 46 and its engine in rows 76 to 84 |
+| `tx_clk`, 2 and 3 | port 3's `queue.started` through the transmit MAC's start decision into its state | 8.14 and 7.41 ns, 6.85 and 6.12 of route |
+| `tx_clk`, 1 | port 2's header index into the transmit header byte | 7.54 ns, 6.18 of route |
+
+The index path is now the common worst `eng_clk` path; its block RAM
+output is 4.1 ns of the 11.1 ns before any route, and the output
+selection between the copy's block RAMs and the check take three LUTs.
+`make release-skew` on seed 1: 34 Gray-coded buses, worst skew 0.974 ns
+against 8 ns (port 3's `consumed_word_sync`). `make release-flash` builds
+and checks the flash image from seed 1. The placement picture
+`runs/placement.png` is now seed 1 of this run (`flow/place_png.py
+--indexed`). By the centres of their cells, the ports lie along the top
+rows (y 9 to 31), the dispatcher below them in the middle (73, 30),
+engines 0 and 1 in the upper left, 6 and 7 in the middle, 2 to 5 down the
+right side, and the dictionary with its verifiers fills the lower left
+and the bottom rows.
+
 ## The eight-engine image routed: commits 8300e4f to a941cdd
 
 Every run below is the command of `make release-pnr` (static placer, no

@@ -1,5 +1,44 @@
 # Whole-design synthesis
 
+## Commit 9f394da, an index copy per engine
+
+Runs at 9f394da: `make flow-image` (flat, 16.4 min, the image of `make
+release-pnr` in `runs/pnr-full.md`) and `make flow-synth` (hierarchy
+kept, 6.5 min), both on a loaded machine. 9f394da gives each engine its
+own index copy (8 copies, 32 EBR, where 4 copies took 16), registers the
+engine's byte and job counter enables, and copies `PORT_MAC` into a shift
+register beside the receive MAC's address check.
+
+| Figure | flat, a941cdd | flat, 9f394da | `make flow-synth`, 9f394da |
+|---|---|---|---|
+| LUT4 equivalents | 60,723 | 61,087 | 62,429 |
+| Flip-flops | 50,472 | 50,804 | 51,454 |
+| EBR / multipliers | 177 / 48 | 193 / 48 | 193 / 48 |
+
+Per unit, from the hierarchical netlist of 9f394da (`units.txt` of `make
+flow-synth`), against the budget table of the requirements:
+
+| Unit | Count | LUT4 | FF | EBR | DSP | Budget | Result |
+|---|---|---|---|---|---|---|---|
+| Gigabit port (`gig_port`) | 4 | 11,756 | 10,348 | 40 | 0 | 10,000 LUTs, 16 EBR | both missed |
+| Match engine | 8 | 23,232 | 17,872 | 56 | 48 | 24,000 LUTs, 56 EBR, 80 DSP | met |
+| Dictionary store and index copies (`dict_slice`, `dict_index`, `dict_config`) | 1 | 2,910 | 2,522 | 97 | 0 | 1,500 LUTs, 80 EBR | both missed |
+| Transform verifiers | 4 | 15,311 | 13,084 | 0 | 0 | 6,000 LUTs, 0 EBR | LUTs missed |
+| Dictionary arbiter and crossbar (`dict_crossbar`) | 1 | 1,464 | 1,677 | 0 | 0 | 2,000 | met |
+| Job dispatcher | 1 | 4,022 | 2,547 | 0 | 0 | 2,500 | missed |
+| Flash loader and installer | 1 | 629 | 290 | 0 | 0 | 800 | met |
+| Registers, SPI, MDIO (`ctl_top`) and statistics (`ctl_stats`) | 1 | 2,805 | 2,390 | 0 | 0 | 1,500 | missed |
+| Whole design | | 62,429 | 51,454 | 193 | 48 | 48,300 LUTs, 152 EBR, 80 DSP | LUTs and EBR missed |
+
+The dictionary's block RAMs are 64 for the store, 32 for the eight index
+copies and 1 for the verify list tables, 97 against the 80 of its budget
+row: the 16 over are the second copy for each engine pair, which keeps
+each copy's block RAM output beside its engine (`doc/dictionary.rst`).
+The device has 15 EBR left, and the engine at lazy depth 2 uses the same
+7 EBR as at depth 1, so the lazy-depth-2 build fits. The four ports take
+207 LUT4 more than at 04806a6 (11,549), over e189d45 and 9f394da, which
+were not synthesized apart.
+
 ## Commits 8300e4f and 1780e56, the dictionary's block RAM back to LUT RAM
 
 Runs: `make flow-image` on the RTL of 8300e4f and of 1780e56 (18 min each

@@ -1,5 +1,22 @@
 # Top-level testbench
 
+## Commit 9f394da, the release checks on the new dictionary
+
+Runs on the RTL of 9f394da, which holds the dictionary changes of 8300e4f
+and 1780e56 and the timing changes of e189d45, a941cdd and 9f394da,
+Verilator 5.046, on a machine shared with `make release-pnr` and the
+unit runs out of context:
+
+| Run | Result | Time |
+|---|---|---|
+| `make tb-xcheck` | pass: 19,999 samples in the 20 µs after reset, no unknown control output | 230 s |
+| `make tb-coverage TB_JOBS=3` | 98.3% of the RTL lines (3,305 of 3,362), every test of the short set passed | 1,284 s with the build |
+| `make tb-long TB_JOBS=4` | 40 of 40 pass; `line_rate` 119.4, 119.8, 119.2 and 119.6 MB/s against bars of 117.4 to 117.6, `line_rate_random`, `unequal_load`, `rxc_lost_full_load` and `reload` (142 ms simulated, 3,220 s) pass | 5,067 s with the build |
+| `make gate-smoke GATE_ENGINES=1` | pass: the dictionary booted (1,717.0 s), one job a port equal to the model | 70.8 min for this and the next run, with both syntheses and builds |
+| `make gate-check-test` | pass: the smoke test fails on the faulty one-engine netlist ("last 8 bytes are not an end command", and 160 more failed checks) | |
+
+The eight-engine gate-level smoke test (`make gate-smoke`) was not run.
+
 ## Commit ca69866, the release checks again
 
 Runs on the RTL of 384442f (ca69866 changes only documents), Verilator
