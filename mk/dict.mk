@@ -90,12 +90,16 @@ $(DICT_DIR)/ooc_e%/synth.json: $(DICT_SOURCES)
 	mv $@.tmp $@
 
 # A seed that misses the clock still writes its figures, so every seed is
-# recorded, and dict-ooc fails on it afterwards.
+# recorded, and dict-ooc fails on it afterwards. The static placer can go on
+# without converging (seeds 1, 3 and 4 at 9f394da, runs/ooc-units.md), so a
+# seed is stopped after DICT_OOC_TIMEOUT seconds, and a stopped seed fails.
+DICT_OOC_TIMEOUT ?= 3600
+
 define DICT_OOC_RUN
 $(DICT_DIR)/ooc_e$(1)_s$(2)/figures.txt: $(DICT_DIR)/ooc_e$(1)/synth.json sim/unit/dict/ooc_figures.py
 	@mkdir -p $$(dir $$@)
 	rm -f $$@ $$(dir $$@)report.json $$(dir $$@)pnr_status
-	nextpnr-ecp5 $(DICT_DEVICE) --out-of-context --json $$< --freq $(DICT_FREQ) --seed $(2) \
+	timeout $(DICT_OOC_TIMEOUT) nextpnr-ecp5 $(DICT_DEVICE) --out-of-context --json $$< --freq $(DICT_FREQ) --seed $(2) \
 	  --placer static --report $$(dir $$@)report.json -l $$(dir $$@)pnr.log -q; \
 	  echo $$$$? > $$(dir $$@)pnr_status
 	python3 sim/unit/dict/ooc_figures.py --stat $(DICT_DIR)/ooc_e$(1)/stat.txt --report $$(dir $$@)report.json \

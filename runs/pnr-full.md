@@ -62,6 +62,29 @@ engines 0 and 1 in the upper left, 6 and 7 in the middle, 2 to 5 down the
 right side, and the dictionary with its verifiers fills the lower left
 and the bottom rows.
 
+### Transmit counter pulses registered, commit f77378e (not landed alone)
+
+f77378e registers the transmit MAC's `frame_sent` and `credit_sent` in
+`port_core` before the frame counters and the activity LED, the cause of
+the worst `tx_clk` path of seeds 2 and 3 above. `make -j4 release-pnr` on
+it, in a worktree of its own beside the other runs (67 min, image 61,061
+LUT4, 50,812 flip-flops, 193 EBR):
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| `eng_clk` | 90 | 86.38 (missed) | 91.26 | 93.57 | 93.69 |
+| `tx_clk` | 125 | 153.30 | 142.35 | 151.91 | 152.30 |
+| `ctl_clk` | 50 | 68.44 | 85.67 | 79.62 | 106.36 |
+| Receive clocks | 125 | 141.86 to 160.15 | 139.57 to 165.84 | 143.72 to 167.67 | 140.67 to 153.07 |
+
+No hold violation is listed. `tx_clk` rose on every seed (142.35 to
+153.30 MHz against 122.80 to 151.45), and seeds 2 to 4 meet every clock,
+but the committed seed 1 misses `eng_clk` on the index path (index copy
+1's block RAM into engine 1's `vq_valid`, 11.58 ns), so `make release-pnr`
+fails ("FAIL committed seed 1 misses timing"). The index path was then the
+worst `eng_clk` path on six of the eight routed seeds of 9f394da and
+f77378e, between 10.28 and 11.58 ns.
+
 ## The eight-engine image routed: commits 8300e4f to a941cdd
 
 Every run below is the command of `make release-pnr` (static placer, no
