@@ -351,13 +351,23 @@ module port_core
     else        tx_count_rst <= 1'b0;
   end
 
+  // The MAC's start pulses are registered here before the counters and the activity LED, which
+  // sit towards the statistics unit and the LED pins: the gate that forms a pulse also forms the
+  // MAC's next state, and the placer had put it beside their far loads.
+  logic counted_frame;
+  logic counted_credit;
+
   always_ff @(posedge tx_clk or posedge tx_count_rst) begin
     if (tx_count_rst) begin
       tx_frames        <= '0;
       tx_credit_frames <= '0;
+      counted_frame    <= 1'b0;
+      counted_credit   <= 1'b0;
     end else begin
-      tx_frames        <= tx_frames + 32'(frame_sent);
-      tx_credit_frames <= tx_credit_frames + 32'(credit_sent);
+      tx_frames        <= tx_frames + 32'(counted_frame);
+      tx_credit_frames <= tx_credit_frames + 32'(counted_credit);
+      counted_frame    <= frame_sent;
+      counted_credit   <= credit_sent;
     end
   end
 
@@ -372,7 +382,7 @@ module port_core
 
   sync_bit activity_sync (.clk(tx_clk), .rst(tx_card_rst), .d(rx_frames[0]), .q(rx_activity));
 
-  assign activity_event = frame_sent || rx_activity != rx_activity_last;
+  assign activity_event = counted_frame || rx_activity != rx_activity_last;
   assign {activity_end, activity_next} = (ACTIVITY_BITS + 1)'(activity) + 1'b1;
 
   // the stretch counts up from zero after each event and ends on its carry. It needs no reset,
