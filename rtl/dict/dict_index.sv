@@ -14,8 +14,6 @@ module dict_index #(
   input  logic [17:0] write_data
 );
 
-  (* no_rw_check *) logic [17:0] table_ram [0:montero_pkg::INDEX_ENTRIES-1];
-
   logic        write_q;
   logic [11:0] write_addr_q;
   logic [17:0] write_data_q;
@@ -32,17 +30,30 @@ module dict_index #(
   logic [11:0] addr_a;
   assign addr_a = write_q ? write_addr_q : addr[0];
 
-  always_ff @(posedge clk) begin
-    if (write_q)
-      table_ram[addr_a] <= write_data_q;
-    else if (rd[0])
-      entry[0] <= table_ram[addr_a];
-  end
+  // The copy is five memories of 4,096 entries, four bits wide but the last of two, one EBR each
+  // in its 4,096 x 4 or 8,192 x 2 mode. A single 4,096 x 18 memory takes four EBR of 1,024 x 18 and
+  // an output selection between them, which lay on the engine's request path after the EBR's
+  // own output delay.
+  localparam int LANES = 5;
 
-  if (READS == 2) begin : g_port_b
-    always_ff @(posedge clk)
-      if (rd[READS-1])
-        entry[READS-1] <= table_ram[addr[READS-1]];
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+    localparam int LOW   = 4 * l;
+    localparam int WIDTH = l == LANES - 1 ? 18 - LOW : 4;
+
+    (* no_rw_check *) logic [WIDTH-1:0] lane_ram [0:montero_pkg::INDEX_ENTRIES-1];
+
+    always_ff @(posedge clk) begin
+      if (write_q)
+        lane_ram[addr_a] <= write_data_q[LOW +: WIDTH];
+      else if (rd[0])
+        entry[0][LOW +: WIDTH] <= lane_ram[addr_a];
+    end
+
+    if (READS == 2) begin : g_port_b
+      always_ff @(posedge clk)
+        if (rd[READS-1])
+          entry[READS-1][LOW +: WIDTH] <= lane_ram[addr[READS-1]];
+    end
   end
 
 endmodule
