@@ -137,8 +137,12 @@ placed image).
 Index copies
 ------------
 
-An index copy is 4,096 × 18 bits in four EBR, and each engine has its own
-(``dict_index`` with ``READS`` = 1). Port A serves the engine and returns
+An index copy is 4,096 × 18 bits, and each engine has its own
+(``dict_index`` with ``READS`` = 1). The copy is five memories of 4,096
+entries, four bits wide but the last two wide, each in one EBR in its
+4,096 × 4 or 8,192 × 2 mode, so no output selection follows the EBR; one
+memory of 4,096 × 18 took four EBR of 1,024 × 18 and a selection between
+them (since fd41dca). Port A serves the engine and returns
 the entry in the cycle after ``idx_rd``. An index write from the installer
 goes to every copy through port A. Each copy registers the write in
 registers marked ``keep``, for the reason given for the slices.
@@ -148,7 +152,11 @@ ports. The placer put it beside one of them, and on seed 1 of the routed
 image of a941cdd the worst ``eng_clk`` path ran from that copy's block RAM
 output (4.26 ns clock to output) across 70 columns into the other engine's
 request check, 11.94 ns against 11.11 ns (``runs/pnr-full.md``). A copy
-per engine costs 16 EBR more (32 in all).
+per engine costs 16 EBR more, and the five memories a further 8, 40 in
+all. After 9f394da the same path, now from each engine's own copy, was
+still the worst ``eng_clk`` path on six of eight routed seeds (10.28 to
+11.58 ns), three of its seven LUTs being the selection between the
+copy's EBR and the entry check.
 
 Verify list tables
 ------------------
@@ -434,9 +442,7 @@ cycles, and it passes when the registers start at zero.
 Measured figures
 ----------------
 
-The resource figures below come from ``make dict-ooc`` at 9f394da (the
-placed eight-engine build of seed 2 and the one-engine build); the timing
-table is of 87620a0, before the index copy per engine. Yosys runs
+The figures below come from ``make dict-ooc`` at fd41dca. Yosys runs
 ``synth_ecp5 -noflatten -nowidelut``, as the full flow does, and
 nextpnr-ecp5 places and routes the design out of context at 120 MHz with the
 static placer, the eight-engine build on seeds 1 to 4 and the one-engine
@@ -454,22 +460,22 @@ RAMW cell, which blocks the two remaining sites of its slice).
      - EBR, 8 engines
      - EBR budget
    * - Store slices (4)
-     - 2,340
+     - 2,341
      - 2,340
      -
      - 64
      -
    * - Index copies (8 at 8 engines, 1 at 1 engine)
-     - 272
-     - 34
+     - 104
+     - 13
      -
-     - 32
+     - 40
      -
    * - Store and index copies
-     - 2,612
-     - 2,374
+     - 2,445
+     - 2,353
      - 1,500
-     - 96
+     - 104
      - 80
    * - Verifier, each
      - 3,833
@@ -490,24 +496,26 @@ RAMW cell, which blocks the two remaining sites of its slice).
      - 0
      - 0
    * - Total
-     - 19,651
-     - 6,930
+     - 19,484
+     - 6,909
      - 9,500
-     - 97
+     - 105
      - 80
 
-At eight engines the placed design takes 21,729 logic cells, 17,425
-flip-flops, 880 RAMW cells and 97 EBR. The store slices hold 1,964
+At eight engines the placed design takes 21,562 logic cells (seed 1),
+17,417 flip-flops, 880 RAMW cells and 105 EBR. The store slices hold 1,964
 flip-flops, the list builder 302 and the verifiers 3,271 each. The
 selection of the returned word from the four slices (about 610 LUTs for
 each verifier) is counted in the verifier, and the fold of the second
 halves (512 at eight engines, 256 at one) in the crossbar.
 
-At 9f394da seed 2 of the eight-engine build meets 120 MHz at 152.2 MHz and
-the one-engine build at 164.9 MHz. The static placer did not converge on
-seeds 1, 3 and 4 of the eight-engine build (block RAM overlap held at
-16.5% for over 18,000 iterations), so ``make dict-ooc`` fails
-(``runs/ooc-units.md``).
+At fd41dca every seed meets 120 MHz: 144.9, 149.7, 147.4 and 138.3 MHz for
+the eight-engine build on seeds 1 to 4 and 161.7 MHz for the one-engine
+build. At 9f394da, with each copy in four EBR of 1,024 × 18, the static
+placer did not converge on seeds 1, 3 and 4 of the eight-engine build
+(block RAM overlap held at 16.5% for over 18,000 iterations); seed 2 met
+at 152.2 MHz (``runs/ooc-units.md``). The timing table below is of
+87620a0, before the index copy per engine.
 
 .. list-table:: Timing out of context at 120 MHz
    :header-rows: 1
@@ -625,13 +633,14 @@ was removed to meet them. The remaining excess has these causes.
        feeds, outside the make targets), so these parts exceed the budget
        before the transform checks
    * - Store and index copies
-     - 1,048
+     - 945 (fd41dca)
      - the row of every lane but the last, chosen between the start row and
        the next one, costs 11 LUTs a lane and port, 1,320 over the four
        slices. The row and the next row take 40 CCU2C a slice (320 LUTs in
-       all), each slice keeps a copy of its base table for each port (256 in
-       all, and 30 LUTs of multiplexer a slice), and each index copy
-       selects its entry between two EBR by 36 LUTs
+       all), and each slice keeps a copy of its base table for each port (256 in
+       all, and 30 LUTs of multiplexer a slice). Each index copy takes 13
+       LUTs for the choice of its port A address; its entry needs no
+       selection since fd41dca, where it took 34
    * - Verify list tables
      - 1 EBR
      - the 256 list bytes, which as LUT RAM took 32 distributed RAMs (192

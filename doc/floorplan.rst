@@ -10,10 +10,10 @@ edge (bank 8), and the oscillator and the board controller on the top edge
 (bank 0). PLL0 and PLL1 are fixed at the upper-left and lower-left corners
 next to the oscillator pin.
 
-The eight-engine image uses 193 of the 208 block RAMs (92.8%): 10 in each
-port, 64 in the dictionary store, 32 in the eight index copies (one per
-engine since 9f394da), 7 in each engine and 1 for the verify list tables
-(``make flow-image`` at 9f394da). Block RAM placement is therefore nearly fixed
+The eight-engine image uses 201 of the 208 block RAMs (96.6%): 10 in each
+port, 64 in the dictionary store, 40 in the eight index copies (one per
+engine since 9f394da, five EBR each since fd41dca), 7 in each engine and 1
+for the verify list tables (``make flow-image`` at fd41dca). Block RAM placement is therefore nearly fixed
 by the count alone, and the floorplan leaves the engines and their RAMs to
 the placer.
 
@@ -143,14 +143,14 @@ seeds without regions placed (``runs/pnr-full.md``). The flat image of
 8b2ae18 (89%) with the port regions failed the same way.
 
 The placement picture is that of seed 1, the committed seed, of the flat
-image of 9f394da (``make release-pnr``, static placer, no regions), which
+image of fd41dca (``make release-pnr``, static placer, no regions), which
 meets every clock after routing, drawn by ``flow/place_png.py --indexed``
 with one colour per port and engine. By the centres of their cells the
-ports lie along the top rows (y 9 to 31), beside block RAM row 22 and away
+ports lie along the top rows (y 10 to 30), beside block RAM row 22 and away
 from the middle rows that hold their pins, the dispatcher below them in the
-middle, engines 0 and 1 in the upper left, 6 and 7 in the middle, 2 to 5
-down the right side, and the dictionary with its verifiers across the
-lower left and the bottom rows. The static placer takes no region
-constraint, and binding the store's block RAMs to chosen sites in a
-pre-place script kept it from converging, so the floorplan is the placer's
-own (``runs/pnr-full.md``).
+middle, engines 0 and 1 in the upper left, 2 and 3 in the middle, 4 to 7
+on the right, and the dictionary with its verifiers across the lower left
+and the bottom rows. The static placer takes no region constraint, and
+binding the store's block RAMs to chosen sites in a pre-place script kept
+it from converging, so the floorplan is the placer's own
+(``runs/pnr-full.md``).

@@ -603,6 +603,13 @@ it follows the output valid flop.
 the whole port. The transmit counters are cleared by a local copy of
 ``tx_rst``, which is released one cycle after it. No count is lost, because
 the MAC's first ``frame_sent`` pulse comes a cycle after its own release.
+``frame_sent`` and ``credit_sent`` are registered once in ``port_core``
+(``counted_frame``, ``counted_credit``, cleared with the counters) before
+the counters and the activity LED stretch, which count them a cycle
+later. The gate that forms them also forms the MAC's next state, and on
+seeds 2 and 3 of the routed image of 9f394da the placer had put it beside
+those far loads, so the worst ``tx_clk`` path went there and back (8.14 ns
+against 8 on seed 2, ``runs/pnr-full.md``).
 Units of one domain can therefore leave the card reset one cycle apart.
 
 .. list-table:: First-cycle accesses after each reset

@@ -75,11 +75,12 @@ Other targets:
 
 Each figure below names the commit and the make target that produced it.
 The run records in `runs/` name the commit of each run. The unit figures out of context were taken on
-each unit's sources as committed in 9f394da (port, engine and
-dictionary), 403a01b (control unit and statistics) and 04806a6
+each unit's sources as committed in fd41dca (port and dictionary),
+9f394da (engine), 403a01b (control unit and statistics) and 04806a6
 (dispatcher). `make release-pnr`, `make tb-long`, `make tb-coverage`,
-`make tb-xcheck`, the one-engine gate-level smoke test and `make
-gate-check-test` were run on the RTL of 9f394da.
+`make tb-xcheck` and the one-engine gate-level smoke test were run on the
+RTL of fd41dca, which main carries from its merge, and `make
+gate-check-test` on that of 9f394da.
 
 ### Met
 
@@ -95,27 +96,26 @@ gate-check-test` were run on the RTL of 9f394da.
 | Binding fair between lanes | a lane waits for at most 7 binds of other lanes, an empty engine is bound first | `make dispatch-test` |
 | Every port has a pin and an I/O standard, no bank mixes 2.5 V and 3.3 V | 80 of 205 I/O placed; every broken input rejected | `make flow-test` |
 | PLL settings | every output exact, VCO and PFD in range | `make flow-pll` |
-| Full-size place and route on the real pins, sign-off rule | the committed seed 1 and seeds 3 and 4 meet every clock with no hold violation listed (`eng_clk` 97.38, 97.24 and 93.69 MHz against 90, `tx_clk` 132.59 to 151.45 against 125, receive clocks 136.46 to 167.50); seed 2 misses `eng_clk` (89.81) and `tx_clk` (122.80) (item 1) | `make release-pnr` at 9f394da, `runs/pnr-full.md` |
-| Routed skew of the Gray-coded buses | 34 buses, worst 0.974 ns against 8 ns, on the committed seed | `make release-skew` at 9f394da |
-| Every unit alone out of context, a third above its clocks, seeds 1 to 4 | every seed met for the engine at lazy depth 1 and 2 (worst 127.23 and 123.79 MHz), the dispatcher (130.07) and the control unit with the statistics (`ctl_clk` 106.1, `eng_clk` 154.5); the port and the dictionary each miss on some seeds (item 5, `runs/ooc-units.md`) | `make engine-ooc`, `dispatch-ooc`, `ctl-ooc` at the unit commits above |
+| Full-size place and route on the real pins, sign-off rule | the committed seed 1 and seed 2 meet every clock with no hold violation listed (`eng_clk` 99.40 and 102.01 MHz against 90, `tx_clk` 146.76 and 143.53 against 125, receive clocks 136.50 to 168.15); seeds 3 and 4 miss `eng_clk` (88.11, 88.93) and seed 4 `tx_clk` (116.39) (item 1) | `make release-pnr` at fd41dca, `runs/pnr-full.md` |
+| Routed skew of the Gray-coded buses | 34 buses, worst 1.332 ns against 8 ns, on the committed seed | `make release-skew` at fd41dca |
+| Every unit alone out of context, a third above its clocks, seeds 1 to 4 | every seed met for the engine at lazy depth 1 and 2 (worst 127.23 and 123.79 MHz), the dictionary (worst 138.3), the dispatcher (130.07), the port (`rx_clk` 185.67, `tx_clk` 171.59, `eng_clk` 139.14) and the control unit with the statistics (`ctl_clk` 106.1, `eng_clk` 154.5) (`runs/ooc-units.md`) | `make engine-ooc`, `dict-ooc`, `dispatch-ooc`, `port-ooc`, `ctl-ooc` at the unit commits above |
 | Loader rejects a verify list outside the format | own status in `LOAD_STATUS`, golden image used | `make ctl-test`, `make model-test` |
 | Each clock domain reset alone in mid-traffic | `engine_reset`, `port_disable`, `transmit_reset`, `board_reset` pass on eight engines | `make tb-short` at ad4139c |
-| Engine, arbiter and crossbar, loader LUT budgets | 23,232 (24,000), 1,464 (2,000) and 629 (800) | `make flow-synth` at 9f394da, `runs/synth-full.md` |
-| Four ports at line rate, eight engines, full length | `line_rate` 119.4, 119.8, 119.2, 119.6 MB/s (bars 117.4 to 117.6); `line_rate_random`, `unequal_load`, `rxc_lost_full_load`, `reload` and the other 36 pass, 40 of 40 | `make tb-long TB_JOBS=4` at 9f394da, `runs/tb.md` |
-| Gate-level smoke test on the synthesized one-engine netlist | `smoke` passes: boot with a dictionary (1,717.0 s), register path, one job a port equal to the model; `make gate-check-test` sees it fail on the faulty netlist (the eight-engine run has not been made, item 12) | `make gate-smoke GATE_ENGINES=1` and `make gate-check-test` at 9f394da, `runs/tb.md` |
-| Four-state run shows no unknown control output after reset | pass, 19,999 samples in the 20 µs after reset | `make tb-xcheck` at 9f394da |
-| Top-level testbench line coverage (90%) | 98.3% of RTL lines (3,305 of 3,362) on the short set, eight-engine build | `make tb-coverage` at 9f394da |
+| Engine, arbiter and crossbar, loader LUT budgets | 23,233 (24,000), 1,464 (2,000) and 629 (800) | `make flow-synth` at fd41dca, `runs/synth-full.md` |
+| Four ports at line rate, eight engines, full length | `line_rate` 119.4, 119.8, 119.2, 119.6 MB/s (bars 117.4 to 117.6); `line_rate_random`, `unequal_load`, `rxc_lost_full_load`, `reload` and the other 36 pass, 40 of 40 | `make tb-long TB_JOBS=4` at fd41dca, `runs/tb.md` |
+| Gate-level smoke test on the synthesized one-engine netlist | `smoke` passes: boot with a dictionary (1,822.9 s), register path, one job a port equal to the model; `make gate-check-test` sees it fail on the faulty netlist (the eight-engine run has not been made, item 12) | `make gate-smoke GATE_ENGINES=1` at fd41dca and `make gate-check-test` at 9f394da, `runs/tb.md` |
+| Four-state run shows no unknown control output after reset | pass, 19,999 samples in the 20 µs after reset | `make tb-xcheck` at fd41dca |
+| Top-level testbench line coverage (90%) | 98.3% of RTL lines (3,309 of 3,366) on the short set, eight-engine build | `make tb-coverage` at fd41dca |
 | CI within about 20 minutes on a clean clone with an empty HOME | `make -j8 test` passes in 19 min 49 s at 1c77763, 19 min 51 s at 87620a0 and 20 min 26 s at c806060, each beside place-and-route runs on the machine, and in 11 min 53 s at 0bd2972 on a quieter one; `tb-short` 30 of 30, `flow-boundaries` clean, every drawn planted fault caught | `.ci/run` at 1c77763, 87620a0, c806060 and 0bd2972 |
 
 ### Open
 
-The eight-engine image meets the sign-off rule at 9f394da: `make
-release-pnr` passes, with the committed seed 1 and seeds 3 and 4 meeting
-every clock and seed 2 missing `eng_clk` by 0.02 ns and `tx_clk` by
-0.14 ns (item 1). Out of context, `make port-ooc` misses `tx_clk` on seed
-1, and `make dict-ooc` fails because the static placer does not converge
-on three of its four seeds (item 5). The engine misses its rate of
-1.25 cycles per byte on style sheets, JSON and at lazy depth 2, and the
+The eight-engine image meets the sign-off rule at fd41dca: `make
+release-pnr` passes, with the committed seed 1 and seed 2 meeting every
+clock, seeds 3 and 4 missing `eng_clk` by 0.24 and 0.13 ns and seed 4
+`tx_clk` by 0.59 ns (item 1).
+The engine misses its rate of 1.25 cycles per byte on style sheets, JSON
+and at lazy depth 2, its logic-cell budget out of context, and the
 dictionary gain misses the 10% bar on the holdout corpus. The known issues
 give each with its figure and cause.
 
@@ -126,49 +126,54 @@ weakness, with its reason.
 
 Timing and resources
 
-1. `make release-pnr` at 9f394da passes the sign-off rule: the committed
-   seed 1 and seeds 3 and 4 meet every clock, and seed 2 misses `eng_clk`
-   at 89.81 MHz (0.02 ns over) and `tx_clk` at 122.80 MHz (0.14 ns over).
-   9f394da took out the three worst-path causes of a941cdd, where only
-   seed 2 met: the gate of the engine's byte-counter enable, which the
-   placer had put beside the statistics unit (seeds 3 and 4, 12.69 and
-   13.32 ns), the index copy shared by two engines (seed 1, 11.94 ns), and
-   the receive MAC's choice of an address byte (seed 1, `phy1_rxc`). The
-   commonest worst `eng_clk` path is now an engine's own index copy: its
-   block RAM output (4.1 to 4.3 ns) passes the copy's output selection,
-   the entry check, the request and `vq_valid`'s next state, seven LUTs,
-   10.28 to 11.13 ns against 11.11 (on seed 2 the copy's block RAM sat 30
-   rows from its engine). On seed 1 the worst is the engine's record queue
-   into the resolver, 11 LUTs, 10.27 ns. The worst `tx_clk` path on seeds
-   2 and 3 is port 3's transmit start decision, whose gate also forms the
-   `frame_sent` pulse that the transmit counter and the activity LED take
-   beside the statistics unit (8.14 and 7.41 ns against 8). The floorplan
-   is the placer's own: the static placer takes no region constraint, and
-   binding the store lanes to block RAM sites kept it from converging. The
-   placement picture `runs/placement.png` is seed 1 of 9f394da. Routing
-   uses router1, because router2 climbs after its best iteration on this
-   image (`runs/pnr-full.md`).
-2. Synthesis figures (`make flow-synth` at 9f394da): the whole design is
-   62,429 LUT4, 51,454 flip-flops and 193 EBR against about 48,300 LUTs and
-   152 EBR; the flat image of 9f394da that is placed is 61,087 LUT4 and
-   fills 80% of the logic cells after packing (67,166 of 83,640). Over
+1. `make release-pnr` at fd41dca passes the sign-off rule: the committed
+   seed 1 (`eng_clk` 99.40 MHz, `tx_clk` 146.76) and seed 2 (102.01,
+   143.53) meet every clock; seed 3 misses `eng_clk` at 88.11 MHz and seed
+   4 misses `eng_clk` at 88.93 and `tx_clk` at 116.39. At 9f394da three
+   seeds met (the committed one at 97.38 and 132.59 MHz) and dict-ooc and
+   port-ooc failed; f77378e alone met on seeds 2 to 4 but not the
+   committed one (`runs/pnr-full.md`). 9f394da took out the three
+   worst-path causes of a941cdd (the engine's byte-counter enable gate
+   placed beside the statistics unit, the index copy shared by two
+   engines, the receive MAC's address-byte choice), f77378e the transmit
+   start-decision gate shared with the counters and LED, and fd41dca the
+   selection between an index copy's EBR. The worst `eng_clk` paths left:
+   the engine's own index copy through the entry check, the request and
+   `vq_valid`'s next state, six LUTs after the EBR's 4.1 to 4.3 ns output
+   (10.06 ns on seed 1, 11.35 on seed 3, where the route took 6.17 ns),
+   and the engine's token queue through the framer's room, patch and push
+   decisions into the carry chain of `aligned` (9.80 and 11.24 ns on seeds
+   2 and 4, its cells spread over up to 33 columns). The worst `tx_clk`
+   path of seed 4 is port 1's transmit FIFO wait into the header byte
+   choice (8.59 ns). Not tried: a register between the index copy and the
+   engine's request (a pipeline stage of the engine), a split of the
+   framer's push decision, or a floorplan; the static placer takes no
+   region constraint, and binding the store lanes to block RAM sites kept
+   it from converging. The placement picture `runs/placement.png` is seed
+   1 of fd41dca. Routing uses router1, because router2 climbs after its
+   best iteration on this image.
+2. Synthesis figures (`make flow-synth` at fd41dca): the whole design is
+   62,230 LUT4, 51,454 flip-flops and 201 EBR against about 48,300 LUTs and
+   152 EBR; the flat image of fd41dca that is placed is 60,861 LUT4 and
+   fills 80% of the logic cells after packing (66,940 of 83,640). Over
    budget: the four verifiers 15,311 against 6,000 (LUT RAM match tables
    and pending queues, the rotation and compare, the suffix window shift
    and the choice of the returning slice, per `doc/dictionary.rst`), the
-   four ports 11,756 against 10,000 (two lane pipelines a port, eight
+   four ports 11,724 against 10,000 (two lane pipelines a port, eight
    32-bit counters, two CRC-32 units, `doc/port.rst`), the dispatcher 4,022
    against 2,500 (framers' header and gap reports, counters, lane and
-   engine selects, `doc/dispatcher.rst`), the store and index copies 2,910
-   against 1,500 (lane row selection, row adders, base tables, each index
-   copy's entry selection), and the control unit with its statistics 2,805
-   against 1,500, because picking one of 96 counters of 32 bits takes at
-   least 1,536 LUT4. The engines (23,232 against 24,000), the crossbar
-   (1,464 against 2,000) and the loader and installer (629 against 800) are
-   within budget. The dictionary uses 97 EBR against 80, because each
-   engine has its own index copy since 9f394da (16 EBR more), and the
-   ports 40 against 16, which 8 KB lanes cannot meet; the device has 15
-   EBR left, and the engine at lazy depth 2 needs no more than at depth 1.
-   `runs/synth-full.md` has the per-unit table.
+   engine selects, `doc/dispatcher.rst`), the store and index copies 2,742
+   against 1,500 (lane row selection, row adders, base tables), and the
+   control unit with its statistics 2,805 against 1,500, because picking
+   one of 96 counters of 32 bits takes at least 1,536 LUT4. The engines
+   (23,233 against 24,000), the crossbar (1,464 against 2,000) and the
+   loader and installer (629 against 800) are within budget. The
+   dictionary uses 105 EBR against 80, because each engine has its own
+   index copy since 9f394da (16 EBR more) and each copy is five EBR of
+   4,096 entries since fd41dca (8 more), and the ports 40 against 16, which
+   8 KB lanes cannot meet; the device has 7 EBR left, and the engine at
+   lazy depth 2 needs no more than at depth 1. `runs/synth-full.md` has the
+   per-unit table.
 3. The one-engine image of commit 692cd10 met every clock on seed 1, but
    its netlist had the `-cmp2softlogic` fault (item 11), and its seed 2
    placement did not route with router1 (1,939 arcs left after 286,000
@@ -185,27 +190,24 @@ Timing and resources
    120 MHz at both depths (worst 127.23 and 123.79 MHz, 7 EBR). The six 32-bit
    counters take about 220 of the cells. At 74076dc, with the position
    queue in block RAM, depth 2 missed on seed 3 (118.05 MHz).
-   `make port-ooc` at 9f394da misses `tx_clk` on seed 1 (164.26 MHz
-   against 167; seeds 2 to 4 reach 172.27 to 182.95): the transmit FIFO's
-   block RAM output, 4.26 ns from the clock, runs 1.83 ns of route into
-   the register that catches its odd byte. At a941cdd the same seed had
-   0.5% of margin. An output register in the block RAM would shorten its
-   clock-to-output delay at the cost of a cycle of read latency; it was
-   not tried. `make dict-ooc` at 9f394da fails: with the static placer of
-   the target, seeds 1, 3 and 4 of the eight-engine dictionary did not
-   converge (block RAM overlap held at 16.5%, 16 of the 97 block RAMs,
-   for over 18,000 iterations) and were stopped after 80 minutes; seed 2
-   met 120 MHz at 152.2 MHz and the one-engine build at 164.9 MHz. Out of
-   context the eight index copies differ only in their free top-level
-   read ports, a likely cause that was not checked in the placer; in the
-   full image the static placer converged on every seed.
+   `make port-ooc` at 9f394da missed `tx_clk` on seed 1 (164.26 MHz
+   against 167: the transmit FIFO's block RAM output, 4.26 ns from the
+   clock, with 1.83 ns of route into the register that catches its odd
+   byte), and passes at fd41dca (worst 171.59), which leaves that path
+   unchanged, so its margin on some placements stays small. `make
+   dict-ooc` at 9f394da failed because the static placer did not converge
+   on seeds 1, 3 and 4 (block RAM overlap held at 16.5%, 16 of the 97 block
+   RAMs); at fd41dca, with each index copy in EBR of 4,096 × 4, it
+   converged on all four and every seed meets (worst 138.3 MHz). Why the
+   1,024 × 18 copies held it was not found. A seed of `make dict-ooc` now
+   stops after an hour and fails (`DICT_OOC_TIMEOUT`).
 6. Hold is a count: nextpnr 0.11.1 prints no hold slack, and
    `make flow-timing` and `flow/release_pnr.py` report the hold violations
-   it lists. On all four seeds of 9f394da it lists none; no hold margin is
-   known.
+   it lists. On all four seeds of fd41dca (and of 9f394da and f77378e)
+   it lists none; no hold margin is known.
 7. The routed skew of the Gray-coded buses (`make release-skew`) is
-   within bounds on seed 1 of 9f394da: 34 buses, worst 0.974 ns against
-   8 ns (port 3's `consumed_word_sync`). The other seeds were not checked.
+   within bounds on seed 1 of fd41dca: 34 buses, worst 1.332 ns against
+   8 ns (port 0's `consumed_word_sync`). The other seeds were not checked.
 8. The dispatcher's `tok_ready` is a flip-flop that relies on the port
    offering no reset, cut or skip token in the cycle after an entry with
    `tok_eof` low; `tb_top` asserts it (seen to fire on a planted fault).
@@ -224,7 +226,7 @@ Verification
 10. The line-rate bar for responses under 1 KB is taken as 98.1% of what
     their own frames allow on the line (`doc/testbench.rst`). `line_rate`
     leaves out the eight responses over 100 KB. `make tb-long` passes 40
-    of 40 at 9f394da.
+    of 40 at 9f394da and at fd41dca.
 11. Yosys 0.69's `-cmp2softlogic` maps a comparison whose constant is the
     left operand with the equal case inverted (`doc/testbench.rst`). The
     gate-level smoke test found it on the one-engine netlist of a848971,
@@ -240,7 +242,9 @@ Verification
     verifiers' pending block RAM of b23e5f0 used the 36-bit mode of
     DP16KD, which `sim/ecp5/DP16KD.v` does not model; on the RTL of
     1780e56, which has no such block RAM, it passes, and so it does at
-    9f394da. The model stops on that mode since 87620a0 (`runs/tb.md`).
+    9f394da and at fd41dca, whose index copies use the 4,096 × 4 and
+    8,192 × 2 modes. The model stops on that mode since 87620a0
+    (`runs/tb.md`).
     `make gate-check-test` passes at a848971, at ad4139c and at 9f394da
     (161 failed checks on the faulty one-engine netlist). The run has no
     delays and two states, and shares the `sim/ecp5` models with the RTL
@@ -345,7 +349,7 @@ Design weaknesses
     values there: the dispatcher's `in_data` and `in_end` follow the source
     lane's queue while `in_valid` is low, and the verifier's result fields
     other than `vr_valid` hold the word of slice 0 in a cycle without a
-    result. `make tb-xcheck` passes on them at 9f394da.
+    result. `make tb-xcheck` passes on them at 9f394da and fd41dca.
 34. The transmit MAC's header multiplexer was shown equal to the old one
     by a bounded check of 70 cycles at its outputs, not a full proof, and
     the port's other changed modules by Yosys equivalence passes; the

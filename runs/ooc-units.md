@@ -16,6 +16,28 @@ ec90ac2). The second is of the unit commits 2709944 to 4ba63c5 with
 dictionary 63a9709, control unit 692cd10). The figures of commit 692cd10
 are kept in the last section.
 
+## Commit fd41dca
+
+fd41dca changes the dictionary (each index copy in five memories of
+4,096 entries) and the port (the transmit counter pulses registered in
+`port_core`), and their targets were run on it, beside `make
+release-pnr`. The engine is that of 9f394da (below). Figures in MHz.
+
+| Unit | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Met |
+|---|---|---|---|---|---|---|
+| Port (`port_core`), `rx_clk` | `make port-ooc` | 196.46 | 190.40 | 185.67 | 198.77 | 4 of 4 |
+| Port (`port_core`), `tx_clk` | `make port-ooc` | 174.22 | 194.78 | 182.95 | 171.59 | 4 of 4 |
+| Port (`port_core`), `eng_clk` | `make port-ooc` | 143.43 | 139.14 | 147.91 | 141.30 | 4 of 4 |
+| Dictionary, `eng_clk`, 8 engines | `make dict-ooc` | 144.9 | 149.7 | 147.4 | 138.3 | 4 of 4 |
+| Dictionary, `eng_clk`, 1 engine | `make dict-ooc` | 161.7 | not run | not run | not run | seed 1 |
+
+`make port-ooc` and `make dict-ooc` pass. The port places 3,107 logic
+cells, 2,543 flip-flops and 10 EBR. With the index copies in EBR of
+4,096 × 4 the static placer converged on every seed of the dictionary
+(545 to 548 iterations, block RAM overlap 0), where at 9f394da three seeds
+held at 16.5%; `make dict-ooc` took 10.5 min. The dictionary places 21,562
+logic cells and 105 EBR (seed 1).
+
 ## Commit 9f394da
 
 The dictionary (a copy of the index per engine), the engine (registered

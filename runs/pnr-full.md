@@ -1,5 +1,66 @@
 # Full-size place and route on the real pins
 
+## Sign-off at fd41dca, the landed image
+
+fd41dca (merged into main with f77378e) keeps each index copy in five
+memories of 4,096 entries, one EBR each, so that no selection between the
+copy's EBR follows their output, and carries the transmit counter pulses
+of f77378e (below). `make -j4 release-pnr` on it, in a worktree of its own
+beside `make tb-long`, the gate-level smoke test and the unit runs out of
+context, 78 min in all: `make flow-image` 22 min, then seeds 1 to 4 side
+by side (placement 444 to 752 s, router1 1,323 to 3,511 s). Flat image:
+60,861 LUT4 equivalents, 50,804 flip-flops, 201 EBR, 48 multipliers,
+66,940 logic cells after packing (80%).
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| `eng_clk` | 90 | 99.40 (0) | 102.01 (0) | 88.11 (0), missed | 88.93 (0), missed |
+| `tx_clk` | 125 | 146.76 (0) | 143.53 (0) | 155.71 (0) | 116.39 (0), missed |
+| `ctl_clk` | 50 | 105.04 (0) | 93.68 (0) | 95.69 (0) | 107.89 (0) |
+| `phy0_rxc` | 125 | 147.17 (0) | 145.22 (0) | 159.85 (0) | 130.19 (0) |
+| `phy1_rxc` | 125 | 159.44 (0) | 158.25 (0) | 159.69 (0) | 140.67 (0) |
+| `phy2_rxc` | 125 | 168.15 (0) | 150.17 (0) | 156.69 (0) | 141.34 (0) |
+| `phy3_rxc` | 125 | 163.13 (0) | 136.50 (0) | 167.48 (0) | 154.61 (0) |
+
+Achieved MHz from `flow/release_pnr.py`, hold violations listed in
+brackets:
+
+    seed 1 (committed): meets every clock
+    seed 2 (other): meets every clock
+    seed 3 (other): misses
+    seed 4 (other): misses
+    release-pnr: PASS, the committed seed 1 and 1 of the 3 other seeds meet every clock
+
+(the last line as the landed `flow/release_pnr.py` prints it on the four
+reports; the run itself used the script of 9f394da, which words it "seed 1
+and 1 of the other seeds meet every clock").
+
+The sign-off rule is met on the committed seed 1 and seed 2, with more
+margin on the committed seed than at 9f394da (`eng_clk` 99.40 against
+97.38 MHz, `tx_clk` 146.76 against 132.59), and no seed lists a hold
+violation. Seeds 3 and 4 miss, where three seeds met at 9f394da. The worst
+paths:
+
+| Clock, seed | Path | Delay |
+|---|---|---|
+| `eng_clk`, 1 and 3 | the engine's own index copy (an EBR of 4,096 × 4) through the entry check, the request and `vq_valid`'s next state, six LUTs | 10.06 and 11.35 ns, 4.88 and 6.17 of route |
+| `eng_clk`, 2 and 4 | the engine's token queue head through the framer's room check, patch and push decisions into the carry chain of `aligned`, 18 to 19 LUT and carry cells, its cells spread over up to 33 columns | 9.80 and 11.24 ns, 6.88 and 8.50 of route |
+| `tx_clk`, 4 | port 1's transmit FIFO word wait through the transmit header byte choice | 8.59 ns, 7.22 of route |
+| `tx_clk`, 1 and 2 | port 2's transmit FIFO wait flags and block RAM, four to eight LUTs | 6.81 and 6.97 ns |
+
+The index path lost one LUT (the selection between EBR) and stays the
+worst on seeds 1 and 3; on seed 3 its copy's EBR sat far enough from the
+engine that the route alone took 6.17 ns. The framer path of seeds 2 and 4
+is new among the worst. `tx_clk` no longer shows the start-decision path
+of 9f394da on any seed. `make release-skew` on seed 1: 34 Gray-coded
+buses, worst skew 1.332 ns against 8 ns (port 0's `consumed_word_sync`).
+`make release-flash` builds and checks the flash image from seed 1. The
+placement picture `runs/placement.png` is seed 1 of this run: by the
+centres of their cells the ports lie along the top rows (y 10 to 30), the
+dispatcher below them in the middle (75, 27), engines 0 and 1 in the upper
+left, 2 and 3 in the middle, 4 to 7 on the right, and the dictionary with
+its verifiers across the lower left and the bottom rows (centre 39, 70).
+
 ## Sign-off met: commit 9f394da
 
 `make -j4 release-pnr` at 9f394da, on one machine beside `make tb-long`,
@@ -62,7 +123,7 @@ engines 0 and 1 in the upper left, 6 and 7 in the middle, 2 to 5 down the
 right side, and the dictionary with its verifiers fills the lower left
 and the bottom rows.
 
-### Transmit counter pulses registered, commit f77378e (not landed alone)
+### Transmit counter pulses registered, commit f77378e (landed with fd41dca)
 
 f77378e registers the transmit MAC's `frame_sent` and `credit_sent` in
 `port_core` before the frame counters and the activity LED, the cause of

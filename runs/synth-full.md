@@ -1,5 +1,33 @@
 # Whole-design synthesis
 
+## Commit fd41dca, the index copies without an output selection
+
+Runs at fd41dca: `make flow-image` (flat, 22 min, the image of `make
+release-pnr` in `runs/pnr-full.md`) and `make flow-synth` (hierarchy kept,
+5 min), on a loaded machine. fd41dca builds each index copy from five
+memories of 4,096 entries (four of 4 bits, one of 2), one EBR each, and
+f77378e registers the transmit counter pulses.
+
+| Figure | flat, 9f394da | flat, fd41dca | `make flow-synth`, fd41dca |
+|---|---|---|---|
+| LUT4 equivalents | 61,087 | 60,861 | 62,230 |
+| Flip-flops | 50,804 | 50,804 | 51,454 |
+| Logic cells after packing (TRELLIS_COMB) | 67,166 (80%) | 66,940 (80%) | not run |
+| EBR / multipliers | 193 / 48 | 201 / 48 | 201 / 48 |
+
+Against the per-unit table of 9f394da below, only these rows change:
+
+| Unit | Count | LUT4 | FF | EBR | DSP | Budget | Result |
+|---|---|---|---|---|---|---|---|
+| Gigabit port (`gig_port`) | 4 | 11,724 | 10,356 | 40 | 0 | 10,000 LUTs, 16 EBR | both missed |
+| Match engine | 8 | 23,233 | 17,872 | 56 | 48 | 24,000 LUTs, 56 EBR, 80 DSP | met |
+| Dictionary store and index copies (`dict_slice`, `dict_index`, `dict_config`) | 1 | 2,742 | 2,514 | 105 | 0 | 1,500 LUTs, 80 EBR | both missed |
+| Whole design | | 62,230 | 51,454 | 201 | 48 | 48,300 LUTs, 152 EBR, 80 DSP | LUTs and EBR missed |
+
+The eight index copies take 104 LUT4 (272 at 9f394da) and 40 EBR (32).
+The device has 7 EBR left; the engine at lazy depth 2 uses the same 7 EBR
+as at depth 1, so the lazy-depth-2 build still fits.
+
 ## Commit 9f394da, an index copy per engine
 
 Runs at 9f394da: `make flow-image` (flat, 16.4 min, the image of `make

@@ -1,5 +1,21 @@
 # Top-level testbench
 
+## Commit fd41dca, the landed RTL
+
+Runs on the RTL of fd41dca (the index copies in EBR of 4,096 × 4 and
+8,192 × 2, and the transmit counter pulses of f77378e), in a worktree of
+its own beside `make release-pnr`:
+
+| Run | Result | Time |
+|---|---|---|
+| `make tb-xcheck` | pass: 19,999 samples in the 20 µs after reset, no unknown control output | 224 s |
+| `make tb-coverage TB_JOBS=3` | 98.3% of the RTL lines (3,309 of 3,366), every test of the short set passed | 1,245 s with the build |
+| `make tb-long TB_JOBS=4` | 40 of 40 pass; `line_rate` 119.4, 119.8, 119.2 and 119.6 MB/s against bars of 117.4 to 117.6, and `reload` (142 ms simulated, 2,978 s) pass | 5,097 s with the build and the corpus |
+| `make gate-smoke GATE_ENGINES=1` | pass: the dictionary booted (1,822.9 s) through the index copies' new block RAM modes, one job a port equal to the model | 2,374 s with the synthesis and build |
+
+`make gate-check-test` was not repeated at fd41dca (it passes at
+9f394da), and the eight-engine gate-level smoke test was not run.
+
 ## Commit 9f394da, the release checks on the new dictionary
 
 Runs on the RTL of 9f394da, which holds the dictionary changes of 8300e4f
