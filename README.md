@@ -78,9 +78,9 @@ The run records in `runs/` name the commit of each run. The unit figures out of 
 each unit's sources as committed in fd41dca (port and dictionary),
 9f394da (engine), 403a01b (control unit and statistics) and 04806a6
 (dispatcher). `make release-pnr`, `make tb-long`, `make tb-coverage`,
-`make tb-xcheck` and the one-engine gate-level smoke test were run on the
-RTL of fd41dca, which main carries from its merge, and `make
-gate-check-test` on that of 9f394da.
+`make tb-xcheck`, the one-engine gate-level smoke test and `make
+gate-check-test` were run on the RTL of fd41dca, which main carries from
+its merge.
 
 ### Met
 
@@ -103,10 +103,10 @@ gate-check-test` on that of 9f394da.
 | Each clock domain reset alone in mid-traffic | `engine_reset`, `port_disable`, `transmit_reset`, `board_reset` pass on eight engines | `make tb-short` at ad4139c |
 | Engine, arbiter and crossbar, loader LUT budgets | 23,233 (24,000), 1,464 (2,000) and 629 (800) | `make flow-synth` at fd41dca, `runs/synth-full.md` |
 | Four ports at line rate, eight engines, full length | `line_rate` 119.4, 119.8, 119.2, 119.6 MB/s (bars 117.4 to 117.6); `line_rate_random`, `unequal_load`, `rxc_lost_full_load`, `reload` and the other 36 pass, 40 of 40 | `make tb-long TB_JOBS=4` at fd41dca, `runs/tb.md` |
-| Gate-level smoke test on the synthesized one-engine netlist | `smoke` passes: boot with a dictionary (1,822.9 s), register path, one job a port equal to the model; `make gate-check-test` sees it fail on the faulty netlist (the eight-engine run has not been made, item 12) | `make gate-smoke GATE_ENGINES=1` at fd41dca and `make gate-check-test` at 9f394da, `runs/tb.md` |
+| Gate-level smoke test on the synthesized one-engine netlist | `smoke` passes: boot with a dictionary (1,822.9 s), register path, one job a port equal to the model; `make gate-check-test` sees it fail on the faulty netlist (the eight-engine run has not been made, item 12) | `make gate-smoke GATE_ENGINES=1` and `make gate-check-test` at fd41dca, `runs/tb.md` |
 | Four-state run shows no unknown control output after reset | pass, 19,999 samples in the 20 µs after reset | `make tb-xcheck` at fd41dca |
 | Top-level testbench line coverage (90%) | 98.3% of RTL lines (3,309 of 3,366) on the short set, eight-engine build | `make tb-coverage` at fd41dca |
-| CI within about 20 minutes on a clean clone with an empty HOME | `make -j8 test` passes in 19 min 49 s at 1c77763, 19 min 51 s at 87620a0 and 20 min 26 s at c806060, each beside place-and-route runs on the machine, and in 11 min 53 s at 0bd2972 on a quieter one; `tb-short` 30 of 30, `flow-boundaries` clean, every drawn planted fault caught | `.ci/run` at 1c77763, 87620a0, c806060 and 0bd2972 |
+| CI within about 20 minutes on a clean clone with an empty HOME | `make -j8 test` passes in 18 min 49 s at 6172c63 beside a gate-level run, 23 min 50 s at 94c36ca and 19 min 49 s at 1c77763 beside place-and-route runs, and in 11 min 53 s at 0bd2972 on a quieter machine; `tb-short` 30 of 30, `flow-boundaries` clean (38 listed classes), every drawn planted fault caught | `.ci/run` at 6172c63, 94c36ca, 1c77763 and 0bd2972 |
 
 ### Open
 
@@ -245,8 +245,8 @@ Verification
     9f394da and at fd41dca, whose index copies use the 4,096 × 4 and
     8,192 × 2 modes. The model stops on that mode since 87620a0
     (`runs/tb.md`).
-    `make gate-check-test` passes at a848971, at ad4139c and at 9f394da
-    (161 failed checks on the faulty one-engine netlist). The run has no
+    `make gate-check-test` passes at a848971, at ad4139c, at 9f394da and
+    at fd41dca (161 failed checks on the faulty one-engine netlist). The run has no
     delays and two states, and shares the `sim/ecp5` models with the RTL
     testbench.
 13. The engine's position queue kept its low bits in a block RAM marked

@@ -13,8 +13,10 @@ its own beside `make release-pnr`:
 | `make tb-long TB_JOBS=4` | 40 of 40 pass; `line_rate` 119.4, 119.8, 119.2 and 119.6 MB/s against bars of 117.4 to 117.6, and `reload` (142 ms simulated, 2,978 s) pass | 5,097 s with the build and the corpus |
 | `make gate-smoke GATE_ENGINES=1` | pass: the dictionary booted (1,822.9 s) through the index copies' new block RAM modes, one job a port equal to the model | 2,374 s with the synthesis and build |
 
-`make gate-check-test` was not repeated at fd41dca (it passes at
-9f394da), and the eight-engine gate-level smoke test was not run.
+`make gate-check-test` at fd41dca passes: the smoke test fails on the
+faulty one-engine netlist ("last 8 bytes are not an end command", and 160
+more failed checks), 1,954 s with its synthesis and build. The
+eight-engine gate-level smoke test was not run.
 
 ## Commit 9f394da, the release checks on the new dictionary
 
