@@ -459,32 +459,64 @@ most its covered bytes.
 * No option exists at *p* ≥ *N*. Every eligible option covers at least 4
   bytes inside the job, so none exists at *p* > *N* − 4 either.
 
-Below, one option beats another when its score is strictly higher. With
-lazy depth *D*, the engine defers at *c* when *B*\ (*c*) exists and some
-*B*\ (*c* + *i*) with 1 ≤ *i* ≤ *D* beats it. Every later position is
+Below, one option beats another when its score is strictly higher, and
+beats it by more than *m* when its score is higher by more than *m*. With
+lazy depth *D*, the engine defers at *c* when *B*\ (*c*) exists and
+
+* *B*\ (*c* + 1) beats it (*D* ≥ 1), or
+* the dictionary option at *c* + 2, when eligible, beats it by more than 1
+  (*D* = 2).
+
+The window option at *c* + 2 is not weighed, and *B*\ (*c* + 2) is not
+formed: the dictionary option at *c* + 2 counts even where the window
+option there would win. The margin of 1 is the second literal that a
+deferral to *c* + 2 costs over one to *c* + 1. Every later position is
 compared with *c* alone, never with another later position, and an equal
-score never defers. A deferral emits the literal *b*\ [*c*] and advances
-the cursor by one, and the rule then runs again at *c* + 1 with *c* + 2 to
-*c* + 1 + *D* as the later positions. A deferral therefore commits exactly
-one literal, and the option that caused it is emitted only when it wins its
-own decision. Without a deferral the engine emits *B*\ (*c*) and advances
-the cursor by its covered length. When *B*\ (*c*) does not exist, it emits
-the literal *b*\ [*c*] and advances by one. The commands are then framed as
-above, and the end command closes the job.
+score, or at *c* + 2 a score higher by exactly 1, never defers. A deferral
+emits the literal *b*\ [*c*] and advances the cursor by one, and the rule
+then runs again at *c* + 1 with *c* + 2 and *c* + 3 as the later
+positions. A deferral therefore commits exactly one literal, and the option
+that caused it is emitted only when it wins its own decision. Without a
+deferral the engine emits *B*\ (*c*) and advances the cursor by its
+covered length. When *B*\ (*c*) does not exist, it emits the literal
+*b*\ [*c*] and advances by one. The commands are then framed as above,
+and the end command closes the job.
 
 At *D* = 2 a deferral at *c* goes on in one of two ways:
 
-* When *B*\ (*c* + 1) beats *B*\ (*c*), the step at *c* + 1 emits the
-  literal *b*\ [*c* + 1] if *B*\ (*c* + 2) or *B*\ (*c* + 3) beats
-  *B*\ (*c* + 1), and emits *B*\ (*c* + 1) otherwise. This holds whether
-  or not *B*\ (*c* + 2) beats *B*\ (*c*) too.
-* When only *B*\ (*c* + 2) beats *B*\ (*c*), the option at *c* + 1 is
-  absent or scores at most *B*\ (*c*), below *B*\ (*c* + 2). The step at
-  *c* + 1 then emits *b*\ [*c* + 1] as well, and *B*\ (*c* + 2) is weighed
-  at *c* + 2 against *B*\ (*c* + 3) and *B*\ (*c* + 4).
+* When *B*\ (*c* + 1) beats *B*\ (*c*), the step at *c* + 1 weighs
+  *B*\ (*c* + 1) against *B*\ (*c* + 2) and the dictionary option at
+  *c* + 3, as above. This holds whether or not the dictionary option at
+  *c* + 2 beats *B*\ (*c*) by more than 1 too.
+* When only the dictionary option at *c* + 2 beats *B*\ (*c*) by more
+  than 1, the step at *c* + 1 weighs *B*\ (*c* + 1) in full. It emits
+  *b*\ [*c* + 1] when *B*\ (*c* + 1) is absent or *B*\ (*c* + 2), now
+  in full, beats it, or the dictionary option at *c* + 3 beats it by more
+  than 1.
 
-Release 1.0 ships lazy depth 1. Depth 2 is the configuration being brought
-up, and the model and the engine (``LAZY_DEPTH``) take either depth.
+Why the window option at *c* + 2 is not weighed, with the model's command
+bytes on the evaluation and holdout parts (``make corpus-runs``, which
+prints the three rows):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Effect against depth 1
+     - Engine cost
+   * - Depth 2 as above
+     - never more command bytes than depth 1 on either part
+     - no window length at *c* + 2, so no extension for it
+   * - Every option at *c* + 2, beaten strictly (the rule before release
+       1.1, ``--lazy-full`` in the model)
+     - 0.06% (evaluation) and 0.15% (holdout) more command bytes
+     - every window length at *c* + 2 is found before a copy at *c* is
+       decided: 1.334 cycles per byte on the evaluation mix, over the bar
+       of 1.25 (Rate bounds)
+
+The model (``lazy_depth``) and the engine (``LAZY_DEPTH``) take depth 1 or
+2; the model alone takes depth 0 and the full rule. Release 1.0 shipped
+depth 1, and release 1.1 ships depth 2.
 
 Flash map and image
 -------------------

@@ -160,12 +160,28 @@ std::vector<Decision> run_engine(const uint8_t* job, size_t n, const Image* imag
   out.reserve(n);
   int depth = options.lazy_depth < 0 ? 0 : options.lazy_depth;
   size_t c = 0;
+  // c + 1 weighs its best option. A later position c + i weighs its dictionary option alone, which
+  // must beat B(c) by more than the i - 1 further literals that the deferral costs; the full rule
+  // (every option, no margin) is kept for comparison only.
+  auto dict_at = [&](size_t p) {
+    Option o;
+    if (p >= n || !has_dict[p]) return o;
+    const Decision& d = dict[p];
+    int cost = command_bytes(d);
+    if (cost + slack > d.covered) return o;
+    o.exists = true;
+    o.d = d;
+    o.score = d.covered - cost;
+    return o;
+  };
   while (c < n) {
     Option here = best_at(c);
     bool defer = !here.exists;
     for (int i = 1; !defer && i <= depth; i++) {
-      Option later = best_at(c + size_t(i));
-      if (later.exists && later.score > here.score) defer = true;
+      bool whole = i == 1 || options.lazy_full;
+      Option later = whole ? best_at(c + size_t(i)) : dict_at(c + size_t(i));
+      int margin = whole ? 0 : i - 1;
+      if (later.exists && later.score > here.score + margin) defer = true;
     }
 
     if (defer) {

@@ -138,7 +138,8 @@ void test_lazy() {
   x = at(d0, c, &start);
   CHECK(x && start == c && x->kind == Decision::ShortCopy && x->length == 4 && x->distance == 5);
 
-  // equal score at c + 1 does not defer, a better one at c + 2 only does with depth 2
+  // Equal score at c + 1 does not defer. A better window option at c + 2 is not weighed at depth 2,
+  // and defers only under the full rule kept for comparison.
   job = std::string("cdefghijklmQ") + "abcdZ" + "bcdeY" + "abcdefghijklm";
   c = 22;
   d1 = run(job, nullptr, 1);
@@ -146,10 +147,16 @@ void test_lazy() {
   CHECK(x && start == c && x->kind == Decision::ShortCopy && x->length == 4);
   std::vector<Decision> d2 = run(job, nullptr, 2);
   x = at(d2, c, &start);
+  CHECK(x && start == c && x->kind == Decision::ShortCopy && x->length == 4);
+  EngineOptions full;
+  full.lazy_depth = 2;
+  full.lazy_full = true;
+  std::vector<Decision> df = run_engine(reinterpret_cast<const uint8_t*>(job.data()), job.size(), nullptr, full);
+  x = at(df, c, &start);
   CHECK(x && x->kind == Decision::Literal);
-  x = at(d2, c + 1, &start);
+  x = at(df, c + 1, &start);
   CHECK(x && x->kind == Decision::Literal);
-  x = at(d2, c + 2, &start);
+  x = at(df, c + 2, &start);
   CHECK(x && start == c + 2 && x->kind == Decision::ShortCopy && x->length == 11 && x->distance == 24);
 }
 

@@ -3,7 +3,9 @@
 namespace {
 
 const char* kUsage =
-    "usage: mbr-stats [--image IMAGE] [--lazy N] [--loose-copy-rule] FILE...\n"
+    "usage: mbr-stats [--image IMAGE] [--lazy N] [--lazy-full] [--loose-copy-rule] FILE...\n"
+    "--lazy-full weighs every option at every later position (the depth-2 rule\n"
+    "before release 1.1, for comparison).\n"
     "Runs each file as one job with the dictionary on and off and prints one\n"
     "line per file and a TOTAL line, blank separated, under a header line:\n"
     "  bytes        job bytes\n"
@@ -75,6 +77,8 @@ int main(int argc, char** argv) {
         image_path = argv[++i];
       } else if (a == "--lazy" && i + 1 < argc) {
         options.lazy_depth = tool::parse_int(argv[++i], "--lazy");
+      } else if (a == "--lazy-full") {
+        options.lazy_full = true;
       } else if (a == "--loose-copy-rule") {
         options.loose_copy_rule = true;
       } else if (!a.empty() && a[0] != '-') {

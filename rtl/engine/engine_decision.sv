@@ -47,6 +47,7 @@ module engine_decision
 
   typedef struct packed {
     logic       present;
+    logic [6:0] far_score;
     record_t    record;
     logic       length_known;
     logic [6:0] length;
@@ -88,6 +89,8 @@ module engine_decision
     arriving.record       = incoming;
     arriving.length_known = !incoming.match || incoming.known;
     arriving.length       = 7'(incoming.length);
+    // the dictionary option at c + 2 weighs with the margin of its second literal: covered - 3 > score + 1
+    arriving.far_score    = incoming.dict.valid ? 7'(incoming.dict.covered) - 7'd1 : 7'd0;
     if (arriving.length_known)
       arriving.best = best_of(incoming.match, incoming.distance_code, arriving.length, incoming.dict.valid,
                               incoming.dict.covered);
@@ -110,15 +113,15 @@ module engine_decision
   assign at_end = filled && slots[0].record.beyond;
   assign ready  = filled && !ext_busy && !slots[0].record.beyond;
 
+  // Slot 1 weighs its best option once its length is known. Slot 2 weighs its dictionary option
+  // alone, which every present slot holds, so its window length is found only once it is slot 1;
+  // a present slot's far score of zero never beats, since every score here is at least 5.
   always_comb begin
-    lazy_hit   = 1'b0;
-    rest_known = 1'b1;
-    for (int j = 1; j < SLOTS; j++) begin
-      if (slots[j].best.known && slots[j].best.exists &&
-          !at_most(16'(slots[j].best.score), 16'(slots[0].best.score)))
-        lazy_hit = 1'b1;
-      if (!slots[j].best.known) rest_known = 1'b0;
-    end
+    lazy_hit   = slots[1].best.known && slots[1].best.exists &&
+                 !at_most(16'(slots[1].best.score), 16'(slots[0].best.score));
+    rest_known = slots[1].best.known;
+    if (SLOTS > 2 && !at_most(16'(slots[SLOTS-1].far_score), 16'(slots[0].best.score)))
+      lazy_hit = 1'b1;
   end
 
   assign plain_literal = slots[0].best.known && !slots[0].best.exists;
@@ -202,7 +205,7 @@ module engine_decision
   always_comb begin
     found  = 1'b0;
     target = '0;
-    for (int j = SLOTS - 1; j >= 0; j--)
+    for (int j = 1; j >= 0; j--)
       if (!slots[j].length_known && (j == 0 || !plain_literal)) begin
         found  = 1'b1;
         target = SLOT_BITS'(j);
@@ -215,7 +218,8 @@ module engine_decision
                          slots[before_target].record.distance_code == slots[target].record.distance_code;
   assign shortcut      = same_distance && slots[before_target].length != 7'd64;
   assign first_offset  = same_distance ? 7'd60 : slots[target].length;
-  assign launch        = ready && !decide && found && !completed;
+  // an extension starts only while no decision is known, so the slots hold still until it completes
+  assign launch        = ready && !want && found && !completed;
 
   // extension reads of seven bytes, three cycles from address to length
   typedef struct packed {
@@ -399,6 +403,9 @@ module engine_decision
   end
 
   // synthesis translate_off
+  always_ff @(posedge eng_clk)
+    if (!clear && completed && shift)
+      $fatal(1, "%m: a length completed in the cycle the slots shift");
   always_ff @(posedge eng_clk)
     if (!clear && ext_busy && !ext_prepare && candidate_start != current_start + ~ext_distance_code)
       $fatal(1, "%m: candidate start off the distance of the current start");
