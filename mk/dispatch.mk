@@ -113,12 +113,12 @@ dispatch-copies: $(DISPATCH_OOC_DIR)/dispatcher.json sim/unit/dispatch/register_
 dispatch-mutants:
 	python3 sim/unit/dispatch/mutants.py $(DISPATCH_DIR)/mutants --jobs $(DISPATCH_JOBS)
 
-# the dispatcher with real match engines, every frame checked against the model; a lazy depth other
-# than 1 builds in a folder of its own
+# the dispatcher with real match engines, every frame checked against the model; depth 1 builds in a
+# folder of its own
 DISPATCH_ENGINE_RTL := rtl/engine/engine_pkg.sv $(filter-out rtl/engine/engine_pkg.sv,$(sort $(wildcard rtl/engine/*.sv))) sim/ecp5/DP16KD.v
 DISPATCH_MODEL_LIB  := $(BUILD)/model/libmbrmodel.a
-DISPATCH_LAZY_DEPTH ?= 1
-DISPATCH_BENCH_DIR  := $(DISPATCH_DIR)$(if $(filter-out 1,$(DISPATCH_LAZY_DEPTH)),/lazy$(DISPATCH_LAZY_DEPTH))
+DISPATCH_LAZY_DEPTH ?= 2
+DISPATCH_BENCH_DIR  := $(DISPATCH_DIR)$(if $(filter-out 2,$(DISPATCH_LAZY_DEPTH)),/lazy$(DISPATCH_LAZY_DEPTH))
 
 $(if $(filter 1 2,$(DISPATCH_LAZY_DEPTH)),,$(error DISPATCH_LAZY_DEPTH must be 1 or 2))
 

@@ -1,7 +1,7 @@
-# The engines' lazy depth, for the card and the model alike. Depth 1 keeps the folder of the release, and
-# any other depth builds in a folder of its own.
-TB_LAZY_DEPTH ?= 1
-TB_DIR := $(BUILD)/tb$(if $(filter-out 1,$(TB_LAZY_DEPTH)),-lazy$(TB_LAZY_DEPTH))
+# The engines' lazy depth, for the card and the model alike. The shipped depth 2 keeps the folder of the
+# release, and depth 1 builds in a folder of its own.
+TB_LAZY_DEPTH ?= 2
+TB_DIR := $(BUILD)/tb$(if $(filter-out 2,$(TB_LAZY_DEPTH)),-lazy$(TB_LAZY_DEPTH))
 
 $(if $(filter 1 2,$(TB_LAZY_DEPTH)),,$(error TB_LAZY_DEPTH must be 1 or 2))
 

@@ -137,7 +137,7 @@ VerifyResult verify(const Image&, const uint8_t* job, size_t n, size_t q, int le
 // engine
 struct EngineOptions {
   bool dict_off = false;
-  int lazy_depth = 1;
+  int lazy_depth = 2;
   // every option at every later position, beaten strictly: the depth-2 rule before release 1.1,
   // for comparison only (the engine does not build it)
   bool lazy_full = false;

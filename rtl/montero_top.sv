@@ -2,7 +2,7 @@ module montero_top
   import montero_pkg::*;
 #(
   parameter int ENGINES    = 8,
-  parameter int LAZY_DEPTH = 1
+  parameter int LAZY_DEPTH = 2
 ) (
   input  logic       osc_clk,
   input  logic       board_rst_n,

@@ -1,7 +1,7 @@
 module engine_decision
   import engine_pkg::*;
 #(
-  parameter int LAZY_DEPTH = 1
+  parameter int LAZY_DEPTH = 2
 ) (
   input  logic        eng_clk,
   input  logic        clear,

@@ -2,7 +2,7 @@ module match_engine
   import montero_pkg::*;
   import engine_pkg::*;
 #(
-  parameter int LAZY_DEPTH = 1
+  parameter int LAZY_DEPTH = 2
 ) (
   input  logic         eng_clk,
   input  logic         eng_rst,

@@ -1,5 +1,5 @@
 module tb_top #(
-  parameter int LAZY_DEPTH = 1
+  parameter int LAZY_DEPTH = 2
 ) (
   input  logic       osc_clk,
   input  logic       board_rst_n,

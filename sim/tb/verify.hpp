@@ -5,7 +5,7 @@
 
 // the lazy depth of the model, which the build sets to the card's
 #ifndef TB_LAZY_DEPTH
-#define TB_LAZY_DEPTH 1
+#define TB_LAZY_DEPTH 2
 #endif
 
 namespace tb {

@@ -2,7 +2,7 @@ module engine_array
   import montero_pkg::*;
 #(
   parameter int ENGINES    = 8,
-  parameter int LAZY_DEPTH = 1
+  parameter int LAZY_DEPTH = 2
 ) (
   input  logic                      eng_clk,
   input  logic                      eng_rst,
