@@ -70,6 +70,11 @@ $(foreach depth,$(ENGINE_DEPTHS),$(foreach seed,$(ENGINE_SEEDS),$(eval $(call EN
 
 ENGINE_LUTS_1 := 3000
 ENGINE_LUTS_2 := 3300
+# depth 2 against depth 1 from the same sources: a tenth more LUT4, and eight engines within the 7 EBR
+# and 108 multipliers that the rest of the image leaves
+ENGINE_GROWTH      := 1.10
+ENGINE_GROWTH_ARGS := $(ENGINE_DIR)/area_lazy1.json $(ENGINE_DIR)/area_lazy2.json --engines 8 --ebr-left 7 \
+                      --multipliers-left 108
 
 engine-ooc: $(ENGINE_RUNS) $(foreach depth,$(ENGINE_DEPTHS),$(ENGINE_DIR)/area_lazy$(depth).json)
 	@status=0; for depth in $(ENGINE_DEPTHS); do for seed in $(ENGINE_SEEDS); do \
@@ -83,7 +88,11 @@ engine-ooc: $(ENGINE_RUNS) $(foreach depth,$(ENGINE_DEPTHS),$(ENGINE_DIR)/area_l
 	done; done; \
 	python3 sim/unit/engine/ooc_report.py --table --mhz $(ENGINE_MHZ) $(ENGINE_RUNS) > $(ENGINE_DIR)/ooc_seeds.txt || status=1; \
 	cat $(ENGINE_DIR)/ooc_seeds.txt; \
-	test $$status = 0 || { echo "engine-ooc: a seed misses $(ENGINE_MHZ) MHz or the budget"; exit 1; }
+	echo "growth from lazy depth 1 to 2, hierarchy kept"; \
+	python3 sim/unit/engine/ooc_report.py --growth $(ENGINE_GROWTH_ARGS) --limit $(ENGINE_GROWTH) || status=1; \
+	if python3 sim/unit/engine/ooc_report.py --growth $(ENGINE_GROWTH_ARGS) --limit 1.0 > /dev/null 2>&1; then \
+	  echo "engine-ooc: the growth check passed with no growth allowed"; status=1; fi; \
+	test $$status = 0 || { echo "engine-ooc: a seed misses $(ENGINE_MHZ) MHz, the budget or the growth limit"; exit 1; }
 
 # Each register copy of a clear or an enable serves one group of flip-flops, and no net reaches
 # more than a few such groups.

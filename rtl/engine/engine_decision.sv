@@ -33,7 +33,6 @@ module engine_decision
 
   localparam int SLOTS     = LAZY_DEPTH + 1;
   localparam int AHEAD     = 2;
-  localparam int SLOT_BITS = $clog2(SLOTS);
 
   // score is covered bytes less command bytes, kept plus three so that it needs one adder
   typedef struct packed {
@@ -184,7 +183,7 @@ module engine_decision
 
   // a length found by an extension or a shortcut is written with its score a cycle later
   logic                 completed;
-  logic [SLOT_BITS-1:0] completed_slot;
+  logic                 completed_slot;
   logic [6:0]           completed_length;
   logic [12:0]          completed_distance_code;
   logic                 completed_dict;
@@ -193,10 +192,9 @@ module engine_decision
 
   assign scored = best_of(1'b1, completed_distance_code, completed_length, completed_dict, completed_covered);
 
-  // the lowest slot whose window length is still open gets extended
+  // the lower of slots 0 and 1 whose window length is still open gets extended
   logic                 found;
-  logic [SLOT_BITS-1:0] target;
-  logic [SLOT_BITS-1:0] before_target;
+  logic                 target;
   logic                 same_distance;
   logic                 shortcut;
   logic [6:0]           first_offset;
@@ -208,15 +206,14 @@ module engine_decision
     for (int j = 1; j >= 0; j--)
       if (!slots[j].length_known && (j == 0 || !plain_literal)) begin
         found  = 1'b1;
-        target = SLOT_BITS'(j);
+        target = 1'(j);
       end
   end
 
-  // a neighbour at the same distance gives the length one shorter, unless it hit the cap
-  assign before_target = target == '0 ? '0 : target - 1'b1;
-  assign same_distance = target != '0 && slots[before_target].record.match && slots[before_target].length_known &&
-                         slots[before_target].record.distance_code == slots[target].record.distance_code;
-  assign shortcut      = same_distance && slots[before_target].length != 7'd64;
+  // slot 0 at the same distance gives slot 1 the length one shorter, unless it hit the cap
+  assign same_distance = target && slots[0].record.match && slots[0].length_known &&
+                         slots[0].record.distance_code == slots[target].record.distance_code;
+  assign shortcut      = same_distance && slots[0].length != 7'd64;
   assign first_offset  = same_distance ? 7'd60 : slots[target].length;
   // an extension starts only while no decision is known, so the slots hold still until it completes
   assign launch        = ready && !want && found && !completed;
@@ -231,7 +228,7 @@ module engine_decision
 
   logic [6:0]           ext_offset;
   logic [2:0]           ext_rotate;
-  logic [SLOT_BITS-1:0] ext_slot;
+  logic                 ext_slot;
   logic                 ext_prepare;
   logic [12:0]          ext_position;
   logic [12:0]          ext_distance_code;
@@ -329,7 +326,7 @@ module engine_decision
       completed <= (launch && shortcut) || compare_done;
       if (!ext_busy) begin
         completed_slot          <= target;
-        completed_length        <= slots[before_target].length - 7'd1;
+        completed_length        <= slots[0].length - 7'd1;
         completed_distance_code <= slots[target].record.distance_code;
         completed_dict          <= slots[target].record.dict.valid;
         completed_covered       <= slots[target].record.dict.covered;
@@ -395,7 +392,7 @@ module engine_decision
     always_ff @(posedge eng_clk)
       if (clear_slots[j]) slots[j] <= '0;
       else if (shift) slots[j] <= moved;
-      else if (completed && completed_slot == SLOT_BITS'(j)) begin
+      else if (j < 2 && completed && completed_slot == 1'(j)) begin
         slots[j].length       <= completed_length;
         slots[j].length_known <= 1'b1;
         slots[j].best         <= scored;

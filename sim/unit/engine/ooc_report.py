@@ -38,7 +38,56 @@ def table(reports, clock, mhz):
         fail(f"below {mhz} MHz: " + ", ".join(missed))
 
 
+def area(path):
+    try:
+        with open(path) as f:
+            by_type = json.load(f)["design"]["num_cells_by_type"]
+    except (OSError, json.JSONDecodeError, KeyError, TypeError) as e:
+        fail(f"cannot read the area figures {path}: {e}")
+    if "LUT4" not in by_type:
+        fail(f"no LUT4 count in {path}")
+    return {
+        "LUT4": sum(count * LUTS[cell] for cell, count in by_type.items() if cell in LUTS),
+        "flip-flops": by_type.get("TRELLIS_FF", 0),
+        "EBR": by_type.get("DP16KD", 0),
+        "multipliers": by_type.get("MULT18X18D", 0),
+    }
+
+
+def growth(args):
+    """Growth of one engine from depth 1 to depth 2, both from the same sources and run."""
+    before = area(args.depth1)
+    after = area(args.depth2)
+    print(f"  {'figure':12s} {'depth 1':>8s} {'depth 2':>8s} {'growth':>8s}")
+    for name in before:
+        change = after[name] - before[name]
+        print(f"  {name:12s} {before[name]:8d} {after[name]:8d} {change:+8d}")
+    ratio = after["LUT4"] / before["LUT4"]
+    print(f"  LUT4 ratio {ratio:.4f}, limit {args.limit:.2f}")
+    missed = []
+    if ratio > args.limit:
+        missed.append(f"LUT4 grows by {ratio - 1:.2%}")
+    if args.engines * (after["EBR"] - before["EBR"]) > args.ebr_left:
+        missed.append(f"{args.engines} engines need more than the {args.ebr_left} EBR left")
+    if args.engines * (after["multipliers"] - before["multipliers"]) > args.multipliers_left:
+        missed.append(f"{args.engines} engines need more than the {args.multipliers_left} multipliers left")
+    if missed:
+        fail("growth: " + ", ".join(missed))
+
+
 def main():
+    if "--growth" in sys.argv:
+        parser = argparse.ArgumentParser(description=growth.__doc__)
+        parser.add_argument("--growth", action="store_true")
+        parser.add_argument("depth1", help="stat -json at depth 1, hierarchy kept")
+        parser.add_argument("depth2", help="stat -json at depth 2, hierarchy kept")
+        parser.add_argument("--limit", type=float, required=True)
+        parser.add_argument("--engines", type=int, required=True)
+        parser.add_argument("--ebr-left", type=int, required=True)
+        parser.add_argument("--multipliers-left", type=int, required=True)
+        growth(parser.parse_args())
+        return
+
     if "--table" in sys.argv:
         parser = argparse.ArgumentParser(description=table.__doc__)
         parser.add_argument("--table", action="store_true")
