@@ -5,7 +5,7 @@ module engine_decision
 ) (
   input  logic        eng_clk,
   input  logic        clear,
-  input  logic [LAZY_DEPTH:0] clear_slots,
+  input  logic [1:0]  clear_slots,
 
   input  logic        flushed,
   input  logic [7:0]  bytes_in,
@@ -31,7 +31,7 @@ module engine_decision
   output logic        waiting_output
 );
 
-  localparam int SLOTS     = LAZY_DEPTH + 1;
+  localparam int SLOTS     = 2;
   localparam int AHEAD     = 2;
 
   // score is covered bytes less command bytes, kept plus three so that it needs one adder
@@ -46,7 +46,6 @@ module engine_decision
 
   typedef struct packed {
     logic       present;
-    logic [6:0] far_score;
     record_t    record;
     logic       length_known;
     logic [6:0] length;
@@ -72,24 +71,24 @@ module engine_decision
     return b;
   endfunction
 
-  // Slot j holds position cursor + j once slot 0 holds the cursor. Passed records in the staging
-  // register and the slots are pulled one a cycle; the queues in front drop theirs at once.
+  // Slot j holds position cursor + j once slot 0 holds the cursor, and the staging register the next
+  // position, c + 2. Passed records in the staging register and the slots are pulled one a cycle;
+  // the queues in front drop theirs at once.
   slot_t [SLOTS-1:0] slots;
   logic              end_sent;
 
   // A record waits in a staging register and is scored on its way into the slots. The register
   // loads whenever it is free, so that the record queue's head reaches only the valid flag.
-  record_t incoming;
-  slot_t   arriving;
-  logic    staged;
+  record_t    incoming;
+  logic [6:0] incoming_far;
+  slot_t      arriving;
+  logic       staged;
   always_comb begin
     arriving              = '0;
     arriving.present      = 1'b1;
     arriving.record       = incoming;
     arriving.length_known = !incoming.match || incoming.known;
     arriving.length       = 7'(incoming.length);
-    // the dictionary option at c + 2 weighs with the margin of its second literal: covered - 3 > score + 1
-    arriving.far_score    = incoming.dict.valid ? 7'(incoming.dict.covered) - 7'd1 : 7'd0;
     if (arriving.length_known)
       arriving.best = best_of(incoming.match, incoming.distance_code, arriving.length, incoming.dict.valid,
                               incoming.dict.covered);
@@ -97,6 +96,7 @@ module engine_decision
 
   // decision
   logic       ext_busy;
+  logic       completed;
   logic       filled;
   logic       at_end;
   logic       ready;
@@ -110,17 +110,20 @@ module engine_decision
   logic [6:0] advance;
 
   assign at_end = filled && slots[0].record.beyond;
-  assign ready  = filled && !ext_busy && !slots[0].record.beyond;
+  // At depth 2 the staged record may arrive during an extension and decide the step on its own, so
+  // nothing is decided in the cycle a length is written, which keeps the write from meeting a shift.
+  assign ready  = filled && !ext_busy && !completed && !slots[0].record.beyond;
 
-  // Slot 1 weighs its best option once its length is known. Slot 2 weighs its dictionary option
-  // alone, which every present slot holds, so its window length is found only once it is slot 1;
-  // a present slot's far score of zero never beats, since every score here is at least 5.
+  // At depth 2 the staged record, c + 2, weighs its dictionary option alone, so its window length is
+  // found only once it is slot 1. Its far score of zero never beats, since every score is at least 5.
   always_comb begin
     lazy_hit   = slots[1].best.known && slots[1].best.exists &&
                  !at_most(16'(slots[1].best.score), 16'(slots[0].best.score));
     rest_known = slots[1].best.known;
-    if (SLOTS > 2 && !at_most(16'(slots[SLOTS-1].far_score), 16'(slots[0].best.score)))
-      lazy_hit = 1'b1;
+    if (LAZY_DEPTH > 1) begin
+      if (staged && !at_most(16'(incoming_far), 16'(slots[0].best.score))) lazy_hit = 1'b1;
+      if (!staged) rest_known = 1'b0;
+    end
   end
 
   assign plain_literal = slots[0].best.known && !slots[0].best.exists;
@@ -142,8 +145,12 @@ module engine_decision
     else if (shift) filled_next = slots[1].present && slots[1].record.tag == cursor[7:0];
     else filled_next = filled;
 
+  // the dictionary option at c + 2 weighs with the margin of its second literal, covered - 3 > score + 1
   always_ff @(posedge eng_clk)
-    if (!staged || shift) incoming <= record;
+    if (!staged || shift) begin
+      incoming     <= record;
+      incoming_far <= record.dict.valid ? 7'(record.dict.covered) - 7'd1 : 7'd0;
+    end
 
   // commands
   logic [5:0] length_code;
@@ -182,7 +189,6 @@ module engine_decision
   assign waiting_output = token_full && (want || (at_end && !end_sent));
 
   // a length found by an extension or a shortcut is written with its score a cycle later
-  logic                 completed;
   logic                 completed_slot;
   logic [6:0]           completed_length;
   logic [12:0]          completed_distance_code;
@@ -216,7 +222,7 @@ module engine_decision
   assign shortcut      = same_distance && slots[0].length != 7'd64;
   assign first_offset  = same_distance ? 7'd60 : slots[target].length;
   // an extension starts only while no decision is known, so the slots hold still until it completes
-  assign launch        = ready && !want && found && !completed;
+  assign launch        = ready && !want && found;
 
   // extension reads of seven bytes, three cycles from address to length
   typedef struct packed {
@@ -392,7 +398,7 @@ module engine_decision
     always_ff @(posedge eng_clk)
       if (clear_slots[j]) slots[j] <= '0;
       else if (shift) slots[j] <= moved;
-      else if (j < 2 && completed && completed_slot == 1'(j)) begin
+      else if (completed && completed_slot == 1'(j)) begin
         slots[j].length       <= completed_length;
         slots[j].length_known <= 1'b1;
         slots[j].best         <= scored;
@@ -403,6 +409,10 @@ module engine_decision
   always_ff @(posedge eng_clk)
     if (!clear && completed && shift)
       $fatal(1, "%m: a length completed in the cycle the slots shift");
+  always_ff @(posedge eng_clk)
+    if (!clear && filled && !slots[0].record.beyond &&
+        (slots[1].record.tag != cursor[7:0] + 8'd1 || staged && incoming.tag != cursor[7:0] + 8'd2))
+      $fatal(1, "%m: slot 1 or the staged record is not the position after the cursor");
   always_ff @(posedge eng_clk)
     if (!clear && ext_busy && !ext_prepare && candidate_start != current_start + ~ext_distance_code)
       $fatal(1, "%m: candidate start off the distance of the current start");

@@ -109,7 +109,7 @@ module match_engine
   logic                   clear_resolver;
   logic                   clear_records;
   logic                   clear_decision;
-  logic [LAZY_DEPTH:0]    clear_slots;
+  logic [1:0]             clear_slots;
   logic                   clear_next;
 
   assign clear_next = eng_rst || job_init;
@@ -139,7 +139,7 @@ module match_engine
     (* keep *) always_ff @(posedge eng_clk) clear_stages[k] <= clear_next;
   end
 
-  for (genvar k = 0; k <= LAZY_DEPTH; k++) begin : slot_copy
+  for (genvar k = 0; k < 2; k++) begin : slot_copy
     (* keep *) always_ff @(posedge eng_clk) clear_slots[k] <= clear_next;
   end
 
@@ -575,7 +575,7 @@ module match_engine
     if (checked && in_ready != (input_open && !input_held[1]))
       $fatal(1, "%m: registered in_ready differs from the input queue");
     if (checked && ({clear_lookahead, clear_stages, clear_positions, clear_results, clear_resolver, clear_records,
-                     clear_decision, clear_slots} != {(BYTE_GROUPS + STAGES + LAZY_DEPTH + 6){clear}} ||
+                     clear_decision, clear_slots} != {(BYTE_GROUPS + STAGES + 7){clear}} ||
                     {reset_framer, reset_frames, reset_tokens, reset_reader, reset_counters} != {7{reset_control}} ||
                     {step_lookahead, step_stages, step_window_hash, step_dict_hash} != {(BYTE_GROUPS + STAGES + 2){step}}))
       $fatal(1, "%m: a clear or step copy differs from its original");

@@ -124,6 +124,7 @@ class Bench {
     Expected in_expected;
     uint64_t second_ended = 0;
 
+    // the time-out runs from the last byte taken or frame returned, since stalled profiles make long streams
     uint64_t limit = cycle_ + 300000;
 
     while (next < jobs.size() || !outputs.empty()) {
@@ -186,6 +187,7 @@ class Bench {
       }
 
       if (dut_->in_valid && dut_->in_ready) {
+        limit = cycle_ + 300000;
         if (fed == ij->data.size()) {
           end_sent = true;
           if (in_job == 1) second_ended = cycle_;
@@ -261,6 +263,7 @@ class Bench {
                 cycle_ - frame_cycle_ + 1 != (frame.size() + 1) / 2)
               fail(job, "frame of " + std::to_string(frame.size()) + " bytes took " +
                             std::to_string(cycle_ - frame_cycle_ + 1) + " cycles");
+            limit = cycle_ + 300000;
             size_t k = o.frames++;
             if (k >= o.expected.frames.size()) fail(job, "more frames than the model");
             if (frame != o.expected.frames[k]) fail(job, describe(k, frame, o.expected.frames[k]));
