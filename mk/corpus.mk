@@ -58,7 +58,7 @@ corpus-ci: $(CORPUS_IMAGE) model-lib
 		--stats $(CORPUS_STATS) --summary $(CORPUS_CI_DIR)/weak_summary.txt --gain-only >/dev/null; then \
 		echo "corpus-ci: FAIL, the 10% check passed a 40-word image"; exit 1; fi
 	@for part in eval holdout; do \
-		grep -q "^  $$part: saving on responses under 4 KB is .* below" $(CORPUS_CI_DIR)/weak_summary.txt || \
+		grep -q "^  $$part: saving at lazy 2 on responses under 4 KB is .* below" $(CORPUS_CI_DIR)/weak_summary.txt || \
 		{ echo "corpus-ci: FAIL, the 40-word image did not miss the bar on the $$part part"; \
 		cat $(CORPUS_CI_DIR)/weak_summary.txt; exit 1; }; done
 	@echo "corpus-ci: PASS (the 40-word image missed the bar on both parts as it must)"

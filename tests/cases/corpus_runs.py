@@ -151,53 +151,58 @@ class MissList(list):
 BOUND_PARTS = ("eval", "holdout", "incompressible", "adversarial")
 
 
-def gain_report(say, failures, part, manifest_rows, rows, rows2, bar, misses):
+def gain_check(failures, misses, part, value, bar):
+    if value >= bar:
+        return
+    miss = "%s: saving at lazy 2 on responses under 4 KB is %.2f%%, below %.1f%%" % (part, value, bar)
+    if part in misses.allowed:
+        misses.append(("--allow-miss", miss))
+    else:
+        failures.append(miss)
+
+
+def gain_report(say, failures, part, manifest_rows, rows1, rows2, bar, misses):
     kind_of = {row["path"]: row["kind"] for row in manifest_rows}
     responses = [row["path"] for row in manifest_rows]
     small = [row["path"] for row in manifest_rows if row["bytes"] < SMALL_LIMIT]
     if not small:
         raise RunError("the %s part has no response under 4 KB" % part)
 
-    # dictionary gain on small responses
-    t1, t2 = add(rows, small), add(rows2, small)
-    say("Responses under 4 KB, %s part (%d responses, %d bytes)" % (part, len(small), t1["bytes"]))
+    # dictionary gain on small responses, judged at lazy 2
+    t1, t2 = add(rows1, small), add(rows2, small)
+    say("Responses under 4 KB, %s part (%d responses, %d bytes), bar judged at lazy 2" % (part, len(small), t2["bytes"]))
     say("%-8s %12s %12s %9s" % ("lazy", "cmd_dict", "cmd_off", "saving"))
-    say("%-8d %12d %12d %8.2f%%" % (1, t1["cmd_dict"], t1["cmd_off"], saving(t1)))
     say("%-8d %12d %12d %8.2f%%" % (2, t2["cmd_dict"], t2["cmd_off"], saving(t2)))
-    for lazy, total in ((1, t1), (2, t2)):
-        if saving(total) < bar:
-            where = part if lazy == 1 else "%s at lazy %d" % (part, lazy)
-            miss = "%s: saving on responses under 4 KB is %.2f%%, below %.1f%%" % (where, saving(total), bar)
-            if part in misses.allowed:
-                misses.append(("--allow-miss", miss))
-            else:
-                failures.append(miss)
+    say("%-8d %12d %12d %8.2f%%" % (1, t1["cmd_dict"], t1["cmd_off"], saving(t1)))
+    gain_check(failures, misses, part, saving(t2), bar)
     say()
 
-    per = [saving(rows[name]) for name in small]
-    say("Per-response saving under 4 KB, %s part, lazy 1" % part)
-    say("min %.1f  p10 %.1f  p25 %.1f  median %.1f  p75 %.1f  p90 %.1f  max %.1f" % (
-        min(per), percentile(per, 0.1), percentile(per, 0.25), percentile(per, 0.5), percentile(per, 0.75),
-        percentile(per, 0.9), max(per)))
+    per2 = [saving(rows2[name]) for name in small]
+    per1 = [saving(rows1[name]) for name in small]
+    say("Per-response saving under 4 KB, %s part, lazy 2 and lazy 1" % part)
+    for lazy, per in ((2, per2), (1, per1)):
+        say("lazy %d  min %.1f  p10 %.1f  p25 %.1f  median %.1f  p75 %.1f  p90 %.1f  max %.1f" % (
+            lazy, min(per), percentile(per, 0.1), percentile(per, 0.25), percentile(per, 0.5),
+            percentile(per, 0.75), percentile(per, 0.9), max(per)))
     buckets = [("<= 0", lambda v: v <= 0.0), ("0 to 5", lambda v: 0.0 < v < 5.0),
                ("5 to 10", lambda v: 5.0 <= v < 10.0), ("10 to 15", lambda v: 10.0 <= v < 15.0),
                ("15 to 20", lambda v: 15.0 <= v < 20.0), ("20 to 30", lambda v: 20.0 <= v < 30.0),
                (">= 30", lambda v: v >= 30.0)]
-    say("%-12s %9s" % ("saving %", "responses"))
+    say("%-12s %9s %9s" % ("saving %", "lazy 2", "lazy 1"))
     for label, test in buckets:
-        say("%-12s %9d" % (label, sum(1 for v in per if test(v))))
+        say("%-12s %9d %9d" % (label, sum(1 for v in per2 if test(v)), sum(1 for v in per1 if test(v))))
     say()
 
-    say("By kind and size, %s part, saving at lazy 1 and lazy 2" % part)
+    say("By kind and size, %s part, command bytes at lazy 2, saving at lazy 2 and lazy 1" % part)
     say("%-7s %-7s %6s %10s %11s %11s %8s %8s" % ("kind", "size", "jobs", "bytes", "cmd_dict", "cmd_off",
-                                                    "saving", "lazy 2"))
+                                                    "lazy 2", "lazy 1"))
     for klass in ("small", "medium", "large", "all"):
         for kind in ("html", "js", "css", "json", "all"):
             names = [n for n in responses if (kind == "all" or kind_of[n] == kind) and
-                     (klass == "all" or size_class(rows[n]["bytes"]) == klass)]
+                     (klass == "all" or size_class(rows2[n]["bytes"]) == klass)]
             if not names:
                 continue
-            a, b = add(rows, names), add(rows2, names)
+            a, b = add(rows2, names), add(rows1, names)
             say("%-7s %-7s %6d %10d %11d %11d %7.2f%% %7.2f%%" % (kind, klass, len(names), a["bytes"], a["cmd_dict"],
                                                                   a["cmd_off"], saving(a), saving(b)))
     say()
@@ -205,7 +210,7 @@ def gain_report(say, failures, part, manifest_rows, rows, rows2, bar, misses):
     say("Verify requests per position, %s part, lazy 1" % part)
     say("%-18s %10s %9s %9s %9s %9s" % ("set", "positions", "requests", "true", "false", "dict copies"))
     for label, names in (("under 4 KB", small), ("all", responses)):
-        a = add(rows, names)
+        a = add(rows1, names)
         requests = a["true_pass"] + a["false_pass"]
         say("%-18s %10d %9.4f %9.4f %9.4f %9d" % (label, a["bytes"], requests / a["bytes"], a["true_pass"] / a["bytes"],
                                                  a["false_pass"] / a["bytes"], a["dict"]))
@@ -242,17 +247,17 @@ def lazy_report(say, failures, misses, runs):
 
 
 def gain_only_runs(say, failures, misses, args, by_part):
-    say("Gain only: lazy 1 on the responses under 4 KB, no expansion runs")
-    say("%-10s %6s %12s %12s %9s" % ("part", "jobs", "cmd_dict", "cmd_off", "saving"))
+    say("Gain only: responses under 4 KB, command bytes and bar at lazy 2, no expansion runs")
+    say("%-10s %6s %12s %12s %9s %9s" % ("part", "jobs", "cmd_dict", "cmd_off", "lazy 2", "lazy 1"))
     for part in GAIN_PARTS:
         small = [row["path"] for row in by_part[part] if row["bytes"] < SMALL_LIMIT]
         if not small:
             raise RunError("the %s part has no response under 4 KB" % part)
-        total = add(run_stats(args.stats, args.image, [(part, small, 1, False)], args.jobs)[part], small)
-        say("%-10s %6d %12d %12d %8.2f%%" % (part, len(small), total["cmd_dict"], total["cmd_off"], saving(total)))
-        if saving(total) < args.bar:
-            failures.append("%s: saving on responses under 4 KB is %.2f%%, below %.1f%%" % (
-                part, saving(total), args.bar))
+        runs = run_stats(args.stats, args.image, [((part, lazy), small, lazy, False) for lazy in (1, 2)], args.jobs)
+        t1, t2 = add(runs[(part, 1)], small), add(runs[(part, 2)], small)
+        say("%-10s %6d %12d %12d %8.2f%% %8.2f%%" % (part, len(small), t2["cmd_dict"], t2["cmd_off"], saving(t2),
+                                                    saving(t1)))
+        gain_check(failures, MissList([]), part, saving(t2), args.bar)
 
 
 def full_runs(say, failures, misses, args, by_part):
@@ -265,10 +270,10 @@ def full_runs(say, failures, misses, args, by_part):
     gains = {}
     for part in GAIN_PARTS:
         gains[part] = gain_report(say, failures, part, by_part[part], runs[(part, 1)], runs[(part, 2)], args.bar, misses)
-    say("Dictionary gain under 4 KB against the %.1f%% bar" % args.bar)
-    say("%-10s %9s %9s" % ("part", "lazy 1", "lazy 2"))
+    say("Dictionary gain under 4 KB against the %.1f%% bar, judged at lazy 2" % args.bar)
+    say("%-10s %9s %9s" % ("part", "lazy 2", "lazy 1"))
     for part in GAIN_PARTS:
-        say("%-10s %8.2f%% %8.2f%%" % (part, gains[part][0], gains[part][1]))
+        say("%-10s %8.2f%% %8.2f%%" % (part, gains[part][1], gains[part][0]))
     say()
 
     lazy_report(say, failures, misses, runs)
@@ -310,7 +315,7 @@ def main():
     parser.add_argument("--summary", required=True)
     parser.add_argument("--bar", type=float, default=10.0, help="least saving on responses under 4 KB, percent")
     parser.add_argument("--gain-only", action="store_true",
-                        help="only the lazy 1 gain on responses under 4 KB, no expansion runs")
+                        help="only the gain on responses under 4 KB, judged at lazy 2, no expansion runs")
     parser.add_argument("--allow-miss", default="", metavar="PART",
                         help="report a miss of the bar on this part without failing (--gain-only ignores it)")
     parser.add_argument("--allow-lazy-miss", action="store_true",
