@@ -70,22 +70,25 @@ def parse_stats(text, files):
     return rows
 
 
+RULE_OPTIONS = {1: ["--lazy", "1"], 2: ["--lazy", "2"], "full": ["--lazy", "2", "--lazy-full"]}
+
+
 def run_stats(binary, image, requests, jobs):
     # every request is split into chunks of about equal bytes, and the chunks of all requests share one pool
     tasks = []
-    for key, files, lazy, loose in requests:
+    for key, files, rule, loose in requests:
         chunks = [[] for _ in range(jobs)]
         loads = [0] * jobs
         for name in sorted(files, key=lambda n: -os.path.getsize(n)):
             k = loads.index(min(loads))
             chunks[k].append(name)
             loads[k] += os.path.getsize(name) + 4096
-        tasks += [(loads[k], key, chunks[k], lazy, loose) for k in range(jobs) if chunks[k]]
+        tasks += [(loads[k], key, chunks[k], rule, loose) for k in range(jobs) if chunks[k]]
     tasks.sort(key=lambda task: -task[0])
 
     def one(task):
-        _, key, chunk, lazy, loose = task
-        command = [binary, "--image", image, "--lazy", str(lazy)] + (["--loose-copy-rule"] if loose else []) + chunk
+        _, key, chunk, rule, loose = task
+        command = [binary, "--image", image] + RULE_OPTIONS[rule] + (["--loose-copy-rule"] if loose else []) + chunk
         try:
             done = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.PIPE, timeout=3600)
         except (OSError, subprocess.TimeoutExpired) as error:
@@ -227,22 +230,32 @@ def lazy_miss(first, second):
 
 
 def lazy_report(say, failures, misses, runs):
-    say("Lazy 2 against lazy 1, command bytes of every response")
-    say("%-10s %-10s %12s %12s %9s" % ("part", "dictionary", "lazy 1", "lazy 2", "saving"))
-    for part in GAIN_PARTS:
-        one, two = add(runs[(part, 1)], sorted(runs[(part, 1)])), add(runs[(part, 2)], sorted(runs[(part, 2)]))
-        for dictionary, column in (("on", "cmd_dict"), ("off", "cmd_off")):
-            first, second = one[column], two[column]
-            missed = lazy_miss(first, second)
-            say("%-10s %-10s %12d %12d %8.2f%%%s" % (part, dictionary, first, second, lazy_saving(first, second),
-                                                  "  MISS" if missed else ""))
-            if missed:
-                miss = "%s, dictionary %s: lazy 2 gives %d command bytes, %d more than lazy 1" % (
-                    part, dictionary, second, second - first)
-                if misses.lazy_allowed:
-                    misses.append(("--allow-lazy-miss", miss))
-                else:
-                    failures.append(miss)
+    columns = [(part, dictionary, column) for part in GAIN_PARTS
+               for dictionary, column in (("on", "cmd_dict"), ("off", "cmd_off"))]
+    totals = {rule: [add(runs[(part, rule)], sorted(runs[(part, rule)]))[column] for part, _, column in columns]
+              for rule in (1, 2, "full")}
+    missed = [lazy_miss(first, second) for first, second in zip(totals[1], totals[2])]
+
+    say("Command bytes of every response by decision rule, lazy 2 against lazy 1")
+    say("%-20s" % "rule" + "".join("%13s" % ("%s %s" % (part, dictionary)) for part, dictionary, _ in columns))
+    for label, rule in (("lazy 1", 1), ("lazy 2", 2), ("full rule", "full")):
+        say("%-20s" % label + "".join("%13d" % value for value in totals[rule]))
+    for label, rule in (("lazy 2 saving", 2), ("full rule saving", "full")):
+        say("%-20s" % label + "".join("%12.2f%%" % lazy_saving(first, second)
+                                      for first, second in zip(totals[1], totals[rule])))
+    say("%-20s" % "lazy 2 check" + "".join("%13s" % ("MISS" if m else "pass") for m in missed))
+    full = [add(runs[(part, "full")], sorted(runs[(part, "full")])) for part in GAIN_PARTS]
+    say("The full rule (mbr-stats --lazy-full, depth 2 before release 1.1) is printed, not judged")
+    say("(its runs: %d bound failures, %d decode failures)." % (sum(t["bound_fail"] for t in full),
+                                                               sum(t["decode_fail"] for t in full)))
+    for (part, dictionary, _), first, second, m in zip(columns, totals[1], totals[2], missed):
+        if m:
+            miss = "%s, dictionary %s: lazy 2 gives %d command bytes, %d more than lazy 1" % (
+                part, dictionary, second, second - first)
+            if misses.lazy_allowed:
+                misses.append(("--allow-lazy-miss", miss))
+            else:
+                failures.append(miss)
     say()
 
 
@@ -263,6 +276,7 @@ def gain_only_runs(say, failures, misses, args, by_part):
 def full_runs(say, failures, misses, args, by_part):
     requests = [((part, lazy), [row["path"] for row in by_part[part]], lazy, False)
                 for part in BOUND_PARTS for lazy in (1, 2)]
+    requests += [((part, "full"), [row["path"] for row in by_part[part]], "full", False) for part in GAIN_PARTS]
     requests.append(("loose", [row["path"] for row in by_part["adversarial"]], 1, True))
     runs = run_stats(args.stats, args.image, requests, args.jobs)
     loose = runs["loose"]
