@@ -42,15 +42,14 @@ corpus-runs: $(CORPUS_IMAGE) $(CORPUS_DIR)/manifest.tsv model-lib
 
 # every fifth evaluation and holdout response and all other inputs, then an image of 40 words
 # that must miss the 10% bar on both parts, so the bar check is seen to fail on every run.
-# The holdout part misses the bar with the committed list too, and lazy 2 gives more command
-# bytes than lazy 1, so those misses are printed here and fail only corpus-runs.
+# The holdout part misses the bar with the committed list too, so its miss is printed here
+# and fails only corpus-runs.
 corpus-ci: $(CORPUS_IMAGE) model-lib
 	rm -rf $(CORPUS_CI_DIR)
 	$(CORPUS_PYTHON) tests/cases/gen_corpus.py $(CORPUS_CI_DIR) --parts eval,holdout,incompressible,adversarial --every 5 \
 		--jobs $(CORPUS_GEN_JOBS) --wordlist $(CORPUS_WORDS) --transforms $(CORPUS_TRANSFORMS)
 	$(CORPUS_PYTHON) tests/cases/corpus_runs.py --corpus $(CORPUS_CI_DIR) --image $(CORPUS_IMAGE) \
-		--stats $(CORPUS_STATS) --summary $(CORPUS_CI_DIR)/summary.txt --allow-miss holdout \
-		--allow-lazy-miss
+		--stats $(CORPUS_STATS) --summary $(CORPUS_CI_DIR)/summary.txt --allow-miss holdout
 	head -41 $(CORPUS_WORDS) >$(CORPUS_CI_DIR)/weak_words.txt
 	$(CORPUS_IMAGE_TOOL) build --words $(CORPUS_CI_DIR)/weak_words.txt --transforms $(CORPUS_TRANSFORMS) \
 		-o $(CORPUS_CI_DIR)/weak_image.bin

@@ -147,10 +147,9 @@ GAIN_PARTS = ("eval", "holdout")
 
 
 class MissList(list):
-    def __init__(self, allowed, lazy_allowed=False):
+    def __init__(self, allowed):
         super().__init__()
         self.allowed = allowed
-        self.lazy_allowed = lazy_allowed
 BOUND_PARTS = ("eval", "holdout", "incompressible", "adversarial")
 
 
@@ -229,7 +228,7 @@ def lazy_miss(first, second):
     return second > first
 
 
-def lazy_report(say, failures, misses, runs):
+def lazy_report(say, failures, runs):
     columns = [(part, dictionary, column) for part in GAIN_PARTS
                for dictionary, column in (("on", "cmd_dict"), ("off", "cmd_off"))]
     totals = {rule: [add(runs[(part, rule)], sorted(runs[(part, rule)]))[column] for part, _, column in columns]
@@ -250,12 +249,8 @@ def lazy_report(say, failures, misses, runs):
                                                                sum(t["decode_fail"] for t in full)))
     for (part, dictionary, _), first, second, m in zip(columns, totals[1], totals[2], missed):
         if m:
-            miss = "%s, dictionary %s: lazy 2 gives %d command bytes, %d more than lazy 1" % (
-                part, dictionary, second, second - first)
-            if misses.lazy_allowed:
-                misses.append(("--allow-lazy-miss", miss))
-            else:
-                failures.append(miss)
+            failures.append("%s, dictionary %s: lazy 2 gives %d command bytes, %d more than lazy 1" % (
+                part, dictionary, second, second - first))
     say()
 
 
@@ -290,7 +285,7 @@ def full_runs(say, failures, misses, args, by_part):
         say("%-10s %8.2f%% %8.2f%%" % (part, gains[part][1], gains[part][0]))
     say()
 
-    lazy_report(say, failures, misses, runs)
+    lazy_report(say, failures, runs)
 
     # expansion bound
     say("Expansion bound: output wire bytes never above input wire bytes, dictionary on and off")
@@ -332,8 +327,6 @@ def main():
                         help="only the gain on responses under 4 KB, judged at lazy 2, no expansion runs")
     parser.add_argument("--allow-miss", default="", metavar="PART",
                         help="report a miss of the bar on this part without failing (--gain-only ignores it)")
-    parser.add_argument("--allow-lazy-miss", action="store_true",
-                        help="report lazy 2 giving more command bytes than lazy 1 without failing")
     parser.add_argument("--jobs", type=int, default=3)
     args = parser.parse_args()
     if args.allow_miss not in ("",) + GAIN_PARTS:
@@ -341,7 +334,7 @@ def main():
 
     out = []
     failures = []
-    misses = MissList([args.allow_miss] if args.allow_miss else [], args.allow_lazy_miss)
+    misses = MissList([args.allow_miss] if args.allow_miss else [])
 
     def say(line=""):
         out.append(line)
