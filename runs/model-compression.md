@@ -34,6 +34,148 @@ for byte those of the generator before the holdout part was added (SHA-256
 of all 2,517 files compared), so the word list and every evaluation figure
 below are unchanged.
 
+## Release 1.1 decision rule at cf75886
+
+Release 1.1 ships lazy depth 2 with the decision rule of the
+specification, which weighs only the dictionary option at *c* + 2 and
+defers only when it beats *B*(*c*) by more than 1. At cf75886
+`corpus-runs` judges the 10% bar at depth 2 and prints depth 1 beside it,
+and prints the full rule (`mbr-stats --lazy-full`, the depth-2 rule before
+release 1.1) in the table of command bytes without judging it. Every
+depth-2 row and column in the later sections comes from runs before c22a3cf,
+so it is of the full rule.
+
+```
+make corpus-runs
+make corpus-ci
+```
+
+Both targets ran at cf75886 with Python 3.11.7 and g++ 12.4. The corpus in
+`build/corpus` was copied from an earlier `make corpus-gen` output instead
+of being made by `make`, because `tests/cases/gen_corpus.py` is the same at
+eeea401 and cf75886. A separate run of `gen_corpus.py` at cf75886 gave the
+same 3,525 files and manifest byte for byte. `corpus-wordlist` was not run.
+`corpus-runs` took 12 s and failed on the holdout bar alone. `corpus-ci`
+took 7 s and passed.
+
+```
+Dictionary gain under 4 KB against the 10.0% bar, judged at lazy 2
+part          lazy 2    lazy 1
+eval          14.55%    14.41%
+holdout        3.98%     3.98%
+
+Command bytes of every response by decision rule, lazy 2 against lazy 1
+rule                      eval on     eval off   holdout on  holdout off
+lazy 1                    5268633      5794997      4978068      5143000
+lazy 2                    5266336      5794997      4977516      5143000
+full rule                 5271879      5795653      4985361      5149134
+lazy 2 saving               0.04%        0.00%        0.01%        0.00%
+full rule saving           -0.06%       -0.01%       -0.15%       -0.12%
+lazy 2 check                 pass         pass         pass         pass
+The full rule (mbr-stats --lazy-full, depth 2 before release 1.1) is printed, not judged
+(its runs: 0 bound failures, 0 decode failures).
+
+RESULT: FAIL
+  holdout: saving at lazy 2 on responses under 4 KB is 3.98%, below 10.0%
+```
+
+### Dictionary gain at depth 2
+
+| Responses | Eval, lazy 2 | Eval, lazy 1 | Holdout, lazy 2 | Holdout, lazy 1 |
+|---|---|---|---|---|
+| under 4 KB | 14.55% | 14.41% | 3.98% (miss) | 3.98% |
+| 4 KB to 64 KB | 9.14% | 9.11% | 3.38% | 3.37% |
+| 64 KB and more | 5.58% | 5.60% | 2.07% | 2.07% |
+| all | 9.12% | 9.08% | 3.22% | 3.21% |
+
+| Kind, under 4 KB, lazy 2 | Eval | Holdout |
+|---|---|---|
+| HTML | 13.21% (194) | 5.22% (201) |
+| JavaScript | 17.71% (133) | 3.88% (137) |
+| CSS | 22.02% (117) | 5.17% (105) |
+| JSON | 10.58% (256) | 2.32% (257) |
+
+Command bytes under 4 KB at depth 2 were 582,878 against 682,145 on the
+evaluation part and 646,396 against 673,212 on the holdout part. The median
+saving per response under 4 KB is 15.6% (8.5 to 24.7 from the 10th to the
+90th percentile) on the evaluation part and 3.7% (0.9 to 6.9) on the
+holdout part. At depth 2, as at depth 1, 33 holdout responses gain nothing
+and none grows with the dictionary. The evaluation part meets the bar at both depths, and the
+holdout part misses it at both, which remains the listed miss of
+`corpus-runs`.
+
+### Command bytes of the three rules
+
+| Rule | Eval, dictionary on | Eval, off | Holdout, on | Holdout, off |
+|---|---|---|---|---|
+| depth 1 | 5,268,633 | 5,794,997 | 4,978,068 | 5,143,000 |
+| depth 2, release 1.1 | 5,266,336 | 5,794,997 | 4,977,516 | 5,143,000 |
+| full rule, not judged | 5,271,879 | 5,795,653 | 4,985,361 | 5,149,134 |
+
+Depth 2 gives fewer command bytes than depth 1 with the dictionary on and
+exactly as many with it off, where no option at *c* + 2 is weighed and the
+rule reduces to depth 1. The lazy check passes on both parts. The full
+rule's figures are those that 3db3d65 reported as depth 2.
+
+To see the check fail, the depth-2 runs of `corpus_runs.py` were given
+`--lazy-full` in a local edit that was not committed, and the script was
+run on `build/corpus` at cf75886. It failed in all four columns:
+
+```
+  eval, dictionary on: lazy 2 gives 5271879 command bytes, 3246 more than lazy 1
+  eval, dictionary off: lazy 2 gives 5795653 command bytes, 656 more than lazy 1
+  holdout, dictionary on: lazy 2 gives 4985361 command bytes, 7293 more than lazy 1
+  holdout, dictionary off: lazy 2 gives 5149134 command bytes, 6134 more than lazy 1
+```
+
+### Expansion bound
+
+No job failed the bound or the decode at depth 1 or 2 on any corpus, and
+the worst ratios are those of the earlier run: 0.9888 (evaluation), 0.9927
+(holdout, `0345.json`), 1.0000 (incompressible, the empty job) and 0.9987
+(adversarial, `near-splits-g3-l4-d2049`). The full-rule runs on the
+evaluation and holdout parts had no failure either. The loosened copy rule
+still breaks the bound in 30 of 92 adversarial runs (worst 1.1517,
+`index-probes`), at depth 1 alone.
+
+### CI subset
+
+On every fifth response the lazy check passes too, so cf75886 removed
+`--allow-lazy-miss` from `corpus-ci` and from the script, and a depth-2
+miss now fails CI. The holdout bar miss is still printed under
+`--allow-miss holdout`.
+
+```
+part          lazy 2    lazy 1
+eval          14.65%    14.50%
+holdout        3.98%     3.97%
+
+rule                      eval on     eval off   holdout on  holdout off
+lazy 1                    1131773      1255973       916674       950575
+lazy 2                    1131562      1255973       916501       950575
+full rule                 1134224      1257431       918684       952499
+lazy 2 check                 pass         pass         pass         pass
+
+RESULT: PASS
+  MISS, not counted by --allow-miss: holdout: saving at lazy 2 on responses under 4 KB is 3.98%, below 10.0%
+```
+
+The 40-word image misses the bar on both parts at depth 2, as the
+negative check requires.
+
+```
+part         jobs     cmd_dict      cmd_off    lazy 2    lazy 1
+eval          144       126162       128706     1.98%     1.96%
+holdout       134       130748       131461     0.54%     0.54%
+corpus-ci: PASS (the 40-word image missed the bar on both parts as it must)
+```
+
+The same local edit made the CI subset fail the lazy check in all four
+columns (`eval, dictionary on: lazy 2 gives 1134224 command bytes, 2451
+more than lazy 1`). No committed run shows the lazy check failing. The
+verify request figures are still measured at depth 1, and the RTL was not
+run on these corpora.
+
 ## Holdout part
 
 | Part | Sites (seeds) | Responses (seeds) | Under 4 KB | 4 to 64 KB | 64 KB and more | Bytes |
