@@ -65,7 +65,14 @@ with the output two bytes wide.
      - 32 each
      - ``ENG_STALL_*``, see Counters
 
-The parameter ``LAZY_DEPTH`` (1 or 2) sets the lazy depth *D*.
+The parameter ``LAZY_DEPTH`` (1 or 2) sets the lazy depth *D*. The card
+is built at *D* = 2.
+
+At *D* = 2 the third position, *c* + 2, is the record in the decision's
+staging register, and only its dictionary option is weighed, so it needs
+no window length and no slot of its own. The decision waits for it before
+a copy, unless slot 1 already beats slot 0, and its score less one is
+registered as it loads.
 
 Jobs and frames
 ---------------
@@ -122,10 +129,10 @@ Pipeline
        the word in a ring of eight LUT RAM entries), hands out position *r*
        into the record queue.
    * - Decision
-     - A staging register and *D* + 1 slots for positions *c* to *c* + *D*,
-       a record scored as it enters the slots. Extends open window lengths
-       seven bytes a read, compares the options, decides and pushes a
-       command token.
+     - Two slots for positions *c* and *c* + 1, a record scored as it
+       enters them, and a staging register in front, which holds *c* + 2.
+       Extends the open window lengths of the slots seven bytes a read,
+       compares the options, decides and pushes a command token.
    * - Framer
      - Token queue, frame buffer written a byte per cycle, run headers
        patched when a run closes, descriptor queue, reader into the output
@@ -207,10 +214,10 @@ request is offered, so no result reaches the next job.
 The position queue has 33 entries and the front stops at 27 queued. After
 a copy the cursor runs ahead of the records still queued, so the lead limit
 alone does not bound the queue. Position *p* is queued once byte *p* + 32
-is in. With the decision waiting on slot *D* at cursor *c*, the resolver
-has taken positions up to *c* + *D* + 6 at least, and the position queue
-holds up to 31 more, so the front reaches byte *c* + *D* + 69. An extension
-of slot *D* needs byte *c* + *D* + 63, so it never waits on a full queue.
+is in. With the decision extending slot 1 at cursor *c*, the resolver has
+taken positions up to *c* + 7 at least, and the position queue holds up to
+31 more, so the front reaches byte *c* + 70. The extension needs byte
+*c* + 64, so it never waits on a full queue.
 The limit cannot be lowered for this reason.
 
 Queues
