@@ -60,6 +60,26 @@ size_t covered(const std::vector<Decision>& decisions) {
   return total;
 }
 
+std::vector<Decision> run_full(const std::string& job, const Image* image) {
+  EngineOptions options;
+  options.lazy_depth = 2;
+  options.lazy_full = true;
+  return run_engine(reinterpret_cast<const uint8_t*>(job.data()), job.size(), image, options);
+}
+
+// a decision of the given kind and covered length that starts at p
+bool starts(const std::vector<Decision>& decisions, size_t p, Decision::Kind kind, int length) {
+  size_t start = 0;
+  const Decision* x = at(decisions, p, &start);
+  return x && start == p && x->kind == kind && x->covered == length;
+}
+
+bool literals(const std::vector<Decision>& decisions, size_t p, size_t count) {
+  for (size_t k = 0; k < count; k++)
+    if (!starts(decisions, p + k, Decision::Literal, 1)) return false;
+  return true;
+}
+
 void test_verify() {
   VerifyResult r = check_word("<body>", 6, 1, "body");
   CHECK(r.pass && r.prefix == 1 && r.cover == 6 && r.xform == 5);
@@ -158,6 +178,115 @@ void test_lazy() {
   CHECK(x && x->kind == Decision::Literal);
   x = at(df, c + 2, &start);
   CHECK(x && start == c + 2 && x->kind == Decision::ShortCopy && x->length == 11 && x->distance == 24);
+}
+
+void test_lazy_depth2() {
+  const Image* image = &dictionary();
+  using K = Decision::Kind;
+
+  // "color " at c + 2, exactly 1 above c
+  std::string job = "xycoQ1xycolor =";
+  size_t c = 6;
+  std::vector<Decision> d2 = run(job, image, 2);
+  CHECK(starts(d2, c, K::ShortCopy, 4));
+  std::vector<Decision> df = run_full(job, image);
+  CHECK(literals(df, c, 2) && starts(df, c + 2, K::DictCopy, 6));
+
+  // through a prefix
+  job = "xy<bQ1xy<body>=";
+  CHECK(starts(run(job, image, 2), c, K::ShortCopy, 4));
+  CHECK(starts(run_full(job, image), c + 2, K::DictCopy, 6));
+
+  // "color: " at c + 2, 2 above c
+  job = "xycoQ1xycolor: =";
+  d2 = run(job, image, 2);
+  CHECK(literals(d2, c, 2) && starts(d2, c + 2, K::DictCopy, 7));
+  CHECK(d2.size() == 10 && d2[8].xform == 8 && d2[8].word_num == find("color").num);
+  CHECK(starts(run(job, image, 1), c, K::ShortCopy, 4));
+
+  job = "xy CQ1xy Color =";
+  d2 = run(job, image, 2);
+  CHECK(literals(d2, c, 2) && starts(d2, c + 2, K::DictCopy, 7));
+  CHECK(starts(run(job, image, 1), c, K::ShortCopy, 4));
+
+  // c + 1 ties with c
+  job = "xycoQ1ycolZ2xycolor: =";
+  c = 12;
+  d2 = run(job, image, 2);
+  CHECK(literals(d2, c, 2) && starts(d2, c + 2, K::DictCopy, 7));
+  CHECK(starts(run(job, image, 1), c, K::ShortCopy, 4));
+
+  // the word loses its own decision to c + 3
+  job = "xycoQ1Zolor: =abcdefghQ2xycolor: =abcdefgh=";
+  c = 24;
+  d2 = run(job, image, 2);
+  CHECK(literals(d2, c, 3) && starts(d2, c + 3, K::LongCopy, 15));
+  std::vector<Decision> d1 = run(job, image, 1);
+  CHECK(starts(d1, c, K::ShortCopy, 4) && starts(d1, c + 4, K::LongCopy, 14));
+
+  // The 14-byte window option at c + 2 is not weighed. It is taken only when "color: "
+  // there defers c.
+  job = "Wcolor abcdefgh1xycoQ2xycolor abcdefgh=";
+  c = 22;
+  d2 = run(job, image, 2);
+  CHECK(starts(d2, c, K::ShortCopy, 4) && starts(d2, c + 4, K::LongCopy, 12));
+  df = run_full(job, image);
+  CHECK(literals(df, c, 2) && starts(df, c + 2, K::LongCopy, 14));
+
+  job = "Wcolor: abcdefgh1xycoQ2xycolor: abcdefgh=";
+  c = 23;
+  d2 = run(job, image, 2);
+  CHECK(literals(d2, c, 2) && starts(d2, c + 2, K::LongCopy, 15));
+  CHECK(starts(run(job, image, 1), c, K::ShortCopy, 4));
+
+  // chains
+  job = "abcdQ1bcdefR2cdefghS3abcdefghijk=";
+  c = 21;
+  for (int lazy = 1; lazy <= 2; lazy++) {
+    d2 = run(job, image, lazy);
+    CHECK_MSG(literals(d2, c, 2) && starts(d2, c + 2, K::ShortCopy, 6), "depth " + std::to_string(lazy));
+  }
+
+  // c + 1 beats c, then "</color>" at c + 3 beats c + 1 by 2
+  job = "abX<Q1bX</cQ2abX</color>=";
+  c = 13;
+  d2 = run(job, image, 2);
+  CHECK(literals(d2, c, 3) && starts(d2, c + 3, K::DictCopy, 8));
+  d1 = run(job, image, 1);
+  CHECK(literals(d1, c, 1) && starts(d1, c + 1, K::ShortCopy, 5));
+
+  // c + 1 beats c, and c + 2 only ties c + 1
+  job = "ab</Q1b</coloQ2ab</color>=";
+  c = 15;
+  for (int lazy = 1; lazy <= 2; lazy++) {
+    d2 = run(job, image, lazy);
+    CHECK_MSG(literals(d2, c, 1) && starts(d2, c + 1, K::ShortCopy, 7), "depth " + std::to_string(lazy));
+  }
+
+  // 11 and 10 bytes at c and c + 1
+  job = "xy</descripQ1xy</description>=";
+  c = 13;
+  d2 = run(job, image, 2);
+  CHECK(literals(d2, c, 2) && starts(d2, c + 2, K::DictCopy, 14));
+  CHECK(starts(run(job, image, 1), c, K::ShortCopy, 11));
+
+  // job end
+  job = "xycoQ1xycolor: ";
+  c = 6;
+  d2 = run(job, image, 2);
+  CHECK(literals(d2, c, 2) && starts(d2, c + 2, K::DictCopy, 7) && covered(d2) == job.size());
+  job = "xycoQ1xycolor:";
+  CHECK(starts(run(job, image, 2), c, K::ShortCopy, 4));
+
+  // "colo" at N - 4 covers 4 bytes
+  job = "xycoQ1xycolo";
+  CHECK(starts(run(job, image, 2), c, K::ShortCopy, 4));
+  CHECK(starts(run_full(job, image), c, K::ShortCopy, 4));
+
+  for (const std::string& tail : {std::string("xycoQ1xycoR"), std::string("xycoQ1xyco")}) {
+    d2 = run(tail, image, 2);
+    CHECK_MSG(starts(d2, c, K::ShortCopy, 4) && covered(d2) == tail.size(), tail);
+  }
 }
 
 void test_copy_rule() {
@@ -270,6 +399,7 @@ int main() {
   test_verify();
   test_plain_copy();
   test_lazy();
+  test_lazy_depth2();
   test_copy_rule();
   test_distance();
   test_dictionary_choice();
