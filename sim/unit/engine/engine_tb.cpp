@@ -553,6 +553,63 @@ void require_distance(const Job& job, int distance, const mbr::Image& image) {
   }
 }
 
+// Directed lazy depth 2 inputs, each with the position c it is about and whether the depth 2 model
+// defers there. The words are those of word_list().
+struct LazyCase {
+  std::string name;
+  std::string data;
+  size_t c;
+  bool defers;
+};
+
+std::vector<LazyCase> lazy_cases() {
+  return {
+      {"lazy margin 1", "xycoQ1xycolor =", 6, false},
+      {"lazy margin 1 prefix", "xy<bQ1xy<body>=", 6, false},
+      {"lazy margin 2", "xycoQ1xycolor: =", 6, true},
+      {"lazy margin 2 prefix", "xy CQ1xy Color =", 6, true},
+      {"lazy tie at c + 1", "xycoQ1ycolZ2xycolor: =", 12, true},
+      {"lazy word loses at c + 2", "xycoQ1Zolor: =abcdefghQ2xycolor: =abcdefgh=", 24, true},
+      {"lazy window at c + 2", "Wcolor abcdefgh1xycoQ2xycolor abcdefgh=", 22, false},
+      {"lazy word and window at c + 2", "Wcolor: abcdefgh1xycoQ2xycolor: abcdefgh=", 23, true},
+      {"lazy chain", "abcdQ1bcdefR2cdefghS3abcdefghijk=", 21, true},
+      {"lazy chain to c + 3", "abX<Q1bX</cQ2abX</color>=", 14, true},
+      {"lazy tie after deferral", "ab</Q1b</coloQ2ab</color>=", 16, false},
+      {"lazy open c + 1, 10 bytes", "xy</descripQ1xy</description>=", 13, true},
+      {"lazy open c + 1, 12 bytes", "xy.addEventLiQ1xy.addEventListener(=", 15, true},
+      {"lazy open c + 1, 14 bytes", "xy.addEventListQ1xy.addEventListener(=", 17, true},
+      {"lazy open c + 1, 16 bytes, margin 1", "xy.addEventListenQ1xy.addEventListener(=", 19, false},
+      {"lazy open c + 1, prefix 3", "xy </addEvQ1xy </addEventListener>\n=", 12, true},
+      {"lazy open c + 1, another distance", "xycoQ1Wycolor: =abcdefZ2xycolor: =abcdefg=", 24, true},
+      {"lazy end after word", "xycoQ1xycolor: ", 6, true},
+      {"lazy end cuts suffix", "xycoQ1xycolor:", 6, false},
+      {"lazy end, c + 2 at N - 4", "xycoQ1xycolo", 6, false},
+      {"lazy end, c + 2 at N - 3", "xycoQ1xycoR", 6, false},
+      {"lazy end, c + 2 at N - 2", "xycoQ1xyco", 6, false},
+  };
+}
+
+// the lazy jobs only test the rule if the depth 2 model defers where each case says
+void require_lazy(const mbr::Image& image) {
+  mbr::EngineOptions options;
+  options.lazy_depth = 2;
+  for (const LazyCase& lazy : lazy_cases()) {
+    const uint8_t* data = reinterpret_cast<const uint8_t*>(lazy.data.data());
+    size_t p = 0;
+    const mbr::Decision* found = nullptr;
+    for (const mbr::Decision& d : mbr::run_engine(data, lazy.data.size(), &image, options)) {
+      if (p == lazy.c) found = &d;
+      p += size_t(d.covered);
+    }
+    bool deferred = found && found->kind == mbr::Decision::Literal;
+    if (!found || deferred != lazy.defers) {
+      std::printf("FAIL: job %s: the depth 2 model %s at %zu\n", lazy.name.c_str(),
+                  !found ? "starts no decision" : deferred ? "defers" : "does not defer", lazy.c);
+      std::exit(1);
+    }
+  }
+}
+
 std::vector<Job> check_jobs(uint32_t seed) {
   std::mt19937 rng(seed);
   std::vector<Job> jobs;
@@ -591,6 +648,19 @@ std::vector<Job> check_jobs(uint32_t seed) {
       default: add("random", test::random_bytes(n, rng())); break;
     }
   }
+
+  // The lazy cases, alone and back to back, with the dictionary on. They go in after the jobs that
+  // the reset test reuses and draw nothing from rng, so the other jobs stay as they were. The
+  // held-output test needs its two unchanged, because it hangs when the first one's frames outgrow
+  // the engine's output buffer.
+  std::vector<Job> lazy_jobs;
+  std::string cases;
+  for (const LazyCase& lazy : lazy_cases()) {
+    lazy_jobs.push_back(Job{lazy.name, std::vector<uint8_t>(lazy.data.begin(), lazy.data.end())});
+    cases += lazy.data;
+  }
+  lazy_jobs.push_back(Job{"lazy cases", std::vector<uint8_t>(cases.begin(), cases.end())});
+  jobs.insert(jobs.begin() + 36, lazy_jobs.begin(), lazy_jobs.end());
   return jobs;
 }
 
@@ -614,6 +684,7 @@ int check(uint32_t seed) {
   std::vector<Job> jobs = check_jobs(seed);
   for (const Job& job : jobs)
     if (job.name == "distance 8096") require_distance(job, 8096, bench.image());
+  require_lazy(bench.image());
   size_t bytes = 0;
   std::vector<Profile> profiles;
   for (size_t i = 0; i < jobs.size(); i++) {
