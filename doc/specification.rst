@@ -489,33 +489,48 @@ At *D* = 2 a deferral at *c* goes on in one of two ways:
   *c* + 3, as above. This holds whether or not the dictionary option at
   *c* + 2 beats *B*\ (*c*) by more than 1 too.
 * When only the dictionary option at *c* + 2 beats *B*\ (*c*) by more
-  than 1, the step at *c* + 1 weighs *B*\ (*c* + 1) in full. It emits
-  *b*\ [*c* + 1] when *B*\ (*c* + 1) is absent or *B*\ (*c* + 2), now
-  in full, beats it, or the dictionary option at *c* + 3 beats it by more
-  than 1.
+  than 1, the step at *c* + 1 emits *b*\ [*c* + 1] as well, because that
+  option also beats *B*\ (*c* + 1) by more than 1. *B*\ (*c* + 2) is
+  then weighed in full at *c* + 2.
 
-Why the window option at *c* + 2 is not weighed, with the model's command
-bytes on the evaluation and holdout parts (``make corpus-runs``, which
-prints the three rows):
+Depth 2 therefore defers over two positions for dictionary copies and over
+one for window copies. With the dictionary off it gives exactly the
+commands of depth 1. Model command bytes over every response of each part
+(``make corpus-runs`` at cf75886, which prints the three rules):
 
 .. list-table::
    :header-rows: 1
 
    * - Rule
-     - Effect against depth 1
-     - Engine cost
+     - Evaluation, dictionary on
+     - Holdout, dictionary on
+     - Engine cost, evaluation mix
+   * - Depth 1
+     - 5,268,633
+     - 4,978,068
+     - 1.240 cycles per byte
    * - Depth 2 as above
-     - never more command bytes than depth 1 on either part
-     - no window length at *c* + 2, so no extension for it
-   * - Every option at *c* + 2, beaten strictly (the rule before release
-       1.1, ``--lazy-full`` in the model)
-     - 0.06% (evaluation) and 0.15% (holdout) more command bytes
-     - every window length at *c* + 2 is found before a copy at *c* is
-       decided: 1.334 cycles per byte on the evaluation mix, over the bar
-       of 1.25 (Rate bounds)
+     - 5,266,336 (−0.04%)
+     - 4,977,516 (−0.01%)
+     - as depth 1, since *c* + 2 needs no window length
+   * - Every option at *c* + 2, beaten strictly (``--lazy-full`` in the
+       model)
+     - 5,271,879 (+0.06%)
+     - 4,985,361 (+0.15%)
+     - 1.334 cycles per byte, because every window length at *c* + 2 is
+       found before a copy at *c* is decided
+
+The totals fall at depth 2, while some responses grow (137 of 1,008 in
+the evaluation part and 85 of 1,008 in the holdout part). Window options at
+*c* + 2 judged on the first 7 bytes that the front compares, which needs
+no extension either, gave more command bytes than depth 1 on the holdout
+part at margins 0 to 2 and weighed no window option at margins of 3 or
+more (a model copy with the cap and margin set from the environment, run
+on both parts at eeea401 and not committed). The engine costs are from
+``make engine-rate`` at d6e9f0e, and at a6f3a01 for the full rule.
 
 The model (``lazy_depth``) and the engine (``LAZY_DEPTH``) take depth 1 or
-2; the model alone takes depth 0 and the full rule. Release 1.0 shipped
+2, and the model alone takes depth 0 and the full rule. Release 1.0 shipped
 depth 1, and release 1.1 ships depth 2.
 
 Flash map and image
