@@ -620,8 +620,8 @@ Verification
        D input of one
    * - ``make dispatch-engine-test``
      - ``engine_tb.cpp`` with real ``match_engine`` instances, 1 and 2
-       engines, at lazy depth 1 or at ``DISPATCH_LAZY_DEPTH`` (built in
-       ``build/dispatch/lazy2`` for depth 2), with the model at the same
+       engines, at lazy depth 2 or at ``DISPATCH_LAZY_DEPTH`` (built in
+       ``build/dispatch/lazy1`` for depth 1), with the model at the same
        depth
    * - ``make dispatch-same-ports``
      - the unit testbench on the sources of ``rtl/`` at ``DISPATCH_BASE``

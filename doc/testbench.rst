@@ -689,15 +689,20 @@ relax on a build with fewer than eight engines. ``--corpus DIR`` points the
 rate tests at the generated corpus, which ``make tb-long`` passes, and
 ``--all-checks`` logs every failed check instead of the first twenty.
 
-The engines run at lazy depth 1 unless ``TB_LAZY_DEPTH`` says otherwise.
-``make tb-short TB_LAZY_DEPTH=2`` builds the card with ``-GLAZY_DEPTH=2``
-and the harness and ``tb_selftest`` with ``-DTB_LAZY_DEPTH=2``, and runs the
-self-tests and the short set on them. Every build at depth 2 is kept in
-``build/tb-lazy2`` (logs in ``build/tb-lazy2/logs``), so it never replaces
-the depth 1 build in ``build/tb``. The variable applies in the same way to
-``tb-build``, ``tb-long``, ``tb-coverage`` and ``tb-xcheck``, and any value
-other than 1 or 2 stops make. Each boot log names the model's depth
-(``model at lazy depth 2``).
+The engines run at lazy depth 2, the shipped depth, unless
+``TB_LAZY_DEPTH`` says otherwise. ``make tb-short TB_LAZY_DEPTH=1`` builds
+the card with ``-GLAZY_DEPTH=1`` and the harness and ``tb_selftest`` with
+``-DTB_LAZY_DEPTH=1``, and runs the self-tests and the short set on them.
+Every build at depth 1 is kept in ``build/tb-lazy1`` (logs in
+``build/tb-lazy1/logs``), so it never replaces the depth 2 build in
+``build/tb``. The variable applies in the same way to ``tb-build``,
+``tb-long``, ``tb-coverage`` and ``tb-xcheck``, and any value other than 1
+or 2 stops make. Each boot log names the model's depth (``model at lazy
+depth 2``).
+
+The runs below at cd92710 are of the depth-2 rule before release 1.1,
+which weighed every option at *c* + 2 and kept depth 1 as the default and
+depth 2 in ``build/tb-lazy2``.
 
 At cd92710 ``make tb-short TB_LAZY_DEPTH=2`` passes 55 of 55 and the
 self-tests 14 of 14, and ``make tb-xcheck TB_LAZY_DEPTH=2`` passes with
