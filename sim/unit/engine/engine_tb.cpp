@@ -611,6 +611,25 @@ Profile random_profile(std::mt19937& rng) {
   return p;
 }
 
+// The held pair is the last one from jobs.size() - 4 down whose frames fit the frame buffer's
+// 2,040 bytes together. A larger pair fills the buffer, the engine stops taking input, and the
+// second job never ends while the output is held.
+size_t held_pair(const std::vector<Job>& jobs, const mbr::Image& image) {
+  mbr::EngineOptions options;
+  options.lazy_depth = model_lazy_depth;
+  auto buffered = [&](const Job& job) {
+    options.dict_off = job.dict_off;
+    size_t bytes = 0;
+    for (const std::vector<uint8_t>& f : mbr::compress_job(job.data.data(), job.data.size(), &image, options, job.status))
+      bytes += f.size() + f.size() % 2;
+    return bytes;
+  };
+  for (size_t i = jobs.size() - 3; i-- > 0;)
+    if (buffered(jobs[i]) + buffered(jobs[i + 1]) <= 2040) return i;
+  std::printf("FAIL: no two jobs whose frames fit the frame buffer together\n");
+  std::exit(1);
+}
+
 int check(uint32_t seed) {
   Bench bench(seed, true);
   std::mt19937 rng(seed ^ 0x5A5A5A5Au);
@@ -637,7 +656,8 @@ int check(uint32_t seed) {
   StreamOptions held;
   held.hold_output = true;
   uint64_t before = bench.overlaps();
-  std::vector<Timing> t = bench.stream({jobs[jobs.size() - 4], jobs[jobs.size() - 3]}, {Profile(), Profile()}, held);
+  size_t pair = held_pair(jobs, bench.image());
+  std::vector<Timing> t = bench.stream({jobs[pair], jobs[pair + 1]}, {Profile(), Profile()}, held);
   if (bench.overlaps() != before + 1 || t[1].start >= t[0].output_done) {
     std::printf("FAIL: the second job did not start while the first one's frames waited\n");
     return 1;
