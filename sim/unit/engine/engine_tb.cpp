@@ -542,6 +542,21 @@ std::vector<uint8_t> distant_repeat(size_t distance, uint32_t seed) {
   return v;
 }
 
+// blocks of dictionary words, each repeated, so that long copies pass positions with verify requests
+std::vector<uint8_t> repeated_words(size_t n, uint32_t seed) {
+  std::mt19937 rng(seed);
+  std::vector<std::string> words = word_list();
+  std::vector<uint8_t> v;
+  while (v.size() < n) {
+    std::string block;
+    size_t length = 40 + rng() % 80;
+    while (block.size() < length) block += words[rng() % words.size()] + " ";
+    for (uint32_t r = 0, repeats = 2 + rng() % 5; r < repeats; r++) v.insert(v.end(), block.begin(), block.end());
+  }
+  v.resize(n);
+  return v;
+}
+
 // the distance jobs only test the limit if the model copies from exactly that far back
 void require_distance(const Job& job, int distance, const mbr::Image& image) {
   mbr::EngineOptions options;
@@ -650,6 +665,19 @@ int check(uint32_t seed) {
     bytes += jobs[i].data.size();
   }
   bench.stream(jobs, profiles, StreamOptions());
+  bench.check_counters();
+
+  // Results return 200 to 300 cycles after their requests, by when the cursor has run more than
+  // 127 past some dropped positions whose results are still out.
+  std::vector<Job> late(3);
+  for (size_t k = 0; k < late.size(); k++) {
+    late[k].name = "late results";
+    late[k].data = repeated_words(8000, seed + 21 + uint32_t(k));
+  }
+  Profile late_profile;
+  late_profile.delay_min = 200;
+  late_profile.delay_max = 300;
+  bench.stream(late, std::vector<Profile>(late.size(), late_profile), StreamOptions());
   bench.check_counters();
 
   // the second job runs and ends while every frame of the first waits
