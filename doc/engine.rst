@@ -151,11 +151,18 @@ engine. They leave without costing the decision a cycle each.
   passed, and otherwise as many as the cursor is ahead of the head. A
   result is matched to its position by the low 8 bits of ``vr_pos``, and a
   result for a position the cursor has passed is thrown away at the head of
-  the result queue.
+  the result queue, which the low 10 bits of ``vr_pos`` tell.
 * At the head of the record queue a passed record is dropped, and every
   queued record with it once the newest queued record is passed.
 
 Positions near the cursor differ by less than 128, so 8 bits compare them.
+A returning result can lie further back. The cursor runs at most
+32 + *t* past a position *t* cycles after its request, and a passed result
+waits at most 32 cycles behind other passed results before it reaches the
+head. With 10 bits a result is found passed for round trips up to 440
+cycles. With 8 bits the limit would be about 60 cycles, below the 79
+measured at worst (:doc:`dictionary`), and a passed result read as one
+ahead of the cursor would stay at the head and stop the engine.
 These checks use the cursor of the cycle before, which only finds a passed
 position a cycle later. The decision pulls the passed records that are
 already in its staging register and slots one a cycle.
@@ -230,7 +237,7 @@ Queues
        their own, head register
    * - result
      - 33
-     - 38
+     - 40
      - LUT RAM, head register
    * - record
      - 8
@@ -270,7 +277,7 @@ gate level (wrong frames from cycle 677 of seed 1), while the same netlist
 with that memory in LUT RAM passed with every frame equal to the model. It
 is LUT RAM since commit b1aec05.
 The result queue would save fewer cells, because its checks and merge use
-18 of its 38 bits at the head, so it stays in LUT RAM. The resolver's
+20 of its 40 bits at the head, so it stays in LUT RAM. The resolver's
 checks (passed position, passed result, equal tags) are registered from
 the tags the two heads will hold in the next cycle and from the cursor that
 becomes the late cursor, so no subtraction lies between a head register and

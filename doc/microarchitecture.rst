@@ -335,8 +335,9 @@ Dictionary ports
 
 An engine must have room for every result it has asked for, because results
 cannot be held back. The engine matches a result to its position by the low
-8 bits of ``vr_pos`` and drops results of positions that a copy has passed,
-so every dictionary model of a testbench must return ``vr_pos``.
+8 bits of ``vr_pos`` and finds results of positions that a copy has passed
+by the low 10 bits, so every dictionary model of a testbench must return
+``vr_pos``.
 
 Dictionary installation
 -----------------------

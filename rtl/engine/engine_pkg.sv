@@ -17,7 +17,7 @@ package engine_pkg;
 
   // verify result as it returns from the dictionary
   typedef struct packed {
-    logic [7:0]  tag;
+    logic [9:0]  tag;
     logic        pass;
     logic [2:0]  prefix;
     logic [5:0]  covered;

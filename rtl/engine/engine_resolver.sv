@@ -4,7 +4,7 @@ module engine_resolver
   input  logic       eng_clk,
   input  logic       clear,
   input  logic [7:0] cursor,
-  input  logic [7:0] cursor_next,
+  input  logic [9:0] cursor_next,
 
   input  logic       position_valid,
   input  position_t  position,
@@ -18,7 +18,7 @@ module engine_resolver
   input  logic      result_valid,
   input  result_t   result,
   input  logic      result_loading,
-  input  logic [7:0] result_next_tag,
+  input  logic [9:0] result_next_tag,
   output logic      result_take,
 
   output logic      record_push,
@@ -39,7 +39,9 @@ module engine_resolver
 
   // Positions the cursor has passed leave the queue at once, as many as are queued, and the results
   // of those that asked for one are thrown away as they reach the head. A result is matched to its
-  // position by the low bits of the position.
+  // position by the low bits of the position. The passed check on a result takes ten bits, because
+  // the cursor can run more than 127 past a dropped position before its result returns, and in eight
+  // bits that result would look ahead and block the queue.
   logic [7:0] passed;
   logic       passed_ahead;
   logic       result_behind;
@@ -48,33 +50,45 @@ module engine_resolver
   logic       result_stale;
   logic       result_ready;
 
+  // the sign of value - base in ten bits, as trails does in eight
+  function automatic logic trails_far(logic [9:0] value, logic [9:0] base);
+    logic below;
+    below = 1'b0;
+    for (int i = 0; i < 9; i++)
+      if (value[i] != base[i]) below = base[i];
+    return value[9] ^ base[9] ^ below;
+  endfunction
+
   // The checks are registered from the tags the heads will hold and from the next late cursor, so
   // the subtractions stay off the path from the heads to the takes.
   logic [7:0] position_tag_next;
-  logic [7:0] result_tag_next;
+  logic [9:0] result_tag_next;
   logic [7:0] passed_next;
 
   assign position_tag_next = position_loading ? position_next_tag : position.tag;
   assign result_tag_next   = result_loading ? result_next_tag : result.tag;
-  assign passed_next       = cursor_next - position_tag_next;
+  assign passed_next       = cursor_next[7:0] - position_tag_next;
 
   always_ff @(posedge eng_clk) begin
     passed        <= passed_next;
     passed_ahead  <= !passed_next[7] && passed_next != '0;
-    result_behind <= trails(result_tag_next, cursor_next);
-    tags_equal    <= result_tag_next == position_tag_next;
+    result_behind <= trails_far(result_tag_next, cursor_next);
+    tags_equal    <= result_tag_next[7:0] == position_tag_next;
   end
 
   assign stale         = position_valid && passed_ahead;
   assign position_drop = !stale ? 6'd0 : positions_passed ? position_count : passed[5:0];
   assign result_stale  = result_valid && result_behind;
-  assign result_ready  = result_valid && tags_equal;
+  assign result_ready  = result_valid && tags_equal && !result_behind;
 
   // synthesis translate_off
+  logic [9:0] cursor_far;
+  always_ff @(posedge eng_clk) cursor_far <= cursor_next;
+
   always_ff @(posedge eng_clk)
     if (!clear && ((position_valid && passed != cursor - position.tag) ||
-                   (result_valid && result_behind != (8'(result.tag - cursor) > 8'd127)) ||
-                   (position_valid && result_valid && tags_equal != (result.tag == position.tag))))
+                   (result_valid && result_behind != (10'(result.tag - cursor_far) > 10'd511)) ||
+                   (position_valid && result_valid && tags_equal != (result.tag[7:0] == position.tag))))
       $fatal(1, "%m: registered head checks differ from the heads");
   // synthesis translate_on
 

@@ -723,7 +723,7 @@ module match_engine
   logic       result_empty;
   logic       result_full;
 
-  assign result_new = '{tag: vr_pos[7:0], pass: vr_pass, prefix: vr_prefix, covered: vr_cover, xform: vr_xform,
+  assign result_new = '{tag: vr_pos[9:0], pass: vr_pass, prefix: vr_prefix, covered: vr_cover, xform: vr_xform,
                         word_length: vr_len, word_number: vr_num};
 
   logic    result_loading;
@@ -761,7 +761,7 @@ module match_engine
 
   engine_resolver resolver (
     .eng_clk, .clear(clear_resolver),
-    .cursor(cursor_late), .cursor_next(cursor[7:0]),
+    .cursor(cursor_late), .cursor_next(cursor[9:0]),
     .position_valid(!position_empty), .position(position_head), .position_loading,
     .position_next_tag(position_next[POSITION_CHECKED-1 -: 8]), .position_count(queued_positions),
     .positions_passed,
@@ -970,7 +970,7 @@ module match_engine
     end
 
   logic unused;
-  assign unused = &{1'b0, vr_pos[15:8], position_full, result_full, a_start[0], b_start[0],
+  assign unused = &{1'b0, vr_pos[15:10], position_full, result_full, a_start[0], b_start[0],
                     position_next[0], result_next};
 
 endmodule
