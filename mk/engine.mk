@@ -35,6 +35,8 @@ engine-test: $(ENGINE_DIR)/lazy1/engine_tb $(ENGINE_DIR)/lazy2/engine_tb
 	$(ENGINE_DIR)/lazy1/engine_tb --check --seed 1 +verilator+rand+reset+2 +verilator+seed+1
 	$(ENGINE_DIR)/lazy1/engine_tb --check --seed 2 +verilator+rand+reset+2 +verilator+seed+2
 	$(ENGINE_DIR)/lazy2/engine_tb --check --seed 3 +verilator+rand+reset+2 +verilator+seed+3
+	$(ENGINE_DIR)/lazy1/engine_tb --check --seed 9 +verilator+rand+reset+2 +verilator+seed+9
+	$(ENGINE_DIR)/lazy2/engine_tb --check --seed 14 +verilator+rand+reset+2 +verilator+seed+14
 	@# the comparison must catch an engine that decides differently from the model
 	@if $(ENGINE_DIR)/lazy1/engine_tb --check --seed 1 --model-lazy 2 > $(ENGINE_DIR)/negative.log; then \
 	  echo "engine-test: lazy depth 1 passed against the depth 2 model"; exit 1; \
