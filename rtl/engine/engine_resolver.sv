@@ -45,7 +45,7 @@ module engine_resolver
   logic [7:0] passed;
   logic       passed_ahead;
   logic       result_behind;
-  logic       tags_equal;
+  logic       tags_match;
   logic       stale;
   logic       result_stale;
   logic       result_ready;
@@ -64,22 +64,26 @@ module engine_resolver
   logic [7:0] position_tag_next;
   logic [9:0] result_tag_next;
   logic [7:0] passed_next;
+  logic       result_behind_next;
 
   assign position_tag_next = position_loading ? position_next_tag : position.tag;
   assign result_tag_next   = result_loading ? result_next_tag : result.tag;
   assign passed_next       = cursor_next[7:0] - position_tag_next;
 
+  // a passed result matches no position, so that it is never taken as the answer of one 256 further on
+  assign result_behind_next = trails_far(result_tag_next, cursor_next);
+
   always_ff @(posedge eng_clk) begin
     passed        <= passed_next;
     passed_ahead  <= !passed_next[7] && passed_next != '0;
-    result_behind <= trails_far(result_tag_next, cursor_next);
-    tags_equal    <= result_tag_next[7:0] == position_tag_next;
+    result_behind <= result_behind_next;
+    tags_match    <= result_tag_next[7:0] == position_tag_next && !result_behind_next;
   end
 
   assign stale         = position_valid && passed_ahead;
   assign position_drop = !stale ? 6'd0 : positions_passed ? position_count : passed[5:0];
   assign result_stale  = result_valid && result_behind;
-  assign result_ready  = result_valid && tags_equal && !result_behind;
+  assign result_ready  = result_valid && tags_match;
 
   // synthesis translate_off
   logic [9:0] cursor_far;
@@ -88,7 +92,8 @@ module engine_resolver
   always_ff @(posedge eng_clk)
     if (!clear && ((position_valid && passed != cursor - position.tag) ||
                    (result_valid && result_behind != (10'(result.tag - cursor_far) > 10'd511)) ||
-                   (position_valid && result_valid && tags_equal != (result.tag[7:0] == position.tag))))
+                   (position_valid && result_valid &&
+                    tags_match != (result.tag[7:0] == position.tag && 10'(result.tag - cursor_far) <= 10'd511))))
       $fatal(1, "%m: registered head checks differ from the heads");
   // synthesis translate_on
 
