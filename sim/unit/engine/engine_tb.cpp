@@ -542,6 +542,21 @@ std::vector<uint8_t> distant_repeat(size_t distance, uint32_t seed) {
   return v;
 }
 
+// blocks of dictionary words, each repeated, so that long copies pass positions with verify requests
+std::vector<uint8_t> repeated_words(size_t n, uint32_t seed) {
+  std::mt19937 rng(seed);
+  std::vector<std::string> words = word_list();
+  std::vector<uint8_t> v;
+  while (v.size() < n) {
+    std::string block;
+    size_t length = 40 + rng() % 80;
+    while (block.size() < length) block += words[rng() % words.size()] + " ";
+    for (uint32_t r = 0, repeats = 2 + rng() % 5; r < repeats; r++) v.insert(v.end(), block.begin(), block.end());
+  }
+  v.resize(n);
+  return v;
+}
+
 // the distance jobs only test the limit if the model copies from exactly that far back
 void require_distance(const Job& job, int distance, const mbr::Image& image) {
   mbr::EngineOptions options;
@@ -681,6 +696,25 @@ Profile random_profile(std::mt19937& rng) {
   return p;
 }
 
+// The held pair is the last one from jobs.size() - 4 down whose frames fit the frame buffer's
+// 2,040 bytes together. A larger pair fills the buffer, the engine stops taking input, and the
+// second job never ends while the output is held.
+size_t held_pair(const std::vector<Job>& jobs, const mbr::Image& image) {
+  mbr::EngineOptions options;
+  options.lazy_depth = model_lazy_depth;
+  auto buffered = [&](const Job& job) {
+    options.dict_off = job.dict_off;
+    size_t bytes = 0;
+    for (const std::vector<uint8_t>& f : mbr::compress_job(job.data.data(), job.data.size(), &image, options, job.status))
+      bytes += f.size() + f.size() % 2;
+    return bytes;
+  };
+  for (size_t i = jobs.size() - 3; i-- > 0;)
+    if (buffered(jobs[i]) + buffered(jobs[i + 1]) <= 2040) return i;
+  std::printf("FAIL: no two jobs whose frames fit the frame buffer together\n");
+  std::exit(1);
+}
+
 int check(uint32_t seed) {
   Bench bench(seed, true);
   std::mt19937 rng(seed ^ 0x5A5A5A5Au);
@@ -704,11 +738,25 @@ int check(uint32_t seed) {
   bench.stream(jobs, profiles, StreamOptions());
   bench.check_counters();
 
+  // Results return 200 to 300 cycles after their requests, by when the cursor has run more than
+  // 127 past some dropped positions whose results are still out.
+  std::vector<Job> late(3);
+  for (size_t k = 0; k < late.size(); k++) {
+    late[k].name = "late results";
+    late[k].data = repeated_words(8000, seed + 21 + uint32_t(k));
+  }
+  Profile late_profile;
+  late_profile.delay_min = 200;
+  late_profile.delay_max = 300;
+  bench.stream(late, std::vector<Profile>(late.size(), late_profile), StreamOptions());
+  bench.check_counters();
+
   // the second job runs and ends while every frame of the first waits
   StreamOptions held;
   held.hold_output = true;
   uint64_t before = bench.overlaps();
-  std::vector<Timing> t = bench.stream({jobs[jobs.size() - 4], jobs[jobs.size() - 3]}, {Profile(), Profile()}, held);
+  size_t pair = held_pair(jobs, bench.image());
+  std::vector<Timing> t = bench.stream({jobs[pair], jobs[pair + 1]}, {Profile(), Profile()}, held);
   if (bench.overlaps() != before + 1 || t[1].start >= t[0].output_done) {
     std::printf("FAIL: the second job did not start while the first one's frames waited\n");
     return 1;
