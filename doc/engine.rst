@@ -406,7 +406,7 @@ netlist at both depths: no net but ``eng_clk`` may drive more than 192
 clock enables and resets, and no flip-flop more than 96. The widest nets
 left are two enables formed in logic, the resolver's take (175 flip-flops,
 its recent positions and starts) and the decision's shift of the slots (109
-at *D* = 1, 168 at *D* = 2).
+at both depths, ``make engine-fanout`` at c68b35e).
 
 Head-table clear
 ----------------

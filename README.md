@@ -62,7 +62,7 @@ Other targets:
 | `make tb-long` | full-length top-level runs |
 | `make tb-coverage` | line coverage of the short top-level set |
 | `make tb-xcheck` | four-state Icarus run of the top level after reset |
-| `make tb-short TB_LAZY_DEPTH=2`, `make dispatch-engine-test DISPATCH_LAZY_DEPTH=2` | the short top-level set and the dispatcher's engine bench with the engines and the model at lazy depth 2 |
+| `make tb-short TB_LAZY_DEPTH=1`, `make dispatch-engine-test DISPATCH_LAZY_DEPTH=1` | the short top-level set and the dispatcher's engine bench with the engines and the model at lazy depth 1, the depth of release 1.0 |
 | `make flow-image` | the flat eight-engine image that place and route takes |
 | `make flow-image-check` | every synchronizer of the hierarchical netlist still in the flat image |
 | `python3 flow/heat_units.py PLACED HEATMAP` | a router2 heat map (`--router2-heatmap`) shared out to the units by their cells |
@@ -379,8 +379,8 @@ Design weaknesses
     where they were caught on the first; `input_not_gated` is caught on the
     first again since 04806a6.
 31. The engine's resolver take (175 flip-flops) and the decision's slot
-    shift (109, 168 at lazy depth 2) are enables built in logic, without
-    register copies (`make engine-fanout`).
+    shift (109 at both lazy depths) are enables built in logic, without
+    register copies (`make engine-fanout` at c68b35e).
 32. Signals that carry no meaning outside their valid now hold other
     values there: the dispatcher's `in_data` and `in_end` follow the source
     lane's queue while `in_valid` is low, and the verifier's result fields
