@@ -424,6 +424,36 @@ Hand-off and board
     machine without rumur `make model` fails, as it did once at a6f3a01
     (`runs/release.md`).
 
+Release 1.1
+
+42. The depth-2 rule weighs only the dictionary option at *c* + 2, so it
+    defers over two positions for dictionary copies and over one for
+    window copies, and with the dictionary off it gives exactly the
+    commands of depth 1. The requirements ask for two deferred positions.
+    The rule that weighs every option at *c* + 2 gave 0.06% and 0.15% more
+    command bytes than depth 1 and cost 1.334 cycles per byte
+    (`runs/depth2.md`). The narrowing needs the consent of the
+    requirements' owner, which is not recorded.
+43. Depth 2 saves little: 0.04% (evaluation) and 0.01% (holdout) of the
+    command bytes of depth 1 in total (`make corpus-runs` at cf75886),
+    while 137 and 85 of the 1,008 responses of each part grow (per-response
+    `mbr-stats` at bd4b1a0).
+44. No register gives the lazy depth of the image. `ID` reads 0x4D420001
+    at both depths, although the command stream differs with the depth.
+45. The engine finds a passed verify result on 10 bits of its position,
+    which holds while results return within about 440 cycles; the
+    dictionary's latency is measured (at most 79 cycles, `doc/dictionary.rst`)
+    and not bounded by a proof. Release 1.0 (a6f3a01) checks 8 bits, which
+    holds for round trips up to about 60 cycles, so its engines can stop
+    when a result comes back later than that after a long copy; the
+    engine bench hung that way on seeds 19, 23 and 24 (design review
+    finding 50).
+46. `make engine-test` runs the engine bench on six seeds (1, 2 and 9 at
+    depth 1, 3, 4 and 14 at depth 2). An extension started while a
+    decision is known, the fault of design review finding 45, passes
+    seeds 1 to 5 and was caught only on seeds 21, 24, 35 and 36 at bd4b1a0,
+    which the target does not run.
+
 ## Lint waivers
 
 `make top-lint` runs Verilator with `-Wall` and the waiver files
