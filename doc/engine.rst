@@ -507,66 +507,66 @@ position queue, ``verify`` a request held by the dictionary. The program's
    * - evaluation mix
      - under 1 KB
      - 45,044
-     - 1.351
-     - 0.098
-     - 0.059
+     - 1.356
+     - 0.097
+     - 0.057
      - 0.052
-     - 0.053
-     - 0.022
+     - 0.042
+     - 0.041
    * - evaluation mix
      - 1 to 4 KB
      - 229,823
-     - 1.224
+     - 1.228
      - 0.015
-     - 0.017
+     - 0.016
      - 0.080
-     - 0.074
-     - 0.020
+     - 0.060
+     - 0.038
    * - evaluation mix
      - 4 to 64 KB
      - 1,574,321
-     - 1.221
+     - 1.222
      - 0.001
      - 0.001
      - 0.102
-     - 0.098
-     - 0.017
+     - 0.082
+     - 0.035
    * - evaluation mix
      - over 64 KB
      - 861,842
-     - 1.270
+     - 1.269
      - 0.000
      - 0.000
      - 0.128
-     - 0.133
-     - 0.009
+     - 0.121
+     - 0.020
    * - evaluation mix
      - all
      - 2,711,030
-     - 1.239
+     - 1.240
      - 0.003
      - 0.003
      - 0.108
-     - 0.107
-     - 0.015
+     - 0.092
+     - 0.030
    * - markup
      - all
      - 897,678
-     - 1.206
+     - 1.210
      - 0.002
      - 0.003
      - 0.090
-     - 0.083
-     - 0.024
+     - 0.063
+     - 0.048
    * - scripts
      - all
      - 540,645
-     - 1.213
+     - 1.214
      - 0.003
      - 0.004
      - 0.091
-     - 0.099
-     - 0.011
+     - 0.086
+     - 0.027
    * - style sheets
      - all
      - 221,743
@@ -574,26 +574,26 @@ position queue, ``verify`` a request held by the dictionary. The program's
      - 0.003
      - 0.007
      - 0.106
-     - 0.155
-     - 0.009
+     - 0.145
+     - 0.020
    * - JSON
      - all
      - 1,050,964
-     - 1.271
+     - 1.270
      - 0.005
      - 0.002
      - 0.131
-     - 0.120
-     - 0.009
+     - 0.109
+     - 0.019
    * - incompressible
      - all
      - 349,061
-     - 1.006
+     - 1.008
      - 0.002
      - 0.001
      - 0.000
      - 0.001
-     - 0.001
+     - 0.004
 
 .. list-table:: Cycles per byte, *D* = 2
    :header-rows: 1
@@ -610,103 +610,105 @@ position queue, ``verify`` a request held by the dictionary. The program's
    * - evaluation mix
      - under 1 KB
      - 45,044
-     - 1.391
-     - 0.096
-     - 0.062
-     - 0.057
-     - 0.089
-     - 0.019
+     - 1.357
+     - 0.097
+     - 0.056
+     - 0.052
+     - 0.041
+     - 0.042
    * - evaluation mix
      - 1 to 4 KB
      - 229,823
-     - 1.292
+     - 1.228
      - 0.015
-     - 0.018
-     - 0.091
-     - 0.132
-     - 0.018
+     - 0.016
+     - 0.080
+     - 0.060
+     - 0.038
    * - evaluation mix
      - 4 to 64 KB
      - 1,574,321
-     - 1.308
+     - 1.222
      - 0.001
-     - 0.002
-     - 0.118
-     - 0.171
-     - 0.015
+     - 0.001
+     - 0.102
+     - 0.082
+     - 0.035
    * - evaluation mix
      - over 64 KB
      - 861,842
-     - 1.391
+     - 1.269
      - 0.000
      - 0.000
-     - 0.152
-     - 0.231
-     - 0.008
+     - 0.128
+     - 0.121
+     - 0.020
    * - evaluation mix
      - all
      - 2,711,030
-     - 1.335
+     - 1.240
      - 0.003
-     - 0.004
-     - 0.125
-     - 0.186
-     - 0.013
+     - 0.003
+     - 0.108
+     - 0.092
+     - 0.030
    * - markup
      - all
      - 897,678
-     - 1.283
+     - 1.210
      - 0.002
-     - 0.004
-     - 0.102
-     - 0.151
-     - 0.022
+     - 0.003
+     - 0.090
+     - 0.063
+     - 0.048
    * - scripts
      - all
      - 540,645
-     - 1.299
+     - 1.214
      - 0.003
      - 0.004
-     - 0.108
-     - 0.170
-     - 0.011
+     - 0.091
+     - 0.086
+     - 0.027
    * - style sheets
      - all
      - 221,743
-     - 1.394
+     - 1.288
      - 0.003
      - 0.007
-     - 0.125
-     - 0.243
-     - 0.009
+     - 0.107
+     - 0.145
+     - 0.020
    * - JSON
      - all
      - 1,050,964
-     - 1.386
+     - 1.270
      - 0.005
-     - 0.003
-     - 0.154
-     - 0.212
-     - 0.008
+     - 0.002
+     - 0.131
+     - 0.109
+     - 0.019
    * - incompressible
      - all
      - 349,061
-     - 1.006
+     - 1.008
      - 0.002
      - 0.001
      - 0.000
      - 0.001
-     - 0.001
+     - 0.004
 
-The incompressible corpus holds two files under 1 KB of 5 bytes together,
-left out of the tables. At *D* = 1 the evaluation mix, markup, scripts and
-incompressible input meet 1.25 cycles per byte, and style sheets (1.287)
-and JSON (1.271) miss it. At *D* = 2 only incompressible input meets it.
-Where it is missed the decision is the limit, which the ``queue`` column
-shows: style sheets and JSON have the most window lengths to extend, and
-the deeper lazy decision extends up to three slots for each decision. At
-the worst figure, 1.394 cycles per byte, an engine takes 64.6 MB/s, 1.07
-times its share of the load.
+The tables are from ``make release`` at c4a3e51. The incompressible corpus
+holds two files under 1 KB of 5 bytes together, left out of the tables. At
+both depths the evaluation mix (1.240), markup, scripts and incompressible
+input meet 1.25 cycles per byte, and style sheets (1.287 and 1.288) and
+JSON (1.270) miss it. Where it is missed the decision is the limit, which
+the ``queue`` column shows: style sheets and JSON have the most window
+lengths to extend. At the worst figure, 1.288 cycles per byte, an engine
+takes 69.9 MB/s, 1.16 times its share of the load. The depth-2 rule before
+release 1.1, which found the window length at *c* + 2 before each copy,
+cost 1.334 on the mix and 1.394 on style sheets (a6f3a01,
+``runs/depth2.md``).
 
 The same engines before the window, the record queue and the drops above
 (the two-byte output and job overlap already in) cost 1.440 cycles per byte
@@ -719,12 +721,12 @@ works would overlap *F* with the other engine's work, at most 77 cycles a
 job or 0.075 cycles per byte on a 1 KB job and 0.02 on a 4 KB job, and it
 would let the engines share out content that costs more than the mean.
 Over the whole evaluation mix that brings the demand to the mean engine
-cost, 1.239 and 1.335 cycles per byte, rather than the cost of the worst
-content.
+cost, 1.240 cycles per byte at either depth, rather than the cost of the
+worst content.
 
 With the dictionary results 8 cycles after each request, never held back,
-one engine on the inputs of the model's unit tests costs (``engine-test``,
-eight 1 KB jobs or two 16 KB jobs back to back):
+one engine on the inputs of the model's unit tests costs (``engine-test``
+in the CI run of c4a3e51, eight 1 KB jobs or two 16 KB jobs back to back):
 
 .. list-table::
    :header-rows: 1
@@ -737,38 +739,38 @@ eight 1 KB jobs or two 16 KB jobs back to back):
    * - markup
      - 1.333
      - 1.413
-     - 1.411
-     - 1.538
+     - 1.333
+     - 1.412
    * - repetitive
      - 1.204
      - 1.146
-     - 1.284
-     - 1.234
+     - 1.204
+     - 1.146
    * - random
      - 1.064
      - 1.005
-     - 1.065
+     - 1.064
      - 1.005
    * - hex pairs
      - 1.212
      - 1.043
-     - 1.321
-     - 1.217
+     - 1.212
+     - 1.043
    * - far tokens
      - 1.065
      - 1.008
-     - 1.066
+     - 1.065
      - 1.008
    * - all ten
      - 1.134
      -
-     - 1.206
+     - 1.133
      -
 
 Implementation
 --------------
 
-Out of context at 6f7b37e, placed and routed at 120 MHz (``engine-ooc``),
+Out of context in ``make release`` at c4a3e51, placed and routed at 120 MHz (``engine-ooc``),
 synthesis with ``-nowidelut`` and without ``-cmp2softlogic`` (:doc:`testbench`).
 ``engine-area`` synthesizes with the hierarchy kept, as the whole-design
 synthesis does, and ``engine-ooc`` flattens the engine first. LUT4
@@ -782,20 +784,20 @@ equivalents count a CCU2C as two and a TRELLIS_DPR16X4 as four.
      - *D* = 2
      - Budget
    * - LUT4 equivalents, hierarchy kept (``engine-area``)
-     - 2,891
-     - 2,963
-     - 3,000, and a tenth more for *D* = 2
+     - 2,955
+     - 2,964
+     - 3,000, and at *D* = 2 a tenth more than *D* = 1
    * - LUT4 equivalents, flattened (``engine-ooc``)
-     - 2,819
-     - 2,923
+     - 2,885
+     - 2,884
      -
    * - logic cells (TRELLIS_COMB, placed)
-     - 3,179
-     - 3,283
+     - 3,245
+     - 3,248
      - none, printed for information
    * - flip-flops (placed)
-     - 2,227
-     - 2,315
+     - 2,255
+     - 2,265
      -
    * - LUT RAM cells (TRELLIS_DPR16X4)
      - 71
@@ -810,9 +812,11 @@ equivalents count a CCU2C as two and a TRELLIS_DPR16X4 as four.
      - 6
      - 10
    * - ``eng_clk``, seeds 1 to 4
-     - 130.50, 128.87, 131.20, 129.23 MHz
-     - 127.42, 125.38, 126.61, 129.65 MHz
+     - 129.08, 131.39, 130.45, 130.53 MHz
+     - 128.50, 126.55, 130.43, 130.04 MHz
      - 120 MHz
+
+The blocks below are from ``engine-area`` at 6f7b37e.
 
 .. list-table:: Blocks at *D* = 1 (``engine-area``)
    :header-rows: 1
