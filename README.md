@@ -11,7 +11,9 @@ flash loader.
 
 This release is the eight-engine build: four ports, the dispatcher, eight
 match engines with four transform verifiers, the dictionary store, the
-flash loader and the control unit. `montero_top` takes the engine count as
+flash loader and the control unit. Release 1.1 builds the engines at lazy
+depth 2 (`LAZY_DEPTH`, the specification's Decision section), and depth 1,
+the depth of release 1.0, stays a build setting. `montero_top` takes the engine count as
 a parameter (`ENGINES`, 8 by default), and the one-engine build is a usable
 product and a test configuration.
 
@@ -143,15 +145,14 @@ records in `runs/` name the commit of each run.
 
 ### Open
 
-The engine misses its rate of 1.25 cycles per byte on style sheets, JSON
-and at lazy depth 2 (item 4), and the dictionary gain misses the 10% bar
-on the holdout corpus (item 16); `make release` lists both. The whole
-design is over its LUT and EBR budgets in several units (item 2), and the
-board-facing figures of the hand-off are assumed (items 17 and 35 to 40).
-Lazy depth 2, the configuration after release 1.0, is byte-exact with
-the model in the engine, dispatcher and short top-level tests, but gives
-more command bytes than depth 1, misses the rate of 1.25 cycles per byte
-and has not been placed (`runs/depth2.md`, design review rows 39 to 47).
+The engine misses its rate of 1.25 cycles per byte on style sheets and
+JSON at both depths (item 4), and the dictionary gain misses the 10% bar
+on the holdout corpus (item 16); `make release` lists both. The depth-2
+rule defers over two positions for dictionary copies and one for window
+copies, which needs the consent of the requirements' owner (item 42). The
+whole design is over its LUT and EBR budgets in several units (item 2),
+and the board-facing figures of the hand-off are assumed (items 17 and 35
+to 40).
 
 ## Known issues
 
