@@ -202,18 +202,21 @@ Timing and resources
    its netlist had the `-cmp2softlogic` fault (item 11), and its seed 2
    placement did not route with router1 (1,939 arcs left after 286,000
    iterations) or router2 (about 900 overused wires after 41 iterations).
-4. The engine costs 1.240 cycles per byte on the evaluation mix at lazy
-   depth 1 (`make engine-rate` at 9953a52, and the same at a6f3a01), inside the bar of 1.25, but
-   1.287 on style sheets, 1.270 on JSON and 1.356 on responses under 1 KB,
-   and 1.334 on the mix at lazy depth 2 (1.394 on style sheets). The
-   decision stage is the limit. A lane that hands its next job to a second
-   engine was not built.
+4. The engine costs 1.240 cycles per byte on the evaluation mix at both
+   lazy depths (`make engine-rate` at c4a3e51), inside the bar of 1.25,
+   but 1.287 and 1.288 on style sheets, 1.270 on JSON and 1.356 and 1.357
+   on responses under 1 KB at depths 1 and 2. The depth-2 rule of release
+   1.0 cost 1.334 on the mix (a6f3a01). The decision stage is the limit. A
+   lane that hands its next job to a second engine was not built.
 5. `make engine-ooc` checks the engine in LUT4 with the hierarchy kept,
-   the measure of the per-unit synthesis table, and passes at a6f3a01:
-   2,960 LUT4 against 3,000 at lazy depth 1 and 3,049 against 3,300 at
-   depth 2, every seed above 120 MHz (worst 126.94 and 125.82 MHz), 7 EBR.
-   The packed figure is printed beside it as information: 3,214 and 3,296
-   logic cells, over 3,000 at both depths. Depth 1 has 40 LUT4 left. The
+   the measure of the per-unit synthesis table, and passes at c4a3e51:
+   2,955 LUT4 against 3,000 at lazy depth 1 and 2,964 at depth 2, 1.003
+   times depth 1 against the limit of 1.10 (the check fails at 0.9), every
+   seed above 120 MHz (worst 129.08 and 126.55 MHz), 7 EBR. The packed
+   figure is printed beside it as information: 3,245 and 3,248 logic
+   cells, over 3,000 at both depths. Depth 2 has 36 LUT4 left under 3,000,
+   and the eight engines take 23,656 of 24,000 in `make flow-synth` at
+   c4a3e51. The
    port out of context (`make port-ooc` at a6f3a01) reaches 189.32 MHz on
    `tx_clk` at worst against 167, since the transmit FIFO's block RAM
    output ends in its own output register. A seed of `make dict-ooc` stops
@@ -294,13 +297,11 @@ Verification
     offsets and generations do not wrap, crossings are atomic). The
     job-table model has no lanes, ports or lane events (design review
     finding 31).
-16. The dictionary gain on responses under 4 KB is 14.41% on the evaluation
-    part and 3.98% on the holdout part at lazy depth 1 (14.49% and 3.97% at
-    depth 2), whose templates the word list never saw. The holdout misses
-    the 10% bar at both depths. Lazy depth 2 gives more command bytes than
-    depth 1 on both parts (+0.06% evaluation, +0.15% holdout, dictionary
-    on; `runs/model-compression.md`); why was not found. `make corpus-runs`
-    fails on both, and `make corpus-ci` prints both misses without
+16. The dictionary gain on responses under 4 KB is 14.55% on the evaluation
+    part and 3.98% on the holdout part at lazy depth 2 (14.41% and 3.98% at
+    depth 1), whose templates the word list never saw (`make corpus-runs`
+    at cf75886 and c4a3e51). The holdout misses the 10% bar at both depths;
+    `make corpus-runs` fails on it, and `make corpus-ci` prints it without
     failing.
 17. The ECP5 sysIO setup and hold figures in `doc/timing.rst` could not be
     checked against the data sheet. The RGMII transmit margin is 0.23 ns on
