@@ -75,6 +75,41 @@ Other targets:
 | `make engine-area` | the engine's LUT4, FF, EBR and DSP per block, hierarchy kept |
 | `make engine-fanout` | the engine's widest clock enables and resets, against their limits |
 
+## Release 1.1
+
+Release 1.1 is commit c4a3e51: the engines at lazy depth 2 with the rule
+of the specification's Decision section (two deferred positions for
+dictionary copies, one for window copies; item 42). `make release` ran on
+a clean clone of it with an empty `build/` and ended with every check
+passed except the two listed misses (`runs/release.md` has the table and
+the figures, `runs/depth2.md` the way to the rule and the engine):
+
+| Check | Result at c4a3e51 |
+|---|---|
+| `release-pnr` | pass: all four seeds meet every clock, no hold violation listed; `eng_clk` 95.73, 91.03, 99.40 and 99.27 MHz against 90 |
+| `release-skew`, `release-shadow` | pass on all four seeds (worst 1.217 ns against 8, 5.912 ns against 11.111) |
+| `gate-smoke`, `gate-check-test` | pass on the flat eight-engine netlist at depth 2 |
+| `tb-long` | 119 of 119, `line_rate` 119.5 to 119.8 MB/s a port |
+| `tb-coverage`, `tb-xcheck` | 98.3% of lines; no unknown control output |
+| `engine-ooc` | every seed meets at both depths; depth 2 is 1.003 times depth 1 in LUT4 (limit 1.10), with no more EBR or multipliers |
+| `dict-ooc`, `dispatch-ooc`, `port-ooc`, `ctl-ooc` | every seed meets |
+| `model`, `port-header-check`, `port-equiv-history` | pass |
+| `flow-io-cells`, `flow-image-check`, `corpus-wordlist`, `release-flash` | pass |
+| `engine-rate` | listed miss, item 4: 1.240 on the mix at both depths, style sheets and JSON above 1.25 |
+| `corpus-runs` | listed miss, item 16: holdout gain 3.98%; depth 2 gives fewer command bytes than depth 1 on both parts |
+
+| File | SHA-256 |
+|---|---|
+| `build/flow/seed1/montero.bit` | 7c57d7888e0831f4301376ea52b1bde52a170fca53eba16cbe3d2447d1b214a1 |
+| `build/flow/flash.bin` | 8a51bdf67d8bf965f465e870141a8844071a298dedab1b335b1e501e6a3cd118 |
+
+The hashes were made once; no second clone rebuilt the image. Since
+release 1.0 the engine also finds a passed verify result on 10 bits
+(item 45), and the engine bench's held-output step and time-out were
+corrected (design review findings 50 and 51). Open at release 1.1: the two
+listed misses, the consent for the narrowed rule (item 42), the budgets
+of item 2 and the assumed board figures of items 17 and 35 to 40.
+
 ## Release 1.0
 
 Release 1.0 is commit a6f3a01. `make release` ran on a clean clone of it
@@ -112,8 +147,9 @@ items 17 and 35 to 40.
 ## Status
 
 Each figure below names the commit and the make target that produced it.
-The full-size figures come from `make release` at a6f3a01, the release
-1.0 commit (`runs/release.md`); the others name their own commit. The run
+The full-size figures come from `make release` at c4a3e51, the release
+1.1 commit (`runs/release.md`), and release 1.0 keeps its own figures in
+its section above; the others name their own commit. The run
 records in `runs/` name the commit of each run.
 
 ### Met
@@ -126,21 +162,22 @@ records in `runs/` name the commit of each run.
 | Expansion bound on every job | 0 failures on the evaluation, holdout, incompressible and adversarial corpora; seen to fail with the copy rule loosened | `make corpus-runs`, `make corpus-ci` (previous landing) |
 | Dictionary gain on responses under 4 KB, evaluation part (at least 10%) | 14.41% smaller command stream | `make corpus-runs`, `runs/model-compression.md` (previous landing) |
 | Job protocol model-checked before the dispatcher RTL | six protocol configurations and the job-table pipeline with two entries per engine and the registered `job_idle` pass (2,657,773 states); the 13 loosened rules and the new `IDLE_COPY_ONLY` each fail | `make model` on the models of 8e5110b |
-| RTL byte-exact with the model | engine at lazy depth 1 and 2, dictionary at 1, 2 and 8 engines, dispatcher with real engines and every job of the short top-level set at depth 1 (CI) and at depth 2 (cd92710) | `make engine-test`, `make dict-test`, `make dispatch-engine-test`, `make tb-short`, the last two also with `DISPATCH_LAZY_DEPTH=2` and `TB_LAZY_DEPTH=2` |
+| RTL byte-exact with the model | engine at lazy depth 1 and 2 (22 directed depth-2 jobs, six seeds), eight engines on the corpus at both depths, dictionary at 1, 2 and 8 engines, dispatcher with real engines and every job of the short and long top-level sets at depth 2 | `make engine-test`, `make engine-rate`, `make dict-test`, `make dispatch-engine-test`, `make tb-short` (CI at c4a3e51), `make tb-long` at c4a3e51 |
+| Lazy depth 2, each engine at most a tenth larger | depth 2 is 2,964 LUT4 against 2,955 at depth 1 (1.003), 7 EBR and 6 multipliers at both; the rule is narrowed for window copies (item 42) | `make engine-ooc` at c4a3e51 |
 | Binding fair between lanes | a lane waits for at most 7 binds of other lanes, an empty engine is bound first | `make dispatch-test` |
 | Every port has a pin and an I/O standard, no bank mixes 2.5 V and 3.3 V | 80 of 205 I/O placed; every broken input rejected | `make flow-test` |
 | PLL settings | every output exact, VCO and PFD in range | `make flow-pll` |
-| Full-size place and route on the real pins, sign-off rule | all four seeds meet every clock with no hold violation listed: `eng_clk` 95.65 to 103.37 MHz against 90 (committed seed 1 98.46), `tx_clk` 139.33 to 155.45 against 125, `ctl_clk` 75.54 to 94.24 against 50, receive clocks 140.21 to 171.64 against 125 (item 1) | `make release-pnr` at a6f3a01, `runs/release.md` |
-| Routed skew of the Gray-coded buses | 34 buses on each of the four seeds, worst 1.519 ns against 8 ns | `make release-skew` at a6f3a01 |
-| Engine counter shadow timed in the routed image | 64 inputs, worst arrival 5.963 ns against 11.111 ns on the four seeds | `make release-shadow` at a6f3a01 |
-| Every unit alone out of context, a third above its clocks, seeds 1 to 4 | every seed met for the engine at lazy depth 1 and 2 (worst 126.94 and 125.82 MHz, 2,960 LUT4 against 3,000 and 3,049 against 3,300), the dictionary (worst 138.3), the dispatcher (130.07), the port (`rx_clk` 180.02, `tx_clk` 189.32, `eng_clk` 129.45) and the control unit with the statistics (`ctl_clk` 106.1, `eng_clk` 154.5) | `make engine-ooc`, `dict-ooc`, `dispatch-ooc`, `port-ooc`, `ctl-ooc` at a6f3a01 |
+| Full-size place and route on the real pins, sign-off rule | all four seeds meet every clock with no hold violation listed: `eng_clk` 91.03 to 99.40 MHz against 90 (committed seed 1 95.73), `tx_clk` 135.15 to 158.86 against 125, `ctl_clk` 86.28 to 107.82 against 50, receive clocks 133.92 to 169.43 against 125 (item 1) | `make release-pnr` at c4a3e51, `runs/release.md` |
+| Routed skew of the Gray-coded buses | 34 buses on each of the four seeds, worst 1.217 ns against 8 ns | `make release-skew` at c4a3e51 |
+| Engine counter shadow timed in the routed image | 64 inputs, worst arrival 5.912 ns against 11.111 ns on the four seeds | `make release-shadow` at c4a3e51 |
+| Every unit alone out of context, a third above its clocks, seeds 1 to 4 | every seed met for the engine at lazy depth 1 and 2 (worst 129.08 and 126.55 MHz, 2,955 and 2,964 LUT4 against 3,000), the dictionary (worst 138.3), the dispatcher (130.07), the port (`rx_clk` 180.02, `tx_clk` 189.32, `eng_clk` 129.45) and the control unit with the statistics (`ctl_clk` 106.1, `eng_clk` 154.5) | `make engine-ooc`, `dict-ooc`, `dispatch-ooc`, `port-ooc`, `ctl-ooc` at c4a3e51 |
 | Loader rejects a verify list outside the format | own status in `LOAD_STATUS`, golden image used | `make ctl-test`, `make model-test` |
-| Each clock domain reset alone in mid-traffic, units released a cycle apart | `engine_reset`, `port_disable`, `transmit_reset`, `board_reset` pass on eight engines, with 79 variants of one unit's reset a cycle late or early | `make tb-short` and `make tb-long` at a6f3a01 |
-| Engine, arbiter and crossbar, loader LUT budgets | 23,233 (24,000), 1,464 (2,000) and 629 (800) | `make flow-synth` at fd41dca, `runs/synth-full.md` |
-| Four ports at line rate, eight engines, full length | `line_rate` 119.4, 119.8, 119.2, 119.6 MB/s (bars 117.4 to 117.6); `line_rate_random`, `unequal_load`, `rxc_lost_full_load`, `reload` and every other test of the long set pass, 119 of 119 | `make tb-long` at a6f3a01 |
-| Gate-level smoke test on the flat eight-engine netlist that is placed | `smoke` passes: boot with the full test dictionary (3,614 s), register path, one job a port equal to the model; `make gate-check-test` sees it fail on the netlist with one faulty LUT | `make gate-smoke` and `make gate-check-test` at a6f3a01 |
-| Four-state run shows no unknown control output after reset | pass, 19,999 samples in the 20 µs after reset | `make tb-xcheck` at a6f3a01 |
-| Top-level testbench line coverage (90%) | 98.3% of RTL lines (3,346 of 3,403) on the short set, eight-engine build | `make tb-coverage` at a6f3a01 |
+| Each clock domain reset alone in mid-traffic, units released a cycle apart | `engine_reset`, `port_disable`, `transmit_reset`, `board_reset` pass on eight engines, with 79 variants of one unit's reset a cycle late or early | `make tb-short` and `make tb-long` at c4a3e51 |
+| Engine, arbiter and crossbar, loader LUT budgets | eight engines at lazy depth 2 23,656 (24,000); crossbar 1,464 (2,000) and loader 629 (800) at fd41dca | `make flow-synth` at c4a3e51 (in `make release`) and fd41dca, `runs/synth-full.md` |
+| Four ports at line rate, eight engines, full length | engines at lazy depth 2: `line_rate` 119.8, 119.7, 119.6, 119.5 MB/s (bars 117.4 to 117.7); `line_rate_random`, `unequal_load`, `rxc_lost_full_load`, `reload` and every other test of the long set pass, 119 of 119 | `make tb-long` at c4a3e51 |
+| Gate-level smoke test on the flat eight-engine netlist that is placed | `smoke` passes at lazy depth 2: boot with the full test dictionary (4,095 s), register path, one job a port equal to the model; `make gate-check-test` sees it fail on the netlist with one faulty LUT | `make gate-smoke` and `make gate-check-test` at c4a3e51 |
+| Four-state run shows no unknown control output after reset | pass, 19,999 samples in the 20 µs after reset | `make tb-xcheck` at c4a3e51 |
+| Top-level testbench line coverage (90%) | 98.3% of RTL lines (3,357 of 3,414) on the short set, eight-engine build at lazy depth 2 | `make tb-coverage` at c4a3e51 |
 | CI within about 20 minutes on a clean clone with an empty HOME | `make -j8 test` passes in 19 min 51 s at 9f8aa95 beside other runs and 21 min 36 s at 2a29848 on a quiet machine (55 of 55 short tests, every drawn planted fault caught), 18 min 49 s at 6172c63 beside a gate-level run, 23 min 50 s at 94c36ca and 19 min 49 s at 1c77763 beside place-and-route runs, and in 11 min 53 s at 0bd2972 on a quieter machine; `tb-short` 30 of 30, `flow-boundaries` clean (38 listed classes), every drawn planted fault caught | `.ci/run` at 9f8aa95, 2a29848, 6172c63, 94c36ca, 1c77763 and 0bd2972 |
 
 ### Open
@@ -161,19 +198,20 @@ weakness, with its reason.
 
 Timing and resources
 
-1. `make release-pnr` at a6f3a01, the release 1.0 commit, meets every
-   clock on all four seeds with no hold violation listed (`eng_clk` 98.46,
-   95.65, 103.37 and 95.68 MHz against 90, `tx_clk` 139.33, 153.26, 155.45
-   and 146.71 against 125). At fd41dca seeds 3 and 4 missed `eng_clk`
-   (88.11 and 88.93 MHz) and seed 4 `tx_clk` (116.39). The three recorded
-   causes were taken out at their source: the engine reads its index copy
-   a stage earlier and registers the entry (a76ae18), the framer's room,
-   patch and push decisions use sums of registers and flags registered per
-   token kind (c508bb8, 31ac058), and the transmit FIFO reads its block RAM through
+1. `make release-pnr` at c4a3e51, the release 1.1 commit, meets every
+   clock on all four seeds with no hold violation listed (`eng_clk` 95.73,
+   91.03, 99.40 and 99.27 MHz against 90, `tx_clk` 158.86, 149.57, 137.16
+   and 135.15 against 125), as it did at a6f3a01 (`eng_clk` 95.65 to
+   103.37). At fd41dca seeds 3 and 4 missed `eng_clk` (88.11 and 88.93 MHz)
+   and seed 4 `tx_clk` (116.39). The three recorded causes were taken out
+   at their source: the engine reads its index copy a stage earlier and
+   registers the entry (a76ae18), the framer's room, patch and push
+   decisions use sums of registers and flags registered per token kind
+   (c508bb8, 31ac058), and the transmit FIFO reads its block RAM through
    the EBR's own output register while the transmit MAC picks the header
-   byte in two registered steps (7647f10). The margin on `eng_clk` is 6.3%
-   on the worst seed, so a larger engine (lazy depth 2) can lose it. The
-   placement picture `runs/placement.png` is seed 1 of a6f3a01. Routing uses router1, because router2
+   byte in two registered steps (7647f10). The margin on `eng_clk` is 1.1%
+   on seed 2 of c4a3e51, so a larger engine can lose it. The
+   placement picture `runs/placement.png` is seed 1 of c4a3e51. Routing uses router1, because router2
    climbs after its best iteration on this image (`runs/pnr-full.md`,
    `runs/release.md`).
 2. Synthesis figures (`make flow-synth` at fd41dca): the whole design is
@@ -225,12 +263,12 @@ Timing and resources
    1,024 × 18; why was not found.
 6. Hold is a count: nextpnr 0.11.1 prints no hold slack, and
    `make flow-timing` and `flow/release_pnr.py` report the hold violations
-   it lists. On all four seeds of a6f3a01 (and of fd41dca, 9f394da
-   and f77378e) it lists none; no hold margin is known.
+   it lists. On all four seeds of c4a3e51 (and of a6f3a01, fd41dca,
+   9f394da and f77378e) it lists none; no hold margin is known.
 7. The routed skew of the Gray-coded buses (`make release-skew`) is
-   within bounds on all four seeds of a6f3a01: 34 buses, worst 1.325,
-   1.293, 1.519 and 1.042 ns against 8 ns, every worst one a port's
-   `consumed_word_sync` or `started_sync`. The bound rests on nextpnr's
+   within bounds on all four seeds of c4a3e51: 34 buses, worst 1.032,
+   1.198, 0.938 and 1.217 ns against 8 ns, every worst one a port's
+   `consumed_word_sync`, `record_taken_sync` or `started_sync`. The bound rests on nextpnr's
    delays, which model no on-chip variation.
 8. The dispatcher's `tok_ready` is a flip-flop that relies on the port
    offering no reset, cut or skip token in the cycle after an entry with
@@ -250,7 +288,8 @@ Verification
 10. The line-rate bar for responses under 1 KB is taken as 98.1% of what
     their own frames allow on the line (`doc/testbench.rst`). `line_rate`
     leaves out the eight responses over 100 KB. `make tb-long` passes 40
-    of 40 at 9f394da and at fd41dca, and 119 of 119 at a6f3a01.
+    of 40 at 9f394da and at fd41dca, and 119 of 119 at a6f3a01 and at
+    c4a3e51.
 11. Yosys 0.69's `-cmp2softlogic` maps a comparison whose constant is the
     left operand with the equal case inverted (`doc/testbench.rst`). The
     gate-level smoke test found it on the one-engine netlist of a848971,
@@ -261,10 +300,12 @@ Verification
     it boots with the full test dictionary image (3,488 words, hashed
     index, transform table and verify list, nothing left out), reads a
     register and sends one job a port, each compared with the model. It
-    passes at fd41dca and at a6f3a01 (boot 3,614 s, in `make release`),
+    passes at fd41dca, at a6f3a01 (boot 3,614 s) and at c4a3e51 (lazy depth
+    2, boot 4,095 s), in `make release`,
     and `make gate-check-test` sees it fail on the same netlist with one
     LUT of engine 0's frame buffer write data held at 1 (two failed
-    checks, the first a job of port 1 without its end command).
+    checks at a6f3a01 and 88 at c4a3e51, the first a job of port 1
+    without its end command).
     The run has no delays and two states, and shares the `sim/ecp5`
     models with the RTL testbench, so it checks synthesis, not timing. It
     sends one job a port and covers no reset, reload or error case. The
@@ -327,9 +368,9 @@ Design weaknesses
 22. Each domain's counter shadow has no reset and keeps its last capture.
     The engine domain's shadow ORs eleven registered group words from
     units across the die in one `eng_clk` cycle. In the routed image of
-    a6f3a01 its 64 inputs arrive at worst 5.089, 5.227, 5.665 and 5.963 ns
+    c4a3e51 its 64 inputs arrive at worst 5.912, 5.334, 5.045 and 5.119 ns
     after the clock on seeds 1 to 4, against 11.111 ns (`make
-    release-shadow`). The counter select is quasi-static between clocks
+    release-shadow`; 5.089 to 5.963 ns at a6f3a01). The counter select is quasi-static between clocks
     (held from before a request to its acknowledge), shown by a simulation
     check only. If a source clock stops between the capture and the
     shadow's load and returns during a later read of the same domain, that

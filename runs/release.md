@@ -1,3 +1,97 @@
+# Release 1.1: `make release` at c4a3e51
+
+`make -j14 release` ran on a clean clone of c4a3e51 with an empty
+`build/` on the same machine (15 cores, 47 GB), started at 19:38 UTC, and
+ended after 2 h 0 min 24 s with `release: PASS, 23 checks, 2 of them listed
+misses`. No check was run again. The run shared the machine with the CI
+run of the same commit (`.ci/run`, passed in 33 min 5 s) for its first
+half hour. The engines are built at lazy depth 2 in every check, and
+`engine-ooc`, `engine-rate` and `engine-test` build depth 1 beside them.
+Yosys 0.69, nextpnr-ecp5 0.11.1 (static placer, router1, two threads),
+Verilator 5.046, Icarus Verilog 13, rumur 2025.02.02.
+
+## Table
+
+| Check | Result | Minutes | Last line of its output |
+|---|---|---|---|
+| `gate-smoke` | pass | 93.5 | tb_sim exit status 0 |
+| `gate-check-test` | pass | 98.2 | FAIL smoke: 47260.794 us: port 1 job 02D0D400: last 8 bytes are not an end command (and 87 more) |
+| `release-pnr` | pass | 58.6 | release-pnr: PASS, the committed seed 1 and 3 of the 3 other seeds meet every clock |
+| `tb-long` | pass | 95.7 | 119 passed, 0 failed |
+| `dict-ooc` | pass | 30.7 | worst path on clk: 1.65 ns logic, 4.53 ns routing |
+| `engine-ooc` | pass | 7.8 | LUT4 ratio 1.0030, limit 1.10 |
+| `port-ooc` | pass | 4.5 | every seed meets every clock |
+| `dispatch-ooc` | pass | 4.8 | dispatch-ooc: 4 of 4 seeds meet 120 MHz |
+| `ctl-ooc` | pass | 7.8 | every seed meets every clock |
+| `engine-rate` | miss, known issue 4 (style sheets and JSON above 1.25 cycles per byte at both lazy depths) | 22.6 | engine-rate: lazy depth 1 against the depth 2 model fails, as it must |
+| `port-equiv-history` | pass | 28.9 | tx_mac       miter at the outputs, 70 cycles from reset: equal |
+| `port-header-check` | pass | 19.8 | grep -q "DONE (PASS" build/port/header/run.log |
+| `tb-coverage` | pass | 42.8 | 98.3%   3357 of  3414  RTL lines in all |
+| `model` | pass | 11.2 | dispatch_pipeline_idle_copy_only: counterexample found as expected, 20 states, 0 s |
+| `corpus-runs` | miss, known issue 16 (holdout dictionary gain below 10% at lazy depth 2) | 0.4 | holdout: saving at lazy 2 on responses under 4 KB is 3.98%, below 10.0% |
+| `tb-xcheck` | pass | 5.0 | sim/tb/xcheck_top.v:71: $finish called at 25080000 (1ps) |
+| `corpus-wordlist` | pass | 0.9 | corpus-wordlist: committed word list and transform table are current |
+| `flow-io-cells` | pass | 0.1 | PASS 44 RGMII pins on their I/O cells |
+| `flow-image-check` | pass | 9.0 | ok   rtl/port/sync_bit.sv: 728 flip-flops in both |
+| `release-skew` | pass | 0.4 | 34 buses checked, worst skew 1.217 ns against 8.000 ns (ports[0].port.core.queue.started_sync.src_gray) |
+| `release-shadow` | pass | 0.1 | build/flow/seed4/report.json: 64 endpoint inputs, worst arrival 5.119 ns at statistics.eng_snapshot.src_shadow_TRELLIS_FF_Q_2.DI (driven by  |
+| `release-flash` | pass | 0.1 | jump table at 0xffff10 jumps to 0x400000 |
+| `release-hashes` | pass | 0.0 | 8a51bdf67d8bf965f465e870141a8844071a298dedab1b335b1e501e6a3cd118  flow/flash.bin |
+
+## Figures
+
+`release-pnr`, achieved MHz by seed with the hold violations that nextpnr
+lists in brackets:
+
+```
+clock         target        seed 1        seed 2        seed 3        seed 4
+tx_clk        125.00    158.86 (0)    149.57 (0)    137.16 (0)    135.15 (0)
+ctl_clk        50.00    107.82 (0)     86.28 (0)     93.60 (0)     89.39 (0)
+eng_clk        90.00     95.73 (0)     91.03 (0)     99.40 (0)     99.27 (0)
+phy0_rxc      125.00    141.92 (0)    145.69 (0)    133.92 (0)    145.62 (0)
+phy1_rxc      125.00    147.75 (0)    147.69 (0)    149.68 (0)    145.65 (0)
+phy2_rxc      125.00    146.65 (0)    148.57 (0)    161.16 (0)    158.58 (0)
+phy3_rxc      125.00    152.86 (0)    160.95 (0)    169.43 (0)    139.98 (0)
+release-pnr: PASS, the committed seed 1 and 3 of the 3 other seeds meet every clock
+```
+
+Seed 2 meets `eng_clk` by 1.1%, against 6.3% on the worst seed of release
+1.0. The same image placed by hand at d6e9f0e, before the result check of
+1ce0a94, reached 94.00 to 99.58 MHz (`runs/depth2.md`), so the margin
+moves by a few percent from one netlist to the next.
+
+| Check | Figures at c4a3e51 | At a6f3a01 |
+|---|---|---|
+| `release-skew`, worst of 34 buses per seed | 1.032, 1.198, 0.938, 1.217 ns against 8 ns | 1.325, 1.293, 1.519, 1.042 |
+| `release-shadow`, worst arrival per seed | 5.912, 5.334, 5.045, 5.119 ns against 11.111 | 5.089 to 5.963 |
+| `gate-smoke` | pass, boot with the full test dictionary 4,095.1 s, model at lazy depth 2 | 3,614.1 s at depth 1 |
+| `gate-check-test` | the faulty netlist fails (88 failed checks) | fails (2 failed checks) |
+| `tb-long` | 119 of 119; `line_rate` 119.8, 119.7, 119.6, 119.5 MB/s, `line_rate_random` 119.4, 119.8, 119.2, 119.6 MB/s, at least 21 jobs an engine in both | 119 of 119 |
+| `tb-coverage` | 98.3% (3,357 of 3,414 lines) | 98.3% (3,346 of 3,403) |
+| `engine-ooc` | depth 1 2,955 LUT4, worst 129.08 MHz; depth 2 2,964 LUT4 (1.003 times), worst 126.55 MHz | 2,960 and 3,049 |
+| `engine-rate`, evaluation mix | 1.240 at both depths; style sheets 1.287 and 1.288, JSON 1.270 | 1.240 and 1.334 |
+| `corpus-runs` | gain under 4 KB at depth 2 14.55% (evaluation), 3.98% (holdout); depth 2 under depth 1 in every column | 14.41% and 3.98% at depth 1 |
+| `flow-synth` (built for `flow-image-check`) | 62,748 LUT4 whole design, eight engines 23,656 against 24,000; flat image 61,446 LUT4 | 62,588 and 23,496 |
+| `dict-ooc`, `dispatch-ooc`, `port-ooc`, `ctl-ooc` | the same figures as at a6f3a01 (their sources did not change) | |
+
+The bitstream is the committed seed 1, packed with `ecppack --compress`,
+and the flash image holds it in both slots:
+
+| File | SHA-256 |
+|---|---|
+| `build/flow/seed1/montero.bit` | 7c57d7888e0831f4301376ea52b1bde52a170fca53eba16cbe3d2447d1b214a1 |
+| `build/flow/flash.bin` | 8a51bdf67d8bf965f465e870141a8844071a298dedab1b335b1e501e6a3cd118 |
+
+## Not run or not checked
+
+No second clone rebuilt the image, so the hashes were made once. The pin
+paths against the bounds of `doc/timing.rst` were not read for this
+image. `runs/placement.png` is now seed 1 of this run (`flow/place_png.py`
+on its routed netlist): the ports along the top rows, the dispatcher in
+the upper middle, the engines across the middle and down the right-hand
+side, and the dictionary with its verifiers in the lower left. Nothing of
+the bitstream was run on a board.
+
 # Release 1.0: `make release` at a6f3a01
 
 `make -j14 release` ran on a clean clone of a6f3a01 with an empty
