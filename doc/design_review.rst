@@ -476,8 +476,10 @@ cover marked *open* or *not yet written* does not exist yet.
      - With two slots at both depths the decision's paths are those of
        depth 1 plus the registered far score of the staged record. The
        full image at depth 2 meets every clock on all four seeds at
-       d6e9f0e (``eng_clk`` 94.00 to 99.58 MHz).
-     - ``make engine-ooc`` and ``make release-pnr`` at c4a3e51
+       d6e9f0e (``eng_clk`` 94.00 to 99.58 MHz) and at c4a3e51 (91.03 to
+       99.40 MHz), with 1.1% of margin on the worst seed.
+     - ``make engine-ooc`` (worst 126.55 MHz at depth 2) and ``make
+       release-pnr`` at c4a3e51
    * - 44
      - Depth 2 had few directed tests: one seed of ``engine-test`` and one
        directed case in the model's unit tests.
