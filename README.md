@@ -178,7 +178,7 @@ records in `runs/` name the commit of each run.
 | Gate-level smoke test on the flat eight-engine netlist that is placed | `smoke` passes at lazy depth 2: boot with the full test dictionary (4,095 s), register path, one job a port equal to the model; `make gate-check-test` sees it fail on the netlist with one faulty LUT | `make gate-smoke` and `make gate-check-test` at c4a3e51 |
 | Four-state run shows no unknown control output after reset | pass, 19,999 samples in the 20 µs after reset | `make tb-xcheck` at c4a3e51 |
 | Top-level testbench line coverage (90%) | 98.3% of RTL lines (3,357 of 3,414) on the short set, eight-engine build at lazy depth 2 | `make tb-coverage` at c4a3e51 |
-| CI within about 20 minutes on a clean clone with an empty HOME | `make -j8 test` passes in 33 min 5 s at c4a3e51 beside the release run (55 of 55 short tests at lazy depth 2), in 19 min 51 s at 9f8aa95 beside other runs and 21 min 36 s at 2a29848 on a quiet machine (55 of 55 short tests, every drawn planted fault caught), 18 min 49 s at 6172c63 beside a gate-level run, 23 min 50 s at 94c36ca and 19 min 49 s at 1c77763 beside place-and-route runs, and in 11 min 53 s at 0bd2972 on a quieter machine; `tb-short` 30 of 30, `flow-boundaries` clean (38 listed classes), every drawn planted fault caught | `.ci/run` at c4a3e51, 9f8aa95, 2a29848, 6172c63, 94c36ca, 1c77763 and 0bd2972 |
+| CI within about 20 minutes on a clean clone with an empty HOME | `make -j8 test` passes in 23 min 28 s at d168015 on a quiet machine and in 33 min 5 s at c4a3e51 beside the release run (55 of 55 short tests at lazy depth 2 in both), in 19 min 51 s at 9f8aa95 beside other runs and 21 min 36 s at 2a29848 on a quiet machine (55 of 55 short tests, every drawn planted fault caught), 18 min 49 s at 6172c63 beside a gate-level run, 23 min 50 s at 94c36ca and 19 min 49 s at 1c77763 beside place-and-route runs, and in 11 min 53 s at 0bd2972 on a quieter machine; `tb-short` 30 of 30, `flow-boundaries` clean (38 listed classes), every drawn planted fault caught | `.ci/run` at d168015, c4a3e51, 9f8aa95, 2a29848, 6172c63, 94c36ca, 1c77763 and 0bd2972 |
 
 ### Open
 
