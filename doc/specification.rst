@@ -169,10 +169,10 @@ Binding and job ends
 
 The descriptor is the first eight data entries after the marker of a job's
 first frame, and it may span frames. A job is bound once the lane reader has
-its whole descriptor, an engine is idle and binding is not stopped for a
-reload. It takes the lowest idle engine, and the lanes take turns. A bound
-job ends with status *complete* after the last data entry of its frame with
-the last flag, or earlier at the first of these.
+its whole descriptor and an engine is idle. Binding never waits for a
+reload (see Reload). It takes the lowest idle engine, and the lanes take
+turns. A bound job ends with status *complete* after the last data entry of
+its frame with the last flag, or earlier at the first of these.
 
 .. list-table::
    :header-rows: 1
@@ -189,6 +189,8 @@ the last flag, or earlier at the first of these.
      - *receive clock lost*
    * - job timeout
      - *job timeout*
+   * - drain deadline of a reload, on a job bound with the dictionary on
+     - *reload deadline*
 
 A job that meets a reset or cut token before it is bound is dropped, and
 the new generation fails it. A job whose last frame ends before its eighth
@@ -246,7 +248,8 @@ Resets
      - everything below, and the generations and offsets of every lane
    * - ``ctl_clk``
      - card reset
-     - registers to their defaults, loader restarts, MDIO idle
+     - registers to their defaults, flash window idle with CS_N high,
+       loader restarts, MDIO idle
    * - ``rx_clk[n]``
      - card reset, port disable, loss of RXC
      - receive MAC idle until an idle line is seen. The lane writers'
@@ -287,6 +290,51 @@ that was cut takes it to its last committed entry and ends it with status
 *receive clock lost*. When the lane has been drained and the clock has been
 steady for 10 µs, each lane starts a new generation at its committed offset
 and the card announces it in the next report. Other ports are not affected.
+
+Flash at a reset
+~~~~~~~~~~~~~~~~
+
+The flash window and the loader both run on ``ctl_clk``, so only a card
+reset ends a window command. The other resets act on the flash only
+through the load they start.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Reset
+     - Window command in progress
+     - Load in progress
+   * - card reset
+     - CS_N rises at once. The window returns to idle, the data pointer to
+       word 0, and ``FLASH_CMD``, ``FLASH_ADDR`` and ``FLASH_STATUS`` to 0.
+       A program or erase that the flash has already started runs to its
+       end inside the flash.
+     - The load stops and a new load starts from the update image's
+       header, with its write-in-progress poll first.
+   * - engine reset
+     - The command runs to its end. The load that the reset starts waits
+       until CS_N rises.
+     - The loader raises CS_N at once, and the owner select stays idle
+       while the engine domain is in reset, so a go in that time is
+       accepted. The load starts again from the update image's header once
+       the engine domain is out of reset and any window command has ended.
+   * - transmit reset
+     - no effect
+     - no effect on the loader. An engine that stalls on a full transmit
+       queue keeps a reload's drain open until the reset ends (Reload).
+   * - receive reset (port disable, loss of RXC)
+     - no effect
+     - no effect
+   * - reload (``CONTROL`` bit 8)
+     - The command runs to its end, and the load waits until CS_N rises.
+     - Another load starts when this one ends.
+
+A SPI NOR flash starts a program when CS_N rises after a whole number of
+bytes, so a card reset inside the data of a PAGE PROGRAM programs the bytes
+already sent. After a card reset in the middle of an update the board
+controller must therefore erase and write the update slot again. The page
+buffer is not cleared by a card reset.
 
 Command stream
 --------------
@@ -547,31 +595,31 @@ Flash map and image
    * - Update bitstream
      - 0x000000
      - 4 MB
-     - ecpmulti
+     - ecpmulti, flash window
+     - no
+   * - Update dictionary image
+     - 0x400000
+     - 256 KB
+     - ``mbr-image``, flash window
+     - no
+   * - Unused, erased
+     - 0x440000
+     - 3.75 MB
+     - none
      - no
    * - Golden bitstream
-     - 0x400000
+     - 0x800000
      - 4 MB
      - ecpmulti
      - yes
    * - Golden dictionary image
-     - 0x800000
+     - 0xC00000
      - 256 KB
      - ``mbr-image``
      - yes
-   * - Update dictionary image
-     - 0x840000
-     - 256 KB
-     - ``mbr-image``
-     - no
-   * - Unused, erased
-     - 0x880000
-     - 3.5 MB
-     - none
-     - no
    * - Spare golden copy
-     - 0xC00000
-     - 0x3FFF00
+     - 0xC40000
+     - 0x3BFF00
      - ecpmulti
      - yes
    * - Multi-boot jump table
@@ -583,24 +631,30 @@ Flash map and image
 The flash is a 128 Mbit SPI NOR part (assumed). The device configures from
 address 0, which holds the update bitstream, and follows the jump table to
 the golden bitstream only when that fails. The jump table holds a READ
-(0x03) of address 0x400000.
+(0x03) of address 0x800000. The package constants ``FLASH_UPDATE_DICT``
+(0x400000) and ``FLASH_GOLDEN_DICT`` (0xC00000) give the loader its two
+image addresses.
+
+Both update slots lie in the lower half of the array and every golden
+region in the upper half, so one status-register block protection range
+from the top (0x800000 to 0xFFFFFF, the upper half) covers every golden
+region and nothing else. The block protection bits of common 128 Mbit parts
+set exactly one such range from the top or the bottom, and parts with
+individual block locks power up locked and need an unlock opcode that the
+flash window refuses. :doc:`handoff` gives what this asks of the flash and
+the order in which the part is programmed and protected.
 
 ``make release-flash`` builds the flash image with ecpmulti and checks it
-with ``flow/check_flash.py``. ecpmulti writes the committed seed's
-bitstream at 0, the golden bitstream (``RELEASE_GOLDEN``, by default the
-same bitstream) at 0x400000, a second copy of the golden bitstream at
-0xC00000 and the jump table. The copy at 0xC00000 is there because ecpmulti
+with ``flow/check_flash.py``. ecpmulti writes the update bitstream at 0,
+the golden bitstream at 0x800000, a second copy of the golden bitstream at
+0xC40000 and the jump table. The copy at 0xC40000 is there because ecpmulti
 does not run without a further input and its address. Each bitstream is
-written uncompressed. Every other byte is 0xFF, and the file ends inside
-the jump table region, 198 bytes short of 16 MB (ecpmulti with the
-arguments of ``make release-flash`` on the pin proof's bitstream at
-fff88a0). The dictionary slots are therefore left erased, and the
-dictionary images are written into them afterwards (:doc:`handoff`,
-Programming file).
-
-Two ranges are write-protected: 0x400000 to 0x83FFFF and 0xC00000 to
-0xFFFFFF. :doc:`handoff` gives what this asks of the flash and the order in
-which the part is programmed and protected.
+written uncompressed, and every other byte is 0xFF. Under the release 1.1
+map, where the jump table sat at the same offset, the file ended inside the
+jump table region, 198 bytes short of 16 MB (ecpmulti with the arguments of
+``make release-flash`` on the pin proof's bitstream at fff88a0). The
+dictionary slots are left erased, and the dictionary images are written
+into them afterwards (:doc:`handoff`, Programming file).
 
 The dictionary image layout is given in :doc:`interface`. The words of
 one length are numbered from 0 in list order. A word (length *l*, number
@@ -613,11 +667,13 @@ is base[*s*][*l*] plus *l* times the number of words of length *l* in slice
 Loader
 ------
 
-At power-up and after an engine reset the loader reads the update image at
-25 MHz, installs it while it computes the CRC-32, and accepts it when the
-header checks and the CRC pass. Otherwise it installs the golden image the
-same way, and when both fail the card runs every job with the dictionary
-off and reports it in ``STATUS``. No lane grants credit until loading ends.
+At power-up, after a card reset, after an engine reset and on a reload
+request the loader reads the update image at 0x400000 at 25 MHz, installs it
+while it computes the CRC-32, and accepts it when the header checks and the
+CRC pass. Otherwise it installs the golden image at 0xC00000 the same way,
+and when both fail the card runs every job with the dictionary off and
+reports it in ``STATUS``. No lane grants credit until the first load after a
+card reset or an engine reset ends.
 
 The header checks are the magic, the format version and the image length,
 a full-table count of 1 to 128, a verify list count of 1 to 16 and a word
@@ -627,12 +683,306 @@ type 1, prefix and suffix lengths of at most 4), and an image that fails it
 is rejected with its own result in ``LOAD_STATUS`` (:doc:`interface`). The
 other fields are covered by the CRC alone.
 
-A job sees one dictionary from start to end. A reload request stops the
-dispatcher from binding new jobs, lets every bound job end, installs and
-checks the image, and then lets binding resume. Frames that arrive meanwhile
-wait in their lanes within their credit. A bound job has ended when its
-engine is idle and its last output frame has left the engine, which is what
-``bound_idle`` reports.
+The loader owns the flash from the start of a load to its end. Before each
+image read it sends READ STATUS (0x05) until bit 0 (write in progress)
+reads 0, because a card reset can leave a program or erase of the flash
+window running inside the flash, and the flash does not answer a READ until
+it has finished. The poll gives up after ``FLASH_BUSY_LIMIT`` ``ctl_clk``
+cycles. This parameter of ``montero_top`` defaults to 150,000,000 (3 s),
+which covers the assumed worst 64 KB block erase of 2 s with margin. The
+image then fails with ``LOAD_STATUS`` code 5 (flash busy time-out), and the
+load goes on as after any failed image, from the update image to the golden
+image and from the golden image to the dictionary off. A flash that stays
+busy therefore delays the end of a load, and the credit after a reset, by
+at most twice ``FLASH_BUSY_LIMIT``.
+
+A load that is requested while the flash window owns the flash (at the end
+of an engine reset or by ``CONTROL`` bit 8) waits until the window's command
+has ended with CS_N high, and then starts. A card reset ends the window's
+command, so the load that follows it never waits. A load that waits or
+starts takes the flash ahead of any go (Flash window).
+
+Reload
+------
+
+A reload (``CONTROL`` bit 8) never stops binding. The load starts with a
+start marker that the loader sends to the installer, and from the cycle in
+which that marker reaches the engine domain until the load ends, every job
+is bound with the dictionary off. Such a job runs as if its descriptor had
+asked for the dictionary off, and its end status has bit 7 set.
+
+A job bound before the start marker keeps the dictionary it was bound with,
+so every job sees one dictionary from start to end. The installer writes
+nothing until every job bound with the dictionary on has ended, which is
+when its engine is idle and its last output frame has left the engine.
+``STATUS`` bit 2 (reload draining) is set from the start of the reload
+until then. The loader's image stream stalls in the meantime, and the
+loader keeps the flash, so a window go during a drain is refused with
+reason 3.
+
+The drain has a deadline. Once ``DRAIN_TIMEOUT`` microseconds have passed
+since the start marker reached the engine domain (within 1 µs), every lane
+whose bound job has the dictionary on ends that job with status 0x05
+(*reload deadline*) in the way the job timeout does. The lane reader passes
+no further entry of the job, the engine ends the job on the entries it
+already has, and the lane discards entries until the next first frame.
+``ABORT_RELOAD`` counts these jobs. A job whose last entry has already
+reached its engine is not cut and ends with its own status. The install
+starts once the engines of the cut jobs are idle. The deadline of a load is
+the value of ``DRAIN_TIMEOUT`` as the start marker reaches the engine
+domain, so a write during a drain applies from the next load. A value of 0
+sets no deadline, and the load then waits for every job bound with the
+dictionary on, however long it lasts.
+
+An engine that stalls on a full transmit queue while the transmit domain is
+in reset is not idle, so no drain ends before such a reset does, deadline
+or not.
+
+Once the load accepts an image, every job bound after the accept marker
+reaches the engine domain uses the new image. Jobs bound during the load run
+to their end with the dictionary off. When both images fail, binding goes on
+with the dictionary off.
+
+The model reproduces every job from the bytes that its end command counts
+and from its status. A job with bit 7 set is run with the dictionary off,
+and a job with bit 7 clear with the image installed when it was bound. A job
+with status 0x05 is run on its consumed bytes with the image it was bound
+with, as a job ended by the job timeout is. A host treats a job with status
+0x05 as it treats a job timeout and sends the job again.
+
+With the default deadline of 20 ms, jobs are bound with the dictionary off
+for at most 20 ms of drain and 47 ms of image read, or 114 ms when the
+update image fails and the golden image is read, plus any write-in-progress
+poll. A reload requested while a load runs starts another load when that
+one ends.
+
+Flash window
+------------
+
+The flash window lets the board controller issue single SPI flash commands
+through the register bank while the image runs, so that an update can be
+written in service. It runs on ``ctl_clk`` beside the loader. One owner
+select (idle, loader or window, shown in ``FLASH_STATUS`` bits 2 to 1)
+gives CS_N, SCK, MOSI and USRMCLK to the loader or to the window, never to
+both. Both run SCK
+at 25 MHz (``ctl_clk`` / 2) in mode 0 and take MISO through one shared
+input register in the pin's I/O cell, which samples at the point described
+in :doc:`control`. WP_N stays low and HOLD_N high. CS_N rises at the end of
+every command and stays high for at least 100 ns before the next one,
+whichever unit issues it.
+
+The board controller writes ``FLASH_ADDR`` for a command that sends an
+address, fills the 256-byte page buffer through ``FLASH_DATA`` for a PAGE
+PROGRAM, and then writes ``FLASH_CMD`` with the opcode, the byte count and
+the go bit. The window checks the command in the cycle of the go and either
+starts it or refuses it, and ``FLASH_STATUS`` bits 6 to 4 give the result.
+A refused command does not touch the flash pins. While the command runs,
+``FLASH_STATUS`` bit 0 and ``FLASH_CMD`` bit 31 read 1. After a READ or a
+READ ID the controller reads the buffer through ``FLASH_DATA``, and after a
+READ STATUS it finds the flash's status byte in ``FLASH_STATUS`` bits 15 to
+8. The registers, the commands and the refusal reasons are given in
+:doc:`interface`.
+
+Only READ (0x03), READ STATUS (0x05), WRITE ENABLE (0x06), PAGE PROGRAM
+(0x02), SECTOR ERASE (0x20, 4 KB), BLOCK ERASE (0xD8, 64 KB) and READ ID
+(0x9F) are passed. Every other opcode is refused, so the window cannot write
+the status register and with it the block protection, erase the whole chip
+or enable quad mode, in which WP_N and HOLD_N lose their function.
+
+Golden guard
+~~~~~~~~~~~~
+
+A PAGE PROGRAM, SECTOR ERASE or BLOCK ERASE is started only when every
+byte it touches lies in an update slot. The guard sits in the RTL beside the
+flash's own block protection, so a board whose protection was never set
+still keeps its golden regions. The unused region from 0x440000 is refused
+as well.
+
+The flash acts on aligned units. A page program writes within the 256-byte
+page that holds ``FLASH_ADDR``, because its address wraps at the end of the
+page whatever the byte count, a sector erase clears the aligned 4 KB sector
+and a block erase the aligned 64 KB block that holds ``FLASH_ADDR``. Both
+update slots start and end on 256 KB boundaries, and 256 KB is a multiple
+of 64 KB, so every page, sector and block lies wholly inside one slot or
+wholly outside both. Every byte that such a command touches has the same
+``FLASH_ADDR`` bits 23 to 16 as the address itself, and the slot test reads
+only bits 23 to 18:
+
+* update bitstream, 0x000000 to 0x3FFFFF: ``FLASH_ADDR[23:22]`` = 00
+* update dictionary, 0x400000 to 0x43FFFF: ``FLASH_ADDR[23:18]`` =
+  010000
+
+The test is therefore exact for all three commands and needs neither the
+byte count nor any addition. Commands on either side of each boundary show
+it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - ``FLASH_ADDR``
+     - Bytes touched
+     - Result
+   * - PAGE PROGRAM of 256 bytes
+     - 0x3FFFFF
+     - 0x3FFF00 to 0x3FFFFF, wrapping within the page
+     - started
+   * - BLOCK ERASE
+     - 0x43FFFF
+     - 0x430000 to 0x43FFFF
+     - started
+   * - BLOCK ERASE
+     - 0x440000
+     - 0x440000 to 0x44FFFF
+     - refused, reason 2
+   * - SECTOR ERASE
+     - 0x7FFFFF
+     - 0x7FF000 to 0x7FFFFF
+     - refused, reason 2
+   * - SECTOR ERASE
+     - 0x800000
+     - 0x800000 to 0x800FFF
+     - refused, reason 2
+
+Sharing the flash
+~~~~~~~~~~~~~~~~~
+
+The loader owns the flash from a load's start, its write-in-progress polls
+included, to the load's end, and a go in that time is refused with reason 3.
+A load that is requested while the window owns the flash waits until the
+window's command has ended. When a go and the start of a load fall in the
+same ``ctl_clk`` cycle, the load takes the flash and the go is refused with
+reason 3. While the engine domain is in reset no load runs, so the window
+can take the flash, and the load that follows the reset waits for the
+window's command. Every combination is listed under Contention in
+:doc:`interface`, and each reset is covered in Flash at a reset above.
+
+An update writes the update dictionary slot, reads it back, and installs it
+with a reload. A new bitstream is written to the update bitstream slot and
+read back, and :doc:`handoff` says how it is started. Every erase and page
+program is preceded by WRITE ENABLE and followed by READ STATUS until bit 0
+reads 0. An update cut short by a reset or a power loss leaves a dictionary
+image that fails its header or CRC check, or a bitstream that fails
+configuration, and the golden one is used.
+
+Update time
+~~~~~~~~~~~
+
+The time of an update is set by the board controller's register accesses at
+10 MHz and by the flash's program and erase times. The flash figures are
+assumed for a 128 Mbit SPI NOR part: page program 0.7 ms typical and 3 ms
+at most, 4 KB sector erase 45 ms and 400 ms, 64 KB block erase 150 ms and
+2 s. The gap between two board-controller transactions (CS_N high) is
+assumed to be 1 µs.
+
+.. list-table:: Steps
+   :header-rows: 1
+
+   * - Step
+     - Time
+   * - Register access, 64 bits at 10 MHz plus the gap
+     - 6.4 + 1 = 7.4 µs
+   * - Poll, a ``FLASH_CMD`` go with READ STATUS and a ``FLASH_STATUS`` read
+     - 14.8 µs
+   * - PAGE PROGRAM or READ of 256 bytes on the flash pins, 260 bytes at
+       25 MHz
+     - 260 × 8 × 40 ns = 83.2 µs
+   * - BLOCK ERASE on the flash pins, 4 bytes
+     - 1.28 µs
+
+A page program takes 67 accesses (64 ``FLASH_DATA`` writes, ``FLASH_ADDR``,
+a WRITE ENABLE go and a PAGE PROGRAM go), the command on the flash pins, the
+program time, and one poll by which the controller sees bit 0 of the flash
+status fall: 495.8 + 83.2 + 14.8 µs plus the program time. A block erase
+takes three accesses (``FLASH_ADDR``, WRITE ENABLE, BLOCK ERASE), the
+command and one poll, 38.3 µs plus the erase time. A page read-back takes
+``FLASH_ADDR`` and a READ go, the READ on the flash pins, one
+``FLASH_STATUS`` read that shows the window idle, and 64 ``FLASH_DATA``
+reads: 14.8 + 83.2 + 7.4 + 473.6 = 579.0 µs. The ``FLASH_STATUS`` read is
+needed because a ``FLASH_DATA`` read while the window is busy returns 0
+with access status 0x00.
+
+.. list-table:: Full update of a slot
+   :header-rows: 1
+
+   * - Slot
+     - Figures
+     - Erase
+     - Program
+     - Read-back
+     - Total
+   * - Dictionary, 256 KB (4 blocks, 1,024 pages)
+     - typical
+     - 0.600 s
+     - 1.325 s
+     - 0.593 s
+     - 2.52 s
+   * - Dictionary, 256 KB
+     - worst
+     - 8.000 s
+     - 3.680 s
+     - 0.593 s
+     - 12.27 s
+   * - Bitstream, 4 MB (64 blocks, 16,384 pages)
+     - typical
+     - 9.602 s
+     - 21.198 s
+     - 9.486 s
+     - 40.29 s
+   * - Bitstream, 4 MB
+     - worst
+     - 128.002 s
+     - 58.881 s
+     - 9.486 s
+     - 196.37 s
+
+A page costs 1.294 ms typical and 3.594 ms worst to program, of which the
+64 buffer writes take 473.6 µs. A ``FLASH_DATA`` write is ignored only while
+the window's own command runs, so a controller may fill the buffer with the
+next page while the flash programs the last one. A page then costs
+22.2 + 83.2 + 700 + 14.8 = 820.2 µs typical and 3.120 ms worst, and the
+4 MB slot takes 32.5 s typical. A 146,948-byte dictionary image fills 575 of
+the 1,024 pages, and writing and reading back only those after the four
+block erases takes 1.68 s typical and 10.40 s worst. These figures are
+arithmetic on the assumed flash figures, and no run has measured them.
+
+Identity
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Reads
+   * - ``ID``
+     - 0x4D420001 in every bitstream
+   * - ``BUILD``
+     - ``ENGINES`` and ``LAZY_DEPTH`` of ``montero_top``, and the image
+       format version that the loader accepts (1). The eight-engine image
+       at depth 2 reads 0x00000128.
+   * - ``DICT_VERSION``, ``DICT_CRC``
+     - the format version field and the CRC-32 field of the image that the
+       last load accepted, 0 while a load runs and while the dictionary is
+       off
+   * - ``BITSTREAM``
+     - 0x4D425301 in the update copy, 0x4D425302 in the golden copy
+
+The golden and the update copy of a release come from one routed design and
+differ in a single block RAM entry, so both copies have the placement,
+routing and timing that were signed off. The window's page buffer is one
+DP16KD with ``ctl_clk`` on both ports, instantiated with ``INITVAL`` so that
+its 9-bit entries 0x100 to 0x103 hold 0x4D, 0x42, 0x53 and 0x01. The
+window uses only entries 0x000 to 0x0FF, so nothing writes these four.
+After a card reset the control unit reads them once into ``BITSTREAM``
+before any register access can complete.
+
+The release flow packs the update copy from the routed ``.config`` as it
+is. For the golden copy it finds the one ``.bram_init`` block whose entries
+0x100 to 0x103 hold 4D 42 53 01, writes 02 into entry 0x103, and packs that
+config with ecppack. The flow fails when no block or more than one block
+matches, and it shows with ecpunpack or a diff of the two configs that the
+copies differ in that entry alone. In simulation ``BITSTREAM`` reads
+0x4D425301.
 
 Block RAM collisions
 --------------------
@@ -694,15 +1044,25 @@ every such read in a netlist or an instantiated block RAM.
      - Port 0 installs a byte or reads for a request, never both; port 1
        reads on every cycle
      - Port 1 reads a row that an install writes
-     - No request is granted while an image is written, because a reload
-       installs only after every bound job has ended.
+     - No request is granted while an image is written, because the
+       installer writes only after every job bound with the dictionary on
+       has ended, and a job bound with the dictionary off makes no verify
+       request.
    * - Index copy lane (``dict_index``), five per copy, 4,096 entries,
        ``no_rw_check``
      - A installs or is read by the first engine of the pair, never both;
        B is read by the second engine
      - B reads an entry that an install writes
      - No engine reads the index while an image is written, for the same
-       reason.
+       reason, and an engine reads no index entry for a job bound with the
+       dictionary off.
+   * - Page buffer of the flash window, one DP16KD instantiated in
+       ``ctl_clk`` on both ports
+     - ``FLASH_DATA`` accesses and the window's command
+     - None: a ``FLASH_DATA`` access is ignored while a command runs, and
+       the read of entries 0x100 to 0x103 into ``BITSTREAM`` ends before
+       the first access can complete
+     - The window never writes entries at or above 0x100 (Identity).
 
 The position queue's low bits (``engine_fifo``) were a ``no_rw_check``
 block RAM until b1aec05 and are LUT RAM since. Memories whose ports share
