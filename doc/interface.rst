@@ -153,6 +153,8 @@ A dictionary copy starts at the decoder's current position and covers
      - job timeout
    * - 0x04
      - receive clock lost
+   * - 0x05
+     - ended by the drain deadline of a reload
    * - bit 7
      - set when the job ran with the dictionary off (by option or because
        none is installed)
@@ -289,7 +291,8 @@ Each access is one transaction with CS_N low throughout.
 
 A transaction is complete when its eighth byte has been clocked, and bits
 after the eighth byte are ignored. A write takes effect at the last rising
-SCK edge of its eighth byte, and a read has no side effect. A transaction
+SCK edge of its eighth byte, and a read has no side effect other than the
+move of the ``FLASH_DATA`` pointer. A transaction
 that ends early, or whose first byte is neither 0x01 nor 0x02, is malformed
 and does nothing. The next transaction then does nothing either and returns
 0x03. A CS_N pulse without a rising SCK edge is not a transaction. Bytes
@@ -335,7 +338,7 @@ to complete.
      - RO
      - ctl
      - bits 1 to 0 dictionary (0 loading, 1 update image, 2 golden image,
-       3 off), bit 2 binding stopped for a reload, bits 7 to 4 receive
+       3 off), bit 2 reload draining, bits 7 to 4 receive
        clock present for port 3 to 0, bit 8 PLL0 locked, bit 9 PLL1
        locked, bits 15 to 12 engine domain in reset, transmit in reset,
        ctl in reset (always 0), any receive port in reset
@@ -362,8 +365,16 @@ to complete.
      - ctl
      - result of the last load, bits 3 to 0 for the update image and bits 7
        to 4 for the golden image: 0 not read, 1 accepted, 2 bad header, 3
-       bad CRC, 4 verify list outside the format. Both fields are 0 while a
-       load runs until its image is decided.
+       bad CRC, 4 verify list outside the format, 5 flash busy time-out
+       (the write-in-progress poll before that image timed out). Both
+       fields are 0 while a load runs until its image is decided.
+   * - 0x001C
+     - ``DRAIN_TIMEOUT``
+     - RW
+     - eng
+     - drain deadline of a reload in microseconds, reset value 20,000 (0
+       sets no deadline, and the load waits for every job bound with the
+       dictionary on)
    * - 0x0020
      - ``MDIO_CMD``
      - RW
@@ -383,6 +394,11 @@ to complete.
      - bits 3 to 0 PHY reset asserted for PHY 3 to 0 (reset value 0xF),
        bits 11 to 8 interrupt inputs, 1 while a PHY's interrupt is asserted
        (RO)
+   * - 0x002C
+     - ``ABORT_RELOAD``
+     - RO
+     - eng
+     - jobs ended by the drain deadline of a reload (status 0x05)
    * - 0x0030
      - ``ABORT_GAP``
      - RO
@@ -403,6 +419,57 @@ to complete.
      - RO
      - eng
      - jobs ended by a receive clock loss (status 0x04)
+   * - 0x0040
+     - ``FLASH_CMD``
+     - RW
+     - ctl
+     - bits 7 to 0 opcode, bits 16 to 8 byte count, bit 31 go (write 1
+       to start a command, reads 1 while the window's command runs)
+   * - 0x0044
+     - ``FLASH_ADDR``
+     - RW
+     - ctl
+     - bits 23 to 0 flash byte address
+   * - 0x0048
+     - ``FLASH_DATA``
+     - RW
+     - ctl
+     - page buffer word *k* at the data pointer: buffer byte 4\ *k* in
+       bits 31 to 24, 4\ *k* + 1 in bits 23 to 16, 4\ *k* + 2 in bits 15
+       to 8, 4\ *k* + 3 in bits 7 to 0, so that the flash sees the bytes in
+       buffer order
+   * - 0x004C
+     - ``FLASH_STATUS``
+     - RO
+     - ctl
+     - bit 0 busy (a window command runs), bits 2 to 1 owner (0 idle, 1
+       loader, 2 window), bits 6 to 4 result of the last go, bits 15 to 8
+       flash status byte from the window's last READ STATUS, bits 21 to 16
+       data pointer (word 0 to 63)
+   * - 0x0050
+     - ``BUILD``
+     - RO
+     - ctl
+     - bits 3 to 0 engine count (1 to 8), bits 7 to 4 lazy depth (1 or
+       2), bits 15 to 8 dictionary image format version that the loader
+       accepts (1)
+   * - 0x0054
+     - ``DICT_VERSION``
+     - RO
+     - ctl
+     - bits 15 to 0 format version field of the installed dictionary
+       image, 0 while a load runs and while the dictionary is off
+   * - 0x0058
+     - ``DICT_CRC``
+     - RO
+     - ctl
+     - CRC-32 field of the installed dictionary image, 0 while a load runs
+       and while the dictionary is off
+   * - 0x005C
+     - ``BITSTREAM``
+     - RO
+     - ctl
+     - 0x4D425301 in the update copy, 0x4D425302 in the golden copy
    * - 0x0100 + 0x40 *n*
      - ``PORT_MAC_HI``
      - RW
@@ -513,6 +580,107 @@ data once bit 31 has fallen after a read. A reload requested while a load
 runs starts another load when that one ends. An interrupt event and a write
 that clears its ``IRQ_STATUS`` bit in the same cycle leave the bit set.
 
+Flash window
+~~~~~~~~~~~~
+
+The flash window runs one SPI flash command at a time for the board
+controller (:doc:`specification`, Flash window). ``FLASH_CMD``,
+``FLASH_ADDR`` and ``FLASH_STATUS`` reset to 0, and the data pointer to
+word 0. Only the opcodes below are passed, and addresses are sent most
+significant byte first.
+
+.. list-table:: Window commands
+   :header-rows: 1
+
+   * - Opcode
+     - Command
+     - Sent
+     - Byte count
+     - Data
+   * - 0x03
+     - READ
+     - opcode, ``FLASH_ADDR`` (3 bytes)
+     - 1 to 256
+     - read into buffer bytes 0 to count − 1
+   * - 0x9F
+     - READ ID
+     - opcode
+     - 1 to 256
+     - read into buffer bytes 0 to count − 1
+   * - 0x05
+     - READ STATUS
+     - opcode
+     - ignored
+     - one byte into ``FLASH_STATUS`` bits 15 to 8
+   * - 0x06
+     - WRITE ENABLE
+     - opcode
+     - ignored
+     - none
+   * - 0x02
+     - PAGE PROGRAM
+     - opcode, ``FLASH_ADDR``
+     - 1 to 256
+     - buffer bytes 0 to count − 1 sent
+   * - 0x20
+     - SECTOR ERASE (4 KB)
+     - opcode, ``FLASH_ADDR``
+     - ignored
+     - none
+   * - 0xD8
+     - BLOCK ERASE (64 KB)
+     - opcode, ``FLASH_ADDR``
+     - ignored
+     - none
+
+A READ or READ ID leaves the buffer bytes from the count on as they were.
+A PAGE PROGRAM, SECTOR ERASE or BLOCK ERASE must touch only bytes of the
+update slots, which holds exactly when ``FLASH_ADDR`` bits 23 to 22 are 00
+or bits 23 to 18 are 010000 (:doc:`specification`, Golden guard).
+
+.. list-table:: Result of a go (``FLASH_STATUS`` bits 6 to 4)
+   :header-rows: 1
+
+   * - Value
+     - Meaning
+   * - 0
+     - accepted, the command runs
+   * - 1
+     - refused, opcode not passed
+   * - 2
+     - refused, the command touches a byte outside the update slots
+   * - 3
+     - refused, a load owns the flash
+   * - 4
+     - refused, byte count 0 or above 256 for READ, READ ID or PAGE
+       PROGRAM
+   * - 5
+     - a ``FLASH_CMD`` write arrived while the window was busy
+
+A go that fails more than one check reports the first of 1, 4, 2 and 3 in
+that order. A refused command does not touch the flash pins.
+
+A ``FLASH_CMD`` write while the window is busy is ignored, except that
+``FLASH_STATUS`` bits 6 to 4 then read 5, and the running command goes on.
+A write while the window is idle stores the opcode and the byte count and
+resets the data pointer to word 0. With go at 0 it leaves bits 6 to 4 as
+they were. With go at 1 it either starts the command or refuses it, and
+bits 6 to 4 give the result. A ``FLASH_ADDR`` write while the window is
+busy is ignored, so the address of a running command cannot change.
+
+Reads and writes of ``FLASH_DATA`` share the data pointer. An access that
+completes with access status 0x00 while the window is idle moves the
+pointer on by one word as its transaction ends, from word 63 to word 0.
+While the window is busy a write is ignored and a read returns 0, both with
+access status 0x00, and neither moves the pointer. The window counts as
+busy when it is busy at the moment the access status is decided (the 29th
+rising SCK edge of a read, the 61st of a write). A transaction cut short
+moves nothing. A controller therefore reads ``FLASH_STATUS`` bit 0 as 0
+before it reads the buffer after a READ.
+
+``FLASH_STATUS`` bits 15 to 8 change only with the window's own READ
+STATUS, never with the loader's polls.
+
 Contention
 ----------
 
@@ -540,9 +708,55 @@ Contention
      - The access does nothing and returns status 0x01. A domain counts as
        in reset until three ``ctl_clk`` cycles after its reset ends.
    * - A reload request during traffic
-     - Binding stops, bound jobs end with the dictionary they started with,
-       the image is installed and checked, and binding resumes. A reload
-       requested while a load runs starts another load when it ends.
+     - Binding goes on. Jobs bound before the load's start marker reaches
+       the engine domain keep the dictionary they were bound with. Jobs
+       bound from then until the load ends run with the dictionary off
+       (end status bit 7 set) to their end, and jobs bound after the
+       accept marker use the new image. A reload requested while a load
+       runs starts another load when that one ends.
+   * - A reload against a job bound with the dictionary on whose input
+       trickles
+     - The install waits for the job until ``DRAIN_TIMEOUT`` microseconds
+       after the start marker reached the engine domain. The job then ends
+       with status 0x05, ``ABORT_RELOAD`` counts it, and the lane discards
+       the rest of its frames up to the next first frame. A job whose last
+       entry has already reached its engine ends with its own status. With
+       ``DRAIN_TIMEOUT`` at 0 the install waits until the job ends.
+   * - A window go against a load
+     - A go while the loader owns the flash, from a load's start to its
+       end with its write-in-progress polls, is refused with reason 3, and
+       the load goes on undisturbed. When a go and the start of a load fall
+       in the same ``ctl_clk`` cycle, the load takes the flash and the go
+       is refused with reason 3.
+   * - A load requested while the window owns the flash (end of an engine
+       reset, ``CONTROL`` bit 8)
+     - The load waits until the window's command has ended with CS_N high
+       and then starts with its write-in-progress poll. A ``FLASH_CMD``
+       write in the meantime is ignored with result 5, and a go after the
+       command's end is refused with reason 3.
+   * - A ``FLASH_DATA``, ``FLASH_CMD`` or ``FLASH_ADDR`` access while a
+       window command runs
+     - A ``FLASH_DATA`` write is ignored and a read returns 0, both with
+       access status 0x00, and the pointer stays. A ``FLASH_CMD`` write is
+       ignored and ``FLASH_STATUS`` bits 6 to 4 read 5. A ``FLASH_ADDR``
+       write is ignored. The command goes on in every case.
+   * - A card reset against a window command
+     - CS_N rises at once. The window returns to idle with the pointer at
+       word 0 and ``FLASH_CMD``, ``FLASH_ADDR`` and ``FLASH_STATUS`` at 0.
+       The flash finishes a program or erase that it has started, and the
+       load after the reset polls for write in progress before its first
+       read.
+   * - An engine reset against a window command
+     - The command runs to its end, and the load that the engine reset
+       starts waits for it. An engine reset during a load stops the load,
+       which starts again from the update image's header, also when the
+       window took the flash while the engine domain was in reset.
+   * - A transmit or receive reset against a window command or a load
+     - No effect on either. An engine stalled on a full transmit queue
+       during a transmit reset keeps a reload's drain from ending until the
+       reset ends.
+   * - A reload against a window command
+     - The command runs to its end, and the load waits until CS_N rises.
    * - A lane reset frame against a frame of the same lane in flight
      - Entries already offered to the dispatcher are delivered before the
        reset token. The bound job then ends with status 0x02, the unread
