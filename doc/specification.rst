@@ -754,7 +754,7 @@ With the default deadline of 20 ms, jobs are bound with the dictionary off
 for at most 20 ms of drain and 47 ms of image read, or 114 ms when the
 update image fails and the golden image is read, plus any write-in-progress
 poll. A reload requested while a load runs starts another load when that
-one ends.
+one ends, and the loader keeps the flash from one load to the next.
 
 Flash window
 ------------
