@@ -854,7 +854,7 @@ window's command has ended. When a go and the start of a load fall in the
 same ``ctl_clk`` cycle, the load takes the flash and the go is refused with
 reason 3. While the engine domain is in reset no load runs, so the window
 can take the flash, and the load that follows the reset waits for the
-window's command. Every combination is listed under Contention in
+window's command. The combinations are listed under Contention in
 :doc:`interface`, and each reset is covered in Flash at a reset above.
 
 An update writes the update dictionary slot, reads it back, and installs it
@@ -895,7 +895,9 @@ a WRITE ENABLE go and a PAGE PROGRAM go), the command on the flash pins, the
 program time, and one poll by which the controller sees bit 0 of the flash
 status fall: 495.8 + 83.2 + 14.8 µs plus the program time. A block erase
 takes three accesses (``FLASH_ADDR``, WRITE ENABLE, BLOCK ERASE), the
-command and one poll, 38.3 µs plus the erase time. A page read-back takes
+command and one poll, 38.3 µs plus the erase time. The slots are erased in
+64 KB blocks, because sector erases would take 64 × 45 ms = 2.88 s typical
+for each 256 KB against 0.60 s. A page read-back takes
 ``FLASH_ADDR`` and a READ go, the READ on the flash pins, one
 ``FLASH_STATUS`` read that shows the window idle, and 64 ``FLASH_DATA``
 reads: 14.8 + 83.2 + 7.4 + 473.6 = 579.0 µs. The ``FLASH_STATUS`` read is
