@@ -13,12 +13,20 @@ and the gate-level smoke test. Findings 39 to 47 came from a reading of the
 lazy depth 2 decision in the model and the engine, and of the checks that
 run it, against the requirements' change after the first release, and
 findings 48 to 52 from a reading of the changed depth-2 rule and its
-engine and from the engine bench on more seeds. Their
+engine and from the engine bench on more seeds. Findings 53 to 62 came from
+a reading of the release 1.2 specification and interface against the
+requirements, before their RTL was written. Their
 fixes are proposed and marked *open* where they are not yet made. The clear
 of deferred slots, the dictionary options that deferred slots hold and the
-window lead at depth 2 gave no failing case. Each finding below names its
+window lead at depth 2 gave no failing case. Nor did the golden guard on
+either side of every region boundary and for a page program that wraps, an
+engine reset at the header, in the store, in the index and on the CRC bytes
+of a load with and without a window command, a second reload during a
+drain, a reload while the dictionary is off, or the update times, whose
+arithmetic was worked again. Each finding below names its
 failing case, its severity, the fix, and the test or run that covers it. A
-cover marked *open* or *not yet written* does not exist yet.
+cover marked *open*, *not yet written* or *to be written* does not exist
+yet.
 
 .. list-table::
    :header-rows: 1
@@ -574,3 +582,173 @@ cover marked *open* or *not yet written* does not exist yet.
        choice does not rest on the committed parts alone.
      - scratch runs of ``mbr-stats`` on the fresh parts at bd4b1a0, not
        committed
+   * - 53
+     - A reload's drain ends when the engine of every job bound with the
+       dictionary on is idle with its last frame taken, but binding goes on
+       and an engine holds two jobs. A trickled job cut at the 20 ms
+       deadline leaves its end command in engine 0, the host sends the job
+       again, and with the other engines busy the new job is bound to
+       engine 0 with the dictionary off. Engine 0 is not idle until that
+       job ends 2 s later, so the install waits 2 s past the deadline,
+       every job on the four ports runs with the dictionary off, and every
+       window go is refused with reason 3. The
+       deadline cannot cut that job, because it runs with the dictionary
+       off. ``bound_idle``, which every grant clears, would not rise at all
+       while the ports send.
+     - high
+     - The drain follows jobs, not engines. It ends when the job table
+       holds no job bound with the dictionary on, that is when the last
+       frame of each such job has been taken from its engine, whatever job
+       that engine runs next. The two sentences of the Reload section that
+       wait for idle engines change with it. *open*
+     - ``make model`` (reload configuration with binding during the drain
+       and two jobs per engine) and ``tb_reload_deadline_resend`` in ``make
+       tb-long`` (the cut job sent again and bound to the same engine, the
+       install starting within ``DRAIN_TIMEOUT`` of the start marker), to
+       be written
+   * - 54
+     - :doc:`handoff` and the loader steps of :doc:`control` still give the
+       release 1.1 map, and the specification sends the reader there for
+       the programming file and the protection. The programming file made
+       with ``dd`` at 64 KB blocks 128 and 132 puts the golden and update
+       dictionary images at 0x800000 and 0x840000, inside the golden
+       bitstream. The loader then finds both dictionary slots (0x400000 and
+       0xC00000) erased and runs with the dictionary off (``LOAD_STATUS``
+       0x22), and a failed update has no golden bitstream to fall back on.
+       The hand-off also asks for individual locks on 0x400000 to 0x83FFFF,
+       which cover the update dictionary slot, and says that no register
+       reaches the flash and that a reload stops binding.
+     - high
+     - The hand-off gives the release 1.2 map, blocks 192 and 64 in the
+       programming file and in ``mbr-flash``, one status-register range
+       over the upper half, the field update through the flash window with
+       its times, the reload that never stops binding, ``BITSTREAM`` and
+       ``LOAD_STATUS`` code 5 in the fallback table, and the assumed program
+       and erase times among its flash figures. :doc:`control` reads
+       0x400000 and 0xC00000. *open*
+     - ``flow/check_flash.py`` run on the programming file with both
+       dictionary images written (magic and CRC of each dictionary slot,
+       preamble of each bitstream slot), to be written
+   * - 55
+     - A card reset (PLL0 out of lock for a few microseconds) falls between
+       the ``FLASH_ADDR`` write of a dictionary page at 0x410000 and its
+       PAGE PROGRAM go. ``FLASH_ADDR`` returns to 0x000000, the data
+       pointer to word 0 and ``FLASH_STATUS`` bits 6 to 4 to 0 (accepted),
+       and no register shows that a reset happened. The controller's later
+       ``FLASH_DATA`` writes land from word 0, its WRITE ENABLE and PAGE
+       PROGRAM gos are refused with reason 3 during the load that the reset
+       starts, and when it repeats them after the load both are accepted
+       and program page 0x000000 of the update bitstream. A BLOCK ERASE
+       repeated in the same way clears the first 64 KB of it. The next
+       power-up boots the golden bitstream.
+     - medium
+     - ``FLASH_ADDR`` resets to 0xFFFFFF, which the guard refuses with
+       reason 2, and a program or erase go is refused unless ``FLASH_ADDR``
+       has been written since the last card reset. ``FLASH_STATUS`` bits 6
+       to 4 reset to 7, which no go returns, and ``IRQ_STATUS`` bit 6 is
+       set as every card reset ends, so the controller knows to start the
+       slot again. *open*
+     - ``tb_window_card_reset_page`` in ``make tb-short`` (a card reset
+       between ``FLASH_ADDR`` and the go, the go repeated after the load
+       and refused, the flash model unchanged), to be written
+   * - 56
+     - The flow makes the golden copy by patching the routed configuration
+       of the current release, but in later releases the hand-off keeps the
+       golden bitstream that was qualified on the board
+       (``RELEASE_GOLDEN``). The bitstream that ran on the board is normally
+       the update copy. When a later update then fails to configure, the
+       golden slot runs with ``BITSTREAM`` at 0x4D425301, and the controller
+       takes it for the update. A golden bitstream from release 1.1 answers
+       0x005C with access status 0x02.
+     - medium
+     - The flow patches entry 0x103 of whatever bitstream goes into the
+       golden slot and packs it again, and ``flow/check_flash.py`` unpacks
+       both slots and fails unless the update slot holds 01 and the golden
+       slot 02. The hand-off says that access status 0x02 at 0x005C means a
+       golden bitstream from before release 1.2. *open*
+     - ``make release-flash`` with ``RELEASE_GOLDEN`` set to an update
+       copy, seen to fail, to be written
+   * - 57
+     - The plan starts a new bitstream with a PROGRAMN pulse. ecpmulti
+       writes the next slot's address into each bitstream (the chain read
+       with ecpunpack at 827ea3e), which under the new map puts 0x800000
+       into the update copy, so a PROGRAMN pulse or a REFRESH from the
+       running update loads the golden bitstream, and the new update runs
+       only after a power cycle. A PROGRAMN pulse while a window program or
+       erase still runs inside the flash meets a flash that answers no READ
+       for up to 2 s, so the device can read neither bitstream.
+     - medium
+     - The specification names the power cycle as the way to start a new
+       bitstream, or the PROGRAMN sequence through the boot addresses once
+       a board has shown it, and asks for READ STATUS bit 0 at 0 before
+       either. It also names the file that the controller writes into the
+       update slot, with the boot address that ecpmulti gives it. *open*
+     - a check of each slot's boot address in ``flow/check_flash.py``, to
+       be written. The device's behaviour cannot be shown without a board.
+   * - 58
+     - An engine reset or a card reset during a window BLOCK ERASE makes
+       the load wait for the erase (up to 2 s) before it reads, and with a
+       flash that stays busy both polls run out (6 s). No lane grants
+       credit until that load ends, so all four ports stop for that time,
+       while a reload keeps them running with the dictionary off.
+     - low
+     - After a reset, credit is granted and jobs are bound with the
+       dictionary off while the first load runs, as during a reload. If the
+       stop is kept, :doc:`handoff` gives its bound. *open*
+     - ``tb_engine_reset_flash_busy`` in ``make tb-short`` with a small
+       ``FLASH_BUSY_LIMIT``, to be written
+   * - 59
+     - With ``DRAIN_TIMEOUT`` and ``JOB_TIMEOUT`` at 0, a host that stops
+       in the middle of a job bound with the dictionary on keeps a reload
+       draining for ever. Every job on the four ports runs with the
+       dictionary off, and every window go, a READ included, is refused with
+       reason 3. A ``DRAIN_TIMEOUT`` write applies only from the next load,
+       so only an engine reset, which loses every open job, ends the drain.
+     - low
+     - A ``DRAIN_TIMEOUT`` write during a drain applies to it, counted from
+       the start marker, or the loader takes the flash only once the drain
+       has ended, so the window stays usable. *open*
+     - ``tb_reload_deadline_written`` in ``make tb-short``, to be written
+   * - 60
+     - Three meetings have no stated outcome. The drain deadline and a job
+       timeout, skip, reset or cut token can end one job in the same cycle,
+       which gives status 0x05 or the other status and counts the job in
+       ``ABORT_RELOAD`` or in the other counter. A ``CONTROL`` write can set
+       bit 8 together with bit 0, or while bit 0 is held, and whether that
+       reload is remembered for a second load after the reset's load is not
+       said. A ``DRAIN_TIMEOUT`` write can land in the cycle in which the
+       start marker arrives.
+     - low
+     - Each outcome is stated, for example that a token the lane reader
+       holds and the job timeout win over the deadline, that a reload
+       requested during an engine reset is remembered and runs after the
+       reset's load, and that the start marker takes the value from before
+       the write. *open*
+     - ``tb_reload_deadline_meets_timeout`` and
+       ``tb_reload_during_engine_reset`` in ``make tb-short``, to be
+       written
+   * - 61
+     - ``STATUS`` bits 1 to 0, ``LOAD_STATUS``, ``DICT_VERSION`` and
+       ``DICT_CRC`` are given for a load that runs, but not while the
+       engine domain is held in reset, when no load runs and the dictionary
+       is marked not loaded, nor while a load waits for a window command.
+       With ``CONTROL`` bit 0 held for an update, ``DICT_CRC`` can read the
+       CRC of an image that is no longer installed.
+     - low
+     - A load counts as running from its request (the start of a card
+       reset or an engine reset, or a reload request), so these registers
+       read 0 from then on. *open*
+     - ``tb_identity_engine_reset_held`` in ``make tb-short``, to be
+       written
+   * - 62
+     - A ``FLASH_DATA`` or ``FLASH_ADDR`` write while a window command runs
+       is ignored and still returns access status 0x00 (done). A controller
+       that starts filling the next page as soon as its PAGE PROGRAM go is
+       taken loses about eleven writes during the 83.2 µs on the pins
+       without a sign. The pointer stays at word 0, the last eleven words of
+       the previous page go out again with the next page, and only the
+       read-back finds it.
+     - low
+     - An access that the window ignores returns its own access status
+       (0x04, window busy), listed with the others. *open*
+     - a ``make ctl-test`` case, to be written
