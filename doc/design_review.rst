@@ -13,7 +13,7 @@ and the gate-level smoke test. Findings 39 to 47 came from a reading of the
 lazy depth 2 decision in the model and the engine, and of the checks that
 run it, against the requirements' change after the first release, and
 findings 48 to 52 from a reading of the changed depth-2 rule and its
-engine and from the engine bench on more seeds. Findings 53 to 62 came from
+engine and from the engine bench on more seeds. Findings 53 to 63 came from
 a reading of the release 1.2 specification and interface against the
 requirements, before their RTL was written. Their
 fixes are proposed and marked *open* where they are not yet made. The clear
@@ -752,3 +752,17 @@ yet.
      - An access that the window ignores returns its own access status
        (0x04, window busy), listed with the others. *open*
      - a ``make ctl-test`` case, to be written
+   * - 63
+     - The release 1.2 specification does not say how a verify result finds
+       its position, so the engine keeps the release 1.1 match on the low
+       10 bits of ``vr_pos`` (:doc:`engine`). A result held back for more
+       than about 440 cycles, for example by forced arbitration stalls, is
+       read as ahead of the cursor, stays at the head of the result queue
+       and stops the engine, or with a further delay of 1,024 positions is
+       taken for a later position.
+     - low
+     - The Verifier section gives each request a tag from the engine's own
+       ring of outstanding requests, whose depth bounds the requests in
+       flight, and a result is matched on its tag alone. *open*
+     - ``make engine-test`` with results held back 500 to 3,000 cycles, to
+       be written
