@@ -758,8 +758,7 @@ yet.
        10 bits of ``vr_pos`` (:doc:`engine`). A result held back for more
        than about 440 cycles, for example by forced arbitration stalls, is
        read as ahead of the cursor, stays at the head of the result queue
-       and stops the engine, or with a further delay of 1,024 positions is
-       taken for a later position.
+       and stops the engine.
      - low
      - The Verifier section gives each request a tag from the engine's own
        ring of outstanding requests, whose depth bounds the requests in
