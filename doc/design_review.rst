@@ -591,10 +591,9 @@ yet.
        engine 0 with the dictionary off. Engine 0 is not idle until that
        job ends 2 s later, so the install waits 2 s past the deadline,
        every job on the four ports runs with the dictionary off, and every
-       window go is refused with reason 3. The
-       deadline cannot cut that job, because it runs with the dictionary
-       off. ``bound_idle``, which every grant clears, would not rise at all
-       while the ports send.
+       window go is refused with reason 3. The deadline cannot cut that
+       job, because it runs with the dictionary off. ``bound_idle``, which
+       every grant clears, would not rise at all while the ports send.
      - high
      - The drain follows jobs, not engines. It ends when the job table
        holds no job bound with the dictionary on, that is when the last
