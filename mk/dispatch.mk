@@ -41,7 +41,10 @@ dispatch-test: dispatch-build dispatch-outputs dispatch-copies
 	@echo "dispatch-test: PASS"
 
 # the same testbench on the dispatcher of DISPATCH_BASE, whose port digest must be equal on every run,
-# for a change that must leave every output unchanged in every cycle
+# for a change that must leave every output unchanged in every cycle. A base from before the non-stop
+# reload has the installer ports bind_hold and bound_idle and stops binding for a reload, so it is
+# built with PRE_RELOAD_PORTS, and both run with --compare: no reloads and no wait for the first load,
+# with old_jobs_idle and stat_reload_ends left out of the digest.
 DISPATCH_BASE ?= HEAD
 DISPATCH_BASE_DIR := $(DISPATCH_DIR)/base
 
@@ -49,14 +52,17 @@ dispatch-same-ports: dispatch-build
 	rm -rf $(DISPATCH_BASE_DIR)
 	mkdir -p $(DISPATCH_BASE_DIR)/src
 	git archive $(DISPATCH_BASE) rtl | tar -x -C $(DISPATCH_BASE_DIR)/src
-	set -e; for engines in 1 2 8; do \
-	  verilator $(DISPATCH_VFLAGS) -GENGINES=$$engines -CFLAGS -DENGINES=$$engines \
+	set -e; \
+	if grep -q reload_draining $(DISPATCH_BASE_DIR)/src/rtl/dispatch/dispatcher.sv; then ports=; mode=; \
+	else ports="-CFLAGS -DPRE_RELOAD_PORTS"; mode=--compare; echo "base from before the non-stop reload, runs with --compare"; fi; \
+	for engines in 1 2 8; do \
+	  verilator $(DISPATCH_VFLAGS) -GENGINES=$$engines -CFLAGS -DENGINES=$$engines $$ports \
 	    -Mdir $(DISPATCH_BASE_DIR)/engines$$engines -o dispatch_tb \
 	    $(addprefix $(DISPATCH_BASE_DIR)/src/,$(filter rtl/%,$(DISPATCH_RTL))) $(abspath $(DISPATCH_TB)) \
 	    > $(DISPATCH_BASE_DIR)/build$$engines.log 2>&1; \
 	  for seed in $(DISPATCH_SEEDS); do \
-	    base=$$($(DISPATCH_BASE_DIR)/engines$$engines/dispatch_tb --seed $$seed | grep '^port digest'); \
-	    now=$$($(DISPATCH_DIR)/engines$$engines/dispatch_tb --seed $$seed | grep '^port digest'); \
+	    base=$$($(DISPATCH_BASE_DIR)/engines$$engines/dispatch_tb --seed $$seed $$mode | grep '^port digest'); \
+	    now=$$($(DISPATCH_DIR)/engines$$engines/dispatch_tb --seed $$seed $$mode | grep '^port digest'); \
 	    echo "engines $$engines seed $$seed: $$now"; \
 	    test -n "$$now" && test "$$base" = "$$now" || { echo "differs from $(DISPATCH_BASE): $$base"; exit 1; }; \
 	  done; \

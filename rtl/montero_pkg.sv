@@ -35,6 +35,7 @@ package montero_pkg;
   localparam logic [7:0] STATUS_LANE_RESET = 8'h02;
   localparam logic [7:0] STATUS_TIMEOUT    = 8'h03;
   localparam logic [7:0] STATUS_CLOCK_LOST = 8'h04;
+  localparam logic [7:0] STATUS_RELOAD     = 8'h05;
   localparam logic [7:0] STATUS_DICT_OFF   = 8'h80;
 
   localparam int FLAG_LANE = 0;
@@ -43,6 +44,8 @@ package montero_pkg;
 
   localparam logic [7:0] KIND_JOB_DATA = 8'h01;
   localparam logic [7:0] KIND_LANE_RESET = 8'h02;
+
+  localparam logic [31:0] DRAIN_TIMEOUT_RESET = 32'd20000;
 
   localparam logic [31:0] IMAGE_BYTES = 32'd146948;
   localparam logic [23:0] FLASH_GOLDEN_DICT = 24'h800000;

@@ -144,14 +144,15 @@ module montero_top
   logic [31:0]               job_timeout;
   logic                      reload_request, load_done, load_failed;
   logic [1:0]                dict_state;
-  logic                      bind_hold, bound_idle, dict_valid;
+  logic                      load_running, reload_draining, old_jobs_idle, dict_valid;
+  logic [31:0]               drain_timeout;
 
   logic [PORTS-1:0][31:0]    rx_frames, rx_fcs_errors, rx_dropped, rx_gaps;
   logic [PORTS-1:0][31:0]    tx_frames, tx_credit_frames, clock_losses, lane_state;
   logic [ENGINES-1:0][31:0]  eng_jobs, eng_bytes, eng_stall_verify, eng_stall_input;
   logic [ENGINES-1:0][31:0]  eng_stall_output, eng_stall_job;
   logic [PORTS-1:0][31:0]    stat_binds, stat_gap_reports, rx_lane_resets;
-  logic [31:0]               stat_gap_ends, stat_reset_ends, stat_timeout_ends, stat_clock_ends;
+  logic [31:0]               stat_gap_ends, stat_reset_ends, stat_timeout_ends, stat_clock_ends, stat_reload_ends;
   logic [7:0]                load_status;
 
   logic [ENGINES+2:0]        stat_eng_groups;
@@ -168,7 +169,7 @@ module montero_top
     .mdc_left, .mdio_left_out, .mdio_left_oe, .mdio_left_in,
     .mdc_right, .mdio_right_out, .mdio_right_oe, .mdio_right_in,
     .phy_rst_n, .phy_int_n,
-    .pll0_locked, .pll1_locked, .rx_clock_present, .bind_hold,
+    .pll0_locked, .pll1_locked, .rx_clock_present, .reload_draining,
     .dict_state, .load_done, .load_failed, .reload_request,
     .eng_reset_request, .tx_reset_request, .port_enable, .port_enable_tx, .port_mac_rx, .port_mac_tx, .job_timeout,
     .stat_eng_groups, .stat_eng_member, .stat_tx_groups, .stat_tx_member, .stat_rx_groups, .stat_rx_member,
@@ -186,7 +187,7 @@ module montero_top
     .clock_losses, .lane_state,
     .eng_jobs, .eng_bytes, .eng_stall_verify, .eng_stall_input, .eng_stall_output, .eng_stall_job,
     .stat_binds, .stat_gap_reports, .stat_gap_ends, .stat_reset_ends, .stat_timeout_ends, .stat_clock_ends,
-    .rx_lane_resets
+    .stat_reload_ends, .rx_lane_resets
   );
 
   // flash loader and installer
@@ -208,7 +209,7 @@ module montero_top
     .eng_clk, .eng_rst,
     .image_valid, .image_data, .image_ready,
     .inst_valid, .inst_sel, .inst_addr, .inst_data,
-    .bind_hold, .bound_idle, .dict_valid
+    .load_running, .reload_draining, .old_jobs_idle, .dict_valid
   );
 
   // gigabit ports
@@ -246,6 +247,9 @@ module montero_top
     assign lane_state[n] = {lane_consumed[n][0], 8'd0, lane_generation[n][1], lane_generation[n][0]};
   end
 
+  // DRAIN_TIMEOUT held at its reset value until the register bank drives it
+  assign drain_timeout = DRAIN_TIMEOUT_RESET;
+
   // dispatcher
   logic [ENGINES-1:0]        job_start, job_dict_off, job_idle;
   logic [ENGINES-1:0]        in_valid, in_ready, in_end;
@@ -261,9 +265,10 @@ module montero_top
     .txq_valid, .txq_ready, .txq_data, .txq_two, .txq_last, .txq_drained,
     .job_start, .job_dict_off, .job_idle, .in_valid, .in_ready, .in_end, .in_data, .in_status,
     .out_valid, .out_ready, .out_data, .out_two, .out_first, .out_last, .out_len, .out_job_last,
-    .bind_hold, .dict_valid, .bound_idle,
-    .job_timeout,
-    .stat_binds, .stat_gap_reports, .stat_gap_ends, .stat_reset_ends, .stat_timeout_ends, .stat_clock_ends
+    .load_running, .reload_draining, .dict_valid, .old_jobs_idle,
+    .job_timeout, .drain_timeout,
+    .stat_binds, .stat_gap_reports, .stat_gap_ends, .stat_reset_ends, .stat_timeout_ends, .stat_clock_ends,
+    .stat_reload_ends
   );
 
   // output register slices, one per engine, between the engines and the dispatcher

@@ -36,6 +36,7 @@ module ctl_stats
   input  logic [31:0]                  stat_reset_ends,
   input  logic [31:0]                  stat_timeout_ends,
   input  logic [31:0]                  stat_clock_ends,
+  input  logic [31:0]                  stat_reload_ends,
   input  logic [ENGINES-1:0][31:0]     eng_jobs,
   input  logic [ENGINES-1:0][31:0]     eng_bytes,
   input  logic [ENGINES-1:0][31:0]     eng_stall_verify,
@@ -61,9 +62,9 @@ module ctl_stats
     .selected(eng_groups[ENGINES]), .member(eng_member[2:0]), .word(eng_words[ENGINES])
   );
 
-  stat_group #(.MEMBERS(4)) cause_group (
-    .clk(eng_clk), .value({stat_clock_ends, stat_timeout_ends, stat_reset_ends, stat_gap_ends}),
-    .selected(eng_groups[ENGINES + 1]), .member(eng_member[1:0]), .word(eng_words[ENGINES + 1])
+  stat_group #(.MEMBERS(5)) cause_group (
+    .clk(eng_clk), .value({stat_reload_ends, stat_clock_ends, stat_timeout_ends, stat_reset_ends, stat_gap_ends}),
+    .selected(eng_groups[ENGINES + 1]), .member(eng_member[2:0]), .word(eng_words[ENGINES + 1])
   );
 
   stat_group #(.MEMBERS(PORTS)) lane_group (

@@ -34,7 +34,7 @@ module ctl_top
   input  logic                         pll0_locked,
   input  logic                         pll1_locked,
   input  logic [PORTS-1:0]             rx_clock_present,
-  input  logic                         bind_hold,
+  input  logic                         reload_draining,
 
   input  logic [1:0]                   dict_state,
   input  logic                         load_done,
@@ -65,14 +65,14 @@ module ctl_top
   localparam int ENG_GROUPS = ENGINES + 3;
 
   // status into ctl_clk
-  logic eng_rst_seen, tx_rst_seen, pll0_seen, pll1_seen, bind_hold_seen;
+  logic eng_rst_seen, tx_rst_seen, pll0_seen, pll1_seen, draining_seen;
   logic [PORTS-1:0] rx_rst_seen, present_seen, interrupt_seen;
 
   ctl_sync #(.RESET_VALUE(1'b1)) eng_rst_sync (.clk(ctl_clk), .rst(ctl_rst), .d(eng_rst), .q(eng_rst_seen));
   ctl_sync #(.RESET_VALUE(1'b1)) tx_rst_sync (.clk(ctl_clk), .rst(ctl_rst), .d(tx_rst), .q(tx_rst_seen));
   ctl_sync pll0_sync (.clk(ctl_clk), .rst(ctl_rst), .d(pll0_locked), .q(pll0_seen));
   ctl_sync pll1_sync (.clk(ctl_clk), .rst(ctl_rst), .d(pll1_locked), .q(pll1_seen));
-  ctl_sync #(.RESET_VALUE(1'b1)) bind_sync (.clk(ctl_clk), .rst(ctl_rst), .d(bind_hold), .q(bind_hold_seen));
+  ctl_sync draining_sync (.clk(ctl_clk), .rst(ctl_rst), .d(reload_draining), .q(draining_seen));
 
   for (genvar n = 0; n < PORTS; n++) begin : g_port_status
     ctl_sync #(.RESET_VALUE(1'b1)) rx_rst_sync (.clk(ctl_clk), .rst(ctl_rst), .d(rx_rst[n]), .q(rx_rst_seen[n]));
@@ -116,7 +116,7 @@ module ctl_top
     .access_status, .access_rdata(register_rdata),
     .eng_in_reset(eng_rst_seen || eng_reset), .tx_in_reset(tx_rst_seen || tx_reset), .rx_in_reset(rx_rst_seen),
     .pll0_locked(pll0_seen), .pll1_locked(pll1_seen), .rx_clock_present(present_seen),
-    .bind_hold(bind_hold_seen), .phy_interrupt(~interrupt_seen),
+    .reload_draining(draining_seen), .phy_interrupt(~interrupt_seen),
     .dict_state, .load_done, .load_failed, .load_status,
     .snap_load, .snap_group, .snap_member, .snap_req, .snap_idle, .snap_ack, .read_source,
     .eng_reset, .tx_reset, .port_enable, .reload_request,

@@ -13,8 +13,9 @@ module dict_installer
   output logic [16:0] inst_addr,
   output logic [17:0] inst_data,
 
-  output logic        bind_hold,
-  input  logic        bound_idle,
+  output logic        load_running,
+  output logic        reload_draining,
+  input  logic        old_jobs_idle,
   output logic        dict_valid
 );
 
@@ -80,7 +81,8 @@ module dict_installer
       state <= WAIT_START;
       region <= HEADER;
       drain_wait <= '0;
-      bind_hold <= 1'b1;
+      load_running <= 1'b1;
+      reload_draining <= 1'b0;
       dict_valid <= 1'b0;
       at <= '0;
       part <= '0;
@@ -96,12 +98,15 @@ module dict_installer
       case (state)
         WAIT_START: ;
 
-        // bound_idle is trusted from the fourth cycle after bind_hold rises
+        // old_jobs_idle is trusted from the fourth cycle after the start marker, because a job bound
+        // in the marker's cycle reaches it two cycles later
         DRAIN:
-          if (drain_wait != '0)
+          if (drain_wait != '0) begin
             drain_wait <= drain_wait - 2'd1;
-          else if (bound_idle)
+          end else if (old_jobs_idle) begin
+            reload_draining <= 1'b0;
             state <= INSTALL;
+          end
 
         INSTALL:
           if (take && !marker) begin
@@ -117,7 +122,6 @@ module dict_installer
                   inst_valid <= 1'b1;
                   inst_sel <= SEL_VERIFY;
                   inst_addr <= VERIFY_COUNT;
-                  dict_valid <= 1'b0;
                 end
                 if (reached(at, HEADER_LAST)) begin
                   region <= BASES;
@@ -134,7 +138,6 @@ module dict_installer
                   inst_valid <= 1'b1;
                   inst_sel <= SEL_BASE;
                   inst_data <= {2'd0, held_byte, value};
-                  dict_valid <= 1'b0;
                   at <= at[4:0] == 5'd24 ? {at[16:5] + 12'd1, 5'd4} : at + 17'd1;
                   if (reached(at, BASE_LAST)) begin
                     region <= RESERVED;
@@ -152,7 +155,6 @@ module dict_installer
               VERIFY: begin
                 inst_valid <= 1'b1;
                 inst_sel <= SEL_VERIFY;
-                dict_valid <= 1'b0;
                 if (reached(at, VERIFY_LAST)) begin
                   region <= INDEX;
                   at <= '0;
@@ -169,7 +171,6 @@ module dict_installer
                   inst_valid <= 1'b1;
                   inst_sel <= SEL_INDEX;
                   inst_data <= {index_high, held_byte, value};
-                  dict_valid <= 1'b0;
                   at <= at + 17'd1;
                   if (reached(at, INDEX_LAST)) begin
                     region <= TABLE;
@@ -187,7 +188,6 @@ module dict_installer
               STORE: begin
                 inst_valid <= 1'b1;
                 inst_sel <= SEL_STORE;
-                dict_valid <= 1'b0;
                 if (reached(at, STORE_LAST))
                   region <= TAIL;
               end
@@ -202,7 +202,9 @@ module dict_installer
       if (take && marker) begin
         case (value)
           MARK_START: begin
-            bind_hold <= 1'b1;
+            dict_valid <= 1'b0;
+            load_running <= 1'b1;
+            reload_draining <= 1'b1;
             drain_wait <= '1;
             region <= HEADER;
             at <= '0;
@@ -210,12 +212,12 @@ module dict_installer
           end
           MARK_ACCEPT: begin
             dict_valid <= 1'b1;
-            bind_hold <= 1'b0;
+            load_running <= 1'b0;
             state <= WAIT_START;
           end
           MARK_OFF: begin
             dict_valid <= 1'b0;
-            bind_hold <= 1'b0;
+            load_running <= 1'b0;
             state <= WAIT_START;
           end
           default: ;

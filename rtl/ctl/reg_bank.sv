@@ -21,7 +21,7 @@ module reg_bank
   input  logic                       pll0_locked,
   input  logic                       pll1_locked,
   input  logic [PORTS-1:0]           rx_clock_present,
-  input  logic                       bind_hold,
+  input  logic                       reload_draining,
   input  logic [PORTS-1:0]           phy_interrupt,
   input  logic [1:0]                 dict_state,
   input  logic                       load_done,
@@ -374,7 +374,7 @@ module reg_bank
     end
 
   wire [31:0] status_value = {16'd0, eng_in_reset, tx_in_reset, 1'b0, |rx_in_reset, 2'd0, pll1_locked,
-                              pll0_locked, rx_clock_present, 1'b0, bind_hold, dict_state};
+                              pll0_locked, rx_clock_present, 1'b0, reload_draining, dict_state};
 
   always_comb begin
     value = '0;

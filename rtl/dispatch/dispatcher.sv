@@ -47,12 +47,14 @@ module dispatcher
   input  logic [ENGINES-1:0]                     out_job_last,
 
   // dictionary installer
-  input  logic                                   bind_hold,
+  input  logic                                   load_running,
+  input  logic                                   reload_draining,
   input  logic                                   dict_valid,
-  output logic                                   bound_idle,
+  output logic                                   old_jobs_idle,
 
   // configuration
   input  logic [31:0]                            job_timeout,
+  input  logic [31:0]                            drain_timeout,
 
   // statistics
   output logic [PORTS-1:0][31:0]                 stat_binds,
@@ -60,7 +62,8 @@ module dispatcher
   output logic [31:0]                            stat_gap_ends,
   output logic [31:0]                            stat_reset_ends,
   output logic [31:0]                            stat_timeout_ends,
-  output logic [31:0]                            stat_clock_ends
+  output logic [31:0]                            stat_clock_ends,
+  output logic [31:0]                            stat_reload_ends
 );
 
   localparam int LANE_COUNT = PORTS * LANES;
@@ -127,12 +130,34 @@ module dispatcher
     end
   end
 
+  // drain deadline, DRAIN_TIMEOUT microseconds after the start marker. The count is loaded while no
+  // reload drains, so the value in force at the marker applies, and ends one tick past zero so that
+  // no job is cut before the full time.
+  logic [31:0] drain_left;
+  logic        drain_limited;
+  logic        drain_cut;
+
+  always_ff @(posedge eng_clk or posedge rst) begin
+    if (rst) begin
+      drain_left    <= '0;
+      drain_limited <= 1'b0;
+      drain_cut     <= 1'b0;
+    end else if (!reload_draining) begin
+      drain_left    <= drain_timeout;
+      drain_limited <= drain_timeout != 0;
+      drain_cut     <= 1'b0;
+    end else if (microsecond && drain_limited) begin
+      drain_left <= drain_left - 1'b1;
+      if (drain_left == 0) drain_cut <= 1'b1;
+    end
+  end
+
   // credit opens once the first load after a reset has ended, one copy per port
   logic credit_open;
 
   always_ff @(posedge eng_clk or posedge rst) begin
-    if (rst)             credit_open <= 1'b0;
-    else if (!bind_hold) credit_open <= 1'b1;
+    if (rst)                credit_open <= 1'b0;
+    else if (!load_running) credit_open <= 1'b1;
   end
 
   for (genvar p = 0; p < PORTS; p++) begin : credits
@@ -200,6 +225,8 @@ module dispatcher
       .lane_quiet     (lane_quiet[l]),
       .timeout_tick   (timeout_tick),
       .timeout_enable (timeout_on),
+      .dict_valid     (dict_valid),
+      .drain_cut      (drain_cut),
       .abort_valid    (abort_valid[l]),
       .abort_status   (abort_status[l])
     );
@@ -219,13 +246,13 @@ module dispatcher
   logic [ENGINES-1:0][1:0]                entry_held;
   logic [ENGINES-1:0][1:0][LANE_COUNT-1:0] entry_lane;
   logic [ENGINES-1:0]                     input_end;
+  logic [ENGINES-1:0]                     input_busy;
 
   assign input_end = in_valid & in_ready & in_end;
 
   job_table #(.PORTS(PORTS), .ENGINES(ENGINES)) jobs (
     .clk             (eng_clk),
     .rst             (table_rst),
-    .bind_hold       (bind_hold),
     .job_idle        (job_idle),
     .input_end       (input_end),
     .bind_request    (bind_request),
@@ -249,10 +276,14 @@ module dispatcher
     .output_lane     (output_lane),
     .entry_held      (entry_held),
     .entry_lane      (entry_lane),
-    .bound_idle      (bound_idle)
+    .input_busy      (input_busy)
   );
 
   // job start, one cycle after the grant
+  logic bind_dict_on;
+
+  assign bind_dict_on = (bind_lane & bind_dict_off) == 0 && dict_valid;
+
   always_ff @(posedge eng_clk or posedge rst) begin
     if (rst) begin
       job_start    <= '0;
@@ -260,8 +291,15 @@ module dispatcher
     end else begin
       job_start <= bind_target;
       for (int e = 0; e < ENGINES; e++)
-        if (bind_target[e]) job_dict_off[e] <= (bind_lane & bind_dict_off) != 0 || !dict_valid;
+        if (bind_target[e]) job_dict_off[e] <= !bind_dict_on;
     end
+  end
+
+  // no engine reads a job bound with the dictionary on. The grant cycle is covered by the bind
+  // itself, the cycles after it by the input owner and job_dict_off.
+  always_ff @(posedge eng_clk or posedge rst) begin
+    if (rst) old_jobs_idle <= 1'b0;
+    else     old_jobs_idle <= (input_busy & ~job_dict_off) == '0 && !(bind_target != '0 && bind_dict_on);
   end
 
   // engine inputs from the queue of the bound lane's reader, selected by the registered bind lane,
@@ -435,12 +473,12 @@ module dispatcher
   end
 
   // statistics
-  logic [3:0][3:0] aborts;
+  logic [4:0][3:0] aborts;
 
   always_comb begin
     aborts = '0;
     for (int l = 0; l < LANE_COUNT; l++)
-      for (int cause = 0; cause < 4; cause++)
+      for (int cause = 0; cause < 5; cause++)
         if (abort_valid[l] && abort_status[l] == 3'(cause + 1)) aborts[cause] += 1'b1;
   end
 
@@ -452,6 +490,7 @@ module dispatcher
       stat_reset_ends   <= '0;
       stat_timeout_ends <= '0;
       stat_clock_ends   <= '0;
+      stat_reload_ends  <= '0;
     end else begin
       for (int p = 0; p < PORTS; p++) begin
         if (bind_grant[p * LANES +: LANES] != 0) stat_binds[p] <= stat_binds[p] + 1'b1;
@@ -461,6 +500,7 @@ module dispatcher
       stat_reset_ends   <= stat_reset_ends + 32'(aborts[1]);
       stat_timeout_ends <= stat_timeout_ends + 32'(aborts[2]);
       stat_clock_ends   <= stat_clock_ends + 32'(aborts[3]);
+      stat_reload_ends  <= stat_reload_ends + 32'(aborts[4]);
     end
   end
 

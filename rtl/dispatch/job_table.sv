@@ -12,7 +12,6 @@ module job_table
   input  logic                                 rst,
 
   // binding
-  input  logic                                 bind_hold,
   input  logic [ENGINES-1:0]                   job_idle,
   input  logic [ENGINES-1:0]                   input_end,
   input  logic [LANE_COUNT-1:0]                bind_request,
@@ -40,7 +39,7 @@ module job_table
   output logic [ENGINES-1:0][LANE_COUNT-1:0]   output_lane,
   output logic [ENGINES-1:0][1:0]              entry_held,
   output logic [ENGINES-1:0][1:0][LANE_COUNT-1:0] entry_lane,
-  output logic                                 bound_idle
+  output logic [ENGINES-1:0]                   input_busy
 );
 
   function automatic logic [LANE_COUNT-1:0] first_lane(input logic [LANE_COUNT-1:0] lanes);
@@ -62,7 +61,6 @@ module job_table
   endfunction
 
   // per engine: two entries, the output pointer to the older job, and the input owner
-  logic [ENGINES-1:0] input_busy;
   logic [ENGINES-1:0] input_ended;
   logic [ENGINES-1:0] output_slot;
 
@@ -107,7 +105,7 @@ module job_table
     end
   end
 
-  assign bind_open = !bind_hold && choice_valid && !bound_before;
+  assign bind_open = choice_valid && !bound_before;
 
   // binds round robin from the lane after the last one bound, frames round robin over the ports.
   // The lane is picked from the requests of the cycle before and bound if it still requests, so
@@ -131,12 +129,6 @@ module job_table
   assign bind_grant  = bind_any ? bind_lane : '0;
   assign frame_grant = bind_any ? '0 : frame_pick;
   assign bind_target = bind_any ? choice : '0;
-
-  // a flop, low from the cycle after a grant, when job_start is high and entry_held is already set
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) bound_idle <= 1'b0;
-    else     bound_idle <= entry_held == '0 && input_busy == '0 && !bind_any;
-  end
 
   always_comb begin
     bind_engine = '0;

@@ -40,9 +40,11 @@ module lane_reader
   output logic                   event_waiting,
   input  logic                   lane_quiet,
 
-  // job timeout
+  // job timeout and reload drain deadline
   input  logic                   timeout_tick,
   input  logic                   timeout_enable,
+  input  logic                   dict_valid,
+  input  logic                   drain_cut,
 
   // statistics
   output logic                   abort_valid,
@@ -64,6 +66,7 @@ module lane_reader
   logic [4:0]  start_distance;
   logic [2:0]  end_status;
   logic [4:0]  silent_ticks;
+  logic        dict_on;
 
   // tok_ready is a flop, set a cycle ahead from the port's head and the input stage. The port offers
   // no reset, cut or skip in the cycle after an entry with tok_eof low, so tok_ready stays high after
@@ -166,14 +169,17 @@ module lane_reader
   // a cycle early.
   logic tick;
   logic tick_enable;
+  logic cut;
 
   (* keep *) always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       tick        <= 1'b0;
       tick_enable <= 1'b0;
+      cut         <= 1'b0;
     end else begin
       tick        <= timeout_tick;
       tick_enable <= timeout_enable;
+      cut         <= drain_cut;
     end
   end
 
@@ -232,6 +238,7 @@ module lane_reader
       start_distance   <= '0;
       gap_back         <= '0;
       end_status       <= '0;
+      dict_on          <= 1'b0;
       engine           <= '0;
       abort_valid      <= 1'b0;
       abort_status     <= '0;
@@ -280,6 +287,7 @@ module lane_reader
             engine     <= bind_engine;
             state      <= data_done ? CLOSE : BOUND;
             end_status <= STATUS_COMPLETE[2:0];
+            dict_on    <= !bind_dict_off && dict_valid;
           end
 
         BOUND: begin
@@ -300,6 +308,9 @@ module lane_reader
           end else if (expired) begin
             state      <= CLOSE;
             end_status <= STATUS_TIMEOUT[2:0];
+          end else if (cut && dict_on) begin
+            state      <= CLOSE;
+            end_status <= STATUS_RELOAD[2:0];
           end
         end
 

@@ -65,6 +65,7 @@ module ctl_ooc
   input  logic [31:0]                  stat_reset_ends,
   input  logic [31:0]                  stat_timeout_ends,
   input  logic [31:0]                  stat_clock_ends,
+  input  logic [31:0]                  stat_reload_ends,
   input  logic [ENGINES-1:0][31:0]     eng_jobs,
   input  logic [ENGINES-1:0][31:0]     eng_bytes,
   input  logic [ENGINES-1:0][31:0]     eng_stall_verify,
@@ -76,8 +77,9 @@ module ctl_ooc
   output logic [1:0]                   inst_sel,
   output logic [16:0]                  inst_addr,
   output logic [17:0]                  inst_data,
-  output logic                         bind_hold,
-  input  logic                         bound_idle,
+  output logic                         load_running,
+  output logic                         reload_draining,
+  input  logic                         old_jobs_idle,
   output logic                         dict_valid
 );
 
@@ -86,10 +88,11 @@ module ctl_ooc
   logic [PORTS-1:0][31:0]   tx_frames_q, tx_credit_frames_q, clock_losses_q;
   logic [PORTS-1:0][31:0]   lane_state_q, stat_binds_q, stat_gap_reports_q;
   logic [31:0]              stat_gap_ends_q, stat_reset_ends_q, stat_timeout_ends_q, stat_clock_ends_q;
+  logic [31:0]              stat_reload_ends_q;
   logic [ENGINES-1:0][31:0] eng_jobs_q, eng_bytes_q, eng_stall_verify_q, eng_stall_input_q;
   logic [ENGINES-1:0][31:0] eng_stall_output_q, eng_stall_job_q;
   logic [PORTS-1:0]         present_q;
-  logic                     bound_idle_q;
+  logic                     old_jobs_idle_q;
 
   always_ff @(posedge eng_clk) begin
     lane_state_q <= lane_state;
@@ -99,13 +102,14 @@ module ctl_ooc
     stat_reset_ends_q <= stat_reset_ends;
     stat_timeout_ends_q <= stat_timeout_ends;
     stat_clock_ends_q <= stat_clock_ends;
+    stat_reload_ends_q <= stat_reload_ends;
     eng_jobs_q <= eng_jobs;
     eng_bytes_q <= eng_bytes;
     eng_stall_verify_q <= eng_stall_verify;
     eng_stall_input_q <= eng_stall_input;
     eng_stall_output_q <= eng_stall_output;
     eng_stall_job_q <= eng_stall_job;
-    bound_idle_q <= bound_idle;
+    old_jobs_idle_q <= old_jobs_idle;
   end
 
   always_ff @(posedge tx_clk) begin
@@ -130,7 +134,7 @@ module ctl_ooc
   logic [7:0] load_status;
   logic image_valid, image_ready;
   logic [8:0] image_data;
-  logic bind_hold_d, dict_valid_d, inst_valid_d;
+  logic load_running_d, reload_draining_d, dict_valid_d, inst_valid_d;
   logic [1:0] inst_sel_d;
   logic [16:0] inst_addr_d;
   logic [17:0] inst_data_d;
@@ -155,7 +159,7 @@ module ctl_ooc
     .mdc_left(mdc_left_d), .mdio_left_out(mdio_left_out_d), .mdio_left_oe(mdio_left_oe_d), .mdio_left_in,
     .mdc_right(mdc_right_d), .mdio_right_out(mdio_right_out_d), .mdio_right_oe(mdio_right_oe_d), .mdio_right_in,
     .phy_rst_n(phy_rst_n_d), .phy_int_n,
-    .pll0_locked, .pll1_locked, .rx_clock_present(present_q), .bind_hold(bind_hold_d),
+    .pll0_locked, .pll1_locked, .rx_clock_present(present_q), .reload_draining(reload_draining_d),
     .dict_state, .load_done, .load_failed, .load_status, .reload_request,
     .eng_reset_request(eng_reset_request_d), .tx_reset_request(tx_reset_request_d), .port_enable(port_enable_d),
     .port_enable_tx(port_enable_tx_d), .port_mac_rx(port_mac_rx_d), .port_mac_tx(port_mac_tx_d),
@@ -174,6 +178,7 @@ module ctl_ooc
     .lane_state(lane_state_q), .rx_lane_resets(rx_lane_resets_q), .stat_binds(stat_binds_q),
     .stat_gap_reports(stat_gap_reports_q), .stat_gap_ends(stat_gap_ends_q), .stat_reset_ends(stat_reset_ends_q),
     .stat_timeout_ends(stat_timeout_ends_q), .stat_clock_ends(stat_clock_ends_q),
+    .stat_reload_ends(stat_reload_ends_q),
     .eng_jobs(eng_jobs_q), .eng_bytes(eng_bytes_q), .eng_stall_verify(eng_stall_verify_q),
     .eng_stall_input(eng_stall_input_q), .eng_stall_output(eng_stall_output_q), .eng_stall_job(eng_stall_job_q)
   );
@@ -190,7 +195,8 @@ module ctl_ooc
     .eng_clk, .eng_rst,
     .image_valid, .image_data, .image_ready,
     .inst_valid(inst_valid_d), .inst_sel(inst_sel_d), .inst_addr(inst_addr_d), .inst_data(inst_data_d),
-    .bind_hold(bind_hold_d), .bound_idle(bound_idle_q), .dict_valid(dict_valid_d)
+    .load_running(load_running_d), .reload_draining(reload_draining_d), .old_jobs_idle(old_jobs_idle_q),
+    .dict_valid(dict_valid_d)
   );
 
   // outputs in their own domains
@@ -235,7 +241,8 @@ module ctl_ooc
     inst_sel <= inst_sel_d;
     inst_addr <= inst_addr_d;
     inst_data <= inst_data_d;
-    bind_hold <= bind_hold_d;
+    load_running <= load_running_d;
+    reload_draining <= reload_draining_d;
     dict_valid <= dict_valid_d;
   end
 

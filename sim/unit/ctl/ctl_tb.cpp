@@ -490,7 +490,7 @@ void flash_observe() {
   }
 }
 
-// dictionary side: the installer's writes and the dispatcher's bound_idle
+// dictionary side: the installer's writes and the dispatcher's old_jobs_idle
 
 struct Shadow {
   std::vector<uint8_t> store = std::vector<uint8_t>(131072, 0xA5);
@@ -509,8 +509,9 @@ void dictionary_observe() {
   if (!clk) return;
   if (!top->inst_valid || top->eng_rst) return;
 
-  CHECK(top->bind_hold, "installer write while bind_hold is low");
-  CHECK(top->bound_idle, "installer write while jobs are bound");
+  CHECK(top->load_running, "installer write while load_running is low");
+  CHECK(!top->reload_draining, "installer write while the reload drains");
+  CHECK(top->old_jobs_idle, "installer write while jobs with the dictionary on are bound");
   CHECK(!top->dict_valid, "installer write while dict_valid is high");
   shadow.writes++;
   uint32_t a = top->inst_addr, d = top->inst_data;
@@ -601,7 +602,7 @@ void start(bool all_clocks) {
   top->pll0_locked = 1;
   top->pll1_locked = 1;
   top->rx_clock_present = 0xF;
-  top->bound_idle = 1;
+  top->old_jobs_idle = 1;
   top->flash_miso = 1;
   for (int d = 0; d < 2 + kPorts; d++) set_reset(d, true);
   set_clock_pins();
@@ -1034,7 +1035,7 @@ int read_fails_at(const std::vector<uint8_t>& image) {
 }
 
 bool wait_loaded(uint64_t timeout) {
-  return run_until_true([] { return top->dict_state != 0 && !top->bind_hold; }, timeout);
+  return run_until_true([] { return top->dict_state != 0 && !top->load_running; }, timeout);
 }
 
 void check_load_result(const char* label) {
@@ -1068,7 +1069,7 @@ void load_flash(const std::string& path) {
 
 void test_loader() {
   start(false);
-  CHECK(top->bind_hold, "bind_hold low before the first load");
+  CHECK(top->load_running, "load_running low before the first load");
   CHECK(top->dict_state == 0, "dictionary not loading after reset");
   CHECK(wait_loaded(200 * kMs), "load never ended");
   check_load_result("power-up load");
@@ -1095,27 +1096,30 @@ void test_loader_reload_held() {
   CHECK(wait_loaded(200 * kMs), "first load never ended");
   check_load_result("first load");
 
-  // jobs are bound, then a reload is requested
-  top->bound_idle = 0;
+  // jobs with the dictionary on are bound, then a reload is requested
+  top->old_jobs_idle = 0;
   top->eval();
   static uint64_t writes_before;
   writes_before = shadow.writes;
   reg_write_ok(0x0004, 0x1F0);
   CHECK((reg_read_ok(0x0004) & 0x100) == 0, "reload bit reads 1");
-  CHECK(run_until_true([] { return top->bind_hold; }, 20 * kUs), "bind_hold not raised for the reload");
+  CHECK(run_until_true([] { return top->reload_draining; }, 20 * kUs), "reload_draining not raised for the reload");
+  CHECK(!top->dict_valid && top->load_running, "dict_valid %d, load_running %d at the start of the drain",
+        top->dict_valid, top->load_running);
   run_for(300 * kUs);
   CHECK(shadow.writes == writes_before, "%llu writes while jobs were bound", (unsigned long long)(shadow.writes - writes_before));
-  CHECK(top->dict_valid, "dict_valid dropped before the first write");
+  CHECK(!top->dict_valid, "dict_valid high while the reload drains");
   uint32_t status = reg_read_ok(0x0008);
   CHECK((status & 7) == 4, "STATUS during a held reload 0x%08x", status);
   CHECK(reg_read_ok(0x0018) == 0, "LOAD_STATUS during a reload is 0x%02x", reg_read_ok(0x0018));
   CHECK(now - flash.last_rise >= 250 * kUs, "flash clock did not pause while the installer waited");
 
-  top->bound_idle = 1;
+  top->old_jobs_idle = 1;
   top->eval();
   uint64_t released = now;
   CHECK(run_until_true([] { return shadow.writes > writes_before; }, 100 * kUs), "no write after the release");
-  CHECK(!top->dict_valid && now >= released, "dict_valid high after the first write");
+  CHECK(!top->dict_valid && !top->reload_draining && now >= released, "dict_valid %d, reload_draining %d after the "
+        "first write", top->dict_valid, top->reload_draining);
   CHECK(wait_loaded(200 * kMs), "reload never ended");
   check_load_result("reload");
   CHECK(flash.reads.size() == 2, "%zu flash reads", flash.reads.size());
@@ -1127,7 +1131,7 @@ void test_loader_engine_reset() {
   CHECK(top->dict_state == 0 && shadow.writes > 1000, "load not under way");
   reg_write_ok(0x0004, 0xF1);
   CHECK(run_until_true([] { return top->flash_cs_n; }, 2 * kUs), "flash read not stopped by the engine reset");
-  CHECK(!top->dict_valid && top->bind_hold, "installer outputs during the engine reset");
+  CHECK(!top->dict_valid && top->load_running && !top->reload_draining, "installer outputs during the engine reset");
   run_for(20 * kUs);
   size_t reads = flash.reads.size();
   CHECK(top->flash_cs_n, "flash read during the engine reset");

@@ -59,6 +59,7 @@ module ctl_tb_top
   input  logic [31:0]              stat_reset_ends,
   input  logic [31:0]              stat_timeout_ends,
   input  logic [31:0]              stat_clock_ends,
+  input  logic [31:0]              stat_reload_ends,
   input  logic [ENGINES-1:0][31:0] eng_jobs,
   input  logic [ENGINES-1:0][31:0] eng_bytes,
   input  logic [ENGINES-1:0][31:0] eng_stall_verify,
@@ -79,8 +80,9 @@ module ctl_tb_top
   output logic [1:0]               inst_sel,
   output logic [16:0]              inst_addr,
   output logic [17:0]              inst_data,
-  output logic                     bind_hold,
-  input  logic                     bound_idle,
+  output logic                     load_running,
+  output logic                     reload_draining,
+  input  logic                     old_jobs_idle,
   output logic                     dict_valid
 );
 
@@ -126,7 +128,7 @@ module ctl_tb_top
     .mdc_left, .mdio_left_out, .mdio_left_oe, .mdio_left_in,
     .mdc_right, .mdio_right_out, .mdio_right_oe, .mdio_right_in,
     .phy_rst_n, .phy_int_n,
-    .pll0_locked, .pll1_locked, .rx_clock_present, .bind_hold,
+    .pll0_locked, .pll1_locked, .rx_clock_present, .reload_draining,
     .dict_state, .load_done, .load_failed, .load_status, .reload_request,
     .eng_reset_request, .tx_reset_request, .port_enable, .port_enable_tx, .port_mac_rx, .port_mac_tx, .job_timeout,
     .stat_eng_groups, .stat_eng_member, .stat_tx_groups, .stat_tx_member, .stat_rx_groups, .stat_rx_member,
@@ -140,7 +142,7 @@ module ctl_tb_top
     .stat_req, .stat_ack, .stat_shadow,
     .rx_frames, .rx_fcs_errors, .rx_dropped, .rx_gaps, .tx_frames, .tx_credit_frames, .clock_losses,
     .lane_state, .rx_lane_resets, .stat_binds, .stat_gap_reports, .stat_gap_ends, .stat_reset_ends,
-    .stat_timeout_ends, .stat_clock_ends,
+    .stat_timeout_ends, .stat_clock_ends, .stat_reload_ends,
     .eng_jobs, .eng_bytes, .eng_stall_verify, .eng_stall_input, .eng_stall_output, .eng_stall_job
   );
 
@@ -155,7 +157,7 @@ module ctl_tb_top
     .eng_clk, .eng_rst,
     .image_valid, .image_data, .image_ready,
     .inst_valid, .inst_sel, .inst_addr, .inst_data,
-    .bind_hold, .bound_idle, .dict_valid
+    .load_running, .reload_draining, .old_jobs_idle, .dict_valid
   );
 
 endmodule

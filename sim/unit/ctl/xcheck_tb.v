@@ -16,7 +16,7 @@ module xcheck_tb;
 
   wire bc_miso, bc_miso_oe, bc_int_n, mdc_left, mdio_left_out, mdio_left_oe, mdc_right, mdio_right_out;
   wire mdio_right_oe, eng_reset_request, eng_rst, tx_reset_request, tx_rst, flash_cs_n, flash_clk, flash_clk_ts, flash_mosi;
-  wire flash_wp_n, flash_hold_n, inst_valid, bind_hold, dict_valid;
+  wire flash_wp_n, flash_hold_n, inst_valid, load_running, reload_draining, dict_valid;
   wire [3:0] phy_rst_n, port_enable, port_enable_tx;
   wire [1:0] dict_state;
   wire [191:0] port_mac_rx, port_mac_tx;
@@ -38,17 +38,18 @@ module xcheck_tb;
     .rx_frames(128'd0), .rx_fcs_errors(128'd0), .rx_dropped(128'd0), .rx_gaps(128'd0), .tx_frames(128'd0),
     .tx_credit_frames(128'd0), .clock_losses(128'd0), .lane_state(128'd0),
     .rx_lane_resets(128'd0), .stat_binds(128'd0), .stat_gap_reports(128'd0), .stat_gap_ends(32'd0),
-    .stat_reset_ends(32'd0), .stat_timeout_ends(32'd0), .stat_clock_ends(32'd0), .eng_jobs(256'd0), .eng_bytes(256'd0),
+    .stat_reset_ends(32'd0), .stat_timeout_ends(32'd0), .stat_clock_ends(32'd0), .stat_reload_ends(32'd0), .eng_jobs(256'd0), .eng_bytes(256'd0),
     .eng_stall_verify(256'd0), .eng_stall_input(256'd0), .eng_stall_output(256'd0), .eng_stall_job(256'd0),
     .flash_cs_n(flash_cs_n), .flash_clk(flash_clk), .flash_clk_ts(flash_clk_ts), .flash_mosi(flash_mosi),
     .flash_wp_n(flash_wp_n), .flash_hold_n(flash_hold_n), .flash_miso(1'b1),
     .dict_state(dict_state), .inst_valid(inst_valid), .inst_sel(inst_sel), .inst_addr(inst_addr),
-    .inst_data(inst_data), .bind_hold(bind_hold), .bound_idle(1'b1), .dict_valid(dict_valid)
+    .inst_data(inst_data), .load_running(load_running), .reload_draining(reload_draining),
+    .old_jobs_idle(1'b1), .dict_valid(dict_valid)
   );
 
   wire [63:0] control = {bc_miso, bc_miso_oe, bc_int_n, mdc_left, mdio_left_out, mdio_left_oe, mdc_right,
                          mdio_right_out, mdio_right_oe, eng_reset_request, eng_rst, tx_reset_request, tx_rst, flash_cs_n, flash_clk,
-                         flash_clk_ts, flash_mosi, flash_wp_n, flash_hold_n, inst_valid, bind_hold, dict_valid,
+                         flash_clk_ts, flash_mosi, flash_wp_n, flash_hold_n, inst_valid, load_running, reload_draining, dict_valid,
                          phy_rst_n, port_enable, port_enable_tx, dict_state, inst_sel, 16'd0};
 
   initial begin

@@ -39,6 +39,14 @@ constexpr int kQuietTake = 4;
 constexpr int kByteCost[kPorts] = {3, 1, 1, 1};
 constexpr int kDrainLatency = 2;
 constexpr uint64_t kStallLimit = 400000;
+// old_jobs_idle follows the last old job's job_idle through the idle copy, the input owner and its
+// own flop
+constexpr int kIdleLag = 4;
+// after the drain deadline an engine still takes the bytes queued for it and writes its frames
+constexpr uint64_t kCutBudget = 20000;
+// the trickled jobs of the directed reloads: one frame of three bytes every 12 us, within the job timeout
+constexpr int kTricklePause = 12 * kCyclesPerUs;
+constexpr uint32_t kDirectedDeadline = 40;
 
 enum TokenKind { kEntry = 0, kSkip = 1, kReset = 2, kCut = 3 };
 enum Fate { kComplete, kGap, kLaneReset, kClockCut, kTimeout, kAbandoned };
@@ -111,13 +119,17 @@ struct Job {
   // observed
   bool bound = false, cancelled = false, dict_off = false;
   int frames = 0, engine = -1;
-  uint64_t bound_at = 0, quiet_from = 0, end_taken = 0, last_byte_at = 0;
+  uint64_t bound_at = 0, quiet_from = 0, end_taken = 0, last_byte_at = 0, ended_at = 0;
   std::vector<uint8_t> payload;
   bool ended = false, voided = false, last_started = false;
+  bool cuttable = false;   // bound with the dictionary on and still open when the drain deadline passed
 };
 
 uint64_t g_cycle = 0;
 int g_failures = 0;
+// no reloads and no wait for the first load, so that a dispatcher from before the non-stop reload
+// gives the same outputs in every cycle
+bool g_compare = false;
 
 void fail(const char* format, ...) __attribute__((format(printf, 1, 2)));
 void fail(const char* format, ...) {
@@ -166,6 +178,7 @@ class Bench {
   struct Engine {
     int job = -1;  // the input job, from its bind
     bool open = false, idle = false;
+    bool dict_running = false;  // from the bind of a job with the dictionary on until job_idle after it
     int idle_delay = 600, started = 0;
     std::vector<uint8_t> pending;
     size_t consumed = 0;
@@ -204,6 +217,18 @@ class Bench {
   void clock();
   void reset(int cycles);
   void engine_reset();
+#ifdef PRE_RELOAD_PORTS
+  bool old_jobs_idle() const { return true; }
+  uint32_t reload_ends() const { return 0; }
+#else
+  bool old_jobs_idle() const { return dut_->old_jobs_idle; }
+  uint32_t reload_ends() const { return dut_->stat_reload_ends; }
+#endif
+  void schedule_reload();
+  void start_marker(bool dict_on_bind);
+  void reload_step(bool dict_on_bind);
+  int script_trickle(int lane, int frames, int bytes, int pause);
+  void directed_reloads();
   void engine_input(int e, bool end, uint8_t value);
 
   void frame_written(int port, const std::vector<uint8_t>& bytes);
@@ -225,14 +250,24 @@ class Bench {
   Engine engines_[kEngines];
   Sink sinks_[kPorts];
 
-  // dictionary installer
-  bool bind_hold_ = true, dict_valid_ = false, hold_before_ = true;
+  // dictionary installer: a load runs from its start marker to its end, and the drain from the
+  // marker to the start of the install
+  enum ReloadState { kNoReload, kDraining, kInstalling };
+  bool load_running_ = true, dict_valid_ = false, draining_ = false;
   bool credit_open_ = false;
-  bool booting_ = true;
-  int reload_state_ = 0, reload_wait_ = 0, reloads_ = 0;
+  bool booting_ = true, accept_next_ = false, random_reloads_ = true, drain_delayed_ = false;
+  ReloadState reload_state_ = kNoReload;
+  int reload_wait_ = 0, reloads_ = 0;
   uint64_t next_reload_ = 0, boot_end_ = 0;
 
-  uint32_t binds_[kPorts] = {}, gap_reports_[kPorts] = {}, aborts_[4] = {};
+  // drain deadline in microseconds, 0 for none, set well ahead of the marker that uses it
+  uint32_t drain_timeout_ = 0, drain_ticks_ = 0;
+  bool cut_expected_ = false;
+  uint64_t marker_at_ = 0, cut_at_ = 0, drain_end_ = 0, aligned_until_ = 0;
+  int idle_lag_ = 0, most_idle_lag_ = 0;
+  int marker_binds_ = 0, drain_binds_ = 0, delayed_installs_ = 0, reload_cuts_ = 0, deadlines_ = 0;
+
+  uint32_t binds_[kPorts] = {}, gap_reports_[kPorts] = {}, aborts_[5] = {};
 
   // FNV-1a over every output in every cycle, data only with its valid, to compare two versions
   uint64_t digest_ = 0xcbf29ce484222325ull;
@@ -246,7 +281,7 @@ class Bench {
   int phase_ = 0;
   uint64_t last_progress_ = 0;
   int completed_ = 0, gaps_seen_ = 0, timeouts_seen_ = 0;
-  int overlaps_ = 0, idle_reloads_ = 0;
+  int overlaps_ = 0;
 
   // rate phase: every token offered as soon as the last one is taken, long frames, jobs complete
   bool rate_phase_ = false, quiet_phase_ = false;
@@ -409,6 +444,126 @@ void Bench::script_job(int lane_index, int phase) {
   }
 }
 
+// a job of the dictionary on whose frames arrive one at a time, pause cycles apart
+int Bench::script_trickle(int lane_index, int frames, int bytes, int pause) {
+  Lane& lane = lanes_[lane_index];
+  Job job;
+  job.tag = next_tag_++ ^ uint32_t(random_() & 0x00F00000);
+  job.lane = lane_index;
+  job.port = lane_index / 2;
+  job.phase = 3;
+  job.generation = lane.script_generation;
+  for (int i = 0; i < frames * bytes; i++) job.data.push_back(uint8_t(random_()));
+  std::vector<uint8_t> lane_bytes = {uint8_t(job.tag >> 24), uint8_t(job.tag >> 16), uint8_t(job.tag >> 8),
+                                     uint8_t(job.tag), 0, 0, 0, 0};
+  lane_bytes.insert(lane_bytes.end(), job.data.begin(), job.data.end());
+
+  int job_index = int(jobs_.size());
+  size_t at = 0;
+  for (int f = 0; f < frames; f++) {
+    size_t size = size_t(bytes) + (f == 0 ? 8 : 0);
+    Token marker;
+    marker.entry = uint16_t(0x100 | (lane_index & 1) | (f == 0 ? 2 : 0) | (f == frames - 1 ? 4 : 0));
+    marker.job = job_index;
+    marker.pause = f == 0 ? 0 : pause;
+    lane.script.push_back(marker);
+    for (size_t i = 0; i < size; i++, at++) {
+      Token entry;
+      entry.entry = lane_bytes[at];
+      entry.eof = i + 1 == size;
+      entry.job = job_index;
+      entry.descriptor_end = at == 7;
+      lane.script.push_back(entry);
+    }
+    lane.offset = uint16_t(lane.offset + size + 1);
+  }
+  job.lane_frames = frames;
+  job.described = true;
+  job.consumed = job.data.size();
+  jobs_.push_back(job);
+  by_tag_[job.tag] = job_index;
+  return job_index;
+}
+
+// A trickled job with the dictionary on is bound when the reload starts. With a deadline it is ended
+// with status 05 while jobs of other lanes bind and end with the dictionary off, and with
+// DRAIN_TIMEOUT 0 the install waits for its end.
+void Bench::directed_reloads() {
+  random_reloads_ = false;
+  accept_next_ = true;
+  auto run_until = [this](const char* what, uint64_t limit, auto done) {
+    for (uint64_t i = 0; i < limit && g_failures == 0; i++) {
+      if (done()) return true;
+      clock();
+    }
+    if (g_failures == 0) fail("directed reload: %s not within %llu cycles", what, (unsigned long long)limit);
+    return false;
+  };
+  if (!run_until("no reload running", 400000, [this] { return reload_state_ == kNoReload; })) return;
+  if (!dict_valid_) {
+    next_reload_ = g_cycle;
+    aligned_until_ = g_cycle;
+    drain_timeout_ = 0;
+    random_reloads_ = true;
+    int before = reloads_;
+    if (!run_until("a reload to an image", 400000, [&] { return reloads_ > before; })) return;
+    random_reloads_ = false;
+  }
+
+  for (uint32_t deadline : {kDirectedDeadline, 0u}) {
+    drain_timeout_ = deadline;
+    int lane = deadline ? 0 : 3;
+    int trickle = script_trickle(lane, 12, 3, kTricklePause);
+    if (!run_until("the trickled job's bind", 50000, [&] { return jobs_[size_t(trickle)].bound; })) return;
+    if (jobs_[size_t(trickle)].dict_off) fail("directed reload: trickled job bound with the dictionary off");
+
+    // jobs of the lanes of other ports, offered once the drain has begun
+    for (int other = 2; other < kLanes; other++) {
+      if (other / 2 == lane / 2) continue;
+      size_t first = lanes_[other].script.size();
+      for (int j = 0; j < 3 || lanes_[other].abandoned; j++) script_job(other, 3);
+      if (first < lanes_[other].script.size()) lanes_[other].script[first].pause += 200;
+    }
+    uint32_t reload_ends_before = reload_ends();
+    start_marker(false);
+    uint64_t marker = g_cycle;
+    Job& job = jobs_[size_t(trickle)];
+    if (!run_until("the trickled job's end and the install", 400000,
+                   [&] { return job.ended && reload_state_ != kDraining; }))
+      return;
+
+    int ran_on = 0;
+    for (const Job& other : jobs_)
+      if (other.bound && other.bound_at > marker && other.ended && other.ended_at < drain_end_) {
+        ran_on++;
+        if (!other.dict_off) fail("directed reload: job %08X bound during the drain with the dictionary on", other.tag);
+      }
+    uint64_t waited = job.end_taken - marker;
+    printf("drain deadline %u us: trickled job ended with status %02X after %llu cycles, install %llu cycles "
+           "after the marker, %d jobs of other ports bound and ended meanwhile\n", deadline, job.status,
+           (unsigned long long)waited, (unsigned long long)(drain_end_ - marker), ran_on);
+    // a single engine runs the trickled job alone
+    if (ran_on == 0 && kEngines > 1) fail("directed reload: no job of another port bound and ended during the drain");
+    if (drain_end_ <= job.end_taken) fail("directed reload: install began before the trickled job ended");
+    if (deadline) {
+      if (job.status != 0x05) fail("directed reload: trickled job ended with status %02X, expected 05", job.status);
+      if (waited < uint64_t(deadline) * kCyclesPerUs)
+        fail("directed reload: trickled job ended %llu cycles after the marker, before the deadline",
+             (unsigned long long)waited);
+      if (reload_ends() != reload_ends_before + 1)
+        fail("directed reload: stat_reload_ends went from %u to %u", reload_ends_before, reload_ends());
+    } else {
+      if (job.status != 0x00) fail("directed reload: trickled job ended with status %02X, expected 00", job.status);
+      if (waited < uint64_t(kDirectedDeadline + 20) * kCyclesPerUs)
+        fail("directed reload: trickled job ended after only %llu cycles", (unsigned long long)waited);
+    }
+    accept_next_ = true;
+    if (!run_until("the end of the load", 10000, [this] { return reload_state_ == kNoReload; })) return;
+  }
+  run_until("the end of every directed job", kStallLimit, [this] { return settled(); });
+  random_reloads_ = true;
+}
+
 void Bench::build_scripts(int phase) {
   for (int lane = 0; lane < kLanes; lane++) {
     for (int j = 0; j < jobs_per_lane_; j++) script_job(lane, phase);
@@ -484,7 +639,13 @@ void Bench::drive() {
     put(d.txq_drained, p, 1, sink.drained.front());
   }
 
-  d.bind_hold = bind_hold_;
+#ifdef PRE_RELOAD_PORTS
+  d.bind_hold = load_running_;
+#else
+  d.load_running = load_running_;
+  d.reload_draining = draining_;
+  d.drain_timeout = drain_timeout_;
+#endif
   d.dict_valid = dict_valid_;
   d.job_timeout = kJobTimeout;
 }
@@ -558,10 +719,12 @@ void Bench::digest_outputs() {
            | get(d.out_ready, e, 1) << 3, 4);
     if (valid) digest(get(d.in_end, e, 1) << 16 | get(d.in_data, 8 * e, 8) << 8 | get(d.in_status, 8 * e, 8), 24);
   }
-  digest(d.bound_idle, 1);
   for (int p = 0; p < kPorts; p++) digest(get(d.stat_binds, 32 * p, 32) | get(d.stat_gap_reports, 32 * p, 32) << 32, 64);
   digest(uint64_t(d.stat_gap_ends) | uint64_t(d.stat_reset_ends) << 32, 64);
   digest(uint64_t(d.stat_timeout_ends) | uint64_t(d.stat_clock_ends) << 32, 64);
+#ifndef PRE_RELOAD_PORTS
+  if (!g_compare) digest(uint64_t(d.old_jobs_idle) | uint64_t(d.stat_reload_ends) << 1, 33);
+#endif
 }
 
 void Bench::clock() {
@@ -603,7 +766,7 @@ void Bench::clock() {
   // a lane that requests a bind waits for at most seven binds of other lanes, and for at most 16
   // cycles in which an engine is free and binding is open
   uint32_t requests = d.rootp->dispatcher__DOT__bind_request;
-  bool bind_possible = d.rootp->dispatcher__DOT__jobs__DOT__choice_valid && !bind_hold_;
+  bool bind_possible = d.rootp->dispatcher__DOT__jobs__DOT__choice_valid;
   for (int l = 0; l < kLanes; l++) {
     if (!(requests >> l & 1)) {
       binds_ahead_[l] = open_waited_[l] = 0;
@@ -658,12 +821,41 @@ void Bench::clock() {
   held_before_ = held_now;
 
   // binding rules
-  bool any_start = false;
-  for (int e = 0; e < kEngines; e++) any_start |= start[e];
-  if (any_start && hold_before_) fail("job_start although bind_hold was high in the cycle before");
-  if (any_start && d.bound_idle) fail("bound_idle high in the cycle of a job start");
   if (grant & (grant - 1)) fail("two binds in one cycle (%02X)", grant);
-  hold_before_ = bind_hold_;
+
+  // old_jobs_idle is never high while an engine holds a job bound with the dictionary on, in any
+  // cycle, and rises soon after the last such job has ended while a reload drains
+  bool cut_next = false;
+#ifndef PRE_RELOAD_PORTS
+  bool old_running = false;
+  for (int e = 0; e < kEngines; e++) {
+    old_running |= engines_[e].dict_running;
+    if (d.old_jobs_idle && engines_[e].dict_running)
+      fail("old_jobs_idle high while engine %d runs job %08X, bound with the dictionary on", e,
+           engines_[e].job >= 0 ? jobs_[size_t(engines_[e].job)].tag : 0u);
+  }
+  if (reload_state_ == kDraining && reload_wait_ == 0) {
+    if (old_running && !d.old_jobs_idle) drain_delayed_ = true;
+    idle_lag_ = old_running || d.old_jobs_idle ? 0 : idle_lag_ + 1;
+    most_idle_lag_ = std::max(most_idle_lag_, idle_lag_);
+    if (idle_lag_ == kIdleLag + 1)
+      fail("old_jobs_idle low for %d cycles after the last job with the dictionary on ended", idle_lag_);
+    if (cut_expected_ && g_cycle - cut_at_ == kCutBudget)
+      fail("reload still draining %llu cycles after the drain deadline", (unsigned long long)kCutBudget);
+  }
+
+  // the drain deadline passes on the microsecond tick after DRAIN_TIMEOUT whole microseconds
+  if (bool(d.rootp->dispatcher__DOT__drain_cut) != cut_expected_)
+    fail("drain_cut %d, expected %d after %u of %u microseconds", d.rootp->dispatcher__DOT__drain_cut,
+         cut_expected_, drain_ticks_, drain_timeout_);
+  cut_next = cut_expected_ && draining_;
+  if (draining_ && !cut_expected_ && drain_timeout_ != 0 && d.rootp->dispatcher__DOT__microsecond) {
+    if (drain_ticks_ == drain_timeout_)
+      cut_next = true;
+    else
+      drain_ticks_++;
+  }
+#endif
 
   d.eng_clk = 1;
   d.eval();
@@ -677,9 +869,19 @@ void Bench::clock() {
     for (int l = 2 * p; l < 2 * p + 2; l++) expected += grant >> l & 1;
     if (binds != expected) fail("port %d stat_binds %u after the edge, expected %u", p, binds, expected);
   }
-  credit_open_ = credit_open_ || !bind_hold_;
+  credit_open_ = credit_open_ || !load_running_;
+
+  // jobs that the deadline may end, when it has just passed
+  if (cut_next && !cut_expected_) {
+    cut_at_ = g_cycle;
+    deadlines_++;
+    for (Job& job : jobs_)
+      if (job.bound && !job.dict_off && job.end_taken == 0 && !job.voided) job.cuttable = true;
+  }
+  cut_expected_ = cut_next;
 
   // a bind takes the oldest described job of its lane
+  bool dict_on_bind = false;
   for (int l = 0; l < kLanes; l++) {
     if (!(grant >> l & 1)) continue;
     Lane& lane = lanes_[l];
@@ -694,11 +896,15 @@ void Bench::clock() {
     job.engine = grant_engine;
     job.dict_off = job.dict_off_option || !dict_valid_;
     binds_[job.port]++;
+    dict_on_bind = !job.dict_off;
+    if (reload_state_ != kNoReload) drain_binds_++;
     if (grant_engine >= kEngines || engines_[grant_engine].job >= 0 || engines_[grant_engine].open ||
-        !engines_[grant_engine].idle)
+        !engines_[grant_engine].idle) {
       fail("lane %d bound to busy engine %d", l, grant_engine);
-    else
+    } else {
       engines_[grant_engine].job = int(&job - &jobs_[0]);
+      engines_[grant_engine].dict_running = !job.dict_off;
+    }
   }
 
   // lanes take their tokens
@@ -787,8 +993,13 @@ void Bench::clock() {
         engine.offering = false;
       }
     }
+    // the engine takes job_dict_off with job_start, and the dispatcher keeps it to the job's end
+    if (engine.open && !start[e] && start_off[e] != jobs_[size_t(engine.job)].dict_off)
+      fail("job_dict_off of engine %d changed to %d while job %08X runs", e, start_off[e],
+           jobs_[size_t(engine.job)].tag);
     if (!engine.open && engine.idle_delay > 0) engine.idle_delay--;
     engine.idle = !engine.open && engine.idle_delay == 0 && engine.jobs_with_output() <= 1;
+    if (engine.idle && engine.job < 0) engine.dict_running = false;
   }
 
   // transmit queues, and the transmit MAC starting whole frames
@@ -819,49 +1030,78 @@ void Bench::clock() {
     while (int(sink.drained.size()) > kDrainLatency) sink.drained.pop_front();
   }
 
-  // reloads: hold binding, trust bound_idle from the fourth cycle, install, release
-  if (booting_) {
-    if (g_cycle >= boot_end_) {
-      booting_ = false;
-      bind_hold_ = false;
-      dict_valid_ = true;
-      next_reload_ = g_cycle + uint64_t(uniform(2000, 9000));
-    }
-  } else if (reload_state_ == 0 && g_cycle >= next_reload_) {
-    bind_hold_ = true;
-    reload_state_ = 1;
-    reload_wait_ = 3;
-  } else if (reload_state_ == 1) {
-    if (reload_wait_ > 0) {
-      reload_wait_--;
-    } else if (d.bound_idle) {
-      // both entries count: no engine reads a job, and none has a frame left that the table has
-      // not read, which leaves at most the job's last frame being copied
-      for (int e = 0; e < kEngines; e++) {
-        const Engine& engine = engines_[e];
-        if (engine.open || engine.job >= 0) fail("bound_idle while engine %d still reads its job", e);
-        if (engine.out.size() > 1 || (engine.out.size() == 1 && !engine.out.front().job_last))
-          fail("bound_idle while engine %d holds %zu frames of %d jobs", e, engine.out.size(),
-               engine.jobs_with_output());
-        if (!engine.out.empty()) idle_reloads_++;
-      }
-      reload_state_ = 2;
-      reload_wait_ = uniform(20, 600);
-      if (chance(50)) dict_valid_ = chance(60);
-    }
-  } else if (reload_state_ == 2) {
-    if (reload_wait_ > 0) {
-      reload_wait_--;
-    } else {
-      bind_hold_ = false;
-      reload_state_ = 0;
-      reloads_++;
-      next_reload_ = g_cycle + uint64_t(uniform(2000, 9000));
-    }
-  }
+  reload_step(dict_on_bind);
 
   d.eng_clk = 0;
   d.eval();
+}
+
+void Bench::schedule_reload() {
+  next_reload_ = g_cycle + uint64_t(uniform(2000, 9000));
+  aligned_until_ = chance(50) ? next_reload_ + 4000 : next_reload_;
+  drain_timeout_ = chance(30) ? 0 : uint32_t(uniform(1, 40));
+}
+
+// the marker's own cycle still binds with the old dictionary, and the installer looks at
+// old_jobs_idle from the fourth cycle after it
+void Bench::start_marker(bool dict_on_bind) {
+  marker_at_ = g_cycle;
+  if (dict_on_bind) marker_binds_++;
+  dict_valid_ = false;
+  load_running_ = true;
+  draining_ = true;
+  reload_state_ = kDraining;
+  reload_wait_ = 3;
+  drain_ticks_ = 0;
+  idle_lag_ = 0;
+  drain_delayed_ = false;
+}
+
+void Bench::reload_step(bool dict_on_bind) {
+  if (booting_) {
+    if (g_cycle >= boot_end_) {
+      booting_ = false;
+      load_running_ = false;
+      dict_valid_ = true;
+      schedule_reload();
+    }
+    return;
+  }
+  if (g_compare) return;
+
+  switch (reload_state_) {
+    case kNoReload:
+      // half the reloads wait for a bind with the dictionary on, so that the marker meets it
+      if (random_reloads_ && g_cycle >= next_reload_ && (dict_on_bind || g_cycle >= aligned_until_))
+        start_marker(dict_on_bind);
+      break;
+    case kDraining:
+      if (reload_wait_ > 0) {
+        reload_wait_--;
+      } else if (old_jobs_idle()) {
+        if (drain_delayed_) delayed_installs_++;
+        drain_end_ = g_cycle;
+        draining_ = false;
+        reload_state_ = kInstalling;
+        reload_wait_ = uniform(20, 600);
+      }
+      break;
+    case kInstalling:
+      if (reload_wait_ > 0) {
+        reload_wait_--;
+      } else if (!accept_next_ && chance(20)) {
+        // a failed update image, then the golden one with a marker of its own
+        start_marker(false);
+      } else {
+        load_running_ = false;
+        dict_valid_ = accept_next_ || chance(70);
+        accept_next_ = false;
+        reload_state_ = kNoReload;
+        reloads_++;
+        schedule_reload();
+      }
+      break;
+  }
 }
 
 void Bench::frame_written(int port, const std::vector<uint8_t>& bytes) {
@@ -940,6 +1180,7 @@ void Bench::frame_written(int port, const std::vector<uint8_t>& bytes) {
 
 void Bench::finish_job(Job& job) {
   job.ended = true;
+  job.ended_at = g_cycle;
   completed_++;
   if (job.payload.size() < 8) {
     fail("job %08X without an end record", job.tag);
@@ -949,14 +1190,20 @@ void Bench::finish_job(Job& job) {
   const uint8_t* record = &job.payload[n];
   uint8_t status = record[2] & 0x7F;
   uint32_t count = uint32_t(record[4]) << 24 | uint32_t(record[5]) << 16 | uint32_t(record[6]) << 8 | record[7];
+  // a job ended by the drain deadline keeps the bytes its engine had, the rest of it is discarded
+  if (status == 0x05 && job.cuttable && count < job.data.size()) {
+    job.status = 0x05;
+    job.consumed = count;
+    reload_cuts_++;
+  }
   if (status != job.status)
     fail("job %08X (%s) ended with status %02X, expected %02X", job.tag, fate_name(job.fate), status, job.status);
   if (n != job.consumed || count != job.consumed)
     fail("job %08X (%s) consumed %zu bytes, expected %zu", job.tag, fate_name(job.fate), n, job.consumed);
   else if (std::memcmp(job.payload.data(), job.data.data(), n) != 0)
     fail("job %08X bytes differ", job.tag);
-  if (status >= 1 && status <= 4) aborts_[status - 1]++;
-  if (job.fate == kTimeout) {
+  if (status >= 1 && status <= 5) aborts_[status - 1]++;
+  if (job.fate == kTimeout && status == 0x03) {
     // the silence counts from the bind or the last token, whichever is later
     // the silence starts once the reader holds no token, after the last token was taken and no
     // later than the engine took the last byte
@@ -1008,12 +1255,14 @@ void Bench::reset(int cycles) {
   dut_->eng_rst = 0;
   dut_->eval();
   last_tick_ = 0;
-  bind_hold_ = true;
-  hold_before_ = true;
+  load_running_ = true;
+  dict_valid_ = false;
+  draining_ = false;
+  cut_expected_ = false;
   booting_ = true;
   credit_open_ = false;
-  boot_end_ = g_cycle + 60;
-  reload_state_ = 0;
+  boot_end_ = g_compare ? g_cycle : g_cycle + 60;
+  reload_state_ = kNoReload;
 }
 
 // engine reset in mid-traffic: open jobs are lost, every lane starts a new generation, unstarted frames are dropped
@@ -1036,6 +1285,7 @@ void Bench::engine_reset() {
   }
   for (int p = 0; p < kPorts; p++) binds_[p] = gap_reports_[p] = 0;
   for (uint32_t& count : aborts_) count = 0;
+  for (Job& job : jobs_) job.cuttable = false;
   reset(3);
 }
 
@@ -1050,11 +1300,22 @@ void Bench::final_checks() {
     if (binds != binds_[p]) fail("port %d stat_binds %u, expected %u", p, binds, binds_[p]);
     if (gaps != gap_reports_[p]) fail("port %d stat_gap_reports %u, expected %u", p, gaps, gap_reports_[p]);
   }
-  uint32_t ends[4] = {dut_->stat_gap_ends, dut_->stat_reset_ends, dut_->stat_timeout_ends, dut_->stat_clock_ends};
-  const char* names[4] = {"gap", "reset", "timeout", "clock"};
-  for (int c = 0; c < 4; c++)
+#ifdef PRE_RELOAD_PORTS
+  uint32_t ends[5] = {dut_->stat_gap_ends, dut_->stat_reset_ends, dut_->stat_timeout_ends, dut_->stat_clock_ends, 0};
+#else
+  uint32_t ends[5] = {dut_->stat_gap_ends, dut_->stat_reset_ends, dut_->stat_timeout_ends, dut_->stat_clock_ends,
+                      dut_->stat_reload_ends};
+  if (!dut_->old_jobs_idle) fail("old_jobs_idle low at the end");
+#endif
+  const char* names[5] = {"gap", "reset", "timeout", "clock", "reload"};
+  for (int c = 0; c < 5; c++)
     if (ends[c] != aborts_[c]) fail("stat_%s_ends %u, expected %u", names[c], ends[c], aborts_[c]);
-  if (!dut_->bound_idle) fail("bound_idle low at the end");
+  if (!g_compare) {
+    if (drain_binds_ == 0) fail("no job bound while a reload ran");
+    if (marker_binds_ == 0) fail("no bind with the dictionary on in the cycle of a start marker");
+    if (delayed_installs_ == 0) fail("no install waited for a job with the dictionary on");
+    if (reload_cuts_ == 0) fail("no job ended by the drain deadline");
+  }
   if (overlaps_ == 0) fail("no job started while its engine still held frames of the previous one");
   if (rate_jobs_ == 0) fail("no job ran at full rate");
   if (busy_events_ == 0) fail("no reset or cut token was offered while its lane was busy");
@@ -1109,6 +1370,7 @@ int Bench::run() {
   }
   rate_phase_ = false;
   for (int i = 0; i < 3000 && g_failures == 0; i++) clock();
+  if (!g_compare && g_failures == 0) directed_reloads();
 
   // a reset and then a cut token on every quiet lane, once every transmit queue has drained
   auto drained = [this] {
@@ -1141,12 +1403,15 @@ int Bench::run() {
     cancelled += job.cancelled;
   }
   printf("engines %d: %zu jobs, %d bound, %d ended, %d dropped with a lane, %d lost to the engine reset, "
-         "%d gap reports, %d timeouts, %d reloads, %llu cycles\n",
-         kEngines, jobs_.size(), bound, completed_, cancelled, voided, gaps_seen_, timeouts_seen_, reloads_,
+         "%d gap reports, %d timeouts, %llu cycles\n",
+         kEngines, jobs_.size(), bound, completed_, cancelled, voided, gaps_seen_, timeouts_seen_,
          (unsigned long long)g_cycle);
-  printf("%d job starts while the engine held frames, %d reloads with a last frame in copy, longest bind wait "
-         "%d binds ahead and %d open cycles, longest idle framer wait %d cycles\n", overlaps_, idle_reloads_,
-         most_ahead_, most_waited_, most_framer_wait_);
+  printf("%d job starts while the engine held frames, longest bind wait %d binds ahead and %d open cycles, "
+         "longest idle framer wait %d cycles\n", overlaps_, most_ahead_, most_waited_, most_framer_wait_);
+  printf("%d reloads, %d binds while a reload ran, %d markers in the cycle of a bind with the dictionary on, "
+         "%d installs that waited for such a job, %d drain deadlines, %d jobs ended by one, old_jobs_idle at most "
+         "%d cycles late\n", reloads_, drain_binds_, marker_binds_, delayed_installs_, deadlines_, reload_cuts_,
+         most_idle_lag_);
   printf("%d jobs at full rate, at most %d cycles lost, %d reset or cut tokens offered while the lane was busy, "
          "%d on quiet lanes taken within %d cycles\n", rate_jobs_, most_lost_, busy_events_, quiet_events_,
          slowest_quiet_);
@@ -1165,8 +1430,10 @@ int main(int argc, char** argv) {
       seed = std::strtoull(argv[++i], nullptr, 0);
     } else if (!std::strcmp(argv[i], "--jobs") && i + 1 < argc) {
       jobs = std::atoi(argv[++i]);
+    } else if (!std::strcmp(argv[i], "--compare")) {
+      g_compare = true;
     } else {
-      std::fprintf(stderr, "usage: %s [--seed N] [--jobs N]\n", argv[0]);
+      std::fprintf(stderr, "usage: %s [--seed N] [--jobs N] [--compare]\n", argv[0]);
       return 2;
     }
   }

@@ -24,8 +24,8 @@ module engine_bench
   output logic [PORTS-1:0]                       txq_last,
   input  logic [PORTS-1:0]                       txq_drained,
 
-  input  logic                                   bind_hold,
-  output logic                                   bound_idle,
+  input  logic                                   load_running,
+  output logic                                   engines_idle,
   input  logic [31:0]                            job_timeout,
   output logic [ENGINES-1:0][31:0]               engine_jobs,
   output logic [3:0]                             lazy_depth
@@ -46,11 +46,13 @@ module engine_bench
     .job_start, .job_dict_off, .job_idle,
     .in_valid, .in_ready, .in_end, .in_data, .in_status,
     .out_valid, .out_ready, .out_data, .out_two, .out_first, .out_last, .out_len, .out_job_last,
-    .bind_hold, .dict_valid(1'b0), .bound_idle,
-    .job_timeout,
+    .load_running, .reload_draining(1'b0), .dict_valid(1'b0), .old_jobs_idle(),
+    .job_timeout, .drain_timeout(32'd0),
     .stat_binds(), .stat_gap_reports(), .stat_gap_ends(), .stat_reset_ends(), .stat_timeout_ends(),
-    .stat_clock_ends()
+    .stat_clock_ends(), .stat_reload_ends()
   );
+
+  assign engines_idle = &job_idle;
 
   // every job runs with the dictionary off, so the dictionary ports stay idle
   for (genvar e = 0; e < ENGINES; e++) begin : engines

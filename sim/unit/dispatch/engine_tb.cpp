@@ -187,7 +187,7 @@ int main(int argc, char** argv) {
 
   dut->eng_clk = 0;
   dut->eng_rst = 1;
-  dut->bind_hold = 1;
+  dut->load_running = 1;
   dut->job_timeout = 0;
   for (int i = 0; i < 4; i++) {
     dut->eng_clk = 1;
@@ -226,7 +226,7 @@ int main(int argc, char** argv) {
       put(dut->txq_drained, p, 1, queued[p] == 0 && writing[p].empty());
       if (queued[p] > 0 && chance(5)) queued[p]--;
     }
-    dut->bind_hold = g_cycle < 600;
+    dut->load_running = g_cycle < 600;
     dut->eval();
 
     bool taken[kLanes], pushed[kPorts];
@@ -298,7 +298,7 @@ int main(int argc, char** argv) {
       if (model != job.payloads)
         fail("job %08X differs from the model (%zu frames, model %zu)", tag, job.payloads.size(), model.size());
     }
-    if (scripts_done && g_cycle - last_output > kQuietEnd && dut->bound_idle) break;
+    if (scripts_done && g_cycle - last_output > kQuietEnd && dut->engines_idle) break;
   }
 
   int ended = 0, cut_dropped = 0;

@@ -10,3 +10,4 @@ public_flat_rw -module "dispatcher" -var "tick_due"
 public_flat_rw -module "dispatcher" -var "frame_ready"
 public_flat_rw -module "dispatcher" -var "framer_idle"
 public_flat_rw -module "dispatcher" -var "framer_hold"
+public_flat_rw -module "dispatcher" -var "drain_cut"
