@@ -249,10 +249,13 @@ hold margin is the MCLK path delay plus the flash's output hold.
 
 A load runs as follows.
 
-1. The loader sends the start marker, and the installer raises
-   ``bind_hold``, waits four cycles and then waits for ``bound_idle``. The
-   stream stalls meanwhile, and the loader holds SCK low once fewer than two
-   FIFO entries are free.
+1. The loader sends the start marker. The installer lowers ``dict_valid``,
+   so that every job bound from then on runs with the dictionary off, raises
+   ``reload_draining``, waits four cycles and then waits for
+   ``old_jobs_idle`` from the dispatcher, which the drain deadline brings
+   about at the latest (:doc:`dispatcher`, Reload). The stream stalls
+   meanwhile, and the loader holds SCK low once fewer than two FIFO entries
+   are free.
 2. The loader reads the update image at 0x840000 and passes every byte on.
    Each header field is checked as its last byte arrives: the magic, the
    version, the image length, transform counts of 1 to 128 and 1 to 16, and
@@ -264,12 +267,12 @@ A load runs as follows.
    ``ctl_clk`` cycles per byte, and compared with bytes 146,944 to 146,947,
    most significant first.
 4. On a good image the loader sends the accept marker, and the installer
-   raises ``dict_valid`` and drops ``bind_hold``. ``STATUS`` shows the image
+   raises ``dict_valid`` and drops ``load_running``. ``STATUS`` shows the image
    (1 update, 2 golden).
 5. On a bad update image the loader raises CS_N, reads the golden image at
    0x800000 the same way, and starts it with another start marker.
 6. When the golden image fails too, the loader sends the off marker, the
-   installer drops ``dict_valid`` and ``bind_hold``, and ``STATUS`` shows 3.
+   installer drops ``load_running``, and ``STATUS`` shows 3.
 
 ``load_status`` (``LOAD_STATUS``) gives the result of each image in the
 last load, the update image in bits 3 to 0 and the golden image in bits 7 to
@@ -298,10 +301,11 @@ The installer writes as the bytes arrive, one write per cycle at most.
      - store byte, address offset − 15,872
 
 The header's other fields, the full transform table and the CRC are not
-installed. ``dict_valid`` falls with the first write (the verify count) and
-stays low until the accept marker. ``bind_hold`` is high from an engine
+installed. ``dict_valid`` falls in the cycle after the start marker and
+stays low until the accept marker. ``load_running`` is high from an engine
 reset until the first load ends, and from every start marker until the load
-ends.
+ends. ``reload_draining`` is high from every start marker until the first
+write may follow.
 
 Clock crossings
 ---------------
@@ -325,7 +329,7 @@ Clock crossings
      - tx
      - ctl
      - 2-flop synchronizer
-   * - ``bind_hold``
+   * - ``reload_draining``
      - eng
      - ctl
      - 2-flop synchronizer
@@ -446,7 +450,7 @@ Ports
      - in, 4
      - tx
      - clock monitor outputs
-   * - ``bind_hold``
+   * - ``reload_draining``
      - in
      - eng
      - from the installer, for ``STATUS`` bit 2
@@ -619,11 +623,11 @@ Ports
      - out, 1, 2, 17, 18
      - eng
      - installation writes to ``dict_top``
-   * - ``bind_hold``, ``dict_valid``
+   * - ``load_running``, ``reload_draining``, ``dict_valid``
      - out
      - eng
      - to the dispatcher
-   * - ``bound_idle``
+   * - ``old_jobs_idle``
      - in
      - eng
      - from the dispatcher
@@ -857,8 +861,9 @@ of the select stops in ``spi_in_reset``.
        a parameter on an identity entry and a bad entry past the count
        (accepted); bad verify lists in both images (off)
    * - ``loader_reload_held``
-     - a reload while ``bound_idle`` is low, with no write until it rises,
-       and ``LOAD_STATUS`` 0 while it waits
+     - a reload while ``old_jobs_idle`` is low, with ``dict_valid`` low from
+       the start marker, no write until it rises, and ``LOAD_STATUS`` 0 while
+       it waits
    * - ``loader_engine_reset``
      - an engine reset in mid-load and the restart from the update image
 

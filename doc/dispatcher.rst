@@ -27,7 +27,8 @@ protocol), and the job table is the pipeline of :doc:`protocol_model`.
      - match engines, 1 to 8
    * - ``CYCLES_PER_US``
      - 90
-     - ``eng_clk`` cycles per microsecond, for the job timeout
+     - ``eng_clk`` cycles per microsecond, for the job timeout and the drain
+       deadline
 
 Ports
 -----
@@ -108,23 +109,33 @@ are those of :doc:`microarchitecture`.
    * - ``out_len``
      - in, ``ENGINES`` × 11
      - command bytes in the frame
-   * - ``bind_hold``, ``dict_valid``
+   * - ``load_running``
      - in
-     - from ``dict_installer``: no new bindings, image installed
-   * - ``bound_idle``
+     - from ``dict_installer``: a load runs, or none has ended since the
+       reset
+   * - ``reload_draining``
+     - in
+     - from ``dict_installer``: from the start marker until the install
+       begins
+   * - ``dict_valid``
+     - in
+     - from ``dict_installer``: an image is installed and checked
+   * - ``old_jobs_idle``
      - out
-     - no table entry holds a job and no engine reads one (one cycle late
-       when it rises)
+     - no engine reads a job bound with the dictionary on (see Reload)
    * - ``job_timeout``
      - in, 32
      - ``JOB_TIMEOUT`` in microseconds, 0 disables
+   * - ``drain_timeout``
+     - in, 32
+     - ``DRAIN_TIMEOUT`` in microseconds, 0 for no deadline
    * - ``stat_binds``, ``stat_gap_reports``
      - out, ``PORTS`` × 32 each
      - jobs bound and gap report frames written, per port
    * - ``stat_gap_ends``, ``stat_reset_ends``, ``stat_timeout_ends``,
-       ``stat_clock_ends``
+       ``stat_clock_ends``, ``stat_reload_ends``
      - out, 32 each
-     - jobs ended with status 0x01, 0x02, 0x03 and 0x04
+     - jobs ended with status 0x01, 0x02, 0x03, 0x04 and 0x05
 
 Every output is driven by a flip-flop, so a path from another unit ends in
 the dispatcher's flops and no path runs through the dispatcher within a
@@ -191,7 +202,8 @@ registered copy of the port's head.
        reader's queue. A reset or cut token at the head drops the job.
    * - ``BOUND``
      - Passes data entries to the engine and drops markers. The job's data
-       ends at the last entry of the frame with the last flag.
+       ends at the last entry of the frame with the last flag. A job bound
+       with the dictionary on also ends at the drain deadline of a reload.
    * - ``CLOSE``
      - Passes the end token with the status of the specification's table
        and returns to ``DISCARD``. The token that ended the job stays at the
@@ -255,7 +267,7 @@ has frames. The table gives every engine two entries and an output pointer.
 The tags and numbers sit in a 16 × 40 LUT RAM with one write port and one
 asynchronous read port, addressed by engine and entry. The held flags,
 lanes and owners are flip-flops, so that the framers, the new-generation
-rule and ``bound_idle`` see them at once.
+rule and ``old_jobs_idle`` see them at once.
 
 The table has three stages. The grant stage grants one request per cycle,
 a bind or the start of an output frame. The read stage reads the entry of a
@@ -275,7 +287,7 @@ still drains a job, so that the grant sees flip-flops alone. A new job
 therefore waits behind another job's output only when no engine is empty,
 and its port's rate does not depend on another port's transmit queue. Because that choice was made
 before the bind of the same cycle took its engine, a bind is never granted
-in the cycle after a bind. ``bind_hold`` blocks every bind.
+in the cycle after a bind. Nothing else stops a bind, a reload included.
 
 Binds rotate over the eight lanes, starting from the lane after the last
 one bound. The lane is picked from the bind requests of the cycle before and
@@ -285,7 +297,7 @@ frames, so a framer's frame request waits for at most one bind.
 
 A lane that requests a bind is bound after at most seven binds of other
 lanes, one of each, because the rotation reaches it before any lane comes
-round again. In cycles in which an engine is free and ``bind_hold`` is low,
+round again. In cycles in which an engine is free,
 each bind ahead takes two cycles (the bind and the cycle after it) and the
 lane's own pick one more, so the lane is bound by the 16th such cycle,
 counting its first request and its bind. While no engine is free the wait
@@ -302,12 +314,10 @@ An engine that becomes idle is free and released one cycle later than with
 has the copy and shows the failure without the owner
 (``dispatch_pipeline_idle_copy_only``).
 
-``job_start`` follows the grant by one cycle. ``bound_idle`` is a flop,
-loaded with the idle state of the held flags and owners and cleared by a
-grant, so it is low from the cycle of ``job_start``, within the installer's
-three cycles, and rises one cycle after the last entry is freed.
-``job_dict_off`` is the descriptor option or ``dict_valid`` low at the
-grant.
+``job_start`` follows the grant by one cycle. ``job_dict_off`` is the
+descriptor option or ``dict_valid`` low at the grant, and it changes only at
+the engine's next grant, so it holds for the whole job. The engine takes it
+with ``job_start`` as well (:doc:`engine`).
 
 Frame starts
 ~~~~~~~~~~~~
@@ -448,8 +458,8 @@ Broadcasts
 
 Four groups of signals fan out from the middle of the die to blocks on both
 of its sides: the reset to every flip-flop of the dispatcher,
-``credit_enable`` to the four ports, the timeout tick and enable to the eight
-readers, and the job table's header fields to the four framers. Each
+``credit_enable`` to the four ports, the timeout tick and enable and the
+drain deadline to the eight readers, and the job table's header fields to the four framers. Each
 consumer has a register of its own, so that a route from the middle to a
 port, reader or framer ends in a flip-flop with no logic in front of it and
 the placer can put the copy between the two.
@@ -479,6 +489,10 @@ the placer can put the copy between the two.
      - ``timeout_on`` (``job_timeout`` not zero)
      - ``tick_enable`` in each reader
      - a new ``JOB_TIMEOUT`` applies two cycles later
+   * - drain deadline
+     - ``drain_cut``
+     - ``cut`` in each reader
+     - a job ends two cycles after the deadline's tick
    * - tag, number, length, last flag
      - the job table's write stage
      - the header registers of each framer
@@ -521,8 +535,8 @@ stage, so the design stays within the behaviours that the model checks.
 
 Yosys merges flip-flops with the same inputs (``opt_merge``), which would
 leave one register and the die-wide route, so the ``always_ff`` of each
-copy of the reset, ``credit_open``, the tick and the enable carries a
-``keep`` attribute. ``make dispatch-copies`` checks in the netlist of ``make
+copy of the reset, ``credit_open``, the tick, the enable and the drain
+deadline carries a ``keep`` attribute. ``make dispatch-copies`` checks in the netlist of ``make
 dispatch-ooc`` that every bit of each source register drives the D input of
 exactly as many flip-flops as there are copies, that ``eng_rst`` reaches the
 LSR input of 14 flip-flops and nothing else, and that each bit of
@@ -562,6 +576,57 @@ That is exact for this rule, because a lane whose token waits was bound at
 least three cycles before it can wait, and it waits again for its end token
 after any later bind.
 
+Reload
+------
+
+Binding goes on through a reload. The installer lowers ``dict_valid`` in the
+cycle after it takes a load's start marker and raises it again only with the
+accept marker, so every job bound during the load runs with the dictionary
+off (``job_dict_off``, end status bit 7) to its end, also when the load ends
+first. Jobs bound before the marker keep the old image. The installer writes
+nothing until ``old_jobs_idle`` is high, and ``reload_draining`` is high from
+the marker until then. ``ctl_top`` takes ``reload_draining`` through a
+synchronizer into ``STATUS`` bit 2.
+
+``old_jobs_idle`` is a flop. It is high when no engine's input owner is set
+with ``job_dict_off`` low and no grant of a job with the dictionary on falls
+in the same cycle. The grant term covers the cycle before the owner and
+``job_dict_off`` are loaded, so a job bound in the marker's own cycle, which
+still sees ``dict_valid`` high, holds ``old_jobs_idle`` low from the next
+cycle to its end. The installer trusts it from the fourth cycle after the
+marker. The input owner clears when ``job_idle`` rises after the end token,
+and the engine raises ``job_idle`` only once every verify request of the job
+has returned, so no read of the store, index or verifiers is still under way.
+
+Engines that run a job with the dictionary off do not hold the install back.
+``match_engine`` loads ``job_dict_off`` into its own ``dict_off`` with
+``job_start`` and gates both ``idx_rd`` and the verify request (``request``)
+with it, so such an engine never reads the index and sends no word address
+to the store while the installer writes them.
+
+The drain deadline counts on the timeout prescaler. ``drain_left`` is loaded
+from ``drain_timeout`` in every cycle in which ``reload_draining`` is low, so
+the value at the marker applies, and counts down on each microsecond tick
+while it is high. ``drain_cut`` is set on the tick after ``drain_left`` has
+reached zero, between ``DRAIN_TIMEOUT`` and ``DRAIN_TIMEOUT`` + 1 µs after
+the marker, and is cleared when the install begins. ``DRAIN_TIMEOUT`` 0
+disables it. Each reader registers its own copy (``cut``) and keeps a flag
+from its bind grant that the job has the dictionary on, taken from the same
+option and ``dict_valid`` as ``job_dict_off``. A bound reader with both ends
+its job as a timeout does, with ``STATUS_RELOAD`` (0x05), and drops the rest
+of the job's frames in ``DISCARD``. Any other end of ``BOUND`` in the same
+cycle takes precedence, and a job whose end token is already queued keeps
+its own status. The engine still takes the bytes queued for it, so the
+install begins once those engines are idle, a few hundred cycles after the
+deadline in the testbench.
+
+The loader sends the start marker again when it goes on to the golden image.
+Only jobs with the dictionary off are bound by then, so that drain ends
+after the installer's four cycles. ``load_running`` is high from the reset
+and from every start marker to the load's end, and ``credit_open`` is set
+the first time it is low after a reset, so credit still waits for the first
+load.
+
 Statistics
 ----------
 
@@ -589,6 +654,9 @@ Statistics
    * - ``stat_clock_ends``
      - ``ABORT_CLOCK``
      - end tokens with status 0x04
+   * - ``stat_reload_ends``
+     - ``ABORT_RELOAD``
+     - end tokens with status 0x05
 
 An end token is counted when its reader queues it, and the end tokens of
 several lanes in one cycle are added. The counters wrap at 2\ :sup:`32` and
@@ -614,8 +682,9 @@ Verification
        ``TRELLIS_FF`` or be a constant
    * - ``make dispatch-copies``
      - ``register_copies.py`` on the same netlist: every bit of
-       ``credit_open``, ``timeout_tick``, ``timeout_on`` and the job table's
-       header fields must drive the D input of 4, 8, 8 and 4 flip-flops,
+       ``credit_open``, ``timeout_tick``, ``timeout_on``, ``drain_cut`` and
+       the job table's header fields must drive the D input of 4, 8, 8, 8
+       and 4 flip-flops,
        ``eng_rst`` only the LSR of 14 and each bit of ``job_idle`` only the
        D input of one
    * - ``make dispatch-engine-test``
@@ -626,9 +695,11 @@ Verification
    * - ``make dispatch-same-ports``
      - the unit testbench on the sources of ``rtl/`` at ``DISPATCH_BASE``
        (``HEAD`` unless given) and on the working tree, at 1, 2 and 8
-       engines and seeds 1 to 4, whose port digests must be equal
+       engines and seeds 1 to 4, whose port digests must be equal. A base
+       from before the non-stop reload is built with ``PRE_RELOAD_PORTS``
+       and both run with ``--compare`` (below)
    * - ``make dispatch-mutants``
-     - ``mutants.py``: 31 planted bugs that the unit testbench must catch,
+     - ``mutants.py``: 37 planted bugs that the unit testbench must catch,
        on seeds 1 to 3 (1 to 16 for ``bind_after_bind``)
    * - ``make dispatch-synth``
      - the flow's synthesis commands (``flow/synth.py``) on the dispatcher
@@ -650,12 +721,25 @@ one. Each lane carries 40 jobs of 0 to 300 bytes in frames of 1 to 80
 entries, so that descriptors often span frames. Jobs complete, lose a frame
 (skips, with the gap reports of the specification), meet a lane reset or a
 cut at any entry, time out, or are abandoned by the next first frame. The
-installer model stops binding at random and changes ``dict_valid``
-meanwhile, and an engine reset in mid-traffic is followed by a token on
+installer model starts a load every 2,000 to 9,000 cycles, half of them in
+the cycle of a bind with the dictionary on, with a ``DRAIN_TIMEOUT`` of 1 to
+40 µs or, in three loads of ten, none. It waits four cycles and then for
+``old_jobs_idle``, installs for 20 to 600 cycles, sends the start marker
+again in one load of five that has not been told to accept, and ends the
+load with ``dict_valid`` high in seven of ten. An engine reset in mid-traffic is followed by a token on
 every lane in the first cycle after it. A third phase offers every token as
 soon as the one before is taken, with three jobs per lane of 200 to 600
 bytes in frames of 20 to 200 entries, all complete, while the stand-ins
-hold ``in_ready`` low at random. Once every transmit queue has drained,
+hold ``in_ready`` low at random. Two directed reloads follow. Each
+trickles a job with the dictionary on through one lane, a frame of three
+bytes every 12 µs, starts the load once the job is bound and offers three
+jobs on each lane of the other ports. The first has a deadline of 40 µs, and
+the trickled job must end with status 0x05, no sooner than 40 µs after the
+marker, with ``stat_reload_ends`` one higher. The second has
+``DRAIN_TIMEOUT`` 0, and the trickled job must complete, more than 60 µs
+after the marker. In both the install must begin after the trickled job's
+end, and with more than one engine some job of another port must be bound
+and end with the dictionary off before it. Once every transmit queue has drained,
 each lane is offered a reset token and then a cut token. Like the port, the
 lane sources offer no reset, cut or skip token in the cycle after an entry
 with ``tok_eof`` low. The testbench checks:
@@ -678,10 +762,22 @@ with ``tok_eof`` low. The testbench checks:
 * in the third phase, that an engine waits for a byte (``in_ready`` high,
   ``in_valid`` low) in at most two cycles per frame of the job plus two,
   between the job's first and last byte;
-* that at a reload, when ``bound_idle`` has been trusted, no engine reads a
-  job and none holds a frame other than a job's last;
+* in every cycle, that ``old_jobs_idle`` is low while an engine holds a job
+  bound with the dictionary on, from its grant until the stand-in raises
+  ``job_idle`` after it, and that while a load drains it rises no more than
+  4 cycles after the last such job has ended;
+* that ``drain_cut`` is set exactly on the microsecond tick after
+  ``DRAIN_TIMEOUT`` whole ticks of the drain, that only a job bound with the
+  dictionary on and still open at that moment ends with status 0x05, with
+  the bytes its engine took, and that the drain ends within 20,000 cycles
+  of the deadline;
+* that ``job_dict_off`` stays at the job's value from ``job_start`` until
+  the engine takes the end token;
+* that in a run some job is bound while a load runs, some load starts in the
+  cycle of a bind with the dictionary on, some install waits for such a job
+  and some job is ended by the deadline;
 * that a lane waits for at most seven binds of other lanes, and for at most
-  16 cycles in which an engine is free and ``bind_hold`` is low;
+  16 cycles in which an engine is free;
 * the timeout at ``JOB_TIMEOUT`` 16 no sooner than 32 µs after the later of
   the bind and the last token taken, and no later than 34 µs after the
   later of those and the engine's last byte, because a reader whose engine
@@ -692,9 +788,7 @@ with ``tok_eof`` low. The testbench checks:
   one round of its sources (``ENGINES`` + 2 cycles);
 * that a bind goes to an engine that still holds a job only when no free
   engine held none in the two cycles before;
-* no ``job_start`` in the cycle after ``bind_hold`` was high,
-  ``bound_idle`` low whenever an engine reads a job, no ``tok_ready`` during
-  ``eng_rst``, ``out_ready`` only to an engine that offers a frame,
+* no ``tok_ready`` during ``eng_rst``, ``out_ready`` only to an engine that offers a frame,
   ``credit_enable`` of every port in every cycle, a cycle after the
   dispatcher's own register, and ``job_dict_off``;
 * ``stat_binds`` after every edge, and every statistics output at the end.
@@ -709,6 +803,18 @@ check for a change that must keep the behaviour, such as a smaller
 select. It fails when engine 0 is made busy while it holds a job, a
 change that the unit checks accept.
 
+A dispatcher from before the non-stop reload has the ports ``bind_hold``
+and ``bound_idle`` and stops binding for a reload, so its digest differs by
+design wherever a load runs. With ``--compare`` the testbench runs no
+reload after the first load, ends that load in the cycle after the reset
+(binding cannot start sooner, because a descriptor takes eight entries),
+skips the directed reloads and the checks that need them, and leaves
+``old_jobs_idle`` and ``stat_reload_ends`` out of the digest. Built with
+``PRE_RELOAD_PORTS``, it drives ``bind_hold`` from the load flag and reads
+neither of the new outputs. The comparison then covers every other output
+in every cycle, and a base that already has ``reload_draining`` is compared
+in full.
+
 A bind in the cycle after a bind, which the registered choice of engine
 forbids, can happen only when a lane's request rises in the cycle of another
 lane's bind and ahead of it in the rotation. The random traffic gives that
@@ -718,41 +824,57 @@ The bench with real engines runs every job with the dictionary off and
 compares every output frame with ``mbr::compress_job`` on the bytes the job
 consumed, with the status of its end command.
 
-.. list-table:: Results
+.. list-table:: Results at 6667c5a
    :header-rows: 1
 
    * - Run
      - Result
    * - ``dispatch-test``, 1 engine, seeds 1 to 4
-     - pass, 307 to 340 jobs bound per run, 277 to 313 of them started
+     - pass, 338 to 373 jobs bound per run, 322 to 356 of them started
        while the engine held frames of the previous job
    * - ``dispatch-test``, 2 engines, seeds 1 to 4
-     - pass, 311 to 339 jobs bound per run
+     - pass, 337 to 367 jobs bound per run
    * - ``dispatch-test``, 8 engines, seeds 1 to 4
-     - pass, 318 to 353 jobs bound per run
+     - pass, 342 to 384 jobs bound per run
    * - Longest bind wait, every run above
      - 7 binds of other lanes, 16 cycles with an engine free
    * - Longest wait of an idle framer with a frame offered
      - 3, 4 and 10 cycles at 1, 2 and 8 engines, one round of the sources
    * - Full-rate phase, every run above
-     - 24 jobs, at most 37 cycles in a job in which the engine waited for a
+     - 24 jobs, at most 40 cycles in a job in which the engine waited for a
        byte, within the bound of each job
    * - Reset and cut tokens, every run above
-     - 23 to 46 offered while a job of the lane was in an engine, 16 on
+     - 30 to 48 offered while a job of the lane was in an engine, 16 on
        quiet lanes, each taken 2 cycles after it was offered
+   * - Random reloads, every run above
+     - 5 to 19 loads per run, 22 to 114 binds while a load ran, 1 to 7
+       markers in the cycle of a bind with the dictionary on, 5 to 13
+       installs that waited for such a job, 1 to 4 drain deadlines ending 1
+       to 7 jobs, ``old_jobs_idle`` at most 3 cycles after the last such job
+   * - Directed reload, deadline 40 µs, every run above
+     - the trickled job ends with status 0x05 3,606 to 3,685 cycles after
+       the marker, the install begins 3,619 to 4,199 cycles after it, and 4
+       to 18 jobs of other ports are bound and end meanwhile (none with one
+       engine, which the trickled job holds)
+   * - Directed reload, ``DRAIN_TIMEOUT`` 0, every run above
+     - the trickled job completes 11,948 to 11,965 cycles after the marker,
+       and the install begins 3 to 518 cycles after it
    * - ``dispatch-outputs``
-     - 20 of 20 outputs from flops
+     - 21 of 21 outputs from flops
    * - ``dispatch-copies``
      - every group passes (4 port copies of ``credit_open``, 8 reader copies
-       of the tick and the enable, 4 framer copies of 52 header bits, 14
-       reset copies, 8 ``job_idle`` registers)
+       of the tick, the enable and ``drain_cut``, 4 framer copies of 52
+       header bits, 14 reset copies, 8 ``job_idle`` registers)
    * - ``dispatch-mutants``
-     - 31 of 31 caught, 29 on seed 1, ``dict_valid_ignored`` on seed 2 and
-       ``bind_after_bind`` on seed 4
-   * - ``dispatch-same-ports`` against e8330d3
-     - 12 of 12 digests equal
+     - 37 of 37 caught, every one on seed 1 (``bind_after_bind`` and
+       ``dict_valid_ignored`` included). ``cut_status_timeout`` was caught
+       on a count where its expected message named the status, and passes
+       since that message was corrected
+   * - ``dispatch-same-ports DISPATCH_BASE=7017f5f``
+     - 12 of 12 digests equal with ``--compare``
    * - ``dispatch-engine-test``, 1 and 2 engines
-     - pass, 96 jobs each, every frame equal to the model
+     - pass, 96 jobs each, every frame equal to the model, in 148,825 and
+       91,050 cycles
    * - ``dispatch-engine-test DISPATCH_LAZY_DEPTH=2`` at cd92710, 1 and 2
        engines
      - pass, 96 jobs each, every frame equal to the depth 2 model, in
@@ -947,6 +1069,36 @@ The readers are unchanged, and their count moves by 8 LUT4 with the
 synthesis of the rest. The flip-flops fall by 40, because the source lane
 of each engine input is a number of three bits where it was one-hot.
 
+The non-stop reload adds the drain deadline (a 32-bit count, loaded while no
+reload drains, and its zero detect), ``stat_reload_ends``, a fifth sum of
+end tokens, ``old_jobs_idle`` in place of ``bound_idle``, and a cut copy and
+a dictionary flag in each reader. The flip-flops grow by 82 (32 for the
+count, 32 for the counter, 16 in the readers, the cut and limit flags). The
+count and the counter take 32 CCU2C.
+
+.. list-table:: Before (7017f5f) and after (6667c5a) the non-stop reload, 8 engines, ``make dispatch-ooc``
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - flattened LUT4 (LUT4, CCU2C, 16 × 4 RAM)
+     - 3,912 (3,304, 284, 10)
+     - 4,041 (3,369, 316, 10)
+   * - flip-flops
+     - 2,547
+     - 2,629
+   * - nextpnr logic cells
+     - 4,046
+     - 4,183
+   * - slowest of seeds 1 to 4
+     - 130.07 MHz
+     - 120.77 MHz
+
+The 65 LUT4 more are within the spread of the flattened count described
+above. ``make dispatch-synth`` was not run on the non-stop reload, so the
+module table and the cost by block below are those of e8330d3.
+
 What remains over the budget is the function at eight lanes, eight engines
 and four ports. The table gives the cost of each block of the present
 design as the flattened count (``synth_ecp5 -nowidelut``) minus the count
@@ -1003,31 +1155,42 @@ with ``--out-of-context --freq 120``, a third above the 90 MHz of
      - Every output a flop
      - Scan and broadcast registers
      - Slice multiplexers
+     - Non-stop reload
    * - 1
      - 125.80 MHz
      - 127.80 MHz
      - 125.00 MHz
      - 133.62 MHz
+     - 129.79 MHz
    * - 2
      - 126.68 MHz
      - 125.20 MHz
      - 125.13 MHz
      - 135.83 MHz
+     - 120.77 MHz
    * - 3
      - 121.70 MHz
      - 130.16 MHz
      - 128.50 MHz
      - 130.07 MHz
+     - 123.90 MHz
    * - 4
      - 124.94 MHz
      - 135.46 MHz
      - 123.09 MHz
      - 132.47 MHz
+     - 132.66 MHz
 
-The last column is the working tree on e8330d3, the one before it 8e5110b.
-The worst paths (7.4 to 7.7 ns in the last column) run from a reader's
-input stage through its bind request and the job table's grant into the table's read stage or the
-input stage of a reader, whose next state sets ``tok_ready``. Out of
+The last column is 6667c5a, the one before it the working tree on e8330d3
+(the same design as 7017f5f) and the one before that 8e5110b. The worst
+paths of the slice multiplexers (7.4 to 7.7 ns) run from a reader's input
+stage through its bind request and the job table's grant into the table's
+read stage or the input stage of a reader, whose next state sets
+``tok_ready``. Those of the non-stop reload (7.5 to 8.3 ns, three quarters
+of it routing) start at a framer's header or queue registers and end in
+the clock enables of ``out_ready``'s register, a framer's queue or the job
+table's read stage. None passes the drain deadline or ``old_jobs_idle``.
+Seed 2 keeps 0.6 % of margin. Out of
 context nothing else competes for the logic cells, so the dispatcher is
 placed close together, and these figures do not show the routes across the
 die that the broadcast registers shorten. Every path from an input of the
@@ -1044,7 +1207,17 @@ Known issues
   every skip, because ``tok_ready`` is decided before the next token is
   seen. This rests on the port's rule that no reset, cut or skip token
   follows an entry with ``tok_eof`` low in the next cycle.
-* ``bound_idle`` rises one cycle after the last entry is freed.
+* ``old_jobs_idle`` rises up to three cycles after the last engine that ran
+  a job with the dictionary on raises ``job_idle``, through the copy of
+  ``job_idle``, the input owner and its own flop.
+* After the drain deadline the install still waits for the cut jobs'
+  engines to take the bytes already queued for them and to go idle. An
+  engine held by a transmit queue that does not drain would hold the load
+  past the deadline.
+* ``drain_timeout`` is loaded in every cycle in which no reload drains. A
+  write of ``DRAIN_TIMEOUT`` that reaches ``eng_clk`` in the cycle of a
+  start marker applies to the next reload only as far as its bits have
+  crossed, in the same way as ``JOB_TIMEOUT``.
 * The testbench stand-ins offer a frame only when whole, and no check
   covers an engine that offers ``out_first`` before its frame is complete.
 * The bind wait in cycles holds only while an engine is free. When every
@@ -1057,8 +1230,8 @@ Known issues
   cycle after ``header_valid``.
 * The token streams from the ports reach ``tok_ready`` through up to four
   LUTs at the dispatcher's end (Broadcasts).
-* Two planted bugs (``dict_valid_ignored`` and ``bind_after_bind``) are
-  caught only on seeds 2 and 4 of the unit testbench, where the design
-  before the framers' scan failed them on seed 1. The changed timing moves
-  the random traffic that meets them. ``input_not_gated`` is caught on seed
-  1 again, because an engine that was never bound now selects lane 0.
+* The job-table model of :doc:`protocol_model` still has ``bound_idle``
+  and a reload that stops binding. ``old_jobs_idle`` counts the input owners
+  alone, the rule that its run ``dispatch_pipeline_idle_input_only``
+  loosens, which is enough here because the dictionary is read only before
+  ``job_idle`` rises. The model has not been rerun on the new rule.

@@ -364,17 +364,18 @@ Dictionary installation
      - 18
      - the value, right-aligned
 
-The installer and the dispatcher share three signals. ``bind_hold`` from the
-installer stops new bindings, ``bound_idle`` from the dispatcher says that no
-job is bound, and ``dict_valid`` from the installer says that an image is
-installed and checked. A job bound while ``dict_valid`` is low runs with the
-dictionary off.
-
-``bind_hold`` is high from an engine reset until the first load has ended,
-and the dispatcher keeps ``credit_enable`` low until then. The installer
-raises ``bind_hold`` at the start of every load and looks at ``bound_idle``
-from the fourth cycle after, so ``bound_idle`` must fall within three cycles
-of a binding.
+The installer and the dispatcher share four signals. ``dict_valid`` from the
+installer says that an image is installed and checked, and it is low from a
+load's start marker to its end, so a job bound meanwhile runs with the
+dictionary off. ``load_running`` is high from an engine reset until the
+first load has ended and during every load, and the dispatcher keeps
+``credit_enable`` low until it first falls. ``reload_draining`` is high from
+the start marker until the install begins, and the dispatcher counts the
+drain deadline while it is high. ``old_jobs_idle`` from the dispatcher says
+that no engine reads a job bound with the dictionary on. Binding never
+stops. The installer looks at ``old_jobs_idle`` from the fourth cycle after
+the marker, so it must fall within three cycles of a binding with the
+dictionary on (:doc:`dispatcher`, Reload).
 
 Statistics and configuration
 ----------------------------

@@ -58,7 +58,7 @@ MUTANTS = [
     ("cut_takes_option_only", "lane_reader.sv",
      "dict_on    <= !bind_dict_off && dict_valid;", "dict_on    <= !bind_dict_off;", "ended with status 05"),
     ("cut_status_timeout", "lane_reader.sv",
-     "end_status <= STATUS_RELOAD[2:0];", "end_status <= STATUS_TIMEOUT[2:0];", "ended with status 03"),
+     "end_status <= STATUS_RELOAD[2:0];", "end_status <= STATUS_TIMEOUT[2:0];", "consumed"),
     ("deadline_early", "dispatcher.sv",
      "if (drain_left == 0) drain_cut <= 1'b1;", "if (drain_left == 1) drain_cut <= 1'b1;", "drain_cut"),
     ("deadline_zero_limits", "dispatcher.sv",
