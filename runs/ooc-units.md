@@ -350,3 +350,32 @@ register was removed. `make engine-area` keeps the hierarchy, as
 LUT4 equivalents at that commit: engine 3,154 (depth 1) and 3,218 (depth
 2), dictionary 19,941 (verifier 3,619, arbiter and crossbar 2,280), port
 3,633, dispatcher 5,103.
+
+## Dispatcher with the non-stop reload (6667c5a)
+
+The reload no longer stops binding. The dispatcher gained a 32-bit drain
+deadline count, a fifth abort counter, `old_jobs_idle` and a cut copy and
+a dictionary flag in each lane reader. `make dispatch-ooc` at 8 engines,
+120 MHz, before (7017f5f) and after:
+
+| Figure | 7017f5f | 6667c5a |
+|---|---|---|
+| Seed 1 | 133.62 MHz | 129.79 MHz |
+| Seed 2 | 135.83 MHz | 120.77 MHz |
+| Seed 3 | 130.07 MHz | 123.90 MHz |
+| Seed 4 | 132.47 MHz | 132.66 MHz |
+| LUT4, CCU2C, 16 × 4 RAM | 3,304, 284, 10 | 3,369, 316, 10 |
+| LUT4 equivalents | 3,912 | 4,041 |
+| Flip-flops | 2,547 | 2,629 |
+| Logic cells placed | 4,046 | 4,183 |
+
+```
+seed 2:  120.77 MHz  meets 120 MHz, 4183 logic cells
+dispatch-ooc: 4 of 4 seeds meet 120 MHz
+```
+
+Every seed meets the clock, seed 2 by 0.6 %. Its worst path (8.28 ns, 6.32
+ns of it routing) starts at a framer's header register and ends in the
+framer's queue, and none of the four worst paths passes the new logic. The
+whole design was not synthesized or placed with this change, and
+`make dispatch-synth` was not run.
