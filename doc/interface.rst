@@ -338,9 +338,9 @@ to complete.
      - RO
      - ctl
      - bits 1 to 0 dictionary (0 loading, 1 update image, 2 golden image,
-       3 off), bit 2 reload draining, bits 7 to 4 receive
-       clock present for port 3 to 0, bit 8 PLL0 locked, bit 9 PLL1
-       locked, bits 15 to 12 engine domain in reset, transmit in reset,
+       3 off), 0 from a load's request to its end, bit 2 reload draining,
+       bits 7 to 4 receive clock present for port 3 to 0, bit 8 PLL0
+       locked, bit 9 PLL1 locked, bits 15 to 12 engine domain in reset, transmit in reset,
        ctl in reset (always 0), any receive port in reset
    * - 0x000C
      - ``JOB_TIMEOUT``
@@ -366,8 +366,8 @@ to complete.
      - result of the last load, bits 3 to 0 for the update image and bits 7
        to 4 for the golden image: 0 not read, 1 accepted, 2 bad header, 3
        bad CRC, 4 verify list outside the format, 5 flash busy time-out
-       (the write-in-progress poll before that image timed out). Both
-       fields are 0 while a load runs until its image is decided.
+       (the write-in-progress poll before that image timed out). Each
+       field is 0 from the load's request until its image is decided.
    * - 0x001C
      - ``DRAIN_TIMEOUT``
      - RW
@@ -429,7 +429,7 @@ to complete.
      - ``FLASH_ADDR``
      - RW
      - ctl
-     - bits 23 to 0 flash byte address
+     - bits 23 to 0 flash byte address (reset value 0xFFFFFF)
    * - 0x0048
      - ``FLASH_DATA``
      - RW
@@ -443,9 +443,9 @@ to complete.
      - RO
      - ctl
      - bit 0 busy (a window command runs), bits 2 to 1 owner (0 idle, 1
-       loader, 2 window), bits 6 to 4 result of the last go, bits 15 to 8
-       flash status byte from the window's last READ STATUS, bits 21 to 16
-       data pointer (word 0 to 63)
+       loader, 2 window), bits 6 to 4 result of the last go (reset value
+       7), bits 15 to 8 flash status byte from the window's last READ
+       STATUS, bits 21 to 16 data pointer (word 0 to 63)
    * - 0x0050
      - ``BUILD``
      - RO
@@ -458,13 +458,14 @@ to complete.
      - RO
      - ctl
      - bits 15 to 0 format version field of the installed dictionary
-       image, 0 while a load runs and while the dictionary is off
+       image, 0 from a load's request to its end and while the dictionary
+       is off
    * - 0x0058
      - ``DICT_CRC``
      - RO
      - ctl
-     - CRC-32 field of the installed dictionary image, 0 while a load runs
-       and while the dictionary is off
+     - CRC-32 field of the installed dictionary image, 0 from a load's
+       request to its end and while the dictionary is off
    * - 0x005C
      - ``BITSTREAM``
      - RO
@@ -584,9 +585,10 @@ Flash window
 ~~~~~~~~~~~~
 
 The flash window runs one SPI flash command at a time for the board
-controller (:doc:`specification`, Flash window). ``FLASH_CMD``,
-``FLASH_ADDR`` and ``FLASH_STATUS`` reset to 0, and the data pointer to
-word 0. Only the opcodes below are passed, and addresses are sent most
+controller (:doc:`specification`, Flash window). ``FLASH_CMD`` resets to
+0, ``FLASH_ADDR`` to 0xFFFFFF, the result in ``FLASH_STATUS`` bits 6 to 4 to
+7, the flash status byte in bits 15 to 8 to 0 and the data pointer to word
+0. Only the opcodes below are passed, and addresses are sent most
 significant byte first.
 
 .. list-table:: Window commands
@@ -656,6 +658,8 @@ or bits 23 to 18 are 010000 (:doc:`specification`, Golden guard).
        PROGRAM
    * - 5
      - a ``FLASH_CMD`` write arrived while the window was busy
+   * - 7
+     - no go since the card reset
 
 A go that fails more than one check reports the first of 1, 4, 2 and 3 in
 that order. A refused command does not touch the flash pins.
@@ -675,8 +679,9 @@ While the window is busy a write is ignored and a read returns 0, both with
 access status 0x00, and neither moves the pointer. The window counts as
 busy when it is busy at the moment the access status is decided (the 29th
 rising SCK edge of a read, the 61st of a write). A transaction cut short
-moves nothing. A controller therefore reads ``FLASH_STATUS`` bit 0 as 0
-before it reads the buffer after a READ.
+moves nothing. After a go the controller must therefore read
+``FLASH_STATUS`` bit 0 as 0 before it reads or writes the buffer or writes
+``FLASH_ADDR``.
 
 ``FLASH_STATUS`` bits 15 to 8 change only with the window's own READ
 STATUS, never with the loader's polls.
@@ -721,7 +726,25 @@ Contention
        with status 0x05, ``ABORT_RELOAD`` counts it, and the lane discards
        the rest of its frames up to the next first frame. A job whose last
        entry has already reached its engine ends with its own status. With
-       ``DRAIN_TIMEOUT`` at 0 the install waits until the job ends.
+       ``DRAIN_TIMEOUT`` at 0 the install waits until the job ends, and
+       with ``JOB_TIMEOUT`` at 0 too only a lane reset or an engine reset
+       ends a job whose host has stopped. The job sent again after a cut
+       is bound with the dictionary off and does not hold the install.
+   * - The drain deadline and another end of one job in the same cycle
+     - The other end gives the status: the last data entry (0x00), a skip
+       or another job's first frame (0x01), a reset token (0x02), a cut
+       token (0x04) and the job timeout (0x03) each win over the deadline.
+       Only the counter of that status counts the job.
+   * - A ``DRAIN_TIMEOUT`` write against the start of a reload
+     - A write that completes before the ``CONTROL`` bit 8 write applies to
+       that reload, and one that completes once ``STATUS`` bit 2 reads 1
+       applies from the next load. A write in between applies to either,
+       and the order is free.
+   * - ``CONTROL`` bit 8 against an engine reset
+     - A reload requested in the write that sets bit 0, or while bit 0 is
+       set, is served by the load that the engine reset starts, with no
+       second load. With the write that clears bit 0, one load or two may
+       follow.
    * - A window go against a load
      - A go while the loader owns the flash, from a load's start to its
        end with its write-in-progress polls, is refused with reason 3, and
@@ -739,13 +762,17 @@ Contention
      - A ``FLASH_DATA`` write is ignored and a read returns 0, both with
        access status 0x00, and the pointer stays. A ``FLASH_CMD`` write is
        ignored and ``FLASH_STATUS`` bits 6 to 4 read 5. A ``FLASH_ADDR``
-       write is ignored. The command goes on in every case.
-   * - A card reset against a window command
+       write is ignored with access status 0x00. The command goes on in
+       every case, and no access status shows the ignored write.
+   * - A card reset against a window command, or between a
+       ``FLASH_ADDR`` write and its go
      - CS_N rises at once. The window returns to idle with the pointer at
-       word 0 and ``FLASH_CMD``, ``FLASH_ADDR`` and ``FLASH_STATUS`` at 0.
-       The flash finishes a program or erase that it has started, and the
-       load after the reset polls for write in progress before its first
-       read.
+       word 0, ``FLASH_CMD`` at 0, ``FLASH_ADDR`` at 0xFFFFFF and
+       ``FLASH_STATUS`` bits 6 to 4 at 7. The flash finishes a program or
+       erase that it has started, and the load after the reset polls for
+       write in progress before its first read. A program or erase go
+       repeated without a new ``FLASH_ADDR`` write is refused with reason
+       2.
    * - An engine reset against a window command
      - The command runs to its end, and the load that the engine reset
        starts waits for it. An engine reset during a load stops the load,

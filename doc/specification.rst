@@ -80,6 +80,25 @@ Eight engines take at most 576 MB/s at 1.25 cycles per byte against the
 engine that holds no job (:doc:`dispatcher`), so a lane whose job start is
 at its head waits for at most seven binds of other lanes.
 
+Rate by content
+~~~~~~~~~~~~~~~
+
+Line rate on all four ports is required, and shown by full-length runs, for
+each kind of content of the evaluation corpus alone (markup, scripts, style
+sheets and JSON), for its responses under 1 KB alone, and for the mix with
+its responses over 100 KB. The line-rate bar is given in
+:doc:`testbench`.
+
+Line rate cannot hold for every input. A verifier takes one candidate a
+cycle from the two engines of its pair, so on content where nearly every
+position passes the index check bits an engine advances about half a
+position a cycle, and eight engines take about 8 × 0.5 × 90 = 360 MB/s
+against the 481 MB/s of four ports. A stream of minimum-size jobs is held
+below line rate in the same way by the per-job cost *F* and the head-table
+clear. For these two inputs the hand-off gives the floor measured per port
+and per job size, and the credits slow the hosts with no dropped frame. No
+run has measured either floor yet.
+
 Job protocol
 ------------
 
@@ -191,6 +210,11 @@ its frame with the last flag, or earlier at the first of these.
      - *job timeout*
    * - drain deadline of a reload, on a job bound with the dictionary on
      - *reload deadline*
+
+When several of these would end a job in the same cycle, the row nearest
+the top of the table gives the status, and a job whose last data entry is
+taken in that cycle ends with status *complete*. Only the counter of that
+status counts the job.
 
 A job that meets a reset or cut token before it is bound is dropped, and
 the new generation fails it. A job whose last frame ends before its eighth
@@ -307,9 +331,9 @@ through the load they start.
      - Load in progress
    * - card reset
      - CS_N rises at once. The window returns to idle, the data pointer to
-       word 0, and ``FLASH_CMD``, ``FLASH_ADDR`` and ``FLASH_STATUS`` to 0.
-       A program or erase that the flash has already started runs to its
-       end inside the flash.
+       word 0, ``FLASH_CMD`` to 0, ``FLASH_ADDR`` to 0xFFFFFF and the result
+       in ``FLASH_STATUS`` bits 6 to 4 to 7. A program or erase that the
+       flash has already started runs to its end inside the flash.
      - The load stops and a new load starts from the update image's
        header, with its write-in-progress poll first.
    * - engine reset
@@ -321,8 +345,9 @@ through the load they start.
        the engine domain is out of reset and any window command has ended.
    * - transmit reset
      - no effect
-     - no effect on the loader. An engine that stalls on a full transmit
-       queue keeps a reload's drain open until the reset ends (Reload).
+     - no effect on the loader. A job bound with the dictionary on whose
+       engine stalls on a full transmit queue keeps a reload's drain open
+       until the reset ends (Reload).
    * - receive reset (port disable, loss of RXC)
      - no effect
      - no effect
@@ -335,6 +360,15 @@ bytes, so a card reset inside the data of a PAGE PROGRAM programs the bytes
 already sent. After a card reset in the middle of an update the board
 controller must therefore erase and write the update slot again. The page
 buffer is not cleared by a card reset.
+
+A card reset can fall between the controller's ``FLASH_ADDR`` write and its
+go. The go repeated after the reset without a new ``FLASH_ADDR`` write is
+then refused with reason 2, because the reset address 0xFFFFFF lies in the
+golden region, so a page or erase meant for a dictionary address never
+reaches the update bitstream at 0. ``FLASH_STATUS`` bits 6 to 4 read 7 until
+the first go after the reset, which tells the controller that the card was
+reset, and it starts the page again from its ``FLASH_ADDR`` write and the
+buffer fill.
 
 Command stream
 --------------
@@ -472,6 +506,11 @@ from *q* − \|\ *P*\ \| and lies wholly inside the job. Of the matching
 transforms the verifier returns the one that covers the most bytes, and of
 those the lowest list index. The result carries the start *q* − \|\ *P*\ \|,
 the covered length, the list index, the word length and the word number.
+
+Each request carries a tag from the engine's own ring of outstanding
+requests, whose depth bounds the requests that an engine has in flight, and
+a result is matched to its request by that tag alone. A result is therefore
+matched exactly however late it returns.
 
 Decision
 ~~~~~~~~
@@ -694,13 +733,25 @@ image then fails with ``LOAD_STATUS`` code 5 (flash busy time-out), and the
 load goes on as after any failed image, from the update image to the golden
 image and from the golden image to the dictionary off. A flash that stays
 busy therefore delays the end of a load, and the credit after a reset, by
-at most twice ``FLASH_BUSY_LIMIT``.
+at most twice ``FLASH_BUSY_LIMIT`` (6 s at the default). Release 1.2 keeps
+this stop of the credit when a reset falls during a window program or
+erase. With the assumed flash figures, a flash that finishes the operation
+holds the credit back for the rest of it (at most 2 s) and for the reads of
+both images (at most 94 ms). After an engine reset the load also waits for
+a window command still on the pins, at most 83.2 µs.
 
-A load that is requested while the flash window owns the flash (at the end
-of an engine reset or by ``CONTROL`` bit 8) waits until the window's command
-has ended with CS_N high, and then starts. A card reset ends the window's
-command, so the load that follows it never waits. A load that waits or
-starts takes the flash ahead of any go (Flash window).
+For the registers a load counts as running from its request to its end,
+also while it waits for the engine domain to leave reset or for a window
+command to end. A load is requested at the start of a card reset or an
+engine reset and by ``CONTROL`` bit 8. While a load runs, ``STATUS`` bits 1
+to 0 read 0, each ``LOAD_STATUS`` field reads 0 until its image is decided,
+and ``DICT_VERSION`` and ``DICT_CRC`` read 0.
+
+A load that is due to start while the flash window owns the flash (at the
+end of an engine reset or after ``CONTROL`` bit 8) waits until the window's
+command has ended with CS_N high, and then starts. A card reset ends the
+window's command, so the load that follows it never waits. A load that
+waits or starts takes the flash ahead of any go (Flash window).
 
 Reload
 ------
@@ -713,12 +764,15 @@ asked for the dictionary off, and its end status has bit 7 set.
 
 A job bound before the start marker keeps the dictionary it was bound with,
 so every job sees one dictionary from start to end. The installer writes
-nothing until every job bound with the dictionary on has ended, which is
-when its engine is idle and its last output frame has left the engine.
-``STATUS`` bit 2 (reload draining) is set from the start of the reload
-until then. The loader's image stream stalls in the meantime, and the
-loader keeps the flash, so a window go during a drain is refused with
-reason 3.
+nothing until no job bound with the dictionary on is left. Such a job has
+left when its engine has taken its end token and has every verify result of
+the job back. Its output frames may still wait in the engine, and the engine
+may already run a later job, because neither reads the store or the index. A
+job bound during the load has the dictionary off and never holds the drain,
+whichever engine it runs on. ``STATUS`` bit 2 (reload draining) is set from
+the start of the reload until no such job is left. The loader's image stream
+stalls in the meantime, and the loader keeps the flash, so a window go
+during a drain is refused with reason 3.
 
 The drain has a deadline. Once ``DRAIN_TIMEOUT`` microseconds have passed
 since the start marker reached the engine domain (within 1 µs), every lane
@@ -727,16 +781,32 @@ whose bound job has the dictionary on ends that job with status 0x05
 no further entry of the job, the engine ends the job on the entries it
 already has, and the lane discards entries until the next first frame.
 ``ABORT_RELOAD`` counts these jobs. A job whose last entry has already
-reached its engine is not cut and ends with its own status. The install
-starts once the engines of the cut jobs are idle. The deadline of a load is
-the value of ``DRAIN_TIMEOUT`` as the start marker reaches the engine
-domain, so a write during a drain applies from the next load. A value of 0
-sets no deadline, and the load then waits for every job bound with the
-dictionary on, however long it lasts.
+reached its engine is not cut and ends with its own status, and so does a
+job that another end in the table of Binding and job ends meets in the
+deadline's cycle. The install starts once the cut jobs have left their
+engines as above. A cut job that its host sends again is bound with the
+dictionary off and does not hold the drain.
+
+The deadline of a load is the value of ``DRAIN_TIMEOUT`` as the start marker
+reaches the engine domain. A write that completes before the reload request
+applies to that load, and a write that completes once ``STATUS`` bit 2 reads
+1 applies from the next load. A write in between may apply to either,
+because the register crosses to the engine domain as a held value and the
+marker through the image stream. A value of 0 sets no deadline, and the load
+then waits for every job bound with the dictionary on, however long it
+lasts.
+
+With ``JOB_TIMEOUT`` at 0 as well, a job bound with the dictionary on whose
+host stops sending holds the drain until the host resets its lane. Every
+job meanwhile runs with the dictionary off, and every window go is refused
+with reason 3, because the loader owns the flash. The board controller ends
+such a drain with an engine reset, which ends every open job and starts the
+load again.
 
 An engine that stalls on a full transmit queue while the transmit domain is
-in reset is not idle, so no drain ends before such a reset does, deadline
-or not.
+in reset takes no entry, so a job bound with the dictionary on in that
+engine, cut or not, does not leave it before the reset ends, and neither
+does the drain.
 
 Once the load accepts an image, every job bound after the accept marker
 reaches the engine domain uses the new image. Jobs bound during the load run
@@ -754,7 +824,12 @@ With the default deadline of 20 ms, jobs are bound with the dictionary off
 for at most 20 ms of drain and 47 ms of image read, or 114 ms when the
 update image fails and the golden image is read, plus any write-in-progress
 poll. A reload requested while a load runs starts another load when that
-one ends, and the loader keeps the flash from one load to the next.
+one ends, and the loader keeps the flash from one load to the next. A reload
+requested in the write that sets ``CONTROL`` bit 0, or while bit 0 is set,
+is served by the load that the engine reset starts, because that load reads
+the flash after the request, and no second load follows. With the write
+that clears bit 0 a second load may follow or not, and either is correct for
+the same reason.
 
 Flash window
 ------------
@@ -859,7 +934,12 @@ window's command. The combinations are listed under Contention in
 
 An update writes the update dictionary slot, reads it back, and installs it
 with a reload. A new bitstream is written to the update bitstream slot and
-read back, and :doc:`handoff` says how it is started. Every erase and page
+read back, and the board controller starts it with a power cycle once READ
+STATUS bit 0 reads 0 after the last program, because a flash that still
+programs or erases answers no READ and the device could then configure from
+neither bitstream. A PROGRAMN pulse or a REFRESH is not used, because
+ecpmulti gives the update copy the golden bitstream as its next boot
+address, so either would start the golden bitstream. Every erase and page
 program is preceded by WRITE ENABLE and followed by READ STATUS until bit 0
 reads 0. An update cut short by a reset or a power loss leaves a dictionary
 image that fails its header or CRC check, or a bitstream that fails
@@ -941,7 +1021,11 @@ with access status 0x00.
 A page costs 1.294 ms typical and 3.594 ms worst to program, of which the
 64 buffer writes take 473.6 µs. A ``FLASH_DATA`` write is ignored only while
 the window's own command runs, so a controller may fill the buffer with the
-next page while the flash programs the last one. A page then costs
+next page while the flash programs the last one. After a go it must read
+``FLASH_STATUS`` bit 0 as 0 before it writes ``FLASH_DATA`` or
+``FLASH_ADDR``, because a write that the window ignores still returns access
+status 0x00. That read and the 64 writes take 481.0 µs, which fits in the
+typical program time. A page then costs
 22.2 + 83.2 + 700 + 14.8 = 820.2 µs typical and 3.120 ms worst, and the
 4 MB slot takes 32.5 s typical. A 146,948-byte dictionary image fills 575 of
 the 1,024 pages, and writing and reading back only those after the four
@@ -964,8 +1048,8 @@ Identity
        at depth 2 reads 0x00000128.
    * - ``DICT_VERSION``, ``DICT_CRC``
      - the format version field and the CRC-32 field of the image that the
-       last load accepted, 0 while a load runs and while the dictionary is
-       off
+       last load accepted, 0 while a load runs (from its request, see
+       Loader) and while the dictionary is off
    * - ``BITSTREAM``
      - 0x4D425301 in the update copy, 0x4D425302 in the golden copy
 
@@ -985,6 +1069,15 @@ config with ecppack. The flow fails when no block or more than one block
 matches, and it shows with ecpunpack or a diff of the two configs that the
 copies differ in that entry alone. In simulation ``BITSTREAM`` reads
 0x4D425301.
+
+A later release may keep the golden bitstream of an earlier one
+(:doc:`handoff`), which ran on the board as that release's update copy. The
+flow unpacks it with ecpunpack, patches entry 0x103 in the same way and
+packs it again, so every golden slot answers 0x4D425302. A bitstream from
+before release 1.2 holds no such block and is refused.
+``flow/check_flash.py`` unpacks the three bitstream slots of the flash image
+and fails unless the update slot holds 4D 42 53 01 in those entries and both
+golden slots (0x800000 and 0xC40000) hold 4D 42 53 02.
 
 Block RAM collisions
 --------------------
