@@ -13,10 +13,12 @@ and the gate-level smoke test. Findings 39 to 47 came from a reading of the
 lazy depth 2 decision in the model and the engine, and of the checks that
 run it, against the requirements' change after the first release, and
 findings 48 to 52 from a reading of the changed depth-2 rule and its
-engine and from the engine bench on more seeds. Findings 53 to 63 came from
-a reading of the release 1.2 specification and interface against the
-requirements, before their RTL was written. Their
-fixes are proposed and marked *open* where they are not yet made. The clear
+engine and from the engine bench on more seeds. Findings 53 to 56 came from
+a reading of the plan's release 1.2 section in the same way, and findings
+57 to 67 from a reading of the release 1.2 specification and interface
+against the requirements, before their RTL was written. A fix marked *open*
+is not yet made, and the other fixes of findings 57 to 67 are now part of
+the specification. The clear
 of deferred slots, the dictionary options that deferred slots hold and the
 window lead at depth 2 gave no failing case. Nor did the golden guard on
 either side of every region boundary and for a page program that wraps, an
@@ -583,6 +585,80 @@ yet.
      - scratch runs of ``mbr-stats`` on the fresh parts at bd4b1a0, not
        committed
    * - 53
+     - A host on port 0 trickles a 20 MB response at 10 MB/s, inside the
+       lane timeout, so its job stays bound for 2 s. A reload that stops
+       binding lets the other seven lanes fill within about 140 µs, and
+       for 2 s the card carries 10 MB/s of the 481 MB/s offered, then
+       nothing for the 47 to 94 ms of the load. A 1 MB job bound at the
+       request still stops every port for about 12 ms, so every update in
+       service meets the stop.
+     - high
+     - A reload never stops binding. Jobs bound from the start marker to
+       the end of the load run with the dictionary off and set bit 7 of
+       their end status, jobs bound before it keep the old image, and
+       ``DRAIN_TIMEOUT`` (20 ms by default) ends those still open with
+       status 0x05 (:doc:`specification`, Reload).
+     - ``make dispatch-test`` (two directed reloads against a trickled
+       job, with a deadline and without one). ``reload_trickle`` in ``make
+       tb-short`` and in ``make tb-long``, where the other three ports must
+       hold the line-rate bar through the reload, and ``update_in_service``
+       in ``make tb-short``, every job checked against the image of its
+       bind, to be written
+   * - 54
+     - The engine domain is reset 20 ms into a load. A loader that went on
+       from the byte it had reached would let the installer write the rest
+       of the image from address 0, and a CRC taken over the flash bytes
+       would still pass, so dictionary copies would name wrong words under
+       a good status.
+     - high
+     - None needed, because the loader starts again from the update
+       image's header whenever the engine domain leaves reset. This holds
+       with the flash window too, because a load whose flash the window
+       took during the reset waits for the window's command and then starts
+       from the header (:doc:`specification`, Flash at a reset).
+     - ``flash_engine_reset_header``, ``flash_engine_reset_store``,
+       ``flash_engine_reset_index`` and ``flash_engine_reset_crc`` in
+       ``make tb-long``, the same with a window READ across the release,
+       and ``flash_engine_reset_index_window`` in ``make tb-short``, every
+       job checked against the model, to be written
+   * - 55
+     - The golden regions lay at 0x400000 to 0x83FFFF and from 0xC00000 to
+       the top, with the update dictionary at 0x840000. Status-register
+       protection covers one range from the top or from the bottom of the
+       array, so a range that covers the golden regions covers an update
+       slot too, and the flash ignores a window PAGE PROGRAM there. Parts
+       with individual block locks power up locked and need an unlock
+       opcode that the window refuses.
+     - medium
+     - Both update slots lie in the lower half (bitstream at 0x000000,
+       dictionary at 0x400000) and every golden region in the upper half,
+       which one range from the top protects (:doc:`specification`, Flash
+       map and image).
+     - ``flash_update_slot`` in ``make tb-short``,
+       ``flash_update_slot_full`` and ``flash_refusals_all`` (the guard on
+       either side of every region boundary) in ``make tb-long``, against a
+       flash model that ignores a program or erase in the upper half, to
+       be written
+   * - 56
+     - A verifier takes one candidate a cycle from its engine pair, so on
+       content where every position passes the index check bits an engine
+       runs near half a position a cycle, and eight engines carry near
+       360 MB/s against the 481 MB/s of four ports. A stream of
+       minimum-size jobs is held below line rate by the per-job cost and
+       the head-table clear in the same way.
+     - medium
+     - Line rate is required and shown for each kind of content of the
+       evaluation corpus, for its responses under 1 KB and for the mix with
+       its responses over 100 KB. For content on which nearly every
+       position passes the check bits and for streams of minimum-size jobs
+       the hand-off gives the measured floor, and the credits slow the
+       hosts with no dropped frame (:doc:`specification`, Rate by content).
+     - ``rate_markup``, ``rate_scripts``, ``rate_style``, ``rate_json``,
+       ``rate_small`` and ``rate_mix_large`` at the line-rate bar, and
+       ``floor_index_hits`` and ``floor_minimum_jobs`` with no dropped
+       frame, in ``make tb-long``, to be written. Today ``line_rate`` and
+       ``unequal_load`` cover the mix up to 64 KB.
+   * - 57
      - A reload's drain ends when the engine of every job bound with the
        dictionary on is idle with its last frame taken, but binding goes on
        and an engine holds two jobs. A trickled job cut at the 20 ms
@@ -595,17 +671,20 @@ yet.
        job, because it runs with the dictionary off. ``bound_idle``, which
        every grant clears, would not rise at all while the ports send.
      - high
-     - The drain follows jobs, not engines. It ends when the job table
-       holds no job bound with the dictionary on, that is when the last
-       frame of each such job has been taken from its engine, whatever job
-       that engine runs next. The two sentences of the Reload section that
-       wait for idle engines change with it. *open*
-     - ``make model`` (reload configuration with binding during the drain
-       and two jobs per engine) and ``tb_reload_deadline_resend`` in ``make
-       tb-long`` (the cut job sent again and bound to the same engine, the
-       install starting within ``DRAIN_TIMEOUT`` of the start marker), to
-       be written
-   * - 54
+     - The drain follows jobs, not engines. It ends when no job bound with
+       the dictionary on is left, that is when the engine of each such job
+       has taken its end token and has every verify result of it back,
+       whatever job that engine runs next. A cut job sent again is bound
+       with the dictionary off and does not hold the drain
+       (:doc:`specification`, Reload). The dispatcher's ``old_jobs_idle``
+       follows this rule.
+     - ``make dispatch-test`` (``old_jobs_idle`` low while an engine holds
+       a job bound with the dictionary on, and high within 4 cycles of the
+       last one's end). ``tb_reload_deadline_resend`` in ``make tb-long``
+       (the cut job sent again and bound to the same engine, the install
+       beginning while it runs) and a ``make model`` reload configuration
+       with binding during the drain and two jobs per engine, to be written
+   * - 58
      - :doc:`handoff` and the loader steps of :doc:`control` still give the
        release 1.1 map, and the specification sends the reader there for
        the programming file and the protection. The programming file made
@@ -628,7 +707,7 @@ yet.
      - ``flow/check_flash.py`` run on the programming file with both
        dictionary images written (magic and CRC of each dictionary slot,
        preamble of each bitstream slot), to be written
-   * - 55
+   * - 59
      - A card reset (PLL0 out of lock for a few microseconds) falls between
        the ``FLASH_ADDR`` write of a dictionary page at 0x410000 and its
        PAGE PROGRAM go. ``FLASH_ADDR`` returns to 0x000000, the data
@@ -641,16 +720,18 @@ yet.
        repeated in the same way clears the first 64 KB of it. The next
        power-up boots the golden bitstream.
      - medium
-     - ``FLASH_ADDR`` resets to 0xFFFFFF, which the guard refuses with
-       reason 2, and a program or erase go is refused unless ``FLASH_ADDR``
-       has been written since the last card reset. ``FLASH_STATUS`` bits 6
-       to 4 reset to 7, which no go returns, and ``IRQ_STATUS`` bit 6 is
-       set as every card reset ends, so the controller knows to start the
-       slot again. *open*
+     - ``FLASH_ADDR`` resets to 0xFFFFFF, so a program or erase go that is
+       repeated after a card reset without a new ``FLASH_ADDR`` write is
+       refused by the guard with reason 2. ``FLASH_STATUS`` bits 6 to 4
+       reset to 7 (no go since the card reset). The proposed ``IRQ_STATUS``
+       bit is not added, because the card reset also clears ``IRQ_ENABLE``,
+       so the bit could not raise the interrupt, and the refused go already
+       tells the controller to write the page again from its address
+       (:doc:`specification`, Flash at a reset).
      - ``tb_window_card_reset_page`` in ``make tb-short`` (a card reset
        between ``FLASH_ADDR`` and the go, the go repeated after the load
-       and refused, the flash model unchanged), to be written
-   * - 56
+       and refused with reason 2, the flash model unchanged), to be written
+   * - 60
      - The flow makes the golden copy by patching the routed configuration
        of the current release, but in later releases the hand-off keeps the
        golden bitstream that was qualified on the board
@@ -661,13 +742,17 @@ yet.
        0x005C with access status 0x02.
      - medium
      - The flow patches entry 0x103 of whatever bitstream goes into the
-       golden slot and packs it again, and ``flow/check_flash.py`` unpacks
-       both slots and fails unless the update slot holds 01 and the golden
-       slot 02. The hand-off says that access status 0x02 at 0x005C means a
-       golden bitstream from before release 1.2. *open*
+       golden slot, a golden bitstream kept from an earlier release
+       included, and packs it again. ``flow/check_flash.py`` unpacks the
+       three bitstream slots and fails unless the update slot holds
+       ``BITSTREAM`` 0x4D425301 and both golden slots (0x800000 and
+       0xC40000) hold 0x4D425302. A golden bitstream from before release
+       1.2 has no such entry, so the flow refuses it (:doc:`specification`,
+       Identity).
      - ``make release-flash`` with ``RELEASE_GOLDEN`` set to an update
-       copy, seen to fail, to be written
-   * - 57
+       copy, and ``flow/check_flash.py`` seen to fail on a golden slot left
+       at 01, to be written
+   * - 61
      - The plan starts a new bitstream with a PROGRAMN pulse. ecpmulti
        writes the next slot's address into each bitstream (the chain read
        with ecpunpack at 827ea3e), which under the new map puts 0x800000
@@ -677,26 +762,32 @@ yet.
        erase still runs inside the flash meets a flash that answers no READ
        for up to 2 s, so the device can read neither bitstream.
      - medium
-     - The specification names the power cycle as the way to start a new
-       bitstream, or the PROGRAMN sequence through the boot addresses once
-       a board has shown it, and asks for READ STATUS bit 0 at 0 before
-       either. It also names the file that the controller writes into the
-       update slot, with the boot address that ecpmulti gives it. *open*
+     - A new bitstream is started by a power cycle once READ STATUS bit 0
+       reads 0 after the last program of the slot, so that the flash
+       answers the device's first read. PROGRAMN and REFRESH are not used,
+       because the update copy's next boot address is the golden bitstream
+       (:doc:`specification`, Sharing the flash). The file written into the
+       update slot stays with finding 58.
      - a check of each slot's boot address in ``flow/check_flash.py``, to
        be written. The device's behaviour cannot be shown without a board.
-   * - 58
+   * - 62
      - An engine reset or a card reset during a window BLOCK ERASE makes
        the load wait for the erase (up to 2 s) before it reads, and with a
        flash that stays busy both polls run out (6 s). No lane grants
        credit until that load ends, so all four ports stop for that time,
        while a reload keeps them running with the dictionary off.
      - low
-     - After a reset, credit is granted and jobs are bound with the
-       dictionary off while the first load runs, as during a reload. If the
-       stop is kept, :doc:`handoff` gives its bound. *open*
+     - Not fixed in release 1.2. The stop stays, and the specification
+       bounds it (:doc:`specification`, Loader). After a reset during a
+       window program or erase no lane grants credit for at most twice
+       ``FLASH_BUSY_LIMIT`` (6 s at the default) when the flash stays busy,
+       or for the rest of the operation (at most 2 s, assumed) and the
+       image reads (at most 94 ms) when it finishes. An engine reset adds
+       at most the 83.2 µs of a window command still on the pins.
      - ``tb_engine_reset_flash_busy`` in ``make tb-short`` with a small
-       ``FLASH_BUSY_LIMIT``, to be written
-   * - 59
+       ``FLASH_BUSY_LIMIT``, and ``flash_wip_after_reset`` and
+       ``flash_busy_timeout`` in ``make tb-short``, to be written
+   * - 63
      - With ``DRAIN_TIMEOUT`` and ``JOB_TIMEOUT`` at 0, a host that stops
        in the middle of a job bound with the dictionary on keeps a reload
        draining for ever. Every job on the four ports runs with the
@@ -704,11 +795,15 @@ yet.
        reason 3. A ``DRAIN_TIMEOUT`` write applies only from the next load,
        so only an engine reset, which loses every open job, ends the drain.
      - low
-     - A ``DRAIN_TIMEOUT`` write during a drain applies to it, counted from
-       the start marker, or the loader takes the flash only once the drain
-       has ended, so the window stays usable. *open*
-     - ``tb_reload_deadline_written`` in ``make tb-short``, to be written
-   * - 60
+     - Not changed, and the outcome is stated (:doc:`specification`,
+       Reload). With both registers at 0 such a job holds the drain until
+       its host resets the lane. The board controller recovers with an
+       engine reset, which ends every open job and starts the load again. A
+       ``DRAIN_TIMEOUT`` write during a drain applies from the next load.
+     - ``tb_reload_deadline_written`` in ``make tb-short`` (both registers
+       at 0, window gos refused with reason 3 during the drain, and an
+       engine reset that ends it), to be written
+   * - 64
      - Three meetings have no stated outcome. The drain deadline and a job
        timeout, skip, reset or cut token can end one job in the same cycle,
        which gives status 0x05 or the other status and counts the job in
@@ -718,15 +813,20 @@ yet.
        said. A ``DRAIN_TIMEOUT`` write can land in the cycle in which the
        start marker arrives.
      - low
-     - Each outcome is stated, for example that a token the lane reader
-       holds and the job timeout win over the deadline, that a reload
-       requested during an engine reset is remembered and runs after the
-       reset's load, and that the start marker takes the value from before
-       the write. *open*
+     - Each outcome is stated (:doc:`specification`, Binding and job ends,
+       and Reload). When the deadline and another end meet in one cycle,
+       the job ends with the other status and only that cause's counter
+       counts it. A reload requested in the write that sets ``CONTROL`` bit
+       0 or while bit 0 is set is served by the load that the engine reset
+       starts, and with the write that clears bit 0 a second load may
+       follow or not. A ``DRAIN_TIMEOUT`` write that completes after the
+       reload request and before ``STATUS`` bit 2 reads 1 applies to that
+       load or to the next, because the value crosses as a held value.
      - ``tb_reload_deadline_meets_timeout`` and
-       ``tb_reload_during_engine_reset`` in ``make tb-short``, to be
-       written
-   * - 61
+       ``tb_reload_during_engine_reset`` in ``make tb-short``, and a
+       ``make dispatch-test`` case in which the deadline meets each other
+       end, to be written
+   * - 65
      - ``STATUS`` bits 1 to 0, ``LOAD_STATUS``, ``DICT_VERSION`` and
        ``DICT_CRC`` are given for a load that runs, but not while the
        engine domain is held in reset, when no load runs and the dictionary
@@ -735,11 +835,14 @@ yet.
        CRC of an image that is no longer installed.
      - low
      - A load counts as running from its request (the start of a card
-       reset or an engine reset, or a reload request), so these registers
-       read 0 from then on. *open*
+       reset or an engine reset, or a ``CONTROL`` bit 8 write), also while
+       it waits for the engine domain or for a window command. While it
+       runs ``STATUS`` bits 1 to 0, ``LOAD_STATUS``, ``DICT_VERSION`` and
+       ``DICT_CRC`` read 0, except that each ``LOAD_STATUS`` field shows its
+       image's result once decided (:doc:`specification`, Loader).
      - ``tb_identity_engine_reset_held`` in ``make tb-short``, to be
        written
-   * - 62
+   * - 66
      - A ``FLASH_DATA`` or ``FLASH_ADDR`` write while a window command runs
        is ignored and still returns access status 0x00 (done). A controller
        that starts filling the next page as soon as its PAGE PROGRAM go is
@@ -748,10 +851,16 @@ yet.
        the previous page go out again with the next page, and only the
        read-back finds it.
      - low
-     - An access that the window ignores returns its own access status
-       (0x04, window busy), listed with the others. *open*
-     - a ``make ctl-test`` case, to be written
-   * - 63
+     - Not fixed in release 1.2, because the access status has two bits
+       and all four values are taken. The board controller reads
+       ``FLASH_STATUS`` bit 0 as 0 after a go before it writes
+       ``FLASH_DATA`` or ``FLASH_ADDR``, and the update times allow for
+       that read (:doc:`specification`, Update time).
+     - a ``make ctl-test`` case (writes during a command return 0x00 and
+       leave the buffer, the pointer and ``FLASH_ADDR`` as they were) and
+       a testbench board controller that reads bit 0 before each fill, to
+       be written
+   * - 67
      - The release 1.2 specification does not say how a verify result finds
        its position, so the engine keeps the release 1.1 match on the low
        10 bits of ``vr_pos`` (:doc:`engine`). A result held back for more
@@ -759,8 +868,9 @@ yet.
        read as ahead of the cursor, stays at the head of the result queue
        and stops the engine.
      - low
-     - The Verifier section gives each request a tag from the engine's own
-       ring of outstanding requests, whose depth bounds the requests in
-       flight, and a result is matched on its tag alone. *open*
-     - ``make engine-test`` with results held back 500 to 3,000 cycles, to
-       be written
+     - A request takes a tag from the engine's own ring of outstanding
+       requests, whose depth bounds the requests in flight, and a result is
+       matched to its request by the tag alone, however late it returns
+       (:doc:`specification`, Verifier).
+     - ``make engine-test`` with results returned 500 and 2,000 cycles
+       late, to be written
