@@ -41,6 +41,7 @@ rtl/engine/engine_head_bank.sv
 rtl/engine/engine_resolver.sv
 rtl/engine/engine_window_lane.sv
 rtl/engine/match_engine.sv
+rtl/io/input_register.sv
 rtl/io/rgmii_rx.sv
 rtl/io/rgmii_tx.sv
 rtl/montero_top.sv

@@ -77,8 +77,8 @@ module ctl_top
   for (genvar n = 0; n < PORTS; n++) begin : g_port_status
     ctl_sync #(.RESET_VALUE(1'b1)) rx_rst_sync (.clk(ctl_clk), .rst(ctl_rst), .d(rx_rst[n]), .q(rx_rst_seen[n]));
     ctl_sync present_sync (.clk(ctl_clk), .rst(ctl_rst), .d(rx_clock_present[n]), .q(present_seen[n]));
-    ctl_sync #(.RESET_VALUE(1'b1)) interrupt_sync (.clk(ctl_clk), .rst(ctl_rst), .d(phy_int_n[n]),
-                                                   .q(interrupt_seen[n]));
+    ctl_sync #(.RESET_VALUE(1'b1), .IO_CELL(1'b1)) interrupt_sync (.clk(ctl_clk), .rst(ctl_rst), .d(phy_int_n[n]),
+                                                                   .q(interrupt_seen[n]));
   end
 
   // board-controller access
@@ -135,12 +135,16 @@ module ctl_top
   // Commands run one at a time, so one master serves both buses and the idle bus sees MDC low and MDIO
   // released, as from an idle master of its own.
   logic mdc, mdio_out, mdio_oe;
+  logic mdio_left_seen, mdio_right_seen;
+
+  ctl_sync #(.IO_CELL(1'b1)) mdio_left_sync (.clk(ctl_clk), .rst(ctl_rst), .d(mdio_left_in), .q(mdio_left_seen));
+  ctl_sync #(.IO_CELL(1'b1)) mdio_right_sync (.clk(ctl_clk), .rst(ctl_rst), .d(mdio_right_in), .q(mdio_right_seen));
 
   mdio_master mdio (
     .clk(ctl_clk), .rst(ctl_rst),
     .start(mdio_start), .read(mdio_read), .phy(mdio_phy), .register(mdio_register),
     .write_data(mdio_write_data), .done(mdio_done), .read_data(mdio_read_data),
-    .mdc, .mdio_out, .mdio_oe, .mdio_in(mdio_bus ? mdio_right_in : mdio_left_in)
+    .mdc, .mdio_out, .mdio_oe, .mdio_in(mdio_bus ? mdio_right_seen : mdio_left_seen)
   );
 
   assign mdc_left = mdc && !mdio_bus;

@@ -15,6 +15,7 @@ module mdio_master #(
   output logic        mdc,
   output logic        mdio_out,
   output logic        mdio_oe,
+  // already synchronized, by the synchronizer of each bus pin
   input  logic        mdio_in
 );
 
@@ -22,9 +23,6 @@ module mdio_master #(
   localparam int FRAME_BITS = 64;
   localparam int TURNAROUND = 46;
   localparam int DATA_FIRST = 48;
-
-  logic mdio_seen;
-  ctl_sync mdio_sync (.clk(clk), .rst(rst), .d(mdio_in), .q(mdio_seen));
 
   logic [$clog2(DIVIDER)-1:0] phase;
   logic [6:0] bit_index;
@@ -81,7 +79,7 @@ module mdio_master #(
         if (phase == ($bits(phase))'(HALF)) begin
           mdc <= 1'b1;
           if (reading && bit_index >= 7'(DATA_FIRST))
-            read_data <= {read_data[14:0], mdio_seen};
+            read_data <= {read_data[14:0], mdio_in};
           bit_index <= bit_index + 7'd1;
         end
       end

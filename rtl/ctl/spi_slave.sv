@@ -22,14 +22,14 @@ module spi_slave (
   localparam logic [1:0] STATUS_DONE = 2'd0;
   localparam logic [1:0] STATUS_MALFORMED = 2'd3;
 
-  // pin synchronizers
+  // pin synchronizers, first stage in the I/O cell
   // These run through reset, so a transaction already under way when reset ends is seen as such.
   logic sck_seen, cs_seen, mosi_seen;
   logic sck_last, cs_last;
 
-  ctl_sync #(.RESET_VALUE(1'b0)) sck_sync (.clk(clk), .rst(1'b0), .d(sck), .q(sck_seen));
-  ctl_sync #(.RESET_VALUE(1'b1)) cs_sync (.clk(clk), .rst(1'b0), .d(cs_n), .q(cs_seen));
-  ctl_sync #(.RESET_VALUE(1'b0)) mosi_sync (.clk(clk), .rst(1'b0), .d(mosi), .q(mosi_seen));
+  ctl_sync #(.RESET_VALUE(1'b0), .IO_CELL(1'b1)) sck_sync (.clk(clk), .rst(1'b0), .d(sck), .q(sck_seen));
+  ctl_sync #(.RESET_VALUE(1'b1), .IO_CELL(1'b1)) cs_sync (.clk(clk), .rst(1'b0), .d(cs_n), .q(cs_seen));
+  ctl_sync #(.RESET_VALUE(1'b0), .IO_CELL(1'b1)) mosi_sync (.clk(clk), .rst(1'b0), .d(mosi), .q(mosi_seen));
 
   always_ff @(posedge clk) begin
     sck_last <= sck_seen;
@@ -136,7 +136,8 @@ module spi_slave (
       end
     end
 
-  // release the line as soon as CS_N rises, without waiting for the synchronizer
-  assign miso_oe = drive && !cs_n;
+  // The line is released from the synchronized CS_N, not from the pin, because the pin's input register
+  // in its I/O cell must be the only load of the pad.
+  assign miso_oe = drive && !cs_seen;
 
 endmodule

@@ -535,7 +535,13 @@ void dictionary_observe() {
 }
 
 void observe() {
-  CHECK(!(top->bc_cs_n && top->bc_miso_oe), "MISO driven while CS_N is high");
+  // MISO is released from the synchronized CS_N, so it may stay driven for three ctl_clk periods
+  static uint64_t cs_rose = 0;
+  static uint8_t cs_last = 1;
+  if (top->bc_cs_n && !cs_last) cs_rose = now;
+  cs_last = top->bc_cs_n;
+  CHECK(!(top->bc_cs_n && top->bc_miso_oe && now - cs_rose > 60 * kNs), "MISO driven %llu ns after CS_N rose",
+        (unsigned long long)((now - cs_rose) / kNs));
   mdio_observe(0, top->mdc_left, top->mdio_left_oe, top->mdio_left_out);
   mdio_observe(1, top->mdc_right, top->mdio_right_oe, top->mdio_right_out);
   top->mdio_left_in = mdio_line(buses[0], top->mdio_left_oe, top->mdio_left_out);

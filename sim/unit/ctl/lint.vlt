@@ -7,3 +7,5 @@ lint_off -rule SYNCASYNCNET -file "*/ctl_sync.sv"
 lint_off -rule UNUSEDSIGNAL -file "*/ctl_top.sv" -match "*'snap_group'*"
 // the only group of a receive domain is always selected
 lint_off -rule UNUSEDSIGNAL -file "*/stat_group.sv" -match "*'selected'*"
+// the primitive models declare every parameter of the cell
+lint_off -rule UNUSEDPARAM -file "*sim/ecp5/*"

@@ -39,8 +39,9 @@ while IFS='|' read -r name file expression check; do
         continue
     fi
     dir=$out/$name
-    mkdir -p "$dir/rtl/ctl"
+    mkdir -p "$dir/rtl/ctl" "$dir/rtl/io"
     cp "$root/rtl/montero_pkg.sv" "$dir/rtl/"
+    cp "$root/rtl/io/input_register.sv" "$dir/rtl/io/"
     cp "$root"/rtl/ctl/*.sv "$dir/rtl/ctl/"
     sed -e "$expression" "$root/rtl/ctl/$file" > "$dir/rtl/ctl/$file"
     if cmp -s "$root/rtl/ctl/$file" "$dir/rtl/ctl/$file"; then
@@ -57,7 +58,8 @@ while IFS='|' read -r name file expression check; do
     else
         if ! verilator --cc --exe --build -j 2 -Wno-fatal --top-module ctl_tb_top \
               -CFLAGS "-std=c++17 -O2 -I$root/model" -LDFLAGS "$lib" -Mdir "$dir/obj" -o ctl_tb \
-              "$dir/rtl/montero_pkg.sv" "$dir"/rtl/ctl/*.sv "$root/sim/unit/ctl/ctl_tb_top.sv" \
+              "$root/sim/ecp5/IFS1P3BX.v" "$root/sim/ecp5/IFS1P3DX.v" "$dir/rtl/montero_pkg.sv" \
+              "$dir/rtl/io/input_register.sv" "$dir"/rtl/ctl/*.sv "$root/sim/unit/ctl/ctl_tb_top.sv" \
               "$root/sim/unit/ctl/ctl_tb.cpp" > "$dir/build.log" 2>&1; then
             echo "mutant $name: does not build, see $dir/build.log"
             missed=$((missed + 1))
@@ -78,9 +80,12 @@ done < "$out/list"
 
 # the lint and the budget check on bad input
 mkdir -p "$out/lint"
-sed -e 's/  logic meta;/  logic meta;\n  logic spare;/' "$root/rtl/ctl/ctl_sync.sv" > "$out/lint/ctl_sync.sv"
-if verilator --lint-only -Wall "$root/sim/unit/ctl/lint.vlt" "$out/lint/ctl_sync.sv" --top-module ctl_sync \
-      > "$out/lint/lint.log" 2>&1; then
+sed -e 's/  logic meta, taken;/  logic meta, taken;\n  logic spare;/' "$root/rtl/ctl/ctl_sync.sv" > "$out/lint/ctl_sync.sv"
+if cmp -s "$root/rtl/ctl/ctl_sync.sv" "$out/lint/ctl_sync.sv"; then
+    echo "lint: the unused signal did not apply to ctl_sync.sv"
+    missed=$((missed + 1))
+elif verilator --lint-only -Wall "$root/sim/unit/ctl/lint.vlt" "$root/sim/ecp5/IFS1P3BX.v" "$root/sim/ecp5/IFS1P3DX.v" \
+      "$root/rtl/io/input_register.sv" "$out/lint/ctl_sync.sv" --top-module ctl_sync > "$out/lint/lint.log" 2>&1; then
     echo "lint: an unused signal was not reported"
     missed=$((missed + 1))
 else
