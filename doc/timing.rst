@@ -366,6 +366,70 @@ meet every clock, setup and hold. Every seed is reported. The target fails
 when the committed seed misses, when no other seed meets every clock, or
 when a report or log is missing or cannot be parsed.
 
+Pin path bounds
+---------------
+
+TABLE_PLACEHOLDER_TEXT
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Path
+     - Clock
+     - Least (ns)
+     - Greatest (ns)
+   * - ``flash_cs_n``, ``flash_mosi``, ``flash_wp_n``, ``flash_hold_n``
+     - register to pin
+     - ``ctl_clk``
+     - 1
+     - 10
+   * - ``MCLK``
+     - register to pin
+     - ``ctl_clk``
+     - 1
+     - 11
+   * - ``bc_miso``, ``mdc_left``, ``mdc_right``, ``mdio_left``, ``mdio_right``
+     - register to pin
+     - ``ctl_clk``
+     - 1
+     - 10
+   * - ``bc_int_n``, ``phy*_rst_n``
+     - register to pin
+     - ``ctl_clk``
+     - 0
+     - one period
+   * - ``led_link*``, ``led_act*``
+     - register to pin
+     - ``tx_clk``
+     - 0
+     - one period
+   * - ``flash_miso``
+     - pin to register
+     - ``ctl_clk``
+     - 0
+     - 6
+   * - ``board_rst_n``
+     - pin to register
+     - each
+     - 0
+     - one period
+   * - ``bc_sck``, ``bc_cs_n``, ``bc_mosi``, ``mdio_left``, ``mdio_right``, ``phy*_int_n``
+     - I/O register
+     - ``ctl_clk``
+     - -
+     - -
+   * - ``phy*_rxd*``, ``phy*_rx_ctl``, ``phy*_txd*``, ``phy*_tx_ctl``, ``phy*_txc``
+     - I/O cell
+     - -
+     - -
+     - -
+   * - ``osc_clk``, ``phy*_rxc``
+     - clock
+     - -
+     - -
+     - -
+
 Unit boundaries
 ---------------
 

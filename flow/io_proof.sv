@@ -126,31 +126,48 @@ module io_proof (
   reset_sync eng_reset_sync (.clk(eng_clk), .rst_in(card_rst), .rst_out(eng_rst));
 
   // RGMII
-  io_proof_phy phy0 (.rxc(phy0_rxc), .rxd(phy0_rxd), .rx_ctl(phy0_rx_ctl), .txc(phy0_txc), .txd(phy0_txd),
-                     .tx_ctl(phy0_tx_ctl), .tx_clk, .tx_clk_90, .tx_rst, .rx_seen(led_link[0]));
-  io_proof_phy phy1 (.rxc(phy1_rxc), .rxd(phy1_rxd), .rx_ctl(phy1_rx_ctl), .txc(phy1_txc), .txd(phy1_txd),
-                     .tx_ctl(phy1_tx_ctl), .tx_clk, .tx_clk_90, .tx_rst, .rx_seen(led_link[1]));
-  io_proof_phy phy2 (.rxc(phy2_rxc), .rxd(phy2_rxd), .rx_ctl(phy2_rx_ctl), .txc(phy2_txc), .txd(phy2_txd),
-                     .tx_ctl(phy2_tx_ctl), .tx_clk, .tx_clk_90, .tx_rst, .rx_seen(led_link[2]));
-  io_proof_phy phy3 (.rxc(phy3_rxc), .rxd(phy3_rxd), .rx_ctl(phy3_rx_ctl), .txc(phy3_txc), .txd(phy3_txd),
-                     .tx_ctl(phy3_tx_ctl), .tx_clk, .tx_clk_90, .tx_rst, .rx_seen(led_link[3]));
+  logic [3:0] rx_seen;
 
-  // slow pins on ctl_clk
+  io_proof_phy phy0 (.rxc(phy0_rxc), .rxd(phy0_rxd), .rx_ctl(phy0_rx_ctl), .txc(phy0_txc), .txd(phy0_txd),
+                     .tx_ctl(phy0_tx_ctl), .tx_clk, .tx_clk_90, .tx_rst, .rx_seen(rx_seen[0]));
+  io_proof_phy phy1 (.rxc(phy1_rxc), .rxd(phy1_rxd), .rx_ctl(phy1_rx_ctl), .txc(phy1_txc), .txd(phy1_txd),
+                     .tx_ctl(phy1_tx_ctl), .tx_clk, .tx_clk_90, .tx_rst, .rx_seen(rx_seen[1]));
+  io_proof_phy phy2 (.rxc(phy2_rxc), .rxd(phy2_rxd), .rx_ctl(phy2_rx_ctl), .txc(phy2_txc), .txd(phy2_txd),
+                     .tx_ctl(phy2_tx_ctl), .tx_clk, .tx_clk_90, .tx_rst, .rx_seen(rx_seen[2]));
+  io_proof_phy phy3 (.rxc(phy3_rxc), .rxd(phy3_rxd), .rx_ctl(phy3_rx_ctl), .txc(phy3_txc), .txd(phy3_txd),
+                     .tx_ctl(phy3_tx_ctl), .tx_clk, .tx_clk_90, .tx_rst, .rx_seen(rx_seen[3]));
+
+  // slow pins on ctl_clk, each input but the flash MISO taken into its I/O cell with the reset of the design
   logic [7:0] ctl_count;
-  logic [9:0] ctl_inputs;
+  logic [9:0] ctl_registered, ctl_inputs;
+
+  input_register sck_register (.clk(ctl_clk), .rst(1'b0), .pad(bc_sck), .q(ctl_registered[0]));
+  input_register #(.RESET_VALUE(1'b1)) cs_register (.clk(ctl_clk), .rst(1'b0), .pad(bc_cs_n), .q(ctl_registered[1]));
+  input_register mosi_register (.clk(ctl_clk), .rst(1'b0), .pad(bc_mosi), .q(ctl_registered[2]));
+  input_register mdio_left_register (.clk(ctl_clk), .rst(ctl_rst), .pad(mdio_left), .q(ctl_registered[3]));
+  input_register mdio_right_register (.clk(ctl_clk), .rst(ctl_rst), .pad(mdio_right), .q(ctl_registered[4]));
+  assign ctl_registered[5] = flash_miso;
+
+  logic [3:0] interrupt_pins;
+  assign interrupt_pins = {phy3_int_n, phy2_int_n, phy1_int_n, phy0_int_n};
+
+  for (genvar phy = 0; phy < 4; phy++) begin : interrupt_registers
+    input_register #(.RESET_VALUE(1'b1)) pin_register (.clk(ctl_clk), .rst(ctl_rst), .pad(interrupt_pins[phy]),
+                                                       .q(ctl_registered[6 + phy]));
+  end
+
   always_ff @(posedge ctl_clk) begin
     if (ctl_rst) ctl_count <= '0;
     else         ctl_count <= ctl_count + 1'b1;
-    ctl_inputs <= {phy0_int_n, phy1_int_n, phy2_int_n, phy3_int_n, mdio_left, mdio_right,
-                   bc_sck, bc_cs_n, bc_mosi, flash_miso};
+    ctl_inputs <= ctl_registered;
+    bc_int_n <= ^ctl_inputs;
   end
 
   assign mdio_left  = ctl_count[1] ? ctl_count[2] : 1'bz;
   assign mdio_right = ctl_count[1] ? ctl_count[3] : 1'bz;
-  assign bc_miso    = bc_cs_n ? 1'bz : ctl_count[4];
+  assign bc_miso    = ctl_inputs[1] ? 1'bz : ctl_count[4];
   assign mdc_left   = ctl_count[0];
   assign mdc_right  = ctl_count[0];
-  assign bc_int_n   = ^ctl_inputs;
   assign flash_cs_n   = ctl_count[7];
   assign flash_mosi   = ctl_count[5];
   assign flash_wp_n   = ctl_count[6];
@@ -174,6 +191,10 @@ module io_proof (
     .dst_count (tx_count)
   );
 
-  assign led_act = {eng_count[3], tx_toggle, ctl_count[7], pll0_locked && pll1_locked};
+  // every LED leaves a tx_clk register, as in the ports
+  always_ff @(posedge tx_clk) begin
+    led_link <= rx_seen;
+    led_act  <= {eng_count[3], tx_toggle, ctl_count[7], pll0_locked && pll1_locked};
+  end
 
 endmodule
