@@ -14,7 +14,7 @@ reject() {
     echo "FAIL $name: the check passed a broken input"
     failed=1
   else
-    echo "ok   $name: $(grep -m1 -E '^(FAIL|timing_report|check_pins|check_pll|check_skew|check_flash|release_pnr)' "$work/$name.log")"
+    echo "ok   $name: $(grep -m1 -E '^(FAIL|timing_report|check_pins|check_pll|check_skew|check_flash|release_pnr|pin_paths)' "$work/$name.log")"
   fi
 }
 
@@ -139,6 +139,25 @@ cp "$proof/report.json" "$seeds/seed4/report.json"
 cp "$work/unfinished.log" "$seeds/seed2/pnr.log"
 reject release_unparsed_seed $release "$seeds"
 
+# the release target holds every seed's pin paths to their bounds
+cp "$proof/pnr.log" "$seeds/seed2/pnr.log"
+keep=""
+for seed in 1 2 3 4; do
+  cp "$proof/report.json" "$proof/routed.json" "$seeds/seed$seed/"
+  keep="$keep -o $seeds/seed$seed/report.json"
+done
+release_make="make --no-print-directory release-pnr FLOW_DIR=$seeds FLOW_NO_PATHS=osc_clk,tx_clk_90 $keep"
+accept release_pins_clean $release_make
+python3 - doc/timing.rst "$work/timing_led.rst" <<'PY'
+import sys
+text = open(sys.argv[1]).read()
+row = "   * - ``led_link*``, ``led_act*``\n     - register to pin\n     - ``tx_clk``\n     - 0\n     - one period\n"
+assert text.count(row) == 1
+open(sys.argv[2], "w").write(text.replace(row, row[: -len("one period\n")] + "2\n"))
+PY
+reject release_pins_tight $release_make FLOW_PIN_BOUNDS="$work/timing_led.rst"
+grep -q '^FAIL led_' "$work/release_pins_tight.log" || { echo "FAIL release_pins_tight: no LED path reported over 2 ns"; failed=1; }
+
 # routed skew of the Gray-coded count in the proof design
 table() {
   printf 'Clock crossings\n---------------\n\n.. list-table::\n   :header-rows: 1\n\n'
@@ -166,6 +185,30 @@ for endpoint in net["endpoints"]:
 json.dump(report, open(sys.argv[2], "w"))
 PY
 reject skew_over $skew "$work/skewed.json" --doc "$work/clocks.rst"
+
+# routed pin paths of the proof design against the bound table
+paths="python3 flow/pin_paths.py --routed $proof/routed.json --lpf $lpf"
+accept pins_paths_clean $paths "$proof/report.json" --doc doc/timing.rst
+python3 - doc/timing.rst "$work/timing_tight.rst" <<'PY'
+import sys
+text = open(sys.argv[1]).read()
+row = "   * - ``flash_cs_n``, ``flash_mosi``, ``flash_wp_n``, ``flash_hold_n``\n     - register to pin\n     - ``ctl_clk``\n     - 1\n     - 10\n"
+assert text.count(row) == 1
+open(sys.argv[2], "w").write(text.replace(row, row[: -len("10\n")] + "3\n"))
+PY
+reject pins_paths_tight $paths "$proof/report.json" --doc "$work/timing_tight.rst"
+grep -q '^FAIL flash_cs_n: register to pin on ctl_clk .* MISSED by' "$work/pins_paths_tight.log" || \
+  { echo "FAIL pins_paths_tight: the miss is not reported on flash_cs_n"; failed=1; }
+sed 's/^   \* - ``led_link\*``, ``led_act\*``$/   * - ``led_link*``/' doc/timing.rst > "$work/timing_unbounded.rst"
+reject pins_paths_unbounded $paths "$proof/report.json" --doc "$work/timing_unbounded.rst"
+sed 's/^   \* - ``bc_sck``, ``bc_cs_n``, /   * - ``flash_miso``, ``bc_sck``, ``bc_cs_n``, /' doc/timing.rst > "$work/timing_ioreg.rst"
+reject pins_paths_no_ioreg $paths "$proof/report.json" --doc "$work/timing_ioreg.rst"
+sed 's/"FF.INREGMODE": "FF"/"FF.INREGMODE": "NONE"/' "$proof/routed.json" > "$work/no_ioreg_routed.json"
+reject pins_paths_unpacked python3 flow/pin_paths.py --routed "$work/no_ioreg_routed.json" --lpf $lpf \
+  "$proof/report.json" --doc doc/timing.rst
+reject pins_paths_no_section $paths "$work/no_net_timings.json" --doc doc/timing.rst
+sed 's/^Pin path bounds$/Pin paths/' doc/timing.rst > "$work/timing_no_table.rst"
+reject pins_paths_no_table $paths "$proof/report.json" --doc "$work/timing_no_table.rst"
 
 # flash image of the proof bitstream in both slots
 ecppack --compress --input "$proof/montero.config" --bit "$work/proof.bit" && \

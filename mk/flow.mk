@@ -22,7 +22,7 @@ FLOW_VCCIO    := 0=3.3,1=3.3,8=3.3,2=2.5,3=2.5,6=2.5,7=2.5
 FLOW_DQS      := 'phy(\d)_(rxd\[\d\]|rx_ctl|txc|txd\[\d\]|tx_ctl)=phy\1_rxc'
 FLOW_NO_PATHS := osc_clk,tx_clk_90
 
-.PHONY: flow-synth flow-image flow-image-check flow-boundaries flow-pnr flow-pack flow-pack-check flow-timing flow-skew flow-png flow-pins flow-pll flow-io-cells \
+.PHONY: flow-synth flow-image flow-image-check flow-boundaries flow-pnr flow-pack flow-pack-check flow-timing flow-pin-paths flow-skew flow-png flow-pins flow-pll flow-io-cells \
         flow-check-test flow-sim-test flow-ram-mutant flow-io-proof flow-test flow-clean
 
 # read_slang needs every primitive with its parameters, and Yosys keeps DP16KD apart from the others;
@@ -90,6 +90,14 @@ flow-timing: $(FLOW_OUT)/report.json
 	  --no-paths $(FLOW_NO_PATHS) $(FLOW_TIMING_ARGS) > $(FLOW_OUT)/timing.txt 2>&1 || \
 	  { cat $(FLOW_OUT)/timing.txt; exit 1; }
 	cat $(FLOW_OUT)/timing.txt
+
+# every routed pin path against its bound
+FLOW_PIN_BOUNDS ?= doc/timing.rst
+
+flow-pin-paths: $(FLOW_OUT)/report.json
+	python3 flow/pin_paths.py $< --routed $(FLOW_OUT)/routed.json --doc $(FLOW_PIN_BOUNDS) --lpf $(FLOW_LPF) \
+	  > $(FLOW_OUT)/pins.txt 2>&1 || { cat $(FLOW_OUT)/pins.txt; exit 1; }
+	cat $(FLOW_OUT)/pins.txt
 
 # routed skew of every Gray-coded bus of the crossing table
 flow-skew: $(FLOW_OUT)/report.json
@@ -173,7 +181,7 @@ flow-verilator-%:
 
 # the pin plan on the device with every RGMII cell in place
 flow-io-proof:
-	$(MAKE) flow-io-cells flow-pnr flow-timing flow-pack flow-png FLOW_TOP=io_proof FLOW_SOURCES=flow/io_proof.f FLOW_PLACER=static FLOW_FLOORPLAN= \
+	$(MAKE) flow-io-cells flow-pnr flow-timing flow-pin-paths flow-pack flow-png FLOW_TOP=io_proof FLOW_SOURCES=flow/io_proof.f FLOW_PLACER=static FLOW_FLOORPLAN= \
 	  FLOW_TIMING_ARGS=--require-met
 
 flow-test: flow-pins flow-pll flow-check-test flow-sim-test flow-pack-check

@@ -44,10 +44,18 @@ $(RELEASE_DIR)/%.status:
 	  echo $$(( $$(date +%s) - start )) > $(RELEASE_DIR)/$*.seconds; echo $$status > $@; \
 	  echo "release: $* ended with status $$status"
 
-# the committed seed and at least one other must meet every clock, and every seed is reported
+# the committed seed and at least one other must meet every clock, and every seed is reported; then
+# every routed pin path of every seed is held to its bound in doc/timing.rst
 release-pnr: $(foreach seed,$(RELEASE_SEEDS),$(FLOW_DIR)/seed$(seed)/report.json)
+	@status=0; \
 	python3 flow/release_pnr.py $(FLOW_DIR) --seeds $(RELEASE_SEED_LIST) --committed $(FLOW_SEED) \
-	  --lpf $(FLOW_LPF) --no-paths $(FLOW_NO_PATHS)
+	  --lpf $(FLOW_LPF) --no-paths $(FLOW_NO_PATHS) || status=1; \
+	for seed in $(RELEASE_SEEDS); do \
+	  echo "seed $$seed pin paths"; \
+	  python3 flow/pin_paths.py $(FLOW_DIR)/seed$$seed/report.json --routed $(FLOW_DIR)/seed$$seed/routed.json \
+	    --doc $(FLOW_PIN_BOUNDS) --lpf $(FLOW_LPF) > $(FLOW_DIR)/seed$$seed/pins.txt 2>&1 || status=1; \
+	  grep -E '^(FAIL|pin_paths)' $(FLOW_DIR)/seed$$seed/pins.txt; \
+	done; test $$status -eq 0
 
 # nextpnr exits non-zero on a missed clock but still writes its files, so its status is kept
 # beside the reports and a seed without a report is judged by release_pnr.py, not by make; the
