@@ -15,7 +15,8 @@ The register map and the access protocol are given in :doc:`interface`.
 Board-controller SPI
 --------------------
 
-``spi_slave`` oversamples SCK, CS_N and MOSI through 2-flop synchronizers
+``spi_slave`` oversamples SCK, CS_N and MOSI through 2-flop synchronizers,
+whose first flop is the pin's input register in its I/O cell (:doc:`pins`),
 and acts on the rising SCK edges it sees. It counts the bits of a
 transaction, takes the address after the 24th bit and asks the register bank
 for the access, and shifts MISO one bit after every rising edge. The status
@@ -42,10 +43,14 @@ that is cut short never changes a register.
    * - CS_N high between transactions
      - at least 100 ns
    * - MISO driven
-     - from 40 to 60 ns after CS_N falls, released as CS_N rises
+     - from 40 to 60 ns after CS_N falls until 20 to 60 ns after CS_N
+       rises, plus the output delay
 
-The output enable is the registered drive flag gated by the CS_N pin itself,
-so MISO is released without the synchronizer delay. After a ``ctl_clk``
+The output enable is the registered drive flag gated by the synchronized
+CS_N, because the CS_N pad may feed nothing but its input register. MISO is
+therefore released on the second ``ctl_clk`` edge that sees CS_N high, or
+the third when the first flop resolves late, and the unit testbench fails
+when MISO is still driven 60 ns after CS_N rises. After a ``ctl_clk``
 reset the slave waits to see CS_N high, so a transaction that overlaps the
 reset is ignored and MISO stays undriven for its remainder. At 10 MHz the
 master sees MISO settle 40 ns before its next rising edge, less the pad and
@@ -182,9 +187,10 @@ ones, start, opcode, PHY address, register, turnaround and 16 data bits. MDC
 is ``ctl_clk`` divided by 20 and runs only during a frame, so a command takes
 25.6 µs. Commands run one at a time, so one master serves both buses. The
 bus bit of ``MDIO_CMD`` routes MDC, MDIO and its enable to one bus, and the
-other bus sees MDC low and MDIO released, as from an idle master. The
-register bank holds the command fields while a command runs, and the master
-picks each frame bit from them by its bit count.
+other bus sees MDC low and MDIO released, as from an idle master. Each bus
+line has its own synchronizer, and the bus bit picks the synchronized value
+for the master. The register bank holds the command fields while a command
+runs, and the master picks each frame bit from them by its bit count.
 
 .. list-table:: MDIO timing
    :header-rows: 1
@@ -317,7 +323,7 @@ Clock crossings
      - own domain
      - ctl
      - 2-flop synchronizer, reset value "in reset"
-   * - ``pll0_locked``, ``pll1_locked``, ``phy_int_n``
+   * - ``pll0_locked``, ``pll1_locked``
      - none
      - ctl
      - 2-flop synchronizer
@@ -329,10 +335,10 @@ Clock crossings
      - eng
      - ctl
      - 2-flop synchronizer
-   * - SCK, CS_N, MOSI, the MDIO input of the bus in use
+   * - SCK, CS_N, MOSI, the MDIO input of each bus, ``phy_int_n``
      - pins
      - ctl
-     - 2-flop synchronizer
+     - 2-flop synchronizer whose first flop is the pin's input register
    * - counter select of each domain (group one-hot and member)
      - ctl
      - eng, tx, rx *n*

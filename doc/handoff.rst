@@ -583,8 +583,9 @@ PHY
      - setup and hold 10 ns at the PHY, PHY output 0 to 300 ns after MDC
        rises
      - :doc:`timing`, MDIO
-     - 176 ns setup and hold at the PHY, 38 ns and 41 ns at the card, by
-       arithmetic; 36.28 ns in place of 38 ns on the eight-engine image
+     - 176 ns setup and hold at the PHY, 43 ns and 40 ns at the card, by
+       arithmetic; the card takes MDIO in its I/O cell, so no placement
+       changes the card's figures
 
 Configuration flash
 ~~~~~~~~~~~~~~~~~~~
@@ -655,21 +656,21 @@ FPGA, pads and board
      - up to 4 ns
      - :doc:`timing`
      - included in the bound of 14 ns from a ``ctl_clk`` register to a
-       pin. That bound takes 10.1 ns of route from an earlier pin proof.
-       At 827ea3e the pin proof gives 9.134 ns and the eight-engine image
-       7.655 ns.
+       pin, which leaves 10 ns of route. ``make release-pnr`` holds the
+       route of every output pin of every seed to its bound (:doc:`timing`,
+       Pin path bounds).
    * - Input buffer delay
      - up to 2 ns
      - :doc:`timing`
-     - included in the bound of 8 ns from a pin to a ``ctl_clk``
-       register. That bound takes 5.8 ns of route from an earlier pin
-       proof, and the pin proof gives 5.744 ns at 827ea3e. The
-       eight-engine image gives 7.720 ns, which with the buffer exceeds
-       the bound by 1.72 ns. On that figure the CS_N set-up margin of the
-       board-controller SPI falls from 2 ns to 0.28 ns, the flash MISO
-       setup margin from 9 ns to 7.28 ns and the MDIO read margin from
-       38 ns to 36.28 ns. The board-controller SCK level, MOSI and MISO
-       setup margins lose the same 1.72 ns (:doc:`timing`).
+     - included in *d*\ :sub:`io` (−1 to 3 ns) of the inputs taken in
+       their I/O cells and in the bound of 8 ns from the flash MISO pin
+       to its fabric register, which leaves 6 ns of route that ``make
+       release-pnr`` checks on every seed
+   * - Input register in the I/O cell, setup and hold
+     - up to 1 ns each
+     - :doc:`timing`, FPGA delays
+     - not checked against the data sheet; the CS_N set-up margin of
+       7 ns and the MDIO hold margin of 40 ns at the card rest on it
    * - IDDRX1F setup and hold, centred (tSU_GDDRX1_centered,
        tHO_GDDRX1_centered)
      - 0.52 ns each
@@ -704,7 +705,7 @@ FPGA, pads and board
      - :doc:`timing`
      - an MCLK trace longer than the MOSI trace takes from the 1 ns MOSI
        hold margin; the round trip of MCLK and MISO takes from the 9 ns
-       MISO setup margin (7.28 ns on the eight-engine image)
+       MISO setup margin
    * - MDIO pull-up
      - on the board, value not set
      - :doc:`timing`, MDIO
@@ -772,13 +773,14 @@ Host
    * - Board-controller SPI master
      - SCK up to 10 MHz, each level at least 45 ns, MISO setup 5 ns,
        CS_N low 50 ns before the first rising edge and high 100 ns
-       between transactions
+       between transactions, no other device driving MISO within 100 ns
+       after CS_N rises
      - :doc:`timing`, Board-controller SPI
-     - by arithmetic: 17 ns on each SCK level and on MOSI, 13 ns on MISO
-       setup, 41 ns on MISO hold and 2 ns on the CS_N set-up; the MISO
-       path allows SCK up to 11.5 MHz. On the eight-engine image the
-       level and MOSI margins are 15.28 ns, MISO setup 11.28 ns (SCK up
-       to 11.27 MHz) and CS_N 0.28 ns.
+     - by arithmetic: 22 ns on each SCK level and on MOSI, 18 ns on MISO
+       setup, 40 ns on MISO hold, 7 ns on the CS_N set-up and 43 ns on
+       the release of MISO; the MISO path allows SCK up to 12.2 MHz. The
+       card takes SCK, CS_N and MOSI in its I/O cells, so no placement
+       changes these figures.
 
 Known issues that concern the board and hosts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -57,6 +57,80 @@ data launched from them (ODDRX1F). TXC is forwarded by an ODDRX1F clocked
 from ``tx_clk_90``. Any pin of the group can hold either cell, and cells
 clocked by RXC, ``tx_clk`` and ``tx_clk_90`` may share a PIC.
 
+Control inputs
+--------------
+
+Every input of the control domain but the flash MISO is taken into an input
+register in its own I/O cell, which is the first flop of its 2-flop
+synchronizer to ``ctl_clk`` (``ctl_sync`` with ``IO_CELL`` set, built from
+``rtl/io/input_register.sv``). The register is an IFS1P3DX, or an IFS1P3BX
+where the synchronizer resets to 1, and carries ``syn_useioff``, so
+nextpnr places it in the IOLOGIC beside the pad or stops. Its site is fixed
+by the pin, so it is the same on every placement.
+
+.. list-table:: Input registers in the I/O cells
+   :header-rows: 1
+
+   * - Port
+     - Pin
+     - IOLOGIC
+     - Cell
+     - Reset
+   * - ``bc_sck``
+     - C6
+     - X11/Y0/SIOLOGICA
+     - IFS1P3DX
+     - none
+   * - ``bc_cs_n``
+     - C7
+     - X11/Y0/SIOLOGICB
+     - IFS1P3BX
+     - none
+   * - ``bc_mosi``
+     - E7
+     - X9/Y0/SIOLOGICA
+     - IFS1P3DX
+     - none
+   * - ``mdio_left``
+     - F5
+     - X0/Y20/IOLOGICD
+     - IFS1P3DX
+     - ``ctl_rst``
+   * - ``mdio_right``
+     - J16
+     - X126/Y20/IOLOGICD
+     - IFS1P3DX
+     - ``ctl_rst``
+   * - ``phy0_int_n``
+     - E3
+     - X0/Y20/IOLOGICB
+     - IFS1P3BX
+     - ``ctl_rst``
+   * - ``phy1_int_n``
+     - N5
+     - X0/Y83/IOLOGICB
+     - IFS1P3BX
+     - ``ctl_rst``
+   * - ``phy2_int_n``
+     - H17
+     - X126/Y20/IOLOGICB
+     - IFS1P3BX
+     - ``ctl_rst``
+   * - ``phy3_int_n``
+     - N20
+     - X126/Y83/IOLOGICB
+     - IFS1P3BX
+     - ``ctl_rst``
+
+nextpnr packs an input register only when it is the only load of its pad,
+so no other logic may read these pins directly. The MISO output enable
+therefore follows the synchronized CS_N, and each MDIO bus line has its
+own synchronizer ahead of the bus select. An MDIO pin keeps its output and
+enable in the fabric, beside the input register in its IOLOGIC. The board
+reset enters the reset synchronizers asynchronously and is not registered.
+``make release-pnr`` confirms the register in each IOLOGIC on every seed
+(:doc:`timing`, Pin path bounds).
+
 Clock inputs
 ------------
 
@@ -92,11 +166,12 @@ Proof on the device
 -------------------
 
 ``flow/io_proof.sv`` has the port list of ``montero_top`` and puts every
-RGMII pin on the I/O cells that the ports use, with the PLLs, the reset
+RGMII pin on the I/O cells that the ports use and every control input on
+the input register that the control unit uses, with the PLLs, the reset
 synchronizers, the tristate MDIO and MISO pads and USRMCLK in place.
 ``make flow-io-proof`` synthesizes it, places and routes it with these
-constraints, checks its timing and packs a bitstream, so the pin plan is
-proven on the device before the units are connected. ``montero_top`` itself
+constraints, checks its timing and its pin paths and packs a bitstream, so
+the pin plan is proven on the device before the units are connected. ``montero_top`` itself
 holds no logic on its clocks until then, and Yosys removes its PLLs.
 
 Pins

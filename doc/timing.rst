@@ -12,13 +12,21 @@ figures come from the RGMII specification version 2.0 and are assumed to
 hold for the PHY. ECP5 I/O figures come from the ECP5 and ECP5-5G Family
 Data Sheet, section External Switching Characteristics, for speed grade 8,
 and were not rechecked against its latest revision. Delays inside the FPGA
-come from routed nextpnr reports, whose worst clock-to-pin and pin-to-clock
-paths bound every pin of a domain. nextpnr does not model the pad buffers,
-so the budgets add an output buffer of up to 4 ns and an input buffer of up
-to 2 ns (assumed). Every trace delay (flight time) on the board is taken as
-0 ns in the budgets of the flash, the board-controller SPI and MDIO
-(assumed), so the board must cover its flight times from their margins.
-The RGMII budgets take the skew between each clock and its data instead.
+come from routed nextpnr reports, and every routed pin path of a run is
+held to the bound below that its budget takes (Pin path bounds). nextpnr
+does not model the pad buffers, so the budgets add an output buffer of up
+to 4 ns and an input buffer of up to 2 ns (assumed). Every trace delay
+(flight time) on the board is taken as 0 ns in the budgets of the flash,
+the board-controller SPI and MDIO (assumed), so the board must cover its
+flight times from their margins. The RGMII budgets take the skew between
+each clock and its data instead.
+
+The board-controller SPI inputs, both MDIO lines and the PHY interrupts
+are taken into an input register in the pin's own I/O cell (IFS1P3DX or
+IFS1P3BX), which is the first flop of their synchronizer. Their sampling
+point therefore does not depend on placement, and no route lies between
+the pin and the register. The flash MISO is taken by a register in the
+fabric, whose route is bounded like an output's.
 
 .. list-table:: FPGA delays used below
    :header-rows: 1
@@ -28,83 +36,32 @@ The RGMII budgets take the skew between each clock and its data instead.
      - Bound
    * - *d*\ :sub:`out`
      - ``ctl_clk`` register to an output pin
-     - 1 to 14 ns (route plus the buffer)
+     - 1 to 14 ns (route of 1 to 10 ns plus the buffer)
+   * - *d*\ :sub:`io`
+     - input pin to its register in the I/O cell
+     - −1 to 3 ns (buffer up to 2 ns, register setup and hold up to 1 ns
+       each, assumed)
    * - *d*\ :sub:`in`
-     - input pin to its first ``ctl_clk`` register
-     - 0 to 8 ns (route plus the buffer)
+     - input pin to a ``ctl_clk`` register in the fabric (flash MISO)
+     - 0 to 8 ns (route of up to 6 ns plus the buffer)
    * - *d*\ :sub:`sck`
      - ``ctl_clk`` register through USRMCLK to the MCLK pin
-     - 1 to 15 ns (assumed, because nextpnr does not time USRMCLK)
+     - 1 to 15 ns (route of 1 to 11 ns, plus USRMCLK and the buffer up to
+       4 ns, assumed, because nextpnr does not time USRMCLK)
 
-The bounds of *d*\ :sub:`out` and *d*\ :sub:`in` were set from an earlier
-pin proof, which gave 10.1 ns and 5.8 ns of route (figures written with
-1f2b88f). The routed figures at 827ea3e are given below. Those of the pin
-proof come from ``make flow-io-proof``, which gives the same figures on
-fff88a0. Those of the eight-engine image come from seed 1 of ``make
-release-flash`` at 827ea3e, read with ``flow/timing_report.py``.
+*d*\ :sub:`io` is the window around a ``ctl_clk`` edge at the register in
+which a pin change may or may not be taken. A change reaches the register
+up to 2 ns after it reaches the pin and must arrive 1 ns before the edge to
+be taken for certain, so *d*\ :sub:`io,max` is 3 ns. A change that reaches
+the register within 1 ns after the edge may still be taken, so
+*d*\ :sub:`io,min` is −1 ns. nextpnr reports no delay for this path.
 
-.. list-table:: Routed pin paths at 827ea3e
-   :header-rows: 1
-
-   * - Path
-     - Pin proof
-     - Eight-engine image
-     - With the buffer
-     - Against the bound
-   * - ``ctl_clk`` register to an output pin
-     - 9.134 ns
-     - 7.655 ns
-     - 13.134 ns and 11.655 ns
-     - met by 0.866 ns and 2.345 ns
-   * - input pin to a ``ctl_clk`` register
-     - 5.744 ns
-     - 7.720 ns
-     - 7.744 ns and 9.720 ns
-     - met by 0.256 ns on the pin proof, exceeded by 1.72 ns on the
-       eight-engine image
-
-At a6f3a01, the release 1.0 commit, seed 1 of ``make release`` gives
-8.068 ns from ``ctl_clk`` to a pin and 6.266 ns from a pin to ``ctl_clk``
-(``flow/timing_report.py`` on its routed report). With the buffers that is
-12.068 ns against 14 ns and 8.266 ns against 8 ns, so the input bound is
-exceeded by 0.266 ns on the released bitstream, and the CS_N set-up
-margin below is 1.734 ns instead of 2 ns. The pin paths change with every
-placement.
-
-At 827ea3e the eight-engine image exceeded the input bound of 8 ns. The margins in the
-sections below are those of the bounds. Every check that takes
-*d*\ :sub:`in,max` loses 1.72 ns on the eight-engine image, and its margin
-with *d*\ :sub:`in,max` = 9.72 ns is:
-
-.. list-table:: Margins of the eight-engine image (827ea3e)
-   :header-rows: 1
-
-   * - Check
-     - At the bound
-     - Eight-engine image
-   * - flash MISO setup at the card
-     - 9 ns
-     - 7.28 ns
-   * - board-controller SCK level seen by a sample
-     - 17 ns
-     - 15.28 ns
-   * - board-controller MOSI stable when sampled
-     - 17 ns
-     - 15.28 ns
-   * - board-controller MISO valid before the next rising edge
-     - 13 ns
-     - 11.28 ns (SCK up to 1000 / 88.72 = 11.27 MHz)
-   * - board-controller CS_N seen a cycle before the first rising edge
-     - 2 ns
-     - 0.28 ns
-   * - MDIO data from the PHY at the card before it is taken
-     - 38 ns
-     - 36.28 ns
-
-The output bound holds on both images, so no margin that takes
-*d*\ :sub:`out,max` changes. No check in the flow compares the routed pin
-paths with these bounds. ``flow/timing_report.py`` prints them, and they
-are read by hand.
+Before the input registers, the route from these pins to their first
+register set *d*\ :sub:`in` for every input. It was 5.744 ns on the pin
+proof and 7.720 ns on seed 1 of the eight-engine image of 827ea3e, 1.72 ns
+over the 6 ns of route that the old bound of 8 ns allowed, which left
+0.28 ns of the board-controller CS_N set-up margin. The routed pin paths of
+the pin proof and of a one-engine image are given under Pin path bounds.
 
 RGMII receive
 -------------
@@ -248,23 +205,25 @@ The budget takes no flight time, so the board must cover it from the
 margins. MCLK arriving later than MOSI at the flash takes from the MOSI hold
 margin of 1 ns, and MOSI arriving later than MCLK from the MOSI setup margin
 of 5 ns. The MCLK trace to the flash and the MISO trace back add up and take
-from the MISO setup margin (9 ns at the bound, 7.28 ns on the eight-engine
-image), and they add to the MISO hold margin.
+from the MISO setup margin of 9 ns, and they add to the MISO hold margin.
 
 Board-controller SPI
 --------------------
 
 The board controller is the SPI master, in mode 0 with SCK up to 10 MHz.
 The card samples SCK, CS_N and MOSI in ``ctl_clk`` through 2-flop
-synchronizers and finds the SCK edges with a third flop. MOSI passes a
-synchronizer of the same depth and is shifted in on the cycle that sees the
+synchronizers, whose first flop is the pin's input register, and finds the
+SCK edges with a third flop. MOSI is shifted in on the cycle that sees the
 rising SCK edge. MISO changes on the ``ctl_clk`` edge after that cycle, so
 the slave updates MISO just after the master has sampled it, a full SCK
-period before the next sample. The master is assumed to keep each SCK level
-for at least 45 ns, to change MOSI on the falling edge, to sample MISO with
-a setup of 5 ns and no hold, to lower CS_N at least 50 ns before the first
-rising edge and to keep it high for at least 100 ns between transactions
-(assumed). Every trace delay is taken as 0 ns (assumed).
+period before the next sample. The output enable of MISO follows the
+synchronized CS_N, because the CS_N pad can feed nothing but its input
+register. The master is assumed to keep each SCK level for at least 45 ns,
+to change MOSI on the falling edge, to sample MISO with a setup of 5 ns and
+no hold, to lower CS_N at least 50 ns before the first rising edge, to keep
+it high for at least 100 ns between transactions and to let no other device
+drive MISO within 100 ns after CS_N rises (assumed). Every trace delay is
+taken as 0 ns (assumed).
 
 .. list-table::
    :header-rows: 1
@@ -273,27 +232,28 @@ rising edge and to keep it high for at least 100 ns between transactions
      - Arithmetic
      - Margin
    * - each SCK level seen by a sample
-     - 45 − (20 + *d*\ :sub:`in,max`) = 45 − 28
-     - 17 ns
-   * - MOSI stable when sampled, taken at most 28 ns after the rising edge
-     - 45 − 28
-     - 17 ns
+     - 45 − (20 + *d*\ :sub:`io,max`) = 45 − 23
+     - 22 ns
+   * - MOSI stable when sampled, taken at most 23 ns after the rising edge
+     - 45 − 23
+     - 22 ns
    * - MISO valid before the next rising edge
-     - 100 − 5 − (*d*\ :sub:`in,max` + 3 × 20 + *d*\ :sub:`out,max`) = 95 − 82
-     - 13 ns
+     - 100 − 5 − (*d*\ :sub:`io,max` + 3 × 20 + *d*\ :sub:`out,max`) = 95 − 77
+     - 18 ns
    * - MISO held after the rising edge
-     - 2 × 20 + *d*\ :sub:`in,min` + *d*\ :sub:`out,min` − 0
-     - 41 ns
+     - 2 × 20 + *d*\ :sub:`io,min` + *d*\ :sub:`out,min` − 0 = 40 − 1 + 1
+     - 40 ns
    * - CS_N seen a cycle before the first rising edge
-     - 50 − (20 + *d*\ :sub:`in,max` + 20) = 50 − 48
-     - 2 ns
+     - 50 − (20 + *d*\ :sub:`io,max` + 20) = 50 − 43
+     - 7 ns
+   * - MISO released before another device may drive it
+     - 100 − (*d*\ :sub:`io,max` + 2 × 20 + *d*\ :sub:`out,max`) = 100 − 57
+     - 43 ns
 
-The MISO path allows SCK up to 1000 / 87 = 11.5 MHz. The CS_N setup margin
-is the smallest and rests on the assumed controller figure. On the
-eight-engine image every margin above that takes *d*\ :sub:`in,max` is
-1.72 ns smaller, which leaves 0.28 ns on CS_N (FPGA delays, above). The
-output enable of MISO follows CS_N without a synchronizer, so the line is
-released as soon as CS_N rises.
+The MISO path allows SCK up to 1000 / 82 = 12.2 MHz. The CS_N set-up margin
+is the smallest and rests on the assumed controller figure. None of these
+margins depends on placement, apart from *d*\ :sub:`out`, whose route every
+release run checks.
 
 The budget takes no flight time, so the board must cover it from the
 margins. The SCK trace to the card and the MISO trace back add up and take
@@ -305,12 +265,13 @@ MDIO
 
 Each MDIO master divides ``ctl_clk`` by 20, so MDC runs at 2.5 MHz with
 200 ns high and 200 ns low. A bit period starts on the falling MDC edge,
-where the master changes MDIO, and MDC rises 200 ns later. On a read the
-master takes MDIO through a 2-flop synchronizer on the ``ctl_clk`` edge that
-raises MDC, so it uses the pin value of 40 ns before the next rising edge.
-The PHY is assumed to meet IEEE 802.3 clause 22.3.4, which asks for a setup
-and a hold of 10 ns at the PHY and lets the PHY drive MDIO 0 to 300 ns after
-a rising MDC edge.
+where the master changes MDIO, and MDC rises 200 ns later. Each bus line
+passes a 2-flop synchronizer whose first flop is the pin's input register,
+and on a read the master takes the synchronized value of its bus on the
+``ctl_clk`` edge that raises MDC, so it uses the pin value of 40 ns before
+the next rising edge. The PHY is assumed to meet IEEE 802.3 clause 22.3.4,
+which asks for a setup and a hold of 10 ns at the PHY and lets the PHY drive
+MDIO 0 to 300 ns after a rising MDC edge.
 
 .. list-table::
    :header-rows: 1
@@ -325,16 +286,16 @@ a rising MDC edge.
      - 200 − *d*\ :sub:`out,max` − 10
      - 176 ns
    * - PHY data at the card before it is taken
-     - 400 − 40 − *d*\ :sub:`out,max` − 300 − *d*\ :sub:`in,max` = 360 − 14 − 300 − 8
-     - 38 ns
+     - 400 − 40 − *d*\ :sub:`out,max` − 300 − *d*\ :sub:`io,max` = 360 − 14 − 300 − 3
+     - 43 ns
    * - PHY data held after it is taken
-     - 40 + *d*\ :sub:`out,min`
-     - 41 ns
+     - 40 + *d*\ :sub:`out,min` + *d*\ :sub:`io,min` = 40 + 1 − 1
+     - 40 ns
 
 The budget takes no flight time (assumed). The MDC trace to the PHY and
-the MDIO trace back take from the read margin (38 ns at the bound, 36.28 ns
-on the eight-engine image). The MDIO lines need a board pull-up for the
-turnaround, because the internal pull-up is too weak at 2.5 MHz.
+the MDIO trace back take from the read margin of 43 ns. The MDIO lines need
+a board pull-up for the turnaround, because the internal pull-up is too
+weak at 2.5 MHz.
 
 Sign-off of the routed design
 -----------------------------
@@ -364,14 +325,76 @@ The release rule is read over four placement seeds (``make release-pnr``).
 The committed seed (``FLOW_SEED``) and at least one of the other three must
 meet every clock, setup and hold. Every seed is reported. The target fails
 when the committed seed misses, when no other seed meets every clock, or
-when a report or log is missing or cannot be parsed.
+when a report or log is missing or cannot be parsed. The same target then
+holds every routed pin path of every seed to its bound (Pin path bounds)
+and fails on any miss.
 
 Pin path bounds
 ---------------
 
-TABLE_PLACEHOLDER_TEXT
+``flow/pin_paths.py`` compares every routed path that starts or ends at a
+pin with the row of the table below that names the pin and the kind of
+path. ``make release-pnr`` runs it on every seed and ``make
+flow-io-proof`` on the pin proof. The bounds are the route shares of the
+FPGA delays that the budgets above take, so a run that meets them meets
+every margin given here.
 
-.. list-table::
+.. list-table:: Where each bound comes from
+   :header-rows: 1
+
+   * - Pins
+     - Bound
+     - Source
+   * - flash CS_N, MOSI, WP_N and HOLD_N, board-controller MISO, MDC and
+       MDIO
+     - 1 to 10 ns
+     - *d*\ :sub:`out` of 1 to 14 ns less the output buffer of up to 4 ns
+   * - MCLK, the flash clock through USRMCLK
+     - 1 to 11 ns
+     - *d*\ :sub:`sck` of 1 to 15 ns less USRMCLK and the buffer, up to
+       4 ns (assumed)
+   * - flash MISO
+     - 0 to 6 ns
+     - *d*\ :sub:`in` of 0 to 8 ns less the input buffer of up to 2 ns
+   * - interrupt to the controller, PHY resets and LEDs
+     - one period of the launching clock
+     - no budget, because nothing samples these pins against a clock; the
+       bound keeps each value settled before the next can be launched
+   * - board reset
+     - one period of each capturing clock
+     - the release reaches the reset synchronizers of one domain at most
+       one cycle apart, which is the skew that the reset tests of
+       :doc:`testbench` cover
+   * - inputs in their I/O register
+     - no route
+     - *d*\ :sub:`io`, from the data sheet (assumed)
+
+A path to a pin is timed from the launching clock edge at the register to
+the pad cell's data or enable input, and a path from a pin from the pad
+cell's output to the capturing register's input. The figures are the least
+and the greatest arrival times that nextpnr writes for each endpoint with
+``--detailed-timing-report``, which cover every register of the launching
+clock that reaches the endpoint. For a path from a pin, the pin is found by
+following the routed netlist back from the endpoint through LUTs and carry
+cells to a pad. When several pins meet in one LUT, each is given the
+arrival of the whole cone, which can only be pessimistic. A pin in an
+"I/O register" row must show the input register in its pad's IOLOGIC, on
+the row's clock, and no routed path from its pad, which also confirms the
+packing on every seed. A pin in an "I/O cell" row must show its IOLOGIC
+and no routed path. An output whose pad is driven by a constant (flash WP_N
+and HOLD_N) has no path and is listed as a constant. A row that names a pin
+for which the report has no path of that kind fails, as does a routed path
+that no row names.
+
+nextpnr cannot report some parts of these paths, and the budgets take them
+as assumed figures: the pad buffers, the delay from USRMCLK to the MCLK
+pin, the path from a pad into its I/O cell (input registers, IDDRX1F and
+ODDRX1F), and the insertion delay of the launching clock, since each
+arrival starts at the register's clock pin. The bounds therefore hold the
+placement-dependent part of each path, and the data sheet figures hold the
+rest.
+
+.. list-table:: Pin path bounds
    :header-rows: 1
 
    * - Pins

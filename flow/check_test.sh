@@ -207,7 +207,7 @@ sed 's/"FF.INREGMODE": "FF"/"FF.INREGMODE": "NONE"/' "$proof/routed.json" > "$wo
 reject pins_paths_unpacked python3 flow/pin_paths.py --routed "$work/no_ioreg_routed.json" --lpf $lpf \
   "$proof/report.json" --doc doc/timing.rst
 reject pins_paths_no_section $paths "$work/no_net_timings.json" --doc doc/timing.rst
-sed 's/^Pin path bounds$/Pin paths/' doc/timing.rst > "$work/timing_no_table.rst"
+sed 's/^\.\. list-table:: Pin path bounds$/.. list-table:: Pin paths/' doc/timing.rst > "$work/timing_no_table.rst"
 reject pins_paths_no_table $paths "$proof/report.json" --doc "$work/timing_no_table.rst"
 
 # flash image of the proof bitstream in both slots

@@ -22,10 +22,10 @@ MCLK = "MCLK"
 def bound_table(path):
     with open(path) as doc:
         text = doc.read()
-    section = text.split("Pin path bounds\n---------------", 1)
-    if len(section) != 2 or ".. list-table::" not in section[1]:
+    section = text.split(".. list-table:: Pin path bounds\n", 1)
+    if len(section) != 2:
         raise ValueError(f"{path}: no pin path bound table")
-    table = section[1].split(".. list-table::", 1)[1]
+    table = "\n" + section[1]
     rows = []
     for line in table.splitlines()[1:]:
         if line.startswith("   * - "):
@@ -138,8 +138,12 @@ def main():
             target = endpoint["cell"]
             if target in pin_of_cell and (cells[target]["type"] == "USRMCLK" or endpoint["port"] in ("I", "T")):
                 if launch == "<async>":
-                    for pin in sorted(source_pins(net["driver"], set())):
+                    sources = sorted(source_pins(net["driver"], set()))
+                    for pin in sources:
                         paths.append({"pin": pin, "kind": "pin to pin", "clock": pin_of_cell[target],
+                                      "port": endpoint["port"], "least": low, "greatest": high, "via": net["driver"]})
+                    if not sources:
+                        paths.append({"pin": pin_of_cell[target], "kind": "unclocked to pin", "clock": "<async>",
                                       "port": endpoint["port"], "least": low, "greatest": high, "via": net["driver"]})
                 else:
                     paths.append({"pin": pin_of_cell[target], "kind": "register to pin", "clock": clock_name(launch),
