@@ -392,7 +392,53 @@ pin, the path from a pad into its I/O cell (input registers, IDDRX1F and
 ODDRX1F), and the insertion delay of the launching clock, since each
 arrival starts at the register's clock pin. The bounds therefore hold the
 placement-dependent part of each path, and the data sheet figures hold the
-rest.
+rest. An arrival at a register input leaves out the register's setup time.
+
+.. list-table:: Routed pin paths, least to greatest arrival in ns
+   :header-rows: 1
+
+   * - Pins
+     - Bound
+     - Pin proof
+     - One-engine image
+   * - flash CS_N, MOSI and WP_N
+     - 1 to 10
+     - 4.855 to 5.143
+     - 3.489 to 4.044 (WP_N constant)
+   * - MCLK
+     - 1 to 11
+     - 5.326 to 5.477
+     - 4.376 to 4.667
+   * - board-controller MISO, MDC and MDIO
+     - 1 to 10
+     - 2.313 to 5.368
+     - 2.729 to 6.366
+   * - interrupt to the controller and PHY resets
+     - 0 to 20
+     - 1.784 to 8.125
+     - 3.549 to 7.721
+   * - LEDs
+     - 0 to 8
+     - 3.122 to 5.680
+     - 1.321 to 3.031
+   * - flash MISO
+     - 0 to 6
+     - 5.938
+     - 3.562
+   * - board reset, worst against its clock
+     - one period
+     - 5.469 (``eng_clk``)
+     - 6.240 (``phy3_rxc``)
+
+The pin proof figures come from ``make flow-io-proof`` at 3d17b9e, whose
+netlist is the same on every run. The one-engine image is seed 1 of the
+design at 89477d5 built with ``ENGINES=1`` (``make
+build/flow-e1/seed1/report.json FLOW_DIR=build/flow-e1 FLOW_GENERICS="-G
+ENGINES=1"``), which also met every clock. Both place all nine input
+registers in the IOLOGIC sites of :doc:`pins`, and HOLD_N is a constant in
+both. The eight-engine image has not been run against these bounds. The
+flash MISO path of the pin proof is 0.062 ns inside its bound, the
+smallest margin of both runs.
 
 .. list-table:: Pin path bounds
    :header-rows: 1
