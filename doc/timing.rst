@@ -369,6 +369,65 @@ every margin given here.
      - no route
      - *d*\ :sub:`io`, from the data sheet (assumed)
 
+.. list-table:: Pin path bounds
+   :header-rows: 1
+
+   * - Pins
+     - Path
+     - Clock
+     - Least (ns)
+     - Greatest (ns)
+   * - ``flash_cs_n``, ``flash_mosi``, ``flash_wp_n``, ``flash_hold_n``
+     - register to pin
+     - ``ctl_clk``
+     - 1
+     - 10
+   * - ``MCLK``
+     - register to pin
+     - ``ctl_clk``
+     - 1
+     - 11
+   * - ``bc_miso``, ``mdc_left``, ``mdc_right``, ``mdio_left``, ``mdio_right``
+     - register to pin
+     - ``ctl_clk``
+     - 1
+     - 10
+   * - ``bc_int_n``, ``phy*_rst_n``
+     - register to pin
+     - ``ctl_clk``
+     - 0
+     - one period
+   * - ``led_link*``, ``led_act*``
+     - register to pin
+     - ``tx_clk``
+     - 0
+     - one period
+   * - ``flash_miso``
+     - pin to register
+     - ``ctl_clk``
+     - 0
+     - 6
+   * - ``board_rst_n``
+     - pin to register
+     - each
+     - 0
+     - one period
+   * - ``bc_sck``, ``bc_cs_n``, ``bc_mosi``, ``mdio_left``, ``mdio_right``, ``phy*_int_n``
+     - I/O register
+     - ``ctl_clk``
+     - -
+     - -
+   * - ``phy*_rxd*``, ``phy*_rx_ctl``, ``phy*_txd*``, ``phy*_tx_ctl``, ``phy*_txc``
+     - I/O cell
+     - -
+     - -
+     - -
+   * - ``osc_clk``, ``phy*_rxc``
+     - clock
+     - -
+     - -
+     - -
+
 A path to a pin is timed from the launching clock edge at the register to
 the pad cell's data or enable input, and a path from a pin from the pad
 cell's output to the capturing register's input. The figures are the least
@@ -430,8 +489,8 @@ rest. An arrival at a register input leaves out the register's setup time.
      - 5.469 (``eng_clk``)
      - 6.240 (``phy3_rxc``)
 
-The pin proof figures come from ``make flow-io-proof`` at 3d17b9e, whose
-netlist is the same on every run. The one-engine image is seed 1 of the
+The pin proof figures come from ``make flow-io-proof`` at 3d17b9e, which
+gives the same figures on every run. The one-engine image is seed 1 of the
 design at 89477d5 built with ``ENGINES=1`` (``make
 build/flow-e1/seed1/report.json FLOW_DIR=build/flow-e1 FLOW_GENERICS="-G
 ENGINES=1"``), which also met every clock. Both place all nine input
@@ -439,65 +498,6 @@ registers in the IOLOGIC sites of :doc:`pins`, and HOLD_N is a constant in
 both. The eight-engine image has not been run against these bounds. The
 flash MISO path of the pin proof is 0.062 ns inside its bound, the
 smallest margin of both runs.
-
-.. list-table:: Pin path bounds
-   :header-rows: 1
-
-   * - Pins
-     - Path
-     - Clock
-     - Least (ns)
-     - Greatest (ns)
-   * - ``flash_cs_n``, ``flash_mosi``, ``flash_wp_n``, ``flash_hold_n``
-     - register to pin
-     - ``ctl_clk``
-     - 1
-     - 10
-   * - ``MCLK``
-     - register to pin
-     - ``ctl_clk``
-     - 1
-     - 11
-   * - ``bc_miso``, ``mdc_left``, ``mdc_right``, ``mdio_left``, ``mdio_right``
-     - register to pin
-     - ``ctl_clk``
-     - 1
-     - 10
-   * - ``bc_int_n``, ``phy*_rst_n``
-     - register to pin
-     - ``ctl_clk``
-     - 0
-     - one period
-   * - ``led_link*``, ``led_act*``
-     - register to pin
-     - ``tx_clk``
-     - 0
-     - one period
-   * - ``flash_miso``
-     - pin to register
-     - ``ctl_clk``
-     - 0
-     - 6
-   * - ``board_rst_n``
-     - pin to register
-     - each
-     - 0
-     - one period
-   * - ``bc_sck``, ``bc_cs_n``, ``bc_mosi``, ``mdio_left``, ``mdio_right``, ``phy*_int_n``
-     - I/O register
-     - ``ctl_clk``
-     - -
-     - -
-   * - ``phy*_rxd*``, ``phy*_rx_ctl``, ``phy*_txd*``, ``phy*_tx_ctl``, ``phy*_txc``
-     - I/O cell
-     - -
-     - -
-     - -
-   * - ``osc_clk``, ``phy*_rxc``
-     - clock
-     - -
-     - -
-     - -
 
 Unit boundaries
 ---------------
