@@ -57,6 +57,33 @@ void check_transform(const Transform& t, const std::string& where) {
 
 }  // namespace
 
+// flash window guard
+bool flash_write_allowed(uint8_t opcode, uint32_t address) {
+  uint32_t span;
+  switch (opcode) {
+    case kFlashPageProgram:
+      span = 0x100;
+      break;
+    case kFlashSectorErase:
+      span = 0x1000;
+      break;
+    case kFlashBlockErase:
+      span = 0x10000;
+      break;
+    case kFlashRead:
+    case kFlashReadStatus:
+    case kFlashWriteEnable:
+    case kFlashReadId:
+      return true;
+    default:
+      return false;
+  }
+  uint32_t first = (address & (kFlashBytes - 1)) & ~(span - 1);
+  uint32_t last = first + span - 1;
+  auto inside = [&](uint32_t base, uint32_t bytes) { return first >= base && last < base + bytes; };
+  return inside(kFlashUpdateBitstream, kFlashBitstreamBytes) || inside(kFlashUpdateDict, kFlashDictBytes);
+}
+
 // crc
 uint32_t crc32(const uint8_t* data, size_t n, uint32_t init) {
   static uint32_t table[256];

@@ -48,8 +48,27 @@ constexpr uint32_t kImageTableOffset = 12800;
 constexpr uint32_t kImageStoreOffset = 15872;
 constexpr uint32_t kImageCrcOffset = 146944;
 
-constexpr uint32_t kFlashGoldenDict = 0x800000;
-constexpr uint32_t kFlashUpdateDict = 0x840000;
+// flash map: both update slots in the lower half, every golden region in the protected upper half
+constexpr uint32_t kFlashBytes = 0x1000000;
+constexpr uint32_t kFlashBitstreamBytes = 0x400000;
+constexpr uint32_t kFlashDictBytes = 0x40000;
+constexpr uint32_t kFlashUpdateBitstream = 0x000000;
+constexpr uint32_t kFlashUpdateDict = 0x400000;
+constexpr uint32_t kFlashGoldenBitstream = 0x800000;
+constexpr uint32_t kFlashGoldenDict = 0xC00000;
+constexpr uint32_t kFlashSpareBitstream = 0xC40000;
+constexpr uint32_t kFlashJumpTable = 0xFFFF00;
+constexpr uint32_t kFlashJumpTarget = kFlashGoldenBitstream;
+constexpr uint32_t kFlashProtectedFrom = 0x800000;
+
+// flash window opcodes
+constexpr uint8_t kFlashPageProgram = 0x02;
+constexpr uint8_t kFlashRead = 0x03;
+constexpr uint8_t kFlashReadStatus = 0x05;
+constexpr uint8_t kFlashWriteEnable = 0x06;
+constexpr uint8_t kFlashSectorErase = 0x20;
+constexpr uint8_t kFlashReadId = 0x9F;
+constexpr uint8_t kFlashBlockErase = 0xD8;
 
 constexpr uint32_t kWindowHashMultiplier = 0x1E35A7BD;
 constexpr uint32_t kDictHashMultiplier = 0x9E3779B1;
@@ -59,6 +78,7 @@ constexpr uint8_t kStatusGap = 0x01;
 constexpr uint8_t kStatusLaneReset = 0x02;
 constexpr uint8_t kStatusTimeout = 0x03;
 constexpr uint8_t kStatusClockLost = 0x04;
+constexpr uint8_t kStatusReload = 0x05;
 constexpr uint8_t kStatusDictOff = 0x80;
 
 // transforms
@@ -121,6 +141,11 @@ Image build_image(const std::vector<std::string>& words, const std::vector<Trans
 // against the hash rule, verify list against the table. Empty when clean.
 std::vector<std::string> check_image(const Image&);
 
+// The bytes that a PAGE PROGRAM (its 256-byte page), SECTOR ERASE (4 KB) or BLOCK ERASE (64 KB) at
+// address touches all lie in an update slot. The window's other opcodes write nothing and pass, and
+// an opcode outside its list never does.
+bool flash_write_allowed(uint8_t opcode, uint32_t address);
+
 // hashes and CRC
 uint32_t crc32(const uint8_t* data, size_t n, uint32_t init = 0);
 uint32_t window_hash(const uint8_t* p);
@@ -172,7 +197,9 @@ std::vector<std::vector<uint8_t>> encode_frames(const std::vector<Decision>&, ui
                                                 uint32_t consumed);
 
 // Sets bit 7 of the status when the dictionary is off, and counts every
-// byte of the job as consumed.
+// byte of the job as consumed. A job ended early (gap, lane reset, timeout,
+// clock lost, reload drain deadline) is the job cut at its consumed count:
+// its first n bytes compressed as a whole job, with that status.
 std::vector<std::vector<uint8_t>> compress_job(const uint8_t* job, size_t n, const Image* image,
                                                const EngineOptions&, uint8_t status = 0,
                                                EngineStats* stats = nullptr);
@@ -189,8 +216,10 @@ struct Decoded {
 // Rejects any stream the engine cannot produce in form: a bad command, a
 // copy before the job start or beyond 8,096, a literal run crossing its
 // frame, a missing or early end command, a count that differs from the
-// decoded length, a frame over 1,484 bytes, or a dictionary copy in a job
-// whose status says the dictionary was off.
+// decoded length, a frame over 1,484 bytes, a dictionary copy in a job
+// whose status says the dictionary was off, an undefined end status, or the
+// reload drain deadline on a job that ran with the dictionary off (the
+// deadline ends only jobs bound with the dictionary on).
 bool decode_job(const std::vector<std::vector<uint8_t>>& payloads, const Image* image,
                 Decoded& out, std::string* error);
 

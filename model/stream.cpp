@@ -1,3 +1,5 @@
+#include <cstdio>
+
 #include "mbr_model.hpp"
 
 namespace mbr {
@@ -213,6 +215,13 @@ bool decode_job(const std::vector<std::vector<uint8_t>>& payloads, const Image* 
                     " bytes decoded");
   if (used_dict && (result.status & kStatusDictOff))
     return fail(payloads.size() - 1, payloads.back().size(), "dictionary copy in a job run with the dictionary off");
+  if ((result.status & ~kStatusDictOff) > kStatusReload) {
+    char text[8];
+    std::snprintf(text, sizeof text, "0x%02x", result.status);
+    return fail(payloads.size() - 1, payloads.back().size(), std::string("undefined end status ") + text);
+  }
+  if (result.status == (kStatusReload | kStatusDictOff))
+    return fail(payloads.size() - 1, payloads.back().size(), "reload drain deadline on a job run with the dictionary off");
   out = std::move(result);
   return true;
 }

@@ -115,13 +115,30 @@ awk '$1 == "TOTAL" { exit !($15 > 0) }' far-loose.out || fail "loose run did not
 # flash
 "$bin/mbr-flash" -o flash.bin --golden image.bin --update corrupt.bin >/dev/null
 [ "$(wc -c <flash.bin)" -eq 16777216 ] || fail "flash size"
-dd if=flash.bin of=golden.out bs=65536 skip=128 count=3 2>/dev/null
-head -c 146948 golden.out | cmp -s - image.bin || fail "golden image not at 0x800000"
-dd if=flash.bin of=update.out bs=65536 skip=132 count=3 2>/dev/null
-head -c 146948 update.out | cmp -s - corrupt.bin || fail "update image not at 0x840000"
+dd if=flash.bin of=update.out bs=65536 skip=64 count=3 2>/dev/null
+head -c 146948 update.out | cmp -s - corrupt.bin || fail "update image not at 0x400000"
+dd if=flash.bin of=golden.out bs=65536 skip=192 count=3 2>/dev/null
+head -c 146948 golden.out | cmp -s - image.bin || fail "golden image not at 0xC00000"
 [ "$(byte_at flash.bin 0)" = ff ] || fail "flash byte 0"
-[ "$(byte_at flash.bin 8535556)" = ff ] || fail "flash byte after the golden image"
+[ "$(byte_at flash.bin 4341252)" = ff ] || fail "flash byte after the update image"
+[ "$(byte_at flash.bin 8388608)" = ff ] || fail "flash byte 0x800000"
+[ "$(byte_at flash.bin 12729860)" = ff ] || fail "flash byte after the golden image"
 [ "$(byte_at flash.bin 16777215)" = ff ] || fail "last flash byte"
-must_fail flash-small "$bin/mbr-flash" -o x.bin --golden image.bin --update image.bin --size 8M
+must_fail flash-small "$bin/mbr-flash" -o x.bin --golden image.bin --update image.bin --size 12M
+
+# a base image keeps its bitstream bytes and must leave the dictionary slots erased
+head -c 4194304 /dev/zero >base.bin
+head -c 4194304 /dev/zero | tr '\000' '\377' >>base.bin
+printf 'G' >>base.bin
+"$bin/mbr-flash" -o program.bin --base base.bin --golden image.bin --update image.bin >/dev/null
+[ "$(byte_at program.bin 4194303)" = 00 ] || fail "base byte 0x3fffff"
+[ "$(byte_at program.bin 8388608)" = 47 ] || fail "base byte 0x800000"
+[ "$(byte_at program.bin 8388609)" = ff ] || fail "erased byte after the base"
+dd if=program.bin of=update.out bs=65536 skip=64 count=3 2>/dev/null
+head -c 146948 update.out | cmp -s - image.bin || fail "update image not at 0x400000 over the base"
+head -c 12845055 /dev/zero | tr '\000' '\377' >base.bin
+printf 'D' >>base.bin
+must_fail flash-base "$bin/mbr-flash" -o x.bin --base base.bin --golden image.bin --update image.bin
+grep -q '0xc3ffff, inside a dictionary slot' flash-base.out || fail "base byte in the golden slot not reported"
 
 echo "cli_test: ok"

@@ -92,6 +92,52 @@ void test_layout() {
   CHECK(check_image(image).empty());
 }
 
+void test_flash_map() {
+  struct Region {
+    uint32_t offset, bytes;
+    bool golden;
+  };
+  const Region regions[] = {
+      {kFlashUpdateBitstream, kFlashBitstreamBytes, false},
+      {kFlashUpdateDict, kFlashDictBytes, false},
+      {kFlashGoldenBitstream, kFlashBitstreamBytes, true},
+      {kFlashGoldenDict, kFlashDictBytes, true},
+      {kFlashSpareBitstream, kFlashJumpTable - kFlashSpareBitstream, true},
+      {kFlashJumpTable, 256, true},
+  };
+  uint32_t end = 0;
+  for (const Region& r : regions) {
+    CHECK(r.offset >= end);
+    end = r.offset + r.bytes;
+    CHECK(end <= kFlashBytes);
+    // one protected range from the top covers every golden region and nothing else
+    CHECK(r.golden ? r.offset >= kFlashProtectedFrom : end <= kFlashProtectedFrom);
+  }
+  CHECK(end == kFlashBytes);
+  CHECK(kImageBytes <= kFlashDictBytes);
+  CHECK(kFlashJumpTarget == kFlashGoldenBitstream);
+
+  // the guard against the address bits that the window decodes
+  int refused = 0;
+  for (uint8_t opcode : {kFlashPageProgram, kFlashSectorErase, kFlashBlockErase})
+    for (uint32_t address = 0; address < kFlashBytes; address++) {
+      bool slot = (address >> 22) == 0 || (address >> 18) == 0x10;
+      if (flash_write_allowed(opcode, address) != slot) {
+        refused++;
+        if (refused < 4) std::printf("guard differs: opcode 0x%02x address 0x%06x\n", opcode, address);
+      }
+    }
+  CHECK(refused == 0);
+  CHECK(flash_write_allowed(kFlashPageProgram, 0x43FFFF));
+  CHECK(!flash_write_allowed(kFlashPageProgram, 0x440000));
+  CHECK(flash_write_allowed(kFlashBlockErase, 0x3F0000));
+  CHECK(!flash_write_allowed(kFlashSectorErase, kFlashGoldenDict));
+  CHECK(!flash_write_allowed(kFlashBlockErase, kFlashJumpTable));
+  for (uint8_t opcode : {kFlashRead, kFlashReadStatus, kFlashWriteEnable, kFlashReadId})
+    CHECK(flash_write_allowed(opcode, kFlashGoldenBitstream));
+  for (uint8_t opcode : {0x01, 0x60, 0xC7, 0x38, 0x98}) CHECK(!flash_write_allowed(uint8_t(opcode), 0));
+}
+
 void test_index() {
   // "Html5" folds onto the entry of "html5", so the first keeps it
   std::vector<std::string> words = {"html5", "Html5", "body"};
@@ -268,6 +314,7 @@ int main() {
   test_hashes();
   test_transforms();
   test_layout();
+  test_flash_map();
   test_index();
   test_round_trip();
   test_rejection();

@@ -356,6 +356,40 @@ void test_rejection() {
   CHECK(rejects(truncated, image, "no end command"));
 }
 
+// a job ended by the reload drain deadline is cut like a timed-out one, and only the status differs
+void test_reload_cut() {
+  const Image* image = &dictionary();
+  std::vector<uint8_t> job = test::markup(6000, 11);
+  for (size_t cut : {size_t(0), size_t(1), size_t(1473), size_t(3001)}) {
+    Frames reload = compress_job(job.data(), cut, image, EngineOptions(), kStatusReload);
+    Frames timeout = compress_job(job.data(), cut, image, EngineOptions(), kStatusTimeout);
+    CHECK(reload.size() == timeout.size());
+    CHECK(reload.back()[reload.back().size() - 6] == kStatusReload);
+    timeout.back()[timeout.back().size() - 6] = kStatusReload;
+    CHECK(reload == timeout);
+    Decoded decoded;
+    std::string error;
+    CHECK_MSG(decode_job(reload, image, decoded, &error), error);
+    CHECK(decoded.status == kStatusReload && decoded.consumed == cut);
+    CHECK(decoded.data == std::vector<uint8_t>(job.begin(), job.begin() + long(cut)));
+  }
+
+  // the deadline ends only jobs bound with the dictionary on
+  Frames off = compress_job(job.data(), 100, nullptr, EngineOptions(), kStatusReload);
+  CHECK(rejects(off, nullptr, "reload drain deadline"));
+
+  // every defined status decodes, with and without bit 7, and no other
+  std::vector<uint8_t> four = {0, 4, 'a', 'b', 'c', 'd'};
+  for (int status = 0; status < 256; status++) {
+    Decoded decoded;
+    bool defined = (status & 0x7F) <= kStatusReload && status != (kStatusReload | kStatusDictOff);
+    bool accepted = decode_job({four + end_command(4, uint8_t(status))}, image, decoded, nullptr);
+    CHECK_MSG(accepted == defined, "status " + std::to_string(status));
+  }
+  CHECK(rejects({four + end_command(4, 0x06)}, image, "undefined end status 0x06"));
+  CHECK(rejects({four + end_command(4, 0xFF)}, image, "undefined end status 0xff"));
+}
+
 }  // namespace
 
 int main() {
@@ -366,6 +400,7 @@ int main() {
   test_round_trip();
   test_expansion();
   test_rejection();
+  test_reload_cut();
   double seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - begin).count();
   std::printf("test_stream: %.1f s\n", seconds);
   return test::finish("test_stream");
