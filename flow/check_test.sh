@@ -167,24 +167,27 @@ json.dump(report, open(sys.argv[2], "w"))
 PY
 reject skew_over $skew "$work/skewed.json" --doc "$work/clocks.rst"
 
-# flash image of the proof bitstream in both slots
+# flash image of the proof bitstream in every slot
 ecppack --compress --input "$proof/montero.config" --bit "$work/proof.bit" && \
-  ecpmulti --flashsize 128 --input "$work/proof.bit" --golden "$work/proof.bit" --goldenaddr 0x400000 \
-    --input "$work/proof.bit" --address 0xC00000 --output "$work/flash.bin" > "$work/ecpmulti.log" 2>&1 || \
+  ecpmulti --flashsize 128 --input "$work/proof.bit" --golden "$work/proof.bit" --goldenaddr 0x800000 \
+    --input "$work/proof.bit" --address 0xC40000 --output "$work/flash.bin" > "$work/ecpmulti.log" 2>&1 || \
   { echo "FAIL flash: ecppack or ecpmulti failed"; failed=1; }
 accept flash_clean python3 flow/check_flash.py "$work/flash.bin"
-python3 - "$work/flash.bin" "$work/flash_jump.bin" "$work/flash_golden.bin" <<'PY'
+python3 - "$work/flash.bin" "$work" <<'PY'
 import sys
-image = bytearray(open(sys.argv[1], "rb").read())
-jump = image.rfind(bytes([0x7E, 0, 0, 0, 0x03, 0x40, 0, 0]))
-image[jump + 5] = 0x80
-open(sys.argv[2], "wb").write(image)
-image[jump + 5] = 0x40
-image[0x400000:0x400400] = b"\xff" * 0x400
-open(sys.argv[3], "wb").write(image)
+image = bytearray(open(sys.argv[1], "rb").read().ljust(1 << 24, b"\xff"))
+jump = image.rfind(bytes([0x7E, 0, 0, 0, 0x03, 0x80, 0, 0]))
+variants = {"flash_jump.bin": (jump + 5, b"\x40"), "flash_golden.bin": (0x800000, b"\xff" * 0x400),
+            "flash_unused.bin": (0x600000, b"\x00"), "flash_dictionary.bin": (0xC3FFFF, b"\x00")}
+for name, (offset, data) in variants.items():
+    broken = bytearray(image)
+    broken[offset:offset + len(data)] = data
+    open(f"{sys.argv[2]}/{name}", "wb").write(broken)
 PY
 reject flash_jump python3 flow/check_flash.py "$work/flash_jump.bin"
 reject flash_golden python3 flow/check_flash.py "$work/flash_golden.bin"
+reject flash_unused python3 flow/check_flash.py "$work/flash_unused.bin"
+reject flash_dictionary python3 flow/check_flash.py "$work/flash_dictionary.bin"
 
 # RGMII I/O cells
 cells="python3 flow/check_io_cells.py --top io_proof"

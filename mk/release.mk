@@ -6,20 +6,27 @@ RELEASE_RUN   := $(FLOW_DIR)/seed$(FLOW_SEED)
 RELEASE_DIR   := $(BUILD)/release
 RELEASE_MISSES := flow/release_misses.txt
 
-.PHONY: release release-prep release-checks release-after release-pnr release-skew release-bit release-flash \
-        release-shadow release-hashes release-table-test
+.PHONY: release release-tools release-prep release-checks release-after release-pnr release-skew release-bit \
+        release-flash release-program release-shadow release-hashes release-engine-seeds release-engine-fault \
+        release-table-test release-identity-test
 
 # every full-size check, each in a make of its own so that a miss stops no other; the shared inputs
 # are built first, so the checks running side by side never build one file twice
 # longest first, because make starts them in this order
 RELEASE_CHECKS := gate-smoke gate-check-test release-pnr tb-long dict-ooc engine-ooc port-ooc dispatch-ooc ctl-ooc engine-rate \
                   port-equiv-history port-header-check tb-coverage model corpus-runs tb-xcheck corpus-wordlist \
-                  flow-io-cells flow-image-check
-# one at a time, because release-flash and release-hashes both build the flash image
-RELEASE_AFTER  := release-skew release-shadow release-flash release-hashes
+                  flow-io-cells flow-image-check release-engine-seeds release-engine-fault release-identity-test
+# one at a time, because release-bit, release-flash, release-program and release-hashes build on each other
+RELEASE_AFTER  := release-skew release-shadow release-bit release-flash release-program release-hashes
 RELEASE_TB_JOBS ?= 6
 
+# every tool that a release check calls
+RELEASE_TOOLS := yosys nextpnr-ecp5 ecppack ecpmulti ecpunpack verilator verilator_coverage iverilog vvp rumur gcc g++ \
+                 python3 sby yosys-smtbmc yices-smt2 git sha256sum timeout
+RELEASE_TOOL_PATH ?= $(PATH)
+
 release:
+	@$(MAKE) --no-print-directory release-tools
 	rm -rf $(RELEASE_DIR)
 	@mkdir -p $(RELEASE_DIR)
 	git rev-parse HEAD > $(RELEASE_DIR)/commit.txt
@@ -29,6 +36,13 @@ release:
 	-$(MAKE) --no-print-directory -k -j1 release-after
 	python3 flow/release_table.py $(RELEASE_DIR) --checks "$(RELEASE_CHECKS) $(RELEASE_AFTER)" \
 	  --misses $(RELEASE_MISSES) --readme README.md --out $(RELEASE_DIR)/table.md
+
+release-tools:
+	@PATH='$(RELEASE_TOOL_PATH)'; missing=; \
+	  for tool in $(RELEASE_TOOLS); do command -v $$tool > /dev/null 2>&1 || missing="$$missing $$tool"; done; \
+	  test -z "$$missing" || { echo "release: missing tools:$$missing"; exit 1; }
+	@yosys -q -p 'help read_slang' > /dev/null 2>&1 || { echo "release: yosys has no read_slang"; exit 1; }
+	@echo "release: every tool found"
 
 release-prep: model-lib corpus-gen corpus-image $(FLOW_CELLS) $(FLOW_IMAGE) tb-build
 
@@ -75,30 +89,96 @@ release-shadow: $(foreach seed,$(RELEASE_SEEDS),$(FLOW_DIR)/seed$(seed)/report.j
 	python3 flow/endpoint_timing.py $^ --cells 'statistics\.eng_snapshot\.src_shadow' --clock eng_clk \
 	  --period 11.111 --expect 64
 
-# bitstreams and the flash image
-release-bit: $(RELEASE_RUN)/montero.bit
+# Update and golden copies come from one routed design: the golden config differs in entry 0x103 of
+# the page buffer's block RAM alone, so BITSTREAM tells them apart and no placement or timing changes.
+release-bit: $(RELEASE_RUN)/montero.unpacked $(RELEASE_RUN)/montero-golden.unpacked
+	python3 flow/release_identity.py check $^
 
 # only a committed seed that met every clock is packed
 $(RELEASE_RUN)/montero.bit: $(RELEASE_RUN)/report.json
 	test "$$(cat $(RELEASE_RUN)/pnr.status)" = 0 || { echo "seed $(FLOW_SEED) did not meet its clocks, not packed"; exit 1; }
 	ecppack --compress --input $(RELEASE_RUN)/montero.config --bit $@
 
-RELEASE_GOLDEN  ?= $(RELEASE_RUN)/montero.bit
+$(RELEASE_RUN)/montero-golden.config: $(RELEASE_RUN)/montero.bit flow/release_identity.py
+	python3 flow/release_identity.py patch $(RELEASE_RUN)/montero.config $@.tmp
+	mv $@.tmp $@
+
+$(RELEASE_RUN)/montero-golden.bit: $(RELEASE_RUN)/montero-golden.config
+	ecppack --compress --input $< --bit $@
+
+$(RELEASE_RUN)/%.unpacked: $(RELEASE_RUN)/%.bit
+	ecpunpack $< $@.tmp > $@.log 2>&1 || { tail -n 3 $@.log; exit 1; }
+	mv $@.tmp $@
+
+RELEASE_GOLDEN  ?= $(RELEASE_RUN)/montero-golden.bit
 RELEASE_FLASH   := $(FLOW_DIR)/flash.bin
 
 release-flash: $(RELEASE_FLASH)
-	python3 flow/check_flash.py $<
+	python3 flow/check_flash.py $< --unpack $(FLOW_DIR)/flash-slots
 
-# ecpmulti places the golden bitstream second in its chain and will not run without a further
-# input and address, so a spare golden copy sits at 0xC00000, outside every other region
+# ecpmulti places the golden bitstream second in its chain and will not run without a further input
+# and address, so a spare golden copy sits at 0xC40000, after the golden dictionary image
 $(RELEASE_FLASH): $(RELEASE_RUN)/montero.bit $(RELEASE_GOLDEN)
-	ecpmulti --flashsize 128 --input $(RELEASE_RUN)/montero.bit --golden $(RELEASE_GOLDEN) --goldenaddr 0x400000 \
-	  --input $(RELEASE_GOLDEN) --address 0xC00000 --output $@.tmp > $@.log
+	ecpmulti --flashsize 128 --input $(RELEASE_RUN)/montero.bit --golden $(RELEASE_GOLDEN) --goldenaddr 0x800000 \
+	  --input $(RELEASE_GOLDEN) --address 0xC40000 --output $@.tmp > $@.log
 	mv $@.tmp $@
 
-release-hashes: $(RELEASE_RUN)/montero.bit $(RELEASE_FLASH)
+# the programming file: the flash image with a dictionary image in each slot, the test image by default
+RELEASE_DICT_UPDATE ?= $(CORPUS_IMAGE)
+RELEASE_DICT_GOLDEN ?= $(CORPUS_IMAGE)
+RELEASE_PROGRAM     := $(FLOW_DIR)/program.bin
+
+release-program: $(RELEASE_PROGRAM)
+	python3 flow/check_flash.py $< --dictionaries
+
+$(RELEASE_PROGRAM): $(RELEASE_FLASH) $(RELEASE_DICT_UPDATE) $(RELEASE_DICT_GOLDEN) $(BUILD)/model/bin/mbr-flash
+	$(BUILD)/model/bin/mbr-flash --base $(RELEASE_FLASH) --update $(RELEASE_DICT_UPDATE) --golden $(RELEASE_DICT_GOLDEN) \
+	  -o $@.tmp
+	mv $@.tmp $@
+
+release-hashes: $(RELEASE_RUN)/montero.bit $(RELEASE_RUN)/montero-golden.bit $(RELEASE_FLASH)
 	@mkdir -p $(RELEASE_DIR)
 	sha256sum $^ | sed 's| $(BUILD)/| |' | tee $(RELEASE_DIR)/hashes.txt
+
+# The engine bench on more seeds than CI runs. The seeds are a plain range, so they do not depend on
+# the timing of any one engine.
+RELEASE_ENGINE_SEEDS_1 := $(shell seq 1 10)
+RELEASE_ENGINE_SEEDS_2 := $(shell seq 1 40)
+
+release-engine-seeds: $(ENGINE_DIR)/lazy1/engine_tb $(ENGINE_DIR)/lazy2/engine_tb
+	sh flow/release_seeds.sh $(ENGINE_DIR) $(ENGINE_DIR)/seeds "$(RELEASE_ENGINE_SEEDS_1)" "$(RELEASE_ENGINE_SEEDS_2)"
+
+# The same seeds must catch the fault of design review finding 45, planted as the decision stage was
+# before its fix: an extension starts while only the full token queue holds back a known decision,
+# and a decision may fall in the cycle in which a length is written.
+RELEASE_FAULT_DIR     := $(BUILD)/release-fault
+RELEASE_FAULT_SOURCE  := $(RELEASE_FAULT_DIR)/rtl/engine_decision.sv
+RELEASE_FAULT_SOURCES := $(subst rtl/engine/engine_decision.sv,$(RELEASE_FAULT_SOURCE),$(ENGINE_SOURCES))
+
+$(RELEASE_FAULT_SOURCE): rtl/engine/engine_decision.sv
+	@mkdir -p $(@D)
+	sed -e 's/^\(  assign ready  = filled && !ext_busy\) && !completed\( && !slots\[0\]\.record\.beyond;\)$$/\1\2/' \
+	    -e 's/^\(  assign launch        = ready && \)!want && found;$$/\1!decide \&\& found \&\& !completed;/' $< > $@.tmp
+	test "$$(diff $< $@.tmp | grep -c '^>')" = 2 || { echo "release-engine-fault: the fault did not apply"; exit 1; }
+	mv $@.tmp $@
+
+release-engine-fault: $(RELEASE_FAULT_SOURCE) $(ENGINE_MODEL)
+	$(MAKE) --no-print-directory $(RELEASE_FAULT_DIR)/lazy1/engine_tb $(RELEASE_FAULT_DIR)/lazy2/engine_tb \
+	  ENGINE_DIR=$(RELEASE_FAULT_DIR) ENGINE_SOURCES="$(RELEASE_FAULT_SOURCES)"
+	sh flow/release_seeds.sh --fault $(RELEASE_FAULT_DIR) $(RELEASE_FAULT_DIR)/seeds "$(RELEASE_ENGINE_SEEDS_1)" \
+	  "$(RELEASE_ENGINE_SEEDS_2)"
+
+# release-bit and release-flash on a small routed design with the page buffer's identity block and a
+# near miss beside it, then each check on a broken input
+RELEASE_PROOF      := $(BUILD)/identity
+RELEASE_PROOF_RUN  := $(RELEASE_PROOF)/seed1
+RELEASE_PROOF_ARGS := FLOW_DIR=$(RELEASE_PROOF) FLOW_TOP=identity_proof FLOW_SOURCES=flow/identity_proof.f \
+                      FLOW_LPF=flow/identity_proof.lpf FLOW_PLACER=static FLOW_FLOORPLAN= FLOW_SEED=1
+
+release-identity-test:
+	rm -rf $(RELEASE_PROOF)
+	$(MAKE) --no-print-directory release-bit release-flash $(RELEASE_PROOF_ARGS)
+	RELEASE_PROOF=$(RELEASE_PROOF) sh flow/release_identity_test.sh
 
 # the table must fail on an unlisted miss, on a listed miss that passes and on a check that did not run
 release-table-test:
@@ -121,4 +201,10 @@ release-table-test:
 	python3 flow/release_table.py $(RELEASE_DIR)-test --checks "two" --misses $(RELEASE_DIR)-test/misses.txt \
 	  --readme $(RELEASE_DIR)-test/readme.md --out $(RELEASE_DIR)-test/table.md > /dev/null && \
 	  { echo "release-table-test: a miss naming no known issue was accepted"; exit 1; } || true
+	@# the tool check must stop on a PATH without rumur and name it
+	rm -rf $(RELEASE_DIR)-test/bin && mkdir -p $(RELEASE_DIR)-test/bin
+	for tool in $(filter-out rumur,$(RELEASE_TOOLS)); do ln -s "$$(command -v $$tool)" $(RELEASE_DIR)-test/bin/$$tool; done
+	if $(MAKE) --no-print-directory release-tools RELEASE_TOOL_PATH=$(abspath $(RELEASE_DIR)-test/bin) \
+	    > $(RELEASE_DIR)-test/tools.log 2>&1; then echo "release-table-test: the tool check passed without rumur"; exit 1; fi
+	grep -qx 'release: missing tools: rumur' $(RELEASE_DIR)-test/tools.log || { cat $(RELEASE_DIR)-test/tools.log; exit 1; }
 	@echo "release-table-test: PASS"

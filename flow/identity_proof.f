@@ -1,0 +1,1 @@
+flow/identity_proof.sv
