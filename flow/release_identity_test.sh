@@ -67,5 +67,14 @@ open(sys.argv[2], "wb").write(image)
 PY
 reject flash_chain python3 flow/check_flash.py "$work/chain.bin" --unpack "$work/chain"
 
+# programming file: a dictionary image with a changed byte
+python3 - "$RELEASE_PROOF/program.bin" "$work/program.bin" <<'PY'
+import sys
+image = bytearray(open(sys.argv[1], "rb").read())
+image[0x400000 + 20000] ^= 0x01
+open(sys.argv[2], "wb").write(image)
+PY
+reject program_crc python3 flow/check_flash.py "$work/program.bin" --dictionaries
+
 [ "$failed" = 0 ] && echo "release-identity-test: PASS"
 exit $failed

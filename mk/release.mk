@@ -168,7 +168,7 @@ release-engine-fault: $(RELEASE_FAULT_SOURCE) $(ENGINE_MODEL)
 	sh flow/release_seeds.sh --fault $(RELEASE_FAULT_DIR) $(RELEASE_FAULT_DIR)/seeds "$(RELEASE_ENGINE_SEEDS_1)" \
 	  "$(RELEASE_ENGINE_SEEDS_2)"
 
-# release-bit and release-flash on a small routed design with the page buffer's identity block and a
+# release-bit, release-flash and release-program on a small routed design with the page buffer's identity block and a
 # near miss beside it, then each check on a broken input
 RELEASE_PROOF      := $(BUILD)/identity
 RELEASE_PROOF_RUN  := $(RELEASE_PROOF)/seed1
@@ -177,7 +177,7 @@ RELEASE_PROOF_ARGS := FLOW_DIR=$(RELEASE_PROOF) FLOW_TOP=identity_proof FLOW_SOU
 
 release-identity-test:
 	rm -rf $(RELEASE_PROOF)
-	$(MAKE) --no-print-directory release-bit release-flash $(RELEASE_PROOF_ARGS)
+	$(MAKE) --no-print-directory release-bit release-flash release-program $(RELEASE_PROOF_ARGS)
 	RELEASE_PROOF=$(RELEASE_PROOF) sh flow/release_identity_test.sh
 
 # the table must fail on an unlisted miss, on a listed miss that passes and on a check that did not run
