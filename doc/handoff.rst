@@ -5,28 +5,32 @@ The card boots from one 128 Mbit SPI NOR flash on the configuration pins of
 bank 8. The flash holds an update and a golden bitstream, between which the
 device chooses as it configures, and an update and a golden dictionary
 image, between which the flash loader chooses after every board reset,
-engine reset and reload. Around the LFE5U-85F the board carries four PHYs
-with 2.5 V RGMII, a 25 MHz oscillator and a board controller that reaches
-the register bank over SPI. Hosts reach the card only through job frames
-on the four ports.
+engine reset and reload. Both update slots lie in the lower half of the
+flash and every golden region in the upper half, and the board controller
+rewrites the update slots through the flash window while the image runs.
+Around the LFE5U-85F the board carries four PHYs with 2.5 V RGMII, a 25 MHz
+oscillator and a board controller that reaches the register bank over SPI.
+Hosts reach the card only through job frames on the four ports.
 
 This chapter gathers what the board and host teams need from the other
 chapters, and it lists every figure that the design assumes of parts that
 are not chosen yet. The runs quoted here name their commit and make target.
-``make flow-pll``, ``make flow-pins``, ``make flow-io-proof`` and the flash
-image checks below were run on 827ea3e, whose RTL, constraints and flow
-scripts for these targets are those of fd41dca.
+``make flow-pll``, ``make flow-pins`` and ``make flow-io-proof`` were run on
+827ea3e, whose RTL, constraints and flow scripts for these targets are
+those of fd41dca. The flash image and bitstream copy checks were run on
+d85a4c3 on a small routed design, because the flash window that carries the
+identity entry is not part of that commit's ``montero_top``.
 
 Building the images
 -------------------
 
-Bitstream and flash image
-~~~~~~~~~~~~~~~~~~~~~~~~~
+Bitstreams and flash image
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every output goes to ``build/`` (``BUILD=`` selects another folder). From a
 clean checkout with the tools named in the README, the release image comes
 from the targets below. ``make release-pnr`` and ``make release-bit`` start
-from the flat image, and ``make release-flash`` from the bitstream, so
+from the flat image, and ``make release-flash`` from the bitstreams, so
 ``make release-flash`` alone places and routes the committed seed only.
 
 .. list-table::
@@ -45,12 +49,18 @@ from the flat image, and ``make release-flash`` from the bitstream, so
      - place and route on seeds 1 to 4 side by side, then the sign-off rule
        of :doc:`timing`
    * - ``make release-bit``
-     - ``build/flow/seed1/montero.bit``
-     - ``ecppack --compress`` of the committed seed
+     - ``build/flow/seed1/montero.bit``, ``montero-golden.config``,
+       ``montero-golden.bit``
+     - ``ecppack --compress`` of the committed seed (update copy), the
+       golden config patched by ``flow/release_identity.py`` and packed,
+       both bitstreams unpacked with ecpunpack and compared
    * - ``make release-flash``
-     - ``build/flow/flash.bin``, ``flash.bin.log``
+     - ``build/flow/flash.bin``, ``flash.bin.log``, ``flash-slots/``
      - the flash image from ecpmulti and its check by
-       ``flow/check_flash.py``
+       ``flow/check_flash.py``, with every bitstream slot unpacked
+   * - ``make release-program``
+     - ``build/flow/program.bin``
+     - the flash image with a dictionary image in each slot, and its check
 
 At fd41dca ``make -j4 release-pnr`` took 78 minutes: 22 for ``make
 flow-image``, then 444 to 752 s of placement and 1,323 to 3,511 s of
@@ -59,18 +69,51 @@ targets with every other full-size check.
 
 The rule that places and routes a seed keeps nextpnr's exit status in
 ``pnr.status`` and goes on, so that every seed is reported. ``make
-release-bit`` and ``make release-flash`` read that status and pack the
-committed seed only when nextpnr met every clock on it. The sign-off rule
-over the seeds is judged by ``make release-pnr``, and a flash image may be
-released only when ``make release-pnr release-flash`` passes in one build
-folder.
+release-bit`` reads that status and packs the committed seed only when
+nextpnr met every clock on it. The sign-off rule over the seeds is judged
+by ``make release-pnr``, and a flash image may be released only when
+``make release-pnr release-bit release-flash`` passes in one build folder.
 
-``RELEASE_GOLDEN`` names the golden bitstream and defaults to the
-committed seed's own, so the first flash image carries the same bitstream
-in both slots. A later release keeps the golden bitstream that was
-qualified on the board (``make release-flash
-RELEASE_GOLDEN=golden.bit``) and places only the new one in the update
-slot.
+Golden and update copies
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both copies come from the one routed ``montero.config`` of the committed
+seed, so they share the placement, routing and timing that were signed
+off. The flash window's page buffer is a DP16KD whose 9-bit entries 0x100
+to 0x103 hold 4D 42 53 01, which the control unit reads into ``BITSTREAM``
+after a board reset. nextpnr writes the initial contents of every block RAM
+into the config as a ``.bram_init`` block of 2,048 entries of three hex
+digits, eight to a line, in the address order of the x9 port, so entry
+0x103 is the fourth entry on the 33rd line of its block.
+``flow/release_identity.py patch`` finds the one block whose entries 0x100
+to 0x103 hold 4D 42 53 01, writes 002 into entry 0x103 and changes nothing
+else. It stops when no block or more than one block matches, and when the
+config already carries the golden value. ``flow/release_identity.py
+check`` compares the two bitstreams as ecpunpack writes them back and
+passes only when they differ in that entry alone.
+
+``make release-identity-test`` runs ``make release-bit``, ``make
+release-flash`` and ``make release-program`` on
+``flow/identity_proof.sv``, a small design with the identity block and a
+second block RAM that differs from it in entry 0x103 alone, placed and
+routed on the real pins. At d85a4c3 it took 1 min 28 s and printed::
+
+   bram_init 4: entry 0x103 on line 1892 set to 02
+   the copies differ only in entry 0x103 of bram_init 4: 01 (update) and 02 (golden)
+
+It then sees each check reject a broken input: a config that already
+carries 02, one with two identity blocks and one with none, the update
+copy compared with itself, a golden copy with a second entry changed and
+one with a routing arc removed (both packed and unpacked), a flash image
+with the copies swapped, one whose golden bitstream boots on to 0xD00000,
+and a programming file with one byte of a dictionary image changed.
+
+``RELEASE_GOLDEN`` names the golden bitstream and defaults to the golden
+copy of the committed seed. A later release keeps the golden bitstream that
+was qualified on the board (``make release-flash RELEASE_GOLDEN=golden.bit``)
+and places only the new update copy in the update slot. The flash check
+expects 02 in entry 0x103 of every golden slot, so a golden bitstream from
+before release 1.2, which has no identity block, fails it.
 
 Dictionary images
 ~~~~~~~~~~~~~~~~~
@@ -91,22 +134,20 @@ transform table (``tests/cases/``), from which ``make corpus-image`` builds
 Programming file
 ~~~~~~~~~~~~~~~~
 
-``flow/check_flash.py`` checks the ecpmulti output, whose dictionary slots
-are erased, and no target writes the dictionary images into it. The
-programming file is made after that check by writing both images at their
-offsets (128 and 132 blocks of 64 KB)::
+ecpmulti leaves both dictionary slots erased. ``make release-program``
+writes a dictionary image into each slot with ``mbr-flash --base``, which
+refuses a base image with data in either slot, and checks the result with
+``flow/check_flash.py --dictionaries``: each slot must hold an image with
+the magic, the length field and a CRC-32 that pass, and nothing after it.
+The images are the test image unless ``RELEASE_DICT_UPDATE`` and
+``RELEASE_DICT_GOLDEN`` name others::
 
-    cp build/flow/flash.bin program.bin
-    dd if=golden.bin of=program.bin bs=64K seek=128 conv=notrunc
-    dd if=update.bin of=program.bin bs=64K seek=132 conv=notrunc
+    make release-program RELEASE_DICT_UPDATE=update.bin RELEASE_DICT_GOLDEN=golden.bin
 
 For a programmer that takes each region from its own file, ``mbr-flash -o
 dict.bin --golden golden.bin --update update.bin`` writes the two images
-into an otherwise erased 16 MB file. At 827ea3e both ways were run on the
-flash image of the pin proof (below) with the test image in both slots, and
-they gave the same dictionary regions. ``flow/check_flash.py`` then fails
-on the two dictionary slots, which is expected, because it checks the
-ecpmulti output only.
+into an otherwise erased 16 MB file, the update image at 0x400000 and the
+golden image at 0xC00000.
 
 Flash
 -----
@@ -116,134 +157,285 @@ Flash map
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 12 12 18 18 16
+   :widths: 26 12 14 24 14
 
    * - Region
      - Offset
      - Size
      - Written by
-     - Used (pin proof, 827ea3e)
      - Write-protected
    * - Update bitstream
      - 0x000000
      - 4 MB
-     - ecpmulti
-     - 0x1D6B29
+     - ecpmulti, flash window
      - no
-   * - Golden bitstream
-     - 0x400000
-     - 4 MB
-     - ecpmulti
-     - 0x1D6B29
-     - yes
-   * - Golden dictionary image
-     - 0x800000
-     - 256 KB
-     - ``mbr-image``
-     - 0x23E04
-     - yes
    * - Update dictionary image
-     - 0x840000
+     - 0x400000
      - 256 KB
-     - ``mbr-image``
-     - 0x23E04
+     - ``mbr-flash``, flash window
      - no
    * - Unused, erased
-     - 0x880000
-     - 3.5 MB
+     - 0x440000
+     - 3.75 MB
      - none
-     - 0
      - no
-   * - Spare golden copy
-     - 0xC00000
-     - 0x3FFF00
+   * - Golden bitstream
+     - 0x800000
+     - 4 MB
      - ecpmulti
-     - 0x1D6B29
+     - yes
+   * - Golden dictionary image
+     - 0xC00000
+     - 256 KB
+     - ``mbr-flash``
+     - yes
+   * - Spare golden copy
+     - 0xC40000
+     - 0x3BFF00
+     - ecpmulti
      - yes
    * - Jump table
      - 0xFFFF00
      - 256 B
      - ecpmulti
-     - 0x28
      - yes
 
 ecpmulti does not run without a second input and its address, and it
 places the golden bitstream second in its chain, so the release writes a
-spare copy of the golden bitstream at 0xC00000 (``mk/release.mk``). The
+spare copy of the golden bitstream at 0xC40000 (``mk/release.mk``). The
 jump table holds a bitstream preamble at 0xFFFF10 and a READ (0x03) of
-address 0x400000. ``make release-flash`` checks the map, the preamble in
-the first kilobyte of every bitstream slot, the erased dictionary slots,
-the jump table and that nothing lies outside the map. ecpmulti itself
-stops when an address lies inside the bitstream before it.
+address 0x800000. ``make release-flash`` checks that the map tiles the
+flash, the preamble in the first kilobyte of every bitstream slot, that the
+dictionary slots and the unused region are erased, and the jump table.
+With ``--unpack`` it also unpacks each bitstream slot with ecpunpack and
+checks its boot address and its identity entry. ecpmulti itself stops when
+an address lies inside the bitstream before it.
 
-ecpmulti writes each bitstream without compression. The pin proof's
-bitstream of 284,766 bytes takes 1,928,489 bytes (0x1D6B29) in its slot,
-and the device reads that length at every configuration. The eight-engine
+ecpmulti writes each bitstream without compression. The eight-engine
 bitstream takes 2,393,895 bytes (0x248727) of its 4 MB slot (``make
-release-flash`` at 827ea3e).
+release-flash`` at 827ea3e), and the device reads that length at every
+configuration.
+
+Boot addresses
+~~~~~~~~~~~~~~
 
 ecpmulti also writes a next boot address (``BOOTADDR``) into each
-bitstream: 0x400000 into the update bitstream, 0xC00000 into the golden
-one and 0 into the spare copy (``ecpunpack`` of the three slots of the pin
-proof's flash image at 827ea3e). A power-up always starts at address 0. A
-reconfiguration started by PROGRAMN or by a REFRESH command loads the boot
-address of the running bitstream (Lattice technical note "LatticeECP3,
-LatticeECP2/M, ECP5 and ECP5-5G Dual Boot and Multiple Boot Feature",
-section Multiple Boot), so a PROGRAMN pulse while the update bitstream runs
-loads the golden bitstream. A newly written update bitstream is therefore
-started by a power cycle. None of this has been shown on a board.
+bitstream. A power-up always starts at address 0. A reconfiguration
+started by PROGRAMN or by a REFRESH command loads the boot address of the
+running bitstream (Lattice technical note "LatticeECP3, LatticeECP2/M, ECP5
+and ECP5-5G Dual Boot and Multiple Boot Feature", section Multiple Boot).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 18 38
+
+   * - Running bitstream
+     - ``BITSTREAM``
+     - ``BOOTADDR``
+     - A PROGRAMN pulse loads
+   * - Update copy at 0x000000
+     - 0x4D425301
+     - 0x800000
+     - the golden copy
+   * - Golden copy at 0x800000
+     - 0x4D425302
+     - 0xC40000
+     - the spare golden copy
+   * - Spare golden copy at 0xC40000
+     - 0x4D425302
+     - 0x000000
+     - the update slot
+
+The boot addresses are those that ``make release-identity-test`` read back
+with ecpunpack at d85a4c3. ``BITSTREAM`` does not tell the golden copy from
+the spare copy, so the controller cannot know how many pulses lead back to
+the update slot. A newly written update bitstream is therefore started by
+a power cycle. A PROGRAMN pulse while the update copy runs is a way to fall
+back to the golden copy on purpose. None of this has been shown on a
+board.
 
 Write protection
 ~~~~~~~~~~~~~~~~
 
-The golden bitstream, the golden dictionary image, the spare copy and the
-jump table are write-protected, and the update slots stay writable. The
-protected ranges are 0x400000 to 0x83FFFF and 0xC00000 to 0xFFFFFF. The
-second is the top quarter of a 128 Mbit part, which the usual block
-protection bits can cover. The first is anchored at neither end of the
-part, so the flash must offer individual sector or block locks to protect
-it.
+Every golden region (golden bitstream, golden dictionary image, spare copy
+and jump table) lies in the upper half of the flash and both update slots
+in the lower half. The golden regions are protected by one status-register
+block protection range from the top, 0x800000 to 0xFFFFFF, which the block
+protection bits of common 128 Mbit parts can set. The part's own table
+gives the bit pattern for the upper half. A part with individual block
+locks that power up locked does not suit the card, because the flash
+window refuses the unlock opcode.
 
 From the end of configuration the image drives WP_N low and HOLD_N high.
 WP_N low keeps the status register, and with it the protection, from
 changing only when the status register's own protect bit is set, so that
 bit is set with the protection at first programming. Both pins keep their
-WP# and HOLD# functions only while the part's quad mode is off.
+WP# and HOLD# functions only while the part's quad mode is off. The flash
+window passes no opcode that writes the status register, erases the whole
+chip or enters quad mode, and it refuses a PAGE PROGRAM, SECTOR ERASE or
+BLOCK ERASE that touches a byte outside the update slots (golden guard,
+:doc:`specification`, section Flash window), so a board whose protection
+was never set still keeps its golden regions from the window.
 
-Programming order
+First programming
 ~~~~~~~~~~~~~~~~~
 
 The image drives CS_N, MOSI, WP_N and HOLD_N whenever it runs
-(:doc:`control`), and no register reaches the flash. The flash is
-therefore written only while the device does not run the image: over JTAG
-by a programmer that loads its own SPI bridge, or by a board programmer
-while the device is held in configuration with PROGRAMN low. That the
-device releases its SPI pins while PROGRAMN is held low must be checked
-against the ECP5 and ECP5-5G sysCONFIG Usage Guide.
+(:doc:`control`), so the first programming of a board, which also sets the
+protection, is done while the device does not run the image: over JTAG by
+a programmer that loads its own SPI bridge, or by a board programmer while
+the device is held in configuration with PROGRAMN low. That the device
+releases its SPI pins while PROGRAMN is held low must be checked against
+the ECP5 and ECP5-5G sysCONFIG Usage Guide. The programming file is
+``build/flow/program.bin`` (Programming file above).
 
-At first programming the golden regions are written before the update
-slots, so that an interrupted run leaves a flash that boots the golden
-bitstream.
+The golden regions are written before the update slots, so that an
+interrupted run leaves a flash that boots the golden bitstream.
 
 1. Erase the part.
-2. Write and verify the golden bitstream, the golden dictionary image, the
-   spare copy and the jump table.
-3. Write and verify the update bitstream and the update dictionary image.
-4. Set the protection of both golden ranges, then the status register's
+2. Write and verify the upper half: the golden bitstream, the golden
+   dictionary image, the spare copy and the jump table.
+3. Write and verify the lower half: the update bitstream and the update
+   dictionary image.
+4. Set the block protection of the upper half, then the status register's
    protect bit.
-5. Power-cycle the board.
+5. Power-cycle the board, and check that ``BITSTREAM`` reads 0x4D425301
+   and ``LOAD_STATUS`` 0x01.
 
-A field update rewrites the update slots only, each erased, written and
-read back before the next.
+A board programmed under the map of release 1.1 has golden regions at
+0x400000 to 0x83FFFF and the update dictionary at 0x840000. Its flash must
+be erased and programmed again in this order, because its protection and
+every golden region move.
 
-1. The update dictionary image at 0x840000 (four 64 KB blocks).
-2. The update bitstream at 0x000000.
-3. A power cycle.
+Field update through the flash window
+-------------------------------------
 
-An update interrupted in step 1 leaves an image that fails its header or
-CRC check, and the loader installs the golden dictionary. One interrupted
-in step 2 leaves a bitstream that fails configuration, and the device
-follows the jump table to the golden bitstream.
+The board controller rewrites the update slots through the flash window
+(``FLASH_CMD``, ``FLASH_ADDR``, ``FLASH_DATA`` and ``FLASH_STATUS``,
+:doc:`interface`) while the image runs and the ports carry traffic.
+``FLASH_STATUS`` bits 6 to 4 give the result of the last go (0 accepted)
+and bit 0 shows the command running. A controller that reads the result
+after every go finds a go refused with reason 3 (a load owns the flash) or
+5 (window busy) and writes it again later. The update times below leave
+these reads out. A
+``FLASH_CMD`` write with go clear stores the fields and sets the data
+pointer to word 0, and every go sets it to word 0 as well, so the buffer is
+filled after the last go that precedes the PAGE PROGRAM or read after the
+READ.
+
+Each flash operation is one sequence of register accesses:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Operation
+     - Accesses
+   * - Erase a 64 KB block
+     - ``FLASH_CMD`` WRITE ENABLE (0x06) with go; ``FLASH_ADDR`` the block;
+       ``FLASH_CMD`` BLOCK ERASE (0xD8) with go; then poll
+   * - Program a page
+     - ``FLASH_CMD`` WRITE ENABLE with go; ``FLASH_ADDR`` the page; 64
+       ``FLASH_DATA`` writes (byte 4k in bits 31 to 24); ``FLASH_CMD``
+       PAGE PROGRAM (0x02) with count 256 and go; then poll
+   * - Poll
+     - ``FLASH_CMD`` READ STATUS (0x05) with go, then ``FLASH_STATUS``,
+       until bit 0 reads 0 and bit 8 (the flash's write-in-progress bit)
+       reads 0
+   * - Read a page back
+     - ``FLASH_ADDR`` the page; ``FLASH_CMD`` READ (0x03) with count 256
+       and go; ``FLASH_STATUS`` until bit 0 reads 0; 64 ``FLASH_DATA``
+       reads
+
+A ``FLASH_DATA`` read while the window is busy returns 0 with access
+status 0x00 and does not move the pointer, so the read-back waits for bit
+0 of ``FLASH_STATUS`` to clear before it reads the buffer.
+
+An update of the dictionary goes as follows:
+
+1. Check that ``BUILD`` bits 15 to 8 name the format version of the new
+   image.
+2. Erase the four blocks from 0x400000, program the 575 pages that a
+   146,948-byte image fills, and read them back.
+3. Request a reload with ``CONTROL`` bit 8, wait for ``IRQ_STATUS`` bit 4
+   (load ended), and check that ``LOAD_STATUS`` reads 0x01 and that
+   ``DICT_VERSION`` and ``DICT_CRC`` equal the version and CRC-32 fields of
+   the new image.
+
+A reload does not stop the ports. From the start of the load to its end,
+new jobs are bound with the dictionary off and say so with bit 7 of their
+end status. Jobs bound before the reload drain with the old dictionary
+while ``STATUS`` bit 2 reads 1, and those still bound after
+``DRAIN_TIMEOUT`` microseconds (20,000 after reset) end with status 0x05,
+which a host treats as a job timeout and sends again. ``ABORT_RELOAD``
+counts them. The specification (sections Reload and Loader) gives the
+rules.
+
+An update of the bitstream erases the 64 blocks of the update bitstream
+slot, programs the pages that the new update copy fills, reads them back,
+and is started by a power cycle (Boot addresses above). After the power
+cycle ``BITSTREAM`` reads 0x4D425301 when the new bitstream configured and
+0x4D425302 when the device fell back to the golden copy. When a new
+bitstream needs a new dictionary format, the dictionary slot is written
+after the power cycle, so that the loader of the running bitstream never
+meets a format it does not accept.
+
+Update time
+~~~~~~~~~~~
+
+The specification (section Update time) derives the time of an update
+from the register accesses at 10 MHz with a CS_N gap of 1 µs (assumed) and
+the flash's program and erase times, assumed for a 128 Mbit part: page
+program 0.7 ms typical and 3 ms at most, 4 KB sector erase 45 ms and 400
+ms, 64 KB block erase 150 ms and 2 s. Its results, for a full slot erased,
+programmed and read back one page at a time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slot
+     - Typical
+     - Worst
+   * - Dictionary, 256 KB (4 block erases, 1,024 pages)
+     - 2.52 s
+     - 12.27 s
+   * - Bitstream, 4 MB (64 block erases, 16,384 pages)
+     - 40.29 s
+     - 196.37 s
+
+A controller that fills the buffer with the next page while the flash
+programs the last one brings the bitstream slot to 32.5 s typical, and a
+dictionary update that writes only the 575 pages of the image takes 1.68 s
+typical and 10.40 s worst. These are arithmetic on assumed figures, and no
+run has measured them.
+
+A cut update
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Cut
+     - Result
+   * - Board reset during a window command
+     - CS_N rises and the window returns to idle with ``FLASH_STATUS``
+       cleared. The flash finishes a started program or erase by itself,
+       and the load after the reset polls the write-in-progress bit before
+       it reads. The update dictionary slot is incomplete, so the golden
+       image is installed (``LOAD_STATUS`` 0x12 or 0x13). The controller
+       erases the slot and writes it again.
+   * - Engine reset during a window command
+     - the command runs to its end, and the load that the reset starts
+       waits for it
+   * - Power loss while the dictionary slot is written
+     - at power-up the update image fails its header or CRC check, and the
+       loader installs the golden image
+   * - Power loss or reset while the bitstream slot is written
+     - the running image is not affected. The next configuration from
+       address 0 fails, the device follows the jump table to the golden
+       copy, and ``BITSTREAM`` reads 0x4D425302 until the slot is written
+       again and the board power-cycled.
 
 Update and fallback
 -------------------
@@ -251,8 +443,8 @@ Update and fallback
 The device and the loader fall back independently. The device tries the
 update bitstream at address 0 and follows the jump table to the golden
 bitstream when that configuration fails. Whichever bitstream runs, its
-loader reads the update dictionary image at 0x840000 first and the golden
-image at 0x800000 only when the update image fails (:doc:`control`,
+loader reads the update dictionary image at 0x400000 first and the golden
+image at 0xC00000 only when the update image fails (:doc:`control`,
 :doc:`specification`).
 
 .. list-table::
@@ -263,22 +455,24 @@ image at 0x800000 only when the update image fails (:doc:`control`,
      - Result
      - Seen by the board controller
    * - Update bitstream configures
-     - update bitstream runs
-     - nothing: ``ID`` reads 0x4D420001 in both bitstreams, and the flow
-       sets no USERCODE
+     - update copy runs
+     - ``BITSTREAM`` reads 0x4D425301
    * - Update bitstream fails to configure (erased, cut short, bad CRC)
-     - golden bitstream runs
-     - nothing, as above
+     - golden copy runs
+     - ``BITSTREAM`` reads 0x4D425302
    * - Update bitstream configures but misbehaves
      - no fallback
-     - nothing; a PROGRAMN pulse loads the golden bitstream (boot
-       addresses above), or the update slot is rewritten
+     - a PROGRAMN pulse loads the golden copy (Boot addresses above), or
+       the update slot is rewritten
    * - Both dictionary images good
      - update image installed
      - ``STATUS`` bits 1 to 0 read 1, ``LOAD_STATUS`` 0x01
    * - Update image bad (header, CRC or verify list)
      - golden image installed
      - ``STATUS`` bits 1 to 0 read 2, ``LOAD_STATUS`` 0x12, 0x13 or 0x14
+   * - Flash still busy after ``FLASH_BUSY_LIMIT`` (3 s) before an image
+     - that image fails, and the load goes on as for a bad image
+     - code 5 in that image's ``LOAD_STATUS`` field
    * - Both images bad
      - every job runs with the dictionary off, end status bit 7 set
      - ``STATUS`` bits 1 to 0 read 3, ``IRQ_STATUS`` bits 4 and 5
@@ -286,12 +480,39 @@ image at 0x800000 only when the update image fails (:doc:`control`,
 A load reads an image in (32 + 8 × 146,948) × 40 ns = 47.0 ms
 (:doc:`control`), so a load that falls back to the golden image takes
 about 94 ms, less when the update image fails in its header. No lane
-grants credit until the load ends. A load runs at power-up, after every
-board reset and engine reset, and on ``CONTROL`` bit 8. A reload stops
-binding, lets every bound job end with the dictionary it started with, and
-then installs the image. Frames that arrive meanwhile wait in their lanes
-within their credit, so a host sees its credit stop advancing and no job
-fail.
+grants credit until the first load after a board reset or engine reset
+ends. A load runs at power-up, after every board reset and engine reset,
+and on ``CONTROL`` bit 8, and every image read is preceded by a READ
+STATUS poll of the flash's write-in-progress bit.
+
+Identity registers
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Address
+     - Register
+     - Use by the board controller
+   * - 0x0050
+     - ``BUILD``
+     - engine count (bits 3 to 0), lazy depth (bits 7 to 4) and the
+       dictionary format version that the loader accepts (bits 15 to 8);
+       the eight-engine image at depth 2 reads 0x00000128
+   * - 0x0054
+     - ``DICT_VERSION``
+     - format version field of the installed image, 0 while a load runs
+       and while the dictionary is off
+   * - 0x0058
+     - ``DICT_CRC``
+     - CRC-32 field of the installed image, 0 as above
+   * - 0x005C
+     - ``BITSTREAM``
+     - 0x4D425301 in the update copy, 0x4D425302 in the golden copy and
+       its spare
+
+``ID`` reads 0x4D420001 in every bitstream.
 
 Pins by bank
 ------------
@@ -482,6 +703,10 @@ bring-up, in the order in which the board controller uses them.
    * - 0x0000
      - ``ID``
      - reads 0x4D420001 once the SPI path works
+   * - 0x0050, 0x005C
+     - ``BUILD``, ``BITSTREAM``
+     - the build and the bitstream copy that runs (Identity registers
+       above)
    * - 0x0008
      - ``STATUS``
      - bits 7 to 4 show the receive clocks present and bits 1 to 0 the
@@ -510,6 +735,14 @@ bring-up, in the order in which the board controller uses them.
    * - 0x000C
      - ``JOB_TIMEOUT``
      - left at its reset value of 2,000 µs unless the hosts need another
+   * - 0x001C
+     - ``DRAIN_TIMEOUT``
+     - left at its reset value of 20,000 µs, the longest that a reload
+       lets a job bound with the old dictionary run on
+   * - 0x0040 to 0x004C
+     - ``FLASH_CMD``, ``FLASH_ADDR``, ``FLASH_DATA``, ``FLASH_STATUS``
+     - not used at bring-up; the field update uses them (Field update
+       through the flash window above)
 
 Hosts send job frames of EtherType 0x88B5 to the port's MAC address, with a
 20-byte job header, up to 1,480 bytes of lane data and an 8-byte job
@@ -604,17 +837,22 @@ Configuration flash
        release-flash`` at 827ea3e); each dictionary slot 146,948 of
        262,144
    * - Command set
-     - READ (0x03) in SPI mode 0 for the loader and the jump table; quad
-       mode off
-     - :doc:`control`, :doc:`timing`, ``flow/check_flash.py``
-     - the loader uses no other command; the device boots in its default
-       read mode, because the flow gives ecppack no ``--spimode``
+     - READ (0x03) in SPI mode 0 for the loader and the jump table; READ
+       STATUS (0x05), WRITE ENABLE (0x06), PAGE PROGRAM (0x02), SECTOR
+       ERASE (0x20, 4 KB), BLOCK ERASE (0xD8, 64 KB) and READ ID (0x9F)
+       for the flash window; bit 0 of the status byte is write in
+       progress; quad mode off
+     - :doc:`control`, :doc:`timing`, :doc:`specification` (Flash window),
+       ``flow/check_flash.py``
+     - the loader and the window use no other command; the device boots
+       in its default read mode, because the flow gives ecppack no
+       ``--spimode``
    * - READ clock limit
      - 50 MHz
      - :doc:`timing`, Configuration flash
-     - the loader runs SCK at 25 MHz; the device's boot rate is its
-       default, because the flow gives ecppack no ``--freq``, and the
-       boot time was not computed
+     - the loader and the window run SCK at 25 MHz; the device's boot
+       rate is its default, because the flow gives ecppack no ``--freq``,
+       and the boot time was not computed
    * - Data in setup (tDVCH) and hold (tCHDX)
      - 2 ns and 5 ns
      - :doc:`timing`, Configuration flash
@@ -625,9 +863,15 @@ Configuration flash
      - :doc:`timing`, Configuration flash
      - 9 ns setup (7.28 ns on the eight-engine image) and 1 ns hold at
        the card by arithmetic
-   * - Sector protection
-     - individual locks for 0x400000 to 0x83FFFF, and 0xC00000 to
-       0xFFFFFF, frozen by WP# with the status register protect bit
+   * - Page program, sector erase and block erase times
+     - 0.7 ms typical and 3 ms at most, 45 ms and 400 ms, 150 ms and 2 s
+     - :doc:`specification`, Update time and Loader
+     - the loader's write-in-progress poll gives up after 3 s
+       (``FLASH_BUSY_LIMIT``), 1 s above the block erase
+   * - Block protection
+     - one status-register range from the top covers the upper half
+       (0x800000 to 0xFFFFFF), frozen by WP# with the status register
+       protect bit
      - this chapter, :doc:`specification` (Flash map and image)
      - not checked against any part
    * - Supply
@@ -784,27 +1028,34 @@ Known issues that concern the board and hosts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The README's known issues give each with its figure. Those that reach
-past the FPGA are issue 1 (the clock margins of the released image),
-issue 17 (the sysIO figures above), issue 21 (the clock
-monitor checks that RXC toggles, not its frequency, so a PHY with a wrong
-receive clock is not reported as lost) issue 24 (TX_ER is held low) and the hand-off entries that follow
-them (input pin bound, golden and update bitstreams alike to the host,
-no flash update in service).
+past the FPGA are issue 1 (the clock margins of the released image), issue
+17 (the sysIO figures above), issue 21 (the clock monitor checks that RXC
+toggles, not its frequency, so a PHY with a wrong receive clock is not
+reported as lost), issue 24 (TX_ER is held low) and the hand-off entries
+that follow them (input pin bound, bitstream length, programming file,
+oscillator).
 
 What was run
 ------------
 
 At 827ea3e, for this chapter: ``make flow-pll`` (pass), ``make flow-pins``
 (pass, 80 port bits), ``make flow-io-proof`` (every clock met, ``ctl_clk``
-to a pin 9.134 ns, a pin to ``ctl_clk`` 5.744 ns), ``make corpus-image``,
-and ecpmulti with the arguments of ``make release-flash`` on the pin
-proof's bitstream, followed by ``flow/check_flash.py`` (pass), the two
-ways of adding the dictionary images, and ``ecpunpack`` of the bitstream
-slots. ecpmulti was also seen to stop on a golden address inside the
-update bitstream. ``make release-flash`` on the eight-engine image (84
-min 45 s with the flat synthesis) reproduced the clocks of seed 1 of
-fd41dca (``eng_clk`` 99.40 MHz, ``tx_clk`` 146.76) and passed its check.
-``make release-pnr`` on the other seeds and ``make tb-long`` were not
-repeated. The fallback
-of either bitstream, the boot address chain and every figure marked
-assumed remain unshown on a board.
+to a pin 9.134 ns, a pin to ``ctl_clk`` 5.744 ns) and ``make
+corpus-image``. ``make release-flash`` on the eight-engine image of the
+release 1.1 map (84 min 45 s with the flat synthesis) reproduced the clocks
+of seed 1 of fd41dca (``eng_clk`` 99.40 MHz, ``tx_clk`` 146.76) and passed
+its check.
+
+At d85a4c3: ``make release-identity-test`` (pass, 1 min 28 s), which runs
+``make release-bit``, ``make release-flash`` and ``make release-program``
+with the map of this chapter on ``flow/identity_proof.sv`` and reads the
+boot addresses and identity entries above back with ecpunpack. At 58c92c2:
+``make flow-check-test``, whose flash cases reject a wrong jump, an erased
+golden slot and data in the unused region and in a dictionary slot. ``make
+release-bit`` and ``make release-program`` were not run on the
+eight-engine image, because the
+flash window is not part of that commit's ``montero_top``, and no
+eight-engine place and route was started for this chapter. The fallback
+of either bitstream, the boot address chain on a device, the field update
+on a flash part and every figure marked assumed remain unshown on a
+board.

@@ -48,6 +48,12 @@ the reduced corpus check, the unit testbenches, the short top-level
 testbench, synthesizes the whole design, runs the nextpnr pack step for the
 device, and runs the planted-fault table.
 
+A release run (`make release`) first checks that every tool it calls is
+on `PATH` and stops naming those that are missing. Beside the tools of the
+test command it calls ecpmulti, ecpunpack, sby with yices and rumur.
+rumur is installed from its apt package (`apt-get install -y rumur`), as
+`.ci/run` installs its own packages.
+
 Other targets:
 
 | Target | What it does |
@@ -57,7 +63,13 @@ Other targets:
 | `make release-pnr` | place and route on seeds 1 to 4 side by side and the sign-off rule (the committed seed and one other meet every clock) |
 | `make flow-pnr flow-timing` | place and route on the committed seed and the timing summary |
 | `make flow-skew`, `make release-skew` | routed skew of every Gray-coded bus against the faster period |
-| `make release-flash` | the flash image built with ecpmulti and its check |
+| `make release-bit` | the update and golden copies of the committed seed from one routed config, and the check that they differ only in the identity entry |
+| `make release-flash` | the flash image built with ecpmulti and its check, with each bitstream slot unpacked for its boot address and identity entry |
+| `make release-program` | the flash image with a dictionary image in each slot (`RELEASE_DICT_UPDATE`, `RELEASE_DICT_GOLDEN`, the test image by default) and its check |
+| `make release-identity-test` | `release-bit`, `release-flash` and `release-program` on a small routed design with the identity block, and every check seen to reject a broken input |
+| `make release-engine-seeds` | the engine bench on seeds 1 to 10 at lazy depth 1 and 1 to 40 at depth 2 |
+| `make release-engine-fault` | the same seeds on the decision stage of design review finding 45 before its fix, which must fail on at least one |
+| `make release-tools` | the tools that `make release` calls, each found on `PATH` |
 | `make corpus-runs` | the model's compression and expansion-bound runs (evaluation and holdout parts) |
 | `make engine-rate` | eight engines on the dictionary, cycles per byte by content and job size |
 | `make engine-ooc`, `dict-ooc`, `dispatch-ooc`, `port-ooc`, `ctl-ooc` | each unit alone out of context on seeds 1 to 4 |
@@ -457,15 +469,19 @@ Hand-off and board
 38. ecpmulti writes each bitstream without compression (2,393,895 bytes of
     the 4 MB slot for the eight-engine image at 827ea3e), and the device
     reads that length at every configuration.
-39. `flow/check_flash.py` checks the ecpmulti output only. The programming
-    file with the dictionary images written in is made by hand or by
-    `mbr-flash`, and no check reads it as a whole.
+39. `make release-program` writes the test dictionary image into both
+    slots unless other images are named, and checks each slot's magic,
+    length field and CRC-32. No production dictionary image is in the
+    repository, so no release run checks the programming file that a
+    board receives.
 40. The oscillator's accuracy and jitter are not stated. `tx_clk` is five
     times the oscillator, so the transmit line rate carries its error, and
     the jitter that PLL1 passes to `eng_clk` is not analysed.
-41. The release run (`make release`) does not install its tools: on a
-    machine without rumur `make model` fails, as it did once at a6f3a01
-    (`runs/release.md`).
+41. The release run (`make release`) does not install its tools. It
+    checks them at its start and stops naming the missing ones
+    (`make release-table-test` sees it stop on a `PATH` without rumur);
+    at a6f3a01, before that check, `make model` failed on a machine
+    without rumur (`runs/release.md`).
 
 Release 1.1
 
@@ -492,10 +508,23 @@ Release 1.1
     engine bench hung that way on seeds 19, 23 and 24 (design review
     finding 50).
 46. `make engine-test` runs the engine bench on six seeds (1, 2 and 9 at
-    depth 1, 3, 4 and 14 at depth 2). An extension started while a
-    decision is known, the fault of design review finding 45, passes
-    seeds 1 to 5 and was caught only on seeds 21, 24, 35 and 36 at bd4b1a0,
-    which the target does not run.
+    depth 1, 3, 4 and 14 at depth 2), and `make release` on seeds 1 to 10
+    at depth 1 and 1 to 40 at depth 2 (`make release-engine-seeds`, all
+    pass at 58c92c2). The fault of design review finding 45 as the review
+    planted it at bd4b1a0, the extension start gated by `decide` alone,
+    no longer changes any output. At 58c92c2 its condition (a known
+    decision held back by the full token queue while an extension is
+    wanted) arises on seeds 21, 24, 35 and 36 of the forty, and every
+    seed passes, because since d6e9f0e nothing is decided in the cycle
+    in which a length is written and the slots do not shift while an
+    extension runs, so the early extension ends before the decision it
+    waits for. The fault is equivalent there (a scratch copy that prints
+    the condition, not committed). `make release-engine-fault` plants the
+    decision stage as it was before the fix (that gate and the decision
+    in the cycle a length is written), which the assertion on a completion
+    meeting a shift catches on 18 of the 40 seeds at depth 2 (2, 3, 12, 14,
+    19 to 22, 24 to 26, 28, 29, 33 and 35 to 38) and on none at depth 1.
+    Seeds 3 and 14 of `make engine-test` catch it too.
 
 ## Lint waivers
 
