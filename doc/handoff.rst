@@ -1055,7 +1055,11 @@ golden slot and data in the unused region and in a dictionary slot. ``make
 release-bit`` and ``make release-program`` were not run on the
 eight-engine image, because the
 flash window is not part of that commit's ``montero_top``, and no
-eight-engine place and route was started for this chapter. The fallback
+eight-engine place and route was started for this chapter. On a scratch
+merge of the flash window's RTL (662ac1b) with 58c92c2, ``make release-bit
+release-flash FLOW_GENERICS="-G ENGINES=1"`` found the one identity block
+among 118 block RAMs, the copies differed in its entry 0x103 alone, and
+the flash check read the boot addresses above (``runs/release-flow.md``). The fallback
 of either bitstream, the boot address chain on a device, the field update
 on a flash part and every figure marked assumed remain unshown on a
 board.
