@@ -317,11 +317,10 @@ The board controller rewrites the update slots through the flash window
 and bit 0 shows the command running. A controller that reads the result
 after every go finds a go refused with reason 3 (a load owns the flash) or
 5 (window busy) and writes it again later. The update times below leave
-these reads out. A
-``FLASH_CMD`` write with go clear stores the fields and sets the data
-pointer to word 0, and every go sets it to word 0 as well, so the buffer is
-filled after the last go that precedes the PAGE PROGRAM or read after the
-READ.
+these reads out. A ``FLASH_CMD`` write with go clear stores the fields and
+sets the data pointer to word 0, and every go sets it to word 0 as well,
+so the buffer is filled after the last go that precedes the PAGE PROGRAM
+and read after the READ.
 
 Each flash operation is one sequence of register accesses:
 
@@ -376,9 +375,10 @@ slot, programs the pages that the new update copy fills, reads them back,
 and is started by a power cycle (Boot addresses above). After the power
 cycle ``BITSTREAM`` reads 0x4D425301 when the new bitstream configured and
 0x4D425302 when the device fell back to the golden copy. When a new
-bitstream needs a new dictionary format, the dictionary slot is written
-after the power cycle, so that the loader of the running bitstream never
-meets a format it does not accept.
+bitstream needs a new dictionary format, the new image is written and
+installed after the power cycle, once ``BUILD`` names that format. Until
+then the new loader rejects the images of the old format (``LOAD_STATUS``
+code 2), and the card runs with the dictionary off.
 
 Update time
 ~~~~~~~~~~~
@@ -422,16 +422,16 @@ A cut update
      - CS_N rises and the window returns to idle with ``FLASH_STATUS``
        cleared. The flash finishes a started program or erase by itself,
        and the load after the reset polls the write-in-progress bit before
-       it reads. The update dictionary slot is incomplete, so the golden
-       image is installed (``LOAD_STATUS`` 0x12 or 0x13). The controller
-       erases the slot and writes it again.
+       it reads. A dictionary slot that was being written is incomplete,
+       so the golden image is installed (``LOAD_STATUS`` 0x12 or 0x13).
+       The controller erases the slot and writes it again.
    * - Engine reset during a window command
      - the command runs to its end, and the load that the reset starts
        waits for it
    * - Power loss while the dictionary slot is written
      - at power-up the update image fails its header or CRC check, and the
        loader installs the golden image
-   * - Power loss or reset while the bitstream slot is written
+   * - Power loss or board reset while the bitstream slot is written
      - the running image is not affected. The next configuration from
        address 0 fails, the device follows the jump table to the golden
        copy, and ``BITSTREAM`` reads 0x4D425302 until the slot is written
