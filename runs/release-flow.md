@@ -65,10 +65,10 @@ The fault of finding 45 was planted in a copy of
 
 Every failure is the assertion `a length completed in the cycle the slots
 shift`. The same two targets on a scratch copy of the engine whose verify
-results are matched by a tag ring (81d7a81, not on this branch) passed all
+results are matched by a tag ring (81d7a81) passed all
 50 seeds and caught the planted stage on 18 seeds at depth 2 (2, 3, 7, 12,
 14, 20 to 22, 24 to 26, 28, 29, 33 and 35 to 38), so the range does not
-hang on the timing of one engine. The first form was run on seeds 1 to 200 at depth 2 with a print
+depend on the timing of one engine. The first form was run on seeds 1 to 200 at depth 2 with a print
 of its condition (a known decision held back by the full token queue while
 an extension is wanted): the condition arose on 4 of the first 40 seeds and
 on many later ones, and no seed failed. Since d6e9f0e `ready` excludes the
