@@ -68,8 +68,10 @@ shift`. The same two targets on a scratch copy of the engine whose verify
 results are matched by a tag ring (81d7a81) passed all
 50 seeds and caught the planted stage on 18 seeds at depth 2 (2, 3, 7, 12,
 14, 20 to 22, 24 to 26, 28, 29, 33 and 35 to 38), so the range does not
-depend on the timing of one engine. The first form was run on seeds 1 to 200 at depth 2 with a print
-of its condition (a known decision held back by the full token queue while
+depend on the timing of one engine.
+
+The first form was run on seeds 1 to 200 at depth 2 with a print of its
+condition (a known decision held back by the full token queue while
 an extension is wanted): the condition arose on 4 of the first 40 seeds and
 on many later ones, and no seed failed. Since d6e9f0e `ready` excludes the
 cycle in which a length is written and the slots shift only on a
