@@ -4,11 +4,13 @@ CORPUS_PYTHON ?= python3
 CORPUS_GEN_JOBS ?= 2
 CORPUS_WORDS := tests/cases/wordlist.txt
 CORPUS_TRANSFORMS := tests/cases/transforms.txt
+CORPUS_HOLDOUT_SUMS := tests/cases/holdout.sha256
 CORPUS_IMAGE := $(CORPUS_DIR)/test_image.bin
 CORPUS_STATS := $(BUILD)/model/bin/mbr-stats
 CORPUS_IMAGE_TOOL := $(BUILD)/model/bin/mbr-image
 
-.PHONY: corpus-gen corpus-wordlist corpus-wordlist-update corpus-image corpus-runs corpus-ci corpus-clean
+.PHONY: corpus-gen corpus-wordlist corpus-wordlist-update corpus-holdout corpus-holdout-update corpus-image corpus-runs \
+	corpus-ci corpus-clean
 
 corpus-gen: $(CORPUS_DIR)/manifest.tsv
 
@@ -28,6 +30,13 @@ corpus-wordlist: $(CORPUS_DIR)/manifest.tsv
 corpus-wordlist-update: $(CORPUS_DIR)/manifest.tsv
 	$(CORPUS_PYTHON) tests/cases/build_wordlist.py $(CORPUS_DIR) --words $(CORPUS_WORDS) --transforms $(CORPUS_TRANSFORMS)
 
+# the holdout part is frozen, so a change of the generator must leave every holdout byte alone
+corpus-holdout: $(CORPUS_DIR)/manifest.tsv
+	$(CORPUS_PYTHON) tests/cases/check_holdout.py --corpus $(CORPUS_DIR) --sums $(CORPUS_HOLDOUT_SUMS)
+
+corpus-holdout-update: $(CORPUS_DIR)/manifest.tsv
+	$(CORPUS_PYTHON) tests/cases/check_holdout.py --corpus $(CORPUS_DIR) --sums $(CORPUS_HOLDOUT_SUMS) --update
+
 corpus-image: $(CORPUS_IMAGE)
 
 $(CORPUS_IMAGE): $(CORPUS_WORDS) $(CORPUS_TRANSFORMS) model-lib
@@ -37,6 +46,7 @@ $(CORPUS_IMAGE): $(CORPUS_WORDS) $(CORPUS_TRANSFORMS) model-lib
 	mv $@.new $@
 
 corpus-runs: $(CORPUS_IMAGE) $(CORPUS_DIR)/manifest.tsv model-lib
+	$(CORPUS_PYTHON) tests/cases/check_holdout.py --corpus $(CORPUS_DIR) --sums $(CORPUS_HOLDOUT_SUMS)
 	$(CORPUS_PYTHON) tests/cases/corpus_runs.py --corpus $(CORPUS_DIR) --image $(CORPUS_IMAGE) \
 		--stats $(CORPUS_STATS) --summary $(CORPUS_DIR)/summary.txt
 
@@ -48,6 +58,17 @@ corpus-ci: $(CORPUS_IMAGE) model-lib
 	rm -rf $(CORPUS_CI_DIR)
 	$(CORPUS_PYTHON) tests/cases/gen_corpus.py $(CORPUS_CI_DIR) --parts eval,holdout,incompressible,adversarial --every 5 \
 		--jobs $(CORPUS_GEN_JOBS) --wordlist $(CORPUS_WORDS) --transforms $(CORPUS_TRANSFORMS)
+	$(CORPUS_PYTHON) tests/cases/check_holdout.py --corpus $(CORPUS_CI_DIR) --sums $(CORPUS_HOLDOUT_SUMS) --partial
+	mkdir -p $(CORPUS_CI_DIR)/altered
+	cp -r $(CORPUS_CI_DIR)/manifest.tsv $(CORPUS_CI_DIR)/holdout $(CORPUS_CI_DIR)/altered/
+	printf 'x' | dd of=$(CORPUS_CI_DIR)/altered/holdout/0005.html bs=1 seek=20 conv=notrunc status=none
+	@if $(CORPUS_PYTHON) tests/cases/check_holdout.py --corpus $(CORPUS_CI_DIR)/altered --sums $(CORPUS_HOLDOUT_SUMS) \
+		--partial >$(CORPUS_CI_DIR)/altered/check.txt; then \
+		echo "corpus-ci: FAIL, the holdout check passed an altered holdout file"; exit 1; fi
+	@grep -q "^check_holdout: holdout/0005.html differs" $(CORPUS_CI_DIR)/altered/check.txt || \
+		{ echo "corpus-ci: FAIL, the holdout check did not name the altered file"; \
+		cat $(CORPUS_CI_DIR)/altered/check.txt; exit 1; }
+	@echo "corpus-ci: the holdout check failed on an altered holdout file as it must"
 	$(CORPUS_PYTHON) tests/cases/corpus_runs.py --corpus $(CORPUS_CI_DIR) --image $(CORPUS_IMAGE) \
 		--stats $(CORPUS_STATS) --summary $(CORPUS_CI_DIR)/summary.txt --allow-miss holdout
 	head -41 $(CORPUS_WORDS) >$(CORPUS_CI_DIR)/weak_words.txt
