@@ -1506,6 +1506,713 @@ def json_text(site, rng, target):
 GENERATORS = {"html": html_text, "json": json_text, "js": js_text, "css": css_text}
 
 
+# further training families
+#
+# The training part also holds a shop built on a grid framework and a news publisher, each with
+# templates and name lists of its own. They write the shared language, and family_token_check()
+# stops the generator when they bring in a token of the holdout part that the first family did not
+# already write, so the word list still never sees the holdout vocabulary.
+
+SHOP_SECTIONS = ["shop", "collections", "brands", "sale", "new-in", "outlet", "gift-cards", "stores"]
+SHOP_STEMS = ["shelf", "basket", "colour-chip", "listing", "deal", "facet", "specs", "usp", "shop-finder",
+              "mini-basket", "qty", "sale-price", "was-price", "delivery-note", "availability", "brand-bar"]
+SHOP_FRAMEWORK = ["row", "container", "col-6", "col-md-4", "col-lg-3", "col-sm-6", "col-12", "col-md-8", "d-flex",
+                  "d-none", "d-md-block", "justify-content-between", "align-items-center", "text-muted",
+                  "text-right", "mb-3", "mt-2", "py-3", "px-0", "mb-0", "btn", "btn-primary", "btn-outline-secondary",
+                  "btn-sm", "btn-block", "badge", "badge-danger", "card", "card-body", "card-img-top",
+                  "list-unstyled", "list-inline", "form-control", "form-group", "custom-select", "img-fluid",
+                  "float-right", "font-weight-bold", "small", "table", "table-sm", "table-striped"]
+SHOP_MODULES = ["basket", "checkout", "gallery", "quickview", "wishlist", "variant-picker", "shop-locator",
+                "newsletter", "price-format", "filters"]
+SHOP_VERBS = ["add", "remove", "refresh", "recalc", "show", "hide", "apply", "load", "save", "select", "format",
+              "toggle"]
+SHOP_NOUNS = ["Basket", "Voucher", "Variant", "Wishlist", "Quickview", "Chip", "Stock", "Delivery", "Total",
+              "Product", "Depot", "Address", "Filters"]
+SHOP_TYPES = ["products", "categories", "brands", "variants", "baskets", "vouchers", "outlets"]
+SHOP_FIELDS = ["name", "sku", "price", "compare_at_price", "in_stock", "availability", "rating", "reviews_count",
+               "description", "image_url", "brand", "weight_grams", "color", "size", "created_at", "updated_at",
+               "slug", "tax_rate", "min_quantity"]
+SHOP_COLOURS = ["primary", "secondary", "success", "danger", "warning", "light", "dark"]
+SHOP_BREAKPOINTS = [("sm", 576), ("md", 768), ("lg", 992), ("xl", 1200)]
+
+PRESS_SECTIONS = ["latest", "politics", "business", "sport", "culture", "opinion", "science", "travel", "weather"]
+PRESS_STEMS = ["report", "author-line", "report-date", "standfirst", "top-report", "report-list", "most-read", "advert",
+               "newsletter-box", "section-nav", "edition", "newsflash", "pull-quote", "photo-caption", "tag-list",
+               "related", "topbar", "brand-logo", "paywall"]
+PRESS_MODULES = ["ads", "consent", "paywall", "newsflash", "liveblog", "share-bar", "comments-count", "video-box",
+                 "newsletter", "scores"]
+PRESS_VERBS = ["init", "start", "stop", "poll", "refresh", "render", "record", "open", "close", "request", "bind"]
+PRESS_NOUNS = ["Newsflash", "Liveblog", "Consent", "Paywall", "Scores", "Gallery", "Share", "Counter", "Advert",
+               "Edition", "Report"]
+PRESS_FONTS = ['Georgia, "Times New Roman", serif', '"Merriweather", Georgia, serif', "Arial, sans-serif",
+               '"Open Sans", Arial, sans-serif']
+
+
+def family_vocabulary():
+    entries = (SHOP_SECTIONS + SHOP_STEMS + SHOP_FRAMEWORK + SHOP_MODULES + SHOP_VERBS + SHOP_NOUNS + SHOP_TYPES +
+               SHOP_FIELDS + SHOP_COLOURS + PRESS_SECTIONS + PRESS_STEMS + PRESS_MODULES + PRESS_VERBS +
+               PRESS_NOUNS)
+    vocabulary = set()
+    for entry in entries:
+        vocabulary.add(entry.lower())
+        vocabulary.update(split_identifier(entry))
+    return vocabulary
+
+
+class FamilySite:
+    def __init__(self, lang, seed, sections, stems, modules, verbs, nouns):
+        rng = random.Random(seed)
+        self.lang = lang
+        self.brand = pseudo_word(rng, between(rng, 2, 3)).capitalize()
+        self.domain = self.brand.lower() + pick(rng, [".com", ".com", ".net", ".org", ".co.uk", ".de", ".eu"])
+        self.quote = '"'
+        self.indent = pick(rng, ["  ", "    ", "\t"])
+        self.asset_dir = pick(rng, ["/static/", "/assets/", "/media/", "/themes/%s/" % self.brand.lower()])
+        self.topic = [lang.word(rng) for _ in range(30)] + [lang.words[between(rng, 100, len(lang.words) - 1)]
+                                                            for _ in range(90)]
+        self.topic_zipf = Zipf(self.topic, 4.0)
+        self.topic_share = 0.1 + 0.2 * rng.random()
+        self.sections = pick_some(rng, sections, between(rng, 4, len(sections)))
+        self.js_modules = pick_some(rng, modules, between(rng, 5, len(modules))) + [pseudo_word(rng, 2) for _ in range(4)]
+        self.stems = pick_some(rng, stems, between(rng, 8, len(stems)))
+        self.functions = [pick(rng, verbs) + (pick(rng, nouns) if chance(rng, 0.7) else pick(rng, self.topic).capitalize())
+                          for _ in range(between(rng, 15, 35))]
+        self.nav = [self.label(rng, between(rng, 1, 2)) for _ in range(between(rng, 4, 8))]
+        self.palette = ["#%06x" % rng.getrandbits(24) for _ in range(between(rng, 4, 8))]
+        self.minified = 0.2 + 0.6 * rng.random()
+        self.json_case = pick(rng, ["snake", "snake", "camel"])
+        self.json_indent = pick(rng, [None, None, 2, 4])
+        self.classes = []
+        self.class_zipf = None
+
+    def label(self, rng, count):
+        return " ".join(self.text_word(rng) for _ in range(count)).capitalize()
+
+    def text_word(self, rng):
+        if rng.random() < self.topic_share:
+            return self.topic_zipf.draw(rng)
+        return self.lang.word(rng)
+
+    def class_attr(self, rng, count=None):
+        count = count or pick_weighted(rng, [(1, 0.5), (2, 0.3), (3, 0.2)])
+        names = []
+        for _ in range(count):
+            name = self.class_zipf.draw(rng)
+            if name not in names:
+                names.append(name)
+        return " ".join(names)
+
+    def key(self, name):
+        return camel(name.split("_")) if self.json_case == "camel" else name
+
+    def dump(self, obj):
+        if self.json_indent is None:
+            return json.dumps(obj, separators=(",", ":"))
+        return json.dumps(obj, indent=self.json_indent)
+
+
+class FamilyPage:
+    def __init__(self, site, rng):
+        self.site = site
+        self.rng = rng
+        self.text = Text(site, rng)
+        self.parts = []
+        self.size = 0
+        self.depth = 0
+        self.pretty = not chance(rng, site.minified / 2)
+
+    def line(self, content):
+        if self.pretty:
+            content = self.site.indent * self.depth + content + "\n"
+        self.parts.append(content)
+        self.size += len(content)
+
+    def attrs(self, pairs):
+        return "".join(" " + name if value is None else ' %s="%s"' % (name, value) for name, value in pairs)
+
+    def open(self, tag, pairs=()):
+        self.line("<%s%s>" % (tag, self.attrs(pairs)))
+        self.depth += 1
+
+    def close(self, tag):
+        self.depth -= 1
+        self.line("</%s>" % tag)
+
+    def leaf(self, tag, content, pairs=()):
+        self.line("<%s%s>%s</%s>" % (tag, self.attrs(pairs), content, tag))
+
+    def cls(self, count=None):
+        return ("class", self.site.class_attr(self.rng, count))
+
+    def result(self):
+        return "".join(self.parts)
+
+    def head(self, title, styles, scripts):
+        rng, site, text = self.rng, self.site, self.text
+        self.line("<!DOCTYPE html>")
+        self.open("html", [("lang", "en")])
+        self.open("head")
+        self.line('<meta charset="utf-8">')
+        self.line('<meta name="viewport" content="width=device-width, initial-scale=1">')
+        self.leaf("title", "%s | %s" % (title, site.brand))
+        self.line('<meta name="description" content="%s">' % text.sentence(6, 16))
+        for prop, value in (("og:title", title), ("og:url", "https://www.%s%s" % (site.domain, text.path())),
+                            ("og:site_name", site.brand)):
+            self.line('<meta property="%s" content="%s">' % (prop, value))
+        for _ in range(styles):
+            self.line('<link rel="stylesheet" href="%s">' % text.asset("css"))
+        for _ in range(scripts):
+            self.line('<script src="%s" defer></script>' % text.asset("js"))
+        self.close("head")
+
+
+# shop
+
+class ShopSite(FamilySite):
+    def __init__(self, lang, seed):
+        super().__init__(lang, seed, SHOP_SECTIONS, SHOP_STEMS, SHOP_MODULES, SHOP_VERBS, SHOP_NOUNS)
+        rng = random.Random(seed + 1)
+        self.dialect = pick(rng, ["vue", "alpine", "plain"])
+        self.currency = pick(rng, [("EUR", "&euro;"), ("GBP", "&pound;"), ("USD", "$"), ("SEK", "kr")])
+        self.classes = pick_some(rng, SHOP_FRAMEWORK, between(rng, 20, 35)) + [
+            pick(rng, self.stems) + pick(rng, ["", "", "__item", "__title", "__image", "--active", "-wrap"])
+            for _ in range(between(rng, 15, 30))]
+        self.class_zipf = Zipf(self.classes, 4.0)
+        self.types = pick_some(rng, SHOP_TYPES, between(rng, 3, 6))
+
+
+def shop_price(rng, site, text):
+    symbol = site.currency[1]
+    return symbol + " " + text.price() if chance(rng, 0.5) else text.price() + " " + symbol
+
+
+def shop_html(site, rng, target):
+    page = FamilyPage(site, rng)
+    text = page.text
+    fragment = target < 2000 or (target < 4096 and chance(rng, 0.4))
+    if not fragment:
+        page.head(text.title(), between(rng, 1, 2), between(rng, 1, 3))
+        page.open("body", [page.cls()])
+        page.open("header", [page.cls()])
+        page.line('<a class="%s" href="/"><img src="%s" alt="%s"></a>' % (site.class_attr(rng, 1), text.asset("img"),
+                                                                        site.brand))
+        page.open("ul", [page.cls()])
+        for label in site.nav:
+            page.leaf("li", '<a href="/%s/%s">%s</a>' % (pick(rng, site.sections), label.lower().replace(" ", "-"), label))
+        page.close("ul")
+        page.leaf("a", '<span class="badge badge-danger">%d</span>' % between(rng, 0, 9), [("href", "/basket"), page.cls(1)])
+        page.close("header")
+        page.open("main", [("id", "content"), page.cls()])
+        page.open("ol", [("class", "breadcrumb")])
+        for _ in range(between(rng, 2, 4)):
+            page.leaf("li", '<a href="%s">%s</a>' % (text.path(), site.label(rng, between(rng, 1, 2))),
+                      [("class", "breadcrumb-item")])
+        page.close("ol")
+
+    def tile():
+        ident = between(rng, 1000, 999999)
+        attrs = [page.cls(), ("data-product-id", str(ident))]
+        if site.dialect == "vue":
+            attrs.append(("v-bind:key", str(ident)))
+        page.open("div", attrs)
+        page.line('<a href="/%s/%s-%d"><img class="img-fluid" src="%s" alt="%s" loading="lazy"></a>' % (
+            pick(rng, site.sections), text.slug(), ident, text.asset("img"), text.title()))
+        page.leaf("h3", text.title(), [page.cls(1)])
+        price = shop_price(rng, site, text)
+        if chance(rng, 0.3):
+            price = "<del>%s</del> %s" % (shop_price(rng, site, text), price)
+        page.leaf("p", price, [page.cls(1)])
+        action = [("type", "submit"), ("class", "btn btn-primary btn-sm")]
+        if site.dialect == "vue":
+            action.append(("v-on:click.prevent", "add%s(%d)" % (pick(rng, SHOP_NOUNS), ident)))
+        elif site.dialect == "alpine":
+            action.append(("x-on:click", "adding = true"))
+        page.open("form", [("method", "post"), ("action", "/basket/add")])
+        page.line('<input type="hidden" name="product_id" value="%d">' % ident)
+        page.leaf("button", site.label(rng, 2), action)
+        page.close("form")
+        page.close("div")
+
+    def grid():
+        page.open("div", [("class", "row")] + ([("x-data", "{ adding: false }")] if site.dialect == "alpine" else []))
+        for _ in range(between(rng, 2, 8)):
+            tile()
+        page.close("div")
+
+    def detail():
+        page.open("div", [page.cls()])
+        page.leaf("h1", text.title(), [page.cls(1)])
+        page.leaf("p", shop_price(rng, site, text), [("class", "price")])
+        page.open("select", [("class", "custom-select"), ("name", "variant")])
+        for _ in range(between(rng, 2, 6)):
+            page.leaf("option", "%s - %s" % (text.words(1).capitalize(), shop_price(rng, site, text)),
+                      [("value", str(between(rng, 100, 99999)))])
+        page.close("select")
+        page.line('<input class="form-control" type="number" name="quantity" value="1" min="1" max="%d">' % between(rng, 5, 99))
+        page.open("table", [("class", "table table-sm")])
+        for _ in range(between(rng, 3, 9)):
+            page.line("<tr><th>%s</th><td>%s</td></tr>" % (text.words(between(rng, 1, 2)).capitalize(),
+                                                           pick(rng, [text.words(between(rng, 1, 3)), "%d g" % between(rng, 10, 5000),
+                                                                      "%d x %d cm" % (between(rng, 5, 200), between(rng, 5, 200))])))
+        page.close("table")
+        for _ in range(between(rng, 1, 3)):
+            page.leaf("p", text.inline_text(between(rng, 1, 4)))
+        page.leaf("p", text.sentence(4, 10), [("class", "delivery-note")])
+        page.close("div")
+
+    def basket():
+        page.open("ul", [("class", "list-unstyled")])
+        for _ in range(between(rng, 1, 6)):
+            page.line('<li class="%s"><span>%s</span> <span>%d &times; %s</span> <a href="/basket/remove/%d">%s</a></li>' % (
+                site.class_attr(rng, 1), text.title(), between(rng, 1, 4), shop_price(rng, site, text),
+                between(rng, 1000, 999999), text.words(1).capitalize()))
+        page.close("ul")
+        page.leaf("p", "%s: <strong>%s</strong>" % (text.words(1).capitalize(), shop_price(rng, site, text)), [page.cls(1)])
+
+    while page.size < target - (0 if fragment else 600):
+        pick_weighted(rng, [(grid, 0.45), (detail, 0.3), (basket, 0.25)])()
+    if not fragment:
+        page.close("main")
+        page.open("footer", [page.cls()])
+        page.leaf("p", "&copy; %d %s. %s" % (between(rng, 2018, 2026), site.brand, text.sentence(3, 8)))
+        page.open("ul", [("class", "list-inline")])
+        for method in pick_some(rng, ["Visa", "Mastercard", "PayPal", "Klarna", "iDEAL", "Apple Pay"], between(rng, 2, 5)):
+            page.leaf("li", method, [("class", "list-inline-item")])
+        page.close("ul")
+        page.close("footer")
+        page.close("body")
+        page.close("html")
+    return page.result()
+
+
+def shop_js(site, rng, target):
+    text = Text(site, rng)
+    out = []
+    size = 0
+
+    def emit(line):
+        nonlocal size
+        out.append(line + "\n")
+        size += len(line) + 1
+
+    def local():
+        return pick(rng, ["item", "data", "res", "entry", "total", "qty", "id", "el", "form", "basket"])
+
+    emit('"use strict";')
+    emit("")
+    for module in pick_some(rng, site.js_modules, between(rng, 1, 4)):
+        emit('var _%s = require("./%s");' % (camel(module.split("-")), module))
+    emit("")
+    while size < target:
+        form = between(rng, 0, 3)
+        name = pick(rng, site.functions)
+        if form == 0:
+            emit("function %s(%s) {" % (name, ", ".join(pick_some(rng, ["id", "qty", "options", "el", "done"], between(rng, 0, 3)))))
+            emit('  return fetch("/api/%s/" + %s, {' % (pick(rng, site.types), local()))
+            emit('    method: "%s",' % pick(rng, ["POST", "GET", "PATCH", "DELETE"]))
+            emit('    headers: { "Content-Type": "application/json", "X-Requested-With": "XMLHttpRequest" },')
+            emit("    body: JSON.stringify({ %s: %s, quantity: qty })" % (pick(rng, ["id", "sku", "variant"]), local()))
+            emit("  }).then(function (res) {")
+            emit("    if (!res.ok) throw new Error(%s);" % json.dumps(text.sentence(2, 6)))
+            emit("    return res.json();")
+            emit("  }).then(function (%s) {" % local())
+            for _ in range(between(rng, 1, 4)):
+                emit("    %s(%s);" % (pick(rng, site.functions), local()))
+            emit("  }).catch(function (err) {")
+            emit("    console.error(err);")
+            emit("  });")
+            emit("}")
+        elif form == 1:
+            emit("new Vue({")
+            emit('  el: "#%s",' % pick(rng, site.js_modules))
+            emit("  data: function () {")
+            emit("    return { %s };" % ", ".join("%s: %s" % (camel(text.words(between(rng, 1, 2)).split(" ")),
+                                                             pick(rng, ["[]", "false", "0", "null", '""']))
+                                                  for _ in range(between(rng, 1, 5))))
+            emit("  },")
+            emit("  computed: {")
+            emit("    total: function () {")
+            emit("      return this.items.reduce(function (sum, item) { return sum + item.price * item.quantity; }, 0);")
+            emit("    }")
+            emit("  },")
+            emit("  methods: {")
+            for _ in range(between(rng, 1, 4)):
+                emit("    %s: function (%s) {" % (pick(rng, site.functions), local()))
+                emit("      this.%s = %s;" % (pick(rng, ["loading", "items", "open", "error"]), local()))
+                emit("    },")
+            emit("  }")
+            emit("});")
+        elif form == 2:
+            nodes = local()
+            emit("module.exports.%s = function (%s) {" % (name, local()))
+            emit("  var %s = document.querySelectorAll(%s);" % (nodes, json.dumps("[data-%s]" % pick(rng, site.js_modules))))
+            emit("  [].forEach.call(%s, function (node) {" % nodes)
+            emit('    var cents = parseInt(node.getAttribute("data-price"), 10);')
+            emit('    node.textContent = (cents / 100).toFixed(2).replace(".", %s) + %s;' % (
+                json.dumps(pick(rng, [",", "."])), json.dumps(" " + site.currency[0])))
+            emit("  });")
+            emit("};")
+        else:
+            emit("// %s" % text.sentence(3, 9).lower())
+            emit("var %s = {" % pick(rng, ["settings", "defaults", "strings", "endpoints"]))
+            for _ in range(between(rng, 2, 8)):
+                emit("  %s: %s," % (camel(text.words(between(rng, 1, 2)).split(" ")),
+                                    json.dumps(pick(rng, [text.sentence(2, 6), "/api/%s" % pick(rng, site.types),
+                                                          between(rng, 0, 5000)]))))
+            emit("};")
+        emit("")
+    source = "".join(out)
+    return minify_js(source) if chance(rng, site.minified) else source
+
+
+def shop_css(site, rng, target):
+    packed = chance(rng, site.minified)
+    out = []
+    size = 0
+
+    def rule(selector, body, indent=""):
+        nonlocal size
+        if packed:
+            text = "%s{%s}" % (selector.replace(", ", ","), ";".join("%s:%s" % (p, v) for p, v in body))
+        else:
+            text = "%s%s {\n%s%s}\n" % (indent, selector, "".join("%s  %s: %s;\n" % (indent, p, v) for p, v in body), indent)
+        out.append(text)
+        size += len(text)
+
+    colour = lambda: pick(rng, site.palette + ["#fff", "#212529", "#6c757d", "#dee2e6", "transparent"])
+    while size < target:
+        form = between(rng, 0, 4)
+        if form == 0:
+            name = pick(rng, SHOP_COLOURS)
+            value = colour()
+            rule(".btn-%s" % name, [("color", "#fff"), ("background-color", value), ("border-color", value)])
+            rule(".btn-%s:hover" % name, [("color", "#fff"), ("background-color", colour()), ("border-color", colour())])
+            rule(".btn-%s:not(:disabled):not(.disabled):active" % name, [("background-color", colour())])
+        elif form == 1:
+            point, width = pick(rng, SHOP_BREAKPOINTS)
+            out.append("@media (min-width: %dpx) {\n" % width if not packed else "@media (min-width:%dpx){" % width)
+            for n in pick_some(rng, range(1, 13), between(rng, 1, 4)):
+                share = "%.6f%%" % (100.0 * n / 12) if n % 12 else "100%"
+                share = share.replace(".000000", "")
+                rule(".col-%s-%d" % (point, n), [("-ms-flex", "0 0 " + share), ("flex", "0 0 " + share),
+                                                  ("max-width", share)], "" if packed else "  ")
+            out.append("}\n" if not packed else "}")
+        elif form == 2:
+            side = pick(rng, ["", "t", "b", "l", "r", "x", "y"])
+            step = between(rng, 0, 5)
+            value = ["0", ".25rem", ".5rem", "1rem", "1.5rem", "3rem"][step]
+            prop = pick(rng, ["margin", "padding"])
+            sides = {"": [""], "t": ["-top"], "b": ["-bottom"], "l": ["-left"], "r": ["-right"],
+                     "x": ["-left", "-right"], "y": ["-top", "-bottom"]}[side]
+            rule(".%s%s-%d" % (prop[0], side, step), [(prop + s, value + " !important") for s in sides])
+        elif form == 3:
+            stem = "." + pick(rng, site.stems)
+            body = [(pick(rng, ["display", "position", "font-size", "color", "border", "padding", "margin-bottom",
+                                "text-decoration", "font-weight", "width", "-webkit-box-flex", "border-radius"]),
+                     pick(rng, ["block", "relative", ".875rem", colour(), "1px solid %s" % colour(), ".5rem 1rem",
+                                "1rem", "line-through", "700", "100%", "1", ".25rem"])) for _ in range(between(rng, 2, 7))]
+            rule(stem + pick(rng, ["", "", " > li", ":hover", "__item", " .badge"]), body)
+        else:
+            rule(pick(rng, [".card", ".card-body", ".table", ".form-control", ".badge", ".list-inline-item"]),
+                 [("border", "1px solid %s" % colour()), ("border-radius", pick(rng, [".25rem", ".2rem", "50rem"])),
+                  ("padding", pick(rng, [".375rem .75rem", "1.25rem", ".25em .4em"]))])
+    out.append("/*# sourceMappingURL=%s.css.map */\n" % pick(rng, site.js_modules))
+    return "".join(out)
+
+
+def shop_json(site, rng, target):
+    text = Text(site, rng)
+    k = site.key
+    if target < 400:
+        shape = pick(rng, ["errors", "basket"])
+    else:
+        shape = pick(rng, ["collection", "collection", "collection", "basket", "stores"])
+    if shape == "errors":
+        return site.dump({k("errors"): [{k("status"): str(pick(rng, [400, 404, 409, 422])), k("title"): text.sentence(2, 5),
+                                         k("detail"): text.sentence(3, 10),
+                                         k("pointer"): "/data/attributes/%s" % pick(rng, SHOP_FIELDS)}]})
+
+    def resource(kind):
+        ident = str(between(rng, 1, 999999))
+        attributes = {}
+        for field in pick_some(rng, SHOP_FIELDS, between(rng, 4, 10)):
+            attributes[k(field)] = {"price": lambda: between(rng, 100, 99999), "in_stock": lambda: chance(rng, 0.7),
+                                    "rating": lambda: round(1 + 4 * rng.random(), 1),
+                                    "created_at": text.iso_time, "updated_at": text.iso_time,
+                                    "image_url": lambda: "https://cdn.%s%s" % (site.domain, text.asset("img")),
+                                    "description": lambda: text.sentence(5, 16)}.get(
+                field, lambda: text.title() if chance(rng, 0.5) else between(rng, 0, 5000))()
+        return {k("type"): kind, k("id"): ident, k("attributes"): attributes,
+                k("relationships"): {k(pick(rng, ["category", "brand", "variants"])): {
+                    k("data"): {k("type"): pick(rng, site.types), k("id"): str(between(rng, 1, 9999))}}},
+                k("links"): {k("self"): "https://www.%s/api/%s/%s" % (site.domain, kind, ident)}}
+
+    if shape == "basket":
+        lines = []
+        obj = {k("basket"): {k("id"): "%024x" % rng.getrandbits(96), k("currency"): site.currency[0], k("line_items"): lines}}
+        while len(site.dump(obj)) < target:
+            lines.append({k("sku"): "%s-%05d" % (site.brand[:3].upper(), between(rng, 0, 99999)), k("name"): text.title(),
+                          k("quantity"): between(rng, 1, 5), k("price_each"): between(rng, 100, 99999)})
+        obj[k("basket")][k("subtotal")] = sum(line[k("price_each")] * line[k("quantity")] for line in lines)
+        return site.dump(obj)
+    if shape == "stores":
+        features = []
+        obj = {"type": "FeatureCollection", "features": features}
+        while len(site.dump(obj)) < target:
+            features.append({"type": "Feature", "geometry": {"type": "Point", "coordinates": [
+                round(-10 + 30 * rng.random(), 5), round(40 + 20 * rng.random(), 5)]},
+                "properties": {k("name"): "%s %s" % (site.brand, site.lang.names.draw(rng)),
+                               k("opening_hours"): "Mo-Fr %02d:00-%02d:00" % (between(rng, 7, 10), between(rng, 17, 21)),
+                               k("phone"): "+%d %d %d" % (between(rng, 1, 49), between(rng, 100, 999), between(rng, 10000, 99999))}})
+        return site.dump(obj)
+    kind = pick(rng, site.types)
+    data = []
+    included = []
+    page = between(rng, 1, 30)
+    obj = {k("data"): data, k("included"): included, k("meta"): {k("total_count"): between(rng, 1, 9999)},
+           k("links"): {k("self"): "/api/%s?page[number]=%d" % (kind, page), k("next"): "/api/%s?page[number]=%d" % (kind, page + 1)}}
+    while len(site.dump(obj)) < target:
+        (data if chance(rng, 0.75) else included).append(resource(kind if chance(rng, 0.75) else pick(rng, site.types)))
+    return site.dump(obj)
+
+
+SHOP_GENERATORS = {"html": shop_html, "json": shop_json, "js": shop_js, "css": shop_css}
+
+
+# news publisher
+
+class PressSite(FamilySite):
+    def __init__(self, lang, seed):
+        super().__init__(lang, seed, PRESS_SECTIONS, PRESS_STEMS, PRESS_MODULES, PRESS_VERBS, PRESS_NOUNS)
+        rng = random.Random(seed + 1)
+        self.classes = [pick(rng, self.stems) + pick(rng, ["", "", "", "__title", "__meta", "__link", "--wide", "--small"])
+                        for _ in range(between(rng, 25, 50))]
+        self.class_zipf = Zipf(self.classes, 3.0)
+        self.font = pick(rng, PRESS_FONTS)
+        self.ad_unit = "/%d/%s" % (between(rng, 1000, 99999999), self.brand.lower())
+
+
+def press_html(site, rng, target):
+    page = FamilyPage(site, rng)
+    text = page.text
+    fragment = target < 1500 or (target < 4096 and chance(rng, 0.4))
+    if not fragment:
+        page.head(text.title(), 1, between(rng, 0, 2))
+        page.open("body", [page.cls()])
+        page.open("div", [page.cls()])
+        y, mo, d, _, _, _ = text.date()
+        page.leaf("span", "%02d.%02d.%04d" % (d, mo, y))
+        page.leaf("a", site.label(rng, 2), [("href", "/newsletter")])
+        page.close("div")
+        page.open("nav", [page.cls()])
+        page.open("ul")
+        for section in site.sections:
+            page.leaf("li", '<a href="/%s/">%s</a>' % (section, section.capitalize()))
+        page.close("ul")
+        page.close("nav")
+
+    def story():
+        page.open("article", [page.cls()])
+        page.leaf("h2", '<a href="%s">%s</a>' % (text.path(), text.title()), [page.cls(1)])
+        page.leaf("p", text.sentence(8, 22), [page.cls(1)])
+        y, mo, d, h, mi, _ = text.date()
+        page.leaf("p", 'By <a rel="author" href="/authors/%s">%s</a>, <time datetime="%04d-%02d-%02dT%02d:%02d">%02d:%02d</time>' % (
+            text.slug(2), text.person(), y, mo, d, h, mi, h, mi), [page.cls(1)])
+        for _ in range(between(rng, 1, 6)):
+            page.leaf("p", text.inline_text(between(rng, 1, 5)))
+            if chance(rng, 0.2):
+                page.leaf("h3", text.title())
+        page.close("article")
+
+    def story_list():
+        page.open("ul", [page.cls()])
+        for _ in range(between(rng, 3, 10)):
+            page.leaf("li", '<a href="%s">%s</a> <span class="%s">%d</span>' % (
+                text.path(), text.title(), site.class_attr(rng, 1), between(rng, 1, 900)))
+        page.close("ul")
+
+    def ad():
+        slot = "div-gpt-ad-%d-%d" % (between(rng, 10 ** 12, 10 ** 13 - 1), between(rng, 0, 9))
+        page.open("div", [("class", "advert"), ("id", slot), ("data-ad-target", site.ad_unit + "/" + pick(rng, site.sections))])
+        page.line("<script>googletag.cmd.push(function() { googletag.display(%s); });</script>" % json.dumps(slot))
+        page.close("div")
+
+    def newsletter():
+        page.open("form", [("action", "/newsletter/subscribe"), ("method", "post"), page.cls()])
+        page.leaf("h3", text.title())
+        page.line('<label for="email">%s</label>' % text.words(1).capitalize())
+        page.line('<input type="email" id="email" name="email" required>')
+        page.line('<button type="submit">%s</button>' % site.label(rng, 1))
+        page.close("form")
+
+    def scores():
+        page.open("table", [page.cls()])
+        page.line("<caption>%s</caption>" % text.title())
+        for _ in range(between(rng, 3, 12)):
+            page.line("<tr><td>%s</td><td>%d</td><td>%d</td><td>%d</td></tr>" % (
+                site.lang.names.draw(rng), between(rng, 0, 38), between(rng, 0, 30), between(rng, 0, 90)))
+        page.close("table")
+
+    while page.size < target - (0 if fragment else 500):
+        pick_weighted(rng, [(story, 0.5), (story_list, 0.2), (ad, 0.1), (newsletter, 0.08), (scores, 0.12)])()
+    if not fragment:
+        page.open("footer", [page.cls()])
+        page.leaf("p", "&copy; %d %s. %s" % (between(rng, 2015, 2026), site.brand, text.sentence(4, 10)))
+        page.close("footer")
+        page.close("body")
+        page.close("html")
+    return page.result()
+
+
+def press_js(site, rng, target):
+    text = Text(site, rng)
+    out = []
+    size = 0
+
+    def emit(line):
+        nonlocal size
+        out.append(line + "\n")
+        size += len(line) + 1
+
+    emit("window.dataLayer = window.dataLayer || [];")
+    emit("(function (w, d) {")
+    emit("  'use strict';")
+    while size < target:
+        noun = pick(rng, PRESS_NOUNS)
+        form = between(rng, 0, 3)
+        if form == 0:
+            emit("  w.%s = function (el, options) {" % noun)
+            emit("    var timer = null;")
+            emit("    var settings = options || {};")
+            emit("    var self = {")
+            for _ in range(between(rng, 1, 4)):
+                emit("      %s: function () {" % pick(rng, PRESS_VERBS))
+                emit("        timer = w.setTimeout(function () { self.%s(); }, settings.interval || %d);" % (
+                    pick(rng, PRESS_VERBS), pick(rng, [500, 1000, 15000, 30000, 60000])))
+                emit("      },")
+            emit("      el: el")
+            emit("    };")
+            emit("    return self;")
+            emit("  };")
+        elif form == 1:
+            emit("  dataLayer.push({")
+            emit("    event: %s," % json.dumps(pick(rng, ["pageview", "article_view", "scroll_depth", "share", "subscribe"])))
+            emit("    section: %s," % json.dumps(pick(rng, site.sections)))
+            emit("    author: %s," % json.dumps(text.person()))
+            emit("    wordCount: %d" % between(rng, 80, 3000))
+            emit("  });")
+        elif form == 2:
+            emit("  d.addEventListener('DOMContentLoaded', function () {")
+            emit("    var nodes = d.querySelectorAll('.%s');" % pick(rng, site.stems))
+            emit("    for (var i = 0; i < nodes.length; i++) {")
+            emit("      w.%s(nodes[i], { interval: %d, label: %s }).%s();" % (
+                noun, between(rng, 5, 120) * 1000, json.dumps(text.words(between(rng, 1, 3))), pick(rng, PRESS_VERBS)))
+            emit("    }")
+            emit("  });")
+        else:
+            emit("  // %s" % text.sentence(3, 10).lower())
+            emit("  function %s(url, done) {" % pick(rng, site.functions))
+            emit("    var xhr = new XMLHttpRequest();")
+            emit("    xhr.open('GET', url + '?t=' + Date.now(), true);")
+            emit("    xhr.onload = function () { if (xhr.status === 200) done(JSON.parse(xhr.responseText)); };")
+            emit("    xhr.send();")
+            emit("  }")
+    emit("})(window, document);")
+    source = "".join(out)
+    return minify_js(source) if chance(rng, site.minified) else source
+
+
+def press_css(site, rng, target):
+    packed = chance(rng, site.minified)
+    out = []
+    size = 0
+
+    def rule(selector, body):
+        nonlocal size
+        if packed:
+            text = "%s{%s}" % (selector.replace(", ", ","), ";".join("%s:%s" % (p, v) for p, v in body))
+        else:
+            text = "%s {\n%s}\n\n" % (selector, "".join("  %s: %s;\n" % (p, v) for p, v in body))
+        out.append(text)
+        size += len(text)
+
+    if chance(rng, 0.4):
+        out.append('@import url("https://fonts.%s/css?family=%s:400,700");\n' % (site.domain, site.brand))
+    rule("body", [("font", "16px/1.6 " + site.font), ("color", pick(rng, site.palette)), ("margin", "0")])
+    while size < target:
+        form = between(rng, 0, 4)
+        stem = "." + pick(rng, site.stems)
+        if form == 0:
+            rule("h%d, .h%d" % ((between(rng, 1, 4),) * 2), [("font-size", pick(rng, ["2.5em", "2em", "1.5em", "1.25em", "32px", "24px"])),
+                                                              ("line-height", pick(rng, ["1.1", "1.2", "1.3"])),
+                                                              ("margin", "0 0 .5em")])
+        elif form == 1:
+            rule(stem + pick(rng, [" p", " a", " a:hover", "__title", "__meta", ":after"]),
+                 [(pick(rng, ["color", "font-size", "margin", "float", "width", "text-decoration", "border-bottom"]),
+                   pick(rng, site.palette + ["left", "right", "none", "33.3333%", "1em", "0 0 1.5em", "1px solid #ddd"]))
+                  for _ in range(between(rng, 1, 6))])
+        elif form == 2:
+            rule(stem + ":after", [("content", '""'), ("display", "block"), ("height", "0")])
+        elif form == 3:
+            out.append("@media print {\n" if not packed else "@media print{")
+            rule(", ".join("." + s for s in pick_some(rng, site.stems, between(rng, 1, 4))), [("display", "none !important")])
+            out.append("}\n" if not packed else "}")
+        else:
+            width = pick(rng, [480, 640, 768, 980])
+            out.append("@media (max-width: %dpx) {\n" % width if not packed else "@media (max-width:%dpx){" % width)
+            rule(stem, [("float", "none"), ("width", "auto"), ("padding", "0 %dpx" % between(rng, 8, 20))])
+            out.append("}\n" if not packed else "}")
+    return "".join(out)
+
+
+def press_json(site, rng, target):
+    text = Text(site, rng)
+    k = site.key
+    if target < 400:
+        shape = pick(rng, ["rpc", "oembed"])
+    else:
+        shape = pick(rng, ["feed", "feed", "feed", "rpc", "oembed"])
+    if shape == "oembed":
+        width = pick(rng, [480, 560, 640, 720])
+        return site.dump({"type": "rich", "version": "1.0", "title": text.title(), "author_name": text.person(),
+                          "provider_name": site.brand, "provider_url": "https://www.%s/" % site.domain,
+                          "width": width, "height": width * 9 // 16,
+                          "html": '<div class="video" data-src="https://www.%s/video/%d" data-width="%d" data-height="%d"></div>' % (
+                              site.domain, between(rng, 1, 999999), width, width * 9 // 16)})
+    if shape == "rpc":
+        items = []
+        obj = {"jsonrpc": "2.0", "id": between(rng, 1, 99999), "result": {k("reports"): items}}
+        while len(site.dump(obj)) < target:
+            items.append({k("id"): between(rng, 1, 9999999), k("title"): text.title(), k("section"): pick(rng, site.sections),
+                          k("comment_count"): between(rng, 0, 900)})
+            if len(items) > 1 and target < 400:
+                break
+        return site.dump(obj)
+    items = []
+    obj = {"version": "https://jsonfeed.org/version/1.1", "title": site.brand, "home_page_url": "https://www.%s/" % site.domain,
+           "feed_url": "https://www.%s/feed.json" % site.domain, "items": items}
+    while len(site.dump(obj)) < target:
+        url = "https://www.%s%s" % (site.domain, text.path())
+        item = {"id": url, "url": url, "title": text.title(), "summary": text.sentence(8, 20),
+                "date_published": text.iso_time(), "authors": [{"name": text.person()}],
+                "tags": [site.text_word(rng) for _ in range(between(rng, 0, 4))]}
+        if chance(rng, 0.5):
+            item["content_html"] = "<p>%s</p>" % text.inline_text(between(rng, 1, 4))
+        items.append(item)
+    return site.dump(obj)
+
+
+PRESS_GENERATORS = {"html": press_html, "json": press_json, "js": press_js, "css": press_css}
+
+TRAIN_FAMILIES = [
+    ("first", PARTS["train"], Site, GENERATORS),
+    ("shop", {"site_seed": 1100, "sites": 14, "response_seed": 110000, "small": 700, "medium": 300, "large": 8},
+     ShopSite, SHOP_GENERATORS),
+    ("press", {"site_seed": 1200, "sites": 14, "response_seed": 120000, "small": 700, "medium": 300, "large": 8},
+     PressSite, PRESS_GENERATORS),
+]
+
+
 # holdout part
 #
 # The holdout sites are written by their own templates and vocabulary, so that the word list, which
@@ -1671,7 +2378,7 @@ def training_vocabulary(lang):
 
 
 def holdout_vocabulary_check(lang, lexicon):
-    vocabulary = training_vocabulary(lang)
+    vocabulary = training_vocabulary(lang) | family_vocabulary()
     lists = {"stems": HOLDOUT_STEMS, "parts": HOLDOUT_PARTS, "states": HOLDOUT_STATES, "verbs": HOLDOUT_VERBS,
              "nouns": HOLDOUT_NOUNS, "locals": HOLDOUT_LOCALS, "dirs": HOLDOUT_DIRS, "keys": HOLDOUT_KEYS,
              "enums": HOLDOUT_ENUMS, "tlds": HOLDOUT_TLDS, "lexicon": lexicon.words,
@@ -2635,7 +3342,7 @@ def make_response(sites, index, size_class, config, generators):
     return body[:high], kind, seed, site
 
 
-def write_part(out_dir, part, sites, config, generators, every, manifest, digests):
+def write_part(out_dir, part, sites, config, generators, every, manifest, digests, first=0):
     folder = os.path.join(out_dir, part)
     os.makedirs(folder, exist_ok=True)
     schedule = size_schedule(config, config["response_seed"])
@@ -2643,7 +3350,7 @@ def write_part(out_dir, part, sites, config, generators, every, manifest, digest
         if index % every:
             continue
         body, kind, seed, site = make_response(sites, index, size_class, config, generators)
-        name = "%04d.%s" % (index, EXTENSIONS[kind])
+        name = "%04d.%s" % (first + index, EXTENSIONS[kind])
         with open(os.path.join(folder, name), "wb") as f:
             f.write(body)
         digests.setdefault(hashlib.sha256(body).hexdigest(), []).append(part)
@@ -2870,6 +3577,24 @@ def token_counts(out_dir, manifest, part):
     return counts
 
 
+def family_of(row):
+    for name, config, _, _ in TRAIN_FAMILIES:
+        if config["response_seed"] <= row[5] < config["response_seed"] + config["small"] + config["medium"] + config["large"]:
+            return name
+    raise ValueError("no training family has response seed %d" % row[5])
+
+
+def family_token_check(out_dir, manifest, lang):
+    # tokens of three or more characters; the language is shared by design
+    language = set(w.lower() for w in lang.words)
+    first = [row for row in manifest if row[0] == "train" and family_of(row) == "first"]
+    later = [row for row in manifest if row[0] == "train" and family_of(row) != "first"]
+    known = token_counts(out_dir, first, "train")
+    added = token_counts(out_dir, later, "train")
+    holdout = token_counts(out_dir, manifest, "holdout")
+    return sorted(t for t in added if len(t) >= 3 and t in holdout and t not in known and t not in language)
+
+
 def shared_tokens(out_dir, manifest, lang, train, part):
     # tokens of two or more letters and digits, folded to lower case, so class and key names split at - and _
     counts = token_counts(out_dir, manifest, part)
@@ -2892,11 +3617,19 @@ def generate_part(part, args, lang):
     manifest = []
     digests = {}
     brands = None
-    if part in PARTS:
+    if part == "train":
+        brands = []
+        first = 0
+        for _, config, site_class, generators in TRAIN_FAMILIES:
+            sites = [site_class(lang, config["site_seed"] + i) for i in range(config["sites"])]
+            brands += write_part(args.out, part, sites, config, generators, args.every, manifest, digests, first)
+            first += config["small"] + config["medium"] + config["large"]
+    elif part in PARTS:
         config = PARTS[part]
         sites = [Site(lang, config["site_seed"] + i) for i in range(config["sites"])]
         brands = write_part(args.out, part, sites, config, GENERATORS, args.every, manifest, digests)
     elif part == "holdout":
+        # the lexicon keeps the first family's vocabulary as its taken set, so the holdout bytes stay frozen
         lexicon = Lexicon(HOLDOUT_LEXICON_SEED, training_vocabulary(lang))
         clashes = holdout_vocabulary_check(lang, lexicon)
         if clashes:
@@ -2964,6 +3697,11 @@ def main():
             f.write("\t".join(str(x) for x in row) + "\n")
     total = sum(row[4] for row in manifest)
     print("gen_corpus: %d files, %d bytes in %s" % (len(manifest), total, args.out))
+    if "train" in parts and "holdout" in parts:
+        leaked = family_token_check(args.out, manifest, lang)
+        if leaked:
+            sys.exit("gen_corpus: the later training families write %d tokens of the holdout part that the first "
+                     "family does not: %s" % (len(leaked), " ".join(leaked)))
     if "train" in parts:
         train = token_counts(args.out, manifest, "train")
         for part in ("eval", "holdout"):
