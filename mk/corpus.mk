@@ -9,7 +9,7 @@ CORPUS_IMAGE := $(CORPUS_DIR)/test_image.bin
 CORPUS_STATS := $(BUILD)/model/bin/mbr-stats
 CORPUS_IMAGE_TOOL := $(BUILD)/model/bin/mbr-image
 
-.PHONY: corpus-gen corpus-wordlist corpus-wordlist-update corpus-holdout corpus-holdout-update corpus-image corpus-runs \
+.PHONY: corpus-gen corpus-wordlist corpus-wordlist-update corpus-holdout corpus-holdout-update corpus-literal corpus-image corpus-runs \
 	corpus-ci corpus-clean
 
 corpus-gen: $(CORPUS_DIR)/manifest.tsv
@@ -36,6 +36,11 @@ corpus-holdout: $(CORPUS_DIR)/manifest.tsv
 
 corpus-holdout-update: $(CORPUS_DIR)/manifest.tsv
 	$(CORPUS_PYTHON) tests/cases/check_holdout.py --corpus $(CORPUS_DIR) --sums $(CORPUS_HOLDOUT_SUMS) --update
+
+# shares of the literal bytes of the small responses by kind of token, and what copies of the shared tokens could save
+corpus-literal: $(CORPUS_DIR)/manifest.tsv
+	$(CORPUS_PYTHON) tests/cases/literal_shares.py $(CORPUS_DIR) >$(CORPUS_DIR)/literal_shares.txt
+	cat $(CORPUS_DIR)/literal_shares.txt
 
 corpus-image: $(CORPUS_IMAGE)
 

@@ -93,7 +93,8 @@ def main():
     if problems:
         for problem in problems[:20]:
             print("check_holdout: %s" % problem)
-        print("check_holdout: FAIL, %d of %d holdout files do not match %s" % (len(problems), len(names), args.sums))
+        print("check_holdout: FAIL, %d differences between the %d holdout files and %s" % (
+            len(problems), len(names), args.sums))
         return 1
     if args.partial:
         print("check_holdout: PASS, %d holdout files of %d listed match" % (len(names), len(sums)))
