@@ -39,7 +39,7 @@ corpus-holdout-update: $(CORPUS_DIR)/manifest.tsv
 
 # shares of the literal bytes of the small responses by kind of token, and what copies of the shared tokens could save
 corpus-literal: $(CORPUS_DIR)/manifest.tsv
-	$(CORPUS_PYTHON) tests/cases/literal_shares.py $(CORPUS_DIR) >$(CORPUS_DIR)/literal_shares.txt
+	$(CORPUS_PYTHON) tests/cases/literal_shares.py $(CORPUS_DIR) --words $(CORPUS_WORDS) >$(CORPUS_DIR)/literal_shares.txt
 	cat $(CORPUS_DIR)/literal_shares.txt
 
 corpus-image: $(CORPUS_IMAGE)

@@ -34,17 +34,24 @@ def main():
     parser = argparse.ArgumentParser(description="Literal bytes of the small responses by kind of token.")
     parser.add_argument("corpus")
     parser.add_argument("--parts", default="eval,holdout")
+    parser.add_argument("--words", help="word list whose tokens are counted on the language words")
     args = parser.parse_args()
 
     language = set(w.lower().encode() for w in Language(LANGUAGE_SEED).words)
+    listed = set()
+    if args.words:
+        with open(args.words, "rb") as f:
+            for line in f:
+                if not line.startswith(b"#"):
+                    listed.update(t.lower() for t in TOKEN.findall(line))
     train = set()
     for path, _ in rows_of(args.corpus, "train"):
         train.update(t.lower() for t in TOKEN.findall(read(path)))
 
-    print("%-8s %10s %10s %9s %9s %9s %9s %12s" % ("part", "bytes", "literal", "language", "train", "other",
-                                                   "no token", "saved"))
+    print("%-8s %10s %10s %9s %9s %9s %9s %12s %9s" % ("part", "bytes", "literal", "language", "train", "other",
+                                                        "no token", "saved", "in list"))
     for part in args.parts.split(","):
-        total = literal = saved = 0
+        total = literal = saved = long_words = long_listed = 0
         shares = {"language": 0, "train": 0, "other": 0}
         for path, size in rows_of(args.corpus, part):
             if size >= SMALL_LIMIT:
@@ -60,10 +67,13 @@ def main():
                     # a copy of the token and one byte beside it, as if every shared token had its own entry
                     if kind != "other":
                         saved += max(0, min(len(token) + 1, MAX_WORD) - DICT_COPY_BYTES)
+                    if kind == "language" and len(token) >= 4:
+                        long_words += len(token)
+                        long_listed += len(token) if token in listed else 0
         plain = literal - sum(shares.values())
-        print("%-8s %10d %10d %8.1f%% %8.1f%% %8.1f%% %8.1f%% %12d" % (
+        print("%-8s %10d %10d %8.1f%% %8.1f%% %8.1f%% %8.1f%% %12d %8.1f%%" % (
             part, total, literal, 100.0 * shares["language"] / literal, 100.0 * shares["train"] / literal,
-            100.0 * shares["other"] / literal, 100.0 * plain / literal, saved))
+            100.0 * shares["other"] / literal, 100.0 * plain / literal, saved, 100.0 * long_listed / long_words))
     return 0
 
 
