@@ -6,7 +6,9 @@ built from the committed word list and transform table. The word list is
 built from the training part. It is measured on two parts: the evaluation
 part, written by the training part's templates for other sites, and the
 holdout part, written by templates and identifier vocabulary that the
-training part never used. The runs used Python 3.11.7 and g++ 12.
+training part never used. Since 9e247ec the training part holds three
+template families. Only the section on them uses that part, and every other
+run here was made with the first family alone. The runs used Python 3.11.7 and g++ 12.
 
 ```
 make corpus-clean
@@ -33,6 +35,213 @@ The training, evaluation, incompressible and adversarial files are byte
 for byte those of the generator before the holdout part was added (SHA-256
 of all 2,517 files compared), so the word list and every evaluation figure
 below are unchanged.
+
+## Three training families at 9e247ec
+
+The training part was widened from one template family to three, to see how
+much of the holdout gain a broader training part recovers. The first family
+is the former training part, byte for byte (SHA-256 of its 1,430 files
+compared at 9e247ec). A shop family and a news family of 14 sites and 1,008 responses
+each were added (`tests/cases/README.md`). Neither is one of the holdout's
+families, and the generator holds them to two rules. Their name lists may
+not meet the holdout's identifier lists (the check that already guarded
+the first family), and no file of theirs may hold a token of three or more
+characters that occurs in the holdout part, is no word of the language and
+is absent from the first family's files. While the families were written
+(before fe5d8fc) the first rule stopped the generator twice, on 19 and 5
+clashes (among them `Store`, `teaser` and `.news`), and the second four
+times, on 14, 3, 1 and 1 tokens (among them `iframe`, `prototype`, `legend`,
+`clear` and `unit`). Each name was replaced in the new templates. The word list
+was then rebuilt by the unchanged builder with its default settings. No
+setting was tried against the holdout part.
+
+```
+make corpus-clean
+make corpus-gen
+make corpus-wordlist
+make corpus-holdout
+make corpus-literal
+make corpus-runs
+make corpus-ci
+```
+
+All seven ran at 9e247ec with Python 3.11.7 and g++ 12.4, on a machine
+shared with other builds. `corpus-gen` took 15 s, `corpus-wordlist` 56 s,
+`corpus-literal` 2 s, `corpus-runs` 11 s and `corpus-ci` 6 s.
+`corpus-wordlist`, `corpus-holdout` and `corpus-ci` passed. `corpus-runs`
+failed on the holdout bar alone.
+
+```
+gen_corpus: 5541 files, 58573590 bytes in build/corpus
+gen_corpus: eval tokens 1241238: words of the language 29.9%, other tokens found in train 64.0% (3239 kinds), not in train 6.1%
+gen_corpus: holdout tokens 1080377: words of the language 21.7%, other tokens found in train 31.7% (263 kinds), not in train 46.6%
+build_wordlist: 2687 training responses, 10847246 bytes, 3210334 literal, 69545 prefix groups
+build_wordlist: wrote 3748 words (4:265 5:509 6:390 7:398 8:272 9:158 10:254 11:152 12:218 13:131 14:259 15:173 16:119 17:100 18:60 19:52 20:35 21:30 22:27 23:33 24:113) and 121 transforms, 16 verified
+check_holdout: PASS, all 1008 holdout files match, list digest ee55de23861b5d277765d6c853d5dd9f1a67022ce282002932d3390953f9575a
+RESULT: FAIL
+  holdout: saving at lazy 2 on responses under 4 KB is 4.03%, below 10.0%
+```
+
+The holdout share of tokens found in the training part stayed at 31.7% of
+263 kinds, as the second rule requires. The list has 3,748 words against
+3,488, and the verify list holds table entries 4, 93 and 95 in place of
+24, 88 and 92.
+
+### Frozen holdout part
+
+The holdout part was not changed. Its digest is the SHA-256 of the
+`sha256sum` lines of its 1,008 files in name order, which is also the list
+digest that `check_holdout.py` prints.
+
+| Run | Files | Bytes | SHA-256 of the file list |
+|---|---|---|---|
+| before, `make corpus-gen` at 7017f5f | 1,008 | 9,926,557 | `ee55de23861b5d277765d6c853d5dd9f1a67022ce282002932d3390953f9575a` |
+| after, `make corpus-gen` at 9e247ec | 1,008 | 9,926,557 | `ee55de23861b5d277765d6c853d5dd9f1a67022ce282002932d3390953f9575a` |
+
+The evaluation and incompressible parts are unchanged as well. The
+adversarial corpus changed in the eight files built from the word list
+(`index-probes`, `words-short-random` and the six `words-verified` and
+`words-unverified` files).
+
+`tests/cases/holdout.sha256` was written from the 7017f5f corpus by `make
+corpus-holdout-update` (with the script of bbf8ced). The check was seen to
+fail three times on bad input at 9e247ec:
+
+```
+check_holdout: holdout/0005.html differs: dccd72c793324913e1d227e223046f3e489f92580aeeabc252faeafedb142cab, listed 56f8508b113b54d025db122f374725cac28b50ad0e3297786f056a46b208ea17
+check_holdout: FAIL, 1 differences between the 202 holdout files and tests/cases/holdout.sha256
+
+check_holdout: holdout/0345.json differs: 57fc82131b79998160aef92032b956ed5f79bf995089e410e1c32db08de2181e, listed 68b424c2d7ec06211221795803c4b075071ad69deea6b4b52fe8fd2145bbc0de
+check_holdout: FAIL, 1 differences between the 1008 holdout files and tests/cases/holdout.sha256
+
+check_holdout: holdout/0007.json is listed but absent
+check_holdout: FAIL, 1 differences between the 1007 holdout files and tests/cases/holdout.sha256
+```
+
+The first comes from `corpus-ci`, which alters one byte of a copy of its
+subset on every run and fails unless the check fails. The other two were
+run by hand on a copy of the full holdout part with a byte appended to
+`0345.json`, and then with `0007.json` left out of the manifest. Both
+generator rules were also seen to stop the generator at 9e247ec in local
+edits that were not committed (`<iframe` in the oEmbed reply, `Store` in
+the shop nouns).
+
+### Dictionary gain before and after
+
+Both columns come from `make corpus-runs`, before at 7017f5f and after at
+9e247ec, on the same evaluation and holdout files.
+
+| Responses under 4 KB | Eval, lazy 2 | Eval, lazy 1 | Holdout, lazy 2 | Holdout, lazy 1 |
+|---|---|---|---|---|
+| one family (7017f5f) | 14.55% | 14.41% | 3.98% (miss) | 3.98% |
+| three families (9e247ec) | 13.19% | 13.08% | 4.03% (miss) | 4.02% |
+
+| Lazy 2, saving | Eval before | Eval after | Holdout before | Holdout after |
+|---|---|---|---|---|
+| HTML under 4 KB | 13.21% | 12.83% | 5.22% | 5.46% |
+| JavaScript under 4 KB | 17.71% | 15.54% | 3.88% | 3.74% |
+| CSS under 4 KB | 22.02% | 17.80% | 5.17% | 5.02% |
+| JSON under 4 KB | 10.58% | 9.98% | 2.32% | 2.43% |
+| 4 KB to 64 KB | 9.14% | 8.55% | 3.38% | 3.29% |
+| 64 KB and more | 5.58% | 5.16% | 2.07% | 2.05% |
+| all | 9.12% | 8.47% | 3.22% | 3.15% |
+
+Command bytes under 4 KB at depth 2 were 592,182 against 682,145 on the
+evaluation part and 646,106 against 673,212 on the holdout part. The
+holdout responses without gain fell from 33 to 19, and the median saving
+per holdout response stayed at 3.7% (1.2 to 7.0 from the 10th to the 90th
+percentile). The evaluation median fell from 15.6% to 13.9%. The lazy check
+passes in all four columns (depth 2 below depth 1 by 0.04% and 0.01% with
+the dictionary on). The `corpus-ci` subset gives 13.13% and 4.02%, and its
+40-word image 1.36% and 0.38%, so the negative check still misses on both
+parts.
+
+The evaluation part keeps the bar with 3.19 points to spare, having lost
+1.36 points, most of them on style sheets and scripts. The likely cause is
+that first-family names gave up contested index entries to the names of the
+other families, which was not traced word by word. The holdout part gained
+0.05 points under 4 KB and lost 0.07 points over all sizes. It remains the
+listed miss of `corpus-runs`.
+
+### Verify requests and expansion bound
+
+| Part, lazy 1 | Requests per position, before | After | False passes, before | After |
+|---|---|---|---|---|
+| eval under 4 KB | 0.341 | 0.359 | 0.194 | 0.216 |
+| holdout under 4 KB | 0.281 | 0.299 | 0.210 | 0.230 |
+
+The fuller index (3,748 of 4,096 entries) raises false passes by about a
+tenth. No job failed the bound or the decode on any corpus at either depth,
+and the worst ratios are unchanged (0.9888, 0.9927, 1.0000 and 0.9987). The
+loosened copy rule still fails on the same 30 of 92 adversarial runs, worst
+1.1505 (`index-probes`) against 1.1517.
+
+### Engine rate with the new image
+
+`make engine-rate` ran at 9e247ec (12 min) and missed its bound of 1.25
+cycles per byte on style sheets and JSON, as before. Its two programs were
+then run by hand on the same corpus with the image of the 7017f5f list
+(`build/model/bin/mbr-image build` from that commit's word list and table),
+so both rows come from the same binaries.
+
+| Image, lazy 1 | Evaluation mix | Markup | Scripts | Style sheets | JSON | Verify stall, mix |
+|---|---|---|---|---|---|---|
+| 7017f5f list | 1.240 | 1.210 | 1.214 | 1.287 | 1.270 | 0.030 |
+| 9e247ec list | 1.244 | 1.215 | 1.217 | 1.294 | 1.274 | 0.034 |
+
+Depth 2 gives the same figures to the third decimal, apart from style
+sheets with the old list (1.288). The extra false passes cost 0.004 cycles
+per byte on the mix, all of it in the verify stall, and every frame
+matched the model (513 jobs at each depth).
+
+### What limits the holdout figure
+
+`make corpus-literal` takes the literal bytes that the builder's parse
+leaves with the dictionary off in the responses under 4 KB and splits them
+by token (runs of a letter and then letters or digits, folded to lower
+case). The `saved` column sums, for every language or training token, its
+length plus one byte beside it, less the 3 bytes of a dictionary copy, as
+if every such token had an index entry of its own. The last column is the
+share of the literal bytes of language words of four or more letters whose
+word is a token of the committed list.
+
+```
+part          bytes    literal  language     train     other  no token        saved   in list
+eval        1025789     450645     26.9%     28.3%     14.6%     30.3%       141068     32.6%
+holdout     1026624     448940     15.9%     11.8%     40.4%     31.9%        64931     35.2%
+```
+
+With the 7017f5f list the last column reads 30.5% and 33.6%, and the other
+columns do not depend on the list. The holdout part needs 67,321 fewer
+command bytes to meet the bar. Copies of every shared token would save
+64,931, and the list realizes 27,106 of them (42%), against 89,963 of
+141,068 (64%) on the evaluation part. The holdout figure is limited by
+these facts:
+
+* 40.4% of its literal bytes are tokens that no training file holds (the
+  lexicon's topic words and names, identifiers, hashes). The rules of this
+  attempt keep every training family away from them, so no list built
+  this way can copy them.
+* Its shared tokens are a smaller share than on the evaluation part (27.7%
+  against 55.2%), and even an entry for each of them would leave the bar
+  out of reach unless markup and punctuation bytes gave the rest.
+* Language words are most of what it shares. They are many and rare in the
+  literal bytes, and the list holds only a third of them by bytes, because
+  site vocabulary of every family takes the contested index entries.
+
+The estimate is not a bound. A word can cover punctuation and markup bytes
+as well, which the `saved` column leaves out, and an index of 4,096 entries
+with two check bits can never give every token an entry of its own.
+
+### Not run
+
+No word list was built from or tuned on the holdout part, and no builder
+setting other than the default was tried, so whether another builder
+could recover more of the shared language was not measured. Families that
+share the holdout's platform vocabulary (for example `iframe` or
+`prototype`) were excluded by the rule and not measured. `tb-long`,
+the gate-level smoke test and the release flow were not run, and the RTL
+saw the new image only in `engine-rate`.
 
 ## Release 1.1 decision rule at cf75886
 
@@ -367,8 +576,8 @@ also gained 0.11 points.
 The figures hold only for this generated corpus. No real web traffic was
 measured, and the language is made of pseudo-words. The holdout part is one
 further set of templates from the same generator, so it bounds the gain on
-unfamiliar sites from one side only. No word list was built from a broader
-training part to see how much of the holdout gain it recovers.
+unfamiliar sites from one side only. A word list built from a broader
+training part was measured later, at 9e247ec (above).
 
 `corpus-ci` checks the bar on every fifth response of both parts (14.50% on
 the evaluation sample, 3.97% on the holdout sample) but runs with
