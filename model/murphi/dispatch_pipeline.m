@@ -2,12 +2,16 @@ const
   ENGINES : 2;
   JOBS : 4;
   FRAMES : 3;
+  RELOAD : 0;
+  DRAIN_WAIT : 3;
+  IDLE_LAG : 3;
 
   -- each is 0 in the proposed pipeline, 1 loosens one rule
   EARLY_OUTPUT : 0;
   NO_BUBBLE : 0;
-  IDLE_INPUT_ONLY : 0;
   IDLE_COPY_ONLY : 0;
+  OLD_IDLE : 0;
+  NO_GRANT_TERM : 0;
 
 type
   engine_t : 0..ENGINES-1;
@@ -18,6 +22,7 @@ type
   count_t : 0..FRAMES;
   op_t : enum { OP_NONE, OP_BIND, OP_FRAME };
   phase_t : enum { E_IDLE, E_RUNNING, E_CLOSING };
+  reload_t : enum { L_NONE, L_DRAIN, L_INSTALL, L_DONE };
 
   -- the entry RAM holds no valid bit, the held registers do; tag JOBS marks an unwritten entry
   entry_t : record
@@ -69,6 +74,13 @@ var
   read_stage : stage_t;
   write_stage : stage_t;
   next_job : 0..JOBS;
+  job_dict_off : array [engine_t] of boolean;
+  old_jobs_idle : boolean;
+
+  -- installer
+  dict_valid : boolean;
+  reload : reload_t;
+  drain_wait : 0..DRAIN_WAIT;
 
   -- engines
   engine : array [engine_t] of engine_rec_t;
@@ -78,6 +90,9 @@ var
   next_seq : array [job_t] of seq_t;
   last_read : array [job_t] of boolean;
   copied : array [job_t] of boolean;
+  dict_on : array [job_t] of boolean;
+  dict_held : array [engine_t] of boolean;
+  released : 0..IDLE_LAG;
 
 procedure clear_stage(var s : stage_t);
 begin
@@ -104,9 +119,21 @@ end;
 
 function bound_idle() : boolean;
 begin
-  return forall e : engine_t do
-           (IDLE_INPUT_ONLY = 1 | (!held[e][0] & !held[e][1])) & !input_busy[e]
-         endforall;
+  return forall e : engine_t do !held[e][0] & !held[e][1] & !input_busy[e] endforall;
+end;
+
+-- the engine reads the store and index from job_start until it has written the end command
+function reads_dictionary(e : engine_t) : boolean;
+begin
+  if job_start[e] then
+    if dict_on[start_job[e]] then
+      return true;
+    end;
+  end;
+  if engine[e].phase != E_IDLE then
+    return dict_on[engine[e].input_job];
+  end;
+  return false;
 end;
 
 -- the engine's frame at the head of its queue, offered to the framers
@@ -143,6 +170,8 @@ begin
     idle_seen[e] := false;
     job_start[e] := false;
     undefine start_job[e];
+    job_dict_off[e] := false;
+    dict_held[e] := false;
     undefine engine[e];
     engine[e].phase := E_IDLE;
     engine[e].held_jobs := 0;
@@ -155,11 +184,17 @@ begin
   clear_stage(read_stage);
   clear_stage(write_stage);
   next_job := 0;
+  old_jobs_idle := false;
+  dict_valid := true;
+  reload := L_NONE;
+  drain_wait := 0;
+  released := IDLE_LAG;
   for j : job_t do
     bound[j] := false;
     next_seq[j] := 0;
     last_read[j] := false;
     copied[j] := false;
+    undefine dict_on[j];
   endfor;
 end;
 
@@ -215,16 +250,39 @@ ruleset e : engine_t do
 end;
 
 -- one clock edge: write stage, read stage, one grant (0 none, 1 a bind, 2 + e a frame of engine e)
+-- and one installer marker (0 none, 1 the start of a reload, 2 the accept)
 
-ruleset grant : 0..ENGINES+1 do
+ruleset grant : 0..ENGINES+1; marker : 0..2 do
   rule "clock"
-    grant = 0
-    | (grant = 1 & next_job < JOBS & choice_valid & (NO_BUBBLE = 1 | !bound_before))
-    | (grant >= 2 & offered(grant - 2) & output_held(grant - 2))
+    (grant = 0
+     | (grant = 1 & next_job < JOBS & choice_valid & (NO_BUBBLE = 1 | !bound_before))
+     | (grant >= 2 & offered(grant - 2) & output_held(grant - 2)))
+    & (marker = 0
+       | (marker = 1 & RELOAD = 1 & reload = L_NONE)
+       | (marker = 2 & reload = L_INSTALL))
   ==>
   var next : stage_t; idle : array [engine_t] of boolean; e : engine_t; s : slot_t;
-      next_valid : boolean; next_choice : engine_t;
+      next_valid : boolean; next_choice : engine_t; granted_on : boolean; any_held : boolean;
   begin
+    -- installer, on old_jobs_idle from before this edge
+    if reload = L_DRAIN then
+      if drain_wait > 0 then
+        drain_wait := drain_wait - 1;
+      elsif old_jobs_idle then
+        reload := L_INSTALL;
+      end;
+    end;
+
+    -- old_jobs_idle from the input owners, job_dict_off and the grant before this edge
+    granted_on := grant = 1 & dict_valid;
+    if RELOAD = 0 then
+    elsif OLD_IDLE = 1 then
+      old_jobs_idle := bound_idle() & grant != 1;
+    else
+      old_jobs_idle := (forall f : engine_t do !input_busy[f] | job_dict_off[f] endforall)
+                       & (NO_GRANT_TERM = 1 | !granted_on);
+    end;
+
     -- job_idle as the engine drives it before this edge, and the dispatcher's copy of the edge before
     for f : engine_t do
       idle[f] := idle_seen[f];
@@ -308,7 +366,12 @@ ruleset grant : 0..ENGINES+1 do
       held[e][s] := true;
       slot_job[e][s] := next_job;
       input_busy[e] := true;
+      job_dict_off[e] := !dict_valid;
       bound[next_job] := true;
+      dict_on[next_job] := dict_valid;
+      if dict_valid & RELOAD = 1 then
+        dict_held[e] := true;
+      end;
       read_stage.op := OP_BIND;
       read_stage.engine := e;
       read_stage.slot := s;
@@ -340,6 +403,30 @@ ruleset grant : 0..ENGINES+1 do
     else
       undefine choice;
     end;
+
+    -- reference: a job with the dictionary on has left once its engine shows job_idle after it
+    for f : engine_t do
+      if dict_held[f] & !job_start[f] & engine[f].phase = E_IDLE & job_idle(f) then
+        dict_held[f] := false;
+      end;
+    endfor;
+    any_held := exists f : engine_t do dict_held[f] endexists;
+    if RELOAD = 0 then
+    elsif any_held then
+      released := 0;
+    elsif released < IDLE_LAG then
+      released := released + 1;
+    end;
+
+    -- markers, taken at this edge
+    if marker = 1 then
+      dict_valid := false;
+      reload := L_DRAIN;
+      drain_wait := DRAIN_WAIT;
+    elsif marker = 2 then
+      dict_valid := true;
+      reload := L_DONE;
+    end;
   end;
 end;
 
@@ -350,10 +437,16 @@ rule "quiescent"
 begin
 end;
 
-invariant "bound_idle while a job is open"
-  bound_idle() ->
-    forall f : engine_t do !job_start[f] & engine[f].phase = E_IDLE endforall
-    & forall j : job_t do bound[j] -> last_read[j] endforall;
+invariant "install while a job bound with the dictionary on is open"
+  reload = L_INSTALL -> forall f : engine_t do !reads_dictionary(f) endforall;
+
+invariant "drain held by a job bound with the dictionary off"
+  (reload = L_DRAIN & drain_wait = 0 & released = IDLE_LAG) -> old_jobs_idle;
+
+invariant "job_dict_off changed inside a job"
+  forall f : engine_t do
+    engine[f].phase != E_IDLE -> job_dict_off[f] = !dict_on[engine[f].input_job]
+  endforall;
 
 invariant "a job with frames to come holds no entry"
   forall j : job_t do
@@ -363,3 +456,6 @@ invariant "a job with frames to come holds no entry"
 
 liveness "every job sends its last frame"
   forall j : job_t do copied[j] endforall;
+
+liveness "reload drain ends"
+  reload != L_DRAIN;

@@ -13,6 +13,8 @@ const
   CLOCK_LOSSES : 0;
   ENGINE_RESETS : 0;
   RELOADS : 0;
+  DEADLINES : 0;
+  STALLS : 0;
   MAXOFF : 15;
   MAXGEN : 7;
   QCAP : 7;
@@ -26,20 +28,27 @@ const
   RESTART_AT_CONSUMED : 0;
   RESET_WAITS_FOR_CLOCK : 0;
   RELOAD_IGNORES_ENDING : 0;
+  OLD_INSTALL_RULE : 0;
+  DEADLINE_INSTALLS : 0;
+  LIVE_DICT_FLAG : 0;
+  DRAIN_BY_READER_FLAG : 0;
+  CUT_WITHOUT_END : 0;
   HOST_SENDS_AFTER_END : 0;
 
 type
   lane_t : 0..LANES-1;
   engine_t : scalarset(ENGINES);
-  slot_t : 0..JOBS-1;
-  job_t : 0..LANES*JOBS-1;
+  -- slot jobs_on(l) of a lane is the job that its host sends again after a reload deadline
+  slot_t : 0..JOBS;
+  job_t : 0..LANES*(JOBS+1)-1;
   offset_t : 0..MAXOFF;
   limit_t : 0..MAXOFF+BUF;
   gen_t : 0..MAXGEN;
   byte_t : 0..FRAMES*DATA;
   seq_t : 0..FRAMES+1;
+  image_t : 0..ENGINE_RESETS+RELOADS;
 
-  status_t : enum { S_COMPLETE, S_GAP, S_LANE_RESET, S_TIMEOUT, S_CLOCK_LOST };
+  status_t : enum { S_COMPLETE, S_GAP, S_LANE_RESET, S_TIMEOUT, S_CLOCK_LOST, S_RELOAD };
 
   frame_t : record
     reset : boolean;
@@ -79,7 +88,7 @@ type
   end;
 
   host_job_t : record
-    state : enum { J_UNSENT, J_SENDING, J_SENT, J_ENDED, J_FAILED };
+    state : enum { J_SPARE, J_UNSENT, J_SENDING, J_SENT, J_ENDED, J_FAILED };
     frames : 1..FRAMES;
     sent : 0..FRAMES;
     first : offset_t;
@@ -93,8 +102,9 @@ type
     limit : limit_t;
     committed : offset_t;
     next : offset_t;
-    current : 0..JOBS;
+    current : 0..JOBS+1;
     resetting : boolean;
+    stopped : boolean;
     jobs : array [slot_t] of host_job_t;
   end;
 
@@ -112,6 +122,7 @@ type
     engine : engine_t;
     phase : phase_t;
     cut : boolean;
+    dict_flag : boolean;
   end;
 
   engine_state_t : enum { E_IDLE, E_READ, E_END };
@@ -122,9 +133,13 @@ type
     next : byte_t;
     seq : seq_t;
     status : status_t;
+    dict_on : boolean;
+    image : image_t;
+    in_load : boolean;
   end;
 
-  eng_phase_t : enum { G_RUN, G_RESET, G_LOADING, G_HOLD };
+  -- G_LOADING is the load after an engine reset, G_DRAIN and G_INSTALL the two parts of a reload
+  eng_phase_t : enum { G_RUN, G_RESET, G_LOADING, G_DRAIN, G_INSTALL };
 
 var
   host : array [lane_t] of host_lane_t;
@@ -141,25 +156,36 @@ var
   engine_resets : 0..ENGINE_RESETS;
   reloads : 0..RELOADS;
   bound : array [job_t] of boolean;
+  dict_valid : boolean;
+  image : image_t;
+  drain_cut : boolean;
+  deadlines : 0..DEADLINES;
+  stalls : 0..STALLS;
 
 function job_of(l : lane_t; s : slot_t) : job_t;
 begin
-  return l * JOBS + s;
+  return l * (JOBS+1) + s;
 end;
 
 function slot_of(j : job_t) : slot_t;
 begin
-  return j % JOBS;
+  return j % (JOBS+1);
 end;
 
 function lane_of(j : job_t) : lane_t;
 begin
-  return j / JOBS;
+  return j / (JOBS+1);
 end;
 
 function jobs_on(l : lane_t) : 0..JOBS;
 begin
   return l = 0 ? JOBS : LANE1_JOBS;
+end;
+
+function settled(l : lane_t; s : slot_t) : boolean;
+begin
+  return s > jobs_on(l) | host[l].jobs[s].state = J_SPARE
+       | host[l].jobs[s].state = J_ENDED | host[l].jobs[s].state = J_FAILED;
 end;
 
 function in_flight(l : lane_t; s : slot_t) : boolean;
@@ -240,7 +266,7 @@ begin
         end;
       end;
     elsif item.kind = I_FRAME then
-      if item.first then
+      if item.first & !item.opened then
         return false;
       end;
     end;
@@ -301,6 +327,52 @@ begin
   undefine engine[e].next;
   undefine engine[e].seq;
   undefine engine[e].status;
+  undefine engine[e].dict_on;
+  undefine engine[e].image;
+  undefine engine[e].in_load;
+end;
+
+-- the dictionary as the engine sees it, held from the bind unless the flag is taken live
+function engine_dict_on(e : engine_t) : boolean;
+begin
+  if LIVE_DICT_FLAG = 1 then
+    return engine[e].dict_on | dict_valid;
+  end;
+  return engine[e].dict_on;
+end;
+
+function holds_dictionary(e : engine_t) : boolean;
+begin
+  if engine[e].state = E_IDLE then
+    return false;
+  end;
+  return engine_dict_on(e);
+end;
+
+-- every read of the store and index by a job with the dictionary on
+procedure dictionary_read(e : engine_t);
+begin
+  if engine_dict_on(e) then
+    assert !engine[e].in_load "job bound during the load runs with the dictionary on";
+    assert (eng_phase = G_RUN | eng_phase = G_DRAIN) & engine[e].image = image
+      "job sees a second dictionary";
+  end;
+end;
+
+-- the installer's condition to end the drain
+function drain_done() : boolean;
+begin
+  if OLD_INSTALL_RULE = 1 then
+    return forall e : engine_t do engine[e].state = E_IDLE endforall;
+  end;
+  if DRAIN_BY_READER_FLAG = 1 then
+    if exists l : lane_t do lane[l].dict_flag endexists then
+      return false;
+    end;
+  end;
+  return forall e : engine_t do
+           !holds_dictionary(e) | (RELOAD_IGNORES_ENDING = 1 & engine[e].state = E_END)
+         endforall;
 end;
 
 procedure reader_idle(l : lane_t; r : reader_t);
@@ -335,8 +407,17 @@ end;
 procedure install();
 begin
   for e : engine_t do
-    assert engine[e].state = E_IDLE "dictionary changed inside a job";
+    assert !holds_dictionary(e) "dictionary changed inside a job";
   end;
+  drain_cut := false;
+end;
+
+procedure cut_job(l : lane_t);
+begin
+  if CUT_WITHOUT_END = 0 then
+    end_job(l, S_RELOAD);
+  end;
+  reader_idle(l, R_DISCARD);
 end;
 
 -- host side of a lane report
@@ -403,6 +484,10 @@ begin
       if host[l].current = s & HOST_SENDS_AFTER_END = 0 then
         host[l].current := s + 1;
       end;
+      if o.status = S_RELOAD then
+        assert host[l].jobs[jobs_on(l)].state = J_SPARE "second job sent again on one lane";
+        host[l].jobs[jobs_on(l)].state := J_UNSENT;
+      end;
     end;
   end;
 end;
@@ -417,8 +502,9 @@ begin
     host[l].next := 0;
     host[l].current := 0;
     host[l].resetting := false;
+    host[l].stopped := false;
     for s : slot_t do
-      host[l].jobs[s].state := J_UNSENT;
+      host[l].jobs[s].state := s < jobs_on(l) ? J_UNSENT : J_SPARE;
     end;
   end;
   undefine link;
@@ -436,6 +522,9 @@ begin
     lane[l].reader := R_IDLE;
     lane[l].phase := P_RUN;
     lane[l].cut := false;
+    if DRAIN_BY_READER_FLAG = 1 then
+      lane[l].dict_flag := false;
+    end;
   end;
   for e : engine_t do
     engine_idle(e);
@@ -448,12 +537,20 @@ begin
   for j : job_t do
     bound[j] := false;
   end;
+  dict_valid := true;
+  image := 0;
+  drain_cut := false;
+  deadlines := 0;
+  stalls := 0;
 end;
 
 -- host sends
 ruleset l : lane_t; frames : 1..FRAMES; n : 1..DATA do
   rule "host sends a frame"
-    !host[l].resetting & host[l].current < jobs_on(l) & link_count < LINK
+    !host[l].resetting & !host[l].stopped & link_count < LINK
+    & (host[l].current < jobs_on(l)
+       | (host[l].current = jobs_on(l)
+          & (host[l].jobs[jobs_on(l)].state = J_UNSENT | host[l].jobs[jobs_on(l)].state = J_SENDING)))
     & host[l].next + n < host[l].limit
     & (host[l].jobs[host[l].current].state = J_UNSENT
        | frames = host[l].jobs[host[l].current].frames)
@@ -499,7 +596,7 @@ end;
 -- neither fires while a frame of the lane is still in flight
 ruleset l : lane_t do
   rule "host resets a lagging lane"
-    host[l].committed < host[l].next & !link_has_lane(l) & link_count < LINK
+    host[l].committed < host[l].next & !host[l].stopped & !link_has_lane(l) & link_count < LINK
     & !report_changed(l)
   ==>
   var f : frame_t;
@@ -510,6 +607,17 @@ ruleset l : lane_t do
     link[link_count] := f;
     link_count := link_count + 1;
     host[l].resetting := true;
+  end;
+end;
+
+-- with JOB_TIMEOUT at 0 nothing ends a job whose host stops in the middle of it
+ruleset l : lane_t do
+  rule "host stops sending for good"
+    stalls < STALLS & host[l].current < jobs_on(l) & host[l].jobs[host[l].current].state = J_SENDING
+  ==>
+  begin
+    stalls := stalls + 1;
+    host[l].stopped := true;
   end;
 end;
 
@@ -638,6 +746,7 @@ ruleset l : lane_t do
           assert item.opened | !item.first "job start inside an open job";
           assert item.job = engine[e].job "byte of another job";
           assert item.base = engine[e].next "byte out of order";
+          dictionary_read(e);
           engine[e].next := engine[e].next + item.n;
           if item.last then
             end_job(l, S_COMPLETE);
@@ -687,8 +796,8 @@ end;
 
 ruleset l : lane_t; e : engine_t do
   rule "dispatcher binds a job"
-    lane[l].count > 0 & lane[l].reader != R_BOUND & eng_phase = G_RUN
-    & lane[l].queue[0].kind = I_FRAME & lane[l].queue[0].first
+    lane[l].count > 0 & lane[l].reader != R_BOUND & eng_phase != G_RESET
+    & lane[l].queue[0].kind = I_FRAME & lane[l].queue[0].first & !lane[l].queue[0].opened
     & engine[e].state = E_IDLE
   ==>
   var j : job_t;
@@ -701,6 +810,14 @@ ruleset l : lane_t; e : engine_t do
     engine[e].lane := l;
     engine[e].next := 0;
     engine[e].seq := 0;
+    engine[e].dict_on := dict_valid;
+    engine[e].in_load := eng_phase != G_RUN;
+    if dict_valid then
+      engine[e].image := image;
+    end;
+    if DRAIN_BY_READER_FLAG = 1 then
+      lane[l].dict_flag := dict_valid;
+    end;
     lane[l].reader := R_BOUND;
     lane[l].engine := e;
     lane[l].consumed := lane[l].consumed + 1;
@@ -717,6 +834,14 @@ ruleset l : lane_t do
     end_job(l, S_TIMEOUT);
     reader_idle(l, R_DISCARD);
   end;
+
+  -- the deadline cuts a job that still takes entries, as the job timeout does
+  rule "lane reader ends a job at the drain deadline"
+    drain_cut & lane[l].reader = R_BOUND & engine_dict_on(lane[l].engine)
+  ==>
+  begin
+    cut_job(l);
+  end;
 end;
 
 ruleset e : engine_t do
@@ -725,6 +850,7 @@ ruleset e : engine_t do
   ==>
   var o : out_t;
   begin
+    dictionary_read(e);
     undefine o;
     o.kind := O_END;
     o.job := engine[e].job;
@@ -808,7 +934,12 @@ begin
     reader_idle(l, R_IDLE);
     lane[l].phase := P_DRAINED;
     lane[l].cut := false;
+    if DRAIN_BY_READER_FLAG = 1 then
+      lane[l].dict_flag := false;
+    end;
   end;
+  dict_valid := false;
+  drain_cut := false;
 end;
 
 rule "engine reset ends"
@@ -823,30 +954,66 @@ rule "loader installs an image"
 ==>
 begin
   install();
+  image := image + 1;
+  dict_valid := true;
   eng_phase := G_RUN;
 end;
 
+-- the start marker reaches the engine domain, binding goes on with the dictionary off
 rule "reload request"
   eng_phase = G_RUN & reloads < RELOADS
 ==>
 begin
   reloads := reloads + 1;
-  eng_phase := G_HOLD;
+  dict_valid := false;
+  eng_phase := G_DRAIN;
+end;
+
+rule "drain deadline"
+  eng_phase = G_DRAIN & !drain_cut & deadlines < DEADLINES
+==>
+begin
+  deadlines := deadlines + 1;
+  drain_cut := true;
+  if DEADLINE_INSTALLS = 1 then
+    for l : lane_t do
+      if lane[l].reader = R_BOUND then
+        if engine_dict_on(lane[l].engine) then
+          cut_job(l);
+        end;
+      end;
+    end;
+    install();
+    eng_phase := G_INSTALL;
+  end;
 end;
 
 rule "reload installs the image"
-  eng_phase = G_HOLD
-  & forall e : engine_t do engine[e].state = E_IDLE | (RELOAD_IGNORES_ENDING = 1 & engine[e].state = E_END) endforall
+  eng_phase = G_DRAIN & drain_done()
 ==>
 begin
   install();
+  eng_phase := G_INSTALL;
+end;
+
+rule "loader accepts the image"
+  eng_phase = G_INSTALL
+==>
+begin
+  image := image + 1;
+  dict_valid := true;
+  eng_phase := G_RUN;
+end;
+
+rule "loader ends with the dictionary off"
+  eng_phase = G_INSTALL
+==>
+begin
   eng_phase := G_RUN;
 end;
 
 rule "quiescent"
-  clock = C_DEAD | forall l : lane_t do forall s : slot_t do
-    s >= jobs_on(l) | host[l].jobs[s].state = J_ENDED | host[l].jobs[s].state = J_FAILED
-  endforall endforall
+  clock = C_DEAD | forall l : lane_t do host[l].stopped | forall s : slot_t do settled(l, s) endforall endforall
 ==>
 begin
 end;
@@ -874,7 +1041,14 @@ invariant "queued entries in offset order"
 
 liveness "every sent job ends or is reported"
   clock = C_DEAD
-  | forall l : lane_t do forall s : slot_t do !in_flight(l, s) endforall endforall;
+  | forall l : lane_t do host[l].stopped | forall s : slot_t do !in_flight(l, s) endforall endforall;
+
+invariant "drain held by a job bound with the dictionary off"
+  (eng_phase = G_DRAIN & forall e : engine_t do !holds_dictionary(e) endforall)
+  -> drain_done();
 
 liveness "engine domain leaves reset"
   eng_phase != G_RESET;
+
+liveness "reload drain ends"
+  eng_phase != G_DRAIN;

@@ -560,6 +560,29 @@ void Bench::directed_reloads() {
     accept_next_ = true;
     if (!run_until("the end of the load", 10000, [this] { return reload_state_ == kNoReload; })) return;
   }
+
+  // with no deadline, a job with the dictionary on whose host stops after its first frame holds the
+  // drain until the job timeout ends it
+  drain_timeout_ = 0;
+  size_t second_frame = lanes_[5].script.size() + 12;
+  int stalled = script_trickle(5, 2, 3, kTimeoutPause);
+  lanes_[5].script[second_frame].wait_bound = stalled;
+  jobs_[size_t(stalled)].fate = kTimeout;
+  jobs_[size_t(stalled)].status = 0x03;
+  jobs_[size_t(stalled)].consumed = 3;
+  if (!run_until("the stalled job's bind", 50000, [&] { return jobs_[size_t(stalled)].bound; })) return;
+  start_marker(false);
+  uint64_t marker = g_cycle;
+  if (!run_until("the stalled job's timeout and the install", 400000,
+                 [&] { return jobs_[size_t(stalled)].ended && reload_state_ != kDraining; }))
+    return;
+  const Job& stopped = jobs_[size_t(stalled)];
+  printf("no drain deadline: stalled job ended with status %02X after %llu cycles, install %llu cycles after "
+         "the marker\n", stopped.status, (unsigned long long)(stopped.end_taken - marker),
+         (unsigned long long)(drain_end_ - marker));
+  if (drain_end_ <= stopped.end_taken) fail("directed reload: install began before the stalled job timed out");
+  accept_next_ = true;
+  if (!run_until("the end of the load", 10000, [this] { return reload_state_ == kNoReload; })) return;
   run_until("the end of every directed job", kStallLimit, [this] { return settled(); });
   random_reloads_ = true;
 }
