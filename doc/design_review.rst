@@ -682,8 +682,10 @@ yet.
        a job bound with the dictionary on, and high within 4 cycles of the
        last one's end). ``tb_reload_deadline_resend`` in ``make tb-long``
        (the cut job sent again and bound to the same engine, the install
-       beginning while it runs) and a ``make model`` reload configuration
-       with binding during the drain and two jobs per engine, to be written
+       beginning while it runs), and ``make model`` with binding during the
+       drain, the deadline and the job sent again (``job_protocol_reload``)
+       and two jobs per engine (``dispatch_pipeline_reload``), whose run
+       ``dispatch_pipeline_bound_idle`` shows this case
    * - 58
      - :doc:`handoff` and the loader steps of :doc:`control` still give the
        release 1.1 map, and the specification sends the reader there for

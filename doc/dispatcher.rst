@@ -730,16 +730,19 @@ load with ``dict_valid`` high in seven of ten. An engine reset in mid-traffic is
 every lane in the first cycle after it. A third phase offers every token as
 soon as the one before is taken, with three jobs per lane of 200 to 600
 bytes in frames of 20 to 200 entries, all complete, while the stand-ins
-hold ``in_ready`` low at random. Two directed reloads follow. Each
-trickles a job with the dictionary on through one lane, a frame of three
-bytes every 12 µs, starts the load once the job is bound and offers three
+hold ``in_ready`` low at random. Three directed reloads follow. The first
+two trickle a job with the dictionary on through one lane, a frame of three
+bytes every 12 µs, start the load once the job is bound and offer three
 jobs on each lane of the other ports. The first has a deadline of 40 µs, and
 the trickled job must end with status 0x05, no sooner than 40 µs after the
 marker, with ``stat_reload_ends`` one higher. The second has
 ``DRAIN_TIMEOUT`` 0, and the trickled job must complete, more than 60 µs
 after the marker. In both the install must begin after the trickled job's
 end, and with more than one engine some job of another port must be bound
-and end with the dictionary off before it. Once every transmit queue has drained,
+and end with the dictionary off before it. The third has ``DRAIN_TIMEOUT``
+0 and a job with the dictionary on whose second frame comes 45 µs after its
+first, so its job timeout ends it with status 0x03 after 32 to 34 µs, and
+the install must begin after that end. Once every transmit queue has drained,
 each lane is offered a reset token and then a cut token. Like the port, the
 lane sources offer no reset, cut or skip token in the cycle after an entry
 with ``tok_eof`` low. The testbench checks:
@@ -1230,8 +1233,8 @@ Known issues
   cycle after ``header_valid``.
 * The token streams from the ports reach ``tok_ready`` through up to four
   LUTs at the dispatcher's end (Broadcasts).
-* The job-table model of :doc:`protocol_model` still has ``bound_idle``
-  and a reload that stops binding. ``old_jobs_idle`` counts the input owners
-  alone, the rule that its run ``dispatch_pipeline_idle_input_only``
-  loosens, which is enough here because the dictionary is read only before
-  ``job_idle`` rises. The model has not been rerun on the new rule.
+* An engine that holds the frames of two ended jobs keeps ``job_idle``
+  low, so a drain also waits until the older job's last frame is taken,
+  although the frames read no dictionary. The wait is bounded by the
+  output of one job, and the job-table model of :doc:`protocol_model`
+  includes it.

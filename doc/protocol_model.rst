@@ -26,6 +26,19 @@ engines and a two-frame transmit FIFO. The transmit MAC stamps the current
 reports into each frame as it is sent, and sends a credit-only frame when
 its FIFO is empty and a report has changed.
 
+Binding goes on through a reload. Each engine keeps, with its job, whether
+the job was bound with the dictionary on and which image was installed at
+the bind. The reload request stands for the start marker: from then on
+every job is bound with the dictionary off, and the installer starts once
+no engine holds a job bound with the dictionary on. The load then ends with
+the image accepted, which installs the next image and turns the dictionary
+on for later binds, or with the dictionary off. After the drain deadline
+each lane reader whose bound job has the dictionary on ends it with status
+0x05 and discards the rest of the job, as after a job timeout. A host that
+receives status 0x05 sends the job again as a new job after its others. Each
+lane has one spare job for this, which is enough because the deadline comes
+once per run.
+
 The events below are nondeterministic and happen whenever their condition
 holds.
 
@@ -46,8 +59,14 @@ holds.
      - once per run
    * - Engine reset, followed by loading
      - once per run
-   * - Reload (stop binding, install when no engine holds a job, resume)
-     - once per run
+   * - Reload request (start marker)
+     - once per run, while no load runs
+   * - Install, then accept or dictionary off
+     - no engine holds a job bound with the dictionary on
+   * - Drain deadline
+     - once per run, while the drain is open
+   * - Host stops sending for good, as with ``JOB_TIMEOUT`` at 0
+     - once per run, in the middle of a job
 
 Messages are explicit records. A lane reader that meets a frame it does not
 expect, an engine that meets another job's byte and a host that receives an
@@ -85,12 +104,23 @@ Properties
      - Liveness: from every state a state is reachable in which every job
        that the host sent has ended with an end command or has been failed
        by a gap report or a new generation. A clock that stays stopped for
-       good is exempt. A state with no enabled rule is an error unless every
-       job is settled.
+       good and the jobs of a host that has stopped are exempt. A state with no
+       enabled rule is an error unless every job is settled.
    * - Engine reset
      - Liveness: from every state the engine domain can leave reset.
-   * - Reload
-     - No engine holds a job when an image is installed.
+   * - One dictionary per job
+     - Every store and index read of a job bound with the dictionary on
+       (each data entry and the end command) finds the store intact and the
+       image of the bind. No install starts while such a job is open.
+   * - Dictionary off during a load
+     - A job bound between the start marker and the end of the load never
+       reads with the dictionary on, also after the load has ended.
+   * - Drain
+     - The drain is held only by jobs bound with the dictionary on. Once
+       none is open, the install is enabled.
+   * - Drain end
+     - Liveness: from every state a state is reachable in which no reload
+       drains.
 
 The liveness check asks only that settlement be reachable, which is the
 fairness a real system has: the host keeps sending, the link delivers most
@@ -102,7 +132,7 @@ Sizes and runs
 ~~~~~~~~~~~~~~
 
 The full model at these sizes does not finish in five minutes, so
-``make model`` checks six configurations of it. Every configuration has two
+``make model`` checks eight configurations of it. Every configuration has two
 lanes, two engines, jobs of at most two frames of one data entry each, a
 two-frame link and a two-frame transmit FIFO.
 
@@ -120,37 +150,49 @@ two-frame link and a two-frame transmit FIFO.
      - 2, 1
      - one loss
      - 275,065
-     - 9 s
+     - 7 s
    * - ``job_protocol_between``
      - 8
      - 3, 1
      - one loss
      - 2,168,094
-     - 73 s
+     - 55 s
    * - ``job_protocol_losses``
      - 4
      - 2, 2
      - two losses
      - 4,273,632
-     - 172 s
+     - 102 s
    * - ``job_protocol_clock``
      - 4
      - 2, 1
      - receive clock loss
      - 747,942
-     - 20 s
+     - 15 s
    * - ``job_protocol_reset``
      - 4
      - 2, 0
      - receive clock loss and engine reset
      - 254,211
-     - 5 s
+     - 4 s
    * - ``job_protocol_reload``
      - 4
      - 2, 1
-     - one loss and a reload
-     - 391,767
-     - 14 s
+     - a reload with the drain deadline, a host that stops
+     - 3,351,018
+     - 96 s
+   * - ``job_protocol_reload_loss``
+     - 4
+     - 2, 1
+     - one loss and a reload without deadline
+     - 1,098,433
+     - 31 s
+   * - ``job_protocol_reload_reset``
+     - 4
+     - 2, 0
+     - a reload with the drain deadline, and engine reset
+     - 310,698
+     - 5 s
 
 The times are wall-clock times with three threads on a shared machine and
 include the liveness proof that follows the search. The configuration with
@@ -158,7 +200,7 @@ a buffer of 8 and two jobs on each lane also passes (3,999,417 states), but
 its run time went from about 140 s to more than five minutes with the load
 on the machine, so ``make model`` gives lane 1 one job where the buffer is
 8. Every counterexample run below takes under 30 s with one thread. A whole
-``make model`` takes about nine minutes, about half of it in the C compiler.
+``make model`` takes about 12 minutes, much of it in the C compiler.
 
 What the model leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -179,14 +221,29 @@ What the model leaves out
   against a frame time of microseconds and the host's 80 µs turnaround.
 * The return link is lossless and in order. A lost output frame needs a
   host timeout that the specification does not define.
-* Several faults of different kinds are combined only in the reset run
-  (clock loss with engine reset). A loss together with a clock loss, an
-  engine reset or a reload is not checked.
+* Several faults of different kinds are combined only in the reset runs
+  (clock loss with engine reset, and a reload with engine reset) and in
+  ``job_protocol_reload_loss`` (a loss with a reload that has no deadline).
+  A loss together with a clock loss or an engine reset is not checked, and
+  neither is a loss together with the drain deadline. That configuration
+  passed more than 21 million states within five minutes without ending.
 * Only one port is modelled, so the claim that a stopped receive clock
   blocks no other port rests on the engine domain leaving reset
   independently of that clock.
-* The loader always succeeds, and jobs bound with the dictionary off are not
-  distinguished.
+* A reload ends with one image accepted or with the dictionary off. The
+  second start marker that the loader sends when it goes on to the golden
+  image is not modelled. Only jobs with the dictionary on hold a drain, and
+  by then every job is bound with the dictionary off, so that drain is
+  empty.
+* A job whose descriptor asks for the dictionary off is not modelled. It is
+  bound and drained like a job bound during a load.
+* An engine of this model holds one job. The end command of a job stands
+  for the time until every verify result of the job has returned, so a job
+  with the dictionary on holds the drain until it is handed over. An engine
+  that takes a job while the frames of the previous one drain is modelled
+  in the job table model below.
+* The reload request is the start marker itself. The cycles between a bind
+  and the marker are checked in the job table model.
 
 Decisions
 ~~~~~~~~~
@@ -203,9 +260,22 @@ The model had to fix these points, which the specification did not state.
   the bound job when it takes the reset token.
 * An engine reset drops the frames in the transmit FIFO that have not
   started.
-* A reload waits until no engine holds a job, which includes an engine that
-  has read its last entry but has not yet handed over its end command. The
-  installer's ``bound_idle`` must mean this.
+* A reload waits until no engine holds a job bound with the dictionary on,
+  which includes an engine that has read its last entry of such a job but
+  has not yet handed over its end command. Jobs bound with the dictionary
+  off never hold it.
+* A job cut by the drain deadline is ended as by the job timeout. Its first
+  frame, if still queued, is discarded with the rest of the job, so that the
+  lane reader does not bind it again.
+* The deadline is one event per drain, and a lane reader ends its job at any
+  later time while the drain is open, because ``drain_cut`` stays high until
+  the install. A job bound during the drain has the dictionary off, so the
+  deadline never cuts it, and in particular never cuts the job that a host
+  sends again.
+* With no drain deadline and no job timeout, a host that stops in the middle
+  of a job bound with the dictionary on holds the drain for good. This is
+  the outcome that :doc:`specification` states, and
+  ``reload_no_deadline`` shows it.
 * The host processes the header of an output frame before its payload.
   Because the new generation is reported only after the old jobs' frames
   have left, the order does not matter.
@@ -277,11 +347,71 @@ error. Each counterexample is a top-level test.
      - dictionary changed inside a job
      - A reload requested while an engine is handing over its end command
        must wait for it.
+   * - ``reload_engine_rule``
+     - install when no engine holds any job
+     - drain held by a job bound with the dictionary off
+     - After the request a job is bound with the dictionary off while no job
+       with the dictionary on is open, and the drain must end at once.
+   * - ``reload_install_at_deadline``
+     - install at the deadline
+     - dictionary changed inside a job
+     - A job with the dictionary on is cut at the deadline, and the install
+       must wait until its engine has handed over the end command.
+   * - ``reload_cut_without_end``
+     - the deadline stops the lane but does not end the engine's job
+     - deadlock
+     - The cut job's engine must be told, or it waits for entries that
+       the lane now discards.
+   * - ``reload_flag_set_at_accept``
+     - an engine's dictionary-off flag is cleared when the load accepts
+     - job bound during the load runs with the dictionary on
+     - A job bound during the drain is still reading when the image is
+       accepted, and it must keep the dictionary off.
+   * - ``reload_reader_flag``
+     - the drain follows the flag of each lane's last bind
+     - drain held by a job bound with the dictionary off
+     - The flag of a lane whose last job had the dictionary on stays set
+       after the job ends, so the drain must follow the engines.
+   * - ``reload_no_deadline``
+     - no drain deadline
+     - the drain never ends
+     - A host stops in the middle of a job bound with the dictionary on
+       before the request. Without a deadline or a job timeout the drain
+       stays open.
 
 The rules behind ``tb_gap_report_before_end``, ``tb_rxc_loss_unsent_jobs``,
 ``tb_lane_reset_end_order``, ``tb_generation_after_fifo`` and
 ``tb_lane_end_mid_job`` were changed in :doc:`specification` as a result.
 The others show that a rule of the specification is needed.
+
+The reload runs are cases of the dispatcher's unit testbench
+(:doc:`dispatcher`) rather than top-level tests, because the drain is
+decided inside the dispatcher.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Case of ``make dispatch-test``
+   * - ``reload_engine_rule``, ``reload_reader_flag``
+     - the check in every cycle that ``old_jobs_idle`` rises within 4 cycles
+       of the end of the last job with the dictionary on, while jobs bind
+       during every drain
+   * - ``tb_reload_ending_job``, ``reload_install_at_deadline``
+     - the check in every cycle that ``old_jobs_idle`` is low while an
+       engine holds a job with the dictionary on, and the directed reload
+       with a 40 µs deadline, whose install must begin after the cut job's
+       end
+   * - ``reload_cut_without_end``
+     - the same directed reload, whose cut job must end with status 0x05
+       and the bytes its engine took
+   * - ``reload_flag_set_at_accept``
+     - the check that ``job_dict_off`` keeps the job's value from
+       ``job_start`` until the engine takes the end token
+   * - ``reload_no_deadline``
+     - the directed reload with no deadline whose job stops after its first
+       frame. The job timeout ends it with status 0x03, and the install
+       must begin after that end.
 
 Dispatcher job table
 --------------------
@@ -320,11 +450,52 @@ writes its end command (the job's last frame) at any time, keeps
 offers its frames in order. A framer copies a frame no sooner than the
 write stage of its start. The model checks every frame's tag and sequence
 number, that no bind takes a held entry, that no engine is sent
-``job_start`` when it cannot take it, that ``bound_idle`` is never high
-while a job can still send a frame, that every job with frames to come
-holds an entry, and that every job can send its last frame. It explores
-2,657,773 states in about 55 s (2,139,699 before ``job_idle`` was
-registered).
+``job_start`` when it cannot take it, that every job with frames to come
+holds an entry, and that every job can send its last frame.
+
+The reload configuration adds the installer and ``old_jobs_idle`` as the
+dispatcher computes them. The start marker and the accept marker each fall
+on one clock edge of the run, chosen freely. A grant sees ``dict_valid`` as
+it was before its edge, and loads ``job_dict_off`` with the input owner.
+``old_jobs_idle`` is a flip-flop, high when no input owner is set with
+``job_dict_off`` low and no grant with the dictionary on falls in the
+cycle. The installer waits three edges after the marker and then begins the
+install on the first edge at which ``old_jobs_idle`` is high. The model
+checks that no engine has, or is about to take, a job bound with the
+dictionary on while the install runs, that ``job_dict_off`` keeps the value
+of the engine's job until the engine has written its end command, and that
+``old_jobs_idle`` is high three edges after the last job with the
+dictionary on has left, which a job with the dictionary off never delays.
+A job has left when its engine's ``job_idle`` is high after its end
+command. An engine that holds the frames of two ended jobs keeps
+``job_idle`` low, so the drain then also waits until the older job's last
+frame is taken. The model also checks that every drain can end.
+
+The installer does not read ``bound_idle``. That signal waits for every
+entry and every input owner, which a job bound during the drain keeps busy,
+and for the output frames of jobs whose input has ended, which read neither
+the store nor the index. ``old_jobs_idle`` counts input owners alone and
+masks them with ``job_dict_off``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Jobs
+     - States
+     - Time
+   * - ``dispatch_pipeline``
+     - 4
+     - 2,657,773
+     - 71 s
+   * - ``dispatch_pipeline_reload``
+     - 3
+     - 3,661,265
+     - 120 s
+
+Both have two engines and up to three frames per job. The reload
+configuration has three jobs, because with four it does not end within
+five minutes.
 
 .. list-table:: Loosened rules of the job-table model
    :header-rows: 1
@@ -343,15 +514,26 @@ registered).
      - ``job_start`` to an engine that cannot take it
      - The registered choice of engine does not see the bind of its own
        cycle.
-   * - ``dispatch_pipeline_idle_input_only``
-     - ``bound_idle`` counts the input owners only
-     - ``bound_idle`` while a job is open
-     - A reload must wait for the frames of a job whose input has ended.
    * - ``dispatch_pipeline_idle_copy_only``
      - an engine is free on its ``job_idle`` copy alone
      - ``job_start`` to an engine that cannot take it
      - The copy is still high in the cycle after ``job_start``, and the
        input owner covers that cycle.
+   * - ``dispatch_pipeline_bound_idle``
+     - the installer reads the old ``bound_idle``
+     - drain held by a job bound with the dictionary off
+     - Two cycles after the marker a job is bound with the dictionary off,
+       and the drain must not wait for it.
+   * - ``dispatch_pipeline_marker_bind``
+     - no grant term in ``old_jobs_idle`` and no wait after the marker
+     - install while a job bound with the dictionary on is open
+     - A job bound in the marker's cycle still has the dictionary on, and
+       neither the input owner nor ``job_dict_off`` shows it until the next
+       edge.
+
+The grant term and the installer's wait each cover the job bound in the
+marker's cycle alone. With only one of them removed the reload
+configuration passes, so either is enough, and the dispatcher has both.
 
 Lanes, ports, lane events, the fairness of binding, gap reports and the
 bytes of a frame are left out. The new-generation rule and the per-port
