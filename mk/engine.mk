@@ -42,6 +42,12 @@ engine-test: $(ENGINE_DIR)/lazy1/engine_tb $(ENGINE_DIR)/lazy2/engine_tb
 	@if $(ENGINE_DIR)/lazy1/engine_tb --check --seed 1 --model-lazy 2 > $(ENGINE_DIR)/negative.log; then \
 	  echo "engine-test: lazy depth 1 passed against the depth 2 model"; exit 1; \
 	else echo "engine-test: lazy depth 1 against the depth 2 model fails, as it must"; fi
+	@# the engine must stop on a verify result that returns out of request order
+	@if $(ENGINE_DIR)/lazy1/engine_tb --check --seed 1 --swap-results > $(ENGINE_DIR)/swapped.log 2>&1; then \
+	  echo "engine-test: results out of request order passed"; exit 1; \
+	elif grep -q "returns where the request for" $(ENGINE_DIR)/swapped.log; then \
+	  echo "engine-test: results out of request order stop the engine, as they must"; \
+	else echo "engine-test: the run with results out of order failed for another reason"; cat $(ENGINE_DIR)/swapped.log; exit 1; fi
 	$(ENGINE_DIR)/lazy1/engine_tb --rate > $(ENGINE_DIR)/rate_lazy1.txt; status=$$?; cat $(ENGINE_DIR)/rate_lazy1.txt; exit $$status
 	$(ENGINE_DIR)/lazy2/engine_tb --rate > $(ENGINE_DIR)/rate_lazy2.txt; status=$$?; cat $(ENGINE_DIR)/rate_lazy2.txt; exit $$status
 

@@ -1,9 +1,11 @@
 package engine_pkg;
 
   // One hashed position, from the front to the resolver; distance_code is the distance less one.
-  // The resolver checks only the tag and the request flag, which come first.
+  // ring_tag is the ring tag of the position's own request, or of the next request when it has
+  // none. The resolver checks only the tags and the request flag, which come first.
   typedef struct packed {
     logic [7:0]  tag;
+    logic [5:0]  ring_tag;
     logic        request;
     logic [7:0]  value;
     logic        beyond;
@@ -13,11 +15,10 @@ package engine_pkg;
     logic [12:0] distance_code;
   } position_t;
 
-  localparam int POSITION_CHECKED = 9;
+  localparam int POSITION_CHECKED = 15;
 
   // verify result as it returns from the dictionary
   typedef struct packed {
-    logic [9:0]  tag;
     logic        pass;
     logic [2:0]  prefix;
     logic [5:0]  covered;

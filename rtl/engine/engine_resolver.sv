@@ -4,22 +4,22 @@ module engine_resolver
   input  logic       eng_clk,
   input  logic       clear,
   input  logic [7:0] cursor,
-  input  logic [9:0] cursor_next,
+  input  logic [7:0] cursor_next,
 
   input  logic       position_valid,
   input  position_t  position,
   input  logic       position_loading,
   input  logic [7:0] position_next_tag,
+  input  logic [5:0] position_next_ring,
   input  logic [5:0] position_count,
   input  logic       positions_passed,
+  input  logic [5:0] queued_ring_next,
   output logic       position_take,
   output logic [5:0] position_drop,
 
-  input  logic      result_valid,
-  input  result_t   result,
-  input  logic      result_loading,
-  input  logic [9:0] result_next_tag,
-  output logic      result_take,
+  input  logic       result_valid,
+  input  result_t    result,
+  output logic       result_take,
 
   output logic      record_push,
   output record_t   record,
@@ -37,64 +37,71 @@ module engine_resolver
   logic    producing;
   record_t produced;
 
-  // Positions the cursor has passed leave the queue at once, as many as are queued, and the results
-  // of those that asked for one are thrown away as they reach the head. A result is matched to its
-  // position by the low bits of the position. The passed check on a result takes ten bits, because
-  // the cursor can run more than 127 past a dropped position before its result returns, and in eight
-  // bits that result would look ahead and block the queue.
+  // Positions the cursor has passed leave the queue at once, as many as are queued. Results return
+  // in request order, so the head result holds ring tag retired, and a result whose position has
+  // left the queue is thrown away at the head. Requests up to 32 ahead of retired are outstanding
+  // or queued, so the tags of the head position and of the newest queued one lie 0 to 32 ahead, and
+  // six bits tell a result that is passed from one that is not.
   logic [7:0] passed;
   logic       passed_ahead;
-  logic       result_behind;
+  logic [5:0] retired;
+  logic [5:0] retired_next;
   logic       tags_match;
+  logic       queued_match;
   logic       stale;
   logic       result_stale;
   logic       result_ready;
 
-  // the sign of value - base in ten bits, as trails does in eight
-  function automatic logic trails_far(logic [9:0] value, logic [9:0] base);
-    logic below;
-    below = 1'b0;
-    for (int i = 0; i < 9; i++)
-      if (value[i] != base[i]) below = base[i];
-    return value[9] ^ base[9] ^ below;
-  endfunction
-
   // The checks are registered from the tags the heads will hold and from the next late cursor, so
-  // the subtractions stay off the path from the heads to the takes.
+  // the subtraction and the compares stay off the path from the heads to the takes.
   logic [7:0] position_tag_next;
-  logic [9:0] result_tag_next;
+  logic [5:0] position_ring_next;
   logic [7:0] passed_next;
-  logic       result_behind_next;
 
-  assign position_tag_next = position_loading ? position_next_tag : position.tag;
-  assign result_tag_next   = result_loading ? result_next_tag : result.tag;
-  assign passed_next       = cursor_next[7:0] - position_tag_next;
-
-  // a passed result matches no position, so that it is never taken as the answer of one 256 further on
-  assign result_behind_next = trails_far(result_tag_next, cursor_next);
+  assign position_tag_next  = position_loading ? position_next_tag : position.tag;
+  assign position_ring_next = position_loading ? position_next_ring : position.ring_tag;
+  assign passed_next        = cursor_next - position_tag_next;
+  assign retired_next       = retired + 6'(result_take);
 
   always_ff @(posedge eng_clk) begin
-    passed        <= passed_next;
-    passed_ahead  <= !passed_next[7] && passed_next != '0;
-    result_behind <= result_behind_next;
-    tags_match    <= result_tag_next[7:0] == position_tag_next && !result_behind_next;
+    passed       <= passed_next;
+    passed_ahead <= !passed_next[7] && passed_next != '0;
+    tags_match   <= position_ring_next == retired_next;
+    queued_match <= queued_ring_next == retired_next;
   end
 
+  always_ff @(posedge eng_clk)
+    if (clear) retired <= '0;
+    else retired <= retired_next;
+
+  // With the queue empty, a result is passed unless it belongs to a position not yet queued. While
+  // the head reloads, no result is judged.
   assign stale         = position_valid && passed_ahead;
   assign position_drop = !stale ? 6'd0 : positions_passed ? position_count : passed[5:0];
-  assign result_stale  = result_valid && result_behind;
+  assign result_stale  = result_valid && (position_valid ? !tags_match : position_count == '0 && !queued_match);
   assign result_ready  = result_valid && tags_match;
 
   // synthesis translate_off
-  logic [9:0] cursor_far;
-  always_ff @(posedge eng_clk) cursor_far <= cursor_next;
+  logic       checked;
+  logic       clear_last;
+  logic [5:0] queued_ring;
+  logic [5:0] reference;
+  assign reference = position_valid ? position.ring_tag : queued_ring;
 
-  always_ff @(posedge eng_clk)
-    if (!clear && ((position_valid && passed != cursor - position.tag) ||
-                   (result_valid && result_behind != (10'(result.tag - cursor_far) > 10'd511)) ||
-                   (position_valid && result_valid &&
-                    tags_match != (result.tag[7:0] == position.tag && 10'(result.tag - cursor_far) <= 10'd511))))
+  initial checked = 1'b0;
+  always_ff @(posedge eng_clk) begin
+    if (clear) checked <= 1'b1;
+    clear_last  <= clear;
+    queued_ring <= queued_ring_next;
+    if (checked && !clear && !clear_last &&
+        ((position_valid && passed != cursor - position.tag) ||
+         (position_valid && tags_match != (position.ring_tag == retired)) ||
+         queued_match != (queued_ring == retired)))
       $fatal(1, "%m: registered head checks differ from the heads");
+    if (checked && !clear && !clear_last && (position_valid || position_count == '0) &&
+        6'(reference - retired) > 6'd32)
+      $fatal(1, "%m: ring tag %0d lies more than 32 ahead of the head result's %0d", reference, retired);
+  end
   // synthesis translate_on
 
   logic unused;

@@ -312,6 +312,7 @@ module match_engine
     logic [63:0] current;
     logic [17:0] head;
     logic        request;
+    logic [5:0]  ring_tag;
     logic [4:0]  word_length;
     logic [10:0] word_number;
   } late_t;
@@ -322,6 +323,7 @@ module match_engine
     logic        candidate;
     logic [12:0] distance_code;
     logic        request;
+    logic [5:0]  ring_tag;
     logic [3:0]  room;
     logic        odd;
   } check_t;
@@ -466,14 +468,20 @@ module match_engine
       s4_entry <= s3_fresh ? idx_entry : index_held;
     end
 
-  // S5
+  // S5, where a request takes the next tag of the ring
+  logic [5:0] ring_issue;
+
   always_ff @(posedge eng_clk)
-    if (clear_stages[3]) s5 <= '0;
-    else if (step_stages[3])
+    if (clear_stages[3]) begin
+      s5         <= '0;
+      ring_issue <= '0;
+    end else if (step_stages[3]) begin
       s5 <= '{valid: s4.valid, hashed: s4.hashed, beyond: s4.beyond, distant: s4.distant,
               lookback: s4.lookback, position: s4.position, current: s4.current,
-              head: s4_bank ? head_read[1] : head_read[0], request: request,
+              head: s4_bank ? head_read[1] : head_read[0], request: request, ring_tag: ring_issue,
               word_length: s4_entry[15:11], word_number: s4_entry[10:0]};
+      ring_issue <= ring_issue + 6'(request);
+    end
 
   assign idx_addr = dict_hash[13:2];
 
@@ -517,7 +525,9 @@ module match_engine
   always_comb
     for (int m = 0; m < 32; m++) vq_bytes[8 * m +: 8] = lookahead[SPAN - 1 - m];
 
-  // vq_valid is registered from the next state of S5 and of the in-flight count
+  // The ring holds a request from its issue until its result leaves the result queue, 32 at most,
+  // so no request is offered while inflight is 32. vq_valid is registered from the next state of S5
+  // and of inflight.
   assign offer_ok = result_take ? !accept || !inflight[5] : accept ? at_most(16'(inflight), 16'd30) : !inflight[5];
 
   logic [7:0] after_next;
@@ -589,6 +599,31 @@ module match_engine
                                              lookahead[SPAN - 5], lookahead[SPAN - 4]})
       $fatal(1, "%m: the lookahead does not hold the current bytes of S6");
   end
+
+  // Results must return in request order, because a result takes its ring tag from its place in
+  // the queue. Each request's position is kept by its tag and compared with the position that the
+  // dictionary returns.
+  logic [15:0] requested [64];
+  logic [5:0]  requests_sent;
+  logic [5:0]  results_back;
+
+  always_ff @(posedge eng_clk)
+    if (clear) begin
+      requests_sent <= '0;
+      results_back  <= '0;
+    end else begin
+      if (accept) begin
+        requested[s5.ring_tag] <= vq_pos;
+        requests_sent          <= requests_sent + 1'b1;
+      end
+      if (vr_valid) results_back <= results_back + 1'b1;
+      if (checked && accept && s5.ring_tag != requests_sent)
+        $fatal(1, "%m: request at %0d takes ring tag %0d, %0d expected", vq_pos, s5.ring_tag, requests_sent);
+      if (checked && vr_valid && (results_back == requests_sent || vr_pos != requested[results_back]))
+        $fatal(1, "%m: result for %0d returns where the request for %0d is due", vr_pos, requested[results_back]);
+      if (checked && 7'(inflight) > 7'd32)
+        $fatal(1, "%m: %0d requests outstanding or queued, more than the ring holds", inflight);
+    end
   // synthesis translate_on
 
   // a job closes only when no request is offered and every result is back
@@ -669,6 +704,7 @@ module match_engine
         s6.candidate     <= candidate;
         s6.distance_code <= distance_code;
         s6.request       <= s5.request;
+        s6.ring_tag      <= s5.ring_tag;
         s6.room          <= room;
         s6.odd           <= s5.head[0];
       end
@@ -702,8 +738,9 @@ module match_engine
   always_ff @(posedge eng_clk) begin
     s8_fire <= !clear && s7_fire;
     if (s7_fire)
-      position_new <= '{tag: s7.tag, value: s7_current[7:0], beyond: s7.beyond, match: s7.candidate && verified >= 4'd4,
-                        known: exact, length: verified, distance_code: s7.distance_code, request: s7.request};
+      position_new <= '{tag: s7.tag, ring_tag: s7.ring_tag, value: s7_current[7:0], beyond: s7.beyond,
+                        match: s7.candidate && verified >= 4'd4, known: exact, length: verified,
+                        distance_code: s7.distance_code, request: s7.request};
   end
 
   logic [5:0] position_drop;
@@ -723,15 +760,12 @@ module match_engine
   logic       result_empty;
   logic       result_full;
 
-  assign result_new = '{tag: vr_pos[9:0], pass: vr_pass, prefix: vr_prefix, covered: vr_cover, xform: vr_xform,
-                        word_length: vr_len, word_number: vr_num};
-
-  logic    result_loading;
-  result_t result_next;
+  assign result_new = '{pass: vr_pass, prefix: vr_prefix, covered: vr_cover, xform: vr_xform, word_length: vr_len,
+                        word_number: vr_num};
 
   engine_fifo #(.WIDTH($bits(result_t)), .DEPTH(32), .REGISTERED_HEAD(1'b1)) result_queue (
     .eng_clk, .clear(clear_results), .push(vr_valid), .push_data(result_new), .pop(result_take), .drop(6'd0),
-    .flush(1'b0), .head(result_head), .loading(result_loading), .next_head(result_next),
+    .flush(1'b0), .head(result_head), .loading(), .next_head(),
     .head_key(), .empty(result_empty), .full(result_full), .count()
   );
 
@@ -748,25 +782,33 @@ module match_engine
   logic    blocked_result;
 
   // Passed positions leave the queue at once. The queued positions follow each other, so they are
-  // all passed once the newest one is, which is registered beside the late cursor.
+  // all passed once the newest one is, which is registered beside the late cursor. The ring tag that
+  // follows the newest queued position tells, while the queue is empty, which results are passed.
   logic [7:0] position_last;
   logic [7:0] position_last_next;
   logic       positions_passed;
+  logic [5:0] queued_ring;
+  logic [5:0] queued_ring_next;
   assign position_last_next = s8_fire ? position_new.tag : position_last;
+  assign queued_ring_next   = s8_fire ? position_new.ring_tag + 6'(position_new.request) : queued_ring;
 
   always_ff @(posedge eng_clk) begin
     position_last    <= position_last_next;
     positions_passed <= trails(position_last_next, cursor[7:0]);
   end
 
+  always_ff @(posedge eng_clk)
+    if (clear_positions) queued_ring <= '0;
+    else queued_ring <= queued_ring_next;
+
   engine_resolver resolver (
     .eng_clk, .clear(clear_resolver),
-    .cursor(cursor_late), .cursor_next(cursor[9:0]),
+    .cursor(cursor_late), .cursor_next(cursor[7:0]),
     .position_valid(!position_empty), .position(position_head), .position_loading,
-    .position_next_tag(position_next[POSITION_CHECKED-1 -: 8]), .position_count(queued_positions),
-    .positions_passed,
+    .position_next_tag(position_next[POSITION_CHECKED-1 -: 8]), .position_next_ring(position_next[6:1]),
+    .position_count(queued_positions), .positions_passed, .queued_ring_next,
     .position_take, .position_drop,
-    .result_valid(!result_empty), .result(result_head), .result_loading, .result_next_tag(result_next.tag),
+    .result_valid(!result_empty), .result(result_head),
     .result_take,
     .record_push, .record(record_new), .record_room(!record_full),
     .blocked_result
@@ -970,7 +1012,6 @@ module match_engine
     end
 
   logic unused;
-  assign unused = &{1'b0, vr_pos[15:10], position_full, result_full, a_start[0], b_start[0],
-                    position_next[0], result_next};
+  assign unused = &{1'b0, vr_pos, position_full, result_full, a_start[0], b_start[0], position_next[0]};
 
 endmodule

@@ -4,6 +4,7 @@
 #include <memory>
 #include <random>
 #include <string>
+#include <utility>
 #include <vector>
 
 #include "Vmatch_engine.h"
@@ -19,6 +20,9 @@ namespace {
 
 // the lazy depth the model runs with; a different value than the RTL's must fail
 int model_lazy_depth = LAZY_DEPTH;
+
+// every 64th result changes places with the one before, which the engine's order check must catch
+bool swap_results = false;
 
 // dictionary for the engine tests
 std::vector<std::string> word_list() {
@@ -227,6 +231,11 @@ class Bench {
         r.due = cycle_ + delay;
         if (!pending_.empty() && r.due <= pending_.back().due) r.due = pending_.back().due + 1;
         pending_.push_back(r);
+        if (swap_results && ++requests_ % 64 == 0 && pending_.size() >= 2) {
+          Request& before = pending_[pending_.size() - 2];
+          std::swap(before.pos, pending_.back().pos);
+          std::swap(before.result, pending_.back().result);
+        }
       }
 
       // an offered transfer stays unchanged until it is taken
@@ -524,6 +533,7 @@ class Bench {
   uint32_t index_next_ = 0;
   std::deque<Request> pending_;
   size_t last_request_ = 0;
+  uint64_t requests_ = 0;
   uint64_t jobs_ = 0;
   uint64_t bytes_ = 0;
   uint64_t overlaps_ = 0;
@@ -552,6 +562,24 @@ std::vector<uint8_t> repeated_words(size_t n, uint32_t seed) {
     size_t length = 40 + rng() % 80;
     while (block.size() < length) block += words[rng() % words.size()] + " ";
     for (uint32_t r = 0, repeats = 2 + rng() % 5; r < repeats; r++) v.insert(v.end(), block.begin(), block.end());
+  }
+  v.resize(n);
+  return v;
+}
+
+// A dictionary word near the start of a block of random bytes, and the block repeated, so that the
+// copies of the repeat run 600 to 900 positions past the word's verify request.
+std::vector<uint8_t> sparse_repeats(size_t n, uint32_t seed) {
+  std::mt19937 rng(seed);
+  std::vector<std::string> words = word_list();
+  std::vector<uint8_t> v;
+  while (v.size() < n) {
+    std::vector<uint8_t> block = test::random_bytes(16 + rng() % 25, rng());
+    const std::string& word = words[rng() % words.size()];
+    block.insert(block.end(), word.begin(), word.end());
+    std::vector<uint8_t> rest = test::random_bytes(600 + rng() % 301, rng());
+    block.insert(block.end(), rest.begin(), rest.end());
+    for (int r = 0; r < 2; r++) v.insert(v.end(), block.begin(), block.end());
   }
   v.resize(n);
   return v;
@@ -751,6 +779,20 @@ int check(uint32_t seed) {
   bench.stream(late, std::vector<Profile>(late.size(), late_profile), StreamOptions());
   bench.check_counters();
 
+  // Results return 500 and 2,000 cycles after their requests, beyond any bound on the cursor's run
+  // past a dropped position that bits of the position could give.
+  for (uint32_t delay : {500u, 2000u}) {
+    std::vector<Job> far(2);
+    far[0].name = "results " + std::to_string(delay) + " cycles late, sparse words";
+    far[0].data = sparse_repeats(8000, seed + 31 + delay);
+    far[1].name = "results " + std::to_string(delay) + " cycles late, repeated words";
+    far[1].data = repeated_words(4000, seed + 41 + delay);
+    Profile far_profile;
+    far_profile.delay_min = far_profile.delay_max = int(delay);
+    bench.stream(far, std::vector<Profile>(far.size(), far_profile), StreamOptions());
+    bench.check_counters();
+  }
+
   // the second job runs and ends while every frame of the first waits
   StreamOptions held;
   held.hold_output = true;
@@ -860,9 +902,10 @@ int main(int argc, char** argv) {
     else if (a == "--rate") mode = "rate";
     else if (a == "--check") mode = "check";
     else if (a == "--model-lazy" && i + 1 < argc) model_lazy_depth = std::atoi(argv[++i]);
+    else if (a == "--swap-results") swap_results = true;
     else if (a.rfind("+verilator", 0) == 0) continue;
     else {
-      std::printf("usage: %s [--check|--rate] [--seed N] [--model-lazy N]\n", argv[0]);
+      std::printf("usage: %s [--check|--rate] [--seed N] [--model-lazy N] [--swap-results]\n", argv[0]);
       return 2;
     }
   }
