@@ -64,41 +64,52 @@ module engine_resolver
   assign retired_next       = retired + 6'(result_take);
 
   always_ff @(posedge eng_clk) begin
-    passed       <= passed_next;
-    passed_ahead <= !passed_next[7] && passed_next != '0;
-    tags_match   <= position_ring_next == retired_next;
-    queued_match <= queued_ring_next == retired_next;
+    passed         <= passed_next;
+    passed_ahead   <= !passed_next[7] && passed_next != '0;
+    tags_match     <= position_ring_next == retired_next;
+    queued_match   <= queued_ring_next == retired_next;
   end
 
   always_ff @(posedge eng_clk)
     if (clear) retired <= '0;
     else retired <= retired_next;
 
-  // With the queue empty, a result is passed unless it belongs to a position not yet queued. While
-  // the head reloads, no result is judged.
+  // A result ahead of a passed head that asked for one is passed too, and once every queued position
+  // is passed, so is every result for a queued one. With the queue empty, a result is passed unless
+  // it belongs to a position not yet queued.
+  //
+  // While the head reloads after a drop, the tag of the new head is compared as it leaves the LUT
+  // RAM, not registered. Waiting a cycle for the registered compare after every drop cost 0.002
+  // cycles per byte on the evaluation mix.
   assign stale         = position_valid && passed_ahead;
   assign position_drop = !stale ? 6'd0 : positions_passed ? position_count : passed[5:0];
-  assign result_stale  = result_valid && (position_valid ? !tags_match : position_count == '0 && !queued_match);
   assign result_ready  = result_valid && tags_match;
+
+  always_comb
+    if (!result_valid) result_stale = 1'b0;
+    else if (stale && positions_passed) result_stale = !queued_match;
+    else if (position_valid) result_stale = !tags_match || (stale && position.request);
+    else if (position_count == '0) result_stale = !queued_match;
+    else result_stale = position_loading && position_next_ring != retired;
 
   // synthesis translate_off
   logic       checked;
   logic       clear_last;
   logic [5:0] queued_ring;
   logic [5:0] reference;
-  assign reference = position_valid ? position.ring_tag : queued_ring;
+  assign reference = position_valid ? position.ring_tag : position_count == '0 ? queued_ring : position_next_ring;
 
   initial checked = 1'b0;
   always_ff @(posedge eng_clk) begin
     if (clear) checked <= 1'b1;
-    clear_last  <= clear;
-    queued_ring <= queued_ring_next;
+    clear_last    <= clear;
+    queued_ring   <= queued_ring_next;
     if (checked && !clear && !clear_last &&
         ((position_valid && passed != cursor - position.tag) ||
          (position_valid && tags_match != (position.ring_tag == retired)) ||
          queued_match != (queued_ring == retired)))
       $fatal(1, "%m: registered head checks differ from the heads");
-    if (checked && !clear && !clear_last && (position_valid || position_count == '0) &&
+    if (checked && !clear && !clear_last && (position_valid || position_count == '0 || position_loading) &&
         6'(reference - retired) > 6'd32)
       $fatal(1, "%m: ring tag %0d lies more than 32 ahead of the head result's %0d", reference, retired);
   end
