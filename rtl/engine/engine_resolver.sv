@@ -11,8 +11,10 @@ module engine_resolver
   input  logic       position_loading,
   input  logic [7:0] position_next_tag,
   input  logic [5:0] position_next_ring,
+  input  logic       position_next_request,
   input  logic [5:0] position_count,
   input  logic       positions_passed,
+  input  logic [5:0] queued_ring,
   input  logic [5:0] queued_ring_next,
   output logic       position_take,
   output logic [5:0] position_drop,
@@ -48,6 +50,8 @@ module engine_resolver
   logic [5:0] retired_next;
   logic       tags_match;
   logic       queued_match;
+  logic [5:0] reload_ring;
+  logic       reload_match;
   logic       stale;
   logic       result_stale;
   logic       result_ready;
@@ -68,6 +72,7 @@ module engine_resolver
     passed_ahead   <= !passed_next[7] && passed_next != '0;
     tags_match     <= position_ring_next == retired_next;
     queued_match   <= queued_ring_next == retired_next;
+    reload_match   <= reload_ring == retired_next;
   end
 
   always_ff @(posedge eng_clk)
@@ -77,25 +82,30 @@ module engine_resolver
   // A result ahead of a passed head that asked for one is passed too, and once every queued position
   // is passed, so is every result for a queued one. With the queue empty, a result is passed unless
   // it belongs to a position not yet queued.
-  //
-  // While the head reloads after a drop, the tag of the new head is compared as it leaves the LUT
-  // RAM, not registered. Waiting a cycle for the registered compare after every drop cost 0.002
-  // cycles per byte on the evaluation mix.
   assign stale         = position_valid && passed_ahead;
   assign position_drop = !stale ? 6'd0 : positions_passed ? position_count : passed[5:0];
   assign result_ready  = result_valid && tags_match;
+
+  // While the head reloads, a result is passed unless it belongs to the loaded position or a later
+  // one. The loaded tag is not known a cycle ahead after a drop, so the compare takes the tag of the
+  // entry behind the dropped head, or the tag after it when that entry is dropped too. Both lie at
+  // or before the loaded tag.
+  always_comb
+    if (!position_valid || (stale && positions_passed)) reload_ring = queued_ring;
+    else if (stale) reload_ring = position_next_ring + 6'(position_next_request && passed[5:0] != 6'd1);
+    else reload_ring = position.ring_tag + 6'(position.request);
 
   always_comb
     if (!result_valid) result_stale = 1'b0;
     else if (stale && positions_passed) result_stale = !queued_match;
     else if (position_valid) result_stale = !tags_match || (stale && position.request);
     else if (position_count == '0) result_stale = !queued_match;
-    else result_stale = position_loading && position_next_ring != retired;
+    else result_stale = !reload_match;
 
   // synthesis translate_off
   logic       checked;
   logic       clear_last;
-  logic [5:0] queued_ring;
+  logic [5:0] reloaded_ring;
   logic [5:0] reference;
   assign reference = position_valid ? position.ring_tag : position_count == '0 ? queued_ring : position_next_ring;
 
@@ -103,12 +113,16 @@ module engine_resolver
   always_ff @(posedge eng_clk) begin
     if (clear) checked <= 1'b1;
     clear_last    <= clear;
-    queued_ring   <= queued_ring_next;
+    reloaded_ring <= reload_ring;
     if (checked && !clear && !clear_last &&
         ((position_valid && passed != cursor - position.tag) ||
          (position_valid && tags_match != (position.ring_tag == retired)) ||
+         (!position_valid && position_count != '0 && reload_match != (reloaded_ring == retired)) ||
          queued_match != (queued_ring == retired)))
       $fatal(1, "%m: registered head checks differ from the heads");
+    if (checked && !clear && !clear_last && !position_valid && position_count != '0 &&
+        6'(position_next_ring - reloaded_ring) > 6'd32)
+      $fatal(1, "%m: reload tag %0d lies after the loaded head's %0d", reloaded_ring, position_next_ring);
     if (checked && !clear && !clear_last && (position_valid || position_count == '0 || position_loading) &&
         6'(reference - retired) > 6'd32)
       $fatal(1, "%m: ring tag %0d lies more than 32 ahead of the head result's %0d", reference, retired);

@@ -806,7 +806,8 @@ module match_engine
     .cursor(cursor_late), .cursor_next(cursor[7:0]),
     .position_valid(!position_empty), .position(position_head), .position_loading,
     .position_next_tag(position_next[POSITION_CHECKED-1 -: 8]), .position_next_ring(position_next[6:1]),
-    .position_count(queued_positions), .positions_passed, .queued_ring_next,
+    .position_next_request(position_next[0]),
+    .position_count(queued_positions), .positions_passed, .queued_ring, .queued_ring_next,
     .position_take, .position_drop,
     .result_valid(!result_empty), .result(result_head),
     .result_take,
@@ -1012,6 +1013,6 @@ module match_engine
     end
 
   logic unused;
-  assign unused = &{1'b0, vr_pos, position_full, result_full, a_start[0], b_start[0], position_next[0]};
+  assign unused = &{1'b0, vr_pos, position_full, result_full, a_start[0], b_start[0]};
 
 endmodule
