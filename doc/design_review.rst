@@ -551,11 +551,16 @@ cover marked *open* or *not yet written* does not exist yet.
        hung, with a result 167 cycles late. Release 1.0 has the same check.
        The dictionary's worst measured latency is 79 cycles.
      - high
-     - A result is found passed on 10 bits of its position, which holds
-       for round trips up to about 440 cycles, and a passed result matches
-       no position.
+     - A result takes the tag of its place in the engine's request order,
+       in which the dictionary returns each engine's results, from a ring
+       that holds 32 outstanding requests and has 64 tags, so it is matched
+       exactly however late it returns. The check on 10 bits of the
+       position, which held for round trips up to about 440 cycles, is gone.
      - ``make engine-test``: three jobs whose results return 200 to 300
-       cycles late fail on the old engine in every run and pass now
+       cycles late, which failed on the 8-bit engine, and four returned
+       500 and 2,000 cycles late, on which the 10-bit engine (7017f5f)
+       hangs at 2,000 cycles on seeds 1 to 4. The order assertion stops
+       the bench run with swapped results.
    * - 51
      - The held-output step of the engine bench held two random jobs whose
        frames could not fit the frame buffer together, and then waited

@@ -155,24 +155,147 @@ engine. They leave without costing the decision a cycle each.
   record is still queued, with the request flag low.
 * At the head of the position queue the resolver drops the passed
   positions in one cycle: all queued positions once the newest one is
-  passed, and otherwise as many as the cursor is ahead of the head. A
-  result is matched to its position by the low 8 bits of ``vr_pos``, and a
-  result for a position the cursor has passed is thrown away at the head of
-  the result queue, which the low 10 bits of ``vr_pos`` tell.
+  passed, and otherwise as many as the cursor is ahead of the head. The
+  results of dropped positions are thrown away as they reach the head of
+  the result queue (see Verify results).
 * At the head of the record queue a passed record is dropped, and every
   queued record with it once the newest queued record is passed.
 
 Positions near the cursor differ by less than 128, so 8 bits compare them.
-A returning result can lie further back. The cursor runs at most
-32 + *t* past a position *t* cycles after its request, and a passed result
-waits at most 32 cycles behind other passed results before it reaches the
-head. With 10 bits a result is found passed for round trips up to 440
-cycles. With 8 bits the limit would be about 60 cycles, below the 79
-measured at worst (:doc:`dictionary`), and a passed result read as one
-ahead of the cursor would stay at the head and stop the engine.
 These checks use the cursor of the cycle before, which only finds a passed
 position a cycle later. The decision pulls the passed records that are
 already in its staging register and slots one a cycle.
+
+Verify results
+--------------
+
+A verify request takes the next of 64 ring tags as its position enters S5,
+and the position carries the tag through S6 to S8 into the position queue.
+A position without a request carries the tag that the next request will
+take. The dictionary returns each engine's results in request order
+(:doc:`dictionary`), so the result at the head of the result queue holds
+the tag that counts the results taken so far (``retired`` in the resolver).
+No tag travels to the dictionary and back, and ``vr_pos`` is read only by a
+simulation check.
+
+The ring holds a request from the cycle the dictionary takes it until its
+result leaves the result queue. ``vq_valid`` stays low while the ring holds
+32, so at most 32 requests are outstanding or queued however long the round
+trip is, and the 33-entry result queue never fills. The tag of the head
+position, and the tag after the newest queued position, therefore lie 0 to
+32 tags ahead of ``retired``. The ring has 64 tags for its 32 requests,
+because a head position without a request can follow 32 passed results, and
+with 32 tags it would hold the tag of the oldest of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Position queue
+     - Result at the head of the result queue
+   * - head not passed, tag equal to ``retired``, request flag high
+     - the head position's result, taken with it
+   * - head tag equal to ``retired``, request flag low
+     - a later position's result, which waits
+   * - head tag not equal to ``retired``
+     - passed, thrown away
+   * - head passed, request flag high
+     - passed, thrown away
+   * - every queued position passed, or the queue empty: the tag after the
+       newest queued position equal to ``retired``
+     - a result for a position not yet queued, which waits
+   * - every queued position passed, or the queue empty: that tag not equal
+     - passed, thrown away
+   * - head reloading: the reload tag equal to ``retired``
+     - a result for the loaded position or a later one, which waits
+   * - head reloading: the reload tag not equal
+     - passed, thrown away
+
+Every rule throws away only results whose tag lies before the tag of the
+first position still needed, because ``retired`` never passes that tag.
+Every compare is registered, from the tags that the heads will hold in the
+next cycle and from the next value of ``retired``. The tag of a head that
+reloads after a drop is not known a cycle ahead, so the reload tag is a
+bound at or before it: after a drop of every queued position, or into an
+empty queue, the tag after the newest queued position, after a take the
+tag after the position taken, and after a partial drop the tag of the entry
+behind the dropped head, or the tag after that entry when it is dropped as
+well. A result is matched exactly however late it returns. A round trip
+longer than 32 cycles only slows the front, which waits while the ring is
+full.
+
+With the reload bound a passed result can still wait a cycle or two longer
+than with the 10-bit check, when a drop leaves it behind a later dropped
+position. ``make engine-rate`` gives these costs in cycles per byte before
+the ring (7017f5f) and with it (c495d29), on the same inputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - *D* = 1, 7017f5f
+     - *D* = 1, ring
+     - *D* = 2, 7017f5f
+     - *D* = 2, ring
+   * - evaluation mix
+     - 1.240
+     - 1.241
+     - 1.240
+     - 1.241
+   * - evaluation mix under 1 KB
+     - 1.356
+     - 1.357
+     - 1.357
+     - 1.357
+   * - markup
+     - 1.210
+     - 1.211
+     - 1.210
+     - 1.211
+   * - scripts
+     - 1.214
+     - 1.216
+     - 1.214
+     - 1.215
+   * - style sheets
+     - 1.287
+     - 1.289
+     - 1.288
+     - 1.290
+   * - JSON
+     - 1.270
+     - 1.271
+     - 1.270
+     - 1.272
+   * - incompressible
+     - 1.008
+     - 1.008
+     - 1.008
+     - 1.008
+
+The engine bench's rate inputs (``engine-test``) cost 232,143 and 232,139
+cycles at depths 1 and 2 with the ring, against 232,142 and 232,138 before.
+
+Comparing the loaded tag as it left the LUT RAM found passed results a
+cycle sooner, but its path through the take into the ring's fill count
+missed 120 MHz on six of the eight ``engine-ooc`` runs (109.51 to 125.39
+MHz at 99a92b7). On every sixteenth response of the evaluation mix at
+*D* = 1 (the ``engine-rate`` program with ``--every 16``, scratch runs not
+committed) the engine cost 1.201 cycles per byte before the ring, 1.204
+with only the head and queue compares (81d7a81), 1.201 with the unregistered
+compare and 1.202 with the reload bound.
+
+Four simulation assertions check the ring in every testbench that contains
+the engine: each request takes the tag that counts the requests before it,
+each result returns the ``vq_pos`` kept under the tag that is due, the tags
+at the heads lie at most 32 ahead of ``retired``, and the reload tag lies at
+or before the loaded one. The engine bench
+returns the results of four named jobs 500 and 2,000 cycles after their
+requests. In two of them a dictionary word is followed by 600 to 900 random
+bytes, repeated, so a copy runs past the word's position while its result
+is out. The engine that found a passed result by 10 bits of its position
+(7017f5f) stops on the 2,000-cycle jobs of seeds 1 to 4 and passes the
+500-cycle ones. ``engine-test`` also runs the bench with every 64th result
+swapped with the one before, and the order assertion must stop it.
 
 Hazards and bypasses
 --------------------
@@ -213,10 +336,9 @@ extension to the addresses of the current bytes. Its turn is registered
 with the read address, from the extension's distance while the extension
 owns the window and from the candidate's address otherwise.
 
-A verify request is held until the dictionary takes it. At most 32 results
-are outstanding or queued, which the 33-entry result queue can take without
-holding one back. A job closes only when every result has returned and no
-request is offered, so no result reaches the next job.
+A verify request is held until the dictionary takes it. A job closes only
+when every result has returned and no request is offered, so no result
+reaches the next job.
 
 The position queue has 33 entries and the front stops at 27 queued. After
 a copy the cursor runs ahead of the records still queued, so the lead limit
@@ -239,12 +361,12 @@ Queues
      - Storage
    * - position
      - 33
-     - 37
-     - tag and request flag in LUT RAM, the other 28 bits in a LUT RAM of
+     - 43
+     - tags and request flag in LUT RAM, the other 28 bits in a LUT RAM of
        their own, head register
    * - result
      - 33
-     - 40
+     - 30
      - LUT RAM, head register
    * - record
      - 8
@@ -275,20 +397,19 @@ result, so the position queue must hold at least that many positions to
 keep the resolver busy. The limit of 27 set by the extension above covers
 this too.
 
-The resolver checks only the tag and the request flag at the head of the
-position queue. The other 28 bits go only into its registers, so they are
+The resolver checks only the two tags and the request flag at the head of
+the position queue. The other 28 bits go only into its registers, so they are
 kept in a memory of their own whose read register is the head. That memory
 was a block RAM (512 × 36) marked ``no_rw_check``, which saved 14 of the 20
 LUT RAM cells, but the engine's netlist then failed its unit testbench at
 gate level (wrong frames from cycle 677 of seed 1), while the same netlist
 with that memory in LUT RAM passed with every frame equal to the model. It
 is LUT RAM since commit b1aec05.
-The result queue would save fewer cells, because its checks and merge use
-20 of its 40 bits at the head, so it stays in LUT RAM. The resolver's
-checks (passed position, passed result, equal tags) are registered from
-the tags the two heads will hold in the next cycle and from the cursor that
-becomes the late cursor, so no subtraction lies between a head register and
-a take.
+The result queue stays in LUT RAM. The resolver's checks (passed position,
+equal ring tags) are registered from the tags the heads will hold in the
+next cycle, from the cursor that becomes the late cursor and from the next
+``retired``, so no subtraction lies between a head register and a take
+(the bound used while the head reloads is described under Verify results).
 
 The record queue is read directly, so a record reaches the decision's
 staging register in the cycle after it is pushed. The check for a passed
@@ -875,7 +996,7 @@ of LUT RAM and a multiplexer on every bit.
 nextpnr places a carry chain with about four logic cells more than its
 CCU2C cells, so a short chain costs more than the LUTs of the same
 function. Comparisons with a constant, the covers and scores compared in
-the resolver and the decision, and the five tests of whether a tag lies
+the resolver and the decision, and the three tests of whether a tag lies
 behind the cursor are therefore written bit by bit (``at_most`` and
 ``trails`` in ``engine_pkg``), which ABC maps to LUTs. Adders and counters
 keep their carry chains. The S2 to S6 copies of the current bytes are gone,
@@ -890,3 +1011,60 @@ cells beside it. At 4ad1611 it passes with 2,910 and 2,953 LUT4 equivalents
 the synthesis counts LUT4 equivalents, and the six counters alone take
 about 220 of them. The worst paths run from a window lane through the rotator into its register
 (7.98 ns, *D* = 2 seed 2).
+
+The ring of verify requests was measured against the engine before it
+(7017f5f, whose result match used 10 bits of the position), with
+``make engine-ooc`` on both commits and the same seeds. The ring's run is at
+c495d29.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - *D* = 1, 7017f5f
+     - *D* = 1, ring
+     - *D* = 2, 7017f5f
+     - *D* = 2, ring
+   * - LUT4 equivalents, hierarchy kept
+     - 2,955
+     - 2,972
+     - 2,964
+     - 2,964
+   * - LUT4 equivalents, flattened
+     - 2,885
+     - 2,886
+     - 2,884
+     - 2,941
+   * - logic cells (placed)
+     - 3,245
+     - 3,262
+     - 3,248
+     - 3,321
+   * - flip-flops (placed)
+     - 2,255
+     - 2,289
+     - 2,265
+     - 2,299
+   * - LUT RAM cells
+     - 71
+     - 69
+     - 71
+     - 69
+   * - ``eng_clk``, seeds 1 to 4 (MHz)
+     - 129.08, 131.39, 130.45, 130.53
+     - 127.86, 133.00, 130.36, 125.88
+     - 128.50, 126.55, 130.43, 130.04
+     - 127.68, 132.33, 132.03, 131.65
+
+With the hierarchy kept, the ring adds 36 flip-flops to ``match_engine``
+(the tag counter, the tags of S5 to S8 and the tag after the newest queued
+position) and 11 to 17 LUT4, 14 LUT4 and 6 flip-flops to the position
+queue, and 24 LUT4 and 7 flip-flops to the resolver, whose compares and
+reload bound replace the 10-bit check. The result queue loses its 10-bit
+tag, 26 LUT4 and 10 flip-flops. The ring's share is therefore 23 to 29 LUT4
+and 39 flip-flops. The framer and the decision, which did not change, moved
+by −19 and +7 LUT4 at *D* = 1 and by −13 and −10 at *D* = 2, which is
+synthesis noise. The flattened synthesis grew by 1 LUT4 at *D* = 1 and by 57
+at *D* = 2 from the same change. Depth 2 is 0.9973 times depth 1 against the limit of 1.10,
+and every seed meets 120 MHz. One run (*D* = 2, seed 4) ends its worst path
+in the registered reload compare, at 7.60 ns against 8.33 ns.

@@ -334,10 +334,11 @@ Dictionary ports
      - the word
 
 An engine must have room for every result it has asked for, because results
-cannot be held back. The engine matches a result to its position by the low
-8 bits of ``vr_pos`` and finds results of positions that a copy has passed
-by the low 10 bits, so every dictionary model of a testbench must return
-``vr_pos``.
+cannot be held back. The engine matches a result to its position by its
+place in the engine's request order (:doc:`engine`), so every dictionary
+model of a testbench must return each engine's results in request order.
+``vr_pos`` is compared with the request's position by a simulation
+assertion in the engine, so a model must return it too.
 
 Dictionary installation
 -----------------------

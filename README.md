@@ -245,7 +245,10 @@ Timing and resources
    but 1.287 and 1.288 on style sheets, 1.270 on JSON and 1.356 and 1.357
    on responses under 1 KB at depths 1 and 2. The depth-2 rule of release
    1.0 cost 1.334 on the mix (a6f3a01). The decision stage is the limit. A
-   lane that hands its next job to a second engine was not built.
+   lane that hands its next job to a second engine was not built. The ring
+   of verify tags (c495d29) adds up to 0.002: 1.241 on the mix at both
+   depths, 1.289 and 1.290 on style sheets, 1.271 and 1.272 on JSON and
+   1.357 on responses under 1 KB (`doc/engine.rst`).
 5. `make engine-ooc` checks the engine in LUT4 with the hierarchy kept,
    the measure of the per-unit synthesis table, and passes at c4a3e51:
    2,955 LUT4 against 3,000 at lazy depth 1 and 2,964 at depth 2, 1.003
@@ -483,14 +486,20 @@ Release 1.1
     `mbr-stats` at bd4b1a0).
 44. No register gives the lazy depth of the image. `ID` reads 0x4D420001
     at both depths, although the command stream differs with the depth.
-45. The engine finds a passed verify result on 10 bits of its position,
-    which holds while results return within about 440 cycles; the
-    dictionary's latency is measured (at most 79 cycles, `doc/dictionary.rst`)
-    and not bounded by a proof. Release 1.0 (a6f3a01) checks 8 bits, which
-    holds for round trips up to about 60 cycles, so its engines can stop
-    when a result comes back later than that after a long copy; the
-    engine bench hung that way on seeds 19, 23 and 24 (design review
-    finding 50).
+45. The engine matches a verify result by its place in its own request
+    order, with tags from a ring of 32 outstanding requests, so a late
+    result no longer stops it (`doc/engine.rst`). This rests on the
+    dictionary returning each engine's results in request order, which
+    follows from its structure (one queue per verifier in the crossbar, slices
+    that read in fixed time, the verifier's pending ring). No formal proof
+    covers that order: a simulation assertion in the engine compares every
+    returned `vr_pos` with the request that is due, in `engine-test`,
+    `engine-rate` and the top-level testbench. `vr_pos` still crosses from
+    every verifier, although the engine reads it only in that assertion.
+    Release 1.0 (a6f3a01) found a passed result on 8 bits of its position and
+    release 1.1 (c4a3e51) on 10 bits, which hold for round trips up to about
+    60 and 440 cycles, so their engines can stop when a result comes back
+    later than that after a long copy (design review finding 50).
 46. `make engine-test` runs the engine bench on six seeds (1, 2 and 9 at
     depth 1, 3, 4 and 14 at depth 2). An extension started while a
     decision is known, the fault of design review finding 45, passes
