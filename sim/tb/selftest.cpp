@@ -245,7 +245,7 @@ void test_rgmii_loopback(double clock_fraction, bool expect_clean) {
   }
 }
 
-// bit-banged READ 0x03 against the flash model
+// bit-banged commands against the flash model
 void test_flash() {
   Sim sim(nullptr);
   Checker checker;
@@ -254,7 +254,7 @@ void test_flash() {
   Rng rng(11);
   std::vector<uint8_t> pattern(4096);
   for (auto& byte : pattern) byte = uint8_t(rng.next());
-  flash.write(0x840000 - 100, pattern);
+  flash.write(0x440000 - 100, pattern);
   sim.add_watcher([&] { flash.watch(); });
   Time t = 0;
   auto edge = [&](uint8_t level) {
@@ -262,17 +262,19 @@ void test_flash() {
     sim.at(t, [&, level] { sck = level; });
     sim.run_until(t);
   };
-  auto read = [&](uint32_t address, size_t count, uint8_t command = 0x03) {
-    std::vector<uint8_t> bytes;
+  // sends the bytes, then clocks in count bytes; cut_bits ends the selection early
+  auto transfer = [&](std::vector<uint8_t> out, size_t count, int cut_bits = -1) {
+    std::vector<uint8_t> in;
     t += 50 * NS;
     sim.at(t, [&] { cs_n = 0; });
     sim.run_until(t);
-    uint32_t word = uint32_t(command) << 24 | address;
-    for (int bit = 31; bit >= 0; bit--) {
-      mosi = (word >> bit) & 1;
-      edge(1);
-      edge(0);
-    }
+    int sent = 0;
+    for (uint8_t byte : out)
+      for (int bit = 7; bit >= 0 && sent != cut_bits; bit--, sent++) {
+        mosi = (byte >> bit) & 1;
+        edge(1);
+        edge(0);
+      }
     for (size_t i = 0; i < count; i++) {
       uint8_t value = 0;
       for (int bit = 0; bit < 8; bit++) {
@@ -280,17 +282,29 @@ void test_flash() {
         value = uint8_t(value << 1 | miso);
         edge(0);
       }
-      bytes.push_back(value);
+      in.push_back(value);
     }
     t += 50 * NS;
     sim.at(t, [&] { cs_n = 1; });
     sim.run_until(t);
-    return bytes;
+    return in;
   };
+  auto with_address = [](uint8_t opcode, uint32_t address) {
+    return std::vector<uint8_t>{opcode, uint8_t(address >> 16), uint8_t(address >> 8), uint8_t(address)};
+  };
+  auto read = [&](uint32_t address, size_t count, uint8_t command = 0x03) {
+    return transfer(with_address(command, address), count);
+  };
+  auto wait = [&](Time delay) {
+    t += delay;
+    sim.run_until(t);
+  };
+  auto status = [&] { return transfer({FLASH_READ_STATUS}, 1)[0]; };
+
   bool ok = true;
   std::string why;
   for (int trial = 0; trial < 20 && ok; trial++) {
-    uint32_t address = uint32_t(0x840000 - 100 + rng.range(0, 3000));
+    uint32_t address = uint32_t(0x440000 - 100 + rng.range(0, 3000));
     size_t count = size_t(rng.range(1, 64));
     auto got = read(address, count);
     for (size_t i = 0; i < count; i++)
@@ -303,6 +317,104 @@ void test_flash() {
   auto blank = read(0x000010, 4);
   if (blank != std::vector<uint8_t>(4, 0xFF)) ok = false, why = "erased bytes do not read 0xFF";
   report("flash_reference_read", ok && checker.ok(), why.empty() ? checker.first() : why);
+
+  // identity and status
+  auto id = transfer({FLASH_READ_ID}, 4);
+  uint8_t idle = status();
+  report("flash_id_status", id == std::vector<uint8_t>{0x5A, 0x40, 0x18, 0x5A} && idle == FLASH_BP_UPPER_HALF,
+         format("ID %02X %02X %02X %02X, status %02X", id[0], id[1], id[2], id[3], idle));
+
+  // a page program wraps within its page and ANDs into the array
+  std::vector<uint8_t> data(32);
+  for (auto& byte : data) byte = uint8_t(rng.next());
+  std::vector<uint8_t> before = flash.memory();
+  auto program = with_address(FLASH_PAGE_PROGRAM, 0x43FFF0);
+  program.insert(program.end(), data.begin(), data.end());
+  transfer(program, 0);
+  bool refused_without_enable = flash.ignored_no_write_enable == 1 && flash.memory() == before;
+  transfer({FLASH_WRITE_ENABLE}, 0);
+  uint8_t enabled = status();
+  transfer(program, 0);
+  uint8_t busy = status();
+  read(0x43FF00, 4);
+  uint64_t ignored_read = flash.reads_while_busy;
+  wait(flash.page_program_time);
+  uint8_t after = status();
+  ok = refused_without_enable && enabled == (FLASH_BP_UPPER_HALF | FLASH_WEL) &&
+       busy == (FLASH_BP_UPPER_HALF | FLASH_WEL | FLASH_WIP) && ignored_read == 1 && after == FLASH_BP_UPPER_HALF;
+  why = format("without WEL %d, status %02X after WREN, %02X while busy, %02X after, %llu reads while busy",
+               refused_without_enable, enabled, busy, after, (unsigned long long)ignored_read);
+  for (uint32_t i = 0; i < 32 && ok; i++) {
+    uint32_t address = 0x43FF00 | ((0xF0 + i) & 0xFF);
+    if (flash.memory()[address] != (before[address] & data[i]))
+      ok = false, why = format("byte %06X holds %02X, expected %02X", address, flash.memory()[address], before[address] & data[i]);
+  }
+  for (uint32_t address = 0x43FF10; address < 0x43FFF0 && ok; address++)
+    if (flash.memory()[address] != before[address]) ok = false, why = format("byte %06X changed", address);
+  if (flash.memory()[0x440000] != before[0x440000]) ok = false, why = "the program went past its page";
+  report("flash_page_program_wrap", ok && checker.ok(), why);
+
+  // erase sizes, protection and the write enable each needs
+  flash.fill(0x000000, 0x20000, 0x00);
+  flash.fill(0x800000, 0x10000, 0x00);
+  transfer({FLASH_WRITE_ENABLE}, 0);
+  transfer(with_address(FLASH_SECTOR_ERASE, 0x001234), 0);
+  wait(flash.sector_erase_time);
+  transfer({FLASH_WRITE_ENABLE}, 0);
+  transfer(with_address(FLASH_BLOCK_ERASE, 0x01FFFF), 0);
+  wait(flash.block_erase_time);
+  transfer({FLASH_WRITE_ENABLE}, 0);
+  transfer(with_address(FLASH_BLOCK_ERASE, 0x800000), 0);
+  uint8_t after_protected = status();
+  const std::vector<uint8_t>& memory = flash.memory();
+  auto all = [&](uint32_t from, uint32_t size, uint8_t value) {
+    for (uint32_t i = 0; i < size; i++)
+      if (memory[from + i] != value) return false;
+    return true;
+  };
+  ok = all(0x000000, 0x1000, 0x00) && all(0x001000, 0x1000, 0xFF) && all(0x002000, 0xE000, 0x00) &&
+       all(0x010000, 0x10000, 0xFF) && all(0x800000, 0x10000, 0x00) && flash.ignored_protected == 1 &&
+       after_protected == FLASH_BP_UPPER_HALF;
+  report("flash_erase_protect", ok && checker.ok(),
+         format("%llu ignored in the protected half, status %02X after", (unsigned long long)flash.ignored_protected,
+                after_protected));
+
+  // a program cut short by CS_N inside a byte never starts
+  transfer({FLASH_WRITE_ENABLE}, 0);
+  transfer(program, 0, 32 + 8 * 5 + 3);
+  report("flash_cut_command", flash.cut_commands == 1 && !flash.writing() && checker.ok(),
+         format("%llu cut commands", (unsigned long long)flash.cut_commands));
+
+  // a power loss leaves a partial erase and a partial program
+  flash.fill(0x020000, 0x10000, 0x00);
+  transfer({FLASH_WRITE_ENABLE}, 0);
+  transfer(with_address(FLASH_BLOCK_ERASE, 0x020000), 0);
+  wait(flash.block_erase_time / 4);
+  flash.power_cut();
+  size_t erased = flash.cut_done;
+  bool partial_erase = erased > 0x3000 && erased < 0x5000 && all(0x020000, uint32_t(erased), 0xFF) &&
+                       all(0x020000 + uint32_t(erased), 0x10000 - uint32_t(erased), 0x00) && status() == FLASH_BP_UPPER_HALF;
+  std::vector<uint8_t> zeros(256, 0x00);
+  auto whole_page = with_address(FLASH_PAGE_PROGRAM, 0x030000);
+  whole_page.insert(whole_page.end(), zeros.begin(), zeros.end());
+  transfer({FLASH_WRITE_ENABLE}, 0);
+  transfer(whole_page, 0);
+  wait(flash.page_program_time / 2);
+  flash.power_cut();
+  size_t programmed = flash.cut_done;
+  bool partial_program = programmed > 100 && programmed < 156 && all(0x030000, uint32_t(programmed), 0x00) &&
+                         all(0x030000 + uint32_t(programmed), 256 - uint32_t(programmed), 0xFF);
+  report("flash_power_cut", partial_erase && partial_program && checker.ok(),
+         format("%zu bytes erased of 65536 at a quarter, %zu programmed of 256 at half", erased, programmed));
+
+  // a part held busy answers only READ STATUS
+  flash.hold_busy(t + 10 * US);
+  uint8_t held = status();
+  read(0x000000, 1);
+  wait(10 * US);
+  report("flash_held_busy", (held & FLASH_WIP) && !(status() & FLASH_WIP) && flash.reads_while_busy == 2,
+         format("status %02X while held, %llu reads while busy", held, (unsigned long long)flash.reads_while_busy));
+
   read(0x000000, 2, 0x0B);
   report("flash_bad_command_detected", flash.bad_commands == 1 && !checker.ok(), "FAST_READ was not flagged");
 }
