@@ -118,4 +118,106 @@ uint8_t BoardSpi::write(uint16_t address, uint32_t data) {
   return result.status;
 }
 
+std::string WindowStatus::describe() const {
+  return format("FLASH_STATUS %08X (busy %d, owner %d, result %d, flash status %02X, pointer %d)", raw, busy(), owner(),
+                result(), flash_status(), pointer());
+}
+
+bool FlashWindow::access(bool write, uint16_t address, uint32_t data, uint32_t* value) {
+  uint8_t status = ACCESS_NO_ANSWER;
+  if (write) {
+    status = spi_.write(address, data);
+  } else {
+    uint32_t read = spi_.read(address, &status);
+    if (value) *value = read;
+  }
+  if (status == ACCESS_DONE) return true;
+  checker_.fail(format("window %s of %04X: access status %02X", write ? "write" : "read", address, status));
+  return false;
+}
+
+WindowStatus FlashWindow::status() {
+  uint32_t value = 0;
+  access(false, REG_FLASH_STATUS, 0, &value);
+  return WindowStatus(value);
+}
+
+int FlashWindow::start(uint8_t opcode, uint32_t address, int count) {
+  if (!access(true, REG_FLASH_ADDR, address, nullptr)) return -1;
+  if (!access(true, REG_FLASH_CMD, flash_command(opcode, count, true), nullptr)) return -1;
+  return status().result();
+}
+
+bool FlashWindow::wait(Time timeout) {
+  Time end = sim_.now() + timeout;
+  WindowStatus now = status();
+  while (now.busy() && sim_.now() < end) now = status();
+  if (!now.busy()) return true;
+  checker_.fail(format("window still busy %.0f us after a go, %s", timeout / 1e6, now.describe().c_str()));
+  return false;
+}
+
+bool FlashWindow::run(uint8_t opcode, uint32_t address, int count) {
+  int result = start(opcode, address, count);
+  if (result != WINDOW_ACCEPTED) {
+    checker_.fail(format("window refused opcode %02X at %06X, %d bytes, with result %d", opcode, address, count, result));
+    return false;
+  }
+  return wait();
+}
+
+bool FlashWindow::put(uint8_t opcode, int count, const std::vector<uint8_t>& bytes) {
+  if (!access(true, REG_FLASH_CMD, flash_command(opcode, count, false), nullptr)) return false;
+  for (size_t i = 0; i < bytes.size(); i += 4) {
+    uint32_t word = 0;
+    for (size_t k = 0; k < 4; k++) word |= uint32_t(i + k < bytes.size() ? bytes[i + k] : 0) << (24 - 8 * k);
+    if (!access(true, REG_FLASH_DATA, word, nullptr)) return false;
+  }
+  return true;
+}
+
+std::vector<uint8_t> FlashWindow::get(uint8_t opcode, int count) {
+  std::vector<uint8_t> bytes;
+  if (!access(true, REG_FLASH_CMD, flash_command(opcode, count, false), nullptr)) return bytes;
+  while (bytes.size() < size_t(count)) {
+    uint32_t word = 0;
+    if (!access(false, REG_FLASH_DATA, 0, &word)) return bytes;
+    for (int k = 0; k < 4 && bytes.size() < size_t(count); k++) bytes.push_back(uint8_t(word >> (24 - 8 * k)));
+  }
+  return bytes;
+}
+
+uint8_t FlashWindow::read_status() {
+  if (!run(FLASH_READ_STATUS, 0, 0)) return 0xFF;
+  return status().flash_status();
+}
+
+bool FlashWindow::wait_ready(Time timeout) {
+  Time end = sim_.now() + timeout;
+  uint8_t flash_status = read_status();
+  while ((flash_status & 1) && sim_.now() < end && checker_.ok()) flash_status = read_status();
+  if (!(flash_status & 1)) return true;
+  checker_.fail(format("flash status %02X: write in progress %.0f us after the command", flash_status, timeout / 1e6));
+  return false;
+}
+
+bool FlashWindow::program(uint32_t address, const std::vector<uint8_t>& bytes) {
+  return run(FLASH_WRITE_ENABLE, 0, 0) && put(FLASH_PAGE_PROGRAM, int(bytes.size()), bytes) && run(FLASH_PAGE_PROGRAM, address, int(bytes.size())) &&
+         wait_ready(ready_timeout);
+}
+
+bool FlashWindow::erase(uint8_t opcode, uint32_t address) {
+  return run(FLASH_WRITE_ENABLE, 0, 0) && run(opcode, address, 0) && wait_ready(ready_timeout);
+}
+
+std::vector<uint8_t> FlashWindow::read(uint32_t address, int count) {
+  if (!run(FLASH_READ, address, count)) return {};
+  return get(FLASH_READ, count);
+}
+
+std::vector<uint8_t> FlashWindow::read_id(int count) {
+  if (!run(FLASH_READ_ID, 0, count)) return {};
+  return get(FLASH_READ_ID, count);
+}
+
 }  // namespace tb

@@ -73,6 +73,8 @@ class FlashModel {
   bool selected() const { return selected_; }
   bool reading() const { return mode_ == Mode::Read; }
   uint32_t read_address() const { return address_; }
+  uint8_t opcode() const { return opcode_; }
+  size_t data_received() const { return data_.size(); }
 
   uint64_t commands = 0;
   uint64_t reads = 0;

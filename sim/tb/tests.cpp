@@ -62,9 +62,17 @@ void finish_traffic(TestContext& t, Time timeout) {
   if (t.bench.wait_quiet(timeout)) t.bench.all_complete();
 }
 
-// smoke: one job per port
+// smoke: one job per port, one READ ID and one refused PAGE PROGRAM through the flash window
 void test_smoke(TestContext& t) {
   for (int n = 0; n < 4; n++) t.host(n).submit(make_content(t.rng, Content::Markup, size_t(t.rng.range(1500, 2500))));
+  FlashWindow window(t.sim(), *t.bench.spi, t.bench.checker);
+  std::vector<uint8_t> id = window.read_id(3);
+  t.expect(id == std::vector<uint8_t>(FlashModel::ID, FlashModel::ID + 3), "READ ID through the window");
+  uint64_t commands = t.bench.flash->commands;
+  int refused = window.start(FLASH_PAGE_PROGRAM, 0x800000, 256);
+  t.expect(refused == WINDOW_GUARD && t.bench.flash->commands == commands,
+           format("PAGE PROGRAM at 0x800000: result %d, %llu flash commands", refused,
+                  (unsigned long long)(t.bench.flash->commands - commands)));
   finish_traffic(t, 2 * MS);
   for (int n = 0; n < 4; n++)
     t.expect(t.host(n).jobs_complete == 1, format("port %d: %llu jobs complete", n, (unsigned long long)t.host(n).jobs_complete));
@@ -1433,6 +1441,7 @@ const std::vector<TestCase>& test_cases() {
   static const std::vector<TestCase> all = [] {
     std::vector<TestCase> list = cases;
     for (auto& variant : reset_skew_variants()) list.push_back(variant);
+    for (auto& test : flash_test_cases()) list.push_back(test);
     return list;
   }();
   return all;

@@ -33,5 +33,6 @@ struct TestCase {
 };
 
 const std::vector<TestCase>& test_cases();
+std::vector<TestCase> flash_test_cases();
 
 }  // namespace tb
