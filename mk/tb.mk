@@ -8,7 +8,7 @@ $(if $(filter 1 2,$(TB_LAZY_DEPTH)),,$(error TB_LAZY_DEPTH must be 1 or 2))
 TB_SOURCES := $(sort $(wildcard sim/tb/*.cpp))
 TB_HEADERS := $(sort $(wildcard sim/tb/*.hpp))
 TB_HARNESS := $(filter-out sim/tb/selftest.cpp,$(TB_SOURCES))
-TB_MODELS := $(filter-out sim/tb/main.cpp sim/tb/tests.cpp sim/tb/bench.cpp sim/tb/selftest.cpp,$(TB_SOURCES))
+TB_MODELS := $(filter-out sim/tb/main.cpp sim/tb/tests.cpp sim/tb/tests_flash.cpp sim/tb/bench.cpp sim/tb/selftest.cpp,$(TB_SOURCES))
 TB_RTL_PACKAGES := $(sort $(shell find rtl -name '*_pkg.sv' 2>/dev/null))
 TB_RTL := $(TB_RTL_PACKAGES) $(filter-out $(TB_RTL_PACKAGES),$(sort $(shell find rtl -name '*.sv' 2>/dev/null)))
 TB_PRIMITIVES := $(sort $(wildcard sim/ecp5/*.v))
@@ -17,14 +17,19 @@ TB_TOP_SOURCE := rtl/montero_top.sv
 TB_JOBS ?= 3
 TB_BUILD_JOBS ?= 8
 
+# The write-in-progress poll of a load gives up after this many ctl_clk cycles (500 us) instead of the
+# card's 3 s, so that a flash held busy fails a load within the short set. The flash model's longest
+# operation, a block erase, takes 200 us.
+TB_FLASH_BUSY_LIMIT := 25000
+
 TB_ENGINES ?=
 # the engine count is a define of tb_top, so a change of it must rebuild the simulators
 TB_ENGINES_STAMP := $(TB_DIR)/engines-$(or $(TB_ENGINES),default).stamp
 # TB_RESET_SKEW turns on the release-delay hook of reset_sync, which only this build has
 TB_VERILATOR_FLAGS := --cc --exe --build --timing --timescale 1ps/1ps --top-module tb_top +define+TB_RESET_SKEW \
-	$(if $(TB_ENGINES),+define+TB_ENGINES=$(TB_ENGINES)) -GLAZY_DEPTH=$(TB_LAZY_DEPTH) \
+	$(if $(TB_ENGINES),+define+TB_ENGINES=$(TB_ENGINES)) -GLAZY_DEPTH=$(TB_LAZY_DEPTH) -GFLASH_BUSY_LIMIT=$(TB_FLASH_BUSY_LIMIT) \
 	-Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -j $(TB_BUILD_JOBS) -O3 --x-assign fast --x-initial fast \
-	-CFLAGS "-std=c++17 -O2 -I$(CURDIR)/model -I$(CURDIR)/sim/tb -DTB_LAZY_DEPTH=$(TB_LAZY_DEPTH)" \
+	-CFLAGS "-std=c++17 -O2 -I$(CURDIR)/model -I$(CURDIR)/sim/tb -DTB_LAZY_DEPTH=$(TB_LAZY_DEPTH) -DTB_FLASH_BUSY_LIMIT=$(TB_FLASH_BUSY_LIMIT)" \
 	-LDFLAGS "$(abspath $(TB_MODEL_LIB))"
 
 .PHONY: tb-build tb-build-trace tb-selftest tb-short tb-long tb-coverage tb-list tb-check-inputs

@@ -1,5 +1,6 @@
 module tb_top #(
-  parameter int LAZY_DEPTH = 2
+  parameter int LAZY_DEPTH = 2,
+  parameter int FLASH_BUSY_LIMIT = 150_000_000
 ) (
   input  logic       osc_clk,
   input  logic       board_rst_n,

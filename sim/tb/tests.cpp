@@ -598,24 +598,37 @@ void run_credit_edge(TestContext& t, bool after_clock_loss) {
                     host.generation_changes.empty() ? 0 : host.generation_changes.front().start, consumed));
   }
 
-  // the token stages of the port and the dispatcher each take an entry of the next job while binding is
-  // stopped, and those count as consumed, so a second job first brings the offset to 0 mod 4
+  // the token stages of the port and the dispatcher each take an entry of the next job while it waits
+  // for an engine, and those count as consumed, so a second job first brings the offset to 0 mod 4
   uint16_t at = lane.next_offset;
   size_t pad = 40;
   while ((at + 9 + pad) % 4 != 0) pad++;
   Job* align = host.submit(web_text(t, pad), false, 0);
   t.sim().run_until([&] { return align->ended; }, 500 * US);
 
-  // an open job on lane 1 keeps the reload waiting, so binding stays stopped
-  Job* holder = host.submit(web_text(t, 3000), false, 1);
+  // A job that waits for its second frame holds an engine, one on each other lane, so the next job of
+  // lane 0 waits for an engine. A reload no longer stops binding, and the seven other lanes cannot hold
+  // eight engines, so on the eight-engine build lane 0 is read on and never fills.
+  t.bench.write(REG_JOB_TIMEOUT, 0);
+  std::vector<Job*> holders;
+  for (int n = 0; n < 4; n++)
+    for (int l = 0; l < 2; l++)
+      if ((n != 0 || l != 0) && int(holders.size()) < t.bench.engines)
+        holders.push_back(t.host(n).submit(web_text(t, 3000), false, l));
   bool held = true;
-  host.hold = [&](const Job& job, int index) { return held && &job == holder && index >= 1; };
-  t.sim().run_until([&] { return holder->frames.size() == 1; }, 200 * US);
+  auto holding = [&](const Job& job, int index) {
+    return held && index >= 1 && std::find(holders.begin(), holders.end(), &job) != holders.end();
+  };
+  for (int n = 0; n < 4; n++) t.host(n).hold = holding;
+  t.sim().run_until(
+      [&] {
+        for (Job* holder : holders)
+          if (holder->frames.size() != 1) return false;
+        return true;
+      },
+      200 * US);
   t.sim().run_for(20 * US);
-  t.bench.write(REG_CONTROL, 0x1F0);
-  t.sim().run_for(10 * US);
-  uint32_t status = t.bench.read(REG_STATUS);
-  t.expect(status & 4, format("STATUS %08X does not show binding stopped", status));
+  t.expect(t.bench.engines < 8, format("%d engines: no lane head can wait for an engine", t.bench.engines));
 
   host.config.shrink_to_credit = true;
   Job* filler = host.submit(web_text(t, 9000), false, 0);
@@ -640,6 +653,7 @@ void run_credit_edge(TestContext& t, bool after_clock_loss) {
   t.expect(dropped == 0, format("RX_DROPPED %u", dropped));
 
   held = false;
+  t.bench.write(REG_JOB_TIMEOUT, 2000);
   host.config.shrink_to_credit = false;
   t.sim().run_until([&] { return filler->ended; }, scaled(t, 3 * MS, 120 * MS));
   finish_traffic(t, 2 * MS);
@@ -648,7 +662,7 @@ void run_credit_edge(TestContext& t, bool after_clock_loss) {
 void test_credit_edge(TestContext& t) { run_credit_edge(t, false); }
 void test_credit_word_rounding(TestContext& t) { run_credit_edge(t, true); }
 
-// polls STATUS until the dictionary field shows the image and binding runs again
+// polls STATUS until the dictionary field shows the image and the jobs of the old one have drained
 void wait_dictionary(TestContext& t, uint32_t state, Time timeout) {
   Time end = t.sim().now() + timeout;
   while (t.sim().now() < end && (t.bench.read(REG_STATUS) & 7) != state) t.sim().run_for(50 * US);
@@ -660,18 +674,20 @@ void test_reload(TestContext& t) {
   t.sim().run_for(100 * US);
   t.bench.flash->write(mbr::kFlashUpdateDict, t.bench.image_bytes[2]);
   t.bench.write(REG_CONTROL, 0x1F0);
-  t.bench.set_dictionary({&t.bench.images[2]});
+  t.bench.set_dictionary({nullptr, &t.bench.images[2]});
   for (int n = 0; n < 4; n++) traffic(t, n, 3, 0.05);
   wait_dictionary(t, 1, 200 * MS);
+  t.bench.set_dictionary({&t.bench.images[2]});
   t.note(format("first reload done, STATUS %08X", t.bench.read(REG_STATUS)));
   for (int n = 0; n < 4; n++) traffic(t, n, 3, 0.05);
   t.sim().run_for(100 * US);
 
   t.bench.flash->write(mbr::kFlashUpdateDict, corrupt_crc(t.bench.image_bytes[2]));
   t.bench.write(REG_CONTROL, 0x1F0);
-  t.bench.set_dictionary({&t.bench.images[1]});
+  t.bench.set_dictionary({nullptr, &t.bench.images[1]});
   for (int n = 0; n < 4; n++) traffic(t, n, 3, 0.05);
   wait_dictionary(t, 2, 300 * MS);
+  t.bench.set_dictionary({&t.bench.images[1]});
   uint32_t status = t.bench.read(REG_STATUS);
   t.expect((status & 7) == 2, format("STATUS %08X after a reload with a corrupt update, expected golden", status));
   for (int n = 0; n < 4; n++) traffic(t, n, 3, 0.05);
@@ -816,7 +832,7 @@ void test_spi_counters(TestContext& t) {
   t.expect((status & 0xF3F7) == (0x03F0u | t.bench.expected_dictionary_state), format("STATUS %08X", status));
   uint32_t load = t.bench.read(REG_LOAD_STATUS);
   t.expect(load == t.bench.expected_load_status, format("LOAD_STATUS %08X, expected %02X", load, t.bench.expected_load_status));
-  t.bench.read(0x0040, ACCESS_NO_REGISTER);
+  t.bench.read(0x0060, ACCESS_NO_REGISTER);
   t.bench.read(0x0600, ACCESS_NO_REGISTER);
 
   const char* abort_names[4] = {"ABORT_GAP", "ABORT_RESET", "ABORT_TIMEOUT", "ABORT_CLOCK"};
@@ -1326,7 +1342,8 @@ void test_reload_ending_job(TestContext& t) {
     if (!requested && t.sim().now() - started > 100 * US) {
       t.bench.flash->write(mbr::kFlashUpdateDict, t.bench.image_bytes[2]);
       // the new epoch starts when the write has reached the card, not when it was queued
-      t.bench.spi->queue(true, REG_CONTROL, 0x1F0, [&](const Access&) { t.bench.set_dictionary({&t.bench.images[2]}); });
+      t.bench.spi->queue(true, REG_CONTROL, 0x1F0,
+                         [&](const Access&) { t.bench.set_dictionary({nullptr, &t.bench.images[2]}); });
       requested = true;
     }
     if (requested && t.bench.image_used[2] > 20) break;
