@@ -13,6 +13,7 @@ rtl/ctl/ctl_sync.sv
 rtl/ctl/ctl_top.sv
 rtl/ctl/dict_installer.sv
 rtl/ctl/flash_loader.sv
+rtl/ctl/flash_window.sv
 rtl/ctl/image_fifo.sv
 rtl/ctl/mdio_master.sv
 rtl/ctl/reg_bank.sv
@@ -41,6 +42,7 @@ rtl/engine/engine_head_bank.sv
 rtl/engine/engine_resolver.sv
 rtl/engine/engine_window_lane.sv
 rtl/engine/match_engine.sv
+rtl/io/input_register.sv
 rtl/io/rgmii_rx.sv
 rtl/io/rgmii_tx.sv
 rtl/montero_top.sv

@@ -1,11 +1,13 @@
 CTL_DIR       := $(BUILD)/ctl
-CTL_RTL       := rtl/montero_pkg.sv $(sort $(wildcard rtl/ctl/*.sv))
+CTL_RTL       := rtl/montero_pkg.sv rtl/io/input_register.sv $(sort $(wildcard rtl/ctl/*.sv))
+CTL_MODELS    := sim/ecp5/DP16KD.v sim/ecp5/IFS1P3BX.v sim/ecp5/IFS1P3DX.v
 CTL_TB_SV     := sim/unit/ctl/ctl_tb_top.sv
 CTL_TB_CPP    := sim/unit/ctl/ctl_tb.cpp
 CTL_LINT_CFG  := sim/unit/ctl/lint.vlt
 CTL_MODEL_LIB := $(BUILD)/model/libmbrmodel.a
 CTL_MODEL_BIN := $(BUILD)/model/bin
-CTL_CELLS     := $(shell yosys-config --datdir 2>/dev/null)/ecp5/cells_bb.v
+# made by flow.mk: the primitives with their parameters, the page buffer's DP16KD and the input registers
+CTL_CELLS     := $(BUILD)/flow/ecp5_cells.v
 CTL_TOPS      := ctl_top ctl_stats flash_loader dict_installer
 CTL_IMAGES    := $(CTL_DIR)/images
 CTL_JOBS      ?= 3
@@ -13,13 +15,16 @@ CTL_JOBS      ?= 3
 .PHONY: ctl-lint ctl-build ctl-images ctl-test ctl-synth ctl-mutants ctl-ooc ctl-clean
 
 # lint
-ctl-lint:
+ctl-lint: $(CTL_CELLS)
 	@mkdir -p $(CTL_DIR)
-	set -e; for top in $(CTL_TOPS) ctl_tb_top; do \
-	  verilator --lint-only -Wall $(CTL_LINT_CFG) $(CTL_RTL) $(CTL_TB_SV) --top-module $$top; \
+	set -e; for top in $(CTL_TOPS) flash_window ctl_tb_top; do \
+	  verilator --lint-only -Wall --timescale 1ps/1ps $(CTL_LINT_CFG) $(CTL_MODELS) $(CTL_RTL) $(CTL_TB_SV) \
+	    --top-module $$top; \
 	done
-	verilator --lint-only -Wall $(CTL_LINT_CFG) $(CTL_RTL) --top-module ctl_top -GENGINES=1
-	verilator --lint-only -Wall $(CTL_LINT_CFG) $(CTL_RTL) sim/unit/ctl/ctl_ooc.sv --top-module ctl_ooc
+	verilator --lint-only -Wall --timescale 1ps/1ps $(CTL_LINT_CFG) $(CTL_MODELS) $(CTL_RTL) --top-module ctl_top \
+	  -GENGINES=1 -GLAZY_DEPTH=1
+	verilator --lint-only -Wall --timescale 1ps/1ps $(CTL_LINT_CFG) $(CTL_MODELS) $(CTL_RTL) sim/unit/ctl/ctl_ooc.sv \
+	  --top-module ctl_ooc
 	set -e; for top in $(CTL_TOPS); do \
 	  yosys -q -l $(CTL_DIR)/lint_$$top.log -p "read_slang -v $(CTL_CELLS) $(CTL_RTL) --top $$top; hierarchy -check -top $$top"; \
 	done
@@ -28,22 +33,22 @@ ctl-lint:
 	@echo "ctl-lint: clean"
 
 # testbench, plain and with synchronizers that resolve on a random edge
-CTL_VFLAGS := --cc --exe --build -j $(CTL_JOBS) -Wno-fatal --top-module ctl_tb_top \
+CTL_VFLAGS := --cc --exe --build -j $(CTL_JOBS) -Wno-fatal --timescale 1ps/1ps --top-module ctl_tb_top \
               -CFLAGS "-std=c++17 -O2 -I$(abspath model)" -LDFLAGS "$(abspath $(CTL_MODEL_LIB))"
 
 ctl-build: $(CTL_DIR)/obj/ctl_tb $(CTL_DIR)/obj_random/ctl_tb
 
-$(CTL_DIR)/obj/ctl_tb: $(CTL_RTL) $(CTL_TB_SV) $(CTL_TB_CPP) $(CTL_MODEL_LIB) model/mbr_model.hpp
+$(CTL_DIR)/obj/ctl_tb: $(CTL_RTL) $(CTL_MODELS) $(CTL_TB_SV) $(CTL_TB_CPP) $(CTL_MODEL_LIB) model/mbr_model.hpp
 	@mkdir -p $(CTL_DIR)
-	verilator $(CTL_VFLAGS) -Mdir $(CTL_DIR)/obj -o ctl_tb $(CTL_RTL) $(CTL_TB_SV) $(abspath $(CTL_TB_CPP)) \
-	  > $(CTL_DIR)/build.log
+	verilator $(CTL_VFLAGS) -Mdir $(CTL_DIR)/obj -o ctl_tb $(CTL_MODELS) $(CTL_RTL) $(CTL_TB_SV) \
+	  $(abspath $(CTL_TB_CPP)) > $(CTL_DIR)/build.log
 
 $(CTL_DIR)/obj/ctl_tb $(CTL_DIR)/obj_random/ctl_tb: sim/unit/ctl/ctl_tb_counters.inc
 
-$(CTL_DIR)/obj_random/ctl_tb: $(CTL_RTL) $(CTL_TB_SV) $(CTL_TB_CPP) $(CTL_MODEL_LIB) model/mbr_model.hpp
+$(CTL_DIR)/obj_random/ctl_tb: $(CTL_RTL) $(CTL_MODELS) $(CTL_TB_SV) $(CTL_TB_CPP) $(CTL_MODEL_LIB) model/mbr_model.hpp
 	@mkdir -p $(CTL_DIR)
-	verilator $(CTL_VFLAGS) -DSIM_RANDOM_SYNC -Mdir $(CTL_DIR)/obj_random -o ctl_tb $(CTL_RTL) $(CTL_TB_SV) \
-	  $(abspath $(CTL_TB_CPP)) > $(CTL_DIR)/build_random.log
+	verilator $(CTL_VFLAGS) -DSIM_RANDOM_SYNC -Mdir $(CTL_DIR)/obj_random -o ctl_tb $(CTL_MODELS) $(CTL_RTL) \
+	  $(CTL_TB_SV) $(abspath $(CTL_TB_CPP)) > $(CTL_DIR)/build_random.log
 
 # flash images from the model's tools
 CTL_FLASHES := good corrupt_update blank_update bad_count full_count both_bad \
@@ -134,7 +139,7 @@ ctl-test: ctl-build ctl-images
 # synthesis figures against the budgets, with the whole-design flow's options and hierarchy kept
 CTL_SYNTH := -noflatten -nowidelut
 
-ctl-synth:
+ctl-synth: $(CTL_CELLS)
 	@mkdir -p $(CTL_DIR)/synth
 	set -e; for run in ctl_top:8 ctl_top:1 ctl_stats:8 ctl_stats:1 flash_loader:0 dict_installer:0; do \
 	  top=$${run%:*}; engines=$${run#*:}; name=$$top; params=; \
@@ -160,7 +165,7 @@ CTL_OOC_DIR   := $(CTL_DIR)/ooc
 CTL_OOC_SEEDS := 1 2 3 4
 CTL_OOC_RUNS  := $(foreach s,$(CTL_OOC_SEEDS),$(CTL_OOC_DIR)/seed$(s))
 
-$(CTL_OOC_DIR)/ctl_ooc.json: $(CTL_RTL) sim/unit/ctl/ctl_ooc.sv
+$(CTL_OOC_DIR)/ctl_ooc.json: $(CTL_RTL) $(CTL_CELLS) sim/unit/ctl/ctl_ooc.sv
 	@mkdir -p $(CTL_OOC_DIR)
 	yosys -q -l $(CTL_OOC_DIR)/synth.log -p "\
 	  read_slang -v $(CTL_CELLS) $(CTL_RTL) sim/unit/ctl/ctl_ooc.sv --top ctl_ooc --best-effort-hierarchy; \

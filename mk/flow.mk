@@ -25,13 +25,17 @@ FLOW_NO_PATHS := osc_clk,tx_clk_90
 .PHONY: flow-synth flow-image flow-image-check flow-boundaries flow-pnr flow-pack flow-pack-check flow-timing flow-skew flow-png flow-pins flow-pll flow-io-cells \
         flow-check-test flow-sim-test flow-ram-mutant flow-io-proof flow-test flow-clean
 
-# read_slang needs every primitive with its parameters, and Yosys keeps DP16KD apart from the others
-$(FLOW_CELLS): $(FLOW_YOSYS)/ecp5/cells_bb.v $(FLOW_YOSYS)/ecp5/cells_sim.v
+# read_slang needs every primitive with its parameters; Yosys keeps DP16KD apart from the others and the
+# I/O cell registers (IFS1P3BX, IFS1P3DX) only as techmap rules, so those two enter as black boxes
+$(FLOW_CELLS): $(FLOW_YOSYS)/ecp5/cells_bb.v $(FLOW_YOSYS)/ecp5/cells_sim.v $(FLOW_YOSYS)/ecp5/cells_ff.vh
 	@mkdir -p $(FLOW_DIR)
 	cp $(FLOW_YOSYS)/ecp5/cells_bb.v $@.tmp
 	echo '(* blackbox *)' >> $@.tmp
 	sed -n '/^module DP16KD(/,/^endmodule/p' $(FLOW_YOSYS)/ecp5/cells_sim.v >> $@.tmp
 	grep -q '^module DP16KD(' $@.tmp
+	sed -n 's/^\(module IFS1P3[BD]X(.*parameter GSR = "ENABLED";\).*/(* blackbox *) \1 endmodule/p' \
+	  $(FLOW_YOSYS)/ecp5/cells_ff.vh >> $@.tmp
+	test $$(grep -c '^(\* blackbox \*) module IFS1P3[BD]X(' $@.tmp) -eq 2
 	mv $@.tmp $@
 
 # synthesis, hierarchy kept for the per-module figures and flattened afterwards (flow/synth.py)

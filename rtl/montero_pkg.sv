@@ -45,7 +45,18 @@ package montero_pkg;
   localparam logic [7:0] KIND_LANE_RESET = 8'h02;
 
   localparam logic [31:0] IMAGE_BYTES = 32'd146948;
-  localparam logic [23:0] FLASH_GOLDEN_DICT = 24'h800000;
-  localparam logic [23:0] FLASH_UPDATE_DICT = 24'h840000;
+  localparam logic [15:0] IMAGE_VERSION = 16'd1;
+
+  // flash map: update slots in the lower half, golden regions in the protected upper half
+  localparam logic [23:0] FLASH_UPDATE_BITSTREAM = 24'h000000;
+  localparam logic [23:0] FLASH_UPDATE_DICT = 24'h400000;
+  localparam logic [23:0] FLASH_UNUSED = 24'h440000;
+  localparam logic [23:0] FLASH_GOLDEN_BITSTREAM = 24'h800000;
+  localparam logic [23:0] FLASH_GOLDEN_DICT = 24'hC00000;
+  localparam logic [23:0] FLASH_SPARE_BITSTREAM = 24'hC40000;
+  localparam logic [23:0] FLASH_JUMP_TABLE = 24'hFFFF00;
+
+  // BITSTREAM in the update copy; the golden copy is patched to 0x4D425302 after routing
+  localparam logic [31:0] BITSTREAM_UPDATE = 32'h4D42_5301;
 
 endpackage

@@ -1,8 +1,10 @@
 module montero_top
   import montero_pkg::*;
 #(
-  parameter int ENGINES    = 8,
-  parameter int LAZY_DEPTH = 2
+  parameter int ENGINES          = 8,
+  parameter int LAZY_DEPTH       = 2,
+  // write in progress poll of a load, 3 s of ctl_clk: an assumed worst 64 KB erase of 2 s with margin
+  parameter int FLASH_BUSY_LIMIT = 150_000_000
 ) (
   input  logic       osc_clk,
   input  logic       board_rst_n,
@@ -112,7 +114,8 @@ module montero_top
   logic mdio_left_out, mdio_left_oe, mdio_right_out, mdio_right_oe;
   logic mdio_left_in, mdio_right_in;
   logic bc_miso_out, bc_miso_oe;
-  logic flash_clk, flash_clk_ts;
+  logic flash_clk, flash_clk_ts, flash_miso_sample;
+  logic loader_cs_n, loader_clk, loader_clk_ts, loader_mosi, load_ready, load_owns, window_busy;
 
   // tristate pads
   assign mdio_left  = mdio_left_oe  ? mdio_left_out  : 1'bz;
@@ -142,6 +145,9 @@ module montero_top
   logic [PORTS-1:0]          port_enable, port_enable_tx;
   logic [PORTS-1:0][47:0]    port_mac_rx, port_mac_tx;
   logic [31:0]               job_timeout;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [31:0]               drain_timeout;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic                      reload_request, load_done, load_failed;
   logic [1:0]                dict_state;
   logic                      bind_hold, bound_idle, dict_valid;
@@ -153,6 +159,8 @@ module montero_top
   logic [PORTS-1:0][31:0]    stat_binds, stat_gap_reports, rx_lane_resets;
   logic [31:0]               stat_gap_ends, stat_reset_ends, stat_timeout_ends, stat_clock_ends;
   logic [7:0]                load_status;
+  logic [15:0]               dict_version;
+  logic [31:0]               dict_crc;
 
   logic [ENGINES+2:0]        stat_eng_groups;
   logic [2:0]                stat_eng_member;
@@ -162,15 +170,18 @@ module montero_top
   logic [2+PORTS-1:0]        stat_req, stat_ack;
   logic [2+PORTS-1:0][31:0]  stat_shadow;
 
-  ctl_top #(.ENGINES(ENGINES)) control (
+  ctl_top #(.ENGINES(ENGINES), .LAZY_DEPTH(LAZY_DEPTH)) control (
     .ctl_clk, .ctl_rst, .eng_clk, .eng_rst, .tx_clk, .tx_rst, .rx_clk, .rx_rst,
     .bc_sck, .bc_cs_n, .bc_mosi, .bc_miso(bc_miso_out), .bc_miso_oe, .bc_int_n,
     .mdc_left, .mdio_left_out, .mdio_left_oe, .mdio_left_in,
     .mdc_right, .mdio_right_out, .mdio_right_oe, .mdio_right_in,
     .phy_rst_n, .phy_int_n,
     .pll0_locked, .pll1_locked, .rx_clock_present, .bind_hold,
-    .dict_state, .load_done, .load_failed, .reload_request,
+    .dict_state, .load_done, .load_failed, .reload_request, .dict_version, .dict_crc,
+    .flash_cs_n, .flash_clk, .flash_clk_ts, .flash_mosi, .flash_miso, .flash_miso_sample,
+    .loader_cs_n, .loader_clk, .loader_clk_ts, .loader_mosi, .load_ready, .load_owns, .window_busy,
     .eng_reset_request, .tx_reset_request, .port_enable, .port_enable_tx, .port_mac_rx, .port_mac_tx, .job_timeout,
+    .drain_timeout,
     .stat_eng_groups, .stat_eng_member, .stat_tx_groups, .stat_tx_member, .stat_rx_groups, .stat_rx_member,
     .stat_req, .stat_ack, .stat_shadow,
     .load_status
@@ -197,10 +208,12 @@ module montero_top
   logic [16:0] inst_addr;
   logic [17:0] inst_data;
 
-  flash_loader loader (
+  // the loader reaches the flash pins through the window's owner select in the control unit
+  flash_loader #(.BUSY_LIMIT(FLASH_BUSY_LIMIT)) loader (
     .ctl_clk, .ctl_rst, .eng_clk, .eng_rst,
-    .flash_cs_n, .flash_clk, .flash_clk_ts, .flash_mosi, .flash_wp_n, .flash_hold_n, .flash_miso,
-    .reload_request, .dict_state, .load_done, .load_failed, .load_status,
+    .flash_cs_n(loader_cs_n), .flash_clk(loader_clk), .flash_clk_ts(loader_clk_ts), .flash_mosi(loader_mosi),
+    .flash_wp_n, .flash_hold_n, .miso_sample(flash_miso_sample), .load_ready, .load_owns, .window_busy,
+    .reload_request, .dict_state, .load_done, .load_failed, .load_status, .dict_version, .dict_crc,
     .image_valid, .image_data, .image_ready
   );
 

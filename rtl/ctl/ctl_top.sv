@@ -1,7 +1,8 @@
 module ctl_top
   import montero_pkg::*;
 #(
-  parameter int ENGINES = 8
+  parameter int ENGINES = 8,
+  parameter int LAZY_DEPTH = 2
 ) (
   input  logic                         ctl_clk,
   input  logic                         ctl_rst,
@@ -41,6 +42,22 @@ module ctl_top
   input  logic                         load_failed,
   input  logic [7:0]                   load_status,
   output logic                         reload_request,
+  input  logic [15:0]                  dict_version,
+  input  logic [31:0]                  dict_crc,
+
+  output logic                         flash_cs_n,
+  output logic                         flash_clk,
+  output logic                         flash_clk_ts,
+  output logic                         flash_mosi,
+  input  logic                         flash_miso,
+  output logic                         flash_miso_sample,
+  input  logic                         loader_cs_n,
+  input  logic                         loader_clk,
+  input  logic                         loader_clk_ts,
+  input  logic                         loader_mosi,
+  input  logic                         load_ready,
+  input  logic                         load_owns,
+  output logic                         window_busy,
 
   output logic                         eng_reset_request,
   output logic                         tx_reset_request,
@@ -49,6 +66,7 @@ module ctl_top
   output logic [PORTS-1:0][47:0]       port_mac_rx,
   output logic [PORTS-1:0][47:0]       port_mac_tx,
   output logic [31:0]                  job_timeout,
+  output logic [31:0]                  drain_timeout,
 
   output logic [ENGINES+2:0]           stat_eng_groups,
   output logic [2:0]                   stat_eng_member,
@@ -100,8 +118,9 @@ module ctl_top
   logic [2:0] snap_member;
   logic [2:0] read_source;
   logic eng_reset, tx_reset;
-  logic [31:0] job_timeout_value;
-  logic job_timeout_update;
+  logic [31:0] job_timeout_value, drain_timeout_value;
+  logic job_timeout_update, drain_timeout_update;
+  logic flash_cmd_write, flash_addr_write, flash_data_write, flash_data_fetch, flash_data_done;
   logic [PORTS-1:0][47:0] port_mac;
   logic [PORTS-1:0] port_mac_update;
   logic [PORTS-1:0] phy_reset;
@@ -121,9 +140,11 @@ module ctl_top
     .snap_load, .snap_group, .snap_member, .snap_req, .snap_idle, .snap_ack, .read_source,
     .eng_reset, .tx_reset, .port_enable, .reload_request,
     .job_timeout(job_timeout_value), .job_timeout_update,
+    .drain_timeout(drain_timeout_value), .drain_timeout_update,
     .port_mac, .port_mac_update, .phy_reset, .irq,
     .mdio_start, .mdio_bus, .mdio_read, .mdio_phy, .mdio_register, .mdio_write_data,
-    .mdio_done, .mdio_read_data
+    .mdio_done, .mdio_read_data,
+    .flash_cmd_write, .flash_addr_write, .flash_data_write, .flash_data_fetch, .flash_data_done
   );
 
   assign eng_reset_request = eng_reset;
@@ -176,10 +197,46 @@ module ctl_top
     );
   end
 
-  // read mux: the six shadows, then the plain registers
+  // flash window and the loader's share of the flash pins
+  logic [31:0] window_cmd, window_addr, window_data, window_status, bitstream;
+
+  // the MISO sample flop sits in the pin's I/O cell and serves the loader and the window
+  input_register #(.RESET_VALUE(1'b1)) miso_register (
+    .clk(ctl_clk), .rst(ctl_rst), .pad(flash_miso), .q(flash_miso_sample)
+  );
+
+  flash_window window (
+    .clk(ctl_clk), .rst(ctl_rst),
+    .cmd_write(flash_cmd_write), .addr_write(flash_addr_write), .data_write(flash_data_write),
+    .data_fetch(flash_data_fetch), .data_done(flash_data_done), .write_data(access_wdata),
+    .cmd_value(window_cmd), .addr_value(window_addr), .data_value(window_data), .status_value(window_status),
+    .bitstream,
+    .load_ready, .load_owns, .busy(window_busy),
+    .loader_cs_n, .loader_clk, .loader_clk_ts, .loader_mosi,
+    .flash_cs_n, .flash_clk, .flash_clk_ts, .flash_mosi, .miso_sample(flash_miso_sample)
+  );
+
+  // flash and identity registers, 0x0040 to 0x005C
+  localparam logic [31:0] BUILD_VALUE = {16'd0, IMAGE_VERSION[7:0], 4'(LAZY_DEPTH), 4'(ENGINES)};
+
+  logic [31:0] window_rdata;
+
+  always_ff @(posedge ctl_clk)
+    case (access_addr[4:2])
+      3'd0: window_rdata <= window_cmd;
+      3'd1: window_rdata <= window_addr;
+      3'd2: window_rdata <= window_data;
+      3'd3: window_rdata <= window_status;
+      3'd4: window_rdata <= BUILD_VALUE;
+      3'd5: window_rdata <= {16'd0, dict_version};
+      3'd6: window_rdata <= dict_crc;
+      default: window_rdata <= bitstream;
+    endcase
+
+  // read mux: the six shadows, the plain registers, then the flash and identity registers
   logic [7:0][31:0] read_words;
 
-  assign read_words = {register_rdata, register_rdata, stat_shadow};
+  assign read_words = {window_rdata, register_rdata, stat_shadow};
 
   ctl_mux #(.WIDTH(32), .SELECT_BITS(3)) read_mux (.in(read_words), .select(read_source), .out(access_rdata));
 
@@ -198,6 +255,11 @@ module ctl_top
   ctl_hold_crossing #(.WIDTH(32), .RESET_VALUE(32'd2000)) job_timeout_crossing (
     .src_clk(ctl_clk), .src_rst(ctl_rst), .src_value(job_timeout_value), .src_update(job_timeout_update),
     .dst_clk(eng_clk), .dst_rst(eng_rst), .dst_value(job_timeout)
+  );
+
+  ctl_hold_crossing #(.WIDTH(32), .RESET_VALUE(32'd20000)) drain_timeout_crossing (
+    .src_clk(ctl_clk), .src_rst(ctl_rst), .src_value(drain_timeout_value), .src_update(drain_timeout_update),
+    .dst_clk(eng_clk), .dst_rst(eng_rst), .dst_value(drain_timeout)
   );
 
 endmodule

@@ -1,6 +1,8 @@
 module flash_loader
   import montero_pkg::*;
-(
+#(
+  parameter int BUSY_LIMIT = 150_000_000
+) (
   input  logic       ctl_clk,
   input  logic       ctl_rst,
   input  logic       eng_clk,
@@ -12,13 +14,18 @@ module flash_loader
   output logic       flash_mosi,
   output logic       flash_wp_n,
   output logic       flash_hold_n,
-  input  logic       flash_miso,
+  input  logic       miso_sample,
+  output logic       load_ready,
+  output logic       load_owns,
+  input  logic       window_busy,
 
-  input  logic       reload_request,
-  output logic [1:0] dict_state,
-  output logic       load_done,
-  output logic       load_failed,
-  output logic [7:0] load_status,
+  input  logic        reload_request,
+  output logic [1:0]  dict_state,
+  output logic        load_done,
+  output logic        load_failed,
+  output logic [7:0]  load_status,
+  output logic [15:0] dict_version,
+  output logic [31:0] dict_crc,
 
   output logic       image_valid,
   output logic [8:0] image_data,
@@ -26,6 +33,7 @@ module flash_loader
 );
 
   localparam logic [7:0] FLASH_READ = 8'h03;
+  localparam logic [7:0] FLASH_READ_STATUS = 8'h05;
   localparam logic [17:0] CRC_FIRST = 18'(IMAGE_BYTES - 4);
   localparam logic [31:0] CRC_POLY = 32'hEDB8_8320;
   localparam int FIFO_BITS = 4;
@@ -45,6 +53,9 @@ module flash_loader
   localparam logic [3:0] RESULT_HEADER = 4'd2;
   localparam logic [3:0] RESULT_CRC = 4'd3;
   localparam logic [3:0] RESULT_VERIFY = 4'd4;
+  localparam logic [3:0] RESULT_BUSY = 4'd5;
+
+  localparam int BUSY_BITS = $clog2(BUSY_LIMIT + 1);
 
   // image stream to eng_clk
   logic fifo_valid, fifo_ready, fifo_clearing;
@@ -106,6 +117,7 @@ module flash_loader
     START,
     SELECT,
     SHIFT,
+    POLL,
     DECIDE,
     GAP,
     TELL
@@ -124,7 +136,6 @@ module flash_loader
   logic [17:0] offset;
   logic [6:0] assembly;
   logic [7:0] byte_out, previous_byte, crc_expected;
-  logic miso_sample;
   logic sample_pending;
   logic byte_ready;
   logic header_bad, verify_bad, crc_bad;
@@ -134,22 +145,26 @@ module flash_loader
   logic [7:0] crc_byte;
   logic [3:0] crc_steps;
   logic [2:0] gap_count;
-
-  // data bits are taken one SCK period after the falling edge that launched them
-  always_ff @(posedge ctl_clk)
-    miso_sample <= flash_miso;
+  logic polling, timed_out;
+  logic [BUSY_BITS-1:0] busy_left;
+  logic [15:0] version_field;
 
   wire [FIFO_BITS+1:0] fill = (FIFO_BITS + 2)'(fifo_level) + (FIFO_BITS + 2)'(fifo_valid) +
                               (FIFO_BITS + 2)'(byte_ready);
   wire room = fill <= (FIFO_BITS + 2)'((1 << FIFO_BITS) - 2);
   wire push_free = !fifo_valid && fifo_ready;
   wire [31:0] crc_final = ~crc;
-  wire [31:0] command = {FLASH_READ, golden ? FLASH_GOLDEN_DICT : FLASH_UPDATE_DICT};
+  wire [31:0] command = polling ? {24'd0, FLASH_READ_STATUS} :
+                        {FLASH_READ, golden ? FLASH_GOLDEN_DICT : FLASH_UPDATE_DICT};
 
   // a header or verify list failure ends the read at the failing byte
   wire stop = header_bad || verify_bad;
-  wire [3:0] result = header_bad ? RESULT_HEADER : verify_bad ? RESULT_VERIFY : crc_bad ? RESULT_CRC :
-                      RESULT_ACCEPTED;
+  wire [3:0] result = timed_out ? RESULT_BUSY : header_bad ? RESULT_HEADER : verify_bad ? RESULT_VERIFY :
+                      crc_bad ? RESULT_CRC : RESULT_ACCEPTED;
+
+  // a load waits while the window's command runs, and the window refuses a go once a load is ready
+  assign load_ready = state == IDLE && need_load && !fifo_clearing;
+  assign load_owns = state != IDLE;
 
   always_comb
     case (offset[1:0])
@@ -185,6 +200,12 @@ module flash_loader
       crc_byte <= '0;
       crc_steps <= '0;
       gap_count <= '0;
+      polling <= 1'b0;
+      timed_out <= 1'b0;
+      busy_left <= '0;
+      version_field <= '0;
+      dict_version <= '0;
+      dict_crc <= '0;
       dict_state <= DICT_LOADING;
       load_done <= 1'b0;
       load_failed <= 1'b0;
@@ -222,6 +243,10 @@ module flash_loader
           verify_bad <= 1'b1;
         if (offset == 18'd15)
           verify_count <= byte_out[4:0];
+        if (offset == 18'd4)
+          version_field[15:8] <= byte_out;
+        if (offset == 18'd5)
+          version_field[7:0] <= byte_out;
         // offset never passes the image length, so the crc field is reached once CRC_FIRST's one bits are set
         if ((offset & CRC_FIRST) != CRC_FIRST) begin
           crc_byte <= byte_out;
@@ -234,30 +259,38 @@ module flash_loader
       case (state)
         IDLE: begin
           flash_clk_ts <= 1'b1;
-          if (need_load && !fifo_clearing) begin
+          if (load_ready && !window_busy) begin
             need_load <= 1'b0;
             golden <= 1'b0;
             dict_state <= DICT_LOADING;
             update_result <= '0;
             golden_result <= '0;
+            dict_version <= '0;
+            dict_crc <= '0;
             state <= START;
           end
         end
 
+        // every image read is preceded by READ STATUS polls until the write in progress bit clears,
+        // because a reset can cut a window command whose program or erase the flash completes alone
         START:
           if (push_free) begin
             fifo_valid <= 1'b1;
             fifo_data <= MARK_START;
-            state <= SELECT;
+            polling <= 1'b1;
+            timed_out <= 1'b0;
+            busy_left <= BUSY_BITS'(BUSY_LIMIT);
+            gap_count <= '1;
+            state <= GAP;
           end
 
         SELECT: begin
           flash_clk_ts <= 1'b0;
           flash_cs_n <= 1'b0;
           flash_clk <= 1'b0;
-          flash_mosi <= FLASH_READ[7];
-          command_bits <= 6'd32;
-          slots_left <= SLOTS;
+          flash_mosi <= polling ? FLASH_READ_STATUS[7] : FLASH_READ[7];
+          command_bits <= polling ? 6'd8 : 6'd32;
+          slots_left <= polling ? 21'd16 : SLOTS;
           phase <= 1'b0;
           bit_in_byte <= '0;
           offset <= '0;
@@ -272,13 +305,16 @@ module flash_loader
         SHIFT:
           if (!phase) begin
             // the clock is held low while the stream has no room, which the flash allows
-            if (room && slots_left != '0 && !stop) begin
+            if ((room || polling) && slots_left != '0 && !stop) begin
               flash_clk <= 1'b1;
               phase <= 1'b1;
               slots_left <= slots_left - 21'd1;
             end else if (!sample_pending && !byte_ready && (slots_left == '0 || stop)) begin
               flash_cs_n <= 1'b1;
-              state <= DECIDE;
+              if (polling)
+                state <= POLL;
+              else
+                state <= DECIDE;
             end
             if (sample_pending) begin
               sample_pending <= 1'b0;
@@ -286,7 +322,7 @@ module flash_loader
               bit_in_byte <= bit_in_byte + 3'd1;
               if (bit_in_byte == 3'd7) begin
                 byte_out <= {assembly, miso_sample};
-                byte_ready <= 1'b1;
+                byte_ready <= !polling;
               end
             end
           end else begin
@@ -300,20 +336,36 @@ module flash_loader
             end
           end
 
-        DECIDE: begin
+        // byte_out holds the status byte, whose bit 0 is the write in progress bit
+        POLL: begin
           gap_count <= '1;
+          if (!byte_out[0]) begin
+            polling <= 1'b0;
+            state <= GAP;
+          end else if (busy_left == '0) begin
+            timed_out <= 1'b1;
+            state <= DECIDE;
+          end else begin
+            state <= GAP;
+          end
+        end
+
+        DECIDE: begin
+          polling <= 1'b0;
           if (golden)
             golden_result <= result;
           else
             update_result <= result;
           if (result == RESULT_ACCEPTED) begin
             dict_state <= golden ? DICT_GOLDEN : DICT_UPDATE;
+            dict_version <= version_field;
+            dict_crc <= crc_final;
             load_done <= 1'b1;
             marker <= MARK_ACCEPT;
             state <= TELL;
           end else if (!golden) begin
             golden <= 1'b1;
-            state <= GAP;
+            state <= START;
           end else begin
             dict_state <= DICT_OFF;
             load_done <= 1'b1;
@@ -325,7 +377,7 @@ module flash_loader
 
         GAP:
           if (gap_count == '0)
-            state <= START;
+            state <= SELECT;
           else
             gap_count <= gap_count - 3'd1;
 
@@ -339,11 +391,17 @@ module flash_loader
         default: state <= IDLE;
       endcase
 
+      if (polling && busy_left != '0)
+        busy_left <= busy_left - BUSY_BITS'(1);
+
       // an engine reset empties the stream and the dictionary, so the load starts again
       if (fifo_clearing) begin
         need_load <= 1'b1;
         state <= IDLE;
+        polling <= 1'b0;
         dict_state <= DICT_LOADING;
+        dict_version <= '0;
+        dict_crc <= '0;
         byte_ready <= 1'b0;
         sample_pending <= 1'b0;
         crc_steps <= '0;

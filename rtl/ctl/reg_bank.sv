@@ -42,6 +42,8 @@ module reg_bank
   output logic                       reload_request,
   output logic [31:0]                job_timeout,
   output logic                       job_timeout_update,
+  output logic [31:0]                drain_timeout,
+  output logic                       drain_timeout_update,
   output logic [PORTS-1:0][47:0]     port_mac,
   output logic [PORTS-1:0]           port_mac_update,
   output logic [PORTS-1:0]           phy_reset,
@@ -54,11 +56,18 @@ module reg_bank
   output logic [4:0]                 mdio_register,
   output logic [15:0]                mdio_write_data,
   input  logic                       mdio_done,
-  input  logic [15:0]                mdio_read_data
+  input  logic [15:0]                mdio_read_data,
+
+  output logic                       flash_cmd_write,
+  output logic                       flash_addr_write,
+  output logic                       flash_data_write,
+  output logic                       flash_data_fetch,
+  output logic                       flash_data_done
 );
 
   localparam logic [31:0] ID_VALUE = 32'h4D42_0001;
   localparam logic [31:0] JOB_TIMEOUT_RESET = 32'd2000;
+  localparam logic [31:0] DRAIN_TIMEOUT_DEFAULT = 32'd20000;
   localparam int SNAP_ENG = 0;
   localparam int SNAP_TX = 1;
   localparam int SNAP_RX = 2;
@@ -66,6 +75,7 @@ module reg_bank
   localparam logic [3:0] CAUSE_GROUP = 4'(ENGINES + 1);
   localparam logic [3:0] LANE_GROUP = 4'(ENGINES + 2);
   localparam logic [2:0] REGISTER_SOURCE = 3'(SNAPSHOTS);
+  localparam logic [2:0] WINDOW_SOURCE = 3'(SNAPSHOTS + 1);
 
   typedef enum logic [3:0] {
     REG_NONE,
@@ -81,7 +91,9 @@ module reg_bank
     REG_PHY_CONTROL,
     REG_MAC_HI,
     REG_MAC_LO,
-    REG_COUNTER
+    REG_COUNTER,
+    REG_DRAIN_TIMEOUT,
+    REG_WINDOW
   } reg_t;
 
   // address decode
@@ -114,16 +126,21 @@ module reg_bank
         6'h04: kind = REG_IRQ_STATUS;
         6'h05: kind = REG_IRQ_ENABLE;
         6'h06: kind = REG_LOAD_STATUS;
-        6'h0C, 6'h0D, 6'h0E, 6'h0F: begin
+        6'h07: begin
+          kind = REG_DRAIN_TIMEOUT;
+          in_reset = eng_in_reset;
+        end
+        6'h0B, 6'h0C, 6'h0D, 6'h0E, 6'h0F: begin
           kind = REG_COUNTER;
           snap_domain = 3'(SNAP_ENG);
           group = CAUSE_GROUP;
-          member = 3'(access_addr[3:2]);
+          member = access_addr[5:2] == 4'hB ? 3'd4 : 3'(access_addr[3:2]);
           in_reset = eng_in_reset;
         end
         6'h08: kind = REG_MDIO_CMD;
         6'h09: kind = REG_MDIO_DATA;
         6'h0A: kind = REG_PHY_CONTROL;
+        6'h10, 6'h11, 6'h12, 6'h13, 6'h14, 6'h15, 6'h16, 6'h17: kind = REG_WINDOW;
         default: ;
       endcase
     end
@@ -193,6 +210,8 @@ module reg_bank
       reload_request <= 1'b0;
       job_timeout <= JOB_TIMEOUT_RESET;
       job_timeout_update <= 1'b0;
+      drain_timeout <= DRAIN_TIMEOUT_DEFAULT;
+      drain_timeout_update <= 1'b0;
       for (int n = 0; n < PORTS; n++) begin
         mac_hi[n] <= 16'h0200;
         mac_lo[n] <= 32'(n);
@@ -214,6 +233,7 @@ module reg_bank
     end else begin
       reload_request <= 1'b0;
       job_timeout_update <= 1'b0;
+      drain_timeout_update <= 1'b0;
       port_mac_update <= '0;
       mdio_start <= 1'b0;
       present_last <= rx_clock_present;
@@ -229,6 +249,10 @@ module reg_bank
           REG_JOB_TIMEOUT: begin
             job_timeout <= access_wdata;
             job_timeout_update <= 1'b1;
+          end
+          REG_DRAIN_TIMEOUT: begin
+            drain_timeout <= access_wdata;
+            drain_timeout_update <= 1'b1;
           end
           REG_IRQ_ENABLE: irq_enable <= access_wdata[5:0];
           REG_MDIO_CMD:
@@ -272,12 +296,21 @@ module reg_bank
     assign port_mac[n] = {mac_hi[n], mac_lo[n]};
   end
 
+  // flash window, whose registers are read through their own source of the read mux
+  wire window_access = kind == REG_WINDOW;
+
+  assign flash_cmd_write = write && window_access && access_addr[4:2] == 3'd0;
+  assign flash_addr_write = write && window_access && access_addr[4:2] == 3'd1;
+  assign flash_data_write = write && window_access && access_addr[4:2] == 3'd2;
+  assign flash_data_fetch = access_start && !access_write && window_access && access_addr[4:2] == 3'd2;
+  assign flash_data_done = access_commit && !access_write && window_access && access_addr[4:2] == 3'd2;
+
   // counter snapshots
   // A request waits until the handshake of its domain is idle. The domain's select loads in that
   // cycle and the request rises with it, so the select is steady before the request leaves.
   logic [SNAPSHOTS-1:0] snap_target;
   logic [2:0] counter_source;
-  logic snap_pending, snap_active, snap_done;
+  logic snap_pending, snap_active, snap_done, window_read;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -288,6 +321,7 @@ module reg_bank
       snap_pending <= 1'b0;
       snap_active <= 1'b0;
       snap_done <= 1'b0;
+      window_read <= 1'b0;
     end else if (access_start) begin
       snap_target <= SNAPSHOTS'(1) << snap_domain;
       snap_group <= group;
@@ -296,6 +330,7 @@ module reg_bank
       snap_pending <= kind == REG_COUNTER && !access_write;
       snap_active <= 1'b0;
       snap_done <= 1'b0;
+      window_read <= window_access;
     end else if (snap_pending) begin
       if (|(snap_idle & snap_target)) begin
         snap_pending <= 1'b0;
@@ -308,7 +343,7 @@ module reg_bank
 
   // The read mux shows the plain registers (access_rdata, zero for a counter) until the snapshot is
   // done, and the domain's shadow after that.
-  assign read_source = snap_done ? counter_source : REGISTER_SOURCE;
+  assign read_source = snap_done ? counter_source : window_read ? WINDOW_SOURCE : REGISTER_SOURCE;
 
   for (genvar d = 0; d < SNAPSHOTS; d++) begin : g_req
     assign snap_load[d] = snap_pending && snap_idle[d] && snap_target[d];
@@ -323,7 +358,7 @@ module reg_bank
   localparam int COPY_MDIO_CMD = 1;
   localparam int COPY_ID = 2;
   localparam int COPY_MAC_LO = 3;
-  localparam int COPY_CONTROL = 7;
+  localparam int COPY_DRAIN_TIMEOUT = 7;
   localparam int COPY_STATUS = 8;
   localparam int COPY_IRQ_STATUS = 9;
   localparam int COPY_IRQ_ENABLE = 10;
@@ -331,7 +366,8 @@ module reg_bank
   localparam int COPY_MDIO_DATA = 12;
   localparam int COPY_PHY_CONTROL = 13;
   localparam int COPY_MAC_HI = 14;
-  localparam int COPIES = 18;
+  localparam int COPY_CONTROL = 18;
+  localparam int COPIES = 19;
 
   logic [COPIES-1:0] next_keep, keep;
   logic [2:0] next_leaf, register_leaf;
@@ -345,6 +381,7 @@ module reg_bank
       REG_CONTROL: next_keep[COPY_CONTROL] = 1'b1;
       REG_STATUS: next_keep[COPY_STATUS] = 1'b1;
       REG_JOB_TIMEOUT: next_keep[COPY_TIMEOUT] = 1'b1;
+      REG_DRAIN_TIMEOUT: next_keep[COPY_DRAIN_TIMEOUT] = 1'b1;
       REG_IRQ_STATUS: next_keep[COPY_IRQ_STATUS] = 1'b1;
       REG_IRQ_ENABLE: next_keep[COPY_IRQ_ENABLE] = 1'b1;
       REG_LOAD_STATUS: next_keep[COPY_LOAD_STATUS] = 1'b1;
@@ -379,6 +416,7 @@ module reg_bank
   always_comb begin
     value = '0;
     value[COPY_TIMEOUT] = job_timeout;
+    value[COPY_DRAIN_TIMEOUT] = drain_timeout;
     value[COPY_MDIO_CMD] = {mdio_busy, mdio_read, 1'b0, mdio_bus, 2'd0, mdio_phy, mdio_register, mdio_write_data};
     value[COPY_ID] = ID_VALUE;
     value[COPY_CONTROL] = {24'd0, port_enable, 2'd0, tx_reset, eng_reset};

@@ -127,7 +127,7 @@ module spi_slave (
           7'd60: status <= previous_bad ? STATUS_MALFORMED : access_status;
           7'd61: miso <= is_write && status[1];
           7'd62: miso <= is_write && status[0];
-          7'd63: access_commit <= is_write && !previous_bad && status == STATUS_DONE;
+          7'd63: access_commit <= good_command && status == STATUS_DONE;
           default: ;
         endcase
 

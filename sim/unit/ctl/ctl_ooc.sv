@@ -3,7 +3,8 @@
 module ctl_ooc
   import montero_pkg::*;
 #(
-  parameter int ENGINES = 8
+  parameter int ENGINES = 8,
+  parameter int LAZY_DEPTH = 2
 ) (
   input  logic                         ctl_clk,
   input  logic                         ctl_rst,
@@ -49,6 +50,7 @@ module ctl_ooc
   output logic [PORTS-1:0][47:0]       port_mac_rx,
   output logic [PORTS-1:0][47:0]       port_mac_tx,
   output logic [31:0]                  job_timeout,
+  output logic [31:0]                  drain_timeout,
 
   input  logic [PORTS-1:0][31:0]       rx_frames,
   input  logic [PORTS-1:0][31:0]       rx_fcs_errors,
@@ -128,6 +130,10 @@ module ctl_ooc
   logic [1:0] dict_state;
   logic load_done, load_failed, reload_request;
   logic [7:0] load_status;
+  logic [15:0] dict_version;
+  logic [31:0] dict_crc;
+  logic flash_miso_sample, loader_cs_n, loader_clk, loader_clk_ts, loader_mosi, load_ready, load_owns;
+  logic window_busy;
   logic image_valid, image_ready;
   logic [8:0] image_data;
   logic bind_hold_d, dict_valid_d, inst_valid_d;
@@ -139,7 +145,7 @@ module ctl_ooc
   logic [PORTS-1:0] phy_rst_n_d, port_enable_d, port_enable_tx_d;
   logic eng_reset_request_d, tx_reset_request_d;
   logic [PORTS-1:0][47:0] port_mac_rx_d, port_mac_tx_d;
-  logic [31:0] job_timeout_d;
+  logic [31:0] job_timeout_d, drain_timeout_d;
   logic flash_cs_n_d, flash_clk_d, flash_clk_ts_d, flash_mosi_d, flash_wp_n_d, flash_hold_n_d;
   logic [ENGINES+2:0] stat_eng_groups;
   logic [2:0] stat_eng_member;
@@ -149,17 +155,20 @@ module ctl_ooc
   logic [2+PORTS-1:0] stat_req, stat_ack;
   logic [2+PORTS-1:0][31:0] stat_shadow;
 
-  ctl_top #(.ENGINES(ENGINES)) control (
+  ctl_top #(.ENGINES(ENGINES), .LAZY_DEPTH(LAZY_DEPTH)) control (
     .ctl_clk, .ctl_rst, .eng_clk, .eng_rst, .tx_clk, .tx_rst, .rx_clk, .rx_rst,
     .bc_sck, .bc_cs_n, .bc_mosi, .bc_miso(bc_miso_d), .bc_miso_oe, .bc_int_n(bc_int_n_d),
     .mdc_left(mdc_left_d), .mdio_left_out(mdio_left_out_d), .mdio_left_oe(mdio_left_oe_d), .mdio_left_in,
     .mdc_right(mdc_right_d), .mdio_right_out(mdio_right_out_d), .mdio_right_oe(mdio_right_oe_d), .mdio_right_in,
     .phy_rst_n(phy_rst_n_d), .phy_int_n,
     .pll0_locked, .pll1_locked, .rx_clock_present(present_q), .bind_hold(bind_hold_d),
-    .dict_state, .load_done, .load_failed, .load_status, .reload_request,
+    .dict_state, .load_done, .load_failed, .load_status, .reload_request, .dict_version, .dict_crc,
+    .flash_cs_n(flash_cs_n_d), .flash_clk(flash_clk_d), .flash_clk_ts(flash_clk_ts_d), .flash_mosi(flash_mosi_d),
+    .flash_miso, .flash_miso_sample,
+    .loader_cs_n, .loader_clk, .loader_clk_ts, .loader_mosi, .load_ready, .load_owns, .window_busy,
     .eng_reset_request(eng_reset_request_d), .tx_reset_request(tx_reset_request_d), .port_enable(port_enable_d),
     .port_enable_tx(port_enable_tx_d), .port_mac_rx(port_mac_rx_d), .port_mac_tx(port_mac_tx_d),
-    .job_timeout(job_timeout_d),
+    .job_timeout(job_timeout_d), .drain_timeout(drain_timeout_d),
     .stat_eng_groups, .stat_eng_member, .stat_tx_groups, .stat_tx_member, .stat_rx_groups, .stat_rx_member,
     .stat_req, .stat_ack, .stat_shadow
   );
@@ -180,9 +189,10 @@ module ctl_ooc
 
   flash_loader loader (
     .ctl_clk, .ctl_rst, .eng_clk, .eng_rst,
-    .flash_cs_n(flash_cs_n_d), .flash_clk(flash_clk_d), .flash_clk_ts(flash_clk_ts_d), .flash_mosi(flash_mosi_d),
-    .flash_wp_n(flash_wp_n_d), .flash_hold_n(flash_hold_n_d), .flash_miso,
-    .reload_request, .dict_state, .load_done, .load_failed, .load_status,
+    .flash_cs_n(loader_cs_n), .flash_clk(loader_clk), .flash_clk_ts(loader_clk_ts), .flash_mosi(loader_mosi),
+    .flash_wp_n(flash_wp_n_d), .flash_hold_n(flash_hold_n_d), .miso_sample(flash_miso_sample), .load_ready,
+    .load_owns, .window_busy,
+    .reload_request, .dict_state, .load_done, .load_failed, .load_status, .dict_version, .dict_crc,
     .image_valid, .image_data, .image_ready
   );
 
@@ -231,6 +241,7 @@ module ctl_ooc
 
   always_ff @(posedge eng_clk) begin
     job_timeout <= job_timeout_d;
+    drain_timeout <= drain_timeout_d;
     inst_valid <= inst_valid_d;
     inst_sel <= inst_sel_d;
     inst_addr <= inst_addr_d;

@@ -437,7 +437,26 @@ void mdio_observe(int which, bool mdc, bool oe, bool out) {
   }
 }
 
-// SPI NOR flash, READ 0x03 in mode 0, data out 8 ns after the falling clock edge
+// SPI NOR flash in mode 0, data out 8 ns after the falling clock edge. It takes READ, READ STATUS,
+// WRITE ENABLE, PAGE PROGRAM (wrapping in its page), both erases and READ ID, ignores every command
+// but READ STATUS while a program or erase runs, and keeps the upper half protected as the card's
+// status register does. Program and erase times are short, so runs stay short.
+
+constexpr uint32_t kFlashUpdateDict = 0x400000;
+constexpr uint32_t kFlashGoldenDict = 0xC00000;
+constexpr uint8_t kOpProgram = 0x02, kOpRead = 0x03, kOpStatus = 0x05, kOpEnable = 0x06;
+constexpr uint8_t kOpSector = 0x20, kOpId = 0x9F, kOpBlock = 0xD8;
+const uint8_t kFlashId[3] = {0xEF, 0x40, 0x18};
+
+bool in_update_slot(uint32_t address) { return address < 0x440000; }
+
+struct FlashCommand {
+  uint8_t opcode;
+  uint32_t address;
+  uint64_t bits;
+  uint64_t start, end;
+  bool ignored;
+};
 
 struct Flash {
   std::vector<uint8_t> memory = std::vector<uint8_t>(16 * 1024 * 1024, 0xFF);
@@ -446,9 +465,66 @@ struct Flash {
   uint32_t command = 0;
   uint32_t address = 0;
   uint64_t out_bits = 0;
+  uint64_t in_bits = 0;
+  std::vector<uint8_t> data;
   uint64_t last_rise = 0, last_edge = 0;
+  bool enabled = false;
+  uint64_t busy_until = 0;
+  uint64_t program_time = 20 * kUs, sector_time = 60 * kUs, block_time = 120 * kUs;
+  std::vector<FlashCommand> commands;
   std::vector<std::pair<uint32_t, uint64_t>> reads;
 } flash;
+
+bool flash_busy() { return now < flash.busy_until; }
+
+uint8_t flash_status_byte() { return uint8_t((flash.enabled ? 2 : 0) | (flash_busy() ? 1 : 0)); }
+
+// a program or erase starts when CS_N rises on a byte boundary after its last byte
+void flash_execute(FlashCommand& c) {
+  uint8_t op = c.opcode;
+  bool write = op == kOpProgram || op == kOpSector || op == kOpBlock;
+  if (c.ignored || c.bits % 8 != 0) return;
+  if (op == kOpEnable && c.bits == 8) flash.enabled = true;
+  if (!write || !flash.enabled) return;
+  CHECK(in_update_slot(c.address), "flash took opcode 0x%02x at 0x%06x outside the update slots", op, c.address);
+  if (c.address >= 0x800000) {
+    flash.enabled = false;
+    return;
+  }
+  if (op == kOpProgram && c.bits > 32) {
+    uint32_t page = c.address & ~0xFFu;
+    for (size_t i = 0; i < flash.data.size(); i++) {
+      uint32_t at = page | ((c.address + uint32_t(i)) & 0xFF);
+      flash.memory[at] &= flash.data[i];
+    }
+    flash.busy_until = now + flash.program_time;
+  } else if (op != kOpProgram && c.bits == 32) {
+    uint32_t size = op == kOpSector ? 0x1000 : 0x10000;
+    std::fill(flash.memory.begin() + (c.address & ~(size - 1)), flash.memory.begin() + (c.address & ~(size - 1)) + size,
+              0xFF);
+    flash.busy_until = now + (op == kOpSector ? flash.sector_time : flash.block_time);
+  } else {
+    return;
+  }
+  flash.enabled = false;
+}
+
+bool flash_output_bit() {
+  FlashCommand& c = flash.commands.back();
+  uint64_t n = flash.out_bits;
+  switch (c.opcode) {
+    case kOpRead: {
+      uint32_t at = uint32_t((c.address + n / 8) & 0xFFFFFF);
+      return (flash.memory[at] >> (7 - n % 8)) & 1;
+    }
+    case kOpStatus:
+      return (flash_status_byte() >> (7 - n % 8)) & 1;
+    case kOpId:
+      return n / 8 < 3 && ((kFlashId[n / 8] >> (7 - n % 8)) & 1);
+    default:
+      return true;
+  }
+}
 
 void flash_observe() {
   bool cs = top->flash_cs_n, clk = top->flash_clk;
@@ -458,8 +534,15 @@ void flash_observe() {
       flash.rises = 0;
       flash.command = 0;
       flash.out_bits = 0;
-    } else if (flash.rises >= 32) {
-      flash.reads.back().second = flash.out_bits;
+      flash.in_bits = 0;
+      flash.data.clear();
+      flash.commands.push_back(FlashCommand{0, 0, 0, now, 0, true});
+    } else {
+      FlashCommand& c = flash.commands.back();
+      c.bits = uint64_t(flash.rises);
+      c.end = now;
+      if (c.opcode == kOpRead && flash.rises >= 32 && !flash.reads.empty()) flash.reads.back().second = flash.out_bits;
+      flash_execute(c);
     }
     flash.cs_last = cs;
   }
@@ -467,26 +550,39 @@ void flash_observe() {
   flash.clk_last = clk;
   if (cs) return;
   CHECK(!top->flash_clk_ts, "flash clock toggles while its output is tristated");
-  CHECK(top->flash_hold_n, "flash HOLD asserted during a read");
+  CHECK(top->flash_hold_n, "flash HOLD asserted during a command");
+  CHECK(!top->flash_wp_n, "flash WP_N released");
   CHECK(now - flash.last_edge >= 18 * kNs, "flash clock phase of %llu ns", (unsigned long long)(now - flash.last_edge));
   flash.last_edge = now;
   if (clk) {
     flash.last_rise = now;
-    if (flash.rises < 32) {
-      flash.command = (flash.command << 1) | top->flash_mosi;
-      if (++flash.rises == 32) {
-        CHECK((flash.command >> 24) == 0x03, "flash command 0x%02x", flash.command >> 24);
-        flash.address = flash.command & 0xFFFFFF;
-        flash.reads.push_back({flash.address, 0});
-      }
-    } else {
-      flash.rises = 33;
+    flash.rises++;
+    if (flash.rises <= 32) flash.command = (flash.command << 1) | top->flash_mosi;
+    FlashCommand& c = flash.commands.back();
+    if (flash.rises == 8) {
+      c.opcode = uint8_t(flash.command);
+      c.ignored = flash_busy() && c.opcode != kOpStatus;
+      if (c.opcode == kOpRead) CHECK(!flash_busy(), "READ while a program or erase is in progress");
     }
-  } else if (flash.rises >= 32) {
-    uint32_t at = uint32_t((flash.address + flash.out_bits / 8) & 0xFFFFFF);
-    bool bit = (flash.memory[at] >> (7 - flash.out_bits % 8)) & 1;
-    flash.out_bits++;
-    schedule(8 * kNs, [bit] { top->flash_miso = bit; });
+    bool addressed = c.opcode == kOpRead || c.opcode == kOpProgram || c.opcode == kOpSector || c.opcode == kOpBlock;
+    if (flash.rises == 32 && addressed) {
+      c.address = flash.command & 0xFFFFFF;
+      if (c.opcode == kOpRead && !c.ignored) flash.reads.push_back({c.address, 0});
+    }
+    if (flash.rises > 32 && c.opcode == kOpProgram) {
+      flash.in_bits++;
+      if (flash.in_bits % 8 == 1) flash.data.push_back(0);
+      flash.data.back() = uint8_t(flash.data.back() | (top->flash_mosi << (7 - (flash.in_bits - 1) % 8)));
+    }
+  } else {
+    FlashCommand& c = flash.commands.back();
+    int header = c.opcode == kOpRead ? 32 : 8;
+    bool outputs = c.opcode == kOpRead || c.opcode == kOpStatus || c.opcode == kOpId;
+    if (flash.rises >= header && outputs && !c.ignored) {
+      bool bit = flash_output_bit();
+      flash.out_bits++;
+      schedule(8 * kNs, [bit] { top->flash_miso = bit; });
+    }
   }
 }
 
@@ -686,15 +782,15 @@ void test_spi_registers() {
   CHECK(reg_read_ok(0x0004) == 0x50, "CONTROL read back");
 
   uint32_t data = 0;
-  CHECK(reg_read(0x0040, data) == 2 && data == 0, "hole in the map");
-  CHECK(reg_read(0x001C, data) == 2, "hole after LOAD_STATUS");
+  CHECK(reg_read(0x0060, data) == 2 && data == 0, "hole after BITSTREAM");
+  CHECK(reg_read(0x00FC, data) == 2, "end of the first block");
   CHECK(reg_read(0x0002, data) == 2, "unaligned address");
   CHECK(reg_read(0x0134, data) == 2, "hole in a port block");
   CHECK(reg_read(0x01FC, data) == 2, "end of the last port block");
   CHECK(reg_write(0x0018, 0xFF) == 0 && (reg_read_ok(0x0018) >> 8) == 0, "write to LOAD_STATUS");
   CHECK(reg_read(0x0418, data) == 2, "hole in an engine block");
   CHECK(reg_read(0x0500, data) == 2, "engine past the last");
-  CHECK(reg_write(0x0040, 1) == 2, "write to a hole");
+  CHECK(reg_write(0x0060, 1) == 2, "write to a hole");
   CHECK(reg_write(0x0000, 0) == 0 && reg_read_ok(0x0000) == 0x4D420001, "write to ID");
 
   // status and interrupts
@@ -1038,7 +1134,7 @@ bool wait_loaded(uint64_t timeout) {
 }
 
 void check_load_result(const char* label) {
-  std::vector<uint8_t> update = flash_image(mbr::kFlashUpdateDict), golden = flash_image(mbr::kFlashGoldenDict);
+  std::vector<uint8_t> update = flash_image(kFlashUpdateDict), golden = flash_image(kFlashGoldenDict);
   int expect = image_good(update) ? 1 : image_good(golden) ? 2 : 3;
   CHECK(top->dict_state == expect, "%s: dictionary state %d, expected %d", label, top->dict_state, expect);
   CHECK(top->dict_valid == (expect != 3), "%s: dict_valid %d", label, top->dict_valid);
@@ -1062,8 +1158,13 @@ void load_flash(const std::string& path) {
     return;
   }
   std::vector<uint8_t> bytes((std::istreambuf_iterator<char>(in)), std::istreambuf_iterator<char>());
-  CHECK(bytes.size() >= mbr::kFlashUpdateDict + kImageBytes, "flash image %s has %zu bytes", path.c_str(), bytes.size());
-  std::copy(bytes.begin(), bytes.begin() + long(std::min(bytes.size(), flash.memory.size())), flash.memory.begin());
+  uint32_t top_region = std::max(mbr::kFlashUpdateDict, mbr::kFlashGoldenDict);
+  CHECK(bytes.size() >= top_region + kImageBytes, "flash image %s has %zu bytes", path.c_str(), bytes.size());
+  if (bytes.size() < top_region + kImageBytes) return;
+
+  // mbr-flash places the two images at the model's offsets, which the flash model moves to the card's
+  std::copy_n(bytes.begin() + long(mbr::kFlashUpdateDict), kImageBytes, flash.memory.begin() + kFlashUpdateDict);
+  std::copy_n(bytes.begin() + long(mbr::kFlashGoldenDict), kImageBytes, flash.memory.begin() + kFlashGoldenDict);
 }
 
 void test_loader() {
@@ -1073,14 +1174,14 @@ void test_loader() {
   CHECK(wait_loaded(200 * kMs), "load never ended");
   check_load_result("power-up load");
 
-  bool update_good = image_good(flash_image(mbr::kFlashUpdateDict));
-  CHECK(!flash.reads.empty() && flash.reads[0].first == mbr::kFlashUpdateDict, "first read not from the update image");
+  bool update_good = image_good(flash_image(kFlashUpdateDict));
+  CHECK(!flash.reads.empty() && flash.reads[0].first == kFlashUpdateDict, "first read not from the update image");
   if (update_good) {
     CHECK(flash.reads.size() == 1, "%zu flash reads for a good update", flash.reads.size());
   } else {
-    CHECK(flash.reads.size() == 2 && flash.reads[1].first == mbr::kFlashGoldenDict, "golden image not read after a "
+    CHECK(flash.reads.size() == 2 && flash.reads[1].first == kFlashGoldenDict, "golden image not read after a "
           "failed update");
-    int bad = read_fails_at(flash_image(mbr::kFlashUpdateDict));
+    int bad = read_fails_at(flash_image(kFlashUpdateDict));
     if (bad >= 0)
       CHECK(flash.reads[0].second / 8 <= uint64_t(bad) + 2, "update read went on for %llu bytes after a bad "
             "field ending at %d", (unsigned long long)(flash.reads[0].second / 8), bad);
@@ -1133,7 +1234,7 @@ void test_loader_engine_reset() {
   CHECK(top->flash_cs_n, "flash read during the engine reset");
   reg_write_ok(0x0004, 0xF0);
   CHECK(wait_loaded(200 * kMs), "load after the engine reset never ended");
-  CHECK(flash.reads.size() == reads + 1 && flash.reads.back().first == mbr::kFlashUpdateDict,
+  CHECK(flash.reads.size() == reads + 1 && flash.reads.back().first == kFlashUpdateDict,
         "load did not restart from the update image");
   check_load_result("load after an engine reset");
 }

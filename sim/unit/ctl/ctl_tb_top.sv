@@ -1,7 +1,9 @@
 module ctl_tb_top
   import montero_pkg::*;
 #(
-  parameter int ENGINES = 8
+  parameter int ENGINES = 8,
+  // 200 us, so a flash that stays busy times the poll out within a short run
+  parameter int FLASH_BUSY_LIMIT = 10_000
 ) (
   input  logic                     ctl_clk,
   input  logic                     ctl_rst,
@@ -43,6 +45,7 @@ module ctl_tb_top
   output logic [PORTS-1:0][47:0]   port_mac_rx,
   output logic [PORTS-1:0][47:0]   port_mac_tx,
   output logic [31:0]              job_timeout,
+  output logic [31:0]              drain_timeout,
 
   input  logic [PORTS-1:0][31:0]   rx_frames,
   input  logic [PORTS-1:0][31:0]   rx_fcs_errors,
@@ -86,6 +89,10 @@ module ctl_tb_top
 
   logic load_done, load_failed, reload_request;
   logic [7:0] load_status;
+  logic [15:0] dict_version;
+  logic [31:0] dict_crc;
+  logic flash_miso_sample, loader_cs_n, loader_clk, loader_clk_ts, loader_mosi, load_ready, load_owns;
+  logic window_busy;
   logic image_valid, image_ready;
   logic [8:0] image_data;
   logic eng_rst_meta, tx_rst_meta;
@@ -127,8 +134,11 @@ module ctl_tb_top
     .mdc_right, .mdio_right_out, .mdio_right_oe, .mdio_right_in,
     .phy_rst_n, .phy_int_n,
     .pll0_locked, .pll1_locked, .rx_clock_present, .bind_hold,
-    .dict_state, .load_done, .load_failed, .load_status, .reload_request,
+    .dict_state, .load_done, .load_failed, .load_status, .reload_request, .dict_version, .dict_crc,
+    .flash_cs_n, .flash_clk, .flash_clk_ts, .flash_mosi, .flash_miso, .flash_miso_sample,
+    .loader_cs_n, .loader_clk, .loader_clk_ts, .loader_mosi, .load_ready, .load_owns, .window_busy,
     .eng_reset_request, .tx_reset_request, .port_enable, .port_enable_tx, .port_mac_rx, .port_mac_tx, .job_timeout,
+    .drain_timeout,
     .stat_eng_groups, .stat_eng_member, .stat_tx_groups, .stat_tx_member, .stat_rx_groups, .stat_rx_member,
     .stat_req, .stat_ack, .stat_shadow
   );
@@ -144,10 +154,11 @@ module ctl_tb_top
     .eng_jobs, .eng_bytes, .eng_stall_verify, .eng_stall_input, .eng_stall_output, .eng_stall_job
   );
 
-  flash_loader loader (
+  flash_loader #(.BUSY_LIMIT(FLASH_BUSY_LIMIT)) loader (
     .ctl_clk, .ctl_rst, .eng_clk, .eng_rst,
-    .flash_cs_n, .flash_clk, .flash_clk_ts, .flash_mosi, .flash_wp_n, .flash_hold_n, .flash_miso,
-    .reload_request, .dict_state, .load_done, .load_failed, .load_status,
+    .flash_cs_n(loader_cs_n), .flash_clk(loader_clk), .flash_clk_ts(loader_clk_ts), .flash_mosi(loader_mosi),
+    .flash_wp_n, .flash_hold_n, .miso_sample(flash_miso_sample), .load_ready, .load_owns, .window_busy,
+    .reload_request, .dict_state, .load_done, .load_failed, .load_status, .dict_version, .dict_crc,
     .image_valid, .image_data, .image_ready
   );
 

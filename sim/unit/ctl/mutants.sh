@@ -39,8 +39,9 @@ while IFS='|' read -r name file expression check; do
         continue
     fi
     dir=$out/$name
-    mkdir -p "$dir/rtl/ctl"
+    mkdir -p "$dir/rtl/ctl" "$dir/rtl/io"
     cp "$root/rtl/montero_pkg.sv" "$dir/rtl/"
+    cp "$root/rtl/io/input_register.sv" "$dir/rtl/io/"
     cp "$root"/rtl/ctl/*.sv "$dir/rtl/ctl/"
     sed -e "$expression" "$root/rtl/ctl/$file" > "$dir/rtl/ctl/$file"
     if cmp -s "$root/rtl/ctl/$file" "$dir/rtl/ctl/$file"; then
@@ -55,9 +56,11 @@ while IFS='|' read -r name file expression check; do
         sh "$root/sim/unit/ctl/xcheck.sh" "$dir/rtl" "$dir/xcheck" > "$dir/run.log" 2>&1
         status=$?
     else
-        if ! verilator --cc --exe --build -j 2 -Wno-fatal --top-module ctl_tb_top \
+        if ! verilator --cc --exe --build -j 2 -Wno-fatal --timescale 1ps/1ps --top-module ctl_tb_top \
               -CFLAGS "-std=c++17 -O2 -I$root/model" -LDFLAGS "$lib" -Mdir "$dir/obj" -o ctl_tb \
-              "$dir/rtl/montero_pkg.sv" "$dir"/rtl/ctl/*.sv "$root/sim/unit/ctl/ctl_tb_top.sv" \
+              "$root/sim/ecp5/DP16KD.v" "$root/sim/ecp5/IFS1P3BX.v" "$root/sim/ecp5/IFS1P3DX.v" \
+              "$dir/rtl/montero_pkg.sv" "$dir/rtl/io/input_register.sv" "$dir"/rtl/ctl/*.sv \
+              "$root/sim/unit/ctl/ctl_tb_top.sv" \
               "$root/sim/unit/ctl/ctl_tb.cpp" > "$dir/build.log" 2>&1; then
             echo "mutant $name: does not build, see $dir/build.log"
             missed=$((missed + 1))

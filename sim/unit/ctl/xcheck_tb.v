@@ -20,7 +20,7 @@ module xcheck_tb;
   wire [3:0] phy_rst_n, port_enable, port_enable_tx;
   wire [1:0] dict_state;
   wire [191:0] port_mac_rx, port_mac_tx;
-  wire [31:0] job_timeout;
+  wire [31:0] job_timeout, drain_timeout;
   wire [1:0] inst_sel;
   wire [16:0] inst_addr;
   wire [17:0] inst_data;
@@ -35,6 +35,7 @@ module xcheck_tb;
     .eng_reset_request(eng_reset_request), .eng_rst(eng_rst),
     .tx_reset_request(tx_reset_request), .tx_rst(tx_rst), .port_enable(port_enable),
     .port_enable_tx(port_enable_tx), .port_mac_rx(port_mac_rx), .port_mac_tx(port_mac_tx), .job_timeout(job_timeout),
+    .drain_timeout(drain_timeout),
     .rx_frames(128'd0), .rx_fcs_errors(128'd0), .rx_dropped(128'd0), .rx_gaps(128'd0), .tx_frames(128'd0),
     .tx_credit_frames(128'd0), .clock_losses(128'd0), .lane_state(128'd0),
     .rx_lane_resets(128'd0), .stat_binds(128'd0), .stat_gap_reports(128'd0), .stat_gap_ends(32'd0),
@@ -59,7 +60,7 @@ module xcheck_tb;
     #1 ctl_rst = 0;
     for (sample = 0; sample < 2000; sample = sample + 1) begin
       @(negedge ctl_clk);
-      if (^control === 1'bx || ^job_timeout === 1'bx || ^port_mac_rx === 1'bx || ^port_mac_tx === 1'bx) begin
+      if (^control === 1'bx || ^job_timeout === 1'bx || ^drain_timeout === 1'bx || ^port_mac_rx === 1'bx || ^port_mac_tx === 1'bx) begin
         unknown = unknown + 1;
         if (unknown < 4)
           $display("xcheck_tb: unknown control output at %0t ns: %b", $time, control);
