@@ -195,7 +195,7 @@ uint8_t FlashWindow::read_status() {
 bool FlashWindow::wait_ready(Time timeout) {
   Time end = sim_.now() + timeout;
   uint8_t flash_status = read_status();
-  while ((flash_status & 1) && sim_.now() < end && checker_.ok()) flash_status = read_status();
+  while ((flash_status & 1) && sim_.now() < end) flash_status = read_status();
   if (!(flash_status & 1)) return true;
   checker_.fail(format("flash status %02X: write in progress %.0f us after the command", flash_status, timeout / 1e6));
   return false;

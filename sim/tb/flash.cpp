@@ -118,7 +118,7 @@ void FlashModel::deselect() {
 
   Command entry;
   entry.opcode = opcode_;
-  entry.address = address_;
+  entry.address = command_address_;
   entry.bits = bits_in_;
   entry.data_bytes = data_.size();
   entry.start = selected_at_;
@@ -140,14 +140,14 @@ void FlashModel::deselect() {
       return;
     case FLASH_PAGE_PROGRAM:
       if (whole && bits_in_ > 32)
-        begin_operation(false, address_, PAGE, page_program_time);
+        begin_operation(false, command_address_, PAGE, page_program_time);
       else
         cut_commands++;
       return;
     case FLASH_SECTOR_ERASE:
     case FLASH_BLOCK_ERASE:
       if (bits_in_ == 32)
-        begin_operation(true, address_, opcode_ == FLASH_SECTOR_ERASE ? SECTOR : BLOCK,
+        begin_operation(true, command_address_, opcode_ == FLASH_SECTOR_ERASE ? SECTOR : BLOCK,
                         opcode_ == FLASH_SECTOR_ERASE ? sector_erase_time : block_erase_time);
       else
         cut_commands++;
@@ -173,6 +173,7 @@ void FlashModel::watch() {
       bits_in_ = 0;
       shift_in_ = 0;
       opcode_ = 0;
+      command_address_ = 0;
       data_.clear();
     } else if (selected_) {
       deselect();
@@ -232,6 +233,7 @@ void FlashModel::watch() {
     }
     if (mode_ == Mode::Address && bits_in_ == 32) {
       address_ = shift_in_ & 0xFFFFFF;
+      command_address_ = address_;
       last_address = address_;
       if (opcode_ == FLASH_READ) {
         mode_ = Mode::Read;

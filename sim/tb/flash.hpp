@@ -123,6 +123,7 @@ class FlashModel {
   uint32_t shift_in_ = 0;
   uint8_t opcode_ = 0;
   uint32_t address_ = 0;
+  uint32_t command_address_ = 0;
   int bit_out_ = 0;
   uint8_t byte_out_ = 0;
   int id_index_ = 0;

@@ -154,19 +154,32 @@ uint32_t golden_sum(TestContext& t) {
   return sum + crc32(&memory[GOLDEN_DICTIONARY], mbr::kImageBytes);
 }
 
-// polls STATUS until the dictionary field leaves 0 (loading)
+// IRQ_STATUS bit 4 marks the end of a load, so it is cleared before the load is started
+void clear_load_end(TestContext& t) { t.bench.write(REG_IRQ_STATUS, 0x30); }
+
+// polls IRQ_STATUS until a load has ended, and returns STATUS
 uint32_t wait_load(TestContext& t, Time timeout) {
   Time end = t.sim().now() + timeout;
-  uint32_t status = t.bench.read(REG_STATUS);
-  while ((status & 3) == 0 && t.sim().now() < end) {
-    t.sim().run_for(50 * US);
-    status = t.bench.read(REG_STATUS);
+  uint32_t irq = t.bench.read(REG_IRQ_STATUS);
+  while (!(irq & 0x10) && t.sim().now() < end) {
+    t.sim().run_for(20 * US);
+    irq = t.bench.read(REG_IRQ_STATUS);
   }
-  t.expect((status & 3) != 0, format("load still running %.1f ms later, STATUS %08X", timeout / 1e9, status));
+  uint32_t status = t.bench.read(REG_STATUS);
+  t.expect((irq & 0x10) && (status & 3) != 0,
+           format("no load end %.1f ms later, IRQ_STATUS %08X, STATUS %08X", timeout / 1e9, irq, status));
   return status;
 }
 
 Time load_timeout(TestContext& t) { return (t.bench.expected_dictionary_state == 3 ? 5 : 200) * MS + 4 * BUSY_LIMIT; }
+
+std::string describe(const std::vector<FlashModel::Command>& commands, size_t most = 6) {
+  std::string text;
+  for (size_t i = 0; i < commands.size() && i < most; i++)
+    text += format(" %02X@%06X/%d bits %.3f..%.3f us", commands[i].opcode, commands[i].address, commands[i].bits,
+                   commands[i].start / 1e6, commands[i].end / 1e6);
+  return text.empty() ? " none" : text;
+}
 
 // the loader's commands after the given log entry
 std::vector<FlashModel::Command> commands_after(TestContext& t, size_t from) {
@@ -247,7 +260,9 @@ void run_refusals(TestContext& t, bool full) {
   t.expect(t.bench.flash->commands == commands + 1, format("%llu flash commands for one go",
                                                            (unsigned long long)(t.bench.flash->commands - commands)));
 
-  // a go while a load runs
+  // a go while a load runs; the flash is held busy so that the load lasts while it polls
+  clear_load_end(t);
+  t.bench.flash->hold_busy(t.sim().now() + 100 * US);
   t.bench.write(REG_CONTROL, CONTROL_PORTS | CONTROL_RELOAD);
   size_t logged = t.bench.flash->log.size();
   int result = window.start(FLASH_READ, 0x005000, 4);
@@ -259,6 +274,7 @@ void run_refusals(TestContext& t, bool full) {
     t.expect(command.address != 0x005000, "the refused READ reached the flash");
 
   // a load requested while a window READ runs waits for CS_N and then starts with a status poll
+  clear_load_end(t);
   logged = t.bench.flash->log.size();
   t.bench.write(REG_FLASH_ADDR, 0x006000);
   t.bench.write(REG_FLASH_CMD, flash_command(FLASH_READ, 256, true));
@@ -269,7 +285,7 @@ void run_refusals(TestContext& t, bool full) {
   auto after = commands_after(t, logged);
   t.expect(after.size() >= 3 && after[0].opcode == FLASH_READ && after[0].address == 0x006000 &&
                after[1].opcode == FLASH_READ_STATUS && after[1].start > after[0].end,
-           "the load did not wait for the window's READ and poll the status first");
+           "the load did not wait for the window's READ and poll the status first:" + describe(after));
   std::vector<uint8_t> read_back = window.get(FLASH_READ, 256);
   t.expect(read_back == std::vector<uint8_t>(t.bench.flash->memory().begin() + 0x006000,
                                              t.bench.flash->memory().begin() + 0x006100),
@@ -301,7 +317,7 @@ void test_update_slot(TestContext& t, bool full) {
     for (uint32_t a = 0; a < SLOT_BYTES; a += FlashModel::BLOCK) blocks.push_back(a);
     for (uint32_t a = 0; a < SLOT_BYTES; a += FlashModel::PAGE) pages.push_back(a);
   } else {
-    blocks = {0x000000, 0x3F0000};
+    blocks = {0x000000, 0x010000, 0x3F0000};
     pages = {0x000000, 0x000100, 0x00FF00, 0x010000, 0x3FFF00};
   }
   for (uint32_t block : blocks) window.erase(FLASH_BLOCK_ERASE, block);
@@ -355,6 +371,8 @@ void test_update_slot(TestContext& t, bool full) {
 void test_update_slot_short(TestContext& t) { test_update_slot(t, t.long_run); }
 void test_update_slot_full(TestContext& t) { test_update_slot(t, true); }
 
+Time board_released = 0;
+
 // A board reset: the hosts fall silent, and the first FLASH_STATUS read starts in the first ctl_clk
 // cycle after ctl_rst falls. State lives on the heap because the watcher outlives this call.
 Access board_reset(TestContext& t, bool power_cut) {
@@ -386,6 +404,7 @@ Access board_reset(TestContext& t, bool power_cut) {
     state->in_reset = now_in_reset;
   });
   t.bench.top->board_rst_n = 1;
+  board_released = t.sim().now();
   t.sim().run_until([state] { return state->done; }, 200 * US);
   t.expect(state->done, "no FLASH_STATUS read after the board reset");
   return state->first;
@@ -459,25 +478,34 @@ void run_window_resets(TestContext& t, uint8_t opcode) {
   // each case waits until the command is halfway: the data of a program, the busy time of an erase
   auto halfway = [&] {
     if (program) {
+      // 100 ns more puts CS_N of a board reset inside the next byte
       t.sim().run_until([&] { return t.bench.flash->data_received() >= 128; }, 100 * US);
+      t.sim().run_for(100 * NS);
     } else {
       t.sim().run_until([&] { return t.bench.flash->writing(); }, 100 * US);
       t.sim().run_for(t.bench.flash->block_erase_time / 2);
     }
   };
   auto settle = [&] {
-    t.sim().run_until([&] { return !t.bench.flash->writing(); }, 2 * MS);
     window.wait();
+    t.sim().run_until([&] { return !t.bench.flash->writing(); }, 2 * MS);
   };
-  auto programmed = [&](uint32_t page, bool complete) {
+  auto programmed = [&](uint32_t page, const char* through) {
     const std::vector<uint8_t>& memory = t.bench.flash->memory();
     size_t written = 0;
     for (uint32_t i = 0; i < FlashModel::PAGE; i++) written += memory[page + i] != 0xFF;
-    return complete ? written > 200 : true;
+    std::vector<FlashModel::Command> programs;
+    for (auto& command : t.bench.flash->log)
+      if (command.opcode == FLASH_PAGE_PROGRAM) programs.push_back(command);
+    if (programs.size() > 2) programs.erase(programs.begin(), programs.end() - 2);
+    t.expect(written > 200, format("the PAGE PROGRAM at %06X did not complete through %s: %zu bytes written, last "
+                                   "programs%s",
+                                   page, through, written, describe(programs).c_str()));
   };
 
   // board reset
   window.erase(FLASH_BLOCK_ERASE, address);
+  size_t logged = t.bench.flash->log.size();
   uint64_t before = t.bench.flash->programs + t.bench.flash->erases;
   start_on_pins(t, window, opcode, address, program ? 256 : 0);
   halfway();
@@ -485,7 +513,9 @@ void run_window_resets(TestContext& t, uint8_t opcode) {
   expect_cleared(t, first, "a board reset");
   if (program) {
     // CS_N that rises on a byte boundary programs the bytes sent so far, as on the part
-    const FlashModel::Command& cut = t.bench.flash->log.back();
+    FlashModel::Command cut;
+    for (auto& command : t.bench.flash->log)
+      if (command.opcode == FLASH_PAGE_PROGRAM) cut = command;
     uint64_t started = t.bench.flash->programs + t.bench.flash->erases - before;
     t.note(format("board reset cut the PAGE PROGRAM after %d bits", cut.bits));
     t.expect(cut.opcode == FLASH_PAGE_PROGRAM && cut.bits < 32 + 8 * 256 && started == (cut.bits % 8 == 0 ? 1u : 0u),
@@ -493,11 +523,13 @@ void run_window_resets(TestContext& t, uint8_t opcode) {
                     (unsigned long long)started));
   } else
     t.expect(t.bench.flash->writing() || t.bench.flash->erases == before + 1, "the erase did not go on through the reset");
-  size_t logged = t.bench.flash->log.size();
+  Time released = board_released;
   bring_back(t);
   t.expect(t.bench.flash->reads_while_busy == 0, "the load read the flash while it was busy");
   auto loads = commands_after(t, logged);
-  t.expect(!loads.empty() && loads[0].opcode == FLASH_READ_STATUS, "the load after the board reset did not poll first");
+  while (!loads.empty() && loads.front().start < released) loads.erase(loads.begin());
+  t.expect(!loads.empty() && loads[0].opcode == FLASH_READ_STATUS,
+           "the load after the board reset did not poll first:" + describe(loads));
   t.bench.set_dictionary({installed});
   jobs_after(t);
 
@@ -506,13 +538,13 @@ void run_window_resets(TestContext& t, uint8_t opcode) {
   start_on_pins(t, window, opcode, address + 0x100, program ? 256 : 0);
   halfway();
   t.bench.write(REG_CONTROL, CONTROL_PORTS | CONTROL_ENGINE_RESET);
-  t.sim().run_for(3 * US);
+  clear_load_end(t);
   Access engine_first = release_and_read(t, CONTROL_PORTS);
   t.expect(engine_first.status == ACCESS_DONE && WindowStatus(engine_first.data).result() == 0,
            format("FLASH_STATUS read right after the engine reset: access %02X, %s", engine_first.status,
                   WindowStatus(engine_first.data).describe().c_str()));
   settle();
-  if (program) t.expect(programmed(address + 0x100, true), "the PAGE PROGRAM did not complete through the engine reset");
+  if (program) programmed(address + 0x100, "the engine reset");
   wait_load(t, load_timeout(t));
   t.expect(t.bench.flash->reads_while_busy == 0, "the load after the engine reset read the flash while it was busy");
   jobs_after(t);
@@ -538,7 +570,7 @@ void run_window_resets(TestContext& t, uint8_t opcode) {
   t.expect(transmit_first.status == ACCESS_DONE && WindowStatus(transmit_first.data).result() == 0,
            format("FLASH_STATUS read right after the transmit reset: access %02X", transmit_first.status));
   settle();
-  if (program) t.expect(programmed(address + 0x200, true), "the PAGE PROGRAM did not complete through the transmit reset");
+  if (program) programmed(address + 0x200, "the transmit reset");
   for (auto& command : commands_after(t, logged))
     t.expect(command.opcode != FLASH_READ, "a transmit reset started a load");
   t.sim().run_for(100 * US);
@@ -549,6 +581,7 @@ void run_window_resets(TestContext& t, uint8_t opcode) {
   window.erase(FLASH_BLOCK_ERASE, address);
   start_on_pins(t, window, opcode, address + 0x300, program ? 256 : 0);
   logged = t.bench.flash->log.size();
+  clear_load_end(t);
   halfway();
   t.bench.write(REG_CONTROL, CONTROL_PORTS | CONTROL_RELOAD);
   t.bench.set_dictionary({nullptr, installed});
@@ -562,7 +595,7 @@ void run_window_resets(TestContext& t, uint8_t opcode) {
   t.expect(first_read > 0 && first_read < reload.size() && reload[first_read - 1].opcode == FLASH_READ_STATUS,
            "the reload did not poll the status before its first read");
   t.expect(t.bench.flash->reads_while_busy == 0, "the reload read the flash while it was busy");
-  if (program) t.expect(programmed(address + 0x300, true), "the PAGE PROGRAM did not complete through the reload");
+  if (program) programmed(address + 0x300, "the reload");
   uint32_t load = t.bench.read(REG_LOAD_STATUS);
   t.expect(load == t.bench.expected_load_status, format("LOAD_STATUS %02X, expected %02X", load, t.bench.expected_load_status));
   jobs_after(t);
@@ -734,6 +767,7 @@ void run_engine_reset_load(TestContext& t, LoadPoint point, bool with_window) {
 
   size_t logged = t.bench.flash->log.size();
   uint32_t window_address = 0x120000;
+  clear_load_end(t);
   if (with_window) {
     // the window takes the flash once the loader lets it go
     int result = WINDOW_LOADER;
