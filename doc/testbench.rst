@@ -66,9 +66,11 @@ with ``the card's engines are built at lazy depth 2, the model runs at 1``.
      - One per port, following the host obligations of the specification
        (see below).
    * - Flash
-     - 128 Mbit SPI NOR, mode 0, READ (0x03) only. Any other command fails
-       the test. It holds images built with ``mbr::build_image`` and
-       ``mbr::serialize_image``, placed as ``mbr-flash`` places them.
+     - 128 Mbit SPI NOR in mode 0 with the seven commands that the flash
+       window passes (see `Flash model`_). Any other command fails the test.
+       It holds images built with ``mbr::build_image`` and
+       ``mbr::serialize_image``, the update image at 0x400000 and the golden
+       image at 0xC00000, as ``mbr-flash`` places them.
    * - Board controller
      - SPI master in mode 0 at 10 MHz, with the read and write transactions
        of the interface and a transaction cut short on request.
@@ -122,7 +124,9 @@ Its end status and consumed count are taken from the end command, the model
 with the dictionary the job could have seen, and the frames must be equal
 byte for byte. ``mbr::decode_job`` must then give back the consumed bytes. A
 job whose first frame left before the reload write reached the card may
-match the image before or after it, and a later job only the new one. The test images come from a fixed list of web words and
+match the image before it or run with the dictionary off, a job sent while
+the image loads runs with the dictionary off, and a job sent after the load
+ends may only match the new image. The test images come from a fixed list of web words and
 transforms in three variants that give different commands, so a match also
 shows which image the card used.
 
@@ -174,6 +178,72 @@ flash content and forks one process per test from the booted design.
 The boot tests and ``spi_counters`` read ``LOAD_STATUS`` and compare it with
 the last column.
 
+Flash model
+-----------
+
+The flash model decodes each selection from its opcode. READ streams bytes
+from its address on, READ STATUS repeats the status register, and READ ID
+repeats the three bytes 0x5A, 0x40, 0x18 (capacity code 0x18 for 2\ :sup:`24`
+bytes). WRITE ENABLE sets WEL when CS_N rises after exactly 8 bits. A PAGE
+PROGRAM, SECTOR ERASE or BLOCK ERASE starts only when CS_N rises on a byte
+boundary after its whole command and only with WEL set, as on the part, so
+a command cut inside a byte changes nothing. A program ANDs its bytes into
+the 256-byte page of its address, wrapping within the page, and keeps the
+last 256 bytes when more are sent. An erase sets the aligned 4 KB sector or
+64 KB block to 0xFF. While an operation runs, WIP reads 1 and every command
+but READ STATUS is ignored and counted, a READ among them as a read of a
+busy flash. WEL clears when the operation ends or is refused.
+
+The status register holds BP2 and BP1 set and TB clear (0x18 with WIP and
+WEL low), the setting that protects the upper half of the array, so a
+program or erase that touches 0x800000 or above is ignored by the part. A
+test can turn the protection off to show that the window's own guard keeps
+the golden regions.
+
+.. list-table:: Flash timing
+   :header-rows: 1
+
+   * - Figure
+     - Model
+     - Assumed part (specification)
+   * - page program
+     - 20 µs
+     - 0.7 ms typical, 3 ms maximum
+   * - 4 KB sector erase
+     - 60 µs
+     - 45 ms, 400 ms
+   * - 64 KB block erase
+     - 200 µs
+     - 150 ms, 2 s
+   * - write-in-progress poll limit (``FLASH_BUSY_LIMIT``)
+     - 25,000 ``ctl_clk`` cycles, 500 µs
+     - 150,000,000 cycles, 3 s
+
+The eight-engine card simulates 0.04 ms a second of wall time during the
+window tests (6.85 ms in 171 s for ``flash_update_slot`` at 3a1d0f4...  The model's times are short but keep the order of the part (page,
+sector, block), and every poll of the loader and the window still sees WIP
+set at least once. The testbench builds ``montero_top`` with
+``FLASH_BUSY_LIMIT`` at 25,000 cycles (``TB_FLASH_BUSY_LIMIT`` in
+``mk/tb.mk``, passed to ``tb_top`` and to the harness), 2.5 times the
+longest operation of the model, so a poll behind a real operation never
+times out, while a flash held busy fails each image within 500 µs. The
+gate-level netlist keeps the card's 3 s.
+
+Two calls model faults of the part. ``hold_busy`` keeps WIP at 1 until a
+given time whatever runs. ``power_cut`` stops the operation in progress
+after the share of its bytes that its elapsed time gives, counted from the
+start of the page or region, and clears WEL; the test then pulses the board
+reset as a power cycle does. The model logs every selection with its
+opcode, start address, bit count and times, and the tests use the log to
+show that a refused go reached no pin and that a load polled READ STATUS
+before its first READ.
+
+The tests reach the window through ``FlashWindow`` (``sim/tb/bc_spi.hpp``),
+which issues a command with ``FLASH_ADDR`` and a ``FLASH_CMD`` write with go,
+fills and reads the page buffer from word 0 after a ``FLASH_CMD`` write with
+go clear, polls ``FLASH_STATUS`` until busy clears and polls READ STATUS
+through the window until WIP clears.
+
 Tests
 -----
 
@@ -195,7 +265,10 @@ runs, a host that acts on each report after the 80 µs turnaround budget.
      - Rule or finding
    * - ``smoke``
      - short
-     - One job on each port completes and matches the model.
+     - One job on each port completes and matches the model. Meanwhile a
+       READ ID through the flash window returns the model's ID, and a
+       PAGE PROGRAM at 0x800000 is refused with result 2 and no command on
+       the flash pins.
      - Match engine, framing
    * - ``busy_ports``
      - short
@@ -334,15 +407,19 @@ runs, a host that acts on each report after the 80 µs turnaround budget.
    * - ``credit_edge``
      - short
      - A job leaves the consumed offset of lane 0 on port 0 2 past a
-       multiple of 4, and a second job brings it to a multiple of 4. An
-       open job on lane 1 keeps a reload pending, so binding stops, and the
-       host fills lane 0 with frames, shortening the last one to end exactly
-       at the limit. The token stages of the port and the dispatcher take
+       multiple of 4, and a second job brings it to a multiple of 4. With
+       ``JOB_TIMEOUT`` at 0, one job on each other lane waits for its
+       second frame and holds an engine, so the next job of lane 0 waits
+       for an engine, and the host fills lane 0 with frames, shortening the
+       last one to end exactly at the limit. The token stages of the port and the dispatcher take
        two entries of the waiting job, so the consumed offset is again 2
        past a multiple of 4. ``LANE_STATE`` must show a
        consumed offset that is not a multiple of 4 and a limit equal to it
        rounded down plus 8,192, every frame is committed and
-       ``RX_DROPPED`` stays 0.
+       ``RX_DROPPED`` stays 0. A reload no longer stops binding, and the
+       seven other lanes cannot hold eight engines, so on the eight-engine
+       build the test fails on its check of the engine count and is a
+       listed miss.
      - Credits, finding 17
    * - ``tb_credit_word_rounding``
      - short
@@ -353,14 +430,15 @@ runs, a host that acts on each report after the 80 µs turnaround budget.
      - long
      - A reload to a new update image while every lane keeps six short jobs
        in flight, so that jobs end around the request. Every job matches one
-       image, and both images are used.
+       image or the model without a dictionary, and both images are used.
      - Loader, protocol model
    * - ``reload``
      - long
      - A reload under traffic with a new good update image, then one with a
        corrupt update image, which brings in the golden image. Every job
-       matches the model with the image it started with, and each of the
-       three images is used.
+       matches the model with the image it was bound with, or without a
+       dictionary when it was bound during the load, and each of the three
+       images is used.
      - Loader, finding 6
    * - ``epoch_wrap``
      - short
@@ -381,7 +459,8 @@ runs, a host that acts on each report after the 80 µs turnaround budget.
        abort counters, ``JOB_BINDS``, ``GAP_REPORTS``, ``RX_LANE_RESETS``
        and ``LOAD_STATUS`` are read and compared with what the hosts saw,
        with the reset values of the control registers, an unmapped address
-       (0x02) and a cut transaction (0x03 on the next access).
+       (0x0060 answers 0x02) and a cut transaction (0x03 on the next
+       access).
      - Registers
    * - ``mdio``
      - short
@@ -438,6 +517,120 @@ runs, a host that acts on each report after the 80 µs turnaround budget.
        generation change, and port 2 is back at the bar from 200 µs after
        its new generations.
      - Resets (loss of RXC), finding 4
+   * - ``flash_refusals``
+     - short
+     - Fourteen opcodes outside the passed list (result 1), PAGE PROGRAM,
+       SECTOR ERASE and BLOCK ERASE around every region boundary (result 2
+       outside the update slots, among them a page that starts 16 bytes
+       before 0x400000, 0x440000, 0x800000 and 0xC00000), byte counts 0 and
+       257 (result 4), a go while a 256-byte READ runs (result 5, the data
+       register reads 0 and the pointer stays) and a go while a load polls
+       a busy flash (result 3). No refused go puts a command on the flash
+       pins. Passed commands reach the flash with their address and length,
+       the data pointer moves, clears and wraps as specified, and a reload
+       requested during a window READ starts with a status poll after the
+       READ ends. With the flash's own protection off, the golden regions
+       are unchanged at the end.
+     - Flash window, finding 15
+   * - ``flash_refusals_all``
+     - long
+     - The same with all 249 opcodes outside the list, counts up to 511,
+       and the guard at each boundary 1, 256, 4,096 and 65,536 bytes away on
+       both sides.
+     - Flash window, finding 15
+   * - ``flash_update_slot``
+     - short
+     - Three blocks and a sector of the update bitstream slot are erased and
+       five pages at the slot's edges and block boundaries are programmed
+       and read back through the window, with a 32-byte program at
+       0x3FFFF0 that wraps within its page. The flash holds what was
+       written, the update dictionary and golden regions are unchanged, and
+       jobs run meanwhile.
+     - Flash window
+   * - ``flash_update_slot_full``
+     - long
+     - The whole 4 MB update bitstream slot erased in 64 blocks, programmed
+       in 16,384 pages and read back.
+     - Flash window
+   * - ``flash_resets_program``
+     - short
+     - A PAGE PROGRAM of 256 bytes meets a board reset inside its data, an
+       engine reset, a transmit reset and a reload. The board reset raises
+       CS_N (the part programs nothing unless CS_N rose on a byte boundary),
+       and a FLASH_STATUS read in the first ``ctl_clk`` cycle after
+       ``ctl_rst`` falls finds the window idle. The other three leave the
+       program to complete, the FLASH_STATUS read right after each release
+       answers 0x00, the loads after the engine reset and the reload poll
+       READ STATUS before they read and never read a busy flash, and the
+       transmit reset starts no load. Jobs complete after every case.
+     - Resets, flash window
+   * - ``flash_resets_erase``
+     - short
+     - The same four events while a block erase runs in the flash. The load
+       after the board reset polls until the erase ends.
+     - Resets, flash window
+   * - ``flash_resets_program_dictionary``, ``flash_resets_erase_dictionary``
+     - long
+     - Both with a dictionary, so the loads install the update image again
+       and the jobs use it.
+     - Resets, flash window
+   * - ``flash_wip_after_reset``
+     - short
+     - A board reset 20 µs into a block erase. The load that follows polls
+       READ STATUS at least twice and issues its first READ after the
+       erase ends.
+     - Loader, flash window
+   * - ``flash_wip_after_reset_dictionary``
+     - long
+     - The same with a dictionary, which the load installs.
+     - Loader, flash window
+   * - ``flash_busy_timeout``
+     - short
+     - The flash reads busy for ever. After a board reset both polls time
+       out, ``LOAD_STATUS`` reads 0x55, the dictionary is off, no image
+       byte is read and the load takes at least two busy limits.
+     - Loader
+   * - ``flash_busy_golden``
+     - long
+     - The flash reads busy for one and a half busy limits, so the update
+       poll times out and the golden image is installed (0x15).
+     - Loader
+   * - ``flash_power_cut_erase``
+     - short
+     - Power fails halfway through a BLOCK ERASE at 0x400000 issued through
+       the window. The header of the update image is erased, and the boot
+       installs the golden image with ``LOAD_STATUS`` 0x12 and
+       ``DICT_CRC`` of the golden image. Jobs use the golden image.
+     - Loader, flash window
+   * - ``flash_power_cut_program``
+     - long
+     - The update slot holds the first 256 pages of a new image, and power
+       fails halfway through the PAGE PROGRAM of the next. The boot finds
+       a bad CRC (0x13) and installs the golden image.
+     - Loader, flash window
+   * - ``flash_engine_reset_index_window``
+     - short
+     - A reload to a new image (variant 2) meets an engine reset while the
+       loader reads the index. While the reset is held the window gets the
+       flash for a 256-byte READ, the reset is released during it, and the
+       load waits for CS_N, polls READ STATUS and starts again at the update
+       header. ``DICT_VERSION`` and ``DICT_CRC`` read 0 during the load and
+       the new image's fields after it, and jobs use the new image.
+     - Loader, finding 14
+   * - ``flash_engine_reset_header``, ``_index``, ``_store``, ``_crc``
+       and their ``_window`` variants (but ``_index_window``)
+     - long
+     - The engine reset in the header, the index, the word store and on the
+       CRC bytes of the load, with and without the window READ.
+     - Loader, finding 14
+   * - ``flash_identity``, ``flash_identity_golden``, ``flash_identity_off``
+     - short
+     - ``BUILD`` gives the engine count of the register map, the model's
+       lazy depth and format version 1, ``BITSTREAM`` reads 0x4D425301, and
+       ``DICT_VERSION`` and ``DICT_CRC`` hold the fields of the installed
+       image (update, golden) or 0 with the dictionary off. Writes to the
+       four registers change nothing.
+     - Registers, identity
 
 Resets
 ------
