@@ -219,8 +219,10 @@ the golden regions.
      - 25,000 ``ctl_clk`` cycles, 500 µs
      - 150,000,000 cycles, 3 s
 
-The eight-engine card simulates 0.04 ms a second of wall time during the
-window tests (6.85 ms in 171 s for ``flash_update_slot`` at 3a1d0f4...  The model's times are short but keep the order of the part (page,
+The eight-engine card simulates about 0.04 ms a second of wall time during
+the window tests (6.85 ms in 155 s for ``flash_update_slot`` in ``make
+tb-short`` at d51cc3a), so the part's own times would hold a test for
+minutes on every erase. The model's times are short but keep the order of the part (page,
 sector, block), and every poll of the loader and the window still sees WIP
 set at least once. The testbench builds ``montero_top`` with
 ``FLASH_BUSY_LIMIT`` at 25,000 cycles (``TB_FLASH_BUSY_LIMIT`` in
@@ -945,6 +947,10 @@ netlist loads both images from the flash model, answers the register reads
 and writes of the bring-up over the board-controller SPI and brings up
 every port. One job of 1,500 to 2,500 bytes of markup is then sent on each
 port, and each job is checked against the model exactly as on the RTL.
+While the jobs run, the board controller reads the flash ID through the
+window and has a PAGE PROGRAM at 0x800000 refused, which puts no command on
+the flash pins. The gate-level build keeps the card's ``FLASH_BUSY_LIMIT``
+of 3 s, which the smoke test never reaches.
 
 The netlist is read back from ``synth.json`` and written with
 ``write_verilog -noattr``, so it holds the cells after ``synth_ecp5

@@ -78,9 +78,11 @@ tb-build: $(TB_DIR)/tb_selftest $(TB_DIR)/tb_sim
 tb-list: $(TB_DIR)/tb_sim
 	$(TB_DIR)/tb_sim --list
 
-# the listed misses run too, and must still fail
+# The listed misses run too, and must still fail. The two short tests that load a dictionary after
+# the boot (a power cut and an engine reset in a load) take 47 to 60 ms of simulated time each, more
+# than the default limit of 900 s on a busy machine.
 tb-short: tb-selftest $(TB_DIR)/tb_sim
-	$(TB_DIR)/tb_sim --jobs $(TB_JOBS) --logs $(TB_DIR)/logs short > $(TB_DIR)/short.txt 2>&1; \
+	$(TB_DIR)/tb_sim --jobs $(TB_JOBS) --timeout 2400 --logs $(TB_DIR)/logs short > $(TB_DIR)/short.txt 2>&1; \
 	  status=$$?; cat $(TB_DIR)/short.txt; echo "tb_sim exit status $$status"
 	python3 sim/tb/check_run.py $(TB_DIR)/short.txt sim/tb/known_misses.txt
 

@@ -497,6 +497,23 @@ Release 1.1
     seeds 1 to 5 and was caught only on seeds 21, 24, 35 and 36 at bd4b1a0,
     which the target does not run.
 
+Release 1.2 flash window tests
+
+47. `credit_edge` and `tb_credit_word_rounding` fail on the eight-engine
+    build and are listed misses. They need the next job of a lane to wait
+    in its buffer while the host fills the lane to its limit. A reload
+    stopped binding until release 1.1, and now never does, so the tests
+    hold one job open on each of the other seven lanes, which holds every
+    engine only on builds with seven engines or fewer.
+48. `flash_update_slot_full` (long set) erases, programs and reads back the
+    whole 4 MB update bitstream slot through the window, about 16 s of
+    simulated time at 10 MHz on the board-controller SPI. At the 0.04 ms a
+    second that the eight-engine card simulates, it would need days and
+    times out in `make tb-long`. It has not been run to its end.
+49. The tie-break of a go and the start of a load in the same `ctl_clk`
+    cycle is not exercised at the top level, because the board-controller
+    SPI cannot place a write on a chosen cycle.
+
 ## Lint waivers
 
 `make top-lint` runs Verilator with `-Wall` and the waiver files
