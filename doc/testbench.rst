@@ -222,8 +222,8 @@ the golden regions.
 The eight-engine card simulates about 0.04 ms a second of wall time during
 the window tests (6.85 ms in 155 s for ``flash_update_slot`` in ``make
 tb-short`` at d51cc3a), so the part's own times would hold a test for
-minutes on every erase. The model's times are short but keep the order of the part (page,
-sector, block), and every poll of the loader and the window still sees WIP
+minutes on every erase. The model's times are short but keep the order
+of the part (page, sector, block), and every poll of the loader and the window still sees WIP
 set at least once. The testbench builds ``montero_top`` with
 ``FLASH_BUSY_LIMIT`` at 25,000 cycles (``TB_FLASH_BUSY_LIMIT`` in
 ``mk/tb.mk``, passed to ``tb_top`` and to the harness), 2.5 times the
@@ -806,6 +806,56 @@ the 24 short variants without a dictionary and the three base tests pass
 again, and three variants under ``--inject reset-skew`` fail with the same
 first lines. ``port_disable_skew_port1_late`` and ``port_disable`` pass
 on it too.
+
+Flash window runs
+-----------------
+
+At d51cc3a, which holds the window, the non-stop reload and the model of
+the new map, the short flash window tests pass in ``make tb-short``:
+``flash_refusals`` (4,395 µs simulated in 128 s), ``flash_update_slot``
+(6,849 µs in 155 s), ``flash_resets_program`` (4,072 µs in 92 s),
+``flash_resets_erase`` (2,799 µs in 62 s), ``flash_wip_after_reset``,
+``flash_busy_timeout`` and the three identity tests, and ``smoke`` passes
+with its window commands. In the same run ``credit_edge`` and
+``tb_credit_word_rounding`` fail as listed, the first with ``8 engines: no
+lane head can wait for an engine`` and then ``limit 3BC4 for consumed
+1B06``. ``flash_power_cut_erase`` and ``flash_engine_reset_index_window``
+timed out at the former limit of 900 s a test on a machine with a load
+average of 15 to 20, which is why ``tb-short`` now allows 2,400 s.
+
+The one-engine build (``make tb-build TB_ENGINES=1``) passes
+``flash_identity``, ``flash_identity_golden``, ``flash_identity_off`` and
+``flash_refusals``, and the lazy depth 1 build (``TB_LAZY_DEPTH=1``) passes
+``flash_identity`` and ``flash_identity_off``, so ``BUILD`` was read at
+one and eight engines and at both depths. No long flash window test has
+been run.
+
+Three faults planted by hand in a copy of the RTL of 76e800c, built
+together, were each caught.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - First failed check
+   * - guard ``address[23] == 1'b0`` in place of ``address[23:22] ==
+       2'b00``, which passes the unused region
+     - ``flash_refusals``: ``opcode 02 at 440000, 1 bytes: result 0,
+       expected 2``
+   * - page buffer entry 0x100 initialized to 0x4E
+     - ``flash_identity_off``: ``BITSTREAM 4E425301``
+   * - the loader starts each image without its READ STATUS poll
+     - ``flash_busy_timeout``: ``LOAD_STATUS 22, expected 55``;
+       ``flash_wip_after_reset``: ``the load read at 251.200 us, the erase
+       ended at 428.840 us, 0 polls, 2 reads while busy``
+
+The flash model's self-tests were seen to fail on a model with two faults
+planted by hand (a program that runs past its page, and protection that
+covers nothing): ``flash_page_program_wrap`` failed with ``byte 43FF01 holds
+FF, expected C8`` and ``flash_erase_protect`` with ``0 ignored in the
+protected half``, and two later self-tests failed after them. The release
+1.1 loader, which has no poll, failed ``flash_busy_timeout`` in the same
+way as the third fault.
 
 Line rate
 ---------
