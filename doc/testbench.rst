@@ -821,7 +821,9 @@ with its window commands. In the same run ``credit_edge`` and
 lane head can wait for an engine`` and then ``limit 3BC4 for consumed
 1B06``. ``flash_power_cut_erase`` and ``flash_engine_reset_index_window``
 timed out at the former limit of 900 s a test on a machine with a load
-average of 15 to 20, which is why ``tb-short`` now allows 2,400 s.
+average of 15 to 20, which is why ``tb-short`` now allows 2,400 s. The run
+took 32 min 31 s for 66 tests (62 passed, the two listed misses and the two
+time-outs), against the 20 minutes that CI aims at.
 
 The one-engine build (``make tb-build TB_ENGINES=1``) passes
 ``flash_identity``, ``flash_identity_golden``, ``flash_identity_off`` and
