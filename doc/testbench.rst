@@ -823,7 +823,10 @@ lane head can wait for an engine`` and then ``limit 3BC4 for consumed
 timed out at the former limit of 900 s a test on a machine with a load
 average of 15 to 20, which is why ``tb-short`` now allows 2,400 s. The run
 took 32 min 31 s for 66 tests (62 passed, the two listed misses and the two
-time-outs), against the 20 minutes that CI aims at.
+time-outs), against the 20 minutes that CI aims at. Run alone afterwards with
+``--timeout 3000``, ``flash_power_cut_erase`` passes (47,494 µs simulated
+in 891 s): the power cut left 32,768 of the block's 65,536 bytes erased,
+and the boot installed the golden image with ``LOAD_STATUS`` 0x12.
 
 The one-engine build (``make tb-build TB_ENGINES=1``) passes
 ``flash_identity``, ``flash_identity_golden``, ``flash_identity_off`` and
