@@ -826,7 +826,10 @@ took 32 min 31 s for 66 tests (62 passed, the two listed misses and the two
 time-outs), against the 20 minutes that CI aims at. Run alone afterwards with
 ``--timeout 3000``, ``flash_power_cut_erase`` passes (47,494 µs simulated
 in 891 s): the power cut left 32,768 of the block's 65,536 bytes erased,
-and the boot installed the golden image with ``LOAD_STATUS`` 0x12.
+and the boot installed the golden image with ``LOAD_STATUS`` 0x12. In
+the same run ``flash_engine_reset_index_window`` passes (49,654 µs in
+1,174 s), so the load restarted at the update header after the window's
+READ and installed the new image.
 
 The one-engine build (``make tb-build TB_ENGINES=1``) passes
 ``flash_identity``, ``flash_identity_golden``, ``flash_identity_off`` and
