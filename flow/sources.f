@@ -13,6 +13,7 @@ rtl/ctl/ctl_sync.sv
 rtl/ctl/ctl_top.sv
 rtl/ctl/dict_installer.sv
 rtl/ctl/flash_loader.sv
+rtl/ctl/flash_window.sv
 rtl/ctl/image_fifo.sv
 rtl/ctl/mdio_master.sv
 rtl/ctl/reg_bank.sv

@@ -1,12 +1,12 @@
 CTL_DIR       := $(BUILD)/ctl
 CTL_RTL       := rtl/montero_pkg.sv rtl/io/input_register.sv $(sort $(wildcard rtl/ctl/*.sv))
-CTL_MODELS    := sim/ecp5/IFS1P3BX.v sim/ecp5/IFS1P3DX.v
+CTL_MODELS    := sim/ecp5/DP16KD.v sim/ecp5/IFS1P3BX.v sim/ecp5/IFS1P3DX.v
 CTL_TB_SV     := sim/unit/ctl/ctl_tb_top.sv
 CTL_TB_CPP    := sim/unit/ctl/ctl_tb.cpp
 CTL_LINT_CFG  := sim/unit/ctl/lint.vlt
 CTL_MODEL_LIB := $(BUILD)/model/libmbrmodel.a
 CTL_MODEL_BIN := $(BUILD)/model/bin
-# flow.mk is read after this file, so the cell list it builds is named here by path
+# made by flow.mk: the primitives with their parameters, the page buffer's DP16KD and the input registers
 CTL_CELLS     := $(BUILD)/flow/ecp5_cells.v
 CTL_TOPS      := ctl_top ctl_stats flash_loader dict_installer
 CTL_IMAGES    := $(CTL_DIR)/images
@@ -17,11 +17,14 @@ CTL_JOBS      ?= 3
 # lint
 ctl-lint: $(CTL_CELLS)
 	@mkdir -p $(CTL_DIR)
-	set -e; for top in $(CTL_TOPS) ctl_tb_top; do \
-	  verilator --lint-only -Wall $(CTL_LINT_CFG) $(CTL_MODELS) $(CTL_RTL) $(CTL_TB_SV) --top-module $$top; \
+	set -e; for top in $(CTL_TOPS) flash_window ctl_tb_top; do \
+	  verilator --lint-only -Wall --timescale 1ps/1ps $(CTL_LINT_CFG) $(CTL_MODELS) $(CTL_RTL) $(CTL_TB_SV) \
+	    --top-module $$top; \
 	done
-	verilator --lint-only -Wall $(CTL_LINT_CFG) $(CTL_MODELS) $(CTL_RTL) --top-module ctl_top -GENGINES=1
-	verilator --lint-only -Wall $(CTL_LINT_CFG) $(CTL_MODELS) $(CTL_RTL) sim/unit/ctl/ctl_ooc.sv --top-module ctl_ooc
+	verilator --lint-only -Wall --timescale 1ps/1ps $(CTL_LINT_CFG) $(CTL_MODELS) $(CTL_RTL) --top-module ctl_top \
+	  -GENGINES=1 -GLAZY_DEPTH=1
+	verilator --lint-only -Wall --timescale 1ps/1ps $(CTL_LINT_CFG) $(CTL_MODELS) $(CTL_RTL) sim/unit/ctl/ctl_ooc.sv \
+	  --top-module ctl_ooc
 	set -e; for top in $(CTL_TOPS); do \
 	  yosys -q -l $(CTL_DIR)/lint_$$top.log -p "read_slang -v $(CTL_CELLS) $(CTL_RTL) --top $$top; hierarchy -check -top $$top"; \
 	done
@@ -30,22 +33,22 @@ ctl-lint: $(CTL_CELLS)
 	@echo "ctl-lint: clean"
 
 # testbench, plain and with synchronizers that resolve on a random edge
-CTL_VFLAGS := --cc --exe --build -j $(CTL_JOBS) -Wno-fatal --top-module ctl_tb_top \
+CTL_VFLAGS := --cc --exe --build -j $(CTL_JOBS) -Wno-fatal --timescale 1ps/1ps --top-module ctl_tb_top \
               -CFLAGS "-std=c++17 -O2 -I$(abspath model)" -LDFLAGS "$(abspath $(CTL_MODEL_LIB))"
 
 ctl-build: $(CTL_DIR)/obj/ctl_tb $(CTL_DIR)/obj_random/ctl_tb
 
-$(CTL_DIR)/obj/ctl_tb: $(CTL_MODELS) $(CTL_RTL) $(CTL_TB_SV) $(CTL_TB_CPP) $(CTL_MODEL_LIB) model/mbr_model.hpp
+$(CTL_DIR)/obj/ctl_tb: $(CTL_RTL) $(CTL_MODELS) $(CTL_TB_SV) $(CTL_TB_CPP) $(CTL_MODEL_LIB) model/mbr_model.hpp
 	@mkdir -p $(CTL_DIR)
-	verilator $(CTL_VFLAGS) -Mdir $(CTL_DIR)/obj -o ctl_tb $(CTL_MODELS) $(CTL_RTL) $(CTL_TB_SV) $(abspath $(CTL_TB_CPP)) \
-	  > $(CTL_DIR)/build.log
+	verilator $(CTL_VFLAGS) -Mdir $(CTL_DIR)/obj -o ctl_tb $(CTL_MODELS) $(CTL_RTL) $(CTL_TB_SV) \
+	  $(abspath $(CTL_TB_CPP)) > $(CTL_DIR)/build.log
 
 $(CTL_DIR)/obj/ctl_tb $(CTL_DIR)/obj_random/ctl_tb: sim/unit/ctl/ctl_tb_counters.inc
 
-$(CTL_DIR)/obj_random/ctl_tb: $(CTL_MODELS) $(CTL_RTL) $(CTL_TB_SV) $(CTL_TB_CPP) $(CTL_MODEL_LIB) model/mbr_model.hpp
+$(CTL_DIR)/obj_random/ctl_tb: $(CTL_RTL) $(CTL_MODELS) $(CTL_TB_SV) $(CTL_TB_CPP) $(CTL_MODEL_LIB) model/mbr_model.hpp
 	@mkdir -p $(CTL_DIR)
-	verilator $(CTL_VFLAGS) -DSIM_RANDOM_SYNC -Mdir $(CTL_DIR)/obj_random -o ctl_tb $(CTL_MODELS) $(CTL_RTL) $(CTL_TB_SV) \
-	  $(abspath $(CTL_TB_CPP)) > $(CTL_DIR)/build_random.log
+	verilator $(CTL_VFLAGS) -DSIM_RANDOM_SYNC -Mdir $(CTL_DIR)/obj_random -o ctl_tb $(CTL_MODELS) $(CTL_RTL) \
+	  $(CTL_TB_SV) $(abspath $(CTL_TB_CPP)) > $(CTL_DIR)/build_random.log
 
 # flash images from the model's tools
 CTL_FLASHES := good corrupt_update blank_update bad_count full_count both_bad \
@@ -164,7 +167,7 @@ CTL_OOC_RUNS  := $(foreach s,$(CTL_OOC_SEEDS),$(CTL_OOC_DIR)/seed$(s))
 
 # out of context the pins' input registers have no pad to sit beside, and nextpnr stops on a flip-flop
 # with syn_useioff that it cannot place in an I/O cell, so they are placed as fabric flip-flops here
-$(CTL_OOC_DIR)/ctl_ooc.json: $(CTL_CELLS) $(CTL_RTL) sim/unit/ctl/ctl_ooc.sv
+$(CTL_OOC_DIR)/ctl_ooc.json: $(CTL_RTL) $(CTL_CELLS) sim/unit/ctl/ctl_ooc.sv
 	@mkdir -p $(CTL_OOC_DIR)
 	yosys -q -l $(CTL_OOC_DIR)/synth.log -p "\
 	  read_slang -v $(CTL_CELLS) $(CTL_RTL) sim/unit/ctl/ctl_ooc.sv --top ctl_ooc --best-effort-hierarchy; \

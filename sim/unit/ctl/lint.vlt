@@ -7,5 +7,7 @@ lint_off -rule SYNCASYNCNET -file "*/ctl_sync.sv"
 lint_off -rule UNUSEDSIGNAL -file "*/ctl_top.sv" -match "*'snap_group'*"
 // the only group of a receive domain is always selected
 lint_off -rule UNUSEDSIGNAL -file "*/stat_group.sv" -match "*'selected'*"
+// the page buffer leaves the upper block RAM outputs open, 
+lint_off -rule PINCONNECTEMPTY -file "*rtl/ctl/flash_window.sv"
 // the primitive models declare every parameter of the cell
 lint_off -rule UNUSEDPARAM -file "*sim/ecp5/*"

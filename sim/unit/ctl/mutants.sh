@@ -56,10 +56,11 @@ while IFS='|' read -r name file expression check; do
         sh "$root/sim/unit/ctl/xcheck.sh" "$dir/rtl" "$dir/xcheck" > "$dir/run.log" 2>&1
         status=$?
     else
-        if ! verilator --cc --exe --build -j 2 -Wno-fatal --top-module ctl_tb_top \
+        if ! verilator --cc --exe --build -j 2 -Wno-fatal --timescale 1ps/1ps --top-module ctl_tb_top \
               -CFLAGS "-std=c++17 -O2 -I$root/model" -LDFLAGS "$lib" -Mdir "$dir/obj" -o ctl_tb \
-              "$root/sim/ecp5/IFS1P3BX.v" "$root/sim/ecp5/IFS1P3DX.v" "$dir/rtl/montero_pkg.sv" \
-              "$dir/rtl/io/input_register.sv" "$dir"/rtl/ctl/*.sv "$root/sim/unit/ctl/ctl_tb_top.sv" \
+              "$root/sim/ecp5/DP16KD.v" "$root/sim/ecp5/IFS1P3BX.v" "$root/sim/ecp5/IFS1P3DX.v" \
+              "$dir/rtl/montero_pkg.sv" "$dir/rtl/io/input_register.sv" "$dir"/rtl/ctl/*.sv \
+              "$root/sim/unit/ctl/ctl_tb_top.sv" \
               "$root/sim/unit/ctl/ctl_tb.cpp" > "$dir/build.log" 2>&1; then
             echo "mutant $name: does not build, see $dir/build.log"
             missed=$((missed + 1))
@@ -80,12 +81,9 @@ done < "$out/list"
 
 # the lint and the budget check on bad input
 mkdir -p "$out/lint"
-sed -e 's/  logic meta, taken;/  logic meta, taken;\n  logic spare;/' "$root/rtl/ctl/ctl_sync.sv" > "$out/lint/ctl_sync.sv"
-if cmp -s "$root/rtl/ctl/ctl_sync.sv" "$out/lint/ctl_sync.sv"; then
-    echo "lint: the unused signal did not apply to ctl_sync.sv"
-    missed=$((missed + 1))
-elif verilator --lint-only -Wall "$root/sim/unit/ctl/lint.vlt" "$root/sim/ecp5/IFS1P3BX.v" "$root/sim/ecp5/IFS1P3DX.v" \
-      "$root/rtl/io/input_register.sv" "$out/lint/ctl_sync.sv" --top-module ctl_sync > "$out/lint/lint.log" 2>&1; then
+sed -e 's/  logic meta;/  logic meta;\n  logic spare;/' "$root/rtl/ctl/ctl_sync.sv" > "$out/lint/ctl_sync.sv"
+if verilator --lint-only -Wall "$root/sim/unit/ctl/lint.vlt" "$out/lint/ctl_sync.sv" --top-module ctl_sync \
+      > "$out/lint/lint.log" 2>&1; then
     echo "lint: an unused signal was not reported"
     missed=$((missed + 1))
 else
