@@ -127,6 +127,11 @@ module montero_top
   // the flash clock leaves on the dedicated MCLK pin, which only USRMCLK can drive after configuration
   USRMCLK flash_clock (.USRMCLKI(flash_clk), .USRMCLKTS(flash_clk_ts));
 
+  // one MISO sample flop in the pin's I/O cell serves the loader and the window
+  input_register #(.RESET_VALUE(1'b1)) flash_miso_register (
+    .clk(ctl_clk), .rst(ctl_rst), .pad(flash_miso), .q(flash_miso_sample)
+  );
+
   // PHY pins as arrays
   logic [PORTS-1:0]      phy_rxc, phy_rx_ctl, phy_txc, phy_tx_ctl, phy_rst_n, phy_int_n;
   logic [PORTS-1:0][3:0] phy_rxd, phy_txd;
@@ -178,7 +183,7 @@ module montero_top
     .phy_rst_n, .phy_int_n,
     .pll0_locked, .pll1_locked, .rx_clock_present, .bind_hold,
     .dict_state, .load_done, .load_failed, .reload_request, .dict_version, .dict_crc,
-    .flash_cs_n, .flash_clk, .flash_clk_ts, .flash_mosi, .flash_miso, .flash_miso_sample,
+    .flash_cs_n, .flash_clk, .flash_clk_ts, .flash_mosi, .flash_miso_sample,
     .loader_cs_n, .loader_clk, .loader_clk_ts, .loader_mosi, .load_ready, .load_owns, .window_busy,
     .eng_reset_request, .tx_reset_request, .port_enable, .port_enable_tx, .port_mac_rx, .port_mac_tx, .job_timeout,
     .drain_timeout,

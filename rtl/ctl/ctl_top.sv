@@ -49,8 +49,7 @@ module ctl_top
   output logic                         flash_clk,
   output logic                         flash_clk_ts,
   output logic                         flash_mosi,
-  input  logic                         flash_miso,
-  output logic                         flash_miso_sample,
+  input  logic                         flash_miso_sample,
   input  logic                         loader_cs_n,
   input  logic                         loader_clk,
   input  logic                         loader_clk_ts,
@@ -199,11 +198,6 @@ module ctl_top
 
   // flash window and the loader's share of the flash pins
   logic [31:0] window_cmd, window_addr, window_data, window_status, bitstream;
-
-  // the MISO sample flop sits in the pin's I/O cell and serves the loader and the window
-  input_register #(.RESET_VALUE(1'b1)) miso_register (
-    .clk(ctl_clk), .rst(ctl_rst), .pad(flash_miso), .q(flash_miso_sample)
-  );
 
   flash_window window (
     .clk(ctl_clk), .rst(ctl_rst),

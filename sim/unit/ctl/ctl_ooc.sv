@@ -92,6 +92,7 @@ module ctl_ooc
   logic [ENGINES-1:0][31:0] eng_stall_output_q, eng_stall_job_q;
   logic [PORTS-1:0]         present_q;
   logic                     bound_idle_q;
+  logic                     flash_miso_sample;
 
   always_ff @(posedge eng_clk) begin
     lane_state_q <= lane_state;
@@ -109,6 +110,10 @@ module ctl_ooc
     eng_stall_job_q <= eng_stall_job;
     bound_idle_q <= bound_idle;
   end
+
+  // the MISO sample flop, which the design places in the pin's I/O cell
+  always_ff @(posedge ctl_clk)
+    flash_miso_sample <= flash_miso;
 
   always_ff @(posedge tx_clk) begin
     tx_frames_q <= tx_frames;
@@ -132,7 +137,7 @@ module ctl_ooc
   logic [7:0] load_status;
   logic [15:0] dict_version;
   logic [31:0] dict_crc;
-  logic flash_miso_sample, loader_cs_n, loader_clk, loader_clk_ts, loader_mosi, load_ready, load_owns;
+  logic loader_cs_n, loader_clk, loader_clk_ts, loader_mosi, load_ready, load_owns;
   logic window_busy;
   logic image_valid, image_ready;
   logic [8:0] image_data;
@@ -164,7 +169,7 @@ module ctl_ooc
     .pll0_locked, .pll1_locked, .rx_clock_present(present_q), .bind_hold(bind_hold_d),
     .dict_state, .load_done, .load_failed, .load_status, .reload_request, .dict_version, .dict_crc,
     .flash_cs_n(flash_cs_n_d), .flash_clk(flash_clk_d), .flash_clk_ts(flash_clk_ts_d), .flash_mosi(flash_mosi_d),
-    .flash_miso, .flash_miso_sample,
+    .flash_miso_sample,
     .loader_cs_n, .loader_clk, .loader_clk_ts, .loader_mosi, .load_ready, .load_owns, .window_busy,
     .eng_reset_request(eng_reset_request_d), .tx_reset_request(tx_reset_request_d), .port_enable(port_enable_d),
     .port_enable_tx(port_enable_tx_d), .port_mac_rx(port_mac_rx_d), .port_mac_tx(port_mac_tx_d),

@@ -470,7 +470,7 @@ struct Flash {
   uint64_t last_rise = 0, last_edge = 0;
   bool enabled = false;
   uint64_t busy_until = 0;
-  uint64_t program_time = 20 * kUs, sector_time = 60 * kUs, block_time = 120 * kUs;
+  uint64_t program_time = 50 * kUs, sector_time = 100 * kUs, block_time = 200 * kUs;
   std::vector<FlashCommand> commands;
   std::vector<std::pair<uint32_t, uint64_t>> reads;
 } flash;
@@ -1239,6 +1239,502 @@ void test_loader_engine_reset() {
   check_load_result("load after an engine reset");
 }
 
+// flash window
+
+constexpr uint16_t kFlashCmd = 0x0040, kFlashAddr = 0x0044, kFlashData = 0x0048, kFlashStatus = 0x004C;
+constexpr uint16_t kBuild = 0x0050, kDictVersion = 0x0054, kDictCrc = 0x0058, kBitstream = 0x005C;
+constexpr uint32_t kGo = 1u << 31;
+constexpr uint32_t kBuildValue = 0x00000128;
+constexpr uint32_t kBitstreamValue = 0x4D425301;
+
+uint32_t window_status() { return reg_read_ok(kFlashStatus); }
+uint32_t window_result() { return (window_status() >> 4) & 7; }
+uint32_t window_pointer() { return (window_status() >> 16) & 0x3F; }
+
+void window_wait_idle() {
+  uint64_t end = now + 2 * kMs;
+  while (window_status() & 1)
+    if (now > end) {
+      fail("window command never ended");
+      return;
+    }
+}
+
+// one command through the window, its result taken while it may still run
+uint32_t window_go(uint8_t opcode, uint32_t address, uint32_t count, bool wait = true) {
+  reg_write_ok(kFlashAddr, address);
+  reg_write_ok(kFlashCmd, kGo | (count << 8) | opcode);
+  uint32_t result = window_result();
+  if (wait) window_wait_idle();
+  return result;
+}
+
+uint8_t window_read_status() {
+  CHECK(window_go(kOpStatus, 0, 0) == 0, "READ STATUS refused");
+  return uint8_t(window_status() >> 8);
+}
+
+// READ STATUS until the write in progress bit clears; returns the polls that saw it set
+int window_wait_flash() {
+  int busy = 0;
+  uint64_t end = now + 5 * kMs;
+  while (window_read_status() & 1) {
+    busy++;
+    if (now > end) {
+      fail("flash stays busy");
+      break;
+    }
+  }
+  return busy;
+}
+
+void buffer_fill(const std::vector<uint8_t>& bytes) {
+  reg_write_ok(kFlashCmd, 0);
+  for (size_t i = 0; i < bytes.size(); i += 4) {
+    uint32_t word = 0;
+    for (size_t k = 0; k < 4; k++) word = (word << 8) | (i + k < bytes.size() ? bytes[i + k] : 0);
+    reg_write_ok(kFlashData, word);
+  }
+}
+
+std::vector<uint8_t> buffer_dump(size_t n) {
+  std::vector<uint8_t> bytes;
+  reg_write_ok(kFlashCmd, 0);
+  for (size_t i = 0; i < n; i += 4) {
+    uint32_t word = reg_read_ok(kFlashData);
+    for (int k = 3; k >= 0; k--) bytes.push_back(uint8_t(word >> (8 * k)));
+  }
+  bytes.resize(n);
+  return bytes;
+}
+
+bool wait_dict_off_load() {
+  return run_until_true([] { return top->dict_state == 3; }, 5 * kMs);
+}
+
+uint32_t image_crc_field(uint32_t offset) {
+  uint32_t value = 0;
+  for (int k = 0; k < 4; k++) value = (value << 8) | flash.memory[offset + mbr::kImageCrcOffset + uint32_t(k)];
+  return value;
+}
+
+void board_reset() {
+  top->ctl_rst = 1;
+  top->eval();
+  run_for(500 * kNs);
+  after_edge(kCtl);
+  top->ctl_rst = 0;
+  top->eval();
+}
+
+void test_window_registers() {
+  start(true);
+  CHECK(wait_dict_off_load(), "load of the blank flash never ended");
+  CHECK(reg_read_ok(kBitstream) == kBitstreamValue, "BITSTREAM 0x%08x", reg_read_ok(kBitstream));
+  CHECK(reg_read_ok(kBuild) == kBuildValue, "BUILD 0x%08x", reg_read_ok(kBuild));
+  CHECK(reg_read_ok(kDictVersion) == 0 && reg_read_ok(kDictCrc) == 0, "DICT_VERSION or DICT_CRC with the dictionary off");
+  CHECK(reg_read_ok(kFlashCmd) == 0 && reg_read_ok(kFlashAddr) == 0, "FLASH_CMD or FLASH_ADDR reset value");
+  CHECK(window_status() == 0, "FLASH_STATUS 0x%08x with the flash idle", window_status());
+  CHECK(reg_read_ok(0x0018) == 0x22, "LOAD_STATUS 0x%02x on a blank flash", reg_read_ok(0x0018));
+
+  // read-only registers
+  for (uint16_t a : {kFlashStatus, kBuild, kDictVersion, kDictCrc, kBitstream}) CHECK(reg_write(a, 0x5A5A5A5A) == 0, "write to 0x%04x", a);
+  CHECK(reg_read_ok(kBitstream) == kBitstreamValue && reg_read_ok(kBuild) == kBuildValue, "identity after writes");
+
+  // fields
+  reg_write_ok(kFlashAddr, 0xFFABCDEF);
+  CHECK(reg_read_ok(kFlashAddr) == 0x00ABCDEF, "FLASH_ADDR 0x%08x", reg_read_ok(kFlashAddr));
+  reg_write_ok(kFlashCmd, 0x0001FF9F);
+  CHECK(reg_read_ok(kFlashCmd) == 0x0001FF9F, "FLASH_CMD fields 0x%08x", reg_read_ok(kFlashCmd));
+  CHECK(window_status() == 0 && flash.commands.empty() == false, "FLASH_STATUS after a write without go");
+
+  // data pointer: completed accesses move it, a FLASH_CMD write resets it, and it wraps after word 63
+  size_t commands = flash.commands.size();
+  reg_write_ok(kFlashData, 0x01020304);
+  reg_write_ok(kFlashData, 0x05060708);
+  reg_write_ok(kFlashData, 0x090A0B0C);
+  CHECK(window_pointer() == 3, "pointer %u after three writes", window_pointer());
+  reg_write_ok(kFlashCmd, 0);
+  CHECK(window_pointer() == 0, "pointer not reset by FLASH_CMD");
+  CHECK(reg_read_ok(kFlashData) == 0x01020304 && reg_read_ok(kFlashData) == 0x05060708, "buffer words read back");
+  CHECK(window_pointer() == 2, "pointer %u after two reads", window_pointer());
+  spi_transfer({0x01, 0x00, 0x48, 0, 0, 0, 0, 0}, 40);
+  uint32_t data = 0;
+  CHECK(reg_read(kFlashStatus, data) == 3, "access after a cut FLASH_DATA read");
+  CHECK(window_pointer() == 2, "a cut read moved the pointer to %u", window_pointer());
+  std::vector<uint8_t> pattern(256);
+  for (int i = 0; i < 256; i++) pattern[size_t(i)] = uint8_t(i * 37 + 11);
+  buffer_fill(pattern);
+  CHECK(window_pointer() == 0, "pointer %u after 64 words", window_pointer());
+  CHECK(buffer_dump(256) == pattern, "page buffer read back differs");
+  CHECK(flash.commands.size() == commands, "register accesses reached the flash");
+
+  // DRAIN_TIMEOUT in eng_clk, ABORT_RELOAD as a counter of the engine domain
+  CHECK(reg_read_ok(0x001C) == 20000 && top->drain_timeout == 20000, "DRAIN_TIMEOUT reset value");
+  reg_write_ok(0x001C, 12345);
+  run_for(1 * kUs);
+  CHECK(reg_read_ok(0x001C) == 12345 && top->drain_timeout == 12345, "DRAIN_TIMEOUT %u in eng_clk", top->drain_timeout);
+  CHECK(reg_read(0x002C, data) == 0, "ABORT_RELOAD status");
+  set_reset(kDomainEng, true);
+  run_for(200 * kNs);
+  CHECK(reg_write(0x001C, 7) == 1 && reg_read(0x001C, data) == 1, "DRAIN_TIMEOUT during an engine reset");
+  CHECK(reg_read(0x002C, data) == 1 && data == 0, "ABORT_RELOAD during an engine reset");
+  CHECK(reg_read_ok(kBitstream) == kBitstreamValue, "BITSTREAM during an engine reset");
+  release_reset(kDomainEng);
+  run_for(200 * kNs);
+  CHECK(reg_read_ok(0x001C) == 12345, "DRAIN_TIMEOUT written during an engine reset");
+
+  // a board reset clears the window and reads the identity bytes again before any access completes
+  reg_write_ok(kFlashAddr, 0x123456);
+  board_reset();
+  run_for(1);
+  CHECK(reg_read_ok(kBitstream) == kBitstreamValue, "BITSTREAM read in the first cycle after the ctl reset");
+  CHECK(reg_read_ok(kFlashAddr) == 0 && reg_read_ok(0x001C) == 20000, "FLASH_ADDR or DRAIN_TIMEOUT after the ctl reset");
+  CHECK(wait_dict_off_load(), "load after the ctl reset never ended");
+  CHECK(buffer_dump(256) == pattern, "page buffer changed by the ctl reset");
+}
+
+void test_window_opcodes() {
+  start(true);
+  CHECK(wait_dict_off_load(), "load of the blank flash never ended");
+  const std::vector<uint8_t> passed = {kOpProgram, kOpRead, kOpStatus, kOpEnable, kOpSector, kOpId, kOpBlock};
+  size_t commands = flash.commands.size();
+  for (int op = 0; op < 256; op++) {
+    if (std::find(passed.begin(), passed.end(), uint8_t(op)) != passed.end()) continue;
+    uint32_t result = window_go(uint8_t(op), 0x001000, 1, false);
+    CHECK(result == 1, "opcode 0x%02x gave result %u", op, result);
+    CHECK(reg_read_ok(kFlashCmd) == ((1u << 8) | uint32_t(op)), "FLASH_CMD after refused opcode 0x%02x", op);
+  }
+  CHECK(flash.commands.size() == commands, "a refused opcode reached the flash");
+
+  // byte counts
+  for (uint8_t op : {kOpRead, kOpId, kOpProgram})
+    for (uint32_t count : {0u, 257u, 511u}) {
+      CHECK(window_go(op, 0x001000, count, false) == 4, "opcode 0x%02x with count %u accepted", op, count);
+      CHECK(flash.commands.size() == commands, "a refused count reached the flash");
+    }
+  CHECK(window_go(kOpRead, 0x001000, 256) == 0, "READ of 256 bytes refused");
+  CHECK(window_go(kOpId, 0, 1) == 0, "READ ID of one byte refused");
+  CHECK(window_go(kOpStatus, 0, 0) == 0 && window_go(kOpStatus, 0, 300) == 0, "READ STATUS count not ignored");
+  CHECK(window_go(kOpEnable, 0, 0) == 0, "WRITE ENABLE refused");
+  CHECK(window_go(kOpSector, 0x001000, 0) == 0, "SECTOR ERASE with count 0 refused");
+  CHECK(flash.commands.size() == commands + 6, "%zu flash commands for 6 accepted ones", flash.commands.size() - commands);
+  CHECK(flash.commands.back().opcode == kOpSector && flash.commands.back().bits == 32, "SECTOR ERASE at the flash");
+  CHECK(window_wait_flash() >= 1, "SECTOR ERASE left the flash idle");
+
+  // a write while busy: FLASH_CMD and FLASH_ADDR ignored, result 5, FLASH_DATA ignored and read as 0
+  std::vector<uint8_t> pattern(256);
+  for (int i = 0; i < 256; i++) pattern[size_t(i)] = uint8_t(255 - i);
+  buffer_fill(pattern);
+  CHECK(window_go(kOpRead, 0x000000, 256, false) == 0, "READ refused");
+  commands = flash.commands.size();
+  reg_write_ok(kFlashCmd, kGo | (1u << 8) | kOpEnable);
+  uint32_t status = window_status();
+  CHECK((status & 1) && ((status >> 4) & 7) == 5 && ((status >> 1) & 3) == 2, "FLASH_STATUS 0x%08x for a write while busy",
+        status);
+  CHECK(reg_read_ok(kFlashCmd) == (kGo | (256u << 8) | kOpRead), "FLASH_CMD 0x%08x while busy", reg_read_ok(kFlashCmd));
+  reg_write_ok(kFlashAddr, 0x777777);
+  CHECK(reg_read_ok(kFlashAddr) == 0, "FLASH_ADDR written while busy");
+  CHECK(reg_read_ok(kFlashData) == 0, "FLASH_DATA read while busy is not 0");
+  reg_write_ok(kFlashData, 0xDEADBEEF);
+  CHECK(window_pointer() == 0, "pointer moved while busy");
+  CHECK(window_status() & 1, "READ of 256 bytes ended too early for the test");
+  window_wait_idle();
+  CHECK(flash.commands.size() == commands, "a write while busy reached the flash");
+  CHECK(flash.commands.back().bits == 32 + 8 * 256, "READ took %llu bits", (unsigned long long)flash.commands.back().bits);
+  CHECK(window_result() == 5, "result after the busy write");
+  std::vector<uint8_t> expect(flash.memory.begin(), flash.memory.begin() + 256);
+  CHECK(buffer_dump(256) == expect, "READ did not fill the buffer");
+}
+
+void test_window_guard() {
+  start(true);
+  CHECK(wait_dict_off_load(), "load of the blank flash never ended");
+  const uint32_t allowed[] = {0x000000, 0x3FFFFF, 0x400000, 0x43FFFF};
+  const uint32_t refused[] = {0x440000, 0x7FFFFF, 0x800000, 0xBFFFFF, 0xC00000, 0xC3FFFF, 0xC40000, 0xFFFF00, 0xFFFFFF};
+  for (uint8_t op : {kOpProgram, kOpSector, kOpBlock}) {
+    for (uint32_t address : allowed) {
+      CHECK(window_go(kOpEnable, 0, 0) == 0, "WRITE ENABLE refused");
+      size_t commands = flash.commands.size();
+      uint32_t result = window_go(op, address, 1);
+      CHECK(result == 0, "opcode 0x%02x at 0x%06x refused with %u", op, address, result);
+      CHECK(flash.commands.size() == commands + 1 && flash.commands.back().opcode == op &&
+                flash.commands.back().address == address,
+            "opcode 0x%02x at 0x%06x did not reach the flash", op, address);
+      CHECK(window_wait_flash() >= 1, "opcode 0x%02x at 0x%06x left the flash idle", op, address);
+    }
+    for (uint32_t address : refused) {
+      CHECK(window_go(kOpEnable, 0, 0) == 0, "WRITE ENABLE refused");
+      size_t commands = flash.commands.size();
+      uint32_t result = window_go(op, address, 1, false);
+      CHECK(result == 2, "opcode 0x%02x at 0x%06x gave result %u", op, address, result);
+      CHECK(!(window_status() & 1) && top->flash_cs_n, "window busy after a refused command");
+      CHECK(flash.commands.size() == commands, "opcode 0x%02x at 0x%06x reached the flash", op, address);
+    }
+  }
+  // the guard applies to the written opcodes only
+  for (uint32_t address : refused) {
+    CHECK(window_go(kOpRead, address, 4) == 0, "READ at 0x%06x refused", address);
+    CHECK(window_go(kOpStatus, address, 0) == 0, "READ STATUS with FLASH_ADDR 0x%06x refused", address);
+  }
+}
+
+void test_window_program() {
+  start(true);
+  CHECK(wait_dict_off_load(), "load of the blank flash never ended");
+  CHECK(window_go(kOpId, 0, 3) == 0, "READ ID refused");
+  std::vector<uint8_t> id = buffer_dump(3);
+  CHECK(id[0] == kFlashId[0] && id[1] == kFlashId[1] && id[2] == kFlashId[2], "READ ID %02x %02x %02x", id[0], id[1], id[2]);
+
+  // erase, then program a page starting in its middle, which the flash wraps
+  for (uint32_t a = 0x401000; a < 0x402000; a++) flash.memory[a] = uint8_t(a);
+  CHECK(window_go(kOpEnable, 0, 0) == 0, "WRITE ENABLE refused");
+  CHECK(window_read_status() == 0x02, "flash status after WRITE ENABLE");
+  CHECK(window_go(kOpSector, 0x401ABC, 0) == 0, "SECTOR ERASE refused");
+  CHECK(window_wait_flash() >= 1, "erase never showed the write in progress bit");
+  CHECK(((window_status() >> 8) & 0xFF) == 0, "FLASH_STATUS flash byte after the erase");
+  for (uint32_t a = 0x401000; a < 0x402000; a++)
+    if (flash.memory[a] != 0xFF) {
+      fail("byte 0x%06x not erased", a);
+      break;
+    }
+  CHECK(flash.memory[0x400FFF] == 0xFF && flash.memory[0x402000] == 0xFF, "erase outside its sector");
+
+  std::vector<uint8_t> page(256);
+  for (int i = 0; i < 256; i++) page[size_t(i)] = uint8_t(i * 7 + 3);
+  buffer_fill(page);
+  CHECK(window_go(kOpEnable, 0, 0) == 0, "WRITE ENABLE refused");
+  CHECK(window_go(kOpProgram, 0x401180, 256) == 0, "PAGE PROGRAM refused");
+  CHECK(flash.commands.back().bits == 32 + 8 * 256, "PAGE PROGRAM sent %llu bits",
+        (unsigned long long)flash.commands.back().bits);
+  window_wait_flash();
+  int bad = 0;
+  for (int i = 0; i < 256; i++) {
+    uint32_t at = 0x401100 | ((0x80 + uint32_t(i)) & 0xFF);
+    if (flash.memory[at] != page[size_t(i)] && bad++ < 3)
+      fail("flash byte 0x%06x is 0x%02x, expected 0x%02x", at, flash.memory[at], page[size_t(i)]);
+  }
+
+  // read it back through the buffer, whole and in part
+  buffer_fill(std::vector<uint8_t>(256, 0));
+  CHECK(window_go(kOpRead, 0x401100, 256) == 0, "READ refused");
+  std::vector<uint8_t> got = buffer_dump(256);
+  CHECK(std::equal(got.begin(), got.end(), flash.memory.begin() + 0x401100), "READ of the page differs");
+  CHECK(window_go(kOpRead, 0x401000, 5) == 0, "short READ refused");
+  got = buffer_dump(8);
+  CHECK(std::equal(got.begin(), got.begin() + 5, flash.memory.begin() + 0x401000) &&
+            std::equal(got.begin() + 5, got.end(), flash.memory.begin() + 0x401105),
+        "READ of 5 bytes touched the buffer beyond them");
+
+  // a partial page program, and a block erase
+  buffer_fill({0x0F, 0xF0, 0x3C});
+  CHECK(window_go(kOpEnable, 0, 0) == 0 && window_go(kOpProgram, 0x4011FE, 3) == 0, "short PAGE PROGRAM refused");
+  window_wait_flash();
+  CHECK(flash.memory[0x4011FE] == (page[126] & 0x0F) && flash.memory[0x4011FF] == (page[127] & 0xF0) &&
+            flash.memory[0x401100] == (page[128] & 0x3C),
+        "three-byte PAGE PROGRAM across the page end");
+  flash.memory[0x41ABCD] = 0;
+  flash.memory[0x420000] = 0;
+  flash.memory[0x40FFFF] = 0;
+  CHECK(window_go(kOpEnable, 0, 0) == 0 && window_go(kOpBlock, 0x41FFFF, 0) == 0, "BLOCK ERASE refused");
+  window_wait_flash();
+  CHECK(flash.memory[0x41ABCD] == 0xFF && flash.memory[0x420000] == 0 && flash.memory[0x40FFFF] == 0,
+        "block erase range");
+
+  // the go bit and the owner while a command runs
+  CHECK(window_go(kOpRead, 0x000000, 256, false) == 0, "READ refused");
+  CHECK(reg_read_ok(kFlashCmd) >> 31, "go bit low while the command runs");
+  CHECK(((window_status() >> 1) & 3) == 2, "owner is not the window");
+  window_wait_idle();
+  CHECK(!(reg_read_ok(kFlashCmd) >> 31) && ((window_status() >> 1) & 3) == 0, "go bit or owner after the command");
+}
+
+// a load requested during a window command waits for it, and a go during a load is refused
+void test_window_load() {
+  start(false);
+  CHECK(wait_loaded(200 * kMs), "first load never ended");
+  check_load_result("first load");
+  CHECK(reg_read_ok(kDictVersion) == 1, "DICT_VERSION %u", reg_read_ok(kDictVersion));
+  CHECK(reg_read_ok(kDictCrc) == image_crc_field(kFlashUpdateDict), "DICT_CRC 0x%08x, image field 0x%08x",
+        reg_read_ok(kDictCrc), image_crc_field(kFlashUpdateDict));
+
+  auto window_then_load = [](const char* label) {
+    for (size_t i = flash.commands.size(); i-- > 0;)
+      if (flash.commands[i].opcode == kOpRead && flash.commands[i].address == 0x000100) {
+        const FlashCommand& read = flash.commands[i];
+        CHECK(read.bits == 32 + 8 * 256, "%s: window READ cut to %llu bits", label, (unsigned long long)read.bits);
+        CHECK(i + 1 < flash.commands.size() && flash.commands[i + 1].opcode == kOpStatus &&
+                  flash.commands[i + 1].start >= read.end + 100 * kNs,
+              "%s: the load did not start with READ STATUS after the window command", label);
+        return;
+      }
+    fail("%s: window READ not found", label);
+  };
+
+  // reload requested while the window reads
+  CHECK(window_go(kOpRead, 0x000100, 256, false) == 0, "READ refused");
+  reg_write_ok(0x0004, 0x1F0);
+  CHECK(window_status() & 1, "window command ended before the reload request");
+  CHECK(!top->bind_hold || top->dict_state != 0, "load started during the window command");
+  window_wait_idle();
+  CHECK(run_until_true([] { return top->dict_state == 0; }, 20 * kUs), "reload did not start after the window command");
+  window_then_load("reload");
+  CHECK(reg_read_ok(kDictVersion) == 0 && reg_read_ok(kDictCrc) == 0, "DICT_VERSION or DICT_CRC while a load runs");
+  CHECK(((window_status() >> 1) & 3) == 1, "owner is not the loader during a load");
+  size_t commands = flash.commands.size();
+  CHECK(window_go(kOpRead, 0x000100, 4, false) == 3, "go during a load not refused with 3");
+  CHECK(window_go(kOpStatus, 0, 0, false) == 3, "READ STATUS during a load not refused with 3");
+  CHECK(flash.commands.size() == commands, "a go during a load reached the flash");
+  CHECK(wait_loaded(200 * kMs), "reload never ended");
+  check_load_result("reload after a window command");
+  CHECK(reg_read_ok(kDictCrc) == image_crc_field(kFlashUpdateDict), "DICT_CRC after the reload");
+
+  // engine reset during a window command: the window runs on, the load waits for it
+  CHECK(window_go(kOpRead, 0x000100, 256, false) == 0, "READ refused");
+  reg_write_ok(0x0004, 0xF1);
+  reg_write_ok(0x0004, 0xF0);
+  CHECK(window_status() & 1, "window command ended before the engine reset was released");
+  window_wait_idle();
+  window_then_load("engine reset");
+  CHECK(wait_loaded(200 * kMs), "load after the engine reset never ended");
+  check_load_result("load after an engine reset during a window command");
+
+  // engine reset during a load, the window takes the flash, the load restarts from the header after it
+  reg_write_ok(0x0004, 0x1F0);
+  run_for(5 * kMs);
+  CHECK(top->dict_state == 0 && !flash.reads.empty() && flash.reads.back().first == kFlashUpdateDict,
+        "reload not under way");
+  reg_write_ok(0x0004, 0xF1);
+  CHECK(run_until_true([] { return bool(top->flash_cs_n); }, 2 * kUs), "load not stopped by the engine reset");
+  CHECK(window_go(kOpRead, 0x000100, 256, false) == 0, "go during an engine reset refused");
+  reg_write_ok(0x0004, 0xF0);
+  CHECK(window_status() & 1, "window command ended before the engine reset was released");
+  window_wait_idle();
+  window_then_load("engine reset in mid-load");
+  CHECK(wait_loaded(200 * kMs), "load after the engine reset never ended");
+  CHECK(flash.reads.back().first == kFlashUpdateDict && flash.reads.back().second / 8 == kImageBytes,
+        "load did not restart from the update image's header");
+  check_load_result("load restarted after the window took the flash");
+}
+
+// a board reset in mid-command raises CS_N, and the load after it polls the write in progress bit
+void test_window_reset() {
+  start(true);
+  CHECK(wait_dict_off_load(), "load of the blank flash never ended");
+
+  std::vector<uint8_t> page(256, 0x00);
+  buffer_fill(page);
+  CHECK(window_go(kOpEnable, 0, 0) == 0, "WRITE ENABLE refused");
+  CHECK(window_go(kOpProgram, 0x402000, 256, false) == 0, "PAGE PROGRAM refused");
+  reg_write_ok(kFlashAddr, 0x402000);
+  CHECK(!top->flash_cs_n, "PAGE PROGRAM not under way");
+  run_for(1234 * kNs);
+  top->ctl_rst = 1;
+  top->eval();
+  CHECK(top->flash_cs_n && !top->flash_clk, "CS_N low or SCK high in the board reset");
+  run_for(500 * kNs);
+  after_edge(kCtl);
+  top->ctl_rst = 0;
+  top->eval();
+  CHECK(flash.commands.back().opcode == kOpProgram && flash.commands.back().bits % 8 != 0, "cut PAGE PROGRAM");
+  CHECK(flash.memory[0x402000] == 0xFF && !flash_busy(), "a cut PAGE PROGRAM was programmed");
+  CHECK(wait_dict_off_load(), "load after the reset never ended");
+  CHECK(window_status() == 0 && reg_read_ok(kFlashCmd) == 0 && reg_read_ok(kFlashAddr) == 0,
+        "window registers after the reset");
+
+  // reset while the flash erases on its own: the load polls until the erase ends
+  for (uint8_t op : {kOpBlock, kOpProgram}) {
+    CHECK(window_go(kOpEnable, 0, 0) == 0 && window_go(op, 0x010000, 16) == 0, "write command refused");
+    CHECK(flash_busy(), "flash not busy after opcode 0x%02x", op);
+    run_for(2 * kUs);
+    size_t commands = flash.commands.size();
+    uint64_t busy_until = flash.busy_until;
+    board_reset();
+    CHECK(wait_dict_off_load(), "load after the reset never ended");
+    int polls = 0;
+    for (size_t i = commands; i < flash.commands.size() && flash.commands[i].opcode == kOpStatus; i++) polls++;
+    CHECK(polls >= 2, "the load polled %d times during opcode 0x%02x", polls, op);
+    CHECK(flash.commands.size() > commands + size_t(polls) && flash.commands[commands + size_t(polls)].opcode == kOpRead &&
+              flash.commands[commands + size_t(polls)].start >= busy_until,
+          "the load read the flash before the write in progress bit cleared");
+    CHECK(reg_read_ok(0x0018) == 0x22, "LOAD_STATUS 0x%02x", reg_read_ok(0x0018));
+  }
+}
+
+// the write in progress poll times out after FLASH_BUSY_LIMIT, 200 us in ctl_tb_top
+void test_window_busy_timeout() {
+  flash.busy_until = 1 * kMs;
+  start(false);
+  CHECK(wait_loaded(5 * kMs), "load with the flash busy never ended");
+  CHECK(reg_read_ok(0x0018) == 0x55, "LOAD_STATUS 0x%02x with the flash busy for both images", reg_read_ok(0x0018));
+  CHECK(top->dict_state == 3 && reg_read_ok(kDictVersion) == 0 && reg_read_ok(kDictCrc) == 0, "dictionary not off");
+  CHECK(flash.reads.empty(), "the flash was read while busy");
+  CHECK(now < 1 * kMs, "the poll outlasted the flash");
+  run_until(1 * kMs + 10 * kUs);
+
+  // a block erase of 250 us through the window, then a reset: the update poll times out, golden is read
+  flash.block_time = 250 * kUs;
+  CHECK(window_go(kOpEnable, 0, 0) == 0 && window_go(kOpBlock, 0x020000, 0) == 0, "BLOCK ERASE refused");
+  board_reset();
+  CHECK(wait_loaded(200 * kMs), "load after the erase never ended");
+  CHECK(reg_read_ok(0x0018) == 0x15, "LOAD_STATUS 0x%02x after a poll time-out on the update", reg_read_ok(0x0018));
+  CHECK(top->dict_state == 2, "golden image not installed");
+  CHECK(flash.reads.size() == 1 && flash.reads[0].first == kFlashGoldenDict, "update image read after its time-out");
+  check_installed(flash_image(kFlashGoldenDict), "golden");
+  CHECK(reg_read_ok(kDictVersion) == 1 && reg_read_ok(kDictCrc) == image_crc_field(kFlashGoldenDict),
+        "DICT_VERSION or DICT_CRC of the golden image");
+
+  // a shorter erase is waited for
+  flash.block_time = 150 * kUs;
+  CHECK(window_go(kOpEnable, 0, 0) == 0 && window_go(kOpBlock, 0x030000, 0) == 0, "BLOCK ERASE refused");
+  board_reset();
+  CHECK(wait_loaded(200 * kMs), "load after the erase never ended");
+  CHECK(reg_read_ok(0x0018) == 0x01 && top->dict_state == 1, "LOAD_STATUS 0x%02x after a wait", reg_read_ok(0x0018));
+  check_installed(flash_image(kFlashUpdateDict), "update");
+}
+
+// A go and a load's start meet: the engine reset that starts the load is released at steps of 10 ns
+// across the go's commit. Either the window's READ STATUS runs whole before the load, or the go is
+// refused with 3 and only the load reaches the flash; the load's reads always reach the flash.
+void test_window_race() {
+  start(true);
+  CHECK(wait_dict_off_load(), "load of the blank flash never ended");
+  int accepted = 0, refused = 0;
+  for (int step = 0; step < 150; step++) {
+    set_reset(kDomainEng, true);
+    run_for(1 * kUs);
+    reg_write_ok(kFlashAddr, 0);
+    size_t before = flash.commands.size();
+    schedule(5500 * kNs + uint64_t(step) * 10 * kNs, [] { set_reset(kDomainEng, false); });
+    reg_write_ok(kFlashCmd, kGo | kOpStatus);
+    uint32_t result = window_result();
+    window_wait_idle();
+    CHECK(run_until_true([] { return !top->eng_rst && top->dict_state == 3; }, 200 * kUs), "load never ended");
+    run_for(2 * kUs);
+    CHECK(reg_read_ok(0x0018) == 0x22, "step %d: LOAD_STATUS 0x%02x", step, reg_read_ok(0x0018));
+    std::vector<FlashCommand> seen(flash.commands.begin() + long(before), flash.commands.end());
+    size_t first_load = 0;
+    if (result == 0) {
+      accepted++;
+      CHECK(!seen.empty() && seen[0].opcode == kOpStatus && seen[0].bits == 16, "step %d: window command", step);
+      first_load = 1;
+    } else {
+      refused++;
+      CHECK(result == 3, "step %d: result %u", step, result);
+    }
+    CHECK(seen.size() == first_load + 4, "step %d: %zu flash commands", step, seen.size());
+    if (seen.size() != first_load + 4) continue;
+    const uint8_t load_ops[] = {kOpStatus, kOpRead, kOpStatus, kOpRead};
+    for (size_t i = 0; i < 4; i++) CHECK(seen[first_load + i].opcode == load_ops[i], "step %d: load command %zu", step, i);
+    CHECK(seen[first_load + 1].address == kFlashUpdateDict && seen[first_load + 3].address == kFlashGoldenDict,
+          "step %d: load read addresses", step);
+    for (size_t i = 1; i < seen.size(); i++)
+      CHECK(seen[i].start >= seen[i - 1].end + 100 * kNs, "step %d: commands %zu and %zu overlap", step, i - 1, i);
+  }
+  std::printf("%s: %d goes accepted, %d refused for the load\n", test_name.c_str(), accepted, refused);
+  CHECK(accepted > 0 && refused > 0, "the sweep did not cross the go's commit");
+}
+
 #include "ctl_tb_counters.inc"
 
 struct Test {
@@ -1257,6 +1753,14 @@ const Test tests[] = {
     {"loader", test_loader, "power-up load of the flash image given with --flash"},
     {"loader_reload_held", test_loader_reload_held, "reload while jobs are bound"},
     {"loader_engine_reset", test_loader_engine_reset, "engine reset in mid-load"},
+    {"window_registers", test_window_registers, "flash window and identity registers, data pointer, DRAIN_TIMEOUT"},
+    {"window_opcodes", test_window_opcodes, "every opcode outside the list, byte counts, writes while busy"},
+    {"window_guard", test_window_guard, "program and erases at every region boundary"},
+    {"window_program", test_window_program, "READ ID, erases, a wrapping page program and reads against the flash"},
+    {"window_load", test_window_load, "loads requested during window commands, a go during a load"},
+    {"window_reset", test_window_reset, "board reset in mid-command and while the flash programs or erases"},
+    {"window_race", test_window_race, "a go and a load's start swept across each other"},
+    {"window_busy_timeout", test_window_busy_timeout, "write in progress poll time-out, LOAD_STATUS code 5"},
     {"counter_values", test_counter_values, "exact value of every counter, and counting through carries"},
     {"counter_clocks", test_counter_clocks, "counter reads on drifting clocks with varied SCK timing"},
     {"counter_resets", test_counter_resets, "the domain of every counter, and resets at each stage of a read"},

@@ -135,7 +135,7 @@ module ctl_tb_top
     .phy_rst_n, .phy_int_n,
     .pll0_locked, .pll1_locked, .rx_clock_present, .bind_hold,
     .dict_state, .load_done, .load_failed, .load_status, .reload_request, .dict_version, .dict_crc,
-    .flash_cs_n, .flash_clk, .flash_clk_ts, .flash_mosi, .flash_miso, .flash_miso_sample,
+    .flash_cs_n, .flash_clk, .flash_clk_ts, .flash_mosi, .flash_miso_sample,
     .loader_cs_n, .loader_clk, .loader_clk_ts, .loader_mosi, .load_ready, .load_owns, .window_busy,
     .eng_reset_request, .tx_reset_request, .port_enable, .port_enable_tx, .port_mac_rx, .port_mac_tx, .job_timeout,
     .drain_timeout,
@@ -152,6 +152,11 @@ module ctl_tb_top
     .lane_state, .rx_lane_resets, .stat_binds, .stat_gap_reports, .stat_gap_ends, .stat_reset_ends,
     .stat_timeout_ends, .stat_clock_ends,
     .eng_jobs, .eng_bytes, .eng_stall_verify, .eng_stall_input, .eng_stall_output, .eng_stall_job
+  );
+
+  // the MISO sample flop as the top level places it at the pin
+  input_register #(.RESET_VALUE(1'b1)) flash_miso_register (
+    .clk(ctl_clk), .rst(ctl_rst), .pad(flash_miso), .q(flash_miso_sample)
   );
 
   flash_loader #(.BUSY_LIMIT(FLASH_BUSY_LIMIT)) loader (

@@ -32,6 +32,11 @@ tx_reset_bit|reg_bank.sv|s/tx_reset <= access_wdata\[1\];/tx_reset <= access_wda
 group_clear|stat_group.sv|s/if (!selected_copy)/if (1'b0)/|--test snapshot
 select_held|reg_bank.sv|s/assign snap_load\[d\] = snap_pending \&\& snap_idle\[d\] \&\& snap_target\[d\];/assign snap_load[d] = snap_pending \&\& snap_target[d];/|--test spi_in_reset
 gather_leaf|ctl_gather_tree.sv|s/16'hFFFE)) leaf/16'hFFFC)) leaf/|mux
+go_beats_load|flash_window.sv|s/else if (load_ready .. load_owns)/else if (load_owns)/|--test window_race
+guard_dictionary_slot|flash_window.sv|s/address\[23:18\] == 6'b010000/address[23:18] == 6'b010001/|--test window_guard
+count_limit|flash_window.sv|s/new_count > 9'd256/new_count > 9'd255/|--test window_opcodes
+identity_byte|flash_window.sv|s/320'h00253_0844D/320'h00253_0844C/|--test window_registers
+busy_poll_limit|flash_loader.sv|s/end else if (busy_left == '0) begin/end else if (1'b0) begin/|--test window_busy_timeout --flash IMAGES/flash_good.bin
 LIST
 
 while IFS='|' read -r name file expression check; do

@@ -57,6 +57,17 @@ random_loader_corrupt_update $random --test loader --flash $images/flash_corrupt
 random_loader_verify_omit $random --test loader --flash $images/flash_verify_omit.bin +verilator+seed+14
 random_loader_reload_held $random --test loader_reload_held --flash $images/flash_good.bin +verilator+seed+13
 random_loader_engine_reset $random --test loader_engine_reset --flash $images/flash_good.bin +verilator+seed+11
+window_registers $plain --test window_registers
+window_opcodes $plain --test window_opcodes
+window_guard $plain --test window_guard
+window_program $plain --test window_program
+window_load $plain --test window_load --flash $images/flash_good.bin
+window_reset $plain --test window_reset
+window_race $plain --test window_race
+window_busy_timeout $plain --test window_busy_timeout --flash $images/flash_good.bin
+random_window_registers $random --test window_registers +verilator+seed+31
+random_window_load $random --test window_load --flash $images/flash_good.bin +verilator+seed+32
+random_window_race $random --test window_race +verilator+seed+33
 counter_values $plain --test counter_values
 counter_clocks $plain --test counter_clocks
 counter_resets $plain --test counter_resets
