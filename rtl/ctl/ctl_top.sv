@@ -213,19 +213,16 @@ module ctl_top
   // flash and identity registers, 0x0040 to 0x005C
   localparam logic [31:0] BUILD_VALUE = {16'd0, IMAGE_VERSION[7:0], 4'(LAZY_DEPTH), 4'(ENGINES)};
 
-  logic [31:0] window_rdata;
+  logic [7:0][31:0] window_words;
+  logic [31:0] window_word, window_rdata;
+
+  assign window_words = {bitstream, dict_crc, {16'd0, dict_version}, BUILD_VALUE, window_status, window_data,
+                         window_addr, window_cmd};
+
+  ctl_mux #(.WIDTH(32), .SELECT_BITS(3)) window_mux (.in(window_words), .select(access_addr[4:2]), .out(window_word));
 
   always_ff @(posedge ctl_clk)
-    case (access_addr[4:2])
-      3'd0: window_rdata <= window_cmd;
-      3'd1: window_rdata <= window_addr;
-      3'd2: window_rdata <= window_data;
-      3'd3: window_rdata <= window_status;
-      3'd4: window_rdata <= BUILD_VALUE;
-      3'd5: window_rdata <= {16'd0, dict_version};
-      3'd6: window_rdata <= dict_crc;
-      default: window_rdata <= bitstream;
-    endcase
+    window_rdata <= window_word;
 
   // read mux: the six shadows, the plain registers, then the flash and identity registers
   logic [7:0][31:0] read_words;
