@@ -3,7 +3,8 @@ Control and flash loader
 
 The control unit runs on ``ctl_clk`` (50 MHz). ``ctl_top`` holds the
 board-controller SPI slave, the register bank, the MDIO master of both PHY
-buses and the crossings that carry counters in and configuration out.
+buses, the flash window with the owner select of the flash pins, and the
+crossings that carry counters in and configuration out.
 ``ctl_stats``, beside it in ``montero_top``, picks the counter of a read in
 the counter's own domain. The
 flash loader (``flash_loader``, ``ctl_clk``) reads the dictionary image from
@@ -80,12 +81,28 @@ addressed register changes, by one synchronous clear shared by all copies,
 and only the addressed copy loads, so a copy follows its register two
 cycles after the address changes. With at
 most one copy nonzero, a LUT4 ORs four copies, and the slice muxes above
-pick the leaf that holds the addressed one. The 18 copies fill five leaves.
-Only the seven copies of the first two leaves (``JOB_TIMEOUT``,
-``MDIO_CMD``, ``ID`` and the four ``PORT_MAC_LO``) have bits above 15, so
-those bits take two LUT4 each and the lower bits six. The result is an
-input of the read mux below, whose output the SPI slave loads at the 31st
-rising edge.
+pick the leaf that holds the addressed one. The 19 copies fill five leaves.
+Only the eight copies of the first two leaves (``JOB_TIMEOUT``,
+``MDIO_CMD``, ``ID``, the four ``PORT_MAC_LO`` and ``DRAIN_TIMEOUT``) have
+bits above 15, so those bits take two LUT4 each and the lower bits six. The
+result is an input of the read mux below, whose output the SPI slave loads
+at the 31st rising edge.
+
+The registers from 0x0040 to 0x005C (the flash window, ``BUILD``,
+``DICT_VERSION``, ``DICT_CRC`` and ``BITSTREAM``) do not enter the copies.
+``ctl_top`` registers the one of them that the address selects every cycle
+(``window_rdata``), and the register bank points the read mux at that word,
+its eighth input, for the whole access. ``DRAIN_TIMEOUT`` (0x001C) is a
+plain register of the engine domain like ``JOB_TIMEOUT`` and reaches
+``eng_clk`` through its own ``ctl_hold_crossing`` with the reset value
+20,000. ``ABORT_RELOAD`` (0x002C) is member 4 of the engine domain's cause
+group, read through the snapshot below.
+
+A read completes, like a write, at the 64th rising SCK edge, and the SPI
+slave then pulses ``access_commit`` for it too, if its status was 0x00 and
+the transaction is not malformed. Only ``FLASH_DATA`` acts on it: its data
+pointer moves on the completion of a read, so a read that is cut short
+leaves the pointer where it was.
 
 Counter snapshots
 -----------------
@@ -210,11 +227,18 @@ The loader starts at power-up, after every engine reset and on a reload
 request. A request that arrives during a load is remembered. The loader sees
 an engine reset as the clear of the image FIFO, stops any read at once and
 starts again from the update image when the engine domain is out of reset.
+A load that is due while the flash window runs a command waits until the
+window is idle (``window_busy`` low), and from the cycle it starts until it
+ends the loader owns the flash pins (``load_owns``). ``load_ready`` is high
+in the cycle before the start, whether the window is busy or not, so that
+the window refuses a go that arrives in the same cycle.
 
 The flash is read with READ (0x03) and a 24-bit address in mode 0. SCK is
 ``ctl_clk`` divided by 2 and leaves through USRMCLK (``flash_clk`` to
-USRMCLKI, ``flash_clk_ts`` to USRMCLKTS, which tristates MCLK while no load
-runs). ``flash_wp_n`` and ``flash_hold_n`` are constants in
+USRMCLKI, ``flash_clk_ts`` to USRMCLKTS, which tristates MCLK while neither
+the loader nor the window runs). The loader's pin outputs pass through the
+owner select of the window (Flash window below), and its MISO bits come from
+the one input register at the pin. ``flash_wp_n`` and ``flash_hold_n`` are constants in
 ``flash_loader``, 0 and 1, so the image drives WP_N (Y2) low and HOLD_N
 (W1) high from the end of configuration, whatever the resets and whether or
 not a load runs. Both pins are LVCMOS33 outputs at 4 mA with the slow slew
@@ -238,8 +262,10 @@ while the flash's quad mode is off (:doc:`handoff`, Write protection).
    * - MISO taken
      - at the ``ctl_clk`` edge that drives SCK low, one SCK period after the
        falling edge that launched the bit
-   * - CS_N high between images
-     - at least 200 ns
+   * - CS_N high between commands
+     - at least 160 ns
+   * - one READ STATUS poll, with the CS_N high time before it
+     - 44 cycles, 0.88 µs
    * - one image
      - (32 + 8 × 146,948) × 40 ns = 47.0 ms
 
@@ -253,28 +279,45 @@ A load runs as follows.
    ``bind_hold``, waits four cycles and then waits for ``bound_idle``. The
    stream stalls meanwhile, and the loader holds SCK low once fewer than two
    FIFO entries are free.
-2. The loader reads the update image at 0x840000 and passes every byte on.
+2. The loader sends READ STATUS (0x05) and takes the status byte, and does
+   so again, with CS_N high for eight cycles between, until bit 0 (write in
+   progress) reads 0. A board reset can end a window command whose program
+   or erase the flash then completes on its own, and the flash ignores a
+   READ until it has. The polls do not wait for room in the FIFO, which
+   holds only the start marker then. If bit 0 still reads 1 once
+   ``BUSY_LIMIT`` ``ctl_clk`` cycles have passed since the start marker,
+   the image fails with code 5 and is not read.
+3. The loader reads the update image at 0x400000 (``FLASH_UPDATE_DICT``)
+   and passes every byte on.
    Each header field is checked as its last byte arrives: the magic, the
    version, the image length, transform counts of 1 to 128 and 1 to 16, and
    word counts of at most 2,048. Each verify list entry below the count is
    checked in the same way: a type of at most 2, an omit of at most 9 bytes
    when the type is 1 (omit last), and prefix and suffix lengths of at most
    4. A failure ends the read at that byte.
-3. The CRC-32 of bytes 0 to 146,943 is computed bit by bit, eight
+4. The CRC-32 of bytes 0 to 146,943 is computed bit by bit, eight
    ``ctl_clk`` cycles per byte, and compared with bytes 146,944 to 146,947,
    most significant first.
-4. On a good image the loader sends the accept marker, and the installer
+5. On a good image the loader sends the accept marker, and the installer
    raises ``dict_valid`` and drops ``bind_hold``. ``STATUS`` shows the image
-   (1 update, 2 golden).
-5. On a bad update image the loader raises CS_N, reads the golden image at
-   0x800000 the same way, and starts it with another start marker.
-6. When the golden image fails too, the loader sends the off marker, the
+   (1 update, 2 golden). The loader keeps the image's format version (bytes
+   4 and 5) and its CRC-32 for ``DICT_VERSION`` and ``DICT_CRC``.
+6. On a bad update image the loader raises CS_N, sends another start marker,
+   polls again and reads the golden image at 0xC00000
+   (``FLASH_GOLDEN_DICT``) the same way.
+7. When the golden image fails too, the loader sends the off marker, the
    installer drops ``dict_valid`` and ``bind_hold``, and ``STATUS`` shows 3.
 
 ``load_status`` (``LOAD_STATUS``) gives the result of each image in the
 last load, the update image in bits 3 to 0 and the golden image in bits 7 to
 4: 0 not read, 1 accepted, 2 bad header, 3 bad CRC, 4 verify list outside
-the format. Both fields return to 0 when a load starts. The verify list
+the format, 5 flash busy time-out. Both fields return to 0 when a load
+starts, and so do ``dict_version`` and ``dict_crc``, which stay 0 when the
+load ends with the dictionary off. ``montero_top`` sets ``BUSY_LIMIT`` from
+its parameter ``FLASH_BUSY_LIMIT``, 150,000,000 cycles (3 s), which covers
+an assumed worst 64 KB block erase of 2 s with margin. A time-out on both
+images therefore leaves the card with the dictionary off 6 s after the
+reset. The verify list
 check leaves alone the entries past the count and the parameter of a type
 other than 1, because the verifier uses only the entries below the count
 and reads the parameter only for omit last. Such an image is accepted.
@@ -302,6 +345,143 @@ installed. ``dict_valid`` falls with the first write (the verify count) and
 stays low until the accept marker. ``bind_hold`` is high from an engine
 reset until the first load ends, and from every start marker until the load
 ends.
+
+Flash window
+------------
+
+``flash_window`` lets the board controller run one SPI flash command at a
+time through ``FLASH_CMD``, ``FLASH_ADDR``, ``FLASH_DATA`` and
+``FLASH_STATUS``. It runs on ``ctl_clk`` and takes its register strobes
+from the register bank: a write of ``FLASH_CMD``, ``FLASH_ADDR`` or
+``FLASH_DATA`` when it completes, the start of a ``FLASH_DATA`` read when
+its address is known (24th rising SCK edge) and its completion.
+
+A write of ``FLASH_CMD`` while the window is idle stores the opcode and the
+byte count and sets the data pointer to word 0. With bit 31 set it also
+decides the command, and the first check that fails gives the result:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Order
+     - Check
+     - Result
+   * - 1
+     - the opcode is one of 0x02, 0x03, 0x05, 0x06, 0x20, 0x9F, 0xD8
+     - 1
+   * - 2
+     - for READ, READ ID and PAGE PROGRAM, the count is 1 to 256
+     - 4
+   * - 3
+     - for PAGE PROGRAM and both erases, ``FLASH_ADDR[23:22]`` is 0 or
+       ``FLASH_ADDR[23:18]`` is 0b010000
+     - 2
+   * - 4
+     - no load owns the flash and none starts in this cycle
+       (``load_ready`` and ``load_owns`` low)
+     - 3
+   * - accepted
+     - the command starts
+     - 0
+
+The guard needs only the address of the command, because a page, sector or
+block is aligned to its size and lies wholly inside or outside each slot.
+A refused command never leaves the idle state, so the pins do not move. A
+write of ``FLASH_CMD`` while busy only sets the result to 5, and writes of
+``FLASH_ADDR`` and ``FLASH_DATA`` while busy are ignored, so the address
+and the buffer stay as the running command found them.
+
+A command runs in four states. The window owns the pins from the go to the
+end of the tail, and ``busy`` (``FLASH_STATUS`` bit 0, ``FLASH_CMD`` bit 31)
+is high for all of it.
+
+1. Lead: CS_N stays high for eight cycles and MCLK is enabled, so the flash
+   sees its deselect time after a load that has just ended.
+2. Shift: CS_N falls and the header goes out, the opcode and for READ,
+   PAGE PROGRAM and both erases the three address bytes, most significant
+   bit first. PAGE PROGRAM then sends buffer bytes 0 to count − 1, and the
+   flash wraps them inside the page. READ and READ ID take count bytes into
+   buffer bytes 0 to count − 1, and READ STATUS one byte into
+   ``FLASH_STATUS`` bits 15 to 8. SCK and the sampling of MISO follow the
+   loader exactly: 25 MHz, MOSI changes with the falling SCK edge, and a bit
+   is taken at the ``ctl_clk`` edge that drives SCK low one period after
+   the edge that launched it.
+3. CS_N rises after the last bit, on a byte boundary, which starts a
+   program or erase in the flash.
+4. Tail: CS_N stays high for eight more cycles, then MCLK is tristated and
+   the window is idle, so a load that waited starts with the deselect time
+   already met.
+
+.. list-table:: Window command length at 25 MHz
+   :header-rows: 1
+
+   * - Command
+     - SCK periods
+     - Time with lead and tail
+   * - WRITE ENABLE
+     - 8
+     - 0.66 µs
+   * - READ STATUS, READ ID of 1 byte
+     - 16
+     - 1.00 µs
+   * - SECTOR ERASE, BLOCK ERASE
+     - 32
+     - 1.62 µs
+   * - READ or PAGE PROGRAM of 256 bytes
+     - 2,080
+     - 83.6 µs
+
+An SPI access of the board controller takes 6.4 µs at 10 MHz, so every
+command but a 256-byte READ or PAGE PROGRAM ends before the next access
+can read ``FLASH_STATUS``.
+
+Page buffer
+~~~~~~~~~~~
+
+The page buffer is one DP16KD with both ports at 9 bits and on
+``ctl_clk``. Port B belongs to the shifter, which reads the next byte of a
+PAGE PROGRAM ahead of its first bit and writes each byte of a READ or READ
+ID in the cycle after it is complete. Port A belongs to the registers: a
+``FLASH_DATA`` write is stored byte by byte in the four cycles after it
+completes, and a read fetches the four bytes of the word at the data
+pointer in the five cycles after its address is known, well before the data
+is shifted out at the 31st rising edge. Buffer byte 4\ *k* is bit 31 to 24
+of word *k*. The pointer moves on the completion of the access and wraps
+from 63 to 0. A ``FLASH_DATA`` read that starts while busy returns 0 and
+leaves the pointer alone.
+
+The window addresses only entries 0 to 255. The DP16KD's ``INITVAL_08``
+puts 0x4D, 0x42, 0x53 and 0x01 into 9-bit entries 0x100 to 0x103, and after
+the board reset port A reads them into ``BITSTREAM`` (0x4D425301) in the
+first six cycles, before an access can complete. The golden copy of the
+bitstream differs only in entry 0x103, which the release flow sets to 0x02
+in the routed configuration, so both copies share placement and timing.
+
+Owner select
+~~~~~~~~~~~~
+
+One select in ``flash_window`` passes either the window's or the loader's
+CS_N, SCK, USRMCLKTS and MOSI to the pins: the window's while it is busy,
+the loader's while ``load_owns`` is high, and otherwise CS_N high, SCK low,
+MCLK tristated and MOSI low. ``FLASH_STATUS`` bits 2 to 1 show the same
+choice (0 idle, 1 loader, 2 window). The loader starts only while the
+window is not busy, and the window accepts only while no load is ready or
+running, so the two never overlap. In the cycle where both would start the
+load wins (result 3). The select is combinational, so neither side's SCK
+and MISO sampling moves against the other.
+
+The MISO sample flop (``input_register``, IFS1P3BX with ``syn_useioff``)
+sits in ``montero_top`` at the pin and feeds the loader and the window. It
+takes the place of the loader's own sample flop, so the sampling point is
+unchanged. Out of context there is no pin to place it in, so ``ctl_ooc``
+samples MISO in a fabric flop instead.
+
+A board reset clears the window and raises CS_N at once (the flop's reset
+value), so a program or erase whose command was complete keeps running in
+the flash and the load after the reset polls until it ends. An engine
+reset does not reach the window: a command runs to its end, and the load
+that the reset starts waits for it. A transmit reset reaches neither the
+window nor the loader.
 
 Clock crossings
 ---------------
@@ -355,10 +535,10 @@ Clock crossings
      - rx *n*, tx
      - ``ctl_hold_crossing``, one held value per port for both domains, with
        a stable flag to each and an acknowledge from each
-   * - ``job_timeout`` (32 bits)
+   * - ``job_timeout``, ``drain_timeout`` (32 bits each)
      - ctl
      - eng
-     - ``ctl_hold_crossing``
+     - ``ctl_hold_crossing`` each
    * - ``port_enable_tx[3:0]``
      - ctl
      - tx
@@ -391,7 +571,7 @@ first or the second edge at random.
 Ports
 -----
 
-.. list-table:: ``ctl_top`` (parameter ``ENGINES``, 8)
+.. list-table:: ``ctl_top`` (parameters ``ENGINES``, 8, and ``LAZY_DEPTH``, 2, for ``BUILD``)
    :header-rows: 1
 
    * - Port
@@ -458,6 +638,34 @@ Ports
      - out
      - ctl
      - one-cycle pulse to the loader
+   * - ``dict_version``, ``dict_crc``
+     - in, 16, 32
+     - ctl
+     - from the loader, for ``DICT_VERSION`` and ``DICT_CRC``
+   * - ``flash_cs_n``, ``flash_mosi``
+     - out
+     - ctl
+     - flash pins, from the owner select
+   * - ``flash_clk``, ``flash_clk_ts``
+     - out
+     - ctl
+     - to USRMCLKI and USRMCLKTS, from the owner select
+   * - ``flash_miso_sample``
+     - in
+     - ctl
+     - MISO from the input register at the pin
+   * - ``loader_cs_n``, ``loader_clk``, ``loader_clk_ts``, ``loader_mosi``
+     - in
+     - ctl
+     - the loader's pin outputs
+   * - ``load_ready``, ``load_owns``
+     - in
+     - ctl
+     - a load starts unless the window is busy, a load runs
+   * - ``window_busy``
+     - out
+     - ctl
+     - a window command runs, to the loader
    * - ``eng_reset_request``
      - out
      - ctl
@@ -482,6 +690,10 @@ Ports
      - out, 32
      - eng
      - ``JOB_TIMEOUT`` in microseconds
+   * - ``drain_timeout``
+     - out, 32
+     - eng
+     - ``DRAIN_TIMEOUT`` in microseconds
    * - ``stat_eng_groups``, ``stat_eng_member``
      - out, ``ENGINES`` + 3, 3
      - ctl
@@ -556,7 +768,7 @@ Ports
      - eng
      - engine counters
 
-.. list-table:: ``flash_loader``
+.. list-table:: ``flash_loader`` (parameter ``BUSY_LIMIT``, 150,000,000)
    :header-rows: 1
 
    * - Port
@@ -567,18 +779,31 @@ Ports
      - in
      - ctl, eng
      - clocks and resets of both sides of the image FIFO
-   * - ``flash_cs_n``, ``flash_mosi``, ``flash_wp_n``, ``flash_hold_n``
+   * - ``flash_cs_n``, ``flash_mosi``
      - out
      - ctl
-     - flash pins
+     - to the owner select in ``ctl_top``
+   * - ``flash_wp_n``, ``flash_hold_n``
+     - out
+     - ctl
+     - flash pins, constant 0 and 1
    * - ``flash_clk``, ``flash_clk_ts``
      - out
      - ctl
-     - to USRMCLKI and USRMCLKTS
-   * - ``flash_miso``
+     - to the owner select, for USRMCLKI and USRMCLKTS
+   * - ``miso_sample``
      - in
-     - pin
-     - flash data
+     - ctl
+     - flash data from the input register at the pin
+   * - ``load_ready``, ``load_owns``, ``window_busy``
+     - out, out, in
+     - ctl
+     - ownership of the flash pins
+   * - ``dict_version``, ``dict_crc``
+     - out, 16, 32
+     - ctl
+     - fields of the installed image, 0 while a load runs or with the
+       dictionary off
    * - ``reload_request``
      - in
      - ctl
@@ -634,7 +859,7 @@ Synthesis figures
 ``make ctl-synth`` synthesizes each module alone with the options of the
 whole-design synthesis (hierarchy kept, ``-nowidelut``), counts LUT4, two
 per CCU2C and four per 16 × 4 RAM, and fails when a unit is over its
-budget. The figures below were taken on the working tree on e8330d3.
+budget. The figures below are from ``make ctl-synth`` at 662ac1b.
 
 .. list-table::
    :header-rows: 1
@@ -642,29 +867,38 @@ budget. The figures below were taken on the working tree on e8330d3.
    * - Unit
      - LUT4
      - Flip-flops
+     - EBR
      - Budget
    * - ``ctl_top`` and ``ctl_stats``, eight engines
-     - 691 + 2,107 = 2,798
-     - 1,628 + 762 = 2,390
+     - 1,146 + 2,107 = 3,253
+     - 2,028 + 762 = 2,790
+     - 1
      - 1,500
    * - ``ctl_top`` and ``ctl_stats``, one engine
-     - 692 + 1,108 = 1,800
-     - 1,620 + 510 = 2,130
+     - 1,144 + 1,108 = 2,252
+     - 2,020 + 510 = 2,530
+     - 1
      - 1,500
    * - ``flash_loader`` with ``image_fifo``
-     - 446
-     - 217
+     - 578
+     - 306
+     -
      -
    * - ``dict_installer``
      - 170
      - 73
      -
+     -
    * - loader and installer
-     - 616
-     - 290
+     - 748
+     - 379
+     -
      - 800
 
-The counters set the size of the unit. The 96 counters of the eight-engine
+The flash window belongs to ``ctl_top`` and so to the first budget, and
+the whole control unit with the loader and installer comes to 4,001 LUT4
+against the 2,300 of both budgets. The counters set the size of the unit.
+The 96 counters of the eight-engine
 build are 3,072 bits, and a mux takes at most two data bits per LUT4 (a
 slice selects four inputs with two LUT4 and its PFUMX), so picking one of
 them needs at least 1,536 LUT4, more than the budget on its own. The member
@@ -676,35 +910,26 @@ counter's domain, which is what the unit had before (2,980 LUT4 and 5,005
 flip-flops on e8330d3, its gating built in LUTs, with 3,072 counter nets
 into ``ctl_top``).
 
-.. list-table:: By part, eight engines
+.. list-table:: By part of ``ctl_top``, eight engines (662ac1b)
    :header-rows: 1
 
    * - Part
      - LUT4
      - Flip-flops
-   * - engine domain groups (eight engines, dispatcher ports and causes,
-       lanes), with their select copies
-     - 1,291
-     - 394
-   * - transmit groups
-     - 260
-     - 140
-   * - receive member muxes
-     - 384
-     - 12
-   * - domain ORs, shadows, capture and request synchronizers
-     - 172
-     - 216
-   * - select registers, requests and acknowledge synchronizers
-     - 25
-     - 42
-   * - read mux
+   * - flash window: command checks, sequencer, buffer port sequencing,
+       owner select
+     - 301
+     - 230
+   * - read mux of the flash and identity registers
      - 128
      -
    * - register bank, with the register copies
-     - 187
-     - 662
+     - 210
+     - 729
    * - register read tree
+     - 128
+     -
+   * - read mux
      - 128
      -
    * - SPI slave
@@ -713,15 +938,22 @@ into ``ctl_top``).
    * - MDIO master
      - 79
      - 34
-   * - crossings of the MAC addresses and ``JOB_TIMEOUT``
-     - 19
-     - 659
+   * - select registers, requests and acknowledge synchronizers
+     - 25
+     - 42
+   * - crossings of the MAC addresses, ``JOB_TIMEOUT`` and
+       ``DRAIN_TIMEOUT``
+     - 22
+     - 726
    * - synchronizers and glue
      - 18
-     - 98
+     - 134
 
-The first four rows are ``ctl_stats`` and the rest ``ctl_top``. Without the
-counters the unit is 691 LUT4, inside its budget.
+``ctl_stats`` (2,107 LUT4) is unchanged from the figures of e8330d3. The
+window adds 429 LUT4 to ``ctl_top`` with its read mux, and the poll, its
+time-out counter of 28 bits and the kept image fields add 132 to
+``flash_loader``. Without the counters and the window the unit is 717
+LUT4, inside its budget.
 
 Out-of-context timing
 ---------------------
@@ -731,11 +963,15 @@ seeds 1 to 4, which run side by side under ``make -j``. ``ctl_ooc`` holds
 ``ctl_top`` (eight engines), ``ctl_stats``, ``flash_loader`` and
 ``dict_installer`` and registers every input from another unit and every
 output on its own domain's clock, so the paths through the unit start and
-end at flip-flops. ``ctl_clk`` is constrained to 67 MHz, a third above
+end at flip-flops. The MISO input register has no pin out of context, and
+nextpnr stops on an I/O cell register that it cannot pack into a pin's
+IOLOGIC, so ``ctl_ooc`` samples MISO in a fabric flip-flop. ``ctl_clk`` is
+constrained to 67 MHz, a third above
 50 MHz, ``eng_clk`` to 120 MHz and ``tx_clk`` and the receive clocks to
 167 MHz, the targets of the units that own those domains. The target fails
-unless every seed meets every clock. The figures below were taken on the
-working tree on e8330d3.
+unless every seed meets every clock. The figures below are from
+``make ctl-ooc`` at 662ac1b, with 4,150 logic cells, 6,759 flip-flops and
+one EBR placed.
 
 .. list-table:: Maximum frequency in MHz (``make ctl-ooc``)
    :header-rows: 1
@@ -751,35 +987,34 @@ working tree on e8330d3.
      - 167
      - 167
    * - 1
-     - 107.8
-     - 160.3
-     - 314.0
-     - 297.1, 295.3, 329.8, 293.3
+     - 103.7
+     - 169.0
+     - 275.6
+     - 304.0, 311.3, 282.3, 312.2
    * - 2
-     - 106.1
-     - 166.8
-     - 315.3
-     - 316.3, 290.2, 284.3, 309.6
+     - 104.1
+     - 154.7
+     - 227.1
+     - 302.1, 263.2, 304.0, 261.0
    * - 3
-     - 114.4
-     - 161.3
-     - 306.7
-     - 332.9, 302.4, 312.8, 327.7
+     - 108.9
+     - 163.2
+     - 259.1
+     - 293.2, 308.3, 292.6, 297.6
    * - 4
-     - 110.4
-     - 154.5
-     - 296.6
-     - 298.2, 326.1, 304.2, 301.1
+     - 105.7
+     - 159.3
+     - 244.6
+     - 305.0, 283.3, 306.5, 297.1
 
-The worst ``ctl_clk`` path on seed 1 runs from a synchronized read pointer of
-``image_fifo`` through the FIFO's level to the loader's flash clock enable
-(9.28 ns), and the worst ``eng_clk`` path from the synchronized write
-pointer to ``dict_valid`` (6.24 ns). In the transmit and receive domains the worst path
-on seed 1 runs from a group's member copy through its mux to the group
-register or the shadow (3.41 ns).
+The worst ``ctl_clk`` path on seed 1 runs from the SPI slave's address
+register through the register decode and the window's go checks to the
+result field of ``FLASH_STATUS`` (9.64 ns), and the worst ``eng_clk`` path
+from a synchronized write pointer of ``image_fifo`` to the installer's
+select (5.92 ns).
 
 nextpnr reports but does not constrain the paths between domains. On seed 1
-the select and the held values take at most 1.4 ns from ``ctl_clk`` to the
+the select and the held values take at most 1.6 ns from ``ctl_clk`` to the
 first register of their destination, and the read mux at most 2.9 ns from a
 shadow to the SPI slave, both far inside the cycles that the handshakes
 leave them.
@@ -790,17 +1025,33 @@ Tests
 ``make ctl-test`` checks the cell-built muxes and gather trees, runs the
 units in four-state logic (Icarus) to find unknown control outputs after
 reset, and runs the Verilator testbench below, the SPI, MDIO, snapshot,
-counter and loader tests also in the build with random synchronizers (35
-runs). The
+counter, loader and three of the window tests also in the build with random
+synchronizers (46 runs). The testbench builds ``ctl_tb_top``, which holds
+the units as ``montero_top`` does, with the MISO input register and the
+primitive models of ``sim/ecp5``, and with ``FLASH_BUSY_LIMIT`` at 10,000
+cycles (200 µs), so a poll time-out fits in a short run. The
 flash images come from ``mbr-image`` and ``mbr-flash`` on the word lists in
-``sim/unit/ctl``. The images with a verify list outside the format are built
+``sim/unit/ctl``, and the testbench takes each dictionary image from the
+offset where ``mbr-flash`` placed it and puts it at the card's offset
+(0x400000 and 0xC00000) in its flash model. The images with a verify list outside the format are built
 with ``mbr-image build --verify-byte``, which sets bytes of the serialized
 list and recomputes the CRC, so only the loader's verify list check can
 reject them. The testbench derives the expected state, ``LOAD_STATUS`` and
 the last byte read from the image bytes by the rules of :doc:`interface`.
+The flash model answers READ, READ STATUS, WRITE ENABLE, PAGE PROGRAM
+(wrapping in its page), SECTOR ERASE, BLOCK ERASE and READ ID in mode 0,
+with its output 8 ns after the falling SCK edge. It sets its write in
+progress bit for 50 µs after a page program, 100 µs after a sector erase
+and 200 µs after a block erase, a thousandth or less of the assumed times of
+a real part, so that a test stays within a few milliseconds. While busy it
+ignores every command but READ STATUS, and the testbench fails on a READ in
+that time and on any program or erase that reaches the flash outside the
+update slots. A program or erase starts only when CS_N rises on a byte
+boundary with the write enable latch set, as in the part.
+
 The check of the counter select in ``stat_request`` runs in every test,
 and in the top-level testbench. ``make ctl-mutants`` plants a fault in a
-copy of each of 18 places in the design and checks that a test fails on
+copy of each of 23 places in the design and checks that a test fails on
 each, and tries the lint and the budget check on bad input. One of them
 loads the select without waiting for the domain to be idle, which the check
 of the select stops in ``spi_in_reset``.
@@ -861,6 +1112,55 @@ of the select stops in ``spi_in_reset``.
        and ``LOAD_STATUS`` 0 while it waits
    * - ``loader_engine_reset``
      - an engine reset in mid-load and the restart from the update image
+   * - ``window_registers``
+     - reset values of the window and identity registers (``BUILD``
+       0x00000128, ``BITSTREAM`` 0x4D425301, ``DICT_VERSION`` and
+       ``DICT_CRC`` 0 with the dictionary off), writes to the read-only
+       ones, stored fields, the data pointer through writes, reads, a
+       ``FLASH_CMD`` write, a cut read and a wrap, 256 buffer bytes read
+       back, ``DRAIN_TIMEOUT`` in ``eng_clk`` and during an engine reset,
+       ``ABORT_RELOAD`` status, ``BITSTREAM`` read in the first cycle after
+       a board reset
+   * - ``window_opcodes``
+     - each of the 249 opcodes outside the list refused with 1 and not seen
+       by the flash, counts 0, 257 and 511 refused with 4, the count
+       ignored where the table says so, and a ``FLASH_CMD``, ``FLASH_ADDR``
+       and ``FLASH_DATA`` write and a ``FLASH_DATA`` read while a READ of
+       256 bytes runs
+   * - ``window_guard``
+     - PAGE PROGRAM, SECTOR ERASE and BLOCK ERASE at 0x000000, 0x3FFFFF,
+       0x400000 and 0x43FFFF reach the flash, and at 0x440000, 0x7FFFFF,
+       0x800000, 0xBFFFFF, 0xC00000, 0xC3FFFF, 0xC40000, 0xFFFF00 and
+       0xFFFFFF are refused with 2 with CS_N high throughout; READ and READ
+       STATUS pass at every one of them
+   * - ``window_program``
+     - READ ID, WRITE ENABLE and the status byte, a sector erase and its
+       write in progress polls, a 256-byte page program from the middle of
+       the page with the flash's wrap, full and short reads into the
+       buffer, a three-byte program across the page end, a block erase and
+       its range, the go bit and owner while a command runs
+   * - ``window_load``
+     - a reload and an engine reset requested during a 256-byte READ, each
+       load starting with READ STATUS after the READ has ended whole; a go
+       during a load refused with 3 and not seen by the flash;
+       ``DICT_VERSION`` and ``DICT_CRC`` during and after a load; an engine
+       reset in mid-load, a window READ during that reset, and the load
+       restarted from the update image's header after it
+   * - ``window_reset``
+     - a board reset in mid-PAGE PROGRAM raising CS_N at once with nothing
+       programmed, and board resets while a block erase and a page program
+       run in the flash, after which the load polls at least twice and
+       reads only once the write in progress bit has cleared
+   * - ``window_race``
+     - 150 engine reset releases at steps of 10 ns across the completion of
+       a go: the go accepted and its READ STATUS whole before the load, or
+       refused with 3, never both on the pins, and every load's reads at the
+       flash
+   * - ``window_busy_timeout``
+     - a flash busy for 1 ms at power-up (``LOAD_STATUS`` 0x55, dictionary
+       off, no read), a block erase of 250 µs then a board reset (update
+       timed out, golden installed, 0x15), and one of 150 µs waited for
+       (update installed)
 
 Because the write that clears ``CONTROL`` bit 0 or 1 ends its own
 transaction, the earliest access after such a reset is the next
