@@ -473,8 +473,10 @@ and MISO sampling moves against the other.
 The MISO sample flop (``input_register``, IFS1P3BX with ``syn_useioff``)
 sits in ``montero_top`` at the pin and feeds the loader and the window. It
 takes the place of the loader's own sample flop, so the sampling point is
-unchanged. Out of context there is no pin to place it in, so ``ctl_ooc``
-samples MISO in a fabric flop instead.
+unchanged. In the whole design nextpnr packs it into the SIOLOGIC of the
+MISO pin (V2, bel X11/Y95/PIOA, bank 8), as ``make flow-pack-check`` at
+e61d224 shows. Out of context there is no pin to place it in, so
+``ctl_ooc`` samples MISO in a fabric flop instead.
 
 A board reset clears the window and raises CS_N at once (the flop's reset
 value), so a program or erase whose command was complete keeps running in
