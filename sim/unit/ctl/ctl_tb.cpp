@@ -1575,7 +1575,7 @@ void test_window_load() {
   CHECK(window_go(kOpRead, 0x000100, 256, false) == 0, "READ refused");
   reg_write_ok(0x0004, 0x1F0);
   CHECK(window_status() & 1, "window command ended before the reload request");
-  CHECK(!top->bind_hold || top->dict_state != 0, "load started during the window command");
+  CHECK(top->dict_state == 1, "load started during the window command");
   window_wait_idle();
   CHECK(run_until_true([] { return top->dict_state == 0; }, 20 * kUs), "reload did not start after the window command");
   window_then_load("reload");
