@@ -131,13 +131,14 @@ ENGINE_RATE_EVERY ?= 4
 ENGINE_RATE_BOUND := 1.25
 
 $(ENGINE_DIR)/array_lazy%/engine_rate: $(ENGINE_SOURCES) $(ENGINE_MODELS) $(DICT_SOURCES) sim/unit/engine/engine_array.sv \
-                                       sim/unit/engine/engine_rate.cpp model/mbr_model.hpp $(ENGINE_MODEL)
+                                       sim/unit/engine/engine_rate.cpp model/mbr_model.hpp $(ENGINE_MODEL) \
+                                       tests/cases/index_hits.cpp tests/cases/index_hits.hpp
 	@mkdir -p $(dir $@)
 	verilator --cc --exe --build -j $(ENGINE_JOBS) -O2 -Wno-fatal -GLAZY_DEPTH=$* -GENGINES=8 \
-	  -CFLAGS "-std=c++17 -O2 -I$(CURDIR)/model -DLAZY_DEPTH=$* -DENGINES=8" \
+	  -CFLAGS "-std=c++17 -O2 -I$(CURDIR)/model -I$(CURDIR)/tests/cases -DLAZY_DEPTH=$* -DENGINES=8" \
 	  -LDFLAGS "$(abspath $(ENGINE_MODEL))" --Mdir $(dir $@) -o engine_rate \
 	  $(ENGINE_LINT) $(ENGINE_MODELS) $(ENGINE_SOURCES) rtl/dict/dict_pkg.sv $(DICT_MODULES) sim/unit/engine/engine_array.sv \
-	  --top-module engine_array sim/unit/engine/engine_rate.cpp > $(dir $@)build.log
+	  --top-module engine_array sim/unit/engine/engine_rate.cpp $(CURDIR)/tests/cases/index_hits.cpp > $(dir $@)build.log
 
 engine-rate: $(ENGINE_DIR)/array_lazy1/engine_rate $(ENGINE_DIR)/array_lazy2/engine_rate $(CORPUS_DIR)/manifest.tsv $(CORPUS_IMAGE)
 	@status=0; for depth in $(ENGINE_DEPTHS); do \

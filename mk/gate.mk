@@ -45,8 +45,8 @@ $(GATE_CELLS): $(FLOW_YOSYS)/ecp5/cells_sim.v $(FLOW_YOSYS)/simcells.v
 
 # the harness and wrapper of sim/tb, unchanged, on the netlist; tb.mk is read after this file
 GATE_PRIMITIVES := $(sort $(wildcard sim/ecp5/*.v))
-GATE_HARNESS := $(filter-out sim/tb/selftest.cpp,$(sort $(wildcard sim/tb/*.cpp)))
-GATE_HEADERS := $(sort $(wildcard sim/tb/*.hpp))
+GATE_HARNESS := $(filter-out sim/tb/selftest.cpp,$(sort $(wildcard sim/tb/*.cpp))) tests/cases/index_hits.cpp
+GATE_HEADERS := $(sort $(wildcard sim/tb/*.hpp)) tests/cases/index_hits.hpp
 GATE_MODEL_LIB := $(BUILD)/model/libmbrmodel.a
 GATE_SOURCES := $(GATE_PRIMITIVES) $(GATE_CELLS) $(GATE_DIR)/montero_top.v sim/tb/tb_top.sv
 
@@ -58,7 +58,7 @@ GATE_VERILATOR_FLAGS := --cc --exe --build --timing --timescale 1ps/1ps --top-mo
 	$(if $(GATE_THREADS),--threads $(GATE_THREADS)) \
 	-Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-SPECIFYIGN -j $(GATE_JOBS) -O3 --x-assign fast --x-initial fast \
 	-DNO_INCLUDES -I$(GATE_DIR)/cells -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0" \
-	-CFLAGS "-std=c++17 -I$(CURDIR)/model -I$(CURDIR)/sim/tb" -LDFLAGS "$(abspath $(GATE_MODEL_LIB))"
+	-CFLAGS "-std=c++17 -I$(CURDIR)/model -I$(CURDIR)/sim/tb -I$(CURDIR)/tests/cases" -LDFLAGS "$(abspath $(GATE_MODEL_LIB))"
 
 $(GATE_DIR)/tb_sim: $(GATE_SOURCES) $(GATE_HARNESS) $(GATE_HEADERS) $(GATE_MODEL_LIB)
 	@mkdir -p $(GATE_DIR)/obj

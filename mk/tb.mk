@@ -6,9 +6,9 @@ TB_DIR := $(BUILD)/tb$(if $(filter-out 2,$(TB_LAZY_DEPTH)),-lazy$(TB_LAZY_DEPTH)
 $(if $(filter 1 2,$(TB_LAZY_DEPTH)),,$(error TB_LAZY_DEPTH must be 1 or 2))
 
 TB_SOURCES := $(sort $(wildcard sim/tb/*.cpp))
-TB_HEADERS := $(sort $(wildcard sim/tb/*.hpp))
-TB_HARNESS := $(filter-out sim/tb/selftest.cpp,$(TB_SOURCES))
-TB_MODELS := $(filter-out sim/tb/main.cpp sim/tb/tests.cpp sim/tb/bench.cpp sim/tb/selftest.cpp,$(TB_SOURCES))
+TB_HEADERS := $(sort $(wildcard sim/tb/*.hpp)) tests/cases/index_hits.hpp
+TB_HARNESS := $(filter-out sim/tb/selftest.cpp,$(TB_SOURCES)) tests/cases/index_hits.cpp
+TB_MODELS := $(filter-out sim/tb/main.cpp sim/tb/tests.cpp sim/tb/tests_%.cpp sim/tb/bench.cpp sim/tb/selftest.cpp,$(TB_SOURCES))
 TB_RTL_PACKAGES := $(sort $(shell find rtl -name '*_pkg.sv' 2>/dev/null))
 TB_RTL := $(TB_RTL_PACKAGES) $(filter-out $(TB_RTL_PACKAGES),$(sort $(shell find rtl -name '*.sv' 2>/dev/null)))
 TB_PRIMITIVES := $(sort $(wildcard sim/ecp5/*.v))
@@ -24,7 +24,7 @@ TB_ENGINES_STAMP := $(TB_DIR)/engines-$(or $(TB_ENGINES),default).stamp
 TB_VERILATOR_FLAGS := --cc --exe --build --timing --timescale 1ps/1ps --top-module tb_top +define+TB_RESET_SKEW \
 	$(if $(TB_ENGINES),+define+TB_ENGINES=$(TB_ENGINES)) -GLAZY_DEPTH=$(TB_LAZY_DEPTH) \
 	-Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -j $(TB_BUILD_JOBS) -O3 --x-assign fast --x-initial fast \
-	-CFLAGS "-std=c++17 -O2 -I$(CURDIR)/model -I$(CURDIR)/sim/tb -DTB_LAZY_DEPTH=$(TB_LAZY_DEPTH)" \
+	-CFLAGS "-std=c++17 -O2 -I$(CURDIR)/model -I$(CURDIR)/sim/tb -I$(CURDIR)/tests/cases -DTB_LAZY_DEPTH=$(TB_LAZY_DEPTH)" \
 	-LDFLAGS "$(abspath $(TB_MODEL_LIB))"
 
 .PHONY: tb-build tb-build-trace tb-selftest tb-short tb-long tb-coverage tb-list tb-check-inputs

@@ -6,6 +6,7 @@
 #include <set>
 
 #include "Vtb_top.h"
+#include "rate.hpp"
 #include "reset_skew.hpp"
 
 namespace tb {
@@ -912,9 +913,9 @@ void test_boot_image(TestContext& t) {
   t.note(format("dictionary load took %.2f ms", t.bench.load_time / 1e9));
 }
 
-// rate runs
+}  // namespace
 
-using JobSource = std::function<std::vector<uint8_t>()>;
+// rate runs
 
 // responses of one corpus part with sizes in [low, high], in a seeded random order
 JobSource corpus_source(TestContext& t, const std::string& part, size_t low, size_t high) {
@@ -935,11 +936,6 @@ JobSource corpus_source(TestContext& t, const std::string& part, size_t low, siz
 // the evaluation mix without its few responses over 100 KB, which would hold one engine for milliseconds
 JobSource evaluation_mix(TestContext& t) { return corpus_source(t, "eval", 0, 65535); }
 
-struct EngineSnapshot {
-  std::vector<std::array<uint32_t, 6>> values;
-  Time idle[8] = {};
-};
-
 EngineSnapshot read_engines(TestContext& t) {
   EngineSnapshot snapshot;
   for (int e = 0; e < 8; e++) snapshot.idle[e] = t.bench.engine_idle_time[e];
@@ -950,12 +946,6 @@ EngineSnapshot read_engines(TestContext& t) {
   }
   return snapshot;
 }
-
-struct PortSnapshot {
-  Time at = 0;
-  uint64_t job_bytes = 0, lane_bytes = 0, wire_bytes = 0, frames = 0, idle_credit = 0, idle_data = 0, idle_other = 0;
-  uint64_t consumed[2] = {};
-};
 
 PortSnapshot port_snapshot(TestContext& t, int n) {
   Host& host = t.host(n);
@@ -1035,7 +1025,7 @@ void rate_hosts(TestContext& t) {
 
 // runs the sources until every engine has run min_jobs jobs in the window, between the two lengths
 Time run_window(TestContext& t, std::vector<JobSource>& sources, const EngineSnapshot& first, Time min_length,
-                Time max_length, int min_jobs, const std::function<void(Time)>& during = nullptr) {
+                Time max_length, int min_jobs, const std::function<void(Time)>& during) {
   Time start = t.sim().now();
   Time next_look = start + min_length;
   for (;;) {
@@ -1088,6 +1078,8 @@ void run_line_rate(TestContext& t, JobSource source) {
     t.expect(dropped == 0, format("port %d dropped %u frames", n, dropped));
   }
 }
+
+namespace {
 
 void test_line_rate(TestContext& t) { run_line_rate(t, evaluation_mix(t)); }
 void test_line_rate_random(TestContext& t) { run_line_rate(t, corpus_source(t, "incompressible", 0, 65535)); }
@@ -1432,6 +1424,7 @@ const std::vector<TestCase>& test_cases() {
   };
   static const std::vector<TestCase> all = [] {
     std::vector<TestCase> list = cases;
+    for (auto& test : rate_test_cases()) list.push_back(test);
     for (auto& variant : reset_skew_variants()) list.push_back(variant);
     return list;
   }();

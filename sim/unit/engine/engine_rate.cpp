@@ -9,6 +9,7 @@
 #include <vector>
 
 #include "Vengine_array.h"
+#include "index_hits.hpp"
 #include "mbr_model.hpp"
 #include "verilated.h"
 
@@ -218,6 +219,7 @@ class Array {
   }
 
   uint64_t checked() const { return checked_; }
+  uint64_t cycle() const { return cycle_; }
 
  private:
   // probe bits from the top: running, front_live, step, window_own, request_block, lead_ok, room_ok,
@@ -390,6 +392,60 @@ int main(int argc, char** argv) {
       if (j.kind == k) jobs.push_back(&j);
     if (jobs.empty()) fail("no " + k + " jobs");
     report(names.at(k), jobs);
+  }
+
+  // inputs on which line rate cannot hold, measured for the floor and held to no bar
+  std::vector<Job> stress;
+  for (int i = 0; i < 64; i++) {
+    Job j;
+    j.file = "index hits " + std::to_string(i);
+    j.data = cases::index_hit_content(image, uint64_t(i + 1), 8192);
+    stress.push_back(std::move(j));
+  }
+  const size_t minimum_sizes[] = {1, 18, 64, 256};
+  for (size_t size : minimum_sizes) {
+    size_t made = 0;
+    for (const Job& source : all) {
+      if (source.group != "eval") continue;
+      for (size_t at = 0; at + size <= source.data.size() && made < 2048; at += size, made++) {
+        Job j;
+        j.file = source.file + " at " + std::to_string(at);
+        j.kind = std::to_string(size);
+        j.data.assign(source.data.begin() + long(at), source.data.begin() + long(at + size));
+        stress.push_back(std::move(j));
+      }
+      if (made == 2048) break;
+    }
+  }
+  std::printf("inputs without a bar: every position passes the index check, and jobs of 1 to 256 bytes from the "
+              "evaluation part\n");
+  auto floor = [&](const std::string& name, const std::vector<const Job*>& jobs) {
+    uint64_t start = array.cycle();
+    std::vector<Tally> per_job = array.run(jobs);
+    double elapsed = double(array.cycle() - start);
+    Tally total;
+    for (const Tally& t : per_job) total.add(t);
+    print_row(name, "all", total);
+    double jobs_per_second = double(total.jobs) * 90e6 / elapsed, rate = double(total.bytes) * 90.0 / elapsed;
+    std::printf("%-16s %-11s %.1f cycles a job, eight engines %.0f jobs/s and %.1f MB/s, a quarter of it "
+                "%.0f jobs/s and %.1f MB/s a port\n", "", "", double(total.cycles) / double(total.jobs),
+                jobs_per_second, rate, jobs_per_second / 4, rate / 4);
+  };
+  std::vector<const Job*> hits;
+  size_t passed = 0, positions = 0;
+  for (const Job& j : stress)
+    if (j.kind.empty()) {
+      hits.push_back(&j);
+      passed += cases::index_hit_positions(image, j.data);
+      positions += j.data.size() - 3;
+    }
+  if (passed != positions) fail("index hit content with a position that fails the check");
+  floor("index hits", hits);
+  for (size_t size : minimum_sizes) {
+    std::vector<const Job*> jobs;
+    for (const Job& j : stress)
+      if (j.kind == std::to_string(size)) jobs.push_back(&j);
+    floor("jobs of " + std::to_string(size) + " B", jobs);
   }
   std::printf("%llu jobs, every frame equal to the model\n", (unsigned long long)array.checked());
   if (missed) {
