@@ -130,6 +130,31 @@ module tb_top #(
   assign lazy_depth = 4'(dut.engines[0].engine.LAZY_DEPTH);
 `endif
 
+  // Each bind goes to the harness with its lane, the job's tag and whether the engine runs it with
+  // the dictionary off, which job_dict_off shows in the cycle after the grant. The netlist keeps
+  // neither bus.
+`ifndef TB_NETLIST
+  import "DPI-C" function void tb_job_bound(input int lane, input int tag, input int dict_off);
+
+  logic        bound;
+  logic [2:0]  bound_lane;
+  logic [31:0] bound_tag;
+
+  always_ff @(posedge dut.eng_clk) begin
+    bound <= 1'b0;
+    if (!dut.eng_rst)
+      for (int l = 0; l < 8; l++)
+        if (dut.dispatch.bind_grant[l]) begin
+          bound      <= 1'b1;
+          bound_lane <= 3'(l);
+          bound_tag  <= dut.dispatch.bind_tag[l];
+        end
+    if (bound && !dut.eng_rst)
+      for (int e = 0; e < $bits(dut.dispatch.job_start); e++)
+        if (dut.dispatch.job_start[e]) tb_job_bound(int'(bound_lane), int'(bound_tag), int'(dut.dispatch.job_dict_off[e]));
+  end
+`endif
+
   for (genvar n = 0; n < 4; n++) begin : rx_reset
     assign rx_rst[n] = dut.rx_rst[n];
   end

@@ -1,4 +1,5 @@
 #include <algorithm>
+#include <map>
 #include <memory>
 
 #include "Vtb_top.h"
@@ -189,6 +190,241 @@ void test_floor_minimum_jobs(TestContext& t) {
   check_credit_waits(t, result, 5.0);
 }
 
+// update in service
+
+constexpr uint16_t kDrainTimeout = 0x001C;
+constexpr uint16_t kAbortReload = 0x002C;
+constexpr uint8_t kStatusReload = 0x05;
+// A bind this soon after the reload write may still come before the load's start marker reaches the
+// engine domain, so it can keep the old image.
+constexpr Time kMarkerDelay = 20 * US;
+
+std::function<void(int lane, uint32_t tag, bool dict_off)> job_bound_hook;
+
+struct Bind {
+  Time at = 0;
+  bool dict_off = false;
+};
+
+// binds seen by the probe, the reload's times from the register reads, and the jobs that ended
+struct ReloadRecord {
+  std::map<std::pair<int, uint32_t>, Bind> binds;
+  Time requested = 0;      // the CONTROL write ended
+  Time last_loading = 0;   // the last STATUS read that showed the load or the drain
+  Time loaded = 0;         // the first read after it with the new image installed and no drain
+  bool draining_seen = false;
+  std::vector<Job*> ended;
+};
+
+void record_binds(TestContext& t, ReloadRecord& record) {
+  Sim* sim = &t.sim();
+  job_bound_hook = [sim, &record](int lane, uint32_t tag, bool dict_off) {
+    record.binds[{lane / 2, tag}] = Bind{sim->now(), dict_off};
+  };
+  t.bench.on_checked = [&record](Job& job, const Verdict&) { record.ended.push_back(&job); };
+  // the generic check accepts any of the three, and the bind decides which one a job must match
+  t.bench.set_dictionary({&t.bench.images[0], nullptr, &t.bench.images[2]});
+}
+
+// a STATUS read in the traffic loop, which moves the reload's times on
+void poll_reload(TestContext& t, ReloadRecord& record) {
+  if (record.requested == 0 || record.loaded != 0) return;
+  uint32_t status = t.bench.read(REG_STATUS);
+  if (status & 4) record.draining_seen = true;
+  if ((status & 7) != 1) record.last_loading = t.sim().now();
+  else if (record.last_loading != 0) record.loaded = t.sim().now();
+}
+
+void request_reload(TestContext& t, ReloadRecord& record) {
+  t.bench.spi->queue(true, REG_CONTROL, 0x1F0, [&record](const Access& access) { record.requested = access.ended; });
+}
+
+// every ended job against the image of its bind, and binds of each kind around the reload
+void check_binds(TestContext& t, ReloadRecord& record) {
+  const mbr::Image* old_image = &t.bench.images[0];
+  const mbr::Image* new_image = &t.bench.images[2];
+  int before = 0, during = 0, after = 0, wrong = 0;
+  for (Job* job : record.ended) {
+    auto found = record.binds.find({job->port, job->tag});
+    std::string name = format("port %d job %08X (status %02X)", job->port, job->tag, job->status);
+    if (found == record.binds.end()) {
+      wrong += !t.expect(false, name + " ended without a bind");
+      continue;
+    }
+    const Bind& bind = found->second;
+    std::string when = format(" bound at %.3f us", bind.at / 1e6);
+    if (bind.dict_off) {
+      during++;
+      wrong += !t.expect((job->status & 0x80) != 0, name + when + " with the dictionary off, status bit 7 clear");
+      wrong += !t.expect(bind.at >= record.requested && record.requested != 0,
+                         name + when + " with the dictionary off before the reload");
+      wrong += !t.expect(record.loaded == 0 || bind.at <= record.loaded,
+                         name + when + " with the dictionary off after the load ended");
+    } else if (record.requested == 0 || bind.at < record.requested + kMarkerDelay) {
+      before++;
+      Verdict verdict = check_job(*job, {old_image});
+      wrong += !t.expect(verdict.ok, name + when + " before the reload, not the old image: " + verdict.reason);
+    } else {
+      after++;
+      wrong += !t.expect(bind.at > record.last_loading,
+                         name + when + format(" with the dictionary on while the load ran (STATUS at %.3f us)",
+                                              record.last_loading / 1e6));
+      Verdict verdict = check_job(*job, {new_image});
+      wrong += !t.expect(verdict.ok, name + when + " after the reload, not the new image: " + verdict.reason);
+    }
+    if (wrong > 20) break;
+  }
+  t.note(format("reload written at %.3f us, load seen at %.3f us and ended by %.3f us; jobs bound before it %d, "
+                "during it %d, after it %d", record.requested / 1e6, record.last_loading / 1e6, record.loaded / 1e6,
+                before, during, after));
+  t.expect(record.loaded != 0, "the reload never ended with the new image installed");
+  t.expect(record.draining_seen, "STATUS bit 2 was never seen during the reload");
+  t.expect(before > 0 && during > 0 && after > 0, "a kind of bind did not occur");
+  t.bench.on_checked = nullptr;
+}
+
+// the update slot gets the second test image; the flash model takes it directly
+void write_update(TestContext& t) { t.bench.flash->write(mbr::kFlashUpdateDict, t.bench.image_bytes[2]); }
+
+JobSource reload_source(TestContext& t) {
+  if (t.long_run) return evaluation_mix(t);
+  auto rng = std::make_shared<Rng>(t.rng.next());
+  return [rng] {
+    Content kind = Content(rng->range(0, 3) == 3 ? 5 : rng->range(0, 2));
+    return make_content(*rng, kind, size_t(rng->range(200, 2500)));
+  };
+}
+
+// The long set keeps every port at line rate. The short set keeps two jobs open on each port, because
+// the load alone takes 47 ms and full traffic over it would take most of the CI run.
+void supply(TestContext& t, std::vector<JobSource>& sources) {
+  if (t.long_run) {
+    feed(t, sources);
+    return;
+  }
+  for (int n = 0; n < 4; n++)
+    while (sources[size_t(n)] && t.host(n).open_jobs() < 2) t.host(n).submit(sources[size_t(n)](), false);
+}
+
+// runs the sources and polls STATUS until the load has ended and the ports have run on for a while
+void run_through_reload(TestContext& t, std::vector<JobSource>& sources, ReloadRecord& record, Time timeout,
+                        const std::function<void()>& during = nullptr) {
+  Time end = t.sim().now() + timeout, settled = 0;
+  Time next_poll = 0;
+  while (t.sim().now() < end) {
+    supply(t, sources);
+    t.sim().run_for(20 * US);
+    if (during) during();
+    if (t.sim().now() >= next_poll) {
+      poll_reload(t, record);
+      next_poll = t.sim().now() + scaled(t, 50 * US, 100 * US);
+    }
+    if (record.loaded != 0 && settled == 0) settled = t.sim().now() + scaled(t, 200 * US, 500 * US);
+    if (settled != 0 && t.sim().now() >= settled) break;
+    if (!t.bench.checker.ok() && t.bench.checker.failures() > 20) break;
+  }
+}
+
+void test_update_in_service(TestContext& t) {
+  ReloadRecord record;
+  record_binds(t, record);
+  if (t.long_run) rate_hosts(t);
+  std::vector<JobSource> sources(4, reload_source(t));
+  uint32_t drops_before[4];
+  for (int n = 0; n < 4; n++) drops_before[n] = drops(t, n);
+  uint32_t aborts_before = t.bench.read(kAbortReload);
+  for (Time warm = t.sim().now() + 300 * US; t.sim().now() < warm;) {
+    supply(t, sources);
+    t.sim().run_for(20 * US);
+  }
+
+  write_update(t);
+  PortSnapshot before[4], after[4];
+  for (int n = 0; n < 4; n++) before[n] = port_snapshot(t, n);
+  request_reload(t, record);
+  run_through_reload(t, sources, record, 200 * MS);
+  for (int n = 0; n < 4; n++) after[n] = port_snapshot(t, n);
+  for (int n = 0; n < 4; n++) check_port_rate(t, n, before[n], after[n], t.long_run);
+
+  finish(t, scaled(t, 5 * MS, 30 * MS));
+  for (int n = 0; n < 4; n++) {
+    uint32_t dropped = drops(t, n) - drops_before[n];
+    t.expect(dropped == 0, format("port %d dropped %u frames", n, dropped));
+  }
+  uint32_t aborts = t.bench.read(kAbortReload) - aborts_before;
+  t.expect(aborts == 0, format("ABORT_RELOAD counted %u jobs, no drain reached its deadline", aborts));
+  check_binds(t, record);
+  job_bound_hook = nullptr;
+}
+
+// A host trickles a long job on port 0 within the job timeout while the other ports run at line rate.
+// The drain deadline ends it with status 0x05, and the other ports never stop.
+void test_reload_trickle(TestContext& t) {
+  ReloadRecord record;
+  record_binds(t, record);
+  if (t.long_run) rate_hosts(t);
+  Time drain = scaled(t, 300 * US, 2 * MS);
+  t.bench.write(kDrainTimeout, uint32_t(drain / US));
+  Time period = scaled(t, 50 * US, 100 * US);
+  uint32_t job_timeout = t.bench.read(REG_JOB_TIMEOUT);
+  t.expect(job_timeout == 0 || Time(job_timeout) * US > 2 * period,
+           format("JOB_TIMEOUT %u us would end the trickled job", job_timeout));
+
+  std::vector<JobSource> sources(4, reload_source(t));
+  sources[0] = nullptr;
+  uint32_t drops_before[4];
+  for (int n = 0; n < 4; n++) drops_before[n] = drops(t, n);
+  uint32_t aborts_before = t.bench.read(kAbortReload);
+
+  Host& host = t.host(0);
+  size_t frames = t.long_run ? 200 : 100;
+  Job* trickled = host.submit(make_content(t.rng, Content::Markup, frames * size_t(host.config.max_lane_data)), false, 0);
+  Time started = t.sim().now();
+  host.hold = [&](const Job& job, int index) {
+    return &job == trickled && t.sim().now() < started + Time(index) * period;
+  };
+  for (Time warm = t.sim().now() + 300 * US; t.sim().now() < warm;) {
+    supply(t, sources);
+    t.sim().run_for(20 * US);
+  }
+  t.expect(record.binds.count({0, trickled->tag}) == 1, "the trickled job was not bound before the reload");
+
+  write_update(t);
+  PortSnapshot before[4], after[4];
+  for (int n = 0; n < 4; n++) before[n] = port_snapshot(t, n);
+  request_reload(t, record);
+  run_through_reload(t, sources, record, 200 * MS);
+  for (int n = 0; n < 4; n++) after[n] = port_snapshot(t, n);
+  for (int n = 1; n < 4; n++) check_port_rate(t, n, before[n], after[n], t.long_run);
+  check_port_rate(t, 0, before[0], after[0], false);
+
+  finish(t, scaled(t, 5 * MS, 30 * MS));
+  host.hold = nullptr;
+  t.expect(trickled->ended && trickled->status == kStatusReload,
+           format("the trickled job ended %s status %02X, expected 05", trickled->ended ? "with" : "never,",
+                  trickled->status));
+  if (trickled->ended && record.requested != 0) {
+    Time cut = trickled->ended_at - record.requested;
+    t.note(format("trickled job: %zu of %zu frames sent, %u bytes consumed, end command %.0f us after the reload "
+                  "write, deadline %.0f us", trickled->frames.size(), frames, trickled->count, cut / 1e6, drain / 1e6));
+    t.expect(cut >= drain && cut < drain + 200 * US,
+             format("the trickled job ended %.0f us after the reload write, the deadline is %.0f us", cut / 1e6,
+                    drain / 1e6));
+  }
+  for (int n = 0; n < 4; n++) {
+    uint32_t dropped = drops(t, n) - drops_before[n];
+    t.expect(dropped == 0, format("port %d dropped %u frames", n, dropped));
+  }
+  uint32_t reload_ends = 0;
+  for (int n = 0; n < 4; n++)
+    for (auto& entry : t.host(n).jobs) reload_ends += entry.second->ended && (entry.second->status & 0x7F) == kStatusReload;
+  uint32_t aborts = t.bench.read(kAbortReload) - aborts_before;
+  t.expect(aborts == reload_ends && aborts == 1,
+           format("ABORT_RELOAD counted %u, %u jobs ended with status 05, expected 1", aborts, reload_ends));
+  check_binds(t, record);
+  job_bound_hook = nullptr;
+}
+
 }  // namespace
 
 std::vector<TestCase> rate_test_cases() {
@@ -205,7 +441,15 @@ std::vector<TestCase> rate_test_cases() {
        test_floor_index_hits},
       {"floor_minimum_jobs", Boot::Dictionary, false, "jobs in minimum-size frames, credits slow the hosts",
        test_floor_minimum_jobs},
+      {"update_in_service", Boot::Dictionary, true, "a new update image and a reload with every port busy",
+       test_update_in_service},
+      {"reload_trickle", Boot::Dictionary, true, "reload while port 0 trickles a job, cut by the drain deadline",
+       test_reload_trickle},
   };
 }
 
 }  // namespace tb
+
+extern "C" void tb_job_bound(int lane, int tag, int dict_off) {
+  if (tb::job_bound_hook) tb::job_bound_hook(lane, uint32_t(tag), dict_off != 0);
+}

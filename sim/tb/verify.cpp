@@ -25,7 +25,7 @@ Verdict check_job(const Job& job, const std::vector<const mbr::Image*>& candidat
   uint8_t status = job.status;
   uint8_t base = status & 0x7F;
   bool off = status & 0x80;
-  if (base > 4) {
+  if (base > 5) {
     verdict.reason = format("end status %02X is not defined", status);
     return verdict;
   }
