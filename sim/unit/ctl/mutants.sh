@@ -32,6 +32,11 @@ tx_reset_bit|reg_bank.sv|s/tx_reset <= access_wdata\[1\];/tx_reset <= access_wda
 group_clear|stat_group.sv|s/if (!selected_copy)/if (1'b0)/|--test snapshot
 select_held|reg_bank.sv|s/assign snap_load\[d\] = snap_pending \&\& snap_idle\[d\] \&\& snap_target\[d\];/assign snap_load[d] = snap_pending \&\& snap_target[d];/|--test spi_in_reset
 gather_leaf|ctl_gather_tree.sv|s/16'hFFFE)) leaf/16'hFFFC)) leaf/|mux
+go_beats_load|flash_window.sv|s/else if (load_ready .. load_owns)/else if (load_owns)/|--test window_race
+guard_dictionary_slot|flash_window.sv|s/address\[23:18\] == 6'b010000/address[23:18] == 6'b010001/|--test window_guard
+count_limit|flash_window.sv|s/new_count > 9'd256/new_count > 9'd255/|--test window_opcodes
+identity_byte|flash_window.sv|s/320'h00253_0844D/320'h00253_0844C/|--test window_registers
+busy_poll_limit|flash_loader.sv|s/end else if (busy_left == '0) begin/end else if (1'b0) begin/|--test window_busy_timeout --flash IMAGES/flash_good.bin
 LIST
 
 while IFS='|' read -r name file expression check; do
@@ -39,8 +44,9 @@ while IFS='|' read -r name file expression check; do
         continue
     fi
     dir=$out/$name
-    mkdir -p "$dir/rtl/ctl"
+    mkdir -p "$dir/rtl/ctl" "$dir/rtl/io"
     cp "$root/rtl/montero_pkg.sv" "$dir/rtl/"
+    cp "$root/rtl/io/input_register.sv" "$dir/rtl/io/"
     cp "$root"/rtl/ctl/*.sv "$dir/rtl/ctl/"
     sed -e "$expression" "$root/rtl/ctl/$file" > "$dir/rtl/ctl/$file"
     if cmp -s "$root/rtl/ctl/$file" "$dir/rtl/ctl/$file"; then
@@ -55,9 +61,11 @@ while IFS='|' read -r name file expression check; do
         sh "$root/sim/unit/ctl/xcheck.sh" "$dir/rtl" "$dir/xcheck" > "$dir/run.log" 2>&1
         status=$?
     else
-        if ! verilator --cc --exe --build -j 2 -Wno-fatal --top-module ctl_tb_top \
+        if ! verilator --cc --exe --build -j 2 -Wno-fatal --timescale 1ps/1ps --top-module ctl_tb_top \
               -CFLAGS "-std=c++17 -O2 -I$root/model" -LDFLAGS "$lib" -Mdir "$dir/obj" -o ctl_tb \
-              "$dir/rtl/montero_pkg.sv" "$dir"/rtl/ctl/*.sv "$root/sim/unit/ctl/ctl_tb_top.sv" \
+              "$root/sim/ecp5/DP16KD.v" "$root/sim/ecp5/IFS1P3BX.v" "$root/sim/ecp5/IFS1P3DX.v" \
+              "$dir/rtl/montero_pkg.sv" "$dir/rtl/io/input_register.sv" "$dir"/rtl/ctl/*.sv \
+              "$root/sim/unit/ctl/ctl_tb_top.sv" \
               "$root/sim/unit/ctl/ctl_tb.cpp" > "$dir/build.log" 2>&1; then
             echo "mutant $name: does not build, see $dir/build.log"
             missed=$((missed + 1))
