@@ -767,6 +767,67 @@ in the CI run of c4a3e51, eight 1 KB jobs or two 16 KB jobs back to back):
      - 1.133
      -
 
+Inputs without a bar
+~~~~~~~~~~~~~~~~~~~~
+
+Line rate cannot hold on every input, so ``engine-rate`` also measures two
+kinds of input for their floor and holds them to no bar. In the first,
+every position but the last three of a job selects an index entry that
+holds a word and whose check bits equal those of the hash, so the engine
+sends a verify request at nearly every position. ``tests/cases/index_hits.cpp``
+builds it from the installed image's index by a search over the next byte
+that steps back where no byte passes (64 jobs of 8,192 bytes). The second
+is a stream of short jobs cut from the evaluation responses, 2,048 of each
+size. A job of 18 bytes is the largest that a minimum-size input frame
+carries, because its 20-byte job header and 8-byte descriptor fill the rest
+of the 46-byte payload.
+
+.. list-table:: Floors, *D* = 2, eight engines on the dictionary
+   :header-rows: 1
+
+   * - Input
+     - Cycles a byte
+     - Cycles a job
+     - Eight engines
+     - A quarter of it (one port)
+   * - index hits
+     - 2.398 (verify 1.387)
+     - 19,645
+     - 299.3 MB/s
+     - 74.8 MB/s
+   * - jobs of 1 byte
+     - 79.0
+     - 79.0
+     - 9.11 million jobs/s
+     - 2.28 million jobs/s
+   * - jobs of 18 bytes
+     - 6.319
+     - 113.7
+     - 6.32 million jobs/s
+     - 1.58 million jobs/s
+   * - jobs of 64 bytes
+     - 2.602
+     - 166.5
+     - 4.31 million jobs/s
+     - 1.08 million jobs/s
+   * - jobs of 256 bytes
+     - 1.490
+     - 381.4
+     - 1.88 million jobs/s
+     - 470,000 jobs/s
+
+The figures are from ``make engine-rate`` at 277df59, and depth 1 gives
+the same to within 0.3 cycles a job. On index hits each verifier takes one
+candidate a cycle from its pair of engines, so an engine steps at most every
+other cycle, and the slice arbitration costs another 0.4 cycles a byte. The
+eight engines then take 299 MB/s, 62% of the 481 MB/s that four ports
+deliver. Short jobs cost the job's start, its end and the head-table clear
+(about 77 cycles) besides their bytes. A port carries at most 1.49 million
+minimum-size frames a second (84 bytes on the wire), so the engines alone
+take every job size at the ports' frame rate, with the least margin (6%) at
+18 bytes. A job of 64 bytes needs 130 bytes on the wire (0.96 million a
+second a port) and one of 256 bytes 322 bytes (388,000 a second).
+
 Implementation
 --------------
 

@@ -27,8 +27,15 @@ open entry (``tok_eof`` low) without looking at its kind, so ``tb_top``
 stops the run when a port offers a skip, reset or cut token in the cycle
 after one. With ``tok_eof`` forced low on every entry of the lane feed, a
 fault planted by hand on commit ec90ac2, the short set stopped on
-``port 3 lane 0 offers a token of kind 3 right after an open entry``. No
-other check depends on an internal net.
+``port 3 lane 0 offers a token of kind 3 right after an open entry``.
+
+A probe reports every bind to the harness through the DPI function
+``tb_job_bound``: the lane of the grant (``dut.dispatch.bind_grant``), the
+job's tag (``dut.dispatch.bind_tag``) and, in the cycle after it, whether
+the engine that starts the job runs it with the dictionary off
+(``dut.dispatch.job_start`` and ``job_dict_off``). Only the reload tests
+use it, to decide which image a job must match. No other check depends on
+an internal net.
 
 The model must decide at the lazy depth the engines were built with.
 ``tb_top`` passes its parameter ``LAZY_DEPTH`` to ``montero_top`` and

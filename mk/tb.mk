@@ -73,16 +73,18 @@ tb-build: $(TB_DIR)/tb_selftest $(TB_DIR)/tb_sim
 tb-list: $(TB_DIR)/tb_sim
 	$(TB_DIR)/tb_sim --list
 
-# the listed misses run too, and must still fail
+# the listed misses of the set run too, and must still fail
 tb-short: tb-selftest $(TB_DIR)/tb_sim
+	$(TB_DIR)/tb_sim --list > $(TB_DIR)/list.txt
 	$(TB_DIR)/tb_sim --jobs $(TB_JOBS) --logs $(TB_DIR)/logs short > $(TB_DIR)/short.txt 2>&1; \
 	  status=$$?; cat $(TB_DIR)/short.txt; echo "tb_sim exit status $$status"
-	python3 sim/tb/check_run.py $(TB_DIR)/short.txt sim/tb/known_misses.txt
+	python3 sim/tb/check_run.py $(TB_DIR)/short.txt sim/tb/known_misses.txt $(TB_DIR)/list.txt short
 
 # the line-rate tests draw their jobs from the generated corpus
 tb-long: $(TB_DIR)/tb_sim corpus-gen
 	$(TB_DIR)/tb_sim --long --jobs $(TB_JOBS) --timeout 7200 --logs $(TB_DIR)/logs-long --corpus $(BUILD)/corpus all \
-	  > $(TB_DIR)/long.txt 2>&1; status=$$?; cat $(TB_DIR)/long.txt; exit $$status
+	  > $(TB_DIR)/long.txt 2>&1; status=$$?; cat $(TB_DIR)/long.txt; echo "tb_sim exit status $$status"
+	python3 sim/tb/check_run.py $(TB_DIR)/long.txt sim/tb/known_misses.txt
 
 tb-coverage: $(TB_DIR)/tb_sim_cov
 	rm -rf $(TB_DIR)/coverage && mkdir -p $(TB_DIR)/coverage

@@ -5,13 +5,27 @@ import sys
 
 
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: check_run.py RUN_LOG KNOWN_MISSES")
+    # with a test list (tb_sim --list) and a set, a listed miss of the other set need not run
+    if len(sys.argv) not in (3, 5):
+        sys.exit("usage: check_run.py RUN_LOG KNOWN_MISSES [TEST_LIST short|long]")
+    sets = {}
+    if len(sys.argv) == 5:
+        with open(sys.argv[3]) as handle:
+            for line in handle:
+                fields = line.split()
+                if len(fields) >= 3:
+                    sets[fields[0]] = fields[2]
+        if not sets:
+            sys.exit("check_run: the test list %s names no test" % sys.argv[3])
     misses = {}
     with open(sys.argv[2]) as handle:
         for line in handle:
             if line.strip() and not line.startswith("#"):
                 name, reason = line.rstrip("\n").split("\t", 1)
+                if sets and name not in sets:
+                    sys.exit("check_run: %s is listed as a miss but is no test" % name)
+                if sets and sets[name] != sys.argv[4]:
+                    continue
                 misses[name] = reason
     results = {}
     summary = None
