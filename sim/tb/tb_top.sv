@@ -1,5 +1,6 @@
 module tb_top #(
-  parameter int LAZY_DEPTH = 2
+  parameter int LAZY_DEPTH = 2,
+  parameter int FLASH_BUSY_LIMIT = 150_000_000
 ) (
   input  logic       osc_clk,
   input  logic       board_rst_n,
@@ -56,9 +57,9 @@ module tb_top #(
 `ifdef TB_NETLIST
   montero_top dut (
 `elsif TB_ENGINES
-  montero_top #(.ENGINES(`TB_ENGINES), .LAZY_DEPTH(LAZY_DEPTH)) dut (
+  montero_top #(.ENGINES(`TB_ENGINES), .LAZY_DEPTH(LAZY_DEPTH), .FLASH_BUSY_LIMIT(FLASH_BUSY_LIMIT)) dut (
 `else
-  montero_top #(.LAZY_DEPTH(LAZY_DEPTH)) dut (
+  montero_top #(.LAZY_DEPTH(LAZY_DEPTH), .FLASH_BUSY_LIMIT(FLASH_BUSY_LIMIT)) dut (
 `endif
     .osc_clk      (osc_clk),
     .board_rst_n  (board_rst_n),
