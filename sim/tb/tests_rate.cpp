@@ -16,14 +16,15 @@ void finish(TestContext& t, Time timeout) {
   if (t.bench.wait_quiet(timeout)) t.bench.all_complete();
 }
 
-// responses of the evaluation part of one kind, in a seeded random order
+// responses of the evaluation part of one kind up to 64 KB, in a seeded random order. The few over 100 KB
+// hold one engine for milliseconds and run in rate_mix_large.
 JobSource kind_source(TestContext& t, const std::string& kind) {
   if (!t.corpus) {
     t.fail("no corpus given (--corpus, written by make corpus-gen)");
     return [] { return std::vector<uint8_t>(); };
   }
   auto chosen = std::make_shared<std::vector<const Corpus::Entry*>>();
-  for (const Corpus::Entry* entry : t.corpus->select("eval", 0, size_t(1) << 30))
+  for (const Corpus::Entry* entry : t.corpus->select("eval", 0, 65535))
     if (entry->kind == kind) chosen->push_back(entry);
   if (chosen->empty()) {
     t.fail("the corpus has no " + kind + " response in its evaluation part");
@@ -152,11 +153,31 @@ void test_rate_mix_large(TestContext& t) {
 // lane data of a frame that holds only the descriptor and this many job bytes is the 46-byte minimum payload
 constexpr size_t kMinimumFrameJob = 46 - 20 - 8;
 
-void check_credit_waits(TestContext& t, const RateResult& result, double least) {
+double job_rate(const PortSnapshot& before, const PortSnapshot& after) {
+  return double(after.job_bytes - before.job_bytes) / (double(after.at - before.at) / 1e12) / 1e6;
+}
+
+double line_bar(const PortSnapshot& before, const PortSnapshot& after) {
+  double wire = double(after.wire_bytes - before.wire_bytes);
+  double ceiling = wire > 0 ? double(after.job_bytes - before.job_bytes) / wire * 125.0 : 0;
+  return std::min(118.0, ceiling * 118.0 / 120.3);
+}
+
+// Below the line-rate bar a port must have waited on credit for at least the given share of the window.
+// With must_slow set it must be below the bar, because the input is one on which line rate cannot hold.
+void check_credit_waits(TestContext& t, const RateResult& result, double least, bool must_slow) {
   for (int n = 0; n < 4; n++) {
     double waited = share(result.after[n].idle_credit - result.before[n].idle_credit, result.window);
-    t.expect(waited >= least, format("port %d waited on credit %.1f%% of the window, expected at least %.1f%%", n,
-                                     waited, least));
+    double rate = job_rate(result.before[n], result.after[n]), bar = line_bar(result.before[n], result.after[n]);
+    if (rate >= bar) {
+      t.note(format("port %d holds the line-rate bar (%.1f MB/s against %.1f) and waited on credit %.1f%%", n, rate,
+                    bar, waited));
+      t.expect(!must_slow, format("port %d held the line-rate bar, %.1f MB/s against %.1f", n, rate, bar));
+      continue;
+    }
+    t.note(format("port %d floor %.1f MB/s against a bar of %.1f, waited on credit %.1f%%", n, rate, bar, waited));
+    t.expect(waited >= least, format("port %d at %.1f MB/s below its bar of %.1f waited on credit %.1f%% of the "
+                                     "window, expected at least %.1f%%", n, rate, bar, waited, least));
   }
 }
 
@@ -172,7 +193,7 @@ void test_floor_index_hits(TestContext& t) {
   };
   RateResult result = run_ports(t, std::vector<JobSource>(4, source), false, scaled(t, 2, 10),
                                 scaled(t, 400 * US, 2 * MS), scaled(t, 600 * US, 4 * MS), scaled(t, 4 * MS, 20 * MS));
-  check_credit_waits(t, result, 5.0);
+  check_credit_waits(t, result, 5.0, true);
 }
 
 void test_floor_minimum_jobs(TestContext& t) {
@@ -187,7 +208,7 @@ void test_floor_minimum_jobs(TestContext& t) {
   };
   RateResult result = run_ports(t, std::vector<JobSource>(4, source), false, scaled(t, 20, 200),
                                 scaled(t, 200 * US, 1 * MS), scaled(t, 400 * US, 2 * MS), scaled(t, 3 * MS, 10 * MS));
-  check_credit_waits(t, result, 5.0);
+  check_credit_waits(t, result, 5.0, false);
 }
 
 // update in service
@@ -283,8 +304,49 @@ void check_binds(TestContext& t, ReloadRecord& record) {
   t.bench.on_checked = nullptr;
 }
 
-// the update slot gets the second test image; the flash model takes it directly
-void write_update(TestContext& t) { t.bench.flash->write(mbr::kFlashUpdateDict, t.bench.image_bytes[2]); }
+// The second test image goes into the update slot. Through the window the slot is erased, programmed and
+// read back with the sources topped up every 20 us, which takes about half a second of card time, so the
+// short set and the trickle test put it into the flash model directly.
+void write_update(TestContext& t, bool through_window, const std::function<void()>& top_up) {
+  const std::vector<uint8_t>& image = t.bench.image_bytes[2];
+  if (!through_window) {
+    t.bench.flash->write(mbr::kFlashUpdateDict, image);
+    return;
+  }
+  auto active = std::make_shared<bool>(true);
+  auto tick = std::make_shared<std::function<void()>>();
+  Sim* sim = &t.sim();
+  *tick = [active, tick, sim, top_up] {
+    if (!*active) return;
+    top_up();
+    sim->after(20 * US, *tick);
+  };
+  sim->after(20 * US, *tick);
+
+  FlashWindow window(t.sim(), *t.bench.spi, t.bench.checker);
+  Time started = t.sim().now();
+  bool ok = true;
+  for (uint32_t at = 0; ok && at < image.size(); at += FlashModel::BLOCK)
+    ok = window.erase(FLASH_BLOCK_ERASE, mbr::kFlashUpdateDict + at);
+  t.note(format("update slot erased in %.0f us", (t.sim().now() - started) / 1e6));
+  for (uint32_t at = 0; ok && at < image.size(); at += FlashModel::PAGE) {
+    std::vector<uint8_t> page(image.begin() + at, image.begin() + std::min<size_t>(image.size(), at + FlashModel::PAGE));
+    ok = window.program(mbr::kFlashUpdateDict + at, page);
+    if (at % (64 * FlashModel::PAGE) == 0) t.note(format("programmed up to %06X", mbr::kFlashUpdateDict + at));
+  }
+  size_t differ = 0;
+  for (uint32_t at = 0; ok && at < image.size(); at += FlashModel::PAGE) {
+    int count = int(std::min<size_t>(FlashModel::PAGE, image.size() - at));
+    std::vector<uint8_t> back = window.read(mbr::kFlashUpdateDict + at, count);
+    ok = back.size() == size_t(count);
+    for (size_t i = 0; ok && i < back.size(); i++) differ += back[i] != image[at + i];
+    if (at % (64 * FlashModel::PAGE) == 0) t.note(format("read back up to %06X", mbr::kFlashUpdateDict + at));
+  }
+  *active = false;
+  t.expect(ok && differ == 0, format("update through the window: %s, %zu bytes read back differ",
+                                     ok ? "every step done" : "a step failed", differ));
+  t.note(format("update slot written and read back through the window in %.0f us", (t.sim().now() - started) / 1e6));
+}
 
 JobSource reload_source(TestContext& t) {
   if (t.long_run) return evaluation_mix(t);
@@ -338,9 +400,9 @@ void test_update_in_service(TestContext& t) {
     t.sim().run_for(20 * US);
   }
 
-  write_update(t);
   PortSnapshot before[4], after[4];
   for (int n = 0; n < 4; n++) before[n] = port_snapshot(t, n);
+  write_update(t, t.long_run, [&] { supply(t, sources); });
   request_reload(t, record);
   run_through_reload(t, sources, record, 200 * MS);
   for (int n = 0; n < 4; n++) after[n] = port_snapshot(t, n);
@@ -389,7 +451,7 @@ void test_reload_trickle(TestContext& t) {
   }
   t.expect(record.binds.count({0, trickled->tag}) == 1, "the trickled job was not bound before the reload");
 
-  write_update(t);
+  write_update(t, false, nullptr);
   PortSnapshot before[4], after[4];
   for (int n = 0; n < 4; n++) before[n] = port_snapshot(t, n);
   request_reload(t, record);
