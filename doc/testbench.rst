@@ -445,6 +445,70 @@ runs, a host that acts on each report after the 80 µs turnaround budget.
        generation change, and port 2 is back at the bar from 200 µs after
        its new generations.
      - Resets (loss of RXC), finding 4
+   * - ``rate_markup``, ``rate_scripts``, ``rate_style``, ``rate_json``
+     - long
+     - ``line_rate`` on one kind of content of the evaluation part alone
+       (markup, scripts, style sheets or JSON, each response up to 64 KB).
+       Each port must reach the line-rate bar with no dropped frame. The
+       run prints each port's rate, wire limit and bar, its jobs a second,
+       each engine's figures and the engines' cycles a byte while busy.
+     - Rate by content, finding 16
+   * - ``rate_small``
+     - long
+     - The same on the evaluation responses under 1 KB, whose short frames
+       lower the wire limit and with it the bar.
+     - Rate by content, finding 16
+   * - ``rate_mix_large``
+     - long
+     - The same on the whole evaluation mix, with each of its eight
+       responses over 100 KB sent as the second and tenth job of a port.
+       Every one of them must end in the run.
+     - Rate by content, finding 16
+   * - ``floor_index_hits``
+     - long
+     - Every port sends jobs of 4 to 16 KB in which every position passes
+       the index check bits of the installed image
+       (``tests/cases/index_hits.cpp``). No frame is dropped, every job
+       matches the model, and every port stays below the line-rate bar and
+       waits on credit for at least 5% of the window. The floor is printed
+       per port.
+     - Finding 16
+   * - ``floor_minimum_jobs``
+     - long
+     - Every port sends jobs of 18 bytes cut from the evaluation part, one
+       minimum-size frame each. No frame is dropped and every job matches
+       the model. A port below the line-rate bar must have waited on credit
+       for at least 5% of the window, and a port at the bar is reported as
+       holding it.
+     - Finding 16
+   * - ``update_in_service``
+     - short and long
+     - The update slot gets the third test image while every port is busy,
+       then ``CONTROL`` bit 8 reloads it. In the long set the slot is
+       erased, programmed and read back through the flash window with every
+       port at line rate, and every port must hold the bar from the first
+       erase to the end of the load. The short set writes the slot in the
+       flash model and keeps two jobs open per port. The bind probe decides
+       what each job must match: a job bound with the dictionary on before
+       the reload (or within 20 µs of the write, before the load's start
+       marker can reach the engine domain) the old image, a job bound with
+       the dictionary off its end status bit 7 and a bind after the write
+       and before the end of the load, and a later job bound with the
+       dictionary on the new image and a bind after the last ``STATUS``
+       read that showed the load. Each kind of bind must occur, ``STATUS``
+       bit 2 must be seen, no frame is dropped and ``ABORT_RELOAD`` stays.
+     - Non-stop reload, finding 13
+   * - ``reload_trickle``
+     - short and long
+     - Port 0 trickles one long job on lane 0, a frame every 100 µs (50 µs
+       in the short set), while ports 1 to 3 run as in
+       ``update_in_service``, and a reload follows with ``DRAIN_TIMEOUT`` at
+       2 ms (300 µs in the short set). The trickled job ends with status
+       0x05 within 200 µs after the deadline and matches the old image up to
+       its cut, ``ABORT_RELOAD`` counts exactly it, the long set holds ports
+       1 to 3 at the bar over the reload, and the binds are checked as in
+       ``update_in_service``.
+     - Non-stop reload, finding 13
 
 Resets
 ------

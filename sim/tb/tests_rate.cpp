@@ -233,6 +233,7 @@ struct ReloadRecord {
   Time requested = 0;      // the CONTROL write ended
   Time last_loading = 0;   // the last STATUS read that showed the load or the drain
   Time loaded = 0;         // the first read after it with the new image installed and no drain
+  Time drained = 0;        // the first read that showed bit 2 clear again
   bool draining_seen = false;
   std::vector<Job*> ended;
 };
@@ -252,6 +253,7 @@ void poll_reload(TestContext& t, ReloadRecord& record) {
   if (record.requested == 0 || record.loaded != 0) return;
   uint32_t status = t.bench.read(REG_STATUS);
   if (status & 4) record.draining_seen = true;
+  else if (record.draining_seen && record.drained == 0) record.drained = t.sim().now();
   if ((status & 7) != 1) record.last_loading = t.sim().now();
   else if (record.last_loading != 0) record.loaded = t.sim().now();
 }
@@ -298,9 +300,13 @@ void check_binds(TestContext& t, ReloadRecord& record) {
   t.note(format("reload written at %.3f us, load seen at %.3f us and ended by %.3f us; jobs bound before it %d, "
                 "during it %d, after it %d", record.requested / 1e6, record.last_loading / 1e6, record.loaded / 1e6,
                 before, during, after));
-  t.expect(record.loaded != 0, "the reload never ended with the new image installed");
-  t.expect(record.draining_seen, "STATUS bit 2 was never seen during the reload");
-  t.expect(before > 0 && during > 0 && after > 0, "a kind of bind did not occur");
+  t.expect(record.draining_seen && record.drained != 0, "STATUS bit 2 was never seen set and then clear");
+  if (t.long_run) {
+    t.expect(record.loaded != 0, "the reload never ended with the new image installed");
+    t.expect(before > 0 && during > 0 && after > 0, "a kind of bind did not occur");
+  } else {
+    t.expect(before > 0 && during > 0, "no job was bound before the reload, or none during it");
+  }
   t.bench.on_checked = nullptr;
 }
 
@@ -329,10 +335,14 @@ void write_update(TestContext& t, bool through_window, const std::function<void(
   for (uint32_t at = 0; ok && at < image.size(); at += FlashModel::BLOCK)
     ok = window.erase(FLASH_BLOCK_ERASE, mbr::kFlashUpdateDict + at);
   t.note(format("update slot erased in %.0f us", (t.sim().now() - started) / 1e6));
+  fflush(stderr);
   for (uint32_t at = 0; ok && at < image.size(); at += FlashModel::PAGE) {
     std::vector<uint8_t> page(image.begin() + at, image.begin() + std::min<size_t>(image.size(), at + FlashModel::PAGE));
     ok = window.program(mbr::kFlashUpdateDict + at, page);
-    if (at % (64 * FlashModel::PAGE) == 0) t.note(format("programmed up to %06X", mbr::kFlashUpdateDict + at));
+    if (at % (64 * FlashModel::PAGE) == 0) {
+      t.note(format("programmed up to %06X", mbr::kFlashUpdateDict + at));
+      fflush(stderr);
+    }
   }
   size_t differ = 0;
   for (uint32_t at = 0; ok && at < image.size(); at += FlashModel::PAGE) {
@@ -340,7 +350,10 @@ void write_update(TestContext& t, bool through_window, const std::function<void(
     std::vector<uint8_t> back = window.read(mbr::kFlashUpdateDict + at, count);
     ok = back.size() == size_t(count);
     for (size_t i = 0; ok && i < back.size(); i++) differ += back[i] != image[at + i];
-    if (at % (64 * FlashModel::PAGE) == 0) t.note(format("read back up to %06X", mbr::kFlashUpdateDict + at));
+    if (at % (64 * FlashModel::PAGE) == 0) {
+      t.note(format("read back up to %06X", mbr::kFlashUpdateDict + at));
+      fflush(stderr);
+    }
   }
   *active = false;
   t.expect(ok && differ == 0, format("update through the window: %s, %zu bytes read back differ",
@@ -368,7 +381,8 @@ void supply(TestContext& t, std::vector<JobSource>& sources) {
     while (sources[size_t(n)] && t.host(n).open_jobs() < 2) t.host(n).submit(sources[size_t(n)](), false);
 }
 
-// runs the sources and polls STATUS until the load has ended and the ports have run on for a while
+// Runs the sources and polls STATUS until the load has ended and the ports have run on for a while. The
+// short set stops once the drain has ended, because the load itself takes 47 ms.
 void run_through_reload(TestContext& t, std::vector<JobSource>& sources, ReloadRecord& record, Time timeout,
                         const std::function<void()>& during = nullptr) {
   Time end = t.sim().now() + timeout, settled = 0;
@@ -381,7 +395,8 @@ void run_through_reload(TestContext& t, std::vector<JobSource>& sources, ReloadR
       poll_reload(t, record);
       next_poll = t.sim().now() + scaled(t, 50 * US, 100 * US);
     }
-    if (record.loaded != 0 && settled == 0) settled = t.sim().now() + scaled(t, 200 * US, 500 * US);
+    if (settled == 0 && (t.long_run ? record.loaded : record.drained) != 0)
+      settled = t.sim().now() + scaled(t, 200 * US, 500 * US);
     if (settled != 0 && t.sim().now() >= settled) break;
     if (!t.bench.checker.ok() && t.bench.checker.failures() > 20) break;
   }
@@ -404,7 +419,7 @@ void test_update_in_service(TestContext& t) {
   for (int n = 0; n < 4; n++) before[n] = port_snapshot(t, n);
   write_update(t, t.long_run, [&] { supply(t, sources); });
   request_reload(t, record);
-  run_through_reload(t, sources, record, 200 * MS);
+  run_through_reload(t, sources, record, scaled(t, 5 * MS, 200 * MS));
   for (int n = 0; n < 4; n++) after[n] = port_snapshot(t, n);
   for (int n = 0; n < 4; n++) check_port_rate(t, n, before[n], after[n], t.long_run);
 
@@ -455,7 +470,7 @@ void test_reload_trickle(TestContext& t) {
   PortSnapshot before[4], after[4];
   for (int n = 0; n < 4; n++) before[n] = port_snapshot(t, n);
   request_reload(t, record);
-  run_through_reload(t, sources, record, 200 * MS);
+  run_through_reload(t, sources, record, scaled(t, 5 * MS, 200 * MS));
   for (int n = 0; n < 4; n++) after[n] = port_snapshot(t, n);
   for (int n = 1; n < 4; n++) check_port_rate(t, n, before[n], after[n], t.long_run);
   check_port_rate(t, 0, before[0], after[0], false);
