@@ -410,10 +410,13 @@ void test_update_in_service(TestContext& t) {
   uint32_t drops_before[4];
   for (int n = 0; n < 4; n++) drops_before[n] = drops(t, n);
   uint32_t aborts_before = t.bench.read(kAbortReload);
+  // a 64 KB job on port 0, bound well before the reload, keeps the drain long enough for STATUS to show it
+  Job* long_job = t.host(0).submit(make_content(t.rng, Content::Markup, 65536), false, 0);
   for (Time warm = t.sim().now() + 300 * US; t.sim().now() < warm;) {
     supply(t, sources);
     t.sim().run_for(20 * US);
   }
+  t.expect(record.binds.count({0, long_job->tag}) == 1, "the 64 KB job was not bound before the reload");
 
   PortSnapshot before[4], after[4];
   for (int n = 0; n < 4; n++) before[n] = port_snapshot(t, n);
