@@ -1,6 +1,7 @@
 #include <algorithm>
 #include <map>
 #include <memory>
+#include <set>
 
 #include "Vtb_top.h"
 #include "index_hits.hpp"
@@ -138,14 +139,19 @@ void test_rate_mix_large(TestContext& t) {
       return mix();
     });
   }
-  RateResult result = run_ports(t, sources, true, t.long_run ? 20 : 2, scaled(t, 400 * US, 6 * MS),
-                                scaled(t, 800 * US, 12 * MS), scaled(t, 8 * MS, 30 * MS));
-  size_t done = 0;
+  // a response of 450 KB holds its engine for about 7 ms, so the window has a fixed length
+  Time window = scaled(t, 800 * US, 12 * MS);
+  run_ports(t, sources, true, 0, window, window, scaled(t, 8 * MS, 30 * MS));
+  std::set<size_t> done;
   for (int n = 0; n < 4; n++)
     for (auto& entry : t.host(n).jobs)
-      if (entry.second->data.size() >= 100000 && entry.second->state == JobState::Ended) done++;
-  t.note(format("%zu of the %zu responses over 100 KB ran", done, large.size()));
-  if (t.long_run) t.expect(done >= large.size(), "not every response over 100 KB ran");
+      if (entry.second->data.size() >= 100000 && entry.second->state == JobState::Ended &&
+          (entry.second->status & 0x7F) == 0)
+        done.insert(entry.second->data.size());
+  size_t ran = 0;
+  for (const Corpus::Entry* entry : large) ran += done.count(entry->size);
+  t.note(format("%zu of the %zu responses over 100 KB ran", ran, large.size()));
+  if (t.long_run) t.expect(ran == large.size(), "not every response over 100 KB ran");
 }
 
 // floors: content on which the verifiers limit the engines, and jobs that fill a minimum-size frame
