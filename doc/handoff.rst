@@ -780,6 +780,34 @@ Host
        level and MOSI margins are 15.28 ns, MISO setup 11.28 ns (SCK up
        to 11.27 MHz) and CS_N 0.28 ns.
 
+Rate floors
+~~~~~~~~~~~
+
+Every port holds line rate on each kind of web content of the evaluation
+corpus alone and on the whole mix (:doc:`testbench`, the ``rate_`` tests).
+On two kinds of input the card sets a floor instead, and the credits slow
+the hosts without a dropped frame.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Floor per port, all four ports busy
+     - Run
+   * - Every position passes the index check bits (``tests/cases/index_hits.cpp``)
+     - 74.8 MB/s with the corpus test image in the engine bench; 77.8 to
+       78.5 MB/s at the top level with the testbench image, each host
+       waiting on credit for 34 to 35% of the time
+     - ``make engine-rate`` at 277df59, ``floor_index_hits`` at aa8262a
+   * - Jobs of 18 bytes, one minimum-size frame each
+     - none found: 1.49 million jobs a second, the frame rate of the line,
+       without a wait on credit
+     - ``floor_minimum_jobs`` at 4e2f295
+   * - Jobs of 1, 18, 64 and 256 bytes, engines alone
+     - 2.28, 1.58, 1.08 and 0.47 million jobs a second, each above the
+       line's frame rate for that size
+     - ``make engine-rate`` at 277df59
+
 Known issues that concern the board and hosts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -510,6 +510,104 @@ runs, a host that acts on each report after the 80 µs turnaround budget.
        ``update_in_service``.
      - Non-stop reload, finding 13
 
+Rate by content and reload in service
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tests of ``sim/tb/tests_rate.cpp`` were run one by one with
+``build/tb/tb_sim --long --corpus build/corpus`` after ``make tb-build
+corpus-gen``, at the commit named in each row, on the eight-engine build
+at lazy depth 2. The rates are of job bytes per port over the window, and
+the bar is 118 MB/s scaled by the share of job bytes that the window's own
+frames leave on the wire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Commit
+     - Ports (MB/s)
+     - Bars (MB/s)
+     - Engines, cycles a byte while busy
+   * - ``rate_markup``
+     - 277df59
+     - 119.3 to 119.6
+     - 117.5 to 117.7
+     - 1.371
+   * - ``rate_scripts``
+     - 277df59
+     - 119.2 to 119.3
+     - 117.5 to 117.7
+     - 1.389
+   * - ``rate_style``
+     - 277df59
+     - 118.9 to 119.8
+     - 117.0 to 117.5
+     - 1.318
+   * - ``rate_json``
+     - 4e2f295
+     - 119.1 to 119.5
+     - 117.0 to 117.3
+     - 1.296
+   * - ``rate_small``
+     - aa8262a
+     - 110.8 to 111.6
+     - 108.6 to 109.3
+     - 1.166
+   * - ``rate_mix_large`` (all eight responses over 100 KB ran)
+     - aa8262a
+     - 119.5 to 119.7
+     - 117.7 to 117.8
+     - 1.431
+   * - ``floor_index_hits``
+     - aa8262a
+     - 77.8 to 78.5, waiting on credit 34.4 to 35.0% of the time
+     - 117.5 to 117.6, not held
+     - 2.060
+   * - ``floor_minimum_jobs``
+     - 4e2f295
+     - 26.8 (1,488,129 jobs a second), no wait on credit
+     - 26.3, held
+     - 4.309
+   * - ``reload_trickle``, ports 1 to 3 over the 49.6 ms from the reload
+       write to the end of the load
+     - 4e2f295
+     - 119.4 to 119.5
+     - 117.5
+     -
+
+No frame was dropped in any of them and every job matched the model. The
+cycles a byte count the engines' busy cycles (``job_idle`` low) over their
+bytes, so they include each job's start and end. On index hits the
+testbench image, whose index holds 199 entries, gives the engines 349.5
+MB/s, and the corpus image of ``make engine-rate`` 299.3 MB/s
+(:doc:`engine`). Jobs of 18 bytes run at the frame rate of the line, so the
+credits never slow the hosts on them, and the floor of finding 16 for
+minimum-size jobs does not occur on this design.
+
+In ``reload_trickle`` (long) the trickled job ended with status 0x05
+2,014 µs after the reload write against a ``DRAIN_TIMEOUT`` of 2,000 µs,
+after 24 of its 200 frames and 34,032 consumed bytes, and matched the old
+image up to its cut. Of the jobs that ended, 27 were bound before the
+reload, 2,012 during it with the dictionary off and 26 after it with the
+new image. The short versions of ``update_in_service`` (8a919e1) and
+``reload_trickle`` (4e2f295) pass in 36 and 46 s after the boot.
+
+The long ``update_in_service`` has not been run to its end. Through the
+window at 10 MHz an erase of the three 64 KB blocks took 858 µs and each
+page about 0.6 ms, so the erase, the 575 pages and their read-back come
+to about 0.6 s of card time, which is about 4.5 hours of simulation with
+four ports at line rate on this machine. The run at 4e2f295 was stopped
+after the first 64 pages (38.3 ms simulated in about 17 minutes) with no
+failed check.
+
+The checks were seen to fail. ``floor_minimum_jobs``, when it still
+required a wait on credit, failed with ``port 0 waited on credit 0.0% of
+the window``. The short ``update_in_service`` failed with ``STATUS bit 2
+was never seen set and then clear`` while its drain was shorter than the
+poll interval, before the 64 KB job was added. ``rate_json`` and
+``rate_mix_large`` failed their window rule while it still counted jobs
+per engine over the responses over 100 KB.
+
 Resets
 ------
 
@@ -1034,6 +1132,18 @@ domain is evaluated on every cycle of the 47 ms load.
    * - ``rxc_lost_full_load`` (long)
      - not measured
      - 2 to 14 minutes after the boot (14 when a job never ends and the test waits 30 ms for it)
+   * - ``rate_`` and ``floor_`` tests (long)
+     - not measured
+     - 2 to 7 minutes after the boot
+   * - ``reload_trickle`` (long)
+     - not measured
+     - 26 minutes after the boot (51 ms simulated, a 47 ms load among it)
+   * - ``update_in_service`` (long)
+     - not measured
+     - about 4.5 hours after the boot by estimate, not run to its end
+   * - ``update_in_service``, ``reload_trickle`` (short)
+     - not measured
+     - 36 and 46 seconds after the boot
 
 A single test therefore takes about 7 minutes on the eight-engine build
 when it needs the dictionary and a few seconds otherwise. ``--boot
