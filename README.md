@@ -175,6 +175,8 @@ records in `runs/` name the commit of each run.
 | Each clock domain reset alone in mid-traffic, units released a cycle apart | `engine_reset`, `port_disable`, `transmit_reset`, `board_reset` pass on eight engines, with 79 variants of one unit's reset a cycle late or early | `make tb-short` and `make tb-long` at c4a3e51 |
 | Engine, arbiter and crossbar, loader LUT budgets | eight engines at lazy depth 2 23,656 (24,000); crossbar 1,464 (2,000) and loader 629 (800) at fd41dca | `make flow-synth` at c4a3e51 (in `make release`) and fd41dca, `runs/synth-full.md` |
 | Four ports at line rate, eight engines, full length | engines at lazy depth 2: `line_rate` 119.8, 119.7, 119.6, 119.5 MB/s (bars 117.4 to 117.7); `line_rate_random`, `unequal_load`, `rxc_lost_full_load`, `reload` and every other test of the long set pass, 119 of 119 | `make tb-long` at c4a3e51 |
+| Line rate by content, four ports at once | markup, scripts, style sheets, JSON, responses under 1 KB and the mix with every response over 100 KB each hold every port at its bar (119.1 to 119.8 MB/s, 110.8 to 111.6 under 1 KB) with no dropped frame | `rate_` tests of `tb_sim --long` at 277df59, 4e2f295 and aa8262a (`doc/testbench.rst`) |
+| Reload never stops binding (design review finding 13) | ports 1 to 3 at 119.4 to 119.5 MB/s over a reload while port 0 trickles a job, which the 2 ms drain deadline ends with status 0x05; every job matches the image of its bind | `reload_trickle` of `tb_sim --long` at 4e2f295 |
 | Gate-level smoke test on the flat eight-engine netlist that is placed | `smoke` passes at lazy depth 2: boot with the full test dictionary (4,095 s), register path, one job a port equal to the model; `make gate-check-test` sees it fail on the netlist with one faulty LUT | `make gate-smoke` and `make gate-check-test` at c4a3e51 |
 | Four-state run shows no unknown control output after reset | pass, 19,999 samples in the 20 µs after reset | `make tb-xcheck` at c4a3e51 |
 | Top-level testbench line coverage (90%) | 98.3% of RTL lines (3,357 of 3,414) on the short set, eight-engine build at lazy depth 2 | `make tb-coverage` at c4a3e51 |
@@ -496,6 +498,21 @@ Release 1.1
     decision is known, the fault of design review finding 45, passes
     seeds 1 to 5 and was caught only on seeds 21, 24, 35 and 36 at bd4b1a0,
     which the target does not run.
+47. The long `update_in_service`, which writes the update dictionary slot
+    through the flash window with every port at line rate and then
+    reloads, has not been run to its end. The write and read-back take
+    about 0.6 s of card time, about 4.5 hours of simulation; a run at
+    4e2f295 was stopped after 64 of 575 pages with no failed check. Its
+    short version writes the slot in the flash model and stops once the
+    drain has ended, so the install of the new image under traffic is
+    shown only by the long `reload_trickle` (`doc/testbench.rst`).
+48. Jobs in minimum-size frames hold the line's frame rate (1.49 million
+    jobs a second a port, `floor_minimum_jobs` at 4e2f295), so the credits
+    never slow the hosts on them and the floor for that case of design
+    review finding 16 was not shown. The floor on input whose every
+    position passes the index check is 77.8 to 78.5 MB/s a port with the
+    testbench image and 74.8 MB/s with the corpus image (`make
+    engine-rate` at 277df59).
 
 ## Lint waivers
 
