@@ -606,7 +606,12 @@ the window``. The short ``update_in_service`` failed with ``STATUS bit 2
 was never seen set and then clear`` while its drain was shorter than the
 poll interval, before the 64 KB job was added. ``rate_json`` and
 ``rate_mix_large`` failed their window rule while it still counted jobs
-per engine over the responses over 100 KB.
+per engine over the responses over 100 KB. The short ``update_in_service``
+at aa8262a, booted with ``--boot golden-header`` so that the golden image
+(variant 1) runs where the test expects the update image, failed with 72
+checks, the first on a job bound before the reload whose commands match
+image 1. That failure comes from the job check, which names the image; no
+run has shown the bind rule failing on its own.
 
 Resets
 ------
