@@ -3,7 +3,6 @@
 #include <memory>
 #include <set>
 
-#include "Vtb_top.h"
 #include "index_hits.hpp"
 #include "rate.hpp"
 
