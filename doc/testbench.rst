@@ -529,20 +529,20 @@ frames leave on the wire.
      - Bars (MB/s)
      - Engines, cycles a byte while busy
    * - ``rate_markup``
-     - 277df59
+     - aa8262a
      - 119.3 to 119.6
      - 117.5 to 117.7
      - 1.371
    * - ``rate_scripts``
-     - 277df59
-     - 119.2 to 119.3
-     - 117.5 to 117.7
-     - 1.389
+     - aa8262a
+     - 119.0 to 119.8
+     - 117.5 to 117.6
+     - 1.313
    * - ``rate_style``
-     - 277df59
-     - 118.9 to 119.8
-     - 117.0 to 117.5
-     - 1.318
+     - aa8262a
+     - 118.6 to 119.5
+     - 117.1 to 117.5
+     - 1.306
    * - ``rate_json``
      - 4e2f295
      - 119.1 to 119.5

@@ -175,7 +175,7 @@ records in `runs/` name the commit of each run.
 | Each clock domain reset alone in mid-traffic, units released a cycle apart | `engine_reset`, `port_disable`, `transmit_reset`, `board_reset` pass on eight engines, with 79 variants of one unit's reset a cycle late or early | `make tb-short` and `make tb-long` at c4a3e51 |
 | Engine, arbiter and crossbar, loader LUT budgets | eight engines at lazy depth 2 23,656 (24,000); crossbar 1,464 (2,000) and loader 629 (800) at fd41dca | `make flow-synth` at c4a3e51 (in `make release`) and fd41dca, `runs/synth-full.md` |
 | Four ports at line rate, eight engines, full length | engines at lazy depth 2: `line_rate` 119.8, 119.7, 119.6, 119.5 MB/s (bars 117.4 to 117.7); `line_rate_random`, `unequal_load`, `rxc_lost_full_load`, `reload` and every other test of the long set pass, 119 of 119 | `make tb-long` at c4a3e51 |
-| Line rate by content, four ports at once | markup, scripts, style sheets, JSON, responses under 1 KB and the mix with every response over 100 KB each hold every port at its bar (119.1 to 119.8 MB/s, 110.8 to 111.6 under 1 KB) with no dropped frame | `rate_` tests of `tb_sim --long` at 277df59, 4e2f295 and aa8262a (`doc/testbench.rst`) |
+| Line rate by content, four ports at once | markup, scripts, style sheets, JSON, responses under 1 KB and the mix with every response over 100 KB each hold every port at its bar (118.6 to 119.8 MB/s, 110.8 to 111.6 under 1 KB) with no dropped frame | `rate_` tests of `tb_sim --long` at 4e2f295 and aa8262a (`doc/testbench.rst`) |
 | Reload never stops binding (design review finding 13) | ports 1 to 3 at 119.4 to 119.5 MB/s over a reload while port 0 trickles a job, which the 2 ms drain deadline ends with status 0x05; every job matches the image of its bind | `reload_trickle` of `tb_sim --long` at 4e2f295 |
 | Gate-level smoke test on the flat eight-engine netlist that is placed | `smoke` passes at lazy depth 2: boot with the full test dictionary (4,095 s), register path, one job a port equal to the model; `make gate-check-test` sees it fail on the netlist with one faulty LUT | `make gate-smoke` and `make gate-check-test` at c4a3e51 |
 | Four-state run shows no unknown control output after reset | pass, 19,999 samples in the 20 µs after reset | `make tb-xcheck` at c4a3e51 |
