@@ -16,6 +16,7 @@ corpus-gen` into `build/corpus/`.
 | `wordlist.txt` | test word list, generated, in the word list format of `mbr-image` |
 | `transforms.txt` | full transform table with the verify list marked, generated, in the transform format of `mbr-image` |
 | `corpus_runs.py` | model runs through `mbr-stats`, summary table and pass or fail |
+| `index_hits.cpp`, `index_hits.hpp` | generator of input on which every position passes the index check bits of an image, compiled into the testbench and `engine-rate` |
 
 ## Web responses
 
@@ -99,6 +100,19 @@ the verifier.
 | `triples-*` | period-3 strings, 3-byte groups with a fresh fourth byte, mixed 3-byte groups | long strings of 3-byte repeats |
 | `words-verified-*`, `words-unverified-*`, `words-short-random` | words of `wordlist.txt` under verify-list and other table transforms, between random bytes | dictionary copies of 5 bytes that split literal runs, and words that match only under transforms the verifier does not hold |
 | `index-probes` | the first 4 bytes of indexed words, each followed by a random byte | a verify request at nearly every word start, with 4-byte dictionary matches |
+
+## Index hits
+
+`index_hit_content` writes bytes in which the four bytes at every position
+but the last three select an index entry of the given image that holds a
+word and whose two check bits equal the low bits of the dictionary hash,
+which is the condition for a verify request. It picks each byte from a
+shuffled order of all 256 values that is seeded per job, and steps back to
+the previous position when no byte passes. The content is made at run
+time from the installed image, so nothing is stored: the testbench builds
+it from its own image (variant 0, 199 index entries) and `engine-rate`
+from the corpus test image (3,488 entries). `engine-rate` counts the
+passing positions and stops if one fails.
 
 ## Word list and transform table
 
