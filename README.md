@@ -498,21 +498,6 @@ Release 1.1
     decision is known, the fault of design review finding 45, passes
     seeds 1 to 5 and was caught only on seeds 21, 24, 35 and 36 at bd4b1a0,
     which the target does not run.
-47. The long `update_in_service`, which writes the update dictionary slot
-    through the flash window with every port at line rate and then
-    reloads, has not been run to its end. The write and read-back take
-    about 0.6 s of card time, about 4.5 hours of simulation; a run at
-    4e2f295 was stopped after 64 of 575 pages with no failed check. Its
-    short version writes the slot in the flash model and stops once the
-    drain has ended, so the install of the new image under traffic is
-    shown only by the long `reload_trickle` (`doc/testbench.rst`).
-48. Jobs in minimum-size frames hold the line's frame rate (1.49 million
-    jobs a second a port, `floor_minimum_jobs` at 4e2f295), so the credits
-    never slow the hosts on them and the floor for that case of design
-    review finding 16 was not shown. The floor on input whose every
-    position passes the index check is 77.8 to 78.5 MB/s a port with the
-    testbench image and 74.8 MB/s with the corpus image (`make
-    engine-rate` at 277df59).
 
 Release 1.2 flash window tests
 
@@ -530,6 +515,24 @@ Release 1.2 flash window tests
 49. The tie-break of a go and the start of a load in the same `ctl_clk`
     cycle is not exercised at the top level, because the board-controller
     SPI cannot place a write on a chosen cycle.
+
+Release 1.2 rate and reload tests
+
+50. The long `update_in_service`, which writes the update dictionary slot
+    through the flash window with every port at line rate and then
+    reloads, has not been run to its end. The write and read-back take
+    about 0.6 s of card time, about 4.5 hours of simulation; a run at
+    4e2f295 was stopped after 64 of 575 pages with no failed check. Its
+    short version writes the slot in the flash model and stops once the
+    drain has ended, so the install of the new image under traffic is
+    shown only by the long `reload_trickle` (`doc/testbench.rst`).
+51. Jobs in minimum-size frames hold the line's frame rate (1.49 million
+    jobs a second a port, `floor_minimum_jobs` at 4e2f295), so the credits
+    never slow the hosts on them and the floor for that case of design
+    review finding 16 was not shown. The floor on input whose every
+    position passes the index check is 77.8 to 78.5 MB/s a port with the
+    testbench image and 74.8 MB/s with the corpus image (`make
+    engine-rate` at 277df59).
 
 ## Lint waivers
 
