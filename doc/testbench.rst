@@ -27,8 +27,15 @@ open entry (``tok_eof`` low) without looking at its kind, so ``tb_top``
 stops the run when a port offers a skip, reset or cut token in the cycle
 after one. With ``tok_eof`` forced low on every entry of the lane feed, a
 fault planted by hand on commit ec90ac2, the short set stopped on
-``port 3 lane 0 offers a token of kind 3 right after an open entry``. No
-other check depends on an internal net.
+``port 3 lane 0 offers a token of kind 3 right after an open entry``.
+
+A probe reports every bind to the harness through the DPI function
+``tb_job_bound``: the lane of the grant (``dut.dispatch.bind_grant``), the
+job's tag (``dut.dispatch.bind_tag``) and, in the cycle after it, whether
+the engine that starts the job runs it with the dictionary off
+(``dut.dispatch.job_start`` and ``job_dict_off``). Only the reload tests
+use it, to decide which image a job must match. No other check depends on
+an internal net.
 
 The model must decide at the lazy depth the engines were built with.
 ``tb_top`` passes its parameter ``LAZY_DEPTH`` to ``montero_top`` and
@@ -519,6 +526,70 @@ runs, a host that acts on each report after the 80 µs turnaround budget.
        generation change, and port 2 is back at the bar from 200 µs after
        its new generations.
      - Resets (loss of RXC), finding 4
+   * - ``rate_markup``, ``rate_scripts``, ``rate_style``, ``rate_json``
+     - long
+     - ``line_rate`` on one kind of content of the evaluation part alone
+       (markup, scripts, style sheets or JSON, each response up to 64 KB).
+       Each port must reach the line-rate bar with no dropped frame. The
+       run prints each port's rate, wire limit and bar, its jobs a second,
+       each engine's figures and the engines' cycles a byte while busy.
+     - Rate by content, finding 16
+   * - ``rate_small``
+     - long
+     - The same on the evaluation responses under 1 KB, whose short frames
+       lower the wire limit and with it the bar.
+     - Rate by content, finding 16
+   * - ``rate_mix_large``
+     - long
+     - The same on the whole evaluation mix, with each of its eight
+       responses over 100 KB sent as the second and tenth job of a port.
+       Every one of them must end in the run.
+     - Rate by content, finding 16
+   * - ``floor_index_hits``
+     - long
+     - Every port sends jobs of 4 to 16 KB in which every position passes
+       the index check bits of the installed image
+       (``tests/cases/index_hits.cpp``). No frame is dropped, every job
+       matches the model, and every port stays below the line-rate bar and
+       waits on credit for at least 5% of the window. The floor is printed
+       per port.
+     - Finding 16
+   * - ``floor_minimum_jobs``
+     - long
+     - Every port sends jobs of 18 bytes cut from the evaluation part, one
+       minimum-size frame each. No frame is dropped and every job matches
+       the model. A port below the line-rate bar must have waited on credit
+       for at least 5% of the window, and a port at the bar is reported as
+       holding it.
+     - Finding 16
+   * - ``update_in_service``
+     - short and long
+     - The update slot gets the third test image while every port is busy,
+       then ``CONTROL`` bit 8 reloads it. In the long set the slot is
+       erased, programmed and read back through the flash window with every
+       port at line rate, and every port must hold the bar from the first
+       erase to the end of the load. The short set writes the slot in the
+       flash model and keeps two jobs open per port. The bind probe decides
+       what each job must match: a job bound with the dictionary on before
+       the reload (or within 20 µs of the write, before the load's start
+       marker can reach the engine domain) the old image, a job bound with
+       the dictionary off its end status bit 7 and a bind after the write
+       and before the end of the load, and a later job bound with the
+       dictionary on the new image and a bind after the last ``STATUS``
+       read that showed the load. Each kind of bind must occur, ``STATUS``
+       bit 2 must be seen, no frame is dropped and ``ABORT_RELOAD`` stays.
+     - Non-stop reload, finding 13
+   * - ``reload_trickle``
+     - short and long
+     - Port 0 trickles one long job on lane 0, a frame every 100 µs (50 µs
+       in the short set), while ports 1 to 3 run as in
+       ``update_in_service``, and a reload follows with ``DRAIN_TIMEOUT`` at
+       2 ms (300 µs in the short set). The trickled job ends with status
+       0x05 within 200 µs after the deadline and matches the old image up to
+       its cut, ``ABORT_RELOAD`` counts exactly it, the long set holds ports
+       1 to 3 at the bar over the reload, and the binds are checked as in
+       ``update_in_service``.
+     - Non-stop reload, finding 13
    * - ``flash_refusals``
      - short
      - Fourteen opcodes outside the passed list (result 1), PAGE PROGRAM,
@@ -633,6 +704,109 @@ runs, a host that acts on each report after the 80 µs turnaround budget.
        image (update, golden) or 0 with the dictionary off. Writes to the
        four registers change nothing.
      - Registers, identity
+
+Rate by content and reload in service
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tests of ``sim/tb/tests_rate.cpp`` were run one by one with
+``build/tb/tb_sim --long --corpus build/corpus`` after ``make tb-build
+corpus-gen``, at the commit named in each row, on the eight-engine build
+at lazy depth 2. The rates are of job bytes per port over the window, and
+the bar is 118 MB/s scaled by the share of job bytes that the window's own
+frames leave on the wire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Commit
+     - Ports (MB/s)
+     - Bars (MB/s)
+     - Engines, cycles a byte while busy
+   * - ``rate_markup``
+     - aa8262a
+     - 119.3 to 119.6
+     - 117.5 to 117.7
+     - 1.371
+   * - ``rate_scripts``
+     - aa8262a
+     - 119.0 to 119.8
+     - 117.5 to 117.6
+     - 1.313
+   * - ``rate_style``
+     - aa8262a
+     - 118.6 to 119.5
+     - 117.1 to 117.5
+     - 1.306
+   * - ``rate_json``
+     - 4e2f295
+     - 119.1 to 119.5
+     - 117.0 to 117.3
+     - 1.296
+   * - ``rate_small``
+     - aa8262a
+     - 110.8 to 111.6
+     - 108.6 to 109.3
+     - 1.166
+   * - ``rate_mix_large`` (all eight responses over 100 KB ran)
+     - aa8262a
+     - 119.5 to 119.7
+     - 117.7 to 117.8
+     - 1.431
+   * - ``floor_index_hits``
+     - aa8262a
+     - 77.8 to 78.5, waiting on credit 34.4 to 35.0% of the time
+     - 117.5 to 117.6, not held
+     - 2.060
+   * - ``floor_minimum_jobs``
+     - 4e2f295
+     - 26.8 (1,488,129 jobs a second), no wait on credit
+     - 26.3, held
+     - 4.309
+   * - ``reload_trickle``, ports 1 to 3 over the 49.6 ms from the reload
+       write to the end of the load
+     - 4e2f295
+     - 119.4 to 119.5
+     - 117.5
+     -
+
+No frame was dropped in any of them and every job matched the model. The
+cycles a byte count the engines' busy cycles (``job_idle`` low) over their
+bytes, so they include each job's start and end. On index hits the
+testbench image, whose index holds 199 entries, gives the engines 349.5
+MB/s, and the corpus image of ``make engine-rate`` 299.3 MB/s
+(:doc:`engine`). Jobs of 18 bytes run at the frame rate of the line, so the
+credits never slow the hosts on them, and the floor of finding 16 for
+minimum-size jobs does not occur on this design.
+
+In ``reload_trickle`` (long) the trickled job ended with status 0x05
+2,014 µs after the reload write against a ``DRAIN_TIMEOUT`` of 2,000 µs,
+after 24 of its 200 frames and 34,032 consumed bytes, and matched the old
+image up to its cut. Of the jobs that ended, 27 were bound before the
+reload, 2,012 during it with the dictionary off and 26 after it with the
+new image. The short versions of ``update_in_service`` (8a919e1) and
+``reload_trickle`` (4e2f295) pass in 36 and 46 s after the boot.
+
+The long ``update_in_service`` has not been run to its end. Through the
+window at 10 MHz an erase of the three 64 KB blocks took 858 µs and each
+page about 0.6 ms, so the erase, the 575 pages and their read-back come
+to about 0.6 s of card time, which is about 4.5 hours of simulation with
+four ports at line rate on this machine. The run at 4e2f295 was stopped
+after the first 64 pages (38.3 ms simulated in about 17 minutes) with no
+failed check.
+
+The checks were seen to fail. ``floor_minimum_jobs``, when it still
+required a wait on credit, failed with ``port 0 waited on credit 0.0% of
+the window``. The short ``update_in_service`` failed with ``STATUS bit 2
+was never seen set and then clear`` while its drain was shorter than the
+poll interval, before the 64 KB job was added. ``rate_json`` and
+``rate_mix_large`` failed their window rule while it still counted jobs
+per engine over the responses over 100 KB. The short ``update_in_service``
+at aa8262a, booted with ``--boot golden-header`` so that the golden image
+(variant 1) runs where the test expects the update image, failed with 72
+checks, the first on a job bound before the reload whose commands match
+image 1. That failure comes from the job check, which names the image; no
+run has shown the bind rule failing on its own.
 
 Resets
 ------
@@ -1220,6 +1394,18 @@ domain is evaluated on every cycle of the 47 ms load.
    * - ``rxc_lost_full_load`` (long)
      - not measured
      - 2 to 14 minutes after the boot (14 when a job never ends and the test waits 30 ms for it)
+   * - ``rate_`` and ``floor_`` tests (long)
+     - not measured
+     - 2 to 7 minutes after the boot
+   * - ``reload_trickle`` (long)
+     - not measured
+     - 26 minutes after the boot (51 ms simulated, a 47 ms load among it)
+   * - ``update_in_service`` (long)
+     - not measured
+     - about 4.5 hours after the boot by estimate, not run to its end
+   * - ``update_in_service``, ``reload_trickle`` (short)
+     - not measured
+     - 36 and 46 seconds after the boot
 
 A single test therefore takes about 7 minutes on the eight-engine build
 when it needs the dictionary and a few seconds otherwise. ``--boot

@@ -6,9 +6,9 @@ TB_DIR := $(BUILD)/tb$(if $(filter-out 2,$(TB_LAZY_DEPTH)),-lazy$(TB_LAZY_DEPTH)
 $(if $(filter 1 2,$(TB_LAZY_DEPTH)),,$(error TB_LAZY_DEPTH must be 1 or 2))
 
 TB_SOURCES := $(sort $(wildcard sim/tb/*.cpp))
-TB_HEADERS := $(sort $(wildcard sim/tb/*.hpp))
-TB_HARNESS := $(filter-out sim/tb/selftest.cpp,$(TB_SOURCES))
-TB_MODELS := $(filter-out sim/tb/main.cpp sim/tb/tests.cpp sim/tb/tests_flash.cpp sim/tb/bench.cpp sim/tb/selftest.cpp,$(TB_SOURCES))
+TB_HEADERS := $(sort $(wildcard sim/tb/*.hpp)) tests/cases/index_hits.hpp
+TB_HARNESS := $(filter-out sim/tb/selftest.cpp,$(TB_SOURCES)) tests/cases/index_hits.cpp
+TB_MODELS := $(filter-out sim/tb/main.cpp sim/tb/tests.cpp sim/tb/tests_%.cpp sim/tb/bench.cpp sim/tb/selftest.cpp,$(TB_SOURCES))
 TB_RTL_PACKAGES := $(sort $(shell find rtl -name '*_pkg.sv' 2>/dev/null))
 TB_RTL := $(TB_RTL_PACKAGES) $(filter-out $(TB_RTL_PACKAGES),$(sort $(shell find rtl -name '*.sv' 2>/dev/null)))
 TB_PRIMITIVES := $(sort $(wildcard sim/ecp5/*.v))
@@ -29,7 +29,7 @@ TB_ENGINES_STAMP := $(TB_DIR)/engines-$(or $(TB_ENGINES),default).stamp
 TB_VERILATOR_FLAGS := --cc --exe --build --timing --timescale 1ps/1ps --top-module tb_top +define+TB_RESET_SKEW \
 	$(if $(TB_ENGINES),+define+TB_ENGINES=$(TB_ENGINES)) -GLAZY_DEPTH=$(TB_LAZY_DEPTH) -GFLASH_BUSY_LIMIT=$(TB_FLASH_BUSY_LIMIT) \
 	-Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -j $(TB_BUILD_JOBS) -O3 --x-assign fast --x-initial fast \
-	-CFLAGS "-std=c++17 -O2 -I$(CURDIR)/model -I$(CURDIR)/sim/tb -DTB_LAZY_DEPTH=$(TB_LAZY_DEPTH) -DTB_FLASH_BUSY_LIMIT=$(TB_FLASH_BUSY_LIMIT)" \
+	-CFLAGS "-std=c++17 -O2 -I$(CURDIR)/model -I$(CURDIR)/sim/tb -I$(CURDIR)/tests/cases -DTB_LAZY_DEPTH=$(TB_LAZY_DEPTH) -DTB_FLASH_BUSY_LIMIT=$(TB_FLASH_BUSY_LIMIT)" \
 	-LDFLAGS "$(abspath $(TB_MODEL_LIB))"
 
 .PHONY: tb-build tb-build-trace tb-selftest tb-short tb-long tb-coverage tb-list tb-check-inputs
@@ -78,18 +78,20 @@ tb-build: $(TB_DIR)/tb_selftest $(TB_DIR)/tb_sim
 tb-list: $(TB_DIR)/tb_sim
 	$(TB_DIR)/tb_sim --list
 
-# The listed misses run too, and must still fail. The two short tests that load a dictionary after
-# the boot (a power cut and an engine reset in a load) take 47 to 60 ms of simulated time each, more
+# The listed misses of the set run too, and must still fail. The two short tests that load a dictionary
+# after the boot (a power cut and an engine reset in a load) take 47 to 60 ms of simulated time each, more
 # than the default limit of 900 s on a busy machine.
 tb-short: tb-selftest $(TB_DIR)/tb_sim
+	$(TB_DIR)/tb_sim --list > $(TB_DIR)/list.txt
 	$(TB_DIR)/tb_sim --jobs $(TB_JOBS) --timeout 2400 --logs $(TB_DIR)/logs short > $(TB_DIR)/short.txt 2>&1; \
 	  status=$$?; cat $(TB_DIR)/short.txt; echo "tb_sim exit status $$status"
-	python3 sim/tb/check_run.py $(TB_DIR)/short.txt sim/tb/known_misses.txt
+	python3 sim/tb/check_run.py $(TB_DIR)/short.txt sim/tb/known_misses.txt $(TB_DIR)/list.txt short
 
 # the line-rate tests draw their jobs from the generated corpus
 tb-long: $(TB_DIR)/tb_sim corpus-gen
 	$(TB_DIR)/tb_sim --long --jobs $(TB_JOBS) --timeout 7200 --logs $(TB_DIR)/logs-long --corpus $(BUILD)/corpus all \
-	  > $(TB_DIR)/long.txt 2>&1; status=$$?; cat $(TB_DIR)/long.txt; exit $$status
+	  > $(TB_DIR)/long.txt 2>&1; status=$$?; cat $(TB_DIR)/long.txt; echo "tb_sim exit status $$status"
+	python3 sim/tb/check_run.py $(TB_DIR)/long.txt sim/tb/known_misses.txt
 
 tb-coverage: $(TB_DIR)/tb_sim_cov
 	rm -rf $(TB_DIR)/coverage && mkdir -p $(TB_DIR)/coverage
