@@ -401,6 +401,12 @@ write of ``FLASH_CMD`` while busy only sets the result to 5, and writes of
 ``FLASH_ADDR`` and ``FLASH_DATA`` while busy are ignored, so the address
 and the buffer stay as the running command found them.
 
+The board reset sets ``FLASH_ADDR`` to 0xFFFFFF and the result to 7 (no go
+since the card reset). The reset address lies in the jump table, so a
+program or erase go that is repeated after a card reset without a new
+``FLASH_ADDR`` write is refused with 2. A ``FLASH_CMD`` write with bit 31
+clear leaves the result as it is.
+
 A command runs in four states. The window owns the pins from the go to the
 end of the tail, and ``busy`` (``FLASH_STATUS`` bit 0, ``FLASH_CMD`` bit 31)
 is high for all of it.
@@ -1126,8 +1132,8 @@ of the select stops in ``spi_in_reset``.
    * - ``loader_engine_reset``
      - an engine reset in mid-load and the restart from the update image
    * - ``window_registers``
-     - reset values of the window and identity registers (``BUILD``
-       0x00000128, ``BITSTREAM`` 0x4D425301, ``DICT_VERSION`` and
+     - reset values of the window and identity registers (``FLASH_ADDR``
+       0xFFFFFF, ``FLASH_STATUS`` 0x00000070, ``BUILD`` 0x00000128, ``BITSTREAM`` 0x4D425301, ``DICT_VERSION`` and
        ``DICT_CRC`` 0 with the dictionary off), writes to the read-only
        ones, stored fields, the data pointer through writes, reads, a
        ``FLASH_CMD`` write, a cut read and a wrap, 256 buffer bytes read
@@ -1163,7 +1169,13 @@ of the select stops in ``spi_in_reset``.
      - a board reset in mid-PAGE PROGRAM raising CS_N at once with nothing
        programmed, and board resets while a block erase and a page program
        run in the flash, after which the load polls at least twice and
-       reads only once the write in progress bit has cleared
+       reads only once the write in progress bit has cleared; ``FLASH_ADDR``
+       0xFFFFFF and result 7 after each reset
+   * - ``window_reset_address``
+     - a PAGE PROGRAM go and a BLOCK ERASE go after a board reset with no
+       ``FLASH_ADDR`` write since, each refused with 2 after an accepted
+       WRITE ENABLE, with nothing on the pins but the WRITE ENABLE and the
+       page programmed before the reset unchanged
    * - ``window_race``
      - 150 engine reset releases at steps of 10 ns across the completion of
        a go: the go accepted and its READ STATUS whole before the load, or

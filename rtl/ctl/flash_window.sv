@@ -43,6 +43,7 @@ module flash_window (
   localparam logic [2:0] RESULT_LOADING = 3'd3;
   localparam logic [2:0] RESULT_COUNT = 3'd4;
   localparam logic [2:0] RESULT_BUSY = 3'd5;
+  localparam logic [2:0] RESULT_NONE = 3'd7;
 
   localparam logic [1:0] OWNER_IDLE = 2'd0;
   localparam logic [1:0] OWNER_LOADER = 2'd1;
@@ -140,8 +141,9 @@ module flash_window (
     if (rst) begin
       opcode <= '0;
       count <= '0;
-      address <= '0;
-      result <= RESULT_ACCEPTED;
+      // With no address since the reset, a repeated program or erase go fails the guard.
+      address <= 24'hFFFFFF;
+      result <= RESULT_NONE;
       flash_status <= '0;
       state <= IDLE;
       phase <= 1'b0;

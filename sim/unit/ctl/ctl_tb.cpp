@@ -1256,6 +1256,8 @@ constexpr uint16_t kBuild = 0x0050, kDictVersion = 0x0054, kDictCrc = 0x0058, kB
 constexpr uint32_t kGo = 1u << 31;
 constexpr uint32_t kBuildValue = 0x00000128;
 constexpr uint32_t kBitstreamValue = 0x4D425301;
+constexpr uint32_t kAddrReset = 0xFFFFFF;
+constexpr uint32_t kStatusReset = 7u << 4;
 
 uint32_t window_status() { return reg_read_ok(kFlashStatus); }
 uint32_t window_result() { return (window_status() >> 4) & 7; }
@@ -1343,8 +1345,9 @@ void test_window_registers() {
   CHECK(reg_read_ok(kBitstream) == kBitstreamValue, "BITSTREAM 0x%08x", reg_read_ok(kBitstream));
   CHECK(reg_read_ok(kBuild) == kBuildValue, "BUILD 0x%08x", reg_read_ok(kBuild));
   CHECK(reg_read_ok(kDictVersion) == 0 && reg_read_ok(kDictCrc) == 0, "DICT_VERSION or DICT_CRC with the dictionary off");
-  CHECK(reg_read_ok(kFlashCmd) == 0 && reg_read_ok(kFlashAddr) == 0, "FLASH_CMD or FLASH_ADDR reset value");
-  CHECK(window_status() == 0, "FLASH_STATUS 0x%08x with the flash idle", window_status());
+  CHECK(reg_read_ok(kFlashCmd) == 0, "FLASH_CMD reset value 0x%08x", reg_read_ok(kFlashCmd));
+  CHECK(reg_read_ok(kFlashAddr) == kAddrReset, "FLASH_ADDR reset value 0x%08x", reg_read_ok(kFlashAddr));
+  CHECK(window_status() == kStatusReset, "FLASH_STATUS 0x%08x with the flash idle", window_status());
   CHECK(reg_read_ok(0x0018) == 0x22, "LOAD_STATUS 0x%02x on a blank flash", reg_read_ok(0x0018));
 
   // read-only registers
@@ -1356,7 +1359,8 @@ void test_window_registers() {
   CHECK(reg_read_ok(kFlashAddr) == 0x00ABCDEF, "FLASH_ADDR 0x%08x", reg_read_ok(kFlashAddr));
   reg_write_ok(kFlashCmd, 0x0001FF9F);
   CHECK(reg_read_ok(kFlashCmd) == 0x0001FF9F, "FLASH_CMD fields 0x%08x", reg_read_ok(kFlashCmd));
-  CHECK(window_status() == 0 && flash.commands.empty() == false, "FLASH_STATUS after a write without go");
+  CHECK(window_status() == kStatusReset && flash.commands.empty() == false, "FLASH_STATUS 0x%08x after a write without go",
+        window_status());
 
   // data pointer: completed accesses move it, a FLASH_CMD write resets it, and it wraps after word 63
   size_t commands = flash.commands.size();
@@ -1399,7 +1403,8 @@ void test_window_registers() {
   board_reset();
   run_for(1);
   CHECK(reg_read_ok(kBitstream) == kBitstreamValue, "BITSTREAM read in the first cycle after the ctl reset");
-  CHECK(reg_read_ok(kFlashAddr) == 0 && reg_read_ok(0x001C) == 20000, "FLASH_ADDR or DRAIN_TIMEOUT after the ctl reset");
+  CHECK(reg_read_ok(kFlashAddr) == kAddrReset && reg_read_ok(0x001C) == 20000, "FLASH_ADDR or DRAIN_TIMEOUT after the ctl reset");
+  CHECK(window_status() == kStatusReset, "FLASH_STATUS 0x%08x after the ctl reset", window_status());
   CHECK(wait_dict_off_load(), "load after the ctl reset never ended");
   CHECK(buffer_dump(256) == pattern, "page buffer changed by the ctl reset");
 }
@@ -1649,7 +1654,7 @@ void test_window_reset() {
   CHECK(flash.commands.back().opcode == kOpProgram && flash.commands.back().bits % 8 != 0, "cut PAGE PROGRAM");
   CHECK(flash.memory[0x402000] == 0xFF && !flash_busy(), "a cut PAGE PROGRAM was programmed");
   CHECK(wait_dict_off_load(), "load after the reset never ended");
-  CHECK(window_status() == 0 && reg_read_ok(kFlashCmd) == 0 && reg_read_ok(kFlashAddr) == 0,
+  CHECK(window_status() == kStatusReset && reg_read_ok(kFlashCmd) == 0 && reg_read_ok(kFlashAddr) == kAddrReset,
         "window registers after the reset");
 
   // reset while the flash erases on its own: the load polls until the erase ends
@@ -1669,6 +1674,38 @@ void test_window_reset() {
           "the load read the flash before the write in progress bit cleared");
     CHECK(reg_read_ok(0x0018) == 0x22, "LOAD_STATUS 0x%02x", reg_read_ok(0x0018));
   }
+}
+
+// A program or erase go repeated after a board reset, with no FLASH_ADDR write since, meets the
+// guard at 0xFFFFFF and never reaches the flash.
+void test_window_reset_address() {
+  start(true);
+  CHECK(wait_dict_off_load(), "load of the blank flash never ended");
+
+  std::vector<uint8_t> page(16, 0x5A);
+  buffer_fill(page);
+  CHECK(window_go(kOpEnable, 0, 0) == 0, "WRITE ENABLE refused");
+  CHECK(window_go(kOpProgram, 0x402000, 16) == 0, "PAGE PROGRAM refused");
+  CHECK(window_wait_flash() >= 1, "PAGE PROGRAM left the flash idle");
+  CHECK(flash.memory[0x402000] == 0x5A, "PAGE PROGRAM not programmed");
+
+  for (uint8_t op : {kOpProgram, kOpBlock}) {
+    board_reset();
+    CHECK(wait_dict_off_load(), "load after the reset never ended");
+    CHECK(window_result() == 7, "go result %u after the reset", window_result());
+    size_t commands = flash.commands.size();
+    reg_write_ok(kFlashCmd, kOpEnable | kGo);
+    window_wait_idle();
+    CHECK(window_result() == 0, "WRITE ENABLE refused after the reset");
+    reg_write_ok(kFlashCmd, kGo | (16u << 8) | op);
+    uint32_t result = window_result();
+    CHECK(result == 2, "opcode 0x%02x without a FLASH_ADDR write gave result %u", op, result);
+    CHECK(!(window_status() & 1) && top->flash_cs_n, "window busy after a refused command");
+    CHECK(flash.commands.size() == commands + 1 && flash.commands.back().opcode == kOpEnable,
+          "opcode 0x%02x without a FLASH_ADDR write reached the flash", op);
+    CHECK(reg_read_ok(kFlashAddr) == kAddrReset, "FLASH_ADDR 0x%08x", reg_read_ok(kFlashAddr));
+  }
+  CHECK(flash.memory[0x402000] == 0x5A && flash.memory[0x400000] == 0xFF && !flash_busy(), "flash changed by a refused go");
 }
 
 // the write in progress poll times out after FLASH_BUSY_LIMIT, 200 us in ctl_tb_top
@@ -1769,6 +1806,7 @@ const Test tests[] = {
     {"window_program", test_window_program, "READ ID, erases, a wrapping page program and reads against the flash"},
     {"window_load", test_window_load, "loads requested during window commands, a go during a load"},
     {"window_reset", test_window_reset, "board reset in mid-command and while the flash programs or erases"},
+    {"window_reset_address", test_window_reset_address, "program and erase goes after a board reset without FLASH_ADDR"},
     {"window_race", test_window_race, "a go and a load's start swept across each other"},
     {"window_busy_timeout", test_window_busy_timeout, "write in progress poll time-out, LOAD_STATUS code 5"},
     {"counter_values", test_counter_values, "exact value of every counter, and counting through carries"},

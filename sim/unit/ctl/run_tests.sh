@@ -63,6 +63,7 @@ window_guard $plain --test window_guard
 window_program $plain --test window_program
 window_load $plain --test window_load --flash $images/flash_good.bin
 window_reset $plain --test window_reset
+window_reset_address $plain --test window_reset_address
 window_race $plain --test window_race
 window_busy_timeout $plain --test window_busy_timeout --flash $images/flash_good.bin
 random_window_registers $random --test window_registers +verilator+seed+31
