@@ -27,8 +27,8 @@ FLOW_NO_PATHS := osc_clk,tx_clk_90
 
 # read_slang needs every primitive with its parameters, and Yosys keeps DP16KD apart from the others;
 # the I/O registers are only maps onto TRELLIS_FF in cells_ff.vh, so they are declared as black boxes
-# here and synth_ecp5 maps them with syn_useioff set
-$(FLOW_CELLS): $(FLOW_YOSYS)/ecp5/cells_bb.v $(FLOW_YOSYS)/ecp5/cells_sim.v $(FLOW_YOSYS)/ecp5/cells_ff.vh
+# here and synth_ecp5 maps them with syn_useioff set; the file is remade whenever this recipe changes
+$(FLOW_CELLS): $(FLOW_YOSYS)/ecp5/cells_bb.v $(FLOW_YOSYS)/ecp5/cells_sim.v $(FLOW_YOSYS)/ecp5/cells_ff.vh mk/flow.mk
 	@mkdir -p $(FLOW_DIR)
 	cp $(FLOW_YOSYS)/ecp5/cells_bb.v $@.tmp
 	echo '(* blackbox *)' >> $@.tmp
