@@ -245,6 +245,7 @@ int main(int argc, char** argv) {
 
     std::string boot_log = options.logs + "/boot-" + boot_name(group.first) + ".log";
     if (!freopen(boot_log.c_str(), "w", stderr)) _exit(250);
+    setvbuf(stderr, nullptr, _IOLBF, 0);
     Verilated::commandArgs(argc, argv);
     BenchOptions bench_options;
     bench_options.trace_path = options.trace;
@@ -315,6 +316,8 @@ int main(int argc, char** argv) {
         std::string log = options.logs + "/" + test->name + ".log";
         int code = 2;
         if (freopen(log.c_str(), "w", stderr)) {
+          // the alarm ends the test without a flush, so the log is written line by line
+          setvbuf(stderr, nullptr, _IOLBF, 0);
           alarm(unsigned(options.timeout));
           if (booted) {
             code = run_test(bench, *test, options, booted_in);
