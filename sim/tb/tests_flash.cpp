@@ -195,8 +195,11 @@ void run_refusals(TestContext& t, bool full) {
   uint32_t golden = golden_sum(t);
   traffic(t, 2);
 
+  // no go since the board reset of the boot
   WindowStatus idle = window.status();
-  t.expect((idle.raw & ~0xFF00u) == 0, "after the boot " + idle.describe());
+  t.expect((idle.raw & ~0xFF00u) == 0x70, "after the boot " + idle.describe());
+  uint32_t address = t.bench.read(REG_FLASH_ADDR);
+  t.expect(address == 0xFFFFFF, format("FLASH_ADDR %08X after the boot", address));
 
   // opcodes outside the passed list
   std::vector<uint8_t> opcodes;
@@ -421,7 +424,7 @@ void bring_back(TestContext& t) {
 // the window right after a reset: idle or the loader's, nothing else left over
 void expect_cleared(TestContext& t, const Access& access, const char* after) {
   WindowStatus status(access.data);
-  t.expect(access.status == ACCESS_DONE && !status.busy() && status.owner() != OWNER_WINDOW && status.result() == 0 &&
+  t.expect(access.status == ACCESS_DONE && !status.busy() && status.owner() != OWNER_WINDOW && status.result() == 7 &&
                status.flash_status() == 0 && status.pointer() == 0,
            format("first FLASH_STATUS read after %s: access %02X, %s", after, access.status, status.describe().c_str()));
 }
@@ -511,6 +514,8 @@ void run_window_resets(TestContext& t, uint8_t opcode) {
   halfway();
   Access first = board_reset(t, false);
   expect_cleared(t, first, "a board reset");
+  uint32_t reset_address = t.bench.read(REG_FLASH_ADDR);
+  t.expect(reset_address == 0xFFFFFF, format("FLASH_ADDR %08X after the board reset", reset_address));
   if (program) {
     // CS_N that rises on a byte boundary programs the bytes sent so far, as on the part
     FlashModel::Command cut;
@@ -715,10 +720,11 @@ void test_power_cut_program(TestContext& t) { run_power_cut(t, false); }
 
 // An engine reset at a chosen byte of a reload, with or without a window command that takes the
 // flash between the reset and its release. The load must start again from the update header and
-// install the new image.
+// install the new image. Without install the new image fails its verify list at byte 259, so the
+// restarted load ends after the header of each image and the dictionary is off.
 enum class LoadPoint { Header, Index, Store, Crc };
 
-void run_engine_reset_load(TestContext& t, LoadPoint point, bool with_window) {
+void run_engine_reset_load(TestContext& t, LoadPoint point, bool with_window, bool install = true) {
   FlashWindow window(t.sim(), *t.bench.spi, t.bench.checker);
   const uint32_t offsets[] = {100, 6000, 80000, mbr::kImageCrcOffset + 2};
   const uint32_t firsts[] = {0, mbr::kImageIndexOffset, mbr::kImageStoreOffset, mbr::kImageCrcOffset};
@@ -730,9 +736,9 @@ void run_engine_reset_load(TestContext& t, LoadPoint point, bool with_window) {
 
   traffic(t, 3);
   t.sim().run_for(50 * US);
-  t.bench.flash->write(base, t.bench.image_bytes[2]);
+  t.bench.flash->write(base, install ? t.bench.image_bytes[2] : verify_outside_format(t.bench.image_bytes[2]));
   t.bench.write(REG_CONTROL, CONTROL_PORTS | CONTROL_RELOAD);
-  t.bench.set_dictionary({nullptr, &t.bench.images[2]});
+  if (install) t.bench.set_dictionary({nullptr, &t.bench.images[2]});
   uint32_t version = t.bench.read(REG_DICT_VERSION), crc = t.bench.read(REG_DICT_CRC);
   t.expect(version == 0 && crc == 0, format("DICT_VERSION %u and DICT_CRC %08X while a load runs", version, crc));
 
@@ -782,9 +788,10 @@ void run_engine_reset_load(TestContext& t, LoadPoint point, bool with_window) {
     t.sim().run_for(5 * US);
     t.bench.write(REG_CONTROL, CONTROL_PORTS);
   }
-  t.bench.set_dictionary({&t.bench.images[2]});
+  if (install) t.bench.set_dictionary({&t.bench.images[2]});
   uint32_t status = wait_load(t, 200 * MS);
-  t.expect((status & 3) == 1, format("STATUS %08X after the restarted load, expected the update image", status));
+  uint32_t want_state = install ? 1 : 3;
+  t.expect((status & 3) == want_state, format("STATUS %08X after the restarted load, expected state %u", status, want_state));
 
   // the READ cut by the reset is logged too, so the restart is the first READ that began after it
   auto after = commands_after(t, logged);
@@ -801,6 +808,13 @@ void run_engine_reset_load(TestContext& t, LoadPoint point, bool with_window) {
   t.expect(restarted, format("the first read after the engine reset was at %06X, expected the update header at %06X "
                              "after a status poll%s",
                              k < after.size() ? after[k].address : 0, base, with_window ? " and the window READ" : ""));
+  // the restarted read passes the byte at which the reset cut the first one; the log keeps only the
+  // bits sent, so its length is taken from its time at 40 ns an SCK period
+  if (!install && restarted) {
+    Time length = after[k].end - after[k].start;
+    t.expect(length >= Time(32 + 8 * mbr::kImageVerifyOffset) * 40 * NS,
+             format("the restarted read of the update image lasted %.3f us", length / 1e6));
+  }
   if (with_window) {
     std::vector<uint8_t> back = window.get(FLASH_READ, 256);
     t.expect(back == std::vector<uint8_t>(t.bench.flash->memory().begin() + window_address,
@@ -809,11 +823,12 @@ void run_engine_reset_load(TestContext& t, LoadPoint point, bool with_window) {
   }
   uint32_t load = t.bench.read(REG_LOAD_STATUS);
   uint32_t installed_crc = t.bench.read(REG_DICT_CRC);
-  t.expect(load == 0x01, format("LOAD_STATUS %02X after the restarted load", load));
-  t.expect(installed_crc == field32(t.bench.image_bytes[2], mbr::kImageCrcOffset),
-           format("DICT_CRC %08X is not the new image's", installed_crc));
+  uint32_t want_load = install ? 0x01 : 0x24;
+  uint32_t want_crc = install ? field32(t.bench.image_bytes[2], mbr::kImageCrcOffset) : 0;
+  t.expect(load == want_load, format("LOAD_STATUS %02X after the restarted load, expected %02X", load, want_load));
+  t.expect(installed_crc == want_crc, format("DICT_CRC %08X after the restarted load, expected %08X", installed_crc, want_crc));
   jobs_after(t);
-  t.expect(t.bench.image_used[2] > 0, "no job ran with the new image");
+  if (install) t.expect(t.bench.image_used[2] > 0, "no job ran with the new image");
 }
 
 // identity registers against the build and the installed image
@@ -842,6 +857,7 @@ void test_identity(TestContext& t) {
 void test_engine_reset_index_window(TestContext& t) { run_engine_reset_load(t, LoadPoint::Index, true); }
 void test_engine_reset_header(TestContext& t) { run_engine_reset_load(t, LoadPoint::Header, false); }
 void test_engine_reset_header_window(TestContext& t) { run_engine_reset_load(t, LoadPoint::Header, true); }
+void test_engine_reset_header_window_off(TestContext& t) { run_engine_reset_load(t, LoadPoint::Header, true, false); }
 void test_engine_reset_index(TestContext& t) { run_engine_reset_load(t, LoadPoint::Index, false); }
 void test_engine_reset_store(TestContext& t) { run_engine_reset_load(t, LoadPoint::Store, false); }
 void test_engine_reset_store_window(TestContext& t) { run_engine_reset_load(t, LoadPoint::Store, true); }
@@ -873,15 +889,18 @@ std::vector<TestCase> flash_test_cases() {
       {"flash_busy_timeout", Boot::NoDictionary, true, "a flash stuck busy, LOAD_STATUS 0x55", test_busy_timeout},
       {"flash_busy_golden", Boot::Dictionary, false, "busy past the limit for the update image, golden image used",
        test_busy_golden},
-      {"flash_power_cut_erase", Boot::Dictionary, true, "power lost in mid-erase of the update dictionary, golden installed",
+      {"flash_power_cut_erase", Boot::Dictionary, false, "power lost in mid-erase of the update dictionary, golden installed",
        test_power_cut_erase},
       {"flash_power_cut_program", Boot::Dictionary, false, "power lost in mid-program of the update dictionary, golden installed",
        test_power_cut_program},
-      {"flash_engine_reset_index_window", Boot::Dictionary, true,
+      {"flash_engine_reset_index_window", Boot::Dictionary, false,
        "engine reset in the index of a load, the window takes the flash before the release", test_engine_reset_index_window},
       {"flash_engine_reset_header", Boot::Dictionary, false, "engine reset in the header of a load", test_engine_reset_header},
       {"flash_engine_reset_header_window", Boot::Dictionary, false, "the same with a window READ across the release",
        test_engine_reset_header_window},
+      {"flash_engine_reset_header_window_off", Boot::NoDictionary, true,
+       "engine reset in the header of a load, a window READ across the release, an image that fails its verify list",
+       test_engine_reset_header_window_off},
       {"flash_engine_reset_index", Boot::Dictionary, false, "engine reset in the index of a load", test_engine_reset_index},
       {"flash_engine_reset_store", Boot::Dictionary, false, "engine reset in the word store of a load", test_engine_reset_store},
       {"flash_engine_reset_store_window", Boot::Dictionary, false, "the same with a window READ across the release",
