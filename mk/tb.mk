@@ -1,7 +1,8 @@
 # The engines' lazy depth, for the card and the model alike. The shipped depth 2 keeps the folder of the
 # release, and depth 1 builds in a folder of its own.
 TB_LAZY_DEPTH ?= 2
-TB_DIR := $(BUILD)/tb$(if $(filter-out 2,$(TB_LAZY_DEPTH)),-lazy$(TB_LAZY_DEPTH))
+TB_ENGINES ?=
+TB_DIR := $(BUILD)/tb$(if $(filter-out 2,$(TB_LAZY_DEPTH)),-lazy$(TB_LAZY_DEPTH))$(if $(TB_ENGINES),-engines$(TB_ENGINES))
 
 $(if $(filter 1 2,$(TB_LAZY_DEPTH)),,$(error TB_LAZY_DEPTH must be 1 or 2))
 
@@ -22,17 +23,17 @@ TB_BUILD_JOBS ?= 8
 # operation, a block erase, takes 200 us.
 TB_FLASH_BUSY_LIMIT := 25000
 
-TB_ENGINES ?=
 # the engine count is a define of tb_top, so a change of it must rebuild the simulators
 TB_ENGINES_STAMP := $(TB_DIR)/engines-$(or $(TB_ENGINES),default).stamp
 # TB_RESET_SKEW turns on the release-delay hook of reset_sync, which only this build has
 TB_VERILATOR_FLAGS := --cc --exe --build --timing --timescale 1ps/1ps --top-module tb_top +define+TB_RESET_SKEW \
 	$(if $(TB_ENGINES),+define+TB_ENGINES=$(TB_ENGINES)) -GLAZY_DEPTH=$(TB_LAZY_DEPTH) -GFLASH_BUSY_LIMIT=$(TB_FLASH_BUSY_LIMIT) \
 	-Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -j $(TB_BUILD_JOBS) -O3 --x-assign fast --x-initial fast \
-	-CFLAGS "-std=c++17 -O2 -I$(CURDIR)/model -I$(CURDIR)/sim/tb -DTB_LAZY_DEPTH=$(TB_LAZY_DEPTH) -DTB_FLASH_BUSY_LIMIT=$(TB_FLASH_BUSY_LIMIT)" \
+	-CFLAGS "-std=c++17 -O2 -I$(CURDIR)/model -I$(CURDIR)/sim/tb -DTB_LAZY_DEPTH=$(TB_LAZY_DEPTH) -DTB_FLASH_BUSY_LIMIT=$(TB_FLASH_BUSY_LIMIT) \
+	$(if $(TB_ENGINES),-DTB_ENGINES=$(TB_ENGINES))" \
 	-LDFLAGS "$(abspath $(TB_MODEL_LIB))"
 
-.PHONY: tb-build tb-build-trace tb-selftest tb-short tb-long tb-coverage tb-list tb-check-inputs
+.PHONY: tb-build tb-build-trace tb-selftest tb-short tb-fewer tb-fewer-run tb-long tb-coverage tb-list tb-check-inputs
 
 $(TB_ENGINES_STAMP):
 	@mkdir -p $(dir $@)
@@ -78,13 +79,25 @@ tb-build: $(TB_DIR)/tb_selftest $(TB_DIR)/tb_sim
 tb-list: $(TB_DIR)/tb_sim
 	$(TB_DIR)/tb_sim --list
 
-# The listed misses run too, and must still fail. The two short tests that load a dictionary after
-# the boot (a power cut and an engine reset in a load) take 47 to 60 ms of simulated time each, more
-# than the default limit of 900 s on a busy machine.
+# the listed misses run too, and must still fail
 tb-short: tb-selftest $(TB_DIR)/tb_sim
-	$(TB_DIR)/tb_sim --jobs $(TB_JOBS) --timeout 2400 --logs $(TB_DIR)/logs short > $(TB_DIR)/short.txt 2>&1; \
+	$(TB_DIR)/tb_sim --jobs $(TB_JOBS) --timeout 900 --logs $(TB_DIR)/logs short > $(TB_DIR)/short.txt 2>&1; \
 	  status=$$?; cat $(TB_DIR)/short.txt; echo "tb_sim exit status $$status"
 	python3 sim/tb/check_run.py $(TB_DIR)/short.txt sim/tb/known_misses.txt
+
+# The credit tests hold a lane's next job off every engine, which takes fewer engines than lanes, so
+# they run on a four-engine build in a folder of its own.
+TB_FEWER_ENGINES := 4
+
+# the model library is made here first, so that the two makes never build it at once
+tb-fewer: $(TB_MODEL_LIB)
+	$(MAKE) --no-print-directory tb-fewer-run TB_ENGINES=$(TB_FEWER_ENGINES)
+
+tb-fewer-run: $(TB_DIR)/tb_sim
+	$(if $(filter 1 2 3 4 5 6 7,$(TB_ENGINES)),,$(error tb-fewer-run needs TB_ENGINES below 8))
+	$(TB_DIR)/tb_sim --jobs $(TB_JOBS) --timeout 900 --logs $(TB_DIR)/logs fewer > $(TB_DIR)/fewer.txt 2>&1; \
+	  status=$$?; cat $(TB_DIR)/fewer.txt; echo "tb_sim exit status $$status"
+	python3 sim/tb/check_run.py $(TB_DIR)/fewer.txt sim/tb/known_misses.txt
 
 # the line-rate tests draw their jobs from the generated corpus
 tb-long: $(TB_DIR)/tb_sim corpus-gen

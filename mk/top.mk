@@ -8,7 +8,7 @@ TOP_SIM   := $(wildcard sim/ecp5/*.v)
 test: ci
 
 # the top-level testbench and the synthesis take longest, so they are started first
-ci: tb-short flow-synth lint model-test corpus-ci flow-test ctl-test port-test engine-test engine-fanout \
+ci: tb-short tb-fewer flow-synth lint model-test corpus-ci flow-test ctl-test port-test engine-test engine-fanout \
     dict-test dispatch-test flow-boundaries flow-pack-check mutants release-table-test
 	@echo "ci: every check passed"
 

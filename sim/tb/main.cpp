@@ -19,7 +19,8 @@ namespace {
 
 const char* kUsage =
     "usage: tb_sim [options] TEST... | --list\n"
-    "TEST is a test name, \"short\" (the CI set), \"long\" or \"all\".\n"
+    "TEST is a test name, \"short\" (the CI set), \"long\", \"all\" or \"fewer\" (the tests that\n"
+    "need fewer engines than lanes; the other sets take them only on such a build).\n"
     "  --list          print every test with its boot and set\n"
     "  --long          full-length jobs and runs\n"
     "  --seed N        seed for every selected test (default: from the test name)\n"
@@ -156,8 +157,8 @@ int main(int argc, char** argv) {
   const auto& cases = test_cases();
   if (list) {
     for (auto& test : cases)
-      printf("%-26s %-15s %-5s %s\n", test.name.c_str(), boot_name(test.boot), test.in_short ? "short" : "long",
-             test.summary.c_str());
+      printf("%-26s %-15s %-6s %s\n", test.name.c_str(), boot_name(test.boot),
+             test.fewer_engines ? "fewer" : test.in_short ? "short" : "long", test.summary.c_str());
     return 0;
   }
   if (names.empty()) {
@@ -169,7 +170,9 @@ int main(int argc, char** argv) {
   for (auto& name : names) {
     bool found = false;
     for (auto& test : cases) {
-      if (name == test.name || name == "all" || (name == "short" && test.in_short) || (name == "long" && !test.in_short)) {
+      bool in_sets = !test.fewer_engines || kBuildEngines < kLanes;
+      bool in_set = name == "all" || (name == "short" && test.in_short) || (name == "long" && !test.in_short);
+      if (name == test.name || (in_set && in_sets) || (name == "fewer" && test.fewer_engines)) {
         if (std::find(selected.begin(), selected.end(), &test) == selected.end()) selected.push_back(&test);
         found = true;
       }

@@ -606,9 +606,9 @@ void run_credit_edge(TestContext& t, bool after_clock_loss) {
   Job* align = host.submit(web_text(t, pad), false, 0);
   t.sim().run_until([&] { return align->ended; }, 500 * US);
 
-  // A job that waits for its second frame holds an engine, one on each other lane, so the next job of
-  // lane 0 waits for an engine. A reload no longer stops binding, and the seven other lanes cannot hold
-  // eight engines, so on the eight-engine build lane 0 is read on and never fills.
+  // A job that waits for its second frame holds an engine on each other lane, as many as there are
+  // engines, so the next job of lane 0 waits for one. Seven lanes cannot hold eight engines, so on the
+  // eight-engine build lane 0 is read on and never fills, and the test runs on a build with fewer.
   t.bench.write(REG_JOB_TIMEOUT, 0);
   std::vector<Job*> holders;
   for (int n = 0; n < 4; n++)
@@ -1419,11 +1419,12 @@ const std::vector<TestCase>& test_cases() {
       {"rxc_lost", Boot::Dictionary, true, "receive clock lost in mid-job and back", test_rxc_lost},
       {"tb_engine_reset_rxc_stopped", Boot::NoDictionary, true, "engine reset while one receive clock is stopped",
        test_engine_reset_rxc_stopped},
-      {"credit_edge", Boot::NoDictionary, true, "frame ending at the credit limit, consumed offset 2 mod 4", test_credit_edge},
+      {"credit_edge", Boot::NoDictionary, true, "frame ending at the credit limit, consumed offset 2 mod 4", test_credit_edge,
+       "", true},
       {"tb_gap_single_frame_job", Boot::Dictionary, true, "lost single-frame jobs, first of three and middle of three",
        test_gap_single_frame_job},
       {"tb_credit_word_rounding", Boot::NoDictionary, true, "frame at the credit limit after a clock loss at offset 2 mod 4",
-       test_credit_word_rounding},
+       test_credit_word_rounding, "", true},
       {"tb_gap_report_before_end", Boot::Dictionary, true, "end command with status gap after the gap report",
        test_gap_report_before_end},
       {"tb_rxc_loss_unsent_jobs", Boot::Dictionary, true, "jobs sent while RXC is stopped fail at the new generation",

@@ -2,7 +2,15 @@
 
 #include "bench.hpp"
 
+// the card's engine count, which the make file passes when it builds another than eight
+#ifndef TB_ENGINES
+#define TB_ENGINES 8
+#endif
+
 namespace tb {
+
+constexpr int kBuildEngines = TB_ENGINES;
+constexpr int kLanes = 8;
 
 struct TestContext {
   Bench& bench;
@@ -30,6 +38,9 @@ struct TestCase {
   // reset synchronizers held back a cycle: a unit of skew_units() late, "-" and a unit for that
   // unit early and every other late, or "random"
   std::string skew = "";
+  // the test needs a lane that waits for an engine, which only a build with fewer engines than lanes
+  // can set up; the sets take it only on such a build
+  bool fewer_engines = false;
 };
 
 const std::vector<TestCase>& test_cases();
