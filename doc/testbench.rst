@@ -407,7 +407,7 @@ runs, a host that acts on each report after the 80 µs turnaround budget.
        jobs before the clock returns, and port 3 resumes after it.
      - Resets, finding 15, protocol model
    * - ``credit_edge``
-     - short
+     - fewer
      - A job leaves the consumed offset of lane 0 on port 0 2 past a
        multiple of 4, and a second job brings it to a multiple of 4. With
        ``JOB_TIMEOUT`` at 0, one job on each other lane waits for its
@@ -418,13 +418,12 @@ runs, a host that acts on each report after the 80 µs turnaround budget.
        past a multiple of 4. ``LANE_STATE`` must show a
        consumed offset that is not a multiple of 4 and a limit equal to it
        rounded down plus 8,192, every frame is committed and
-       ``RX_DROPPED`` stays 0. A reload no longer stops binding, and the
-       seven other lanes cannot hold eight engines, so on the eight-engine
-       build the test fails on its check of the engine count and is a
-       listed miss.
+       ``RX_DROPPED`` stays 0. Seven lanes cannot hold eight engines, so
+       the test runs on the four-engine build (see Running), and on the
+       eight-engine build it fails on its check of the engine count.
      - Credits, finding 17
    * - ``tb_credit_word_rounding``
-     - short
+     - fewer
      - The ``credit_edge`` scenario after a receive clock loss, so that the
        new generation itself starts 2 entries past a multiple of 4.
      - Credits, protocol model
@@ -598,7 +597,7 @@ runs, a host that acts on each report after the 80 µs turnaround budget.
        poll times out and the golden image is installed (0x15).
      - Loader
    * - ``flash_power_cut_erase``
-     - short
+     - long
      - Power fails halfway through a BLOCK ERASE at 0x400000 issued through
        the window. The header of the update image is erased, and the boot
        installs the golden image with ``LOAD_STATUS`` 0x12 and
@@ -611,7 +610,7 @@ runs, a host that acts on each report after the 80 µs turnaround budget.
        a bad CRC (0x13) and installs the golden image.
      - Loader, flash window
    * - ``flash_engine_reset_index_window``
-     - short
+     - long
      - A reload to a new image (variant 2) meets an engine reset while the
        loader reads the index. While the reset is held the window gets the
        flash for a 256-byte READ, the reset is released during it, and the
@@ -624,6 +623,15 @@ runs, a host that acts on each report after the 80 µs turnaround budget.
      - long
      - The engine reset in the header, the index, the word store and on the
        CRC bytes of the load, with and without the window READ.
+     - Loader, finding 14
+   * - ``flash_engine_reset_header_window_off``
+     - short
+     - The ``_header_window`` case on the boot without a dictionary, with an
+       update image that fails its verify list at byte 259. The window READ
+       ends whole, the load polls READ STATUS and reads the update image
+       again from its header past byte 256, and ends with ``LOAD_STATUS``
+       0x24 and the dictionary off. The check that installs a new image
+       after the restart needs a second full load and stays in the long set.
      - Loader, finding 14
    * - ``flash_identity``, ``flash_identity_golden``, ``flash_identity_off``
      - short
@@ -820,8 +828,8 @@ with its window commands. In the same run ``credit_edge`` and
 ``tb_credit_word_rounding`` fail as listed, the first with ``8 engines: no
 lane head can wait for an engine`` and then ``limit 3BC4 for consumed
 1B06``. ``flash_power_cut_erase`` and ``flash_engine_reset_index_window``
-timed out at the former limit of 900 s a test on a machine with a load
-average of 15 to 20, which is why ``tb-short`` now allows 2,400 s. The run
+timed out at the limit of 900 s a test on a machine with a load
+average of 15 to 20. The run
 took 32 min 31 s for 66 tests (62 passed, the two listed misses and the two
 time-outs), against the 20 minutes that CI aims at. Run alone afterwards with
 ``--timeout 3000``, ``flash_power_cut_erase`` passes (47,494 µs simulated
@@ -830,6 +838,13 @@ and the boot installed the golden image with ``LOAD_STATUS`` 0x12. In
 the same run ``flash_engine_reset_index_window`` passes (49,654 µs in
 1,174 s), so the load restarted at the update header after the window's
 READ and installed the new image.
+
+Each of these two tests simulates a second 47 ms load after the boot's, so
+they are in the long set, and ``tb-short`` keeps its limit of 900 s a test.
+``flash_engine_reset_header_window_off`` takes their place in the short
+set. It has the engine reset, the window READ across its release and the
+restart from the update header, on the boot without a dictionary and with
+an image whose load ends at its verify list.
 
 The one-engine build (``make tb-build TB_ENGINES=1``) passes
 ``flash_identity``, ``flash_identity_golden``, ``flash_identity_off`` and
@@ -916,6 +931,8 @@ Running
      - builds ``build/tb/tb_sim`` and ``build/tb/tb_selftest``
    * - ``make tb-short``
      - the self-tests, then the short set, three tests at a time
+   * - ``make tb-fewer``
+     - the fewer set on a four-engine build in ``build/tb-engines4``
    * - ``make tb-long``
      - every test at full length, after ``make corpus-gen``
    * - ``make tb-coverage``
@@ -935,10 +952,23 @@ gap report and the traffic summary, is written to
 ``--trace FILE`` from the simulated time given by ``--trace-from US``.
 
 ``make tb-build TB_ENGINES=1`` builds the card with another engine count
-than the default of ``montero_top``. A stamp file in the build folder names
-the count, so changing it rebuilds the simulators. The tests read the engine
-count from the register map, and the checks that need an engine per lane
-relax on a build with fewer than eight engines. ``--corpus DIR`` points the
+than the default of ``montero_top``, in a folder of its own
+(``build/tb-engines1``). The harness is compiled with the same count. The
+tests read the engine count from the register map, and the checks that need
+an engine per lane relax on a build with fewer than eight engines.
+
+The tests of the fewer set (``credit_edge`` and
+``tb_credit_word_rounding``) need the next job of a lane to wait in its
+buffer while the host fills the lane to its credit limit. A reload never
+stops binding, and a lane holds at most one engine, so the other seven
+lanes can hold every engine only on a build with seven engines or fewer. The one other way to
+keep an engine from binding is a full transmit queue while the transmit
+domain is held in reset, and in that reset no credit report reaches the
+host, so the limit the host fills to would be stale. ``make tb-fewer``
+therefore builds the card with four engines and runs the fewer set on it
+with the short settings, and CI runs it beside ``tb-short``. ``short``,
+``long`` and ``all`` take these tests only on a build with fewer than eight
+engines, and ``--list`` shows them as ``fewer``. ``--corpus DIR`` points the
 rate tests at the generated corpus, which ``make tb-long`` passes, and
 ``--all-checks`` logs every failed check instead of the first twenty.
 

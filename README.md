@@ -45,7 +45,7 @@ The test command, run by CI (`.ci/run`):
 
 It lints the RTL with Verilator and slang, runs the model's unit tests and
 the reduced corpus check, the unit testbenches, the short top-level
-testbench, synthesizes the whole design, runs the nextpnr pack step for the
+testbench and its two credit tests on a four-engine build, synthesizes the whole design, runs the nextpnr pack step for the
 device, and runs the planted-fault table.
 
 A release run (`make release`) first checks that every tool it calls is
@@ -537,12 +537,14 @@ Release 1.1
 
 Release 1.2 flash window tests
 
-47. `credit_edge` and `tb_credit_word_rounding` fail on the eight-engine
-    build and are listed misses. They need the next job of a lane to wait
-    in its buffer while the host fills the lane to its limit. A reload
-    stopped binding until release 1.1, and now never does, so the tests
-    hold one job open on each of the other seven lanes, which holds every
-    engine only on builds with seven engines or fewer.
+47. `credit_edge` and `tb_credit_word_rounding` run only on a four-engine
+    build (`make tb-fewer`, part of CI). They need the next job of a lane
+    to wait in its buffer while the host fills the lane to its limit. A
+    reload stopped binding until release 1.1, and now never does, so the
+    tests hold one job open on each of the other seven lanes, which holds
+    every engine only on builds with seven engines or fewer. The credit
+    arithmetic at the limit is therefore not shown on the shipped
+    eight-engine build.
 48. `flash_update_slot_full` (long set) erases, programs and reads back the
     whole 4 MB update bitstream slot through the window, about 16 s of
     simulated time at 10 MHz on the board-controller SPI. At the 0.04 ms a
