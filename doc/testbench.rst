@@ -846,6 +846,16 @@ set. It has the engine reset, the window READ across its release and the
 restart from the update header, on the boot without a dictionary and with
 an image whose load ends at its verify list.
 
+At bd36905 ``make -j8 test`` on an empty ``build/`` passes in 24 min 41 s
+at a load average of 7 to 13. ``tb-short`` passes 63 of 63 with no listed
+miss in 17 min 50 s after its build, the boot with a dictionary taking
+989 s, and ``flash_engine_reset_header_window_off`` 814 µs simulated in
+19.9 s. ``tb-fewer`` builds the four-engine card in 2 min 2 s and passes
+``credit_edge`` (332 µs in 6.8 s) and ``tb_credit_word_rounding`` (377 µs
+in 7.8 s). The check of the restarted read's length in
+``flash_engine_reset_header_window_off`` has not been seen to fail on a
+faulty loader.
+
 The one-engine build (``make tb-build TB_ENGINES=1``) passes
 ``flash_identity``, ``flash_identity_golden``, ``flash_identity_off`` and
 ``flash_refusals``, and the lazy depth 1 build (``TB_LAZY_DEPTH=1``) passes
