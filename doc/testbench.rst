@@ -532,18 +532,18 @@ runs, a host that acts on each report after the 80 µs turnaround budget.
        Each port must reach the line-rate bar with no dropped frame. The
        run prints each port's rate, wire limit and bar, its jobs a second,
        each engine's figures and the engines' cycles a byte while busy.
-     - Rate by content, finding 16
+     - Rate by content, finding 56
    * - ``rate_small``
      - long
      - The same on the evaluation responses under 1 KB, whose short frames
        lower the wire limit and with it the bar.
-     - Rate by content, finding 16
+     - Rate by content, finding 56
    * - ``rate_mix_large``
      - long
      - The same on the whole evaluation mix, with each of its eight
        responses over 100 KB sent as the second and tenth job of a port.
        Every one of them must end in the run.
-     - Rate by content, finding 16
+     - Rate by content, finding 56
    * - ``floor_index_hits``
      - long
      - Every port sends jobs of 4 to 16 KB in which every position passes
@@ -577,7 +577,7 @@ runs, a host that acts on each report after the 80 µs turnaround budget.
        dictionary on the new image and a bind after the last ``STATUS``
        read that showed the load. Each kind of bind must occur, ``STATUS``
        bit 2 must be seen, no frame is dropped and ``ABORT_RELOAD`` stays.
-     - Non-stop reload, finding 13
+     - Non-stop reload, finding 53
    * - ``reload_trickle``
      - short and long
      - Port 0 trickles one long job on lane 0, a frame every 100 µs (50 µs
@@ -588,7 +588,7 @@ runs, a host that acts on each report after the 80 µs turnaround budget.
        its cut, ``ABORT_RELOAD`` counts exactly it, the long set holds ports
        1 to 3 at the bar over the reload, and the binds are checked as in
        ``update_in_service``.
-     - Non-stop reload, finding 13
+     - Non-stop reload, finding 53
    * - ``flash_refusals``
      - short
      - Fourteen opcodes outside the passed list (result 1), PAGE PROGRAM,
@@ -603,13 +603,13 @@ runs, a host that acts on each report after the 80 µs turnaround budget.
        requested during a window READ starts with a status poll after the
        READ ends. With the flash's own protection off, the golden regions
        are unchanged at the end.
-     - Flash window, finding 15
+     - Flash window, finding 55
    * - ``flash_refusals_all``
      - long
      - The same with all 249 opcodes outside the list, counts up to 511,
        and the guard at each boundary 1, 256, 4,096 and 65,536 bytes away on
        both sides.
-     - Flash window, finding 15
+     - Flash window, finding 55
    * - ``flash_update_slot``
      - short
      - Three blocks and a sector of the update bitstream slot are erased and
@@ -688,13 +688,13 @@ runs, a host that acts on each report after the 80 µs turnaround budget.
        load waits for CS_N, polls READ STATUS and starts again at the update
        header. ``DICT_VERSION`` and ``DICT_CRC`` read 0 during the load and
        the new image's fields after it, and jobs use the new image.
-     - Loader, finding 14
+     - Loader, finding 54
    * - ``flash_engine_reset_header``, ``_index``, ``_store``, ``_crc``
        and their ``_window`` variants (but ``_index_window``)
      - long
      - The engine reset in the header, the index, the word store and on the
        CRC bytes of the load, with and without the window READ.
-     - Loader, finding 14
+     - Loader, finding 54
    * - ``flash_engine_reset_header_window_off``
      - short
      - The ``_header_window`` case on the boot without a dictionary, with an
@@ -703,7 +703,7 @@ runs, a host that acts on each report after the 80 µs turnaround budget.
        again from its header past byte 256, and ends with ``LOAD_STATUS``
        0x24 and the dictionary off. The check that installs a new image
        after the restart needs a second full load and stays in the long set.
-     - Loader, finding 14
+     - Loader, finding 54
    * - ``flash_identity``, ``flash_identity_golden``, ``flash_identity_off``
      - short
      - ``BUILD`` gives the engine count of the register map, the model's
@@ -784,7 +784,7 @@ bytes, so they include each job's start and end. On index hits the
 testbench image, whose index holds 199 entries, gives the engines 349.5
 MB/s, and the corpus image of ``make engine-rate`` 299.3 MB/s
 (:doc:`engine`). Jobs of 18 bytes run at the frame rate of the line, so the
-credits never slow the hosts on them, and the floor of finding 16 for
+credits never slow the hosts on them, and the floor of design review finding 56 for
 minimum-size jobs does not occur on this design.
 
 In ``reload_trickle`` (long) the trickled job ended with status 0x05

@@ -17,6 +17,13 @@ the depth of release 1.0, stays a build setting. `montero_top` takes the engine 
 a parameter (`ENGINES`, 8 by default), and the one-engine build is a usable
 product and a test configuration.
 
+Since release 1.1 the main branch also holds the work of release 1.2: a
+flash window through which the board controller updates the flash while
+the image runs, a reload that never stops binding, identity registers,
+verify results matched by tag, and control-domain inputs registered in
+their I/O cells. Release 1.2 itself has not been made (section Release
+1.2 work).
+
 ## Layout
 
 | Folder | Contents |
@@ -86,6 +93,37 @@ Other targets:
 | `make port-header-check`, `make port-equiv-history` | the transmit MAC's header and stamp bytes, bounded over two frames; the port modules of 5d32fed against e8330d3 (`doc/port.rst`) |
 | `make engine-area` | the engine's LUT4, FF, EBR and DSP per block, hierarchy kept |
 | `make engine-fanout` | the engine's widest clock enables and resets, against their limits |
+
+## Release 1.2 work
+
+The specification of the flash window, the new flash map, the non-stop
+reload and the identity registers (`doc/specification.rst`,
+`doc/interface.rst`) came first, and design review findings 53 to 67 were
+worked from it (`doc/design_review.rst`). `make release` has not run on
+this work. The figures below come from the unit and CI runs of the commits
+named.
+
+| Item | Figure | Run |
+|---|---|---|
+| Flash window (`FLASH_CMD`, `FLASH_ADDR`, `FLASH_DATA`, `FLASH_STATUS`), seven opcodes passed, golden guard, owner select with the loader | 47 of 47 unit tests, among them every region boundary, refusals, resets and the same-cycle race; 10 top-level flash tests in the short set | `make ctl-test` and `make tb-short` at bd36905 |
+| Flash map with both update slots in the lower half and every golden region in the upper half | model, `mbr-flash`, loader, `check_flash.py` and `make release-flash` on the new map; the guard checked for all 16 M addresses | `make model-test`, `make release-identity-test` at d85a4c3 |
+| Write-in-progress poll before every image read, `LOAD_STATUS` code 5 on its time-out | unit and top-level tests with a flash held busy | `make ctl-test`, `flash_busy_timeout` in `make tb-short` at bd36905 |
+| Non-stop reload with the drain deadline (`DRAIN_TIMEOUT`, status 0x05, `ABORT_RELOAD`) | dispatcher bench 1, 2 and 8 engines; protocol models pass with every planted fault caught; long `reload_trickle`: the trickled job cut 2,014 µs after the reload (deadline 2,000 µs), ports 1 to 3 at 119.4 to 119.5 MB/s against 117.5 | `make dispatch-test` at 6667c5a, `make model` at 67246cc, `reload_trickle` at 4e2f295 |
+| Identity: `BUILD`, `DICT_VERSION`, `DICT_CRC`, `BITSTREAM` | read right at one and eight engines and lazy depth 1 and 2; golden and update copies from one routed config differ only in the identity entry | `flash_identity` tests at d51cc3a, `make release-identity-test` at d85a4c3 (small design) |
+| Verify results matched by a tag from a ring of 32 | results held 500 and 2,000 cycles match the model (release 1.1's engine hangs at 2,000); ring 23 to 29 LUT4 an engine | `make engine-test`, `make engine-ooc` at c495d29 |
+| Line rate by content, four ports at once | markup 119.3 to 119.6, scripts 119.0 to 119.8, style sheets 118.6 to 119.5, JSON 119.1 to 119.5, under 1 KB 110.8 to 111.6, mix with every response over 100 KB 119.5 to 119.7 MB/s, each above its bar | `rate_*` tests (long set) at aa8262a and 4e2f295 |
+| Floors where line rate cannot hold | index hits 77.8 to 78.5 MB/s a port with the hosts waiting on credit; minimum-size jobs hold the frame rate (item 51) | `floor_index_hits`, `floor_minimum_jobs` at aa8262a and 4e2f295 |
+| Engine bench seeds of the release | 40 at lazy depth 2 and 10 at depth 1 pass; the fault of finding 45 as before its fix caught on 18 seeds | `make release-engine-seeds`, `make release-engine-fault` at 58c92c2 |
+| Control-domain inputs in I/O registers, routed pin paths against their bounds | nine inputs and the flash MISO packed in their IOLOGIC; every routed pin path within its bound on the pin proof and a one-engine image | `make flow-io-proof` at 3d17b9e, `make flow-pack-check` at e61d224 |
+| Release tools checked at the start | stops naming rumur on a `PATH` without it | `make release-table-test` in CI |
+| Holdout dictionary gain, one more attempt | 4.03% (3.98% before) with the word list built from three template families, the holdout frozen by SHA-256; evaluation 13.19% | `make corpus-runs` at 9e247ec |
+| CI | `make -j8 test` passes in 24 min 41 s from an empty build folder | `make -j8 test` at bd36905 |
+
+Open for release 1.2: the release run itself, with `release-pnr`, skew,
+shadow, `gate-smoke` with its window commands, `tb-long`, `tb-xcheck` and
+coverage on this RTL; the two long tests that cannot end in simulation
+time (items 48 and 50); the control unit's LUT budget (item 2); and the
+listed misses of items 4 and 16.
 
 ## Release 1.1
 
@@ -161,7 +199,9 @@ items 17 and 35 to 40.
 Each figure below names the commit and the make target that produced it.
 The full-size figures come from `make release` at c4a3e51, the release
 1.1 commit (`runs/release.md`), and release 1.0 keeps its own figures in
-its section above; the others name their own commit. The run
+its section above; the others name their own commit. The RTL on the main
+branch has changed since c4a3e51 (section Release 1.2 work), so the
+full-size figures of release 1.1 do not yet describe it. The run
 records in `runs/` name the commit of each run.
 
 ### Met
@@ -188,7 +228,7 @@ records in `runs/` name the commit of each run.
 | Engine, arbiter and crossbar, loader LUT budgets | eight engines at lazy depth 2 23,656 (24,000); crossbar 1,464 (2,000) and loader 629 (800) at fd41dca | `make flow-synth` at c4a3e51 (in `make release`) and fd41dca, `runs/synth-full.md` |
 | Four ports at line rate, eight engines, full length | engines at lazy depth 2: `line_rate` 119.8, 119.7, 119.6, 119.5 MB/s (bars 117.4 to 117.7); `line_rate_random`, `unequal_load`, `rxc_lost_full_load`, `reload` and every other test of the long set pass, 119 of 119 | `make tb-long` at c4a3e51 |
 | Line rate by content, four ports at once | markup, scripts, style sheets, JSON, responses under 1 KB and the mix with every response over 100 KB each hold every port at its bar (118.6 to 119.8 MB/s, 110.8 to 111.6 under 1 KB) with no dropped frame | `rate_` tests of `tb_sim --long` at 4e2f295 and aa8262a (`doc/testbench.rst`) |
-| Reload never stops binding (design review finding 13) | ports 1 to 3 at 119.4 to 119.5 MB/s over a reload while port 0 trickles a job, which the 2 ms drain deadline ends with status 0x05; every job matches the image of its bind | `reload_trickle` of `tb_sim --long` at 4e2f295 |
+| Reload never stops binding (design review finding 53) | ports 1 to 3 at 119.4 to 119.5 MB/s over a reload while port 0 trickles a job, which the 2 ms drain deadline ends with status 0x05; every job matches the image of its bind | `reload_trickle` of `tb_sim --long` at 4e2f295 |
 | Gate-level smoke test on the flat eight-engine netlist that is placed | `smoke` passes at lazy depth 2: boot with the full test dictionary (4,095 s), register path, one job a port equal to the model; `make gate-check-test` sees it fail on the netlist with one faulty LUT | `make gate-smoke` and `make gate-check-test` at c4a3e51 |
 | Four-state run shows no unknown control output after reset | pass, 19,999 samples in the 20 µs after reset | `make tb-xcheck` at c4a3e51 |
 | Top-level testbench line coverage (90%) | 98.3% of RTL lines (3,357 of 3,414) on the short set, eight-engine build at lazy depth 2 | `make tb-coverage` at c4a3e51 |
@@ -203,7 +243,10 @@ rule defers over two positions for dictionary copies and one for window
 copies, which needs the consent of the requirements' owner (item 42). The
 whole design is over its LUT and EBR budgets in several units (item 2),
 and the board-facing figures of the hand-off are assumed (items 17 and 35
-to 40).
+to 40). Release 1.2 has not been made: place and route, the gate-level
+smoke test, the long set, coverage and the four-state run have not run on
+the release 1.2 RTL, and two long tests cannot end in simulation time
+(items 48 and 50).
 
 ## Known issues
 
@@ -249,7 +292,11 @@ Timing and resources
    4,096 entries since fd41dca (8 more), and the ports 40 against 16, which
    8 KB lanes cannot meet; the device has 7 EBR left, and the engine at
    lazy depth 2 needs no more than at depth 1. `runs/synth-full.md` has the
-   per-unit table.
+   per-unit table. The flash window takes the control unit with its
+   statistics to 3,253 LUT4 and the whole control unit, loader and
+   installer included, to 4,001 against 2,300 (`make ctl-synth` at
+   662ac1b), and its page buffer takes one more EBR (202 of 208, `make
+   flow-synth` at e61d224).
 3. The one-engine image of commit 692cd10 met every clock on seed 1, but
    its netlist had the `-cmp2softlogic` fault (item 11), and its seed 2
    placement did not route with router1 (1,939 arcs left after 286,000
@@ -262,7 +309,12 @@ Timing and resources
    lane that hands its next job to a second engine was not built. The ring
    of verify tags (c495d29) adds up to 0.002: 1.241 on the mix at both
    depths, 1.289 and 1.290 on style sheets, 1.271 and 1.272 on JSON and
-   1.357 on responses under 1 KB (`doc/engine.rst`).
+   1.357 on responses under 1 KB (`doc/engine.rst`). With the word list of
+   9e247ec as well, the merged tree gives 1.245 on the mix, 1.295 on style
+   sheets, 1.275 on JSON and 1.365 on responses under 1 KB at both depths
+   (`make engine-rate` at e1ca91f). The top level nevertheless holds line
+   rate on every kind alone (`rate_*` tests, section Release 1.2 work),
+   because eight engines at 90 MHz need at most about 1.5 cycles per byte.
 5. `make engine-ooc` checks the engine in LUT4 with the hierarchy kept,
    the measure of the per-unit synthesis table, and passes at c4a3e51:
    2,955 LUT4 against 3,000 at lazy depth 1 and 2,964 at depth 2, 1.003
@@ -355,12 +407,17 @@ Verification
     offsets and generations do not wrap, crossings are atomic). The
     job-table model has no lanes, ports or lane events (design review
     finding 31).
-16. The dictionary gain on responses under 4 KB is 14.55% on the evaluation
-    part and 3.98% on the holdout part at lazy depth 2 (14.41% and 3.98% at
-    depth 1), whose templates the word list never saw (`make corpus-runs`
-    at cf75886 and c4a3e51). The holdout misses the 10% bar at both depths;
-    `make corpus-runs` fails on it, and `make corpus-ci` prints it without
-    failing.
+16. The dictionary gain on responses under 4 KB is 13.19% on the evaluation
+    part and 4.03% on the holdout part at lazy depth 2 (13.08% and 4.02% at
+    depth 1), whose templates and vocabulary the word list never saw (`make
+    corpus-runs` at 9e247ec). Since 9e247ec the word list is built from
+    three template families; the two added families moved the holdout
+    figure by 0.05 points (3.98% before, 14.55% on the evaluation part),
+    because 40% of the holdout's literal bytes are tokens that no training
+    file holds (`make corpus-literal`, `runs/model-compression.md`). The
+    holdout, frozen by the SHA-256 of its files, misses the 10% bar at both
+    depths; `make corpus-runs` fails on it, and `make corpus-ci` prints it
+    without failing.
 17. The ECP5 sysIO setup and hold figures in `doc/timing.rst` could not be
     checked against the data sheet. The RGMII transmit margin is 0.23 ns on
     those figures.
@@ -459,18 +516,31 @@ Design weaknesses
 
 Hand-off and board
 
-35. The input pins reach their first `ctl_clk` register in 6.266 ns on
-    seed 1 of a6f3a01, over the 5.8 ns of route behind the bound of 8 ns
-    in `doc/timing.rst`. With the assumed input buffer of 2 ns the bound
-    is exceeded by 0.266 ns, which leaves 1.734 ns of the board-controller
-    CS_N set-up margin (0.28 ns on the image of 827ea3e). No check
-    compares the routed pin paths with the bounds.
-36. No register or USERCODE tells the golden bitstream from the update,
-    so a host cannot read which one configured the device
-    (`doc/handoff.rst`).
-37. The loader drives the flash pins from the end of configuration, so
-    the flash can be written only while the device does not run the image
-    (over JTAG or by a board programmer); there is no update in service.
+35. The board-controller SPI inputs, both MDIO lines and the PHY interrupts
+    are taken into input registers in their I/O cells since 89477d5, as the
+    first flop of their synchronizers, and the flash MISO since e61d224.
+    `make release-pnr` holds every routed pin path of every seed to its
+    bound in `doc/timing.rst` and confirms each input register in its
+    IOLOGIC; the pin proof at 3d17b9e and seed 1 of a one-engine image of
+    89477d5 pass, and the eight-engine image has not yet been run against
+    the bounds. Because an input register must be its pad's only load, MISO
+    of the board-controller SPI is released 20 to 60 ns after CS_N rises
+    instead of at once. The input register's setup and hold (up to 1 ns
+    each) are assumed, and the CS_N set-up margin of 7 ns rests on them.
+    nextpnr does not report the pad buffers, USRMCLK, the paths into the
+    I/O cells or clock insertion delay, which the budgets assume.
+36. `BITSTREAM` tells the update copy (0x4D425301) from the golden copy
+    (0x4D425302), but the golden copy and its spare copy at 0xC40000 read
+    the same. A golden bitstream from before release 1.2 has no identity
+    block, so `check_flash.py` refuses it and the first release 1.2 flash
+    image must carry a release 1.2 golden bitstream.
+37. The flash is written in service through the flash window. The first
+    programming, before any image runs, still goes over JTAG or a board
+    programmer. A window access that is ignored while the window is busy
+    (a `FLASH_DATA` or `FLASH_ADDR` write) still returns access status 0x00,
+    because the access status has two bits and all four values are used;
+    the board controller reads `FLASH_STATUS` bit 0 before it fills the
+    buffer (design review finding 66).
 38. ecpmulti writes each bitstream without compression (2,393,895 bytes of
     the 4 MB slot for the eight-engine image at 827ea3e), and the device
     reads that length at every configuration.
@@ -502,8 +572,8 @@ Release 1.1
     command bytes of depth 1 in total (`make corpus-runs` at cf75886),
     while 137 and 85 of the 1,008 responses of each part grow (per-response
     `mbr-stats` at bd4b1a0).
-44. No register gives the lazy depth of the image. `ID` reads 0x4D420001
-    at both depths, although the command stream differs with the depth.
+44. Resolved since 6fe0e38: `BUILD` (0x0050) gives the engine count and
+    the lazy depth; `ID` still reads 0x4D420001 at both depths.
 45. The engine matches a verify result by its place in its own request
     order, with tags from a ring of 32 outstanding requests, so a late
     result no longer stops it (`doc/engine.rst`). This rests on the
@@ -566,13 +636,41 @@ Release 1.2 rate and reload tests
     short version writes the slot in the flash model and stops once the
     drain has ended, so the install of the new image under traffic is
     shown only by the long `reload_trickle` (`doc/testbench.rst`).
+    `make tb-long` in a release run needs a time limit above 4.5 hours for
+    it, or it must be cut down; this is open.
 51. Jobs in minimum-size frames hold the line's frame rate (1.49 million
     jobs a second a port, `floor_minimum_jobs` at 4e2f295), so the credits
     never slow the hosts on them and the floor for that case of design
-    review finding 16 was not shown. The floor on input whose every
+    review finding 56 was not shown. The floor on input whose every
     position passes the index check is 77.8 to 78.5 MB/s a port with the
     testbench image and 74.8 MB/s with the corpus image (`make
     engine-rate` at 277df59).
+
+Release 1.2 weaknesses found on the way
+
+52. The owner select of the flash pins is combinational, so the loader's
+    flash clock reaches USRMCLK through it; `flow/boundaries.txt` allows
+    that one path class with its reason.
+53. A drain also waits for an engine that holds output frames of an older,
+    ended job, bounded by one job's output or until a transmit reset ends
+    (`doc/dispatcher.rst`). With `DRAIN_TIMEOUT` and `JOB_TIMEOUT` both 0 a
+    stopped host holds the drain until it resets its lane, and every window
+    go is refused with reason 3 meanwhile; an engine reset recovers
+    (design review finding 63).
+54. An engine or card reset during a window erase stops credit on all four
+    ports until the erase ends, at most twice `FLASH_BUSY_LIMIT` (6 s) with
+    a flash that stays busy (design review finding 62).
+55. Checks not yet seen to fail on a planted fault: the new dispatcher bench
+    case with `DRAIN_TIMEOUT` 0 (every obvious fault is caught earlier),
+    the check that a restarted load reads past byte 256 in
+    `flash_engine_reset_header_window_off`, and the reset values of
+    `FLASH_ADDR` and the go result (no planted fault).
+56. The Murphi models leave out a receive loss together with the drain
+    deadline, lane 1's job in the reload-with-engine-reset run and the
+    second start marker of a load that goes on to the golden image
+    (`doc/protocol_model.rst`).
+57. CI takes about 25 minutes (24 min 41 s at bd36905), above its aim of
+    20, because the boot with a dictionary simulates a 47 ms load.
 
 ## Lint waivers
 
