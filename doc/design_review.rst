@@ -12,23 +12,22 @@ the netlist checks, the place-and-route attempts of the eight-engine image
 and the gate-level smoke test. Findings 39 to 47 came from a reading of the
 lazy depth 2 decision in the model and the engine, and of the checks that
 run it, against the requirements' change after the first release, and
-findings 48 to 52 from a reading of the changed depth-2 rule and its
-engine and from the engine bench on more seeds. Findings 53 to 56 came from
-a reading of the plan's release 1.2 section in the same way, and findings
-57 to 67 from a reading of the release 1.2 specification and interface
-against the requirements, before their RTL was written. A fix marked *open*
-is not yet made, and the other fixes of findings 57 to 67 are now part of
-the specification. The clear
-of deferred slots, the dictionary options that deferred slots hold and the
-window lead at depth 2 gave no failing case. Nor did the golden guard on
-either side of every region boundary and for a page program that wraps, an
-engine reset at the header, in the store, in the index and on the CRC bytes
-of a load with and without a window command, a second reload during a
-drain, a reload while the dictionary is off, or the update times, whose
-arithmetic was worked again. Each finding below names its
-failing case, its severity, the fix, and the test or run that covers it. A
-cover marked *open*, *not yet written* or *to be written* does not exist
-yet.
+findings 48 to 52 from a reading of the changed depth-2 rule and its engine
+and from the engine bench on more seeds. Findings 53 to 56 came from a
+reading of the plan's release 1.2 section in the same way, and findings 57
+to 67 from a reading of the release 1.2 specification and interface against
+the requirements, before their RTL was written. The fix column of findings
+53 to 67 gives what the RTL, the flow and the manual now do, and a fix
+marked *open* is not made or is made in part. The clear of deferred slots,
+the dictionary options that deferred slots hold and the window lead at
+depth 2 gave no failing case. Nor did the golden guard on either side of
+every region boundary and for a page program that wraps, an engine reset at
+the header, in the store, in the index and on the CRC bytes of a load with
+and without a window command, a second reload during a drain, a reload
+while the dictionary is off, or the update times, whose arithmetic was
+worked again. Each finding below names its failing case, its severity, the
+fix, and the test or run that covers it. A cover marked *open*, *not yet
+written* or *to be written* does not exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -94,7 +93,8 @@ yet.
        for a moment with no open job that never comes.
      - high
      - A reload stops binding, lets bound jobs end, installs and checks,
-       then resumes.
+       then resumes. Release 1.2 replaces this with the reload that never
+       stops binding (findings 53 and 57).
      - ``make model`` (reload configuration). The top-level tests
        ``reload`` and ``tb_reload_ending_job`` in ``make tb-long``, which
        pass at fd41dca and at a6f3a01 (``make release``).
@@ -110,7 +110,8 @@ yet.
        runs.
      - high
      - Update bitstream at 0, golden at 0x400000, a spare golden copy at
-       0xC00000, jump table in the last 256 bytes.
+       0xC00000, jump table in the last 256 bytes. Release 1.2 moves every
+       golden region to the upper half (finding 55).
      - ``make release-flash`` packs seed 1's bitstream (``FLOW_SEED``)
        into the update slot with ecpmulti, and refuses to pack it when
        nextpnr reported a missed clock on that seed (since 8bfed64). It then
@@ -243,7 +244,8 @@ yet.
        command changes the dictionary inside that job.
      - high
      - ``bound_idle`` means every engine is idle with its last frame
-       taken.
+       taken. Release 1.2 replaces it with ``old_jobs_idle`` (finding
+       57).
      - ``make model`` (reload configuration). ``tb_reload_ending_job`` in
        ``make tb-long``, which passes at fd41dca and at a6f3a01 (``make
        release``).
@@ -528,7 +530,8 @@ yet.
      - low
      - The Decision section gives the depth of each release. The register
        field is not added: ``ID`` reads 0x4D420001 at both depths (README
-       known issues).
+       known issues). Release 1.2 adds ``BUILD``, whose bits 7 to 4 give
+       the depth.
      - a reading of the documents
    * - 48
      - The requirements ask for lazy evaluation over two deferred
@@ -602,13 +605,17 @@ yet.
        the end of the load run with the dictionary off and set bit 7 of
        their end status, jobs bound before it keep the old image, and
        ``DRAIN_TIMEOUT`` (20 ms by default) ends those still open with
-       status 0x05 (:doc:`specification`, Reload).
-     - ``make dispatch-test`` (two directed reloads against a trickled
-       job, with a deadline and without one). ``reload_trickle`` in ``make
-       tb-short`` and in ``make tb-long``, where the other three ports must
-       hold the line-rate bar through the reload, and ``update_in_service``
-       in ``make tb-short``, every job checked against the image of its
-       bind, to be written
+       status 0x05, which ``ABORT_RELOAD`` counts (:doc:`specification`,
+       Reload, and :doc:`dispatcher`, Reload).
+     - ``make dispatch-test`` at 6667c5a (two directed reloads against a
+       trickled job, with a 40 µs deadline and without one).
+       ``reload_trickle`` in the short set at 4e2f295 and in the long set,
+       run alone at 4e2f295, where the trickled job ended with status 0x05
+       2,014 µs after the reload write against a deadline of 2,000 µs and
+       ports 1 to 3 moved 119.4 to 119.5 MB/s against a bar of 117.5.
+       ``update_in_service`` in the short set at 8a919e1, every job checked
+       against the image of its bind. The long ``update_in_service`` has
+       not been run to its end (README known issue 50).
    * - 54
      - The engine domain is reset 20 ms into a load. A loader that went on
        from the byte it had reached would let the installer write the rest
@@ -621,11 +628,13 @@ yet.
        with the flash window too, because a load whose flash the window
        took during the reset waits for the window's command and then starts
        from the header (:doc:`specification`, Flash at a reset).
-     - ``flash_engine_reset_header``, ``flash_engine_reset_store``,
-       ``flash_engine_reset_index`` and ``flash_engine_reset_crc`` in
-       ``make tb-long``, the same with a window READ across the release,
-       and ``flash_engine_reset_index_window`` in ``make tb-short``, every
-       job checked against the model, to be written
+     - ``loader_engine_reset`` and ``window_load`` (a window READ during
+       an engine reset in mid-load, and the load restarted from the update
+       header after it) in ``make ctl-test`` at bd36905.
+       ``flash_engine_reset_header_window_off`` in ``make tb-short`` at
+       bd36905, and ``flash_engine_reset_index_window``, run alone at
+       d51cc3a, which installed the new image after the restart. The other
+       ``flash_engine_reset_`` tests of the long set have not been run.
    * - 55
      - The golden regions lay at 0x400000 to 0x83FFFF and from 0xC00000 to
        the top, with the update dictionary at 0x840000. Status-register
@@ -639,11 +648,13 @@ yet.
        dictionary at 0x400000) and every golden region in the upper half,
        which one range from the top protects (:doc:`specification`, Flash
        map and image).
-     - ``flash_update_slot`` in ``make tb-short``,
-       ``flash_update_slot_full`` and ``flash_refusals_all`` (the guard on
-       either side of every region boundary) in ``make tb-long``, against a
-       flash model that ignores a program or erase in the upper half, to
-       be written
+     - ``flash_update_slot`` and ``flash_refusals`` (the guard on either
+       side of every region boundary) in ``make tb-short`` at d51cc3a and
+       bd36905, against a flash model that ignores a program or erase in
+       the upper half, ``window_guard`` in ``make ctl-test`` at bd36905,
+       and the guard for all 16 M addresses in ``make model-test`` at
+       d85a4c3. ``flash_refusals_all`` and ``flash_update_slot_full`` of
+       the long set have not been run (README known issue 48).
    * - 56
      - A verifier takes one candidate a cycle from its engine pair, so on
        content where every position passes the index check bits an engine
@@ -655,14 +666,20 @@ yet.
      - Line rate is required and shown for each kind of content of the
        evaluation corpus, for its responses under 1 KB and for the mix with
        its responses over 100 KB. For content on which nearly every
-       position passes the check bits and for streams of minimum-size jobs
-       the hand-off gives the measured floor, and the credits slow the
-       hosts with no dropped frame (:doc:`specification`, Rate by content).
-     - ``rate_markup``, ``rate_scripts``, ``rate_style``, ``rate_json``,
-       ``rate_small`` and ``rate_mix_large`` at the line-rate bar, and
-       ``floor_index_hits`` and ``floor_minimum_jobs`` with no dropped
-       frame, in ``make tb-long``, to be written. Today ``line_rate`` and
-       ``unequal_load`` cover the mix up to 64 KB.
+       position passes the check bits the hand-off gives the measured
+       floor, and the credits slow the hosts with no dropped frame
+       (:doc:`specification`, Rate by content, and :doc:`handoff`, Rate
+       floors). Streams of minimum-size jobs hold the frame rate of the
+       line, so they set no floor on this design.
+     - ``rate_markup``, ``rate_scripts``, ``rate_style``, ``rate_small``,
+       ``rate_mix_large`` and ``floor_index_hits`` at aa8262a, and
+       ``rate_json`` and ``floor_minimum_jobs`` at 4e2f295, each run alone
+       with ``tb_sim --long`` (:doc:`testbench`, Rate by content and reload
+       in service). No frame was dropped, and every port held its bar
+       except on index hits (77.8 to 78.5 MB/s, the hosts waiting on
+       credit).
+       ``make engine-rate`` at 277df59 gives 74.8 MB/s on index hits with
+       the corpus image.
    * - 57
      - A reload's drain ends when the engine of every job bound with the
        dictionary on is idle with its last frame taken, but binding goes on
@@ -682,15 +699,20 @@ yet.
        whatever job that engine runs next. A cut job sent again is bound
        with the dictionary off and does not hold the drain
        (:doc:`specification`, Reload). The dispatcher's ``old_jobs_idle``
-       follows this rule.
-     - ``make dispatch-test`` (``old_jobs_idle`` low while an engine holds
-       a job bound with the dictionary on, and high within 4 cycles of the
-       last one's end). ``tb_reload_deadline_resend`` in ``make tb-long``
-       (the cut job sent again and bound to the same engine, the install
-       beginning while it runs), and ``make model`` with binding during the
-       drain, the deadline and the job sent again (``job_protocol_reload``)
-       and two jobs per engine (``dispatch_pipeline_reload``), whose run
-       ``dispatch_pipeline_bound_idle`` shows this case
+       follows this rule. An engine that holds the output frames of two
+       ended jobs keeps ``job_idle`` low, so the drain also waits for the
+       older job's last frame, at most one job's output (README known
+       issue 53).
+     - ``make dispatch-test`` at 6667c5a and in ``make -j8 test`` at
+       bd36905 (``old_jobs_idle`` low while an engine holds a job bound
+       with the dictionary on, and high within 4 cycles of the last one's
+       end), and ``make model`` at 67246cc with binding during the drain,
+       the deadline and the job sent again (``job_protocol_reload``) and
+       two jobs per engine (``dispatch_pipeline_reload``), whose run
+       ``dispatch_pipeline_bound_idle`` shows this case.
+       ``tb_reload_deadline_resend`` in ``make tb-long`` (the cut job sent
+       again and bound to the same engine, the install beginning while it
+       runs), to be written
    * - 58
      - :doc:`handoff` and the loader steps of :doc:`control` still give the
        release 1.1 map, and the specification sends the reader there for
@@ -704,16 +726,23 @@ yet.
        which cover the update dictionary slot, and says that no register
        reaches the flash and that a reload stops binding.
      - high
-     - The hand-off gives the release 1.2 map, blocks 192 and 64 in the
-       programming file and in ``mbr-flash``, one status-register range
-       over the upper half, the field update through the flash window with
-       its times, the reload that never stops binding, ``BITSTREAM`` and
-       ``LOAD_STATUS`` code 5 in the fallback table, and the assumed program
-       and erase times among its flash figures. :doc:`control` reads
-       0x400000 and 0xC00000. *open*
-     - ``flow/check_flash.py`` run on the programming file with both
-       dictionary images written (magic and CRC of each dictionary slot,
-       preamble of each bitstream slot), to be written
+     - The hand-off gives the release 1.2 map. ``make release-program``
+       writes the update and golden dictionary images at 0x400000 and
+       0xC00000 with ``mbr-flash --base``, and ``mbr-flash`` alone writes
+       them at the same offsets for a programmer that takes each region
+       from its own file. The hand-off asks for one status-register range
+       over the upper half, describes the field update through the flash
+       window with its times and the reload that never stops binding, and
+       gives ``BITSTREAM`` and ``LOAD_STATUS`` code 5 in the fallback table
+       and the assumed program and erase times among its flash figures.
+       :doc:`control` reads 0x400000 and 0xC00000.
+     - ``make release-identity-test`` at d85a4c3, which runs ``make
+       release-program`` on a small routed design. ``flow/check_flash.py
+       --dictionaries`` passes its programming file (magic, length field
+       and CRC-32 of each dictionary slot, nothing after either image,
+       preamble of each bitstream slot) and rejects one with a byte of the
+       update image changed. ``make release-program`` has not been run on
+       the eight-engine image.
    * - 59
      - A card reset (PLL0 out of lock for a few microseconds) falls between
        the ``FLASH_ADDR`` write of a dictionary page at 0x410000 and its
@@ -735,9 +764,15 @@ yet.
        so the bit could not raise the interrupt, and the refused go already
        tells the controller to write the page again from its address
        (:doc:`specification`, Flash at a reset).
-     - ``tb_window_card_reset_page`` in ``make tb-short`` (a card reset
-       between ``FLASH_ADDR`` and the go, the go repeated after the load
-       and refused with reason 2, the flash model unchanged), to be written
+     - ``window_reset_address`` in ``make ctl-test`` at bd36905 (a PAGE
+       PROGRAM and a BLOCK ERASE go after a board reset with no
+       ``FLASH_ADDR`` write, each refused with 2, nothing but the WRITE
+       ENABLE on the pins and the flash unchanged), and both reset values
+       in ``window_registers`` and ``window_reset``. Neither reset value
+       has been seen to fail on a planted fault (README known issue 55).
+       ``tb_window_card_reset_page`` in ``make tb-short`` (a card reset
+       between ``FLASH_ADDR`` and the go, the go repeated after the load),
+       to be written
    * - 60
      - The flow makes the golden copy by patching the routed configuration
        of the current release, but in later releases the hand-off keeps the
@@ -748,17 +783,20 @@ yet.
        takes it for the update. A golden bitstream from release 1.1 answers
        0x005C with access status 0x02.
      - medium
-     - The flow patches entry 0x103 of whatever bitstream goes into the
-       golden slot, a golden bitstream kept from an earlier release
-       included, and packs it again. ``flow/check_flash.py`` unpacks the
-       three bitstream slots and fails unless the update slot holds
-       ``BITSTREAM`` 0x4D425301 and both golden slots (0x800000 and
-       0xC40000) hold 0x4D425302. A golden bitstream from before release
-       1.2 has no such entry, so the flow refuses it (:doc:`specification`,
-       Identity).
-     - ``make release-flash`` with ``RELEASE_GOLDEN`` set to an update
-       copy, and ``flow/check_flash.py`` seen to fail on a golden slot left
-       at 01, to be written
+     - ``flow/check_flash.py`` unpacks the three bitstream slots and fails
+       unless the update slot holds ``BITSTREAM`` 0x4D425301 and both
+       golden slots (0x800000 and 0xC40000) hold 0x4D425302, so a kept
+       bitstream that ran as an update copy, or one from before release
+       1.2, is refused for the golden slots (:doc:`handoff`, Golden and
+       update copies). The flow does not patch a kept golden bitstream.
+       ``make release-flash`` packs ``RELEASE_GOLDEN`` as it is given,
+       while :doc:`specification` (Identity) has the flow patch its entry
+       0x103 and pack it again. *open*
+     - ``make release-identity-test`` at d85a4c3, where ``check_flash.py
+       --unpack`` reads 01 in the update slot and 02 in both golden slots,
+       and rejects a flash image with the copies swapped, whose golden
+       slots hold 01. ``make release-flash`` with ``RELEASE_GOLDEN`` set to
+       an update copy has not been run.
    * - 61
      - The plan starts a new bitstream with a PROGRAMN pulse. ecpmulti
        writes the next slot's address into each bitstream (the chain read
@@ -773,10 +811,14 @@ yet.
        reads 0 after the last program of the slot, so that the flash
        answers the device's first read. PROGRAMN and REFRESH are not used,
        because the update copy's next boot address is the golden bitstream
-       (:doc:`specification`, Sharing the flash). The file written into the
-       update slot stays with finding 58.
-     - a check of each slot's boot address in ``flow/check_flash.py``, to
-       be written. The device's behaviour cannot be shown without a board.
+       (:doc:`specification`, Sharing the flash, and :doc:`handoff`, Boot
+       addresses). The file written into the update slot stays with
+       finding 58.
+     - ``make release-identity-test`` at d85a4c3, where ``check_flash.py
+       --unpack`` reads the boot addresses 0x800000, 0xC40000 and 0x000000
+       of the three bitstream slots and rejects a flash image whose golden
+       bitstream boots on to 0xD00000. The device's behaviour cannot be
+       shown without a board.
    * - 62
      - An engine reset or a card reset during a window BLOCK ERASE makes
        the load wait for the erase (up to 2 s) before it reads, and with a
@@ -790,10 +832,16 @@ yet.
        ``FLASH_BUSY_LIMIT`` (6 s at the default) when the flash stays busy,
        or for the rest of the operation (at most 2 s, assumed) and the
        image reads (at most 94 ms) when it finishes. An engine reset adds
-       at most the 83.2 µs of a window command still on the pins.
-     - ``tb_engine_reset_flash_busy`` in ``make tb-short`` with a small
-       ``FLASH_BUSY_LIMIT``, and ``flash_wip_after_reset`` and
-       ``flash_busy_timeout`` in ``make tb-short``, to be written
+       at most the 83.2 µs of a window command still on the pins (README
+       known issue 54).
+     - ``window_reset`` and ``window_busy_timeout`` in ``make ctl-test`` at
+       bd36905, and ``flash_wip_after_reset``, ``flash_busy_timeout`` and
+       ``flash_resets_erase`` in ``make tb-short`` at d51cc3a and bd36905.
+       In them the load after a reset polls until the erase ends, and a
+       flash that stays busy fails each image after one busy limit. No
+       test measures the credit stop. ``tb_engine_reset_flash_busy`` in
+       ``make tb-short`` (an engine reset with a flash that stays busy),
+       to be written
    * - 63
      - With ``DRAIN_TIMEOUT`` and ``JOB_TIMEOUT`` at 0, a host that stops
        in the middle of a job bound with the dictionary on keeps a reload
@@ -806,10 +854,16 @@ yet.
        Reload). With both registers at 0 such a job holds the drain until
        its host resets the lane. The board controller recovers with an
        engine reset, which ends every open job and starts the load again. A
-       ``DRAIN_TIMEOUT`` write during a drain applies from the next load.
-     - ``tb_reload_deadline_written`` in ``make tb-short`` (both registers
-       at 0, window gos refused with reason 3 during the drain, and an
-       engine reset that ends it), to be written
+       ``DRAIN_TIMEOUT`` write during a drain applies from the next load
+       (README known issue 53).
+     - ``make model`` at 67246cc, whose run ``reload_no_deadline`` shows
+       the drain open for good with no deadline and no job timeout, and
+       the directed reload of ``make dispatch-test`` (in ``make -j8 test``
+       at bd36905) with ``DRAIN_TIMEOUT`` 0, whose stopped job holds the
+       install until the job timeout ends it. ``tb_reload_deadline_written``
+       in ``make tb-short`` (both registers at 0, window gos refused with
+       reason 3 during the drain, and an engine reset that ends it), to be
+       written
    * - 64
      - Three meetings have no stated outcome. The drain deadline and a job
        timeout, skip, reset or cut token can end one job in the same cycle,
@@ -823,16 +877,19 @@ yet.
      - Each outcome is stated (:doc:`specification`, Binding and job ends,
        and Reload). When the deadline and another end meet in one cycle,
        the job ends with the other status and only that cause's counter
-       counts it. A reload requested in the write that sets ``CONTROL`` bit
-       0 or while bit 0 is set is served by the load that the engine reset
-       starts, and with the write that clears bit 0 a second load may
-       follow or not. A ``DRAIN_TIMEOUT`` write that completes after the
-       reload request and before ``STATUS`` bit 2 reads 1 applies to that
-       load or to the next, because the value crosses as a held value.
+       counts it, and the lane reader gives the other end precedence
+       (:doc:`dispatcher`, Reload). A reload requested in the write that
+       sets ``CONTROL`` bit 0 or while bit 0 is set is served by the load
+       that the engine reset starts, and with the write that clears bit 0
+       a second load may follow or not. A ``DRAIN_TIMEOUT`` write that
+       completes after the reload request and before ``STATUS`` bit 2 reads
+       1 applies to that load or to the next, because the value crosses as
+       a held value.
      - ``tb_reload_deadline_meets_timeout`` and
        ``tb_reload_during_engine_reset`` in ``make tb-short``, and a
        ``make dispatch-test`` case in which the deadline meets each other
-       end, to be written
+       end, to be written. No bench places the deadline and another end in
+       one cycle on purpose.
    * - 65
      - ``STATUS`` bits 1 to 0, ``LOAD_STATUS``, ``DICT_VERSION`` and
        ``DICT_CRC`` are given for a load that runs, but not while the
@@ -846,8 +903,20 @@ yet.
        it waits for the engine domain or for a window command. While it
        runs ``STATUS`` bits 1 to 0, ``LOAD_STATUS``, ``DICT_VERSION`` and
        ``DICT_CRC`` read 0, except that each ``LOAD_STATUS`` field shows its
-       image's result once decided (:doc:`specification`, Loader).
-     - ``tb_identity_engine_reset_held`` in ``make tb-short``, to be
+       image's result once decided (:doc:`specification`, Loader). The
+       loader follows this only in part. A card reset clears all four, and
+       an engine reset clears ``STATUS`` bits 1 to 0, ``DICT_VERSION`` and
+       ``DICT_CRC`` while it is held, but ``LOAD_STATUS`` keeps the last
+       load's result until the next load takes the flash. A reload
+       requested while a window command runs leaves all four at their old
+       values until that command ends (at most 83.2 µs). Both gaps come
+       from a reading of ``rtl/ctl/flash_loader.sv``, and no test shows
+       them. *open*
+     - ``window_load`` in ``make ctl-test`` at bd36905 (``DICT_VERSION``
+       and ``DICT_CRC`` 0 once a reload has taken the flash) and
+       ``flash_engine_reset_index_window``, run alone at d51cc3a (both 0
+       during the load after an engine reset).
+       ``tb_identity_engine_reset_held`` in ``make tb-short``, to be
        written
    * - 66
      - A ``FLASH_DATA`` or ``FLASH_ADDR`` write while a window command runs
@@ -862,11 +931,18 @@ yet.
        and all four values are taken. The board controller reads
        ``FLASH_STATUS`` bit 0 as 0 after a go before it writes
        ``FLASH_DATA`` or ``FLASH_ADDR``, and the update times allow for
-       that read (:doc:`specification`, Update time).
-     - a ``make ctl-test`` case (writes during a command return 0x00 and
-       leave the buffer, the pointer and ``FLASH_ADDR`` as they were) and
-       a testbench board controller that reads bit 0 before each fill, to
-       be written
+       that read (:doc:`specification`, Update time, and README known
+       issue 37).
+     - ``window_opcodes`` in ``make ctl-test`` at bd36905. A
+       ``FLASH_CMD``, ``FLASH_ADDR`` and ``FLASH_DATA`` write during a
+       256-byte READ each return 0x00, the ``FLASH_CMD`` write sets the
+       result to 5, none of them changes ``FLASH_CMD``, ``FLASH_ADDR`` or
+       the pointer, the buffer then holds the READ's bytes alone, and a
+       ``FLASH_DATA`` read returns 0. The testbench's board controller
+       (``FlashWindow``) reads ``FLASH_STATUS`` until bit 0 is 0 after
+       every go, so its page programs fill the buffer only between
+       commands (``flash_update_slot`` in ``make tb-short`` at d51cc3a and
+       bd36905).
    * - 67
      - The release 1.2 specification does not say how a verify result finds
        its position, so the engine keeps the release 1.1 match on the low
@@ -875,9 +951,16 @@ yet.
        read as ahead of the cursor, stays at the head of the result queue
        and stops the engine.
      - low
-     - A request takes a tag from the engine's own ring of outstanding
-       requests, whose depth bounds the requests in flight, and a result is
-       matched to its request by the tag alone, however late it returns
-       (:doc:`specification`, Verifier).
-     - ``make engine-test`` with results returned 500 and 2,000 cycles
-       late, to be written
+     - The engine matches each result to the request that is due in its
+       own request order, with tags from a ring of 64 for at most 32
+       outstanding requests, so a result is matched however late it
+       returns (:doc:`engine`). No tag travels to the dictionary, as
+       :doc:`specification` (Verifier) would have it, so the match rests on
+       the dictionary returning each engine's results in request order. A
+       simulation assertion checks that order in every bench, and no proof
+       covers it (README known issue 45).
+     - ``make engine-test`` at c495d29 and in ``make -j8 test`` at
+       bd36905. Four named jobs whose results return 500 and 2,000 cycles
+       late match the model, the engine of 7017f5f, which matched on 10 bits,
+       stops on the 2,000-cycle jobs of seeds 1 to 4, and results swapped
+       out of order stop the bench on the order assertion.

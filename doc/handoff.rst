@@ -302,10 +302,14 @@ interrupted run leaves a flash that boots the golden bitstream.
 5. Power-cycle the board, and check that ``BITSTREAM`` reads 0x4D425301
    and ``LOAD_STATUS`` 0x01.
 
-A board programmed under the map of release 1.1 has golden regions at
-0x400000 to 0x83FFFF and the update dictionary at 0x840000. Its flash must
-be erased and programmed again in this order, because its protection and
-every golden region move.
+A board programmed under the map of release 1.1 holds its golden regions
+at 0x400000 to 0x83FFFF, under individual block locks, and from 0xC00000
+to the top, under a status-register range, with the update dictionary
+image at 0x840000. Its locks and its block protection must be cleared and
+its flash erased and programmed again in this order, because every golden
+region and its protection move. Until then a release 1.2 image on such a
+board finds no dictionary image at 0x400000 or 0xC00000 and runs with the
+dictionary off.
 
 Field update through the flash window
 -------------------------------------
