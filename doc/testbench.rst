@@ -552,7 +552,7 @@ runs, a host that acts on each report after the 80 µs turnaround budget.
        matches the model, and every port stays below the line-rate bar and
        waits on credit for at least 5% of the window. The floor is printed
        per port.
-     - Finding 16
+     - Rate by content, finding 56
    * - ``floor_minimum_jobs``
      - long
      - Every port sends jobs of 18 bytes cut from the evaluation part, one
@@ -560,7 +560,7 @@ runs, a host that acts on each report after the 80 µs turnaround budget.
        the model. A port below the line-rate bar must have waited on credit
        for at least 5% of the window, and a port at the bar is reported as
        holding it.
-     - Finding 16
+     - Rate by content, finding 56
    * - ``update_in_service``
      - short and long
      - The update slot gets the third test image while every port is busy,
