@@ -788,10 +788,9 @@ written* or *to be written* does not exist yet.
        golden slots (0x800000 and 0xC40000) hold 0x4D425302, so a kept
        bitstream that ran as an update copy, or one from before release
        1.2, is refused for the golden slots (:doc:`handoff`, Golden and
-       update copies). The flow does not patch a kept golden bitstream.
-       ``make release-flash`` packs ``RELEASE_GOLDEN`` as it is given,
-       while :doc:`specification` (Identity) has the flow patch its entry
-       0x103 and pack it again. *open*
+       update copies). A kept golden bitstream must be kept as its
+       release's golden copy, because ``make release-flash`` packs
+       ``RELEASE_GOLDEN`` as it is given (:doc:`specification`, Identity).
      - ``make release-identity-test`` at d85a4c3, where ``check_flash.py
        --unpack`` reads 01 in the update slot and 02 in both golden slots,
        and rejects a flash image with the copies swapped, whose golden

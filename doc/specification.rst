@@ -507,10 +507,12 @@ transforms the verifier returns the one that covers the most bytes, and of
 those the lowest list index. The result carries the start *q* − \|\ *P*\ \|,
 the covered length, the list index, the word length and the word number.
 
-Each request carries a tag from the engine's own ring of outstanding
-requests, whose depth bounds the requests that an engine has in flight, and
-a result is matched to its request by that tag alone. A result is therefore
-matched exactly however late it returns.
+Each request takes a tag from the engine's own ring of outstanding
+requests, whose depth (32) bounds the requests that an engine has in
+flight. The tag stays in the engine, because the dictionary returns each
+engine's results in its request order, and a result is matched to the
+oldest tag in the ring. A result is therefore matched exactly however late
+it returns.
 
 Decision
 ~~~~~~~~
@@ -1071,10 +1073,11 @@ copies differ in that entry alone. In simulation ``BITSTREAM`` reads
 0x4D425301.
 
 A later release may keep the golden bitstream of an earlier one
-(:doc:`handoff`), which ran on the board as that release's update copy. The
-flow unpacks it with ecpunpack, patches entry 0x103 in the same way and
-packs it again, so every golden slot answers 0x4D425302. A bitstream from
-before release 1.2 holds no such block and is refused.
+(:doc:`handoff`). It must then be kept as that release's golden copy, the
+one that ``make release-bit`` patched, because the flow packs
+``RELEASE_GOLDEN`` as it is given. A kept bitstream that ran on the board
+as an update copy, or one from before release 1.2, which holds no identity
+block, is refused.
 ``flow/check_flash.py`` unpacks the three bitstream slots of the flash image
 and fails unless the update slot holds 4D 42 53 01 in those entries and both
 golden slots (0x800000 and 0xC40000) hold 4D 42 53 02.
