@@ -3,6 +3,52 @@
 The release run of a6f3a01, on which all four seeds meet every clock, is
 recorded with the whole release in `runs/release.md`.
 
+## The release 1.2 RTL at 981205b on seeds 1 to 4
+
+`make -j4 release-pnr` ran in a clean clone of 981205b, the merge of the
+flash window, the non-stop reload, the verify tag ring and the input
+registers. It took 65 minutes: 16 for `make flow-image`, about 15 for
+placement and 22 to 33 for routing. 981205b precedes the reset values of
+`FLASH_ADDR` and the go result (26af94c), which change a few reset values
+of the window and nothing else.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| `eng_clk` | 90 | 96.52 | 93.84 | 101.38 | 98.27 |
+| `tx_clk` | 125 | 157.75 | 139.96 | 140.65 | 125.91 |
+| `ctl_clk` | 50 | 86.57 | 82.03 | 91.51 | 82.67 |
+| receive clocks | 125 | 148.24 to 167.67 | 149.86 to 166.28 | 139.28 to 164.18 | 132.86 to 169.95 |
+
+Every seed meets every clock with no hold violation listed. Seed 4's
+`tx_clk` is 0.7% above its target, the least margin of the run. The image
+uses 68,712 of 83,640 LUT4 cells (82%), 51,566 flip-flops, 202 of 208 EBR,
+48 multipliers, 50 IOLOGIC and 4 SIOLOGIC.
+
+The pin-path check that `make release-pnr` ends with then failed on every
+seed:
+
+    seed 1 pin paths
+    FAIL flash_miso: the report has no pin to register path for it
+
+The flash MISO has been taken by an input register in its IOLOGIC since
+e61d224, but the bound table of `doc/timing.rst` still listed it as a
+fabric path with a route bound. The table now lists it with the other
+I/O registers, and the check was run again on these four routed seeds
+(section below, if recorded, or the README).
+
+`make release-skew`, `make release-shadow`, `make release-bit` and `make
+release-flash` then ran in the same build folder on these seeds. Skew is at
+worst 0.960, 0.903, 0.786 and 1.224 ns against 8 ns on 34 buses a seed.
+The engine counter shadow's worst arrival is 5.404, 5.955, 6.023 and 5.661
+ns against 11.111. `release-bit` found one identity block (`bram_init`
+204) and the two copies differed only in its entry 0x103, 01 in the update
+copy and 02 in the golden copy. `check_flash.py --unpack` read BOOTADDR
+0x800000, 0xC40000 and 0 from the three slots, 01 in the update slot and 02
+in both golden slots, and the jump table's READ of 0x800000. Each slot
+takes 0x249035 bytes. These are not release files and their hashes are not
+recorded as such. `runs/placement.png` is now seed 1 of this run
+(`flow/place_png.py` on its `routed.json`).
+
 ## Repeatability of the image
 
 `make flow-image` and `make release-bit` (seed 1) at 827ea3e, whose RTL,
