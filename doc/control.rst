@@ -490,9 +490,12 @@ The MISO sample flop (``input_register``, IFS1P3BX with ``syn_useioff``)
 sits in ``montero_top`` at the pin and feeds the loader and the window. It
 takes the place of the loader's own sample flop, so the sampling point is
 unchanged. In the whole design nextpnr packs it into the SIOLOGIC of the
-MISO pin (V2, bel X11/Y95/PIOA, bank 8), as ``make flow-pack-check`` at
-e61d224 shows. Out of context there is no pin to place it in, so
-``ctl_ooc`` samples MISO in a fabric flop instead.
+MISO pin (V2, IOLOGIC X11/Y95/SIOLOGICA beside the pad X11/Y95/PIOA,
+bank 8), as ``make flow-pack-check`` at e61d224 shows. The pin path check
+of ``make release-pnr`` and ``make flow-io-proof`` fails on any placement
+that leaves it outside that IOLOGIC (:doc:`timing`, Pin path bounds). Out
+of context there is no pin to place it in, so ``ctl_ooc`` samples MISO in
+a fabric flop instead.
 
 A board reset clears the window and raises CS_N at once (the flop's reset
 value), so a program or erase whose command was complete keeps running in

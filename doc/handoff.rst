@@ -866,8 +866,8 @@ Configuration flash
    * - Clock low to output valid (tCLQV) and output hold (tCLQX)
      - 8 ns and 0 ns
      - :doc:`timing`, Configuration flash
-     - 9 ns setup (7.28 ns on the eight-engine image) and 1 ns hold at
-       the card by arithmetic
+     - 14 ns setup and 0 ns hold at the card by arithmetic, neither
+       depending on placement because MISO is taken in its I/O cell
    * - Page program, sector erase and block erase times
      - 0.7 ms typical and 3 ms at most, 45 ms and 400 ms, 150 ms and 2 s
      - :doc:`specification`, Update time and Loader
@@ -898,7 +898,7 @@ FPGA, pads and board
    * - USRMCLK delay, ``ctl_clk`` register to the MCLK pin
      - 1 to 15 ns
      - :doc:`timing`, FPGA delays
-     - the flash's MOSI hold (1 ns) and MISO hold (1 ns) rest on it; not
+     - the flash's MOSI hold (1 ns) and MISO hold (0 ns) rest on it; not
        timed by nextpnr
    * - Output buffer delay
      - up to 4 ns
@@ -911,14 +911,14 @@ FPGA, pads and board
      - up to 2 ns
      - :doc:`timing`
      - included in *d*\ :sub:`io` (−1 to 3 ns) of the inputs taken in
-       their I/O cells and in the bound of 8 ns from the flash MISO pin
-       to its fabric register, which leaves 6 ns of route that ``make
-       release-pnr`` checks on every seed
+       their I/O cells, which are every control-domain input including
+       the flash MISO
    * - Input register in the I/O cell, setup and hold
      - up to 1 ns each
      - :doc:`timing`, FPGA delays
      - not checked against the data sheet; the CS_N set-up margin of
-       7 ns and the MDIO hold margin of 40 ns at the card rest on it
+       7 ns, the MDIO hold margin of 40 ns and the flash MISO hold margin
+       of 0 ns at the card rest on it
    * - IDDRX1F setup and hold, centred (tSU_GDDRX1_centered,
        tHO_GDDRX1_centered)
      - 0.52 ns each
@@ -952,7 +952,7 @@ FPGA, pads and board
      - 0 ns in the budgets
      - :doc:`timing`
      - an MCLK trace longer than the MOSI trace takes from the 1 ns MOSI
-       hold margin; the round trip of MCLK and MISO takes from the 9 ns
+       hold margin; the round trip of MCLK and MISO takes from the 14 ns
        MISO setup margin
    * - MDIO pull-up
      - on the board, value not set

@@ -60,13 +60,15 @@ clocked by RXC, ``tx_clk`` and ``tx_clk_90`` may share a PIC.
 Control inputs
 --------------
 
-Every input of the control domain but the flash MISO is taken into an input
-register in its own I/O cell, which is the first flop of its 2-flop
-synchronizer to ``ctl_clk`` (``ctl_sync`` with ``IO_CELL`` set, built from
-``rtl/io/input_register.sv``). The register is an IFS1P3DX, or an IFS1P3BX
-where the synchronizer resets to 1, and carries ``syn_useioff``, so
-nextpnr places it in the IOLOGIC beside the pad or stops. Its site is fixed
-by the pin, so it is the same on every placement.
+Every input of the control domain is taken into an input register in its
+own I/O cell, built from ``rtl/io/input_register.sv``. For the
+board-controller SPI, MDIO and the PHY interrupts it is the first flop of a
+2-flop synchronizer to ``ctl_clk`` (``ctl_sync`` with ``IO_CELL`` set). For
+the flash MISO it is the sample flop that the loader and the flash window
+share (:doc:`control`). The register is an IFS1P3DX, or an IFS1P3BX where
+it resets to 1, and carries ``syn_useioff``, so nextpnr places it in the
+IOLOGIC beside the pad or stops. Its site is fixed by the pin, so it is the
+same on every placement.
 
 .. list-table:: Input registers in the I/O cells
    :header-rows: 1
@@ -119,6 +121,11 @@ by the pin, so it is the same on every placement.
    * - ``phy3_int_n``
      - N20
      - X126/Y83/IOLOGICB
+     - IFS1P3BX
+     - ``ctl_rst``
+   * - ``flash_miso``
+     - V2
+     - X11/Y95/SIOLOGICA
      - IFS1P3BX
      - ``ctl_rst``
 

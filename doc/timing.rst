@@ -21,12 +21,15 @@ the board-controller SPI and MDIO (assumed), so the board must cover its
 flight times from their margins. The RGMII budgets take the skew between
 each clock and its data instead.
 
-The board-controller SPI inputs, both MDIO lines and the PHY interrupts
-are taken into an input register in the pin's own I/O cell (IFS1P3DX or
-IFS1P3BX), which is the first flop of their synchronizer. Their sampling
-point therefore does not depend on placement, and no route lies between
-the pin and the register. The flash MISO is taken by a register in the
-fabric, whose route is bounded like an output's.
+Every input of the control domain is taken into an input register in the
+pin's own I/O cell (IFS1P3DX or IFS1P3BX): the board-controller SPI
+inputs, both MDIO lines, the PHY interrupts and the flash MISO. For the
+first three the register is the first flop of a synchronizer, and for the
+flash MISO it is the sample flop of the loader and the flash window. Their
+sampling point therefore does not depend on placement, and no route lies
+between the pin and the register, so every input budget takes
+*d*\ :sub:`io`. The board reset is the only input with a routed path, and
+no budget takes it.
 
 .. list-table:: FPGA delays used below
    :header-rows: 1
@@ -41,9 +44,6 @@ fabric, whose route is bounded like an output's.
      - input pin to its register in the I/O cell
      - −1 to 3 ns (buffer up to 2 ns, register setup and hold up to 1 ns
        each, assumed)
-   * - *d*\ :sub:`in`
-     - input pin to a ``ctl_clk`` register in the fabric (flash MISO)
-     - 0 to 8 ns (route of up to 6 ns plus the buffer)
    * - *d*\ :sub:`sck`
      - ``ctl_clk`` register through USRMCLK to the MCLK pin
      - 1 to 15 ns (route of 1 to 11 ns, plus USRMCLK and the buffer up to
@@ -56,12 +56,13 @@ be taken for certain, so *d*\ :sub:`io,max` is 3 ns. A change that reaches
 the register within 1 ns after the edge may still be taken, so
 *d*\ :sub:`io,min` is −1 ns. nextpnr reports no delay for this path.
 
-Before the input registers, the route from these pins to their first
-register set *d*\ :sub:`in` for every input. It was 5.744 ns on the pin
-proof and 7.720 ns on seed 1 of the eight-engine image of 827ea3e, 1.72 ns
-over the 6 ns of route that the old bound of 8 ns allowed, which left
-0.28 ns of the board-controller CS_N set-up margin. The routed pin paths of
-the pin proof and of a one-engine image are given under Pin path bounds.
+Before the input registers, each of these inputs reached a fabric register
+through a route. It was 5.744 ns on the pin proof and 7.720 ns on seed 1
+of the eight-engine image of 827ea3e, 1.72 ns over the 6 ns of route that
+the input bound of 8 ns then allowed, which left 0.28 ns of the
+board-controller CS_N set-up margin. The routed pin paths of the pin proof
+and of the one-engine and eight-engine images are given under Pin path
+bounds.
 
 RGMII receive
 -------------
@@ -191,21 +192,24 @@ launched the bit.
      - 20 + *d*\ :sub:`out,min` − *d*\ :sub:`sck,max` − tCHDX = 20 + 1 − 15 − 5
      - 1 ns
    * - MISO setup at the card
-     - 40 − *d*\ :sub:`sck,max` − tCLQV − *d*\ :sub:`in,max` = 40 − 15 − 8 − 8
-     - 9 ns
+     - 40 − *d*\ :sub:`sck,max` − tCLQV − *d*\ :sub:`io,max` = 40 − 15 − 8 − 3
+     - 14 ns
    * - MISO hold at the card
-     - *d*\ :sub:`sck,min` + tCLQX = 1 + 0
-     - 1 ns
+     - *d*\ :sub:`sck,min` + tCLQX + *d*\ :sub:`io,min` = 1 + 0 − 1
+     - 0 ns
 
 MISO hold holds because the next bit appears only after the SCK edge that
-the sampling ``ctl_clk`` edge itself launches. The MOSI hold margin is the
-smallest and rests on the assumed USRMCLK delay.
+the sampling ``ctl_clk`` edge itself launches. Its margin of 0 ns is the
+smallest of the flash and rests on three assumed figures: the least delay
+of USRMCLK and the MCLK buffer, the output hold of the flash and the hold
+time of the input register. The MOSI hold margin of 1 ns rests on the
+assumed USRMCLK delay as well.
 
 The budget takes no flight time, so the board must cover it from the
 margins. MCLK arriving later than MOSI at the flash takes from the MOSI hold
 margin of 1 ns, and MOSI arriving later than MCLK from the MOSI setup margin
 of 5 ns. The MCLK trace to the flash and the MISO trace back add up and take
-from the MISO setup margin of 9 ns, and they add to the MISO hold margin.
+from the MISO setup margin of 14 ns, and they add to the MISO hold margin.
 
 Board-controller SPI
 --------------------
@@ -353,9 +357,6 @@ every margin given here.
      - 1 to 11 ns
      - *d*\ :sub:`sck` of 1 to 15 ns less USRMCLK and the buffer, up to
        4 ns (assumed)
-   * - flash MISO
-     - 0 to 6 ns
-     - *d*\ :sub:`in` of 0 to 8 ns less the input buffer of up to 2 ns
    * - interrupt to the controller, PHY resets and LEDs
      - one period of the launching clock
      - no budget, because nothing samples these pins against a clock; the
@@ -402,17 +403,13 @@ every margin given here.
      - ``tx_clk``
      - 0
      - one period
-   * - ``flash_miso``
-     - pin to register
-     - ``ctl_clk``
-     - 0
-     - 6
    * - ``board_rst_n``
      - pin to register
      - each
      - 0
      - one period
-   * - ``bc_sck``, ``bc_cs_n``, ``bc_mosi``, ``mdio_left``, ``mdio_right``, ``phy*_int_n``
+   * - ``bc_sck``, ``bc_cs_n``, ``bc_mosi``, ``mdio_left``, ``mdio_right``, ``phy*_int_n``,
+       ``flash_miso``
      - I/O register
      - ``ctl_clk``
      - -

@@ -201,11 +201,28 @@ grep -q '^FAIL flash_cs_n: register to pin on ctl_clk .* MISSED by' "$work/pins_
   { echo "FAIL pins_paths_tight: the miss is not reported on flash_cs_n"; failed=1; }
 sed 's/^   \* - ``led_link\*``, ``led_act\*``$/   * - ``led_link*``/' doc/timing.rst > "$work/timing_unbounded.rst"
 reject pins_paths_unbounded $paths "$proof/report.json" --doc "$work/timing_unbounded.rst"
-sed 's/^   \* - ``bc_sck``, ``bc_cs_n``, /   * - ``flash_miso``, ``bc_sck``, ``bc_cs_n``, /' doc/timing.rst > "$work/timing_ioreg.rst"
+sed 's/^   \* - ``bc_sck``, ``bc_cs_n``, /   * - ``board_rst_n``, ``bc_sck``, ``bc_cs_n``, /' doc/timing.rst > "$work/timing_ioreg.rst"
 reject pins_paths_no_ioreg $paths "$proof/report.json" --doc "$work/timing_ioreg.rst"
+grep -q '^FAIL board_rst_n: routed from its pad into the fabric' "$work/pins_paths_no_ioreg.log" || \
+  { echo "FAIL pins_paths_no_ioreg: the board reset is not reported as routed into the fabric"; failed=1; }
+python3 - doc/timing.rst "$work/timing_fabric_miso.rst" <<'PY'
+import sys
+text = open(sys.argv[1]).read()
+listed = "``phy*_int_n``,\n       ``flash_miso``\n     - I/O register\n"
+row = "   * - ``flash_miso``\n     - pin to register\n     - ``ctl_clk``\n     - 0\n     - 6\n"
+anchor = "   * - ``board_rst_n``\n"
+assert text.count(listed) == 1 and text.count(anchor) == 1
+text = text.replace(listed, "``phy*_int_n``\n     - I/O register\n").replace(anchor, row + anchor)
+open(sys.argv[2], "w").write(text)
+PY
+reject pins_paths_fabric_miso $paths "$proof/report.json" --doc "$work/timing_fabric_miso.rst"
+grep -q '^FAIL flash_miso: the report has no pin to register path for it' "$work/pins_paths_fabric_miso.log" || \
+  { echo "FAIL pins_paths_fabric_miso: the missing MISO route is not reported"; failed=1; }
 sed 's/"FF.INREGMODE": "FF"/"FF.INREGMODE": "NONE"/' "$proof/routed.json" > "$work/no_ioreg_routed.json"
 reject pins_paths_unpacked python3 flow/pin_paths.py --routed "$work/no_ioreg_routed.json" --lpf $lpf \
   "$proof/report.json" --doc doc/timing.rst
+grep -q '^FAIL flash_miso: IOLOGIC .* holds no input register' "$work/pins_paths_unpacked.log" || \
+  { echo "FAIL pins_paths_unpacked: the MISO register is not reported outside its IOLOGIC"; failed=1; }
 reject pins_paths_no_section $paths "$work/no_net_timings.json" --doc doc/timing.rst
 sed 's/^\.\. list-table:: Pin path bounds$/.. list-table:: Pin paths/' doc/timing.rst > "$work/timing_no_table.rst"
 reject pins_paths_no_table $paths "$proof/report.json" --doc "$work/timing_no_table.rst"

@@ -137,7 +137,7 @@ module io_proof (
   io_proof_phy phy3 (.rxc(phy3_rxc), .rxd(phy3_rxd), .rx_ctl(phy3_rx_ctl), .txc(phy3_txc), .txd(phy3_txd),
                      .tx_ctl(phy3_tx_ctl), .tx_clk, .tx_clk_90, .tx_rst, .rx_seen(rx_seen[3]));
 
-  // slow pins on ctl_clk, each input but the flash MISO taken into its I/O cell with the reset of the design
+  // slow pins on ctl_clk, every input taken into its I/O cell with the reset of the design
   logic [7:0] ctl_count;
   logic [9:0] ctl_registered, ctl_inputs;
 
@@ -146,7 +146,8 @@ module io_proof (
   input_register mosi_register (.clk(ctl_clk), .rst(1'b0), .pad(bc_mosi), .q(ctl_registered[2]));
   input_register mdio_left_register (.clk(ctl_clk), .rst(ctl_rst), .pad(mdio_left), .q(ctl_registered[3]));
   input_register mdio_right_register (.clk(ctl_clk), .rst(ctl_rst), .pad(mdio_right), .q(ctl_registered[4]));
-  assign ctl_registered[5] = flash_miso;
+  input_register #(.RESET_VALUE(1'b1)) flash_miso_register (.clk(ctl_clk), .rst(ctl_rst), .pad(flash_miso),
+                                                           .q(ctl_registered[5]));
 
   logic [3:0] interrupt_pins;
   assign interrupt_pins = {phy3_int_n, phy2_int_n, phy1_int_n, phy0_int_n};
@@ -159,7 +160,8 @@ module io_proof (
   always_ff @(posedge ctl_clk) begin
     if (ctl_rst) ctl_count <= '0;
     else         ctl_count <= ctl_count + 1'b1;
-    ctl_inputs <= ctl_registered;
+    // the flash MISO sample is used in the cycle after the edge that lowers SCK, as in the loader
+    ctl_inputs <= {ctl_registered[9:6], ctl_count[0] ? ctl_inputs[5] : ctl_registered[5], ctl_registered[4:0]};
     bc_int_n <= ^ctl_inputs;
   end
 
