@@ -457,44 +457,53 @@ rest. An arrival at a register input leaves out the register's setup time.
      - Bound
      - Pin proof
      - One-engine image
+     - Eight-engine image, seeds 1 to 4
    * - flash CS_N, MOSI and WP_N
      - 1 to 10
-     - 4.855 to 5.143
+     - 4.855 to 5.140
      - 3.489 to 4.044 (WP_N constant)
+     - 5.522 to 9.456 (WP_N constant)
    * - MCLK
      - 1 to 11
-     - 5.326 to 5.477
+     - 5.321 to 5.580
      - 4.376 to 4.667
+     - 6.172 to 9.797
    * - board-controller MISO, MDC and MDIO
      - 1 to 10
-     - 2.313 to 5.368
+     - 2.208 to 5.689
      - 2.729 to 6.366
+     - 1.984 to 9.150
    * - interrupt to the controller and PHY resets
      - 0 to 20
-     - 1.784 to 8.125
+     - 1.934 to 8.120
      - 3.549 to 7.721
+     - 3.074 to 8.737
    * - LEDs
      - 0 to 8
-     - 3.122 to 5.680
+     - 3.588 to 5.902
      - 1.321 to 3.031
-   * - flash MISO
-     - 0 to 6
-     - 5.938
-     - 3.562
-   * - board reset, worst against its clock
+     - 1.068 to 3.074
+   * - board reset, least margin to the period of its clock
      - one period
-     - 5.469 (``eng_clk``)
+     - 5.542 (``tx_clk``)
      - 6.240 (``phy3_rxc``)
+     - 7.935 (``phy2_rxc``, seed 3)
 
-The pin proof figures come from ``make flow-io-proof`` at 3d17b9e, which
-gives the same figures on every run. The one-engine image is seed 1 of the
-design at 89477d5 built with ``ENGINES=1`` (``make
-build/flow-e1/seed1/report.json FLOW_DIR=build/flow-e1 FLOW_GENERICS="-G
-ENGINES=1"``), which also met every clock. Both place all nine input
-registers in the IOLOGIC sites of :doc:`pins`, and HOLD_N is a constant in
-both. The eight-engine image has not been run against these bounds. The
-flash MISO path of the pin proof is 0.062 ns inside its bound, the
-smallest margin of both runs.
+The pin proof figures come from ``make flow-io-proof`` at 14bd38b, which
+gives the same figures on every run and places all ten input registers,
+the flash MISO among them, in the IOLOGIC sites of :doc:`pins`. The
+one-engine image is seed 1 of the design at 89477d5 built with
+``ENGINES=1`` (``make build/flow-e1/seed1/report.json FLOW_DIR=build/flow-e1
+FLOW_GENERICS="-G ENGINES=1"``), which also met every clock. It predates
+the MISO input register, so it places the other nine input registers in
+their IOLOGIC and took the flash MISO in the fabric, 3.562 ns from its pin.
+The eight-engine image is the four seeds of ``make release-pnr`` at
+981205b, all of which met every clock, held to the bound table of 14bd38b
+by ``flow/pin_paths.py`` run as that target runs it. Every seed passes and
+places all ten input registers in their IOLOGIC sites, and WP_N and HOLD_N
+are constants in every run. The smallest margin is the board reset to the
+``phy2_rxc`` reset synchronizer on seed 3, 0.065 ns inside its period, and
+the smallest of a bounded output is MOSI on seed 1, 0.544 ns inside 10 ns.
 
 Unit boundaries
 ---------------

@@ -114,7 +114,7 @@ named.
 | Line rate by content, four ports at once | markup 119.3 to 119.6, scripts 119.0 to 119.8, style sheets 118.6 to 119.5, JSON 119.1 to 119.5, under 1 KB 110.8 to 111.6, mix with every response over 100 KB 119.5 to 119.7 MB/s, each above its bar | `rate_*` tests (long set) at aa8262a and 4e2f295 |
 | Floors where line rate cannot hold | index hits 77.8 to 78.5 MB/s a port with the hosts waiting on credit; minimum-size jobs hold the frame rate (item 51) | `floor_index_hits`, `floor_minimum_jobs` at aa8262a and 4e2f295 |
 | Engine bench seeds of the release | 40 at lazy depth 2 and 10 at depth 1 pass; the fault of finding 45 as before its fix caught on 18 seeds | `make release-engine-seeds`, `make release-engine-fault` at 58c92c2 |
-| Control-domain inputs in I/O registers, routed pin paths against their bounds | nine inputs and the flash MISO packed in their IOLOGIC; every routed pin path within its bound on the pin proof and a one-engine image | `make flow-io-proof` at 3d17b9e, `make flow-pack-check` at e61d224 |
+| Control-domain inputs in I/O registers, routed pin paths against their bounds | nine inputs and the flash MISO packed in their IOLOGIC; every routed pin path within its bound on the pin proof, a one-engine image and all four eight-engine seeds (least margin 0.065 ns, board reset to `phy2_rxc` on seed 3) | `make flow-io-proof` at 14bd38b, `flow/pin_paths.py` of 14bd38b on the `make release-pnr` seeds of 981205b |
 | Release tools checked at the start | stops naming rumur on a `PATH` without it | `make release-table-test` in CI |
 | Holdout dictionary gain, one more attempt | 4.03% (3.98% before) with the word list built from three template families, the holdout frozen by SHA-256; evaluation 13.19% | `make corpus-runs` at 9e247ec |
 | CI | `make -j8 test` passes in 24 min 41 s from an empty build folder | `make -j8 test` at bd36905 |
@@ -521,12 +521,14 @@ Hand-off and board
     first flop of their synchronizers, and the flash MISO since e61d224.
     `make release-pnr` holds every routed pin path of every seed to its
     bound in `doc/timing.rst` and confirms each input register in its
-    IOLOGIC; the pin proof at 3d17b9e and seed 1 of a one-engine image of
-    89477d5 pass, and the eight-engine image has not yet been run against
-    the bounds. Because an input register must be its pad's only load, MISO
-    of the board-controller SPI is released 20 to 60 ns after CS_N rises
-    instead of at once. The input register's setup and hold (up to 1 ns
-    each) are assumed, and the CS_N set-up margin of 7 ns rests on them.
+    IOLOGIC; the pin proof at 14bd38b, seed 1 of a one-engine image of
+    89477d5 and the four eight-engine seeds of 981205b pass, the last
+    checked with the bound table of 14bd38b without a new place and route.
+    Because an input register must be its pad's only load, MISO of the
+    board-controller SPI is released 20 to 60 ns after CS_N rises instead
+    of at once. The input register's setup and hold (up to 1 ns each) are
+    assumed, and the CS_N set-up margin of 7 ns and the flash MISO hold
+    margin of 0 ns rest on them.
     nextpnr does not report the pad buffers, USRMCLK, the paths into the
     I/O cells or clock insertion delay, which the budgets assume.
 36. `BITSTREAM` tells the update copy (0x4D425301) from the golden copy
