@@ -200,10 +200,11 @@ launched the bit.
 
 MISO hold holds because the next bit appears only after the SCK edge that
 the sampling ``ctl_clk`` edge itself launches. Its margin of 0 ns is the
-smallest of the flash and rests on three assumed figures: the least delay
-of USRMCLK and the MCLK buffer, the output hold of the flash and the hold
-time of the input register. The MOSI hold margin of 1 ns rests on the
-assumed USRMCLK delay as well.
+smallest of the flash. Only the MCLK route of at least 1 ns is checked,
+and the rest rests on assumed figures: no least delay in USRMCLK and the
+MCLK buffer, the output hold of the flash and the hold time of the input
+register. The MOSI hold margin of 1 ns rests on the assumed USRMCLK delay
+as well.
 
 The budget takes no flight time, so the board must cover it from the
 margins. MCLK arriving later than MOSI at the flash takes from the MOSI hold
@@ -500,8 +501,8 @@ their IOLOGIC and took the flash MISO in the fabric, 3.562 ns from its pin.
 The eight-engine image is the four seeds of ``make release-pnr`` at
 981205b, all of which met every clock, held to the bound table of 14bd38b
 by ``flow/pin_paths.py`` run as that target runs it. Every seed passes and
-places all ten input registers in their IOLOGIC sites, and WP_N and HOLD_N
-are constants in every run. The smallest margin is the board reset to the
+places all ten input registers in their IOLOGIC sites. HOLD_N is a
+constant in every run, and WP_N in both images. The smallest margin is the board reset to the
 ``phy2_rxc`` reset synchronizer on seed 3, 0.065 ns inside its period, and
 the smallest of a bounded output is MOSI on seed 1, 0.544 ns inside 10 ns.
 
