@@ -21,12 +21,15 @@ the board-controller SPI and MDIO (assumed), so the board must cover its
 flight times from their margins. The RGMII budgets take the skew between
 each clock and its data instead.
 
-The board-controller SPI inputs, both MDIO lines and the PHY interrupts
-are taken into an input register in the pin's own I/O cell (IFS1P3DX or
-IFS1P3BX), which is the first flop of their synchronizer. Their sampling
-point therefore does not depend on placement, and no route lies between
-the pin and the register. The flash MISO is taken by a register in the
-fabric, whose route is bounded like an output's.
+Every input of the control domain is taken into an input register in the
+pin's own I/O cell (IFS1P3DX or IFS1P3BX): the board-controller SPI
+inputs, both MDIO lines, the PHY interrupts and the flash MISO. For the
+first three the register is the first flop of a synchronizer, and for the
+flash MISO it is the sample flop of the loader and the flash window. Their
+sampling point therefore does not depend on placement, and no route lies
+between the pin and the register, so every input budget takes
+*d*\ :sub:`io`. The board reset is the only input with a routed path, and
+no budget takes it.
 
 .. list-table:: FPGA delays used below
    :header-rows: 1
@@ -41,9 +44,6 @@ fabric, whose route is bounded like an output's.
      - input pin to its register in the I/O cell
      - −1 to 3 ns (buffer up to 2 ns, register setup and hold up to 1 ns
        each, assumed)
-   * - *d*\ :sub:`in`
-     - input pin to a ``ctl_clk`` register in the fabric (flash MISO)
-     - 0 to 8 ns (route of up to 6 ns plus the buffer)
    * - *d*\ :sub:`sck`
      - ``ctl_clk`` register through USRMCLK to the MCLK pin
      - 1 to 15 ns (route of 1 to 11 ns, plus USRMCLK and the buffer up to
@@ -56,12 +56,13 @@ be taken for certain, so *d*\ :sub:`io,max` is 3 ns. A change that reaches
 the register within 1 ns after the edge may still be taken, so
 *d*\ :sub:`io,min` is −1 ns. nextpnr reports no delay for this path.
 
-Before the input registers, the route from these pins to their first
-register set *d*\ :sub:`in` for every input. It was 5.744 ns on the pin
-proof and 7.720 ns on seed 1 of the eight-engine image of 827ea3e, 1.72 ns
-over the 6 ns of route that the old bound of 8 ns allowed, which left
-0.28 ns of the board-controller CS_N set-up margin. The routed pin paths of
-the pin proof and of a one-engine image are given under Pin path bounds.
+Before the input registers, each of these inputs reached a fabric register
+through a route. It was 5.744 ns on the pin proof and 7.720 ns on seed 1
+of the eight-engine image of 827ea3e, 1.72 ns over the 6 ns of route that
+the input bound of 8 ns then allowed, which left 0.28 ns of the
+board-controller CS_N set-up margin. The routed pin paths of the pin proof
+and of the one-engine and eight-engine images are given under Pin path
+bounds.
 
 RGMII receive
 -------------
@@ -191,21 +192,25 @@ launched the bit.
      - 20 + *d*\ :sub:`out,min` − *d*\ :sub:`sck,max` − tCHDX = 20 + 1 − 15 − 5
      - 1 ns
    * - MISO setup at the card
-     - 40 − *d*\ :sub:`sck,max` − tCLQV − *d*\ :sub:`in,max` = 40 − 15 − 8 − 8
-     - 9 ns
+     - 40 − *d*\ :sub:`sck,max` − tCLQV − *d*\ :sub:`io,max` = 40 − 15 − 8 − 3
+     - 14 ns
    * - MISO hold at the card
-     - *d*\ :sub:`sck,min` + tCLQX = 1 + 0
-     - 1 ns
+     - *d*\ :sub:`sck,min` + tCLQX + *d*\ :sub:`io,min` = 1 + 0 − 1
+     - 0 ns
 
 MISO hold holds because the next bit appears only after the SCK edge that
-the sampling ``ctl_clk`` edge itself launches. The MOSI hold margin is the
-smallest and rests on the assumed USRMCLK delay.
+the sampling ``ctl_clk`` edge itself launches. Its margin of 0 ns is the
+smallest of the flash. Only the MCLK route of at least 1 ns is checked,
+and the rest rests on assumed figures: no least delay in USRMCLK and the
+MCLK buffer, the output hold of the flash and the hold time of the input
+register. The MOSI hold margin of 1 ns rests on the assumed USRMCLK delay
+as well.
 
 The budget takes no flight time, so the board must cover it from the
 margins. MCLK arriving later than MOSI at the flash takes from the MOSI hold
 margin of 1 ns, and MOSI arriving later than MCLK from the MOSI setup margin
 of 5 ns. The MCLK trace to the flash and the MISO trace back add up and take
-from the MISO setup margin of 9 ns, and they add to the MISO hold margin.
+from the MISO setup margin of 14 ns, and they add to the MISO hold margin.
 
 Board-controller SPI
 --------------------
@@ -353,9 +358,6 @@ every margin given here.
      - 1 to 11 ns
      - *d*\ :sub:`sck` of 1 to 15 ns less USRMCLK and the buffer, up to
        4 ns (assumed)
-   * - flash MISO
-     - 0 to 6 ns
-     - *d*\ :sub:`in` of 0 to 8 ns less the input buffer of up to 2 ns
    * - interrupt to the controller, PHY resets and LEDs
      - one period of the launching clock
      - no budget, because nothing samples these pins against a clock; the
@@ -402,17 +404,13 @@ every margin given here.
      - ``tx_clk``
      - 0
      - one period
-   * - ``flash_miso``
-     - pin to register
-     - ``ctl_clk``
-     - 0
-     - 6
    * - ``board_rst_n``
      - pin to register
      - each
      - 0
      - one period
-   * - ``bc_sck``, ``bc_cs_n``, ``bc_mosi``, ``mdio_left``, ``mdio_right``, ``phy*_int_n``
+   * - ``bc_sck``, ``bc_cs_n``, ``bc_mosi``, ``mdio_left``, ``mdio_right``, ``phy*_int_n``,
+       ``flash_miso``
      - I/O register
      - ``ctl_clk``
      - -
@@ -460,44 +458,53 @@ rest. An arrival at a register input leaves out the register's setup time.
      - Bound
      - Pin proof
      - One-engine image
+     - Eight-engine image, seeds 1 to 4
    * - flash CS_N, MOSI and WP_N
      - 1 to 10
-     - 4.855 to 5.143
+     - 4.855 to 5.140
      - 3.489 to 4.044 (WP_N constant)
+     - 5.522 to 9.456 (WP_N constant)
    * - MCLK
      - 1 to 11
-     - 5.326 to 5.477
+     - 5.321 to 5.580
      - 4.376 to 4.667
+     - 6.172 to 9.797
    * - board-controller MISO, MDC and MDIO
      - 1 to 10
-     - 2.313 to 5.368
+     - 2.208 to 5.689
      - 2.729 to 6.366
+     - 1.984 to 9.150
    * - interrupt to the controller and PHY resets
      - 0 to 20
-     - 1.784 to 8.125
+     - 1.934 to 8.120
      - 3.549 to 7.721
+     - 3.074 to 8.737
    * - LEDs
      - 0 to 8
-     - 3.122 to 5.680
+     - 3.588 to 5.902
      - 1.321 to 3.031
-   * - flash MISO
-     - 0 to 6
-     - 5.938
-     - 3.562
-   * - board reset, worst against its clock
+     - 1.068 to 3.074
+   * - board reset, least margin to the period of its clock
      - one period
-     - 5.469 (``eng_clk``)
+     - 5.542 (``tx_clk``)
      - 6.240 (``phy3_rxc``)
+     - 7.935 (``phy2_rxc``, seed 3)
 
-The pin proof figures come from ``make flow-io-proof`` at 3d17b9e, which
-gives the same figures on every run. The one-engine image is seed 1 of the
-design at 89477d5 built with ``ENGINES=1`` (``make
-build/flow-e1/seed1/report.json FLOW_DIR=build/flow-e1 FLOW_GENERICS="-G
-ENGINES=1"``), which also met every clock. Both place all nine input
-registers in the IOLOGIC sites of :doc:`pins`, and HOLD_N is a constant in
-both. The eight-engine image has not been run against these bounds. The
-flash MISO path of the pin proof is 0.062 ns inside its bound, the
-smallest margin of both runs.
+The pin proof figures come from ``make flow-io-proof`` at 14bd38b, which
+gives the same figures on every run and places all ten input registers,
+the flash MISO among them, in the IOLOGIC sites of :doc:`pins`. The
+one-engine image is seed 1 of the design at 89477d5 built with
+``ENGINES=1`` (``make build/flow-e1/seed1/report.json FLOW_DIR=build/flow-e1
+FLOW_GENERICS="-G ENGINES=1"``), which also met every clock. It predates
+the MISO input register, so it places the other nine input registers in
+their IOLOGIC and took the flash MISO in the fabric, 3.562 ns from its pin.
+The eight-engine image is the four seeds of ``make release-pnr`` at
+981205b, all of which met every clock, held to the bound table of 14bd38b
+by ``flow/pin_paths.py`` run as that target runs it. Every seed passes and
+places all ten input registers in their IOLOGIC sites. HOLD_N is a
+constant in every run, and WP_N in both images. The smallest margin is the board reset to the
+``phy2_rxc`` reset synchronizer on seed 3, 0.065 ns inside its period, and
+the smallest of a bounded output is MOSI on seed 1, 0.544 ns inside 10 ns.
 
 Unit boundaries
 ---------------
