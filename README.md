@@ -115,9 +115,10 @@ named.
 | Floors where line rate cannot hold | index hits 77.8 to 78.5 MB/s a port with the hosts waiting on credit; minimum-size jobs hold the frame rate (item 51) | `floor_index_hits`, `floor_minimum_jobs` at aa8262a and 4e2f295 |
 | Engine bench seeds of the release | 40 at lazy depth 2 and 10 at depth 1 pass; the fault of finding 45 as before its fix caught on 18 seeds | `make release-engine-seeds`, `make release-engine-fault` at 58c92c2 |
 | Control-domain inputs in I/O registers, routed pin paths against their bounds | nine inputs and the flash MISO packed in their IOLOGIC; every routed pin path within its bound on the pin proof, a one-engine image and all four eight-engine seeds (least margin 0.065 ns, board reset to `phy2_rxc` on seed 3) | `make flow-io-proof` at 14bd38b, `flow/pin_paths.py` of 14bd38b on the `make release-pnr` seeds of 981205b |
+| Place and route of the eight-engine image with this RTL | all four seeds meet every clock, no hold violation listed: `eng_clk` 96.52, 93.84, 101.38, 98.27 MHz, `tx_clk` 125.91 to 157.75, `ctl_clk` 82.03 to 91.51; 202 of 208 EBR; skew at worst 1.224 ns against 8; shadow 6.023 ns against 11.111; the identity copies differ in entry 0x103 alone; the pin-path check failed on the flash MISO's stale bound row, then passed on all four seeds with the bound table of 14bd38b | `make release-pnr`, `release-skew`, `release-shadow`, `release-bit`, `release-flash` at 981205b (`runs/pnr-full.md`) |
 | Release tools checked at the start | stops naming rumur on a `PATH` without it | `make release-table-test` in CI |
 | Holdout dictionary gain, one more attempt | 4.03% (3.98% before) with the word list built from three template families, the holdout frozen by SHA-256; evaluation 13.19% | `make corpus-runs` at 9e247ec |
-| CI | `make -j8 test` passes in 24 min 41 s from an empty build folder | `make -j8 test` at bd36905 |
+| CI | `.ci/run` passes in 24 min 25 s on a clean clone with an empty HOME beside a place-and-route run (65 short tests, and 2 on four engines); `make -j8 test` in 24 min 41 s from an empty build folder at bd36905 | `.ci/run` at e75b4a4 |
 
 Open for release 1.2: the release run itself, with `release-pnr`, skew,
 shadow, `gate-smoke` with its window commands, `tb-long`, `tb-xcheck` and
@@ -671,8 +672,14 @@ Release 1.2 weaknesses found on the way
     deadline, lane 1's job in the reload-with-engine-reset run and the
     second start marker of a load that goes on to the golden image
     (`doc/protocol_model.rst`).
-57. CI takes about 25 minutes (24 min 41 s at bd36905), above its aim of
+57. CI takes about 25 minutes (24 min 25 s at e75b4a4), above its aim of
     20, because the boot with a dictionary simulates a 47 ms load.
+58. The board reset reaches the `phy2_rxc` reset synchronizer at 7.935 ns
+    on seed 3 of 981205b, 0.065 ns inside its 8 ns bound, so another seed or
+    a small change can fail the pin-path check of `make release-pnr`; the
+    next least margins are 0.447 ns (seed 4), 0.535 ns (seed 2) and 0.544
+    ns on `flash_mosi` (seed 1). `tx_clk` on seed 4 of that run is 125.91
+    MHz against 125.
 
 ## Lint waivers
 
