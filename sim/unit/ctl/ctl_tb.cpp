@@ -1632,6 +1632,43 @@ void test_window_load() {
   check_load_result("load restarted after the window took the flash");
 }
 
+// the four load registers read 0 from a load's request, also while it waits
+void check_registers_cleared(const char* label) {
+  uint32_t status = reg_read_ok(0x0008), load_status = reg_read_ok(0x0018);
+  uint32_t version = reg_read_ok(kDictVersion), crc = reg_read_ok(kDictCrc);
+  CHECK((status & 3) == 0, "%s: STATUS 0x%08x", label, status);
+  CHECK(load_status == 0, "%s: LOAD_STATUS 0x%02x", label, load_status);
+  CHECK(version == 0 && crc == 0, "%s: DICT_VERSION %u, DICT_CRC 0x%08x", label, version, crc);
+}
+
+void test_loader_request_registers() {
+  start(false);
+  CHECK(wait_loaded(200 * kMs), "first load never ended");
+  check_load_result("first load");
+
+  // engine reset held after an accepted load
+  reg_write_ok(0x0004, 0xF1);
+  check_registers_cleared("engine reset just set");
+  run_for(50 * kUs);
+  check_registers_cleared("engine reset held");
+  reg_write_ok(0x0004, 0xF0);
+  CHECK(wait_loaded(200 * kMs), "load after the engine reset never ended");
+  check_load_result("load after an engine reset");
+  CHECK(reg_read_ok(kDictVersion) == 1 && reg_read_ok(kDictCrc) == image_crc_field(kFlashUpdateDict),
+        "DICT_VERSION or DICT_CRC after the engine reset's load");
+
+  // reload requested while a window READ of 256 bytes runs
+  CHECK(window_go(kOpRead, 0x000100, 256, false) == 0, "READ refused");
+  reg_write_ok(0x0004, 0x1F0);
+  check_registers_cleared("reload waiting for the window");
+  CHECK(window_status() & 1, "window command ended before the registers were read");
+  window_wait_idle();
+  CHECK(wait_loaded(200 * kMs), "reload never ended");
+  check_load_result("reload after a window command");
+  CHECK(reg_read_ok(kDictVersion) == 1 && reg_read_ok(kDictCrc) == image_crc_field(kFlashUpdateDict),
+        "DICT_VERSION or DICT_CRC after the reload");
+}
+
 // a board reset in mid-command raises CS_N, and the load after it polls the write in progress bit
 void test_window_reset() {
   start(true);
@@ -1804,6 +1841,7 @@ const Test tests[] = {
     {"window_opcodes", test_window_opcodes, "every opcode outside the list, byte counts, writes while busy"},
     {"window_guard", test_window_guard, "program and erases at every region boundary"},
     {"window_program", test_window_program, "READ ID, erases, a wrapping page program and reads against the flash"},
+    {"loader_request_registers", test_loader_request_registers, "load registers from a load's request"},
     {"window_load", test_window_load, "loads requested during window commands, a go during a load"},
     {"window_reset", test_window_reset, "board reset in mid-command and while the flash programs or erases"},
     {"window_reset_address", test_window_reset_address, "program and erase goes after a board reset without FLASH_ADDR"},

@@ -48,6 +48,7 @@ loader_verify_edge $plain --test loader --flash $images/flash_verify_edge.bin
 loader_verify_both $plain --test loader --flash $images/flash_verify_both.bin
 loader_reload_held $plain --test loader_reload_held --flash $images/flash_good.bin
 loader_engine_reset $plain --test loader_engine_reset --flash $images/flash_good.bin
+loader_request_registers $plain --test loader_request_registers --flash $images/flash_good.bin
 random_spi_in_reset $random --test spi_in_reset +verilator+seed+4
 random_spi_first_cycle $random --test spi_first_cycle +verilator+seed+3
 random_spi_cut_short $random --test spi_cut_short +verilator+seed+8
@@ -57,6 +58,7 @@ random_loader_corrupt_update $random --test loader --flash $images/flash_corrupt
 random_loader_verify_omit $random --test loader --flash $images/flash_verify_omit.bin +verilator+seed+14
 random_loader_reload_held $random --test loader_reload_held --flash $images/flash_good.bin +verilator+seed+13
 random_loader_engine_reset $random --test loader_engine_reset --flash $images/flash_good.bin +verilator+seed+11
+random_loader_request_registers $random --test loader_request_registers --flash $images/flash_good.bin +verilator+seed+15
 window_registers $plain --test window_registers
 window_opcodes $plain --test window_opcodes
 window_guard $plain --test window_guard
