@@ -262,11 +262,6 @@ module flash_loader
           if (load_ready && !window_busy) begin
             need_load <= 1'b0;
             golden <= 1'b0;
-            dict_state <= DICT_LOADING;
-            update_result <= '0;
-            golden_result <= '0;
-            dict_version <= '0;
-            dict_crc <= '0;
             state <= START;
           end
         end
@@ -399,9 +394,6 @@ module flash_loader
         need_load <= 1'b1;
         state <= IDLE;
         polling <= 1'b0;
-        dict_state <= DICT_LOADING;
-        dict_version <= '0;
-        dict_crc <= '0;
         byte_ready <= 1'b0;
         sample_pending <= 1'b0;
         crc_steps <= '0;
@@ -409,6 +401,16 @@ module flash_loader
         flash_cs_n <= 1'b1;
         flash_clk <= 1'b0;
         flash_clk_ts <= 1'b1;
+      end
+
+      // the results read 0 from a load's request until it decides them, also while it waits for the
+      // engine domain or the window, and a load that runs on under a newer request publishes nothing
+      if (reload_request || fifo_clearing || need_load) begin
+        dict_state <= DICT_LOADING;
+        update_result <= '0;
+        golden_result <= '0;
+        dict_version <= '0;
+        dict_crc <= '0;
       end
     end
 

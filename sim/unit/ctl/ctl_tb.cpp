@@ -1590,7 +1590,7 @@ void test_window_load() {
   CHECK(window_go(kOpRead, 0x000100, 256, false) == 0, "READ refused");
   reg_write_ok(0x0004, 0x1F0);
   CHECK(window_status() & 1, "window command ended before the reload request");
-  CHECK(top->dict_state == 1, "load started during the window command");
+  CHECK(((window_status() >> 1) & 3) == 2, "load took the flash during the window command");
   window_wait_idle();
   CHECK(run_until_true([] { return top->dict_state == 0; }, 20 * kUs), "reload did not start after the window command");
   window_then_load("reload");
@@ -1667,6 +1667,21 @@ void test_loader_request_registers() {
   check_load_result("reload after a window command");
   CHECK(reg_read_ok(kDictVersion) == 1 && reg_read_ok(kDictCrc) == image_crc_field(kFlashUpdateDict),
         "DICT_VERSION or DICT_CRC after the reload");
+
+  // a second reload during a load: the running load ends without showing its result
+  reg_write_ok(0x0004, 0x1F0);
+  run_for(5 * kMs);
+  CHECK(top->dict_state == 0 && top->load_running, "reload not under way");
+  size_t reads = flash.reads.size();
+  reg_write_ok(0x0004, 0x1F0);
+  check_registers_cleared("second reload during a load");
+  bool shown = false;
+  CHECK(run_until_true([&] { shown = shown || top->dict_state != 0; return flash.reads.size() > reads; }, 200 * kMs),
+        "second reload never read the flash");
+  CHECK(!shown, "dictionary state shown between two requested loads");
+  CHECK(wait_loaded(200 * kMs), "second reload never ended");
+  CHECK(flash.reads.size() == reads + 1, "%zu flash reads for the second reload", flash.reads.size() - reads);
+  check_load_result("second reload");
 }
 
 // a board reset in mid-command raises CS_N, and the load after it polls the write in progress bit
