@@ -403,9 +403,9 @@ module flash_loader
         flash_clk_ts <= 1'b1;
       end
 
-      // the results read 0 from a load's request until it decides them, also while it waits for the
-      // engine domain or the window, and a load that runs on under a newer request publishes nothing
-      if (reload_request || fifo_clearing || need_load) begin
+      // results are held at 0 from a load's request until the load starts, so a load that is still
+      // running when a newer one is requested publishes nothing
+      if (need_load) begin
         dict_state <= DICT_LOADING;
         update_result <= '0;
         golden_result <= '0;

@@ -36,6 +36,7 @@ go_beats_load|flash_window.sv|s/else if (load_ready .. load_owns)/else if (load_
 guard_dictionary_slot|flash_window.sv|s/address\[23:18\] == 6'b010000/address[23:18] == 6'b010001/|--test window_guard
 count_limit|flash_window.sv|s/new_count > 9'd256/new_count > 9'd255/|--test window_opcodes
 identity_byte|flash_window.sv|s/320'h00253_0844D/320'h00253_0844C/|--test window_registers
+request_clear|flash_loader.sv|s/      if (need_load) begin/      if (1'b0) begin/|--test loader_request_registers --flash IMAGES/flash_good.bin
 busy_poll_limit|flash_loader.sv|s/end else if (busy_left == '0) begin/end else if (1'b0) begin/|--test window_busy_timeout --flash IMAGES/flash_good.bin
 LIST
 
