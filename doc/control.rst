@@ -320,9 +320,17 @@ A load runs as follows.
 ``load_status`` (``LOAD_STATUS``) gives the result of each image in the
 last load, the update image in bits 3 to 0 and the golden image in bits 7 to
 4: 0 not read, 1 accepted, 2 bad header, 3 bad CRC, 4 verify list outside
-the format, 5 flash busy time-out. Both fields return to 0 when a load
-starts, and so do ``dict_version`` and ``dict_crc``, which stay 0 when the
-load ends with the dictionary off. ``montero_top`` sets ``BUSY_LIMIT`` from
+the format, 5 flash busy time-out. Both fields, ``dict_state`` (``STATUS``
+bits 1 to 0), ``dict_version`` and ``dict_crc`` are reset by a card
+reset, and are cleared two cycles after the first cycle of the image FIFO
+clear during an engine reset or after a ``reload_request`` pulse, once the
+request has set ``need_load``. They are held at 0 while the requested load
+waits for the engine domain or for a window command, and each is set only
+when that load decides it. ``dict_version`` and
+``dict_crc`` stay 0 when the load ends with the dictionary off. A load that
+runs on after a newer request sets none of them, although its end still
+pulses ``load_done``, so the registers stay 0 until the requested load
+decides its images. ``montero_top`` sets ``BUSY_LIMIT`` from
 its parameter ``FLASH_BUSY_LIMIT``, 150,000,000 cycles (3 s), which covers
 an assumed worst 64 KB block erase of 2 s with margin. A time-out on both
 images therefore leaves the card with the dictionary off 6 s after the
@@ -1131,6 +1139,13 @@ of the select stops in ``spi_in_reset``.
        it waits
    * - ``loader_engine_reset``
      - an engine reset in mid-load and the restart from the update image
+   * - ``loader_request_registers``
+     - ``STATUS`` bits 1 to 0, ``LOAD_STATUS``, ``DICT_VERSION`` and
+       ``DICT_CRC`` at 0 after an accepted load just after ``CONTROL`` bit 0
+       is set and 50 µs into the engine reset, just after a reload request
+       during a 256-byte window READ with the READ still running, and from a
+       second reload request during a load until the flash read of the
+       requested load, with the load's results back after each
    * - ``window_registers``
      - reset values of the window and identity registers (``FLASH_ADDR``
        0xFFFFFF, ``FLASH_STATUS`` 0x00000070, ``BUILD`` 0x00000128, ``BITSTREAM`` 0x4D425301, ``DICT_VERSION`` and

@@ -903,18 +903,19 @@ written* or *to be written* does not exist yet.
        runs ``STATUS`` bits 1 to 0, ``LOAD_STATUS``, ``DICT_VERSION`` and
        ``DICT_CRC`` read 0, except that each ``LOAD_STATUS`` field shows its
        image's result once decided (:doc:`specification`, Loader). The
-       loader follows this only in part. A card reset clears all four, and
-       an engine reset clears ``STATUS`` bits 1 to 0, ``DICT_VERSION`` and
-       ``DICT_CRC`` while it is held, but ``LOAD_STATUS`` keeps the last
-       load's result until the next load takes the flash. A reload
-       requested while a window command runs leaves all four at their old
-       values until that command ends (at most 83.2 µs). Both gaps come
-       from a reading of ``rtl/ctl/flash_loader.sv``, and no test shows
-       them. *open*
-     - ``window_load`` in ``make ctl-test`` at bd36905 (``DICT_VERSION``
-       and ``DICT_CRC`` 0 once a reload has taken the flash) and
-       ``flash_engine_reset_index_window``, run alone at d51cc3a (both 0
-       during the load after an engine reset).
+       loader clears all four within two ``ctl_clk`` cycles of the request
+       (a card reset, the FIFO clear of an engine reset or the reload pulse
+       of a ``CONTROL`` bit 8 write) and holds them at 0 until the requested
+       load starts,
+       so a load that runs on after a newer request shows no result (done).
+     - ``loader_request_registers`` in ``make ctl-test`` at c448329, plain
+       and with random synchronizer delays: all four read 0 just after
+       ``CONTROL`` bit 0 is set and 50 µs into the engine reset, just
+       after a ``CONTROL`` bit 8 write during a window READ of 256 bytes,
+       and between a load and the reload requested during it. The test
+       fails on the loader at a4bb341. ``window_load`` in ``make
+       ctl-test`` at bd36905 and ``flash_engine_reset_index_window``, run
+       alone at d51cc3a, cover the load after an engine reset.
        ``tb_identity_engine_reset_held`` in ``make tb-short``, to be
        written
    * - 66
