@@ -87,8 +87,11 @@ done < "$out/list"
 
 # the lint and the budget check on bad input
 mkdir -p "$out/lint"
-sed -e 's/  logic meta;/  logic meta;\n  logic spare;/' "$root/rtl/ctl/ctl_sync.sv" > "$out/lint/ctl_sync.sv"
-if verilator --lint-only -Wall "$root/sim/unit/ctl/lint.vlt" "$out/lint/ctl_sync.sv" --top-module ctl_sync \
+sed -e 's/  logic meta, taken;/  logic meta, taken;\n  logic spare;/' "$root/rtl/ctl/ctl_sync.sv" > "$out/lint/ctl_sync.sv"
+if cmp -s "$root/rtl/ctl/ctl_sync.sv" "$out/lint/ctl_sync.sv"; then
+    echo "lint: the unused signal did not apply to ctl_sync.sv"
+    missed=$((missed + 1))
+elif verilator --lint-only -Wall "$root/sim/unit/ctl/lint.vlt" "$out/lint/ctl_sync.sv" --top-module ctl_sync \
       > "$out/lint/lint.log" 2>&1; then
     echo "lint: an unused signal was not reported"
     missed=$((missed + 1))
