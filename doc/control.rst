@@ -1077,7 +1077,7 @@ boundary with the write enable latch set, as in the part.
 
 The check of the counter select in ``stat_request`` runs in every test,
 and in the top-level testbench. ``make ctl-mutants`` plants a fault in a
-copy of each of 23 places in the design and checks that a test fails on
+copy of each of 24 places in the design and checks that a test fails on
 each, and tries the lint and the budget check on bad input. One of them
 loads the select without waiting for the domain to be idle, which the check
 of the select stops in ``spi_in_reset``.
