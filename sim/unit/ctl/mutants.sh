@@ -36,6 +36,7 @@ go_beats_load|flash_window.sv|s/else if (load_ready .. load_owns)/else if (load_
 guard_dictionary_slot|flash_window.sv|s/address\[23:18\] == 6'b010000/address[23:18] == 6'b010001/|--test window_guard
 count_limit|flash_window.sv|s/new_count > 9'd256/new_count > 9'd255/|--test window_opcodes
 identity_byte|flash_window.sv|s/320'h00253_0844D/320'h00253_0844C/|--test window_registers
+request_clear|flash_loader.sv|s/      if (need_load) begin/      if (1'b0) begin/|--test loader_request_registers --flash IMAGES/flash_good.bin
 busy_poll_limit|flash_loader.sv|s/end else if (busy_left == '0) begin/end else if (1'b0) begin/|--test window_busy_timeout --flash IMAGES/flash_good.bin
 LIST
 
@@ -86,8 +87,11 @@ done < "$out/list"
 
 # the lint and the budget check on bad input
 mkdir -p "$out/lint"
-sed -e 's/  logic meta;/  logic meta;\n  logic spare;/' "$root/rtl/ctl/ctl_sync.sv" > "$out/lint/ctl_sync.sv"
-if verilator --lint-only -Wall "$root/sim/unit/ctl/lint.vlt" "$out/lint/ctl_sync.sv" --top-module ctl_sync \
+sed -e 's/  logic meta, taken;/  logic meta, taken;\n  logic spare;/' "$root/rtl/ctl/ctl_sync.sv" > "$out/lint/ctl_sync.sv"
+if cmp -s "$root/rtl/ctl/ctl_sync.sv" "$out/lint/ctl_sync.sv"; then
+    echo "lint: the unused signal did not apply to ctl_sync.sv"
+    missed=$((missed + 1))
+elif verilator --lint-only -Wall "$root/sim/unit/ctl/lint.vlt" "$out/lint/ctl_sync.sv" --top-module ctl_sync \
       > "$out/lint/lint.log" 2>&1; then
     echo "lint: an unused signal was not reported"
     missed=$((missed + 1))
