@@ -680,6 +680,11 @@ Release 1.2 weaknesses found on the way
     next least margins are 0.447 ns (seed 4), 0.535 ns (seed 2) and 0.544
     ns on `flash_mosi` (seed 1). `tx_clk` on seed 4 of that run is 125.91
     MHz against 125.
+59. A load that ends after a newer request still pulses `load_done`, so
+    `IRQ_STATUS` bit 4 is set while `STATUS` bits 1 to 0 read 0 for the
+    requested load (`doc/control.rst`). The load registers clear two
+    `ctl_clk` cycles after the reload pulse, which no register read can
+    see and no test measures.
 
 ## Lint waivers
 
