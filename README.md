@@ -105,7 +105,7 @@ named.
 
 | Item | Figure | Run |
 |---|---|---|
-| Flash window (`FLASH_CMD`, `FLASH_ADDR`, `FLASH_DATA`, `FLASH_STATUS`), seven opcodes passed, golden guard, owner select with the loader | 47 of 47 unit tests, among them every region boundary, refusals, resets and the same-cycle race; 10 top-level flash tests in the short set | `make ctl-test` and `make tb-short` at bd36905 |
+| Flash window (`FLASH_CMD`, `FLASH_ADDR`, `FLASH_DATA`, `FLASH_STATUS`), seven opcodes passed, golden guard, owner select with the loader | 49 of 49 unit tests, among them every region boundary, refusals, resets, the same-cycle race and the load registers from a load's request; 10 top-level flash tests in the short set | `make ctl-test` at c448329, `make tb-short` at bd36905 and c448329 |
 | Flash map with both update slots in the lower half and every golden region in the upper half | model, `mbr-flash`, loader, `check_flash.py` and `make release-flash` on the new map; the guard checked for all 16 M addresses | `make model-test`, `make release-identity-test` at d85a4c3 |
 | Write-in-progress poll before every image read, `LOAD_STATUS` code 5 on its time-out | unit and top-level tests with a flash held busy | `make ctl-test`, `flash_busy_timeout` in `make tb-short` at bd36905 |
 | Non-stop reload with the drain deadline (`DRAIN_TIMEOUT`, status 0x05, `ABORT_RELOAD`) | dispatcher bench 1, 2 and 8 engines; protocol models pass with every planted fault caught; long `reload_trickle`: the trickled job cut 2,014 µs after the reload (deadline 2,000 µs), ports 1 to 3 at 119.4 to 119.5 MB/s against 117.5 | `make dispatch-test` at 6667c5a, `make model` at 67246cc, `reload_trickle` at 4e2f295 |
