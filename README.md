@@ -685,6 +685,12 @@ Release 1.2 weaknesses found on the way
     requested load (`doc/control.rst`). The load registers clear two
     `ctl_clk` cycles after the reload pulse, which no register read can
     see and no test measures.
+60. Code written twice in the release 1.2 work (`duplicates --change --base
+    444ea43`): the two new template families of `tests/cases/gen_corpus.py`
+    repeat the first family's page and emit blocks (12 runs), and
+    `flow/pin_paths.py` repeats the report and netlist loading of
+    `flow/check_skew.py`, and `flow/release_identity_test.sh` repeats the
+    accept and reject helpers of `flow/check_test.sh`. None is shared yet.
 
 ## Lint waivers
 
