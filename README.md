@@ -118,7 +118,7 @@ named.
 | Place and route of the eight-engine image with this RTL | all four seeds meet every clock, no hold violation listed: `eng_clk` 96.52, 93.84, 101.38, 98.27 MHz, `tx_clk` 125.91 to 157.75, `ctl_clk` 82.03 to 91.51; 202 of 208 EBR; skew at worst 1.224 ns against 8; shadow 6.023 ns against 11.111; the identity copies differ in entry 0x103 alone; the pin-path check failed on the flash MISO's stale bound row, then passed on all four seeds with the bound table of 14bd38b | `make release-pnr`, `release-skew`, `release-shadow`, `release-bit`, `release-flash` at 981205b (`runs/pnr-full.md`) |
 | Release tools checked at the start | stops naming rumur on a `PATH` without it | `make release-table-test` in CI |
 | Holdout dictionary gain, one more attempt | 4.03% (3.98% before) with the word list built from three template families, the holdout frozen by SHA-256; evaluation 13.19% | `make corpus-runs` at 9e247ec |
-| CI | `.ci/run` passes in 24 min 25 s on a clean clone with an empty HOME beside a place-and-route run (65 short tests, and 2 on four engines); `make -j8 test` in 24 min 41 s from an empty build folder at bd36905 | `.ci/run` at e75b4a4 |
+| CI | `.ci/run` passes on a clean clone with an empty HOME in 26 min 5 s at ed77b20 beside long top-level runs and in 24 min 25 s at e75b4a4 beside a place-and-route run (65 short tests, and 2 on four engines) | `.ci/run` at ed77b20 and e75b4a4 |
 
 Open for release 1.2: the release run itself, with `release-pnr`, skew,
 shadow, `gate-smoke` with its window commands, `tb-long`, `tb-xcheck` and
@@ -672,8 +672,9 @@ Release 1.2 weaknesses found on the way
     deadline, lane 1's job in the reload-with-engine-reset run and the
     second start marker of a load that goes on to the golden image
     (`doc/protocol_model.rst`).
-57. CI takes about 25 minutes (24 min 25 s at e75b4a4), above its aim of
-    20, because the boot with a dictionary simulates a 47 ms load.
+57. CI takes about 25 minutes (26 min 5 s at ed77b20, 24 min 25 s at
+    e75b4a4), above its aim of 20, because the boot with a dictionary
+    simulates a 47 ms load.
 58. The board reset reaches the `phy2_rxc` reset synchronizer at 7.935 ns
     on seed 3 of 981205b, 0.065 ns inside its 8 ns bound, so another seed or
     a small change can fail the pin-path check of `make release-pnr`; the
