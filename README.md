@@ -111,6 +111,7 @@ named.
 | Non-stop reload with the drain deadline (`DRAIN_TIMEOUT`, status 0x05, `ABORT_RELOAD`) | dispatcher bench 1, 2 and 8 engines; protocol models pass with every planted fault caught; long `reload_trickle`: the trickled job cut 2,014 µs after the reload (deadline 2,000 µs), ports 1 to 3 at 119.4 to 119.5 MB/s against 117.5 | `make dispatch-test` at 6667c5a, `make model` at 67246cc, `reload_trickle` at 4e2f295 |
 | Identity: `BUILD`, `DICT_VERSION`, `DICT_CRC`, `BITSTREAM` | read right at one and eight engines and lazy depth 1 and 2; golden and update copies from one routed config differ only in the identity entry | `flash_identity` tests at d51cc3a, `make release-identity-test` at d85a4c3 (small design) |
 | Verify results matched by a tag from a ring of 32 | results held 500 and 2,000 cycles match the model (release 1.1's engine hangs at 2,000); ring 23 to 29 LUT4 an engine | `make engine-test`, `make engine-ooc` at c495d29 |
+| Long flash tests with a dictionary | 7 pass: `flash_refusals_all`, `flash_wip_after_reset_dictionary`, `flash_busy_golden`, `flash_power_cut_program`, `flash_engine_reset_header`, `flash_engine_reset_header_window`, `flash_engine_reset_index`; 7 others (`flash_resets_program_dictionary`, `flash_resets_erase_dictionary`, `flash_power_cut_erase`, `flash_engine_reset_store`, `flash_engine_reset_store_window`, `flash_engine_reset_crc`, `flash_engine_reset_crc_window`) were still running, with no failed check, when this record was made | `tb_sim --long` on those tests at fa290d1 |
 | Line rate by content, four ports at once | markup 119.3 to 119.6, scripts 119.0 to 119.8, style sheets 118.6 to 119.5, JSON 119.1 to 119.5, under 1 KB 110.8 to 111.6, mix with every response over 100 KB 119.5 to 119.7 MB/s, each above its bar | `rate_*` tests (long set) at aa8262a and 4e2f295 |
 | Floors where line rate cannot hold | index hits 77.8 to 78.5 MB/s a port with the hosts waiting on credit; minimum-size jobs hold the frame rate (item 51) | `floor_index_hits`, `floor_minimum_jobs` at aa8262a and 4e2f295 |
 | Engine bench seeds of the release | 40 at lazy depth 2 and 10 at depth 1 pass; the fault of finding 45 as before its fix caught on 18 seeds | `make release-engine-seeds`, `make release-engine-fault` at 58c92c2 |
