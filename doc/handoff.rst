@@ -678,12 +678,14 @@ each is synchronized. In short:
    * - ``CONTROL`` bit 4 + *n* cleared (port disable)
      - ``rx_clk[n]``
      - port *n*'s receive MAC idle and its frames dropped; lane buffers,
-       offsets and generations are kept
+       offsets and generations are kept. The port sends no credit-only
+       frame while it is disabled.
    * - RXC of port *n* without an edge for 1 µs
      - ``rx_clk[n]``
-     - as a port disable, and the job cut by the loss ends with status
-       0x04 at its last committed entry; the lanes start a new generation
-       once drained and RXC has been steady for 10 µs
+     - as a port disable, except that credit-only frames are still sent,
+       and the job cut by the loss ends with status 0x04 at its last
+       committed entry; the lanes start a new generation once drained and
+       RXC has been steady for 10 µs
 
 A register access to a domain in reset returns status 0x01 until three
 ``ctl_clk`` cycles after its reset ends. The board reset does not

@@ -91,9 +91,10 @@ Output header
      - lane 1 committed offset
 
 Bytes 7 to 15 are written by the transmit MAC as the frame starts. A
-credit-only frame has length 0 and is sent only when the link would
-otherwise be idle and a lane's report has changed since the last frame, or
-every 100 µs. A gap report has length 6.
+credit-only frame has length 0 and is sent only while the port is enabled,
+when the link would otherwise be idle and a lane's report has changed since
+the last frame, or every 100 µs. A disabled port still sends the frames in
+its transmit queue. A gap report has length 6.
 
 .. list-table:: Gap report
    :header-rows: 1

@@ -570,7 +570,8 @@ Resets
      - the receive MAC drops the frame in flight and forgets its action, and
        drops every frame until the port is enabled and the line has been
        idle for a cycle. The lanes keep their state, and the gap rule covers
-       the dropped frames.
+       the dropped frames. While the port is disabled, the transmit MAC sends
+       no credit-only frame.
    * - RXC lost
      - ``rx_rst`` as above, and the writers isolate both lanes and freeze
        their waiting records. The feeds deliver every committed entry,

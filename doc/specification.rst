@@ -278,6 +278,7 @@ Resets
      - card reset, port disable, loss of RXC
      - receive MAC idle until an idle line is seen. The lane writers'
        pointers, generations and committed frames are outside this reset.
+       While the port is disabled it sends no credit-only frame.
    * - ``tx_clk``
      - card reset, transmit reset bit
      - transmit MACs idle, every frame in the transmit FIFOs dropped (both
