@@ -298,12 +298,14 @@ A load runs as follows.
    the image fails with code 5 and is not read.
 3. The loader reads the update image at 0x400000 (``FLASH_UPDATE_DICT``)
    and passes every byte on.
-   Each header field is checked as its last byte arrives: the magic, the
-   version, the image length, transform counts of 1 to 128 and 1 to 16, and
-   word counts of at most 2,048. Each verify list entry below the count is
-   checked in the same way: a type of at most 2, an omit of at most 9 bytes
-   when the type is 1 (omit last), and prefix and suffix lengths of at most
-   4. A failure ends the read at that byte.
+   Each header byte is checked as it arrives, and a failure ends the read at
+   that byte. The bytes of the magic, the version and the image length are
+   compared with their values, and those of the transform counts (1 to 128
+   and 1 to 16) and the word counts (at most 2,048) with their ranges, so an
+   erased image ends the read after byte 0. Each verify list entry below the
+   count is checked in the same way: a type of at most 2, an omit of at most
+   9 bytes when the type is 1 (omit last), and prefix and suffix lengths of
+   at most 4.
 4. The CRC-32 of bytes 0 to 146,943 is computed bit by bit, eight
    ``ctl_clk`` cycles per byte, and compared with bytes 146,944 to 146,947,
    most significant first.
