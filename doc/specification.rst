@@ -159,13 +159,13 @@ offset is committed when its FCS is good, and the expected offset advances
 by *n* + 1. A frame whose offset is behind the expected offset is a
 duplicate and is dropped. A frame whose offset is ahead shows a gap:
 
-1. The lane records a skip of the missing range, from the expected offset
-   to the frame's offset.
-2. If the frame is the first frame of a job, it is committed and the lane
-   resumes normal operation.
-3. Otherwise the frame is discarded, a skip of its own entries is recorded,
-   and the lane stays in discard mode. Every later frame is discarded the
-   same way until the first frame of a job arrives.
+1. If the frame is the first frame of a job, the lane records a skip of the
+   missing range, from the expected offset to the frame's offset.
+2. That frame is then committed, and the lane resumes normal operation.
+3. Otherwise the frame is discarded, one skip from the expected offset to
+   the end of its entries is recorded, and the lane stays in discard mode.
+   Every later frame is discarded the same way until the first frame of a
+   job arrives.
 
 A skip reaches the lane reader in order with the committed frames. The
 reader ends the job that is open in the lane at that point with status
