@@ -571,7 +571,10 @@ to complete.
      - eng
      - cycles lost to job start, end, drain and head-table clear
 
-Counters wrap at 2\ :sup:`32`. A read of a counter returns a snapshot
+Counters wrap at 2\ :sup:`32`. A card reset clears every counter. An engine
+reset clears the engine-domain counters, a transmit reset the
+transmit-domain counters, and a port disable or a receive clock loss clears
+none. A read of a counter returns a snapshot
 taken in the counter's own domain. A read of a register whose domain is in
 reset returns status 0x01 and no data. While ``CONTROL`` bit 0 or bit 1 is
 set, the engine or transmit domain counts as in reset.
