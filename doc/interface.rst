@@ -16,6 +16,9 @@ source address of the last good job frame on that port, or to the broadcast
 address before one has arrived. A frame shorter than the Ethernet minimum
 is padded, and the length fields give the bytes that count.
 
+Frames with another destination or another EtherType are ignored and
+counted only in ``RX_FCS_ERRORS``, when their FCS is bad or RX_ER is set.
+
 Input header
 ~~~~~~~~~~~~
 
