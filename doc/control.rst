@@ -73,8 +73,8 @@ which ``montero_top`` ORs into the engine and transmit reset synchronizers.
 A ``ctl_clk`` reset returns every register to its reset value, empties
 ``IRQ_STATUS``, stops MDIO and restarts the loader. A reset of another domain
 leaves the registers alone. The MAC addresses and ``JOB_TIMEOUT`` are sampled
-again by their destination when its reset ends, so a port or the engine
-domain leaves reset with the values last written. ``IRQ_STATUS`` bit *n* is
+again by their destination at the third edge of its clock after its reset
+ends, and hold their reset values until then. ``IRQ_STATUS`` bit *n* is
 set when the synchronized receive clock present flag of port *n* falls, bit
 4 at the end of every load and bit 5 with it when the load ends with the
 dictionary off. ``bc_int_n`` is low while any enabled bit is set.
@@ -587,11 +587,45 @@ Clock crossings
 ``ctl_hold_crossing`` changes its held value only after every destination
 has acknowledged that it stopped sampling, and a destination samples while
 it sees the stable flag. A destination reset therefore ends with the held
-value sampled again. A destination in reset holds its acknowledge low, so it
-never holds up the other one. The receive and transmit domains of a port
-share one held copy of its MAC address, and a receive domain whose RXC has
-stopped is held in reset by the port, so a lost clock does not hold up the
-transmit side either.
+value sampled again, at the third edge after the reset ends, once the stable
+flag has passed the synchronizer. A destination in reset holds its
+acknowledge low, so it never holds up the other one. The receive and
+transmit domains of a port share one held copy of its MAC address, and a
+receive domain whose RXC has stopped is held in reset by the port, so a lost
+clock does not hold up the transmit side either.
+
+A MAC address write reaches the receive MAC at most 284 ns after the last
+rising SCK edge of the write. Each 2-flop synchronizer is counted as three
+cycles of its destination clock, because its first flop resolves a change on
+the first or the second edge. The receive clock period is at most 8.001 ns
+(125 MHz less 100 ppm), and the transmit destination's acknowledge, on a
+clock of the same frequency, falls within the same bound.
+
+.. list-table:: MAC address write to ``port_mac_rx``
+   :header-rows: 1
+
+   * - Step
+     - At most
+   * - SCK through its pin synchronizer
+     - 3 ``ctl_clk`` cycles
+   * - ``access_commit``, the register write, the stable flag low
+     - 3 ``ctl_clk`` cycles
+   * - stable flag through the destination synchronizer, acknowledge low
+     - 4 ``rx_clk`` cycles
+   * - acknowledge through its synchronizer, held value loaded, stable flag
+       high
+     - 5 ``ctl_clk`` cycles
+   * - stable flag through the destination synchronizer, ``port_mac_rx``
+       loaded
+     - 4 ``rx_clk`` cycles
+   * - total
+     - 11 × 20 + 8 × 8.001 = 284 ns
+
+``rx_mac`` copies the address in the cycle in which a frame starts, and a
+frame's first byte reaches it a few cycles after the pins, so every frame
+that starts at the pins 284 ns or more after the SCK edge is checked against
+the new address (0.3 µs in :doc:`interface`). A transaction takes at least
+64 SCK periods of at least 100 ns, so every write finds the crossing idle.
 
 In ``image_fifo`` a reset on either side raises that side's clear flag, and
 the flag falls only after the other side has held its pointer at zero and

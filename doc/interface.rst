@@ -588,6 +588,14 @@ data once bit 31 has fallen after a read. A reload requested while a load
 runs starts another load when that one ends. An interrupt event and a write
 that clears its ``IRQ_STATUS`` bit in the same cycle leave the bit set.
 
+A ``PORT_MAC_HI`` or ``PORT_MAC_LO`` write applies to every frame that
+starts 0.3 µs or more after the write's last rising SCK edge
+(:doc:`control`, Clock crossings). A frame that starts earlier may be
+checked against the old address or the new one. A frame whose first byte
+reaches the receive MAC in the first three ``rx_clk`` cycles after the
+port's receive reset ends (:doc:`specification`, Resets) is checked against
+the reset value of the address.
+
 Flash window
 ~~~~~~~~~~~~
 

@@ -468,7 +468,9 @@ Design weaknesses
     (`runs/mutants.md`).
 26. The receive MAC compares the destination with a copy of `PORT_MAC`
     taken at the frame start (9f394da), so a write of `PORT_MAC_HI` or
-    `PORT_MAC_LO` takes effect from the next frame. Until 9f394da no test
+    `PORT_MAC_LO` applies to every frame that starts 0.3 µs or more after
+    its last rising SCK edge, while an earlier frame may see either address
+    (`doc/interface.rst`). Until 9f394da no test
     sent a frame to another address; the port test `destination` does
     now, and catches the planted fault that skips the last byte.
 
