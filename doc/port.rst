@@ -592,8 +592,8 @@ Resets
        ``txq_ready`` stays low until the write side has seen the reset end.
        The rest of a frame that was being written when the reset came is
        accepted and dropped. The read side leaves its reset after the write
-       side, and the MAC sends a credit-only frame with the current reports
-       in its first cycle after the reset. ``TX_FRAMES``,
+       side, and the MAC of an enabled port sends a credit-only frame with
+       the current reports in its first cycle after the reset. ``TX_FRAMES``,
        ``TX_CREDIT_FRAMES`` and ``CLOCK_LOSSES`` are cleared. The monitor
        and the reports keep their state.
 
