@@ -16,6 +16,9 @@ source address of the last good job frame on that port, or to the broadcast
 address before one has arrived. A frame shorter than the Ethernet minimum
 is padded, and the length fields give the bytes that count.
 
+Frames with another destination or another EtherType are ignored and
+counted only in ``RX_FCS_ERRORS``, when their FCS is bad or RX_ER is set.
+
 Input header
 ~~~~~~~~~~~~
 
@@ -91,9 +94,10 @@ Output header
      - lane 1 committed offset
 
 Bytes 7 to 15 are written by the transmit MAC as the frame starts. A
-credit-only frame has length 0 and is sent only when the link would
-otherwise be idle and a lane's report has changed since the last frame, or
-every 100 µs. A gap report has length 6.
+credit-only frame has length 0 and is sent only while the port is enabled,
+when the link would otherwise be idle and a lane's report has changed since
+the last frame, or every 100 µs. A disabled port still sends the frames in
+its transmit queue. A gap report has length 6.
 
 .. list-table:: Gap report
    :header-rows: 1
@@ -570,7 +574,10 @@ to complete.
      - eng
      - cycles lost to job start, end, drain and head-table clear
 
-Counters wrap at 2\ :sup:`32`. A read of a counter returns a snapshot
+Counters wrap at 2\ :sup:`32`. A card reset clears every counter. An engine
+reset clears the engine-domain counters, a transmit reset the
+transmit-domain counters, and a port disable or a receive clock loss clears
+none. A read of a counter returns a snapshot
 taken in the counter's own domain. A read of a register whose domain is in
 reset returns status 0x01 and no data. While ``CONTROL`` bit 0 or bit 1 is
 set, the engine or transmit domain counts as in reset.
@@ -580,6 +587,14 @@ A write to a read-only register is ignored and returns 0x00. A write to
 data once bit 31 has fallen after a read. A reload requested while a load
 runs starts another load when that one ends. An interrupt event and a write
 that clears its ``IRQ_STATUS`` bit in the same cycle leave the bit set.
+
+A ``PORT_MAC_HI`` or ``PORT_MAC_LO`` write applies to every frame that
+starts 0.3 µs or more after the write's last rising SCK edge
+(:doc:`control`, Clock crossings). A frame that starts earlier may be
+checked against the old address or the new one. A frame whose first byte
+reaches the receive MAC in the first three ``rx_clk`` cycles after the
+port's receive reset ends (:doc:`specification`, Resets) is checked against
+the reset value of the address.
 
 Flash window
 ~~~~~~~~~~~~

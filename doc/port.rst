@@ -570,7 +570,8 @@ Resets
      - the receive MAC drops the frame in flight and forgets its action, and
        drops every frame until the port is enabled and the line has been
        idle for a cycle. The lanes keep their state, and the gap rule covers
-       the dropped frames.
+       the dropped frames. While the port is disabled, the transmit MAC sends
+       no credit-only frame.
    * - RXC lost
      - ``rx_rst`` as above, and the writers isolate both lanes and freeze
        their waiting records. The feeds deliver every committed entry,
@@ -591,8 +592,8 @@ Resets
        ``txq_ready`` stays low until the write side has seen the reset end.
        The rest of a frame that was being written when the reset came is
        accepted and dropped. The read side leaves its reset after the write
-       side, and the MAC sends a credit-only frame with the current reports
-       in its first cycle after the reset. ``TX_FRAMES``,
+       side, and the MAC of an enabled port sends a credit-only frame with
+       the current reports in its first cycle after the reset. ``TX_FRAMES``,
        ``TX_CREDIT_FRAMES`` and ``CLOCK_LOSSES`` are cleared. The monitor
        and the reports keep their state.
 
