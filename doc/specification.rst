@@ -303,8 +303,8 @@ queue stall until the reset ends, and the frames that were in a transmit
 FIFO are lost. The host sees those jobs with a gap in their frame numbers
 or without an end command, and submits them again once its own wait for
 the job's output has run out. Credit reports resume with the first frame after
-the reset, and a credit-only frame follows within ``CREDIT_PERIOD`` (100 µs)
-when the queue is empty.
+the reset, and on an enabled port a credit-only frame follows within
+``CREDIT_PERIOD`` (100 µs) when the queue is empty.
 
 A monitor on ``tx_clk`` counts edges of each RXC through a synchronized
 toggle and declares the clock lost after 1 µs without an edge. When a
