@@ -23,7 +23,7 @@ FLOW_DQS      := 'phy(\d)_(rxd\[\d\]|rx_ctl|txc|txd\[\d\]|tx_ctl)=phy\1_rxc'
 FLOW_NO_PATHS := osc_clk,tx_clk_90
 
 .PHONY: flow-synth flow-image flow-image-check flow-boundaries flow-pnr flow-pack flow-pack-check flow-timing flow-pin-paths flow-skew flow-png flow-pins flow-pll flow-io-cells \
-        flow-check-test flow-sim-test flow-ram-mutant flow-io-proof flow-test flow-clean
+        flow-check-test flow-sim-test flow-ram-mutant flow-io-proof flow-resets flow-resets-test flow-test flow-clean
 
 # read_slang needs every primitive with its parameters, and Yosys keeps DP16KD apart from the others;
 # the I/O registers are only maps onto TRELLIS_FF in cells_ff.vh, so they are declared as black boxes
@@ -109,6 +109,17 @@ flow-boundaries: $(FLOW_OUT)/synth.json flow/boundaries.txt
 	  { cat $(FLOW_OUT)/boundaries.txt; exit 1; }
 	grep -E '^(allowed|listed miss|[0-9]+ path classes)' $(FLOW_OUT)/boundaries.txt
 
+# asynchronous resets against their allowed roots
+FLOW_RESET_NETLIST ?= $(FLOW_OUT)/synth.json
+FLOW_RESET_ROOTS   := flow/reset_roots.txt
+
+flow-resets: $(FLOW_RESET_NETLIST) flow/check_resets.py $(FLOW_RESET_ROOTS)
+	python3 flow/check_resets.py $< --top $(FLOW_TOP) --roots $(FLOW_RESET_ROOTS) --card-only eng_clk,tx_clk \
+	  --report $(FLOW_DIR)/resets.txt
+
+flow-resets-test: $(FLOW_CELLS) flow/check_resets.py flow/reset_proof.sv
+	FLOW_DIR=$(FLOW_DIR) FLOW_CELLS=$(FLOW_CELLS) sh flow/reset_check_test.sh
+
 flow-io-cells: $(FLOW_IMAGE)
 	python3 flow/check_io_cells.py $< --top $(FLOW_TOP)
 
@@ -184,7 +195,7 @@ flow-io-proof:
 	$(MAKE) flow-io-cells flow-pnr flow-timing flow-pin-paths flow-pack flow-png FLOW_TOP=io_proof FLOW_SOURCES=flow/io_proof.f FLOW_PLACER=static FLOW_FLOORPLAN= \
 	  FLOW_TIMING_ARGS=--require-met
 
-flow-test: flow-pins flow-pll flow-check-test flow-sim-test flow-pack-check
+flow-test: flow-pins flow-pll flow-check-test flow-sim-test flow-pack-check flow-resets-test
 
 flow-clean:
 	rm -rf $(FLOW_DIR)

@@ -9,7 +9,7 @@ test: ci
 
 # the top-level testbench and the synthesis take longest, so they are started first
 ci: tb-short tb-fewer flow-synth lint model-test corpus-ci flow-test ctl-test port-test engine-test engine-fanout \
-    dict-test dispatch-test flow-boundaries flow-pack-check mutants release-table-test
+    dict-test dispatch-test flow-boundaries flow-resets flow-pack-check mutants release-table-test
 	@echo "ci: every check passed"
 
 lint: top-lint port-lint engine-lint dict-lint ctl-lint dispatch-lint
