@@ -17,7 +17,7 @@ args = parser.parse_args()
 started = time.monotonic()
 
 # cell types: clock inputs (not traced), reset pins and the mode that makes them asynchronous
-COMBINATIONAL = {"LUT4", "PFUMX", "L6MUX21", "CCU2C", "DELAYG", "DELAYF", "DCCA", "TRELLIS_IO"}
+COMBINATIONAL = {"LUT4", "PFUMX", "L6MUX21", "CCU2C", "DELAYG", "DELAYF", "DCCA", "TRELLIS_IO", "$_TBUF_"}
 SEQUENTIAL = {
     "TRELLIS_FF": {"clocks": {"CLK"}, "resets": {"LSR": "CLK"}},
     "IDDRX1F": {"clocks": {"SCLK"}, "resets": {"RST": "SCLK"}, "always_async": True},
@@ -76,10 +76,13 @@ def label(bit):
 
 # index of drivers and traced inputs
 pins = {}
+inout = set()
 for name, port in module["ports"].items():
     for index, bit in enumerate(port["bits"]):
         if port["direction"] in ("input", "inout") and not isinstance(bit, str):
             pins[bit] = name if len(port["bits"]) == 1 else f"{name}[{index}]"
+            if port["direction"] == "inout":
+                inout.add(bit)
 
 driver = {}
 traced = {}
@@ -166,7 +169,8 @@ def terminal(bit):
         return None if roots.get(bit) else f"constant {bit}"
     if bit in roots:
         return None
-    if bit in pins and bit not in driver:
+    # the outside drives a bidirectional pin too, so it ends the trace whatever drives it inside
+    if bit in pins and (bit not in driver or bit in inout):
         return f"pin {pins[bit]}"
     if bit not in driver:
         return f"undriven {label(bit)}"
