@@ -114,6 +114,7 @@ FLOW_RESET_NETLIST ?= $(FLOW_OUT)/synth.json
 FLOW_RESET_ROOTS   := flow/reset_roots.txt
 
 flow-resets: $(FLOW_RESET_NETLIST) flow/check_resets.py $(FLOW_RESET_ROOTS)
+	@mkdir -p $(FLOW_DIR)
 	python3 flow/check_resets.py $< --top $(FLOW_TOP) --roots $(FLOW_RESET_ROOTS) --card-only eng_clk,tx_clk \
 	  --report $(FLOW_DIR)/resets.txt
 

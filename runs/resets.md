@@ -1,0 +1,84 @@
+# Reset paths of the synthesized netlist
+
+## Cause
+
+The engine reset bit is a `ctl_clk` register on the other PLL, and
+`port_eng_rst`, `dispatch_rst` and the engine resets each assert it into
+`eng_clk` flops asynchronously through their own `reset_sync`. When it is
+set while a framer hands the last pair of a frame to the transmit FIFO,
+`framer_rst` clears `txq_valid` part-way through an `eng_clk` cycle while
+the FIFO's write side, outside that reset, samples it. `wr_committed` and
+`wr_frames` can then load some bits and not others, and nothing short of a
+transmit or card reset repairs them. Zero-delay simulation cannot show this,
+so the rule of the reset plan is checked on the netlist instead. Only
+`card_rst` and the loss of a receive clock may assert a reset
+asynchronously, and `eng_clk` and `tx_clk` registers may see only
+`card_rst`.
+
+## Check
+
+`flow/check_resets.py` traces every asynchronous reset or set of the flat
+netlist back through gates and through the D, CE and LSR of every
+flip-flop, so a request passed on through the D of a synchronizer is still
+found. The roots that may end a trace are listed in `flow/reset_roots.txt`
+with their counts in the image. A cell type that the check does not know,
+an undefined bit, a root list that matches the wrong number of bits and a
+`--card-only` clock that clocks nothing each fail it.
+
+## Run on the present RTL
+
+`make flow-resets` at 16e9e4f (RTL and `flow/synth.py` of cb3dede) on the
+CI synthesis of `make flow-synth` (run at 71b943d, same RTL), and the same
+target with `FLOW_RESET_NETLIST` set to the flat image of cb3dede from
+`make flow-image`:
+
+| Netlist | Cells | Asynchronous reset nets | Cells on them | Failing nets | Time |
+|---|---|---|---|---|---|
+| `make flow-synth`, hierarchy kept and flattened | 109,878 | 112 | 11,361 | 66 | 4.0 s |
+| `make flow-image`, flat | 108,391 | 112 | 11,325 | 66 | 3.6 s |
+
+Every failing net has exactly one root, and both netlists give the same
+66 nets:
+
+| Root (`ctl_clk` register, `rtl/ctl/reg_bank.sv`) | Failing nets | Registers reached, `flow-synth` / `flow-image` |
+|---|---|---|
+| `eng_reset_request` | 40 | 2,828 / 2,824 |
+| `tx_reset_request` | 18 | 2,126 / 2,126 |
+| `port_enable[0]` to `port_enable[3]` | 2 each | 76 each |
+
+Some lines of the report:
+
+```
+FAIL dispatch.framer_rst[0]: 31 registers (eng_clk 31); not an allowed root: register eng_reset_request (ctl_clk, rtl/ctl/reg_bank.sv:205)
+FAIL eng_rst: 174 registers (eng_clk 174); not an allowed root: register eng_reset_request (ctl_clk, rtl/ctl/reg_bank.sv:205)
+FAIL tx_rst: 216 registers (tx_clk 216); not an allowed root: register tx_reset_request (ctl_clk, rtl/ctl/reg_bank.sv:205)
+FAIL ports[0].port.core.queue.wr_clear: 166 registers (eng_clk 164, tx_clk 2); not an allowed root: register tx_reset_request (ctl_clk, rtl/ctl/reg_bank.sv:205)
+FAIL ports[0].port.core.queue.rd_clear: 115 registers (tx_clk 115); not an allowed root: register tx_reset_request (ctl_clk, rtl/ctl/reg_bank.sv:205)
+FAIL rx_rst[0]: 74 registers (phy0_rxc 74); not an allowed root: register port_enable[0] (ctl_clk, rtl/ctl/reg_bank.sv:205)
+check_resets: 112 asynchronous reset nets on 11361 cells, 66 failing, 0 other problems; 109878 cells read in 2.0 s, checked in 4.0 s
+```
+
+The 46 passing nets end on `card_rst` or a present flag: `card_rst` itself,
+its synchronizers in every domain (`ctl_rst` alone reaches 1,433
+registers), the four `rx_lost_reset_sync` inputs and each lane writer's
+`clear` (`card_rst || lost_rst`). The first run
+on the flat image failed on three `$_TBUF_` cells (`bc_miso` and the MDIO
+pins) as an unknown cell type, and the check now traces them as gates.
+
+`make flow-resets-test` synthesizes `flow/reset_proof.sv` with no fault and
+with six faults, and passes 14 of 14: the design that follows the rule
+passes, and the engine request asserted asynchronously, the request passed
+through a reset chain's D, an `eng_clk` register reset on a clock loss, a
+DDR cell and a block RAM reset from a register, a port disable into the
+receive reset, an unknown cell type, an undefined reset, a wrong root
+count, a missing root, an unknown clock, a missing netlist and an unparsed
+root list each fail.
+
+## Not checked
+
+The mended RTL has not been run, so there is no after column yet. The
+check holds `eng_clk` and `tx_clk` registers to `card_rst` as their only
+asynchronous root but does not require them to reset synchronously, and it
+says nothing about a register that samples another one's asynchronous
+reset in the same cycle under `card_rst`. The synchronous resets are
+listed per clock in `build/flow/resets.txt` and not judged.
