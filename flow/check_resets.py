@@ -313,7 +313,10 @@ for name, cell in cells.items():
         if bit in ("0", "1"):
             continue
         if mode == "ASYNC":
-            kind_clock = clock if kind == "TRELLIS_FF" else f"{clock} {kind}"
+            if kind != "TRELLIS_FF":
+                kind_clock = f"{clock} {kind}"
+            else:
+                kind_clock = f"{clock} I/O" if "syn_useioff" in cell["attributes"] else clock
             asynchronous[bit].append((name, kind_clock, label(clock_bit) in card_only))
         else:
             synchronous[clock][label(bit)] += 1

@@ -37,7 +37,7 @@ reject() {
   fi
 }
 
-for fault in 0 1 2 3 4 5 6; do synthesize $fault; done
+for fault in 0 1 2 3 4 5 6 7; do synthesize $fault; done
 
 if $check "$work/fault0.json" --roots "$work/roots.txt" > "$work/clean.txt" 2>&1; then
   echo "ok   clean: $(tail -n 1 "$work/clean.txt")"
@@ -57,6 +57,8 @@ reject ddr_reset '^FAIL eng_request: 1 registers \(ctl_clk IDDRX1F 1\)' \
   $check "$work/fault4.json" --roots "$work/roots.txt"
 reject ram_reset '^FAIL eng_request: 1 registers \(ctl_clk DP16KD 1\)' \
   $check "$work/fault5.json" --roots "$work/roots.txt"
+reject io_register '^FAIL eng_request: 1 registers \(ctl_clk I/O 1\)' \
+  $check "$work/fault7.json" --roots "$work/roots.txt"
 reject port_disable '^FAIL port.rx_rst: .*register port_enable \(ctl_clk, ' \
   $check "$work/fault6.json" --roots "$work/roots.txt"
 

@@ -78,8 +78,8 @@ endmodule
 
 // FAULT 0 follows the reset rule, and each other value breaks it once: 1 the engine reset
 // request asserted asynchronously, 2 the request passed on through the D of a reset chain,
-// 3 an engine register reset on the loss of a receive clock, 4 a DDR cell and 5 a block RAM
-// reset from a register, 6 a port disable into the receive reset
+// 3 an engine register reset on the loss of a receive clock, 4 a DDR cell, 5 a block RAM and
+// 7 an I/O register reset from a register, 6 a port disable into the receive reset
 module reset_proof #(
   parameter int FAULT = 0
 ) (
@@ -97,7 +97,8 @@ module reset_proof #(
   output logic [3:0]  rx_count,
   output logic [1:0]  pad_data,
   output logic [17:0] ram_data,
-  output logic        eng_present
+  output logic        eng_present,
+  output logic        pad_sample
 );
 
   logic pll_feedback, locked;
@@ -178,6 +179,8 @@ module reset_proof #(
   reset_proof_bit present_bit (.clk(eng_clk), .d(port_present), .q(eng_present));
 
   // I/O and block RAM resets
+  IFS1P3DX sample (.SCLK(ctl_clk), .SP(1'b1), .CD(FAULT == 7 ? eng_request : ctl_rst), .D(pad), .Q(pad_sample));
+
   IDDRX1F capture (.D(pad), .SCLK(ctl_clk), .RST(FAULT == 4 ? eng_request : ctl_rst), .Q0(pad_data[0]), .Q1(pad_data[1]));
 
   DP16KD #(.DATA_WIDTH_A(18), .DATA_WIDTH_B(18), .RESETMODE("ASYNC")) ram (

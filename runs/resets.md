@@ -66,11 +66,11 @@ on the flat image failed on three `$_TBUF_` cells (`bc_miso` and the MDIO
 pins) as an unknown cell type, and the check now traces them as gates.
 
 `make flow-resets-test` synthesizes `flow/reset_proof.sv` with no fault and
-with six faults, and passes 14 of 14: the design that follows the rule
+with seven faults, and passes 15 of 15: the design that follows the rule
 passes, and the engine request asserted asynchronously, the request passed
 through a reset chain's D, an `eng_clk` register reset on a clock loss, a
-DDR cell and a block RAM reset from a register, a port disable into the
-receive reset, an unknown cell type, an undefined reset, a wrong root
+DDR cell, a block RAM and an I/O register reset from a register, a port
+disable into the receive reset, an unknown cell type, an undefined reset, a wrong root
 count, a missing root, an unknown clock, a missing netlist and an unparsed
 root list each fail.
 
