@@ -186,9 +186,10 @@ pointers.
 ``make flow-resets`` holds the synthesized netlist to this plan. Every
 asynchronous reset or set is traced back through gates and through the data,
 clock enable and reset inputs of every flip-flop, and the trace may end only
-on a constant, ``board_rst_n``, a PLL lock or a clock monitor's present flag
-(``flow/reset_roots.txt``), or for a register of ``eng_clk`` or ``tx_clk`` only
-on the first three. Each failing reset net is reported with the nearest
+on a constant, ``board_rst_n``, a PLL lock or, for a register of its own
+port's receive clock, a clock monitor's present flag
+(``flow/reset_roots.txt``). A register of ``eng_clk`` or ``tx_clk`` may see
+only the first three. Each failing reset net is reported with the nearest
 registers or pins on its failing paths and the registers that it reaches in
 each clock, and ``make flow-resets-test`` shows the check failing on small
 designs that break the plan.

@@ -5,7 +5,6 @@ import re
 import sys
 import time
 from collections import Counter, defaultdict
-from fnmatch import translate
 
 parser = argparse.ArgumentParser()
 parser.add_argument("netlist")
@@ -131,14 +130,17 @@ roots = {}
 entries = []
 try:
     with open(args.roots) as handle:
-        lines = [line.split(None, 4) for line in handle if line.strip() and not line.startswith("#")]
+        lines = [line.split(None, 5) for line in handle if line.strip() and not line.startswith("#")]
 except OSError as error:
     fail(f"cannot read {args.roots}: {error}")
+domains = {}
 for fields in lines:
-    if len(fields) != 5 or fields[0] not in ("card", "clock") or fields[1] not in ("constant", "pin", "pll-lock", "register"):
+    if len(fields) != 6 or fields[0] not in ("card", "clock") or fields[1] not in ("constant", "pin", "pll-lock", "register") \
+            or (fields[0] == "card") != (fields[4] == "any"):
         fail(f"{args.roots}: cannot parse {' '.join(fields)}")
-    reset, source, pattern, count, reason = fields
-    matcher = re.compile(translate(pattern))
+    reset, source, pattern, count, domain, reason = fields
+    # only * is a wildcard, because brackets are part of the names
+    matcher = re.compile(re.escape(pattern).replace(r"\*", ".*"))
     matched = set()
     if source == "constant":
         matched = {value for value in pattern.split(",") if value in ("0", "1")}
@@ -159,9 +161,11 @@ for fields in lines:
                 problems.append(f"root {pattern} matches {label(bit)}, which no flip-flop drives")
     if count != "-" and len(matched) != int(count):
         problems.append(f"root {source} {pattern} matches {len(matched)} bits, the list says {count}")
-    entries.append((reset, source, pattern, len(matched), reason.strip()))
+    entries.append((reset, source, pattern, len(matched), domain, reason.strip()))
     for bit in matched:
         roots[bit] = reset
+        if reset == "clock":
+            domains[bit] = domain
 
 # terminals: where a trace ends on something that is not an allowed root
 def terminal(bit):
@@ -210,8 +214,10 @@ def reached(seeds):
 every_bit = set(driver) | set(pins) | set(fanout) | {"x", "z"}
 seeds = {bit for bit in every_bit if terminal(bit)}
 bad = reached(seeds)
-seeds_card = seeds | {bit for bit, reset in roots.items() if reset == "clock"}
-bad_card = reached(seeds_card)
+# a clock-loss root may reach only its own receive domain
+clock_reach = {}
+for domain in sorted(set(domains.values())):
+    clock_reach[domain] = reached({bit for bit, own in domains.items() if own == domain})
 
 
 # a synchronizer stage: a flip-flop whose D and CE come only from constants, flip-flops of other
@@ -252,8 +258,8 @@ def stage(name):
 
 
 # the nearest sources of a failing reset net that are neither gates nor synchronizer stages
-def sources(start, strict):
-    failing = bad_card if strict else bad
+def sources(start, offending):
+    failing = bad.union(*(clock_reach[domain] for domain in offending))
     found = set()
     seen = set()
     work = [start]
@@ -266,8 +272,8 @@ def sources(start, strict):
         if reason:
             found.add(reason)
             continue
-        if strict and roots.get(bit) == "clock":
-            found.add(f"clock-loss root {label(bit)}")
+        if domains.get(bit) in offending:
+            found.add(f"clock-loss root {label(bit)} ({domains[bit]})")
             continue
         if isinstance(bit, str) or bit in roots or bit not in failing:
             continue
@@ -292,7 +298,7 @@ for name, cell in cells.items():
     if kind == PLL:
         bit = cell["connections"].get("RST", ["0"])[0]
         if not isinstance(bit, str) or bit != "0":
-            asynchronous[bit].append((name, "PLL reset", False))
+            asynchronous[bit].append((name, "PLL reset", "PLL reset"))
         continue
     if kind not in SEQUENTIAL:
         continue
@@ -317,11 +323,14 @@ for name, cell in cells.items():
                 kind_clock = f"{clock} {kind}"
             else:
                 kind_clock = f"{clock} I/O" if "syn_useioff" in cell["attributes"] else clock
-            asynchronous[bit].append((name, kind_clock, label(clock_bit) in card_only))
+            asynchronous[bit].append((name, kind_clock, label(clock_bit)))
         else:
             synchronous[clock][label(bit)] += 1
 for name in sorted(card_only - clocks_seen):
     problems.append(f"--card-only clock {name} clocks no register in the netlist")
+for domain in sorted(set(domains.values())):
+    if domain not in clocks_seen or domain in card_only:
+        problems.append(f"clock-loss domain {domain} is not a clock of the netlist outside the --card-only clocks")
 
 # verdict per asynchronous reset net
 report = []
@@ -331,17 +340,24 @@ for bit in sorted(asynchronous, key=lambda bit: label(bit)):
     users = asynchronous[bit]
     by_clock = Counter(clock for _, clock, _ in users)
     reach = ", ".join(f"{clock} {count}" for clock, count in sorted(by_clock.items()))
-    strict = any(only for _, _, only in users)
-    if isinstance(bit, str) or bit in bad or (strict and bit in bad_card):
-        found = sources(bit, strict)
-        rule = "only card_rst may reach these clocks" if strict and bit not in bad else "not an allowed root"
+    clocks = {clock for _, _, clock in users}
+    offending = {domain for domain, reached_bits in clock_reach.items() if bit in reached_bits and clocks - {domain}}
+    if isinstance(bit, str) or bit in bad or offending:
+        found = sources(bit, offending)
+        if isinstance(bit, str) or bit in bad:
+            rule = "not an allowed root"
+        elif clocks & card_only:
+            rule = "only card_rst may reach these clocks"
+        else:
+            rule = "a clock-loss root reaches another clock"
         failures.append(f"FAIL {label(bit)}: {len(users)} registers ({reach}); {rule}: {'; '.join(found)}")
     else:
         passes += 1
         report.append(f"ok   {label(bit)}: {len(users)} registers ({reach})")
 
 lines = ["allowed roots"]
-lines += [f"  {reset:<5} {source:<8} {pattern:<20} {count:>3}  {reason}" for reset, source, pattern, count, reason in entries]
+lines += [f"  {reset:<5} {source:<8} {pattern:<34} {count:>3} {domain:<9} {reason}"
+          for reset, source, pattern, count, domain, reason in entries]
 lines += [f"FAIL {problem}" for problem in problems]
 lines += ["asynchronous resets"] + failures
 summary = (f"check_resets: {len(asynchronous)} asynchronous reset nets on "

@@ -7,10 +7,10 @@ mkdir -p "$work"
 failed=0
 
 cat > "$work/roots.txt" <<'EOF'
-card   constant  0,1                 -  tie-off
-card   pin       board_rst_n         1  board reset
-card   pll-lock  pll                 1  PLL lock
-clock  register  port.monitor.present 1  receive clock present flag
+card   constant  0,1                  -  any     tie-off
+card   pin       board_rst_n          1  any     board reset
+card   pll-lock  pll                  1  any     PLL lock
+clock  register  port.monitor.present 1  rx_clk  receive clock present flag
 EOF
 check="python3 flow/check_resets.py --top reset_proof --card-only eng_clk,tx_clk"
 
@@ -37,7 +37,7 @@ reject() {
   fi
 }
 
-for fault in 0 1 2 3 4 5 6 7; do synthesize $fault; done
+for fault in 0 1 2 3 4 5 6 7 8; do synthesize $fault; done
 
 if $check "$work/fault0.json" --roots "$work/roots.txt" > "$work/clean.txt" 2>&1; then
   echo "ok   clean: $(tail -n 1 "$work/clean.txt")"
@@ -59,6 +59,8 @@ reject ram_reset '^FAIL eng_request: 1 registers \(ctl_clk DP16KD 1\)' \
   $check "$work/fault5.json" --roots "$work/roots.txt"
 reject io_register '^FAIL eng_request: 1 registers \(ctl_clk I/O 1\)' \
   $check "$work/fault7.json" --roots "$work/roots.txt"
+reject other_clock_loss '^FAIL .*: 1 registers \(ctl_clk IDDRX1F 1\); a clock-loss root reaches another clock: clock-loss root port_present \(rx_clk\)' \
+  $check "$work/fault8.json" --roots "$work/roots.txt"
 reject port_disable '^FAIL port.rx_rst: .*register port_enable \(ctl_clk, ' \
   $check "$work/fault6.json" --roots "$work/roots.txt"
 
@@ -84,6 +86,8 @@ reject undefined_reset '^FAIL constant x: ' $check "$work/ram_sync.json" --roots
 sed 's/port.monitor.present 1/port.monitor.present 2/' "$work/roots.txt" > "$work/count.txt"
 reject root_count '^FAIL root register port.monitor.present matches 1 bits, the list says 2' \
   $check "$work/fault0.json" --roots "$work/count.txt"
+sed 's/ rx_clk / phy9_rxc /' "$work/roots.txt" > "$work/domain.txt"
+reject root_domain '^FAIL clock-loss domain phy9_rxc is not a clock' $check "$work/fault0.json" --roots "$work/domain.txt"
 grep -v present "$work/roots.txt" > "$work/no_present.txt"
 reject no_present '^FAIL port.rx_rst: .*not an allowed root: register ' $check "$work/fault0.json" --roots "$work/no_present.txt"
 reject no_clock '^FAIL --card-only clock rx_clock clocks no register' $check "$work/fault0.json" --roots "$work/roots.txt" \

@@ -79,7 +79,8 @@ endmodule
 // FAULT 0 follows the reset rule, and each other value breaks it once: 1 the engine reset
 // request asserted asynchronously, 2 the request passed on through the D of a reset chain,
 // 3 an engine register reset on the loss of a receive clock, 4 a DDR cell, 5 a block RAM and
-// 7 an I/O register reset from a register, 6 a port disable into the receive reset
+// 7 an I/O register reset from a register, 6 a port disable into the receive reset, 8 a
+// control register reset on the loss of a receive clock
 module reset_proof #(
   parameter int FAULT = 0
 ) (
@@ -181,7 +182,7 @@ module reset_proof #(
   // I/O and block RAM resets
   IFS1P3DX sample (.SCLK(ctl_clk), .SP(1'b1), .CD(FAULT == 7 ? eng_request : ctl_rst), .D(pad), .Q(pad_sample));
 
-  IDDRX1F capture (.D(pad), .SCLK(ctl_clk), .RST(FAULT == 4 ? eng_request : ctl_rst), .Q0(pad_data[0]), .Q1(pad_data[1]));
+  IDDRX1F capture (.D(pad), .SCLK(ctl_clk), .RST(FAULT == 4 ? eng_request : FAULT == 8 ? !port_present : ctl_rst), .Q0(pad_data[0]), .Q1(pad_data[1]));
 
   DP16KD #(.DATA_WIDTH_A(18), .DATA_WIDTH_B(18), .RESETMODE("ASYNC")) ram (
     .CLKA(ctl_clk), .CEA(1'b1), .OCEA(1'b1), .WEA(write), .RSTA(FAULT == 5 ? eng_request : ctl_rst),
