@@ -21,21 +21,22 @@ asynchronously, and `eng_clk` and `tx_clk` registers may see only
 netlist back through gates and through the D, CE and LSR of every
 flip-flop, so a request passed on through the D of a synchronizer is still
 found. The roots that may end a trace are listed in `flow/reset_roots.txt`
-with their counts in the image. A cell type that the check does not know,
+with their counts in the image, and each present flag with the one receive
+clock whose registers it may reach. A cell type that the check does not know,
 an undefined bit, a root list that matches the wrong number of bits and a
 `--card-only` clock that clocks nothing each fail it.
 
 ## Run on the present RTL
 
-`make flow-resets` at 16e9e4f (RTL and `flow/synth.py` of cb3dede) on the
+`make flow-resets` at 4c3c751 (RTL and `flow/synth.py` of cb3dede) on the
 CI synthesis of `make flow-synth` (run at 71b943d, same RTL), and the same
 target with `FLOW_RESET_NETLIST` set to the flat image of cb3dede from
 `make flow-image`:
 
 | Netlist | Cells | Asynchronous reset nets | Cells on them | Failing nets | Time |
 |---|---|---|---|---|---|
-| `make flow-synth`, hierarchy kept and flattened | 109,878 | 112 | 11,361 | 66 | 4.0 s |
-| `make flow-image`, flat | 108,391 | 112 | 11,325 | 66 | 3.6 s |
+| `make flow-synth`, hierarchy kept and flattened | 109,878 | 112 | 11,361 | 66 | 6.1 s |
+| `make flow-image`, flat | 108,391 | 112 | 11,325 | 66 | 6.9 s |
 
 Every failing net has exactly one root, and both netlists give the same
 66 nets:
@@ -55,24 +56,26 @@ FAIL tx_rst: 216 registers (tx_clk 216); not an allowed root: register tx_reset_
 FAIL ports[0].port.core.queue.wr_clear: 166 registers (eng_clk 164, tx_clk 2); not an allowed root: register tx_reset_request (ctl_clk, rtl/ctl/reg_bank.sv:205)
 FAIL ports[0].port.core.queue.rd_clear: 115 registers (tx_clk 115); not an allowed root: register tx_reset_request (ctl_clk, rtl/ctl/reg_bank.sv:205)
 FAIL rx_rst[0]: 74 registers (phy0_rxc 74); not an allowed root: register port_enable[0] (ctl_clk, rtl/ctl/reg_bank.sv:205)
-check_resets: 112 asynchronous reset nets on 11361 cells, 66 failing, 0 other problems; 109878 cells read in 2.0 s, checked in 4.0 s
+check_resets: 112 asynchronous reset nets on 11361 cells, 66 failing, 0 other problems; 109878 cells read in 2.2 s, checked in 6.1 s
 ```
 
 The 46 passing nets end on `card_rst` or a present flag: `card_rst` itself,
 its synchronizers in every domain (`ctl_rst` alone reaches 1,433
 registers), the four `rx_lost_reset_sync` inputs and each lane writer's
-`clear` (`card_rst || lost_rst`). The first run
+`clear` (`card_rst || lost_rst`). Each present flag reaches only registers
+of its own port's receive clock. The first run
 on the flat image failed on three `$_TBUF_` cells (`bc_miso` and the MDIO
 pins) as an unknown cell type, and the check now traces them as gates.
 
 `make flow-resets-test` synthesizes `flow/reset_proof.sv` with no fault and
-with seven faults, and passes 15 of 15: the design that follows the rule
+with eight faults, and passes 17 of 17: the design that follows the rule
 passes, and the engine request asserted asynchronously, the request passed
-through a reset chain's D, an `eng_clk` register reset on a clock loss, a
-DDR cell, a block RAM and an I/O register reset from a register, a port
-disable into the receive reset, an unknown cell type, an undefined reset, a wrong root
-count, a missing root, an unknown clock, a missing netlist and an unparsed
-root list each fail.
+through a reset chain's D, an `eng_clk` register and a `ctl_clk` DDR cell
+reset on a clock loss, a DDR cell, a block RAM and an I/O register reset
+from a register, a port disable into the receive reset, an unknown cell
+type, an undefined reset, a wrong root count, a root bound to a clock that
+does not exist, a missing root, an unknown clock, a missing netlist and an
+unparsed root list each fail.
 
 ## Not checked
 
