@@ -52,7 +52,8 @@ The test command, run by CI (`.ci/run`):
 
 It lints the RTL with Verilator and slang, runs the model's unit tests and
 the reduced corpus check, the unit testbenches, the short top-level
-testbench and its two credit tests on a four-engine build, synthesizes the whole design, runs the nextpnr pack step for the
+testbench and its two credit tests on a four-engine build, synthesizes the whole design, checks
+its asynchronous resets against the reset plan (`make flow-resets`), runs the nextpnr pack step for the
 device, and runs the planted-fault table.
 
 A release run (`make release`) first checks that every tool it calls is
@@ -86,6 +87,7 @@ Other targets:
 | `make tb-short TB_LAZY_DEPTH=1`, `make dispatch-engine-test DISPATCH_LAZY_DEPTH=1` | the short top-level set and the dispatcher's engine bench with the engines and the model at lazy depth 1, the depth of release 1.0 |
 | `make flow-image` | the flat eight-engine image that place and route takes |
 | `make flow-image-check` | every synchronizer of the hierarchical netlist still in the flat image |
+| `make flow-resets`, `make flow-resets-test` | every asynchronous reset of the synthesized netlist traced to the roots of `flow/reset_roots.txt` (`FLOW_RESET_NETLIST` for another netlist); the check on small designs with and without faults |
 | `python3 flow/heat_units.py PLACED HEATMAP` | a router2 heat map (`--router2-heatmap`) shared out to the units by their cells |
 | `make flow-boundaries` | register-to-register paths that cross two unit boundaries, against `flow/boundaries.txt` |
 | `python3 flow/long_nets.py PLACED` | the longest nets and the wire demand of a placement that `make release-pnr` writes before routing (`seedN/placed.json`) |
