@@ -364,7 +364,8 @@ summary = (f"check_resets: {len(asynchronous)} asynchronous reset nets on "
            f"{sum(len(users) for users in asynchronous.values())} cells, {len(failures)} failing, "
            f"{len(problems)} other problems; {len(cells)} cells read in {loaded:.1f} s, "
            f"checked in {time.monotonic() - started:.1f} s")
-print("\n".join(lines + [summary]))
+sync_summary = ", ".join(f"{clock} {sum(nets.values())} cells on {len(nets)} nets" for clock, nets in sorted(synchronous.items()))
+print("\n".join(lines + [f"synchronous resets, not judged: {sync_summary or 'none'}", summary]))
 if args.report:
     sync_lines = ["synchronous resets"]
     for clock in sorted(synchronous):

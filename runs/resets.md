@@ -84,4 +84,6 @@ check holds `eng_clk` and `tx_clk` registers to `card_rst` as their only
 asynchronous root but does not require them to reset synchronously, and it
 says nothing about a register that samples another one's asynchronous
 reset in the same cycle under `card_rst`. The synchronous resets are
-listed per clock in `build/flow/resets.txt` and not judged.
+listed per clock in `build/flow/resets.txt` and not judged. On the CI
+synthesis they are `eng_clk` 10,536 cells on 219 nets, `ctl_clk` 348 on 1,
+`tx_clk` 212 on 8 and each receive clock 32 on 1.
