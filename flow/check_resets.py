@@ -101,8 +101,11 @@ for name, cell in cells.items():
         direction = directions.get(port)
         if direction == "output":
             for bit in bits:
-                if not isinstance(bit, str):
-                    driver[bit] = (name, port)
+                if isinstance(bit, str):
+                    continue
+                if bit in driver:
+                    problems.append(f"{label(bit)} has two drivers, {driver[bit][0]} and {name}")
+                driver[bit] = (name, port)
         elif direction in ("input", "inout") and port not in clocks:
             inputs.extend(bits)
         elif direction not in ("input", "inout"):
@@ -309,6 +312,9 @@ for name, cell in cells.items():
         mode = "ASYNC"
     else:
         mode = parameter(cell, "RESETMODE", "SYNC")
+    if mode not in ("ASYNC", "SYNC", "LSR_OVER_CE"):
+        problems.append(f"cell {name} ({kind}) has reset mode {mode}")
+        mode = "ASYNC"
     for port, clock_port in spec["resets"].items():
         bits = cell["connections"].get(port)
         if not bits:

@@ -82,6 +82,17 @@ ram = next(cell for cell in cells.values() if cell["type"] == "DP16KD")
 ram["connections"]["RSTB"] = ram["connections"]["CEA"] = ["x"]
 json.dump(netlist, open(sys.argv[2], "w"))
 PY
+python3 - "$work/fault0.json" "$work/two_drivers.json" <<'PY'
+import json, sys
+netlist = json.load(open(sys.argv[1]))
+cells = netlist["modules"]["reset_proof"]["cells"]
+name = next(name for name, cell in cells.items() if cell["type"] == "LUT4")
+cells["copy"] = json.loads(json.dumps(cells[name]))
+json.dump(netlist, open(sys.argv[2], "w"))
+PY
+reject two_drivers '^FAIL .* has two drivers, ' $check "$work/two_drivers.json" --roots "$work/roots.txt"
+sed 's/"SRMODE": "ASYNC"/"SRMODE": "ASYNC_LSR"/' "$work/fault0.json" > "$work/mode.json"
+reject reset_mode '^FAIL cell .* \(TRELLIS_FF\) has reset mode ASYNC_LSR' $check "$work/mode.json" --roots "$work/roots.txt"
 reject undefined_reset '^FAIL constant x: ' $check "$work/ram_sync.json" --roots "$work/roots.txt"
 sed 's/port.monitor.present 1/port.monitor.present 2/' "$work/roots.txt" > "$work/count.txt"
 reject root_count '^FAIL root register port.monitor.present matches 1 bits, the list says 2' \

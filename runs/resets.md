@@ -68,14 +68,15 @@ on the flat image failed on three `$_TBUF_` cells (`bc_miso` and the MDIO
 pins) as an unknown cell type, and the check now traces them as gates.
 
 `make flow-resets-test` synthesizes `flow/reset_proof.sv` with no fault and
-with eight faults, and passes 17 of 17: the design that follows the rule
+with eight faults, and passes 19 of 19: the design that follows the rule
 passes, and the engine request asserted asynchronously, the request passed
 through a reset chain's D, an `eng_clk` register and a `ctl_clk` DDR cell
 reset on a clock loss, a DDR cell, a block RAM and an I/O register reset
 from a register, a port disable into the receive reset, an unknown cell
-type, an undefined reset, a wrong root count, a root bound to a clock that
-does not exist, a missing root, an unknown clock, a missing netlist and an
-unparsed root list each fail.
+type, a net with two drivers, an unknown reset mode, an undefined reset, a
+wrong root count, a root bound to a clock that does not exist, a missing
+root, an unknown clock, a missing netlist and an unparsed root list each
+fail.
 
 ## Not checked
 
