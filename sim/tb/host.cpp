@@ -268,6 +268,7 @@ void Host::gap_report(int l, int generation, uint16_t from, uint16_t to) {
 void Host::apply_report(int l, int generation, uint16_t limit, uint16_t committed) {
   Lane& lane = lanes_[l];
   report_count++;
+  if (on_report) on_report(l, generation, limit, committed);
   if (limit % 4 != 0) checker_.fail(format("port %d lane %d: credit limit %04X is not a multiple of 4", port_, l, limit));
   if (!lane.reported) {
     lane.reported = true;

@@ -114,6 +114,8 @@ class Host {
   std::function<bool(const Job&, int frame_index)> hold;
   std::function<void(Job&)> on_job_end;
   std::function<void(Job&)> on_job_failed;
+  // every lane report as the host applies it
+  std::function<void(int lane, int generation, uint16_t limit, uint16_t committed)> on_report;
   int dictionary_epoch = 0;
   bool sending = true;
   bool check_source = false;  // set once PORT_MAC holds the configured address
