@@ -413,6 +413,42 @@ runs, a host that acts on each report after the 80 µs turnaround budget.
      - An engine reset while port 3 has no RXC. The other ports complete new
        jobs before the clock returns, and port 3 resumes after it.
      - Resets, finding 15, protocol model
+   * - ``generation_board_reset_credit``
+     - short
+     - The board reset is held for 2 µs with the flash erased, so both
+       images fail at byte 0 of the magic and the load ends a few
+       microseconds after the release. Every RXC runs throughout, and each
+       host addresses the reset value of ``PORT_MAC`` and sends a
+       4,000-byte job on lane 0 at its first credit. Every job completes
+       and matches the model, no lane reports another generation after it
+       has granted credit in one, ``RX_FRAMES`` counts the frames sent,
+       ``RX_DROPPED`` and ``CLOCK_LOSSES`` stay 0, ``IRQ_STATUS`` bits 3 to
+       0 stay clear, and ``LOAD_STATUS`` reads 0x22.
+     - Credits, Generations, Resets, Loader
+   * - ``generation_clock_stopped_credit``
+     - short
+     - An engine reset while port 3 has no RXC. Once the clock is back the
+       host sends a 4,000-byte job on lane 0 as soon as the lane reports a
+       generation other than the one it had when the clock stopped. The job
+       completes, no lane of port 3 reports another generation after it has
+       granted credit in one since the clock returned, ``RX_FRAMES`` counts
+       the frames, ``RX_DROPPED`` does not move and ``CLOCK_LOSSES`` rises
+       by one.
+     - Credits, Generations, Resets
+   * - ``generation_frame_across_engine_reset``
+     - short
+     - On every port the first 1,480-byte frame of a 2,000-byte job starts
+       1.0 to 6.4 µs before ``eng_rst`` rises, and ``CONTROL`` is written
+       0xF1 and at once 0xF0, so the frame is still on the wire when the new
+       generation starts. Three rounds draw one lead per port, the first a
+       sweep of 1.1, 2.8, 4.6 and 6.3 µs. Every report of the new
+       generation gives its first offset, the lane's committed offset
+       before the frame, as committed until the host sends in it,
+       ``RX_FRAMES`` does not count the frame, ``RX_DROPPED`` counts every
+       frame of the job that was sent, and the host's next job at the
+       announced offset completes. A lane whose next job fails is reset
+       before the next round.
+     - Generations, Gap rule
    * - ``credit_edge``
      - fewer
      - A job leaves the consumed offset of lane 0 on port 0 2 past a
@@ -1063,6 +1099,41 @@ FF, expected C8`` and ``flash_erase_protect`` with ``0 ignored in the
 protected half``, and two later self-tests failed after them. The release
 1.1 loader, which has no poll, failed ``flash_busy_timeout`` in the same
 way as the third fault.
+
+Generation runs
+---------------
+
+The three generation tests were written from the specification and fail
+on the design at cb3dede, so ``sim/tb/known_misses.txt`` lists them. They
+were run with ``build/tb/tb_sim`` after ``make tb-build``, beside
+``smoke``, ``board_reset``, ``engine_reset``,
+``tb_engine_reset_rxc_stopped``, ``rxc_lost`` and ``boot_no_dictionary``,
+which pass, and ``check_run.py`` accepts the run with the three listed
+misses.
+
+In ``generation_board_reset_credit`` every lane reports generation 0
+without credit 0.64 µs after the release and with credit 6.45 µs after
+it, when the hosts send their first frames, and every lane then reports
+generation 1 at 10.7 µs. Each job fails at that change, and ``RX_FRAMES``
+and ``RX_DROPPED`` both read 0, so the frame was lost without a count.
+``generation_clock_stopped_credit`` sees port 3 grant credit in generation
+2 at 10.8 µs after the clock returns and report generation 3 0.67 µs
+later. In ``generation_frame_across_engine_reset`` the reset was held for
+6.5 µs. Leads from 1.10 to 5.46 µs fail: the frame is committed into the
+new generation (``RX_FRAMES`` up by 1, committed 0x05C9 past a first
+offset of 0), the job it starts runs and returns frames under a tag that
+the host has failed, and the next job at the announced offset is still
+open 600 µs later. Leads of 6.19 and 6.31 µs pass, because the frame ends
+while the lane is isolated. The test takes 74 s on one process on this
+design.
+
+Each check was seen to fail. Those that the design does not fail were run
+once on a copy of the tests with a planted fault: a valid golden image
+beside the erased update slot and RXC of port 1 stopped for 5 µs failed
+the ``STATUS``, ``IRQ_STATUS`` and ``CLOCK_LOSSES`` checks, and an
+estimate of the write-to-reset delay 1.5 µs too long failed the range
+check of the lead (``first frame started -0.393 us before the engine
+reset, outside 1.0 to 6.4 us``).
 
 Line rate
 ---------
