@@ -1133,7 +1133,11 @@ beside the erased update slot and RXC of port 1 stopped for 5 µs failed
 the ``STATUS``, ``IRQ_STATUS`` and ``CLOCK_LOSSES`` checks, and an
 estimate of the write-to-reset delay 1.5 µs too long failed the range
 check of the lead (``first frame started -0.393 us before the engine
-reset, outside 1.0 to 6.4 us``).
+reset, outside 1.0 to 6.4 us``). In the other direction, a copy in which
+the hosts of the first two tests wait 30 µs past the release or the
+clock's return before they send, with the check of the reported
+generations off, passes both on this design: the jobs complete, match the
+model, and the counters read as expected.
 
 Line rate
 ---------
