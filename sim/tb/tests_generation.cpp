@@ -97,6 +97,7 @@ void check_credit_kept(TestContext& t, const ReportLog& log, int port, int lane,
 void test_board_reset_credit(TestContext& t) {
   Bench& bench = t.bench;
   ReportLog log(t);
+  // every RXC keeps running, although PHY_CONTROL returns to its reset value
   bench.follow_phy_reset = false;
   bench.flash->fill(0, FlashModel::SIZE, 0xFF);
   for (int n = 0; n < 4; n++) {
