@@ -1109,7 +1109,9 @@ were run with ``build/tb/tb_sim`` after ``make tb-build``, beside
 ``smoke``, ``board_reset``, ``engine_reset``,
 ``tb_engine_reset_rxc_stopped``, ``rxc_lost`` and ``boot_no_dictionary``,
 which pass, and ``check_run.py`` accepts the run with the three listed
-misses.
+misses. At fcd275e ``make tb-short`` passes 65 tests and fails the three
+listed misses, which ``check_run.py`` accepts, in 19 min 2 s on three
+processes.
 
 In ``generation_board_reset_credit`` every lane reports generation 0
 without credit 0.64 µs after the release and with credit 6.45 µs after
