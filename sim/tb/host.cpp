@@ -419,6 +419,7 @@ void Host::on_card_frame(const std::vector<uint8_t>& bytes, Time, Time) {
   // the card answers to the broadcast address until it has seen a good job frame
   static const uint8_t broadcast[6] = {0xFF, 0xFF, 0xFF, 0xFF, 0xFF, 0xFF};
   bool to_host = memcmp(frame, config.host_mac.bytes, 6) == 0;
+  for (const Mac& other : config.other_host_macs) to_host = to_host || memcmp(frame, other.bytes, 6) == 0;
   bool to_all = memcmp(frame, broadcast, 6) == 0;
   if (kind != 1 ? !to_host : !(to_all || (to_host && good_frames_sent_ > 0)))
     return reject(format("destination %02X:%02X:%02X:%02X:%02X:%02X is neither the host nor broadcast before its first frame",

@@ -56,6 +56,7 @@ struct Job {
 struct HostConfig {
   Mac host_mac{{0x02, 0x10, 0x00, 0x00, 0x00, 0x00}};
   Mac card_mac{{0x02, 0x20, 0x00, 0x00, 0x00, 0x00}};
+  std::vector<Mac> other_host_macs;  // further addresses that the host takes frames at
   int max_lane_data = 1480;
   int min_lane_data = 1480;  // frames are sized at random between the two
   bool shrink_to_credit = false;
