@@ -124,7 +124,8 @@ counts the entries each lane's limit advanced by.
 Output frames are checked for preamble, SFD, FCS, EtherType, padding, the
 length field, reserved bits, kind, and the sequence of each job. The source
 must be ``PORT_MAC`` once it is written, and the destination the host's
-address, or the broadcast address on a credit-only frame, which is the only
+address (or one of the further addresses a test gives it), or the broadcast
+address on a credit-only frame, which is the only
 one allowed before the host's first good frame. A job is assembled by its tag and checked when its last frame arrives.
 Its end status and consumed count are taken from the end command, the model
 (``mbr::compress_job``) is run on the consumed bytes with that status and
@@ -292,6 +293,15 @@ runs, a host that acts on each report after the 80 µs turnaround budget.
      - short
      - Hosts pause for 1 to 40 µs after a third of their frames.
      - Match engine (output independent of stalls)
+   * - ``host_address_change``
+     - short
+     - The host of port 1 sends frames of 100 to 400 bytes on both lanes
+       and changes its source address between 02:10:20:30:40:51 and
+       06:EF:DF:CF:BF:AE every 0.5 to 3 µs for 500 µs (2 ms in the long
+       set) while output frames leave. Every output frame must carry one
+       of the two addresses whole, both must occur, and every job
+       completes.
+     - Job frames
    * - ``fcs_last_frame``
      - short
      - The last frame of a job fails its FCS. The lane times out, the host
@@ -335,6 +345,19 @@ runs, a host that acts on each report after the 80 µs turnaround budget.
        three on lane 1 of port 1 are lost. Each is named by exactly one gap
        report, and the other four complete.
      - Gap rule, protocol model
+   * - ``gap_records_waiting``
+     - fewer
+     - With ``JOB_TIMEOUT`` at 0, a job on each of four other lanes waits
+       for its second frame and holds an engine, so job X on lane 0 of
+       port 3 waits for one while its frames of 187 bytes fill the record
+       FIFO and the commits behind it merge. The third frame from the end
+       of X fails its FCS, and the rest of X and a job Y of nine frames
+       follow in order and within credit before the engines are freed. X
+       must end with status 0x01 after the frames before the loss, the gap
+       reports must cover exactly the lost frame and the rest of X, Y must
+       complete without a resend, ``RX_FCS_ERRORS`` must rise by one and
+       ``RX_DROPPED`` must not change.
+     - Gap rule, credits
    * - ``job_timeout``
      - short
      - With ``JOB_TIMEOUT`` at 30 µs a job whose second frame is held ends
@@ -1141,9 +1164,10 @@ than the default of ``montero_top``, in a folder of its own
 tests read the engine count from the register map, and the checks that need
 an engine per lane relax on a build with fewer than eight engines.
 
-The tests of the fewer set (``credit_edge`` and
-``tb_credit_word_rounding``) need the next job of a lane to wait in its
-buffer while the host fills the lane to its credit limit. A reload never
+The tests of the fewer set (``credit_edge``,
+``tb_credit_word_rounding`` and ``gap_records_waiting``) need the next job
+of a lane to wait in its buffer while the host fills the lane to its credit
+limit or its record FIFO. A reload never
 stops binding, and a lane holds at most one engine, so the other seven
 lanes can hold every engine only on a build with seven engines or fewer. The one other way to
 keep an engine from binding is a full transmit queue while the transmit

@@ -86,8 +86,8 @@ tb-short: tb-selftest $(TB_DIR)/tb_sim
 	  status=$$?; cat $(TB_DIR)/short.txt; echo "tb_sim exit status $$status"
 	python3 sim/tb/check_run.py $(TB_DIR)/short.txt sim/tb/known_misses.txt $(TB_DIR)/list.txt short
 
-# The credit tests hold a lane's next job off every engine, which takes fewer engines than lanes, so
-# they run on a four-engine build in a folder of its own.
+# The credit tests and gap_records_waiting hold a lane's next job off every engine, which takes fewer
+# engines than lanes, so they run on a four-engine build in a folder of its own.
 TB_FEWER_ENGINES := 4
 
 # the model library is made here first, so that the two makes never build it at once
@@ -96,15 +96,21 @@ tb-fewer: $(TB_MODEL_LIB)
 
 tb-fewer-run: $(TB_DIR)/tb_sim
 	$(if $(filter 1 2 3 4 5 6 7,$(TB_ENGINES)),,$(error tb-fewer-run needs TB_ENGINES below 8))
+	$(TB_DIR)/tb_sim --list > $(TB_DIR)/list.txt
 	$(TB_DIR)/tb_sim --jobs $(TB_JOBS) --timeout 900 --logs $(TB_DIR)/logs fewer > $(TB_DIR)/fewer.txt 2>&1; \
 	  status=$$?; cat $(TB_DIR)/fewer.txt; echo "tb_sim exit status $$status"
-	python3 sim/tb/check_run.py $(TB_DIR)/fewer.txt sim/tb/known_misses.txt
+	python3 sim/tb/check_run.py $(TB_DIR)/fewer.txt sim/tb/known_misses.txt $(TB_DIR)/list.txt fewer
+
+# all takes the fewer set only on a build with fewer engines than lanes
+TB_COMMA := ,
+TB_LONG_SETS := short$(TB_COMMA)long$(if $(filter 1 2 3 4 5 6 7,$(TB_ENGINES)),$(TB_COMMA)fewer)
 
 # the line-rate tests draw their jobs from the generated corpus
 tb-long: $(TB_DIR)/tb_sim corpus-gen
+	$(TB_DIR)/tb_sim --list > $(TB_DIR)/list.txt
 	$(TB_DIR)/tb_sim --long --jobs $(TB_JOBS) --timeout 7200 --logs $(TB_DIR)/logs-long --corpus $(BUILD)/corpus all \
 	  > $(TB_DIR)/long.txt 2>&1; status=$$?; cat $(TB_DIR)/long.txt; echo "tb_sim exit status $$status"
-	python3 sim/tb/check_run.py $(TB_DIR)/long.txt sim/tb/known_misses.txt
+	python3 sim/tb/check_run.py $(TB_DIR)/long.txt sim/tb/known_misses.txt $(TB_DIR)/list.txt $(TB_LONG_SETS)
 
 tb-coverage: $(TB_DIR)/tb_sim_cov
 	rm -rf $(TB_DIR)/coverage && mkdir -p $(TB_DIR)/coverage

@@ -5,9 +5,10 @@ import sys
 
 
 def main():
-    # with a test list (tb_sim --list) and a set, a listed miss of the other set need not run
+    # with a test list (tb_sim --list) and the sets of the run (short, long, fewer, joined by commas),
+    # a listed miss of another set need not run
     if len(sys.argv) not in (3, 5):
-        sys.exit("usage: check_run.py RUN_LOG KNOWN_MISSES [TEST_LIST short|long]")
+        sys.exit("usage: check_run.py RUN_LOG KNOWN_MISSES [TEST_LIST SETS]")
     sets = {}
     if len(sys.argv) == 5:
         with open(sys.argv[3]) as handle:
@@ -24,7 +25,7 @@ def main():
                 name, reason = line.rstrip("\n").split("\t", 1)
                 if sets and name not in sets:
                     sys.exit("check_run: %s is listed as a miss but is no test" % name)
-                if sets and sets[name] != sys.argv[4]:
+                if sets and sets[name] not in sys.argv[4].split(","):
                     continue
                 misses[name] = reason
     results = {}

@@ -1453,6 +1453,7 @@ const std::vector<TestCase>& test_cases() {
     for (auto& test : rate_test_cases()) list.push_back(test);
     for (auto& variant : reset_skew_variants()) list.push_back(variant);
     for (auto& test : flash_test_cases()) list.push_back(test);
+    for (auto& test : lane_test_cases()) list.push_back(test);
     return list;
   }();
   return all;

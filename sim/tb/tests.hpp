@@ -45,5 +45,6 @@ struct TestCase {
 
 const std::vector<TestCase>& test_cases();
 std::vector<TestCase> flash_test_cases();
+std::vector<TestCase> lane_test_cases();
 
 }  // namespace tb
