@@ -1454,6 +1454,7 @@ const std::vector<TestCase>& test_cases() {
     for (auto& variant : reset_skew_variants()) list.push_back(variant);
     for (auto& test : flash_test_cases()) list.push_back(test);
     for (auto& test : generation_test_cases()) list.push_back(test);
+    for (auto& test : lane_test_cases()) list.push_back(test);
     return list;
   }();
   return all;
