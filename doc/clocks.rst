@@ -198,7 +198,8 @@ Clock crossings
      - ``eng_clk``
      - committed frames of each lane
      - Gray-coded frame count that steps by one, with the frame end offsets in
-       a small descriptor FIFO
+       a small descriptor FIFO in LUT RAM that is read only after the count
+       has crossed
      - ``ports[0-3].port.core.lanes[0-1].buffer.record_count_sync.src_gray``
    * - ``eng_clk``
      - ``rx_clk[n]``
@@ -211,18 +212,19 @@ Clock crossings
      - each other
      - lane flush and generation change, and the writer's final record
        count in answer to a flush
-     - held value with request and acknowledge
+     - held value with request and acknowledge (``hold_sync``)
      -
    * - ``rx_clk[n]``
      - ``eng_clk``
      - lane records still waiting when RXC stops
      - held value, frozen by the clock loss and read after the loss has
-       crossed
+       crossed (``lane_writer`` to ``lane_feed``)
      -
    * - ``eng_clk``
      - ``tx_clk``
-     - end of the last whole frame in the transmit FIFO
-     - held value with request and acknowledge
+     - end of the last whole frame in the transmit FIFO, and the frames a
+       flush discards
+     - held value with request and acknowledge (``hold_sync``)
      -
    * - ``tx_clk``
      - ``eng_clk``
@@ -240,7 +242,7 @@ Clock crossings
      - ``tx_clk``
      - lane generation, credit limit and committed offset for the header
        stamp
-     - held value with request and acknowledge
+     - held value with request and acknowledge (``hold_sync``)
      -
    * - ``rx_clk[n]``
      - ``tx_clk``
@@ -256,19 +258,22 @@ Clock crossings
      - ``ctl_clk``
      - counters, as one shadow per domain, and status
      - snapshot with request and acknowledge, the shadow read only after the
-       acknowledge
+       acknowledge (``stat_snapshot``)
      -
    * - ``ctl_clk``
      - ``eng_clk``, ``rx_clk[n]``, ``tx_clk``
      - counter select of each domain
      - quasi-static, loaded only while the domain's handshake is idle and
        held from a cycle before the request until the acknowledge has
-       fallen, sampled without a synchronizer (checked in simulation)
+       fallen, sampled without a synchronizer (``stat_request`` to
+       ``stat_group``, checked in simulation)
      -
    * - ``ctl_clk``
      - ``eng_clk``, ``rx_clk[n]``, ``tx_clk``
-     - MAC addresses, ``JOB_TIMEOUT``
-     - held value with request and acknowledge
+     - MAC addresses, ``JOB_TIMEOUT``, ``DRAIN_TIMEOUT``
+     - held value, sampled while a synchronized ``stable`` is high and
+       changed only after every destination has acknowledged that it stopped
+       (``ctl_hold_crossing``)
      -
    * - ``ctl_clk``
      - ``eng_clk``, ``rx_clk[n]``, ``tx_clk``
@@ -278,7 +283,8 @@ Clock crossings
    * - ``ctl_clk``
      - ``eng_clk``
      - flash image bytes
-     - asynchronous FIFO, write pointer in Gray code
+     - asynchronous FIFO in LUT RAM (``image_fifo``), write pointer in
+       Gray code
      - ``loader.fifo.wr_gray``
    * - ``eng_clk``
      - ``ctl_clk``
@@ -310,5 +316,199 @@ earliest of a bus exceeds the faster period, or when a bus, a bit or the
 report section is missing. Every source register is a flip-flop on a
 primary clock net, so the clock-to-output delay is the same for every bit
 and clock skew between the registers is left out. ``make flow-timing``
-also prints the worst path of each clock pair beside the faster period. The
-units' own documents list the modules that implement each crossing.
+prints the worst path of each clock pair for reference only, because no
+period bounds a path between two asynchronous clocks, and the crossing check
+below judges every such path. The units' own documents list the modules
+that implement each crossing.
+
+Held-value crossings
+--------------------
+
+A held value crosses as a whole word that stays still while the destination
+loads it, and single synchronized bits of a handshake say when the load may
+happen. Each bound below runs from the source edge that launches the value to
+the first destination edge that can load it, counted in periods of the two
+clocks. The handshake bit leaves on the same source edge or a later one, and
+the first flop of its synchronizer can take it on the first destination edge
+after it arrives (edge 1 below). The handshake bit's own route only delays
+that edge, so it is left out of every bound as margin.
+
+``hold_sync``
+  ``src_held`` loads and ``request`` toggles on the same source edge.
+  ``request_sync`` passes the toggle to ``request_seen`` on edge 2, and
+  ``dst_data`` loads ``src_held`` on edge 3. ``src_held`` changes again
+  only after the acknowledge has crossed back. The data route must stay
+  within 2 destination periods less setup.
+
+``ctl_hold_crossing``
+  ``held`` loads one source edge before ``stable`` rises, and each
+  destination loads ``value`` on edge 3 after ``stable`` arrives. ``held``
+  changes only after every destination has dropped ``sampled`` and the drop
+  has crossed back. The bound is 1 source and 2 destination periods.
+
+image FIFO
+  The loader's FIFO (``image_fifo``) writes its LUT RAM on the ``ctl_clk``
+  edge that moves ``wr_gray``. The pointer reaches ``rd_valid`` on edge 2
+  and the loader takes ``rd_data`` on edge 3, so the bound is 2
+  destination periods. nextpnr does not time a LUT RAM from its write clock,
+  so the check takes the reported ``eng_clk`` arrival at each register that
+  the RAM output reaches and puts the RAM's write-to-read delay (WCK to F) in
+  place of the read address register's clock-to-output, both from the speed
+  grade's timing data.
+
+lane records
+  A lane writes a record on the ``rx_clk`` edge that advances
+  ``record_count``, whose Gray code leaves one receive edge later and reaches
+  ``dst_gray`` of ``record_count_sync`` on edge 2. The decode takes two more
+  edges before ``lane_feed`` can use the count, and the bound counts only the
+  synchronizer, 1 source and 2 destination periods.
+
+frozen lane state
+  The records and offsets that a lane writer holds when RXC stops reach
+  ``lane_feed`` through ``held_*`` and are used only after the clock loss
+  has crossed. The feed's head register samples them every cycle, but its
+  value counts only once the loss has been seen. The monitor declares a loss after 125 ``tx_clk`` cycles
+  (1,000 ns) without an edge of ``rx_divider[2]``, and the last receive edge
+  comes at most 3 receive cycles after that toggle, so the state has been
+  still for 976 ns.
+
+counter select
+  ``stat_request`` loads ``groups`` and ``member`` one ``ctl_clk`` edge
+  before ``dst_req`` rises. In the counter domain ``req_seen`` rises on edge
+  2, ``capture`` on edge 3, and the shadow loads on edge 4 from the group
+  word, which was registered on edge 3 from ``member_copy`` and
+  ``selected_copy``. The copies must therefore hold the new select on edge 2,
+  1 source and 1 destination period after it leaves. The receive domain's
+  single group feeds the shadow without its word register and has one period
+  more.
+
+counter shadow
+  ``src_shadow`` loads on the edge that raises ``src_ack``. The acknowledge
+  reaches the register bank on ``ctl_clk`` edge 2, ``snap_done`` rises on
+  edge 3, and only then does the read mux show the shadow, so the SPI shift
+  register takes it on edge 4 at the earliest, 3 destination periods.
+
+The check reads its bounds from this table. A source or destination names a
+module, or one register of it, and *any* stands for every register of the
+destination clock.
+
+.. list-table:: Held-value bounds
+   :header-rows: 1
+
+   * - Crossing
+     - Source
+     - Destination
+     - Bound
+   * - request and acknowledge
+     - ``hold_sync``
+     - ``hold_sync``
+     - 2 destination
+   * - stable value
+     - ``ctl_hold_crossing``
+     - ``ctl_hold_crossing``
+     - 1 source + 2 destination
+   * - image FIFO
+     - ``image_fifo.memory``
+     - any
+     - 2 destination
+   * - lane records
+     - ``lane_buffer.records``
+     - any
+     - 1 source + 2 destination
+   * - frozen lane state
+     - ``lane_writer``
+     - any
+     - 976 ns
+   * - counter select
+     - ``stat_request``
+     - ``stat_group``
+     - 1 source + 1 destination
+   * - counter shadow
+     - ``stat_snapshot.src_shadow``
+     - any
+     - 3 destination
+
+With the constrained periods (``tx_clk`` and ``rx_clk[n]`` 8 ns, ``eng_clk``
+11.111 ns, ``ctl_clk`` 20 ns) the bounds of the instances are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Instances
+     - Clocks
+     - Bound (ns)
+   * - request and acknowledge
+     - ``report_sync``, ``host_sync`` of each ``port_core``,
+       ``committed_sync`` and ``discard_sync`` of each ``tx_fifo``
+     - ``eng_clk`` or ``rx_clk[n]`` to ``tx_clk``
+     - 16.000
+   * - request and acknowledge
+     - ``command_sync`` of each ``lane_buffer``
+     - ``eng_clk`` to ``rx_clk[n]``
+     - 16.000
+   * - request and acknowledge
+     - ``final_count_sync`` of each ``lane_buffer``
+     - ``rx_clk[n]`` to ``eng_clk``
+     - 22.222
+   * - stable value
+     - ``mac_crossing`` of each port
+     - ``ctl_clk`` to ``tx_clk`` and ``rx_clk[n]``
+     - 36.000
+   * - stable value
+     - ``job_timeout_crossing``, ``drain_timeout_crossing``
+     - ``ctl_clk`` to ``eng_clk``
+     - 42.222
+   * - image FIFO
+     - ``loader.fifo``
+     - ``ctl_clk`` to ``eng_clk``
+     - 22.222
+   * - lane records
+     - each ``lane_buffer``
+     - ``rx_clk[n]`` to ``eng_clk``
+     - 30.222
+   * - frozen lane state
+     - each ``lane_buffer``
+     - ``rx_clk[n]`` to ``eng_clk``
+     - 976
+   * - counter select
+     - ``statistics``
+     - ``ctl_clk`` to ``eng_clk``, to ``tx_clk`` and to ``rx_clk[n]``
+     - 31.111, 28.000, 28.000
+   * - counter shadow
+     - ``statistics``
+     - ``eng_clk``, ``tx_clk``, ``rx_clk[n]`` to ``ctl_clk``
+     - 60.000
+
+A receive clock may run 100 ppm fast, which takes 1.6 ps off two periods.
+The setup of a flip-flop's data and clock-enable inputs is zero in the speed
+grade's timing data, and 0.287 ns for LSR.
+
+Every other path between two clocks ends in the first flop of a
+synchronizer. A ``sync_bit`` or ``ctl_sync`` takes one register of the other
+clock with no logic between them, and a ``reset_sync`` takes its input on an
+asynchronous set. A single bit has no other bit to agree with, so its route
+only decides on which destination edge the new level is seen, and each user
+(the handshakes above, the port enables, the RXC toggle and each bit of a
+Gray code, whose skew is checked separately) waits for the level, not for a
+time. A reset asserts at once without a clock and is released on its own
+clock. These paths need no bound.
+
+``make release-pnr`` runs ``flow/check_crossings.py`` on every seed, and
+``make flow-crossings`` runs it on one. From the routed netlist it follows
+each register input back through the logic to every register that reaches
+it within a cycle, and sorts each path between two clocks as a Gray-coded
+source bit into a synchronizer, a synchronizer input straight from one
+register, a reset synchronizer input, or a row of the table above, matched
+by the module that each register comes from. A cell's module is the RTL file
+in its ``src`` attribute, and a LUT RAM, which keeps only the Yosys map's,
+takes the module of the instance it sits in. The check fails on a path that
+fits none of these, on a synchronizer reached through logic, on a row or an
+instance of ``hold_sync`` or ``ctl_hold_crossing`` with no crossing in the
+routed design, on an input with no arrival in the report, and on a bus whose
+worst arrival plus setup exceeds its bound. nextpnr reports one arrival per
+launching clock at each input without saying which, so the worst of them
+stands for the crossing, which can only make the check stricter. ``make
+release-crossings-test`` shows the check pass on the committed seed and fail
+on it with the ``hold_sync`` bound cut to 0.5 ns. ``flow/pin_paths.py``
+checks the paths to and from the pins.

@@ -1,39 +1,21 @@
 #!/usr/bin/env python3
 import argparse
 import itertools
-import json
 import re
 import sys
 
 # keep the source folder free of bytecode
 sys.dont_write_bytecode = True
-from timing_report import clock_name, lpf_clocks
+from routed import Routed, list_table
+from timing_report import lpf_clocks
 
 
 def crossing_table(path):
     # rows of the Clock crossings list-table; a Gray row names its source registers in the last column
-    with open(path) as doc:
-        text = doc.read()
-    section = text.split("Clock crossings\n---------------", 1)
-    if len(section) != 2 or ".. list-table::" not in section[1]:
-        raise ValueError(f"{path}: no clock crossing table")
-    table = section[1].split(".. list-table::", 1)[1]
-    rows = []
-    for line in table.splitlines()[1:]:
-        if line.startswith("   * - "):
-            rows.append([line[7:].strip()])
-        elif (line.startswith("     - ") or line.rstrip() == "     -") and rows:
-            rows[-1].append(line[7:].strip())
-        elif line.startswith("       ") and rows:
-            rows[-1][-1] += " " + line.strip()
-        elif line.strip() and not line.startswith("   :"):
-            break
-    if len(rows) < 2 or rows[0][:4] != ["From", "To", "Signals", "Method"] or len(rows[0]) != 5:
-        raise ValueError(f"{path}: unexpected crossing table header {rows[0] if rows else None}")
+    rows = list_table(path, "Clock crossings\n---------------\n\n.. list-table::\n", ["From", "To", "Signals", "Method",
+                                                                                  "Gray-coded source registers"])
     buses = []
-    for row in rows[1:]:
-        if len(row) != 5:
-            raise ValueError(f"{path}: crossing table row with {len(row)} cells: {row[:3]}")
+    for row in rows:
         patterns = re.findall(r"``([^`]+)``", row[4])
         if "Gray" in row[3] and not patterns:
             raise ValueError(f"{path}: Gray crossing without buses: {row[2]}")
@@ -67,33 +49,12 @@ def main():
     try:
         periods = {name: 1000.0 / mhz for name, mhz in lpf_clocks(args.lpf).items()}
         patterns = crossing_table(args.doc)
-        with open(args.report) as report_file:
-            timings = json.load(report_file)["detailed_net_timings"]
-        with open(args.routed) as routed_file:
-            modules = json.load(routed_file)["modules"]
-        design = next((module for module in modules.values() if str(module.get("attributes", {}).get("top", "0")).strip("0")),
-                      next(iter(modules.values())))
-        netnames, cells = design["netnames"], design["cells"]
+        routed = Routed(args.report, args.routed)
     except (OSError, ValueError, KeyError, TypeError, StopIteration) as error:
         print(f"check_skew: {error}", file=sys.stderr)
         return 2
-
-    # bit ids to names, drivers and sinks
-    bit_names = {}
-    for name, entry in netnames.items():
-        for bit in entry["bits"]:
-            bit_names.setdefault(bit, []).append(name)
-    drivers, sinks = {}, {}
-    for cell_name, cell in cells.items():
-        for port, bits in cell["connections"].items():
-            direction = cell.get("port_directions", {}).get(port)
-            for bit in bits:
-                if isinstance(bit, str):
-                    continue
-                if direction == "output":
-                    drivers[bit] = (cell_name, port)
-                elif direction == "input":
-                    sinks.setdefault(bit, []).append((cell_name, port))
+    netnames, cells, drivers, sinks = routed.netnames, routed.cells, routed.drivers, routed.sinks
+    clock_of = routed.clock_of
 
     # nextpnr writes one net per bit, named bus[index]
     indexed = {}
@@ -109,21 +70,6 @@ def main():
         if sorted(found) != list(range(len(found))):
             return []
         return [found[index] for index in range(len(found))]
-
-    def clock_of(cell_name):
-        bits = cells[cell_name]["connections"].get("CLK", [])
-        if len(bits) != 1 or bits[0] not in bit_names:
-            return None
-        return clock_name(sorted(bit_names[bits[0]], key=len)[0])
-
-    delays = {}
-    for net in timings:
-        for endpoint in net["endpoints"]:
-            # nextpnr gives the least and the greatest routed delay of each arc
-            delay = endpoint["delay"]
-            values = [float(value) for value in delay] if isinstance(delay, list) else [float(delay)]
-            delays[(net["net"], endpoint["cell"], endpoint["port"])] = (min(values), max(values))
-    report_nets = {net["net"] for net in timings}
 
     failures, rows = [], []
     for pattern in patterns:
@@ -144,12 +90,11 @@ def main():
                 if len(crossing) != 1:
                     failures.append(f"{bus}[{index}]: {len(crossing)} registers in another clock domain")
                     continue
-                net = next((name for name in bit_names[bit] if name in report_nets), None)
-                key = (net, crossing[0][0], crossing[0][1])
-                if key not in delays:
+                key = (routed.report_net(bit), crossing[0][0], crossing[0][1])
+                if key not in routed.net_arrivals:
                     failures.append(f"{bus}[{index}]: no routed delay to {crossing[0][0]}.{crossing[0][1]} in the report")
                     continue
-                arrivals.append(delays[key])
+                arrivals.append(routed.net_arrivals[key])
                 clocks.add((source, clock_of(crossing[0][0])))
             if len(arrivals) != len(bits):
                 continue

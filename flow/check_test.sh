@@ -14,7 +14,7 @@ reject() {
     echo "FAIL $name: the check passed a broken input"
     failed=1
   else
-    echo "ok   $name: $(grep -m1 -E '^(FAIL|timing_report|check_pins|check_pll|check_skew|check_flash|release_pnr|pin_paths)' "$work/$name.log")"
+    echo "ok   $name: $(grep -m1 -E '^(FAIL|timing_report|check_pins|check_pll|check_skew|check_crossings|check_flash|release_pnr|pin_paths)' "$work/$name.log")"
   fi
 }
 
@@ -226,6 +226,100 @@ grep -q '^FAIL flash_miso: IOLOGIC .* holds no input register' "$work/pins_paths
 reject pins_paths_no_section $paths "$work/no_net_timings.json" --doc doc/timing.rst
 sed 's/^\.\. list-table:: Pin path bounds$/.. list-table:: Pin paths/' doc/timing.rst > "$work/timing_no_table.rst"
 reject pins_paths_no_table $paths "$proof/report.json" --doc "$work/timing_no_table.rst"
+
+# crossings of a hand-made routed netlist: a Gray bit, a hold_sync of two bits, one through a LUT, and
+# its request into a synchronizer
+crossings=$work/crossings
+mkdir -p "$crossings"
+python3 - "$crossings" <<'PY'
+import json, sys
+folder = sys.argv[1]
+cells = {}
+
+def cell(name, kind, src, connections, parameters=None):
+    directions = {port: "output" if port in ("Q", "F") else "input" for port in connections}
+    cells[name] = {"type": kind, "parameters": parameters or {}, "attributes": {"src": src},
+                   "port_directions": directions, "connections": connections}
+
+def flop(name, src, clock, output, **inputs):
+    cell(name, "TRELLIS_FF", src + "|/usr/share/yosys/ecp5/cells_map.v:1.1", dict(CLK=[clock], Q=[output], **inputs))
+
+flop("gray.src_gray_TRELLIS_FF_Q", "rtl/port/gray_sync.sv:24.3", 1, 20)
+flop("gray.gray_sync_bits.meta_TRELLIS_FF_Q", "rtl/port/sync_bit.sv:33.3", 2, 21, DI=[20])
+flop("hold.src_held_TRELLIS_FF_Q", "rtl/port/hold_sync.sv:34.3", 1, 30)
+flop("hold.src_held_TRELLIS_FF_Q_1", "rtl/port/hold_sync.sv:34.3", 1, 31)
+flop("hold.dst_data_TRELLIS_FF_Q", "rtl/port/hold_sync.sv:61.3", 2, 32, M=[30])
+flop("hold.dst_data_TRELLIS_FF_Q_1", "rtl/port/hold_sync.sv:61.3", 2, 34, DI=[33])
+flop("hold.dst_valid_TRELLIS_FF_Q", "rtl/port/hold_sync.sv:61.3", 2, 35)
+flop("hold.request_TRELLIS_FF_Q", "rtl/port/hold_sync.sv:34.3", 1, 36)
+flop("hold.request_sync.meta_TRELLIS_FF_Q", "rtl/port/sync_bit.sv:33.3", 2, 37, DI=[36])
+cell("hold.dst_valid_LUT4_Z", "TRELLIS_COMB", "rtl/port/hold_sync.sv:61.3", {"A": [31], "B": [35], "F": [33]})
+names = {"$glbnet$clk_a": 1, "$glbnet$clk_b": 2, "gray.src_gray[0]": 20, "gray.meta": 21, "hold.src_held[0]": 30,
+         "hold.src_held[1]": 31, "hold.dst_data[0]": 32, "hold.dst_valid_LUT4_Z": 33, "hold.dst_data[1]": 34,
+         "hold.dst_valid": 35, "hold.request": 36, "hold.request_sync.meta": 37}
+netnames = {name: {"bits": [bit]} for name, bit in names.items()}
+routed = {"modules": {"top": {"attributes": {"top": "1"}, "netnames": netnames, "cells": cells}}}
+json.dump(routed, open(f"{folder}/routed.json", "w"))
+flop("mac.flag_TRELLIS_FF_Q", "rtl/port/tx_mac.sv:40.3", 1, 40)
+flop("mac.copy_TRELLIS_FF_Q", "rtl/port/tx_mac.sv:50.3", 2, 41, DI=[40])
+netnames.update({"mac.flag": {"bits": [40]}, "mac.copy": {"bits": [41]}})
+json.dump(routed, open(f"{folder}/unlisted.json", "w"))
+
+def net(name, driver, launch, *endpoints):
+    return {"net": name, "driver": driver, "port": "Q", "event": f"posedge $glbnet${launch}",
+            "endpoints": [{"cell": sink, "port": port, "event": f"posedge $glbnet${capture}", "delay": delay}
+                          for sink, port, capture, delay in endpoints]}
+
+report = {"fmax": {}, "critical_paths": [], "detailed_net_timings": [
+    net("gray.src_gray[0]", "gray.src_gray_TRELLIS_FF_Q", "clk_a",
+        ("gray.gray_sync_bits.meta_TRELLIS_FF_Q", "DI", "clk_b", [0.9, 1.0])),
+    net("hold.src_held[0]", "hold.src_held_TRELLIS_FF_Q", "clk_a", ("hold.dst_data_TRELLIS_FF_Q", "M", "clk_b", [1.1, 1.2])),
+    net("hold.dst_valid_LUT4_Z", "hold.dst_valid_LUT4_Z", "clk_a",
+        ("hold.dst_data_TRELLIS_FF_Q_1", "DI", "clk_b", [2.0, 2.5]), ("hold.dst_data_TRELLIS_FF_Q_1", "DI", "clk_b", [1.5, 1.9])),
+    net("hold.request", "hold.request_TRELLIS_FF_Q", "clk_a", ("hold.request_sync.meta_TRELLIS_FF_Q", "DI", "clk_b", [0.8, 0.9]))]}
+json.dump(report, open(f"{folder}/report.json", "w"))
+
+setup = [{"type": "SetupHold", "pin": pin, "setup": [0, 0, value], "hold": [0, 0, 0]}
+         for pin, value in (("DI0", 0), ("M0", 0), ("CE", 0), ("LSR", 287))]
+speed = {"SLOGICB": setup + [{"type": "IOPath", "from_pin": "CLK", "to_pin": "Q0", "rising": [329, 362, 395],
+                              "falling": [329, 362, 395]}],
+         "SDPRAME": [{"type": "IOPath", "from_pin": "WCK", "to_pin": "F0", "rising": [706, 710, 714],
+                      "falling": [706, 710, 714]}]}
+json.dump(speed, open(f"{folder}/cells.json", "w"))
+open(f"{folder}/clocks.lpf", "w").write('FREQUENCY NET "clk_a" 125 MHZ;\nFREQUENCY NET "clk_b" 90 MHZ;\n')
+PY
+bounds() {
+  table ' ``gray.src_gray``'
+  printf '\n.. list-table:: Held-value bounds\n   :header-rows: 1\n\n'
+  printf '   * - Crossing\n     - Source\n     - Destination\n     - Bound\n'
+  printf '   * - request and acknowledge\n     - ``hold_sync``\n     - ``hold_sync``\n     - %s\n' "$1"
+}
+bounds '2 destination' > "$crossings/clocks.rst"
+check="python3 flow/check_crossings.py --lpf $crossings/clocks.lpf --speed-db $crossings/cells.json"
+accept crossings_clean $check "$crossings/report.json" --routed "$crossings/routed.json" --doc "$crossings/clocks.rst"
+grep -q '^request and acknowledge *hold  *clk_a->clk_b  *2  *2.500  *22.222$' "$work/crossings_clean.log" || \
+  { echo "FAIL crossings_clean: the hold_sync bus is not reported with 2 bits, 2.500 ns against 22.222 ns"; failed=1; }
+reject crossings_tight $check "$crossings/report.json" --routed "$crossings/routed.json" --doc "$crossings/clocks.rst" \
+  --replace 'request and acknowledge=2 ns'
+grep -q '^FAIL hold: 2.500 ns from hold.src_held_TRELLIS_FF_Q_1 to hold.dst_data_TRELLIS_FF_Q_1.DI against 2.000 ns' \
+  "$work/crossings_tight.log" || { echo "FAIL crossings_tight: the miss is not reported on the LUT path"; failed=1; }
+reject crossings_unlisted $check "$crossings/report.json" --routed "$crossings/unlisted.json" --doc "$crossings/clocks.rst"
+grep -q '^FAIL mac.flag_TRELLIS_FF_Q (tx_mac.sv, clk_a) -> mac.copy_TRELLIS_FF_Q.DI (tx_mac.sv, clk_b): a crossing of no listed class' \
+  "$work/crossings_unlisted.log" || { echo "FAIL crossings_unlisted: the unlisted path is not named"; failed=1; }
+sed 's|rtl/port/hold_sync.sv|rtl/port/other_sync.sv|g' "$crossings/routed.json" > "$crossings/no_hold.json"
+reject crossings_missing_bus $check "$crossings/report.json" --routed "$crossings/no_hold.json" --doc "$crossings/clocks.rst"
+grep -q '^FAIL request and acknowledge: listed, but no such crossing in the routed design' "$work/crossings_missing_bus.log" || \
+  { echo "FAIL crossings_missing_bus: the missing bus is not named"; failed=1; }
+python3 -c "import json,sys; r=json.load(open(sys.argv[1])); r['detailed_net_timings'].pop(1); json.dump(r, open(sys.argv[2],'w'))" \
+  "$crossings/report.json" "$crossings/no_arrival.json"
+reject crossings_no_arrival $check "$crossings/no_arrival.json" --routed "$crossings/routed.json" --doc "$crossings/clocks.rst"
+python3 -c "import json,sys; r=json.load(open(sys.argv[1])); del r['detailed_net_timings']; json.dump(r, open(sys.argv[2],'w'))" \
+  "$crossings/report.json" "$crossings/no_section.json"
+reject crossings_no_section $check "$crossings/no_section.json" --routed "$crossings/routed.json" --doc "$crossings/clocks.rst"
+sed 's|"DI": \[36\]|"DI": [33]|' "$crossings/routed.json" > "$crossings/logic_sync.json"
+reject crossings_logic_sync $check "$crossings/report.json" --routed "$crossings/logic_sync.json" --doc "$crossings/clocks.rst"
+table ' ``gray.src_gray``' > "$crossings/no_bounds.rst"
+reject crossings_no_table $check "$crossings/report.json" --routed "$crossings/routed.json" --doc "$crossings/no_bounds.rst"
 
 # flash image of the proof bitstream in every slot
 ecppack --compress --input "$proof/montero.config" --bit "$work/proof.bit" && \

@@ -1,12 +1,12 @@
 #!/usr/bin/env python3
 import argparse
 import fnmatch
-import json
 import re
 import sys
 
 # keep the source folder free of bytecode
 sys.dont_write_bytecode = True
+from routed import Routed, list_table
 from timing_report import clock_name, lpf_clocks
 
 KINDS = ("register to pin", "pin to register", "I/O register", "I/O cell", "clock")
@@ -20,28 +20,9 @@ MCLK = "MCLK"
 
 
 def bound_table(path):
-    with open(path) as doc:
-        text = doc.read()
-    section = text.split(".. list-table:: Pin path bounds\n", 1)
-    if len(section) != 2:
-        raise ValueError(f"{path}: no pin path bound table")
-    table = "\n" + section[1]
-    rows = []
-    for line in table.splitlines()[1:]:
-        if line.startswith("   * - "):
-            rows.append([line[7:].strip()])
-        elif (line.startswith("     - ") or line.rstrip() == "     -") and rows:
-            rows[-1].append(line[7:].strip())
-        elif line.startswith("       ") and rows:
-            rows[-1][-1] += " " + line.strip()
-        elif line.strip() and not line.startswith("   :"):
-            break
-    if len(rows) < 2 or rows[0] != ["Pins", "Path", "Clock", "Least (ns)", "Greatest (ns)"]:
-        raise ValueError(f"{path}: unexpected pin path table header {rows[0] if rows else None}")
+    rows = list_table(path, ".. list-table:: Pin path bounds\n", ["Pins", "Path", "Clock", "Least (ns)", "Greatest (ns)"])
     bounds = []
-    for row in rows[1:]:
-        if len(row) != 5:
-            raise ValueError(f"{path}: pin path row with {len(row)} cells: {row[:2]}")
+    for row in rows:
         pins, kind, clock, least, greatest = row
         patterns = re.findall(r"``([^`]+)``", pins)
         if not patterns or kind not in KINDS:
@@ -74,16 +55,11 @@ def main():
     try:
         periods = {name: 1000.0 / mhz for name, mhz in lpf_clocks(args.lpf).items()}
         bounds = bound_table(args.doc)
-        with open(args.report) as report_file:
-            timings = json.load(report_file)["detailed_net_timings"]
-        with open(args.routed) as routed_file:
-            modules = json.load(routed_file)["modules"]
-        design = next((module for module in modules.values() if str(module.get("attributes", {}).get("top", "0")).strip("0")),
-                      next(iter(modules.values())))
-        netnames, cells = design["netnames"], design["cells"]
+        routed = Routed(args.report, args.routed)
     except (OSError, ValueError, KeyError, TypeError, StopIteration) as error:
         print(f"pin_paths: {error}", file=sys.stderr)
         return 2
+    timings, netnames, cells = routed.timings, routed.netnames, routed.cells
 
     # pins: pad cells by port name, and MCLK by its USRMCLK
     pads = {name[: -len("$tr_io")]: name for name, cell in cells.items() if cell["type"] == PAD and name.endswith("$tr_io")}
@@ -96,15 +72,8 @@ def main():
         print("pin_paths: no pad cell in the routed netlist", file=sys.stderr)
         return 2
 
-    drivers, bit_name = {}, {}
-    for name, cell in cells.items():
-        for port, bits in cell["connections"].items():
-            if cell.get("port_directions", {}).get(port) == "output":
-                for bit in bits:
-                    drivers[bit] = (name, port)
-    for name, entry in netnames.items():
-        for bit in entry["bits"]:
-            bit_name.setdefault(bit, name)
+    drivers = routed.drivers
+    bit_name = {bit: names[0] for bit, names in routed.bit_names.items()}
     iologic = {}
     for name, cell in cells.items():
         if cell["type"] in IOLOGIC and name.endswith("$IOL") and name[: -len("$IOL")] in pin_of_cell:

@@ -138,8 +138,7 @@ def read_run(report_path, log_path, lpf_path, no_paths):
         if "<async>" in (start, end):
             pins.append((clock_name(start), clock_name(end), delay))
         elif clock_name(start) != clock_name(end):
-            periods = [1000.0 / expected[name] for name in (clock_name(start), clock_name(end)) if name in expected]
-            crossings.append((clock_name(start), clock_name(end), delay, min(periods) if periods else float("nan")))
+            crossings.append((clock_name(start), clock_name(end), delay))
     return {"clocks": clocks, "failures": failures, "hold_total": log["hold_total"],
             "pins": sorted(pins), "crossings": sorted(crossings)}
 
@@ -164,10 +163,12 @@ def print_run(run):
             print(f"{start + ' -> ' + end:<28} {delay:9.3f}")
     if run["crossings"]:
         print()
-        print(f"{'crossing':<28} {'delay ns':>9} {'faster period ns':>17}")
-        for start, end, delay, bound in run["crossings"]:
-            flag = "  OVER" if delay > bound else ""
-            print(f"{start + ' -> ' + end:<28} {delay:9.3f} {bound:17.3f}{flag}")
+        print("Every pair of clocks is asynchronous, so no period bounds a path between two of them. The worst")
+        print("path of each pair below is for reference; flow/check_crossings.py holds every such path to the")
+        print("bound of its crossing in doc/clocks.rst.")
+        print(f"{'crossing':<28} {'delay ns':>9}")
+        for start, end, delay in run["crossings"]:
+            print(f"{start + ' -> ' + end:<28} {delay:9.3f}")
 
 
 def main():

@@ -22,7 +22,7 @@ FLOW_VCCIO    := 0=3.3,1=3.3,8=3.3,2=2.5,3=2.5,6=2.5,7=2.5
 FLOW_DQS      := 'phy(\d)_(rxd\[\d\]|rx_ctl|txc|txd\[\d\]|tx_ctl)=phy\1_rxc'
 FLOW_NO_PATHS := osc_clk,tx_clk_90
 
-.PHONY: flow-synth flow-image flow-image-check flow-boundaries flow-pnr flow-pack flow-pack-check flow-timing flow-pin-paths flow-skew flow-png flow-pins flow-pll flow-io-cells \
+.PHONY: flow-synth flow-image flow-image-check flow-boundaries flow-pnr flow-pack flow-pack-check flow-timing flow-pin-paths flow-skew flow-crossings flow-png flow-pins flow-pll flow-io-cells \
         flow-check-test flow-sim-test flow-ram-mutant flow-io-proof flow-test flow-clean
 
 # read_slang needs every primitive with its parameters, and Yosys keeps DP16KD apart from the others;
@@ -102,6 +102,14 @@ flow-pin-paths: $(FLOW_OUT)/report.json
 # routed skew of every Gray-coded bus of the crossing table
 flow-skew: $(FLOW_OUT)/report.json
 	python3 flow/check_skew.py $< --routed $(FLOW_OUT)/routed.json --doc doc/clocks.rst --lpf $(FLOW_LPF)
+
+# every register-to-register path between two clocks against its crossing; the setup times and the
+# LUT RAM's write-to-read delay come from the Trellis timing data that nextpnr's own delays are built from
+FLOW_SPEED_DB ?= $(abspath $(dir $(shell command -v ecppack 2>/dev/null))../share/trellis/database/ECP5/timing/speed_8/cells.json)
+
+flow-crossings: $(FLOW_OUT)/report.json
+	python3 flow/check_crossings.py $< --routed $(FLOW_OUT)/routed.json --doc doc/clocks.rst --lpf $(FLOW_LPF) \
+	  --speed-db $(FLOW_SPEED_DB)
 
 # no register-to-register path crosses two unit boundaries in one cycle, except the listed classes
 flow-boundaries: $(FLOW_OUT)/synth.json flow/boundaries.txt

@@ -6,7 +6,7 @@ RELEASE_RUN   := $(FLOW_DIR)/seed$(FLOW_SEED)
 RELEASE_DIR   := $(BUILD)/release
 RELEASE_MISSES := flow/release_misses.txt
 
-.PHONY: release release-tools release-prep release-checks release-after release-pnr release-skew release-bit \
+.PHONY: release release-tools release-prep release-checks release-after release-pnr release-skew release-crossings-test release-bit \
         release-flash release-program release-shadow release-hashes release-engine-seeds release-engine-fault \
         release-table-test release-identity-test
 
@@ -17,7 +17,7 @@ RELEASE_CHECKS := gate-smoke gate-check-test release-pnr tb-long dict-ooc engine
                   port-equiv-history port-header-check tb-coverage model corpus-runs tb-xcheck corpus-wordlist \
                   flow-io-cells flow-image-check release-engine-seeds release-engine-fault release-identity-test
 # one at a time, because release-bit, release-flash, release-program and release-hashes build on each other
-RELEASE_AFTER  := release-skew release-shadow release-bit release-flash release-program release-hashes
+RELEASE_AFTER  := release-skew release-shadow release-crossings-test release-bit release-flash release-program release-hashes
 RELEASE_TB_JOBS ?= 6
 
 # every tool that a release check calls
@@ -59,7 +59,10 @@ $(RELEASE_DIR)/%.status:
 	  echo "release: $* ended with status $$status"
 
 # the committed seed and at least one other must meet every clock, and every seed is reported; then
-# every routed pin path of every seed is held to its bound in doc/timing.rst
+# every routed pin path of every seed is held to its bound in doc/timing.rst, and every path between
+# two clocks to its crossing in doc/clocks.rst
+RELEASE_CROSSINGS_DOC ?= doc/clocks.rst
+
 release-pnr: $(foreach seed,$(RELEASE_SEEDS),$(FLOW_DIR)/seed$(seed)/report.json)
 	@status=0; \
 	python3 flow/release_pnr.py $(FLOW_DIR) --seeds $(RELEASE_SEED_LIST) --committed $(FLOW_SEED) \
@@ -69,6 +72,11 @@ release-pnr: $(foreach seed,$(RELEASE_SEEDS),$(FLOW_DIR)/seed$(seed)/report.json
 	  python3 flow/pin_paths.py $(FLOW_DIR)/seed$$seed/report.json --routed $(FLOW_DIR)/seed$$seed/routed.json \
 	    --doc $(FLOW_PIN_BOUNDS) --lpf $(FLOW_LPF) > $(FLOW_DIR)/seed$$seed/pins.txt 2>&1 || status=1; \
 	  grep -E '^(FAIL|pin_paths)' $(FLOW_DIR)/seed$$seed/pins.txt; \
+	  echo "seed $$seed crossings"; \
+	  python3 flow/check_crossings.py $(FLOW_DIR)/seed$$seed/report.json --routed $(FLOW_DIR)/seed$$seed/routed.json \
+	    --doc $(RELEASE_CROSSINGS_DOC) --lpf $(FLOW_LPF) --speed-db $(FLOW_SPEED_DB) \
+	    > $(FLOW_DIR)/seed$$seed/crossings.txt 2>&1 || status=1; \
+	  grep -E '^(FAIL|check_crossings)' $(FLOW_DIR)/seed$$seed/crossings.txt; \
 	done; test $$status -eq 0
 
 # nextpnr exits non-zero on a missed clock but still writes its files, so its status is kept
@@ -91,6 +99,21 @@ release-skew: $(foreach seed,$(RELEASE_SEEDS),$(FLOW_DIR)/seed$(seed)/report.jso
 	    --doc doc/clocks.rst --lpf $(FLOW_LPF) > $(FLOW_DIR)/seed$$seed/skew.txt || status=1; \
 	  tail -n 1 $(FLOW_DIR)/seed$$seed/skew.txt; \
 	done; test $$status -eq 0
+
+# the crossing check on the committed seed, which must pass, and again with the hold_sync bound cut to
+# 0.5 ns, below any routed path, where it must fail on a hold_sync bus
+RELEASE_TIGHT := $(RELEASE_DIR)-crossings
+
+release-crossings-test: $(RELEASE_RUN)/report.json
+	rm -rf $(RELEASE_TIGHT) && mkdir -p $(RELEASE_TIGHT)
+	python3 flow/check_crossings.py $< --routed $(RELEASE_RUN)/routed.json --doc doc/clocks.rst --lpf $(FLOW_LPF) \
+	  --speed-db $(FLOW_SPEED_DB) > $(RELEASE_TIGHT)/clean.txt 2>&1 || { cat $(RELEASE_TIGHT)/clean.txt; exit 1; }
+	if python3 flow/check_crossings.py $< --routed $(RELEASE_RUN)/routed.json --doc doc/clocks.rst --lpf $(FLOW_LPF) \
+	    --speed-db $(FLOW_SPEED_DB) --replace 'request and acknowledge=0.5 ns' > $(RELEASE_TIGHT)/tight.txt 2>&1; then \
+	  echo "release-crossings-test: a 0.5 ns hold_sync bound passed"; exit 1; fi
+	grep -qE '^FAIL .* against 0.500 ns \(0.5 ns\)$$' $(RELEASE_TIGHT)/tight.txt || { cat $(RELEASE_TIGHT)/tight.txt; exit 1; }
+	grep -cE '^FAIL .* against 0.500 ns \(0.5 ns\)$$' $(RELEASE_TIGHT)/tight.txt | sed 's/$$/ hold_sync buses over 0.5 ns/'
+	@echo "release-crossings-test: PASS, the committed seed passes, and fails with a 0.5 ns hold_sync bound"
 
 # the engine domain's counter shadow takes the OR of its group words in one cycle
 release-shadow: $(foreach seed,$(RELEASE_SEEDS),$(FLOW_DIR)/seed$(seed)/report.json)

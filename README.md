@@ -67,9 +67,11 @@ Other targets:
 |---|---|
 | `make model` | the Murphi models of the job protocol and the dispatcher job table (about 13 minutes) |
 | `make release` | every full-size check from a clean checkout, judged in one table against `flow/release_misses.txt` (`build/release/table.md`) |
-| `make release-pnr` | place and route on seeds 1 to 4 side by side and the sign-off rule (the committed seed and one other meet every clock) |
+| `make release-pnr` | place and route on seeds 1 to 4 side by side and the sign-off rule (the committed seed and one other meet every clock), then every routed pin path and every path between two clocks of each seed against its bound |
 | `make flow-pnr flow-timing` | place and route on the committed seed and the timing summary |
 | `make flow-skew`, `make release-skew` | routed skew of every Gray-coded bus against the faster period |
+| `make flow-crossings` | every register-to-register path between two clocks of the routed design sorted into its crossing, and each held-value bus against its bound (`doc/clocks.rst`) |
+| `make release-crossings-test` | the crossing check on the committed seed, and the same check seen to fail with the `hold_sync` bound cut to 0.5 ns |
 | `make release-bit` | the update and golden copies of the committed seed from one routed config, and the check that they differ only in the identity entry |
 | `make release-flash` | the flash image built with ecpmulti and its check, with each bitstream slot unpacked for its boot address and identity entry |
 | `make release-program` | the flash image with a dictionary image in each slot (`RELEASE_DICT_UPDATE`, `RELEASE_DICT_GOLDEN`, the test image by default) and its check |
