@@ -367,10 +367,18 @@ frozen lane state
   The records and offsets that a lane writer holds when RXC stops reach
   ``lane_feed`` through ``held_*`` and are used only after the clock loss
   has crossed. The feed's head register samples them every cycle, but its
-  value counts only once the loss has been seen. The monitor declares a loss after 125 ``tx_clk`` cycles
-  (1,000 ns) without an edge of ``rx_divider[2]``, and the last receive edge
-  comes at most 3 receive cycles after that toggle, so the state has been
-  still for 976 ns.
+  value counts only once the loss has been seen. The monitor declares a loss
+  after 125 ``tx_clk`` cycles (1,000 ns) without an edge of
+  ``rx_divider[2]``, and the last receive edge comes at most 3 receive
+  cycles after that toggle, so the state has been still for 976 ns.
+
+handover flags
+  After a clock loss the lane writer's record multiplexer shows the record
+  that the feed's ``handover_*`` flags pick, so those ``eng_clk`` flags reach
+  the write data of the lane records' LUT RAM. The multiplexer shows them
+  only while ``handed_over`` is set, and ``handed_over`` holds the write
+  enable (``push``) low, so the RAM never writes them and the path has no
+  bound.
 
 counter select
   ``stat_request`` loads ``groups`` and ``member`` one ``ctl_clk`` edge
@@ -390,7 +398,7 @@ counter shadow
 
 The check reads its bounds from this table. A source or destination names a
 module, or one register of it, and *any* stands for every register of the
-destination clock.
+destination clock. A path that is never written is listed and not timed.
 
 .. list-table:: Held-value bounds
    :header-rows: 1
@@ -419,6 +427,10 @@ destination clock.
      - ``lane_writer``
      - any
      - 976 ns
+   * - handover flags
+     - ``lane_feed``
+     - ``lane_buffer.records``
+     - never written
    * - counter select
      - ``stat_request``
      - ``stat_group``
@@ -471,6 +483,10 @@ With the constrained periods (``tx_clk`` and ``rx_clk[n]`` 8 ns, ``eng_clk``
      - each ``lane_buffer``
      - ``rx_clk[n]`` to ``eng_clk``
      - 976
+   * - handover flags
+     - each ``lane_buffer``
+     - ``eng_clk`` to ``rx_clk[n]``
+     - never written
    * - counter select
      - ``statistics``
      - ``ctl_clk`` to ``eng_clk``, to ``tx_clk`` and to ``rx_clk[n]``
@@ -480,7 +496,8 @@ With the constrained periods (``tx_clk`` and ``rx_clk[n]`` 8 ns, ``eng_clk``
      - ``eng_clk``, ``tx_clk``, ``rx_clk[n]`` to ``ctl_clk``
      - 60.000
 
-A receive clock may run 100 ppm fast, which takes 1.6 ps off two periods.
+A receive clock may run 100 ppm fast, which takes 1.6 ps off two of its
+periods, and the check uses the constrained periods.
 The setup of a flip-flop's data and clock-enable inputs is zero in the speed
 grade's timing data, and 0.287 ns for LSR.
 

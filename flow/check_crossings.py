@@ -13,6 +13,8 @@ from timing_report import lpf_clocks
 BOUND_HEADER = ["Crossing", "Source", "Destination", "Bound"]
 SYNCHRONIZERS = ("sync_bit.sv", "ctl_sync.sv")
 RESET_SYNCHRONIZER = "reset_sync.sv"
+# the bound of a path whose destination never takes the value, with the reason in the table's text
+NEVER = "never written"
 # LUT RAM write ports, timed by nextpnr in the write clock
 RAM_WRITE_PORTS = re.compile(r"WCK|WRE|WAD\d|WD\d?$")
 
@@ -30,11 +32,13 @@ def bound_table(path, replaced):
         sources = re.findall(r"``([^`]+)``", source)
         destinations = re.findall(r"``([^`]+)``", destination) or ([] if destination.strip() != "any" else ["any"])
         match = re.fullmatch(r"(?:(\d+) source)?(?: \+ )?(?:(\d+) destination)?(?: \+ )?(?:([\d.]+) ns)?", bound.strip())
-        if not sources or not destinations or not match or not any(match.groups()):
+        never = bound.strip() == NEVER
+        if not sources or not destinations or not (never or match and any(match.groups())):
             raise ValueError(f"{path}: held-value bound row not understood: {name}, {source}, {destination}, {bound}")
         classes.append({"name": name, "sources": sources, "destinations": destinations, "bound": bound.strip(),
-                        "source_periods": int(match.group(1) or 0), "destination_periods": int(match.group(2) or 0),
-                        "fixed": float(match.group(3) or 0.0)})
+                        "never": never, "source_periods": 0 if never else int(match.group(1) or 0),
+                        "destination_periods": 0 if never else int(match.group(2) or 0),
+                        "fixed": 0.0 if never else float(match.group(3) or 0.0)})
     return classes
 
 
@@ -66,7 +70,7 @@ def instance(cell_name):
     while re.search(r"\.\d+$", name):
         name = name.rsplit(".", 1)[0]
     name = name.rsplit(".", 1)[0] if "." in name else ""
-    while re.search(r"\.g_\w+\[\d+\]$", name):
+    while re.search(r"\.g_\w+(\[\d+\])?$", name):
         name = name.rsplit(".", 1)[0]
     return name
 
@@ -95,7 +99,7 @@ def main():
         replaced = dict(item.split("=", 1) for item in args.replace)
         classes = bound_table(args.doc, replaced)
         setup, clock_to_out, ram_read = speed_grade(args.speed_db)
-        routed = Routed(args.report, args.routed)
+        routed = Routed(args.report, args.routed, periods)
     except (OSError, ValueError, KeyError, TypeError, StopIteration) as error:
         print(f"check_crossings: {error}", file=sys.stderr)
         return 2
@@ -217,14 +221,23 @@ def main():
             path = votes.setdefault(instance(name), {})
             path[routed.source_file(name)] = path.get(routed.source_file(name), 0) + 1
     owners = {path: max(files, key=lambda file: (files[file], file)) for path, files in votes.items()}
+    # a synchronizer instance is never a held-value instance, whatever its neighbours are named after
+    synchronizers = {instance(name) for name in cells
+                     if routed.source_file(name) in SYNCHRONIZERS + (RESET_SYNCHRONIZER,)}
 
     instances = {}
     for path, owner in owners.items():
-        if path:
+        if path and path not in synchronizers:
             instances.setdefault(owner[: -len(".sv")], set()).add(path)
 
     def module_instances(module):
         return instances.get(module, set())
+
+    # every instance path that holds a cell from the module's file, for cells that keep no RTL src
+    paths = {}
+    for name in cells:
+        if routed.source_file(name):
+            paths.setdefault(routed.source_file(name)[: -len(".sv")], set()).add(instance(name))
 
     def module_match(cell_name, wanted):
         # wanted is module, module.register or any
@@ -232,7 +245,10 @@ def main():
             return True
         module, _, register = wanted.partition(".")
         # a LUT RAM keeps only the src of the Yosys map, so its instance name places it
-        if routed.source_file(cell_name) != module + ".sv" and instance(cell_name) not in module_instances(module):
+        if routed.source_file(cell_name):
+            if routed.source_file(cell_name) != module + ".sv":
+                return False
+        elif instance(cell_name) not in paths.get(module, set()):
             return False
         return not register or register_name(cell_name).startswith(register)
 
@@ -263,11 +279,22 @@ def main():
                             f"{end}.{pair['port']} ({end_file or 'no source'}, {pair['capture']}): "
                             f"a crossing of no listed class")
             continue
-        module = held["sources"][0].split(".")[0]
-        bus = next((name for name in module_instances(module) if start.startswith(name + ".")), None) or \
-            next((name for name in module_instances(module) if end.startswith(name + ".")), None) or instance(start)
-        entry = buses.setdefault((held["name"], bus, pair["launch"], pair["capture"]),
-                                 {"class": held, "module": module, "paths": []})
+        # a bus is named by the instance it lies in, by the destination instance when the destination
+        # is another module, and by the source instance when it is any register
+        source_module = held["sources"][0].split(".")[0]
+        destination_module = held["destinations"][0].split(".")[0]
+
+        def inside(module, cell_name):
+            return max((name for name in module_instances(module) if cell_name.startswith(name + ".")), key=len,
+                       default=None)
+
+        if destination_module == source_module:
+            bus = inside(source_module, start) or inside(source_module, end) or instance(start)
+        elif destination_module != "any":
+            bus = inside(destination_module, end) or instance(end)
+        else:
+            bus = inside(source_module, start) or instance(start)
+        entry = buses.setdefault((held["name"], bus or "top", pair["launch"], pair["capture"]), {"class": held, "paths": []})
         entry["paths"].append(pair)
 
     # each bus against its bound
@@ -279,6 +306,10 @@ def main():
             continue
         bound = held["source_periods"] * periods[launch] + held["destination_periods"] * periods[capture] + \
             held["fixed"]
+        bits = len({(pair["end"], pair["port"]) for pair in entry["paths"]})
+        if held["never"]:
+            rows.append((class_name, bus, launch, capture, bits, None, None, None))
+            continue
         worst, worst_path = None, None
         for pair in entry["paths"]:
             arrivals = [arrival for clock, arrival in routed.arrivals.get((pair["end"], pair["port"]), [])
@@ -301,7 +332,6 @@ def main():
                 worst, worst_path = total, pair
         if worst is None:
             continue
-        bits = len({(pair["end"], pair["port"]) for pair in entry["paths"]})
         rows.append((class_name, bus, launch, capture, bits, worst, bound, worst_path))
         if worst > bound:
             failures.append(f"{bus}: {worst:.3f} ns from {worst_path['start']} to {worst_path['end']}."
@@ -319,17 +349,21 @@ def main():
 
     print(f"{'crossing':<20} {'bus':<58} {'clocks':<20} {'bits':>4} {'worst ns':>9} {'bound ns':>9}")
     for class_name, bus, launch, capture, bits, worst, bound, _ in rows:
+        if worst is None:
+            print(f"{class_name:<20} {bus:<58} {launch + '->' + capture:<20} {bits:4d} {'-':>9} {'-':>9}  {NEVER}")
+            continue
         flag = "  MISSED" if worst > bound else ""
         print(f"{class_name:<20} {bus:<58} {launch + '->' + capture:<20} {bits:4d} {worst:9.3f} {bound:9.3f}{flag}")
     print(f"{counts['Gray']} Gray-coded bits, {counts['synchronizer']} synchronizer inputs and "
           f"{counts['reset synchronizer']} reset synchronizer inputs between clocks, held to no delay here")
     for failure in failures:
         print(f"FAIL {failure}")
-    if rows and not failures:
-        worst = max(rows, key=lambda row: row[5] / row[6])
-        print(f"check_crossings: PASS, {len(rows)} held-value buses within their bounds, least margin "
+    timed = [row for row in rows if row[5] is not None]
+    if timed and not failures:
+        worst = min(timed, key=lambda row: row[6] - row[5])
+        print(f"check_crossings: PASS, {len(timed)} held-value buses within their bounds, least margin "
               f"{worst[6] - worst[5]:.3f} ns ({worst[1]})")
-    return 1 if failures or not rows else 0
+    return 1 if failures or not timed else 0
 
 
 if __name__ == "__main__":

@@ -146,7 +146,17 @@ for seed in 1 2 3 4; do
   cp "$proof/report.json" "$proof/routed.json" "$seeds/seed$seed/"
   keep="$keep -o $seeds/seed$seed/report.json"
 done
-release_make="make --no-print-directory release-pnr FLOW_DIR=$seeds FLOW_NO_PATHS=osc_clk,tx_clk_90 $keep"
+# the proof design's own crossings: its Gray count, and levels of every clock that its LEDs show raw
+{
+  printf 'Clock crossings\n---------------\n\n.. list-table::\n   :header-rows: 1\n\n'
+  printf '   * - From\n     - To\n     - Signals\n     - Method\n     - Gray-coded source registers\n'
+  printf '   * - ``eng_clk``\n     - ``tx_clk``\n     - count\n     - Gray code\n     - ``count_sync.src_gray``\n'
+  printf '\n.. list-table:: Held-value bounds\n   :header-rows: 1\n\n'
+  printf '   * - Crossing\n     - Source\n     - Destination\n     - Bound\n'
+  printf '   * - LED levels\n     - ``io_proof``\n     - ``io_proof``\n     - 1 destination\n'
+} > "$work/proof_clocks.rst"
+release_make="make --no-print-directory release-pnr FLOW_DIR=$seeds FLOW_NO_PATHS=osc_clk,tx_clk_90 \
+  RELEASE_CROSSINGS_DOC=$work/proof_clocks.rst $keep"
 accept release_pins_clean $release_make
 python3 - doc/timing.rst "$work/timing_led.rst" <<'PY'
 import sys

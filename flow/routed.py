@@ -38,7 +38,7 @@ def list_table(path, marker, header):
 class Routed:
     """The routed netlist of nextpnr --write and the detailed net timings of its --report."""
 
-    def __init__(self, report_path, routed_path):
+    def __init__(self, report_path, routed_path, clocks=()):
         with open(report_path) as report_file:
             report = json.load(report_file)
         if "detailed_net_timings" not in report:
@@ -51,11 +51,18 @@ class Routed:
                        if str(module.get("attributes", {}).get("top", "0")).strip("0")), next(iter(modules.values())))
         self.netnames, self.cells = design["netnames"], design["cells"]
 
-        # bit ids to names, drivers and sinks
+        # bit ids to names, a bit of a wider net as name[index], drivers and sinks
+        self.clocks = set(clocks)
         self.bit_names = {}
         for name, entry in self.netnames.items():
-            for bit in entry["bits"]:
-                self.bit_names.setdefault(bit, []).append(name)
+            bits = entry["bits"]
+            offset = int(entry.get("offset", 0))
+            for index, bit in enumerate(bits):
+                if len(bits) == 1:
+                    self.bit_names.setdefault(bit, []).append(name)
+                else:
+                    position = offset + (len(bits) - 1 - index if entry.get("upto") else index)
+                    self.bit_names.setdefault(bit, []).append(f"{name}[{position}]")
         self.drivers, self.sinks = {}, {}
         for cell_name, cell in self.cells.items():
             for port, bits in cell["connections"].items():
@@ -88,10 +95,12 @@ class Routed:
         return next((name for name in self.bit_names.get(bit, []) if name in self.report_nets), None)
 
     def clock_of(self, cell_name, port="CLK"):
+        # the constrained clock among the names of the clock net, or its shortest name
         bits = self.cells[cell_name]["connections"].get(port, [])
         if len(bits) != 1 or bits[0] not in self.bit_names:
             return None
-        return clock_name(self.net_name(bits[0]))
+        names = [clock_name(name) for name in self.bit_names[bits[0]]]
+        return next((name for name in names if name in self.clocks), clock_name(self.net_name(bits[0])))
 
     def source_file(self, cell_name):
         # the RTL file that the cell came from, by its first src entry outside the Yosys library
