@@ -502,8 +502,9 @@ The setup of a flip-flop's data and clock-enable inputs is zero in the speed
 grade's timing data, and 0.287 ns for LSR.
 
 Every other path between two clocks ends in the first flop of a
-synchronizer. A ``sync_bit`` or ``ctl_sync`` takes one register of the other
-clock with no logic between them, and a ``reset_sync`` takes its input on an
+synchronizer. A ``sync_bit`` or ``ctl_sync`` takes one register of another
+clock, straight or through logic that only gates it with signals of its own
+clock (a synchronous reset), and a ``reset_sync`` takes its input on an
 asynchronous set. A single bit has no other bit to agree with, so its route
 only decides on which destination edge the new level is seen, and each user
 (the handshakes above, the port enables, the RXC toggle and each bit of a
@@ -520,7 +521,8 @@ register, a reset synchronizer input, or a row of the table above, matched
 by the module that each register comes from. A cell's module is the RTL file
 in its ``src`` attribute, and a LUT RAM, which keeps only the Yosys map's,
 takes the module of the instance it sits in. The check fails on a path that
-fits none of these, on a synchronizer reached through logic, on a row or an
+fits none of these, on a synchronizer whose logic merges two registers of
+other clocks, which could glitch, on a row or an
 instance of ``hold_sync`` or ``ctl_hold_crossing`` with no crossing in the
 routed design, on an input with no arrival in the report, and on a bus whose
 worst arrival plus setup exceeds its bound. nextpnr reports one arrival per

@@ -252,6 +252,10 @@ def main():
             return False
         return not register or register_name(cell_name).startswith(register)
 
+    foreign_starts = {}
+    for pair in pairs:
+        foreign_starts.setdefault((pair["end"], pair["port"]), set()).add(pair["start"])
+
     # each pair to its crossing
     buses = {}
     counts = {"Gray": 0, "synchronizer": 0, "reset synchronizer": 0}
@@ -265,9 +269,12 @@ def main():
             counts["reset synchronizer"] += 1
             continue
         if end_file in SYNCHRONIZERS and pair["kind"] == "register":
-            if pair["through"]:
-                failures.append(f"{start} -> {end}.{pair['port']}: a synchronizer is reached through "
-                                f"{pair['through']} cells of logic")
+            # logic that only gates the bit with signals of its own clock cannot glitch it, and
+            # logic that merges two bits of other clocks can
+            foreign = foreign_starts[(end, pair["port"])]
+            if len(foreign) > 1:
+                failures.append(f"{start} -> {end}.{pair['port']}: a synchronizer takes {len(foreign)} registers "
+                                f"of other clocks through logic")
             else:
                 counts["synchronizer"] += 1
             continue

@@ -326,8 +326,12 @@ reject crossings_no_arrival $check "$crossings/no_arrival.json" --routed "$cross
 python3 -c "import json,sys; r=json.load(open(sys.argv[1])); del r['detailed_net_timings']; json.dump(r, open(sys.argv[2],'w'))" \
   "$crossings/report.json" "$crossings/no_section.json"
 reject crossings_no_section $check "$crossings/no_section.json" --routed "$crossings/routed.json" --doc "$crossings/clocks.rst"
-sed 's|"DI": \[36\]|"DI": [33]|' "$crossings/routed.json" > "$crossings/logic_sync.json"
+sed -e 's|"DI": \[36\]|"DI": [33]|' -e 's|"B": \[35\]|"B": [36]|' "$crossings/routed.json" > "$crossings/logic_sync.json"
 reject crossings_logic_sync $check "$crossings/report.json" --routed "$crossings/logic_sync.json" --doc "$crossings/clocks.rst"
+grep -q '^FAIL .* -> hold.request_sync.meta_TRELLIS_FF_Q.DI: a synchronizer takes 2 registers of other clocks through logic' \
+  "$work/crossings_logic_sync.log" || { echo "FAIL crossings_logic_sync: the merged synchronizer input is not named"; failed=1; }
+sed 's|"DI": \[36\]|"DI": [33]|' "$crossings/routed.json" > "$crossings/gated_sync.json"
+accept crossings_gated_sync $check "$crossings/report.json" --routed "$crossings/gated_sync.json" --doc "$crossings/clocks.rst"
 table ' ``gray.src_gray``' > "$crossings/no_bounds.rst"
 reject crossings_no_table $check "$crossings/report.json" --routed "$crossings/routed.json" --doc "$crossings/no_bounds.rst"
 
