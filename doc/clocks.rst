@@ -330,8 +330,11 @@ happen. Each bound below runs from the source edge that launches the value to
 the first destination edge that can load it, counted in periods of the two
 clocks. The handshake bit leaves on the same source edge or a later one, and
 the first flop of its synchronizer can take it on the first destination edge
-after it arrives (edge 1 below). The handshake bit's own route only delays
-that edge, so it is left out of every bound as margin.
+after it arrives (edge 1 below). A bit that arrives inside that flop's hold
+window (0.232 ns) may still be taken on the edge, but the bit's own
+clock-to-output is longer than that, so edge 1 is never earlier than the
+launching edge that the bounds count from. The handshake bit's route only delays edge 1, so it is left
+out of every bound as margin.
 
 ``hold_sync``
   ``src_held`` loads and ``request`` toggles on the same source edge.
