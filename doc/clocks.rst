@@ -530,7 +530,8 @@ instance of ``hold_sync`` or ``ctl_hold_crossing`` with no crossing in the
 routed design, on an input with no arrival in the report, and on a bus whose
 worst arrival plus setup exceeds its bound. nextpnr reports one arrival per
 launching clock at each input without saying which, so the worst of them
-stands for the crossing, which can only make the check stricter. ``make
+stands for the crossing, or the worst path that nextpnr reports for the pair
+of clocks where that is shorter. Either can only make the check stricter. ``make
 release-crossings-test`` shows the check pass on the committed seed and fail
 on it with the ``hold_sync`` bound cut to 0.5 ns. ``flow/pin_paths.py``
 checks the paths to and from the pins.

@@ -8,7 +8,7 @@ import sys
 sys.dont_write_bytecode = True
 from check_skew import crossing_table, expand
 from routed import COMBINATIONAL, REGISTERS, Routed, list_table
-from timing_report import lpf_clocks
+from timing_report import clock_name, lpf_clocks
 
 BOUND_HEADER = ["Crossing", "Source", "Destination", "Bound"]
 SYNCHRONIZERS = ("sync_bit.sv", "ctl_sync.sv")
@@ -304,6 +304,14 @@ def main():
         entry = buses.setdefault((held["name"], bus or "top", pair["launch"], pair["capture"]), {"class": held, "paths": []})
         entry["paths"].append(pair)
 
+    # the worst path of each pair of clocks, setup included
+    pair_worst = {}
+    for path in routed.critical_paths:
+        start, end = clock_name(path.get("from", "")), clock_name(path.get("to", ""))
+        if start != end and "<async>" not in (start, end):
+            delay = sum(float(step["delay"]) for step in path["path"])
+            pair_worst[(start, end)] = max(pair_worst.get((start, end), 0.0), delay)
+
     # each bus against its bound
     rows = []
     for (class_name, bus, launch, capture), entry in sorted(buses.items()):
@@ -328,13 +336,15 @@ def main():
                 failures.append(f"{bus}: ends at a {cells[pair['end']]['type']}, whose setup is not known here")
                 continue
             # The report gives one arrival per launching clock and names the launch of only the first,
-            # so the worst arrival at the input stands for the crossing. nextpnr does not time the LUT
-            # RAM from its write clock, so a RAM read is the reported read path with the RAM's own
-            # write-to-read delay in place of the address register's clock-to-out.
+            # so the worst arrival at the input stands for the crossing, and no crossing path of the
+            # clock pair is longer than the pair's worst path that nextpnr reports. nextpnr does not
+            # time the LUT RAM from its write clock, so a RAM read is the reported read path with the
+            # RAM's own write-to-read delay in place of the address register's clock-to-out.
             arrival = max(late for _, late in arrivals)
             if pair["kind"] == "ram":
-                arrival += ram_read - clock_to_out
-            total = arrival + setup[pair["port"]]
+                total = arrival + ram_read - clock_to_out + setup[pair["port"]]
+            else:
+                total = min(arrival + setup[pair["port"]], pair_worst.get((launch, capture), float("inf")))
             if worst is None or total > worst:
                 worst, worst_path = total, pair
         if worst is None:
