@@ -364,13 +364,13 @@ def main():
                 if not any(class_name == held["name"] and bus == name for class_name, bus, *_ in rows):
                     failures.append(f"{name}: a {module} with no crossing in the routed design")
 
-    print(f"{'crossing':<20} {'bus':<58} {'clocks':<20} {'bits':>4} {'worst ns':>9} {'bound ns':>9}")
+    print(f"{'crossing':<24} {'bus':<58} {'clocks':<20} {'bits':>4} {'worst ns':>9} {'bound ns':>9}")
     for class_name, bus, launch, capture, bits, worst, bound, _ in rows:
         if worst is None:
-            print(f"{class_name:<20} {bus:<58} {launch + '->' + capture:<20} {bits:4d} {'-':>9} {'-':>9}  {NEVER}")
+            print(f"{class_name:<24} {bus:<58} {launch + '->' + capture:<20} {bits:4d} {'-':>9} {'-':>9}  {NEVER}")
             continue
         flag = "  MISSED" if worst > bound else ""
-        print(f"{class_name:<20} {bus:<58} {launch + '->' + capture:<20} {bits:4d} {worst:9.3f} {bound:9.3f}{flag}")
+        print(f"{class_name:<24} {bus:<58} {launch + '->' + capture:<20} {bits:4d} {worst:9.3f} {bound:9.3f}{flag}")
     print(f"{counts['Gray']} Gray-coded bits, {counts['synchronizer']} synchronizer inputs and "
           f"{counts['reset synchronizer']} reset synchronizer inputs between clocks, held to no delay here")
     for failure in failures:
