@@ -119,6 +119,7 @@ named.
 | Engine bench seeds of the release | 40 at lazy depth 2 and 10 at depth 1 pass; the fault of finding 45 as before its fix caught on 18 seeds | `make release-engine-seeds`, `make release-engine-fault` at 58c92c2 |
 | Control-domain inputs in I/O registers, routed pin paths against their bounds | nine inputs and the flash MISO packed in their IOLOGIC; every routed pin path within its bound on the pin proof, a one-engine image and all four eight-engine seeds (least margin 0.065 ns, board reset to `phy2_rxc` on seed 3) | `make flow-io-proof` at 14bd38b, `flow/pin_paths.py` of 14bd38b on the `make release-pnr` seeds of 981205b |
 | Place and route of the eight-engine image with this RTL | all four seeds meet every clock, no hold violation listed: `eng_clk` 96.52, 93.84, 101.38, 98.27 MHz, `tx_clk` 125.91 to 157.75, `ctl_clk` 82.03 to 91.51; 202 of 208 EBR; skew at worst 1.224 ns against 8; shadow 6.023 ns against 11.111; the identity copies differ in entry 0x103 alone; the pin-path check failed on the flash MISO's stale bound row, then passed on all four seeds with the bound table of 14bd38b | `make release-pnr`, `release-skew`, `release-shadow`, `release-bit`, `release-flash` at 981205b (`runs/pnr-full.md`) |
+| Held-value clock crossings bounded in the routed delays | every path between two clocks sorted into a listed crossing; 96 held-value buses on each of the four seeds of cb3dede within their bounds, closest 3.976 ns against 16 ns (`report_sync` of port 2, seed 2); the check fails with the `hold_sync` bound cut to 0.5 ns; the pin-path step of the same run failed on seed 1 (`board_rst_n` to three reset synchronizers, 8.165 to 9.011 ns against 8) | `make release-pnr` and `make release-crossings-test` of 0c5bdf8 on the seeds of `make release-pnr` at cb3dede (`runs/crossings.md`) |
 | Release tools checked at the start | stops naming rumur on a `PATH` without it | `make release-table-test` in CI |
 | Holdout dictionary gain, one more attempt | 4.03% (3.98% before) with the word list built from three template families, the holdout frozen by SHA-256; evaluation 13.19% | `make corpus-runs` at 9e247ec |
 | CI | `.ci/run` passes on a clean clone with an empty HOME in 26 min 5 s at ed77b20 beside long top-level runs and in 24 min 25 s at e75b4a4 beside a place-and-route run (65 short tests, and 2 on four engines) | `.ci/run` at ed77b20 and e75b4a4 |
