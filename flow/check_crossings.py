@@ -309,7 +309,11 @@ def main():
     for path in routed.critical_paths:
         start, end = clock_name(path.get("from", "")), clock_name(path.get("to", ""))
         if start != end and "<async>" not in (start, end):
-            delay = sum(float(step["delay"]) for step in path["path"])
+            try:
+                delay = sum(float(step["delay"]) for step in path["path"])
+            except (KeyError, TypeError, ValueError):
+                failures.append(f"unparsed critical path {start} -> {end} in the report")
+                continue
             pair_worst[(start, end)] = max(pair_worst.get((start, end), 0.0), delay)
 
     # each bus against its bound
@@ -321,9 +325,9 @@ def main():
             continue
         bound = held["source_periods"] * periods[launch] + held["destination_periods"] * periods[capture] + \
             held["fixed"]
-        bits = len({(pair["end"], pair["port"]) for pair in entry["paths"]})
+        count = len({(pair["end"], pair["port"]) for pair in entry["paths"]})
         if held["never"]:
-            rows.append((class_name, bus, launch, capture, bits, None, None, None))
+            rows.append((class_name, bus, launch, capture, count, None, None, None))
             continue
         worst, worst_path = None, None
         for pair in entry["paths"]:
@@ -349,7 +353,7 @@ def main():
                 worst, worst_path = total, pair
         if worst is None:
             continue
-        rows.append((class_name, bus, launch, capture, bits, worst, bound, worst_path))
+        rows.append((class_name, bus, launch, capture, count, worst, bound, worst_path))
         if worst > bound:
             failures.append(f"{bus}: {worst:.3f} ns from {worst_path['start']} to {worst_path['end']}."
                             f"{worst_path['port']} against {bound:.3f} ns ({held['bound']})")
@@ -364,15 +368,15 @@ def main():
                 if not any(class_name == held["name"] and bus == name for class_name, bus, *_ in rows):
                     failures.append(f"{name}: a {module} with no crossing in the routed design")
 
-    print(f"{'crossing':<24} {'bus':<58} {'clocks':<20} {'bits':>4} {'worst ns':>9} {'bound ns':>9}")
-    for class_name, bus, launch, capture, bits, worst, bound, _ in rows:
+    print(f"{'crossing':<24} {'bus':<58} {'clocks':<20} {'inputs':>6} {'worst ns':>9} {'bound ns':>9}")
+    for class_name, bus, launch, capture, count, worst, bound, _ in rows:
         if worst is None:
-            print(f"{class_name:<24} {bus:<58} {launch + '->' + capture:<20} {bits:4d} {'-':>9} {'-':>9}  {NEVER}")
+            print(f"{class_name:<24} {bus:<58} {launch + '->' + capture:<20} {count:6d} {'-':>9} {'-':>9}  {NEVER}")
             continue
         flag = "  MISSED" if worst > bound else ""
-        print(f"{class_name:<24} {bus:<58} {launch + '->' + capture:<20} {bits:4d} {worst:9.3f} {bound:9.3f}{flag}")
+        print(f"{class_name:<24} {bus:<58} {launch + '->' + capture:<20} {count:6d} {worst:9.3f} {bound:9.3f}{flag}")
     print(f"{counts['Gray']} Gray-coded bits, {counts['synchronizer']} synchronizer inputs and "
-          f"{counts['reset synchronizer']} reset synchronizer inputs between clocks, held to no delay here")
+          f"{counts['reset synchronizer']} reset synchronizer inputs between clocks, which need no bound")
     for failure in failures:
         print(f"FAIL {failure}")
     timed = [row for row in rows if row[5] is not None]
