@@ -363,10 +363,13 @@ every margin given here.
      - no budget, because nothing samples these pins against a clock; the
        bound keeps each value settled before the next can be launched
    * - board reset
-     - one period of each capturing clock
+     - arrivals at the reset synchronizers of one capturing clock within
+       one period of each other
      - the release reaches the reset synchronizers of one domain at most
        one cycle apart, which is the skew that the reset tests of
-       :doc:`testbench` cover
+       :doc:`testbench` cover; the release is asynchronous to every clock,
+       so the spread of the arrivals matters and their common delay does
+       not
    * - inputs in their I/O register
      - no route
      - *d*\ :sub:`io`, from the data sheet (assumed)
@@ -408,7 +411,7 @@ every margin given here.
      - pin to register
      - each
      - 0
-     - one period
+     - spread of one period
    * - ``bc_sck``, ``bc_cs_n``, ``bc_mosi``, ``mdio_left``, ``mdio_right``, ``phy*_int_n``,
        ``flash_miso``
      - I/O register

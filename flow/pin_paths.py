@@ -31,7 +31,7 @@ def bound_table(path):
         timed = kind in ("register to pin", "pin to register")
         try:
             least = float(least) if timed else None
-            greatest = greatest if not timed or greatest == "one period" else float(greatest)
+            greatest = greatest if not timed or greatest in ("one period", "spread of one period") else float(greatest)
         except ValueError:
             raise ValueError(f"{path}: pin path row with bounds {least!r} and {greatest!r}: {pins}")
         if timed and clock in ("", "-"):
@@ -136,19 +136,20 @@ def main():
             continue
         row = rows[0]
         clock_ok = row["clock"] == "each" or row["clock"] == path["clock"]
-        greatest = periods.get(path["clock"]) if row["greatest"] == "one period" else row["greatest"]
+        spread = row["greatest"] == "spread of one period"
+        greatest = periods.get(path["clock"]) if row["greatest"] in ("one period", "spread of one period") else row["greatest"]
         if greatest is None:
             failures.append(f"{path['pin']}: no period known for {path['clock']}")
             continue
         verdict = "ok"
         if not clock_ok:
             verdict = f"clock is not {row['clock']}"
-        elif path["greatest"] > greatest:
+        elif not spread and path["greatest"] > greatest:
             verdict = f"MISSED by {path['greatest'] - greatest:.3f} ns"
         elif path["least"] < row["least"]:
             verdict = f"MISSED, {row['least'] - path['least']:.3f} ns early"
         entry = worst.setdefault(key, {"least": path["least"], "greatest": path["greatest"], "bound": (row["least"], greatest),
-                                       "verdicts": set()})
+                                       "verdicts": set(), "spread": spread})
         entry["least"] = min(entry["least"], path["least"])
         entry["greatest"] = max(entry["greatest"], path["greatest"])
         entry["verdicts"].add(verdict)
@@ -156,8 +157,17 @@ def main():
             failures.append(f"{path['pin']}: {path['kind']} on {path['clock']} to {path['port']}, "
                             f"{path['least']:.3f} to {path['greatest']:.3f} ns against {row['least']:g} to "
                             f"{greatest:.3f} ns: {verdict}")
+    # a spread row holds the latest arrival of one pin on one clock to within a period of its earliest
+    for (pin, kind, clock), entry in sorted(worst.items()):
+        if entry["spread"] and entry["greatest"] - entry["least"] > entry["bound"][1]:
+            entry["verdicts"].add("spread")
+            failures.append(f"{pin}: {kind} on {clock} arrives from {entry['least']:.3f} to {entry['greatest']:.3f} ns, "
+                            f"a spread of {entry['greatest'] - entry['least']:.3f} ns against {entry['bound'][1]:.3f} ns: "
+                            f"MISSED by {entry['greatest'] - entry['least'] - entry['bound'][1]:.3f} ns")
     for (pin, kind, clock), entry in sorted(worst.items()):
         bound = f"{entry['bound'][0]:g} to {entry['bound'][1]:.3f}"
+        if entry["spread"]:
+            bound = f"spread {entry['bound'][1]:.3f}"
         result = "ok" if entry["verdicts"] == {"ok"} else "MISSED"
         print(f"{pin:<16} {kind:<16} {clock:<10} {entry['least']:7.3f} {entry['greatest']:9.3f} {bound:>14}  {result}")
 
