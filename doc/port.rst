@@ -252,8 +252,8 @@ overwritten later.
      - discard: one skip from the expected offset to the end of the frame's
        entries, enter discard mode
 
-The credit limit is (consumed word × 4) + 8,192, or the word × 4 alone
-while ``credit_enable`` is low, where the consumed word is the lane's
+The writer's credit limit is (consumed word × 4) + 8,192, or the word × 4
+alone while ``credit_enable`` is low, where the consumed word is the lane's
 consumed offset in 4-entry words as it crosses from ``eng_clk``. A frame
 ending one entry below the limit is therefore committed even when the
 consumed offset is not a multiple of 4. The decoded word, the limit, the
@@ -371,7 +371,12 @@ the feed drains exactly up to that count and waits for no fixed number of
 cycles, whatever the crossing delays are. It takes *new
 generation* only while RXC is present, so after a clock loss the new
 generation starts when the lane is drained and RXC has been steady for
-10 µs. Because the dispatcher takes a reset or cut token only when no
+10 µs. The report grants credit (the word × 4 + 8,192 while
+``credit_enable`` is high) only while the feed is in ``LIVE``, which it
+enters on the writer's acknowledge of *new generation* and leaves for a
+flush, a lane reset or a cut. Otherwise the reported limit is the word × 4,
+so the host never holds credit for a generation whose frames the writer
+drops. Because the dispatcher takes a reset or cut token only when no
 engine holds a job of the lane and ``txq_drained`` is high, no frame of an
 old-generation job can carry the new generation.
 
@@ -565,7 +570,9 @@ Resets
      - Effect on the port
    * - ``card_rst``
      - everything, and every lane back to offset 0 and generation 0. The
-       feeds then flush and start generation 1.
+       feeds then flush and start generation 1, which the writers take once
+       RXC has been steady for 10 µs, because the monitor starts with the
+       clock lost. Generation 0 is reported without credit.
    * - ``rx_rst`` by a port disable
      - the receive MAC drops the frame in flight and forgets its action, and
        drops every frame until the port is enabled and the line has been
@@ -761,6 +768,11 @@ fetch was made to depend on both banks' last-byte flags.
      - an engine reset with about 220 queued 16-byte frames not yet
        started drops all of them, and a frame queued after the reset is
        the last one sent
+   * - ``reset_credit``
+     - after a card reset whose load ends before RXC is steady, the first
+       report with credit carries generation 1, and its first frame is
+       taken. After a cut whose new generation waits for RXC and an engine
+       reset, no report grants credit in the cut's generation.
 
 Timing
 ------

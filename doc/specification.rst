@@ -141,6 +141,14 @@ start a new generation, whose first offset is the card's committed offset
 at the moment every committed entry has been consumed. The card drops a
 frame whose generation is not the lane's without applying the gap rule.
 
+A lane grants credit only in a generation whose frames it takes. The credit
+opens when the lane starts the generation and closes when the lane is
+flushed, takes a lane reset frame or offers its cut token after a clock
+loss. While it is closed the reported credit limit is the consumed offset
+rounded down to a multiple of four entries, so no frame is within it. When two
+generations follow each other, as after an engine reset that meets a port
+whose RXC is stopped, the first of them is reported without credit.
+
 The new generation is reported only when no engine holds a job of the lane
 from the old generation and the transmit FIFO holds no output frame of such
 a job. The transmit MAC stamps the reports into each frame as it starts, so
@@ -314,6 +322,11 @@ that was cut takes it to its last committed entry and ends it with status
 *receive clock lost*. When the lane has been drained and the clock has been
 steady for 10 µs, each lane starts a new generation at its committed offset
 and the card announces it in the next report. Other ports are not affected.
+
+The monitor starts with the clock lost after a card reset, so every lane
+reports generation 0 without credit until its RXC has been steady for
+10 µs. The lane then starts generation 1 at offset 0, and its credit opens
+at that moment or when the first load ends (Loader), whichever is later.
 
 Flash at a reset
 ~~~~~~~~~~~~~~~~

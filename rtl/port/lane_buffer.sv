@@ -229,6 +229,7 @@ module lane_buffer
 
   logic [3:0]  generation;
   logic [15:0] committed;
+  logic        credit_open;
 
   // local copy of the engine reset, so that the long reset route ends in one flop
   logic eng_local_rst;
@@ -322,12 +323,13 @@ module lane_buffer
     .generation     (generation),
     .consumed       (consumed),
     .committed      (committed),
-    .consumed_word  (eng_consumed_word)
+    .consumed_word  (eng_consumed_word),
+    .credit_open    (credit_open)
   );
 
   // reports
   assign report.generation   = generation;
-  assign report.credit_limit = credit_limit(eng_consumed_word, credit_enable);
+  assign report.credit_limit = credit_limit(eng_consumed_word, credit_enable && credit_open);
   assign report.committed    = committed;
 
 endmodule

@@ -53,7 +53,8 @@ module lane_feed
   output logic [3:0]             generation,
   output logic [15:0]            consumed,
   output logic [15:0]            committed,
-  output logic [13:0]            consumed_word
+  output logic [13:0]            consumed_word,
+  output logic                   credit_open
 );
 
   typedef enum logic [3:0] {
@@ -249,6 +250,10 @@ module lane_feed
     arriving_entry <= entry_data;
     if (arriving) queue[queue_tail] <= {arriving_end, arriving_entry};
   end
+
+  // Credit is granted only in LIVE, which starts as the writer acknowledges the new generation, so
+  // no report offers credit in a generation that the writer has not taken or has already left.
+  assign credit_open = state == LIVE;
 
   // commands to the writer, held by the crossing from the send on
   assign command_send = (state == FLUSH_START || state == NEWGEN_START) && !command_busy;

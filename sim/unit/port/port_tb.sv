@@ -333,6 +333,10 @@ module port_tb;
   int reports_seen;
   int reports_used;
 
+  // reports that grant credit in a generation other than credit_generation, while it is 0 or more
+  int credit_generation = -1;
+  int credit_mismatches;
+
   always @(negedge txc) begin
     while (tx_seen.size() > reports_used) begin
       tx_frame_t f;
@@ -346,6 +350,10 @@ module port_tb;
         host_limit[1]      = stamp_field(f, 12);
         host_committed[1]  = stamp_field(f, 14);
         reports_seen++;
+        for (int lane = 0; lane < 2; lane++)
+          if (credit_generation >= 0 && host_generation[lane] != credit_generation
+              && offset_ahead(16'(host_limit[lane]), 16'(host_committed[lane])))
+            credit_mismatches++;
       end
     end
   end
@@ -459,7 +467,7 @@ module port_tb;
               "clock_loss", "engine_reset", "engine_reset_stopped", "tx_reset", "port_disable",
               "random", "engine_reset_cut_frame", "tx_reset_traffic", "rx_reset_first_cycle",
               "clock_loss_full", "gap_full", "credit_wrap", "short_frame", "activity_led", "engine_reset_many",
-              "destination"};
+              "destination", "reset_credit"};
     foreach (names[i]) begin
       if (only != "" && only != names[i]) continue;
       test_name = names[i];

@@ -1000,6 +1000,71 @@
     expect_equal(lane_consumed[0], 41, "lane 0 consumed offset");
   endtask
 
+  // credit is reported only in a generation whose frames the writer takes: after a card reset whose
+  // load ends before RXC is steady, and after an engine reset that meets lanes waiting for RXC
+  task automatic test_reset_credit();
+    bytes_t a, b;
+    a = random_bytes(30);
+    b = random_bytes(40);
+    credit_generation = 1;
+    credit_mismatches = 0;
+    card_rst      <= 1'b1;
+    tx_rst        <= 1'b1;
+    eng_rst       <= 1'b1;
+    credit_enable <= 1'b0;
+    #200;
+    card_rst <= 1'b0;
+    @(negedge tx_clk) tx_rst <= 1'b0;
+    @(negedge eng_clk) eng_rst <= 1'b0;
+    host_generation = '{0, 0};
+    host_limit      = '{0, 0};
+    host_committed  = '{0, 0};
+    eng_cycles(50);
+    @(negedge eng_clk) credit_enable <= 1'b1;
+    for (int t = 0; t < 400 && !offset_ahead(16'(host_limit[0]), 16'(host_committed[0])); t++) #100ns;
+    expect_equal(host_generation[0], 1, "generation of the first report with lane 0 credit");
+    expect_equal(host_limit[0], LANE_ENTRIES, "lane 0 credit limit after the card reset");
+    send(job_frame(0, FIRST | LAST, host_generation[0], 0, a));
+    want_entries(0, FIRST | LAST, a);
+    settle();
+    wait_tokens();
+    compare_tokens();
+    expect_equal(rx_dropped, 0, "RX_DROPPED after the card reset");
+    expect_equal(rx_frames, 1, "RX_FRAMES after the card reset");
+    expect_equal(credit_mismatches, 0, "reports with credit in generation 0");
+
+    // the cut leaves generation 2 waiting for RXC, and the engine reset follows it with generation 3
+    credit_generation = 3;
+    credit_mismatches = 0;
+    stop_rx();
+    wait_present(1'b0);
+    want_event(0, TOK_CUT);
+    want_event(1, TOK_CUT);
+    wait_tokens();
+    compare_tokens();
+    @(negedge eng_clk) begin
+      eng_rst       <= 1'b1;
+      credit_enable <= 1'b0;
+    end
+    eng_cycles(5);
+    @(negedge eng_clk) eng_rst <= 1'b0;
+    eng_cycles(50);
+    @(negedge eng_clk) credit_enable <= 1'b1;
+    rx_running = 1'b1;
+    wait_present(1'b1);
+    wait_generation(0, 3);
+    wait_generation(1, 3);
+    wait_report(0, 28 + LANE_ENTRIES);
+    send(job_frame(0, FIRST | LAST, 3, 31, b));
+    want_entries(0, FIRST | LAST, b);
+    settle();
+    wait_tokens();
+    compare_tokens();
+    expect_equal(rx_dropped, 0, "RX_DROPPED after the engine reset");
+    expect_equal(credit_mismatches, 0, "reports with credit in generation 2");
+    credit_generation = -1;
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "frames":               test_frames();
@@ -1024,6 +1089,7 @@
       "activity_led":         test_activity_led();
       "engine_reset_many":    test_engine_reset_many();
       "destination":          test_destination();
+      "reset_credit":         test_reset_credit();
       default:                fail("no such test");
     endcase
   endtask
