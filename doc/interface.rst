@@ -496,8 +496,9 @@ to complete.
      - ``RX_DROPPED``
      - RO
      - rx *n*
-     - frames dropped for generation, duplicate, credit, kind or length, or
-       while the lane waits for its new generation
+     - frames dropped for generation, duplicate, credit, kind or length,
+       while the lane waits for its new generation, or because the lane
+       left its generation while the frame arrived
    * - 0x0114 + 0x40 *n*
      - ``RX_GAPS``
      - RO

@@ -228,9 +228,12 @@ Lane writer
 The writer of the lane named in the flags decides a frame's action from its
 header and the lane state. The frame's entries are written at their own
 offsets (entry address = offset mod 8,192) while it arrives, and the action
-takes effect at the end of the frame only when its FCS is good and the frame
-is whole. Otherwise nothing changes, and the uncommitted entries are
-overwritten later.
+takes effect at the end of the frame only when its FCS is good, the frame is
+whole and the lane has not been isolated since the header. Otherwise the
+frame is dropped and counted, nothing else changes, and the uncommitted
+entries are overwritten later. The last condition covers an engine reset
+whose flush isolates the lane and starts the new generation while one frame
+is still on the wire, because that frame was decided in the old generation.
 
 .. list-table:: Writer actions, checked in order
    :header-rows: 1
@@ -773,6 +776,10 @@ fetch was made to depend on both banks' last-byte flags.
        report with credit carries generation 1, and its first frame is
        taken. After a cut whose new generation waits for RXC and an engine
        reset, no report grants credit in the cut's generation.
+   * - ``engine_reset_frame``
+     - an engine reset whose new generation starts while a 1,480-byte frame
+       is on the wire: the frame is dropped, the committed offset stays at
+       the new generation's first offset, and the next frame is taken there
 
 Timing
 ------

@@ -139,7 +139,11 @@ Each lane has a 4-bit generation. A lane never renumbers within a
 generation. A lane reset, an engine reset and a receive clock loss each
 start a new generation, whose first offset is the card's committed offset
 at the moment every committed entry has been consumed. The card drops a
-frame whose generation is not the lane's without applying the gap rule.
+frame whose generation is not the lane's without applying the gap rule. It
+also drops a frame that is still arriving when its lane leaves the
+generation, even when the new generation starts before the frame ends, so
+the committed offset of a new generation stays at its first offset until
+the host sends in it.
 
 A lane grants credit only in a generation whose frames it takes. The credit
 opens when the lane starts the generation and closes when the lane is

@@ -271,6 +271,17 @@ module lane_writer
     end
   end
 
+  // A frame during which the lane was isolated is dropped at its end like a frame that is not
+  // whole. An engine reset's flush can isolate the lane and start its new generation while one
+  // frame is on the wire, and that frame's action still belongs to the old generation.
+  logic isolated_since;
+
+  always_ff @(posedge clk or posedge card_rst) begin
+    if (card_rst)      isolated_since <= 1'b0;
+    else if (mine)     isolated_since <= isolated;
+    else if (isolated) isolated_since <= 1'b1;
+  end
+
   // a frame's end takes effect a cycle later, as if the frame had ended then. Whether the frame
   // was whole is kept here too, so the record logic starts from local flops.
   logic    ending;
@@ -284,7 +295,7 @@ module lane_writer
       ended_action <= ACT_NONE;
     end else begin
       ending       <= frame_end && action != ACT_NONE && frame_good;
-      ending_whole <= frame_end && action != ACT_NONE && frame_good && frame_whole;
+      ending_whole <= frame_end && action != ACT_NONE && frame_good && frame_whole && !isolated && !isolated_since;
       ended_action <= action;
     end
   end

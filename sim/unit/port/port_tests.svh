@@ -1065,6 +1065,42 @@
     credit_generation = -1;
   endtask
 
+  // an engine reset whose new generation starts while a frame is still on the wire drops that frame
+  task automatic test_engine_reset_frame();
+    bytes_t a, big, b;
+    int left;
+    a   = random_bytes(30);
+    big = random_bytes(1480);
+    b   = random_bytes(50);
+    send(job_frame(0, FIRST, 1, 0, a));
+    want_entries(0, FIRST, a);
+    settle();
+    wait_tokens();
+    compare_tokens();
+    send(job_frame(0, FIRST, 1, 31, big));
+    wait (rx_symbols.size() < 1300);
+    @(negedge eng_clk) eng_rst <= 1'b1;
+    eng_cycles(3);
+    @(negedge eng_clk) eng_rst <= 1'b0;
+    for (int t = 0; t < 200 && lane_generation[0] != 4'd2; t++) #20ns;
+    left = rx_symbols.size();
+    expect_equal(left > 100, 1, $sformatf("frame on the wire as generation 2 starts (%0d symbols left)", left));
+    settle();
+    wait_generation(0, 2);
+    expect_equal(rx_dropped, 1, "RX_DROPPED");
+    expect_equal(rx_frames, 1, "RX_FRAMES");
+    expect_equal(lane_consumed[0], 31, "lane 0 consumed offset in generation 2");
+    wait_report(0, 28 + LANE_ENTRIES);
+    expect_equal(host_committed[0], 31, "lane 0 reported committed offset in generation 2");
+    send(job_frame(0, FIRST | LAST, 2, 31, b));
+    want_entries(0, FIRST | LAST, b);
+    settle();
+    wait_tokens();
+    compare_tokens();
+    expect_equal(rx_frames, 2, "RX_FRAMES after the frame of generation 2");
+    expect_equal(host_committed[0], 82, "lane 0 reported committed offset after the frame of generation 2");
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "frames":               test_frames();
@@ -1090,6 +1126,7 @@
       "engine_reset_many":    test_engine_reset_many();
       "destination":          test_destination();
       "reset_credit":         test_reset_credit();
+      "engine_reset_frame":   test_engine_reset_frame();
       default:                fail("no such test");
     endcase
   endtask
