@@ -275,13 +275,16 @@ Records cross to the engine side in a 16-entry FIFO, and each is a kind
 offset for a reset). Records wait in registers while the FIFO is full and
 are pushed in this order: an older commit, a skip, a commit, a reset. A new
 commit in order takes the place of a waiting commit, so consecutive commits
-merge and no frame is lost for want of records. A first frame that shows a
-gap is taken while at most a commit is waiting. That commit then moves to
-the older slot, followed by the frame's skip and its own commit. A second
-such frame that arrives while the first one's skip is still waiting is
-dropped, and its loss shows as a gap at a later frame. A discarded frame
-needs an empty queue and a free record, and is dropped otherwise, which
-loses no committed data. The committed offset in the reports is the offset
+merge. A new skip, of a first frame that shows a gap or of a discarded
+frame, extends a waiting skip that no commit follows, because that skip
+ends at the expected offset. Otherwise it takes the skip slot, and a
+waiting commit moves to the older slot ahead of it. A first frame that
+shows a gap then adds its own commit. So a lost frame, the discarded frames
+after it and the next first frame find their records while the FIFO is
+full, and discarded frames whose skips wait together leave one skip. A
+frame that needs a skip while a skip and a commit after it both wait is
+dropped. That takes a second loss before the records of the first one have
+been pushed, and the dropped frame shows as a gap at a later frame. The committed offset in the reports is the offset
 of the newest record, so it includes skipped ranges. The writer keeps no
 copy of the frame's offset and end, and reads them from the receive MAC a
 cycle after the frame ends, which no header of the next frame can follow
@@ -675,8 +678,10 @@ generations swapped in the stamp, a writer action kept through the receive
 reset, no records read at a clock loss, a frame with a gap refused while a
 commit waits, a receive MAC that waits for an idle line after its reset,
 the rest of a frame cut by a transmit reset kept, a frame taken as whole
-without its FCS, an activity LED one cycle long, and transmit frame counts
-of 8 bits. ``make port-xcheck`` runs the port under
+without its FCS, an activity LED one cycle long, transmit frame counts
+of 8 bits, credit reported before the writer takes the new generation, a
+frame committed across a change of generation, and a discarded frame that
+needs an empty record queue. ``make port-xcheck`` runs the port under
 Icarus in four states and fails if any control output is unknown after the
 card reset.
 
@@ -780,6 +785,12 @@ fetch was made to depend on both banks' last-byte flags.
      - an engine reset whose new generation starts while a 1,480-byte frame
        is on the wire: the frame is dropped, the committed offset stays at
        the new generation's first offset, and the next frame is taken there
+   * - ``discard_full``
+     - with the record FIFO full and a merged commit waiting, a lost frame,
+       two discarded frames and the next job's first frame in order: one
+       skip, the job taken, nothing dropped. Then a lost frame, a discarded
+       frame, a lost first frame and a first frame with a gap, whose skip
+       extends the waiting one.
 
 Timing
 ------
@@ -1088,10 +1099,11 @@ Limitations
 * A token already offered when a lane reset frame arrives is still
   delivered before the reset token, because a valid token must stay until
   it is taken.
-* A second first frame with a gap that arrives while the skip of the first
-  one still waits behind a full record FIFO is dropped. A later frame's
-  skip or the lane timeout reports it. A discarded frame is dropped while
-  any record waits.
+* A frame that needs a skip while a skip and a commit after it both wait
+  behind a full record FIFO is dropped. This takes a second loss before the
+  records of the first one have been pushed. A later frame's skip or the
+  lane timeout reports it, and when the dropped frame is the first frame of
+  a job, that job is lost and must be sent again.
 * A lane reset record still waiting when RXC is lost is dropped, and the
   bound job ends with the clock-loss status instead of the reset status.
 * The records read at a clock loss are still because RXC has stopped. The

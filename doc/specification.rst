@@ -182,8 +182,10 @@ duplicate and is dropped. A frame whose offset is ahead shows a gap:
 A skip reaches the lane reader in order with the committed frames. The
 reader ends the job that is open in the lane at that point with status
 *gap*, and the card returns a gap report frame with the lane, the
-generation and the skipped range. A skip advances the consumed offset, so
-no credit is lost.
+generation and the skipped range. Skips of adjacent ranges that wait
+together for space in the lane's record FIFO reach the reader as one skip,
+with one gap report. A skip advances the consumed offset, so no credit is
+lost.
 
 The host must fail every job whose first entry lies in a reported range.
 Such a job was never bound, and this covers a job whose only frame was lost,

@@ -68,9 +68,9 @@ module lane_writer
   logic        discard;
   logic        isolated;
 
-  // records waiting for space, pushed in this order, the first being a commit that a frame with a
-  // gap found waiting. The skip of a frame with a gap and that of a discarded frame share a slot,
-  // because each is taken only while no skip waits.
+  // records waiting for space, pushed in this order, the first being a commit that a new skip found
+  // waiting. A skip that waits with no commit after it ends at the expected offset, so the next
+  // skip extends it, and a commit that waits takes the frames in order after it.
   logic        older_pending;
   logic [15:0] older_to;
   logic        skip_pending;
@@ -86,7 +86,6 @@ module lane_writer
   logic        action_gap;
 
   // header checks
-  logic [RECORD_BITS:0] space;
   logic [RECORD_BITS:0] free;
   logic [RECORD_BITS:0] free_next;
   logic [RECORD_BITS:0] taken_seen;
@@ -106,9 +105,8 @@ module lane_writer
   action_t     decision_held;
   logic        decision_gap_held;
 
-  assign space       = free;
   assign queue_clear = !older_pending && !skip_pending && !commit_pending && !reset_pending;
-  assign gap_room    = !older_pending && !skip_pending && !reset_pending;
+  assign gap_room    = !(skip_pending && commit_pending) && !reset_pending;
   assign mine        = header_valid && header_flags[FLAG_LANE] == 1'(LANE);
   // the in-order and ahead checks, a cycle before the decision
   logic        behind;
@@ -151,11 +149,11 @@ module lane_writer
       decision = ACT_DROP;
     else if (header_flags[FLAG_FIRST] || (in_order && !discard)) begin
       // only a frame to be committed is held to the credit limit, and one that shows a gap is
-      // taken unless an earlier gap is still waiting for its records
+      // taken unless a skip and a commit after it both wait
       if (within_credit && (!ahead || gap_room)) decision = ACT_WRITE;
     end else begin
       // a discarded frame leaves one skip, from the expected offset to the end of its entries
-      if (queue_clear && space != 0) decision = ACT_DISCARD;
+      if (gap_room) decision = ACT_DISCARD;
     end
   end
 
@@ -419,7 +417,13 @@ module lane_writer
             end
             commit_next = 1'b1;
           end
-          ACT_DISCARD: skip_next = 1'b1;
+          ACT_DISCARD: begin
+            skip_next = 1'b1;
+            if (commit_pending && !push_commit) begin
+              older_next  = 1'b1;
+              commit_next = 1'b0;
+            end
+          end
           ACT_RESET:   reset_next = 1'b1;
           default: ;
         endcase
@@ -452,7 +456,8 @@ module lane_writer
       end
       commit_to <= header_end;
     end else if (keeps && ended_action == ACT_DISCARD) begin
-      skip_to <= header_end;
+      skip_to  <= header_end;
+      older_to <= commit_to;
     end
   end
 

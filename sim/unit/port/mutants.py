@@ -30,7 +30,7 @@ MUTANTS = [
      "handover_commit <= 1'b0;", []),
     ("no_older_slot", "rtl/port/lane_writer.sv",
      "if (within_credit && (!ahead || gap_room)) decision = ACT_WRITE;",
-     "if (within_credit && (!ahead || (queue_clear && space >= 2))) decision = ACT_WRITE;", []),
+     "if (within_credit && (!ahead || (queue_clear && free >= 2))) decision = ACT_WRITE;", []),
     ("wait_for_idle", "rtl/port/rx_mac.sv",
      "assign frame_start = (state == WAIT_IDLE || state == IDLE) && rx_dv && (state == IDLE || line_idle);",
      "assign frame_start = (state == WAIT_IDLE || state == IDLE) && rx_dv && state == IDLE;", []),
@@ -49,6 +49,15 @@ MUTANTS = [
     ("destination_five_bytes", "rtl/port/rx_mac.sv",
      "if (byte_in != mac_expect[47:40]) for_us <= 1'b0;",
      "if (byte_in != mac_expect[47:40] && count[2:0] != 3'd5) for_us <= 1'b0;", []),
+    ("credit_before_generation", "rtl/port/lane_feed.sv",
+     "assign credit_open = state == LIVE;",
+     "assign credit_open = 1'b1;", []),
+    ("frame_across_generations", "rtl/port/lane_writer.sv",
+     "frame_whole && !isolated && !isolated_since;",
+     "frame_whole && !isolated;", []),
+    ("discard_needs_clear_queue", "rtl/port/lane_writer.sv",
+     "if (gap_room) decision = ACT_DISCARD;",
+     "if (queue_clear) decision = ACT_DISCARD;", []),
 ]
 
 

@@ -467,7 +467,7 @@ module port_tb;
               "clock_loss", "engine_reset", "engine_reset_stopped", "tx_reset", "port_disable",
               "random", "engine_reset_cut_frame", "tx_reset_traffic", "rx_reset_first_cycle",
               "clock_loss_full", "gap_full", "credit_wrap", "short_frame", "activity_led", "engine_reset_many",
-              "destination", "reset_credit", "engine_reset_frame"};
+              "destination", "reset_credit", "engine_reset_frame", "discard_full"};
     foreach (names[i]) begin
       if (only != "" && only != names[i]) continue;
       test_name = names[i];

@@ -1101,6 +1101,68 @@
     expect_equal(host_committed[0], 82, "lane 0 reported committed offset after the frame of generation 2");
   endtask
 
+  // a frame lost while the record FIFO is full and a merged commit waits: the frames after it are
+  // discarded into one skip and the next job's first frame is taken. Then a second loss before a
+  // first frame with a gap, whose skip extends the one that waits.
+  task automatic test_discard_full();
+    bytes_t x1, x2, x3, y1, y2, z1;
+    int offset, gap_from;
+    offset = 0;
+    ready_mode[0] = 0;
+    fill_records(24, offset);
+    expect_equal(dut.core.lanes[0].buffer.writer.commit_pending, 1, "merged commit waiting");
+    gap_from = offset;
+    x1 = random_bytes(7);
+    send(job_frame(0, 0, 1, offset, x1), 1'b1);
+    offset += x1.size() + 1;
+    x2 = random_bytes(9);
+    send(job_frame(0, 0, 1, offset, x2));
+    offset += x2.size() + 1;
+    x3 = random_bytes(4);
+    send(job_frame(0, LAST, 1, offset, x3));
+    offset += x3.size() + 1;
+    want_skip(0, gap_from, offset);
+    y1 = random_bytes(11);
+    send(job_frame(0, FIRST, 1, offset, y1));
+    want_entries(0, FIRST, y1);
+    offset += y1.size() + 1;
+    y2 = random_bytes(13);
+    send(job_frame(0, LAST, 1, offset, y2));
+    want_entries(0, LAST, y2);
+    offset += y2.size() + 1;
+    settle();
+    ready_mode[0] = 1;
+    wait_tokens();
+    compare_tokens();
+    expect_equal(rx_dropped, 0, "RX_DROPPED");
+    expect_equal(rx_gaps, 2, "RX_GAPS");
+    expect_equal(rx_frames, 26, "RX_FRAMES");
+    expect_equal(lane_consumed[0], offset, "lane 0 consumed offset");
+
+    ready_mode[0] = 0;
+    fill_records(24, offset);
+    gap_from = offset;
+    send(job_frame(0, 0, 1, offset, x1), 1'b1);
+    offset += x1.size() + 1;
+    send(job_frame(0, LAST, 1, offset, x2));
+    offset += x2.size() + 1;
+    send(job_frame(0, FIRST, 1, offset, y1), 1'b1);
+    offset += y1.size() + 1;
+    z1 = random_bytes(15);
+    send(job_frame(0, FIRST | LAST, 1, offset, z1));
+    want_skip(0, gap_from, offset);
+    want_entries(0, FIRST | LAST, z1);
+    offset += z1.size() + 1;
+    settle();
+    ready_mode[0] = 1;
+    wait_tokens();
+    compare_tokens();
+    expect_equal(rx_dropped, 0, "RX_DROPPED after the second loss");
+    expect_equal(rx_gaps, 4, "RX_GAPS after the second loss");
+    expect_equal(rx_frames, 51, "RX_FRAMES after the second loss");
+    expect_equal(lane_consumed[0], offset, "lane 0 consumed offset after the second loss");
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "frames":               test_frames();
@@ -1127,6 +1189,7 @@
       "destination":          test_destination();
       "reset_credit":         test_reset_credit();
       "engine_reset_frame":   test_engine_reset_frame();
+      "discard_full":         test_discard_full();
       default:                fail("no such test");
     endcase
   endtask

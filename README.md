@@ -434,10 +434,12 @@ Verification
 
 Design weaknesses
 
-20. Port limits on clock loss and full record FIFOs: a second frame with a
-    gap that arrives while the first one's skip waits behind a full record
-    FIFO is dropped (the gap rule or the lane timeout reports it later), and
-    a lane-reset record still waiting when RXC stops is dropped. After a
+20. Port limits on clock loss and full record FIFOs: a frame that needs a
+    skip while a skip and a commit after it both wait behind a full record
+    FIFO, which takes a second loss before the records of the first one have
+    been pushed, is dropped (the gap rule or the lane timeout reports it
+    later, and a job whose first frame it was is lost), and a lane-reset
+    record still waiting when RXC stops is dropped. After a
     clock loss the feed reads the writer's waiting-record offsets across
     the clock boundary, which are still by protocol.
 21. The clock monitor checks that RXC toggles, not its frequency.
