@@ -276,19 +276,19 @@ offset for a reset). Records wait in registers while the FIFO is full and
 are pushed in this order: an older commit, a skip, a commit, a reset. A new
 commit in order takes the place of a waiting commit, so consecutive commits
 merge. A new skip, of a first frame that shows a gap or of a discarded
-frame, extends a waiting skip that no commit follows, because that skip
-ends at the expected offset. Otherwise it takes the skip slot, and a
-waiting commit moves to the older slot ahead of it. A first frame that
-shows a gap then adds its own commit. So a lost frame, the discarded frames
-after it and the next first frame find their records while the FIFO is
-full, and discarded frames whose skips wait together leave one skip. A
-frame that needs a skip while a skip and a commit after it both wait is
-dropped. That takes a second loss before the records of the first one have
-been pushed, and the dropped frame shows as a gap at a later frame. The committed offset in the reports is the offset
-of the newest record, so it includes skipped ranges. The writer keeps no
-copy of the frame's offset and end, and reads them from the receive MAC a
-cycle after the frame ends, which no header of the next frame can follow
-so closely.
+frame, extends a waiting skip that no commit follows, because that skip ends
+at the expected offset. Otherwise it takes the skip slot, and a waiting
+commit moves to the older slot ahead of it. A first frame that shows a gap
+then adds its own commit. So a lost frame, the discarded frames after it and
+the next first frame find their records while the FIFO is full, and
+discarded frames whose skips wait together leave one skip. A frame that
+needs a skip while a skip and a commit after it both wait is dropped. That
+takes a second loss before the records of the first one have been pushed,
+and the dropped frame shows as a gap at a later frame. The committed offset
+in the reports is the offset of the newest record, so it includes skipped
+ranges. The writer keeps no copy of the frame's offset and end, and reads
+them from the receive MAC a cycle after the frame ends, which no header of
+the next frame can follow so closely.
 
 A clock loss freezes the waiting records. The writer never pushes them
 afterwards, and the feed copies their flags two cycles after it has seen

@@ -447,7 +447,9 @@ module lane_writer
     end
   end
 
-  // their offsets, which matter only while the flag is set
+  // Their offsets, which matter only while the flag is set. A new skip copies commit_to into
+  // older_to even while an older commit waits, which keeps the same value: a commit written after
+  // the move blocks every new skip until the older commit has been pushed.
   always_ff @(posedge clk) begin
     if (keeps && ended_action == ACT_WRITE) begin
       if (action_gap) begin
