@@ -148,9 +148,9 @@ an entry whose ``tok_eof`` is low, so that ``tok_ready`` can be a
 flip-flop. ``tb_top`` fails on a token that breaks this rule.
 
 The dispatcher drives a register of its own (``credit_enable[n]``) to each
-port. While it is low, and for a lane from a flush, a lane reset or a cut
-until the lane writer takes the new generation, the reported credit limit
-equals the consumed offset rounded down to 4. The
+port. While it is low, and for a lane from the start of a flush until the
+lane writer takes the new generation, the reported credit limit equals the
+consumed offset rounded down to 4. The
 port also drives ``lane_generation[l]`` (4 bits), the generation it reports
 for the lane, which the dispatcher writes into gap reports.
 

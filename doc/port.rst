@@ -354,7 +354,8 @@ token.
      - ``NEWGEN_START``
    * - ``NEWGEN_START``, ``NEWGEN_WAIT``
      - send *new generation* (generation + 1, start at the consumed
-       offset), and on its acknowledge report the new generation
+       offset), and on its acknowledge report the new generation, with
+       the credit open again after a flush
      - ``LIVE``
    * - ``LIVE``
      - offer entry and skip tokens. When the newest record is a reset,
@@ -372,19 +373,19 @@ token.
 The writer answers *isolate* once it has pushed every waiting record (or at
 once when they were frozen by a clock loss), and drops every frame until
 *new generation* arrives. Its answer is a handshake of its own that carries
-the writer's record count at that moment. Nothing is pushed after it, so
-the feed drains exactly up to that count and waits for no fixed number of
-cycles, whatever the crossing delays are. It takes *new
-generation* only while RXC is present, so after a clock loss the new
-generation starts when the lane is drained and RXC has been steady for
-10 µs. The report grants credit (the word × 4 + 8,192 while
-``credit_enable`` is high) only while the feed is in ``LIVE``, which it
-enters on the writer's acknowledge of *new generation* and leaves for a
-flush, a lane reset or a cut. Otherwise the reported limit is the word × 4,
-so the host never holds credit for a generation whose frames the writer
-drops. Because the dispatcher takes a reset or cut token only when no
-engine holds a job of the lane and ``txq_drained`` is high, no frame of an
-old-generation job can carry the new generation.
+the writer's record count at that moment. Nothing is pushed after it, so the
+feed drains exactly up to that count and waits for no fixed number of
+cycles, whatever the crossing delays are. It takes *new generation* only
+while RXC is present, so after a clock loss the new generation starts when
+the lane is drained and RXC has been steady for 10 µs. A flush closes the
+credit of the report until the writer acknowledges the next *new
+generation*, and the reported limit is the word × 4 meanwhile, as while
+``credit_enable`` is low. The host therefore never holds credit for the
+generation that the flush ends, or for one that the writer takes after the
+flush has begun, whose frames the writer drops. Because the dispatcher takes
+a reset or cut token only when no engine holds a job of the lane and
+``txq_drained`` is high, no frame of an old-generation job can carry the new
+generation.
 
 Transmit path
 -------------
@@ -779,8 +780,8 @@ fetch was made to depend on both banks' last-byte flags.
    * - ``reset_credit``
      - after a card reset whose load ends before RXC is steady, the first
        report with credit carries generation 1, and its first frame is
-       taken. After a cut whose new generation waits for RXC and an engine
-       reset, no report grants credit in the cut's generation.
+       taken. After a cut whose new generation waits for RXC and then an
+       engine reset, no report grants credit in the cut's generation.
    * - ``engine_reset_frame``
      - an engine reset whose new generation starts while a 1,480-byte frame
        is on the wire: the frame is dropped, the committed offset stays at

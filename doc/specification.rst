@@ -145,13 +145,12 @@ generation, even when the new generation starts before the frame ends, so
 the committed offset of a new generation stays at its first offset until
 the host sends in it.
 
-A lane grants credit only in a generation whose frames it takes. The credit
-opens when the lane starts the generation and closes when the lane is
-flushed, takes a lane reset frame or offers its cut token after a clock
-loss. While it is closed the reported credit limit is the consumed offset
-rounded down to a multiple of four entries, so no frame is within it. When two
-generations follow each other, as after an engine reset that meets a port
-whose RXC is stopped, the first of them is reported without credit.
+A card reset and an engine reset flush every lane. From the start of the
+flush until the lane has taken its new generation, the lane grants no
+credit: its reported credit limit is the consumed offset rounded down to a
+multiple of four entries, so no frame is within it. When two generations
+follow each other, as after an engine reset that meets a port whose RXC is
+stopped, the first of them is therefore reported without credit.
 
 The new generation is reported only when no engine holds a job of the lane
 from the old generation and the transmit FIFO holds no output frame of such

@@ -251,28 +251,27 @@ module lane_feed
     if (arriving) queue[queue_tail] <= {arriving_end, arriving_entry};
   end
 
-  // Credit is granted only in LIVE, which starts as the writer acknowledges the new generation, so
-  // no report offers credit in a generation that the writer has not taken or has already left.
-  assign credit_open = state == LIVE;
-
   // commands to the writer, held by the crossing from the send on
   assign command_send = (state == FLUSH_START || state == NEWGEN_START) && !command_busy;
   assign command      = state == NEWGEN_START ? {1'b1, 4'(generation + 1'b1), consumed} : {1'b0, generation, consumed};
 
-  // sequence
+  // Sequence. A flush closes the credit until the writer acknowledges the next new generation, so no
+  // report grants credit in the generation that the flush ends or in one that the writer takes after it.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       state        <= FLUSH_START;
       fetch_offset <= '0;
       cut_due      <= 1'b0;
       flush_count  <= '0;
+      credit_open  <= 1'b0;
     end else begin
       if (lost_now && (state == LIVE || state == NEWGEN_WAIT))
         cut_due <= 1'b1;
 
       case (state)
         FLUSH_START: begin
-          cut_due <= 1'b0;
+          cut_due     <= 1'b0;
+          credit_open <= 1'b0;
           if (command_send) state <= FLUSH_WAIT;
         end
 
@@ -294,6 +293,7 @@ module lane_feed
         NEWGEN_WAIT:
           if (command_done) begin
             fetch_offset <= command_held.start;
+            credit_open  <= 1'b1;
             state        <= LIVE;
           end
 

@@ -333,8 +333,8 @@ module port_tb;
   int reports_seen;
   int reports_used;
 
-  // reports that grant credit in a generation other than credit_generation, while it is 0 or more
-  int credit_generation = -1;
+  // reports that grant credit in generation credit_forbidden, while it is 0 or more
+  int credit_forbidden = -1;
   int credit_mismatches;
 
   always @(negedge txc) begin
@@ -351,7 +351,7 @@ module port_tb;
         host_committed[1]  = stamp_field(f, 14);
         reports_seen++;
         for (int lane = 0; lane < 2; lane++)
-          if (credit_generation >= 0 && host_generation[lane] != credit_generation
+          if (credit_forbidden >= 0 && host_generation[lane] == credit_forbidden
               && offset_ahead(16'(host_limit[lane]), 16'(host_committed[lane])))
             credit_mismatches++;
       end

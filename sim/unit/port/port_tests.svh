@@ -1000,13 +1000,13 @@
     expect_equal(lane_consumed[0], 41, "lane 0 consumed offset");
   endtask
 
-  // credit is reported only in a generation whose frames the writer takes: after a card reset whose
-  // load ends before RXC is steady, and after an engine reset that meets lanes waiting for RXC
+  // a flush grants no credit until the writer takes the new generation: after a card reset whose load
+  // ends before RXC is steady, and after an engine reset that meets lanes waiting for RXC after a cut
   task automatic test_reset_credit();
     bytes_t a, b;
     a = random_bytes(30);
     b = random_bytes(40);
-    credit_generation = 1;
+    credit_forbidden  = 0;
     credit_mismatches = 0;
     card_rst      <= 1'b1;
     tx_rst        <= 1'b1;
@@ -1034,7 +1034,7 @@
     expect_equal(credit_mismatches, 0, "reports with credit in generation 0");
 
     // the cut leaves generation 2 waiting for RXC, and the engine reset follows it with generation 3
-    credit_generation = 3;
+    credit_forbidden  = 2;
     credit_mismatches = 0;
     stop_rx();
     wait_present(1'b0);
@@ -1062,7 +1062,7 @@
     compare_tokens();
     expect_equal(rx_dropped, 0, "RX_DROPPED after the engine reset");
     expect_equal(credit_mismatches, 0, "reports with credit in generation 2");
-    credit_generation = -1;
+    credit_forbidden = -1;
   endtask
 
   // an engine reset whose new generation starts while a frame is still on the wire drops that frame
