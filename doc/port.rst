@@ -228,9 +228,12 @@ Lane writer
 The writer of the lane named in the flags decides a frame's action from its
 header and the lane state. The frame's entries are written at their own
 offsets (entry address = offset mod 8,192) while it arrives, and the action
-takes effect at the end of the frame only when its FCS is good and the frame
-is whole. Otherwise nothing changes, and the uncommitted entries are
-overwritten later.
+takes effect at the end of the frame only when its FCS is good, the frame is
+whole and the lane has not been isolated since the header. Otherwise the
+frame is dropped and counted, nothing else changes, and the uncommitted
+entries are overwritten later. The last condition covers an engine reset
+whose flush isolates the lane and starts the new generation while one frame
+is still on the wire, because that frame was decided in the old generation.
 
 .. list-table:: Writer actions, checked in order
    :header-rows: 1
@@ -252,8 +255,8 @@ overwritten later.
      - discard: one skip from the expected offset to the end of the frame's
        entries, enter discard mode
 
-The credit limit is (consumed word × 4) + 8,192, or the word × 4 alone
-while ``credit_enable`` is low, where the consumed word is the lane's
+The writer's credit limit is (consumed word × 4) + 8,192, or the word × 4
+alone while ``credit_enable`` is low, where the consumed word is the lane's
 consumed offset in 4-entry words as it crosses from ``eng_clk``. A frame
 ending one entry below the limit is therefore committed even when the
 consumed offset is not a multiple of 4. The decoded word, the limit, the
@@ -272,17 +275,20 @@ Records cross to the engine side in a 16-entry FIFO, and each is a kind
 offset for a reset). Records wait in registers while the FIFO is full and
 are pushed in this order: an older commit, a skip, a commit, a reset. A new
 commit in order takes the place of a waiting commit, so consecutive commits
-merge and no frame is lost for want of records. A first frame that shows a
-gap is taken while at most a commit is waiting. That commit then moves to
-the older slot, followed by the frame's skip and its own commit. A second
-such frame that arrives while the first one's skip is still waiting is
-dropped, and its loss shows as a gap at a later frame. A discarded frame
-needs an empty queue and a free record, and is dropped otherwise, which
-loses no committed data. The committed offset in the reports is the offset
-of the newest record, so it includes skipped ranges. The writer keeps no
-copy of the frame's offset and end, and reads them from the receive MAC a
-cycle after the frame ends, which no header of the next frame can follow
-so closely.
+merge. A new skip, of a first frame that shows a gap or of a discarded
+frame, extends a waiting skip that no commit follows, because that skip ends
+at the expected offset. Otherwise it takes the skip slot, and a waiting
+commit moves to the older slot ahead of it. A first frame that shows a gap
+then adds its own commit. So a lost frame, the discarded frames after it and
+the next first frame find their records while the FIFO is full, and
+discarded frames whose skips wait together leave one skip. A frame that
+needs a skip while a skip and a commit after it both wait is dropped. That
+takes a second loss before the records of the first one have been pushed,
+and the dropped frame shows as a gap at a later frame. The committed offset
+in the reports is the offset of the newest record, so it includes skipped
+ranges. The writer keeps no copy of the frame's offset and end, and reads
+them from the receive MAC a cycle after the frame ends, which no header of
+the next frame can follow so closely.
 
 A clock loss freezes the waiting records. The writer never pushes them
 afterwards, and the feed copies their flags two cycles after it has seen
@@ -348,7 +354,8 @@ token.
      - ``NEWGEN_START``
    * - ``NEWGEN_START``, ``NEWGEN_WAIT``
      - send *new generation* (generation + 1, start at the consumed
-       offset), and on its acknowledge report the new generation
+       offset), and on its acknowledge report the new generation, with
+       the credit open again after a flush
      - ``LIVE``
    * - ``LIVE``
      - offer entry and skip tokens. When the newest record is a reset,
@@ -366,14 +373,19 @@ token.
 The writer answers *isolate* once it has pushed every waiting record (or at
 once when they were frozen by a clock loss), and drops every frame until
 *new generation* arrives. Its answer is a handshake of its own that carries
-the writer's record count at that moment. Nothing is pushed after it, so
-the feed drains exactly up to that count and waits for no fixed number of
-cycles, whatever the crossing delays are. It takes *new
-generation* only while RXC is present, so after a clock loss the new
-generation starts when the lane is drained and RXC has been steady for
-10 µs. Because the dispatcher takes a reset or cut token only when no
-engine holds a job of the lane and ``txq_drained`` is high, no frame of an
-old-generation job can carry the new generation.
+the writer's record count at that moment. Nothing is pushed after it, so the
+feed drains exactly up to that count and waits for no fixed number of
+cycles, whatever the crossing delays are. It takes *new generation* only
+while RXC is present, so after a clock loss the new generation starts when
+the lane is drained and RXC has been steady for 10 µs. A flush closes the
+credit of the report until the writer acknowledges the next *new
+generation*, and the reported limit is the word × 4 meanwhile, as while
+``credit_enable`` is low. The host therefore never holds credit for the
+generation that the flush ends, or for one that the writer takes after the
+flush has begun, whose frames the writer drops. Because the dispatcher takes
+a reset or cut token only when no engine holds a job of the lane and
+``txq_drained`` is high, no frame of an old-generation job can carry the new
+generation.
 
 Transmit path
 -------------
@@ -565,7 +577,9 @@ Resets
      - Effect on the port
    * - ``card_rst``
      - everything, and every lane back to offset 0 and generation 0. The
-       feeds then flush and start generation 1.
+       feeds then flush and start generation 1, which the writers take once
+       RXC has been steady for 10 µs, because the monitor starts with the
+       clock lost. Generation 0 is reported without credit.
    * - ``rx_rst`` by a port disable
      - the receive MAC drops the frame in flight and forgets its action, and
        drops every frame until the port is enabled and the line has been
@@ -666,8 +680,10 @@ generations swapped in the stamp, a writer action kept through the receive
 reset, no records read at a clock loss, a frame with a gap refused while a
 commit waits, a receive MAC that waits for an idle line after its reset,
 the rest of a frame cut by a transmit reset kept, a frame taken as whole
-without its FCS, an activity LED one cycle long, and transmit frame counts
-of 8 bits. ``make port-xcheck`` runs the port under
+without its FCS, an activity LED one cycle long, transmit frame counts
+of 8 bits, credit reported before the writer takes the new generation, a
+frame committed across a change of generation, and a discarded frame that
+needs an empty record queue. ``make port-xcheck`` runs the port under
 Icarus in four states and fails if any control output is unknown after the
 card reset.
 
@@ -762,6 +778,21 @@ fetch was made to depend on both banks' last-byte flags.
      - an engine reset with about 220 queued 16-byte frames not yet
        started drops all of them, and a frame queued after the reset is
        the last one sent
+   * - ``reset_credit``
+     - after a card reset whose load ends before RXC is steady, the first
+       report with credit carries generation 1, and its first frame is
+       taken. After a cut whose new generation waits for RXC and then an
+       engine reset, no report grants credit in the cut's generation.
+   * - ``engine_reset_frame``
+     - an engine reset whose new generation starts while a 1,480-byte frame
+       is on the wire: the frame is dropped, the committed offset stays at
+       the new generation's first offset, and the next frame is taken there
+   * - ``discard_full``
+     - with the record FIFO full and a merged commit waiting, a lost frame,
+       two discarded frames and the next job's first frame in order: one
+       skip, the job taken, nothing dropped. Then a lost frame, a discarded
+       frame, a lost first frame and a first frame with a gap, whose skip
+       extends the waiting one.
 
 Timing
 ------
@@ -1070,10 +1101,11 @@ Limitations
 * A token already offered when a lane reset frame arrives is still
   delivered before the reset token, because a valid token must stay until
   it is taken.
-* A second first frame with a gap that arrives while the skip of the first
-  one still waits behind a full record FIFO is dropped. A later frame's
-  skip or the lane timeout reports it. A discarded frame is dropped while
-  any record waits.
+* A frame that needs a skip while a skip and a commit after it both wait
+  behind a full record FIFO is dropped. This takes a second loss before the
+  records of the first one have been pushed. A later frame's skip or the
+  lane timeout reports it, and when the dropped frame is the first frame of
+  a job, that job is lost and must be sent again.
 * A lane reset record still waiting when RXC is lost is dropped, and the
   bound job ends with the clock-loss status instead of the reset status.
 * The records read at a clock loss are still because RXC has stopped. The

@@ -139,7 +139,18 @@ Each lane has a 4-bit generation. A lane never renumbers within a
 generation. A lane reset, an engine reset and a receive clock loss each
 start a new generation, whose first offset is the card's committed offset
 at the moment every committed entry has been consumed. The card drops a
-frame whose generation is not the lane's without applying the gap rule.
+frame whose generation is not the lane's without applying the gap rule. It
+also drops a frame that is still arriving when its lane leaves the
+generation, even when the new generation starts before the frame ends, so
+the committed offset of a new generation stays at its first offset until
+the host sends in it.
+
+A card reset and an engine reset flush every lane. From the start of the
+flush until the lane has taken its new generation, the lane grants no
+credit: its reported credit limit is the consumed offset rounded down to a
+multiple of four entries, so no frame is within it. When two generations
+follow each other, as after an engine reset that meets a port whose RXC is
+stopped, the first of them is therefore reported without credit.
 
 The new generation is reported only when no engine holds a job of the lane
 from the old generation and the transmit FIFO holds no output frame of such
@@ -170,8 +181,10 @@ duplicate and is dropped. A frame whose offset is ahead shows a gap:
 A skip reaches the lane reader in order with the committed frames. The
 reader ends the job that is open in the lane at that point with status
 *gap*, and the card returns a gap report frame with the lane, the
-generation and the skipped range. A skip advances the consumed offset, so
-no credit is lost.
+generation and the skipped range. Skips of adjacent ranges that wait
+together for space in the lane's record FIFO reach the reader as one skip,
+with one gap report. A skip advances the consumed offset, so no credit is
+lost.
 
 The host must fail every job whose first entry lies in a reported range.
 Such a job was never bound, and this covers a job whose only frame was lost,
@@ -315,6 +328,11 @@ that was cut takes it to its last committed entry and ends it with status
 *receive clock lost*. When the lane has been drained and the clock has been
 steady for 10 µs, each lane starts a new generation at its committed offset
 and the card announces it in the next report. Other ports are not affected.
+
+The monitor starts with the clock lost after a card reset, so every lane
+reports generation 0 without credit until its RXC has been steady for
+10 µs. The lane then starts generation 1 at offset 0, and its credit opens
+at that moment or when the first load ends (Loader), whichever is later.
 
 Flash at a reset
 ~~~~~~~~~~~~~~~~

@@ -1000,6 +1000,169 @@
     expect_equal(lane_consumed[0], 41, "lane 0 consumed offset");
   endtask
 
+  // a flush grants no credit until the writer takes the new generation: after a card reset whose load
+  // ends before RXC is steady, and after an engine reset that meets lanes waiting for RXC after a cut
+  task automatic test_reset_credit();
+    bytes_t a, b;
+    a = random_bytes(30);
+    b = random_bytes(40);
+    credit_forbidden  = 0;
+    credit_mismatches = 0;
+    card_rst      <= 1'b1;
+    tx_rst        <= 1'b1;
+    eng_rst       <= 1'b1;
+    credit_enable <= 1'b0;
+    #200;
+    card_rst <= 1'b0;
+    @(negedge tx_clk) tx_rst <= 1'b0;
+    @(negedge eng_clk) eng_rst <= 1'b0;
+    host_generation = '{0, 0};
+    host_limit      = '{0, 0};
+    host_committed  = '{0, 0};
+    eng_cycles(50);
+    @(negedge eng_clk) credit_enable <= 1'b1;
+    for (int t = 0; t < 400 && !offset_ahead(16'(host_limit[0]), 16'(host_committed[0])); t++) #100ns;
+    expect_equal(host_generation[0], 1, "generation of the first report with lane 0 credit");
+    expect_equal(host_limit[0], LANE_ENTRIES, "lane 0 credit limit after the card reset");
+    send(job_frame(0, FIRST | LAST, host_generation[0], 0, a));
+    want_entries(0, FIRST | LAST, a);
+    settle();
+    wait_tokens();
+    compare_tokens();
+    expect_equal(rx_dropped, 0, "RX_DROPPED after the card reset");
+    expect_equal(rx_frames, 1, "RX_FRAMES after the card reset");
+    expect_equal(credit_mismatches, 0, "reports with credit in generation 0");
+
+    // the cut leaves generation 2 waiting for RXC, and the engine reset follows it with generation 3
+    credit_forbidden  = 2;
+    credit_mismatches = 0;
+    stop_rx();
+    wait_present(1'b0);
+    want_event(0, TOK_CUT);
+    want_event(1, TOK_CUT);
+    wait_tokens();
+    compare_tokens();
+    @(negedge eng_clk) begin
+      eng_rst       <= 1'b1;
+      credit_enable <= 1'b0;
+    end
+    eng_cycles(5);
+    @(negedge eng_clk) eng_rst <= 1'b0;
+    eng_cycles(50);
+    @(negedge eng_clk) credit_enable <= 1'b1;
+    rx_running = 1'b1;
+    wait_present(1'b1);
+    wait_generation(0, 3);
+    wait_generation(1, 3);
+    wait_report(0, 28 + LANE_ENTRIES);
+    send(job_frame(0, FIRST | LAST, 3, 31, b));
+    want_entries(0, FIRST | LAST, b);
+    settle();
+    wait_tokens();
+    compare_tokens();
+    expect_equal(rx_dropped, 0, "RX_DROPPED after the engine reset");
+    expect_equal(credit_mismatches, 0, "reports with credit in generation 2");
+    credit_forbidden = -1;
+  endtask
+
+  // an engine reset whose new generation starts while a frame is still on the wire drops that frame
+  task automatic test_engine_reset_frame();
+    bytes_t a, big, b;
+    int left;
+    a   = random_bytes(30);
+    big = random_bytes(1480);
+    b   = random_bytes(50);
+    send(job_frame(0, FIRST, 1, 0, a));
+    want_entries(0, FIRST, a);
+    settle();
+    wait_tokens();
+    compare_tokens();
+    send(job_frame(0, FIRST, 1, 31, big));
+    wait (rx_symbols.size() < 1300);
+    @(negedge eng_clk) eng_rst <= 1'b1;
+    eng_cycles(3);
+    @(negedge eng_clk) eng_rst <= 1'b0;
+    for (int t = 0; t < 200 && lane_generation[0] != 4'd2; t++) #20ns;
+    left = rx_symbols.size();
+    expect_equal(left > 100, 1, $sformatf("frame on the wire as generation 2 starts (%0d symbols left)", left));
+    settle();
+    wait_generation(0, 2);
+    expect_equal(rx_dropped, 1, "RX_DROPPED");
+    expect_equal(rx_frames, 1, "RX_FRAMES");
+    expect_equal(lane_consumed[0], 31, "lane 0 consumed offset in generation 2");
+    wait_report(0, 28 + LANE_ENTRIES);
+    expect_equal(host_committed[0], 31, "lane 0 reported committed offset in generation 2");
+    send(job_frame(0, FIRST | LAST, 2, 31, b));
+    want_entries(0, FIRST | LAST, b);
+    settle();
+    wait_tokens();
+    compare_tokens();
+    expect_equal(rx_frames, 2, "RX_FRAMES after the frame of generation 2");
+    expect_equal(host_committed[0], 82, "lane 0 reported committed offset after the frame of generation 2");
+  endtask
+
+  // a frame lost while the record FIFO is full and a merged commit waits: the frames after it are
+  // discarded into one skip and the next job's first frame is taken. Then a second loss before a
+  // first frame with a gap, whose skip extends the one that waits.
+  task automatic test_discard_full();
+    bytes_t x1, x2, x3, y1, y2, z1;
+    int offset, gap_from;
+    offset = 0;
+    ready_mode[0] = 0;
+    fill_records(24, offset);
+    expect_equal(dut.core.lanes[0].buffer.writer.commit_pending, 1, "merged commit waiting");
+    gap_from = offset;
+    x1 = random_bytes(7);
+    send(job_frame(0, 0, 1, offset, x1), 1'b1);
+    offset += x1.size() + 1;
+    x2 = random_bytes(9);
+    send(job_frame(0, 0, 1, offset, x2));
+    offset += x2.size() + 1;
+    x3 = random_bytes(4);
+    send(job_frame(0, LAST, 1, offset, x3));
+    offset += x3.size() + 1;
+    want_skip(0, gap_from, offset);
+    y1 = random_bytes(11);
+    send(job_frame(0, FIRST, 1, offset, y1));
+    want_entries(0, FIRST, y1);
+    offset += y1.size() + 1;
+    y2 = random_bytes(13);
+    send(job_frame(0, LAST, 1, offset, y2));
+    want_entries(0, LAST, y2);
+    offset += y2.size() + 1;
+    settle();
+    ready_mode[0] = 1;
+    wait_tokens();
+    compare_tokens();
+    expect_equal(rx_dropped, 0, "RX_DROPPED");
+    expect_equal(rx_gaps, 2, "RX_GAPS");
+    expect_equal(rx_frames, 26, "RX_FRAMES");
+    expect_equal(lane_consumed[0], offset, "lane 0 consumed offset");
+
+    ready_mode[0] = 0;
+    fill_records(24, offset);
+    gap_from = offset;
+    send(job_frame(0, 0, 1, offset, x1), 1'b1);
+    offset += x1.size() + 1;
+    send(job_frame(0, LAST, 1, offset, x2));
+    offset += x2.size() + 1;
+    send(job_frame(0, FIRST, 1, offset, y1), 1'b1);
+    offset += y1.size() + 1;
+    z1 = random_bytes(15);
+    send(job_frame(0, FIRST | LAST, 1, offset, z1));
+    want_skip(0, gap_from, offset);
+    want_entries(0, FIRST | LAST, z1);
+    offset += z1.size() + 1;
+    settle();
+    ready_mode[0] = 1;
+    wait_tokens();
+    compare_tokens();
+    expect_equal(rx_dropped, 0, "RX_DROPPED after the second loss");
+    expect_equal(rx_gaps, 4, "RX_GAPS after the second loss");
+    expect_equal(rx_frames, 51, "RX_FRAMES after the second loss");
+    expect_equal(lane_consumed[0], offset, "lane 0 consumed offset after the second loss");
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "frames":               test_frames();
@@ -1024,6 +1187,9 @@
       "activity_led":         test_activity_led();
       "engine_reset_many":    test_engine_reset_many();
       "destination":          test_destination();
+      "reset_credit":         test_reset_credit();
+      "engine_reset_frame":   test_engine_reset_frame();
+      "discard_full":         test_discard_full();
       default:                fail("no such test");
     endcase
   endtask
