@@ -6,7 +6,7 @@ TESTS = ["frames", "fcs_gap", "generation", "lane_reset", "credit_limit", "tx_fr
          "clock_loss", "engine_reset", "engine_reset_stopped", "tx_reset", "port_disable",
          "random", "engine_reset_cut_frame", "tx_reset_traffic", "rx_reset_first_cycle",
          "clock_loss_full", "gap_full", "credit_wrap", "short_frame", "activity_led", "engine_reset_many",
-         "destination"]
+         "destination", "host_address"]
 
 expect_fail = "--expect-fail" in sys.argv[1:]
 paths = [a for a in sys.argv[1:] if not a.startswith("--")]

@@ -21,6 +21,7 @@ module port_tb;
     longint source;
     int     ethertype;
     bytes_t payload;
+    real    start;
   } tx_frame_t;
 
   localparam longint PORT_MAC = 48'h02_4D_42_00_00_01;
@@ -233,10 +234,10 @@ module port_tb;
   endfunction
 
   function automatic bytes_t job_frame(int lane, int flags, int generation, int offset, bytes_t data,
-                                       int kind = 1, int length = -1);
+                                       int kind = 1, int length = -1, longint source = HOST_MAC);
     bytes_t frame;
     for (int i = 5; i >= 0; i--) frame.push_back(8'(PORT_MAC >> (8 * i)));
-    for (int i = 5; i >= 0; i--) frame.push_back(8'(HOST_MAC >> (8 * i)));
+    for (int i = 5; i >= 0; i--) frame.push_back(8'(source >> (8 * i)));
     frame.push_back(8'h88);
     frame.push_back(8'hB5);
     frame.push_back(8'(kind));
@@ -272,6 +273,15 @@ module port_tb;
     repeat (12) rx_symbols.push_back('{dv: 1'b0, er: 1'b0, data: 8'h00});
   endtask
 
+  // the end of each received frame: the RXC rising edge on which RX_CTL is first low
+  real rx_ends[$];
+  bit  rx_ctl_rise;
+
+  always @(posedge rxc) begin
+    if (rx_ctl_rise && !rx_ctl) rx_ends.push_back($realtime);
+    rx_ctl_rise = rx_ctl;
+  end
+
   task automatic rx_drain();
     wait (rx_symbols.size() == 0);
     repeat (40) @(posedge tx_clk);
@@ -286,8 +296,11 @@ module port_tb;
   logic [7:0]  tx_bytes[$];
   logic        rise_enable;
   logic [3:0]  rise_nibble;
+  real         tx_start;
 
+  // a frame starts on the TXC rising edge on which TX_CTL is first high
   always @(posedge txc) begin
+    if (tx_ctl && !rise_enable) tx_start = $realtime;
     rise_enable = tx_ctl;
     rise_nibble = txd;
   end
@@ -307,6 +320,7 @@ module port_tb;
       f.source = 0;
       f.ethertype = 0;
       f.payload.delete();
+      f.start = tx_start;
       if (tx_bytes.size() >= 8 + 64) begin
         for (int i = 0; i < 6; i++) f.destination = (f.destination << 8) | longint'(tx_bytes[8 + i]);
         for (int i = 0; i < 6; i++) f.source = (f.source << 8) | longint'(tx_bytes[14 + i]);
@@ -459,7 +473,7 @@ module port_tb;
               "clock_loss", "engine_reset", "engine_reset_stopped", "tx_reset", "port_disable",
               "random", "engine_reset_cut_frame", "tx_reset_traffic", "rx_reset_first_cycle",
               "clock_loss_full", "gap_full", "credit_wrap", "short_frame", "activity_led", "engine_reset_many",
-              "destination"};
+              "destination", "host_address"};
     foreach (names[i]) begin
       if (only != "" && only != names[i]) continue;
       test_name = names[i];

@@ -1000,6 +1000,170 @@
     expect_equal(lane_consumed[0], 41, "lane 0 consumed offset");
   endtask
 
+  // The host switches its source address while output frames flow back to back, and the port's own
+  // address changes between two values. Every output frame must carry one address whole: the one
+  // of the last good job frame when the frame starts at least HOST_NEW ns after that frame's end,
+  // the one before when it starts at most HOST_OLD ns after. Frames that are not good job frames,
+  // from a third address, must never be answered.
+  localparam longint HOST_OTHER = 48'h06_EF_DF_CF_BF_AE;
+  localparam longint STRAY_MAC  = 48'h0A_1B_2C_3D_4E_5F;
+  localparam longint PORT_OTHER = 48'h06_B2_BD_FF_FF_FE;
+  localparam real    HOST_OLD   = 42.0;
+  localparam real    HOST_NEW   = 66.0;
+  localparam real    PORT_SETTLE = 100.0;
+
+  task automatic test_host_address();
+    longint hosts[2];
+    longint sources[$];
+    real    host_end[$];
+    longint host_address[$];
+    real    port_change[$];
+    longint port_value[$];
+    int     offset[2];
+    int     host;
+    int     start;
+    int     tag;
+    bit     done;
+    int     torn;
+    int     wrong;
+    int     near;
+    int     stray;
+    real    newest_early;
+    real    oldest_late;
+
+    hosts = '{HOST_MAC, HOST_OTHER};
+    offset = '{0, 0};
+    host = 0;
+    tag = 1000;
+    done = 1'b0;
+    rx_ends.delete();
+    start = tx_seen.size();
+    port_change.push_back($realtime);
+    port_value.push_back(PORT_MAC);
+
+    fork
+      begin
+        for (int step = 0; step < 1000; step++) begin
+          int lane, n, kind;
+          bytes_t frame;
+          lane = $urandom_range(1);
+          n = $urandom_range(100, 1);
+          kind = $urandom_range(9);
+          while (!offset_ahead(16'(host_limit[lane]), 16'(offset[lane] + n))) @(posedge tx_clk);
+          if (kind < 7) begin
+            if ($urandom_range(9) < 7) host = 1 - host;
+            frame = job_frame(lane, step < 2 ? FIRST : 0, 1, offset[lane], random_bytes(n), 1, -1, hosts[host]);
+            send(frame);
+            sources.push_back(hosts[host]);
+            offset[lane] = (offset[lane] + n + 1) & 16'hFFFF;
+          end else begin
+            // a bad FCS, another destination, or another EtherType
+            frame = job_frame(lane, 0, 1, offset[lane], random_bytes(n), 1, -1, STRAY_MAC);
+            if (kind == 8) frame[5] = frame[5] ^ 8'h01;
+            if (kind == 9) frame[13] = 8'h00;
+            send(frame, kind == 7);
+            sources.push_back(-1);
+          end
+          repeat ($urandom_range(180)) rx_symbols.push_back('{dv: 1'b0, er: 1'b0, data: 8'h00});
+          wait (rx_symbols.size() == 0);
+        end
+        done = 1'b1;
+      end
+      while (!done) begin
+        queue_frame(output_frame(tag, 0, random_bytes($urandom_range(40))));
+        tag++;
+      end
+      while (!done) begin
+        repeat ($urandom_range(600, 200)) @(negedge tx_clk);
+        port_mac_tx = port_mac_tx == PORT_MAC[47:0] ? PORT_OTHER[47:0] : PORT_MAC[47:0];
+        port_change.push_back($realtime);
+        port_value.push_back(port_mac_tx);
+      end
+    join
+    settle();
+    #5us;
+
+    // the good job frames in order of their end
+    if (rx_ends.size() != sources.size())
+      fail($sformatf("%0d frame ends seen for %0d frames sent", rx_ends.size(), sources.size()));
+    foreach (sources[k])
+      if (sources[k] >= 0 && k < rx_ends.size()) begin
+        host_end.push_back(rx_ends[k]);
+        host_address.push_back(sources[k]);
+      end
+
+    torn = 0;
+    wrong = 0;
+    near = 0;
+    stray = 0;
+    newest_early = 1.0e9;
+    oldest_late = -1.0e9;
+    for (int i = start; i < tx_seen.size(); i++) begin
+      tx_frame_t f;
+      int last;
+      int settled;
+      int changed;
+      longint now;
+      f = tx_seen[i];
+      if (!f.fcs_ok) begin
+        fail($sformatf("output frame at %0.1f ns has a bad FCS", f.start));
+        continue;
+      end
+
+      // the last host address that must have landed, and the next one, which may have
+      last = -1;
+      settled = -1;
+      foreach (host_end[k]) begin
+        if (host_end[k] < f.start) last = k;
+        if (host_end[k] + HOST_NEW <= f.start) settled = k;
+      end
+      now = settled < 0 ? 48'hFFFF_FFFF_FFFF : host_address[settled];
+      if (f.destination == STRAY_MAC) stray++;
+      if (f.destination != HOST_MAC && f.destination != HOST_OTHER && f.destination != 48'hFFFF_FFFF_FFFF) begin
+        torn++;
+        fail($sformatf("output frame at %0.1f ns goes to %012h", f.start, f.destination));
+      end else if (f.destination != now
+                   && !(settled + 1 < host_end.size() && host_end[settled + 1] + HOST_OLD < f.start
+                        && f.destination == host_address[settled + 1])) begin
+        wrong++;
+        if (last < 0) fail($sformatf("output frame at %0.1f ns goes to %012h before any host", f.start, f.destination));
+        else fail($sformatf("output frame at %0.1f ns goes to %012h, %0.1f ns after a frame from %012h",
+                            f.start, f.destination, f.start - host_end[last], host_address[last]));
+      end
+
+      // the frames that start close to a change of address
+      if (last > 0 && host_address[last] != host_address[last - 1] && f.start - host_end[last] < 200.0) begin
+        near++;
+        if (f.destination == host_address[last] && f.start - host_end[last] < newest_early)
+          newest_early = f.start - host_end[last];
+        if (f.destination == host_address[last - 1] && f.start - host_end[last] > oldest_late)
+          oldest_late = f.start - host_end[last];
+      end
+
+      // the port's own address, whole, and the new one once it has settled
+      changed = 0;
+      foreach (port_change[k]) if (port_change[k] + PORT_SETTLE <= f.start) changed = k;
+      if (f.source != PORT_MAC && f.source != PORT_OTHER) begin
+        torn++;
+        fail($sformatf("output frame at %0.1f ns comes from %012h", f.start, f.source));
+      end else if (f.source != port_value[changed]
+                   && !(changed + 1 < port_change.size() && port_change[changed + 1] < f.start + PORT_SETTLE)) begin
+        wrong++;
+        fail($sformatf("output frame at %0.1f ns comes from %012h, expected %012h", f.start, f.source, port_value[changed]));
+      end
+    end
+    port_mac_tx = PORT_MAC[47:0];
+
+    $display("  %0d output frames, %0d good job frames, %0d output frames within 200 ns of a host address change",
+             tx_seen.size() - start, host_end.size(), near);
+    $display("  earliest frame to a new address %0.1f ns, latest to the old one %0.1f ns after the job frame's end",
+             newest_early, oldest_late);
+    expect_equal(torn, 0, "output frames with a torn address");
+    expect_equal(wrong, 0, "output frames to an address that is out of date or early");
+    expect_equal(stray, 0, "output frames to the address of a frame that is not a good job frame");
+    if (tx_seen.size() - start < 2000) fail($sformatf("only %0d output frames", tx_seen.size() - start));
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "frames":               test_frames();
@@ -1024,6 +1188,7 @@
       "activity_led":         test_activity_led();
       "engine_reset_many":    test_engine_reset_many();
       "destination":          test_destination();
+      "host_address":         test_host_address();
       default:                fail("no such test");
     endcase
   endtask
