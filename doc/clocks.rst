@@ -244,6 +244,11 @@ Clock crossings
      -
    * - ``rx_clk[n]``
      - ``tx_clk``
+     - host address, the source of the last good job frame
+     - held value with request and acknowledge
+     -
+   * - ``rx_clk[n]``
+     - ``tx_clk``
      - RXC toggle for the clock-loss monitor
      - 2-flop synchronizer
      -
@@ -312,3 +317,65 @@ primary clock net, so the clock-to-output delay is the same for every bit
 and clock skew between the registers is left out. ``make flow-timing``
 also prints the worst path of each clock pair beside the faster period. The
 units' own documents list the modules that implement each crossing.
+
+Host address latency
+--------------------
+
+The host address crosses from ``rx_clk[n]`` to ``tx_clk`` in ``hold_sync``
+(``host_sync`` in ``port_core``), whose destination register loads in any
+cycle. ``tx_mac`` copies that register and ``port_mac_tx`` in one cycle of
+each frame's preamble, so a frame carries one value of each whole. The
+steps from the end of a good job frame to that copy are listed below. *R*\
+:sub:`0` is the RXC rising edge on which the IDDRX1F samples RX_CTL low,
+*R*\ :sub:`k` the *k*-th ``rx_clk`` edge after it, *T*\ :sub:`a` the
+``tx_clk`` edge on which the first synchronizer flop takes the new request,
+and *E*\ :sub:`2` the ``tx_clk`` edge on which the ODDRX1F of TX_CTL
+takes the frame's first high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Step
+   * - *R*\ :sub:`1`
+     - IDDRX1F output
+   * - *R*\ :sub:`2`
+     - ``rx_dv`` register of ``rgmii_rx``
+   * - *R*\ :sub:`3`
+     - ``frame_end`` and ``frame_good`` in ``rx_mac``
+   * - *R*\ :sub:`4`
+     - ``host_mac`` copied from the source field, ``host_mac_update``
+   * - *R*\ :sub:`5`
+     - ``host_dirty``
+   * - *R*\ :sub:`6`
+     - request toggles, held value loaded
+   * - *T*\ :sub:`a` + 8 ns
+     - request synchronized
+   * - *T*\ :sub:`a` + 16 ns
+     - ``tx_host_mac`` loaded
+   * - *E*\ :sub:`2` + 2 ns
+     - TXC rising edge with TX_CTL first high
+   * - *E*\ :sub:`2` + 24 ns
+     - the MAC's copy samples its inputs (preamble cycle 5), taken at the
+       next edge
+
+The copy holds the new address when *T*\ :sub:`a` + 16 ns ≤ *E*\ :sub:`2`
++ 24 ns, that is when *T*\ :sub:`a` ≤ *E*\ :sub:`2` + 8 ns. *R*\
+:sub:`6` = *R*\ :sub:`0` + 48 ns, and the receive clock's 100 ppm changes
+that by less than 5 ps. The request leaves its flop after *R*\ :sub:`6`, so
+*T*\ :sub:`a` > *R*\ :sub:`6`. If the request reaches the synchronizer
+within one ``tx_clk`` period, the first edge after its arrival takes it or
+leaves it for the next, so *T*\ :sub:`a` ≤ *R*\ :sub:`6` + 24 ns. The frame
+therefore goes to the new address when *E*\ :sub:`2` ≥ *R*\ :sub:`6` + 16 ns
+= *R*\ :sub:`0` + 64 ns, and to the previous one when *E*\ :sub:`2` ≤
+*R*\ :sub:`6` − 8 ns = *R*\ :sub:`0` + 40 ns. Measured at TXC, these are the
+66 ns and 42 ns of :doc:`interface`. The bound rests on the routed delay of
+the request net, from its flop in ``rx_clk`` to the first synchronizer flop,
+being under 8 ns, which nextpnr does not constrain.
+
+The handshake ends at most 80 ns after *R*\ :sub:`6`, when the
+acknowledge has crossed back. Two good job frames end at least 66 receive
+cycles (528 ns) apart, since each holds at least 64 bytes and the start
+delimiter and is followed by an idle cycle, so the crossing is always idle
+when a new address is sent.
+

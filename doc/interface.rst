@@ -16,6 +16,17 @@ source address of the last good job frame on that port, or to the broadcast
 address before one has arrived. A frame shorter than the Ethernet minimum
 is padded, and the length fields give the bytes that count.
 
+A new source address is used by every output frame that starts 66 ns or
+more after the end of the good job frame that carries it. An output frame
+that starts 42 ns or less after that end goes to the previous address, and
+one that starts in between goes to either. Every output frame carries one
+address whole. A job frame ends on the first RXC rising edge with RX_CTL
+low, and an output frame starts on the first TXC rising edge with TX_CTL
+high, both taken at the port's pins without the delays of the I/O buffers
+and clock trees. The derivation is given in :doc:`clocks`. A write of
+``PORT_MAC`` reaches the output frames in the same way, as a whole address
+from one frame on.
+
 Input header
 ~~~~~~~~~~~~
 

@@ -216,7 +216,9 @@ whole, which means 64 to 1,522 bytes long and long enough for the header,
 to four bytes after the last data byte, and a length above 2,047 never makes
 a frame whole. A frame with a bad FCS or RX_ER set counts in
 ``RX_FCS_ERRORS``. A good job frame also sets the host address that the
-transmit side answers to. After ``rx_rst`` the MAC takes a frame only if
+transmit side answers to. The address is copied out of the source field a
+cycle after the frame ends, because the field shifts again with the next
+frame, which can start in the following cycle. After ``rx_rst`` the MAC takes a frame only if
 RX_DV was low in the cycle before it starts, so a frame already under way
 when the reset ends is dropped whole. A flop outside the reset keeps the
 last RX_DV for this, and a frame whose first byte reaches the MAC in its
@@ -422,7 +424,11 @@ shifts it right by eight bits. Bytes 7 to 15 of the output header
 are replaced by the reports. The report crossing loads its destination
 register only while the MAC is idle and not starting a frame, so the
 reports stay still for the whole frame and need no copy in the MAC. The
-host address crossing resets its destination register to broadcast. When the FIFO holds
+host address crossing loads in any cycle, and ``port_mac_tx`` changes in
+any cycle after a write of ``PORT_MAC``, so the MAC copies both addresses
+together in preamble cycle 5, a cycle before the first destination byte is
+selected, and every frame carries one value of each whole. The host address
+crossing resets its destination register to broadcast. When the FIFO holds
 no frame and the port is enabled, a credit-only frame (kind 1, length 0) is
 sent if a new report has arrived since the last frame started, or when
 ``CREDIT_PERIOD`` cycles have passed since the last frame started. Frames
@@ -496,7 +502,8 @@ Clock crossings
    * - host address, 48 bits
      - rx
      - tx
-     - ``hold_sync``, sent after each good job frame
+     - ``hold_sync``, sent after each good job frame and loaded on the
+       transmit side in any cycle. The MAC copies it once per frame.
    * - transmit committed pointer, 13 bits
      - eng
      - tx
@@ -1015,8 +1022,9 @@ bounded model check (SymbiYosys, ``smtbmc`` with Yices) of ``tx_mac`` with
 the slice multiplexers built from the Yosys models of LUT4, PFUMX and
 L6MUX21, as synthesis places them. The harness
 ``sim/unit/port/tx_header_check.sv`` asserts, in every frame, the preamble
-and start delimiter, ``host_mac`` as the destination, ``port_mac`` as the
-source, the EtherType, bytes 7 to 15 of the output header equal to the two
+and start delimiter, the values of ``host_mac`` and ``port_mac`` in the
+frame's fifth cycle with ``tx_en`` high as the destination and the source,
+the EtherType, bytes 7 to 15 of the output header equal to the two
 lane reports, bytes 0 to 6 of a credit-only frame (byte 4 0x20, the others
 0), bytes 0 to 6 of a data frame equal to the FIFO bytes taken, TX_ER low
 and no frame shorter than 72 bytes. The check runs 130 cycles from reset
@@ -1024,11 +1032,10 @@ with every input free and a credit period of 20 cycles, so that credit-only
 frames occur. That reaches the last stamp byte of a second frame at cycle
 124 when the first frame is of the shortest length (shown by an assertion
 that it is never reached, which fails there), so later frames and the second
-frame after a longer first one are not covered. It assumes that
-``port_mac``, ``host_mac`` and the reports change only after a cycle with
-``report_open`` high, and that every queued frame is at least 16 bytes long.
-The report crossing loads only then, but the host address crossing loads at
-any time, so a host address that changes during a frame can be sent in part.
+frame after a longer first one are not covered. The addresses change
+freely. The check assumes that the reports change only after a cycle with
+``report_open`` high, as the report crossing loads, and that every queued
+frame is at least 16 bytes long.
 ``make port-header-check-test`` runs the same check on a copy whose stamp
 byte 9 carries the high byte of the lane 0 credit limit, which fails at
 step 34. The check passes at 8607eb4 in 10 min 51 s, so neither target is

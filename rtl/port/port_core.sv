@@ -256,7 +256,8 @@ module port_core
     .dst_open  (report_open)
   );
 
-  // host address to the transmit side, broadcast until a host is known
+  // host address to the transmit side, broadcast until a host is known. The crossing loads in any
+  // cycle, because tx_mac copies both addresses at one point of each frame's preamble.
   logic        host_dirty;
   logic        host_busy;
   logic [47:0] tx_host_mac;

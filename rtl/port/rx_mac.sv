@@ -96,8 +96,7 @@ module rx_mac
       frame_end       <= 1'b0;
       fcs_error       <= 1'b0;
 
-      // the host address follows a good job frame a cycle after its end, and the source field
-      // stays still until the next frame has passed its destination
+      // the host address follows a good job frame a cycle after its end
       host_mac_update <= frame_end && frame_good && frame_whole;
 
       case (state)
@@ -147,8 +146,6 @@ module rx_mac
       endcase
     end
   end
-
-  assign host_mac = source;
 
   // frame fields and checks
   always_ff @(posedge clk) begin
@@ -225,6 +222,10 @@ module rx_mac
       frame_good  <= good;
       frame_whole <= whole;
     end
+
+    // The source field shifts again with the next frame, which can start in the cycle after
+    // frame_end, so the host address is copied out of it as the update is flagged.
+    if (frame_end && frame_good && frame_whole) host_mac <= source;
   end
 
 endmodule

@@ -62,20 +62,35 @@ module tx_mac
     stamp_bytes[15] = report[1].committed[7:0];
   end
 
+  // Both addresses can change in any cycle, so each frame takes a copy of both in one cycle of
+  // the preamble and selects its address bytes from the copy. The copy is taken in preamble
+  // cycle 5, a cycle before the first destination byte is selected.
+  logic        address_take;
+  logic [47:0] frame_host_mac;
+  logic [47:0] frame_port_mac;
+
+  always_ff @(posedge clk) begin
+    address_take <= state == PREAMBLE && index[2:0] == 3'd4;
+    if (address_take) begin
+      frame_host_mac <= host_mac;
+      frame_port_mac <= port_mac;
+    end
+  end
+
   // Ethernet header, byte k at index k
   logic [13:0][7:0] ethernet_bytes;
   always_comb begin
     for (int k = 0; k < 6; k++) begin
-      ethernet_bytes[k]     = host_mac[47 - 8 * k -: 8];
-      ethernet_bytes[6 + k] = port_mac[47 - 8 * k -: 8];
+      ethernet_bytes[k]     = frame_host_mac[47 - 8 * k -: 8];
+      ethernet_bytes[6 + k] = frame_port_mac[47 - 8 * k -: 8];
     end
     ethernet_bytes[12] = ETHERTYPE[15:8];
     ethernet_bytes[13] = ETHERTYPE[7:0];
   end
 
   // header and stamp bytes are selected in two registered steps: a byte of each group from the
-  // position, then the group. Neither the state nor the held addresses, which come from across
-  // the die, reach header_byte through more than one multiplexer.
+  // position, then the group. Neither the state nor the address copies reach header_byte through
+  // more than one multiplexer.
   logic [7:0] header_byte;
   logic       stamped;
   logic       credit_kind;

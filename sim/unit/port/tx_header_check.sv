@@ -37,26 +37,17 @@ module tx_header_check
 
   always_comb assume (rst == !started);
 
-  // The addresses and reports change only after a cycle with report_open high, as the report
-  // crossing loads. The host address crossing is not held back so in the port.
+  // the reports change only after a cycle with report_open high, as the report crossing loads
   logic                     open_before;
-  logic [47:0]              port_mac_before;
-  logic [47:0]              host_mac_before;
   lane_report_t [LANES-1:0] report_before;
 
   always_ff @(posedge clk) begin
-    open_before     <= report_open;
-    port_mac_before <= port_mac;
-    host_mac_before <= host_mac;
-    report_before   <= report;
+    open_before   <= report_open;
+    report_before <= report;
   end
 
   always_comb
-    if (started && !open_before) begin
-      assume (port_mac == port_mac_before);
-      assume (host_mac == host_mac_before);
-      assume (report == report_before);
-    end
+    if (started && !open_before) assume (report == report_before);
 
   // every queued frame holds at least the output header
   logic [4:0] taken;
@@ -83,6 +74,17 @@ module tx_header_check
     fifo_taken <= rd_take;
   end
 
+  // The addresses change in any cycle. A frame carries both as they were in its fifth cycle with
+  // tx_en high, and never a mix of two values.
+  logic [47:0] frame_host_mac;
+  logic [47:0] frame_port_mac;
+
+  always_ff @(posedge clk)
+    if (started && tx_en && position == 12'd4) begin
+      frame_host_mac <= host_mac;
+      frame_port_mac <= port_mac;
+    end
+
   // the bytes the frame must carry at each position
   logic [7:0] expected;
   logic       known;
@@ -95,9 +97,9 @@ module tx_header_check
     else if (position == 12'(PREAMBLE_BYTES - 1))
       expected = 8'hD5;
     else if (position < 12'(PREAMBLE_BYTES + 6))
-      expected = host_mac[47 - 8 * (int'(position) - PREAMBLE_BYTES) -: 8];
+      expected = frame_host_mac[47 - 8 * (int'(position) - PREAMBLE_BYTES) -: 8];
     else if (position < 12'(PREAMBLE_BYTES + 12))
-      expected = port_mac[47 - 8 * (int'(position) - PREAMBLE_BYTES - 6) -: 8];
+      expected = frame_port_mac[47 - 8 * (int'(position) - PREAMBLE_BYTES - 6) -: 8];
     else if (position == 12'(PREAMBLE_BYTES + 12))
       expected = ETHERTYPE[15:8];
     else if (position == 12'(PREAMBLE_BYTES + 13))
