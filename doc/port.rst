@@ -1038,11 +1038,14 @@ freely. The check assumes that the reports change only after a cycle with
 frame is at least 16 bytes long.
 ``make port-header-check-test`` runs the same check on a copy whose stamp
 byte 9 carries the high byte of the lane 0 credit limit, which fails at
-step 34. The check passes at 8607eb4 in 10 min 51 s, so neither target is
-part of CI.
+step 34. The check passes at 9b6752e in 11 min 45 s, so neither target is
+part of CI. Run on the ``tx_mac`` of 7c85a78, which selected the address
+bytes straight from its inputs, the same harness fails at step 11 on the
+first destination byte, which carries the host address of a later cycle.
 
-The flop count is unchanged. The flattened ``port_core`` has 148 distinct
-flop control sets (``make port-boundary``), as at e8330d3.
+The reductions left the flop count unchanged and the flattened ``port_core``
+at 148 distinct flop control sets (``make port-boundary``), as at e8330d3.
+The address copies of ``rx_mac`` and ``tx_mac`` bring it to 152.
 
 Three more reductions were considered and not made. The two CRC-32 units
 cannot be shared, because the receive one runs on RXC and the transmit one
@@ -1054,15 +1057,18 @@ of each record RAM (20 LUT4 equivalents) gives the committed offset and the
 lane reset in one cycle, and sharing the head port would cost a cycle of
 the token loop per record.
 
-The LUT budget is still missed by 16%, and the cause is the structure. Each
+The LUT budget is still missed by 17% (11,668 LUT4 equivalents for four
+ports in ``make port-synth``), and the cause is the structure. Each
 port carries two complete lane pipelines (writer, record FIFO, feed, token
 stage and crossings, 1,505 LUT4 equivalents or 52% of the port), because
 each lane has its own credit loop. The eight 32-bit event counters take 256
 LUT4 equivalents of carry logic per port. The two CRC-32 units and the
 Ethernet header and stamp byte selection (104 LUT4) take most of the MAC logic, and the
 72-bit report comparison, which sends the reports only when they change, is
-most of the rest. None of these can go without cutting a register, a check
-or a frame of the specification.
+most of the rest. The copies of the host address in ``rx_mac`` and of both
+addresses in ``tx_mac``, which keep every frame's addresses whole, add 145
+flops and 28 LUT4 a port. None of these can go without cutting a register,
+a check or a frame of the specification.
 
 The EBR figure is unchanged at 10 a port, 40 for four ports against 16. Two
 lanes of 8,192 × 9 bits are 147,456 bits, exactly 8 blocks of 18,432 bits,
