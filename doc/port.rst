@@ -910,6 +910,37 @@ the destination check, and the transmit path from the last-byte flag of the
 FIFO into the enable of a saturating 6-bit byte index. Both are cut as the
 table above gives.
 
+With the address copies of ``rx_mac`` and ``tx_mac`` (9b6752e) every seed
+still meets every clock. Against cb3dede, run the same way, the lowest
+``tx_clk`` figure falls from 189.32 to 171.94 MHz (seed 4 in both) and the
+lowest ``rx_clk`` figure from 180.02 (seed 1) to 170.71 MHz (seed 3). The worst ``tx_clk``
+path of every seed is the fetch logic of ``tx_fifo``, which the copies do
+not touch, so the loss comes from the placement.
+
+.. list-table:: ``port_core`` out of context at 9b6752e, MHz
+   :header-rows: 1
+
+   * - Seed
+     - ``rx_clk`` (167)
+     - ``tx_clk`` (167)
+     - ``eng_clk`` (120)
+   * - 1
+     - 182.12
+     - 187.79
+     - 130.79
+   * - 2
+     - 192.79
+     - 196.66
+     - 135.30
+   * - 3
+     - 170.71
+     - 195.08
+     - 134.37
+   * - 4
+     - 191.24
+     - 171.94
+     - 127.28
+
 Resources
 ---------
 
