@@ -216,7 +216,9 @@ whole, which means 64 to 1,522 bytes long and long enough for the header,
 to four bytes after the last data byte, and a length above 2,047 never makes
 a frame whole. A frame with a bad FCS or RX_ER set counts in
 ``RX_FCS_ERRORS``. A good job frame also sets the host address that the
-transmit side answers to. After ``rx_rst`` the MAC takes a frame only if
+transmit side answers to. The address is copied out of the source field a
+cycle after the frame ends, because the field shifts again with the next
+frame, which can start in the following cycle. After ``rx_rst`` the MAC takes a frame only if
 RX_DV was low in the cycle before it starts, so a frame already under way
 when the reset ends is dropped whole. A flop outside the reset keeps the
 last RX_DV for this, and a frame whose first byte reaches the MAC in its
@@ -434,7 +436,11 @@ shifts it right by eight bits. Bytes 7 to 15 of the output header
 are replaced by the reports. The report crossing loads its destination
 register only while the MAC is idle and not starting a frame, so the
 reports stay still for the whole frame and need no copy in the MAC. The
-host address crossing resets its destination register to broadcast. When the FIFO holds
+host address crossing loads in any cycle, and ``port_mac_tx`` changes in
+any cycle after a write of ``PORT_MAC``, so the MAC copies both addresses
+together in preamble cycle 5, a cycle before the first destination byte is
+selected, and every frame carries one value of each whole. The host address
+crossing resets its destination register to broadcast. When the FIFO holds
 no frame and the port is enabled, a credit-only frame (kind 1, length 0) is
 sent if a new report has arrived since the last frame started, or when
 ``CREDIT_PERIOD`` cycles have passed since the last frame started. Frames
@@ -508,7 +514,8 @@ Clock crossings
    * - host address, 48 bits
      - rx
      - tx
-     - ``hold_sync``, sent after each good job frame
+     - ``hold_sync``, sent after each good job frame and loaded on the
+       transmit side in any cycle. The MAC copies it once per frame.
    * - transmit committed pointer, 13 bits
      - eng
      - tx
@@ -935,6 +942,37 @@ the destination check, and the transmit path from the last-byte flag of the
 FIFO into the enable of a saturating 6-bit byte index. Both are cut as the
 table above gives.
 
+With the address copies of ``rx_mac`` and ``tx_mac`` (9b6752e) every seed
+still meets every clock. Against cb3dede, run the same way, the lowest
+``tx_clk`` figure falls from 189.32 to 171.94 MHz (seed 4 in both) and the
+lowest ``rx_clk`` figure from 180.02 (seed 1) to 170.71 MHz (seed 3). The worst ``tx_clk``
+path of every seed is the fetch logic of ``tx_fifo``, which the copies do
+not touch, so the loss comes from the placement.
+
+.. list-table:: ``port_core`` out of context at 9b6752e, MHz
+   :header-rows: 1
+
+   * - Seed
+     - ``rx_clk`` (167)
+     - ``tx_clk`` (167)
+     - ``eng_clk`` (120)
+   * - 1
+     - 182.12
+     - 187.79
+     - 130.79
+   * - 2
+     - 192.79
+     - 196.66
+     - 135.30
+   * - 3
+     - 170.71
+     - 195.08
+     - 134.37
+   * - 4
+     - 191.24
+     - 171.94
+     - 127.28
+
 Resources
 ---------
 
@@ -1047,8 +1085,9 @@ bounded model check (SymbiYosys, ``smtbmc`` with Yices) of ``tx_mac`` with
 the slice multiplexers built from the Yosys models of LUT4, PFUMX and
 L6MUX21, as synthesis places them. The harness
 ``sim/unit/port/tx_header_check.sv`` asserts, in every frame, the preamble
-and start delimiter, ``host_mac`` as the destination, ``port_mac`` as the
-source, the EtherType, bytes 7 to 15 of the output header equal to the two
+and start delimiter, the values of ``host_mac`` and ``port_mac`` in the
+frame's fifth cycle with ``tx_en`` high as the destination and the source,
+the EtherType, bytes 7 to 15 of the output header equal to the two
 lane reports, bytes 0 to 6 of a credit-only frame (byte 4 0x20, the others
 0), bytes 0 to 6 of a data frame equal to the FIFO bytes taken, TX_ER low
 and no frame shorter than 72 bytes. The check runs 130 cycles from reset
@@ -1056,18 +1095,20 @@ with every input free and a credit period of 20 cycles, so that credit-only
 frames occur. That reaches the last stamp byte of a second frame at cycle
 124 when the first frame is of the shortest length (shown by an assertion
 that it is never reached, which fails there), so later frames and the second
-frame after a longer first one are not covered. It assumes that
-``port_mac``, ``host_mac`` and the reports change only after a cycle with
-``report_open`` high, and that every queued frame is at least 16 bytes long.
-The report crossing loads only then, but the host address crossing loads at
-any time, so a host address that changes during a frame can be sent in part.
+frame after a longer first one are not covered. The addresses change
+freely. The check assumes that the reports change only after a cycle with
+``report_open`` high, as the report crossing loads, and that every queued
+frame is at least 16 bytes long.
 ``make port-header-check-test`` runs the same check on a copy whose stamp
 byte 9 carries the high byte of the lane 0 credit limit, which fails at
-step 34. The check passes at 8607eb4 in 10 min 51 s, so neither target is
-part of CI.
+step 34. The check passes at 9b6752e in 11 min 45 s, so neither target is
+part of CI. Run on the ``tx_mac`` of 7c85a78, which selected the address
+bytes straight from its inputs, the same harness fails at step 11 on the
+first destination byte, which carries the host address of a later cycle.
 
-The flop count is unchanged. The flattened ``port_core`` has 148 distinct
-flop control sets (``make port-boundary``), as at e8330d3.
+The reductions left the flop count unchanged and the flattened ``port_core``
+at 148 distinct flop control sets (``make port-boundary``), as at e8330d3.
+The address copies of ``rx_mac`` and ``tx_mac`` bring it to 152.
 
 Three more reductions were considered and not made. The two CRC-32 units
 cannot be shared, because the receive one runs on RXC and the transmit one
@@ -1079,15 +1120,18 @@ of each record RAM (20 LUT4 equivalents) gives the committed offset and the
 lane reset in one cycle, and sharing the head port would cost a cycle of
 the token loop per record.
 
-The LUT budget is still missed by 16%, and the cause is the structure. Each
+The LUT budget is still missed by 17% (11,668 LUT4 equivalents for four
+ports in ``make port-synth``), and the cause is the structure. Each
 port carries two complete lane pipelines (writer, record FIFO, feed, token
 stage and crossings, 1,505 LUT4 equivalents or 52% of the port), because
 each lane has its own credit loop. The eight 32-bit event counters take 256
 LUT4 equivalents of carry logic per port. The two CRC-32 units and the
 Ethernet header and stamp byte selection (104 LUT4) take most of the MAC logic, and the
 72-bit report comparison, which sends the reports only when they change, is
-most of the rest. None of these can go without cutting a register, a check
-or a frame of the specification.
+most of the rest. The copies of the host address in ``rx_mac`` and of both
+addresses in ``tx_mac``, which keep every frame's addresses whole, add 145
+flops and 28 LUT4 a port. None of these can go without cutting a register,
+a check or a frame of the specification.
 
 The EBR figure is unchanged at 10 a port, 40 for four ports against 16. Two
 lanes of 8,192 × 9 bits are 147,456 bits, exactly 8 blocks of 18,432 bits,
