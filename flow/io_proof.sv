@@ -121,9 +121,9 @@ module io_proof (
 
   assign card_rst = !board_rst_n || !pll0_locked || !pll1_locked;
 
-  reset_sync ctl_reset_sync (.clk(ctl_clk), .rst_in(card_rst), .rst_out(ctl_rst));
-  reset_sync tx_reset_sync  (.clk(tx_clk),  .rst_in(card_rst), .rst_out(tx_rst));
-  reset_sync eng_reset_sync (.clk(eng_clk), .rst_in(card_rst), .rst_out(eng_rst));
+  reset_sync ctl_reset_sync (.clk(ctl_clk), .rst_in(card_rst), .request(1'b0), .rst_out(ctl_rst));
+  reset_sync tx_reset_sync  (.clk(tx_clk),  .rst_in(card_rst), .request(1'b0), .rst_out(tx_rst));
+  reset_sync eng_reset_sync (.clk(eng_clk), .rst_in(card_rst), .request(1'b0), .rst_out(eng_rst));
 
   // RGMII
   logic [3:0] rx_seen;

@@ -87,9 +87,11 @@ module montero_top
 
   assign card_rst = !board_rst_n || !pll0_locked || !pll1_locked;
 
-  reset_sync ctl_reset_sync (.clk(ctl_clk), .rst_in(card_rst), .rst_out(ctl_rst));
-  reset_sync tx_reset_sync  (.clk(tx_clk),  .rst_in(card_rst || tx_reset_request), .rst_out(tx_rst));
-  reset_sync eng_reset_sync (.clk(eng_clk), .rst_in(card_rst || eng_reset_request), .rst_out(eng_rst));
+  // The engine and transmit reset requests are ctl_clk registers, so they enter each chain as
+  // data and the resets they cause assert on an edge of their own clock.
+  reset_sync ctl_reset_sync (.clk(ctl_clk), .rst_in(card_rst), .request(1'b0), .rst_out(ctl_rst));
+  reset_sync tx_reset_sync  (.clk(tx_clk),  .rst_in(card_rst), .request(tx_reset_request), .rst_out(tx_rst));
+  reset_sync eng_reset_sync (.clk(eng_clk), .rst_in(card_rst), .request(eng_reset_request), .rst_out(eng_rst));
 
   // Every port, engine and the dispatcher and dictionary synchronize the engine and transmit resets
   // themselves. nextpnr times an LSR input like a data input, and one synchronizer's output spread
@@ -99,16 +101,16 @@ module montero_top
   logic               dispatch_rst, dict_rst;
 
   for (genvar n = 0; n < PORTS; n++) begin : port_resets
-    reset_sync eng_sync (.clk(eng_clk), .rst_in(card_rst || eng_reset_request), .rst_out(port_eng_rst[n]));
-    reset_sync tx_sync (.clk(tx_clk), .rst_in(card_rst || tx_reset_request), .rst_out(port_tx_rst[n]));
+    reset_sync eng_sync (.clk(eng_clk), .rst_in(card_rst), .request(eng_reset_request), .rst_out(port_eng_rst[n]));
+    reset_sync tx_sync (.clk(tx_clk), .rst_in(card_rst), .request(tx_reset_request), .rst_out(port_tx_rst[n]));
   end
 
   for (genvar e = 0; e < ENGINES; e++) begin : engine_resets
-    reset_sync sync (.clk(eng_clk), .rst_in(card_rst || eng_reset_request), .rst_out(engine_rst[e]));
+    reset_sync sync (.clk(eng_clk), .rst_in(card_rst), .request(eng_reset_request), .rst_out(engine_rst[e]));
   end
 
-  reset_sync dispatch_reset_sync (.clk(eng_clk), .rst_in(card_rst || eng_reset_request), .rst_out(dispatch_rst));
-  reset_sync dict_reset_sync (.clk(eng_clk), .rst_in(card_rst || eng_reset_request), .rst_out(dict_rst));
+  reset_sync dispatch_reset_sync (.clk(eng_clk), .rst_in(card_rst), .request(eng_reset_request), .rst_out(dispatch_rst));
+  reset_sync dict_reset_sync (.clk(eng_clk), .rst_in(card_rst), .request(eng_reset_request), .rst_out(dict_rst));
 
   // pad drivers of the control unit
   logic mdio_left_out, mdio_left_oe, mdio_right_out, mdio_right_oe;

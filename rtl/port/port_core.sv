@@ -70,13 +70,14 @@ module port_core
   logic rx_card_rst;
   logic rx_lost_rst;
 
-  reset_sync tx_card_reset_sync  (.clk(tx_clk),  .rst_in(card_rst), .rst_out(tx_card_rst));
-  reset_sync eng_card_reset_sync (.clk(eng_clk), .rst_in(card_rst), .rst_out(eng_card_rst));
-  reset_sync rx_card_reset_sync  (.clk(rx_clk),  .rst_in(card_rst), .rst_out(rx_card_rst));
-  reset_sync rx_lost_reset_sync  (.clk(rx_clk),  .rst_in(!rx_clock_present), .rst_out(rx_lost_rst));
+  reset_sync tx_card_reset_sync  (.clk(tx_clk),  .rst_in(card_rst), .request(1'b0), .rst_out(tx_card_rst));
+  reset_sync eng_card_reset_sync (.clk(eng_clk), .rst_in(card_rst), .request(1'b0), .rst_out(eng_card_rst));
+  reset_sync rx_card_reset_sync  (.clk(rx_clk),  .rst_in(card_rst), .request(1'b0), .rst_out(rx_card_rst));
+  reset_sync rx_lost_reset_sync  (.clk(rx_clk),  .rst_in(!rx_clock_present), .request(1'b0), .rst_out(rx_lost_rst));
   reset_sync rx_reset_sync (
     .clk     (rx_clk),
     .rst_in  (card_rst || !port_enable || !rx_clock_present),
+    .request (1'b0),
     .rst_out (rx_rst)
   );
 
@@ -164,8 +165,8 @@ module port_core
     logic rx_lane_rst;
     logic eng_lane_rst;
 
-    reset_sync rx_lane_reset_sync  (.clk(rx_clk),  .rst_in(card_rst), .rst_out(rx_lane_rst));
-    reset_sync eng_lane_reset_sync (.clk(eng_clk), .rst_in(card_rst), .rst_out(eng_lane_rst));
+    reset_sync rx_lane_reset_sync  (.clk(rx_clk),  .rst_in(card_rst), .request(1'b0), .rst_out(rx_lane_rst));
+    reset_sync eng_lane_reset_sync (.clk(eng_clk), .rst_in(card_rst), .request(1'b0), .rst_out(eng_lane_rst));
 
     lane_buffer #(.LANE(lane)) buffer (
       .rx_clk            (rx_clk),
@@ -216,7 +217,7 @@ module port_core
 
   logic rx_count_rst;
 
-  reset_sync rx_count_reset_sync (.clk(rx_clk), .rst_in(card_rst), .rst_out(rx_count_rst));
+  reset_sync rx_count_reset_sync (.clk(rx_clk), .rst_in(card_rst), .request(1'b0), .rst_out(rx_count_rst));
 
   always_ff @(posedge rx_clk or posedge rx_count_rst) begin
     if (rx_count_rst) begin

@@ -33,8 +33,8 @@ module tx_fifo (
   logic wr_clear;
   logic rd_clear;
 
-  reset_sync read_reset_sync  (.clk(wr_clk), .rst_in(rd_rst),   .rst_out(wr_clear));
-  reset_sync write_clear_sync (.clk(rd_clk), .rst_in(wr_clear), .rst_out(rd_clear));
+  reset_sync read_reset_sync  (.clk(wr_clk), .rst_in(rd_rst),   .request(1'b0), .rst_out(wr_clear));
+  reset_sync write_clear_sync (.clk(rd_clk), .rst_in(wr_clear), .request(1'b0), .rst_out(rd_clear));
 
   // local copy of the engine reset, so that the long reset route ends in one flop
   logic flush;

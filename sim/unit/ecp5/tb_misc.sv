@@ -14,9 +14,10 @@ module tb_misc;
     end
   endtask
 
-  // reset synchronizer: asserted at once, released on the second rising edge
-  logic rst_in = 1'b0, rst_out;
-  reset_sync synchronizer (.clk(clk), .rst_in(rst_in), .rst_out(rst_out));
+  // reset synchronizer: rst_in asserts at once, request on the second rising edge, and both
+  // release on the second rising edge
+  logic rst_in = 1'b0, request = 1'b0, rst_out;
+  reset_sync synchronizer (.clk(clk), .rst_in(rst_in), .request(request), .rst_out(rst_out));
 
   initial begin
     @(posedge clk);
@@ -31,6 +32,18 @@ module tb_misc;
     #3000 rst_in = 1'b1;
     #1 expect_bit("reset asserted between edges", rst_out, 1'b1);
     rst_in = 1'b0;
+    repeat (3) @(posedge clk);
+    #1200 request = 1'b1;
+    #1 expect_bit("request waits for an edge", rst_out, 1'b0);
+    @(posedge clk);
+    #1 expect_bit("request not asserted after one edge", rst_out, 1'b0);
+    @(posedge clk);
+    #1 expect_bit("request asserted on the second edge", rst_out, 1'b1);
+    #1000 request = 1'b0;
+    @(posedge clk);
+    #1 expect_bit("request held after one edge", rst_out, 1'b1);
+    @(posedge clk);
+    #1 expect_bit("request released after two edges", rst_out, 1'b0);
   end
 
   // clock buffer
@@ -61,7 +74,7 @@ module tb_misc;
   end
 
   initial begin
-    #100_000;
+    #200_000;
     if (errors == 0) $display("PASS tb_misc");
     else $fatal(1, "FAIL tb_misc: %0d errors", errors);
     $finish;
