@@ -89,7 +89,8 @@ Widths of arrays are given per lane. Lane 0 is at index 0.
    * - ``tx_rst``, ``eng_rst``
      - in
      - tx, eng
-     - domain resets from the top, asserted asynchronously
+     - domain resets from the top, asserted and released on their own clock
+       and applied synchronously
    * - ``rx_clk``
      - out
      - rx
@@ -98,12 +99,13 @@ Widths of arrays are given per lane. Lane 0 is at index 0.
    * - ``rx_rst``
      - out
      - rx
-     - receive MAC reset (card reset, port disable or RXC lost), asserted
-       asynchronously
+     - receive MAC reset (card reset, port disable or RXC lost), applied
+       synchronously. The card reset and RXC lost also assert
+       ``rx_async_rst`` inside the port, which clears the receive MAC at once
    * - ``port_enable``
      - in
      - ctl
-     - ``CONTROL`` port enable, an asynchronous source of ``rx_rst``
+     - ``CONTROL`` port enable, synchronized into ``rx_rst`` as its request
    * - ``port_enable_tx``
      - in
      - tx
@@ -517,9 +519,9 @@ Clock crossings
    * - ``tx_rst``, and the write side's clear back
      - tx, eng
      - eng, tx
-     - reset synchronizers in both directions: ``tx_rst`` clears the write
-       side, and the read side leaves its reset only after the write side
-       has left its clear
+     - a request into a reset synchronizer in each direction: ``tx_rst``
+       clears the write side, and the read side leaves its reset only after
+       the write side has left its clear
    * - RXC toggle
      - rx
      - tx
@@ -528,15 +530,19 @@ Clock crossings
      - tx
      - eng, rx
      - 2-flop synchronizer to eng, asynchronous assertion of the receive
-       reset synchronizers
+       reset synchronizers (the clock loss)
    * - ``credit_enable``
      - eng
      - rx
      - 2-flop synchronizer
-   * - ``port_enable``, ``card_rst``
-     - ctl, none
+   * - ``port_enable``
+     - ctl
+     - rx
+     - request into ``rx_reset_sync``
+   * - ``card_rst``
+     - none
      - rx, tx, eng
-     - asynchronous assertion of each domain's reset synchronizer
+     - asynchronous assertion of each domain's reset synchronizers
    * - frame activity (``RX_FRAMES`` bit 0)
      - rx
      - tx

@@ -29,7 +29,7 @@ module clock_monitor #(
   logic                               lost_event;
 
   // a returning clock counts as steady only when no gap between its edges exceeds EDGE_GAP
-  always_ff @(posedge clk or posedge state_rst) begin
+  always_ff @(posedge clk) begin
     if (state_rst) begin
       toggle_last <= 1'b0;
       since_edge  <= '0;
@@ -59,7 +59,7 @@ module clock_monitor #(
     end
   end
 
-  always_ff @(posedge clk or posedge count_rst) begin
+  always_ff @(posedge clk) begin
     if (count_rst)       losses <= '0;
     else if (lost_event) losses <= losses + 1'b1;
   end

@@ -1,6 +1,8 @@
 module hold_sync #(
   parameter int WIDTH = 8,
-  parameter logic [WIDTH-1:0] DST_RESET = '0
+  parameter logic [WIDTH-1:0] DST_RESET = '0,
+  parameter bit SRC_ASYNC_RESET = 1'b0,
+  parameter bit DST_ASYNC_RESET = 1'b0
 ) (
   input  logic             src_clk,
   input  logic             src_rst,
@@ -24,23 +26,43 @@ module hold_sync #(
   logic acknowledge_seen;
   logic acknowledge_last;
 
-  sync_bit acknowledge_sync (
+  sync_bit #(.ASYNC_RESET(SRC_ASYNC_RESET)) acknowledge_sync (
     .clk (src_clk),
     .rst (src_rst),
     .d   (acknowledge),
     .q   (acknowledge_seen)
   );
 
-  always_ff @(posedge src_clk or posedge src_rst) begin
-    if (src_rst) begin
-      request          <= 1'b0;
-      src_held         <= '0;
-      acknowledge_last <= 1'b0;
-    end else begin
-      acknowledge_last <= acknowledge_seen;
-      if (src_send && !src_busy) begin
-        request  <= !request;
-        src_held <= src_data;
+  logic sending;
+
+  assign sending = src_send && !src_busy;
+
+  if (SRC_ASYNC_RESET) begin : g_src_async
+    always_ff @(posedge src_clk or posedge src_rst) begin
+      if (src_rst) begin
+        request          <= 1'b0;
+        src_held         <= '0;
+        acknowledge_last <= 1'b0;
+      end else begin
+        acknowledge_last <= acknowledge_seen;
+        if (sending) begin
+          request  <= !request;
+          src_held <= src_data;
+        end
+      end
+    end
+  end else begin : g_src_sync
+    always_ff @(posedge src_clk) begin
+      if (src_rst) begin
+        request          <= 1'b0;
+        src_held         <= '0;
+        acknowledge_last <= 1'b0;
+      end else begin
+        acknowledge_last <= acknowledge_seen;
+        if (sending) begin
+          request  <= !request;
+          src_held <= src_data;
+        end
       end
     end
   end
@@ -51,26 +73,44 @@ module hold_sync #(
   // destination
   logic request_seen;
 
-  sync_bit request_sync (
+  sync_bit #(.ASYNC_RESET(DST_ASYNC_RESET)) request_sync (
     .clk (dst_clk),
     .rst (dst_rst),
     .d   (request),
     .q   (request_seen)
   );
 
-  always_ff @(posedge dst_clk or posedge dst_rst) begin
-    if (dst_rst) begin
-      acknowledge <= 1'b0;
-      dst_valid   <= 1'b0;
-      dst_data    <= DST_RESET;
-    end else if (dst_valid) begin
-      if (dst_take) begin
+  if (DST_ASYNC_RESET) begin : g_dst_async
+    always_ff @(posedge dst_clk or posedge dst_rst) begin
+      if (dst_rst) begin
+        acknowledge <= 1'b0;
         dst_valid   <= 1'b0;
-        acknowledge <= request_seen;
+        dst_data    <= DST_RESET;
+      end else if (dst_valid) begin
+        if (dst_take) begin
+          dst_valid   <= 1'b0;
+          acknowledge <= request_seen;
+        end
+      end else if (request_seen != acknowledge && dst_open) begin
+        dst_valid <= 1'b1;
+        dst_data  <= src_held;
       end
-    end else if (request_seen != acknowledge && dst_open) begin
-      dst_valid <= 1'b1;
-      dst_data  <= src_held;
+    end
+  end else begin : g_dst_sync
+    always_ff @(posedge dst_clk) begin
+      if (dst_rst) begin
+        acknowledge <= 1'b0;
+        dst_valid   <= 1'b0;
+        dst_data    <= DST_RESET;
+      end else if (dst_valid) begin
+        if (dst_take) begin
+          dst_valid   <= 1'b0;
+          acknowledge <= request_seen;
+        end
+      end else if (request_seen != acknowledge && dst_open) begin
+        dst_valid <= 1'b1;
+        dst_data  <= src_held;
+      end
     end
   end
 

@@ -98,7 +98,7 @@ module lane_buffer
   logic [13:0]          eng_consumed_word;
   logic [13:0]          rx_consumed_word;
 
-  gray_sync #(.WIDTH(RECORD_BITS + 1)) record_count_sync (
+  gray_sync #(.WIDTH(RECORD_BITS + 1), .SRC_ASYNC_RESET(1'b1)) record_count_sync (
     .src_clk   (rx_clk),
     .src_rst   (rx_card_rst),
     .src_count (rx_record_count),
@@ -107,7 +107,7 @@ module lane_buffer
     .dst_count (eng_record_count)
   );
 
-  gray_sync #(.WIDTH(RECORD_BITS + 1)) record_taken_sync (
+  gray_sync #(.WIDTH(RECORD_BITS + 1), .DST_ASYNC_RESET(1'b1)) record_taken_sync (
     .src_clk   (eng_clk),
     .src_rst   (eng_card_rst),
     .src_count (eng_record_taken),
@@ -116,7 +116,7 @@ module lane_buffer
     .dst_count (rx_record_taken)
   );
 
-  gray_sync #(.WIDTH(14)) consumed_word_sync (
+  gray_sync #(.WIDTH(14), .DST_ASYNC_RESET(1'b1)) consumed_word_sync (
     .src_clk   (eng_clk),
     .src_rst   (eng_card_rst),
     .src_count (eng_consumed_word),
@@ -144,7 +144,7 @@ module lane_buffer
   logic          handover_older;
   logic          handover_skip;
 
-  hold_sync #(.WIDTH($bits(lane_command_t))) command_sync (
+  hold_sync #(.WIDTH($bits(lane_command_t)), .DST_ASYNC_RESET(1'b1)) command_sync (
     .src_clk   (eng_clk),
     .src_rst   (eng_card_rst),
     .src_send  (command_send),
@@ -165,7 +165,7 @@ module lane_buffer
   logic                 final_valid;
   logic [RECORD_BITS:0] final_count;
 
-  hold_sync #(.WIDTH(RECORD_BITS + 1)) final_count_sync (
+  hold_sync #(.WIDTH(RECORD_BITS + 1), .SRC_ASYNC_RESET(1'b1)) final_count_sync (
     .src_clk   (rx_clk),
     .src_rst   (rx_card_rst),
     .src_send  (rx_command_take && !rx_command.new_generation),
@@ -233,7 +233,7 @@ module lane_buffer
   // local copy of the engine reset, so that the long reset route ends in one flop
   logic eng_local_rst;
 
-  always_ff @(posedge eng_clk or posedge eng_card_rst) begin
+  always_ff @(posedge eng_clk) begin
     if (eng_card_rst) eng_local_rst <= 1'b1;
     else              eng_local_rst <= eng_rst;
   end

@@ -95,7 +95,7 @@ module lane_feed
   assign lost_now      = present_seen[2] && !present_seen[1];
 
   // a reset record is seen a cycle after it arrives, as if it had crossed a cycle later
-  always_ff @(posedge clk or posedge card_rst) begin
+  always_ff @(posedge clk) begin
     if (card_rst) reset_waiting <= 1'b0;
     else          reset_waiting <= have_record && newest_record.kind == REC_RESET;
   end
@@ -107,7 +107,7 @@ module lane_feed
   logic    live_valid;
   record_t live;
 
-  always_ff @(posedge clk or posedge card_rst) begin
+  always_ff @(posedge clk) begin
     if (card_rst) live_valid <= 1'b0;
     else          live_valid <= head_valid && !pop;
   end
@@ -221,7 +221,7 @@ module lane_feed
   end
 
   // queue
-  always_ff @(posedge clk or posedge rst) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       occupancy  <= '0;
       in_flight  <= 1'b0;
@@ -255,7 +255,7 @@ module lane_feed
   assign command      = state == NEWGEN_START ? {1'b1, 4'(generation + 1'b1), consumed} : {1'b0, generation, consumed};
 
   // sequence
-  always_ff @(posedge clk or posedge rst) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       state        <= FLUSH_START;
       fetch_offset <= '0;
@@ -321,7 +321,7 @@ module lane_feed
   end
 
   // offsets, generation and the published word pointer
-  always_ff @(posedge clk or posedge card_rst) begin
+  always_ff @(posedge clk) begin
     if (card_rst) begin
       generation    <= '0;
       consumed      <= '0;

@@ -297,9 +297,14 @@ module lane_writer
     else          isolate_ready <= isolated && (queue_clear || handed_over) && !count_busy && !command_take;
   end
 
-  // the action of the frame in progress ends with the receive MAC reset, which never ends it
-  always_ff @(posedge clk or posedge mac_rst) begin
-    if (mac_rst)        action <= ACT_NONE;
+  // the action of the frame in progress ends with the receive MAC reset, which never ends it. A
+  // port disable reaches it synchronously through mac_rst.
+  logic clear;
+  assign clear = card_rst || lost_rst;
+
+  always_ff @(posedge clk or posedge clear) begin
+    if (clear)          action <= ACT_NONE;
+    else if (mac_rst)   action <= ACT_NONE;
     else if (mine)      action <= decision_held;
     else if (frame_end) action <= ACT_NONE;
   end
@@ -358,9 +363,6 @@ module lane_writer
   end
 
   // a clock loss isolates the lane and freezes the waiting records, which the feed then reads
-  logic clear;
-  assign clear = card_rst || lost_rst;
-
   always_ff @(posedge clk or posedge clear) begin
     if (clear) begin
       isolated    <= 1'b1;

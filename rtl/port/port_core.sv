@@ -69,15 +69,27 @@ module port_core
   logic eng_card_rst;
   logic rx_card_rst;
   logic rx_lost_rst;
+  logic rx_async_rst;
 
   reset_sync tx_card_reset_sync  (.clk(tx_clk),  .rst_in(card_rst), .request(1'b0), .rst_out(tx_card_rst));
   reset_sync eng_card_reset_sync (.clk(eng_clk), .rst_in(card_rst), .request(1'b0), .rst_out(eng_card_rst));
   reset_sync rx_card_reset_sync  (.clk(rx_clk),  .rst_in(card_rst), .request(1'b0), .rst_out(rx_card_rst));
   reset_sync rx_lost_reset_sync  (.clk(rx_clk),  .rst_in(!rx_clock_present), .request(1'b0), .rst_out(rx_lost_rst));
+
+  // The receive reset is asserted asynchronously by the card reset and the clock loss alone, and
+  // rx_async_rst carries just those two. A port disable enters rx_rst as a synchronous request,
+  // so rx_rst is only ever applied synchronously.
+  reset_sync rx_async_reset_sync (
+    .clk     (rx_clk),
+    .rst_in  (card_rst || !rx_clock_present),
+    .request (1'b0),
+    .rst_out (rx_async_rst)
+  );
+
   reset_sync rx_reset_sync (
     .clk     (rx_clk),
-    .rst_in  (card_rst || !port_enable || !rx_clock_present),
-    .request (1'b0),
+    .rst_in  (card_rst || !rx_clock_present),
+    .request (!port_enable),
     .rst_out (rx_rst)
   );
 
@@ -105,7 +117,7 @@ module port_core
   logic rx_credit_enable;
   logic eng_clock_present;
 
-  sync_bit credit_sync (.clk(rx_clk), .rst(rx_card_rst), .d(credit_enable), .q(rx_credit_enable));
+  sync_bit #(.ASYNC_RESET(1'b1)) credit_sync (.clk(rx_clk), .rst(rx_card_rst), .d(credit_enable), .q(rx_credit_enable));
   sync_bit present_sync (.clk(eng_clk), .rst(eng_card_rst), .d(rx_clock_present), .q(eng_clock_present));
 
   // receive MAC
@@ -129,6 +141,7 @@ module port_core
 
   rx_mac receive (
     .clk               (rx_clk),
+    .async_rst         (rx_async_rst),
     .rst               (rx_rst),
     .rx_data           (rx_data),
     .rx_dv             (rx_dv),
@@ -268,7 +281,7 @@ module port_core
     else if (!host_busy)      host_dirty <= 1'b0;
   end
 
-  hold_sync #(.WIDTH(48), .DST_RESET('1)) host_sync (
+  hold_sync #(.WIDTH(48), .DST_RESET('1), .SRC_ASYNC_RESET(1'b1)) host_sync (
     .src_clk   (rx_clk),
     .src_rst   (rx_card_rst),
     .src_send  (host_dirty && !host_mac_update),
@@ -293,6 +306,7 @@ module port_core
   logic       fifo_start;
 
   tx_fifo queue (
+    .card_rst   (card_rst),
     .wr_clk     (eng_clk),
     .wr_flush   (eng_rst),
     .wr_valid   (txq_valid),
@@ -347,7 +361,7 @@ module port_core
   // release.
   logic tx_count_rst;
 
-  always_ff @(posedge tx_clk or posedge tx_rst) begin
+  always_ff @(posedge tx_clk) begin
     if (tx_rst) tx_count_rst <= 1'b1;
     else        tx_count_rst <= 1'b0;
   end
@@ -358,7 +372,7 @@ module port_core
   logic counted_frame;
   logic counted_credit;
 
-  always_ff @(posedge tx_clk or posedge tx_count_rst) begin
+  always_ff @(posedge tx_clk) begin
     if (tx_count_rst) begin
       tx_frames        <= '0;
       tx_credit_frames <= '0;
@@ -393,7 +407,7 @@ module port_core
     else                activity <= activity_next;
   end
 
-  always_ff @(posedge tx_clk or posedge tx_card_rst) begin
+  always_ff @(posedge tx_clk) begin
     if (tx_card_rst) begin
       rx_activity_last <= 1'b0;
       activity_on      <= 1'b0;

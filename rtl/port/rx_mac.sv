@@ -3,6 +3,7 @@ module rx_mac
   import port_pkg::*;
 (
   input  logic        clk,
+  input  logic        async_rst,
   input  logic        rst,
   input  logic [7:0]  rx_data,
   input  logic        rx_dv,
@@ -77,9 +78,20 @@ module rx_mac
   assign whole = !less(16'(count), 16'(MIN_FRAME)) && less(16'(count), 16'(MAX_FRAME + 1)) && !length_over
                  && (header_length == 16'd0 || tail[2]);
 
-  // control state
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  // control state, cleared at once by the card reset or a clock loss (async_rst) and at a clock
+  // edge by a port disable (rst)
+  always_ff @(posedge clk or posedge async_rst) begin
+    if (async_rst) begin
+      state           <= WAIT_IDLE;
+      job             <= 1'b0;
+      header_valid    <= 1'b0;
+      header_near     <= 1'b0;
+      data_on         <= 1'b0;
+      data_valid      <= 1'b0;
+      frame_end       <= 1'b0;
+      host_mac_update <= 1'b0;
+      fcs_error       <= 1'b0;
+    end else if (rst) begin
       state           <= WAIT_IDLE;
       job             <= 1'b0;
       header_valid    <= 1'b0;

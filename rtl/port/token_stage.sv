@@ -58,7 +58,7 @@ module token_stage
   // own, because it clears a cycle after out_valid.
   assign advance = !out_valid || out_ready;
 
-  always_ff @(posedge clk or posedge rst) begin
+  always_ff @(posedge clk) begin
     if (rst)          out_valid <= 1'b0;
     else if (advance) out_valid <= !drop && (skid_valid || in_valid);
   end
@@ -74,7 +74,7 @@ module token_stage
   end
 
   // tokens taken at the output, registered for the consumed offset
-  always_ff @(posedge clk or posedge rst) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       taken_entry <= 1'b0;
       taken_skip  <= 1'b0;

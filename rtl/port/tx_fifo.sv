@@ -1,4 +1,6 @@
 module tx_fifo (
+  input  logic        card_rst,
+
   input  logic        wr_clk,
   input  logic        wr_flush,
   input  logic        wr_valid,
@@ -29,12 +31,16 @@ module tx_fifo (
   localparam int DEPTH = 4;
 
   // clear handshake: the write side is cleared while the read side is in reset, and the read side
-  // leaves reset only after the write side has seen the release
+  // leaves reset only after the write side has seen the release. Each clear enters the other
+  // clock as a synchronous request, so only the card reset sets the chains asynchronously.
   logic wr_clear;
+  logic wr_clear_at_rd;
   logic rd_clear;
 
-  reset_sync read_reset_sync  (.clk(wr_clk), .rst_in(rd_rst),   .request(1'b0), .rst_out(wr_clear));
-  reset_sync write_clear_sync (.clk(rd_clk), .rst_in(wr_clear), .request(1'b0), .rst_out(rd_clear));
+  reset_sync read_reset_sync  (.clk(wr_clk), .rst_in(card_rst), .request(rd_rst),   .rst_out(wr_clear));
+  reset_sync write_clear_sync (.clk(rd_clk), .rst_in(card_rst), .request(wr_clear), .rst_out(wr_clear_at_rd));
+
+  assign rd_clear = rd_rst || wr_clear_at_rd;
 
   // local copy of the engine reset, so that the long reset route ends in one flop
   logic flush;
@@ -121,13 +127,13 @@ module tx_fifo (
     else if (accept) writing <= !wr_last;
   end
 
-  always_ff @(posedge wr_clk or posedge wr_clear) begin
+  always_ff @(posedge wr_clk) begin
     if (wr_clear)                          cleared <= 1'b1;
     else if (!writing || accept && wr_last) cleared <= 1'b0;
   end
 
   // an engine reset drops the frame being written and every whole frame not yet started
-  always_ff @(posedge wr_clk or posedge wr_clear) begin
+  always_ff @(posedge wr_clk) begin
     if (wr_clear) begin
       wr_pointer      <= '0;
       wr_committed    <= '0;
@@ -325,7 +331,7 @@ module tx_fifo (
     if (staged_valid) waiting[waiting_write] <= staged;
   end
 
-  always_ff @(posedge rd_clk or posedge rd_clear) begin
+  always_ff @(posedge rd_clk) begin
     if (rd_clear) begin
       rd_pointer    <= '0;
       in_flight     <= 1'b0;

@@ -191,7 +191,7 @@ module tx_mac
                          || (state == PREAMBLE || state == ETHERNET || state == PAD) && part_end
                          || state == PAYLOAD && payload_done && minimum_reached;
 
-  always_ff @(posedge clk or posedge rst) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       state        <= IDLE;
       index        <= '0;

@@ -484,7 +484,10 @@
     first = random_bytes(20);
     big   = random_bytes(1000);
     after = random_bytes(20);
+    // the write side takes tx_rst through its own synchronizer, so txq_ready falls after the
+    // chain's two eng_clk edges and its own register
     @(negedge tx_clk) tx_rst <= 1'b1;
+    repeat (3) @(posedge eng_clk);
     fork
       queue_frame(output_frame(32'h0000_0001, 0, first));
       begin
@@ -706,6 +709,7 @@
         wait (tx_en_seen);
         #1us;
         @(negedge tx_clk) tx_rst <= 1'b1;
+        repeat (3) @(posedge eng_clk);
         repeat (20) begin
           @(posedge eng_clk);
           if (txq_ready) fail("transmit queue ready while the transmit side is in reset");
