@@ -45,8 +45,9 @@ are those of :doc:`microarchitecture`.
      - Function
    * - ``eng_clk``, ``eng_rst``
      - in
-     - clock and reset, asserted asynchronously, released on ``eng_clk``.
-       The dispatcher leaves reset one cycle after ``eng_rst`` falls
+     - clock and reset, asserted and released on ``eng_clk`` and applied
+       synchronously. The dispatcher enters and leaves reset one cycle
+       after ``eng_rst``
    * - ``tok_valid``, ``tok_eof``
      - in, ``PORTS`` × 2
      - lane token stream
@@ -61,7 +62,8 @@ are those of :doc:`microarchitecture`.
      - skipped range
    * - ``tok_ready``
      - out, ``PORTS`` × 2
-     - token taken, a flop, low while ``eng_rst`` is high
+     - token taken, a flop, low from the first edge at which ``eng_rst`` is
+       high until the cycle after the dispatcher leaves reset
    * - ``lane_generation``
      - in, ``PORTS`` × 2 × 4
      - the port's reported generation of each lane, for gap reports
@@ -502,12 +504,14 @@ the placer can put the copy between the two.
      - ``staged_valid`` in each framer
      -
 
-Each reset copy is set by ``eng_rst`` asynchronously and cleared on the
-next edge after it falls. ``eng_rst`` then reaches 14 flip-flops in place of
-1,224, and every block leaves reset in the same cycle, one after
-``eng_rst``. ``tok_ready`` and every other output stay at their reset values
-for that cycle, so no port transfer is accepted while any part of the
-dispatcher is in reset.
+Each reset copy is the D input of a flip-flop and follows ``eng_rst`` by one
+edge. ``eng_rst`` then reaches 14 flip-flops in place of 1,224, and every
+block enters and leaves reset in the same cycle, one after ``eng_rst``. The
+ready outputs (``tok_ready``, ``out_ready``) also take ``eng_rst`` into
+their next value, through 9 LUTs, so they are low from the edge at which the
+copies are set and stay low for the cycle after the copies release, like
+every other output. No port transfer is therefore accepted while any part
+of the dispatcher is in reset.
 
 The dispatcher registers the tick when the prescaler reaches its last
 count, a cycle before the microsecond, and the reader's copy delays it by
@@ -539,7 +543,7 @@ copy of the reset, ``credit_open``, the tick, the enable and the drain
 deadline carries a ``keep`` attribute. ``make dispatch-copies`` checks in the netlist of ``make
 dispatch-ooc`` that every bit of each source register drives the D input of
 exactly as many flip-flops as there are copies, that ``eng_rst`` reaches the
-LSR input of 14 flip-flops and nothing else, and that each bit of
+D input of 14 flip-flops and 9 LUT inputs and nothing else, and that each bit of
 ``job_idle`` reaches the D input of one flip-flop and nothing else. With the
 attributes removed, the copies of the reset, ``credit_open``, the tick and
 the enable each merge into one flip-flop and the check fails for them. The
@@ -685,8 +689,8 @@ Verification
        ``credit_open``, ``timeout_tick``, ``timeout_on``, ``drain_cut`` and
        the job table's header fields must drive the D input of 4, 8, 8, 8
        and 4 flip-flops,
-       ``eng_rst`` only the LSR of 14 and each bit of ``job_idle`` only the
-       D input of one
+       ``eng_rst`` only the D input of 14 and 9 LUT inputs, and each bit of
+       ``job_idle`` only the D input of one
    * - ``make dispatch-engine-test``
      - ``engine_tb.cpp`` with real ``match_engine`` instances, 1 and 2
        engines, at lazy depth 2 or at ``DISPATCH_LAZY_DEPTH`` (built in
@@ -791,7 +795,7 @@ with ``tok_eof`` low. The testbench checks:
   one round of its sources (``ENGINES`` + 2 cycles);
 * that a bind goes to an engine that still holds a job only when no free
   engine held none in the two cycles before;
-* no ``tok_ready`` during ``eng_rst``, ``out_ready`` only to an engine that offers a frame,
+* no ``tok_ready`` during ``eng_rst`` after its first edge, ``out_ready`` only to an engine that offers a frame,
   ``credit_enable`` of every port in every cycle, a cycle after the
   dispatcher's own register, and ``job_dict_off``;
 * ``stat_binds`` after every edge, and every statistics output at the end.

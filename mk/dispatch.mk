@@ -110,7 +110,7 @@ dispatch-outputs: $(DISPATCH_OOC_DIR)/dispatcher.json sim/unit/dispatch/flop_out
 # the broadcast registers keep one copy per port, reader and framer in the netlist that is placed
 DISPATCH_COPIES := --copies credit_open 4 --copies timeout_tick 8 --copies timeout_on 8 --copies drain_cut 8 --copies header_tag 4 \
                    --copies header_number 4 --copies header_length 4 --copies header_job_last 4 \
-                   --ends eng_rst LSR 14 --ends job_idle DI 1
+                   --ends eng_rst DI 14 --ends eng_rst LUT 9 --ends job_idle DI 1
 
 dispatch-copies: $(DISPATCH_OOC_DIR)/dispatcher.json sim/unit/dispatch/register_copies.py
 	python3 sim/unit/dispatch/register_copies.py $< --top dispatcher $(DISPATCH_COPIES)

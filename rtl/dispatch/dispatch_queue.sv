@@ -25,7 +25,7 @@ module dispatch_queue #(
     if (!spare_valid) spare <= push_data;
   end
 
-  always_ff @(posedge clk or posedge rst) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       valid       <= 1'b0;
       spare_valid <= 1'b0;

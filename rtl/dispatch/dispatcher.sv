@@ -70,35 +70,23 @@ module dispatcher
   localparam int LANE_BITS = LANE_COUNT > 1 ? $clog2(LANE_COUNT) : 1;
 
   // reset copies, one per block, so that eng_rst reaches 14 flip-flops and not every one of the
-  // dispatcher. They are all released in the cycle after eng_rst.
+  // dispatcher. They all follow eng_rst by one cycle. tok_ready and out_ready also take eng_rst
+  // into their next value, so that they are low from the first edge at which a copy is set.
   logic [LANE_COUNT-1:0] reader_rst;
   logic [PORTS-1:0]      framer_rst;
   logic                  table_rst;
   logic                  rst;
 
   for (genvar l = 0; l < LANE_COUNT; l++) begin : reader_resets
-    (* keep *) always_ff @(posedge eng_clk or posedge eng_rst) begin
-      if (eng_rst) reader_rst[l] <= 1'b1;
-      else         reader_rst[l] <= 1'b0;
-    end
+    (* keep *) always_ff @(posedge eng_clk) reader_rst[l] <= eng_rst;
   end
 
   for (genvar p = 0; p < PORTS; p++) begin : framer_resets
-    (* keep *) always_ff @(posedge eng_clk or posedge eng_rst) begin
-      if (eng_rst) framer_rst[p] <= 1'b1;
-      else         framer_rst[p] <= 1'b0;
-    end
+    (* keep *) always_ff @(posedge eng_clk) framer_rst[p] <= eng_rst;
   end
 
-  (* keep *) always_ff @(posedge eng_clk or posedge eng_rst) begin
-    if (eng_rst) table_rst <= 1'b1;
-    else         table_rst <= 1'b0;
-  end
-
-  (* keep *) always_ff @(posedge eng_clk or posedge eng_rst) begin
-    if (eng_rst) rst <= 1'b1;
-    else         rst <= 1'b0;
-  end
+  (* keep *) always_ff @(posedge eng_clk) table_rst <= eng_rst;
+  (* keep *) always_ff @(posedge eng_clk) rst <= eng_rst;
 
   // timeout ticks, JOB_TIMEOUT div 16 + 1 microseconds apart
   logic [$clog2(CYCLES_PER_US)-1:0] prescaler;
@@ -114,7 +102,7 @@ module dispatcher
 
   // the tick is set a cycle ahead of its microsecond, because every reader registers its own copy.
   // tick_time holds between two microseconds, so the early compare gives the same ticks.
-  always_ff @(posedge eng_clk or posedge rst) begin
+  always_ff @(posedge eng_clk) begin
     if (rst) begin
       prescaler    <= '0;
       microsecond  <= 1'b0;
@@ -137,7 +125,7 @@ module dispatcher
   logic        drain_limited;
   logic        drain_cut;
 
-  always_ff @(posedge eng_clk or posedge rst) begin
+  always_ff @(posedge eng_clk) begin
     if (rst) begin
       drain_left    <= '0;
       drain_limited <= 1'b0;
@@ -155,7 +143,7 @@ module dispatcher
   // credit opens once the first load after a reset has ended, one copy per port
   logic credit_open;
 
-  always_ff @(posedge eng_clk or posedge rst) begin
+  always_ff @(posedge eng_clk) begin
     if (rst)                credit_open <= 1'b0;
     else if (!load_running) credit_open <= 1'b1;
   end
@@ -163,7 +151,7 @@ module dispatcher
   for (genvar p = 0; p < PORTS; p++) begin : credits
     logic credit;
 
-    (* keep *) always_ff @(posedge eng_clk or posedge framer_rst[p]) begin
+    (* keep *) always_ff @(posedge eng_clk) begin
       if (framer_rst[p]) credit <= 1'b0;
       else               credit <= credit_open;
     end
@@ -199,6 +187,7 @@ module dispatcher
     lane_reader #(.ENGINE_BITS(ENGINE_BITS)) reader (
       .clk            (eng_clk),
       .rst            (reader_rst[l]),
+      .rst_ahead      (eng_rst),
       .tok_valid      (tok_valid[l / LANES][l % LANES]),
       .tok_kind       (tok_kind[l / LANES][l % LANES]),
       .tok_entry      (tok_entry[l / LANES][l % LANES]),
@@ -284,7 +273,7 @@ module dispatcher
 
   assign bind_dict_on = (bind_lane & bind_dict_off) == 0 && dict_valid;
 
-  always_ff @(posedge eng_clk or posedge rst) begin
+  always_ff @(posedge eng_clk) begin
     if (rst) begin
       job_start    <= '0;
       job_dict_off <= '0;
@@ -297,7 +286,7 @@ module dispatcher
 
   // no engine reads a job bound with the dictionary on. The grant cycle is covered by the bind
   // itself, the cycles after it by the input owner and job_dict_off.
-  always_ff @(posedge eng_clk or posedge rst) begin
+  always_ff @(posedge eng_clk) begin
     if (rst) old_jobs_idle <= 1'b0;
     else     old_jobs_idle <= (input_busy & ~job_dict_off) == '0 && !(bind_target != '0 && bind_dict_on);
   end
@@ -329,7 +318,7 @@ module dispatcher
     assign input_free[e] = !in_valid[e] || in_ready[e];
     assign input_load[e] = input_free[e] && source_valid[e] && source_item_valid[e];
 
-    always_ff @(posedge eng_clk or posedge rst) begin
+    always_ff @(posedge eng_clk) begin
       if (rst) begin
         source_valid[e] <= 1'b0;
         source_lane[e]  <= '0;
@@ -436,9 +425,9 @@ module dispatcher
     for (int p = 0; p < PORTS; p++) ready_next |= framer_ready_next[p];
   end
 
-  always_ff @(posedge eng_clk or posedge rst) begin
-    if (rst) out_ready <= '0;
-    else     out_ready <= ready_next;
+  always_ff @(posedge eng_clk) begin
+    if (rst || eng_rst) out_ready <= '0;
+    else                out_ready <= ready_next;
   end
 
   // a reset or cut token is taken only when no entry of any engine holds a job of the lane and the
@@ -449,7 +438,7 @@ module dispatcher
 
   // registered, which costs nothing here: a lane's bind comes at least three cycles before its
   // reader can wait for a token, and a late release only delays the token by a cycle
-  always_ff @(posedge eng_clk or posedge rst) begin
+  always_ff @(posedge eng_clk) begin
     if (rst) begin
       lane_engaged <= '0;
     end else begin
@@ -482,7 +471,7 @@ module dispatcher
         if (abort_valid[l] && abort_status[l] == 3'(cause + 1)) aborts[cause] += 1'b1;
   end
 
-  always_ff @(posedge eng_clk or posedge rst) begin
+  always_ff @(posedge eng_clk) begin
     if (rst) begin
       stat_binds        <= '0;
       stat_gap_reports  <= '0;

@@ -73,7 +73,7 @@ module job_table
   // at a job_start, and input_busy covers the cycle in which the copy is still high.
   logic [ENGINES-1:0] engine_idle;
 
-  always_ff @(posedge clk or posedge rst) begin
+  always_ff @(posedge clk) begin
     if (rst) engine_idle <= '0;
     else     engine_idle <= job_idle;
   end
@@ -95,7 +95,7 @@ module job_table
       empty[e] = free[e] && entry_held[e] == 2'b00;
   end
 
-  always_ff @(posedge clk or posedge rst) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       choice       <= '0;
       choice_valid <= 1'b0;
@@ -115,7 +115,7 @@ module job_table
   logic [PORTS-1:0]      frame_pick;
   logic                  bind_any;
 
-  always_ff @(posedge clk or posedge rst) begin
+  always_ff @(posedge clk) begin
     if (rst) bind_lane <= '0;
     else     bind_lane <= (bind_request & bind_after) != '0 ? first_lane(bind_request & bind_after)
                                                             : first_lane(bind_request);
@@ -136,7 +136,7 @@ module job_table
       if (choice[e]) bind_engine = ENGINE_BITS'(e);
   end
 
-  always_ff @(posedge clk or posedge rst) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       bind_after   <= '1;
       frame_after  <= '1;
@@ -220,7 +220,7 @@ module job_table
 
   // owners: an entry is taken at the bind grant and freed when the job's last frame reads it, the
   // input owner is freed when job_idle rises after the engine has taken the end token
-  always_ff @(posedge clk or posedge rst) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       entry_held  <= '0;
       entry_lane  <= '0;
@@ -280,7 +280,7 @@ module job_table
     if (write_valid) entries[ENTRY_BITS'({write_engine, write_slot})] <= write_entry;
   end
 
-  always_ff @(posedge clk or posedge rst) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       read_valid    <= 1'b0;
       read_binding  <= 1'b0;

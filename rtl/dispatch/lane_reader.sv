@@ -5,6 +5,7 @@ module lane_reader
 ) (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   rst_ahead,
 
   // lane token stream
   input  logic                   tok_valid,
@@ -115,7 +116,7 @@ module lane_reader
     end
   end
 
-  always_ff @(posedge clk or posedge rst) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       stage_valid <= 1'b0;
       spare_valid <= 1'b0;
@@ -125,7 +126,9 @@ module lane_reader
     end else begin
       stage_valid <= stage_valid_next;
       spare_valid <= spare_valid_next;
-      if (token_taken)
+      if (rst_ahead)
+        tok_ready <= 1'b0;
+      else if (token_taken)
         tok_ready <= tok_kind == TOK_ENTRY && !tok_eof && !spare_valid_next;
       else if (tok_valid)
         tok_ready <= tok_event ? lane_quiet : tok_kind == TOK_SKIP ? !stage_valid_next : !spare_valid_next;
@@ -171,7 +174,7 @@ module lane_reader
   logic tick_enable;
   logic cut;
 
-  (* keep *) always_ff @(posedge clk or posedge rst) begin
+  (* keep *) always_ff @(posedge clk) begin
     if (rst) begin
       tick        <= 1'b0;
       tick_enable <= 1'b0;
@@ -190,7 +193,7 @@ module lane_reader
   logic expired;
   assign expired = state == BOUND && !head_valid && tick && tick_enable && silent_ticks == SILENT_END;
 
-  always_ff @(posedge clk or posedge rst) begin
+  always_ff @(posedge clk) begin
     if (rst)                               silent_ticks <= '0;
     else if (state != BOUND || head_valid) silent_ticks <= '0;
     else if (tick && !expired)             silent_ticks <= {silent_ticks[3:0], silent_ticks[4] ~^ silent_ticks[2]};
@@ -229,7 +232,7 @@ module lane_reader
   end
 
   // sequence
-  always_ff @(posedge clk or posedge rst) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       state            <= DISCARD;
       descriptor_count <= '0;

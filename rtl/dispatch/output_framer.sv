@@ -78,7 +78,7 @@ module output_framer
   assign request = {gap_valid, frame_ready};
   assign start   = state == IDLE && !hold && request[scan];
 
-  always_ff @(posedge clk or posedge rst) begin
+  always_ff @(posedge clk) begin
     if (rst)                scan <= '0;
     else if (state == IDLE) scan <= scan == SOURCE_BITS'(SOURCES - 1) ? '0 : scan + 1'b1;
   end
@@ -125,7 +125,7 @@ module output_framer
     end
   end
 
-  always_ff @(posedge clk or posedge rst) begin
+  always_ff @(posedge clk) begin
     if (rst) staged_valid <= 1'b0;
     else     staged_valid <= header_valid;
   end
@@ -183,7 +183,7 @@ module output_framer
                              && ((state == HEADER && space && index == HEADER_END)
                                  || (state == PAYLOAD && !(payload_take && engine_last)));
 
-  always_ff @(posedge clk or posedge rst) begin
+  always_ff @(posedge clk) begin
     if (rst) payload_open <= 1'b0;
     else     payload_open <= payload_open_next;
   end
@@ -212,14 +212,14 @@ module output_framer
   logic [1:0] since_write;
   assign idle = state == IDLE && !txq_valid && since_write == 2'd3;
 
-  always_ff @(posedge clk or posedge rst) begin
+  always_ff @(posedge clk) begin
     if (rst)                         since_write <= '0;
     else if (txq_valid && txq_ready) since_write <= '0;
     else if (since_write != 2'd3)    since_write <= since_write + 1'b1;
   end
 
   // frame sequence
-  always_ff @(posedge clk or posedge rst) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       state         <= IDLE;
       gap_frame     <= 1'b0;

@@ -1269,7 +1269,8 @@ void Bench::reset(int cycles) {
     drive();
     dut_->eng_clk = 0;
     dut_->eval();
-    if (dut_->tok_ready) fail("tok_ready %02X during eng_rst", unsigned(dut_->tok_ready));
+    // eng_rst is taken on a clock edge, so tok_ready is low from the first edge of the reset on
+    if (i > 0 && dut_->tok_ready) fail("tok_ready %02X during eng_rst", unsigned(dut_->tok_ready));
     dut_->eng_clk = 1;
     dut_->eval();
     g_cycle++;

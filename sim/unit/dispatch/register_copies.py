@@ -13,7 +13,8 @@ def main():
     parser.add_argument("--copies", nargs=2, action="append", metavar=("NET", "COUNT"), default=[],
                         help="a register whose every bit must feed the D input of COUNT flip-flops")
     parser.add_argument("--ends", nargs=3, action="append", metavar=("NET", "PIN", "COUNT"), default=[],
-                        help="a net whose every bit must reach pin PIN of COUNT flip-flops and nothing else")
+                        help="a net whose every bit must reach pin PIN of COUNT flip-flops (PIN LUT: COUNT LUT "
+                             "inputs); the ends given for one net must be all that it reaches")
     args = parser.parse_args()
 
     try:
@@ -67,24 +68,35 @@ def main():
             print(f"{net}: {len(nets[net])} bits, each into {wanted} flip-flops of their own")
 
     # a net registered where it arrives, or a reset that reaches its copies alone
+    def kind(end):
+        cell_type, pin = end
+        if cell_type == "LUT4":
+            return "LUT"
+        return pin if cell_type == "TRELLIS_FF" else f"{cell_type}.{pin}"
+
+    wanted_ends = {}
     for net, pin, count in args.ends:
-        wanted = int(count)
+        wanted_ends.setdefault(net, {})[pin] = wanted_ends.get(net, {}).get(pin, 0) + int(count)
+    for net, wanted in wanted_ends.items():
+        expected = ", ".join(f"{count} {pin}" for pin, count in sorted(wanted.items()))
         if net not in nets:
             print(f"{net}: not in the netlist")
             failed += 1
             continue
         problems = []
         for position, bit in enumerate(nets[net]):
-            ends = sinks.get(bit, [])
-            others = [end for end in ends if end != ("TRELLIS_FF", pin)]
-            if others or len(ends) != wanted:
-                problems.append(f"bit {position} reaches {len(ends)} pins, {len(others)} of them not {pin}")
+            found = {}
+            for end in sinks.get(bit, []):
+                found[kind(end)] = found.get(kind(end), 0) + 1
+            if found != wanted:
+                reached = ", ".join(f"{count} {pin}" for pin, count in sorted(found.items())) or "nothing"
+                problems.append(f"bit {position} reaches {reached}")
         if problems:
             failed += 1
             shown = ", ".join(problems[:4]) + (f" and {len(problems) - 4} more bits" if len(problems) > 4 else "")
-            print(f"{net}: {shown}, {wanted} flip-flop {pin} pins expected")
+            print(f"{net}: {shown}, {expected} expected")
         else:
-            print(f"{net}: {len(nets[net])} bits, each into the {pin} of {wanted} flip-flops and nothing else")
+            print(f"{net}: {len(nets[net])} bits, each into {expected} and nothing else")
     return 1 if failed else 0
 
 
