@@ -51,7 +51,7 @@ module dict_arbiter #(
       grant[k] = granted[k % 2] && int'(pick[k % 2]) == k;
   end
 
-  always_ff @(posedge clk or posedge rst)
+  always_ff @(posedge clk)
     if (rst) begin
       second_first <= '0;
       odd_first <= 1'b0;

@@ -24,7 +24,7 @@ module dict_config
   // local reset register, kept apart from those of the verifiers
   logic reset;
 
-  (* keep *) always_ff @(posedge clk or posedge rst)
+  (* keep *) always_ff @(posedge clk)
     if (rst)
       reset <= 1'b1;
     else
@@ -59,7 +59,7 @@ module dict_config
   logic [4:0] position;
   logic [5:0] step;
 
-  always_ff @(posedge clk or posedge reset)
+  always_ff @(posedge clk)
     if (reset) begin
       group <= '0;
       header <= 1'b1;
@@ -140,7 +140,7 @@ module dict_config
   logic [7:0] read_address;
   logic [7:0] fetched;
 
-  always_ff @(posedge clk or posedge reset)
+  always_ff @(posedge clk)
     if (reset) begin
       read_valid <= 1'b0;
       fetched_valid <= 1'b0;
@@ -180,7 +180,7 @@ module dict_config
   logic [1:0] header_index;
   logic [7:0] header_byte;
 
-  always_ff @(posedge clk or posedge reset)
+  always_ff @(posedge clk)
     if (reset)
       header_valid <= 1'b0;
     else
@@ -244,7 +244,7 @@ module dict_config
       bounds <= {push ? pushed : bounds[0], bounds[3:1]};
 
   // transform fields, sent while the first position is fetched
-  always_ff @(posedge clk or posedge reset)
+  always_ff @(posedge clk)
     if (reset)
       entry_write <= 1'b0;
     else
@@ -273,7 +273,7 @@ module dict_config
   // The tables are written in the order of their numbers, 16 words each, so
   // every verifier selects the table with a token of its own that steps
   // with table_next, and no table select crosses the dictionary.
-  always_ff @(posedge clk or posedge reset)
+  always_ff @(posedge clk)
     if (reset) begin
       table_write <= 1'b0;
       table_next <= 1'b0;

@@ -30,7 +30,7 @@ module dict_crossbar
   // local reset register, kept apart from those of the verifiers
   logic reset;
 
-  (* keep *) always_ff @(posedge clk or posedge rst)
+  (* keep *) always_ff @(posedge clk)
     if (rst)
       reset <= 1'b1;
     else
@@ -55,7 +55,7 @@ module dict_crossbar
   logic    [VERIFIERS-1:0] taken;
   logic    [VERIFIERS-1:0] long_word;
 
-  always_ff @(posedge clk or posedge reset)
+  always_ff @(posedge clk)
     if (reset)
       arrived_valid <= '0;
     else
@@ -140,7 +140,7 @@ module dict_crossbar
   logic [READ_DELAY-1:0][VERIFIERS-1:0]             served;
   logic [READ_DELAY-2:0][SLICES-1:0][VERIFIERS-1:0] served_by;
 
-  always_ff @(posedge clk or posedge reset)
+  always_ff @(posedge clk)
     if (reset) begin
       served <= '0;
       served_by <= '0;

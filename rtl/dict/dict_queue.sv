@@ -46,7 +46,7 @@ module dict_queue #(
     if (to_store)
       entries[write_pointer[POINTER_BITS-1:0]] <= push_data;
 
-  always_ff @(posedge clk or posedge rst)
+  always_ff @(posedge clk)
     if (rst) begin
       popped <= 1'b0;
       first_valid <= 1'b0;
@@ -78,7 +78,7 @@ module dict_queue #(
   assign first_next = popped && second_valid ? second : incoming;
   assign second_next = popped && stored ? entries[read_pointer[POINTER_BITS-1:0]] : incoming;
 
-  always_ff @(posedge clk or posedge rst)
+  always_ff @(posedge clk)
     if (rst) begin
       first_flags <= '0;
       second_flags <= '0;

@@ -51,7 +51,7 @@ module dict_top
   logic [16:0] install_addr;
   logic [17:0] install_data;
 
-  always_ff @(posedge clk or posedge rst)
+  always_ff @(posedge clk)
     if (rst)
       install_valid <= 1'b0;
     else

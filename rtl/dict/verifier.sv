@@ -52,7 +52,7 @@ module verifier
   // would merge the equal registers of the verifiers into one.
   logic reset;
 
-  (* keep *) always_ff @(posedge clk or posedge rst)
+  (* keep *) always_ff @(posedge clk)
     if (rst)
       reset <= 1'b1;
     else
@@ -73,7 +73,7 @@ module verifier
   logic [TABLE_COPIES-1:0][3:0] table_write_address;
   logic [TABLE_COPIES-1:0][3:0] table_write_data;
 
-  always_ff @(posedge clk or posedge reset)
+  always_ff @(posedge clk)
     if (reset)
       list_write <= 1'b0;
     else
@@ -86,7 +86,7 @@ module verifier
   // leaves the clear to the registers' own reset input.
   logic table_writing, table_stepping;
 
-  (* keep *) always_ff @(posedge clk or posedge reset)
+  (* keep *) always_ff @(posedge clk)
     if (reset) begin
       table_writing <= 1'b0;
       table_stepping <= 1'b0;
@@ -186,7 +186,7 @@ module verifier
   end
 
   // the turn passes to an engine left waiting and stays with an engine that runs alone
-  always_ff @(posedge clk or posedge reset)
+  always_ff @(posedge clk)
     if (reset) begin
       held_full <= '0;
       take <= '0;
@@ -203,29 +203,30 @@ module verifier
     end
 
   // vq_ready is kept apart from the load enables, which it equals, so that
-  // it can be placed towards the engines.
-  (* keep *) always_ff @(posedge clk or posedge reset)
-    if (reset)
+  // it can be placed towards the engines. It also takes rst, so that it is
+  // low from the first edge at which the local reset is set.
+  (* keep *) always_ff @(posedge clk)
+    if (reset || rst)
       vq_ready <= '0;
     else
       vq_ready <= next_ready;
 
   // The count takes its own copy of the word return, because back_valid
   // sits with the word and is a long way from here.
-  (* keep *) always_ff @(posedge clk or posedge reset)
+  (* keep *) always_ff @(posedge clk)
     if (reset)
       returned <= 1'b0;
     else
       returned <= word_valid;
 
   for (genvar g = 0; g < HELD_GROUPS; g++) begin : g_held_copy
-    (* keep *) always_ff @(posedge clk or posedge reset)
+    (* keep *) always_ff @(posedge clk)
       if (reset)
         load[g] <= '0;
       else
         load[g] <= next_ready;
 
-    (* keep *) always_ff @(posedge clk or posedge reset)
+    (* keep *) always_ff @(posedge clk)
       if (reset)
         choose[g] <= 1'b0;
       else
@@ -269,7 +270,7 @@ module verifier
   logic [1:0]  product_slice;
   logic [4:0]  product_length;
 
-  always_ff @(posedge clk or posedge reset)
+  always_ff @(posedge clk)
     if (reset) begin
       product_valid <= 1'b0;
       request_valid <= 1'b0;
@@ -313,7 +314,7 @@ module verifier
   logic [LIST-1:0]     affix [DEPTH];
   logic [TAG_BITS-1:0] tail, head;
 
-  always_ff @(posedge clk or posedge reset)
+  always_ff @(posedge clk)
     if (reset) begin
       tail <= '0;
       head <= '0;
@@ -331,7 +332,7 @@ module verifier
 
   // a slot written in the cycle of its read would be a slot still pending
   // synthesis translate_off
-  always_ff @(posedge clk or posedge reset)
+  always_ff @(posedge clk)
     if (!reset && in_valid && word_valid && tail == read_slot)
       $fatal(1, "%m: pending slot %0d written in the cycle of its read", read_slot);
   // synthesis translate_on
@@ -388,7 +389,7 @@ module verifier
   logic [6:0]           shift_room;
   logic [LIST-1:0]      shift_pass;
 
-  always_ff @(posedge clk or posedge reset)
+  always_ff @(posedge clk)
     if (reset)
       shift_valid <= 1'b0;
     else
@@ -432,7 +433,7 @@ module verifier
   logic [SUFFIX_SPAN-1:0][7:0] window;
   logic [LIST-1:0]             window_pass;
 
-  always_ff @(posedge clk or posedge reset)
+  always_ff @(posedge clk)
     if (reset)
       window_valid <= 1'b0;
     else
@@ -492,7 +493,7 @@ module verifier
       source[g] <= source_number;
   end
 
-  (* keep *) always_ff @(posedge clk or posedge reset)
+  (* keep *) always_ff @(posedge clk)
     if (reset)
       back_valid <= 1'b0;
     else
@@ -551,7 +552,7 @@ module verifier
   logic [WORD_GROUPS-1:0] aligned_odd;
   logic [TAG_BITS-1:0]    aligned_tag;
 
-  always_ff @(posedge clk or posedge reset)
+  always_ff @(posedge clk)
     if (reset)
       aligned_valid <= 1'b0;
     else
@@ -594,7 +595,7 @@ module verifier
   candidate_t      equal_candidate;
   logic [LIST-1:0] equal_affix;
 
-  always_ff @(posedge clk or posedge reset)
+  always_ff @(posedge clk)
     if (reset)
       equal_valid <= 1'b0;
     else
@@ -671,7 +672,7 @@ module verifier
   logic [LIST-1:0] mismatch_affix;
   candidate_t      mismatch_candidate;
 
-  always_ff @(posedge clk or posedge reset)
+  always_ff @(posedge clk)
     if (reset)
       mismatch_valid <= 1'b0;
     else
@@ -695,7 +696,7 @@ module verifier
   logic [LIST-1:0] shortfall_affix;
   candidate_t      shortfall_candidate;
 
-  always_ff @(posedge clk or posedge reset)
+  always_ff @(posedge clk)
     if (reset)
       shortfall_valid <= 1'b0;
     else
@@ -729,7 +730,7 @@ module verifier
   choice_t [1:0]    pick_two;
   candidate_t [2:0] pick_candidate;
 
-  always_ff @(posedge clk or posedge reset)
+  always_ff @(posedge clk)
     if (reset)
       pick_valid <= '0;
     else
@@ -755,7 +756,7 @@ module verifier
   candidate_t final_candidate;
   assign final_candidate = pick_candidate[2];
 
-  always_ff @(posedge clk or posedge reset)
+  always_ff @(posedge clk)
     if (reset)
       vr_valid <= '0;
     else begin

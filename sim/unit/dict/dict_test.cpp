@@ -227,13 +227,14 @@ class Bench {
         presented_[size_t(e)] = false;
       }
 
-      // a reset drops every open request, and nothing is taken while it lasts
+      // a reset drops every open request, and nothing is taken while it lasts. rst is taken on a clock
+      // edge, so vq_ready is low from the first edge of the reset on.
       if (reset_after && cycle_ - start == reset_after) {
         top_.rst = 1;
         for (int i = 0; i < 3; i++) {
           top_.eval();
           for (int e = 0; e < ENGINES; e++)
-            if (get(top_.vq_ready, e, 1)) fail("vq_ready high in reset on engine " + std::to_string(e));
+            if (i > 0 && get(top_.vq_ready, e, 1)) fail("vq_ready high in reset on engine " + std::to_string(e));
           tick();
         }
         top_.rst = 0;
