@@ -575,7 +575,7 @@ Clock crossings
    * - ``port_enable[3:0]``, ``eng_reset_request``, ``tx_reset_request``
      - ctl
      - rx *n*, eng, tx
-     - asynchronous assertion of the destination's reset synchronizer
+     - request into the destination's reset synchronizers
    * - image stream, 9 bits
      - ctl
      - eng
@@ -698,15 +698,15 @@ Ports
    * - ``eng_reset_request``
      - out
      - ctl
-     - ``CONTROL`` bit 0, an asynchronous source of the engine reset
+     - ``CONTROL`` bit 0, the request of the engine reset synchronizers
    * - ``tx_reset_request``
      - out
      - ctl
-     - ``CONTROL`` bit 1, an asynchronous source of the transmit reset
+     - ``CONTROL`` bit 1, the request of the transmit reset synchronizers
    * - ``port_enable``
      - out, 4
      - ctl
-     - ``CONTROL`` bits 7 to 4, an asynchronous source of each receive reset
+     - ``CONTROL`` bits 7 to 4, the request of each receive reset synchronizer
    * - ``port_enable_tx``
      - out, 4
      - tx

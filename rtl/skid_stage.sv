@@ -22,7 +22,7 @@ module skid_stage #(
   assign take = in_valid && in_ready;
   assign room = !out_valid || out_ready;
 
-  always_ff @(posedge clk or posedge rst)
+  always_ff @(posedge clk)
     if (rst) begin
       out_valid   <= 1'b0;
       spare_valid <= 1'b0;

@@ -1,7 +1,8 @@
 module ctl_hold_crossing #(
   parameter int WIDTH = 32,
   parameter logic [WIDTH-1:0] RESET_VALUE = '0,
-  parameter int DESTINATIONS = 1
+  parameter int DESTINATIONS = 1,
+  parameter logic [DESTINATIONS-1:0] DST_ASYNC_RESET = '0
 ) (
   input  logic                                    src_clk,
   input  logic                                    src_rst,
@@ -48,17 +49,31 @@ module ctl_hold_crossing #(
     logic [WIDTH-1:0] value;
 
     ctl_sync ack_sync (.clk(src_clk), .rst(src_rst), .d(sampled), .q(ack_seen[d]));
-    ctl_sync stable_sync (.clk(dst_clk[d]), .rst(dst_rst[d]), .d(stable), .q(stable_seen));
+    ctl_sync #(.ASYNC_RESET(DST_ASYNC_RESET[d])) stable_sync (
+      .clk(dst_clk[d]), .rst(dst_rst[d]), .d(stable), .q(stable_seen)
+    );
 
-    always_ff @(posedge dst_clk[d] or posedge dst_rst[d])
-      if (dst_rst[d]) begin
-        value <= RESET_VALUE;
-        sampled <= 1'b0;
-      end else begin
-        sampled <= stable_seen;
-        if (stable_seen)
-          value <= held;
-      end
+    if (DST_ASYNC_RESET[d]) begin : g_async
+      always_ff @(posedge dst_clk[d] or posedge dst_rst[d])
+        if (dst_rst[d]) begin
+          value <= RESET_VALUE;
+          sampled <= 1'b0;
+        end else begin
+          sampled <= stable_seen;
+          if (stable_seen)
+            value <= held;
+        end
+    end else begin : g_sync
+      always_ff @(posedge dst_clk[d])
+        if (dst_rst[d]) begin
+          value <= RESET_VALUE;
+          sampled <= 1'b0;
+        end else begin
+          sampled <= stable_seen;
+          if (stable_seen)
+            value <= held;
+        end
+    end
 
     assign dst_value[d] = value;
   end

@@ -244,7 +244,7 @@ module ctl_top
       .dst_clk({tx_clk, rx_clk[n]}), .dst_rst({tx_rst, rx_rst[n]}), .dst_value({port_mac_tx[n], port_mac_rx[n]})
     );
 
-    ctl_sync enable_sync (.clk(tx_clk), .rst(tx_rst), .d(port_enable[n]), .q(port_enable_tx[n]));
+    ctl_sync #(.ASYNC_RESET(1'b0)) enable_sync (.clk(tx_clk), .rst(tx_rst), .d(port_enable[n]), .q(port_enable_tx[n]));
   end
 
   ctl_hold_crossing #(.WIDTH(32), .RESET_VALUE(32'd2000)) job_timeout_crossing (

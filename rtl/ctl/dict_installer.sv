@@ -76,7 +76,7 @@ module dict_installer
 
   assign image_ready = state == WAIT_START || state == INSTALL;
 
-  always_ff @(posedge eng_clk or posedge eng_rst)
+  always_ff @(posedge eng_clk)
     if (eng_rst) begin
       state <= WAIT_START;
       region <= HEADER;

@@ -46,8 +46,8 @@ module image_fifo #(
 
   ctl_sync #(.RESET_VALUE(1'b1)) rd_clear_sync (.clk(wr_clk), .rst(wr_rst), .d(rd_clear), .q(rd_clear_at_wr));
   ctl_sync rd_ack_sync (.clk(wr_clk), .rst(wr_rst), .d(rd_ack), .q(rd_ack_at_wr));
-  ctl_sync #(.RESET_VALUE(1'b1)) wr_clear_sync (.clk(rd_clk), .rst(rd_rst), .d(wr_clear), .q(wr_clear_at_rd));
-  ctl_sync wr_ack_sync (.clk(rd_clk), .rst(rd_rst), .d(wr_ack), .q(wr_ack_at_rd));
+  ctl_sync #(.RESET_VALUE(1'b1), .ASYNC_RESET(1'b0)) wr_clear_sync (.clk(rd_clk), .rst(rd_rst), .d(wr_clear), .q(wr_clear_at_rd));
+  ctl_sync #(.ASYNC_RESET(1'b0)) wr_ack_sync (.clk(rd_clk), .rst(rd_rst), .d(wr_ack), .q(wr_ack_at_rd));
 
   assign wr_hold = wr_clear || rd_clear_at_wr || wr_ack;
   assign rd_hold = rd_clear || wr_clear_at_rd || rd_ack;
@@ -64,7 +64,7 @@ module image_fifo #(
       wr_ack <= rd_clear_at_wr && wr_hold_last;
     end
 
-  always_ff @(posedge rd_clk or posedge rd_rst)
+  always_ff @(posedge rd_clk)
     if (rd_rst) begin
       rd_clear <= 1'b1;
       rd_ack <= 1'b0;
@@ -108,13 +108,13 @@ module image_fifo #(
   logic [PTR-1:0] rd_ptr, wr_gray_at_rd;
 
   for (genvar b = 0; b < PTR; b++) begin : g_wr_sync
-    ctl_sync wr_ptr_sync (.clk(rd_clk), .rst(rd_rst), .d(wr_gray[b]), .q(wr_gray_at_rd[b]));
+    ctl_sync #(.ASYNC_RESET(1'b0)) wr_ptr_sync (.clk(rd_clk), .rst(rd_rst), .d(wr_gray[b]), .q(wr_gray_at_rd[b]));
   end
 
   assign rd_valid = !rd_hold && wr_gray_at_rd != rd_gray;
   assign rd_data = memory[rd_ptr[DEPTH_BITS-1:0]];
 
-  always_ff @(posedge rd_clk or posedge rd_rst)
+  always_ff @(posedge rd_clk)
     if (rd_rst) begin
       rd_ptr <= '0;
       rd_gray <= '0;
