@@ -119,69 +119,157 @@ constant data.
 Resets
 ------
 
+Only the card reset (``card_rst``: ``board_rst_n`` low, PLL0 or PLL1
+unlocked) and the loss of a receive clock may assert a register's reset
+asynchronously. Every other reset comes from a register of a running clock:
+the engine and transmit reset bits and the port enables of ``CONTROL``, and
+the transmit FIFO's clears between its two clocks. Such a source enters its
+domain as data through a reset synchronizer and is applied synchronously
+there, so the reset asserts and releases on a clock edge and nextpnr times
+its net like any data input (the flip-flop's LSR in synchronous mode).
+
 .. list-table::
    :header-rows: 1
 
-   * - Reset
-     - Clock
-     - Asserted by
+   * - Domain
+     - Reset
+     - Asserted asynchronously by
+     - Asserted synchronously by
      - Synchronizer
-   * - ``card_rst``
-     - none
-     - ``board_rst_n`` low, PLL0 unlocked, PLL1 unlocked
-     - none, it only feeds the synchronizers below
-   * - ``ctl_rst``
-     - ``ctl_clk``
+     - Applied
+   * - ``ctl_clk``
+     - ``ctl_rst``
      - ``card_rst``
+     - none
      - ``ctl_reset_sync`` in ``montero_top``
-   * - ``tx_rst``
-     - ``tx_clk``
-     - ``card_rst``, ``CONTROL`` bit 1 (transmit reset)
-     - ``tx_reset_sync`` in ``montero_top`` for the control unit, and one
+     - asynchronously
+   * - ``tx_clk``
+     - ``tx_rst``
+     - ``card_rst``
+     - ``CONTROL`` bit 1 (transmit reset)
+     - ``tx_reset_sync`` in ``montero_top`` for the control unit, and
        ``port_resets[n].tx_sync`` per port
-   * - ``eng_rst``
-     - ``eng_clk``
-     - ``card_rst``, ``CONTROL`` bit 0 (engine reset)
+     - synchronously
+   * - ``tx_clk``
+     - ``tx_card_rst``
+     - ``card_rst``
+     - none
+     - ``tx_card_reset_sync`` in each ``port_core``
+     - synchronously
+   * - ``tx_clk``
+     - transmit FIFO read side
+     - ``card_rst``
+     - ``tx_rst``, the write side's clear
+     - ``write_clear_sync`` in each ``tx_fifo``
+     - synchronously
+   * - ``eng_clk``
+     - ``eng_rst``
+     - ``card_rst``
+     - ``CONTROL`` bit 0 (engine reset)
      - ``eng_reset_sync`` in ``montero_top`` for the control unit, the flash
-       loader and the installer, and one synchronizer each for every port
+       loader and the installer, and one each for every port
        (``port_resets[n].eng_sync``), every engine with its output stage
        (``engine_resets[e].sync``), the dispatcher and the dictionary
-   * - ``rx_rst[n]``
-     - ``rx_clk[n]``
-     - ``card_rst``, port disable, loss of RXC
-     - ``rx_reset_sync`` in ``port_core``, one per port
+     - synchronously
+   * - ``eng_clk``
+     - ``eng_card_rst``
+     - ``card_rst``
+     - none
+     - ``eng_card_reset_sync`` in each ``port_core`` and
+       ``eng_lane_reset_sync`` per lane
+     - synchronously
+   * - ``eng_clk``
+     - transmit FIFO write side
+     - ``card_rst``
+     - ``tx_rst`` of the port
+     - ``read_reset_sync`` in each ``tx_fifo``
+     - synchronously
+   * - ``rx_clk[n]``
+     - ``rx_card_rst``, ``rx_lane_rst``, ``rx_count_rst``
+     - ``card_rst``
+     - none
+     - ``rx_card_reset_sync``, ``rx_lane_reset_sync`` per lane and
+       ``rx_count_reset_sync`` in ``port_core``
+     - asynchronously
+   * - ``rx_clk[n]``
+     - ``rx_lost_rst``
+     - loss of RXC
+     - none
+     - ``rx_lost_reset_sync`` in ``port_core``
+     - asynchronously
+   * - ``rx_clk[n]``
+     - ``rx_async_rst``
+     - ``card_rst``, loss of RXC
+     - none
+     - ``rx_async_reset_sync`` in ``port_core``
+     - asynchronously (receive MAC)
+   * - ``rx_clk[n]``
+     - ``rx_rst``
+     - ``card_rst``, loss of RXC
+     - port disable (``CONTROL`` bits 7 to 4)
+     - ``rx_reset_sync`` in ``port_core``
+     - synchronously (receive MAC, the lane writers' frame action, the
+       control unit's MAC address copy and statistics handshake)
 
-A ``reset_sync`` is asserted asynchronously and released by two flops on its
-own clock, so its output rises as soon as any source asserts and falls on
-the second rising edge after every source has released. The logic behind it
-sees a release aligned to its clock. What each reset clears is given in
-:doc:`specification`. Loss of lock of either PLL asserts ``card_rst``
-(``montero_top``), so every domain is reset, the register bank included,
-and not only the domains that the PLL clocks. Because assertion needs no
-clock edge, each domain is held in reset whatever its clock does.
+A ``reset_sync`` is a chain of two flops, set asynchronously by ``rst_in``
+and shifting in ``request``. ``rst_in`` carries only the card reset or a
+clock loss, and the output rises as soon as it does. A request is sampled
+like data, so the output rises on the second rising edge after the request
+is seen and falls on the second rising edge after every source has
+released. A request must be held for at least two periods of the clock that
+takes it, which the ``CONTROL`` bits, held from one SPI write to the next,
+always are. In the engine and transmit domains the chains are the only
+flip-flops with an asynchronous set, and a register that has no reset, such
+as a datapath register, still has none. What each reset clears is given in
+:doc:`specification`.
 
-The engine and transmit reset bits are registers in ``ctl_clk``, so they are
-glitch-free as asynchronous sources. Each unit has its own synchronizer
-because nextpnr times an LSR input like a data input: one synchronizer
-whose output reached flip-flops on both sides of the device gave a path
-that no placement could fit in one ``eng_clk`` or ``tx_clk`` period, and it
-is also the release that has to reach every flip-flop in one period. The
-synchronizers of one domain see the same release, so units leave reset on
-the same edge or, when the release meets a clock edge, one cycle apart.
-The reset tests of the top-level testbench are also run with each unit
-held one cycle late against the others and one cycle early, through a
-simulation-only delay in ``reset_sync`` (:doc:`testbench`, reset skew).
-``card_rst`` also reaches each port, which synchronizes it to its own
+Loss of lock of either PLL asserts ``card_rst`` (``montero_top``), so every
+domain is reset, the register bank included, and not only the domains that
+the PLL clocks. Every chain is set at once whatever its clock does. The
+registers of the engine and transmit domains take the reset on their next
+clock edges, at the latest when the PLLs lock again, because ``card_rst``
+holds every chain until then and the chain holds the reset for two more
+edges.
+
+A reset must not clear a register part-way through a cycle while a
+register outside that reset samples its output. Because every reset but the
+card reset and a clock loss is applied on a clock edge, the framer's
+``txq_valid`` and the dispatcher's credit flops are cleared on an edge, and
+the transmit FIFO's write pointers and the report crossing, outside the
+engine reset, sample either the old or the cleared value whole.
+
+Each unit has its own synchronizer because nextpnr times the reset net like
+a data input in both directions: one synchronizer whose output reached
+flip-flops on both sides of the device gave a path that no placement could
+fit in one ``eng_clk`` or ``tx_clk`` period. Each chain resolves the request
+on its own, so units of one domain enter and leave reset on the same edge or
+one cycle apart. The reset tests of the top-level testbench are also run
+with each unit held one cycle late against the others and one cycle early,
+through a simulation-only delay in ``reset_sync`` (:doc:`testbench`, reset
+skew). ``card_rst`` also reaches each port, which synchronizes it to its own
 receive clock for the lane writers.
 
 Inside each port, its ``eng_rst`` ends in one local flop per lane, one for the
 transmit FIFO's write side and the ``txq_ready`` flop, and only the local
 flops fan out. The local copy follows ``eng_rst`` by one
-``eng_clk`` cycle in both directions. A transmit reset clears the write side
-of each transmit FIFO through a synchronizer in ``eng_clk``, and the read
-side is held in reset until the write side's clear has ended and crossed
-back, so neither side leaves reset while the other still holds old
-pointers.
+``eng_clk`` cycle in both directions. A ready output whose logic is cleared
+by such a copy also takes the unit's input reset into its next value
+(``txq_ready``, the dispatcher's ``tok_ready`` and ``out_ready``, the
+verifiers' ``vq_ready``), so it is low from the edge at which the copy is
+set and no transfer is taken by logic in reset. A transmit reset enters the write side
+of each transmit FIFO as a request into ``read_reset_sync`` in ``eng_clk``,
+and the write side's clear returns as a request into ``write_clear_sync`` in
+``tx_clk``. The read side is held by ``tx_rst`` and by the returning clear,
+so it is cleared from the first cycle of the transmit reset and leaves reset
+only after the write side's clear has ended and crossed back.
+
+In a receive domain the card reset and a clock loss clear the receive MAC's
+control state and the lane writers at once. A port disable reaches
+``rx_rst`` through its chain and clears the receive MAC's control state and
+the lane writers' frame action on a clock edge. The control unit's MAC
+address copy and statistics handshake take ``rx_rst`` as a whole
+synchronously. While RXC is lost they hold their values, and they are
+cleared on the edges after RXC returns, before ``rx_rst`` releases.
 
 Clock crossings
 ---------------
@@ -233,8 +321,8 @@ Clock crossings
    * - ``tx_clk``, ``eng_clk``
      - each other
      - transmit FIFO clear
-     - ``tx_rst`` through a reset synchronizer to the write side, and the
-       write side's clear through another one back to the read side
+     - request into a reset synchronizer each way: ``tx_rst`` to the write
+       side, and the write side's clear back to the read side
      -
    * - ``eng_clk``
      - ``tx_clk``
@@ -273,7 +361,8 @@ Clock crossings
    * - ``ctl_clk``
      - ``eng_clk``, ``rx_clk[n]``, ``tx_clk``
      - port enables
-     - 2-flop synchronizer
+     - 2-flop synchronizer, into ``rx_clk[n]`` as the request of
+       ``rx_reset_sync``
      -
    * - ``ctl_clk``
      - ``eng_clk``
@@ -286,14 +375,14 @@ Clock crossings
      - Gray code, one step per cycle
      - ``loader.fifo.rd_gray``
    * - ``ctl_clk``
-     - ``eng_clk``
-     - engine reset bit
-     - asynchronous assertion into ``eng_reset_sync``
+     - ``eng_clk``, ``tx_clk``
+     - engine reset bit, transmit reset bit
+     - request into each unit's reset synchronizer
      -
    * - any
      - any
-     - reset release
-     - per-domain ``reset_sync``
+     - reset request and release
+     - per-unit ``reset_sync``
      -
 
 A Gray-coded bus may cross only where its value steps by at most one per

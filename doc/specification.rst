@@ -289,9 +289,10 @@ Resets
        not yet started dropped, every lane flushed and started on a new
        generation, dictionary reloaded by the loader
 
-Each domain has its own reset synchronizer, asserted asynchronously and
-released on its own clock. While a domain is in reset the ports in front of
-it accept nothing: a receive port drops every frame, and a register access
+Each domain has its own reset synchronizers. The card reset and a lost
+receive clock assert them at once, every other source on the domain's own
+clock, and every reset is released on its own clock. While a domain is in
+reset the ports in front of it accept nothing: a receive port drops every frame, and a register access
 to a domain in reset returns status *in reset*. Note that an engine reset
 does not wait for a port whose receive clock is stopped. That port's lanes
 stay isolated, and their flush completes when RXC returns.

@@ -875,13 +875,13 @@ Reset skew
 
 Each unit synchronizes the engine and transmit resets itself
 (:doc:`clocks`), and a synchronizer whose first flop meets the release
-near a clock edge leaves reset one cycle after its neighbours. The
-testbench build defines ``TB_RESET_SKEW``, which adds a hook to every
-``reset_sync`` instance. The hook holds the instance's release back by a
-whole number of its own clock cycles and leaves the assertion
-asynchronous. It asks the harness for the delay through DPI
-(``tb_reset_delay``, keyed by the instance path) whenever ``rst_in``
-rises, and at the release it reports how many clock edges the output
+near a clock edge enters or leaves reset one cycle after its neighbours.
+The testbench build defines ``TB_RESET_SKEW``, which adds a hook to every
+``reset_sync`` instance. The hook holds the instance's release, and an
+assertion by its request, back by a whole number of its own clock cycles,
+and leaves an assertion by ``rst_in`` immediate. It asks the harness for
+the delay through DPI (``tb_reset_delay``, keyed by the instance path)
+whenever ``rst_in`` or ``request`` rises, and at the release it reports how many clock edges the output
 trailed its own two-flop chain (``tb_reset_released``). Synthesis and
 every other build leave the hook out: ``make flow-synth`` at 718d9a1 gives
 62,230 LUT4, 51,454 flip-flops, 201 EBR and 48 multipliers, the figures of

@@ -518,7 +518,7 @@ top-level instance (``ports[2]``, ``engines[5]``, ``dispatch``,
 ``dictionary``). The check fails on any class that ``flow/boundaries.txt``
 does not list, and on a listed class that no longer occurs. The classes
 allowed there are the reset requests and PLL lock signals on their way into
-the reset synchronizers, which assert asynchronously, and the MDIO pad,
+the reset synchronizers, whose first flop is their synchronizer, and the MDIO pad,
 whose output and input meet in a tristate buffer of the netlist.
 
 The engines' output handshake to the dispatcher passes a register slice of
