@@ -703,8 +703,9 @@ Verification
        from before the non-stop reload is built with ``PRE_RELOAD_PORTS``
        and both run with ``--compare`` (below)
    * - ``make dispatch-mutants``
-     - ``mutants.py``: 37 planted bugs that the unit testbench must catch,
-       on seeds 1 to 3 (1 to 16 for ``bind_after_bind``)
+     - ``mutants.py``: 36 planted bugs that the unit testbench must catch,
+       on seeds 1 to 3 (1 to 16 for ``bind_after_bind``), and one that is
+       equivalent and must survive (``ready_in_reset``)
    * - ``make dispatch-synth``
      - the flow's synthesis commands (``flow/synth.py``) on the dispatcher
        alone at 8 engines, the copy check on that netlist, and the LUT

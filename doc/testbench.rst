@@ -363,8 +363,10 @@ runs, a host that acts on each report after the 80 µs turnaround budget.
    * - ``transmit_reset``
      - short
      - CONTROL bit 1 in mid-traffic. While it is set ``STATUS`` bit 14 is
-       set, ``TX_FRAMES`` answers 0x01 and no TX_CTL rises. After the
-       release every port sends a frame, the jobs that lost output are
+       set, ``TX_FRAMES`` answers 0x01, and no TX_CTL rises later than
+       32 ns after ``tx_rst`` (a port's synchronizer may assert a cycle
+       after it, and the MAC and the output register take an edge each).
+       After the release every port sends a frame, the jobs that lost output are
        sent again, every job completes and no lane changes generation. The
        log gives the first frame of each port in ``tx_clk`` cycles after
        the release.

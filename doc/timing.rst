@@ -553,7 +553,10 @@ that keeps it out, or still open with its cause.
    * - ``eng_rst`` across the die into handshake logic
      - A reset synchronizer per port, engine, the dispatcher and the
        dictionary, and register copies of the reset per block inside the
-       dispatcher (14) and the engine. No reset term enters a ready path.
+       dispatcher (14) and the engine. The only reset term in a ready path
+       is the unit's own synchronizer output, one LUT input of the ready
+       flop's next value (``txq_ready``, ``tok_ready``, ``out_ready``,
+       ``vq_ready``).
      - ``make dispatch-test`` (``register_copies.py``), ``make
        engine-fanout``
    * - ``vq_ready`` from one engine through the dictionary to the other

@@ -25,15 +25,19 @@ module gray_sync #(
   logic [WIDTH-1:0] src_gray;
   logic [WIDTH-1:0] dst_gray;
 
+  logic [WIDTH-1:0] gray_next;
+
+  assign gray_next = src_count ^ (src_count >> 1);
+
   if (SRC_ASYNC_RESET) begin : g_src_async
     always_ff @(posedge src_clk or posedge src_rst) begin
       if (src_rst) src_gray <= '0;
-      else         src_gray <= src_count ^ (src_count >> 1);
+      else         src_gray <= gray_next;
     end
   end else begin : g_src_sync
     always_ff @(posedge src_clk) begin
       if (src_rst) src_gray <= '0;
-      else         src_gray <= src_count ^ (src_count >> 1);
+      else         src_gray <= gray_next;
     end
   end
 

@@ -298,8 +298,9 @@ void test_transmit_reset(TestContext& t) {
     in_reset = now_in_reset;
     for (int n = 0; n < 4; n++) {
       bool active = t.bench.top->tx_ctl[n] & 1;
-      // the output register needs one tx_clk edge to follow the reset
-      if (in_reset && now - asserted > 20 * NS && active) sent_in_reset[n] = true;
+      // the port's own synchronizer may assert a tx_clk cycle after tx_rst, and the MAC and the output
+      // register each take one more edge to follow it
+      if (in_reset && now - asserted > 32 * NS && active) sent_in_reset[n] = true;
       if (released != 0 && first_frame[n] == 0 && active && !was_active[n]) first_frame[n] = now;
       was_active[n] = active;
     }

@@ -73,8 +73,10 @@ MUTANTS = [
      "gap_end ? {gap_lane, !gap_lane} : '0;", "gap_end ? {!gap_lane, gap_lane} : '0;", "gap report"),
     ("event_taken_on_space", "lane_reader.sv",
      "tok_ready <= tok_event ? lane_quiet :", "tok_ready <= tok_event ? !spare_valid_next :", "token while job"),
+    # equivalent: rst_ahead clears tok_ready from the edge before the reader's reset copy is set, and
+    # the flop keeps that value through the copy's last cycle
     ("ready_in_reset", "lane_reader.sv",
-     "      spare_valid <= 1'b0;\n      tok_ready   <= 1'b0;", "      spare_valid <= 1'b0;", "during eng_rst"),
+     "      spare_valid <= 1'b0;\n      tok_ready   <= 1'b0;", "      spare_valid <= 1'b0;", None),
     ("ready_after_every_take", "lane_reader.sv",
      "tok_ready <= tok_kind == TOK_ENTRY && !tok_eof && !spare_valid_next;", "tok_ready <= !spare_valid_next;",
      "gap report"),
