@@ -521,7 +521,7 @@ top-level instance (``ports[2]``, ``engines[5]``, ``dispatch``,
 ``dictionary``). The check fails on any class that ``flow/boundaries.txt``
 does not list, and on a listed class that no longer occurs. The classes
 allowed there are the reset requests and PLL lock signals on their way into
-the reset synchronizers, which assert asynchronously, and the MDIO pad,
+the reset synchronizers, whose first flop is their synchronizer, and the MDIO pad,
 whose output and input meet in a tristate buffer of the netlist.
 
 The engines' output handshake to the dispatcher passes a register slice of
@@ -556,7 +556,10 @@ that keeps it out, or still open with its cause.
    * - ``eng_rst`` across the die into handshake logic
      - A reset synchronizer per port, engine, the dispatcher and the
        dictionary, and register copies of the reset per block inside the
-       dispatcher (14) and the engine. No reset term enters a ready path.
+       dispatcher (14) and the engine. The only reset term in a ready path
+       is the unit's own synchronizer output, one LUT input of the ready
+       flop's next value (``txq_ready``, ``tok_ready``, ``out_ready``,
+       ``vq_ready``).
      - ``make dispatch-test`` (``register_copies.py``), ``make
        engine-fanout``
    * - ``vq_ready`` from one engine through the dictionary to the other

@@ -96,7 +96,7 @@ module lane_feed
   assign lost_now      = present_seen[2] && !present_seen[1];
 
   // a reset record is seen a cycle after it arrives, as if it had crossed a cycle later
-  always_ff @(posedge clk or posedge card_rst) begin
+  always_ff @(posedge clk) begin
     if (card_rst) reset_waiting <= 1'b0;
     else          reset_waiting <= have_record && newest_record.kind == REC_RESET;
   end
@@ -108,7 +108,7 @@ module lane_feed
   logic    live_valid;
   record_t live;
 
-  always_ff @(posedge clk or posedge card_rst) begin
+  always_ff @(posedge clk) begin
     if (card_rst) live_valid <= 1'b0;
     else          live_valid <= head_valid && !pop;
   end
@@ -222,7 +222,7 @@ module lane_feed
   end
 
   // queue
-  always_ff @(posedge clk or posedge rst) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       occupancy  <= '0;
       in_flight  <= 1'b0;
@@ -257,7 +257,7 @@ module lane_feed
 
   // Sequence. A flush closes the credit until the writer acknowledges the next new generation, so no
   // report grants credit in the generation that the flush ends or in one that the writer takes after it.
-  always_ff @(posedge clk or posedge rst) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       state        <= FLUSH_START;
       fetch_offset <= '0;
@@ -326,7 +326,7 @@ module lane_feed
   end
 
   // offsets, generation and the published word pointer
-  always_ff @(posedge clk or posedge card_rst) begin
+  always_ff @(posedge clk) begin
     if (card_rst) begin
       generation    <= '0;
       consumed      <= '0;
