@@ -1165,6 +1165,8 @@
     expect_equal(rx_gaps, 4, "RX_GAPS after the second loss");
     expect_equal(rx_frames, 51, "RX_FRAMES after the second loss");
     expect_equal(lane_consumed[0], offset, "lane 0 consumed offset after the second loss");
+  endtask
+
   // The host switches its source address while output frames flow back to back, and the port's own
   // address changes between two values. Every output frame must carry one address whole: the one
   // of the last good job frame when the frame starts at least HOST_NEW ns after that frame's end,
