@@ -736,7 +736,9 @@ fetch was made to depend on both banks' last-byte flags.
      - no transmit writes in reset, a write at the end of reset, a frame
        cut by a second reset never leaves with a good FCS
    * - ``port_disable``
-     - the frame in flight is dropped and covered by the gap rule
+     - the frame in flight is dropped and covered by the gap rule, and a
+       lane 0 frame cut by a second disable leaves lane 0 alone when a lane
+       1 frame ends first
    * - ``random``
      - 240 frames on both lanes with random lengths, 10% lost, random
        ``tok_ready`` and credit taken from the received reports, checked

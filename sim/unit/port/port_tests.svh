@@ -529,6 +529,21 @@
     wait_tokens();
     compare_tokens();
     expect_equal(rx_frames, 1, "RX_FRAMES");
+
+    // a lane 0 frame cut by the next disable leaves lane 0 alone when a lane 1 frame ends first
+    send(job_frame(0, FIRST, 1, 320, a));
+    wait (rx_symbols.size() < 200);
+    port_enable <= 1'b0;
+    settle();
+    port_enable <= 1'b1;
+    #1us;
+    send(job_frame(1, FIRST | LAST, 1, 0, b));
+    want_entries(1, FIRST | LAST | 1, b);
+    settle();
+    wait_tokens();
+    compare_tokens();
+    expect_equal(rx_frames, 2, "RX_FRAMES after the lane 1 frame");
+    expect_equal(lane_consumed[0], 320, "lane 0 consumed offset after the cut frame");
   endtask
 
   // random traffic on both lanes against a model of the gap rule, with random stalls and losses
