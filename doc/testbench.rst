@@ -1128,31 +1128,34 @@ way as the third fault.
 Generation runs
 ---------------
 
-The three generation tests were written from the specification and fail
-on the design at cb3dede, so ``sim/tb/known_misses.txt`` lists them. They
-were run with ``build/tb/tb_sim`` after ``make tb-build``, beside
-``smoke``, ``board_reset``, ``engine_reset``,
-``tb_engine_reset_rxc_stopped``, ``rxc_lost`` and ``boot_no_dictionary``,
-which pass, and ``check_run.py`` accepts the run with the three listed
-misses. At fcd275e ``make tb-short`` passes 65 tests and fails the three
-listed misses, which ``check_run.py`` accepts, in 19 min 2 s on three
-processes.
+The three generation tests, ``gap_records_waiting`` and
+``host_address_change`` were written from the specification and failed on
+the design at cb3dede. At fb89697, after the mends of the lane writer, the
+lane feed's credit, the transmit MAC's address copy and the synchronous
+resets, ``make tb-short`` passes 69 of 69 and ``make tb-fewer`` 3 of 3 (the RTL of
+f804157), and
+``sim/tb/known_misses.txt`` lists none of them.
 
-In ``generation_board_reset_credit`` every lane reports generation 0
-without credit 0.64 µs after the release and with credit 6.45 µs after
-it, when the hosts send their first frames, and every lane then reports
-generation 1 at 10.7 µs. Each job fails at that change, and ``RX_FRAMES``
-and ``RX_DROPPED`` both read 0, so the frame was lost without a count.
-``generation_clock_stopped_credit`` sees port 3 grant credit in generation
-2 at 10.8 µs after the clock returns and report generation 3 0.67 µs
+At cb3dede ``generation_board_reset_credit`` saw every lane report
+generation 0 without credit 0.64 µs after the release and with credit
+6.45 µs after it, when the hosts sent their first frames, and generation 1
+at 10.7 µs. Each job failed at that change, and ``RX_FRAMES`` and
+``RX_DROPPED`` both read 0, so the frame was lost without a count.
+``generation_clock_stopped_credit`` saw port 3 grant credit in generation
+2 at 10.8 µs after the clock returned and report generation 3 0.67 µs
 later. In ``generation_frame_across_engine_reset`` the reset was held for
-6.5 µs. Leads from 1.10 to 5.46 µs fail: the frame is committed into the
+6.5 µs. Leads from 1.10 to 5.46 µs failed: the frame was committed into the
 new generation (``RX_FRAMES`` up by 1, committed 0x05C9 past a first
-offset of 0), the job it starts runs and returns frames under a tag that
-the host has failed, and the next job at the announced offset is still
-open 600 µs later. Leads of 6.19 and 6.31 µs pass, because the frame ends
-while the lane is isolated. The test takes 74 s on one process on this
-design.
+offset of 0), the job it started ran and returned frames under a tag that
+the host had failed, and the next job at the announced offset was still
+open 600 µs later. Leads of 6.19 and 6.31 µs passed, because the frame
+ended while the lane was isolated, so only leads up to about 5.5 µs test
+the defect on this bench. ``gap_records_waiting`` failed on
+``RX_DROPPED`` (2, expected 0): the two frames after the lost one were
+dropped instead of discarded with their skips, while job Y still
+completed, so the test shows the first half of the defect only.
+``host_address_change`` saw 2 to 6 output frames in 500 µs leave with a
+destination torn between the two addresses, on each of six seeds.
 
 Each check was seen to fail. Those that the design does not fail were run
 once on a copy of the tests with a planted fault: a valid golden image
