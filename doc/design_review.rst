@@ -16,7 +16,10 @@ findings 48 to 52 from a reading of the changed depth-2 rule and its engine
 and from the engine bench on more seeds. Findings 53 to 56 came from a
 reading of the plan's release 1.2 section in the same way, and findings 57
 to 67 from a reading of the release 1.2 specification and interface against
-the requirements, before their RTL was written. The fix column of findings
+the requirements, before their RTL was written. Findings 68 to 73 came from
+a reading of the routed release 1.2 RTL at resets, after a lost frame and at
+a host address change, and of its clock crossings against the release list
+of the requirements. The fix column of findings
 53 to 67 gives what the RTL, the flow and the manual now do, and a fix
 marked *open* is not made or is made in part. The clear of deferred slots,
 the dictionary options that deferred slots hold and the window lead at
@@ -964,3 +967,100 @@ written* or *to be written* does not exist yet.
        late match the model, the engine of 7017f5f, which matched on 10 bits,
        stops on the 2,000-cycle jobs of seeds 1 to 4, and results swapped
        out of order stop the bench on the order assertion.
+   * - 68
+     - After a card reset with the flash erased, the load ends about 5.6 µs
+       after the release and every lane grants credit in generation 0. The
+       lane feed's flush after the card reset then commands generation 1,
+       which the writer takes only when the clock monitor declares RXC
+       present (10 µs), so the first frames are dropped uncounted and the
+       first job on every lane never ends. An engine reset while one port's
+       RXC is stopped shows the same pattern on that port.
+     - high
+     - A flush closes the lane's credit until the writer acknowledges the
+       next new generation (``credit_open`` in ``lane_feed``), so a report
+       grants credit only in a generation that the lane accepts
+       (:doc:`specification`, Generations and Credits).
+     - ``generation_board_reset_credit`` and
+       ``generation_clock_stopped_credit`` in ``make tb-short``, both failing
+       at cb3dede and passing at fb89697; port unit test ``reset_credit``.
+   * - 69
+     - A 1,480-byte frame that starts 1.0 to 6.4 µs before an engine reset
+       takes effect is still on the wire when the new generation starts.
+       The new-generation command clears ``isolated`` and sets the expected
+       offset while the frame arrives, so the frame is committed into the
+       new generation, the host's next job at the announced offset is
+       dropped as a duplicate, and the lane answers nothing until the
+       host's lane time-out.
+     - high
+     - A frame during which the lane was isolated is dropped at its end
+       (``isolated_since`` in ``lane_writer``).
+     - ``generation_frame_across_engine_reset`` in ``make tb-short``
+       (failing at cb3dede for leads of 1.10 to 5.46 µs, passing at
+       fb89697); port unit test ``engine_reset_frame``.
+   * - 70
+     - With one engine busy, lane 0 of port 3 holds many committed frames,
+       its record FIFO is full and a merged commit waits. A lost frame of
+       job X makes the next frames of X and the first frames of job Y, sent
+       in order and within credit, drop without a record, because a frame
+       that needs a record is taken only with an empty record queue, so Y
+       is lost.
+     - medium
+     - A discarded frame's skip extends a waiting skip, or moves a waiting
+       commit into the older slot, so one loss behind a full record FIFO
+       no longer drops frames. *Open* in part: a frame that needs a skip
+       while a skip and a commit after it both wait, which takes a second
+       loss before the first loss's records have been pushed, is still
+       dropped (README known issue 20).
+     - ``gap_records_waiting`` in ``make tb-fewer`` (failing at cb3dede on
+       ``RX_DROPPED``, passing at fb89697); port unit test ``discard_full``.
+       The second-loss case has no test.
+   * - 71
+     - A host that switches its source address every 0.5 to 3 µs while
+       output frames flow gets, within 250 µs, an output frame whose
+       destination mixes bytes of both addresses, because ``host_sync``
+       loads ``tx_host_mac`` in any ``tx_clk`` cycle while ``tx_mac`` reads
+       it a byte at a time, and the receive MAC's source register shifts
+       again with the next frame. ``port_mac_tx`` reaches the source bytes
+       in the same way.
+     - high
+     - ``rx_mac`` keeps the host address in a register of its own, and
+       ``tx_mac`` copies the host and port addresses together in one
+       preamble cycle of each frame. An output frame that starts 66 ns or
+       more after the end of a good job frame goes to its source address,
+       and one that starts 42 ns or less after goes to the previous one
+       (:doc:`interface`, :doc:`clocks`).
+     - ``host_address_change`` in ``make tb-short`` (2 to 6 torn frames in
+       500 µs at cb3dede on six seeds, none at fb89697); port unit test
+       ``host_address``; ``make port-header-check``.
+   * - 72
+     - The engine reset bit is set while a port's framer hands the last
+       pair of a frame to the transmit FIFO. The reset reaches ``eng_clk``
+       flops asynchronously at an untimed phase and clears ``txq_valid``
+       part-way through a cycle, while the FIFO's write side, outside that
+       reset, can load some bits of ``wr_committed`` and ``wr_frames`` and
+       not others; nothing short of a transmit or card reset repairs them.
+     - high
+     - Only the card reset and the loss of a receive clock assert a reset
+       asynchronously. The engine and transmit reset requests, port
+       disable and the transmit FIFO's clears are synchronized into their
+       domains, and every register of ``eng_clk`` and ``tx_clk`` takes its
+       reset synchronously, so nextpnr times each reset net like data
+       (:doc:`clocks`).
+     - ``make flow-resets`` (in CI): 66 of 112 asynchronous reset nets
+       failed at cb3dede, none of 38 at fb89697; ``make flow-resets-test``
+       with eight planted faults.
+   * - 73
+     - The held-value buses (``report_sync``, ``host_sync``, the FIFO and
+       lane handshakes, the ``ctl_hold_crossing`` values, the loader FIFO's
+       LUT RAM read and the counter selects) had no routed-delay bound, and
+       ``flow/timing_report.py`` did not count a cross-clock path over its
+       period as a failure.
+     - medium
+     - :doc:`clocks` derives the bound of each held-value crossing, and
+       ``flow/check_crossings.py`` sorts every routed path between two
+       clocks into a listed crossing and holds each bus to its bound on
+       every seed of ``make release-pnr``.
+     - ``make release-pnr`` at cb3dede and fb89697
+       (``runs/crossings.md``, ``runs/pnr-full.md``); ``make
+       release-crossings-test`` fails with the ``hold_sync`` bound cut to
+       0.5 ns.
