@@ -391,7 +391,7 @@ cmp -s sim/ecp5/MULT18X18D.v "$work/models/MULT18X18D.v" && { echo "FAIL the MUL
 for test in tb_ddr tb_clock_gen tb_ram tb_multiplier; do
   reject "model_$test" make --no-print-directory flow-icarus-$test FLOW_MODELS="$work/models" FLOW_SIM="$work/sim"
 done
-sed 's/    else        chain <= {chain\[STAGES-2:0\], 1'"'"'b0};/    else        chain <= {STAGES{1'"'"'b0}};/' rtl/reset_sync.sv > "$work/reset_sync.sv"
+sed 's/    else        chain <= {chain\[STAGES-2:0\], request};/    else        chain <= {STAGES{request}};/' rtl/reset_sync.sv > "$work/reset_sync.sv"
 cmp -s rtl/reset_sync.sv "$work/reset_sync.sv" && { echo "FAIL the reset_sync mutation did not apply"; failed=1; }
 reject rtl_reset_sync sh -c "iverilog -g2012 -o '$work/misc.vvp' sim/unit/ecp5/tb_misc.sv '$work/reset_sync.sv' \
   sim/ecp5/DCCA.v sim/ecp5/USRMCLK.v && vvp -n '$work/misc.vvp' > '$work/misc.out'; cat '$work/misc.out'; \
