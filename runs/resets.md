@@ -88,3 +88,27 @@ reset in the same cycle under `card_rst`. The synchronous resets are
 listed per clock in `build/flow/resets.txt` and not judged. On the CI
 synthesis they are `eng_clk` 10,536 cells on 219 nets, `ctl_clk` 348 on 1,
 `tx_clk` 212 on 8 and each receive clock 32 on 1.
+
+## Run after the mend
+
+The engine and transmit reset requests, port disable and the transmit
+FIFO's clears now enter their domains as synchronous requests
+(`reset_sync` takes `request` as data beside `rst_in`), and every register
+of `eng_clk` and `tx_clk` resets synchronously. `make flow-resets` at
+fb89697 on the CI synthesis, and `flow/check_resets.py` on the flat image
+of `make flow-image` of the same commit:
+
+| Netlist | Asynchronous reset nets | Cells on them | Failing nets | Synchronous resets (not judged) |
+|---|---|---|---|---|
+| `make flow-synth` | 38 | 4,059 | 0 | `eng_clk` 14,541 cells on 264 nets, `tx_clk` 1,804 on 25 |
+| `make flow-image`, flat | 38 | 4,059 | 0 | `eng_clk` 15,046 cells on 256 nets, `tx_clk` 2,064 on 25 |
+
+    check_resets: 38 asynchronous reset nets on 4059 cells, 0 failing, 0 other problems; 109309 cells read in 3.1 s, checked in 6.7 s
+
+The 38 nets are the card reset and its synchronizers in `ctl_clk` and the
+receive domains, the chains of `eng_clk` and `tx_clk` (set by the card
+reset alone), and the receive domains' clock-loss resets. The check does
+not look for the hazard itself, a register outside a reset that samples
+one inside it in the cycle of an asynchronous assertion: under the card
+reset every register of a domain is reset together or holds data that
+no longer counts, which the check takes on trust.
