@@ -178,10 +178,12 @@ module io_proof (
 
   USRMCLK flash_clock (.USRMCLKI(ctl_count[0]), .USRMCLKTS(ctl_rst));
 
-  // a Gray-coded count from eng_clk to tx_clk for the skew check
+  // A Gray-coded count from eng_clk to tx_clk for the skew check. The count resets to 2, because
+  // from 0 under the same synchronous reset its bit 1 equals the first Gray bit and Yosys merges
+  // the two registers, which leaves the bus one bit short.
   logic [3:0] eng_count, tx_count;
   logic       tx_toggle;
-  always_ff @(posedge eng_clk) eng_count <= eng_rst ? 4'd0 : eng_count + 1'b1;
+  always_ff @(posedge eng_clk) eng_count <= eng_rst ? 4'd2 : eng_count + 1'b1;
   always_ff @(posedge tx_clk)  tx_toggle <= tx_rst  ? 1'b0 : ^tx_count;
 
   gray_sync #(.WIDTH(4)) count_sync (
