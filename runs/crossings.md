@@ -83,6 +83,29 @@ example
 | Paths between two clocks sorted into a listed crossing | Gray buses only | every path |
 | Cross-clock worst path of `flow/timing_report.py` | flagged `OVER` against the faster period, not counted | printed for reference, judged by the crossing check |
 
+## Run at fb89697
+
+`make release-pnr` of fb89697, the RTL with the synchronous resets, the
+lane mends and the transmit MAC's address copy, ran in a clean clone with
+the check in it (`runs/pnr-full.md`). The crossing check passed on every
+seed, seed 3 included, which misses three clocks:
+
+| Seed | Held-value buses | Least margin ns | Bus |
+|---|---|---|---|
+| 1 | 96 | 13.265 | `ports[0].port.core.lanes[1].buffer.command_sync` |
+| 2 | 96 | 13.157 | `ports[1].port.core.host_sync` |
+| 3 | 96 | 13.663 | `loader.fifo` |
+| 4 | 96 | 12.943 | `loader.fifo` |
+
+The sorting is the same on every seed except the reset synchronizer
+inputs, 56 where cb3dede had 80, because the engine and transmit reset
+requests and port disable no longer reach the asynchronous set of a reset
+synchronizer. How the check now counts their paths into the first chain
+flop was not broken down.
+
+    294 Gray-coded bits, 131 synchronizer inputs and 56 reset synchronizer inputs between clocks, which need no bound
+    check_crossings: PASS, 96 held-value buses within their bounds, least margin 13.265 ns (ports[0].port.core.lanes[1].buffer.command_sync)
+
 ## What the development runs found
 
 The first version of the check ran on the flat synthesized netlist of
