@@ -305,7 +305,7 @@ Timing and resources
    the EBR's own output register while the transmit MAC picks the header
    byte in two registered steps (7647f10). The margin on `eng_clk` is 1.1%
    on seed 2 of c4a3e51, so a larger engine can lose it. The
-   placement picture `runs/placement.png` is seed 1 of the release 1.2 RTL at 981205b (`runs/pnr-full.md`). Routing uses router1, because router2
+   placement picture `runs/placement.png` is seed 1 of fb89697, the RTL with the reset, lane and address mends (`runs/pnr-full.md`). Routing uses router1, because router2
    climbs after its best iteration on this image (`runs/pnr-full.md`,
    `runs/release.md`).
 2. Synthesis figures (`make flow-synth` at fd41dca): the whole design is
