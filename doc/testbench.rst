@@ -1134,7 +1134,9 @@ the design at cb3dede. At fb89697, after the mends of the lane writer, the
 lane feed's credit, the transmit MAC's address copy and the synchronous
 resets, ``make tb-short`` passes 69 of 69 and ``make tb-fewer`` 3 of 3 (the RTL of
 f804157), and
-``sim/tb/known_misses.txt`` lists none of them.
+``sim/tb/known_misses.txt`` lists none of them. The four tests of the
+short set also pass with ``--long`` (``host_address_change`` over 2 ms) and
+with ``--seed`` 11, 12 and 13 on the same build.
 
 At cb3dede ``generation_board_reset_credit`` saw every lane report
 generation 0 without credit 0.64 µs after the release and with credit
