@@ -121,7 +121,7 @@ documents only.
 | Place and route | seeds 1, 2 and 4 meet every clock, no hold violation listed: `eng_clk` 96.70, 91.54 and 99.82 MHz against 90, `tx_clk` 151.15, 150.01 and 130.04 against 125; seed 3 misses `eng_clk` (81.97), `tx_clk` (121.60) and `phy2_rxc` (114.29), and its pin paths miss (`mdio_right` by 0.062 ns, the board reset's spread by 0.579 ns), so the target ends with status 2 (item 68); 68,976 logic cells (82%), 52,198 flip-flops, 202 of 208 EBR; skew at worst 2.082 ns against 8; shadow 7.627 ns against 11.111; every held-value crossing within its bound on all four seeds | `make release-pnr`, `release-skew`, `release-shadow` at fb89697 (`runs/pnr-full.md`) |
 | Board reset pin paths | the release of `board_rst_n` reaches the reset synchronizers of each clock within one period of each other (spread 6.282 ns against 8 on `tx_clk`, seed 1), the property that the reset tests cover; the old bound, every arrival within one period, missed by 1.011 ns on seed 1 of cb3dede and by 1.303 ns on seed 1 of fb89697 (item 58) | `flow/pin_paths.py` in `make release-pnr` at fb89697 |
 | Gate-level smoke test, four-state run, coverage | `smoke` passes on the flat eight-engine netlist (boot with the test dictionary, 47.2 ms simulated); no unknown control output in the 20 µs after reset (19,999 samples); 98.4% of RTL lines (3,704 of 3,764) on the short set | `make gate-smoke`, `make tb-xcheck`, `make tb-coverage` at f804157 |
-| CI | `.ci/run` passes on a clean clone with an empty HOME in 24 min 34 s beside the place-and-route and gate-level runs: 69 short tests and 3 on four engines, `flow-resets` with no failing net, `flow-boundaries` with 23 listed classes, every drawn planted fault caught (item 57) | `.ci/run` at 0e39341 |
+| CI | `.ci/run` passes on a clean clone with an empty HOME in 24 min 34 s beside the place-and-route and gate-level runs: 69 short tests and 3 on four engines, `flow-resets` with no failing net, `flow-boundaries` with 23 listed classes, every drawn planted fault caught (item 57); again in 25 min 23 s at a9b81d3, whose later commits change documents only | `.ci/run` at 0e39341 and a9b81d3 |
 
 ## Release 1.2 work
 
@@ -713,7 +713,8 @@ Release 1.2 weaknesses found on the way
     second start marker of a load that goes on to the golden image
     (`doc/protocol_model.rst`).
 57. CI takes about 25 minutes (26 min 5 s at ed77b20, 24 min 25 s at
-    e75b4a4, 24 min 34 s at 0e39341, each beside other runs), above its aim
+    e75b4a4, 24 min 34 s at 0e39341 and 25 min 23 s at a9b81d3, each beside
+    other runs), above its aim
     of 20, because the boot with a dictionary simulates a 47 ms load.
 58. The board reset's bound in `doc/timing.rst` is the spread of its
     arrivals at the reset synchronizers of each clock, at most one period,
