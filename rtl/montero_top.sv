@@ -87,11 +87,20 @@ module montero_top
 
   assign card_rst = !board_rst_n || !pll0_locked || !pll1_locked;
 
+  // The card reset reaches one synchronizer of eng_clk and one of tx_clk, whose outputs assert and
+  // release every other synchronizer of that clock. The release is then a timed path from one
+  // flop, because the pin's own route to synchronizers all over the die spread by more than a
+  // tx_clk period.
+  logic card_rst_tx, card_rst_eng;
+
+  reset_sync card_tx_reset_sync  (.clk(tx_clk),  .rst_in(card_rst), .request(1'b0), .rst_out(card_rst_tx));
+  reset_sync card_eng_reset_sync (.clk(eng_clk), .rst_in(card_rst), .request(1'b0), .rst_out(card_rst_eng));
+
   // The engine and transmit reset requests are ctl_clk registers, so they enter each chain as
   // data and the resets they cause assert on an edge of their own clock.
   reset_sync ctl_reset_sync (.clk(ctl_clk), .rst_in(card_rst), .request(1'b0), .rst_out(ctl_rst));
-  reset_sync tx_reset_sync  (.clk(tx_clk),  .rst_in(card_rst), .request(tx_reset_request), .rst_out(tx_rst));
-  reset_sync eng_reset_sync (.clk(eng_clk), .rst_in(card_rst), .request(eng_reset_request), .rst_out(eng_rst));
+  reset_sync tx_reset_sync  (.clk(tx_clk),  .rst_in(card_rst_tx), .request(tx_reset_request), .rst_out(tx_rst));
+  reset_sync eng_reset_sync (.clk(eng_clk), .rst_in(card_rst_eng), .request(eng_reset_request), .rst_out(eng_rst));
 
   // Every port, engine and the dispatcher and dictionary synchronize the engine and transmit resets
   // themselves. nextpnr times an LSR input like a data input, and one synchronizer's output spread
@@ -101,16 +110,16 @@ module montero_top
   logic               dispatch_rst, dict_rst;
 
   for (genvar n = 0; n < PORTS; n++) begin : port_resets
-    reset_sync eng_sync (.clk(eng_clk), .rst_in(card_rst), .request(eng_reset_request), .rst_out(port_eng_rst[n]));
-    reset_sync tx_sync (.clk(tx_clk), .rst_in(card_rst), .request(tx_reset_request), .rst_out(port_tx_rst[n]));
+    reset_sync eng_sync (.clk(eng_clk), .rst_in(card_rst_eng), .request(eng_reset_request), .rst_out(port_eng_rst[n]));
+    reset_sync tx_sync (.clk(tx_clk), .rst_in(card_rst_tx), .request(tx_reset_request), .rst_out(port_tx_rst[n]));
   end
 
   for (genvar e = 0; e < ENGINES; e++) begin : engine_resets
-    reset_sync sync (.clk(eng_clk), .rst_in(card_rst), .request(eng_reset_request), .rst_out(engine_rst[e]));
+    reset_sync sync (.clk(eng_clk), .rst_in(card_rst_eng), .request(eng_reset_request), .rst_out(engine_rst[e]));
   end
 
-  reset_sync dispatch_reset_sync (.clk(eng_clk), .rst_in(card_rst), .request(eng_reset_request), .rst_out(dispatch_rst));
-  reset_sync dict_reset_sync (.clk(eng_clk), .rst_in(card_rst), .request(eng_reset_request), .rst_out(dict_rst));
+  reset_sync dispatch_reset_sync (.clk(eng_clk), .rst_in(card_rst_eng), .request(eng_reset_request), .rst_out(dispatch_rst));
+  reset_sync dict_reset_sync (.clk(eng_clk), .rst_in(card_rst_eng), .request(eng_reset_request), .rst_out(dict_rst));
 
   // pad drivers of the control unit
   logic mdio_left_out, mdio_left_oe, mdio_right_out, mdio_right_oe;
@@ -244,7 +253,8 @@ module montero_top
     gig_port port (
       .rxc(phy_rxc[n]), .rxd(phy_rxd[n]), .rx_ctl(phy_rx_ctl[n]),
       .txc(phy_txc[n]), .txd(phy_txd[n]), .tx_ctl(phy_tx_ctl[n]),
-      .tx_clk, .tx_clk_90, .eng_clk, .card_rst, .tx_rst(port_tx_rst[n]), .eng_rst(port_eng_rst[n]),
+      .tx_clk, .tx_clk_90, .eng_clk, .card_rst, .card_rst_tx, .card_rst_eng,
+      .tx_rst(port_tx_rst[n]), .eng_rst(port_eng_rst[n]),
       .rx_clk(rx_clk[n]), .rx_rst(rx_rst[n]),
       .port_enable(port_enable[n]), .port_enable_tx(port_enable_tx[n]),
       .port_mac_rx(port_mac_rx[n]), .port_mac_tx(port_mac_tx[n]),

@@ -206,7 +206,14 @@ module output_framer
   assign out_ready_next = payload_open_next ? engine_select : '0;
   assign gap_taken      = gap_end ? {gap_lane, !gap_lane} : '0;
   assign frame_request  = state == REQUEST;
-  assign claim          = state != IDLE && !gap_frame ? engine_select : '0;
+
+  // The claim is a register set with the state, and equals the engine select while a data frame
+  // is copied. Other framers' starts then wait on no logic of this one.
+  always_ff @(posedge clk) begin
+    if (rst)                                                     claim <= '0;
+    else if (state == IDLE && start && scan < SOURCE_BITS'(ENGINES)) claim <= ENGINES'(1) << scan;
+    else if (state == IDLE || state == PAYLOAD && payload_take && engine_last) claim <= '0;
+  end
 
   // the port sees a write as pending for up to two cycles after it
   logic [1:0] since_write;

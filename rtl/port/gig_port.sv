@@ -20,6 +20,8 @@ module gig_port
   input  logic                    tx_clk_90,
   input  logic                    eng_clk,
   input  logic                    card_rst,
+  input  logic                    card_rst_tx,
+  input  logic                    card_rst_eng,
   input  logic                    tx_rst,
   input  logic                    eng_rst,
   output logic                    rx_clk,

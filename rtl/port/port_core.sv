@@ -20,6 +20,8 @@ module port_core
   input  logic                    tx_clk,
   input  logic                    eng_clk,
   input  logic                    card_rst,
+  input  logic                    card_rst_tx,
+  input  logic                    card_rst_eng,
   input  logic                    tx_rst,
   input  logic                    eng_rst,
   output logic                    rx_rst,
@@ -65,16 +67,21 @@ module port_core
 );
 
   // resets
+  logic tx_port_rst;
   logic tx_card_rst;
   logic eng_card_rst;
   logic rx_card_rst;
   logic rx_lost_rst;
   logic rx_async_rst;
 
-  reset_sync tx_card_reset_sync  (.clk(tx_clk),  .rst_in(card_rst), .request(1'b0), .rst_out(tx_card_rst));
-  reset_sync eng_card_reset_sync (.clk(eng_clk), .rst_in(card_rst), .request(1'b0), .rst_out(eng_card_rst));
+  reset_sync tx_card_reset_sync  (.clk(tx_clk),  .rst_in(card_rst_tx), .request(1'b0), .rst_out(tx_card_rst));
+  reset_sync eng_card_reset_sync (.clk(eng_clk), .rst_in(card_rst_eng), .request(1'b0), .rst_out(eng_card_rst));
   reset_sync rx_card_reset_sync  (.clk(rx_clk),  .rst_in(card_rst), .request(1'b0), .rst_out(rx_card_rst));
   reset_sync rx_lost_reset_sync  (.clk(rx_clk),  .rst_in(!rx_clock_present), .request(1'b0), .rst_out(rx_lost_rst));
+
+  // The transmit reset is a synchronous reset from a synchronizer at the top level, so it is
+  // registered once here, and only this flop sees the route across the die.
+  always_ff @(posedge tx_clk) tx_port_rst <= tx_rst;
 
   // The receive reset is asserted asynchronously by the card reset and the clock loss alone, and
   // rx_async_rst carries just those two. A port disable enters rx_rst as a synchronous request,
@@ -107,7 +114,7 @@ module port_core
   ) monitor (
     .clk       (tx_clk),
     .state_rst (tx_card_rst),
-    .count_rst (tx_rst),
+    .count_rst (tx_port_rst),
     .rx_toggle (rx_divider[2]),
     .present   (rx_clock_present),
     .losses    (clock_losses)
@@ -179,7 +186,7 @@ module port_core
     logic eng_lane_rst;
 
     reset_sync rx_lane_reset_sync  (.clk(rx_clk),  .rst_in(card_rst), .request(1'b0), .rst_out(rx_lane_rst));
-    reset_sync eng_lane_reset_sync (.clk(eng_clk), .rst_in(card_rst), .request(1'b0), .rst_out(eng_lane_rst));
+    reset_sync eng_lane_reset_sync (.clk(eng_clk), .rst_in(card_rst_eng), .request(1'b0), .rst_out(eng_lane_rst));
 
     lane_buffer #(.LANE(lane)) buffer (
       .rx_clk            (rx_clk),
@@ -307,7 +314,8 @@ module port_core
   logic       fifo_start;
 
   tx_fifo queue (
-    .card_rst   (card_rst),
+    .wr_card_rst (card_rst_eng),
+    .rd_card_rst (card_rst_tx),
     .wr_clk     (eng_clk),
     .wr_flush   (eng_rst),
     .wr_valid   (txq_valid),
@@ -317,7 +325,7 @@ module port_core
     .wr_last    (txq_last),
     .wr_drained (txq_drained),
     .rd_clk     (tx_clk),
-    .rd_rst     (tx_rst),
+    .rd_rst     (tx_port_rst),
     .rd_valid   (fifo_valid),
     .rd_data    (fifo_data),
     .rd_last    (fifo_last),
@@ -338,7 +346,7 @@ module port_core
 
   tx_mac #(.CREDIT_PERIOD(CREDIT_PERIOD)) transmit (
     .clk         (tx_clk),
-    .rst         (tx_rst),
+    .rst         (tx_port_rst),
     .port_enable (port_enable_local),
     .port_mac    (port_mac_tx),
     .host_mac    (tx_host_mac),
@@ -357,13 +365,13 @@ module port_core
     .credit_sent (credit_sent)
   );
 
-  // transmit counters, behind a local copy of tx_rst. The copy is released a cycle after tx_rst,
-  // which loses no count, because the MAC's first frame_sent pulse comes a cycle after its own
-  // release.
+  // transmit counters, behind another copy of the transmit reset. The copy is released a cycle
+  // after tx_port_rst, which loses no count, because the MAC's first frame_sent pulse comes a
+  // cycle after its own release.
   logic tx_count_rst;
 
   always_ff @(posedge tx_clk) begin
-    if (tx_rst) tx_count_rst <= 1'b1;
+    if (tx_port_rst) tx_count_rst <= 1'b1;
     else        tx_count_rst <= 1'b0;
   end
 

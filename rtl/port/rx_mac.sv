@@ -159,8 +159,17 @@ module rx_mac
     end
   end
 
+  // The destination compare is registered and clears for_us a cycle later, which is long before
+  // the header ends. The address copy can then lie away from the receive pins.
+  logic destination_miss;
+
+  always_ff @(posedge clk)
+    destination_miss <= state == FRAME && rx_dv && destination && byte_in != mac_expect[47:40];
+
   // frame fields and checks
   always_ff @(posedge clk) begin
+    if (destination_miss) for_us <= 1'b0;
+
     if (frame_start) begin
       early       <= 1'b1;
       destination <= 1'b1;
@@ -180,11 +189,8 @@ module rx_mac
 
       // destination, source and type. A flop marks the six destination bytes, so that the address
       // check waits on no compare of the count. The address is copied at the frame start into a
-      // shift register beside the check, which then compares with its top byte alone.
-      if (destination) begin
-        if (byte_in != mac_expect[47:40]) for_us <= 1'b0;
-        mac_expect <= {mac_expect[39:0], 8'h00};
-      end
+      // shift register, and the check compares with its top byte alone.
+      if (destination) mac_expect <= {mac_expect[39:0], 8'h00};
       if (count[2:0] == 3'd5) destination <= 1'b0;
       if (early) source <= {source[39:0], byte_in};
       if (count == 11'd11) early <= 1'b0;

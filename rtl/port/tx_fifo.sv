@@ -1,5 +1,6 @@
 module tx_fifo (
-  input  logic        card_rst,
+  input  logic        wr_card_rst,
+  input  logic        rd_card_rst,
 
   input  logic        wr_clk,
   input  logic        wr_flush,
@@ -37,8 +38,8 @@ module tx_fifo (
   logic wr_clear_at_rd;
   logic rd_clear;
 
-  reset_sync read_reset_sync  (.clk(wr_clk), .rst_in(card_rst), .request(rd_rst),   .rst_out(wr_clear));
-  reset_sync write_clear_sync (.clk(rd_clk), .rst_in(card_rst), .request(wr_clear), .rst_out(wr_clear_at_rd));
+  reset_sync read_reset_sync  (.clk(wr_clk), .rst_in(wr_card_rst), .request(rd_rst),   .rst_out(wr_clear));
+  reset_sync write_clear_sync (.clk(rd_clk), .rst_in(rd_card_rst), .request(wr_clear), .rst_out(wr_clear_at_rd));
 
   assign rd_clear = rd_rst || wr_clear_at_rd;
 

@@ -21,7 +21,7 @@ std::string unit_of(const std::string& instance) {
   auto starts = [&](const char* prefix) { return path.compare(0, strlen(prefix), prefix) == 0; };
   auto index = [&](const char* prefix) { return std::atoi(path.c_str() + strlen(prefix)); };
 
-  if (starts("ctl_reset_sync") || starts("tx_reset_sync") || starts("eng_reset_sync")) return "control";
+  if (starts("ctl_reset_sync") || starts("tx_reset_sync") || starts("eng_reset_sync") || starts("card_")) return "control";
   if (starts("port_resets[")) return format("port%d", index("port_resets["));
   if (starts("ports[")) return format("port%d", index("ports["));
   if (starts("engine_resets[")) return format("engine%d", index("engine_resets["));

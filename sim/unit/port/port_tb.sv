@@ -83,6 +83,12 @@ module port_tb;
 
   // device
   logic              card_rst = 1'b1;
+  logic              card_rst_tx;
+  logic              card_rst_eng;
+
+  // the first synchronizers of each clock are at the top level, and here the card reset drives all
+  assign card_rst_tx  = card_rst;
+  assign card_rst_eng = card_rst;
   logic              tx_rst = 1'b1;
   logic              eng_rst = 1'b1;
   logic              port_enable = 1'b1;

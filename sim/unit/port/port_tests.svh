@@ -484,10 +484,10 @@
     first = random_bytes(20);
     big   = random_bytes(1000);
     after = random_bytes(20);
-    // the write side takes tx_rst through its own synchronizer, so txq_ready falls after the
-    // chain's two eng_clk edges and its own register
+    // the write side takes tx_rst through the port's copy and its own synchronizer, so txq_ready
+    // falls after a tx_clk edge, the chain's two eng_clk edges and its own register
     @(negedge tx_clk) tx_rst <= 1'b1;
-    repeat (3) @(posedge eng_clk);
+    repeat (4) @(posedge eng_clk);
     fork
       queue_frame(output_frame(32'h0000_0001, 0, first));
       begin
@@ -701,7 +701,7 @@
   int tx_cycle;
   always @(posedge tx_clk) begin
     tx_cycle++;
-    if (!tx_rst && dut.core.transmit.state == 3'd0
+    if (!dut.core.tx_port_rst && dut.core.transmit.state == 3'd0
         && (dut.core.transmit.start_data || dut.core.transmit.start_credit)
         && first_start_cycle < 0)
       first_start_cycle = tx_cycle;
@@ -724,7 +724,7 @@
         wait (tx_en_seen);
         #1us;
         @(negedge tx_clk) tx_rst <= 1'b1;
-        repeat (3) @(posedge eng_clk);
+        repeat (4) @(posedge eng_clk);
         repeat (20) begin
           @(posedge eng_clk);
           if (txq_ready) fail("transmit queue ready while the transmit side is in reset");
@@ -737,7 +737,8 @@
     join
     queue_frame(output_frame(32'h0000_0006, 0, after));
     #40us;
-    expect_equal(first_start_cycle - release_cycle, 1, "tx_clk cycle of the first frame after the reset");
+    // one edge for the port's copy of tx_rst, one for the MAC's start
+    expect_equal(first_start_cycle - release_cycle, 2, "tx_clk cycle of the first frame after the reset");
     expect_equal(good_tags(start), 32'h6, "good data frames around the transmit reset");
     seen = 0;
     for (int i = resets_start; i < tx_seen.size(); i++) if (header_kind(tx_seen[i]) != 1) seen++;

@@ -41,7 +41,7 @@ module port_x_tb;
   gig_port #(.ACTIVITY_BITS(8)) dut (
     .rxc (rxc), .rxd (4'd0), .rx_ctl (1'b0), .txc (txc), .txd (txd), .tx_ctl (tx_ctl),
     .tx_clk (tx_clk), .tx_clk_90 (tx_clk_90), .eng_clk (eng_clk),
-    .card_rst (card_rst), .tx_rst (tx_rst), .eng_rst (eng_rst), .rx_clk (rx_clk), .rx_rst (rx_rst),
+    .card_rst (card_rst), .card_rst_tx (card_rst), .card_rst_eng (card_rst), .tx_rst (tx_rst), .eng_rst (eng_rst), .rx_clk (rx_clk), .rx_rst (rx_rst),
     .port_enable (1'b1), .port_enable_tx (1'b1),
     .port_mac_rx (48'h02_4D_42_00_00_01), .port_mac_tx (48'h02_4D_42_00_00_01),
     .credit_enable (1'b1), .tok_valid (tok_valid), .tok_kind (tok_kind), .tok_entry (tok_entry),
