@@ -38,8 +38,11 @@ no budget takes it.
      - Path
      - Bound
    * - *d*\ :sub:`out`
-     - ``ctl_clk`` register to an output pin
+     - ``ctl_clk`` register to a flash or board-controller output pin
      - 1 to 14 ns (route of 1 to 10 ns plus the buffer)
+   * - *d*\ :sub:`mdio`
+     - ``ctl_clk`` register to an MDC or MDIO pin
+     - 1 to 24 ns (route of 1 to 20 ns plus the buffer)
    * - *d*\ :sub:`io`
      - input pin to its register in the I/O cell
      - −1 to 3 ns (buffer up to 2 ns, register setup and hold up to 1 ns
@@ -285,20 +288,23 @@ MDIO 0 to 300 ns after a rising MDC edge.
      - Arithmetic
      - Margin
    * - MDIO setup at the PHY
-     - 200 − *d*\ :sub:`out,max` − 10 = 200 − 14 − 10
-     - 176 ns
+     - 200 − *d*\ :sub:`mdio,max` − 10 = 200 − 24 − 10
+     - 166 ns
    * - MDIO hold at the PHY
-     - 200 − *d*\ :sub:`out,max` − 10
-     - 176 ns
+     - 200 − *d*\ :sub:`mdio,max` − 10
+     - 166 ns
    * - PHY data at the card before it is taken
-     - 400 − 40 − *d*\ :sub:`out,max` − 300 − *d*\ :sub:`io,max` = 360 − 14 − 300 − 3
-     - 43 ns
+     - 400 − 40 − *d*\ :sub:`mdio,max` − 300 − *d*\ :sub:`io,max` = 360 − 24 − 300 − 3
+     - 33 ns
    * - PHY data held after it is taken
-     - 40 + *d*\ :sub:`out,min` + *d*\ :sub:`io,min` = 40 + 1 − 1
+     - 40 + *d*\ :sub:`mdio,min` + *d*\ :sub:`io,min` = 40 + 1 − 1
      - 40 ns
 
 The budget takes no flight time (assumed). The MDC trace to the PHY and
-the MDIO trace back take from the read margin of 43 ns. The MDIO lines need
+the MDIO trace back take from the read margin of 33 ns. Both masters sit in
+the control unit, and the pins of the right bus lie at the right edge of
+the die, which can be far from it. The MDC and MDIO routes are therefore
+given 20 ns, twice the flash's, which the margins above still cover. The MDIO lines need
 a board pull-up for the turnaround, because the internal pull-up is too
 weak at 2.5 MHz.
 
@@ -350,10 +356,12 @@ every margin given here.
    * - Pins
      - Bound
      - Source
-   * - flash CS_N, MOSI, WP_N and HOLD_N, board-controller MISO, MDC and
-       MDIO
+   * - flash CS_N, MOSI, WP_N and HOLD_N, board-controller MISO
      - 1 to 10 ns
      - *d*\ :sub:`out` of 1 to 14 ns less the output buffer of up to 4 ns
+   * - MDC and MDIO
+     - 1 to 20 ns
+     - *d*\ :sub:`mdio` of 1 to 24 ns less the output buffer of up to 4 ns
    * - MCLK, the flash clock through USRMCLK
      - 1 to 11 ns
      - *d*\ :sub:`sck` of 1 to 15 ns less USRMCLK and the buffer, up to
@@ -392,11 +400,16 @@ every margin given here.
      - ``ctl_clk``
      - 1
      - 11
-   * - ``bc_miso``, ``mdc_left``, ``mdc_right``, ``mdio_left``, ``mdio_right``
+   * - ``bc_miso``
      - register to pin
      - ``ctl_clk``
      - 1
      - 10
+   * - ``mdc_left``, ``mdc_right``, ``mdio_left``, ``mdio_right``
+     - register to pin
+     - ``ctl_clk``
+     - 1
+     - 20
    * - ``bc_int_n``, ``phy*_rst_n``
      - register to pin
      - ``ctl_clk``
