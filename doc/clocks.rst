@@ -128,6 +128,17 @@ domain as data through a reset synchronizer and is applied synchronously
 there, so the reset asserts and releases on a clock edge and nextpnr times
 its net like any data input (the flip-flop's LSR in synchronous mode).
 
+The card reset reaches the engine and transmit domains through one
+synchronizer each in ``montero_top`` (``card_eng_reset_sync`` and
+``card_tx_reset_sync``). Their outputs, ``card_rst_eng`` and
+``card_rst_tx``, set every other synchronizer of that clock at once and
+release them all on one edge, along a path from one flop that nextpnr
+times. Routed from the pin to every synchronizer, the release reached the
+``tx_clk`` synchronizers over a spread of 8.579 ns, more than a period
+(seed 3 of ``make release-pnr`` at fb89697), so two units could have left
+reset two cycles apart. The control domain has one synchronizer and each
+receive domain lies within its port, so they take ``card_rst`` directly.
+
 .. list-table::
    :header-rows: 1
 
@@ -144,27 +155,39 @@ its net like any data input (the flip-flop's LSR in synchronous mode).
      - ``ctl_reset_sync`` in ``montero_top``
      - asynchronously
    * - ``tx_clk``
-     - ``tx_rst``
+     - ``card_rst_tx``
      - ``card_rst``
+     - none
+     - ``card_tx_reset_sync`` in ``montero_top``
+     - asynchronously, to the other ``tx_clk`` chains
+   * - ``tx_clk``
+     - ``tx_rst``
+     - ``card_rst_tx``
      - ``CONTROL`` bit 1 (transmit reset)
      - ``tx_reset_sync`` in ``montero_top`` for the control unit, and
        ``port_resets[n].tx_sync`` per port
      - synchronously
    * - ``tx_clk``
      - ``tx_card_rst``
-     - ``card_rst``
+     - ``card_rst_tx``
      - none
      - ``tx_card_reset_sync`` in each ``port_core``
      - synchronously
    * - ``tx_clk``
      - transmit FIFO read side
-     - ``card_rst``
+     - ``card_rst_tx``
      - ``tx_rst``, the write side's clear
      - ``write_clear_sync`` in each ``tx_fifo``
      - synchronously
    * - ``eng_clk``
-     - ``eng_rst``
+     - ``card_rst_eng``
      - ``card_rst``
+     - none
+     - ``card_eng_reset_sync`` in ``montero_top``
+     - asynchronously, to the other ``eng_clk`` chains
+   * - ``eng_clk``
+     - ``eng_rst``
+     - ``card_rst_eng``
      - ``CONTROL`` bit 0 (engine reset)
      - ``eng_reset_sync`` in ``montero_top`` for the control unit, the flash
        loader and the installer, and one each for every port
@@ -173,14 +196,14 @@ its net like any data input (the flip-flop's LSR in synchronous mode).
      - synchronously
    * - ``eng_clk``
      - ``eng_card_rst``
-     - ``card_rst``
+     - ``card_rst_eng``
      - none
      - ``eng_card_reset_sync`` in each ``port_core`` and
        ``eng_lane_reset_sync`` per lane
      - synchronously
    * - ``eng_clk``
      - transmit FIFO write side
-     - ``card_rst``
+     - ``card_rst_eng``
      - ``tx_rst`` of the port
      - ``read_reset_sync`` in each ``tx_fifo``
      - synchronously
@@ -228,8 +251,8 @@ domain is reset, the register bank included, and not only the domains that
 the PLL clocks. Every chain is set at once whatever its clock does. The
 registers of the engine and transmit domains take the reset on their next
 clock edges, at the latest when the PLLs lock again, because ``card_rst``
-holds every chain until then and the chain holds the reset for two more
-edges.
+holds every chain until then, and the first chain of the domain and then
+each unit's chain hold the reset for two more edges each.
 
 A reset must not clear a register part-way through a cycle while a
 register outside that reset samples its output. Because every reset but the
@@ -251,7 +274,10 @@ receive clock for the lane writers.
 
 Inside each port, its ``eng_rst`` ends in one local flop per lane, one for the
 transmit FIFO's write side and the ``txq_ready`` flop, and only the local
-flops fan out. The local copy follows ``eng_rst`` by one
+flops fan out. Its ``tx_rst`` ends in one flop, ``tx_port_rst``, which
+follows it by one ``tx_clk`` cycle and is the only transmit reset that the
+port's transmit MAC, transmit FIFO read side, clock monitor counters and
+transmit counters take. The local copy follows ``eng_rst`` by one
 ``eng_clk`` cycle in both directions. A ready output whose logic is cleared
 by such a copy also takes the unit's input reset into its next value
 (``txq_ready``, the dispatcher's ``tok_ready`` and ``out_ready``, the
@@ -259,8 +285,8 @@ verifiers' ``vq_ready``), so it is low from the edge at which the copy is
 set and no transfer is taken by logic in reset. A transmit reset enters the write side
 of each transmit FIFO as a request into ``read_reset_sync`` in ``eng_clk``,
 and the write side's clear returns as a request into ``write_clear_sync`` in
-``tx_clk``. The read side is held by ``tx_rst`` and by the returning clear,
-so it is cleared from the first cycle of the transmit reset and leaves reset
+``tx_clk``. The read side is held by ``tx_port_rst`` and by the returning
+clear, so it is cleared from the cycle after the transmit reset asserts and leaves reset
 only after the write side's clear has ended and crossed back.
 
 In a receive domain the card reset and a clock loss clear the receive MAC's

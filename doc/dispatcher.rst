@@ -362,7 +362,12 @@ and the header is written from those registers. The framer then copies the
 engine's transfers to the transmit queue until ``out_last``, passing
 ``out_two`` through. The framer holds the engine from the start to the last
 transfer, because the output pointer can move on to another port's job once
-the last frame has read the table.
+the last frame has read the table. The hold is a register of each framer,
+set on the start and cleared with the last transfer, so another framer's
+start depends on no logic of this one. On seed 3 of fb89697 the hold was
+formed from the framer's state, and the path from one framer's state
+through the other framers' requests into their index took 12.20 ns
+against 11.11 ns.
 
 .. list-table:: Transfers of a frame
    :header-rows: 1

@@ -202,11 +202,15 @@ tools insert.
 ``rx_mac`` accepts any number of 0x55 bytes and then 0xD5. It computes the
 FCS over the whole frame and checks the residue 0xDEBB20E3. A frame counts
 as a job frame when its destination is ``port_mac_rx`` and its EtherType is
-0x88B5. The address is copied at the frame start into a shift register
-beside the check, which compares each destination byte with its top byte;
-on seed 1 of the routed image of a941cdd, the choice of the
-byte from the 48 bits of ``port_mac_rx`` by the byte count was the worst
-``phy1_rxc`` path (8.07 ns against 8 ns). The MAC hands its 20-byte header to both lane writers after the
+0x88B5. The address is copied at the frame start into a shift register,
+and each destination byte is compared with its top byte. On seed 1 of the
+routed image of a941cdd, the choice of the byte from the 48 bits of
+``port_mac_rx`` by the byte count was the worst ``phy1_rxc`` path (8.07 ns
+against 8 ns). The compare is registered and clears the frame's match a
+cycle later, because on seed 3 of fb89697 the placer put the shift
+register and its compare towards the control unit, and the path from the
+``rx_dv`` register through the compare into the match took 8.75 ns. The
+match is first read about 25 bytes later. The MAC hands its 20-byte header to both lane writers after the
 last header byte, followed by exactly *n* bytes of lane data. It also
 forms the entry address and data that both lanes write: the marker (the
 flags with bit 8 set) at the frame's offset in the header cycle, then each
@@ -835,6 +839,9 @@ The paths that set the clocks were cut as follows.
    * - rx
      - count compare into the destination address check
      - a flop marks the six destination bytes
+   * - rx
+     - ``rx_dv`` through the address compare into the match
+     - the compare is registered
    * - rx
      - header checks into the entry write address
      - the in-order and ahead checks and the whole decision are registered
