@@ -960,7 +960,10 @@ of the units below, and a variant fails if an instance belongs to none.
      - Synchronizers
      - Domains
    * - ``control``
-     - ``ctl_reset_sync``, ``tx_reset_sync``, ``eng_reset_sync``
+     - ``ctl_reset_sync``, ``tx_reset_sync``, ``eng_reset_sync``, and the
+       card reset's first synchronizers ``card_tx_reset_sync`` and
+       ``card_eng_reset_sync``, whose delay moves every unit of their clock
+       alike
      - ``ctl_clk``, ``tx_clk``, ``eng_clk``
    * - ``port0`` to ``port3``
      - ``port_resets[n].eng_sync`` and ``tx_sync``, and inside
