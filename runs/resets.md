@@ -112,3 +112,22 @@ not look for the hazard itself, a register outside a reset that samples
 one inside it in the cycle of an asynchronous assertion: under the card
 reset every register of a domain is reset together or holds data that
 no longer counts, which the check takes on trust.
+
+## Card reset tree
+
+Seed 3 of `make release-pnr` at fb89697 showed the release of
+`board_rst_n` reaching the `tx_clk` synchronizers over 8.579 ns, more
+than a period, because the pin's LUT fed every synchronizer of the card
+directly. Since 8997f7b the card reset reaches one synchronizer of each of
+`eng_clk` and `tx_clk` at the top level (`card_eng_reset_sync`,
+`card_tx_reset_sync`), whose outputs set and release every other
+synchronizer of that clock. The check traces through their chains to
+`card_rst`, so the root list is unchanged. `make flow-resets` in the CI
+run of c3aa185:
+
+    check_resets: 40 asynchronous reset nets on 4063 cells, 0 failing, 0 other problems; 111344 cells read in 2.4 s, checked in 5.4 s
+
+The two nets more than at fb89697 are `card_rst_eng` and `card_rst_tx`.
+`make flow-boundaries` in the same run lists 9 classes, the 16 classes of
+the card reset into unit synchronizers having given way to the two first
+synchronizers.
