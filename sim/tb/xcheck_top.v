@@ -53,13 +53,17 @@ module xcheck_top;
 
   // the flip-flops of the device follow the level of an asynchronous set, but a simulator needs an edge,
   // and a reset held from time zero has none. The card reset is therefore held low for the first picosecond.
-  // The flat netlist may name the card reset's net after the first synchronizer that takes it, and only
-  // the net that drives the others can be forced, so both names are held.
+  // The flat netlist may name the card reset's net after any synchronizer that takes it, and only the
+  // net that drives the others can be forced, so every such name is held.
   initial begin
     force dut.card_rst = 1'b0;
     force dut.\ctl_reset_sync.rst_in = 1'b0;
+    force dut.\card_tx_reset_sync.rst_in = 1'b0;
+    force dut.\card_eng_reset_sync.rst_in = 1'b0;
     #1 release dut.card_rst;
     release dut.\ctl_reset_sync.rst_in ;
+    release dut.\card_tx_reset_sync.rst_in ;
+    release dut.\card_eng_reset_sync.rst_in ;
   end
 
   initial begin
