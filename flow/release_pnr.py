@@ -29,7 +29,13 @@ def main():
         try:
             run = read_run(os.path.join(folder, "report.json"), os.path.join(folder, "pnr.log"), args.lpf, no_paths)
         except (OSError, ValueError, KeyError, TypeError) as error:
-            failures.append(f"seed {seed}: cannot read the run: {error}")
+            try:
+                with open(os.path.join(folder, "pnr.status")) as handle:
+                    status = handle.read().strip()
+            except OSError:
+                status = "not written"
+            stopped = " (stopped by the time limit)" if status == "124" else ""
+            failures.append(f"seed {seed}: cannot read the run, nextpnr status {status}{stopped}: {error}")
             continue
         failures += [f"seed {seed}: {failure}" for failure in run["failures"]]
         runs[seed] = run

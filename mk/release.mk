@@ -81,11 +81,15 @@ release-pnr: $(foreach seed,$(RELEASE_SEEDS),$(FLOW_DIR)/seed$(seed)/report.json
 
 # nextpnr exits non-zero on a missed clock but still writes its files, so its status is kept
 # beside the reports and a seed without a report is judged by release_pnr.py, not by make; the
-# placement is written before routing, so a seed that does not route still has its picture
+# placement is written before routing, so a seed that does not route still has its picture. A seed
+# whose router stalls is stopped after RELEASE_PNR_TIMEOUT (status 124), because routed seeds have
+# taken 25 to 75 minutes of routing and a stalled one never ends.
+RELEASE_PNR_TIMEOUT ?= 180m
+
 $(FLOW_DIR)/seed%/report.json: $(FLOW_IMAGE) $(FLOW_LPF) $(FLOW_FLOORPLAN)
 	@mkdir -p $(@D)
 	rm -f $@ $(@D)/report.tmp.json
-	PLACE_DUMP=$(@D)/placed.json nextpnr-ecp5 $(FLOW_DEVICE) --lpf $(FLOW_LPF) --json $< --placer $(FLOW_PLACER) --seed $* \
+	PLACE_DUMP=$(@D)/placed.json timeout $(RELEASE_PNR_TIMEOUT) nextpnr-ecp5 $(FLOW_DEVICE) --lpf $(FLOW_LPF) --json $< --placer $(FLOW_PLACER) --seed $* \
 	  $(FLOW_PNR_FLAGS) $(FLOW_PRE_PLACE) --pre-route flow/place_dump.py --textcfg $(@D)/montero.config \
 	  --write $(@D)/routed.json --report $(@D)/report.tmp.json --detailed-timing-report -l $(@D)/pnr.log -q; \
 	  echo $$? > $(@D)/pnr.status
