@@ -486,7 +486,7 @@ rest. An arrival at a register input leaves out the register's setup time.
      - 4.376 to 4.667
      - 6.172 to 9.797
    * - board-controller MISO, MDC and MDIO
-     - 1 to 10
+     - 1 to 10 (MISO), 1 to 20 (MDC, MDIO)
      - 2.208 to 5.689
      - 2.729 to 6.366
      - 1.984 to 9.150

@@ -106,6 +106,20 @@ flop was not broken down.
     294 Gray-coded bits, 131 synchronizer inputs and 56 reset synchronizer inputs between clocks, which need no bound
     check_crossings: PASS, 96 held-value buses within their bounds, least margin 13.265 ns (ports[0].port.core.lanes[1].buffer.command_sync)
 
+## Run at 8997f7b
+
+`make release-pnr` of 8997f7b, the RTL with the card reset tree, the
+port's transmit reset copy, the registered destination compare and the
+framer's hold register, in a clean clone (`runs/pnr-full.md`). Seed 4 did
+not route, so it has no report to check.
+
+| Seed | Held-value buses | Least margin ns | Bus |
+|---|---|---|---|
+| 1 | 96 | 13.128 | `ports[2].port.core.lanes[0].buffer.command_sync` |
+| 2 | 96 | 12.614 | `ports[2].port.core.host_sync` |
+| 3 | 96 | 12.631 | `ports[3].port.core.lanes[1].buffer.command_sync` |
+| 4 | - | - | no routed design |
+
 ## What the development runs found
 
 The first version of the check ran on the flat synthesized netlist of

@@ -3,6 +3,72 @@
 The release run of a6f3a01, on which all four seeds meet every clock, is
 recorded with the whole release in `runs/release.md`.
 
+## Seed 3's causes taken out, 8997f7b on seeds 1 to 4
+
+Seed 3 of fb89697 (below) missed three clocks and two pin paths. Each
+cause was taken out at its source in 8997f7b and c862406:
+
+| Miss on seed 3 of fb89697 | Cause | Change |
+|---|---|---|
+| `eng_clk` 81.97 MHz, 12.20 ns | one framer's state reached the other framers' frame requests through the claim that keeps an engine to one framer, then their index enable | the claim is a register of each framer, set on the start and cleared with the last transfer (equal to the old value in every reachable state) |
+| `tx_clk` 121.60 MHz, 8.22 ns | port 3's transmit reset synchronizer at (46,17), its output through a LUT into the FIFO's `in_frame` at (122,83) | each port registers `tx_rst` once (`tx_port_rst`) and uses only that copy |
+| `phy2_rxc` 114.29 MHz, 8.75 ns | the destination compare sat beside the address copy at (55,16), pulled towards the control unit, on the path from `rx_dv` into `for_us` | the compare is registered and clears `for_us` a cycle later |
+| board reset spread on `tx_clk` 8.579 ns against 8 | the pin's LUT fed every synchronizer of the card | the card reset reaches one synchronizer of `eng_clk` and one of `tx_clk`, whose outputs set and release the others |
+| `mdio_right` enable 10.062 ns against 10 | the flash's 10 ns route bound was shared by MDC and MDIO | MDC and MDIO take a bound of 20 ns from their own budget (`doc/timing.rst`) |
+
+`make -j4 release-pnr` ran in a clean clone of 8997f7b, beside CI, the
+gate-level smoke test and the coverage run. `make flow-image` took about
+26 minutes, placement about 10, and routing 25 minutes on seeds 2 and 3
+and 100 minutes on seed 1. Seed 4 did not route:
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| `eng_clk` | 90 | 96.70 | 92.86 | 96.26 | not routed |
+| `tx_clk` | 125 | 158.25 | 137.25 | 138.72 | not routed |
+| `ctl_clk` | 50 | 77.19 | 88.43 | 92.28 | not routed |
+| receive clocks | 125 | 144.61 to 174.03 | 161.24 to 178.60 | 142.67 to 173.22 | not routed |
+
+No hold violation is listed on seeds 1 to 3. Each uses 68,922 of 83,640
+logic cells (82%), 52,250 flip-flops and 202 of 208 EBR. Seed 3 now meets
+every clock with `eng_clk` at 96.26 MHz and `phy2_rxc` at 142.67. The worst
+paths are the framer's `txq_two` into a port's `wr_ready` (`eng_clk`,
+seeds 1 and 2, 10.34 and 10.77 ns), an engine's record queue into the
+resolver (seed 3, 10.39 ns), the transmit FIFO's wait flags into the
+header index (`tx_clk`, seeds 1 and 2) and the lane writer's free record
+count (`phy2_rxc`).
+
+Seed 4's router1 run had about 135,000 arcs left from about iteration
+320,000 onwards, while each 1,000 iterations took 150 s and then up to
+640 s, so it was stopped by hand after 100 minutes of routing at 136,104
+arcs. The stop also ended the shell that writes `pnr.status`, so the make
+target stopped, and its recipe was then run with `make -o
+build/flow/seed4/report.json release-pnr`:
+
+    seed 1 (committed): meets every clock
+    seed 2 (other): meets every clock
+    seed 3 (other): meets every clock
+    seed 4 (other): misses
+    FAIL seed 4: cannot read the run: [Errno 2] No such file or directory: 'build/flow/seed4/report.json'
+
+The sign-off rule is met three times over, but the target fails on seed 4.
+Its placement estimates before routing were the lowest of the four
+(`eng_clk` 66.75 MHz, `phy3_rxc` 96.48, against 75.86 to 80.08 and 111.94
+to 135.34 on the others), and its total half-perimeter the largest
+(647,925 tiles against 619,756 to 632,935, `flow/long_nets.py`), but its
+hottest window of wire demand (4,921) is below those of seeds 1 and 2
+(5,518 and 5,720), so the placement figures do not show why it stalls.
+`make release-pnr` now stops a seed after `RELEASE_PNR_TIMEOUT` (180
+minutes) so that the target always ends.
+
+The pin-path check (with the bound table of 833dcbd, MDIO at 20 ns)
+passed on seeds 1 to 3, 63 routed paths each. The board reset now reaches
+each clock's synchronizers within 0.027 to 2.431 ns of each other on
+`tx_clk` (7.793 to 7.820 ns on seed 1). The crossing check passed on seeds
+1 to 3 (`runs/crossings.md`). `make release-skew`: 34 buses, worst 1.286,
+1.438 and 2.177 ns against 8 ns. `make release-shadow`: worst arrival
+5.212, 5.449 and 5.158 ns against 11.111 ns. Both then fail on seed 4's
+missing report. `runs/placement.png` is now seed 1 of this run.
+
 ## The mends of fb89697 on seeds 1 to 4
 
 `make -j4 release-pnr`, then `make release-skew` and `make
