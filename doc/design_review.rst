@@ -1047,8 +1047,8 @@ written* or *to be written* does not exist yet.
        reset synchronously, so nextpnr times each reset net like data
        (:doc:`clocks`).
      - ``make flow-resets`` (in CI): 66 of 112 asynchronous reset nets
-       failed at cb3dede, none of 38 at fb89697; ``make flow-resets-test``
-       with eight planted faults.
+       failed at cb3dede, none of 38 at fb89697 and none of 40 at c3aa185;
+       ``make flow-resets-test`` with eight planted faults.
    * - 73
      - The held-value buses (``report_sync``, ``host_sync``, the FIFO and
        lane handshakes, the ``ctl_hold_crossing`` values, the loader FIFO's
@@ -1060,7 +1060,7 @@ written* or *to be written* does not exist yet.
        ``flow/check_crossings.py`` sorts every routed path between two
        clocks into a listed crossing and holds each bus to its bound on
        every seed of ``make release-pnr``.
-     - ``make release-pnr`` at cb3dede and fb89697
+     - ``make release-pnr`` at cb3dede, fb89697 and 8997f7b (seeds 1 to 3)
        (``runs/crossings.md``, ``runs/pnr-full.md``); ``make
        release-crossings-test`` fails with the ``hold_sync`` bound cut to
        0.5 ns.

@@ -249,7 +249,7 @@ RTL are in section Reset, lane and address mends (8997f7b, c862406,
 | Target | Figure | Run |
 |---|---|---|
 | Eight engines as the tested top level | `montero_top` has `ENGINES` = 8; CI lints, simulates and synthesizes that build | `make -j8 test` |
-| No register-to-register path across two unit boundaries | none on the eight-engine netlist but the 23 listed classes of the board reset and PLL lock into reset synchronizers, the MDIO pad and the flash clock | `make flow-boundaries` in the CI run of 0e39341, `doc/timing.rst` |
+| No register-to-register path across two unit boundaries | none on the eight-engine netlist but the 9 listed classes of the board reset and PLL lock into the reset synchronizers that take the card reset, the MDIO pad and the flash clock | `make flow-boundaries` in the CI run of c3aa185, `doc/timing.rst` |
 | Unit outputs leave flip-flops | every output of the dispatcher (20 of 20, 9 before), of `port_core` (401 bits) and of the engine (537 bits); `tok_ready` from a flip-flop (design review finding 30) | `make dispatch-outputs`, `make port-boundary`, `make engine-ooc` |
 | Expansion bound on every job | 0 failures on the evaluation, holdout, incompressible and adversarial corpora; seen to fail with the copy rule loosened | `make corpus-runs`, `make corpus-ci` (previous landing) |
 | Dictionary gain on responses under 4 KB, evaluation part (at least 10%) | 14.41% smaller command stream | `make corpus-runs`, `runs/model-compression.md` (previous landing) |
