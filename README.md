@@ -812,8 +812,11 @@ Release 1.2 weaknesses found on the way
 68. `make release-pnr` at 8997f7b ends with status 2, because seed 4 did
     not route: router1 stayed at about 135,000 arcs left for 45 minutes,
     each 1,000 iterations taking up to 640 s, and the run was stopped by
-    hand after 100 minutes of routing. Its placement figures do not show
-    the cause (`runs/pnr-full.md`). Seeds 1, 2 and 3 meet every clock, every
+    hand after 100 minutes of routing. A router2 heat map of the same
+    placement puts half of the overuse in the verifiers and most of the rest
+    in the engines, the store and the crossbar where they meet in the lower
+    middle of the die, the region of the earlier congestion
+    (`runs/pnr-full.md`). Seeds 1, 2 and 3 meet every clock, every
     pin path and every crossing bound; at fb89697 seed 3 had missed three
     clocks and two pin paths, whose causes 8997f7b took out. A seed is now
     stopped after 180 minutes (`RELEASE_PNR_TIMEOUT`) and counts as

@@ -57,8 +57,29 @@ to 135.34 on the others), and its total half-perimeter the largest
 (647,925 tiles against 619,756 to 632,935, `flow/long_nets.py`), but its
 hottest window of wire demand (4,921) is below those of seeds 1 and 2
 (5,518 and 5,720), so the placement figures do not show why it stalls.
-`make release-pnr` now stops a seed after `RELEASE_PNR_TIMEOUT` (180
-minutes) so that the target always ends.
+The same placement (the refinement's wire length matched to the digit)
+was routed again with router2 and `--router2-heatmap` for 14 iterations.
+Its overuse fell from 100,210 wires to 20,781 at iteration 8 and then
+climbed again. `flow/heat_units.py` on iteration 10:
+
+| Unit | Share of the overuse | Placed cells | Overuse per 1,000 cells |
+|---|---|---|---|
+| Verifiers | 50.7% | 29,982 | 749 |
+| Engines | 18.7% | 43,701 | 190 |
+| Dictionary store and index | 11.2% | 4,989 | 997 |
+| Dictionary crossbar | 6.4% | 3,164 | 890 |
+| Ports | 4.6% | 22,600 | 91 |
+
+The hottest window of 16 by 16 tiles, x 72 to 87 and y 72 to 87, holds
+11.5% of it, where the verifiers, the store slices and the crossbar meet
+the engines in the lower middle of the die. This is the same region and
+order of units as on the first eight-engine placements (section Router1
+routes the image of 1780e56 and before), so seed 4 is a placement where
+that congestion did not clear. The changes of 8997f7b touch none of these
+units apart from the engines' reset synchronizers.
+No seed of this run had a heat map written, so the shares of the seeds
+that routed are not known. `make release-pnr` now stops a seed after
+`RELEASE_PNR_TIMEOUT` (180 minutes) so that the target always ends.
 
 The pin-path check (with the bound table of 833dcbd, MDIO at 20 ns)
 passed on seeds 1 to 3, 63 routed paths each. The board reset now reaches
