@@ -121,7 +121,7 @@ release-pnr`, run records and documents only.
 | Every output frame carries one host address and one port address whole (finding 71) | `host_address_change` saw 2 to 6 torn destinations in 500 µs at cb3dede and none after; new address from 66 ns after the job frame's end, old one up to 42 ns (`doc/interface.rst`) | `make tb-short` at fb89697, `make port-test` (25 of 25), `make port-header-check` at 30d2a0b |
 | Only the card reset and a clock loss assert a reset asynchronously; every `eng_clk` and `tx_clk` register resets synchronously (finding 72) | `make flow-resets`: 66 of 112 asynchronous reset nets fail at cb3dede, 0 of 38 at fb89697, 0 of 40 at c3aa185 (the card reset tree adds `card_rst_eng` and `card_rst_tx`); `make flow-resets-test` catches eight planted faults | `make flow-resets` in CI at fb89697 and c3aa185, `runs/resets.md` |
 | Held-value crossings bounded in the routed delays (finding 73) | every register-to-register path between two clocks sorted into a listed crossing and each held-value bus held to its bound on every seed; fails with the `hold_sync` bound cut to 0.5 ns | `make release-pnr` at cb3dede and fb89697, `make release-crossings-test` (`runs/crossings.md`) |
-| Place and route | seeds 1, 2 and 3 meet every clock, no hold violation listed: `eng_clk` 96.70, 92.86 and 96.26 MHz against 90, `tx_clk` 158.25, 137.25 and 138.72 against 125, receive clocks 142.67 to 178.60; seed 4's router stalled at about 135,000 arcs and was stopped after 100 minutes, so the target fails on its missing report (item 68); 68,922 logic cells (82%), 52,250 flip-flops, 202 of 208 EBR; skew at worst 2.177 ns against 8; shadow 5.449 ns against 11.111; every held-value crossing within its bound on seeds 1 to 3, least margin 12.614 ns | `make release-pnr`, `release-skew`, `release-shadow` at 8997f7b (`runs/pnr-full.md`) |
+| Place and route | seeds 1, 2 and 3 meet every clock, no hold violation listed: `eng_clk` 96.70, 92.86 and 96.26 MHz against 90, `tx_clk` 158.25, 137.25 and 138.72 against 125, receive clocks 142.67 to 178.60; seed 4's router stalled at about 135,000 arcs and was stopped after 100 minutes, so the target fails on its missing report (item 68); 68,922 logic cells (82%), 52,250 flip-flops, 202 of 208 EBR; skew at worst 2.177 ns against 8; shadow 5.449 ns against 11.111; every held-value crossing within its bound on seeds 1 to 3, least margin 12.614 ns; every synchronizer of the hierarchical netlist in the flat image | `make release-pnr`, `release-skew`, `release-shadow` at 8997f7b, `make flow-image-check` at c862406 (`runs/pnr-full.md`) |
 | Seed 3's misses of fb89697 taken out at their source | `eng_clk` 81.97 to 96.26 MHz (a framer's hold is a register), `tx_clk` 121.60 to 138.72 (the port registers `tx_rst` once), `phy2_rxc` 114.29 to 142.67 (the destination compare is registered), board reset spread on `tx_clk` 8.579 to 2.431 ns against 8 (one synchronizer of `eng_clk` and one of `tx_clk` take the card reset and set the others), `mdio_right` 10.062 ns against the 20 ns that MDC and MDIO now take from their own budget | `make release-pnr` at fb89697 and 8997f7b, `runs/pnr-full.md` |
 | Board reset pin paths | the release of `board_rst_n` reaches the reset synchronizers of each clock within one period of each other, the property that the reset tests cover; on `tx_clk` 0.027, 0.027 and 2.431 ns apart on seeds 1 to 3 of 8997f7b, against 6.282 ns on seed 1 of fb89697 before the card reset tree; the old bound, every arrival within one period, missed by 1.011 ns on seed 1 of cb3dede and by 1.303 ns on seed 1 of fb89697 (item 58) | `flow/pin_paths.py` in `make release-pnr` at fb89697 and 8997f7b |
 | Gate-level smoke test, four-state run, coverage | `smoke` passes on the flat eight-engine netlist (boot with the test dictionary, 47.2 ms simulated in 2,505 s); no unknown control output in the 20 µs after reset (20,000 samples, after the bench held the card reset's new net name); 98.4% of RTL lines (3,709 of 3,769) on the short set | `make gate-smoke` at c862406, `make tb-xcheck` at 436c2e8, `make tb-coverage` at c3aa185 (RTL of 8997f7b) |

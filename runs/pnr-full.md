@@ -88,7 +88,11 @@ each clock's synchronizers within 0.027 to 2.431 ns of each other on
 1 to 3 (`runs/crossings.md`). `make release-skew`: 34 buses, worst 1.286,
 1.438 and 2.177 ns against 8 ns. `make release-shadow`: worst arrival
 5.212, 5.449 and 5.158 ns against 11.111 ns. Both then fail on seed 4's
-missing report. `runs/placement.png` is now seed 1 of this run.
+missing report. `make flow-image-check` at c862406 found every
+synchronizer of the hierarchical netlist in the flat image (150
+flip-flops of `reset_sync`, four more for the card reset's two first
+synchronizers, 135 of `ctl_sync`, 728 of `sync_bit`). `runs/placement.png`
+is now seed 1 of this run.
 
 ## The mends of fb89697 on seeds 1 to 4
 
