@@ -68,7 +68,9 @@ routing per seed (``runs/pnr-full.md``). ``make release`` runs these
 targets with every other full-size check.
 
 The rule that places and routes a seed keeps nextpnr's exit status in
-``pnr.status`` and goes on, so that every seed is reported. ``make
+``pnr.status`` and goes on, so that every seed is reported. A seed that
+has not finished after ``RELEASE_PNR_TIMEOUT`` (180 minutes) is stopped
+with status 124, has no report and fails the target. ``make
 release-bit`` reads that status and packs the committed seed only when
 nextpnr met every clock on it. The sign-off rule over the seeds is judged
 by ``make release-pnr``, and a flash image may be released only when
