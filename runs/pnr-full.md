@@ -80,6 +80,10 @@ units apart from the engines' reset synchronizers.
 No seed of this run had a heat map written, so the shares of the seeds
 that routed are not known. `make release-pnr` now stops a seed after
 `RELEASE_PNR_TIMEOUT` (180 minutes) so that the target always ends.
+`flow/release_pnr.py` on seed 1 of this run beside a seed folder holding
+only a status of 124 (what `timeout` returns) fails with "seed 2: cannot
+read the run, nextpnr status 124 (stopped by the time limit)" and "no
+other seed meets every clock".
 
 The pin-path check (with the bound table of 833dcbd, MDIO at 20 ns)
 passed on seeds 1 to 3, 63 routed paths each. The board reset now reaches
