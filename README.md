@@ -125,7 +125,7 @@ release-pnr`, run records and documents only.
 | Seed 3's misses of fb89697 taken out at their source | `eng_clk` 81.97 to 96.26 MHz (a framer's hold is a register), `tx_clk` 121.60 to 138.72 (the port registers `tx_rst` once), `phy2_rxc` 114.29 to 142.67 (the destination compare is registered), board reset spread on `tx_clk` 8.579 to 2.431 ns against 8 (one synchronizer of `eng_clk` and one of `tx_clk` take the card reset and set the others), `mdio_right` 10.062 ns against the 20 ns that MDC and MDIO now take from their own budget | `make release-pnr` at fb89697 and 8997f7b, `runs/pnr-full.md` |
 | Board reset pin paths | the release of `board_rst_n` reaches the reset synchronizers of each clock within one period of each other, the property that the reset tests cover; on `tx_clk` 0.027, 0.027 and 2.431 ns apart on seeds 1 to 3 of 8997f7b, against 6.282 ns on seed 1 of fb89697 before the card reset tree; the old bound, every arrival within one period, missed by 1.011 ns on seed 1 of cb3dede and by 1.303 ns on seed 1 of fb89697 (item 58) | `flow/pin_paths.py` in `make release-pnr` at fb89697 and 8997f7b |
 | Gate-level smoke test, four-state run, coverage | `smoke` passes on the flat eight-engine netlist (boot with the test dictionary, 47.2 ms simulated in 2,505 s); no unknown control output in the 20 µs after reset (20,000 samples, after the bench held the card reset's new net name); 98.4% of RTL lines (3,709 of 3,769) on the short set | `make gate-smoke` at c862406, `make tb-xcheck` at 436c2e8, `make tb-coverage` at c3aa185 (RTL of 8997f7b) |
-| CI | `.ci/run` passes on a clean clone with an empty HOME in 25 min 26 s at c3aa185 beside the place-and-route, gate-level and coverage runs: 69 short tests and 3 on four engines, `flow-resets` with no failing net, `flow-boundaries` with 9 listed classes, every drawn planted fault caught (item 57); earlier in 24 min 34 s at 0e39341 and 25 min 23 s at a9b81d3 | `.ci/run` at c3aa185, 0e39341 and a9b81d3 |
+| CI | `.ci/run` passes on a clean clone with an empty HOME in 22 min 26 s at d141b63 (later commits change documents only) and in 25 min 26 s at c3aa185 beside the place-and-route, gate-level and coverage runs: 69 short tests and 3 on four engines, `flow-resets` with no failing net, `flow-boundaries` with 9 listed classes, every drawn planted fault caught (item 57); earlier in 24 min 34 s at 0e39341 and 25 min 23 s at a9b81d3 | `.ci/run` at d141b63, c3aa185, 0e39341 and a9b81d3 |
 
 ## Release 1.2 work
 
@@ -719,7 +719,7 @@ Release 1.2 weaknesses found on the way
     (`doc/protocol_model.rst`).
 57. CI takes about 25 minutes (26 min 5 s at ed77b20, 24 min 25 s at
     e75b4a4, 24 min 34 s at 0e39341, 25 min 23 s at a9b81d3 and 25 min 26 s
-    at c3aa185, each beside other runs), above its aim
+    at c3aa185, each beside other runs, and 22 min 26 s at d141b63), above its aim
     of 20, because the boot with a dictionary simulates a 47 ms load.
 58. The board reset's bound in `doc/timing.rst` is the spread of its
     arrivals at the reset synchronizers of each clock, at most one period,
