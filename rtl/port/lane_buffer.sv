@@ -11,6 +11,7 @@ module lane_buffer
   input  logic         rx_mac_rst,
   input  logic         rx_lost_rst,
   input  logic         rx_credit_enable,
+  input  logic         rx_quiet,
   input  logic         header_valid,
   input  logic         header_near,
   input  logic         header_data,
@@ -54,6 +55,9 @@ module lane_buffer
   record_t    records [RECORDS];
 
   logic                   entry_write;
+  logic                   mark_write;
+  logic [12:0]            mark_address;
+  logic [8:0]             mark_data;
   logic                   entry_read;
   logic [12:0]            entry_read_address;
   logic [8:0]             entry_read_data;
@@ -63,16 +67,17 @@ module lane_buffer
   logic [RECORD_BITS-1:0] head_address;
   logic [RECORD_BITS-1:0] newest_address;
 
-  // entry writes pass a register on their way to the block RAM; the commit that makes an entry
-  // readable comes several cycles after its write
+  // entry and skip marker writes pass a register on their way to the block RAM; the commit that
+  // makes an entry readable comes at least a cycle after its write. The writer writes a marker only
+  // while no entry of a frame is written.
   logic        entry_write_held;
   logic [12:0] entry_address_held;
   logic [8:0]  entry_data_held;
 
   always_ff @(posedge rx_clk) begin
-    entry_write_held   <= entry_write;
-    entry_address_held <= entry_address;
-    entry_data_held    <= entry_data;
+    entry_write_held   <= entry_write || mark_write;
+    entry_address_held <= mark_write ? mark_address : entry_address;
+    entry_data_held    <= mark_write ? mark_data : entry_data;
   end
 
   always_ff @(posedge rx_clk) begin
@@ -134,15 +139,10 @@ module lane_buffer
   lane_command_t rx_command;
   logic          rx_command_take;
 
-  // records frozen in the writer by a clock loss, static when the feed reads them
-  logic          held_older;
-  logic          held_skip;
-  logic [15:0]   held_skip_to;
+  // the commit frozen in the writer by a clock loss, static when the feed reads it
   logic          held_commit;
   logic [15:0]   held_commit_to;
   record_t       held_record;
-  logic          handover_older;
-  logic          handover_skip;
 
   hold_sync #(.WIDTH($bits(lane_command_t)), .DST_ASYNC_RESET(1'b1)) command_sync (
     .src_clk   (eng_clk),
@@ -191,6 +191,7 @@ module lane_buffer
     .lost_rst          (rx_lost_rst),
     .credit_enable     (rx_credit_enable),
     .consumed_word     (rx_consumed_word),
+    .rx_quiet          (rx_quiet),
     .header_valid      (header_valid),
     .header_near       (header_near),
     .header_data       (header_data),
@@ -208,6 +209,9 @@ module lane_buffer
     .command_take      (rx_command_take),
     .count_busy        (count_busy),
     .entry_write       (entry_write),
+    .mark_write        (mark_write),
+    .mark_address      (mark_address),
+    .mark_data         (mark_data),
     .record_write      (record_write),
     .record_address    (record_write_address),
     .record_data       (record_write_data),
@@ -217,13 +221,8 @@ module lane_buffer
     .dropped           (dropped_frame),
     .skipped           (skipped),
     .reset_accepted    (reset_accepted),
-    .held_older        (held_older),
-    .held_skip         (held_skip),
-    .held_skip_to      (held_skip_to),
     .held_commit       (held_commit),
     .held_commit_to    (held_commit_to),
-    .handover_older    (handover_older),
-    .handover_skip     (handover_skip),
     .held_record       (held_record)
   );
 
@@ -292,14 +291,9 @@ module lane_buffer
     .newest_address (newest_address),
     .head_record    (head_record),
     .newest_record  (newest_record),
-    .held_older     (held_older),
-    .held_skip      (held_skip),
-    .held_skip_to   (held_skip_to),
     .held_commit    (held_commit),
     .held_commit_to (held_commit_to),
     .held_record    (held_record),
-    .handover_older (handover_older),
-    .handover_skip  (handover_skip),
     .entry_read     (entry_read),
     .entry_address  (entry_read_address),
     .entry_data     (entry_read_data),

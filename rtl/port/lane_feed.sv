@@ -18,14 +18,9 @@ module lane_feed
   input  record_t                head_record,
   input  record_t                newest_record,
 
-  input  logic                   held_older,
-  input  logic                   held_skip,
-  input  logic [15:0]            held_skip_to,
   input  logic                   held_commit,
   input  logic [15:0]            held_commit_to,
   input  record_t                held_record,
-  output logic                   handover_older,
-  output logic                   handover_skip,
 
   output logic                   entry_read,
   output logic [12:0]            entry_address,
@@ -83,9 +78,9 @@ module lane_feed
   assign head_address   = record_taken[RECORD_BITS-1:0];
   assign newest_address = record_count[RECORD_BITS-1:0] - 1'b1;
 
-  // records the writer still held when RXC stopped, read once the clock is seen lost; they
-  // follow the FIFO and come before the cut. They are read from the writer, where they stay still
-  // until the writer takes the next new generation, and the flags here pick the one it shows.
+  // the commit the writer still held when RXC stopped, read once the clock is seen lost; it
+  // follows the FIFO and comes before the cut. It is read from the writer, where it stays still
+  // until the writer takes the next new generation.
   logic        handover_commit;
   logic        from_handover;
   logic        head_valid;
@@ -101,7 +96,7 @@ module lane_feed
     else          reset_waiting <= have_record && newest_record.kind == REC_RESET;
   end
 
-  assign from_handover = !have_record && (handover_older || handover_skip || handover_commit);
+  assign from_handover = !have_record && handover_commit;
   assign head_valid    = have_record || from_handover;
 
   // the head record is registered for the token loop, so the cycle after a pop has no head
@@ -147,12 +142,34 @@ module lane_feed
   logic        cut_due;
   logic [RECORD_BITS:0] flush_count;
 
+  // skip markers. An entry with bits 8 and 7 set starts a skip, and the entry after it holds the
+  // low bits of the skip's length. Once one has arrived, no record is popped until the skip is
+  // taken, because the entries fetched after it are stale and may reach a commit's end.
+  logic [15:0] head_offset;
+  logic [8:0]  next_entry;
+  logic        head_skip;
+  logic        arriving_skip;
+  logic        skip_queued;
+  logic        skip_seen;
+  logic        skip_armed;
+  logic [15:0] skip_to;
+
   assign out_free    = tok_ready;
   assign queue_idle  = occupancy == 0 && !in_flight && !arriving;
-  assign entry_ready = occupancy != 0 && (head_end || occupancy[2:1] != 0);
-
   assign {head_end, head_entry} = queue[queue_head];
-  assign next_marker = queue[3'(queue_head + 1'b1)][8];
+  assign next_entry  = queue[3'(queue_head + 1'b1)][8:0];
+  assign next_marker = next_entry[8];
+  assign head_skip   = head_entry[8] && head_entry[7];
+
+  assign entry_ready   = occupancy != 0 && (head_end || occupancy[2:1] != 0) && !head_skip;
+  assign arriving_skip = arriving && arriving_entry[8] && arriving_entry[7];
+  assign skip_seen     = skip_queued || arriving_skip;
+
+  // the skip's end is registered, so the token leaves flops; the head stays while the skip waits
+  always_ff @(posedge clk) begin
+    skip_armed <= state == LIVE && head_skip && occupancy[2:1] != 0 && !load_skip;
+    skip_to    <= head_offset + {head_entry[6:0], next_entry};
+  end
   assign withdraw    = state == LIVE && reset_waiting && !in_flight && !arriving;
 
   // the drains end with the consumed offset at the end of the last record popped
@@ -174,20 +191,18 @@ module lane_feed
       LIVE: if (!reset_waiting) begin
         if (live_valid && live.kind == REC_COMMIT) begin
           if (fetch_offset == live.offset)
-            pop = 1'b1;
+            pop = !skip_seen;
           else if (occupancy + 3'(in_flight) + 3'(arriving) < 3'(DEPTH))
             entry_read = 1'b1;
-          if (entry_read && fetch_offset + 1'b1 == live.offset)
+          if (entry_read && fetch_offset + 1'b1 == live.offset && !skip_seen)
             pop = 1'b1;
         end
 
         if (out_free) begin
           if (entry_ready)
             load_entry = 1'b1;
-          if (queue_idle && live_valid && live.kind == REC_SKIP) begin
+          if (skip_armed)
             load_skip = 1'b1;
-            pop       = 1'b1;
-          end
           if (queue_idle && !head_valid && !live_valid && cut_due)
             load_cut = 1'b1;
         end
@@ -211,8 +226,8 @@ module lane_feed
   assign tok_valid = load_entry || load_skip || load_cut || reset_done;
   assign tok_entry = head_entry;
   assign tok_eof   = head_end || next_marker;
-  assign tok_from  = fetch_offset;
-  assign tok_to    = live.offset;
+  assign tok_from  = head_offset;
+  assign tok_to    = skip_to;
 
   always_comb begin
     if (load_entry)     tok_kind = TOK_ENTRY;
@@ -229,7 +244,7 @@ module lane_feed
       arriving   <= 1'b0;
       queue_head <= '0;
       queue_tail <= '0;
-    end else if (state != LIVE) begin
+    end else if (state != LIVE || load_skip) begin
       occupancy  <= '0;
       in_flight  <= 1'b0;
       arriving   <= 1'b0;
@@ -242,6 +257,11 @@ module lane_feed
       if (arriving) queue_tail <= queue_tail + 1'b1;
       occupancy <= occupancy - 3'(dequeue) + 3'(arriving);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || state != LIVE || load_skip) skip_queued <= 1'b0;
+    else if (arriving_skip)                skip_queued <= 1'b1;
   end
 
   always_ff @(posedge clk) begin
@@ -261,6 +281,7 @@ module lane_feed
     if (rst) begin
       state        <= FLUSH_START;
       fetch_offset <= '0;
+      head_offset  <= '0;
       cut_due      <= 1'b0;
       flush_count  <= '0;
       credit_open  <= 1'b0;
@@ -293,6 +314,7 @@ module lane_feed
         NEWGEN_WAIT:
           if (command_done) begin
             fetch_offset <= command_held.start;
+            head_offset  <= command_held.start;
             credit_open  <= 1'b1;
             state        <= LIVE;
           end
@@ -302,14 +324,17 @@ module lane_feed
         LIVE: begin
           if (withdraw) state <= RESET_DRAIN;
 
-          if (load_skip) begin
-            fetch_offset <= live.offset;
-          end else if (load_cut) begin
+          if (load_cut) begin
             cut_due <= 1'b0;
             state   <= OFFER;
           end
 
+          // a skip restarts the fetch at its end
           if (entry_read) fetch_offset <= fetch_offset + 1'b1;
+          if (load_skip)  fetch_offset <= skip_to;
+
+          if (load_skip)    head_offset <= skip_to;
+          else if (dequeue) head_offset <= head_offset + 1'b1;
         end
 
         RESET_DRAIN:
@@ -334,8 +359,6 @@ module lane_feed
       known_end     <= '0;
       present_seen  <= '0;
       record_taken  <= '0;
-      handover_older  <= 1'b0;
-      handover_skip   <= 1'b0;
       handover_commit <= 1'b0;
       count_seen    <= '0;
       consumed_word <= '0;
@@ -346,26 +369,17 @@ module lane_feed
 
       if (record_count != count_seen) count_seen <= record_count;
 
-      if (lost_now && (held_commit || held_skip)) committed <= held_commit ? held_commit_to : held_skip_to;
-      else if (record_count != count_seen)        committed <= newest_record.offset;
+      if (lost_now && held_commit)          committed <= held_commit_to;
+      else if (record_count != count_seen) committed <= newest_record.offset;
 
       // the writer's records freeze as the clock is lost, and are read two cycles after the loss
       // is seen here, once the last record count has crossed too
       present_seen <= {present_seen[1:0], clock_present};
 
-      if (lost_now) begin
-        handover_older  <= held_older;
-        handover_skip   <= held_skip;
+      if (lost_now)
         handover_commit <= held_commit;
-      end else if (pop && !have_record) begin
-        if (handover_older)     handover_older <= 1'b0;
-        else if (handover_skip) handover_skip <= 1'b0;
-        else                    handover_commit <= 1'b0;
-      end else if (command_done && command_held.new_generation) begin
-        handover_older  <= 1'b0;
-        handover_skip   <= 1'b0;
+      else if (pop && !have_record || command_done && command_held.new_generation)
         handover_commit <= 1'b0;
-      end
 
       // the consumed offset follows the tokens the dispatcher takes at the port, a cycle later. A
       // flush or reset drain, which can land in that cycle, comes after the take and wins.

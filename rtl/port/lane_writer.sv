@@ -12,6 +12,7 @@ module lane_writer
   input  logic                 credit_enable,
   input  logic [13:0]          consumed_word,
 
+  input  logic                 rx_quiet,
   input  logic                 header_valid,
   input  logic                 header_near,
   input  logic                 header_data,
@@ -31,6 +32,9 @@ module lane_writer
   input  logic                 count_busy,
 
   output logic                 entry_write,
+  output logic                 mark_write,
+  output logic [12:0]          mark_address,
+  output logic [8:0]           mark_data,
   output logic                 record_write,
   output logic [RECORD_BITS-1:0] record_address,
   output record_t              record_data,
@@ -42,13 +46,8 @@ module lane_writer
   output logic                 skipped,
   output logic                 reset_accepted,
 
-  output logic                 held_older,
-  output logic                 held_skip,
-  output logic [15:0]          held_skip_to,
   output logic                 held_commit,
   output logic [15:0]          held_commit_to,
-  input  logic                 handover_older,
-  input  logic                 handover_skip,
   output record_t              held_record
 );
 
@@ -68,17 +67,18 @@ module lane_writer
   logic        discard;
   logic        isolated;
 
-  // records waiting for space, pushed in this order, the first being a commit that a new skip found
-  // waiting. A skip that waits with no commit after it ends at the expected offset, so the next
-  // skip extends it, and a commit that waits takes the frames in order after it.
-  logic        older_pending;
-  logic [15:0] older_to;
-  logic        skip_pending;
-  logic [15:0] skip_to;
+  // records waiting for space. A commit that waits takes the frames in order after it.
   logic        commit_pending;
   logic [15:0] commit_to;
   logic        reset_pending;
   logic        handed_over;
+
+  // A skip is a marker in the lane buffer at the start of the skipped range, so it never waits for
+  // record space. A skip of discarded frames stays open, ending at the expected offset, until the
+  // record FIFO has room or the next first frame closes it, so adjacent skips that wait merge.
+  logic        skip_open;
+  logic [15:0] skip_at;
+  logic        marking;
 
   // frame in progress; its offset and end are read from the receive MAC, which keeps them until
   // the next frame's header, long after the frame has taken effect
@@ -92,7 +92,7 @@ module lane_writer
   logic                 room;
   logic        queue_clear;
   logic        isolate_ready;
-  logic        gap_room;
+  logic        one_ahead;
   logic [15:0] limit;
   logic [15:0] credit_margin;
   logic        mine;
@@ -105,8 +105,7 @@ module lane_writer
   action_t     decision_held;
   logic        decision_gap_held;
 
-  assign queue_clear = !older_pending && !skip_pending && !commit_pending && !reset_pending;
-  assign gap_room    = !(skip_pending && commit_pending) && !reset_pending;
+  assign queue_clear = !commit_pending && !reset_pending && !skip_open && !marking;
   assign mine        = header_valid && header_flags[FLAG_LANE] == 1'(LANE);
   // the in-order and ahead checks, a cycle before the decision
   logic        behind;
@@ -114,17 +113,22 @@ module lane_writer
   // a local copy of the offset, because the receive MAC feeds both lanes from afar
   logic [15:0] offset_seen;
 
-  assign behind      = 1'((offset_seen - expected) >> 15);
+  logic [15:0] difference;
+
+  assign difference = offset_seen - expected;
+  assign behind     = difference[15];
 
   always_ff @(posedge clk or posedge card_rst) begin
     if (card_rst) begin
       offset_seen <= '0;
-      in_order <= 1'b0;
-      ahead    <= 1'b0;
+      in_order  <= 1'b0;
+      ahead     <= 1'b0;
+      one_ahead <= 1'b0;
     end else begin
       offset_seen <= header_offset;
-      in_order <= offset_seen == expected;
-      ahead    <= offset_seen != expected && !behind;
+      in_order  <= offset_seen == expected;
+      ahead     <= offset_seen != expected && !behind;
+      one_ahead <= difference == 16'd1;
     end
   end
   assign well_formed = header_data && header_generation == generation;
@@ -147,14 +151,14 @@ module lane_writer
       decision = ACT_RESET;
     else if (!well_formed || !(in_order || ahead))
       decision = ACT_DROP;
-    else if (header_flags[FLAG_FIRST] || (in_order && !discard)) begin
-      // only a frame to be committed is held to the credit limit, and one that shows a gap is
-      // taken unless a skip and a commit after it both wait
-      if (within_credit && (!ahead || gap_room)) decision = ACT_WRITE;
-    end else begin
-      // a discarded frame leaves one skip, from the expected offset to the end of its entries
-      if (gap_room) decision = ACT_DISCARD;
-    end
+    else if (!within_credit)
+      decision = ACT_DROP;
+    else if (header_flags[FLAG_FIRST] && !one_ahead || (in_order && !discard))
+      decision = ACT_WRITE;
+    else
+      // a discarded frame leaves one skip, from the expected offset to the end of its entries. A
+      // first frame one entry ahead is discarded too, because a skip marker needs two entries.
+      decision = ACT_DISCARD;
   end
 
   // the fields the decision needs are complete a dozen bytes before the header ends, so it is
@@ -181,57 +185,19 @@ module lane_writer
   // entry writes, at the address and with the data the receive MAC gives both lanes
   assign entry_write = marker_write || data_valid && action == ACT_WRITE;
 
-  // record pushes
+  // record pushes, a commit ahead of a reset. After a clock loss nothing is pushed, and the feed
+  // reads the frozen commit through the same multiplexer.
   logic push;
   logic waiting;
-  logic push_older;
-  logic push_skip;
   logic push_commit;
   logic push_reset;
-
-  // After a clock loss nothing is pushed, and the feed's copies of the flags pick the record it
-  // reads next. The feed then needs no multiplexer of its own for the frozen records.
-  logic pick_older;
-  logic pick_skip;
   logic pick_commit;
 
-  assign pick_older  = handed_over ? handover_older : older_pending;
-  assign pick_skip   = handed_over ? handover_skip : skip_pending;
   assign pick_commit = handed_over || commit_pending;
+  assign push_commit = push && commit_pending;
+  assign push_reset  = push && !commit_pending;
   assign held_record = record_data;
-
-  always_comb begin
-    push_older  = 1'b0;
-    push_skip   = 1'b0;
-    push_commit = 1'b0;
-    push_reset  = 1'b0;
-    if (room && !handed_over) begin
-      if (older_pending)       push_older  = 1'b1;
-      else if (skip_pending)   push_skip   = 1'b1;
-      else if (commit_pending) push_commit = 1'b1;
-      else if (reset_pending)  push_reset  = 1'b1;
-    end
-  end
-
-  // the record to push or show, older, skip, commit or reset in that order, through slice multiplexers
-  logic [1:0]  pick;
-  logic [15:0] pick_offset;
-
-  assign pick = {!pick_older && !pick_skip, !pick_older && (pick_skip || !pick_commit)};
-
-  ctl_mux #(.WIDTH(16), .SELECT_BITS(2)) record_mux (
-    .in     ({expected, commit_to, skip_to, older_to}),
-    .select (pick),
-    .out    (pick_offset)
-  );
-
-  always_comb begin
-    case (pick)
-      2'd1:    record_data = {REC_SKIP, pick_offset};
-      2'd3:    record_data = {REC_RESET, pick_offset};
-      default: record_data = {REC_COMMIT, pick_offset};
-    endcase
-  end
+  assign record_data = pick_commit ? {REC_COMMIT, commit_to} : {REC_RESET, expected};
 
   assign push           = room && !handed_over && waiting;
   assign record_write   = push;
@@ -386,89 +352,122 @@ module lane_writer
 
   // the flags of the waiting records, cleared when a new generation is taken
   logic keeps;
-  assign keeps = ending_whole && !isolated && !handed_over;
+  logic new_generation;
+
+  assign keeps          = ending_whole && !isolated && !handed_over;
+  assign new_generation = command_valid && command.new_generation && !lost_rst;
+
+  // Skip markers. A first frame that shows a gap, or that ends an open skip, closes the skip once
+  // it has ended whole. An open skip is written on its own when the record FIFO has room and no
+  // frame is on the wire, which leaves the write port free for the marker. Either way the marker
+  // takes two entries, written in the two cycles after the start, and the commit that covers the
+  // skip and the frame is made a cycle after the second, so the feed never reads a marker half
+  // written. A clock loss stops the marker with the commit that would cover it.
+  logic        close_skip;
+  logic        write_skip;
+  logic        mark_first;
+  logic        mark_second;
+  logic        mark_done;
+  logic [15:0] mark_at;
+  logic [15:0] mark_length;
+  logic [15:0] mark_commit;
+  logic [15:0] skip_from;
+  logic [15:0] skip_end;
+  logic        quiet_seen;
+
+  assign close_skip = keeps && ended_action == ACT_WRITE && (action_gap || skip_open);
+  assign write_skip = skip_open && room && quiet_seen && !ending && !marking && !handed_over && !new_generation;
+  assign marking    = mark_first || mark_second || mark_done;
+  assign skip_from  = skip_open ? skip_at : expected;
+  assign skip_end   = close_skip ? offset_seen : expected;
+
+  always_ff @(posedge clk or posedge card_rst) begin
+    if (card_rst) quiet_seen <= 1'b0;
+    else          quiet_seen <= rx_quiet;
+  end
+
+  always_ff @(posedge clk or posedge clear) begin
+    if (clear) begin
+      mark_first  <= 1'b0;
+      mark_second <= 1'b0;
+      mark_done   <= 1'b0;
+    end else begin
+      mark_first  <= (close_skip || write_skip) && !new_generation;
+      mark_second <= mark_first && !new_generation;
+      mark_done   <= mark_second && !new_generation;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (close_skip || write_skip) begin
+      mark_at     <= skip_from;
+      mark_length <= skip_end - skip_from;
+      mark_commit <= close_skip ? header_end : expected;
+    end else if (mark_first) begin
+      mark_at <= mark_at + 1'b1;
+    end
+  end
+
+  assign mark_write   = mark_first || mark_second;
+  assign mark_address = mark_at[12:0];
+  assign mark_data    = mark_first ? {2'b11, mark_length[15:9]} : mark_length[8:0];
+
+  always_ff @(posedge clk or posedge card_rst) begin
+    if (card_rst) begin
+      skip_open <= 1'b0;
+    end else if (new_generation) begin
+      skip_open <= 1'b0;
+    end else if (close_skip || write_skip) begin
+      skip_open <= 1'b0;
+    end else if (keeps && ended_action == ACT_DISCARD) begin
+      skip_open <= 1'b1;
+    end else if (keeps && ended_action == ACT_RESET) begin
+      skip_open <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (keeps && ended_action == ACT_DISCARD && !skip_open) skip_at <= expected;
+  end
 
   // any record waiting, as a flop of its own, so that a push is one gate behind registers
-  logic older_next;
-  logic skip_next;
   logic commit_next;
   logic reset_next;
 
   always_comb begin
-    older_next  = older_pending;
-    skip_next   = skip_pending;
     commit_next = commit_pending;
     reset_next  = reset_pending;
-    if (command_valid && command.new_generation && !lost_rst) begin
-      older_next  = 1'b0;
-      skip_next   = 1'b0;
+    if (new_generation) begin
       commit_next = 1'b0;
       reset_next  = 1'b0;
     end else if (!handed_over) begin
-      if (push_older)  older_next  = 1'b0;
-      if (push_skip)   skip_next   = 1'b0;
       if (push_commit) commit_next = 1'b0;
       if (push_reset)  reset_next  = 1'b0;
-
-      if (keeps) begin
-        case (ended_action)
-          ACT_WRITE: begin
-            if (action_gap) begin
-              skip_next = 1'b1;
-              if (commit_pending && !push_commit) older_next = 1'b1;
-            end
-            commit_next = 1'b1;
-          end
-          ACT_DISCARD: begin
-            skip_next = 1'b1;
-            if (commit_pending && !push_commit) begin
-              older_next  = 1'b1;
-              commit_next = 1'b0;
-            end
-          end
-          ACT_RESET:   reset_next = 1'b1;
-          default: ;
-        endcase
-      end
+      if (keeps && ended_action == ACT_WRITE && !close_skip) commit_next = 1'b1;
+      if (keeps && ended_action == ACT_RESET) reset_next = 1'b1;
+      if (mark_done) commit_next = 1'b1;
     end
   end
 
   always_ff @(posedge clk or posedge card_rst) begin
     if (card_rst) begin
-      older_pending  <= 1'b0;
-      skip_pending   <= 1'b0;
       commit_pending <= 1'b0;
       reset_pending  <= 1'b0;
       waiting        <= 1'b0;
     end else begin
-      older_pending  <= older_next;
-      skip_pending   <= skip_next;
       commit_pending <= commit_next;
       reset_pending  <= reset_next;
-      waiting        <= older_next || skip_next || commit_next || reset_next;
+      waiting        <= commit_next || reset_next;
     end
   end
 
-  // Their offsets, which matter only while the flag is set. A new skip copies commit_to into
-  // older_to even while an older commit waits, which keeps the same value: a commit written after
-  // the move blocks every new skip until the older commit has been pushed.
+  // the commit offset, which matters only while the flag is set
   always_ff @(posedge clk) begin
-    if (keeps && ended_action == ACT_WRITE) begin
-      if (action_gap) begin
-        skip_to  <= header_offset;
-        older_to <= commit_to;
-      end
-      commit_to <= header_end;
-    end else if (keeps && ended_action == ACT_DISCARD) begin
-      skip_to  <= header_end;
-      older_to <= commit_to;
-    end
+    if (keeps && ended_action == ACT_WRITE && !close_skip) commit_to <= header_end;
+    else if (mark_done)                                    commit_to <= mark_commit;
   end
 
-  // waiting records as the feed reads them after a clock loss, when they no longer change
-  assign held_older     = older_pending;
-  assign held_skip      = skip_pending;
-  assign held_skip_to   = skip_to;
+  // the waiting commit as the feed reads it after a clock loss, when it no longer changes
   assign held_commit    = commit_pending;
   assign held_commit_to = commit_to;
 

@@ -130,6 +130,7 @@ module port_core
   // receive MAC
   logic        header_valid;
   logic        header_near;
+  logic        rx_quiet;
   logic        header_data;
   logic        header_reset;
   logic [7:0]  header_flags;
@@ -156,6 +157,7 @@ module port_core
     .port_mac          (port_mac_rx),
     .header_valid      (header_valid),
     .header_near       (header_near),
+    .quiet             (rx_quiet),
     .header_data       (header_data),
     .header_reset      (header_reset),
     .header_flags      (header_flags),
@@ -196,6 +198,7 @@ module port_core
       .rx_credit_enable  (rx_credit_enable),
       .header_valid      (header_valid),
       .header_near       (header_near),
+      .rx_quiet          (rx_quiet),
       .header_data       (header_data),
       .header_reset      (header_reset),
       .header_flags      (header_flags),

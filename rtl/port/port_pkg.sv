@@ -20,7 +20,6 @@ package port_pkg;
   // writer to feed records
   typedef enum logic [1:0] {
     REC_COMMIT = 2'd0,
-    REC_SKIP   = 2'd1,
     REC_RESET  = 2'd2
   } record_kind_t;
 

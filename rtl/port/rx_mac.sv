@@ -12,6 +12,7 @@ module rx_mac
 
   output logic        header_valid,
   output logic        header_near,
+  output logic        quiet,
   output logic        header_data,
   output logic        header_reset,
   output logic [7:0]  header_flags,
@@ -63,6 +64,9 @@ module rx_mac
   logic line_idle;
 
   always_ff @(posedge clk) line_idle <= !rx_dv;
+
+  // no frame on the line, so no entry is written for at least the preamble and the headers
+  assign quiet = state == WAIT_IDLE || state == IDLE;
 
   logic frame_start;
   assign frame_start = (state == WAIT_IDLE || state == IDLE) && rx_dv && (state == IDLE || line_idle);
@@ -225,11 +229,12 @@ module rx_mac
 
     // entries of both lanes: the marker at the frame's offset in the header cycle, then each
     // data byte at the next offset. The data count needs 11 bits, because a frame with more than
-    // 1,480 bytes of lane data writes nothing.
+    // 1,480 bytes of lane data writes nothing. Flag bit 7 is cleared in the marker, because a
+    // marker with bit 7 set is a skip.
     if (header_near) begin
       data_left     <= 11'(header_length);
       entry_address <= header_offset[12:0];
-      entry_data    <= {1'b1, header_flags};
+      entry_data    <= {2'b10, header_flags[6:0]};
     end else if (data_on && rx_dv) begin
       data_left     <= data_left - 1'b1;
       entry_address <= entry_address + 1'b1;

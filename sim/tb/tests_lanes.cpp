@@ -24,6 +24,66 @@ uint32_t job_binds(TestContext& t) {
   return binds;
 }
 
+struct EngineHold {
+  std::vector<Job*> holders;
+  bool held = true;
+  bool holds(const Job& job, int index) const {
+    return held && index >= 1 && std::find(holders.begin(), holders.end(), &job) != holders.end();
+  }
+};
+
+// Every engine takes a job of another lane that then waits for its second frame, with no job timeout, so
+// lane 0 of port 3 waits for an engine and its record FIFO fills.
+bool hold_engines(TestContext& t, EngineHold& hold) {
+  t.bench.write(REG_JOB_TIMEOUT, 0);
+  uint32_t binds_before = job_binds(t);
+  for (int n = 0; n < 4; n++)
+    for (int l = 0; l < 2; l++)
+      if ((n != 3 || l != 0) && int(hold.holders.size()) < t.bench.engines)
+        hold.holders.push_back(t.host(n).submit(web_text(t, 3000), false, l));
+  for (int n = 0; n < 4; n++) t.host(n).hold = [&hold](const Job& job, int index) { return hold.holds(job, index); };
+  t.sim().run_until(
+      [&] {
+        for (Job* holder : hold.holders)
+          if (holder->frames.size() != 1) return false;
+        return true;
+      },
+      200 * US);
+  t.sim().run_for(20 * US);
+  uint32_t binds = job_binds(t) - binds_before;
+  return t.expect(t.bench.engines < kLanes && binds == uint32_t(t.bench.engines),
+                  format("%d engines, %u of them bound to other lanes: lane 0 of port 3 cannot wait for an engine",
+                         t.bench.engines, binds));
+}
+
+// Every gap report of the lane lies in one of the ranges, none overlaps another, and together they
+// cover the ranges exactly. Adjacent skips may be reported apart or merged.
+bool gaps_cover(const Host& host, int lane, const std::vector<std::pair<uint16_t, uint16_t>>& ranges) {
+  std::vector<bool> seen(65536, false);
+  uint32_t covered = 0, expected = 0;
+  for (auto& range : ranges) expected += uint16_t(range.second - range.first);
+  for (auto& gap : host.gap_reports) {
+    if (gap.lane != lane) continue;
+    bool inside = false;
+    for (auto& range : ranges)
+      inside = inside || (!offset_ahead(range.first, gap.from) && !offset_ahead(gap.to, range.second) &&
+                          !offset_ahead(gap.from, gap.to));
+    if (!inside) return false;
+    for (uint16_t offset = gap.from; offset != gap.to; offset++) {
+      if (seen[offset]) return false;
+      seen[offset] = true;
+      covered++;
+    }
+  }
+  return covered == expected;
+}
+
+std::string gap_list(const Host& host) {
+  std::string text;
+  for (auto& gap : host.gap_reports) text += format(" %d:%04X..%04X", gap.lane, gap.from, gap.to);
+  return text.empty() ? " none" : text;
+}
+
 // A frame of job X is lost while lane 0 of port 3 waits for an engine with its record FIFO full and
 // commits merging behind it. The rest of X and then job Y follow in order and within credit.
 void test_gap_records_waiting(TestContext& t) {
@@ -35,32 +95,8 @@ void test_gap_records_waiting(TestContext& t) {
   const Host::Lane& lane = host.lane(0);
   host.config.min_lane_data = host.config.max_lane_data = kFrame;
 
-  // every engine takes a job of another lane that then waits for its second frame, with no job timeout
-  t.bench.write(REG_JOB_TIMEOUT, 0);
-  uint32_t binds_before = job_binds(t);
-  std::vector<Job*> holders;
-  for (int n = 0; n < 4; n++)
-    for (int l = 0; l < 2; l++)
-      if ((n != 3 || l != 0) && int(holders.size()) < t.bench.engines)
-        holders.push_back(t.host(n).submit(web_text(t, 3000), false, l));
-  bool held = true;
-  auto holding = [&](const Job& job, int index) {
-    return held && index >= 1 && std::find(holders.begin(), holders.end(), &job) != holders.end();
-  };
-  for (int n = 0; n < 4; n++) t.host(n).hold = holding;
-  t.sim().run_until(
-      [&] {
-        for (Job* holder : holders)
-          if (holder->frames.size() != 1) return false;
-        return true;
-      },
-      200 * US);
-  t.sim().run_for(20 * US);
-  uint32_t binds = job_binds(t) - binds_before;
-  if (!t.expect(t.bench.engines < kLanes && binds == uint32_t(t.bench.engines),
-                format("%d engines, %u of them bound to other lanes: lane 0 of port 3 cannot wait for an engine",
-                       t.bench.engines, binds)))
-    return;
+  EngineHold engines;
+  if (!hold_engines(t, engines)) return;
 
   uint32_t fcs_errors_before = port_read(t, 3, RX_FCS_ERRORS);
   uint32_t dropped_before = port_read(t, 3, RX_DROPPED);
@@ -91,7 +127,7 @@ void test_gap_records_waiting(TestContext& t) {
                   committed_at_loss, sent_at_loss));
   t.expect(!offset_ahead(y->end_offset, lane.limit), format("Y ends at %04X beyond the limit %04X", y->end_offset, lane.limit));
 
-  held = false;
+  engines.held = false;
   t.bench.write(REG_JOB_TIMEOUT, 2000);
   t.sim().run_until([&] { return (x->ended || x->state == JobState::Failed) && (y->ended || y->state == JobState::Failed); },
                     2 * MS);
@@ -122,6 +158,118 @@ void test_gap_records_waiting(TestContext& t) {
   uint32_t dropped = port_read(t, 3, RX_DROPPED) - dropped_before;
   t.expect(fcs_errors == 1 && dropped == 0,
            format("RX_FCS_ERRORS up by %u and RX_DROPPED by %u, expected 1 and 0", fcs_errors, dropped));
+
+  if (t.bench.wait_quiet(2 * MS)) t.bench.all_complete();
+}
+
+// Job W loses a frame on lane 0 of port 3 while the lane waits for an engine, so the skip of its
+// discarded frames waits behind the full record FIFO between a commit of W and one of job V. Job X
+// then loses a frame while that skip and the commit after it still wait, and job Y follows in order
+// and within credit.
+void test_gap_second_loss(TestContext& t) {
+  constexpr int kFrame = 187;
+  constexpr int kFramesOfW = 29;
+  constexpr int kLostOfW = 26;
+  constexpr int kFramesOfV = 2;
+  constexpr int kFramesOfX = 4;
+  constexpr int kLostOfX = 2;
+  constexpr int kFramesOfY = 3;
+  constexpr int kHeldOfY = 2;
+  Host& host = t.host(3);
+  const Host::Lane& lane = host.lane(0);
+  host.config.min_lane_data = host.config.max_lane_data = kFrame;
+
+  EngineHold engines;
+  if (!hold_engines(t, engines)) return;
+
+  uint32_t fcs_errors_before = port_read(t, 3, RX_FCS_ERRORS);
+  uint32_t dropped_before = port_read(t, 3, RX_DROPPED);
+  auto job_of = [&](int frames) { return host.submit(web_text(t, size_t(frames * kFrame - 8)), false, 0); };
+  Job* w = job_of(kFramesOfW);
+  Job* v = job_of(kFramesOfV);
+  Job* x = job_of(kFramesOfX);
+  Job* y = job_of(kFramesOfY);
+  auto over = [](const Job* job) { return job->ended || job->state == JobState::Failed; };
+
+  // Y's last frame waits for the end of W, when the first loss's records have left the writer, so that
+  // a card that dropped the frames before it shows the loss with a gap report and not a lane timeout
+  host.hold = [&](const Job& job, int index) {
+    return engines.holds(job, index) || (&job == y && index >= kHeldOfY && !over(w));
+  };
+
+  struct Loss {
+    uint16_t committed = 0, sent = 0;
+  };
+  Loss first_loss, second_loss;
+  host.corrupt = [&](const Job& job, int index, bool, bool) {
+    Loss* loss = &job == w && index == kLostOfW ? &first_loss : &job == x && index == kLostOfX ? &second_loss : nullptr;
+    if (loss == nullptr) return false;
+    loss->committed = lane.committed;
+    loss->sent = lane.next_offset;
+    return true;
+  };
+  t.sim().run_until([&] { return int(y->frames.size()) == kHeldOfY; }, 400 * US);
+  t.sim().run_for(20 * US);
+  if (!t.expect(int(w->frames.size()) == kFramesOfW && int(v->frames.size()) == kFramesOfV &&
+                    int(x->frames.size()) == kFramesOfX && int(y->frames.size()) == kHeldOfY,
+                format("sent %zu frames of W, %zu of V, %zu of X and %zu of Y before the engines were freed",
+                       w->frames.size(), v->frames.size(), x->frames.size(), y->frames.size())))
+    return;
+  uint16_t w_lost = w->frames[kLostOfW].offset;
+  uint16_t x_lost = x->frames[kLostOfX].offset;
+  uint16_t y_end = uint16_t(y->first_offset + y->lane_bytes.size() + kFramesOfY);
+  t.note(format("W %04X..%04X, frame at %04X lost with committed %04X reported and the host at %04X, V %04X..%04X, "
+                "X %04X..%04X, frame at %04X lost with committed %04X and the host at %04X, Y %04X..%04X, "
+                "committed %04X and limit %04X before the engines were freed",
+                w->first_offset, w->end_offset, w_lost, first_loss.committed, first_loss.sent, v->first_offset,
+                v->end_offset, x->first_offset, x->end_offset, x_lost, second_loss.committed, second_loss.sent,
+                y->first_offset, y_end, lane.committed, lane.limit));
+
+  // both losses meet waiting records, and the first loss's skip still waits after the second
+  t.expect(uint16_t(first_loss.sent - first_loss.committed) >= 8 * (kFrame + 1),
+           format("committed %04X was within 8 frames of the host's %04X when W lost a frame, so no records waited",
+                  first_loss.committed, first_loss.sent));
+  t.expect(uint16_t(second_loss.sent - second_loss.committed) >= 8 * (kFrame + 1),
+           format("committed %04X was within 8 frames of the host's %04X when X lost a frame, so no records waited",
+                  second_loss.committed, second_loss.sent));
+  t.expect(!offset_ahead(lane.committed, w_lost),
+           format("committed %04X had passed W's lost frame at %04X before the engines were freed, so its skip did "
+                  "not wait through the second loss",
+                  lane.committed, w_lost));
+  t.expect(!offset_ahead(y_end, lane.limit), format("Y ends at %04X beyond the limit %04X", y_end, lane.limit));
+
+  engines.held = false;
+  t.bench.write(REG_JOB_TIMEOUT, 2000);
+  t.sim().run_until([&] { return over(w) && over(v) && over(x) && over(y); }, 2 * MS);
+
+  // X ends at its own skip and Y is taken whole from its first frame
+  auto ended_with = [](const Job* job, uint8_t status) {
+    return job->ended && job->state == JobState::Ended && (job->status & 0x7F) == status;
+  };
+  auto outcome = [](const Job* job) {
+    if (job->state == JobState::Failed) return format("failed by the host (%s)", job->fail_reason.c_str());
+    return job->ended ? format("ended with status %02X", job->status) : std::string("still open");
+  };
+  t.expect(ended_with(y, 0x00), format("Y %s, expected complete", outcome(y).c_str()));
+  t.expect(ended_with(x, 0x01), format("X %s, expected gap (01)", outcome(x).c_str()));
+  t.expect(!x->ended || x->count == uint32_t(kLostOfX * kFrame - 8),
+           format("X consumed %u bytes, its frames before the lost one hold %d", x->count, kLostOfX * kFrame - 8));
+  t.expect(ended_with(w, 0x01), format("W %s, expected gap (01)", outcome(w).c_str()));
+  t.expect(!w->ended || w->count == uint32_t(kLostOfW * kFrame - 8),
+           format("W consumed %u bytes, its frames before the lost one hold %d", w->count, kLostOfW * kFrame - 8));
+  t.expect(ended_with(v, 0x00), format("V %s, expected complete", outcome(v).c_str()));
+
+  t.expect(gaps_cover(host, 0, {{w_lost, v->first_offset}, {x_lost, y->first_offset}}),
+           format("gap reports%s, expected lane 0 %04X..%04X and %04X..%04X, the two lost frames and the rest of "
+                  "W and of X",
+                  gap_list(host).c_str(), w_lost, v->first_offset, x_lost, y->first_offset));
+  for (int n : {0, 1, 2})
+    t.expect(t.host(n).gap_reports.empty(), format("port %d sent gap reports%s", n, gap_list(t.host(n)).c_str()));
+
+  uint32_t fcs_errors = port_read(t, 3, RX_FCS_ERRORS) - fcs_errors_before;
+  uint32_t dropped = port_read(t, 3, RX_DROPPED) - dropped_before;
+  t.expect(fcs_errors == 2 && dropped == 0,
+           format("RX_FCS_ERRORS up by %u and RX_DROPPED by %u, expected 2 and 0", fcs_errors, dropped));
 
   if (t.bench.wait_quiet(2 * MS)) t.bench.all_complete();
 }
@@ -195,6 +343,9 @@ std::vector<TestCase> lane_test_cases() {
       {"gap_records_waiting", Boot::NoDictionary, true,
        "lost frame while the record FIFO is full, next job's first frame within credit", test_gap_records_waiting, "",
        true},
+      {"gap_second_loss", Boot::NoDictionary, true,
+       "second lost frame while the first loss's skip and a commit wait, next job's first frame within credit",
+       test_gap_second_loss, "", true},
       {"host_address_change", Boot::NoDictionary, true, "host source address changing every 0.5 to 3 us under output",
        test_host_address_change},
   };
