@@ -1005,15 +1005,18 @@ written* or *to be written* does not exist yet.
        that needs a record is taken only with an empty record queue, so Y
        is lost.
      - medium
-     - A discarded frame's skip extends a waiting skip, or moves a waiting
-       commit into the older slot, so one loss behind a full record FIFO
-       no longer drops frames. *Open* in part: a frame that needs a skip
-       while a skip and a commit after it both wait, which takes a second
-       loss before the first loss's records have been pushed, is still
-       dropped (README known issue 20).
+     - A skip is a two-entry marker written into the lane buffer at the
+       start of the skipped range, and records carry only commits and
+       resets, so a frame never waits for record space and any number of
+       losses is recorded behind a full record FIFO. Discarded frames are
+       held to the credit limit, which keeps every marker in the lane's
+       free space.
      - ``gap_records_waiting`` in ``make tb-fewer`` (failing at cb3dede on
-       ``RX_DROPPED``, passing at fb89697); port unit test ``discard_full``.
-       The second-loss case has no test.
+       ``RX_DROPPED``, passing at fb89697 and 7dfc40d); ``gap_second_loss``
+       in ``make tb-fewer``, a second loss while the first loss's skip and
+       a commit after it wait (failing at 084255c, Y failed by a gap report
+       over its first entry and ``RX_DROPPED`` up by 3, passing at 7dfc40d);
+       port unit test ``discard_full``.
    * - 71
      - A host that switches its source address every 0.5 to 3 µs while
        output frames flow gets, within 250 µs, an output frame whose

@@ -43,7 +43,7 @@ Input header
        counted.
    * - 1
      - flags: bit 0 lane, bit 1 first frame of a job, bit 2 last frame of a
-       job
+       job, bits 7 to 3 reserved and ignored
    * - 2
      - bits 3 to 0 generation
    * - 3

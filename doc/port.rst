@@ -212,9 +212,9 @@ register and its compare towards the control unit, and the path from the
 ``rx_dv`` register through the compare into the match took 8.75 ns. The
 match is first read about 25 bytes later. The MAC hands its 20-byte header to both lane writers after the
 last header byte, followed by exactly *n* bytes of lane data. It also
-forms the entry address and data that both lanes write: the marker (the
-flags with bit 8 set) at the frame's offset in the header cycle, then each
-data byte at the next offset. Only the writer that takes the frame writes
+forms the entry address and data that both lanes write: the marker (bit 8
+set, bit 7 clear and flag bits 6 to 0 below them) at the frame's offset in
+the header cycle, then each data byte at the next offset. Only the writer that takes the frame writes
 them. At the end of
 the frame it reports whether the FCS is good and whether the frame is
 whole, which means 64 to 1,522 bytes long and long enough for the header,
@@ -256,10 +256,13 @@ is still on the wire, because that frame was decided in the old generation.
      - drop, count
    * - offset behind the expected offset (duplicate)
      - drop, count
-   * - first frame of a job, or in order outside discard mode
-     - commit if the last entry is below the credit limit, with a skip
-       first when the offset is ahead, otherwise drop and count
-   * - any other frame (ahead, or in discard mode)
+   * - last entry not below the credit limit
+     - drop, count
+   * - first frame of a job, unless exactly one entry ahead, or in order
+       outside discard mode
+     - commit, with a skip first when the offset is ahead or a skip is open
+   * - any other frame (ahead, in discard mode, or a first frame one entry
+       ahead)
      - discard: one skip from the expected offset to the end of the frame's
        entries, enter discard mode
 
@@ -267,7 +270,8 @@ The writer's credit limit is (consumed word × 4) + 8,192, or the word × 4
 alone while ``credit_enable`` is low, where the consumed word is the lane's
 consumed offset in 4-entry words as it crosses from ``eng_clk``. A frame
 ending one entry below the limit is therefore committed even when the
-consumed offset is not a multiple of 4. The decoded word, the limit, the
+consumed offset is not a multiple of 4. Discarded frames are held to the
+limit too, because their skip marker is written into the lane buffer. The decoded word, the limit, the
 margin (the limit less the frame's end) and the credit comparison are
 registered, and the limit is registered whole. A limit whose top bits lagged
 its low bits by a cycle would read a lane size too low in the cycle in which
@@ -278,38 +282,50 @@ cycle old. The limit only grows, so an older value can refuse a frame early
 but never accept one that is over its credit. The host sends against a
 report that is many microseconds older still.
 
-Records cross to the engine side in a 16-entry FIFO, and each is a kind
-(commit, skip, reset) and an offset (commit end, skip end, or the expected
-offset for a reset). Records wait in registers while the FIFO is full and
-are pushed in this order: an older commit, a skip, a commit, a reset. A new
-commit in order takes the place of a waiting commit, so consecutive commits
-merge. A new skip, of a first frame that shows a gap or of a discarded
-frame, extends a waiting skip that no commit follows, because that skip ends
-at the expected offset. Otherwise it takes the skip slot, and a waiting
-commit moves to the older slot ahead of it. A first frame that shows a gap
-then adds its own commit. So a lost frame, the discarded frames after it and
-the next first frame find their records while the FIFO is full, and
-discarded frames whose skips wait together leave one skip. A frame that
-needs a skip while a skip and a commit after it both wait is dropped. That
-takes a second loss before the records of the first one have been pushed,
-and the dropped frame shows as a gap at a later frame. The committed offset
-in the reports is the offset of the newest record, so it includes skipped
-ranges. The writer keeps no copy of the frame's offset and end, and reads
-them from the receive MAC a cycle after the frame ends, which no header of
-the next frame can follow so closely.
+A skip is written into the lane buffer as a marker of two entries at the
+first skipped offset. The first entry has bits 8 and 7 set and holds bits
+15 to 9 of the skip's length, and the second holds bits 8 to 0. A frame
+marker always has bit 7 clear. Every skip covers at least two entries: a
+discarded frame has at least two, and a first frame that shows a gap of one
+entry is discarded instead. Both entries of a marker lie below the credit
+limit, because a skip ends at the offset of a frame within its credit or at
+the end of one.
 
-A clock loss freezes the waiting records. The writer never pushes them
-afterwards, and the feed copies their flags two cycles after it has seen
-the loss, then delivers them after the FIFO's records and before the cut
-token. They are read in place, because they stay still from the loss until
-the writer takes the next *new generation*, which comes after the feed is
-done with them. Once the lane is handed over, the writer's record
-multiplexer, which otherwise picks the record to push, picks among them by
-the feed's copies of the flags, so the feed reads each in turn without a
-multiplexer of its own. The writer drops them
-when it takes the next *new generation*. A lane reset record still waiting
-at a clock loss is dropped, and the cut and the new generation that follow
-take its place.
+Records cross to the engine side in a 16-entry FIFO, and each is a kind
+(commit or reset) and an offset (commit end, or the expected offset for a
+reset). A record waits in a register while the FIFO is full, a commit ahead
+of a reset. A new commit takes the place of a waiting commit, so consecutive
+commits merge, and a commit that covers a skip also covers its marker. A
+frame therefore never waits for record space, and any number of losses is
+recorded while the FIFO is full.
+
+A discarded frame opens a skip at the expected offset, or extends the skip
+that is open, which ends at the expected offset. The writer keeps the open
+skip's start in a register and writes its marker once the FIFO has room
+and no frame is on the line (``rx_mac`` idle, and no frame end in
+progress), so that the write port is free. The skips of discarded frames
+that arrive while the FIFO is full therefore reach the feed as one skip,
+and with room each discarded frame normally gets a skip of its own. A first
+frame that shows a gap, or that arrives while a skip is open, closes the
+skip at its own offset once it has ended whole. The marker's two entries
+are written in the two cycles after the skip is decided, and the commit
+that covers the skip and the frame is made a cycle after the second entry,
+so the feed never reads a marker that is half written. The committed
+offset in the reports is the offset of the newest record, so it includes
+skipped ranges. The writer keeps no copy of the frame's offset and end, and
+reads them from the receive MAC a cycle after the frame ends, which no
+header of the next frame can follow so closely.
+
+A clock loss freezes the waiting commit. The writer never pushes it
+afterwards, and the feed copies its flag two cycles after it has seen the
+loss, then delivers it after the FIFO's records and before the cut token.
+It is read in place, through the writer's record multiplexer, because it
+stays still from the loss until the writer takes the next *new generation*,
+which comes after the feed is done with it. The clock loss also stops a
+marker that is being written, with the commit that would have covered it.
+A skip that is still open, and a lane reset record still waiting, are
+dropped at a clock loss, and the cut and the new generation that follow
+take their place.
 
 The frame in progress is forgotten when the receive MAC is reset, because
 the MAC never ends that frame. The action of a frame cut by a clock loss or
@@ -323,10 +339,14 @@ The feed reads records at the head of the FIFO into a register. Entries of
 a commit record are fetched through the block RAM and its output register
 into a prefetch queue of five entries, and an entry becomes
 a token once the next entry is known, because ``tok_eof`` is set when the
-next entry is a marker or the entry closes its record. A skip record
-becomes a skip token once every entry before it has been taken. Taking an
-entry advances the consumed offset by one, and taking a skip sets it to
-``tok_to``. A token, once offered, stays until it is taken or ``eng_rst``
+next entry is a marker or the entry closes its record. A skip marker at the
+head of the queue becomes a skip token once its second entry has arrived,
+with ``tok_from`` at the marker and ``tok_to`` at the skip's end, which is
+registered a cycle ahead. The skip empties the queue and restarts the
+fetch at its end. The entries fetched after a marker are stale, so no
+record is popped from the cycle the marker arrives until the skip is taken.
+Taking an entry advances the consumed offset by one, and taking a skip sets
+it to ``tok_to``. A token, once offered, stays until it is taken or ``eng_rst``
 is asserted. The queue is a LUT RAM of eight slots, written at its tail and
 read at its head and at the slot after the head, so no entry moves.
 
@@ -504,11 +524,11 @@ Clock crossings
      - rx
      - eng
      - ``hold_sync``, sent as the writer takes an isolate
-   * - records waiting at a clock loss, 3 flags and 18-bit records
+   * - commit waiting at a clock loss, a flag and an 18-bit record
      - rx
      - eng
-     - held value, frozen by the clock loss. The flags are copied two
-       ``eng_clk`` cycles after the loss is seen there, and the records are
+     - held value, frozen by the clock loss. The flag is copied two
+       ``eng_clk`` cycles after the loss is seen there, and the record is
        read in place, through the writer's record multiplexer, until the
        writer takes the next new generation.
    * - lane reports, 72 bits
@@ -694,8 +714,10 @@ and requires each to be caught: a credit check that takes a frame ending at
 the limit, a crossing in binary instead of Gray code (random-edge build),
 ``tok_eof`` without the marker lookahead, no discard mode, the lane
 generations swapped in the stamp, a writer action kept through the receive
-reset, no records read at a clock loss, a frame with a gap refused while a
-commit waits, a receive MAC that waits for an idle line after its reset,
+reset, no records read at a clock loss, the high bits of a skip's length
+shifted, a record popped while a skip marker is in view, an open skip
+written while a frame is on the line, a receive MAC that waits for an idle
+line after its reset,
 the rest of a frame cut by a transmit reset kept, a frame taken as whole
 without its FCS, an activity LED one cycle long, transmit frame counts
 of 8 bits, credit reported before the writer takes the new generation, a
@@ -1075,9 +1097,6 @@ None of the reductions changes what the port does:
   multiplexer, two of those and an L6MUX21 for 8:1). Without wide LUTs
   the mapped selection took about 13 LUT4 a bit. Stamp bytes 0 to 6 are
   never sent, so the generations byte is selected for all of them.
-* The writer's choice among the older commit, the skip, the commit and the
-  reset record is one ``ctl_mux`` of the four offsets, and the record kind
-  follows from its select.
 
 Each reduced module was compared with its version at e8330d3 by Yosys,
 with ``ctl_mux`` in its behavioural form (``make port-equiv-history``, which
@@ -1160,13 +1179,10 @@ Limitations
 * A token already offered when a lane reset frame arrives is still
   delivered before the reset token, because a valid token must stay until
   it is taken.
-* A frame that needs a skip while a skip and a commit after it both wait
-  behind a full record FIFO is dropped. This takes a second loss before the
-  records of the first one have been pushed. A later frame's skip or the
-  lane timeout reports it, and when the dropped frame is the first frame of
-  a job, that job is lost and must be sent again.
 * A lane reset record still waiting when RXC is lost is dropped, and the
-  bound job ends with the clock-loss status instead of the reset status.
+  bound job ends with the clock-loss status instead of the reset status. A
+  skip still open at the loss is dropped too, so its range gets no gap
+  report and the new generation fails its jobs.
 * The records read at a clock loss are still because RXC has stopped. The
   writer freezes them with the receive clock-loss reset, which is asserted
   asynchronously, so an RXC that keeps running slower than the monitor's

@@ -126,7 +126,7 @@ matches the 4-entry words in which the consumed pointer crosses to the
 receive clock, so that the lane writer never sees less room than the host
 was granted. A host may send a frame only while its last entry (offset
 + *n*) is below the credit limit. A frame beyond the limit is dropped and
-counted as an overrun.
+counted as an overrun, whether the gap rule would commit it or discard it.
 
 The committed offset is the offset after the last entry that the card has
 committed to the lane buffer or covered by a skip. The host uses it to find
@@ -178,13 +178,19 @@ duplicate and is dropped. A frame whose offset is ahead shows a gap:
    Every later frame is discarded the same way until the first frame of a
    job arrives.
 
+A first frame whose offset is exactly one entry ahead is discarded as in
+case 3. No lost frame leaves such a gap, because every frame has at least
+two entries. The lane records any number of skips, whatever the state of
+its record FIFO, so a frame is never dropped for want of record space.
+
 A skip reaches the lane reader in order with the committed frames. The
 reader ends the job that is open in the lane at that point with status
 *gap*, and the card returns a gap report frame with the lane, the
-generation and the skipped range. Skips of adjacent ranges that wait
-together for space in the lane's record FIFO reach the reader as one skip,
-with one gap report. A skip advances the consumed offset, so no credit is
-lost.
+generation and the skipped range. The skips of discarded frames that follow
+each other while the lane's record FIFO is full reach the reader as one
+skip, with one gap report, which ends at the next first frame when that
+frame arrives before the FIFO has room. A skip advances the consumed
+offset, so no credit is lost.
 
 The host must fail every job whose first entry lies in a reported range.
 Such a job was never bound, and this covers a job whose only frame was lost,
@@ -324,7 +330,10 @@ A monitor on ``tx_clk`` counts edges of each RXC through a synchronized
 toggle and declares the clock lost after 1 µs without an edge. When a
 port's clock stops, its receive MAC is held in reset and the frame being
 received is dropped. The committed frames stay in the lane buffers. Jobs
-that were committed in full complete normally. The engine reading a job
+that were committed in full complete normally. A skip of discarded frames
+that is still open, because the lane's record FIFO has been full since it
+began, is dropped without a gap report, and the new generation fails its
+jobs. The engine reading a job
 that was cut takes it to its last committed entry and ends it with status
 *receive clock lost*. When the lane has been drained and the clock has been
 steady for 10 µs, each lane starts a new generation at its committed offset

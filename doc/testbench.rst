@@ -358,6 +358,20 @@ runs, a host that acts on each report after the 80 µs turnaround budget.
        complete without a resend, ``RX_FCS_ERRORS`` must rise by one and
        ``RX_DROPPED`` must not change.
      - Gap rule, credits
+   * - ``gap_second_loss``
+     - fewer
+     - The same hold of every engine, with jobs W (29 frames of 187 bytes),
+       V (2), X (4) and Y (3) on lane 0 of port 3. Frame 26 of W is lost,
+       and while its skip and a commit after it still wait behind the full
+       record FIFO, frame 2 of X is lost. Y's last frame is sent only after
+       W has ended, so a frame of the lane follows the drain. The reported committed offset
+       must lag the host by at least 8 frames at both losses and stay
+       short of W's lost frame until the engines are freed, and Y must end
+       below the credit limit. W and X must end with status 0x01 after
+       their frames before the loss, V and Y must complete, the gap reports
+       must cover exactly the two lost ranges, ``RX_FCS_ERRORS`` must rise
+       by two and ``RX_DROPPED`` must not change.
+     - Gap rule, credits
    * - ``job_timeout``
      - short
      - With ``JOB_TIMEOUT`` at 30 µs a job whose second frame is held ends
@@ -1252,7 +1266,8 @@ tests read the engine count from the register map, and the checks that need
 an engine per lane relax on a build with fewer than eight engines.
 
 The tests of the fewer set (``credit_edge``,
-``tb_credit_word_rounding`` and ``gap_records_waiting``) need the next job
+``tb_credit_word_rounding``, ``gap_records_waiting`` and
+``gap_second_loss``) need the next job
 of a lane to wait in its buffer while the host fills the lane to its credit
 limit or its record FIFO. A reload never
 stops binding, and a lane holds at most one engine, so the other seven
