@@ -19,7 +19,9 @@ to 67 from a reading of the release 1.2 specification and interface against
 the requirements, before their RTL was written. Findings 68 to 73 came from
 a reading of the routed release 1.2 RTL at resets, after a lost frame and at
 a host address change, and of its clock crossings against the release list
-of the requirements. The fix column of findings
+of the requirements. Findings 74 to 80 came from a reading of the lane
+writer's and feed's skip markers (specification and port chapter at
+1792ab4, without the RTL) against the requirements. The fix column of findings
 53 to 67 gives what the RTL, the flow and the manual now do, and a fix
 marked *open* is not made or is made in part. The clear of deferred slots,
 the dictionary options that deferred slots hold and the window lead at
@@ -1067,3 +1069,67 @@ written* or *to be written* does not exist yet.
        (``runs/crossings.md``, ``runs/pnr-full.md``); ``make
        release-crossings-test`` fails with the ``hold_sync`` bound cut to
        0.5 ns.
+   * - 74
+     - With the record FIFO full, the waiting commit and an open skip do not
+       cross to the engine side, so the reported committed offset lags the
+       host. One engine held for 3 ms by a 256 KB job on port 0, and 20
+       single-frame jobs of 200 bytes on lane 0 of port 1: the report stays
+       at 3,553 against the host's 4,180, and after the 1 ms lane timeout a
+       host that follows the specification resets the lane and resends
+       jobs the card holds whole.
+     - medium
+     - *Open*. The lag is older than the skip markers, which add an open
+       skip to what may wait. A fix would cross the writer's expected
+       offset and report it (README known issue 69).
+     - ``gap_records_waiting`` and ``gap_second_loss`` measure the lag (10
+       and 17 frames); no test runs past the lane timeout
+   * - 75
+     - An engine reset while the record FIFO is full and a commit waits:
+       the feed pops nothing in ``FLUSH_WAIT``, and the writer answers
+       *isolate* only after pushing every waiting record, so the lane never
+       takes its new generation and its credit stays shut until a card
+       reset.
+     - high
+     - *Open*, found by reading, not run. A fix would pop and drop records
+       in ``FLUSH_WAIT`` or count the waiting commit in the final count
+       (README known issue 69).
+     - not yet written
+   * - 76
+     - What an isolate, a lane reset, a new generation and a port disable do
+       to an open skip was not stated. An open skip kept into a new
+       generation that starts at its first offset writes a zero-length
+       marker over the first frame and the feed loops on it, and one written
+       after the answer to *isolate* adds a commit after the final count.
+     - medium
+     - The port chapter states it: *isolate* is answered after the open
+       skip's marker and commit, an isolated lane drops every frame, a lane
+       reset frame and a new generation drop the open skip and end discard
+       mode, and a port disable keeps them. The RTL of 7dfc40d does this.
+     - port unit tests of the skip markers (clock loss during a marker);
+       an engine reset or lane reset with an open skip has no test
+   * - 77
+     - The protocol model still held only committed frames to the credit
+       limit and had no open skip, merge or one-entry rule, and left out a
+       loss together with a clock loss, where an open skip is now dropped.
+     - medium
+     - The model and :doc:`protocol_model` follow the new rules.
+     - ``make model``
+   * - 78
+     - The specification said a skip is dropped at a clock loss only when the
+       record FIFO has been full since it began, but a skip is also open in
+       the cycles between a discarded frame's end and the next idle line.
+     - low
+     - The specification says a skip not yet written into the lane buffer.
+     - text
+   * - 79
+     - ``RX_GAPS`` (skips recorded) has no fixed count once skips merge.
+     - low
+     - Defined as the frames that record or extend a skip.
+     - ``make port-test`` reads ``RX_GAPS``
+   * - 80
+     - The second entry of a skip marker can have bits 8 and 7 set, so it
+       could be taken for a marker.
+     - low
+     - The feed reads it only as part of the marker, and the port chapter
+       says so.
+     - port unit tests of the skip markers

@@ -518,7 +518,8 @@ to complete.
      - ``RX_GAPS``
      - RO
      - rx *n*
-     - skips recorded
+     - frames that record or extend a skip: each discarded frame and each
+       first frame committed after a gap
    * - 0x0118 + 0x40 *n*
      - ``TX_FRAMES``
      - RO

@@ -310,7 +310,11 @@ frame that shows a gap, or that arrives while a skip is open, closes the
 skip at its own offset once it has ended whole. The marker's two entries
 are written in the two cycles after the skip is decided, and the commit
 that covers the skip and the frame is made a cycle after the second entry,
-so the feed never reads a marker that is half written. The committed
+so the feed never reads a marker that is half written. An *isolate* is
+answered only once the open skip has been written and its commit pushed,
+and while the lane is isolated every frame is dropped, so no skip opens
+after the answer. A lane reset frame and a *new generation* drop the open
+skip and end discard mode, while a port disable keeps both. The committed
 offset in the reports is the offset of the newest record, so it includes
 skipped ranges. The writer keeps no copy of the frame's offset and end, and
 reads them from the receive MAC a cycle after the frame ends, which no
@@ -342,7 +346,8 @@ a token once the next entry is known, because ``tok_eof`` is set when the
 next entry is a marker or the entry closes its record. A skip marker at the
 head of the queue becomes a skip token once its second entry has arrived,
 with ``tok_from`` at the marker and ``tok_to`` at the skip's end, which is
-registered a cycle ahead. The skip empties the queue and restarts the
+registered a cycle ahead. The second entry is read only as part of the
+marker, although its bits 8 and 7 can be set. The skip empties the queue and restarts the
 fetch at its end. The entries fetched after a marker are stale, so no
 record is popped from the cycle the marker arrives until the skip is taken.
 Taking an entry advances the consumed offset by one, and taking a skip sets

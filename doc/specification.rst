@@ -331,9 +331,8 @@ toggle and declares the clock lost after 1 µs without an edge. When a
 port's clock stops, its receive MAC is held in reset and the frame being
 received is dropped. The committed frames stay in the lane buffers. Jobs
 that were committed in full complete normally. A skip of discarded frames
-that is still open, because the lane's record FIFO has been full since it
-began, is dropped without a gap report, and the new generation fails its
-jobs. The engine reading a job
+that has not yet been written into the lane buffer is dropped without a gap
+report, and the new generation fails its jobs. The engine reading a job
 that was cut takes it to its last committed entry and ends it with status
 *receive clock lost*. When the lane has been drained and the clock has been
 steady for 10 µs, each lane starts a new generation at its committed offset

@@ -474,14 +474,12 @@ Verification
 
 Design weaknesses
 
-20. Port limits on clock loss and full record FIFOs: a frame that needs a
-    skip while a skip and a commit after it both wait behind a full record
-    FIFO, which takes a second loss before the records of the first one have
-    been pushed, is dropped (the gap rule or the lane timeout reports it
-    later, and a job whose first frame it was is lost), and a lane-reset
-    record still waiting when RXC stops is dropped. After a
-    clock loss the feed reads the writer's waiting-record offsets across
-    the clock boundary, which are still by protocol.
+20. Port limits on clock loss: a lane-reset record still waiting when RXC
+    stops is dropped, and so is a skip of discarded frames that has not yet
+    been written into the lane buffer, whose jobs the new generation then
+    fails without a gap report. After a clock loss the feed
+    reads the writer's waiting commit across the clock boundary, which is
+    still by protocol.
 21. The clock monitor checks that RXC toggles, not its frequency.
 22. Each domain's counter shadow has no reset and keeps its last capture.
     The engine domain's shadow ORs eleven registered group words from
@@ -798,11 +796,11 @@ Release 1.2 weaknesses found on the way
     `gap_records_waiting` showed only the first half of finding 70 on
     cb3dede (job Y was not lost), runs only on the four-engine build, and
     loses its frame by a bad FCS, not by leaving it off the wire.
-66. Skips that wait together now reach the host as one skip, so several
-    discarded frames give one gap report. After a cut or a lane reset the
-    old generation still shows credit while the writer drops its frames,
-    kept for design review finding 21. A clock loss while an older commit
-    and a skip wait has no test.
+66. The skips of discarded frames that arrive while the record FIFO is full
+    reach the host as one skip, so several discarded frames give one gap
+    report. After a cut or a lane reset the old generation still shows
+    credit while the writer drops its frames, kept for design review
+    finding 21.
 67. A frame that starts within three `rx_clk` cycles after a port's
     receive reset ends is checked against the reset value of `PORT_MAC`,
     and one that arrives between the writes of `PORT_MAC_HI` and
@@ -823,6 +821,17 @@ Release 1.2 weaknesses found on the way
     missing. The `eng_clk` margin is 3.2% on seed 2 (92.86 MHz), and
     `release-skew` and `release-shadow` fail on seed 4's missing report
     too.
+69. Two weaknesses of the lane records, older than the skip markers and
+    found by reading the port chapter (design review findings 74 and 75),
+    are not mended. While the record FIFO is full the waiting commit and an
+    open skip do not cross to the engine side, so the reported committed
+    offset lags the host, and a FIFO that stays full for the 1 ms lane
+    timeout leads a host that follows the specification to reset the lane
+    and resend jobs the card holds whole. An engine reset while the FIFO is
+    full and a commit waits can hold the lane without a new generation
+    until a card reset, because the feed pops nothing while it waits for
+    the writer's final count and the writer answers only after pushing
+    every waiting record. Neither has been run.
 
 ## Lint waivers
 
