@@ -69,6 +69,23 @@ module tx_fifo (
   logic [PW-1:0] committed_held;
   logic          writing_next;
 
+  // the fill after a write of one or two bytes is compared from registers, and the write's size
+  // only selects, because the framer's two-byte flag comes from across the die. The fill is at most
+  // BYTES, so adding the write does not wrap.
+  logic [PW-1:0] fill;
+  logic [PW-1:0] fill_committed;
+  logic          ready_none;
+  logic          ready_one;
+  logic          ready_two;
+  logic          ready_flushed;
+
+  assign fill           = wr_pointer - read_pointer;
+  assign fill_committed = wr_committed - read_pointer;
+  assign ready_none     = port_pkg::less(16'(fill), 16'(BYTES - 1));
+  assign ready_one      = port_pkg::less(16'(fill), 16'(BYTES - 2));
+  assign ready_two      = port_pkg::less(16'(fill), 16'(BYTES - 3));
+  assign ready_flushed  = port_pkg::less(16'(fill_committed), 16'(BYTES - 1));
+
   assign accept = wr_valid && wr_ready;
   assign store  = accept && !dropping;
   assign pointer_after = wr_pointer + (wr_two ? PW'(2) : PW'(1));
@@ -157,7 +174,7 @@ module tx_fifo (
       end
 
       // ready and drained from the next state, so that neither has a reset or a decode in its path
-      wr_ready   <= !wr_flush && port_pkg::less(16'(PW'(pointer_next - read_pointer)), 16'(BYTES - 1));
+      wr_ready   <= !wr_flush && (flush ? ready_flushed : !store ? ready_none : wr_two ? ready_two : ready_one);
       wr_drained <= wr_started_gray == (frames_next ^ (frames_next >> 1)) && !writing_next;
     end
   end

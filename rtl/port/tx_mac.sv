@@ -176,11 +176,12 @@ module tx_mac
   logic start_data;
   logic start_credit;
   logic can_start;
-  assign start_data   = can_start && rd_valid;
+  logic report_slot;
+  assign start_data   = can_start && rd_valid && !report_slot;
   assign rd_start     = start_data;
-  assign start_credit = can_start && !rd_valid && port_enable
+  assign start_credit = can_start && !rd_valid && !report_slot && port_enable
                         && (report_changed || timer_zero);
-  assign report_open  = state == IDLE && !(start_data || start_credit);
+  assign report_open  = report_slot;
 
   // FCS, folded a cycle after each byte leaves, so the byte selection and the CRC are apart
   logic [7:0]  frame_byte;
@@ -216,6 +217,7 @@ module tx_mac
       part_end     <= 1'b0;
       minimum_reached <= 1'b0;
       can_start    <= 1'b1;
+      report_slot  <= 1'b0;
       gap_left     <= '0;
       credit_frame <= 1'b0;
       report_changed <= 1'b0;
@@ -234,6 +236,11 @@ module tx_mac
 
       // idle with the gap over, as a flop
       can_start <= state == IDLE && !(start_data || start_credit) && less(16'(gap_left), 16'd2);
+
+      // Every other idle cycle is a slot in which the report crossing may load and no frame
+      // starts. The slot is a flop, because the start decision is too deep to gate the load
+      // enable of the 72 report flops across the die.
+      report_slot <= state == IDLE && !(start_data || start_credit) && !report_slot;
 
       // a flop that is high exactly in the payload cycles of a data frame
       taking <= !credit_frame && (state == ETHERNET && part_end || state == PAYLOAD && !rd_last);
