@@ -487,7 +487,9 @@ module port_tb;
               "clock_loss", "engine_reset", "engine_reset_stopped", "tx_reset", "port_disable",
               "random", "engine_reset_cut_frame", "tx_reset_traffic", "rx_reset_first_cycle",
               "clock_loss_full", "gap_full", "credit_wrap", "short_frame", "activity_led", "engine_reset_many",
-              "destination", "reset_credit", "engine_reset_frame", "discard_full", "host_address"};
+              "destination", "reset_credit", "engine_reset_frame", "discard_full", "host_address",
+              "losses_waiting", "first_one_ahead", "discard_credit", "skip_wrap", "clock_loss_skip",
+              "marker_flag", "skip_merge"};
     foreach (names[i]) begin
       if (only != "" && only != names[i]) continue;
       test_name = names[i];

@@ -793,11 +793,11 @@
 
 
   // frames enough to fill the record FIFO of lane 0 while its tokens wait, so that the last commits merge
-  task automatic fill_records(int count, ref int offset);
+  task automatic fill_records(int count, ref int offset, input int generation = 1);
     for (int i = 0; i < count; i++) begin
       bytes_t data;
       data = random_bytes(5);
-      send(job_frame(0, i == 0 ? FIRST : 0, 1, offset, data));
+      send(job_frame(0, i == 0 ? FIRST : 0, generation, offset, data));
       want_entries(0, i == 0 ? FIRST : 0, data);
       offset += data.size() + 1;
     end
@@ -1347,6 +1347,391 @@
     if (tx_seen.size() - start < 2000) fail($sformatf("only %0d output frames", tx_seen.size() - start));
   endtask
 
+  // a lane 0 frame at the offset, which then moves past it. A taken frame is expected as tokens, a
+  // lost one has a bad FCS, and a passed one is good but leaves no tokens of its own.
+  localparam int TAKEN = 0;
+  localparam int LOST = 1;
+  localparam int PASSED = 2;
+
+  task automatic lane_frame(ref int offset, input int generation, input int flags, input int size, input int fate);
+    bytes_t data;
+    data = random_bytes(size);
+    send(job_frame(0, flags, generation, offset, data), fate == LOST);
+    // the receive MAC clears flag bit 7 in the marker
+    if (fate == TAKEN) want_entries(0, flags & 8'h7F, data);
+    offset = (offset + size + 1) & 16'hFFFF;
+  endtask
+
+  // Jobs A to D lose frames while lane 0 holds its records and commits merge. A loses its second
+  // frame and discards the two after it, B loses two frames with a discarded one between them, and C
+  // loses its last, so D's first frame comes ahead. Every first frame after a loss is taken and every
+  // loss leaves one skip that ends at it.
+  task automatic test_losses_waiting();
+    int offset, lost;
+    offset = 0;
+    ready_mode[0] = 0;
+    fill_records(24, offset);
+    expect_equal(dut.core.lanes[0].buffer.writer.commit_pending, 1, "merged commit waiting");
+
+    lane_frame(offset, 1, FIRST, 9, TAKEN);
+    lost = offset;
+    lane_frame(offset, 1, 0, 12, LOST);
+    lane_frame(offset, 1, 0, 7, PASSED);
+    lane_frame(offset, 1, LAST, 5, PASSED);
+    want_skip(0, lost, offset);
+
+    lane_frame(offset, 1, FIRST, 10, TAKEN);
+    lane_frame(offset, 1, 0, 8, TAKEN);
+    lost = offset;
+    lane_frame(offset, 1, 0, 6, LOST);
+    lane_frame(offset, 1, 0, 9, PASSED);
+    lane_frame(offset, 1, LAST, 4, LOST);
+    want_skip(0, lost, offset);
+
+    lane_frame(offset, 1, FIRST, 14, TAKEN);
+    lane_frame(offset, 1, 0, 11, TAKEN);
+    lost = offset;
+    lane_frame(offset, 1, LAST, 7, LOST);
+    want_skip(0, lost, offset);
+
+    lane_frame(offset, 1, FIRST | LAST, 3, TAKEN);
+    lane_frame(offset, 1, FIRST, 6, TAKEN);
+    lane_frame(offset, 1, LAST, 6, TAKEN);
+    settle();
+    expect_equal(rx_dropped, 0, "RX_DROPPED while the records wait");
+    expect_equal(rx_frames, 32, "RX_FRAMES while the records wait");
+    ready_mode[0] = 1;
+    wait_tokens();
+    compare_tokens();
+    expect_equal(rx_dropped, 0, "RX_DROPPED");
+    expect_equal(rx_fcs_errors, 4, "RX_FCS_ERRORS");
+    expect_equal(rx_gaps, 5, "RX_GAPS");
+    expect_equal(lane_consumed[0], offset, "lane 0 consumed offset");
+    wait_report(0, (offset & ~3) + LANE_ENTRIES);
+    expect_equal(host_committed[0], offset, "lane 0 reported committed offset");
+  endtask
+
+  // A first frame one entry ahead is discarded with a skip to its end, and the frames after it are
+  // discarded until the next first frame. A first frame two entries ahead is taken after a skip of
+  // two. Then the same with the records held, where the skips merge into one.
+  task automatic test_first_one_ahead();
+    int offset, start;
+    offset = 0;
+    lane_frame(offset, 1, FIRST, 20, TAKEN);
+    start = offset;
+    offset++;
+    lane_frame(offset, 1, FIRST, 10, PASSED);
+    want_skip(0, start, offset);
+    settle();
+    start = offset;
+    lane_frame(offset, 1, 0, 1, PASSED);
+    want_skip(0, start, offset);
+    settle();
+    start = offset;
+    lane_frame(offset, 1, LAST, 6, PASSED);
+    want_skip(0, start, offset);
+    settle();
+    lane_frame(offset, 1, FIRST, 8, TAKEN);
+    want_skip(0, offset, offset + 2);
+    offset += 2;
+    lane_frame(offset, 1, FIRST, 5, TAKEN);
+    lane_frame(offset, 1, LAST, 12, TAKEN);
+    settle();
+    wait_tokens();
+    compare_tokens();
+    expect_equal(rx_dropped, 0, "RX_DROPPED");
+    expect_equal(rx_gaps, 4, "RX_GAPS");
+    expect_equal(rx_frames, 4, "RX_FRAMES");
+    expect_equal(lane_consumed[0], offset, "lane 0 consumed offset");
+
+    ready_mode[0] = 0;
+    fill_records(24, offset);
+    expect_equal(dut.core.lanes[0].buffer.writer.commit_pending, 1, "merged commit waiting");
+    start = offset;
+    lane_frame(offset, 1, 0, 7, LOST);
+    lane_frame(offset, 1, 0, 9, PASSED);
+    offset++;
+    lane_frame(offset, 1, FIRST, 10, PASSED);
+    lane_frame(offset, 1, LAST, 4, PASSED);
+    want_skip(0, start, offset);
+    lane_frame(offset, 1, FIRST | LAST, 11, TAKEN);
+    settle();
+    ready_mode[0] = 1;
+    wait_tokens();
+    compare_tokens();
+    expect_equal(rx_dropped, 0, "RX_DROPPED with the records held");
+    expect_equal(lane_consumed[0], offset, "lane 0 consumed offset with the records held");
+  endtask
+
+  // discarded frames are held to the credit limit: one whose last entry is the limit or past it is
+  // dropped without a skip, and one ending just below the limit is discarded with its skip
+  task automatic test_discard_credit();
+    int offset, lost, limit;
+    limit = LANE_ENTRIES;
+    expect_equal(host_limit[0], limit, "lane 0 credit limit");
+    ready_mode[0] = 0;
+    offset = 0;
+    lane_frame(offset, 1, FIRST, 50, TAKEN);
+    lost = offset;
+    lane_frame(offset, 1, 0, 30, LOST);
+    send(job_frame(0, 0, 1, limit - 100, random_bytes(100)));
+    send(job_frame(0, LAST, 1, limit + 20, random_bytes(10)));
+    settle();
+    expect_equal(rx_dropped, 2, "RX_DROPPED by frames ahead at and past the limit");
+    expect_equal(rx_gaps, 0, "RX_GAPS after the frames past the limit");
+    expect_equal(dut.core.lanes[0].buffer.writer.expected, lost, "expected offset after the frames past the limit");
+
+    send(job_frame(0, 0, 1, limit - 100, random_bytes(99)));
+    want_skip(0, lost, limit);
+    send(job_frame(0, LAST, 1, limit, random_bytes(5)));
+    send(job_frame(0, FIRST | LAST, 1, limit, random_bytes(5)));
+    settle();
+    expect_equal(rx_dropped, 4, "RX_DROPPED by frames at the limit in discard mode");
+    expect_equal(rx_gaps, 1, "RX_GAPS after the frame ending below the limit");
+    ready_mode[0] = 1;
+    wait_tokens();
+    compare_tokens();
+    expect_equal(lane_consumed[0], limit, "lane 0 consumed offset");
+    wait_report(0, limit + LANE_ENTRIES);
+
+    // the lane still discards until a first frame once the credit returns
+    offset = limit;
+    lane_frame(offset, 1, LAST, 5, PASSED);
+    want_skip(0, limit, offset);
+    lane_frame(offset, 1, FIRST | LAST, 7, TAKEN);
+    settle();
+    wait_tokens();
+    compare_tokens();
+    expect_equal(rx_dropped, 4, "RX_DROPPED");
+    expect_equal(rx_gaps, 2, "RX_GAPS");
+    expect_equal(rx_frames, 2, "RX_FRAMES");
+    expect_equal(lane_consumed[0], offset, "lane 0 consumed offset after the first frame");
+  endtask
+
+  // single-frame jobs, taken, up to the offset before a multiple of the lane size
+  task automatic frames_before_wrap(ref int offset, input int wrap);
+    while (offset < wrap - 1) begin
+      int left, n;
+      left = wrap - 1 - offset;
+      n = left > 1481 ? (left - 1481 >= 2 ? 1480 : 999) : left - 1;
+      while (!offset_ahead(16'(host_limit[0]), 16'(offset + n))) @(posedge tx_clk);
+      lane_frame(offset, 1, FIRST | LAST, n, TAKEN);
+    end
+    settle();
+  endtask
+
+  // a skip marker at the last lane buffer entry, whose second entry is entry 0: once closed by a
+  // first frame ahead, once written on its own after a discarded frame
+  task automatic test_skip_wrap();
+    int offset, lost;
+    offset = 0;
+    frames_before_wrap(offset, LANE_ENTRIES);
+    expect_equal(offset, LANE_ENTRIES - 1, "offset of the lost frame");
+    lost = offset;
+    lane_frame(offset, 1, 0, 20, LOST);
+    want_skip(0, lost, offset);
+    lane_frame(offset, 1, FIRST, 30, TAKEN);
+    lane_frame(offset, 1, LAST, 40, TAKEN);
+    settle();
+    wait_tokens();
+    compare_tokens();
+    expect_equal(lane_consumed[0], offset, "lane 0 consumed offset after the first wrap");
+
+    frames_before_wrap(offset, 2 * LANE_ENTRIES);
+    lost = offset;
+    lane_frame(offset, 1, 0, 10, LOST);
+    lane_frame(offset, 1, LAST, 12, PASSED);
+    want_skip(0, lost, offset);
+    settle();
+    lane_frame(offset, 1, FIRST | LAST, 25, TAKEN);
+    settle();
+    wait_tokens();
+    compare_tokens();
+    expect_equal(rx_dropped, 0, "RX_DROPPED");
+    expect_equal(rx_gaps, 2, "RX_GAPS");
+    expect_equal(lane_consumed[0], offset, "lane 0 consumed offset after the second wrap");
+  endtask
+
+  // tokens of both lanes until each ends with a cut token
+  task automatic wait_cuts();
+    for (int t = 0; t < 20000; t++) begin
+      if (got[0].size() != 0 && got[1].size() != 0 && got[0][$].kind == int'(TOK_CUT) && got[1][$].kind == int'(TOK_CUT))
+        break;
+      #100ns;
+    end
+    eng_cycles(200);
+  endtask
+
+  // RXC stops 0 to CUT_CYCLES receive cycles after the last byte of a first frame with a gap: one
+  // ahead of a lost frame with the records free, and one in order after discarded frames with the
+  // records held, so that it closes the open skip. The same sweep runs once more on a first frame
+  // without a gap. The tokens before the cut are those of the commits made, either without the
+  // frame and its skip or with both, and the next generation takes a further job at the consumed
+  // offset. A stop point that fails is followed by a card reset, so that the next one starts clean.
+  localparam int CUT_CYCLES = 12;
+
+  task automatic test_clock_loss_skip();
+    int offset, lost, generation, ended, errors_before;
+    string variant;
+    token_t without[$];
+    token_t with_frame[$];
+    token_t cut;
+    bit     delivered[3][CUT_CYCLES + 1];
+    cut = '{kind: int'(TOK_CUT), entry: 0, eof: 1'b0, from: 0, to: 0};
+    for (int mode = 0; mode < 3; mode++) begin
+      variant = mode == 0 ? "records free" : mode == 1 ? "records held" : "no gap";
+      for (int k = 0; k <= CUT_CYCLES; k++) begin
+        if (k == 0 || errors != errors_before) begin
+          if (mode != 0 || k != 0) card_reset();
+          offset = 0;
+          generation = 1;
+        end
+        errors_before = errors;
+        ready_mode[0] = mode == 1 ? 0 : 1;
+        if (mode == 1) begin
+          fill_records(24, offset, generation);
+          expect_equal(dut.core.lanes[0].buffer.writer.commit_pending, 1, "merged commit waiting");
+        end
+        lane_frame(offset, generation, FIRST, 9, TAKEN);
+        lost = offset;
+        if (mode != 2) lane_frame(offset, generation, 0, 12, LOST);
+        if (mode == 1) begin
+          lane_frame(offset, generation, 0, 7, PASSED);
+          lane_frame(offset, generation, LAST, 5, PASSED);
+        end
+        without = wanted[0];
+        without.push_back(cut);
+        if (mode != 2) want_skip(0, lost, offset);
+        lane_frame(offset, generation, FIRST, 20, TAKEN);
+        with_frame = wanted[0];
+        with_frame.push_back(cut);
+
+        // the last FCS byte, then k idle cycles, each sampled on both edges
+        wait (rx_symbols.size() <= 12);
+        @(negedge rxc);
+        repeat (k) @(negedge rxc);
+        stop_rx();
+        wait_present(1'b0);
+        ready_mode[0] = 1;
+        wait_cuts();
+        delivered[mode][k] = got[0].size() == with_frame.size();
+        if (delivered[mode][k]) wanted[0] = with_frame;
+        else                    wanted[0] = without;
+        wanted[1].delete();
+        wanted[1].push_back(cut);
+        compare_tokens();
+        $display("  %s, RXC stopped %0d cycles after the frame: %s", variant, k,
+                 delivered[mode][k] ? "frame delivered" : "cut before the frame");
+        ended = delivered[mode][k] ? offset : lost;
+        expect_equal(lane_consumed[0], ended, $sformatf("lane 0 consumed offset at the cut after %0d cycles", k));
+
+        rx_running = 1'b1;
+        wait_present(1'b1);
+        generation = (generation + 1) & 15;
+        wait_generation(0, generation);
+        wait_generation(1, generation);
+        wait_report(0, ((ended & ~3) + LANE_ENTRIES) & 16'hFFFF);
+        expect_equal(host_committed[0], ended, "lane 0 reported committed offset at the new generation");
+        offset = ended;
+        lane_frame(offset, generation, FIRST, 15, TAKEN);
+        lane_frame(offset, generation, LAST, 6, TAKEN);
+        settle();
+        wait_tokens();
+        compare_tokens();
+        expect_equal(lane_consumed[0], offset, $sformatf("lane 0 consumed offset after the job that follows the cut after %0d cycles", k));
+      end
+
+      // the sweep reaches from cuts before the commit to cuts after it, and never takes a commit back
+      expect_equal(delivered[mode][0], 0, $sformatf("%s: frame delivered with RXC stopped at its last byte", variant));
+      expect_equal(delivered[mode][CUT_CYCLES], 1, $sformatf("%s: frame delivered with RXC stopped %0d cycles after it", variant, CUT_CYCLES));
+      for (int k = 1; k <= CUT_CYCLES; k++)
+        if (delivered[mode][k - 1] && !delivered[mode][k])
+          fail($sformatf("%s: frame delivered at a cut after %0d cycles, not after %0d", variant, k - 1, k));
+    end
+  endtask
+
+  // flag bit 7 of a job frame is cleared in its marker, and the frame is taken as usual: with the
+  // tokens flowing, with the records held and commits merging, on lane 1, and after a gap
+  task automatic test_marker_flag();
+    int offset, lost;
+    bytes_t data;
+    offset = 0;
+    lane_frame(offset, 1, 8'h80 | FIRST, 20, TAKEN);
+    lane_frame(offset, 1, 8'h80, 15, TAKEN);
+    lane_frame(offset, 1, 8'h80 | LAST, 30, TAKEN);
+    data = random_bytes(12);
+    send(job_frame(1, 8'h80 | FIRST | LAST, 1, 0, data));
+    want_entries(1, FIRST | LAST | 1, data);
+    settle();
+    wait_tokens();
+    compare_tokens();
+
+    ready_mode[0] = 0;
+    for (int i = 0; i < 24; i++) lane_frame(offset, 1, 8'h80 | (i == 0 ? FIRST : 0) | (i == 23 ? LAST : 0), 5 + i % 3, TAKEN);
+    settle();
+    expect_equal(dut.core.lanes[0].buffer.writer.commit_pending, 1, "merged commit waiting");
+    lane_frame(offset, 1, 8'h80 | FIRST, 9, TAKEN);
+    lost = offset;
+    lane_frame(offset, 1, 8'h80, 12, LOST);
+    want_skip(0, lost, offset);
+    lane_frame(offset, 1, 8'h80 | FIRST | LAST, 17, TAKEN);
+    settle();
+    ready_mode[0] = 1;
+    wait_tokens();
+    compare_tokens();
+    expect_equal(rx_dropped, 0, "RX_DROPPED");
+    expect_equal(rx_gaps, 1, "RX_GAPS");
+    expect_equal(rx_frames, 30, "RX_FRAMES");
+    expect_equal(lane_consumed[0], offset, "lane 0 consumed offset");
+  endtask
+
+  // After a loss, three discarded frames that arrive while the record FIFO is full leave one skip up
+  // to the next first frame. The same frames with room and a pause after each leave a skip each.
+  task automatic test_skip_merge();
+    int offset, start;
+    offset = 0;
+    ready_mode[0] = 0;
+    fill_records(24, offset);
+    expect_equal(dut.core.lanes[0].buffer.writer.commit_pending, 1, "merged commit waiting");
+    start = offset;
+    lane_frame(offset, 1, 0, 7, LOST);
+    lane_frame(offset, 1, 0, 9, PASSED);
+    lane_frame(offset, 1, 0, 1, PASSED);
+    lane_frame(offset, 1, LAST, 4, PASSED);
+    want_skip(0, start, offset);
+    lane_frame(offset, 1, FIRST, 11, TAKEN);
+    lane_frame(offset, 1, LAST, 13, TAKEN);
+    settle();
+    ready_mode[0] = 1;
+    wait_tokens();
+    compare_tokens();
+    expect_equal(rx_dropped, 0, "RX_DROPPED with the records held");
+    expect_equal(rx_gaps, 3, "RX_GAPS with the records held");
+
+    start = offset;
+    lane_frame(offset, 1, 0, 7, LOST);
+    settle();
+    lane_frame(offset, 1, 0, 9, PASSED);
+    want_skip(0, start, offset);
+    settle();
+    start = offset;
+    lane_frame(offset, 1, 0, 1, PASSED);
+    want_skip(0, start, offset);
+    settle();
+    start = offset;
+    lane_frame(offset, 1, LAST, 4, PASSED);
+    want_skip(0, start, offset);
+    settle();
+    lane_frame(offset, 1, FIRST, 11, TAKEN);
+    lane_frame(offset, 1, LAST, 13, TAKEN);
+    settle();
+    wait_tokens();
+    compare_tokens();
+    expect_equal(rx_dropped, 0, "RX_DROPPED");
+    expect_equal(rx_gaps, 6, "RX_GAPS");
+    expect_equal(lane_consumed[0], offset, "lane 0 consumed offset");
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "frames":               test_frames();
@@ -1375,6 +1760,13 @@
       "engine_reset_frame":   test_engine_reset_frame();
       "discard_full":         test_discard_full();
       "host_address":         test_host_address();
+      "losses_waiting":       test_losses_waiting();
+      "first_one_ahead":      test_first_one_ahead();
+      "discard_credit":       test_discard_credit();
+      "skip_wrap":            test_skip_wrap();
+      "clock_loss_skip":      test_clock_loss_skip();
+      "marker_flag":          test_marker_flag();
+      "skip_merge":           test_skip_merge();
       default:                fail("no such test");
     endcase
   endtask
