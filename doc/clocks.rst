@@ -341,7 +341,7 @@ Clock crossings
      -
    * - ``rx_clk[n]``
      - ``eng_clk``
-     - lane records still waiting when RXC stops
+     - lane commit still waiting when RXC stops
      - held value, frozen by the clock loss and read after the loss has
        crossed (``lane_writer`` to ``lane_feed``)
      -
@@ -492,27 +492,19 @@ image FIFO
 
 lane records
   A lane writes a record on the ``rx_clk`` edge that advances
-  ``record_count``, whose Gray code leaves one receive edge later and reaches
-  ``dst_gray`` of ``record_count_sync`` on edge 2. The decode takes two more
-  edges before ``lane_feed`` can use the count, and the bound counts only the
-  synchronizer, 1 source and 2 destination periods.
+  ``record_count``, and the Gray code of the new count leaves on the same
+  edge, so a count that has crossed holds every record written before RXC
+  stops. The code reaches ``dst_gray`` of ``record_count_sync`` on edge 2,
+  and the decode takes two more edges before ``lane_feed`` can use the
+  count. The bound counts only the synchronizer, 2 destination periods.
 
 frozen lane state
-  The records and offsets that a lane writer holds when RXC stops reach
-  ``lane_feed`` through ``held_*`` and are used only after the clock loss
-  has crossed. The feed's head register samples them every cycle, but its
+  The commit that a lane writer holds when RXC stops reaches ``lane_feed``
+  through ``held_*`` and is used only after the clock loss has crossed. The feed's head register samples them every cycle, but its
   value counts only once the loss has been seen. The monitor declares a loss
   after 125 ``tx_clk`` cycles (1,000 ns) without an edge of
   ``rx_divider[2]``, and the last receive edge comes at most 3 receive
   cycles after that toggle, so the state has been still for 976 ns.
-
-handover flags
-  After a clock loss the lane writer's record multiplexer shows the record
-  that the feed's ``handover_*`` flags pick, so those ``eng_clk`` flags reach
-  the write data of the lane records' LUT RAM. The multiplexer shows them
-  only while ``handed_over`` is set, and ``handed_over`` holds the write
-  enable (``push``) low, so the RAM never writes them and the path has no
-  bound.
 
 counter select
   ``stat_request`` loads ``groups`` and ``member`` one ``ctl_clk`` edge
@@ -556,15 +548,11 @@ destination clock. A path that is never written is listed and not timed.
    * - lane records
      - ``lane_buffer.records``
      - any
-     - 1 source + 2 destination
+     - 2 destination
    * - frozen lane state
      - ``lane_writer``
      - any
      - 976 ns
-   * - handover flags
-     - ``lane_feed``
-     - ``lane_buffer.records``
-     - never written
    * - counter select
      - ``stat_request``
      - ``stat_group``
@@ -612,15 +600,11 @@ With the constrained periods (``tx_clk`` and ``rx_clk[n]`` 8 ns, ``eng_clk``
    * - lane records
      - each ``lane_buffer``
      - ``rx_clk[n]`` to ``eng_clk``
-     - 30.222
+     - 22.222
    * - frozen lane state
      - each ``lane_buffer``
      - ``rx_clk[n]`` to ``eng_clk``
      - 976
-   * - handover flags
-     - each ``lane_buffer``
-     - ``eng_clk`` to ``rx_clk[n]``
-     - never written
    * - counter select
      - ``statistics``
      - ``ctl_clk`` to ``eng_clk``, to ``tx_clk`` and to ``rx_clk[n]``

@@ -839,6 +839,32 @@ fetch was made to depend on both banks' last-byte flags.
        skip, the job taken, nothing dropped. Then a lost frame, a discarded
        frame, a lost first frame and a first frame with a gap, whose skip
        extends the waiting one.
+   * - ``losses_waiting``
+     - with the record FIFO full and commits merging, jobs A to D each lose
+       a frame in turn: nothing dropped, every first frame of B, C and D
+       taken, and the skips merged with exactly the lost ranges
+   * - ``first_one_ahead``
+     - a first frame one entry ahead is discarded with one skip to its end
+       and the lane discards until the next first frame, and one two entries
+       ahead is taken after a skip of two, with the records free and held
+   * - ``discard_credit``
+     - discarded frames whose last entry is at or past the credit limit are
+       dropped and counted without a skip, and one ending just below it
+       records its skip
+   * - ``skip_wrap``
+     - a marker at entry 8,191 with its second entry at entry 0, closed by a
+       first frame and written on its own
+   * - ``clock_loss_skip``
+     - RXC stopped 0 to 12 receive cycles after the last byte of a first
+       frame with a gap, and of one without, with the records free and held:
+       the tokens before the cut are a correct prefix, and the lane takes a
+       job in its new generation
+   * - ``marker_flag``
+     - frames with header flag bit 7 set are taken, with bit 7 clear in the
+       marker
+   * - ``skip_merge``
+     - discarded frames behind a full record FIFO give one skip, and the
+       same frames with room and pauses one skip each
 
 Timing
 ------

@@ -103,10 +103,12 @@ module lane_buffer
   logic [13:0]          eng_consumed_word;
   logic [13:0]          rx_consumed_word;
 
+  // the count crosses with the push of its own edge, because RXC can stop on the edge of a push
+  // and the feed then takes only the records that have crossed
   gray_sync #(.WIDTH(RECORD_BITS + 1), .SRC_ASYNC_RESET(1'b1)) record_count_sync (
     .src_clk   (rx_clk),
     .src_rst   (rx_card_rst),
-    .src_count (rx_record_count),
+    .src_count (rx_record_count + (RECORD_BITS + 1)'(record_write)),
     .dst_clk   (eng_clk),
     .dst_rst   (eng_card_rst),
     .dst_count (eng_record_count)
