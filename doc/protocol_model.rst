@@ -26,6 +26,21 @@ engines and a two-frame transmit FIFO. The transmit MAC stamps the current
 reports into each frame as it is sent, and sends a credit-only frame when
 its FIFO is empty and a report has changed.
 
+The lane writer holds every frame of its generation that is not behind the
+expected offset to the credit limit, whether the frame is to be committed or
+discarded. A first frame that shows a gap records a skip up to its own
+offset and is committed. Any other frame that shows a gap, or that arrives
+in discard mode, is discarded and opens a skip up to the end of its entries,
+or extends the skip that is already open. An open skip enters the lane queue
+when the writer writes it, which it may do at any time, or when the next
+first frame closes it, and the skip then runs from its start to that frame's
+offset. Adjacent skips therefore merge in every order the writer can
+produce, not only while the record FIFO is full as in the RTL. The committed
+offset in the reports stops at the start of an open skip. A receive clock
+loss and a lane reset drop an open skip with no gap report, and an engine
+reset flushes it with the rest of the lane. The lane queue has no record
+FIFO in front of it, so no frame waits or is dropped for record space.
+
 Binding goes on through a reload. Each engine keeps, with its job, whether
 the job was bound with the dictionary on and which image was installed at
 the bind. The reload request stands for the start marker: from then on
@@ -49,9 +64,12 @@ holds.
      - Condition
    * - Frame lost
      - a frame is on the link and the loss budget is not spent
+   * - Open skip written to the lane queue
+     - a skip is open
    * - Lane reset sent by the host
-     - the reported committed offset lags the host's own, the latest report
-       is current and no frame of the lane is on the link
+     - the reported committed offset lags the host's own, or a lane reset
+       sent before has not brought a new generation, the latest report is
+       current and no frame of the lane is on the link
    * - Job timeout
      - the bound job waits for data, no frame of the lane is on the link and
        the host has sent every frame of the job
@@ -93,13 +111,16 @@ Properties
      - The host checks the sequence number of every output frame of a job,
        and nothing may follow the end command.
    * - Buffer
-     - The queued entries of a lane never exceed its buffer and their
-       offsets rise, so no generation reuses an offset that a queued frame
-       occupies.
+     - The queued entries of a lane, with two entries for each skip marker,
+       never exceed its buffer and their offsets rise, so no generation
+       reuses an offset that a queued frame occupies.
    * - Credit
-     - A frame that the host sent within its credit is never rejected as an
-       overrun by the lane writer, which sees the consumed offset in 4-entry
-       words.
+     - A frame that the host sent within its credit, whether it is committed
+       or discarded, is never rejected as an overrun by the lane writer,
+       which sees the consumed offset in 4-entry words.
+   * - Skip length
+     - Every skip covers at least two entries, so its marker fits inside the
+       skipped range.
    * - Deadlock
      - Liveness: from every state a state is reachable in which every job
        that the host sent has ended with an end command or has been failed
@@ -132,9 +153,10 @@ Sizes and runs
 ~~~~~~~~~~~~~~
 
 The full model at these sizes does not finish in five minutes, so
-``make model`` checks eight configurations of it. Every configuration has two
-lanes, two engines, jobs of at most two frames of one data entry each, a
-two-frame link and a two-frame transmit FIFO.
+``make model`` checks eleven configurations of it. Every configuration has
+two lanes, two engines, jobs of at most two frames, a two-frame link and a
+two-frame transmit FIFO. A frame carries one data entry, except in
+``job_protocol_sizes``, where it carries one or two.
 
 .. list-table::
    :header-rows: 1
@@ -149,67 +171,114 @@ two-frame link and a two-frame transmit FIFO.
      - 8
      - 2, 1
      - one loss
-     - 275,065
-     - 7 s
+     - 350,322
+     - 10 s
    * - ``job_protocol_between``
      - 8
      - 3, 1
      - one loss
-     - 2,168,094
-     - 55 s
+     - 2,712,837
+     - 83 s
    * - ``job_protocol_losses``
      - 4
      - 2, 2
      - two losses
-     - 4,273,632
-     - 102 s
+     - 6,258,301
+     - 168 s
+   * - ``job_protocol_merge``
+     - 8
+     - 3, 0
+     - two losses and receive clock loss
+     - 2,987,642
+     - 69 s
+   * - ``job_protocol_sizes``
+     - 8
+     - 3, 0
+     - two losses, frames of two or three entries
+     - 2,105,145
+     - 46 s
    * - ``job_protocol_clock``
      - 4
      - 2, 1
      - receive clock loss
      - 747,942
-     - 15 s
+     - 16 s
+   * - ``job_protocol_loss_clock``
+     - 4
+     - 2, 1
+     - one loss and receive clock loss
+     - 4,636,515
+     - 104 s
    * - ``job_protocol_reset``
      - 4
      - 2, 0
      - receive clock loss and engine reset
      - 254,211
-     - 4 s
+     - 5 s
    * - ``job_protocol_reload``
      - 4
      - 2, 1
      - a reload with the drain deadline, a host that stops
      - 3,351,018
-     - 96 s
+     - 111 s
    * - ``job_protocol_reload_loss``
      - 4
      - 2, 1
      - one loss and a reload without deadline
-     - 1,098,433
-     - 31 s
+     - 1,377,062
+     - 43 s
    * - ``job_protocol_reload_reset``
      - 4
      - 2, 0
      - a reload with the drain deadline, and engine reset
      - 310,698
-     - 5 s
+     - 7 s
 
 The times are wall-clock times with three threads on a shared machine and
 include the liveness proof that follows the search. The configuration with
-a buffer of 8 and two jobs on each lane also passes (3,999,417 states), but
-its run time went from about 140 s to more than five minutes with the load
-on the machine, so ``make model`` gives lane 1 one job where the buffer is
-8. Every counterexample run below takes under 30 s with one thread. A whole
-``make model`` takes about 12 minutes, much of it in the C compiler.
+a buffer of 8 and two jobs on each lane also passes (4,950,591 states in
+154 s), but its run time has gone past five minutes with the load on the
+machine, so ``make model`` gives lane 1 one job where the buffer is 8.
+
+Skips merge only where three frames fit in the credit, because the consumed
+offset stays at the start of an open skip. With a buffer of 4 the credit
+admits no frame after the first discarded one until the writer has written
+the skip, so only ``job_protocol_merge`` and ``job_protocol_sizes`` extend
+an open skip or close one with a first frame ahead. They carry traffic on
+lane 0 alone, because two losses with a buffer of 8 and one job on lane 1
+did not end within five minutes, and neither did ``job_protocol_sizes``
+with a receive clock loss added. Every counterexample run below takes under
+30 s with one thread. A whole ``make model`` takes about 22 minutes, much
+of it in the C compiler.
 
 What the model leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * Offsets do not wrap and generations do not wrap. The runs never reach the
   limits, and the model stops with an error if they do.
-* A frame carries one data entry. The marker and the data of a frame are
-  taken by the reader in one step after the marker that binds a job, so the
-  consumed offset moves by whole frames.
+* A frame carries one data entry, or one or two in ``job_protocol_sizes``,
+  so it takes two or three entries where a real frame takes 2 to 1,481.
+  Offsets and credits count entries, not frames. The marker and the data of
+  a frame are taken by the reader in one step after the marker that binds a
+  job, so the consumed offset moves by whole frames.
+* The rule that discards a first frame exactly one entry ahead is not
+  modelled. A skip always ends at a frame boundary of the host's numbering,
+  so a gap is the sum of whole frames and never one entry long. The Skip
+  length property checks this in every run. Only a host that misnumbers its
+  frames can leave a one-entry gap, and the model's host does not.
+* The host never sends beyond its credit, so the overrun drop itself is not
+  exercised. The credit check of a discarded frame is checked in that no
+  frame within the credit is refused, and the Buffer property shows that
+  every skip marker then lies in the lane's free space.
+* The record FIFO between the lane writer and the reader is not modelled. A
+  commit enters the lane queue in the step that takes its frame, so only an
+  open skip holds the committed offset back, while in the RTL a commit that
+  waits for record space does too. ``QCAP`` bounds the model's lane queue
+  alone, and an overflow of it is an error, never a drop.
+* The two cycles in which the writer writes the marker of a skip that a
+  first frame closes are not modelled. A receive clock loss in them loses
+  that frame with its skip, which the host cannot tell from the frame being
+  lost on the link at the clock loss, a case that the model has.
 * The crossings are atomic. The lane writer sees the consumed offset in
   4-entry words at once, and the committed offset and the generation reach
   the reports at once. A later view only makes a report older, which gives
@@ -222,11 +291,13 @@ What the model leaves out
 * The return link is lossless and in order. A lost output frame needs a
   host timeout that the specification does not define.
 * Several faults of different kinds are combined only in the reset runs
-  (clock loss with engine reset, and a reload with engine reset) and in
-  ``job_protocol_reload_loss`` (a loss with a reload that has no deadline).
-  A loss together with a clock loss or an engine reset is not checked, and
-  neither is a loss together with the drain deadline. That configuration
-  passed more than 21 million states within five minutes without ending.
+  (clock loss with engine reset, and a reload with engine reset), in
+  ``job_protocol_reload_loss`` (a loss with a reload that has no deadline)
+  and in ``job_protocol_merge`` and ``job_protocol_loss_clock`` (losses with
+  a receive clock loss). A loss together with an engine reset is not
+  checked, and neither is a loss together with the drain deadline. That
+  configuration passed more than 21 million states within five minutes
+  without ending.
 * Only one port is modelled, so the claim that a stopped receive clock
   blocks no other port rests on the engine domain leaving reset
   independently of that clock.
@@ -250,10 +321,20 @@ Decisions
 
 The model had to fix these points, which the specification did not state.
 
-* The committed offset reported to the host includes skipped ranges.
+* The committed offset reported to the host includes the ranges of the
+  skips written to the lane, and stops at the start of an open skip.
 * A frame that shows a gap and is discarded records one skip, from the
   expected offset to the end of its own entries, instead of two.
-* The credit check applies only to a frame that will be committed.
+* An open skip at a receive clock loss is dropped, and the new generation
+  starts at its first offset, which is the committed offset of the last
+  report. The new generation fails the jobs whose first entries lie in it.
+  A lane reset drops an open skip too, but its new generation starts at the
+  skip's end, where the reset record is placed.
+* A host that has sent a lane reset sends it again after each lane timeout
+  until the generation changes, also when the committed offset has caught
+  up meanwhile. The lag of an open skip ends when the writer writes the
+  skip, so a host that repeats the reset only while the lane lags waits for
+  good once that reset frame is lost.
 * While a lane waits for its new generation, the lane writer drops every
   frame, lane reset frames included.
 * A lane reset frame flushes the lane at once, and the lane reader then ends
@@ -337,6 +418,13 @@ error. Each counterexample is a top-level test.
      - frame with no job open
      - RXC stops after the first frame of a two-frame job, and the host must
        not send the second frame in the new generation.
+   * - ``lane_reset_after_open_skip``
+     - host repeats a lane reset only while the committed offset lags
+     - deadlock
+     - The first frame of a two-frame job is lost and the second opens a
+       skip. The host resets the lane, the reset frame is lost, and the
+       writer then writes the skip, so the committed offset catches up with
+       the host's own. The host must send the reset again.
    * - ``tb_engine_reset_rxc_stopped``
      - engine reset waits for every receive clock
      - engine domain never leaves reset
@@ -382,7 +470,10 @@ error. Each counterexample is a top-level test.
 The rules behind ``tb_gap_report_before_end``, ``tb_rxc_loss_unsent_jobs``,
 ``tb_lane_reset_end_order``, ``tb_generation_after_fifo`` and
 ``tb_lane_end_mid_job`` were changed in :doc:`specification` as a result.
-The others show that a rule of the specification is needed.
+The others show that a rule of the specification is needed, except
+``lane_reset_after_open_skip``, whose host rule the specification does not
+state yet. The testbench host follows it (:doc:`testbench`), but no test
+loses a lane reset frame.
 
 The reload runs are cases of the dispatcher's unit testbench
 (:doc:`dispatcher`) rather than top-level tests, because the drain is

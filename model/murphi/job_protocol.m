@@ -34,6 +34,7 @@ const
   DRAIN_BY_READER_FLAG : 0;
   CUT_WITHOUT_END : 0;
   HOST_SENDS_AFTER_END : 0;
+  RESET_ONLY_WHILE_LAGGING : 0;
 
 type
   lane_t : 0..LANES-1;
@@ -115,6 +116,8 @@ type
     wgen : gen_t;
     expected : offset_t;
     discard : boolean;
+    skip_open : boolean;
+    skip_from : offset_t;
     consumed : offset_t;
     count : 0..QCAP;
     queue : array [0..QCAP-1] of item_t;
@@ -232,17 +235,25 @@ begin
     if i < lane[l].count then
       if lane[l].queue[i].kind = I_FRAME then
         c := c + lane[l].queue[i].n + (lane[l].queue[i].opened ? 0 : 1);
+      elsif lane[l].queue[i].kind = I_SKIP then
+        c := c + 2;
       end;
     end;
   end;
   return c;
 end;
 
+-- an open skip is not yet in the lane, so the committed offset stops at its start
+function committed(l : lane_t) : offset_t;
+begin
+  return lane[l].skip_open ? lane[l].skip_from : lane[l].expected;
+end;
+
 function report_changed(l : lane_t) : boolean;
 begin
   return host[l].gen != lane[l].wgen
        | host[l].limit != credit_limit(l)
-       | host[l].committed != lane[l].expected;
+       | host[l].committed != committed(l);
 end;
 
 function link_has_lane(l : lane_t) : boolean;
@@ -282,6 +293,24 @@ begin
   assert lane[l].count < QCAP "lane queue overflow";
   lane[l].queue[lane[l].count] := item;
   lane[l].count := lane[l].count + 1;
+end;
+
+-- a skip is a two-entry marker at its first offset
+procedure push_skip(l : lane_t; from : offset_t; upto : offset_t);
+var item : item_t;
+begin
+  assert upto >= from + 2 "skip shorter than its marker";
+  undefine item;
+  item.kind := I_SKIP;
+  item.offset := from;
+  item.skip_to := upto;
+  push_item(l, item);
+end;
+
+procedure drop_open_skip(l : lane_t);
+begin
+  lane[l].skip_open := false;
+  undefine lane[l].skip_from;
 end;
 
 procedure pop_item(l : lane_t);
@@ -440,12 +469,12 @@ begin
         end;
       end;
     end;
-    host[l].next := lane[l].expected;
+    host[l].next := committed(l);
     host[l].resetting := false;
   end;
   host[l].gen := lane[l].wgen;
   host[l].limit := credit_limit(l);
-  host[l].committed := lane[l].expected;
+  host[l].committed := committed(l);
 end;
 
 procedure host_output(o : out_t);
@@ -517,6 +546,7 @@ begin
     lane[l].wgen := 0;
     lane[l].expected := 0;
     lane[l].discard := false;
+    lane[l].skip_open := false;
     lane[l].consumed := 0;
     lane[l].count := 0;
     lane[l].reader := R_IDLE;
@@ -595,8 +625,11 @@ end;
 -- the lane and job timeouts are far longer than a frame on the link, so
 -- neither fires while a frame of the lane is still in flight
 ruleset l : lane_t do
+  -- a lane reset is repeated until the generation changes, because the lag of an open skip
+  -- can end after the reset was sent, and that reset frame may have been lost
   rule "host resets a lagging lane"
-    host[l].committed < host[l].next & !host[l].stopped & !link_has_lane(l) & link_count < LINK
+    (host[l].committed < host[l].next | (host[l].resetting & RESET_ONLY_WHILE_LAGGING = 0))
+    & !host[l].stopped & !link_has_lane(l) & link_count < LINK
     & !report_changed(l)
   ==>
   var f : frame_t;
@@ -653,33 +686,22 @@ begin
         item.kind := I_RESET;
         push_item(l, item);
         w.consumed := w.expected;
+        drop_open_skip(l);
         w.phase := P_RESET;
       end;
     elsif w.phase = P_RUN & f.gen = w.wgen & f.offset >= w.expected then
-      -- gap rule
-      if f.offset > w.expected then
-        undefine item;
-        item.kind := I_SKIP;
-        item.offset := w.expected;
-        item.skip_to := f.offset;
-        if !f.first then
-          item.skip_to := f.offset + f.n + 1;
-        end;
-        push_item(l, item);
-        w.discard := !f.first;
-        w.expected := item.skip_to;
-      elsif w.discard & !f.first then
-        undefine item;
-        item.kind := I_SKIP;
-        item.offset := w.expected;
-        item.skip_to := f.offset + f.n + 1;
-        push_item(l, item);
-        w.expected := item.skip_to;
-      end;
+      -- credit, for a frame to be discarded as well as one to be committed
+      view := (w.consumed / WORD) * WORD;
+      assert f.offset + f.n < view + BUF "legal frame rejected as an overrun";
 
-      if f.offset = w.expected then
-        view := (w.consumed / WORD) * WORD;
-        assert f.offset + f.n < view + BUF "legal frame rejected as an overrun";
+      -- gap rule
+      if f.first | (f.offset = w.expected & !w.discard) then
+        if w.skip_open then
+          push_skip(l, w.skip_from, f.offset);
+          drop_open_skip(l);
+        elsif f.offset > w.expected then
+          push_skip(l, w.expected, f.offset);
+        end;
         undefine item;
         item.kind := I_FRAME;
         item.offset := f.offset;
@@ -690,11 +712,27 @@ begin
         item.last := f.last;
         item.opened := false;
         push_item(l, item);
-        w.expected := f.offset + f.n + 1;
         w.discard := false;
+      elsif !w.skip_open then
+        w.skip_open := true;
+        w.skip_from := w.expected;
+        w.discard := true;
       end;
+      w.expected := f.offset + f.n + 1;
     end;
   endalias;
+end;
+
+-- adjacent skips of discarded frames merge while the record FIFO is full, and the model lets
+-- them merge at any time
+ruleset l : lane_t do
+  rule "lane writer writes an open skip"
+    lane[l].skip_open
+  ==>
+  begin
+    push_skip(l, lane[l].skip_from, lane[l].expected);
+    drop_open_skip(l);
+  end;
 end;
 
 -- receive clock
@@ -707,6 +745,11 @@ begin
   clock := C_STOPPED;
   for l : lane_t do
     if lane[l].phase = P_RUN then
+      -- an open skip is lost with the clock, and the new generation starts at its first offset
+      if lane[l].skip_open then
+        lane[l].expected := lane[l].skip_from;
+        drop_open_skip(l);
+      end;
       undefine item;
       item.kind := I_CUT;
       push_item(l, item);
@@ -931,6 +974,7 @@ begin
   for l : lane_t do
     clear_queue(l);
     lane[l].consumed := lane[l].expected;
+    drop_open_skip(l);
     reader_idle(l, R_IDLE);
     lane[l].phase := P_DRAINED;
     lane[l].cut := false;
