@@ -172,43 +172,43 @@ two-frame transmit FIFO. A frame carries one data entry, except in
      - 2, 1
      - one loss
      - 350,322
-     - 10 s
+     - 9 s
    * - ``job_protocol_between``
      - 8
      - 3, 1
      - one loss
      - 2,712,837
-     - 83 s
+     - 80 s
    * - ``job_protocol_losses``
      - 4
      - 2, 2
      - two losses
      - 6,258,301
-     - 168 s
+     - 163 s
    * - ``job_protocol_merge``
      - 8
      - 3, 0
      - two losses and receive clock loss
      - 2,987,642
-     - 69 s
+     - 67 s
    * - ``job_protocol_sizes``
      - 8
      - 3, 0
      - two losses, frames of two or three entries
      - 2,105,145
-     - 46 s
+     - 48 s
    * - ``job_protocol_clock``
      - 4
      - 2, 1
      - receive clock loss
      - 747,942
-     - 16 s
+     - 18 s
    * - ``job_protocol_loss_clock``
      - 4
      - 2, 1
      - one loss and receive clock loss
      - 4,636,515
-     - 104 s
+     - 108 s
    * - ``job_protocol_reset``
      - 4
      - 2, 0
@@ -220,19 +220,19 @@ two-frame transmit FIFO. A frame carries one data entry, except in
      - 2, 1
      - a reload with the drain deadline, a host that stops
      - 3,351,018
-     - 111 s
+     - 119 s
    * - ``job_protocol_reload_loss``
      - 4
      - 2, 1
      - one loss and a reload without deadline
      - 1,377,062
-     - 43 s
+     - 46 s
    * - ``job_protocol_reload_reset``
      - 4
      - 2, 0
      - a reload with the drain deadline, and engine reset
      - 310,698
-     - 7 s
+     - 6 s
 
 The times are wall-clock times with three threads on a shared machine and
 include the liveness proof that follows the search. The configuration with

@@ -69,7 +69,7 @@ Other targets:
 
 | Target | What it does |
 |---|---|
-| `make model` | the Murphi models of the job protocol and the dispatcher job table (about 13 minutes) |
+| `make model` | the Murphi models of the job protocol and the dispatcher job table (about 22 minutes) |
 | `make release` | every full-size check from a clean checkout, judged in one table against `flow/release_misses.txt` (`build/release/table.md`) |
 | `make release-pnr` | place and route on seeds 1 to 4 side by side and the sign-off rule (the committed seed and one other meet every clock), then every routed pin path and every path between two clocks of each seed against its bound |
 | `make flow-pnr flow-timing` | place and route on the committed seed and the timing summary |

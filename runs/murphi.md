@@ -1,64 +1,62 @@
 # Protocol models
 
-Run: `make model` on commit 67246cc, rumur 2025.02.02, C compiled with
-`-O2 -mcx16`, three threads, on a shared machine with a load average of 15
-to 20. The whole target took 12 min 27 s and returned 0.
+Run: `make model` on commit 76da662, rumur 2025.02.02, C compiled with
+`-O2 -mcx16`, three threads, on a shared machine with a load average of 9
+to 11. The whole target took 22 min 4 s and returned 0.
 
-| Run | States | Time |
-|---|---|---|
-| gap | 275,065 | 7 s |
-| between | 2,168,094 | 55 s |
-| losses | 4,273,632 | 102 s |
-| clock | 747,942 | 15 s |
-| reset | 254,211 | 4 s |
-| reload | 3,351,018 | 96 s |
-| reload, loss without deadline | 1,098,433 | 31 s |
-| reload with engine reset | 310,698 | 5 s |
-| dispatcher pipeline | 2,657,773 | 71 s |
-| dispatcher pipeline, reload | 3,661,265 | 120 s |
+| Run | States before (67246cc) | States | Time |
+|---|---|---|---|
+| gap | 275,065 | 350,322 | 9 s |
+| between | 2,168,094 | 2,712,837 | 80 s |
+| losses | 4,273,632 | 6,258,301 | 163 s |
+| merge (new) | | 2,987,642 | 67 s |
+| sizes (new) | | 2,105,145 | 48 s |
+| clock | 747,942 | 747,942 | 18 s |
+| loss with clock loss (new) | | 4,636,515 | 108 s |
+| reset | 254,211 | 254,211 | 5 s |
+| reload | 3,351,018 | 3,351,018 | 119 s |
+| reload, loss without deadline | 1,098,433 | 1,377,062 | 46 s |
+| reload with engine reset | 310,698 | 310,698 | 6 s |
+| dispatcher pipeline | 2,657,773 | 2,657,773 | 85 s |
+| dispatcher pipeline, reload | 3,661,265 | 3,661,265 | 129 s |
 
-The reload of the job protocol model now binds through the drain. Each
-engine keeps the job's dictionary flag and image, the installer waits for
-jobs bound with the dictionary on only, a drain deadline cuts such jobs with
-status 0x05, and the host sends a cut job again. The five runs without a
-reload give the same state counts as on commit 3f18691, because the new
-fields are undefined or constant there.
+The lane writer of the job protocol model now follows the lane rules of
+7dfc40d. Every frame that is not behind the expected offset is held to the
+credit limit, committed or discarded. A discarded frame opens a skip or
+extends the open one, and the open skip is written at any time or closed by
+the next first frame up to that frame's offset. The reported committed
+offset stops at the start of an open skip, and a receive clock loss drops
+the skip. Runs without a loss keep their state counts, because no skip
+opens there.
 
-The first reload configuration, with one loss and the deadline, passed more
-than 21 million states in 300 s without ending, so the loss was dropped from
-it and a separate run combines the loss with a reload that has no deadline.
-The reload with engine reset has no job on lane 1, as the reset run has; with
-one it passed 15 million states without ending.
+The first run of the losses configuration on the new writer deadlocked in
+589,328 states. The first frame of a job was lost and the second opened a
+skip, so the committed offset lagged and the host reset the lane. That reset
+frame was lost too, the writer then wrote the skip, and the committed offset
+caught up. The model's host sent a lane reset only while the lane lagged, so
+it waited for a generation that never came. The host now repeats the reset
+until the generation changes, as the testbench host does, and the run passes.
+The old host rule is kept as `lane_reset_after_open_skip`, which finds the
+deadlock in 954,343 states. No test loses a lane reset frame.
 
-The job table model now computes `old_jobs_idle` as the dispatcher does,
-with the start and accept markers on free clock edges. With four jobs it did
-not end within the limit, so its reload configuration has three. The
-configuration without a reload keeps four jobs and its former state count.
+Skips merge only where three frames fit in the credit, so no configuration
+with a buffer of 4 extends an open skip or closes one with a first frame
+ahead. This was seen with an assertion placed in each of those two
+branches for one run: neither fired in the losses configuration, and with a
+buffer of 8 and two losses on lane 0 alone the extension fired with two jobs
+and the close with three. The merge and sizes runs have traffic on lane 0
+alone, for these reasons:
 
-| Loosened rule | Result |
+| Configuration tried | Result |
 |---|---|
-| install when no engine holds any job (`reload_engine_rule`) | drain held by a job bound with the dictionary off, 131 states |
-| install at the deadline (`reload_install_at_deadline`) | dictionary changed inside a job, 377 states |
-| deadline stops the lane without ending the engine's job (`reload_cut_without_end`) | deadlock, 102,099 states |
-| dictionary-off flag cleared at the accept (`reload_flag_set_at_accept`) | job bound during the load runs with the dictionary on, 2,208 states |
-| drain follows each lane's last bind flag (`reload_reader_flag`) | drain held by a job bound with the dictionary off, 941 states |
-| no deadline, host stops mid-job (`reload_no_deadline`) | liveness "reload drain ends" violated, 218,533 states |
-| installer on the old `bound_idle` (`dispatch_pipeline_bound_idle`) | drain held by a job bound with the dictionary off, 16 states |
-| no grant term and no wait after the marker (`dispatch_pipeline_marker_bind`) | install while a job bound with the dictionary on is open, 13 states |
+| buffer 8, jobs 3 and 1, two losses | time-out at 300 s |
+| buffer 8, jobs 3 and 0, two losses, clock loss, frames of two or three entries | time-out at 300 s |
+| buffer 8, jobs 2 and 1, one loss, frames of two or three entries | pass, 6,689,708 states, 213 s |
+| buffer 8, jobs 2 and 2, one loss | pass, 4,950,591 states, 154 s |
 
-Every one of the 19 loosened runs of the target stopped with its expected
-error. Removing only the grant term of `old_jobs_idle` (3,662,381 states) or
-only the installer's three-cycle wait (2,870,577 states) passes, each with
-one thread in about 175 s and 140 s, so either covers the bind in the
-marker's cycle. The run `dispatch_pipeline_idle_input_only` was removed,
-because counting the input owners alone is now the rule.
+The last two pass but are too close to the limit on this machine and are
+not part of the target.
 
-While the reload was added, the model bound a job again after the deadline
-had cut it with its first frame still queued. The model's reader now
-discards that frame with the rest, as the lane reader does in `DISCARD`.
-
-`make dispatch-test` on the same commit passed at 1, 2 and 8 engines and
-seeds 1 to 4 with a new directed reload that has no deadline and a job whose
-host stops after its first frame. Its job timeout ended it with status 0x03
-between 2,889 and 3,031 cycles after the marker, and the install followed
-within 3 to 12 cycles. This case was not run on a planted fault.
+Every one of the 22 loosened runs of the target stopped with its expected
+error, each with one thread in at most 28 s. The Skip length assertion never
+fired, so no run produced a one-entry gap.
