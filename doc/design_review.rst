@@ -21,7 +21,9 @@ a reading of the routed release 1.2 RTL at resets, after a lost frame and at
 a host address change, and of its clock crossings against the release list
 of the requirements. Findings 74 to 80 came from a reading of the lane
 writer's and feed's skip markers (specification and port chapter at
-1792ab4, without the RTL) against the requirements. The fix column of findings
+1792ab4, without the RTL) against the requirements, finding 81 from the
+protocol model of the new rules and finding 82 from the port unit tests
+written for them. The fix column of findings
 53 to 67 gives what the RTL, the flow and the manual now do, and a fix
 marked *open* is not made or is made in part. The clear of deferred slots,
 the dictionary options that deferred slots hold and the window lead at
@@ -1133,3 +1135,28 @@ written* or *to be written* does not exist yet.
      - The feed reads it only as part of the marker, and the port chapter
        says so.
      - port unit tests of the skip markers
+   * - 81
+     - A frame is lost and the next one opens a skip, so the committed
+       offset lags and the host sends a lane reset, which is lost too. The
+       skip is then written, the committed offset catches up, and a host
+       that resets only a lagging lane waits for a new generation for good
+       (``make model``, the losses run, deadlock).
+     - medium
+     - The specification makes the host repeat the lane reset after each
+       further lane timeout until a new generation is reported, as the
+       testbench host does. The model's host does so, and the old host is
+       kept as the ``lane_reset_after_open_skip`` counterexample.
+     - ``make model`` at 76da662; no top-level test loses a lane reset frame
+   * - 82
+     - RXC stops on the receive edge on which the writer pushes a commit. The
+       record count's Gray register sampled the count one edge later, so the
+       count that crossed lacked the commit while the writer no longer held
+       it. The cut came without the frame, and when RXC returned the stale
+       count crossed and the old generation's record and entries were read
+       into the new one.
+     - high
+     - The Gray register takes the count after the push of the same edge
+       (fda85f5).
+     - port unit test ``clock_loss_skip`` (failing at 7dfc40d for a stop 10
+       cycles after a first frame with a gap and 7 after one without,
+       passing at fda85f5)

@@ -248,7 +248,10 @@ the committed offset in the reports with its own count, and sends a lane
 reset frame when the committed offset has lagged for longer than the lane
 timeout of 1 ms. A lane reset needs no credit. It ends the job bound to the
 lane with status *lane reset*, discards every unconsumed entry of the lane
-and starts a new generation.
+and starts a new generation. A lane reset frame can be lost too, and the
+committed offset can catch up after it has been sent, so the host repeats
+the lane reset after each further lane timeout until the reports carry a
+new generation.
 
 A job bound to an engine that waits for lane data longer than the
 ``JOB_TIMEOUT`` register ends with status *job timeout*. The lane reader then
