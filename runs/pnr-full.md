@@ -3,6 +3,42 @@
 The release run of a6f3a01, on which all four seeds meet every clock, is
 recorded with the whole release in `runs/release.md`.
 
+## Skip markers, 7dfc40d on seeds 1 to 4
+
+`make -j4 release-pnr` ran in a clean clone of 7dfc40d, the lane writer
+with skip markers, beside CI and the gate-level run. Synthesis took about
+35 minutes and placement about 5. Seeds 2 and 4 meet every clock, and seed
+1, the committed seed, misses `tx_clk`:
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| `eng_clk` | 90 | 90.58 | 93.07 | not routed | 91.84 |
+| `tx_clk` | 125 | 122.16 missed | 142.55 | not routed | 137.97 |
+| `ctl_clk` | 50 | 109.81 | 83.78 | not routed | 65.01 |
+| receive clocks | 125 | 144.40 to 151.08 | 147.80 to 158.13 | not routed | 142.76 to 157.31 |
+
+Seed 1's `tx_clk` path (8.19 ns, 6.89 of them routing) ran from port 2's
+transmit FIFO (`discard_any`, `in_frame`) through the MAC's start decision
+into the report crossing's acknowledge at (71,18) and from there into the
+clock enable of its 72 data flops at (87,2), with 2.86 and 1.98 ns of
+routing across the die. The crossing loaded only while the MAC was idle and
+not starting a frame, and that condition was the whole start decision. Its
+`eng_clk` path (11.04 ns) ran from the framer's `txq_two` at (87,28)
+through the FIFO's next write pointer, the space subtraction and the
+compare into `wr_ready`. a900cdb cuts both: the MAC keeps a slot flop, high
+in every other idle cycle, in which the crossing may load and no frame
+starts, and the FIFO compares its fill with room for none, one or two bytes
+from registers, so `txq_two` and the accept only select.
+
+Seed 3's router1 run came down to about 72,000 arcs left after 40 minutes
+of routing, then took 100 to 225 s per 1,000 iterations, and still had
+45,368 arcs left after 77 minutes, when it was stopped because the RTL had
+moved on. The same placement routed with router2 (two threads) brought its
+overuse down to 19,100 wires at iteration 11 and up again to 32,631 at
+iteration 17, as on seed 4 of 8997f7b, so router2 gives no way out of a
+stalled router1 placement. Neither run wrote a report, and the crossing,
+pin-path, skew and shadow checks were not run on this commit.
+
 ## Seed 3's causes taken out, 8997f7b on seeds 1 to 4
 
 Seed 3 of fb89697 (below) missed three clocks and two pin paths. Each
