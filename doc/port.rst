@@ -1185,11 +1185,14 @@ of each record RAM (20 LUT4 equivalents) gives the committed offset and the
 lane reset in one cycle, and sharing the head port would cost a cycle of
 the token loop per record.
 
-The LUT budget is still missed by 17% (11,668 LUT4 equivalents for four
-ports in ``make port-synth``), and the cause is the structure. Each
-port carries two complete lane pipelines (writer, record FIFO, feed, token
-stage and crossings, 1,505 LUT4 equivalents or 52% of the port), because
-each lane has its own credit loop. The eight 32-bit event counters take 256
+The LUT budget is missed by 29% (12,944 LUT4 equivalents for four ports
+in ``make port-synth`` at fda85f5, against 11,668 at 30d2a0b), and the
+cause is the structure. Each port carries two complete lane pipelines
+(writer, record FIFO, feed, token stage and crossings, 1,815 LUT4
+equivalents or 56% of the port in ``make port-units``), because each lane
+has its own credit loop. The skip markers added about 155 LUT4 a lane: the
+writer's open skip, marker length and commit registers, and the feed's head
+offset and skip end adders. The eight 32-bit event counters take 256
 LUT4 equivalents of carry logic per port. The two CRC-32 units and the
 Ethernet header and stamp byte selection (104 LUT4) take most of the MAC logic, and the
 72-bit report comparison, which sends the reports only when they change, is
