@@ -865,6 +865,11 @@ fetch was made to depend on both banks' last-byte flags.
    * - ``skip_merge``
      - discarded frames behind a full record FIFO give one skip, and the
        same frames with room and pauses one skip each
+   * - ``skip_tiny_frames``
+     - a lost frame of one or two data bytes, then a first frame of one or
+       two and no frame for 50 µs: the skip and the frame's tokens come
+       within 2 µs of its end, and the consumed and reported offsets reach
+       it
 
 Timing
 ------

@@ -1732,6 +1732,73 @@
     expect_equal(lane_consumed[0], offset, "lane 0 consumed offset");
   endtask
 
+  // A lost frame of one or two data bytes, then the next job's first frame of one or two, and no
+  // frame after it. The commit that covers such a skip and frame ends within the feed's prefetch
+  // while the marker is still queued, so the frame's tokens must come without a later commit to
+  // fetch them. Each case is followed by 50 us without frames.
+  localparam real TINY_DELIVERY = 2000.0;
+  localparam real TINY_QUIET = 50000.0;
+
+  task automatic test_skip_tiny_frames();
+    int offset, lost;
+    int lost_sizes[3];
+    int first_sizes[3];
+    lost_sizes  = '{1, 2, 1};
+    first_sizes = '{1, 1, 2};
+
+    offset = 0;
+    lane_frame(offset, 1, FIRST, 8, TAKEN);
+    lane_frame(offset, 1, 0, 1, TAKEN);
+    lane_frame(offset, 1, LAST, 2, TAKEN);
+    settle();
+    wait_tokens();
+    compare_tokens();
+    expect_equal(lane_consumed[0], offset, "lane 0 consumed offset after the first job");
+
+    for (int i = 0; i < 3; i++) begin
+      real    started, frame_end, tokens_at, consumed_at, report_at;
+      string  variant;
+      variant = $sformatf("lost frame of %0d, first frame of %0d", lost_sizes[i], first_sizes[i]);
+      rx_ends.delete();
+      started = $realtime;
+      lost = offset;
+      lane_frame(offset, 1, 0, lost_sizes[i], LOST);
+      want_skip(0, lost, offset);
+      lane_frame(offset, 1, FIRST, first_sizes[i], TAKEN);
+
+      // sample every engine cycle until 50 us after the first frame's end
+      tokens_at   = 0.0;
+      consumed_at = 0.0;
+      report_at   = 0.0;
+      while ((rx_ends.size() < 2 || $realtime < rx_ends[1] + TINY_QUIET) && $realtime < started + 4.0 * TINY_QUIET) begin
+        @(posedge eng_clk);
+        if (tokens_at == 0.0 && got[0].size() >= wanted[0].size()) tokens_at = $realtime;
+        if (consumed_at == 0.0 && lane_consumed[0] == 16'(offset)) consumed_at = $realtime;
+        if (report_at == 0.0 && host_committed[0] == offset && host_limit[0] == (offset & ~3) + LANE_ENTRIES)
+          report_at = $realtime;
+      end
+      if (rx_ends.size() != 2) fail($sformatf("%s: %0d frame ends seen for 2 frames sent", variant, rx_ends.size()));
+      frame_end = rx_ends.size() >= 2 ? rx_ends[1] : started;
+      $display("  %s: tokens %0.0f ns, consumed offset %0.0f ns, report %0.0f ns after the frame's end", variant,
+               tokens_at == 0.0 ? -1.0 : tokens_at - frame_end, consumed_at == 0.0 ? -1.0 : consumed_at - frame_end,
+               report_at == 0.0 ? -1.0 : report_at - frame_end);
+
+      compare_tokens();
+      if (tokens_at == 0.0 || tokens_at - frame_end > TINY_DELIVERY)
+        fail($sformatf("%s: the first frame's tokens did not come within %0.0f ns of its end", variant, TINY_DELIVERY));
+      if (consumed_at == 0.0 || consumed_at - frame_end > TINY_DELIVERY)
+        fail($sformatf("%s: the consumed offset did not reach %0d within %0.0f ns", variant, offset, TINY_DELIVERY));
+      if (report_at == 0.0)
+        fail($sformatf("%s: no report of committed offset %0d within %0.0f ns", variant, offset, TINY_QUIET));
+      expect_equal(lane_consumed[0], offset, $sformatf("%s: lane 0 consumed offset", variant));
+      expect_equal(host_committed[0], offset, $sformatf("%s: lane 0 reported committed offset", variant));
+    end
+    expect_equal(rx_fcs_errors, 3, "RX_FCS_ERRORS");
+    expect_equal(rx_gaps, 3, "RX_GAPS");
+    expect_equal(rx_frames, 6, "RX_FRAMES");
+    expect_equal(rx_dropped, 0, "RX_DROPPED");
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "frames":               test_frames();
@@ -1767,6 +1834,7 @@
       "clock_loss_skip":      test_clock_loss_skip();
       "marker_flag":          test_marker_flag();
       "skip_merge":           test_skip_merge();
+      "skip_tiny_frames":     test_skip_tiny_frames();
       default:                fail("no such test");
     endcase
   endtask
