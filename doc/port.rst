@@ -865,6 +865,11 @@ fetch was made to depend on both banks' last-byte flags.
    * - ``skip_merge``
      - discarded frames behind a full record FIFO give one skip, and the
        same frames with room and pauses one skip each
+   * - ``skip_during_frame``
+     - an open skip behind a full record FIFO, closed by a 1,000-byte
+       first frame in order, with the tokens released at 22 points 50
+       receive cycles apart across that frame and once before it: one
+       skip, every entry of the frame intact, nothing dropped
 
 Timing
 ------

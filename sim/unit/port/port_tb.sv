@@ -489,7 +489,7 @@ module port_tb;
               "clock_loss_full", "gap_full", "credit_wrap", "short_frame", "activity_led", "engine_reset_many",
               "destination", "reset_credit", "engine_reset_frame", "discard_full", "host_address",
               "losses_waiting", "first_one_ahead", "discard_credit", "skip_wrap", "clock_loss_skip",
-              "marker_flag", "skip_merge"};
+              "marker_flag", "skip_merge", "skip_during_frame"};
     foreach (names[i]) begin
       if (only != "" && only != names[i]) continue;
       test_name = names[i];

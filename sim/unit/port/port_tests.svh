@@ -1732,6 +1732,75 @@
     expect_equal(lane_consumed[0], offset, "lane 0 consumed offset");
   endtask
 
+  // The open skip of a lost and a discarded frame waits behind a full record FIFO while the next
+  // job's first frame, 1,000 bytes long, arrives in order. The tokens are released every 50 receive
+  // cycles from the first frame's preamble to its end, so that the FIFO gains room while its entries
+  // are written, and the marker must wait for the frame's end, where the frame closes the skip. A
+  // last trial releases them between the discarded frame and the first frame, which then follows
+  // the skip written on its own.
+  localparam int COLLIDE_PAYLOAD = 1000;
+  localparam int COLLIDE_STEP = 50;
+  localparam int COLLIDE_POINTS = 22;
+  localparam int COLLIDE_SYMBOLS = 8 + 34 + COLLIDE_PAYLOAD + 4 + 12;
+
+  // receive cycles in which the open skip of lane 0 has room while a frame is on the line
+  int collide_cycles;
+
+  always @(negedge rx_clk)
+    if (dut.core.lanes[0].buffer.writer.skip_open && dut.core.lanes[0].buffer.writer.room
+        && !dut.core.lanes[0].buffer.writer.quiet_seen)
+      collide_cycles++;
+
+  task automatic test_skip_during_frame();
+    int offset, lost, frames, gaps, cycles;
+    bytes_t data;
+    offset = 0;
+    for (int point = 0; point <= COLLIDE_POINTS; point++) begin
+      int moment;
+      bit in_gap;
+      moment = point * COLLIDE_STEP;
+      in_gap = point == COLLIDE_POINTS;
+      frames = rx_frames;
+      gaps   = rx_gaps;
+      ready_mode[0] = 0;
+      fill_records(24, offset);
+      expect_equal(dut.core.lanes[0].buffer.writer.commit_pending, 1, $sformatf("merged commit waiting, point %0d", point));
+      lost = offset;
+      lane_frame(offset, 1, 0, 7, LOST);
+      lane_frame(offset, 1, 0, 9, PASSED);
+      want_skip(0, lost, offset);
+      data = random_bytes(COLLIDE_PAYLOAD);
+      want_entries(0, FIRST, data);
+
+      if (in_gap) begin
+        settle();
+        expect_equal(dut.core.lanes[0].buffer.writer.skip_open, 1, "skip open before the release in the gap");
+        ready_mode[0] = 1;
+        for (int t = 0; t < 200 && dut.core.lanes[0].buffer.writer.skip_open; t++) #100ns;
+        expect_equal(dut.core.lanes[0].buffer.writer.skip_open, 0, "skip written in the gap");
+        send(job_frame(0, FIRST, 1, offset, data));
+      end else begin
+        send(job_frame(0, FIRST, 1, offset, data));
+        wait (rx_symbols.size() <= COLLIDE_SYMBOLS - moment);
+        cycles = collide_cycles;
+        ready_mode[0] = 1;
+      end
+      offset += COLLIDE_PAYLOAD + 1;
+
+      settle();
+      wait_tokens();
+      compare_tokens();
+      expect_equal(rx_dropped, 0, $sformatf("RX_DROPPED, point %0d", point));
+      expect_equal(rx_frames - frames, 25, $sformatf("frames taken, point %0d", point));
+      expect_equal(rx_gaps - gaps, 1, $sformatf("gaps counted, point %0d", point));
+      expect_equal(lane_consumed[0], offset, $sformatf("lane 0 consumed offset, point %0d", point));
+
+      // the scenario itself: room must reach the writer while the frame is on the line
+      if (!in_gap && moment <= COLLIDE_SYMBOLS - 200 && collide_cycles == cycles)
+        fail($sformatf("no room while the frame was on the line, point %0d", point));
+    end
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "frames":               test_frames();
@@ -1767,6 +1836,7 @@
       "clock_loss_skip":      test_clock_loss_skip();
       "marker_flag":          test_marker_flag();
       "skip_merge":           test_skip_merge();
+      "skip_during_frame":    test_skip_during_frame();
       default:                fail("no such test");
     endcase
   endtask
