@@ -870,6 +870,11 @@ fetch was made to depend on both banks' last-byte flags.
        two and no frame for 50 µs: the skip and the frame's tokens come
        within 2 µs of its end, and the consumed and reported offsets reach
        it
+   * - ``skip_during_frame``
+     - an open skip behind a full record FIFO, closed by a 1,000-byte
+       first frame in order, with the tokens released at 22 points 50
+       receive cycles apart across that frame and once before it: one
+       skip, every entry of the frame intact, nothing dropped
 
 Timing
 ------
