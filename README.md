@@ -25,7 +25,9 @@ their I/O cells. Release 1.2 itself has not been made (section Release
 1.2 work). It also holds the mends of six defects of the routed release 1.2
 RTL at resets, after a lost frame and at a host address change, with the
 checks of the reset paths and of every clock crossing that they brought
-(section Reset, lane and address mends).
+(section Reset, lane and address mends), and the lane writer's skip
+markers, with which a frame never waits for record space (section Lane
+skip markers).
 
 ## Layout
 
@@ -101,6 +103,33 @@ Other targets:
 | `make engine-area` | the engine's LUT4, FF, EBR and DSP per block, hierarchy kept |
 | `make engine-fanout` | the engine's widest clock enables and resets, against their limits |
 
+## Lane skip markers
+
+A frame that needed a skip while a skip and a commit after it both waited
+behind a full record FIFO was dropped, so a second loss before the first
+loss's records had been pushed lost the next job (design review finding
+70). The lane writer now writes each skip as a two-entry marker into the
+lane buffer at the start of the skipped range, and the records carry only
+commits and resets, so any number of losses is recorded whatever the record
+FIFO holds (`doc/port.rst`, Lane writer and Lane feed). Discarded frames are
+held to the credit limit, and a first frame one entry ahead is discarded,
+which the specification and the protocol model now state. The RTL of the
+place-and-route run below is that of fda85f5, which also takes out the two
+worst paths of seed 1 at 7dfc40d and a commit stranded by a clock loss on
+the edge of its push; later commits change tests, run records and
+documents only. No ECO or other change after routing was made.
+
+| Item | Figure | Run |
+|---|---|---|
+| A second loss while the first loss's skip and a commit wait (finding 70) | `gap_second_loss` fails at 084255c (Y failed by a gap report over its first entry, `RX_DROPPED` up by 3) and passes from 7dfc40d; `gap_records_waiting` still passes | `make tb-fewer` at 7dfc40d and in CI at f5e4bde (4 of 4) |
+| Skip markers at the port | 35 unit tests pass with plain and random-edge synchronizers and all fail under tamper; the nine new ones cover losses behind held records, a first frame one entry ahead, the credit of discarded frames, a marker across the buffer's wrap, a clock loss after a gap, header flag bit 7, merging, a short skip before a short last frame, and an open skip whose room arrives while a frame is written | `make port-test` at ac3ff6e (28 minutes beside place and route) |
+| Commit stranded by a clock loss on the edge of its push (finding 82) | `clock_loss_skip` fails at 7dfc40d (RXC stopped 10 cycles after a first frame with a gap, 7 after one without: the cut came without the frame and its record was read into the new generation) and passes at fda85f5 | `make port-test` |
+| Job protocol under the new rules (findings 77 and 81) | 13 configurations pass, among them new runs for merging, frame sizes and a loss with a clock loss (6,258,301 states in the largest); each of the 22 loosened rules fails; a host that does not repeat a lane reset deadlocks | `make model` at 76da662 (22 min), `runs/murphi.md` |
+| Place and route | seeds 1 (committed) and 3 meet every clock with no hold violation listed: `eng_clk` 105.86 and 94.84 MHz against 90, `tx_clk` 147.86 and 152.91 against 125, `ctl_clk` 74.89 and 78.31 against 50, receive clocks 139.08 to 156.86; so the sign-off rule holds. Seed 2's placement was still legalising after 2 h 5 min (the static placer spread for 2,276 iterations, against about 612 on the other seeds, and left 7.8% of the logic cells overlapping), and seed 4's router1 had 14,286 arcs left after 2 h 7 min of routing, when both were stopped for the landing, so `make release-pnr` fails on their missing reports (item 68); 70,469 logic cells (84%), 52,866 flip-flops, 202 of 208 EBR. On seeds 1 and 3: pin paths 63 of 63, crossings 97 buses (least margin 13.197 ns, lane records 7.687 ns against 22.222), skew at worst 1.778 ns, shadow 5.512 ns against 11.111 | `make release-pnr`, `release-skew`, `release-shadow` (by hand on the routed seeds) at f5e4bde, `runs/pnr-full.md` |
+| Seed 1's misses at 7dfc40d taken out | `tx_clk` 122.16 to 147.86 MHz (the report crossing loads in a slot flop of the MAC), `eng_clk` 90.58 to 105.86 (the transmit FIFO's space is compared from registers) | `make release-pnr` at 7dfc40d and f5e4bde |
+| Gate-level smoke test, four-state run, coverage | `smoke` passes on the flat eight-engine netlist (boot with the test dictionary, 47.2 ms simulated in 2,613 s); no unknown control output in the 20 µs after reset (20,000 samples); 98.7% of RTL lines (3,714 of 3,764) on the short set | `make gate-smoke`, `make tb-xcheck`, `make tb-coverage` at f5e4bde |
+| CI | the command of `.ci/run` (`make -j8 test`) on clean clones with an empty HOME: every check passes at 7dfc40d (25 min 38 s beside place and route); at f5e4bde and 9b027ad every check passes (69 short tests, 4 on four engines, 33 and 34 port unit tests, `flow-resets` with no failing net, `flow-boundaries` with 9 listed classes) except the two planted faults of the transmit FIFO, whose `port-test` copies timed out at 900 s while place and route, the gate-level run and two testbench builds shared the machine (48 and about 41 minutes in all); the limit is 1,800 s from a2ec462 (item 70) | `make -j8 test` at 7dfc40d, f5e4bde and 9b027ad |
+
 ## Reset, lane and address mends
 
 Six defects were worked on the release 1.2 RTL as placed and routed
@@ -109,15 +138,14 @@ on cb3dede, the commit before the mends, and passes after them. The RTL
 and constraints of the place-and-route run below are those of 8997f7b,
 which also takes out the causes of seed 3's misses at fb89697 (a framer's
 hold register, the port's transmit reset copy, the registered destination
-compare and the card reset tree); later commits change the boundary list,
-the four-state bench, the MDC and MDIO pin bounds, the time limit of `make
-release-pnr`, run records and documents only.
+compare and the card reset tree). The present RTL's place and route is in
+section Lane skip markers.
 
 | Item | Figure | Run |
 |---|---|---|
 | Credit after a card reset or a flush only in a generation the lane accepts (finding 68) | `generation_board_reset_credit` and `generation_clock_stopped_credit` fail at cb3dede (every first job lost) and pass | `make tb-short` at fb89697 (69 of 69) |
 | A frame on the wire across an engine reset is dropped, not committed into the new generation (finding 69) | `generation_frame_across_engine_reset` fails at cb3dede for leads of 1.10 to 5.46 µs and passes | `make tb-short` at fb89697 |
-| A lost frame behind a full record FIFO no longer drops the frames after it (finding 70) | `gap_records_waiting` fails at cb3dede (`RX_DROPPED` 2) and passes; a second loss before the first loss's records are pushed still drops a frame (item 20) | `make tb-fewer` at f804157 (3 of 3) |
+| A lost frame behind a full record FIFO no longer drops the frames after it (finding 70) | `gap_records_waiting` fails at cb3dede (`RX_DROPPED` 2) and passes; the second loss is mended in section Lane skip markers | `make tb-fewer` at f804157 (3 of 3) |
 | Every output frame carries one host address and one port address whole (finding 71) | `host_address_change` saw 2 to 6 torn destinations in 500 µs at cb3dede and none after; new address from 66 ns after the job frame's end, old one up to 42 ns (`doc/interface.rst`) | `make tb-short` at fb89697, `make port-test` (25 of 25), `make port-header-check` at 30d2a0b |
 | Only the card reset and a clock loss assert a reset asynchronously; every `eng_clk` and `tx_clk` register resets synchronously (finding 72) | `make flow-resets`: 66 of 112 asynchronous reset nets fail at cb3dede, 0 of 38 at fb89697, 0 of 40 at c3aa185 (the card reset tree adds `card_rst_eng` and `card_rst_tx`); `make flow-resets-test` catches eight planted faults | `make flow-resets` in CI at fb89697 and c3aa185, `runs/resets.md` |
 | Held-value crossings bounded in the routed delays (finding 73) | every register-to-register path between two clocks sorted into a listed crossing and each held-value bus held to its bound on every seed; fails with the `hold_sync` bound cut to 0.5 ns | `make release-pnr` at cb3dede and fb89697, `make release-crossings-test` (`runs/crossings.md`) |
@@ -241,8 +269,7 @@ branch has changed since c4a3e51 (section Release 1.2 work), so the
 full-size figures of release 1.1 do not yet describe it. The run
 records in `runs/` name the commit of each run. The place and route, the
 gate-level smoke test, the four-state run and the coverage of the present
-RTL are in section Reset, lane and address mends (8997f7b, c862406,
-436c2e8 and c3aa185).
+RTL are in section Lane skip markers (f5e4bde).
 
 ### Met
 
@@ -285,10 +312,9 @@ whole design is over its LUT and EBR budgets in several units (item 2),
 and the board-facing figures of the hand-off are assumed (items 17 and 35
 to 40). Release 1.2 has not been made: the long set and `make release`
 have not run on the present RTL, and two long tests cannot end in
-simulation time (items 48 and 50). Place and route of the present RTL
-meets every clock, pin path and crossing bound on seeds 1, 2 and 3, but
-seed 4 does not route, so `make release-pnr` fails (item 68). A second
-loss behind full records still drops a frame (item 20).
+simulation time (items 48 and 50). Place and route of the present RTL meets every clock, pin path and crossing bound on seeds 1 and 3, which meets the sign-off rule, but seed 2's placement and seed 4's routing had not finished when they were stopped, so `make release-pnr` fails and not all four seeds are reported (item 68). The reported committed offset
+lags behind a full record FIFO, and an engine reset with a full record FIFO
+and a waiting commit can hold a lane, neither of them mended (item 69).
 
 ## Known issues
 
@@ -753,7 +779,8 @@ Release 1.2 weaknesses found on the way
     bound it, and the port unit test that measures the window has no route
     delays. The address copy adds 145 flip-flops and 28 LUT4 a port; the
     four ports are 11,668 LUT4 equivalents (`make port-synth` at 30d2a0b)
-    against 10,000 (item 2), and the lowest `tx_clk` of `make port-ooc`
+    against 10,000 (item 2), and 12,944 with the skip markers and the
+    transmit-side cuts at fda85f5, and the lowest `tx_clk` of `make port-ooc`
     fell from 189.32 to 171.94 MHz.
 62. Since the synchronous resets: the control unit's copies of the MAC
     address and its statistics handshake in each receive domain take
@@ -807,20 +834,23 @@ Release 1.2 weaknesses found on the way
     `PORT_MAC_LO` against a mix of both; `doc/interface.rst` states the
     first, and no test covers either. The 0.3 µs from a write to the
     receive check is derived, not simulated.
-68. `make release-pnr` at 8997f7b ends with status 2, because seed 4 did
-    not route: router1 stayed at about 135,000 arcs left for 45 minutes,
-    each 1,000 iterations taking up to 640 s, and the run was stopped by
-    hand after 100 minutes of routing. A router2 heat map of the same
-    placement puts half of the overuse in the verifiers and most of the rest
-    in the engines, the store and the crossbar where they meet in the lower
-    middle of the die, the region of the earlier congestion
-    (`runs/pnr-full.md`). Seeds 1, 2 and 3 meet every clock, every
-    pin path and every crossing bound; at fb89697 seed 3 had missed three
-    clocks and two pin paths, whose causes 8997f7b took out. A seed is now
-    stopped after 180 minutes (`RELEASE_PNR_TIMEOUT`) and counts as
-    missing. The `eng_clk` margin is 3.2% on seed 2 (92.86 MHz), and
-    `release-skew` and `release-shadow` fail on seed 4's missing report
-    too.
+68. Not every seed of `make release-pnr` finishes. At f5e4bde (RTL of
+    fda85f5) seeds 1 and 3 meet every clock, every pin path and every
+    crossing bound, which meets the sign-off rule, but seed 2's placement was still legalising after 2 hours and seed 4's router1 still had 14,286 arcs left after 2 h 7 min of routing when both were stopped, so the
+    target fails on their missing reports, as do `release-skew` and
+    `release-shadow`, which were run by hand on seeds 1 and 3. The runs
+    before it had the same trouble: seed 4 of 8997f7b stalled in router1 at
+    about 135,000 arcs, and seed 3 of 7dfc40d at about 45,000 after 77
+    minutes. Router2 on both stalled placements brought the overuse down
+    for 8 to 11 iterations and then let it climb again. A router2 heat map
+    of seed 4 of 8997f7b puts half of the overuse in the verifiers and most
+    of the rest in the engines, the store and the crossbar where they meet
+    in the lower middle of the die (`runs/pnr-full.md`). The image fills
+    84% of the logic cells at f5e4bde, against 82% at 8997f7b, after the
+    skip markers and the transmit-side cuts (the four ports grew from
+    11,668 to 12,944 LUT4 equivalents). Neither a floorplan region for the
+    verifiers nor a smaller port has been tried. A seed is stopped after
+    180 minutes (`RELEASE_PNR_TIMEOUT`) and then counts as missing.
 69. Two weaknesses of the lane records, older than the skip markers and
     found by reading the port chapter (design review findings 74 and 75),
     are not mended. While the record FIFO is full the waiting commit and an
@@ -832,6 +862,22 @@ Release 1.2 weaknesses found on the way
     until a card reset, because the feed pops nothing while it waits for
     the writer's final count and the writer answers only after pushing
     every waiting record. Neither has been run.
+
+70. CI time and the port testbench. The port unit testbench's largest
+    generated file grew from 7.3 MB to 13.6 MB with the eleven tests of the
+    skip markers and the clock-loss mend, and one build of it took about
+    22 minutes with place and route beside it, against about 6 before. CI
+    builds it twice for `port-test` and twice more in each of the two
+    planted faults whose check is `port-test`, so those faults timed out at
+    900 s in the CI runs of f5e4bde and 9b027ad and the runs took 41 to 48
+    minutes, over the aim of 20. The limit is now 1,800 s (a2ec462). The
+    CI command has not run to its end on the landed commit; its last full
+    runs are those above, and `make port-test` at ac3ff6e runs the merged
+    port tests. `make port-mutants` ran its five changed or new planted
+    faults: three were caught at first, `pop_through_skip` and
+    `open_skip_on_line` escaped, and `skip_tiny_frames` and
+    `skip_during_frame` were written for them and catch them; the other
+    fourteen were not run again.
 
 ## Lint waivers
 

@@ -120,6 +120,24 @@ not route, so it has no report to check.
 | 3 | 96 | 12.631 | `ports[3].port.core.lanes[1].buffer.command_sync` |
 | 4 | - | - | no routed design |
 
+## Run at f5e4bde
+
+`make release-pnr` of f5e4bde, the RTL of fda85f5 with the skip markers,
+in a clean clone (`runs/pnr-full.md`). The single commit that a lane writer
+holds at a clock loss is read through a two-way multiplexer that the
+feed's flags no longer select, so the handover-flag crossing is gone and
+its row left `doc/clocks.rst`; the check fails on a listed crossing that it
+does not find. The record count's Gray code now leaves on the edge of the
+push, so the lane records' bound is two `eng_clk` periods (22.222 ns)
+instead of one receive and two `eng_clk` periods.
+
+| Seed | Held-value buses | Least margin ns | Bus | Lane records, worst ns |
+|---|---|---|---|---|
+| 1 | 97 | 13.241 | `ports[2].port.core.host_sync` | 7.059 |
+| 2 | - | - | placement not finished | - |
+| 3 | 97 | 13.197 | `ports[0].port.core.host_sync` | 7.687 |
+| 4 | - | - | routing not finished | - |
+
 ## What the development runs found
 
 The first version of the check ran on the flat synthesized netlist of

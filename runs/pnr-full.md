@@ -3,6 +3,65 @@
 The release run of a6f3a01, on which all four seeds meet every clock, is
 recorded with the whole release in `runs/release.md`.
 
+## Skip markers with the seed 1 cuts, f5e4bde on seeds 1 to 4
+
+`make -j4 release-pnr` ran in a clean clone of f5e4bde (the RTL of
+fda85f5: the skip markers of 7dfc40d, the report load slot and the FIFO
+space compare of a900cdb, and the record count that crosses with its own
+push), beside CI, the gate-level run and the unit tests. Synthesis took
+about 22 minutes and placement 17 to 20 minutes on seeds 1, 3 and 4.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| `eng_clk` | 90 | 105.86 | not placed | 94.84 | not routed |
+| `tx_clk` | 125 | 147.86 | not placed | 152.91 | not routed |
+| `ctl_clk` | 50 | 74.89 | not placed | 78.31 | not routed |
+| receive clocks | 125 | 139.08 to 156.86 | not placed | 140.92 to 154.04 | not routed |
+
+No hold violation is listed on seeds 1 and 3. Seed 1 uses 70,469 of
+83,640 logic cells (84%), 52,866 flip-flops, 1,573 LUT RAM cells and 202
+of 208 EBR, against 68,922 cells and 52,250 flip-flops at 8997f7b; the
+four ports grew from 11,668 to 12,944 LUT4 equivalents in `make
+port-synth`. Routing took 1,533 s on seed 1 and 1,590 s on seed 3. Seed
+1's `tx_clk` now runs 147.86 MHz and its `eng_clk` 105.86 MHz, after the
+two paths of 7dfc40d above were cut.
+
+Seed 2's static placer spread the design for 2,276 iterations, where the
+other seeds stopped after about 612, and reached strict legalisation at
+12:37 with 7.8% of the logic cells still overlapping (0.8% of the
+flip-flops). It was still legalising, at one core, 2 hours later, and was
+stopped for the landing without a placement.
+
+Seed 4's router1 came down to about 20,000 arcs left after 100 minutes
+of routing and then took 8 to 60 s per 1,000 iterations; it had 14,286
+arcs left after 2 h 7 min, when it was stopped for the landing. Neither
+seed wrote a report, so `make release-pnr` fails on their missing reports
+although seeds 1 and 3 meet the sign-off rule. No heat map was taken of
+this run.
+
+The checks that `make release-pnr` runs after the seeds were run by hand,
+with the same commands, on the seeds that have a report, because the
+target waits for all four:
+
+    seed 1 (committed): meets every clock
+    seed 3 (other): meets every clock
+    release-pnr: PASS, the committed seed 1 and 1 of the 1 other seeds meet every clock
+    seed 1: pin_paths: PASS, 63 routed pin paths of 81 pins within their bounds
+    seed 3: pin_paths: PASS, 63 routed pin paths of 81 pins within their bounds
+    seed 1: check_crossings: PASS, 97 held-value buses within their bounds, least margin 13.241 ns (ports[2].port.core.host_sync)
+    seed 3: check_crossings: PASS, 97 held-value buses within their bounds, least margin 13.197 ns (ports[0].port.core.host_sync)
+    seed 1: 34 buses checked, worst skew 1.778 ns against 11.111 ns (loader.fifo.wr_gray)
+    seed 3: 34 buses checked, worst skew 0.983 ns against 8.000 ns (ports[2].port.core.queue.started_sync.src_gray)
+    seed 1: 64 endpoint inputs, worst arrival 5.512 ns, slack 5.599 ns against 11.111
+    seed 3: 64 endpoint inputs, worst arrival 5.381 ns, slack 5.730 ns against 11.111
+
+The lane records' crossing now has a bound of two `eng_clk` periods
+(22.222 ns), because the record count's Gray code leaves on the edge of
+the push; its worst routed delay is 7.059 ns on seed 1 and 7.687 ns on
+seed 3. The handover flags, which the single waiting commit no longer
+has, left the table (`runs/crossings.md`). `runs/placement.png` is now
+seed 1 of this run.
+
 ## Skip markers, 7dfc40d on seeds 1 to 4
 
 `make -j4 release-pnr` ran in a clean clone of 7dfc40d, the lane writer
