@@ -116,8 +116,9 @@ held to the credit limit, and a first frame one entry ahead is discarded,
 which the specification and the protocol model now state. The RTL of the
 place-and-route run below is that of fda85f5, which also takes out the two
 worst paths of seed 1 at 7dfc40d and a commit stranded by a clock loss on
-the edge of its push; later commits change tests, run records and
-documents only. No ECO or other change after routing was made.
+the edge of its push; later commits change tests, the planted-fault time
+limit of CI, run records and documents only. No ECO or other change
+after routing was made.
 
 | Item | Figure | Run |
 |---|---|---|
