@@ -129,7 +129,7 @@ after routing was made.
 | Place and route | seeds 1 (committed) and 3 meet every clock with no hold violation listed: `eng_clk` 105.86 and 94.84 MHz against 90, `tx_clk` 147.86 and 152.91 against 125, `ctl_clk` 74.89 and 78.31 against 50, receive clocks 139.08 to 156.86; so the sign-off rule holds. Seed 2's placement was still legalising after 2 h 5 min (the static placer spread for 2,276 iterations, against about 612 on the other seeds, and left 7.8% of the logic cells overlapping), and seed 4's router1 had 14,286 arcs left after 2 h 7 min of routing, when both were stopped for the landing, so `make release-pnr` fails on their missing reports (item 68); 70,469 logic cells (84%), 52,866 flip-flops, 202 of 208 EBR. On seeds 1 and 3: pin paths 63 of 63, crossings 97 buses (least margin 13.197 ns, lane records 7.687 ns against 22.222), skew at worst 1.778 ns, shadow 5.512 ns against 11.111 | `make release-pnr`, `release-skew`, `release-shadow` (by hand on the routed seeds) at f5e4bde, `runs/pnr-full.md` |
 | Seed 1's misses at 7dfc40d taken out | `tx_clk` 122.16 to 147.86 MHz (the report crossing loads in a slot flop of the MAC), `eng_clk` 90.58 to 105.86 (the transmit FIFO's space is compared from registers) | `make release-pnr` at 7dfc40d and f5e4bde |
 | Gate-level smoke test, four-state run, coverage | `smoke` passes on the flat eight-engine netlist (boot with the test dictionary, 47.2 ms simulated in 2,613 s); no unknown control output in the 20 µs after reset (20,000 samples); 98.7% of RTL lines (3,714 of 3,764) on the short set | `make gate-smoke`, `make tb-xcheck`, `make tb-coverage` at f5e4bde |
-| CI | the command of `.ci/run` (`make -j8 test`) on clean clones with an empty HOME: every check passes at 7dfc40d (25 min 38 s beside place and route); at f5e4bde and 9b027ad every check passes (69 short tests, 4 on four engines, 33 and 34 port unit tests, `flow-resets` with no failing net, `flow-boundaries` with 9 listed classes) except the two planted faults of the transmit FIFO, whose `port-test` copies timed out at 900 s while place and route, the gate-level run and two testbench builds shared the machine (48 and about 41 minutes in all); the limit is 1,800 s from a2ec462 (item 70) | `make -j8 test` at 7dfc40d, f5e4bde and 9b027ad |
+| CI | the command of `.ci/run` (`make -j8 test`) on clean clones with an empty HOME: every check passes at 7dfc40d (25 min 38 s beside place and route); at f5e4bde and 9b027ad every check passes (69 short tests, 4 on four engines, 33 and 34 port unit tests, `flow-resets` with no failing net, `flow-boundaries` with 9 listed classes) except the two planted faults of the transmit FIFO, whose `port-test` copies timed out at 900 s (48 and about 41 minutes in all); the limit is now 3,600 s, because a port testbench build takes about 25 minutes (item 70) | `make -j8 test` at 7dfc40d, f5e4bde and 9b027ad |
 
 ## Reset, lane and address mends
 
@@ -867,14 +867,16 @@ Release 1.2 weaknesses found on the way
 70. CI time and the port testbench. The port unit testbench's largest
     generated file grew from 7.3 MB to 13.6 MB with the eleven tests of the
     skip markers and the clock-loss mend, and one build of it took about
-    22 minutes with place and route beside it, against about 6 before. CI
-    builds it twice for `port-test` and twice more in each of the two
-    planted faults whose check is `port-test`, so those faults timed out at
-    900 s in the CI runs of f5e4bde and 9b027ad and the runs took 41 to 48
-    minutes, over the aim of 20. The limit is now 1,800 s (a2ec462). The
-    CI command has not run to its end on the landed commit; its last full
-    runs are those above, and `make port-test` at ac3ff6e runs the merged
-    port tests. `make port-mutants` ran its five changed or new planted
+    25 minutes even on a lightly loaded machine (load average about 4),
+    against a few minutes before. CI builds it twice, side by side, for
+    `port-test`, and each of the two planted faults whose check is
+    `port-test` builds it twice more, one after the other, so those faults
+    timed out at 900 s in the CI runs of f5e4bde and 9b027ad, and the runs
+    took 41 to 48 minutes. The limit is now 3,600 s, and CI is expected to
+    take over an hour, far over the aim of 20 minutes, until the testbench
+    builds faster. The CI command has not run to its end on the landed
+    commit; its last full runs are those above, and `make port-test` at
+    ac3ff6e runs the merged port tests. `make port-mutants` ran its five changed or new planted
     faults: three were caught at first, `pop_through_skip` and
     `open_skip_on_line` escaped, and `skip_tiny_frames` and
     `skip_during_frame` were written for them and catch them; the other
