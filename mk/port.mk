@@ -28,7 +28,7 @@ PORT_TB := sim/unit/port/port_tb.sv sim/unit/port/port_tests.svh
 PORT_VERILATE := verilator --binary --timing -j $(PORT_JOBS) -Wno-WIDTH -Wno-INITIALDLY -Wno-ZERODLY \
   --timescale 1ns/1ps --top-module port_tb -Isim/unit/port sim/unit/port/lint.vlt
 
-.PHONY: port-lint port-test port-synth port-units port-mutants port-xcheck
+.PHONY: port-test-build port-lint port-test port-synth port-units port-mutants port-xcheck
 
 port-lint: $(FLOW_CELLS)
 	verilator --lint-only -Wall --timing --timescale-override 1ps/1ps --top-module gig_port \
@@ -45,8 +45,12 @@ $(PORT_DIR)/random/Vport_tb: $(PORT_RTL) $(PORT_CELLS) $(PORT_TB) sim/unit/port/
 	@mkdir -p $(dir $@)
 	$(PORT_VERILATE) -DSIM_RANDOM_SYNC -Mdir $(dir $@) $(PORT_RTL) $(PORT_CELLS) sim/unit/port/port_tb.sv
 
-# every test must pass with plain and random-edge synchronizers, and every test must fail when tampered
-port-test: $(PORT_DIR)/plain/Vport_tb $(PORT_DIR)/random/Vport_tb
+# every test must pass with plain and random-edge synchronizers, and every test must fail when tampered.
+# The two builds take about 25 minutes each and run side by side even when make runs without -j.
+port-test-build:
+	$(MAKE) --no-print-directory -j2 $(PORT_DIR)/plain/Vport_tb $(PORT_DIR)/random/Vport_tb
+
+port-test: port-test-build
 	$(PORT_DIR)/plain/Vport_tb +seed=1 > $(PORT_DIR)/plain.log
 	python3 sim/unit/port/check_results.py $(PORT_DIR)/plain.log
 	$(PORT_DIR)/random/Vport_tb +seed=2 > $(PORT_DIR)/random.log

@@ -23,7 +23,7 @@ top-lint: $(FLOW_CELLS)
 # each planted fault counts only against a check that passes on the unchanged tree
 MUTANT_CHECKS := $(sort $(shell cut -f6 tests/mutation/mutants.tsv | tail -n +2 | sed 's/^make //'))
 
-# A port-test copy builds the port testbench twice, one build after the other, and one build took
-# about 25 minutes, so a check may take an hour before it counts as an error.
+# A port-test copy builds the port testbench twice, side by side, and one build took about 25
+# minutes, so a check may take an hour before it counts as an error.
 mutants: $(MUTANT_CHECKS)
 	python3 tests/mutation/mutate.py run --workdir $(BUILD)/mutation --jobs 6 --timeout 3600

@@ -870,11 +870,13 @@ Release 1.2 weaknesses found on the way
     25 minutes even on a lightly loaded machine (load average about 4),
     against a few minutes before. CI builds it twice, side by side, for
     `port-test`, and each of the two planted faults whose check is
-    `port-test` builds it twice more, one after the other, so those faults
-    timed out at 900 s in the CI runs of f5e4bde and 9b027ad, and the runs
-    took 41 to 48 minutes. The limit is now 3,600 s, and CI is expected to
-    take over an hour, far over the aim of 20 minutes, until the testbench
-    builds faster. The CI command has not run to its end on the landed
+    `port-test` builds it twice more, which `make` without `-j` did one
+    after the other, so those faults timed out at 900 s in the CI runs of
+    f5e4bde and 9b027ad, and the runs took 41 to 48 minutes. `port-test`
+    now builds both side by side in every case, the limit is 3,600 s, and
+    CI is expected to take about an hour, far over the aim of 20 minutes,
+    until the testbench builds faster (not tried: a lower C++ optimization
+    level or a split of the generated file). The CI command has not run to its end on the landed
     commit; its last full runs are those above, and `make port-test` at
     ac3ff6e runs the merged port tests. `make port-mutants` ran its five changed or new planted
     faults: three were caught at first, `pop_through_skip` and
