@@ -172,6 +172,22 @@ module lane_feed
   end
   assign withdraw    = state == LIVE && reset_waiting && !in_flight && !arriving;
 
+  // Commits merge on this side too. While the FIFO holds eight records or more, a commit at the
+  // head is popped before its entries are fetched, and the commit behind it, which ends later,
+  // takes its place. The entry before each frame or skip marker still carries tok_eof, so the
+  // tokens are the same, and the writer never waits for room while an engine is busy elsewhere.
+  // Only commits are behind a commit at the head: the writer pushes nothing after a reset record
+  // until the new generation, and a reset record merged into the head is drained as usual.
+  logic [RECORD_BITS:0] record_fill;
+  logic                 merge_due;
+
+  assign record_fill = record_count - record_taken;
+
+  always_ff @(posedge clk) begin
+    if (card_rst) merge_due <= 1'b0;
+    else          merge_due <= record_fill >= (RECORD_BITS + 1)'(8);
+  end
+
   // the drains end with the consumed offset at the end of the last record popped
   logic flush_done;
   logic reset_done;
@@ -196,6 +212,8 @@ module lane_feed
             entry_read = 1'b1;
           if (entry_read && fetch_offset + 1'b1 == live.offset && !skip_seen)
             pop = 1'b1;
+          if (merge_due && have_record)
+            pop = 1'b1;
         end
 
         if (out_free) begin
@@ -208,7 +226,12 @@ module lane_feed
         end
       end
 
-      // a flush also drops the records read at a clock loss, once the FIFO is drained
+      // A flush pops records from its start, because the writer answers the isolate only once its
+      // waiting commit and open skip are pushed, which needs room in the FIFO. It also drops the
+      // records read at a clock loss, once the FIFO is drained up to the final count.
+      FLUSH_START, FLUSH_WAIT:
+        pop = have_record;
+
       FLUSH_DRAIN:
         pop = have_record || record_taken == flush_count && from_handover;
 

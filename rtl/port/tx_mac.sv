@@ -217,7 +217,7 @@ module tx_mac
       part_end     <= 1'b0;
       minimum_reached <= 1'b0;
       can_start    <= 1'b1;
-      report_slot  <= 1'b0;
+      report_slot  <= 1'b1;
       gap_left     <= '0;
       credit_frame <= 1'b0;
       report_changed <= 1'b0;
@@ -239,7 +239,8 @@ module tx_mac
 
       // Every other idle cycle is a slot in which the report crossing may load and no frame
       // starts. The slot is a flop, because the start decision is too deep to gate the load
-      // enable of the 72 report flops across the die.
+      // enable of the 72 report flops across the die. It stays high through a transmit reset,
+      // so the first frame after the reset carries the reports of that moment.
       report_slot <= state == IDLE && !(start_data || start_credit) && !report_slot;
 
       // a flop that is high exactly in the payload cycles of a data frame
