@@ -7,8 +7,12 @@ FLOW_SEED     ?= 1
 # (runs/pnr-full.md)
 FLOW_PLACER   ?= static
 FLOW_GENERICS ?=
-FLOW_FLOORPLAN ?=
+# The block RAMs are fixed at the sites of flow/ebr_sites.txt before placement, because with 202 of
+# the 208 in use the static placer could leave a sixth of them overlapping and never legalise (seed 2
+# of f5e4bde, runs/pnr-full.md). The small proof designs set FLOW_FLOORPLAN empty.
+FLOW_FLOORPLAN ?= flow/ebr_place.py
 FLOW_PRE_PLACE = $(if $(FLOW_FLOORPLAN),--pre-place $(FLOW_FLOORPLAN))
+FLOW_FLOORPLAN_INPUTS = $(FLOW_FLOORPLAN) $(if $(filter flow/ebr_place.py,$(FLOW_FLOORPLAN)),flow/ebr_sites.txt)
 # nextpnr 0.11.1 limits the legaliser to max(10000, cells^2 / 8) attempts per cell in 32-bit
 # arithmetic, which wraps above about 46,000 cells; the eight-engine netlist then gets either an
 # arbitrary limit or 10,000, at which it fails, so the limit is lifted; router1 routes the image
@@ -78,7 +82,7 @@ flow-image-check: $(FLOW_OUT)/synth.json $(FLOW_IMAGE) flow/check_image.py
 # place and route
 flow-pnr: $(FLOW_OUT)/report.json
 
-$(FLOW_OUT)/report.json: $(FLOW_IMAGE) $(FLOW_LPF) $(FLOW_FLOORPLAN)
+$(FLOW_OUT)/report.json: $(FLOW_IMAGE) $(FLOW_LPF) $(FLOW_FLOORPLAN_INPUTS)
 	@mkdir -p $(FLOW_OUT)
 	nextpnr-ecp5 $(FLOW_DEVICE) --lpf $(FLOW_LPF) --json $< --placer $(FLOW_PLACER) --seed $(FLOW_SEED) $(FLOW_PNR_FLAGS) $(FLOW_PRE_PLACE) \
 	  --textcfg $(FLOW_OUT)/montero.config --write $(FLOW_OUT)/routed.json \

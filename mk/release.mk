@@ -86,7 +86,7 @@ release-pnr: $(foreach seed,$(RELEASE_SEEDS),$(FLOW_DIR)/seed$(seed)/report.json
 # taken 25 to 75 minutes of routing and a stalled one never ends.
 RELEASE_PNR_TIMEOUT ?= 180m
 
-$(FLOW_DIR)/seed%/report.json: $(FLOW_IMAGE) $(FLOW_LPF) $(FLOW_FLOORPLAN)
+$(FLOW_DIR)/seed%/report.json: $(FLOW_IMAGE) $(FLOW_LPF) $(FLOW_FLOORPLAN_INPUTS)
 	@mkdir -p $(@D)
 	rm -f $@ $(@D)/report.tmp.json
 	PLACE_DUMP=$(@D)/placed.json timeout $(RELEASE_PNR_TIMEOUT) nextpnr-ecp5 $(FLOW_DEVICE) --lpf $(FLOW_LPF) --json $< --placer $(FLOW_PLACER) --seed $* \
