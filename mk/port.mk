@@ -25,8 +25,12 @@ PORT_RTL := \
 
 PORT_CELLS := sim/ecp5/IDDRX1F.v sim/ecp5/ODDRX1F.v sim/ecp5/DELAYG.v sim/ecp5/DP16KD.v
 PORT_TB := sim/unit/port/port_tb.sv sim/unit/port/port_tests.svh
+# The testbench compiles without optimization: its tests are coroutines in one generated file, which
+# took about 25 minutes at the default -Os against about a minute at -O0, and a run takes about
+# 2.5 minutes instead of 30 s.
+PORT_OPT := -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
 PORT_VERILATE := verilator --binary --timing -j $(PORT_JOBS) -Wno-WIDTH -Wno-INITIALDLY -Wno-ZERODLY \
-  --timescale 1ns/1ps --top-module port_tb -Isim/unit/port sim/unit/port/lint.vlt
+  --timescale 1ns/1ps --top-module port_tb -Isim/unit/port sim/unit/port/lint.vlt $(PORT_OPT)
 
 .PHONY: port-test-build port-lint port-test port-synth port-units port-mutants port-xcheck
 
@@ -45,17 +49,18 @@ $(PORT_DIR)/random/Vport_tb: $(PORT_RTL) $(PORT_CELLS) $(PORT_TB) sim/unit/port/
 	@mkdir -p $(dir $@)
 	$(PORT_VERILATE) -DSIM_RANDOM_SYNC -Mdir $(dir $@) $(PORT_RTL) $(PORT_CELLS) sim/unit/port/port_tb.sv
 
-# every test must pass with plain and random-edge synchronizers, and every test must fail when tampered.
-# The two builds take about 25 minutes each and run side by side even when make runs without -j.
+# every test must pass with plain and random-edge synchronizers, and every test must fail when tampered;
+# the builds and the runs go side by side even when make runs without -j, and each log is judged whole
 port-test-build:
 	$(MAKE) --no-print-directory -j2 $(PORT_DIR)/plain/Vport_tb $(PORT_DIR)/random/Vport_tb
 
 port-test: port-test-build
-	$(PORT_DIR)/plain/Vport_tb +seed=1 > $(PORT_DIR)/plain.log
+	$(PORT_DIR)/plain/Vport_tb +seed=1 > $(PORT_DIR)/plain.log & \
+	$(PORT_DIR)/random/Vport_tb +seed=2 > $(PORT_DIR)/random.log & \
+	$(PORT_DIR)/plain/Vport_tb +seed=3 +tamper > $(PORT_DIR)/tamper.log & \
+	wait
 	python3 sim/unit/port/check_results.py $(PORT_DIR)/plain.log
-	$(PORT_DIR)/random/Vport_tb +seed=2 > $(PORT_DIR)/random.log
 	python3 sim/unit/port/check_results.py $(PORT_DIR)/random.log
-	$(PORT_DIR)/plain/Vport_tb +seed=3 +tamper > $(PORT_DIR)/tamper.log
 	python3 sim/unit/port/check_results.py --expect-fail $(PORT_DIR)/tamper.log
 
 port-synth: $(FLOW_CELLS)

@@ -97,7 +97,8 @@ def main():
         (work / path).write_text(text.replace(old, new))
         command = ["verilator", "--binary", "--timing", "-j", "1", "-Wno-WIDTH", "-Wno-INITIALDLY",
                    "-Wno-ZERODLY", "--timescale", "1ns/1ps", "--top-module", "port_tb",
-                   "-Isim/unit/port", "sim/unit/port/lint.vlt", "-Mdir", "obj", *defines, *rtl,
+                                      "-Isim/unit/port", "sim/unit/port/lint.vlt", "-MAKEFLAGS",
+                   "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0", "-Mdir", "obj", *defines, *rtl,
                    *cells, "sim/unit/port/port_tb.sv"]
         built = subprocess.run(command, cwd=work, capture_output=True, text=True)
         if built.returncode != 0:

@@ -737,8 +737,9 @@
     join
     queue_frame(output_frame(32'h0000_0006, 0, after));
     #40us;
-    // one edge for the port's copy of tx_rst, one for the MAC's start
-    expect_equal(first_start_cycle - release_cycle, 2, "tx_clk cycle of the first frame after the reset");
+        // one edge for the port's copy of tx_rst, one for the report slot that the reset holds open and
+    // one for the MAC's start
+    expect_equal(first_start_cycle - release_cycle, 3, "tx_clk cycle of the first frame after the reset");
     expect_equal(good_tags(start), 32'h6, "good data frames around the transmit reset");
     seen = 0;
     for (int i = resets_start; i < tx_seen.size(); i++) if (header_kind(tx_seen[i]) != 1) seen++;
@@ -793,7 +794,7 @@
 
 
   // frames enough to fill the record FIFO of lane 0 while its tokens wait, so that the last commits merge
-  task automatic fill_records(int count, ref int offset, input int generation = 1);
+      task automatic fill_records(int count, ref int offset, input int generation = 1);
     for (int i = 0; i < count; i++) begin
       bytes_t data;
       data = random_bytes(5);
@@ -832,6 +833,23 @@
     settle();
     wait_tokens();
     compare_tokens();
+  endtask
+
+    // with the merge on, commits held by the engine side still reach the report, and the tokens are
+  // those of the unmerged records
+  task automatic test_records_merge();
+    int offset;
+    offset = 0;
+    release dut.core.lanes[0].buffer.feed.merge_due;
+    ready_mode[0] = 0;
+    fill_records(24, offset);
+    expect_equal(dut.core.lanes[0].buffer.writer.commit_pending, 0, "commit waiting with the merge on");
+    for (int t = 0; t < 200 && host_committed[0] != offset; t++) #100ns;
+    expect_equal(host_committed[0], offset, "lane 0 reported committed offset with the tokens held");
+    ready_mode[0] = 1;
+    wait_tokens();
+    compare_tokens();
+    expect_equal(lane_consumed[0], offset, "lane 0 consumed offset");
   endtask
 
   // a frame with a gap arriving with the record FIFO full and a merged commit waiting is taken
@@ -1868,7 +1886,12 @@
     end
   endtask
 
+    // The feed merges commits once eight records wait, so the record FIFO never fills while the feed
+  // is live. Every test but records_merge holds the merge off, so that the writer's full FIFO is
+  // reached.
   task automatic run_test(string name);
+    force dut.core.lanes[0].buffer.feed.merge_due = 1'b0;
+    force dut.core.lanes[1].buffer.feed.merge_due = 1'b0;
     case (name)
       "frames":               test_frames();
       "fcs_gap":              test_fcs_gap();
@@ -1904,7 +1927,10 @@
       "marker_flag":          test_marker_flag();
       "skip_merge":           test_skip_merge();
       "skip_tiny_frames":     test_skip_tiny_frames();
-      "skip_during_frame":    test_skip_during_frame();
-      default:                fail("no such test");
+            "skip_during_frame":    test_skip_during_frame();
+      "records_merge":        test_records_merge();
+            default:                fail("no such test");
     endcase
+        release dut.core.lanes[0].buffer.feed.merge_due;
+    release dut.core.lanes[1].buffer.feed.merge_due;
   endtask
