@@ -349,8 +349,9 @@ runs, a host that acts on each report after the 80 µs turnaround budget.
      - fewer
      - With ``JOB_TIMEOUT`` at 0, a job on each of four other lanes waits
        for its second frame and holds an engine, so job X on lane 0 of
-       port 3 waits for one while its frames of 187 bytes fill the record
-       FIFO and the commits behind it merge. The third frame from the end
+       port 3 waits for one while at least eight of its frames of 187 bytes
+       lie committed beyond the consumed offset, so the feed merges their
+       records. The third frame from the end
        of X fails its FCS, and the rest of X and a job Y of nine frames
        follow in order and within credit before the engines are freed. X
        must end with status 0x01 after the frames before the loss, the gap
@@ -362,16 +363,26 @@ runs, a host that acts on each report after the 80 µs turnaround budget.
      - fewer
      - The same hold of every engine, with jobs W (29 frames of 187 bytes),
        V (2), X (4) and Y (3) on lane 0 of port 3. Frame 26 of W is lost,
-       and while its skip and a commit after it still wait behind the full
-       record FIFO, frame 2 of X is lost. Y's last frame is sent only after
-       W has ended, so a frame of the lane follows the drain. The reported committed offset
-       must lag the host by at least 8 frames at both losses and stay
-       short of W's lost frame until the engines are freed, and Y must end
-       below the credit limit. W and X must end with status 0x01 after
+       and frame 2 of X after it. Y's last frame is sent only after W has
+       ended, so a frame of the lane follows the drain. The consumed offset
+       must lie at least 8 frames behind the host at both losses, and Y must
+       end below the credit limit. W and X must end with status 0x01 after
        their frames before the loss, V and Y must complete, the gap reports
        must cover exactly the two lost ranges, ``RX_FCS_ERRORS`` must rise
        by two and ``RX_DROPPED`` must not change.
      - Gap rule, credits
+   * - ``committed_records_full``
+     - fewer
+     - The same hold of every engine, with lane 0 of port 1 left free. Port 1
+       sends 30 single-frame jobs of 150 bytes (159 entries each) on lane 0
+       at once and within credit, so its record FIFO fills and the commits
+       behind it wait in the writer. While no job of the port is bound, the
+       reported committed offset must reach the host's own within 50 µs of
+       the end of the last frame. The report path takes about 1 µs, and the
+       bound is a sixth of the short set's lane timeout. All 30 jobs then
+       complete, ``RX_DROPPED`` does not change, and the host sends no lane
+       reset and gets no gap report.
+     - Credits, Timeouts
    * - ``job_timeout``
      - short
      - With ``JOB_TIMEOUT`` at 30 µs a job whose second frame is held ends
@@ -390,6 +401,18 @@ runs, a host that acts on each report after the 80 µs turnaround budget.
      - long
      - The same with the dictionary image reloaded after the reset.
      - Resets (eng_clk), Loader
+   * - ``engine_reset_records_full``
+     - short
+     - An incompressible job of 4,500 to 5,000 bytes is bound on lane 0 of
+       port 2 and ``CONTROL`` is written 0xF2. Once the consumed offset of
+       ``LANE_STATE`` has stopped, 21 single-frame jobs of 8 to 40 bytes
+       follow within credit. The offset must not move, so more than 16
+       frames lie beyond the feed, the lane's record FIFO is full and a
+       commit waits in the writer. ``CONTROL`` is written 0xF3, 1 to 10 µs
+       later 0xF2, and 0xF0 once ``IRQ_STATUS`` shows that the load has
+       ended. Within 300 µs every lane of every port must report one new
+       generation, and a job sent on lane 0 of port 2 after it completes.
+     - Resets (eng_clk), Generations
    * - ``board_reset``
      - short
      - Board reset in mid-traffic. A read that straddles the release may go
@@ -408,6 +431,20 @@ runs, a host that acts on each report after the 80 µs turnaround budget.
        log gives the first frame of each port in ``tx_clk`` cycles after
        the release.
      - Resets (tx_clk)
+   * - ``tx_reset_report``
+     - short
+     - A 20,000-byte job on lane 0 of port 1 is bound and ``CONTROL`` is
+       written 0xF2, so its engine stalls while the host fills the lane to
+       its limit. The first frame after the release must report the lane's
+       generation, the consumed offset of ``LANE_STATE`` rounded down to a
+       multiple of 4 plus 8,192 as the limit and the host's own offset as
+       committed, and ``RX_FRAMES`` must count every frame. A job of 14,000
+       to 18,000 bytes then starts on every lane, ``CONTROL`` is written
+       0xF2, 0xF3 40 µs after the hosts have stopped, and 0xF1. The first
+       frame of each port after the transmit reset must report every lane in
+       its old generation without credit. Every lane then changes generation
+       once and every job completes.
+     - Credits, Resets (tx_clk), Generations
    * - ``rx_reset_first_cycle``
      - short
      - Port 1 is disabled while its line is idle, and the preamble of the
@@ -1188,6 +1225,68 @@ clock's return before they send, with the check of the reported
 generations off, passes both on this design: the jobs complete, match the
 model, and the counters read as expected.
 
+Report and record FIFO runs
+---------------------------
+
+``tx_reset_report``, ``engine_reset_records_full`` and
+``committed_records_full`` were written from the specification and run
+with the harness of the working tree on the RTL of 93b3384 and of 52bfe4f.
+On 93b3384 each fails with the first check below, on its default seed and
+on seeds 11 to 15. On 52bfe4f each passes on the same seeds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - First failed check on 93b3384
+   * - ``tx_reset_report``
+     - ``case B: the first frame after the transmit reset reports lane 0
+       generation 1, limit 243C and committed 0B92, expected generation 1,
+       limit 2DB8 (consumed 0DB8) and committed 2408``
+   * - ``engine_reset_records_full``
+     - ``port 2 lane 0: 0 generation changes by 300 us after the transmit
+       reset ended, expected 1; it reports generation 1 with limit 0864 and
+       committed 1438``
+   * - ``committed_records_full``
+     - ``lane 0 of port 1 reports committed 09F0, the end of 16 of 30
+       frames, 50 us after the end of the host's last frame at 12A2``
+
+In ``tx_reset_report`` the limit and committed offset of the first frame
+were those of the moment the reset began, and in case A all eight lanes
+were reported in their old generation with credit. In
+``engine_reset_records_full`` the other seven lanes took their new
+generations, lane 0 of port 2 kept reporting its consumed offset as the
+limit, and the job sent next never left the host. In
+``committed_records_full`` the reports stayed at the end of the first 16
+frames until the engines were freed. On 52bfe4f the committed offset
+reached the host's 0.76 µs after the last frame ended.
+
+A first version of ``engine_reset_records_full`` sent the single-frame jobs
+before the engine had stalled, and it passed on 93b3384 with seeds 11 and
+12. The lane was still read for a while after the frames had arrived, so
+the FIFO had room again and no commit waited when the reset came (14
+records and no waiting commit in a waveform of seed 11). The jobs are now
+sent once the consumed offset has stopped, and the test fails unless the
+offset is still there after them. Only the checks in the table and the
+no-credit check of case A have been seen to fail. The counter, completion
+and set-up checks of the three tests have not.
+
+At 52bfe4f with these tests ``make tb-short`` passes 71 of 71 and the
+self-tests 20 of 20, in 14 min 54 s with a rebuild of the harness (the
+boots with a dictionary took 809 and 806 s). ``make tb-fewer`` then passed 3 of
+5. ``gap_records_waiting`` and ``gap_second_loss`` failed on their set-up
+checks that the reported committed offset lagged the host by at least 8
+frames at a loss (``committed 154C was within 8 frames of the host's 1608
+when the frame was lost, so no records waited``), because from 52bfe4f the
+feed merges the records and the reports no longer lag, which is the
+behaviour ``committed_records_full`` requires. Their gap report, status and
+counter checks passed. The set-up checks now require the consumed offset
+to lie at least 8 frames behind the host at each loss, and the check that
+the first loss's skip still waited at the second loss is gone, because
+the skip no longer waits. A full record FIFO is now reached only in the
+port unit tests, which hold the merge off. ``make tb-fewer`` passes 5 of 5
+with this change.
+
 Line rate
 ---------
 
@@ -1266,8 +1365,8 @@ tests read the engine count from the register map, and the checks that need
 an engine per lane relax on a build with fewer than eight engines.
 
 The tests of the fewer set (``credit_edge``,
-``tb_credit_word_rounding``, ``gap_records_waiting`` and
-``gap_second_loss``) need the next job
+``tb_credit_word_rounding``, ``gap_records_waiting``,
+``gap_second_loss`` and ``committed_records_full``) need the next job
 of a lane to wait in its buffer while the host fills the lane to its credit
 limit or its record FIFO. A reload never
 stops binding, and a lane holds at most one engine, so the other seven

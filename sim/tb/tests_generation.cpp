@@ -10,6 +10,7 @@ namespace {
 
 constexpr uint32_t CONTROL_PORTS = 0xF0;
 constexpr uint32_t CONTROL_ENGINE_RESET = 0x01;
+constexpr uint32_t CONTROL_TRANSMIT_RESET = 0x02;
 constexpr Time SPI_BIT = 100 * NS;
 
 std::vector<uint8_t> web_text(TestContext& t, size_t size) {
@@ -43,6 +44,12 @@ std::string job_outcome(const Job* job) {
 }
 
 bool completed(const Job* job) { return job->state == JobState::Ended && (job->status & 0x7F) == 0; }
+
+int generation_changes(const Host& host, int lane) {
+  int count = 0;
+  for (auto& change : host.generation_changes) count += change.lane == lane;
+  return count;
+}
 
 struct Report {
   Time time;
@@ -332,6 +339,268 @@ void test_frame_across_engine_reset(TestContext& t) {
   }
 }
 
+// follows tx_rst, and tells every host when a transmit reset has ended
+struct TransmitResetWatch {
+  explicit TransmitResetWatch(TestContext& t) {
+    t.sim().add_watcher([this, &t] {
+      bool now_in_reset = t.bench.top->tx_rst & 1;
+      if (!now_in_reset && in_reset) {
+        released = t.sim().now();
+        for (int n = 0; n < 4; n++) t.host(n).transmit_reset(released);
+      }
+      in_reset = now_in_reset;
+    });
+  }
+
+  bool in_reset = false;
+  Time released = 0;
+};
+
+void tolerate_cut_frames(TestContext& t, bool tolerate) {
+  for (int n = 0; n < 4; n++) t.host(n).tolerate_bad_frames = tolerate;
+}
+
+// the report of a lane in the first frame that the port ended after a time
+const Report* first_report(const ReportLog& log, int port, int lane, Time after) {
+  for (const Report& report : log.reports)
+    if (report.port == port && report.lane == lane && report.time > after) return &report;
+  return nullptr;
+}
+
+// polls a port register until it differs from a value
+bool port_register_moves(TestContext& t, int port, int offset, uint32_t from, Time timeout) {
+  Time end = t.sim().now() + timeout;
+  while (t.sim().now() < end)
+    if (port_read(t, port, offset) != from) return true;
+  return false;
+}
+
+// waits until the host has sent nothing for 20 us and the lane's consumed offset has stopped
+uint16_t wait_stalled(TestContext& t, int port, Time timeout) {
+  Host& host = t.host(port);
+  Time end = t.sim().now() + timeout;
+  uint16_t consumed = uint16_t(port_read(t, port, LANE_STATE) >> 16);
+  while (t.sim().now() < end) {
+    uint64_t frames = host.frames_sent;
+    t.sim().run_for(20 * US);
+    uint16_t now_consumed = uint16_t(port_read(t, port, LANE_STATE) >> 16);
+    if (now_consumed == consumed && host.frames_sent == frames) return consumed;
+    consumed = now_consumed;
+  }
+  t.fail(format("port %d: lane 0 still moving %.0f us into the transmit reset", port, timeout / 1e6));
+  return consumed;
+}
+
+// Case B: a transmit reset stalls the engine of a 20,000-byte job on lane 0 of port 1 while the host
+// fills the lane, and the first frame after the reset must report the lane as it is then. Case A: an
+// engine reset joins the transmit reset, and the first frame after the transmit reset must show every
+// lane without credit, because every lane is flushing.
+void test_tx_reset_report(TestContext& t) {
+  Bench& bench = t.bench;
+  ReportLog log(t);
+  TransmitResetWatch watch(t);
+  for (int n = 0; n < 4; n++) {
+    t.host(n).config.min_lane_data = t.host(n).config.max_lane_data = 1480;
+    t.host(n).config.shrink_to_credit = true;
+  }
+
+  // case B
+  Host& host = t.host(1);
+  const Host::Lane& lane = host.lane(0);
+  uint32_t binds_before = port_read(t, 1, JOB_BINDS);
+  uint32_t frames_before = port_read(t, 1, RX_FRAMES), dropped_before = port_read(t, 1, RX_DROPPED);
+  Job* job = host.submit(web_text(t, 20000), false, 0);
+  if (!t.expect(port_register_moves(t, 1, JOB_BINDS, binds_before, 200 * US),
+                "port 1: the 20,000-byte job was not bound"))
+    return;
+  tolerate_cut_frames(t, true);
+  bench.write(REG_CONTROL, CONTROL_PORTS | CONTROL_TRANSMIT_RESET);
+  uint16_t limit_before = lane.limit, committed_before = lane.committed;
+  int generation_before = lane.generation;
+
+  uint16_t consumed = wait_stalled(t, 1, 400 * US);
+  uint16_t expected_limit = uint16_t((consumed & ~3) + 8192);
+  uint16_t expected_committed = lane.next_offset;
+  uint32_t frames = port_read(t, 1, RX_FRAMES) - frames_before, dropped = port_read(t, 1, RX_DROPPED) - dropped_before;
+  t.note(format("case B: engine stalled with lane 0 consumed to %04X, host at %04X of its limit %04X, last report "
+                "before the reset %04X/%04X, RX_FRAMES +%u for %zu frames sent, RX_DROPPED +%u",
+                consumed, lane.next_offset, lane.limit, limit_before, committed_before, frames, job->frames.size(),
+                dropped));
+  t.expect(frames == job->frames.size() && dropped == 0,
+           format("case B: RX_FRAMES up by %u and RX_DROPPED by %u for %zu frames sent", frames, dropped,
+                  job->frames.size()));
+  t.expect(lane.next_offset == lane.limit, format("case B: the host filled lane 0 to %04X, short of its limit %04X",
+                                                  lane.next_offset, lane.limit));
+  t.expect(expected_limit != limit_before && expected_committed != committed_before,
+           "case B: lane 0 did not move during the transmit reset");
+
+  Time released_before = watch.released;
+  bench.write(REG_CONTROL, CONTROL_PORTS);
+  t.sim().run_until([&] { return watch.released != released_before && first_report(log, 1, 0, watch.released); },
+                    200 * US);
+  tolerate_cut_frames(t, false);
+  const Report* first = watch.released != released_before ? first_report(log, 1, 0, watch.released) : nullptr;
+  if (t.expect(first != nullptr, "case B: port 1 sent no frame within 200 us of the transmit reset")) {
+    t.note(format("case B: first frame after the reset ended %.3f us after the release with generation %d, limit %04X, "
+                  "committed %04X",
+                  (double(first->time) - double(watch.released)) / 1e6, first->generation, first->limit,
+                  first->committed));
+    t.expect(first->generation == generation_before && first->limit == expected_limit &&
+                 first->committed == expected_committed,
+             format("case B: the first frame after the transmit reset reports lane 0 generation %d, limit %04X and "
+                    "committed %04X, expected generation %d, limit %04X (consumed %04X) and committed %04X; the last "
+                    "report before the reset gave %04X and %04X",
+                    first->generation, first->limit, first->committed, generation_before, expected_limit, consumed,
+                    expected_committed, limit_before, committed_before));
+  }
+  if (!bench.wait_quiet(3 * MS)) return;
+
+  // case A
+  int changes_before[4][2];
+  int generations_before[4][2];
+  for (int n = 0; n < 4; n++)
+    for (int l = 0; l < 2; l++) {
+      t.host(n).submit(web_text(t, size_t(t.rng.range(14000, 18000))), false, l);
+      changes_before[n][l] = int(t.host(n).generation_changes.size());
+      generations_before[n][l] = t.host(n).lane(l).generation;
+    }
+  t.sim().run_for(30 * US);
+  tolerate_cut_frames(t, true);
+  bench.write(REG_CONTROL, CONTROL_PORTS | CONTROL_TRANSMIT_RESET);
+  uint64_t sent = 0;
+  Time quiet_since = t.sim().now();
+  t.sim().run_until(
+      [&] {
+        uint64_t now_sent = 0;
+        for (int n = 0; n < 4; n++) now_sent += t.host(n).frames_sent;
+        if (now_sent != sent) sent = now_sent, quiet_since = t.sim().now();
+        return t.sim().now() - quiet_since > 20 * US;
+      },
+      400 * US);
+  t.sim().run_for(40 * US);
+  bench.write(REG_CONTROL, CONTROL_PORTS | CONTROL_TRANSMIT_RESET | CONTROL_ENGINE_RESET);
+  released_before = watch.released;
+  bench.write(REG_CONTROL, CONTROL_PORTS | CONTROL_ENGINE_RESET);
+  t.sim().run_until(
+      [&] {
+        if (watch.released == released_before) return false;
+        for (int n = 0; n < 4; n++)
+          if (!first_report(log, n, 0, watch.released)) return false;
+        return true;
+      },
+      200 * US);
+  tolerate_cut_frames(t, false);
+  for (int n = 0; n < 4; n++)
+    for (int l = 0; l < 2; l++) {
+      const Report* report = watch.released != released_before ? first_report(log, n, l, watch.released) : nullptr;
+      if (!t.expect(report != nullptr, format("case A: port %d sent no frame within 200 us of the transmit reset", n)))
+        continue;
+      t.note(format("case A: port %d lane %d first frame after the transmit reset: generation %d, limit %04X, "
+                    "committed %04X",
+                    n, l, report->generation, report->limit, report->committed));
+      t.expect(report->generation == generations_before[n][l] && !report->credit(),
+               format("case A: the first frame of port %d after the transmit reset reports lane %d generation %d with "
+                      "limit %04X and committed %04X, expected generation %d without credit while the engine reset "
+                      "holds the lane",
+                      n, l, report->generation, report->limit, report->committed, generations_before[n][l]));
+    }
+
+  bench.write(REG_CONTROL, CONTROL_PORTS);
+  read_when_ready(t, REG_JOB_TIMEOUT, 1 * MS);
+  if (bench.wait_quiet(5 * MS)) bench.all_complete();
+  for (int n = 0; n < 4; n++)
+    for (int l = 0; l < 2; l++) {
+      int changes = 0;
+      for (size_t i = size_t(changes_before[n][l]); i < t.host(n).generation_changes.size(); i++)
+        changes += t.host(n).generation_changes[i].lane == l;
+      t.expect(changes == 1,
+               format("case A: port %d lane %d changed generation %d times, expected once", n, l, changes));
+    }
+}
+
+// Lane 0 of port 2 holds a bound job that a transmit reset stalls, and 21 single-frame jobs behind it
+// fill the lane's record FIFO, so a commit waits in the writer when an engine reset starts the flush.
+void test_engine_reset_records_full(TestContext& t) {
+  constexpr int kSmallJobs = 21;
+  Bench& bench = t.bench;
+  TransmitResetWatch watch(t);
+  Host& host = t.host(2);
+  const Host::Lane& lane = host.lane(0);
+  host.config.resend_failed = false;
+  host.config.lane_timeout = 1 * MS;
+
+  // incompressible data fills the engine's output buffer soonest, which leaves the most of the job unread
+  uint32_t binds_before = port_read(t, 2, JOB_BINDS);
+  Job* bound = host.submit(make_content(t.rng, Content::Random, size_t(t.rng.range(4500, 5000))), false, 0);
+  t.sim().run_until([&] { return !bound->frames.empty(); }, 100 * US);
+  if (!t.expect(port_register_moves(t, 2, JOB_BINDS, binds_before, 200 * US), "port 2: the first job was not bound"))
+    return;
+  tolerate_cut_frames(t, true);
+  bench.write(REG_CONTROL, CONTROL_PORTS | CONTROL_TRANSMIT_RESET);
+  uint16_t stalled = wait_stalled(t, 2, 400 * US);
+
+  // Nothing is read from the lane any more, so every frame from here on adds a record or, with the FIFO
+  // full, merges into the commit that waits in the writer. A record leaves the FIFO only once the feed
+  // has fetched past its end, a few entries ahead of the consumed offset.
+  std::vector<Job*> small;
+  for (int i = 0; i < kSmallJobs; i++) small.push_back(host.submit(web_text(t, size_t(t.rng.range(8, 40))), false, 0));
+  t.sim().run_until([&] { return small.back()->state != JobState::Queued && small.back()->state != JobState::Sending; },
+                    300 * US);
+  t.sim().run_for(10 * US);
+  uint16_t consumed = uint16_t(port_read(t, 2, LANE_STATE) >> 16);
+  uint16_t fetched = uint16_t(consumed + 16);
+  int records = 0;
+  for (const Job* job : small)
+    if (job->state == JobState::Sent && offset_ahead(job->end_offset, fetched)) records++;
+  for (const SentFrame& frame : bound->frames)
+    if (offset_ahead(uint16_t(frame.offset + frame.size + 1), fetched)) records++;
+  t.note(format("port 2 lane 0: bound job %04X..%04X, consumed %04X, %d single-frame jobs to %04X, %d frames beyond "
+                "the feed for 16 records",
+                bound->first_offset, bound->end_offset, consumed, kSmallJobs, lane.next_offset, records));
+  if (!t.expect(consumed == stalled && records > 16 && small.back()->state == JobState::Sent,
+                format("port 2 lane 0: consumed %04X at the stall and %04X after the single-frame jobs, %d frames "
+                       "beyond the feed, so the record FIFO may have room",
+                       stalled, consumed, records)))
+    return;
+
+  // the engine reset meets the full FIFO, and the transmit reset outlasts it and the load
+  bench.write(REG_IRQ_STATUS, 0x30);
+  bench.write(REG_CONTROL, CONTROL_PORTS | CONTROL_TRANSMIT_RESET | CONTROL_ENGINE_RESET);
+  t.sim().run_for(Time(t.rng.range(1000, 10000)) * NS);
+  bench.write(REG_CONTROL, CONTROL_PORTS | CONTROL_TRANSMIT_RESET);
+  Time end = t.sim().now() + 1 * MS;
+  uint32_t irq = 0;
+  while (t.sim().now() < end && !((irq = bench.read(REG_IRQ_STATUS)) & 0x10)) t.sim().run_for(10 * US);
+  t.expect(irq & 0x10, format("IRQ_STATUS %08X: the load after the engine reset did not end within 1 ms", irq));
+  bench.write(REG_CONTROL, CONTROL_PORTS);
+  Time released = t.sim().now();
+
+  auto every_lane_changed = [&] {
+    for (int n = 0; n < 4; n++)
+      for (int l = 0; l < 2; l++)
+        if (generation_changes(t.host(n), l) == 0) return false;
+    return true;
+  };
+  t.sim().run_until(every_lane_changed, 300 * US);
+  tolerate_cut_frames(t, false);
+  for (int n = 0; n < 4; n++)
+    for (int l = 0; l < 2; l++) {
+      const Host::Lane& reported = t.host(n).lane(l);
+      int changes = generation_changes(t.host(n), l);
+      t.expect(changes == 1,
+               format("port %d lane %d: %d generation changes by %.0f us after the transmit reset ended, expected 1; "
+                      "it reports generation %d with limit %04X and committed %04X",
+                      n, l, changes, (double(t.sim().now()) - double(released)) / 1e6, reported.generation,
+                      reported.limit, reported.committed));
+    }
+
+  // the lane takes a job in its new generation
+  Job* next = host.submit(web_text(t, 2000), false, 0);
+  t.sim().run_until([&] { return settled(next); }, 1 * MS);
+  t.expect(completed(next), format("port 2 lane 0: the job after the engine reset %s", job_outcome(next).c_str()));
+  t.expect(watch.released != 0, "tx_rst did not follow CONTROL bit 1");
+}
+
 }  // namespace
 
 std::vector<TestCase> generation_test_cases() {
@@ -344,6 +613,12 @@ std::vector<TestCase> generation_test_cases() {
       {"generation_frame_across_engine_reset", Boot::NoDictionary, true,
        "first frame of a job started 1.0 to 6.4 us before an engine reset, next job at the announced offset",
        test_frame_across_engine_reset},
+      {"tx_reset_report", Boot::NoDictionary, true,
+       "first frame after a transmit reset reports each lane as it is, alone and with an engine reset",
+       test_tx_reset_report},
+      {"engine_reset_records_full", Boot::NoDictionary, true,
+       "engine reset while a lane's record FIFO is full and a commit waits in its writer",
+       test_engine_reset_records_full},
   };
 }
 

@@ -33,13 +33,13 @@ struct EngineHold {
 };
 
 // Every engine takes a job of another lane that then waits for its second frame, with no job timeout, so
-// lane 0 of port 3 waits for an engine and its record FIFO fills.
-bool hold_engines(TestContext& t, EngineHold& hold) {
+// the free lane (lane 0 of port 3 unless named) waits for an engine and its record FIFO fills.
+bool hold_engines(TestContext& t, EngineHold& hold, int free_port = 3, int free_lane = 0) {
   t.bench.write(REG_JOB_TIMEOUT, 0);
   uint32_t binds_before = job_binds(t);
   for (int n = 0; n < 4; n++)
     for (int l = 0; l < 2; l++)
-      if ((n != 3 || l != 0) && int(hold.holders.size()) < t.bench.engines)
+      if ((n != free_port || l != free_lane) && int(hold.holders.size()) < t.bench.engines)
         hold.holders.push_back(t.host(n).submit(web_text(t, 3000), false, l));
   for (int n = 0; n < 4; n++) t.host(n).hold = [&hold](const Job& job, int index) { return hold.holds(job, index); };
   t.sim().run_until(
@@ -52,8 +52,8 @@ bool hold_engines(TestContext& t, EngineHold& hold) {
   t.sim().run_for(20 * US);
   uint32_t binds = job_binds(t) - binds_before;
   return t.expect(t.bench.engines < kLanes && binds == uint32_t(t.bench.engines),
-                  format("%d engines, %u of them bound to other lanes: lane 0 of port 3 cannot wait for an engine",
-                         t.bench.engines, binds));
+                  format("%d engines, %u of them bound to other lanes: lane %d of port %d cannot wait for an engine",
+                         t.bench.engines, binds, free_lane, free_port));
 }
 
 // Every gap report of the lane lies in one of the ranges, none overlaps another, and together they
@@ -84,8 +84,9 @@ std::string gap_list(const Host& host) {
   return text.empty() ? " none" : text;
 }
 
-// A frame of job X is lost while lane 0 of port 3 waits for an engine with its record FIFO full and
-// commits merging behind it. The rest of X and then job Y follow in order and within credit.
+// A frame of job X is lost while lane 0 of port 3 waits for an engine with many committed frames
+// unread, whose records the feed merges. The rest of X and then job Y follow in order and within
+// credit.
 void test_gap_records_waiting(TestContext& t) {
   constexpr int kFrame = 187;
   constexpr int kFullFrames = 32;  // of X, before its last frame of 32 bytes
@@ -102,11 +103,12 @@ void test_gap_records_waiting(TestContext& t) {
   uint32_t dropped_before = port_read(t, 3, RX_DROPPED);
   Job* x = host.submit(web_text(t, size_t(kFullFrames * kFrame + 32 - 8)), false, 0);
   Job* y = host.submit(web_text(t, size_t(kFramesOfY * kFrame - 8)), false, 0);
-  uint16_t committed_at_loss = 0, sent_at_loss = 0;
+    uint16_t committed_at_loss = 0, sent_at_loss = 0, limit_at_loss = 0;
   host.corrupt = [&](const Job& job, int index, bool, bool) {
     if (&job != x || index != kLostFrame) return false;
     committed_at_loss = lane.committed;
     sent_at_loss = lane.next_offset;
+    limit_at_loss = lane.limit;
     return true;
   };
   t.sim().run_until([&] { return y->state != JobState::Queued && y->state != JobState::Sending; }, 400 * US);
@@ -121,10 +123,10 @@ void test_gap_records_waiting(TestContext& t) {
                 x->first_offset, x->end_offset, lost_at, committed_at_loss, sent_at_loss, y->first_offset,
                 y->end_offset, lane.limit));
 
-  // the commits behind the full record FIFO hold the reported committed offset back
-  t.expect(uint16_t(sent_at_loss - committed_at_loss) >= 8 * (kFrame + 1),
-           format("committed %04X was within 8 frames of the host's %04X when the frame was lost, so no records waited",
-                  committed_at_loss, sent_at_loss));
+    // at least eight frames lie committed beyond the consumed offset, so their records merge in the feed
+  t.expect(uint16_t(sent_at_loss - (limit_at_loss - 8192)) >= 8 * (kFrame + 1),
+           format("the consumed offset %04X was within 8 frames of the host's %04X when the frame was lost",
+                  uint16_t(limit_at_loss - 8192), sent_at_loss));
   t.expect(!offset_ahead(y->end_offset, lane.limit), format("Y ends at %04X beyond the limit %04X", y->end_offset, lane.limit));
 
   engines.held = false;
@@ -162,10 +164,9 @@ void test_gap_records_waiting(TestContext& t) {
   if (t.bench.wait_quiet(2 * MS)) t.bench.all_complete();
 }
 
-// Job W loses a frame on lane 0 of port 3 while the lane waits for an engine, so the skip of its
-// discarded frames waits behind the full record FIFO between a commit of W and one of job V. Job X
-// then loses a frame while that skip and the commit after it still wait, and job Y follows in order
-// and within credit.
+// Job W loses a frame on lane 0 of port 3 while the lane waits for an engine with many committed
+// frames unread, so its discarded frames open a skip between a commit of W and one of job V. Job X
+// then loses a frame too, and job Y follows in order and within credit.
 void test_gap_second_loss(TestContext& t) {
   constexpr int kFrame = 187;
   constexpr int kFramesOfW = 29;
@@ -197,15 +198,16 @@ void test_gap_second_loss(TestContext& t) {
     return engines.holds(job, index) || (&job == y && index >= kHeldOfY && !over(w));
   };
 
-  struct Loss {
-    uint16_t committed = 0, sent = 0;
+    struct Loss {
+    uint16_t committed = 0, sent = 0, limit = 0;
   };
   Loss first_loss, second_loss;
   host.corrupt = [&](const Job& job, int index, bool, bool) {
     Loss* loss = &job == w && index == kLostOfW ? &first_loss : &job == x && index == kLostOfX ? &second_loss : nullptr;
     if (loss == nullptr) return false;
-    loss->committed = lane.committed;
+        loss->committed = lane.committed;
     loss->sent = lane.next_offset;
+    loss->limit = lane.limit;
     return true;
   };
   t.sim().run_until([&] { return int(y->frames.size()) == kHeldOfY; }, 400 * US);
@@ -225,17 +227,13 @@ void test_gap_second_loss(TestContext& t) {
                 v->end_offset, x->first_offset, x->end_offset, x_lost, second_loss.committed, second_loss.sent,
                 y->first_offset, y_end, lane.committed, lane.limit));
 
-  // both losses meet waiting records, and the first loss's skip still waits after the second
-  t.expect(uint16_t(first_loss.sent - first_loss.committed) >= 8 * (kFrame + 1),
-           format("committed %04X was within 8 frames of the host's %04X when W lost a frame, so no records waited",
-                  first_loss.committed, first_loss.sent));
-  t.expect(uint16_t(second_loss.sent - second_loss.committed) >= 8 * (kFrame + 1),
-           format("committed %04X was within 8 frames of the host's %04X when X lost a frame, so no records waited",
-                  second_loss.committed, second_loss.sent));
-  t.expect(!offset_ahead(lane.committed, w_lost),
-           format("committed %04X had passed W's lost frame at %04X before the engines were freed, so its skip did "
-                  "not wait through the second loss",
-                  lane.committed, w_lost));
+    // both losses meet at least eight committed frames beyond the consumed offset, whose records merge
+  t.expect(uint16_t(first_loss.sent - (first_loss.limit - 8192)) >= 8 * (kFrame + 1),
+           format("the consumed offset %04X was within 8 frames of the host's %04X when W lost a frame",
+                  uint16_t(first_loss.limit - 8192), first_loss.sent));
+  t.expect(uint16_t(second_loss.sent - (second_loss.limit - 8192)) >= 8 * (kFrame + 1),
+           format("the consumed offset %04X was within 8 frames of the host's %04X when X lost a frame",
+                  uint16_t(second_loss.limit - 8192), second_loss.sent));
   t.expect(!offset_ahead(y_end, lane.limit), format("Y ends at %04X beyond the limit %04X", y_end, lane.limit));
 
   engines.held = false;
@@ -270,6 +268,81 @@ void test_gap_second_loss(TestContext& t) {
   uint32_t dropped = port_read(t, 3, RX_DROPPED) - dropped_before;
   t.expect(fcs_errors == 2 && dropped == 0,
            format("RX_FCS_ERRORS up by %u and RX_DROPPED by %u, expected 2 and 0", fcs_errors, dropped));
+
+  if (t.bench.wait_quiet(2 * MS)) t.bench.all_complete();
+}
+
+// the end of a sent frame on the wire: preamble, MAC header, padded payload and FCS at 8 ns a byte
+Time frame_end(const SentFrame& frame) {
+  return frame.time + Time(8 + 14 + std::max(20 + frame.size, 46) + 4) * 8 * NS;
+}
+
+// Every engine is held, so lane 0 of port 1 waits for one while 30 single-frame jobs fill its record FIFO
+// and the commits behind it wait in the writer. The reported committed offset must still reach the host's
+// own within the bound.
+void test_committed_records_full(TestContext& t) {
+  constexpr int kJobs = 30;
+  constexpr int kJobBytes = 150;
+  // the report path takes a few microseconds, and the short set's lane timeout is 300 us
+  constexpr Time kBound = 50 * US;
+  Host& host = t.host(1);
+  const Host::Lane& lane = host.lane(0);
+  host.config.min_lane_data = host.config.max_lane_data = 1480;
+
+  EngineHold engines;
+  if (!hold_engines(t, engines, 1, 0)) return;
+
+  uint32_t binds_before = port_read(t, 1, JOB_BINDS);
+  uint32_t dropped_before = port_read(t, 1, RX_DROPPED);
+  uint64_t resets_before = lane.resets;
+  std::vector<Job*> jobs;
+  for (int i = 0; i < kJobs; i++) jobs.push_back(host.submit(web_text(t, kJobBytes), false, 0));
+  Job* last = jobs.back();
+  Time caught_up = 0;
+  host.on_report = [&](int l, int, uint16_t, uint16_t committed) {
+    if (l == 0 && caught_up == 0 && last->state == JobState::Sent && committed == last->end_offset)
+      caught_up = t.sim().now();
+  };
+  t.sim().run_until([&] { return last->state != JobState::Queued && last->state != JobState::Sending; }, 200 * US);
+  if (!t.expect(last->state == JobState::Sent && last->frames.size() == 1,
+                format("port 1 sent %zu frames of its last job within 200 us", last->frames.size())))
+    return;
+  Time last_end = frame_end(last->frames[0]);
+  if (t.sim().now() < last_end + kBound)
+    t.sim().run_until([&] { return caught_up != 0; }, last_end + kBound - t.sim().now());
+
+  int covered = 0;
+  for (const Job* job : jobs) covered += !offset_ahead(job->end_offset, lane.committed);
+  t.note(format("lane 0 of port 1: %d jobs %04X..%04X, last frame ended at %.3f us, committed %04X (%d jobs) at "
+                "%.3f us",
+                kJobs, jobs.front()->first_offset, last->end_offset, last_end / 1e6, lane.committed, covered,
+                t.sim().now() / 1e6));
+  if (caught_up != 0)
+    t.note(format("committed offset reached the host's %.3f us after the last frame ended",
+                  (double(caught_up) - double(last_end)) / 1e6));
+  t.expect(caught_up != 0 && caught_up <= last_end + kBound,
+           format("lane 0 of port 1 reports committed %04X, the end of %d of %d frames, %.0f us after the end of the "
+                  "host's last frame at %04X",
+                  lane.committed, covered, kJobs, kBound / 1e6, last->end_offset));
+  uint32_t binds = port_read(t, 1, JOB_BINDS) - binds_before;
+  t.expect(binds == 0, format("port 1 bound %u jobs while every engine was held, so its records did not wait", binds));
+
+  engines.held = false;
+  t.bench.write(REG_JOB_TIMEOUT, 2000);
+  t.sim().run_until(
+      [&] {
+        for (const Job* job : jobs)
+          if (job->state != JobState::Ended && job->state != JobState::Failed) return false;
+        return true;
+      },
+      2 * MS);
+  int complete = 0;
+  for (const Job* job : jobs) complete += job->state == JobState::Ended && (job->status & 0x7F) == 0;
+  t.expect(complete == kJobs, format("%d of the %d jobs of lane 0 completed", complete, kJobs));
+  uint32_t dropped = port_read(t, 1, RX_DROPPED) - dropped_before;
+  t.expect(dropped == 0 && lane.resets == resets_before && host.gap_reports.empty(),
+           format("port 1: RX_DROPPED up by %u, %llu lane resets and gap reports%s, expected none", dropped,
+                  (unsigned long long)(lane.resets - resets_before), gap_list(host).c_str()));
 
   if (t.bench.wait_quiet(2 * MS)) t.bench.all_complete();
 }
@@ -341,11 +414,14 @@ void test_host_address_change(TestContext& t) {
 std::vector<TestCase> lane_test_cases() {
   return {
       {"gap_records_waiting", Boot::NoDictionary, true,
-       "lost frame while the record FIFO is full, next job's first frame within credit", test_gap_records_waiting, "",
+       "lost frame while many committed frames wait for an engine, next job's first frame within credit", test_gap_records_waiting, "",
        true},
       {"gap_second_loss", Boot::NoDictionary, true,
-       "second lost frame while the first loss's skip and a commit wait, next job's first frame within credit",
+       "second lost frame while many committed frames wait for an engine, next job's first frame within credit",
        test_gap_second_loss, "", true},
+      {"committed_records_full", Boot::NoDictionary, true,
+       "committed offset while a lane waiting for an engine has its record FIFO full", test_committed_records_full,
+       "", true},
       {"host_address_change", Boot::NoDictionary, true, "host source address changing every 0.5 to 3 us under output",
        test_host_address_change},
   };
