@@ -23,7 +23,8 @@ of the requirements. Findings 74 to 80 came from a reading of the lane
 writer's and feed's skip markers (specification and port chapter at
 1792ab4, without the RTL) against the requirements, finding 81 from the
 protocol model of the new rules and finding 82 from the port unit tests
-written for them. The fix column of findings
+written for them. Finding 83 came from top-level runs of a transmit reset
+with the engines stalled, after the report slot of a900cdb. The fix column of findings
 53 to 67 gives what the RTL, the flow and the manual now do, and a fix
 marked *open* is not made or is made in part. The clear of deferred slots,
 the dictionary options that deferred slots hold and the window lead at
@@ -1080,11 +1081,13 @@ written* or *to be written* does not exist yet.
        host that follows the specification resets the lane and resends
        jobs the card holds whole.
      - medium
-     - *Open*. The lag is older than the skip markers, which add an open
-       skip to what may wait. A fix would cross the writer's expected
-       offset and report it (README known issue 69).
-     - ``gap_records_waiting`` and ``gap_second_loss`` measure the lag (10
-       and 17 frames); no test runs past the lane timeout
+     - While eight or more records wait, the feed pops the commit at the
+       head and the later commit behind it takes its place, so the FIFO
+       keeps room and the waiting commit is pushed within the round trip of
+       the record counts (52bfe4f). The tokens are unchanged.
+     - ``committed_records_full`` (fewer set) fails at 93b3384 (committed
+       offset at the end of 16 of 30 frames 50 µs after the last) and
+       passes at 52bfe4f (0.76 µs); port unit test ``records_merge``
    * - 75
      - An engine reset while the record FIFO is full and a commit waits:
        the feed pops nothing in ``FLUSH_WAIT``, and the writer answers
@@ -1092,10 +1095,12 @@ written* or *to be written* does not exist yet.
        takes its new generation and its credit stays shut until a card
        reset.
      - high
-     - *Open*, found by reading, not run. A fix would pop and drop records
-       in ``FLUSH_WAIT`` or count the waiting commit in the final count
-       (README known issue 69).
-     - not yet written
+     - The feed pops records in ``FLUSH_START`` and ``FLUSH_WAIT`` as in
+       ``FLUSH_DRAIN``, so the writer can push its waiting records and
+       answer (52bfe4f).
+     - ``engine_reset_records_full`` (short set) fails at 93b3384 (no new
+       generation on the lane 300 µs after the transmit reset) and passes
+       at 52bfe4f
    * - 76
      - What an isolate, a lane reset, a new generation and a port disable do
        to an open skip was not stated. An open skip kept into a new
@@ -1160,3 +1165,18 @@ written* or *to be written* does not exist yet.
      - port unit test ``clock_loss_skip`` (failing at 7dfc40d for a stop 10
        cycles after a first frame with a gap and 7 after one without,
        passing at fda85f5)
+   * - 83
+     - The report slot of the transmit MAC was cleared by the transmit
+       reset, so the report crossing did not load during it, and the first
+       frame after the reset carried the reports of the moment the reset
+       began. A lane stalled at a consumed offset of 4,190 was reported
+       with limit 10,508 and committed 4,443 instead of 12,380 and 12,380,
+       and with an engine reset added during the transmit reset every lane
+       was reported in its old generation with credit while it was being
+       flushed.
+     - high
+     - The transmit reset holds the slot open, so the crossing loads
+       throughout the reset, as it did in the idle state before the slot
+       (52bfe4f). The first frame after the reset starts a cycle later.
+     - ``tx_reset_report`` (short set) fails at 93b3384 and passes at
+       52bfe4f; port unit test ``tx_reset_traffic`` checks the start cycle

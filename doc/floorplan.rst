@@ -18,8 +18,11 @@ The eight-engine image uses 201 of the 208 block RAMs (96.6%): 10 in each
 port, 64 in the dictionary store, 40 in the eight index copies (one per
 engine since 9f394da, five EBR each since fd41dca), 7 in each engine and 1
 for the verify list tables (``make flow-image`` at fd41dca). Block RAM placement is therefore nearly fixed
-by the count alone, and the floorplan leaves the engines and their RAMs to
-the placer.
+by the count alone. Every block RAM is fixed before placement at the site
+it took on seed 1 of f5e4bde (``flow/ebr_sites.txt``), and the placer
+spreads the logic around them. Left to itself, the static placer kept
+about a sixth of the block RAMs on shared sites on seed 2 of f5e4bde and
+never finished legalisation (``runs/pnr-full.md``).
 
 Plan
 ----
@@ -58,8 +61,13 @@ It creates rectangular regions and constrains every logic, flip-flop,
 distributed RAM, block RAM and multiplier cell of a unit to its region.
 The I/O, clock and PLL cells keep the sites that the LPF and their BEL
 attributes give them. ``make flow-pnr`` and ``make release-pnr`` apply it
-when ``FLOW_FLOORPLAN`` names it. ``FLOW_FLOORPLAN`` is empty by default,
-because the scheme has not yet been routed (see the end of this chapter).
+when ``FLOW_FLOORPLAN`` names it. By default ``FLOW_FLOORPLAN`` names
+``flow/ebr_place.py``, which fixes the block RAMs and nothing else, because
+the port regions have not been routed (see the end of this chapter).
+``flow/ebr_place.py`` stops the run when a block RAM has no site in the
+table or a site has no cell, so the table is written again with
+``flow/ebr_sites.py`` from a placement made without it
+(``FLOW_FLOORPLAN=``) whenever the block RAMs change.
 
 .. list-table::
    :header-rows: 1
@@ -146,15 +154,15 @@ made HeAP stop on seeds 1 and 2 with the same message, while the same
 seeds without regions placed (``runs/pnr-full.md``). The flat image of
 8b2ae18 (89%) with the port regions failed the same way.
 
-The placement picture is that of seed 1, the committed seed, of the flat
-image of fd41dca (``make release-pnr``, static placer, no regions), which
-meets every clock after routing, drawn by ``flow/place_png.py --indexed``
-with one colour per port and engine. By the centres of their cells the
-ports lie along the top rows (y 10 to 30), beside block RAM row 22 and away
-from the middle rows that hold their pins, the dispatcher below them in the
-middle, engines 0 and 1 in the upper left, 2 and 3 in the middle, 4 to 7
-on the right, and the dictionary with its verifiers across the lower left
-and the bottom rows. The static placer takes no region constraint, and
-binding the store's block RAMs to chosen sites in a pre-place script kept
-it from converging, so the floorplan is the placer's own
+The placement picture ``runs/placement.png`` is that of seed 1, the
+committed seed, of ``make release-pnr`` at 6931811 (static placer, block
+RAMs fixed, no regions), which meets every clock after routing, drawn by
+``flow/place_png.py`` with one colour per unit. The ports lie along the top
+rows, above block RAM row 22 and away from the middle rows that hold their
+pins, the dispatcher and the control unit below them in the upper middle,
+the engines around the edges and in the upper half, and the dictionary with
+its verifiers across the lower middle. The static placer takes no region
+constraint. An earlier trial that bound only the store's block RAMs to
+chosen sites kept it from converging, while fixing all of them at the
+sites of a finished placement lets every seed place
 (``runs/pnr-full.md``).

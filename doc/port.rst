@@ -297,7 +297,10 @@ reset). A record waits in a register while the FIFO is full, a commit ahead
 of a reset. A new commit takes the place of a waiting commit, so consecutive
 commits merge, and a commit that covers a skip also covers its marker. A
 frame therefore never waits for record space, and any number of losses is
-recorded while the FIFO is full.
+recorded while the FIFO is full. The feed merges commits too once eight
+records wait (Lane feed), so the FIFO fills only while the feed is stopped,
+and a waiting record is pushed within the round trip of the two record
+counts.
 
 A discarded frame opens a skip at the expected offset, or extends the skip
 that is open, which ends at the expected offset. The writer keeps the open
@@ -316,7 +319,8 @@ and while the lane is isolated every frame is dropped, so no skip opens
 after the answer. A lane reset frame and a *new generation* drop the open
 skip and end discard mode, while a port disable keeps both. The committed
 offset in the reports is the offset of the newest record, so it includes
-skipped ranges. The writer keeps no copy of the frame's offset and end, and
+skipped ranges and follows each commit whatever the engines are doing. An open skip holds it back until its marker is written.
+The writer keeps no copy of the frame's offset and end, and
 reads them from the receive MAC a cycle after the frame ends, which no
 header of the next frame can follow so closely.
 
@@ -349,7 +353,20 @@ with ``tok_from`` at the marker and ``tok_to`` at the skip's end, which is
 registered a cycle ahead. The second entry is read only as part of the
 marker, although its bits 8 and 7 can be set. The skip empties the queue and restarts the
 fetch at its end. The entries fetched after a marker are stale, so no
-record is popped from the cycle the marker arrives until the skip is taken.
+record is popped at its end from the cycle the marker arrives until the
+skip is taken.
+
+While eight or more records wait, the commit at the head is popped in
+every other cycle whether or not its entries have been fetched, and the
+later commit behind it takes its place. Commits end only at frame ends and
+skip ends, so the entry before each frame or skip marker still carries
+``tok_eof``, and the tokens are those the unmerged records would give. Only
+commits follow a commit at the head, because the writer pushes nothing
+after a lane reset record until the new generation. The merge keeps room
+in the FIFO while an engine is busy elsewhere, so the writer's waiting
+commit reaches the reports (Lane writer), and since at least seven records
+stay behind the merged one, the end of a skip always lies below the newest
+commit.
 Taking an entry advances the consumed offset by one, and taking a skip sets
 it to ``tok_to``. A token, once offered, stays until it is taken or ``eng_rst``
 is asserted. The queue is a LUT RAM of eight slots, written at its tail and
@@ -376,10 +393,10 @@ token.
      - Work
      - Next
    * - ``FLUSH_START``
-     - send *isolate* to the writer (after every reset)
+     - send *isolate* to the writer (after every reset), pop records
      - ``FLUSH_WAIT``
    * - ``FLUSH_WAIT``
-     - wait for the writer's final record count
+     - wait for the writer's final record count, pop records
      - ``FLUSH_DRAIN``
    * - ``FLUSH_DRAIN``
      - pop records up to the final count, then the records read at a clock
@@ -405,7 +422,9 @@ token.
 
 The writer answers *isolate* once it has pushed every waiting record (or at
 once when they were frozen by a clock loss), and drops every frame until
-*new generation* arrives. Its answer is a handshake of its own that carries
+*new generation* arrives. The feed pops records from the start of the
+flush, so a full FIFO makes room for the waiting commit and the open skip,
+and the answer comes however full the FIFO was when the reset began. Its answer is a handshake of its own that carries
 the writer's record count at that moment. Nothing is pushed after it, so the
 feed drains exactly up to that count and waits for no fixed number of
 cycles, whatever the crossing delays are. It takes *new generation* only
@@ -465,8 +484,10 @@ at which padding is no longer needed. The FCS bytes leave through the
 same CRC logic as the frame, because folding the register's own low byte
 shifts it right by eight bits. Bytes 7 to 15 of the output header
 are replaced by the reports. The report crossing loads its destination
-register only while the MAC is idle and not starting a frame, so the
-reports stay still for the whole frame and need no copy in the MAC. The
+register only in the MAC's slot cycles, every other idle cycle, in which no
+frame starts, so the reports stay still for the whole frame and need no
+copy in the MAC. The slot is held open through a transmit reset, so the
+first frame after the reset carries the reports of that moment. The
 host address crossing loads in any cycle, and ``port_mac_tx`` changes in
 any cycle after a write of ``PORT_MAC``, so the MAC copies both addresses
 together in preamble cycle 5, a cycle before the first destination byte is
@@ -726,8 +747,10 @@ line after its reset,
 the rest of a frame cut by a transmit reset kept, a frame taken as whole
 without its FCS, an activity LED one cycle long, transmit frame counts
 of 8 bits, credit reported before the writer takes the new generation, a
-frame committed across a change of generation, and a discarded frame that
-needs an empty record queue. ``make port-xcheck`` runs the port under
+frame committed across a change of generation, a discarded frame that
+needs an empty record queue, the report slot shut during a transmit reset,
+a flush that pops no record before the final count, and no merge in the
+feed. ``make port-xcheck`` runs the port under
 Icarus in four states and fails if any control output is unknown after the
 card reset.
 
@@ -797,8 +820,9 @@ fetch was made to depend on both banks' last-byte flags.
    * - ``tx_reset_traffic``
      - a transmit reset alone while one frame is on the wire and the next is
        half written: ``txq_ready`` low in the reset, both frames lost, the
-       first frame after the reset started in its first ``tx_clk`` cycle
-       with the current reports, the next queued frame sent intact
+       first frame after the reset started in its second ``tx_clk`` cycle,
+       after the report slot that the reset holds open, with the current
+       reports, the next queued frame sent intact
    * - ``rx_reset_first_cycle``
      - a frame whose first byte reaches the receive MAC in its first cycle
        after a port disable is taken
@@ -833,6 +857,12 @@ fetch was made to depend on both banks' last-byte flags.
      - an engine reset whose new generation starts while a 1,480-byte frame
        is on the wire: the frame is dropped, the committed offset stays at
        the new generation's first offset, and the next frame is taken there
+   * - ``engine_reset_full``
+     - an engine reset with lane 0's record FIFO full, a merged commit
+       waiting and the tokens held until the new generation is reported:
+       the flush makes room for the commit, the lane reports its credit and
+       committed offset at the end of the last frame, no token of the
+       flushed records follows, and the next job is taken there
    * - ``discard_full``
      - with the record FIFO full and a merged commit waiting, a lost frame,
        two discarded frames and the next job's first frame in order: one
@@ -875,6 +905,16 @@ fetch was made to depend on both banks' last-byte flags.
        first frame in order, with the tokens released at 22 points 50
        receive cycles apart across that frame and once before it: one
        skip, every entry of the frame intact, nothing dropped
+   * - ``records_merge``
+     - 24 single-frame jobs with the tokens held and the feed's merge on:
+       no commit waits in the writer, the reported committed offset
+       reaches the last frame's end within 20 µs, and the tokens and the
+       consumed offset are those of the unmerged records
+
+Every test but ``records_merge`` forces the feed's ``merge_due`` low, so
+that the record FIFO fills while the tokens are held and the writer's
+waiting commit and open skip are reached. The merge keeps the FIFO below
+full in the port as built.
 
 Timing
 ------

@@ -35,7 +35,7 @@ or extends the skip that is already open. An open skip enters the lane queue
 when the writer writes it, which it may do at any time, or when the next
 first frame closes it, and the skip then runs from its start to that frame's
 offset. Adjacent skips therefore merge in every order the writer can
-produce, not only while the record FIFO is full as in the RTL. The committed
+produce, not only behind a full record FIFO as in the RTL. The committed
 offset in the reports stops at the start of an open skip. A receive clock
 loss and a lane reset drop an open skip with no gap report, and an engine
 reset flushes it with the rest of the lane. The lane queue has no record
@@ -272,8 +272,9 @@ What the model leaves out
   every skip marker then lies in the lane's free space.
 * The record FIFO between the lane writer and the reader is not modelled. A
   commit enters the lane queue in the step that takes its frame, so only an
-  open skip holds the committed offset back, while in the RTL a commit that
-  waits for record space does too. ``QCAP`` bounds the model's lane queue
+  open skip holds the committed offset back. In the RTL a commit waits for
+  record space only for the round trip of the record counts, because the
+  feed merges commits once eight records wait (:doc:`port`). ``QCAP`` bounds the model's lane queue
   alone, and an overflow of it is an error, never a drop.
 * The two cycles in which the writer writes the marker of a skip that a
   first frame closes are not modelled. A receive clock loss in them loses

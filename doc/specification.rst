@@ -130,7 +130,9 @@ counted as an overrun, whether the gap rule would commit it or discard it.
 
 The committed offset is the offset after the last entry that the card has
 committed to the lane buffer or covered by a skip. The host uses it to find
-a lost last frame.
+a lost last frame. It follows every commit within microseconds, whatever
+the engines are doing, so the committed offset of a lane that has lost
+nothing never lags the host's for the lane timeout.
 
 Generations
 ~~~~~~~~~~~
@@ -326,7 +328,7 @@ queue stall until the reset ends, and the frames that were in a transmit
 FIFO are lost. The host sees those jobs with a gap in their frame numbers
 or without an end command, and submits them again once its own wait for
 the job's output has run out. Credit reports resume with the first frame after
-the reset, and on an enabled port a credit-only frame follows within
+the reset, which reports each lane as it stands at that moment, and on an enabled port a credit-only frame follows within
 ``CREDIT_PERIOD`` (100 µs) when the queue is empty.
 
 A monitor on ``tx_clk`` counts edges of each RXC through a synchronized

@@ -143,8 +143,8 @@ module lane_feed
   logic [RECORD_BITS:0] flush_count;
 
   // skip markers. An entry with bits 8 and 7 set starts a skip, and the entry after it holds the
-  // low bits of the skip's length. Once one has arrived, no record is popped until the skip is
-  // taken, because the entries fetched after it are stale and may reach a commit's end.
+  // low bits of the skip's length. Once one has arrived, no record is popped at its end until the
+  // skip is taken, because the entries fetched after it are stale and may reach a commit's end.
   logic [15:0] head_offset;
   logic [8:0]  next_entry;
   logic        head_skip;

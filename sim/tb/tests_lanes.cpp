@@ -103,7 +103,7 @@ void test_gap_records_waiting(TestContext& t) {
   uint32_t dropped_before = port_read(t, 3, RX_DROPPED);
   Job* x = host.submit(web_text(t, size_t(kFullFrames * kFrame + 32 - 8)), false, 0);
   Job* y = host.submit(web_text(t, size_t(kFramesOfY * kFrame - 8)), false, 0);
-    uint16_t committed_at_loss = 0, sent_at_loss = 0, limit_at_loss = 0;
+  uint16_t committed_at_loss = 0, sent_at_loss = 0, limit_at_loss = 0;
   host.corrupt = [&](const Job& job, int index, bool, bool) {
     if (&job != x || index != kLostFrame) return false;
     committed_at_loss = lane.committed;
@@ -123,7 +123,7 @@ void test_gap_records_waiting(TestContext& t) {
                 x->first_offset, x->end_offset, lost_at, committed_at_loss, sent_at_loss, y->first_offset,
                 y->end_offset, lane.limit));
 
-    // at least eight frames lie committed beyond the consumed offset, so their records merge in the feed
+  // at least eight frames lie committed beyond the consumed offset, so their records merge in the feed
   t.expect(uint16_t(sent_at_loss - (limit_at_loss - 8192)) >= 8 * (kFrame + 1),
            format("the consumed offset %04X was within 8 frames of the host's %04X when the frame was lost",
                   uint16_t(limit_at_loss - 8192), sent_at_loss));
@@ -198,14 +198,14 @@ void test_gap_second_loss(TestContext& t) {
     return engines.holds(job, index) || (&job == y && index >= kHeldOfY && !over(w));
   };
 
-    struct Loss {
+  struct Loss {
     uint16_t committed = 0, sent = 0, limit = 0;
   };
   Loss first_loss, second_loss;
   host.corrupt = [&](const Job& job, int index, bool, bool) {
     Loss* loss = &job == w && index == kLostOfW ? &first_loss : &job == x && index == kLostOfX ? &second_loss : nullptr;
     if (loss == nullptr) return false;
-        loss->committed = lane.committed;
+    loss->committed = lane.committed;
     loss->sent = lane.next_offset;
     loss->limit = lane.limit;
     return true;
@@ -227,7 +227,7 @@ void test_gap_second_loss(TestContext& t) {
                 v->end_offset, x->first_offset, x->end_offset, x_lost, second_loss.committed, second_loss.sent,
                 y->first_offset, y_end, lane.committed, lane.limit));
 
-    // both losses meet at least eight committed frames beyond the consumed offset, whose records merge
+  // both losses meet at least eight committed frames beyond the consumed offset, whose records merge
   t.expect(uint16_t(first_loss.sent - (first_loss.limit - 8192)) >= 8 * (kFrame + 1),
            format("the consumed offset %04X was within 8 frames of the host's %04X when W lost a frame",
                   uint16_t(first_loss.limit - 8192), first_loss.sent));

@@ -9,7 +9,7 @@ TESTS = ["frames", "fcs_gap", "generation", "lane_reset", "credit_limit", "tx_fr
          "destination", "reset_credit", "engine_reset_frame", "discard_full", "host_address",
          "losses_waiting", "first_one_ahead", "discard_credit", "skip_wrap", "clock_loss_skip",
          "marker_flag", "skip_merge", "skip_tiny_frames",
-         "skip_during_frame", "records_merge"]
+         "skip_during_frame", "records_merge", "engine_reset_full"]
 
 expect_fail = "--expect-fail" in sys.argv[1:]
 paths = [a for a in sys.argv[1:] if not a.startswith("--")]

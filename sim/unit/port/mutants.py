@@ -65,6 +65,15 @@ MUTANTS = [
     ("discard_needs_clear_queue", "rtl/port/lane_writer.sv",
      "      decision = ACT_DISCARD;",
      "      decision = queue_clear ? ACT_DISCARD : ACT_DROP;", []),
+    ("slot_shut_in_reset", "rtl/port/tx_mac.sv",
+     "report_slot  <= 1'b1;",
+     "report_slot  <= 1'b0;", []),
+    ("flush_pops_late", "rtl/port/lane_feed.sv",
+     "      FLUSH_START, FLUSH_WAIT:\n        pop = have_record;",
+     "      FLUSH_START, FLUSH_WAIT:\n        pop = 1'b0;", []),
+    ("no_merge", "rtl/port/lane_feed.sv",
+     "          if (merge_due && have_record)",
+     "          if (1'b0 && merge_due && have_record)", []),
 ]
 
 
@@ -97,7 +106,7 @@ def main():
         (work / path).write_text(text.replace(old, new))
         command = ["verilator", "--binary", "--timing", "-j", "1", "-Wno-WIDTH", "-Wno-INITIALDLY",
                    "-Wno-ZERODLY", "--timescale", "1ns/1ps", "--top-module", "port_tb",
-                                      "-Isim/unit/port", "sim/unit/port/lint.vlt", "-MAKEFLAGS",
+                   "-Isim/unit/port", "sim/unit/port/lint.vlt", "-MAKEFLAGS",
                    "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0", "-Mdir", "obj", *defines, *rtl,
                    *cells, "sim/unit/port/port_tb.sv"]
         built = subprocess.run(command, cwd=work, capture_output=True, text=True)

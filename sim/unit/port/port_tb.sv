@@ -490,7 +490,7 @@ module port_tb;
               "destination", "reset_credit", "engine_reset_frame", "discard_full", "host_address",
               "losses_waiting", "first_one_ahead", "discard_credit", "skip_wrap", "clock_loss_skip",
               "marker_flag", "skip_merge", "skip_tiny_frames",
-              "skip_during_frame", "records_merge"};
+              "skip_during_frame", "records_merge", "engine_reset_full"};
     foreach (names[i]) begin
       if (only != "" && only != names[i]) continue;
       test_name = names[i];

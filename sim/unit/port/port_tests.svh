@@ -737,7 +737,7 @@
     join
     queue_frame(output_frame(32'h0000_0006, 0, after));
     #40us;
-        // one edge for the port's copy of tx_rst, one for the report slot that the reset holds open and
+    // one edge for the port's copy of tx_rst, one for the report slot that the reset holds open and
     // one for the MAC's start
     expect_equal(first_start_cycle - release_cycle, 3, "tx_clk cycle of the first frame after the reset");
     expect_equal(good_tags(start), 32'h6, "good data frames around the transmit reset");
@@ -794,7 +794,7 @@
 
 
   // frames enough to fill the record FIFO of lane 0 while its tokens wait, so that the last commits merge
-      task automatic fill_records(int count, ref int offset, input int generation = 1);
+  task automatic fill_records(int count, ref int offset, input int generation = 1);
     for (int i = 0; i < count; i++) begin
       bytes_t data;
       data = random_bytes(5);
@@ -835,7 +835,7 @@
     compare_tokens();
   endtask
 
-    // with the merge on, commits held by the engine side still reach the report, and the tokens are
+  // with the merge on, commits held by the engine side still reach the report, and the tokens are
   // those of the unmerged records
   task automatic test_records_merge();
     int offset;
@@ -1886,7 +1886,43 @@
     end
   endtask
 
-    // The feed merges commits once eight records wait, so the record FIFO never fills while the feed
+  // An engine reset with the record FIFO full and a merged commit waiting. The tokens stay held
+  // until the new generation is reported, so the flush alone must make room for the commit.
+  task automatic test_engine_reset_full();
+    bytes_t d;
+    int offset;
+    offset = 0;
+    ready_mode[0] = 0;
+    fill_records(24, offset);
+    expect_equal(dut.core.lanes[0].buffer.writer.commit_pending, 1, "merged commit waiting");
+    wanted[0].delete();
+
+    @(negedge eng_clk) eng_rst <= 1'b1;
+    eng_cycles(5);
+    @(negedge eng_clk) eng_rst <= 1'b0;
+    wait_generation(0, 2);
+    wait_generation(1, 2);
+    expect_equal(rx_frames, 24, "RX_FRAMES");
+    expect_equal(dut.core.lanes[0].buffer.writer.commit_pending, 0, "commit waiting after the flush");
+    expect_equal(lane_consumed[0], offset, "lane 0 consumed offset at the new generation");
+    wait_report(0, (offset & ~3) + LANE_ENTRIES);
+    expect_equal(host_committed[0], offset, "lane 0 reported committed offset at the new generation");
+
+    // no token of the flushed records may follow
+    ready_mode[0] = 1;
+    d = random_bytes(9);
+    send(job_frame(0, FIRST | LAST, 2, offset, d));
+    want_entries(0, FIRST | LAST, d);
+    offset += d.size() + 1;
+    settle();
+    wait_tokens();
+    compare_tokens();
+    expect_equal(lane_consumed[0], offset, "lane 0 consumed offset after the new job");
+    wait_report(0, (offset & ~3) + LANE_ENTRIES);
+    expect_equal(host_committed[0], offset, "lane 0 reported committed offset after the new job");
+  endtask
+
+  // The feed merges commits once eight records wait, so the record FIFO never fills while the feed
   // is live. Every test but records_merge holds the merge off, so that the writer's full FIFO is
   // reached.
   task automatic run_test(string name);
@@ -1927,10 +1963,11 @@
       "marker_flag":          test_marker_flag();
       "skip_merge":           test_skip_merge();
       "skip_tiny_frames":     test_skip_tiny_frames();
-            "skip_during_frame":    test_skip_during_frame();
+      "skip_during_frame":    test_skip_during_frame();
       "records_merge":        test_records_merge();
-            default:                fail("no such test");
+      "engine_reset_full":    test_engine_reset_full();
+      default:                fail("no such test");
     endcase
-        release dut.core.lanes[0].buffer.feed.merge_due;
+    release dut.core.lanes[0].buffer.feed.merge_due;
     release dut.core.lanes[1].buffer.feed.merge_due;
   endtask

@@ -25,9 +25,11 @@ their I/O cells. Release 1.2 itself has not been made (section Release
 1.2 work). It also holds the mends of six defects of the routed release 1.2
 RTL at resets, after a lost frame and at a host address change, with the
 checks of the reset paths and of every clock crossing that they brought
-(section Reset, lane and address mends), and the lane writer's skip
+(section Reset, lane and address mends), the lane writer's skip
 markers, with which a frame never waits for record space (section Lane
-skip markers).
+skip markers), and the mends of three defects at the reports and the
+lane records, with the place and route of the present RTL on all four
+seeds (section Report and record mends).
 
 ## Layout
 
@@ -96,12 +98,50 @@ Other targets:
 | `make flow-image-check` | every synchronizer of the hierarchical netlist still in the flat image |
 | `make flow-resets`, `make flow-resets-test` | every asynchronous reset of the synthesized netlist traced to the roots of `flow/reset_roots.txt` (`FLOW_RESET_NETLIST` for another netlist); the check on small designs with and without faults |
 | `python3 flow/heat_units.py PLACED HEATMAP` | a router2 heat map (`--router2-heatmap`) shared out to the units by their cells |
+| `python3 flow/ebr_sites.py PLACED flow/ebr_sites.txt --source TEXT` | the block RAM site table that `flow/ebr_place.py` fixes before placement (`FLOW_FLOORPLAN`, the default), written from a placement that `make release-pnr` wrote (`seedN/placed.json`) |
 | `make flow-boundaries` | register-to-register paths that cross two unit boundaries, against `flow/boundaries.txt` |
 | `python3 flow/long_nets.py PLACED` | the longest nets and the wire demand of a placement that `make release-pnr` writes before routing (`seedN/placed.json`) |
 | `make gate-smoke`, `make gate-smoke GATE_ENGINES=1` | the smoke test on the synthesized netlist; `make gate-check-test` shows it failing on a faulty one |
 | `make port-header-check`, `make port-equiv-history` | the transmit MAC's header and stamp bytes, bounded over two frames; the port modules of 5d32fed against e8330d3 (`doc/port.rst`) |
 | `make engine-area` | the engine's LUT4, FF, EBR and DSP per block, hierarchy kept |
 | `make engine-fanout` | the engine's widest clock enables and resets, against their limits |
+
+## Report and record mends
+
+Three defects of the RTL of fda85f5 were mended in 52bfe4f (design review
+findings 74, 75 and 83), each with a top-level test that fails on 93b3384,
+the commit before the mends, and passes after them. The first frame after
+a transmit reset carried the reports of the moment the reset began,
+because the report slot of the transmit MAC was shut during the reset; the
+reset now holds the slot open. An engine reset while a lane's record FIFO
+was full and a commit waited left the lane without a new generation until
+a card reset, because the feed popped no record before the writer's final
+count; the feed now pops records from the start of a flush. While the
+record FIFO was full, the reported committed offset lagged the host's own
+until an engine freed the lane, so a host that follows the specification
+reset a lane that had lost nothing; the feed now merges commits once eight
+records wait, so the writer's waiting commit reaches the reports within
+microseconds (`doc/port.rst`, Lane writer and Lane feed). What the host
+sees is unchanged but for timing, so the job protocol and its model are
+unchanged. The block RAMs are now fixed at committed sites before
+placement (`flow/ebr_sites.txt`, written by `flow/ebr_sites.py` from seed
+1 of f5e4bde), which let every seed place and route. The RTL of the
+place-and-route run below is that of 52bfe4f; later commits change a
+comment of `lane_feed`, tests, the port testbench's build, documents and
+run records only. No ECO or other change after routing was made, and no
+ECO script exists in the tree.
+
+| Item | Figure | Run |
+|---|---|---|
+| First frame after a transmit reset (finding 83) | `tx_reset_report` fails at 93b3384 (case B: limit 0x243C and committed 0x0B92 reported against 0x2DB8 and 0x2408; case A: all eight lanes in their old generation with credit during a flush) and passes at 52bfe4f | `tb_sim` on the test at both commits, default seed and seeds 11 to 15 |
+| Engine reset with a full record FIFO and a waiting commit (finding 75) | `engine_reset_records_full` fails at 93b3384 (no new generation on the lane 300 µs after the transmit reset, the next job never sent) and passes at 52bfe4f | the same |
+| Committed offset behind a full record FIFO (finding 74) | `committed_records_full` fails at 93b3384 (the end of 16 of 30 frames reported 50 µs after the last) and passes at 52bfe4f (caught up 0.76 µs after the last frame) | the same, four-engine build |
+| Top-level sets | `tb-short` 71 of 71 and 20 self-tests; `tb-fewer` 5 of 5 after `gap_records_waiting` and `gap_second_loss` took the consumed offset as their set-up check, because the committed offset they required to lag no longer does (`doc/testbench.rst`) | `make tb-short`, `make tb-fewer` at 52bfe4f with the tests of 39b2095 |
+| Port unit tests | 37 of 37 pass with plain and random-edge synchronizers and all fail under tamper; every test but the new `records_merge` holds the merge off, so the writer's full FIFO is still reached; the new `engine_reset_full` resets the engines with a commit waiting; the testbench now compiles at -O0, and the target takes about 4 minutes instead of about 28 | `make port-test` at 74272d1 (36 tests) and with `engine_reset_full` |
+| Place and route on all four seeds | seeds 1 (committed) and 3 meet every clock, seed 2 misses `tx_clk` (114.80 MHz) and seed 4 `phy2_rxc` (99.56 MHz), no hold violation listed on any seed, so the sign-off rule holds with all four reported: `eng_clk` 96.64, 99.52, 93.32 and 97.78 MHz against 90, `tx_clk` 137.65, 114.80, 133.67 and 134.83 against 125, `ctl_clk` 77.26 to 85.43 against 50, receive clocks 99.56 to 167.36 against 125; 70,586 logic cells (84%), 52,874 flip-flops, 202 of 208 EBR; placement about 12 minutes and routing 16 to 19 minutes a seed, 31 minutes in all | `make release-pnr` at 6931811 (RTL of 52bfe4f), `runs/pnr-full.md` |
+| Routed checks on all four seeds | pin paths 63 of 63; crossings 96 held-value buses within their bounds (least margin 11.187 ns, lane records 7.188 ns against 22.222); skew at worst 1.679 ns; shadow 5.655 ns against 11.111; the crossing check fails with the `hold_sync` bound cut to 0.5 ns | `make release-pnr`, `release-skew`, `release-shadow`, `release-crossings-test` at 6931811 |
+| Gate-level smoke test, four-state run, coverage | `smoke` passes on the flat eight-engine netlist (boot with the test dictionary, 47.2 ms simulated in 2,714 s); no unknown control output in the 20 µs after reset (20,000 samples); 98.7% of RTL lines (3,721 of 3,771) on the short set, the feed's merge pop and flush pops among the lines hit | `make gate-smoke`, `make tb-xcheck` at 6931811, `make tb-coverage` at 39b2095 |
+| CI | `.ci/run` passes on a clean clone with an empty HOME in 22 min 30 s at 39b2095, beside the gate-level and coverage runs: 71 short tests and 5 on four engines, 36 port unit tests on both builds and all failing under tamper, `flow-resets` with no failing net (40 nets), `flow-boundaries` with 9 listed classes, every drawn planted fault caught | `.ci/run` at 39b2095 |
 
 ## Lane skip markers
 
@@ -116,9 +156,10 @@ held to the credit limit, and a first frame one entry ahead is discarded,
 which the specification and the protocol model now state. The RTL of the
 place-and-route run below is that of fda85f5, which also takes out the two
 worst paths of seed 1 at 7dfc40d and a commit stranded by a clock loss on
-the edge of its push; later commits change tests, the planted-fault time
+the edge of its push; later commits up to 93b3384 change tests, the planted-fault time
 limit of CI, run records and documents only. No ECO or other change
-after routing was made.
+after routing was made. The present RTL's place and route is in section
+Report and record mends.
 
 | Item | Figure | Run |
 |---|---|---|
@@ -140,7 +181,7 @@ and constraints of the place-and-route run below are those of 8997f7b,
 which also takes out the causes of seed 3's misses at fb89697 (a framer's
 hold register, the port's transmit reset copy, the registered destination
 compare and the card reset tree). The present RTL's place and route is in
-section Lane skip markers.
+section Report and record mends.
 
 | Item | Figure | Run |
 |---|---|---|
@@ -185,8 +226,9 @@ named.
 | CI | `.ci/run` passes on a clean clone with an empty HOME in 26 min 5 s at ed77b20 beside long top-level runs and in 24 min 25 s at e75b4a4 beside a place-and-route run (65 short tests, and 2 on four engines) | `.ci/run` at ed77b20 and e75b4a4 |
 
 Open for release 1.2: the release run itself from a clean checkout, with
-`tb-long` on the present RTL (`gate-smoke`, `tb-xcheck` and coverage pass
-at f804157, and `release-pnr` at fb89697 fails on seed 3, item 68); the
+`tb-long` on the present RTL (`release-pnr`, the routed checks,
+`gate-smoke`, `tb-xcheck` and coverage of the present RTL are in section
+Report and record mends, and seeds 2 and 4 miss a clock each, item 68); the
 two long tests that cannot end in simulation time (items 48 and 50); the
 control unit's LUT budget (item 2); and the listed misses of items 4 and
 16.
@@ -270,7 +312,7 @@ branch has changed since c4a3e51 (section Release 1.2 work), so the
 full-size figures of release 1.1 do not yet describe it. The run
 records in `runs/` name the commit of each run. The place and route, the
 gate-level smoke test, the four-state run and the coverage of the present
-RTL are in section Lane skip markers (f5e4bde).
+RTL are in section Report and record mends (6931811 and 39b2095).
 
 ### Met
 
@@ -313,9 +355,9 @@ whole design is over its LUT and EBR budgets in several units (item 2),
 and the board-facing figures of the hand-off are assumed (items 17 and 35
 to 40). Release 1.2 has not been made: the long set and `make release`
 have not run on the present RTL, and two long tests cannot end in
-simulation time (items 48 and 50). Place and route of the present RTL meets every clock, pin path and crossing bound on seeds 1 and 3, which meets the sign-off rule, but seed 2's placement and seed 4's routing had not finished when they were stopped, so `make release-pnr` fails and not all four seeds are reported (item 68). The reported committed offset
-lags behind a full record FIFO, and an engine reset with a full record FIFO
-and a waiting commit can hold a lane, neither of them mended (item 69).
+simulation time (items 48 and 50). Place and route of the present RTL reports all four seeds: seeds 1 and 3
+meet every clock, which meets the sign-off rule, and seeds 2 and 4 each
+miss one clock (item 68).
 
 ## Known issues
 
@@ -835,54 +877,44 @@ Release 1.2 weaknesses found on the way
     `PORT_MAC_LO` against a mix of both; `doc/interface.rst` states the
     first, and no test covers either. The 0.3 µs from a write to the
     receive check is derived, not simulated.
-68. Not every seed of `make release-pnr` finishes. At f5e4bde (RTL of
-    fda85f5) seeds 1 and 3 meet every clock, every pin path and every
-    crossing bound, which meets the sign-off rule, but seed 2's placement was still legalising after 2 hours and seed 4's router1 still had 14,286 arcs left after 2 h 7 min of routing when both were stopped, so the
-    target fails on their missing reports, as do `release-skew` and
-    `release-shadow`, which were run by hand on seeds 1 and 3. The runs
-    before it had the same trouble: seed 4 of 8997f7b stalled in router1 at
-    about 135,000 arcs, and seed 3 of 7dfc40d at about 45,000 after 77
-    minutes. Router2 on both stalled placements brought the overuse down
-    for 8 to 11 iterations and then let it climb again. A router2 heat map
-    of seed 4 of 8997f7b puts half of the overuse in the verifiers and most
-    of the rest in the engines, the store and the crossbar where they meet
-    in the lower middle of the die (`runs/pnr-full.md`). The image fills
-    84% of the logic cells at f5e4bde, against 82% at 8997f7b, after the
-    skip markers and the transmit-side cuts (the four ports grew from
-    11,668 to 12,944 LUT4 equivalents). Neither a floorplan region for the
-    verifiers nor a smaller port has been tried. A seed is stopped after
-    180 minutes (`RELEASE_PNR_TIMEOUT`) and then counts as missing.
-69. Two weaknesses of the lane records, older than the skip markers and
-    found by reading the port chapter (design review findings 74 and 75),
-    are not mended. While the record FIFO is full the waiting commit and an
-    open skip do not cross to the engine side, so the reported committed
-    offset lags the host, and a FIFO that stays full for the 1 ms lane
-    timeout leads a host that follows the specification to reset the lane
-    and resend jobs the card holds whole. An engine reset while the FIFO is
-    full and a commit waits can hold the lane without a new generation
-    until a card reset, because the feed pops nothing while it waits for
-    the writer's final count and the writer answers only after pushing
-    every waiting record. Neither has been run.
-
-70. CI time and the port testbench. The port unit testbench's largest
-    generated file grew from 7.3 MB to 13.6 MB with the eleven tests of the
-    skip markers and the clock-loss mend, and one build of it took about
-    25 minutes even on a lightly loaded machine (load average about 4),
-    against a few minutes before. CI builds it twice, side by side, for
-    `port-test`, and each of the two planted faults whose check is
-    `port-test` builds it twice more, which `make` without `-j` did one
-    after the other, so those faults timed out at 900 s in the CI runs of
-    f5e4bde and 9b027ad, and the runs took 41 to 48 minutes. `port-test`
-    now builds both side by side in every case, the limit is 3,600 s, and
-    CI is expected to take about an hour, far over the aim of 20 minutes,
-    until the testbench builds faster (not tried: a lower C++ optimization
-    level or a split of the generated file). The CI command has not run to its end on the landed
-    commit; its last full runs are those above, and `make port-test` at
-    ac3ff6e runs the merged port tests. `make port-mutants` ran its five changed or new planted
-    faults: three were caught at first, `pop_through_skip` and
-    `open_skip_on_line` escaped, and `skip_tiny_frames` and
-    `skip_during_frame` were written for them and catch them; the other
-    fourteen were not run again.
+68. Two of the four seeds miss a clock. `make release-pnr` at 6931811 (RTL
+    of 52bfe4f) places and routes all four seeds, and seeds 1 and 3 meet
+    every clock, but seed 2 misses `tx_clk` at 114.80 MHz (port 3's
+    transmit queue into its MAC's index, 7.24 ns of routing) and seed 4
+    misses `phy2_rxc` at 99.56 MHz (port 2's host address crossing into the
+    enable of its held register, 9.47 ns of routing). Both are spreads of
+    one port, and neither path has been changed. The seeds finish since the
+    block RAMs are fixed at the sites of `flow/ebr_sites.txt` before
+    placement; before that, seed 2 of f5e4bde never finished legalisation
+    with 15% of its block RAMs on shared sites, and router1 stalled on seed
+    4 of f5e4bde, seed 3 of 7dfc40d and seed 4 of 8997f7b. Whether the fixed
+    sites also took out those router stalls is shown by this one run only.
+    The sites come from seed 1 of f5e4bde, so a change of the block RAMs'
+    names or count stops placement in `flow/ebr_place.py` until the table
+    is written again with `flow/ebr_sites.py` from a placement of the new
+    netlist, which needs a run without the table (`FLOW_FLOORPLAN=`). The
+    image fills 84% of the logic cells and 202 of 208 block RAMs. A seed is
+    stopped after 180 minutes (`RELEASE_PNR_TIMEOUT`) and then counts as
+    missing.
+69. Since 52bfe4f the feed merges commits once eight records wait, so the
+    lane writer's paths for a full record FIFO (a waiting commit, an open
+    skip that waits for room, skips merged while the FIFO is full) are
+    reached in operation only while the feed is stopped, and the top-level
+    tests no longer reach them. The port unit tests reach them with the
+    merge forced off in the testbench, so those tests no longer run the
+    port as it is built; `records_merge` is the one port unit test with the
+    merge on. The flush pops records from its start, and no test holds the
+    FIFO full at an engine reset with the merge on, because it cannot fill.
+70. CI time. The port unit testbench now compiles at -O0, because at the
+    default -Os its generated file of 13.6 MB took about 25 minutes to
+    build and CI built it four times or more (for `port-test` and for the
+    two planted faults of the transmit FIFO, whose limit is still 3,600 s);
+    `make port-test` now takes 3 min 48 s, and `.ci/run` passed in 22 min 30
+    s at 39b2095 beside other runs, against about 53 minutes at 93b3384.
+    That is still above the aim of 20 minutes.
+    The planted faults of `make port-mutants` build at -O0 too, and all 22
+    were caught at the present RTL (`sim/unit/port/mutants.py` in four
+    groups side by side, 25 minutes).
 
 ## Lint waivers
 

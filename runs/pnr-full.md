@@ -3,6 +3,74 @@
 The release run of a6f3a01, on which all four seeds meet every clock, is
 recorded with the whole release in `runs/release.md`.
 
+## Block RAM sites fixed, 6931811 on seeds 1 to 4
+
+The RTL is that of 52bfe4f (the report slot held open through a transmit
+reset, records popped from the start of a flush, commits merged in the
+feed while eight records wait). Its netlist (`make flow-image`, 22 minutes)
+has 47,177 LUT4 and 52,884 flip-flops against 47,140 and 52,876 at
+f5e4bde. 6931811 adds `flow/ebr_place.py`, which fixes every DP16KD at
+the site it had on seed 1 of f5e4bde before placement, as the cause of
+seed 2's failure there was the block RAM:
+
+    f5e4bde seed 2, static placer, iterations 1,230 to 2,275:
+    Info: overlap: COMB=97.7%, FF=97.0%, RAM=84.9%, MUL=77.1%
+    Info: overlap: COMB=8.5%, FF=1.2%, RAM=15.3%, MUL=0.0%
+    Info: overlap: COMB=7.1%, FF=0.8%, RAM=15.3%, MUL=0.0%
+    Info: Strict legalising 75431 cells...
+
+With 202 of the 208 block RAMs in use, about 31 of them stayed on shared
+sites while the logic converged, so the spreading never ended, and strict
+legalisation ran for 2 hours. Seeds 1, 3 and 4 had no RAM overlap left
+after about 500 iterations. A trial on the f5e4bde netlist with the sites
+fixed placed seed 2 in 608 iterations, after which seeds 2 and 4 of that
+trial were stopped in routing for this run.
+
+`make -j4 release-pnr` then ran in a clean clone of 6931811 on the image of
+52bfe4f (the same RTL and synthesis script; the image was kept with `-o`,
+because only `mk/flow.mk`, a prerequisite of the cell library copy, had
+changed). All four seeds placed in about 12 minutes and routed in 960 to
+1,126 s, and the whole target took 31 minutes:
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| `eng_clk` | 90 | 96.64 | 99.52 | 93.32 | 97.78 |
+| `tx_clk` | 125 | 137.65 | 114.80 missed | 133.67 | 134.83 |
+| `ctl_clk` | 50 | 79.12 | 77.26 | 81.49 | 85.43 |
+| receive clocks | 125 | 135.61 to 159.64 | 132.14 to 146.78 | 143.27 to 167.36 | 99.56 missed to 149.41 |
+
+    seed 1 (committed): meets every clock
+    seed 2 (other): misses
+    seed 3 (other): meets every clock
+    seed 4 (other): misses
+    release-pnr: PASS, the committed seed 1 and 1 of the 3 other seeds meet every clock
+
+No hold violation is listed on any seed. Seed 1 uses 70,586 of 83,640
+logic cells (84%), 52,874 flip-flops, 1,573 LUT RAM cells and 202 of 208
+EBR. Seed 2's `tx_clk` path (8.71 ns, 7.24 of them routing) runs from port
+3's transmit queue LUT RAM (`queue.waiting`) through the MAC's frame end
+logic into its index register, and seed 4's `phy2_rxc` path (10.04 ns,
+9.47 of routing) from port 2's host address crossing (`host_sync.sending`)
+into the clock enable of its held register. Both are placement spreads of
+one port; neither path has been changed.
+
+The checks after the seeds ran with the same clone, on all four seeds:
+
+    seed 1..4: pin_paths: PASS, 63 routed pin paths of 81 pins within their bounds
+    seed 1: check_crossings: PASS, 96 held-value buses within their bounds, least margin 11.906 ns (loader.fifo)
+    seed 2: check_crossings: PASS, 96 held-value buses within their bounds, least margin 12.993 ns (loader.fifo)
+    seed 3: check_crossings: PASS, 96 held-value buses within their bounds, least margin 11.187 ns (loader.fifo)
+    seed 4: check_crossings: PASS, 96 held-value buses within their bounds, least margin 12.576 ns (ports[2].port.core.host_sync)
+    release-skew: 34 buses on each seed, worst 1.457, 1.212, 1.234 and 1.679 ns
+    release-shadow: 64 endpoint inputs, worst arrival 5.280, 5.346, 5.344 and 5.655 ns against 11.111
+    release-crossings-test: PASS, the committed seed passes, and fails with a 0.5 ns hold_sync bound (32 buses over)
+
+The lane records' crossing has at worst 7.188 ns against 22.222 ns. The
+crossing check lists 96 buses against 97 at f5e4bde: the frozen lane state
+read under the name of port 3's receive MAC has no path of its own in this
+netlist, while the eight writer buses of that crossing are all there.
+`runs/placement.png` is now seed 1 of this run.
+
 ## Skip markers with the seed 1 cuts, f5e4bde on seeds 1 to 4
 
 `make -j4 release-pnr` ran in a clean clone of f5e4bde (the RTL of

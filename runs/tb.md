@@ -1,5 +1,53 @@
 # Top-level testbench
 
+## Report and record mends, commits 52bfe4f to 39b2095
+
+The three new top-level tests ran on the RTL of 93b3384 and of 52bfe4f,
+each with the harness of 39b2095, on the default seed and seeds 11 to 15:
+
+    93b3384 tx_reset_report: case B: the first frame after the transmit reset reports lane 0
+      generation 1, limit 243C and committed 0B92, expected generation 1, limit 2DB8
+      (consumed 0DB8) and committed 2408 ... (and 8 more)
+    93b3384 engine_reset_records_full: port 2 lane 0: 0 generation changes by 300 us after the
+      transmit reset ended, expected 1; it reports generation 1 with limit 0864 and committed 1438
+    93b3384 committed_records_full: lane 0 of port 1 reports committed 09F0, the end of 16 of 30
+      frames, 50 us after the end of the host's last frame at 12A2
+    52bfe4f: PASS on every seed (committed_records_full caught up 0.76 us after the last frame)
+
+The first `engine_reset_records_full` passed on 93b3384 with seeds 11 and
+12, because the lane was still read after the small jobs had arrived and
+the FIFO had room again; the jobs are now sent once the consumed offset
+has stopped. At 52bfe4f, `gap_records_waiting` and `gap_second_loss`
+failed their set-up checks that the reported committed offset lagged the
+host by 8 frames at a loss, which the merge takes out; they now check that
+the consumed offset lies 8 frames behind, and `make tb-fewer` passes 5 of 5
+(1 min 27 s with the build). `make tb-short` at 52bfe4f with the new tests
+passed 71 of 71 in 14 min 54 s.
+
+The port unit testbench failed 6 tests at 52bfe4f before it was changed
+(`clock_loss_full`, `gap_full`, `discard_full`, `losses_waiting`,
+`first_one_ahead` with `merged commit waiting is 0x0, expected 0x1`, and
+`clock_loss_skip`, which then ran out of simulated time), because the
+merge kept the FIFO below full, and `tx_reset_traffic` saw the first frame
+after the reset a cycle later. The tests now hold the merge off but in
+`records_merge`. A build of the testbench took 1,458 s at Verilator's
+default -Os and 64 s at -O0, and a run 28 s against 150 s; an -O1 build was
+still compiling after 10 minutes and was stopped. `make port-test` at -O0
+passes 36 of 36 on both builds and fails all under tamper in 3 min 48 s.
+The planted fault `flush_pops_late` (no pop before the final count)
+escaped the 36 tests, and `engine_reset_full` was written for it: with it
+the fault is caught and `make port-test` passes 37 of 37. All 22 planted
+faults of `sim/unit/port/mutants.py` (three new: `slot_shut_in_reset`,
+`flush_pops_late`, `no_merge`) were caught, run in four groups side by
+side in 25 minutes.
+
+At 6931811 (RTL of 52bfe4f): `make gate-smoke` booted the flat eight-engine
+netlist in 2,714 s (47.216 ms simulated) and passed `smoke`, `make
+tb-xcheck` passed with 20,000 samples, and at 39b2095 `make tb-coverage`
+gave 98.7% (3,721 of 3,771 lines); the merge pop was hit 668 times and the
+flush pops in every reset. `.ci/run` passed on a clean clone of 39b2095 in
+22 min 30 s beside those runs.
+
 ## Release 1.0, commit a6f3a01
 
 In `make release` on a clean clone (`runs/release.md`): `make tb-long`
