@@ -128,7 +128,8 @@ placement (`flow/ebr_sites.txt`, written by `flow/ebr_sites.py` from seed
 1 of f5e4bde), which let every seed place and route. The RTL of the
 place-and-route run below is that of 52bfe4f; later commits change a
 comment of `lane_feed`, tests, the port testbench's build, documents and
-run records only. No ECO or other change after routing was made, and no
+run records only, and the figures of this section come from the commits
+up to 71f39d2. No ECO or other change after routing was made, and no
 ECO script exists in the tree.
 
 | Item | Figure | Run |
@@ -141,7 +142,7 @@ ECO script exists in the tree.
 | Place and route on all four seeds | seeds 1 (committed) and 3 meet every clock, seed 2 misses `tx_clk` (114.80 MHz) and seed 4 `phy2_rxc` (99.56 MHz), no hold violation listed on any seed, so the sign-off rule holds with all four reported: `eng_clk` 96.64, 99.52, 93.32 and 97.78 MHz against 90, `tx_clk` 137.65, 114.80, 133.67 and 134.83 against 125, `ctl_clk` 77.26 to 85.43 against 50, receive clocks 99.56 to 167.36 against 125; 70,586 logic cells (84%), 52,874 flip-flops, 202 of 208 EBR; placement about 12 minutes and routing 16 to 19 minutes a seed, 31 minutes in all | `make release-pnr` at 6931811 (RTL of 52bfe4f), `runs/pnr-full.md` |
 | Routed checks on all four seeds | pin paths 63 of 63; crossings 96 held-value buses within their bounds (least margin 11.187 ns, lane records 7.188 ns against 22.222); skew at worst 1.679 ns; shadow 5.655 ns against 11.111; the crossing check fails with the `hold_sync` bound cut to 0.5 ns | `make release-pnr`, `release-skew`, `release-shadow`, `release-crossings-test` at 6931811 |
 | Gate-level smoke test, four-state run, coverage | `smoke` passes on the flat eight-engine netlist (boot with the test dictionary, 47.2 ms simulated in 2,714 s); no unknown control output in the 20 µs after reset (20,000 samples); 98.7% of RTL lines (3,721 of 3,771) on the short set, the feed's merge pop and flush pops among the lines hit | `make gate-smoke`, `make tb-xcheck` at 6931811, `make tb-coverage` at 39b2095 |
-| CI | `.ci/run` passes on a clean clone with an empty HOME in 22 min 30 s at 39b2095, beside the gate-level and coverage runs: 71 short tests and 5 on four engines, 36 port unit tests on both builds and all failing under tamper, `flow-resets` with no failing net (40 nets), `flow-boundaries` with 9 listed classes, every drawn planted fault caught | `.ci/run` at 39b2095 |
+| CI | `.ci/run` passes on a clean clone with an empty HOME in 20 min 33 s at 71f39d2 on a quiet machine: 71 short tests and 5 on four engines, 37 port unit tests on both builds and all failing under tamper, `flow-resets` with no failing net (40 nets), `flow-boundaries` with 9 listed classes, every drawn planted fault caught; earlier in 22 min 30 s at 39b2095 (36 port unit tests) beside the gate-level and coverage runs | `.ci/run` at 71f39d2 and 39b2095 |
 
 ## Lane skip markers
 
@@ -909,9 +910,10 @@ Release 1.2 weaknesses found on the way
     default -Os its generated file of 13.6 MB took about 25 minutes to
     build and CI built it four times or more (for `port-test` and for the
     two planted faults of the transmit FIFO, whose limit is still 3,600 s);
-    `make port-test` now takes 3 min 48 s, and `.ci/run` passed in 22 min 30
-    s at 39b2095 beside other runs, against about 53 minutes at 93b3384.
-    That is still above the aim of 20 minutes.
+    `make port-test` now takes about 4 minutes, and `.ci/run` passed in 20
+    min 33 s at 71f39d2 on a quiet machine and in 22 min 30 s at 39b2095
+    beside other runs, against about 53 minutes at 93b3384. That is still
+    just above the aim of 20 minutes.
     The planted faults of `make port-mutants` build at -O0 too, and all 22
     were caught at the present RTL (`sim/unit/port/mutants.py` in four
     groups side by side, 25 minutes).

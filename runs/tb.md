@@ -46,7 +46,8 @@ netlist in 2,714 s (47.216 ms simulated) and passed `smoke`, `make
 tb-xcheck` passed with 20,000 samples, and at 39b2095 `make tb-coverage`
 gave 98.7% (3,721 of 3,771 lines); the merge pop was hit 668 times and the
 flush pops in every reset. `.ci/run` passed on a clean clone of 39b2095 in
-22 min 30 s beside those runs.
+22 min 30 s beside those runs, and on a clean clone of 71f39d2 (with
+`engine_reset_full`) in 20 min 33 s on a quiet machine.
 
 ## Release 1.0, commit a6f3a01
 
